@@ -1,0 +1,140 @@
+// Asynchronous FIFO with Gray pointers
+
+module pc_async_fifo #(
+    parameter ADDR_W = 4,
+    parameter DATA_W = 8,
+    parameter BLOCK  = 0
+) (
+    input               wclk,
+    input               wrst,
+    input               wr_en,
+    input  [DATA_W-1:0] wr_data,
+    output              wr_full,
+    output [ADDR_W:0]   wr_level,
+
+    input               rclk,
+    input               rrst,
+    input               rd_en,
+    output [DATA_W-1:0] rd_data,
+    output              rd_valid,
+    output [ADDR_W:0]   rd_level
+);
+
+    function [ADDR_W:0] to_gray(input [ADDR_W:0] b);
+        to_gray = b ^ (b >> 1);
+    endfunction
+
+    function [ADDR_W:0] from_gray(input [ADDR_W:0] g);
+        integer i;
+        begin
+            from_gray[ADDR_W] = g[ADDR_W];
+            for (i = ADDR_W - 1; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i+1] ^ g[i];
+        end
+    endfunction
+
+    // write side
+    reg  [ADDR_W:0] wptr_bin, wptr_gray;
+    wire [ADDR_W:0] rptr_gray_w;
+    wire [ADDR_W:0] rptr_bin_w = from_gray(rptr_gray_w);
+    wire            push       = wr_en && !wr_full;
+
+    assign wr_level = wptr_bin - rptr_bin_w;
+    assign wr_full  = wr_level[ADDR_W];
+
+    always @(posedge wclk or posedge wrst) begin
+        if (wrst) begin
+            wptr_bin  <= 0;
+            wptr_gray <= 0;
+        end else if (push) begin
+            wptr_bin  <= wptr_bin + 1'b1;
+            wptr_gray <= to_gray(wptr_bin + 1'b1);
+        end
+    end
+
+    // read side
+    reg  [ADDR_W:0] rptr_bin, rptr_gray;
+    wire [ADDR_W:0] wptr_gray_r;
+    wire [ADDR_W:0] wptr_bin_r = from_gray(wptr_gray_r);
+
+    assign rd_level = wptr_bin_r - rptr_bin;
+
+    pc_sync #(.WIDTH(ADDR_W + 1)) sync_rptr (
+        .clk(wclk), .rst(wrst), .d(rptr_gray), .q(rptr_gray_w)
+    );
+
+    pc_sync #(.WIDTH(ADDR_W + 1)) sync_wptr (
+        .clk(rclk), .rst(rrst), .d(wptr_gray), .q(wptr_gray_r)
+    );
+
+    generate
+        if (BLOCK) begin : g_block
+            // two-entry output buffer ahead of the RAM's read latency
+            reg  [ADDR_W:0]   fetch_ptr;
+            reg               inflight;
+            reg  [1:0]        held;
+            reg  [DATA_W-1:0] head, second;
+            wire [DATA_W-1:0] ram_q;
+            wire              pop   = rd_en && (held != 2'd0);
+            wire [1:0]        after = held - (pop ? 2'd1 : 2'd0) + (inflight ? 2'd1 : 2'd0);
+            wire              fetch = (fetch_ptr != wptr_bin_r) && (after < 2'd2);
+
+            pc_ram_2p #(.ADDR_W(ADDR_W), .DATA_W(DATA_W), .BE_W(1)) ram (
+                .wclk(wclk), .we(push), .wbe(1'b1), .waddr(wptr_bin[ADDR_W-1:0]), .wdata(wr_data),
+                .rclk(rclk), .re(fetch), .raddr(fetch_ptr[ADDR_W-1:0]), .rdata(ram_q)
+            );
+
+            always @(posedge rclk or posedge rrst) begin
+                if (rrst) begin
+                    fetch_ptr <= 0;
+                    inflight  <= 1'b0;
+                    held      <= 2'd0;
+                    rptr_bin  <= 0;
+                    rptr_gray <= 0;
+                end else begin
+                    inflight <= fetch;
+                    if (fetch)
+                        fetch_ptr <= fetch_ptr + 1'b1;
+                    if (pop) begin
+                        rptr_bin  <= rptr_bin + 1'b1;
+                        rptr_gray <= to_gray(rptr_bin + 1'b1);
+                    end
+                    held <= after;
+                end
+            end
+
+            // shift the buffer on pop, fill from the RAM
+            always @(posedge rclk) begin
+                case ({inflight, pop})
+                    2'b01: head <= second;
+                    2'b10: if (held == 2'd0) head <= ram_q; else second <= ram_q;
+                    2'b11: if (held == 2'd1) head <= ram_q; else begin head <= second; second <= ram_q; end
+                    default: ;
+                endcase
+            end
+
+            assign rd_data  = head;
+            assign rd_valid = (held != 2'd0);
+        end else begin : g_lut
+            wire pop = rd_en && (rd_level != 0);
+
+            pc_ram_lut #(.ADDR_W(ADDR_W), .DATA_W(DATA_W)) ram (
+                .wclk(wclk), .we(push), .waddr(wptr_bin[ADDR_W-1:0]), .wdata(wr_data),
+                .raddr(rptr_bin[ADDR_W-1:0]), .rdata(rd_data)
+            );
+
+            always @(posedge rclk or posedge rrst) begin
+                if (rrst) begin
+                    rptr_bin  <= 0;
+                    rptr_gray <= 0;
+                end else if (pop) begin
+                    rptr_bin  <= rptr_bin + 1'b1;
+                    rptr_gray <= to_gray(rptr_bin + 1'b1);
+                end
+            end
+
+            assign rd_valid = (rd_level != 0);
+        end
+    endgenerate
+
+endmodule
