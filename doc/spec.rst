@@ -268,7 +268,7 @@ A close takes effect at the tag stage. Stores already past the tag stage finish 
 Load snapshot
 '''''''''''''
 
-A load reads the valid bytes of every version of its LLA, the Open version over the older one. If all 64 bytes are valid it completes from the snapshot. Otherwise the buffer reads the map entry and the 1 KB sector that holds the chunk, and the transaction layer merges the snapshot over the corrected flash data. An LLA that was never written reads as zero. A sector that BCH can't correct, or a line marked degraded, is rebuilt from the other members of its stripe. If a read returns after its line was reported failed, the load is served by a rebuild instead.
+A load reads the valid bytes of every version of its LLA, the Open version over the older one. If all 64 bytes are valid it completes from the snapshot. Otherwise the buffer reads the map entry and the 1 KB sector that holds the chunk, and the transaction layer merges the snapshot over the corrected flash data. The buffer issues a load's map read in request order, ahead of any map swap that a later store can cause, so the flash copy it reads never holds a later store. An LLA that was never written reads as zero. A sector that BCH can't correct, or a line marked degraded, is rebuilt from the other members of its stripe. If a read returns after its line was reported failed, the load is served by a rebuild instead.
 
 Stripes and parity
 ~~~~~~~~~~~~~~~~~~
