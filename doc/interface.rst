@@ -249,7 +249,7 @@ Frames from the device
      - credit limit: you may send requests numbered below it
    * - 2
      - 15:0
-     - replay-from number
+     - replay-from number: with NAK the number to resend from, otherwise equal to the acknowledged number
    * - 2
      - 31:16
      - zero
@@ -262,7 +262,7 @@ Sequence numbers are 16 bits and compare modulo 2^16. Every request frame (store
 Linking
 ~~~~~~~
 
-A side that is not linked sends 30 training words, alternately ``0xFFFFFFFF`` and ``0x00000000``, then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. The device's receiver sweeps its delay taps and aligns within 288.5 us of the host's training pattern, and 18.6 us later after a clock loss (the specification, section Retrain time after the clock returns).
+A side that is not linked sends 30 training words, alternately ``0xFFFFFFFF`` and ``0x00000000``, then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. The device's receiver sweeps its delay taps and aligns and exchanges within 288.5 us of the clock's return, 18.6 us of which detect the clock (the specification, section Link reset and the ingress flush).
 
 Once its receiver is aligned and it has seen your control frame with RX_ALIGNED set, the device sends its exchange: a device control frame without TRAINING, whose acknowledged number is the number you resume from, with RESTART set if the core was reset. It repeats the exchange every 256 words. You answer with a host control frame without TRAINING, carrying your next expected response number, before any request. The device is then up. It returns to training if your answer does not arrive within 4096 words.
 
@@ -388,7 +388,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. RO registe
      - RECLAIM_LOW
      - RW
      - ``0x0000_0004``
-     - bits 3:0, erased rows per group below which reclaim starts. Values below 2 act as 2.
+     - bits 3:0, erased and empty rows per group below which reclaim starts. Values below 2 act as 2.
    * - ``0x01C``
      - SCRATCH
      - RW

@@ -275,6 +275,28 @@ Stripes and parity
 
 A stripe has seven data lines and one parity line on the eight dies of one chip-enable group (CE0 of every channel, or CE1), at the same block and page on each die. A block number across the eight dies of a group is a row (64 stripes), and one page of a row is a row position. The parity line of a stripe at page ``p`` is on channel ``p`` mod 8, and the data members take the other seven channels in ascending order. The map entry's channel field is the member position. Because every member's address follows from group, block and page, a rebuild needs no stripe table.
 
+.. list-table:: Stripe states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - Open
+     - row position reserved on all eight dies, accumulator held, members joining
+     - seven data lines have joined, or the stripe is sealed
+   * - Sealed
+     - no more members, empty positions to be programmed as pad lines
+     - every member is closed and folded
+   * - Parity
+     - the accumulator holds the parity line, which waits, transfers or programs
+     - the parity line passes program (Released) or fails (Copy-forward)
+   * - Copy-forward
+     - the live data lines are being copied into a new stripe
+     - every copy has passed program
+   * - Released
+     - the accumulator is zeroed and free
+     -
+
 Page reservation and the next-page rule
 '''''''''''''''''''''''''''''''''''''''
 
@@ -333,9 +355,40 @@ The eviction scheduler keeps a command queue per channel and interleaves the two
 Erase and reclaim
 ~~~~~~~~~~~~~~~~~
 
-Rows are erased as a unit across the eight dies of their group, and only when none of their lines is mapped and no read of them is in flight. Each row keeps a count of its mapped data lines (0 to 448). A map swap adds one to the count of the new row and subtracts one from the row of the old entry. Each group keeps two erased rows ahead of its row pointer, and a row whose erase fails on any die is retired.
+Rows are erased as a unit across the eight dies of their group, and only when none of their lines is mapped and no read of them is in flight. Each row keeps a count of its mapped data lines (0 to 448). A map swap adds one to the count of the new row and subtracts one from the row of the old entry. A group erases an Empty row when it has fewer than two Erased rows ahead of its row pointer, so its dies stop for an erase about once per 64 of its stripes. A row whose erase fails on any die is retired.
 
-When a group has fewer than four erased rows (register RECLAIM_LOW), the scheduler reclaims the row with the fewest mapped lines. For each data position it reads the reverse-map word, and for each word with the host-data bit it reads the forward entry of that LLA. If the entry still points to this position, the line is live.
+.. list-table:: Row states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - Unknown
+     - content not known, after a pin reset
+     - it is erased before its first use
+   * - Erased
+     - every block of the row on the group's eight dies is erased
+     - the group's row pointer reaches it (Current)
+   * - Current
+     - stripes take its row positions in page order
+     - its 64th row position is taken (Used)
+   * - Used
+     - mapped-line count above zero
+     - the count reaches zero with no read in flight (Empty), or reclaim picks it (Reclaiming)
+   * - Reclaiming
+     - live lines being copied forward
+     - the count reaches zero with no read in flight (Empty)
+   * - Empty
+     - nothing mapped, waiting for erase
+     - the erase is issued on all eight dies (Erasing)
+   * - Erasing
+     - two-plane erase on eight dies, 2 ms
+     - every die passes (Erased) or any die fails (Retired)
+   * - Retired
+     - never used again
+     -
+
+When a group's Erased and Empty rows together number fewer than four (register RECLAIM_LOW), the scheduler reclaims the row with the fewest mapped lines. For each data position it reads the reverse-map word, and for each word with the host-data bit it reads the forward entry of that LLA. If the entry still points to this position, the line is live.
 
 * A live LLA without a buffered version gets an empty slot that is closed at once, so the fill read copies it forward through the ordinary path.
 * A live LLA with an Open version has that version closed instead. Its fill reads the same old copy, and the result holds the newest data.
@@ -470,7 +523,7 @@ Event codes are grouped in eight classes by bits 7:4, and the register TRACE_MAS
      - Events
    * - 0 host requests
      - ``0x01`` to ``0x03``
-     - store completed, load accepted, load response queued
+     - store acknowledged, load acknowledged, load response queued
    * - 1 lines
      - ``0x10`` to ``0x16``
      - line opened, line closed (with the priority), fill started, fill done, transfer started, transfer done, program status
