@@ -863,7 +863,7 @@ Resets
    * - core by register
      - The credit limit stops. Outstanding loads are answered. The link then retrains and the exchange carries RESTART, acknowledged number 0, credit limit 102 and response number 0. Every store acknowledged before it reads back.
    * - core by pin
-     - Every domain restarts. The link retrains, the exchange carries RESTART, and the credit limit stays at the acknowledged number until CORE_READY (about 5.4 ms after the release). Every address then reads as zero.
+     - Every domain restarts. The link retrains, the exchange carries RESTART, and the credit limit stays at the acknowledged number until CORE_READY (about 5.6 ms after the release). Every address then reads as zero.
    * - link RX or TX
      - The device sends the training pattern, then the exchange with the acknowledged number to resume from. Nothing acknowledged is lost. Unacknowledged requests and unacknowledged responses are resent.
    * - flash

@@ -101,7 +101,7 @@ The link domains are reset, and the link retrains, on any of these causes:
 * the training pattern is seen while the link is not training: every lane carries four ones and four zeros repeatedly, in any phase, for 24 words,
 * a link reset is requested by register, or the core is reset.
 
-The training pattern test is independent of the word boundary, so a word slip is caught both by the bad-frame count and by the host's own retrain. Host data can hold the pattern for at most 19 consecutive words (the zero word 2 of a masked store, its two mask words and 16 data words), which is below the 24-word threshold. A host that builds the pattern on purpose can only force a retrain, which loses no acknowledged store.
+The training pattern test is independent of the word boundary, so a word slip is caught both by the bad-frame count and by the host's own retrain. Store data alone can hold the pattern for at most 18 consecutive words (the two mask words and 16 data words of a masked store), so a match of 24 words needs the header, address and CRC words to fit it as well, which ordinary traffic does not do. A host that builds the pattern on purpose can only force a retrain, which loses no acknowledged store.
 
 The device signals every retrain to the host on the return link: its transmitter goes back to Training, so the host sees the training pattern and then the exchange. A reset of the TX domain alone has the same effect, because the host answers the training pattern with its own, which the receiver then detects.
 
@@ -285,7 +285,7 @@ A stripe has seven data lines and one parity line on the eight dies of one chip-
      - row position reserved on all eight dies, accumulator held, members joining
      - seven data lines have joined, or the stripe is sealed
    * - Sealed
-     - no more members, empty positions to be programmed as pad lines
+     - no more members, any empty positions to be programmed as pad lines
      - every member is closed and folded
    * - Parity
      - the accumulator holds the parity line, which waits, transfers or programs
@@ -394,7 +394,7 @@ When a group's Erased and Empty rows together number fewer than four (register R
 * A live LLA with an Open version has that version closed instead. Its fill reads the same old copy, and the result holds the newest data.
 * An LLA with an older version in a slot or pending program is skipped, because that version's map swap already moves it out of the row.
 
-The host window of 4 GB is about half of the 7.5 GB of data pages, so reclaim always finds dead lines, and stores that wait for a row are only delayed. The 280 MB/s target is measured before the log first wraps. The rate under reclaim is reported with the live fraction at which it was measured.
+The host window of 2^32 bytes is 57 percent of the data pages (16 dies x 512 MiB x 7/8 = 7 GiB, or 7.5 GB), so the row with the fewest mapped lines is at most 57 percent live, reclaim always frees space, and stores that wait for a row are only delayed. The 280 MB/s target is measured before the log first wraps. The rate under reclaim is reported with the live fraction at which it was measured.
 
 Map
 ~~~
@@ -511,7 +511,7 @@ The trace unit writes 16-byte records of core events to a ring in the SDRAM and 
    * - 12 to 15
      - field B, by event
 
-Records pass through a 512-record FIFO to the SDRAM. Capture is held to 160 MB/s (10 M records/s) while readout runs, and a record that finds the FIFO full is dropped and counted. The next record written after drops is a TRACE_LOST record with the count. In wrap mode the ring overwrites its oldest records, and the readout then skips to the oldest record still present and reports the skip the same way. In stop mode capture stops when the ring is full.
+Records pass through a 512-record FIFO to the SDRAM. Capture is held to 160 MB/s (10 M records/s) while readout runs, and a record that finds the FIFO full is dropped and counted. The next record written after drops is a records-lost record (``0x7E``) with the count. In wrap mode the ring overwrites its oldest records, and the readout then skips to the oldest record still present and reports the skip the same way. In stop mode capture stops when the ring is full.
 
 Event codes are grouped in eight classes by bits 7:4, and the register TRACE_MASK enables each class. The fields of every event are listed in the Host interface.
 
@@ -587,7 +587,7 @@ Every domain has its own active-high reset, asserted asynchronously and released
      - Sequenced. Credits are held, the core takes every frame left in the ingress bridge, every load in the load table is answered, every line is closed and programmed, open stripes are sealed and padded, failures are rebuilt, the map cache is written back and the save area written. Then the core and both link domains are reset together for 16 ``core_clk`` cycles. The core reads the save area back, and the link retrains and exchanges with RESTART set, acknowledged number 0, response number 0 and credit limit 102. No acknowledged store is lost. The flash, SDRAM and USB domains are not reset.
    * - core by pin
      - ``rst_n`` low, loss of PLL A lock
-     - Hard reset of every domain. The buffer, the map cache, the load table and the replay buffer are lost by definition. The PLLs keep running. After release the SDRAM is initialized and the forward map cleared (about 5.4 ms), every die gets ``FFh`` as at power-up, every row is erased before its first use, and every LLA reads as zero. Credits stay at zero until the core is ready. The link retrains and exchanges with RESTART set.
+     - Hard reset of every domain. The buffer, the map cache, the load table and the replay buffer are lost by definition. The PLLs keep running. After release the SDRAM is initialized (200 us) and the forward map cleared (1024 SDRAM rows x 520 cycles x 10 ns = 5.4 ms), every die gets ``FFh`` as at power-up, every row is erased before its first use, and every LLA reads as zero. Credits stay at zero until the core is ready. The link retrains and exchanges with RESTART set.
    * - link RX
      - clock loss, 8 bad frames, training pattern seen, CONTROL bit LINK_RESET
      - Both link domains are reset and the ingress bridge is flushed (see Link reset). Only unacknowledged frames are dropped, and the host replays them after the exchange. Load responses are resent from the host's number.
