@@ -821,6 +821,8 @@ Where requests meet
      - Outcome
    * - store, then load, to one chunk
      - The load returns the store's bytes, over the bytes of every earlier store.
+   * - store, then load, to another chunk of the same line
+     - The load returns its own chunk with the bytes of every earlier store to it. The store to the other chunk has no effect on it.
    * - load, then store, to one chunk
      - The load never returns the store's bytes, even if the store reaches flash before the load's read. The load's map read is made before any map change that the later store can cause.
    * - two loads, same or different chunks
