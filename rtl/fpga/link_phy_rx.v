@@ -1,0 +1,54 @@
+// Host link receive PHY
+
+module link_phy_rx #(
+    parameter LANES = 8
+) (
+    input                  rx_clk_pad,
+    input  [LANES-1:0]     rx_data_pad,
+
+    input                  rx_phy_rst,
+    input  [LANES-1:0]     delay_loadn,
+    input  [LANES-1:0]     delay_move,
+    input  [LANES-1:0]     delay_direction,
+
+    output                 rx_sclk,
+    output [4*LANES-1:0]   rx_lanes
+);
+
+    wire rx_clk_in;
+    wire rx_eclk;
+
+    // forwarded clock straight into the edge clock tree, no PLL
+    (* IO_TYPE = "LVDS" *)
+    IB clock_buffer (.I(rx_clk_pad), .O(rx_clk_in));
+
+    ECLKSYNCB clock_sync (.ECLKI(rx_clk_in), .STOP(1'b0), .ECLKO(rx_eclk));
+
+    CLKDIVF #(.DIV("2.0")) clock_divider (
+        .CLKI(rx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(rx_sclk)
+    );
+
+    // one delay line and 1:4 deserializer per lane
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire pad_in;
+            wire delayed;
+
+            (* IO_TYPE = "LVDS" *)
+            IB data_buffer (.I(rx_data_pad[lane]), .O(pad_in));
+
+            DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+                .A(pad_in), .LOADN(delay_loadn[lane]), .MOVE(delay_move[lane]),
+                .DIRECTION(delay_direction[lane]), .Z(delayed), .CFLAG()
+            );
+
+            IDDRX2F deserializer (
+                .D(delayed), .SCLK(rx_sclk), .ECLK(rx_eclk), .RST(rx_phy_rst), .ALIGNWD(1'b0),
+                .Q0(rx_lanes[4*lane]), .Q1(rx_lanes[4*lane+1]),
+                .Q2(rx_lanes[4*lane+2]), .Q3(rx_lanes[4*lane+3])
+            );
+        end
+    endgenerate
+
+endmodule

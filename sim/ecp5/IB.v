@@ -1,0 +1,12 @@
+// IB input buffer model
+
+`timescale 1ps/1ps
+
+module IB (
+    input  I,
+    output O
+);
+
+    assign O = I;
+
+endmodule

@@ -1,0 +1,12 @@
+// OB output buffer model
+
+`timescale 1ps/1ps
+
+module OB (
+    input  I,
+    output O
+);
+
+    assign O = I;
+
+endmodule

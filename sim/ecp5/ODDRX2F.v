@@ -1,0 +1,49 @@
+// ODDRX2F behavioural model, 4:1 gearing
+
+`timescale 1ps/1ps
+
+module ODDRX2F #(
+    parameter GSR = "ENABLED"
+) (
+    input  SCLK,
+    input  ECLK,
+    input  RST,
+    input  D0,
+    input  D1,
+    input  D2,
+    input  D3,
+    output Q
+);
+
+    reg [3:0] hold     = 4'b0000;
+    reg [3:0] word     = 4'b0000;
+    reg       second   = 1'b0;
+    reg       rise_bit = 1'b0;
+    reg       fall_bit = 1'b0;
+
+    // capture the word on SCLK
+    always @(posedge SCLK or posedge RST) begin
+        if (RST)
+            hold <= 4'b0000;
+        else
+            hold <= {D3, D2, D1, D0};
+    end
+
+    // start a word on the first ECLK rise with SCLK high, D0 first
+    always @(posedge ECLK) begin
+        if (SCLK) begin
+            word     <= hold;
+            rise_bit <= hold[0];
+            second   <= 1'b0;
+        end else begin
+            rise_bit <= word[2];
+            second   <= 1'b1;
+        end
+    end
+
+    always @(negedge ECLK)
+        fall_bit <= second ? word[3] : word[1];
+
+    assign Q = ECLK ? rise_bit : fall_bit;
+
+endmodule
