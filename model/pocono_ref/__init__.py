@@ -1,0 +1,1 @@
+"""Pocono front end reference model."""
