@@ -1,0 +1,492 @@
+// SDR SDRAM controller
+
+module sdram_ctrl #(
+    parameter INIT_CYCLES    = 20000,
+    parameter WARM_CYCLES    = 16,
+    parameter INIT_REFRESHES = 8,
+    parameter REFRESH_CYCLES = 1500,
+    parameter READ_LATENCY   = 6,
+    parameter T_RCD          = 2,
+    parameter T_RP           = 2,
+    parameter T_RAS          = 5,
+    parameter T_RC           = 6,
+    parameter T_RRD          = 2,
+    parameter T_RFC          = 7,
+    parameter T_WR           = 2,
+    parameter T_MRD          = 2,
+    parameter T_TURN         = 5,
+    parameter BURST_MAX      = 32,
+    parameter WINDOW         = 1024,
+    parameter TW_SHARE       = 409,
+    parameter TR_SHARE       = 102
+) (
+    input             clk,
+    input             rst,
+    input             init_cold,
+    output            ready,
+
+    // map client on core_clk
+    input             core_clk,
+    input             core_rst,
+    output            map_ready,
+    input             map_cmd_valid,
+    output            map_cmd_ready,
+    input      [1:0]  map_cmd_op,
+    input      [22:0] map_cmd_addr,
+    input      [31:0] map_cmd_data,
+    output            map_rsp_valid,
+    output     [31:0] map_rsp_data,
+
+    // trace write client
+    input             tw_valid,
+    output            tw_ready,
+    input      [22:0] tw_addr,
+    input      [31:0] tw_data,
+
+    // trace read client
+    input             tr_valid,
+    output            tr_ready,
+    input      [22:0] tr_addr,
+    output reg        tr_rsp_valid,
+    output reg [31:0] tr_rsp_data,
+
+    // pin layer
+    output reg        io_cke,
+    output reg        io_cs_n,
+    output reg        io_ras_n,
+    output reg        io_cas_n,
+    output reg        io_we_n,
+    output reg [11:0] io_a,
+    output reg [1:0]  io_ba,
+    output     [3:0]  io_dqm,
+    output reg [31:0] io_dq_out,
+    output reg        io_dq_oe,
+    input      [31:0] io_dq_in
+);
+
+    localparam OP_READ  = 2'd0;
+    localparam OP_WRITE = 2'd1;
+    localparam OP_ZERO  = 2'd2;
+
+    localparam C_MAP = 2'd0;
+    localparam C_TW  = 2'd1;
+    localparam C_TR  = 2'd2;
+
+    // Open FIFO levels are not needed, and the bridge reset is also sampled as data
+    // to drop map work already in flight.
+    /* verilator lint_off PINCONNECTEMPTY */
+    /* verilator lint_off SYNCASYNCNET */
+
+    // Reset each side of the map bridge with either domain
+    wire map_wrst, map_rrst, map_kill;
+
+    pc_reset_sync core_side (.clk(core_clk), .arst(core_rst | rst), .rst(map_wrst));
+    pc_reset_sync sdram_side (.clk(clk), .arst(rst | core_rst), .rst(map_rrst));
+    pc_sync #(.WIDTH(1)) kill_sync (.clk(clk), .rst(rst), .d(map_rrst), .q(map_kill));
+
+    // Map commands into sdram_clk
+    wire        ready_core;
+    wire        cmd_full;
+    wire        map_head_valid;
+    wire [56:0] map_head;
+    wire        map_pop;
+
+    pc_sync #(.WIDTH(1)) ready_sync (.clk(core_clk), .rst(map_wrst), .d(ready), .q(ready_core));
+
+    assign map_ready     = ready_core && !map_wrst;
+    assign map_cmd_ready = map_ready && !cmd_full;
+
+    pc_async_fifo #(.ADDR_W(4), .DATA_W(57), .BLOCK(0)) map_cmd_fifo (
+        .wclk(core_clk), .wrst(map_wrst), .wr_en(map_cmd_valid && map_cmd_ready),
+        .wr_data({map_cmd_op, map_cmd_addr, map_cmd_data}), .wr_full(cmd_full), .wr_level(),
+        .rclk(clk), .rrst(map_rrst), .rd_en(map_pop), .rd_data(map_head), .rd_valid(map_head_valid),
+        .rd_level()
+    );
+
+    // Map responses back to core_clk, one per command
+    reg         rsp_push;
+    reg  [31:0] rsp_word;
+
+    pc_async_fifo #(.ADDR_W(4), .DATA_W(32), .BLOCK(0)) map_rsp_fifo (
+        .wclk(clk), .wrst(map_rrst), .wr_en(rsp_push), .wr_data(rsp_word), .wr_full(), .wr_level(),
+        .rclk(core_clk), .rrst(map_wrst), .rd_en(map_rsp_valid), .rd_data(map_rsp_data),
+        .rd_valid(map_rsp_valid), .rd_level()
+    );
+
+    // Initialization and refresh sequencer
+    localparam S_WAIT = 3'd0;
+    localparam S_PALL = 3'd1;
+    localparam S_REF  = 3'd2;
+    localparam S_MODE = 3'd3;
+    localparam S_RUN  = 3'd4;
+
+    reg  [2:0]  state;
+    reg  [14:0] wait_count;
+    reg  [3:0]  init_refs;
+    reg  [10:0] refresh_timer;
+    reg  [1:0]  owed;
+    wire        cold;
+
+    pc_sync #(.WIDTH(1)) cold_sync (.clk(clk), .rst(1'b0), .d(init_cold), .q(cold));
+
+    assign ready = (state == S_RUN);
+
+    // Bank state and timers
+    reg  [3:0]  bank_open;
+    reg  [11:0] bank_row [0:3];
+    reg  [3:0]  t_rcd [0:3];
+    reg  [3:0]  t_ras [0:3];
+    reg  [3:0]  t_rp  [0:3];
+    reg  [3:0]  t_rc  [0:3];
+    reg  [3:0]  t_rrd;
+    reg  [3:0]  t_rfc;
+    reg  [3:0]  t_mrd;
+    reg  [3:0]  t_turn;
+
+    // Current request
+    reg         cur_valid;
+    reg  [1:0]  cur_client;
+    reg  [1:0]  cur_op;
+    reg  [1:0]  cur_bank;
+    reg  [11:0] cur_row;
+    reg  [8:0]  cur_col;
+    reg  [31:0] cur_data;
+
+    wire cur_open = bank_open[cur_bank];
+    wire cur_hit  = cur_open && (bank_row[cur_bank] == cur_row);
+    wire cur_rd   = (cur_op == OP_READ);
+
+    // Choose the command for this cycle
+    reg  all_ras_done, all_rp_done;
+    integer b;
+    always @(*) begin
+        all_ras_done = 1'b1;
+        all_rp_done  = 1'b1;
+        for (b = 0; b < 4; b = b + 1) begin
+            if (bank_open[b] && t_ras[b] != 4'd0)
+                all_ras_done = 1'b0;
+            if (t_rp[b] != 4'd0)
+                all_rp_done = 1'b0;
+        end
+    end
+
+    wire quiet       = (t_rfc == 4'd0) && (t_mrd == 4'd0);
+    wire want_ref    = (state == S_RUN) && (owed != 2'd0);
+    wire do_pall     = quiet && all_ras_done && (state == S_PALL || (want_ref && bank_open != 4'd0));
+    wire do_ref      = quiet && (bank_open == 4'd0) && all_rp_done && (want_ref || state == S_REF);
+    wire do_mode     = quiet && (state == S_MODE) && all_rp_done;
+    wire serve       = (state == S_RUN) && !want_ref && cur_valid && quiet;
+    wire do_col      = serve && cur_hit && (t_rcd[cur_bank] == 4'd0) && (cur_rd || t_turn == 4'd0);
+    wire do_pre      = serve && cur_open && !cur_hit && (t_ras[cur_bank] == 4'd0);
+    wire do_act      = serve && !cur_open && (t_rp[cur_bank] == 4'd0) && (t_rc[cur_bank] == 4'd0) &&
+                       (t_rrd == 4'd0);
+    wire cur_done    = do_col && (cur_op != OP_ZERO || cur_col == 9'h1FF);
+
+    // Arbitrate between clients, round robin with bursts and per-window shares
+    reg  [1:0]  last_client;
+    reg  [5:0]  burst;
+    reg  [10:0] window_count;
+    reg  [10:0] tw_tokens, tr_tokens;
+
+    wire [2:0] want;
+    assign want[C_MAP] = map_head_valid && !map_kill;
+    assign want[C_TW]  = tw_valid && (tw_tokens != 11'd0);
+    assign want[C_TR]  = tr_valid && (tr_tokens != 11'd0);
+
+    wire take = (state == S_RUN) && (!cur_valid || cur_done);
+
+    reg [1:0] grant;
+    reg       grant_valid;
+    always @(*) begin
+        grant       = last_client;
+        grant_valid = 1'b0;
+        if (want[last_client] && burst < BURST_MAX) begin
+            grant       = last_client;
+            grant_valid = 1'b1;
+        end else begin
+            case (last_client)
+                C_MAP:   begin
+                             if (want[C_TW])       begin grant = C_TW;  grant_valid = 1'b1; end
+                             else if (want[C_TR])  begin grant = C_TR;  grant_valid = 1'b1; end
+                             else if (want[C_MAP]) begin grant = C_MAP; grant_valid = 1'b1; end
+                         end
+                C_TW:    begin
+                             if (want[C_TR])       begin grant = C_TR;  grant_valid = 1'b1; end
+                             else if (want[C_MAP]) begin grant = C_MAP; grant_valid = 1'b1; end
+                             else if (want[C_TW])  begin grant = C_TW;  grant_valid = 1'b1; end
+                         end
+                default: begin
+                             if (want[C_MAP])      begin grant = C_MAP; grant_valid = 1'b1; end
+                             else if (want[C_TW])  begin grant = C_TW;  grant_valid = 1'b1; end
+                             else if (want[C_TR])  begin grant = C_TR;  grant_valid = 1'b1; end
+                         end
+            endcase
+        end
+    end
+
+    wire accept = take && grant_valid;
+    assign map_pop  = accept && (grant == C_MAP);
+    assign tw_ready = accept && (grant == C_TW);
+    assign tr_ready = accept && (grant == C_TR);
+
+    reg [1:0]  next_op;
+    reg [22:0] next_addr;
+    reg [31:0] next_data;
+    always @(*) begin
+        case (grant)
+            C_MAP:   begin next_op = map_head[56:55]; next_addr = map_head[54:32]; next_data = map_head[31:0]; end
+            C_TW:    begin next_op = OP_WRITE;        next_addr = tw_addr;         next_data = tw_data;        end
+            default: begin next_op = OP_READ;         next_addr = tr_addr;         next_data = 32'd0;          end
+        endcase
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            last_client  <= C_MAP;
+            burst        <= 6'd0;
+            window_count <= 11'd0;
+            tw_tokens    <= TW_SHARE;
+            tr_tokens    <= TR_SHARE;
+        end else begin
+            if (accept) begin
+                last_client <= grant;
+                burst       <= (grant == last_client) ? burst + 6'd1 : 6'd1;
+            end else if (!want[last_client])
+                burst <= 6'd0;
+            if (window_count == WINDOW - 1) begin
+                window_count <= 11'd0;
+                tw_tokens    <= TW_SHARE;
+                tr_tokens    <= TR_SHARE;
+            end else begin
+                window_count <= window_count + 11'd1;
+                if (tw_ready)
+                    tw_tokens <= tw_tokens - 11'd1;
+                if (tr_ready)
+                    tr_tokens <= tr_tokens - 11'd1;
+            end
+        end
+    end
+
+    // Hold the current request; a reset of the map side drops its request
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cur_valid  <= 1'b0;
+            cur_client <= C_MAP;
+            cur_op     <= OP_READ;
+            cur_bank   <= 2'd0;
+            cur_row    <= 12'd0;
+            cur_col    <= 9'd0;
+            cur_data   <= 32'd0;
+        end else begin
+            if (accept) begin
+                cur_valid  <= 1'b1;
+                cur_client <= grant;
+                cur_op     <= next_op;
+                cur_row    <= next_addr[22:11];
+                cur_bank   <= next_addr[10:9];
+                cur_col    <= (next_op == OP_ZERO) ? 9'd0 : next_addr[8:0];
+                cur_data   <= (next_op == OP_ZERO) ? 32'd0 : next_data;
+            end else if (cur_done)
+                cur_valid <= 1'b0;
+            else if (do_col)
+                cur_col <= cur_col + 9'd1;
+            if (map_kill && cur_client == C_MAP && !accept)
+                cur_valid <= 1'b0;
+        end
+    end
+
+    // Sequence initialization and count refreshes owed
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state         <= S_WAIT;
+            wait_count    <= 15'd0;
+            init_refs     <= 4'd0;
+            refresh_timer <= 11'd0;
+            owed          <= 2'd0;
+        end else begin
+            case (state)
+                S_WAIT: begin
+                    wait_count <= wait_count + 15'd1;
+                    if (wait_count >= (cold ? INIT_CYCLES : WARM_CYCLES))
+                        state <= S_PALL;
+                end
+                S_PALL:
+                    if (do_pall)
+                        state <= S_REF;
+                S_REF: begin
+                    if (do_ref) begin
+                        init_refs <= init_refs + 4'd1;
+                        if (init_refs == INIT_REFRESHES - 1)
+                            state <= S_MODE;
+                    end
+                end
+                S_MODE:
+                    if (do_mode)
+                        state <= S_RUN;
+                default: ;
+            endcase
+
+            if (state == S_RUN) begin
+                refresh_timer <= refresh_timer + 11'd1;
+                if (refresh_timer == REFRESH_CYCLES - 1) begin
+                    refresh_timer <= 11'd0;
+                    if (owed != 2'd3 && !do_ref)
+                        owed <= owed + 2'd1;
+                end else if (do_ref && owed != 2'd0)
+                    owed <= owed - 2'd1;
+            end
+        end
+    end
+
+    // Update the bank timers
+    function [3:0] down(input [3:0] value);
+        down = (value == 4'd0) ? 4'd0 : value - 4'd1;
+    endfunction
+
+    function [3:0] max4(input [3:0] x, input [3:0] y);
+        max4 = (x > y) ? x : y;
+    endfunction
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bank_open <= 4'd0;
+            t_rrd     <= 4'd0;
+            t_rfc     <= 4'd0;
+            t_mrd     <= 4'd0;
+            t_turn    <= 4'd0;
+            for (b = 0; b < 4; b = b + 1) begin
+                bank_row[b] <= 12'd0;
+                t_rcd[b]    <= 4'd0;
+                t_ras[b]    <= 4'd0;
+                t_rp[b]     <= 4'd0;
+                t_rc[b]     <= 4'd0;
+            end
+        end else begin
+            t_rrd  <= down(t_rrd);
+            t_rfc  <= down(t_rfc);
+            t_mrd  <= down(t_mrd);
+            t_turn <= down(t_turn);
+            for (b = 0; b < 4; b = b + 1) begin
+                t_rcd[b] <= down(t_rcd[b]);
+                t_ras[b] <= down(t_ras[b]);
+                t_rp[b]  <= down(t_rp[b]);
+                t_rc[b]  <= down(t_rc[b]);
+            end
+
+            if (do_pall) begin
+                bank_open <= 4'd0;
+                for (b = 0; b < 4; b = b + 1)
+                    t_rp[b] <= T_RP - 1;
+            end
+            if (do_ref)
+                t_rfc <= T_RFC - 1;
+            if (do_mode)
+                t_mrd <= T_MRD - 1;
+            if (do_pre) begin
+                bank_open[cur_bank] <= 1'b0;
+                t_rp[cur_bank]      <= T_RP - 1;
+            end
+            if (do_act) begin
+                bank_open[cur_bank] <= 1'b1;
+                bank_row[cur_bank]  <= cur_row;
+                t_rcd[cur_bank]     <= T_RCD - 1;
+                t_ras[cur_bank]     <= T_RAS - 1;
+                t_rc[cur_bank]      <= T_RC - 1;
+                t_rrd               <= T_RRD - 1;
+            end
+            if (do_col && cur_rd)
+                t_turn <= T_TURN - 1;
+            if (do_col && !cur_rd)
+                t_ras[cur_bank] <= max4(down(t_ras[cur_bank]), T_WR - 1);
+        end
+    end
+
+    // Drive the command registers
+    assign io_dqm = 4'd0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            io_cke    <= 1'b1;
+            io_cs_n   <= 1'b1;
+            io_ras_n  <= 1'b1;
+            io_cas_n  <= 1'b1;
+            io_we_n   <= 1'b1;
+            io_a      <= 12'd0;
+            io_ba     <= 2'd0;
+            io_dq_out <= 32'd0;
+            io_dq_oe  <= 1'b0;
+        end else begin
+            io_cs_n   <= 1'b1;
+            io_ras_n  <= 1'b1;
+            io_cas_n  <= 1'b1;
+            io_we_n   <= 1'b1;
+            io_dq_oe  <= 1'b0;
+            io_dq_out <= cur_data;
+            if (do_mode) begin
+                io_cs_n  <= 1'b0;
+                {io_ras_n, io_cas_n, io_we_n} <= 3'b000;
+                io_ba    <= 2'd0;
+                // burst of one, sequential, CAS latency 3
+                io_a     <= 12'h030;
+            end else if (do_ref) begin
+                io_cs_n  <= 1'b0;
+                {io_ras_n, io_cas_n, io_we_n} <= 3'b001;
+            end else if (do_pall) begin
+                io_cs_n  <= 1'b0;
+                {io_ras_n, io_cas_n, io_we_n} <= 3'b010;
+                io_a[10] <= 1'b1;
+            end else if (do_pre) begin
+                io_cs_n  <= 1'b0;
+                {io_ras_n, io_cas_n, io_we_n} <= 3'b010;
+                io_a[10] <= 1'b0;
+                io_ba    <= cur_bank;
+            end else if (do_act) begin
+                io_cs_n  <= 1'b0;
+                {io_ras_n, io_cas_n, io_we_n} <= 3'b011;
+                io_a     <= cur_row;
+                io_ba    <= cur_bank;
+            end else if (do_col) begin
+                io_cs_n  <= 1'b0;
+                {io_ras_n, io_cas_n, io_we_n} <= cur_rd ? 3'b101 : 3'b100;
+                io_a     <= {3'b000, cur_col};
+                io_ba    <= cur_bank;
+                io_dq_oe <= !cur_rd;
+            end
+        end
+    end
+
+    // Return read data and map write acknowledgements in issue order
+    reg [READ_LATENCY-1:0] pipe_valid;
+    reg [READ_LATENCY-1:0] pipe_map;
+    reg [READ_LATENCY-1:0] pipe_read;
+
+    wire issue_rsp = do_col && (cur_rd || (cur_client == C_MAP && cur_done));
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pipe_valid   <= {READ_LATENCY{1'b0}};
+            pipe_map     <= {READ_LATENCY{1'b0}};
+            pipe_read    <= {READ_LATENCY{1'b0}};
+            rsp_push     <= 1'b0;
+            rsp_word     <= 32'd0;
+            tr_rsp_valid <= 1'b0;
+            tr_rsp_data  <= 32'd0;
+        end else begin
+            pipe_valid <= {pipe_valid[READ_LATENCY-2:0], issue_rsp};
+            pipe_map   <= {pipe_map[READ_LATENCY-2:0], cur_client == C_MAP};
+            pipe_read  <= {pipe_read[READ_LATENCY-2:0], cur_rd};
+            if (map_kill)
+                pipe_valid <= {pipe_valid[READ_LATENCY-2:0], issue_rsp} &
+                              ~{pipe_map[READ_LATENCY-2:0], cur_client == C_MAP};
+
+            rsp_push     <= pipe_valid[READ_LATENCY-1] && pipe_map[READ_LATENCY-1] && !map_kill;
+            rsp_word     <= pipe_read[READ_LATENCY-1] ? io_dq_in : 32'd0;
+            tr_rsp_valid <= pipe_valid[READ_LATENCY-1] && !pipe_map[READ_LATENCY-1];
+            tr_rsp_data  <= io_dq_in;
+        end
+    end
+
+    /* verilator lint_on SYNCASYNCNET */
+    /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
