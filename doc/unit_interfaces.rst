@@ -6,6 +6,8 @@ This document fixes the formats and port lists that the units of the front end a
 Conventions
 -----------
 
+RTL files carry no ``timescale``. Simulation models and testbenches start with ```timescale 1ns / 1ps``, and Verilator runs with ``--timescale 1ns/1ps``.
+
 Every clock domain has its own active-high reset ``rst``. It is asserted asynchronously and released synchronously to its clock, and every flip-flop with a reset uses ``always @(posedge clk or posedge rst)``. RAM contents are never reset.
 
 A transfer on a valid/ready pair takes place in a cycle in which both are high. A source never lowers ``valid`` or changes its payload before the transfer. A pulse output is high for exactly one cycle of its clock.
@@ -139,7 +141,7 @@ A request header (w0) holds the frame type in bits 7:0, zero in bits 15:8 and th
 
 Every request frame (store, masked store or load) takes the next sequence number. Control frames and load responses do not. The load response number is a separate 16-bit count from the device.
 
-Training sends ``0xFFFFFFFF`` and ``0x00000000`` in alternate words, so each lane carries ``11110000`` repeatedly. A side that is not linked sends 30 training words and then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. A side is linked once its receiver is aligned and it has received a good control frame with RX_ALIGNED set. A linked side sends a control frame at least every 256 words and whenever its acknowledged number or credit limit changes.
+Training sends ``0xFFFFFFFF`` and ``0x00000000`` in alternate words, so each lane carries ``11110000`` repeatedly. A side that is not linked sends 30 training words and then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. A side is linked once its receiver is aligned and it has received a good control frame with RX_ALIGNED set. A linked device sends a control frame at least every 256 words and whenever its acknowledged number or credit limit changes. A linked host sends a control frame only when its next expected response number changes, so store traffic keeps the full 400 MB/s.
 
 Ingress bridge beat
 -------------------
