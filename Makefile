@@ -1,0 +1,100 @@
+# Pocono front end flow
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD       ?= build
+TOP         := pocono_top
+DEVICE      := --85k --package CABGA756 --speed 8
+SEED        ?= 1
+SEEDS       ?= 1 2 3 4
+export TMPDIR := /tmp
+
+RTL_FILES   = $(sort $(shell find rtl -name '*.v' -not -path 'rtl/include/*'))
+SIM_MODELS  = $(sort $(wildcard sim/ecp5/*.v))
+LPF_FILES   = constraints/pins.lpf constraints/clocks.lpf
+STAGE       = scripts/stage.sh
+
+.PHONY: help ci constraints lint pytest unit sim-smoke sim-cases synth pack mutants model pins \
+        pnr pnr-seeds ooc rate coverage netlist-sim fourstate bitstream release clean
+
+help:
+	@echo "make ci          lint, model tests, unit tests, smoke testbench, synthesis, pack, planted bugs"
+	@echo "make model       Murphi protocol models"
+	@echo "make pnr         place and route on seed \$$SEED"
+	@echo "make release     every full-size run from a clean checkout"
+
+ci: constraints lint pytest unit sim-smoke synth pack mutants
+	@echo "ci: all stages passed"
+
+constraints:
+	python3 scripts/check_lpf.py constraints/pins.lpf constraints/clocks.lpf
+
+# pin plan from the Trellis database
+pins:
+	python3 scripts/pinplan.py
+
+lint:
+	bash scripts/lint.sh
+
+pytest:
+	cd model && python3 -m pytest -q tests
+
+unit:
+	bash scripts/run_units.sh
+
+sim-smoke:
+	bash tb/run_cases.sh verilator smoke short_mixed
+
+sim-cases:
+	bash tb/run_cases.sh verilator $(CASES)
+
+synth:
+	$(STAGE) synth $(BUILD)/stamps -- rtl scripts/synth.sh scripts/check_util.py -- bash scripts/synth.sh $(BUILD)/synth
+
+pack: synth
+	$(STAGE) pack $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) -- \
+	    bash scripts/pnr.sh pack $(BUILD)/pack
+
+mutants: synth
+	python3 scripts/mutants.py run
+
+model:
+	bash model/murphi/run.sh
+
+pnr: synth
+	$(STAGE) pnr-seed$(SEED) $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) scripts/pnr.sh -- \
+	    bash scripts/pnr.sh route $(BUILD)/pnr/seed$(SEED) $(SEED)
+
+pnr-seeds: synth
+	for seed in $(SEEDS); do \
+	    $(STAGE) pnr-seed$$seed $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) scripts/pnr.sh -- \
+	        bash scripts/pnr.sh route $(BUILD)/pnr/seed$$seed $$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
+	done; wait; python3 scripts/timing_summary.py $(BUILD)/pnr $(SEEDS)
+
+ooc:
+	bash scripts/ooc_onfi.sh
+	bash scripts/ooc_link.sh
+	bash scripts/ooc_buffer.sh
+	bash scripts/ooc_txnmap.sh
+
+rate:
+	bash tb/run_cases.sh verilator dr05_burst_rate dr11_burst_no_replay rv02_interleaved_streams
+
+coverage:
+	bash scripts/coverage.sh
+
+netlist-sim: synth
+	bash scripts/netlist_sim.sh
+
+fourstate:
+	bash scripts/fourstate.sh
+
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
+	@echo "bitstream: $(BUILD)/$(TOP).bit"
+
+release: ci model pnr-seeds ooc rate coverage netlist-sim fourstate bitstream
+	@echo "release: all full-size runs finished"
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+# Planted-bug check
+#
+# usage: scripts/mutants.py draw N [--seed S] [--population P]
+#        scripts/mutants.py run [ID...]
+#
+# The table tests/cases/mutants.tsv lists every planted bug that has been drawn.
+# A row is located again by its anchor text, so the fault follows a line that
+# moves. Each run copies the tree, plants one bug and runs the row's check,
+# which must fail; the same check must pass on the unmodified tree.
+
+import argparse
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+TABLE = "tests/cases/mutants.tsv"
+HEADER = ["id", "file", "anchor", "operator", "check", "status"]
+
+# operators, each a pattern and its replacement on one line
+OPERATORS = {
+    "negate_condition": (r"\bif \((.+)\)\s*(begin)?\s*$", r"if (!(\1)) \2"),
+    "and_to_or": (r"&&", "||"),
+    "or_to_and": (r"\|\|", "&&"),
+    "eq_to_ne": (r"==", "!="),
+    "ne_to_eq": (r"!=", "=="),
+    "add_to_sub": (r"(\w) \+ (\w)", r"\1 - \2"),
+    "invert_bit": (r"<= 1'b1;", "<= 1'b0;"),
+    "clear_bit": (r"<= 1'b0;", "<= 1'b1;"),
+    "swap_site": (r'SITE "([A-Z]+)(\d+)"', None),
+    "change_io_type": (r"IO_TYPE=LVCMOS18", "IO_TYPE=LVCMOS33"),
+    "slow_clock": (r"FREQUENCY (PORT|NET) \"(\w+)\" (\d+) MHZ", None),
+}
+
+RTL_OPERATORS = ["negate_condition", "and_to_or", "or_to_and", "eq_to_ne", "ne_to_eq", "add_to_sub",
+                 "invert_bit", "clear_bit"]
+LPF_OPERATORS = ["swap_site", "change_io_type"]
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    rows = []
+    with open(TABLE) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "id":
+                continue
+            if len(fields) != len(HEADER):
+                sys.exit(f"mutants: malformed row: {line.strip()}")
+            rows.append(dict(zip(HEADER, fields)))
+    return rows
+
+
+def write_table(rows):
+    with open(TABLE, "w") as handle:
+        handle.write("# Planted bugs, drawn by scripts/mutants.py. Rows are only ever added.\n")
+        handle.write("\t".join(HEADER) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[key] for key in HEADER) + "\n")
+
+
+def applies(operator, line):
+    pattern = OPERATORS[operator][0]
+    return re.search(pattern, line) is not None
+
+
+def mutate_line(operator, line, lines):
+    pattern, replacement = OPERATORS[operator]
+    if operator == "swap_site":
+        # move the port onto the pin of the first other LOCATE line
+        for other in lines:
+            found = re.search(r'SITE "([A-Z]+\d+)"', other)
+            if found and found.group(0) not in line:
+                return re.sub(r'SITE "[A-Z]+\d+"', found.group(0), line)
+        return None
+    if operator == "slow_clock":
+        return re.sub(pattern, lambda m: f'FREQUENCY {m.group(1)} "{m.group(2)}" {int(m.group(3)) // 10} MHZ', line)
+    return re.sub(pattern, replacement, line, count=1)
+
+
+def draw(count, seed, population):
+    rows = read_table()
+    rng = random.Random(seed)
+    candidates = []
+    for path, check in population:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        for line in lines:
+            stripped = line.strip()
+            if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+                continue
+            if sum(1 for other in lines if other.strip() == stripped) != 1:
+                continue
+            for operator in operators:
+                if applies(operator, line):
+                    candidates.append((path, stripped, operator, check))
+    taken = {(row["file"], row["anchor"], row["operator"]) for row in rows}
+    candidates = [c for c in candidates if (c[0], c[1], c[2]) not in taken]
+    if len(candidates) < count:
+        sys.exit("mutants: not enough candidate lines")
+    start = len(rows)
+    for index, (path, anchor, operator, check) in enumerate(rng.sample(candidates, count)):
+        rows.append({"id": f"M{start + index + 1:02d}", "file": path, "anchor": anchor, "operator": operator,
+                     "check": check, "status": "active"})
+        print(f"mutants: drew M{start + index + 1:02d} {operator} in {path}: {anchor}")
+    write_table(rows)
+
+
+def plant(row, tree):
+    path = os.path.join(tree, row["file"])
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    matches = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
+    if len(matches) != 1:
+        sys.exit(f"mutants: {row['id']} anchor found {len(matches)} times in {row['file']}; update the anchor")
+    index = matches[0]
+    new = mutate_line(row["operator"], lines[index], lines)
+    if new is None or new == lines[index]:
+        sys.exit(f"mutants: {row['id']} operator {row['operator']} does not change its line")
+    lines[index] = new
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return lines[index].strip()
+
+
+def run_check(check, tree, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(["bash", "-c", check], cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+                                timeout=1800)
+    return result.returncode
+
+
+def copy_tree(dest):
+    if os.path.exists(dest):
+        shutil.rmtree(dest)
+    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], capture_output=True, text=True,
+                           check=True).stdout.split()
+    for name in files:
+        if not os.path.isfile(name):
+            continue
+        target = os.path.join(dest, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(name, target)
+    os.makedirs(os.path.join(dest, "build"), exist_ok=True)
+
+
+def run(ids):
+    rows = [row for row in read_table() if row["status"] == "active" and (not ids or row["id"] in ids)]
+    if len(rows) < 3:
+        sys.exit("mutants: fewer than three active planted bugs")
+    if not any(row["file"].endswith(".lpf") for row in rows):
+        sys.exit("mutants: no planted bug in the constraints")
+    work = os.path.abspath("build/mutants")
+    os.makedirs(work, exist_ok=True)
+    caught = missed = 0
+
+    # every check must pass on the clean tree first
+    for check in sorted({row["check"] for row in rows}):
+        clean = os.path.join(work, "clean")
+        copy_tree(clean)
+        log = os.path.join(work, "clean-" + re.sub(r"\W+", "_", check) + ".log")
+        print(f"mutants: clean run of '{check}'")
+        if run_check(check, clean, log) != 0:
+            sys.exit(f"mutants: '{check}' fails on the clean tree, see {log}")
+
+    for row in rows:
+        tree = os.path.join(work, row["id"])
+        copy_tree(tree)
+        changed = plant(row, tree)
+        log = os.path.join(work, row["id"] + ".log")
+        print(f"mutants: {row['id']} {row['operator']} in {row['file']}: {changed}")
+        status = run_check(row["check"], tree, log)
+        if status != 0:
+            caught += 1
+            print(f"mutants: {row['id']} caught by '{row['check']}' (exit {status})")
+        else:
+            missed += 1
+            print(f"mutants: {row['id']} MISSED by '{row['check']}', see {log}")
+        shutil.rmtree(tree)
+    print(f"mutants: {caught} passed, {missed} failed")
+    sys.exit(1 if missed else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("count", type=int)
+    draw_parser.add_argument("--seed", type=int, default=1)
+    draw_parser.add_argument("--population", action="append", required=True,
+                             help="FILE=CHECK, a file to draw from and the check that must catch its bugs")
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("ids", nargs="*")
+    args = parser.parse_args()
+    if args.command == "draw":
+        population = [tuple(item.split("=", 1)) for item in args.population]
+        draw(args.count, args.seed, population)
+    else:
+        run(args.ids)
+
+
+if __name__ == "__main__":
+    main()

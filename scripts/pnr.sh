@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# Pack or place and route the whole design
+#
+# usage: scripts/pnr.sh pack OUT
+#        scripts/pnr.sh route OUT SEED
+
+set -euo pipefail
+mode=$1; out=$2; seed=${3:-1}
+json=${SYNTH_JSON:-build/synth/pocono_top.json}
+mkdir -p "$out"
+[ -f "$json" ] || { echo "pnr: $json missing, run make synth" >&2; exit 1; }
+
+common=(--85k --package CABGA756 --speed 8 --json "$json"
+        --lpf constraints/pins.lpf --lpf constraints/clocks.lpf
+        --report "$out/report.json" -l "$out/nextpnr.log")
+
+if [ "$mode" = pack ]; then
+    echo "pnr: packing for LFE5U-85F-8BG756"
+    nextpnr-ecp5 "${common[@]}" --pack-only -q
+    python3 scripts/check_util.py nextpnr "$out/report.json"
+    exit 0
+fi
+
+# place with the static placer, route, write the configuration
+echo "pnr: seed $seed, log in $out/nextpnr.log"
+start=$(date +%s)
+status=0
+nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
+    --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" -q || status=$?
+echo "pnr: nextpnr exited $status after $(( $(date +%s) - start )) s"
+python3 scripts/timing_report.py "$out" || status=1
+exit $status

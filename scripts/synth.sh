@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Synthesize the whole design for the LFE5U-85F
+
+set -euo pipefail
+out=${1:-build/synth}
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# collect the RTL
+mapfile -t files < <(find rtl -name '*.v' -not -path 'rtl/include/*' | LC_ALL=C sort)
+[ ${#files[@]} -gt 0 ] || { echo "synth: no RTL found" >&2; exit 1; }
+echo "synth: ${#files[@]} files, top pocono_top"
+
+# run yosys
+start=$(date +%s)
+yosys -q -l "$out/yosys.log" -p "
+    read_verilog -Irtl/include ${files[*]}
+    hierarchy -check -top pocono_top
+    synth_ecp5 -top pocono_top -json $out/pocono_top.json
+    tee -q -o $out/stat.txt stat
+"
+echo "synth: yosys finished in $(( $(date +%s) - start )) s"
+
+# check the cell counts against the device
+python3 scripts/check_util.py yosys "$out/stat.txt"
