@@ -415,13 +415,15 @@ module onfi_die #(
     always begin
         wait (busy_go);
         busy_go = 1'b0;
+        #(T_RB_FALL);
+        rb_n = 1'b0;
         case (busy_kind)
             B_READ: begin
-                #(scaled(T_R_NS));
+                #(scaled(T_R_NS) - T_RB_FALL);
                 load_page;
             end
             B_DBSY:
-                #(scaled(T_DBSY_NS));
+                #(scaled(T_DBSY_NS) - T_RB_FALL);
             B_CACHE: begin
                 wait (ardy);
                 start_array(1'b0);
@@ -439,7 +441,7 @@ module onfi_die #(
                 wait (ardy);
             end
             default:
-                #(scaled(T_RST_NS));
+                #(scaled(T_RST_NS) - T_RB_FALL);
         endcase
         rdy = 1'b1;
         rb_n = 1'b1;
@@ -452,7 +454,6 @@ module onfi_die #(
             busy_go = 1'b1;
             rdy = 1'b0;
             t_busy_cmd = $realtime;
-            rb_n <= #(T_RB_FALL) 1'b0;
         end
     endtask
 
@@ -719,7 +720,10 @@ module onfi_die #(
         t_we_rise = $realtime;
     end
 
-    // RE# falling edge drives the next byte
+    // RE# falling edge drives the next byte after tREA
+    reg [7:0] next_out;
+    real      out_delay;
+
     always @(negedge re_n) begin
         if (ce_n === 1'b0 && $realtime > 0) begin
             check_min($realtime - t_re_fall, T_RC, "tRC");
@@ -729,14 +733,22 @@ module onfi_die #(
             check_min($realtime - t_rb_rise, T_RR, "tRR");
             check_min($realtime - t_cle_fall, T_CLR, "tCLR");
             check_min($realtime - t_ale_fall, T_AR, "tAR");
-            drive_byte;
-        end
-        t_re_fall = $realtime;
+            output_value(next_out);
+            out_delay = T_REA;
+            if (t_ce_fall + T_CEA - $realtime > out_delay)
+                out_delay = t_ce_fall + T_CEA - $realtime;
+            t_re_fall = $realtime;
+            // The process waits here, so a RE# fall sooner than tREA is missed. tRC already flagged it.
+            #(out_delay);
+            if (ce_n === 1'b0) begin
+                dq_out = next_out;
+                dq_oe = 1'b1;
+            end
+        end else
+            t_re_fall = $realtime;
     end
 
-    task drive_byte;
-        reg [7:0] value;
-        real delay;
+    task output_value(output [7:0] value);
         begin
             if (status_mode)
                 value = status_byte(1'b0);
@@ -757,23 +769,20 @@ module onfi_die #(
                 command_error($sformatf("RE# pulse with no output in state %0d", seq));
                 value = 8'hFF;
             end
-            delay = T_REA;
-            if (t_ce_fall + T_CEA - $realtime > delay)
-                delay = t_ce_fall + T_CEA - $realtime;
-            dq_out <= #(delay) value;
-            dq_oe <= #(delay) 1'b1;
         end
     endtask
 
-    // RE# rising edge advances the column
+    // RE# rising edge advances the column and ends the data after tRHOH
     always @(posedge re_n) begin
         if (ce_n === 1'b0 && $realtime > 0) begin
             check_min($realtime - t_re_fall, T_RP, "tRP");
             if (data_mode)
                 out_column = out_column + 1;
-            dq_oe <= #(T_RHOH) 1'b0;
-        end
-        t_re_rise = $realtime;
+            t_re_rise = $realtime;
+            #(T_RHOH);
+            dq_oe = 1'b0;
+        end else
+            t_re_rise = $realtime;
     end
 
     // Hold times after the latching edge
@@ -804,7 +813,9 @@ module onfi_die #(
             t_ce_fall = $realtime;
         else if (ce_n === 1'b1 && $realtime > 0) begin
             check_min($realtime - t_we_latch, T_CH, "tCH");
-            dq_oe <= #(T_CHZ) 1'b0;
+            #(T_CHZ);
+            if (ce_n === 1'b1)
+                dq_oe = 1'b0;
         end
     end
 

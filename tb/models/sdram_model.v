@@ -406,22 +406,33 @@ module sdram_model #(
     end
 
     // Read data valid from tAC after the edge before capture to tOH after capture
+    reg        release_now;
+    reg        drive_next;
+    reg [3:0]  drive_enable;
+    reg [31:0] drive_value;
+
     task drive_output;
         integer next;
-        reg [3:0] enable;
         begin
             bus_busy = rd_valid[cycle % 4] && (~dqm_hist[(cycle + 2) % 4]) != 4'h0;
-            if (rd_valid[cycle % 4]) begin
-                rd_valid[cycle % 4] = 1'b0;
-                dq_oe <= #(T_OH) 4'h0;
-            end
+            release_now = rd_valid[cycle % 4];
+            rd_valid[cycle % 4] = 1'b0;
             next = (cycle + 1) % 4;
-            if (rd_valid[next]) begin
-                enable = ~dqm_hist[(cycle + 3) % 4];
-                dq_out <= #(T_AC) rd_data[next];
-                dq_oe <= #(T_AC) enable;
-            end
+            drive_next = rd_valid[next];
+            drive_enable = ~dqm_hist[(cycle + 3) % 4];
+            drive_value = rd_data[next];
         end
     endtask
+
+    always @(posedge clk) begin
+        #(T_OH);
+        if (release_now)
+            dq_oe = 4'h0;
+        #(T_AC - T_OH);
+        if (drive_next) begin
+            dq_out = drive_value;
+            dq_oe = drive_enable;
+        end
+    end
 
 endmodule
