@@ -502,3 +502,45 @@ The reference model writes the stimulus and expected results that the top-level 
      - the response to the load with ``TAG`` (decimal) that is at the same position in the stimulus, with status (decimal) and 64 data bytes
 
 Responses to different tags may arrive in any order. The testbench matches each response to the oldest expected line of its tag.
+
+Additions for the map cache and SDRAM controller
+------------------------------------------------
+
+These ports come on top of the lists above. The behaviour behind them is in the specification chapter Map cache and SDRAM controller.
+
+.. list-table:: ``map_cache`` ports beyond the map port, on ``core_clk``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clear_maps``
+     - in
+     - high as the core reset ends: clear the forward map in the SDRAM before the first request (pin reset)
+   * - ``flush_req``, ``flush_done``
+     - in, out
+     - write every dirty entry back; ``flush_done`` stays high until ``flush_req`` falls, and no request is taken meanwhile
+   * - ``sd_ready``, ``sd_cmd_valid``, ``sd_cmd_ready``, ``sd_cmd_op[1:0]``, ``sd_cmd_addr[22:0]``, ``sd_cmd_data[31:0]``, ``sd_rsp_valid``, ``sd_rsp_data[31:0]``
+     - in, out, in, out, in
+     - to the controller's map client, ``sd_cmd_op`` 0 read, 1 write, 2 zero one row of 512 words; one answer per command in order
+
+Map entry bits 9:0 are zero by format. The cache does not store them and returns them as zero.
+
+.. list-table:: ``sdram_ctrl`` and ``sdram_io`` client and clock ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``init_cold``
+     - in
+     - take the 200 us power-up wait at the next initialization, else the short one
+   * - ``tw_valid``, ``tw_ready``, ``tw_addr[22:0]``, ``tw_data[31:0]``
+     - in, out, in
+     - trace capture writes on ``sdram_clk``, word address
+   * - ``tr_valid``, ``tr_ready``, ``tr_addr[22:0]``, ``tr_rsp_valid``, ``tr_rsp_data[31:0]``
+     - in, out, in, out
+     - trace readout reads on ``sdram_clk``, answers in order without flow control
+   * - ``pin_clk``
+     - in
+     - ``sdram_pin_clk``, 100 MHz at 180 degrees, clocks the forwarded SDRAM clock and the DQ capture registers
