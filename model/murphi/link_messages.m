@@ -5,8 +5,8 @@ const
   SEQ_SPACE  : 4;
   FIFO_DEPTH : 2;     -- ingress FIFO frames, the credit grant
   CHANNEL    : 2;     -- frames in flight each way
-  PROGRESS   : true;  -- false leaves safety and stuck states only
   BAD_LIMIT  : 2;     -- consecutive bad frames before a retrain, 8 in the RTL
+  PROGRESS   : true;  -- false leaves safety and stuck states only
 
   -- 0 is the design. Each other value breaks one rule on purpose:
   -- 1 link checks requests against the core's taken number
@@ -17,23 +17,27 @@ const
   BROKEN : 0;
 
 type
-  Count      : 0..REQUESTS;
-  Wire       : 0..SEQ_SPACE-1;
-  Limit      : 0..REQUESTS+FIFO_DEPTH+1;
-  Responses  : 0..2;
+  Count     : 0..REQUESTS;
+  Wire      : 0..SEQ_SPACE-1;
+  Limit     : 0..REQUESTS+FIFO_DEPTH+1;
+  Responses : 0..2;
 
-  UpKind   : enum { Request, ResponseAck, TrainUp, ExchangeUp, BadUp };
-  DownKind : enum { Control, Replay, Response, TrainDown, ExchangeDown };
+  -- training frames stand for the training words and the control frame
+  -- with TRAINING set that follows them
+  UpKind   : enum { Request, HostControl, HostTraining, BadUp };
+  DownKind : enum { DeviceControl, Response, DeviceTraining };
 
   UpFrame : record
     kind   : UpKind;
-    number : Wire;
+    number : Wire;      -- request number or next expected response
   end;
 
   DownFrame : record
     kind   : DownKind;
-    number : Wire;
-    limit  : Wire;
+    number : Wire;      -- acknowledged number or response number
+    limit  : Wire;      -- credit limit
+    nak    : boolean;
+    from   : Wire;      -- replay-from number
   end;
 
 var
@@ -41,15 +45,15 @@ var
   faults  : boolean;
 
   -- host
-  host_state     : enum { HostUp, HostTraining };
+  host_state     : enum { HostUp, HostTrain };
   host_next      : Count;
   host_sent      : Count;
   host_acked     : Count;
   host_limit     : Limit;
   host_responses : Responses;
-  host_rack_due  : boolean;
+  host_control   : boolean;
 
-  -- link in both directions
+  -- wire in both directions
   up_count   : 0..CHANNEL;
   up         : array [0..CHANNEL-1] of UpFrame;
   down_count : 0..CHANNEL;
@@ -98,13 +102,13 @@ begin
   return FIFO_DEPTH;
 end;
 
--- channel queues
+-- wire queues
 procedure SendUp(kind : UpKind; number : Wire);
 begin
-  assert up_count < CHANNEL "upstream channel overflow";
+  assert up_count < CHANNEL "upstream overflow";
   up[up_count].kind := kind;
   up[up_count].number := number;
-  if kind = TrainUp | kind = BadUp then
+  if kind = HostTraining then
     undefine up[up_count].number;
   end;
   up_count := up_count + 1;
@@ -121,17 +125,20 @@ begin
   undefine up[up_count];
 end;
 
-procedure SendDown(kind : DownKind; number : Wire; limit : Wire);
+procedure SendDown(kind : DownKind; number : Wire; nak : boolean; from : Wire);
 begin
-  assert down_count < CHANNEL "downstream channel overflow";
+  assert down_count < CHANNEL "downstream overflow";
+  undefine down[down_count];
   down[down_count].kind := kind;
-  down[down_count].number := number;
-  down[down_count].limit := limit;
-  if kind != Control & kind != ExchangeDown then
-    undefine down[down_count].limit;
-  end;
-  if kind = TrainDown then
-    undefine down[down_count].number;
+  if kind = DeviceControl then
+    down[down_count].number := WireOf(core_taken);
+    down[down_count].limit := WireOf(core_taken + CreditGrant());
+    down[down_count].nak := nak;
+    if nak then
+      down[down_count].from := from;
+    end;
+  elsif kind = Response then
+    down[down_count].number := number;
   end;
   down_count := down_count + 1;
 end;
@@ -148,34 +155,55 @@ begin
 end;
 
 -- training patterns
--- A training pattern is a line state, so back-to-back patterns merge into
--- one frame. Starting the pattern discards all queued frames but the oldest,
--- which is already on the wire.
-procedure StartTrainDown();
+-- Training repeats until it is answered, so back-to-back training frames
+-- merge into one. Starting to train discards every queued frame but the
+-- oldest, which is already on the wire.
+procedure StartDeviceTraining();
 begin
   while down_count > CHANNEL - 1 do
     down_count := down_count - 1;
     undefine down[down_count];
   end;
-  if down_count = 0 | down[down_count - 1].kind != TrainDown then
-    SendDown(TrainDown, 0, 0);
+  if down_count = 0 | down[down_count - 1].kind != DeviceTraining then
+    SendDown(DeviceTraining, 0, false, 0);
   end;
 end;
 
-procedure StartTrainUp();
+procedure StartHostTraining();
 begin
+  host_state := HostTrain;
+  host_control := false;
   while up_count > CHANNEL - 1 do
     up_count := up_count - 1;
     undefine up[up_count];
   end;
-  if up_count = 0 | up[up_count - 1].kind != TrainUp then
-    SendUp(TrainUp, 0);
+  if up_count = 0 | up[up_count - 1].kind != HostTraining then
+    SendUp(HostTraining, 0);
+  end;
+end;
+
+-- make room for a control frame
+-- The newest queued frame has not left the transmitter and is dropped.
+procedure RoomDown();
+begin
+  if down_count = CHANNEL then
+    down_count := down_count - 1;
+    undefine down[down_count];
+  end;
+end;
+
+procedure RoomUp();
+begin
+  if up_count = CHANNEL then
+    up_count := up_count - 1;
+    undefine up[up_count];
   end;
 end;
 
 -- link reset from any cause
 procedure LinkReset();
 begin
+  cover "link reset with frames in the ingress FIFO" fifo_count > 0;
   link_state := LinkTraining;
   undefine link_expected;
   link_bad_run := 0;
@@ -186,7 +214,7 @@ begin
     fifo_count := 0;
     undefine fifo;
   end;
-  StartTrainDown();
+  StartDeviceTraining();
 end;
 
 procedure RequestReplay();
@@ -197,12 +225,14 @@ begin
   end;
 end;
 
--- resume load responses from the host's expected number
-procedure ResponseRestart(number : Wire);
+-- release or resend the held response from the host's number
+procedure ResponseFrom(number : Wire; resend : boolean);
 begin
   if response_held then
     if Distance(number, response_number) = 0 then
-      response_unsent := true;
+      if resend then
+        response_unsent := true;
+      end;
     else
       response_held := false;
       response_unsent := false;
@@ -232,8 +262,10 @@ begin
     replay_armed := true;
   elsif distance >= SEQ_SPACE - FIFO_DEPTH then
     -- old number: drop and acknowledge again
+    cover "old request dropped" true;
     control_due := true;
   else
+    cover "gap answered by a replay request" replay_armed;
     RequestReplay();
   end;
 end;
@@ -245,23 +277,18 @@ begin
     switch frame.kind
     case Request:
       DeviceRequest(frame.number);
-    case ResponseAck:
+    case HostControl:
       link_bad_run := 0;
-      if response_held & Distance(frame.number, response_number) != 0 then
-        response_held := false;
-        response_unsent := false;
-        undefine response_number;
-      end;
-    case TrainUp:
+      ResponseFrom(frame.number, false);
+    case HostTraining:
+      cover "retrain on the training pattern" true;
       if BROKEN != 5 then
         LinkReset();
       end;
-    case ExchangeUp:
-      -- answer to an earlier exchange that a corrupted pattern hid
-      ResponseRestart(frame.number);
     case BadUp:
       link_bad_run := link_bad_run + 1;
       if link_bad_run = BAD_LIMIT then
+        cover "retrain after consecutive bad frames" true;
         LinkReset();
       else
         RequestReplay();
@@ -270,37 +297,34 @@ begin
 
   case LinkTraining:
     switch frame.kind
-    case Request, ResponseAck, BadUp:
-      -- left over from before the reset
-    case TrainUp:
+    case Request, HostControl, BadUp:
+      -- the receiver aligns only on the training pattern
+    case HostTraining:
       link_state := LinkExchange;
       link_expected := core_taken;
-      if down_count = CHANNEL then
-        down_count := down_count - 1;
-        undefine down[down_count];
-      end;
-      SendDown(ExchangeDown, WireOf(core_taken), WireOf(core_taken + CreditGrant()));
-    case ExchangeUp:
-      -- answer to an exchange this reset discarded
+      RoomDown();
+      SendDown(DeviceControl, 0, false, 0);
     end;
 
   case LinkExchange:
     switch frame.kind
-    case Request, ResponseAck:
-      error "request before the exchange completed";
-    case TrainUp:
-      -- host pattern crossed ours
-    case ExchangeUp:
+    case Request:
+      -- sent by a host whose exchange answer was lost
+      cover "request dropped during the exchange" true;
+    case HostControl:
+      cover "exchange ends with a response held" response_held;
       link_state := LinkUp;
-      ResponseRestart(frame.number);
+      ResponseFrom(frame.number, true);
+    case HostTraining:
+      -- host pattern crossed our exchange frame
     case BadUp:
       LinkReset();
     end;
   end;
 end;
 
--- host restarts from the device's numbers
-procedure HostExchange(frame : DownFrame);
+-- host takes an exchange frame and resumes from its numbers
+procedure HostResume(frame : DownFrame);
 var ack : Count;
 begin
   ack := host_acked + Distance(frame.number, WireOf(host_acked));
@@ -309,59 +333,54 @@ begin
   host_limit := ack + Distance(frame.limit, frame.number);
   host_next := ack;
   host_state := HostUp;
-  host_rack_due := false;
-  if up_count = CHANNEL then
-    up_count := up_count - 1;
-    undefine up[up_count];
-  end;
-  SendUp(ExchangeUp, WireOf(host_responses));
+  host_control := false;
+  RoomUp();
+  SendUp(HostControl, WireOf(host_responses));
 end;
 
 -- host receive
 procedure HostReceive(frame : DownFrame);
 var ack : Count;
-    limit : Limit;
     target : Count;
 begin
   switch host_state
   case HostUp:
     switch frame.kind
-    case Control:
+    case DeviceControl:
       ack := host_acked + Distance(frame.number, WireOf(host_acked));
       assert ack <= host_sent "acknowledgement beyond the frames sent";
-      limit := ack + Distance(frame.limit, frame.number);
       host_acked := ack;
-      host_limit := limit;
+      host_limit := ack + Distance(frame.limit, frame.number);
       if host_next < host_acked then
         host_next := host_acked;
       end;
-    case Replay:
-      target := host_acked + Distance(frame.number, WireOf(host_acked));
-      assert target <= host_sent "replay request beyond the frames sent";
-      host_next := target;
+      if frame.nak then
+        target := host_acked + Distance(frame.from, WireOf(host_acked));
+        assert target <= host_sent "replay request beyond the frames sent";
+        host_next := target;
+      end;
     case Response:
+      cover "duplicate response dropped by the host"
+        Distance(frame.number, WireOf(host_responses)) != 0;
       if BROKEN = 4 | Distance(frame.number, WireOf(host_responses)) = 0 then
         assert host_responses = 0 "duplicate load response";
         host_responses := host_responses + 1;
       end;
-      host_rack_due := true;
-    case TrainDown:
-      host_state := HostTraining;
-      host_rack_due := false;
-      StartTrainUp();
-    case ExchangeDown:
-      -- the training pattern before it was corrupted
-      HostExchange(frame);
+      host_control := true;
+    case DeviceTraining:
+      StartHostTraining();
     end;
 
-  case HostTraining:
+  case HostTrain:
     switch frame.kind
-    case Control, Replay, Response:
+    case DeviceControl:
+      cover "host resumes from a control frame sent before the retrain"
+        link_state != LinkExchange;
+      HostResume(frame);
+    case Response:
       -- sent before the device saw the retrain
-    case TrainDown:
-      StartTrainUp();
-    case ExchangeDown:
-      HostExchange(frame);
+    case DeviceTraining:
+      StartHostTraining();
     end;
   end;
 end;
@@ -379,7 +398,7 @@ ruleset position : 0..REQUESTS-1 do
     host_acked := 0;
     host_limit := FIFO_DEPTH;
     host_responses := 0;
-    host_rack_due := false;
+    host_control := false;
 
     up_count := 0;
     undefine up;
@@ -404,7 +423,7 @@ ruleset position : 0..REQUESTS-1 do
   end;
 end;
 
--- host sends the next request
+-- host transmit
 rule "host sends request"
   host_state = HostUp & host_next < REQUESTS & host_next < host_limit
   & up_count < CHANNEL
@@ -417,16 +436,15 @@ begin
   end;
 end;
 
--- host acknowledges load responses
-rule "host sends response acknowledgement"
-  host_state = HostUp & host_rack_due & up_count < CHANNEL
+rule "host sends control"
+  host_state = HostUp & host_control & up_count < CHANNEL
 ==>
 begin
-  SendUp(ResponseAck, WireOf(host_responses));
-  host_rack_due := false;
+  SendUp(HostControl, WireOf(host_responses));
+  host_control := false;
 end;
 
--- host replays from the acknowledged number
+-- go back to the acknowledged number when nothing comes back
 rule "host timeout"
   host_state = HostUp & host_acked < host_sent & host_next != host_acked & Quiet()
 ==>
@@ -434,14 +452,14 @@ begin
   host_next := host_acked;
 end;
 
-rule "host training timeout"
-  host_state = HostTraining & Quiet()
+rule "host training repeats"
+  host_state = HostTrain & Quiet()
 ==>
 begin
-  StartTrainUp();
+  SendUp(HostTraining, 0);
 end;
 
--- deliver, lose or corrupt the upstream head
+-- upstream wire
 rule "device receives"
   up_count > 0
 ==>
@@ -453,7 +471,7 @@ begin
 end;
 
 rule "upstream frame lost"
-  faults & up_count > 0 & (up[0].kind = Request | up[0].kind = ResponseAck)
+  faults & up_count > 0 & up[0].kind != HostTraining
 ==>
 begin
   PopUp();
@@ -467,7 +485,9 @@ begin
   undefine up[0].number;
 end;
 
--- deliver or lose the downstream head
+-- downstream wire
+-- The host drops a frame that fails its CRC, so corruption downstream is
+-- the same as loss.
 rule "host receives"
   down_count > 0
 ==>
@@ -478,8 +498,6 @@ begin
   HostReceive(frame);
 end;
 
--- The host drops a frame that fails its CRC, so corruption downstream is
--- the same as loss and also covers training and exchange frames.
 rule "downstream frame lost or corrupted"
   faults & down_count > 0
 ==>
@@ -489,7 +507,7 @@ end;
 
 -- host clock stops and returns
 -- Frames on the upstream wire are lost, the clock monitor resets the link
--- domains, and the host starts training when its clock runs again.
+-- domains, and the host trains when its clock runs again.
 rule "host clock lost"
   faults
 ==>
@@ -497,19 +515,15 @@ begin
   up_count := 0;
   undefine up;
   LinkReset();
-  host_state := HostTraining;
-  host_rack_due := false;
-  StartTrainUp();
+  StartHostTraining();
 end;
 
--- host restarts its link without stopping the clock
+-- host retrains on its own, with the clock running
 rule "host retrains"
   faults & host_state = HostUp
 ==>
 begin
-  host_state := HostTraining;
-  host_rack_due := false;
-  StartTrainUp();
+  StartHostTraining();
 end;
 
 -- core takes the ingress FIFO head
@@ -539,18 +553,11 @@ end;
 
 -- device transmit
 rule "device sends control"
-  link_state = LinkUp & control_due & down_count < CHANNEL
+  link_state = LinkUp & (control_due | replay_due) & down_count < CHANNEL
 ==>
 begin
-  SendDown(Control, WireOf(core_taken), WireOf(core_taken + CreditGrant()));
+  SendDown(DeviceControl, 0, replay_due, WireOf(link_expected));
   control_due := false;
-end;
-
-rule "device sends replay request"
-  link_state = LinkUp & replay_due & down_count < CHANNEL
-==>
-begin
-  SendDown(Replay, WireOf(link_expected), 0);
   replay_due := false;
 end;
 
@@ -558,7 +565,7 @@ rule "device sends response"
   link_state = LinkUp & response_held & response_unsent & down_count < CHANNEL
 ==>
 begin
-  SendDown(Response, response_number, 0);
+  SendDown(Response, response_number, false, 0);
   response_unsent := false;
 end;
 
@@ -569,11 +576,18 @@ begin
   response_unsent := true;
 end;
 
-rule "device training timeout"
+rule "device training repeats"
   link_state = LinkTraining & Quiet()
 ==>
 begin
-  StartTrainDown();
+  StartDeviceTraining();
+end;
+
+rule "device exchange repeats"
+  link_state = LinkExchange & Quiet()
+==>
+begin
+  SendDown(DeviceControl, 0, false, 0);
 end;
 
 rule "device exchange timeout"
@@ -584,8 +598,8 @@ begin
 end;
 
 -- stop injecting faults
--- Liveness is judged only after this rule, so a clock loss or a corrupted
--- frame cannot rescue a state that the protocol itself would leave stuck.
+-- Progress is judged only after this rule, so a clock loss or a bad frame
+-- cannot rescue a state that the protocol itself would leave stuck.
 rule "faults stop"
   faults
 ==>
@@ -598,13 +612,13 @@ end;
 -- check would report it.
 rule "finished"
   host_acked = REQUESTS & host_responses = 1 & host_state = HostUp
-  & !host_rack_due & Quiet() & link_state = LinkUp & !response_held
+  & !host_control & Quiet() & link_state = LinkUp & !response_held
 ==>
 begin
 end;
 
--- stores taken match the sequence
-invariant "acknowledged stores were taken"
+-- properties
+invariant "acknowledged requests were taken"
   host_acked <= core_taken;
 
 invariant "credits within the FIFO"
@@ -615,4 +629,5 @@ invariant "FIFO holds the link's accepted frames"
   link_state != LinkUp | link_expected = core_taken + fifo_count;
 
 liveness "host sees every request acknowledged once faults stop"
-  !PROGRESS | faults | host_acked = REQUESTS & host_responses = 1 & host_state = HostUp;
+  !PROGRESS | faults
+  | host_acked = REQUESTS & host_responses = 1 & host_state = HostUp;
