@@ -1,0 +1,117 @@
+// Slot banks and byte-valid map
+
+module buffer_banks #(
+    parameter SLOTS = 16,
+    parameter SW    = 4
+) (
+    input                 clk,
+    input                 rst,
+    output reg            init_done,
+
+    // line write, one writer per cycle
+    input                 wr_en,
+    input      [SW-1:0]   wr_slot,
+    input      [8:0]      wr_beat,
+    input      [15:0]     wr_be,
+    input      [127:0]    wr_data,
+
+    // byte-valid write, one writer per cycle
+    input                 vw_en,
+    input      [SW-1:0]   vw_slot,
+    input      [8:0]      vw_beat,
+    input      [16:0]     vw_data,
+
+    // front byte-valid read, data one cycle later
+    input                 fv_en,
+    input      [SW-1:0]   fv_slot,
+    input      [8:0]      fv_beat,
+    output     [16:0]     fv_data,
+
+    // front line read, data one cycle later on the shared read bus
+    input                 fb_en,
+    input      [SW-1:0]   fb_slot,
+    input      [8:0]      fb_beat,
+
+    // back byte-valid read, yields to the front on the same pair
+    input                 bv_en,
+    input      [SW-1:0]   bv_slot,
+    input      [8:0]      bv_beat,
+    output                bv_grant,
+    output     [16:0]     bv_data,
+
+    // transfer line read, taken when the front does not read
+    input                 tb_en,
+    input      [SW-1:0]   tb_slot,
+    input      [8:0]      tb_beat,
+    output                tb_grant,
+    output     [127:0]    rd_data
+);
+
+    localparam PAIRS = SLOTS / 2;
+
+    // clear the byte-valid map after reset
+    reg [9:0] init_addr;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            init_addr <= 10'd0;
+            init_done <= 1'b0;
+        end else if (!init_done) begin
+            init_addr <= init_addr + 1'b1;
+            if (&init_addr)
+                init_done <= 1'b1;
+        end
+    end
+
+    // arbitrate the shared read ports
+    assign bv_grant = !(fv_en && fv_slot[SW-1:1] == bv_slot[SW-1:1]);
+    assign tb_grant = !fb_en;
+
+    // one line read a cycle, on one address bus
+    wire          rd_en   = fb_en || tb_en;
+    wire [SW-1:0] rd_slot = fb_en ? fb_slot : tb_slot;
+    wire [8:0]    rd_beat = fb_en ? fb_beat : tb_beat;
+
+    wire [128*SLOTS-1:0] bank_rdata;
+    wire [17*PAIRS-1:0]  pair_rdata;
+
+    genvar s, p;
+    generate
+        for (s = 0; s < SLOTS; s = s + 1) begin : bank
+            pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(16)) ram (
+                .wclk(clk), .we(wr_en && wr_slot == s), .wbe(wr_be),
+                .waddr(wr_beat), .wdata(wr_data),
+                .rclk(clk), .re(rd_en && rd_slot == s), .raddr(rd_beat),
+                .rdata(bank_rdata[128*s +: 128])
+            );
+        end
+
+        for (p = 0; p < PAIRS; p = p + 1) begin : pair
+            wire front = fv_en && fv_slot[SW-1:1] == p;
+            wire back  = bv_en && bv_grant && bv_slot[SW-1:1] == p;
+            wire init_we = !init_done;
+            pc_ram_2p #(.ADDR_W(10), .DATA_W(17), .BE_W(1)) ram (
+                .wclk(clk),
+                .we(init_we || (vw_en && vw_slot[SW-1:1] == p)), .wbe(1'b1),
+                .waddr(init_we ? init_addr : {vw_slot[0], vw_beat}),
+                .wdata(init_we ? 17'd0 : vw_data),
+                .rclk(clk), .re(front || back),
+                .raddr(front ? {fv_slot[0], fv_beat} : {bv_slot[0], bv_beat}),
+                .rdata(pair_rdata[17*p +: 17])
+            );
+        end
+    endgenerate
+
+    // steer read data by the slot of the read
+    reg [SW-2:0] fv_pair_q, bv_pair_q;
+    reg [SW-1:0] rd_slot_q;
+    always @(posedge clk) begin
+        if (fv_en) fv_pair_q <= fv_slot[SW-1:1];
+        if (bv_en && bv_grant) bv_pair_q <= bv_slot[SW-1:1];
+        if (rd_en) rd_slot_q <= rd_slot;
+    end
+
+    assign fv_data = pair_rdata[17*fv_pair_q +: 17];
+    assign bv_data = pair_rdata[17*bv_pair_q +: 17];
+    assign rd_data = bank_rdata[128*rd_slot_q +: 128];
+
+endmodule

@@ -1,0 +1,733 @@
+// Fill reads, load reads and the map port
+
+`include "pocono_defs.vh"
+`include "buffer_defs.vh"
+
+module buffer_reads #(
+    parameter CHANNELS = 8,
+    parameter SLOTS    = 16,
+    parameter SW       = 4,
+    parameter AW       = 3,
+    parameter FILLS    = 2,
+    parameter LOADS    = 4
+) (
+    input                          clk,
+    input                          rst,
+
+    // slot table
+    input      [3*SLOTS-1:0]       slot_state,
+    input      [19*SLOTS-1:0]      slot_lla,
+    input      [SLOTS-1:0]         slot_epoch,
+    input      [AW*SLOTS-1:0]      slot_acc,
+    output reg [SLOTS-1:0]         fill_done,
+
+    // byte-valid reads and line writes behind the front
+    output reg                     bv_en,
+    output reg [SW-1:0]            bv_slot,
+    output reg [8:0]               bv_beat,
+    input                          bv_grant,
+    input      [16:0]              bv_data,
+    input                          back_block,
+    output                         bw_en,
+    output     [SW-1:0]            bw_slot,
+    output     [8:0]               bw_beat,
+    output     [15:0]              bw_be,
+    output     [127:0]             bw_data,
+    output     [16:0]              bw_valid,
+
+    // fill fold
+    output                         bf_valid,
+    output     [AW-1:0]            bf_acc,
+    output     [8:0]               bf_beat,
+    output     [127:0]             bf_data,
+    input                          bf_ready,
+
+    // map reads of loads with an incomplete snapshot, in request order
+    input                          lm_valid,
+    input      [4:0]               lm_tag,
+    input      [18:0]              lm_lla,
+
+    // flash reads for loads
+    input                          fr_valid,
+    output                         fr_ready,
+    input      [25:0]              fr_chunk,
+    input      [4:0]               fr_tag,
+    output reg                     frd_valid,
+    output reg [4:0]               frd_tag,
+    output reg [1:0]               frd_beat,
+    output reg [127:0]             frd_data,
+    output reg [1:0]               frd_status,
+    output reg                     frd_last,
+
+    // map cache
+    output reg                     map_req_valid,
+    input                          map_req_ready,
+    output reg [1:0]               map_req_op,
+    output reg [19:0]              map_req_key,
+    output reg [31:0]              map_req_data,
+    input                          map_rsp_valid,
+    input      [31:0]              map_rsp_data,
+
+    // swaps from the scheduler
+    input                          sw_valid,
+    output                         sw_ready,
+    input      [4:0]               sw_index,
+    input      [18:0]              sw_lla,
+    input      [31:0]              sw_entry,
+    input      [19:0]              sw_line,
+    output reg                     swr_valid,
+    output reg [4:0]               swr_index,
+
+    // read commands and their events
+    output reg                     rq_valid,
+    output reg [2:0]               rq_ch,
+    output reg [25:0]              rq_fields,
+    input                          rq_taken,
+    input                          rev_valid,
+    input      [5:0]               rev_id,
+    input      [7:0]               rev_status,
+
+    // read data from the channels
+    input      [CHANNELS-1:0]      rdata_valid,
+    output     [CHANNELS-1:0]      rdata_ready,
+    input      [128*CHANNELS-1:0]  rdata,
+    input      [6*CHANNELS-1:0]    rdata_id,
+    input      [CHANNELS-1:0]      rdata_last
+);
+
+    integer i, k;
+
+    // ------------------------------------------------------------------
+    // load map reads wait in request order
+
+    wire        lmq_empty, lmq_full;
+    wire [5:0]  lmq_level;
+    wire [23:0] lmq_head;
+    reg         lmq_pop;
+    pc_sync_fifo #(.ADDR_W(5), .DATA_W(24)) load_map_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(lm_valid), .wr_data({lm_tag, lm_lla}), .full(lmq_full),
+        .rd_en(lmq_pop), .rd_data(lmq_head), .empty(lmq_empty), .level(lmq_level)
+    );
+
+    wire [6:0] mo_head;
+    wire [1:0] rsp_kind  = mo_head[6:5];
+    wire [4:0] rsp_index = mo_head[4:0];
+
+    // entries of loads, by tag
+    reg  [31:0] ent_ready;
+    wire        ent_we = map_rsp_valid && rsp_kind == 2'd0;
+    reg  [4:0]  ent_raddr;
+    wire [31:0] ent_rdata;
+    pc_ram_lut #(.ADDR_W(5), .DATA_W(32)) load_entries (
+        .wclk(clk), .we(ent_we), .waddr(rsp_index), .wdata(map_rsp_data),
+        .raddr(ent_raddr), .rdata(ent_rdata)
+    );
+
+    // ------------------------------------------------------------------
+    // fill contexts
+
+    localparam F_FREE = 3'd0, F_SCAN = 3'd1, F_ISSUE = 3'd2, F_ZERO = 3'd3, F_WAIT = 3'd4;
+    localparam FW = (FILLS > 1) ? $clog2(FILLS) : 1;
+    localparam LW = (LOADS > 1) ? $clog2(LOADS) : 1;
+
+    reg [3*FILLS-1:0]   fc_state;
+    reg [SW*FILLS-1:0]  fc_slot;
+    reg [8*FILLS-1:0]   fc_missing, fc_issued, fc_taken, fc_received;
+    reg [FILLS-1:0]     fc_map_sent, fc_map_done;
+    reg [32*FILLS-1:0]  fc_entry;
+    reg [10*FILLS-1:0]  fc_scan;
+    reg [4*FILLS-1:0]   fc_events;
+    reg [9*FILLS-1:0]   fc_zero_beat;
+    reg [SLOTS-1:0]     assigned;
+
+    // pick a Filling slot without a context
+    reg          new_fill;
+    reg [SW-1:0] new_slot;
+    reg [FW-1:0] new_ctx;
+    reg          ctx_free;
+    always @(*) begin
+        new_fill = 1'b0;
+        new_slot = {SW{1'b0}};
+        for (i = SLOTS - 1; i >= 0; i = i - 1)
+            if (slot_state[3*i +: 3] == `SLOT_FILLING && !assigned[i]) begin
+                new_fill = 1'b1;
+                new_slot = i[SW-1:0];
+            end
+        ctx_free = 1'b0;
+        new_ctx  = {FW{1'b0}};
+        for (i = FILLS - 1; i >= 0; i = i - 1)
+            if (fc_state[3*i +: 3] == F_FREE) begin
+                ctx_free = 1'b1;
+                new_ctx  = i[FW-1:0];
+            end
+    end
+
+    // ------------------------------------------------------------------
+    // load contexts
+
+    localparam L_FREE = 3'd0, L_ENTRY = 3'd1, L_ISSUE = 3'd2, L_WAIT = 3'd3, L_OUT = 3'd4;
+
+    reg [3*LOADS-1:0]  lc_state;
+    reg [5*LOADS-1:0]  lc_tag;
+    reg [7*LOADS-1:0]  lc_chunk;
+    reg [32*LOADS-1:0] lc_entry;
+    reg [LOADS-1:0]    lc_data_done, lc_evt_done;
+    reg [2*LOADS-1:0]  lc_status;
+
+    reg          lc_free_any;
+    reg [LW-1:0] lc_free;
+    always @(*) begin
+        lc_free_any = 1'b0;
+        lc_free     = {LW{1'b0}};
+        for (i = LOADS - 1; i >= 0; i = i - 1)
+            if (lc_state[3*i +: 3] == L_FREE) begin
+                lc_free_any = 1'b1;
+                lc_free     = i[LW-1:0];
+            end
+    end
+    assign fr_ready = lc_free_any;
+
+    // one load context looks up its entry a cycle
+    reg          look;
+    reg [LW-1:0] look_ctx;
+    always @(*) begin
+        look     = 1'b0;
+        look_ctx = {LW{1'b0}};
+        ent_raddr = 5'd0;
+        for (i = LOADS - 1; i >= 0; i = i - 1)
+            if (lc_state[3*i +: 3] == L_ENTRY && ent_ready[lc_tag[5*i +: 5]]) begin
+                look     = 1'b1;
+                look_ctx = i[LW-1:0];
+            end
+        ent_raddr = lc_tag[5*look_ctx +: 5];
+    end
+
+    // captured beats of load reads
+    reg          cap_we;
+    reg [LW+1:0] cap_waddr;
+    reg [127:0]  cap_wdata;
+    reg [LW+1:0] cap_raddr;
+    wire [127:0] cap_rdata;
+    pc_ram_lut #(.ADDR_W(LW+2), .DATA_W(128)) load_capture (
+        .wclk(clk), .we(cap_we), .waddr(cap_waddr), .wdata(cap_wdata),
+        .raddr(cap_raddr), .rdata(cap_rdata)
+    );
+
+    // ------------------------------------------------------------------
+    // read command requests, loads ahead of fills
+
+    // lowest set sector
+    function [2:0] first_pending;
+        input [7:0] v;
+        integer n;
+        begin
+            first_pending = 3'd0;
+            for (n = 7; n >= 0; n = n - 1)
+                if (v[n])
+                    first_pending = n[2:0];
+        end
+    endfunction
+    always @(*) begin
+        rq_valid  = 1'b0;
+        rq_ch     = 3'd0;
+        rq_fields = 26'd0;
+        for (i = FILLS - 1; i >= 0; i = i - 1) begin
+            if (fc_state[3*i +: 3] == F_ISSUE &&
+                (fc_missing[8*i +: 8] & ~fc_issued[8*i +: 8]) != 8'd0) begin
+                rq_valid  = 1'b1;
+                rq_ch     = fc_entry[32*i + 10 +: 3];
+                rq_fields = {`ID_FILL, 1'b0, i[2:0], fc_entry[32*i + 13 +: 17],
+                             first_pending(fc_missing[8*i +: 8] & ~fc_issued[8*i +: 8])};
+            end
+        end
+        for (i = LOADS - 1; i >= 0; i = i - 1) begin
+            if (lc_state[3*i +: 3] == L_ISSUE) begin
+                rq_valid  = 1'b1;
+                rq_ch     = lc_entry[32*i + 10 +: 3];
+                rq_fields = {`ID_LOAD, 1'b0, i[2:0], lc_entry[32*i + 13 +: 17], lc_chunk[7*i + 4 +: 3]};
+            end
+        end
+    end
+
+    // outstanding events of fill reads
+    reg [4*FILLS-1:0] ev_inc, ev_dec;
+    always @(*) begin
+        ev_inc = {4*FILLS{1'b0}};
+        ev_dec = {4*FILLS{1'b0}};
+        for (i = 0; i < FILLS; i = i + 1) begin
+            if (rq_taken && rq_fields[25:24] == `ID_FILL && rq_fields[22:20] == i[2:0])
+                ev_inc[4*i] = 1'b1;
+            if (rev_valid && rev_id[5:4] == `ID_FILL && rev_id[2:0] == i[2:0])
+                ev_dec[4*i] = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // read data intake, one beat a cycle
+
+    reg  [6*CHANNELS-1:0] rd_count;
+    reg  [2:0]            rd_rr;
+    reg                   f1_valid;
+    reg                   f1_go;
+
+    reg        in_sel;
+    reg [2:0]  in_ch;
+    reg [2:0]  pick;
+    always @(*) begin
+        in_sel = 1'b0;
+        in_ch  = 3'd0;
+        for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
+            pick = i[2:0] + rd_rr;
+            if (rdata_valid[pick]) begin
+                in_sel = 1'b1;
+                in_ch  = pick;
+            end
+        end
+    end
+    wire [5:0]   in_id    = rdata_id[6*in_ch +: 6];
+    wire [127:0] in_data  = rdata[128*in_ch +: 128];
+    wire [5:0]   in_index = rd_count[6*in_ch +: 6];
+    wire         in_load  = in_id[5:4] == `ID_LOAD;
+    wire [FW-1:0] in_fctx = in_id[FW-1:0];
+    wire [LW-1:0] in_lctx = in_id[LW-1:0];
+
+    wire [2:0] in_sector = first_pending(fc_issued[8*in_fctx +: 8] & ~fc_taken[8*in_fctx +: 8]);
+
+    // merge stage 0: take a beat and read its valid bits
+    wire         f1_free   = !f1_valid || f1_go;
+    wire         take_fill = in_sel && !in_load && f1_free && bv_grant;
+    wire         take_load = in_sel && in_load;
+    assign rdata_ready = (take_fill || take_load) ? ({{CHANNELS-1{1'b0}}, 1'b1} << in_ch)
+                                                  : {CHANNELS{1'b0}};
+
+    // zero fill beats when no channel beat is taken
+    reg          zero_sel;
+    reg [FW-1:0] zero_ctx;
+    always @(*) begin
+        zero_sel = 1'b0;
+        zero_ctx = {FW{1'b0}};
+        for (i = FILLS - 1; i >= 0; i = i - 1)
+            if (fc_state[3*i +: 3] == F_ZERO) begin
+                zero_sel = 1'b1;
+                zero_ctx = i[FW-1:0];
+            end
+    end
+    wire [8:0] zero_beat = fc_zero_beat[9*zero_ctx +: 9];
+    wire       take_zero = !take_fill && zero_sel && f1_free && bv_grant &&
+                           fc_missing[8*zero_ctx + zero_beat[8:6]];
+    wire       skip_zero = !take_fill && zero_sel && !fc_missing[8*zero_ctx + zero_beat[8:6]];
+
+    // scan of byte-valid bits when the merge does not need the port
+    reg          scan_sel;
+    reg [FW-1:0] scan_ctx;
+    always @(*) begin
+        scan_sel = 1'b0;
+        scan_ctx = {FW{1'b0}};
+        for (i = FILLS - 1; i >= 0; i = i - 1)
+            if (fc_state[3*i +: 3] == F_SCAN && !fc_scan[10*i + 9]) begin
+                scan_sel = 1'b1;
+                scan_ctx = i[FW-1:0];
+            end
+    end
+    wire take_scan = !take_fill && !take_zero && scan_sel && bv_grant;
+
+    always @(*) begin
+        bv_en   = take_fill || take_zero || take_scan;
+        bv_slot = take_fill ? fc_slot[SW*in_fctx +: SW]
+                : take_zero ? fc_slot[SW*zero_ctx +: SW]
+                            : fc_slot[SW*scan_ctx +: SW];
+        bv_beat = take_fill ? {in_sector, in_index}
+                : take_zero ? zero_beat
+                            : fc_scan[10*scan_ctx +: 9];
+    end
+
+    // merge stage 1: write the missing bytes, fold them, mark the beat valid
+    reg          f1_first;
+    reg [FW-1:0] f1_ctx;
+    reg [SW-1:0] f1_slot;
+    reg [8:0]    f1_beat;
+    reg [127:0]  f1_data;
+    reg          f1_zero;
+    reg [15:0]   f1_have;
+    reg          scan_valid;
+    reg [FW-1:0] scan_q_ctx;
+    reg [8:0]    scan_q_beat;
+
+    wire        f1_epoch  = slot_epoch[f1_slot];
+    wire [15:0] have_now  = (bv_data[16] == f1_epoch) ? bv_data[15:0] : 16'd0;
+    wire [15:0] have      = f1_first ? have_now : f1_have;
+    wire [15:0] missing   = ~have;
+    reg  [127:0] fill_bytes;
+    always @(*) begin
+        for (k = 0; k < 16; k = k + 1)
+            fill_bytes[8*k +: 8] = missing[k] ? f1_data[8*k +: 8] : 8'd0;
+    end
+    always @(*) begin
+        f1_go = f1_valid && !back_block && (f1_zero || bf_ready);
+    end
+
+    assign bw_en    = f1_go;
+    assign bw_slot  = f1_slot;
+    assign bw_beat  = f1_beat;
+    assign bw_be    = missing;
+    assign bw_data  = fill_bytes;
+    assign bw_valid = {f1_epoch, 16'hFFFF};
+    assign bf_valid = f1_valid && !f1_zero && !back_block;
+    assign bf_acc   = slot_acc[AW*f1_slot +: AW];
+    assign bf_beat  = f1_beat;
+    assign bf_data  = fill_bytes;
+
+    wire scan_epoch = slot_epoch[fc_slot[SW*scan_q_ctx +: SW]];
+    wire scan_full  = bv_data[16] == scan_epoch && &bv_data[15:0];
+
+    // ------------------------------------------------------------------
+    // map port
+
+    localparam M_LOAD = 2'd0, M_SWAP = 2'd1, M_FILL = 2'd2;
+
+    wire       mo_empty, mo_full;
+    wire [3:0] mo_level;
+    reg        mo_push;
+    reg  [6:0] mo_data;
+    pc_sync_fifo #(.ADDR_W(3), .DATA_W(7)) map_order (
+        .clk(clk), .rst(rst),
+        .wr_en(mo_push), .wr_data(mo_data), .full(mo_full),
+        .rd_en(map_rsp_valid), .rd_data(mo_head), .empty(mo_empty), .level(mo_level)
+    );
+
+    reg        rev_pend;
+    reg [19:0] rev_line;
+    reg [18:0] rev_lla;
+
+    reg          fmap_sel;
+    reg [FW-1:0] fmap_ctx;
+    always @(*) begin
+        fmap_sel = 1'b0;
+        fmap_ctx = {FW{1'b0}};
+        for (i = FILLS - 1; i >= 0; i = i - 1)
+            if (fc_state[3*i +: 3] != F_FREE && !fc_map_sent[i]) begin
+                fmap_sel = 1'b1;
+                fmap_ctx = i[FW-1:0];
+            end
+    end
+
+    wire map_free  = !map_req_valid || map_req_ready;
+    wire map_load  = map_free && !mo_full && !rev_pend && !lmq_empty;
+    wire map_rev   = map_free && rev_pend;
+    wire map_swap  = map_free && !mo_full && !rev_pend && lmq_empty && sw_valid;
+    wire map_fill  = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && fmap_sel;
+    assign sw_ready = map_swap;
+
+    always @(*) begin
+        lmq_pop = map_load;
+        mo_push = map_load || map_swap || map_fill;
+        mo_data = map_load ? {M_LOAD, lmq_head[23:19]}
+                : map_swap ? {M_SWAP, sw_index}
+                           : {M_FILL, {5-FW{1'b0}}, fmap_ctx};
+    end
+
+    // ------------------------------------------------------------------
+    // frd output
+
+    reg          out_busy;
+    reg [LW-1:0] out_ctx;
+    reg [1:0]    out_beat;
+    reg          out_sel;
+    reg [LW-1:0] out_pick;
+    always @(*) begin
+        out_sel  = 1'b0;
+        out_pick = {LW{1'b0}};
+        for (i = LOADS - 1; i >= 0; i = i - 1)
+            if (lc_state[3*i +: 3] == L_OUT) begin
+                out_sel  = 1'b1;
+                out_pick = i[LW-1:0];
+            end
+        cap_raddr = {out_ctx, out_beat};
+    end
+
+    // ------------------------------------------------------------------
+    // state
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fc_state     <= {3*FILLS{1'b0}};
+            fc_slot      <= {SW*FILLS{1'b0}};
+            fc_missing   <= {8*FILLS{1'b0}};
+            fc_issued    <= {8*FILLS{1'b0}};
+            fc_taken     <= {8*FILLS{1'b0}};
+            fc_received  <= {8*FILLS{1'b0}};
+            fc_map_sent  <= {FILLS{1'b0}};
+            fc_map_done  <= {FILLS{1'b0}};
+            fc_entry     <= {32*FILLS{1'b0}};
+            fc_scan      <= {10*FILLS{1'b0}};
+            fc_events    <= {4*FILLS{1'b0}};
+            cap_wdata    <= 128'd0;
+            fc_zero_beat <= {9*FILLS{1'b0}};
+            assigned     <= {SLOTS{1'b0}};
+            fill_done    <= {SLOTS{1'b0}};
+            lc_state     <= {3*LOADS{1'b0}};
+            lc_tag       <= {5*LOADS{1'b0}};
+            lc_chunk     <= {7*LOADS{1'b0}};
+            lc_entry     <= {32*LOADS{1'b0}};
+            lc_data_done <= {LOADS{1'b0}};
+            lc_evt_done  <= {LOADS{1'b0}};
+            lc_status    <= {2*LOADS{1'b0}};
+            ent_ready    <= 32'd0;
+            rd_count     <= {6*CHANNELS{1'b0}};
+            rd_rr        <= 3'd0;
+            f1_valid     <= 1'b0;
+            f1_first     <= 1'b0;
+            f1_ctx       <= {FW{1'b0}};
+            f1_slot      <= {SW{1'b0}};
+            f1_beat      <= 9'd0;
+            f1_zero      <= 1'b0;
+            f1_have      <= 16'd0;
+            scan_valid   <= 1'b0;
+            scan_q_ctx   <= {FW{1'b0}};
+            scan_q_beat  <= 9'd0;
+            cap_we       <= 1'b0;
+            cap_waddr    <= {LW+2{1'b0}};
+            map_req_valid <= 1'b0;
+            map_req_op   <= 2'd0;
+            map_req_key  <= 20'd0;
+            map_req_data <= 32'd0;
+            rev_pend     <= 1'b0;
+            rev_line     <= 20'd0;
+            rev_lla      <= 19'd0;
+            swr_valid    <= 1'b0;
+            swr_index    <= 5'd0;
+            out_busy     <= 1'b0;
+            out_ctx      <= {LW{1'b0}};
+            out_beat     <= 2'd0;
+            frd_valid    <= 1'b0;
+            frd_tag      <= 5'd0;
+            frd_beat     <= 2'd0;
+            frd_status   <= 2'd0;
+            frd_last     <= 1'b0;
+        end else begin
+            fill_done <= {SLOTS{1'b0}};
+            swr_valid <= 1'b0;
+            cap_we    <= 1'b0;
+            frd_valid <= 1'b0;
+
+            // fill contexts
+            scan_valid  <= take_scan;
+            scan_q_ctx  <= scan_ctx;
+            scan_q_beat <= fc_scan[10*scan_ctx +: 9];
+            for (i = 0; i < FILLS; i = i + 1) begin
+                // start on a Filling slot
+                if (new_fill && ctx_free && new_ctx == i[FW-1:0]) begin
+                    fc_state[3*i +: 3]    <= F_SCAN;
+                    fc_slot[SW*i +: SW]   <= new_slot;
+                    fc_missing[8*i +: 8]  <= 8'd0;
+                    fc_issued[8*i +: 8]   <= 8'd0;
+                    fc_taken[8*i +: 8]    <= 8'd0;
+                    fc_received[8*i +: 8] <= 8'd0;
+                    fc_map_sent[i]        <= 1'b0;
+                    fc_map_done[i]        <= 1'b0;
+                    fc_scan[10*i +: 10]   <= 10'd0;
+                    fc_zero_beat[9*i +: 9] <= 9'd0;
+                end
+
+                // scan the byte-valid bits for sectors with missing bytes
+                if (take_scan && scan_ctx == i[FW-1:0])
+                    fc_scan[10*i +: 10] <= fc_scan[10*i +: 10] + 1'b1;
+                for (k = 0; k < 8; k = k + 1)
+                    if (scan_valid && !scan_full && scan_q_ctx == i[FW-1:0] && scan_q_beat[8:6] == k[2:0])
+                        fc_missing[8*i + k] <= 1'b1;
+
+                // scan and map entry done: read sectors, zero fill or finish
+                if (fc_state[3*i +: 3] == F_SCAN && fc_scan[10*i + 9] && fc_map_done[i] &&
+                    !(scan_valid && scan_q_ctx == i[FW-1:0])) begin
+                    if (fc_missing[8*i +: 8] == 8'd0)
+                        fc_state[3*i +: 3] <= F_WAIT;
+                    else if (fc_entry[32*i + 31])
+                        fc_state[3*i +: 3] <= F_ISSUE;
+                    else
+                        fc_state[3*i +: 3] <= F_ZERO;
+                end
+                if (fc_state[3*i +: 3] == F_ISSUE &&
+                    (fc_issued[8*i +: 8] & fc_missing[8*i +: 8]) == fc_missing[8*i +: 8])
+                    fc_state[3*i +: 3] <= F_WAIT;
+                if (fc_state[3*i +: 3] == F_WAIT &&
+                    (fc_received[8*i +: 8] & fc_missing[8*i +: 8]) == fc_missing[8*i +: 8] &&
+                    fc_events[4*i +: 4] == 4'd0 && !(f1_valid && f1_ctx == i[FW-1:0]))
+                    fc_state[3*i +: 3] <= F_FREE;
+
+                // sector reads taken by a channel
+                for (k = 0; k < 8; k = k + 1)
+                    if (rq_taken && rq_fields[25:24] == `ID_FILL && rq_fields[20 +: FW] == i[FW-1:0] &&
+                        rq_fields[2:0] == k[2:0])
+                        fc_issued[8*i + k] <= 1'b1;
+
+                // zero fill walks every beat of the missing sectors
+                if ((take_zero || skip_zero) && zero_ctx == i[FW-1:0]) begin
+                    fc_zero_beat[9*i +: 9] <= skip_zero ? {zero_beat[8:6] + 1'b1, 6'd0} : zero_beat + 1'b1;
+                    if (skip_zero ? zero_beat[8:6] == 3'd7 : zero_beat == 9'd511)
+                        fc_state[3*i +: 3] <= F_WAIT;
+                end
+
+                // sectors taken from the channel and written
+                for (k = 0; k < 8; k = k + 1) begin
+                    if (take_fill && &in_index && in_fctx == i[FW-1:0] && in_sector == k[2:0])
+                        fc_taken[8*i + k] <= 1'b1;
+                    if (f1_go && &f1_beat[5:0] && f1_ctx == i[FW-1:0] && f1_beat[8:6] == k[2:0])
+                        fc_received[8*i + k] <= 1'b1;
+                end
+
+                // map entry of the old copy
+                if (map_fill && fmap_ctx == i[FW-1:0])
+                    fc_map_sent[i] <= 1'b1;
+                if (map_rsp_valid && rsp_kind == M_FILL && rsp_index[FW-1:0] == i[FW-1:0]) begin
+                    fc_entry[32*i +: 32] <= map_rsp_data;
+                    fc_map_done[i] <= 1'b1;
+                end
+
+                fc_events[4*i +: 4] <= fc_events[4*i +: 4] + ev_inc[4*i +: 4] - ev_dec[4*i +: 4];
+            end
+
+            // slots with a context, and finished fills
+            for (i = 0; i < SLOTS; i = i + 1) begin
+                if (new_fill && ctx_free && new_slot == i[SW-1:0])
+                    assigned[i] <= 1'b1;
+                for (k = 0; k < FILLS; k = k + 1)
+                    if (fc_state[3*k +: 3] == F_WAIT && fc_slot[SW*k +: SW] == i[SW-1:0] &&
+                        (fc_received[8*k +: 8] & fc_missing[8*k +: 8]) == fc_missing[8*k +: 8] &&
+                        fc_events[4*k +: 4] == 4'd0 && !(f1_valid && f1_ctx == k[FW-1:0])) begin
+                        fill_done[i] <= 1'b1;
+                        assigned[i]  <= 1'b0;
+                    end
+            end
+
+            // merge stage 1
+            if (f1_valid && !f1_go && f1_first)
+                f1_have <= have_now;
+            if (f1_valid)
+                f1_first <= 1'b0;
+            if (f1_go)
+                f1_valid <= 1'b0;
+            if (take_fill || take_zero) begin
+                f1_valid <= 1'b1;
+                f1_first <= 1'b1;
+                f1_ctx   <= take_fill ? in_fctx : zero_ctx;
+                f1_slot  <= bv_slot;
+                f1_beat  <= bv_beat;
+                f1_data  <= take_fill ? in_data : 128'd0;
+                f1_zero  <= take_zero;
+            end
+
+            // channel beats
+            if (take_fill || take_load)
+                rd_rr <= in_ch + 1'b1;
+            for (i = 0; i < CHANNELS; i = i + 1)
+                if ((take_fill || take_load) && in_ch == i[2:0])
+                    rd_count[6*i +: 6] <= rdata_last[i] ? 6'd0 : in_index + 1'b1;
+            if (take_load && in_index[5:2] == lc_chunk[7*in_lctx +: 4]) begin
+                cap_we    <= 1'b1;
+                cap_waddr <= {in_lctx, in_index[1:0]};
+                cap_wdata <= in_data;
+            end
+
+            // load contexts
+            for (i = 0; i < LOADS; i = i + 1) begin
+                if (fr_valid && lc_free_any && lc_free == i[LW-1:0]) begin
+                    lc_state[3*i +: 3] <= L_ENTRY;
+                    lc_tag[5*i +: 5]   <= fr_tag;
+                    lc_chunk[7*i +: 7] <= fr_chunk[6:0];
+                    lc_data_done[i]    <= 1'b0;
+                    lc_evt_done[i]     <= 1'b0;
+                end
+                if (look && look_ctx == i[LW-1:0]) begin
+                    lc_entry[32*i +: 32] <= ent_rdata;
+                    if (ent_rdata[`PC_MAP_VALID] && !ent_rdata[`PC_MAP_DEGRADED])
+                        lc_state[3*i +: 3] <= L_ISSUE;
+                    else begin
+                        lc_state[3*i +: 3]  <= L_OUT;
+                        lc_status[2*i +: 2] <= ent_rdata[`PC_MAP_VALID] ? 2'd2 : 2'd0;
+                        lc_data_done[i]     <= 1'b0;
+                    end
+                end
+                if (rq_taken && rq_fields[25:24] == `ID_LOAD && rq_fields[20 +: LW] == i[LW-1:0])
+                    lc_state[3*i +: 3] <= L_WAIT;
+                if (take_load && rdata_last[in_ch] && in_lctx == i[LW-1:0])
+                    lc_data_done[i] <= 1'b1;
+                if (rev_valid && rev_id[5:4] == `ID_LOAD && rev_id[LW-1:0] == i[LW-1:0]) begin
+                    lc_evt_done[i] <= 1'b1;
+                    lc_status[2*i +: 2] <= rev_status[7] ? 2'd2 :
+                                           (rev_status[4:0] != 5'd0) ? 2'd1 : 2'd0;
+                end
+                if (lc_state[3*i +: 3] == L_WAIT && lc_data_done[i] && lc_evt_done[i])
+                    lc_state[3*i +: 3] <= L_OUT;
+                if (out_busy && &out_beat && out_ctx == i[LW-1:0])
+                    lc_state[3*i +: 3] <= L_FREE;
+            end
+
+            // entries of loads by tag
+            for (i = 0; i < 32; i = i + 1) begin
+                if (look && lc_tag[5*look_ctx +: 5] == i[4:0])
+                    ent_ready[i] <= 1'b0;
+                if (map_rsp_valid && rsp_kind == M_LOAD && rsp_index == i[4:0])
+                    ent_ready[i] <= 1'b1;
+            end
+
+            // answer a load, four beats
+            if (!out_busy && out_sel) begin
+                out_busy <= 1'b1;
+                out_ctx  <= out_pick;
+                out_beat <= 2'd0;
+            end
+            if (out_busy) begin
+                frd_valid  <= 1'b1;
+                frd_tag    <= lc_tag[5*out_ctx +: 5];
+                frd_beat   <= out_beat;
+                frd_data   <= lc_data_done[out_ctx] ? cap_rdata : 128'd0;
+                frd_status <= lc_status[2*out_ctx +: 2];
+                frd_last   <= &out_beat;
+                out_beat   <= out_beat + 1'b1;
+                if (&out_beat)
+                    out_busy <= 1'b0;
+            end
+
+            // map requests
+            if (map_req_valid && map_req_ready)
+                map_req_valid <= 1'b0;
+            if (map_load) begin
+                map_req_valid <= 1'b1;
+                map_req_op    <= `PC_MOP_READ;
+                map_req_key   <= {1'b0, lmq_head[18:0]};
+                map_req_data  <= 32'd0;
+            end else if (map_rev) begin
+                map_req_valid <= 1'b1;
+                map_req_op    <= `PC_MOP_RWRITE;
+                map_req_key   <= rev_line;
+                map_req_data  <= {1'b1, 12'd0, rev_lla};
+                rev_pend      <= 1'b0;
+            end else if (map_swap) begin
+                map_req_valid <= 1'b1;
+                map_req_op    <= `PC_MOP_SWAP;
+                map_req_key   <= {1'b0, sw_lla};
+                map_req_data  <= sw_entry;
+                rev_pend      <= 1'b1;
+                rev_line      <= sw_line;
+                rev_lla       <= sw_lla;
+            end else if (map_fill) begin
+                map_req_valid <= 1'b1;
+                map_req_op    <= `PC_MOP_READ;
+                map_req_key   <= {1'b0, slot_lla[19*fc_slot[SW*fmap_ctx +: SW] +: 19]};
+                map_req_data  <= 32'd0;
+            end
+
+            // swap answers
+            if (map_rsp_valid && rsp_kind == M_SWAP) begin
+                swr_valid <= 1'b1;
+                swr_index <= rsp_index;
+            end
+        end
+    end
+
+    // unused bits
+    wire unused = &{1'b0, lmq_full, lmq_level, mo_empty, mo_level, rsp_index[4:FW],
+                       fr_chunk[25:7], rev_id[3], rev_status[6:5], in_id[3:2], scan_q_beat[5:0]};
+
+endmodule

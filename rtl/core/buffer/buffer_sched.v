@@ -1,0 +1,869 @@
+// Eviction scheduler
+
+`include "pocono_defs.vh"
+`include "buffer_defs.vh"
+
+module buffer_sched #(
+    parameter CHANNELS   = 8,
+    parameter DIES       = 16,
+    parameter SLOTS      = 16,
+    parameter SW         = 4,
+    parameter ACCS       = 6,
+    parameter AW         = 3
+) (
+    input                       clk,
+    input                       rst,
+    input                       init_done,
+
+    // slot table
+    input      [3*SLOTS-1:0]    slot_state,
+    input      [AW*SLOTS-1:0]   slot_acc,
+    input      [19*SLOTS-1:0]   slot_lla,
+    output reg [SLOTS-1:0]      slot_program,
+    output reg [SLOTS-1:0]      slot_release,
+
+    // allocation offer to the tag stage
+    input                       alloc_need,
+    input                       alloc_take,
+    output                      offer_valid,
+    output reg [SW-1:0]         offer_slot,
+    output reg [AW-1:0]         offer_acc,
+
+    // selector view
+    output     [SLOTS-1:0]      slot_turn,
+    output     [ACCS-1:0]       stripe_active,
+    output     [ACCS-1:0]       stripe_building,
+    output     [ACCS-1:0]       stripe_idle,
+    output     [ACCS*ACCS-1:0]  stripe_older,
+    output reg                  starve,
+    output reg                  draining,
+    input      [ACCS-1:0]       seal,
+    input                       tick,
+    input      [31:0]           idle_interval,
+    input                       flush_req,
+    output                      flush_busy,
+
+    // older versions in flight
+    input                       lookup_start,
+    input      [18:0]           lookup_lla,
+    output reg                  lookup_done,
+    output reg                  lookup_older,
+    output reg                  pass_valid,
+    output reg [18:0]           pass_lla,
+
+    // stripe builder
+    input      [ACCS-1:0]       acc_busy,
+    output reg                  ro_en,
+    output reg [AW-1:0]         ro_acc,
+    output reg [8:0]            ro_beat,
+    input      [127:0]          ro_data,
+    output reg                  clr_start,
+    output reg [AW-1:0]         clr_acc,
+    input                       clr_busy,
+
+    // slot bank transfer reads
+    input                       tb_grant,
+    input                       ro_grant,
+    output reg                  tb_en,
+    output reg [SW-1:0]         tb_slot,
+    output reg [8:0]            tb_beat,
+    input      [127:0]          tb_data,
+
+    // read commands from the read engines
+    input                       rq_valid,
+    input      [2:0]            rq_ch,
+    input      [25:0]           rq_fields,
+    output                      rq_taken,
+
+    // read events to the read engines
+    output reg                  rev_valid,
+    output reg [5:0]            rev_id,
+    output reg [7:0]            rev_status,
+
+    // map swaps through the map port
+    output                      sw_valid,
+    input                       sw_ready,
+    output     [4:0]            sw_index,
+    output     [18:0]           sw_lla,
+    output     [31:0]           sw_entry,
+    output     [19:0]           sw_line,
+    input                       swr_valid,
+    input      [4:0]            swr_index,
+
+    // channels
+    output reg [CHANNELS-1:0]     cmd_valid,
+    input      [CHANNELS-1:0]     cmd_ready,
+    output reg [3*CHANNELS-1:0]   cmd_op,
+    output reg [CHANNELS-1:0]     cmd_ce,
+    output reg [10*CHANNELS-1:0]  cmd_block,
+    output reg [6*CHANNELS-1:0]   cmd_page,
+    output reg [3*CHANNELS-1:0]   cmd_sector,
+    output reg [CHANNELS-1:0]     cmd_cache,
+    output reg [CHANNELS-1:0]     cmd_pad,
+    output reg [64*CHANNELS-1:0]  cmd_spare,
+    output reg [6*CHANNELS-1:0]   cmd_id,
+    output reg [CHANNELS-1:0]     wdata_valid,
+    input      [CHANNELS-1:0]     wdata_ready,
+    output reg [128*CHANNELS-1:0] wdata,
+    input      [CHANNELS-1:0]     evt_valid,
+    output     [CHANNELS-1:0]     evt_ready,
+    input      [CHANNELS-1:0]     evt_kind,
+    input      [6*CHANNELS-1:0]   evt_id,
+    input      [8*CHANNELS-1:0]   evt_status,
+    input      [CHANNELS-1:0]     chan_ready,
+
+    output reg                  prog_fail,
+    output                      idle
+);
+
+    localparam GROUPS  = 2;
+    localparam PER_DIE = SLOTS / DIES;
+    localparam FLIGHTS = 4 * CHANNELS;
+
+    integer i, j, c, g, l;
+
+    // ------------------------------------------------------------------
+    // stripe table
+
+    reg [ACCS-1:0]        st_active, st_building, st_par_sent, st_par_passed, st_clean;
+    reg [ACCS-1:0]        st_group;
+    reg [10*ACCS-1:0]     st_block;
+    reg [6*ACCS-1:0]      st_page;
+    reg [4*ACCS-1:0]      st_seq;
+    reg [8*ACCS-1:0]      st_taken, st_issued;
+    reg [ACCS*ACCS-1:0]   st_older;
+    reg                   started;
+    reg [12*ACCS-1:0]     st_idle;
+    reg [ACCS-1:0]        flush_mask;
+
+    // group row positions and die order
+    reg [10*GROUPS-1:0]   grp_block;
+    reg [6*GROUPS-1:0]    grp_page;
+    reg [4*GROUPS-1:0]    grp_seq;
+    reg [4*DIES-1:0]      die_seq;
+    reg [2*DIES-1:0]      die_out;
+
+    assign stripe_active   = st_active;
+    assign stripe_building = st_building;
+    assign flush_busy      = |flush_mask;
+    assign stripe_older    = st_older;
+    // idle interval in ticks of 64 cycles
+    wire [11:0] idle_ticks = |idle_interval[31:18] ? 12'hFFF : idle_interval[17:6];
+    genvar ga;
+    generate
+        for (ga = 0; ga < ACCS; ga = ga + 1) begin : sidle
+            assign stripe_idle[ga] = idle_interval != 32'd0 && st_idle[12*ga +: 12] >= idle_ticks;
+        end
+    endgenerate
+
+    // an offer lapses when its stripe was sealed meanwhile
+    reg offer_q;
+    assign offer_valid = offer_q && st_building[offer_acc];
+
+    // slot state decode
+    reg [SLOTS-1:0] is_free, is_open, is_closed, is_filling, is_ready, is_prog;
+    always @(*) begin
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            is_free[i]    = slot_state[3*i +: 3] == `SLOT_FREE;
+            is_open[i]    = slot_state[3*i +: 3] == `SLOT_OPEN;
+            is_closed[i]  = slot_state[3*i +: 3] == `SLOT_CLOSED;
+            is_filling[i] = slot_state[3*i +: 3] == `SLOT_FILLING;
+            is_ready[i]   = slot_state[3*i +: 3] == `SLOT_READY;
+            is_prog[i]    = slot_state[3*i +: 3] == `SLOT_PROGRAMMING;
+        end
+    end
+
+    // the stripe whose row is next on every die, at most one
+    reg [ACCS*DIES-1:0] die_hit;
+    always @(*) begin
+        for (i = 0; i < DIES; i = i + 1)
+            for (j = 0; j < ACCS; j = j + 1)
+                die_hit[ACCS*i + j] = st_active[j] && st_group[j] == i[3] &&
+                                      st_seq[4*j +: 4] == die_seq[4*i +: 4];
+    end
+
+    // die turn of each slot: its stripe is the die's next row
+    reg [SLOTS-1:0] turn;
+    reg [ACCS-1:0]  unfinished;
+    always @(*) begin
+        unfinished = {ACCS{1'b0}};
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            turn[i] = die_hit[ACCS*(i % DIES) + {29'd0, slot_acc[AW*i +: AW]}];
+            for (j = 0; j < ACCS; j = j + 1)
+                if (slot_acc[AW*i +: AW] == j[AW-1:0] && (is_open[i] || is_closed[i] || is_filling[i]))
+                    unfinished[j] = 1'b1;
+        end
+    end
+    assign slot_turn = turn;
+
+    // stripe facts by position
+    reg [8*ACCS-1:0] par_at;
+    reg [ACCS-1:0]   parity_ok;
+    always @(*) begin
+        for (j = 0; j < ACCS; j = j + 1) begin
+            for (c = 0; c < 8; c = c + 1)
+                par_at[8*j + c] = st_page[6*j +: 3] == c[2:0];
+            parity_ok[j] = !st_building[j] && !unfinished[j] && !acc_busy[j];
+        end
+    end
+
+    reg [FLIGHTS-1:0]  fl_valid;
+    reg [CHANNELS-1:0] fl_room;
+
+    // next item of every die: data, parity or pad, and whether it can go
+    reg [DIES-1:0]      die_ready, die_parity, die_pad;
+    reg [AW*DIES-1:0]   die_acc;
+    reg [SW*DIES-1:0]   die_slot;
+    reg                 any, taken, issued, pok, sealed, data_ready;
+    always @(*) begin
+        for (i = 0; i < DIES; i = i + 1) begin
+            any = 1'b0; taken = 1'b0; issued = 1'b0; pok = 1'b0; sealed = 1'b0;
+            die_parity[i] = 1'b0;
+            die_acc[AW*i +: AW] = {AW{1'b0}};
+            for (j = 0; j < ACCS; j = j + 1) begin
+                any    = any    | die_hit[ACCS*i + j];
+                taken  = taken  | (die_hit[ACCS*i + j] & st_taken[8*j + i % 8]);
+                issued = issued | (die_hit[ACCS*i + j] & st_issued[8*j + i % 8]);
+                pok    = pok    | (die_hit[ACCS*i + j] & parity_ok[j]);
+                sealed = sealed | (die_hit[ACCS*i + j] & !st_building[j]);
+                die_parity[i] = die_parity[i] | (die_hit[ACCS*i + j] & par_at[8*j + i % 8]);
+                die_acc[AW*i +: AW] = die_acc[AW*i +: AW] | (die_hit[ACCS*i + j] ? j[AW-1:0] : {AW{1'b0}});
+            end
+            data_ready = 1'b0;
+            die_slot[SW*i +: SW] = i[SW-1:0];
+            for (l = PER_DIE - 1; l >= 0; l = l - 1) begin
+                if (turn[l*DIES + i] && is_ready[l*DIES + i]) begin
+                    data_ready = 1'b1;
+                    die_slot[SW*i +: SW] = l[SW-1:0] * DIES[SW-1:0] + i[SW-1:0];
+                end
+            end
+            die_pad[i]   = !die_parity[i] && !taken;
+            die_ready[i] = any && !issued && die_out[2*i +: 2] != 2'd2 &&
+                           (die_parity[i] ? pok : die_pad[i] ? sealed : data_ready && fl_room[i % 8]);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // flight table, data lines from program issue to program pass
+
+    reg [FLIGHTS-1:0]    fl_passed, fl_released;
+
+    always @(*) begin
+        for (c = 0; c < CHANNELS; c = c + 1)
+            fl_room[c] = !(&fl_valid[4*c +: 4]);
+    end
+
+    function [1:0] first_free4;
+        input [2:0] v;
+        begin
+            first_free4 = !v[0] ? 2'd0 : !v[1] ? 2'd1 : !v[2] ? 2'd2 : 2'd3;
+        end
+    endfunction
+
+    // look an LLA up in the pending-program table, two entries a cycle; a pass
+    // of that LLA during the walk clears the answer
+    reg        walk;
+    reg  [3:0] walk_at;
+    wire [18:0] walk_lla_a, walk_lla_b;
+    wire        walk_write = issue && issue_data;
+    pc_ram_lut #(.ADDR_W(4), .DATA_W(19)) flight_lla_a (
+        .wclk(clk), .we(walk_write && !issue_ch[2]), .waddr({issue_ch[1:0], issue_fl}),
+        .wdata(issue_lla), .raddr(walk_at), .rdata(walk_lla_a)
+    );
+    pc_ram_lut #(.ADDR_W(4), .DATA_W(19)) flight_lla_b (
+        .wclk(clk), .we(walk_write && issue_ch[2]), .waddr({issue_ch[1:0], issue_fl}),
+        .wdata(issue_lla), .raddr(walk_at), .rdata(walk_lla_b)
+    );
+    wire [FLIGHTS-1:0] fl_live = fl_valid & ~fl_passed;
+    wire walk_hit = (fl_live[{1'b0, walk_at}] && walk_lla_a == lookup_lla) ||
+                    (fl_live[{1'b1, walk_at}] && walk_lla_b == lookup_lla);
+
+    // ------------------------------------------------------------------
+    // program issue, one channel a cycle
+
+    reg [CHANNELS-1:0] xf_active;
+    reg [CHANNELS-1:0] die_rr;
+    reg [2:0]          issue_rr;
+
+    reg [CHANNELS-1:0] ch_can;
+    reg [CHANNELS-1:0] ch_die;
+    always @(*) begin
+        for (c = 0; c < CHANNELS; c = c + 1) begin
+            ch_can[c] = chan_ready[c] && !cmd_valid[c] && !xf_active[c] && !rq_taken &&
+                        (die_ready[c] || die_ready[c + CHANNELS]);
+            ch_die[c] = die_ready[c + CHANNELS] && (!die_ready[c] || die_rr[c]);
+        end
+    end
+
+    reg        issue;
+    reg [2:0]  issue_ch, pick_issue;
+    always @(*) begin
+        issue    = 1'b0;
+        issue_ch = 3'd0;
+        for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
+            pick_issue = i[2:0] + issue_rr;
+            if (ch_can[pick_issue]) begin
+                issue    = 1'b1;
+                issue_ch = pick_issue;
+            end
+        end
+    end
+
+    wire [3:0]    issue_die  = {ch_die[issue_ch], issue_ch};
+    wire [AW-1:0] issue_acc  = die_acc[AW*issue_die +: AW];
+    wire          issue_par  = die_parity[issue_die];
+    wire          issue_pad  = die_pad[issue_die];
+    wire          issue_data = !issue_par && !issue_pad;
+    wire [SW-1:0] issue_slot = die_slot[SW*issue_die +: SW];
+    wire [1:0]    issue_fl   = first_free4(fl_valid[4*issue_ch +: 3]);
+    wire [9:0]    issue_block = st_block[10*issue_acc +: 10];
+    wire [5:0]    issue_page  = st_page[6*issue_acc +: 6];
+    wire [18:0]   issue_lla   = slot_lla[19*issue_slot +: 19];
+
+    reg [31:0] write_seq;
+
+    // ------------------------------------------------------------------
+    // events, one channel a cycle
+
+    reg  [2:0] evt_rr;
+    reg        ev;
+    reg  [2:0] ev_ch, pick_evt;
+    always @(*) begin
+        ev    = 1'b0;
+        ev_ch = 3'd0;
+        for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
+            pick_evt = i[2:0] + evt_rr;
+            if (evt_valid[pick_evt]) begin
+                ev    = 1'b1;
+                ev_ch = pick_evt;
+            end
+        end
+    end
+    assign evt_ready = ev ? ({{CHANNELS-1{1'b0}}, 1'b1} << ev_ch) : {CHANNELS{1'b0}};
+
+    wire       ev_kind   = evt_kind[ev_ch];
+    wire [5:0] ev_id     = evt_id[6*ev_ch +: 6];
+    wire [7:0] ev_status = evt_status[8*ev_ch +: 8];
+    wire [4:0] ev_fl     = {ev_ch, ev_id[1:0]};
+    wire [AW-1:0] ev_acc = ev_id[AW-1:0];
+    wire       ev_data   = ev && ev_id[5:4] == `ID_DATA;
+    wire       ev_stripe = ev && ev_id[5:4] == `ID_STRIPE && ev_kind;
+    // flight entries: LLA and line by event, slot by swap answer
+    wire [38:0]   ev_info;
+    wire [SW-1:0] swr_slot;
+    pc_ram_lut #(.ADDR_W(5), .DATA_W(39)) flight_info (
+        .wclk(clk), .we(issue && issue_data), .waddr({issue_ch, issue_fl}),
+        .wdata({issue_lla, issue_die[3], issue_block, issue_page, issue_ch}),
+        .raddr(ev_fl), .rdata(ev_info)
+    );
+    pc_ram_lut #(.ADDR_W(5), .DATA_W(SW)) flight_slot (
+        .wclk(clk), .we(issue && issue_data), .waddr({issue_ch, issue_fl}), .wdata(issue_slot),
+        .raddr(swr_index), .rdata(swr_slot)
+    );
+    wire [3:0] ev_die    = ev_data ? {ev_info[19], ev_ch} : {st_group[ev_acc], ev_ch};
+    wire       ev_done   = (ev_data || ev_stripe) && ev_kind;
+
+    // swap queue of flight entries whose data reached the die
+    wire        swq_empty;
+    wire        swq_full;
+    wire [43:0] swq_head;
+    wire [5:0]  swq_level;
+    pc_sync_fifo #(.ADDR_W(5), .DATA_W(44)) swap_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(ev_data && !ev_kind), .wr_data({ev_fl, ev_info}), .full(swq_full),
+        .rd_en(sw_valid && sw_ready), .rd_data(swq_head), .empty(swq_empty),
+        .level(swq_level)
+    );
+    assign sw_valid = !swq_empty;
+    assign sw_index = swq_head[43:39];
+    assign sw_lla   = swq_head[38:20];
+    assign sw_line  = swq_head[19:0];
+    assign sw_entry = {1'b1, 1'b0, sw_line[19], sw_line[18:9], sw_line[8:3], sw_line[2:0], 10'd0};
+
+    // ------------------------------------------------------------------
+    // allocation offer from the building stripes
+
+    reg [DIES-1:0] die_free;
+    reg [SW*DIES-1:0] die_free_slot;
+    always @(*) begin
+        for (i = 0; i < DIES; i = i + 1) begin
+            die_free[i] = 1'b0;
+            die_free_slot[SW*i +: SW] = i[SW-1:0];
+            for (l = PER_DIE - 1; l >= 0; l = l - 1)
+                if (is_free[l*DIES + i]) begin
+                    die_free[i] = 1'b1;
+                    die_free_slot[SW*i +: SW] = l[SW-1:0] * DIES[SW-1:0] + i[SW-1:0];
+                end
+        end
+    end
+
+    reg [ACCS-1:0]    st_can;
+    reg [3*ACCS-1:0]  st_pos;
+    reg [7:0]         avail;
+    always @(*) begin
+        for (j = 0; j < ACCS; j = j + 1) begin
+            for (c = 0; c < 8; c = c + 1)
+                avail[c] = !st_taken[8*j + c] && st_page[6*j +: 3] != c[2:0] &&
+                           die_free[{st_group[j], c[2:0]}];
+            st_can[j] = st_building[j] && |avail;
+            st_pos[3*j +: 3] = 3'd0;
+            for (c = 7; c >= 0; c = c - 1)
+                if (avail[c])
+                    st_pos[3*j +: 3] = c[2:0];
+        end
+    end
+
+    // prefer the oldest building stripe with a free position
+    reg          cand_valid;
+    reg [AW-1:0] cand_acc;
+    reg          cand_oldest;
+    always @(*) begin
+        cand_valid = |st_can;
+        cand_acc   = {AW{1'b0}};
+        for (j = ACCS - 1; j >= 0; j = j - 1) begin
+            cand_oldest = st_can[j];
+            for (i = 0; i < ACCS; i = i + 1)
+                if (i != j && st_can[i] && st_older[ACCS*i + j])
+                    cand_oldest = 1'b0;
+            if (cand_oldest)
+                cand_acc = j[AW-1:0];
+        end
+    end
+    wire [3:0]    cand_die  = {st_group[cand_acc], st_pos[3*cand_acc +: 3]};
+    wire [SW-1:0] cand_slot = die_free_slot[SW*cand_die +: SW];
+
+    // new stripe on the group with fewer stripes whose parity is not yet sent
+    reg [2:0]        grp_pending0, grp_pending1;
+    reg [2:0]        active_count;
+    reg              free_acc_valid;
+    reg [AW-1:0]     free_acc;
+    reg              grp_room0, grp_room1;
+    always @(*) begin
+        grp_pending0   = 3'd0;
+        grp_pending1   = 3'd0;
+        active_count   = 3'd0;
+        free_acc_valid = 1'b0;
+        free_acc       = {AW{1'b0}};
+        for (j = ACCS - 1; j >= 0; j = j - 1) begin
+            if (st_active[j] && !st_par_sent[j]) begin
+                if (st_group[j])
+                    grp_pending1 = grp_pending1 + 1'b1;
+                else
+                    grp_pending0 = grp_pending0 + 1'b1;
+            end
+            if (st_active[j])
+                active_count = active_count + 1'b1;
+            if (!st_active[j] && st_clean[j]) begin
+                free_acc_valid = 1'b1;
+                free_acc = j[AW-1:0];
+            end
+        end
+        grp_room0 = 1'b0;
+        grp_room1 = 1'b0;
+        for (c = 0; c < 8; c = c + 1) begin
+            if (die_free[c] && grp_page[2:0] != c[2:0])
+                grp_room0 = 1'b1;
+            if (die_free[8 + c] && grp_page[8 +: 3] != c[2:0])
+                grp_room1 = 1'b1;
+        end
+    end
+    reg  last_group;
+    wire prefer1 = grp_pending1 < grp_pending0 ||
+                   (grp_pending1 == grp_pending0 && !last_group);
+    wire create_group = grp_room1 && (!grp_room0 || prefer1);
+    wire can_create = init_done && started && free_acc_valid && active_count < ACCS - 1 &&
+                      (grp_room0 || grp_room1);
+    wire create = alloc_need && !cand_valid && !alloc_take && !offer_q && can_create;
+
+    // ------------------------------------------------------------------
+    // transfers from slot banks and accumulators
+
+    reg [SW*CHANNELS-1:0] xf_src;
+    reg [CHANNELS-1:0]    xf_par;
+    reg [10*CHANNELS-1:0] xf_rd, xf_sent;
+    reg [CHANNELS-1:0]    xf_inflight;
+    reg [2:0]             xf_rr;
+    reg                   rd_valid, rd_par;
+    reg [2:0]             rd_ch;
+
+    reg [CHANNELS-1:0] xf_want;
+    always @(*) begin
+        for (c = 0; c < CHANNELS; c = c + 1)
+            xf_want[c] = xf_active[c] && !xf_rd[10*c + 9] && !xf_inflight[c] &&
+                         (!wdata_valid[c] || wdata_ready[c]) &&
+                         (xf_par[c] ? ro_grant : tb_grant);
+    end
+    reg       xr;
+    reg [2:0] xr_ch, pick_xf;
+    always @(*) begin
+        xr    = 1'b0;
+        xr_ch = 3'd0;
+        for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
+            pick_xf = i[2:0] + xf_rr;
+            if (xf_want[pick_xf]) begin
+                xr    = 1'b1;
+                xr_ch = pick_xf;
+            end
+        end
+    end
+
+    always @(*) begin
+        tb_en   = xr && !xf_par[xr_ch];
+        tb_slot = xf_src[SW*xr_ch +: SW];
+        tb_beat = xf_rd[10*xr_ch +: 9];
+        ro_en   = xr && xf_par[xr_ch];
+        ro_acc  = xf_src[SW*xr_ch +: AW];
+        ro_beat = xf_rd[10*xr_ch +: 9];
+    end
+
+    wire [127:0] rd_data = rd_par ? ro_data : tb_data;
+
+    // one command a cycle: a read first, else a program
+    wire        cmd_go     = rq_taken || issue;
+    wire [2:0]  cmd_ch     = rq_taken ? rq_ch : issue_ch;
+    wire        next_ce    = rq_taken ? rq_fields[19] : issue_die[3];
+    wire [9:0]  next_block = rq_taken ? rq_fields[18:9] : issue_block;
+    wire [5:0]  next_page  = rq_taken ? rq_fields[8:3] : issue_page;
+    wire [63:0] next_spare = rq_taken ? 64'd0 : {write_seq, issue_pad, issue_par, 11'd0,
+                                                 issue_data ? issue_lla : 19'd0};
+    wire [5:0]  next_id    = rq_taken ? rq_fields[25:20] :
+                             issue_data ? {`ID_DATA, 2'b00, issue_fl} : {`ID_STRIPE, issue_pad, issue_acc};
+
+    // ------------------------------------------------------------------
+    // read commands take an idle command register
+
+    assign rq_taken = rq_valid && !cmd_valid[rq_ch] && chan_ready[rq_ch];
+
+    // parity lines that are issued or next on their die
+    reg [ACCS-1:0] par_moving;
+    always @(*) begin
+        for (j = 0; j < ACCS; j = j + 1)
+            par_moving[j] = st_issued[8*j + {29'd0, st_page[6*j +: 3]}] ||
+                            die_hit[ACCS*{28'd0, st_group[j], st_page[6*j +: 3]} + j];
+    end
+
+    // ------------------------------------------------------------------
+    // stripe release and accumulator clear
+
+    reg [ACCS-1:0] st_done;
+    reg [1:0]      clr_phase;
+    always @(*) begin
+        for (j = 0; j < ACCS; j = j + 1)
+            st_done[j] = st_active[j] && !st_building[j] && st_par_passed[j] &&
+                         &st_issued[8*j +: 8];
+    end
+
+    // ------------------------------------------------------------------
+    // state updates
+
+    wire [AW-1:0] take_acc = offer_acc;
+    wire [2:0]    take_pos = offer_slot[2:0];
+    reg  [3:0]    taken_count;
+    always @(*) begin
+        taken_count = 4'd1;
+        for (c = 0; c < 8; c = c + 1)
+            if (st_taken[8*take_acc + c])
+                taken_count = taken_count + 1'b1;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            st_active     <= {ACCS{1'b0}};
+            st_building   <= {ACCS{1'b0}};
+            st_par_sent   <= {ACCS{1'b0}};
+            st_par_passed <= {ACCS{1'b0}};
+            st_clean      <= {ACCS{1'b0}};
+            st_group      <= {ACCS{1'b0}};
+            st_block      <= {10*ACCS{1'b0}};
+            st_page       <= {6*ACCS{1'b0}};
+            st_seq        <= {4*ACCS{1'b0}};
+            st_taken      <= {8*ACCS{1'b0}};
+            st_issued     <= {8*ACCS{1'b0}};
+            st_older      <= {ACCS*ACCS{1'b0}};
+            st_idle       <= {12*ACCS{1'b0}};
+            flush_mask    <= {ACCS{1'b0}};
+            last_group    <= 1'b1;
+            started       <= 1'b0;
+            grp_block     <= {10*GROUPS{1'b0}};
+            grp_page      <= {6'd32, 6'd0};
+            grp_seq       <= {4*GROUPS{1'b0}};
+            die_seq       <= {4*DIES{1'b0}};
+            die_out       <= {2*DIES{1'b0}};
+            die_rr        <= {CHANNELS{1'b0}};
+            issue_rr      <= 3'd0;
+            evt_rr        <= 3'd0;
+            write_seq     <= 32'd0;
+            offer_q       <= 1'b0;
+            offer_slot    <= {SW{1'b0}};
+            offer_acc     <= {AW{1'b0}};
+            starve        <= 1'b0;
+            draining      <= 1'b0;
+            slot_program  <= {SLOTS{1'b0}};
+            slot_release  <= {SLOTS{1'b0}};
+            fl_valid      <= {FLIGHTS{1'b0}};
+            fl_passed     <= {FLIGHTS{1'b0}};
+            fl_released   <= {FLIGHTS{1'b0}};
+            walk          <= 1'b0;
+            walk_at       <= 4'd0;
+            lookup_done   <= 1'b0;
+            lookup_older  <= 1'b0;
+            pass_valid    <= 1'b0;
+            pass_lla      <= 19'd0;
+            prog_fail     <= 1'b0;
+            cmd_valid     <= {CHANNELS{1'b0}};
+            xf_active     <= {CHANNELS{1'b0}};
+            xf_par        <= {CHANNELS{1'b0}};
+            xf_src        <= {SW*CHANNELS{1'b0}};
+            xf_rd         <= {10*CHANNELS{1'b0}};
+            xf_sent       <= {10*CHANNELS{1'b0}};
+            xf_inflight   <= {CHANNELS{1'b0}};
+            xf_rr         <= 3'd0;
+            rd_valid      <= 1'b0;
+            rd_par        <= 1'b0;
+            rd_ch         <= 3'd0;
+            wdata_valid   <= {CHANNELS{1'b0}};
+            rev_valid     <= 1'b0;
+            rev_id        <= 6'd0;
+            rev_status    <= 8'd0;
+            clr_start     <= 1'b0;
+            clr_acc       <= {AW{1'b0}};
+            clr_phase     <= 2'd0;
+        end else begin
+            slot_program <= {SLOTS{1'b0}};
+            slot_release <= {SLOTS{1'b0}};
+            pass_valid   <= 1'b0;
+            rev_valid    <= 1'b0;
+            clr_start    <= 1'b0;
+            prog_fail    <= 1'b0;
+
+            // accumulators are clean once the start-up clear ends
+            if (init_done && !started) begin
+                started  <= 1'b1;
+                st_clean <= {ACCS{1'b1}};
+            end
+
+            // a flush waits for every stripe open at its request
+            flush_mask <= (flush_mask & st_active) | (flush_req ? st_active : {ACCS{1'b0}});
+
+            // register the offer, dropping it for a cycle after a take
+            offer_q    <= cand_valid && !alloc_take && !offer_q;
+            offer_slot <= cand_slot;
+            offer_acc  <= cand_acc;
+            starve     <= alloc_need && !cand_valid && !can_create && !offer_q;
+            draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) |
+                          |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving);
+
+            // stripe table
+            for (j = 0; j < ACCS; j = j + 1) begin
+                if (tick && st_idle[12*j +: 12] != 12'hFFF)
+                    st_idle[12*j +: 12] <= st_idle[12*j +: 12] + 1'b1;
+                if (seal[j])
+                    st_building[j] <= 1'b0;
+                if (st_done[j])
+                    st_active[j] <= 1'b0;
+
+                // take the offered slot
+                if (alloc_take && take_acc == j[AW-1:0]) begin
+                    st_idle[12*j +: 12] <= 12'd0;
+                    for (c = 0; c < 8; c = c + 1)
+                        if (take_pos == c[2:0])
+                            st_taken[8*j + c] <= 1'b1;
+                    if (taken_count == 4'd7)
+                        st_building[j] <= 1'b0;
+                end
+
+                // open a stripe at the group's next row position
+                if (create && free_acc == j[AW-1:0]) begin
+                    st_active[j]     <= 1'b1;
+                    st_building[j]   <= 1'b1;
+                    st_par_sent[j]   <= 1'b0;
+                    st_par_passed[j] <= 1'b0;
+                    st_clean[j]      <= 1'b0;
+                    st_group[j]      <= create_group;
+                    st_block[10*j +: 10] <= create_group ? grp_block[19:10] : grp_block[9:0];
+                    st_page[6*j +: 6]    <= create_group ? grp_page[11:6] : grp_page[5:0];
+                    st_seq[4*j +: 4]     <= create_group ? grp_seq[7:4] : grp_seq[3:0];
+                    st_taken[8*j +: 8]   <= 8'd0;
+                    st_issued[8*j +: 8]  <= 8'd0;
+                    st_idle[12*j +: 12]  <= 12'd0;
+                    for (i = 0; i < ACCS; i = i + 1) begin
+                        st_older[ACCS*i + j] <= st_active[i];
+                        st_older[ACCS*j + i] <= 1'b0;
+                    end
+                end
+
+                // parity line sent and passed
+                if (ev && ev_id[5:4] == `ID_STRIPE && !ev_id[3] && ev_acc == j[AW-1:0]) begin
+                    if (!ev_kind)
+                        st_par_sent[j] <= 1'b1;
+                    else
+                        st_par_passed[j] <= 1'b1;
+                end
+
+                // accumulator zeroed
+                if (clr_phase == 2'd2 && !clr_busy && clr_acc == j[AW-1:0])
+                    st_clean[j] <= 1'b1;
+
+                // positions issued
+                if (issue && issue_acc == j[AW-1:0])
+                    for (c = 0; c < 8; c = c + 1)
+                        if (issue_ch == c[2:0])
+                            st_issued[8*j + c] <= 1'b1;
+            end
+            if (create)
+                last_group <= create_group;
+
+            // row pointers of the groups
+            for (g = 0; g < GROUPS; g = g + 1) begin
+                if (create && create_group == g[0]) begin
+                    grp_seq[4*g +: 4]  <= grp_seq[4*g +: 4] + 1'b1;
+                    grp_page[6*g +: 6] <= grp_page[6*g +: 6] + 1'b1;
+                    if (&grp_page[6*g +: 6])
+                        grp_block[10*g +: 10] <= grp_block[10*g +: 10] + 1'b1;
+                end
+            end
+
+            // die order and outstanding programs
+            for (i = 0; i < DIES; i = i + 1) begin
+                if (issue && issue_die == i[3:0])
+                    die_seq[4*i +: 4] <= die_seq[4*i +: 4] + 1'b1;
+                die_out[2*i +: 2] <= die_out[2*i +: 2]
+                                   + {1'b0, issue && issue_die == i[3:0]}
+                                   - {1'b0, ev_done && ev_die == i[3:0]};
+            end
+            if (issue) begin
+                issue_rr  <= issue_ch + 1'b1;
+                write_seq <= write_seq + 1'b1;
+            end
+
+            // channel command registers load the one command of the cycle
+            for (c = 0; c < CHANNELS; c = c + 1) begin
+                if (cmd_valid[c] && cmd_ready[c])
+                    cmd_valid[c] <= 1'b0;
+                if (cmd_go && cmd_ch == c[2:0]) begin
+                    cmd_valid[c]          <= 1'b1;
+                    cmd_op[3*c +: 3]      <= rq_taken ? `PC_OP_READ : `PC_OP_PROGRAM;
+                    cmd_ce[c]             <= next_ce;
+                    cmd_block[10*c +: 10] <= next_block;
+                    cmd_page[6*c +: 6]    <= next_page;
+                    cmd_sector[3*c +: 3]  <= rq_taken ? rq_fields[2:0] : 3'd0;
+                    cmd_cache[c]          <= !rq_taken;
+                    cmd_pad[c]            <= !rq_taken && issue_pad;
+                    cmd_spare[64*c +: 64] <= next_spare;
+                    cmd_id[6*c +: 6]      <= next_id;
+                end
+                if (issue && issue_ch == c[2:0]) begin
+                    die_rr[c] <= !issue_die[3];
+                    if (!issue_pad) begin
+                        xf_active[c] <= 1'b1;
+                        xf_par[c]    <= issue_par;
+                        xf_src[SW*c +: SW]   <= issue_par ? {{SW-AW{1'b0}}, issue_acc} : issue_slot;
+                        xf_rd[10*c +: 10]    <= 10'd0;
+                        xf_sent[10*c +: 10]  <= 10'd0;
+                    end
+                end
+
+                // transfer beats
+                if (xr && xr_ch == c[2:0]) begin
+                    xf_inflight[c] <= 1'b1;
+                    xf_rd[10*c +: 10] <= xf_rd[10*c +: 10] + 1'b1;
+                end
+                if (wdata_valid[c] && wdata_ready[c]) begin
+                    wdata_valid[c] <= 1'b0;
+                    xf_sent[10*c +: 10] <= xf_sent[10*c +: 10] + 1'b1;
+                    if (xf_sent[10*c +: 10] == 10'd511)
+                        xf_active[c] <= 1'b0;
+                end
+                if (rd_valid && rd_ch == c[2:0]) begin
+                    xf_inflight[c] <= 1'b0;
+                    wdata_valid[c] <= 1'b1;
+                    wdata[128*c +: 128] <= rd_data;
+                end
+            end
+            rd_valid <= xr;
+            rd_par   <= xr && xf_par[xr_ch];
+            rd_ch    <= xr_ch;
+            if (xr)
+                xf_rr <= xr_ch + 1'b1;
+
+            // walk of the pending-program table
+            lookup_done <= 1'b0;
+            if (lookup_start && !walk) begin
+                walk         <= 1'b1;
+                walk_at      <= 4'd0;
+                lookup_older <= 1'b0;
+            end else if (walk) begin
+                walk_at <= walk_at + 1'b1;
+                if (walk_hit)
+                    lookup_older <= 1'b1;
+                if (&walk_at) begin
+                    walk        <= 1'b0;
+                    lookup_done <= 1'b1;
+                end
+            end
+            if (pass_valid && pass_lla == lookup_lla)
+                lookup_older <= 1'b0;
+
+            // pending-program table
+            for (i = 0; i < FLIGHTS; i = i + 1) begin
+                if (issue && issue_data && {issue_ch, issue_fl} == i[4:0]) begin
+                    fl_valid[i]    <= 1'b1;
+                    fl_passed[i]   <= 1'b0;
+                    fl_released[i] <= 1'b0;
+                end
+                if (ev_data && ev_kind && ev_fl == i[4:0]) begin
+                    fl_passed[i] <= 1'b1;
+                    if (fl_released[i] || (swr_valid && swr_index == i[4:0]))
+                        fl_valid[i] <= 1'b0;
+                end
+                if (swr_valid && swr_index == i[4:0]) begin
+                    fl_released[i] <= 1'b1;
+                    if (fl_passed[i])
+                        fl_valid[i] <= 1'b0;
+                end
+            end
+            for (i = 0; i < SLOTS; i = i + 1) begin
+                if (issue && issue_data && issue_slot == i[SW-1:0])
+                    slot_program[i] <= 1'b1;
+                if (swr_valid && swr_slot == i[SW-1:0])
+                    slot_release[i] <= 1'b1;
+            end
+
+            // events
+            if (ev)
+                evt_rr <= ev_ch + 1'b1;
+            if (ev_data && ev_kind) begin
+                pass_valid <= 1'b1;
+                pass_lla   <= ev_info[38:20];
+                prog_fail  <= ev_status[0];
+            end
+            if (ev_stripe && !ev_id[3])
+                prog_fail <= ev_status[0];
+            if (ev && ev_id[5]) begin
+                rev_valid  <= 1'b1;
+                rev_id     <= ev_id;
+                rev_status <= ev_status;
+            end
+
+            // zero released accumulators, one at a time
+            case (clr_phase)
+                2'd0: begin
+                    for (j = ACCS - 1; j >= 0; j = j - 1)
+                        if (!st_active[j] && !st_clean[j] && started) begin
+                            clr_phase <= 2'd1;
+                            clr_start <= 1'b1;
+                            clr_acc   <= j[AW-1:0];
+                        end
+                end
+                2'd1: clr_phase <= 2'd2;
+                default: if (!clr_busy) clr_phase <= 2'd0;
+            endcase
+        end
+    end
+
+    assign idle = !(|st_active) && !(|fl_valid) && &is_free;
+
+    // unused bits of shared buses
+    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1]};
+
+endmodule

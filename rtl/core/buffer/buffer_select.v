@@ -1,0 +1,261 @@
+// Victim selector
+
+module buffer_select #(
+    parameter SLOTS = 16,
+    parameter SW    = 4,
+    parameter ACCS  = 6,
+    parameter AW    = 3
+) (
+    input                    clk,
+    input                    rst,
+
+    // slot table
+    input  [SLOTS-1:0]       slot_open,
+    input  [SLOTS-1:0]       slot_full,
+    input  [SLOTS-1:0]       slot_older,
+    input  [SLOTS-1:0]       slot_turn,
+    input  [SLOTS-1:0]       slot_idle,
+    input  [SLOTS-1:0]       slot_stale,
+    input  [SLOTS-1:0]       slot_flush,
+    input  [8*SLOTS-1:0]     slot_count,
+    input  [AW*SLOTS-1:0]    slot_acc,
+
+    // stripe table
+    input  [ACCS-1:0]        stripe_building,
+    input  [ACCS-1:0]        stripe_idle,
+    input  [ACCS*ACCS-1:0]   stripe_older,
+
+    input                    need_slot,
+    input                    draining,
+    input                    flush_active,
+
+    output reg               close_valid,
+    output reg [SW-1:0]      close_slot,
+    output reg [ACCS-1:0]    seal
+);
+
+    // register every input
+    reg [SLOTS-1:0]     open_q, full_q, older_q, turn_q, idle_q, stale_q, flush_q;
+    reg [8*SLOTS-1:0]   count_q;
+    reg [AW*SLOTS-1:0]  acc_q;
+    reg [ACCS-1:0]      building_q, sidle_q;
+    reg [ACCS*ACCS-1:0] sold_q;
+    reg                 need_q, draining_q, flush_all_q;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            open_q      <= {SLOTS{1'b0}};
+            full_q      <= {SLOTS{1'b0}};
+            older_q     <= {SLOTS{1'b0}};
+            turn_q      <= {SLOTS{1'b0}};
+            idle_q      <= {SLOTS{1'b0}};
+            stale_q     <= {SLOTS{1'b0}};
+            flush_q     <= {SLOTS{1'b0}};
+            count_q     <= {8*SLOTS{1'b0}};
+            acc_q       <= {AW*SLOTS{1'b0}};
+            building_q  <= {ACCS{1'b0}};
+            sidle_q     <= {ACCS{1'b0}};
+            sold_q      <= {ACCS*ACCS{1'b0}};
+            need_q      <= 1'b0;
+            draining_q  <= 1'b0;
+            flush_all_q <= 1'b0;
+        end else begin
+            open_q      <= slot_open;
+            full_q      <= slot_full;
+            older_q     <= slot_older;
+            turn_q      <= slot_turn;
+            idle_q      <= slot_idle;
+            stale_q     <= slot_stale;
+            flush_q     <= slot_flush;
+            count_q     <= slot_count;
+            acc_q       <= slot_acc;
+            building_q  <= stripe_building;
+            sidle_q     <= stripe_idle;
+            sold_q      <= stripe_older;
+            need_q      <= need_slot;
+            draining_q  <= draining;
+            flush_all_q <= flush_active;
+        end
+    end
+
+    // closable lines: open, and no older version unpassed
+    wire [SLOTS-1:0] closable = open_q & ~older_q;
+
+    // priority 1: complete line whose die takes it next
+    wire [SLOTS-1:0] want_full = closable & full_q & turn_q;
+
+    // priority 4: flush interval or flush request
+    wire [SLOTS-1:0] want_flush = closable & (stale_q | flush_q);
+
+    // open and closable members per stripe
+    reg  [ACCS-1:0]  has_open, has_closable;
+    reg  [ACCS-1:0]  one_open;
+    integer s, a;
+    always @(*) begin
+        has_open     = {ACCS{1'b0}};
+        has_closable = {ACCS{1'b0}};
+        one_open     = {ACCS{1'b0}};
+        for (a = 0; a < ACCS; a = a + 1) begin
+            for (s = 0; s < SLOTS; s = s + 1) begin
+                if (open_q[s] && acc_q[AW*s +: AW] == a[AW-1:0]) begin
+                    one_open[a] = !has_open[a];
+                    has_open[a] = 1'b1;
+                end
+                if (closable[s] && acc_q[AW*s +: AW] == a[AW-1:0])
+                    has_closable[a] = 1'b1;
+            end
+        end
+    end
+
+    // oldest stripe among a set, from the age matrix
+    function [ACCS-1:0] oldest_of;
+        input [ACCS-1:0]      set;
+        input [ACCS*ACCS-1:0] older;
+        integer i, j;
+        begin
+            for (i = 0; i < ACCS; i = i + 1) begin
+                oldest_of[i] = set[i];
+                for (j = 0; j < ACCS; j = j + 1)
+                    if (j != i && set[j] && older[ACCS*j + i])
+                        oldest_of[i] = 1'b0;
+            end
+        end
+    endfunction
+
+    // 3a works on the oldest stripe with a closable line or with nothing Open yet
+    // unsealed, 3b on the oldest stripe still unsealed or with Open lines
+    wire [ACCS-1:0] space_target    = oldest_of(has_closable | (building_q & ~has_open), sold_q);
+    wire [ACCS-1:0] space_seal      = space_target & ~has_closable;
+    wire [ACCS-1:0] idle_target     = oldest_of(building_q | has_open, sold_q);
+    wire [ACCS-1:0] oldest_building = oldest_of(building_q, sold_q);
+
+    // slots of those stripes
+    reg [SLOTS-1:0] in_oldest, idle_last;
+    reg [ACCS-1:0]  mine;
+    always @(*) begin
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            for (a = 0; a < ACCS; a = a + 1)
+                mine[a] = acc_q[AW*s +: AW] == a[AW-1:0];
+            in_oldest[s] = closable[s] && |(mine & space_target);
+            idle_last[s] = closable[s] && idle_q[s] && |(mine & idle_target & one_open);
+        end
+    end
+    wire starved = need_q && !draining_q;
+
+    // find the fullest candidate over two registered tree halves
+    localparam LEVELS = $clog2(SLOTS);
+    localparam SPLIT  = LEVELS / 2;
+    localparam MID    = SLOTS >> SPLIT;
+
+    reg [9*2*SLOTS-1:0]  node_cnt;
+    reg [SW*2*SLOTS-1:0] node_idx;
+    reg [9*MID-1:0]      mid_cnt;
+    reg [SW*MID-1:0]     mid_idx;
+    integer n;
+    always @(*) begin
+        node_cnt = {9*2*SLOTS{1'b0}};
+        node_idx = {SW*2*SLOTS{1'b0}};
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            node_cnt[9*(SLOTS+s) +: 9]   = in_oldest[s] ? {1'b1, count_q[8*s +: 8]} : 9'd0;
+            node_idx[SW*(SLOTS+s) +: SW] = s[SW-1:0];
+        end
+        for (n = SLOTS - 1; n >= MID; n = n - 1) begin
+            if (node_cnt[9*(2*n+1) +: 9] > node_cnt[9*(2*n) +: 9]) begin
+                node_cnt[9*n +: 9]   = node_cnt[9*(2*n+1) +: 9];
+                node_idx[SW*n +: SW] = node_idx[SW*(2*n+1) +: SW];
+            end else begin
+                node_cnt[9*n +: 9]   = node_cnt[9*(2*n) +: 9];
+                node_idx[SW*n +: SW] = node_idx[SW*(2*n) +: SW];
+            end
+        end
+    end
+
+    reg [SLOTS-1:0] want_full_d, want_flush_d, idle_last_d;
+    reg             starved_d;
+    reg [ACCS-1:0]  seal_now_d, space_seal_d, building_d;
+    reg             flush_all_d;
+    always @(posedge clk) begin
+        mid_cnt <= node_cnt[9*MID +: 9*MID];
+        mid_idx <= node_idx[SW*MID +: SW*MID];
+    end
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            want_full_d       <= {SLOTS{1'b0}};
+            want_flush_d      <= {SLOTS{1'b0}};
+            idle_last_d       <= {SLOTS{1'b0}};
+            starved_d         <= 1'b0;
+            seal_now_d        <= {ACCS{1'b0}};
+            space_seal_d      <= {ACCS{1'b0}};
+            building_d        <= {ACCS{1'b0}};
+            flush_all_d       <= 1'b0;
+        end else begin
+            want_full_d       <= want_full;
+            want_flush_d      <= want_flush;
+            idle_last_d       <= idle_last;
+            starved_d         <= starved;
+            seal_now_d        <= oldest_building & ~has_open & sidle_q;
+            space_seal_d      <= starved ? space_seal : {ACCS{1'b0}};
+            building_d        <= building_q;
+            flush_all_d       <= flush_all_q;
+        end
+    end
+
+    reg [9*2*MID-1:0]  top_cnt;
+    reg [SW*2*MID-1:0] top_idx;
+    always @(*) begin
+        top_cnt = {9*2*MID{1'b0}};
+        top_idx = {SW*2*MID{1'b0}};
+        top_cnt[9*MID +: 9*MID]   = mid_cnt;
+        top_idx[SW*MID +: SW*MID] = mid_idx;
+        for (n = MID - 1; n >= 1; n = n - 1) begin
+            if (top_cnt[9*(2*n+1) +: 9] > top_cnt[9*(2*n) +: 9]) begin
+                top_cnt[9*n +: 9]   = top_cnt[9*(2*n+1) +: 9];
+                top_idx[SW*n +: SW] = top_idx[SW*(2*n+1) +: SW];
+            end else begin
+                top_cnt[9*n +: 9]   = top_cnt[9*(2*n) +: 9];
+                top_idx[SW*n +: SW] = top_idx[SW*(2*n) +: SW];
+            end
+        end
+    end
+    wire          fullest_valid = (MID > 1) ? top_cnt[9*1 + 8]    : mid_cnt[8];
+    wire [SW-1:0] fullest_idx   = (MID > 1) ? top_idx[SW*1 +: SW] : mid_idx[SW-1:0];
+
+    // lowest set bit of a slot vector
+    function [SW:0] first_of;
+        input [SLOTS-1:0] v;
+        integer i;
+        begin
+            first_of = {1'b0, {SW{1'b0}}};
+            for (i = SLOTS - 1; i >= 0; i = i - 1)
+                if (v[i])
+                    first_of = {1'b1, i[SW-1:0]};
+        end
+    endfunction
+
+    wire [SW:0] pick_full  = first_of(want_full_d);
+    wire [SW:0] pick_idle  = first_of(idle_last_d);
+    wire [SW:0] pick_flush = first_of(want_flush_d);
+
+    // resolve priorities 1, 3 and 4, one close a cycle
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            close_valid <= 1'b0;
+            close_slot  <= {SW{1'b0}};
+            seal        <= {ACCS{1'b0}};
+        end else begin
+            close_valid <= 1'b1;
+            if (pick_full[SW])
+                close_slot <= pick_full[SW-1:0];
+            else if (starved_d && fullest_valid)
+                close_slot <= fullest_idx;
+            else if (pick_idle[SW])
+                close_slot <= pick_idle[SW-1:0];
+            else if (pick_flush[SW])
+                close_slot <= pick_flush[SW-1:0];
+            else
+                close_valid <= 1'b0;
+
+            seal <= seal_now_d | space_seal_d | (flush_all_d ? building_d : {ACCS{1'b0}});
+        end
+    end
+
+endmodule

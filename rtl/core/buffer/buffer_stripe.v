@@ -1,0 +1,136 @@
+// Stripe builder accumulators
+
+module buffer_stripe #(
+    parameter ACCS = 6,
+    parameter AW   = 3
+) (
+    input                 clk,
+    input                 rst,
+    output reg            init_done,
+
+    // front fold, always taken
+    input                 ff_valid,
+    input      [AW-1:0]   ff_acc,
+    input      [8:0]      ff_beat,
+    input      [127:0]    ff_data,
+
+    // back fold, taken when the front is idle
+    input                 bf_valid,
+    input      [AW-1:0]   bf_acc,
+    input      [8:0]      bf_beat,
+    input      [127:0]    bf_data,
+    output                bf_ready,
+
+    // parity read-out when no fold reads, data one cycle later
+    input                 ro_en,
+    input      [AW-1:0]   ro_acc,
+    input      [8:0]      ro_beat,
+    output                ro_grant,
+    output     [127:0]    ro_data,
+
+    // accumulator clear after release
+    input                 clr_start,
+    input      [AW-1:0]   clr_acc,
+    output reg            clr_busy,
+
+    output     [ACCS-1:0] acc_busy
+);
+
+    // pick the fold source
+    assign bf_ready = !ff_valid && init_done;
+    wire           in_valid = ff_valid || (bf_valid && bf_ready);
+    wire [AW-1:0]  in_acc   = ff_valid ? ff_acc  : bf_acc;
+    wire [8:0]     in_beat  = ff_valid ? ff_beat : bf_beat;
+    wire [127:0]   in_data  = ff_valid ? ff_data : bf_data;
+
+    // hold the fold for its read
+    reg            f2_valid;
+    reg [AW-1:0]   f2_acc;
+    reg [8:0]      f2_beat;
+    reg [127:0]    f2_data;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            f2_valid <= 1'b0;
+        else
+            f2_valid <= in_valid;
+    end
+    always @(posedge clk) begin
+        f2_acc  <= in_acc;
+        f2_beat <= in_beat;
+        f2_data <= in_data;
+    end
+
+    // clear sequencer, all accumulators after reset
+    reg [8:0]      clr_beat;
+    reg [AW-1:0]   clr_sel;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            init_done <= 1'b0;
+            clr_busy  <= 1'b0;
+            clr_beat  <= 9'd0;
+            clr_sel   <= {AW{1'b0}};
+        end else if (!init_done) begin
+            clr_beat <= clr_beat + 1'b1;
+            if (&clr_beat)
+                init_done <= 1'b1;
+        end else if (clr_busy) begin
+            clr_beat <= clr_beat + 1'b1;
+            if (&clr_beat)
+                clr_busy <= 1'b0;
+        end else if (clr_start) begin
+            clr_busy <= 1'b1;
+            clr_sel  <= clr_acc;
+        end
+    end
+
+    // one accumulator read a cycle, folds first
+    assign ro_grant = !in_valid;
+    wire          rd_en   = in_valid || ro_en;
+    wire [AW-1:0] rd_acc  = in_valid ? in_acc : ro_acc;
+    wire [8:0]    rd_beat = in_valid ? in_beat : ro_beat;
+
+    wire [128*ACCS-1:0] acc_rdata;
+    reg  [AW-1:0]       rd_acc_q;
+    always @(posedge clk)
+        if (rd_en) rd_acc_q <= rd_acc;
+
+    wire [127:0] acc_old = acc_rdata[128*rd_acc_q +: 128];
+
+    // forward the previous write, whose read was not yet valid
+    reg            w_valid;
+    reg [AW-1:0]   w_acc;
+    reg [8:0]      w_beat;
+    reg [127:0]    w_data;
+    wire           w_hit  = w_valid && w_acc == f2_acc && w_beat == f2_beat;
+    wire [127:0]   folded = (w_hit ? w_data : acc_old) ^ f2_data;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            w_valid <= 1'b0;
+        else
+            w_valid <= f2_valid;
+    end
+    always @(posedge clk) begin
+        w_acc  <= f2_acc;
+        w_beat <= f2_beat;
+        w_data <= folded;
+    end
+
+    genvar a;
+    generate
+        for (a = 0; a < ACCS; a = a + 1) begin : acc
+            wire fold_wr = f2_valid && f2_acc == a;
+            wire clr_wr  = !init_done || (clr_busy && clr_sel == a);
+            pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(1)) ram (
+                .wclk(clk), .we(fold_wr || clr_wr), .wbe(1'b1),
+                .waddr(clr_wr ? clr_beat : f2_beat),
+                .wdata(clr_wr ? 128'd0 : folded),
+                .rclk(clk), .re(rd_en && rd_acc == a), .raddr(rd_beat),
+                .rdata(acc_rdata[128*a +: 128])
+            );
+            assign acc_busy[a] = (in_valid && in_acc == a) || (f2_valid && f2_acc == a);
+        end
+    endgenerate
+
+    assign ro_data = acc_old;
+
+endmodule

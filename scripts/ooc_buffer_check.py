@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# Budget and timing check of the out-of-context buffer_core run
+#
+# usage: ooc_buffer_check.py stat STAT_TXT
+#        ooc_buffer_check.py pnr REPORT_JSON NEXTPNR_LOG
+
+import json
+import re
+import sys
+
+# unit budgets from the requirements and the architecture: LUTs, block RAMs
+UNITS = {
+    "combining buffer": (("buffer_front", "buffer_banks"), 8000, 72),
+    "stripe builder": (("buffer_stripe",), 4000, 24),
+    "selector and scheduler": (("buffer_select", "buffer_sched", "buffer_reads"), 5000, 4),
+}
+GLUE = "buffer_core"
+
+
+def fail(message):
+    print(f"ooc_buffer_check: FAIL: {message}")
+    sys.exit(1)
+
+
+def luts(counts):
+    # a 16x4 distributed RAM takes two slices of storage and one write-port slice
+    return counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0) + 6 * counts.get("TRELLIS_DPR16X4", 0)
+
+
+def brams(counts):
+    return counts.get("DP16KD", 0) + counts.get("PDPW16KD", 0)
+
+
+def parse_stat(path):
+    with open(path) as handle:
+        text = handle.read()
+    modules = {}
+    for block in re.split(r"\n=== ", "\n" + text)[1:]:
+        name = block.split(" ===", 1)[0].strip()
+        if name == "design hierarchy":
+            continue
+        counts = {}
+        for line in block.splitlines():
+            match = re.match(r"^\s+(\d+)\s+\$?([A-Za-z_][A-Za-z0-9_]*)\s*$", line)
+            if match:
+                counts[match.group(2)] = counts.get(match.group(2), 0) + int(match.group(1))
+        modules[name] = counts
+    return modules
+
+
+def check_stat(path):
+    modules = parse_stat(path)
+    missing = [m for names, _, _ in UNITS.values() for m in names if m not in modules]
+    if missing or GLUE not in modules:
+        fail(f"no counts for {missing or GLUE} in {path}")
+    ok = True
+    print(f"{'unit':24s} {'LUT':>7s} {'budget':>7s} {'FF':>7s} {'BRAM':>5s} {'budget':>6s} {'DPR16X4':>8s}")
+    total = {"lut": 0, "ff": 0, "bram": 0}
+    for unit, (names, lut_budget, bram_budget) in UNITS.items():
+        lut = sum(luts(modules[m]) for m in names)
+        ff = sum(modules[m].get("TRELLIS_FF", 0) for m in names)
+        bram = sum(brams(modules[m]) for m in names)
+        dpr = sum(modules[m].get("TRELLIS_DPR16X4", 0) for m in names)
+        mark = "" if lut <= lut_budget and bram <= bram_budget else "  OVER"
+        ok = ok and not mark
+        print(f"{unit:24s} {lut:7d} {lut_budget:7d} {ff:7d} {bram:5d} {bram_budget:6d} {dpr:8d}{mark}")
+        total["lut"] += lut
+        total["ff"] += ff
+        total["bram"] += bram
+        for m in names:
+            print(f"  {m:22s} {luts(modules[m]):7d} {'':7s} {modules[m].get('TRELLIS_FF', 0):7d} "
+                  f"{brams(modules[m]):5d}")
+    glue = luts(modules[GLUE])
+    print(f"{'top-level glue':24s} {glue:7d}")
+    print(f"{'total':24s} {total['lut'] + glue:7d} {17000:7d} {total['ff']:7d} {total['bram']:5d} {100:6d}")
+    if not ok:
+        fail("a unit is over its budget")
+    print("ooc_buffer_check: every unit within its budget")
+
+
+def check_pnr(report_path, log_path):
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"no nextpnr report: {error}")
+    fmax = report.get("fmax")
+    if not fmax:
+        fail("no fmax section in the nextpnr report")
+    util = report.get("utilization", {})
+    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW"):
+        if cell in util:
+            print(f"utilization {cell}: {util[cell]['used']} of {util[cell]['available']}")
+    ok = True
+    for clock, value in fmax.items():
+        achieved, constraint = value["achieved"], value["constraint"]
+        verdict = "met" if achieved >= constraint else "MISSED"
+        ok = ok and achieved >= constraint
+        print(f"clock {clock}: Fmax {achieved:.2f} MHz against {constraint:.2f} MHz, {verdict}")
+    for path in report.get("critical_paths", [])[:1]:
+        steps = path.get("path", [])
+        print(f"worst path {path.get('from')} -> {path.get('to')}, {len(steps)} steps")
+        for step in steps:
+            if step.get("type") in ("clk-to-q", "source", "logic", "setup"):
+                print(f"  {step.get('type'):9s} {step.get('delay', 0):6.2f} ns  {step.get('to', {}).get('cell', '')}")
+    with open(log_path) as handle:
+        if "ERROR" in handle.read():
+            ok = False
+            print("nextpnr log has an ERROR line")
+    if not ok:
+        fail("timing not met or nextpnr failed")
+    print("ooc_buffer_check: timing met")
+
+
+def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "stat":
+        check_stat(sys.argv[2])
+    elif len(sys.argv) == 4 and sys.argv[1] == "pnr":
+        check_pnr(sys.argv[2], sys.argv[3])
+    else:
+        fail("usage: ooc_buffer_check.py stat STAT_TXT | pnr REPORT_JSON NEXTPNR_LOG")
+
+
+if __name__ == "__main__":
+    main()
