@@ -142,7 +142,10 @@ module host_partner #(
     // ------------------------------------------------------------------
     // Device mode: a small memory, acknowledgement and numbered responses
     // ------------------------------------------------------------------
-    reg [511:0] dev_mem [0:63];
+    localparam integer DEV_MEM = 4096;
+    reg [511:0] dev_mem  [0:DEV_MEM-1];
+    reg [25:0]  dev_key  [0:DEV_MEM-1];
+    reg         dev_used [0:DEV_MEM-1];
     reg [15:0]  dev_expected;
     reg [15:0]  dev_credit;
     reg         dev_restart;
@@ -230,8 +233,11 @@ module host_partner #(
         rq_rd = 0;
         rsp_expected = 16'd0;
 
-        for (i = 0; i < 64; i = i + 1)
+        for (i = 0; i < DEV_MEM; i = i + 1) begin
             dev_mem[i] = 512'h0;
+            dev_key[i] = 26'h0;
+            dev_used[i] = 1'b0;
+        end
         dev_expected = 16'd0;
         dev_credit = DEVICE_CREDITS;
         dev_restart = 1'b0;
@@ -1104,7 +1110,22 @@ module host_partner #(
     // ------------------------------------------------------------------
     // Device side of the protocol, for the loopback self-test
     // ------------------------------------------------------------------
+    // Open-addressed chunk memory of the device mode
+    function integer dev_slot(input [25:0] chunk);
+        integer slot, probes;
+        begin
+            slot = (chunk ^ (chunk >> 12)) % DEV_MEM;
+            probes = 0;
+            while (dev_used[slot] && dev_key[slot] != chunk && probes < DEV_MEM) begin
+                slot = (slot + 1) % DEV_MEM;
+                probes = probes + 1;
+            end
+            dev_slot = slot;
+        end
+    endfunction
+
     task device_frame;
+        integer    slot;
         reg [7:0]  kind;
         reg [15:0] number;
         reg [3:0]  flags;
@@ -1141,19 +1162,25 @@ module host_partner #(
                     dev_accepted = dev_accepted + 1;
                     nak_armed = 1'b1;
                     ctrl_due = 1'b1;
+                    slot = dev_slot(rx_buf[1][31:6]);
+                    if (kind != FT_LOAD && !dev_used[slot]) begin
+                        dev_used[slot] = 1'b1;
+                        dev_key[slot] = rx_buf[1][31:6];
+                        dev_mem[slot] = 512'h0;
+                    end
                     if (kind == FT_STORE) begin
                         for (k = 0; k < 16; k = k + 1)
-                            dev_mem[rx_buf[1][11:6]][32*k +: 32] = rx_buf[3 + k];
+                            dev_mem[slot][32*k +: 32] = rx_buf[3 + k];
                     end else if (kind == FT_MASKED) begin
                         for (k = 0; k < 64; k = k + 1)
                             if (k < 32 ? rx_buf[3][k] : rx_buf[4][k-32])
-                                dev_mem[rx_buf[1][11:6]][8*k +: 8] = rx_buf[5 + k/4][8*(k%4) +: 8];
+                                dev_mem[slot][8*k +: 8] = rx_buf[5 + k/4][8*(k%4) +: 8];
                     end else begin
                         if (drsp_tail - drsp_head >= RESPONSES)
                             report("device response buffer overflow");
                         drsp_tag[drsp_tail % RESPONSES] = rx_buf[2][4:0];
                         drsp_addr[drsp_tail % RESPONSES] = rx_buf[1];
-                        drsp_data[drsp_tail % RESPONSES] = dev_mem[rx_buf[1][11:6]];
+                        drsp_data[drsp_tail % RESPONSES] = dev_used[slot] ? dev_mem[slot] : 512'h0;
                         drsp_tail = drsp_tail + 1;
                     end
                 end else if (diff16(dev_expected, number) != 0 && diff16(dev_expected, number) <= 16'd32768)

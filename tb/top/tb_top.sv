@@ -1,0 +1,646 @@
+// Top-level testbench
+`timescale 1ns/1ps
+
+module tb_top;
+
+    parameter integer BLOCKS     = 1024;
+    parameter integer POOL_PAGES = 512;
+    parameter integer MAX_EXPECT = 65536;
+    parameter integer MAX_CHUNKS = 65536;
+
+    // ------------------------------------------------------------------
+    // Board
+    // ------------------------------------------------------------------
+    reg osc_25m = 1'b0;
+    reg rst_n = 1'b0;
+
+    always #20.0 osc_25m = ~osc_25m;
+
+    wire [1:0]  led;
+    wire        rx_clk, tx_clk;
+    wire [7:0]  rx_data, tx_data;
+    wire [63:0] onfi_dq;
+    wire [7:0]  onfi_cle, onfi_ale, onfi_we_n, onfi_re_n, onfi_wp_n, onfi_dqs;
+    wire [15:0] onfi_ce_n, onfi_rb_n;
+    wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [11:0] sdram_a;
+    wire [1:0]  sdram_ba;
+    wire [3:0]  sdram_dqm;
+    wire [31:0] sdram_dq;
+    wire        usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+    wire [7:0]  usb_d;
+
+    pocono_top dut (
+        .osc_25m(osc_25m), .rst_n(rst_n), .led(led),
+        .rx_clk(rx_clk), .rx_data(rx_data), .tx_clk(tx_clk), .tx_data(tx_data),
+        .onfi_dq(onfi_dq), .onfi_cle(onfi_cle), .onfi_ale(onfi_ale), .onfi_we_n(onfi_we_n),
+        .onfi_re_n(onfi_re_n), .onfi_wp_n(onfi_wp_n), .onfi_dqs(onfi_dqs),
+        .onfi_ce_n(onfi_ce_n), .onfi_rb_n(onfi_rb_n),
+        .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+        .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+        .usb_clkout(usb_clkout), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+        .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n)
+    );
+
+    host_partner host (
+        .tx_clk(rx_clk), .tx_data(rx_data), .rx_clk(tx_clk), .rx_data(tx_data)
+    );
+
+    sdram_model sdram (
+        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+        .dqm(sdram_dqm), .dq(sdram_dq)
+    );
+
+    usb_host usb (
+        .clkout(usb_clkout), .d(usb_d), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
+        .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n)
+    );
+
+    // 16 dies, die d on channel d[2:0] and chip enable d[3]
+    reg     [15:0] fail_request = 16'h0;
+    reg     [15:0] error_request = 16'h0;
+    reg            collect = 1'b0;
+    integer        fail_block [0:15];
+    integer        fail_page  [0:15];
+    integer        error_bits [0:15];
+    integer        die_errors [0:15];
+    integer        die_programs [0:15];
+    integer        die_reads [0:15];
+    integer        die_erases [0:15];
+
+    genvar d;
+    generate
+        for (d = 0; d < 16; d = d + 1) begin : g_die
+            onfi_die #(.DIE_ID(d), .BLOCKS(BLOCKS), .POOL_PAGES(POOL_PAGES)) die (
+                .ce_n(onfi_ce_n[2*(d%8) + d/8]), .cle(onfi_cle[d%8]), .ale(onfi_ale[d%8]),
+                .we_n(onfi_we_n[d%8]), .re_n(onfi_re_n[d%8]), .wp_n(onfi_wp_n[d%8]),
+                .dq(onfi_dq[8*(d%8) +: 8]), .rb_n(onfi_rb_n[2*(d%8) + d/8])
+            );
+
+            always @(fail_request[d])
+                die.fail_program(fail_block[d], fail_page[d]);
+
+            always @(error_request[d])
+                die.inject_read_errors(error_bits[d]);
+
+            always @(collect) begin
+                die_errors[d] = die.timing_errors + die.order_errors + die.command_errors;
+                die_programs[d] = die.programs;
+                die_reads[d] = die.reads;
+                die_erases[d] = die.erases;
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Checks and progress
+    // ------------------------------------------------------------------
+    integer passed = 0;
+    integer failed = 0;
+    string  case_name;
+    string  case_dir;
+    integer stim_line = 0;
+    integer requests = 0;
+    integer loads_sent = 0;
+    integer prints = 0;
+
+    task check(input reg condition, input string name);
+        begin
+            if (condition) begin
+                passed = passed + 1;
+                $display("[tb] %0.1f us check passed: %s", $realtime / 1000.0, name);
+            end else begin
+                failed = failed + 1;
+                $display("[tb] %0.1f us CHECK FAILED: %s", $realtime / 1000.0, name);
+            end
+        end
+    endtask
+
+    task note(input string text);
+        $display("[tb] %0.1f us %s", $realtime / 1000.0, text);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Expected responses, matched to the oldest open line of their tag
+    // ------------------------------------------------------------------
+    reg [4:0]   exp_tag    [0:MAX_EXPECT-1];
+    reg [31:0]  exp_addr   [0:MAX_EXPECT-1];
+    reg [7:0]   exp_status [0:MAX_EXPECT-1];
+    reg [511:0] exp_data   [0:MAX_EXPECT-1];
+    reg         exp_done   [0:MAX_EXPECT-1];
+    integer     exp_count = 0;
+    integer     exp_matched = 0;
+    integer     tag_cursor [0:31];
+    integer     mismatches = 0;
+    integer     unexpected = 0;
+
+    // DATA is written byte 0 first
+    function [511:0] byte_order(input [511:0] text);
+        integer b;
+        for (b = 0; b < 64; b = b + 1)
+            byte_order[8*b +: 8] = text[8*(63-b) +: 8];
+    endfunction
+
+    function [63:0] mask_order(input [63:0] text);
+        mask_order = text;
+    endfunction
+
+    task read_expected(input string path);
+        integer fd, r;
+        string  line, word;
+        integer tag, status;
+        reg [31:0]  addr;
+        reg [511:0] data;
+        begin
+            fd = $fopen(path, "r");
+            if (fd == 0) begin
+                check(1'b0, {"expected file ", path, " opens"});
+            end else begin
+                while (!$feof(fd)) begin
+                    line = "";
+                    r = $fgets(line, fd);
+                    if (r > 0) begin
+                        word = "";
+                        r = $sscanf(line, "%s", word);
+                        if (r > 0 && word.substr(0, 0) != "#") begin
+                            r = $sscanf(line, "resp %d %h %d %h", tag, addr, status, data);
+                            if (word != "resp" || r != 4 || tag < 0 || tag > 31) begin
+                                check(1'b0, {"expected line parses: ", line});
+                            end else if (exp_count < MAX_EXPECT) begin
+                                exp_tag[exp_count] = tag;
+                                exp_addr[exp_count] = addr;
+                                exp_status[exp_count] = status;
+                                exp_data[exp_count] = byte_order(data);
+                                exp_done[exp_count] = 1'b0;
+                                exp_count = exp_count + 1;
+                            end
+                        end
+                    end
+                end
+                $fclose(fd);
+            end
+        end
+    endtask
+
+    integer k;
+
+    initial begin
+        for (k = 0; k < 32; k = k + 1)
+            tag_cursor[k] = 0;
+    end
+
+    // Compare every response as it arrives
+    always @(host.rq_wr) begin : response_check
+        integer slot, e, b;
+        reg [4:0] tag;
+        reg [511:0] got_text, want_text;
+        while (host.rq_rd < host.rq_wr) begin
+            slot = host.rq_rd % 256;
+            tag = host.rq_tag[slot];
+            e = tag_cursor[tag];
+            while (e < exp_count && (exp_tag[e] != tag || exp_done[e]))
+                e = e + 1;
+            if (e >= exp_count) begin
+                unexpected = unexpected + 1;
+                if (prints < 20)
+                    note($sformatf("unexpected response tag %0d address %h", tag, host.rq_addr[slot]));
+                prints = prints + 1;
+            end else begin
+                exp_done[e] = 1'b1;
+                tag_cursor[tag] = e + 1;
+                exp_matched = exp_matched + 1;
+                if (host.rq_addr[slot] !== exp_addr[e] || host.rq_status[slot] !== exp_status[e] ||
+                    host.rq_data[slot] !== exp_data[e]) begin
+                    mismatches = mismatches + 1;
+                    if (prints < 20) begin
+                        note($sformatf("response tag %0d (expected line %0d) differs: address %h status %0d, expected %h status %0d",
+                                       tag, e + 1, host.rq_addr[slot], host.rq_status[slot], exp_addr[e], exp_status[e]));
+                        got_text = byte_order(host.rq_data[slot]);
+                        want_text = byte_order(exp_data[e]);
+                        for (b = 0; b < 64; b = b + 16)
+                            note($sformatf("  bytes %0d..%0d got %h expected %h", b, b + 15,
+                                           got_text[511-8*b -: 128], want_text[511-8*b -: 128]));
+                    end
+                    prints = prints + 1;
+                end
+            end
+            host.rq_rd = host.rq_rd + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Chunks ever stored, for readback
+    // ------------------------------------------------------------------
+    reg [25:0] chunks [0:MAX_CHUNKS-1];
+    integer    chunk_count = 0;
+
+    task remember_chunk(input [31:0] addr);
+        begin
+            if (chunk_count < MAX_CHUNKS) begin
+                chunks[chunk_count] = addr[31:6];
+                chunk_count = chunk_count + 1;
+            end else
+                check(1'b0, "readback list has room");
+        end
+    endtask
+
+    // Sort and remove duplicates (heap sort)
+    task sort_chunks;
+        integer n, i, root, child, unique_count;
+        reg [25:0] swap;
+        begin
+            n = chunk_count;
+            for (i = n / 2 - 1; i >= 0; i = i - 1) begin
+                root = i;
+                while (2 * root + 1 < n) begin
+                    child = 2 * root + 1;
+                    if (child + 1 < n && chunks[child + 1] > chunks[child])
+                        child = child + 1;
+                    if (chunks[root] < chunks[child]) begin
+                        swap = chunks[root]; chunks[root] = chunks[child]; chunks[child] = swap;
+                        root = child;
+                    end else
+                        root = n;
+                end
+            end
+            for (i = n - 1; i > 0; i = i - 1) begin
+                swap = chunks[0]; chunks[0] = chunks[i]; chunks[i] = swap;
+                root = 0;
+                while (2 * root + 1 < i) begin
+                    child = 2 * root + 1;
+                    if (child + 1 < i && chunks[child + 1] > chunks[child])
+                        child = child + 1;
+                    if (chunks[root] < chunks[child]) begin
+                        swap = chunks[root]; chunks[root] = chunks[child]; chunks[child] = swap;
+                        root = child;
+                    end else
+                        root = i;
+                end
+            end
+            unique_count = 0;
+            for (i = 0; i < n; i = i + 1)
+                if (unique_count == 0 || chunks[i] != chunks[unique_count - 1]) begin
+                    chunks[unique_count] = chunks[i];
+                    unique_count = unique_count + 1;
+                end
+            chunk_count = unique_count;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Register access over the USB bridge
+    // ------------------------------------------------------------------
+    localparam [15:0] REG_STATUS  = 16'h008;
+    localparam [15:0] REG_CONTROL = 16'h00C;
+    localparam [15:0] REG_SLOTS   = 16'h0C0;
+
+    integer register_errors = 0;
+
+    task write_register(input [15:0] address, input [31:0] value);
+        reg [7:0] status;
+        integer tries;
+        begin
+            status = 8'h01;
+            // BUSY means the core is in reset, so try again a little later
+            for (tries = 0; tries < 1000 && status == 8'h01; tries = tries + 1) begin
+                usb.write_register(address, value, status);
+                if (status == 8'h01)
+                    #(10000);
+            end
+            if (status != 8'h00) begin
+                register_errors = register_errors + 1;
+                note($sformatf("register write %h failed with status %h", address, status));
+            end
+        end
+    endtask
+
+    task read_register(input [15:0] address, output [31:0] value);
+        reg [7:0] status;
+        integer tries;
+        begin
+            status = 8'h01;
+            value = 32'h0;
+            for (tries = 0; tries < 1000 && status == 8'h01; tries = tries + 1) begin
+                usb.read_register(address, value, status);
+                if (status == 8'h01)
+                    #(10000);
+            end
+            if (status != 8'h00) begin
+                register_errors = register_errors + 1;
+                note($sformatf("register read %h failed with status %h", address, status));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Stimulus commands
+    // ------------------------------------------------------------------
+    real    case_timeout_ns;
+    real    t_start;
+    reg     timed_out = 1'b0;
+
+    task wait_until_acked;
+        begin
+            while (!host.all_acked(1'b0) && !timed_out)
+                #(1000);
+        end
+    endtask
+
+    task wait_loads_answered;
+        begin
+            while ((host.loads_pending(1'b0) != 0 || !host.all_acked(1'b0)) && !timed_out)
+                #(1000);
+        end
+    endtask
+
+    task wait_buffer_idle;
+        reg [31:0] status, slots;
+        integer polls;
+        begin
+            wait_loads_answered;
+            write_register(REG_CONTROL, 32'h1);
+            status = 32'hFFFF_FFFF;
+            slots = 32'hFFFF_FFFF;
+            polls = 0;
+            while ((status[3] || slots[7:0] != 0 || slots[23:16] != 0) && !timed_out && register_errors == 0) begin
+                #(20000);
+                read_register(REG_STATUS, status);
+                read_register(REG_SLOTS, slots);
+                polls = polls + 1;
+                if (polls % 50 == 0)
+                    note($sformatf("waiting for the buffer to drain: STATUS %h SLOTS %h", status, slots));
+            end
+        end
+    endtask
+
+    task pulse_reset(input string domain);
+        begin
+            if (domain == "pin") begin
+                rst_n = 1'b0;
+                #(2000);
+                rst_n = 1'b1;
+            end else if (domain == "core_reg")
+                write_register(REG_CONTROL, 32'h2);
+            else if (domain == "link")
+                write_register(REG_CONTROL, 32'h4);
+            else if (domain == "flash")
+                write_register(REG_CONTROL, 32'h8);
+            else if (domain == "sdram")
+                write_register(REG_CONTROL, 32'h10);
+            else if (domain == "usb")
+                write_register(REG_CONTROL, 32'h20);
+            else
+                check(1'b0, {"reset domain ", domain, " is known"});
+        end
+    endtask
+
+    task readback;
+        integer i;
+        begin
+            sort_chunks;
+            note($sformatf("readback of %0d chunks", chunk_count));
+            for (i = 0; i < chunk_count && !timed_out; i = i + 1) begin
+                host.push_load({chunks[i], 6'b0}, i % 32);
+                loads_sent = loads_sent + 1;
+                if ((i + 1) % 512 == 0)
+                    note($sformatf("readback %0d of %0d loads sent, %0d responses checked", i + 1, chunk_count, exp_matched));
+            end
+        end
+    endtask
+
+    task progress;
+        begin
+            if (requests % 256 == 0)
+                note($sformatf("line %0d: %0d requests, %0d acknowledged, %0d responses checked",
+                               stim_line, requests, host.stores_acked + host.loads_acked, exp_matched));
+        end
+    endtask
+
+    task run_stimulus(input string path);
+        integer fd, r, tag, number, number2;
+        string  line, word, domain;
+        reg [31:0]  addr;
+        reg [63:0]  mask;
+        reg [511:0] data;
+        begin
+            fd = $fopen(path, "r");
+            if (fd == 0)
+                check(1'b0, {"stimulus file ", path, " opens"});
+            else begin
+                while (!$feof(fd) && !timed_out) begin
+                    line = "";
+                    r = $fgets(line, fd);
+                    if (r > 0) begin
+                        stim_line = stim_line + 1;
+                        word = "";
+                        r = $sscanf(line, "%s", word);
+                        if (r <= 0 || word.substr(0, 0) == "#") begin
+                            // comment or empty line
+                        end else if (word == "store") begin
+                            r = $sscanf(line, "store %h %h %h", addr, mask, data);
+                            if (r != 3)
+                                check(1'b0, $sformatf("stimulus line %0d parses", stim_line));
+                            host.push_store(addr, mask_order(mask), byte_order(data));
+                            remember_chunk(addr);
+                            requests = requests + 1;
+                            progress;
+                        end else if (word == "load") begin
+                            r = $sscanf(line, "load %h %d", addr, tag);
+                            if (r != 2 || tag < 0 || tag > 31)
+                                check(1'b0, $sformatf("stimulus line %0d parses", stim_line));
+                            host.push_load(addr, tag);
+                            loads_sent = loads_sent + 1;
+                            requests = requests + 1;
+                            progress;
+                        end else if (word == "idle") begin
+                            r = $sscanf(line, "idle %d", number);
+                            wait (host.sent_high == host.tail || timed_out);
+                            #(8.0 * number);
+                        end else if (word == "wait_acks") begin
+                            note($sformatf("line %0d: wait_acks", stim_line));
+                            wait_until_acked;
+                        end else if (word == "wait_idle") begin
+                            note($sformatf("line %0d: wait_idle", stim_line));
+                            wait_buffer_idle;
+                        end else if (word == "flush") begin
+                            note($sformatf("line %0d: flush", stim_line));
+                            write_register(REG_CONTROL, 32'h1);
+                        end else if (word == "crc_error") begin
+                            host.mark_crc_error;
+                        end else if (word == "drop") begin
+                            host.mark_drop;
+                        end else if (word == "clock_stop") begin
+                            r = $sscanf(line, "clock_stop %d %d", number, number2);
+                            note($sformatf("line %0d: clock stop for %0d ns, restart %0d bit times later in the word",
+                                           stim_line, number, number2));
+                            host.clock_stop(number, number2);
+                        end else if (word == "clock_slip") begin
+                            note($sformatf("line %0d: clock slip", stim_line));
+                            host.clock_slip;
+                        end else if (word == "skew") begin
+                            r = $sscanf(line, "skew %d %d", number, number2);
+                            note($sformatf("line %0d: lane %0d skew %0d bit times", stim_line, number, number2));
+                            host.set_skew(number, number2);
+                        end else if (word == "drift") begin
+                            r = $sscanf(line, "drift %d", number);
+                            note($sformatf("line %0d: host clock offset %0d ppm", stim_line, number));
+                            host.set_drift(number);
+                        end else if (word == "reset") begin
+                            r = $sscanf(line, "reset %s", domain);
+                            note($sformatf("line %0d: reset %s", stim_line, domain));
+                            pulse_reset(domain);
+                        end else if (word == "prog_fail") begin
+                            r = $sscanf(line, "prog_fail %d %d %d", number, number2, tag);
+                            fail_block[number] = number2;
+                            fail_page[number] = tag;
+                            fail_request[number] = ~fail_request[number];
+                        end else if (word == "bit_errors") begin
+                            r = $sscanf(line, "bit_errors %d %d", number, number2);
+                            error_bits[number] = number2;
+                            error_request[number] = ~error_request[number];
+                        end else if (word == "readback") begin
+                            note($sformatf("line %0d: readback", stim_line));
+                            readback;
+                        end else
+                            check(1'b0, $sformatf("stimulus line %0d command %s is known", stim_line, word));
+                    end
+                end
+                $fclose(fd);
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Case-specific measurements
+    // ------------------------------------------------------------------
+    localparam integer RATE_FIRST = 256;
+    localparam integer RATE_LAST  = 1280;
+    real t_rate_first = -1.0;
+    real t_rate_last = -1.0;
+
+    always @(host.stores_acked) begin
+        if (host.stores_acked == RATE_FIRST)
+            t_rate_first = $realtime;
+        if (host.stores_acked == RATE_LAST)
+            t_rate_last = $realtime;
+    end
+
+    function real burst_rate;
+        input dummy;
+        burst_rate = (t_rate_last > t_rate_first && t_rate_first > 0.0) ?
+                     (RATE_LAST - RATE_FIRST) * 64.0 / (t_rate_last - t_rate_first) * 1000.0 : 0.0;
+    endfunction
+
+    function reg starts_with(input string text, input string prefix);
+        starts_with = (text.len() >= prefix.len()) && (text.substr(0, prefix.len() - 1) == prefix);
+    endfunction
+
+    task case_checks;
+        begin
+            if (starts_with(case_name, "dr01"))
+                check(host.retrains >= 1 && host.max_relink_time > 0.0 && host.max_relink_time < 1.0e6,
+                      $sformatf("link retrained within 1 ms of the clock's return (%0.1f us)", host.max_relink_time / 1000.0));
+            if (starts_with(case_name, "dr05"))
+                check(burst_rate(1'b0) >= 396.0,
+                      $sformatf("store payload entering the buffer %0.1f MB/s over acknowledgements %0d to %0d",
+                                burst_rate(1'b0), RATE_FIRST, RATE_LAST));
+            if (case_name == "dr11_burst_no_replay")
+                check(host.naks_seen == 0 && host.replays == 0 && host.timeouts == 0,
+                      $sformatf("no replay request in a full-rate burst (%0d NAKs, %0d replays, %0d time-outs)",
+                                host.naks_seen, host.replays, host.timeouts));
+            if (starts_with(case_name, "dr11_link_reset"))
+                check(host.retrains >= 1, "the link reset retrained the link");
+            if (starts_with(case_name, "dr09"))
+                check(host.restarts_seen >= 1, "the exchange after the core reset carried RESTART");
+            if (starts_with(case_name, "rv04"))
+                check(host.retrains >= 1, "the word slip caused a retrain");
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Case
+    // ------------------------------------------------------------------
+    integer timeout_ms;
+    integer total_die_errors;
+    integer total_programs, total_reads, total_erases;
+
+    initial begin : watchdog
+        if (!$value$plusargs("timeout_ms=%d", timeout_ms))
+            timeout_ms = 50;
+        case_timeout_ns = timeout_ms * 1.0e6;
+        #(case_timeout_ns);
+        timed_out = 1'b1;
+        note($sformatf("time-out after %0d ms of simulated time", timeout_ms));
+    end
+
+    initial begin : main
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = "smoke";
+        if (!$value$plusargs("cases=%s", case_dir))
+            case_dir = "tests/cases";
+        note($sformatf("case %s from %s", case_name, case_dir));
+        read_expected({case_dir, "/", case_name, ".exp"});
+        note($sformatf("%0d expected responses", exp_count));
+
+        // power-up
+        rst_n = 1'b0;
+        #(1000);
+        rst_n = 1'b1;
+        note("reset released, waiting for the link");
+        wait (host.state == 2 || timed_out);
+        check(!timed_out, "link up");
+        note($sformatf("link up, host relinked %0d times", host.link_ups));
+
+        t_start = $realtime;
+        if (!timed_out)
+            run_stimulus({case_dir, "/", case_name, ".stim"});
+        note($sformatf("stimulus done at line %0d: %0d requests, %0d loads", stim_line, requests, loads_sent));
+
+        // drain
+        wait_loads_answered;
+        while (exp_matched < exp_count && !timed_out)
+            #(1000);
+        #(2000);
+
+        collect = 1'b1;
+        #(1);
+        total_die_errors = 0;
+        total_programs = 0;
+        total_reads = 0;
+        total_erases = 0;
+        for (k = 0; k < 16; k = k + 1) begin
+            total_die_errors = total_die_errors + die_errors[k];
+            total_programs = total_programs + die_programs[k];
+            total_reads = total_reads + die_reads[k];
+            total_erases = total_erases + die_erases[k];
+        end
+
+        check(!timed_out, $sformatf("case finished within %0d ms", timeout_ms));
+        check(host.all_acked(1'b0), $sformatf("every request acknowledged (%0d stores, %0d loads)",
+                                             host.stores_acked, host.loads_acked));
+        check(exp_matched == exp_count, $sformatf("%0d of %0d expected responses arrived", exp_matched, exp_count));
+        check(loads_sent == exp_count, $sformatf("%0d loads sent for %0d expected responses", loads_sent, exp_count));
+        check(mismatches == 0, $sformatf("%0d responses differ from the expected file", mismatches));
+        check(unexpected == 0, $sformatf("%0d responses without an expected line", unexpected));
+        check(total_die_errors == 0, $sformatf("%0d die timing, page-order or command errors", total_die_errors));
+        check(sdram.errors(1'b0) == 0, $sformatf("%0d SDRAM timing or command errors", sdram.errors(1'b0)));
+        check(host.protocol_errors == 0, $sformatf("%0d link protocol errors seen by the host", host.protocol_errors));
+        check(usb.protocol_errors == 0 && register_errors == 0,
+              $sformatf("%0d USB protocol errors, %0d failed register accesses", usb.protocol_errors, register_errors));
+        case_checks;
+
+        note($sformatf("link: %0d frames sent, %0d replays, %0d NAKs seen, %0d retrains, %0d time-outs, %0d bad frames received",
+                       host.frames_sent, host.replays, host.naks_seen, host.retrains, host.timeouts, host.rx_bad_frames));
+        note($sformatf("flash: %0d page programs, %0d page reads, %0d block erases", total_programs, total_reads, total_erases));
+        if (burst_rate(1'b0) > 0.0)
+            note($sformatf("store acknowledgement rate %0.1f MB/s", burst_rate(1'b0)));
+        $display("[tb] case %s simulated %0.1f us", case_name, $realtime / 1000.0);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "case %s failed", case_name);
+        $finish;
+    end
+
+endmodule
