@@ -503,6 +503,35 @@ The reference model writes the stimulus and expected results that the top-level 
 
 Responses to different tags may arrive in any order. The testbench matches each response to the oldest expected line of its tag.
 
+Additions for the top-level testbench
+-------------------------------------
+
+Where the stimulus table leaves a choice, the top-level testbench reads the lines as follows, and the reference model writes its cases to match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Testbench reading
+   * - ``load ADDR TAG``
+     - The load is sent once the previous load with the same tag has been answered.
+   * - ``readback``
+     - One load per chunk ever stored, in ascending address order, with tags 0, 1, ... 31, 0, ... counted from 0 at each ``readback``. The expected file holds one ``resp`` line for each of them, in the same order.
+   * - ``idle N``
+     - Waits until every request given so far has gone out on the wire, then for N words (N x 8 ns).
+   * - ``wait_idle``
+     - Waits until every request is acknowledged and every load answered, writes CONTROL bit FLUSH, then polls STATUS and SLOTS every 20 us until FLUSH_BUSY is clear and SLOTS shows no slot in use and no pending program.
+   * - ``flush``
+     - Writes CONTROL bit FLUSH and goes on at once.
+   * - ``reset pin``
+     - Holds ``rst_n`` low for 2 us. The other domains are reset by writing their CONTROL bit over the USB bridge, again while the bridge answers BUSY.
+   * - ``prog_fail DIE BLOCK PAGE``
+     - The next two-plane program of that block and page on that die ends with FAIL. Both plane pages are then unreadable (far more than 16 errors a sector).
+   * - ``bit_errors DIE N``
+     - The next page read (``00h`` to ``30h``) on that die has N distinct bits flipped at random among the 1052 bytes from the column of the read.
+
+The die model starts with every block erased. Its seed is the plusarg ``onfi_seed``.
+
 Additions for the map cache and SDRAM controller
 ------------------------------------------------
 
