@@ -121,21 +121,26 @@ def encode(data):
     return bytes((reg >> (PARITY_BITS - 8 - 8 * i)) & 0xFF for i in range(PARITY_BITS // 8))
 
 
-def remainder(codeword):
-    reg = 0
-    for byte in codeword:
-        reg = lfsr_step(reg, byte)
-    return reg
+def remainder_step(reg, byte):
+    """Read mode: the byte enters at the bottom, so the result is r(x) mod g(x)."""
+    fb = reg >> (PARITY_BITS - 8)
+    out = ((reg << 8) & ((1 << PARITY_BITS) - 1)) | byte
+    for b in range(8):
+        if (fb >> b) & 1:
+            out ^= FEEDBACK[b]
+    return out
 
 
-def decode(codeword):
+def decode(codeword, lanes=CHIEN_LANES):
     """Decoder steps as the RTL performs them.  Returns (data, count, ok)."""
     word = bytearray(codeword)
-    reg = remainder(word)
+    reg = 0
+    for byte in word:
+        reg = remainder_step(reg, byte)
     if reg == 0:
         return bytes(word[:1024]), 0, True
 
-    # odd syndromes, nibble Horner from the top of the remainder, then scaled
+    # odd syndromes by nibble Horner from the top of the remainder
     syn = [0] * (2 * T + 1)
     for jj in range(T):
         j = 2 * jj + 1
@@ -147,7 +152,7 @@ def decode(codeword):
                 if (nib >> b) & 1:
                     term ^= alpha(j * b)
             acc = gf_mul(acc, alpha(4 * j)) ^ term
-        syn[j] = gf_mul(acc, alpha(-PARITY_BITS * j))
+        syn[j] = acc
     for m in range(1, T + 1):
         syn[2 * m] = gf_mul(syn[m], syn[m])
 
@@ -173,27 +178,26 @@ def decode(codeword):
         lam = new
 
     degree = max([i for i in range(T + 1) if lam[i]] or [0])
+    if degree == 0:
+        return bytes(word[:1024]), 0, False
 
-    # Chien search from the first bit of the sector, two positions a cycle
-    term = [gf_mul(lam[j], alpha(-(N_BITS - 1) * j)) for j in range(T + 1)]
+    # Chien search on x^16 lambda(1/x), from the last parity bit towards the first data bit
+    term = lam[::-1]
     count = 0
-    for c in range(N_BITS // CHIEN_LANES):
-        mask = 0
-        for lane in range(CHIEN_LANES):
+    for c in range(N_BITS // lanes):
+        for lane in range(lanes):
             total = 0
             for j in range(T + 1):
                 total ^= gf_mul(term[j], alpha(j * lane))
             if total == 0:
                 count += 1
-                pos = N_BITS - 1 - (CHIEN_LANES * c + lane)
-                byte = (N_BITS - 1 - pos) >> 3
-                word[byte] ^= 0x80 >> ((N_BITS - 1 - pos) & 7)
+                pos = lanes * c + lane
+                word[N_BITS // 8 - 1 - (pos >> 3)] ^= 1 << (pos & 7)
         for j in range(T + 1):
-            term[j] = gf_mul(term[j], alpha(CHIEN_LANES * j))
-        if count == degree:
+            term[j] = gf_mul(term[j], alpha(lanes * j))
+        if count >= degree:
             break
-    ok = degree > 0 and count == degree
-    return bytes(word[:1024]), count, ok
+    return bytes(word[:1024]), count, count == degree
 
 
 def hex_vector(values, width):
@@ -202,6 +206,15 @@ def hex_vector(values, width):
     for i, v in enumerate(values):
         value |= v << (width * i)
     return "%d'h%0*x" % (width * len(values), digits, value)
+
+
+def rom(name, index_bits, values):
+    out = ["function [13:0] %s;" % name, "    input [%d:0] index;" % (index_bits - 1), "    begin", "        case (index)"]
+    for i, v in enumerate(values):
+        out.append("            %d'd%d: %s = 14'h%04x;" % (index_bits, i, name, v))
+    out.append("            default: %s = 14'h0000;" % name)
+    out += ["        endcase", "    end", "endfunction", ""]
+    return "\n".join(out)
 
 
 def tables():
@@ -223,18 +236,14 @@ def tables():
     lines.append("")
 
     odd = [2 * jj + 1 for jj in range(T)]
-    lines.append("// syndrome conversion, entry jj for j = 2*jj+1")
-    lines.append("localparam [223:0] BCH_CONV_STEP = %s;" % hex_vector([alpha(4 * j) for j in odd], 14))
-    lines.append("localparam [223:0] BCH_CONV_NIB1 = %s;" % hex_vector([alpha(j) for j in odd], 14))
-    lines.append("localparam [223:0] BCH_CONV_NIB2 = %s;" % hex_vector([alpha(2 * j) for j in odd], 14))
-    lines.append("localparam [223:0] BCH_CONV_NIB3 = %s;" % hex_vector([alpha(3 * j) for j in odd], 14))
-    lines.append("localparam [223:0] BCH_CONV_SCALE = %s;" % hex_vector([alpha(-PARITY_BITS * j) for j in odd], 14))
-    lines.append("")
-    lines.append("// Chien start, entry j-1 for coefficient j = 1..16")
-    lines.append("localparam [223:0] BCH_CHIEN_START = %s;" % hex_vector([alpha(-(N_BITS - 1) * j) for j in range(1, T + 1)], 14))
-    lines.append("// Chien lane 1 and step, entry j-1")
-    lines.append("localparam [223:0] BCH_CHIEN_LANE1 = %s;" % hex_vector([alpha(j) for j in range(1, T + 1)], 14))
-    lines.append("localparam [223:0] BCH_CHIEN_STEP = %s;" % hex_vector([alpha(CHIEN_LANES * j) for j in range(1, T + 1)], 14))
+    lines.append("// syndrome conversion constants, argument jj for j = 2*jj+1")
+    lines.append(rom("bch_conv_step", 4, [alpha(4 * j) for j in odd]))
+    lines.append(rom("bch_conv_nib1", 4, [alpha(j) for j in odd]))
+    lines.append(rom("bch_conv_nib2", 4, [alpha(2 * j) for j in odd]))
+    lines.append(rom("bch_conv_nib3", 4, [alpha(3 * j) for j in odd]))
+    lines.append("// Chien step and second lane, alpha^k and alpha^2k, entry k-1")
+    lines.append("localparam [223:0] BCH_ALPHA_K = %s;" % hex_vector([alpha(j) for j in range(1, T + 1)], 14))
+    lines.append("localparam [223:0] BCH_ALPHA_2K = %s;" % hex_vector([alpha(2 * j) for j in range(1, T + 1)], 14))
     return "\n".join(lines) + "\n"
 
 
@@ -248,7 +257,7 @@ def self_check(trials):
         positions = rng.sample(range(N_BITS), nerr)
         for p in positions:
             code[p >> 3] ^= 0x80 >> (p & 7)
-        out, count, ok = decode(code)
+        out, count, ok = decode(code, 1 + trial % 2)
         if nerr <= T:
             good = ok and count == nerr and out == data
         else:

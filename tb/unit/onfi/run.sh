@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ONFI channel and BCH codec unit tests
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/onfi/unit
+mkdir -p "$out"
+cd "$root"
+
+codec=(rtl/onfi/onfi_bch.v rtl/onfi/onfi_bch_lfsr.v rtl/onfi/onfi_bch_chien.v rtl/onfi/onfi_gf_mul.v
+       rtl/fpga/cells/pc_ram_2p.v)
+vflags=(--binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD
+        -Irtl/include -Irtl/onfi)
+passed=0
+failed=0
+
+# count one run by its exit status and its closing count line
+check() {
+    local name=$1 log=$2 status=$3 line
+    line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)
+    if [ "$status" -eq 0 ] && [[ "$line" =~ ^[1-9][0-9]*\ passed,\ 0\ failed ]]; then
+        passed=$((passed + 1)); echo "onfi: $name passed ($line)"
+    else
+        failed=$((failed + 1)); echo "onfi: $name FAILED, last lines of $log:"; tail -n 8 "$log"
+    fi
+}
+
+# write the sector cases
+echo "onfi: writing sector code cases, checked against the reference model"
+python3 tb/unit/onfi/bch_cases.py "$out/bch" --ref model > "$out/bch_cases.log" 2>&1
+check "sector cases against the reference model" "$out/bch_cases.log" $?
+
+# codec at one and two Chien lanes under Verilator
+for lanes in 1 2; do
+    echo "onfi: building codec testbench, $lanes Chien lane(s)"
+    rm -rf "$out/vbch$lanes"
+    verilator "${vflags[@]}" -GCHIEN_LANES=$lanes --top-module tb_onfi_bch -Mdir "$out/vbch$lanes" -o tb \
+        tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" > "$out/vbch$lanes.build.log" 2>&1
+    "$out/vbch$lanes/tb" +cases="$out/bch" > "$out/bch_lanes$lanes.log" 2>&1
+    check "codec, $lanes lane(s)" "$out/bch_lanes$lanes.log" $?
+done
+
+# a few codec cases in four-state simulation
+echo "onfi: codec under Icarus, first cases"
+iverilog -g2012 -o "$out/tb_bch.vvp" -Irtl/onfi -s tb_onfi_bch tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" \
+    > "$out/tb_bch.build.log" 2>&1
+vvp -n "$out/tb_bch.vvp" +cases="$out/bch" +max=3 > "$out/bch_icarus.log" 2>&1
+check "codec under Icarus" "$out/bch_icarus.log" $?
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
