@@ -1,0 +1,224 @@
+Testbench
+=========
+
+The top-level testbench (``tb/top/tb_top.sv``) drives ``pocono_top`` through its pins, as a board would. A behavioural host link partner sits on the link pins, sixteen ONFI die models on the eight channels, an SDRAM model on the SDRAM pins and a USB FIFO model on the bridge pins, and a 25 MHz oscillator clocks the PLLs. The testbench reads a case's stimulus file, plays it into the host partner, and checks every load response against the case's expected file. The models check the device's timing and protocol at every pin as they go. The same sources build under Verilator 5 (``--binary --timing``) and Icarus 13 (``-g2012``), with the project's own models of the ECP5 primitives in ``sim/ecp5/``.
+
+The models are event-driven. A model wakes on the edges of the signals it watches and on its own timers, never on a fine time step, so a die that is idle costs nothing.
+
+Running cases
+-------------
+
+``tb/run_cases.sh SIM CASE...`` builds the testbench once into ``build/tb/SIM/`` and runs each case from ``tests/cases/``. It prints the testbench's progress lines, a summary line per case with the simulated time and the speed, and a final ``N passed, N failed``. It exits non-zero if any case fails, if a case file is missing, or if the build fails. Before building it lists every ECP5 primitive named in the RTL that has no model in ``sim/ecp5/``.
+
+.. code-block:: sh
+
+   tb/run_cases.sh verilator smoke short_mixed
+   TIMEOUT_MS=200 tb/run_cases.sh icarus dr01_clock_loss
+
+.. list-table:: Run options
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Meaning
+   * - ``TIMEOUT_MS`` (environment)
+     - 50
+     - simulated time after which a case fails
+   * - ``WALL_LIMIT`` (environment)
+     - 3600
+     - wall-clock seconds after which a case is stopped and fails
+   * - ``+case=NAME``
+     - ``smoke``
+     - case to run when you start the simulation yourself
+   * - ``+cases=DIR``
+     - ``tests/cases``
+     - directory of the case files
+   * - ``+onfi_time_div=N``
+     - 1
+     - divide the die busy times (tR, tPROG, tBERS, tDBSY) by N, down to 200 ns, for quick functional runs
+   * - ``+onfi_seed=N``
+     - die number
+     - seed of the injected bit positions
+   * - ``+onfi_read_errors=N``
+     - 0
+     - N bit errors in every page read, on top of those a case injects
+
+``make sim-smoke`` runs the smoke subset under Verilator for CI.
+
+The model self-tests run with ``tb/models/tests/run.sh [icarus|verilator]``. The testbench itself is tested with ``tb/top/tests/run_selftest.sh SIM``, which builds it around a link-level stand-in for ``pocono_top`` (the host partner in its device mode), plays a generated case with CRC errors, a dropped frame, lane skew, drift, a clock stop and a clock slip, and then plays it again with one wrong expected byte, which must fail.
+
+How a case runs
+---------------
+
+The testbench holds ``rst_n`` low for 1 us, waits for the link to come up, and then executes the stimulus line by line. Stores and loads are queued to the host partner, which sends them as fast as the link and the device's credits allow. The other lines act as described in the Unit interfaces, sections Testbench stimulus files and Additions for the top-level testbench. Register accesses (flush, domain resets and the polling of ``wait_idle``) go through the USB FIFO model with the register protocol of the Host interface.
+
+After the last line the testbench waits until every request is acknowledged and every expected response has arrived, then runs its final checks and prints ``N passed, N failed``. A failed check ends the simulation with ``$fatal``, so the simulator exits non-zero.
+
+Progress is printed as ``[tb]`` lines: one for every 256 requests, one for every waiting or fault line of the stimulus, and one per 512 readback loads.
+
+Checks
+------
+
+.. list-table:: Checks of every case
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - response
+     - a response differs from the oldest open expected line of its tag in address, status or any data byte, or has no open expected line
+   * - completion
+     - a request is not acknowledged, or an expected response has not arrived, by the end of the case
+   * - count
+     - the number of loads sent differs from the number of expected lines
+   * - time-out
+     - the case runs past its simulated time limit
+   * - die
+     - any die reported a timing, page-order or command error
+   * - SDRAM
+     - the SDRAM model reported a timing, command, initialization or refresh error
+   * - link protocol
+     - the host partner saw an acknowledgement beyond the last request sent, a replay request outside its window, a response for a tag with no load, or a response whose address is not the load's
+   * - registers
+     - a register access was not answered, or answered with a status other than done after the BUSY retries
+
+.. list-table:: Checks of particular cases
+   :header-rows: 1
+
+   * - Case
+     - Check
+   * - ``dr01_*``
+     - the link is up again less than 1 ms after the host's clock returns, measured by the host partner from the clock's restart to the end of its exchange
+   * - ``dr05_*``
+     - store payload enters the buffer at 396 MB/s or more (99 percent of the link's 400 MB/s), measured at the host partner from the acknowledgement times of stores 256 to 1280 of the case
+   * - ``dr11_burst_no_replay``
+     - the device sent no replay request, and the host replayed no frame and timed out on none
+   * - ``dr11_link_reset*``
+     - the link retrained, and (by the response check) no load was answered twice
+   * - ``dr09_*``
+     - the exchange after the core reset carried RESTART
+   * - ``rv04_*``
+     - the clock slip caused a retrain
+
+Host link partner
+-----------------
+
+The host partner (``tb/models/host_partner.v``) is the host end of the link at bit level. It sends one byte per bit time on eight lanes with a forwarded clock edge-aligned with the data, 2 ns a bit, and samples the device's lanes half a bit after each edge of the device's clock.
+
+Its receiver aligns itself on the training pattern. Each lane's last 64 bits must repeat a rotation of ``11110000``, the lanes are delayed against the latest one, and the word starts at the first byte of ones. It then parses frames, checks their CRC, and skips words after a bad header.
+
+Its link states follow the device's: training (30 training words and a control frame with TRAINING, repeated), exchange (a host control frame without TRAINING, answered again after the device's exchange frame, after which requests flow), and up. It goes back to training when the device's training pattern lasts 24 words while up, after 8 bad frames in a row, on a device control frame with TRAINING, and after its own clock stop.
+
+The sender is go-back-N. Requests wait in a ring of 1024 until acknowledged, and a request goes out only below the device's credit limit. A NAK sends it back to the replay-from number. When every request has been sent and none is acknowledged for 16,384 words, it resends from the oldest one and counts a time-out. After an exchange with RESTART it numbers again from the device's acknowledged number and resends, in their original order, the loads still waiting for a response and every unacknowledged request. It accepts only the next response number, sends NAK once for a gap or a bad frame, and acknowledges every accepted response with a host control frame. Apart from the exchange it sends host control frames only for these, so a store burst runs at the full 400 MB/s.
+
+.. list-table:: Host partner faults, set by the stimulus
+   :header-rows: 1
+
+   * - Fault
+     - Model
+   * - CRC error
+     - the first transmission of the next request has bit 0 of its CRC inverted
+   * - drop
+     - the first transmission of the next request is left out
+   * - skew
+     - a lane is delayed by whole bit times, 0 to 3, from a byte history
+   * - drift
+     - the bit time becomes 2 ns / (1 + ppm x 10^-6), counted from an absolute origin so that no rounding accumulates
+   * - clock stop
+     - clock and data hold still for the given time, the clock then runs the given number of bit times with idle data, and the word stream restarts with training
+   * - clock slip
+     - the clock skips two edges while the data goes on
+
+The partner counts frames sent, new frames, replays, NAKs seen and sent, retrains, time-outs, bad frames received, restarts seen, acknowledged stores and loads, and the time from each clock return to the link being up. The testbench reads them for its checks and prints them at the end.
+
+With ``DEVICE_MODE`` set the same module plays a minimal device (expected number, cumulative acknowledgement, credits of 102, NAK once per loss, a chunk memory of 4096 entries, numbered responses with replay, and a clock monitor). Its self-test runs a host against a device through CRC errors, a dropped frame, a dropped last frame, two bit times of skew, -300 ppm of drift, a clock stop with a new word phase and a clock slip, and reads back every chunk.
+
+ONFI die
+--------
+
+Each die (``tb/models/onfi_die.v``) has two planes of ``BLOCKS`` blocks (1024 by default) of 64 pages of 4320 bytes. Page contents live in a pool of ``POOL_PAGES`` plane pages (512 by default) that a program takes from and an erase returns to, so the simulation holds only what was written. An erased page reads ``0xFF``. Every block starts erased.
+
+It accepts the command subset of the Unit interfaces, section ONFI command subset, with the status bits given there. A command that is not allowed in the current state is an error: a command other than ``70h`` or ``FFh`` while busy, a page read or erase while the array works, ``FFh`` while the array programs or erases, any command before the first ``FFh``, a two-plane program whose planes or pages do not match, an address or data cycle outside its sequence, and a read past the page.
+
+Cache program keeps the array and the cache register apart. After ``15h`` the die is ready again once the array has taken the page and 1 us has passed (tCBSY, assumed). FAILC is updated when the array starts a page and FAIL when it finishes one, so FAILC reports the page before the one in the array and FAIL the last one once ARDY is set.
+
+.. list-table:: Die busy times
+   :header-rows: 1
+
+   * - Time
+     - Value
+   * - tR
+     - 25 us
+   * - tPROG, two planes
+     - 200 us
+   * - tBERS, two planes
+     - 2 ms
+   * - tDBSY
+     - 0.5 us
+   * - tCBSY, array idle (assumed)
+     - 1 us
+   * - tRST, idle (assumed)
+     - 5 us
+   * - R/B# low after the confirm edge
+     - 80 ns
+
+Every edge of a strobe with ``CE#`` low is checked against SDR timing mode 5, and a violation is reported with its name and value.
+
+.. list-table:: Mode 5 limits checked by the die
+   :header-rows: 1
+
+   * - Edge
+     - Minimum times, ns
+   * - WE# falling
+     - tWC 20, tWH 7, tWB 100 after a busy command, tRHW 100 after a read
+   * - WE# rising
+     - tWP 10, tCLS 10, tALS 10, tDS 7, tCS 15, tADL 70 before the first data byte
+   * - CLE, ALE, DQ, CE# change
+     - tCLH 5, tALH 5, tDH 5, tCH 5 after the latching edge
+   * - RE# falling
+     - tRC 20, tREH 7, tWHR 80, tWB 100, tRR 20, tCLR 10, tAR 10
+   * - RE# rising
+     - tRP 10
+
+Read data is driven tREA (16 ns) after RE# falls, or tCEA (25 ns) after CE# falls if that is later, and released tRHOH (15 ns) after RE# rises, so a channel that samples outside that window reads a released bus. A page must be programmed above every page programmed in its block since the last erase. A lower or repeated page, which includes a program without an erase, is a page-order error.
+
+A testbench task makes the next program of a block and page fail (both plane pages are then corrupted beyond correction) and another flips a given number of distinct random bits in the next page read, within the 1052 bytes from the read column.
+
+SDRAM
+-----
+
+The SDRAM model (``tb/models/sdram_model.v``) has 4 banks of 4096 rows of 512 words of 32 bits and allocates a row when it is first written, from a pool of 4096 rows. A word never written reads as a fixed pattern of its address, not zero, so a controller that relies on an uncleared map is caught. It decodes ACTIVE, READ, WRITE, PRECHARGE (one bank or all), AUTO REFRESH and LOAD MODE on the rising clock edge, with CAS latency 3, a burst of one and DQM on reads (two cycles of latency) and writes. Read data is driven tAC (5.4 ns) after the edge before the capture edge and held tOH (2.5 ns) after it.
+
+.. list-table:: SDRAM checks
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - tRCD, ACTIVE to READ or WRITE
+     - 20 ns
+   * - tRP, PRECHARGE to ACTIVE, REFRESH or LOAD MODE
+     - 20 ns
+   * - tRAS, ACTIVE to PRECHARGE
+     - 42 ns
+   * - tRC, ACTIVE to ACTIVE in a bank, and tRFC after REFRESH
+     - 60 ns
+   * - tRRD, ACTIVE to ACTIVE in another bank
+     - 14 ns
+   * - tWR, last WRITE to PRECHARGE
+     - 2 cycles
+   * - tMRD, LOAD MODE to the next command
+     - 2 cycles
+   * - input setup and hold at the clock, commands and write data
+     - 1.5 ns, 0.8 ns
+   * - refresh
+     - at most 9 refreshes owed, one owed every 15.625 us (4096 in 64 ms)
+   * - initialization
+     - no command but NOP for 100 us after the first clock edge, then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE before any ACTIVE, READ or WRITE
+   * - mode
+     - CAS latency 3, burst of one, sequential
+   * - bus
+     - no WRITE while unmasked read data is on the bus, no command to a closed or open bank that the command does not allow, CKE held high
+
+USB FIFO
+--------
+
+The USB model (``tb/models/usb_host.v``) plays the FIFO chip of a synchronous 245 bridge: a 60 MHz ``CLKOUT``, ``RXF#`` low while it holds bytes for the FPGA, ``TXE#`` low while it can take bytes, and data and flags changing 5 ns after the rising edge. It writes and reads registers with the register protocol of the Host interface, parses responses and trace packets, and times a response out after 100 us. Driving ``WR#`` and ``OE#`` low together is an error.
