@@ -192,7 +192,7 @@ The SDRAM moves 32 bits x 100 MHz = 400 MB/s, and the requirements count on 70 p
      - about 8 cycles per word instead of 1
      - 2.5 percent at 25 MB/s
 
-The worst case of mixed trace traffic is therefore about 80 percent, above the 70 percent needed. The unit testbench measures it (see Verification below).
+The worst case of mixed trace traffic is therefore about 80 percent, above the 70 percent needed, and the unit testbench measured 89 percent (see Verification below).
 
 .. list-table:: ``sdram_ctrl`` ports
    :header-rows: 1
@@ -321,7 +321,7 @@ The map answers never overflow their FIFO because the cache has at most 16 comma
 Resources and timing
 --------------------
 
-The figures come from the out-of-context run recorded in ``runs/ooc_txnmap``, with ``core_clk`` constrained to 73 MHz and ``sdram_clk`` to 133 MHz.
+The figures come from the out-of-context run of ``scripts/ooc_txnmap.sh`` (run record ooc_txnmap), with ``core_clk`` constrained to 73 MHz and ``sdram_clk`` to 133 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -330,22 +330,22 @@ The figures come from the out-of-context run recorded in ``runs/ooc_txnmap``, wi
      - Result
      - Budget
    * - LUTs (nextpnr TRELLIS_COMB)
-     - RESULT_MAP_LUT
+     - 1,538
      - 3,000
    * - flip-flops
-     - RESULT_MAP_FF
+     - 753
      -
    * - block RAMs
      - 8
      - 8
    * - ``core_clk`` Fmax
-     - RESULT_MAP_CORE
+     - 97.4 MHz (routed)
      - 73 MHz
    * - ``sdram_clk`` Fmax
-     - RESULT_MAP_SDRAM
+     - 144.5 MHz (routed)
      - 133 MHz
 
 Verification
 ------------
 
-The testbench ``tb/unit/txnmap/tb_map_sdram.sv`` runs the cache, the controller and the pin layer against the project's SDRAM model, which checks every timing rule, the initialization order, bus contention and refresh debt. It keeps a reference copy of 96 forward entries that share cache lines and 64 reverse words, and checks every answer. Its phases are a cold start with the clear and a request waiting from the first cycle, map traffic alone, map traffic with both trace clients saturated (checking the trace data and measuring each client's share), a reset of the SDRAM domain alone in mid-traffic, a read-back of every entry, a flush followed by a core reset without clear and a read-back, and a core reset in mid-traffic with clear. A second build with both trace shares at the full window measures the efficiency of mixed traffic. RESULT_SHARES
+The testbench ``tb/unit/txnmap/tb_map_sdram.sv`` runs the cache, the controller and the pin layer against the project's SDRAM model, which checks every timing rule, the initialization order, bus contention and refresh debt. It keeps a reference copy of 96 forward entries that share cache lines and 64 reverse words, and checks every answer. Its phases are a cold start with the clear and a request waiting from the first cycle, map traffic alone, map traffic with both trace clients saturated (checking the trace data and measuring each client's share), a reset of the SDRAM domain alone in mid-traffic, a read-back of every entry, a flush followed by a core reset without clear and a read-back, and a core reset in mid-traffic with clear. A second build with both trace shares at the full window measures the efficiency of mixed traffic. With the default shares it measured 160.8 MB/s of capture, 39.9 MB/s of readout and 13.1 MB/s of map traffic over 56,646 cycles. With full shares the three clients together moved 356 MB/s, 89 percent of the 400 MB/s.

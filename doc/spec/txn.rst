@@ -45,7 +45,7 @@ Snapshot beats and flash read beats arrive without flow control, and the RAM wri
 2. the queued high half of a flash read beat (queue of ``4 x FR_MAX`` entries),
 3. a snapshot beat from its 16-entry queue, in two cycles.
 
-A load is sent only when its four snapshot beats are sure to fit, because the layer reserves four entries of the snapshot queue at dispatch and releases one for each beat written. A flash read is requested only while fewer than ``FR_MAX`` (8) reads are outstanding, and a read stops counting only when its last high half has been written, so the high-half queue of 32 entries never overflows.
+A load is sent only when its four snapshot beats are sure to fit, because the layer reserves four entries of the snapshot queue at dispatch and releases one for each beat written. A flash read is requested only while fewer than ``FR_MAX`` (4) reads are outstanding, and a read stops counting only when its last high half has been written, so the high-half queue of 16 entries never overflows.
 
 When the fourth beat of a snapshot is written, the load is classified. If all 64 valid bits were set it is finished. Otherwise its tag goes to the flash read queue, and one held request at a time is offered on ``fr_*``. The load is finished when the high half of its flash beat with ``frd_last`` has been written. A flash beat with status 2 (lost) sets the entry's lost bit, and the response then carries status 1.
 
@@ -68,7 +68,7 @@ When the fourth beat of a snapshot is written, the load is classified. If all 64
 Response path
 -------------
 
-Finished tags enter a 32-entry queue in the order they finish. The reader takes one tag at a time and reads each beat as two snapshot words, or as two snapshot words and two flash words for a load that used flash, and merges byte by byte. Beats collect in a two-beat output buffer. The first read of a beat is issued only when the buffer and the beat being assembled leave room, so no beat is ever dropped. The chunk address is read from the table when a load starts and travels with its beats.
+Finished tags enter a 32-entry queue in the order they finish. The reader takes one tag at a time and reads each beat as two snapshot words, preceded by two flash words for a load that used flash, and merges byte by byte. The snapshot high word always comes last, so the merge needs no selection by load kind: a complete snapshot has every valid bit set and ignores the flash words. Beats collect in a two-beat output buffer. The first read of a beat is issued only when the buffer and the beat being assembled leave room, so no beat is ever dropped. The chunk address is read from the table when a load starts and travels with its beats.
 
 .. list-table:: Reader states per beat
    :header-rows: 1
@@ -77,16 +77,16 @@ Finished tags enter a 32-entry queue in the order they finish. The reader takes 
      - RAM word read
      - Issued when
    * - 0
-     - snapshot low
-     - output buffer plus beat in assembly below two
+     - flash low, or snapshot low for a complete snapshot
+     - output buffer plus beats in assembly below two
    * - 1
-     - snapshot high
+     - flash high, or snapshot high for a complete snapshot
      - next cycle
    * - 2
-     - flash low (loads that used flash)
+     - snapshot low (loads that used flash)
      - next cycle
    * - 3
-     - flash high (loads that used flash)
+     - snapshot high (loads that used flash)
      - next cycle
 
 A response takes 8 cycles when the snapshot was complete and 16 cycles when flash was used. A load response frame takes 160 ns on the link, or 8.8 cycles of ``core_clk``, so the layer keeps up with the link for complete snapshots. Loads that used flash are limited by the flash anyway (one 1 KB sector per chunk). When the last beat of a response is taken, the tag's busy bit clears and the tag can be used again.
@@ -142,8 +142,8 @@ All ports are on ``core_clk``. The port list is the one in the Unit interfaces, 
      - Default
      - Meaning
    * - ``FR_MAX``
-     - 8
-     - flash reads outstanding at most, sets the high-half queue to ``4 x FR_MAX`` entries
+     - 4
+     - flash reads outstanding at most, sets the high-half queue to ``4 x FR_MAX`` entries. Four reads keep four channels busy with loads, about 87,000 chunks/s at 46 us per sector read.
 
 The layer counts snapshot beats itself and marks every fourth one as the last of its load, so the four beats of a snapshot must not be interleaved with another load's. The beats of one flash read may come in any order as long as the beat with ``frd_last`` comes last.
 
@@ -157,7 +157,7 @@ The layer takes a frame from the ingress bridge before the buffer has accepted i
 Resources and timing
 --------------------
 
-The figures below come from the out-of-context run recorded in the run record ``runs/ooc_txnmap``.
+The figures below come from the out-of-context run of ``scripts/ooc_txnmap.sh`` (run record ooc_txnmap), placed and routed alone at 73 MHz. The layer leaves 176 LUTs of the shared budget, which is less than a register bus needs.
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +166,16 @@ The figures below come from the out-of-context run recorded in the run record ``
      - Result
      - Budget
    * - LUTs (nextpnr TRELLIS_COMB)
-     - RESULT_TXN_LUT
+     - 2,324
      - 2,500 with the register bus
    * - flip-flops
-     - RESULT_TXN_FF
+     - 872
      -
    * - block RAMs
      - 2
      - 2 with the register bus
    * - ``core_clk`` Fmax
-     - RESULT_TXN_FMAX
+     - 124.4 MHz (routed)
      - 73 MHz
 
 Verification

@@ -3,7 +3,7 @@
 `include "pocono_defs.vh"
 
 module txn_layer #(
-    parameter FR_MAX = 8
+    parameter FR_MAX = 4
 ) (
     input              clk,
     input              rst,
@@ -106,20 +106,34 @@ module txn_layer #(
         .level()
     );
 
-    // Queue request headers: op, chunk, and mask (store) or tag (load)
-    wire        hdr_empty;
-    wire [90:0] hdr_head;
+    // Queue request headers (op, chunk, and mask of a store or tag of a load) in two registers
+    reg  [1:0]  hdr_count;
+    reg  [90:0] hdr_first, hdr_second;
+    wire        hdr_empty = (hdr_count == 2'd0);
     wire        hdr_pop;
-    wire [63:0] in_mask = (in_type == `PC_ING_STORE_MASK) ? ing_beat[63:0] : {64{1'b1}};
-    wire [90:0] hdr_in  = is_load ? {1'b1, ing_beat[25:0], 59'd0, ing_beat[36:32]}
-                                  : {1'b0, in_chunk, in_mask};
+    wire        hdr_push  = ing_pop && hdr_beat;
+    wire [90:0] hdr_head  = hdr_first;
+    wire [63:0] in_mask   = (in_type == `PC_ING_STORE_MASK) ? ing_beat[63:0] : {64{1'b1}};
+    wire [90:0] hdr_in    = is_load ? {1'b1, ing_beat[25:0], 59'd0, ing_beat[36:32]}
+                                    : {1'b0, in_chunk, in_mask};
 
-    pc_sync_fifo #(.ADDR_W(2), .DATA_W(91)) hdr_fifo (
-        .clk(clk), .rst(rst),
-        .wr_en(ing_pop && hdr_beat), .wr_data(hdr_in), .full(hdr_full),
-        .rd_en(hdr_pop), .rd_data(hdr_head), .empty(hdr_empty),
-        .level()
-    );
+    assign hdr_full = (hdr_count == 2'd2);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            hdr_count  <= 2'd0;
+            hdr_first  <= 91'd0;
+            hdr_second <= 91'd0;
+        end else begin
+            hdr_count <= hdr_count + {1'b0, hdr_push} - {1'b0, hdr_pop};
+            if (hdr_pop)
+                hdr_first <= (hdr_count == 2'd2) ? hdr_second : hdr_in;
+            else if (hdr_push && hdr_count == 2'd0)
+                hdr_first <= hdr_in;
+            if (hdr_push)
+                hdr_second <= hdr_in;
+        end
+    end
 
     wire        hdr_load  = hdr_head[90];
     wire [25:0] hdr_chunk = hdr_head[89:64];
@@ -177,18 +191,14 @@ module txn_layer #(
         end
     end
 
-    // Remember each load's chunk, one copy per reader
-    wire [4:0] fr_head;
-    wire [4:0] rsp_head_tag;
+    // Keep each load's chunk. The one read port serves the response reader
+    // when it starts a load and the flash read stage otherwise.
+    wire [25:0] table_chunk;
+    wire [4:0]  table_raddr;
 
-    pc_ram_lut #(.ADDR_W(5), .DATA_W(26)) chunk_fr (
+    pc_ram_lut #(.ADDR_W(5), .DATA_W(26)) chunk_table (
         .wclk(clk), .we(load_xfer), .waddr(hdr_tag), .wdata(hdr_chunk),
-        .raddr(fr_head), .rdata(fr_chunk)
-    );
-
-    pc_ram_lut #(.ADDR_W(5), .DATA_W(26)) chunk_rsp (
-        .wclk(clk), .we(load_xfer), .waddr(hdr_tag), .wdata(hdr_chunk),
-        .raddr(rsp_head_tag), .rdata(rsp_chunk)
+        .raddr(table_raddr), .rdata(table_chunk)
     );
 
     // Land snapshot beats
@@ -217,212 +227,256 @@ module txn_layer #(
     wire [15:0]  sh_bytes = snap_head[143:128];
     wire [127:0] sh_data  = snap_head[127:0];
 
-    // Land flash read beats
-    wire         frd_empty, frd_pop;
-    wire [137:0] frd_head;
+    // Write the low half of a flash read beat as it arrives and queue the high half
+    wire        hi_empty, hi_pop;
+    wire [71:0] hi_head;
 
-    pc_sync_fifo #(.ADDR_W(FRD_ADDR_W), .DATA_W(138)) frd_fifo (
+    pc_sync_fifo #(.ADDR_W(FRD_ADDR_W), .DATA_W(72)) frd_high (
         .clk(clk), .rst(rst),
-        .wr_en(frd_valid), .wr_data({frd_tag, frd_beat, frd_status, frd_last, frd_data}),
+        .wr_en(frd_valid), .wr_data({frd_tag, frd_beat, frd_last, frd_data[127:64]}),
         .full(),
-        .rd_en(frd_pop), .rd_data(frd_head), .empty(frd_empty),
+        .rd_en(hi_pop), .rd_data(hi_head), .empty(hi_empty),
         .level()
     );
 
-    wire [4:0]   fh_tag    = frd_head[137:133];
-    wire [1:0]   fh_beat   = frd_head[132:131];
-    wire [1:0]   fh_status = frd_head[130:129];
-    wire         fh_last   = frd_head[128];
-    wire [127:0] fh_data   = frd_head[127:0];
+    wire [4:0]  hh_tag  = hi_head[71:67];
+    wire [1:0]  hh_beat = hi_head[66:65];
+    wire        hh_last = hi_head[64];
+    wire [63:0] hh_data = hi_head[63:0];
 
-    // Keep snapshot valid bits for the merge
-    wire [15:0] fh_valid;
+    // Share the load RAM write port: arriving flash data, queued flash data,
+    // then snapshots. Snapshot words keep their valid bits in bits 71:64, and
+    // flash words go to the upper half of the RAM.
+    reg  snap_half;
+    reg  snap_all;
+    wire use_hi   = !frd_valid && !hi_empty;
+    wire use_snap = !frd_valid && hi_empty && !snap_empty;
 
-    pc_ram_lut #(.ADDR_W(7), .DATA_W(16)) valid_ram (
-        .wclk(clk), .we(snap_pop), .waddr({sh_tag, sh_beat}), .wdata(sh_bytes),
-        .raddr({fh_tag, fh_beat}), .rdata(fh_valid)
-    );
-
-    // Drain one landing queue per cycle into the load RAM, flash data first.
-    // Each beat is two 8-byte words, and a word with no byte to write is skipped.
-    reg         snap_half, frd_half;
-    reg         snap_all;
-    wire        use_frd   = !frd_empty;
-    wire        use_snap  = !use_frd && !snap_empty;
-
-    wire [15:0] fh_fill   = ~fh_valid;
-    wire        f_lo      = (fh_fill[7:0] != 8'd0) && !frd_half;
-    wire        f_two     = f_lo && (fh_fill[15:8] != 8'd0);
-    wire        s_lo      = (sh_bytes[7:0] != 8'd0) && !snap_half;
-    wire        s_two     = s_lo && (sh_bytes[15:8] != 8'd0);
-
-    assign frd_pop  = use_frd && !f_two;
-    assign snap_pop = use_snap && !s_two;
+    assign hi_pop   = use_hi;
+    assign snap_pop = use_snap && snap_half;
 
     reg         ram_we;
-    reg  [7:0]  ram_wbe;
-    reg  [7:0]  ram_waddr;
-    reg  [63:0] ram_wdata;
+    reg  [8:0]  ram_waddr;
+    reg  [71:0] ram_wdata;
 
     always @(*) begin
-        ram_we    = 1'b0;
-        ram_wbe   = 8'd0;
-        ram_waddr = 8'd0;
-        ram_wdata = 64'd0;
-        if (use_frd) begin
-            ram_we    = 1'b1;
-            ram_waddr = {fh_tag, fh_beat, !f_lo};
-            ram_wbe   = f_lo ? fh_fill[7:0] : fh_fill[15:8];
-            ram_wdata = f_lo ? fh_data[63:0] : fh_data[127:64];
+        ram_we    = frd_valid || use_hi || use_snap;
+        ram_waddr = {1'b1, frd_tag, frd_beat, 1'b0};
+        ram_wdata = {8'd0, frd_data[63:0]};
+        if (use_hi) begin
+            ram_waddr = {1'b1, hh_tag, hh_beat, 1'b1};
+            ram_wdata = {8'd0, hh_data};
         end else if (use_snap) begin
-            ram_we    = 1'b1;
-            ram_waddr = {sh_tag, sh_beat, !s_lo};
-            ram_wbe   = s_lo ? sh_bytes[7:0] : sh_bytes[15:8];
-            ram_wdata = s_lo ? sh_data[63:0] : sh_data[127:64];
+            ram_waddr = {1'b0, sh_tag, sh_beat, snap_half};
+            ram_wdata = snap_half ? {sh_bytes[15:8], sh_data[127:64]} : {sh_bytes[7:0], sh_data[63:0]};
         end
     end
 
     // Classify each snapshot as complete or needing flash
     wire snap_done     = snap_pop && sh_last;
     wire snap_complete = snap_all && (&sh_bytes);
-    wire frd_done      = frd_pop && fh_last;
+    wire frd_done      = hi_pop && hh_last;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             snap_half <= 1'b0;
-            frd_half  <= 1'b0;
             snap_all  <= 1'b1;
         end else begin
-            if (use_frd)
-                frd_half <= f_two;
             if (use_snap)
-                snap_half <= s_two;
+                snap_half <= !snap_half;
             if (snap_pop)
                 snap_all <= sh_last ? 1'b1 : (snap_all && (&sh_bytes));
         end
     end
 
     // Queue loads for flash reads
-    wire frq_empty;
+    wire       frq_empty, frq_pop;
+    wire [4:0] frq_head;
 
     pc_sync_fifo #(.ADDR_W(5), .DATA_W(5)) fr_queue (
         .clk(clk), .rst(rst),
         .wr_en(snap_done && !snap_complete), .wr_data(sh_tag), .full(),
-        .rd_en(fr_valid && fr_ready), .rd_data(fr_head), .empty(frq_empty),
+        .rd_en(frq_pop), .rd_data(frq_head), .empty(frq_empty),
         .level()
     );
 
+    // Hold one flash read with its chunk
+    reg                fr_held;
+    reg  [4:0]         fr_held_tag;
+    reg  [25:0]        fr_held_chunk;
     reg [FRD_ADDR_W:0] fr_outstanding;
+    wire               cq_pop;
 
-    assign fr_valid = !frq_empty && (fr_outstanding < FR_MAX);
-    assign fr_tag   = fr_head;
+    assign fr_valid = fr_held && (fr_outstanding < FR_MAX);
+    assign fr_tag   = fr_held_tag;
+    assign fr_chunk = fr_held_chunk;
+    assign frq_pop  = !frq_empty && !cq_pop && (!fr_held || (fr_valid && fr_ready));
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            fr_held        <= 1'b0;
+            fr_held_tag    <= 5'd0;
+            fr_held_chunk  <= 26'd0;
             fr_outstanding <= 0;
-        else
+        end else begin
+            if (frq_pop) begin
+                fr_held       <= 1'b1;
+                fr_held_tag   <= frq_head;
+                fr_held_chunk <= table_chunk;
+            end else if (fr_valid && fr_ready)
+                fr_held <= 1'b0;
             fr_outstanding <= fr_outstanding + (fr_valid && fr_ready) - frd_done;
+        end
     end
 
     // Queue finished loads for the response reader
     wire       cq_empty;
     wire [4:0] cq_head;
-    wire       cq_pop;
 
     pc_sync_fifo #(.ADDR_W(5), .DATA_W(5)) done_queue (
         .clk(clk), .rst(rst),
         .wr_en((snap_done && snap_complete) || frd_done),
-        .wr_data(frd_done ? fh_tag : sh_tag), .full(),
+        .wr_data(frd_done ? hh_tag : sh_tag), .full(),
         .rd_en(cq_pop), .rd_data(cq_head), .empty(cq_empty),
         .level()
     );
 
-    // Track snapshot space, table entries and lost data
+    assign table_raddr = cq_pop ? cq_head : frq_head;
+
+    // Track snapshot space, table entries, flash use and lost data
+    reg  [31:0] flash_used;
+    wire [4:0]  rsp_head_tag;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             snap_reserved <= 5'd0;
             busy          <= 32'd0;
             lost          <= 32'd0;
+            flash_used    <= 32'd0;
         end else begin
             snap_reserved <= snap_reserved + (load_xfer ? 5'd4 : 5'd0) - {4'd0, snap_pop};
             if (load_xfer) begin
-                busy[hdr_tag] <= 1'b1;
-                lost[hdr_tag] <= 1'b0;
+                busy[hdr_tag]       <= 1'b1;
+                lost[hdr_tag]       <= 1'b0;
+                flash_used[hdr_tag] <= 1'b0;
             end
-            if (frd_pop && fh_status == 2'd2)
-                lost[fh_tag] <= 1'b1;
+            if (snap_done && !snap_complete)
+                flash_used[sh_tag] <= 1'b1;
+            if (frd_valid && frd_status == 2'd2)
+                lost[frd_tag] <= 1'b1;
             if (rsp_valid && rsp_ready && rsp_last)
                 busy[rsp_head_tag] <= 1'b0;
         end
     end
 
-    // Read finished loads out of the load RAM, two words a beat
-    reg        rd_active, rd_phase, assembling;
-    reg  [4:0] rd_tag;
-    reg  [2:0] rd_word;
-    reg  [1:0] ob_count;
-    wire       issue_lo = rd_active && !rd_phase && ({1'b0, ob_count} + {2'd0, assembling} < 3'd2);
-    wire       issue_hi = rd_active && rd_phase;
-    wire       rd_next  = !rd_active || (issue_hi && rd_word == 3'd7);
-    wire [63:0] ram_q;
+    // Read finished loads out of the load RAM. A beat is the two snapshot
+    // words, preceded by the two flash words for a load that used flash.
+    reg         rd_active, rd_flash;
+    reg  [1:0]  assembling;
+    reg  [4:0]  rd_tag;
+    reg  [1:0]  rd_beat, rd_phase;
+    reg  [25:0] rd_chunk;
+    reg  [1:0]  ob_count;
+    wire        issue_first = rd_active && (rd_phase == 2'd0) &&
+                              ({1'b0, ob_count} + {1'b0, assembling} < 3'd2);
+    wire        issue       = issue_first || (rd_active && rd_phase != 2'd0);
+    wire        beat_end    = issue && (rd_phase == (rd_flash ? 2'd3 : 2'd1));
+    wire        load_end    = beat_end && (rd_beat == 2'd3);
+    wire        rd_region   = rd_flash && !rd_phase[1];
+    wire [71:0] ram_q;
+    wire        rd_next     = !rd_active || load_end;
 
     assign cq_pop = rd_next && !cq_empty;
 
-    pc_ram_2p #(.ADDR_W(8), .DATA_W(64), .BE_W(8)) load_ram (
-        .wclk(clk), .we(ram_we), .wbe(ram_wbe), .waddr(ram_waddr), .wdata(ram_wdata),
-        .rclk(clk), .re(issue_lo || issue_hi), .raddr({rd_tag, rd_word}), .rdata(ram_q)
+    pc_ram_2p #(.ADDR_W(9), .DATA_W(72), .BE_W(1)) load_ram (
+        .wclk(clk), .we(ram_we), .wbe(1'b1), .waddr(ram_waddr), .wdata(ram_wdata),
+        .rclk(clk), .re(issue), .raddr({rd_region, rd_tag, rd_beat, rd_phase[0]}), .rdata(ram_q)
     );
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             rd_active <= 1'b0;
-            rd_phase  <= 1'b0;
+            rd_flash  <= 1'b0;
             rd_tag    <= 5'd0;
-            rd_word   <= 3'd0;
+            rd_beat   <= 2'd0;
+            rd_phase  <= 2'd0;
+            rd_chunk  <= 26'd0;
         end else begin
-            if (issue_lo || issue_hi) begin
-                rd_word  <= rd_word + 3'd1;
-                rd_phase <= !rd_phase;
+            if (issue) begin
+                rd_phase <= beat_end ? 2'd0 : rd_phase + 2'd1;
+                if (beat_end)
+                    rd_beat <= rd_beat + 2'd1;
             end
             if (rd_next) begin
                 rd_active <= !cq_empty;
+                rd_flash  <= flash_used[cq_head];
                 rd_tag    <= cq_head;
-                rd_word   <= 3'd0;
-                rd_phase  <= 1'b0;
+                rd_chunk  <= table_chunk;
+                rd_beat   <= 2'd0;
+                rd_phase  <= 2'd0;
             end
         end
     end
 
-    // Assemble beats behind the RAM latency
-    reg        lo_cap, hi_cap, hi_last;
-    reg  [4:0] hi_tag;
-    reg [63:0] lo_word;
+    // Merge snapshot bytes over flash bytes behind the RAM latency
+    function [63:0] merge(input [71:0] snap, input [63:0] flash);
+        integer k;
+        begin
+            for (k = 0; k < 8; k = k + 1)
+                merge[8*k +: 8] = snap[64 + k] ? snap[8*k +: 8] : flash[8*k +: 8];
+        end
+    endfunction
+
+    reg         cap, cap_end, cap_last, cap_region, cap_half;
+    reg  [4:0]  cap_tag;
+    reg  [25:0] cap_chunk;
+    reg  [71:0] a_lo;
+    reg  [63:0] b_lo, b_hi;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            lo_cap     <= 1'b0;
-            hi_cap     <= 1'b0;
-            hi_last    <= 1'b0;
-            hi_tag     <= 5'd0;
-            assembling <= 1'b0;
+            cap        <= 1'b0;
+            cap_end    <= 1'b0;
+            cap_last   <= 1'b0;
+            cap_region <= 1'b0;
+            cap_half   <= 1'b0;
+            cap_tag    <= 5'd0;
+            cap_chunk  <= 26'd0;
+            assembling <= 2'd0;
         end else begin
-            lo_cap     <= issue_lo;
-            hi_cap     <= issue_hi;
-            hi_last    <= (rd_word == 3'd7);
-            hi_tag     <= rd_tag;
-            assembling <= issue_lo || (assembling && !hi_cap);
+            cap        <= issue;
+            cap_end    <= beat_end;
+            cap_last   <= load_end;
+            cap_region <= rd_region;
+            cap_half   <= rd_phase[0];
+            cap_tag    <= rd_tag;
+            cap_chunk  <= rd_chunk;
+            assembling <= assembling + {1'b0, issue_first} - {1'b0, cap && cap_end};
         end
     end
 
     always @(posedge clk) begin
-        if (lo_cap)
-            lo_word <= ram_q;
+        if (cap) begin
+            case ({cap_region, cap_half})
+                2'b00:   a_lo <= ram_q;
+                2'b10:   b_lo <= ram_q[63:0];
+                2'b11:   b_hi <= ram_q[63:0];
+                default: ;
+            endcase
+        end
     end
 
+    // The last word of a beat is always the snapshot high word. A complete
+    // snapshot has every valid bit set, so flash words left from an earlier
+    // load are never selected for it.
+    wire         push_beat = cap && cap_end;
+    wire [127:0] beat_data = {merge(ram_q, b_hi), merge(a_lo, b_lo)};
+
     // Hold two response beats
-    reg  [127:0] ob_data [0:1];
+    reg  [127:0] ob_data  [0:1];
+    reg  [25:0]  ob_chunk [0:1];
+    reg  [4:0]   ob_tag   [0:1];
     reg  [1:0]   ob_last;
-    reg  [4:0]   ob_tag [0:1];
     reg          ob_head;
     wire         ob_pop  = rsp_valid && rsp_ready;
     wire         ob_tail = ob_head ^ (ob_count == 2'd1);
@@ -435,24 +489,27 @@ module txn_layer #(
             ob_tag[0] <= 5'd0;
             ob_tag[1] <= 5'd0;
         end else begin
-            ob_count <= ob_count + {1'b0, hi_cap} - {1'b0, ob_pop};
+            ob_count <= ob_count + {1'b0, push_beat} - {1'b0, ob_pop};
             if (ob_pop)
                 ob_head <= !ob_head;
-            if (hi_cap) begin
-                ob_last[ob_tail] <= hi_last;
-                ob_tag[ob_tail]  <= hi_tag;
+            if (push_beat) begin
+                ob_last[ob_tail] <= cap_last;
+                ob_tag[ob_tail]  <= cap_tag;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (hi_cap)
-            ob_data[ob_tail] <= {ram_q, lo_word};
+        if (push_beat) begin
+            ob_data[ob_tail]  <= beat_data;
+            ob_chunk[ob_tail] <= cap_chunk;
+        end
     end
 
     assign rsp_valid    = (ob_count != 2'd0);
     assign rsp_data     = ob_data[ob_head];
     assign rsp_last     = ob_last[ob_head];
+    assign rsp_chunk    = ob_chunk[ob_head];
     assign rsp_head_tag = ob_tag[ob_head];
     assign rsp_tag      = rsp_head_tag;
     assign rsp_status   = {7'd0, lost[rsp_head_tag]};

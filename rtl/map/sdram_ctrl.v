@@ -143,18 +143,22 @@ module sdram_ctrl #(
     reg  [3:0]  t_mrd;
     reg  [3:0]  t_turn;
 
-    // Current request
-    reg         cur_valid;
-    reg  [1:0]  cur_client;
-    reg  [1:0]  cur_op;
-    reg  [1:0]  cur_bank;
-    reg  [11:0] cur_row;
-    reg  [8:0]  cur_col;
-    reg  [31:0] cur_data;
+    // Request queue of two: the request being served and the next one
+    reg  [1:0]  q_count;
+    reg  [1:0]  cur_client, nxt_client;
+    reg  [1:0]  cur_op, nxt_op;
+    reg  [1:0]  cur_bank, nxt_bank;
+    reg  [11:0] cur_row, nxt_row;
+    reg  [8:0]  cur_col, nxt_col;
+    reg  [31:0] cur_data, nxt_data;
 
-    wire cur_open = bank_open[cur_bank];
-    wire cur_hit  = cur_open && (bank_row[cur_bank] == cur_row);
-    wire cur_rd   = (cur_op == OP_READ);
+    wire cur_valid = (q_count != 2'd0);
+    wire cur_open  = bank_open[cur_bank];
+    wire cur_hit   = cur_open && (bank_row[cur_bank] == cur_row);
+    wire cur_rd    = (cur_op == OP_READ);
+
+    // A reset of the map side drops its queued requests without a command
+    wire drop = map_kill && cur_valid && (cur_client == C_MAP);
 
     // Choose the command for this cycle
     reg  all_ras_done, all_rp_done;
@@ -175,32 +179,41 @@ module sdram_ctrl #(
     wire do_pall     = quiet && all_ras_done && (state == S_PALL || (want_ref && bank_open != 4'd0));
     wire do_ref      = quiet && (bank_open == 4'd0) && all_rp_done && (want_ref || state == S_REF);
     wire do_mode     = quiet && (state == S_MODE) && all_rp_done;
-    wire serve       = (state == S_RUN) && !want_ref && cur_valid && quiet;
+    wire serve       = (state == S_RUN) && !want_ref && cur_valid && !drop && quiet;
     wire do_col      = serve && cur_hit && (t_rcd[cur_bank] == 4'd0) && (cur_rd || t_turn == 4'd0);
     wire do_pre      = serve && cur_open && !cur_hit && (t_ras[cur_bank] == 4'd0);
     wire do_act      = serve && !cur_open && (t_rp[cur_bank] == 4'd0) && (t_rc[cur_bank] == 4'd0) &&
                        (t_rrd == 4'd0);
     wire cur_done    = do_col && (cur_op != OP_ZERO || cur_col == 9'h1FF);
+    wire pop         = cur_done || drop;
 
     // Arbitrate between clients, round robin with bursts and per-window shares
     reg  [1:0]  last_client;
     reg  [5:0]  burst;
+    reg         burst_ok;
     reg  [10:0] window_count;
     reg  [10:0] tw_tokens, tr_tokens;
+    reg         tw_has, tr_has;
+
+    // Hold the map bridge head in a register, refilled when empty, to keep the
+    // FIFO's pointer arithmetic out of the arbiter's path
+    reg        map_held;
+    reg [56:0] map_word;
+    wire       push;
+
+    assign map_pop = map_head_valid && !map_held && !map_kill;
 
     wire [2:0] want;
-    assign want[C_MAP] = map_head_valid && !map_kill;
-    assign want[C_TW]  = tw_valid && (tw_tokens != 11'd0);
-    assign want[C_TR]  = tr_valid && (tr_tokens != 11'd0);
-
-    wire take = (state == S_RUN) && (!cur_valid || cur_done);
+    assign want[C_MAP] = map_held && !map_kill;
+    assign want[C_TW]  = tw_valid && tw_has;
+    assign want[C_TR]  = tr_valid && tr_has;
 
     reg [1:0] grant;
     reg       grant_valid;
     always @(*) begin
         grant       = last_client;
         grant_valid = 1'b0;
-        if (want[last_client] && burst < BURST_MAX) begin
+        if (want[last_client] && burst_ok) begin
             grant       = last_client;
             grant_valid = 1'b1;
         end else begin
@@ -224,74 +237,114 @@ module sdram_ctrl #(
         end
     end
 
-    wire accept = take && grant_valid;
-    assign map_pop  = accept && (grant == C_MAP);
-    assign tw_ready = accept && (grant == C_TW);
-    assign tr_ready = accept && (grant == C_TR);
+    // Take a request whenever the queue had room at the start of the cycle
+    assign push     = (state == S_RUN) && (q_count != 2'd2) && grant_valid;
+    assign tw_ready = push && (grant == C_TW);
+    assign tr_ready = push && (grant == C_TR);
 
-    reg [1:0]  next_op;
-    reg [22:0] next_addr;
-    reg [31:0] next_data;
+    reg [1:0]  in_op;
+    reg [22:0] in_addr;
+    reg [31:0] in_data;
     always @(*) begin
         case (grant)
-            C_MAP:   begin next_op = map_head[56:55]; next_addr = map_head[54:32]; next_data = map_head[31:0]; end
-            C_TW:    begin next_op = OP_WRITE;        next_addr = tw_addr;         next_data = tw_data;        end
-            default: begin next_op = OP_READ;         next_addr = tr_addr;         next_data = 32'd0;          end
+            C_MAP:   begin in_op = map_word[56:55]; in_addr = map_word[54:32]; in_data = map_word[31:0]; end
+            C_TW:    begin in_op = OP_WRITE;        in_addr = tw_addr;         in_data = tw_data;        end
+            default: begin in_op = OP_READ;         in_addr = tr_addr;         in_data = 32'd0;          end
         endcase
+    end
+
+    wire        in_zero   = (in_op == OP_ZERO);
+    wire [5:0]  burst_new = !push ? (want[last_client] ? burst : 6'd0)
+                                  : (grant == last_client) ? burst + 6'd1 : 6'd1;
+    wire        reload    = (window_count == WINDOW - 1);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            map_held <= 1'b0;
+            map_word <= 57'd0;
+        end else begin
+            if (map_pop) begin
+                map_held <= 1'b1;
+                map_word <= map_head;
+            end else if (map_kill || (push && grant == C_MAP))
+                map_held <= 1'b0;
+        end
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             last_client  <= C_MAP;
             burst        <= 6'd0;
+            burst_ok     <= 1'b1;
             window_count <= 11'd0;
             tw_tokens    <= TW_SHARE;
             tr_tokens    <= TR_SHARE;
+            tw_has       <= (TW_SHARE != 0);
+            tr_has       <= (TR_SHARE != 0);
         end else begin
-            if (accept) begin
+            if (push)
                 last_client <= grant;
-                burst       <= (grant == last_client) ? burst + 6'd1 : 6'd1;
-            end else if (!want[last_client])
-                burst <= 6'd0;
-            if (window_count == WINDOW - 1) begin
-                window_count <= 11'd0;
-                tw_tokens    <= TW_SHARE;
-                tr_tokens    <= TR_SHARE;
+            burst        <= burst_new;
+            burst_ok     <= (burst_new < BURST_MAX);
+            window_count <= reload ? 11'd0 : window_count + 11'd1;
+            if (reload) begin
+                tw_tokens <= TW_SHARE;
+                tr_tokens <= TR_SHARE;
+                tw_has    <= (TW_SHARE != 0);
+                tr_has    <= (TR_SHARE != 0);
             end else begin
-                window_count <= window_count + 11'd1;
-                if (tw_ready)
-                    tw_tokens <= tw_tokens - 11'd1;
-                if (tr_ready)
-                    tr_tokens <= tr_tokens - 11'd1;
+                tw_tokens <= tw_tokens - {10'd0, tw_ready};
+                tr_tokens <= tr_tokens - {10'd0, tr_ready};
+                if (tw_ready && tw_tokens == 11'd1)
+                    tw_has <= 1'b0;
+                if (tr_ready && tr_tokens == 11'd1)
+                    tr_has <= 1'b0;
             end
         end
     end
 
-    // Hold the current request; a reset of the map side drops its request
+    // Shift the queue as requests finish and fill it from the arbiter
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            cur_valid  <= 1'b0;
+            q_count    <= 2'd0;
             cur_client <= C_MAP;
             cur_op     <= OP_READ;
             cur_bank   <= 2'd0;
             cur_row    <= 12'd0;
             cur_col    <= 9'd0;
             cur_data   <= 32'd0;
+            nxt_client <= C_MAP;
+            nxt_op     <= OP_READ;
+            nxt_bank   <= 2'd0;
+            nxt_row    <= 12'd0;
+            nxt_col    <= 9'd0;
+            nxt_data   <= 32'd0;
         end else begin
-            if (accept) begin
-                cur_valid  <= 1'b1;
+            q_count <= q_count + {1'b0, push} - {1'b0, pop};
+            if ((pop && q_count == 2'd2)) begin
+                cur_client <= nxt_client;
+                cur_op     <= nxt_op;
+                cur_bank   <= nxt_bank;
+                cur_row    <= nxt_row;
+                cur_col    <= nxt_col;
+                cur_data   <= nxt_data;
+            end else if (push && (q_count == 2'd0 || pop)) begin
                 cur_client <= grant;
-                cur_op     <= next_op;
-                cur_row    <= next_addr[22:11];
-                cur_bank   <= next_addr[10:9];
-                cur_col    <= (next_op == OP_ZERO) ? 9'd0 : next_addr[8:0];
-                cur_data   <= (next_op == OP_ZERO) ? 32'd0 : next_data;
-            end else if (cur_done)
-                cur_valid <= 1'b0;
-            else if (do_col)
+                cur_op     <= in_op;
+                cur_bank   <= in_addr[10:9];
+                cur_row    <= in_addr[22:11];
+                cur_col    <= in_zero ? 9'd0 : in_addr[8:0];
+                cur_data   <= in_zero ? 32'd0 : in_data;
+            end else if (do_col)
                 cur_col <= cur_col + 9'd1;
-            if (map_kill && cur_client == C_MAP && !accept)
-                cur_valid <= 1'b0;
+            if (push) begin
+                nxt_client <= grant;
+                nxt_op     <= in_op;
+                nxt_bank   <= in_addr[10:9];
+                nxt_row    <= in_addr[22:11];
+                nxt_col    <= in_zero ? 9'd0 : in_addr[8:0];
+                nxt_data   <= in_zero ? 32'd0 : in_data;
+            end
         end
     end
 
@@ -347,6 +400,7 @@ module sdram_ctrl #(
         max4 = (x > y) ? x : y;
     endfunction
 
+    integer k;
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             bank_open <= 4'd0;
@@ -354,29 +408,29 @@ module sdram_ctrl #(
             t_rfc     <= 4'd0;
             t_mrd     <= 4'd0;
             t_turn    <= 4'd0;
-            for (b = 0; b < 4; b = b + 1) begin
-                bank_row[b] <= 12'd0;
-                t_rcd[b]    <= 4'd0;
-                t_ras[b]    <= 4'd0;
-                t_rp[b]     <= 4'd0;
-                t_rc[b]     <= 4'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                bank_row[k] <= 12'd0;
+                t_rcd[k]    <= 4'd0;
+                t_ras[k]    <= 4'd0;
+                t_rp[k]     <= 4'd0;
+                t_rc[k]     <= 4'd0;
             end
         end else begin
             t_rrd  <= down(t_rrd);
             t_rfc  <= down(t_rfc);
             t_mrd  <= down(t_mrd);
             t_turn <= down(t_turn);
-            for (b = 0; b < 4; b = b + 1) begin
-                t_rcd[b] <= down(t_rcd[b]);
-                t_ras[b] <= down(t_ras[b]);
-                t_rp[b]  <= down(t_rp[b]);
-                t_rc[b]  <= down(t_rc[b]);
+            for (k = 0; k < 4; k = k + 1) begin
+                t_rcd[k] <= down(t_rcd[k]);
+                t_ras[k] <= down(t_ras[k]);
+                t_rp[k]  <= down(t_rp[k]);
+                t_rc[k]  <= down(t_rc[k]);
             end
 
             if (do_pall) begin
                 bank_open <= 4'd0;
-                for (b = 0; b < 4; b = b + 1)
-                    t_rp[b] <= T_RP - 1;
+                for (k = 0; k < 4; k = k + 1)
+                    t_rp[k] <= T_RP - 1;
             end
             if (do_ref)
                 t_rfc <= T_RFC - 1;

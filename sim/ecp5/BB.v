@@ -1,6 +1,6 @@
 // BB bidirectional buffer model
 
-`timescale 1ps/1ps
+`timescale 1ns / 1ps
 
 module BB (
     input  I,

@@ -1,6 +1,6 @@
 // ODDRX1F behavioural model, 2:1 gearing
 
-`timescale 1ps/1ps
+`timescale 1ns / 1ps
 
 // GSR is kept for instance compatibility and has no effect here
 /* verilator lint_off UNUSEDPARAM */

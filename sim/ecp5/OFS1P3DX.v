@@ -1,6 +1,6 @@
 // OFS1P3DX behavioural model, output register with asynchronous clear
 
-`timescale 1ps/1ps
+`timescale 1ns / 1ps
 
 // GSR is kept for instance compatibility and has no effect here
 /* verilator lint_off UNUSEDPARAM */

@@ -285,8 +285,9 @@ module tb_map_sdram;
         $display("  %0d cycles: trace capture %0.1f MB/s, readout %0.1f MB/s, map %0.1f MB/s, total %0.1f MB/s",
                  cycles, mbs_tw, mbs_tr, mbs_map, mbs_tw + mbs_tr + mbs_map);
 `ifndef FULL_SHARES
-        check(mbs_tw <= 160.5 && mbs_tw >= 150.0, "trace capture held near 160 MB/s");
-        check(mbs_tr <= 40.5 && mbs_tr >= 38.0, "trace readout held near 40 MB/s");
+        // a share counts per window of 1024 cycles, so an interval may hold one window more
+        check(tw_words <= (cycles / 1024 + 1) * TW_SHARE && mbs_tw >= 150.0, "trace capture held to its share");
+        check(tr_words <= (cycles / 1024 + 1) * TR_SHARE && mbs_tr >= 38.0, "trace readout held to its share");
 `else
         check(mbs_tw + mbs_tr + mbs_map >= 280.0, "70 percent efficiency with mixed traffic");
 `endif

@@ -1,0 +1,46 @@
+# Out-of-context run: transaction layer, map cache and SDRAM controller
+
+`scripts/ooc_txnmap.sh` synthesizes `txn_layer` and `map_cache` with `sdram_ctrl` (joined by a small wrapper the script writes) with `yosys synth_ecp5 -nowidelut`, then places and routes each with `nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static`, with `core_clk` at 73 MHz and `sdram_clk` at 133 MHz, a third above 55 and 100 MHz. It fails on a LUT or block RAM count over budget, a clock below target, a tool error or a missing report line. Tools: Yosys 0.69+post, nextpnr-0.11.1. LUTs are nextpnr's TRELLIS_COMB sites, which include the six sites each 16x4 distributed RAM takes.
+
+## First run
+
+The first run failed both ways. The transaction layer used 2,904 LUTs against 2,500, and the SDRAM clock reached 115.4 MHz against 133.
+
+```
+txn_pnr.log: TRELLIS_COMB:    2904/  83640     3%
+txn_pnr.log: TRELLIS_RAMW:     264/  10455     2%
+map_pnr.log: ERROR: Max frequency for clock      'clk': 115.38 MHz (FAIL at 133.01 MHz)
+```
+
+In the transaction layer, 264 distributed RAMs of 16x4 bits took about 1,600 of the LUTs. The largest were the flash read landing queue (32 x 138 bits), a 128 x 16 copy of the snapshot valid bits used to merge at write time, and two copies of the chunk table. The load RAM now has a snapshot half and a flash half, and the merge is done when a response is read, so the valid-bit copy is gone. The low half of a flash beat is written as it arrives and only the high half is queued (72 bits wide). One chunk table serves both readers, the header queue became two registers, and the default number of outstanding flash reads went from 8 to 4, which halves the high-half queue.
+
+In the controller the critical path ran from the map bridge's read pointer through the arbiter and the row compare of the next request into the current request registers. A two-entry request queue now separates the arbiter from the command logic, the map bridge head is held in a register, and the burst and share limits are registered flags.
+
+## Result
+
+| Block | Item | First run | Final | Budget or target |
+|---|---|---|---|---|
+| txn_layer | LUTs | 2,904 | 2,324 | 2,500 with the register bus |
+| txn_layer | distributed RAMs (16x4) | 264 | 150 | |
+| txn_layer | flip-flops | 439 | 872 | |
+| txn_layer | block RAMs | 2 | 2 | 2 |
+| txn_layer | `core_clk` Fmax, routed | 93.6 MHz | 124.4 MHz | 73 MHz |
+| map_cache + sdram_ctrl | LUTs | 1,463 | 1,538 | 3,000 |
+| map_cache + sdram_ctrl | flip-flops | | 753 | |
+| map_cache + sdram_ctrl | block RAMs | 8 | 8 | 8 |
+| map_cache + sdram_ctrl | `core_clk` Fmax, routed | 83.8 MHz | 97.4 MHz | 73 MHz |
+| map_cache + sdram_ctrl | `sdram_clk` Fmax, routed | 115.4 MHz | 144.5 MHz | 133 MHz |
+
+```
+txn_layer: yosys LUT4 1172, DPR16X4 150, FF 872, DP16KD 2; nextpnr TRELLIS_COMB 2324 (budget 2500 LUTs, 2 block RAMs)
+map_cache + sdram_ctrl: yosys LUT4 1020, DPR16X4 38, FF 753, DP16KD 8; nextpnr TRELLIS_COMB 1538 (budget 3000 LUTs, 8 block RAMs)
+  Max frequency for clock      'clk': 144.53 MHz (PASS at 133.01 MHz)
+  Max frequency for clock 'core_clk': 97.42 MHz (PASS at 73.00 MHz)
+ooc_txnmap: passed
+```
+
+The transaction layer leaves 176 LUTs of the shared budget for the register bus, which is not built yet and is unlikely to fit in that. Only the default seed was run. Paths between `core_clk` and `sdram_clk` are not timed by nextpnr here; they pass only through the two-flop synchronizers and Gray-pointer FIFOs listed in the specification chapter Map cache and SDRAM controller. The pin layer `sdram_io` is not part of this run, because its I/O registers need placed pins.
+
+## Checks of the script itself
+
+The script was seen to fail on a bad input twice during this work: the run with 2,558 LUTs in the transaction layer stopped with `FAIL: txn_layer: 2558 LUTs over the budget of 2500`, and an earlier version that read the wrong field of the utilization line stopped with a parse failure instead of passing.
