@@ -19,6 +19,7 @@ wall_limit=${WALL_LIMIT:-3600}
 # sources: the RTL, the ECP5 primitive models and the testbench
 mapfile -t rtl < <(find rtl -name '*.v' -not -path 'rtl/include/*' | LC_ALL=C sort)
 mapfile -t prims < <(find sim/ecp5 -name '*.v' | LC_ALL=C sort)
+mapfile -t includes < <(find rtl -name '*.vh' -printf '-I%h\n' | LC_ALL=C sort -u)
 tb=(tb/models/onfi_die.v tb/models/sdram_model.v tb/models/host_partner.v tb/models/usb_host.v tb/top/tb_top.sv)
 [ ${#rtl[@]} -gt 0 ] || { echo "run_cases: no RTL found" >&2; exit 1; }
 
@@ -35,12 +36,12 @@ echo "run_cases: building with $sim into $build"
 start=$(date +%s)
 if [ "$sim" = verilator ]; then
     verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-        -Irtl/include --top-module tb_top -Mdir "$build/obj" -o tb_top \
+        "${includes[@]}" --top-module tb_top -Mdir "$build/obj" -o tb_top \
         "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$build/build.log" 2>&1
     status=$?
     binary=("$build/obj/tb_top")
 else
-    iverilog -g2012 -Irtl/include -s tb_top -o "$build/tb_top.vvp" \
+    iverilog -g2012 "${includes[@]}" -s tb_top -o "$build/tb_top.vvp" \
         "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$build/build.log" 2>&1
     status=$?
     binary=(vvp -n "$build/tb_top.vvp")

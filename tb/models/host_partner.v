@@ -175,6 +175,7 @@ module host_partner #(
     integer lane_skew_tx [0:7];
     reg [7:0]  tx_raw;
     reg [31:0] tx_history;
+    reg        tx_skewed;
 
     integer i;
 
@@ -262,6 +263,7 @@ module host_partner #(
             lane_skew_tx[i] = 0;
         tx_raw = 8'h00;
         tx_history = 32'h0;
+        tx_skewed = 1'b0;
         tx_clk = 1'b0;
         tx_data = 8'h00;
     end
@@ -353,7 +355,14 @@ module host_partner #(
     endtask
 
     task set_skew(input integer lane, input integer bits);
-        lane_skew_tx[lane] = (bits > 3) ? 3 : bits;
+        integer l;
+        begin
+            lane_skew_tx[lane] = (bits > 3) ? 3 : bits;
+            tx_skewed = 1'b0;
+            for (l = 0; l < 8; l = l + 1)
+                if (lane_skew_tx[l] != 0)
+                    tx_skewed = 1'b1;
+        end
     endtask
 
     task set_drift(input integer ppm);
@@ -429,9 +438,13 @@ module host_partner #(
         reg [7:0] value;
         begin
             tx_history = {tx_history[23:0], tx_raw};
-            for (l = 0; l < 8; l = l + 1)
-                value[l] = tx_history[8*lane_skew_tx[l] + l];
-            tx_data = value;
+            if (!tx_skewed)
+                tx_data = tx_raw;
+            else begin
+                for (l = 0; l < 8; l = l + 1)
+                    value[l] = tx_history[8*lane_skew_tx[l] + l];
+                tx_data = value;
+            end
         end
     endtask
 
@@ -691,18 +704,19 @@ module host_partner #(
     // ------------------------------------------------------------------
     // Receiver: sample half a bit after every clock edge
     // ------------------------------------------------------------------
-    reg [31:0] lane_hist [0:7];
-    integer    lane_run  [0:7];
-    integer    lane_skew [0:7];
-    integer    byte_pos;
-    reg [31:0] word_acc;
+    reg [127:0] byte_hist;
+    integer     pattern_run;
+    integer     lane_skew [0:7];
+    integer     common_skew;
+    integer     byte_pos;
+    reg [31:0]  word_acc;
 
     initial begin
-        for (i = 0; i < 8; i = i + 1) begin
-            lane_hist[i] = 32'h0;
-            lane_run[i] = 0;
+        byte_hist = 128'h0;
+        pattern_run = 0;
+        for (i = 0; i < 8; i = i + 1)
             lane_skew[i] = 0;
-        end
+        common_skew = 0;
         byte_pos = 0;
         word_acc = 32'h0;
     end
@@ -715,23 +729,20 @@ module host_partner #(
         end
     end
 
-    // A lane carries the training pattern when its last 16 bits repeat a rotation of 11110000
-    function pattern_bits(input [31:0] h);
-        reg [7:0] b;
-        begin
-            b = h[7:0];
-            pattern_bits = (h[15:8] == b) &&
-                           (b == 8'hF0 || b == 8'hE1 || b == 8'hC3 || b == 8'h87 ||
-                            b == 8'h0F || b == 8'h1E || b == 8'h3C || b == 8'h78);
-        end
+    function lane_bit(input integer lane, input integer age);
+        lane_bit = byte_hist[8*age + lane];
     endfunction
 
+    // Byte received age bytes ago, every lane delayed by its own skew
     function [7:0] deskewed(input integer age);
         integer l;
         reg [7:0] b;
         begin
-            for (l = 0; l < 8; l = l + 1)
-                b[l] = lane_hist[l][lane_skew[l] + age];
+            if (common_skew >= 0)
+                b = byte_hist[8*(common_skew + age) +: 8];
+            else
+                for (l = 0; l < 8; l = l + 1)
+                    b[l] = byte_hist[8*(lane_skew[l] + age) + l];
             deskewed = b;
         end
     endfunction
@@ -745,7 +756,7 @@ module host_partner #(
             for (l = 0; l < 8; l = l + 1) begin
                 found = -1;
                 for (k = 7; k >= 0; k = k - 1)
-                    if (lane_hist[l][k] && !lane_hist[l][k+1])
+                    if (lane_bit(l, k) && !lane_bit(l, k + 1))
                         found = k;
                 t[l] = found;
             end
@@ -757,8 +768,12 @@ module host_partner #(
                 if (rel < lowest)
                     lowest = rel;
             end
-            for (l = 0; l < 8; l = l + 1)
+            common_skew = r[0] - lowest;
+            for (l = 0; l < 8; l = l + 1) begin
                 lane_skew[l] = r[l] - lowest;
+                if (lane_skew[l] != common_skew)
+                    common_skew = -1;
+            end
             period_pos = (t0 + lowest + 8) % 8;
             byte_pos = period_pos % 4;
             word_acc = 32'h0;
@@ -768,18 +783,22 @@ module host_partner #(
         end
     endtask
 
+    // Every lane inverts after four bits and toggles once in any four, so it carries 11110000 in some phase
     task receive_byte(input [7:0] value);
-        integer l, shortest;
+        reg [7:0] toggle0, toggle1, toggle2, toggle3;
         begin
-            shortest = 1 << 30;
-            for (l = 0; l < 8; l = l + 1) begin
-                lane_hist[l] = {lane_hist[l][30:0], value[l]};
-                lane_run[l] = pattern_bits(lane_hist[l]) ? lane_run[l] + 1 : 0;
-                if (lane_run[l] < shortest)
-                    shortest = lane_run[l];
-            end
+            byte_hist = {byte_hist[119:0], value};
+            toggle0 = byte_hist[7:0] ^ byte_hist[15:8];
+            toggle1 = byte_hist[15:8] ^ byte_hist[23:16];
+            toggle2 = byte_hist[23:16] ^ byte_hist[31:24];
+            toggle3 = byte_hist[31:24] ^ byte_hist[39:32];
+            if ((byte_hist[7:0] ^ byte_hist[39:32]) == 8'hFF &&
+                (toggle0 & (toggle1 | toggle2 | toggle3)) == 8'h00)
+                pattern_run = pattern_run + 1;
+            else
+                pattern_run = 0;
 
-            if (shortest >= TRAIN_SEEN_BITS && state == S_UP) begin
+            if (pattern_run >= TRAIN_SEEN_BITS && state == S_UP) begin
                 if (prints < PRINT_LIMIT)
                     $display("%0.1f ns %s: training pattern seen, retraining", $realtime,
                              DEVICE_MODE ? "link_device" : "host_partner");
@@ -787,7 +806,7 @@ module host_partner #(
                 rx_aligned = 1'b0;
             end
 
-            if (shortest >= ALIGN_BITS && state == S_TRAIN && (!rx_aligned || byte_pos == 3))
+            if (pattern_run >= ALIGN_BITS && state == S_TRAIN && (!rx_aligned || byte_pos == 3))
                 align;
             else if (rx_aligned) begin
                 byte_pos = (byte_pos + 1) % 4;
