@@ -73,7 +73,7 @@ Checks
    * - time-out
      - the case runs past its simulated time limit
    * - die
-     - any die reported a timing, page-order or command error
+     - any die reported a timing, page-order or command error, or a reset (``FFh``) aborted a program or erase in a case without a pin reset
    * - SDRAM
      - the SDRAM model reported a timing, command, initialization or refresh error
    * - link protocol
@@ -137,7 +137,7 @@ ONFI die
 
 Each die (``tb/models/onfi_die.v``) has two planes of ``BLOCKS`` blocks (1024 by default) of 64 pages of 4320 bytes. Page contents live in a pool of ``POOL_PAGES`` plane pages (512 by default) that a program takes from and an erase returns to, so the simulation holds only what was written. An erased page reads ``0xFF``. Every block starts erased.
 
-It accepts the command subset of the Unit interfaces, section ONFI command subset, with the status bits given there. A command that is not allowed in the current state is an error: a command other than ``70h`` or ``FFh`` while busy, a page read or erase while the array works, ``FFh`` while the array programs or erases, any command before the first ``FFh``, a two-plane program whose planes or pages do not match, an address or data cycle outside its sequence, and a read past the page.
+It accepts the command subset of the Unit interfaces, section ONFI command subset, with the status bits given there. A command that is not allowed in the current state is an error: a command other than ``70h`` or ``FFh`` while busy, a page read or erase while the array works, any command before the first ``FFh``, a two-plane program whose planes or pages do not match, an address or data cycle outside its sequence, and a read past the page.
 
 Cache program keeps the array and the cache register apart. After ``15h`` the die is ready again once the array has taken the page and 1 us has passed (tCBSY, assumed). FAILC is updated when the array starts a page and FAIL when it finishes one, so FAILC reports the page before the one in the array and FAIL the last one once ARDY is set.
 
@@ -180,6 +180,8 @@ Every edge of a strobe with ``CE#`` low is checked against SDR timing mode 5, an
      - tRP 10
 
 Read data is driven tREA (16 ns) after RE# falls, or tCEA (25 ns) after CE# falls if that is later, and released tRHOH (15 ns) after RE# rises, so a channel that samples outside that window reads a released bus. A page must be programmed above every page programmed in its block since the last erase. A lower or repeated page, which includes a program without an erase, is a page-order error.
+
+An ``FFh`` while the array programs or erases aborts the operation. The die stays busy until the operation's time has passed and then for tRST, the page is left as unreadable as a failed one and the block is not erased. The die counts such aborts, because only a pin reset of the device may cause them.
 
 A testbench task makes the next program of a block and page fail (both plane pages are then corrupted beyond correction) and another flips a given number of distinct random bits in the next page read, within the 1052 bytes from the read column.
 

@@ -95,6 +95,7 @@ module onfi_die #(
     integer erases;
     integer program_fails_injected;
     integer read_errors_injected;
+    integer resets_during_array;
 
     // status
     reg rdy;
@@ -136,6 +137,8 @@ module onfi_die #(
     reg        array_go;
     reg        array_erase;
     reg        array_fail;
+    reg        aborted;
+    reg        reset_pending;
     integer    array_block [0:1];
     integer    array_page  [0:1];
 
@@ -174,6 +177,7 @@ module onfi_die #(
         erases = 0;
         program_fails_injected = 0;
         read_errors_injected = 0;
+        resets_during_array = 0;
 
         rdy = 1'b1;
         ardy = 1'b1;
@@ -200,6 +204,8 @@ module onfi_die #(
         array_go = 1'b0;
         array_erase = 1'b0;
         array_fail = 1'b0;
+        aborted = 1'b0;
+        reset_pending = 1'b0;
         dq_out = 8'h00;
         dq_oe = 1'b0;
         prints = 0;
@@ -404,9 +410,13 @@ module onfi_die #(
                     for (k = 0; k < PAGE_BYTES; k = k + 16)
                         pool[slot*PAGE_BYTES + k] = ~pool[slot*PAGE_BYTES + k];
                 end
-                program_fails_injected = program_fails_injected + 1;
+                if (!aborted)
+                    program_fails_injected = program_fails_injected + 1;
             end
-            fail = array_fail;
+            fail = array_fail && !aborted;
+            if (aborted)
+                failc = 1'b0;
+            aborted = 1'b0;
             ardy = 1'b1;
         end
     endtask
@@ -440,9 +450,16 @@ module onfi_die #(
                 start_array(1'b1);
                 wait (ardy);
             end
-            default:
+            default: begin
+                wait (ardy);
                 #(scaled(T_RST_NS) - T_RB_FALL);
+            end
         endcase
+        if (reset_pending) begin
+            wait (ardy);
+            #(scaled(T_RST_NS));
+            reset_pending = 1'b0;
+        end
         rdy = 1'b1;
         rb_n = 1'b1;
         t_rb_rise = $realtime;
@@ -533,8 +550,14 @@ module onfi_die #(
                 end
 
                 8'hFF: begin
-                    if (!ardy)
-                        command_error("reset while the array programs or erases");
+                    // A reset aborts the array: the page or block is left as a failure would leave it
+                    if (!ardy) begin
+                        array_fail = 1'b1;
+                        aborted = 1'b1;
+                        resets_during_array = resets_during_array + 1;
+                        $display("%0.1f ns onfi_die %0d: reset aborts the %s in the array", $realtime, DIE_ID,
+                                 array_erase ? "erase" : "program");
+                    end
                     reset_seen = 1'b1;
                     seq = S_IDLE;
                     data_mode = 1'b0;
@@ -543,6 +566,8 @@ module onfi_die #(
                     failc = 1'b0;
                     if (rdy)
                         go_busy(B_RESET);
+                    else
+                        reset_pending = 1'b1;
                 end
 
                 8'h00: begin

@@ -69,6 +69,7 @@ module tb_top;
     integer        die_programs [0:15];
     integer        die_reads [0:15];
     integer        die_erases [0:15];
+    integer        die_aborts [0:15];
 
     genvar d;
     generate
@@ -90,6 +91,7 @@ module tb_top;
                 die_programs[d] = die.programs;
                 die_reads[d] = die.reads;
                 die_erases[d] = die.erases;
+                die_aborts[d] = die.resets_during_array;
             end
         end
     endgenerate
@@ -297,6 +299,7 @@ module tb_top;
     localparam [15:0] REG_SLOTS   = 16'h0C0;
 
     integer register_errors = 0;
+    integer pin_resets = 0;
 
     task write_register(input [15:0] address, input [31:0] value);
         reg [7:0] status;
@@ -378,6 +381,7 @@ module tb_top;
     task pulse_reset(input string domain);
         begin
             if (domain == "pin") begin
+                pin_resets = pin_resets + 1;
                 rst_n = 1'b0;
                 #(2000);
                 rst_n = 1'b1;
@@ -564,7 +568,7 @@ module tb_top;
     // ------------------------------------------------------------------
     integer timeout_ms;
     integer total_die_errors;
-    integer total_programs, total_reads, total_erases;
+    integer total_programs, total_reads, total_erases, total_aborts;
 
     initial begin : watchdog
         if (!$value$plusargs("timeout_ms=%d", timeout_ms))
@@ -610,7 +614,9 @@ module tb_top;
         total_programs = 0;
         total_reads = 0;
         total_erases = 0;
+        total_aborts = 0;
         for (k = 0; k < 16; k = k + 1) begin
+            total_aborts = total_aborts + die_aborts[k];
             total_die_errors = total_die_errors + die_errors[k];
             total_programs = total_programs + die_programs[k];
             total_reads = total_reads + die_reads[k];
@@ -625,6 +631,8 @@ module tb_top;
         check(mismatches == 0, $sformatf("%0d responses differ from the expected file", mismatches));
         check(unexpected == 0, $sformatf("%0d responses without an expected line", unexpected));
         check(total_die_errors == 0, $sformatf("%0d die timing, page-order or command errors", total_die_errors));
+        check(total_aborts == 0 || pin_resets > 0,
+              $sformatf("%0d die operations aborted by FFh without a pin reset", total_aborts));
         check(sdram.errors(1'b0) == 0, $sformatf("%0d SDRAM timing or command errors", sdram.errors(1'b0)));
         check(host.protocol_errors == 0, $sformatf("%0d link protocol errors seen by the host", host.protocol_errors));
         check(usb.protocol_errors == 0 && register_errors == 0,

@@ -266,6 +266,24 @@ module onfi_die_test;
         expect_true(value == 8'hFF, "erased block reads 0xFF");
         #100;
 
+        // reset during a program aborts it and leaves the page unreadable
+        program_line(3, 0, 1'b0, 64);
+        #20000;
+        command(8'hFF);
+        release_bus;
+        wait_ready;
+        read_status(status);
+        expect_true(status == 8'hE0 && die.resets_during_array == 1 && die.errors(1'b0) == 0,
+                    $sformatf("reset aborts the program, status %h", status));
+        page_read(0, 0, 3, 0);
+        differences = 0;
+        for (k = 0; k < 64; k = k + 1) begin
+            read_byte(value);
+            if (value !== pattern(0, 0, k)) differences = differences + 1;
+        end
+        expect_true(differences >= 4, $sformatf("aborted page is corrupted (%0d bytes differ)", differences));
+        #100;
+
         // each check seen to fail once
         errors_before = die.order_errors;
         program_line(2, 5, 1'b0, 8);
