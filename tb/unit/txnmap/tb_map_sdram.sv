@@ -157,6 +157,11 @@ module tb_map_sdram;
         rkey_of = 20'h3_0000 + n * 20'd777;
     endfunction
 
+    // Transfers on the map port, seen at the rising edge
+    reg took = 1'b0;
+    always @(posedge core_clk)
+        took <= map_req_valid && map_req_ready;
+
     // Expected responses in request order
     reg  [31:0] exp_q [0:4095];
     reg         exp_any [0:4095];
@@ -175,14 +180,16 @@ module tb_map_sdram;
         reg [19:0] k;
         begin
             k = (kind[1]) ? rkey_of(n) : lla_of(n);
-            map_req_valid <= 1'b1;
-            map_req_op    <= kind;
-            map_req_key   <= k;
-            map_req_data  <= value;
-            @(posedge core_clk);
-            while (!map_req_ready)
-                @(posedge core_clk);
-            map_req_valid <= 1'b0;
+            // drive at the falling edge and learn of the transfer from the rising edge
+            @(negedge core_clk);
+            map_req_valid = 1'b1;
+            map_req_op    = kind;
+            map_req_key   = k;
+            map_req_data  = value;
+            @(negedge core_clk);
+            while (!took)
+                @(negedge core_clk);
+            map_req_valid = 1'b0;
             case (kind)
                 2'd0: begin
                     exp_q[exp_tail % 4096] = fwd[n];
@@ -284,10 +291,11 @@ module tb_map_sdram;
         mbs_map = 400.0 * map_words / cycles;
         $display("  %0d cycles: trace capture %0.1f MB/s, readout %0.1f MB/s, map %0.1f MB/s, total %0.1f MB/s",
                  cycles, mbs_tw, mbs_tr, mbs_map, mbs_tw + mbs_tr + mbs_map);
+        $display("  words: capture %0d, readout %0d, map %0d", tw_words, tr_words, map_words);
 `ifndef FULL_SHARES
-        // a share counts per window of 1024 cycles, so an interval may hold one window more
-        check(tw_words <= (cycles / 1024 + 1) * TW_SHARE && mbs_tw >= 150.0, "trace capture held to its share");
-        check(tr_words <= (cycles / 1024 + 1) * TR_SHARE && mbs_tr >= 38.0, "trace readout held to its share");
+        // a share counts per window of 1024 cycles, and an interval can touch two partial windows
+        check(tw_words <= (cycles / 1024 + 2) * TW_SHARE && mbs_tw >= 150.0, "trace capture held to its share");
+        check(tr_words <= (cycles / 1024 + 2) * TR_SHARE && mbs_tr >= 38.0, "trace readout held to its share");
 `else
         check(mbs_tw + mbs_tr + mbs_map >= 280.0, "70 percent efficiency with mixed traffic");
 `endif
@@ -344,7 +352,7 @@ module tb_map_sdram;
             end
         join_any
         disable fork;
-        map_req_valid <= 1'b0;
+        map_req_valid = 1'b0;
         repeat (4) @(posedge core_clk);
         exp_head = 0; exp_tail = 0;
         for (i = 0; i < KEYS; i = i + 1)

@@ -44,3 +44,18 @@ The transaction layer leaves 176 LUTs of the shared budget for the register bus,
 ## Checks of the script itself
 
 The script was seen to fail on a bad input twice during this work: the run with 2,558 LUTs in the transaction layer stopped with `FAIL: txn_layer: 2558 LUTs over the budget of 2500`, and an earlier version that read the wrong field of the utilization line stopped with a parse failure instead of passing.
+
+## Unit tests
+
+`tb/unit/txnmap/run.sh` runs both testbenches under Icarus (`--full` adds the efficiency build). `run.sh --break` plants five faults in copies of the RTL (merge order, completion order, read-to-write turnaround, read latency, a skipped write-back), and each was caught:
+
+```
+txnmap: planted fault merge_order caught
+txnmap: planted fault done_order caught
+txnmap: planted fault turnaround caught
+txnmap: planted fault read_latency caught
+txnmap: planted fault write_back caught
+5 passed, 0 failed
+```
+
+Both testbenches also pass under Verilator 5.046 (`--binary --timing`), run by hand. The map testbench first failed there: it sampled the map port handshake right after the clock edge, which Verilator resumes after the edge's updates. It now drives at the falling edge and learns of each transfer from a register set at the rising edge. Its share check also assumed that an interval touches at most one partial window of 1024 cycles; the bound now allows two.
