@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Transaction layer, map cache and SDRAM controller unit tests
-#   run.sh           both testbenches under Icarus
+#   run.sh           the three testbenches under Icarus
 #   run.sh --full    also the efficiency build with full trace shares
 #   run.sh --break   run each testbench on planted faults; every one must fail
 set -uo pipefail
@@ -16,6 +16,7 @@ MODELS="sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v sim/ecp5/IFS1
 CELLS="rtl/fpga/cells/pc_ram_2p.v rtl/fpga/cells/pc_ram_lut.v rtl/fpga/cells/pc_sync.v rtl/fpga/cells/pc_reset_sync.v"
 TXN_SRC="rtl/core/txn_layer.v rtl/lib/pc_sync_fifo.v"
 MAP_SRC="rtl/map/map_cache.v rtl/map/sdram_ctrl.v rtl/fpga/sdram_io.v rtl/lib/pc_async_fifo.v tb/models/sdram_model.v"
+USB_SRC="rtl/usb/usb_fifo.v rtl/lib/pc_sync_fifo.v tb/models/usb_host.v"
 
 passed=0
 failed=0
@@ -75,10 +76,20 @@ case "${1:-}" in
         count break_tb write_back rtl/map/map_cache.v "                end else if (line_valid && line_dirty) begin
                     push      = 1'b1;" "                end else if (line_valid && line_dirty) begin
                     push      = 1'b0;" tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
+        count break_tb busy_answer rtl/usb/usb_fifo.v "{32'd0, 8'h01, 8'h77} : {32'd0, 8'h01, 8'h72};
+                        reply_left <= is_write ? 3'd2 : 3'd6;
+                        parse      <= P_REPLY;
+                    end else
+                        parse <= P_WAIT;" "{32'd0, 8'h01, 8'h77} : {32'd0, 8'h01, 8'h72};
+                        reply_left <= is_write ? 3'd2 : 3'd6;
+                        parse      <= P_REPLY;
+                    end else
+                        parse <= P_REPLY;" tb/unit/txnmap/tb_usb_fifo.sv "$USB_SRC"
         ;;
     *)
         count run_tb txn_layer tb/unit/txnmap/tb_txn_layer.sv "$TXN_SRC"
         count run_tb map_sdram tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
+        count run_tb usb_fifo tb/unit/txnmap/tb_usb_fifo.sv "$USB_SRC"
         if [ "${1:-}" = "--full" ]; then
             count run_tb map_sdram_full tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC" -DFULL_SHARES
         fi
