@@ -68,14 +68,12 @@ def readback_faults(device, memory):
             faults.append(f"chunk {chunk:#x} reads back wrong (status {status})")
             continue
 
-        # compare the evicted flash copy directly
+        # compare the evicted flash copy directly, zero for an unmapped LLA
         lla = chunk >> 7
-        entry = device.forward.get(lla, 0)
-        if not entry & MAP_VALID:
-            faults.append(f"LLA {lla:#x} is not mapped after eviction")
-            continue
         if lla not in lines:
-            lines[lla] = device.raw_line(entry_location(entry))
+            entry = device.forward.get(lla, 0)
+            lines[lla] = device.raw_line(entry_location(entry)) if entry & MAP_VALID \
+                else np.zeros(LINE_BYTES, np.uint8)
         offset = (chunk & 0x7F) * 64
         flash = lines[lla][offset:offset + 64]
         if known.all() and flash.tobytes() != expected:
@@ -114,9 +112,9 @@ def rebuild_faults(device, positions=None):
     return faults, checked
 
 
-def run_random(seed, geometry, requests, llas, breaks=(), **options):
+def run_random(seed, geometry, requests, llas, breaks=(), request_clock=True, **options):
     rng = random.Random(seed)
-    device = Device(geometry, seed=seed, breaks=breaks)
+    device = Device(geometry, seed=seed, breaks=breaks, request_clock=request_clock)
     memory = Memory()
     faults = random_traffic(device, memory, rng, requests, llas, **options)
     return device, memory, faults

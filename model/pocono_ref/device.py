@@ -28,6 +28,11 @@ BREAKS = {
     "page_order": "start any ready line of a die, not only the one at its next page",
     "space_close": "close an Open line for space even while other lines still drain",
     "stage_rebuild": "stage a rebuilt line separately even when its LLA has an Open version",
+    "no_floor": "let an Open version join a stripe older than its older version's stripe",
+    "literal_drain": "count every Closed line as draining, even one that waits on its die "
+                     "for a parity page whose stripe still has Open lines",
+    "join_only_seal": "seal the oldest stripe when no line has joined it for the idle interval, "
+                      "even while its lines are written",
 }
 
 
@@ -41,7 +46,7 @@ class Timing:
     erase_ns: int = 2_000_000
     command_ns: int = 1_000
     status_ns: int = 2_000
-    idle_ns: int = 16_000
+    idle_ns: int = 20_000
     flush_ns: int = 1_000_000
 
 
@@ -127,8 +132,6 @@ class Group:
         self.rows = {block: "erased" for block in range(geometry.blocks)}
         self.rows[0] = "current"
         self.erased = deque(range(1, geometry.blocks))
-        self.filling = None
-        self.last_stripe_at = -1
         self.reclaiming = None
 
     def row_available(self):
@@ -158,7 +161,7 @@ class Device:
     """
 
     def __init__(self, geometry=Geometry(), timing=Timing(), seed=1, breaks=(),
-                 reclaim_threshold=1):
+                 reclaim_low=4, erase_ahead=2, request_clock=True):
         unknown = set(breaks) - set(BREAKS)
         if unknown:
             raise ValueError(f"unknown break {unknown}")
@@ -166,7 +169,10 @@ class Device:
         self.timing = timing
         self.rng = random.Random(seed)
         self.breaks = set(breaks)
-        self.reclaim_threshold = reclaim_threshold
+        self.reclaim_low = reclaim_low
+        self.erase_ahead = erase_ahead
+        self.request_clock = request_clock
+        self.last_group = None
         self.now = 0
         self._events = []
         self._event_count = 0
@@ -197,7 +203,6 @@ class Device:
         self.waiting = False
         self.stall_total = 0
         self.stall_start = None
-        self.last_store = 0
         self.lost = set()
         self.sequence = 0
         self.stats = Counter()
@@ -212,13 +217,15 @@ class Device:
 
     def _clock(self):
         """Request time: the idle and flush ages stop while a store is held off."""
+        if not self.request_clock:
+            return self.now
         clock = self.now - self.stall_total
         if self.stall_start is not None:
             clock -= self.now - self.stall_start
         return clock
 
     def _next_timer(self):
-        if self.waiting:
+        if self.waiting and self.request_clock:
             return None
         deadlines = []
         idle, flush = self.timing.idle_ns, self.timing.flush_ns
@@ -230,8 +237,9 @@ class Device:
             opens = oldest.open_members()
             if len(opens) == 1:
                 deadlines.append(opens[0].slot.last_write + idle)
-            elif not opens and not oldest.sealed:
-                deadlines.append(max(oldest.last_activity, self.last_store) + idle)
+        oldest = self._oldest_open()
+        if oldest is not None and not oldest.open_count:
+            deadlines.append(oldest.last_activity + idle)
         clock = self._clock()
         future = [d for d in deadlines if d > clock]
         return self.now + min(future) - clock if future else None
@@ -311,8 +319,10 @@ class Device:
         slot.valid_count += int(np.count_nonzero(selected & ~slot.valid[window]))
         slot.valid[window] |= selected
         slot.last_write = self._clock()
-        stripe.last_activity = self._clock()
-        self.last_store = self._clock()
+
+        # a store keeps its stripe from being sealed as idle, as a join does
+        if "join_only_seal" not in self.breaks:
+            stripe.last_activity = slot.last_write
         self.stats["stores"] += 1
         self._schedule()
 
@@ -438,11 +448,36 @@ class Device:
                 return stripe
         return None
 
+    def _oldest_open(self):
+        for stripe in self.stripes:
+            if not stripe.sealed:
+                return stripe
+        return None
+
+    def _open_stripes(self):
+        return [stripe for stripe in self.stripes if not stripe.sealed]
+
     def _pick_group(self):
-        choices = [g for g in self.groups if g.filling is None and g.row_available()]
-        if not choices:
-            return None
-        return min(choices, key=lambda g: (g.last_stripe_at, g.index))
+        """Group for a new stripe: fewer stripes with parity not yet transferred, then alternate."""
+        choices = []
+        for group in self.groups:
+            if not group.row_available() or any(key[0] == group.index for key in self.erasing):
+                continue
+            if not self._free_slot_in_group(group.index):
+                continue
+            pending = sum(1 for stripe in self.stripes if stripe.group == group.index
+                          and stripe.members[stripe.parity_channel].state in
+                          ("waiting", "ready"))
+            choices.append((pending, group.index == self.last_group, group.index, group))
+        return min(choices)[-1] if choices else None
+
+    def _free_slot_in_group(self, group):
+        per_die = self.geometry.lines_per_die
+        for channel in range(CHANNELS):
+            die = group * CHANNELS + channel
+            if any(slot.state == FREE for slot in self.slots[die * per_die:(die + 1) * per_die]):
+                return True
+        return False
 
     def _reserve(self, group):
         if group.block is None:
@@ -467,39 +502,52 @@ class Device:
         self.positions[stripe.position] = stripe
         self.active_in_row[(group.index, block)] += 1
         self.stripes.append(stripe)
-        group.filling = stripe
-        group.last_stripe_at = self.now
+        self.last_group = group.index
         self.stats["stripes"] += 1
         return stripe
 
-    def _free_position(self, stripe):
-        for step in range(1, CHANNELS):
-            channel = (stripe.parity_channel + step) % CHANNELS
-            member = stripe.members[channel]
-            if member.kind is not None:
+    def _free_position(self, floor=None):
+        """Among dies with a Free slot, the lowest open data position of the oldest stripe.
+
+        floor is the stripe of the LLA's older version, if that still waits for its die.
+        A stripe of the same group older than it is skipped: the older version would
+        wait on its die for that stripe's parity, which would wait for this line.
+        """
+        best = None
+        per_die = self.geometry.lines_per_die
+        for die in range(DIES):
+            slot = next((slot for slot in self.slots[die * per_die:(die + 1) * per_die]
+                         if slot.state == FREE), None)
+            if slot is None:
                 continue
-            die = member.location.die
-            per_die = self.geometry.lines_per_die
-            for slot in self.slots[die * per_die:(die + 1) * per_die]:
-                if slot.state == FREE:
-                    return member, slot
-        return None
+            for member in self.die_queue[die]:
+                stripe = member.stripe
+                if floor is not None and stripe.group == floor.group and \
+                        stripe.ident < floor.ident and \
+                        not self.breaks & {"version_order", "no_floor"}:
+                    continue
+                if member.kind is None and not stripe.sealed:
+                    key = (member.stripe.ident, member.channel)
+                    if best is None or key < best[0]:
+                        best = (key, member, slot)
+                    break
+        return best[1:] if best else None
 
     def _place(self, lla, kind):
-        """Claim a slot in a filling stripe, opening a stripe if one may be opened."""
-        for stripe in [g.filling for g in sorted(self.groups, key=lambda g: g.last_stripe_at)]:
-            if stripe is None:
-                continue
-            pick = self._free_position(stripe)
-            if pick:
-                return self._claim(*pick, lla, kind)
-        limit = self.geometry.accumulators - (1 if kind == "host" else 0)
-        group = self._pick_group()
-        if group is not None and self.accumulators_used < limit:
-            pick = self._free_position(self._new_stripe(group))
-            if pick:
-                return self._claim(*pick, lla, kind)
-        return None
+        """Claim a slot in an open stripe, opening a stripe if one may be opened."""
+        older = self.older.get(lla)
+        floor = older.member.stripe if isinstance(older, Slot) else None
+        pick = self._free_position(floor)
+        if pick is None:
+            limit = self.geometry.accumulators - (1 if kind == "host" else 0)
+            group = self._pick_group()
+            if group is None or self.accumulators_used >= limit:
+                return None
+            self._new_stripe(group)
+            pick = self._free_position(floor)
+            if pick is None:
+                return None
+        return self._claim(*pick, lla, kind)
 
     def _claim(self, member, slot, lla, kind):
         stripe = member.stripe
@@ -522,6 +570,29 @@ class Device:
             self._seal(stripe)
         return slot
 
+    def _fold_into_open(self, item):
+        """Let an Open version of the LLA carry a staged copy or rebuilt line."""
+        newer = self.open_slot.get(item.lla)
+        if newer is None or self.breaks & {"version_order", "stage_rebuild"}:
+            return False
+        if self.older.get(item.lla) is item:
+            del self.older[item.lla]
+        if newer.copy_for is None:
+            newer.copy_for = item.copy_for
+        if item.content is not None:
+            self._merge_under(newer, item.content)
+            self.stats["rebuilds_merged"] += 1
+        else:
+            self._close(newer, "copy")
+        return True
+
+    def _merge_under(self, slot, content):
+        missing = ~slot.valid
+        slot.data[missing] = content[missing]
+        slot.member.stripe.acc[missing] ^= content[missing]
+        slot.valid[:] = True
+        slot.valid_count = LINE_BYTES
+
     def _seal(self, stripe):
         for member in stripe.members:
             if member.kind is None:
@@ -529,9 +600,6 @@ class Device:
                 member.state = "ready"
                 self.stats["pads"] += 1
         stripe.sealed = True
-        group = self.groups[stripe.group]
-        if group.filling is stripe:
-            group.filling = None
 
     def _may_close(self, slot):
         return "version_order" in self.breaks or slot.lla not in self.older
@@ -594,6 +662,12 @@ class Device:
         # of a stripe with Open lines would otherwise hold it, and the store, forever
         if any(s.state in (FILLING, PROGRAMMING) for s in self.slots):
             return True
+        if "literal_drain" in self.breaks:
+            if any(s.state == CLOSED for s in self.slots):
+                return True
+            return any(stripe.members[stripe.parity_channel].state in ("ready", "xfer",
+                                                                      "programmed")
+                       for stripe in self.stripes) or bool(self.erasing)
         if any(s.state == CLOSED and self._reaches_die(s.member) for s in self.slots):
             return True
         for stripe in self.stripes:
@@ -633,6 +707,10 @@ class Device:
         # stage rebuilt and copied lines first
         while self.pending_lines:
             item = self.pending_lines[0]
+            if self._fold_into_open(item):
+                self.pending_lines.popleft()
+                changed = True
+                continue
             slot = self._place(item.lla, item.kind)
             if slot is None:
                 break
@@ -680,11 +758,12 @@ class Device:
                     and self._may_close(opens[0].slot)):
                 self._close(opens[0].slot, "idle")
                 changed = True
-            if not oldest.open_members() and not oldest.sealed and (
-                    clock - max(oldest.last_activity, self.last_store) >= idle):
-                self._seal(oldest)
-                self.stats["seal_idle"] += 1
-                changed = True
+        oldest = self._oldest_open()
+        if oldest is not None and not oldest.open_count and \
+                clock - oldest.last_activity >= idle:
+            self._seal(oldest)
+            self.stats["seal_idle"] += 1
+            changed = True
 
         # priority 4: flush interval and flush requests
         for slot in self.slots:
@@ -714,32 +793,42 @@ class Device:
 
     def _manage_rows(self):
         changed = False
-        for key in sorted(self.full_rows):
-            group, block = self.groups[key[0]], key[1]
-            if self.row_count[key] == 0 and not self._row_busy(*key):
+        for group in self.groups:
+            index = group.index
+            rows = sorted(b for g, b in self.full_rows if g == index)
+            empty = [b for b in rows if self.row_count[(index, b)] == 0
+                     and not self._row_busy(index, b)]
+            erasing = sum(1 for g, _ in self.erasing if g == index)
+
+            # erase an Empty row when few Erased rows are ahead of the row pointer
+            if empty and len(group.erased) + erasing < self.erase_ahead:
+                block = empty.pop(0)
+                key = (index, block)
                 self.full_rows.discard(key)
                 group.rows[block] = "erasing"
                 self.erasing[key] = CHANNELS
                 for channel in range(CHANNELS):
-                    self.erase_queue[channel].append((group.index * CHANNELS + channel,
-                                                      group.index, block))
+                    self.erase_queue[channel].append((index * CHANNELS + channel, index, block))
                 self.stats["erases"] += 1
+                erasing += 1
                 changed = True
-        for group in self.groups:
+
+            # reclaim the row with the fewest mapped lines when free rows run low
             if group.reclaiming is not None:
-                if group.rows[group.reclaiming] != "full":
+                if (index, group.reclaiming) not in self.full_rows or \
+                        self.row_count[(index, group.reclaiming)] == 0:
                     group.reclaiming = None
                 continue
-            if len(group.erased) > self.reclaim_threshold:
+            if len(group.erased) + len(empty) + erasing >= self.reclaim_low:
                 continue
-            candidates = [b for g, b in self.full_rows if g == group.index
-                          and not self._row_busy(g, b) and self.row_count[(g, b)] > 0]
-            if not candidates:
+            used = [b for b in rows if self.row_count[(index, b)] > 0
+                    and not self._row_busy(index, b)]
+            if not used:
                 continue
-            block = min(candidates, key=lambda b: (self.row_count[(group.index, b)], b))
+            block = min(used, key=lambda b: (self.row_count[(index, b)], b))
             group.reclaiming = block
             self.stats["reclaims"] += 1
-            for lla in self._live_in_row(group.index, block):
+            for lla in self._live_in_row(index, block):
                 self._copy_forward(lla, None, "reclaim")
             changed = True
         return changed
@@ -983,11 +1072,7 @@ class Device:
         # Open version, which waits for the rebuilt line.
         newer = self.open_slot.get(lla)
         if newer is not None and not self.breaks & {"version_order", "stage_rebuild"}:
-            missing = ~newer.valid
-            newer.data[missing] = content[missing]
-            newer.member.stripe.acc[missing] ^= content[missing]
-            newer.valid[:] = True
-            newer.valid_count = LINE_BYTES
+            self._merge_under(newer, content)
             if newer.copy_for is None:
                 newer.copy_for = member.copy_for
             if self.older.get(lla) is member:
@@ -1092,51 +1177,21 @@ class Device:
         self.run_until_idle()
 
     def pin_reset(self):
-        """Hard reset from the pin: the buffer, accumulators and open stripes are lost.
+        """Hard reset from the pin: buffer, map and accumulators are lost, every LLA reads zero.
 
-        Dies finish what they started. The map is kept as if it had reached the
-        SDRAM, which is one of the outcomes the specification allows.
+        The forward map is cleared and every row is erased before its first use,
+        so the model starts again from erased dies, keeping only its time and counts.
         """
+        stats, log, now = self.stats, self.program_log, self.now
+        self.__init__(self.geometry, self.timing, self.rng.randrange(1 << 30),
+                      tuple(self.breaks), self.reclaim_low, self.erase_ahead,
+                      self.request_clock)
+        self.stats, self.program_log, self.now = stats, log, now
         self.stats["pin_resets"] += 1
-        for time, _, kind, payload, op in self._live_events():
-            op.alive = False
-            if kind == "program_done":
-                location = payload[0].location
-                self.dies[location.die].pages[(location.block, location.page)].pending = False
-            elif kind == "erase_done":
-                self.dies[payload[0]].erase(payload[2])
-        for key in list(self.erasing):
-            group, block = key
-            for channel in range(CHANNELS):
-                self.dies[group * CHANNELS + channel].erase(block)
-            self.groups[group].rows[block] = "erased"
-            self.groups[group].erased.append(block)
-        self.erasing.clear()
-        for slot in self.slots:
-            slot.clear()
-            slot.valid[:] = False
-        self.open_slot.clear()
-        self.older.clear()
-        self.stripes.clear()
-        self.positions.clear()
-        self.active_in_row.clear()
-        self.accumulators_used = 0
-        self.pending_lines.clear()
-        self.flush_pending = False
-        for queue in self.die_queue + self.fill_queue + self.erase_queue:
-            queue.clear()
-        self.fills_from_row.clear()
-        for group in self.groups:
-            if group.block is not None:
-                group.rows[group.block] = "full"
-                self.full_rows.add((group.index, group.block))
-                group.block = None
-            group.filling = None
-            group.reclaiming = None
         for die in self.dies:
-            die.array_free_at = self.now
-            die.accept_at = self.now
-        self.bus_free_at = [self.now] * CHANNELS
+            die.array_free_at = now
+            die.accept_at = now
+        self.bus_free_at = [now] * CHANNELS
 
     # checks
     def check_invariants(self):

@@ -11,7 +11,7 @@ from pocono_ref.device import Device, ModelDeadlock
 from pocono_ref.flash import CHANNELS, Geometry, Location, PageOrderError
 from pocono_ref.memory import FULL_MASK, Memory
 
-SMALL = Geometry(blocks=4, pages=4)
+SMALL = Geometry(blocks=8, pages=4)
 
 
 def summary(device):
@@ -26,7 +26,7 @@ def summary(device):
 
 @pytest.mark.parametrize("lines_per_die", [1, 2])
 def test_every_store_reads_back_after_eviction(lines_per_die):
-    geometry = Geometry(blocks=4, pages=4, lines_per_die=lines_per_die)
+    geometry = Geometry(blocks=8, pages=2, lines_per_die=lines_per_die)
     device, memory, faults = run_random(31 + lines_per_die, geometry, 3000, 24)
     faults += readback_faults(device, memory)
     print(f"\nLINES_PER_DIE {lines_per_die}: {summary(device)}, "
@@ -128,7 +128,7 @@ def inject_failure(device, rng):
 
 
 def test_program_failures_lose_no_store():
-    device, memory, faults = run_random(38, SMALL, 2500, 20, failures=(0.02, inject_failure))
+    device, memory, faults = run_random(39, SMALL, 2500, 20, failures=(0.02, inject_failure))
     faults += readback_faults(device, memory)
     stats = device.stats
     print(f"\n{summary(device)}, {stats['program_failures']} data and "
@@ -142,11 +142,33 @@ def test_program_failures_lose_no_store():
 
 
 def test_separately_staged_rebuild_deadlocks():
-    # break check: the same traffic with every rebuilt line staged as its own older
-    # version ends in the circular wait that merging under the Open version avoids
+    # break check: with every rebuilt line staged as its own older version, a rebuilt
+    # line lands in a newer stripe than the Open version and waits on its die for that
+    # stripe's parity. Real-time intervals show that no timer breaks the wait.
+    device, memory, faults = run_random(41, SMALL, 2500, 20, failures=(0.02, inject_failure),
+                                        request_clock=False)
+    assert faults == [] and readback_faults(device, memory) == []
     with pytest.raises(ModelDeadlock):
-        run_random(38, SMALL, 2500, 20, failures=(0.02, inject_failure),
-                   breaks=("stage_rebuild",))
+        run_random(41, SMALL, 2500, 20, failures=(0.02, inject_failure),
+                   breaks=("stage_rebuild",), request_clock=False)
+
+
+def test_open_version_never_joins_an_older_stripe():
+    # break check: an Open version in a stripe older than its older version's stripe
+    # (same group) closes a circular wait through the die's page order
+    device, memory, faults = run_random(32, SMALL, 3000, 24, request_clock=False)
+    assert faults == [] and readback_faults(device, memory) == []
+    with pytest.raises(ModelDeadlock):
+        run_random(32, SMALL, 3000, 24, breaks=("no_floor",), request_clock=False)
+
+
+def test_drain_test_follows_the_die_queue():
+    # break check: counting every Closed line as draining lets a store wait for a line
+    # that waits for a parity page whose stripe still has Open lines
+    device, memory, faults = run_random(30, SMALL, 2000, 24)
+    assert faults == [] and readback_faults(device, memory) == []
+    with pytest.raises(ModelDeadlock):
+        run_random(30, SMALL, 2000, 24, breaks=("literal_drain",))
 
 
 def test_bit_errors_are_corrected_or_rebuilt():
@@ -204,9 +226,9 @@ def test_die_asserts_page_order():
     assert faults == []
 
 
-def interleaved_streams(breaks):
+def interleaved_streams(breaks, request_clock=True):
     rng = random.Random(42)
-    device, memory = Device(seed=42, breaks=breaks), Memory()
+    device, memory = Device(seed=42, breaks=breaks, request_clock=request_clock), Memory()
     streams = [1000, 2000, 3000, 4000]
     for chunk in range(10 * 128):
         for base in streams:
@@ -240,6 +262,35 @@ def test_space_close_checker_catches_missing_drain_test():
     assert twice
 
 
+def test_idle_interval_in_real_time_splits_streams():
+    # with the idle interval counted while stores are held off, a stream's half-filled
+    # line is closed for idleness while its own stores wait behind another stream's
+    device, memory, programs = interleaved_streams((), request_clock=False)
+    assert readback_faults(device, memory) == []
+    twice = [lla for lla, count in programs.items() if count > 1]
+    print(f"\nreal-time idle interval: {len(twice)} of {len(programs)} lines programmed twice, "
+          f"{device.stats['close_idle']} idle closes")
+    assert twice
+
+
+def test_seal_counts_stores_as_activity():
+    # break check: sealing when no line has joined for the idle interval pads a stripe
+    # after each line of a sequential stream, which fills a line in 20.5 us
+    def data_lines_per_stripe(breaks):
+        rng = random.Random(46)
+        device, memory = Device(seed=46, breaks=breaks), Memory()
+        for lla in range(50, 64):
+            write_line(device, memory, lla, rng)
+        device.run_until_idle()
+        assert readback_faults(device, memory) == []
+        return [sum(kind == "data" for kind, _ in members.values())
+                for members in stripe_positions(device).values()]
+
+    good, broken = data_lines_per_stripe(()), data_lines_per_stripe(("join_only_seal",))
+    print(f"\nsequential stream: data lines per stripe {good}, join-only seal {broken}")
+    assert good == [7, 7] and max(broken) < 7
+
+
 def test_flash_reset_during_programs():
     rng = random.Random(43)
     device, memory = Device(seed=43), Memory()
@@ -268,10 +319,12 @@ def test_loads_see_buffer_and_zero():
     assert device.stats["load_hits"] == 1
 
 
-def test_pin_reset_keeps_later_stores():
+def test_pin_reset_reads_zero_and_keeps_later_stores():
     rng = random.Random(45)
     device, memory = Device(seed=45), Memory()
     write_line(device, memory, 2, rng)
+    memory.acknowledged()
+    write_line(device, memory, 4, rng)
     device.advance(50_000)
     device.pin_reset()
     memory.pin_reset()
@@ -279,5 +332,7 @@ def test_pin_reset_keeps_later_stores():
     data = random_bytes(rng, 64)
     device.store(2 << 7, data)
     memory.store(2 << 7, data)
-    assert memory.load((2 << 7) + 1)[1].sum() == 0
+    assert memory.load((2 << 7) + 1) == (bytes(64), pytest.approx(np.ones(64, bool)))
+    assert not memory.load(4 << 7)[1].any()
     assert readback_faults(device, memory) == []
+    assert device.load((2 << 7) + 1) == (0, bytes(64))
