@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+"""Testbench case generator."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from pocono_ref.flash import Geometry  # noqa: E402
+from pocono_ref.stimulus import Case, syntax_errors  # noqa: E402
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests",
+                         "cases")
+LINE = 1 << 13
+PIN_RULE = ("After a pin reset every address reads zero, and the host resends every request "
+            "not acknowledged before it. Bytes stored since the last wait_acks or wait_idle "
+            "before the reset are therefore left open until stored again, and are not loaded.")
+
+
+def line_address(lla, chunk=0):
+    return lla * LINE + chunk * 64
+
+
+def write_line(case, lla, chunks=range(128)):
+    for chunk in chunks:
+        case.store(line_address(lla, chunk))
+
+
+def smoke(case):
+    rng = case.rng
+    case.comment("never-written address")
+    case.load(0x0000_0000)
+    case.comment("store, then loads that hit dirty data")
+    case.store(0x0000_1000, bytes(range(64)))
+    case.load(0x0000_1000)
+    case.store(0x0000_1040, bytes(range(64, 128)), mask=0x0000_0000_FFFF_00FF)
+    case.load(0x0000_1040)
+    case.store(0x0000_1040, bytes(range(128, 192)), mask=0xFF00_0000_0000_FF00)
+    case.load(0x0000_1040)
+    case.comment("top of the host window, and a masked rewrite")
+    case.store(0xFFFF_FFC0)
+    case.load(0xFFFF_FFC0)
+    case.store(0x1234_5680)
+    case.store(0x1234_5680, mask=rng.getrandbits(64))
+    case.load(0x1234_5680)
+    case.comment("never-written chunk of a written line")
+    case.load(0x0000_1080)
+    case.flush()
+    case.wait_idle()
+    case.comment("the same chunks from flash")
+    for addr in (0x0000_1000, 0x0000_1040, 0xFFFF_FFC0, 0x1234_5680, 0x0000_1080):
+        case.load(addr)
+    case.readback()
+
+
+def short_mixed(case):
+    rng = case.rng
+    lines = [0x20, 0x21, 0x5A3, 0x7FFFF]
+    hot = [line_address(lla, c) for lla in lines for c in (0, 1, 2, 127)]
+    case.skew(3, 2)
+    case.skew(6, 1)
+    case.drift(100)
+
+    def traffic(count):
+        for _ in range(count):
+            roll = rng.random()
+            addr = rng.choice(hot) if rng.random() < 0.6 else \
+                line_address(rng.choice(lines), rng.randrange(128))
+            if roll < 0.45:
+                case.store(addr)
+            elif roll < 0.65:
+                case.store(addr, mask=rng.getrandbits(64))
+            elif roll < 0.9:
+                case.load(addr)
+            else:
+                case.idle(rng.choice([1, 7, 50, 400]))
+
+    traffic(25)
+    case.comment("bad and lost frames, each followed by a request to a hot chunk")
+    case.crc_error()
+    case.store(hot[0])
+    case.drop()
+    case.load(hot[0])
+    case.crc_error()
+    case.store(hot[1], mask=0x00FF_00FF_00FF_00FF)
+    case.drop()
+    case.store(hot[1])
+    traffic(20)
+    case.drift(-100)
+    for domain, follow in (("link", "store"), ("flash", "load"), ("sdram", "store"),
+                           ("usb", "load"), ("core_reg", "store")):
+        case.comment(f"reset of the {domain} domain in mid-traffic, then a request at once")
+        traffic(12)
+        case.reset(domain)
+        if follow == "store":
+            case.store(hot[2])
+        else:
+            case.load(hot[2])
+        traffic(12)
+    case.flush()
+    traffic(15)
+    case.wait_idle()
+    case.readback()
+
+
+def dr01_clock_loss(case):
+    hot = [line_address(0x300, c) for c in range(4)]
+    case.comment("rewrites of the same chunks bracket every clock stop, so a store applied "
+                 "twice or lost shows")
+    for gap, phase in ((200, 1), (50_000, 2), (3_000, 3), (120, 0)):
+        for addr in hot:
+            case.store(addr)
+        case.load(hot[0])
+        case.clock_stop(gap, phase)
+        for addr in hot:
+            case.store(addr, mask=case.rng.getrandbits(64))
+        case.load(hot[1])
+        write_line(case, 0x301 + phase, range(8))
+    case.wait_acks()
+    case.readback()
+
+
+def dr05_burst_rate(case):
+    case.comment("back-to-back full stores from the middle of one line into the next")
+    write_line(case, 0x400, range(32, 128))
+    write_line(case, 0x401, range(96))
+    case.wait_acks()
+    case.readback()
+
+
+def open_stripe_setup(case, failing_line):
+    """A complete first line and two Open lines that keep its stripe open."""
+    case.comment("the model places the first line of the first stripe on die 1, block 0, "
+                 "page 0 (group 0, parity on channel 0)")
+    write_line(case, failing_line)
+    for lla in (failing_line + 1, failing_line + 2):
+        write_line(case, lla, (0, 5))
+    case.comment("wait for the transfer and the program, with two Open lines in the stripe")
+    case.idle(60_000)
+
+
+def dr06_prog_fail_open_stripe(case):
+    case.prog_fail(1, 0, 0)
+    open_stripe_setup(case, 0x500)
+    case.comment("loads of the failed line, rebuilt from the accumulator and the Open lines")
+    for chunk in (0, 1, 64, 127):
+        case.load(line_address(0x500, chunk))
+    write_line(case, 0x501, range(6, 12))
+    case.wait_idle()
+    case.readback()
+
+
+def dr06_uncorrectable_open_stripe(case):
+    open_stripe_setup(case, 0x510)
+    case.comment("one corrected and one uncorrectable sector read of the programmed line")
+    case.bit_errors(1, 16)
+    case.load(line_address(0x510, 3))
+    case.bit_errors(1, 17)
+    case.load(line_address(0x510, 70))
+    case.load(line_address(0x510, 71))
+    write_line(case, 0x512, range(6, 12))
+    case.wait_idle()
+    case.readback()
+
+
+def dr06_flash_reset_during_program(case):
+    write_line(case, 0x520)
+    write_line(case, 0x521, range(10))
+    write_line(case, 0x522, range(10))
+    case.comment("flash reset while the first line transfers")
+    case.idle(8_000)
+    case.reset("flash")
+    case.load(line_address(0x520, 1))
+    case.comment("flash reset while the same line programs in the die")
+    case.idle(30_000)
+    case.reset("flash")
+    case.load(line_address(0x520, 2))
+    write_line(case, 0x523, range(10))
+    case.wait_idle()
+    case.readback()
+
+
+def dr07_rewrite_closed_incomplete(case):
+    rng = case.rng
+    case.comment("a complete line closes while its stripe has one member, and is rewritten")
+    write_line(case, 0x600)
+    for chunk in range(0, 128, 4):
+        case.store(line_address(0x600, chunk), mask=rng.getrandbits(64))
+    for chunk in (0, 4, 5, 124):
+        case.load(line_address(0x600, chunk))
+    write_line(case, 0x601, range(12))
+    write_line(case, 0x602, range(12))
+    case.load(line_address(0x600, 8))
+    case.wait_idle()
+    case.readback()
+
+
+def dr08_stream_mid_line(case):
+    case.comment("a stream that starts in the middle of a line and stops in the middle of one")
+    write_line(case, 0x700, range(110, 128))
+    write_line(case, 0x701)
+    write_line(case, 0x702, range(34))
+    case.comment("idle past the idle interval, so the partial lines close without a flush")
+    case.idle(10_000)
+    case.load(line_address(0x700, 110))
+    case.load(line_address(0x702, 0))
+    case.wait_idle()
+    case.readback()
+
+
+def dr09_core_reset_register(case):
+    rng = case.rng
+    for lla in (0x800, 0x801):
+        write_line(case, lla, range(20))
+    case.load(line_address(0x800, 3))
+    for chunk in range(20, 40):
+        case.store(line_address(0x801, chunk), mask=rng.getrandbits(64))
+    case.reset("core_reg")
+    case.comment("a store in the first cycle after the reset")
+    case.store(line_address(0x800, 3))
+    case.load(line_address(0x800, 3))
+    write_line(case, 0x802, range(10))
+    case.wait_idle()
+    case.readback()
+
+
+def dr09_core_reset_pin(case):
+    case.comment(PIN_RULE, expected=True)
+    case.comment("phase A: stores that are acknowledged before the reset")
+    write_line(case, 0x900, range(16))
+    case.load(line_address(0x900, 2))
+    case.wait_idle()
+    case.comment("phase B: stores in flight at the reset")
+    write_line(case, 0x901, range(16))
+    case.reset("pin")
+    case.comment("a load at once after the reset: phase A data is gone")
+    case.load(line_address(0x900, 2))
+    case.comment("phase C: new stores, some over phase A and phase B chunks")
+    write_line(case, 0x902, range(16))
+    write_line(case, 0x901, range(0, 16, 2))
+    write_line(case, 0x900, range(8, 12))
+    case.load(line_address(0x901, 4))
+    case.load(line_address(0x777, 0))
+    case.wait_idle()
+    case.readback()
+
+
+def dr10_log_wrap(case):
+    rng = case.rng
+    hot = [0xA00 + i for i in range(4)]
+    cold = 0xB00
+    case.comment("small dies, so the log wraps: hot lines are rewritten and cold lines "
+                 "stay live until reclaim copies them forward")
+    for rounds in range(110):
+        for lla in hot:
+            case.store(line_address(lla, rng.randrange(16)))
+        if rounds % 3 == 0:
+            case.store(line_address(cold, rng.randrange(128)))
+            cold += 1
+        if rounds % 16 == 15:
+            case.load(line_address(rng.choice(hot), 0))
+        case.flush()
+        case.idle(rng.choice([100, 1_000, 5_000]))
+    case.wait_idle()
+    case.readback()
+
+
+def dr11_link_reset_ingress(case):
+    hot = [line_address(0xC00, c) for c in range(6)]
+    case.comment("a back-to-back burst fills the ingress bridge, then the link is reset")
+    for rounds in range(3):
+        for addr in hot:
+            case.store(addr)
+        case.load(hot[0])
+        write_line(case, 0xC01 + rounds, range(12))
+        case.load(hot[1])
+        case.reset("link")
+        case.store(hot[0])
+        case.load(hot[0])
+    case.wait_acks()
+    case.readback()
+
+
+def dr11_burst_no_replay(case):
+    case.comment("a full-rate burst of stores and loads with no error: no replay request")
+    for chunk in range(128):
+        case.store(line_address(0xC10, chunk))
+        if chunk % 16 == 15:
+            case.load(line_address(0xC10, chunk - 3))
+    write_line(case, 0xC11, range(40))
+    case.wait_acks()
+    case.readback()
+
+
+def rv01_late_prog_fail(case):
+    rng = case.rng
+    case.prog_fail(1, 0, 0)
+    case.comment("version 1 closes complete, version 2 opens while version 1 programs and fails")
+    write_line(case, 0xD00)
+    case.idle(2_500)
+    for chunk in range(0, 128, 2):
+        case.store(line_address(0xD00, chunk))
+    for chunk in range(1, 40, 2):
+        case.store(line_address(0xD00, chunk), mask=rng.getrandbits(64))
+    case.load(line_address(0xD00, 1))
+    write_line(case, 0xD01, range(4))
+    case.idle(60_000)
+    for chunk in (0, 1, 41, 127):
+        case.load(line_address(0xD00, chunk))
+    case.wait_idle()
+    case.readback()
+
+
+def rv02_interleaved_streams(case):
+    case.comment("two sequential streams interleaved store by store")
+    for chunk in range(96):
+        case.store(line_address(0xE00, chunk + 64))
+        case.store(line_address(0xE80, chunk))
+    case.wait_acks()
+    case.readback()
+
+
+def rv03_lines_per_die_2(case):
+    rng = case.rng
+    llas = [0xF00 + i for i in range(20)]
+    for lla in llas:
+        write_line(case, lla, range(rng.randrange(2, 6)))
+    write_line(case, llas[0], range(40))
+    case.flush()
+    for lla in llas[::3]:
+        case.store(line_address(lla, 1), mask=rng.getrandbits(64))
+        case.load(line_address(lla, 1))
+    write_line(case, llas[1], range(30))
+    case.wait_idle()
+    case.readback()
+
+
+def rv04_word_slip_retrain(case):
+    rng = case.rng
+    hot = [line_address(0x1000, c) for c in range(4)]
+    for addr in hot:
+        case.store(addr)
+    case.comment("one lost clock cycle slips the word boundary, so frames fail until retrain")
+    case.clock_slip()
+    for rounds in range(3):
+        for addr in hot:
+            case.store(addr, mask=rng.getrandbits(64))
+        case.load(hot[rounds])
+    write_line(case, 0x1001, range(16))
+    case.clock_slip()
+    case.store(hot[3])
+    case.load(hot[3])
+    case.wait_acks()
+    case.readback()
+
+
+def rv05_parity_prog_fail(case):
+    case.comment("seven partial lines and a flush give a stripe whose parity is on die 0, "
+                 "block 0, page 0, which fails program")
+    case.prog_fail(0, 0, 0)
+    for lla in range(0x1100, 0x1107):
+        write_line(case, lla, range(3))
+    case.flush()
+    case.idle(60_000)
+    case.load(line_address(0x1100, 1))
+    case.comment("rewrites while the live lines are copied forward")
+    write_line(case, 0x1102, range(2, 5))
+    case.idle(60_000)
+    case.load(line_address(0x1103, 0))
+    case.wait_idle()
+    case.readback()
+
+
+CASES = [
+    ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
+     "dirty-data hits, then flash", (), ()),
+    ("short_mixed", short_mixed, "short frames, idle stalls, CRC errors and drops, lane skew "
+     "of 2 bits, drift of 100 ppm each way, and a reset of each domain alone", (), ()),
+    ("dr01_clock_loss", dr01_clock_loss, "host clock stops of 120 ns to 50 us with new word "
+     "phases around rewrites", (), ()),
+    ("dr05_burst_rate", dr05_burst_rate, "full-rate burst of stores", (), ()),
+    ("dr06_prog_fail_open_stripe", dr06_prog_fail_open_stripe, "program failure of a data "
+     "line of an open stripe, then loads of it", (), ()),
+    ("dr06_uncorrectable_open_stripe", dr06_uncorrectable_open_stripe, "corrected and "
+     "uncorrectable sectors of a line of an open stripe", (), ()),
+    ("dr06_flash_reset_during_program", dr06_flash_reset_during_program, "flash domain resets "
+     "during a transfer and during a program", (), ()),
+    ("dr07_rewrite_closed_incomplete", dr07_rewrite_closed_incomplete, "rewrite of a closed "
+     "line whose stripe is incomplete", (), ()),
+    ("dr08_stream_mid_line", dr08_stream_mid_line, "stream that starts and stops mid-line",
+     (), ()),
+    ("dr09_core_reset_register", dr09_core_reset_register, "sequenced core reset in "
+     "mid-traffic", (), ()),
+    ("dr09_core_reset_pin", dr09_core_reset_pin, "hard reset from the pin in mid-traffic",
+     (), ()),
+    ("dr10_log_wrap", dr10_log_wrap, "log wraps on small dies with rewrites and reclaim",
+     (("BLOCKS", 8), ("PAGES", 2)), Geometry(blocks=8, pages=2)),
+    ("dr11_link_reset_ingress", dr11_link_reset_ingress, "link resets with frames in the "
+     "ingress bridge", (), ()),
+    ("dr11_burst_no_replay", dr11_burst_no_replay, "error-free full-rate burst", (), ()),
+    ("rv01_late_prog_fail", rv01_late_prog_fail, "program failure of version 1 while "
+     "version 2 is open", (), ()),
+    ("rv02_interleaved_streams", rv02_interleaved_streams, "two interleaved sequential "
+     "streams", (), ()),
+    ("rv03_lines_per_die_2", rv03_lines_per_die_2, "two line slots per die",
+     (("LINES_PER_DIE", 2),), Geometry(lines_per_die=2)),
+    ("rv04_word_slip_retrain", rv04_word_slip_retrain, "word slips that force a retrain",
+     (), ()),
+    ("rv05_parity_prog_fail", rv05_parity_prog_fail, "program failure of a parity line and "
+     "its copy-forward", (), ()),
+]
+
+
+def build(name):
+    for index, (case_name, function, description, params, geometry) in enumerate(CASES):
+        if case_name == name:
+            case = Case(name, description, random.Random(1000 + index),
+                        geometry or Geometry(), params)
+            function(case)
+            summary = case.finish()
+            stim, exp = case.texts()
+            errors = syntax_errors(stim, exp)
+            if errors:
+                raise ValueError(f"{name}: {errors[:3]}")
+            return stim, exp, summary
+    raise KeyError(name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write tests/cases/NAME.stim and NAME.exp")
+    parser.add_argument("names", nargs="*", help="cases to write (all when none)")
+    parser.add_argument("--out", default=CASES_DIR, help="output folder")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in the output folder instead of writing")
+    args = parser.parse_args()
+    names = args.names or [name for name, *_ in CASES]
+    differ = 0
+    for name in names:
+        stim, exp, summary = build(name)
+        print(summary, flush=True)
+        for suffix, text in ((".stim", stim), (".exp", exp)):
+            path = os.path.join(args.out, name + suffix)
+            if args.check:
+                old = open(path).read() if os.path.exists(path) else None
+                if old != text:
+                    print(f"  {path} differs from the generator's output")
+                    differ += 1
+            else:
+                os.makedirs(args.out, exist_ok=True)
+                with open(path, "w") as handle:
+                    handle.write(text)
+    if args.check:
+        print(f"{len(names) - differ} passed, {differ} failed")
+    return 1 if differ else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
