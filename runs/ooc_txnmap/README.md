@@ -47,7 +47,7 @@ The script was seen to fail on a bad input twice during this work: the run with 
 
 ## Unit tests
 
-`tb/unit/txnmap/run.sh` runs both testbenches under Icarus (`--full` adds the efficiency build). `run.sh --break` plants five faults in copies of the RTL (merge order, completion order, read-to-write turnaround, read latency, a skipped write-back), and each was caught:
+`tb/unit/txnmap/run.sh` runs the three testbenches (transaction layer, map cache with SDRAM controller, USB bridge) under Icarus (`--full` adds the efficiency build). `run.sh --break` plants six faults in copies of the RTL (merge order, completion order, read-to-write turnaround, read latency, a skipped write-back, a register reply without asking the core), and each was caught:
 
 ```
 txnmap: planted fault merge_order caught
@@ -55,7 +55,8 @@ txnmap: planted fault done_order caught
 txnmap: planted fault turnaround caught
 txnmap: planted fault read_latency caught
 txnmap: planted fault write_back caught
-5 passed, 0 failed
+txnmap: planted fault busy_answer caught
+6 passed, 0 failed
 ```
 
 Both testbenches also pass under Verilator 5.046 (`--binary --timing`), run by hand. The map testbench first failed there: it sampled the map port handshake right after the clock edge, which Verilator resumes after the edge's updates. It now drives at the falling edge and learns of each transfer from a register set at the rising edge. Its share check also assumed that an interval touches at most one partial window of 1024 cycles; the bound now allows two.
