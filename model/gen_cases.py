@@ -123,11 +123,17 @@ def dr01_clock_loss(case):
 
 
 def dr05_burst_rate(case):
-    case.comment("back-to-back full stores from the middle of one line into the next")
+    case.comment("1408 back-to-back full stores from the middle of one line on, so the rate "
+                 "can be measured over stores 256 to 1280")
     write_line(case, 0x400, range(32, 128))
-    write_line(case, 0x401, range(96))
+    for lla in range(0x401, 0x40B):
+        write_line(case, lla)
+    write_line(case, 0x40B, range(32))
     case.wait_acks()
-    case.readback()
+    case.comment("every eighth chunk, the first and the last, instead of a full read-back")
+    stored = case.memory.stored_chunks()
+    for chunk in sorted(set(stored[::8]) | {stored[0], stored[-1]}):
+        case.load(chunk << 6)
 
 
 def open_stripe_setup(case, failing_line):

@@ -184,7 +184,8 @@ class Case:
         chunks = self.memory.stored_chunks()
         open_chunks = [c for c in chunks if not self.memory.load(c)[1].all()]
         self.comment(f"readback: {len(chunks) - len(open_chunks)} loads of every chunk "
-                     "stored, in address order")
+                     "stored, in address order, tags from 0")
+        self.tag = 0
         for chunk in chunks:
             if chunk in open_chunks:
                 self.comment(f"not loaded, not guaranteed after the pin reset: {chunk << 6:08x}")
