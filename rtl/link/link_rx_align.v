@@ -1,0 +1,369 @@
+// Host link receive training and lane alignment
+
+module link_rx_align #(
+    parameter HALF_UI_TAPS   = 40,
+    parameter MIN_EYE_TAPS   = 16,
+    parameter SETTLE_CYCLES  = 8,
+    parameter OBSERVE_CYCLES = 64,
+    parameter MIN_MATCHES    = 16,
+    parameter VERIFY_CYCLES  = 128,
+    parameter MIN_VERIFY     = 32
+) (
+    input             clk,
+    input             rst,
+    input      [31:0] lanes,
+
+    output reg [7:0]  delay_loadn,
+    output reg [7:0]  delay_move,
+    output     [7:0]  delay_direction,
+
+    output reg        aligned,
+    output reg [31:0] word
+);
+
+    localparam LAST_TAP = 7'd127;
+
+    localparam ST_LOAD         = 4'd0;
+    localparam ST_SETTLE       = 4'd1;
+    localparam ST_OBSERVE      = 4'd2;
+    localparam ST_RECORD       = 4'd3;
+    localparam ST_MOVE_HIGH    = 4'd4;
+    localparam ST_MOVE_LOW     = 4'd5;
+    localparam ST_CENTER       = 4'd6;
+    localparam ST_STEP_HIGH    = 4'd7;
+    localparam ST_STEP_LOW     = 4'd8;
+    localparam ST_PHASE_SETTLE = 4'd9;
+    localparam ST_PHASE        = 4'd10;
+    localparam ST_DESKEW       = 4'd11;
+    localparam ST_VERIFY       = 4'd12;
+    localparam ST_DONE         = 4'd13;
+
+    reg [3:0] state;
+    reg [7:0] timer;
+    reg [6:0] tap;
+    reg [6:0] step;
+    reg [2:0] candidate;
+    reg       parity;
+
+    // every tap sweep only ever increases the delay
+    assign delay_direction = 8'h00;
+
+    // per-lane status gathered by the generate block
+    wire [7:0]  lane_ok;
+    wire [7:0]  lane_eye_ok;
+    wire [7:0]  lane_in_arc;
+    wire [7:0]  lane_at_start;
+    wire [31:0] deskewed;
+
+    wire clear_observe = (state == ST_SETTLE || state == ST_PHASE_SETTLE);
+    wire observing     = (state == ST_OBSERVE || state == ST_PHASE);
+    wire recording     = (state == ST_RECORD);
+    wire centering     = (state == ST_CENTER);
+    wire restart_sweep = (state == ST_LOAD);
+    wire arc_found     = (&lane_in_arc) && (|lane_at_start);
+    wire take_arc      = (state == ST_DESKEW) && arc_found && (&lane_ok);
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            reg  [23:0] history;
+            reg  [6:0]  agree_count;
+            reg  [1:0]  disagree_count;
+            reg  [2:0]  phase;
+            reg         have_phase;
+            reg         run_valid;
+            reg  [2:0]  run_phase;
+            reg  [6:0]  run_start;
+            reg  [7:0]  run_length;
+            reg  [6:0]  best_start;
+            reg  [7:0]  best_length;
+            reg  [6:0]  center;
+            reg         eye_ok;
+            reg  [2:0]  skew;
+            reg  [7:0]  hit;
+
+            // keep six nibbles, newest bit at the top
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    history <= 24'd0;
+                else
+                    history <= {lanes[4*lane+3 -: 4], history[23:4]};
+            end
+
+            // find the 11110000 pattern over 16 bits at each of eight delays
+            integer d;
+            always @(*) begin
+                for (d = 0; d < 8; d = d + 1)
+                    hit[d] = (history[23-d -: 16] == 16'hF0F0);
+            end
+
+            reg [2:0] hit_delay;
+            reg       hit_one;
+            integer   k;
+            always @(*) begin
+                hit_delay = 3'd0;
+                hit_one   = 1'b0;
+                for (k = 0; k < 8; k = k + 1)
+                    if (hit[k]) begin
+                        hit_delay = k[2:0];
+                        hit_one   = 1'b1;
+                    end
+            end
+
+            // fold the word parity in so the phase is constant over time
+            wire [2:0] seen_phase = hit_delay ^ {parity, 2'b00};
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    agree_count    <= 7'd0;
+                    disagree_count     <= 2'd0;
+                    phase      <= 3'd0;
+                    have_phase <= 1'b0;
+                end else if (clear_observe) begin
+                    agree_count    <= 7'd0;
+                    disagree_count     <= 2'd0;
+                    have_phase <= 1'b0;
+                end else if (observing && hit_one) begin
+                    if (!have_phase) begin
+                        phase      <= seen_phase;
+                        have_phase <= 1'b1;
+                        agree_count    <= 7'd1;
+                    end else if (seen_phase == phase) begin
+                        if (agree_count != 7'h7F)
+                            agree_count <= agree_count + 7'd1;
+                    end else if (disagree_count != 2'd3) begin
+                        disagree_count <= disagree_count + 2'd1;
+                    end
+                end
+            end
+
+            assign lane_ok[lane]          = have_phase && (agree_count >= MIN_MATCHES) && (disagree_count == 2'd0);
+
+            // track the longest run of clean taps with one phase
+            wire       extend     = lane_ok[lane] && run_valid && (phase == run_phase);
+            wire [7:0] new_length = extend ? run_length + 8'd1 : (lane_ok[lane] ? 8'd1 : 8'd0);
+            wire [6:0] new_start  = extend ? run_start : tap;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    run_valid   <= 1'b0;
+                    run_phase   <= 3'd0;
+                    run_start   <= 7'd0;
+                    run_length  <= 8'd0;
+                    best_start  <= 7'd0;
+                    best_length <= 8'd0;
+                end else if (restart_sweep) begin
+                    run_valid   <= 1'b0;
+                    run_length  <= 8'd0;
+                    best_length <= 8'd0;
+                end else if (recording) begin
+                    run_valid  <= lane_ok[lane];
+                    run_phase  <= phase;
+                    run_start  <= new_start;
+                    run_length <= new_length;
+                    if (new_length > best_length) begin
+                        best_start  <= new_start;
+                        best_length <= new_length;
+                    end
+                end
+            end
+
+            // centre inside the eye, or half a bit from the one edge seen
+            wire [7:0] best_end = {1'b0, best_start} + best_length;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    center <= 7'd0;
+                    eye_ok <= 1'b0;
+                end else if (centering) begin
+                    eye_ok <= (best_length >= MIN_EYE_TAPS);
+                    if (best_start == 7'd0 && best_end == 8'd128)
+                        center <= 7'd64;
+                    else if (best_start == 7'd0)
+                        center <= (best_end > HALF_UI_TAPS) ? best_end[6:0] - HALF_UI_TAPS[6:0] : 7'd0;
+                    else if (best_end == 8'd128)
+                        center <= ({1'b0, best_start} + HALF_UI_TAPS > 127) ? LAST_TAP : best_start + HALF_UI_TAPS[6:0];
+                    else
+                        center <= best_start + best_length[7:1];
+                end
+            end
+
+            assign lane_eye_ok[lane] = eye_ok;
+
+            // place this lane on the arc that starts at the candidate phase
+            wire [2:0] distance = phase - candidate;
+            assign lane_in_arc[lane]   = (distance <= 3'd3);
+            assign lane_at_start[lane] = (distance == 3'd0);
+
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    skew <= 3'd0;
+                else if (take_arc)
+                    skew <= distance + {1'b0, candidate[1:0]};
+            end
+
+            // step the delay line up to the centre
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    delay_loadn[lane] <= 1'b0;
+                    delay_move[lane]  <= 1'b0;
+                end else begin
+                    delay_loadn[lane] <= !(state == ST_LOAD || state == ST_CENTER);
+                    delay_move[lane]  <= (state == ST_MOVE_HIGH) ||
+                                         (state == ST_STEP_HIGH && step < center);
+                end
+            end
+
+            // delayed nibble of this lane
+            assign deskewed[4*lane+3 -: 4] = history[5'd23 - {2'd0, skew} -: 4];
+        end
+    endgenerate
+
+    // interleave lanes into bytes, lane L is bit L of every byte
+    integer byte_index, bit_index;
+    reg [31:0] word_next;
+    always @(*) begin
+        for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1)
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                word_next[8*byte_index + bit_index] = deskewed[4*bit_index + byte_index];
+    end
+
+    // classify training words while verifying
+    wire word_training = (word == 32'hFFFF_FFFF) || (word == 32'h0000_0000);
+    wire word_split    = (word[7:0] == word[15:8]) && (word[7:0] == word[23:16]) &&
+                         (word[7:0] == word[31:24]) && !word_training;
+
+    reg [7:0] verify_good;
+    reg       verify_bad;
+
+    // sequence the sweep, the centring and the deskew
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state       <= ST_LOAD;
+            timer       <= 8'd0;
+            tap         <= 7'd0;
+            step        <= 7'd0;
+            candidate   <= 3'd0;
+            parity      <= 1'b0;
+            aligned     <= 1'b0;
+            word        <= 32'd0;
+            verify_good <= 8'd0;
+            verify_bad  <= 1'b0;
+        end else begin
+            parity <= ~parity;
+            word   <= word_next;
+            timer  <= timer + 8'd1;
+
+            case (state)
+                ST_LOAD: begin
+                    tap <= 7'd0;
+                    if (timer[1]) begin
+                        timer <= 8'd0;
+                        state <= ST_SETTLE;
+                    end
+                end
+
+                ST_SETTLE:
+                    if (timer == SETTLE_CYCLES - 1) begin
+                        timer <= 8'd0;
+                        state <= ST_OBSERVE;
+                    end
+
+                ST_OBSERVE:
+                    if (timer == OBSERVE_CYCLES - 1)
+                        state <= ST_RECORD;
+
+                ST_RECORD: begin
+                    timer <= 8'd0;
+                    state <= (tap == LAST_TAP) ? ST_CENTER : ST_MOVE_HIGH;
+                end
+
+                ST_MOVE_HIGH:
+                    state <= ST_MOVE_LOW;
+
+                ST_MOVE_LOW: begin
+                    tap   <= tap + 7'd1;
+                    timer <= 8'd0;
+                    state <= ST_SETTLE;
+                end
+
+                // hold the delay lines at tap zero while the centre settles
+                ST_CENTER: begin
+                    step <= 7'd0;
+                    if (timer == 8'd2) begin
+                        timer <= 8'd0;
+                        state <= (&lane_eye_ok) ? ST_STEP_HIGH : ST_LOAD;
+                    end
+                end
+
+                ST_STEP_HIGH:
+                    state <= ST_STEP_LOW;
+
+                ST_STEP_LOW: begin
+                    step <= step + 7'd1;
+                    if (step == LAST_TAP) begin
+                        timer <= 8'd0;
+                        state <= ST_PHASE_SETTLE;
+                    end else begin
+                        state <= ST_STEP_HIGH;
+                    end
+                end
+
+                ST_PHASE_SETTLE: begin
+                    candidate <= 3'd0;
+                    if (timer == SETTLE_CYCLES - 1) begin
+                        timer <= 8'd0;
+                        state <= ST_PHASE;
+                    end
+                end
+
+                ST_PHASE:
+                    if (timer == OBSERVE_CYCLES - 1)
+                        state <= ST_DESKEW;
+
+                ST_DESKEW: begin
+                    candidate <= candidate + 3'd1;
+                    timer     <= 8'd0;
+                    verify_good <= 8'd0;
+                    verify_bad  <= 1'b0;
+                    if (!(&lane_ok))
+                        state <= ST_LOAD;
+                    else if (arc_found)
+                        state <= ST_VERIFY;
+                    else if (candidate == 3'd7)
+                        state <= ST_LOAD;
+                end
+
+                ST_DONE: begin
+                    aligned <= 1'b1;
+                    timer   <= 8'd0;
+                end
+
+                ST_VERIFY: begin
+                    if (word_training && verify_good != 8'hFF)
+                        verify_good <= verify_good + 8'd1;
+                    if (word_split)
+                        verify_bad <= 1'b1;
+                    // allow three cycles for the new skew to reach the word
+                    if (timer < 8'd3) begin
+                        verify_good <= 8'd0;
+                        verify_bad  <= 1'b0;
+                    end
+                    if (timer == VERIFY_CYCLES - 1) begin
+                        timer <= 8'd0;
+                        if (verify_good >= MIN_VERIFY && !verify_bad && !word_split)
+                            state <= ST_DONE;
+                        else
+                            state <= ST_LOAD;
+                    end
+                end
+
+                default: begin
+                    timer <= 8'd0;
+                    state <= ST_LOAD;
+                end
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,270 @@
+// Host link transmit path
+
+module link_tx #(
+    parameter TRAINING_WORDS   = 30,
+    parameter CONTROL_INTERVAL = 200,
+    parameter CREDIT_WINDOW    = 102
+) (
+    input             clk,
+    input             rst,
+    output reg [31:0] lanes,
+
+    input             linked,
+    input             rx_aligned,
+    input             restart,
+    input      [15:0] ack_seq,
+    input      [15:0] credit_base,
+    input      [15:0] replay_from,
+    input             nak_event,
+    input             reack_event,
+    input      [15:0] rsp_written,
+    input      [15:0] rsp_start,
+    input             rewind_valid,
+    input      [15:0] rewind_seq,
+
+    output            ram_re,
+    output     [8:0]  ram_raddr,
+    input      [71:0] ram_rdata
+);
+
+    `include "pocono_defs.vh"
+
+    localparam S_IDLE     = 3'd0;
+    localparam S_TRAIN    = 3'd1;
+    localparam S_CONTROL  = 3'd2;
+    localparam S_PREFETCH = 3'd3;
+    localparam S_RESPONSE = 3'd4;
+
+    reg  [2:0]  state;
+    reg  [4:0]  index;
+    reg  [15:0] send_seq;
+    reg         rewind_pending;
+    reg  [15:0] rewind_target;
+    reg         nak_flag;
+    reg         reack_flag;
+    reg         announce;
+    reg         linked_seen;
+    reg         last_control;
+    reg  [7:0]  since_control;
+    reg  [15:0] ack_sent;
+    reg  [15:0] credit_sent;
+    reg  [31:0] control_w1;
+    reg  [15:0] control_w2;
+    reg  [7:0]  rsp_status;
+    reg  [4:0]  rsp_tag;
+    reg  [25:0] rsp_chunk;
+    reg  [63:0] data_pair;
+
+    wire [15:0] credit_limit = credit_base + CREDIT_WINDOW;
+    wire [15:0] rsp_waiting  = rsp_written - send_seq;
+    wire        rsp_avail    = (rsp_waiting != 16'd0) && (rsp_waiting <= 16'd64) && !rewind_pending;
+    wire        control_due  = nak_flag || reack_flag || announce || (ack_seq != ack_sent) ||
+                               (credit_limit != credit_sent) || (since_control >= CONTROL_INTERVAL);
+    wire [7:0]  flags        = {4'd0, !linked, rx_aligned, restart, nak_flag};
+
+    // pick the next frame at a frame boundary
+    reg  [2:0] next_frame;
+    always @(*) begin
+        if (!linked)
+            next_frame = S_TRAIN;
+        else if (control_due && !(last_control && rsp_avail))
+            next_frame = S_CONTROL;
+        else if (rsp_avail)
+            next_frame = S_PREFETCH;
+        else
+            next_frame = S_IDLE;
+    end
+
+    wire train_end    = (state == S_TRAIN) && (index == TRAINING_WORDS - 1 || linked);
+    wire control_end  = (state == S_CONTROL) && (index == 5'd3);
+    wire prefetch_end = (state == S_PREFETCH) && (index == 5'd6);
+    wire response_end = (state == S_RESPONSE) && (index == 5'd19);
+    wire control_head = (state == S_CONTROL) && (index == 5'd0);
+
+    // read the response buffer, header bytes first, then data pairs
+    wire [2:0] data_entry = index[3:1];
+    assign ram_re    = (state == S_PREFETCH && index <= 5'd5) ||
+                       (state == S_RESPONSE && index[0] && index <= 5'd15);
+    assign ram_raddr = {send_seq[5:0], (state == S_PREFETCH) ? index[2:0] : data_entry};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state          <= S_IDLE;
+            index          <= 5'd0;
+            send_seq       <= 16'd0;
+            rewind_pending <= 1'b0;
+            rewind_target  <= 16'd0;
+            nak_flag       <= 1'b0;
+            reack_flag     <= 1'b0;
+            announce       <= 1'b0;
+            linked_seen    <= 1'b0;
+            last_control   <= 1'b0;
+            since_control  <= 8'd0;
+            ack_sent       <= 16'd0;
+            credit_sent    <= 16'd0;
+            control_w1     <= 32'd0;
+            control_w2     <= 16'd0;
+            rsp_status     <= 8'd0;
+            rsp_tag        <= 5'd0;
+            rsp_chunk      <= 26'd0;
+            data_pair      <= 64'd0;
+        end else begin
+            index <= index + 5'd1;
+            if (since_control != 8'hFF)
+                since_control <= since_control + 8'd1;
+
+            // announce the link with a control frame as soon as it is up
+            linked_seen <= linked;
+            if (linked && !linked_seen)
+                announce <= 1'b1;
+
+            if (nak_event)
+                nak_flag <= 1'b1;
+            if (reack_event)
+                reack_flag <= 1'b1;
+
+            if (rewind_valid) begin
+                rewind_pending <= 1'b1;
+                rewind_target  <= rewind_seq;
+            end
+
+            // start from the number the core holds until the link is up
+            if (!linked)
+                send_seq <= rsp_start;
+            else if (rewind_pending && state != S_PREFETCH && state != S_RESPONSE) begin
+                send_seq       <= rewind_target;
+                rewind_pending <= rewind_valid;
+            end
+
+            // snapshot the control fields with the header word
+            if (control_head) begin
+                control_w1    <= {credit_limit, ack_seq};
+                control_w2    <= replay_from;
+                ack_sent      <= ack_seq;
+                credit_sent   <= credit_limit;
+                since_control <= 8'd0;
+                announce      <= 1'b0;
+                if (!nak_event)
+                    nak_flag <= 1'b0;
+                if (!reack_event)
+                    reack_flag <= 1'b0;
+            end
+
+            // gather the header bytes of the response
+            if (state == S_PREFETCH) begin
+                case (index)
+                    5'd1: rsp_status        <= ram_rdata[71:64];
+                    5'd2: rsp_tag           <= ram_rdata[68:64];
+                    5'd3: rsp_chunk[7:0]    <= ram_rdata[71:64];
+                    5'd4: rsp_chunk[15:8]   <= ram_rdata[71:64];
+                    5'd5: rsp_chunk[23:16]  <= ram_rdata[71:64];
+                    5'd6: rsp_chunk[25:24]  <= ram_rdata[65:64];
+                    default: ;
+                endcase
+            end
+
+            if (state == S_RESPONSE && !index[0] && index >= 5'd2 && index <= 5'd16)
+                data_pair <= ram_rdata[63:0];
+
+            // move between frames
+            case (state)
+                S_IDLE: begin
+                    index <= 5'd0;
+                    state <= next_frame;
+                end
+                S_TRAIN:
+                    if (train_end) begin
+                        index <= 5'd0;
+                        state <= linked ? next_frame : S_CONTROL;
+                    end
+                S_CONTROL:
+                    if (control_end) begin
+                        index        <= 5'd0;
+                        last_control <= 1'b1;
+                        state        <= next_frame;
+                    end
+                S_PREFETCH:
+                    if (prefetch_end) begin
+                        index <= 5'd0;
+                        state <= S_RESPONSE;
+                    end
+                S_RESPONSE:
+                    if (response_end) begin
+                        index        <= 5'd0;
+                        last_control <= 1'b0;
+                        send_seq     <= send_seq + 16'd1;
+                        state        <= S_IDLE;
+                    end
+                default: begin
+                    index <= 5'd0;
+                    state <= S_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // choose the word, registered ahead of the CRC stage
+    reg  [31:0] word_next;
+    reg  [31:0] word_q;
+    reg         first_q;
+    reg         crc_slot_q;
+
+    always @(*) begin
+        word_next = 32'd0;
+        case (state)
+            S_TRAIN:
+                word_next = index[0] ? `PC_TRAIN_WORD1 : `PC_TRAIN_WORD0;
+            S_CONTROL:
+                case (index[1:0])
+                    2'd0:    word_next = {16'd0, flags, `PC_FT_DEV_CTRL};
+                    2'd1:    word_next = control_w1;
+                    2'd2:    word_next = {16'd0, control_w2};
+                    default: word_next = 32'd0;
+                endcase
+            S_RESPONSE:
+                if (index == 5'd0)
+                    word_next = {send_seq, rsp_status, `PC_FT_LOAD_RSP};
+                else if (index == 5'd1)
+                    word_next = {27'd0, rsp_tag};
+                else if (index == 5'd2)
+                    word_next = {rsp_chunk, 6'd0};
+                else if (index <= 5'd18)
+                    word_next = index[0] ? data_pair[31:0] : data_pair[63:32];
+            default:
+                word_next = 32'd0;
+        endcase
+    end
+
+    // first word restarts the CRC, the last slot carries it
+    reg [31:0] crc;
+    wire [31:0] crc_next;
+
+    link_crc32 crc_unit (.crc_in(first_q ? 32'hFFFF_FFFF : crc), .data(word_q), .crc_out(crc_next));
+
+    wire [31:0] word_out = crc_slot_q ? ~crc : word_q;
+
+    integer byte_index, bit_index;
+    reg [31:0] lanes_next;
+    always @(*) begin
+        for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1)
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                lanes_next[4*bit_index + byte_index] = word_out[8*byte_index + bit_index];
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            word_q     <= 32'd0;
+            first_q    <= 1'b0;
+            crc_slot_q <= 1'b0;
+            crc        <= 32'hFFFF_FFFF;
+            lanes      <= 32'd0;
+        end else begin
+            word_q     <= word_next;
+            first_q    <= (state == S_CONTROL || state == S_RESPONSE) && index == 5'd0;
+            crc_slot_q <= control_end || response_end;
+            crc        <= crc_next;
+            lanes      <= lanes_next;
+        end
+    end
+
+endmodule

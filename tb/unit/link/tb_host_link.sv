@@ -1,0 +1,814 @@
+// Host link end-to-end testbench
+
+`timescale 1ps/1ps
+
+module tb_host_link;
+
+    localparam MAX_REQ      = 4096;
+    localparam MAX_RSP      = 2048;
+    localparam BIT_PS       = 2000;
+    localparam RETRAIN_PS   = 1000000000;
+
+    // ------------------------------------------------------------------
+    // clocks and reset
+    reg core_clk = 1'b0;
+    reg tx_eclk  = 1'b0;
+    reg core_rst = 1'b0;
+    reg tx_rst   = 1'b0;
+
+    // give the asynchronous resets a rising edge
+    initial begin
+        #1000;
+        core_rst = 1'b1;
+        tx_rst   = 1'b1;
+    end
+
+    always #9091 core_clk = ~core_clk;
+    always #1999 tx_eclk  = ~tx_eclk;
+
+    // ------------------------------------------------------------------
+    // device: PHY and link
+    wire         rx_sclk, tx_sclk, rx_phy_rst, tx_phy_rst;
+    wire [31:0]  rx_lanes, tx_lanes;
+    wire [7:0]   delay_loadn, delay_move, delay_direction;
+    wire         tx_clk_pin;
+    wire [7:0]   tx_data_pin;
+    reg          rx_clk_pin = 1'b0;
+    reg  [7:0]   rx_data_pin = 8'h00;
+
+    wire         ing_valid;
+    wire [143:0] ing_beat;
+    reg          ing_pop = 1'b0;
+    reg          req_done = 1'b0;
+    reg          rsp_valid = 1'b0;
+    wire         rsp_ready;
+    reg  [127:0] rsp_data = 128'd0;
+    reg          rsp_last = 1'b0;
+    reg  [4:0]   rsp_tag = 5'd0;
+    reg  [7:0]   rsp_status = 8'd0;
+    reg  [25:0]  rsp_chunk = 26'd0;
+    wire         link_up;
+    reg          credit_stop = 1'b0;
+    reg          link_reset_req = 1'b0;
+    wire [15:0]  stat_bad_frames, stat_naks, stat_replays, stat_retrains;
+    wire         stat_rx_aligned, stat_rx_clock;
+
+    link_phy_rx phy_rx (
+        .rx_clk_pad(rx_clk_pin), .rx_data_pad(rx_data_pin), .rx_phy_rst(rx_phy_rst),
+        .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+        .rx_sclk(rx_sclk), .rx_lanes(rx_lanes)
+    );
+
+    link_phy_tx phy_tx (
+        .tx_eclk_in(tx_eclk), .tx_phy_rst(tx_phy_rst), .tx_lanes(tx_lanes),
+        .tx_sclk(tx_sclk), .tx_clk_pad(tx_clk_pin), .tx_data_pad(tx_data_pin)
+    );
+
+    host_link dut (
+        .core_clk(core_clk), .core_rst(core_rst),
+        .ing_valid(ing_valid), .ing_beat(ing_beat), .ing_pop(ing_pop), .req_done(req_done),
+        .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_last(rsp_last),
+        .rsp_tag(rsp_tag), .rsp_status(rsp_status), .rsp_chunk(rsp_chunk),
+        .link_up(link_up), .credit_stop(credit_stop), .link_reset_req(link_reset_req),
+        .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks), .stat_replays(stat_replays),
+        .stat_retrains(stat_retrains), .stat_rx_aligned(stat_rx_aligned), .stat_rx_clock(stat_rx_clock),
+        .rx_sclk(rx_sclk), .rx_phy_rst(rx_phy_rst), .rx_lanes(rx_lanes),
+        .rx_delay_loadn(delay_loadn), .rx_delay_move(delay_move), .rx_delay_direction(delay_direction),
+        .tx_sclk(tx_sclk), .tx_rst(tx_rst), .tx_phy_rst(tx_phy_rst), .tx_lanes(tx_lanes)
+    );
+
+    // ------------------------------------------------------------------
+    // results
+    integer passed = 0;
+    integer failed = 0;
+    integer errors = 0;
+
+    task check(input condition, input [8*64-1:0] name);
+        begin
+            if (condition) begin
+                passed = passed + 1;
+                $display("[%0t ns] PASS %0s", $time / 1000, name);
+            end else begin
+                failed = failed + 1;
+                $display("[%0t ns] FAIL %0s", $time / 1000, name);
+            end
+        end
+    endtask
+
+    task error(input [8*96-1:0] message);
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("[%0t ns] ERROR %0s", $time / 1000, message);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // CRC-32 of the frame words, byte 0 first
+    function [31:0] crc_word(input [31:0] crc, input [31:0] word);
+        integer i;
+        reg [31:0] c;
+        begin
+            c = crc;
+            for (i = 0; i < 32; i = i + 1)
+                c = (c >> 1) ^ ((c[0] ^ word[i]) ? 32'hEDB8_8320 : 32'h0);
+            crc_word = c;
+        end
+    endfunction
+
+    // response data the core model returns for a chunk and tag
+    function [31:0] response_word(input [25:0] chunk, input [4:0] tag, input integer i);
+        begin
+            response_word = ({chunk, 6'd0} * 32'h9E37_79B1) ^ {tag, 27'd0} ^ (i * 32'h0101_0101) ^ 32'h5A5A_0000;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // host request table
+    reg [1:0]   req_kind [0:MAX_REQ-1];
+    reg [31:0]  req_addr [0:MAX_REQ-1];
+    reg [511:0] req_data [0:MAX_REQ-1];
+    reg [63:0]  req_mask [0:MAX_REQ-1];
+    reg [4:0]   req_tag  [0:MAX_REQ-1];
+
+    reg [31:0]  load_addr [0:MAX_RSP-1];
+    reg [4:0]   load_tag  [0:MAX_RSP-1];
+
+    integer host_next_seq    = 0;
+    integer host_send_ptr    = 0;
+    integer host_acked       = 0;
+    integer host_credit      = 0;
+    integer loads_issued     = 0;
+    integer rsp_expected     = 0;
+    integer rsp_duplicates   = 0;
+    integer host_naks_seen   = 0;
+    integer resends          = 0;
+    integer loads_acked      = 0;
+
+    task generate_requests(input integer count, input integer load_percent);
+        integer n, r, w;
+        reg [511:0] data;
+        begin
+            for (n = 0; n < count; n = n + 1) begin
+                r = $urandom % 100;
+                req_addr[host_next_seq % MAX_REQ] = {$urandom, 6'd0} & 32'hFFFF_FFC0;
+                for (w = 0; w < 16; w = w + 1)
+                    data[32*w +: 32] = $urandom;
+                req_data[host_next_seq % MAX_REQ] = data;
+                req_mask[host_next_seq % MAX_REQ] = {$urandom, $urandom};
+                if (r < load_percent) begin
+                    req_kind[host_next_seq % MAX_REQ] = 2'd2;
+                    req_tag[host_next_seq % MAX_REQ]  = loads_issued % 32;
+                    load_addr[loads_issued % MAX_RSP] = req_addr[host_next_seq % MAX_REQ];
+                    load_tag[loads_issued % MAX_RSP]  = loads_issued % 32;
+                    loads_issued = loads_issued + 1;
+                end else if (r < load_percent + 20) begin
+                    req_kind[host_next_seq % MAX_REQ] = 2'd1;
+                end else begin
+                    req_kind[host_next_seq % MAX_REQ] = 2'd0;
+                end
+                host_next_seq = host_next_seq + 1;
+            end
+        end
+    endtask
+
+    // widen a 16-bit number to the integer count nearest to a reference
+    function integer unwrap(input [15:0] value, input integer reference);
+        reg [15:0] diff;
+        begin
+            diff = value - reference[15:0];
+            unwrap = reference + (diff[15] ? diff - 65536 : diff);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // host transmitter: protocol, framing and serializer
+    reg         host_linked        = 1'b0;
+    reg         host_rx_aligned    = 1'b0;
+    reg         host_ctrl_due      = 1'b0;
+    reg         host_rsp_nak       = 1'b0;
+    reg         corrupt_request    = 1'b0;
+    reg         corrupt_response   = 1'b0;
+    integer     host_train_count   = 0;
+    integer     words_since_ctrl   = 0;
+    integer     ack_stall_words    = 0;
+    integer     rsp_stall_words    = 0;
+    integer     last_acked         = 0;
+    reg [31:0]  frame [0:31];
+    integer     frame_length       = 0;
+    integer     frame_position     = 0;
+    integer     host_stop_ps       = 0;
+    integer     host_extra_bits    = 0;
+    reg         host_running       = 1'b0;
+    reg [7:0]   host_byte          = 8'h00;
+    integer     lane_delay [0:7];
+
+    task finish_frame;
+        integer i;
+        reg [31:0] c;
+        begin
+            c = 32'hFFFF_FFFF;
+            for (i = 0; i < frame_length - 1; i = i + 1)
+                c = crc_word(c, frame[i]);
+            frame[frame_length - 1] = ~c;
+            frame_position = 0;
+        end
+    endtask
+
+    task build_host_control;
+        begin
+            frame[0] = {16'd0, 8'd0, 8'hC1};
+            frame[1] = {12'd0, !host_linked, host_rx_aligned, 1'b0, host_rsp_nak, rsp_expected[15:0]};
+            frame[2] = 32'd0;
+            frame_length = 4;
+            finish_frame;
+            host_rsp_nak     = 1'b0;
+            host_ctrl_due    = 1'b0;
+            words_since_ctrl = 0;
+        end
+    endtask
+
+    task build_request(input integer seq);
+        integer i, slot;
+        begin
+            slot = seq % MAX_REQ;
+            case (req_kind[slot])
+                2'd0: begin
+                    frame[0] = {seq[15:0], 8'd0, 8'hA1};
+                    frame[1] = req_addr[slot];
+                    frame[2] = 32'd0;
+                    for (i = 0; i < 16; i = i + 1)
+                        frame[3 + i] = req_data[slot][32*i +: 32];
+                    frame_length = 20;
+                end
+                2'd1: begin
+                    frame[0] = {seq[15:0], 8'd0, 8'hA2};
+                    frame[1] = req_addr[slot];
+                    frame[2] = 32'd0;
+                    frame[3] = req_mask[slot][31:0];
+                    frame[4] = req_mask[slot][63:32];
+                    for (i = 0; i < 16; i = i + 1)
+                        frame[5 + i] = req_data[slot][32*i +: 32];
+                    frame_length = 22;
+                end
+                default: begin
+                    frame[0] = {seq[15:0], 8'd0, 8'hA3};
+                    frame[1] = req_addr[slot];
+                    frame[2] = {27'd0, req_tag[slot]};
+                    frame_length = 4;
+                end
+            endcase
+            finish_frame;
+            if (corrupt_request) begin
+                frame[frame_length - 1] = frame[frame_length - 1] ^ 32'h0000_0100;
+                corrupt_request = 1'b0;
+            end
+        end
+    endtask
+
+    function in_credit(input integer seq);
+        reg [15:0] room;
+        begin
+            room      = host_credit[15:0] - seq[15:0];
+            in_credit = (room != 16'd0) && !room[15];
+        end
+    endfunction
+
+    task host_next_word(output [31:0] word);
+        begin
+            words_since_ctrl = words_since_ctrl + 1;
+
+            // go back to the acknowledged number when nothing moves
+            if (host_linked && host_acked != host_send_ptr && host_acked == last_acked)
+                ack_stall_words = ack_stall_words + 1;
+            else
+                ack_stall_words = 0;
+            last_acked = host_acked;
+            if (ack_stall_words > 4000 && frame_position >= frame_length) begin
+                host_send_ptr   = host_acked;
+                ack_stall_words = 0;
+                resends         = resends + 1;
+            end
+
+            // ask again for responses that do not arrive
+            if (host_linked && rsp_expected < loads_acked)
+                rsp_stall_words = rsp_stall_words + 1;
+            else
+                rsp_stall_words = 0;
+            if (rsp_stall_words > 6000) begin
+                host_rsp_nak    = 1'b1;
+                host_ctrl_due   = 1'b1;
+                rsp_stall_words = 0;
+            end
+
+            if (frame_position < frame_length) begin
+                word = frame[frame_position];
+                frame_position = frame_position + 1;
+            end else if (!host_linked) begin
+                if (host_train_count < 30) begin
+                    word = host_train_count[0] ? 32'h0000_0000 : 32'hFFFF_FFFF;
+                    host_train_count = host_train_count + 1;
+                end else begin
+                    host_train_count = 0;
+                    build_host_control;
+                    word = frame[0];
+                    frame_position = 1;
+                end
+            end else if (host_ctrl_due || words_since_ctrl > 150) begin
+                build_host_control;
+                word = frame[0];
+                frame_position = 1;
+            end else if (host_send_ptr < host_next_seq && in_credit(host_send_ptr)) begin
+                build_request(host_send_ptr);
+                host_send_ptr = host_send_ptr + 1;
+                word = frame[0];
+                frame_position = 1;
+            end else begin
+                word = 32'd0;
+            end
+        end
+    endtask
+
+    // count loads among newly acknowledged requests
+    task advance_acked(input integer value);
+        begin
+            while (host_acked < value) begin
+                if (req_kind[host_acked % MAX_REQ] == 2'd2)
+                    loads_acked = loads_acked + 1;
+                host_acked = host_acked + 1;
+            end
+        end
+    endtask
+
+    task emit_bit(input [7:0] value);
+        begin
+            host_byte  = value;
+            rx_clk_pin = ~rx_clk_pin;
+            #(BIT_PS);
+        end
+    endtask
+
+    // one byte per bit time, forwarded clock edge-aligned with the data
+    initial begin : serializer
+        reg [31:0] word;
+        integer k;
+        wait (host_running);
+        forever begin
+            if (host_stop_ps > 0) begin
+                host_byte = 8'h00;
+                #(host_stop_ps);
+                host_stop_ps = 0;
+            end
+            while (host_extra_bits > 0) begin
+                emit_bit(8'h00);
+                host_extra_bits = host_extra_bits - 1;
+            end
+            host_next_word(word);
+            for (k = 0; k < 4; k = k + 1)
+                emit_bit(word[8*k +: 8]);
+        end
+    end
+
+    // per-lane skew on the way to the pins
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_skew
+            always @(host_byte[lane])
+                rx_data_pin[lane] <= #(lane_delay[lane]) host_byte[lane];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // host receiver: word hunt, deframer and protocol
+    reg [63:0]  rx_history = 64'd0;
+    integer     rx_byte_position = 0;
+    integer     rx_hunt_hits = 0;
+    reg [31:0]  rx_word = 32'd0;
+    reg [31:0]  rx_frame [0:31];
+    integer     rx_length = 0;
+    integer     rx_index = 0;
+    integer     rx_train_words = 0;
+    integer     device_controls = 0;
+    integer     responses_bad = 0;
+    time        link_time = 0;
+
+    always @(tx_clk_pin) begin
+        #1000;
+        host_rx_byte(tx_data_pin);
+    end
+
+    task host_rx_byte(input [7:0] value);
+        begin
+            rx_history = {value, rx_history[63:8]};
+            if (!host_rx_aligned || (!host_linked && rx_history == 64'hFFFF_FFFF_0000_0000 && rx_byte_position != 3)) begin
+                if (host_rx_aligned)
+                    $display("[%0t ns] host: word boundary moved", $time / 1000);
+                host_rx_aligned = 1'b0;
+                // a word boundary follows FF FF FF FF after 00 00 00 00
+                if (rx_history == 64'hFFFF_FFFF_0000_0000) begin
+                    rx_hunt_hits = rx_hunt_hits + 1;
+                    rx_byte_position = 0;
+                    if (rx_hunt_hits >= 3) begin
+                        host_rx_aligned = 1'b1;
+                        rx_length = 0;
+                        rx_train_words = 0;
+                    end
+                end
+            end else begin
+                rx_word = {value, rx_word[31:8]};
+                rx_byte_position = rx_byte_position + 1;
+                if (rx_byte_position == 4) begin
+                    rx_byte_position = 0;
+                    host_rx_word(rx_word);
+                end
+            end
+        end
+    endtask
+
+    task host_rx_word(input [31:0] word);
+        begin
+            if (rx_length == 0) begin
+                if (word == 32'hFFFF_FFFF) begin
+                    rx_train_words = rx_train_words + 1;
+                    // the device is training again
+                    if (rx_train_words >= 4 && host_linked) begin
+                        host_linked  = 1'b0;
+                        host_train_count = 0;
+                        $display("[%0t ns] host: device retrains", $time / 1000);
+                    end
+                end else if (word != 32'd0) begin
+                    rx_train_words = 0;
+                    if ((word[7:0] == 8'hD1 && word[31:16] == 16'd0) || word[7:0] == 8'hB1) begin
+                        rx_frame[0] = word;
+                        rx_index = 1;
+                        rx_length = (word[7:0] == 8'hD1) ? 4 : 20;
+                    end
+                end
+            end else begin
+                rx_frame[rx_index] = word;
+                rx_index = rx_index + 1;
+                if (rx_index == rx_length) begin
+                    host_rx_frame;
+                    rx_length = 0;
+                end
+            end
+        end
+    endtask
+
+    task host_rx_frame;
+        integer i, r;
+        reg [31:0] c;
+        reg good;
+        reg [7:0] flags;
+        begin
+            c = 32'hFFFF_FFFF;
+            for (i = 0; i < rx_length - 1; i = i + 1)
+                c = crc_word(c, rx_frame[i]);
+            good = (rx_frame[rx_length - 1] == ~c);
+
+            if (rx_frame[0][7:0] == 8'hD1) begin
+                if (good) begin
+                    device_controls = device_controls + 1;
+                    flags = rx_frame[0][15:8];
+                    if (!host_linked) begin
+                        if (flags[2] && host_rx_aligned && !flags[3]) begin
+                            host_linked   = 1'b1;
+                            advance_acked(unwrap(rx_frame[1][15:0], host_acked));
+                            host_send_ptr = unwrap(rx_frame[2][15:0], host_acked);
+                            host_credit   = unwrap(rx_frame[1][31:16], host_acked);
+                            host_ctrl_due = 1'b1;
+                            link_time     = $time;
+                            $display("[%0t ns] host: linked, resume from %0d", $time / 1000, host_send_ptr);
+                        end
+                    end else begin
+                        advance_acked(unwrap(rx_frame[1][15:0], host_acked));
+                        host_credit = unwrap(rx_frame[1][31:16], host_acked);
+                        if (flags[0]) begin
+                            host_naks_seen = host_naks_seen + 1;
+                            r = unwrap(rx_frame[2][15:0], host_acked);
+                            if (r >= host_acked && r <= host_send_ptr)
+                                host_send_ptr = r;
+                        end
+                    end
+                end
+            end else begin
+                if (corrupt_response) begin
+                    good = 1'b0;
+                    corrupt_response = 1'b0;
+                end
+                if (!good) begin
+                    responses_bad = responses_bad + 1;
+                    host_rsp_nak  = 1'b1;
+                    host_ctrl_due = 1'b1;
+                end else begin
+                    r = unwrap(rx_frame[0][31:16], rsp_expected);
+                    if (r == rsp_expected) begin
+                        if (rx_frame[1][4:0] != load_tag[r % MAX_RSP] ||
+                            rx_frame[2] != load_addr[r % MAX_RSP] || rx_frame[0][15:8] != 8'd0)
+                            error("response header differs from its load");
+                        for (i = 0; i < 16; i = i + 1)
+                            if (rx_frame[3 + i] != response_word(load_addr[r % MAX_RSP][31:6], load_tag[r % MAX_RSP], i))
+                                error("response data differs");
+                        rsp_expected  = rsp_expected + 1;
+                        host_ctrl_due = 1'b1;
+                    end else if (r < rsp_expected) begin
+                        rsp_duplicates = rsp_duplicates + 1;
+                    end else begin
+                        host_rsp_nak  = 1'b1;
+                        host_ctrl_due = 1'b1;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // transaction layer model on core_clk
+    integer core_seq       = 0;
+    integer core_beat      = 0;
+    integer done_pending   = 0;
+    integer done_count     = 0;
+    integer first_pop_gap  = 0;
+    reg [143:0] core_beats [0:4];
+    integer rsp_queue_head = 0;
+    integer rsp_queue_tail = 0;
+    reg [31:0] rsp_queue_addr [0:63];
+    reg [4:0]  rsp_queue_tag  [0:63];
+    integer rsp_beat = 0;
+    integer pop_percent = 80;
+
+    task core_frame_done;
+        integer slot, i;
+        reg [25:0] chunk;
+        reg [511:0] data;
+        begin
+            slot  = core_seq % MAX_REQ;
+            chunk = req_addr[slot][31:6];
+            if (core_seq >= host_next_seq) begin
+                error("core received a frame the host never made");
+            end else if (req_kind[slot] == 2'd2) begin
+                if (core_beat != 1 || core_beats[0][141:140] != 2'd2 || core_beats[0][25:0] != chunk ||
+                    core_beats[0][36:32] != req_tag[slot])
+                    error("load beat differs");
+                rsp_queue_addr[rsp_queue_tail % 64] = req_addr[slot];
+                rsp_queue_tag[rsp_queue_tail % 64]  = req_tag[slot];
+                rsp_queue_tail = rsp_queue_tail + 1;
+            end else begin
+                for (i = 0; i < 4; i = i + 1)
+                    data[128*i +: 128] = core_beats[i][127:0];
+                if (core_beats[0][139:128] != chunk[25:14] || core_beats[1][139:128] != chunk[13:2] ||
+                    core_beats[2][139:128] != {10'd0, chunk[1:0]} || core_beats[3][139:128] != 12'd0)
+                    error("chunk fragments differ");
+                if (data != req_data[slot])
+                    error("store data differs");
+                if (req_kind[slot] == 2'd1) begin
+                    if (core_beat != 5 || core_beats[4][63:0] != req_mask[slot] || core_beats[0][141:140] != 2'd1)
+                        error("masked store differs");
+                end else if (core_beat != 4 || core_beats[0][141:140] != 2'd0) begin
+                    error("store beats differ");
+                end
+            end
+            core_seq     = core_seq + 1;
+            done_pending = done_pending + 1;
+        end
+    endtask
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            ing_pop   <= 1'b0;
+            req_done  <= 1'b0;
+            rsp_valid <= 1'b0;
+        end else begin
+            // pop beats and rebuild frames
+            if (ing_valid && ing_pop) begin
+                if (ing_beat[143] != (core_beat == 0))
+                    error("start of frame out of place");
+                if (core_beat < 5)
+                    core_beats[core_beat] = ing_beat;
+                core_beat = core_beat + 1;
+                if (ing_beat[142]) begin
+                    core_frame_done;
+                    core_beat = 0;
+                end
+            end
+            ing_pop <= (($urandom % 100) < pop_percent) && (rsp_queue_tail - rsp_queue_head < 48);
+
+            // complete requests in order, a few cycles later
+            req_done <= 1'b0;
+            if (done_pending > 0 && ($urandom % 4) == 0) begin
+                req_done     <= 1'b1;
+                done_pending = done_pending - 1;
+                done_count   = done_count + 1;
+            end
+
+            // return load responses
+            if (rsp_valid && rsp_ready) begin
+                rsp_beat = rsp_beat + 1;
+                if (rsp_beat == 4) begin
+                    rsp_beat = 0;
+                    rsp_queue_head = rsp_queue_head + 1;
+                end
+            end
+            if (rsp_queue_head != rsp_queue_tail) begin
+                rsp_valid  <= 1'b1;
+                rsp_chunk  <= rsp_queue_addr[rsp_queue_head % 64][31:6];
+                rsp_tag    <= rsp_queue_tag[rsp_queue_head % 64];
+                rsp_status <= 8'd0;
+                rsp_last   <= (rsp_beat == 3);
+                rsp_data   <= {response_word(rsp_queue_addr[rsp_queue_head % 64][31:6], rsp_queue_tag[rsp_queue_head % 64], 4*rsp_beat + 3),
+                               response_word(rsp_queue_addr[rsp_queue_head % 64][31:6], rsp_queue_tag[rsp_queue_head % 64], 4*rsp_beat + 2),
+                               response_word(rsp_queue_addr[rsp_queue_head % 64][31:6], rsp_queue_tag[rsp_queue_head % 64], 4*rsp_beat + 1),
+                               response_word(rsp_queue_addr[rsp_queue_head % 64][31:6], rsp_queue_tag[rsp_queue_head % 64], 4*rsp_beat)};
+            end else begin
+                rsp_valid <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // scenario helpers
+    task wait_linked(input integer limit_us, output integer taken_ns);
+        time start;
+        begin
+            start = $time;
+            while (!(link_up && host_linked) && ($time - start) < limit_us * 1000000)
+                #100000;
+            taken_ns = ($time - start) / 1000;
+        end
+    endtask
+
+    task wait_quiet(input integer limit_us, output reg done);
+        time start;
+        begin
+            start = $time;
+            while (!(core_seq == host_next_seq && host_acked == host_next_seq && rsp_expected == loads_issued) &&
+                   ($time - start) < limit_us * 1000000)
+                #200000;
+            done = (core_seq == host_next_seq && host_acked == host_next_seq && rsp_expected == loads_issued);
+            if (!done)
+                $display("[%0t ns] waiting: core %0d host sent %0d acked %0d made %0d, responses %0d of %0d",
+                         $time / 1000, core_seq, host_send_ptr, host_acked, host_next_seq, rsp_expected, loads_issued);
+        end
+    endtask
+
+    task clock_stop(input integer stop_ns, input integer phase_bits);
+        begin
+            host_stop_ps    = stop_ns * 1000;
+            host_extra_bits = phase_bits;
+            wait (host_stop_ps == 0);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // scenario
+    integer taken_ns, base_retrains, base_bad, base_naks, base_replays, i;
+    reg     done;
+    time    restart_time;
+
+    initial begin
+        // skew: lanes 1 and 5 two bit times late, lane 3 one, and a fraction on every lane
+        lane_delay[0] = 300;
+        lane_delay[1] = 2 * BIT_PS + 550;
+        lane_delay[2] = 120;
+        lane_delay[3] = BIT_PS + 900;
+        lane_delay[4] = 0;
+        lane_delay[5] = 2 * BIT_PS + 1300;
+        lane_delay[6] = 760;
+        lane_delay[7] = 410;
+
+        #200000;
+        tx_rst = 1'b0;
+        #100000;
+        core_rst = 1'b0;
+        host_running = 1'b1;
+
+        // training with two bit times of skew
+        wait_linked(1000, taken_ns);
+        check(link_up && host_linked, "initial training links with two bit times of skew");
+        $display("    initial training took %0d ns", taken_ns);
+
+        // plain traffic
+        generate_requests(300, 20);
+        wait_quiet(400, done);
+        check(done && errors == 0, "300 requests delivered once and in order, responses returned");
+        check(stat_naks == 0, "no replay request in clean traffic");
+
+        // CRC error on a request, replay from the expected number
+        base_bad  = stat_bad_frames;
+        base_naks = stat_naks;
+        generate_requests(20, 20);
+        #2000000;
+        corrupt_request = 1'b1;
+        generate_requests(80, 20);
+        wait_quiet(400, done);
+        check(done && errors == 0, "CRC error replayed, nothing lost or doubled");
+        check(stat_bad_frames == base_bad + 1 && stat_naks >= base_naks + 1 && host_naks_seen >= 1,
+              "CRC error counted and NAK returned");
+
+        // CRC error on a load response, host asks for a replay
+        base_replays = stat_replays;
+        generate_requests(40, 60);
+        #1000000;
+        corrupt_response = 1'b1;
+        generate_requests(40, 60);
+        wait_quiet(400, done);
+        check(done && errors == 0 && responses_bad >= 1, "load response replayed after a CRC error");
+        check(stat_replays >= base_replays + 1, "response replay counted");
+
+        // clock stop in mid-traffic, restart on a new word phase
+        base_retrains = stat_retrains;
+        generate_requests(300, 20);
+        #3000000;
+        clock_stop(20000, 1);
+        restart_time = $time;
+        check(stat_retrains == base_retrains + 1, "clock loss detected and link reset");
+        wait_linked(1000, taken_ns);
+        check(link_up && host_linked, "link retrains after the clock returns");
+        check(($time - restart_time) < RETRAIN_PS, "retrain within 1 ms of the clock's return");
+        $display("    clock returned to linked: %0d ns", ($time - restart_time) / 1000);
+        wait_quiet(600, done);
+        check(done && errors == 0, "no store lost or doubled across the clock stop");
+
+        // short gap below the loss threshold, word phase moved by three bits
+        base_retrains = stat_retrains;
+        generate_requests(300, 20);
+        #2000000;
+        clock_stop(150, 3);
+        restart_time = $time;
+        #3000000;
+        check(stat_retrains >= base_retrains + 1, "short clock gap with a new phase forces a retrain");
+        wait_linked(1000, taken_ns);
+        check(link_up && host_linked && ($time - restart_time) < RETRAIN_PS, "link back within 1 ms after a short gap");
+        $display("    short gap to linked: %0d ns", ($time - restart_time) / 1000);
+        wait_quiet(600, done);
+        check(done && errors == 0, "no store lost or doubled across the short gap");
+
+        // word slip: eight bad frames in a row start a retrain
+        base_retrains = stat_retrains;
+        base_bad      = stat_bad_frames;
+        generate_requests(300, 10);
+        #2000000;
+        host_extra_bits = 1;
+        #4000000;
+        check(stat_retrains == base_retrains + 1 && stat_bad_frames >= base_bad + 8,
+              "word slip retrains after eight bad frames");
+        wait_linked(1000, taken_ns);
+        check(link_up && host_linked, "link back after the word slip");
+        wait_quiet(600, done);
+        check(done && errors == 0, "no store lost or doubled across the word slip");
+
+        // the host trains while linked
+        base_retrains = stat_retrains;
+        generate_requests(200, 20);
+        #2000000;
+        host_linked = 1'b0;
+        host_train_count = 0;
+        #2000000;
+        check(stat_retrains == base_retrains + 1, "training pattern while linked starts a retrain");
+        wait_linked(1000, taken_ns);
+        wait_quiet(600, done);
+        check(done && errors == 0, "no store lost or doubled across a host retrain");
+
+        // link domain reset requested from the core in mid-traffic
+        base_retrains = stat_retrains;
+        generate_requests(300, 20);
+        #3000000;
+        @(posedge core_clk);
+        link_reset_req <= 1'b1;
+        @(posedge core_clk);
+        link_reset_req <= 1'b0;
+        #1000000;
+        check(stat_retrains == base_retrains + 1 && !link_up, "link reset from the core takes the link down");
+        wait_linked(1000, taken_ns);
+        wait_quiet(600, done);
+        check(done && errors == 0, "no store lost or doubled across a link reset");
+
+        // credit stop holds the limit
+        credit_stop = 1'b1;
+        #2000000;
+        generate_requests(300, 0);
+        #20000000;
+        check(core_seq < host_next_seq && (host_send_ptr - host_acked) <= 102,
+              "credit stop holds the host within the window");
+        credit_stop = 1'b0;
+        wait_quiet(600, done);
+        check(done && errors == 0, "traffic completes after credits resume");
+
+        check(errors == 0, "no data or order error");
+        $display("    bad frames %0d, NAKs %0d, response replays %0d, retrains %0d, host resends %0d, duplicate responses %0d",
+                 stat_bad_frames, stat_naks, stat_replays, stat_retrains, resends, rsp_duplicates);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "host link testbench failed");
+        $finish;
+    end
+
+    // global time-out
+    initial begin
+        #(64'd20_000_000_000);
+        $display("time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "host link testbench timed out");
+    end
+
+endmodule
