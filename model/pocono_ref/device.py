@@ -10,7 +10,7 @@ import numpy as np
 from .flash import (CHANNELS, CHUNK_BYTES, DIES, LINE_BYTES, MAP_DEGRADED, MAP_VALID,
                     REVERSE_HOST, REVERSE_PARITY, SECTOR_BYTES, SECTORS_PER_LINE,
                     SPARE_PAD, SPARE_PARITY, Die, Geometry, Location, entry_location,
-                    map_entry, physical_location)
+                    map_entry)
 
 FREE = "free"
 OPEN = "open"

@@ -65,11 +65,6 @@ def entry_location(entry):
                     (entry >> 10) & 7)
 
 
-def physical_location(physical):
-    return Location((physical >> 19) & 1, (physical >> 9) & 0x3FF, (physical >> 3) & 0x3F,
-                    physical & 7)
-
-
 class PageOrderError(AssertionError):
     pass
 

@@ -2,8 +2,6 @@
 
 import re
 
-import numpy as np
-
 from .device import Device
 from .flash import Geometry
 from .memory import FULL_MASK, Memory
@@ -217,10 +215,3 @@ class Case:
     def texts(self):
         return "\n".join(self.stim) + "\n", "\n".join(self.exp) + "\n"
 
-
-def random_data(rng):
-    return bytes(rng.getrandbits(8) for _ in range(64))
-
-
-def known_bytes(memory, chunk):
-    return np.asarray(memory.load(chunk)[1])

@@ -8,7 +8,7 @@ import pytest
 from pocono_ref.checks import (random_bytes, readback_faults, rebuild_faults, run_random,
                                stripe_positions)
 from pocono_ref.device import Device, ModelDeadlock
-from pocono_ref.flash import CHANNELS, Geometry, Location, PageOrderError
+from pocono_ref.flash import CHANNELS, Geometry, PageOrderError
 from pocono_ref.memory import FULL_MASK, Memory
 
 SMALL = Geometry(blocks=8, pages=4)
