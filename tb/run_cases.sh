@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench once and run cases
+# Build the top-level testbench and run cases
 # usage: tb/run_cases.sh verilator|icarus CASE...
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -11,10 +11,12 @@ shift || true
 command -v "$([ "$sim" = verilator ] && echo verilator || echo iverilog)" >/dev/null ||
     { echo "run_cases: $sim not found" >&2; exit 1; }
 
-build=build/tb/$sim
-mkdir -p "$build"
 timeout_ms=${TIMEOUT_MS:-50}
 wall_limit=${WALL_LIMIT:-3600}
+coverage=${COVERAGE:-0}
+root=build/tb/$sim
+[ "$coverage" = 1 ] && { [ "$sim" = verilator ] || { echo "run_cases: coverage needs verilator" >&2; exit 2; }; root=$root-coverage; }
+mkdir -p "$root"
 
 # sources: the RTL, the ECP5 primitive models and the testbench
 mapfile -t rtl < <(find rtl -name '*.v' -not -path 'rtl/include/*' | LC_ALL=C sort)
@@ -23,50 +25,85 @@ mapfile -t includes < <(find rtl -name '*.vh' -printf '-I%h\n' | LC_ALL=C sort -
 tb=(tb/models/onfi_die.v tb/models/sdram_model.v tb/models/host_partner.v tb/models/usb_host.v tb/top/tb_top.sv)
 [ ${#rtl[@]} -gt 0 ] || { echo "run_cases: no RTL found" >&2; exit 1; }
 
-# check that every ECP5 primitive the RTL names has a model
+# TB_STANDIN=1 runs the cases against the link-level stand-in instead of the RTL
+if [ "${TB_STANDIN:-0}" = 1 ]; then
+    rtl=(tb/top/tests/pocono_top_standin.sv); prims=(); includes=(); root=$root-standin
+    mkdir -p "$root"
+fi
+
+# list every ECP5 primitive the RTL names without a model
 missing=()
-for prim in $(grep -ho -E '^\s*(EHXPLLL|ECLKSYNCB|CLKDIVF|DELAYF|DELAYG|IDDRX2F|ODDRX2F|IDDRX1F|ODDRX1F|IB|OB|BB|OBZ|IFS1P3DX|OFS1P3DX|OFS1P3BX|OFS1P3IX|IFS1P3BX|DP16KD|PDPW16KD|DPR16X4C|TRELLIS_[A-Z0-9]+|DCCA|DCSC|USRMCLK|GSR|PUR)\b' "${rtl[@]}" | sort -u); do
+for prim in $(grep -ho -E '^\s*(EHXPLLL|ECLKSYNCB|CLKDIVF|DELAYF|DELAYG|IDDRX2F|ODDRX2F|IDDRX1F|ODDRX1F|IB|OB|BB|OBZ|IFS1P3DX|IFS1P3BX|OFS1P3DX|OFS1P3BX|OFS1P3IX|DP16KD|PDPW16KD|DPR16X4C|DCCA|DCSC|USRMCLK|GSR|PUR)\b' "${rtl[@]}" | sort -u); do
     [ -f "sim/ecp5/$prim.v" ] || missing+=("$prim")
 done
-if [ ${#missing[@]} -gt 0 ]; then
-    echo "run_cases: ECP5 primitives without a model in sim/ecp5: ${missing[*]}"
-fi
+[ ${#missing[@]} -eq 0 ] || echo "run_cases: ECP5 primitives without a model in sim/ecp5: ${missing[*]}"
 
-echo "run_cases: building with $sim into $build"
-start=$(date +%s)
-if [ "$sim" = verilator ]; then
-    verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-        "${includes[@]}" --top-module tb_top -Mdir "$build/obj" -o tb_top \
-        "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$build/build.log" 2>&1
-    status=$?
-    binary=("$build/obj/tb_top")
-else
-    iverilog -g2012 "${includes[@]}" -s tb_top -o "$build/tb_top.vvp" \
-        "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$build/build.log" 2>&1
-    status=$?
-    binary=(vvp -n "$build/tb_top.vvp")
-fi
-if [ $status -ne 0 ]; then
-    echo "run_cases: build failed, last lines of $build/build.log:"
-    grep -E 'Error|error' "$build/build.log" | head -20
-    for case in "$@"; do echo "$case: FAIL (build failed)"; done
-    echo "0 passed, $# failed"
-    exit 1
-fi
-echo "run_cases: built in $(( $(date +%s) - start )) s"
+# Build once per set of "# param NAME VALUE" lines; they go to tb_top and, as TB_DUT_PARAMS, to pocono_top
+build_for() {
+    local key=$1 dir=$root/$1 params=() defines=() list=() name value start status
+    shift
+    for pair in "$@"; do
+        name=${pair%%=*}; value=${pair#*=}
+        list+=(".$name($value)")
+        if [ "$sim" = verilator ]; then params+=("-G$name=$value"); else params+=("-Ptb_top.$name=$value"); fi
+    done
+    if [ ${#list[@]} -gt 0 ]; then
+        local joined
+        joined=$(IFS=,; echo "${list[*]}")
+        if [ "$sim" = verilator ]; then defines+=("+define+TB_DUT_PARAMS=$joined"); else defines+=("-DTB_DUT_PARAMS=$joined"); fi
+    fi
+    mkdir -p "$dir"
+    echo "run_cases: building $key with $sim into $dir"
+    start=$(date +%s)
+    if [ "$sim" = verilator ]; then
+        local extra=()
+        [ "$coverage" = 1 ] && extra=(--coverage-line)
+        verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+            "${extra[@]}" "${includes[@]}" "${params[@]}" "${defines[@]}" --top-module tb_top -Mdir "$dir/obj" -o tb_top \
+            "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$dir/build.log" 2>&1
+        status=$?
+    else
+        iverilog -g2012 "${includes[@]}" "${params[@]}" "${defines[@]}" -s tb_top -o "$dir/tb_top.vvp" \
+            "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$dir/build.log" 2>&1
+        status=$?
+    fi
+    if [ $status -ne 0 ]; then
+        echo "run_cases: build of $key failed, first errors of $dir/build.log:"
+        grep -E 'Error|error' "$dir/build.log" | head -20
+        return 1
+    fi
+    echo "run_cases: built $key in $(( $(date +%s) - start )) s"
+}
 
+declare -A built
 passed=0; failed=0; failures=()
 for case in "$@"; do
-    log=$build/$case.log
-    if [ ! -f "tests/cases/$case.stim" ] || [ ! -f "tests/cases/$case.exp" ]; then
+    stim=tests/cases/$case.stim
+    if [ ! -f "$stim" ] || [ ! -f "tests/cases/$case.exp" ]; then
         echo "$case: FAIL (tests/cases/$case.stim or .exp missing)"
         failed=$((failed + 1)); failures+=("$case")
         continue
     fi
+    mapfile -t pairs < <(sed -n 's/^# param \([A-Z_][A-Z0-9_]*\) \([0-9][0-9]*\)$/\1=\2/p' "$stim" | LC_ALL=C sort)
+    key=default
+    [ ${#pairs[@]} -gt 0 ] && key=$(IFS=_; echo "${pairs[*]}" | tr '=' '-')
+    if [ -z "${built[$key]:-}" ]; then
+        if build_for "$key" "${pairs[@]}"; then built[$key]=ok; else built[$key]=failed; fi
+    fi
+    if [ "${built[$key]}" != ok ]; then
+        echo "$case: FAIL (build $key failed)"
+        failed=$((failed + 1)); failures+=("$case")
+        continue
+    fi
+    if [ "$sim" = verilator ]; then binary=("$root/$key/obj/tb_top"); else binary=(vvp -n "$root/$key/tb_top.vvp"); fi
+
+    log=$root/$case.log
+    plus=()
+    [ "$coverage" = 1 ] && plus=(+verilator+coverage+file+"$root/$case.dat")
     echo "run_cases: $case"
     start=$(date +%s)
-    timeout "$wall_limit" "${binary[@]}" +case="$case" +cases=tests/cases +timeout_ms="$timeout_ms" 2>&1 |
-        tee "$log" | grep --line-buffered -E '^\[tb\]|ERROR|link up'
+    timeout "$wall_limit" "${binary[@]}" +case="$case" +cases=tests/cases +timeout_ms="$timeout_ms" "${plus[@]}" 2>&1 |
+        tee "$log" | grep --line-buffered -E '^\[tb\]|ERROR|FATAL|link up'
     status=${PIPESTATUS[0]}
     wall=$(( $(date +%s) - start ))
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
@@ -79,7 +116,7 @@ for case in "$@"; do
         echo "$case: PASS ($summary, ${simulated:-?} us simulated in $wall s$speed)"
         passed=$((passed + 1))
     else
-        [ $status -eq 124 ] && summary="wall-clock limit of $wall_limit s"
+        [ $status -eq 124 ] && summary="stopped at the wall-clock limit of $wall_limit s"
         echo "$case: FAIL (${summary:-no summary line, exit $status}, ${simulated:-?} us simulated in $wall s$speed, log $log)"
         failed=$((failed + 1)); failures+=("$case")
     fi

@@ -3,8 +3,10 @@
 
 module tb_top;
 
-    parameter integer BLOCKS     = 1024;
-    parameter integer POOL_PAGES = 512;
+    parameter integer BLOCKS        = 1024;
+    parameter integer PAGES         = 64;
+    parameter integer LINES_PER_DIE = 1;
+    parameter integer POOL_PAGES    = 512;
     parameter integer MAX_EXPECT = 65536;
     parameter integer MAX_CHUNKS = 65536;
 
@@ -30,7 +32,12 @@ module tb_top;
     wire        usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
     wire [7:0]  usb_d;
 
+    // A case's "# param" lines reach the device as TB_DUT_PARAMS, for example .BLOCKS(8),.PAGES(2)
+`ifdef TB_DUT_PARAMS
+    pocono_top #(`TB_DUT_PARAMS) dut (
+`else
     pocono_top dut (
+`endif
         .osc_25m(osc_25m), .rst_n(rst_n), .led(led),
         .rx_clk(rx_clk), .rx_data(rx_data), .tx_clk(tx_clk), .tx_data(tx_data),
         .onfi_dq(onfi_dq), .onfi_cle(onfi_cle), .onfi_ale(onfi_ale), .onfi_we_n(onfi_we_n),
@@ -74,7 +81,7 @@ module tb_top;
     genvar d;
     generate
         for (d = 0; d < 16; d = d + 1) begin : g_die
-            onfi_die #(.DIE_ID(d), .BLOCKS(BLOCKS), .POOL_PAGES(POOL_PAGES)) die (
+            onfi_die #(.DIE_ID(d), .BLOCKS(BLOCKS), .PAGES(PAGES), .POOL_PAGES(POOL_PAGES)) die (
                 .ce_n(onfi_ce_n[2*(d%8) + d/8]), .cle(onfi_cle[d%8]), .ale(onfi_ale[d%8]),
                 .we_n(onfi_we_n[d%8]), .re_n(onfi_re_n[d%8]), .wp_n(onfi_wp_n[d%8]),
                 .dq(onfi_dq[8*(d%8) +: 8]), .rb_n(onfi_rb_n[2*(d%8) + d/8])
@@ -496,7 +503,7 @@ module tb_top;
                             note($sformatf("line %0d: reset %s", stim_line, domain));
                             pulse_reset(domain);
                         end else if (word == "prog_fail") begin
-                            r = $sscanf(line, "prog_fail %d %d %d", number, number2, tag);
+                            r = $sscanf(line, "prog_fail %d %h %h", number, number2, tag);
                             fail_block[number] = number2;
                             fail_page[number] = tag;
                             fail_request[number] = ~fail_request[number];
@@ -584,7 +591,8 @@ module tb_top;
             case_name = "smoke";
         if (!$value$plusargs("cases=%s", case_dir))
             case_dir = "tests/cases";
-        note($sformatf("case %s from %s", case_name, case_dir));
+        note($sformatf("case %s from %s, dies of %0d blocks of %0d pages, %0d line slots per die",
+                       case_name, case_dir, BLOCKS, PAGES, LINES_PER_DIE));
         read_expected({case_dir, "/", case_name, ".exp"});
         note($sformatf("%0d expected responses", exp_count));
 

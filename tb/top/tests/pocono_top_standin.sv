@@ -1,7 +1,11 @@
 // Link-level stand-in for pocono_top, for the testbench self-test
 `timescale 1ns/1ps
 
-module pocono_top (
+module pocono_top #(
+    parameter BLOCKS = 1024,
+    parameter PAGES = 64,
+    parameter LINES_PER_DIE = 1
+) (
     input         osc_25m,
     input         rst_n,
     output [1:0]  led,
