@@ -24,7 +24,7 @@ def yosys_counts(path):
     blocks = re.split(r"\n=== ", text)
     block = blocks[-1]
     for line in block.splitlines():
-        match = re.match(r"\s+(\d+)\s+\S*\s*\$?([A-Za-z0-9_]+)\s*$", line)
+        match = re.match(r"^\s+(\d+)\s+\$?([A-Za-z0-9_]+)\s*$", line)
         if match:
             counts[match.group(2)] = int(match.group(1))
             top_seen = True

@@ -15,7 +15,6 @@ echo "synth: ${#files[@]} files, top pocono_top"
 start=$(date +%s)
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -Irtl/include ${files[*]}
-    hierarchy -check -top pocono_top
     synth_ecp5 -top pocono_top -json $out/pocono_top.json
     tee -q -o $out/stat.txt stat
 "

@@ -55,10 +55,11 @@ module sdram_io (
         end
     endgenerate
 
-    // Drive and capture DQ in the I/O cells. Read data is captured on the
+    // Drive DQ from the I/O cells. An ECP5 I/O cell has one clock for its input
+    // and output registers, so read data is captured in fabric flip-flops on the
     // forwarded clock's own edge, half a cycle before the next sdram_clk edge.
     wire [31:0] pad_in;
-    wire [31:0] cap;
+    reg  [31:0] cap;
     reg  [31:0] data_in;
 
     generate
@@ -67,9 +68,11 @@ module sdram_io (
             OFS1P3DX dq_reg (.CD(rst), .D(dq_out[i]), .SP(1'b1), .SCLK(clk), .Q(out_bit));
             OFS1P3BX oe_reg (.PD(rst), .D(!dq_oe),    .SP(1'b1), .SCLK(clk), .Q(hiz));
             BB       pad    (.I(out_bit), .T(hiz), .O(pad_in[i]), .B(sdram_dq[i]));
-            IFS1P3DX cap_reg (.CD(1'b0), .D(pad_in[i]), .SP(1'b1), .SCLK(pin_clk), .Q(cap[i]));
         end
     endgenerate
+
+    always @(posedge pin_clk)
+        cap <= pad_in;
 
     // Move read data into sdram_clk
     always @(posedge clk)
