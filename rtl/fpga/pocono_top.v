@@ -1,7 +1,8 @@
 // Pocono front end, LFE5U-85F top level
 
 module pocono_top #(
-    parameter SDRAM_INIT = 20000
+    parameter SDRAM_INIT           = 20000,
+    parameter FLASH_CAPTURE_CPHASE = 10
 ) (
     input         osc_25m,
     input         rst_n,
@@ -52,14 +53,20 @@ module pocono_top #(
     wire tx_eclk, sdram_clk_int, sdram_clk_shift, link_locked;
     wire rx_sclk, tx_sclk;
 
-    pll_core pll_a (
-        .osc_25m(osc_25m), .core_clk(core_clk), .flash_clk(flash_clk),
-        .flash_clk_capture(flash_clk_capture), .locked(core_locked)
+    // PLL A: VCO 550 MHz, 55 MHz core, 50 MHz flash and its capture phase
+    fpga_pll #(
+        .CLKI_DIV(5), .CLKFB_DIV(11), .CLKOP_DIV(10), .CLKOS_DIV(11), .CLKOS2_DIV(11),
+        .CLKOS2_CPHASE(FLASH_CAPTURE_CPHASE), .CLKOS2_FPHASE(0)
+    ) pll_a (
+        .clki(osc_25m), .clkop(core_clk), .clkos(flash_clk), .clkos2(flash_clk_capture), .locked(core_locked)
     );
 
-    pll_link pll_c (
-        .osc_25m(osc_25m), .tx_eclk(tx_eclk), .sdram_clk(sdram_clk_int),
-        .sdram_clk_shift(sdram_clk_shift), .locked(link_locked)
+    // PLL C: VCO 500 MHz, 250 MHz TX edge clock, 100 MHz SDRAM and its pin clock at 180 degrees
+    fpga_pll #(
+        .CLKI_DIV(1), .CLKFB_DIV(10), .CLKOP_DIV(2), .CLKOS_DIV(5), .CLKOS2_DIV(5),
+        .CLKOS2_CPHASE(4), .CLKOS2_FPHASE(4)
+    ) pll_c (
+        .clki(osc_25m), .clkop(tx_eclk), .clkos(sdram_clk_int), .clkos2(sdram_clk_shift), .locked(link_locked)
     );
 
     // domain resets from the pin, the PLLs and register requests

@@ -1,22 +1,22 @@
-// PLL A, core and flash clocks
+// ECP5 PLL with three outputs
 
-module pll_core #(
-    parameter FLASH_CAPTURE_CPHASE = 10,
-    parameter FLASH_CAPTURE_FPHASE = 0
+module fpga_pll #(
+    parameter CLKI_DIV      = 1,
+    parameter CLKFB_DIV     = 1,
+    parameter CLKOP_DIV     = 8,
+    parameter CLKOS_DIV     = 8,
+    parameter CLKOS2_DIV    = 8,
+    parameter CLKOS2_CPHASE = 3,
+    parameter CLKOS2_FPHASE = 0
 ) (
-    input  osc_25m,
-    output core_clk,
-    output flash_clk,
-    output flash_clk_capture,
+    input  clki,
+    output clkop,
+    output clkos,
+    output clkos2,
     output locked
 );
 
-    // VCO 550 MHz: 25 / 5 * 11 * 10
-    (* FREQUENCY_PIN_CLKI = "25" *)
-    (* FREQUENCY_PIN_CLKOP = "55" *)
-    (* FREQUENCY_PIN_CLKOS = "50" *)
-    (* FREQUENCY_PIN_CLKOS2 = "50" *)
-    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    // zero phase sits at (DIV - 1) / 2 coarse steps
     EHXPLLL #(
         .PLLRST_ENA("DISABLED"),
         .INTFB_WAKE("DISABLED"),
@@ -26,30 +26,30 @@ module pll_core #(
         .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"),
         .OUTDIVIDER_MUXD("DIVD"),
-        .CLKI_DIV(5),
-        .CLKFB_DIV(11),
+        .CLKI_DIV(CLKI_DIV),
+        .CLKFB_DIV(CLKFB_DIV),
         .FEEDBK_PATH("CLKOP"),
         .CLKOP_ENABLE("ENABLED"),
-        .CLKOP_DIV(10),
-        .CLKOP_CPHASE(4),
+        .CLKOP_DIV(CLKOP_DIV),
+        .CLKOP_CPHASE((CLKOP_DIV - 1) / 2),
         .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"),
-        .CLKOS_DIV(11),
-        .CLKOS_CPHASE(5),
+        .CLKOS_DIV(CLKOS_DIV),
+        .CLKOS_CPHASE((CLKOS_DIV - 1) / 2),
         .CLKOS_FPHASE(0),
         .CLKOS2_ENABLE("ENABLED"),
-        .CLKOS2_DIV(11),
-        .CLKOS2_CPHASE(FLASH_CAPTURE_CPHASE),
-        .CLKOS2_FPHASE(FLASH_CAPTURE_FPHASE)
+        .CLKOS2_DIV(CLKOS2_DIV),
+        .CLKOS2_CPHASE(CLKOS2_CPHASE),
+        .CLKOS2_FPHASE(CLKOS2_FPHASE)
     ) pll (
         .RST(1'b0),
         .STDBY(1'b0),
-        .CLKI(osc_25m),
-        .CLKOP(core_clk),
-        .CLKOS(flash_clk),
-        .CLKOS2(flash_clk_capture),
+        .CLKI(clki),
+        .CLKOP(clkop),
+        .CLKOS(clkos),
+        .CLKOS2(clkos2),
         .CLKOS3(),
-        .CLKFB(core_clk),
+        .CLKFB(clkop),
         .CLKINTFB(),
         .PHASESEL0(1'b0),
         .PHASESEL1(1'b0),
