@@ -140,18 +140,15 @@ def decode(codeword, lanes=CHIEN_LANES):
     if reg == 0:
         return bytes(word[:1024]), 0, True
 
-    # odd syndromes by nibble Horner from the top of the remainder
+    # odd syndromes by Horner over bit pairs from the top of the remainder
     syn = [0] * (2 * T + 1)
     for jj in range(T):
         j = 2 * jj + 1
         acc = 0
-        for k in range(PARITY_BITS // 4 - 1, -1, -1):
-            nib = (reg >> (4 * k)) & 0xF
-            term = 0
-            for b in range(4):
-                if (nib >> b) & 1:
-                    term ^= alpha(j * b)
-            acc = gf_mul(acc, alpha(4 * j)) ^ term
+        for k in range(PARITY_BITS // 2 - 1, -1, -1):
+            pair = (reg >> (2 * k)) & 3
+            term = (pair & 1) ^ (alpha(j) if pair & 2 else 0)
+            acc = gf_mul(acc, alpha(2 * j)) ^ term
         syn[j] = acc
     for m in range(1, T + 1):
         syn[2 * m] = gf_mul(syn[m], syn[m])
@@ -237,10 +234,8 @@ def tables():
 
     odd = [2 * jj + 1 for jj in range(T)]
     lines.append("// syndrome conversion constants, argument jj for j = 2*jj+1")
-    lines.append(rom("bch_conv_step", 4, [alpha(4 * j) for j in odd]))
-    lines.append(rom("bch_conv_nib1", 4, [alpha(j) for j in odd]))
-    lines.append(rom("bch_conv_nib2", 4, [alpha(2 * j) for j in odd]))
-    lines.append(rom("bch_conv_nib3", 4, [alpha(3 * j) for j in odd]))
+    lines.append(rom("bch_conv_step", 4, [alpha(2 * j) for j in odd]))
+    lines.append(rom("bch_conv_pair", 4, [alpha(j) for j in odd]))
     lines.append("// Chien step and second lane, alpha^k and alpha^2k, entry k-1")
     lines.append("localparam [223:0] BCH_ALPHA_K = %s;" % hex_vector([alpha(j) for j in range(1, T + 1)], 14))
     lines.append("localparam [223:0] BCH_ALPHA_2K = %s;" % hex_vector([alpha(2 * j) for j in range(1, T + 1)], 14))

@@ -30,7 +30,7 @@ module onfi_bch #(
 );
 
     /* verilator lint_off UNUSEDPARAM */
-    `include "onfi_bch_tables.vh"
+    `include "rtl/onfi/onfi_bch_tables.vh"
     /* verilator lint_on UNUSEDPARAM */
 
     localparam [9:0] SYN_BASE = 10'd528;
@@ -52,7 +52,7 @@ module onfi_bch #(
 
     reg  [3:0]   state;
     reg  [13:0]  cnt;
-    reg  [5:0]   step;
+    reg  [6:0]   step;
     reg  [4:0]   idx;
     reg  [3:0]   round;
     reg  [1:0]   phase;
@@ -77,7 +77,7 @@ module onfi_bch #(
 
     // remainder register, shared with the encoder
     wire       stream_shift = (state == D_STREAM) && rd_valid;
-    wire       rotate       = (state == D_ZCHK) || ((state == D_CONV) && step[0]);
+    wire       rotate       = (state == D_ZCHK) || ((state == D_CONV) && (step[1:0] == 2'd3));
     wire [7:0] top;
 
     onfi_bch_lfsr lfsr (
@@ -106,6 +106,12 @@ module onfi_bch #(
         .rclk(clk), .re(ram_re), .raddr(ram_raddr), .rdata(ram_q)
     );
 
+    // Buffer reads reach the multiplier through a register, because the
+    // block RAM's clock-to-output time leaves too little of the cycle.
+    reg [13:0] ram_r;
+    always @(posedge clk)
+        ram_r <= ram_q[13:0];
+
     // shared multiplier
     wire [13:0] mul_a = ((state == D_CONV) || (state == D_EVEN) || ((state == D_UPDATE) && step[0])) ? acc : lam_tap;
     reg  [13:0] mul_b;
@@ -113,7 +119,7 @@ module onfi_bch #(
         case (state)
             D_CONV:   mul_b = bch_conv_step(idx[3:0]);
             D_UPDATE: mul_b = step[0] ? b_prev : gamma;
-            default:  mul_b = ram_q[13:0];
+            default:  mul_b = ram_r;
         endcase
     end
 
@@ -121,13 +127,18 @@ module onfi_bch #(
 
     onfi_gf_mul multiplier (.a(mul_a), .b(mul_b), .p(prod));
 
-    // nibble of the remainder evaluated at alpha^j
-    wire [3:0]  nib = step[0] ? top[3:0] : top[7:4];
-    wire [13:0] nib_term = {13'd0, nib[0]}
-                         ^ (bch_conv_nib1(idx[3:0]) & {14{nib[1]}})
-                         ^ (bch_conv_nib2(idx[3:0]) & {14{nib[2]}})
-                         ^ (bch_conv_nib3(idx[3:0]) & {14{nib[3]}});
-    wire [13:0] conv_next = prod ^ nib_term;
+    // bit pair of the remainder evaluated at alpha^j, top pair first
+    reg  [1:0] pair;
+    always @(*) begin
+        case (step[1:0])
+            2'd0:    pair = top[7:6];
+            2'd1:    pair = top[5:4];
+            2'd2:    pair = top[3:2];
+            default: pair = top[1:0];
+        endcase
+    end
+
+    wire [13:0] conv_next = prod ^ {13'd0, pair[0]} ^ (bch_conv_pair(idx[3:0]) & {14{pair[1]}});
 
     // Chien search
     wire chien_run = (state == D_CHIEN);
@@ -153,7 +164,7 @@ module onfi_bch #(
     wire [10:0] byte_pos   = 11'd1051 - byte_back;
     wire [4:0]  roots_next = roots + {4'd0, hit0} + {4'd0, hit1};
     wire [7:0]  mask_next  = mask | ({7'd0, hit0} << bit_pos) | ({6'd0, hit1, 1'b0} << bit_pos);
-    wire        search_end = (roots_next >= degree) || (cnt == LAST_STEP);
+    wire        search_end = (roots_next == degree) || (cnt == LAST_STEP);
     wire        byte_end   = (bit_pos == ((CHIEN_LANES == 2) ? 3'd6 : 3'd7)) || search_end;
 
     // corrected words leave two bytes per buffer read
@@ -175,17 +186,17 @@ module onfi_bch #(
                 ram_wdata = {rd_byte, low_byte};
             end
             D_CONV: begin
-                ram_we    = (step == 6'd55);
+                ram_we    = (step == 7'd111);
                 ram_waddr = SYN_BASE + {4'd0, idx, 1'b1};
                 ram_wdata = {2'd0, conv_next};
             end
             D_EVEN: begin
-                ram_we    = (step == 6'd2);
-                ram_re    = (step == 6'd0);
+                ram_we    = (step == 7'd3);
+                ram_re    = (step == 7'd0);
             end
             D_DELTA: begin
                 ram_re    = 1'b1;
-                ram_raddr = SYN_BASE + {5'd0, round, 1'b1} - {4'd0, step};
+                ram_raddr = SYN_BASE + {5'd0, round, 1'b1} - {3'd0, step};
             end
             D_CHIEN: begin
                 ram_re    = byte_end;
@@ -193,7 +204,7 @@ module onfi_bch #(
             end
             D_OUT: begin
                 ram_re    = (phase != 2'd2) || !out_full;
-                ram_raddr = {1'b0, (phase == 2'd2) ? cnt[7:0] + 8'd1 : cnt[7:0], phase == 2'd1};
+                ram_raddr = {1'b0, cnt[7:0], phase == 2'd1};
             end
             default: ;
         endcase
@@ -209,7 +220,7 @@ module onfi_bch #(
         if (rst) begin
             state     <= D_IDLE;
             cnt       <= 14'd0;
-            step      <= 6'd0;
+            step      <= 7'd0;
             idx       <= 5'd0;
             round     <= 4'd0;
             phase     <= 2'd0;
@@ -257,7 +268,7 @@ module onfi_bch #(
                         roots  <= 5'd0;
                         failed <= 1'b0;
                         idx    <= 5'd0;
-                        step   <= 6'd0;
+                        step   <= 7'd0;
                         phase  <= 2'd0;
                         state  <= (nonzero || (top != 8'd0)) ? D_CONV : D_OUT;
                     end
@@ -265,9 +276,9 @@ module onfi_bch #(
 
                 // one odd syndrome per revolution of the remainder
                 D_CONV: begin
-                    step <= step + 6'd1;
-                    if (step == 6'd55) begin
-                        step <= 6'd0;
+                    step <= step + 7'd1;
+                    if (step == 7'd111) begin
+                        step <= 7'd0;
                         idx  <= idx + 5'd1;
                         if (idx == 5'd15) begin
                             idx   <= 5'd1;
@@ -276,11 +287,11 @@ module onfi_bch #(
                     end
                 end
 
-                // S(2m) = S(m)^2, read, hold, write
+                // S(2m) = S(m)^2: read, wait, hold, write
                 D_EVEN: begin
-                    step <= step + 6'd1;
-                    if (step == 6'd2) begin
-                        step <= 6'd0;
+                    step <= step + 7'd1;
+                    if (step == 7'd3) begin
+                        step <= 7'd0;
                         idx  <= idx + 5'd1;
                         if (idx == 5'd16) begin
                             state <= D_DELTA;
@@ -290,28 +301,29 @@ module onfi_bch #(
                     end
                 end
 
+                // discrepancy, two steps behind the syndrome reads
                 D_DELTA: begin
-                    step <= step + 6'd1;
-                    if (step == 6'd17)
+                    step <= step + 7'd1;
+                    if (step == 7'd18)
                         state <= D_DECIDE;
                 end
 
                 D_DECIDE: begin
                     update_b <= (acc != 14'd0) && !kval[6];
-                    step     <= 6'd0;
+                    step     <= 7'd0;
                     state    <= D_UPDATE;
                 end
 
                 D_UPDATE: begin
-                    step <= step + 6'd1;
-                    if (step == 6'd33)
+                    step <= step + 7'd1;
+                    if (step == 7'd33)
                         state <= D_NEXT;
                 end
 
                 D_NEXT: begin
                     kval  <= update_b ? (7'd0 - kval) : (kval + 7'd2);
                     round <= round + 4'd1;
-                    step  <= 6'd0;
+                    step  <= 7'd0;
                     idx   <= 5'd0;
                     state <= (round == 4'd15) ? D_LOAD : D_DELTA;
                     if (round == 4'd15)
@@ -358,16 +370,19 @@ module onfi_bch #(
                     state <= D_OUT;
                 end
 
-                // two buffer reads per word, the second overlapping the push
+                // two buffer reads per word, the next word's first read
+                // overlapping the push
                 D_OUT: begin
                     case (phase)
                         2'd0: phase <= 2'd1;
-                        2'd1: phase <= 2'd2;
+                        2'd1: begin
+                            cnt   <= cnt + 14'd1;
+                            phase <= 2'd2;
+                        end
                         default: begin
                             if (!out_full) begin
-                                cnt   <= cnt + 14'd1;
                                 phase <= 2'd1;
-                                if (cnt[7:0] == 8'd255) begin
+                                if (cnt[8]) begin
                                     state     <= D_EVT;
                                     evt_valid <= 1'b1;
                                 end
@@ -390,7 +405,7 @@ module onfi_bch #(
 
     // locator and correction rings, rotated one coefficient a step
     wire ring_init = (state == D_EVEN);
-    wire lam_shift = ((state == D_DELTA) && (step != 6'd0)) || ((state == D_UPDATE) && step[0]) || (state == D_LOAD);
+    wire lam_shift = ((state == D_DELTA) && (step >= 7'd2)) || ((state == D_UPDATE) && step[0]) || (state == D_LOAD);
     wire b_shift   = (state == D_UPDATE) && step[0];
     wire [13:0] lam_in = (state == D_UPDATE) ? (temp ^ prod) : lam_tap;
     wire [13:0] b_in   = update_b ? lam_prev : b_prev2;
@@ -423,17 +438,17 @@ module onfi_bch #(
 
     // accumulator: syndrome during conversion, S(m) while squaring,
     // discrepancy during the rounds
-    wire acc_clear = (state == D_ZCHK) || ((state == D_CONV) && (step == 6'd55))
-                  || ((state == D_DELTA) && (step == 6'd0));
-    wire acc_add   = (state == D_DELTA) && (step <= {1'b0, round, 1'b1});
+    wire acc_clear = (state == D_ZCHK) || ((state == D_CONV) && (step == 7'd111))
+                  || ((state == D_DELTA) && (step == 7'd0));
+    wire acc_add   = (state == D_DELTA) && (step >= 7'd2) && (step <= {2'b00, round, 1'b1} + 7'd1);
 
     always @(posedge clk) begin
         if (acc_clear)
             acc <= 14'd0;
         else if (state == D_CONV)
             acc <= conv_next;
-        else if ((state == D_EVEN) && (step == 6'd1))
-            acc <= ram_q[13:0];
+        else if ((state == D_EVEN) && (step == 7'd2))
+            acc <= ram_r;
         else if (acc_add)
             acc <= acc ^ prod;
     end

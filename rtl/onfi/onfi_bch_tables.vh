@@ -10,98 +10,48 @@ function [13:0] bch_conv_step;
     input [3:0] index;
     begin
         case (index)
-            4'd0: bch_conv_step = 14'h0010;
-            4'd1: bch_conv_step = 14'h1000;
-            4'd2: bch_conv_step = 14'h0ac0;
-            4'd3: bch_conv_step = 14'h0445;
-            4'd4: bch_conv_step = 14'h079b;
-            4'd5: bch_conv_step = 14'h1812;
-            4'd6: bch_conv_step = 14'h1da0;
-            4'd7: bch_conv_step = 14'h2dea;
-            4'd8: bch_conv_step = 14'h3881;
-            4'd9: bch_conv_step = 14'h1b76;
-            4'd10: bch_conv_step = 14'h387f;
-            4'd11: bch_conv_step = 14'h250b;
-            4'd12: bch_conv_step = 14'h1c9c;
-            4'd13: bch_conv_step = 14'h1146;
-            4'd14: bch_conv_step = 14'h0c47;
-            4'd15: bch_conv_step = 14'h00fb;
+            4'd0: bch_conv_step = 14'h0004;
+            4'd1: bch_conv_step = 14'h0040;
+            4'd2: bch_conv_step = 14'h0400;
+            4'd3: bch_conv_step = 14'h002b;
+            4'd4: bch_conv_step = 14'h02b0;
+            4'd5: bch_conv_step = 14'h2b00;
+            4'd6: bch_conv_step = 14'h310e;
+            4'd7: bch_conv_step = 14'h1114;
+            4'd8: bch_conv_step = 14'h11ec;
+            4'd9: bch_conv_step = 14'h1e6c;
+            4'd10: bch_conv_step = 14'h2611;
+            4'd11: bch_conv_step = 14'h2063;
+            4'd12: bch_conv_step = 14'h0768;
+            4'd13: bch_conv_step = 14'h36ab;
+            4'd14: bch_conv_step = 14'h2b6f;
+            4'd15: bch_conv_step = 14'h37fe;
             default: bch_conv_step = 14'h0000;
         endcase
     end
 endfunction
 
-function [13:0] bch_conv_nib1;
+function [13:0] bch_conv_pair;
     input [3:0] index;
     begin
         case (index)
-            4'd0: bch_conv_nib1 = 14'h0002;
-            4'd1: bch_conv_nib1 = 14'h0008;
-            4'd2: bch_conv_nib1 = 14'h0020;
-            4'd3: bch_conv_nib1 = 14'h0080;
-            4'd4: bch_conv_nib1 = 14'h0200;
-            4'd5: bch_conv_nib1 = 14'h0800;
-            4'd6: bch_conv_nib1 = 14'h2000;
-            4'd7: bch_conv_nib1 = 14'h0056;
-            4'd8: bch_conv_nib1 = 14'h0158;
-            4'd9: bch_conv_nib1 = 14'h0560;
-            4'd10: bch_conv_nib1 = 14'h1580;
-            4'd11: bch_conv_nib1 = 14'h162b;
-            4'd12: bch_conv_nib1 = 14'h1887;
-            4'd13: bch_conv_nib1 = 14'h2237;
-            4'd14: bch_conv_nib1 = 14'h088a;
-            4'd15: bch_conv_nib1 = 14'h2228;
-            default: bch_conv_nib1 = 14'h0000;
-        endcase
-    end
-endfunction
-
-function [13:0] bch_conv_nib2;
-    input [3:0] index;
-    begin
-        case (index)
-            4'd0: bch_conv_nib2 = 14'h0004;
-            4'd1: bch_conv_nib2 = 14'h0040;
-            4'd2: bch_conv_nib2 = 14'h0400;
-            4'd3: bch_conv_nib2 = 14'h002b;
-            4'd4: bch_conv_nib2 = 14'h02b0;
-            4'd5: bch_conv_nib2 = 14'h2b00;
-            4'd6: bch_conv_nib2 = 14'h310e;
-            4'd7: bch_conv_nib2 = 14'h1114;
-            4'd8: bch_conv_nib2 = 14'h11ec;
-            4'd9: bch_conv_nib2 = 14'h1e6c;
-            4'd10: bch_conv_nib2 = 14'h2611;
-            4'd11: bch_conv_nib2 = 14'h2063;
-            4'd12: bch_conv_nib2 = 14'h0768;
-            4'd13: bch_conv_nib2 = 14'h36ab;
-            4'd14: bch_conv_nib2 = 14'h2b6f;
-            4'd15: bch_conv_nib2 = 14'h37fe;
-            default: bch_conv_nib2 = 14'h0000;
-        endcase
-    end
-endfunction
-
-function [13:0] bch_conv_nib3;
-    input [3:0] index;
-    begin
-        case (index)
-            4'd0: bch_conv_nib3 = 14'h0008;
-            4'd1: bch_conv_nib3 = 14'h0200;
-            4'd2: bch_conv_nib3 = 14'h0056;
-            4'd3: bch_conv_nib3 = 14'h1580;
-            4'd4: bch_conv_nib3 = 14'h2237;
-            4'd5: bch_conv_nib3 = 14'h08f6;
-            4'd6: bch_conv_nib3 = 14'h3cd8;
-            4'd7: bch_conv_nib3 = 14'h3024;
-            4'd8: bch_conv_nib3 = 14'h0ed0;
-            4'd9: bch_conv_nib3 = 14'h35a2;
-            4'd10: bch_conv_nib3 = 14'h2fd7;
-            4'd11: bch_conv_nib3 = 14'h3129;
-            4'd12: bch_conv_nib3 = 14'h0dbb;
-            4'd13: bch_conv_nib3 = 14'h2f1f;
-            4'd14: bch_conv_nib3 = 14'h0329;
-            4'd15: bch_conv_nib3 = 14'h0a3d;
-            default: bch_conv_nib3 = 14'h0000;
+            4'd0: bch_conv_pair = 14'h0002;
+            4'd1: bch_conv_pair = 14'h0008;
+            4'd2: bch_conv_pair = 14'h0020;
+            4'd3: bch_conv_pair = 14'h0080;
+            4'd4: bch_conv_pair = 14'h0200;
+            4'd5: bch_conv_pair = 14'h0800;
+            4'd6: bch_conv_pair = 14'h2000;
+            4'd7: bch_conv_pair = 14'h0056;
+            4'd8: bch_conv_pair = 14'h0158;
+            4'd9: bch_conv_pair = 14'h0560;
+            4'd10: bch_conv_pair = 14'h1580;
+            4'd11: bch_conv_pair = 14'h162b;
+            4'd12: bch_conv_pair = 14'h1887;
+            4'd13: bch_conv_pair = 14'h2237;
+            4'd14: bch_conv_pair = 14'h088a;
+            4'd15: bch_conv_pair = 14'h2228;
+            default: bch_conv_pair = 14'h0000;
         endcase
     end
 endfunction

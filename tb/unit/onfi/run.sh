@@ -9,7 +9,7 @@ cd "$root"
 codec=(rtl/onfi/onfi_bch.v rtl/onfi/onfi_bch_lfsr.v rtl/onfi/onfi_bch_chien.v rtl/onfi/onfi_gf_mul.v
        rtl/fpga/cells/pc_ram_2p.v)
 vflags=(--binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD
-        -Irtl/include -Irtl/onfi)
+        -Irtl/include)
 passed=0
 failed=0
 
@@ -41,10 +41,30 @@ done
 
 # a few codec cases in four-state simulation
 echo "onfi: codec under Icarus, first cases"
-iverilog -g2012 -o "$out/tb_bch.vvp" -Irtl/onfi -s tb_onfi_bch tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" \
+iverilog -g2012 -o "$out/tb_bch.vvp"  -s tb_onfi_bch tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" \
     > "$out/tb_bch.build.log" 2>&1
 vvp -n "$out/tb_bch.vvp" +cases="$out/bch" +max=3 > "$out/bch_icarus.log" 2>&1
 check "codec under Icarus" "$out/bch_icarus.log" $?
+
+# channel on two die models, through the pin layer
+chan=(tb/unit/onfi/tb_onfi_channel.sv tb/models/onfi_die.v rtl/onfi/*.v rtl/fpga/onfi_io.v
+      rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/*.v
+      tb/unit/onfi/ODDRX1F_glitchless.v sim/ecp5/IDDRX1F.v sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v)
+for lanes in 1 2; do
+    echo "onfi: building channel testbench, $lanes Chien lane(s)"
+    rm -rf "$out/vchan$lanes"
+    verilator "${vflags[@]}" -GCHIEN_LANES=$lanes --top-module tb_onfi_channel -Mdir "$out/vchan$lanes" -o tb \
+        "${chan[@]}" > "$out/vchan$lanes.build.log" 2>&1
+    "$out/vchan$lanes/tb" > "$out/chan_lanes$lanes.log" 2>&1
+    check "channel, $lanes lane(s)" "$out/chan_lanes$lanes.log" $?
+done
+
+# power-up, programs and reads in four-state simulation
+echo "onfi: channel under Icarus, short run"
+iverilog -g2012 -o "$out/tb_chan.vvp" -Irtl/include -s tb_onfi_channel "${chan[@]}" \
+    > "$out/tb_chan.build.log" 2>&1
+vvp -n "$out/tb_chan.vvp" +quick > "$out/chan_icarus.log" 2>&1
+check "channel under Icarus" "$out/chan_icarus.log" $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
