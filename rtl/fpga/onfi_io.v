@@ -46,31 +46,39 @@ module onfi_io (
         end
     endgenerate
 
-    // Drive DQ with the strobes, release it in reset. Read data is sampled
-    // on capture_clk, then taken into clk one cycle later.
-    wire [7:0] captured;
-    reg  [7:0] data_in;
+    // Drive DQ with the strobes and release it in reset. The two registers
+    // of a DQ cell share its reset, as the I/O logic has one for both.
+    wire [7:0] pad_in;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_dq
-            wire out_bit, hiz, pad_in;
-            /* verilator lint_off PINCONNECTEMPTY */
-            ODDRX1F  dq_drive (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
+            wire out_bit, hiz;
+            ODDRX1F  dq_drive (.SCLK(clk), .RST(rst), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
             OFS1P3BX oe_reg   (.PD(rst), .D(!dq_oe), .SP(1'b1), .SCLK(clk), .Q(hiz));
-            BB       pad      (.I(out_bit), .T(hiz), .O(pad_in), .B(pad_dq[i]));
-            IDDRX1F  dq_cap   (.D(pad_in), .SCLK(capture_clk), .RST(1'b0), .Q0(captured[i]), .Q1());
-            /* verilator lint_on PINCONNECTEMPTY */
+            BB       pad      (.I(out_bit), .T(hiz), .O(pad_in[i]), .B(pad_dq[i]));
         end
     endgenerate
+
+    // Capture read data in fabric flip-flops on capture_clk, because the I/O
+    // logic of a pin runs on one clock and its output side needs clk. The
+    // byte is taken into clk on the next edge, 17.5 ns later.
+    reg [7:0] captured;
+    reg [7:0] data_in;
+
+    always @(posedge capture_clk)
+        captured <= pad_in;
 
     always @(posedge clk)
         data_in <= captured;
 
     assign dq_in = data_in;
 
-    // static pins, R/B# is synchronized by the channel
-    assign pad_wp_n = wp_n;
-    assign pad_dqs  = 1'b1;
-    assign rb_n     = pad_rb_n;
+    // Hold WP# and DQS high through output registers, so that each pin has
+    // a driver of its own rather than one shared constant net.
+    OFS1P3BX wp_out  (.PD(rst), .D(wp_n), .SP(1'b1), .SCLK(clk), .Q(pad_wp_n));
+    OFS1P3BX dqs_out (.PD(rst), .D(1'b1), .SP(1'b1), .SCLK(clk), .Q(pad_dqs));
+
+    // R/B# is synchronized by the channel
+    assign rb_n = pad_rb_n;
 
 endmodule

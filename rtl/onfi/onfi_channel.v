@@ -4,7 +4,7 @@
 
 module onfi_channel #(
     parameter CHIEN_LANES   = 1,
-    parameter CAPTURE_DELAY = 4,
+    parameter CAPTURE_DELAY = 3,
     parameter POR_WAIT      = 12500
 ) (
     input          core_clk,

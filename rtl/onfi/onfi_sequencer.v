@@ -1,7 +1,7 @@
 // ONFI command sequencer
 
 module onfi_sequencer #(
-    parameter CAPTURE_DELAY = 4,
+    parameter CAPTURE_DELAY = 3,
     parameter POLL_GAP      = 64,
     parameter POR_WAIT      = 12500
 ) (

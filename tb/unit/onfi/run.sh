@@ -49,7 +49,7 @@ check "codec under Icarus" "$out/bch_icarus.log" $?
 # channel on two die models, through the pin layer
 chan=(tb/unit/onfi/tb_onfi_channel.sv tb/models/onfi_die.v rtl/onfi/*.v rtl/fpga/onfi_io.v
       rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/*.v
-      tb/unit/onfi/ODDRX1F_glitchless.v sim/ecp5/IDDRX1F.v sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v)
+      tb/unit/onfi/ODDRX1F_glitchless.v sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v)
 for lanes in 1 2; do
     echo "onfi: building channel testbench, $lanes Chien lane(s)"
     rm -rf "$out/vchan$lanes"
