@@ -8,18 +8,21 @@ module buffer_banks #(
     input                 rst,
     output reg            init_done,
 
-    // line write, one writer per cycle
+    // front line and byte-valid write
     input                 wr_en,
     input      [SW-1:0]   wr_slot,
     input      [8:0]      wr_beat,
     input      [15:0]     wr_be,
     input      [127:0]    wr_data,
-
-    // byte-valid write, one writer per cycle
-    input                 vw_en,
-    input      [SW-1:0]   vw_slot,
-    input      [8:0]      vw_beat,
     input      [16:0]     vw_data,
+
+    // back write of fill bytes, only in a cycle without a front write
+    input                 bw_en,
+    input      [SW-1:0]   bw_slot,
+    input      [8:0]      bw_beat,
+    input      [15:0]     bw_be,
+    input      [127:0]    bw_data,
+    input      [16:0]     bw_valid,
 
     // front byte-valid read, data one cycle later
     input                 fv_en,
@@ -32,11 +35,10 @@ module buffer_banks #(
     input      [SW-1:0]   fb_slot,
     input      [8:0]      fb_beat,
 
-    // back byte-valid read, yields to the front on the same pair
+    // back byte-valid read, never on the pair the front reads
     input                 bv_en,
     input      [SW-1:0]   bv_slot,
     input      [8:0]      bv_beat,
-    output                bv_grant,
     output     [16:0]     bv_data,
 
     // transfer line read, taken when the front does not read
@@ -62,8 +64,15 @@ module buffer_banks #(
         end
     end
 
+    // one line write a cycle, the front first
+    wire          w_en    = wr_en || bw_en;
+    wire [SW-1:0] w_slot  = wr_en ? wr_slot : bw_slot;
+    wire [8:0]    w_beat  = wr_en ? wr_beat : bw_beat;
+    wire [15:0]   w_be    = wr_en ? wr_be   : bw_be;
+    wire [127:0]  w_data  = wr_en ? wr_data : bw_data;
+    wire [16:0]   w_valid = wr_en ? vw_data : bw_valid;
+
     // arbitrate the shared read ports
-    assign bv_grant = !(fv_en && fv_slot[SW-1:1] == bv_slot[SW-1:1]);
     assign tb_grant = !fb_en;
 
     // one line read a cycle, on one address bus
@@ -78,8 +87,8 @@ module buffer_banks #(
     generate
         for (s = 0; s < SLOTS; s = s + 1) begin : bank
             pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(16)) ram (
-                .wclk(clk), .we(wr_en && wr_slot == s), .wbe(wr_be),
-                .waddr(wr_beat), .wdata(wr_data),
+                .wclk(clk), .we(w_en && w_slot == s), .wbe(w_be),
+                .waddr(w_beat), .wdata(w_data),
                 .rclk(clk), .re(rd_en && rd_slot == s), .raddr(rd_beat),
                 .rdata(bank_rdata[128*s +: 128])
             );
@@ -87,13 +96,13 @@ module buffer_banks #(
 
         for (p = 0; p < PAIRS; p = p + 1) begin : pair
             wire front = fv_en && fv_slot[SW-1:1] == p;
-            wire back  = bv_en && bv_grant && bv_slot[SW-1:1] == p;
+            wire back  = bv_en && bv_slot[SW-1:1] == p;
             wire init_we = !init_done;
             pc_ram_2p #(.ADDR_W(10), .DATA_W(17), .BE_W(1)) ram (
                 .wclk(clk),
-                .we(init_we || (vw_en && vw_slot[SW-1:1] == p)), .wbe(1'b1),
-                .waddr(init_we ? init_addr : {vw_slot[0], vw_beat}),
-                .wdata(init_we ? 17'd0 : vw_data),
+                .we(init_we || (w_en && w_slot[SW-1:1] == p)), .wbe(1'b1),
+                .waddr(init_we ? init_addr : {w_slot[0], w_beat}),
+                .wdata(init_we ? 17'd0 : w_valid),
                 .rclk(clk), .re(front || back),
                 .raddr(front ? {fv_slot[0], fv_beat} : {bv_slot[0], bv_beat}),
                 .rdata(pair_rdata[17*p +: 17])
@@ -106,7 +115,7 @@ module buffer_banks #(
     reg [SW-1:0] rd_slot_q;
     always @(posedge clk) begin
         if (fv_en) fv_pair_q <= fv_slot[SW-1:1];
-        if (bv_en && bv_grant) bv_pair_q <= bv_slot[SW-1:1];
+        if (bv_en) bv_pair_q <= bv_slot[SW-1:1];
         if (rd_en) rd_slot_q <= rd_slot;
     end
 

@@ -25,8 +25,9 @@ module buffer_reads #(
     output reg                     bv_en,
     output reg [SW-1:0]            bv_slot,
     output reg [8:0]               bv_beat,
-    input                          bv_grant,
     input      [16:0]              bv_data,
+    input                          fv_en,
+    input      [SW-1:0]            fv_slot,
     input                          back_block,
     output                         bw_en,
     output     [SW-1:0]            bw_slot,
@@ -294,9 +295,18 @@ module buffer_reads #(
 
     wire [2:0] in_sector = first_pending(fc_issued[8*in_fctx +: 8] & ~fc_taken[8*in_fctx +: 8]);
 
+    // the byte-valid read port of a slot pair belongs to the front when it reads it
+    function pair_free;
+        input [SW-2:0] pair;
+        begin
+            pair_free = !(fv_en && fv_slot[SW-1:1] == pair);
+        end
+    endfunction
+    wire unused_pair = &{1'b0, fv_slot[0]};
+
     // merge stage 0: take a beat and read its valid bits
     wire         f1_free   = !f1_valid || f1_go;
-    wire         take_fill = in_sel && !in_load && f1_free && bv_grant;
+    wire         take_fill = in_sel && !in_load && f1_free && pair_free(fc_slot[SW*in_fctx + 1 +: SW-1]);
     wire         take_load = in_sel && in_load;
     assign rdata_ready = (take_fill || take_load) ? ({{CHANNELS-1{1'b0}}, 1'b1} << in_ch)
                                                   : {CHANNELS{1'b0}};
@@ -314,7 +324,7 @@ module buffer_reads #(
             end
     end
     wire [8:0] zero_beat = fc_zero_beat[9*zero_ctx +: 9];
-    wire       take_zero = !take_fill && zero_sel && f1_free && bv_grant &&
+    wire       take_zero = !take_fill && zero_sel && f1_free && pair_free(fc_slot[SW*zero_ctx + 1 +: SW-1]) &&
                            fc_missing[8*zero_ctx + zero_beat[8:6]];
     wire       skip_zero = !take_fill && zero_sel && !fc_missing[8*zero_ctx + zero_beat[8:6]];
 
@@ -330,7 +340,7 @@ module buffer_reads #(
                 scan_ctx = i[FW-1:0];
             end
     end
-    wire take_scan = !take_fill && !take_zero && scan_sel && bv_grant;
+    wire take_scan = !take_fill && !take_zero && scan_sel && pair_free(fc_slot[SW*scan_ctx + 1 +: SW-1]);
 
     always @(*) begin
         bv_en   = take_fill || take_zero || take_scan;
@@ -587,17 +597,18 @@ module buffer_reads #(
                 fc_events[4*i +: 4] <= fc_events[4*i +: 4] + ev_inc[4*i +: 4] - ev_dec[4*i +: 4];
             end
 
-            // slots with a context, and finished fills
+            // slots with a context, and finished fills; a slot keeps its mark
+            // until it has left Filling, so one fill never gets two contexts
             for (i = 0; i < SLOTS; i = i + 1) begin
+                if (slot_state[3*i +: 3] != `SLOT_FILLING)
+                    assigned[i] <= 1'b0;
                 if (new_fill && ctx_free && new_slot == i[SW-1:0])
                     assigned[i] <= 1'b1;
                 for (k = 0; k < FILLS; k = k + 1)
                     if (fc_state[3*k +: 3] == F_WAIT && fc_slot[SW*k +: SW] == i[SW-1:0] &&
                         (fc_received[8*k +: 8] & fc_missing[8*k +: 8]) == fc_missing[8*k +: 8] &&
-                        fc_events[4*k +: 4] == 4'd0 && !(f1_valid && f1_ctx == k[FW-1:0])) begin
+                        fc_events[4*k +: 4] == 4'd0 && !(f1_valid && f1_ctx == k[FW-1:0]))
                         fill_done[i] <= 1'b1;
-                        assigned[i]  <= 1'b0;
-                    end
             end
 
             // merge stage 1

@@ -25,6 +25,10 @@ module buffer_sched #(
     // allocation offer to the tag stage
     input                       alloc_need,
     input                       alloc_take,
+    input                       floor_valid,
+    input      [AW-1:0]         floor_acc,
+    input                       touch_valid,
+    input      [AW-1:0]         touch_acc,
     output                      offer_valid,
     output reg [SW-1:0]         offer_slot,
     output reg [AW-1:0]         offer_acc,
@@ -113,6 +117,7 @@ module buffer_sched #(
     input      [CHANNELS-1:0]     chan_ready,
 
     output reg                  prog_fail,
+    output reg [5:0]            pending,
     output                      idle
 );
 
@@ -210,36 +215,43 @@ module buffer_sched #(
     reg [FLIGHTS-1:0]  fl_valid;
     reg [CHANNELS-1:0] fl_room;
 
-    // next item of every die: data, parity or pad, and whether it can go
-    reg [DIES-1:0]      die_ready, die_parity, die_pad;
-    reg [AW*DIES-1:0]   die_acc;
-    reg [SW*DIES-1:0]   die_slot;
+    // The issue logic looks at one channel a cycle, both of its dies. A channel
+    // starts a program at most once per line transfer, so the scan costs nothing.
+    reg [2:0]           scan_ch;
+    reg [1:0]           die_ready, die_parity, die_pad;
+    reg [2*AW-1:0]      die_acc;
+    reg [2*SW-1:0]      die_slot;
     reg                 any, taken, issued, pok, sealed, data_ready;
+    reg [3:0]           die_at;
+    reg [SW-1:0]        slot_at;
     always @(*) begin
-        for (i = 0; i < DIES; i = i + 1) begin
+        for (g = 0; g < 2; g = g + 1) begin
+            die_at = {g[0], scan_ch};
             any = 1'b0; taken = 1'b0; issued = 1'b0; pok = 1'b0; sealed = 1'b0;
-            die_parity[i] = 1'b0;
-            die_acc[AW*i +: AW] = {AW{1'b0}};
+            die_parity[g] = 1'b0;
+            die_acc[AW*g +: AW] = {AW{1'b0}};
             for (j = 0; j < ACCS; j = j + 1) begin
-                any    = any    | die_hit[ACCS*i + j];
-                taken  = taken  | (die_hit[ACCS*i + j] & st_taken[8*j + i % 8]);
-                issued = issued | (die_hit[ACCS*i + j] & st_issued[8*j + i % 8]);
-                pok    = pok    | (die_hit[ACCS*i + j] & parity_ok[j]);
-                sealed = sealed | (die_hit[ACCS*i + j] & !st_building[j]);
-                die_parity[i] = die_parity[i] | (die_hit[ACCS*i + j] & par_at[8*j + i % 8]);
-                die_acc[AW*i +: AW] = die_acc[AW*i +: AW] | (die_hit[ACCS*i + j] ? j[AW-1:0] : {AW{1'b0}});
+                any    = any    | die_hit[ACCS*die_at + j];
+                taken  = taken  | (die_hit[ACCS*die_at + j] & st_taken[8*j + {29'd0, scan_ch}]);
+                issued = issued | (die_hit[ACCS*die_at + j] & st_issued[8*j + {29'd0, scan_ch}]);
+                pok    = pok    | (die_hit[ACCS*die_at + j] & parity_ok[j]);
+                sealed = sealed | (die_hit[ACCS*die_at + j] & !st_building[j]);
+                die_parity[g] = die_parity[g] | (die_hit[ACCS*die_at + j] & par_at[8*j + {29'd0, scan_ch}]);
+                if (die_hit[ACCS*die_at + j])
+                    die_acc[AW*g +: AW] = j[AW-1:0];
             end
             data_ready = 1'b0;
-            die_slot[SW*i +: SW] = i[SW-1:0];
+            die_slot[SW*g +: SW] = {{SW-4{1'b0}}, die_at};
             for (l = PER_DIE - 1; l >= 0; l = l - 1) begin
-                if (turn[l*DIES + i] && is_ready[l*DIES + i]) begin
+                slot_at = l[SW-1:0] * DIES[SW-1:0] + {{SW-4{1'b0}}, die_at};
+                if (turn[slot_at] && is_ready[slot_at]) begin
                     data_ready = 1'b1;
-                    die_slot[SW*i +: SW] = l[SW-1:0] * DIES[SW-1:0] + i[SW-1:0];
+                    die_slot[SW*g +: SW] = slot_at;
                 end
             end
-            die_pad[i]   = !die_parity[i] && !taken;
-            die_ready[i] = any && !issued && die_out[2*i +: 2] != 2'd2 &&
-                           (die_parity[i] ? pok : die_pad[i] ? sealed : data_ready && fl_room[i % 8]);
+            die_pad[g]   = !die_parity[g] && !taken;
+            die_ready[g] = any && !issued && die_out[2*die_at +: 2] != 2'd2 &&
+                           (die_parity[g] ? pok : die_pad[g] ? sealed : data_ready && fl_room[scan_ch]);
         end
     end
 
@@ -260,6 +272,28 @@ module buffer_sched #(
         end
     endfunction
 
+
+    // ------------------------------------------------------------------
+    // program issue on the scanned channel
+
+    reg [CHANNELS-1:0] xf_active;
+    reg [CHANNELS-1:0] die_rr;
+
+    wire          issue_g    = die_ready[1] && (!die_ready[0] || die_rr[scan_ch]);
+    wire          issue      = chan_ready[scan_ch] && !cmd_valid[scan_ch] && !xf_active[scan_ch] &&
+                               !rq_taken && |die_ready;
+    wire [2:0]    issue_ch   = scan_ch;
+    wire [3:0]    issue_die  = {issue_g, scan_ch};
+    wire [AW-1:0] issue_acc  = die_acc[AW*issue_g +: AW];
+    wire          issue_par  = die_parity[issue_g];
+    wire          issue_pad  = die_pad[issue_g];
+    wire          issue_data = !issue_par && !issue_pad;
+    wire [SW-1:0] issue_slot = die_slot[SW*issue_g +: SW];
+    wire [1:0]    issue_fl   = first_free4(fl_valid[4*issue_ch +: 3]);
+    wire [9:0]    issue_block = st_block[10*issue_acc +: 10];
+    wire [5:0]    issue_page  = st_page[6*issue_acc +: 6];
+    wire [18:0]   issue_lla   = slot_lla[19*issue_slot +: 19];
+
     // look an LLA up in the pending-program table, two entries a cycle; a pass
     // of that LLA during the walk clears the answer
     reg        walk;
@@ -277,48 +311,6 @@ module buffer_sched #(
     wire [FLIGHTS-1:0] fl_live = fl_valid & ~fl_passed;
     wire walk_hit = (fl_live[{1'b0, walk_at}] && walk_lla_a == lookup_lla) ||
                     (fl_live[{1'b1, walk_at}] && walk_lla_b == lookup_lla);
-
-    // ------------------------------------------------------------------
-    // program issue, one channel a cycle
-
-    reg [CHANNELS-1:0] xf_active;
-    reg [CHANNELS-1:0] die_rr;
-    reg [2:0]          issue_rr;
-
-    reg [CHANNELS-1:0] ch_can;
-    reg [CHANNELS-1:0] ch_die;
-    always @(*) begin
-        for (c = 0; c < CHANNELS; c = c + 1) begin
-            ch_can[c] = chan_ready[c] && !cmd_valid[c] && !xf_active[c] && !rq_taken &&
-                        (die_ready[c] || die_ready[c + CHANNELS]);
-            ch_die[c] = die_ready[c + CHANNELS] && (!die_ready[c] || die_rr[c]);
-        end
-    end
-
-    reg        issue;
-    reg [2:0]  issue_ch, pick_issue;
-    always @(*) begin
-        issue    = 1'b0;
-        issue_ch = 3'd0;
-        for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
-            pick_issue = i[2:0] + issue_rr;
-            if (ch_can[pick_issue]) begin
-                issue    = 1'b1;
-                issue_ch = pick_issue;
-            end
-        end
-    end
-
-    wire [3:0]    issue_die  = {ch_die[issue_ch], issue_ch};
-    wire [AW-1:0] issue_acc  = die_acc[AW*issue_die +: AW];
-    wire          issue_par  = die_parity[issue_die];
-    wire          issue_pad  = die_pad[issue_die];
-    wire          issue_data = !issue_par && !issue_pad;
-    wire [SW-1:0] issue_slot = die_slot[SW*issue_die +: SW];
-    wire [1:0]    issue_fl   = first_free4(fl_valid[4*issue_ch +: 3]);
-    wire [9:0]    issue_block = st_block[10*issue_acc +: 10];
-    wire [5:0]    issue_page  = st_page[6*issue_acc +: 6];
-    wire [18:0]   issue_lla   = slot_lla[19*issue_slot +: 19];
 
     reg [31:0] write_seq;
 
@@ -404,8 +396,14 @@ module buffer_sched #(
         for (j = 0; j < ACCS; j = j + 1) begin
             for (c = 0; c < 8; c = c + 1)
                 avail[c] = !st_taken[8*j + c] && st_page[6*j +: 3] != c[2:0] &&
-                           die_free[{st_group[j], c[2:0]}];
-            st_can[j] = st_building[j] && |avail;
+                           die_free[{st_group[j], c[2:0]}] &&
+                           (PER_DIE > 1 || die_hit[ACCS*{28'd0, st_group[j], c[2:0]} + j]);
+            // an LLA whose older version still waits for its die joins no older
+            // stripe of that group: the older line would wait on its die for that
+            // stripe's parity, which would wait for this line
+            st_can[j] = st_building[j] && |avail &&
+                        !(floor_valid && st_group[j] == st_group[floor_acc] &&
+                          st_older[ACCS*j + {29'd0, floor_acc}]);
             st_pos[3*j +: 3] = 3'd0;
             for (c = 7; c >= 0; c = c - 1)
                 if (avail[c])
@@ -461,9 +459,11 @@ module buffer_sched #(
         grp_room0 = 1'b0;
         grp_room1 = 1'b0;
         for (c = 0; c < 8; c = c + 1) begin
-            if (die_free[c] && grp_page[2:0] != c[2:0])
+            if (die_free[c] && grp_page[2:0] != c[2:0] &&
+                (PER_DIE > 1 || die_seq[4*c +: 4] == grp_seq[3:0]))
                 grp_room0 = 1'b1;
-            if (die_free[8 + c] && grp_page[8 +: 3] != c[2:0])
+            if (die_free[8 + c] && grp_page[8 +: 3] != c[2:0] &&
+                (PER_DIE > 1 || die_seq[4*(8 + c) +: 4] == grp_seq[7:4]))
                 grp_room1 = 1'b1;
         end
     end
@@ -556,6 +556,13 @@ module buffer_sched #(
     // ------------------------------------------------------------------
     // state updates
 
+    reg [5:0] fl_count;
+    always @(*) begin
+        fl_count = 6'd0;
+        for (i = 0; i < FLIGHTS; i = i + 1)
+            fl_count = fl_count + {5'd0, fl_valid[i]};
+    end
+
     wire [AW-1:0] take_acc = offer_acc;
     wire [2:0]    take_pos = offer_slot[2:0];
     reg  [3:0]    taken_count;
@@ -590,7 +597,7 @@ module buffer_sched #(
             die_seq       <= {4*DIES{1'b0}};
             die_out       <= {2*DIES{1'b0}};
             die_rr        <= {CHANNELS{1'b0}};
-            issue_rr      <= 3'd0;
+            scan_ch       <= 3'd0;
             evt_rr        <= 3'd0;
             write_seq     <= 32'd0;
             offer_q       <= 1'b0;
@@ -610,6 +617,7 @@ module buffer_sched #(
             pass_valid    <= 1'b0;
             pass_lla      <= 19'd0;
             prog_fail     <= 1'b0;
+            pending       <= 6'd0;
             cmd_valid     <= {CHANNELS{1'b0}};
             xf_active     <= {CHANNELS{1'b0}};
             xf_par        <= {CHANNELS{1'b0}};
@@ -655,7 +663,9 @@ module buffer_sched #(
 
             // stripe table
             for (j = 0; j < ACCS; j = j + 1) begin
-                if (tick && st_idle[12*j +: 12] != 12'hFFF)
+                if (touch_valid && touch_acc == j[AW-1:0])
+                    st_idle[12*j +: 12] <= 12'd0;
+                else if (tick && st_idle[12*j +: 12] != 12'hFFF)
                     st_idle[12*j +: 12] <= st_idle[12*j +: 12] + 1'b1;
                 if (seal[j])
                     st_building[j] <= 1'b0;
@@ -731,10 +741,9 @@ module buffer_sched #(
                                    + {1'b0, issue && issue_die == i[3:0]}
                                    - {1'b0, ev_done && ev_die == i[3:0]};
             end
-            if (issue) begin
-                issue_rr  <= issue_ch + 1'b1;
+            scan_ch <= scan_ch + 1'b1;
+            if (issue)
                 write_seq <= write_seq + 1'b1;
-            end
 
             // channel command registers load the one command of the cycle
             for (c = 0; c < CHANNELS; c = c + 1) begin
@@ -785,6 +794,9 @@ module buffer_sched #(
             rd_ch    <= xr_ch;
             if (xr)
                 xf_rr <= xr_ch + 1'b1;
+
+            // entries of the pending-program table
+            pending <= fl_count;
 
             // walk of the pending-program table
             lookup_done <= 1'b0;

@@ -1,0 +1,314 @@
+// Combining buffer, stripe builder, victim selector and eviction scheduler
+
+module buffer_core #(
+    parameter CHANNELS      = 8,
+    parameter LINES_PER_DIE = 1,
+    parameter ACCUMULATORS  = 6,
+    parameter FILLS         = 2,
+    parameter LOADS         = 4
+) (
+    input                       clk,
+    input                       rst,
+
+    // transaction layer
+    input                       req_valid,
+    output                      req_ready,
+    input                       req_op,
+    input      [25:0]           req_chunk,
+    input      [4:0]            req_tag,
+    input      [1:0]            req_beat,
+    input      [127:0]          req_data,
+    input      [15:0]           req_mask,
+    input                       req_last,
+    output                      store_ack,
+    output                      snap_valid,
+    output     [4:0]            snap_tag,
+    output     [1:0]            snap_beat,
+    output     [127:0]          snap_data,
+    output     [15:0]           snap_bytes,
+    input                       fr_valid,
+    output                      fr_ready,
+    input      [25:0]           fr_chunk,
+    input      [4:0]            fr_tag,
+    output                      frd_valid,
+    output     [4:0]            frd_tag,
+    output     [1:0]            frd_beat,
+    output     [127:0]          frd_data,
+    output     [1:0]            frd_status,
+    output                      frd_last,
+
+    // map cache
+    output                      map_req_valid,
+    input                       map_req_ready,
+    output     [1:0]            map_req_op,
+    output     [19:0]           map_req_key,
+    output     [31:0]           map_req_data,
+    input                       map_rsp_valid,
+    input      [31:0]           map_rsp_data,
+
+    // ONFI channels, one slice each
+    output     [CHANNELS-1:0]     cmd_valid,
+    input      [CHANNELS-1:0]     cmd_ready,
+    output     [3*CHANNELS-1:0]   cmd_op,
+    output     [CHANNELS-1:0]     cmd_ce,
+    output     [10*CHANNELS-1:0]  cmd_block,
+    output     [6*CHANNELS-1:0]   cmd_page,
+    output     [3*CHANNELS-1:0]   cmd_sector,
+    output     [CHANNELS-1:0]     cmd_cache,
+    output     [CHANNELS-1:0]     cmd_pad,
+    output     [64*CHANNELS-1:0]  cmd_spare,
+    output     [6*CHANNELS-1:0]   cmd_id,
+    output     [CHANNELS-1:0]     wdata_valid,
+    input      [CHANNELS-1:0]     wdata_ready,
+    output     [128*CHANNELS-1:0] wdata,
+    input      [CHANNELS-1:0]     rdata_valid,
+    output     [CHANNELS-1:0]     rdata_ready,
+    input      [128*CHANNELS-1:0] rdata,
+    input      [6*CHANNELS-1:0]   rdata_id,
+    input      [CHANNELS-1:0]     rdata_last,
+    input      [CHANNELS-1:0]     evt_valid,
+    output     [CHANNELS-1:0]     evt_ready,
+    input      [CHANNELS-1:0]     evt_kind,
+    input      [6*CHANNELS-1:0]   evt_id,
+    input      [8*CHANNELS-1:0]   evt_status,
+    input      [CHANNELS-1:0]     chan_ready,
+
+    // control and status
+    input                       flush_req,
+    output                      flush_busy,
+    input      [31:0]           idle_interval,
+    input      [31:0]           flush_interval,
+    output                      core_ready,
+    output                      buffer_idle,
+    output     [31:0]           status_counts
+);
+
+    localparam DIES  = 2 * CHANNELS;
+    localparam SLOTS = DIES * LINES_PER_DIE;
+    localparam SW    = $clog2(SLOTS);
+    localparam ACCS  = ACCUMULATORS;
+    localparam AW    = 3;
+
+    // slot table
+    wire [3*SLOTS-1:0]   slot_state;
+    wire [19*SLOTS-1:0]  slot_lla;
+    wire [AW*SLOTS-1:0]  slot_acc;
+    wire [SLOTS-1:0]     slot_epoch, slot_open, slot_full, slot_older;
+    wire [SLOTS-1:0]     slot_idle, slot_stale, slot_flush, slot_turn;
+    wire [8*SLOTS-1:0]   slot_count;
+    wire [SLOTS-1:0]     slot_program, slot_release, fill_done;
+
+    // allocation and versions
+    wire          offer_valid, alloc_need, alloc_take;
+    wire [SW-1:0] offer_slot;
+    wire [AW-1:0] offer_acc;
+    wire [18:0]   lookup_lla, pass_lla;
+    wire          lookup_older, pass_valid, lookup_start, lookup_done;
+    wire          floor_valid, touch_valid;
+    wire [AW-1:0] floor_acc, touch_acc;
+
+    // selector
+    wire             close_valid;
+    wire [SW-1:0]    close_slot;
+    wire [ACCS-1:0]  seal, stripe_active, stripe_building, stripe_idle;
+    wire [ACCS*ACCS-1:0] stripe_older;
+    wire             starve, draining, tick;
+
+    // banks
+    wire          banks_ready, stripe_ready;
+    wire          fv_en, fb_en, bv_en, tb_en, tb_grant;
+    wire [SW-1:0] fv_slot, fb_slot, bv_slot, tb_slot;
+    wire [8:0]    fv_beat, fb_beat, bv_beat, tb_beat;
+    wire [16:0]   fv_data, bv_data;
+    wire [127:0]  rd_data;
+    wire          front_wr, back_block;
+    wire [SW-1:0] front_wr_slot;
+    wire [8:0]    front_wr_beat;
+    wire [15:0]   front_wr_be;
+    wire [127:0]  front_wr_data;
+    wire [16:0]   front_vw_data;
+    wire          bw_en;
+    wire [SW-1:0] bw_slot;
+    wire [8:0]    bw_beat;
+    wire [15:0]   bw_be;
+    wire [127:0]  bw_data;
+    wire [16:0]   bw_valid;
+
+    // stripe builder
+    wire          ff_valid, bf_valid, bf_ready, ro_en, ro_grant, clr_start, clr_busy;
+    wire [AW-1:0] ff_acc, bf_acc, ro_acc, clr_acc;
+    wire [8:0]    ff_beat, bf_beat, ro_beat;
+    wire [127:0]  ff_data, bf_data, ro_data;
+    wire [ACCS-1:0] acc_busy;
+
+    // scheduler and read engines
+    wire                  lm_valid;
+    wire [4:0]            lm_tag;
+    wire [18:0]           lm_lla;
+    wire                  rq_valid, rq_taken;
+    wire [2:0]            rq_ch;
+    wire [25:0]           rq_fields;
+    wire                  rev_valid;
+    wire [5:0]            rev_id;
+    wire [7:0]            rev_status;
+    wire                  sw_valid, sw_ready, swr_valid;
+    wire [4:0]            sw_index, swr_index;
+    wire [18:0]           sw_lla;
+    wire [31:0]           sw_entry;
+    wire [19:0]           sw_line;
+    wire                  prog_fail, sched_idle;
+    wire [5:0]            pending;
+
+    assign core_ready = banks_ready && stripe_ready;
+
+    buffer_front #(.SLOTS(SLOTS), .SW(SW), .AW(AW)) front (
+        .clk(clk), .rst(rst), .init_done(core_ready),
+        .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_chunk(req_chunk),
+        .req_tag(req_tag), .req_beat(req_beat), .req_data(req_data), .req_mask(req_mask),
+        .req_last(req_last), .store_ack(store_ack),
+        .snap_valid(snap_valid), .snap_tag(snap_tag), .snap_beat(snap_beat),
+        .snap_data(snap_data), .snap_bytes(snap_bytes),
+        .lm_valid(lm_valid), .lm_tag(lm_tag), .lm_lla(lm_lla),
+        .slot_state(slot_state), .slot_lla(slot_lla), .slot_acc(slot_acc), .slot_epoch(slot_epoch),
+        .slot_open(slot_open), .slot_full(slot_full), .slot_count(slot_count),
+        .slot_older(slot_older), .slot_idle(slot_idle), .slot_stale(slot_stale),
+        .slot_flush(slot_flush),
+        .slot_program(slot_program), .slot_release(slot_release), .fill_done(fill_done),
+        .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
+        .alloc_need(alloc_need), .alloc_take(alloc_take),
+        .floor_valid(floor_valid), .floor_acc(floor_acc),
+        .lookup_start(lookup_start), .lookup_lla(lookup_lla), .lookup_done(lookup_done),
+        .lookup_older(lookup_older), .pass_valid(pass_valid), .pass_lla(pass_lla),
+        .touch_valid(touch_valid), .touch_acc(touch_acc),
+        .close_valid(close_valid), .close_slot(close_slot),
+        .flush_req(flush_req), .idle_interval(idle_interval), .flush_interval(flush_interval),
+        .tick(tick),
+        .fv_en(fv_en), .fv_slot(fv_slot), .fv_beat(fv_beat), .fv_data(fv_data),
+        .fb_en(fb_en), .fb_slot(fb_slot), .fb_beat(fb_beat), .fb_data(rd_data),
+        .wr_en(front_wr), .wr_slot(front_wr_slot), .wr_beat(front_wr_beat), .wr_be(front_wr_be),
+        .wr_data(front_wr_data), .vw_data(front_vw_data),
+        .back_block(back_block), .back_slot(bw_slot),
+        .ff_valid(ff_valid), .ff_acc(ff_acc), .ff_beat(ff_beat), .ff_data(ff_data)
+    );
+
+    // front writes have the shared ports, the back end waits
+    buffer_banks #(.SLOTS(SLOTS), .SW(SW)) banks (
+        .clk(clk), .rst(rst), .init_done(banks_ready),
+        .wr_en(front_wr), .wr_slot(front_wr_slot), .wr_beat(front_wr_beat), .wr_be(front_wr_be),
+        .wr_data(front_wr_data), .vw_data(front_vw_data),
+        .bw_en(bw_en), .bw_slot(bw_slot), .bw_beat(bw_beat), .bw_be(bw_be), .bw_data(bw_data),
+        .bw_valid(bw_valid),
+        .fv_en(fv_en), .fv_slot(fv_slot), .fv_beat(fv_beat), .fv_data(fv_data),
+        .fb_en(fb_en), .fb_slot(fb_slot), .fb_beat(fb_beat),
+        .bv_en(bv_en), .bv_slot(bv_slot), .bv_beat(bv_beat), .bv_data(bv_data),
+        .tb_en(tb_en), .tb_slot(tb_slot), .tb_beat(tb_beat), .tb_grant(tb_grant), .rd_data(rd_data)
+    );
+
+    buffer_stripe #(.ACCS(ACCS), .AW(AW)) stripe (
+        .clk(clk), .rst(rst), .init_done(stripe_ready),
+        .ff_valid(ff_valid), .ff_acc(ff_acc), .ff_beat(ff_beat), .ff_data(ff_data),
+        .bf_valid(bf_valid), .bf_acc(bf_acc), .bf_beat(bf_beat), .bf_data(bf_data),
+        .bf_ready(bf_ready),
+        .ro_en(ro_en), .ro_acc(ro_acc), .ro_beat(ro_beat), .ro_grant(ro_grant), .ro_data(ro_data),
+        .clr_start(clr_start), .clr_acc(clr_acc), .clr_busy(clr_busy),
+        .acc_busy(acc_busy)
+    );
+
+    buffer_select #(.SLOTS(SLOTS), .SW(SW), .ACCS(ACCS), .AW(AW)) select (
+        .clk(clk), .rst(rst),
+        .slot_open(slot_open), .slot_full(slot_full), .slot_older(slot_older),
+        .slot_turn(slot_turn), .slot_idle(slot_idle), .slot_stale(slot_stale),
+        .slot_flush(slot_flush), .slot_count(slot_count), .slot_acc(slot_acc),
+        .stripe_building(stripe_building),
+        .stripe_idle(stripe_idle), .stripe_older(stripe_older),
+        .need_slot(starve), .draining(draining), .flush_active(flush_req),
+        .close_valid(close_valid), .close_slot(close_slot), .seal(seal)
+    );
+
+    buffer_sched #(.CHANNELS(CHANNELS), .DIES(DIES), .SLOTS(SLOTS), .SW(SW),
+                   .ACCS(ACCS), .AW(AW)) sched (
+        .clk(clk), .rst(rst), .init_done(core_ready),
+        .slot_state(slot_state), .slot_acc(slot_acc), .slot_lla(slot_lla),
+        .slot_program(slot_program), .slot_release(slot_release),
+        .alloc_need(alloc_need), .alloc_take(alloc_take),
+        .floor_valid(floor_valid), .floor_acc(floor_acc),
+        .touch_valid(touch_valid), .touch_acc(touch_acc),
+        .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
+        .slot_turn(slot_turn), .stripe_active(stripe_active), .stripe_building(stripe_building),
+        .stripe_idle(stripe_idle), .stripe_older(stripe_older),
+        .starve(starve), .draining(draining), .seal(seal), .tick(tick),
+        .idle_interval(idle_interval), .flush_req(flush_req), .flush_busy(flush_busy),
+        .lookup_start(lookup_start), .lookup_lla(lookup_lla), .lookup_done(lookup_done),
+        .lookup_older(lookup_older), .pass_valid(pass_valid), .pass_lla(pass_lla),
+        .acc_busy(acc_busy), .ro_en(ro_en), .ro_acc(ro_acc), .ro_beat(ro_beat), .ro_data(ro_data),
+        .clr_start(clr_start), .clr_acc(clr_acc), .clr_busy(clr_busy),
+        .tb_grant(tb_grant), .ro_grant(ro_grant),
+        .tb_en(tb_en), .tb_slot(tb_slot), .tb_beat(tb_beat), .tb_data(rd_data),
+        .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
+        .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
+        .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
+        .sw_entry(sw_entry), .sw_line(sw_line), .swr_valid(swr_valid), .swr_index(swr_index),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op), .cmd_ce(cmd_ce),
+        .cmd_block(cmd_block), .cmd_page(cmd_page), .cmd_sector(cmd_sector),
+        .cmd_cache(cmd_cache), .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
+        .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
+        .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
+        .evt_status(evt_status), .chan_ready(chan_ready),
+        .prog_fail(prog_fail), .pending(pending), .idle(sched_idle)
+    );
+
+    buffer_reads #(.CHANNELS(CHANNELS), .SLOTS(SLOTS), .SW(SW), .AW(AW),
+                   .FILLS(FILLS), .LOADS(LOADS)) reads (
+        .clk(clk), .rst(rst),
+        .slot_state(slot_state), .slot_lla(slot_lla), .slot_epoch(slot_epoch), .slot_acc(slot_acc),
+        .fill_done(fill_done),
+        .bv_en(bv_en), .bv_slot(bv_slot), .bv_beat(bv_beat), .bv_data(bv_data),
+        .fv_en(fv_en), .fv_slot(fv_slot),
+        .back_block(back_block),
+        .bw_en(bw_en), .bw_slot(bw_slot), .bw_beat(bw_beat), .bw_be(bw_be), .bw_data(bw_data),
+        .bw_valid(bw_valid),
+        .bf_valid(bf_valid), .bf_acc(bf_acc), .bf_beat(bf_beat), .bf_data(bf_data),
+        .bf_ready(bf_ready),
+        .lm_valid(lm_valid), .lm_tag(lm_tag), .lm_lla(lm_lla),
+        .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_chunk(fr_chunk), .fr_tag(fr_tag),
+        .frd_valid(frd_valid), .frd_tag(frd_tag), .frd_beat(frd_beat), .frd_data(frd_data),
+        .frd_status(frd_status), .frd_last(frd_last),
+        .map_req_valid(map_req_valid), .map_req_ready(map_req_ready), .map_req_op(map_req_op),
+        .map_req_key(map_req_key), .map_req_data(map_req_data),
+        .map_rsp_valid(map_rsp_valid), .map_rsp_data(map_rsp_data),
+        .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
+        .sw_entry(sw_entry), .sw_line(sw_line), .swr_valid(swr_valid), .swr_index(swr_index),
+        .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
+        .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
+        .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata),
+        .rdata_id(rdata_id), .rdata_last(rdata_last)
+    );
+
+    assign buffer_idle = sched_idle;
+
+    // status: slots in use, Open slots, pending programs, stripes, a failure seen
+    reg [7:0] used_now, open_now;
+    reg [3:0] stripes_now;
+    integer   n;
+    always @(*) begin
+        used_now    = 8'd0;
+        open_now    = 8'd0;
+        stripes_now = 4'd0;
+        for (n = 0; n < SLOTS; n = n + 1) begin
+            used_now = used_now + {7'd0, slot_state[3*n +: 3] != 3'd0};
+            open_now = open_now + {7'd0, slot_open[n]};
+        end
+        for (n = 0; n < ACCS; n = n + 1)
+            stripes_now = stripes_now + {3'd0, stripe_active[n]};
+    end
+
+    reg [31:0] status_q;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            status_q <= 32'd0;
+        else
+            status_q <= {status_q[31] | prog_fail, 3'd0, stripes_now, 2'd0, pending, open_now, used_now};
+    end
+    assign status_counts = status_q;
+
+endmodule

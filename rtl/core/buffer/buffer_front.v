@@ -1,0 +1,584 @@
+// Combining buffer front: tag CAM, slot table, store and load pipeline
+
+`include "buffer_defs.vh"
+
+module buffer_front #(
+    parameter SLOTS = 16,
+    parameter SW    = 4,
+    parameter AW    = 3
+) (
+    input                      clk,
+    input                      rst,
+    input                      init_done,
+
+    // request port
+    input                      req_valid,
+    output                     req_ready,
+    input                      req_op,
+    input      [25:0]          req_chunk,
+    input      [4:0]           req_tag,
+    input      [1:0]           req_beat,
+    input      [127:0]         req_data,
+    input      [15:0]          req_mask,
+    input                      req_last,
+    output reg                 store_ack,
+    output reg                 snap_valid,
+    output reg [4:0]           snap_tag,
+    output reg [1:0]           snap_beat,
+    output reg [127:0]         snap_data,
+    output reg [15:0]          snap_bytes,
+
+    // map reads of incomplete snapshots, in request order
+    output reg                 lm_valid,
+    output reg [4:0]           lm_tag,
+    output reg [18:0]          lm_lla,
+
+    // slot table
+    output     [3*SLOTS-1:0]   slot_state,
+    output     [19*SLOTS-1:0]  slot_lla,
+    output     [AW*SLOTS-1:0]  slot_acc,
+    output     [SLOTS-1:0]     slot_epoch,
+    output     [SLOTS-1:0]     slot_open,
+    output     [SLOTS-1:0]     slot_full,
+    output     [8*SLOTS-1:0]   slot_count,
+    output     [SLOTS-1:0]     slot_older,
+    output     [SLOTS-1:0]     slot_idle,
+    output     [SLOTS-1:0]     slot_stale,
+    output     [SLOTS-1:0]     slot_flush,
+    input      [SLOTS-1:0]     slot_program,
+    input      [SLOTS-1:0]     slot_release,
+    input      [SLOTS-1:0]     fill_done,
+
+    // allocation
+    input                      offer_valid,
+    input      [SW-1:0]        offer_slot,
+    input      [AW-1:0]        offer_acc,
+    output                     alloc_need,
+    output                     alloc_take,
+    output                     floor_valid,
+    output     [AW-1:0]        floor_acc,
+    output                     lookup_start,
+    output     [18:0]          lookup_lla,
+    input                      lookup_done,
+    input                      lookup_older,
+    input                      pass_valid,
+    input      [18:0]          pass_lla,
+    output reg                 touch_valid,
+    output reg [AW-1:0]        touch_acc,
+
+    // selector
+    input                      close_valid,
+    input      [SW-1:0]        close_slot,
+    input                      flush_req,
+    input      [31:0]          idle_interval,
+    input      [31:0]          flush_interval,
+    output reg                 tick,
+
+    // slot banks and byte-valid map
+    output                     fv_en,
+    output     [SW-1:0]        fv_slot,
+    output     [8:0]           fv_beat,
+    input      [16:0]          fv_data,
+    output                     fb_en,
+    output     [SW-1:0]        fb_slot,
+    output     [8:0]           fb_beat,
+    input      [127:0]         fb_data,
+    output                     wr_en,
+    output     [SW-1:0]        wr_slot,
+    output     [8:0]           wr_beat,
+    output     [15:0]          wr_be,
+    output     [127:0]         wr_data,
+    output     [16:0]          vw_data,
+    output                     back_block,
+    input      [SW-1:0]        back_slot,
+
+    // parity fold
+    output reg                 ff_valid,
+    output reg [AW-1:0]        ff_acc,
+    output reg [8:0]           ff_beat,
+    output reg [127:0]         ff_data
+);
+
+    integer s;
+
+    // ------------------------------------------------------------------
+    // slot table
+
+    reg [3*SLOTS-1:0]  st;
+    reg [19*SLOTS-1:0] lla;
+    reg [AW*SLOTS-1:0] acc;
+    reg [SLOTS-1:0]    epoch;
+    reg [8*SLOTS-1:0]  count;
+    reg [SLOTS-1:0]    older;
+    reg [SLOTS-1:0]    passed;
+    reg [SLOTS-1:0]    flush;
+    reg [12*SLOTS-1:0] idle_count;
+
+    assign slot_state = st;
+    assign slot_lla   = lla;
+    assign slot_acc   = acc;
+    assign slot_epoch = epoch;
+    assign slot_count = count;
+    assign slot_older = older;
+    assign slot_flush = flush;
+
+    reg [SLOTS-1:0] is_open, is_closed, is_filling, is_ready, is_prog;
+    always @(*) begin
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            is_open[s]    = st[3*s +: 3] == `SLOT_OPEN;
+            is_closed[s]  = st[3*s +: 3] == `SLOT_CLOSED;
+            is_filling[s] = st[3*s +: 3] == `SLOT_FILLING;
+            is_ready[s]   = st[3*s +: 3] == `SLOT_READY;
+            is_prog[s]    = st[3*s +: 3] == `SLOT_PROGRAMMING;
+        end
+    end
+    assign slot_open = is_open;
+
+    // intervals in ticks of 64 cycles
+    wire [11:0] idle_ticks  = |idle_interval[31:18]  ? 12'hFFF : idle_interval[17:6];
+    wire [11:0] flush_ticks = |flush_interval[31:18] ? 12'hFFF : flush_interval[17:6];
+    genvar gs;
+    generate
+        for (gs = 0; gs < SLOTS; gs = gs + 1) begin : flags
+            assign slot_full[gs]  = count[8*gs + 7];
+            assign slot_idle[gs]  = idle_interval != 32'd0 && idle_count[12*gs +: 12] >= idle_ticks;
+            assign slot_stale[gs] = flush_interval != 32'd0 && idle_count[12*gs +: 12] >= flush_ticks;
+        end
+    endgenerate
+
+
+    // ------------------------------------------------------------------
+    // tag stage, first half: input register and the LLA compare
+
+    reg          t1_valid;
+    reg          t1_op;
+    reg  [25:0]  t1_chunk;
+    reg  [4:0]   t1_tag;
+    reg  [1:0]   t1_beat;
+    reg  [127:0] t1_data;
+    reg  [15:0]  t1_mask;
+    reg          t1_last;
+    wire         t1_move;
+    assign req_ready = init_done && (!t1_valid || t1_move);
+
+    reg [SLOTS-1:0] t1_match;
+    always @(*) begin
+        for (s = 0; s < SLOTS; s = s + 1)
+            t1_match[s] = lla[19*s +: 19] == t1_chunk[25:7];
+    end
+
+    // ------------------------------------------------------------------
+    // tag stage, second half: hit, allocation, close barrier, load versions
+
+    localparam K_STORE = 2'd0, K_OLD = 2'd1, K_OPEN = 2'd2, K_NONE = 2'd3;
+
+    reg          t2_valid;
+    reg          t2_op;
+    reg          t2_first;
+    reg  [25:0]  t2_chunk;
+    reg  [4:0]   t2_tag;
+    reg  [1:0]   t2_beat;
+    reg  [127:0] t2_data;
+    reg  [15:0]  t2_mask;
+    reg          t2_last;
+    reg  [SLOTS-1:0] t2_match;
+
+    reg          cur_active;
+    reg  [SW-1:0] cur_slot;
+    reg  [1:0]   walk_state;
+    reg  [2:0]   lcount;
+
+    function [SW-1:0] encode;
+        input [SLOTS-1:0] v;
+        integer n;
+        begin
+            encode = {SW{1'b0}};
+            for (n = 0; n < SLOTS; n = n + 1)
+                if (v[n])
+                    encode = encode | n[SW-1:0];
+        end
+    endfunction
+
+    // versions of the LLA in the slots
+    wire [SLOTS-1:0] open_hit   = t2_match & is_open;
+    wire [SLOTS-1:0] waiting    = t2_match & (is_closed | is_filling | is_ready);
+    wire [SLOTS-1:0] older_hit  = waiting | (t2_match & is_prog & ~passed);
+    wire [SLOTS-1:0] any_older  = waiting | (t2_match & is_prog);
+    wire [SW-1:0]    open_slot  = encode(open_hit);
+    wire [SW-1:0]    old_slot   = encode(any_older);
+    wire             has_open   = |open_hit;
+    wire             has_old    = |any_older;
+
+    // an older version that still waits for its die bounds the stripes the new one may join
+    assign floor_valid = |waiting;
+    assign floor_acc   = acc[AW*encode(waiting) +: AW];
+
+    // store first beat: merge into the Open version or allocate a new one
+    wire t2_store_first = t2_valid && !t2_op && t2_first;
+    wire t2_load        = t2_valid && t2_op;
+    wire need_alloc     = t2_store_first && !has_open;
+    assign lookup_start = need_alloc && walk_state == 2'd0;
+    assign lookup_lla   = t2_chunk[25:7];
+    assign alloc_need   = need_alloc;
+    assign alloc_take   = need_alloc && walk_state == 2'd2 && offer_valid;
+
+    wire          store_go   = t2_valid && !t2_op && (!t2_first || has_open || alloc_take);
+    wire [SW-1:0] store_slot = !t2_first ? cur_slot : has_open ? open_slot : offer_slot;
+    wire [AW-1:0] store_acc  = alloc_take ? offer_acc : acc[AW*store_slot +: AW];
+    wire          store_epoch = alloc_take ? !epoch[offer_slot] : epoch[store_slot];
+
+    // load: older version then Open version for each beat, the Open half only
+    // when there is no older version. The versions are taken in the load's first
+    // cycle here and kept, because a close or a release may come meanwhile.
+    reg           l_has_old, l_has_open;
+    reg  [SW-1:0] l_old_slot, l_open_slot;
+    wire          l_first   = lcount == 3'd0;
+    wire          v_has_old  = l_first ? has_old   : l_has_old;
+    wire          v_has_open = l_first ? has_open  : l_has_open;
+    wire [SW-1:0] v_old_slot  = l_first ? old_slot  : l_old_slot;
+    wire [SW-1:0] v_open_slot = l_first ? open_slot : l_open_slot;
+    wire [2:0]    lphase    = v_has_old ? lcount : {lcount[1:0], 1'b1};
+    wire          load_last_phase = v_has_old ? lcount == 3'd7 : lcount == 3'd3;
+    wire [1:0]    load_kind = !lphase[0] ? K_OLD : v_has_open ? K_OPEN : K_NONE;
+    wire [SW-1:0] load_slot = !lphase[0] ? v_old_slot : v_open_slot;
+
+    wire t2_done = store_go || (t2_load && load_last_phase);
+    assign t1_move = t1_valid && (!t2_valid || t2_done);
+
+    // micro-op into the pipeline
+    wire          u_valid = store_go || t2_load;
+    wire [1:0]    u_kind  = t2_op ? load_kind : K_STORE;
+    wire [SW-1:0] u_slot  = t2_op ? load_slot : store_slot;
+    wire [8:0]    u_beat  = {t2_chunk[6:0], t2_op ? lphase[2:1] : t2_beat};
+    wire          u_epoch = t2_op ? epoch[load_slot] : store_epoch;
+    wire [AW-1:0] u_acc   = store_acc;
+    wire          u_last  = t2_op ? load_last_phase : t2_last;
+
+    // close takes effect here, after a store of this cycle has taken its line
+    wire close_now = close_valid && is_open[close_slot] && !older[close_slot] &&
+                     !(t2_store_first && open_hit[close_slot]);
+
+    // ------------------------------------------------------------------
+    // pipeline: S1 byte-valid read, S2 overlap, S3 line read, S4 write and
+    // snapshot, S5 fold and snapshot out
+
+    reg          s1_valid, s2_valid, s3_valid, s4_valid;
+    reg  [1:0]   s1_kind, s2_kind, s3_kind, s4_kind;
+    reg  [SW-1:0] s1_slot, s2_slot, s3_slot, s4_slot, s5_slot;
+    reg  [8:0]   s1_beat, s2_beat, s3_beat, s4_beat;
+    reg          s1_epoch, s2_epoch, s3_epoch, s4_epoch;
+    reg  [127:0] s1_data, s2_data, s3_data, s4_data;
+    reg  [15:0]  s1_mask, s2_mask, s3_mask, s4_mask;
+    reg  [AW-1:0] s1_acc, s2_acc, s3_acc, s4_acc;
+    reg          s1_last, s2_last, s3_last, s4_last;
+    reg  [4:0]   s1_tag, s2_tag, s3_tag, s4_tag;
+    reg  [18:0]  s1_lla, s2_lla, s3_lla, s4_lla;
+    reg  [15:0]  s3_have, s4_have;
+    reg          s3_overlap, s4_read;
+    reg          s5_store;
+
+    // S1: byte-valid bits
+    assign fv_en   = s1_valid && s1_kind != K_NONE;
+    assign fv_slot = s1_slot;
+    assign fv_beat = s1_beat;
+
+    // S2: bytes already valid, current generation only
+    wire [15:0] s2_have    = (s2_valid && s2_kind != K_NONE && fv_data[16] == s2_epoch) ? fv_data[15:0] : 16'd0;
+    wire        s2_overlap = |(s2_have & s2_mask);
+
+    // S3: the old line is read only for an overlap or a load
+    wire s3_read = s3_valid && (s3_kind == K_STORE ? s3_overlap : s3_kind != K_NONE);
+    assign fb_en   = s3_read;
+    assign fb_slot = s3_slot;
+    assign fb_beat = s3_beat;
+
+    // S4: merge the store, fold the change, build the snapshot
+    wire         s4_store = s4_valid && s4_kind == K_STORE;
+    wire [127:0] s4_old   = s4_read ? fb_data : 128'd0;
+    reg  [127:0] delta;
+    reg  [127:0] hold_data;
+    reg  [15:0]  hold_have;
+    reg  [127:0] merged;
+    integer b;
+    always @(*) begin
+        for (b = 0; b < 16; b = b + 1) begin
+            delta[8*b +: 8]  = s4_mask[b] ? s4_data[8*b +: 8] ^ (s4_have[b] ? s4_old[8*b +: 8] : 8'd0) : 8'd0;
+            merged[8*b +: 8] = s4_have[b] ? s4_old[8*b +: 8] : hold_have[b] ? hold_data[8*b +: 8] : 8'd0;
+        end
+    end
+
+    assign wr_en   = s4_store && |s4_mask;
+    assign wr_slot = s4_slot;
+    assign wr_beat = s4_beat;
+    assign wr_be   = s4_mask;
+    assign wr_data = s4_data;
+    assign vw_data = {s4_epoch, s4_have | s4_mask};
+
+    // the back end writes only when the front neither writes nor reads that slot
+    assign back_block = wr_en || (fv_en && s1_slot == back_slot) || (s3_read && s3_slot == back_slot);
+
+    // fill count: the chunk turns fully valid with this store
+    reg chunk_was_full, chunk_is_full;
+    wire was_full = (s4_beat[1:0] == 2'd0 || chunk_was_full) && &s4_have;
+    wire is_full  = (s4_beat[1:0] == 2'd0 || chunk_is_full) && &(s4_have | s4_mask);
+    wire count_up = s4_store && s4_last && is_full && !was_full;
+
+    // snapshot completeness over the four beats of a load
+    reg snap_all;
+
+    // ------------------------------------------------------------------
+    // slots with stores still in the pipeline
+
+    reg [SLOTS-1:0] busy;
+    always @(*) begin
+        for (s = 0; s < SLOTS; s = s + 1)
+            busy[s] = (cur_active && cur_slot == s[SW-1:0]) ||
+                      (s1_valid && s1_kind == K_STORE && s1_slot == s[SW-1:0]) ||
+                      (s2_valid && s2_kind == K_STORE && s2_slot == s[SW-1:0]) ||
+                      (s3_valid && s3_kind == K_STORE && s3_slot == s[SW-1:0]) ||
+                      (s4_valid && s4_kind == K_STORE && s4_slot == s[SW-1:0]) ||
+                      (s5_store && s5_slot == s[SW-1:0]);
+    end
+
+    // ------------------------------------------------------------------
+    // registers
+
+    reg [5:0] prescale;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            t1_valid   <= 1'b0;
+            t2_valid   <= 1'b0;
+            t2_first   <= 1'b0;
+            cur_active <= 1'b0;
+            cur_slot   <= {SW{1'b0}};
+            walk_state <= 2'd0;
+            lcount     <= 3'd0;
+            s1_valid   <= 1'b0;
+            s2_valid   <= 1'b0;
+            s3_valid   <= 1'b0;
+            s4_valid   <= 1'b0;
+            s5_store   <= 1'b0;
+            s3_overlap <= 1'b0;
+            s4_read    <= 1'b0;
+            hold_have  <= 16'd0;
+            chunk_was_full <= 1'b0;
+            chunk_is_full  <= 1'b0;
+            snap_all   <= 1'b1;
+            store_ack  <= 1'b0;
+            snap_valid <= 1'b0;
+            lm_valid   <= 1'b0;
+            ff_valid   <= 1'b0;
+            touch_valid <= 1'b0;
+            tick       <= 1'b0;
+            prescale   <= 6'd0;
+            st         <= {3*SLOTS{1'b0}};
+            lla        <= {19*SLOTS{1'b0}};
+            acc        <= {AW*SLOTS{1'b0}};
+            epoch      <= {SLOTS{1'b0}};
+            count      <= {8*SLOTS{1'b0}};
+            older      <= {SLOTS{1'b0}};
+            passed     <= {SLOTS{1'b0}};
+            flush      <= {SLOTS{1'b0}};
+            idle_count <= {12*SLOTS{1'b0}};
+        end else begin
+            // input register
+            if (req_valid && req_ready) begin
+                t1_valid <= 1'b1;
+                t1_op    <= req_op;
+                t1_chunk <= req_chunk;
+                t1_tag   <= req_tag;
+                t1_beat  <= req_beat;
+                t1_data  <= req_data;
+                t1_mask  <= req_mask;
+                t1_last  <= req_last;
+            end else if (t1_move)
+                t1_valid <= 1'b0;
+
+            // tag stage register
+            if (t1_move) begin
+                t2_valid <= 1'b1;
+                t2_op    <= t1_op;
+                t2_first <= t1_op || t1_beat == 2'd0;
+                t2_chunk <= t1_chunk;
+                t2_tag   <= t1_tag;
+                t2_beat  <= t1_beat;
+                t2_data  <= t1_data;
+                t2_mask  <= t1_mask;
+                t2_last  <= t1_last;
+                t2_match <= t1_match;
+            end else if (t2_done)
+                t2_valid <= 1'b0;
+
+            // allocation: walk the pending-program table, then take the offer
+            case (walk_state)
+                2'd0: if (need_alloc) walk_state <= 2'd1;
+                2'd1: if (lookup_done) walk_state <= 2'd2;
+                default: if (alloc_take) walk_state <= 2'd0;
+            endcase
+
+            // a store owns its line from its first beat to its last
+            if (store_go) begin
+                cur_slot <= store_slot;
+                cur_active <= !t2_last;
+            end
+
+            // load phases
+            if (t2_load)
+                lcount <= load_last_phase ? 3'd0 : lcount + 3'd1;
+            if (t2_load && l_first) begin
+                l_has_old   <= has_old;
+                l_has_open  <= has_open;
+                l_old_slot  <= old_slot;
+                l_open_slot <= open_slot;
+            end
+
+            // pipeline registers
+            s1_valid <= u_valid;
+            s1_kind  <= u_kind;
+            s1_slot  <= u_slot;
+            s1_beat  <= u_beat;
+            s1_epoch <= u_epoch;
+            s1_data  <= t2_data;
+            s1_mask  <= t2_op ? 16'd0 : t2_mask;
+            s1_acc   <= u_acc;
+            s1_last  <= u_last;
+            s1_tag   <= t2_tag;
+            s1_lla   <= t2_chunk[25:7];
+
+            s2_valid <= s1_valid;
+            s2_kind  <= s1_kind;
+            s2_slot  <= s1_slot;
+            s2_beat  <= s1_beat;
+            s2_epoch <= s1_epoch;
+            s2_data  <= s1_data;
+            s2_mask  <= s1_mask;
+            s2_acc   <= s1_acc;
+            s2_last  <= s1_last;
+            s2_tag   <= s1_tag;
+            s2_lla   <= s1_lla;
+
+            s3_valid   <= s2_valid;
+            s3_kind    <= s2_kind;
+            s3_slot    <= s2_slot;
+            s3_beat    <= s2_beat;
+            s3_epoch   <= s2_epoch;
+            s3_data    <= s2_data;
+            s3_mask    <= s2_mask;
+            s3_acc     <= s2_acc;
+            s3_last    <= s2_last;
+            s3_tag     <= s2_tag;
+            s3_lla     <= s2_lla;
+            s3_have    <= s2_have;
+            s3_overlap <= s2_overlap;
+
+            s4_valid <= s3_valid;
+            s4_kind  <= s3_kind;
+            s4_slot  <= s3_slot;
+            s4_beat  <= s3_beat;
+            s4_epoch <= s3_epoch;
+            s4_data  <= s3_data;
+            s4_mask  <= s3_mask;
+            s4_acc   <= s3_acc;
+            s4_last  <= s3_last;
+            s4_tag   <= s3_tag;
+            s4_lla   <= s3_lla;
+            s4_have  <= s3_have;
+            s4_read  <= s3_read;
+
+            // S4 store: fold the change, count full chunks, acknowledge
+            ff_valid <= wr_en;
+            ff_acc   <= s4_acc;
+            ff_beat  <= s4_beat;
+            ff_data  <= delta;
+            s5_store <= s4_store;
+            s5_slot  <= s4_slot;
+            if (s4_store) begin
+                chunk_was_full <= was_full;
+                chunk_is_full  <= is_full;
+            end
+            store_ack   <= s4_store && s4_last;
+            touch_valid <= s4_store;
+            touch_acc   <= s4_acc;
+
+            // S4 load: hold the older version, then merge the Open one over it
+            snap_valid <= s4_valid && s4_kind != K_STORE && s4_kind != K_OLD;
+            snap_tag   <= s4_tag;
+            snap_beat  <= s4_beat[1:0];
+            snap_data  <= merged;
+            snap_bytes <= s4_have | hold_have;
+            lm_valid   <= 1'b0;
+            if (s4_valid && s4_kind == K_OLD) begin
+                hold_have <= s4_have;
+                for (b = 0; b < 16; b = b + 1)
+                    hold_data[8*b +: 8] <= s4_old[8*b +: 8];
+            end else if (s4_valid && s4_kind != K_STORE)
+                hold_have <= 16'd0;
+            if (s4_valid && (s4_kind == K_OPEN || s4_kind == K_NONE)) begin
+                snap_all <= s4_last ? 1'b1 : snap_all && &(s4_have | hold_have);
+                if (s4_last && !(snap_all && &(s4_have | hold_have))) begin
+                    lm_valid <= 1'b1;
+                    lm_tag   <= s4_tag;
+                    lm_lla   <= s4_lla;
+                end
+            end
+
+            // idle ticks
+            prescale <= prescale + 1'b1;
+            tick     <= &prescale;
+
+            // slot table
+            for (s = 0; s < SLOTS; s = s + 1) begin
+                if (tick && idle_count[12*s +: 12] != 12'hFFF)
+                    idle_count[12*s +: 12] <= idle_count[12*s +: 12] + 1'b1;
+                if (s4_store && s4_slot == s[SW-1:0])
+                    idle_count[12*s +: 12] <= 12'd0;
+                if (count_up && s4_slot == s[SW-1:0])
+                    count[8*s +: 8] <= count[8*s +: 8] + 1'b1;
+                if (flush_req && is_open[s])
+                    flush[s] <= 1'b1;
+
+                // a pass clears the version wait of newer lines and marks a line in transfer
+                if (pass_valid && lla[19*s +: 19] == pass_lla) begin
+                    older[s]  <= 1'b0;
+                    passed[s] <= 1'b1;
+                end
+
+                case (st[3*s +: 3])
+                    `SLOT_FREE:
+                        if (alloc_take && offer_slot == s[SW-1:0]) begin
+                            st[3*s +: 3]  <= `SLOT_OPEN;
+                            lla[19*s +: 19] <= t2_chunk[25:7];
+                            acc[AW*s +: AW] <= offer_acc;
+                            epoch[s]      <= !epoch[s];
+                            count[8*s +: 8] <= 8'd0;
+                            older[s]      <= (|older_hit || lookup_older) &&
+                                             !(pass_valid && pass_lla == t2_chunk[25:7]);
+                            flush[s]      <= 1'b0;
+                            idle_count[12*s +: 12] <= 12'd0;
+                        end
+                    `SLOT_OPEN:
+                        if (close_now && close_slot == s[SW-1:0]) begin
+                            st[3*s +: 3] <= `SLOT_CLOSED;
+                            flush[s]     <= 1'b0;
+                        end
+                    `SLOT_CLOSED:
+                        if (!busy[s])
+                            st[3*s +: 3] <= count[8*s + 7] ? `SLOT_READY : `SLOT_FILLING;
+                    `SLOT_FILLING:
+                        if (fill_done[s])
+                            st[3*s +: 3] <= `SLOT_READY;
+                    `SLOT_READY:
+                        if (slot_program[s]) begin
+                            st[3*s +: 3] <= `SLOT_PROGRAMMING;
+                            passed[s]    <= 1'b0;
+                        end
+                    default:
+                        if (slot_release[s])
+                            st[3*s +: 3] <= `SLOT_FREE;
+                endcase
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,813 @@
+// Buffer core testbench
+
+`timescale 1ns/1ps
+
+module tb_buffer_core;
+
+`ifndef LPD
+    localparam LPD = 1;
+`else
+    localparam LPD = `LPD;
+`endif
+    localparam CH        = 8;
+    localparam DIES      = 16;
+    localparam NLLA      = 256;
+    localparam POOL      = 768;
+    localparam PROG_TIME = 1500;
+    localparam READ_TIME = 60;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+    always #9 clk = !clk;
+
+    integer seed;
+    integer passed = 0;
+    integer failed = 0;
+    integer cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    task check(input cond, input [8*64-1:0] what);
+        begin
+            if (cond)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                if (failed < 30)
+                    $display("FAIL %0d %0s", cycle, what);
+            end
+        end
+    endtask
+
+    // DUT ports
+    reg          req_valid = 1'b0;
+    wire         req_ready;
+    reg          req_op;
+    reg  [25:0]  req_chunk;
+    reg  [4:0]   req_tag;
+    reg  [1:0]   req_beat;
+    reg  [127:0] req_data;
+    reg  [15:0]  req_mask;
+    reg          req_last;
+    wire         store_ack;
+    wire         snap_valid;
+    wire [4:0]   snap_tag;
+    wire [1:0]   snap_beat;
+    wire [127:0] snap_data;
+    wire [15:0]  snap_bytes;
+    reg          fr_valid = 1'b0;
+    wire         fr_ready;
+    reg  [25:0]  fr_chunk;
+    reg  [4:0]   fr_tag;
+    wire         frd_valid;
+    wire [4:0]   frd_tag;
+    wire [1:0]   frd_beat;
+    wire [127:0] frd_data;
+    wire [1:0]   frd_status;
+    wire         frd_last;
+
+    wire         map_req_valid;
+    reg          map_req_ready;
+    wire [1:0]   map_req_op;
+    wire [19:0]  map_req_key;
+    wire [31:0]  map_req_data;
+    reg          map_rsp_valid = 1'b0;
+    reg  [31:0]  map_rsp_data;
+
+    wire [CH-1:0]     cmd_valid;
+    reg  [CH-1:0]     cmd_ready = 0;
+    wire [3*CH-1:0]   cmd_op;
+    wire [CH-1:0]     cmd_ce;
+    wire [10*CH-1:0]  cmd_block;
+    wire [6*CH-1:0]   cmd_page;
+    wire [3*CH-1:0]   cmd_sector;
+    wire [CH-1:0]     cmd_cache;
+    wire [CH-1:0]     cmd_pad;
+    wire [64*CH-1:0]  cmd_spare;
+    wire [6*CH-1:0]   cmd_id;
+    wire [CH-1:0]     wdata_valid;
+    reg  [CH-1:0]     wdata_ready = 0;
+    wire [128*CH-1:0] wdata;
+    reg  [CH-1:0]     rdata_valid = 0;
+    wire [CH-1:0]     rdata_ready;
+    reg  [128*CH-1:0] rdata;
+    reg  [6*CH-1:0]   rdata_id;
+    reg  [CH-1:0]     rdata_last = 0;
+    reg  [CH-1:0]     evt_valid = 0;
+    wire [CH-1:0]     evt_ready;
+    reg  [CH-1:0]     evt_kind;
+    reg  [6*CH-1:0]   evt_id;
+    reg  [8*CH-1:0]   evt_status;
+    reg  [CH-1:0]     chan_ready = 0;
+
+    reg          flush_req = 1'b0;
+    wire         flush_busy;
+    wire         core_ready;
+    wire         buffer_idle;
+    reg  [31:0]  idle_interval  = 32'd1100;
+    reg  [31:0]  flush_interval = 32'd55000;
+    wire [31:0]  status_counts;
+
+    buffer_core #(.LINES_PER_DIE(LPD)) dut (
+        .clk(clk), .rst(rst),
+        .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_chunk(req_chunk),
+        .req_tag(req_tag), .req_beat(req_beat), .req_data(req_data), .req_mask(req_mask),
+        .req_last(req_last), .store_ack(store_ack),
+        .snap_valid(snap_valid), .snap_tag(snap_tag), .snap_beat(snap_beat),
+        .snap_data(snap_data), .snap_bytes(snap_bytes),
+        .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_chunk(fr_chunk), .fr_tag(fr_tag),
+        .frd_valid(frd_valid), .frd_tag(frd_tag), .frd_beat(frd_beat), .frd_data(frd_data),
+        .frd_status(frd_status), .frd_last(frd_last),
+        .map_req_valid(map_req_valid), .map_req_ready(map_req_ready), .map_req_op(map_req_op),
+        .map_req_key(map_req_key), .map_req_data(map_req_data),
+        .map_rsp_valid(map_rsp_valid), .map_rsp_data(map_rsp_data),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op), .cmd_ce(cmd_ce),
+        .cmd_block(cmd_block), .cmd_page(cmd_page), .cmd_sector(cmd_sector),
+        .cmd_cache(cmd_cache), .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
+        .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
+        .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata),
+        .rdata_id(rdata_id), .rdata_last(rdata_last),
+        .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
+        .evt_status(evt_status), .chan_ready(chan_ready),
+        .flush_req(flush_req), .flush_busy(flush_busy), .idle_interval(idle_interval),
+        .flush_interval(flush_interval), .core_ready(core_ready), .buffer_idle(buffer_idle),
+        .status_counts(status_counts)
+    );
+
+    // ------------------------------------------------------------------
+    // host memory model and request queue
+
+    reg [7:0]   model [0:NLLA*8192-1];
+    reg         ever [0:NLLA*128-1];
+
+    localparam QDEPTH = 64;
+    reg          q_op    [0:QDEPTH-1];
+    reg  [25:0]  q_chunk [0:QDEPTH-1];
+    reg  [4:0]   q_tag   [0:QDEPTH-1];
+    reg  [511:0] q_data  [0:QDEPTH-1];
+    reg  [63:0]  q_mask  [0:QDEPTH-1];
+    integer      q_head = 0, q_tail = 0;
+    integer      stores_sent = 0, acks = 0;
+
+    // expected data of each load tag
+    reg [511:0] exp_data [0:31];
+    reg [25:0]  exp_chunk [0:31];
+    reg [31:0]  tag_busy = 0;
+    integer     loads_done = 0, loads_sent = 0, loads_flash = 0;
+
+    integer i, j, k;
+
+    task push_store(input [25:0] chunk, input [63:0] mask, input [511:0] data);
+        integer b;
+        begin
+            while (q_tail - q_head >= QDEPTH) @(posedge clk);
+            q_op[q_tail % QDEPTH]    = 1'b0;
+            q_chunk[q_tail % QDEPTH] = chunk;
+            q_data[q_tail % QDEPTH]  = data;
+            q_mask[q_tail % QDEPTH]  = mask;
+            q_tail = q_tail + 1;
+            for (b = 0; b < 64; b = b + 1)
+                if (mask[b])
+                    model[chunk[25:7] * 8192 + chunk[6:0] * 64 + b] = data[8*b +: 8];
+            if (mask != 64'd0)
+                ever[chunk[25:7] * 128 + chunk[6:0]] = 1'b1;
+        end
+    endtask
+
+    task push_load(input [25:0] chunk);
+        integer b, t;
+        begin
+            t = -1;
+            while (t < 0) begin
+                for (b = 31; b >= 0; b = b - 1)
+                    if (!tag_busy[b])
+                        t = b;
+                if (t < 0) @(posedge clk);
+            end
+            while (q_tail - q_head >= QDEPTH) @(posedge clk);
+            tag_busy[t] = 1'b1;
+            for (b = 0; b < 64; b = b + 1)
+                exp_data[t][8*b +: 8] = model[chunk[25:7] * 8192 + chunk[6:0] * 64 + b];
+            exp_chunk[t] = chunk;
+            q_op[q_tail % QDEPTH]    = 1'b1;
+            q_chunk[q_tail % QDEPTH] = chunk;
+            q_tag[q_tail % QDEPTH]   = t[4:0];
+            q_tail = q_tail + 1;
+            loads_sent = loads_sent + 1;
+        end
+    endtask
+
+    // drive the request port, with gaps
+    integer gap_percent = 10;
+    integer beat = 0;
+    reg     gap;
+    always @(posedge clk) begin
+        if (req_valid && req_ready) begin
+            if (req_last) begin
+                q_head = q_head + 1;
+                beat = 0;
+                if (!req_op) stores_sent = stores_sent + 1;
+            end else
+                beat = beat + 1;
+        end
+        gap = ($urandom % 100) < gap_percent;
+        if (q_head != q_tail && !gap) begin
+            req_valid <= 1'b1;
+            req_op    <= q_op[q_head % QDEPTH];
+            req_chunk <= q_chunk[q_head % QDEPTH];
+            req_tag   <= q_tag[q_head % QDEPTH];
+            req_beat  <= beat[1:0];
+            req_data  <= q_data[q_head % QDEPTH][128*beat +: 128];
+            req_mask  <= q_op[q_head % QDEPTH] ? 16'd0 : q_mask[q_head % QDEPTH][16*beat +: 16];
+            req_last  <= q_op[q_head % QDEPTH] || beat == 3;
+        end else if (!(req_valid && !req_ready))
+            req_valid <= 1'b0;
+    end
+
+    always @(posedge clk)
+        if (store_ack) acks = acks + 1;
+
+    // ------------------------------------------------------------------
+    // snapshots, flash reads and load checks
+
+    reg [511:0] snap_acc [0:31];
+    reg [63:0]  snap_have [0:31];
+    integer     snap_count = 0;
+    reg [4:0]   fr_q [0:63];
+    integer     fr_head = 0, fr_tail = 0;
+    reg [511:0] frd_acc [0:31];
+    reg [1:0]   frd_st [0:31];
+
+    // list the beats of the flash copies of an LLA that differ from the model
+    task dump_line(input [18:0] l);
+        integer n2, b2, bad;
+        reg [127:0] want;
+        begin
+            for (n2 = 0; n2 < pool_used; n2 = n2 + 1)
+                if (!pool_parity[n2] && !pool_pad[n2] && pool_lla[n2] == l) begin
+                    bad = 0;
+                    for (b2 = 0; b2 < 512; b2 = b2 + 1) begin
+                        for (k = 0; k < 16; k = k + 1)
+                            want[8*k +: 8] = model[l * 8192 + b2 * 16 + k];
+                        if (want != pool_line[n2*512 + b2]) begin
+                            if (bad < 6)
+                                $display("  copy %0d key %h beat %0d differs", n2, pool_key[n2], b2);
+                            bad = bad + 1;
+                        end
+                    end
+                    $display("  copy %0d key %h: %0d beats differ", n2, pool_key[n2], bad);
+                end
+        end
+    endtask
+
+    task finish_load(input [4:0] t, input [511:0] got, input [1:0] st);
+        begin
+            check(got == exp_data[t] && st != 2'd2, "load data");
+            if (got != exp_data[t] && failed < 4)
+                dump_line(exp_chunk[t][25:7]);
+            if (got != exp_data[t] && failed < 30)
+                $display("  load tag %0d chunk %h got %h exp %h", t, exp_chunk[t], got, exp_data[t]);
+            tag_busy[t] = 1'b0;
+            loads_done = loads_done + 1;
+        end
+    endtask
+
+    reg [511:0] merged;
+    always @(posedge clk) begin
+        if (snap_valid) begin
+            snap_acc[snap_tag][128*snap_beat +: 128] = snap_data;
+            snap_have[snap_tag][16*snap_beat +: 16]  = snap_bytes;
+            check(snap_beat == snap_count[1:0], "snapshot beat order");
+            snap_count = snap_count + 1;
+            if (snap_beat == 2'd3) begin
+                if (&snap_have[snap_tag]) begin
+                    for (k = 0; k < 64; k = k + 1)
+                        merged[8*k +: 8] = snap_acc[snap_tag][8*k +: 8];
+                    finish_load(snap_tag, merged, 2'd0);
+                end else begin
+                    fr_q[fr_tail % 64] = snap_tag;
+                    fr_tail = fr_tail + 1;
+                end
+            end
+        end
+        if (frd_valid) begin
+            frd_acc[frd_tag][128*frd_beat +: 128] = frd_data;
+            frd_st[frd_tag] = frd_status;
+            if (frd_last) begin
+                for (k = 0; k < 64; k = k + 1)
+                    merged[8*k +: 8] = snap_have[frd_tag][k] ? snap_acc[frd_tag][8*k +: 8]
+                                                              : frd_acc[frd_tag][8*k +: 8];
+                loads_flash = loads_flash + 1;
+                finish_load(frd_tag, merged, frd_status);
+            end
+        end
+        if (fr_valid && fr_ready) begin
+            fr_head = fr_head + 1;
+        end
+        if (fr_head != fr_tail && !(fr_valid && !fr_ready)) begin
+            fr_valid <= 1'b1;
+            fr_tag   <= fr_q[fr_head % 64];
+            fr_chunk <= exp_chunk[fr_q[fr_head % 64]];
+        end else if (!(fr_valid && !fr_ready))
+            fr_valid <= 1'b0;
+    end
+
+    // ------------------------------------------------------------------
+    // map cache stub: in order, variable latency
+
+    reg [31:0] fwd [0:NLLA-1];
+    reg [31:0] rev_count = 0;
+    reg [31:0] mq_data [0:15];
+    integer    mq_due  [0:15];
+    integer    mq_head = 0, mq_tail = 0;
+    integer    swaps = 0;
+    integer    sw_pool;
+    always @(posedge clk) begin
+        map_rsp_valid <= 1'b0;
+        if (map_req_valid && map_req_ready) begin
+            case (map_req_op)
+                2'd0: begin
+                    check(map_req_key < NLLA, "map key in range");
+                    mq_data[mq_tail % 16] = fwd[map_req_key % NLLA];
+                    mq_due[mq_tail % 16]  = cycle + 8 + ($urandom % 20);
+                    mq_tail = mq_tail + 1;
+                end
+                2'd1: begin
+                    check(map_req_key < NLLA, "swap key in range");
+                    mq_data[mq_tail % 16] = fwd[map_req_key % NLLA];
+                    mq_due[mq_tail % 16]  = cycle + 8 + ($urandom % 20);
+                    mq_tail = mq_tail + 1;
+                    fwd[map_req_key % NLLA] = map_req_data;
+                    swaps = swaps + 1;
+                    sw_pool = pool_find({map_req_data[29], map_req_data[12:10], map_req_data[28:19], map_req_data[18:13]});
+                    check(sw_pool >= 0 && pool_lla[sw_pool] == map_req_key[18:0], "swap points at a line of its LLA");
+                    if (!(sw_pool >= 0 && pool_lla[sw_pool] == map_req_key[18:0]) && failed < 10)
+                        $display("  swap of LLA %0d to %h, line holds LLA %0d", map_req_key, map_req_data,
+                                 sw_pool >= 0 ? pool_lla[sw_pool] : -1);
+                end
+                2'd2: rev_count = rev_count + 1;
+                default: check(1'b0, "reverse read not expected");
+            endcase
+        end
+        if (mq_head != mq_tail && cycle >= mq_due[mq_head % 16]) begin
+            map_rsp_valid <= 1'b1;
+            map_rsp_data  <= mq_data[mq_head % 16];
+            mq_head = mq_head + 1;
+        end
+        map_req_ready <= (mq_tail - mq_head) < 12 && ($urandom % 4) != 0;
+    end
+
+    // ------------------------------------------------------------------
+    // channel stubs: flash pages in a pool, programs and sector reads
+
+    reg [19:0]  pool_key [0:POOL-1];
+    reg [127:0] pool_line [0:POOL*512-1];
+    reg         pool_parity [0:POOL-1];
+    reg         pool_pad [0:POOL-1];
+    reg [18:0]  pool_lla [0:POOL-1];
+    integer     pool_used = 0;
+
+    function integer pool_find(input [19:0] key);
+        integer n;
+        begin
+            pool_find = -1;
+            for (n = 0; n < pool_used; n = n + 1)
+                if (pool_key[n] == key)
+                    pool_find = n;
+        end
+    endfunction
+
+    // per channel operation state
+    integer ch_state [0:CH-1];
+    integer ch_pool  [0:CH-1];
+    integer ch_beat  [0:CH-1];
+    integer ch_wait  [0:CH-1];
+    reg [5:0]  ch_id [0:CH-1];
+    reg [19:0] ch_key [0:CH-1];
+    reg [2:0]  ch_sector [0:CH-1];
+    reg        ch_fail_next [0:DIES-1];
+    integer die_busy_until [0:DIES-1];
+    integer die_last_row [0:DIES-1];
+    integer programs = 0, pads = 0, parities = 0, reads = 0;
+
+    // events per channel, due times
+    localparam EQ = 16;
+    reg     ev_kind [0:CH*EQ-1];
+    reg [5:0] ev_id [0:CH*EQ-1];
+    reg [7:0] ev_st [0:CH*EQ-1];
+    integer ev_due [0:CH*EQ-1];
+    integer ev_n [0:CH-1];
+
+    task add_event(input integer c, input kind, input [5:0] id, input [7:0] st, input integer due);
+        begin
+            ev_kind[c*EQ + ev_n[c]] = kind;
+            ev_id[c*EQ + ev_n[c]]   = id;
+            ev_st[c*EQ + ev_n[c]]   = st;
+            ev_due[c*EQ + ev_n[c]]  = due;
+            ev_n[c] = ev_n[c] + 1;
+            if (ev_n[c] > EQ) begin
+                check(1'b0, "event queue overflow");
+                ev_n[c] = EQ;
+            end
+        end
+    endtask
+
+    integer c, e, best, d, row, p;
+    reg [19:0] key;
+    reg        ev_on, rd_on;
+    integer    bad_chunks;
+    always @(posedge clk) begin
+        for (c = 0; c < CH; c = c + 1) begin
+            // events: emit the earliest due one
+            ev_on = evt_valid[c] && !evt_ready[c];
+            if (!ev_on) begin
+                best = -1;
+                for (e = 0; e < ev_n[c]; e = e + 1)
+                    if (ev_due[c*EQ + e] <= cycle && (best < 0 || ev_due[c*EQ + e] < ev_due[c*EQ + best]))
+                        best = e;
+                if (best >= 0) begin
+                    ev_on = 1'b1;
+                    evt_kind[c]          <= ev_kind[c*EQ + best];
+                    evt_id[6*c +: 6]     <= ev_id[c*EQ + best];
+                    evt_status[8*c +: 8] <= ev_st[c*EQ + best];
+                    for (e = best; e < ev_n[c] - 1; e = e + 1) begin
+                        ev_kind[c*EQ + e] = ev_kind[c*EQ + e + 1];
+                        ev_id[c*EQ + e]   = ev_id[c*EQ + e + 1];
+                        ev_st[c*EQ + e]   = ev_st[c*EQ + e + 1];
+                        ev_due[c*EQ + e]  = ev_due[c*EQ + e + 1];
+                    end
+                    ev_n[c] = ev_n[c] - 1;
+                end
+            end
+            evt_valid[c] <= ev_on;
+
+            // command and data phases
+            case (ch_state[c])
+                0: if (cmd_valid[c] && cmd_ready[c]) begin
+                    d   = {cmd_ce[c], c[2:0]};
+                    key = {d[3:0], cmd_block[10*c +: 10], cmd_page[6*c +: 6]};
+                    ch_id[c]  = cmd_id[6*c +: 6];
+                    ch_key[c] = key;
+                    if (cmd_op[3*c +: 3] == 3'd0) begin
+                        row = cmd_block[10*c +: 10] * 64 + cmd_page[6*c +: 6];
+                        check(row > die_last_row[d], "pages programmed in ascending order");
+                        die_last_row[d] = row;
+                        check(pool_find(key) < 0, "page programmed once");
+                        p = pool_used;
+                        pool_used = pool_used + 1;
+                        pool_key[p]    = key;
+                        pool_pad[p]    = cmd_pad[c];
+                        pool_parity[p] = cmd_spare[64*c + 30];
+                        pool_lla[p]    = cmd_spare[64*c +: 19];
+                        check(cmd_spare[64*c + 31] == cmd_pad[c], "pad flag in the spare word");
+                        ch_pool[c] = p;
+                        ch_beat[c] = 0;
+                        programs = programs + 1;
+                        if (cmd_pad[c]) begin
+                            pads = pads + 1;
+                            for (e = 0; e < 512; e = e + 1)
+                                pool_line[p*512 + e] = 128'd0;
+                            ch_state[c] = 2;
+                        end else begin
+                            if (cmd_spare[64*c + 30]) parities = parities + 1;
+                            ch_state[c] = 1;
+                        end
+                    end else if (cmd_op[3*c +: 3] == 3'd1) begin
+                        ch_sector[c] = cmd_sector[3*c +: 3];
+                        ch_pool[c]   = pool_find(key);
+                        check(ch_pool[c] >= 0, "read of a programmed page");
+                        ch_wait[c]   = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + READ_TIME;
+                        ch_beat[c]   = 0;
+                        reads = reads + 1;
+                        ch_state[c] = 3;
+                    end else
+                        check(1'b0, "unexpected channel operation");
+                end
+                1: if (wdata_valid[c] && wdata_ready[c]) begin
+                    pool_line[ch_pool[c]*512 + ch_beat[c]] = wdata[128*c +: 128];
+                    ch_beat[c] = ch_beat[c] + 1;
+                    if (ch_beat[c] == 512)
+                        ch_state[c] = 2;
+                end
+                2: begin
+                    if (pool_lla[ch_pool[c]] == trace_lla && !pool_pad[ch_pool[c]] && !pool_parity[ch_pool[c]]) begin
+                        $display("trace %0d: LLA %0d programmed at key %h, chunks:", cycle, trace_lla, ch_key[c]);
+                        for (e = 0; e < 128; e = e + 1)
+                            if (pool_line[ch_pool[c]*512 + 4*e] != 128'd0)
+                                $display("   chunk %0d nonzero, ever %0d", e, ever[trace_lla * 128 + e]);
+                    end
+                    // chunks never stored must reach flash as zero
+                    if (!pool_pad[ch_pool[c]] && !pool_parity[ch_pool[c]]) begin
+                        bad_chunks = 0;
+                        for (e = 0; e < 512; e = e + 1)
+                            if (!ever[pool_lla[ch_pool[c]] * 128 + e / 4] && pool_line[ch_pool[c]*512 + e] != 128'd0)
+                                bad_chunks = bad_chunks + 1;
+                        check(bad_chunks == 0, "unwritten chunks programmed as zero");
+                        if (bad_chunks != 0 && failed < 5)
+                            $display("  line of LLA %0d at key %h: %0d beats of unwritten chunks not zero",
+                                     pool_lla[ch_pool[c]], ch_key[c], bad_chunks);
+                    end
+                    d = ch_key[c][19:16];
+                    add_event(c, 1'b0, ch_id[c], 8'd0, cycle + 2);
+                    die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + PROG_TIME;
+                    add_event(c, 1'b1, ch_id[c], {7'd0, ch_fail_next[d]}, die_busy_until[d]);
+                    ch_fail_next[d] = 1'b0;
+                    ch_state[c] = 0;
+                end
+                3: if (cycle >= ch_wait[c]) begin
+                    rd_on = rdata_valid[c];
+                    if (rdata_valid[c] && rdata_ready[c]) begin
+                        ch_beat[c] = ch_beat[c] + 1;
+                        rd_on = 1'b0;
+                    end
+                    if (ch_beat[c] == 64) begin
+                        add_event(c, 1'b1, ch_id[c], 8'd0, cycle + 1);
+                        ch_state[c] = 0;
+                    end else if (!rd_on && ($urandom % 8) != 0) begin
+                        rd_on = 1'b1;
+                        rdata[128*c +: 128] <= ch_pool[c] >= 0 ?
+                            pool_line[ch_pool[c]*512 + ch_sector[c]*64 + ch_beat[c]] : 128'd0;
+                        rdata_id[6*c +: 6] <= ch_id[c];
+                        rdata_last[c] <= ch_beat[c] == 63;
+                    end
+                    rdata_valid[c] <= rd_on;
+                end
+                default: ;
+            endcase
+            cmd_ready[c]   <= ch_state[c] == 0 && ($urandom % 4) != 0 && chan_ready[c];
+            wdata_ready[c] <= ch_state[c] == 1 && ($urandom % 4) != 0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // checks of programmed stripes: members XOR to zero
+
+    task check_parity;
+        integer n, m, b, members, stripes;
+        reg [127:0] x;
+        reg [19:0]  base;
+        begin
+            stripes = 0;
+            for (n = 0; n < pool_used; n = n + 1) begin
+                if (pool_parity[n]) begin
+                    members = 0;
+                    for (m = 0; m < pool_used; m = m + 1)
+                        if (pool_key[m][19] == pool_key[n][19] && pool_key[m][15:0] == pool_key[n][15:0])
+                            members = members + 1;
+                    check(members == 8, "stripe has eight programmed members");
+                    for (b = 0; b < 512; b = b + 1) begin
+                        x = 128'd0;
+                        for (m = 0; m < pool_used; m = m + 1)
+                            if (pool_key[m][19] == pool_key[n][19] && pool_key[m][15:0] == pool_key[n][15:0])
+                                x = x ^ pool_line[m*512 + b];
+                        if (x != 128'd0) begin
+                            check(1'b0, "stripe parity");
+                            b = 512;
+                        end
+                    end
+                    stripes = stripes + 1;
+                end
+            end
+            $display("tb: %0d stripes checked", stripes);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // stimulus helpers
+
+    function [511:0] pattern(input [25:0] chunk, input integer salt);
+        integer n;
+        begin
+            for (n = 0; n < 16; n = n + 1)
+                pattern[32*n +: 32] = {chunk[15:0], salt[7:0], n[7:0]} ^ (32'h9E3779B9 * (n + salt));
+        end
+    endfunction
+
+    task wait_acks;
+        begin
+            while (q_head != q_tail || acks != stores_sent) @(posedge clk);
+        end
+    endtask
+
+    task wait_loads;
+        integer t0;
+        begin
+            t0 = cycle;
+            while ((loads_done != loads_sent) && cycle - t0 < 400000) @(posedge clk);
+            check(loads_done == loads_sent, "every load answered");
+        end
+    endtask
+
+    task flush_and_wait;
+        integer t0;
+        begin
+            wait_acks;
+            @(posedge clk) flush_req <= 1'b1;
+            @(posedge clk) flush_req <= 1'b0;
+            repeat (4) @(posedge clk);
+            t0 = cycle;
+            while (!buffer_idle && cycle - t0 < 2000000) @(posedge clk);
+            check(buffer_idle, "buffer drains after a flush");
+        end
+    endtask
+
+    task read_back(input integer first, input integer count);
+        integer n, m;
+        begin
+            for (n = first; n < first + count; n = n + 1)
+                for (m = 0; m < 128; m = m + 1)
+                    push_load({n[18:0], m[6:0]});
+            wait_loads;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // tests
+
+    integer n, m, t0, s0;
+    reg [63:0] mask;
+    initial begin
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        void'($urandom(seed));
+        for (n = 0; n < NLLA*8192; n = n + 1) model[n] = 8'd0;
+        for (n = 0; n < NLLA*128; n = n + 1) ever[n] = 1'b0;
+        for (n = 0; n < NLLA; n = n + 1) fwd[n] = 32'd0;
+        for (n = 0; n < CH; n = n + 1) begin
+            ch_state[n] = 0;
+            ev_n[n] = 0;
+        end
+        for (n = 0; n < DIES; n = n + 1) begin
+            die_busy_until[n] = 0;
+            die_last_row[n] = -1;
+            ch_fail_next[n] = 1'b0;
+        end
+
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        repeat (3) @(posedge clk);
+        chan_ready <= {CH{1'b1}};
+        t0 = cycle;
+        while (!core_ready && cycle - t0 < 10000) @(posedge clk);
+        check(core_ready, "core ready after reset");
+
+        // full lines, sequential, with loads mixed in
+        $display("tb: sequential full lines");
+        for (n = 0; n < 20; n = n + 1)
+            for (m = 0; m < 128; m = m + 1) begin
+                push_store({n[18:0], m[6:0]}, {64{1'b1}}, pattern({n[18:0], m[6:0]}, 1));
+                if (m % 37 == 5)
+                    push_load({n[18:0], m[6:0] - 7'd3});
+            end
+        wait_acks;
+        wait_loads;
+        flush_and_wait;
+        check(swaps >= 20, "every full line swapped");
+        read_back(0, 20);
+
+        // masked stores that overlap, partial lines, loads of missing bytes
+        $display("tb: masked overlapping stores");
+        for (n = 0; n < 300; n = n + 1) begin
+            m = 30 + ($urandom % 6);
+            s0 = $urandom % 128;
+            mask = {$urandom, $urandom};
+            push_store({m[18:0], s0[6:0]}, mask, pattern({m[18:0], s0[6:0]}, n + 7));
+            if (n % 9 == 0)
+                push_load({m[18:0], s0[6:0]});
+            if (n % 13 == 0)
+                push_load({m[18:0], 7'd3});
+        end
+        wait_acks;
+        wait_loads;
+        flush_and_wait;
+        read_back(30, 6);
+
+        // rewrite lines that are already on flash: fill reads
+        $display("tb: rewrite of flushed lines");
+        for (n = 0; n < 100; n = n + 1) begin
+            m = 2 + ($urandom % 4);
+            s0 = $urandom % 128;
+            mask = 64'h00FF_0000_FFFF_00F0;
+            push_store({m[18:0], s0[6:0]}, mask, pattern({m[18:0], s0[6:0]}, n + 99));
+            if (n % 7 == 0)
+                push_load({m[18:0], s0[6:0] ^ 7'd1});
+        end
+        wait_acks;
+        wait_loads;
+        flush_and_wait;
+        read_back(2, 4);
+
+        // versions: rewrite while the older version is being evicted
+        $display("tb: rewrite during eviction");
+        for (k = 0; k < 3; k = k + 1) begin
+            for (m = 0; m < 128; m = m + 1)
+                push_store({19'd40, m[6:0]}, {64{1'b1}}, pattern({19'd40, m[6:0]}, 200 + k));
+            for (m = 0; m < 128; m = m + 3) begin
+                push_store({19'd40, m[6:0]}, 64'h0F0F_0F0F_0F0F_0F0F, pattern({19'd40, m[6:0]}, 300 + k));
+                push_load({19'd40, m[6:0]});
+            end
+        end
+        wait_acks;
+        wait_loads;
+        flush_and_wait;
+        read_back(40, 1);
+
+        // two interleaved streams
+        $display("tb: interleaved streams");
+        for (m = 0; m < 128 * 8; m = m + 1) begin
+            n = 60 + m / 128;
+            push_store({n[18:0], m[6:0]}, {64{1'b1}}, pattern({n[18:0], m[6:0]}, 5));
+            n = 80 + m / 128;
+            push_store({n[18:0], m[6:0]}, {64{1'b1}}, pattern({n[18:0], m[6:0]}, 6));
+        end
+        wait_acks;
+        flush_and_wait;
+        read_back(60, 8);
+        read_back(80, 8);
+
+        // many small lines: slot pressure closes partial lines
+        $display("tb: slot pressure");
+        for (n = 0; n < 400; n = n + 1) begin
+            m = 100 + ($urandom % 40);
+            s0 = $urandom % 128;
+            push_store({m[18:0], s0[6:0]}, {64{1'b1}}, pattern({m[18:0], s0[6:0]}, n + 400));
+            if (n % 11 == 0)
+                push_load({m[18:0], s0[6:0]});
+        end
+        wait_acks;
+        wait_loads;
+        flush_and_wait;
+        read_back(100, 40);
+
+        check_parity;
+        $display("tb: %0d programs, %0d parity, %0d pads, %0d sector reads, %0d swaps, %0d flash loads",
+                 programs, parities, pads, reads, swaps, loads_flash);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0) $fatal(1, "buffer testbench failed");
+        $finish;
+    end
+
+    // trace of one slot, for debugging
+    integer trace_slot = -1;
+    integer trace_lla = -1;
+    initial if (!$value$plusargs("trace_lla=%d", trace_lla)) trace_lla = -1;
+    reg [2:0] trace_state = 3'd0;
+    initial if (!$value$plusargs("trace_slot=%d", trace_slot)) trace_slot = -1;
+    always @(posedge clk) if (trace_slot >= 0) begin
+        if (dut.front.st[3*trace_slot +: 3] != trace_state)
+            $display("trace %0d: state %0d -> %0d lla %0d epoch %0d count %0d", cycle, trace_state,
+                     dut.front.st[3*trace_slot +: 3], dut.front.lla[19*trace_slot +: 19],
+                     dut.front.epoch[trace_slot], dut.front.count[8*trace_slot +: 8]);
+        trace_state <= dut.front.st[3*trace_slot +: 3];
+        if (dut.bw_en && dut.bw_slot == trace_slot && dut.bw_data != 0)
+            $display("trace %0d: fill beat %0d be %h", cycle, dut.bw_beat, dut.bw_be);
+        if (dut.front_wr && dut.front_wr_slot == trace_slot && trace_state != 3'd1)
+            $display("trace %0d: store beat %0d into state %0d", cycle, dut.front_wr_beat, trace_state);
+        if (dut.rq_taken && dut.rq_fields[25:24] == 2'b10 &&
+            dut.reads.fc_slot[4*dut.rq_fields[20] +: 4] == trace_slot)
+            $display("trace %0d: fill read ch %0d fields %h ctx %0d", cycle, dut.rq_ch, dut.rq_fields, dut.rq_fields[20]);
+        if (dut.reads.take_fill && dut.reads.fc_slot[4*dut.reads.in_fctx +: 4] == trace_slot && dut.reads.in_data != 0)
+            $display("trace %0d: fill data ch %0d ctx %0d sector %0d index %0d id %h", cycle, dut.reads.in_ch,
+                     dut.reads.in_fctx, dut.reads.in_sector, dut.reads.in_index, dut.reads.in_id);
+        if (dut.map_rsp_valid && dut.reads.rsp_kind == 2'd2 &&
+            dut.reads.fc_slot[4*dut.reads.rsp_index[0] +: 4] == trace_slot)
+            $display("trace %0d: fill entry %h", cycle, dut.map_rsp_data);
+    end
+
+    // fill bytes land only in a Filling slot
+    always @(posedge clk)
+        if (dut.bw_en)
+            check(dut.front.st[3*dut.bw_slot +: 3] == 3'd3, "fill writes only a Filling slot");
+
+    // every byte-valid entry of a slot is rewritten before it leaves Filling
+    genvar gp;
+    generate
+        for (gp = 0; gp < 16 * LPD; gp = gp + 1) begin : epoch_check
+            reg [2:0] last_state = 3'd0;
+            integer bb, stale;
+            reg [16:0] entry;
+            always @(posedge clk) begin
+                if (last_state != 3'd4 && dut.front.st[3*gp +: 3] == 3'd4) begin
+                    stale = 0;
+                    for (bb = 0; bb < 512; bb = bb + 1) begin
+                        entry = dut.banks.pair[gp / 2].ram.mem[{gp[0], bb[8:0]}];
+                        if (entry != {dut.front.epoch[gp], 16'hFFFF})
+                            stale = stale + 1;
+                    end
+                    check(stale == 0, "every byte-valid entry rewritten before transfer");
+                    if (stale != 0 && failed < 10)
+                        $display("  slot %0d lla %0d: %0d entries stale, count %0d", gp,
+                                 dut.front.lla[19*gp +: 19], stale, dut.front.count[8*gp +: 8]);
+                end
+                last_state <= dut.front.st[3*gp +: 3];
+            end
+        end
+    endgenerate
+
+    // give up on a hang
+    initial begin
+        #400000000;
+        $display("tb: timeout at cycle %0d", cycle);
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "timeout");
+    end
+
+endmodule
