@@ -8,7 +8,7 @@ module host_link #(
     parameter TRAINING_WORDS   = 30,
     parameter CONTROL_INTERVAL = 200,
     parameter LOSS_CYCLES      = 32,
-    parameter PRESENT_EDGES    = 16
+    parameter PRESENT_CYCLES   = 1024
 ) (
     input          core_clk,
     input          core_rst,
@@ -30,8 +30,15 @@ module host_link #(
 
     output [15:0]  stat_bad_frames,
     output [15:0]  stat_naks,
+    output [15:0]  stat_old_frames,
+    output [15:0]  stat_overruns,
+    output [15:0]  stat_resets,
     output [15:0]  stat_replays,
-    output [15:0]  stat_retrains,
+    output [15:0]  stat_ack_seq,
+    output [15:0]  stat_credit_limit,
+    output [15:0]  stat_rsp_next,
+    output [15:0]  stat_rsp_oldest,
+    output         stat_training,
     output         stat_rx_aligned,
     output         stat_rx_clock,
 
@@ -48,22 +55,24 @@ module host_link #(
     output [31:0]  tx_lanes
 );
 
-    localparam CREDIT_WINDOW = 102;
-
     // core-side state and its outputs to the link domains
-    wire         link_reset, flush, link_down;
-    wire [15:0]  pop_seq, ack_seq, credit_base, rsp_written, rsp_acked, rewind_seq;
-    wire         rewind_send, restart;
+    wire         link_reset, flush, link_down, drained, rewind_send, restart;
+    wire [15:0]  pop_seq, ack_seq, credit_limit, rsp_acked, rewind_seq;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // only the low bits of the response count cross to the transmitter
+    wire [15:0]  rsp_written;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire         fifo_rd_valid, fifo_rd_en;
     wire [143:0] fifo_rd_data;
     wire [9:0]   frames_committed_core;
     wire         ram_we;
     wire [8:0]   ram_waddr;
     wire [71:0]  ram_wdata;
-    wire         rx_toggle_core, retrain_core, linked_core, aligned_core, tx_rst_core;
+    wire         rx_toggle_core, retrain_core, aligned_core, tx_rst_core;
+    wire [1:0]   state_core;
     wire         host_ctrl_valid_core;
     wire [16:0]  host_ctrl_data_core;
-    wire [3:0]   bad_frame_core, nak_core;
+    wire [3:0]   bad_frame_core, nak_core, old_core, overrun_core;
 
     // domain resets, each released on its own clock
     wire rx_rst, rx_monitor_rst, fifo_wrst, fifo_rrst, tx_link_rst, tx_gearing_rst;
@@ -83,12 +92,13 @@ module host_link #(
     // receive path
     wire         fifo_wr_en, fifo_wr_full, frame_pushed;
     wire [143:0] fifo_wr_data;
-    wire         rx_aligned, rx_linked, rx_retrain, nak_toggle, reack_toggle;
-    wire         rx_bad_frame, rx_nak_sent, host_ctrl_valid;
+    wire         rx_aligned, rx_retrain, nak_toggle, reack_toggle;
+    wire         rx_bad_frame, rx_nak_sent, rx_old_frame, rx_overrun, host_ctrl_valid;
+    wire [1:0]   rx_state;
     wire [15:0]  expected_seq;
     wire [16:0]  host_ctrl_data;
 
-    // pop_seq is still while the receiver trains, so it is sampled directly
+    // pop_seq is still while the link is down, so it is sampled directly
     link_rx #(
         .HALF_UI_TAPS(HALF_UI_TAPS), .SETTLE_CYCLES(SETTLE_CYCLES),
         .OBSERVE_CYCLES(OBSERVE_CYCLES), .VERIFY_CYCLES(VERIFY_CYCLES)
@@ -98,9 +108,9 @@ module host_link #(
         .resume_seq(pop_seq),
         .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_full(fifo_wr_full),
         .frame_pushed(frame_pushed),
-        .aligned(rx_aligned), .linked(rx_linked), .retrain_req(rx_retrain),
+        .aligned(rx_aligned), .link_state(rx_state), .retrain_req(rx_retrain),
         .expected_seq(expected_seq), .nak_toggle(nak_toggle), .reack_toggle(reack_toggle),
-        .bad_frame(rx_bad_frame), .nak_sent(rx_nak_sent),
+        .bad_frame(rx_bad_frame), .nak_sent(rx_nak_sent), .old_frame(rx_old_frame), .overrun(rx_overrun),
         .host_ctrl_valid(host_ctrl_valid), .host_ctrl_data(host_ctrl_data)
     );
 
@@ -133,19 +143,25 @@ module host_link #(
     );
 
     // clock monitor toggle and event counts, kept across link resets
-    reg [3:0] rx_divider, bad_frame_count, nak_count;
+    reg [3:0] rx_divider, bad_frame_count, nak_count, old_count, overrun_count;
 
     always @(posedge rx_sclk or posedge rx_monitor_rst) begin
         if (rx_monitor_rst) begin
             rx_divider      <= 4'd0;
             bad_frame_count <= 4'd0;
             nak_count       <= 4'd0;
+            old_count       <= 4'd0;
+            overrun_count   <= 4'd0;
         end else begin
             rx_divider <= rx_divider + 4'd1;
             if (rx_bad_frame)
                 bad_frame_count <= bad_frame_count + 4'd1;
             if (rx_nak_sent)
                 nak_count <= nak_count + 4'd1;
+            if (rx_old_frame)
+                old_count <= old_count + 4'd1;
+            if (rx_overrun)
+                overrun_count <= overrun_count + 4'd1;
         end
     end
 
@@ -163,11 +179,22 @@ module host_link #(
         .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(nak_core)
     );
 
-    // receive status and host control into core_clk
-    pc_sync #(.WIDTH(4)) sync_rx_status (
+    link_gray_cross #(.WIDTH(4)) cross_old (
+        .src_clk(rx_sclk), .src_rst(rx_monitor_rst), .src_count(old_count),
+        .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(old_core)
+    );
+
+    link_gray_cross #(.WIDTH(4)) cross_overruns (
+        .src_clk(rx_sclk), .src_rst(rx_monitor_rst), .src_count(overrun_count),
+        .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(overrun_core)
+    );
+
+    // receive status and host control into core_clk; the link state is
+    // Gray coded and steps one bit at a time
+    pc_sync #(.WIDTH(5)) sync_rx_status (
         .clk(core_clk), .rst(core_rst),
-        .d({rx_retrain, rx_linked, rx_aligned, tx_rst}),
-        .q({retrain_core, linked_core, aligned_core, tx_rst_core})
+        .d({rx_retrain, rx_state, rx_aligned, tx_rst}),
+        .q({retrain_core, state_core, aligned_core, tx_rst_core})
     );
 
     link_mailbox #(.WIDTH(17)) cross_host_ctrl (
@@ -177,7 +204,7 @@ module host_link #(
     );
 
     link_core #(
-        .LOSS_CYCLES(LOSS_CYCLES), .PRESENT_EDGES(PRESENT_EDGES)
+        .LOSS_CYCLES(LOSS_CYCLES), .PRESENT_CYCLES(PRESENT_CYCLES)
     ) core (
         .clk(core_clk), .rst(core_rst),
         .ing_valid(ing_valid), .ing_beat(ing_beat), .ing_pop(ing_pop), .req_done(req_done),
@@ -187,19 +214,27 @@ module host_link #(
         .fifo_rd_valid(fifo_rd_valid), .fifo_rd_data(fifo_rd_data), .fifo_rd_en(fifo_rd_en),
         .frames_committed(frames_committed_core),
         .ram_we(ram_we), .ram_waddr(ram_waddr), .ram_wdata(ram_wdata),
-        .rx_toggle(rx_toggle_core), .retrain_req(retrain_core), .linked(linked_core),
+        .rx_toggle(rx_toggle_core), .retrain_req(retrain_core), .rx_up(state_core == 2'b11),
         .tx_reset(tx_rst_core),
         .host_ctrl_valid(host_ctrl_valid_core), .host_ctrl_data(host_ctrl_data_core),
         .bad_frame_count(bad_frame_core), .nak_count(nak_core),
-        .link_reset(link_reset), .flush(flush), .link_down(link_down), .pop_seq(pop_seq), .ack_seq(ack_seq),
-        .credit_base(credit_base), .rsp_written(rsp_written), .rsp_acked(rsp_acked),
+        .old_count(old_core), .overrun_count(overrun_core),
+        .link_reset(link_reset), .flush(flush), .link_down(link_down),
+        .pop_seq(pop_seq), .ack_seq(ack_seq), .credit_limit(credit_limit), .drained(drained),
+        .rsp_written(rsp_written), .rsp_acked(rsp_acked),
         .rewind_send(rewind_send), .rewind_seq(rewind_seq), .restart(restart),
         .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks),
-        .stat_replays(stat_replays), .stat_retrains(stat_retrains),
+        .stat_old_frames(stat_old_frames), .stat_overruns(stat_overruns),
+        .stat_replays(stat_replays), .stat_resets(stat_resets),
         .clock_present(stat_rx_clock)
     );
 
-    assign stat_rx_aligned = aligned_core;
+    assign stat_ack_seq      = ack_seq;
+    assign stat_credit_limit = credit_limit;
+    assign stat_rsp_next     = rsp_written;
+    assign stat_rsp_oldest   = rsp_acked;
+    assign stat_training     = !link_up;
+    assign stat_rx_aligned   = aligned_core;
 
     // load-response replay buffer, two block RAMs
     wire        ram_re;
@@ -222,21 +257,24 @@ module host_link #(
     end
 
     // core state into the transmit domain
-    wire [15:0] ack_tx, credit_tx, written_tx, start_tx, replay_tx, rewind_tx;
-    wire        rewind_valid_tx, linked_tx, aligned_tx, restart_tx, nak_tx, reack_tx;
+    wire [15:0] ack_tx, limit_tx, start_tx, replay_tx, rewind_tx;
+    wire [6:0]  written_tx;
+    wire [1:0]  state_tx;
+    wire        rewind_valid_tx, aligned_tx, restart_tx, drained_tx, nak_tx, reack_tx;
 
     link_gray_cross #(.WIDTH(16)) cross_ack (
         .src_clk(core_clk), .src_rst(core_rst), .src_count(ack_seq),
         .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(ack_tx)
     );
 
-    link_gray_cross #(.WIDTH(16)) cross_credit (
-        .src_clk(core_clk), .src_rst(core_rst), .src_count(credit_base),
-        .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(credit_tx)
+    link_gray_cross #(.WIDTH(16)) cross_limit (
+        .src_clk(core_clk), .src_rst(core_rst), .src_count(credit_limit),
+        .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(limit_tx)
     );
 
-    link_gray_cross #(.WIDTH(16)) cross_written (
-        .src_clk(core_clk), .src_rst(core_rst), .src_count(rsp_written),
+    // the transmitter needs only the distance to its own number, at most 64
+    link_gray_cross #(.WIDTH(7)) cross_written (
+        .src_clk(core_clk), .src_rst(core_rst), .src_count(rsp_written[6:0]),
         .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(written_tx)
     );
 
@@ -257,10 +295,10 @@ module host_link #(
         .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(replay_tx)
     );
 
-    pc_sync #(.WIDTH(5)) sync_tx_status (
+    pc_sync #(.WIDTH(7)) sync_tx_status (
         .clk(tx_sclk), .rst(tx_link_rst),
-        .d({rx_linked, rx_aligned, restart, nak_toggle, reack_toggle}),
-        .q({linked_tx, aligned_tx, restart_tx, nak_tx, reack_tx})
+        .d({rx_state, rx_aligned, restart, drained, nak_toggle, reack_toggle}),
+        .q({state_tx, aligned_tx, restart_tx, drained_tx, nak_tx, reack_tx})
     );
 
     // turn the request toggles into events
@@ -277,12 +315,11 @@ module host_link #(
     end
 
     link_tx #(
-        .TRAINING_WORDS(TRAINING_WORDS), .CONTROL_INTERVAL(CONTROL_INTERVAL),
-        .CREDIT_WINDOW(CREDIT_WINDOW)
+        .TRAINING_WORDS(TRAINING_WORDS), .CONTROL_INTERVAL(CONTROL_INTERVAL)
     ) tx (
         .clk(tx_sclk), .rst(tx_link_rst), .lanes(tx_lanes),
-        .linked(linked_tx), .rx_aligned(aligned_tx), .restart(restart_tx),
-        .ack_seq(ack_tx), .credit_base(credit_tx), .replay_from(replay_tx),
+        .link_state(state_tx), .rx_aligned(aligned_tx), .restart(restart_tx), .drained(drained_tx),
+        .ack_seq(ack_tx), .credit_limit(limit_tx), .replay_from(replay_tx),
         .nak_event(nak_tx != nak_seen_tx), .reack_event(reack_tx != reack_seen_tx),
         .rsp_written(written_tx), .rsp_start(start_tx),
         .rewind_valid(rewind_valid_tx), .rewind_seq(rewind_tx),

@@ -1,10 +1,12 @@
 // Host link state on core_clk
 
 module link_core #(
-    parameter LOSS_CYCLES   = 32,
-    parameter PRESENT_EDGES = 16,
-    parameter HOLD_CYCLES   = 16,
-    parameter RSP_SLOTS     = 64
+    parameter LOSS_CYCLES     = 32,
+    parameter PRESENT_CYCLES  = 1024,
+    parameter HOLD_CYCLES     = 16,
+    parameter RSP_SLOTS       = 64,
+    parameter CREDIT_WINDOW   = 102,
+    parameter RESEND_CYCLES   = 901
 ) (
     input              clk,
     input              rst,
@@ -35,19 +37,22 @@ module link_core #(
 
     input              rx_toggle,
     input              retrain_req,
-    input              linked,
+    input              rx_up,
     input              tx_reset,
     input              host_ctrl_valid,
     input      [16:0]  host_ctrl_data,
     input      [3:0]   bad_frame_count,
     input      [3:0]   nak_count,
+    input      [3:0]   old_count,
+    input      [3:0]   overrun_count,
 
     output reg         link_reset,
     output reg         flush,
     output             link_down,
     output reg [15:0]  pop_seq,
     output reg [15:0]  ack_seq,
-    output reg [15:0]  credit_base,
+    output reg [15:0]  credit_limit,
+    output             drained,
     output reg [15:0]  rsp_written,
     output reg [15:0]  rsp_acked,
     output reg         rewind_send,
@@ -56,8 +61,10 @@ module link_core #(
 
     output reg [15:0]  stat_bad_frames,
     output reg [15:0]  stat_naks,
+    output reg [15:0]  stat_old_frames,
+    output reg [15:0]  stat_overruns,
     output reg [15:0]  stat_replays,
-    output reg [15:0]  stat_retrains,
+    output reg [15:0]  stat_resets,
     output reg         clock_present
 );
 
@@ -67,31 +74,31 @@ module link_core #(
     localparam L_RUN   = 2'd1;
     localparam L_DRAIN = 2'd2;
 
-    // watch the divided RX clock
+    // watch the divided RX clock: lost after a gap, back after a clean stretch
     reg        toggle_seen;
     reg [5:0]  gap;
-    reg [4:0]  edges;
+    reg [10:0] clean;
     wire       toggle_edge = (rx_toggle != toggle_seen);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             toggle_seen   <= 1'b0;
             gap           <= 6'd0;
-            edges         <= 5'd0;
+            clean         <= 11'd0;
             clock_present <= 1'b0;
         end else begin
             toggle_seen <= rx_toggle;
-            if (toggle_edge) begin
+            if (toggle_edge)
                 gap <= 6'd0;
-                if (edges != PRESENT_EDGES)
-                    edges <= edges + 5'd1;
-                else
-                    clock_present <= 1'b1;
-            end else if (gap == LOSS_CYCLES - 1) begin
-                edges         <= 5'd0;
-                clock_present <= 1'b0;
-            end else begin
+            else if (gap != LOSS_CYCLES - 1)
                 gap <= gap + 6'd1;
+            if (!toggle_edge && gap == LOSS_CYCLES - 1) begin
+                clean         <= 11'd0;
+                clock_present <= 1'b0;
+            end else if (clean != PRESENT_CYCLES) begin
+                clean <= clean + 11'd1;
+            end else begin
+                clock_present <= 1'b1;
             end
         end
     end
@@ -105,11 +112,11 @@ module link_core #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            link_state    <= L_HOLD;
-            link_reset    <= 1'b1;
-            flush         <= 1'b1;
-            hold_timer    <= 5'd0;
-            stat_retrains <= 16'd0;
+            link_state  <= L_HOLD;
+            link_reset  <= 1'b1;
+            flush       <= 1'b1;
+            hold_timer  <= 5'd0;
+            stat_resets <= 16'd0;
         end else begin
             case (link_state)
                 L_HOLD: begin
@@ -123,9 +130,9 @@ module link_core #(
                 end
                 L_RUN:
                     if (want_reset) begin
-                        link_reset    <= 1'b1;
-                        stat_retrains <= stat_retrains + 16'd1;
-                        link_state    <= L_DRAIN;
+                        link_reset  <= 1'b1;
+                        stat_resets <= stat_resets + 16'd1;
+                        link_state  <= L_DRAIN;
                     end
                 default:
                     if (!mid_frame) begin
@@ -137,7 +144,7 @@ module link_core #(
         end
     end
 
-    assign link_up   = linked && (link_state == L_RUN);
+    assign link_up   = rx_up && (link_state == L_RUN);
     assign link_down = (link_state != L_RUN);
 
     // hand over only frames that are whole in the bridge
@@ -169,28 +176,33 @@ module link_core #(
         end
     end
 
-    // acknowledgements and credits
+    // acknowledgements and credits; the limit steps one at a time toward
+    // the acknowledged number plus the window so its Gray crossing stays valid
+    wire [15:0] credit_target = ack_seq + CREDIT_WINDOW;
+
+    assign drained = (ack_seq == pop_seq);
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            ack_seq     <= 16'd0;
-            credit_base <= 16'd0;
-            restart     <= 1'b1;
+            ack_seq      <= 16'd0;
+            credit_limit <= 16'd0;
+            restart      <= 1'b1;
         end else begin
             if (req_done)
                 ack_seq <= ack_seq + 16'd1;
-            // step one at a time so the Gray crossing stays valid
-            if (!credit_stop && credit_base != pop_seq)
-                credit_base <= credit_base + 16'd1;
+            if (!credit_stop && credit_limit != credit_target)
+                credit_limit <= credit_limit + 16'd1;
             if (link_up)
                 restart <= 1'b0;
         end
     end
 
     // write responses into the replay buffer, 64 bits per cycle
-    reg  [1:0] rsp_beat;
-    reg        rsp_half;
-    wire       rsp_space = ((rsp_written - rsp_acked) < RSP_SLOTS);
-    wire       rsp_write = rsp_valid && (rsp_half || rsp_beat != 2'd0 || rsp_space);
+    reg  [1:0]  rsp_beat;
+    reg         rsp_half;
+    wire [15:0] outstanding = rsp_written - rsp_acked;
+    wire        rsp_space   = (outstanding < RSP_SLOTS);
+    wire        rsp_write   = rsp_valid && (rsp_half || rsp_beat != 2'd0 || rsp_space);
     wire [63:0] header_bytes = {22'd0, rsp_chunk, 3'd0, rsp_tag, rsp_status};
     wire [2:0]  entry = {rsp_beat, rsp_half};
 
@@ -199,9 +211,12 @@ module link_core #(
     assign ram_waddr = {rsp_written[5:0], entry};
     assign ram_wdata = {header_bytes[8*entry +: 8], rsp_half ? rsp_data[127:64] : rsp_data[63:0]};
 
-    wire [15:0] acked_ahead = host_ctrl_data[15:0] - rsp_acked;
-    wire [15:0] outstanding = rsp_written - rsp_acked;
+    // the host's number frees responses below it; resend from it when asked,
+    // and when it has not moved for 2048 words with responses outstanding
+    wire [15:0] acked_ahead   = host_ctrl_data[15:0] - rsp_acked;
     wire        ack_in_window = (acked_ahead <= outstanding);
+    reg  [9:0]  resend_timer;
+    wire        resend_due    = (resend_timer == RESEND_CYCLES - 1);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -211,6 +226,7 @@ module link_core #(
             rsp_acked    <= 16'd0;
             rewind_send  <= 1'b0;
             rewind_seq   <= 16'd0;
+            resend_timer <= 10'd0;
             stat_replays <= 16'd0;
         end else begin
             rewind_send <= 1'b0;
@@ -226,32 +242,50 @@ module link_core #(
                 end
             end
 
-            // the host's next expected response frees slots, a NAK rewinds
-            if (host_ctrl_valid && ack_in_window) begin
-                rsp_acked <= host_ctrl_data[15:0];
+            if (!link_up || outstanding == 16'd0 || host_ctrl_valid)
+                resend_timer <= 10'd0;
+            else if (!resend_due)
+                resend_timer <= resend_timer + 10'd1;
+
+            if (host_ctrl_valid) begin
+                if (ack_in_window)
+                    rsp_acked <= host_ctrl_data[15:0];
                 if (host_ctrl_data[16]) begin
                     rewind_send  <= 1'b1;
-                    rewind_seq   <= host_ctrl_data[15:0];
+                    rewind_seq   <= ack_in_window ? host_ctrl_data[15:0] : rsp_acked;
                     stat_replays <= stat_replays + 16'd1;
                 end
+            end else if (resend_due) begin
+                rewind_send  <= 1'b1;
+                rewind_seq   <= rsp_acked;
+                resend_timer <= 10'd0;
+                stat_replays <= stat_replays + 16'd1;
             end
         end
     end
 
     // accumulate the link-domain event counts
-    reg [3:0] bad_frame_seen, nak_seen;
+    reg [3:0] bad_frame_seen, nak_seen, old_seen, overrun_seen;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             bad_frame_seen  <= 4'd0;
             nak_seen        <= 4'd0;
+            old_seen        <= 4'd0;
+            overrun_seen    <= 4'd0;
             stat_bad_frames <= 16'd0;
             stat_naks       <= 16'd0;
+            stat_old_frames <= 16'd0;
+            stat_overruns   <= 16'd0;
         end else begin
             bad_frame_seen  <= bad_frame_count;
             nak_seen        <= nak_count;
+            old_seen        <= old_count;
+            overrun_seen    <= overrun_count;
             stat_bad_frames <= stat_bad_frames + {12'd0, bad_frame_count - bad_frame_seen};
             stat_naks       <= stat_naks + {12'd0, nak_count - nak_seen};
+            stat_old_frames <= stat_old_frames + {12'd0, old_count - old_seen};
+            stat_overruns   <= stat_overruns + {12'd0, overrun_count - overrun_seen};
         end
     end
 

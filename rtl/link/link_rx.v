@@ -1,14 +1,14 @@
 // Host link receive path
 
 module link_rx #(
-    parameter HALF_UI_TAPS      = 40,
-    parameter SETTLE_CYCLES     = 8,
-    parameter OBSERVE_CYCLES    = 64,
-    parameter VERIFY_CYCLES     = 128,
-    parameter BAD_FRAME_LIMIT   = 8,
-    parameter TRAINING_WORDS    = 6,
-    parameter HUNT_WORDS        = 16,
-    parameter NAK_RESEND_CYCLES = 4096
+    parameter HALF_UI_TAPS    = 40,
+    parameter SETTLE_CYCLES   = 8,
+    parameter OBSERVE_CYCLES  = 64,
+    parameter VERIFY_CYCLES   = 128,
+    parameter BAD_FRAME_LIMIT = 8,
+    parameter PATTERN_WORDS   = 24,
+    parameter HUNT_WORDS      = 20,
+    parameter EXCHANGE_WORDS  = 4096
 ) (
     input              clk,
     input              rst,
@@ -25,18 +25,25 @@ module link_rx #(
     output             frame_pushed,
 
     output             aligned,
-    output reg         linked,
+    output reg [1:0]   link_state,
     output reg         retrain_req,
     output reg [15:0]  expected_seq,
     output reg         nak_toggle,
     output reg         reack_toggle,
     output reg         bad_frame,
     output reg         nak_sent,
+    output reg         old_frame,
+    output reg         overrun,
     output reg         host_ctrl_valid,
     output reg [16:0]  host_ctrl_data
 );
 
     `include "pocono_defs.vh"
+
+    // link states, Gray coded for the crossings
+    localparam TRAINING = 2'b00;
+    localparam EXCHANGE = 2'b01;
+    localparam UP       = 2'b11;
 
     localparam KIND_STORE   = 2'd0;
     localparam KIND_MASKED  = 2'd1;
@@ -47,7 +54,8 @@ module link_rx #(
     localparam SEQ_AHEAD    = 2'd1;
     localparam SEQ_OLD      = 2'd2;
 
-    wire [31:0] word;
+    wire [31:0] aligned_word;
+    wire        pattern;
 
     link_rx_align #(
         .HALF_UI_TAPS(HALF_UI_TAPS), .SETTLE_CYCLES(SETTLE_CYCLES),
@@ -55,55 +63,73 @@ module link_rx #(
     ) align (
         .clk(clk), .rst(rst), .lanes(lanes),
         .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
-        .aligned(aligned), .word(word)
+        .aligned(aligned), .word(aligned_word), .pattern(pattern)
     );
 
-    // decode a header word
-    wire       type_store   = (word[7:0] == `PC_FT_STORE);
-    wire       type_masked  = (word[7:0] == `PC_FT_STORE_MASK);
-    wire       type_load    = (word[7:0] == `PC_FT_LOAD);
-    wire       type_control = (word[7:0] == `PC_FT_HOST_CTRL);
-    wire       header_ok    = (word[15:8] == 8'h00) && (type_store || type_masked || type_load || type_control);
-    wire       word_idle    = (word == 32'h0000_0000);
-    wire       word_train   = (word == `PC_TRAIN_WORD0);
+    // decode each word as a header one stage ahead of the deframer
+    reg [31:0] word;
+    reg        type_store, type_masked, type_load, header_ok, word_idle, word_train;
 
-    reg        in_frame;
-    reg        hunting;
-    reg [1:0]  kind;
-    reg [4:0]  index;
-    reg [4:0]  last_index;
-    reg [31:0] crc;
-    reg [15:0] seq;
-    reg [31:0] address;
-    reg [3:0]  data_count;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            word         <= 32'd0;
+            type_store   <= 1'b0;
+            type_masked  <= 1'b0;
+            type_load    <= 1'b0;
+            header_ok    <= 1'b0;
+            word_idle    <= 1'b1;
+            word_train   <= 1'b0;
+        end else begin
+            word         <= aligned_word;
+            type_store   <= (aligned_word[7:0] == `PC_FT_STORE);
+            type_masked  <= (aligned_word[7:0] == `PC_FT_STORE_MASK);
+            type_load    <= (aligned_word[7:0] == `PC_FT_LOAD);
+            header_ok    <= (aligned_word[15:8] == 8'h00) &&
+                            (aligned_word[7:0] == `PC_FT_STORE || aligned_word[7:0] == `PC_FT_STORE_MASK ||
+                             aligned_word[7:0] == `PC_FT_LOAD ||
+                             (aligned_word[7:0] == `PC_FT_HOST_CTRL && aligned_word[31:16] == 16'h0000));
+            word_idle    <= (aligned_word == 32'h0000_0000);
+            word_train   <= (aligned_word == `PC_TRAIN_WORD0);
+        end
+    end
+
+    reg         in_frame;
+    reg         hunting;
+    reg [1:0]   kind;
+    reg [4:0]   index;
+    reg [4:0]   last_index;
+    reg [31:0]  crc;
+    reg [15:0]  seq;
+    reg [31:0]  address;
+    reg [3:0]   data_count;
     reg [127:0] beat_data;
-    reg        beat_write;
-    reg [2:0]  beat_slot;
-    reg [15:0] beat_side;
-    reg        decide;
-    reg        crc_match;
-    reg [1:0]  seq_class;
-    reg        no_room;
-    reg [2:0]  training_seen;
-    reg [4:0]  hunt_count;
-    reg [3:0]  bad_run;
-    reg        host_linked_seen;
-    reg        nak_pending;
-    reg [12:0] nak_timer;
-    reg [4:0]  frame_base;
-    reg [4:0]  commit_ptr;
-    reg [4:0]  copy_ptr;
+    reg         beat_write;
+    reg [2:0]   beat_slot;
+    reg [15:0]  beat_side;
+    reg         decide;
+    reg         crc_match;
+    reg [1:0]   seq_class;
+    reg         no_room;
+    reg [4:0]   hunt_count;
+    reg [4:0]   pattern_count;
+    reg [12:0]  exchange_timer;
+    reg [3:0]   bad_run;
+    reg         nak_armed;
+    reg [4:0]   frame_base;
+    reg [4:0]   commit_ptr;
+    reg [4:0]   copy_ptr;
 
-    // running CRC, restarted by every header
-    wire [31:0] crc_base = in_frame ? crc : 32'hFFFF_FFFF;
+    // running CRC, held at its initial value between frames
     wire [31:0] crc_next;
 
-    link_crc32 crc_unit (.crc_in(crc_base), .data(word), .crc_out(crc_next));
+    link_crc32 crc_unit (.crc_in(crc), .data(word), .crc_out(crc_next));
 
     wire        at_last    = in_frame && (index == last_index);
     wire        data_word  = in_frame && ((kind == KIND_STORE  && index >= 5'd3 && index <= 5'd18) ||
                                           (kind == KIND_MASKED && index >= 5'd5 && index <= 5'd20));
     wire [25:0] chunk      = address[31:6];
+    wire        load_word  = in_frame && (kind == KIND_LOAD) && (index == 5'd2);
+    wire        shift_mask = in_frame && (kind == KIND_MASKED) && (index == 5'd3 || index == 5'd4);
     wire [15:0] seq_diff   = seq - expected_seq;
     wire [4:0]  staged     = frame_base - copy_ptr;
 
@@ -118,80 +144,59 @@ module link_rx #(
         endcase
     end
 
-    wire        data_sop = (data_count[3:2] == 2'd0);
-    wire        data_eop = (data_count[3:2] == 2'd3) && (kind == KIND_STORE);
+    wire        data_sop  = (data_count[3:2] == 2'd0);
+    wire        data_eop  = (data_count[3:2] == 2'd3) && (kind == KIND_STORE);
     wire [1:0]  beat_type = (kind == KIND_MASKED) ? `PC_ING_STORE_MASK : `PC_ING_STORE;
 
-    // decision on the frame that ended last cycle
-    wire        request      = (kind != KIND_CONTROL);
-    wire        decide_bad   = decide && !crc_match;
-    wire        decide_good  = decide && crc_match;
-    wire        accept       = decide_good && request && (seq_class == SEQ_EXPECTED) && !no_room;
-    wire        duplicate    = decide_good && request && (seq_class == SEQ_OLD);
-    wire        gap          = decide_good && request && !accept && !duplicate;
-    wire        control_good = decide_good && !request;
-    wire [2:0]  frame_beats  = (kind == KIND_STORE) ? 3'd4 : (kind == KIND_MASKED) ? 3'd5 : 3'd1;
-
-    wire        header_bad   = aligned && !in_frame && !hunting && !header_ok && !word_idle && !word_train;
-    wire        hunt_bad     = aligned && !in_frame && hunting && !header_ok && !word_idle && (hunt_count == HUNT_WORDS - 1);
-    wire        bad_now      = decide_bad || header_bad || hunt_bad;
-    wire        request_nak  = (decide_bad && request) || gap || header_bad || hunt_bad;
-
+    // deframe, collect beats and check the CRC
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            in_frame         <= 1'b0;
-            hunting          <= 1'b0;
-            kind             <= KIND_STORE;
-            index            <= 5'd0;
-            last_index       <= 5'd0;
-            crc              <= 32'hFFFF_FFFF;
-            seq              <= 16'd0;
-            address          <= 32'd0;
-            data_count       <= 4'd0;
-            beat_data        <= 128'd0;
-            beat_write       <= 1'b0;
-            beat_slot        <= 3'd0;
-            beat_side        <= 16'd0;
-            decide           <= 1'b0;
-            crc_match        <= 1'b0;
-            seq_class        <= SEQ_EXPECTED;
-            no_room          <= 1'b0;
-            training_seen    <= 3'd0;
-            hunt_count       <= 5'd0;
+            in_frame   <= 1'b0;
+            hunting    <= 1'b0;
+            kind       <= KIND_STORE;
+            index      <= 5'd0;
+            last_index <= 5'd0;
+            crc        <= 32'hFFFF_FFFF;
+            seq        <= 16'd0;
+            address    <= 32'd0;
+            data_count <= 4'd0;
+            beat_data  <= 128'd0;
+            beat_write <= 1'b0;
+            beat_slot  <= 3'd0;
+            beat_side  <= 16'd0;
+            decide     <= 1'b0;
+            crc_match  <= 1'b0;
+            seq_class  <= SEQ_EXPECTED;
+            no_room    <= 1'b0;
+            hunt_count <= 5'd0;
         end else begin
             decide     <= 1'b0;
             beat_write <= 1'b0;
+            crc        <= ((in_frame && !at_last) || (!in_frame && header_ok && aligned)) ? crc_next : 32'hFFFF_FFFF;
 
             if (!aligned) begin
                 in_frame <= 1'b0;
                 hunting  <= 1'b0;
             end else if (!in_frame) begin
-                // look for a header between frames
+                // look for a header between frames, skip words after a bad one
                 if (header_ok) begin
-                    in_frame      <= 1'b1;
-                    hunting       <= 1'b0;
-                    index         <= 5'd1;
-                    kind          <= type_store ? KIND_STORE : type_masked ? KIND_MASKED :
-                                     type_load ? KIND_LOAD : KIND_CONTROL;
-                    last_index    <= type_store ? 5'd19 : type_masked ? 5'd21 : 5'd3;
-                    seq           <= word[31:16];
-                    crc           <= crc_next;
-                    data_count    <= 4'd0;
-                    training_seen <= 3'd0;
-                end else if (word_train) begin
-                    if (training_seen != TRAINING_WORDS)
-                        training_seen <= training_seen + 3'd1;
+                    in_frame   <= 1'b1;
+                    hunting    <= 1'b0;
+                    index      <= 5'd1;
+                    kind       <= type_store ? KIND_STORE : type_masked ? KIND_MASKED :
+                                  type_load ? KIND_LOAD : KIND_CONTROL;
+                    last_index <= type_store ? 5'd19 : type_masked ? 5'd21 : 5'd3;
+                    seq        <= word[31:16];
+                    data_count <= 4'd0;
                 end else if (word_idle) begin
                     hunting <= 1'b0;
-                end else begin
-                    training_seen <= 3'd0;
-                    hunting       <= 1'b1;
+                end else if (!word_train) begin
+                    hunting <= 1'b1;
                 end
                 hunt_count <= (hunting && !header_ok && !word_idle && hunt_count != HUNT_WORDS - 1) ?
                               hunt_count + 5'd1 : 5'd0;
             end else begin
                 index <= index + 5'd1;
-                crc   <= crc_next;
 
                 if (index == 5'd1) begin
                     address   <= word;
@@ -199,9 +204,12 @@ module link_rx #(
                     no_room   <= (staged > 5'd11);
                 end
 
-                // collect data words into beats
+                // collect data and mask words into beats
+                if (data_word || shift_mask)
+                    beat_data[127:64] <= {word, beat_data[127:96]};
+                if (data_word || (kind == KIND_MASKED && index == 5'd3) || load_word)
+                    beat_data[63:0] <= beat_data[95:32];
                 if (data_word) begin
-                    beat_data  <= {word, beat_data[127:32]};
                     data_count <= data_count + 4'd1;
                     if (data_count[1:0] == 2'd3) begin
                         beat_write <= 1'b1;
@@ -210,22 +218,21 @@ module link_rx #(
                     end
                 end
 
-                // a load is one beat with the chunk and the tag
-                if (kind == KIND_LOAD && index == 5'd2) begin
-                    beat_data  <= {91'd0, word[4:0], 6'd0, chunk};
-                    beat_write <= 1'b1;
-                    beat_slot  <= 3'd0;
-                    beat_side  <= {1'b1, 1'b1, `PC_ING_LOAD, 12'd0};
+                // a load is one beat with the chunk and the tag, other bits undefined
+                if (load_word) begin
+                    beat_data[25:0]  <= chunk;
+                    beat_data[36:32] <= word[4:0];
+                    beat_write       <= 1'b1;
+                    beat_slot        <= 3'd0;
+                    beat_side        <= {1'b1, 1'b1, `PC_ING_LOAD, 12'd0};
                 end
 
                 // the mask comes first on the wire but is the fifth beat
-                if (kind == KIND_MASKED && index == 5'd3)
-                    beat_data <= {word, beat_data[127:32]};
                 if (kind == KIND_MASKED && index == 5'd4) begin
-                    beat_data  <= {64'd0, word, beat_data[127:96]};
-                    beat_write <= 1'b1;
-                    beat_slot  <= 3'd4;
-                    beat_side  <= {1'b0, 1'b1, `PC_ING_STORE_MASK, 12'd0};
+                    beat_data[63:0] <= {word, beat_data[127:96]};
+                    beat_write      <= 1'b1;
+                    beat_slot       <= 3'd4;
+                    beat_side       <= {1'b0, 1'b1, `PC_ING_STORE_MASK, 12'd0};
                 end
 
                 if (at_last) begin
@@ -237,54 +244,89 @@ module link_rx #(
         end
     end
 
-    // commit or roll back the staged beats, keep the expected number
+    // outcome of the frame that ended last cycle
+    wire        request      = (kind != KIND_CONTROL);
+    wire        is_up        = (link_state == UP);
+    wire        decide_bad   = decide && !crc_match;
+    wire        decide_good  = decide && crc_match;
+    wire        take         = decide_good && request && is_up;
+    wire        accept       = take && (seq_class == SEQ_EXPECTED) && !no_room;
+    wire        duplicate    = take && (seq_class == SEQ_OLD);
+    wire        gap          = take && !accept && !duplicate;
+    wire        control_good = decide_good && !request;
+    wire [2:0]  frame_beats  = (kind == KIND_STORE) ? 3'd4 : (kind == KIND_MASKED) ? 3'd5 : 3'd1;
+    wire        flag_nak     = address[16 + `PC_CF_NAK];
+    wire        flag_aligned = address[16 + `PC_CF_RX_ALIGNED];
+    wire        flag_training = address[16 + `PC_CF_TRAINING];
+
+    wire        header_bad   = aligned && !in_frame && !hunting && !header_ok && !word_idle && !word_train;
+    wire        hunt_bad     = aligned && !in_frame && hunting && !header_ok && !word_idle &&
+                               (hunt_count == HUNT_WORDS - 1);
+    wire        bad_now      = decide_bad || header_bad || hunt_bad;
+    wire        want_nak     = is_up && (decide_bad || gap || header_bad || hunt_bad);
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            frame_base       <= 5'd0;
-            commit_ptr       <= 5'd0;
-            expected_seq     <= 16'd0;
-            linked           <= 1'b0;
-            host_linked_seen <= 1'b0;
-            retrain_req      <= 1'b0;
-            bad_run          <= 4'd0;
-            nak_pending      <= 1'b0;
-            nak_timer        <= 13'd0;
-            nak_toggle       <= 1'b0;
-            reack_toggle     <= 1'b0;
-            bad_frame        <= 1'b0;
-            nak_sent         <= 1'b0;
-            host_ctrl_valid  <= 1'b0;
-            host_ctrl_data   <= 17'd0;
+            link_state      <= TRAINING;
+            frame_base      <= 5'd0;
+            commit_ptr      <= 5'd0;
+            expected_seq    <= 16'd0;
+            retrain_req     <= 1'b0;
+            bad_run         <= 4'd0;
+            pattern_count   <= 5'd0;
+            exchange_timer  <= 13'd0;
+            nak_armed       <= 1'b1;
+            nak_toggle      <= 1'b0;
+            reack_toggle    <= 1'b0;
+            bad_frame       <= 1'b0;
+            nak_sent        <= 1'b0;
+            old_frame       <= 1'b0;
+            overrun         <= 1'b0;
+            host_ctrl_valid <= 1'b0;
+            host_ctrl_data  <= 17'd0;
         end else begin
             bad_frame       <= bad_now;
             nak_sent        <= 1'b0;
+            old_frame       <= duplicate;
+            overrun         <= take && (seq_class == SEQ_EXPECTED) && no_room;
             host_ctrl_valid <= 1'b0;
 
-            // the core holds the number still while the link trains
-            if (!aligned)
+            // the acknowledged number is the expected number until the link is up
+            if (!is_up)
                 expected_seq <= resume_seq;
 
-            if (accept) begin
-                frame_base       <= frame_base + {2'd0, frame_beats};
-                commit_ptr       <= frame_base + {2'd0, frame_beats};
-                expected_seq     <= expected_seq + 16'd1;
-                nak_pending      <= 1'b0;
-                linked           <= 1'b1;
-                host_linked_seen <= 1'b1;
+            // Training to Exchange to Up, driven by host control frames
+            if (control_good) begin
+                host_ctrl_valid <= is_up || (link_state == EXCHANGE && !flag_training);
+                host_ctrl_data  <= {(is_up && flag_nak) || link_state == EXCHANGE, address[15:0]};
+                if (link_state == TRAINING && aligned && flag_aligned)
+                    link_state <= EXCHANGE;
+                if (link_state == EXCHANGE && !flag_training)
+                    link_state <= UP;
             end
 
-            if (duplicate || gap)
-                host_linked_seen <= 1'b1;
+            // give up on an exchange that the host does not answer
+            if (link_state == EXCHANGE)
+                exchange_timer <= exchange_timer + 13'd1;
+            if (exchange_timer == EXCHANGE_WORDS - 1)
+                retrain_req <= 1'b1;
+
+            // keep the staged beats of an accepted request
+            if (accept) begin
+                frame_base   <= frame_base + {2'd0, frame_beats};
+                commit_ptr   <= frame_base + {2'd0, frame_beats};
+                expected_seq <= expected_seq + 16'd1;
+                nak_armed    <= 1'b1;
+            end
 
             if (duplicate)
                 reack_toggle <= ~reack_toggle;
 
-            if (control_good) begin
-                host_ctrl_valid <= 1'b1;
-                host_ctrl_data  <= {address[16 + `PC_CF_NAK], address[15:0]};
-                linked          <= address[16 + `PC_CF_RX_ALIGNED];
-                if (!address[16 + `PC_CF_TRAINING])
-                    host_linked_seen <= 1'b1;
+            // one replay request per loss
+            if (want_nak && nak_armed) begin
+                nak_armed  <= 1'b0;
+                nak_toggle <= ~nak_toggle;
+                nak_sent   <= 1'b1;
             end
 
             // count consecutive bad frames
@@ -292,21 +334,13 @@ module link_rx #(
                 bad_run <= (decide_good ? 4'd0 : bad_run) + 4'd1;
             else if (decide_good)
                 bad_run <= 4'd0;
-
             if (bad_run >= BAD_FRAME_LIMIT)
                 retrain_req <= 1'b1;
-            if (training_seen == TRAINING_WORDS && host_linked_seen)
-                retrain_req <= 1'b1;
 
-            // ask for a replay once, and again if nothing arrives
-            if (nak_pending && !accept)
-                nak_timer <= nak_timer + 13'd1;
-            if ((request_nak && linked && !nak_pending) || (nak_pending && !accept && nak_timer == NAK_RESEND_CYCLES - 1)) begin
-                nak_pending <= 1'b1;
-                nak_timer   <= 13'd0;
-                nak_toggle  <= ~nak_toggle;
-                nak_sent    <= 1'b1;
-            end
+            // the training pattern on every lane while up
+            pattern_count <= (aligned && pattern) ? ((pattern_count == 5'd31) ? pattern_count : pattern_count + 5'd1) : 5'd0;
+            if (is_up && pattern_count >= PATTERN_WORDS - 3)
+                retrain_req <= 1'b1;
         end
     end
 

@@ -18,7 +18,8 @@ module link_rx_align #(
     output     [7:0]  delay_direction,
 
     output reg        aligned,
-    output reg [31:0] word
+    output reg [31:0] word,
+    output reg        pattern
 );
 
     localparam LAST_TAP = 7'd127;
@@ -50,7 +51,9 @@ module link_rx_align #(
 
     // per-lane status gathered by the generate block
     wire [7:0]  lane_ok;
+    wire [7:0]  lane_hit;
     wire [7:0]  lane_eye_ok;
+    wire [23:0] lane_phase;
     wire [7:0]  lane_in_arc;
     wire [7:0]  lane_at_start;
     wire [31:0] deskewed;
@@ -63,22 +66,90 @@ module link_rx_align #(
     wire arc_found     = (&lane_in_arc) && (|lane_at_start);
     wire take_arc      = (state == ST_DESKEW) && arc_found && (&lane_ok);
 
+    // per-lane run state, read one lane per cycle and written back two
+    // cycles later so the arithmetic has a whole cycle
+    wire [2:0]  visit = timer[2:0];
+    wire [41:0] run_state;
+    reg  [41:0] read_state;
+    reg         read_ok;
+    reg  [2:0]  read_phase;
+    reg  [2:0]  read_lane;
+    reg         read_valid;
+    reg  [41:0] write_state;
+    reg  [2:0]  write_lane;
+    reg         write_valid;
+
+    pc_ram_lut #(.ADDR_W(3), .DATA_W(42)) runs (
+        .wclk(clk), .we(restart_sweep || write_valid), .waddr(restart_sweep ? visit : write_lane),
+        .wdata(restart_sweep ? 42'd0 : write_state), .raddr(visit), .rdata(run_state)
+    );
+
+    wire       run_valid   = read_state[41];
+    wire [2:0] run_phase   = read_state[40:38];
+    wire [6:0] run_start   = read_state[37:31];
+    wire [7:0] run_length  = read_state[30:23];
+    wire [6:0] best_start  = read_state[22:16];
+    wire [7:0] best_length = read_state[15:8];
+    wire [7:0] best_end    = read_state[7:0];
+
+    // extend the run of clean taps with one phase, keep the longest
+    wire       extend     = read_ok && run_valid && (read_phase == run_phase);
+    wire [7:0] new_length = extend ? run_length + 8'd1 : (read_ok ? 8'd1 : 8'd0);
+    wire [6:0] new_start  = extend ? run_start : tap;
+    wire       new_best   = (new_length > best_length);
+
+    // centre inside the eye, or half a bit from the one edge seen
+    wire [6:0] below_end   = best_end[6:0] - HALF_UI_TAPS[6:0];
+    wire [7:0] above_start = {1'b0, best_start} + HALF_UI_TAPS[7:0];
+    wire [6:0] middle      = best_start + best_length[7:1];
+    reg  [6:0] visit_center;
+
+    always @(*) begin
+        if (best_start == 7'd0 && best_end[7])
+            visit_center = 7'd64;
+        else if (best_start == 7'd0)
+            visit_center = (best_end > HALF_UI_TAPS[7:0]) ? below_end : 7'd0;
+        else if (best_end[7])
+            visit_center = above_start[7] ? LAST_TAP : above_start[6:0];
+        else
+            visit_center = middle;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_state  <= 42'd0;
+            read_ok     <= 1'b0;
+            read_phase  <= 3'd0;
+            read_lane   <= 3'd0;
+            read_valid  <= 1'b0;
+            write_state <= 42'd0;
+            write_lane  <= 3'd0;
+            write_valid <= 1'b0;
+        end else begin
+            read_state  <= run_state;
+            read_ok     <= lane_ok[visit];
+            read_phase  <= lane_phase[3*visit +: 3];
+            read_lane   <= visit;
+            read_valid  <= recording && (timer < 8'd8);
+            write_state <= {read_ok, read_phase, new_start, new_length,
+                            new_best ? new_start : best_start, new_best ? new_length : best_length,
+                            new_best ? {1'b0, tap} + 8'd1 : best_end};
+            write_lane  <= read_lane;
+            write_valid <= read_valid;
+        end
+    end
+
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
             reg  [23:0] history;
-            reg  [6:0]  agree_count;
-            reg  [1:0]  disagree_count;
+            reg  [4:0]  agree_count;
+            reg         disagree;
             reg  [2:0]  phase;
             reg         have_phase;
-            reg         run_valid;
-            reg  [2:0]  run_phase;
-            reg  [6:0]  run_start;
-            reg  [7:0]  run_length;
-            reg  [6:0]  best_start;
-            reg  [7:0]  best_length;
             reg  [6:0]  center;
             reg         eye_ok;
+            reg         moving;
             reg  [2:0]  skew;
             reg  [7:0]  hit;
 
@@ -110,81 +181,45 @@ module link_rx_align #(
                     end
             end
 
+            assign lane_hit[lane] = hit_one;
+
             // fold the word parity in so the phase is constant over time
             wire [2:0] seen_phase = hit_delay ^ {parity, 2'b00};
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
-                    agree_count    <= 7'd0;
-                    disagree_count     <= 2'd0;
-                    phase      <= 3'd0;
-                    have_phase <= 1'b0;
+                    agree_count <= 5'd0;
+                    disagree    <= 1'b0;
+                    phase       <= 3'd0;
+                    have_phase  <= 1'b0;
                 end else if (clear_observe) begin
-                    agree_count    <= 7'd0;
-                    disagree_count     <= 2'd0;
-                    have_phase <= 1'b0;
+                    agree_count <= 5'd0;
+                    disagree    <= 1'b0;
+                    have_phase  <= 1'b0;
                 end else if (observing && hit_one) begin
                     if (!have_phase) begin
-                        phase      <= seen_phase;
-                        have_phase <= 1'b1;
-                        agree_count    <= 7'd1;
+                        phase       <= seen_phase;
+                        have_phase  <= 1'b1;
+                        agree_count <= 5'd1;
                     end else if (seen_phase == phase) begin
-                        if (agree_count != 7'h7F)
-                            agree_count <= agree_count + 7'd1;
-                    end else if (disagree_count != 2'd3) begin
-                        disagree_count <= disagree_count + 2'd1;
+                        if (agree_count != 5'd31)
+                            agree_count <= agree_count + 5'd1;
+                    end else begin
+                        disagree <= 1'b1;
                     end
                 end
             end
 
-            assign lane_ok[lane]          = have_phase && (agree_count >= MIN_MATCHES) && (disagree_count == 2'd0);
-
-            // track the longest run of clean taps with one phase
-            wire       extend     = lane_ok[lane] && run_valid && (phase == run_phase);
-            wire [7:0] new_length = extend ? run_length + 8'd1 : (lane_ok[lane] ? 8'd1 : 8'd0);
-            wire [6:0] new_start  = extend ? run_start : tap;
-
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
-                    run_valid   <= 1'b0;
-                    run_phase   <= 3'd0;
-                    run_start   <= 7'd0;
-                    run_length  <= 8'd0;
-                    best_start  <= 7'd0;
-                    best_length <= 8'd0;
-                end else if (restart_sweep) begin
-                    run_valid   <= 1'b0;
-                    run_length  <= 8'd0;
-                    best_length <= 8'd0;
-                end else if (recording) begin
-                    run_valid  <= lane_ok[lane];
-                    run_phase  <= phase;
-                    run_start  <= new_start;
-                    run_length <= new_length;
-                    if (new_length > best_length) begin
-                        best_start  <= new_start;
-                        best_length <= new_length;
-                    end
-                end
-            end
-
-            // centre inside the eye, or half a bit from the one edge seen
-            wire [7:0] best_end = {1'b0, best_start} + best_length;
+            assign lane_ok[lane]             = have_phase && (agree_count >= MIN_MATCHES) && !disagree;
+            assign lane_phase[3*lane +: 3]   = phase;
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
                     center <= 7'd0;
                     eye_ok <= 1'b0;
-                end else if (centering) begin
+                end else if (centering && read_lane == lane && timer >= 8'd1 && timer <= 8'd8) begin
+                    center <= visit_center;
                     eye_ok <= (best_length >= MIN_EYE_TAPS);
-                    if (best_start == 7'd0 && best_end == 8'd128)
-                        center <= 7'd64;
-                    else if (best_start == 7'd0)
-                        center <= (best_end > HALF_UI_TAPS) ? best_end[6:0] - HALF_UI_TAPS[6:0] : 7'd0;
-                    else if (best_end == 8'd128)
-                        center <= ({1'b0, best_start} + HALF_UI_TAPS > 127) ? LAST_TAP : best_start + HALF_UI_TAPS[6:0];
-                    else
-                        center <= best_start + best_length[7:1];
                 end
             end
 
@@ -207,10 +242,15 @@ module link_rx_align #(
                 if (rst) begin
                     delay_loadn[lane] <= 1'b0;
                     delay_move[lane]  <= 1'b0;
+                    moving            <= 1'b0;
                 end else begin
                     delay_loadn[lane] <= !(state == ST_LOAD || state == ST_CENTER);
                     delay_move[lane]  <= (state == ST_MOVE_HIGH) ||
-                                         (state == ST_STEP_HIGH && step < center);
+                                         (state == ST_STEP_HIGH && moving && step != center);
+                    if (state == ST_CENTER)
+                        moving <= 1'b1;
+                    else if (state == ST_STEP_HIGH && step == center)
+                        moving <= 1'b0;
                 end
             end
 
@@ -245,19 +285,22 @@ module link_rx_align #(
             step        <= 7'd0;
             candidate   <= 3'd0;
             parity      <= 1'b0;
+            pattern     <= 1'b0;
             aligned     <= 1'b0;
             word        <= 32'd0;
             verify_good <= 8'd0;
             verify_bad  <= 1'b0;
         end else begin
-            parity <= ~parity;
-            word   <= word_next;
+            parity  <= ~parity;
+            word    <= word_next;
+            pattern <= &lane_hit;
             timer  <= timer + 8'd1;
 
             case (state)
+                // clear the run state of all eight lanes
                 ST_LOAD: begin
                     tap <= 7'd0;
-                    if (timer[1]) begin
+                    if (timer == 8'd7) begin
                         timer <= 8'd0;
                         state <= ST_SETTLE;
                     end
@@ -270,13 +313,16 @@ module link_rx_align #(
                     end
 
                 ST_OBSERVE:
-                    if (timer == OBSERVE_CYCLES - 1)
+                    if (timer == OBSERVE_CYCLES - 1) begin
+                        timer <= 8'd0;
                         state <= ST_RECORD;
+                    end
 
-                ST_RECORD: begin
-                    timer <= 8'd0;
-                    state <= (tap == LAST_TAP) ? ST_CENTER : ST_MOVE_HIGH;
-                end
+                ST_RECORD:
+                    if (timer == 8'd9) begin
+                        timer <= 8'd0;
+                        state <= (tap == LAST_TAP) ? ST_CENTER : ST_MOVE_HIGH;
+                    end
 
                 ST_MOVE_HIGH:
                     state <= ST_MOVE_LOW;
@@ -287,10 +333,10 @@ module link_rx_align #(
                     state <= ST_SETTLE;
                 end
 
-                // hold the delay lines at tap zero while the centre settles
+                // hold the delay lines at tap zero while each lane's centre is found
                 ST_CENTER: begin
                     step <= 7'd0;
-                    if (timer == 8'd2) begin
+                    if (timer == 8'd9) begin
                         timer <= 8'd0;
                         state <= (&lane_eye_ok) ? ST_STEP_HIGH : ST_LOAD;
                     end

@@ -2,22 +2,22 @@
 
 module link_tx #(
     parameter TRAINING_WORDS   = 30,
-    parameter CONTROL_INTERVAL = 200,
-    parameter CREDIT_WINDOW    = 102
+    parameter CONTROL_INTERVAL = 200
 ) (
     input             clk,
     input             rst,
     output reg [31:0] lanes,
 
-    input             linked,
+    input      [1:0]  link_state,
     input             rx_aligned,
     input             restart,
+    input             drained,
     input      [15:0] ack_seq,
-    input      [15:0] credit_base,
+    input      [15:0] credit_limit,
     input      [15:0] replay_from,
     input             nak_event,
     input             reack_event,
-    input      [15:0] rsp_written,
+    input      [6:0]  rsp_written,
     input      [15:0] rsp_start,
     input             rewind_valid,
     input      [15:0] rewind_seq,
@@ -29,6 +29,10 @@ module link_tx #(
 
     `include "pocono_defs.vh"
 
+    localparam TRAINING = 2'b00;
+    localparam EXCHANGE = 2'b01;
+    localparam UP       = 2'b11;
+
     localparam S_IDLE     = 3'd0;
     localparam S_TRAIN    = 3'd1;
     localparam S_CONTROL  = 3'd2;
@@ -37,13 +41,15 @@ module link_tx #(
 
     reg  [2:0]  state;
     reg  [4:0]  index;
+    reg  [1:0]  settle;
     reg  [15:0] send_seq;
+    reg         resume_wait;
     reg         rewind_pending;
     reg  [15:0] rewind_target;
     reg         nak_flag;
     reg         reack_flag;
     reg         announce;
-    reg         linked_seen;
+    reg  [1:0]  mode_seen;
     reg         last_control;
     reg  [7:0]  since_control;
     reg  [15:0] ack_sent;
@@ -54,18 +60,31 @@ module link_tx #(
     reg  [4:0]  rsp_tag;
     reg  [25:0] rsp_chunk;
     reg  [63:0] data_pair;
+    reg         rsp_avail;
+    reg         control_due;
 
-    wire [15:0] credit_limit = credit_base + CREDIT_WINDOW;
-    wire [15:0] rsp_waiting  = rsp_written - send_seq;
-    wire        rsp_avail    = (rsp_waiting != 16'd0) && (rsp_waiting <= 16'd64) && !rewind_pending;
-    wire        control_due  = nak_flag || reack_flag || announce || (ack_seq != ack_sent) ||
-                               (credit_limit != credit_sent) || (since_control >= CONTROL_INTERVAL);
-    wire [7:0]  flags        = {4'd0, !linked, rx_aligned, restart, nak_flag};
+    wire        is_up       = (link_state == UP);
+    wire        exchanging  = (link_state == EXCHANGE);
+    wire [6:0]  rsp_waiting = rsp_written - send_seq[6:0];
+
+    // register the frame choice inputs, a frame end waits two cycles for them
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rsp_avail   <= 1'b0;
+            control_due <= 1'b0;
+        end else begin
+            rsp_avail   <= is_up && (rsp_waiting != 7'd0) && (rsp_waiting <= 7'd64) &&
+                           !rewind_pending && !resume_wait;
+            control_due <= exchanging ? (drained && (announce || since_control >= CONTROL_INTERVAL)) :
+                           (nak_flag || reack_flag || announce || (ack_seq != ack_sent) ||
+                            (credit_limit != credit_sent) || (since_control >= CONTROL_INTERVAL));
+        end
+    end
 
     // pick the next frame at a frame boundary
     reg  [2:0] next_frame;
     always @(*) begin
-        if (!linked)
+        if (link_state == TRAINING)
             next_frame = S_TRAIN;
         else if (control_due && !(last_control && rsp_avail))
             next_frame = S_CONTROL;
@@ -75,29 +94,30 @@ module link_tx #(
             next_frame = S_IDLE;
     end
 
-    wire train_end    = (state == S_TRAIN) && (index == TRAINING_WORDS - 1 || linked);
+    wire train_end    = (state == S_TRAIN) && (index == TRAINING_WORDS - 1 || link_state != TRAINING);
     wire control_end  = (state == S_CONTROL) && (index == 5'd3);
     wire prefetch_end = (state == S_PREFETCH) && (index == 5'd6);
     wire response_end = (state == S_RESPONSE) && (index == 5'd19);
     wire control_head = (state == S_CONTROL) && (index == 5'd0);
 
     // read the response buffer, header bytes first, then data pairs
-    wire [2:0] data_entry = index[3:1];
     assign ram_re    = (state == S_PREFETCH && index <= 5'd5) ||
                        (state == S_RESPONSE && index[0] && index <= 5'd15);
-    assign ram_raddr = {send_seq[5:0], (state == S_PREFETCH) ? index[2:0] : data_entry};
+    assign ram_raddr = {send_seq[5:0], (state == S_PREFETCH) ? index[2:0] : index[3:1]};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state          <= S_IDLE;
             index          <= 5'd0;
+            settle         <= 2'd0;
             send_seq       <= 16'd0;
+            resume_wait    <= 1'b1;
             rewind_pending <= 1'b0;
             rewind_target  <= 16'd0;
             nak_flag       <= 1'b0;
             reack_flag     <= 1'b0;
             announce       <= 1'b0;
-            linked_seen    <= 1'b0;
+            mode_seen      <= TRAINING;
             last_control   <= 1'b0;
             since_control  <= 8'd0;
             ack_sent       <= 16'd0;
@@ -113,9 +133,9 @@ module link_tx #(
             if (since_control != 8'hFF)
                 since_control <= since_control + 8'd1;
 
-            // announce the link with a control frame as soon as it is up
-            linked_seen <= linked;
-            if (linked && !linked_seen)
+            // a new state is announced with a control frame at once
+            mode_seen <= link_state;
+            if (link_state != mode_seen)
                 announce <= 1'b1;
 
             if (nak_event)
@@ -123,13 +143,16 @@ module link_tx #(
             if (reack_event)
                 reack_flag <= 1'b1;
 
+            // responses wait for the host's number after every training
             if (rewind_valid) begin
                 rewind_pending <= 1'b1;
                 rewind_target  <= rewind_seq;
+                resume_wait    <= 1'b0;
+            end else if (link_state == TRAINING) begin
+                resume_wait <= 1'b1;
             end
 
-            // start from the number the core holds until the link is up
-            if (!linked)
+            if (!is_up)
                 send_seq <= rsp_start;
             else if (rewind_pending && state != S_PREFETCH && state != S_RESPONSE) begin
                 send_seq       <= rewind_target;
@@ -139,12 +162,12 @@ module link_tx #(
             // snapshot the control fields with the header word
             if (control_head) begin
                 control_w1    <= {credit_limit, ack_seq};
-                control_w2    <= replay_from;
+                control_w2    <= is_up ? replay_from : ack_seq;
                 ack_sent      <= ack_seq;
                 credit_sent   <= credit_limit;
                 since_control <= 8'd0;
                 announce      <= 1'b0;
-                if (!nak_event)
+                if (!nak_event && is_up)
                     nak_flag <= 1'b0;
                 if (!reack_event)
                     reack_flag <= 1'b0;
@@ -153,12 +176,12 @@ module link_tx #(
             // gather the header bytes of the response
             if (state == S_PREFETCH) begin
                 case (index)
-                    5'd1: rsp_status        <= ram_rdata[71:64];
-                    5'd2: rsp_tag           <= ram_rdata[68:64];
-                    5'd3: rsp_chunk[7:0]    <= ram_rdata[71:64];
-                    5'd4: rsp_chunk[15:8]   <= ram_rdata[71:64];
-                    5'd5: rsp_chunk[23:16]  <= ram_rdata[71:64];
-                    5'd6: rsp_chunk[25:24]  <= ram_rdata[65:64];
+                    5'd1: rsp_status       <= ram_rdata[71:64];
+                    5'd2: rsp_tag          <= ram_rdata[68:64];
+                    5'd3: rsp_chunk[7:0]   <= ram_rdata[71:64];
+                    5'd4: rsp_chunk[15:8]  <= ram_rdata[71:64];
+                    5'd5: rsp_chunk[23:16] <= ram_rdata[71:64];
+                    5'd6: rsp_chunk[25:24] <= ram_rdata[65:64];
                     default: ;
                 endcase
             end
@@ -170,18 +193,23 @@ module link_tx #(
             case (state)
                 S_IDLE: begin
                     index <= 5'd0;
-                    state <= next_frame;
+                    if (settle != 2'd0)
+                        settle <= settle - 2'd1;
+                    else
+                        state <= next_frame;
                 end
                 S_TRAIN:
                     if (train_end) begin
-                        index <= 5'd0;
-                        state <= linked ? next_frame : S_CONTROL;
+                        index  <= 5'd0;
+                        settle <= 2'd2;
+                        state  <= (link_state == TRAINING) ? S_CONTROL : S_IDLE;
                     end
                 S_CONTROL:
                     if (control_end) begin
                         index        <= 5'd0;
                         last_control <= 1'b1;
-                        state        <= next_frame;
+                        settle       <= 2'd2;
+                        state        <= S_IDLE;
                     end
                 S_PREFETCH:
                     if (prefetch_end) begin
@@ -193,6 +221,7 @@ module link_tx #(
                         index        <= 5'd0;
                         last_control <= 1'b0;
                         send_seq     <= send_seq + 16'd1;
+                        settle       <= 2'd2;
                         state        <= S_IDLE;
                     end
                 default: begin
@@ -206,7 +235,7 @@ module link_tx #(
     // choose the word, registered ahead of the CRC stage
     reg  [31:0] word_next;
     reg  [31:0] word_q;
-    reg         first_q;
+    reg         frame_q;
     reg         crc_slot_q;
 
     always @(*) begin
@@ -216,7 +245,8 @@ module link_tx #(
                 word_next = index[0] ? `PC_TRAIN_WORD1 : `PC_TRAIN_WORD0;
             S_CONTROL:
                 case (index[1:0])
-                    2'd0:    word_next = {16'd0, flags, `PC_FT_DEV_CTRL};
+                    2'd0:    word_next = {16'd0, 4'd0, link_state == TRAINING, rx_aligned || link_state != TRAINING,
+                                          restart, is_up && nak_flag, `PC_FT_DEV_CTRL};
                     2'd1:    word_next = control_w1;
                     2'd2:    word_next = {16'd0, control_w2};
                     default: word_next = 32'd0;
@@ -235,11 +265,11 @@ module link_tx #(
         endcase
     end
 
-    // first word restarts the CRC, the last slot carries it
-    reg [31:0] crc;
+    // the CRC rests at its initial value outside frames, the last slot carries it
+    reg  [31:0] crc;
     wire [31:0] crc_next;
 
-    link_crc32 crc_unit (.crc_in(first_q ? 32'hFFFF_FFFF : crc), .data(word_q), .crc_out(crc_next));
+    link_crc32 crc_unit (.crc_in(crc), .data(word_q), .crc_out(crc_next));
 
     wire [31:0] word_out = crc_slot_q ? ~crc : word_q;
 
@@ -254,15 +284,15 @@ module link_tx #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             word_q     <= 32'd0;
-            first_q    <= 1'b0;
+            frame_q    <= 1'b0;
             crc_slot_q <= 1'b0;
             crc        <= 32'hFFFF_FFFF;
             lanes      <= 32'd0;
         end else begin
             word_q     <= word_next;
-            first_q    <= (state == S_CONTROL || state == S_RESPONSE) && index == 5'd0;
+            frame_q    <= (state == S_CONTROL && index <= 5'd2) || (state == S_RESPONSE && index <= 5'd18);
             crc_slot_q <= control_end || response_end;
-            crc        <= crc_next;
+            crc        <= frame_q ? crc_next : 32'hFFFF_FFFF;
             lanes      <= lanes_next;
         end
     end

@@ -1,12 +1,21 @@
 #!/bin/sh
-# Host link unit test under Icarus
+# Host link unit tests under Icarus
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/link/unit
 mkdir -p "$out"
 
-# compile the link, its PHY, the cells and the ECP5 models
-echo "compiling tb_host_link"
+# check the CRC against the reference model's frames; a vector file with one
+# CRC word zeroed makes this test report 1 failed
+echo "link: writing CRC vectors from the reference model"
+(cd "$root/model" && python3 -m pocono_ref.vectors crc "$out/crc_vectors.txt")
+iverilog -g2012 -o "$out/tb_link_crc.vvp" -s tb_link_crc \
+    "$root/tb/unit/link/tb_link_crc.sv" "$root/rtl/link/link_crc32.v"
+vvp -n "$out/tb_link_crc.vvp" +vectors="$out/crc_vectors.txt" | tee "$out/tb_link_crc.log"
+grep -q "^[0-9]* passed, 0 failed$" "$out/tb_link_crc.log"
+
+# run the link end to end with its PHY, the cells and the ECP5 models
+echo "link: compiling tb_host_link"
 iverilog -g2012 -o "$out/tb_host_link.vvp" -I "$root/rtl/include" -s tb_host_link \
     "$root"/tb/unit/link/tb_host_link.sv \
     "$root"/rtl/link/*.v "$root"/rtl/fpga/link_phy_rx.v "$root"/rtl/fpga/link_phy_tx.v \
@@ -14,7 +23,6 @@ iverilog -g2012 -o "$out/tb_host_link.vvp" -I "$root/rtl/include" -s tb_host_lin
     "$root"/sim/ecp5/DELAYF.v "$root"/sim/ecp5/IDDRX2F.v "$root"/sim/ecp5/ODDRX2F.v \
     "$root"/sim/ecp5/ECLKSYNCB.v "$root"/sim/ecp5/CLKDIVF.v "$root"/sim/ecp5/IB.v "$root"/sim/ecp5/OB.v
 
-# run, keeping the log
-echo "running tb_host_link"
+echo "link: running tb_host_link"
 vvp -n "$out/tb_host_link.vvp" "$@" | tee "$out/tb_host_link.log"
-tail -1 "$out/tb_host_link.log" | grep -q "passed, 0 failed"
+grep -q "^[0-9]* passed, 0 failed$" "$out/tb_host_link.log"

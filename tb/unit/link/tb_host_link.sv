@@ -50,8 +50,9 @@ module tb_host_link;
     wire         link_up;
     reg          credit_stop = 1'b0;
     reg          link_reset_req = 1'b0;
-    wire [15:0]  stat_bad_frames, stat_naks, stat_replays, stat_retrains;
-    wire         stat_rx_aligned, stat_rx_clock;
+    wire [15:0]  stat_bad_frames, stat_naks, stat_old_frames, stat_overruns, stat_retrains, stat_replays;
+    wire [15:0]  stat_ack_seq, stat_credit_limit, stat_rsp_next, stat_rsp_oldest;
+    wire         stat_training, stat_rx_aligned, stat_rx_clock;
 
     link_phy_rx phy_rx (
         .rx_clk_pad(rx_clk_pin), .rx_data_pad(rx_data_pin), .rx_phy_rst(rx_phy_rst),
@@ -70,8 +71,11 @@ module tb_host_link;
         .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_last(rsp_last),
         .rsp_tag(rsp_tag), .rsp_status(rsp_status), .rsp_chunk(rsp_chunk),
         .link_up(link_up), .credit_stop(credit_stop), .link_reset_req(link_reset_req),
-        .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks), .stat_replays(stat_replays),
-        .stat_retrains(stat_retrains), .stat_rx_aligned(stat_rx_aligned), .stat_rx_clock(stat_rx_clock),
+        .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks), .stat_old_frames(stat_old_frames),
+        .stat_overruns(stat_overruns), .stat_resets(stat_retrains), .stat_replays(stat_replays),
+        .stat_ack_seq(stat_ack_seq), .stat_credit_limit(stat_credit_limit),
+        .stat_rsp_next(stat_rsp_next), .stat_rsp_oldest(stat_rsp_oldest),
+        .stat_training(stat_training), .stat_rx_aligned(stat_rx_aligned), .stat_rx_clock(stat_rx_clock),
         .rx_sclk(rx_sclk), .rx_phy_rst(rx_phy_rst), .rx_lanes(rx_lanes),
         .rx_delay_loadn(delay_loadn), .rx_delay_move(delay_move), .rx_delay_direction(delay_direction),
         .tx_sclk(tx_sclk), .tx_rst(tx_rst), .tx_phy_rst(tx_phy_rst), .tx_lanes(tx_lanes)
@@ -92,6 +96,7 @@ module tb_host_link;
                 failed = failed + 1;
                 $display("[%0t ns] FAIL %0s", $time / 1000, name);
             end
+            $fflush();
         end
     endtask
 
@@ -189,6 +194,7 @@ module tb_host_link;
     reg         host_rsp_nak       = 1'b0;
     reg         corrupt_request    = 1'b0;
     reg         corrupt_response   = 1'b0;
+    reg         drop_response      = 1'b0;
     integer     host_train_count   = 0;
     integer     words_since_ctrl   = 0;
     integer     ack_stall_words    = 0;
@@ -295,7 +301,7 @@ module tb_host_link;
                 rsp_stall_words = rsp_stall_words + 1;
             else
                 rsp_stall_words = 0;
-            if (rsp_stall_words > 6000) begin
+            if (rsp_stall_words > 20000) begin
                 host_rsp_nak    = 1'b1;
                 host_ctrl_due   = 1'b1;
                 rsp_stall_words = 0;
@@ -390,6 +396,7 @@ module tb_host_link;
     integer     rx_train_words = 0;
     integer     device_controls = 0;
     integer     responses_bad = 0;
+    integer     responses_dropped = 0;
     time        link_time = 0;
 
     always @(tx_clk_pin) begin
@@ -474,8 +481,10 @@ module tb_host_link;
                         if (flags[2] && host_rx_aligned && !flags[3]) begin
                             host_linked   = 1'b1;
                             advance_acked(unwrap(rx_frame[1][15:0], host_acked));
-                            host_send_ptr = unwrap(rx_frame[2][15:0], host_acked);
+                            host_send_ptr = host_acked;
                             host_credit   = unwrap(rx_frame[1][31:16], host_acked);
+                            if (rx_frame[2][15:0] != rx_frame[1][15:0])
+                                error("exchange replay-from differs from the acknowledged number");
                             host_ctrl_due = 1'b1;
                             link_time     = $time;
                             $display("[%0t ns] host: linked, resume from %0d", $time / 1000, host_send_ptr);
@@ -496,7 +505,10 @@ module tb_host_link;
                     good = 1'b0;
                     corrupt_response = 1'b0;
                 end
-                if (!good) begin
+                if (drop_response && good) begin
+                    drop_response = 1'b0;
+                    responses_dropped = responses_dropped + 1;
+                end else if (!good) begin
                     responses_bad = responses_bad + 1;
                     host_rsp_nak  = 1'b1;
                     host_ctrl_due = 1'b1;
@@ -715,6 +727,16 @@ module tb_host_link;
         check(done && errors == 0 && responses_bad >= 1, "load response replayed after a CRC error");
         check(stat_replays >= base_replays + 1, "response replay counted");
 
+        // the last response of a batch lost without a NAK, resent after 2048 words
+        base_replays = stat_replays;
+        generate_requests(5, 100);
+        wait_quiet(400, done);
+        generate_requests(1, 100);
+        drop_response = 1'b1;
+        wait_quiet(400, done);
+        check(done && errors == 0 && responses_dropped == 1, "lost last response resent without a NAK");
+        check(stat_replays == base_replays + 1, "response resend after 2048 words counted");
+
         // clock stop in mid-traffic, restart on a new word phase
         base_retrains = stat_retrains;
         generate_requests(300, 20);
@@ -761,7 +783,9 @@ module tb_host_link;
         base_retrains = stat_retrains;
         generate_requests(200, 20);
         #2000000;
-        host_linked = 1'b0;
+        host_linked      = 1'b0;
+        host_rx_aligned  = 1'b0;
+        rx_hunt_hits     = 0;
         host_train_count = 0;
         #2000000;
         check(stat_retrains == base_retrains + 1, "training pattern while linked starts a retrain");
