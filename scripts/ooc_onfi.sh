@@ -3,7 +3,7 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-out=build/onfi/ooc
+out=${ONFI_OOC_OUT:-build/onfi/ooc}
 mkdir -p "$out"
 export TMPDIR=/tmp
 

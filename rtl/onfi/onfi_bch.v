@@ -156,16 +156,30 @@ module onfi_bch #(
     );
 
     // Positions run from the last parity bit (bit 0 of byte 1051) towards
-    // the first data bit, so byte 1051 - pos/8 holds bit pos%8.
+    // the first data bit, so byte 1051 - pos/8 holds bit pos%8. The hits
+    // are registered with their position to keep the search sum out of
+    // the correction path, so a position is handled one cycle after it
+    // is evaluated.
     localparam [13:0] LAST_STEP = (CHIEN_LANES == 2) ? 14'd4207 : 14'd8415;
 
-    wire [2:0]  bit_pos    = (CHIEN_LANES == 2) ? {cnt[1:0], 1'b0} : cnt[2:0];
-    wire [10:0] byte_back  = (CHIEN_LANES == 2) ? cnt[12:2] : cnt[13:3];
+    reg         hit0_q, hit1_q, found_q;
+    reg  [13:0] pos_q;
+
+    always @(posedge clk) begin
+        hit0_q  <= hit0;
+        hit1_q  <= hit1;
+        found_q <= chien_run;
+        pos_q   <= cnt;
+    end
+
+    wire        handle     = chien_run && found_q;
+    wire [2:0]  bit_pos    = (CHIEN_LANES == 2) ? {pos_q[1:0], 1'b0} : pos_q[2:0];
+    wire [10:0] byte_back  = (CHIEN_LANES == 2) ? pos_q[12:2] : pos_q[13:3];
     wire [10:0] byte_pos   = 11'd1051 - byte_back;
-    wire [4:0]  roots_next = roots + {4'd0, hit0} + {4'd0, hit1};
-    wire [7:0]  mask_next  = mask | ({7'd0, hit0} << bit_pos) | ({6'd0, hit1, 1'b0} << bit_pos);
-    wire        search_end = (roots_next == degree) || (cnt == LAST_STEP);
-    wire        byte_end   = (bit_pos == ((CHIEN_LANES == 2) ? 3'd6 : 3'd7)) || search_end;
+    wire [4:0]  roots_next = roots + {4'd0, hit0_q} + {4'd0, hit1_q};
+    wire [7:0]  mask_next  = mask | ({7'd0, hit0_q} << bit_pos) | ({6'd0, hit1_q, 1'b0} << bit_pos);
+    wire        search_end = handle && ((roots_next == degree) || (pos_q == LAST_STEP));
+    wire        byte_end   = handle && ((bit_pos == ((CHIEN_LANES == 2) ? 3'd6 : 3'd7)) || search_end);
 
     // corrected words leave two bytes per buffer read
     assign out_push   = (state == D_OUT) && (phase == 2'd2) && !out_full;
@@ -349,9 +363,11 @@ module onfi_bch #(
                 end
 
                 D_CHIEN: begin
-                    cnt   <= cnt + 14'd1;
-                    roots <= roots_next;
-                    mask  <= byte_end ? 8'd0 : mask_next;
+                    cnt <= cnt + 14'd1;
+                    if (handle) begin
+                        roots <= roots_next;
+                        mask  <= byte_end ? 8'd0 : mask_next;
+                    end
                     if (byte_end && mask_next != 8'd0 && byte_pos < 11'd1024) begin
                         fix_pend <= 1'b1;
                         fix_addr <= byte_pos[9:1];
