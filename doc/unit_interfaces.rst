@@ -573,3 +573,51 @@ Map entry bits 9:0 are zero by format. The cache does not store them and returns
    * - ``pin_clk``
      - in
      - ``sdram_pin_clk``, 100 MHz at 180 degrees, clocks the forwarded SDRAM clock and the DQ capture registers
+
+Additions for the ONFI channel
+------------------------------
+
+These ports come on top of the ``onfi_channel`` list above. The behaviour behind them is in the specification chapter ONFI channel and BCH codec.
+
+.. list-table:: ``onfi_channel`` clock and pin-layer ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``core_clk``, ``core_rst``
+     - in
+     - clock and reset of every port in the list above
+   * - ``flash_clk``, ``flash_rst``
+     - in
+     - 50 MHz channel clock and its domain reset
+   * - ``pad_dq_out[7:0]``, ``pad_dq_oe``, ``pad_dq_in[7:0]``
+     - out, out, in
+     - DQ byte for the next pin cycle and its drive enable, and the captured read byte, all on ``flash_clk``
+   * - ``pad_cle``, ``pad_ale``, ``pad_ce_n[1:0]``, ``pad_wp_n``
+     - out
+     - levels for the next pin cycle
+   * - ``pad_we_pulse``, ``pad_re_pulse``
+     - out
+     - a WE# or RE# low pulse in the first half of the next pin cycle
+   * - ``pad_rb_n[1:0]``
+     - in
+     - R/B# pins, synchronized inside the channel
+
+.. list-table:: ``onfi_channel`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``CHIEN_LANES``
+     - 1
+     - bit positions the Chien search tests a cycle, 1 or 2
+   * - ``CAPTURE_DELAY``
+     - 3
+     - ``flash_clk`` cycles from ``pad_re_pulse`` to its byte on ``pad_dq_in``, set by the pin layer
+   * - ``POR_WAIT``
+     - 12500
+     - ``flash_clk`` cycles with both R/B# high before the power-up reset (FFh) of the dies
+
+``onfi_io`` is the pin layer of one channel. It takes ``clk`` (``flash_clk``), ``capture_clk`` (``flash_clk`` delayed by 2.5 ns) and ``rst`` (``flash_rst``), the channel-side signals above under the names ``dq_out``, ``dq_oe``, ``dq_in``, ``cle``, ``ale``, ``we_pulse``, ``re_pulse``, ``wp_n``, ``ce_n`` and ``rb_n``, and the 18 pins ``pad_dq[7:0]``, ``pad_cle``, ``pad_ale``, ``pad_we_n``, ``pad_re_n``, ``pad_wp_n``, ``pad_dqs``, ``pad_ce_n[1:0]`` and ``pad_rb_n[1:0]``.
