@@ -84,7 +84,17 @@ awk "/Critical path report for clock 'flash_clk'/ {p = 1} p && /Source|Sink|ns l
 placed=$(grep -m1 "Total LUT4s:" "$out/nextpnr.log" | sed -E 's/.*Total LUT4s: *([0-9]+).*/\1/')
 echo "ooc_onfi: nextpnr LUT4s before packing: ${placed:-none}" | tee -a "$out/summary.txt"
 [ "${placed:-x}" = "$luts" ] || { echo "ooc_onfi: FAIL: nextpnr counts ${placed:-no} LUT4s, yosys $luts"; status=1; }
-grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): " "$out/nextpnr.log" | tail -n 4 | tee -a "$out/summary.txt"
+grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): " "$out/nextpnr.log" | tail -n 4 | tee -a "$out/summary.txt"
+
+# packing adds carry-chain entry cells, so the packed LUT sites are checked too
+packed=$(grep -E "^Info:[[:space:]]+TRELLIS_COMB: " "$out/nextpnr.log" | tail -n 1 | sed -E 's/.*TRELLIS_COMB: *([0-9]+).*/\1/')
+if [ -z "$packed" ]; then
+    echo "ooc_onfi: FAIL: no TRELLIS_COMB count in $out/nextpnr.log"; status=1
+elif [ "$packed" -gt "$lut_budget" ]; then
+    echo "ooc_onfi: FAIL: $packed packed LUT sites over the budget of $lut_budget"; status=1
+else
+    echo "ooc_onfi: $packed packed LUT sites within the budget of $lut_budget"
+fi
 [ "$pnr_status" -eq 0 ] || { echo "ooc_onfi: FAIL: nextpnr-ecp5 exited $pnr_status, see $out/nextpnr.log"; status=1; }
 
 [ "$status" -eq 0 ] && echo "ooc_onfi: pass" || echo "ooc_onfi: FAIL"

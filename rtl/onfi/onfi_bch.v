@@ -33,7 +33,8 @@ module onfi_bch #(
     `include "rtl/onfi/onfi_bch_tables.vh"
     /* verilator lint_on UNUSEDPARAM */
 
-    localparam [9:0] SYN_BASE = 10'd528;
+    // syndrome S(i) lives at buffer word 576 + i, i mod 64
+    localparam [3:0] SYN_PAGE = 4'b1001;
 
     localparam [3:0] D_IDLE   = 4'd0,
                      D_STREAM = 4'd1,
@@ -52,19 +53,21 @@ module onfi_bch #(
 
     reg  [3:0]   state;
     reg  [13:0]  cnt;
+    reg  [5:0]   syn_index;
+    reg  [1:0]   syn_valid;
+    wire [5:0]   syn_read;
     reg  [6:0]   step;
     reg  [4:0]   idx;
-    reg  [3:0]   round;
     reg  [1:0]   phase;
     reg          nonzero;
     reg  [7:0]   low_byte;
     reg  [15:0]  out_low;
     reg  [13:0]  acc, gamma, temp;
     reg  [13:0]  lam_prev, b_prev, b_prev2;
-    reg  [6:0]   kval;
+    reg  [5:0]   half_k;
     reg          update_b;
     reg  [4:0]   degree;
-    reg  [4:0]   roots;
+    reg  [4:0]   remaining;
     reg          failed;
     reg  [7:0]   mask;
     reg          fix_pend, fix_hi;
@@ -156,10 +159,12 @@ module onfi_bch #(
     );
 
     // Positions run from the last parity bit (bit 0 of byte 1051) towards
-    // the first data bit, so byte 1051 - pos/8 holds bit pos%8. The hits
-    // are registered with their position to keep the search sum out of
-    // the correction path, so a position is handled one cycle after it
-    // is evaluated.
+    // the first data bit while the counter runs down from the last step.
+    // The counter is then the bit index from the first data bit, MSB
+    // first, or with two lanes the index of a bit pair. The hits are
+    // registered with their position to keep the search sum out of the
+    // correction path, so a position is handled one cycle after it is
+    // evaluated.
     localparam [13:0] LAST_STEP = (CHIEN_LANES == 2) ? 14'd4207 : 14'd8415;
 
     reg         hit0_q, hit1_q, found_q;
@@ -173,35 +178,34 @@ module onfi_bch #(
     end
 
     wire        handle     = chien_run && found_q;
-    wire [2:0]  bit_pos    = (CHIEN_LANES == 2) ? {pos_q[1:0], 1'b0} : pos_q[2:0];
-    wire [10:0] byte_back  = (CHIEN_LANES == 2) ? pos_q[12:2] : pos_q[13:3];
-    wire [10:0] byte_pos   = 11'd1051 - byte_back;
-    wire [4:0]  roots_next = roots + {4'd0, hit0_q} + {4'd0, hit1_q};
+    wire [2:0]  bit_pos    = (CHIEN_LANES == 2) ? {~pos_q[1:0], 1'b0} : ~pos_q[2:0];
+    wire [10:0] byte_pos   = (CHIEN_LANES == 2) ? pos_q[12:2] : pos_q[13:3];
+    wire [4:0]  remaining_next = remaining - {4'd0, hit0_q} - {4'd0, hit1_q};
     wire [7:0]  mask_next  = mask | ({7'd0, hit0_q} << bit_pos) | ({6'd0, hit1_q, 1'b0} << bit_pos);
-    wire        search_end = handle && ((roots_next == degree) || (pos_q == LAST_STEP));
+    wire        search_end = handle && ((remaining_next == 5'd0) || (pos_q == 14'd0));
     wire        byte_end   = handle && ((bit_pos == ((CHIEN_LANES == 2) ? 3'd6 : 3'd7)) || search_end);
 
     // corrected words leave two bytes per buffer read
     assign out_push   = (state == D_OUT) && (phase == 2'd2) && !out_full;
     assign out_word   = {ram_q, out_low};
-    assign evt_status = failed ? 8'h80 : {3'd0, roots};
+    assign evt_status = failed ? 8'h80 : {3'd0, degree};
 
     // buffer ports
     always @(*) begin
         ram_we    = 1'b0;
-        ram_waddr = SYN_BASE + {4'd0, idx, 1'b0};
+        ram_waddr = {SYN_PAGE, idx, 1'b0};
         ram_wdata = {2'd0, prod};
         ram_re    = 1'b0;
-        ram_raddr = SYN_BASE + {5'd0, idx};
+        ram_raddr = {SYN_PAGE, 1'b0, idx};
         case (state)
             D_STREAM: begin
-                ram_we    = rd_valid && cnt[0] && !cnt[10];
-                ram_waddr = {1'b0, cnt[9:1]};
+                ram_we    = rd_valid && !cnt[0] && cnt[10];
+                ram_waddr = {1'b0, ~cnt[9:1]};
                 ram_wdata = {rd_byte, low_byte};
             end
             D_CONV: begin
                 ram_we    = (step == 7'd111);
-                ram_waddr = SYN_BASE + {4'd0, idx, 1'b1};
+                ram_waddr = {SYN_PAGE, 1'b0, idx[3:0], 1'b1};
                 ram_wdata = {2'd0, conv_next};
             end
             D_EVEN: begin
@@ -210,7 +214,7 @@ module onfi_bch #(
             end
             D_DELTA: begin
                 ram_re    = 1'b1;
-                ram_raddr = SYN_BASE + {5'd0, round, 1'b1} - {3'd0, step};
+                ram_raddr = {SYN_PAGE, syn_read};
             end
             D_CHIEN: begin
                 ram_re    = byte_end;
@@ -218,7 +222,7 @@ module onfi_bch #(
             end
             D_OUT: begin
                 ram_re    = (phase != 2'd2) || !out_full;
-                ram_raddr = {1'b0, cnt[7:0], phase == 2'd1};
+                ram_raddr = {1'b0, ~cnt[7:0], phase == 2'd1};
             end
             default: ;
         endcase
@@ -236,13 +240,12 @@ module onfi_bch #(
             cnt       <= 14'd0;
             step      <= 7'd0;
             idx       <= 5'd0;
-            round     <= 4'd0;
             phase     <= 2'd0;
             nonzero   <= 1'b0;
-            kval      <= 7'd0;
+            half_k    <= 6'd0;
             update_b  <= 1'b0;
             degree    <= 5'd0;
-            roots     <= 5'd0;
+            remaining <= 5'd0;
             failed    <= 1'b0;
             mask      <= 8'd0;
             fix_pend  <= 1'b0;
@@ -257,17 +260,17 @@ module onfi_bch #(
                 D_IDLE: begin
                     if (rd_start) begin
                         state  <= D_STREAM;
-                        cnt    <= 14'd0;
+                        cnt    <= 14'h3FFF;
                         evt_id <= rd_id;
                     end
                 end
 
                 D_STREAM: begin
                     if (rd_valid) begin
-                        cnt <= cnt + 14'd1;
-                        if (cnt == 14'd1051) begin
+                        cnt <= cnt - 14'd1;
+                        if (cnt[10:0] == ~11'd1051) begin
                             state   <= D_ZCHK;
-                            cnt     <= 14'd0;
+                            cnt     <= 14'd27;
                             nonzero <= 1'b0;
                         end
                     end
@@ -275,11 +278,11 @@ module onfi_bch #(
 
                 // rotate the remainder once round and test it for zero
                 D_ZCHK: begin
-                    cnt     <= cnt + 14'd1;
+                    cnt     <= cnt - 14'd1;
                     nonzero <= nonzero || (top != 8'd0);
-                    if (cnt == 14'd27) begin
-                        cnt    <= 14'd0;
-                        roots  <= 5'd0;
+                    if (cnt == 14'd0) begin
+                        cnt    <= 14'd255;
+                        degree <= 5'd0;
                         failed <= 1'b0;
                         idx    <= 5'd0;
                         step   <= 7'd0;
@@ -308,9 +311,9 @@ module onfi_bch #(
                         step <= 7'd0;
                         idx  <= idx + 5'd1;
                         if (idx == 5'd16) begin
-                            state <= D_DELTA;
-                            round <= 4'd0;
-                            kval  <= 7'd0;
+                            state  <= D_DELTA;
+                            idx    <= 5'd0;
+                            half_k <= 6'd0;
                         end
                     end
                 end
@@ -323,7 +326,7 @@ module onfi_bch #(
                 end
 
                 D_DECIDE: begin
-                    update_b <= (acc != 14'd0) && !kval[6];
+                    update_b <= (acc != 14'd0) && !half_k[5];
                     step     <= 7'd0;
                     state    <= D_UPDATE;
                 end
@@ -334,14 +337,17 @@ module onfi_bch #(
                         state <= D_NEXT;
                 end
 
+                // k becomes -k or k + 2, kept halved: -u is ~u + 1
                 D_NEXT: begin
-                    kval  <= update_b ? (7'd0 - kval) : (kval + 7'd2);
-                    round <= round + 4'd1;
-                    step  <= 7'd0;
-                    idx   <= 5'd0;
-                    state <= (round == 4'd15) ? D_LOAD : D_DELTA;
-                    if (round == 4'd15)
+                    half_k <= (update_b ? ~half_k : half_k) + 6'd1;
+                    step   <= 7'd0;
+                    idx    <= idx + 5'd1;
+                    state  <= D_DELTA;
+                    if (idx[3:0] == 4'd15) begin
+                        idx    <= 5'd0;
                         degree <= 5'd0;
+                        state  <= D_LOAD;
+                    end
                 end
 
                 // copy the locator into the search terms and find its degree
@@ -350,8 +356,9 @@ module onfi_bch #(
                     if (lam_tap != 14'd0)
                         degree <= idx;
                     if (idx == 5'd16) begin
-                        cnt  <= 14'd0;
-                        mask <= 8'd0;
+                        cnt       <= LAST_STEP;
+                        mask      <= 8'd0;
+                        remaining <= (lam_tap != 14'd0) ? 5'd16 : degree;
                         if (degree == 5'd0 && lam_tap == 14'd0) begin
                             failed <= 1'b1;
                             phase  <= 2'd0;
@@ -363,9 +370,9 @@ module onfi_bch #(
                 end
 
                 D_CHIEN: begin
-                    cnt <= cnt + 14'd1;
+                    cnt <= cnt - 14'd1;
                     if (handle) begin
-                        roots <= roots_next;
+                        remaining <= remaining_next;
                         mask  <= byte_end ? 8'd0 : mask_next;
                     end
                     if (byte_end && mask_next != 8'd0 && byte_pos < 11'd1024) begin
@@ -375,13 +382,13 @@ module onfi_bch #(
                         fix_mask <= mask_next;
                     end
                     if (search_end) begin
-                        failed <= (roots_next != degree);
+                        failed <= (remaining_next != 5'd0);
                         state  <= D_FIXEND;
                     end
                 end
 
                 D_FIXEND: begin
-                    cnt   <= 14'd0;
+                    cnt   <= 14'd255;
                     phase <= 2'd0;
                     state <= D_OUT;
                 end
@@ -392,7 +399,7 @@ module onfi_bch #(
                     case (phase)
                         2'd0: phase <= 2'd1;
                         2'd1: begin
-                            cnt   <= cnt + 14'd1;
+                            cnt   <= cnt - 14'd1;
                             phase <= 2'd2;
                         end
                         default: begin
@@ -421,7 +428,7 @@ module onfi_bch #(
 
     // locator and correction rings, rotated one coefficient a step
     wire ring_init = (state == D_EVEN);
-    wire lam_shift = ((state == D_DELTA) && (step >= 7'd2)) || ((state == D_UPDATE) && step[0]) || (state == D_LOAD);
+    wire lam_shift = ((state == D_DELTA) && (step[6:1] != 6'd0)) || ((state == D_UPDATE) && step[0]) || (state == D_LOAD);
     wire b_shift   = (state == D_UPDATE) && step[0];
     wire [13:0] lam_in = (state == D_UPDATE) ? (temp ^ prod) : lam_tap;
     wire [13:0] b_in   = update_b ? lam_prev : b_prev2;
@@ -456,7 +463,16 @@ module onfi_bch #(
     // discrepancy during the rounds
     wire acc_clear = (state == D_ZCHK) || ((state == D_CONV) && (step == 7'd111))
                   || ((state == D_DELTA) && (step == 7'd0));
-    wire acc_add   = (state == D_DELTA) && (step >= 7'd2) && (step <= {2'b00, round, 1'b1} + 7'd1);
+    wire acc_add   = (state == D_DELTA) && (step[6:1] != 6'd0) && syn_valid[1];
+
+    // syndrome read index of the discrepancy, from 2r+1 down for round r,
+    // and whether it is 1 or more
+    assign syn_read = (step == 7'd0) ? {1'b0, idx[3:0], 1'b1} : syn_index;
+
+    always @(posedge clk) begin
+        syn_index <= syn_read - 6'd1;
+        syn_valid <= {syn_valid[0], !syn_read[5] && (syn_read != 6'd0)};
+    end
 
     always @(posedge clk) begin
         if (acc_clear)
@@ -482,7 +498,7 @@ module onfi_bch #(
     end
 
     always @(posedge clk) begin
-        if ((state == D_STREAM) && rd_valid && !cnt[0])
+        if ((state == D_STREAM) && rd_valid && cnt[0])
             low_byte <= rd_byte;
     end
 

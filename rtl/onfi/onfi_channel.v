@@ -232,7 +232,8 @@ module onfi_channel #(
     // commands
     wire run = (mode == M_RUN) && !core_bridge_rst && core_ready_sync;
 
-    assign cmd_ready  = run && !cmdq_full && !rid_full && !discard && (owed < 14'd15872);
+    // owed stays below 16384 - 512
+    assign cmd_ready  = run && !cmdq_full && !rid_full && !discard && (owed[13:9] != 5'b11111);
     assign chan_ready = run;
 
     // write data, one 32-bit word a cycle, the beat taken with its last word
@@ -242,6 +243,8 @@ module onfi_channel #(
     assign wdata_ready = (owed != 14'd0) && !flash_down
                       && (discard || ((mode == M_RUN) && !wdq_full && (word_index == 2'd3)));
     wire   beat_taken  = wdata_valid && wdata_ready;
+    wire   owes_more   = cmd_accept && (cmd_op == `PC_OP_PROGRAM) && !cmd_pad;
+    wire [13:0] owed_step = owes_more ? (beat_taken ? 14'd511 : 14'd512) : {14{beat_taken}};
 
     // read data: four words a beat, a sector held until its event is taken
     wire   fill_ok = !beat_valid && !sector_done && (mode == M_RUN);
@@ -305,16 +308,15 @@ module onfi_channel #(
                 dies_reset <= 1'b1;
 
             // count beats owed for accepted programs
-            owed <= owed + ((cmd_accept && cmd_op == `PC_OP_PROGRAM && !cmd_pad) ? 14'd512 : 14'd0)
-                         - (beat_taken ? 14'd1 : 14'd0);
+            owed <= owed + owed_step;
             if (wdq_push)
-                word_index <= word_index + 2'd1;
+                word_index <= {word_index[1] ^ word_index[0], ~word_index[0]};
             if (discard && (owed == 14'd0 || (owed == 14'd1 && beat_taken)))
                 discard <= 1'b0;
 
             // assemble a read beat
             if (rdq_pop) begin
-                fill_index <= fill_index + 2'd1;
+                fill_index <= {fill_index[1] ^ fill_index[0], ~fill_index[0]};
                 if (fill_index == 2'd3)
                     beat_valid <= 1'b1;
             end

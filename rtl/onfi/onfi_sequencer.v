@@ -117,7 +117,7 @@ module onfi_sequencer #(
     reg         started;
     reg  [2:0]  addr_index;
     reg  [1:0]  init_step;
-    reg  [13:0] por_count;
+    reg         por_done;
     reg         poll_reset;
     reg         poll_die;
     reg         poll_for_cmd;
@@ -196,13 +196,18 @@ module onfi_sequencer #(
 
     // address cycles: two column bytes, then the row {block, plane, page}
     wire        row_plane = (cmd_op == OP_READ) ? cmd_sector[2] : plane;
-    wire [7:0]  col0      = (cmd_op == OP_READ) ? {1'b0, cmd_sector[1:0], 5'd0} - {3'd0, cmd_sector[1:0], 2'd0} : 8'd0;
-    wire [7:0]  col1      = (cmd_op == OP_READ) ? {4'd0, cmd_sector[1:0], 2'd0} : 8'd0;
+    wire [1:0]  col_sector = (cmd_op == OP_READ) ? cmd_sector[1:0] : 2'd0;
     reg  [7:0]  addr_byte;
     always @(*) begin
         case (addr_index)
-            3'd0:    addr_byte = col0;
-            3'd1:    addr_byte = col1;
+            // column 1052 * sector, low byte
+            3'd0: case (col_sector)
+                2'd0:    addr_byte = 8'h00;
+                2'd1:    addr_byte = 8'h1C;
+                2'd2:    addr_byte = 8'h38;
+                default: addr_byte = 8'h54;
+            endcase
+            3'd1:    addr_byte = {4'd0, col_sector, 2'd0};
             3'd2:    addr_byte = {cmd_block[0], row_plane, cmd_page};
             3'd3:    addr_byte = cmd_block[8:1];
             default: addr_byte = {7'd0, cmd_block[9]};
@@ -306,7 +311,7 @@ module onfi_sequencer #(
             started      <= 1'b0;
             addr_index   <= 3'd0;
             init_step    <= 2'd0;
-            por_count    <= POR_WAIT[13:0];
+            por_done     <= 1'b0;
             poll_reset   <= 1'b0;
             ffh_done     <= 1'b0;
             poll_die     <= 1'b0;
@@ -340,8 +345,6 @@ module onfi_sequencer #(
             io_dq_oe  <= 1'b0;
             if (timer != 7'd0)
                 timer <= timer - 7'd1;
-            if (por_count != 14'd0 && rb_ready == 2'b11)
-                por_count <= por_count - 14'd1;
 
             // keep RDY, ARDY, FAILC and FAIL
             if (cap_status[CAPTURE_DELAY-1])
@@ -386,7 +389,19 @@ module onfi_sequencer #(
                 // falls inside the status read
                 S_P_SEL: begin
                     io_ce_n <= poll_die ? 2'b01 : 2'b10;
-                    if (timer == 7'd0 && (!poll_reset || por_count == 14'd0)) begin
+
+                    // count the power-up wait in eights of cycles with the
+                    // address and byte counters, idle until then
+                    if (poll_reset && !por_done && rb_ready == 2'b11) begin
+                        addr_index <= {addr_index[2] ^ (addr_index[1] & addr_index[0]),
+                                       addr_index[1] ^ addr_index[0], ~addr_index[0]};
+                        if (addr_index == 3'd7)
+                            offset <= offset + 11'd1;
+                        if (offset == POR_WAIT[13:3])
+                            por_done <= 1'b1;
+                    end
+
+                    if (timer == 7'd0 && (!poll_reset || por_done)) begin
                         if (rb_ready[poll_die])
                             state <= S_P_CMD1;
                         else if (poll_for_cmd && (poll_die ? cand0 : cand1))
@@ -438,7 +453,7 @@ module onfi_sequencer #(
 
                 S_P_RHW: if (timer == 7'd0) begin
                     if (!chan_ready) begin
-                        init_step <= init_step + 2'd1;
+                        init_step <= {init_step[1] ^ init_step[0], ~init_step[0]};
                         if (init_step == 2'd1)
                             ffh_done <= 1'b1;
                         if (init_step == 2'd3) begin
@@ -518,7 +533,8 @@ module onfi_sequencer #(
                     io_dq_oe   <= 1'b1;
                     io_we      <= 1'b1;
                     io_dq_out  <= addr_byte;
-                    addr_index <= addr_index + 3'd1;
+                    addr_index <= {addr_index[2] ^ (addr_index[1] & addr_index[0]),
+                                   addr_index[1] ^ addr_index[0], ~addr_index[0]};
                     if (addr_index == 3'd4) begin
                         pc    <= pc + 4'd1;
                         state <= S_DISPATCH;
@@ -551,7 +567,7 @@ module onfi_sequencer #(
                             end
                         end else if (offset == 11'd1051) begin
                             offset    <= 11'd0;
-                            sector    <= sector + 2'd1;
+                            sector    <= {sector[1] ^ sector[0], ~sector[0]};
                             tail      <= (sector == 2'd3);
                         end
                     end
