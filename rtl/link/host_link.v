@@ -92,7 +92,7 @@ module host_link #(
     // receive path
     wire         fifo_wr_en, fifo_wr_full, frame_pushed;
     wire [143:0] fifo_wr_data;
-    wire         rx_aligned, rx_retrain, nak_toggle, reack_toggle;
+    wire         rx_aligned, rx_retrain, reack_toggle;
     wire         rx_bad_frame, rx_nak_sent, rx_old_frame, rx_overrun, host_ctrl_valid;
     wire [1:0]   rx_state;
     wire [15:0]  expected_seq;
@@ -109,7 +109,7 @@ module host_link #(
         .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_full(fifo_wr_full),
         .frame_pushed(frame_pushed),
         .aligned(rx_aligned), .link_state(rx_state), .retrain_req(rx_retrain),
-        .expected_seq(expected_seq), .nak_toggle(nak_toggle), .reack_toggle(reack_toggle),
+        .expected_seq(expected_seq), .reack_toggle(reack_toggle),
         .bad_frame(rx_bad_frame), .nak_sent(rx_nak_sent), .old_frame(rx_old_frame), .overrun(rx_overrun),
         .host_ctrl_valid(host_ctrl_valid), .host_ctrl_data(host_ctrl_data)
     );
@@ -246,21 +246,11 @@ module host_link #(
         .rclk(tx_sclk), .re(ram_re), .raddr(ram_raddr), .rdata(ram_rdata)
     );
 
-    // step the response start toward the acknowledged number for the Gray crossing
-    reg [15:0] rsp_start;
-
-    always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
-            rsp_start <= 16'd0;
-        else if (rsp_start != rsp_acked)
-            rsp_start <= rsp_start + 16'd1;
-    end
-
     // core state into the transmit domain
-    wire [15:0] ack_tx, limit_tx, start_tx, replay_tx, rewind_tx;
+    wire [15:0] ack_tx, limit_tx, nak_from_tx, rewind_tx;
     wire [6:0]  written_tx;
     wire [1:0]  state_tx;
-    wire        rewind_valid_tx, aligned_tx, restart_tx, drained_tx, nak_tx, reack_tx;
+    wire        rewind_valid_tx, aligned_tx, restart_tx, drained_tx, nak_valid_tx, reack_tx;
 
     link_gray_cross #(.WIDTH(16)) cross_ack (
         .src_clk(core_clk), .src_rst(core_rst), .src_count(ack_seq),
@@ -278,40 +268,34 @@ module host_link #(
         .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(written_tx)
     );
 
-    link_gray_cross #(.WIDTH(16)) cross_start (
-        .src_clk(core_clk), .src_rst(core_rst), .src_count(rsp_start),
-        .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(start_tx)
-    );
-
     link_mailbox #(.WIDTH(16)) cross_rewind (
         .src_clk(core_clk), .src_rst(core_rst), .src_send(rewind_send), .src_data(rewind_seq),
         .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_clear(1'b0),
         .dst_valid(rewind_valid_tx), .dst_data(rewind_tx)
     );
 
-    // receive state into the transmit domain
-    link_gray_cross #(.WIDTH(16)) cross_expected (
-        .src_clk(rx_sclk), .src_rst(rx_rst), .src_count(expected_seq),
-        .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(replay_tx)
+    // receive state into the transmit domain; a replay request carries the
+    // expected number it asks the host to resend from
+    link_mailbox #(.WIDTH(16)) cross_nak (
+        .src_clk(rx_sclk), .src_rst(rx_rst), .src_send(rx_nak_sent), .src_data(expected_seq),
+        .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_clear(1'b0),
+        .dst_valid(nak_valid_tx), .dst_data(nak_from_tx)
     );
 
-    pc_sync #(.WIDTH(7)) sync_tx_status (
+    pc_sync #(.WIDTH(6)) sync_tx_status (
         .clk(tx_sclk), .rst(tx_link_rst),
-        .d({rx_state, rx_aligned, restart, drained, nak_toggle, reack_toggle}),
-        .q({state_tx, aligned_tx, restart_tx, drained_tx, nak_tx, reack_tx})
+        .d({rx_state, rx_aligned, restart, drained, reack_toggle}),
+        .q({state_tx, aligned_tx, restart_tx, drained_tx, reack_tx})
     );
 
-    // turn the request toggles into events
-    reg nak_seen_tx, reack_seen_tx;
+    // turn the re-acknowledge toggle into an event
+    reg reack_seen_tx;
 
     always @(posedge tx_sclk or posedge tx_link_rst) begin
-        if (tx_link_rst) begin
-            nak_seen_tx   <= 1'b0;
+        if (tx_link_rst)
             reack_seen_tx <= 1'b0;
-        end else begin
-            nak_seen_tx   <= nak_tx;
+        else
             reack_seen_tx <= reack_tx;
-        end
     end
 
     link_tx #(
@@ -319,9 +303,9 @@ module host_link #(
     ) tx (
         .clk(tx_sclk), .rst(tx_link_rst), .lanes(tx_lanes),
         .link_state(state_tx), .rx_aligned(aligned_tx), .restart(restart_tx), .drained(drained_tx),
-        .ack_seq(ack_tx), .credit_limit(limit_tx), .replay_from(replay_tx),
-        .nak_event(nak_tx != nak_seen_tx), .reack_event(reack_tx != reack_seen_tx),
-        .rsp_written(written_tx), .rsp_start(start_tx),
+        .ack_seq(ack_tx), .credit_limit(limit_tx),
+        .nak_event(nak_valid_tx), .nak_from(nak_from_tx), .reack_event(reack_tx != reack_seen_tx),
+        .rsp_written(written_tx),
         .rewind_valid(rewind_valid_tx), .rewind_seq(rewind_tx),
         .ram_re(ram_re), .ram_raddr(ram_raddr), .ram_rdata(ram_rdata)
     );

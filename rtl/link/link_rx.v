@@ -28,7 +28,6 @@ module link_rx #(
     output reg [1:0]   link_state,
     output reg         retrain_req,
     output reg [15:0]  expected_seq,
-    output reg         nak_toggle,
     output reg         reack_toggle,
     output reg         bad_frame,
     output reg         nak_sent,
@@ -102,10 +101,12 @@ module link_rx #(
     reg [15:0]  seq;
     reg [31:0]  address;
     reg [3:0]   data_count;
-    reg [127:0] beat_data;
-    reg         beat_write;
-    reg [2:0]   beat_slot;
-    reg [15:0]  beat_side;
+    reg [31:0]  previous;
+    reg [71:0]  entry_data;
+    reg         entry_write;
+    reg [3:0]   entry_index;
+    reg         side_pending;
+    reg [7:0]   side_high;
     reg         decide;
     reg         crc_match;
     reg [1:0]   seq_class;
@@ -125,13 +126,27 @@ module link_rx #(
     link_crc32 crc_unit (.crc_in(crc), .data(word), .crc_out(crc_next));
 
     wire        at_last    = in_frame && (index == last_index);
-    wire        data_word  = in_frame && ((kind == KIND_STORE  && index >= 5'd3 && index <= 5'd18) ||
-                                          (kind == KIND_MASKED && index >= 5'd5 && index <= 5'd20));
     wire [25:0] chunk      = address[31:6];
-    wire        load_word  = in_frame && (kind == KIND_LOAD) && (index == 5'd2);
-    wire        shift_mask = in_frame && (kind == KIND_MASKED) && (index == 5'd3 || index == 5'd4);
+
+    // flag the role of the next word a cycle ahead
+    reg         data_word, load_word, mask_word;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            data_word <= 1'b0;
+            load_word <= 1'b0;
+            mask_word <= 1'b0;
+        end else begin
+            data_word <= aligned && in_frame && ((kind == KIND_STORE  && index >= 5'd2 && index <= 5'd17) ||
+                                                 (kind == KIND_MASKED && index >= 5'd4 && index <= 5'd19));
+            load_word <= aligned && in_frame && (kind == KIND_LOAD) && (index == 5'd1);
+            mask_word <= aligned && in_frame && (kind == KIND_MASKED) && (index == 5'd3);
+        end
+    end
     wire [15:0] seq_diff   = seq - expected_seq;
-    wire [4:0]  staged     = frame_base - copy_ptr;
+    wire [4:0]  entry_ptr  = frame_base + {1'b0, entry_index};
+    wire [4:0]  entry_used = entry_ptr - copy_ptr;
+    wire        ring_full  = entry_used[4] || (side_pending && entry_used == 5'd15);
 
     // side bits of data beat n
     reg  [11:0] fragment;
@@ -147,6 +162,7 @@ module link_rx #(
     wire        data_sop  = (data_count[3:2] == 2'd0);
     wire        data_eop  = (data_count[3:2] == 2'd3) && (kind == KIND_STORE);
     wire [1:0]  beat_type = (kind == KIND_MASKED) ? `PC_ING_STORE_MASK : `PC_ING_STORE;
+    wire [15:0] data_side = {data_sop, data_eop, beat_type, fragment};
 
     // deframe, collect beats and check the CRC
     always @(posedge clk or posedge rst) begin
@@ -160,18 +176,28 @@ module link_rx #(
             seq        <= 16'd0;
             address    <= 32'd0;
             data_count <= 4'd0;
-            beat_data  <= 128'd0;
-            beat_write <= 1'b0;
-            beat_slot  <= 3'd0;
-            beat_side  <= 16'd0;
+            previous     <= 32'd0;
+            entry_data   <= 72'd0;
+            entry_write  <= 1'b0;
+            entry_index  <= 4'd0;
+            side_pending <= 1'b0;
+            side_high    <= 8'd0;
             decide     <= 1'b0;
             crc_match  <= 1'b0;
             seq_class  <= SEQ_EXPECTED;
             no_room    <= 1'b0;
             hunt_count <= 5'd0;
         end else begin
-            decide     <= 1'b0;
-            beat_write <= 1'b0;
+            decide      <= 1'b0;
+            entry_write <= 1'b0;
+
+            // a mask or load beat has only its low half; write the high half's side bits next
+            side_pending <= 1'b0;
+            if (side_pending) begin
+                entry_write <= 1'b1;
+                entry_index <= entry_index + 4'd1;
+                entry_data  <= {side_high, word, previous};
+            end
             crc        <= ((in_frame && !at_last) || (!in_frame && header_ok && aligned)) ? crc_next : 32'hFFFF_FFFF;
 
             if (!aligned) begin
@@ -201,39 +227,42 @@ module link_rx #(
                 if (index == 5'd1) begin
                     address   <= word;
                     seq_class <= (seq_diff == 16'd0) ? SEQ_EXPECTED : seq_diff[15] ? SEQ_OLD : SEQ_AHEAD;
-                    no_room   <= (staged > 5'd11);
+                    no_room   <= 1'b0;
                 end
 
-                // collect data and mask words into beats
-                if (data_word || shift_mask)
-                    beat_data[127:64] <= {word, beat_data[127:96]};
-                if (data_word || (kind == KIND_MASKED && index == 5'd3) || load_word)
-                    beat_data[63:0] <= beat_data[95:32];
+                // write each pair of data words as half a beat with half its side bits
+                previous <= word;
                 if (data_word) begin
                     data_count <= data_count + 4'd1;
-                    if (data_count[1:0] == 2'd3) begin
-                        beat_write <= 1'b1;
-                        beat_slot  <= {1'b0, data_count[3:2]};
-                        beat_side  <= {data_sop, data_eop, beat_type, fragment};
+                    if (data_count[0]) begin
+                        entry_write <= 1'b1;
+                        entry_index <= {1'b0, data_count[3:1]};
+                        entry_data  <= {data_count[1] ? data_side[15:8] : data_side[7:0], word, previous};
                     end
+                end
+
+                // the mask comes first on the wire but is the fifth beat
+                if (mask_word) begin
+                    entry_write  <= 1'b1;
+                    entry_index  <= 4'd8;
+                    entry_data   <= {8'd0, word, previous};
+                    side_pending <= 1'b1;
+                    side_high    <= {1'b0, 1'b1, `PC_ING_STORE_MASK, 4'd0};
                 end
 
                 // a load is one beat with the chunk and the tag, other bits undefined
                 if (load_word) begin
-                    beat_data[25:0]  <= chunk;
-                    beat_data[36:32] <= word[4:0];
-                    beat_write       <= 1'b1;
-                    beat_slot        <= 3'd0;
-                    beat_side        <= {1'b1, 1'b1, `PC_ING_LOAD, 12'd0};
+                    entry_write  <= 1'b1;
+                    entry_index  <= 4'd0;
+                    entry_data   <= {8'd0, word, previous[31:26], chunk};
+                    side_pending <= 1'b1;
+                    side_high    <= {1'b1, 1'b1, `PC_ING_LOAD, 4'd0};
                 end
 
-                // the mask comes first on the wire but is the fifth beat
-                if (kind == KIND_MASKED && index == 5'd4) begin
-                    beat_data[63:0] <= {word, beat_data[127:96]};
-                    beat_write      <= 1'b1;
-                    beat_slot       <= 3'd4;
-                    beat_side       <= {1'b0, 1'b1, `PC_ING_STORE_MASK, 12'd0};
-                end
+                // a half beat that would overrun the staging ring drops the frame; a lone
+                // low half also needs the entry after it for its high half
+                if (entry_write && ring_full)
+                    no_room <= 1'b1;
 
                 if (at_last) begin
                     in_frame  <= 1'b0;
@@ -254,7 +283,7 @@ module link_rx #(
     wire        duplicate    = take && (seq_class == SEQ_OLD);
     wire        gap          = take && !accept && !duplicate;
     wire        control_good = decide_good && !request;
-    wire [2:0]  frame_beats  = (kind == KIND_STORE) ? 3'd4 : (kind == KIND_MASKED) ? 3'd5 : 3'd1;
+    wire [3:0]  frame_entries = (kind == KIND_STORE) ? 4'd8 : (kind == KIND_MASKED) ? 4'd10 : 4'd2;
     wire        flag_nak     = address[16 + `PC_CF_NAK];
     wire        flag_aligned = address[16 + `PC_CF_RX_ALIGNED];
     wire        flag_training = address[16 + `PC_CF_TRAINING];
@@ -276,7 +305,6 @@ module link_rx #(
             pattern_count   <= 5'd0;
             exchange_timer  <= 13'd0;
             nak_armed       <= 1'b1;
-            nak_toggle      <= 1'b0;
             reack_toggle    <= 1'b0;
             bad_frame       <= 1'b0;
             nak_sent        <= 1'b0;
@@ -313,8 +341,8 @@ module link_rx #(
 
             // keep the staged beats of an accepted request
             if (accept) begin
-                frame_base   <= frame_base + {2'd0, frame_beats};
-                commit_ptr   <= frame_base + {2'd0, frame_beats};
+                frame_base   <= frame_base + {1'b0, frame_entries};
+                commit_ptr   <= frame_base + {1'b0, frame_entries};
                 expected_seq <= expected_seq + 16'd1;
                 nak_armed    <= 1'b1;
             end
@@ -325,7 +353,6 @@ module link_rx #(
             // one replay request per loss
             if (want_nak && nak_armed) begin
                 nak_armed  <= 1'b0;
-                nak_toggle <= ~nak_toggle;
                 nak_sent   <= 1'b1;
             end
 
@@ -344,23 +371,30 @@ module link_rx #(
         end
     end
 
-    // staging ring between the deframer and the ingress bridge
-    wire [143:0] staged_beat;
+    // staging ring of half beats between the deframer and the ingress bridge
+    wire [71:0] staged_half;
+    reg  [71:0] low_half;
+    wire        staged_any = (copy_ptr != commit_ptr);
 
-    pc_ram_lut #(.ADDR_W(4), .DATA_W(144)) staging (
-        .wclk(clk), .we(beat_write), .waddr(frame_base[3:0] + {1'b0, beat_slot}),
-        .wdata({beat_side, beat_data}), .raddr(copy_ptr[3:0]), .rdata(staged_beat)
+    pc_ram_lut #(.ADDR_W(4), .DATA_W(72)) staging (
+        .wclk(clk), .we(entry_write && !entry_used[4]), .waddr(entry_ptr[3:0]),
+        .wdata(entry_data), .raddr(copy_ptr[3:0]), .rdata(staged_half)
     );
 
-    assign fifo_wr_en   = (copy_ptr != commit_ptr) && !fifo_wr_full;
-    assign fifo_wr_data = staged_beat;
-    assign frame_pushed = fifo_wr_en && staged_beat[`PC_ING_EOP];
+    // pair the halves again, pushing a beat on each high half
+    assign fifo_wr_en   = staged_any && copy_ptr[0] && !fifo_wr_full;
+    assign fifo_wr_data = {staged_half[71:64], low_half[71:64], staged_half[63:0], low_half[63:0]};
+    assign frame_pushed = fifo_wr_en && staged_half[64 + `PC_ING_EOP - 136];
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             copy_ptr <= 5'd0;
-        else if (fifo_wr_en)
+            low_half <= 72'd0;
+        end else if (staged_any && (!copy_ptr[0] || !fifo_wr_full)) begin
             copy_ptr <= copy_ptr + 5'd1;
+            if (!copy_ptr[0])
+                low_half <= staged_half;
+        end
     end
 
 endmodule

@@ -31,6 +31,7 @@ module link_rx_align #(
     localparam ST_MOVE_HIGH    = 4'd4;
     localparam ST_MOVE_LOW     = 4'd5;
     localparam ST_CENTER       = 4'd6;
+    localparam ST_ZERO         = 4'd14;
     localparam ST_STEP_HIGH    = 4'd7;
     localparam ST_STEP_LOW     = 4'd8;
     localparam ST_PHASE_SETTLE = 4'd9;
@@ -42,7 +43,9 @@ module link_rx_align #(
     reg [3:0] state;
     reg [7:0] timer;
     reg [6:0] tap;
-    reg [6:0] step;
+    reg [6:0] steps_left;
+    reg       eye_wide;
+    reg [2:0] step_lane;
     reg [2:0] candidate;
     reg       parity;
 
@@ -52,7 +55,6 @@ module link_rx_align #(
     // per-lane status gathered by the generate block
     wire [7:0]  lane_ok;
     wire [7:0]  lane_hit;
-    wire [7:0]  lane_eye_ok;
     wire [23:0] lane_phase;
     wire [7:0]  lane_in_arc;
     wire [7:0]  lane_at_start;
@@ -60,15 +62,12 @@ module link_rx_align #(
 
     wire clear_observe = (state == ST_SETTLE || state == ST_PHASE_SETTLE);
     wire observing     = (state == ST_OBSERVE || state == ST_PHASE);
-    wire recording     = (state == ST_RECORD);
-    wire centering     = (state == ST_CENTER);
-    wire restart_sweep = (state == ST_LOAD);
     wire arc_found     = (&lane_in_arc) && (|lane_at_start);
     wire take_arc      = (state == ST_DESKEW) && arc_found && (&lane_ok);
 
     // per-lane run state, read one lane per cycle and written back two
     // cycles later so the arithmetic has a whole cycle
-    wire [2:0]  visit = timer[2:0];
+    wire [2:0]  visit = (state == ST_CENTER) ? step_lane : timer[2:0];
     wire [41:0] run_state;
     reg  [41:0] read_state;
     reg         read_ok;
@@ -80,8 +79,8 @@ module link_rx_align #(
     reg         write_valid;
 
     pc_ram_lut #(.ADDR_W(3), .DATA_W(42)) runs (
-        .wclk(clk), .we(restart_sweep || write_valid), .waddr(restart_sweep ? visit : write_lane),
-        .wdata(restart_sweep ? 42'd0 : write_state), .raddr(visit), .rdata(run_state)
+        .wclk(clk), .we(write_valid), .waddr(write_lane),
+        .wdata(write_state), .raddr(visit), .rdata(run_state)
     );
 
     wire       run_valid   = read_state[41];
@@ -92,11 +91,24 @@ module link_rx_align #(
     wire [7:0] best_length = read_state[15:8];
     wire [7:0] best_end    = read_state[7:0];
 
-    // extend the run of clean taps with one phase, keep the longest
-    wire       extend     = read_ok && run_valid && (read_phase == run_phase);
+    // extend the run of clean taps with one phase, keep the longest; the
+    // state read at tap zero is left over from the last sweep and ignored
+    wire       first_tap  = (tap == 7'd0);
+    wire       extend     = read_ok && run_valid && !first_tap && (read_phase == run_phase);
     wire [7:0] new_length = extend ? run_length + 8'd1 : (read_ok ? 8'd1 : 8'd0);
     wire [6:0] new_start  = extend ? run_start : tap;
-    wire       new_best   = (new_length > best_length);
+
+    reg        next_ok;
+    reg  [2:0] next_phase;
+    reg  [6:0] next_start;
+    reg  [7:0] next_length;
+    reg  [6:0] held_start;
+    reg  [7:0] held_length;
+    reg  [7:0] held_end;
+    reg        next_first;
+    reg  [2:0] next_lane;
+    reg        next_valid;
+    wire       new_best = next_first || (next_length > held_length);
 
     // centre inside the eye, or half a bit from the one edge seen
     wire [6:0] below_end   = best_end[6:0] - HALF_UI_TAPS[6:0];
@@ -122,6 +134,16 @@ module link_rx_align #(
             read_phase  <= 3'd0;
             read_lane   <= 3'd0;
             read_valid  <= 1'b0;
+            next_ok     <= 1'b0;
+            next_phase  <= 3'd0;
+            next_start  <= 7'd0;
+            next_length <= 8'd0;
+            held_start  <= 7'd0;
+            held_length <= 8'd0;
+            held_end    <= 8'd0;
+            next_first  <= 1'b0;
+            next_lane   <= 3'd0;
+            next_valid  <= 1'b0;
             write_state <= 42'd0;
             write_lane  <= 3'd0;
             write_valid <= 1'b0;
@@ -130,12 +152,22 @@ module link_rx_align #(
             read_ok     <= lane_ok[visit];
             read_phase  <= lane_phase[3*visit +: 3];
             read_lane   <= visit;
-            read_valid  <= recording && (timer < 8'd8);
-            write_state <= {read_ok, read_phase, new_start, new_length,
-                            new_best ? new_start : best_start, new_best ? new_length : best_length,
-                            new_best ? {1'b0, tap} + 8'd1 : best_end};
-            write_lane  <= read_lane;
-            write_valid <= read_valid;
+            read_valid  <= (state == ST_RECORD) && (timer < 8'd8);
+            next_ok     <= read_ok;
+            next_phase  <= read_phase;
+            next_start  <= new_start;
+            next_length <= new_length;
+            held_start  <= best_start;
+            held_length <= best_length;
+            held_end    <= best_end;
+            next_first  <= first_tap;
+            next_lane   <= read_lane;
+            next_valid  <= read_valid;
+            write_state <= {next_ok, next_phase, next_start, next_length,
+                            new_best ? next_start : held_start, new_best ? next_length : held_length,
+                            new_best ? {1'b0, tap} + 8'd1 : held_end};
+            write_lane  <= next_lane;
+            write_valid <= next_valid;
         end
     end
 
@@ -147,9 +179,6 @@ module link_rx_align #(
             reg         disagree;
             reg  [2:0]  phase;
             reg         have_phase;
-            reg  [6:0]  center;
-            reg         eye_ok;
-            reg         moving;
             reg  [2:0]  skew;
             reg  [7:0]  hit;
 
@@ -213,17 +242,6 @@ module link_rx_align #(
             assign lane_ok[lane]             = have_phase && (agree_count >= MIN_MATCHES) && !disagree;
             assign lane_phase[3*lane +: 3]   = phase;
 
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
-                    center <= 7'd0;
-                    eye_ok <= 1'b0;
-                end else if (centering && read_lane == lane && timer >= 8'd1 && timer <= 8'd8) begin
-                    center <= visit_center;
-                    eye_ok <= (best_length >= MIN_EYE_TAPS);
-                end
-            end
-
-            assign lane_eye_ok[lane] = eye_ok;
 
             // place this lane on the arc that starts at the candidate phase
             wire [2:0] distance = phase - candidate;
@@ -237,20 +255,15 @@ module link_rx_align #(
                     skew <= distance + {1'b0, candidate[1:0]};
             end
 
-            // step the delay line up to the centre
+            // step every delay line during the sweep, then one lane at a time to its centre
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
                     delay_loadn[lane] <= 1'b0;
                     delay_move[lane]  <= 1'b0;
-                    moving            <= 1'b0;
                 end else begin
-                    delay_loadn[lane] <= !(state == ST_LOAD || state == ST_CENTER);
+                    delay_loadn[lane] <= !(state == ST_LOAD || state == ST_ZERO);
                     delay_move[lane]  <= (state == ST_MOVE_HIGH) ||
-                                         (state == ST_STEP_HIGH && moving && step != center);
-                    if (state == ST_CENTER)
-                        moving <= 1'b1;
-                    else if (state == ST_STEP_HIGH && step == center)
-                        moving <= 1'b0;
+                                         (state == ST_STEP_HIGH && step_lane == lane && steps_left != 7'd0);
                 end
             end
 
@@ -282,7 +295,9 @@ module link_rx_align #(
             state       <= ST_LOAD;
             timer       <= 8'd0;
             tap         <= 7'd0;
-            step        <= 7'd0;
+            steps_left  <= 7'd0;
+            eye_wide    <= 1'b0;
+            step_lane   <= 3'd0;
             candidate   <= 3'd0;
             parity      <= 1'b0;
             pattern     <= 1'b0;
@@ -297,10 +312,9 @@ module link_rx_align #(
             timer  <= timer + 8'd1;
 
             case (state)
-                // clear the run state of all eight lanes
                 ST_LOAD: begin
                     tap <= 7'd0;
-                    if (timer == 8'd7) begin
+                    if (timer == 8'd2) begin
                         timer <= 8'd0;
                         state <= ST_SETTLE;
                     end
@@ -319,9 +333,9 @@ module link_rx_align #(
                     end
 
                 ST_RECORD:
-                    if (timer == 8'd9) begin
+                    if (timer == 8'd10) begin
                         timer <= 8'd0;
-                        state <= (tap == LAST_TAP) ? ST_CENTER : ST_MOVE_HIGH;
+                        state <= (tap == LAST_TAP) ? ST_ZERO : ST_MOVE_HIGH;
                     end
 
                 ST_MOVE_HIGH:
@@ -333,26 +347,39 @@ module link_rx_align #(
                     state <= ST_SETTLE;
                 end
 
-                // hold the delay lines at tap zero while each lane's centre is found
-                ST_CENTER: begin
-                    step <= 7'd0;
-                    if (timer == 8'd9) begin
+                // return every delay line to tap zero
+                ST_ZERO: begin
+                    step_lane <= 3'd0;
+                    if (timer == 8'd2) begin
                         timer <= 8'd0;
-                        state <= (&lane_eye_ok) ? ST_STEP_HIGH : ST_LOAD;
+                        state <= ST_CENTER;
+                    end
+                end
+
+                // find one lane's centre, give up if its eye is too narrow
+                ST_CENTER: begin
+                    if (timer == 8'd1) begin
+                        steps_left <= visit_center;
+                        eye_wide   <= (best_length >= MIN_EYE_TAPS);
+                    end
+                    if (timer == 8'd2) begin
+                        timer <= 8'd0;
+                        state <= eye_wide ? ST_STEP_HIGH : ST_LOAD;
                     end
                 end
 
                 ST_STEP_HIGH:
-                    state <= ST_STEP_LOW;
+                    if (steps_left != 7'd0) begin
+                        state <= ST_STEP_LOW;
+                    end else begin
+                        step_lane <= step_lane + 3'd1;
+                        timer     <= 8'd0;
+                        state     <= (step_lane == 3'd7) ? ST_PHASE_SETTLE : ST_CENTER;
+                    end
 
                 ST_STEP_LOW: begin
-                    step <= step + 7'd1;
-                    if (step == LAST_TAP) begin
-                        timer <= 8'd0;
-                        state <= ST_PHASE_SETTLE;
-                    end else begin
-                        state <= ST_STEP_HIGH;
-                    end
+                    steps_left <= steps_left - 7'd1;
+                    state      <= ST_STEP_HIGH;
                 end
 
                 ST_PHASE_SETTLE: begin

@@ -14,11 +14,10 @@ module link_tx #(
     input             drained,
     input      [15:0] ack_seq,
     input      [15:0] credit_limit,
-    input      [15:0] replay_from,
     input             nak_event,
+    input      [15:0] nak_from,
     input             reack_event,
     input      [6:0]  rsp_written,
-    input      [15:0] rsp_start,
     input             rewind_valid,
     input      [15:0] rewind_seq,
 
@@ -47,6 +46,7 @@ module link_tx #(
     reg         rewind_pending;
     reg  [15:0] rewind_target;
     reg         nak_flag;
+    reg  [15:0] nak_seq;
     reg         reack_flag;
     reg         announce;
     reg  [1:0]  mode_seen;
@@ -56,6 +56,8 @@ module link_tx #(
     reg  [15:0] credit_sent;
     reg  [31:0] control_w1;
     reg  [15:0] control_w2;
+    reg  [31:0] frame_word;
+    reg         head_phase;
     reg  [7:0]  rsp_status;
     reg  [4:0]  rsp_tag;
     reg  [25:0] rsp_chunk;
@@ -67,7 +69,7 @@ module link_tx #(
     wire        exchanging  = (link_state == EXCHANGE);
     wire [6:0]  rsp_waiting = rsp_written - send_seq[6:0];
 
-    // register the frame choice inputs, a frame end waits two cycles for them
+    // register the frame choice inputs, a frame end waits for them to settle
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             rsp_avail   <= 1'b0;
@@ -81,8 +83,9 @@ module link_tx #(
         end
     end
 
-    // pick the next frame at a frame boundary
+    // pick the next frame, registered, and take it at a frame boundary
     reg  [2:0] next_frame;
+    reg  [2:0] pick;
     always @(*) begin
         if (link_state == TRAINING)
             next_frame = S_TRAIN;
@@ -94,11 +97,13 @@ module link_tx #(
             next_frame = S_IDLE;
     end
 
-    wire train_end    = (state == S_TRAIN) && (index == TRAINING_WORDS - 1 || link_state != TRAINING);
-    wire control_end  = (state == S_CONTROL) && (index == 5'd3);
-    wire prefetch_end = (state == S_PREFETCH) && (index == 5'd6);
-    wire response_end = (state == S_RESPONSE) && (index == 5'd19);
-    wire control_head = (state == S_CONTROL) && (index == 5'd0);
+    wire train_end     = (state == S_TRAIN) && (index == TRAINING_WORDS - 1);
+    wire control_end   = (state == S_CONTROL) && (index == 5'd3);
+    wire prefetch_end  = (state == S_PREFETCH) && (index == 5'd6);
+    wire response_end  = (state == S_RESPONSE) && (index == 5'd19);
+    wire enter_control = (state == S_IDLE && settle == 2'd0 && pick == S_CONTROL) ||
+                         (train_end && link_state == TRAINING);
+    wire send_nak      = is_up && nak_flag;
 
     // read the response buffer, header bytes first, then data pairs
     assign ram_re    = (state == S_PREFETCH && index <= 5'd5) ||
@@ -108,6 +113,7 @@ module link_tx #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state          <= S_IDLE;
+            pick           <= S_IDLE;
             index          <= 5'd0;
             settle         <= 2'd0;
             send_seq       <= 16'd0;
@@ -115,6 +121,7 @@ module link_tx #(
             rewind_pending <= 1'b0;
             rewind_target  <= 16'd0;
             nak_flag       <= 1'b0;
+            nak_seq        <= 16'd0;
             reack_flag     <= 1'b0;
             announce       <= 1'b0;
             mode_seen      <= TRAINING;
@@ -124,12 +131,15 @@ module link_tx #(
             credit_sent    <= 16'd0;
             control_w1     <= 32'd0;
             control_w2     <= 16'd0;
+            frame_word     <= 32'd0;
+            head_phase     <= 1'b0;
             rsp_status     <= 8'd0;
             rsp_tag        <= 5'd0;
             rsp_chunk      <= 26'd0;
             data_pair      <= 64'd0;
         end else begin
             index <= index + 5'd1;
+            pick  <= next_frame;
             if (since_control != 8'hFF)
                 since_control <= since_control + 8'd1;
 
@@ -138,8 +148,10 @@ module link_tx #(
             if (link_state != mode_seen)
                 announce <= 1'b1;
 
-            if (nak_event)
+            if (nak_event) begin
                 nak_flag <= 1'b1;
+                nak_seq  <= nak_from;
+            end
             if (reack_event)
                 reack_flag <= 1'b1;
 
@@ -152,17 +164,17 @@ module link_tx #(
                 resume_wait <= 1'b1;
             end
 
-            if (!is_up)
-                send_seq <= rsp_start;
-            else if (rewind_pending && state != S_PREFETCH && state != S_RESPONSE) begin
+            if (rewind_pending && state != S_PREFETCH && state != S_RESPONSE) begin
                 send_seq       <= rewind_target;
                 rewind_pending <= rewind_valid;
             end
 
-            // snapshot the control fields with the header word
-            if (control_head) begin
+            // snapshot a control frame as it starts, its first word goes out next
+            if (enter_control) begin
+                frame_word    <= {16'd0, 4'd0, link_state == TRAINING, rx_aligned || link_state != TRAINING,
+                                  restart, send_nak, `PC_FT_DEV_CTRL};
                 control_w1    <= {credit_limit, ack_seq};
-                control_w2    <= is_up ? replay_from : ack_seq;
+                control_w2    <= send_nak ? nak_seq : ack_seq;
                 ack_sent      <= ack_seq;
                 credit_sent   <= credit_limit;
                 since_control <= 8'd0;
@@ -171,6 +183,19 @@ module link_tx #(
                     nak_flag <= 1'b0;
                 if (!reack_event)
                     reack_flag <= 1'b0;
+            end
+
+            // shift the header words of a control frame or a response
+            if (state == S_CONTROL)
+                frame_word <= (index == 5'd0) ? control_w1 : {16'd0, control_w2};
+            if (prefetch_end) begin
+                frame_word <= {send_seq, rsp_status, `PC_FT_LOAD_RSP};
+                head_phase <= 1'b1;
+            end
+            if (state == S_RESPONSE) begin
+                frame_word <= (index == 5'd0) ? {27'd0, rsp_tag} : {rsp_chunk, 6'd0};
+                if (index == 5'd2)
+                    head_phase <= 1'b0;
             end
 
             // gather the header bytes of the response
@@ -196,19 +221,19 @@ module link_tx #(
                     if (settle != 2'd0)
                         settle <= settle - 2'd1;
                     else
-                        state <= next_frame;
+                        state <= pick;
                 end
                 S_TRAIN:
                     if (train_end) begin
                         index  <= 5'd0;
-                        settle <= 2'd2;
+                        settle <= 2'd3;
                         state  <= (link_state == TRAINING) ? S_CONTROL : S_IDLE;
                     end
                 S_CONTROL:
                     if (control_end) begin
                         index        <= 5'd0;
                         last_control <= 1'b1;
-                        settle       <= 2'd2;
+                        settle       <= 2'd3;
                         state        <= S_IDLE;
                     end
                 S_PREFETCH:
@@ -221,7 +246,7 @@ module link_tx #(
                         index        <= 5'd0;
                         last_control <= 1'b0;
                         send_seq     <= send_seq + 16'd1;
-                        settle       <= 2'd2;
+                        settle       <= 2'd3;
                         state        <= S_IDLE;
                     end
                 default: begin
@@ -232,38 +257,17 @@ module link_tx #(
         end
     end
 
-    // choose the word, registered ahead of the CRC stage
-    reg  [31:0] word_next;
+    // choose the word from registered sources, ahead of the CRC stage
+    wire        sel_train = (state == S_TRAIN);
+    wire        sel_frame = (state == S_CONTROL) || (state == S_RESPONSE && head_phase);
+    wire        sel_data  = (state == S_RESPONSE) && !head_phase;
+    wire [31:0] data_half = index[0] ? data_pair[31:0] : data_pair[63:32];
+    wire [31:0] word_next = ({32{sel_train && !index[0]}} & `PC_TRAIN_WORD0) |
+                            ({32{sel_frame}} & frame_word) | ({32{sel_data}} & data_half);
+
     reg  [31:0] word_q;
     reg         frame_q;
     reg         crc_slot_q;
-
-    always @(*) begin
-        word_next = 32'd0;
-        case (state)
-            S_TRAIN:
-                word_next = index[0] ? `PC_TRAIN_WORD1 : `PC_TRAIN_WORD0;
-            S_CONTROL:
-                case (index[1:0])
-                    2'd0:    word_next = {16'd0, 4'd0, link_state == TRAINING, rx_aligned || link_state != TRAINING,
-                                          restart, is_up && nak_flag, `PC_FT_DEV_CTRL};
-                    2'd1:    word_next = control_w1;
-                    2'd2:    word_next = {16'd0, control_w2};
-                    default: word_next = 32'd0;
-                endcase
-            S_RESPONSE:
-                if (index == 5'd0)
-                    word_next = {send_seq, rsp_status, `PC_FT_LOAD_RSP};
-                else if (index == 5'd1)
-                    word_next = {27'd0, rsp_tag};
-                else if (index == 5'd2)
-                    word_next = {rsp_chunk, 6'd0};
-                else if (index <= 5'd18)
-                    word_next = index[0] ? data_pair[31:0] : data_pair[63:32];
-            default:
-                word_next = 32'd0;
-        endcase
-    end
 
     // the CRC rests at its initial value outside frames, the last slot carries it
     reg  [31:0] crc;
