@@ -18,10 +18,11 @@ root=build/tb/$sim
 [ "$coverage" = 1 ] && { [ "$sim" = verilator ] || { echo "run_cases: coverage needs verilator" >&2; exit 2; }; root=$root-coverage; }
 mkdir -p "$root"
 
-# sources: the RTL, the ECP5 primitive models and the testbench
-mapfile -t rtl < <(find rtl -name '*.v' -not -path 'rtl/include/*' | LC_ALL=C sort)
-mapfile -t prims < <(find sim/ecp5 -name '*.v' | LC_ALL=C sort)
-mapfile -t includes < <(find rtl -name '*.vh' -printf '-I%h\n' | LC_ALL=C sort -u)
+# sources: the RTL, the ECP5 primitive models (from SRC, the checkout by default) and the testbench
+src=${SRC:-.}
+mapfile -t rtl < <(find "$src/rtl" -name '*.v' -not -path '*/rtl/include/*' | LC_ALL=C sort)
+mapfile -t prims < <(find "$src/sim/ecp5" -name '*.v' | LC_ALL=C sort)
+mapfile -t includes < <(find "$src/rtl" -name '*.vh' -printf '-I%h\n' | LC_ALL=C sort -u)
 tb=(tb/models/onfi_die.v tb/models/sdram_model.v tb/models/host_partner.v tb/models/usb_host.v tb/top/tb_top.sv)
 [ ${#rtl[@]} -gt 0 ] || { echo "run_cases: no RTL found" >&2; exit 1; }
 
@@ -31,10 +32,20 @@ if [ "${TB_STANDIN:-0}" = 1 ]; then
     mkdir -p "$root"
 fi
 
+# Read the primitive models with Verilog-2005 keywords, as their rules ask, so a name like "ref" parses
+mkdir -p "$root/prims"
+wrapped=()
+for model in "${prims[@]}"; do
+    wrapper=$root/prims/$(basename "$model")
+    printf '`begin_keywords "1364-2005"\n`include "%s"\n`end_keywords\n' "$(realpath "$model")" > "$wrapper"
+    wrapped+=("$wrapper")
+done
+prims=("${wrapped[@]}")
+
 # list every ECP5 primitive the RTL names without a model
 missing=()
 for prim in $(grep -ho -E '^\s*(EHXPLLL|ECLKSYNCB|CLKDIVF|DELAYF|DELAYG|IDDRX2F|ODDRX2F|IDDRX1F|ODDRX1F|IB|OB|BB|OBZ|IFS1P3DX|IFS1P3BX|OFS1P3DX|OFS1P3BX|OFS1P3IX|DP16KD|PDPW16KD|DPR16X4C|DCCA|DCSC|USRMCLK|GSR|PUR)\b' "${rtl[@]}" | sort -u); do
-    [ -f "sim/ecp5/$prim.v" ] || missing+=("$prim")
+    [ -f "$src/sim/ecp5/$prim.v" ] || missing+=("$prim")
 done
 [ ${#missing[@]} -eq 0 ] || echo "run_cases: ECP5 primitives without a model in sim/ecp5: ${missing[*]}"
 

@@ -96,6 +96,7 @@ module onfi_die #(
     integer program_fails_injected;
     integer read_errors_injected;
     integer resets_during_array;
+    integer glitches;
 
     // status
     reg rdy;
@@ -712,37 +713,63 @@ module onfi_die #(
         end
     endtask
 
-    // WE# falling edge
-    always @(negedge we_n) begin
-        if (ce_n === 1'b0) begin
-            check_min($realtime - t_we_fall, T_WC, "tWC");
-            check_min($realtime - t_we_rise, T_WH, "tWH");
-            check_min($realtime - t_busy_cmd, T_WB, "tWB");
-            if (t_re_rise > t_we_fall)
-                check_min($realtime - t_re_rise, T_RHW, "tRHW");
+    // A strobe pulse shorter than this is a zero-time glitch of a simulation model, not a cycle
+    localparam real GLITCH = 0.2;
+
+    real t_we_fall_raw, t_re_fall_raw;
+    initial begin
+        t_we_fall_raw = -1.0e9;
+        t_re_fall_raw = -1.0e9;
+        glitches = 0;
+    end
+
+    task glitch(input string strobe);
+        begin
+            if (glitches < 3)
+                $display("%0.1f ns onfi_die %0d: zero-width %s pulse ignored", $realtime, DIE_ID, strobe);
+            glitches = glitches + 1;
         end
-        t_we_fall = $realtime;
+    endtask
+
+    // WE# falling edge, checked once the pulse has outlasted a glitch
+    always @(negedge we_n) begin
+        t_we_fall_raw = $realtime;
+        #(GLITCH);
+        if (we_n === 1'b0) begin
+            if (ce_n === 1'b0) begin
+                check_min(t_we_fall_raw - t_we_fall, T_WC, "tWC");
+                check_min(t_we_fall_raw - t_we_rise, T_WH, "tWH");
+                check_min(t_we_fall_raw - t_busy_cmd, T_WB, "tWB");
+                if (t_re_rise > t_we_fall)
+                    check_min(t_we_fall_raw - t_re_rise, T_RHW, "tRHW");
+            end
+            t_we_fall = t_we_fall_raw;
+        end
     end
 
     // WE# rising edge latches a cycle
     always @(posedge we_n) begin
-        if (ce_n === 1'b0 && $realtime > 0) begin
-            check_min($realtime - t_we_fall, T_WP, "tWP");
-            check_min($realtime - t_cle_change, T_CLS, "tCLS");
-            check_min($realtime - t_ale_change, T_ALS, "tALS");
-            check_min($realtime - t_dq_change, T_DS, "tDS");
-            check_min($realtime - t_ce_fall, T_CS, "tCS");
-            t_we_latch = $realtime;
-            if (cle === 1'b1 && ale === 1'b1)
-                command_error("CLE and ALE both high");
-            else if (cle === 1'b1)
-                latch_command(dq);
-            else if (ale === 1'b1)
-                latch_address(dq);
-            else
-                latch_data(dq);
+        if ($realtime - t_we_fall_raw < GLITCH)
+            glitch("WE#");
+        else begin
+            if (ce_n === 1'b0 && $realtime > 0) begin
+                check_min($realtime - t_we_fall, T_WP, "tWP");
+                check_min($realtime - t_cle_change, T_CLS, "tCLS");
+                check_min($realtime - t_ale_change, T_ALS, "tALS");
+                check_min($realtime - t_dq_change, T_DS, "tDS");
+                check_min($realtime - t_ce_fall, T_CS, "tCS");
+                t_we_latch = $realtime;
+                if (cle === 1'b1 && ale === 1'b1)
+                    command_error("CLE and ALE both high");
+                else if (cle === 1'b1)
+                    latch_command(dq);
+                else if (ale === 1'b1)
+                    latch_address(dq);
+                else
+                    latch_data(dq);
+            end
+            t_we_rise = $realtime;
         end
-        t_we_rise = $realtime;
     end
 
     // RE# falling edge drives the next byte after tREA
@@ -750,27 +777,29 @@ module onfi_die #(
     real      out_delay;
 
     always @(negedge re_n) begin
-        if (ce_n === 1'b0 && $realtime > 0) begin
-            check_min($realtime - t_re_fall, T_RC, "tRC");
-            check_min($realtime - t_re_rise, T_REH, "tREH");
-            check_min($realtime - t_we_latch, T_WHR, "tWHR");
-            check_min($realtime - t_busy_cmd, T_WB, "tWB");
-            check_min($realtime - t_rb_rise, T_RR, "tRR");
-            check_min($realtime - t_cle_fall, T_CLR, "tCLR");
-            check_min($realtime - t_ale_fall, T_AR, "tAR");
+        t_re_fall_raw = $realtime;
+        #(GLITCH);
+        if (re_n === 1'b0 && ce_n === 1'b0 && t_re_fall_raw > 0) begin
+            check_min(t_re_fall_raw - t_re_fall, T_RC, "tRC");
+            check_min(t_re_fall_raw - t_re_rise, T_REH, "tREH");
+            check_min(t_re_fall_raw - t_we_latch, T_WHR, "tWHR");
+            check_min(t_re_fall_raw - t_busy_cmd, T_WB, "tWB");
+            check_min(t_re_fall_raw - t_rb_rise, T_RR, "tRR");
+            check_min(t_re_fall_raw - t_cle_fall, T_CLR, "tCLR");
+            check_min(t_re_fall_raw - t_ale_fall, T_AR, "tAR");
             output_value(next_out);
             out_delay = T_REA;
-            if (t_ce_fall + T_CEA - $realtime > out_delay)
-                out_delay = t_ce_fall + T_CEA - $realtime;
-            t_re_fall = $realtime;
+            if (t_ce_fall + T_CEA - t_re_fall_raw > out_delay)
+                out_delay = t_ce_fall + T_CEA - t_re_fall_raw;
+            t_re_fall = t_re_fall_raw;
             // The process waits here, so a RE# fall sooner than tREA is missed. tRC already flagged it.
-            #(out_delay);
+            #(out_delay - GLITCH);
             if (ce_n === 1'b0) begin
                 dq_out = next_out;
                 dq_oe = 1'b1;
             end
-        end else
-            t_re_fall = $realtime;
+        end else if (re_n === 1'b0)
+            t_re_fall = t_re_fall_raw;
     end
 
     task output_value(output [7:0] value);
@@ -799,7 +828,9 @@ module onfi_die #(
 
     // RE# rising edge advances the column and ends the data after tRHOH
     always @(posedge re_n) begin
-        if (ce_n === 1'b0 && $realtime > 0) begin
+        if ($realtime - t_re_fall_raw < GLITCH)
+            glitch("RE#");
+        else if (ce_n === 1'b0 && $realtime > 0) begin
             check_min($realtime - t_re_fall, T_RP, "tRP");
             if (data_mode)
                 out_column = out_column + 1;

@@ -77,6 +77,7 @@ module tb_top;
     integer        die_reads [0:15];
     integer        die_erases [0:15];
     integer        die_aborts [0:15];
+    integer        die_glitches [0:15];
 
     genvar d;
     generate
@@ -99,6 +100,7 @@ module tb_top;
                 die_reads[d] = die.reads;
                 die_erases[d] = die.erases;
                 die_aborts[d] = die.resets_during_array;
+                die_glitches[d] = die.glitches;
             end
         end
     endgenerate
@@ -575,7 +577,7 @@ module tb_top;
     // ------------------------------------------------------------------
     integer timeout_ms;
     integer total_die_errors;
-    integer total_programs, total_reads, total_erases, total_aborts;
+    integer total_programs, total_reads, total_erases, total_aborts, total_glitches;
 
     initial begin : watchdog
         if (!$value$plusargs("timeout_ms=%d", timeout_ms))
@@ -623,8 +625,10 @@ module tb_top;
         total_reads = 0;
         total_erases = 0;
         total_aborts = 0;
+        total_glitches = 0;
         for (k = 0; k < 16; k = k + 1) begin
             total_aborts = total_aborts + die_aborts[k];
+            total_glitches = total_glitches + die_glitches[k];
             total_die_errors = total_die_errors + die_errors[k];
             total_programs = total_programs + die_programs[k];
             total_reads = total_reads + die_reads[k];
@@ -649,7 +653,8 @@ module tb_top;
 
         note($sformatf("link: %0d frames sent, %0d replays, %0d NAKs seen, %0d retrains, %0d time-outs, %0d bad frames received",
                        host.frames_sent, host.replays, host.naks_seen, host.retrains, host.timeouts, host.rx_bad_frames));
-        note($sformatf("flash: %0d page programs, %0d page reads, %0d block erases", total_programs, total_reads, total_erases));
+        note($sformatf("flash: %0d page programs, %0d page reads, %0d block erases, %0d zero-width strobe pulses ignored",
+                       total_programs, total_reads, total_erases, total_glitches));
         if (burst_rate(1'b0) > 0.0)
             note($sformatf("store acknowledgement rate %0.1f MB/s", burst_rate(1'b0)));
         $display("[tb] case %s simulated %0.1f us", case_name, $realtime / 1000.0);

@@ -284,6 +284,23 @@ module onfi_die_test;
         expect_true(differences >= 4, $sformatf("aborted page is corrupted (%0d bytes differ)", differences));
         #100;
 
+        // zero-width strobe pulses are ignored
+        errors_before = die.errors(1'b0);
+        cle = 1'b1;
+        dq_oe = 1'b1;
+        dq_drive = 8'h30;
+        #20;
+        we_n = 1'b0;
+        #0;
+        we_n = 1'b1;
+        #20;
+        release_bus;
+        re_n = 1'b0;
+        #0;
+        re_n = 1'b1;
+        #100;
+        expect_true(die.glitches == 2 && die.errors(1'b0) == errors_before, "zero-width WE# and RE# pulses ignored");
+
         // each check seen to fail once
         errors_before = die.order_errors;
         program_line(2, 5, 1'b0, 8);

@@ -14,6 +14,7 @@ for sim in $sims; do
         [ -f "tb/models/$test.v" ] || continue
         log="$build/${test}_$sim.log"
         echo "== $test ($sim)"
+        rm -f "$log"
         if [ "$sim" = icarus ]; then
             iverilog -g2012 -o "$build/$test.vvp" "tb/models/$test.v" "tb/models/tests/${test}_test.sv" &&
                 vvp -n "$build/$test.vvp" > "$log" 2>&1
