@@ -13,7 +13,10 @@ vflags=(--binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESC
 passed=0
 failed=0
 
-# count one run by its exit status and its closing count line
+# Count one run by its exit status and its closing count line. Each test was
+# seen to fail on a planted fault: one expected status changed in the case
+# file, FAILC read as FAIL for the earlier cache program, and reads waiting
+# for RDY rather than ARDY.
 check() {
     local name=$1 log=$2 status=$3 line
     line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)
@@ -50,14 +53,13 @@ check "codec under Icarus" "$out/bch_icarus.log" $?
 chan=(tb/unit/onfi/tb_onfi_channel.sv tb/models/onfi_die.v rtl/onfi/*.v rtl/fpga/onfi_io.v
       rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/*.v
       tb/unit/onfi/ODDRX1F_glitchless.v sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v)
-for lanes in 1 2; do
-    echo "onfi: building channel testbench, $lanes Chien lane(s)"
-    rm -rf "$out/vchan$lanes"
-    verilator "${vflags[@]}" -GCHIEN_LANES=$lanes --top-module tb_onfi_channel -Mdir "$out/vchan$lanes" -o tb \
-        "${chan[@]}" > "$out/vchan$lanes.build.log" 2>&1
-    "$out/vchan$lanes/tb" > "$out/chan_lanes$lanes.log" 2>&1
-    check "channel, $lanes lane(s)" "$out/chan_lanes$lanes.log" $?
-done
+# the built configuration only; the codec test above covers two lanes
+echo "onfi: building channel testbench"
+rm -rf "$out/vchan"
+verilator "${vflags[@]}" --top-module tb_onfi_channel -Mdir "$out/vchan" -o tb "${chan[@]}" \
+    > "$out/vchan.build.log" 2>&1
+"$out/vchan/tb" > "$out/chan.log" 2>&1
+check "channel" "$out/chan.log" $?
 
 # power-up, programs and reads in four-state simulation
 echo "onfi: channel under Icarus, short run"

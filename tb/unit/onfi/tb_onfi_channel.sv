@@ -430,6 +430,30 @@ module tb_onfi_channel #(
         wait_done(6'd31, 3000);
         expect_pass(6'd30, 8'h01);
         expect_pass(6'd31, 8'h00);
+        // a failed cache program followed by one that passes, both reported
+        // by one poll after a long transfer on the other die, so that FAILC
+        // and FAIL differ when they are read
+        die0.fail_program(1, 6);
+        issue(3'd0, 1'b0, 10'd1, 6'd6, 3'd0, 1'b1, 1'b0, 6'd34, 8'h34);
+        issue(3'd0, 1'b0, 10'd1, 6'd7, 3'd0, 1'b1, 1'b0, 6'd35, 8'h35);
+        issue(3'd0, 1'b1, 10'd4, 6'd0, 3'd0, 1'b0, 1'b0, 6'd36, 8'h36);
+        wait_done(6'd34, 3000);
+        wait_done(6'd35, 3000);
+        wait_done(6'd36, 3000);
+        expect_pass(6'd34, 8'h01);
+        expect_pass(6'd35, 8'h00);
+        expect_pass(6'd36, 8'h00);
+        check(id_kind1[34] > id_kind0[36] && id_kind1[35] > id_kind0[36], "both reports after the other die's transfer");
+
+        // a read right behind a cache program on the same die waits for ARDY
+        issue(3'd0, 1'b0, 10'd1, 6'd8, 3'd0, 1'b1, 1'b0, 6'd37, 8'h37);
+        issue(3'd1, 1'b0, 10'd1, 6'd7, 3'd3, 1'b0, 1'b0, 6'd38, 8'h35);
+        wait_done(6'd37, 3000);
+        wait_done(6'd38, 3000);
+        expect_pass(6'd37, 8'h00);
+        expect_pass(6'd38, 8'h00);
+        check_dies;
+
         issue(3'd2, 1'b1, 10'd1, 6'd0, 3'd0, 1'b0, 1'b0, 6'd32, 8'h00);
         wait_done(6'd32, 5000);
         expect_pass(6'd32, 8'h00);
