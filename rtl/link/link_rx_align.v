@@ -174,46 +174,45 @@ module link_rx_align #(
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
-            reg  [23:0] history;
+            reg  [11:0] history;
             reg  [4:0]  agree_count;
             reg         disagree;
             reg  [2:0]  phase;
             reg         have_phase;
             reg  [2:0]  skew;
-            reg  [7:0]  hit;
+            reg  [1:0]  streak;
 
-            // keep six nibbles, newest bit at the top
+            // keep three nibbles, newest bit at the top
             always @(posedge clk or posedge rst) begin
                 if (rst)
-                    history <= 24'd0;
+                    history <= 12'd0;
                 else
-                    history <= {lanes[4*lane+3 -: 4], history[23:4]};
+                    history <= {lanes[4*lane+3 -: 4], history[11:4]};
             end
 
-            // find the 11110000 pattern over 16 bits at each of eight delays
-            integer d;
-            always @(*) begin
-                for (d = 0; d < 8; d = d + 1)
-                    hit[d] = (history[23-d -: 16] == 16'hF0F0);
+            // the pattern makes the newest nibble one run-shaped value and the
+            // nibble before it its complement; three such cycles span 16 bits
+            wire [3:0] newest   = history[11:8];
+            wire [2:0] edges    = newest[3:1] ^ newest[2:0];
+            wire       one_edge = !(edges[2] && edges[1]) && !(edges[2] && edges[0]) && !(edges[1] && edges[0]);
+            wire       shaped   = one_edge && (history[7:4] == ~newest);
+
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    streak <= 2'd0;
+                else
+                    streak <= !shaped ? 2'd0 : (streak == 2'd3) ? streak : streak + 2'd1;
             end
 
-            reg [2:0] hit_delay;
-            reg       hit_one;
-            integer   k;
-            always @(*) begin
-                hit_delay = 3'd0;
-                hit_one   = 1'b0;
-                for (k = 0; k < 8; k = k + 1)
-                    if (hit[k]) begin
-                        hit_delay = k[2:0];
-                        hit_one   = 1'b1;
-                    end
-            end
-
+            wire hit_one = shaped && streak[1];
             assign lane_hit[lane] = hit_one;
 
-            // fold the word parity in so the phase is constant over time
-            wire [2:0] seen_phase = hit_delay ^ {parity, 2'b00};
+            // the run length of the newest bit gives the delay to the word
+            // boundary, the run's value and the word parity give the half
+            wire [1:0] run   = (newest[2] != newest[3]) ? 2'd1 : (newest[1] != newest[3]) ? 2'd2 :
+                               (newest[0] != newest[3]) ? 2'd3 : 2'd0;
+            wire       zeros = (run == 2'd0) ? !newest[3] : newest[3];
+            wire [2:0] seen_phase = {zeros ^ parity, run};
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -268,7 +267,7 @@ module link_rx_align #(
             end
 
             // delayed nibble of this lane
-            assign deskewed[4*lane+3 -: 4] = history[5'd23 - {2'd0, skew} -: 4];
+            assign deskewed[4*lane+3 -: 4] = history[4'd11 - {1'b0, skew} -: 4];
         end
     endgenerate
 
@@ -281,10 +280,22 @@ module link_rx_align #(
                 word_next[8*byte_index + bit_index] = deskewed[4*bit_index + byte_index];
     end
 
-    // classify training words while verifying
+    // classify the deskewed words, a cycle late, while verifying
     wire word_training = (word == 32'hFFFF_FFFF) || (word == 32'h0000_0000);
     wire word_split    = (word[7:0] == word[15:8]) && (word[7:0] == word[23:16]) &&
                          (word[7:0] == word[31:24]) && !word_training;
+    reg  seen_training;
+    reg  seen_split;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            seen_training <= 1'b0;
+            seen_split    <= 1'b0;
+        end else begin
+            seen_training <= word_training;
+            seen_split    <= word_split;
+        end
+    end
 
     reg [7:0] verify_good;
     reg       verify_bad;
@@ -413,18 +424,18 @@ module link_rx_align #(
                 end
 
                 ST_VERIFY: begin
-                    if (word_training && verify_good != 8'hFF)
+                    if (seen_training && verify_good != 8'hFF)
                         verify_good <= verify_good + 8'd1;
-                    if (word_split)
+                    if (seen_split)
                         verify_bad <= 1'b1;
-                    // allow three cycles for the new skew to reach the word
-                    if (timer < 8'd3) begin
+                    // allow four cycles for the new skew to reach the classified word
+                    if (timer < 8'd4) begin
                         verify_good <= 8'd0;
                         verify_bad  <= 1'b0;
                     end
                     if (timer == VERIFY_CYCLES - 1) begin
                         timer <= 8'd0;
-                        if (verify_good >= MIN_VERIFY && !verify_bad && !word_split)
+                        if (verify_good >= MIN_VERIFY && !verify_bad)
                             state <= ST_DONE;
                         else
                             state <= ST_LOAD;
