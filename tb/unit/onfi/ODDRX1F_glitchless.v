@@ -3,10 +3,11 @@
 `timescale 1ns / 1ps
 
 // The shared model in sim/ecp5 selects between two registers with SCLK, so
-// for one delta at a rising edge it still shows the previous D0. A WE# or
-// RE# pulse train then ends with a zero-width low pulse that the die model
-// latches as a cycle. This model updates Q once per edge instead, and the
-// unit test uses it until the shared model does the same.
+// for one delta after each edge it still shows the value of the half cycle
+// before. WE# and RE# pulses then end with a zero-width low pulse, and DQ
+// goes back to the previous byte for a delta at the falling edge, where
+// WE# rises and the die latches it. This model updates Q once per edge
+// instead, and the unit test uses it until the shared model does the same.
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off MULTIDRIVEN */
 
