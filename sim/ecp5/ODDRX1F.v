@@ -2,44 +2,41 @@
 
 `timescale 1ns / 1ps
 
-// GSR is kept for instance compatibility and has no effect here
+// Q is updated once on each clock edge. Selecting between two registers with
+// SCLK would show the previous half cycle's bit for a delta after each edge,
+// and a die model latching DQ on the rising WE# edge would take that glitch.
 /* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off MULTIDRIVEN */
 
 module ODDRX1F #(
     parameter GSR = "ENABLED"
 ) (
-    input  SCLK,
-    input  RST,
-    input  D0,
-    input  D1,
-    output Q
+    input      SCLK,
+    input      RST,
+    input      D0,
+    input      D1,
+    output reg Q
 );
 
-    reg rise_bit;
     reg fall_hold;
-    reg fall_bit;
 
-    // capture both bits on the rising edge
+    // first bit and the held second bit on the rising edge
     always @(posedge SCLK or posedge RST) begin
         if (RST) begin
-            rise_bit  <= 1'b0;
+            Q         <= 1'b0;
             fall_hold <= 1'b0;
         end else begin
-            rise_bit  <= D0;
+            Q         <= D0;
             fall_hold <= D1;
         end
     end
 
-    // move the second bit to the falling edge
-    always @(negedge SCLK or posedge RST) begin
-        if (RST)
-            fall_bit <= 1'b0;
-        else
-            fall_bit <= fall_hold;
-    end
-
-    assign Q = SCLK ? rise_bit : fall_bit;
+    // second bit on the falling edge
+    always @(negedge SCLK)
+        if (!RST)
+            Q <= fall_hold;
 
 endmodule
 
+/* verilator lint_on MULTIDRIVEN */
 /* verilator lint_on UNUSEDPARAM */

@@ -52,7 +52,7 @@ check "codec under Icarus" "$out/bch_icarus.log" $?
 # channel on two die models, through the pin layer
 chan=(tb/unit/onfi/tb_onfi_channel.sv tb/models/onfi_die.v rtl/onfi/*.v rtl/fpga/onfi_io.v
       rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/*.v
-      tb/unit/onfi/ODDRX1F_glitchless.v sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v)
+      sim/ecp5/ODDRX1F.v sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v)
 # the built configuration only; the codec test above covers two lanes
 echo "onfi: building channel testbench"
 rm -rf "$out/vchan"
