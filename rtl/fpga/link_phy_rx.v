@@ -6,7 +6,9 @@ module link_phy_rx #(
     input                  rx_clk_pad,
     input  [LANES-1:0]     rx_data_pad,
 
+    /* verilator lint_off UNUSEDSIGNAL */
     input                  rx_phy_rst,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  [LANES-1:0]     delay_loadn,
     input  [LANES-1:0]     delay_move,
     input  [LANES-1:0]     delay_direction,
@@ -28,7 +30,9 @@ module link_phy_rx #(
         .CLKI(rx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(rx_sclk)
     );
 
-    // one delay line and 1:4 deserializer per lane
+    // one delay line and 1:4 deserializer per lane; the deserializer is left
+    // out of reset, since the receiver retrains after every link reset and a
+    // reset net from the fabric to every lane's I/O logic would only cost timing
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -38,13 +42,16 @@ module link_phy_rx #(
             (* IO_TYPE = "LVDS" *)
             IB data_buffer (.I(rx_data_pad[lane]), .O(pad_in));
 
+            // the tap count is kept in the fabric, so the limit flag is not needed
+            /* verilator lint_off PINCONNECTEMPTY */
             DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
                 .A(pad_in), .LOADN(delay_loadn[lane]), .MOVE(delay_move[lane]),
                 .DIRECTION(delay_direction[lane]), .Z(delayed), .CFLAG()
             );
+            /* verilator lint_on PINCONNECTEMPTY */
 
             IDDRX2F deserializer (
-                .D(delayed), .SCLK(rx_sclk), .ECLK(rx_eclk), .RST(rx_phy_rst), .ALIGNWD(1'b0),
+                .D(delayed), .SCLK(rx_sclk), .ECLK(rx_eclk), .RST(1'b0), .ALIGNWD(1'b0),
                 .Q0(rx_lanes[4*lane]), .Q1(rx_lanes[4*lane+1]),
                 .Q2(rx_lanes[4*lane+2]), .Q3(rx_lanes[4*lane+3])
             );

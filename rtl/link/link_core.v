@@ -177,8 +177,10 @@ module link_core #(
     end
 
     // acknowledgements and credits; the limit steps one at a time toward
-    // the acknowledged number plus the window so its Gray crossing stays valid
-    wire [15:0] credit_target = ack_seq + CREDIT_WINDOW;
+    // the acknowledged number plus the window so its Gray crossing stays
+    // valid, and the slack counts how far it is behind
+    reg  [6:0] credit_slack;
+    wire       credit_step = !credit_stop && (credit_slack != 7'd0 || req_done);
 
     assign drained = (ack_seq == pop_seq);
 
@@ -186,12 +188,17 @@ module link_core #(
         if (rst) begin
             ack_seq      <= 16'd0;
             credit_limit <= 16'd0;
+            credit_slack <= CREDIT_WINDOW[6:0];
             restart      <= 1'b1;
         end else begin
             if (req_done)
                 ack_seq <= ack_seq + 16'd1;
-            if (!credit_stop && credit_limit != credit_target)
+            if (credit_step)
                 credit_limit <= credit_limit + 16'd1;
+            if (req_done && !credit_step)
+                credit_slack <= credit_slack + 7'd1;
+            else if (credit_step && !req_done)
+                credit_slack <= credit_slack - 7'd1;
             if (link_up)
                 restart <= 1'b0;
         end
@@ -200,7 +207,8 @@ module link_core #(
     // write responses into the replay buffer, 64 bits per cycle
     reg  [1:0]  rsp_beat;
     reg         rsp_half;
-    wire [15:0] outstanding = rsp_written - rsp_acked;
+    // at most 64 responses are outstanding, so eight bits of distance suffice
+    wire [7:0]  outstanding = rsp_written[7:0] - rsp_acked[7:0];
     wire        rsp_space   = (outstanding < RSP_SLOTS);
     wire        rsp_write   = rsp_valid && (rsp_half || rsp_beat != 2'd0 || rsp_space);
     wire [63:0] header_bytes = {22'd0, rsp_chunk, 3'd0, rsp_tag, rsp_status};
@@ -214,7 +222,7 @@ module link_core #(
     // the host's number frees responses below it; resend from it when asked,
     // and when it has not moved for 2048 words with responses outstanding
     wire [15:0] acked_ahead   = host_ctrl_data[15:0] - rsp_acked;
-    wire        ack_in_window = (acked_ahead <= outstanding);
+    wire        ack_in_window = (acked_ahead[15:8] == 8'd0) && (acked_ahead[7:0] <= outstanding);
     reg  [9:0]  resend_timer;
     wire        resend_due    = (resend_timer == RESEND_CYCLES - 1);
 
@@ -242,7 +250,7 @@ module link_core #(
                 end
             end
 
-            if (!link_up || outstanding == 16'd0 || host_ctrl_valid)
+            if (!link_up || outstanding == 8'd0 || host_ctrl_valid)
                 resend_timer <= 10'd0;
             else if (!resend_due)
                 resend_timer <= resend_timer + 10'd1;
@@ -264,8 +272,10 @@ module link_core #(
         end
     end
 
-    // accumulate the link-domain event counts
-    reg [3:0] bad_frame_seen, nak_seen, old_seen, overrun_seen;
+    // the low four bits of each link-domain count are the crossed count
+    // itself, the upper bits count its wraps
+    reg [11:0] bad_frame_wraps, nak_wraps, old_wraps, overrun_wraps;
+    reg [3:0]  bad_frame_seen, nak_seen, old_seen, overrun_seen;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -273,20 +283,31 @@ module link_core #(
             nak_seen        <= 4'd0;
             old_seen        <= 4'd0;
             overrun_seen    <= 4'd0;
-            stat_bad_frames <= 16'd0;
-            stat_naks       <= 16'd0;
-            stat_old_frames <= 16'd0;
-            stat_overruns   <= 16'd0;
+            bad_frame_wraps <= 12'd0;
+            nak_wraps       <= 12'd0;
+            old_wraps       <= 12'd0;
+            overrun_wraps   <= 12'd0;
         end else begin
-            bad_frame_seen  <= bad_frame_count;
-            nak_seen        <= nak_count;
-            old_seen        <= old_count;
-            overrun_seen    <= overrun_count;
-            stat_bad_frames <= stat_bad_frames + {12'd0, bad_frame_count - bad_frame_seen};
-            stat_naks       <= stat_naks + {12'd0, nak_count - nak_seen};
-            stat_old_frames <= stat_old_frames + {12'd0, old_count - old_seen};
-            stat_overruns   <= stat_overruns + {12'd0, overrun_count - overrun_seen};
+            bad_frame_seen <= bad_frame_count;
+            nak_seen       <= nak_count;
+            old_seen       <= old_count;
+            overrun_seen   <= overrun_count;
+            if (bad_frame_count < bad_frame_seen)
+                bad_frame_wraps <= bad_frame_wraps + 12'd1;
+            if (nak_count < nak_seen)
+                nak_wraps <= nak_wraps + 12'd1;
+            if (old_count < old_seen)
+                old_wraps <= old_wraps + 12'd1;
+            if (overrun_count < overrun_seen)
+                overrun_wraps <= overrun_wraps + 12'd1;
         end
+    end
+
+    always @(*) begin
+        stat_bad_frames = {bad_frame_wraps, bad_frame_seen};
+        stat_naks       = {nak_wraps, nak_seen};
+        stat_old_frames = {old_wraps, old_seen};
+        stat_overruns   = {overrun_wraps, overrun_seen};
     end
 
 endmodule

@@ -21,8 +21,8 @@ module link_tx #(
     input             rewind_valid,
     input      [15:0] rewind_seq,
 
-    output            ram_re,
-    output     [8:0]  ram_raddr,
+    output reg        ram_re,
+    output reg [8:0]  ram_raddr,
     input      [71:0] ram_rdata
 );
 
@@ -99,16 +99,24 @@ module link_tx #(
 
     wire train_end     = (state == S_TRAIN) && (index == TRAINING_WORDS - 1);
     wire control_end   = (state == S_CONTROL) && (index == 5'd3);
-    wire prefetch_end  = (state == S_PREFETCH) && (index == 5'd6);
+    wire prefetch_end  = (state == S_PREFETCH) && (index == 5'd7);
     wire response_end  = (state == S_RESPONSE) && (index == 5'd19);
     wire enter_control = (state == S_IDLE && settle == 2'd0 && pick == S_CONTROL) ||
                          (train_end && link_state == TRAINING);
     wire send_nak      = is_up && nak_flag;
 
-    // read the response buffer, header bytes first, then data pairs
-    assign ram_re    = (state == S_PREFETCH && index <= 5'd5) ||
-                       (state == S_RESPONSE && index[0] && index <= 5'd15);
-    assign ram_raddr = {send_seq[5:0], (state == S_PREFETCH) ? index[2:0] : index[3:1]};
+    // read the response buffer, header bytes first, then data pairs; the
+    // read request is registered, so it reaches the RAM a cycle later
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ram_re    <= 1'b0;
+            ram_raddr <= 9'd0;
+        end else begin
+            ram_re    <= (state == S_PREFETCH && index <= 5'd5) ||
+                         (state == S_RESPONSE && !index[0] && index <= 5'd14);
+            ram_raddr <= {send_seq[5:0], (state == S_PREFETCH) ? index[2:0] : index[3:1]};
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -201,12 +209,12 @@ module link_tx #(
             // gather the header bytes of the response
             if (state == S_PREFETCH) begin
                 case (index)
-                    5'd1: rsp_status       <= ram_rdata[71:64];
-                    5'd2: rsp_tag          <= ram_rdata[68:64];
-                    5'd3: rsp_chunk[7:0]   <= ram_rdata[71:64];
-                    5'd4: rsp_chunk[15:8]  <= ram_rdata[71:64];
-                    5'd5: rsp_chunk[23:16] <= ram_rdata[71:64];
-                    5'd6: rsp_chunk[25:24] <= ram_rdata[65:64];
+                    5'd2: rsp_status       <= ram_rdata[71:64];
+                    5'd3: rsp_tag          <= ram_rdata[68:64];
+                    5'd4: rsp_chunk[7:0]   <= ram_rdata[71:64];
+                    5'd5: rsp_chunk[15:8]  <= ram_rdata[71:64];
+                    5'd6: rsp_chunk[23:16] <= ram_rdata[71:64];
+                    5'd7: rsp_chunk[25:24] <= ram_rdata[65:64];
                     default: ;
                 endcase
             end

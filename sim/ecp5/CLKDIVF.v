@@ -2,6 +2,10 @@
 
 `timescale 1ps/1ps
 
+// power-up values, vendor parameters and unused vendor pins are intended in a model
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off PROCASSINIT */
+
 module CLKDIVF #(
     parameter GSR = "DISABLED",
     parameter DIV = "2.0"
@@ -38,3 +42,6 @@ module CLKDIVF #(
     end
 
 endmodule
+
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on PROCASSINIT */

@@ -2,6 +2,13 @@
 
 `timescale 1ps/1ps
 
+// power-up values, vendor parameters and unused vendor pins are intended in a model
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off LATCH */
+/* verilator lint_off ZERODLY */
+
 module DELAYF #(
     parameter DEL_MODE  = "USER_DEFINED",
     parameter DEL_VALUE = 0,
@@ -41,3 +48,9 @@ module DELAYF #(
     assign CFLAG = DIRECTION ? (tap == 0) : (tap == 127);
 
 endmodule
+
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on LATCH */
+/* verilator lint_on ZERODLY */

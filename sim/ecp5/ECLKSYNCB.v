@@ -2,6 +2,9 @@
 
 `timescale 1ps/1ps
 
+// power-up values, vendor parameters and unused vendor pins are intended in a model
+/* verilator lint_off PROCASSINIT */
+
 module ECLKSYNCB (
     input  ECLKI,
     input  STOP,
@@ -17,3 +20,5 @@ module ECLKSYNCB (
     assign ECLKO = ECLKI & ~stopped;
 
 endmodule
+
+/* verilator lint_on PROCASSINIT */

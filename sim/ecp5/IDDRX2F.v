@@ -2,6 +2,11 @@
 
 `timescale 1ps/1ps
 
+// power-up values, vendor parameters and unused vendor pins are intended in a model
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off PROCASSINIT */
+
 module IDDRX2F #(
     parameter GSR = "ENABLED"
 ) (
@@ -35,3 +40,7 @@ module IDDRX2F #(
     end
 
 endmodule
+
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on PROCASSINIT */
