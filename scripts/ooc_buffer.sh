@@ -22,7 +22,7 @@ yosys -q -l "$out/yosys.log" -p "
     read_verilog -Irtl/include -Irtl/core/buffer ${files[*]}
     hierarchy -check -top buffer_core
     setattr -set no_rw_check 1 */m:*
-    setattr -mod -set keep_hierarchy 1 buffer_front buffer_banks buffer_stripe buffer_select buffer_sched buffer_reads
+    setattr -mod -set keep_hierarchy 1 *buffer_front *buffer_banks *buffer_stripe *buffer_select *buffer_sched *buffer_reads
     synth_ecp5 -nowidelut -top buffer_core
     tee -q -o $out/stat.txt stat
     flatten
@@ -34,13 +34,13 @@ budget=0
 python3 scripts/ooc_buffer_check.py stat "$out/stat.txt" || budget=1
 
 # core_clk at 73 MHz, a third above 55 MHz
-echo 'FREQUENCY PORT "clk" 73 MHZ;' > "$out/ooc.lpf"
+echo 'ctx.addClock("clk", 73)' > "$out/clocks.py"
 echo "ooc_buffer: nextpnr seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed "$seed" \
-    --json "$out/buffer_core.json" --lpf "$out/ooc.lpf" \
-    --report "$out/report.json" -l "$out/nextpnr.log" -q || status=$?
+    --json "$out/buffer_core.json" --pre-pack "$out/clocks.py" \
+    --report "$out/report.json" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
 echo "ooc_buffer: nextpnr exited $status after $(( $(date +%s) - start )) s"
 python3 scripts/ooc_buffer_check.py pnr "$out/report.json" "$out/nextpnr.log" || status=1
 [ "$budget" -eq 0 ] || { echo "ooc_buffer: over budget"; status=1; }

@@ -39,6 +39,8 @@ def parse_stat(path):
         name = block.split(" ===", 1)[0].strip()
         if name == "design hierarchy":
             continue
+        # parameterized copies are named $paramod$<hash>\<module>
+        name = name.split("\\")[-1]
         counts = {}
         for line in block.splitlines():
             match = re.match(r"^\s+(\d+)\s+\$?([A-Za-z_][A-Za-z0-9_]*)\s*$", line)

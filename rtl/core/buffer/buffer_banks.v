@@ -121,6 +121,10 @@ module buffer_banks #(
 
     assign fv_data = pair_rdata[17*fv_pair_q +: 17];
     assign bv_data = pair_rdata[17*bv_pair_q +: 17];
-    assign rd_data = bank_rdata[128*rd_slot_q +: 128];
+    // register the read bus; line data comes two cycles after its read
+    reg [127:0] rd_q;
+    always @(posedge clk)
+        rd_q <= bank_rdata[128*rd_slot_q +: 128];
+    assign rd_data = rd_q;
 
 endmodule

@@ -100,6 +100,7 @@ module buffer_front #(
 );
 
     integer s;
+    integer q, qb;
 
     // ------------------------------------------------------------------
     // slot table
@@ -276,6 +277,15 @@ module buffer_front #(
     reg  [15:0]  s3_have, s4_have;
     reg          s3_overlap, s4_read;
     reg          s5_store;
+    reg          s5_valid, s5_read, s5_last;
+    reg  [1:0]   s5_kind;
+    reg  [8:0]   s5_beat;
+    reg  [127:0] s5_data;
+    reg  [15:0]  s5_mask, s5_have;
+    reg  [AW-1:0] s5_acc;
+    reg  [4:0]   s5_tag;
+    reg  [18:0]  s5_lla;
+    reg  [SW-1:0] ff_slot;
 
     // S1: byte-valid bits
     assign fv_en   = s1_valid && s1_kind != K_NONE;
@@ -294,7 +304,7 @@ module buffer_front #(
 
     // S4: merge the store, fold the change, build the snapshot
     wire         s4_store = s4_valid && s4_kind == K_STORE;
-    wire [127:0] s4_old   = s4_read ? fb_data : 128'd0;
+    wire [127:0] s5_old   = s5_read ? fb_data : 128'd0;
     reg  [127:0] delta;
     reg  [127:0] hold_data;
     reg  [15:0]  hold_have;
@@ -302,8 +312,8 @@ module buffer_front #(
     integer b;
     always @(*) begin
         for (b = 0; b < 16; b = b + 1) begin
-            delta[8*b +: 8]  = s4_mask[b] ? s4_data[8*b +: 8] ^ (s4_have[b] ? s4_old[8*b +: 8] : 8'd0) : 8'd0;
-            merged[8*b +: 8] = s4_have[b] ? s4_old[8*b +: 8] : hold_have[b] ? hold_data[8*b +: 8] : 8'd0;
+            delta[8*b +: 8]  = s5_mask[b] ? s5_data[8*b +: 8] ^ (s5_have[b] ? s5_old[8*b +: 8] : 8'd0) : 8'd0;
+            merged[8*b +: 8] = s5_have[b] ? s5_old[8*b +: 8] : hold_have[b] ? hold_data[8*b +: 8] : 8'd0;
         end
     end
 
@@ -337,7 +347,8 @@ module buffer_front #(
                       (s2_valid && s2_kind == K_STORE && s2_slot == s[SW-1:0]) ||
                       (s3_valid && s3_kind == K_STORE && s3_slot == s[SW-1:0]) ||
                       (s4_valid && s4_kind == K_STORE && s4_slot == s[SW-1:0]) ||
-                      (s5_store && s5_slot == s[SW-1:0]);
+                      (s5_store && s5_slot == s[SW-1:0]) ||
+                      (ff_valid && ff_slot == s[SW-1:0]);
     end
 
     // ------------------------------------------------------------------
@@ -359,6 +370,7 @@ module buffer_front #(
             s3_valid   <= 1'b0;
             s4_valid   <= 1'b0;
             s5_store   <= 1'b0;
+            s5_valid   <= 1'b0;
             s3_overlap <= 1'b0;
             s4_read    <= 1'b0;
             hold_have  <= 16'd0;
@@ -486,13 +498,20 @@ module buffer_front #(
             s4_have  <= s3_have;
             s4_read  <= s3_read;
 
-            // S4 store: fold the change, count full chunks, acknowledge
-            ff_valid <= wr_en;
-            ff_acc   <= s4_acc;
-            ff_beat  <= s4_beat;
-            ff_data  <= delta;
+            // S4 store: count full chunks, acknowledge
+            s5_valid <= s4_valid;
             s5_store <= s4_store;
             s5_slot  <= s4_slot;
+            s5_kind  <= s4_kind;
+            s5_read  <= s4_read;
+            s5_beat  <= s4_beat;
+            s5_data  <= s4_data;
+            s5_mask  <= s4_mask;
+            s5_have  <= s4_have;
+            s5_acc   <= s4_acc;
+            s5_last  <= s4_last;
+            s5_tag   <= s4_tag;
+            s5_lla   <= s4_lla;
             if (s4_store) begin
                 chunk_was_full <= was_full;
                 chunk_is_full  <= is_full;
@@ -501,25 +520,32 @@ module buffer_front #(
             touch_valid <= s4_store;
             touch_acc   <= s4_acc;
 
-            // S4 load: hold the older version, then merge the Open one over it
-            snap_valid <= s4_valid && s4_kind != K_STORE && s4_kind != K_OLD;
-            snap_tag   <= s4_tag;
-            snap_beat  <= s4_beat[1:0];
+            // S5 store: fold the change, with the old line data read at S3
+            ff_valid <= s5_store && |s5_mask;
+            ff_acc   <= s5_acc;
+            ff_beat  <= s5_beat;
+            ff_data  <= delta;
+            ff_slot  <= s5_slot;
+
+            // S5 load: hold the older version, then merge the Open one over it
+            snap_valid <= s5_valid && s5_kind != K_STORE && s5_kind != K_OLD;
+            snap_tag   <= s5_tag;
+            snap_beat  <= s5_beat[1:0];
             snap_data  <= merged;
-            snap_bytes <= s4_have | hold_have;
+            snap_bytes <= s5_have | hold_have;
             lm_valid   <= 1'b0;
-            if (s4_valid && s4_kind == K_OLD) begin
-                hold_have <= s4_have;
-                for (b = 0; b < 16; b = b + 1)
-                    hold_data[8*b +: 8] <= s4_old[8*b +: 8];
-            end else if (s4_valid && s4_kind != K_STORE)
+            if (s5_valid && s5_kind == K_OLD) begin
+                hold_have <= s5_have;
+                for (qb = 0; qb < 16; qb = qb + 1)
+                    hold_data[8*qb +: 8] <= s5_old[8*qb +: 8];
+            end else if (s5_valid && s5_kind != K_STORE)
                 hold_have <= 16'd0;
-            if (s4_valid && (s4_kind == K_OPEN || s4_kind == K_NONE)) begin
-                snap_all <= s4_last ? 1'b1 : snap_all && &(s4_have | hold_have);
-                if (s4_last && !(snap_all && &(s4_have | hold_have))) begin
+            if (s5_valid && (s5_kind == K_OPEN || s5_kind == K_NONE)) begin
+                snap_all <= s5_last ? 1'b1 : snap_all && &(s5_have | hold_have);
+                if (s5_last && !(snap_all && &(s5_have | hold_have))) begin
                     lm_valid <= 1'b1;
-                    lm_tag   <= s4_tag;
-                    lm_lla   <= s4_lla;
+                    lm_tag   <= s5_tag;
+                    lm_lla   <= s5_lla;
                 end
             end
 
@@ -528,54 +554,54 @@ module buffer_front #(
             tick     <= &prescale;
 
             // slot table
-            for (s = 0; s < SLOTS; s = s + 1) begin
-                if (tick && idle_count[12*s +: 12] != 12'hFFF)
-                    idle_count[12*s +: 12] <= idle_count[12*s +: 12] + 1'b1;
-                if (s4_store && s4_slot == s[SW-1:0])
-                    idle_count[12*s +: 12] <= 12'd0;
-                if (count_up && s4_slot == s[SW-1:0])
-                    count[8*s +: 8] <= count[8*s +: 8] + 1'b1;
-                if (flush_req && is_open[s])
-                    flush[s] <= 1'b1;
+            for (q = 0; q < SLOTS; q = q + 1) begin
+                if (tick && idle_count[12*q +: 12] != 12'hFFF)
+                    idle_count[12*q +: 12] <= idle_count[12*q +: 12] + 1'b1;
+                if (s4_store && s4_slot == q[SW-1:0])
+                    idle_count[12*q +: 12] <= 12'd0;
+                if (count_up && s4_slot == q[SW-1:0])
+                    count[8*q +: 8] <= count[8*q +: 8] + 1'b1;
+                if (flush_req && is_open[q])
+                    flush[q] <= 1'b1;
 
                 // a pass clears the version wait of newer lines and marks a line in transfer
-                if (pass_valid && lla[19*s +: 19] == pass_lla) begin
-                    older[s]  <= 1'b0;
-                    passed[s] <= 1'b1;
+                if (pass_valid && lla[19*q +: 19] == pass_lla) begin
+                    older[q]  <= 1'b0;
+                    passed[q] <= 1'b1;
                 end
 
-                case (st[3*s +: 3])
+                case (st[3*q +: 3])
                     `SLOT_FREE:
-                        if (alloc_take && offer_slot == s[SW-1:0]) begin
-                            st[3*s +: 3]  <= `SLOT_OPEN;
-                            lla[19*s +: 19] <= t2_chunk[25:7];
-                            acc[AW*s +: AW] <= offer_acc;
-                            epoch[s]      <= !epoch[s];
-                            count[8*s +: 8] <= 8'd0;
-                            older[s]      <= (|older_hit || lookup_older) &&
+                        if (alloc_take && offer_slot == q[SW-1:0]) begin
+                            st[3*q +: 3]  <= `SLOT_OPEN;
+                            lla[19*q +: 19] <= t2_chunk[25:7];
+                            acc[AW*q +: AW] <= offer_acc;
+                            epoch[q]      <= !epoch[q];
+                            count[8*q +: 8] <= 8'd0;
+                            older[q]      <= (|older_hit || lookup_older) &&
                                              !(pass_valid && pass_lla == t2_chunk[25:7]);
-                            flush[s]      <= 1'b0;
-                            idle_count[12*s +: 12] <= 12'd0;
+                            flush[q]      <= 1'b0;
+                            idle_count[12*q +: 12] <= 12'd0;
                         end
                     `SLOT_OPEN:
-                        if (close_now && close_slot == s[SW-1:0]) begin
-                            st[3*s +: 3] <= `SLOT_CLOSED;
-                            flush[s]     <= 1'b0;
+                        if (close_now && close_slot == q[SW-1:0]) begin
+                            st[3*q +: 3] <= `SLOT_CLOSED;
+                            flush[q]     <= 1'b0;
                         end
                     `SLOT_CLOSED:
-                        if (!busy[s])
-                            st[3*s +: 3] <= count[8*s + 7] ? `SLOT_READY : `SLOT_FILLING;
+                        if (!busy[q])
+                            st[3*q +: 3] <= count[8*q + 7] ? `SLOT_READY : `SLOT_FILLING;
                     `SLOT_FILLING:
-                        if (fill_done[s])
-                            st[3*s +: 3] <= `SLOT_READY;
+                        if (fill_done[q])
+                            st[3*q +: 3] <= `SLOT_READY;
                     `SLOT_READY:
-                        if (slot_program[s]) begin
-                            st[3*s +: 3] <= `SLOT_PROGRAMMING;
-                            passed[s]    <= 1'b0;
+                        if (slot_program[q]) begin
+                            st[3*q +: 3] <= `SLOT_PROGRAMMING;
+                            passed[q]    <= 1'b0;
                         end
                     default:
-                        if (slot_release[s])
-                            st[3*s +: 3] <= `SLOT_FREE;
+                        if (slot_release[q])
+                            st[3*q +: 3] <= `SLOT_FREE;
                 endcase
             end
         end

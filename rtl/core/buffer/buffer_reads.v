@@ -97,6 +97,7 @@ module buffer_reads #(
 );
 
     integer i, k;
+    integer ri, rk;
 
     // ------------------------------------------------------------------
     // load map reads wait in request order
@@ -373,8 +374,14 @@ module buffer_reads #(
         for (k = 0; k < 16; k = k + 1)
             fill_bytes[8*k +: 8] = missing[k] ? f1_data[8*k +: 8] : 8'd0;
     end
+    // the fold of fill bytes waits in its own register, so the write needs no
+    // answer from the stripe builder in the same cycle
+    reg          f2_valid;
+    reg [AW-1:0] f2_acc;
+    reg [8:0]    f2_beat;
+    reg [127:0]  f2_data;
     always @(*) begin
-        f1_go = f1_valid && !back_block && (f1_zero || bf_ready);
+        f1_go = f1_valid && !back_block && (f1_zero || !f2_valid);
     end
 
     assign bw_en    = f1_go;
@@ -383,10 +390,10 @@ module buffer_reads #(
     assign bw_be    = missing;
     assign bw_data  = fill_bytes;
     assign bw_valid = {f1_epoch, 16'hFFFF};
-    assign bf_valid = f1_valid && !f1_zero && !back_block;
-    assign bf_acc   = slot_acc[AW*f1_slot +: AW];
-    assign bf_beat  = f1_beat;
-    assign bf_data  = fill_bytes;
+    assign bf_valid = f2_valid;
+    assign bf_acc   = f2_acc;
+    assign bf_beat  = f2_beat;
+    assign bf_data  = f2_data;
 
     wire scan_epoch = slot_epoch[fc_slot[SW*scan_q_ctx +: SW]];
     wire scan_full  = bv_data[16] == scan_epoch && &bv_data[15:0];
@@ -487,6 +494,7 @@ module buffer_reads #(
             rd_count     <= {6*CHANNELS{1'b0}};
             rd_rr        <= 3'd0;
             f1_valid     <= 1'b0;
+            f2_valid     <= 1'b0;
             f1_first     <= 1'b0;
             f1_ctx       <= {FW{1'b0}};
             f1_slot      <= {SW{1'b0}};
@@ -525,90 +533,90 @@ module buffer_reads #(
             scan_valid  <= take_scan;
             scan_q_ctx  <= scan_ctx;
             scan_q_beat <= fc_scan[10*scan_ctx +: 9];
-            for (i = 0; i < FILLS; i = i + 1) begin
+            for (ri = 0; ri < FILLS; ri = ri + 1) begin
                 // start on a Filling slot
-                if (new_fill && ctx_free && new_ctx == i[FW-1:0]) begin
-                    fc_state[3*i +: 3]    <= F_SCAN;
-                    fc_slot[SW*i +: SW]   <= new_slot;
-                    fc_missing[8*i +: 8]  <= 8'd0;
-                    fc_issued[8*i +: 8]   <= 8'd0;
-                    fc_taken[8*i +: 8]    <= 8'd0;
-                    fc_received[8*i +: 8] <= 8'd0;
-                    fc_map_sent[i]        <= 1'b0;
-                    fc_map_done[i]        <= 1'b0;
-                    fc_scan[10*i +: 10]   <= 10'd0;
-                    fc_zero_beat[9*i +: 9] <= 9'd0;
+                if (new_fill && ctx_free && new_ctx == ri[FW-1:0]) begin
+                    fc_state[3*ri +: 3]    <= F_SCAN;
+                    fc_slot[SW*ri +: SW]   <= new_slot;
+                    fc_missing[8*ri +: 8]  <= 8'd0;
+                    fc_issued[8*ri +: 8]   <= 8'd0;
+                    fc_taken[8*ri +: 8]    <= 8'd0;
+                    fc_received[8*ri +: 8] <= 8'd0;
+                    fc_map_sent[ri]        <= 1'b0;
+                    fc_map_done[ri]        <= 1'b0;
+                    fc_scan[10*ri +: 10]   <= 10'd0;
+                    fc_zero_beat[9*ri +: 9] <= 9'd0;
                 end
 
                 // scan the byte-valid bits for sectors with missing bytes
-                if (take_scan && scan_ctx == i[FW-1:0])
-                    fc_scan[10*i +: 10] <= fc_scan[10*i +: 10] + 1'b1;
-                for (k = 0; k < 8; k = k + 1)
-                    if (scan_valid && !scan_full && scan_q_ctx == i[FW-1:0] && scan_q_beat[8:6] == k[2:0])
-                        fc_missing[8*i + k] <= 1'b1;
+                if (take_scan && scan_ctx == ri[FW-1:0])
+                    fc_scan[10*ri +: 10] <= fc_scan[10*ri +: 10] + 1'b1;
+                for (rk = 0; rk < 8; rk = rk + 1)
+                    if (scan_valid && !scan_full && scan_q_ctx == ri[FW-1:0] && scan_q_beat[8:6] == rk[2:0])
+                        fc_missing[8*ri + rk] <= 1'b1;
 
                 // scan and map entry done: read sectors, zero fill or finish
-                if (fc_state[3*i +: 3] == F_SCAN && fc_scan[10*i + 9] && fc_map_done[i] &&
-                    !(scan_valid && scan_q_ctx == i[FW-1:0])) begin
-                    if (fc_missing[8*i +: 8] == 8'd0)
-                        fc_state[3*i +: 3] <= F_WAIT;
-                    else if (fc_entry[32*i + 31])
-                        fc_state[3*i +: 3] <= F_ISSUE;
+                if (fc_state[3*ri +: 3] == F_SCAN && fc_scan[10*ri + 9] && fc_map_done[ri] &&
+                    !(scan_valid && scan_q_ctx == ri[FW-1:0])) begin
+                    if (fc_missing[8*ri +: 8] == 8'd0)
+                        fc_state[3*ri +: 3] <= F_WAIT;
+                    else if (fc_entry[32*ri + 31])
+                        fc_state[3*ri +: 3] <= F_ISSUE;
                     else
-                        fc_state[3*i +: 3] <= F_ZERO;
+                        fc_state[3*ri +: 3] <= F_ZERO;
                 end
-                if (fc_state[3*i +: 3] == F_ISSUE &&
-                    (fc_issued[8*i +: 8] & fc_missing[8*i +: 8]) == fc_missing[8*i +: 8])
-                    fc_state[3*i +: 3] <= F_WAIT;
-                if (fc_state[3*i +: 3] == F_WAIT &&
-                    (fc_received[8*i +: 8] & fc_missing[8*i +: 8]) == fc_missing[8*i +: 8] &&
-                    fc_events[4*i +: 4] == 4'd0 && !(f1_valid && f1_ctx == i[FW-1:0]))
-                    fc_state[3*i +: 3] <= F_FREE;
+                if (fc_state[3*ri +: 3] == F_ISSUE &&
+                    (fc_issued[8*ri +: 8] & fc_missing[8*ri +: 8]) == fc_missing[8*ri +: 8])
+                    fc_state[3*ri +: 3] <= F_WAIT;
+                if (fc_state[3*ri +: 3] == F_WAIT &&
+                    (fc_received[8*ri +: 8] & fc_missing[8*ri +: 8]) == fc_missing[8*ri +: 8] &&
+                    fc_events[4*ri +: 4] == 4'd0 && !(f1_valid && f1_ctx == ri[FW-1:0]) && !f2_valid)
+                    fc_state[3*ri +: 3] <= F_FREE;
 
                 // sector reads taken by a channel
-                for (k = 0; k < 8; k = k + 1)
-                    if (rq_taken && rq_fields[25:24] == `ID_FILL && rq_fields[20 +: FW] == i[FW-1:0] &&
-                        rq_fields[2:0] == k[2:0])
-                        fc_issued[8*i + k] <= 1'b1;
+                for (rk = 0; rk < 8; rk = rk + 1)
+                    if (rq_taken && rq_fields[25:24] == `ID_FILL && rq_fields[20 +: FW] == ri[FW-1:0] &&
+                        rq_fields[2:0] == rk[2:0])
+                        fc_issued[8*ri + rk] <= 1'b1;
 
                 // zero fill walks every beat of the missing sectors
-                if ((take_zero || skip_zero) && zero_ctx == i[FW-1:0]) begin
-                    fc_zero_beat[9*i +: 9] <= skip_zero ? {zero_beat[8:6] + 1'b1, 6'd0} : zero_beat + 1'b1;
+                if ((take_zero || skip_zero) && zero_ctx == ri[FW-1:0]) begin
+                    fc_zero_beat[9*ri +: 9] <= skip_zero ? {zero_beat[8:6] + 1'b1, 6'd0} : zero_beat + 1'b1;
                     if (skip_zero ? zero_beat[8:6] == 3'd7 : zero_beat == 9'd511)
-                        fc_state[3*i +: 3] <= F_WAIT;
+                        fc_state[3*ri +: 3] <= F_WAIT;
                 end
 
                 // sectors taken from the channel and written
-                for (k = 0; k < 8; k = k + 1) begin
-                    if (take_fill && &in_index && in_fctx == i[FW-1:0] && in_sector == k[2:0])
-                        fc_taken[8*i + k] <= 1'b1;
-                    if (f1_go && &f1_beat[5:0] && f1_ctx == i[FW-1:0] && f1_beat[8:6] == k[2:0])
-                        fc_received[8*i + k] <= 1'b1;
+                for (rk = 0; rk < 8; rk = rk + 1) begin
+                    if (take_fill && &in_index && in_fctx == ri[FW-1:0] && in_sector == rk[2:0])
+                        fc_taken[8*ri + rk] <= 1'b1;
+                    if (f1_go && &f1_beat[5:0] && f1_ctx == ri[FW-1:0] && f1_beat[8:6] == rk[2:0])
+                        fc_received[8*ri + rk] <= 1'b1;
                 end
 
                 // map entry of the old copy
-                if (map_fill && fmap_ctx == i[FW-1:0])
-                    fc_map_sent[i] <= 1'b1;
-                if (map_rsp_valid && rsp_kind == M_FILL && rsp_index[FW-1:0] == i[FW-1:0]) begin
-                    fc_entry[32*i +: 32] <= map_rsp_data;
-                    fc_map_done[i] <= 1'b1;
+                if (map_fill && fmap_ctx == ri[FW-1:0])
+                    fc_map_sent[ri] <= 1'b1;
+                if (map_rsp_valid && rsp_kind == M_FILL && rsp_index[FW-1:0] == ri[FW-1:0]) begin
+                    fc_entry[32*ri +: 32] <= map_rsp_data;
+                    fc_map_done[ri] <= 1'b1;
                 end
 
-                fc_events[4*i +: 4] <= fc_events[4*i +: 4] + ev_inc[4*i +: 4] - ev_dec[4*i +: 4];
+                fc_events[4*ri +: 4] <= fc_events[4*ri +: 4] + ev_inc[4*ri +: 4] - ev_dec[4*ri +: 4];
             end
 
             // slots with a context, and finished fills; a slot keeps its mark
             // until it has left Filling, so one fill never gets two contexts
-            for (i = 0; i < SLOTS; i = i + 1) begin
-                if (slot_state[3*i +: 3] != `SLOT_FILLING)
-                    assigned[i] <= 1'b0;
-                if (new_fill && ctx_free && new_slot == i[SW-1:0])
-                    assigned[i] <= 1'b1;
-                for (k = 0; k < FILLS; k = k + 1)
-                    if (fc_state[3*k +: 3] == F_WAIT && fc_slot[SW*k +: SW] == i[SW-1:0] &&
-                        (fc_received[8*k +: 8] & fc_missing[8*k +: 8]) == fc_missing[8*k +: 8] &&
-                        fc_events[4*k +: 4] == 4'd0 && !(f1_valid && f1_ctx == k[FW-1:0]))
-                        fill_done[i] <= 1'b1;
+            for (ri = 0; ri < SLOTS; ri = ri + 1) begin
+                if (slot_state[3*ri +: 3] != `SLOT_FILLING)
+                    assigned[ri] <= 1'b0;
+                if (new_fill && ctx_free && new_slot == ri[SW-1:0])
+                    assigned[ri] <= 1'b1;
+                for (rk = 0; rk < FILLS; rk = rk + 1)
+                    if (fc_state[3*rk +: 3] == F_WAIT && fc_slot[SW*rk +: SW] == ri[SW-1:0] &&
+                        (fc_received[8*rk +: 8] & fc_missing[8*rk +: 8]) == fc_missing[8*rk +: 8] &&
+                        fc_events[4*rk +: 4] == 4'd0 && !(f1_valid && f1_ctx == rk[FW-1:0]) && !f2_valid)
+                        fill_done[ri] <= 1'b1;
             end
 
             // merge stage 1
@@ -618,6 +626,14 @@ module buffer_reads #(
                 f1_first <= 1'b0;
             if (f1_go)
                 f1_valid <= 1'b0;
+            if (bf_valid && bf_ready)
+                f2_valid <= 1'b0;
+            if (f1_go && !f1_zero) begin
+                f2_valid <= 1'b1;
+                f2_acc   <= slot_acc[AW*f1_slot +: AW];
+                f2_beat  <= f1_beat;
+                f2_data  <= fill_bytes;
+            end
             if (take_fill || take_zero) begin
                 f1_valid <= 1'b1;
                 f1_first <= 1'b1;
@@ -631,9 +647,9 @@ module buffer_reads #(
             // channel beats
             if (take_fill || take_load)
                 rd_rr <= in_ch + 1'b1;
-            for (i = 0; i < CHANNELS; i = i + 1)
-                if ((take_fill || take_load) && in_ch == i[2:0])
-                    rd_count[6*i +: 6] <= rdata_last[i] ? 6'd0 : in_index + 1'b1;
+            for (ri = 0; ri < CHANNELS; ri = ri + 1)
+                if ((take_fill || take_load) && in_ch == ri[2:0])
+                    rd_count[6*ri +: 6] <= rdata_last[ri] ? 6'd0 : in_index + 1'b1;
             if (take_load && in_index[5:2] == lc_chunk[7*in_lctx +: 4]) begin
                 cap_we    <= 1'b1;
                 cap_waddr <= {in_lctx, in_index[1:0]};
@@ -641,45 +657,45 @@ module buffer_reads #(
             end
 
             // load contexts
-            for (i = 0; i < LOADS; i = i + 1) begin
-                if (fr_valid && lc_free_any && lc_free == i[LW-1:0]) begin
-                    lc_state[3*i +: 3] <= L_ENTRY;
-                    lc_tag[5*i +: 5]   <= fr_tag;
-                    lc_chunk[7*i +: 7] <= fr_chunk[6:0];
-                    lc_data_done[i]    <= 1'b0;
-                    lc_evt_done[i]     <= 1'b0;
+            for (ri = 0; ri < LOADS; ri = ri + 1) begin
+                if (fr_valid && lc_free_any && lc_free == ri[LW-1:0]) begin
+                    lc_state[3*ri +: 3] <= L_ENTRY;
+                    lc_tag[5*ri +: 5]   <= fr_tag;
+                    lc_chunk[7*ri +: 7] <= fr_chunk[6:0];
+                    lc_data_done[ri]    <= 1'b0;
+                    lc_evt_done[ri]     <= 1'b0;
                 end
-                if (look && look_ctx == i[LW-1:0]) begin
-                    lc_entry[32*i +: 32] <= ent_rdata;
+                if (look && look_ctx == ri[LW-1:0]) begin
+                    lc_entry[32*ri +: 32] <= ent_rdata;
                     if (ent_rdata[`PC_MAP_VALID] && !ent_rdata[`PC_MAP_DEGRADED])
-                        lc_state[3*i +: 3] <= L_ISSUE;
+                        lc_state[3*ri +: 3] <= L_ISSUE;
                     else begin
-                        lc_state[3*i +: 3]  <= L_OUT;
-                        lc_status[2*i +: 2] <= ent_rdata[`PC_MAP_VALID] ? 2'd2 : 2'd0;
-                        lc_data_done[i]     <= 1'b0;
+                        lc_state[3*ri +: 3]  <= L_OUT;
+                        lc_status[2*ri +: 2] <= ent_rdata[`PC_MAP_VALID] ? 2'd2 : 2'd0;
+                        lc_data_done[ri]     <= 1'b0;
                     end
                 end
-                if (rq_taken && rq_fields[25:24] == `ID_LOAD && rq_fields[20 +: LW] == i[LW-1:0])
-                    lc_state[3*i +: 3] <= L_WAIT;
-                if (take_load && rdata_last[in_ch] && in_lctx == i[LW-1:0])
-                    lc_data_done[i] <= 1'b1;
-                if (rev_valid && rev_id[5:4] == `ID_LOAD && rev_id[LW-1:0] == i[LW-1:0]) begin
-                    lc_evt_done[i] <= 1'b1;
-                    lc_status[2*i +: 2] <= rev_status[7] ? 2'd2 :
+                if (rq_taken && rq_fields[25:24] == `ID_LOAD && rq_fields[20 +: LW] == ri[LW-1:0])
+                    lc_state[3*ri +: 3] <= L_WAIT;
+                if (take_load && rdata_last[in_ch] && in_lctx == ri[LW-1:0])
+                    lc_data_done[ri] <= 1'b1;
+                if (rev_valid && rev_id[5:4] == `ID_LOAD && rev_id[LW-1:0] == ri[LW-1:0]) begin
+                    lc_evt_done[ri] <= 1'b1;
+                    lc_status[2*ri +: 2] <= rev_status[7] ? 2'd2 :
                                            (rev_status[4:0] != 5'd0) ? 2'd1 : 2'd0;
                 end
-                if (lc_state[3*i +: 3] == L_WAIT && lc_data_done[i] && lc_evt_done[i])
-                    lc_state[3*i +: 3] <= L_OUT;
-                if (out_busy && &out_beat && out_ctx == i[LW-1:0])
-                    lc_state[3*i +: 3] <= L_FREE;
+                if (lc_state[3*ri +: 3] == L_WAIT && lc_data_done[ri] && lc_evt_done[ri])
+                    lc_state[3*ri +: 3] <= L_OUT;
+                if (out_busy && &out_beat && out_ctx == ri[LW-1:0])
+                    lc_state[3*ri +: 3] <= L_FREE;
             end
 
             // entries of loads by tag
-            for (i = 0; i < 32; i = i + 1) begin
-                if (look && lc_tag[5*look_ctx +: 5] == i[4:0])
-                    ent_ready[i] <= 1'b0;
-                if (map_rsp_valid && rsp_kind == M_LOAD && rsp_index == i[4:0])
-                    ent_ready[i] <= 1'b1;
+            for (ri = 0; ri < 32; ri = ri + 1) begin
+                if (look && lc_tag[5*look_ctx +: 5] == ri[4:0])
+                    ent_ready[ri] <= 1'b0;
+                if (map_rsp_valid && rsp_kind == M_LOAD && rsp_index == ri[4:0])
+                    ent_ready[ri] <= 1'b1;
             end
 
             // answer a load, four beats

@@ -126,6 +126,7 @@ module buffer_sched #(
     localparam FLIGHTS = 4 * CHANNELS;
 
     integer i, j, c, g, l;
+    integer ri, rj, rc, rg;
 
     // ------------------------------------------------------------------
     // stripe table
@@ -486,12 +487,21 @@ module buffer_sched #(
     reg                   rd_valid, rd_par;
     reg [2:0]             rd_ch;
 
+    // A beat read is chosen a cycle ahead into the request register, which
+    // then waits for its read port: the front has the line read bus first,
+    // folds have the accumulator read bus first.
+    reg          xq_valid, xq_par;
+    reg [2:0]    xq_ch;
+    reg [SW-1:0] xq_src;
+    reg [8:0]    xq_beat;
+    wire         xq_grant = xq_valid && (xq_par ? ro_grant : tb_grant);
+    wire         xq_free  = !xq_valid || xq_grant;
+
     reg [CHANNELS-1:0] xf_want;
     always @(*) begin
         for (c = 0; c < CHANNELS; c = c + 1)
             xf_want[c] = xf_active[c] && !xf_rd[10*c + 9] && !xf_inflight[c] &&
-                         (!wdata_valid[c] || wdata_ready[c]) &&
-                         (xf_par[c] ? ro_grant : tb_grant);
+                         (!wdata_valid[c] || wdata_ready[c]);
     end
     reg       xr;
     reg [2:0] xr_ch, pick_xf;
@@ -500,7 +510,7 @@ module buffer_sched #(
         xr_ch = 3'd0;
         for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
             pick_xf = i[2:0] + xf_rr;
-            if (xf_want[pick_xf]) begin
+            if (xf_want[pick_xf] && xq_free) begin
                 xr    = 1'b1;
                 xr_ch = pick_xf;
             end
@@ -508,15 +518,18 @@ module buffer_sched #(
     end
 
     always @(*) begin
-        tb_en   = xr && !xf_par[xr_ch];
-        tb_slot = xf_src[SW*xr_ch +: SW];
-        tb_beat = xf_rd[10*xr_ch +: 9];
-        ro_en   = xr && xf_par[xr_ch];
-        ro_acc  = xf_src[SW*xr_ch +: AW];
-        ro_beat = xf_rd[10*xr_ch +: 9];
+        tb_en   = xq_valid && !xq_par;
+        tb_slot = xq_src;
+        tb_beat = xq_beat;
+        ro_en   = xq_valid && xq_par;
+        ro_acc  = xq_src[AW-1:0];
+        ro_beat = xq_beat;
     end
 
-    wire [127:0] rd_data = rd_par ? ro_data : tb_data;
+    // line and parity data come two cycles after the read
+    reg          rd2_valid, rd2_par;
+    reg [2:0]    rd2_ch;
+    wire [127:0] rd_data = rd2_par ? ro_data : tb_data;
 
     // one command a cycle: a read first, else a program
     wire        cmd_go     = rq_taken || issue;
@@ -627,6 +640,14 @@ module buffer_sched #(
             xf_inflight   <= {CHANNELS{1'b0}};
             xf_rr         <= 3'd0;
             rd_valid      <= 1'b0;
+            rd2_valid     <= 1'b0;
+            rd2_par       <= 1'b0;
+            rd2_ch        <= 3'd0;
+            xq_valid      <= 1'b0;
+            xq_par        <= 1'b0;
+            xq_ch         <= 3'd0;
+            xq_src        <= {SW{1'b0}};
+            xq_beat       <= 9'd0;
             rd_par        <= 1'b0;
             rd_ch         <= 3'd0;
             wdata_valid   <= {CHANNELS{1'b0}};
@@ -662,138 +683,148 @@ module buffer_sched #(
                           |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving);
 
             // stripe table
-            for (j = 0; j < ACCS; j = j + 1) begin
-                if (touch_valid && touch_acc == j[AW-1:0])
-                    st_idle[12*j +: 12] <= 12'd0;
-                else if (tick && st_idle[12*j +: 12] != 12'hFFF)
-                    st_idle[12*j +: 12] <= st_idle[12*j +: 12] + 1'b1;
-                if (seal[j])
-                    st_building[j] <= 1'b0;
-                if (st_done[j])
-                    st_active[j] <= 1'b0;
+            for (rj = 0; rj < ACCS; rj = rj + 1) begin
+                if (touch_valid && touch_acc == rj[AW-1:0])
+                    st_idle[12*rj +: 12] <= 12'd0;
+                else if (tick && st_idle[12*rj +: 12] != 12'hFFF)
+                    st_idle[12*rj +: 12] <= st_idle[12*rj +: 12] + 1'b1;
+                if (seal[rj])
+                    st_building[rj] <= 1'b0;
+                if (st_done[rj])
+                    st_active[rj] <= 1'b0;
 
                 // take the offered slot
-                if (alloc_take && take_acc == j[AW-1:0]) begin
-                    st_idle[12*j +: 12] <= 12'd0;
-                    for (c = 0; c < 8; c = c + 1)
-                        if (take_pos == c[2:0])
-                            st_taken[8*j + c] <= 1'b1;
+                if (alloc_take && take_acc == rj[AW-1:0]) begin
+                    st_idle[12*rj +: 12] <= 12'd0;
+                    for (rc = 0; rc < 8; rc = rc + 1)
+                        if (take_pos == rc[2:0])
+                            st_taken[8*rj + rc] <= 1'b1;
                     if (taken_count == 4'd7)
-                        st_building[j] <= 1'b0;
+                        st_building[rj] <= 1'b0;
                 end
 
                 // open a stripe at the group's next row position
-                if (create && free_acc == j[AW-1:0]) begin
-                    st_active[j]     <= 1'b1;
-                    st_building[j]   <= 1'b1;
-                    st_par_sent[j]   <= 1'b0;
-                    st_par_passed[j] <= 1'b0;
-                    st_clean[j]      <= 1'b0;
-                    st_group[j]      <= create_group;
-                    st_block[10*j +: 10] <= create_group ? grp_block[19:10] : grp_block[9:0];
-                    st_page[6*j +: 6]    <= create_group ? grp_page[11:6] : grp_page[5:0];
-                    st_seq[4*j +: 4]     <= create_group ? grp_seq[7:4] : grp_seq[3:0];
-                    st_taken[8*j +: 8]   <= 8'd0;
-                    st_issued[8*j +: 8]  <= 8'd0;
-                    st_idle[12*j +: 12]  <= 12'd0;
-                    for (i = 0; i < ACCS; i = i + 1) begin
-                        st_older[ACCS*i + j] <= st_active[i];
-                        st_older[ACCS*j + i] <= 1'b0;
+                if (create && free_acc == rj[AW-1:0]) begin
+                    st_active[rj]     <= 1'b1;
+                    st_building[rj]   <= 1'b1;
+                    st_par_sent[rj]   <= 1'b0;
+                    st_par_passed[rj] <= 1'b0;
+                    st_clean[rj]      <= 1'b0;
+                    st_group[rj]      <= create_group;
+                    st_block[10*rj +: 10] <= create_group ? grp_block[19:10] : grp_block[9:0];
+                    st_page[6*rj +: 6]    <= create_group ? grp_page[11:6] : grp_page[5:0];
+                    st_seq[4*rj +: 4]     <= create_group ? grp_seq[7:4] : grp_seq[3:0];
+                    st_taken[8*rj +: 8]   <= 8'd0;
+                    st_issued[8*rj +: 8]  <= 8'd0;
+                    st_idle[12*rj +: 12]  <= 12'd0;
+                    for (ri = 0; ri < ACCS; ri = ri + 1) begin
+                        st_older[ACCS*ri + rj] <= st_active[ri];
+                        st_older[ACCS*rj + ri] <= 1'b0;
                     end
                 end
 
                 // parity line sent and passed
-                if (ev && ev_id[5:4] == `ID_STRIPE && !ev_id[3] && ev_acc == j[AW-1:0]) begin
+                if (ev && ev_id[5:4] == `ID_STRIPE && !ev_id[3] && ev_acc == rj[AW-1:0]) begin
                     if (!ev_kind)
-                        st_par_sent[j] <= 1'b1;
+                        st_par_sent[rj] <= 1'b1;
                     else
-                        st_par_passed[j] <= 1'b1;
+                        st_par_passed[rj] <= 1'b1;
                 end
 
                 // accumulator zeroed
-                if (clr_phase == 2'd2 && !clr_busy && clr_acc == j[AW-1:0])
-                    st_clean[j] <= 1'b1;
+                if (clr_phase == 2'd2 && !clr_busy && clr_acc == rj[AW-1:0])
+                    st_clean[rj] <= 1'b1;
 
                 // positions issued
-                if (issue && issue_acc == j[AW-1:0])
-                    for (c = 0; c < 8; c = c + 1)
-                        if (issue_ch == c[2:0])
-                            st_issued[8*j + c] <= 1'b1;
+                if (issue && issue_acc == rj[AW-1:0])
+                    for (rc = 0; rc < 8; rc = rc + 1)
+                        if (issue_ch == rc[2:0])
+                            st_issued[8*rj + rc] <= 1'b1;
             end
             if (create)
                 last_group <= create_group;
 
             // row pointers of the groups
-            for (g = 0; g < GROUPS; g = g + 1) begin
-                if (create && create_group == g[0]) begin
-                    grp_seq[4*g +: 4]  <= grp_seq[4*g +: 4] + 1'b1;
-                    grp_page[6*g +: 6] <= grp_page[6*g +: 6] + 1'b1;
-                    if (&grp_page[6*g +: 6])
-                        grp_block[10*g +: 10] <= grp_block[10*g +: 10] + 1'b1;
+            for (rg = 0; rg < GROUPS; rg = rg + 1) begin
+                if (create && create_group == rg[0]) begin
+                    grp_seq[4*rg +: 4]  <= grp_seq[4*rg +: 4] + 1'b1;
+                    grp_page[6*rg +: 6] <= grp_page[6*rg +: 6] + 1'b1;
+                    if (&grp_page[6*rg +: 6])
+                        grp_block[10*rg +: 10] <= grp_block[10*rg +: 10] + 1'b1;
                 end
             end
 
             // die order and outstanding programs
-            for (i = 0; i < DIES; i = i + 1) begin
-                if (issue && issue_die == i[3:0])
-                    die_seq[4*i +: 4] <= die_seq[4*i +: 4] + 1'b1;
-                die_out[2*i +: 2] <= die_out[2*i +: 2]
-                                   + {1'b0, issue && issue_die == i[3:0]}
-                                   - {1'b0, ev_done && ev_die == i[3:0]};
+            for (ri = 0; ri < DIES; ri = ri + 1) begin
+                if (issue && issue_die == ri[3:0])
+                    die_seq[4*ri +: 4] <= die_seq[4*ri +: 4] + 1'b1;
+                die_out[2*ri +: 2] <= die_out[2*ri +: 2]
+                                   + {1'b0, issue && issue_die == ri[3:0]}
+                                   - {1'b0, ev_done && ev_die == ri[3:0]};
             end
             scan_ch <= scan_ch + 1'b1;
             if (issue)
                 write_seq <= write_seq + 1'b1;
 
             // channel command registers load the one command of the cycle
-            for (c = 0; c < CHANNELS; c = c + 1) begin
-                if (cmd_valid[c] && cmd_ready[c])
-                    cmd_valid[c] <= 1'b0;
-                if (cmd_go && cmd_ch == c[2:0]) begin
-                    cmd_valid[c]          <= 1'b1;
-                    cmd_op[3*c +: 3]      <= rq_taken ? `PC_OP_READ : `PC_OP_PROGRAM;
-                    cmd_ce[c]             <= next_ce;
-                    cmd_block[10*c +: 10] <= next_block;
-                    cmd_page[6*c +: 6]    <= next_page;
-                    cmd_sector[3*c +: 3]  <= rq_taken ? rq_fields[2:0] : 3'd0;
-                    cmd_cache[c]          <= !rq_taken;
-                    cmd_pad[c]            <= !rq_taken && issue_pad;
-                    cmd_spare[64*c +: 64] <= next_spare;
-                    cmd_id[6*c +: 6]      <= next_id;
+            for (rc = 0; rc < CHANNELS; rc = rc + 1) begin
+                if (cmd_valid[rc] && cmd_ready[rc])
+                    cmd_valid[rc] <= 1'b0;
+                if (cmd_go && cmd_ch == rc[2:0]) begin
+                    cmd_valid[rc]          <= 1'b1;
+                    cmd_op[3*rc +: 3]      <= rq_taken ? `PC_OP_READ : `PC_OP_PROGRAM;
+                    cmd_ce[rc]             <= next_ce;
+                    cmd_block[10*rc +: 10] <= next_block;
+                    cmd_page[6*rc +: 6]    <= next_page;
+                    cmd_sector[3*rc +: 3]  <= rq_taken ? rq_fields[2:0] : 3'd0;
+                    cmd_cache[rc]          <= !rq_taken;
+                    cmd_pad[rc]            <= !rq_taken && issue_pad;
+                    cmd_spare[64*rc +: 64] <= next_spare;
+                    cmd_id[6*rc +: 6]      <= next_id;
                 end
-                if (issue && issue_ch == c[2:0]) begin
-                    die_rr[c] <= !issue_die[3];
+                if (issue && issue_ch == rc[2:0]) begin
+                    die_rr[rc] <= !issue_die[3];
                     if (!issue_pad) begin
-                        xf_active[c] <= 1'b1;
-                        xf_par[c]    <= issue_par;
-                        xf_src[SW*c +: SW]   <= issue_par ? {{SW-AW{1'b0}}, issue_acc} : issue_slot;
-                        xf_rd[10*c +: 10]    <= 10'd0;
-                        xf_sent[10*c +: 10]  <= 10'd0;
+                        xf_active[rc] <= 1'b1;
+                        xf_par[rc]    <= issue_par;
+                        xf_src[SW*rc +: SW]   <= issue_par ? {{SW-AW{1'b0}}, issue_acc} : issue_slot;
+                        xf_rd[10*rc +: 10]    <= 10'd0;
+                        xf_sent[10*rc +: 10]  <= 10'd0;
                     end
                 end
 
                 // transfer beats
-                if (xr && xr_ch == c[2:0]) begin
-                    xf_inflight[c] <= 1'b1;
-                    xf_rd[10*c +: 10] <= xf_rd[10*c +: 10] + 1'b1;
+                if (xr && xr_ch == rc[2:0]) begin
+                    xf_inflight[rc] <= 1'b1;
+                    xf_rd[10*rc +: 10] <= xf_rd[10*rc +: 10] + 1'b1;
                 end
-                if (wdata_valid[c] && wdata_ready[c]) begin
-                    wdata_valid[c] <= 1'b0;
-                    xf_sent[10*c +: 10] <= xf_sent[10*c +: 10] + 1'b1;
-                    if (xf_sent[10*c +: 10] == 10'd511)
-                        xf_active[c] <= 1'b0;
+                if (wdata_valid[rc] && wdata_ready[rc]) begin
+                    wdata_valid[rc] <= 1'b0;
+                    xf_sent[10*rc +: 10] <= xf_sent[10*rc +: 10] + 1'b1;
+                    if (xf_sent[10*rc +: 10] == 10'd511)
+                        xf_active[rc] <= 1'b0;
                 end
-                if (rd_valid && rd_ch == c[2:0]) begin
-                    xf_inflight[c] <= 1'b0;
-                    wdata_valid[c] <= 1'b1;
-                    wdata[128*c +: 128] <= rd_data;
+                if (rd2_valid && rd2_ch == rc[2:0]) begin
+                    xf_inflight[rc] <= 1'b0;
+                    wdata_valid[rc] <= 1'b1;
+                    wdata[128*rc +: 128] <= rd_data;
                 end
             end
-            rd_valid <= xr;
-            rd_par   <= xr && xf_par[xr_ch];
-            rd_ch    <= xr_ch;
-            if (xr)
-                xf_rr <= xr_ch + 1'b1;
+            rd_valid  <= xq_grant;
+            rd_par    <= xq_par;
+            rd_ch     <= xq_ch;
+            rd2_valid <= rd_valid;
+            rd2_par   <= rd_par;
+            rd2_ch    <= rd_ch;
+            if (xq_free)
+                xq_valid <= xr;
+            if (xr) begin
+                xf_rr   <= xr_ch + 1'b1;
+                xq_par  <= xf_par[xr_ch];
+                xq_ch   <= xr_ch;
+                xq_src  <= xf_src[SW*xr_ch +: SW];
+                xq_beat <= xf_rd[10*xr_ch +: 9];
+            end
 
             // entries of the pending-program table
             pending <= fl_count;
@@ -817,28 +848,28 @@ module buffer_sched #(
                 lookup_older <= 1'b0;
 
             // pending-program table
-            for (i = 0; i < FLIGHTS; i = i + 1) begin
-                if (issue && issue_data && {issue_ch, issue_fl} == i[4:0]) begin
-                    fl_valid[i]    <= 1'b1;
-                    fl_passed[i]   <= 1'b0;
-                    fl_released[i] <= 1'b0;
+            for (ri = 0; ri < FLIGHTS; ri = ri + 1) begin
+                if (issue && issue_data && {issue_ch, issue_fl} == ri[4:0]) begin
+                    fl_valid[ri]    <= 1'b1;
+                    fl_passed[ri]   <= 1'b0;
+                    fl_released[ri] <= 1'b0;
                 end
-                if (ev_data && ev_kind && ev_fl == i[4:0]) begin
-                    fl_passed[i] <= 1'b1;
-                    if (fl_released[i] || (swr_valid && swr_index == i[4:0]))
-                        fl_valid[i] <= 1'b0;
+                if (ev_data && ev_kind && ev_fl == ri[4:0]) begin
+                    fl_passed[ri] <= 1'b1;
+                    if (fl_released[ri] || (swr_valid && swr_index == ri[4:0]))
+                        fl_valid[ri] <= 1'b0;
                 end
-                if (swr_valid && swr_index == i[4:0]) begin
-                    fl_released[i] <= 1'b1;
-                    if (fl_passed[i])
-                        fl_valid[i] <= 1'b0;
+                if (swr_valid && swr_index == ri[4:0]) begin
+                    fl_released[ri] <= 1'b1;
+                    if (fl_passed[ri])
+                        fl_valid[ri] <= 1'b0;
                 end
             end
-            for (i = 0; i < SLOTS; i = i + 1) begin
-                if (issue && issue_data && issue_slot == i[SW-1:0])
-                    slot_program[i] <= 1'b1;
-                if (swr_valid && swr_slot == i[SW-1:0])
-                    slot_release[i] <= 1'b1;
+            for (ri = 0; ri < SLOTS; ri = ri + 1) begin
+                if (issue && issue_data && issue_slot == ri[SW-1:0])
+                    slot_program[ri] <= 1'b1;
+                if (swr_valid && swr_slot == ri[SW-1:0])
+                    slot_release[ri] <= 1'b1;
             end
 
             // events
@@ -860,11 +891,11 @@ module buffer_sched #(
             // zero released accumulators, one at a time
             case (clr_phase)
                 2'd0: begin
-                    for (j = ACCS - 1; j >= 0; j = j - 1)
-                        if (!st_active[j] && !st_clean[j] && started) begin
+                    for (rj = ACCS - 1; rj >= 0; rj = rj - 1)
+                        if (!st_active[rj] && !st_clean[rj] && started) begin
                             clr_phase <= 2'd1;
                             clr_start <= 1'b1;
-                            clr_acc   <= j[AW-1:0];
+                            clr_acc   <= rj[AW-1:0];
                         end
                 end
                 2'd1: clr_phase <= 2'd2;

@@ -94,43 +94,71 @@ module buffer_stripe #(
     always @(posedge clk)
         if (rd_en) rd_acc_q <= rd_acc;
 
-    wire [127:0] acc_old = acc_rdata[128*rd_acc_q +: 128];
+    // register the read bus, so the fold works on a flip-flop and not on the RAM output
+    reg [127:0] acc_q;
+    always @(posedge clk)
+        acc_q <= acc_rdata[128*rd_acc_q +: 128];
 
-    // forward the previous write, whose read was not yet valid
-    reg            w_valid;
-    reg [AW-1:0]   w_acc;
-    reg [8:0]      w_beat;
-    reg [127:0]    w_data;
-    wire           w_hit  = w_valid && w_acc == f2_acc && w_beat == f2_beat;
-    wire [127:0]   folded = (w_hit ? w_data : acc_old) ^ f2_data;
+    reg            f3_valid;
+    reg [AW-1:0]   f3_acc;
+    reg [8:0]      f3_beat;
+    reg [127:0]    f3_data;
     always @(posedge clk or posedge rst) begin
         if (rst)
-            w_valid <= 1'b0;
+            f3_valid <= 1'b0;
         else
-            w_valid <= f2_valid;
+            f3_valid <= f2_valid;
     end
     always @(posedge clk) begin
-        w_acc  <= f2_acc;
-        w_beat <= f2_beat;
-        w_data <= folded;
+        f3_acc  <= f2_acc;
+        f3_beat <= f2_beat;
+        f3_data <= f2_data;
+    end
+
+    // forward the writes of the two cycles before, whose reads had not seen them
+    reg            w1_valid, w2_valid;
+    reg [AW-1:0]   w1_acc, w2_acc;
+    reg [8:0]      w1_beat, w2_beat;
+    reg [127:0]    w1_data, w2_data;
+    wire           w1_hit = w1_valid && w1_acc == f3_acc && w1_beat == f3_beat;
+    wire           w2_hit = w2_valid && w2_acc == f3_acc && w2_beat == f3_beat;
+    wire [127:0]   folded = (w1_hit ? w1_data : w2_hit ? w2_data : acc_q) ^ f3_data;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            w1_valid <= 1'b0;
+            w2_valid <= 1'b0;
+        end else begin
+            w1_valid <= f3_valid;
+            w2_valid <= w1_valid;
+        end
+    end
+    always @(posedge clk) begin
+        w1_acc  <= f3_acc;
+        w1_beat <= f3_beat;
+        w1_data <= folded;
+        w2_acc  <= w1_acc;
+        w2_beat <= w1_beat;
+        w2_data <= w1_data;
     end
 
     genvar a;
     generate
         for (a = 0; a < ACCS; a = a + 1) begin : acc
-            wire fold_wr = f2_valid && f2_acc == a;
+            wire fold_wr = f3_valid && f3_acc == a;
             wire clr_wr  = !init_done || (clr_busy && clr_sel == a);
             pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(1)) ram (
                 .wclk(clk), .we(fold_wr || clr_wr), .wbe(1'b1),
-                .waddr(clr_wr ? clr_beat : f2_beat),
+                .waddr(clr_wr ? clr_beat : f3_beat),
                 .wdata(clr_wr ? 128'd0 : folded),
                 .rclk(clk), .re(rd_en && rd_acc == a), .raddr(rd_beat),
                 .rdata(acc_rdata[128*a +: 128])
             );
-            assign acc_busy[a] = (in_valid && in_acc == a) || (f2_valid && f2_acc == a);
+            assign acc_busy[a] = (in_valid && in_acc == a) || (f2_valid && f2_acc == a) ||
+                                 (f3_valid && f3_acc == a);
         end
     endgenerate
 
-    assign ro_data = acc_old;
+    // parity beats come two cycles after their read
+    assign ro_data = acc_q;
 
 endmodule

@@ -134,6 +134,19 @@ module tb_buffer_core;
     );
 
     // ------------------------------------------------------------------
+    // flash pages written by the channel stubs
+
+    integer trace_lla = -1;
+    initial if (!$value$plusargs("trace_lla=%d", trace_lla)) trace_lla = -1;
+
+    reg [19:0]  pool_key [0:POOL-1];
+    reg [127:0] pool_line [0:POOL*512-1];
+    reg         pool_parity [0:POOL-1];
+    reg         pool_pad [0:POOL-1];
+    reg [18:0]  pool_lla [0:POOL-1];
+    integer     pool_used = 0;
+
+    // ------------------------------------------------------------------
     // host memory model and request queue
 
     reg [7:0]   model [0:NLLA*8192-1];
@@ -359,12 +372,6 @@ module tb_buffer_core;
     // ------------------------------------------------------------------
     // channel stubs: flash pages in a pool, programs and sector reads
 
-    reg [19:0]  pool_key [0:POOL-1];
-    reg [127:0] pool_line [0:POOL*512-1];
-    reg         pool_parity [0:POOL-1];
-    reg         pool_pad [0:POOL-1];
-    reg [18:0]  pool_lla [0:POOL-1];
-    integer     pool_used = 0;
 
     function integer pool_find(input [19:0] key);
         integer n;
@@ -624,9 +631,13 @@ module tb_buffer_core;
     // tests
 
     integer n, m, t0, s0;
+    integer short_run, lines, stores;
     reg [63:0] mask;
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        short_run = $test$plusargs("short");
+        lines  = short_run ? 4 : 20;
+        stores = short_run ? 60 : 300;
         void'($urandom(seed));
         for (n = 0; n < NLLA*8192; n = n + 1) model[n] = 8'd0;
         for (n = 0; n < NLLA*128; n = n + 1) ever[n] = 1'b0;
@@ -651,7 +662,7 @@ module tb_buffer_core;
 
         // full lines, sequential, with loads mixed in
         $display("tb: sequential full lines");
-        for (n = 0; n < 20; n = n + 1)
+        for (n = 0; n < lines; n = n + 1)
             for (m = 0; m < 128; m = m + 1) begin
                 push_store({n[18:0], m[6:0]}, {64{1'b1}}, pattern({n[18:0], m[6:0]}, 1));
                 if (m % 37 == 5)
@@ -660,12 +671,12 @@ module tb_buffer_core;
         wait_acks;
         wait_loads;
         flush_and_wait;
-        check(swaps >= 20, "every full line swapped");
-        read_back(0, 20);
+        check(swaps >= lines, "every full line swapped");
+        read_back(0, lines);
 
         // masked stores that overlap, partial lines, loads of missing bytes
         $display("tb: masked overlapping stores");
-        for (n = 0; n < 300; n = n + 1) begin
+        for (n = 0; n < stores; n = n + 1) begin
             m = 30 + ($urandom % 6);
             s0 = $urandom % 128;
             mask = {$urandom, $urandom};
@@ -679,6 +690,13 @@ module tb_buffer_core;
         wait_loads;
         flush_and_wait;
         read_back(30, 6);
+
+        if (short_run) begin
+            check_parity;
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0) $fatal(1, "buffer testbench failed");
+            $finish;
+        end
 
         // rewrite lines that are already on flash: fill reads
         $display("tb: rewrite of flushed lines");
@@ -747,8 +765,6 @@ module tb_buffer_core;
 
     // trace of one slot, for debugging
     integer trace_slot = -1;
-    integer trace_lla = -1;
-    initial if (!$value$plusargs("trace_lla=%d", trace_lla)) trace_lla = -1;
     reg [2:0] trace_state = 3'd0;
     initial if (!$value$plusargs("trace_slot=%d", trace_slot)) trace_slot = -1;
     always @(posedge clk) if (trace_slot >= 0) begin

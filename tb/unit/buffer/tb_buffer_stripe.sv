@@ -105,7 +105,10 @@ module tb_buffer_stripe;
                     ro_beat = y;
                     @(negedge clk);
                     ro_en = 1'b0;
-                    if (ro_data !== model[x*512 + y] || !ro_grant)
+                    if (!ro_grant)
+                        bad = bad + 1;
+                    @(negedge clk);
+                    if (ro_data !== model[x*512 + y])
                         bad = bad + 1;
                 end
                 check(bad == 0, "accumulator read-out");
