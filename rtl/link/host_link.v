@@ -197,7 +197,8 @@ module host_link #(
         .q({retrain_core, state_core, aligned_core, tx_rst_core})
     );
 
-    link_mailbox #(.WIDTH(17)) cross_host_ctrl (
+    // a resend request is never lost when two host control frames merge
+    link_mailbox #(.WIDTH(17), .STICKY(1)) cross_host_ctrl (
         .src_clk(rx_sclk), .src_rst(rx_rst), .src_send(host_ctrl_valid), .src_data(host_ctrl_data),
         .dst_clk(core_clk), .dst_rst(core_rst), .dst_clear(link_down),
         .dst_valid(host_ctrl_valid_core), .dst_data(host_ctrl_data_core)

@@ -1,7 +1,8 @@
 // Message crossing by toggle handshake, latest value wins
 
 module link_mailbox #(
-    parameter WIDTH = 16
+    parameter WIDTH  = 16,
+    parameter STICKY = 0
 ) (
     input                  src_clk,
     input                  src_rst,
@@ -15,26 +16,29 @@ module link_mailbox #(
     output reg [WIDTH-1:0] dst_data
 );
 
-    reg  [WIDTH-1:0] latest, hold;
-    reg              pending, request;
+    reg  [WIDTH-1:0] hold;
+    reg              pending, request, flag;
     wire             acknowledge_synced;
+    wire             flag_in = (STICKY != 0) && src_data[WIDTH-1];
 
-    // launch the latest value once the previous one is acknowledged
+    // launch once the previous message is acknowledged; the source holds
+    // src_data until its next send, so a late launch takes the newest value,
+    // and with STICKY the top bit of every message merged into it is kept
     always @(posedge src_clk or posedge src_rst) begin
         if (src_rst) begin
-            latest  <= {WIDTH{1'b0}};
             hold    <= {WIDTH{1'b0}};
             pending <= 1'b0;
             request <= 1'b0;
+            flag    <= 1'b0;
         end else begin
-            if (src_send)
-                latest <= src_data;
             if (request == acknowledge_synced && (pending || src_send)) begin
-                hold    <= src_send ? src_data : latest;
+                hold    <= {src_data[WIDTH-1] | flag, src_data[WIDTH-2:0]};
                 request <= ~request;
                 pending <= 1'b0;
+                flag    <= 1'b0;
             end else if (src_send) begin
                 pending <= 1'b1;
+                flag    <= flag | flag_in;
             end
         end
     end

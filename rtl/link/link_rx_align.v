@@ -62,8 +62,20 @@ module link_rx_align #(
 
     wire clear_observe = (state == ST_SETTLE || state == ST_PHASE_SETTLE);
     wire observing     = (state == ST_OBSERVE || state == ST_PHASE);
-    wire arc_found     = (&lane_in_arc) && (|lane_at_start);
-    wire take_arc      = (state == ST_DESKEW) && arc_found && (&lane_ok);
+    // judge each candidate over two cycles, registering the verdict
+    reg  arc_found;
+    reg  lanes_clean;
+    wire take_arc      = (state == ST_DESKEW) && timer[0] && arc_found && lanes_clean;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            arc_found   <= 1'b0;
+            lanes_clean <= 1'b0;
+        end else begin
+            arc_found   <= (&lane_in_arc) && (|lane_at_start);
+            lanes_clean <= &lane_ok;
+        end
+    end
 
     // per-lane run state, read one lane per cycle and written back two
     // cycles later so the arithmetic has a whole cycle
@@ -402,20 +414,24 @@ module link_rx_align #(
                 end
 
                 ST_PHASE:
-                    if (timer == OBSERVE_CYCLES - 1)
+                    if (timer == OBSERVE_CYCLES - 1) begin
+                        timer <= 8'd0;
                         state <= ST_DESKEW;
+                    end
 
                 ST_DESKEW: begin
-                    candidate <= candidate + 3'd1;
-                    timer     <= 8'd0;
                     verify_good <= 8'd0;
                     verify_bad  <= 1'b0;
-                    if (!(&lane_ok))
-                        state <= ST_LOAD;
-                    else if (arc_found)
-                        state <= ST_VERIFY;
-                    else if (candidate == 3'd7)
-                        state <= ST_LOAD;
+                    if (timer[0]) begin
+                        timer     <= 8'd0;
+                        candidate <= candidate + 3'd1;
+                        if (!lanes_clean)
+                            state <= ST_LOAD;
+                        else if (arc_found)
+                            state <= ST_VERIFY;
+                        else if (candidate == 3'd7)
+                            state <= ST_LOAD;
+                    end
                 end
 
                 ST_DONE: begin

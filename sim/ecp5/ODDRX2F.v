@@ -20,11 +20,10 @@ module ODDRX2F #(
     output Q
 );
 
-    reg [3:0] hold     = 4'b0000;
-    reg [3:0] word     = 4'b0000;
-    reg       second   = 1'b0;
-    reg       rise_bit = 1'b0;
-    reg       fall_bit = 1'b0;
+    reg [3:0] hold   = 4'b0000;
+    reg [3:0] word   = 4'b0000;
+    reg       second = 1'b0;
+    reg       out    = 1'b0;
 
     // capture the word on SCLK
     always @(posedge SCLK or posedge RST) begin
@@ -34,22 +33,24 @@ module ODDRX2F #(
             hold <= {D3, D2, D1, D0};
     end
 
-    // start a word on the first ECLK rise with SCLK high, D0 first
-    always @(posedge ECLK) begin
-        if (SCLK) begin
-            word     <= hold;
-            rise_bit <= hold[0];
-            second   <= 1'b0;
+    // change the output once per ECLK edge, so it never glitches; a word
+    // starts on the first ECLK rise with SCLK high, D0 first
+    always @(ECLK) begin
+        if (ECLK) begin
+            if (SCLK) begin
+                word   <= hold;
+                out    <= hold[0];
+                second <= 1'b0;
+            end else begin
+                out    <= word[2];
+                second <= 1'b1;
+            end
         end else begin
-            rise_bit <= word[2];
-            second   <= 1'b1;
+            out <= second ? word[3] : word[1];
         end
     end
 
-    always @(negedge ECLK)
-        fall_bit <= second ? word[3] : word[1];
-
-    assign Q = ECLK ? rise_bit : fall_bit;
+    assign Q = out;
 
 endmodule
 

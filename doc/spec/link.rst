@@ -1,0 +1,414 @@
+Host link
+=========
+
+The host link (``rtl/link/host_link.v``) terminates the link frames of the Unit interfaces, section Host link words and frames, and hands whole request frames to the transaction layer through the ingress bridge. It runs in three clock domains. The receive path runs on ``rx_sclk``, the 125 MHz word clock that CLKDIVF derives from the host's forwarded clock. The transmit path runs on ``tx_sclk``, derived the same way from a PLL output. The state that must outlive a link reset runs on ``core_clk``. The ECP5 layer sits in two small modules, ``rtl/fpga/link_phy_rx.v`` and ``rtl/fpga/link_phy_tx.v``, which the top level connects to ``host_link``.
+
+.. list-table:: Blocks
+   :header-rows: 1
+
+   * - Block
+     - Clock
+     - Function
+   * - ``link_phy_rx``
+     - pin clock
+     - LVDS buffers, ECLKSYNCB and CLKDIVF on the pin clock, one DELAYF and one IDDRX2F per lane
+   * - ``link_rx_align``
+     - ``rx_sclk``
+     - delay-tap sweep, lane deskew, word boundary, training pattern detector
+   * - ``link_rx``
+     - ``rx_sclk``
+     - deframer, CRC check, expected number, link state, replay requests, staging ring
+   * - ingress bridge
+     - ``rx_sclk`` to ``core_clk``
+     - ``pc_async_fifo`` of 512 beats of 144 bits (four block RAMs)
+   * - ``link_core``
+     - ``core_clk``
+     - clock monitor, link reset sequencer, acknowledged number, credit limit, response numbers, response writer
+   * - replay buffer
+     - ``core_clk`` to ``tx_sclk``
+     - ``pc_ram_2p`` of 512 words of 72 bits (two block RAMs), 64 responses
+   * - ``link_tx``
+     - ``tx_sclk``
+     - training words, control frames, load responses, CRC
+   * - ``link_phy_tx``
+     - ``tx_eclk``
+     - ECLKSYNCB and CLKDIVF on the PLL output, one ODDRX2F per lane and one for the forwarded clock, LVDS buffers
+
+Ports
+-----
+
+The ``core_clk`` ports are those of the Unit interfaces, section Link to transaction layer. The ``rx_sclk`` domain reset is generated inside ``host_link`` by the clock monitor and the link reset sequencer, so the top level supplies only ``core_rst`` and the transmit PLL's reset ``tx_rst``.
+
+.. list-table:: ``host_link`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 
+     - core clock and its reset. ``core_rst`` also resets both link domains.
+   * - ``ing_valid``, ``ing_beat[143:0]``, ``ing_pop``
+     - out, out, in
+     - ``core_clk``
+     - ingress bridge read side, first word falls through. Only beats of frames that are whole in the bridge are shown.
+   * - ``req_done``
+     - in
+     - ``core_clk``
+     - pulse per completed request, in order
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data[127:0]``, ``rsp_last``, ``rsp_tag[4:0]``, ``rsp_status[7:0]``, ``rsp_chunk[25:0]``
+     - in, out, in, in, in, in, in
+     - ``core_clk``
+     - load response beats. ``rsp_ready`` is high every second cycle while a response is written, so a response takes eight cycles.
+   * - ``link_up``
+     - out
+     - ``core_clk``
+     - the link is in state Up
+   * - ``credit_stop``
+     - in
+     - ``core_clk``
+     - hold the credit limit where it is
+   * - ``link_reset_req``
+     - in
+     - ``core_clk``
+     - level, reset the link domains while high (register LINK_RESET)
+   * - ``stat_bad_frames``, ``stat_naks``, ``stat_old_frames``, ``stat_overruns``, ``stat_resets``, ``stat_replays``
+     - out
+     - ``core_clk``
+     - 16-bit wrapping counts for BAD_FRAMES, NAKS, OLD_FRAMES, CREDIT_OVERRUNS, LINK_RESETS and RESPONSE_REPLAYS, reset by ``core_rst`` only
+   * - ``stat_ack_seq``, ``stat_credit_limit``, ``stat_rsp_next``, ``stat_rsp_oldest``
+     - out
+     - ``core_clk``
+     - the numbers for LINK_NUMBERS and RESPONSE_NUMBERS
+   * - ``stat_training``, ``stat_rx_aligned``, ``stat_rx_clock``
+     - out
+     - ``core_clk``
+     - the link is not up, the receiver is aligned, the RX clock is present
+   * - ``rx_sclk``
+     - in
+     - 
+     - receive word clock from ``link_phy_rx``
+   * - ``rx_phy_rst``
+     - out
+     - ``rx_sclk``
+     - receive domain reset. ``link_phy_rx`` takes it but leaves its deserializers out of reset, since the receiver retrains after every reset.
+   * - ``rx_lanes[31:0]``
+     - in
+     - ``rx_sclk``
+     - four bits a lane, lane ``L`` in bits ``4L+3:4L``, bit ``4L`` first on the wire
+   * - ``rx_delay_loadn[7:0]``, ``rx_delay_move[7:0]``, ``rx_delay_direction[7:0]``
+     - out
+     - ``rx_sclk``
+     - DELAYF controls, one bit a lane
+   * - ``tx_sclk``
+     - in
+     - 
+     - transmit word clock from ``link_phy_tx``
+   * - ``tx_rst``
+     - in
+     - async
+     - transmit PLL not locked. It also starts a link reset.
+   * - ``tx_phy_rst``
+     - out
+     - ``tx_sclk``
+     - ODDRX2F reset, released with ``tx_rst`` only, so the forwarded clock keeps running through link resets
+   * - ``tx_lanes[31:0]``
+     - out
+     - ``tx_sclk``
+     - four bits a lane, as ``rx_lanes``
+
+.. list-table:: PHY ports
+   :header-rows: 1
+
+   * - Module
+     - Port
+     - Dir
+     - Meaning
+   * - ``link_phy_rx``
+     - ``rx_clk_pad``, ``rx_data_pad[7:0]``
+     - in
+     - LVDS pads, ``IO_TYPE=LVDS``
+   * - ``link_phy_rx``
+     - ``rx_phy_rst``, ``delay_loadn``, ``delay_move``, ``delay_direction``
+     - in
+     - from ``host_link`` (``rx_phy_rst`` unused)
+   * - ``link_phy_rx``
+     - ``rx_sclk``, ``rx_lanes[31:0]``
+     - out
+     - to ``host_link``
+   * - ``link_phy_tx``
+     - ``tx_eclk_in``
+     - in
+     - 250 MHz PLL output
+   * - ``link_phy_tx``
+     - ``tx_phy_rst``, ``tx_lanes[31:0]``
+     - in
+     - from ``host_link``
+   * - ``link_phy_tx``
+     - ``tx_sclk``
+     - out
+     - to ``host_link`` and the top level's transmit reset synchronizer
+   * - ``link_phy_tx``
+     - ``tx_clk_pad``, ``tx_data_pad[7:0]``
+     - out
+     - LVDS pads
+
+The PHY ties ECLKSYNCB ``STOP``, CLKDIVF ``RST`` and ``ALIGNWD`` and IDDRX2F ``ALIGNWD`` to zero. Bit and word alignment are done in fabric, so no gearbox slip is needed and the simulation models do not have to reproduce one.
+
+Training and alignment
+----------------------
+
+The receiver aligns while the host sends its training sequence (30 training words and a control frame, repeated). Every lane then carries ``11110000`` repeatedly, four bits a word. The alignment runs in ``link_rx_align`` and has four steps. All eight lanes take part in each step together, except the centring, which moves one lane at a time.
+
+1. Tap sweep. Every DELAYF starts at tap 0 and steps up one tap at a time to tap 127. At each tap the lanes settle for 8 cycles and are then observed for 64 cycles. In every observed cycle each lane compares its last 24 received bits against the 16-bit pattern ``1111000011110000`` at each of eight bit delays. A match gives the lane's phase, the delay at which it matched with the word parity folded in, so that a steady lane shows one phase in every cycle. A tap is clean for a lane when it saw at least 16 matches with one phase and no match with another. Host control frames in the window only miss the pattern, so they cost matches but never make a tap unclean.
+2. Centring. For every lane the sweep keeps the longest run of clean taps with one phase. A run that is bounded by unclean or other-phase taps on both sides is an eye, and the lane goes to its middle. A run that reaches tap 0 or tap 127 shows only one edge, and the lane goes 40 taps (half a bit time at about 25 ps a tap) from that edge. A lane whose run is shorter than 16 taps fails the sweep. The delay lines are then reloaded to tap 0 and each lane is stepped to its centre.
+3. Deskew. The lanes are observed once more to read their phases at the centred taps. Lane-to-lane skew makes the phases differ, and a lane whose bits arrive earlier needs more delay. The receiver looks for a start phase ``a`` such that every lane's phase lies in ``a`` to ``a+3`` modulo 8, with at least one lane at ``a``. Lane ``L`` is then delayed by ``(phase_L - a) mod 8 + (a mod 4)`` bit times, which is 0 to 6, taken from its 24-bit history. This lines all lanes up and puts the word boundary between the ones and the zeros of the pattern. Up to three bit times of skew are absorbed, against the two required.
+4. Check. For 128 words the deskewed words are checked: at least 32 must be training words (``0xFFFFFFFF`` or zero) and none may have four equal bytes other than ``0x00`` and ``0xFF``, which is what a lane a word off would produce.
+
+A failure in any step restarts the sweep. After the check the receiver is aligned and the deframer starts. The deframer is one stage behind the deskewed word, and the header decode one stage before it.
+
+The training pattern detector uses the same per-lane matches: when every lane matches in some phase for 21 consecutive cycles, the pattern has been on the link for 24 words. It is independent of the word boundary.
+
+Link states
+-----------
+
+The receive domain holds the link state, Gray coded so that it crosses to the other domains one bit at a time.
+
+.. list-table:: Link states
+   :header-rows: 1
+
+   * - State
+     - Code
+     - The transmitter sends
+     - Left when
+   * - Training
+     - 00
+     - 30 training words and a control frame with TRAINING set, RX_ALIGNED showing the receiver, repeated
+     - the receiver is aligned and a good host control frame with RX_ALIGNED set arrives
+   * - Exchange
+     - 01
+     - a control frame without TRAINING, with the acknowledged number as replay-from number, once the core has completed every request it took from the bridge, then every 200 words
+     - a good host control frame without TRAINING arrives (to Up), or 4096 words pass (link reset)
+   * - Up
+     - 11
+     - load responses and control frames
+     - any link reset cause
+
+Requests are accepted only in Up. Requests that arrive earlier are dropped without a replay request. The expected number follows the core's count of requests taken from the bridge until the link is up, so it equals the acknowledged number carried by the exchange, from which the host resumes.
+
+Frame handling
+--------------
+
+A header is a word whose bits 7:0 are a request or host control type, bits 15:8 zero, and for a host control frame bits 31:16 zero too. Between frames the deframer skips idle words and training words. Any other word is a bad header: it counts as a bad frame, and the deframer then skips words until an idle word or a header, counting one more bad frame for every 20 words skipped.
+
+The CRC register rests at ``0xFFFFFFFF`` between frames and takes each frame word but the last. The last word is compared with the inverted register, and the outcome of the frame is applied in the next cycle.
+
+.. list-table:: Outcome of a frame with good CRC in state Up
+   :header-rows: 1
+
+   * - Frame
+     - Outcome
+   * - request with the expected number, staged beats fitted the ring
+     - committed, expected number plus one, replay request re-armed
+   * - request 1 to 32768 behind the expected number
+     - dropped, counted in OLD_FRAMES, a control frame acknowledges again
+   * - request with the expected number whose beats did not fit
+     - dropped, counted in CREDIT_OVERRUNS, replay request if armed
+   * - request with any other number
+     - dropped, replay request if armed
+   * - host control frame
+     - its response number and NAK flag go to ``core_clk``
+
+A frame with a bad CRC counts as a bad frame and, in Up, asks for a replay if armed. A replay request is armed again only by an accepted request, so one loss gives one request. It carries the expected number of the moment, which becomes the replay-from number of the next control frame.
+
+Request beats are staged while their frame is still being checked, in a ring of 16 half beats (72 bits: 64 data bits and half the side bits). Data words are written in pairs. The mask of a masked store arrives before its data but is written to the fifth beat's place, and a load is written as one beat whose bits 25:0 hold the chunk address and bits 36:32 the tag. The other bits of a load beat and bits 127:64 of a mask beat are undefined. A committed frame is copied from the ring into the ingress bridge, one half beat a cycle, pushing a beat with every second half. The copy drains twice as fast as the link fills the ring, so the ring holds the frame being received and the tail of the one before it. A write that would overrun the ring drops its frame as a credit overrun.
+
+Sequence numbers, credits and responses
+---------------------------------------
+
+The acknowledged number in ``core_clk`` counts ``req_done`` pulses. The credit limit steps by one a cycle toward the acknowledged number plus 102 while ``credit_stop`` is low, and stays where it is while it is high. It is 0 after ``core_rst``, so a transaction layer that holds ``credit_stop`` through its initialization keeps the limit at the acknowledged number until it is ready. The transmitter sends a control frame in Up when the acknowledged number or the credit limit differs from the last one sent, when a replay request or a re-acknowledgement is pending, and at least every 200 words.
+
+Load responses are written into the replay buffer in ``core_clk``, 64 bits a cycle. A response takes one slot of eight 72-bit words. Bits 63:0 of word ``k`` hold data words ``2k`` and ``2k+1``, and bits 71:64 hold header byte ``k``: the status, the tag, then the chunk address in four bytes. The transmitter first reads the six header bytes (six cycles, during which the link idles), then sends the frame, reading one buffer word every two cycles. The response number is the slot number's count, and a slot is reused only after the host's number has passed it, so at most 64 responses are outstanding.
+
+.. list-table:: Response resend
+   :header-rows: 1
+
+   * - Cause
+     - Resend from
+   * - host control frame with NAK, in Up
+     - the host's number
+   * - host control frame that ends the exchange
+     - the host's number. The transmitter sends no response before this number arrives.
+   * - responses outstanding and the host's number unchanged for 901 ``core_clk`` cycles (2048 words at 55 MHz)
+     - the last number the host gave
+
+Every resend is counted in RESPONSE_REPLAYS. A load response frame is 20 words. With the eight-cycle header fetch and four idle words after every frame, the response rate is 64 bytes in 32 words, 250 MB/s.
+
+Resets and the clock monitor
+----------------------------
+
+``link_core`` decides every link reset. It watches the fourth bit of a counter on ``rx_sclk``, which changes every 8 cycles (64 ns), through a two-flop synchronizer. The RX clock is lost when that bit does not change for 32 ``core_clk`` cycles (0.58 us at 55 MHz), and back when it has changed for 1024 cycles (18.6 us) with no such gap. The counter has its own reset, released by ``core_rst`` only.
+
+.. list-table:: Link reset causes and sequence
+   :header-rows: 1
+
+   * - Cause
+     - Seen in
+   * - RX clock lost
+     - clock monitor
+   * - 8 consecutive bad frames, the training pattern for 24 words while Up, no exchange answer in 4096 words
+     - ``link_rx``, through a two-flop synchronizer
+   * - ``link_reset_req``
+     - ``core_clk`` input
+   * - ``tx_rst``
+     - through a two-flop synchronizer
+   * - ``core_rst``
+     - directly
+
+On a cause, the receive and transmit domains are reset at once, asynchronously, and LINK_RESETS counts one. The ingress bridge is not yet touched: if the transaction layer has taken the first beat of a frame, it may take the rest, which is whole in the bridge. At the next frame boundary both sides of the bridge are reset together. The domains stay in reset for at least 16 ``core_clk`` cycles and until every cause has gone, then the bridge and both domains are released, each on its own clock. The transmitter returns to Training, so the host sees the training pattern.
+
+.. list-table:: What a reset of one domain does
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - receive domain alone (``link_reset_req``, a bad-frame or pattern retrain, clock loss)
+     - both link domains and the bridge are reset as above. The core keeps its numbers, the replay buffer and its responses. Unacknowledged requests are replayed by the host after the exchange, and unacknowledged responses are resent.
+   * - transmit domain alone (``tx_rst``)
+     - the same, because a transmitter that restarts training makes the host retrain
+   * - ``core_rst``
+     - everything in the link is reset, the numbers start from 0 and the exchange carries RESTART until the link is up
+
+A port never accepts a transfer from logic in reset: ``ing_valid`` is low while the bridge is flushed, and ``rsp_ready`` is low during ``core_rst``.
+
+Retrain time
+------------
+
+.. list-table:: Retrain after the clock returns
+   :header-rows: 1
+
+   * - Step
+     - Arithmetic
+     - Time
+   * - clock return detected
+     - 1024 ``core_clk`` cycles at 18.2 ns
+     - 18.6 us
+   * - reset released
+     - two ``rx_sclk`` edges after the hold of 16 ``core_clk`` cycles
+     - 0.3 us
+   * - tap sweep
+     - 128 taps x (2 move + 8 settle + 64 observe + 11 record) cycles x 8 ns
+     - 87.0 us
+   * - centring, one lane at a time
+     - at most 8 x (3 + 2 x 127 + 1) cycles x 8 ns
+     - 16.5 us
+   * - phase, deskew and check
+     - (8 + 64 + 16 + 128) cycles x 8 ns
+     - 1.7 us
+   * - exchange
+     - a host control frame with RX_ALIGNED (at most 34 words), the exchange frame and the host's answer, assumed host turnaround 0.5 us
+     - 1.1 us
+   * - total, worst case
+     -
+     - 125.2 us
+
+A retrain after bad frames, the pattern or a reset request takes the same steps without the clock detection, at most 106.6 us. Both are well within the 1 ms allowed. The unit testbench measures 114.6 us from the clock's return to Up with centres between 40 and 90 taps (run ``tb_host_link``, below).
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Method
+   * - request beats
+     - ``rx_sclk``, ``core_clk``
+     - ``pc_async_fifo``, Gray pointers
+   * - frames whole in the bridge (10 bits)
+     - ``rx_sclk``, ``core_clk``
+     - Gray counter, two-flop synchronizer
+   * - clock monitor bit
+     - ``rx_sclk``, ``core_clk``
+     - two-flop synchronizer
+   * - bad frames, NAKs, old frames, overruns (4 bits each)
+     - ``rx_sclk``, ``core_clk``
+     - Gray counters, two-flop synchronizers
+   * - retrain request, link state, aligned
+     - ``rx_sclk``, ``core_clk``
+     - two-flop synchronizer (the state is Gray coded)
+   * - host control number and NAK flag (17 bits)
+     - ``rx_sclk``, ``core_clk``
+     - toggle handshake, data held until acknowledged
+   * - requests taken from the bridge (16 bits)
+     - ``core_clk``, ``rx_sclk``
+     - sampled directly. It is still from the bridge flush until the link is up, and the receive domain uses it only then.
+   * - acknowledged number, credit limit (16 bits each)
+     - ``core_clk``, ``tx_sclk``
+     - Gray counters stepping by one, two-flop synchronizers
+   * - responses written (low 7 bits)
+     - ``core_clk``, ``tx_sclk``
+     - Gray counter
+   * - resend number (16 bits)
+     - ``core_clk``, ``tx_sclk``
+     - toggle handshake
+   * - RESTART, all requests complete
+     - ``core_clk``, ``tx_sclk``
+     - two-flop synchronizer
+   * - response data
+     - ``core_clk``, ``tx_sclk``
+     - replay buffer, read only behind the crossed count
+   * - replay request with its number (16 bits)
+     - ``rx_sclk``, ``tx_sclk``
+     - toggle handshake
+   * - re-acknowledge toggle, link state, aligned
+     - ``rx_sclk``, ``tx_sclk``
+     - two-flop synchronizer
+   * - link reset, bridge flush
+     - ``core_clk``, each domain
+     - ``pc_reset_sync``, asserted asynchronously
+
+A toggle handshake sends a value and waits for its acknowledgement before the next. The source holds its data until its next send, so a send that arrives while one is in flight is launched later with the newest value. For the host control message the resend flag of every merged message is kept. The receiving side ignores the toggle for three cycles after its own reset and, for the host control message, while the link is down, so a reset of one side alone never delivers a stale value.
+
+Verification
+------------
+
+``tb/unit/link/run.sh`` runs two Icarus testbenches. ``tb_link_crc`` checks ``link_crc32`` against the 11 frames that the reference model writes (``python3 -m pocono_ref.vectors crc``). It reports a failure when one CRC word in the file is zeroed. ``tb_host_link`` drives ``host_link`` with both PHY halves and the ECP5 models from a bit-level host: 500 Mb/s lanes with per-lane delays of 0.1 to 5.3 ns (lanes 1 and 5 two bit times late, lane 3 one), a forwarded clock edge-aligned with the data, and its own receiver, framing, go-back-N and response checks. A transaction-layer model on ``core_clk`` checks every popped frame against the request the host sent with that number, completes requests in order and returns load responses. Every case sends several hundred mixed stores, masked stores and loads.
+
+.. list-table:: ``tb_host_link`` cases
+   :header-rows: 1
+
+   * - Case
+     - Checked
+   * - training with skew
+     - link up, 114.5 us after reset
+   * - clean traffic
+     - every request delivered once, in order, every response returned, no NAK
+   * - request CRC error
+     - one bad frame, one NAK, go-back-N, nothing lost or doubled
+   * - response CRC error
+     - host NAK, response resend counted, every response once
+   * - last response lost
+     - resent after 2048 words without a NAK
+   * - clock stop of 20 us in traffic, restart one bit later
+     - loss detected, link reset, retrain in 114.6 us, nothing lost or doubled
+   * - clock gap of 150 ns, restart three bits later
+     - below the loss threshold, retrain from bad frames, link up in under 100 us
+   * - word slip of one bit
+     - retrain after eight bad frames
+   * - host trains while Up
+     - retrain on the 24-word pattern
+   * - ``link_reset_req`` in traffic
+     - link down, retrain, nothing lost or doubled
+   * - ``credit_stop``
+     - the host stays within the held limit, traffic completes after release
+
+The out-of-context flow is ``scripts/ooc_link.sh``. Its results are recorded in ``runs/ooc_link/README.md``.
+
+Limits
+------
+
+The response rate is 250 MB/s, below the link's 400 MB/s, because the header bytes are fetched before each response and the frame choice waits four words after each frame. The exchange timeout and a credit overrun from a host that ignores the limit are not exercised by the testbench. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
