@@ -18,6 +18,8 @@ module pocono_core #(
     input                       tx_sclk,
     input                       tx_rst,
     input                       rx_sclk,
+    input                       usb_clk,
+    input                       usb_rst,
 
     // link PHY
     output                      rx_phy_rst,
@@ -53,9 +55,19 @@ module pocono_core #(
     output                      sdram_dq_oe,
     input      [31:0]           sdram_dq_in,
 
-    // register requests and status
-    input                       flush_req,
-    input                       link_reset_req,
+    // USB pad layer
+    input      [7:0]            usb_d_in,
+    output     [7:0]            usb_d_out,
+    output                      usb_d_oe,
+    input                       usb_rxf_n,
+    input                       usb_txe_n,
+    output                      usb_rd_n,
+    output                      usb_wr_n,
+    output                      usb_oe_n,
+    output                      usb_siwu_n,
+
+    // domain resets by register: core, flash, SDRAM, link TX, USB
+    output     [4:0]            domain_reset_req,
     output                      link_up,
     output                      core_ready
 );
@@ -137,18 +149,38 @@ module pocono_core #(
     end
     wire [31:0] status_counts;
 
+    // register bus and trace wiring
+    wire        pin_rst;
+    wire        flush_req, map_flush_req, map_flush_done, credit_hold, link_reset_req;
+    wire [31:0] idle_interval, flush_interval;
+    wire [15:0] stat_bad_frames, stat_naks, stat_old_frames, stat_overruns, stat_resets, stat_replays;
+    wire [15:0] stat_ack_seq, stat_credit_limit, stat_rsp_next, stat_rsp_oldest;
+    wire        stat_training, stat_rx_clock;
+    wire        tw_valid, tw_ready, tr_valid, tr_ready, tr_rsp_valid;
+    wire [22:0] tw_addr, tr_addr;
+    wire [31:0] tw_data, tr_rsp_data;
+
+    pc_reset_sync pin_reset (.clk(core_clk), .arst(hard_reset), .rst(pin_rst));
+
+    // the receiver-aligned flag has no register
+    /* verilator lint_off PINCONNECTEMPTY */
     host_link link (
         .core_clk(core_clk), .core_rst(core_rst),
         .ing_valid(ing_valid), .ing_beat(ing_beat), .ing_pop(ing_pop), .req_done(req_done),
         .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_last(rsp_last),
         .rsp_tag(rsp_tag), .rsp_status(rsp_status), .rsp_chunk(rsp_chunk),
-        .link_up(link_up), .credit_stop(!core_ready), .link_reset_req(link_reset_req),
-        .stat_bad_frames(), .stat_naks(), .stat_replays(), .stat_retrains(),
-        .stat_rx_aligned(), .stat_rx_clock(),
+        .link_up(link_up), .credit_stop(!core_ready || credit_hold), .link_reset_req(link_reset_req),
+        .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks), .stat_old_frames(stat_old_frames),
+        .stat_overruns(stat_overruns), .stat_resets(stat_resets), .stat_replays(stat_replays),
+        .stat_ack_seq(stat_ack_seq), .stat_credit_limit(stat_credit_limit), .stat_rsp_next(stat_rsp_next),
+        .stat_rsp_oldest(stat_rsp_oldest), .stat_training(stat_training), .stat_rx_aligned(),
+        .stat_rx_clock(stat_rx_clock),
         .rx_sclk(rx_sclk), .rx_phy_rst(rx_phy_rst), .rx_lanes(rx_lanes),
         .rx_delay_loadn(rx_delay_loadn), .rx_delay_move(rx_delay_move), .rx_delay_direction(rx_delay_direction),
         .tx_sclk(tx_sclk), .tx_rst(tx_rst), .tx_phy_rst(tx_phy_rst), .tx_lanes(tx_lanes)
     );
+
+    /* verilator lint_on PINCONNECTEMPTY */
 
     txn_layer txn (
         .clk(core_clk), .rst(core_rst),
@@ -187,12 +219,12 @@ module pocono_core #(
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy),
-        .idle_interval(IDLE_INTERVAL), .flush_interval(FLUSH_INTERVAL),
+        .idle_interval(idle_interval), .flush_interval(flush_interval),
         .core_ready(buffer_ready), .buffer_idle(buffer_idle), .status_counts(status_counts)
     );
 
     map_cache map (
-        .clk(core_clk), .rst(core_rst), .clear_maps(map_cold), .flush_req(1'b0), .flush_done(),
+        .clk(core_clk), .rst(core_rst), .clear_maps(map_cold), .flush_req(map_flush_req), .flush_done(map_flush_done),
         .map_req_valid(map_req_valid), .map_req_ready(map_req_ready), .map_req_op(map_req_op),
         .map_req_key(map_req_key), .map_req_data(map_req_data),
         .map_rsp_valid(map_rsp_valid), .map_rsp_data(map_rsp_data),
@@ -207,8 +239,9 @@ module pocono_core #(
         .map_ready(sd_ready), .map_cmd_valid(sd_cmd_valid), .map_cmd_ready(sd_cmd_ready),
         .map_cmd_op(sd_cmd_op), .map_cmd_addr(sd_cmd_addr), .map_cmd_data(sd_cmd_data),
         .map_rsp_valid(sd_rsp_valid), .map_rsp_data(sd_rsp_data),
-        .tw_valid(1'b0), .tw_ready(), .tw_addr(23'd0), .tw_data(32'd0),
-        .tr_valid(1'b0), .tr_ready(), .tr_addr(23'd0), .tr_rsp_valid(), .tr_rsp_data(),
+        .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
+        .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),
+        .tr_rsp_data(tr_rsp_data),
         .io_cke(sdram_cke), .io_cs_n(sdram_cs_n), .io_ras_n(sdram_ras_n), .io_cas_n(sdram_cas_n),
         .io_we_n(sdram_we_n), .io_a(sdram_a), .io_ba(sdram_ba), .io_dqm(sdram_dqm),
         .io_dq_out(sdram_dq_out), .io_dq_oe(sdram_dq_oe), .io_dq_in(sdram_dq_in)
@@ -245,5 +278,90 @@ module pocono_core #(
     endgenerate
 
     assign core_ready = buffer_ready && sd_ready;
+
+    // USB bridge, registers and trace
+    wire        reg_valid, reg_write, reg_done;
+    wire [15:0] reg_addr;
+    wire [31:0] reg_wdata, reg_rdata;
+    wire [7:0]  reg_status;
+    wire        trace_valid, trace_ready, trace_last;
+    wire [7:0]  trace_byte;
+
+    usb_fifo usb (
+        .clk(usb_clk), .rst(usb_rst),
+        .d_in(usb_d_in), .d_out(usb_d_out), .d_oe(usb_d_oe),
+        .rxf_n(usb_rxf_n), .txe_n(usb_txe_n), .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n),
+        .siwu_n(usb_siwu_n),
+        .trace_valid(trace_valid), .trace_ready(trace_ready), .trace_byte(trace_byte),
+        .trace_last(trace_last),
+        .core_clk(core_clk), .core_rst(core_rst),
+        .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_done(reg_done), .reg_status(reg_status), .reg_rdata(reg_rdata)
+    );
+
+    wire [47:0] timestamp;
+    wire [2:0]  trace_ctrl, domain_code;
+    wire [7:0]  trace_mask;
+    wire        trace_clear, counters_clear, trace_wrapped, domain_event;
+    wire [4:0]  counter_index;
+    wire [31:0] counter_value, trace_written, trace_sent;
+    wire        counter_hit;
+
+    wire req_take = req_valid && req_ready && req_last;
+    wire rsp_take = rsp_valid && rsp_ready && rsp_last;
+
+    reg_bus #(
+        .LINES_PER_DIE(LINES_PER_DIE), .IDLE_INTERVAL(IDLE_INTERVAL), .FLUSH_INTERVAL(FLUSH_INTERVAL)
+    ) registers (
+        .clk(core_clk), .rst(core_rst), .pin_rst(pin_rst),
+        .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_done(reg_done), .reg_status(reg_status), .reg_rdata(reg_rdata),
+        .link_up(link_up), .core_ready(core_ready), .flush_busy(flush_busy), .buffer_idle(buffer_idle),
+        .flash_ready(&chan_ready),
+        .sdram_ready(sd_ready), .link_training(stat_training), .ack_number(stat_ack_seq),
+        .credit_limit(stat_credit_limit), .response_next(stat_rsp_next), .response_oldest(stat_rsp_oldest),
+        .status_counts(status_counts), .store_taken(req_take && !req_op),
+        .load_taken(req_take && req_op), .store_ack(store_ack), .rsp_taken(rsp_take),
+        .ingress_valid(ing_valid),
+        .flush_req(flush_req), .map_flush_req(map_flush_req), .map_flush_done(map_flush_done),
+        .credit_hold(credit_hold), .link_reset_req(link_reset_req), .domain_reset_req(domain_reset_req),
+        .idle_interval(idle_interval), .flush_interval(flush_interval),
+        .timestamp(timestamp), .trace_ctrl(trace_ctrl), .trace_mask(trace_mask),
+        .trace_clear(trace_clear), .counters_clear(counters_clear),
+        .counter_index(counter_index), .counter_value(counter_value),
+        .counter_hit(counter_hit),
+        .trace_written(trace_written), .trace_sent(trace_sent), .trace_wrapped(trace_wrapped),
+        .domain_event(domain_event), .domain_code(domain_code)
+    );
+
+    trace_capture #(.CHANNELS(CHANNELS)) trace (
+        .clk(core_clk), .rst(core_rst), .hard_rst(hard_reset), .timestamp(timestamp),
+        .trace_ctrl(trace_ctrl), .trace_mask(trace_mask), .trace_clear(trace_clear),
+        .counters_clear(counters_clear), .counter_index(counter_index), .counter_value(counter_value),
+        .counter_hit(counter_hit),
+        .written_count(trace_written), .sent_count(trace_sent), .wrapped(trace_wrapped),
+        .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_last(req_last),
+        .req_chunk(req_chunk), .req_tag(req_tag), .req_mask(req_mask), .store_ack(store_ack),
+        .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_last(rsp_last), .rsp_tag(rsp_tag),
+        .rsp_status(rsp_status), .rsp_chunk(rsp_chunk), .response_number(stat_rsp_next),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op), .cmd_ce(cmd_ce),
+        .cmd_block(cmd_block), .cmd_page(cmd_page), .cmd_sector(cmd_sector), .cmd_pad(cmd_pad),
+        .cmd_spare(cmd_spare), .cmd_id(cmd_id),
+        .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
+        .evt_status(evt_status),
+        .link_up(link_up), .link_clock(stat_rx_clock), .link_reset_req(link_reset_req),
+        .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks), .stat_old_frames(stat_old_frames),
+        .stat_overruns(stat_overruns), .stat_resets(stat_resets), .stat_replays(stat_replays),
+        .ack_number(stat_ack_seq), .credit_limit(stat_credit_limit),
+        .domain_event(domain_event), .domain_code(domain_code), .flush_req(flush_req),
+        .flush_busy(flush_busy), .open_slots(status_counts[15:8]),
+        .sd_clk(sdram_clk), .sd_ready(sdram_ready),
+        .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
+        .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),
+        .tr_rsp_data(tr_rsp_data),
+        .usb_clk(usb_clk), .usb_rst(usb_rst),
+        .trace_valid(trace_valid), .trace_ready(trace_ready), .trace_byte(trace_byte),
+        .trace_last(trace_last), .bus_wr_n(usb_wr_n), .bus_txe_n(usb_txe_n), .bus_data(usb_d_out)
+    );
 
 endmodule

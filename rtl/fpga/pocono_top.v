@@ -71,16 +71,15 @@ module pocono_top #(
 
     // domain resets from the pin, the PLLs and register requests
     wire hard_reset = !rst_n || !core_locked || !link_locked;
-    wire [3:0] domain_reset_req;
-    wire core_rst, flash_rst, sdram_rst, tx_rst;
+    wire [4:0] domain_reset_req;
+    wire core_rst, flash_rst, sdram_rst, tx_rst, usb_rst;
+    wire usb_clk = usb_clkout;
 
     pc_reset_sync reset_core  (.clk(core_clk),      .arst(hard_reset || domain_reset_req[0]), .rst(core_rst));
     pc_reset_sync reset_flash (.clk(flash_clk),     .arst(hard_reset || domain_reset_req[1]), .rst(flash_rst));
     pc_reset_sync reset_sdram (.clk(sdram_clk_int), .arst(hard_reset || domain_reset_req[2]), .rst(sdram_rst));
     pc_reset_sync reset_tx    (.clk(tx_sclk),       .arst(hard_reset || domain_reset_req[3]), .rst(tx_rst));
-
-    // register requests are not built yet, so no domain is reset by register
-    assign domain_reset_req = 4'b0000;
+    pc_reset_sync reset_usb   (.clk(usb_clk),       .arst(hard_reset || domain_reset_req[4]), .rst(usb_rst));
 
     // host link PHY
     wire        rx_phy_rst, tx_phy_rst;
@@ -138,6 +137,12 @@ module pocono_top #(
         .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
     );
 
+    // USB pad layer
+    wire [7:0] usb_d_out, usb_d_in;
+    wire       usb_d_oe;
+
+    usb_io usb_pins (.d_out(usb_d_out), .d_oe(usb_d_oe), .d_in(usb_d_in), .usb_d(usb_d));
+
     // controller core
     wire link_up, core_ready;
 
@@ -145,7 +150,7 @@ module pocono_top #(
         .hard_reset(hard_reset),
         .core_clk(core_clk), .core_rst(core_rst), .flash_clk(flash_clk), .flash_rst(flash_rst),
         .sdram_clk(sdram_clk_int), .sdram_rst(sdram_rst), .tx_sclk(tx_sclk), .tx_rst(tx_rst),
-        .rx_sclk(rx_sclk),
+        .rx_sclk(rx_sclk), .usb_clk(usb_clk), .usb_rst(usb_rst),
         .rx_phy_rst(rx_phy_rst), .rx_lanes(rx_lanes), .rx_delay_loadn(rx_delay_loadn),
         .rx_delay_move(rx_delay_move), .rx_delay_direction(rx_delay_direction),
         .tx_phy_rst(tx_phy_rst), .tx_lanes(tx_lanes),
@@ -156,16 +161,12 @@ module pocono_top #(
         .sdram_cke(sd_cke), .sdram_cs_n(sd_cs_n), .sdram_ras_n(sd_ras_n), .sdram_cas_n(sd_cas_n),
         .sdram_we_n(sd_we_n), .sdram_a(sd_a), .sdram_ba(sd_ba), .sdram_dqm(sd_dqm),
         .sdram_dq_out(sd_dq_out), .sdram_dq_oe(sd_dq_oe), .sdram_dq_in(sd_dq_in),
-        .flush_req(1'b0), .link_reset_req(1'b0),
+        .usb_d_in(usb_d_in), .usb_d_out(usb_d_out), .usb_d_oe(usb_d_oe),
+        .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
+        .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
+        .domain_reset_req(domain_reset_req),
         .link_up(link_up), .core_ready(core_ready)
     );
-
-    // USB bridge is not built: strobes idle, data released
-    assign usb_rd_n   = 1'b1;
-    assign usb_wr_n   = 1'b1;
-    assign usb_oe_n   = 1'b1;
-    assign usb_siwu_n = 1'b1;
-    assign usb_d      = 8'bzzzz_zzzz;
 
     assign led = {core_ready, link_up};
 

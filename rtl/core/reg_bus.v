@@ -1,0 +1,411 @@
+// Register bus
+
+module reg_bus #(
+    parameter LINES_PER_DIE  = 1,
+    parameter ACCUMULATORS   = 6,
+    parameter BLOCKS_LOG2    = 10,
+    parameter PAGES_LOG2     = 6,
+    parameter IDLE_INTERVAL  = 1100,
+    parameter FLUSH_INTERVAL = 55000,
+    parameter RESET_DELAY    = 256,
+    parameter RESET_HOLD     = 16,
+    parameter QUIET_CYCLES   = 16
+) (
+    input             clk,
+    input             rst,
+    input             pin_rst,
+
+    // requests from the USB bridge
+    input             reg_valid,
+    input             reg_write,
+    input      [15:0] reg_addr,
+    input      [31:0] reg_wdata,
+    output reg        reg_done,
+    output reg [7:0]  reg_status,
+    output reg [31:0] reg_rdata,
+
+    // unit status
+    input             link_up,
+    input             core_ready,
+    input             flush_busy,
+    input             buffer_idle,
+    input             flash_ready,
+    input             sdram_ready,
+    input             link_training,
+    input      [15:0] ack_number,
+    input      [15:0] credit_limit,
+    input      [15:0] response_next,
+    input      [15:0] response_oldest,
+    // bits 30:28 and 23:22 of the buffer status are reserved
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [31:0] status_counts,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // traffic seen at the core ports
+    input             store_taken,
+    input             load_taken,
+    input             store_ack,
+    input             rsp_taken,
+    input             ingress_valid,
+
+    // controls
+    output reg        flush_req,
+    output reg        map_flush_req,
+    input             map_flush_done,
+    output            credit_hold,
+    output reg        link_reset_req,
+    output     [4:0]  domain_reset_req,
+    output reg [31:0] idle_interval,
+    output reg [31:0] flush_interval,
+
+    // trace capture
+    output reg [47:0] timestamp,
+    output reg [2:0]  trace_ctrl,
+    output reg [7:0]  trace_mask,
+    output reg        trace_clear,
+    output reg        counters_clear,
+    output     [4:0]  counter_index,
+    input      [31:0] counter_value,
+    input             counter_hit,
+    input      [31:0] trace_written,
+    input      [31:0] trace_sent,
+    input             trace_wrapped,
+    output reg        domain_event,
+    output reg [2:0]  domain_code
+);
+
+    localparam [31:0] ID_VALUE     = 32'h504F_4331;
+    localparam [31:0] CONFIG_VALUE = {8'd0, PAGES_LOG2[3:0], BLOCKS_LOG2[3:0], ACCUMULATORS[7:0],
+                                      LINES_PER_DIE[7:0]};
+
+    localparam [7:0] ST_DONE  = 8'h00;
+    localparam [7:0] ST_NOREG = 8'h02;
+
+    // control bits
+    localparam C_FLUSH       = 0;
+    localparam C_CORE_RESET  = 1;
+    localparam C_LINK_RESET  = 2;
+    localparam C_FLASH_RESET = 3;
+    localparam C_SDRAM_RESET = 4;
+    localparam C_USB_RESET   = 5;
+    localparam C_COUNTERS    = 8;
+    localparam C_TRACE_CLEAR = 9;
+
+    // Count core cycles since the core's reset
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            timestamp <= 48'd0;
+        else
+            timestamp <= timestamp + 48'd1;
+    end
+
+    // Count requests in flight for the core reset sequence
+    reg [5:0] stores_open, loads_open;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stores_open <= 6'd0;
+            loads_open  <= 6'd0;
+        end else begin
+            stores_open <= stores_open + {5'd0, store_taken} - {5'd0, store_ack};
+            loads_open  <= loads_open + {5'd0, load_taken} - {5'd0, rsp_taken};
+        end
+    end
+
+    // Sequencer state, stepped further below
+    reg  [2:0] seq_state;
+    wire       core_reset_busy;
+
+    // Decode the access
+    wire        aligned   = (reg_addr[1:0] == 2'b00);
+    wire [13:0] word      = reg_addr[15:2];
+    wire        is_count  = (reg_addr[15:8] == 8'h00) && (reg_addr[7:6] == 2'b01 ||
+                            (reg_addr[7:6] == 2'b10 && reg_addr[5:4] != 2'b11));
+    wire        wr        = reg_valid && reg_write && aligned;
+    wire        is_control = (word == 14'h003);
+
+    // counters from 0x040 to 0x0AC are numbered 0 to 27
+    assign counter_index = {reg_addr[7], reg_addr[5:2]};
+
+    // Hold the writable registers
+    reg [3:0]  reclaim_low;
+    reg [31:0] scratch;
+    reg        inject_disable;
+    reg [2:0]  inject_ops;
+    reg [4:0]  inject_count;
+    reg [2:0]  inject_channel;
+    reg [15:0] timestamp_high;
+    reg        lines_lost, fail_seen;
+    reg        control_pulse;
+    reg [9:0]  control_bits;
+    reg [2:0]  flush_recent;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            idle_interval  <= IDLE_INTERVAL;
+            flush_interval <= FLUSH_INTERVAL;
+            reclaim_low    <= 4'd4;
+            scratch        <= 32'd0;
+            trace_ctrl     <= 3'd0;
+            trace_mask     <= 8'hFE;
+            inject_disable <= 1'b1;
+            inject_ops     <= 3'd0;
+            inject_count   <= 5'd0;
+            inject_channel <= 3'd0;
+            control_pulse  <= 1'b0;
+            control_bits   <= 10'd0;
+            flush_recent   <= 3'd0;
+        end else begin
+            control_pulse <= wr && is_control;
+            control_bits  <= reg_wdata[9:0];
+            // cover the cycles before the buffer raises its flush flag
+            flush_recent  <= {flush_recent[1:0], control_pulse && control_bits[C_FLUSH]};
+            if (wr) begin
+                case (word)
+                    14'h004: flush_interval <= reg_wdata;
+                    14'h005: idle_interval  <= reg_wdata;
+                    14'h006: reclaim_low    <= reg_wdata[3:0];
+                    14'h007: scratch        <= reg_wdata;
+                    14'h040: trace_ctrl     <= reg_wdata[2:0];
+                    14'h041: trace_mask     <= reg_wdata[7:0];
+                    14'h048: begin
+                        inject_disable <= reg_wdata[31];
+                        inject_ops     <= reg_wdata[2:0];
+                        inject_count   <= reg_wdata[12:8];
+                        inject_channel <= reg_wdata[18:16];
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // Keep LINES_LOST from the buffer's failure flag until COUNTERS_CLEAR
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lines_lost <= 1'b0;
+            fail_seen  <= 1'b0;
+        end else begin
+            fail_seen <= status_counts[31];
+            if (status_counts[31] && !fail_seen)
+                lines_lost <= 1'b1;
+            else if (control_pulse && control_bits[C_COUNTERS])
+                lines_lost <= 1'b0;
+        end
+    end
+
+    // Select the read data
+    wire [31:0] status_word;
+    reg  [31:0] read_word;
+    reg         known;
+
+    assign status_word = {23'd0, link_training, lines_lost, trace_wrapped, sdram_ready, flash_ready,
+                          flush_busy || flush_recent != 3'd0,
+                          core_reset_busy, core_ready, link_up};
+
+    always @(*) begin
+        known     = 1'b1;
+        read_word = 32'd0;
+        if (reg_addr[15:9] != 7'd0)
+            known = 1'b0;
+        else if (is_count)
+            read_word = counter_value;
+        else begin
+            case (word)
+                14'h000: read_word = ID_VALUE;
+                14'h001: read_word = CONFIG_VALUE;
+                14'h002: read_word = status_word;
+                14'h003: read_word = 32'd0;
+                14'h004: read_word = flush_interval;
+                14'h005: read_word = idle_interval;
+                14'h006: read_word = {28'd0, reclaim_low};
+                14'h007: read_word = scratch;
+                14'h008: read_word = timestamp[31:0];
+                14'h009: read_word = {16'd0, timestamp_high};
+                14'h030: read_word = {8'd0, 2'd0, status_counts[21:16], status_counts[15:8],
+                                      status_counts[7:0]};
+                14'h031: read_word = {27'd0, 1'b0, status_counts[27:24]};
+                14'h032: read_word = 32'd0;
+                14'h033: read_word = {credit_limit, ack_number};
+                14'h034: read_word = {response_oldest, response_next};
+                14'h040: read_word = {29'd0, trace_ctrl};
+                14'h041: read_word = {24'd0, trace_mask};
+                14'h042: read_word = trace_written;
+                14'h043: read_word = trace_sent;
+                14'h048: read_word = {inject_disable, 12'd0, inject_channel, 3'd0, inject_count, 5'd0,
+                                      inject_disable ? 3'd0 : inject_ops};
+                default: known = 1'b0;
+            endcase
+        end
+        if (!aligned)
+            known = 1'b0;
+    end
+
+    // Answer in the cycle after the request, or for a counter once the
+    // counter scan has reached it (at most 16 cycles)
+    reg  asked;
+    wire pending_access = reg_valid || asked;
+    wire counter_wait   = !reg_write && aligned && reg_addr[15:9] == 7'd0 && is_count && !counter_hit;
+    wire answer         = pending_access && !counter_wait;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            asked          <= 1'b0;
+            reg_done       <= 1'b0;
+            reg_status     <= ST_DONE;
+            reg_rdata      <= 32'd0;
+            timestamp_high <= 16'd0;
+        end else begin
+            asked    <= pending_access && !answer;
+            reg_done <= answer;
+            if (answer) begin
+                reg_status <= known ? ST_DONE : ST_NOREG;
+                reg_rdata  <= (known && !reg_write) ? read_word : 32'd0;
+                if (!reg_write && known && word == 14'h008)
+                    timestamp_high <= timestamp[47:32];
+            end
+        end
+    end
+
+    // Pulse the simple controls
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            counters_clear <= 1'b0;
+            trace_clear    <= 1'b0;
+            link_reset_req <= 1'b0;
+        end else begin
+            counters_clear <= control_pulse && control_bits[C_COUNTERS];
+            trace_clear    <= control_pulse && control_bits[C_TRACE_CLEAR];
+            link_reset_req <= control_pulse && control_bits[C_LINK_RESET];
+        end
+    end
+
+    // Sequence a core reset by register: wait for the answer to leave, hold
+    // credits, drain requests, flush the buffer, write the map cache back
+    localparam R_IDLE  = 3'd0;
+    localparam R_DELAY = 3'd1;
+    localparam R_QUIET = 3'd2;
+    localparam R_FLUSH = 3'd3;
+    localparam R_DRAIN = 3'd4;
+    localparam R_MAP   = 3'd5;
+    localparam R_GO    = 3'd6;
+
+    reg  [8:0] seq_timer;
+    reg        core_go;
+    wire       drained = !flush_busy && buffer_idle;
+    wire       quiet   = !ingress_valid && stores_open == 6'd0 && loads_open == 6'd0;
+
+    assign core_reset_busy = (seq_state != R_IDLE);
+    assign credit_hold     = (seq_state != R_IDLE && seq_state != R_DELAY);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            seq_state     <= R_IDLE;
+            seq_timer     <= 9'd0;
+            core_go       <= 1'b0;
+            flush_req     <= 1'b0;
+            map_flush_req <= 1'b0;
+        end else begin
+            flush_req <= control_pulse && control_bits[C_FLUSH];
+            core_go   <= 1'b0;
+            case (seq_state)
+                R_IDLE:
+                    if (control_pulse && control_bits[C_CORE_RESET]) begin
+                        seq_state <= R_DELAY;
+                        seq_timer <= 9'd0;
+                    end
+                R_DELAY: begin
+                    seq_timer <= seq_timer + 9'd1;
+                    if (seq_timer == RESET_DELAY - 1) begin
+                        seq_state <= R_QUIET;
+                        seq_timer <= 9'd0;
+                    end
+                end
+                R_QUIET:
+                    if (!quiet)
+                        seq_timer <= 9'd0;
+                    else if (seq_timer == QUIET_CYCLES - 1) begin
+                        seq_state <= R_FLUSH;
+                        seq_timer <= 9'd0;
+                    end else
+                        seq_timer <= seq_timer + 9'd1;
+                R_FLUSH: begin
+                    flush_req <= (seq_timer == 9'd0);
+                    seq_timer <= seq_timer + 9'd1;
+                    if (seq_timer == 9'd7)
+                        seq_state <= R_DRAIN;
+                end
+                R_DRAIN:
+                    if (drained)
+                        seq_state <= R_MAP;
+                R_MAP: begin
+                    map_flush_req <= 1'b1;
+                    if (map_flush_req && map_flush_done)
+                        seq_state <= R_GO;
+                end
+                default:
+                    core_go <= 1'b1;
+            endcase
+        end
+    end
+
+    // Report each domain reset to the trace
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            domain_event <= 1'b0;
+            domain_code  <= 3'd0;
+        end else begin
+            domain_event <= 1'b0;
+            if (seq_state == R_IDLE && control_pulse && control_bits[C_CORE_RESET]) begin
+                domain_event <= 1'b1;
+                domain_code  <= 3'd0;
+            end else if (control_pulse && |control_bits[C_USB_RESET:C_LINK_RESET]) begin
+                domain_event <= 1'b1;
+                domain_code  <= control_bits[C_LINK_RESET]  ? 3'd2 :
+                                control_bits[C_FLASH_RESET] ? 3'd3 :
+                                control_bits[C_SDRAM_RESET] ? 3'd4 : 3'd5;
+            end
+        end
+    end
+
+    // Stretch the domain reset requests. These counters are cleared only by a
+    // pin reset, because a core reset request resets the rest of this block.
+    reg [4:0] core_hold, flash_hold, sdram_hold, usb_hold;
+    reg [8:0] usb_delay;
+    reg       usb_pending;
+
+    always @(posedge clk or posedge pin_rst) begin
+        if (pin_rst) begin
+            core_hold   <= 5'd0;
+            flash_hold  <= 5'd0;
+            sdram_hold  <= 5'd0;
+            usb_hold    <= 5'd0;
+            usb_delay   <= 9'd0;
+            usb_pending <= 1'b0;
+        end else begin
+            core_hold  <= core_go ? RESET_HOLD[4:0] : core_hold - {4'd0, core_hold != 5'd0};
+            flash_hold <= (control_pulse && control_bits[C_FLASH_RESET]) ? RESET_HOLD[4:0]
+                          : flash_hold - {4'd0, flash_hold != 5'd0};
+            sdram_hold <= (control_pulse && control_bits[C_SDRAM_RESET]) ? RESET_HOLD[4:0]
+                          : sdram_hold - {4'd0, sdram_hold != 5'd0};
+
+            // let the answer to the write leave the bridge before its reset
+            usb_hold <= usb_hold - {4'd0, usb_hold != 5'd0};
+            if (control_pulse && control_bits[C_USB_RESET]) begin
+                usb_pending <= 1'b1;
+                usb_delay   <= 9'd0;
+            end else if (usb_pending) begin
+                usb_delay <= usb_delay + 9'd1;
+                if (usb_delay == RESET_DELAY - 1) begin
+                    usb_pending <= 1'b0;
+                    usb_hold    <= RESET_HOLD[4:0];
+                end
+            end
+        end
+    end
+
+    // bit 3 (link TX) is reset through the host link's own request
+    assign domain_reset_req = {usb_hold != 5'd0, 1'b0, sdram_hold != 5'd0, flash_hold != 5'd0,
+                               core_hold != 5'd0};
+
+endmodule

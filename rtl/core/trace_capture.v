@@ -1,0 +1,1048 @@
+// Trace capture, event counters and trace readout
+
+module trace_capture #(
+    parameter CHANNELS     = 8,
+    parameter RING_RECORDS = 1572864,
+    parameter RING_BASE    = 23'h20_0000,
+    parameter MARGIN       = 16
+) (
+    // core_clk
+    input                         clk,
+    input                         rst,
+    input                         hard_rst,
+    input      [47:0]             timestamp,
+    input      [2:0]              trace_ctrl,
+    input      [7:0]              trace_mask,
+    input                         trace_clear,
+    input                         counters_clear,
+    input      [4:0]              counter_index,
+    output     [31:0]             counter_value,
+    output                        counter_hit,
+    output reg [31:0]             written_count,
+    output reg [31:0]             sent_count,
+    output                        wrapped,
+
+    // request and response ports
+    input                         req_valid,
+    input                         req_ready,
+    input                         req_op,
+    input                         req_last,
+    input      [25:0]             req_chunk,
+    input      [4:0]              req_tag,
+    input      [15:0]             req_mask,
+    input                         store_ack,
+    input                         rsp_valid,
+    input                         rsp_ready,
+    input                         rsp_last,
+    input      [4:0]              rsp_tag,
+    input      [7:0]              rsp_status,
+    input      [25:0]             rsp_chunk,
+    input      [15:0]             response_number,
+
+    // channel commands and events
+    input      [CHANNELS-1:0]     cmd_valid,
+    input      [CHANNELS-1:0]     cmd_ready,
+    input      [3*CHANNELS-1:0]   cmd_op,
+    input      [CHANNELS-1:0]     cmd_ce,
+    input      [10*CHANNELS-1:0]  cmd_block,
+    input      [6*CHANNELS-1:0]   cmd_page,
+    input      [3*CHANNELS-1:0]   cmd_sector,
+    input      [CHANNELS-1:0]     cmd_pad,
+    input      [64*CHANNELS-1:0]  cmd_spare,
+    input      [6*CHANNELS-1:0]   cmd_id,
+    input      [CHANNELS-1:0]     evt_valid,
+    input      [CHANNELS-1:0]     evt_ready,
+    input      [CHANNELS-1:0]     evt_kind,
+    input      [6*CHANNELS-1:0]   evt_id,
+    input      [8*CHANNELS-1:0]   evt_status,
+
+    // host link
+    input                         link_up,
+    input                         link_clock,
+    input                         link_reset_req,
+    // only the low bits of the link's counts are followed
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [15:0]             stat_bad_frames,
+    input      [15:0]             stat_naks,
+    input      [15:0]             stat_old_frames,
+    input      [15:0]             stat_overruns,
+    input      [15:0]             stat_resets,
+    input      [15:0]             stat_replays,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input      [15:0]             ack_number,
+    input      [15:0]             credit_limit,
+
+    // control
+    input                         domain_event,
+    input      [2:0]              domain_code,
+    input                         flush_req,
+    input                         flush_busy,
+    input      [7:0]              open_slots,
+
+    // sdram_clk
+    input                         sd_clk,
+    input                         sd_ready,
+    output                        tw_valid,
+    input                         tw_ready,
+    output     [22:0]             tw_addr,
+    output     [31:0]             tw_data,
+    output                        tr_valid,
+    input                         tr_ready,
+    output     [22:0]             tr_addr,
+    input                         tr_rsp_valid,
+    input      [31:0]             tr_rsp_data,
+
+    // usb_clk
+    input                         usb_clk,
+    input                         usb_rst,
+    output                        trace_valid,
+    input                         trace_ready,
+    output     [7:0]              trace_byte,
+    output                        trace_last,
+    input                         bus_wr_n,
+    input                         bus_txe_n,
+    input      [7:0]              bus_data
+);
+
+    localparam IW        = $clog2(RING_RECORDS);
+    localparam CW        = IW + 2;
+    localparam [31:0] RING      = RING_RECORDS;
+    localparam [31:0] RING_SAFE = RING_RECORDS - MARGIN;
+    localparam [31:0] RING_LAND = RING_RECORDS - 2 * MARGIN;
+    localparam RO_DEPTH  = 512;
+
+    localparam OP_PROGRAM = 2'd0;
+    localparam OP_READ    = 2'd1;
+
+    function [31:0] to_gray(input [31:0] b);
+        to_gray = b ^ (b >> 1);
+    endfunction
+
+    function [31:0] from_gray(input [31:0] g);
+        integer i;
+        begin
+            from_gray[31] = g[31];
+            for (i = 30; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i+1] ^ g[i];
+        end
+    endfunction
+
+    function [IW-1:0] next_index(input [IW-1:0] x);
+        next_index = (x == RING_RECORDS - 1) ? {IW{1'b0}} : x + 1'b1;
+    endfunction
+
+    // The record FIFO's read-side reset and the packet reset are also sampled
+    // as data, to restart a record or move the replay buffer's hand pointer.
+    /* verilator lint_off SYNCASYNCNET */
+
+    // Reset domains: the ring and its counts survive core, SDRAM and USB
+    // resets and restart only on a pin reset or TRACE_CLEAR
+    wire ring_arst = hard_rst | trace_clear;
+    wire trace_rst, sd_ring_rst, usb_ring_rst, fifo_wrst, fifo_rrst, packet_rst;
+
+    pc_reset_sync reset_trace    (.clk(clk),     .arst(rst | trace_clear),   .rst(trace_rst));
+    pc_reset_sync reset_sd_ring  (.clk(sd_clk),  .arst(ring_arst),           .rst(sd_ring_rst));
+    pc_reset_sync reset_usb_ring (.clk(usb_clk), .arst(ring_arst),           .rst(usb_ring_rst));
+    pc_reset_sync reset_fifo_w   (.clk(clk),     .arst(rst | trace_clear),   .rst(fifo_wrst));
+    pc_reset_sync reset_fifo_r   (.clk(sd_clk),  .arst(rst | trace_clear),   .rst(fifo_rrst));
+    pc_reset_sync reset_packet   (.clk(usb_clk), .arst(usb_rst | ring_arst), .rst(packet_rst));
+
+    // ------------------------------------------------------------------
+    // core_clk: request numbering and the stores waiting for their ack
+
+    wire req_take   = req_valid && req_ready;
+    wire store_done = req_take && !req_op && req_last;
+    wire load_take  = req_take && req_op && req_last;
+    wire rsp_take   = rsp_valid && rsp_ready && rsp_last;
+
+    reg  [15:0] req_seq;
+    reg         store_masked;
+    wire        beat_masked = (req_mask != 16'hFFFF);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            req_seq      <= 16'd0;
+            store_masked <= 1'b0;
+        end else begin
+            if (req_take && req_last)
+                req_seq <= req_seq + 16'd1;
+            if (req_take && !req_op)
+                store_masked <= req_last ? 1'b0 : (store_masked | beat_masked);
+        end
+    end
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    wire        store_empty;
+    wire [42:0] store_head;
+
+    pc_sync_fifo #(.ADDR_W(3), .DATA_W(43)) store_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(store_done), .wr_data({store_masked | beat_masked, req_seq, req_chunk}), .full(),
+        .rd_en(store_ack), .rd_data(store_head), .empty(store_empty), .level()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire store_event = store_ack && !store_empty;
+
+    // ------------------------------------------------------------------
+    // core_clk: command table, written at each channel command and read
+    // at each channel event
+
+    reg  [CHANNELS-1:0]    cmd_pending;
+    reg  [49*CHANNELS-1:0] cmd_info;
+    integer c, ct, ce;
+
+    // Pick the lowest channel with a command to record
+    reg       table_we;
+    reg [2:0] table_ch;
+    always @(*) begin
+        table_we = 1'b0;
+        table_ch = 3'd0;
+        for (c = CHANNELS - 1; c >= 0; c = c - 1)
+            if (cmd_pending[c]) begin
+                table_we = 1'b1;
+                table_ch = c[2:0];
+            end
+    end
+
+    // a read keeps its sector where a program keeps its LLA
+    wire [48:0] table_pick = cmd_info[49*table_ch +: 49];
+    wire [45:0] table_info = {table_pick[45:19],
+                              table_pick[39:38] == OP_READ ? {16'd0, table_pick[48:46]} : table_pick[18:0]};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cmd_pending <= {CHANNELS{1'b0}};
+            cmd_info    <= {49*CHANNELS{1'b0}};
+        end else begin
+            for (ct = 0; ct < CHANNELS; ct = ct + 1) begin
+                if (table_we && table_ch == ct[2:0])
+                    cmd_pending[ct] <= 1'b0;
+                if (cmd_valid[ct] && cmd_ready[ct]) begin
+                    cmd_pending[ct] <= 1'b1;
+                    cmd_info[49*ct +: 49] <= {cmd_sector[3*ct +: 3], cmd_id[6*ct +: 6], cmd_op[3*ct +: 2],
+                                              cmd_pad[ct], cmd_spare[64*ct + 30], cmd_ce[ct],
+                                              cmd_block[10*ct +: 10], cmd_page[6*ct +: 6],
+                                              cmd_spare[64*ct +: 19]};
+                end
+            end
+        end
+    end
+
+    // Report the start of each line transfer
+    wire        xfer_event = table_we && table_info[39:38] == OP_PROGRAM && !table_info[37];
+    wire [31:0] xfer_a     = {!table_info[36], table_info[36], 11'd0, table_info[18:0]};
+    wire [31:0] xfer_b     = {12'd0, table_info[35:19], table_ch};
+
+    // Look the command up when its event is taken
+    reg       evt_take;
+    reg [2:0] evt_ch;
+    always @(*) begin
+        evt_take = 1'b0;
+        evt_ch   = 3'd0;
+        for (ce = CHANNELS - 1; ce >= 0; ce = ce - 1)
+            if (evt_valid[ce] && evt_ready[ce]) begin
+                evt_take = 1'b1;
+                evt_ch   = ce[2:0];
+            end
+    end
+
+    wire [39:0] table_q;
+
+    pc_ram_2p #(.ADDR_W(9), .DATA_W(40), .BE_W(1)) command_table (
+        .wclk(clk), .we(table_we), .wbe(1'b1), .waddr({table_ch, table_info[45:40]}),
+        .wdata(table_info[39:0]),
+        .rclk(clk), .re(evt_take), .raddr({evt_ch, evt_id[6*evt_ch +: 6]}), .rdata(table_q)
+    );
+
+    reg       e_valid, e_kind;
+    reg [2:0] e_ch;
+    reg [5:0] e_status;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            e_valid  <= 1'b0;
+            e_kind   <= 1'b0;
+            e_ch     <= 3'd0;
+            e_status <= 6'd0;
+        end else begin
+            e_valid <= evt_take;
+            if (evt_take) begin
+                e_kind   <= evt_kind[evt_ch];
+                e_ch     <= evt_ch;
+                e_status <= {evt_status[8*evt_ch + 7], evt_status[8*evt_ch +: 5]};
+            end
+        end
+    end
+
+    // Decode the event against its command
+    wire [1:0]  t_op     = table_q[39:38];
+    wire        t_pad    = table_q[37];
+    wire        t_parity = table_q[36];
+    wire [19:0] t_line   = {table_q[35:19], e_ch};
+    wire [7:0]  t_die    = {4'd0, table_q[35], e_ch};
+    wire        t_fail   = e_status[0];
+    wire        t_bad    = e_status[5];
+    wire        t_fixed  = (e_status[4:0] != 5'd0);
+
+    wire prog_xfer   = e_valid && !e_kind && t_op == OP_PROGRAM && !t_pad;
+    wire prog_status = e_valid && e_kind && t_op == OP_PROGRAM;
+    wire read_fixed  = e_valid && e_kind && t_op == OP_READ && (t_bad || t_fixed);
+
+    reg        chan_event;
+    reg [7:0]  chan_code, chan_unit;
+    reg [31:0] chan_a, chan_b;
+    always @(*) begin
+        chan_event = prog_xfer || prog_status || read_fixed;
+        chan_code  = 8'h15;
+        chan_unit  = t_die;
+        chan_a     = {!t_pad && !t_parity, t_parity, 11'd0, table_q[18:0]};
+        chan_b     = {12'd0, t_line};
+        if (prog_status && t_pad) begin
+            chan_code = 8'h24;
+            chan_a    = {12'd0, t_line};
+            chan_b    = 32'd0;
+        end else if (prog_status) begin
+            chan_code = 8'h16;
+            chan_a    = {12'd0, t_line};
+            chan_b    = {31'd0, t_fail};
+        end else if (read_fixed) begin
+            chan_code = 8'h34;
+            chan_unit = {5'd0, e_ch};
+            chan_a    = {12'd0, t_line};
+            chan_b    = {16'd0, t_bad, 2'd0, e_status[4:0], 5'd0, table_q[2:0]};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // core_clk: event counters in distributed RAM, visited in turn by a
+    // scan that adds each counter's pending increments
+
+    localparam NC = 16;
+
+    wire [3:0] bad_delta, nak_delta, old_delta, overrun_delta, reset_delta, replay_delta;
+    reg  [3:0] bad_seen, nak_seen, old_seen, overrun_seen, reset_seen, replay_seen;
+    reg  [2:0] drops_now;
+
+    // the link's 16-bit counts move by less than 16 a cycle
+    assign bad_delta     = stat_bad_frames[3:0] - bad_seen;
+    assign nak_delta     = stat_naks[3:0]       - nak_seen;
+    assign old_delta     = stat_old_frames[3:0] - old_seen;
+    assign overrun_delta = stat_overruns[3:0]   - overrun_seen;
+    assign reset_delta   = stat_resets[3:0]     - reset_seen;
+    assign replay_delta  = stat_replays[3:0]    - replay_seen;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bad_seen     <= 4'd0;
+            nak_seen     <= 4'd0;
+            old_seen     <= 4'd0;
+            overrun_seen <= 4'd0;
+            reset_seen   <= 4'd0;
+            replay_seen  <= 4'd0;
+        end else begin
+            bad_seen     <= stat_bad_frames[3:0];
+            nak_seen     <= stat_naks[3:0];
+            old_seen     <= stat_old_frames[3:0];
+            overrun_seen <= stat_overruns[3:0];
+            reset_seen   <= stat_resets[3:0];
+            replay_seen  <= stat_replays[3:0];
+        end
+    end
+
+    // one entry per counter that has a source, in address order
+    wire [9*NC-1:0] increment = {
+        6'd0, drops_now,                                            // 15 TRACE_DROPS
+        8'd0, read_fixed && t_bad,                                  // 14 UNCORRECTABLE
+        4'd0, (read_fixed && !t_bad) ? e_status[4:0] : 5'd0,        // 13 CORRECTED_BITS
+        8'd0, prog_status && t_fail,                                // 12 PROGRAM_FAILS
+        8'd0, prog_status && t_pad,                                 // 11 PAD_LINES
+        8'd0, prog_status && !t_fail && !t_pad && t_parity,         // 10 PARITY_LINES
+        8'd0, prog_status && !t_fail && !t_pad && !t_parity,        //  9 DATA_LINES
+        5'd0, replay_delta,                                         //  8 RESPONSE_REPLAYS
+        5'd0, reset_delta,                                          //  7 LINK_RESETS
+        5'd0, overrun_delta,                                        //  6 CREDIT_OVERRUNS
+        5'd0, old_delta,                                            //  5 OLD_FRAMES
+        5'd0, nak_delta,                                            //  4 REPLAY_REQUESTS
+        5'd0, bad_delta,                                            //  3 BAD_FRAMES
+        8'd0, rsp_take,                                             //  2 LOAD_RESPONSES
+        8'd0, load_take,                                            //  1 LOADS
+        8'd0, store_ack                                             //  0 STORES
+    };
+
+    wire [9*NC-1:0] pending;
+    reg  [3:0]      scan;
+    reg  [4:0]      clear_left;
+    wire [31:0]     scan_value;
+    wire [8:0]      scan_add = pending[9*scan +: 9];
+    wire [31:0]     scan_sum = (clear_left != 5'd0 ? 32'd0 : scan_value) + {23'd0, scan_add};
+
+    pc_ram_lut #(.ADDR_W(4), .DATA_W(32)) counters_scan (
+        .wclk(clk), .we(1'b1), .waddr(scan), .wdata(scan_sum), .raddr(scan), .rdata(scan_value)
+    );
+
+    // a register read is answered when the scan passes its counter
+    reg [3:0] read_entry;
+    reg       read_known;
+
+    always @(*) begin
+        read_known = 1'b1;
+        case (counter_index)
+            5'd13: read_entry = 4'd12;
+            5'd16: read_entry = 4'd13;
+            5'd17: read_entry = 4'd14;
+            5'd21: read_entry = 4'd15;
+            default: begin
+                read_entry = counter_index[3:0];
+                read_known = (counter_index <= 5'd11);
+            end
+        endcase
+    end
+
+    assign counter_hit   = !read_known || clear_left != 5'd0 || scan == read_entry;
+    assign counter_value = (read_known && clear_left == 5'd0) ? scan_sum : 32'd0;
+
+    // The RAM is not reset, so a core reset clears it with one pass of the scan
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            scan       <= 4'd0;
+            clear_left <= 5'd16;
+        end else begin
+            scan <= scan + 4'd1;
+            if (counters_clear)
+                clear_left <= 5'd16;
+            else if (clear_left != 5'd0)
+                clear_left <= clear_left - 5'd1;
+        end
+    end
+
+    // Each counter collects at most 16 cycles of increments between visits:
+    // 5 bits for single events, 8 for the link counts and drops, 9 for bits
+    genvar gk;
+    generate
+        for (gk = 0; gk < NC; gk = gk + 1) begin : g_pending
+            localparam PW = (gk == 13) ? 9 : ((gk >= 3 && gk <= 8) || gk == 15) ? 8 : 5;
+            reg  [PW-1:0] count;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [8:0]    step = increment[9*gk +: 9];
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    count <= {PW{1'b0}};
+                else
+                    count <= (scan == gk ? {PW{1'b0}} : count) + step[PW-1:0];
+            end
+
+            assign pending[9*gk +: 9] = {{(9-PW){1'b0}}, count};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // core_clk: record sources, one hold each, and the push into the FIFO
+
+    wire ring_full_core;
+    wire capture_on = trace_ctrl[0] && !(trace_ctrl[1] && ring_full_core);
+    wire [7:0] class_on = capture_on ? trace_mask : 8'd0;
+
+    // hold order is also the priority: misc, channel event, transfer, store, load, response
+    localparam H_MISC  = 0;
+    localparam H_CHAN  = 1;
+    localparam H_XFER  = 2;
+    localparam H_STORE = 3;
+    localparam H_LOAD  = 4;
+    localparam H_RSP   = 5;
+    localparam NH      = 6;
+
+    wire [NH-1:0] source_event;
+    wire [80*NH-1:0] source_record;
+    wire          misc_event;
+    wire [79:0]   misc_record;
+
+    assign source_event[H_MISC]  = misc_event;
+    assign source_event[H_CHAN]  = chan_event && class_on[chan_code[6:4]];
+    assign source_event[H_XFER]  = xfer_event && class_on[1];
+    assign source_event[H_STORE] = store_event && class_on[0];
+    assign source_event[H_LOAD]  = load_take && class_on[0];
+    assign source_event[H_RSP]   = rsp_take && class_on[0];
+
+    // each record is {B, A, unit, code}
+    assign source_record[80*H_MISC +: 80]  = misc_record;
+    assign source_record[80*H_CHAN +: 80]  = {chan_b, chan_a, chan_unit, chan_code};
+    assign source_record[80*H_XFER +: 80]  = {xfer_b, xfer_a, 4'd0, table_info[35], table_ch, 8'h14};
+    assign source_record[80*H_STORE +: 80] = {14'd0, 1'b0, store_head[42], store_head[41:26],
+                                              6'd0, store_head[25:0], 8'd0, 8'h01};
+    assign source_record[80*H_LOAD +: 80]  = {15'd0, 1'b0, req_seq, 6'd0, req_chunk, 3'd0, req_tag, 8'h02};
+    assign source_record[80*H_RSP +: 80]   = {8'd0, rsp_status, response_number, 6'd0, rsp_chunk,
+                                              3'd0, rsp_tag, 8'h03};
+
+    reg  [NH-1:0]    hold_valid;
+    reg  [80*NH-1:0] hold_record;
+    reg  [NH-1:0]    grant;
+    reg              lost_grant;
+    reg  [15:0]      lost;
+    wire             fifo_full;
+    integer h, hm, hd, hs;
+
+    // Grant the lost-records marker first, then the holds in order
+    always @(*) begin
+        grant = {NH{1'b0}};
+        for (h = NH - 1; h >= 0; h = h - 1)
+            if (hold_valid[h])
+                grant = {{NH-1{1'b0}}, 1'b1} << h;
+        lost_grant = !fifo_full && lost != 16'd0;
+        if (fifo_full || lost != 16'd0)
+            grant = {NH{1'b0}};
+    end
+
+    reg [79:0] push_record;
+    always @(*) begin
+        push_record = {32'd0, 16'd0, lost, 8'd0, 8'h7E};
+        for (hm = 0; hm < NH; hm = hm + 1)
+            if (grant[hm])
+                push_record = hold_record[80*hm +: 80];
+    end
+
+    wire         push = lost_grant || (grant != {NH{1'b0}});
+    wire [127:0] push_data = {push_record[79:16], push_record[15:8], push_record[7:0], timestamp};
+
+    // Load the holds and count the records that find theirs full
+    wire [NH-1:0] hold_free = ~hold_valid | grant;
+    wire [NH-1:0] dropped   = source_event & ~hold_free;
+    wire          misc_drop;
+
+    always @(*) begin
+        drops_now = {2'd0, misc_drop};
+        for (hd = 1; hd < NH; hd = hd + 1)
+            drops_now = drops_now + {2'd0, dropped[hd]};
+    end
+
+    always @(posedge clk or posedge trace_rst) begin
+        if (trace_rst) begin
+            hold_valid  <= {NH{1'b0}};
+            hold_record <= {80*NH{1'b0}};
+            lost        <= 16'd0;
+        end else begin
+            for (hs = 0; hs < NH; hs = hs + 1) begin
+                if (grant[hs])
+                    hold_valid[hs] <= 1'b0;
+                if (source_event[hs] && hold_free[hs]) begin
+                    hold_valid[hs] <= 1'b1;
+                    hold_record[80*hs +: 80] <= source_record[80*hs +: 80];
+                end
+            end
+            if (lost_grant)
+                lost <= {13'd0, drops_now};
+            else if (lost > 16'hFFF8)
+                lost <= 16'hFFFF;
+            else
+                lost <= lost + {13'd0, drops_now};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // core_clk: rare events share one hold through their own pending flags
+
+    reg        link_up_q, link_restart, link_asked, flush_busy_q, capture_q;
+    reg [9:0]  pend;
+    reg [2:0]  p_domain_code, p_down_cause;
+    reg        p_restart;
+    reg [7:0]  p_open;
+
+    // pending events in priority order
+    localparam M_CAPTURE = 0;
+    localparam M_DOMAIN  = 1;
+    localparam M_DOWN    = 2;
+    localparam M_UP      = 3;
+    localparam M_FSTART  = 4;
+    localparam M_FDONE   = 5;
+    localparam M_BAD     = 6;
+    localparam M_NAK     = 7;
+    localparam M_OLD     = 8;
+    localparam M_REPLAY  = 9;
+
+    wire link_rise = link_up && !link_up_q;
+    wire link_fall = !link_up && link_up_q;
+
+    // an event that finds its flag still set loses its record
+    wire [9:0] arrive;
+    assign arrive[M_CAPTURE] = trace_ctrl[0] && !capture_q && trace_mask[7];
+    assign arrive[M_DOMAIN]  = domain_event && class_on[6];
+    assign arrive[M_DOWN]    = link_fall && class_on[5];
+    assign arrive[M_UP]      = link_rise && class_on[5];
+    assign arrive[M_FSTART]  = flush_req && class_on[6];
+    assign arrive[M_FDONE]   = !flush_busy && flush_busy_q && class_on[6];
+    assign arrive[M_BAD]     = (bad_delta != 4'd0) && class_on[5];
+    assign arrive[M_NAK]     = (nak_delta != 4'd0) && class_on[5];
+    assign arrive[M_OLD]     = (old_delta != 4'd0) && class_on[5];
+    assign arrive[M_REPLAY]  = (replay_delta != 4'd0) && class_on[5];
+
+    reg [9:0] pick;
+    integer   m;
+    always @(*) begin
+        pick = 10'd0;
+        for (m = 9; m >= 0; m = m - 1)
+            if (pend[m])
+                pick = 10'd1 << m;
+        if (!hold_free[H_MISC])
+            pick = 10'd0;
+    end
+
+    assign misc_event = (pick != 10'd0);
+    assign misc_drop  = |(pend & ~pick & arrive);
+
+    reg [79:0] misc_next;
+    always @(*) begin
+        misc_next = {32'd0, 32'd0, 8'd0, 8'h55};
+        case (1'b1)
+            pick[M_CAPTURE]: misc_next = {24'd0, trace_mask, 29'd0, trace_ctrl, 8'd0, 8'h7F};
+            pick[M_DOMAIN]:  misc_next = {32'd0, 32'd0, 5'd0, p_domain_code, 8'h60};
+            pick[M_DOWN]:    misc_next = {16'd0, ack_number, 32'd0, 5'd0, p_down_cause, 8'h50};
+            pick[M_UP]:      misc_next = {32'd0, credit_limit, ack_number, 7'd0, p_restart, 8'h51};
+            pick[M_FSTART]:  misc_next = {32'd0, 24'd0, p_open, 8'd0, 8'h61};
+            pick[M_FDONE]:   misc_next = {32'd0, 32'd0, 8'd0, 8'h62};
+            pick[M_BAD]:     misc_next = {32'd0, 32'd0, 8'd0, 8'h52};
+            pick[M_NAK]:     misc_next = {32'd0, 32'd0, 8'd0, 8'h53};
+            pick[M_OLD]:     misc_next = {32'd0, 32'd0, 8'd0, 8'h54};
+            default: ;
+        endcase
+    end
+
+    assign misc_record = misc_next;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            link_up_q    <= 1'b0;
+            link_restart <= 1'b1;
+            link_asked   <= 1'b0;
+            flush_busy_q <= 1'b0;
+            capture_q    <= 1'b0;
+        end else begin
+            link_up_q    <= link_up;
+            flush_busy_q <= flush_busy;
+            capture_q    <= trace_ctrl[0];
+            if (link_up)
+                link_restart <= 1'b0;
+            if (link_reset_req)
+                link_asked <= 1'b1;
+            else if (link_fall)
+                link_asked <= 1'b0;
+        end
+    end
+
+    always @(posedge clk or posedge trace_rst) begin
+        if (trace_rst) begin
+            pend          <= 10'd0;
+            p_domain_code <= 3'd0;
+            p_down_cause  <= 3'd0;
+            p_restart     <= 1'b0;
+            p_open        <= 8'd0;
+        end else begin
+            pend <= (pend & ~pick) | arrive;
+            if (arrive[M_DOMAIN])
+                p_domain_code <= domain_code;
+            if (arrive[M_DOWN])
+                p_down_cause <= link_asked ? 3'd4 : !link_clock ? 3'd1 : 3'd0;
+            if (arrive[M_UP])
+                p_restart <= link_restart;
+            if (arrive[M_FSTART])
+                p_open <= open_slots;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // core_clk to sdram_clk: records through 512 x 128 bits of block RAM
+
+    wire         rec_valid;
+    wire [127:0] rec_head;
+    wire         rec_pop;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    pc_async_fifo #(.ADDR_W(9), .DATA_W(128), .BLOCK(1)) record_fifo (
+        .wclk(clk), .wrst(fifo_wrst), .wr_en(push), .wr_data(push_data), .wr_full(fifo_full),
+        .wr_level(),
+        .rclk(sd_clk), .rrst(fifo_rrst), .rd_en(rec_pop), .rd_data(rec_head), .rd_valid(rec_valid),
+        .rd_level()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------
+    // sdram_clk: ring writer. Ring arithmetic uses CW-bit counts, enough
+    // to tell the reader's distance behind the writer from a negative one.
+
+    wire [2:1]    ctrl_sd;
+
+    pc_sync #(.WIDTH(2)) ctrl_to_sd (.clk(sd_clk), .rst(sd_ring_rst), .d(trace_ctrl[2:1]), .q(ctrl_sd));
+
+    reg  [1:0]    w_word;
+    reg           marking, sd_ready_q, ring_full, ring_wrapped;
+    reg  [5:0]    since_end;
+    reg  [IW-1:0] prev_index, w_index;
+    reg  [31:0]   written, written_gray;
+    reg  [CW-1:0] r_count;
+
+    // the records-lost marker that replaces a record an SDRAM reset may have cut
+    reg  [31:0]   marker_word;
+    always @(*) begin
+        case (w_word)
+            2'd1:    marker_word = 32'h007E_0000;
+            2'd2:    marker_word = 32'd1;
+            default: marker_word = 32'd0;
+        endcase
+    end
+
+    wire [CW-1:0] w_low  = written[CW-1:0];
+    wire [IW-1:0] w_slot = marking ? prev_index : w_index;
+    wire          w_new  = rec_valid && !fifo_rrst && !(ctrl_sd[1] && ring_full);
+
+    assign tw_valid = sd_ready && (marking || w_new);
+    assign tw_addr  = RING_BASE + {{(21-IW){1'b0}}, w_slot, w_word};
+    assign tw_data  = marking ? marker_word : rec_head[32*w_word +: 32];
+
+    wire w_step = tw_valid && tw_ready;
+    wire w_end  = w_step && (w_word == 2'd3);
+    assign rec_pop = w_end && !marking;
+
+    // Words taken by the controller in the last cycles before an SDRAM reset
+    // may never reach the SDRAM. A record that ended within 48 cycles of the
+    // reset is overwritten with a records-lost marker, and the current record
+    // restarts from its first word.
+    always @(posedge sd_clk or posedge sd_ring_rst) begin
+        if (sd_ring_rst) begin
+            w_word       <= 2'd0;
+            marking      <= 1'b0;
+            since_end    <= 6'd63;
+            prev_index   <= {IW{1'b0}};
+            w_index      <= {IW{1'b0}};
+            written      <= 32'd0;
+            written_gray <= 32'd0;
+            sd_ready_q   <= 1'b0;
+            ring_full    <= 1'b0;
+            ring_wrapped <= 1'b0;
+        end else begin
+            sd_ready_q   <= sd_ready;
+            written_gray <= to_gray(written);
+            // in stop mode a record copied out to the readout FIFO frees its slot
+            ring_full    <= (w_low - r_count) >= RING_SAFE[CW-1:0];
+            if (since_end != 6'd63)
+                since_end <= since_end + 6'd1;
+            if (w_step)
+                w_word <= w_word + 2'd1;
+            if (w_end) begin
+                if (marking)
+                    marking <= 1'b0;
+                else begin
+                    prev_index <= w_index;
+                    since_end  <= 6'd0;
+                    w_index    <= next_index(w_index);
+                    written    <= written + 32'd1;
+                    if (w_index == RING_RECORDS - 1)
+                        ring_wrapped <= 1'b1;
+                end
+            end
+            if (sd_ready_q && !sd_ready) begin
+                w_word <= 2'd0;
+                if (since_end < 6'd48)
+                    marking <= 1'b1;
+            end else if (fifo_rrst && !marking)
+                w_word <= 2'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // sdram_clk: ring reader into the readout FIFO, one record at a time.
+    // In wrap mode the reader follows an overrunning writer even while
+    // readout is off, and reports the records it passed in one marker.
+
+    wire [CW-1:0] readable    = w_low - {{(CW-1){1'b0}}, marking};
+    wire [IW-1:0] w_index_eff = marking ? prev_index : w_index;
+
+    reg  [IW-1:0] r_index;
+    reg  [2:0]    r_issued, r_got;
+    reg           busy_rec;
+    reg  [2:0]    inject;
+    reg  [3:0]    settle;
+    reg  [CW-1:0] skipped;
+
+    wire [CW-1:0] avail   = readable - r_count;
+    wire          ahead   = !avail[CW-1] && avail != {CW{1'b0}};
+    wire          overrun = !ctrl_sd[1] && !avail[CW-1] && avail > RING_SAFE[CW-1:0];
+    wire [9:0]    ro_level;
+    wire          ro_room = ro_level <= RO_DEPTH - 4;
+    wire          r_idle  = !busy_rec && (inject == 3'd0) && (settle == 4'd0);
+
+    assign tr_valid = sd_ready && busy_rec && !r_issued[2];
+    assign tr_addr  = RING_BASE + {{(21-IW){1'b0}}, r_index, r_issued[1:0]};
+
+    // answers to reads issued before a ring reset find no record in progress
+    wire          r_step  = tr_valid && tr_ready;
+    wire          r_take  = tr_rsp_valid && busy_rec;
+    wire          ro_push = r_take || (inject != 3'd0);
+    wire [32:0]   ro_word = (inject == 3'd0) ? {1'b0, tr_rsp_data} :
+                            (inject == 3'd2) ? 33'h1_007E_0000 :
+                            (inject == 3'd3) ? {1'b1, {(32-CW){1'b0}}, skipped} : 33'h1_0000_0000;
+
+    // Skip ahead of an overrun by a further margin, so that a writer that
+    // stays ahead does not cause a marker for every record
+    wire [IW:0]   skip_sum  = {1'b0, w_index_eff} + 2 * MARGIN;
+    wire [IW-1:0] skip_slot = (skip_sum >= RING[IW:0]) ? skip_sum[IW-1:0] - RING[IW-1:0] : skip_sum[IW-1:0];
+    wire [CW:0]   skip_add  = {1'b0, skipped} + {1'b0, avail - RING_LAND[CW-1:0]};
+
+    always @(posedge sd_clk or posedge sd_ring_rst) begin
+        if (sd_ring_rst) begin
+            r_count  <= {CW{1'b0}};
+            r_index  <= {IW{1'b0}};
+            r_issued <= 3'd0;
+            r_got    <= 3'd0;
+            busy_rec <= 1'b0;
+            inject   <= 3'd0;
+            settle   <= 4'd15;
+            skipped  <= {CW{1'b0}};
+        end else if (sd_ready_q && !sd_ready) begin
+            // reads in flight are lost with the controller's reset
+            r_issued <= r_got;
+        end else begin
+            if (settle != 4'd0)
+                settle <= settle - 4'd1;
+            if (r_step)
+                r_issued <= r_issued + 3'd1;
+            if (r_take) begin
+                r_got <= r_got + 3'd1;
+                if (r_got == 3'd3) begin
+                    r_got    <= 3'd0;
+                    r_issued <= 3'd0;
+                    busy_rec <= 1'b0;
+                    r_count  <= r_count + 1'b1;
+                    r_index  <= next_index(r_index);
+                end
+            end
+
+            if (inject != 3'd0)
+                inject <= (inject == 3'd4) ? 3'd0 : inject + 3'd1;
+            if (inject == 3'd4)
+                skipped <= {CW{1'b0}};
+
+            if (r_idle && sd_ready) begin
+                if (overrun) begin
+                    skipped <= skip_add[CW] ? {CW{1'b1}} : skip_add[CW-1:0];
+                    r_count <= readable - RING_LAND[CW-1:0];
+                    r_index <= skip_slot;
+                end else if (ctrl_sd[2] && ro_room) begin
+                    if (skipped != {CW{1'b0}})
+                        inject <= 3'd1;
+                    else if (ahead)
+                        busy_rec <= 1'b1;
+                end
+            end
+        end
+    end
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    wire        ro_valid;
+    wire [32:0] ro_head;
+    wire        ro_pop;
+    wire [9:0]  ro_avail;
+
+    pc_async_fifo #(.ADDR_W(9), .DATA_W(33), .BLOCK(1)) readout_fifo (
+        .wclk(sd_clk), .wrst(sd_ring_rst), .wr_en(ro_push), .wr_data(ro_word), .wr_full(),
+        .wr_level(ro_level),
+        .rclk(usb_clk), .rrst(usb_ring_rst), .rd_en(ro_pop), .rd_data(ro_head), .rd_valid(ro_valid),
+        .rd_level(ro_avail)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------
+    // usb_clk: a replay buffer of four records between the readout FIFO and
+    // the bridge. A record leaves it only when its last byte is out on the
+    // bus, so after a USB reset, which empties the bridge's send queue, the
+    // readout resumes at the first record not completely sent.
+
+    reg  [4:0]  b_fill, b_hand, b_sent;
+    wire [32:0] b_word;
+    wire        b_load = ro_valid && ((b_fill - b_sent) < 5'd16);
+
+    assign ro_pop = b_load;
+
+    pc_ram_lut #(.ADDR_W(4), .DATA_W(33)) replay (
+        .wclk(usb_clk), .we(b_load), .waddr(b_fill[3:0]), .wdata(ro_head), .raddr(b_hand[3:0]), .rdata(b_word)
+    );
+
+    // trace packets of up to 32 records
+    localparam P_IDLE  = 2'd0;
+    localparam P_HEAD  = 2'd1;
+    localparam P_COUNT = 2'd2;
+    localparam P_DATA  = 2'd3;
+
+    wire        readout_usb;
+    reg  [1:0]  p_state;
+    reg  [5:0]  p_records, p_left;
+    reg  [1:0]  p_byte, p_word;
+    reg  [31:0] sent, sent_gray_q;
+
+    pc_sync #(.WIDTH(1)) readout_to_usb (.clk(usb_clk), .rst(packet_rst), .d(trace_ctrl[2]), .q(readout_usb));
+
+    // whole records in the buffer and the FIFO
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] words_ready   = {1'b0, ro_avail} + {6'd0, b_fill - b_hand};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [8:0]  ready_records = words_ready[10:2];
+    wire        p_accept      = trace_valid && trace_ready;
+    wire        p_word_end    = (p_state == P_DATA) && p_accept && p_byte == 2'd3;
+    wire        p_record_end  = p_word_end && p_word == 2'd3;
+
+    assign trace_valid = (p_state == P_HEAD) || (p_state == P_COUNT) || (p_state == P_DATA && b_hand != b_fill);
+    assign trace_byte  = (p_state == P_HEAD) ? 8'h74 : (p_state == P_COUNT) ? {2'd0, p_records}
+                                                    : b_word[8*p_byte +: 8];
+    assign trace_last  = (p_state == P_DATA) && p_byte == 2'd3 && p_word == 2'd3 && p_left == 6'd1;
+
+    always @(posedge usb_clk or posedge packet_rst) begin
+        if (packet_rst) begin
+            p_state   <= P_IDLE;
+            p_records <= 6'd0;
+            p_left    <= 6'd0;
+            p_byte    <= 2'd0;
+            p_word    <= 2'd0;
+        end else begin
+            case (p_state)
+                P_IDLE:
+                    if (readout_usb && ready_records != 9'd0) begin
+                        p_records <= (ready_records > 9'd32) ? 6'd32 : ready_records[5:0];
+                        p_state   <= P_HEAD;
+                    end
+                P_HEAD:
+                    if (p_accept)
+                        p_state <= P_COUNT;
+                P_COUNT:
+                    if (p_accept) begin
+                        p_state <= P_DATA;
+                        p_left  <= p_records;
+                        p_byte  <= 2'd0;
+                        p_word  <= 2'd0;
+                    end
+                default:
+                    if (p_accept) begin
+                        p_byte <= p_byte + 2'd1;
+                        if (p_byte == 2'd3)
+                            p_word <= p_word + 2'd1;
+                        if (p_record_end) begin
+                            p_left <= p_left - 6'd1;
+                            if (p_left == 6'd1)
+                                p_state <= P_IDLE;
+                        end
+                    end
+            endcase
+        end
+    end
+
+    // Follow the bytes leaving on the bus. A record counts as sent once its
+    // last byte is out; skip markers are not ring records.
+    localparam W_CMD   = 2'd0;
+    localparam W_SKIP  = 2'd1;
+    localparam W_COUNT = 2'd2;
+    localparam W_DATA  = 2'd3;
+
+    reg  [1:0] w_state;
+    reg  [2:0] w_skip;
+    reg  [5:0] w_left;
+    reg  [3:0] w_byte;
+    wire       w_out  = !bus_wr_n && !bus_txe_n;
+    wire       w_done = w_out && (w_state == W_DATA) && (w_byte == 4'd15);
+    wire       marker_empty, marker_head;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    pc_sync_fifo #(.ADDR_W(2), .DATA_W(1)) markers (
+        .clk(usb_clk), .rst(packet_rst),
+        .wr_en(p_record_end), .wr_data(b_word[32]), .full(),
+        .rd_en(w_done), .rd_data(marker_head), .empty(marker_empty), .level()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    always @(posedge usb_clk or posedge packet_rst) begin
+        if (packet_rst) begin
+            w_state <= W_CMD;
+            w_skip  <= 3'd0;
+            w_left  <= 6'd0;
+            w_byte  <= 4'd0;
+        end else if (w_out) begin
+            case (w_state)
+                W_CMD:
+                    if (bus_data == 8'h74)
+                        w_state <= W_COUNT;
+                    else if (bus_data == 8'h77 || bus_data == 8'h3F || bus_data == 8'h72) begin
+                        w_state <= W_SKIP;
+                        w_skip  <= (bus_data == 8'h72) ? 3'd5 : 3'd1;
+                    end
+                W_SKIP: begin
+                    w_skip <= w_skip - 3'd1;
+                    if (w_skip == 3'd1)
+                        w_state <= W_CMD;
+                end
+                W_COUNT:
+                    if (bus_data != 8'd0 && bus_data <= 8'd32) begin
+                        w_state <= W_DATA;
+                        w_left  <= bus_data[5:0];
+                        w_byte  <= 4'd0;
+                    end else
+                        w_state <= W_CMD;
+                default: begin
+                    w_byte <= w_byte + 4'd1;
+                    if (w_done) begin
+                        w_left <= w_left - 6'd1;
+                        if (w_left == 6'd1)
+                            w_state <= W_CMD;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // The buffer pointers belong to the ring; a USB reset moves the hand
+    // pointer back to the first word not sent
+    always @(posedge usb_clk or posedge usb_ring_rst) begin
+        if (usb_ring_rst) begin
+            b_fill      <= 5'd0;
+            b_hand      <= 5'd0;
+            b_sent      <= 5'd0;
+            sent        <= 32'd0;
+            sent_gray_q <= 32'd0;
+        end else begin
+            sent_gray_q <= to_gray(sent);
+            if (b_load)
+                b_fill <= b_fill + 5'd1;
+            if (packet_rst)
+                b_hand <= b_sent;
+            else if (p_word_end)
+                b_hand <= b_hand + 5'd1;
+            if (w_done) begin
+                b_sent <= b_sent + 5'd4;
+                if (!(marker_head && !marker_empty))
+                    sent <= sent + 32'd1;
+            end
+        end
+    end
+
+    wire [31:0] sent_gray = sent_gray_q;
+
+    // ------------------------------------------------------------------
+    // core_clk: ring counts and the stop-when-full flag
+
+    wire [31:0] written_gray_core, sent_gray_core;
+
+    pc_sync #(.WIDTH(32)) written_to_core (.clk(clk), .rst(rst), .d(written_gray), .q(written_gray_core));
+    pc_sync #(.WIDTH(32)) sent_to_core (.clk(clk), .rst(rst), .d(sent_gray), .q(sent_gray_core));
+    pc_sync #(.WIDTH(1))  full_to_core (.clk(clk), .rst(rst), .d(ring_full), .q(ring_full_core));
+    pc_sync #(.WIDTH(1))  wrapped_to_core (.clk(clk), .rst(rst), .d(ring_wrapped), .q(wrapped));
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            written_count <= 32'd0;
+            sent_count    <= 32'd0;
+        end else begin
+            written_count <= from_gray(written_gray_core);
+            sent_count    <= from_gray(sent_gray_core);
+        end
+    end
+
+    /* verilator lint_on SYNCASYNCNET */
+
+endmodule
