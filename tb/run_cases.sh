@@ -69,7 +69,7 @@ build_for() {
     if [ "$sim" = verilator ]; then
         local extra=()
         [ "$coverage" = 1 ] && extra=(--coverage-line)
-        verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+        verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 --unroll-count 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
             "${extra[@]}" "${includes[@]}" "${params[@]}" "${defines[@]}" --top-module tb_top -Mdir "$dir/obj" -o tb_top \
             "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$dir/build.log" 2>&1
         status=$?
@@ -113,7 +113,7 @@ for case in "$@"; do
     [ "$coverage" = 1 ] && plus=(+verilator+coverage+file+"$root/$case.dat")
     echo "run_cases: $case"
     start=$(date +%s)
-    timeout "$wall_limit" "${binary[@]}" +case="$case" +cases=tests/cases +timeout_ms="$timeout_ms" "${plus[@]}" 2>&1 |
+    timeout "$wall_limit" "${binary[@]}" +case="$case" +cases=tests/cases +timeout_ms="$timeout_ms" "${plus[@]}" ${PLUSARGS:-} 2>&1 |
         tee "$log" | grep --line-buffered -E '^\[tb\]|ERROR|FATAL|link up'
     status=${PIPESTATUS[0]}
     wall=$(( $(date +%s) - start ))

@@ -144,6 +144,7 @@ module onfi_die #(
     integer    array_page  [0:1];
 
     integer    time_div;
+    reg        trace;
     integer    seed;
     integer    prints;
 
@@ -227,6 +228,7 @@ module onfi_die #(
         t_rb_rise = -1.0e9;
         t_last_addr = -1.0e9;
 
+        trace = $test$plusargs("onfi_trace");
         time_div = TIME_DIV;
         if ($value$plusargs("onfi_time_div=%d", time_div) && time_div < 1)
             time_div = 1;
@@ -538,6 +540,10 @@ module onfi_die #(
     // Command latch
     task latch_command(input [7:0] cmd);
         begin
+            if (trace)
+                $display("%0.1f ns onfi_die %0d: command %h, %0d address cycles %h %h %h %h %h, column %0d, status %h",
+                         $realtime, DIE_ID, cmd, addr_count, addr_byte[0], addr_byte[1], addr_byte[2],
+                         addr_byte[3], addr_byte[4], column, status_byte(1'b0));
             if (!reset_seen && cmd != 8'hFF)
                 command_error($sformatf("command %h before the first reset", cmd));
             if (!rdy && cmd != 8'h70 && cmd != 8'hFF)
