@@ -2,7 +2,8 @@
 
 module pocono_top #(
     parameter SDRAM_INIT           = 20000,
-    parameter FLASH_CAPTURE_CPHASE = 10
+    parameter FLASH_CAPTURE_CPHASE = 6,
+    parameter FLASH_CAPTURE_FPHASE = 3
 ) (
     input         osc_25m,
     input         rst_n,
@@ -53,10 +54,11 @@ module pocono_top #(
     wire tx_eclk, sdram_clk_int, sdram_clk_shift, link_locked;
     wire rx_sclk, tx_sclk;
 
-    // PLL A: VCO 550 MHz, 55 MHz core, 50 MHz flash and its capture phase
+    // PLL A: VCO 550 MHz, 55 MHz core, 50 MHz flash, and its capture copy 2.5 ns later
+    // (1.375 VCO periods), inside the window the die drives DQ after RE# falls
     fpga_pll #(
         .CLKI_DIV(5), .CLKFB_DIV(11), .CLKOP_DIV(10), .CLKOS_DIV(11), .CLKOS2_DIV(11),
-        .CLKOS2_CPHASE(FLASH_CAPTURE_CPHASE), .CLKOS2_FPHASE(0)
+        .CLKOS2_CPHASE(FLASH_CAPTURE_CPHASE), .CLKOS2_FPHASE(FLASH_CAPTURE_FPHASE)
     ) pll_a (
         .clki(osc_25m), .clkop(core_clk), .clkos(flash_clk), .clkos2(flash_clk_capture), .locked(core_locked)
     );
