@@ -11,8 +11,8 @@ shift || true
 command -v "$([ "$sim" = verilator ] && echo verilator || echo iverilog)" >/dev/null ||
     { echo "run_cases: $sim not found" >&2; exit 1; }
 
-timeout_ms=${TIMEOUT_MS:-50}
-wall_limit=${WALL_LIMIT:-3600}
+# simulated-time limits: about three times the reference model's estimate, with the power-up and link training
+declare -A limit_ms=([dr09_core_reset_pin]=40 [dr10_log_wrap]=300)
 coverage=${COVERAGE:-0}
 root=build/tb/$sim
 [ "$coverage" = 1 ] && { [ "$sim" = verilator ] || { echo "run_cases: coverage needs verilator" >&2; exit 2; }; root=$root-coverage; }
@@ -108,6 +108,8 @@ for case in "$@"; do
     fi
     if [ "$sim" = verilator ]; then binary=("$root/$key/obj/tb_top"); else binary=(vvp -n "$root/$key/tb_top.vvp"); fi
 
+    timeout_ms=${TIMEOUT_MS:-${limit_ms[$case]:-30}}
+    if [ "$sim" = verilator ]; then wall_limit=${WALL_LIMIT:-$((600 + 100 * timeout_ms))}; else wall_limit=${WALL_LIMIT:-$((600 + 2000 * timeout_ms))}; fi
     log=$root/$case.log
     plus=()
     [ "$coverage" = 1 ] && plus=(+verilator+coverage+file+"$root/$case.dat")

@@ -121,16 +121,19 @@ module tb_top;
         begin
             if (condition) begin
                 passed = passed + 1;
-                $display("[tb] %0.1f us check passed: %s", $realtime / 1000.0, name);
+                note({"check passed: ", name});
             end else begin
                 failed = failed + 1;
-                $display("[tb] %0.1f us CHECK FAILED: %s", $realtime / 1000.0, name);
+                note({"CHECK FAILED: ", name});
             end
         end
     endtask
 
     task note(input string text);
-        $display("[tb] %0.1f us %s", $realtime / 1000.0, text);
+        begin
+            $display("[tb] %0.1f us %s", $realtime / 1000.0, text);
+            $fflush();
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -578,6 +581,16 @@ module tb_top;
     integer timeout_ms;
     integer total_die_errors;
     integer total_programs, total_reads, total_erases, total_aborts, total_glitches;
+
+    // Heartbeat every 500 us of simulated time
+    initial begin : heartbeat
+        forever begin
+            #(500000);
+            note($sformatf("heartbeat: line %0d, link %s, %0d requests acknowledged, %0d of %0d responses checked",
+                           stim_line, host.state == 2 ? "up" : "training", host.stores_acked + host.loads_acked,
+                           exp_matched, exp_count));
+        end
+    end
 
     initial begin : watchdog
         if (!$value$plusargs("timeout_ms=%d", timeout_ms))
