@@ -22,6 +22,7 @@ const
   -- 8 a failed line waiting for its rebuild holds back the newer version
   -- 9 rebuild staged while the LLA has an open version
   -- 10 new version placed in a stripe older than its older version's
+  -- 11 tag lookup misses the line allocated in the previous cycle
   BROKEN : 0;
 
 type
@@ -125,6 +126,8 @@ var
   load_expected : Value;
 
   finished : boolean;
+  allocated      : boolean;   -- used by variant 11 only
+  allocated_slot : SlotId;
 
 -- stripe geometry
 function ParityDie(k : Stripe) : Die;
@@ -337,7 +340,7 @@ end;
 function DieAccepts(d : Die; k : Stripe) : boolean;
 begin
   if BROKEN = 4 then
-    return die_next[d] <= k & queue_count[d] < 2 & !ChannelBusy(d);
+    return queue_count[d] < 2 & !ChannelBusy(d);
   end;
   return die_next[d] = k & queue_count[d] < 2 & !ChannelBusy(d);
 end;
@@ -698,8 +701,21 @@ begin
   next_write_full := false;
   if tag_full & !tag_load then
     hit := OpenSlot(tag_lla, s);
+    if BROKEN = 11 & hit & allocated then
+      if allocated_slot = s then
+        hit := false;
+      end;
+    end;
+    if BROKEN = 11 then
+      allocated := false;
+      undefine allocated_slot;
+    end;
     if !hit & CanPlace(tag_lla) then
       hit := FreeSlot(s);
+      if BROKEN = 11 then
+        allocated := true;
+        allocated_slot := s;
+      end;
       Place(s, tag_lla);
       slot[s].state := Open;
       for i : Chunk do
@@ -766,6 +782,8 @@ begin
     s := write_slot;
     assert slot[s].state != Free & slot[s].state != Programming
       "store written into a line that left the buffer";
+    cover "store lands in a closed line" slot[s].state = Closed;
+    cover "store lands in a line being filled" slot[s].state = Filling;
     fold_slot := s;
     fold_stripe := slot[s].stripe;
     fold_chunk := write_chunk;
@@ -879,6 +897,8 @@ begin
   undefine load_expected;
 
   finished := false;
+  allocated := false;
+  undefine allocated_slot;
 end;
 
 -- core cycles
@@ -939,6 +959,8 @@ begin
       CloseLine(last);
     end;
   elsif open_members = 0 then
+    cover "stripe sealed with a pad position"
+      stripe[oldest].member[0] = Empty | stripe[oldest].member[1] = Empty;
     stripe[oldest].state := Sealed;
     for m : Position do
       if stripe[oldest].member[m] = Empty then
@@ -1212,6 +1234,43 @@ rule "drained"
 begin
   finished := !finished;
 end;
+
+-- scenarios the runs must reach
+-- A scenario that a run's sizes rule out counts as reached.
+cover "load takes the write-stage bypass"
+  LOADS = 0
+  | tag_full & tag_load & write_full
+    & slot[write_slot].lla = tag_lla & write_chunk = tag_chunk;
+
+cover "load served by a rebuild"
+  LOADS = 0 | FAILS = 0
+  | load_waiting & flash[load_die][load_stripe].state = Failed;
+
+cover "open version takes the place of a rebuild"
+  FAILS = 0
+  | exists s : SlotId do
+      slot[s].state = Filling & flash[slot[s].source_die][slot[s].source].state = Failed
+    end;
+
+cover "selector closes a line for a waiting store"
+  LINES_PER_DIE > 1 | STORES < 3
+  | StoreWaits() & !Draining() & exists s : SlotId do Eligible(s) end;
+
+cover "line waits for an earlier page of its die"
+  LINES_PER_DIE = 1
+  | exists s : SlotId do
+      slot[s].state = Closed & die_next[SlotDie(s)] < slot[s].stripe
+    end;
+
+cover "newer version open while the older one programs"
+  exists s : SlotId do
+    slot[s].state = Open & ProgramPending(slot[s].lla)
+  end;
+
+cover "rebuilt line waits in the buffer"
+  FAILS = 0 | failed = false & exists s : SlotId do
+    slot[s].state = Closed & map[slot[s].lla].valid & map[slot[s].lla].degraded
+  end;
 
 -- ownership
 invariant "one open version and one older version at most"

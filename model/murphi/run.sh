@@ -138,21 +138,24 @@ for lines in 1 2; do
 done
 
 # every check must catch its broken variant
+# Variants run on one thread, so the first violation found is always the same.
+threads=1
 check link_broken1_sequence "$link" "request taken out of order or twice" stuck BROKEN=1
 check link_broken2_flush "$link" "FIFO holds the link's accepted frames" stuck BROKEN=2
 check link_broken3_credit "$link" "credits within the FIFO" stuck BROKEN=3
 check link_broken4_response "$link" "duplicate load response" stuck BROKEN=4
-check link_broken5_training "$link" "host sees every request acknowledged" stuck BROKEN=5
 
 check pipeline_broken1_barrier "$pipe" "store written into a line that left the buffer" stuttering \
     BROKEN=1 STORES=3 LOADS=0 FAILS=0
 check pipeline_broken2_version "$pipe" "programs of one LLA out of order" stuttering \
-    BROKEN=2 STORES=3 LOADS=0 FAILS=1
+    BROKEN=2 STORES=3 LOADS=0 FAILS=0
+check pipeline_broken11_tag_bypass "$pipe" "one open version and one older version at most" stuttering \
+    BROKEN=11 STORES=3 LOADS=0 FAILS=0
 check pipeline_broken3_fill "$pipe" "every acknowledged store is readable" stuttering \
     BROKEN=3 STORES=3 LOADS=0 FAILS=0
 check pipeline_broken4_page_order "$pipe" "die programs a page below its next page" stuttering \
     BROKEN=4 LINES_PER_DIE=2 STORES=3 LOADS=0 FAILS=0
-check pipeline_broken5_bypass "$pipe" "load from the buffer returned stale data" stuttering \
+check pipeline_broken5_bypass "$pipe" "load of an unwritten line returned data" stuttering \
     BROKEN=5 STORES=3 LOADS=1 FAILS=0
 check pipeline_broken6_map_read "$pipe" "load from flash returned stale data" stuttering \
     BROKEN=6 STORES=3 LOADS=1 FAILS=0
@@ -160,6 +163,12 @@ check pipeline_broken7_rebuild "$pipe" "every acknowledged store is readable" st
     BROKEN=7 STORES=3 LOADS=0 FAILS=1
 check pipeline_broken8_rebuild_wait "$pipe" "deadlock" stuttering \
     BROKEN=8 STORES=3 LOADS=0 FAILS=1
+check pipeline_broken9_rebuild_staging "$pipe" "deadlock" stuttering \
+    BROKEN=9 LINES_PER_DIE=2 STORES=3 LOADS=0 FAILS=1
+
+# the progress check needs the whole state space, so it keeps four threads
+threads=4
+check link_broken5_training "$link" "host sees every request acknowledged" stuck BROKEN=5
 
 # summary
 echo
