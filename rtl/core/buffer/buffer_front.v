@@ -183,6 +183,8 @@ module buffer_front #(
     reg  [15:0]  t2_mask;
     reg          t2_last;
     reg  [SLOTS-1:0] t2_match;
+    reg              t2_has_open;
+    reg  [SW-1:0]    t2_open_slot;
 
     reg          cur_active;
     reg  [SW-1:0] cur_slot;
@@ -210,21 +212,24 @@ module buffer_front #(
     wire             has_open   = |open_hit;
     wire             has_old    = |any_older;
 
-    // an older version that still waits for its die bounds the stripes the new one may join
-    assign floor_valid = |waiting;
-    assign floor_acc   = acc[AW*encode(waiting) +: AW];
+    // an older version that still waits for its die bounds the stripes the new one
+    // may join; registered, as the allocation waits for its walk anyway
+    reg          floor_q;
+    reg [AW-1:0] floor_acc_q;
+    assign floor_valid = floor_q;
+    assign floor_acc   = floor_acc_q;
 
     // store first beat: merge into the Open version or allocate a new one
     wire t2_store_first = t2_valid && !t2_op && t2_first;
     wire t2_load        = t2_valid && t2_op;
-    wire need_alloc     = t2_store_first && !has_open;
+    wire need_alloc     = t2_store_first && !t2_has_open;
     assign lookup_start = need_alloc && walk_state == 2'd0;
     assign lookup_lla   = t2_chunk[25:7];
     assign alloc_need   = need_alloc;
     assign alloc_take   = need_alloc && walk_state == 2'd2 && offer_valid;
 
-    wire          store_go   = t2_valid && !t2_op && (!t2_first || has_open || alloc_take);
-    wire [SW-1:0] store_slot = !t2_first ? cur_slot : has_open ? open_slot : offer_slot;
+    wire          store_go   = t2_valid && !t2_op && (!t2_first || t2_has_open || alloc_take);
+    wire [SW-1:0] store_slot = !t2_first ? cur_slot : t2_has_open ? t2_open_slot : offer_slot;
     wire [AW-1:0] store_acc  = alloc_take ? offer_acc : acc[AW*store_slot +: AW];
     wire          store_epoch = alloc_take ? !epoch[offer_slot] : epoch[store_slot];
 
@@ -256,8 +261,12 @@ module buffer_front #(
     wire          u_last  = t2_op ? load_last_phase : t2_last;
 
     // close takes effect here, after a store of this cycle has taken its line
+    // A store's Open version is found at T1 and used at T2, so a close waits while
+    // a store's first beat that matches the slot is in either stage.
+    wire t1_store_first = t1_valid && !t1_op && t1_beat == 2'd0;
     wire close_now = close_valid && is_open[close_slot] && !older[close_slot] &&
-                     !(t2_store_first && open_hit[close_slot]);
+                     !(t1_store_first && t1_match[close_slot]) &&
+                     !(t2_store_first && t2_match[close_slot]);
 
     // ------------------------------------------------------------------
     // pipeline: S1 byte-valid read, S2 overlap, S3 line read, S4 write and
@@ -364,6 +373,7 @@ module buffer_front #(
             cur_active <= 1'b0;
             cur_slot   <= {SW{1'b0}};
             walk_state <= 2'd0;
+            floor_q    <= 1'b0;
             lcount     <= 3'd0;
             s1_valid   <= 1'b0;
             s2_valid   <= 1'b0;
@@ -419,8 +429,13 @@ module buffer_front #(
                 t2_mask  <= t1_mask;
                 t2_last  <= t1_last;
                 t2_match <= t1_match;
+                t2_has_open  <= |(t1_match & is_open);
+                t2_open_slot <= encode(t1_match & is_open);
             end else if (t2_done)
                 t2_valid <= 1'b0;
+
+            floor_q     <= |waiting && t2_store_first;
+            floor_acc_q <= acc[AW*encode(waiting) +: AW];
 
             // allocation: walk the pending-program table, then take the offer
             case (walk_state)

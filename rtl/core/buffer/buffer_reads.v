@@ -273,23 +273,35 @@ module buffer_reads #(
     reg                   f1_valid;
     reg                   f1_go;
 
-    reg        in_sel;
-    reg [2:0]  in_ch;
+    // a beat from a channel first lands in a register
+    reg        ch_sel;
+    reg [2:0]  ch_pick;
     reg [2:0]  pick;
     always @(*) begin
-        in_sel = 1'b0;
-        in_ch  = 3'd0;
+        ch_sel  = 1'b0;
+        ch_pick = 3'd0;
         for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
             pick = i[2:0] + rd_rr;
             if (rdata_valid[pick]) begin
-                in_sel = 1'b1;
-                in_ch  = pick;
+                ch_sel  = 1'b1;
+                ch_pick = pick;
             end
         end
     end
-    wire [5:0]   in_id    = rdata_id[6*in_ch +: 6];
-    wire [127:0] in_data  = rdata[128*in_ch +: 128];
-    wire [5:0]   in_index = rd_count[6*in_ch +: 6];
+
+    reg          r0_valid;
+    reg  [5:0]   r0_id;
+    reg  [127:0] r0_data;
+    reg  [5:0]   r0_index;
+    reg          r0_last;
+    wire         r0_free;
+    wire         r0_load = ch_sel && r0_free;
+    assign rdata_ready = r0_load ? ({{CHANNELS-1{1'b0}}, 1'b1} << ch_pick) : {CHANNELS{1'b0}};
+
+    wire         in_sel   = r0_valid;
+    wire [5:0]   in_id    = r0_id;
+    wire [127:0] in_data  = r0_data;
+    wire [5:0]   in_index = r0_index;
     wire         in_load  = in_id[5:4] == `ID_LOAD;
     wire [FW-1:0] in_fctx = in_id[FW-1:0];
     wire [LW-1:0] in_lctx = in_id[LW-1:0];
@@ -309,8 +321,7 @@ module buffer_reads #(
     wire         f1_free   = !f1_valid || f1_go;
     wire         take_fill = in_sel && !in_load && f1_free && pair_free(fc_slot[SW*in_fctx + 1 +: SW-1]);
     wire         take_load = in_sel && in_load;
-    assign rdata_ready = (take_fill || take_load) ? ({{CHANNELS-1{1'b0}}, 1'b1} << in_ch)
-                                                  : {CHANNELS{1'b0}};
+    assign r0_free = !r0_valid || take_fill || take_load;
 
     // zero fill beats when no channel beat is taken
     reg          zero_sel;
@@ -495,6 +506,7 @@ module buffer_reads #(
             rd_rr        <= 3'd0;
             f1_valid     <= 1'b0;
             f2_valid     <= 1'b0;
+            r0_valid     <= 1'b0;
             f1_first     <= 1'b0;
             f1_ctx       <= {FW{1'b0}};
             f1_slot      <= {SW{1'b0}};
@@ -645,11 +657,18 @@ module buffer_reads #(
             end
 
             // channel beats
-            if (take_fill || take_load)
-                rd_rr <= in_ch + 1'b1;
+            if (r0_free)
+                r0_valid <= r0_load;
+            if (r0_load) begin
+                rd_rr    <= ch_pick + 1'b1;
+                r0_id    <= rdata_id[6*ch_pick +: 6];
+                r0_data  <= rdata[128*ch_pick +: 128];
+                r0_index <= rd_count[6*ch_pick +: 6];
+                r0_last  <= rdata_last[ch_pick];
+            end
             for (ri = 0; ri < CHANNELS; ri = ri + 1)
-                if ((take_fill || take_load) && in_ch == ri[2:0])
-                    rd_count[6*ri +: 6] <= rdata_last[ri] ? 6'd0 : in_index + 1'b1;
+                if (r0_load && ch_pick == ri[2:0])
+                    rd_count[6*ri +: 6] <= rdata_last[ri] ? 6'd0 : rd_count[6*ri +: 6] + 1'b1;
             if (take_load && in_index[5:2] == lc_chunk[7*in_lctx +: 4]) begin
                 cap_we    <= 1'b1;
                 cap_waddr <= {in_lctx, in_index[1:0]};
@@ -677,7 +696,7 @@ module buffer_reads #(
                 end
                 if (rq_taken && rq_fields[25:24] == `ID_LOAD && rq_fields[20 +: LW] == ri[LW-1:0])
                     lc_state[3*ri +: 3] <= L_WAIT;
-                if (take_load && rdata_last[in_ch] && in_lctx == ri[LW-1:0])
+                if (take_load && r0_last && in_lctx == ri[LW-1:0])
                     lc_data_done[ri] <= 1'b1;
                 if (rev_valid && rev_id[5:4] == `ID_LOAD && rev_id[LW-1:0] == ri[LW-1:0]) begin
                     lc_evt_done[ri] <= 1'b1;

@@ -164,7 +164,7 @@ module buffer_sched #(
 
     // an offer lapses when its stripe was sealed meanwhile
     reg offer_q;
-    assign offer_valid = offer_q && st_building[offer_acc];
+    assign offer_valid = offer_q;
 
     // slot state decode
     reg [SLOTS-1:0] is_free, is_open, is_closed, is_filling, is_ready, is_prog;
@@ -180,11 +180,17 @@ module buffer_sched #(
     end
 
     // the stripe whose row is next on every die, at most one
-    reg [ACCS*DIES-1:0] die_hit;
+    // registered: a die's next stripe changes only by its own issue or a new stripe
+    reg [ACCS*DIES-1:0] die_hit, die_hit_now;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            die_hit <= {ACCS*DIES{1'b0}};
+        else
+            die_hit <= die_hit_now;
     always @(*) begin
         for (i = 0; i < DIES; i = i + 1)
             for (j = 0; j < ACCS; j = j + 1)
-                die_hit[ACCS*i + j] = st_active[j] && st_group[j] == i[3] &&
+                die_hit_now[ACCS*i + j] = st_active[j] && st_group[j] == i[3] &&
                                       st_seq[4*j +: 4] == die_seq[4*i +: 4];
     end
 
@@ -280,20 +286,40 @@ module buffer_sched #(
     reg [CHANNELS-1:0] xf_active;
     reg [CHANNELS-1:0] die_rr;
 
-    wire          issue_g    = die_ready[1] && (!die_ready[0] || die_rr[scan_ch]);
-    wire          issue      = chan_ready[scan_ch] && !cmd_valid[scan_ch] && !xf_active[scan_ch] &&
-                               !rq_taken && |die_ready;
-    wire [2:0]    issue_ch   = scan_ch;
-    wire [3:0]    issue_die  = {issue_g, scan_ch};
-    wire [AW-1:0] issue_acc  = die_acc[AW*issue_g +: AW];
-    wire          issue_par  = die_parity[issue_g];
-    wire          issue_pad  = die_pad[issue_g];
+    // The scan of a channel is registered twice before its issue: first the state
+    // of both dies, then the chosen die with its row and LLA. Nothing but an
+    // issue on that channel can make it unready meanwhile, and the next scan of
+    // the channel comes eight cycles later.
+    reg           sa_valid;
+    reg [2:0]     sa_ch;
+    reg [1:0]     sa_ready, sa_par, sa_pad;
+    reg [2*AW-1:0] sa_acc;
+    reg [2*SW-1:0] sa_slot;
+    wire          sa_g = sa_ready[1] && (!sa_ready[0] || die_rr[sa_ch]);
+    wire [AW-1:0] sa_acc_g = sa_acc[AW*sa_g +: AW];
+    wire [SW-1:0] sa_slot_g = sa_slot[SW*sa_g +: SW];
+
+    reg           sc_valid, sc_g, sc_par, sc_pad;
+    reg [2:0]     sc_ch;
+    reg [AW-1:0]  sc_acc;
+    reg [SW-1:0]  sc_slot;
+    reg [9:0]     sc_block;
+    reg [5:0]     sc_page;
+    reg [18:0]    sc_lla;
+
+    wire          issue      = sc_valid && chan_ready[sc_ch] && !cmd_valid[sc_ch] && !xf_active[sc_ch] &&
+                               !rq_taken;
+    wire [2:0]    issue_ch   = sc_ch;
+    wire [3:0]    issue_die  = {sc_g, sc_ch};
+    wire [AW-1:0] issue_acc  = sc_acc;
+    wire          issue_par  = sc_par;
+    wire          issue_pad  = sc_pad;
     wire          issue_data = !issue_par && !issue_pad;
-    wire [SW-1:0] issue_slot = die_slot[SW*issue_g +: SW];
+    wire [SW-1:0] issue_slot = sc_slot;
     wire [1:0]    issue_fl   = first_free4(fl_valid[4*issue_ch +: 3]);
-    wire [9:0]    issue_block = st_block[10*issue_acc +: 10];
-    wire [5:0]    issue_page  = st_page[6*issue_acc +: 6];
-    wire [18:0]   issue_lla   = slot_lla[19*issue_slot +: 19];
+    wire [9:0]    issue_block = sc_block;
+    wire [5:0]    issue_page  = sc_page;
+    wire [18:0]   issue_lla   = sc_lla;
 
     // look an LLA up in the pending-program table, two entries a cycle; a pass
     // of that LLA during the walk clears the answer
@@ -318,25 +344,44 @@ module buffer_sched #(
     // ------------------------------------------------------------------
     // events, one channel a cycle
 
+    // take one event a cycle into a register, and act on it in the next
     reg  [2:0] evt_rr;
-    reg        ev;
-    reg  [2:0] ev_ch, pick_evt;
+    reg        ev_take;
+    reg  [2:0] ev_pick, pick_evt;
     always @(*) begin
-        ev    = 1'b0;
-        ev_ch = 3'd0;
+        ev_take = 1'b0;
+        ev_pick = 3'd0;
         for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
             pick_evt = i[2:0] + evt_rr;
             if (evt_valid[pick_evt]) begin
-                ev    = 1'b1;
-                ev_ch = pick_evt;
+                ev_take = 1'b1;
+                ev_pick = pick_evt;
             end
         end
     end
-    assign evt_ready = ev ? ({{CHANNELS-1{1'b0}}, 1'b1} << ev_ch) : {CHANNELS{1'b0}};
+    assign evt_ready = ev_take ? ({{CHANNELS-1{1'b0}}, 1'b1} << ev_pick) : {CHANNELS{1'b0}};
 
-    wire       ev_kind   = evt_kind[ev_ch];
-    wire [5:0] ev_id     = evt_id[6*ev_ch +: 6];
-    wire [7:0] ev_status = evt_status[8*ev_ch +: 8];
+    reg        ev, ev_kind;
+    reg  [2:0] ev_ch;
+    reg  [5:0] ev_id;
+    reg  [7:0] ev_status;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ev     <= 1'b0;
+            evt_rr <= 3'd0;
+        end else begin
+            ev <= ev_take;
+            if (ev_take)
+                evt_rr <= ev_pick + 1'b1;
+        end
+    end
+    always @(posedge clk) begin
+        ev_ch     <= ev_pick;
+        ev_kind   <= evt_kind[ev_pick];
+        ev_id     <= evt_id[6*ev_pick +: 6];
+        ev_status <= evt_status[8*ev_pick +: 8];
+    end
+
     wire [4:0] ev_fl     = {ev_ch, ev_id[1:0]};
     wire [AW-1:0] ev_acc = ev_id[AW-1:0];
     wire       ev_data   = ev && ev_id[5:4] == `ID_DATA;
@@ -412,24 +457,36 @@ module buffer_sched #(
         end
     end
 
-    // prefer the oldest building stripe with a free position
+    // The stripes that can take a member are registered, and the oldest of them
+    // with its slot is registered again as the offer, so an offer is two cycles
+    // behind the state. It is withheld for two cycles after a take or a seal.
+    reg [ACCS-1:0]   can_q;
+    reg [3*ACCS-1:0] pos_q;
+    always @(posedge clk) begin
+        can_q <= st_can;
+        pos_q <= st_pos;
+    end
+
     reg          cand_valid;
     reg [AW-1:0] cand_acc;
     reg          cand_oldest;
     always @(*) begin
-        cand_valid = |st_can;
+        cand_valid = |can_q;
         cand_acc   = {AW{1'b0}};
         for (j = ACCS - 1; j >= 0; j = j - 1) begin
-            cand_oldest = st_can[j];
+            cand_oldest = can_q[j];
             for (i = 0; i < ACCS; i = i + 1)
-                if (i != j && st_can[i] && st_older[ACCS*i + j])
+                if (i != j && can_q[i] && st_older[ACCS*i + j])
                     cand_oldest = 1'b0;
             if (cand_oldest)
                 cand_acc = j[AW-1:0];
         end
     end
-    wire [3:0]    cand_die  = {st_group[cand_acc], st_pos[3*cand_acc +: 3]};
+    wire [3:0]    cand_die  = {st_group[cand_acc], pos_q[3*cand_acc +: 3]};
     wire [SW-1:0] cand_slot = die_free_slot[SW*cand_die +: SW];
+    reg           take_d;
+    reg [ACCS-1:0] seal_d;
+    reg [1:0]     create_wait;
 
     // new stripe on the group with fewer stripes whose parity is not yet sent
     reg [2:0]        grp_pending0, grp_pending1;
@@ -474,7 +531,7 @@ module buffer_sched #(
     wire create_group = grp_room1 && (!grp_room0 || prefer1);
     wire can_create = init_done && started && free_acc_valid && active_count < ACCS - 1 &&
                       (grp_room0 || grp_room1);
-    wire create = alloc_need && !cand_valid && !alloc_take && !offer_q && can_create;
+    wire create = alloc_need && !cand_valid && !alloc_take && !offer_q && can_create && create_wait == 2'd0;
 
     // ------------------------------------------------------------------
     // transfers from slot banks and accumulators
@@ -611,9 +668,13 @@ module buffer_sched #(
             die_out       <= {2*DIES{1'b0}};
             die_rr        <= {CHANNELS{1'b0}};
             scan_ch       <= 3'd0;
-            evt_rr        <= 3'd0;
+            sc_valid      <= 1'b0;
+            sa_valid      <= 1'b0;
             write_seq     <= 32'd0;
             offer_q       <= 1'b0;
+            take_d        <= 1'b0;
+            seal_d        <= {ACCS{1'b0}};
+            create_wait   <= 2'd0;
             offer_slot    <= {SW{1'b0}};
             offer_acc     <= {AW{1'b0}};
             starve        <= 1'b0;
@@ -675,10 +736,13 @@ module buffer_sched #(
             flush_mask <= (flush_mask & st_active) | (flush_req ? st_active : {ACCS{1'b0}});
 
             // register the offer, dropping it for a cycle after a take
-            offer_q    <= cand_valid && !alloc_take && !offer_q;
+            offer_q    <= cand_valid && !alloc_take && !take_d && !seal[cand_acc] && !seal_d[cand_acc];
             offer_slot <= cand_slot;
             offer_acc  <= cand_acc;
-            starve     <= alloc_need && !cand_valid && !can_create && !offer_q;
+            take_d     <= alloc_take;
+            seal_d     <= seal;
+            create_wait <= create ? 2'd3 : create_wait - {1'b0, create_wait != 2'd0};
+            starve     <= alloc_need && !cand_valid && !can_create && !offer_q && create_wait == 2'd0;
             draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) |
                           |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving);
 
@@ -762,7 +826,24 @@ module buffer_sched #(
                                    + {1'b0, issue && issue_die == ri[3:0]}
                                    - {1'b0, ev_done && ev_die == ri[3:0]};
             end
-            scan_ch <= scan_ch + 1'b1;
+            scan_ch  <= scan_ch + 1'b1;
+            sa_valid <= |die_ready;
+            sa_ch    <= scan_ch;
+            sa_ready <= die_ready;
+            sa_par   <= die_parity;
+            sa_pad   <= die_pad;
+            sa_acc   <= die_acc;
+            sa_slot  <= die_slot;
+            sc_valid <= sa_valid;
+            sc_ch    <= sa_ch;
+            sc_g     <= sa_g;
+            sc_acc   <= sa_acc_g;
+            sc_par   <= sa_par[sa_g];
+            sc_pad   <= sa_pad[sa_g];
+            sc_slot  <= sa_slot_g;
+            sc_block <= st_block[10*sa_acc_g +: 10];
+            sc_page  <= st_page[6*sa_acc_g +: 6];
+            sc_lla   <= slot_lla[19*sa_slot_g +: 19];
             if (issue)
                 write_seq <= write_seq + 1'b1;
 
@@ -873,8 +954,6 @@ module buffer_sched #(
             end
 
             // events
-            if (ev)
-                evt_rr <= ev_ch + 1'b1;
             if (ev_data && ev_kind) begin
                 pass_valid <= 1'b1;
                 pass_lla   <= ev_info[38:20];

@@ -781,7 +781,7 @@ module tb_buffer_core;
             dut.reads.fc_slot[4*dut.rq_fields[20] +: 4] == trace_slot)
             $display("trace %0d: fill read ch %0d fields %h ctx %0d", cycle, dut.rq_ch, dut.rq_fields, dut.rq_fields[20]);
         if (dut.reads.take_fill && dut.reads.fc_slot[4*dut.reads.in_fctx +: 4] == trace_slot && dut.reads.in_data != 0)
-            $display("trace %0d: fill data ch %0d ctx %0d sector %0d index %0d id %h", cycle, dut.reads.in_ch,
+            $display("trace %0d: fill data ctx %0d sector %0d index %0d id %h", cycle,
                      dut.reads.in_fctx, dut.reads.in_sector, dut.reads.in_index, dut.reads.in_id);
         if (dut.map_rsp_valid && dut.reads.rsp_kind == 2'd2 &&
             dut.reads.fc_slot[4*dut.reads.rsp_index[0] +: 4] == trace_slot)
