@@ -754,22 +754,23 @@ module trace_capture #(
     // In wrap mode the reader follows an overrunning writer even while
     // readout is off, and reports the records it passed in one marker.
 
-    wire [CW-1:0] readable    = w_low - {{(CW-1){1'b0}}, marking};
-    wire [IW-1:0] w_index_eff = marking ? prev_index : w_index;
+    wire [CW-1:0] readable = w_low - {{(CW-1){1'b0}}, marking};
 
     reg  [IW-1:0] r_index;
     reg  [2:0]    r_issued, r_got;
-    reg           busy_rec;
+    reg           busy_rec, r_wait;
     reg  [2:0]    inject;
     reg  [3:0]    settle;
     reg  [CW-1:0] skipped;
 
-    wire [CW-1:0] avail   = readable - r_count;
-    wire          ahead   = !avail[CW-1] && avail != {CW{1'b0}};
-    wire          overrun = !ctrl_sd[1] && !avail[CW-1] && avail > RING_SAFE[CW-1:0];
+    // The distance to the writer is registered to keep its arithmetic off the
+    // decision path, and a decision waits a cycle after the reader moves
+    wire [CW-1:0] avail = readable - r_count;
+    reg  [CW-1:0] avail_q;
+    reg           ahead_q, overrun_q;
     wire [9:0]    ro_level;
-    wire          ro_room = ro_level <= RO_DEPTH - 4;
-    wire          r_idle  = !busy_rec && (inject == 3'd0) && (settle == 4'd0);
+    reg           ro_room;
+    wire          r_idle  = !busy_rec && (inject == 3'd0) && (settle == 4'd0) && !r_wait;
 
     assign tr_valid = sd_ready && busy_rec && !r_issued[2];
     assign tr_addr  = RING_BASE + {{(21-IW){1'b0}}, r_index, r_issued[1:0]};
@@ -782,11 +783,12 @@ module trace_capture #(
                             (inject == 3'd2) ? 33'h1_007E_0000 :
                             (inject == 3'd3) ? {1'b1, {(32-CW){1'b0}}, skipped} : 33'h1_0000_0000;
 
-    // Skip ahead of an overrun by a further margin, so that a writer that
-    // stays ahead does not cause a marker for every record
-    wire [IW:0]   skip_sum  = {1'b0, w_index_eff} + 2 * MARGIN;
+    // Skip ahead of an overrun to 2 x MARGIN behind the writer, so that a
+    // writer that stays ahead does not cause a marker for every record
+    wire [CW-1:0] skip_step = avail_q - RING_LAND[CW-1:0];
+    wire [CW:0]   skip_add  = {1'b0, skipped} + {1'b0, skip_step};
+    wire [IW:0]   skip_sum  = {1'b0, r_index} + skip_step[IW:0];
     wire [IW-1:0] skip_slot = (skip_sum >= RING[IW:0]) ? skip_sum[IW-1:0] - RING[IW-1:0] : skip_sum[IW-1:0];
-    wire [CW:0]   skip_add  = {1'b0, skipped} + {1'b0, avail - RING_LAND[CW-1:0]};
 
     always @(posedge sd_clk or posedge sd_ring_rst) begin
         if (sd_ring_rst) begin
@@ -795,13 +797,23 @@ module trace_capture #(
             r_issued <= 3'd0;
             r_got    <= 3'd0;
             busy_rec <= 1'b0;
+            r_wait   <= 1'b0;
             inject   <= 3'd0;
             settle   <= 4'd15;
             skipped  <= {CW{1'b0}};
+            avail_q   <= {CW{1'b0}};
+            ahead_q   <= 1'b0;
+            overrun_q <= 1'b0;
+            ro_room   <= 1'b0;
         end else if (sd_ready_q && !sd_ready) begin
             // reads in flight are lost with the controller's reset
             r_issued <= r_got;
         end else begin
+            avail_q   <= avail;
+            ro_room   <= ro_level <= RO_DEPTH - 4;
+            ahead_q   <= !avail[CW-1] && avail != {CW{1'b0}};
+            overrun_q <= !ctrl_sd[1] && !avail[CW-1] && avail > RING_SAFE[CW-1:0];
+            r_wait    <= 1'b0;
             if (settle != 4'd0)
                 settle <= settle - 4'd1;
             if (r_step)
@@ -812,6 +824,7 @@ module trace_capture #(
                     r_got    <= 3'd0;
                     r_issued <= 3'd0;
                     busy_rec <= 1'b0;
+                    r_wait   <= 1'b1;
                     r_count  <= r_count + 1'b1;
                     r_index  <= next_index(r_index);
                 end
@@ -823,14 +836,15 @@ module trace_capture #(
                 skipped <= {CW{1'b0}};
 
             if (r_idle && sd_ready) begin
-                if (overrun) begin
+                if (overrun_q) begin
                     skipped <= skip_add[CW] ? {CW{1'b1}} : skip_add[CW-1:0];
-                    r_count <= readable - RING_LAND[CW-1:0];
+                    r_count <= r_count + skip_step;
                     r_index <= skip_slot;
+                    r_wait  <= 1'b1;
                 end else if (ctrl_sd[2] && ro_room) begin
                     if (skipped != {CW{1'b0}})
                         inject <= 3'd1;
-                    else if (ahead)
+                    else if (ahead_q)
                         busy_rec <= 1'b1;
                 end
             end

@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# Register bus and trace capture unit test
+#   run.sh           the testbench under Icarus
+#   run.sh --break   run it on planted faults; every one must fail
+set -uo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+OUT=$ROOT/build/regbus/unit
+mkdir -p "$OUT"
+cd "$ROOT"
+
+command -v iverilog >/dev/null || { echo "regbus: iverilog not found"; exit 1; }
+command -v vvp >/dev/null || { echo "regbus: vvp not found"; exit 1; }
+
+TOP=tb/unit/regbus/tb_regbus.sv
+SOURCES="rtl/core/reg_bus.v rtl/core/trace_capture.v rtl/usb/usb_fifo.v rtl/map/sdram_ctrl.v rtl/fpga/sdram_io.v
+ rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v
+ rtl/fpga/cells/pc_ram_2p.v rtl/fpga/cells/pc_ram_lut.v rtl/fpga/cells/pc_sync.v rtl/fpga/cells/pc_reset_sync.v
+ sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v sim/ecp5/IFS1P3DX.v sim/ecp5/BB.v
+ tb/models/sdram_model.v tb/models/usb_host.v"
+
+passed=0
+failed=0
+
+# Compile and run the testbench on a list of sources; $1 run name, $2 sources
+run_tb() {
+    local name=$1 sources=$2
+    echo "regbus: $name"
+    if ! iverilog -g2012 -Irtl/include -o "$OUT/$name.vvp" "$TOP" $sources > "$OUT/$name.build.log" 2>&1; then
+        echo "regbus: $name does not build, see $OUT/$name.build.log"
+        return 1
+    fi
+    vvp -n "$OUT/$name.vvp" > "$OUT/$name.log" 2>&1
+    local status=$?
+    grep -E "^phase|^  |^FAIL|passed, .* failed" "$OUT/$name.log" | head -n 60
+    grep -q -E "^[0-9]+ passed, 0 failed$" "$OUT/$name.log" || status=1
+    return $status
+}
+
+count() {
+    if "$@"; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "regbus: FAIL $2"; fi
+}
+
+# Run on a copy of the sources with one fault planted; the testbench must fail
+break_tb() {
+    local name=$1 file=$2 from=$3 to=$4
+    local copy=$OUT/break_$name
+    mkdir -p "$copy"
+    cp "$file" "$copy/"
+    python3 - "$copy/$(basename "$file")" "$from" "$to" <<'EOF' || return 1
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit("planted fault does not match exactly once: " + old)
+open(path, "w").write(text.replace(old, new))
+EOF
+    local planted=${SOURCES/$file/$copy/$(basename "$file")}
+    if run_tb "break_$name" "$planted" > "$OUT/break_$name.summary" 2>&1; then
+        echo "regbus: planted fault $name was NOT caught"
+        return 1
+    fi
+    echo "regbus: planted fault $name caught"
+}
+
+case "${1:-}" in
+    --break)
+        # a USB reset resumes after the records handed to the bridge instead of the first not sent
+        count break_tb resume_point rtl/core/trace_capture.v "                b_hand <= b_sent;" \
+            "                b_hand <= b_hand;"
+        # the reset sequence flushes without waiting for outstanding loads
+        count break_tb quiet_wait rtl/core/reg_bus.v \
+            "wire       quiet   = !ingress_valid && stores_open == 6'd0 && loads_open == 6'd0;" \
+            "wire       quiet   = 1'b1;"
+        # counters answered from the wrong entry
+        count break_tb counter_map rtl/core/trace_capture.v "            5'd21: read_entry = 4'd15;" \
+            "            5'd21: read_entry = 4'd14;"
+        # an unaligned address answered as a register
+        count break_tb unaligned rtl/core/reg_bus.v "        if (!aligned)
+            known = 1'b0;" "        if (1'b0)
+            known = 1'b0;"
+        ;;
+    *)
+        count run_tb regbus "$SOURCES"
+        ;;
+esac
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
