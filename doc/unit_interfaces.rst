@@ -621,3 +621,35 @@ These ports come on top of the ``onfi_channel`` list above. The behaviour behind
      - ``flash_clk`` cycles with both R/B# high before the power-up reset (FFh) of the dies
 
 ``onfi_io`` is the pin layer of one channel. It takes ``clk`` (``flash_clk``), ``capture_clk`` (``flash_clk`` delayed by 2.5 ns) and ``rst`` (``flash_rst``), the channel-side signals above under the names ``dq_out``, ``dq_oe``, ``dq_in``, ``cle``, ``ale``, ``we_pulse``, ``re_pulse``, ``wp_n``, ``ce_n`` and ``rb_n``, and the 18 pins ``pad_dq[7:0]``, ``pad_cle``, ``pad_ale``, ``pad_we_n``, ``pad_re_n``, ``pad_wp_n``, ``pad_dqs``, ``pad_ce_n[1:0]`` and ``pad_rb_n[1:0]``.
+
+Additions for the register bus and trace capture
+------------------------------------------------
+
+These come on top of the lists above. The behaviour behind them is in the specification chapter Register bus and trace capture.
+
+.. list-table:: ``pocono_core`` ports beyond the unit ports, for the USB bridge and the domain resets
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``usb_clk``, ``usb_rst``
+     - in
+     - ``usb_clkout`` and the USB domain reset
+   * - ``usb_d_in[7:0]``, ``usb_d_out[7:0]``, ``usb_d_oe``
+     - in, out, out
+     - USB data through the pin layer ``usb_io`` (one ``BB`` per bit)
+   * - ``usb_rxf_n``, ``usb_txe_n``, ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, ``usb_siwu_n``
+     - in, in, out
+     - USB FIFO strobes
+   * - ``domain_reset_req[4:0]``
+     - out
+     - register requests for the reset of the core (bit 0), flash (1), SDRAM (2), link TX (3, never set, LINK_RESET goes to the host link) and USB (4) domains. Each is high for 16 ``core_clk`` cycles and is ORed into that domain's ``pc_reset_sync``.
+
+The register bus reads the host link's ``stat_*`` outputs (bad frames, NAKs, old frames, credit overruns, link resets, response replays, acknowledged number, credit limit, response numbers, training) and the buffer's ``status_counts``, ``flush_busy`` and ``buffer_idle``, and drives the buffer's ``flush_req``, ``idle_interval`` and ``flush_interval``, the map cache's ``flush_req`` and the host link's ``credit_stop`` and ``link_reset_req``.
+
+Trace records as built differ from the Host interface in these points:
+
+* a records-lost record written by the ring writer after an SDRAM reset (count 1) or by the ring reader after an overrun has a timestamp of zero, and the reader's count saturates at 2^23 - 1,
+* the fields listed as left zero in the specification chapter carry zero,
+* TRACE_WRITTEN and TRACE_SENT are kept over a register-requested core reset, with the ring.

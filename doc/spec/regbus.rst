@@ -1,0 +1,400 @@
+Register bus and trace capture
+==============================
+
+The register bus (``rtl/core/reg_bus.v``) holds the registers of the Host interface in ``core_clk``. It is reached through the USB FIFO bridge, which carries each access from ``usb_clk`` to ``core_clk`` with its toggle handshake and answers BUSY while the core is in reset. Trace capture (``rtl/core/trace_capture.v``) watches the core's ports, keeps the event counters, writes 16-byte records to the trace ring in the SDRAM through the controller's trace write client and reads them back through the trace read client for the USB bridge. It spans three clock domains: events and counters in ``core_clk``, the ring writer and reader in ``sdram_clk`` and the packet builder in ``usb_clk``.
+
+Register access
+---------------
+
+The bridge presents one request at a time as a one-cycle ``reg_valid`` with the address, the write flag and the data, and waits for ``reg_done``. The register bus answers in the next cycle, except for a read of an event counter, which it answers when the counter scan reaches that counter, at most 17 cycles later. An address that is not a multiple of 4 or names no register is answered with status 2, a write to it is ignored and a read returns zero. A write to a read-only register is answered with status 0 and has no effect.
+
+Every register is cleared to its reset value by a core reset of either kind, except TRACE_WRITTEN and TRACE_SENT. These two follow the ring, which a register-requested core reset keeps, and return to zero on a pin reset or TRACE_CLEAR.
+
+.. list-table:: Sources of the registers
+   :header-rows: 1
+
+   * - Register
+     - Source
+   * - STATUS
+     - LINK_UP from the host link, CORE_READY from the core, CORE_RESET_BUSY from the reset sequencer, FLUSH_BUSY from the buffer (set from the cycle of the FLUSH write), FLASH_READY as every channel's ``chan_ready``, SDRAM_READY as the controller's map-side ready, TRACE_WRAPPED from the ring writer, LINES_LOST set when the buffer's failure flag rises and cleared by COUNTERS_CLEAR, LINK_TRAINING from the host link
+   * - FLUSH_INTERVAL, IDLE_INTERVAL
+     - drive the buffer's ``flush_interval`` and ``idle_interval`` ports. Their reset values are the core parameters ``FLUSH_INTERVAL`` and ``IDLE_INTERVAL``.
+   * - RECLAIM_LOW, SCRATCH, INJECT
+     - held and read back. No unit takes RECLAIM_LOW or INJECT yet, so INJECT bits 2:0 stay set once written while DISABLE is clear.
+   * - TIMESTAMP_LO, TIMESTAMP_HI
+     - a 48-bit count of ``core_clk`` cycles since the core's reset. A read of TIMESTAMP_LO latches bits 47:32 for TIMESTAMP_HI.
+   * - SLOTS, ACCUMULATORS
+     - the buffer's ``status_counts``: slots in use, Open slots, pending programs and stripes in use. The reserve bit of ACCUMULATORS reads zero.
+   * - LINK_NUMBERS, RESPONSE_NUMBERS
+     - the host link's acknowledged number, credit limit, next response number and oldest unacknowledged response
+   * - ERASED_ROWS
+     - reads zero, no unit reports erased rows yet
+   * - event counters
+     - kept by trace capture, see Event counters
+
+Control
+-------
+
+A write to CONTROL acts on every bit set. The domain reset requests leave the core as ``domain_reset_req`` (bit 0 core, 1 flash, 2 SDRAM, 3 link TX, 4 USB), and the top level ORs each into the asynchronous input of that domain's reset synchronizer.
+
+.. list-table:: CONTROL actions
+   :header-rows: 1
+
+   * - Bit
+     - Action
+   * - FLUSH
+     - one-cycle ``flush_req`` to the buffer, and a flush-started trace event
+   * - CORE_RESET
+     - starts the sequence below. CORE_RESET_BUSY is set until the core reset begins.
+   * - LINK_RESET
+     - one-cycle ``link_reset_req`` to the host link, which resets both link domains. Bit 3 of ``domain_reset_req`` stays low.
+   * - FLASH_RESET, SDRAM_RESET
+     - that domain's request for 16 ``core_clk`` cycles
+   * - USB_RESET
+     - the USB request for 16 cycles, 256 cycles (4.7 us) after the write, so that the answer to the write leaves the bridge first
+   * - COUNTERS_CLEAR
+     - clears every event counter within 16 cycles, and LINES_LOST
+   * - TRACE_CLEAR
+     - empties the record FIFO and the readout FIFO, and clears the ring writer and reader, TRACE_WRITTEN and TRACE_SENT
+
+The requests are stretched by counters that only a pin reset clears, because the core reset that bit 0 starts also resets the rest of the register bus.
+
+Core reset by register
+''''''''''''''''''''''
+
+.. list-table:: Reset sequencer
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Next
+   * - Delay
+     - 256 cycles, so that the answer to the CONTROL write leaves the bridge
+     - Quiet
+   * - Quiet
+     - holds the credit limit (``credit_stop``) and waits until the ingress bridge is empty and no store waits for its ``store_ack`` and no load for its response, 16 cycles in a row
+     - Flush
+   * - Flush
+     - one ``flush_req`` to the buffer, then 8 cycles for FLUSH_BUSY to rise
+     - Drain
+   * - Drain
+     - waits for the buffer's ``flush_busy`` low and ``buffer_idle`` high: every line programmed, every stripe padded and its parity programmed
+     - Map
+   * - Map
+     - raises the map cache's ``flush_req`` and waits for ``flush_done``
+     - Reset
+   * - Reset
+     - core reset request for 16 cycles. The core reset also resets the host link's core side, which holds both link domains in reset and retrains with RESTART set.
+     -
+
+The buffer has no handshake for writing its save area (row counts, row pointers, erased and retired rows, write sequence number) before the reset, so that step is not done, and these values restart after a register-requested core reset as after a pin reset. The sequence has no time-out. A flush that never completes leaves CORE_RESET_BUSY set until a pin reset.
+
+Event counters
+--------------
+
+The sixteen counters that have a source live in a 16 x 32 distributed RAM, written by a scan that visits one counter each ``core_clk`` cycle and adds the increments collected for it since its last visit. A counter therefore lags its events by at most 16 cycles. A register read is answered from the scan when it reaches the counter. The RAM is not reset, so a core reset and COUNTERS_CLEAR clear it with one pass of the scan, and reads during that pass return zero.
+
+.. list-table:: Counter sources
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - STORES, LOADS, LOAD_RESPONSES
+     - ``store_ack``, a load beat taken on the buffer's request port, a response whose last beat is taken by the host link
+   * - BAD_FRAMES, REPLAY_REQUESTS, OLD_FRAMES, CREDIT_OVERRUNS, LINK_RESETS, RESPONSE_REPLAYS
+     - the increments of the host link's 16-bit ``stat_*`` counts
+   * - DATA_LINES, PARITY_LINES, PAD_LINES, PROGRAM_FAILS
+     - channel events of kind 1 for programs, classed by the command they end (see Channel events)
+   * - CORRECTED_BITS, UNCORRECTABLE
+     - channel events of kind 1 for reads: status bits 4:0 unless bit 7 is set, and bit 7
+   * - TRACE_DROPS
+     - records that found their hold full
+
+FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH, STRIPES_SEALED and COPY_FORWARDS read zero, because no unit reports these events on a port yet.
+
+Trace capture
+-------------
+
+Each source of records has a hold of one record. A record is loaded into its hold when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle the record FIFO takes at most one record, in this order: a records-lost record, the rare events, channel events, transfer starts, stores, loads, responses. The timestamp is the cycle in which the record enters the FIFO, so records leave in timestamp order. A record whose hold is still full is dropped and counted, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
+
+.. list-table:: Events captured and their source
+   :header-rows: 1
+
+   * - Code
+     - Taken from
+     - Fields left zero
+   * - ``0x01``
+     - ``store_ack``, with the chunk, mask and number of the store queued when its last beat was taken
+     - slot, new version
+   * - ``0x02``
+     - a load beat taken by the buffer
+     - complete from the buffer
+   * - ``0x03``
+     - the last beat of a response taken by the host link, with its response number
+     -
+   * - ``0x14``
+     - a program command that is not a pad, taken by its channel
+     -
+   * - ``0x15``, ``0x16``, ``0x24``, ``0x34``
+     - a channel event, decoded against the command it belongs to
+     - outcome unknown (``0x16`` bit 1)
+   * - ``0x50``, ``0x51``
+     - ``link_up`` falling and rising. The cause is 4 after LINK_RESET, 1 when the RX clock is absent, else 0.
+     - expected number, host's response number
+   * - ``0x52``, ``0x53``, ``0x54``, ``0x55``
+     - an increment of the link's bad-frame, NAK, old-frame and replay counts
+     - every field
+   * - ``0x60``
+     - a domain reset by register (core at the start of the sequence)
+     -
+   * - ``0x61``, ``0x62``
+     - ``flush_req`` with the count of Open slots, and ``flush_busy`` falling
+     - lines programmed
+   * - ``0x7E``, ``0x7F``
+     - drops, ring overruns and SDRAM resets; CAPTURE rising
+     -
+
+Events of several kinds share one hold through a flag each, so a second event of one kind while its flag is still set is dropped. The link's counts are followed at one event a cycle. The events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43``, and a core reset by pin, have no source signal at the core's ports and are not captured.
+
+Channel events
+''''''''''''''
+
+Every command a channel takes is written into a command table, one 40-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, and the LLA of a program or the sector of a read. Commands taken by several channels in one cycle wait in one register per channel and enter the table one a cycle. A channel event reads the table in the cycle it is taken, and the record is built in the next.
+
+.. list-table:: Channel event records
+   :header-rows: 1
+
+   * - Event
+     - Record
+   * - kind 0 of a program that is not a pad
+     - ``0x15``
+   * - kind 1 of a pad
+     - ``0x24``
+   * - kind 1 of another program
+     - ``0x16``, bit 0 the status FAIL bit
+   * - kind 1 of a read with corrected bits or bit 7 set
+     - ``0x34``
+   * - any other
+     - none
+
+The table assumes that a channel's identifiers in flight are distinct, which the buffer's command identifiers provide. A channel that takes a second command before its first has entered the table loses the first from the table.
+
+The ring
+--------
+
+The ring holds ``RING_RECORDS`` records (1,572,864 in the prototype, the trace region of the SDRAM) of four 32-bit words at word address ``0x20_0000 + 4 x slot``, word 0 first. The writer takes records from the 512-record FIFO and writes their words through ``tw_*`` in order. It counts whole records in TRACE_WRITTEN and sets TRACE_WRAPPED when it first passes the end of the ring.
+
+The reader copies one record at a time into the readout FIFO through ``tr_*``, four reads and then their four answers, whenever READOUT is set and the FIFO has room. In wrap mode the writer may overrun the reader. When the reader is more than ``RING_RECORDS - 16`` records behind, it moves to 32 records behind the writer and counts the records it passed. This happens with READOUT clear too, so the distance stays bounded. Before the next record it reads, the reader puts a records-lost record with that count into the readout stream. Its timestamp is zero and its count saturates at 2^23 - 1. In stop mode the writer waits while the reader is ``RING_RECORDS - 16`` records behind, and CAPTURE stops taking records meanwhile. A record that has been copied to the readout FIFO frees its slot.
+
+An SDRAM reset loses the words the controller had taken but not yet issued. The writer restarts its current record from the first word, and when the previous record ended less than 48 ``sdram_clk`` cycles before the reset, it overwrites that record with a records-lost record of count 1. The reader issues again the reads whose answers had not arrived.
+
+Readout
+-------
+
+The packet builder in ``usb_clk`` sends ``0x74``, a count of up to 32 records and the records, whenever READOUT is set and at least one whole record is in the readout path. Between the readout FIFO and the bridge a replay buffer holds four records. A record leaves the buffer only when its last byte has left on the USB bus, which the trace unit follows by parsing the bytes at the pins (responses and packets). A USB reset empties the bridge's send queue and drops the partly sent packet. The builder then starts again at the first record not completely on the bus. TRACE_SENT counts ring records completely on the bus, not records-lost markers of the reader.
+
+Resets
+------
+
+.. list-table:: State kept over each reset
+   :header-rows: 1
+
+   * - Reset
+     - Register bus
+     - Trace capture
+   * - pin
+     - cleared
+     - everything cleared, ring included
+   * - core by register
+     - cleared, except the stretchers of reset requests
+     - holds, counters and the record FIFO cleared. The ring, its writer and reader, the readout path and TRACE_WRITTEN and TRACE_SENT are kept.
+   * - SDRAM
+     - kept
+     - kept. The writer and reader wait while the controller is not ready and recover as above.
+   * - USB
+     - kept
+     - packet builder, bus parser and markers cleared, the replay buffer kept
+   * - TRACE_CLEAR
+     - kept
+     - holds and record FIFO, ring writer, reader, readout FIFO and replay buffer cleared
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Synchronizer
+   * - ``core_clk``
+     - ``sdram_clk``
+     - records, 128 bits
+     - ``pc_async_fifo``, 512 entries, four block RAMs
+   * - ``sdram_clk``
+     - ``usb_clk``
+     - readout words, 33 bits (the last bit marks a records-lost marker of the reader)
+     - ``pc_async_fifo``, 512 entries, one block RAM
+   * - ``sdram_clk``
+     - ``core_clk``
+     - TRACE_WRITTEN
+     - 32-bit Gray count, two-flop synchronizer
+   * - ``usb_clk``
+     - ``core_clk``
+     - TRACE_SENT
+     - 32-bit Gray count, two-flop synchronizer
+   * - ``sdram_clk``
+     - ``core_clk``
+     - ring full, ring wrapped
+     - two-flop synchronizer
+   * - ``core_clk``
+     - ``sdram_clk``, ``usb_clk``
+     - TRACE_CTRL bits STOP_WHEN_FULL and READOUT
+     - two-flop synchronizer
+   * - any
+     - ``sdram_clk``, ``usb_clk``
+     - pin reset and TRACE_CLEAR to the ring state, the USB domain reset to the packet builder
+     - ``pc_reset_sync``
+
+Ports
+-----
+
+.. list-table:: ``reg_bus`` ports, all on ``core_clk``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst``, ``pin_rst``
+     - in
+     - clock, core reset, pin reset released on ``core_clk``
+   * - ``reg_valid``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     - access from the bridge
+   * - ``reg_done``, ``reg_status[7:0]``, ``reg_rdata[31:0]``
+     - out
+     - answer to the bridge
+   * - ``link_up``, ``core_ready``, ``flush_busy``, ``buffer_idle``, ``flash_ready``, ``sdram_ready``, ``link_training``
+     - in
+     - status levels
+   * - ``ack_number``, ``credit_limit``, ``response_next``, ``response_oldest``, ``status_counts``
+     - in
+     - link numbers and the buffer's status word
+   * - ``store_taken``, ``load_taken``, ``store_ack``, ``rsp_taken``, ``ingress_valid``
+     - in
+     - traffic followed by the reset sequencer
+   * - ``flush_req``, ``map_flush_req``, ``map_flush_done``, ``credit_hold``, ``link_reset_req``, ``domain_reset_req[4:0]``
+     - out, out, in, out, out, out
+     - controls
+   * - ``idle_interval[31:0]``, ``flush_interval[31:0]``
+     - out
+     - intervals to the buffer
+   * - ``timestamp[47:0]``, ``trace_ctrl[2:0]``, ``trace_mask[7:0]``, ``trace_clear``, ``counters_clear``, ``domain_event``, ``domain_code[2:0]``
+     - out
+     - to trace capture
+   * - ``counter_index[4:0]``, ``counter_value[31:0]``, ``counter_hit``, ``trace_written[31:0]``, ``trace_sent[31:0]``, ``trace_wrapped``
+     - out, in, in, in, in, in
+     - from trace capture
+
+.. list-table:: ``trace_capture`` ports
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``clk``, ``rst``, ``hard_rst``
+     - ``core_clk``
+     - clock, core reset, pin reset (asynchronous)
+   * - ``timestamp``, ``trace_ctrl``, ``trace_mask``, ``trace_clear``, ``counters_clear``, ``counter_index``, ``counter_value``, ``counter_hit``, ``written_count``, ``sent_count``, ``wrapped``
+     - ``core_clk``
+     - to and from the register bus
+   * - ``req_*``, ``store_ack``, ``rsp_*``, ``response_number``
+     - ``core_clk``
+     - the buffer's request port, the link's response port and response number, watched
+   * - ``cmd_*``, ``evt_*``
+     - ``core_clk``
+     - the channels' command and event ports, watched
+   * - ``link_up``, ``link_clock``, ``link_reset_req``, ``stat_*``, ``ack_number``, ``credit_limit``
+     - ``core_clk``
+     - host link state and counts
+   * - ``domain_event``, ``domain_code``, ``flush_req``, ``flush_busy``, ``open_slots``
+     - ``core_clk``
+     - control events
+   * - ``sd_clk``, ``sd_ready``, ``tw_*``, ``tr_*``
+     - ``sdram_clk``
+     - the controller's ready flag and its trace clients
+   * - ``usb_clk``, ``usb_rst``, ``trace_valid``, ``trace_ready``, ``trace_byte``, ``trace_last``, ``bus_wr_n``, ``bus_txe_n``, ``bus_data``
+     - ``usb_clk``
+     - the bridge's trace port and the bytes it puts on the bus
+
+Resources
+---------
+
+The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone and of ``trace_capture`` joined to ``usb_fifo``, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Item
+     - Result
+     - Budget
+   * - ``reg_bus``
+     - LUT equivalents (yosys), LUT sites (nextpnr)
+     - 663, 701
+     - 176, the 2,500 of the transaction layer and register bus less the transaction layer's 2,324
+   * - ``reg_bus``
+     - flip-flops, block RAMs
+     - 300, 0
+     - 0 block RAMs left
+   * - ``reg_bus``
+     - ``core_clk`` Fmax, routed
+     - 219.4 MHz
+     - 73 MHz
+   * - trace capture and USB bridge
+     - LUT equivalents (yosys), LUT sites (nextpnr)
+     - 3,632, 3,854
+     - 2,500
+   * - trace capture and USB bridge
+     - flip-flops, block RAMs
+     - 2,317, 7
+     - 8 block RAMs
+   * - trace capture and USB bridge
+     - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
+     - 76.3, 107.8, 100.1 MHz
+     - 73, 133, 80 MHz
+
+Both blocks are over their LUT budgets, and ``sdram_clk`` misses the out-of-context target of 133 MHz while it meets the 100 MHz it runs at. The USB bridge alone is 292 LUT equivalents. Of trace capture, the command table path with its channel events takes about 1,000 LUT equivalents, the event counters about 550 and the readout path about 700 (each measured by removing it in a copy). The ``sdram_clk`` path runs through nine LUT levels and two carry chains into a register of the reader, which matches the readout FIFO's Gray-pointer decode feeding its level.
+
+Verification
+------------
+
+The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB bridge, the register bus, trace capture with a ring of 64 records, and the SDRAM controller, pin layer and SDRAM model. The core's ports are driven by the testbench, and small stand-ins answer the buffer's flush and the map cache's write-back. Every register access goes through the chip model with the byte protocol of the Host interface, and a second monitor parses the trace packets on the USB bus. ``tb/unit/regbus/run.sh`` runs it under Icarus and prints ``N passed, N failed``. ``run.sh --break`` plants four faults in copies of the RTL.
+
+.. list-table:: Testbench phases
+   :header-rows: 1
+
+   * - Phase
+     - Checks
+   * - 1
+     - BUSY while the core is in reset, the reset value of every register
+   * - 2
+     - read back of the writable registers, the interval outputs, status 2 for unaligned and unknown addresses, a write to a read-only register, INJECT with and without DISABLE, TIMESTAMP_HI latched by TIMESTAMP_LO
+   * - 3
+     - STATUS, SLOTS, ACCUMULATORS, ERASED_ROWS, LINK_NUMBERS, RESPONSE_NUMBERS, LINES_LOST and its clear
+   * - 4, 5
+     - 25 records of every captured code read back over USB with every field, rising timestamps, TRACE_WRITTEN and TRACE_SENT, and the FLUSH, LINK_RESET, FLASH_RESET and SDRAM_RESET actions with their widths
+   * - 6
+     - the sixteen counters with a source, the rest at zero, COUNTERS_CLEAR
+   * - 7
+     - an SDRAM reset in mid-traffic (30 records, at most one replaced by a records-lost record), then the SDRAM held in reset: 512 records in the FIFO, one held, 187 dropped, the records-lost record with 187 and TRACE_DROPS
+   * - 8
+     - 201 records into the 64-record ring with READOUT clear: a records-lost record whose count and the records after it add up to 201, the newest records in order, TRACE_WRAPPED
+   * - 9
+     - stop mode: the ring stops at 48 or 49 records, then every record is read out in order without a drop
+   * - 10
+     - a USB reset while the chip takes no bytes in the middle of a packet: exactly the 41 records once each afterwards. USB_RESET by register: the answer first, the reset 16 cycles long after it, registers kept.
+   * - 11
+     - core reset by register: credits held, no flush while a load is outstanding, flush after its response, map write-back after the buffer drained, core reset after the write-back, 16 cycles, registers back to their reset values, the ring and its records kept
+   * - 12
+     - a read in the first cycle after the reset of a second register bus, a pin reset clearing the ring, no SDRAM model or USB protocol error
+
+The last run gave ``4708 passed, 0 failed`` in 860 us of simulated time. The planted faults (a USB reset resuming after the records handed to the bridge, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register) were each caught. The testbench was not built under Verilator, and no top-level case was run with these units.
