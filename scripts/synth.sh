@@ -9,12 +9,13 @@ export TMPDIR=/tmp
 # collect the RTL
 mapfile -t files < <(find rtl -name '*.v' -not -path 'rtl/include/*' | LC_ALL=C sort)
 [ ${#files[@]} -gt 0 ] || { echo "synth: no RTL found" >&2; exit 1; }
+includes=$(find rtl -name '*.vh' -printf '-I%h\n' | LC_ALL=C sort -u | tr '\n' ' ')
 echo "synth: ${#files[@]} files, top pocono_top"
 
 # run yosys
 start=$(date +%s)
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog -Irtl/include ${files[*]}
+    read_verilog $includes ${files[*]}
     synth_ecp5 -top pocono_top -json $out/pocono_top.json
     tee -q -o $out/stat.txt stat
 "

@@ -1,6 +1,14 @@
 // ECP5 PLL, behavioral
 `timescale 1ns / 1ps
 
+// The model keeps every parameter and pin of the primitive, generates its
+// clocks with delays and blocking assignments, and uses none of the dynamic
+// phase, standby or trim controls.
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off BLKSEQ */
+
 module EHXPLLL #(
     parameter CLKI_DIV         = 1,
     parameter CLKFB_DIV        = 1,
@@ -82,8 +90,8 @@ module EHXPLLL #(
     end
 
     // VCO period from the feedback divider on CLKOP
-    function real vco_period(input real ref);
-        vco_period = ref * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
+    function real vco_period(input real reference);
+        vco_period = reference * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
     endfunction
 
     // run one output with its divider and phase
@@ -132,3 +140,8 @@ module EHXPLLL #(
     assign CLKINTFB = 1'b0;
 
 endmodule
+
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on ZERODLY */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */

@@ -32,8 +32,10 @@ module ODDRX1F #(
     end
 
     // second bit on the falling edge
-    always @(negedge SCLK)
-        if (!RST)
+    always @(negedge SCLK or posedge RST)
+        if (RST)
+            Q <= 1'b0;
+        else
             Q <= fall_hold;
 
 endmodule
