@@ -74,6 +74,8 @@ Checks
      - the case runs past its simulated time limit
    * - die
      - any die reported a timing, page-order or command error, or a reset (``FFh``) aborted a program or erase in a case without a pin reset
+   * - faults
+     - an injected program failure never met a program of its block and page, or injected bit errors never met a read, so the case did not test what it meant to
    * - SDRAM
      - the SDRAM model reported a timing, command, initialization or refresh error
    * - link protocol
@@ -98,6 +100,59 @@ Checks
      - the exchange after the core reset carried RESTART
    * - ``rv04_*``
      - the clock slip caused a retrain
+
+Cases
+-----
+
+The cases in ``tests/cases/`` are written by the reference model's case generator, which the Testbench cases document describes. Every case is checked response by response against its expected file, and by the checks of every case above. The table gives what the testbench adds for each case and its simulated-time limit. The limits are about three times the reference model's time estimate, with the power-up and the link training added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Testbench checks beyond the responses
+     - Limit
+   * - ``smoke``, ``short_mixed``
+     - none. These two run in CI (``make sim-smoke``).
+     - 30 ms
+   * - ``dr01_clock_loss``
+     - relink within 1 ms of each clock return
+     - 30 ms
+   * - ``dr05_burst_rate``
+     - store payload into the buffer of at least 396 MB/s
+     - 30 ms
+   * - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``rv01_late_prog_fail``, ``rv05_parity_prog_fail``
+     - none beyond the check of every case that each injected failure met a program and each injected bit error a read
+     - 30 ms
+   * - ``dr06_flash_reset_during_program``
+     - no die operation is aborted, because a flash reset must not reset a die
+     - 30 ms
+   * - ``dr07_rewrite_closed_incomplete``, ``dr08_stream_mid_line``, ``rv02_interleaved_streams``
+     - none beyond page order, which the dies check
+     - 30 ms
+   * - ``dr09_core_reset_register``
+     - RESTART in the exchange after the reset
+     - 30 ms
+   * - ``dr09_core_reset_pin``
+     - RESTART in the exchange. Program aborts by the power-up ``FFh`` are allowed here.
+     - 40 ms
+   * - ``dr10_log_wrap``
+     - dies of 8 blocks of 2 pages, so page order and erase-before-program are checked over several wraps
+     - 300 ms
+   * - ``dr11_link_reset_ingress``
+     - a retrain, and no response twice
+     - 30 ms
+   * - ``dr11_burst_no_replay``
+     - no NAK, no replayed frame and no host time-out
+     - 30 ms
+   * - ``rv03_lines_per_die_2``
+     - built with ``LINES_PER_DIE`` = 2
+     - 30 ms
+   * - ``rv04_word_slip_retrain``
+     - a retrain after the slips
+     - 30 ms
+
+A case's ``# param NAME VALUE`` lines are given to ``tb_top`` as parameters and to ``pocono_top`` through the macro ``TB_DUT_PARAMS``, so the design must have parameters of the same names (``BLOCKS``, ``PAGES``, ``LINES_PER_DIE``). The runner builds once per distinct set of parameters.
 
 Host link partner
 -----------------

@@ -69,6 +69,8 @@ module tb_top;
     reg     [15:0] fail_request = 16'h0;
     reg     [15:0] error_request = 16'h0;
     reg            collect = 1'b0;
+    integer        fail_requests [0:15];
+    integer        error_requests [0:15];
     integer        fail_block [0:15];
     integer        fail_page  [0:15];
     integer        error_bits [0:15];
@@ -78,6 +80,7 @@ module tb_top;
     integer        die_erases [0:15];
     integer        die_aborts [0:15];
     integer        die_glitches [0:15];
+    integer        die_unused_faults [0:15];
 
     genvar d;
     generate
@@ -88,11 +91,14 @@ module tb_top;
                 .dq(onfi_dq[8*(d%8) +: 8]), .rb_n(onfi_rb_n[2*(d%8) + d/8])
             );
 
+            // Count only requests made by the stimulus, because a wake-up at time 0 is possible
             always @(fail_request[d])
-                die.fail_program(fail_block[d], fail_page[d]);
+                if (fail_requests[d] != 0)
+                    die.fail_program(fail_block[d], fail_page[d]);
 
             always @(error_request[d])
-                die.inject_read_errors(error_bits[d]);
+                if (error_requests[d] != 0)
+                    die.inject_read_errors(error_bits[d]);
 
             always @(collect) begin
                 die_errors[d] = die.timing_errors + die.order_errors + die.command_errors;
@@ -101,6 +107,9 @@ module tb_top;
                 die_erases[d] = die.erases;
                 die_aborts[d] = die.resets_during_array;
                 die_glitches[d] = die.glitches;
+                die_unused_faults[d] = die.fail_count;
+                if (die.pending_read_errors != 0)
+                    die_unused_faults[d] = die_unused_faults[d] + 1;
             end
         end
     endgenerate
@@ -203,6 +212,10 @@ module tb_top;
     initial begin
         for (k = 0; k < 32; k = k + 1)
             tag_cursor[k] = 0;
+        for (k = 0; k < 16; k = k + 1) begin
+            fail_requests[k] = 0;
+            error_requests[k] = 0;
+        end
     end
 
     // Compare every response as it arrives
@@ -511,10 +524,12 @@ module tb_top;
                             r = $sscanf(line, "prog_fail %d %h %h", number, number2, tag);
                             fail_block[number] = number2;
                             fail_page[number] = tag;
+                            fail_requests[number] = fail_requests[number] + 1;
                             fail_request[number] = ~fail_request[number];
                         end else if (word == "bit_errors") begin
                             r = $sscanf(line, "bit_errors %d %d", number, number2);
                             error_bits[number] = number2;
+                            error_requests[number] = error_requests[number] + 1;
                             error_request[number] = ~error_request[number];
                         end else if (word == "readback") begin
                             note($sformatf("line %0d: readback", stim_line));
@@ -580,7 +595,7 @@ module tb_top;
     // ------------------------------------------------------------------
     integer timeout_ms;
     integer total_die_errors;
-    integer total_programs, total_reads, total_erases, total_aborts, total_glitches;
+    integer total_programs, total_reads, total_erases, total_aborts, total_glitches, total_unused;
 
     // Heartbeat every 500 us of simulated time
     initial begin : heartbeat
@@ -639,7 +654,9 @@ module tb_top;
         total_erases = 0;
         total_aborts = 0;
         total_glitches = 0;
+        total_unused = 0;
         for (k = 0; k < 16; k = k + 1) begin
+            total_unused = total_unused + die_unused_faults[k];
             total_aborts = total_aborts + die_aborts[k];
             total_glitches = total_glitches + die_glitches[k];
             total_die_errors = total_die_errors + die_errors[k];
@@ -656,6 +673,8 @@ module tb_top;
         check(mismatches == 0, $sformatf("%0d responses differ from the expected file", mismatches));
         check(unexpected == 0, $sformatf("%0d responses without an expected line", unexpected));
         check(total_die_errors == 0, $sformatf("%0d die timing, page-order or command errors", total_die_errors));
+        check(total_unused == 0, $sformatf("%0d injected program failures or bit errors never met a program or read",
+                                            total_unused));
         check(total_aborts == 0 || pin_resets > 0,
               $sformatf("%0d die operations aborted by FFh without a pin reset", total_aborts));
         check(sdram.errors(1'b0) == 0, $sformatf("%0d SDRAM timing or command errors", sdram.errors(1'b0)));
