@@ -314,7 +314,7 @@ Retrain time
      -
      - 125.2 us
 
-A retrain after bad frames, the pattern or a reset request takes the same steps without the clock detection, at most 106.6 us. Both are well within the 1 ms allowed. The unit testbench measures 114.6 us from the clock's return to Up with centres between 40 and 90 taps (run ``tb_host_link``, below).
+A retrain after bad frames, the pattern or a reset request takes the same steps without the clock detection, at most 106.6 us. Both are well within the 1 ms allowed. The unit testbench measures 115.9 us from the clock's return to Up (run ``tb_host_link``, below).
 
 Clock crossings
 ---------------
@@ -384,7 +384,7 @@ Verification
    * - Case
      - Checked
    * - training with skew
-     - link up, 114.5 us after reset
+     - link up, 115.8 us after reset
    * - clean traffic
      - every request delivered once, in order, every response returned, no NAK
    * - request CRC error
@@ -394,9 +394,9 @@ Verification
    * - last response lost
      - resent after 2048 words without a NAK
    * - clock stop of 20 us in traffic, restart one bit later
-     - loss detected, link reset, retrain in 114.6 us, nothing lost or doubled
+     - loss detected, link reset, Up 115.9 us after the clock's return, nothing lost or doubled
    * - clock gap of 150 ns, restart three bits later
-     - below the loss threshold, retrain from bad frames, link up in under 100 us
+     - below the loss threshold, retrain from bad frames, Up 98.4 us after the gap
    * - word slip of one bit
      - retrain after eight bad frames
    * - host trains while Up

@@ -104,7 +104,7 @@ module link_rx #(
     reg [31:0]  previous;
     reg [71:0]  entry_data;
     reg         entry_write;
-    reg [3:0]   entry_index;
+    reg [4:0]   entry_ptr;
     reg         side_pending;
     reg [7:0]   side_high;
     reg         decide;
@@ -144,7 +144,6 @@ module link_rx #(
         end
     end
     wire [15:0] seq_diff   = seq - expected_seq;
-    wire [4:0]  entry_ptr  = frame_base + {1'b0, entry_index};
     wire [4:0]  entry_used = entry_ptr - copy_ptr;
     wire        ring_full  = entry_used[4] || (side_pending && entry_used == 5'd15);
 
@@ -179,7 +178,7 @@ module link_rx #(
             previous     <= 32'd0;
             entry_data   <= 72'd0;
             entry_write  <= 1'b0;
-            entry_index  <= 4'd0;
+            entry_ptr    <= 5'd0;
             side_pending <= 1'b0;
             side_high    <= 8'd0;
             decide     <= 1'b0;
@@ -195,7 +194,7 @@ module link_rx #(
             side_pending <= 1'b0;
             if (side_pending) begin
                 entry_write <= 1'b1;
-                entry_index <= entry_index + 4'd1;
+                entry_ptr   <= entry_ptr + 5'd1;
                 entry_data  <= {side_high, word, previous};
             end
             crc        <= ((in_frame && !at_last) || (!in_frame && header_ok && aligned)) ? crc_next : 32'hFFFF_FFFF;
@@ -236,7 +235,7 @@ module link_rx #(
                     data_count <= data_count + 4'd1;
                     if (data_count[0]) begin
                         entry_write <= 1'b1;
-                        entry_index <= {1'b0, data_count[3:1]};
+                        entry_ptr   <= frame_base + {2'd0, data_count[3:1]};
                         entry_data  <= {data_count[1] ? data_side[15:8] : data_side[7:0], word, previous};
                     end
                 end
@@ -244,7 +243,7 @@ module link_rx #(
                 // the mask comes first on the wire but is the fifth beat
                 if (mask_word) begin
                     entry_write  <= 1'b1;
-                    entry_index  <= 4'd8;
+                    entry_ptr    <= frame_base + 5'd8;
                     entry_data   <= {8'd0, word, previous};
                     side_pending <= 1'b1;
                     side_high    <= {1'b0, 1'b1, `PC_ING_STORE_MASK, 4'd0};
@@ -253,7 +252,7 @@ module link_rx #(
                 // a load is one beat with the chunk and the tag, other bits undefined
                 if (load_word) begin
                     entry_write  <= 1'b1;
-                    entry_index  <= 4'd0;
+                    entry_ptr    <= frame_base;
                     entry_data   <= {8'd0, word, previous[31:26], chunk};
                     side_pending <= 1'b1;
                     side_high    <= {1'b1, 1'b1, `PC_ING_LOAD, 4'd0};

@@ -224,7 +224,20 @@ module link_rx_align #(
             wire [1:0] run   = (newest[2] != newest[3]) ? 2'd1 : (newest[1] != newest[3]) ? 2'd2 :
                                (newest[0] != newest[3]) ? 2'd3 : 2'd0;
             wire       zeros = (run == 2'd0) ? !newest[3] : newest[3];
-            wire [2:0] seen_phase = {zeros ^ parity, run};
+
+            // register the match and its phase ahead of the counters
+            reg        seen;
+            reg  [2:0] seen_phase;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    seen       <= 1'b0;
+                    seen_phase <= 3'd0;
+                end else begin
+                    seen       <= hit_one;
+                    seen_phase <= {zeros ^ parity, run};
+                end
+            end
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -236,7 +249,7 @@ module link_rx_align #(
                     agree_count <= 5'd0;
                     disagree    <= 1'b0;
                     have_phase  <= 1'b0;
-                end else if (observing && hit_one) begin
+                end else if (observing && seen) begin
                     if (!have_phase) begin
                         phase       <= seen_phase;
                         have_phase  <= 1'b1;
@@ -266,16 +279,13 @@ module link_rx_align #(
                     skew <= distance + {1'b0, candidate[1:0]};
             end
 
-            // step every delay line during the sweep, then one lane at a time to its centre
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
-                    delay_loadn[lane] <= 1'b0;
-                    delay_move[lane]  <= 1'b0;
-                end else begin
-                    delay_loadn[lane] <= !(state == ST_LOAD || state == ST_ZERO);
-                    delay_move[lane]  <= (state == ST_MOVE_HIGH) ||
-                                         (state == ST_STEP_HIGH && step_lane == lane && steps_left != 7'd0);
-                end
+            // step every delay line during the sweep, then one lane at a time to
+            // its centre; these follow the state each cycle and need no reset,
+            // which keeps the reset net away from the delay lines
+            always @(posedge clk) begin
+                delay_loadn[lane] <= !(state == ST_LOAD || state == ST_ZERO);
+                delay_move[lane]  <= (state == ST_MOVE_HIGH) ||
+                                     (state == ST_STEP_HIGH && step_lane == lane && steps_left != 7'd0);
             end
 
             // delayed nibble of this lane
@@ -292,20 +302,29 @@ module link_rx_align #(
                 word_next[8*byte_index + bit_index] = deskewed[4*bit_index + byte_index];
     end
 
-    // classify the deskewed words, a cycle late, while verifying
-    wire word_training = (word == 32'hFFFF_FFFF) || (word == 32'h0000_0000);
-    wire word_split    = (word[7:0] == word[15:8]) && (word[7:0] == word[23:16]) &&
-                         (word[7:0] == word[31:24]) && !word_training;
-    reg  seen_training;
-    reg  seen_split;
+    // classify the deskewed words, two cycles late, while verifying
+    reg  [3:0] byte_ones, byte_zeros;
+    reg  [2:0] byte_same;
+    reg        seen_training;
+    reg        seen_split;
+    integer    b;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            byte_ones     <= 4'd0;
+            byte_zeros    <= 4'd0;
+            byte_same     <= 3'd0;
             seen_training <= 1'b0;
             seen_split    <= 1'b0;
         end else begin
-            seen_training <= word_training;
-            seen_split    <= word_split;
+            for (b = 0; b < 4; b = b + 1) begin
+                byte_ones[b]  <= (word[8*b +: 8] == 8'hFF);
+                byte_zeros[b] <= (word[8*b +: 8] == 8'h00);
+            end
+            for (b = 1; b < 4; b = b + 1)
+                byte_same[b-1] <= (word[8*b +: 8] == word[7:0]);
+            seen_training <= (&byte_ones) || (&byte_zeros);
+            seen_split    <= (&byte_same) && !(&byte_ones) && !(&byte_zeros);
         end
     end
 
@@ -444,8 +463,8 @@ module link_rx_align #(
                         verify_good <= verify_good + 8'd1;
                     if (seen_split)
                         verify_bad <= 1'b1;
-                    // allow four cycles for the new skew to reach the classified word
-                    if (timer < 8'd4) begin
+                    // allow five cycles for the new skew to reach the classified word
+                    if (timer < 8'd5) begin
                         verify_good <= 8'd0;
                         verify_bad  <= 1'b0;
                     end
