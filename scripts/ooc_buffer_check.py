@@ -72,6 +72,10 @@ def check_stat(path):
         for m in names:
             print(f"  {m:22s} {luts(modules[m]):7d} {'':7s} {modules[m].get('TRELLIS_FF', 0):7d} "
                   f"{brams(modules[m]):5d}")
+    multipliers = sum(counts.get("MULT18X18D", 0) for counts in modules.values())
+    if multipliers:
+        print(f"{multipliers} MULT18X18D in the netlist, where the budget has none")
+        ok = False
     glue = luts(modules[GLUE])
     print(f"{'top-level glue':24s} {glue:7d}")
     print(f"{'total':24s} {total['lut'] + glue:7d} {17000:7d} {total['ff']:7d} {total['bram']:5d} {100:6d}")

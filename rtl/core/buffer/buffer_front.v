@@ -203,14 +203,8 @@ module buffer_front #(
     endfunction
 
     // versions of the LLA in the slots
-    wire [SLOTS-1:0] open_hit   = t2_match & is_open;
     wire [SLOTS-1:0] waiting    = t2_match & (is_closed | is_filling | is_ready);
     wire [SLOTS-1:0] older_hit  = waiting | (t2_match & is_prog & ~passed);
-    wire [SLOTS-1:0] any_older  = waiting | (t2_match & is_prog);
-    wire [SW-1:0]    open_slot  = encode(open_hit);
-    wire [SW-1:0]    old_slot   = encode(any_older);
-    wire             has_open   = |open_hit;
-    wire             has_old    = |any_older;
 
     // an older version that still waits for its die bounds the stripes the new one
     // may join; registered, as the allocation waits for its walk anyway
@@ -234,15 +228,15 @@ module buffer_front #(
     wire          store_epoch = alloc_take ? !epoch[offer_slot] : epoch[store_slot];
 
     // load: older version then Open version for each beat, the Open half only
-    // when there is no older version. The versions are taken in the load's first
-    // cycle here and kept, because a close or a release may come meanwhile.
+    // when there is no older version. The versions are found at T1 and kept for
+    // the whole load: only the tag stage allocates, so no slot a load reads can
+    // be given to another LLA while its micro-ops go out.
     reg           l_has_old, l_has_open;
     reg  [SW-1:0] l_old_slot, l_open_slot;
-    wire          l_first   = lcount == 3'd0;
-    wire          v_has_old  = l_first ? has_old   : l_has_old;
-    wire          v_has_open = l_first ? has_open  : l_has_open;
-    wire [SW-1:0] v_old_slot  = l_first ? old_slot  : l_old_slot;
-    wire [SW-1:0] v_open_slot = l_first ? open_slot : l_open_slot;
+    wire          v_has_old  = l_has_old;
+    wire          v_has_open = l_has_open;
+    wire [SW-1:0] v_old_slot  = l_old_slot;
+    wire [SW-1:0] v_open_slot = l_open_slot;
     wire [2:0]    lphase    = v_has_old ? lcount : {lcount[1:0], 1'b1};
     wire          load_last_phase = v_has_old ? lcount == 3'd7 : lcount == 3'd3;
     wire [1:0]    load_kind = !lphase[0] ? K_OLD : v_has_open ? K_OPEN : K_NONE;
@@ -431,6 +425,10 @@ module buffer_front #(
                 t2_match <= t1_match;
                 t2_has_open  <= |(t1_match & is_open);
                 t2_open_slot <= encode(t1_match & is_open);
+                l_has_open   <= |(t1_match & is_open);
+                l_open_slot  <= encode(t1_match & is_open);
+                l_has_old    <= |(t1_match & (is_closed | is_filling | is_ready | is_prog));
+                l_old_slot   <= encode(t1_match & (is_closed | is_filling | is_ready | is_prog));
             end else if (t2_done)
                 t2_valid <= 1'b0;
 
@@ -453,12 +451,7 @@ module buffer_front #(
             // load phases
             if (t2_load)
                 lcount <= load_last_phase ? 3'd0 : lcount + 3'd1;
-            if (t2_load && l_first) begin
-                l_has_old   <= has_old;
-                l_has_open  <= has_open;
-                l_old_slot  <= old_slot;
-                l_open_slot <= open_slot;
-            end
+
 
             // pipeline registers
             s1_valid <= u_valid;

@@ -230,24 +230,28 @@ module buffer_reads #(
                     first_pending = n[2:0];
         end
     endfunction
+    // the next read command, held in the request register until a channel takes it
+    reg        rq_next;
+    reg [2:0]  rq_next_ch;
+    reg [25:0] rq_next_fields;
     always @(*) begin
-        rq_valid  = 1'b0;
-        rq_ch     = 3'd0;
-        rq_fields = 26'd0;
+        rq_next        = 1'b0;
+        rq_next_ch     = 3'd0;
+        rq_next_fields = 26'd0;
         for (i = FILLS - 1; i >= 0; i = i - 1) begin
             if (fc_state[3*i +: 3] == F_ISSUE &&
                 (fc_missing[8*i +: 8] & ~fc_issued[8*i +: 8]) != 8'd0) begin
-                rq_valid  = 1'b1;
-                rq_ch     = fc_entry[32*i + 10 +: 3];
-                rq_fields = {`ID_FILL, 1'b0, i[2:0], fc_entry[32*i + 13 +: 17],
-                             first_pending(fc_missing[8*i +: 8] & ~fc_issued[8*i +: 8])};
+                rq_next        = 1'b1;
+                rq_next_ch     = fc_entry[32*i + 10 +: 3];
+                rq_next_fields = {`ID_FILL, 1'b0, i[2:0], fc_entry[32*i + 13 +: 17],
+                                  first_pending(fc_missing[8*i +: 8] & ~fc_issued[8*i +: 8])};
             end
         end
         for (i = LOADS - 1; i >= 0; i = i - 1) begin
             if (lc_state[3*i +: 3] == L_ISSUE) begin
-                rq_valid  = 1'b1;
-                rq_ch     = lc_entry[32*i + 10 +: 3];
-                rq_fields = {`ID_LOAD, 1'b0, i[2:0], lc_entry[32*i + 13 +: 17], lc_chunk[7*i + 4 +: 3]};
+                rq_next        = 1'b1;
+                rq_next_ch     = lc_entry[32*i + 10 +: 3];
+                rq_next_fields = {`ID_LOAD, 1'b0, i[2:0], lc_entry[32*i + 13 +: 17], lc_chunk[7*i + 4 +: 3]};
             end
         end
     end
@@ -507,6 +511,9 @@ module buffer_reads #(
             f1_valid     <= 1'b0;
             f2_valid     <= 1'b0;
             r0_valid     <= 1'b0;
+            rq_valid     <= 1'b0;
+            rq_ch        <= 3'd0;
+            rq_fields    <= 26'd0;
             f1_first     <= 1'b0;
             f1_ctx       <= {FW{1'b0}};
             f1_slot      <= {SW{1'b0}};
@@ -733,6 +740,15 @@ module buffer_reads #(
                 out_beat   <= out_beat + 1'b1;
                 if (&out_beat)
                     out_busy <= 1'b0;
+            end
+
+            // read command register
+            if (rq_taken)
+                rq_valid <= 1'b0;
+            else if (!rq_valid) begin
+                rq_valid  <= rq_next;
+                rq_ch     <= rq_next_ch;
+                rq_fields <= rq_next_fields;
             end
 
             // map requests

@@ -231,20 +231,26 @@ module buffer_sched #(
     reg                 any, taken, issued, pok, sealed, data_ready;
     reg [3:0]           die_at;
     reg [SW-1:0]        slot_at;
+    reg [ACCS-1:0]      hit;
     always @(*) begin
         for (g = 0; g < 2; g = g + 1) begin
             die_at = {g[0], scan_ch};
+            // row of the scanned die, picked with constant indices
+            hit = {ACCS{1'b0}};
+            for (c = 0; c < CHANNELS; c = c + 1)
+                if (scan_ch == c[2:0])
+                    hit = die_hit[ACCS*(8*g + c) +: ACCS];
             any = 1'b0; taken = 1'b0; issued = 1'b0; pok = 1'b0; sealed = 1'b0;
             die_parity[g] = 1'b0;
             die_acc[AW*g +: AW] = {AW{1'b0}};
             for (j = 0; j < ACCS; j = j + 1) begin
-                any    = any    | die_hit[ACCS*die_at + j];
-                taken  = taken  | (die_hit[ACCS*die_at + j] & st_taken[8*j + {29'd0, scan_ch}]);
-                issued = issued | (die_hit[ACCS*die_at + j] & st_issued[8*j + {29'd0, scan_ch}]);
-                pok    = pok    | (die_hit[ACCS*die_at + j] & parity_ok[j]);
-                sealed = sealed | (die_hit[ACCS*die_at + j] & !st_building[j]);
-                die_parity[g] = die_parity[g] | (die_hit[ACCS*die_at + j] & par_at[8*j + {29'd0, scan_ch}]);
-                if (die_hit[ACCS*die_at + j])
+                any    = any    | hit[j];
+                taken  = taken  | (hit[j] & st_taken[8*j + {29'd0, scan_ch}]);
+                issued = issued | (hit[j] & st_issued[8*j + {29'd0, scan_ch}]);
+                pok    = pok    | (hit[j] & parity_ok[j]);
+                sealed = sealed | (hit[j] & !st_building[j]);
+                die_parity[g] = die_parity[g] | (hit[j] & par_at[8*j + {29'd0, scan_ch}]);
+                if (hit[j])
                     die_acc[AW*g +: AW] = j[AW-1:0];
             end
             data_ready = 1'b0;
@@ -443,7 +449,7 @@ module buffer_sched #(
             for (c = 0; c < 8; c = c + 1)
                 avail[c] = !st_taken[8*j + c] && st_page[6*j +: 3] != c[2:0] &&
                            die_free[{st_group[j], c[2:0]}] &&
-                           (PER_DIE > 1 || die_hit[ACCS*{28'd0, st_group[j], c[2:0]} + j]);
+                           (PER_DIE > 1 || (st_group[j] ? die_hit[ACCS*(8 + c) + j] : die_hit[ACCS*c + j]));
             // an LLA whose older version still waits for its die joins no older
             // stripe of that group: the older line would wait on its die for that
             // stripe's parity, which would wait for this line
@@ -531,7 +537,16 @@ module buffer_sched #(
     wire create_group = grp_room1 && (!grp_room0 || prefer1);
     wire can_create = init_done && started && free_acc_valid && active_count < ACCS - 1 &&
                       (grp_room0 || grp_room1);
-    wire create = alloc_need && !cand_valid && !alloc_take && !offer_q && can_create && create_wait == 2'd0;
+    // the choice of a new stripe is registered; a create is followed by three quiet
+    // cycles, so a stale choice is never used twice
+    reg          can_create_q, create_group_q;
+    reg [AW-1:0] free_acc_q;
+    always @(posedge clk) begin
+        can_create_q   <= can_create;
+        create_group_q <= create_group;
+        free_acc_q     <= free_acc;
+    end
+    wire create = alloc_need && !cand_valid && !alloc_take && !offer_q && can_create_q && create_wait == 2'd0;
 
     // ------------------------------------------------------------------
     // transfers from slot banks and accumulators
@@ -607,9 +622,13 @@ module buffer_sched #(
     // parity lines that are issued or next on their die
     reg [ACCS-1:0] par_moving;
     always @(*) begin
-        for (j = 0; j < ACCS; j = j + 1)
-            par_moving[j] = st_issued[8*j + {29'd0, st_page[6*j +: 3]}] ||
-                            die_hit[ACCS*{28'd0, st_group[j], st_page[6*j +: 3]} + j];
+        for (j = 0; j < ACCS; j = j + 1) begin
+            par_moving[j] = 1'b0;
+            for (c = 0; c < 8; c = c + 1)
+                if (st_page[6*j +: 3] == c[2:0])
+                    par_moving[j] = st_issued[8*j + c] ||
+                                    (st_group[j] ? die_hit[ACCS*(8 + c) + j] : die_hit[ACCS*c + j]);
+        end
     end
 
     // ------------------------------------------------------------------
@@ -768,16 +787,16 @@ module buffer_sched #(
                 end
 
                 // open a stripe at the group's next row position
-                if (create && free_acc == rj[AW-1:0]) begin
+                if (create && free_acc_q == rj[AW-1:0]) begin
                     st_active[rj]     <= 1'b1;
                     st_building[rj]   <= 1'b1;
                     st_par_sent[rj]   <= 1'b0;
                     st_par_passed[rj] <= 1'b0;
                     st_clean[rj]      <= 1'b0;
-                    st_group[rj]      <= create_group;
-                    st_block[10*rj +: 10] <= create_group ? grp_block[19:10] : grp_block[9:0];
-                    st_page[6*rj +: 6]    <= create_group ? grp_page[11:6] : grp_page[5:0];
-                    st_seq[4*rj +: 4]     <= create_group ? grp_seq[7:4] : grp_seq[3:0];
+                    st_group[rj]      <= create_group_q;
+                    st_block[10*rj +: 10] <= create_group_q ? grp_block[19:10] : grp_block[9:0];
+                    st_page[6*rj +: 6]    <= create_group_q ? grp_page[11:6] : grp_page[5:0];
+                    st_seq[4*rj +: 4]     <= create_group_q ? grp_seq[7:4] : grp_seq[3:0];
                     st_taken[8*rj +: 8]   <= 8'd0;
                     st_issued[8*rj +: 8]  <= 8'd0;
                     st_idle[12*rj +: 12]  <= 12'd0;
@@ -806,11 +825,11 @@ module buffer_sched #(
                             st_issued[8*rj + rc] <= 1'b1;
             end
             if (create)
-                last_group <= create_group;
+                last_group <= create_group_q;
 
             // row pointers of the groups
             for (rg = 0; rg < GROUPS; rg = rg + 1) begin
-                if (create && create_group == rg[0]) begin
+                if (create && create_group_q == rg[0]) begin
                     grp_seq[4*rg +: 4]  <= grp_seq[4*rg +: 4] + 1'b1;
                     grp_page[6*rg +: 6] <= grp_page[6*rg +: 6] + 1'b1;
                     if (&grp_page[6*rg +: 6])
