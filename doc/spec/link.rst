@@ -403,6 +403,12 @@ Verification
      - retrain on the 24-word pattern
    * - ``link_reset_req`` in traffic
      - link down, retrain, nothing lost or doubled
+   * - host ignores the exchange
+     - back to training after 4096 words, link up once answered
+   * - ``tx_rst`` pulse in traffic
+     - link reset, retrain, nothing lost or doubled
+   * - host ignores the credit limit while the core stops taking beats
+     - frames dropped and counted in CREDIT_OVERRUNS, NAK, nothing lost or doubled after recovery
    * - ``credit_stop``
      - the host stays within the held limit, traffic completes after release
 
@@ -411,4 +417,6 @@ The out-of-context flow is ``scripts/ooc_link.sh``. Its results are recorded in 
 Limits
 ------
 
-The response rate is 250 MB/s, below the link's 400 MB/s, because the header bytes are fetched before each response and the frame choice waits four words after each frame. The exchange timeout and a credit overrun from a host that ignores the limit are not exercised by the testbench. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
+The response rate is 250 MB/s, below the link's 400 MB/s, because the header bytes are fetched before each response and the frame choice waits four words after each frame. A core reset in traffic is not exercised by the unit testbench, whose host does not restart its numbering on RESTART. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
+
+The testbench was seen to fail on faulty RTL during the work: a staging-ring address error made 8 of its checks fail, and an undersized ring made the clean-traffic check report replay requests.

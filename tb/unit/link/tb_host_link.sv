@@ -195,6 +195,9 @@ module tb_host_link;
     reg         corrupt_request    = 1'b0;
     reg         corrupt_response   = 1'b0;
     reg         drop_response      = 1'b0;
+    reg         ignore_credit      = 1'b0;
+    reg         mute_answer        = 1'b0;
+    integer     exchanges_ignored  = 0;
     integer     host_train_count   = 0;
     integer     words_since_ctrl   = 0;
     integer     ack_stall_words    = 0;
@@ -324,7 +327,7 @@ module tb_host_link;
                 build_host_control;
                 word = frame[0];
                 frame_position = 1;
-            end else if (host_send_ptr < host_next_seq && in_credit(host_send_ptr)) begin
+            end else if (host_send_ptr < host_next_seq && (ignore_credit || in_credit(host_send_ptr))) begin
                 build_request(host_send_ptr);
                 host_send_ptr = host_send_ptr + 1;
                 word = frame[0];
@@ -477,7 +480,9 @@ module tb_host_link;
                 if (good) begin
                     device_controls = device_controls + 1;
                     flags = rx_frame[0][15:8];
-                    if (!host_linked) begin
+                    if (!host_linked && mute_answer && flags[2] && !flags[3]) begin
+                        exchanges_ignored = exchanges_ignored + 1;
+                    end else if (!host_linked) begin
                         if (flags[2] && host_rx_aligned && !flags[3]) begin
                             host_linked   = 1'b1;
                             advance_acked(unwrap(rx_frame[1][15:0], host_acked));
@@ -806,6 +811,48 @@ module tb_host_link;
         wait_linked(1000, taken_ns);
         wait_quiet(600, done);
         check(done && errors == 0, "no store lost or doubled across a link reset");
+
+        // an exchange the host never answers sends the device back to training
+        base_retrains = stat_retrains;
+        mute_answer = 1'b1;
+        @(posedge core_clk);
+        link_reset_req <= 1'b1;
+        @(posedge core_clk);
+        link_reset_req <= 1'b0;
+        wait (exchanges_ignored > 0);
+        #50000000;
+        check(stat_retrains == base_retrains + 2, "unanswered exchange retrains after 4096 words");
+        mute_answer = 1'b0;
+        generate_requests(100, 20);
+        wait_linked(1000, taken_ns);
+        wait_quiet(600, done);
+        check(done && errors == 0, "traffic completes after the exchange is answered");
+
+        // a reset of the transmit PLL alone resets the link
+        base_retrains = stat_retrains;
+        generate_requests(200, 20);
+        #2000000;
+        tx_rst = 1'b1;
+        #1000000;
+        tx_rst = 1'b0;
+        check(stat_retrains == base_retrains + 1, "transmit reset alone resets the link");
+        wait_linked(1000, taken_ns);
+        wait_quiet(600, done);
+        check(done && errors == 0, "no store lost or doubled across a transmit reset");
+
+        // a host that ignores the credit limit overruns the bridge
+        base_naks   = stat_naks;
+        pop_percent = 0;
+        credit_stop = 1'b1;
+        ignore_credit = 1'b1;
+        generate_requests(250, 0);
+        #30000000;
+        check(stat_overruns != 0 && stat_naks > base_naks, "credit overrun dropped, counted and answered with a NAK");
+        ignore_credit = 1'b0;
+        credit_stop   = 1'b0;
+        pop_percent   = 80;
+        wait_quiet(600, done);
+        check(done && errors == 0, "no store lost or doubled after a credit overrun");
 
         // credit stop holds the limit
         credit_stop = 1'b1;

@@ -17,6 +17,7 @@ Out of context nextpnr routes no clock on the global network. Every clock reache
 | response buffer read registered, deserializers out of reset | 3570 | 2365 | 6 | 126.1 | 170.2 | 130.7 |
 | mailbox without a second data register | 3448 | 2317 | 6 | 129.7 | 160.4 | 120.3 |
 | deskew candidates judged over two cycles | 3466 | 2319 | 6 | 149.5 | 169.2 | 128.1 |
+| staging address, lane matches and word classification registered, delay controls without reset | 3473 | 2363 | 6 | 144.1 | 178.5 | 121.4 |
 
 The transmit figure moves by about 10 MHz between runs with the placement, because its worst path is the replay buffer's output into a flip-flop:
 
@@ -41,8 +42,8 @@ ERROR: Max frequency for clock  'rx_sclk': 149.45 MHz (FAIL at 167.00 MHz)
   setup     0.20  link.ingress.g_block.ram.mem.0.1  ADA2
 ```
 
-The FIFO library is shared, so it was not changed here. To see what the link's own logic reaches, the same flow was run with a copy of the FIFO in `build/link/exp2` whose write side registers the converted read pointer, which only makes the full flag one cycle more cautious. Those runs found three more paths of the link's own, each fixed in turn: the reset net to the delay-line controls (3.3 ns of routing and 2.9 ns of skew), the per-lane match into the observation counters, and the word classification of the lane check. With the copy, `rx_sclk` reaches 158.8 MHz.
+The FIFO library is shared, so it was not changed here. To see what the link's own logic reaches, the same flow was run with a copy of the FIFO in `build/link/exp2` whose write side registers the converted read pointer, which only makes the full flag one cycle more cautious. Those runs found four more paths of the link's own, each fixed in turn: the reset net to the delay-line controls (3.3 ns of routing and 2.9 ns of skew), the per-lane match into the observation counters, the word classification of the lane check and the staging ring's write address. With the copy and the last RTL, `rx_sclk` reaches 154.9 MHz, limited by the alignment state machine's timer comparisons (six LUT levels, 0.6 ns of skew). The same copy also gave 3626 LUTs instead of 3473, so the LUT margin depends on how the library is changed.
 
 ## Not met
 
-The last committed run misses 167 MHz on `rx_sclk` through the FIFO library's full flag, and `tx_sclk` passes or misses by a few MHz depending on placement because of the block RAM read. Both would be removed by a registered full flag in `pc_async_fifo` and an output register option in `pc_ram_2p`. No run was made with a placement seed other than the default, and no hold analysis beyond nextpnr's own was made.
+The last run misses 167 MHz on `rx_sclk` (144.1 MHz) through the FIFO library's full flag, so `scripts/ooc_link.sh` exits with status 1. `tx_sclk` passes or misses by a few MHz depending on placement because of the block RAM read. The first would be removed by a registered full flag in `pc_async_fifo`, the second by an output register option in `pc_ram_2p`. The alignment state machine would then be next on `rx_sclk`. No run was made with a placement seed other than the default, and no hold analysis beyond nextpnr's own was made. The script was also seen to fail when its pin file was missing.
