@@ -14,6 +14,7 @@ const
   -- 3 core grants one credit more than the FIFO holds
   -- 4 host accepts a load response without checking its number
   -- 5 link ignores the training pattern while it is up
+  -- 6 host has no timeout and waits for a replay request
   BROKEN : 0;
 
 type
@@ -318,7 +319,7 @@ begin
     case HostTraining:
       -- host pattern crossed our exchange frame
     case BadUp:
-      LinkReset();
+      -- the exchange repeats, and its timeout resets the link
     end;
   end;
 end;
@@ -446,7 +447,8 @@ end;
 
 -- go back to the acknowledged number when nothing comes back
 rule "host timeout"
-  host_state = HostUp & host_acked < host_sent & host_next != host_acked & Quiet()
+  BROKEN != 6
+  & host_state = HostUp & host_acked < host_sent & host_next != host_acked & Quiet()
 ==>
 begin
   host_next := host_acked;

@@ -144,6 +144,7 @@ check link_broken1_sequence "$link" "request taken out of order or twice" stuck 
 check link_broken2_flush "$link" "FIFO holds the link's accepted frames" stuck BROKEN=2
 check link_broken3_credit "$link" "credits within the FIFO" stuck BROKEN=3
 check link_broken4_response "$link" "duplicate load response" stuck BROKEN=4
+check link_broken6_timeout "$link" "deadlock" stuck BROKEN=6
 
 check pipeline_broken1_barrier "$pipe" "store written into a line that left the buffer" stuttering \
     BROKEN=1 STORES=3 LOADS=0 FAILS=0
