@@ -99,7 +99,11 @@ for case in "$@"; do
     key=default
     [ ${#pairs[@]} -gt 0 ] && key=$(IFS=_; echo "${pairs[*]}" | tr '=' '-')
     if [ -z "${built[$key]:-}" ]; then
-        if build_for "$key" "${pairs[@]}"; then built[$key]=ok; else built[$key]=failed; fi
+        # REUSE=1 runs an earlier build of the same parameters as it is
+        if [ "${REUSE:-0}" = 1 ] && { [ -x "$root/$key/obj/tb_top" ] || [ -f "$root/$key/tb_top.vvp" ]; }; then
+            echo "run_cases: reusing the build in $root/$key"
+            built[$key]=ok
+        elif build_for "$key" "${pairs[@]}"; then built[$key]=ok; else built[$key]=failed; fi
     fi
     if [ "${built[$key]}" != ok ]; then
         echo "$case: FAIL (build $key failed)"

@@ -601,7 +601,7 @@ module tb_top;
     initial begin : heartbeat
         forever begin
             #(500000);
-            note($sformatf("heartbeat: line %0d, link %s, %0d requests acknowledged, %0d of %0d responses checked",
+            note($sformatf("heartbeat: line %0d, link %0s, %0d requests acknowledged, %0d of %0d responses checked",
                            stim_line, host.state == 2 ? "up" : "training", host.stores_acked + host.loads_acked,
                            exp_matched, exp_count));
         end
