@@ -77,19 +77,22 @@ module buffer_select #(
         end
     end
 
+    integer s, a, n;
+
+    // ------------------------------------------------------------------
+    // stage B: per-slot wishes and per-stripe facts
+
+    reg [SLOTS-1:0]     b_full, b_flush, b_idle, b_closable;
+    reg [8*SLOTS-1:0]   b_count;
+    reg [AW*SLOTS-1:0]  b_acc;
+    reg [ACCS-1:0]      b_has_open, b_has_closable, b_one_open, b_building, b_sidle;
+    reg [ACCS*ACCS-1:0] b_older;
+    reg                 b_starved, b_flush_all;
+
     // closable lines: open, and no older version unpassed
     wire [SLOTS-1:0] closable = open_q & ~older_q;
 
-    // priority 1: complete line whose die takes it next
-    wire [SLOTS-1:0] want_full = closable & full_q & turn_q;
-
-    // priority 4: flush interval or flush request
-    wire [SLOTS-1:0] want_flush = closable & (stale_q | flush_q);
-
-    // open and closable members per stripe
-    reg  [ACCS-1:0]  has_open, has_closable;
-    reg  [ACCS-1:0]  one_open;
-    integer s, a;
+    reg [ACCS-1:0] has_open, has_closable, one_open;
     always @(*) begin
         has_open     = {ACCS{1'b0}};
         has_closable = {ACCS{1'b0}};
@@ -104,6 +107,35 @@ module buffer_select #(
                     has_closable[a] = 1'b1;
             end
         end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            b_full <= {SLOTS{1'b0}}; b_flush <= {SLOTS{1'b0}}; b_idle <= {SLOTS{1'b0}};
+            b_closable <= {SLOTS{1'b0}};
+            b_has_open <= {ACCS{1'b0}}; b_has_closable <= {ACCS{1'b0}}; b_one_open <= {ACCS{1'b0}};
+            b_building <= {ACCS{1'b0}}; b_sidle <= {ACCS{1'b0}};
+            b_starved <= 1'b0; b_flush_all <= 1'b0;
+        end else begin
+            // priority 1: complete line whose die takes it next
+            b_full         <= closable & full_q & turn_q;
+            // priority 4: flush interval or flush request
+            b_flush        <= closable & (stale_q | flush_q);
+            b_idle         <= closable & idle_q;
+            b_closable     <= closable;
+            b_has_open     <= has_open;
+            b_has_closable <= has_closable;
+            b_one_open     <= one_open;
+            b_building     <= building_q;
+            b_sidle        <= sidle_q;
+            b_starved      <= need_q && !draining_q;
+            b_flush_all    <= flush_all_q;
+        end
+    end
+    always @(posedge clk) begin
+        b_count <= count_q;
+        b_acc   <= acc_q;
+        b_older <= sold_q;
     end
 
     // oldest stripe among a set, from the age matrix
@@ -121,27 +153,54 @@ module buffer_select #(
         end
     endfunction
 
+    // ------------------------------------------------------------------
+    // stage C: the stripes each priority works on, and their slots
+
     // 3a works on the oldest stripe with a closable line or with nothing Open yet
     // unsealed, 3b on the oldest stripe still unsealed or with Open lines
-    wire [ACCS-1:0] space_target    = oldest_of(has_closable | (building_q & ~has_open), sold_q);
-    wire [ACCS-1:0] space_seal      = space_target & ~has_closable;
-    wire [ACCS-1:0] idle_target     = oldest_of(building_q | has_open, sold_q);
-    wire [ACCS-1:0] oldest_building = oldest_of(building_q, sold_q);
+    wire [ACCS-1:0] space_target    = oldest_of(b_has_closable | (b_building & ~b_has_open), b_older);
+    wire [ACCS-1:0] idle_target     = oldest_of(b_building | b_has_open, b_older);
+    wire [ACCS-1:0] oldest_building = oldest_of(b_building, b_older);
 
-    // slots of those stripes
     reg [SLOTS-1:0] in_oldest, idle_last;
     reg [ACCS-1:0]  mine;
     always @(*) begin
         for (s = 0; s < SLOTS; s = s + 1) begin
             for (a = 0; a < ACCS; a = a + 1)
-                mine[a] = acc_q[AW*s +: AW] == a[AW-1:0];
-            in_oldest[s] = closable[s] && |(mine & space_target);
-            idle_last[s] = closable[s] && idle_q[s] && |(mine & idle_target & one_open);
+                mine[a] = b_acc[AW*s +: AW] == a[AW-1:0];
+            in_oldest[s] = b_closable[s] && |(mine & space_target);
+            idle_last[s] = b_idle[s] && |(mine & idle_target & b_one_open);
         end
     end
-    wire starved = need_q && !draining_q;
 
-    // find the fullest candidate over two registered tree halves
+    reg [SLOTS-1:0]   c_in_oldest, c_full, c_flush, c_idle_last;
+    reg [8*SLOTS-1:0] c_count;
+    reg               c_starved, c_flush_all;
+    reg [ACCS-1:0]    c_seal_now, c_space_seal, c_building;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            c_in_oldest <= {SLOTS{1'b0}}; c_full <= {SLOTS{1'b0}}; c_flush <= {SLOTS{1'b0}};
+            c_idle_last <= {SLOTS{1'b0}};
+            c_starved <= 1'b0; c_flush_all <= 1'b0;
+            c_seal_now <= {ACCS{1'b0}}; c_space_seal <= {ACCS{1'b0}}; c_building <= {ACCS{1'b0}};
+        end else begin
+            c_in_oldest  <= in_oldest;
+            c_full       <= b_full;
+            c_flush      <= b_flush;
+            c_idle_last  <= idle_last;
+            c_starved    <= b_starved;
+            c_flush_all  <= b_flush_all;
+            c_seal_now   <= oldest_building & ~b_has_open & b_sidle;
+            c_space_seal <= b_starved ? space_target & ~b_has_closable : {ACCS{1'b0}};
+            c_building   <= b_building;
+        end
+    end
+    always @(posedge clk)
+        c_count <= b_count;
+
+    // ------------------------------------------------------------------
+    // stages D and E: the fullest candidate over two registered tree halves
+
     localparam LEVELS = $clog2(SLOTS);
     localparam SPLIT  = LEVELS / 2;
     localparam MID    = SLOTS >> SPLIT;
@@ -150,12 +209,11 @@ module buffer_select #(
     reg [SW*2*SLOTS-1:0] node_idx;
     reg [9*MID-1:0]      mid_cnt;
     reg [SW*MID-1:0]     mid_idx;
-    integer n;
     always @(*) begin
         node_cnt = {9*2*SLOTS{1'b0}};
         node_idx = {SW*2*SLOTS{1'b0}};
         for (s = 0; s < SLOTS; s = s + 1) begin
-            node_cnt[9*(SLOTS+s) +: 9]   = in_oldest[s] ? {1'b1, count_q[8*s +: 8]} : 9'd0;
+            node_cnt[9*(SLOTS+s) +: 9]   = c_in_oldest[s] ? {1'b1, c_count[8*s +: 8]} : 9'd0;
             node_idx[SW*(SLOTS+s) +: SW] = s[SW-1:0];
         end
         for (n = SLOTS - 1; n >= MID; n = n - 1) begin
@@ -179,23 +237,23 @@ module buffer_select #(
     end
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            want_full_d       <= {SLOTS{1'b0}};
-            want_flush_d      <= {SLOTS{1'b0}};
-            idle_last_d       <= {SLOTS{1'b0}};
-            starved_d         <= 1'b0;
-            seal_now_d        <= {ACCS{1'b0}};
-            space_seal_d      <= {ACCS{1'b0}};
-            building_d        <= {ACCS{1'b0}};
-            flush_all_d       <= 1'b0;
+            want_full_d  <= {SLOTS{1'b0}};
+            want_flush_d <= {SLOTS{1'b0}};
+            idle_last_d  <= {SLOTS{1'b0}};
+            starved_d    <= 1'b0;
+            seal_now_d   <= {ACCS{1'b0}};
+            space_seal_d <= {ACCS{1'b0}};
+            building_d   <= {ACCS{1'b0}};
+            flush_all_d  <= 1'b0;
         end else begin
-            want_full_d       <= want_full;
-            want_flush_d      <= want_flush;
-            idle_last_d       <= idle_last;
-            starved_d         <= starved;
-            seal_now_d        <= oldest_building & ~has_open & sidle_q;
-            space_seal_d      <= starved ? space_seal : {ACCS{1'b0}};
-            building_d        <= building_q;
-            flush_all_d       <= flush_all_q;
+            want_full_d  <= c_full;
+            want_flush_d <= c_flush;
+            idle_last_d  <= c_idle_last;
+            starved_d    <= c_starved;
+            seal_now_d   <= c_seal_now;
+            space_seal_d <= c_space_seal;
+            building_d   <= c_building;
+            flush_all_d  <= c_flush_all;
         end
     end
 

@@ -728,13 +728,17 @@ module tb_buffer_core;
         flush_and_wait;
         read_back(40, 1);
 
-        // two interleaved streams
+        // two interleaved streams, with flushes while stores are in flight
         $display("tb: interleaved streams");
         for (m = 0; m < 128 * 8; m = m + 1) begin
             n = 60 + m / 128;
             push_store({n[18:0], m[6:0]}, {64{1'b1}}, pattern({n[18:0], m[6:0]}, 5));
             n = 80 + m / 128;
             push_store({n[18:0], m[6:0]}, {64{1'b1}}, pattern({n[18:0], m[6:0]}, 6));
+            if (m % 300 == 150) begin
+                flush_req <= 1'b1;
+                @(posedge clk) flush_req <= 1'b0;
+            end
         end
         wait_acks;
         flush_and_wait;
@@ -756,6 +760,7 @@ module tb_buffer_core;
         read_back(100, 40);
 
         check_parity;
+        $display("tb: %0d cycles with a Closed slot still receiving stores", barrier_seen);
         $display("tb: %0d programs, %0d parity, %0d pads, %0d sector reads, %0d swaps, %0d flash loads",
                  programs, parities, pads, reads, swaps, loads_flash);
         $display("%0d passed, %0d failed", passed, failed);
@@ -787,6 +792,25 @@ module tb_buffer_core;
             dut.reads.fc_slot[4*dut.reads.rsp_index[0] +: 4] == trace_slot)
             $display("trace %0d: fill entry %h", cycle, dut.map_rsp_data);
     end
+
+    // close barrier: a slot leaves Closed only with no store of it left in the pipeline
+    integer barrier_seen = 0;
+    reg [16*LPD-1:0] barrier_busy_q = 0;
+    always @(posedge clk) barrier_busy_q <= dut.front.busy;
+    genvar gb;
+    generate
+        for (gb = 0; gb < 16 * LPD; gb = gb + 1) begin : barrier_check
+            always @(posedge clk)
+                if (dut.front.st[3*gb +: 3] == 3'd2 && dut.front.busy[gb])
+                    barrier_seen = barrier_seen + 1;
+            reg [2:0] was;
+            always @(posedge clk) begin
+                if (was == 3'd2 && dut.front.st[3*gb +: 3] != 3'd2)
+                    check(!barrier_busy_q[gb], "slot leaves Closed with no store in flight");
+                was <= dut.front.st[3*gb +: 3];
+            end
+        end
+    endgenerate
 
     // fill bytes land only in a Filling slot
     always @(posedge clk)
