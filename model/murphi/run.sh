@@ -72,6 +72,7 @@ check() {
         failures=$((failures + 1))
         return
     fi
+    start=$(date +%s)
     if ! cc -std=gnu11 -O2 -mcx16 -o "$base" "$base.c" -lpthread > "$base.cc.log" 2>&1; then
         cat "$base.cc.log" >&2
         summary+=("$(printf '%-34s %-8s %12s %8s' "$name" "ERROR" "-" "-")")
@@ -79,7 +80,7 @@ check() {
         return
     fi
 
-    echo "model: $name: checking"
+    echo "model: $name: compiled in $(( $(date +%s) - start )) s, checking"
     start=$(date +%s%N)
     timeout "$limit" "$base" > "$base.log" 2>&1 &
     local pid=$! ticks=0
@@ -175,6 +176,7 @@ check link_broken5_training "$link" "host sees every request acknowledged" stuck
 echo
 printf '%-34s %-8s %12s %8s\n' "run" "result" "states" "seconds"
 printf '%s\n' "${summary[@]}"
+echo "model: $SECONDS s in all"
 if [ "$failures" -ne 0 ]; then
     echo "model: $failures run(s) failed"
     exit 1
