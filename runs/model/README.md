@@ -137,6 +137,8 @@ model: all runs as expected
 
 Broken variants run on one thread so that the first violation is always the same one.
 
+The runner's own checks were seen to fail: with rumur removed from `PATH` it stops at once with `model: rumur not found` and exit code 1, and with its limit cut to 5 s the message model ends as `TIMEOUT` and the runner exits with 1.
+
 ## Not checked
 
 * Decision D5 (parity program failure and copy-forward) is not in the pipeline model. Parity and pad programs always pass.
