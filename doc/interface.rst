@@ -262,9 +262,11 @@ Sequence numbers are 16 bits and compare modulo 2^16. Every request frame (store
 Linking
 ~~~~~~~
 
-A side that is not linked sends 30 training words, alternately ``0xFFFFFFFF`` and ``0x00000000``, then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. The device's receiver sweeps its delay taps and aligns and exchanges within 288.5 us of the clock's return, 18.6 us of which detect the clock (the specification, section Link reset and the ingress flush).
+A side that is not linked sends 30 training words, alternately ``0xFFFFFFFF`` and ``0x00000000``, then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. The device's receiver sweeps its delay taps, aligns and exchanges within 128.4 us of the clock's return, 18.6 us of which detect the clock (the specification, chapter Host link, section Retrain time).
 
-Once its receiver is aligned and it has seen your control frame with RX_ALIGNED set, the device sends its exchange: a device control frame without TRAINING, whose acknowledged number is the number you resume from, with RESTART set if the core was reset. It repeats the exchange every 256 words. You answer with a host control frame without TRAINING, carrying your next expected response number, before any request. The device is then up. It returns to training if your answer does not arrive within 4096 words.
+Once its receiver is aligned and it has seen your control frame with RX_ALIGNED set, the device sends its exchange: a device control frame without TRAINING, whose acknowledged number is the number you resume from, with RESTART set if the core was reset. It repeats the exchange at least every 256 words. You answer with a host control frame without TRAINING, carrying your next expected response number, before any request. The device is then up. Any such frame ends the exchange, also the answer to an earlier exchange, and requests sent before it are dropped without NAK. The device returns to training if no answer arrives within 4096 words.
+
+While you train, take any good device control frame without TRAINING as the exchange and resume from its acknowledged number. The training pattern ahead of an exchange can be lost, so you can also receive an exchange frame while you are up. Take it then as an ordinary control frame.
 
 While up, the device sends a device control frame whenever its acknowledged number or credit limit changes and at least every 256 words. The device needs no host control frame at any interval. You send one when your next expected response number changes or to ask for a response replay.
 
@@ -299,9 +301,11 @@ Your obligations
 ~~~~~~~~~~~~~~~~
 
 * Send requests in number order and only below the credit limit.
-* On NAK, resend every request from the replay-from number. You may also resend from the acknowledged number on a timeout of your own. Repeated frames are harmless.
+* On NAK, resend every request from the replay-from number. Repeated frames are harmless.
+* When a request stays unacknowledged and nothing arrives within a timeout of your own, resend from the acknowledged number. The device asks for a replay only when a later frame shows a gap, so a lost last request is resent only by your timeout.
 * Keep every request until it is acknowledged.
 * Accept only the response numbered as you expect next. Drop any other, and send NAK for a gap.
+* Acknowledge every response you receive, a duplicate too, with a host control frame carrying your next expected number. Otherwise a lost acknowledgement makes the device resend the same responses every 2048 words.
 * Reuse a load tag only after its response has arrived. The device does not check tags.
 * After an exchange with RESTART, number requests from 0 again and resend, in their original order, every request that was not acknowledged and every load whose response you have not received. Expect response number 0 next.
 
@@ -344,7 +348,7 @@ The bridge reads command bytes from the USB FIFO and writes responses and trace 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses that are multiples of 4. RO registers ignore writes, and bits not listed read as zero. A core reset of either kind returns every register to its reset value.
+Registers are 32 bits wide at byte addresses that are multiples of 4. RO registers ignore writes, and bits not listed read as zero. A core reset of either kind returns every register to its reset value, except TRACE_WRITTEN and TRACE_SENT, which follow the trace ring: a register-requested core reset keeps them with the ring.
 
 .. list-table::
    :header-rows: 1
@@ -595,14 +599,16 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. RO registe
      - ``0x8000_0000``
      - bit 0 TX_CRC: corrupt the CRC of the next device frame. Bit 1 READ_ERRORS: flip COUNT bits of the next sector read on CHANNEL before its decoder. Bit 2 PROGRAM_FAIL: report the next program on CHANNEL failed although the die passed it. Bits 12:8 COUNT, 18:16 CHANNEL. Bits 2:0 clear once done. Bit 31 DISABLE: while set, bits 2:0 are ignored and read as zero.
 
-Counters are 32 bits, wrap, and are cleared by CONTROL bit COUNTERS_CLEAR.
+Both intervals are counted in steps of 64 cycles, and a value above 262,080 never fires. Time in which a store waits for a slot or an accumulator does not count toward either interval. A store to any line of a stripe restarts the stripe's idle time, as a new line does.
+
+Counters are 32 bits, wrap, and are cleared by CONTROL bit COUNTERS_CLEAR. A counter lags its events by at most 16 ``core_clk`` cycles.
 
 CONTROL bit FLUSH closes every line that is Open when the write takes effect and seals every open stripe. FLUSH_BUSY stays set until each of those lines and its stripe's parity has passed program. A FLUSH while FLUSH_BUSY is set extends the flush to the lines Open at that time. CONTROL bit CORE_RESET starts the sequenced core reset, and CORE_RESET_BUSY is set until it begins. Accesses during the reset itself are answered BUSY.
 
 Trace records
 -------------
 
-A trace record is 16 bytes, sent oldest first.
+A trace record is 16 bytes, sent oldest first. A records-lost record (``0x7E``) that the ring writer puts in place of a record lost to an SDRAM reset, or that the readout inserts after the ring overran it, has a timestamp of zero, and its count saturates at 2^23 - 1.
 
 .. list-table::
    :header-rows: 1
@@ -827,7 +833,7 @@ Where requests meet
      - The load never returns the store's bytes, even if the store reaches flash before the load's read. The load's map read is made before any map change that the later store can cause.
    * - two loads, same or different chunks
      - Each returns the data at its own position in the request order. Their responses may come in either order, and response numbers follow the order of sending.
-   * - store to a line being evicted (Closed, Filling, Programming)
+   * - store to a line being evicted (Closed, Filling, Ready, Programming)
      - The store goes to a new Open version. Loads see it over the older version. The newer version reaches flash only after the older one has passed program.
    * - store in the cycle of its line's close
      - The order is free: the store lands in the closed line or in a new version. Either way every later load returns it.
@@ -837,6 +843,8 @@ Where requests meet
      - The flush covers the lines Open when it takes effect. Later stores are never refused and go to new lines, which the flush does not wait for.
    * - reclaim of a line being rewritten
      - The reclaim closes the Open version instead of copying the old one, so the copy holds the newest data.
+   * - program failure of an older version while a newer version is Open
+     - The rebuilt data fills the bytes the newer version does not hold, and that version is programmed in its place. Loads return the newest bytes throughout.
    * - load during a rebuild, or of a line whose program failed after the load was issued
      - The load returns the rebuilt data with status 0, or status 1 if a second member of the stripe failed.
    * - replay of a store already acknowledged
@@ -865,11 +873,11 @@ Resets
    * - core by register
      - The credit limit stops. Outstanding loads are answered. The link then retrains and the exchange carries RESTART, acknowledged number 0, credit limit 102 and response number 0. Every store acknowledged before it reads back.
    * - core by pin
-     - Every domain restarts. The link retrains, the exchange carries RESTART, and the credit limit stays at the acknowledged number until CORE_READY (about 5.6 ms after the release). Every address then reads as zero.
+     - Every domain restarts. The link retrains, the exchange carries RESTART, and the credit limit stays at the acknowledged number until CORE_READY (about 5.6 ms after the release). Every address then reads as zero until written again. A store whose acknowledgement you had not received at the reset is resent by you after the exchange and reads back. One whose acknowledgement had arrived reads zero.
    * - link RX or TX
      - The device sends the training pattern, then the exchange with the acknowledged number to resume from. Nothing acknowledged is lost. Unacknowledged requests and unacknowledged responses are resent.
    * - flash
-     - Loads that need flash are delayed until FLASH_READY. Nothing is lost. PROGRAM_FAILS and REBUILDS may rise, because operations with an unknown outcome are redone.
+     - Loads that need flash are delayed until FLASH_READY. Nothing is lost. PROGRAM_FAILS and REBUILDS may rise, because operations with an unknown outcome are reported failed and redone.
    * - SDRAM
      - Stores are still acknowledged. Loads that miss the map cache, and evictions, wait. Trace records may be dropped and counted.
    * - USB

@@ -127,7 +127,7 @@ The figures below come from ``python3 -m pytest -q -s tests`` on the commit that
      - all equal, and the device model agrees with every expected load
 
 Break checks
-~~~~~~~~~~~~
+''''''''''''
 
 Each checker is also run on a broken input and must report it. These runs are tests of their own, so they run in CI.
 
