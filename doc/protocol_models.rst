@@ -28,7 +28,7 @@ The message model has the host, the wire in both directions, the device's link d
 
 Requests are three stores and one load in one sequence space of four numbers, with the load at any of the four positions. Frames follow the Unit interfaces, section Host link words and frames. The device control frame carries the acknowledged number, the credit limit (acknowledged number plus the FIFO's two frames) and, with NAK, the replay-from number. The host control frame carries the host's next expected response number. A training frame stands for the training words and the control frame with TRAINING set that follows them.
 
-The device checks each request against its running expected number. A request with that number enters the FIFO, an old number (one or two behind) is dropped and acknowledged again, and any other number is a gap that asks for a replay once. A bad frame counts toward the retrain limit (two in the model, eight in the RTL) and asks for a replay once. A training pattern seen while the link is up resets the link (decision D4). A link reset flushes the FIFO and sends the training pattern. When the host's training arrives, the device enters Exchange, sets its expected number to the core's, and sends its exchange frame. Any host control frame ends the exchange and resends a held response from the host's number.
+The device checks each request against its running expected number. A request with that number enters the FIFO, an old number (one or two behind) is dropped and acknowledged again, and any other number is a gap that asks for a replay once. A bad frame counts toward the retrain limit (two in the model, eight in the RTL) and asks for a replay once. A training pattern seen while the link is up resets the link (the specification, section Bad frames and retraining). A link reset flushes the FIFO and sends the training pattern. When the host's training arrives, the device enters Exchange, sets its expected number to the core's, and sends its exchange frame. Any host control frame ends the exchange and resends a held response from the host's number.
 
 The host accepts only the response it expects next, acknowledges every response it receives, goes back to its acknowledged number when nothing is in flight and something is unacknowledged, and takes a device control frame as the exchange while it trains.
 
@@ -48,7 +48,7 @@ Any state and frame that the rules do not name is an error. Frame loss, corrupti
    * - progress
      - once faults stop, every state can reach the state in which the host has every request acknowledged and the response received (rumur liveness), and no state is stuck
    * - vacuity
-     - nine cover points must be reached, among them a link reset with frames in the FIFO, a retrain on each D4 cause, a duplicate response dropped by the host and a request dropped during the exchange
+     - nine cover points must be reached, among them a link reset with frames in the FIFO, a retrain on each cause of the specification's section Bad frames and retraining, a duplicate response dropped by the host and a request dropped during the exchange
 
 Pipeline model
 --------------
@@ -61,7 +61,7 @@ The pipeline model follows the combining buffer one ``core_clk`` cycle at a time
    * - Step
      - Rule
    * - selector
-     - decides from the state at the start of the cycle: a complete line whose die can take it (priority 1), else, for a store waiting for a slot or an accumulator while nothing drains, the fullest line of the oldest stripe (priority 3a, decision D2)
+     - decides from the state at the start of the cycle: a complete line whose die can take it (priority 1), else, for a store waiting for a slot or an accumulator while nothing drains, the fullest line of the oldest stripe (priority 3a, see the specification, section Victim selector and eviction scheduler)
    * - tag stage
      - a store finds the Open version of its LLA or allocates a slot and a row position. A load takes its snapshot (write stage, Open version, older version) and otherwise reads the map.
    * - fold stage
@@ -91,7 +91,7 @@ Timers are rules that can fire at any time: the idle interval closes the last Op
    * - requests
      - see the runs below: three stores and one load, three stores and one program failure, or two stores, one load and one failure
 
-Data values are the store numbers, so parity is their XOR and a rebuild is checked exactly. Each line follows the slot states of the specification, section Slot states. A line transfers only when its page is its die's next page (decision D3), every byte is valid or the LLA has never been written, and no store of it is in the write or fold stage. The map entry moves at the start of the transfer and the slot is freed at its end. A data program may fail once. A failed line is rebuilt from the accumulator, or from flash parity once the stripe is released, XOR the other member from its slot or flash, and is staged in a new stripe as the older version of its LLA (decision D1, amended below).
+Data values are the store numbers, so parity is their XOR and a rebuild is checked exactly. Each line follows the slot states of the specification, section Slot states. A line transfers only when its page is its die's next page (the specification, section Page reservation and the next-page rule), every byte is valid or the LLA has never been written, and no store of it is in the write or fold stage. The map entry moves at the start of the transfer and the slot is freed at its end. A data program may fail once. A failed line is rebuilt from the accumulator, or from flash parity once the stripe is released, XOR the other member from its slot or flash, and is staged in a new stripe as the older version of its LLA (the specification, section Versions, amended by rule 15 below).
 
 .. list-table:: Pipeline model properties
    :header-rows: 1
@@ -236,7 +236,7 @@ Host link
 5. A request number 1 to W behind the expected number is old and is acknowledged again, one 1 to W - 1 ahead is a gap, where W is the credit window in frames. The window must be at most half the sequence space so that the two never overlap.
 6. The host resends from its acknowledged number when a request stays unacknowledged and nothing comes back within its timeout. The device asks for a replay only when a later frame shows a gap, so without this timeout a lost final request is never resent.
 7. The device resends a held load response when it is not acknowledged within its timeout, at the exchange from the host's number, and the host acknowledges every response it receives, a duplicate as well.
-8. A training pattern seen while the link is up resets the link (D4). Without it a host that retrains on its own waits forever.
+8. A training pattern seen while the link is up resets the link. Without it a host that retrains on its own waits forever.
 9. A link reset discards the frames still queued in the transmitter. Frames already on the wire arrive before the training pattern.
 
 Combining buffer
@@ -247,9 +247,9 @@ Combining buffer
 12. A selector close takes effect after the same cycle's tag lookup. A store looked up in that cycle, or in the write or fold stage, finishes into the closed line, and the transfer waits for it.
 13. A fill writes only the bytes that are still not valid when its data arrives, and folds their value into the accumulator. Stores that were past the tag stage at the close can land after the fill started.
 14. A rebuild from an accumulator (a load of a failed line, a fill from a failed copy, or a staged rebuild) reads the accumulator and the other members' slots only while the fold stage holds no delta for that stripe.
-15. Decision D1 is amended for failed lines. A failed line whose rebuild is not yet staged does not hold back the newer Open version of its LLA. While the LLA has an Open version, no rebuilt line is staged: the Open version is closed, its fill reads the failed copy by rebuild, and it programs in place of the rebuilt line. Otherwise the newer version's stripe waits for the newer version, which waits for the rebuild, which waits for a row position behind that stripe.
+15. The version rule of the specification, section Versions, is amended for failed lines. A failed line whose rebuild is not yet staged does not hold back the newer Open version of its LLA. While the LLA has an Open version, no rebuilt line is staged: the Open version is closed, its fill reads the failed copy by rebuild, and it programs in place of the rebuilt line. Otherwise the newer version's stripe waits for the newer version, which waits for the rebuild, which waits for a row position behind that stripe.
 16. With ``LINES_PER_DIE`` above 1, a line is never placed in a stripe older than the stripe of an older version of its LLA in the buffer. The older version programs first, and its die would wait for the older stripe's page, which waits for the newer version. The models do not reach this case at their sizes.
-17. A data program of an LLA starts only when no other program of that LLA is pending or failed without a rebuild. Together with rule 15 and D1, programs of one LLA reach flash in order.
+17. A data program of an LLA starts only when no other program of that LLA is pending or failed without a rebuild. Together with rule 15 and the version rule, programs of one LLA reach flash in order.
 18. The map entry moves at the start of a line's transfer, and the slot is freed at its end.
 
 What the models leave out
@@ -257,7 +257,7 @@ What the models leave out
 
 The message model leaves out the receiver's alignment steps and the RX_ALIGNED flag (a training frame is trusted as soon as it arrives), the RESTART flag and core resets, the NAK flag of the host control frame, masked stores and frame contents. Its sequence space is 4 numbers instead of 2^16, its credit window 2 frames instead of 102, its bad-frame limit 2 instead of 8, and it holds one load response. A corrupted device-to-host frame counts as lost.
 
-The pipeline model leaves out decision D5 (a parity line that fails program, copy-forward and the reserve accumulator): parity and pad programs always pass. It also leaves out bytes within a chunk and masked stores, the map cache latency (map reads and swaps are immediate), the beats of a transfer and of a fold, accumulator zeroing, reclaim, erase and the second group, a second program failure, and the load table beyond one load. A staged rebuild reads a whole line in one step.
+The pipeline model leaves out a parity line that fails program, with its copy-forward and the reserve accumulator (the specification, section Program failures and rebuild). Parity and pad programs always pass. It also leaves out bytes within a chunk and masked stores, the map cache latency (map reads and swaps are immediate), the beats of a transfer and of a fold, accumulator zeroing, reclaim, erase and the second group, a second program failure, and the load table beyond one load. A staged rebuild reads a whole line in one step.
 
 Priority 3a (a close for a waiting store) is reached only with one line per die. With two lines per die no store waits at these sizes while nothing drains.
 

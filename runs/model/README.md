@@ -22,7 +22,7 @@ Two clock losses in a row put two exchanges on the return wire. The training pat
 
 The host's answer to the first exchange reached the device in the second exchange and brought the link up. The host's answer to the second exchange then arrived while the link was up. Both answers carried the same numbers, so nothing was lost. Fix: the device takes any host answer in Exchange and only releases responses on one in Up (rule 2). One run in between stopped on `upstream channel overflow` (12321 states), a slip of the bounded wire, fixed by letting a control frame replace the newest queued frame.
 
-**Run 3: first pass, and a progress check that proved too little.** The model passed with 11,165,979 states in 178 s (liveness took 136 s of it, on one thread). The variant without the D4 training-pattern retrain passed as well (8,222,771 states, 145 s): an unlimited clock loss was always available to rescue a stuck host, so the liveness property held vacuously. Fix: a rule stops all faults for good, and progress is judged only after it. A budget of two clock losses instead ran out of time at 300 s with 22,546,717 liveness constraints open and was dropped.
+**Run 3: first pass, and a progress check that proved too little.** The model passed with 11,165,979 states in 178 s (liveness took 136 s of it, on one thread). The variant without the retrain on a training pattern seen while up passed as well (8,222,771 states, 145 s): an unlimited clock loss was always available to rescue a stuck host, so the liveness property held vacuously. Fix: a rule stops all faults for good, and progress is judged only after it. A budget of two clock losses instead ran out of time at 300 s with 22,546,717 liveness constraints open and was dropped.
 
 **Run 4: cut to two frames in flight.** With the fault stop, three frames in flight took 15,932,148 states and 333 s, over the limit. A corrupted return frame is dropped by the host like a lost one, so the two were merged.
 
@@ -72,7 +72,7 @@ A load of a failed line was served by a rebuild while the delta of a store to th
 	563767 states, 3274981 rules fired in 24s.
 ```
 
-Version 1 of an LLA failed program while version 2 was Open in the same stripe. D1 as first decided kept version 2 Open until version 1's rebuild passed, the stripe's parity waited for version 2, and with one line per die the rebuild found no row position until that parity was programmed. Fix: a failed line waiting for its rebuild does not hold back the Open version, and closing the Open version cancels the rebuild (rule 15). Test case `model_rebuild_behind_open_version.txt`.
+Version 1 of an LLA failed program while version 2 was Open in the same stripe. The version rule as first written kept version 2 Open until version 1's rebuild passed, the stripe's parity waited for version 2, and with one line per die the rebuild found no row position until that parity was programmed. Fix: a failed line waiting for its rebuild does not hold back the Open version, and closing the Open version cancels the rebuild (rule 15). Test case `model_rebuild_behind_open_version.txt`.
 
 **Run 10: size.** The full workload did not finish:
 
@@ -141,7 +141,7 @@ The runner's own checks were seen to fail: with rumur removed from `PATH` it sto
 
 ## Not checked
 
-* Decision D5 (parity program failure and copy-forward) is not in the pipeline model. Parity and pad programs always pass.
+* A parity line that fails program, and its copy-forward, is not in the pipeline model. Parity and pad programs always pass.
 * Rule 16 is not reached at the model sizes (run 12).
 * Three stores, one load and one failure are not checked together (run 10).
 * The training internals (tap sweep, word alignment) and the RESTART flag are not in the message model.
