@@ -16,6 +16,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 TABLE = "tests/cases/mutants.tsv"
 HEADER = ["id", "file", "anchor", "operator", "check", "status"]
@@ -130,11 +131,19 @@ def plant(row, tree):
     return lines[index].strip()
 
 
-def run_check(check, tree, log):
+def run_check(check, tree, log, limit):
+    # MUTANT_ROOT lets a check use results of the unmodified tree, such as its synthesis
+    env = dict(os.environ, MUTANT_ROOT=os.getcwd())
     with open(log, "w") as handle:
-        result = subprocess.run(["bash", "-c", check], cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
-                                timeout=1800)
-    return result.returncode
+        process = subprocess.Popen(["bash", "-c", check], cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+                                   env=env, start_new_session=True)
+        try:
+            return process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, 9)
+            process.wait()
+            handle.write(f"mutants: check stopped at its time limit of {limit:.0f} s\n")
+            return None
 
 
 def copy_tree(dest):
@@ -161,14 +170,19 @@ def run(ids):
     os.makedirs(work, exist_ok=True)
     caught = missed = 0
 
-    # every check must pass on the clean tree first
+    # every check must pass on the clean tree first; a planted bug gets three
+    # times the clean run's time, and a check stopped at that limit has failed
+    limits = {}
     for check in sorted({row["check"] for row in rows}):
         clean = os.path.join(work, "clean")
         copy_tree(clean)
-        log = os.path.join(work, "clean-" + re.sub(r"\W+", "_", check) + ".log")
+        log = os.path.join(work, "clean-" + re.sub(r"\W+", "_", check)[:60] + ".log")
         print(f"mutants: clean run of '{check}'")
-        if run_check(check, clean, log) != 0:
+        start = time.time()
+        if run_check(check, clean, log, 3600) != 0:
             sys.exit(f"mutants: '{check}' fails on the clean tree, see {log}")
+        limits[check] = max(60.0, 3 * (time.time() - start))
+        shutil.rmtree(clean)
 
     for row in rows:
         tree = os.path.join(work, row["id"])
@@ -176,10 +190,11 @@ def run(ids):
         changed = plant(row, tree)
         log = os.path.join(work, row["id"] + ".log")
         print(f"mutants: {row['id']} {row['operator']} in {row['file']}: {changed}")
-        status = run_check(row["check"], tree, log)
+        status = run_check(row["check"], tree, log, limits[row["check"]])
         if status != 0:
             caught += 1
-            print(f"mutants: {row['id']} caught by '{row['check']}' (exit {status})")
+            how = f"exit {status}" if status is not None else "stopped at its time limit"
+            print(f"mutants: {row['id']} caught by '{row['check']}' ({how})")
         else:
             missed += 1
             print(f"mutants: {row['id']} MISSED by '{row['check']}', see {log}")
