@@ -80,7 +80,7 @@ Acknowledgements and credits
 
 Acknowledgements are cumulative. The acknowledged number in a device control frame is the count, modulo 2^16, of requests that the core has completed: a store once its data and byte-valid bits are written into the buffer, a load once it has a place in the load table. Every request below it is acknowledged. An acknowledgement therefore depends on no link, flash or SDRAM state.
 
-Credits are counted in frames of the ingress bridge. The credit limit is the acknowledged number plus 102, and the host may send only requests numbered below it. A register-requested core reset holds the limit where it is (``credit_stop``). A device control frame is sent whenever the acknowledged number or the credit limit has changed since the last one, and at least every 256 words. If the numbers change again while a control frame waits behind a load response, the waiting frame carries the newest values.
+Credits are counted in frames of the ingress bridge. The credit limit is the acknowledged number plus 102, and the host may send only requests numbered below it. The device moves the limit toward that value by one a cycle, so it follows a change of the acknowledged number within a few cycles. A register-requested core reset holds the limit where it is (``credit_stop``). A device control frame is sent whenever the acknowledged number or the credit limit has changed since the last one, and at least every 256 words. If the numbers change again while a control frame waits behind a load response, the waiting frame carries the newest values.
 
 The device needs no host control frame at any interval. A host that sends one every 256 words during a burst lowers its own store payload to 400 x 252/256 = 393.75 MB/s, so the burst rate runs send host control frames only when the host's response number changes.
 
