@@ -119,6 +119,28 @@ The ``core_clk`` ports are those of the Unit interfaces, section Link to transac
      - ``tx_sclk``
      - four bits a lane, as ``rx_lanes``
 
+.. list-table:: ``host_link`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``HALF_UI_TAPS``
+     - 40
+     - delay taps in half a bit time (1 ns at 25 ps a tap)
+   * - ``SETTLE_CYCLES``, ``OBSERVE_CYCLES``, ``VERIFY_CYCLES``
+     - 8, 64, 128
+     - alignment step lengths in ``rx_sclk`` cycles, powers of two; each step lasts one cycle more
+   * - ``TRAINING_WORDS``
+     - 30
+     - training words before each control frame while training
+   * - ``CONTROL_INTERVAL``
+     - 200
+     - words between control frames when nothing else sends one
+   * - ``LOSS_CYCLES``, ``PRESENT_CYCLES``
+     - 32, 1024
+     - clock monitor thresholds in ``core_clk`` cycles
+
 .. list-table:: PHY ports
    :header-rows: 1
 
@@ -162,10 +184,10 @@ Training and alignment
 
 The receiver aligns while the host sends its training sequence (30 training words and a control frame, repeated). Every lane then carries ``11110000`` repeatedly, four bits a word. The alignment runs in ``link_rx_align`` and has four steps. All eight lanes take part in each step together, except the centring, which moves one lane at a time.
 
-1. Tap sweep. Every DELAYF starts at tap 0 and steps up one tap at a time to tap 127. At each tap the lanes settle for 8 cycles and are then observed for 64 cycles. In every observed cycle each lane compares its last 24 received bits against the 16-bit pattern ``1111000011110000`` at each of eight bit delays. A match gives the lane's phase, the delay at which it matched with the word parity folded in, so that a steady lane shows one phase in every cycle. A tap is clean for a lane when it saw at least 16 matches with one phase and no match with another. Host control frames in the window only miss the pattern, so they cost matches but never make a tap unclean.
+1. Tap sweep. Every DELAYF starts at tap 0 and steps up one tap at a time to tap 127. At each tap the lanes settle for 9 cycles and are then observed for 65 cycles. In every observed cycle each lane compares its last 24 received bits against the 16-bit pattern ``1111000011110000`` at each of eight bit delays. A match gives the lane's phase, the delay at which it matched with the word parity folded in, so that a steady lane shows one phase in every cycle. A tap is clean for a lane when it saw at least 16 matches with one phase and no match with another. Host control frames in the window only miss the pattern, so they cost matches but never make a tap unclean.
 2. Centring. For every lane the sweep keeps the longest run of clean taps with one phase. A run that is bounded by unclean or other-phase taps on both sides is an eye, and the lane goes to its middle. A run that reaches tap 0 or tap 127 shows only one edge, and the lane goes 40 taps (half a bit time at about 25 ps a tap) from that edge. A lane whose run is shorter than 16 taps fails the sweep. The delay lines are then reloaded to tap 0 and each lane is stepped to its centre.
 3. Deskew. The lanes are observed once more to read their phases at the centred taps. Lane-to-lane skew makes the phases differ, and a lane whose bits arrive earlier needs more delay. The receiver looks for a start phase ``a`` such that every lane's phase lies in ``a`` to ``a+3`` modulo 8, with at least one lane at ``a``. Lane ``L`` is then delayed by ``(phase_L - a) mod 8 + (a mod 4)`` bit times, which is 0 to 6, taken from its 24-bit history. This lines all lanes up and puts the word boundary between the ones and the zeros of the pattern. Up to three bit times of skew are absorbed, against the two required.
-4. Check. For 128 words the deskewed words are checked: at least 32 must be training words (``0xFFFFFFFF`` or zero) and none may have four equal bytes other than ``0x00`` and ``0xFF``, which is what a lane a word off would produce.
+4. Check. For 129 words the deskewed words are checked: at least 32 must be training words (``0xFFFFFFFF`` or zero) and none may have four equal bytes other than ``0x00`` and ``0xFF``, which is what a lane a word off would produce.
 
 A failure in any step restarts the sweep. After the check the receiver is aligned and the deframer starts. The deframer is one stage behind the deskewed word, and the header decode one stage before it.
 
@@ -299,22 +321,22 @@ Retrain time
      - two ``rx_sclk`` edges after the hold of 16 ``core_clk`` cycles
      - 0.3 us
    * - tap sweep
-     - 128 taps x (2 move + 8 settle + 64 observe + 11 record) cycles x 8 ns
-     - 87.0 us
+     - 128 taps x (2 move + 9 settle + 65 observe + 12 record) cycles x 8 ns
+     - 90.1 us
    * - centring, one lane at a time
      - at most 8 x (3 + 2 x 127 + 1) cycles x 8 ns
      - 16.5 us
    * - phase, deskew and check
-     - (8 + 64 + 16 + 128) cycles x 8 ns
-     - 1.7 us
+     - (9 + 65 + 16 + 129) cycles x 8 ns
+     - 1.8 us
    * - exchange
      - a host control frame with RX_ALIGNED (at most 34 words), the exchange frame and the host's answer, assumed host turnaround 0.5 us
      - 1.1 us
    * - total, worst case
      -
-     - 125.2 us
+     - 128.4 us
 
-A retrain after bad frames, the pattern or a reset request takes the same steps without the clock detection, at most 106.6 us. Both are well within the 1 ms allowed. The unit testbench measures 115.9 us from the clock's return to Up (run ``tb_host_link``, below).
+A retrain after bad frames, the pattern or a reset request takes the same steps without the clock detection, at most 109.8 us. Both are well within the 1 ms allowed. The unit testbench measures 118.9 us from the clock's return to Up (run ``tb_host_link``, below).
 
 Clock crossings
 ---------------
@@ -384,7 +406,7 @@ Verification
    * - Case
      - Checked
    * - training with skew
-     - link up, 115.8 us after reset
+     - link up, 118.8 us after reset
    * - clean traffic
      - every request delivered once, in order, every response returned, no NAK
    * - request CRC error
@@ -394,9 +416,9 @@ Verification
    * - last response lost
      - resent after 2048 words without a NAK
    * - clock stop of 20 us in traffic, restart one bit later
-     - loss detected, link reset, Up 115.9 us after the clock's return, nothing lost or doubled
+     - loss detected, link reset, Up 118.9 us after the clock's return, nothing lost or doubled
    * - clock gap of 150 ns, restart three bits later
-     - below the loss threshold, retrain from bad frames, Up 98.4 us after the gap
+     - below the loss threshold, retrain from bad frames, Up 101.6 us after the gap
    * - word slip of one bit
      - retrain after eight bad frames
    * - host trains while Up

@@ -125,7 +125,7 @@ module link_rx #(
 
     link_crc32 crc_unit (.crc_in(crc), .data(word), .crc_out(crc_next));
 
-    wire        at_last    = in_frame && (index == last_index);
+    reg         at_last;
     wire [25:0] chunk      = address[31:6];
 
     // flag the role of the next word a cycle ahead
@@ -133,10 +133,12 @@ module link_rx #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            at_last   <= 1'b0;
             data_word <= 1'b0;
             load_word <= 1'b0;
             mask_word <= 1'b0;
         end else begin
+            at_last   <= aligned && in_frame && !at_last && (index + 5'd1 == last_index);
             data_word <= aligned && in_frame && ((kind == KIND_STORE  && index >= 5'd2 && index <= 5'd17) ||
                                                  (kind == KIND_MASKED && index >= 5'd4 && index <= 5'd19));
             load_word <= aligned && in_frame && (kind == KIND_LOAD) && (index == 5'd1);

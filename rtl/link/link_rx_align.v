@@ -24,6 +24,12 @@ module link_rx_align #(
 
     localparam LAST_TAP = 7'd127;
 
+    // the state timer ends a state when one of its bits first rises, so the
+    // settle, observe and verify lengths are powers of two (plus one cycle)
+    localparam SETTLE_BIT  = $clog2(SETTLE_CYCLES);
+    localparam OBSERVE_BIT = $clog2(OBSERVE_CYCLES);
+    localparam VERIFY_BIT  = $clog2(VERIFY_CYCLES);
+
     localparam ST_LOAD         = 4'd0;
     localparam ST_SETTLE       = 4'd1;
     localparam ST_OBSERVE      = 4'd2;
@@ -164,7 +170,7 @@ module link_rx_align #(
             read_ok     <= lane_ok[visit];
             read_phase  <= lane_phase[3*visit +: 3];
             read_lane   <= visit;
-            read_valid  <= (state == ST_RECORD) && (timer < 8'd8);
+            read_valid  <= (state == ST_RECORD) && !timer[3];
             next_ok     <= read_ok;
             next_phase  <= read_phase;
             next_start  <= new_start;
@@ -217,7 +223,6 @@ module link_rx_align #(
             end
 
             wire hit_one = shaped && streak[1];
-            assign lane_hit[lane] = hit_one;
 
             // the run length of the newest bit gives the delay to the word
             // boundary, the run's value and the word parity give the half
@@ -238,6 +243,8 @@ module link_rx_align #(
                     seen_phase <= {zeros ^ parity, run};
                 end
             end
+
+            assign lane_hit[lane] = seen;
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -356,26 +363,26 @@ module link_rx_align #(
             case (state)
                 ST_LOAD: begin
                     tap <= 7'd0;
-                    if (timer == 8'd2) begin
+                    if (timer[1]) begin
                         timer <= 8'd0;
                         state <= ST_SETTLE;
                     end
                 end
 
                 ST_SETTLE:
-                    if (timer == SETTLE_CYCLES - 1) begin
+                    if (timer[SETTLE_BIT]) begin
                         timer <= 8'd0;
                         state <= ST_OBSERVE;
                     end
 
                 ST_OBSERVE:
-                    if (timer == OBSERVE_CYCLES - 1) begin
+                    if (timer[OBSERVE_BIT]) begin
                         timer <= 8'd0;
                         state <= ST_RECORD;
                     end
 
                 ST_RECORD:
-                    if (timer == 8'd10) begin
+                    if (timer[3] && timer[1] && timer[0]) begin
                         timer <= 8'd0;
                         state <= (tap == LAST_TAP) ? ST_ZERO : ST_MOVE_HIGH;
                     end
@@ -392,7 +399,7 @@ module link_rx_align #(
                 // return every delay line to tap zero
                 ST_ZERO: begin
                     step_lane <= 3'd0;
-                    if (timer == 8'd2) begin
+                    if (timer[1]) begin
                         timer <= 8'd0;
                         state <= ST_CENTER;
                     end
@@ -400,11 +407,11 @@ module link_rx_align #(
 
                 // find one lane's centre, give up if its eye is too narrow
                 ST_CENTER: begin
-                    if (timer == 8'd1) begin
+                    if (timer[0]) begin
                         steps_left <= visit_center;
                         eye_wide   <= (best_length >= MIN_EYE_TAPS);
                     end
-                    if (timer == 8'd2) begin
+                    if (timer[1]) begin
                         timer <= 8'd0;
                         state <= eye_wide ? ST_STEP_HIGH : ST_LOAD;
                     end
@@ -426,14 +433,14 @@ module link_rx_align #(
 
                 ST_PHASE_SETTLE: begin
                     candidate <= 3'd0;
-                    if (timer == SETTLE_CYCLES - 1) begin
+                    if (timer[SETTLE_BIT]) begin
                         timer <= 8'd0;
                         state <= ST_PHASE;
                     end
                 end
 
                 ST_PHASE:
-                    if (timer == OBSERVE_CYCLES - 1) begin
+                    if (timer[OBSERVE_BIT]) begin
                         timer <= 8'd0;
                         state <= ST_DESKEW;
                     end
@@ -464,11 +471,11 @@ module link_rx_align #(
                     if (seen_split)
                         verify_bad <= 1'b1;
                     // allow five cycles for the new skew to reach the classified word
-                    if (timer < 8'd5) begin
+                    if (timer[7:3] == 5'd0 && timer[2:0] < 3'd5) begin
                         verify_good <= 8'd0;
                         verify_bad  <= 1'b0;
                     end
-                    if (timer == VERIFY_CYCLES - 1) begin
+                    if (timer[VERIFY_BIT]) begin
                         timer <= 8'd0;
                         if (verify_good >= MIN_VERIFY && !verify_bad)
                             state <= ST_DONE;

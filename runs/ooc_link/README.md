@@ -18,6 +18,7 @@ Out of context nextpnr routes no clock on the global network. Every clock reache
 | mailbox without a second data register | 3448 | 2317 | 6 | 129.7 | 160.4 | 120.3 |
 | deskew candidates judged over two cycles | 3466 | 2319 | 6 | 149.5 | 169.2 | 128.1 |
 | staging address, lane matches and word classification registered, delay controls without reset | 3473 | 2363 | 6 | 144.1 | 178.5 | 121.4 |
+| alignment steps ended by one timer bit, frame end flagged a cycle ahead | 3460 | 2364 | 6 | 135.7 | 177.9 | 123.6 |
 
 The transmit figure moves by about 10 MHz between runs with the placement, because its worst path is the replay buffer's output into a flip-flop:
 
@@ -42,8 +43,10 @@ ERROR: Max frequency for clock  'rx_sclk': 149.45 MHz (FAIL at 167.00 MHz)
   setup     0.20  link.ingress.g_block.ram.mem.0.1  ADA2
 ```
 
-The FIFO library is shared, so it was not changed here. To see what the link's own logic reaches, the same flow was run with a copy of the FIFO in `build/link/exp2` whose write side registers the converted read pointer, which only makes the full flag one cycle more cautious. Those runs found four more paths of the link's own, each fixed in turn: the reset net to the delay-line controls (3.3 ns of routing and 2.9 ns of skew), the per-lane match into the observation counters, the word classification of the lane check and the staging ring's write address. With the copy and the last RTL, `rx_sclk` reaches 154.9 MHz, limited by the alignment state machine's timer comparisons (six LUT levels, 0.6 ns of skew). The same copy also gave 3626 LUTs instead of 3473, so the LUT margin depends on how the library is changed.
+The FIFO library is shared, so it was not changed here. To see what the link's own logic reaches, the same flow was run with a copy of the FIFO in `build/link/exp2` whose write side registers the converted read pointer, which only makes the full flag one cycle more cautious. Those runs found six more paths of the link's own, each fixed in turn: the reset net to the delay-line controls (3.3 ns of routing and 2.9 ns of skew), the per-lane match into the observation counters, the word classification of the lane check, the staging ring's write address, the alignment state machine's timer comparisons and the frame-end compare. With the copy and the last RTL, `rx_sclk` reaches 164.5 MHz, limited by the frame outcome logic (seven LUT levels into the re-acknowledge toggle).
+
+The LUT count moves by up to 150 between netlists that differ by a few gates, because the mapper restructures the two CRC trees and the word multiplexers differently. Registering the transmitter's change detectors, for example, took the count from 3460 to 3616 and was taken back; the FIFO copy gives 3608 with the same link RTL. The margin under 3,500 is therefore 40 LUTs of a figure that can move by more.
 
 ## Not met
 
-The last run misses 167 MHz on `rx_sclk` (144.1 MHz) through the FIFO library's full flag, so `scripts/ooc_link.sh` exits with status 1. `tx_sclk` passes or misses by a few MHz depending on placement because of the block RAM read. The first would be removed by a registered full flag in `pc_async_fifo`, the second by an output register option in `pc_ram_2p`. The alignment state machine would then be next on `rx_sclk`. No run was made with a placement seed other than the default, and no hold analysis beyond nextpnr's own was made. The script was also seen to fail when its pin file was missing.
+The last run misses 167 MHz on `rx_sclk` (135.7 MHz) through the FIFO library's full flag, so `scripts/ooc_link.sh` exits with status 1. `tx_sclk` passes or misses by a few MHz depending on placement because of the block RAM read. The first would be removed by a registered full flag in `pc_async_fifo`, the second by an output register option in `pc_ram_2p`. The frame outcome logic would then be next on `rx_sclk`, 2.5 MHz short. No run was made with a placement seed other than the default, and no hold analysis beyond nextpnr's own was made. The script was also seen to fail when its pin file was missing.
