@@ -184,9 +184,9 @@ Training and alignment
 
 The receiver aligns while the host sends its training sequence (30 training words and a control frame, repeated). Every lane then carries ``11110000`` repeatedly, four bits a word. The alignment runs in ``link_rx_align`` and has four steps. All eight lanes take part in each step together, except the centring, which moves one lane at a time.
 
-1. Tap sweep. Every DELAYF starts at tap 0 and steps up one tap at a time to tap 127. At each tap the lanes settle for 9 cycles and are then observed for 65 cycles. In every observed cycle each lane compares its last 24 received bits against the 16-bit pattern ``1111000011110000`` at each of eight bit delays. A match gives the lane's phase, the delay at which it matched with the word parity folded in, so that a steady lane shows one phase in every cycle. A tap is clean for a lane when it saw at least 16 matches with one phase and no match with another. Host control frames in the window only miss the pattern, so they cost matches but never make a tap unclean.
+1. Tap sweep. Every DELAYF starts at tap 0 and steps up one tap at a time to tap 127. At each tap the lanes settle for 9 cycles and are then observed for 65 cycles. In the pattern the newest nibble of a lane has at most one change between neighbouring bits, and the nibble before it is its complement. A lane matches when this has held for three cycles in a row, which covers 16 bits of the pattern. The run length of the newest bit gives the delay to the word boundary (0 to 3 bits), and the run's value with the word parity gives the half, so that a steady lane shows one phase, 0 to 7, in every cycle. A tap is clean for a lane when it saw at least 16 matches with one phase and no match with another. Host control frames in the window mostly miss the pattern, so they cost matches, and a false match needs 16 bits of frame data to fit the pattern.
 2. Centring. For every lane the sweep keeps the longest run of clean taps with one phase. A run that is bounded by unclean or other-phase taps on both sides is an eye, and the lane goes to its middle. A run that reaches tap 0 or tap 127 shows only one edge, and the lane goes 40 taps (half a bit time at about 25 ps a tap) from that edge. A lane whose run is shorter than 16 taps fails the sweep. The delay lines are then reloaded to tap 0 and each lane is stepped to its centre.
-3. Deskew. The lanes are observed once more to read their phases at the centred taps. Lane-to-lane skew makes the phases differ, and a lane whose bits arrive earlier needs more delay. The receiver looks for a start phase ``a`` such that every lane's phase lies in ``a`` to ``a+3`` modulo 8, with at least one lane at ``a``. Lane ``L`` is then delayed by ``(phase_L - a) mod 8 + (a mod 4)`` bit times, which is 0 to 6, taken from its 24-bit history. This lines all lanes up and puts the word boundary between the ones and the zeros of the pattern. Up to three bit times of skew are absorbed, against the two required.
+3. Deskew. The lanes are observed once more to read their phases at the centred taps. Lane-to-lane skew makes the phases differ, and a lane whose bits arrive earlier needs more delay. The receiver looks for a start phase ``a`` such that every lane's phase lies in ``a`` to ``a+3`` modulo 8, with at least one lane at ``a``. Lane ``L`` is then delayed by ``(phase_L - a) mod 8 + (a mod 4)`` bit times, which is 0 to 6, taken from its 12-bit history. This lines all lanes up and puts the word boundary between the ones and the zeros of the pattern. Up to three bit times of skew are absorbed, against the two required.
 4. Check. For 129 words the deskewed words are checked: at least 32 must be training words (``0xFFFFFFFF`` or zero) and none may have four equal bytes other than ``0x00`` and ``0xFF``, which is what a lane a word off would produce.
 
 A failure in any step restarts the sweep. After the check the receiver is aligned and the deframer starts. The deframer is one stage behind the deskewed word, and the header decode one stage before it.
@@ -252,7 +252,7 @@ Sequence numbers, credits and responses
 
 The acknowledged number in ``core_clk`` counts ``req_done`` pulses. The credit limit steps by one a cycle toward the acknowledged number plus 102 while ``credit_stop`` is low, and stays where it is while it is high. It is 0 after ``core_rst``, so a transaction layer that holds ``credit_stop`` through its initialization keeps the limit at the acknowledged number until it is ready. The transmitter sends a control frame in Up when the acknowledged number or the credit limit differs from the last one sent, when a replay request or a re-acknowledgement is pending, and at least every 200 words.
 
-Load responses are written into the replay buffer in ``core_clk``, 64 bits a cycle. A response takes one slot of eight 72-bit words. Bits 63:0 of word ``k`` hold data words ``2k`` and ``2k+1``, and bits 71:64 hold header byte ``k``: the status, the tag, then the chunk address in four bytes. The transmitter first reads the six header bytes (six cycles, during which the link idles), then sends the frame, reading one buffer word every two cycles. The response number is the slot number's count, and a slot is reused only after the host's number has passed it, so at most 64 responses are outstanding.
+Load responses are written into the replay buffer in ``core_clk``, 64 bits a cycle. A response takes one slot of eight 72-bit words. Bits 63:0 of word ``k`` hold data words ``2k`` and ``2k+1``, and bits 71:64 hold header byte ``k``: the status, the tag, then the chunk address in four bytes. The transmitter first reads the six header bytes (eight cycles, during which the link idles), then sends the frame, reading one buffer word every two cycles. The response number is the slot number's count, and a slot is reused only after the host's number has passed it, so at most 64 responses are outstanding.
 
 .. list-table:: Response resend
    :header-rows: 1
