@@ -622,6 +622,73 @@ These ports come on top of the ``onfi_channel`` list above. The behaviour behind
 
 ``onfi_io`` is the pin layer of one channel. It takes ``clk`` (``flash_clk``), ``capture_clk`` (``flash_clk`` delayed by 2.5 ns) and ``rst`` (``flash_rst``), the channel-side signals above under the names ``dq_out``, ``dq_oe``, ``dq_in``, ``cle``, ``ale``, ``we_pulse``, ``re_pulse``, ``wp_n``, ``ce_n`` and ``rb_n``, and the 18 pins ``pad_dq[7:0]``, ``pad_cle``, ``pad_ale``, ``pad_we_n``, ``pad_re_n``, ``pad_wp_n``, ``pad_dqs``, ``pad_ce_n[1:0]`` and ``pad_rb_n[1:0]``.
 
+Additions for the buffer
+------------------------
+
+``buffer_core`` takes the ports of the lists above, with the ports to the ONFI channels packed into vectors: slice ``c`` of ``cmd_op[3*CHANNELS-1:0]``, ``wdata[128*CHANNELS-1:0]`` and the others belongs to channel ``c``, in the order of the channel port list. These ports come on top of them, all on ``core_clk``. The behaviour behind them is in the specification chapter Combining buffer, stripe builder and victim selector.
+
+.. list-table:: ``buffer_core`` control and status ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``flush_req``
+     - in
+     - pulse: close every line that is Open now and seal every stripe that is open now
+   * - ``flush_busy``
+     - out
+     - high from a flush until every stripe that was active at the request has had its parity pass program and has been released
+   * - ``idle_interval[31:0]``, ``flush_interval[31:0]``
+     - in
+     - the intervals of the registers IDLE_INTERVAL and FLUSH_INTERVAL in ``core_clk`` cycles, 0 turns the close off; counted in steps of 64 cycles, and a value above 262,080 never fires
+   * - ``core_ready``
+     - out
+     - the byte-valid map and the accumulators have been cleared after reset (1,024 cycles); ``req_ready`` stays low until then
+   * - ``buffer_idle``
+     - out
+     - no slot is in use, no stripe is active and no program waits for its status
+   * - ``status_counts[31:0]``
+     - out
+     - bits 7:0 slots not Free, 15:8 Open slots, 21:16 entries of the pending-program table, 27:24 stripes holding an accumulator, 31 a program failure has been reported since reset
+
+.. list-table:: ``buffer_core`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``CHANNELS``
+     - 8
+     - channels, one stripe member each; the buffer is built for 8
+   * - ``LINES_PER_DIE``
+     - 1
+     - slots per die, 16 slots in all for 1; 2 builds and simulates
+   * - ``ACCUMULATORS``
+     - 6
+     - 8 KB accumulators, one kept in reserve
+   * - ``FILLS``, ``LOADS``
+     - 2, 4
+     - fills and flash reads of loads in progress at once
+
+Command identifiers on ``cmd_id`` and the events and read data that return with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd_id``
+     - Command
+   * - ``00_00kk``
+     - program of a data line, entry ``kk`` of the channel's part of the pending-program table
+   * - ``01_0aaa``
+     - program of the parity line from accumulator ``aaa``
+   * - ``01_1aaa``
+     - pad program of a position of the stripe with accumulator ``aaa``
+   * - ``10_0fff``
+     - sector read of fill ``fff``
+   * - ``11_0lll``
+     - sector read of the flash read of a load, in read engine ``lll``
+
 Additions for the register bus and trace capture
 ------------------------------------------------
 

@@ -32,6 +32,7 @@ run() {
     fi
 }
 
+rm -f "$out"/*.vvp
 iverilog -g2012 -o "$out/stripe.vvp" tb/unit/buffer/tb_buffer_stripe.sv rtl/core/buffer/buffer_stripe.v \
     rtl/fpga/cells/pc_ram_2p.v || status=1
 run stripe vvp -n "$out/stripe.vvp"
@@ -46,6 +47,7 @@ iverilog -g2012 -DLPD=1 "${inc[@]}" -o "$out/core_short.vvp" tb/unit/buffer/tb_b
 run core_icarus_short vvp -n "$out/core_short.vvp" +seed=$seed +short
 
 for lpd in 1 2; do
+    rm -f "$out/vl_lpd$lpd/Vtb_buffer_core"
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 "${inc[@]}" -DLPD=$lpd \
         --top-module tb_buffer_core -Mdir "$out/vl_lpd$lpd" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" \
         > "$out/vl_lpd$lpd.build.log" 2>&1 || { echo "buffer: verilator build failed"; status=1; }

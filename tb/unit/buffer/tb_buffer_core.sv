@@ -138,6 +138,8 @@ module tb_buffer_core;
 
     integer trace_lla = -1;
     initial if (!$value$plusargs("trace_lla=%d", trace_lla)) trace_lla = -1;
+    integer barrier_seen = 0;
+    reg [16*LPD-1:0] barrier_busy_q = 0;
 
     reg [19:0]  pool_key [0:POOL-1];
     reg [127:0] pool_line [0:POOL*512-1];
@@ -794,8 +796,6 @@ module tb_buffer_core;
     end
 
     // close barrier: a slot leaves Closed only with no store of it left in the pipeline
-    integer barrier_seen = 0;
-    reg [16*LPD-1:0] barrier_busy_q = 0;
     always @(posedge clk) barrier_busy_q <= dut.front.busy;
     genvar gb;
     generate

@@ -1,0 +1,321 @@
+Combining buffer, stripe builder and victim selector
+===================================================
+
+``buffer_core`` (``rtl/core/buffer``) takes stores and loads from the transaction layer, merges stores into line slots, folds every change into its stripe's parity accumulator, chooses lines to close and programs data, parity and pad lines on the eight channels. It also serves the flash reads of loads and the fill reads of lines that are closed with missing bytes. Everything runs on ``core_clk``.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Unit
+     - Contents
+   * - ``buffer_front``
+     - combining buffer
+     - input and tag stage, 16-entry tag CAM and slot table, store and load pipeline, fill counts, idle counters
+   * - ``buffer_banks``
+     - combining buffer
+     - 16 slot banks (``pc_ram_2p`` 512 x 128 with 16 byte enables, 64 block RAMs), byte-valid map (8 ``pc_ram_2p`` of 1024 x 17, 8 block RAMs), the shared read and write buses
+   * - ``buffer_stripe``
+     - stripe builder
+     - six accumulators (``pc_ram_2p`` 512 x 128, 24 block RAMs), fold read-modify-write, parity read-out, zeroing
+   * - ``buffer_select``
+     - victim selector
+     - scan of every slot from registered state, priorities 1, 3 and 4, sealing
+   * - ``buffer_sched``
+     - eviction scheduler
+     - stripe table, row pointers, die order, allocation offer, program issue, transfers, events, pending-program table, accumulator release
+   * - ``buffer_reads``
+     - eviction scheduler
+     - fill engines, flash reads of loads, the map port
+
+The ports are those of the Unit interfaces, sections Transaction layer to buffer, Buffer to map cache and Buffer to ONFI channel, with the additions listed there for the buffer.
+
+Slot banks and the byte-valid map
+---------------------------------
+
+Slot ``s`` lives on die ``s mod 16`` (``{group, channel}``), so with ``LINES_PER_DIE`` = 2 slots 16 to 31 are the second line of each die. Beat ``b`` of a slot (0 to 511) is beat ``b`` of the line.
+
+The byte-valid map holds, for each beat of each slot, 16 valid bits and a generation bit. Slots ``2p`` and ``2p+1`` share one block RAM of 1024 x 18 bits. A slot flips its generation bit when it is allocated, and an entry whose generation bit differs from the slot's reads as sixteen invalid bytes. A new line therefore starts empty without clearing 512 entries. This needs every entry of a slot to be written in each generation, which holds because a slot leaves Filling only when every sector is either complete from stores (all 64 of its beats written with sixteen valid bits) or rewritten beat by beat by its fill, zero fill included. The core testbench checks the invariant on every slot as it leaves Filling. After reset the map is written with generation 0 and no valid byte, which takes 1,024 cycles, and ``core_ready`` rises at the end.
+
+The banks have one line write a cycle and one line read a cycle, each on a single address bus to all 16 banks:
+
+.. list-table:: Bank ports and their order
+   :header-rows: 1
+
+   * - Port
+     - First
+     - Otherwise
+   * - line and byte-valid write
+     - store at stage S4
+     - fill write, only in a cycle with no S4 write and no front read of the same slot
+   * - line read, 16:1 output multiplexer
+     - front read at S3 (overlap or load)
+     - transfer beat to a channel
+   * - byte-valid read, per slot pair
+     - front read at S1
+     - fill scan and fill merge on another pair
+
+A read of an address written in the same cycle is undefined in the wrapper cell, so the fill write waits whenever the front reads the slot it writes.
+
+Store and load pipeline
+-----------------------
+
+A request beat goes through an input register (T1), the tag stage (T2) and five stages, S1 to S5. A store is four beats and a load becomes four or eight micro-ops, one for each beat of the older version and of the Open version.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - Stage
+     - Store beat
+     - Load micro-op
+   * - T1
+     - input register; the LLA is compared with the 16 tags, and the Open version is found
+     - the LLA compare; the Open and the older version are found
+   * - T2, tag stage
+     - first beat: merge into the Open version, or allocate a new one; a close takes effect here
+     - one micro-op a cycle, older version before Open version for each beat
+   * - S1
+     - byte-valid read
+     - byte-valid read
+   * - S2
+     - valid bytes of this generation; overlap with the mask
+     - valid bytes
+   * - S3
+     - line read, only on an overlap
+     - line read
+   * - S4
+     - line write with the mask as byte enables, byte-valid write, fill count on the fourth beat
+     -
+   * - S5
+     - change to fold: new XOR old where old is valid, new elsewhere, zero outside the mask; ``store_ack`` on the fourth beat
+     - older version held; the Open version merged over it into a snapshot beat
+   * - out
+     - fold request to the stripe builder
+     - ``snap_valid``; after the fourth beat, the map read of an incomplete snapshot is queued
+
+The line read bus is registered, so a line read at S3 is seen at S5. A store followed by a load of the same chunk, with no stall:
+
+.. list-table:: Cycle table
+   :header-rows: 1
+
+   * - Cycle
+     - T2
+     - S1
+     - S2
+     - S3
+     - S4
+     - S5
+   * - 1
+     - store beat 0
+     -
+     -
+     -
+     -
+     -
+   * - 2
+     - store beat 1
+     - store beat 0
+     -
+     -
+     -
+     -
+   * - 4
+     - store beat 3
+     - store beat 2
+     - store beat 1
+     - store beat 0
+     -
+     -
+   * - 5
+     - load beat 0
+     - store beat 3
+     - store beat 2
+     - store beat 1
+     - store beat 0 written
+     -
+   * - 6
+     - load beat 1
+     - load beat 0 reads valid bits
+     - store beat 3
+     - store beat 2
+     - store beat 1 written
+     - store beat 0 folds
+   * - 8
+     - load beat 3
+     - load beat 2
+     - load beat 1
+     - load beat 0 reads the line
+     - store beat 3 written
+     - store beat 2 folds
+   * - 10
+     -
+     -
+     - load beat 3
+     - load beat 2
+     - load beat 1
+     - load beat 0 merged
+
+Two micro-ops that touch the same beat of the same slot are at least four apart, because a store has four beats and a load starts after the request before it. The later one reads the byte-valid map at S1 one cycle after the earlier one wrote it at S4, and reads the line at S3 three cycles after. The pipeline therefore needs no bypass and never stalls after T2: the snapshot a load takes in S1 to S5 holds exactly the stores before it, which is what the pipeline model checks with a tag-stage snapshot and a write-stage bypass. A store waits only at T2, for an allocation.
+
+The old bytes of a store are read from the line only when the byte-valid bits show an overlap (S2), and that read is issued a stage later (S3) from a registered decision. The fill count of a slot counts the chunks that a store turns fully valid (0 to 128).
+
+Slot states
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves when
+     - Next
+   * - Free
+     - a store takes the allocation offer at T2
+     - Open
+   * - Open
+     - a close takes effect at T2
+     - Closed
+   * - Closed
+     - no store of the slot is left in T2 or S1 to S5
+     - Ready if the fill count is 128, else Filling
+   * - Filling
+     - the fill engine has written and folded every missing byte
+     - Ready
+   * - Ready
+     - the scheduler issues its program
+     - Programming
+   * - Programming
+     - the map swap of its line has been answered
+     - Free
+
+Ready is the specification's Closed state once the fill is done. A line whose LLA was never written also goes through Filling: the fill engine writes zeros into its missing bytes, so every byte is valid when the transfer starts and goes out as written.
+
+Close barrier
+'''''''''''''
+
+The selector's close takes effect at T2. A store's Open version is found at T1, so a close of a slot waits while the first beat of a store to that LLA is in T1 or T2, and the store then lands in the line; since a store has four beats, the close waits at most two cycles. Stores already past T2, including the three later beats of a store whose first beat passed, finish into the closed line. The slot stays Closed, and no fill, scan or transfer starts, until none of them is left in the pipeline or in the fold register. The core testbench checks this on every slot. The stripe builder's own two fold stages are covered by its busy flags, which the scheduler checks before it reads out a parity line.
+
+Versions
+''''''''
+
+When a store allocates a new Open version, its version flag is set if an older version of the LLA is in a slot (Closed, Filling, Ready, or Programming without a pass) or in the pending-program table. The table is searched at allocation by a walk of two entries a cycle over 16 cycles, while the store waits at T2. A program pass broadcasts its LLA, and every slot with that LLA clears its flag (and a Programming slot notes that its line has passed). A pass during the walk clears its result. The selector never closes a line with the flag set.
+
+An older version that still waits for its die (Closed, Filling or Ready) also bounds the new one: it may not join a stripe of the same group that is older than the older version's stripe. Otherwise the older line would wait on its die for that stripe's parity, which would wait for the new line, which waits for the older one to pass.
+
+Load snapshot
+'''''''''''''
+
+A load reads, for each of its four beats, the older version first and then the Open version, and merges the Open bytes over the older ones. Without an older version it takes four micro-ops. The two slots are found at T1 and held for the whole load, because a close or a release may change the slot states while the load is still issuing micro-ops (an early version that looked the states up in every cycle lost a beat when a close came in the middle, seed 4 of the core testbench). Only T2 allocates, so neither slot can be given to another LLA meanwhile. A load whose 64 bytes are not all valid queues a map read of its LLA in request order. Map reads of loads go to the map port ahead of swaps, so no swap caused by a later store can come before it. The entry waits in a table by tag until the transaction layer asks for the flash read.
+
+Stripes, allocation and page reservation
+----------------------------------------
+
+The scheduler keeps up to six stripes, one per accumulator. A stripe holds its group, row position (block and page), a sequence number in its group, the positions taken by data lines, the positions issued, and whether it is still open for members.
+
+.. list-table:: Allocation
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - offer
+     - the oldest open stripe with an unreserved data position on a die that has a Free slot, lowest channel first; with ``LINES_PER_DIE`` = 1 the position must also be the die's next page. The stripes that can take a member are registered, and the choice is registered again as the offer, which is withheld for two cycles after a take or a seal of its stripe. A store takes it only after its walk of the pending-program table (16 cycles), so the offer always reflects the store's floor.
+   * - floor
+     - a store whose LLA has an older version still waiting for its die skips the stripes of that group older than the older version's stripe
+   * - new stripe
+     - when a store waits and no stripe offers a position: the group with fewer stripes whose parity has not yet been sent, ties to the group not used last, and only a group with a Free slot at a data position of its next row. At most five stripes, so the sixth accumulator stays in reserve. The choice is registered, and a new stripe is followed by three cycles without another.
+   * - row pointer
+     - each new stripe takes its group's next page, the next block after page 63. Group 1 starts at page 32 of block 0. The parity position is channel ``page mod 8``.
+   * - sealing
+     - seven data lines taken, a seal from the selector, or a flush
+
+Each die issues the positions of its group's stripes in sequence order (data, parity or pad), so a Closed line waits only for its own die (the next-page test at transfer).
+
+Stripe builder
+--------------
+
+A fold is a 128-bit read-modify-write of one accumulator beat. The request is read in its first cycle and written the next, and a fold of the same beat in the following cycle takes the written value from a forwarding register instead of the RAM. Front folds (from S5) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler. After the stripe's parity passes and every position is issued, the scheduler releases the stripe and zeroes the accumulator over 512 cycles. After reset all six are zeroed before ``core_ready`` rises.
+
+Victim selector
+---------------
+
+The selector registers all its inputs and decides from them in the next cycles, so it sees the state of one cycle earlier, and it closes at most one line a cycle. T2 checks again that the line is Open and has no older version.
+
+.. list-table:: Registered inputs
+   :header-rows: 1
+
+   * - Input
+     - Per
+   * - Open, full (fill count 128), version flag, die turn, idle, flush interval, flush request
+     - slot
+   * - fill count, stripe
+     - slot
+   * - open for members, idle, age order (6 x 6 bits)
+     - stripe
+   * - a store waits with no offer and no stripe possible, something drains, flush
+     - buffer
+
+.. list-table:: Priorities
+   :header-rows: 1
+
+   * - Priority
+     - Close
+   * - 1
+     - a full Open line at its die's turn (its stripe is the die's next row)
+   * - 3a
+     - a store waits and nothing drains: in the oldest stripe that has a closable line or is still open with no Open line, close its fullest line, or seal it if it has none
+   * - 3b
+     - the only Open line of the oldest stripe that is open or has Open lines, untouched for the idle interval
+   * - 4
+     - an Open line untouched for the flush interval, or Open when a flush was asked
+   * - seal
+     - the oldest open stripe with no Open line and no store or join for the idle interval; every open stripe at a flush
+
+Priority 2, the parity line of a stripe whose data lines are all final, is the scheduler's.
+
+Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, or a sealed stripe with no unfinished member has its parity issued or next on its die. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception.
+
+The selector works in five registered stages: its inputs; the per-slot wishes and the per-stripe facts (Open, closable, one Open line); the stripes each priority works on and their slots; and the two halves of a comparison tree that finds the fullest line. A close therefore comes five cycles after the state it was decided from, and T2 ignores a close of a slot that is no longer Open or has an older version.
+
+Eviction scheduler
+------------------
+
+Program issue
+'''''''''''''
+
+The issue logic looks at one channel a cycle and at both of its dies, and registers what it found twice (the state of both dies, then the chosen die with its row and LLA) before it issues. Only an issue on the channel can make its die unready meanwhile, and the channel is scanned again eight cycles later. A die's next item is the position of the stripe whose sequence number equals the die's next one. It can go when the die has fewer than two programs without status and:
+
+* a data line: its slot is Ready, and the channel's part of the pending-program table has an entry free;
+* the parity line: the stripe is sealed, no member is Open, Closed or Filling, and no fold into the accumulator is in flight;
+* a pad: the stripe is sealed and the position has no line.
+
+When both dies can go, they alternate. A read command from the read engines goes first, and a program is issued only to a channel with no command waiting and no transfer in progress, so the write beats of one program never interleave with another. One command is issued a cycle, into the channel's command register, which holds it until ``cmd_ready``. Every program uses cache program (``cmd_cache`` set), the spare word carries the LLA with the pad and parity bits and the 32-bit write sequence number.
+
+Transfers
+'''''''''
+
+Each channel with a program in progress has a read pointer and a beat counter. One beat a cycle is chosen, round robin, into a request register, for a channel with no beat in flight whose output register is free or being taken. The request then waits for its read bus, the slot banks' or the accumulators'. Both buses are registered, so the beat lands two cycles after its read in the channel's own 128-bit output register (``wdata``), which the channel takes with ``wdata_ready``. The 512th beat taken ends the transfer.
+
+Events and the pending-program table
+''''''''''''''''''''''''''''''''''''
+
+One event is taken a cycle into a register and acted on in the next. For a data line, kind 0 queues a map swap of its LLA to the new location, followed by a reverse-map write, and the swap's answer frees the slot. Kind 1 counts down the die's programs, broadcasts the LLA for the version rule and frees the table entry once the swap has also been answered. For a parity line, kind 0 marks the parity sent and kind 1 passed. Read events go to the read engines. A program failure is only flagged (``status_counts`` bit 31); nothing is rebuilt.
+
+Reads
+'''''
+
+A fill engine takes a Filling slot, scans its 512 byte-valid entries for sectors with a missing byte and reads the map entry of the LLA. It then reads each such sector (in ascending order, on the old copy's channel), or, for an LLA that was never written, generates zero beats. Every beat of those sectors is written with the missing bytes as byte enables, marked valid, and folded. A slot keeps its engine mark until it has left Filling, so one fill never gets a second engine.
+
+A load's flash read takes its entry from the tag table, reads the one sector that holds the chunk, keeps the chunk's four beats, and answers on ``frd`` with status 0, 1 (corrected) or 2 (the decoder could not correct, or the line is marked degraded). An LLA that was never written is answered with zeros and status 0.
+
+The map port serves the load map reads first, then swaps with their reverse writes, then the fill map reads, and a small queue routes the answers.
+
+Timing exceptions
+-----------------
+
+There are no multicycle or false paths: every path in ``buffer_core`` is timed at one ``core_clk`` cycle. The out-of-context run sets ``no_rw_check`` on the wrapper memories, as the wrapper cell's contract leaves a same-cycle read and write of one address undefined, and the design never depends on it (see Slot banks and the byte-valid map).
+
+Not built
+---------
+
+* Rebuild of a line after a program failure or an uncorrectable sector, degraded map entries, and the copy-forward after a parity failure. A failure is only flagged.
+* Row mapped-line counts, erase, reclaim and the reverse-map reads. Every row is taken once, so the log does not wrap.
+* The closes and seals are not counted for the registers (CLOSE_COMPLETE and the others), and no trace events are produced.
