@@ -402,6 +402,8 @@ The die geometry that the buffer works with is set by the parameters ``BLOCKS`` 
 
 A group needs well more rows than RECLAIM_LOW. The Current row is never Erased or Empty, so with four rows and RECLAIM_LOW at 4 the count can never reach the threshold and reclaim never ends. The log-wrap case (``dr10_log_wrap``) uses ``BLOCKS`` = 8 and ``PAGES`` = 2, eight rows per group, with RECLAIM_LOW at its reset value.
 
+.. include:: spec/buffer.rst
+
 Map
 ===
 
@@ -1045,7 +1047,7 @@ The built design departs from the rules above in these points. Each stays listed
    * - ``pocono_top`` takes ``BLOCKS``, ``PAGES`` and ``LINES_PER_DIE`` (Geometry parameters).
      - It takes none of them, so ``dr10_log_wrap`` and ``rv03_lines_per_die_2`` cannot be built.
    * - Load responses leave at the link's payload rate, 400 MB/s less control frames (Load responses and their replay).
-     - 250 MB/s, because the transmitter fetches six header bytes before each response and waits four words after each frame.
+     - 250 MB/s, because the transmitter fetches the header bytes before each response and waits four words after each frame.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
      - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH, STRIPES_SEALED, COPY_FORWARDS and ERASED_ROWS read zero. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, and some fields of the others are zero. RECLAIM_LOW and INJECT have no effect.
    * - Each unit meets its LUT budget (Logic and memory).

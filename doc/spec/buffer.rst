@@ -1,5 +1,5 @@
 Combining buffer, stripe builder and victim selector
-===================================================
+====================================================
 
 ``buffer_core`` (``rtl/core/buffer``) takes stores and loads from the transaction layer, merges stores into line slots, folds every change into its stripe's parity accumulator, chooses lines to close and programs data, parity and pad lines on the eight channels. It also serves the flash reads of loads and the fill reads of lines that are closed with missing bytes. Everything runs on ``core_clk``.
 
