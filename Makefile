@@ -15,7 +15,7 @@ LPF_FILES   = constraints/pins.lpf constraints/clocks.lpf
 STAGE       = scripts/stage.sh
 
 .PHONY: help ci constraints lint pytest unit sim-smoke sim-cases synth pack mutants model pins \
-        pnr pnr-seeds ooc rate coverage netlist-sim fourstate bitstream release clean
+        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate bitstream release clean
 
 help:
 	@echo "make ci          lint, model tests, unit tests, smoke testbench, synthesis, pack, planted bugs"
@@ -71,11 +71,22 @@ pnr-seeds: synth
 	        bash scripts/pnr.sh route $(BUILD)/pnr/seed$$seed $$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
 	done; wait; python3 scripts/timing_summary.py $(BUILD)/pnr $(SEEDS)
 
-ooc:
+ooc: ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus
+
+ooc-onfi:
 	bash scripts/ooc_onfi.sh
+
+ooc-link:
 	bash scripts/ooc_link.sh
+
+ooc-buffer:
 	bash scripts/ooc_buffer.sh
+
+ooc-txnmap:
 	bash scripts/ooc_txnmap.sh
+
+ooc-regbus:
+	PNR=1 bash scripts/ooc_regbus.sh
 
 rate:
 	bash tb/run_cases.sh verilator dr05_burst_rate dr11_burst_no_replay rv02_interleaved_streams
