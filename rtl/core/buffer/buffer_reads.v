@@ -382,7 +382,9 @@ module buffer_reads #(
 
     wire        f1_epoch  = slot_epoch[f1_slot];
     wire [15:0] have_now  = (bv_data[16] == f1_epoch) ? bv_data[15:0] : 16'd0;
-    wire [15:0] have      = f1_first ? have_now : f1_have;
+    // the valid bits are registered in the first cycle of the stage and used from the
+    // register, so the write never waits on the RAM output
+    wire [15:0] have      = f1_have;
     wire [15:0] missing   = ~have;
     reg  [127:0] fill_bytes;
     always @(*) begin
@@ -396,7 +398,7 @@ module buffer_reads #(
     reg [8:0]    f2_beat;
     reg [127:0]  f2_data;
     always @(*) begin
-        f1_go = f1_valid && !back_block && (f1_zero || !f2_valid);
+        f1_go = f1_valid && !f1_first && !back_block && (f1_zero || !f2_valid);
     end
 
     assign bw_en    = f1_go;
@@ -639,7 +641,7 @@ module buffer_reads #(
             end
 
             // merge stage 1
-            if (f1_valid && !f1_go && f1_first)
+            if (f1_valid && f1_first)
                 f1_have <= have_now;
             if (f1_valid)
                 f1_first <= 1'b0;
