@@ -15,7 +15,7 @@ LPF_FILES   = constraints/pins.lpf constraints/clocks.lpf
 STAGE       = scripts/stage.sh
 
 .PHONY: help ci constraints lint pytest unit sim-smoke sim-cases synth pack mutants model pins \
-        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate bitstream release clean
+        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate cdc bitstream release clean
 
 help:
 	@echo "make ci          lint, model tests, unit tests, smoke testbench, synthesis, pack, planted bugs"
@@ -92,19 +92,25 @@ rate:
 	bash tb/run_cases.sh verilator dr05_burst_rate dr11_burst_no_replay rv02_interleaved_streams
 
 coverage:
-	bash scripts/coverage.sh
+	BUILD=$(BUILD) bash scripts/coverage.sh
 
+# block RAM model check, then the smoke case on the netlist
 netlist-sim: synth
-	bash scripts/netlist_sim.sh
+	BUILD=$(BUILD) bash scripts/check_dp16kd.sh
+	BUILD=$(BUILD) bash scripts/netlist_sim.sh $(BUILD)/synth/$(TOP).json
 
 fourstate:
-	bash scripts/fourstate.sh
+	BUILD=$(BUILD) bash scripts/fourstate.sh
+
+# crossings of the netlist against doc/clock_crossings.rst, delays from the routed seed
+cdc: synth
+	python3 scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --routed $(BUILD)/pnr/seed$(SEED) --out $(BUILD)/cdc.txt
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
 	@echo "bitstream: $(BUILD)/$(TOP).bit"
 
-release: ci model pnr-seeds ooc rate coverage netlist-sim fourstate bitstream
+release: ci model pnr-seeds ooc rate coverage netlist-sim fourstate cdc bitstream
 	@echo "release: all full-size runs finished"
 
 clean:

@@ -1,0 +1,226 @@
+Timing budgets of the external interfaces
+=========================================
+
+nextpnr times the paths inside the FPGA between registers of one clock. It does not time a pin against an external device, so every external interface has the budget below. A figure marked *(assumed)* is not in the requirements or the specification. It is a typical value for the part or the board and must be replaced by the board's and the device's data sheet figures before the interface is trusted. A figure marked *(placed)* is nextpnr's longest pin-to-register delay ("Max delay <async> -> clock") after placement in the first seed 1 run, which was stopped before routing and was made from a netlist older than the USB unit. It stands in for the routed figure until a routed run exists. Each budget ends with what in the design sets its figures.
+
+Host link receive, 500 Mb/s
+---------------------------
+
+The host sends eight lanes and a forwarded 250 MHz clock, edge-aligned with the data. The clock drives ECLKSYNCB and CLKDIVF without a PLL, and every lane passes one DELAYF before an IDDRX2F. Training sweeps each DELAYF over its 128 taps, finds the lane's eye and puts the sampling point in its middle. It then removes lane-to-lane skew in whole bit times, so the sampling budget of a lane is independent of the others.
+
+.. list-table:: Sampling of one lane
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bit time
+     - 2.000 ns
+   * - Host jitter and duty-cycle distortion at the FPGA pins *(assumed)*
+     - 0.250 ns
+   * - Intersymbol interference on the board *(assumed)*
+     - 0.150 ns
+   * - Eye at the pins, 2.000 - 0.250 - 0.150
+     - 1.600 ns
+   * - IDDRX2F setup plus hold with edge-clock jitter *(assumed)*
+     - 0.400 ns
+   * - DELAYF tap *(assumed)*
+     - 25 ps
+   * - Centring error, one tap at each eye edge
+     - 0.050 ns
+   * - Margin each side, (1.600 - 0.400 - 0.050) / 2
+     - 0.575 ns
+
+The tap range, 128 x 25 ps = 3.2 ns, is longer than a bit time, so an eye edge is always inside it whatever the fixed offset between a lane and the clock. When only one edge is found, the lane is set 40 taps (1.0 ns at 25 ps) from it. If a tap is 35 ps at the corner *(assumed)*, that point is 1.4 ns from the edge, 0.2 ns from the far edge of a 1.6 ns eye, and the IDDRX2F window does not fit. The taps are set once per training, so a temperature drift of the DELAYF delay after training *(assumed at most 10 percent of the delay in use, about 0.2 ns)* comes off the 0.575 ns margin until the next retrain.
+
+Lane-to-lane skew is absorbed in the deskew step: a lane can be delayed by 0 to 6 bit times from its history, which absorbs three bit times of skew against the two that the requirements ask for, a margin of one bit time (2 ns).
+
+What sets it: ``link_rx_align`` (sweep, centring and deskew), the DELAYF taps of ``link_phy_rx`` in USER_DEFINED mode, and ECLKSYNCB and CLKDIVF on the ``rx_clk`` pin.
+
+Host link transmit, 500 Mb/s
+----------------------------
+
+Every lane and the forwarded clock leave through an ODDRX2F on ``tx_eclk`` (PLL C CLKOP, 250 MHz) and ``tx_sclk``. The clock is the data pattern 1010, so it leaves through the same gearing and is edge-aligned with the data. The host samples half a bit after each clock edge.
+
+.. list-table:: Data at the host
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bit time
+     - 2.000 ns
+   * - Output skew between the clock and a lane, same bank *(assumed)*
+     - +/- 0.150 ns
+   * - PLL C output jitter *(assumed)*
+     - 0.100 ns
+   * - Board skew between the clock and a lane pair *(assumed)*
+     - +/- 0.100 ns
+   * - Valid window, 2.000 - 2 x 0.150 - 0.100 - 2 x 0.100
+     - 1.400 ns
+   * - Host setup plus hold *(assumed)*
+     - 0.400 ns
+   * - Margin each side of the host's sampling point, (1.400 - 0.400) / 2
+     - 0.500 ns
+
+Skew between the host's lanes on the board beyond this is the host receiver's to absorb, in the same way as the FPGA's receiver does. What sets it: PLL C (VCO 500 MHz, CLKOP_DIV 2), ECLKSYNCB and CLKDIVF in ``link_phy_tx``, and the ODDRX2F of the clock and of every lane.
+
+ONFI SDR timing mode 5, 50 MHz
+------------------------------
+
+WE#, RE#, CLE, ALE and DQ leave through ODDRX1F on ``flash_clk``, so they switch together. WE# and RE# are low for the first half of a 20 ns cycle. CLE and ALE are raised one cycle before the first WE# pulse of a sequence.
+
+.. list-table:: Write and command timing at the die
+   :header-rows: 1
+
+   * - Parameter
+     - Mode 5
+     - Nominal
+     - Loss
+     - Margin
+   * - tWP, tRP (low pulse)
+     - 10 ns min
+     - 10.0 ns
+     - duty-cycle distortion of the LVCMOS18 output 0.2 ns *(assumed)*
+     - -0.2 ns
+   * - tWH, tREH
+     - 7 ns min
+     - 10.0 ns
+     - 0.2 ns as above
+     - 2.8 ns
+   * - tDS
+     - 7 ns min
+     - 10.0 ns
+     - pin and board skew WE# to DQ 0.4 ns *(assumed)*
+     - 2.6 ns
+   * - tDH
+     - 5 ns min
+     - 10.0 ns
+     - 0.4 ns as above
+     - 4.6 ns
+   * - tCLS, tALS
+     - 10 ns min
+     - 30.0 ns
+     - 0.4 ns
+     - 19.6 ns
+   * - tCLH, tALH
+     - 5 ns min
+     - 10.0 ns
+     - 0.4 ns
+     - 4.6 ns
+
+tWP and tRP are met only by an exactly symmetric strobe. Any duty-cycle distortion at the pin violates them. The specification's ONFI chapter states this, and it stays open until the strobe is made longer than half a cycle.
+
+Read data is captured in fabric flip-flops on ``flash_capture_clk``, 2.5 ns after ``flash_clk``, so the byte requested when RE# falls at time 0 is sampled at 22.5 ns. The die drives it tREA = 16 ns after RE# falls and holds it until tRLOH = 5 ns after the next fall at 20 ns. With a round trip d (RE# clock-to-pad, board both ways, DQ pad to the capture flip-flop), the byte is valid at the flip-flop from 16 + d to 25 + d.
+
+.. list-table:: Read capture
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RE# clock-to-pad, ODDRX1F and LVCMOS18 output *(assumed)*
+     - 2.5 ns
+   * - Board, both ways *(assumed)*
+     - 0.7 ns
+   * - DQ pad to capture flip-flop *(placed)*
+     - 3.84 ns
+   * - Round trip d
+     - 7.0 ns
+   * - Flip-flop setup and clock skew *(assumed)*
+     - 0.5 ns
+   * - Setup margin at 2.5 ns capture phase, 22.5 - 16 - d - 0.5
+     - -1.0 ns
+   * - Hold margin at 2.5 ns capture phase, 25 + d - 22.5 - 0.5
+     - 9.0 ns
+   * - Setup margin at 5.0 ns capture phase, 25 - 16 - d - 0.5
+     - 1.5 ns
+   * - Hold margin at 5.0 ns capture phase, 25 + d - 25 - 0.5
+     - 6.5 ns
+
+The ONFI chapter assumes a round trip of 3 to 5 ns, for which the 2.5 ns phase works. The placed input path alone is 3.84 ns, because DQ is captured in fabric rather than in the I/O register, so the round trip is nearer 7 ns and the capture phase must be later. The specification's clock table gives 5.0 ns, which the RTL does not use. The byte moves into ``flash_clk`` 17.5 ns (at 2.5 ns) or 15 ns (at 5.0 ns) after capture, which the clock crossing check bounds.
+
+What sets it: PLL A (VCO 550 MHz, CLKOS_DIV 11 for ``flash_clk``), CLKOS2 at coarse phase ``FLASH_CAPTURE_CPHASE`` = 6 and fine phase ``FLASH_CAPTURE_FPHASE`` = 3 (2.5 ns, 0.23 ns a fine step), ``onfi_io`` and the strobe pattern of ``onfi_sequencer``.
+
+SDRAM, 100 MHz, CAS latency 3
+-----------------------------
+
+Commands, address, masks and write data leave from I/O registers on ``sdram_clk``. The SDRAM clock pin is an ODDRX1F on ``sdram_pin_clk``, 180 degrees (5.0 ns) later, so every command is centred on the SDRAM's rising edge. Read data is captured in fabric flip-flops on ``sdram_pin_clk`` and moved into ``sdram_clk`` 5.0 ns later.
+
+.. list-table:: Commands and write data at the SDRAM
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Launch to SDRAM clock edge, nominal
+     - 5.0 ns
+   * - Clock-to-pad difference between the ODDRX1F and the output registers *(assumed)*
+     - +/- 0.3 ns
+   * - Board skew between CLK and the other lines *(assumed)*
+     - +/- 0.2 ns
+   * - Input setup tIS / hold tIH of the SDRAM *(assumed, 1.5 / 0.8 ns as in the testbench model)*
+     - 1.5 ns, 0.8 ns
+   * - Setup margin, 5.0 - 0.5 - 1.5
+     - 3.0 ns
+   * - Hold margin, 5.0 - 0.5 - 0.8
+     - 3.7 ns
+
+.. list-table:: Read data at the capture flip-flop
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SDRAM clock-to-pad, ODDRX1F and LVCMOS33 output *(assumed)*
+     - 2.5 ns
+   * - Board, each way *(assumed)*
+     - 0.3 ns
+   * - Access time tAC, CAS latency 3 *(assumed, 5.4 ns as in the testbench model)*
+     - 5.4 ns
+   * - Output hold tOH *(assumed, 2.5 ns as in the testbench model)*
+     - 2.5 ns
+   * - DQ pad to capture flip-flop *(placed)*
+     - 1.86 ns
+   * - Data valid at the flip-flop after the internal pin-clock edge, 2.5 + 0.3 + 5.4 + 0.3 + 1.86 to 10 + 2.5 + 0.3 + 2.5 + 0.3 + 1.86
+     - 10.36 to 17.46 ns
+   * - Setup margin at the next pin-clock edge (10 ns), with 0.2 ns setup *(assumed)*
+     - -0.56 ns
+   * - Window centre
+     - 13.9 ns
+
+With these figures the data reaches the capture flip-flop after the pin-clock edge that should take it and is gone before the one after. Capturing on the following ``sdram_clk`` edge instead, at 15 ns, would leave about 4.4 ns of setup and 2.5 ns of hold margin. The testbench's SDRAM model has no board or pad delays, so the simulation does not show this.
+
+What sets it: PLL C CLKOS (``sdram_clk``) and CLKOS2 at coarse phase 4 and fine phase 4 of CLKOS2_DIV 5 (2.5 VCO periods of 2 ns, 5.0 ns), ``sdram_io`` and the CAS latency of ``sdram_ctrl``.
+
+USB FIFO bridge, 60 MHz, synchronous 245 mode
+---------------------------------------------
+
+The bridge's CLKOUT is ``usb_clk`` directly, without a PLL. RD#, WR# and OE# come from fabric flip-flops, the data bus from the send queue's distributed RAM, and RXF#, TXE# and the received data go straight into fabric logic. None of them uses an I/O register.
+
+.. list-table:: USB bridge
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clock period
+     - 16.67 ns
+   * - Bridge outputs valid after CLKOUT *(assumed, 245 synchronous FIFO data sheet)*
+     - 1.0 to 7.15 ns
+   * - Bridge input setup / hold *(assumed, same source)*
+     - 8.0 ns, 0 ns
+   * - CLKOUT pin to FPGA flip-flops, clock insertion *(assumed)*
+     - 3.0 ns
+   * - Flip-flop to pin, strobes / data through the RAM read *(assumed)*
+     - 4.0 ns, 5.0 ns
+   * - Pin to flip-flop, longest / shortest *(assumed)*
+     - 2.0 ns, 1.0 ns
+   * - Board, each way *(assumed)*
+     - 0.3 ns
+   * - Output setup margin, strobes, 16.67 - 8.0 - (0.3 + 3.0 + 4.0 + 0.3)
+     - 1.07 ns
+   * - Output setup margin, data, 16.67 - 8.0 - (0.3 + 3.0 + 5.0 + 0.3)
+     - 0.07 ns
+   * - Input setup margin, (16.67 + 0.3 + 3.0) - (7.15 + 0.3 + 2.0) - 0.2
+     - 10.32 ns
+   * - Input hold margin, (1.0 + 0.3 + 1.0) - (0.3 + 3.0)
+     - -1.0 ns
+
+The clock insertion delay costs the output setup and breaks the input hold. PLL B, which the architecture keeps for this clock, can remove it: a PLL that compensates the insertion delay puts the flip-flop edges back at the CLKOUT edge and gives about 3 ns more output margin and 2 ns of input hold margin.
+
+What sets it: ``usb_fifo`` (registered strobes, combinational data and flag use) and the direct use of the ``usb_clkout`` pin as ``usb_clk`` in ``pocono_top``.

@@ -1,0 +1,582 @@
+#!/usr/bin/env python3
+# Clock crossing check against doc/clock_crossings.rst
+#
+# A copy of the document without one of its rows (--doc) must fail with an
+# unlisted crossing and, for a synchronizer row, a missing instance.
+
+import argparse
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+# nominal clock periods in ns, by netlist clock name, from the specification's clock table
+PERIOD_NS = {
+    "core_clk": 1000.0 / 55, "flash_clk": 20.0, "flash_clk_capture": 20.0,
+    "sdram_clk_int": 10.0, "sdram_clk_shift": 10.0, "rx_sclk": 8.0, "tx_sclk": 8.0,
+    "usb_clkout": 1000.0 / 60, "rx_eclk": 4.0, "tx_eclk": 4.0,
+}
+
+# names the document uses for netlist clocks
+DOC_NAME = {
+    "sdram_clk_int": "sdram_clk", "sdram_clk_shift": "sdram_pin_clk",
+    "flash_clk_capture": "flash_capture_clk", "usb_clkout": "usb_clk",
+}
+
+# register names a crossing may end in, by synchronizer type (after the instance path)
+ENDPOINTS = {
+    "two-flop": r"\.chain",
+    "reset": r"\.hold",
+    "gray": r"(\.sync)?\.chain",
+    "handshake": r"\.chain",
+    "fifo": r"\.(sync_rptr|sync_wptr)\.chain",
+    "ram": r"",
+    "phase": r"",
+    "register": r"",
+}
+
+COMBINATIONAL = {"LUT4", "LUT2", "PFUMX", "L6MUX21", "CCU2C", "DELAYF", "INV", "MULT18X18D", "ALU54B"}
+
+
+def fail(message):
+    print(f"check_cdc: FAIL, {message}")
+    sys.exit(1)
+
+
+# ---------------------------------------------------------------------------
+# netlist
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            design = json.load(handle)
+        modules = design["modules"]
+        tops = [name for name, module in modules.items() if module.get("attributes", {}).get("top")]
+        self.module = modules[tops[0] if tops else "pocono_top"]
+        self.cells = self.module["cells"]
+
+        # readable name of each bit, top-level names first
+        self.names = {}
+        self.all_names = defaultdict(list)
+        for name, net in self.module["netnames"].items():
+            for index, bit in enumerate(net["bits"]):
+                if not isinstance(bit, int):
+                    continue
+                label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+                if "$" not in label:
+                    self.all_names[bit].append(label)
+                rank = (net.get("hide_name", 0), "." in name, len(label))
+                if bit not in self.names or rank < self.names[bit][0]:
+                    self.names[bit] = (rank, label)
+
+        self.driver = {}
+        for cell_name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                if directions.get(port) == "output":
+                    for index, bit in enumerate(bits):
+                        if isinstance(bit, int):
+                            self.driver[bit] = (cell_name, port, index)
+        self.inputs = set()
+        for name, port in self.module["ports"].items():
+            if port["direction"] in ("input", "inout"):
+                self.inputs.update(bit for bit in port["bits"] if isinstance(bit, int))
+
+    def name(self, bit):
+        return self.names[bit][1] if bit in self.names else f"net{bit}"
+
+    def bit(self, cell, port):
+        bits = self.cells[cell]["connections"].get(port, [])
+        return bits[0] if bits else None
+
+    def clock_of(self, bit):
+        """Name a clock net after its readable name."""
+        if not isinstance(bit, int):
+            return None
+        return self.name(bit)
+
+
+def scalar_ports(cell, prefix):
+    return [port for port in cell["connections"] if re.fullmatch(prefix + r"\d+", port)]
+
+
+def sequential_pins(netlist, cell_name):
+    """Yield (input port, clock name, kind) for every clocked input of a cell."""
+    cell = netlist.cells[cell_name]
+    kind = cell["type"]
+    params = cell.get("parameters", {})
+    if kind == "TRELLIS_FF":
+        clock = netlist.clock_of(netlist.bit(cell_name, "CLK"))
+        asynchronous = str(params.get("SRMODE", "")).startswith("ASYNC")
+        for port in ("DI", "CE", "M"):
+            if port in cell["connections"]:
+                yield port, clock, "data"
+        if "LSR" in cell["connections"]:
+            yield "LSR", clock, "reset" if asynchronous else "data"
+    elif kind == "DP16KD":
+        clock_a = netlist.clock_of(netlist.bit(cell_name, "CLKA"))
+        clock_b = netlist.clock_of(netlist.bit(cell_name, "CLKB"))
+        wide_write = parameter_int(params.get("DATA_WIDTH_A", 18)) == 36
+        for port in cell["connections"]:
+            if re.fullmatch(r"(DIA|ADA|CSA)\d+|CEA|OCEA|WEA|RSTA", port):
+                yield port, clock_a, "data"
+            elif re.fullmatch(r"DIB\d+", port):
+                yield port, clock_a if wide_write else clock_b, "data"
+            elif re.fullmatch(r"(ADB|CSB)\d+|CEB|OCEB|WEB|RSTB", port):
+                yield port, clock_b, "data"
+    elif kind == "TRELLIS_DPR16X4":
+        clock = netlist.clock_of(netlist.bit(cell_name, "WCK"))
+        for port in ("DI", "WAD", "WRE"):
+            yield port, clock, "data"
+    elif kind in ("ODDRX1F", "ODDRX2F", "OFS1P3BX", "OFS1P3DX", "OFS1P3IX", "IFS1P3DX", "IFS1P3BX"):
+        clock = netlist.clock_of(netlist.bit(cell_name, "SCLK"))
+        for port in cell["connections"]:
+            if port in ("SCLK", "ECLK"):
+                continue
+            if cell.get("port_directions", {}).get(port) == "input":
+                yield port, clock, "reset" if port in ("RST", "PD", "CD") else "data"
+
+
+def parameter_int(value):
+    if isinstance(value, int):
+        return value
+    text = str(value)
+    return int(text, 2) if re.fullmatch(r"[01]+", text) else int(text)
+
+
+def output_clock(netlist, cell_name, port):
+    """Clock that launches a sequential output, or None for combinational outputs."""
+    cell = netlist.cells[cell_name]
+    kind = cell["type"]
+    params = cell.get("parameters", {})
+    if kind == "TRELLIS_FF":
+        return netlist.clock_of(netlist.bit(cell_name, "CLK"))
+    if kind == "DP16KD":
+        if port.startswith("DOA") and parameter_int(params.get("DATA_WIDTH_B", 18)) != 36:
+            return netlist.clock_of(netlist.bit(cell_name, "CLKA"))
+        return netlist.clock_of(netlist.bit(cell_name, "CLKB"))
+    if kind == "IDDRX2F":
+        return netlist.clock_of(netlist.bit(cell_name, "SCLK"))
+    if kind in ("OFS1P3BX", "OFS1P3DX", "OFS1P3IX", "IFS1P3DX", "IFS1P3BX", "ODDRX1F", "ODDRX2F"):
+        return netlist.clock_of(netlist.bit(cell_name, "SCLK"))
+    return None
+
+
+class Cones:
+    """Launch points behind each bit: (clock, RAM cell or None) tokens with an example source."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def sources(self, bit):
+        if not isinstance(bit, int):
+            return {}
+        if bit in self.memo:
+            return self.memo[bit]
+        self.memo[bit] = {}
+        result = {}
+        netlist = self.netlist
+        if bit in netlist.inputs and bit not in netlist.driver:
+            result[("pin", None)] = netlist.name(bit)
+        elif bit in netlist.driver:
+            cell_name, port, _ = netlist.driver[bit]
+            cell = netlist.cells[cell_name]
+            kind = cell["type"]
+            clock = output_clock(netlist, cell_name, port)
+            if kind == "TRELLIS_IO":
+                result[("pin", None)] = cell_name
+            elif kind == "EHXPLLL":
+                result[("async", None)] = f"{cell_name}.{port}"
+            elif clock is not None:
+                result[(clock, None)] = netlist.name(bit)
+            elif kind == "TRELLIS_DPR16X4":
+                write_clock = netlist.clock_of(netlist.bit(cell_name, "WCK"))
+                result[(write_clock, cell_name)] = cell_name
+                for rad in cell["connections"].get("RAD", []):
+                    result.update({key: value for key, value in self.sources(rad).items() if key not in result})
+            elif kind in COMBINATIONAL or kind.startswith("$"):
+                directions = cell.get("port_directions", {})
+                for in_port, bits in cell["connections"].items():
+                    if directions.get(in_port) != "input":
+                        continue
+                    for in_bit in bits:
+                        for key, value in self.sources(in_bit).items():
+                            result.setdefault(key, value)
+            elif kind in ("VHI", "VLO"):
+                pass
+            else:
+                result[("unknown", None)] = f"{cell_name} ({kind})"
+        self.memo[bit] = result
+        return result
+
+
+def first_stage_sources(netlist, bit, limit=64):
+    """Registers and pins in the combinational cone of one bit, and whether logic is in it."""
+    found, logic, stack, seen = set(), False, [bit], set()
+    while stack and len(seen) < limit:
+        current = stack.pop()
+        if not isinstance(current, int) or current in seen:
+            continue
+        seen.add(current)
+        if current not in netlist.driver:
+            found.add(netlist.name(current))
+            continue
+        cell_name, port, _ = netlist.driver[current]
+        cell = netlist.cells[cell_name]
+        if output_clock(netlist, cell_name, port) is not None or cell["type"] in ("TRELLIS_IO", "EHXPLLL"):
+            found.add(netlist.name(current))
+            continue
+        if cell["type"] in ("VHI", "VLO"):
+            continue
+        logic = True
+        directions = cell.get("port_directions", {})
+        for in_port, bits in cell["connections"].items():
+            if directions.get(in_port) == "input":
+                stack.extend(bits)
+    return found, logic
+
+
+# ---------------------------------------------------------------------------
+# crossing list from the document
+
+TYPE_WORDS = [("fifo", "fifo"), ("reset", "reset"), ("handshake", "handshake"), ("gray", "gray"),
+              ("two-flop", "two-flop"), ("dual-clock", "ram"), ("phase", "phase"),
+              ("quasi-static", "register"), ("asynchronous set", "register")]
+
+
+def read_document(path):
+    """Rows of the crossing table: instance patterns, count, from, to, type."""
+    if not os.path.exists(path):
+        fail(f"{path} missing")
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"\.\. list-table:: Clock crossings\n(.*?)(?:\n\S|\Z)", text, re.S)
+    if not match:
+        fail(f"{path} has no 'Clock crossings' list-table")
+    rows, row = [], None
+    for line in match.group(1).splitlines():
+        item = re.match(r"\s*(\*)? +- (.*)$", line)
+        if not item:
+            continue
+        if item.group(1):
+            row = []
+            rows.append(row)
+        if row is not None:
+            row.append(item.group(2).strip())
+    header, entries = rows[0], rows[1:]
+    wanted = ["Instance", "Count", "From", "To", "Type"]
+    if header[:5] != wanted:
+        fail(f"{path}: the crossing table must start with the columns {', '.join(wanted)}")
+    crossings = []
+    for entry in entries:
+        names = re.findall(r"``([^`]+)``", entry[0])
+        kind = next((value for word, value in TYPE_WORDS if word in entry[4].lower()), None)
+        if not names or not entry[1].isdigit() or kind is None:
+            fail(f"{path}: unparsed crossing row {entry[:5]}")
+        patterns = [re.escape(name).replace(r"\[\*\]", r"\[\d+\]") for name in names]
+        crossings.append({
+            "instance": names[0], "patterns": patterns, "count": int(entry[1]),
+            "from": entry[2].strip("`"), "to": entry[3].strip("`"), "type": kind,
+            "matches": set(),
+        })
+    return crossings
+
+
+def strip_index(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def clocks_fit(row, source_clock, dest_clock):
+    source = DOC_NAME.get(source_clock, source_clock)
+    dest = DOC_NAME.get(dest_clock, dest_clock)
+    if row["type"] == "reset":
+        return row["to"] in ("any", dest)
+    if row["type"] == "fifo" and (row["to"], row["from"]) == (source, dest):
+        return True
+    return (row["from"], row["to"]) == (source, dest)
+
+
+def matching_row(rows, names, source_clock, dest_clock, ram=None):
+    """Row and instance that account for a crossing into a register of these names."""
+    for row in rows:
+        if not clocks_fit(row, source_clock, dest_clock):
+            continue
+        for pattern in row["patterns"]:
+            if ram is not None:
+                match = re.match("(" + pattern + r")(\.|$)", ram)
+                if match and row["type"] in ("fifo", "ram"):
+                    return row, match.group(1)
+                continue
+            for name in names:
+                match = re.fullmatch("(" + pattern + ")(" + ENDPOINTS[row["type"]] + ")", strip_index(name))
+                if match:
+                    return row, match.group(1)
+    return None, None
+
+
+def qualifying_row(rows, netlist, cell_name, source_clock, dest_clock, limit=400):
+    """Handshake row whose synchronized toggle enables the capture of data from another domain."""
+    candidates = [row for row in rows if row["type"] == "handshake" and clocks_fit(row, source_clock, dest_clock)]
+    if not candidates:
+        return None, None
+    cell = netlist.cells[cell_name]
+    stack = [bit for port in ("DI", "CE", "M", "LSR") for bit in cell["connections"].get(port, [])]
+    seen = set()
+    while stack and len(seen) < limit:
+        bit = stack.pop()
+        if not isinstance(bit, int) or bit in seen or bit not in netlist.driver:
+            continue
+        seen.add(bit)
+        driver, port, _ = netlist.driver[bit]
+        driver_cell = netlist.cells[driver]
+        if output_clock(netlist, driver, port) is not None:
+            if output_clock(netlist, driver, port) != dest_clock:
+                continue
+            for row in candidates:
+                for pattern in row["patterns"]:
+                    for name in netlist.all_names.get(bit, []):
+                        match = re.fullmatch("(" + pattern + r")\.chain", strip_index(name))
+                        if match:
+                            return row, match.group(1)
+            continue
+        if driver_cell["type"] in COMBINATIONAL:
+            directions = driver_cell.get("port_directions", {})
+            for in_port, bits in driver_cell["connections"].items():
+                if directions.get(in_port) == "input":
+                    stack.extend(bits)
+    return None, None
+
+
+# ---------------------------------------------------------------------------
+# routed figures
+
+def routed_pairs(run_dir):
+    """Worst routed delay per clock pair, from report.json or the nextpnr log."""
+    pairs, problems = {}, []
+    log_path = os.path.join(run_dir, "nextpnr.log")
+    report_path = os.path.join(run_dir, "report.json")
+    if not os.path.exists(log_path):
+        return pairs, None, [f"{log_path} missing"]
+    with open(log_path) as handle:
+        log = handle.read()
+    routed_at = max(log.rfind("Router2 time"), log.rfind("Finished routing"), log.rfind("Routing complete"))
+    if routed_at < 0:
+        problems.append(f"{log_path} shows no completed routing")
+    for match in re.finditer(r"Max delay (\S+) (\S+)\s*-> (\S+) (\S+)\s*: ([0-9.]+) ns", log[max(routed_at, 0):]):
+        source, dest = clock_label(match.group(2)), clock_label(match.group(4))
+        pairs[(source, dest)] = float(match.group(5))
+    if not pairs:
+        problems.append(f"{log_path} has no 'Max delay' lines")
+    if routed_at < 0:
+        pairs = {key: None for key in pairs} if not pairs else {("placed",) + key: value for key, value in pairs.items()}
+    report = None
+    if os.path.exists(report_path):
+        with open(report_path) as handle:
+            report = json.load(handle)
+    else:
+        problems.append(f"{report_path} missing")
+    return pairs, report, problems
+
+
+def clock_label(text):
+    text = text.replace("$glbnet$", "")
+    text = re.sub(r"\$TRELLIS_IO_IN$|\$tr_io$", "", text)
+    return text
+
+
+def net_delays(report):
+    """Routed delay from each driver cell to each sink cell, where nextpnr wrote them."""
+    delays = {}
+    for net in (report or {}).get("detailed_net_timings", []):
+        for endpoint in net.get("endpoints", []):
+            delays[(net.get("driver"), endpoint.get("cell"))] = float(endpoint.get("delay", 0.0))
+    return delays
+
+
+def pll_phase_ns(netlist, pll_suffix, output):
+    """Phase of a PLL output against its zero phase, in ns."""
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "EHXPLLL" or not name.startswith(pll_suffix):
+            continue
+        params = {key: parameter_int(value) for key, value in cell["parameters"].items()
+                  if re.fullmatch(r"[01]+|\d+", str(value))}
+        vco_ns = 40.0 * params["CLKI_DIV"] / (params["CLKFB_DIV"] * params["CLKOP_DIV"])
+        divider = params[f"{output}_DIV"]
+        steps = params[f"{output}_CPHASE"] - (divider - 1) // 2 + params[f"{output}_FPHASE"] / 8.0
+        return steps * vco_ns
+    return None
+
+
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="yosys JSON of the synthesized design")
+    parser.add_argument("--doc", default="doc/clock_crossings.rst")
+    parser.add_argument("--routed", help="nextpnr run folder (report.json, nextpnr.log)")
+    parser.add_argument("--out", help="report file")
+    parser.add_argument("--stage-limit", type=float, default=2.0, help="largest first to second stage delay, ns")
+    args = parser.parse_args()
+
+    lines = []
+
+    def say(text):
+        print(text)
+        lines.append(text)
+
+    if not os.path.exists(args.netlist):
+        fail(f"{args.netlist} missing")
+    rows = read_document(args.doc)
+    netlist = Netlist(args.netlist)
+    cones = Cones(netlist)
+    problems = []
+    say(f"check_cdc: {len(rows)} listed crossings, netlist {args.netlist}")
+
+    # find every crossing at a clocked input
+    register_of = {}
+    crossings = defaultdict(set)
+    unlisted = []
+    for cell_name, cell in netlist.cells.items():
+        q_bits = cell["connections"].get("Q", [])
+        q_bit = q_bits[0] if q_bits and isinstance(q_bits[0], int) else None
+        register = netlist.name(q_bit) if q_bit is not None else cell_name
+        names = netlist.all_names.get(q_bit, []) + [register, cell_name]
+        register_of[cell_name] = register
+        for port, clock, kind in sequential_pins(netlist, cell_name):
+            for in_bit in cell["connections"][port]:
+                for (source_clock, ram), example in cones.sources(in_bit).items():
+                    if source_clock == clock or source_clock == "pin":
+                        continue
+                    if source_clock == "unknown":
+                        problems.append(f"{register}.{port} is fed by a cell the check does not know: {example}")
+                        continue
+                    row, instance = matching_row(rows, names, source_clock, clock, ram)
+                    if row is None and ram is None:
+                        row, instance = qualifying_row(rows, netlist, cell_name, source_clock, clock)
+                    if row is None:
+                        unlisted.append((f"{DOC_NAME.get(source_clock, source_clock)} -> {DOC_NAME.get(clock, clock)} "
+                                         f"from {strip_index(example)}", f"{register}.{port}"))
+                        continue
+                    row["matches"].add(instance)
+                    crossings[id(row)].add((cell_name, port, in_bit))
+
+        # a block RAM with two port clocks is a crossing of its own
+        if cell["type"] == "DP16KD":
+            clock_a = netlist.clock_of(netlist.bit(cell_name, "CLKA"))
+            clock_b = netlist.clock_of(netlist.bit(cell_name, "CLKB"))
+            writes_a = any(bit != "0" for bit in cell["connections"].get("WEA", []))
+            if clock_a != clock_b:
+                source, dest = (clock_a, clock_b) if writes_a else (clock_b, clock_a)
+                row, instance = matching_row(rows, [], source, dest, cell_name)
+                if row is None:
+                    unlisted.append((f"{DOC_NAME.get(source, source)} -> {DOC_NAME.get(dest, dest)} inside a block RAM",
+                                     cell_name))
+                else:
+                    row["matches"].add(instance)
+
+    # every listed synchronizer exists as often as listed
+    say("")
+    say(f"{'instance':58s} {'type':9s} {'from':>18s} {'to':>18s} {'found':>5s}")
+    for row in rows:
+        found = len(row["matches"])
+        say(f"{row['instance']:58s} {row['type']:9s} {row['from']:>18s} {row['to']:>18s} {found:3d}/{row['count']}")
+        if found != row["count"]:
+            problems.append(f"{row['instance']}: {found} instances carry a crossing, the list says {row['count']}")
+    grouped = defaultdict(set)
+    for text, endpoint in unlisted:
+        grouped[text].add(endpoint)
+    for text, endpoints in sorted(grouped.items()):
+        shown = ", ".join(sorted(endpoints)[:2])
+        problems.append(f"unlisted crossing {text} into {len(endpoints)} register inputs ({shown}{', ...' if len(endpoints) > 2 else ''})")
+
+    # logic of several registers ahead of a first stage
+    for row in rows:
+        if row["type"] not in ("two-flop", "gray", "fifo", "handshake"):
+            continue
+        for cell_name, port, in_bit in sorted(crossings[id(row)]):
+            if port != "DI" or not re.search(r"\.chain(\[\d+\])?$", register_of[cell_name]):
+                continue
+            sources, logic = first_stage_sources(netlist, in_bit)
+            if len(sources) > 1:
+                problems.append(f"{register_of[cell_name]} samples combinational logic of {len(sources)} registers "
+                                f"({', '.join(sorted(sources)[:3])}, ...), which can glitch")
+
+    # routed delays per clock pair
+    if args.routed:
+        pairs, report, routed_problems = routed_pairs(args.routed)
+        problems.extend(routed_problems)
+        capture = pll_phase_ns(netlist, "pll_a", "CLKOS2")
+        pin = pll_phase_ns(netlist, "pll_c", "CLKOS2")
+        windows = {("flash_clk_capture", "flash_clk"): 20.0 - capture if capture is not None else None,
+                   ("sdram_clk_shift", "sdram_clk_int"): 10.0 - pin if pin is not None else None}
+        say("")
+        say(f"routed run {args.routed}")
+        say(f"{'from':>18s} {'to':>18s} {'worst ns':>9s} {'bound ns':>9s}  result")
+        needed = set()
+        for row in rows:
+            if row["type"] == "reset" or row["from"] == "async":
+                continue
+            source = next((key for key, value in DOC_NAME.items() if value == row["from"]), row["from"])
+            dest = next((key for key, value in DOC_NAME.items() if value == row["to"]), row["to"])
+            needed.add((source, dest))
+            if row["type"] == "fifo":
+                needed.add((dest, source))
+        for source, dest in sorted(needed):
+            bound = windows.get((source, dest))
+            if bound is None:
+                bound = min(PERIOD_NS.get(source, 0.0), PERIOD_NS.get(dest, 0.0))
+            worst = pairs.get((source, dest))
+            placed = pairs.get(("placed", source, dest))
+            if placed is not None:
+                say(f"{DOC_NAME.get(source, source):>18s} {DOC_NAME.get(dest, dest):>18s} {placed:9.2f} {bound:9.2f}  "
+                    f"placement estimate only, not a routed figure")
+                continue
+            if worst is None:
+                say(f"{DOC_NAME.get(source, source):>18s} {DOC_NAME.get(dest, dest):>18s} {'-':>9s} {bound:9.2f}  FAIL, no routed figure")
+                problems.append(f"no routed delay for {source} -> {dest} in {args.routed}")
+                continue
+            verdict = "met" if worst <= bound else "FAIL"
+            say(f"{DOC_NAME.get(source, source):>18s} {DOC_NAME.get(dest, dest):>18s} {worst:9.2f} {bound:9.2f}  {verdict}")
+            if worst > bound:
+                problems.append(f"{source} -> {dest} routed delay {worst:.2f} ns over its bound {bound:.2f} ns")
+
+        # per synchronizer figures need nextpnr's detailed net timings
+        delays = net_delays(report)
+        if not delays:
+            problems.append("report.json has no detailed net timings (nextpnr --detailed-timing-report), "
+                            "so Gray skew and first to second stage delays are not measured per instance")
+        else:
+            stages = []
+            for row in rows:
+                for cell_name, port, in_bit in crossings[id(row)]:
+                    register = register_of[cell_name]
+                    match = re.search(r"^(.*\.chain)\[(\d+)\]$", register)
+                    if not match or port != "DI":
+                        continue
+                    for (driver, sink), delay in delays.items():
+                        if driver == cell_name and register_of.get(sink, "").startswith(match.group(1) + "["):
+                            stages.append((delay, register, register_of[sink]))
+            stages.sort(reverse=True)
+            if not stages:
+                problems.append("no first to second stage net found in the detailed net timings")
+            for delay, first, second in stages[:10]:
+                say(f"stage {first} -> {second}: {delay:.2f} ns")
+            if stages and stages[0][0] > args.stage_limit:
+                problems.append(f"first to second stage delay {stages[0][0]:.2f} ns over {args.stage_limit} ns")
+    else:
+        problems.append("no routed run given (--routed), so no crossing delay is bounded")
+
+    say("")
+    for problem in problems:
+        say(f"FAIL: {problem}")
+    say(f"check_cdc: {'pass' if not problems else 'FAIL'}, {len(problems)} problems")
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write("Generated by scripts/check_cdc.py, do not edit.\n" + "\n".join(lines) + "\n")
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()
