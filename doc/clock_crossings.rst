@@ -384,7 +384,7 @@ Rules the synchronizers rely on
 
 * A Gray-crossed count changes by at most one per source cycle, and its register bits are routed with less skew than one destination period, so the destination sees the old or the new count and nothing else. The ingress bridge's pointers, the link counts and the trace counts all step by one.
 * The link state crosses on two bits of ``sync_rx_status`` and ``sync_tx_status``. It is Gray coded in the receive domain, so it changes one bit at a time. The other bits of these synchronizers are independent levels, and the destination does not combine them with the state in one cycle.
-* Handshake data is held by the source from the toggle until the answer returns, at least four destination cycles, so it is stable for longer than any routed delay in the table of delay bounds.
+* The source holds handshake data from the toggle until the answer has crossed back. The destination takes the data two or three of its cycles after the toggle changed, so the data has been still for longer than its routed delay, which the delay bounds below limit to one period.
 * ``sync_to_core`` in each channel carries two independent levels. ``ctrl_to_sd`` carries two TRACE_CONTROL bits that the register bus writes together. A write that changes both may reach the SDRAM domain one cycle apart, which at worst starts capture one cycle before stop-when-full applies.
 
 Asynchronous inputs
