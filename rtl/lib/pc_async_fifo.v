@@ -33,11 +33,18 @@ module pc_async_fifo #(
         end
     endfunction
 
-    // write side
+    // write side, with the read pointer decoded a cycle after it is synchronized
     reg  [ADDR_W:0] wptr_bin, wptr_gray;
     wire [ADDR_W:0] rptr_gray_w;
-    wire [ADDR_W:0] rptr_bin_w = from_gray(rptr_gray_w);
+    reg  [ADDR_W:0] rptr_bin_w;
     wire            push       = wr_en && !wr_full;
+
+    always @(posedge wclk or posedge wrst) begin
+        if (wrst)
+            rptr_bin_w <= 0;
+        else
+            rptr_bin_w <= from_gray(rptr_gray_w);
+    end
 
     assign wr_level = wptr_bin - rptr_bin_w;
     assign wr_full  = wr_level[ADDR_W];
@@ -52,10 +59,17 @@ module pc_async_fifo #(
         end
     end
 
-    // read side
+    // read side, with the write pointer decoded a cycle after it is synchronized
     reg  [ADDR_W:0] rptr_bin, rptr_gray;
     wire [ADDR_W:0] wptr_gray_r;
-    wire [ADDR_W:0] wptr_bin_r = from_gray(wptr_gray_r);
+    reg  [ADDR_W:0] wptr_bin_r;
+
+    always @(posedge rclk or posedge rrst) begin
+        if (rrst)
+            wptr_bin_r <= 0;
+        else
+            wptr_bin_r <= from_gray(wptr_gray_r);
+    end
 
     assign rd_level = wptr_bin_r - rptr_bin;
 
