@@ -25,7 +25,7 @@ fi
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
-nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
+nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static --router "${ROUTER:-router2}" \
     --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" -q || status=$?
 echo "pnr: nextpnr exited $status after $(( $(date +%s) - start )) s"
 python3 scripts/timing_report.py "$out" || status=1
