@@ -548,16 +548,23 @@ def main():
             problems.append("report.json has no detailed net timings (nextpnr --detailed-timing-report), "
                             "so Gray skew and first to second stage delays are not measured per instance")
         else:
+            chain_of = {}
+            for cell_name, cell in netlist.cells.items():
+                q_bits = cell["connections"].get("Q", [])
+                if q_bits and isinstance(q_bits[0], int):
+                    for name in netlist.all_names.get(q_bits[0], []):
+                        match = re.fullmatch(r"(.*\.chain)\[\d+\]", name)
+                        if match:
+                            chain_of[cell_name] = (match.group(1), name)
             stages = []
             for row in rows:
                 for cell_name, port, in_bit in crossings[id(row)]:
-                    register = register_of[cell_name]
-                    match = re.search(r"^(.*\.chain)\[(\d+)\]$", register)
-                    if not match or port != "DI":
+                    if port != "DI" or cell_name not in chain_of:
                         continue
+                    chain, first = chain_of[cell_name]
                     for (driver, sink), delay in delays.items():
-                        if driver == cell_name and register_of.get(sink, "").startswith(match.group(1) + "["):
-                            stages.append((delay, register, register_of[sink]))
+                        if driver == cell_name and chain_of.get(sink, ("",))[0] == chain:
+                            stages.append((delay, first, chain_of[sink][1]))
             stages.sort(reverse=True)
             if not stages:
                 problems.append("no first to second stage net found in the detailed net timings")
