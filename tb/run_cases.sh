@@ -14,7 +14,7 @@ command -v "$([ "$sim" = verilator ] && echo verilator || echo iverilog)" >/dev/
 # simulated-time limits: about three times the reference model's estimate, with the power-up and link training
 declare -A limit_ms=([dr09_core_reset_pin]=40 [dr10_log_wrap]=300)
 coverage=${COVERAGE:-0}
-root=build/tb/$sim
+root=${TB_BUILD:-build/tb}/$sim
 [ "$coverage" = 1 ] && { [ "$sim" = verilator ] || { echo "run_cases: coverage needs verilator" >&2; exit 2; }; root=$root-coverage; }
 mkdir -p "$root"
 

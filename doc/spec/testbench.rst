@@ -8,7 +8,7 @@ The models are event-driven. A model wakes on the edges of the signals it watche
 Running cases
 -------------
 
-``tb/run_cases.sh SIM CASE...`` builds the testbench once into ``build/tb/SIM/`` and runs each case from ``tests/cases/``. It prints the testbench's progress lines, a summary line per case with the simulated time and the speed, and a final ``N passed, N failed``. It exits non-zero if any case fails, if a case file is missing, or if the build fails. Before building it lists every ECP5 primitive named in the RTL that has no model in ``sim/ecp5/``.
+``tb/run_cases.sh SIM CASE...`` builds the testbench into ``build/tb/SIM/``, once for each set of case parameters, and runs each case from ``tests/cases/``. It prints the testbench's progress lines, a summary line per case with the simulated time and the speed, and a final ``N passed, N failed``. It exits non-zero if any case fails, if a case file is missing, or if a build fails. Before building it lists every ECP5 primitive named in the RTL that has no model in ``sim/ecp5/``. It reads the primitive models with Verilog-2005 keywords, as the RTL rules ask of them.
 
 .. code-block:: sh
 
@@ -21,18 +21,33 @@ Running cases
    * - Option
      - Default
      - Meaning
-   * - ``TIMEOUT_MS`` (environment)
-     - 50
+   * - ``TIMEOUT_MS``
+     - per case, see Cases
      - simulated time after which a case fails
-   * - ``WALL_LIMIT`` (environment)
-     - 3600
+   * - ``WALL_LIMIT``
+     - 600 s plus 100 s (Verilator) or 2000 s (Icarus) per simulated millisecond of the limit
      - wall-clock seconds after which a case is stopped and fails
-   * - ``+case=NAME``
-     - ``smoke``
+   * - ``TB_BUILD=DIR``
+     - ``build/tb``
+     - folder of the builds and logs, so that runs of different trees do not share one
+   * - ``REUSE=1``
+     - off
+     - run an earlier build of the same parameters as it is, so that several runners can share one build
+   * - ``SRC=DIR``
+     - the checkout
+     - take ``rtl/`` and ``sim/ecp5/`` from another tree, for example an export of a commit
+   * - ``COVERAGE=1``
+     - off
+     - Verilator only: build with line coverage into ``build/tb/verilator-coverage/`` and write one coverage file per case
+   * - ``TB_STANDIN=1``
+     - off
+     - run the cases against the link-level stand-in instead of the RTL
+   * - ``PLUSARGS``
+     - none
+     - further plusargs for every case
+   * - ``+case=NAME``, ``+cases=DIR``
+     - ``smoke``, ``tests/cases``
      - case to run when you start the simulation yourself
-   * - ``+cases=DIR``
-     - ``tests/cases``
-     - directory of the case files
    * - ``+onfi_time_div=N``
      - 1
      - divide the die busy times (tR, tPROG, tBERS, tDBSY) by N, down to 200 ns, for quick functional runs
@@ -42,6 +57,11 @@ Running cases
    * - ``+onfi_read_errors=N``
      - 0
      - N bit errors in every page read, on top of those a case injects
+   * - ``+onfi_trace``
+     - off
+     - print every command a die latches, with its address cycles and status
+
+The options without a plus sign are environment variables of the runner.
 
 ``make sim-smoke`` runs the smoke subset under Verilator for CI.
 
@@ -54,7 +74,7 @@ The testbench holds ``rst_n`` low for 1 us, waits for the link to come up, and t
 
 After the last line the testbench waits until every request is acknowledged and every expected response has arrived, then runs its final checks and prints ``N passed, N failed``. A failed check ends the simulation with ``$fatal``, so the simulator exits non-zero.
 
-Progress is printed as ``[tb]`` lines: one for every 256 requests, one for every waiting or fault line of the stimulus, and one per 512 readback loads.
+Progress is printed as ``[tb]`` lines: one for every 256 requests, one for every waiting, reset or link fault line of the stimulus, and a heartbeat every 500 us of simulated time with the stimulus line, the link state and the counts of acknowledged requests and checked responses.
 
 Checks
 ------
