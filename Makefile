@@ -14,7 +14,7 @@ SIM_MODELS  = $(sort $(wildcard sim/ecp5/*.v))
 LPF_FILES   = constraints/pins.lpf constraints/clocks.lpf
 STAGE       = scripts/stage.sh
 
-.PHONY: help ci constraints lint pytest unit sim-smoke sim-cases synth pack mutants model pins \
+.PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants model pins \
         pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate cdc bitstream release clean
 
 help:
@@ -23,8 +23,12 @@ help:
 	@echo "make pnr         place and route on seed \$$SEED"
 	@echo "make release     every full-size run from a clean checkout"
 
-ci: constraints lint pytest unit sim-smoke synth pack mutants
+# independent stages run side by side, their lines interleaved whole
+ci:
+	$(MAKE) --no-print-directory -j4 -Oline ci-stages
 	@echo "ci: all stages passed"
+
+ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
 
 constraints:
 	python3 scripts/check_lpf.py constraints/pins.lpf constraints/clocks.lpf
