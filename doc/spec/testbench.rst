@@ -60,6 +60,9 @@ Running cases
    * - ``+onfi_trace``
      - off
      - print every command a die latches, with its address cycles and status
+   * - ``+link_trace``
+     - off
+     - print every device control frame the host partner receives outside the up state, and every one with a flag other than RX_ALIGNED
 
 The options without a plus sign are environment variables of the runner.
 

@@ -96,6 +96,7 @@ module host_partner #(
     // ------------------------------------------------------------------
     integer state;
     reg     rx_aligned;
+    reg     trace;
     integer consecutive_bad;
     reg     ctrl_due;
     reg     nak_due;
@@ -207,6 +208,7 @@ module host_partner #(
 
         state = S_TRAIN;
         rx_aligned = 1'b0;
+        trace = $test$plusargs("link_trace");
         consecutive_bad = 0;
         ctrl_due = 1'b0;
         nak_due = 1'b0;
@@ -937,6 +939,9 @@ module host_partner #(
     // ------------------------------------------------------------------
     task host_sees_control(input [3:0] flags, input [15:0] ack, input [15:0] credit, input [15:0] replay_from);
         begin
+            if (trace && (state != S_UP || flags != 4'b0100))
+                $display("%0.1f ns host_partner: device control in state %0d, flags %b, acknowledged %h, credit %h, replay from %h",
+                         $realtime, state, flags, ack, credit, replay_from);
             if (state == S_TRAIN) begin
                 if (flags[F_RX_ALIGNED] && rx_aligned) begin
                     state = S_EXCHANGE;
