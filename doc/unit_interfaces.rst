@@ -518,7 +518,9 @@ Where the stimulus table leaves a choice, the top-level testbench reads the line
    * - ``readback``
      - One load per chunk ever stored, in ascending address order, with tags 0, 1, ... 31, 0, ... counted from 0 at each ``readback``. The expected file holds one ``resp`` line for each of them, in the same order.
    * - ``idle N``
-     - Waits until every request given so far has gone out on the wire, then for N words (N x 8 ns).
+     - Waits until every request given so far has started on the wire, then for N words (N x 8 ns).
+   * - ``clock_stop``, ``clock_slip``, ``skew``, ``drift``, ``reset``, ``flush``
+     - Act once every request given before them has started on the wire, so a clock stop falls in the last of those frames. ``crc_error`` and ``drop`` mark the next request, and ``prog_fail`` and ``bit_errors`` arm the die, at once.
    * - ``wait_idle``
      - Waits until every request is acknowledged and every load answered, writes CONTROL bit FLUSH, then polls STATUS and SLOTS every 20 us until FLUSH_BUSY is clear and SLOTS shows no slot in use and no pending program.
    * - ``flush``

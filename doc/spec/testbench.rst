@@ -73,7 +73,7 @@ The model self-tests run with ``tb/models/tests/run.sh [icarus|verilator]``. The
 How a case runs
 ---------------
 
-The testbench holds ``rst_n`` low for 1 us, waits for the link to come up, and then executes the stimulus line by line. Stores and loads are queued to the host partner, which sends them as fast as the link and the device's credits allow. The other lines act as described in the Unit interfaces, sections Testbench stimulus files and Additions for the top-level testbench. Register accesses (flush, domain resets and the polling of ``wait_idle``) go through the USB FIFO model with the register protocol of the Host interface.
+The testbench holds ``rst_n`` low for 1 us, waits for the link to come up, and then executes the stimulus line by line. Stores and loads are queued to the host partner, which sends them as fast as the link and the device's credits allow. A link fault, a reset or a flush waits until the requests before it have started on the wire, so that it meets them in mid-traffic as the case intends, and a clock stop cuts the last of those frames. The other lines act as described in the Unit interfaces, sections Testbench stimulus files and Additions for the top-level testbench. Register accesses (flush, domain resets and the polling of ``wait_idle``) go through the USB FIFO model with the register protocol of the Host interface.
 
 After the last line the testbench waits until every request is acknowledged and every expected response has arrived, then runs its final checks and prints ``N passed, N failed``. A failed check ends the simulation with ``$fatal``, so the simulator exits non-zero.
 

@@ -369,6 +369,11 @@ module tb_top;
     real    t_start;
     reg     timed_out = 1'b0;
 
+    // Link faults, resets and flushes act once the requests before them are on the wire
+    task wait_sent;
+        wait (host.sent_high >= host.tail || timed_out);
+    endtask
+
     task wait_until_acked;
         begin
             while (!host.all_acked(1'b0) && !timed_out)
@@ -485,7 +490,7 @@ module tb_top;
                             progress;
                         end else if (word == "idle") begin
                             r = $sscanf(line, "idle %d", number);
-                            wait (host.sent_high == host.tail || timed_out);
+                            wait_sent;
                             #(8.0 * number);
                         end else if (word == "wait_acks") begin
                             note($sformatf("line %0d: wait_acks", stim_line));
@@ -494,6 +499,7 @@ module tb_top;
                             note($sformatf("line %0d: wait_idle", stim_line));
                             wait_buffer_idle;
                         end else if (word == "flush") begin
+                            wait_sent;
                             note($sformatf("line %0d: flush", stim_line));
                             write_register(REG_CONTROL, 32'h1);
                         end else if (word == "crc_error") begin
@@ -502,22 +508,27 @@ module tb_top;
                             host.mark_drop;
                         end else if (word == "clock_stop") begin
                             r = $sscanf(line, "clock_stop %d %d", number, number2);
+                            wait_sent;
                             note($sformatf("line %0d: clock stop for %0d ns, restart %0d bit times later in the word",
                                            stim_line, number, number2));
                             host.clock_stop(number, number2);
                         end else if (word == "clock_slip") begin
+                            wait_sent;
                             note($sformatf("line %0d: clock slip", stim_line));
                             host.clock_slip;
                         end else if (word == "skew") begin
                             r = $sscanf(line, "skew %d %d", number, number2);
+                            wait_sent;
                             note($sformatf("line %0d: lane %0d skew %0d bit times", stim_line, number, number2));
                             host.set_skew(number, number2);
                         end else if (word == "drift") begin
                             r = $sscanf(line, "drift %d", number);
+                            wait_sent;
                             note($sformatf("line %0d: host clock offset %0d ppm", stim_line, number));
                             host.set_drift(number);
                         end else if (word == "reset") begin
                             r = $sscanf(line, "reset %s", domain);
+                            wait_sent;
                             note($sformatf("line %0d: reset %s", stim_line, domain));
                             pulse_reset(domain);
                         end else if (word == "prog_fail") begin
