@@ -313,6 +313,36 @@ Timing exceptions
 
 There are no multicycle or false paths: every path in ``buffer_core`` is timed at one ``core_clk`` cycle. The out-of-context run sets ``no_rw_check`` on the wrapper memories, as the wrapper cell's contract leaves a same-cycle read and write of one address undefined, and the design never depends on it (see Slot banks and the byte-valid map).
 
+Verification
+------------
+
+``tb/unit/buffer/run.sh`` runs three testbenches. The stripe builder testbench folds random changes from both sources, including back-to-back folds of the same beat, reads every accumulator out and clears one while another folds, against a model. The selector testbench sets up one case for each priority and for sealing. The core testbench drives the request port like the transaction layer and stands in for the map cache (in-order answers, random latency) and for the eight channels (a page store, program and sector read timing, events in due order, a check that every die programs ascending pages exactly once). It keeps a byte model of host memory and checks:
+
+* every load against the model at its place in the request order, from its snapshot alone or merged over the flash read;
+* that every map swap points at a line programmed for its LLA, and that chunks never stored reach flash as zero;
+* that the members of every programmed stripe, pads included, XOR to zero;
+* that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it leaves Filling, and that a slot leaves Closed only with no store of it in the pipeline.
+
+Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, and slot pressure from stores to 40 lines. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, a short run (first two phases) under Icarus.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Testbench
+     - Result
+   * - stripe builder (Icarus)
+     - 26 passed, 0 failed
+   * - selector, ``LINES_PER_DIE`` 1 and 2 (Icarus)
+     - 11 passed, 0 failed each
+   * - core, ``LINES_PER_DIE`` 1, seeds 1 to 8 (Verilator)
+     - 220,000 to 245,000 checks each, 0 failed
+   * - core, ``LINES_PER_DIE`` 2, seeds 1 and 2 (Verilator)
+     - 165,000 and 175,000 checks, 0 failed
+   * - core, short (Icarus)
+     - 12,298 passed, 0 failed
+
+Each check was seen to fail on a planted fault in a copy of the RTL: the stripe builder testbench without the fold forwarding (12 failures), and the core testbench with the version rule removed from the selector and the tag stage (load data), with the fold taking the new bytes instead of new XOR old (stripe parity), with the slot generation bit never flipped (byte-valid rewrite), and with a Closed slot leaving Closed while its stores were in flight (close barrier). Two faults of the design itself were found this way and fixed: a second fill engine could take a slot in the cycle its fill finished and wrote the old LLA's flash data into the slot's next line, and a load lost a beat when a close came between its micro-ops.
+
 Not built
 ---------
 
