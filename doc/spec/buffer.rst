@@ -335,9 +335,9 @@ Its phases are sequential full lines, masked overlapping stores, rewrites of lin
    * - selector, ``LINES_PER_DIE`` 1 and 2 (Icarus)
      - 11 passed, 0 failed each
    * - core, ``LINES_PER_DIE`` 1, seeds 1 to 8 (Verilator)
-     - 220,000 to 245,000 checks each, 0 failed
-   * - core, ``LINES_PER_DIE`` 2, seeds 1 and 2 (Verilator)
-     - 165,000 and 175,000 checks, 0 failed
+     - 219,377 to 241,088 checks each, 0 failed
+   * - core, ``LINES_PER_DIE`` 2, seeds 1 to 3 (Verilator)
+     - 164,904 to 177,077 checks each, 0 failed
    * - core, short (Icarus)
      - 12,298 passed, 0 failed
 
