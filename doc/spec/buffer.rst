@@ -348,4 +348,6 @@ Not built
 
 * Rebuild of a line after a program failure or an uncorrectable sector, degraded map entries, and the copy-forward after a parity failure. A failure is only flagged.
 * Row mapped-line counts, erase, reclaim and the reverse-map reads. Every row is taken once, so the log does not wrap.
+* Reverse-map words are written for data lines only, not for parity and pad lines.
+* Recovery from a flash-domain reset: a program whose transfer had not ended is not issued again, and reads in flight are not reissued. The buffer stops issuing while ``chan_ready`` is low.
 * The closes and seals are not counted for the registers (CLOSE_COMPLETE and the others), and no trace events are produced.
