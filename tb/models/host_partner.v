@@ -97,6 +97,15 @@ module host_partner #(
     integer state;
     reg     rx_aligned;
     reg     trace;
+    reg     hold_exchange;
+    reg     exchange_held;
+    reg     corrupt_exchange;
+    reg     stop_at_exchange;
+    integer stop_at_exchange_ns;
+    integer stop_at_exchange_phase;
+    real    t_first_crc;
+    integer corrupt_run;
+    integer exchange_words;
     integer consecutive_bad;
     reg     ctrl_due;
     reg     nak_due;
@@ -104,6 +113,7 @@ module host_partner #(
     reg     up_after_ctrl;
     integer words_since_ctrl;
     integer train_count;
+    integer train_bursts;
 
     // ------------------------------------------------------------------
     // Host requests: a ring of descriptors, numbered from head_seq at head
@@ -209,6 +219,15 @@ module host_partner #(
         state = S_TRAIN;
         rx_aligned = 1'b0;
         trace = $test$plusargs("link_trace");
+        hold_exchange = 1'b0;
+        exchange_held = 1'b0;
+        corrupt_exchange = 1'b0;
+        stop_at_exchange = 1'b0;
+        stop_at_exchange_ns = 0;
+        stop_at_exchange_phase = 0;
+        t_first_crc = -1.0;
+        corrupt_run = 0;
+        exchange_words = 0;
         consecutive_bad = 0;
         ctrl_due = 1'b0;
         nak_due = 1'b0;
@@ -216,6 +235,7 @@ module host_partner #(
         up_after_ctrl = 1'b0;
         words_since_ctrl = 0;
         train_count = 0;
+        train_bursts = 0;
 
         head = 0;
         tail = 0;
@@ -356,6 +376,32 @@ module host_partner #(
         slip_left = 2;
     endtask
 
+    // Exchange faults: stay in training past the device's exchange frames until it trains again,
+    // corrupt every host control frame of the next exchange, or stop the clock right after it
+    task hold_next_exchange;
+        begin
+            hold_exchange = 1'b1;
+            exchange_held = 1'b0;
+        end
+    endtask
+
+    // Corrupt the CRC of the next frames on the wire, replays included
+    task corrupt_frames(input integer count);
+        corrupt_run = count;
+    endtask
+
+    task corrupt_next_exchange;
+        corrupt_exchange = 1'b1;
+    endtask
+
+    task clock_stop_after_exchange(input integer ns, input integer phase);
+        begin
+            stop_at_exchange_ns = ns;
+            stop_at_exchange_phase = phase;
+            stop_at_exchange = 1'b1;
+        end
+    endtask
+
     task set_skew(input integer lane, input integer bits);
         integer l;
         begin
@@ -489,6 +535,7 @@ module host_partner #(
                 retrains = retrains + 1;
             state = S_TRAIN;
             train_count = 0;
+            train_bursts = 0;
             up_after_ctrl = 1'b0;
             ctrl_due = 1'b0;
             nak_due = 1'b0;
@@ -521,7 +568,7 @@ module host_partner #(
             tx_len = 4;
             tx_idx = 0;
             tx_crc = 32'hFFFF_FFFF;
-            tx_corrupt = 1'b0;
+            tx_corrupt = !DEVICE_MODE && corrupt_exchange && state == S_EXCHANGE;
             ctrl_sent = ctrl_sent + 1;
             words_since_ctrl = 0;
             if (nak)
@@ -550,6 +597,7 @@ module host_partner #(
                     train_count = train_count + 1;
                 end else begin
                     train_count = 0;
+                    train_bursts = train_bursts + 1;
                     start_ctrl(1'b0, 1'b1);
                 end
             end else if (ctrl_due || nak_due || (state == S_EXCHANGE && words_since_ctrl >= CTRL_INTERVAL)) begin
@@ -584,9 +632,18 @@ module host_partner #(
                         new_frames = new_frames + 1;
                     end else
                         replays = replays + 1;
-                    tx_corrupt = (req_inject[tx_entry] == 1);
-                    if (req_inject[tx_entry] == 1)
+                    tx_corrupt = (req_inject[tx_entry] == 1) || corrupt_run > 0;
+                    if (corrupt_run > 0) begin
+                        corrupt_run = corrupt_run - 1;
                         crc_injected = crc_injected + 1;
+                        if (t_first_crc < 0.0)
+                            t_first_crc = $realtime;
+                    end
+                    if (req_inject[tx_entry] == 1) begin
+                        crc_injected = crc_injected + 1;
+                        if (t_first_crc < 0.0)
+                            t_first_crc = $realtime;
+                    end
                     if (req_inject[tx_entry] == 2) begin
                         // the frame never reaches the wire
                         drops_injected = drops_injected + 1;
@@ -680,6 +737,13 @@ module host_partner #(
             words_since_ctrl = words_since_ctrl + 1;
             words_since_ack = words_since_ack + 1;
             drsp_idle_words = drsp_idle_words + 1;
+            // the device mode gives up an exchange after 4096 words without an answer
+            exchange_words = (state == S_EXCHANGE) ? exchange_words + 1 : 0;
+            if (DEVICE_MODE && exchange_words > 4096) begin
+                $display("%0.1f ns link_device: no answer to the exchange, training again", $realtime);
+                enter_training;
+                rx_aligned = 1'b0;
+            end
             if (DEVICE_MODE && state == S_UP && drsp_head < drsp_send && drsp_idle_words > 2048) begin
                 drsp_send = drsp_head;
                 drsp_idle_words = 0;
@@ -699,6 +763,13 @@ module host_partner #(
                 t_clock_return = -1.0;
             end
             words_since_ack = 0;
+            corrupt_exchange = 1'b0;
+            if (stop_at_exchange) begin
+                stop_at_exchange = 1'b0;
+                stop_ns = stop_at_exchange_ns;
+                stop_phase = stop_at_exchange_phase;
+                stop_pending = 1'b1;
+            end
             $display("%0.1f ns %s: link up", $realtime, DEVICE_MODE ? "link_device" : "host_partner");
         end
     endtask
@@ -799,6 +870,11 @@ module host_partner #(
                 pattern_run = pattern_run + 1;
             else
                 pattern_run = 0;
+
+            if (pattern_run >= TRAIN_SEEN_BITS && hold_exchange && exchange_held) begin
+                $display("%0.1f ns host_partner: the device trains again after the held exchange", $realtime);
+                hold_exchange = 1'b0;
+            end
 
             if (pattern_run >= TRAIN_SEEN_BITS && state == S_UP) begin
                 if (prints < PRINT_LIMIT)
@@ -942,7 +1018,10 @@ module host_partner #(
             if (trace && (state != S_UP || flags != 4'b0100))
                 $display("%0.1f ns host_partner: device control in state %0d, flags %b, acknowledged %h, credit %h, replay from %h",
                          $realtime, state, flags, ack, credit, replay_from);
-            if (state == S_TRAIN) begin
+            if (state == S_TRAIN && hold_exchange) begin
+                if (!flags[F_TRAINING])
+                    exchange_held = 1'b1;
+            end else if (state == S_TRAIN) begin
                 if (flags[F_RX_ALIGNED] && rx_aligned) begin
                     state = S_EXCHANGE;
                     ctrl_due = 1'b1;
@@ -1160,7 +1239,8 @@ module host_partner #(
                 flags = rx_buf[1][19:16];
                 number = rx_buf[1][15:0];
                 if (state == S_TRAIN) begin
-                    if (flags[F_RX_ALIGNED] && rx_aligned) begin
+                    // a device sends at least one whole training period before its exchange
+                    if (flags[F_RX_ALIGNED] && rx_aligned && train_bursts > 0) begin
                         state = S_EXCHANGE;
                         ctrl_due = 1'b1;
                     end

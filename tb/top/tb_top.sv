@@ -542,6 +542,20 @@ module tb_top;
                             error_bits[number] = number2;
                             error_requests[number] = error_requests[number] + 1;
                             error_request[number] = ~error_request[number];
+                        end else if (word == "crc_errors") begin
+                            r = $sscanf(line, "crc_errors %d", number);
+                            note($sformatf("line %0d: corrupt the CRC of the next %0d frames", stim_line, number));
+                            host.corrupt_frames(number);
+                        end else if (word == "hold_exchange") begin
+                            note($sformatf("line %0d: hold the next exchange", stim_line));
+                            host.hold_next_exchange;
+                        end else if (word == "corrupt_exchange") begin
+                            note($sformatf("line %0d: corrupt the host control frames of the next exchange", stim_line));
+                            host.corrupt_next_exchange;
+                        end else if (word == "clock_stop_at_exchange") begin
+                            r = $sscanf(line, "clock_stop_at_exchange %d %d", number, number2);
+                            note($sformatf("line %0d: stop the clock for %0d ns after the next exchange", stim_line, number));
+                            host.clock_stop_after_exchange(number, number2);
                         end else if (word == "readback") begin
                             note($sformatf("line %0d: readback", stim_line));
                             readback;
@@ -598,6 +612,19 @@ module tb_top;
                 check(host.restarts_seen >= 1, "the exchange after the core reset carried RESTART");
             if (starts_with(case_name, "rv04"))
                 check(host.retrains >= 1, "the word slip caused a retrain");
+            if (case_name == "model_link_lost_tail")
+                check(host.naks_seen == 0 && host.timeouts >= 1,
+                      $sformatf("no replay request for the lost tail, resent after the host's time-out (%0d NAKs, %0d time-outs)",
+                                host.naks_seen, host.timeouts));
+            if (case_name == "model_link_request_in_exchange")
+                check(host.naks_seen == 0 && host.retrains >= 2,
+                      $sformatf("requests in the exchange dropped without a replay request, link trained again (%0d NAKs, %0d retrains)",
+                                host.naks_seen, host.retrains));
+            if (case_name == "model_link_exchange_while_up")
+                check(host.retrains >= 1 && host.t_first_crc > 0.0 && host.t_link_up - host.t_first_crc < 1.0e6,
+                      $sformatf("link up again %0.1f us after the first bad frame", (host.t_link_up - host.t_first_crc) / 1000.0));
+            if (case_name == "model_link_stale_exchange_answer")
+                check(host.retrains >= 2, $sformatf("both clock stops retrained the link (%0d retrains)", host.retrains));
         end
     endtask
 
