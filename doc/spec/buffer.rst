@@ -35,7 +35,7 @@ Slot banks and the byte-valid map
 
 Slot ``s`` lives on die ``s mod 16`` (``{group, channel}``), so with ``LINES_PER_DIE`` = 2 slots 16 to 31 are the second line of each die. Beat ``b`` of a slot (0 to 511) is beat ``b`` of the line.
 
-The byte-valid map holds, for each beat of each slot, 16 valid bits and a generation bit. Slots ``2p`` and ``2p+1`` share one block RAM of 1024 x 18 bits. A slot flips its generation bit when it is allocated, and an entry whose generation bit differs from the slot's reads as sixteen invalid bytes. A new line therefore starts empty without clearing 512 entries. This needs every entry of a slot to be written in each generation, which holds because a slot leaves Filling only when every sector is either complete from stores (all 64 of its beats written with sixteen valid bits) or rewritten beat by beat by its fill, zero fill included. The core testbench checks the invariant on every slot as it leaves Filling. After reset the map is written with generation 0 and no valid byte, which takes 1,024 cycles, and ``core_ready`` rises at the end.
+The byte-valid map holds, for each beat of each slot, 16 valid bits and a generation bit. Slots ``2p`` and ``2p+1`` share one block RAM of 1024 x 18 bits. A slot flips its generation bit when it is allocated, and an entry whose generation bit differs from the slot's reads as sixteen invalid bytes. A new line therefore starts empty without clearing 512 entries. This needs every entry of a slot to be written in each generation, which holds because a slot becomes Ready only when every sector is either complete from stores (all 64 of its beats written with sixteen valid bits) or rewritten beat by beat by its fill, zero fill included. The core testbench checks the invariant on every slot as it becomes Ready. After reset the map is written with generation 0 and no valid byte, which takes 1,024 cycles, and ``core_ready`` rises at the end.
 
 The banks have one line write a cycle and one line read a cycle, each on a single address bus to all 16 banks:
 
@@ -175,7 +175,7 @@ Slot states
      - a close takes effect at T2
      - Closed
    * - Closed
-     - no store of the slot is left in T2 or S1 to S5
+     - no store of the slot is left in T2, S1 to S5 or the fold register
      - Ready if the fill count is 128, else Filling
    * - Filling
      - the fill engine has written and folded every missing byte
@@ -232,7 +232,7 @@ Each die issues the positions of its group's stripes in sequence order (data, pa
 Stripe builder
 --------------
 
-A fold is a 128-bit read-modify-write of one accumulator beat. The request is read in its first cycle and written the next, and a fold of the same beat in the following cycle takes the written value from a forwarding register instead of the RAM. Front folds (from S5) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler. After the stripe's parity passes and every position is issued, the scheduler releases the stripe and zeroes the accumulator over 512 cycles. After reset all six are zeroed before ``core_ready`` rises.
+A fold is a 128-bit read-modify-write of one accumulator beat in three cycles: the read, the registered read bus, and the write of old XOR change. A fold of the same beat in either of the two cycles after another takes the value that one wrote from a forwarding register instead of the RAM, because its own read came before that write. Front folds (from S5) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler. After the stripe's parity passes and every position is issued, the scheduler releases the stripe and zeroes the accumulator over 512 cycles. After reset all six are zeroed before ``core_ready`` rises.
 
 Victim selector
 ---------------
@@ -321,7 +321,7 @@ Verification
 * every load against the model at its place in the request order, from its snapshot alone or merged over the flash read;
 * that every map swap points at a line programmed for its LLA, and that chunks never stored reach flash as zero;
 * that the members of every programmed stripe, pads included, XOR to zero;
-* that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it leaves Filling, and that a slot leaves Closed only with no store of it in the pipeline.
+* that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it becomes Ready, and that a slot leaves Closed only with no store of it in the pipeline.
 
 Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, and slot pressure from stores to 40 lines. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, a short run (first two phases) under Icarus.
 
