@@ -532,6 +532,22 @@ Where the stimulus table leaves a choice, the top-level testbench reads the line
    * - ``bit_errors DIE N``
      - The next page read (``00h`` to ``30h``) on that die has N distinct bits flipped at random among the 1052 bytes from the column of the read.
 
+The protocol-model scenario cases (``model_*``) also use these lines, which only the testbench reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Action
+   * - ``crc_errors N``
+     - corrupt the CRC of the next N request frames on the wire, replays included
+   * - ``hold_exchange``
+     - at the next retrain, stay in training past the device's exchange frames until the device sends the training pattern again
+   * - ``corrupt_exchange``
+     - send every host control frame of the next exchange with a bad CRC
+   * - ``clock_stop_at_exchange NS PHASE``
+     - after the host's next exchange answer, stop the clock as ``clock_stop`` does
+
 The die model starts with every block erased. Its seed is the plusarg ``onfi_seed``.
 
 Additions for the map cache and SDRAM controller

@@ -112,7 +112,7 @@ Checks
    * - Case
      - Check
    * - ``dr01_*``
-     - the link is up again less than 1 ms after the host's clock returns, measured by the host partner from the clock's restart to the end of its exchange
+     - the link is up again less than 1 ms after the host's clock returns, measured by the host partner from the clock's restart to the end of the exchange after which the link stays up for at least 10 us
    * - ``dr05_*``
      - store payload enters the buffer at 396 MB/s or more (99 percent of the link's 400 MB/s), measured at the host partner from the acknowledgement times of stores 256 to 1280 of the case
    * - ``dr11_burst_no_replay``
@@ -175,6 +175,36 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
      - a retrain after the slips
      - 30 ms
 
+The protocol models' counterexample scenarios (``tests/cases/model_*.txt``) are written as cases by ``tb/top/gen_model_cases.py``, whose expected data is that of a flat memory, as in the reference model's cases. ``python3 tb/top/gen_model_cases.py --check`` compares the committed files with its output. The pins give no cycle-exact control of the device, so each case sets up its scenario as closely as the link allows, and the responses and checks hold however the timing falls. Four of them use testbench lines beyond the stimulus format, given in the Unit interfaces under Additions for the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Scenario at the pins
+     - Testbench checks beyond the responses
+   * - ``model_link_exchange_while_up``
+     - eight frames in a row with a bad CRC, replays included, so the device retrains. The host then stays in training past the device's exchange frames, so the device times out after 4096 words and trains again.
+     - the link is up again less than 1 ms after the first bad frame
+   * - ``model_link_lost_tail``
+     - the last two stores dropped on the wire, then 20,000 idle words
+     - no NAK, and at least one host time-out
+   * - ``model_link_request_in_exchange``
+     - a link reset with stores in flight, and every host control frame of the following exchange sent with a bad CRC, so the stores that follow reach a device still in Exchange
+     - no NAK, and two retrains at least
+   * - ``model_link_stale_exchange_answer``
+     - a load outstanding, a clock stop of 2 us, and a clock stop of 200 ns right after the host answers the exchange
+     - two retrains at least
+   * - ``model_load_bypass``
+     - loads right behind stores to the same chunk, of a new line and of a line with a Closed older version
+     - none
+   * - ``model_rebuild_behind_open_version``
+     - the first line fails program (die 1, block 0, page 0) after its idle close while a newer version of its LLA opens behind it
+     - the failure meets a program
+   * - ``model_rebuild_fold``
+     - a complete line fails program while a store folds into another line of its stripe and a load of the failed line follows
+     - the failure meets a program
+
 A case's ``# param NAME VALUE`` lines are given to ``tb_top`` as parameters and to ``pocono_top`` through the macro ``TB_DUT_PARAMS``, so the design must have parameters of the same names (``BLOCKS``, ``PAGES``, ``LINES_PER_DIE``). The runner builds once per distinct set of parameters.
 
 Host link partner
@@ -206,7 +236,7 @@ The sender is go-back-N. Requests wait in a ring of 1024 until acknowledged, and
    * - clock slip
      - the clock skips two edges while the data goes on
 
-The partner counts frames sent, new frames, replays, NAKs seen and sent, retrains, time-outs, bad frames received, restarts seen, acknowledged stores and loads, and the time from each clock return to the link being up. The testbench reads them for its checks and prints them at the end.
+The partner counts frames sent, new frames, replays, NAKs seen and sent, retrains, time-outs, bad frames received, restarts seen, acknowledged stores and loads, and the time from each clock return to the link being up for good (up and staying up for 10 us, because a short stop can let the host relink before the device has noticed it and retrains). The testbench reads them for its checks and prints them at the end.
 
 With ``DEVICE_MODE`` set the same module plays a minimal device (expected number, cumulative acknowledgement, credits of 102, NAK once per loss, a chunk memory of 4096 entries, numbered responses with replay, and a clock monitor). Its self-test runs a host against a device through CRC errors, a dropped frame, a dropped last frame, two bit times of skew, -300 ppm of drift, a clock stop with a new word phase and a clock slip, and reads back every chunk.
 

@@ -737,6 +737,14 @@ module host_partner #(
             words_since_ctrl = words_since_ctrl + 1;
             words_since_ack = words_since_ack + 1;
             drsp_idle_words = drsp_idle_words + 1;
+            // The relink after a clock stop counts once the link has stayed up for 10 us
+            if (state == S_UP && t_clock_return >= 0.0 && $realtime - t_link_up > 10000.0) begin
+                relink_time = t_link_up - t_clock_return;
+                if (relink_time > max_relink_time)
+                    max_relink_time = relink_time;
+                t_clock_return = -1.0;
+            end
+
             // the device mode gives up an exchange after 4096 words without an answer
             exchange_words = (state == S_EXCHANGE) ? exchange_words + 1 : 0;
             if (DEVICE_MODE && exchange_words > 4096) begin
@@ -756,12 +764,6 @@ module host_partner #(
             state = S_UP;
             link_ups = link_ups + 1;
             t_link_up = $realtime;
-            if (t_clock_return >= 0.0) begin
-                relink_time = $realtime - t_clock_return;
-                if (relink_time > max_relink_time)
-                    max_relink_time = relink_time;
-                t_clock_return = -1.0;
-            end
             words_since_ack = 0;
             corrupt_exchange = 1'b0;
             if (stop_at_exchange) begin
