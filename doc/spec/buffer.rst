@@ -206,6 +206,11 @@ Load snapshot
 
 A load reads, for each of its four beats, the older version first and then the Open version, and merges the Open bytes over the older ones. Without an older version it takes four micro-ops. The two slots are found at T1 and held for the whole load, because a close or a release may change the slot states while the load is still issuing micro-ops (an early version that looked the states up in every cycle lost a beat when a close came in the middle, seed 4 of the core testbench). Only T2 allocates, so neither slot can be given to another LLA meanwhile. A load whose 64 bytes are not all valid queues a map read of its LLA in request order. Map reads of loads go to the map port ahead of swaps, so no swap caused by a later store can come before it. The entry waits in a table by tag until the transaction layer asks for the flash read.
 
+Against the pipeline model
+''''''''''''''''''''''''''
+
+The rules that the pipeline model forced (Protocol models, section Rules the models forced) hold as follows. A load needs no write-stage bypass (rule 10), because it reads the byte-valid map and the line in S1 and S3, after the writes of every store before it in S4. A line allocated at T2 is found by the next store's lookup (rule 11), because the next first beat reaches T1 only after the allocating store's three later beats. Rules 12, 13 and 16 are the close barrier, the fill merge by the valid bits at write time, and the floor. The map entry of a line moves when the channel reports its data and confirm with the die (kind 0 event), and the slot is freed when that swap is answered; rule 18 moves it at the start of the transfer instead. Both keep the slot until the map points to the new copy, and a load never reads the map for a version that is in Programming, whose 64 bytes are all valid. Rules 14, 15 and 17 concern rebuilds, which are not built.
+
 Stripes, allocation and page reservation
 ----------------------------------------
 
