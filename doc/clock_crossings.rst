@@ -387,6 +387,14 @@ Rules the synchronizers rely on
 * The source holds handshake data from the toggle until the answer has crossed back. The destination takes the data two or three of its cycles after the toggle changed, so the data has been still for longer than its routed delay, which the delay bounds below limit to one period.
 * ``sync_to_core`` in each channel carries two independent levels. ``ctrl_to_sd`` carries two TRACE_CONTROL bits that the register bus writes together. A write that changes both may reach the SDRAM domain one cycle apart, which at worst starts capture one cycle before stop-when-full applies.
 
+Faults the check reports
+------------------------
+
+Two paths between clocks break these rules, and ``check_cdc.py`` fails on them until the RTL changes:
+
+* ``usb_fifo`` loads ``answer_data_q`` on ``core_clk`` from ``is_write``, a USB-domain register, instead of its core-side copy ``reg_write``. The value is still while a request is open, so the data is right, but the path is not in the list.
+* ``link_core`` computes ``drained`` as a 16-bit compare of ``ack_seq`` and ``pop_seq`` and sends it to ``tx_sclk`` through ``sync_tx_status`` without a register, so a glitch of the compare can cross as a pulse.
+
 Asynchronous inputs
 -------------------
 
