@@ -18,7 +18,9 @@ module pc_ram_2p #(
 
     localparam LANE_W = DATA_W / BE_W;
 
-    (* syn_ramstyle = "block_ram" *)
+    // A read of the address being written is undefined by the cell's contract,
+    // so no read-first bypass is built around the block RAM.
+    (* syn_ramstyle = "block_ram", no_rw_check *)
     reg [DATA_W-1:0] mem [0:(1<<ADDR_W)-1];
 
     // write each enabled lane
