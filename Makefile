@@ -23,9 +23,9 @@ help:
 	@echo "make pnr         place and route on seed \$$SEED"
 	@echo "make release     every full-size run from a clean checkout"
 
-# independent stages run side by side, their lines interleaved whole
+# independent stages run side by side, their progress lines interleaved
 ci:
-	$(MAKE) --no-print-directory -j4 -Oline ci-stages
+	$(MAKE) --no-print-directory -j4 ci-stages
 	@echo "ci: all stages passed"
 
 ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
