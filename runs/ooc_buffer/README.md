@@ -23,7 +23,7 @@ utilization TRELLIS_COMB: 17822 of 83640
 clock clk: Fmax 79.37 MHz against 73.00 MHz, met
 ```
 
-Timing is met with 1.1 ns of slack. The worst path runs from the front's S4 registers through the store write enable, the fill engine's wait for a free write port and its choice of the next byte-valid read, to the clock enable of a byte-valid block RAM (3.5 ns logic, 9.1 ns routing). No multiplier is used.
+Timing is met with 1.1 ns of slack on seed 1, and on seed 2 at 81.39 MHz. The worst path runs from the front's S4 registers through the store write enable, the fill engine's wait for a free write port and its choice of the next byte-valid read, to the clock enable of a byte-valid block RAM (3.5 ns logic, 9.1 ns routing). No multiplier is used.
 
 The selector and scheduler are 4,647 LUTs over their budget, and the whole buffer is 280 LUTs over the sum of the three budgets. The largest parts are the parallel per-slot, per-stripe and per-die state of the scheduler (die turns, stripe table, allocation offer, 32-entry pending-program table, eight command registers), the read-data funnel from eight channels (an 8:1 multiplexer of 128 bits, about 900 LUTs) with the fill merge, and the four load read engines. The script therefore still exits non-zero. This is listed as a known miss.
 
@@ -55,4 +55,4 @@ In run 6 the fill merge compared the byte-valid RAM output with the slot's gener
 
 ## Not checked
 
-Only seed 1 was placed and routed to completion for the final design. Ports of the out-of-context block are not timed to or from pins. Paths into the ONFI channels and the map cache are timed only in the whole-design run. The script was seen to fail on a bad input in every run before the seventh: on timing in runs 2 to 6, and on the budget in all of them from run 2.
+Seeds 1 and 2 were placed and routed for the final design, no others. Ports of the out-of-context block are not timed to or from pins. Paths into the ONFI channels and the map cache are timed only in the whole-design run. The script was seen to fail on a bad input in every run before the seventh: on timing in runs 2 to 6, and on the budget in all of them from run 2.
