@@ -1096,8 +1096,13 @@ module host_partner #(
                 requeue_after_restart;
                 head_seq = ack;
                 rsp_expected = 16'd0;
-            end else
+            end else begin
+                // without RESTART the acknowledged number never falls behind the host's oldest request
+                if (diff16(ack, head_seq) > 16'd32768)
+                    report($sformatf("exchange without RESTART acknowledges %h, behind the oldest unacknowledged request %h",
+                                     ack, head_seq));
                 take_ack(ack);
+            end
             credit_limit = credit;
             send_ptr = head;
             ctrl_due = 1'b1;

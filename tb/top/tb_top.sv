@@ -652,6 +652,9 @@ module tb_top;
         #(case_timeout_ns);
         timed_out = 1'b1;
         note($sformatf("time-out after %0d ms of simulated time", timeout_ms));
+        // give the main process 20 us to finish, then end the case from here
+        #(20000);
+        finish_case;
     end
 
     initial begin : main
@@ -683,55 +686,72 @@ module tb_top;
         while (exp_matched < exp_count && !timed_out)
             #(1000);
         #(2000);
-
-        collect = 1'b1;
-        #(1);
-        total_die_errors = 0;
-        total_programs = 0;
-        total_reads = 0;
-        total_erases = 0;
-        total_aborts = 0;
-        total_glitches = 0;
-        total_unused = 0;
-        for (k = 0; k < 16; k = k + 1) begin
-            total_unused = total_unused + die_unused_faults[k];
-            total_aborts = total_aborts + die_aborts[k];
-            total_glitches = total_glitches + die_glitches[k];
-            total_die_errors = total_die_errors + die_errors[k];
-            total_programs = total_programs + die_programs[k];
-            total_reads = total_reads + die_reads[k];
-            total_erases = total_erases + die_erases[k];
-        end
-
-        check(!timed_out, $sformatf("case finished within %0d ms", timeout_ms));
-        check(host.all_acked(1'b0), $sformatf("every request acknowledged (%0d stores, %0d loads)",
-                                             host.stores_acked, host.loads_acked));
-        check(exp_matched == exp_count, $sformatf("%0d of %0d expected responses arrived", exp_matched, exp_count));
-        check(loads_sent == exp_count, $sformatf("%0d loads sent for %0d expected responses", loads_sent, exp_count));
-        check(mismatches == 0, $sformatf("%0d responses differ from the expected file", mismatches));
-        check(unexpected == 0, $sformatf("%0d responses without an expected line", unexpected));
-        check(total_die_errors == 0, $sformatf("%0d die timing, page-order or command errors", total_die_errors));
-        check(total_unused == 0, $sformatf("%0d injected program failures or bit errors never met a program or read",
-                                            total_unused));
-        check(total_aborts == 0 || pin_resets > 0,
-              $sformatf("%0d die operations aborted by FFh without a pin reset", total_aborts));
-        check(sdram.errors(1'b0) == 0, $sformatf("%0d SDRAM timing or command errors", sdram.errors(1'b0)));
-        check(host.protocol_errors == 0, $sformatf("%0d link protocol errors seen by the host", host.protocol_errors));
-        check(usb.protocol_errors == 0 && register_errors == 0,
-              $sformatf("%0d USB protocol errors, %0d failed register accesses", usb.protocol_errors, register_errors));
-        case_checks;
-
-        note($sformatf("link: %0d frames sent, %0d replays, %0d NAKs seen, %0d retrains, %0d time-outs, %0d bad frames received",
-                       host.frames_sent, host.replays, host.naks_seen, host.retrains, host.timeouts, host.rx_bad_frames));
-        note($sformatf("flash: %0d page programs, %0d page reads, %0d block erases, %0d zero-width strobe pulses ignored",
-                       total_programs, total_reads, total_erases, total_glitches));
-        if (burst_rate(1'b0) > 0.0)
-            note($sformatf("store acknowledgement rate %0.1f MB/s", burst_rate(1'b0)));
-        $display("[tb] case %s simulated %0.1f us", case_name, $realtime / 1000.0);
-        $display("%0d passed, %0d failed", passed, failed);
-        if (failed != 0)
-            $fatal(1, "case %s failed", case_name);
-        $finish;
+        finish_case;
     end
+
+    // Final checks, from the main process or from the watchdog when the main process is stuck
+    reg finishing = 1'b0;
+
+    task finish_case;
+        begin
+            if (!finishing) begin
+                finishing = 1'b1;
+                final_checks;
+            end
+        end
+    endtask
+
+    task final_checks;
+        begin
+            collect = 1'b1;
+            #(1);
+            total_die_errors = 0;
+            total_programs = 0;
+            total_reads = 0;
+            total_erases = 0;
+            total_aborts = 0;
+            total_glitches = 0;
+            total_unused = 0;
+            for (k = 0; k < 16; k = k + 1) begin
+                total_unused = total_unused + die_unused_faults[k];
+                total_aborts = total_aborts + die_aborts[k];
+                total_glitches = total_glitches + die_glitches[k];
+                total_die_errors = total_die_errors + die_errors[k];
+                total_programs = total_programs + die_programs[k];
+                total_reads = total_reads + die_reads[k];
+                total_erases = total_erases + die_erases[k];
+            end
+
+            check(!timed_out, $sformatf("case finished within %0d ms", timeout_ms));
+            check(host.all_acked(1'b0), $sformatf("every request acknowledged (%0d stores, %0d loads)",
+                                                 host.stores_acked, host.loads_acked));
+            check(exp_matched == exp_count, $sformatf("%0d of %0d expected responses arrived", exp_matched, exp_count));
+            check(loads_sent == exp_count, $sformatf("%0d loads sent for %0d expected responses", loads_sent, exp_count));
+            check(mismatches == 0, $sformatf("%0d responses differ from the expected file", mismatches));
+            check(unexpected == 0, $sformatf("%0d responses without an expected line", unexpected));
+            check(total_die_errors == 0, $sformatf("%0d die timing, page-order or command errors", total_die_errors));
+            check(total_unused == 0, $sformatf("%0d injected program failures or bit errors never met a program or read",
+                                                total_unused));
+            check(total_aborts == 0 || pin_resets > 0,
+                  $sformatf("%0d die operations aborted by FFh without a pin reset", total_aborts));
+            check(sdram.errors(1'b0) == 0, $sformatf("%0d SDRAM timing or command errors", sdram.errors(1'b0)));
+            check(host.protocol_errors == 0, $sformatf("%0d link protocol errors seen by the host", host.protocol_errors));
+            check(usb.protocol_errors == 0 && register_errors == 0,
+                  $sformatf("%0d USB protocol errors, %0d failed register accesses", usb.protocol_errors, register_errors));
+            case_checks;
+
+            note($sformatf("link: %0d frames sent, %0d replays, %0d NAKs seen, %0d retrains, %0d time-outs, %0d bad frames received",
+                           host.frames_sent, host.replays, host.naks_seen, host.retrains, host.timeouts, host.rx_bad_frames));
+            note($sformatf("flash: %0d page programs, %0d page reads, %0d block erases, %0d zero-width strobe pulses ignored",
+                           total_programs, total_reads, total_erases, total_glitches));
+            if (burst_rate(1'b0) > 0.0)
+                note($sformatf("store acknowledgement rate %0.1f MB/s", burst_rate(1'b0)));
+            $display("[tb] case %s simulated %0.1f us", case_name, $realtime / 1000.0);
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0)
+                $fatal(1, "case %s failed", case_name);
+            $finish;
+        end
+    endtask
 
 endmodule
