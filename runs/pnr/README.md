@@ -19,3 +19,23 @@ Packing passed: 52,518 TRELLIS_COMB of 83,640, 28,708 flip-flops, 120 of 208 blo
 The router did not converge: after 40 minutes and 151,000 iterations it still had about 450 overused wires, so the run was stopped before any routed timing report.
 
 What followed: the 42 multipliers came from variable index products in the buffer (a stripe row picked with a computed index), which the buffer unit replaced with constant indices; the buffer's line and accumulator read buses and the link's staging ring were registered; the asynchronous FIFO library now decodes the synchronized Gray pointer a cycle before the full and level arithmetic. The next run uses router2, which spreads congestion globally before detailed routing.
+
+## Runs 2 and 3: router2, seed 1
+
+Inputs: the tree at commit 0aa21b2's parent line of work, synthesized twice: run 2 before and run 3 after the asynchronous FIFO change of commit 7c2cf96 (47,719 LUT equivalents, 127 block RAMs). Both used the static placer and router2. Placement estimates improved, with core_clk at 47.59 MHz (run 2) and 51.90 MHz (run 3). Router2 fell from about 78,000 overused wires to a floor of 14,000 (run 3) and 19,400 (run 2) after ten iterations, then rose again, so both were stopped. Router2 does not converge on this design.
+
+## Runs 4 to 6: router1, placer settings
+
+| Run | Netlist | Placer | core_clk placed | rx_sclk placed | sdram_clk placed | Router after | Overused wires |
+|---|---|---|---|---|---|---|---|
+| 4 | commit 583b1ed (no_rw_check, 46,371 LUT equivalents, 53,169 TRELLIS_COMB) | static | 47.90 MHz | 90.67 MHz | 70.50 MHz | 136,000 iterations, 27 min | 272 |
+| 5 | as run 3 | static | 51.90 MHz | 106.06 MHz | 73.39 MHz | 82,000 iterations, 47 min | 382 |
+| 6 | as run 3 | heap, `--placer-heap-beta 0.7` | 51.82 MHz | 85.43 MHz | 81.14 MHz | 207,000 iterations, 50 min | 449 |
+
+tx_sclk (162.6 to 182.7 MHz), flash_clk (76.2 to 83.2 MHz) and usb_clk (111 to 141 MHz) met their targets after placement in every run. None of the three router1 runs had converged when this record was written: each hovered between about 200 and 500 overused wires. No routed timing report and no hold figure exists yet, so no clock is reported as met after routing.
+
+`placement_run4.png` is the placement of run 4, drawn by `scripts/placement_png.py` from nextpnr's `--placed-svg` as cell density (darker is denser). The static placer spreads the design over the whole device.
+
+## Cause and what follows
+
+The congestion has not been located with a routing report; the following is reasoned from the design. The buffer reaches the eight channels through 128-bit write and read buses, 2,048 wires each way, and the channels sit at their I/O banks on the left, top and right edges while the 96 buffer block RAMs spread over the middle. The selector and scheduler keep per-slot, per-stripe and per-die state in parallel (9,647 LUTs against a 5,000 budget), and sdram_clk and rx_sclk paths cross the same region. The next changes are to narrow each channel's data path to 32 bits (a channel takes one byte per 20 ns), to place each channel and its I/O in a region near its bank with nextpnr's placement constraints, and to give the trace SDRAM client and the link receiver's frame logic another register stage.
