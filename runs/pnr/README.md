@@ -22,7 +22,7 @@ What followed: the 42 multipliers came from variable index products in the buffe
 
 ## Runs 2 and 3: router2, seed 1
 
-Inputs: the tree at commit 0aa21b2's parent line of work, synthesized twice: run 2 before and run 3 after the asynchronous FIFO change of commit 7c2cf96 (47,719 LUT equivalents, 127 block RAMs). Both used the static placer and router2. Placement estimates improved, with core_clk at 47.59 MHz (run 2) and 51.90 MHz (run 3). Router2 fell from about 78,000 overused wires to a floor of 14,000 (run 3) and 19,400 (run 2) after ten iterations, then rose again, so both were stopped. Router2 does not converge on this design.
+Inputs: run 2 the tree at commit 2e15fa0 (47,719 LUT equivalents, 127 block RAMs), run 3 the tree at commit 7c2cf96, which adds the asynchronous FIFO change. Both used the static placer and router2. Placement estimates improved, with core_clk at 47.59 MHz (run 2) and 51.90 MHz (run 3). Router2 fell from about 78,000 overused wires to a floor of 14,000 (run 3) and 19,400 (run 2) after ten iterations, then rose again, so both were stopped. Router2 does not converge on this design.
 
 ## Runs 4 to 6: router1, placer settings
 
