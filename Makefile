@@ -47,7 +47,7 @@ unit:
 	bash scripts/run_units.sh
 
 sim-smoke:
-	bash tb/run_cases.sh verilator smoke short_mixed
+	bash scripts/run_ci_cases.sh smoke short_mixed
 
 sim-cases:
 	bash tb/run_cases.sh verilator $(CASES)

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Run the CI cases of the top-level testbench, holding listed misses apart
+#
+# usage: scripts/run_ci_cases.sh CASE...
+# A case listed in tests/cases/known_misses.txt may fail without failing this
+# script; it is reported as a known miss. Any other failure fails the script.
+
+set -uo pipefail
+list=tests/cases/known_misses.txt
+[ -f "$list" ] || { echo "ci cases: $list missing" >&2; exit 1; }
+
+log=build/ci_cases.log
+mkdir -p build
+bash tb/run_cases.sh verilator "$@" 2>&1 | tee "$log"
+status=${PIPESTATUS[0]}
+
+passed=0; failed=0; missed=0
+for case in "$@"; do
+    line=$(grep -E "^$case: (PASS|FAIL)" "$log" | tail -1)
+    if [ -z "$line" ]; then
+        echo "ci cases: $case has no result line"
+        failed=$((failed + 1))
+    elif [[ "$line" == "$case: PASS"* ]]; then
+        passed=$((passed + 1))
+        grep -q -E "^$case " "$list" && echo "ci cases: $case is listed as a known miss but passed; take it off the list"
+    elif grep -q -E "^$case " "$list"; then
+        echo "ci cases: $case failed, a known miss: $(grep -E "^$case " "$list" | cut -d' ' -f2-)"
+        missed=$((missed + 1))
+    else
+        echo "ci cases: $case FAILED"
+        failed=$((failed + 1))
+    fi
+done
+echo "ci cases: $passed passed, $failed failed, $missed known misses (runner exit $status)"
+[ "$failed" -eq 0 ]
