@@ -50,8 +50,8 @@ The figures below come from the runs named beside them. The design and its check
 | Protocol models | met | `make model`, run 13 of runs/model: link model 3,864,536 states in 72 s, six pipeline runs each under 5 minutes, 16 broken variants caught |
 | Reference model | met | `make pytest`: 70 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
 | Unit testbenches | met | `make unit` in the CI run of commit 583b1ed: 5 passed (buffer, link, ONFI, register bus, transaction layer and map) |
-| Top-level testbench, CI cases | met | `smoke` and `short_mixed` pass under Verilator on the full top level (13 checks each; 6.2 ms and 9.3 ms simulated, about 25 us a second) |
-| Top-level review cases | 15 of 24 pass | cases run on commit 7045a43, listed under Known issues |
+| Top-level testbench, CI cases | partly met | `smoke` passes under Verilator on the full top level (13 checks, 6.2 ms simulated at about 35 us a second); `short_mixed` fails after its register core reset and is a listed miss in tests/cases/known_misses.txt |
+| Top-level cases | 16 of 24 pass, 1 cannot be built | cases run on commit 7045a43 (rv03_lines_per_die_2 on the same tree before commit), failures listed under Known issues |
 | Burst rate (DR-5) | met | dr05_burst_rate: 400.0 MB/s of store payload enters the buffer over acknowledgements 256 to 1280 |
 | Retrain (DR-1) | met | dr01_clock_loss: link retrained 98.8 us after the clock's return; host link chapter derives 128.4 us worst case |
 | Sustained 280 MB/s to flash | open | no long rate run yet |
@@ -71,8 +71,8 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 
 1. Place and route has not converged, so no clock is met after routing, no hold figure exists and no bitstream is packed. The likely cause is the 128-bit buses between the buffer and the eight channels across the die (runs/pnr).
 2. core_clk reaches 51.9 MHz after placement against 55 MHz; rx_sclk 106.1 MHz against 125 MHz (the link's frame-outcome logic); sdram_clk 73.4 MHz against 100 MHz (trace capture's SDRAM side and the read capture).
-3. Failing top-level cases (commit 7045a43): dr06_prog_fail_open_stripe and rv01_late_prog_fail (no rebuild after a program failure), dr06_flash_reset_during_program (no flash-reset recovery in the buffer, and the die model flags the interrupted data input), dr09_core_reset_register (the exchange after a register core reset does not carry RESTART), dr09_core_reset_pin (stops at its 40 ms limit), model_link_request_in_exchange and model_rebuild_behind_open_version.
-4. dr10_log_wrap cannot be built: the buffer has no row counts, erase or reclaim, and the design takes no reduced die geometry. rv03_lines_per_die_2 builds since commit 7045a43 and its result is not yet recorded.
+3. Failing top-level cases (commit 7045a43): short_mixed (listed miss in CI), dr06_prog_fail_open_stripe and rv01_late_prog_fail (no rebuild after a program failure), dr06_flash_reset_during_program (no flash-reset recovery in the buffer, and the die model flags the interrupted data input), dr09_core_reset_register and short_mixed (the exchange after a register core reset does not carry RESTART, so the host keeps its response numbering; a link trace shows the device's training control frames with RESTART and its exchange frame without it), dr09_core_reset_pin (stops at its 40 ms limit), model_link_request_in_exchange and model_rebuild_behind_open_version.
+4. dr10_log_wrap cannot be built: the buffer has no row counts, erase or reclaim, and the design takes no reduced die geometry.
 5. Not built in the buffer: rebuild after a program failure or an uncorrectable sector, degraded map entries, the parity copy-forward of decision D5, row erase and reclaim, reverse-map words of parity and pad lines, recovery after a flash-domain reset, close counters and line, stripe, fault and row trace events.
 6. Over budget: selector and scheduler 9,647 LUTs against 5,000; register bus 701 against 176 left in the shared 2,500; trace and USB bridge 3,854 against 2,500; the whole design 53,169 against the 52,500 estimate. Requirements' multiplier budget of zero is met.
 7. Load responses leave the link at 250 MB/s instead of 400 MB/s.
