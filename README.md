@@ -73,7 +73,7 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 2. core_clk reaches 51.9 MHz after placement against 55 MHz; rx_sclk 106.1 MHz against 125 MHz (the link's frame-outcome logic); sdram_clk 73.4 MHz against 100 MHz (trace capture's SDRAM side and the read capture).
 3. Failing top-level cases (commit 7045a43): short_mixed (listed miss in CI), dr06_prog_fail_open_stripe and rv01_late_prog_fail (no rebuild after a program failure), dr06_flash_reset_during_program (no flash-reset recovery in the buffer, and the die model flags the interrupted data input), dr09_core_reset_register and short_mixed (the exchange after a register core reset does not carry RESTART, so the host keeps its response numbering; a link trace shows the device's training control frames with RESTART and its exchange frame without it), dr09_core_reset_pin (stops at its 40 ms limit), model_link_request_in_exchange and model_rebuild_behind_open_version.
 4. dr10_log_wrap cannot be built: the buffer has no row counts, erase or reclaim, and the design takes no reduced die geometry.
-5. Not built in the buffer: rebuild after a program failure or an uncorrectable sector, degraded map entries, the parity copy-forward of decision D5, row erase and reclaim, reverse-map words of parity and pad lines, recovery after a flash-domain reset, close counters and line, stripe, fault and row trace events.
+5. Not built in the buffer: rebuild after a program failure or an uncorrectable sector, degraded map entries, the copy-forward after a parity program failure, row erase and reclaim, reverse-map words of parity and pad lines, recovery after a flash-domain reset, close counters and line, stripe, fault and row trace events.
 6. Over budget: selector and scheduler 9,647 LUTs against 5,000; register bus 701 against 176 left in the shared 2,500; trace and USB bridge 3,854 against 2,500; the whole design 53,169 against the 52,500 estimate. Requirements' multiplier budget of zero is met.
 7. Load responses leave the link at 250 MB/s instead of 400 MB/s.
 8. The BCH decoder computes syndromes from the remainder after the sector rather than at the byte rate; worst-case decode is 11,713 flash cycles (234 us).
