@@ -53,7 +53,7 @@ No routed run exists: the first seed 1 run was stopped in routing. Its placement
 
 | Check | Bad input | Outcome |
 |---|---|---|
-| coverage | runner without the `rtl` link for root-relative includes | every build failed, no data, FAIL |
+| coverage | this run: 89.8 percent and six failing cases | exit 1, figure reported |
 | four-state | `FOURSTATE_BREAK=1` | onfi_cle unknown at 200 us, 25 passed, 1 failed |
 | block RAM model | `DP16KD_BREAK=1` | 10,055 of 10,055 reads differ |
 | clock crossings | a document with one row | 23,407 unlisted crossings |
