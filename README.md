@@ -49,7 +49,8 @@ The figures below come from the runs named beside them. The design and its check
 | Specification, host interface, review table | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst |
 | Protocol models | met | `make model`, run 13 of runs/model: link model 3,864,536 states in 72 s, six pipeline runs each under 5 minutes, 16 broken variants caught |
 | Reference model | met | `make pytest`: 70 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
-| Unit testbenches | met | `make unit` in the CI run of commit 583b1ed: 5 passed (buffer, link, ONFI, register bus, transaction layer and map) |
+| Unit testbenches | met | `make unit` in the CI run of commit 9f44927: 5 passed (buffer, link, ONFI, register bus, transaction layer and map) |
+| CI | passes | `bash .ci/run` on a clean clone of commit 9f44927 with an empty HOME: every stage passed in 33 minutes, short_mixed a listed miss, 4 of 4 planted bugs caught |
 | Top-level testbench, CI cases | partly met | `smoke` passes under Verilator on the full top level (13 checks, 6.2 ms simulated at about 35 us a second); `short_mixed` fails after its register core reset and is a listed miss in tests/cases/known_misses.txt |
 | Top-level cases | 16 of 24 pass, 1 cannot be built | cases run on commit 7045a43 (rv03_lines_per_die_2 on the same tree before commit), failures listed under Known issues |
 | Burst rate (DR-5) | met | dr05_burst_rate: 400.0 MB/s of store payload enters the buffer over acknowledgements 256 to 1280 |
@@ -62,6 +63,7 @@ The figures below come from the runs named beside them. The design and its check
 | Units out of context | partly met | ONFI channel 2,955 LUT sites and 87.5 MHz; buffer 79.4 MHz but 17,280 LUTs against 17,000; link rx_sclk 135.7 MHz against 167; transaction layer and map met; register bus and trace over budget (runs/ooc_*) |
 | Coverage | open | 89.8 percent of RTL lines from 13 cases, against 90 (runs/signoff) |
 | Four-state run | met | no X or Z on 26 outputs after reset (runs/signoff) |
+| Netlist smoke test | open | first run failed on the I/O model, rerun unfinished (runs/signoff) |
 | Clock crossings | listed | doc/clock_crossings.rst, scripts/check_cdc.py; routed bounds need a routed run |
 | Bitstream | open | needs a routed design |
 
@@ -80,6 +82,6 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 9. Line coverage is 89.8 percent, below the required 90.
 10. The sustained 280 MB/s rate to flash, the rate under reclaim and the trace share run (DR-3 at top level) have not been run; `make rate` runs only the burst cases.
 11. Open differences between the specification and the RTL are listed in the specification, section Open differences.
-12. The netlist smoke test builds under Icarus only (Verilator rejects the Yosys I/O model) and takes about 35 minutes to build; its result is in runs/signoff.
+12. The netlist smoke test has no pass yet. It builds under Icarus only (Verilator rejects the Yosys I/O model) in about 35 minutes. Its first run never brought the link up, because the Yosys TRELLIS_IO model left every LVDS output X under Icarus; the rerun with the output enables evaluated had not finished when this was written (runs/signoff).
 13. The clock-crossing check reports two crossings that break the rules: `usb_fifo` takes the USB-domain `is_write` straight into `answer_data_q` on core_clk, and `link_core`'s 16-bit compare `drained` feeds a synchronizer without a register, so a glitch can cross as a pulse (doc/clock_crossings.rst).
 14. Weaknesses found by reasoning and unit tests: the selector acts on state five cycles old; allocation stalls a store about 18 cycles per new line; one read-command register lets an unreachable channel hold up reads on the others; intervals over 262,080 cycles never fire; the transaction layer keeps at most 4 flash reads for loads outstanding; a reused load tag holds up the ingress queue; the ONFI strobes have no margin on tWP, tRP, tWC and tRC at mode 5.
