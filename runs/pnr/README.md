@@ -40,4 +40,4 @@ tx_sclk (162.6 to 182.7 MHz), flash_clk (76.2 to 83.2 MHz) and usb_clk (111 to 1
 
 The congestion has not been located with a routing report; the following is reasoned from the design. The buffer reaches the eight channels through 128-bit write and read buses, 2,048 wires each way, and the channels sit at their I/O banks on the left, top and right edges while the 96 buffer block RAMs spread over the middle. The selector and scheduler keep per-slot, per-stripe and per-die state in parallel (9,647 LUTs against a 5,000 budget), and sdram_clk and rx_sclk paths cross the same region. The next changes are to narrow each channel's data path to 32 bits (a channel takes one byte per 20 ns), to place each channel and its I/O in a region near its bank with nextpnr's placement constraints, and to give the trace SDRAM client and the link receiver's frame logic another register stage.
 
-At 13:20, when this session ended, runs 4, 5 and 6 were still routing: run 4 at 180,000 iterations, run 5 at 156,000 and run 6 at 304,000, each still with several hundred overused wires. They end with the session, so none of them produced a routed timing report.
+At 13:17, when this record was last written, runs 4, 5 and 6 were still routing: run 4 at 180,000 iterations, run 5 at 156,000 and run 6 at 304,000, each still with several hundred overused wires. They end with the session, so none of them produced a routed timing report.
