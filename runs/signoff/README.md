@@ -38,7 +38,7 @@ Yosys's `cells_sim.v` has DP16KD only as a black box, so the project model `sim/
 
 The netlist from `write_verilog -noattr` builds with the Yosys models (`common_sim.vh`, `ccu2c_sim.vh`, `cells_ff.vh`, `cells_io.vh`; `cells_sim.v` itself includes the last two twice) and the project's models of CLKDIVF, DELAYF, DP16KD, ECLKSYNCB, EHXPLLL, IDDRX2F, ODDRX1F and ODDRX2F. Verilator rejects the Yosys TRELLIS_IO model (`Unsupported: tristate in top-level IO: 'T'`), so it runs under Icarus. The Icarus build takes about 35 minutes and the simulation runs at 0.14 us of simulated time a second, so the 6.2 ms smoke case needs about 12 hours.
 
-The first run never brought the link up: at the 500 us heartbeat the host was still training. The same fault showed in the link unit testbench with only `host_link` synthesized (RTL links at 115.9 us, the netlist not by 520 us). The VCDs of the two differ first at 2.0 us, where `tx_clk_pin` is X in the netlist. The TRELLIS_IO model computes its output enable in an `always @(*)` block, which Icarus never runs while T holds still, and an OB leaves T unconnected, so every LVDS output stays X. With the enable evaluated once at 1 ps the unit testbench links at 115.9 us, as the RTL does. `netlist_sim.sh` now wraps the netlist in a `pocono_top` that does this for all 113 output and bidirectional pads, and the smoke case was started again on that build.
+The first run never brought the link up: at the 500 us heartbeat the host was still training. The same fault showed in the link unit testbench with only `host_link` synthesized (RTL links at 115.9 us, the netlist not by 520 us). The VCDs of the two differ first at 2.0 us, where `tx_clk_pin` is X in the netlist. The TRELLIS_IO model computes its output enable in an `always @(*)` block, which Icarus never runs while T holds still, and an OB leaves T unconnected, so every LVDS output stays X. With the enable evaluated once at 1 ps the unit testbench links at 115.9 us, as the RTL does. `netlist_sim.sh` now wraps the netlist in a `pocono_top` that does this for all 113 output and bidirectional pads. On that build the full netlist links at 114.3 us, the same time as the RTL run, and reaches the case's flush and `wait_idle`. The whole smoke case had not finished when this record was written, so the netlist check has not yet passed.
 
 ## Clock crossings (`make cdc`)
 
