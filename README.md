@@ -85,3 +85,5 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 12. The netlist smoke test has no pass yet. It builds under Icarus only (Verilator rejects the Yosys I/O model) in about 35 minutes. Its first run never brought the link up, because the Yosys TRELLIS_IO model left every LVDS output X under Icarus; the rerun with the output enables evaluated had not finished when this was written (runs/signoff).
 13. The clock-crossing check reports two crossings that break the rules: `usb_fifo` takes the USB-domain `is_write` straight into `answer_data_q` on core_clk, and `link_core`'s 16-bit compare `drained` feeds a synchronizer without a register, so a glitch can cross as a pulse (doc/clock_crossings.rst).
 14. Weaknesses found by reasoning and unit tests: the selector acts on state five cycles old; allocation stalls a store about 18 cycles per new line; one read-command register lets an unreachable channel hold up reads on the others; intervals over 262,080 cycles never fire; the transaction layer keeps at most 4 flash reads for loads outstanding; a reused load tag holds up the ingress queue; the ONFI strobes have no margin on tWP, tRP, tWC and tRC at mode 5.
+15. The interface timing budgets (doc/timing_budgets.rst) show negative margins: ONFI tWP and tRP at -0.2 ns with 0.2 ns of duty-cycle distortion, ONFI read capture setup at -1.0 ns with the placed 3.84 ns input path at the 2.5 ns capture phase, SDRAM read capture setup at -0.56 ns on the pin clock, USB input hold at -1.0 ns (PLL B would fix the USB figures). The specification's clock table still gives a 5.0 ns ONFI capture shift where the RTL uses 2.5 ns.
+16. The ONFI RTL includes its table files by paths relative to the repository root, so it compiles only from there.
