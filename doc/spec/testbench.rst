@@ -207,6 +207,132 @@ The protocol models' counterexample scenarios (``tests/cases/model_*.txt``) are 
 
 A case's ``# param NAME VALUE`` lines are given to ``tb_top`` as parameters and to ``pocono_top`` through the macro ``TB_DUT_PARAMS``, so the design must have parameters of the same names (``BLOCKS``, ``PAGES``, ``LINES_PER_DIE``). The runner builds once per distinct set of parameters.
 
+Results
+-------
+
+The table is from one Verilator 5.046 run of every case on the tree of commit ``c76c0b3`` (``tb/run_cases.sh verilator`` with ``TB_BUILD`` and ``SRC`` set to an export of that commit, three cases at a time). A failing case stays in the list with the cause that its log shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Simulated
+     - Cause of a failure, or the measured figure
+   * - ``smoke``
+     - pass
+     - 6.4 ms
+     -
+   * - ``short_mixed``
+     - fail
+     - 30 ms (limit)
+     - the exchange after the register core reset carries no RESTART (the device sets it only in its training frames), so the host keeps its numbering, cannot send below the new credit limit, and the loads after the reset never go out
+   * - ``dr01_clock_loss``
+     - pass
+     - 0.7 ms
+     - longest relink 98.8 us after the clock's return
+   * - ``dr05_burst_rate``
+     - pass
+     - 0.5 ms
+     - 400.0 MB/s of store payload into the buffer
+   * - ``dr06_prog_fail_open_stripe``
+     - fail
+     - 30 ms (limit)
+     - loads of the failed line come back with status 1 and the failed page's data instead of the rebuilt line, each after about 250 us
+   * - ``dr06_uncorrectable_open_stripe``
+     - pass
+     - 12.3 ms
+     -
+   * - ``dr06_flash_reset_during_program``
+     - fail
+     - 30 ms (limit)
+     - loads of the line programmed across the flash resets come back with status 1
+   * - ``dr07_rewrite_closed_incomplete``
+     - pass
+     - 13.2 ms
+     -
+   * - ``dr08_stream_mid_line``
+     - pass
+     - 14.2 ms
+     -
+   * - ``dr09_core_reset_register``
+     - fail
+     - 30 ms (limit)
+     - as ``short_mixed``: no RESTART in the exchange
+   * - ``dr09_core_reset_pin``
+     - fail
+     - 40 ms (limit)
+     - no RESTART in the exchange after the pin reset, and the device's NAK from 0 then lies outside the host's window
+   * - ``dr10_log_wrap``
+     - fail
+     - not run
+     - ``pocono_top`` has no ``BLOCKS`` or ``PAGES`` parameter, so the build with the case's parameters stops
+   * - ``dr11_link_reset_ingress``
+     - pass
+     - 0.5 ms
+     -
+   * - ``dr11_burst_no_replay``
+     - pass
+     - 0.3 ms
+     - no NAK, replay or time-out
+   * - ``rv01_late_prog_fail``
+     - fail
+     - 14.1 ms
+     - 63 responses differ: chunks of the failed version 1 are returned with status 0 and the failed page's data (every 16th byte inverted by the die)
+   * - ``rv02_interleaved_streams``
+     - pass
+     - 0.3 ms
+     -
+   * - ``rv03_lines_per_die_2``
+     - pass
+     - 13.4 ms
+     - built with ``LINES_PER_DIE`` = 2
+   * - ``rv04_word_slip_retrain``
+     - pass
+     - 0.4 ms
+     -
+   * - ``rv05_parity_prog_fail``
+     - pass
+     - 7.5 ms
+     -
+   * - ``model_link_exchange_while_up``
+     - pass
+     - 0.5 ms
+     -
+   * - ``model_link_lost_tail``
+     - pass
+     - 0.4 ms
+     -
+   * - ``model_link_request_in_exchange``
+     - fail
+     - 0.3 ms
+     - the link comes up after one retrain although every host control frame of the exchange had a bad CRC, so the stores sent meanwhile were taken, not dropped
+   * - ``model_link_stale_exchange_answer``
+     - pass
+     - 0.4 ms
+     -
+   * - ``model_load_bypass``
+     - pass
+     - 7.1 ms
+     -
+   * - ``model_rebuild_behind_open_version``
+     - fail
+     - 8.5 ms
+     - the load of the chunk that the newer version overwrote only in part returns the other bytes from the failed page with status 0 (bytes 32 and 48 inverted by the die), as in ``rv01_late_prog_fail``
+   * - ``model_rebuild_fold``
+     - fail
+     - 30 ms (limit)
+     - loads of the failed line come back with status 1, as in ``dr06_prog_fail_open_stripe``
+
+That is 16 cases passed and 10 failed. Under Icarus 13 the ``smoke`` case passed on the tree of commit ``2a87298``.
+
+Each case spends its first 5.5 ms of simulated time, about three minutes under Verilator, before a load can miss the buffer, because the device clears the forward map after the power-up reset.
+
+Simulation speed
+----------------
+
+The whole top level with its models ran at 19 to 30 simulated microseconds per wall second under Verilator in the run above (three simulations sharing the machine), and at 22 to 39 us/s in earlier single runs. A build takes about 3 minutes with three compile jobs. Loops in the testbench are not unrolled beyond four iterations (``--unroll-count 4``), which cut the build of the testbench around the stand-in from 104 s to 36 s. Under Icarus 13 the ``smoke`` case took 1992 s for 6.2 ms, 3.1 us/s, after a 2 s build. The host partner's loopback self-test runs at 432 us/s under Verilator and 12 us/s under Icarus.
+
 Host link partner
 -----------------
 
