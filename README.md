@@ -52,7 +52,7 @@ The figures below come from the runs named beside them. The design and its check
 | Unit testbenches | met | `make unit` in the CI run of commit 9f44927: 5 passed (buffer, link, ONFI, register bus, transaction layer and map) |
 | CI | passes | `bash .ci/run` on a clean clone of commit 9f44927 with an empty HOME: every stage passed in 33 minutes, short_mixed a listed miss, 4 of 4 planted bugs caught |
 | Top-level testbench, CI cases | partly met | `smoke` passes under Verilator on the full top level (13 checks, 6.2 ms simulated at about 35 us a second); `short_mixed` fails after its register core reset and is a listed miss in tests/cases/known_misses.txt |
-| Top-level cases | 16 of 24 pass, 1 cannot be built | cases run on commit 7045a43 (rv03_lines_per_die_2 on the same tree before commit), failures listed under Known issues |
+| Top-level cases | 16 of 26 pass, 9 fail, 1 cannot be built | every case on commit c76c0b3 under Verilator (runs/tb_cases), failures listed under Known issues |
 | Burst rate (DR-5) | met | dr05_burst_rate: 400.0 MB/s of store payload enters the buffer over acknowledgements 256 to 1280 |
 | Retrain (DR-1) | met | dr01_clock_loss: link retrained 98.8 us after the clock's return; host link chapter derives 128.4 us worst case |
 | Sustained 280 MB/s to flash | open | no long rate run yet |
@@ -73,7 +73,7 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 
 1. Place and route has not converged, so no clock is met after routing, no hold figure exists and no bitstream is packed. The likely cause is the 128-bit buses between the buffer and the eight channels across the die (runs/pnr).
 2. core_clk reaches 51.9 MHz after placement against 55 MHz; rx_sclk 106.1 MHz against 125 MHz (the link's frame-outcome logic); sdram_clk 73.4 MHz against 100 MHz (trace capture's SDRAM side and the read capture).
-3. Failing top-level cases (commit 7045a43): short_mixed (listed miss in CI), dr06_prog_fail_open_stripe and rv01_late_prog_fail (no rebuild after a program failure), dr06_flash_reset_during_program (no flash-reset recovery in the buffer, and the die model flags the interrupted data input), dr09_core_reset_register and short_mixed (the exchange after a register core reset does not carry RESTART, so the host keeps its response numbering; a link trace shows the device's training control frames with RESTART and its exchange frame without it), dr09_core_reset_pin (stops at its 40 ms limit), model_link_request_in_exchange and model_rebuild_behind_open_version.
+3. Failing top-level cases (commit c76c0b3, runs/tb_cases): short_mixed (listed miss in CI), dr06_prog_fail_open_stripe and rv01_late_prog_fail (no rebuild after a program failure), dr06_flash_reset_during_program (no flash-reset recovery in the buffer, and the die model flags the interrupted data input), dr09_core_reset_register and short_mixed (the exchange after a register core reset does not carry RESTART, so the host keeps its response numbering; a link trace shows the device's training control frames with RESTART and its exchange frame without it), dr09_core_reset_pin (stops at its 40 ms limit), model_rebuild_fold and model_rebuild_behind_open_version (failed page data returned instead of the rebuilt line), model_link_request_in_exchange (the link came up although every host answer in the exchange had a bad CRC).
 4. dr10_log_wrap cannot be built: the buffer has no row counts, erase or reclaim, and the design takes no reduced die geometry.
 5. Not built in the buffer: rebuild after a program failure or an uncorrectable sector, degraded map entries, the copy-forward after a parity program failure, row erase and reclaim, reverse-map words of parity and pad lines, recovery after a flash-domain reset, close counters and line, stripe, fault and row trace events.
 6. Over budget: selector and scheduler 9,647 LUTs against 5,000; register bus 701 against 176 left in the shared 2,500; trace and USB bridge 3,854 against 2,500; the whole design 53,169 against the 52,500 estimate. Requirements' multiplier budget of zero is met.
@@ -87,3 +87,4 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 14. Weaknesses found by reasoning and unit tests: the selector acts on state five cycles old; allocation stalls a store about 18 cycles per new line; one read-command register lets an unreachable channel hold up reads on the others; intervals over 262,080 cycles never fire; the transaction layer keeps at most 4 flash reads for loads outstanding; a reused load tag holds up the ingress queue; the ONFI strobes have no margin on tWP, tRP, tWC and tRC at mode 5.
 15. The interface timing budgets (doc/timing_budgets.rst) show negative margins: ONFI tWP and tRP at -0.2 ns with 0.2 ns of duty-cycle distortion, ONFI read capture setup at -1.0 ns with the placed 3.84 ns input path at the 2.5 ns capture phase, SDRAM read capture setup at -0.56 ns on the pin clock, USB input hold at -1.0 ns (PLL B would fix the USB figures). The specification's clock table still gives a 5.0 ns ONFI capture shift where the RTL uses 2.5 ns.
 16. The ONFI RTL includes its table files by paths relative to the repository root, so it compiles only from there.
+17. Every top-level case spends its first 5.5 ms (about 3 minutes under Verilator) on the power-up map clear, and the failing short_mixed runs to its 30 ms limit, about 20 minutes of the CI run.
