@@ -7,7 +7,7 @@
 
 set -uo pipefail
 seed=${1:-1}
-out=build/buffer/sim
+out=${BUFFER_BUILD:-build/buffer}/sim
 mkdir -p "$out"
 for tool in iverilog vvp verilator; do
     command -v $tool >/dev/null || { echo "buffer: $tool not found" >&2; exit 1; }
