@@ -21,7 +21,7 @@ done
 files=(rtl/onfi/*.v rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/*.v)
 echo "ooc_onfi: yosys synth_ecp5 -nowidelut on onfi_channel, ${#files[@]} files"
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog -Irtl/include ${files[*]}
+    read_verilog -Irtl/include -Irtl/onfi ${files[*]}
     hierarchy -check -top onfi_channel
     synth_ecp5 -nowidelut -top onfi_channel -json $out/onfi_channel.json
     tee -q -o $out/stat.txt stat

@@ -30,7 +30,7 @@ module onfi_bch #(
 );
 
     /* verilator lint_off UNUSEDPARAM */
-    `include "rtl/onfi/onfi_bch_tables.vh"
+    `include "onfi_bch_tables.vh"
     /* verilator lint_on UNUSEDPARAM */
 
     // syndrome S(i) lives at buffer word 576 + i, i mod 64

@@ -14,9 +14,9 @@ module onfi_bch_chien #(
 );
 
     /* verilator lint_off UNUSEDPARAM */
-    `include "rtl/onfi/onfi_bch_tables.vh"
+    `include "onfi_bch_tables.vh"
     /* verilator lint_on UNUSEDPARAM */
-    `include "rtl/onfi/onfi_gf.vh"
+    `include "onfi_gf.vh"
 
     localparam [223:0] STEP = (LANES == 2) ? BCH_ALPHA_2K : BCH_ALPHA_K;
 

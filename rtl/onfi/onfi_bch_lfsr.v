@@ -12,7 +12,7 @@ module onfi_bch_lfsr (
 );
 
     /* verilator lint_off UNUSEDPARAM */
-    `include "rtl/onfi/onfi_bch_tables.vh"
+    `include "onfi_bch_tables.vh"
     /* verilator lint_on UNUSEDPARAM */
 
     reg  [223:0] rem;

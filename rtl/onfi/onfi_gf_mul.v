@@ -6,7 +6,7 @@ module onfi_gf_mul (
     output [13:0] p
 );
 
-    `include "rtl/onfi/onfi_gf.vh"
+    `include "onfi_gf.vh"
 
     assign p = gf_mul(a, b);
 

@@ -8,8 +8,8 @@ cd "$root"
 
 codec=(rtl/onfi/onfi_bch.v rtl/onfi/onfi_bch_lfsr.v rtl/onfi/onfi_bch_chien.v rtl/onfi/onfi_gf_mul.v
        rtl/fpga/cells/pc_ram_2p.v)
-vflags=(--binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD
-        -Irtl/include)
+inc=(-I"$root/rtl/include" -I"$root/rtl/onfi")
+vflags=(--binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD "${inc[@]}")
 passed=0
 failed=0
 
@@ -44,7 +44,7 @@ done
 
 # a few codec cases in four-state simulation
 echo "onfi: codec under Icarus, first cases"
-iverilog -g2012 -o "$out/tb_bch.vvp"  -s tb_onfi_bch tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" \
+iverilog -g2012 "${inc[@]}" -o "$out/tb_bch.vvp" -s tb_onfi_bch tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" \
     > "$out/tb_bch.build.log" 2>&1
 vvp -n "$out/tb_bch.vvp" +cases="$out/bch" +max=3 > "$out/bch_icarus.log" 2>&1
 check "codec under Icarus" "$out/bch_icarus.log" $?
@@ -63,7 +63,7 @@ check "channel" "$out/chan.log" $?
 
 # power-up, programs and reads in four-state simulation
 echo "onfi: channel under Icarus, short run"
-iverilog -g2012 -o "$out/tb_chan.vvp" -Irtl/include -s tb_onfi_channel "${chan[@]}" \
+iverilog -g2012 "${inc[@]}" -o "$out/tb_chan.vvp" -s tb_onfi_channel "${chan[@]}" \
     > "$out/tb_chan.build.log" 2>&1
 vvp -n "$out/tb_chan.vvp" +quick > "$out/chan_icarus.log" 2>&1
 check "channel under Icarus" "$out/chan_icarus.log" $?
