@@ -11,7 +11,7 @@ list=tests/cases/known_misses.txt
 
 log=build/ci_cases.log
 mkdir -p build
-bash tb/run_cases.sh verilator "$@" 2>&1 | tee "$log"
+JOBS=${JOBS:-2} bash tb/run_cases.sh verilator "$@" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 
 passed=0; failed=0; missed=0

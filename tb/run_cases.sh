@@ -87,17 +87,17 @@ build_for() {
 }
 
 declare -A built
+declare -A case_key
 passed=0; failed=0; failures=()
+
+# build every parameter set the cases need
 for case in "$@"; do
     stim=tests/cases/$case.stim
-    if [ ! -f "$stim" ] || [ ! -f "tests/cases/$case.exp" ]; then
-        echo "$case: FAIL (tests/cases/$case.stim or .exp missing)"
-        failed=$((failed + 1)); failures+=("$case")
-        continue
-    fi
+    [ -f "$stim" ] && [ -f "tests/cases/$case.exp" ] || continue
     mapfile -t pairs < <(sed -n 's/^# param \([A-Z_][A-Z0-9_]*\) \([0-9][0-9]*\)$/\1=\2/p' "$stim" | LC_ALL=C sort)
     key=default
     [ ${#pairs[@]} -gt 0 ] && key=$(IFS=_; echo "${pairs[*]}" | tr '=' '-')
+    case_key[$case]=$key
     if [ -z "${built[$key]:-}" ]; then
         # REUSE=1 runs an earlier build of the same parameters as it is
         if [ "${REUSE:-0}" = 1 ] && { [ -x "$root/$key/obj/tb_top" ] || [ -f "$root/$key/tb_top.vvp" ]; }; then
@@ -105,13 +105,12 @@ for case in "$@"; do
             built[$key]=ok
         elif build_for "$key" "${pairs[@]}"; then built[$key]=ok; else built[$key]=failed; fi
     fi
-    if [ "${built[$key]}" != ok ]; then
-        echo "$case: FAIL (build $key failed)"
-        failed=$((failed + 1)); failures+=("$case")
-        continue
-    fi
-    if [ "$sim" = verilator ]; then binary=("$root/$key/obj/tb_top"); else binary=(vvp -n "$root/$key/tb_top.vvp"); fi
+done
 
+# run one case and write its result line to its own file
+run_case() {
+    local case=$1 key=${case_key[$1]} binary timeout_ms wall_limit log plus start status wall summary simulated speed result
+    if [ "$sim" = verilator ]; then binary=("$root/$key/obj/tb_top"); else binary=(vvp -n "$root/$key/tb_top.vvp"); fi
     timeout_ms=${TIMEOUT_MS:-${limit_ms[$case]:-30}}
     if [ "$sim" = verilator ]; then wall_limit=${WALL_LIMIT:-$((600 + 100 * timeout_ms))}; else wall_limit=${WALL_LIMIT:-$((600 + 2000 * timeout_ms))}; fi
     log=$root/$case.log
@@ -120,7 +119,7 @@ for case in "$@"; do
     echo "run_cases: $case"
     start=$(date +%s)
     timeout "$wall_limit" "${binary[@]}" +case="$case" +cases=tests/cases +timeout_ms="$timeout_ms" "${plus[@]}" ${PLUSARGS:-} 2>&1 |
-        tee "$log" | grep --line-buffered -E '^\[tb\]|ERROR|FATAL|link up'
+        tee "$log" | grep --line-buffered -E '^\[tb\]|ERROR|FATAL|link up' | sed -u "s/^/$prefix/"
     status=${PIPESTATUS[0]}
     wall=$(( $(date +%s) - start ))
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
@@ -130,14 +129,53 @@ for case in "$@"; do
         speed=", $(awk -v s="$simulated" -v w="$wall" 'BEGIN { printf "%.1f", s / w }') us/s"
     fi
     if [ $status -eq 0 ] && [ -n "$summary" ] && echo "$summary" | grep -q ' 0 failed$'; then
-        echo "$case: PASS ($summary, ${simulated:-?} us simulated in $wall s$speed)"
-        passed=$((passed + 1))
+        result="$case: PASS ($summary, ${simulated:-?} us simulated in $wall s$speed)"
     else
         [ $status -eq 124 ] && summary="stopped at the wall-clock limit of $wall_limit s"
-        echo "$case: FAIL (${summary:-no summary line, exit $status}, ${simulated:-?} us simulated in $wall s$speed, log $log)"
+        result="$case: FAIL (${summary:-no summary line, exit $status}, ${simulated:-?} us simulated in $wall s$speed, log $log)"
+    fi
+    echo "$result"
+    echo "$result" > "$root/$case.result"
+}
+
+# run the cases, JOBS of them side by side, each [tb] line prefixed by its case when JOBS > 1
+jobs=${JOBS:-1}
+runnable=()
+for case in "$@"; do
+    if [ -z "${case_key[$case]:-}" ]; then
+        echo "$case: FAIL (tests/cases/$case.stim or .exp missing)"
+        failed=$((failed + 1)); failures+=("$case")
+    elif [ "${built[${case_key[$case]}]}" != ok ]; then
+        echo "$case: FAIL (build ${case_key[$case]} failed)"
+        failed=$((failed + 1)); failures+=("$case")
+    else
+        runnable+=("$case")
+    fi
+done
+for case in "${runnable[@]}"; do
+    rm -f "$root/$case.result"
+    prefix=""
+    [ "$jobs" -gt 1 ] && prefix="$case "
+    if [ "$jobs" -gt 1 ]; then
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+        run_case "$case" &
+    else
+        run_case "$case"
+    fi
+done
+wait
+
+# count the results
+for case in "${runnable[@]}"; do
+    line=$(cat "$root/$case.result" 2>/dev/null)
+    if [[ "$line" == "$case: PASS"* ]]; then
+        passed=$((passed + 1))
+    else
+        [ -z "$line" ] && echo "$case: FAIL (no result written)"
         failed=$((failed + 1)); failures+=("$case")
     fi
 done
+[ "$jobs" -gt 1 ] && for case in "${runnable[@]}"; do cat "$root/$case.result" 2>/dev/null; done
 
 echo "$passed passed, $failed failed ${failures[*]:-}"
 [ $failed -eq 0 ]
