@@ -390,9 +390,8 @@ Rules the synchronizers rely on
 Faults the check reports
 ------------------------
 
-Two paths between clocks break these rules, and ``check_cdc.py`` fails on them until the RTL changes:
+One path between clocks breaks these rules, and ``check_cdc.py`` fails on it until the RTL changes:
 
-* ``usb_fifo`` loads ``answer_data_q`` on ``core_clk`` from ``is_write``, a USB-domain register, instead of its core-side copy ``reg_write``. The value is still while a request is open, so the data is right, but the path is not in the list.
 * ``link_core`` computes ``drained`` as a 16-bit compare of ``ack_seq`` and ``pop_seq`` and sends it to ``tx_sclk`` through ``sync_tx_status`` without a register, so a glitch of the compare can cross as a pulse.
 
 Asynchronous inputs

@@ -82,7 +82,7 @@ Ports
 Resets and clock crossings
 --------------------------
 
-A USB reset empties both queues and drops a partly received command, as the specification's reset table requires. Register state is in the core and is not touched. A core reset is seen in ``usb_clk`` through a ``pc_reset_sync``, and while it lasts, and until the core side reports itself out of reset through a two-flop synchronizer, every register command is answered BUSY. Either reset restarts both ends of the request and answer toggles, so no stale toggle is taken for a request.
+A USB reset empties both queues and drops a partly received command, as the specification's reset table requires. Register state is in the core and is not touched. A core reset is seen in ``usb_clk`` through a ``pc_reset_sync``, and while it lasts, and until the core side reports itself out of reset through a two-flop synchronizer, every register command is answered BUSY. Either reset restarts both ends of the request and answer toggles, so no stale toggle is taken for a request. In the cycle after the core side sees the request toggle change, it copies the write flag, address and data into its own registers, and the answer is built from that copy (``reg_write``), never from the USB-domain registers.
 
 .. list-table::
    :header-rows: 1
