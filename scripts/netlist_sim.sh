@@ -1,16 +1,14 @@
 #!/usr/bin/env bash
 # Smoke case on the synthesized netlist
 #
-# usage: scripts/netlist_sim.sh [JSON]   (SIM=icarus|verilator, CASES, default smoke)
+# usage: scripts/netlist_sim.sh [JSON]   (SIM=verilator|icarus, CASES, default smoke)
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 repo=$(pwd)
 build=${BUILD:-build}
 json=${1:-$build/synth/pocono_top.json}
-# Verilator rejects the tristate test in the Yosys TRELLIS_IO model ("tristate in top-level IO"),
-# so the netlist runs under Icarus
-sim=${SIM:-icarus}
+sim=${SIM:-verilator}
 cases=${CASES:-smoke}
 out=$build/netlist-sim
 mkdir -p "$out"
@@ -22,22 +20,46 @@ done
 [ -f "$json" ] || { echo "netlist-sim: FAIL, $json missing (make synth)"; exit 1; }
 cells=$(yosys-config --datdir)/ecp5
 [ -f "$cells/cells_sim.v" ] || { echo "netlist-sim: FAIL, $cells/cells_sim.v missing"; exit 1; }
+pad_model=sim/netlist/pc_netlist_pads.v
+[ -f "$pad_model" ] || { echo "netlist-sim: FAIL, $pad_model missing"; exit 1; }
 
-# write the netlist where the runner takes its RTL from
+# Write the netlist where the runner takes its RTL from. Every TRELLIS_IO
+# becomes the project's pad cell for its direction, because the Yosys model
+# tests its T input against z, which Verilator rejects ("tristate in top-level
+# IO") and Icarus never re-evaluates while an unconnected T holds still.
 src=$out/src
 rm -rf "$src"
 mkdir -p "$src/rtl" "$src/sim/ecp5"
 echo "netlist-sim: writing the netlist of $json"
-yosys -q -l "$out/write.log" -p "read_json $json; rename pocono_top pocono_top_netlist; write_verilog -noattr $src/rtl/netlist.v" ||
+start=$(date +%s)
+python3 - "$json" "$out/pads.json" <<'PY' || { echo "netlist-sim: FAIL, could not give the pads their cells"; exit 1; }
+import json, sys
+design = json.load(open(sys.argv[1]))
+kinds = {"INPUT": "pc_netlist_input", "OUTPUT": "pc_netlist_output", "BIDIR": "pc_netlist_bidir"}
+counts = {}
+for module in design["modules"].values():
+    for cell in module.get("cells", {}).values():
+        if cell["type"] == "TRELLIS_IO":
+            direction = cell["parameters"].get("DIR", "INPUT").strip()
+            if direction not in kinds:
+                sys.exit(f"netlist-sim: FAIL, TRELLIS_IO with DIR {direction}")
+            cell["type"] = kinds[direction]
+            counts[direction] = counts.get(direction, 0) + 1
+json.dump(design, open(sys.argv[2], "w"))
+print("netlist-sim: pads " + ", ".join(f"{count} {name.lower()}" for name, count in sorted(counts.items())))
+PY
+yosys -q -l "$out/write.log" -p "read_json $out/pads.json; write_verilog -noattr $src/rtl/netlist.v" ||
     { echo "netlist-sim: FAIL, yosys could not write the netlist, see $out/write.log"; exit 1; }
-
-# The Yosys TRELLIS_IO model drives Z on its pad in input mode, which Verilator
-# rejects on an input port (ASSIGNIN) although it simulates correctly
-sed -i '1i /* verilator lint_off ASSIGNIN */' "$src/rtl/netlist.v"
+rm -f "$out/pads.json"
+grep -q '^module pocono_top(' "$src/rtl/netlist.v" ||
+    { echo "netlist-sim: FAIL, no module pocono_top in the written netlist"; exit 1; }
+ln -s "$repo/$pad_model" "$src/rtl/pc_netlist_pads.v"
 
 # Take the Yosys cell models through the files that cells_sim.v includes.
 # cells_sim.v itself cannot be read: it includes cells_ff.vh and cells_io.vh a
 # second time (duplicate modules), and its DP16KD is an empty black box.
+# common_sim.vh also holds TRELLIS_IO, which the netlist no longer names, and
+# includes the other two.
 yosys_models=(common_sim.vh ccu2c_sim.vh cells_ff.vh cells_io.vh)
 for file in "${yosys_models[@]}"; do
     [ -f "$cells/$file" ] || { echo "netlist-sim: FAIL, $cells/$file missing"; exit 1; }
@@ -55,10 +77,10 @@ for model in sim/ecp5/*.v; do
     ln -s "$repo/$model" "$src/sim/ecp5/$name.v"
     project+=("$name")
 done
-echo "netlist-sim: Yosys models for ${#defined[@]} cells, project models for ${project[*]}"
+echo "netlist-sim: Yosys models for ${#defined[@]} cells, project models for ${project[*]} and the pad cells of sim/netlist"
 
 # every cell type of the netlist needs a model ($scopeinfo is hierarchy only and not written)
-python3 - "$json" "${defined[@]}" "${project[@]}" <<'EOF' || exit 1
+python3 - "$json" pc_netlist_input pc_netlist_output pc_netlist_bidir "${defined[@]}" "${project[@]}" <<'PY' || exit 1
 import json, sys
 design = json.load(open(sys.argv[1]))
 known = set(sys.argv[2:])
@@ -67,44 +89,19 @@ top = [name for name, module in modules.items() if module.get("attributes", {}).
 top = top[0] if top else "pocono_top"
 types = {}
 for cell in modules[top]["cells"].values():
-    if cell["type"] == "$scopeinfo":
+    kind = cell["type"]
+    if kind == "TRELLIS_IO":
+        kind = "pc_netlist_" + cell["parameters"].get("DIR", "INPUT").strip().lower()
+    if kind == "$scopeinfo":
         continue
-    types[cell["type"]] = types.get(cell["type"], 0) + 1
+    types[kind] = types.get(kind, 0) + 1
 print("netlist-sim: cells " + ", ".join(f"{name} {count}" for name, count in sorted(types.items())))
 missing = sorted(name for name in types if name not in known)
 if missing:
     print("netlist-sim: FAIL, no simulation model for " + " ".join(missing))
     sys.exit(1)
-EOF
-
-# Wrap the netlist as pocono_top. Icarus never runs the TRELLIS_IO model's
-# always @(*) while its T input holds still (unconnected on an OB, or a tristate
-# register at its reset value), so the pad would stay X. The wrapper evaluates
-# that block once, as the model would, 1 ps after time 0.
-python3 - "$json" "$src/rtl/pocono_top.v" <<'EOF' || exit 1
-import json, sys
-design = json.load(open(sys.argv[1]))
-modules = design["modules"]
-top = [name for name, module in modules.items() if module.get("attributes", {}).get("top")]
-module = modules[top[0] if top else "pocono_top"]
-ports = module["ports"]
-lines = ["// Generated by scripts/netlist_sim.sh: pocono_top around the synthesized netlist", "`timescale 1ns / 1ps", "",
-         "module pocono_top (" + ", ".join(ports) + ");"]
-for name, port in ports.items():
-    width = len(port["bits"])
-    lines.append(f"    {port['direction']} " + ("" if width == 1 else f"[{width - 1}:0] ") + name + ";")
-lines += ["", "    pocono_top_netlist netlist (" + ", ".join(f".{name}({name})" for name in ports) + ");", ""]
-lines += ["    initial begin", "        #0.001;"]
-pads = 0
-for name, cell in sorted(module["cells"].items()):
-    if cell["type"] == "TRELLIS_IO" and cell["parameters"].get("DIR") in ("OUTPUT", "BIDIR"):
-        path = "netlist." + chr(92) + name + " "
-        lines.append(f"        {path}.T_pd = ({path}.T === 1'bz) ? 1'b0 : {path}.T;")
-        pads += 1
-lines += ["    end", "", "endmodule", ""]
-open(sys.argv[2], "w").write("\n".join(lines))
-print(f"netlist-sim: the wrapper sets the output enable of {pads} pads at 1 ps")
-EOF
+PY
+echo "netlist-sim: netlist written in $(( $(date +%s) - start )) s"
 
 # run the unchanged testbench runner in a tree of links, away from the RTL builds
 work=$out/work
@@ -112,8 +109,9 @@ mkdir -p "$work/build"
 for folder in tb tests; do ln -sfn "$repo/$folder" "$work/$folder"; done
 echo "netlist-sim: running $cases with $sim"
 start=$(date +%s)
-SRC=$src bash "$work/tb/run_cases.sh" "$sim" $cases 2>&1 | tee "$out/run.log"
+SRC=$src TB_BUILD=$work/build/tb bash "$work/tb/run_cases.sh" "$sim" $cases 2>&1 | tee "$out/run.log"
 status=${PIPESTATUS[0]}
 echo "netlist-sim: runner exited $status after $(( $(date +%s) - start )) s, log $out/run.log"
+grep -E '^run_cases: built ' "$out/run.log" | sed 's/^/netlist-sim: /'
 [ "$status" -eq 0 ] || { echo "netlist-sim: FAIL"; exit 1; }
 echo "netlist-sim: pass"
