@@ -187,7 +187,9 @@ module tb_top;
                     if (r > 0) begin
                         word = "";
                         r = $sscanf(line, "%s", word);
-                        if (r > 0 && word.substr(0, 0) != "#") begin
+                        if (r > 0 && (word == "reg" || word == "trace" || word == "trace_absent")) begin
+                            read_expected_extra(line, word);
+                        end else if (r > 0 && word.substr(0, 0) != "#") begin
                             r = $sscanf(line, "resp %d %h %d %h", tag, addr, status, data);
                             if (word != "resp" || r != 4 || tag < 0 || tag > 31) begin
                                 check(1'b0, {"expected line parses: ", line});
@@ -207,9 +209,78 @@ module tb_top;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // Expected register accesses, in stimulus order, and trace records
+    // ------------------------------------------------------------------
+    localparam integer MAX_REG = 4096;
+    localparam integer MAX_TRACE = 8192;
+    reg         rexp_write  [0:MAX_REG-1];
+    reg [15:0]  rexp_addr   [0:MAX_REG-1];
+    reg [7:0]   rexp_status [0:MAX_REG-1];
+    reg [31:0]  rexp_value  [0:MAX_REG-1];
+    reg [31:0]  rexp_mask   [0:MAX_REG-1];
+    integer     rexp_count = 0;
+    integer     rexp_next = 0;
+    integer     reg_mismatches = 0;
+
+    reg [7:0]   texp_code   [0:MAX_TRACE-1];
+    reg [7:0]   texp_unit   [0:MAX_TRACE-1];
+    reg [31:0]  texp_a      [0:MAX_TRACE-1];
+    reg [31:0]  texp_amask  [0:MAX_TRACE-1];
+    reg [31:0]  texp_b      [0:MAX_TRACE-1];
+    reg [31:0]  texp_bmask  [0:MAX_TRACE-1];
+    reg         texp_done   [0:MAX_TRACE-1];
+    integer     texp_count = 0;
+    reg [255:0] trace_expected_code;
+    reg [255:0] trace_absent_code;
+
+    task read_expected_extra(input string line, input string word);
+        integer r;
+        string  kind;
+        reg [31:0] a, b, c, d, e, f;
+        begin
+            if (word == "reg") begin
+                r = $sscanf(line, "reg %s %h %h %h %h", kind, a, b, c, d);
+                if (rexp_count >= MAX_REG || !((kind == "write" && r == 3) || (kind == "read" && r == 5))) begin
+                    check(1'b0, {"expected line parses: ", line});
+                end else begin
+                    rexp_write[rexp_count] = (kind == "write");
+                    rexp_addr[rexp_count] = a[15:0];
+                    rexp_status[rexp_count] = b[7:0];
+                    rexp_value[rexp_count] = (kind == "read") ? c : 32'h0;
+                    rexp_mask[rexp_count] = (kind == "read") ? d : 32'h0;
+                    rexp_count = rexp_count + 1;
+                end
+            end else if (word == "trace") begin
+                r = $sscanf(line, "trace %h %h %h %h %h %h", a, b, c, d, e, f);
+                if (r != 6 || texp_count >= MAX_TRACE) begin
+                    check(1'b0, {"expected line parses: ", line});
+                end else begin
+                    texp_code[texp_count] = a[7:0];
+                    texp_unit[texp_count] = b[7:0];
+                    texp_a[texp_count] = c;
+                    texp_amask[texp_count] = d;
+                    texp_b[texp_count] = e;
+                    texp_bmask[texp_count] = f;
+                    texp_done[texp_count] = 1'b0;
+                    trace_expected_code[a[7:0]] = 1'b1;
+                    texp_count = texp_count + 1;
+                end
+            end else begin
+                r = $sscanf(line, "trace_absent %h", a);
+                if (r != 1)
+                    check(1'b0, {"expected line parses: ", line});
+                else
+                    trace_absent_code[a[7:0]] = 1'b1;
+            end
+        end
+    endtask
+
     integer k;
 
     initial begin
+        trace_expected_code = 256'h0;
+        trace_absent_code = 256'h0;
         for (k = 0; k < 32; k = k + 1)
             tag_cursor[k] = 0;
         for (k = 0; k < 16; k = k + 1) begin
@@ -325,6 +396,7 @@ module tb_top;
 
     integer register_errors = 0;
     integer pin_resets = 0;
+    reg     timed_out = 1'b0;
 
     task write_register(input [15:0] address, input [31:0] value);
         reg [7:0] status;
@@ -362,12 +434,211 @@ module tb_top;
         end
     endtask
 
+    // Access a register and compare with the next expected register line
+    task expected_register_access(input reg write, input [15:0] address, input [31:0] value);
+        reg [7:0]  status;
+        reg [31:0] got;
+        integer    tries, e;
+        begin
+            status = 8'h01;
+            got = 32'h0;
+            for (tries = 0; tries < 1000 && status == 8'h01; tries = tries + 1) begin
+                if (write)
+                    usb.write_register(address, value, status);
+                else
+                    usb.read_register(address, got, status);
+                if (status == 8'h01)
+                    #(10000);
+            end
+            e = rexp_next;
+            if (e >= rexp_count || rexp_write[e] != write || rexp_addr[e] != address) begin
+                reg_mismatches = reg_mismatches + 1;
+                note($sformatf("register %s %h at stimulus line %0d has no expected line in step",
+                               write ? "write" : "read", address, stim_line));
+            end else begin
+                rexp_next = rexp_next + 1;
+                if (status != rexp_status[e] || (!write && (got & rexp_mask[e]) != rexp_value[e])) begin
+                    reg_mismatches = reg_mismatches + 1;
+                    if (write)
+                        note($sformatf("register write %h at line %0d: status %h, expected %h",
+                                       address, stim_line, status, rexp_status[e]));
+                    else
+                        note($sformatf("register read %h at line %0d: status %h value %h, expected status %h value %h under mask %h",
+                                       address, stim_line, status, got, rexp_status[e], rexp_value[e], rexp_mask[e]));
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Trace packets and responses on the USB bus, parsed as a host would
+    // ------------------------------------------------------------------
+    localparam integer MAX_RECORDS = 16384;
+    reg [127:0] trace_record [0:MAX_RECORDS-1];
+    integer     trace_records = 0;
+    integer     usb_state = 0;
+    integer     usb_left = 0;
+    integer     usb_record_bytes = 0;
+    reg [127:0] usb_partial;
+
+    always @(posedge usb_clkout) begin : usb_monitor
+        reg [7:0] value;
+        if (usb_wr_n === 1'b0 && usb_txe_n === 1'b0) begin
+            value = usb_d;
+            case (usb_state)
+                0: begin
+                    case (value)
+                        8'h77, 8'h3F: begin usb_state = 1; usb_left = 1; end
+                        8'h72: begin usb_state = 1; usb_left = 5; end
+                        8'h74: usb_state = 2;
+                        default: usb_state = 0;
+                    endcase
+                end
+                1: begin
+                    usb_left = usb_left - 1;
+                    if (usb_left == 0)
+                        usb_state = 0;
+                end
+                2: begin
+                    usb_left = value * 16;
+                    usb_record_bytes = 0;
+                    usb_state = (usb_left == 0) ? 0 : 3;
+                end
+                default: begin
+                    usb_partial[8*usb_record_bytes +: 8] = value;
+                    usb_record_bytes = usb_record_bytes + 1;
+                    if (usb_record_bytes == 16) begin
+                        if (trace_records < MAX_RECORDS)
+                            trace_record[trace_records] = usb_partial;
+                        trace_records = trace_records + 1;
+                        usb_record_bytes = 0;
+                    end
+                    usb_left = usb_left - 1;
+                    if (usb_left == 0)
+                        usb_state = 0;
+                end
+            endcase
+        end
+    end
+
+    // A USB reset drops the packet in flight. Hold TXE# from the answer to the
+    // reset's end, then restart both parsers, so a cut packet cannot shift them.
+    task usb_reset_with_readout;
+        begin
+            write_register(REG_CONTROL, 32'h20);
+            usb.txe_hold = 1'b1;
+            #(20000);
+            if (usb_state != 0) begin
+                note($sformatf("USB reset cut a packet: %0d bytes of a record dropped", usb_record_bytes));
+            end
+            usb_state = 0;
+            usb_record_bytes = 0;
+            usb.in_state = 0;
+            usb.txe_hold = 1'b0;
+        end
+    endtask
+
+    localparam [15:0] REG_TRACE_WRITTEN = 16'h108;
+    localparam [15:0] REG_TRACE_SENT    = 16'h10C;
+
+    // Wait until every record written has been read out, then compare them with the expected file
+    task trace_check;
+        reg [31:0] written, sent;
+        integer    polls, i, e, extra, missing, order_errors, absent, responses, last_response;
+        reg [47:0] stamp, last_stamp;
+        reg [7:0]  code, unit;
+        reg [31:0] field_a, field_b;
+        reg        found;
+        integer    per_code [0:255];
+        begin
+            written = 32'hFFFF_FFFF;
+            sent = 32'h0;
+            polls = 0;
+            while (!timed_out && polls < 200 && !(written == sent && trace_records >= sent)) begin
+                #(20000);
+                read_register(REG_TRACE_WRITTEN, written);
+                read_register(REG_TRACE_SENT, sent);
+                polls = polls + 1;
+            end
+            check(written == sent && trace_records >= sent,
+                  $sformatf("trace readout drained: %0d records written, %0d sent, %0d received", written, sent, trace_records));
+            check(trace_records == written, $sformatf("%0d trace records received for %0d written", trace_records, written));
+
+            for (i = 0; i < 256; i = i + 1)
+                per_code[i] = 0;
+            extra = 0;
+            order_errors = 0;
+            absent = 0;
+            responses = 0;
+            last_response = -1;
+            last_stamp = 48'h0;
+            for (i = 0; i < trace_records && i < MAX_RECORDS; i = i + 1) begin
+                stamp = trace_record[i][47:0];
+                code = trace_record[i][55:48];
+                unit = trace_record[i][63:56];
+                field_a = trace_record[i][95:64];
+                field_b = trace_record[i][127:96];
+                per_code[code] = per_code[code] + 1;
+                if (code != 8'h7E) begin
+                    if (stamp < last_stamp) begin
+                        order_errors = order_errors + 1;
+                        if (order_errors <= 5)
+                            note($sformatf("trace record %0d code %h has timestamp %0d below %0d", i, code, stamp, last_stamp));
+                    end
+                    last_stamp = stamp;
+                end
+                if (trace_absent_code[code]) begin
+                    absent = absent + 1;
+                    if (absent <= 5)
+                        note($sformatf("trace record %0d has code %h, which the case does not allow", i, code));
+                end
+                if (code == 8'h03) begin
+                    if (last_response >= 0 && field_b[15:0] != ((last_response + 1) & 16'hFFFF)) begin
+                        order_errors = order_errors + 1;
+                        note($sformatf("trace record %0d: response number %0d after %0d", i, field_b[15:0], last_response));
+                    end
+                    last_response = field_b[15:0];
+                    responses = responses + 1;
+                end
+                if (trace_expected_code[code]) begin
+                    found = 1'b0;
+                    for (e = 0; e < texp_count && !found; e = e + 1)
+                        if (!texp_done[e] && texp_code[e] == code && (texp_unit[e] == 8'hFF || texp_unit[e] == unit) &&
+                            (field_a & texp_amask[e]) == texp_a[e] && (field_b & texp_bmask[e]) == texp_b[e]) begin
+                            texp_done[e] = 1'b1;
+                            found = 1'b1;
+                        end
+                    if (!found) begin
+                        extra = extra + 1;
+                        if (extra <= 10)
+                            note($sformatf("trace record %0d matches no expected line: code %h unit %h A %h B %h",
+                                           i, code, unit, field_a, field_b));
+                    end
+                end
+            end
+            missing = 0;
+            for (e = 0; e < texp_count; e = e + 1)
+                if (!texp_done[e]) begin
+                    missing = missing + 1;
+                    if (missing <= 10)
+                        note($sformatf("expected trace record not received: code %h unit %h A %h B %h",
+                                       texp_code[e], texp_unit[e], texp_a[e], texp_b[e]));
+                end
+            for (i = 0; i < 256; i = i + 1)
+                if (per_code[i] != 0)
+                    note($sformatf("trace: %0d records of code %h", per_code[i], i[7:0]));
+            check(extra == 0 && missing == 0,
+                  $sformatf("trace records against the expected file: %0d unmatched, %0d expected lines missing", extra, missing));
+            check(order_errors == 0, $sformatf("%0d trace records out of timestamp or response-number order", order_errors));
+            check(absent == 0, $sformatf("%0d trace records of codes the case does not allow", absent));
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // Stimulus commands
     // ------------------------------------------------------------------
     real    case_timeout_ns;
     real    t_start;
-    reg     timed_out = 1'b0;
 
     // Link faults, resets and flushes act once the requests before them are on the wire
     task wait_sent;
@@ -424,7 +695,7 @@ module tb_top;
             else if (domain == "sdram")
                 write_register(REG_CONTROL, 32'h10);
             else if (domain == "usb")
-                write_register(REG_CONTROL, 32'h20);
+                usb_reset_with_readout;
             else
                 check(1'b0, {"reset domain ", domain, " is known"});
         end
@@ -556,6 +827,21 @@ module tb_top;
                             r = $sscanf(line, "clock_stop_at_exchange %d %d", number, number2);
                             note($sformatf("line %0d: stop the clock for %0d ns after the next exchange", stim_line, number));
                             host.clock_stop_after_exchange(number, number2);
+                        end else if (word == "reg_write") begin
+                            r = $sscanf(line, "reg_write %h %h", addr, data);
+                            if (r != 2)
+                                check(1'b0, $sformatf("stimulus line %0d parses", stim_line));
+                            wait_sent;
+                            expected_register_access(1'b1, addr[15:0], data[31:0]);
+                        end else if (word == "reg_read") begin
+                            r = $sscanf(line, "reg_read %h", addr);
+                            if (r != 1)
+                                check(1'b0, $sformatf("stimulus line %0d parses", stim_line));
+                            wait_sent;
+                            expected_register_access(1'b0, addr[15:0], 32'h0);
+                        end else if (word == "trace_check") begin
+                            note($sformatf("line %0d: trace_check", stim_line));
+                            trace_check;
                         end else if (word == "readback") begin
                             note($sformatf("line %0d: readback", stim_line));
                             readback;
@@ -738,6 +1024,9 @@ module tb_top;
             check(host.protocol_errors == 0, $sformatf("%0d link protocol errors seen by the host", host.protocol_errors));
             check(usb.protocol_errors == 0 && register_errors == 0,
                   $sformatf("%0d USB protocol errors, %0d failed register accesses", usb.protocol_errors, register_errors));
+            check(reg_mismatches == 0 && rexp_next == rexp_count,
+                  $sformatf("register accesses against the expected file: %0d differ, %0d of %0d expected lines used",
+                            reg_mismatches, rexp_next, rexp_count));
             case_checks;
 
             note($sformatf("link: %0d frames sent, %0d replays, %0d NAKs seen, %0d retrains, %0d time-outs, %0d bad frames received",
