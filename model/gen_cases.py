@@ -379,6 +379,29 @@ def rv05_parity_prog_fail(case):
     case.readback()
 
 
+def bch_error_counts(case):
+    case.comment("two complete lines in a padded stripe: die 1 and die 2, block 0, page 0, "
+                 "with parity on die 0")
+    write_line(case, 0x1200)
+    write_line(case, 0x1201)
+    case.flush()
+    case.wait_idle()
+    case.comment("one load a sector read, each after 1 to 16 bit errors (corrected), then 17 "
+                 "(rebuilt from the stripe's flash parity)")
+    for count in range(1, 18):
+        chunk = (count * 17) % 128
+        case.bit_errors(1, count)
+        case.load(line_address(0x1200, chunk))
+        case.wait_idle()
+    case.comment("the second line's channel: 16 and 17 bit errors, and a clean read")
+    for count in (16, 17):
+        case.bit_errors(2, count)
+        case.load(line_address(0x1201, 127 - count))
+        case.wait_idle()
+    case.load(line_address(0x1201, 5))
+    case.readback()
+
+
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
      "dirty-data hits, then flash", (), ()),
@@ -416,6 +439,8 @@ CASES = [
      (), ()),
     ("rv05_parity_prog_fail", rv05_parity_prog_fail, "program failure of a parity line and "
      "its copy-forward", (), ()),
+    ("bch_error_counts", bch_error_counts, "sector reads with 1 to 17 bit errors on a "
+     "programmed, padded stripe", (), ()),
 ]
 
 
