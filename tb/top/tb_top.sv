@@ -240,15 +240,24 @@ module tb_top;
         reg [31:0] a, b, c, d, e, f;
         begin
             if (word == "reg") begin
-                r = $sscanf(line, "reg %s %h %h %h %h", kind, a, b, c, d);
-                if (rexp_count >= MAX_REG || !((kind == "write" && r == 3) || (kind == "read" && r == 5))) begin
+                kind = "";
+                r = $sscanf(line, "reg %s", kind);
+                c = 32'h0;
+                d = 32'h0;
+                if (kind == "write")
+                    r = ($sscanf(line, "reg write %h %h", a, b) == 2);
+                else if (kind == "read")
+                    r = ($sscanf(line, "reg read %h %h %h %h", a, b, c, d) == 4);
+                else
+                    r = 0;
+                if (rexp_count >= MAX_REG || r == 0) begin
                     check(1'b0, {"expected line parses: ", line});
                 end else begin
                     rexp_write[rexp_count] = (kind == "write");
                     rexp_addr[rexp_count] = a[15:0];
                     rexp_status[rexp_count] = b[7:0];
-                    rexp_value[rexp_count] = (kind == "read") ? c : 32'h0;
-                    rexp_mask[rexp_count] = (kind == "read") ? d : 32'h0;
+                    rexp_value[rexp_count] = c;
+                    rexp_mask[rexp_count] = d;
                     rexp_count = rexp_count + 1;
                 end
             end else if (word == "trace") begin
@@ -538,6 +547,41 @@ module tb_top;
         end
     endtask
 
+    // +trace_break=1 drops the first record received, 2 swaps the first two load
+    // response records, so that the trace checks can be seen to fail
+    integer trace_break = 0;
+    initial
+        if (!$value$plusargs("trace_break=%d", trace_break))
+            trace_break = 0;
+
+    task break_trace_records;
+        integer i, first, second;
+        reg [127:0] swap;
+        begin
+            note($sformatf("trace_break=%0d: the records are changed before the checks", trace_break));
+            if (trace_break == 1) begin
+                for (i = 0; i + 1 < trace_records && i + 1 < MAX_RECORDS; i = i + 1)
+                    trace_record[i] = trace_record[i + 1];
+                trace_records = trace_records - 1;
+            end else begin
+                first = -1;
+                second = -1;
+                for (i = 0; i < trace_records && i < MAX_RECORDS; i = i + 1)
+                    if (trace_record[i][55:48] == 8'h03) begin
+                        if (first < 0)
+                            first = i;
+                        else if (second < 0)
+                            second = i;
+                    end
+                if (second >= 0) begin
+                    swap = trace_record[first];
+                    trace_record[first] = trace_record[second];
+                    trace_record[second] = swap;
+                end
+            end
+        end
+    endtask
+
     localparam [15:0] REG_TRACE_WRITTEN = 16'h108;
     localparam [15:0] REG_TRACE_SENT    = 16'h10C;
 
@@ -563,6 +607,8 @@ module tb_top;
             check(written == sent && trace_records >= sent,
                   $sformatf("trace readout drained: %0d records written, %0d sent, %0d received", written, sent, trace_records));
             check(trace_records == written, $sformatf("%0d trace records received for %0d written", trace_records, written));
+            if (trace_break != 0)
+                break_trace_records;
 
             for (i = 0; i < 256; i = i + 1)
                 per_code[i] = 0;
