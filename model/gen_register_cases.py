@@ -316,13 +316,16 @@ def registers_access(case):
     case.reg_read("TIMESTAMP_LO", 0, 0)
     case.reg_read("TIMESTAMP_HI", 0)
 
-    case.comment("a flush request with an Open line: FLUSH_BUSY is set when read at once")
+    case.comment("a flush request with an Open line: FLUSH_BUSY is set when read at once. "
+                 "The idle interval is off, so the line is still Open at the flush")
+    case.reg_write("IDLE_INTERVAL", 0)
     write_line(case, 0x1302, range(4))
     case.wait_acks()
     case.control("FLUSH")
     case.device.flush()
     case.reg_read("STATUS", 1 << STATUS_BITS["FLUSH_BUSY"], 1 << STATUS_BITS["FLUSH_BUSY"])
     case.wait_idle()
+    case.reg_write("IDLE_INTERVAL", 0x44C)
     case.reg_read("STATUS", STATUS_RUNNING)
     case.reg_read("SLOTS", case.slots_word())
     case.readback()
@@ -388,7 +391,6 @@ def registers_counters(case):
     case.bit_errors(1, 17)
     case.load(line_address(0x1500, 90))
     case.wait_idle()
-    case.reg_write("IDLE_INTERVAL", 0x44C)
 
     stats = case.device.stats
     values = {
@@ -426,6 +428,7 @@ def registers_counters(case):
     case.idle(2_000)
     for name in COUNTERS:
         case.reg_read(name, 0)
+    case.reg_write("IDLE_INTERVAL", 0x44C)
     case.wait_idle()
     case.readback()
 
