@@ -218,6 +218,8 @@ The receive domain holds the link state, Gray coded so that it crosses to the ot
      - load responses and control frames
      - any link reset cause
 
+After a core reset every device control frame carries RESTART, in all three states, until the core takes the first request from the ingress bridge. The device can go up on a host control frame that crossed its exchange frame on the wire, and an exchange frame can be lost, so the first frame without TRAINING that the host receives may be sent in Up. A request reaching the core shows that the host has taken an exchange with RESTART and renumbered. A host that is already up takes the flag as part of an ordinary control frame.
+
 Requests are accepted only in Up. Requests that arrive earlier are dropped without a replay request. The expected number follows the core's count of requests taken from the bridge until the link is up, so it equals the acknowledged number carried by the exchange, from which the host resumes.
 
 Frame handling
@@ -301,7 +303,7 @@ On a cause, the receive and transmit domains are reset at once, asynchronously, 
    * - transmit domain alone (``tx_rst``)
      - the same, because a transmitter that restarts training makes the host retrain
    * - ``core_rst``
-     - everything in the link is reset, the numbers start from 0 and the exchange carries RESTART until the link is up
+     - everything in the link is reset, the numbers start from 0, and every control frame carries RESTART until the core takes the first request after the reset
 
 A port never accepts a transfer from logic in reset: ``ing_valid`` is low while the bridge is flushed, and ``rsp_ready`` is low during ``core_rst``.
 
@@ -406,7 +408,7 @@ Verification
    * - Case
      - Checked
    * - training with skew
-     - link up, 118.8 us after reset
+     - link up, 118.8 us after reset, the exchange carries RESTART
    * - clean traffic
      - every request delivered once, in order, every response returned, no NAK
    * - request CRC error
@@ -433,12 +435,14 @@ Verification
      - frames dropped and counted in CREDIT_OVERRUNS, NAK, nothing lost or doubled after recovery
    * - ``credit_stop``
      - the host stays within the held limit, traffic completes after release
+   * - end of the run
+     - no exchange after the first request carries RESTART (8 exchanges, 1 with RESTART)
 
 The out-of-context flow is ``scripts/ooc_link.sh``. Its results are recorded in ``runs/ooc_link/README.md``.
 
 Limits
 ------
 
-The response rate is 250 MB/s, below the link's 400 MB/s, because the header bytes are fetched before each response and the frame choice waits four words after each frame. A core reset in traffic is not exercised by the unit testbench, whose host does not restart its numbering on RESTART. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
+The response rate is 250 MB/s, below the link's 400 MB/s, because the header bytes are fetched before each response and the frame choice waits four words after each frame. A core reset in traffic is not exercised by the unit testbench. Its host checks where RESTART appears but does not restart its numbering on it, and the top-level cases ``dr09_core_reset_register``, ``dr09_core_reset_pin`` and ``short_mixed`` cover the renumbering. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
 
 The testbench was seen to fail on faulty RTL during the work: a staging-ring address error made 8 of its checks fail, and an undersized ring made the clean-traffic check report replay requests.

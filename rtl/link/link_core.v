@@ -199,7 +199,10 @@ module link_core #(
                 credit_slack <= credit_slack + 7'd1;
             else if (credit_step && !req_done)
                 credit_slack <= credit_slack - 7'd1;
-            if (link_up)
+            // keep RESTART on every control frame until the host has resumed,
+            // shown by its first request reaching the core; an exchange frame can
+            // cross the host's answer or be lost, and a host that is up ignores it
+            if (fifo_rd_en && beat_eop)
                 restart <= 1'b0;
         end
     end

@@ -398,6 +398,8 @@ module tb_host_link;
     integer     rx_index = 0;
     integer     rx_train_words = 0;
     integer     device_controls = 0;
+    integer     restart_exchanges = 0;
+    integer     exchanges = 0;
     integer     responses_bad = 0;
     integer     responses_dropped = 0;
     time        link_time = 0;
@@ -492,6 +494,9 @@ module tb_host_link;
                                 error("exchange replay-from differs from the acknowledged number");
                             host_ctrl_due = 1'b1;
                             link_time     = $time;
+                            exchanges     = exchanges + 1;
+                            if (flags[1])
+                                restart_exchanges = restart_exchanges + 1;
                             $display("[%0t ns] host: linked, resume from %0d", $time / 1000, host_send_ptr);
                         end
                     end else begin
@@ -702,6 +707,7 @@ module tb_host_link;
         // training with two bit times of skew
         wait_linked(1000, taken_ns);
         check(link_up && host_linked, "initial training links with two bit times of skew");
+        check(restart_exchanges == 1, "the exchange after the core reset carries RESTART");
         $display("    initial training took %0d ns", taken_ns);
 
         // plain traffic
@@ -866,6 +872,8 @@ module tb_host_link;
         check(done && errors == 0, "traffic completes after credits resume");
 
         check(errors == 0, "no data or order error");
+        check(restart_exchanges == 1, "no exchange after requests were taken carries RESTART");
+        $display("    %0d exchanges, %0d with RESTART", exchanges, restart_exchanges);
         $display("    bad frames %0d, NAKs %0d, response replays %0d, retrains %0d, host resends %0d, duplicate responses %0d",
                  stat_bad_frames, stat_naks, stat_replays, stat_retrains, resends, rsp_duplicates);
         $display("%0d passed, %0d failed", passed, failed);
