@@ -505,6 +505,7 @@ module host_partner #(
     integer    tx_entry;
     reg [31:0] tx_crc;
     reg        tx_corrupt;
+    reg        tx_answer;
     reg [31:0] ctrl_w0;
     reg [31:0] ctrl_w1;
     reg [31:0] ctrl_w2;
@@ -516,6 +517,7 @@ module host_partner #(
         tx_entry = 0;
         tx_crc = 32'hFFFF_FFFF;
         tx_corrupt = 1'b0;
+        tx_answer = 1'b0;
         ctrl_w0 = 32'h0;
         ctrl_w1 = 32'h0;
         ctrl_w2 = 32'h0;
@@ -537,6 +539,7 @@ module host_partner #(
             train_count = 0;
             train_bursts = 0;
             up_after_ctrl = 1'b0;
+            tx_answer = 1'b0;
             ctrl_due = 1'b0;
             nak_due = 1'b0;
             nak_armed = 1'b1;
@@ -569,6 +572,8 @@ module host_partner #(
             tx_idx = 0;
             tx_crc = 32'hFFFF_FFFF;
             tx_corrupt = !DEVICE_MODE && corrupt_exchange && state == S_EXCHANGE;
+            // only a frame started after the exchange answers it; one already on the wire does not
+            tx_answer = !DEVICE_MODE && up_after_ctrl && !training;
             ctrl_sent = ctrl_sent + 1;
             words_since_ctrl = 0;
             if (nak)
@@ -655,8 +660,7 @@ module host_partner #(
                         tx_idx = 0;
                         tx_crc = 32'hFFFF_FFFF;
                     end
-                end else if (words_since_ctrl >= CTRL_INTERVAL && send_ptr == tail)
-                    start_ctrl(1'b0, 1'b0);
+                end
             end
         end
     endtask
@@ -726,8 +730,9 @@ module host_partner #(
                 end
                 tx_idx = tx_idx + 1;
                 if (tx_idx == tx_len) begin
-                    if (tx_kind == K_CTRL && up_after_ctrl) begin
+                    if (tx_kind == K_CTRL && tx_answer) begin
                         up_after_ctrl = 1'b0;
+                        tx_answer = 1'b0;
                         link_up;
                     end
                     tx_kind = K_NONE;
