@@ -381,7 +381,7 @@ Clock crossings
      - toggle handshake
    * - RESTART, all requests complete
      - ``core_clk``, ``tx_sclk``
-     - two-flop synchronizer
+     - two-flop synchronizer, both from registers
    * - response data
      - ``core_clk``, ``tx_sclk``
      - replay buffer, read only behind the crossed count

@@ -52,7 +52,7 @@ module link_core #(
     output reg [15:0]  pop_seq,
     output reg [15:0]  ack_seq,
     output reg [15:0]  credit_limit,
-    output             drained,
+    output reg         drained,
     output reg [15:0]  rsp_written,
     output reg [15:0]  rsp_acked,
     output reg         rewind_send,
@@ -182,15 +182,17 @@ module link_core #(
     reg  [6:0] credit_slack;
     wire       credit_step = !credit_stop && (credit_slack != 7'd0 || req_done);
 
-    assign drained = (ack_seq == pop_seq);
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             ack_seq      <= 16'd0;
             credit_limit <= 16'd0;
             credit_slack <= CREDIT_WINDOW[6:0];
             restart      <= 1'b1;
+            drained      <= 1'b1;
         end else begin
+            // register the compare, it crosses to tx_sclk
+            drained <= (ack_seq == pop_seq);
+
             if (req_done)
                 ack_seq <= ack_seq + 16'd1;
             if (credit_step)
