@@ -6,6 +6,7 @@ import dataclasses
 import os
 import random
 import re
+from collections import Counter
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -246,6 +247,13 @@ class RegisterCase(Case):
         return "\n".join(self.stim) + "\n", "\n".join(self.exp) + "\n"
 
 
+def wait_core_ready(case):
+    """A load of a never-written address is answered only once the map is cleared."""
+    case.comment("wait for CORE_READY: the load needs the cleared map")
+    case.load(line_address(0x7FFF0, 0))
+    case.wait_idle()
+
+
 def read_every_register(case, values, masks=None):
     masks = masks or {}
     for address, name, access, reset, kept in REGISTERS:
@@ -332,6 +340,7 @@ def registers_access(case):
 
 
 def registers_intervals(case):
+    wait_core_ready(case)
     case.comment("both intervals off: a partial line stays Open")
     case.reg_write("IDLE_INTERVAL", 0)
     case.reg_write("FLUSH_INTERVAL", 0)
@@ -370,9 +379,13 @@ def registers_intervals(case):
 
 
 def registers_counters(case):
+    wait_core_ready(case)
     case.comment("counters from zero. The idle interval is off, so only the flush closes the "
                  "partial line")
     case.control("COUNTERS_CLEAR")
+    stores_before, loads_before = case.stores, case.loads
+    stats_before = dict(case.device.stats)
+    sealed_before = case.sealed_with_pads
     case.reg_write("IDLE_INTERVAL", 0)
     case.idle(2_000)
     for name in COUNTERS:
@@ -392,11 +405,12 @@ def registers_counters(case):
     case.load(line_address(0x1500, 90))
     case.wait_idle()
 
-    stats = case.device.stats
+    stats = Counter({key: value - stats_before.get(key, 0)
+                     for key, value in case.device.stats.items()})
     values = {
-        "STORES": case.stores,
-        "LOADS": case.loads,
-        "LOAD_RESPONSES": case.loads,
+        "STORES": case.stores - stores_before,
+        "LOADS": case.loads - loads_before,
+        "LOAD_RESPONSES": case.loads - loads_before,
         "DATA_LINES": stats["programs_data"],
         "PARITY_LINES": stats["programs_parity"],
         "PAD_LINES": stats["pads"],
@@ -408,7 +422,7 @@ def registers_counters(case):
         "CLOSE_PRESSURE": stats["close_space"],
         "CLOSE_IDLE": stats["close_idle"],
         "CLOSE_FLUSH": stats["close_flush"],
-        "STRIPES_SEALED": case.sealed_with_pads,
+        "STRIPES_SEALED": case.sealed_with_pads - sealed_before,
     }
     case.comment("every counter after the traffic, from the model's counts")
     for name in COUNTERS:
@@ -421,7 +435,7 @@ def registers_counters(case):
     case.store(line_address(0x1503, 0))
     case.wait_acks()
     case.reg_read("LINK_RESETS", 1)
-    case.reg_read("STORES", case.stores)
+    case.reg_read("STORES", case.stores - stores_before)
 
     case.comment("COUNTERS_CLEAR returns every counter to zero")
     case.control("COUNTERS_CLEAR")
@@ -434,6 +448,7 @@ def registers_counters(case):
 
 
 def trace_readout(case):
+    wait_core_ready(case)
     case.comment("capture of every class with readout, from an empty ring")
     case.control("TRACE_CLEAR")
     case.reg_write("TRACE_MASK", 0xFF)
