@@ -449,12 +449,16 @@ def registers_counters(case):
 
 def trace_readout(case):
     wait_core_ready(case)
-    case.comment("capture of every class with readout, from an empty ring")
+    case.comment("capture of every class with readout, from an empty ring. The idle interval "
+                 "is off, so both flushes find an Open line")
+    case.reg_write("IDLE_INTERVAL", 0)
     case.control("TRACE_CLEAR")
     case.reg_write("TRACE_MASK", 0xFF)
     case.reg_write("TRACE_CTRL", 0x5)
     case.trace(0x7F, 0, 0x5, 0xFF)
-    for code in (0x50, 0x51, 0x52, 0x53, 0x54, 0x55, 0x7E):
+    case.comment("no link down or up, and no record lost. Old frames and replays are left "
+                 "free, because the host's time-out may resend")
+    for code in (0x50, 0x51, 0x7E):
         case.trace_absent(code)
 
     rng = case.rng
@@ -477,6 +481,8 @@ def trace_readout(case):
         before = case.requests
         case.load(line_address(0x1600, chunk))
         case.trace_load(before, line_address(0x1600, chunk))
+    stores.append((case.requests, line_address(0x1601, 0), (1 << 64) - 1))
+    case.store(line_address(0x1601, 0))
     case.wait_idle()
     for number, addr, mask in stores:
         masked = 0 if mask == (1 << 64) - 1 else 1
@@ -490,6 +496,7 @@ def trace_readout(case):
 
     case.comment("capture off and TRACE_CLEAR empty the ring")
     case.reg_write("TRACE_CTRL", 0)
+    case.reg_write("IDLE_INTERVAL", 0x44C)
     case.control("TRACE_CLEAR")
     case.idle(2_000)
     case.reg_read("TRACE_WRITTEN", 0)
