@@ -41,3 +41,35 @@ tx_sclk (162.6 to 182.7 MHz), flash_clk (76.2 to 83.2 MHz) and usb_clk (111 to 1
 The congestion has not been located with a routing report; the following is reasoned from the design. The buffer reaches the eight channels through 128-bit write and read buses, 2,048 wires each way, and the channels sit at their I/O banks on the left, top and right edges while the 96 buffer block RAMs spread over the middle. The selector and scheduler keep per-slot, per-stripe and per-die state in parallel (9,647 LUTs against a 5,000 budget), and sdram_clk and rx_sclk paths cross the same region. The next changes are to narrow each channel's data path to 32 bits (a channel takes one byte per 20 ns), to place each channel and its I/O in a region near its bank with nextpnr's placement constraints, and to give the trace SDRAM client and the link receiver's frame logic another register stage.
 
 At 13:17, when this record was last written, runs 4, 5 and 6 were still routing: run 4 at 180,000 iterations, run 5 at 156,000 and run 6 at 304,000, each still with several hundred overused wires. They end with the session, so none of them produced a routed timing report.
+
+## Run 7: router2 congestion maps, seed 1
+
+Input: the tree at commit 58f61ae (46,371 LUT equivalents with wide-LUT multiplexers), static placer, router2 with `--router2-heatmap`, stopped after seven router iterations once the maps had shown where the overuse sits. The placement estimate repeated run 4 (core_clk 47.90 MHz). Overuse summed per net and grouped by unit:
+
+| Unit | Iteration 2 | Iteration 7 |
+|---|---|---|
+| `buffer_banks` (slot banks, read bus, write data) | 19,864 | 6,896 |
+| `buffer_stripe` (accumulators, fold) | 9,772 | 4,633 |
+| ONFI codecs, all eight | 20,383 | 2,189 |
+| `buffer_sched` | 6,491 | 1,776 |
+| `buffer_reads` | 4,295 | 1,022 |
+| all nets | 104,832 | 24,938 |
+
+The congestion map by coordinate has one hot band across the whole width at rows 40 to 47, which holds the block RAM row at row 46. The nets that stay overused are the 16 slot banks' read data into the 16:1 read multiplexer (`bank_rdata`, `rd_q`), the six accumulators' read data into their 6:1 multiplexer (`acc_rdata`, `acc_q`) and the write data that fans out to every bank. The codecs' Chien search and multiplier nets (`found_q`, `chien.term`, `prod`) are dense early but mostly resolve.
+
+What followed: the 16 slot banks share one write address and one read address, so they become one memory of 8192 beats that maps to 8192 x 2 block RAM slices with no read multiplexer and no write fan-out, and the accumulators become one memory too.
+
+## Run 8: without wide-LUT multiplexers, router1, seed 1
+
+Input: the same tree synthesized with `synth_ecp5 -nowidelut`: 40,426 LUT4 and no PFUMX or L6MUX21, against 41,695 LUT4, 5,134 PFUMX and 679 L6MUX21 with them. Packing gives 51,902 TRELLIS_COMB (53,169 before). The placement estimate improves:
+
+| Clock | Target MHz | Run 4 placed MHz | Run 8 placed MHz |
+|---|---|---|---|
+| core_clk | 55 | 47.90 | 56.02 |
+| rx_sclk | 125 | 90.67 | 106.11 |
+| tx_sclk | 125 | 182.65 | 117.94 |
+| sdram_clk | 100 | 70.50 | 90.44 |
+| flash_clk | 50 | 76.18 | 82.44 |
+| usb_clk | 60 | 115.13 | 117.74 |
+
+Router1 was stopped after 72,000 iterations with 209,000 arcs still in its queue, falling by about 2,000 every 10,000 iterations, so it would not have finished. `scripts/synth.sh` now passes `-nowidelut`.
