@@ -462,7 +462,7 @@ module tb_top;
             e = rexp_next;
             if (e >= rexp_count || rexp_write[e] != write || rexp_addr[e] != address) begin
                 reg_mismatches = reg_mismatches + 1;
-                note($sformatf("register %s %h at stimulus line %0d has no expected line in step",
+                note($sformatf("register %0s %h at stimulus line %0d has no expected line in step",
                                write ? "write" : "read", address, stim_line));
             end else begin
                 rexp_next = rexp_next + 1;
@@ -587,7 +587,7 @@ module tb_top;
 
     // Wait until every record written has been read out, then compare them with the expected file
     task trace_check;
-        reg [31:0] written, sent;
+        reg [31:0] written, sent, previous, status;
         integer    polls, i, e, extra, missing, order_errors, absent, responses, last_response;
         reg [47:0] stamp, last_stamp;
         reg [7:0]  code, unit;
@@ -595,11 +595,18 @@ module tb_top;
         reg        found;
         integer    per_code [0:255];
         begin
+            // Records wait in the record FIFO until the SDRAM is ready, so the
+            // counts are taken as final only with SDRAM_READY and unchanged over a poll.
             written = 32'hFFFF_FFFF;
             sent = 32'h0;
+            previous = 32'hFFFF_FFFE;
+            status = 32'h0;
             polls = 0;
-            while (!timed_out && polls < 200 && !(written == sent && trace_records >= sent)) begin
+            while (!timed_out && polls < 200 &&
+                   !(written == sent && trace_records >= sent && status[5] && written == previous)) begin
                 #(20000);
+                previous = written;
+                read_register(REG_STATUS, status);
                 read_register(REG_TRACE_WRITTEN, written);
                 read_register(REG_TRACE_SENT, sent);
                 polls = polls + 1;
