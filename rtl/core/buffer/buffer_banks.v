@@ -75,25 +75,27 @@ module buffer_banks #(
     // arbitrate the shared read ports
     assign tb_grant = !fb_en;
 
-    // one line read a cycle, on one address bus
+    // one line read a cycle
     wire          rd_en   = fb_en || tb_en;
     wire [SW-1:0] rd_slot = fb_en ? fb_slot : tb_slot;
     wire [8:0]    rd_beat = fb_en ? fb_beat : tb_beat;
 
-    wire [128*SLOTS-1:0] bank_rdata;
-    wire [17*PAIRS-1:0]  pair_rdata;
+    // Keep every slot in one memory addressed {slot, beat}, so that it maps to
+    // block RAMs of 2 bits x 8192 that each hold every slot. No read multiplexer
+    // and no write fan-out across banks are needed.
+    wire [127:0] line_rdata;
+    pc_ram_2p #(.ADDR_W(SW + 9), .DATA_W(128), .BE_W(16)) lines (
+        .wclk(clk), .we(w_en), .wbe(w_be),
+        .waddr({w_slot, w_beat}), .wdata(w_data),
+        .rclk(clk), .re(rd_en), .raddr({rd_slot, rd_beat}),
+        .rdata(line_rdata)
+    );
 
-    genvar s, p;
+    // The byte-valid map keeps one RAM per slot pair, because the front and the
+    // fill engines read it at once on different pairs.
+    wire [17*PAIRS-1:0] pair_rdata;
+    genvar p;
     generate
-        for (s = 0; s < SLOTS; s = s + 1) begin : bank
-            pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(16)) ram (
-                .wclk(clk), .we(w_en && w_slot == s), .wbe(w_be),
-                .waddr(w_beat), .wdata(w_data),
-                .rclk(clk), .re(rd_en && rd_slot == s), .raddr(rd_beat),
-                .rdata(bank_rdata[128*s +: 128])
-            );
-        end
-
         for (p = 0; p < PAIRS; p = p + 1) begin : pair
             wire front = fv_en && fv_slot[SW-1:1] == p;
             wire back  = bv_en && bv_slot[SW-1:1] == p;
@@ -110,21 +112,20 @@ module buffer_banks #(
         end
     endgenerate
 
-    // steer read data by the slot of the read
+    // steer byte-valid data by the pair of the read
     reg [SW-2:0] fv_pair_q, bv_pair_q;
-    reg [SW-1:0] rd_slot_q;
     always @(posedge clk) begin
         if (fv_en) fv_pair_q <= fv_slot[SW-1:1];
         if (bv_en) bv_pair_q <= bv_slot[SW-1:1];
-        if (rd_en) rd_slot_q <= rd_slot;
     end
 
     assign fv_data = pair_rdata[17*fv_pair_q +: 17];
     assign bv_data = pair_rdata[17*bv_pair_q +: 17];
+
     // register the read bus; line data comes two cycles after its read
     reg [127:0] rd_q;
     always @(posedge clk)
-        rd_q <= bank_rdata[128*rd_slot_q +: 128];
+        rd_q <= line_rdata;
     assign rd_data = rd_q;
 
 endmodule
