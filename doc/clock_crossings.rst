@@ -1,7 +1,7 @@
 Clock crossings
 ===============
 
-The front end has seven clocks that logic runs on (``core_clk``, ``flash_clk``, ``flash_capture_clk``, ``rx_sclk``, ``tx_sclk``, ``sdram_clk`` and ``sdram_pin_clk``) and one that it receives from the USB bridge (``usb_clk``). The edge clocks ``rx_eclk`` and ``tx_eclk`` drive only the I/O gearing of their word clocks. Every path between two of the others goes through one of the structures below. Each is built from the wrapper cells ``pc_sync`` and ``pc_reset_sync``, or from ``pc_async_fifo`` and the link's ``link_gray_cross`` and ``link_mailbox`` on top of them.
+The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``flash_capture_clk``, ``rx_sclk``, ``tx_sclk`` and ``sdram_clk``) and one that it receives from the USB bridge (``usb_clk``). The edge clocks ``rx_eclk`` and ``tx_eclk`` drive only the I/O gearing of their word clocks, and ``sdram_pin_clk`` drives only the ODDRX1F that forwards the SDRAM clock. Every path between two of the others goes through one of the structures below. Each is built from the wrapper cells ``pc_sync`` and ``pc_reset_sync``, or from ``pc_async_fifo`` and the link's ``link_gray_cross`` and ``link_mailbox`` on top of them.
 
 .. list-table:: Clocks as the netlist names them
    :header-rows: 1
@@ -306,12 +306,6 @@ Crossing list
      - flash_clk
      - fixed phase
      - ONFI read data, captured 2.5 ns after ``flash_clk`` and taken 17.5 ns later
-   * - ``sdram_pins.data_in``
-     - 1
-     - sdram_pin_clk
-     - sdram_clk
-     - fixed phase
-     - SDRAM read data, captured 5.0 ns after ``sdram_clk`` and taken 5.0 ns later
    * - ``core.link.expected_seq``
      - 1
      - core_clk
@@ -402,7 +396,7 @@ These are pins, not clock crossings, and the timing budgets cover them. R/B# of 
 Delay bounds
 ------------
 
-The delay bound of a crossing is the shorter period of its two clocks, as the specification's clock section states. For a fixed-phase crossing it is the window between the two edges: 17.5 ns for ONFI read data and 5.0 ns for SDRAM read data. nextpnr does not time paths between two clocks. It reports the longest routed path of every clock pair in its log ("Max delay"), and ``check_cdc.py`` checks each pair that the table uses against its bound. Because every path of a pair is at most that long, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``); where the report has none, the check says so and fails. The first seed 1 run was stopped before routing, so no crossing has a routed figure yet.
+The delay bound of a crossing is the shorter period of its two clocks, as the specification's clock section states. For a fixed-phase crossing it is the window between the two edges, 17.5 ns for ONFI read data. nextpnr does not time paths between two clocks. It reports the longest routed path of every clock pair in its log ("Max delay"), and ``check_cdc.py`` checks each pair that the table uses against its bound. Because every path of a pair is at most that long, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``); where the report has none, the check says so and fails. The first seed 1 run was stopped before routing, so no crossing has a routed figure yet.
 
 Multicycle and false paths
 --------------------------

@@ -142,7 +142,7 @@ What sets it: PLL A (VCO 550 MHz, CLKOS_DIV 11 for ``flash_clk``), CLKOS2 at coa
 SDRAM, 100 MHz, CAS latency 3
 -----------------------------
 
-Commands, address, masks and write data leave from I/O registers on ``sdram_clk``. The SDRAM clock pin is an ODDRX1F on ``sdram_pin_clk``, 180 degrees (5.0 ns) later, so every command is centred on the SDRAM's rising edge. Read data is captured in fabric flip-flops on ``sdram_pin_clk`` and moved into ``sdram_clk`` 5.0 ns later.
+Commands, address, masks and write data leave from I/O registers on ``sdram_clk``. The SDRAM clock pin is an ODDRX1F on ``sdram_pin_clk``, 180 degrees (5.0 ns) later, so every command is centred on the SDRAM's rising edge. Read data is captured in the input register of each DQ I/O cell on ``sdram_clk``, at the ``sdram_clk`` edge 5.0 ns after the pin-clock edge that follows the one the SDRAM launched it on. Both clocks come from PLL C and reach the I/O cells on primary clock nets, so their insertion delays cancel and every time below is measured from the pin-clock edge at the I/O cells.
 
 .. list-table:: Commands and write data at the SDRAM
    :header-rows: 1
@@ -162,7 +162,7 @@ Commands, address, masks and write data leave from I/O registers on ``sdram_clk`
    * - Hold margin, 5.0 - 0.5 - 0.8
      - 3.7 ns
 
-.. list-table:: Read data at the capture flip-flop
+.. list-table:: Read data at the capture register
    :header-rows: 1
 
    * - Item
@@ -175,52 +175,85 @@ Commands, address, masks and write data leave from I/O registers on ``sdram_clk`
      - 5.4 ns
    * - Output hold tOH *(assumed, 2.5 ns as in the testbench model)*
      - 2.5 ns
-   * - DQ pad to capture flip-flop *(placed)*
-     - 1.86 ns
-   * - Data valid at the flip-flop after the internal pin-clock edge, 2.5 + 0.3 + 5.4 + 0.3 + 1.86 to 10 + 2.5 + 0.3 + 2.5 + 0.3 + 1.86
-     - 10.36 to 17.46 ns
-   * - Setup margin at the next pin-clock edge (10 ns), with 0.2 ns setup *(assumed)*
-     - -0.56 ns
-   * - Window centre
-     - 13.9 ns
+   * - DQ pad to the I/O cell's input register *(assumed)*
+     - 0.9 ns
+   * - Data valid at the register, 2.5 + 0.3 + 5.4 + 0.3 + 0.9 to 10 + 2.5 + 0.3 + 2.5 + 0.3 + 0.9
+     - 9.4 to 16.5 ns
+   * - Capture edge, ``sdram_clk`` after the next pin-clock edge, 10 + 5.0
+     - 15.0 ns
+   * - Register setup, hold *(assumed)*
+     - 0.5 ns, 0.5 ns
+   * - Phase error between CLKOS and CLKOS2 and skew between the I/O cells *(assumed)*
+     - 0.3 ns
+   * - Setup margin, 15.0 - 9.4 - 0.5 - 0.3
+     - 4.8 ns
+   * - Hold margin, 16.5 - 15.0 - 0.5 - 0.3
+     - 0.7 ns
 
-With these figures the data reaches the capture flip-flop after the pin-clock edge that should take it and is gone before the one after. Capturing on the following ``sdram_clk`` edge instead, at 15 ns, would leave about 4.4 ns of setup and 2.5 ns of hold margin. The testbench's SDRAM model has no board or pad delays, so the simulation does not show this.
+Capturing at the pin-clock edge itself, in a fabric flip-flop on ``sdram_pin_clk`` 1.86 ns from the pad *(placed)*, would give a setup margin of -0.56 ns, because the data reaches the pins after that edge. The I/O register also makes the pad-to-register delay independent of placement, and the ``sdram_clk`` edge leaves a full cycle from the I/O cell to a fabric register, which holds the word for the controller. The read latency from the column command register to the controller is therefore seven ``sdram_clk`` cycles.
 
-What sets it: PLL C CLKOS (``sdram_clk``) and CLKOS2 at coarse phase 4 and fine phase 4 of CLKOS2_DIV 5 (2.5 VCO periods of 2 ns, 5.0 ns), ``sdram_io`` and the CAS latency of ``sdram_ctrl``.
+The window centre is 12.95 ns, so the capture edge is 2 ns late and the hold side is the smaller margin. A pin clock 7.0 ns after ``sdram_clk`` (CLKOS2 coarse phase 5, fine phase 4) would move the capture to 13.0 ns after its pin-clock edge, for 2.8 ns of setup and 2.7 ns of hold. The commands would then have 7.0 - 0.5 - 1.5 = 5.0 ns of setup and 3.0 - 0.5 - 0.8 = 1.7 ns of hold at the SDRAM. That phase is set in the top level and is not used yet.
+
+The testbench's SDRAM model delays its read data by ``T_RETURN`` = 3.1 ns (the clock pad delay and the board both ways above) against its clock pin, so simulation captures 0.6 ns before a lone read word is released. With ``T_RETURN`` at zero the capture misses the data, which the map unit testbench's planted fault ``capture_phase`` shows.
+
+What sets it: PLL C CLKOS (``sdram_clk``) and CLKOS2 at coarse phase 4 and fine phase 4 of CLKOS2_DIV 5 (2.5 VCO periods of 2 ns, 5.0 ns), ``sdram_io`` (IFS1P3DX on ``sdram_clk`` in every DQ cell) and ``READ_LATENCY`` and the CAS latency of ``sdram_ctrl``.
 
 USB FIFO bridge, 60 MHz, synchronous 245 mode
 ---------------------------------------------
 
-The bridge's CLKOUT is ``usb_clk`` directly, without a PLL. RD#, WR# and OE# come from fabric flip-flops, the data bus from the send queue's distributed RAM, and RXF#, TXE# and the received data go straight into fabric logic. None of them uses an I/O register.
+The bridge's CLKOUT drives ``usb_clk`` directly, without a PLL. RD#, WR# and OE# come from fabric flip-flops, the data bus from the send queue's distributed RAM, and RXF#, TXE# and the received data go straight into fabric logic, because the bridge decides each bus cycle from the flags of the same edge. None of them uses an I/O register.
 
 .. list-table:: USB bridge
    :header-rows: 1
 
    * - Item
-     - Value
+     - Direct CLKOUT (built)
+     - Through PLL B
    * - Clock period
+     - 16.67 ns
      - 16.67 ns
    * - Bridge outputs valid after CLKOUT *(assumed, 245 synchronous FIFO data sheet)*
      - 1.0 to 7.15 ns
+     - 1.0 to 7.15 ns
    * - Bridge input setup / hold *(assumed, same source)*
      - 8.0 ns, 0 ns
-   * - CLKOUT pin to FPGA flip-flops, clock insertion *(assumed)*
-     - 3.0 ns
-   * - Flip-flop to pin, strobes / data through the RAM read *(assumed)*
-     - 4.0 ns, 5.0 ns
-   * - Pin to flip-flop, longest / shortest *(assumed)*
-     - 2.0 ns, 1.0 ns
+     - 8.0 ns, 0 ns
    * - Board, each way *(assumed)*
      - 0.3 ns
-   * - Output setup margin, strobes, 16.67 - 8.0 - (0.3 + 3.0 + 4.0 + 0.3)
+     - 0.3 ns
+   * - FPGA flip-flop clock after CLKOUT at the FPGA pin *(assumed)*
+     - 3.0 ns, the clock insertion delay
+     - -0.7 to +0.7 ns, PLL B's residual offset
+   * - Flip-flop to pin, strobes / data through the RAM read *(assumed)*
+     - 4.0 ns, 5.0 ns
+     - 4.0 ns, 5.0 ns
+   * - Flip-flop to pin, shortest *(assumed)*
+     - 1.5 ns
+     - 1.5 ns
+   * - Pin to flip-flop, longest / shortest *(assumed)*
+     - 2.0 ns, 1.0 ns
+     - 2.0 ns, 1.0 ns
+   * - Flip-flop setup *(assumed)*
+     - 0.2 ns
+     - 0.2 ns
+   * - Output setup margin, strobes, 16.67 - 8.0 - (0.3 + clock + 4.0 + 0.3)
      - 1.07 ns
-   * - Output setup margin, data, 16.67 - 8.0 - (0.3 + 3.0 + 5.0 + 0.3)
+     - 3.37 ns
+   * - Output setup margin, data, 16.67 - 8.0 - (0.3 + clock + 5.0 + 0.3)
      - 0.07 ns
-   * - Input setup margin, (16.67 + 0.3 + 3.0) - (7.15 + 0.3 + 2.0) - 0.2
+     - 2.37 ns
+   * - Output hold margin at the bridge, 0.3 + clock + 1.5 + 0.3 - 0
+     - 5.1 ns
+     - 1.4 ns
+   * - Input setup margin, (16.67 + 0.3 + clock) - (7.15 + 0.3 + 2.0) - 0.2
      - 10.32 ns
-   * - Input hold margin, (1.0 + 0.3 + 1.0) - (0.3 + 3.0)
+     - 6.62 ns
+   * - Input hold margin, (1.0 + 0.3 + 1.0) - (0.3 + clock)
      - -1.0 ns
+     - 1.3 ns
 
-The clock insertion delay costs the output setup and breaks the input hold. PLL B, which the architecture keeps for this clock, can remove it: a PLL that compensates the insertion delay puts the flip-flop edges back at the CLKOUT edge and gives about 3 ns more output margin and 2 ns of input hold margin.
+In the PLL B column the latest clock is used for the output and input hold margins and the earliest for the input setup margin. Without the PLL, the clock insertion delay costs the output setup and breaks the input hold. PLL B with its feedback taken from CLKOP through the primary clock net compensates the insertion delay, so the flip-flop edges return to within the residual offset of the CLKOUT edge at the pin. The offset covers the route from the PCLK pin to the PLL input, which the feedback does not see, and the PLL's static phase error. The top level does not have PLL B yet, so the built design still has -1.0 ns of input hold.
 
-What sets it: ``usb_fifo`` (registered strobes, combinational data and flag use) and the direct use of the ``usb_clkout`` pin as ``usb_clk`` in ``pocono_top``.
+An I/O register on the flags would move the decision a cycle later and need a send queue that can rewind a byte the bridge did not take. An input delay on each input would fix the hold as well, but the flags do not pass through the bridge's pin layer. PLL B fixes all three figures at once.
+
+What sets it: ``usb_fifo`` (registered strobes, combinational data and flag use), ``usb_io`` and the direct use of the ``usb_clkout`` pin as ``usb_clk`` in ``pocono_top``.

@@ -136,7 +136,7 @@ Requests pass through a queue of two: the request being served and the next one,
      - 1500
      - one refresh every 15.0 us, 4267 in 64 ms
    * - ``READ_LATENCY``
-     - 6
+     - 7
      - read command register to read data in ``sdram_clk``, set by the pin layer
 
 .. list-table:: Controller states
@@ -249,9 +249,9 @@ The worst case of mixed trace traffic is therefore about 80 percent, above the 7
 Pin layer
 ---------
 
-The pin layer registers every SDRAM output in its I/O cell (OFS1P3BX for CKE and the command strobes, which preset to inactive in reset, OFS1P3DX for address, bank, masks and DQ) and the DQ output enable in the tristate register of each DQ cell. The SDRAM clock is forwarded by an ODDRX1F from ``sdram_pin_clk`` with D0 = 1 and D1 = 0. Read data is captured in fabric flip-flops on ``sdram_pin_clk``, because an ECP5 I/O cell has one clock for its input and output registers, and moved into ``sdram_clk`` by one flip-flop.
+The pin layer registers every SDRAM output in its I/O cell (OFS1P3BX for CKE and the command strobes, which preset to inactive in reset, OFS1P3DX for address, bank, masks and DQ) and the DQ output enable in the tristate register of each DQ cell. The SDRAM clock is forwarded by an ODDRX1F from ``sdram_pin_clk`` with D0 = 1 and D1 = 0. Read data is captured in the input register of each DQ cell (IFS1P3DX) on ``sdram_clk``, so every register of a DQ cell runs on one clock, and a fabric register then holds the word for the controller.
 
-The layer needs ``sdram_pin_clk`` at 100 MHz with a phase of 180 degrees (5.0 ns after ``sdram_clk``). Commands and write data leave on the ``sdram_clk`` edge, so the SDRAM samples them half a cycle later, with 5 ns of setup and 5 ns of hold less the skew between pins. A read issued on SDRAM edge ``E`` is valid at the SDRAM from ``E + 2 x 10 + tAC`` to ``E + 3 x 10 + tOH``, which with tAC = 5.4 ns and tOH = 2.5 ns (assumed datasheet figures) is ``E + 25.4`` to ``E + 32.5`` ns. The capture register takes it on the ``sdram_pin_clk`` edge at ``E + 30``, 4.6 ns after it is valid and 2.5 ns before it goes. On the board the clock's output delay and the data's trace and input delay move the data later against that edge, by about 1 ns each way (assumed), which leaves roughly 2.5 ns of setup and 4.5 ns of hold. The path from the capture register to ``sdram_clk`` is half a cycle (5 ns) between two outputs of PLL C.
+The layer needs ``sdram_pin_clk`` at 100 MHz with a phase of 180 degrees (5.0 ns after ``sdram_clk``). Commands and write data leave on the ``sdram_clk`` edge, so the SDRAM samples them half a cycle later, with 5 ns of setup and 5 ns of hold less the skew between pins. A read issued on SDRAM edge ``E`` is valid at the SDRAM from ``E + 2 x 10 + tAC`` to ``E + 3 x 10 + tOH``. The clock's pad delay and the board move it later at the FPGA, and the input register takes it on the ``sdram_clk`` edge at ``E + 35``, which the timing budgets derive. A column command registered on controller edge ``t`` thus returns its word to the controller at edge ``t + 7`` (``READ_LATENCY``).
 
 .. list-table:: ``sdram_io`` ports
    :header-rows: 1
@@ -311,10 +311,6 @@ Clock crossings
      - ``sdram_clk``
      - ``init_cold``
      - two-flop synchronizer
-   * - ``sdram_pin_clk``
-     - ``sdram_clk``
-     - read data
-     - same frequency, fixed phase, timed path of half a cycle
 
 The map answers never overflow their FIFO because the cache has at most 16 commands unanswered.
 

@@ -55,11 +55,11 @@ module sdram_io (
         end
     endgenerate
 
-    // Drive DQ from the I/O cells. An ECP5 I/O cell has one clock for its input
-    // and output registers, so read data is captured in fabric flip-flops on the
-    // forwarded clock's own edge, half a cycle before the next sdram_clk edge.
+    // Drive DQ and capture read data in the I/O cells, all on sdram_clk. The
+    // capture edge is 15 ns after the pin-clock edge that launches the data, near
+    // the middle of the window once the clock's pad delay and the board are added.
     wire [31:0] pad_in;
-    reg  [31:0] cap;
+    wire [31:0] captured;
     reg  [31:0] data_in;
 
     generate
@@ -67,16 +67,14 @@ module sdram_io (
             wire out_bit, hiz;
             OFS1P3DX dq_reg (.CD(rst), .D(dq_out[i]), .SP(1'b1), .SCLK(clk), .Q(out_bit));
             OFS1P3BX oe_reg (.PD(rst), .D(!dq_oe),    .SP(1'b1), .SCLK(clk), .Q(hiz));
+            IFS1P3DX in_reg (.CD(rst), .D(pad_in[i]), .SP(1'b1), .SCLK(clk), .Q(captured[i]));
             BB       pad    (.I(out_bit), .T(hiz), .O(pad_in[i]), .B(sdram_dq[i]));
         end
     endgenerate
 
-    always @(posedge pin_clk)
-        cap <= pad_in;
-
-    // Move read data into sdram_clk
+    // Retime the captured word, so the route from the pins to the controller has a cycle of its own
     always @(posedge clk)
-        data_in <= cap;
+        data_in <= captured;
 
     assign dq_in = data_in;
 

@@ -5,7 +5,7 @@ module sdram_ctrl #(
     parameter WARM_CYCLES    = 16,
     parameter INIT_REFRESHES = 8,
     parameter REFRESH_CYCLES = 1500,
-    parameter READ_LATENCY   = 6,
+    parameter READ_LATENCY   = 7,
     parameter T_RCD          = 2,
     parameter T_RP           = 2,
     parameter T_RAS          = 5,

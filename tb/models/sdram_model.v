@@ -4,7 +4,10 @@
 module sdram_model #(
     parameter integer ROW_POOL     = 4096,
     parameter integer INIT_WAIT_NS = 100000,
-    parameter integer GARBAGE      = 1
+    parameter integer GARBAGE      = 1,
+    // The FPGA's clock pad delay and the board, both ways, move read data later
+    // against the FPGA's clocks than against this model's clock pin (assumed).
+    parameter real    T_RETURN     = 3.1
 ) (
     input  wire        clk,
     input  wire        cke,
@@ -405,7 +408,7 @@ module sdram_model #(
             command_error("command within the 100 us power-up wait");
     end
 
-    // Read data valid from tAC after the edge before capture to tOH after capture
+    // Read data valid from tAC after the edge before capture to tOH after capture, both T_RETURN later at the FPGA
     reg        release_now;
     reg        drive_next;
     reg [3:0]  drive_enable;
@@ -425,7 +428,7 @@ module sdram_model #(
     endtask
 
     always @(posedge clk) begin
-        #(T_OH);
+        #(T_RETURN + T_OH);
         if (release_now)
             dq_oe = 4'h0;
         #(T_AC - T_OH);

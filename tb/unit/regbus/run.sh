@@ -5,7 +5,7 @@
 set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/regbus/unit
+OUT=${OUT:-$ROOT/build/regbus/unit}
 mkdir -p "$OUT"
 cd "$ROOT"
 

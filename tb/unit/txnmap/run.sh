@@ -6,7 +6,7 @@
 set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/txnmap/unit
+OUT=${OUT:-$ROOT/build/txnmap/unit}
 mkdir -p "$OUT"
 cd "$ROOT"
 
@@ -71,8 +71,10 @@ case "${1:-}" in
             tb/unit/txnmap/tb_txn_layer.sv "$TXN_SRC"
         count break_tb turnaround rtl/map/sdram_ctrl.v "parameter T_TURN         = 5" \
             "parameter T_TURN         = 1" tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
-        count break_tb read_latency rtl/map/sdram_ctrl.v "parameter READ_LATENCY   = 6" \
-            "parameter READ_LATENCY   = 5" tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
+        count break_tb read_latency rtl/map/sdram_ctrl.v "parameter READ_LATENCY   = 7" \
+            "parameter READ_LATENCY   = 6" tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
+        count break_tb capture_phase tb/models/sdram_model.v "parameter real    T_RETURN     = 3.1" \
+            "parameter real    T_RETURN     = 0.0" tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
         count break_tb write_back rtl/map/map_cache.v "                end else if (line_valid && line_dirty) begin
                     push      = 1'b1;" "                end else if (line_valid && line_dirty) begin
                     push      = 1'b0;" tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
