@@ -93,6 +93,85 @@ module trace_ooc_top (
 endmodule
 EOF
 
+# Join the trace wrapper to the SDRAM controller, so the trace clients' paths
+# through the arbiter are timed; used for timing only
+cat > trace_sdram_top.v <<'EOF'
+module trace_sdram_top (
+    input          clk, rst, hard_rst, sd_clk, sd_rst, init_cold, usb_clk, usb_rst,
+    input  [47:0]  timestamp, input [2:0] trace_ctrl, input [7:0] trace_mask,
+    input          trace_clear, counters_clear, input [4:0] counter_index,
+    output [31:0]  counter_value, written_count, sent_count, output wrapped,
+    input          req_valid, req_ready, req_op, req_last, input [25:0] req_chunk,
+    input  [4:0]   req_tag, input [15:0] req_mask, input store_ack,
+    input          rsp_valid, rsp_ready, rsp_last, input [4:0] rsp_tag, input [7:0] rsp_status,
+    input  [25:0]  rsp_chunk, input [15:0] response_number,
+    input  [7:0]   cmd_valid, cmd_ready, input [23:0] cmd_op, input [7:0] cmd_ce,
+    input  [79:0]  cmd_block, input [47:0] cmd_page, input [23:0] cmd_sector, input [7:0] cmd_pad,
+    input  [511:0] cmd_spare, input [47:0] cmd_id,
+    input  [7:0]   evt_valid, evt_ready, evt_kind, input [47:0] evt_id, input [63:0] evt_status,
+    input          link_up, link_clock, link_reset_req,
+    input  [15:0]  stat_bad_frames, stat_naks, stat_old_frames, stat_overruns, stat_resets,
+    input  [15:0]  stat_replays, ack_number, credit_limit,
+    input          domain_event, input [2:0] domain_code, input flush_req, flush_busy,
+    input  [7:0]   open_slots,
+    input  [7:0]   d_in, output [7:0] d_out, output d_oe, input rxf_n, txe_n,
+    output         rd_n, wr_n, oe_n, siwu_n,
+    output         reg_valid, reg_write, output [15:0] reg_addr, output [31:0] reg_wdata,
+    input          reg_done, input [7:0] reg_status, input [31:0] reg_rdata,
+    output         map_ready, input map_cmd_valid, output map_cmd_ready, input [1:0] map_cmd_op,
+    input  [22:0]  map_cmd_addr, input [31:0] map_cmd_data, output map_rsp_valid,
+    output [31:0]  map_rsp_data,
+    output         io_cke, io_cs_n, io_ras_n, io_cas_n, io_we_n, io_dq_oe,
+    output [11:0]  io_a, output [1:0] io_ba, output [3:0] io_dqm, output [31:0] io_dq_out,
+    input  [31:0]  io_dq_in
+);
+    wire        sd_ready, tw_valid, tw_ready, tr_valid, tr_ready, tr_rsp_valid;
+    wire [22:0] tw_addr, tr_addr;
+    wire [31:0] tw_data, tr_rsp_data;
+
+    trace_ooc_top trace (
+        .clk(clk), .rst(rst), .hard_rst(hard_rst), .sd_clk(sd_clk), .sd_ready(sd_ready),
+        .usb_clk(usb_clk), .usb_rst(usb_rst), .timestamp(timestamp), .trace_ctrl(trace_ctrl),
+        .trace_mask(trace_mask), .trace_clear(trace_clear), .counters_clear(counters_clear),
+        .counter_index(counter_index), .counter_value(counter_value), .written_count(written_count),
+        .sent_count(sent_count), .wrapped(wrapped),
+        .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_last(req_last),
+        .req_chunk(req_chunk), .req_tag(req_tag), .req_mask(req_mask), .store_ack(store_ack),
+        .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_last(rsp_last), .rsp_tag(rsp_tag),
+        .rsp_status(rsp_status), .rsp_chunk(rsp_chunk), .response_number(response_number),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op), .cmd_ce(cmd_ce),
+        .cmd_block(cmd_block), .cmd_page(cmd_page), .cmd_sector(cmd_sector), .cmd_pad(cmd_pad),
+        .cmd_spare(cmd_spare), .cmd_id(cmd_id),
+        .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
+        .evt_status(evt_status), .link_up(link_up), .link_clock(link_clock),
+        .link_reset_req(link_reset_req), .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks),
+        .stat_old_frames(stat_old_frames), .stat_overruns(stat_overruns), .stat_resets(stat_resets),
+        .stat_replays(stat_replays), .ack_number(ack_number), .credit_limit(credit_limit),
+        .domain_event(domain_event), .domain_code(domain_code), .flush_req(flush_req),
+        .flush_busy(flush_busy), .open_slots(open_slots),
+        .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
+        .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),
+        .tr_rsp_data(tr_rsp_data),
+        .d_in(d_in), .d_out(d_out), .d_oe(d_oe), .rxf_n(rxf_n), .txe_n(txe_n),
+        .rd_n(rd_n), .wr_n(wr_n), .oe_n(oe_n), .siwu_n(siwu_n),
+        .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_done(reg_done), .reg_status(reg_status), .reg_rdata(reg_rdata));
+
+    sdram_ctrl ctrl (
+        .clk(sd_clk), .rst(sd_rst), .init_cold(init_cold), .ready(sd_ready),
+        .core_clk(clk), .core_rst(rst), .map_ready(map_ready),
+        .map_cmd_valid(map_cmd_valid), .map_cmd_ready(map_cmd_ready), .map_cmd_op(map_cmd_op),
+        .map_cmd_addr(map_cmd_addr), .map_cmd_data(map_cmd_data),
+        .map_rsp_valid(map_rsp_valid), .map_rsp_data(map_rsp_data),
+        .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
+        .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr),
+        .tr_rsp_valid(tr_rsp_valid), .tr_rsp_data(tr_rsp_data),
+        .io_cke(io_cke), .io_cs_n(io_cs_n), .io_ras_n(io_ras_n), .io_cas_n(io_cas_n), .io_we_n(io_we_n),
+        .io_a(io_a), .io_ba(io_ba), .io_dqm(io_dqm), .io_dq_out(io_dq_out), .io_dq_oe(io_dq_oe),
+        .io_dq_in(io_dq_in));
+endmodule
+EOF
+
 CELLS="$ROOT/rtl/fpga/cells/pc_ram_2p.v $ROOT/rtl/fpga/cells/pc_ram_lut.v $ROOT/rtl/fpga/cells/pc_sync.v $ROOT/rtl/fpga/cells/pc_reset_sync.v"
 LIB="$ROOT/rtl/lib/pc_async_fifo.v $ROOT/rtl/lib/pc_sync_fifo.v"
 
@@ -104,6 +183,9 @@ yosys -q -l usb_yosys.log -p "read_verilog -I$ROOT/rtl/include $ROOT/rtl/usb/usb
 
 echo "== yosys: trace capture with the USB bridge"
 yosys -q -l trace_yosys.log -p "read_verilog -I$ROOT/rtl/include trace_ooc_top.v $ROOT/rtl/core/trace_capture.v $ROOT/rtl/usb/usb_fifo.v $LIB $CELLS; synth_ecp5 -nowidelut -top trace_ooc_top -json trace.json; tee -q -o trace_stat.txt stat"
+
+echo "== yosys: trace capture with the USB bridge and the SDRAM controller, for timing"
+yosys -q -l trace_sdram_yosys.log -p "read_verilog -I$ROOT/rtl/include trace_sdram_top.v trace_ooc_top.v $ROOT/rtl/core/trace_capture.v $ROOT/rtl/usb/usb_fifo.v $ROOT/rtl/map/sdram_ctrl.v $LIB $CELLS; synth_ecp5 -nowidelut -top trace_sdram_top -json trace_sdram.json"
 
 # LUT equivalents: a carry cell holds two LUTs, a 16x4 distributed RAM six
 # (four in its two RAM slices and two for the write port)
@@ -136,14 +218,16 @@ if [ "${PNR:-0}" = 1 ]; then
     command -v nextpnr-ecp5 >/dev/null || { echo "FAIL: nextpnr-ecp5 not found"; exit 1; }
     echo 'ctx.addClock("clk", 73)' > reg_clocks.py
     printf 'ctx.addClock("clk", 73)\nctx.addClock("sd_clk", 133)\nctx.addClock("usb_clk", 80)\n' > trace_clocks.py
-    for block in reg trace; do
+    cp trace_clocks.py trace_sdram_clocks.py
+    for block in reg trace trace_sdram; do
         echo "== nextpnr-ecp5: $block"
         nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static \
             --json $block.json --pre-pack ${block}_clocks.py -l ${block}_pnr.log > /dev/null 2>&1 \
             || fail "nextpnr-ecp5 $block (see $OUT/${block}_pnr.log)"
         grep -E "TRELLIS_COMB: *[0-9]+/" ${block}_pnr.log | tail -n 1 || fail "$block: no TRELLIS_COMB line"
-        lines=$(grep -E "Max frequency for clock" ${block}_pnr.log | tail -n 3 || true)
-        [ -n "$lines" ] || fail "$block: no Max frequency line"
+        # only the report after routing counts; the one after placement is an estimate
+        lines=$(sed -n '/Routing complete/,$p' ${block}_pnr.log | grep -E "Max frequency for clock" || true)
+        [ -n "$lines" ] || fail "$block: no routed Max frequency line"
         echo "$lines"
         if echo "$lines" | grep -q FAIL; then fail "$block: timing missed"; fi
     done

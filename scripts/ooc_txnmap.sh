@@ -124,8 +124,9 @@ check_timing() {
     local block=$1 name=$2 log=$2
     log=${block}_pnr.log
     local lines
-    lines=$(grep -E "Max frequency for clock" $log | tail -n 4 || true)
-    [ -n "$lines" ] || { fail "$name: no Max frequency line in the nextpnr log"; return; }
+    # only the report after routing counts; the one after placement is an estimate
+    lines=$(sed -n '/Routing complete/,$p' $log | grep -E "Max frequency for clock" || true)
+    [ -n "$lines" ] || { fail "$name: no routed Max frequency line in the nextpnr log"; return; }
     echo "$lines" | sed 's/^Info: */  /'
     if echo "$lines" | grep -q "FAIL"; then
         fail "$name: timing missed"

@@ -166,7 +166,7 @@ CKE stays high throughout, in reset too, and the command outputs rest at COMMAND
 Clients and shares
 ''''''''''''''''''
 
-Three clients share the SDRAM: the map (client 0, from ``core_clk`` through the map bridge), trace capture (client 1, writes) and trace readout (client 2, reads), both on ``sdram_clk``. The arbiter grants round robin and keeps a grant for up to ``BURST_MAX`` (32) requests while the same client keeps asking, so a stream stays in its row. Each trace client has a share of ``TW_SHARE`` and ``TR_SHARE`` words in every window of ``WINDOW`` (1024) cycles. A client that has used its share waits for the next window. The map has no share and takes whatever is left.
+Three clients share the SDRAM: the map (client 0, from ``core_clk`` through the map bridge), trace capture (client 1, writes) and trace readout (client 2, reads), both on ``sdram_clk``. The map bridge's head is held in a register, and each trace client enters through a skid buffer of two registers, so the arbiter sees only registered requests and ``tw_ready`` and ``tr_ready`` are registered. A trace client's ready is high while its spare register is empty and the controller is running, whatever its valid, and a word is taken in every cycle in which valid and ready are both high. A client's share counts the words the arbiter takes from its skid buffer. The arbiter grants round robin and keeps a grant for up to ``BURST_MAX`` (32) requests while the same client keeps asking, so a stream stays in its row. Each trace client has a share of ``TW_SHARE`` and ``TR_SHARE`` words in every window of ``WINDOW`` (1024) cycles. A client that has used its share waits for the next window. The map has no share and takes whatever is left.
 
 The SDRAM moves 32 bits x 100 MHz = 400 MB/s, and the requirements count on 70 percent of it, 280 MB/s. Trace capture and readout together may take at most 200 MB/s (design review, DR-3). The default shares hold capture to 409 / 1024 x 400 = 159.8 MB/s and readout to 102 / 1024 x 400 = 39.8 MB/s, 199.6 MB/s together. The map needs about 25 MB/s at most (the specification's SDRAM shares), well within the 80 MB/s left at 70 percent.
 
@@ -326,22 +326,22 @@ The figures come from the out-of-context run of ``scripts/ooc_txnmap.sh`` (run r
      - Result
      - Budget
    * - LUTs (nextpnr TRELLIS_COMB)
-     - 1,538
+     - 1,814
      - 3,000
    * - flip-flops
-     - 753
+     - 938
      -
    * - block RAMs
      - 8
      - 8
    * - ``core_clk`` Fmax
-     - 97.4 MHz (routed)
+     - 97.6 MHz (routed)
      - 73 MHz
    * - ``sdram_clk`` Fmax
-     - 144.5 MHz (routed)
+     - 138.0 MHz (routed)
      - 133 MHz
 
 Verification
 ------------
 
-The testbench ``tb/unit/txnmap/tb_map_sdram.sv`` runs the cache, the controller and the pin layer against the project's SDRAM model, which checks every timing rule, the initialization order, bus contention and refresh debt. It keeps a reference copy of 96 forward entries that share cache lines and 64 reverse words, and checks every answer. Its phases are a cold start with the clear and a request waiting from the first cycle, map traffic alone, map traffic with both trace clients saturated (checking the trace data and measuring each client's share), a reset of the SDRAM domain alone in mid-traffic, a read-back of every entry, a flush followed by a core reset without clear and a read-back, and a core reset in mid-traffic with clear. A second build with both trace shares at the full window measures the efficiency of mixed traffic. With the default shares it measured 160.1 MB/s of capture, 40.4 MB/s of readout and 13.1 MB/s of map traffic over 56,697 cycles (a share counts per window, so an interval may exceed it slightly). With full shares the three clients together moved 356.4 MB/s, 89 percent of the 400 MB/s. Both testbenches pass under Icarus and, run by hand, under Verilator.
+The testbench ``tb/unit/txnmap/tb_map_sdram.sv`` runs the cache, the controller and the pin layer against the project's SDRAM model, which checks every timing rule, the initialization order, bus contention and refresh debt. It keeps a reference copy of 96 forward entries that share cache lines and 64 reverse words, and checks every answer. Its phases are a cold start with the clear and a request waiting from the first cycle, map traffic alone, map traffic with both trace clients saturated (checking the trace data and measuring each client's share), a reset of the SDRAM domain alone in mid-traffic, a read-back of every entry, a flush followed by a core reset without clear and a read-back, and a core reset in mid-traffic with clear. A second build with both trace shares at the full window measures the efficiency of mixed traffic. With the default shares it measured 160.3 MB/s of capture, 39.8 MB/s of readout and 12.2 MB/s of map traffic over 60,917 cycles (a share counts per window, so an interval may exceed it slightly). With full shares the three clients together moved 356.4 MB/s, 89 percent of the 400 MB/s. Both testbenches pass under Icarus and, run by hand, under Verilator.

@@ -152,9 +152,16 @@ module sdram_ctrl #(
     reg  [8:0]  cur_col, nxt_col;
     reg  [31:0] cur_data, nxt_data;
 
+    // The current request's row hit is a register, so the row compare stays off
+    // the command decision. Each waiting request's hit is compared from registers
+    // and loaded with it, and the register then follows the request's own
+    // activate and precharge. A cycle that loads a request issues no activate or
+    // precharge, only a precharge of every bank for a refresh.
+    reg  hit_q;
     wire cur_valid = (q_count != 2'd0);
     wire cur_open  = bank_open[cur_bank];
-    wire cur_hit   = cur_open && (bank_row[cur_bank] == cur_row);
+    wire cur_hit   = hit_q;
+    wire nxt_hit   = bank_open[nxt_bank] && (bank_row[nxt_bank] == nxt_row);
     wire cur_rd    = (cur_op == OP_READ);
 
     // A reset of the map side drops its queued requests without a command
@@ -203,10 +210,57 @@ module sdram_ctrl #(
 
     assign map_pop = map_head_valid && !map_held && !map_kill;
 
+    // Take each trace client through a skid buffer of two registers, so the
+    // arbiter sees registered requests and each client a registered ready
+    reg         run_q;
+    reg         tw_head_valid, tw_spare_valid, tr_head_valid, tr_spare_valid;
+    reg  [54:0] tw_head, tw_spare;
+    reg  [22:0] tr_head, tr_spare;
+    wire        tw_pop, tr_pop;
+    wire        tw_take = tw_valid && tw_ready;
+    wire        tr_take = tr_valid && tr_ready;
+
+    assign tw_ready = run_q && !tw_spare_valid;
+    assign tr_ready = run_q && !tr_spare_valid;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            run_q          <= 1'b0;
+            tw_head_valid  <= 1'b0;
+            tw_spare_valid <= 1'b0;
+            tw_head        <= 55'd0;
+            tw_spare       <= 55'd0;
+            tr_head_valid  <= 1'b0;
+            tr_spare_valid <= 1'b0;
+            tr_head        <= 23'd0;
+            tr_spare       <= 23'd0;
+        end else begin
+            run_q <= (state == S_RUN);
+
+            if (tw_pop || !tw_head_valid) begin
+                tw_head_valid  <= tw_spare_valid || tw_take;
+                tw_head        <= tw_spare_valid ? tw_spare : {tw_addr, tw_data};
+                tw_spare_valid <= 1'b0;
+            end else if (tw_take) begin
+                tw_spare_valid <= 1'b1;
+                tw_spare       <= {tw_addr, tw_data};
+            end
+
+            if (tr_pop || !tr_head_valid) begin
+                tr_head_valid  <= tr_spare_valid || tr_take;
+                tr_head        <= tr_spare_valid ? tr_spare : tr_addr;
+                tr_spare_valid <= 1'b0;
+            end else if (tr_take) begin
+                tr_spare_valid <= 1'b1;
+                tr_spare       <= tr_addr;
+            end
+        end
+    end
+
     wire [2:0] want;
     assign want[C_MAP] = map_held && !map_kill;
-    assign want[C_TW]  = tw_valid && tw_has;
-    assign want[C_TR]  = tr_valid && tr_has;
+    assign want[C_TW]  = tw_head_valid && tw_has;
+    assign want[C_TR]  = tr_head_valid && tr_has;
 
     reg [1:0] grant;
     reg       grant_valid;
@@ -238,9 +292,9 @@ module sdram_ctrl #(
     end
 
     // Take a request whenever the queue had room at the start of the cycle
-    assign push     = (state == S_RUN) && (q_count != 2'd2) && grant_valid;
-    assign tw_ready = push && (grant == C_TW);
-    assign tr_ready = push && (grant == C_TR);
+    assign push   = (state == S_RUN) && (q_count != 2'd2) && grant_valid;
+    assign tw_pop = push && (grant == C_TW);
+    assign tr_pop = push && (grant == C_TR);
 
     reg [1:0]  in_op;
     reg [22:0] in_addr;
@@ -248,12 +302,16 @@ module sdram_ctrl #(
     always @(*) begin
         case (grant)
             C_MAP:   begin in_op = map_word[56:55]; in_addr = map_word[54:32]; in_data = map_word[31:0]; end
-            C_TW:    begin in_op = OP_WRITE;        in_addr = tw_addr;         in_data = tw_data;        end
-            default: begin in_op = OP_READ;         in_addr = tr_addr;         in_data = 32'd0;          end
+            C_TW:    begin in_op = OP_WRITE;        in_addr = tw_head[54:32];  in_data = tw_head[31:0];  end
+            default: begin in_op = OP_READ;         in_addr = tr_head;         in_data = 32'd0;          end
         endcase
     end
 
     wire        in_zero   = (in_op == OP_ZERO);
+    wire        map_hit   = bank_open[map_word[42:41]] && (bank_row[map_word[42:41]] == map_word[54:43]);
+    wire        tw_hit    = bank_open[tw_head[42:41]] && (bank_row[tw_head[42:41]] == tw_head[54:43]);
+    wire        tr_hit    = bank_open[tr_head[10:9]] && (bank_row[tr_head[10:9]] == tr_head[22:11]);
+    wire        in_hit    = (grant == C_MAP) ? map_hit : (grant == C_TW) ? tw_hit : tr_hit;
     wire [5:0]  burst_new = !push ? (want[last_client] ? burst : 6'd0)
                                   : (grant == last_client) ? burst + 6'd1 : 6'd1;
     wire        reload    = (window_count == WINDOW - 1);
@@ -293,11 +351,11 @@ module sdram_ctrl #(
                 tw_has    <= (TW_SHARE != 0);
                 tr_has    <= (TR_SHARE != 0);
             end else begin
-                tw_tokens <= tw_tokens - {10'd0, tw_ready};
-                tr_tokens <= tr_tokens - {10'd0, tr_ready};
-                if (tw_ready && tw_tokens == 11'd1)
+                tw_tokens <= tw_tokens - {10'd0, tw_pop};
+                tr_tokens <= tr_tokens - {10'd0, tr_pop};
+                if (tw_pop && tw_tokens == 11'd1)
                     tw_has <= 1'b0;
-                if (tr_ready && tr_tokens == 11'd1)
+                if (tr_pop && tr_tokens == 11'd1)
                     tr_has <= 1'b0;
             end
         end
@@ -319,6 +377,7 @@ module sdram_ctrl #(
             nxt_row    <= 12'd0;
             nxt_col    <= 9'd0;
             nxt_data   <= 32'd0;
+            hit_q      <= 1'b0;
         end else begin
             q_count <= q_count + {1'b0, push} - {1'b0, pop};
             if ((pop && q_count == 2'd2)) begin
@@ -328,6 +387,7 @@ module sdram_ctrl #(
                 cur_row    <= nxt_row;
                 cur_col    <= nxt_col;
                 cur_data   <= nxt_data;
+                hit_q      <= nxt_hit && !do_pall;
             end else if (push && (q_count == 2'd0 || pop)) begin
                 cur_client <= grant;
                 cur_op     <= in_op;
@@ -335,8 +395,15 @@ module sdram_ctrl #(
                 cur_row    <= in_addr[22:11];
                 cur_col    <= in_zero ? 9'd0 : in_addr[8:0];
                 cur_data   <= in_zero ? 32'd0 : in_data;
-            end else if (do_col)
-                cur_col <= cur_col + 9'd1;
+                hit_q      <= in_hit && !do_pall;
+            end else begin
+                if (do_col)
+                    cur_col <= cur_col + 9'd1;
+                if (do_act)
+                    hit_q <= 1'b1;
+                else if (do_pre || do_pall)
+                    hit_q <= 1'b0;
+            end
             if (push) begin
                 nxt_client <= grant;
                 nxt_op     <= in_op;

@@ -76,6 +76,7 @@ module tb_map_sdram;
     // Trace clients
     reg         tw_on = 1'b0, tr_on = 1'b0;
     wire        tw_ready, tr_ready, tr_rsp_valid;
+    wire        tr_want;
     reg  [22:0] tw_count, tr_count, tr_checked;
     wire [31:0] tr_rsp_data;
     wire        ctrl_ready;
@@ -97,7 +98,7 @@ module tb_map_sdram;
         .map_cmd_addr(sd_cmd_addr), .map_cmd_data(sd_cmd_data),
         .map_rsp_valid(sd_rsp_valid), .map_rsp_data(sd_rsp_data),
         .tw_valid(tw_on), .tw_ready(tw_ready), .tw_addr(TRACE_BASE + tw_count), .tw_data(trace_word(tw_count)),
-        .tr_valid(tr_on && tr_count + 23'd64 < tw_count), .tr_ready(tr_ready), .tr_addr(TRACE_BASE + tr_count),
+        .tr_valid(tr_want), .tr_ready(tr_ready), .tr_addr(TRACE_BASE + tr_count),
         .tr_rsp_valid(tr_rsp_valid), .tr_rsp_data(tr_rsp_data),
         .io_cke(io_cke), .io_cs_n(io_cs_n), .io_ras_n(io_ras_n), .io_cas_n(io_cas_n), .io_we_n(io_we_n),
         .io_a(io_a), .io_ba(io_ba), .io_dqm(io_dqm), .io_dq_out(io_dq_out), .io_dq_oe(io_dq_oe),
@@ -126,12 +127,14 @@ module tb_map_sdram;
 
     // Trace traffic and its checks
     integer tw_words, tr_words, map_words;
+    assign tr_want = tr_on && tr_count + 23'd64 < tw_count;
+
     always @(posedge sdram_clk) begin
-        if (tw_ready) begin
+        if (tw_on && tw_ready) begin
             tw_count <= tw_count + 23'd1;
             tw_words = tw_words + 1;
         end
-        if (tr_ready) begin
+        if (tr_want && tr_ready) begin
             tr_count <= tr_count + 23'd1;
             tr_words = tr_words + 1;
         end
