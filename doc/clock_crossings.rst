@@ -1,7 +1,7 @@
 Clock crossings
 ===============
 
-The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``flash_capture_clk``, ``rx_sclk``, ``tx_sclk`` and ``sdram_clk``) and one that it receives from the USB bridge (``usb_clk``). The edge clocks ``rx_eclk`` and ``tx_eclk`` drive only the I/O gearing of their word clocks, and ``sdram_pin_clk`` drives only the ODDRX1F that forwards the SDRAM clock. Every path between two of the others goes through one of the structures below. Each is built from the wrapper cells ``pc_sync`` and ``pc_reset_sync``, or from ``pc_async_fifo`` and the link's ``link_gray_cross`` and ``link_mailbox`` on top of them.
+The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``flash_capture_clk``, ``rx_sclk``, ``tx_sclk`` and ``sdram_clk``) and one that it receives from the USB bridge (``usb_clk``). The edge clocks ``rx_eclk`` and ``tx_eclk`` drive only the I/O gearing of their word clocks, and ``sdram_pin_clk`` drives only the ODDRX1F that forwards the SDRAM clock. Every path between two of the others goes through one of the structures below. Each is built from the wrapper cells ``pc_sync`` and ``pc_reset_sync``, or from ``pc_async_fifo`` and the link's ``link_gray_cross`` and ``link_mailbox`` on top of them. The two trace FIFOs are built in ``trace_capture`` from ``pc_ram_2p`` and ``pc_sync`` with the same Gray pointers and instance names as ``pc_async_fifo``.
 
 .. list-table:: Clocks as the netlist names them
    :header-rows: 1

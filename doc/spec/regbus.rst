@@ -182,16 +182,16 @@ The table assumes that a channel's identifiers in flight are distinct, which the
 The ring
 --------
 
-The ring holds ``RING_RECORDS`` records (1,572,864 in the prototype, the trace region of the SDRAM) of four 32-bit words at word address ``0x20_0000 + 4 x slot``, word 0 first. The writer takes records from the 512-record FIFO and writes their words through ``tw_*`` in order. It counts whole records in TRACE_WRITTEN and sets TRACE_WRAPPED when it first passes the end of the ring.
+The ring holds ``RING_RECORDS`` records (1,572,864 in the prototype, the trace region of the SDRAM) of four 32-bit words at word address ``0x20_0000 + 4 x slot``, word 0 first. The record FIFO crosses records from ``core_clk`` in 512 x 128 bits of block RAM with Gray pointers. The writer reads one record into the RAM's output register and writes its words from there through ``tw_*`` in order, and the next record is read as the last word is taken. The FIFO therefore holds 513 records, 512 in the RAM and one in its output register. It counts whole records in TRACE_WRITTEN and sets TRACE_WRAPPED when it first passes the end of the ring.
 
-The reader copies one record at a time into the readout FIFO through ``tr_*``, four reads and then their four answers, whenever READOUT is set and the FIFO has room. In wrap mode the writer may overrun the reader. When the reader is more than ``RING_RECORDS - 16`` records behind, it moves to 32 records behind the writer and counts the records it passed. This happens with READOUT clear too, so the distance stays bounded. Before the next record it reads, the reader puts a records-lost record with that count into the readout stream. Its timestamp is zero and its count saturates at 2^23 - 1. In stop mode the writer waits while the reader is ``RING_RECORDS - 16`` records behind, and CAPTURE stops taking records meanwhile. A record that has been copied to the readout FIFO frees its slot.
+The writer and the reader count the records held in the ring, written and not yet read, in one register, and every decision of the reader uses flags registered from it. The reader copies one record at a time into the readout FIFO through ``tr_*``, four reads and then their four answers, whenever READOUT is set and the FIFO has room. In wrap mode the writer may overrun the reader. When the reader is more than ``RING_RECORDS - 16`` records behind, it moves to 32 records behind the writer and counts the records it passed. This happens with READOUT clear too, so the distance stays bounded. Before the next record it reads, the reader puts a records-lost record with that count into the readout stream. Its timestamp is zero and its count saturates at 2^23 - 1. In stop mode the writer waits while the reader is ``RING_RECORDS - 16`` records behind, and CAPTURE stops taking records meanwhile. A record that has been copied to the readout FIFO frees its slot.
 
 An SDRAM reset loses the words the controller had taken but not yet issued. The writer restarts its current record from the first word, and when the previous record ended less than 48 ``sdram_clk`` cycles before the reset, it overwrites that record with a records-lost record of count 1. The reader issues again the reads whose answers had not arrived.
 
 Readout
 -------
 
-The packet builder in ``usb_clk`` sends ``0x74``, a count of up to 32 records and the records, whenever READOUT is set and at least one whole record is in the readout path. Between the readout FIFO and the bridge a replay buffer holds four records. A record leaves the buffer only when its last byte has left on the USB bus, which the trace unit follows by parsing the bytes at the pins (responses and packets). A USB reset empties the bridge's send queue and drops the partly sent packet. The builder then starts again at the first record not completely on the bus. TRACE_SENT counts ring records completely on the bus, not records-lost markers of the reader.
+The packet builder in ``usb_clk`` sends ``0x74``, a count of up to 32 records and the records, whenever READOUT is set and at least one whole record is in the readout FIFO. The readout FIFO is one block RAM of 512 words with Gray pointers. Its read side has two pointers: the hand pointer, which gives the builder its next word, and the sent pointer, which frees a record's four words only when the record's last byte has left on the USB bus. The trace unit follows the bus by parsing the bytes at the pins (responses and packets). A USB reset empties the bridge's send queue and drops the partly sent packet, and the hand pointer returns to the sent pointer, so the builder starts again at the first record not completely on the bus. TRACE_SENT counts ring records completely on the bus, not records-lost markers of the reader.
 
 Resets
 ------
@@ -213,10 +213,10 @@ Resets
      - kept. The writer and reader wait while the controller is not ready and recover as above.
    * - USB
      - kept
-     - packet builder, bus parser and markers cleared, the replay buffer kept
+     - packet builder, bus parser and markers cleared, the hand pointer back at the first word not sent, the readout FIFO kept
    * - TRACE_CLEAR
      - kept
-     - holds and record FIFO, ring writer, reader, readout FIFO and replay buffer cleared
+     - holds and record FIFO, ring writer, reader and readout FIFO cleared
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -228,11 +228,11 @@ Resets
    * - ``core_clk``
      - ``sdram_clk``
      - records, 128 bits
-     - ``pc_async_fifo``, 512 entries, four block RAMs
+     - asynchronous FIFO of 512 entries in four block RAMs, Gray pointers through ``pc_sync``
    * - ``sdram_clk``
      - ``usb_clk``
      - readout words, 33 bits (the last bit marks a records-lost marker of the reader)
-     - ``pc_async_fifo``, 512 entries, one block RAM
+     - asynchronous FIFO of 512 entries in one block RAM, Gray pointers through ``pc_sync``, freed by the sent pointer
    * - ``sdram_clk``
      - ``core_clk``
      - TRACE_WRITTEN
@@ -351,23 +351,23 @@ The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_r
      - 73 MHz
    * - trace capture and USB bridge
      - LUT equivalents (yosys), LUT sites (nextpnr)
-     - 3,632, 3,854
+     - 2,993, 3,191
      - 2,500
    * - trace capture and USB bridge
      - flip-flops, block RAMs
-     - 2,317, 7
+     - 1,887, 7
      - 8 block RAMs
    * - trace capture and USB bridge
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 76.3, 107.8, 100.1 MHz
+     - 75.5, 123.8, 108.0 MHz
      - 73, 133, 80 MHz
 
-Both blocks are over their LUT budgets, and ``sdram_clk`` misses the out-of-context target of 133 MHz while it meets the 100 MHz it runs at. The USB bridge alone is 292 LUT equivalents. Of trace capture, the command table path with its channel events takes about 1,000 LUT equivalents, the event counters about 550 and the readout path about 700 (each measured by removing it in a copy). The ``sdram_clk`` path runs through nine LUT levels and two carry chains into a register of the reader, which matches the readout FIFO's Gray-pointer decode feeding its level.
+Both blocks are over their LUT budgets, and ``sdram_clk`` misses the out-of-context target of 133 MHz while it meets the 100 MHz it runs at. The USB bridge alone is 292 LUT equivalents. Of trace capture, the record holds with the record sources and the channel event decode take about 680 LUT equivalents, the event counters about 390 and the multiplexer of the eight channels' pending commands about 310 (each measured by removing it in a copy). The ``sdram_clk`` path runs from the ring count through the skip amount and the skipped count. A third block of the script joins trace capture to the SDRAM controller, so the trace clients' paths through the arbiter are timed as well.
 
 Verification
 ------------
 
-The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB bridge, the register bus, trace capture with a ring of 64 records, and the SDRAM controller, pin layer and SDRAM model. The core's ports are driven by the testbench, and small stand-ins answer the buffer's flush and the map cache's write-back. Every register access goes through the chip model with the byte protocol of the Host interface, and a second monitor parses the trace packets on the USB bus. ``tb/unit/regbus/run.sh`` runs it under Icarus and prints ``N passed, N failed``. ``run.sh --break`` plants four faults in copies of the RTL.
+The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB bridge, the register bus, trace capture with a ring of 64 records, and the SDRAM controller, pin layer and SDRAM model. The core's ports are driven by the testbench, and small stand-ins answer the buffer's flush and the map cache's write-back. Every register access goes through the chip model with the byte protocol of the Host interface, and a second monitor parses the trace packets on the USB bus. ``tb/unit/regbus/run.sh`` runs it under Icarus and prints ``N passed, N failed``. ``run.sh --break`` plants six faults in copies of the RTL.
 
 .. list-table:: Testbench phases
    :header-rows: 1
@@ -385,7 +385,7 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 6
      - the sixteen counters with a source, the rest at zero, COUNTERS_CLEAR
    * - 7
-     - an SDRAM reset in mid-traffic (30 records, at most one replaced by a records-lost record), then the SDRAM held in reset: 512 records in the FIFO, one held, 187 dropped, the records-lost record with 187 and TRACE_DROPS
+     - an SDRAM reset in mid-traffic (30 records, at most one replaced by a records-lost record), then the SDRAM held in reset: 513 records in the FIFO, one held, 186 dropped, the records-lost record with 186 and TRACE_DROPS
    * - 8
      - 201 records into the 64-record ring with READOUT clear: a records-lost record whose count and the records after it add up to 201, the newest records in order, TRACE_WRAPPED
    * - 9
@@ -397,4 +397,4 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 12
      - a read in the first cycle after the reset of a second register bus, a pin reset clearing the ring, no SDRAM model or USB protocol error
 
-The last run gave ``4708 passed, 0 failed`` in 860 us of simulated time. The planted faults (a USB reset resuming after the records handed to the bridge, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register) were each caught. The testbench was not built under Verilator, and no top-level case was run with these units.
+The last run gave ``4818 passed, 0 failed`` in 862 us of simulated time. Four planted faults (a USB reset resuming after the records handed to the bridge, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register) were each caught on an earlier version of the RTL. The resume fault now plants the hand pointer of the readout FIFO, and two faults were added (a ring count that never drops a record read out, a record FIFO output that never empties). ``run.sh --break`` has not been run on the current RTL. The testbench was not built under Verilator, and no top-level case was run with these units.

@@ -127,12 +127,26 @@ module trace_capture #(
         end
     endfunction
 
+    // FIFO pointers, 512 entries and a wrap bit
+    function [9:0] gray10(input [9:0] b);
+        gray10 = b ^ (b >> 1);
+    endfunction
+
+    function [9:0] bin10(input [9:0] g);
+        integer i;
+        begin
+            bin10[9] = g[9];
+            for (i = 8; i >= 0; i = i - 1)
+                bin10[i] = bin10[i+1] ^ g[i];
+        end
+    endfunction
+
     function [IW-1:0] next_index(input [IW-1:0] x);
         next_index = (x == RING_RECORDS - 1) ? {IW{1'b0}} : x + 1'b1;
     endfunction
 
     // The record FIFO's read-side reset and the packet reset are also sampled
-    // as data, to restart a record or move the replay buffer's hand pointer.
+    // as data, to restart a record or move the readout RAM's hand pointer.
     /* verilator lint_off SYNCASYNCNET */
 
     // Reset domains: the ring and its counts survive core, SDRAM and USB
@@ -651,20 +665,66 @@ module trace_capture #(
     end
 
     // ------------------------------------------------------------------
-    // core_clk to sdram_clk: records through 512 x 128 bits of block RAM
+    // core_clk to sdram_clk: records through 512 x 128 bits of block RAM,
+    // Gray pointers both ways. The ring writer takes its words from the
+    // RAM's output register, and the next record is read there as the last
+    // word of one is taken, so no record is copied into fabric registers.
 
     wire         rec_valid;
     wire [127:0] rec_head;
     wire         rec_pop;
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    pc_async_fifo #(.ADDR_W(9), .DATA_W(128), .BLOCK(1)) record_fifo (
-        .wclk(clk), .wrst(fifo_wrst), .wr_en(push), .wr_data(push_data), .wr_full(fifo_full),
-        .wr_level(),
-        .rclk(sd_clk), .rrst(fifo_rrst), .rd_en(rec_pop), .rd_data(rec_head), .rd_valid(rec_valid),
-        .rd_level()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    generate
+        if (1) begin : record_fifo
+            reg  [9:0] wptr, wgray, rptr_w, rptr, rgray, wptr_r;
+            reg        loaded;
+            wire [9:0] rgray_w, wgray_r;
+            wire       fetch = (!loaded || rec_pop) && (rptr != wptr_r);
+
+            assign fifo_full = (wptr[9] != rptr_w[9]) && (wptr[8:0] == rptr_w[8:0]);
+            assign rec_valid = loaded;
+
+            pc_sync #(.WIDTH(10)) sync_rptr (.clk(clk), .rst(fifo_wrst), .d(rgray), .q(rgray_w));
+            pc_sync #(.WIDTH(10)) sync_wptr (.clk(sd_clk), .rst(fifo_rrst), .d(wgray), .q(wgray_r));
+
+            pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(1)) ram (
+                .wclk(clk), .we(push), .wbe(1'b1), .waddr(wptr[8:0]), .wdata(push_data),
+                .rclk(sd_clk), .re(fetch), .raddr(rptr[8:0]), .rdata(rec_head)
+            );
+
+            // push is granted only while the FIFO has room
+            always @(posedge clk or posedge fifo_wrst) begin
+                if (fifo_wrst) begin
+                    wptr   <= 10'd0;
+                    wgray  <= 10'd0;
+                    rptr_w <= 10'd0;
+                end else begin
+                    rptr_w <= bin10(rgray_w);
+                    if (push) begin
+                        wptr  <= wptr + 10'd1;
+                        wgray <= gray10(wptr + 10'd1);
+                    end
+                end
+            end
+
+            // A fetched record's slot is free at once, because the RAM's output holds it
+            always @(posedge sd_clk or posedge fifo_rrst) begin
+                if (fifo_rrst) begin
+                    rptr   <= 10'd0;
+                    rgray  <= 10'd0;
+                    wptr_r <= 10'd0;
+                    loaded <= 1'b0;
+                end else begin
+                    wptr_r <= bin10(wgray_r);
+                    loaded <= fetch || (loaded && !rec_pop);
+                    if (fetch) begin
+                        rptr  <= rptr + 10'd1;
+                        rgray <= gray10(rptr + 10'd1);
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // sdram_clk: ring writer. Ring arithmetic uses CW-bit counts, enough
@@ -679,7 +739,7 @@ module trace_capture #(
     reg  [5:0]    since_end;
     reg  [IW-1:0] prev_index, w_index;
     reg  [31:0]   written, written_gray;
-    reg  [CW-1:0] r_count;
+    reg  [CW-1:0] held;
 
     // the records-lost marker that replaces a record an SDRAM reset may have cut
     reg  [31:0]   marker_word;
@@ -691,7 +751,6 @@ module trace_capture #(
         endcase
     end
 
-    wire [CW-1:0] w_low  = written[CW-1:0];
     wire [IW-1:0] w_slot = marking ? prev_index : w_index;
     wire          w_new  = rec_valid && !fifo_rrst && !(ctrl_sd[1] && ring_full);
 
@@ -723,7 +782,7 @@ module trace_capture #(
             sd_ready_q   <= sd_ready;
             written_gray <= to_gray(written);
             // in stop mode a record copied out to the readout FIFO frees its slot
-            ring_full    <= (w_low - r_count) >= RING_SAFE[CW-1:0];
+            ring_full    <= held >= RING_SAFE[CW-1:0];
             if (since_end != 6'd63)
                 since_end <= since_end + 6'd1;
             if (w_step)
@@ -754,8 +813,6 @@ module trace_capture #(
     // In wrap mode the reader follows an overrunning writer even while
     // readout is off, and reports the records it passed in one marker.
 
-    wire [CW-1:0] readable = w_low - {{(CW-1){1'b0}}, marking};
-
     reg  [IW-1:0] r_index;
     reg  [2:0]    r_issued, r_got;
     reg           busy_rec, r_wait;
@@ -763,14 +820,14 @@ module trace_capture #(
     reg  [3:0]    settle;
     reg  [CW-1:0] skipped;
 
-    // The distance to the writer is registered to keep its arithmetic off the
-    // decision path, and a decision waits a cycle after the reader moves
-    wire [CW-1:0] avail = readable - r_count;
-    reg  [CW-1:0] avail_q;
+    // The records held in the ring, written and not yet read, are counted in one
+    // register. Its flags are registered, and a decision waits a cycle after the
+    // reader moves, so no arithmetic lies on the decision path.
     reg           ahead_q, overrun_q;
     wire [9:0]    ro_level;
     reg           ro_room;
     wire          r_idle  = !busy_rec && (inject == 3'd0) && (settle == 4'd0) && !r_wait;
+    wire          r_lost  = sd_ready_q && !sd_ready;
 
     assign tr_valid = sd_ready && busy_rec && !r_issued[2];
     assign tr_addr  = RING_BASE + {{(21-IW){1'b0}}, r_index, r_issued[1:0]};
@@ -783,16 +840,33 @@ module trace_capture #(
                             (inject == 3'd2) ? 33'h1_007E_0000 :
                             (inject == 3'd3) ? {1'b1, {(32-CW){1'b0}}, skipped} : 33'h1_0000_0000;
 
-    // Skip ahead of an overrun to 2 x MARGIN behind the writer, so that a
-    // writer that stays ahead does not cause a marker for every record
-    wire [CW-1:0] skip_step = avail_q - RING_LAND[CW-1:0];
+    // Skip ahead of an overrun to 2 x MARGIN behind the writer's last readable
+    // record, so that a writer that stays ahead does not cause a marker for every record
+    // A written record reaches the count a cycle late, which keeps the
+    // controller's ready off the adder; the flags only lag by that cycle.
+    reg           w_record;
+    wire          r_record  = r_take && r_got == 3'd3 && !r_lost;
+    wire          skip      = r_idle && sd_ready && overrun_q && !r_lost;
+    wire [CW-1:0] skip_step = held + {{(CW-1){1'b0}}, w_record} - {{(CW-1){1'b0}}, marking} - RING_LAND[CW-1:0];
     wire [CW:0]   skip_add  = {1'b0, skipped} + {1'b0, skip_step};
-    wire [IW:0]   skip_sum  = {1'b0, r_index} + skip_step[IW:0];
-    wire [IW-1:0] skip_slot = (skip_sum >= RING[IW:0]) ? skip_sum[IW-1:0] - RING[IW-1:0] : skip_sum[IW-1:0];
+    wire [IW-1:0] skip_slot = (w_slot >= RING_LAND[IW-1:0]) ? w_slot - RING_LAND[IW-1:0]
+                                                             : w_slot + (RING[IW-1:0] - RING_LAND[IW-1:0]);
 
     always @(posedge sd_clk or posedge sd_ring_rst) begin
         if (sd_ring_rst) begin
-            r_count  <= {CW{1'b0}};
+            w_record <= 1'b0;
+            held     <= {CW{1'b0}};
+        end else begin
+            w_record <= w_end && !marking;
+            if (skip)
+                held <= RING_LAND[CW-1:0] + {{(CW-1){1'b0}}, marking};
+            else
+                held <= held + {{(CW-1){1'b0}}, w_record} - {{(CW-1){1'b0}}, r_record};
+        end
+    end
+
+    always @(posedge sd_clk or posedge sd_ring_rst) begin
+        if (sd_ring_rst) begin
             r_index  <= {IW{1'b0}};
             r_issued <= 3'd0;
             r_got    <= 3'd0;
@@ -801,18 +875,16 @@ module trace_capture #(
             inject   <= 3'd0;
             settle   <= 4'd15;
             skipped  <= {CW{1'b0}};
-            avail_q   <= {CW{1'b0}};
             ahead_q   <= 1'b0;
             overrun_q <= 1'b0;
             ro_room   <= 1'b0;
-        end else if (sd_ready_q && !sd_ready) begin
+        end else if (r_lost) begin
             // reads in flight are lost with the controller's reset
             r_issued <= r_got;
         end else begin
-            avail_q   <= avail;
             ro_room   <= ro_level <= RO_DEPTH - 4;
-            ahead_q   <= !avail[CW-1] && avail != {CW{1'b0}};
-            overrun_q <= !ctrl_sd[1] && !avail[CW-1] && avail > RING_SAFE[CW-1:0];
+            ahead_q   <= held > {{(CW-1){1'b0}}, marking};
+            overrun_q <= !ctrl_sd[1] && held > RING_SAFE[CW-1:0] + {{(CW-1){1'b0}}, marking};
             r_wait    <= 1'b0;
             if (settle != 4'd0)
                 settle <= settle - 4'd1;
@@ -825,7 +897,6 @@ module trace_capture #(
                     r_issued <= 3'd0;
                     busy_rec <= 1'b0;
                     r_wait   <= 1'b1;
-                    r_count  <= r_count + 1'b1;
                     r_index  <= next_index(r_index);
                 end
             end
@@ -836,9 +907,8 @@ module trace_capture #(
                 skipped <= {CW{1'b0}};
 
             if (r_idle && sd_ready) begin
-                if (overrun_q) begin
+                if (skip) begin
                     skipped <= skip_add[CW] ? {CW{1'b1}} : skip_add[CW-1:0];
-                    r_count <= r_count + skip_step;
                     r_index <= skip_slot;
                     r_wait  <= 1'b1;
                 end else if (ctrl_sd[2] && ro_room) begin
@@ -851,35 +921,69 @@ module trace_capture #(
         end
     end
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    wire        ro_valid;
-    wire [32:0] ro_head;
-    wire        ro_pop;
-    wire [9:0]  ro_avail;
-
-    pc_async_fifo #(.ADDR_W(9), .DATA_W(33), .BLOCK(1)) readout_fifo (
-        .wclk(sd_clk), .wrst(sd_ring_rst), .wr_en(ro_push), .wr_data(ro_word), .wr_full(),
-        .wr_level(ro_level),
-        .rclk(usb_clk), .rrst(usb_ring_rst), .rd_en(ro_pop), .rd_data(ro_head), .rd_valid(ro_valid),
-        .rd_level(ro_avail)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
     // ------------------------------------------------------------------
-    // usb_clk: a replay buffer of four records between the readout FIFO and
-    // the bridge. A record leaves it only when its last byte is out on the
-    // bus, so after a USB reset, which empties the bridge's send queue, the
-    // readout resumes at the first record not completely sent.
+    // sdram_clk to usb_clk: readout words through one block RAM. A record's
+    // words stay in the RAM until its last byte is out on the bus, so after
+    // a USB reset, which empties the bridge's send queue, the hand pointer
+    // returns to the first word not sent and the readout resumes there.
 
-    reg  [4:0]  b_fill, b_hand, b_sent;
     wire [32:0] b_word;
-    wire        b_load = ro_valid && ((b_fill - b_sent) < 5'd16);
+    wire [9:0]  words_ready;
+    wire        p_word_end;
+    wire        w_done;
 
-    assign ro_pop = b_load;
+    generate
+        if (1) begin : readout_fifo
+            reg  [9:0] wptr, wgray, done_w, hand, done, dgray, wptr_u;
+            wire [9:0] dgray_w, wgray_u;
+            wire [9:0] hand_next = packet_rst ? done : hand + {9'd0, p_word_end};
 
-    pc_ram_lut #(.ADDR_W(4), .DATA_W(33)) replay (
-        .wclk(usb_clk), .we(b_load), .waddr(b_fill[3:0]), .wdata(ro_head), .raddr(b_hand[3:0]), .rdata(b_word)
-    );
+            assign ro_level    = wptr - done_w;
+            assign words_ready = wptr_u - hand;
+
+            pc_sync #(.WIDTH(10)) sync_rptr (.clk(sd_clk), .rst(sd_ring_rst), .d(dgray), .q(dgray_w));
+            pc_sync #(.WIDTH(10)) sync_wptr (.clk(usb_clk), .rst(usb_ring_rst), .d(wgray), .q(wgray_u));
+
+            // The RAM reads the next hand position every cycle. Its data is used
+            // only behind the crossed write pointer, two usb_clk edges after the write.
+            pc_ram_2p #(.ADDR_W(9), .DATA_W(33), .BE_W(1)) ram (
+                .wclk(sd_clk), .we(ro_push), .wbe(1'b1), .waddr(wptr[8:0]), .wdata(ro_word),
+                .rclk(usb_clk), .re(1'b1), .raddr(hand_next[8:0]), .rdata(b_word)
+            );
+
+            // the reader's room check keeps ro_push within the free words
+            always @(posedge sd_clk or posedge sd_ring_rst) begin
+                if (sd_ring_rst) begin
+                    wptr   <= 10'd0;
+                    wgray  <= 10'd0;
+                    done_w <= 10'd0;
+                end else begin
+                    done_w <= bin10(dgray_w);
+                    if (ro_push) begin
+                        wptr  <= wptr + 10'd1;
+                        wgray <= gray10(wptr + 10'd1);
+                    end
+                end
+            end
+
+            // The pointers belong to the ring; a USB reset moves only the hand
+            always @(posedge usb_clk or posedge usb_ring_rst) begin
+                if (usb_ring_rst) begin
+                    hand   <= 10'd0;
+                    done   <= 10'd0;
+                    dgray  <= 10'd0;
+                    wptr_u <= 10'd0;
+                end else begin
+                    wptr_u <= bin10(wgray_u);
+                    hand   <= hand_next;
+                    if (w_done) begin
+                        done  <= done + 10'd4;
+                        dgray <= gray10(done + 10'd4);
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // trace packets of up to 32 records
     localparam P_IDLE  = 2'd0;
@@ -895,16 +999,13 @@ module trace_capture #(
 
     pc_sync #(.WIDTH(1)) readout_to_usb (.clk(usb_clk), .rst(packet_rst), .d(trace_ctrl[2]), .q(readout_usb));
 
-    // whole records in the buffer and the FIFO
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] words_ready   = {1'b0, ro_avail} + {6'd0, b_fill - b_hand};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [8:0]  ready_records = words_ready[10:2];
+    // whole records waiting in the readout RAM
+    wire [7:0]  ready_records = words_ready[9:2];
     wire        p_accept      = trace_valid && trace_ready;
-    wire        p_word_end    = (p_state == P_DATA) && p_accept && p_byte == 2'd3;
+    assign      p_word_end    = (p_state == P_DATA) && p_accept && p_byte == 2'd3;
     wire        p_record_end  = p_word_end && p_word == 2'd3;
 
-    assign trace_valid = (p_state == P_HEAD) || (p_state == P_COUNT) || (p_state == P_DATA && b_hand != b_fill);
+    assign trace_valid = (p_state == P_HEAD) || (p_state == P_COUNT) || (p_state == P_DATA && words_ready != 10'd0);
     assign trace_byte  = (p_state == P_HEAD) ? 8'h74 : (p_state == P_COUNT) ? {2'd0, p_records}
                                                     : b_word[8*p_byte +: 8];
     assign trace_last  = (p_state == P_DATA) && p_byte == 2'd3 && p_word == 2'd3 && p_left == 6'd1;
@@ -919,8 +1020,8 @@ module trace_capture #(
         end else begin
             case (p_state)
                 P_IDLE:
-                    if (readout_usb && ready_records != 9'd0) begin
-                        p_records <= (ready_records > 9'd32) ? 6'd32 : ready_records[5:0];
+                    if (readout_usb && ready_records != 8'd0) begin
+                        p_records <= (ready_records > 8'd32) ? 6'd32 : ready_records[5:0];
                         p_state   <= P_HEAD;
                     end
                 P_HEAD:
@@ -960,7 +1061,7 @@ module trace_capture #(
     reg  [5:0] w_left;
     reg  [3:0] w_byte;
     wire       w_out  = !bus_wr_n && !bus_txe_n;
-    wire       w_done = w_out && (w_state == W_DATA) && (w_byte == 4'd15);
+    assign     w_done = w_out && (w_state == W_DATA) && (w_byte == 4'd15);
     wire       marker_empty, marker_head;
 
     /* verilator lint_off PINCONNECTEMPTY */
@@ -1010,28 +1111,15 @@ module trace_capture #(
         end
     end
 
-    // The buffer pointers belong to the ring; a USB reset moves the hand
-    // pointer back to the first word not sent
+    // Count the ring records completely sent, not the reader's markers
     always @(posedge usb_clk or posedge usb_ring_rst) begin
         if (usb_ring_rst) begin
-            b_fill      <= 5'd0;
-            b_hand      <= 5'd0;
-            b_sent      <= 5'd0;
             sent        <= 32'd0;
             sent_gray_q <= 32'd0;
         end else begin
             sent_gray_q <= to_gray(sent);
-            if (b_load)
-                b_fill <= b_fill + 5'd1;
-            if (packet_rst)
-                b_hand <= b_sent;
-            else if (p_word_end)
-                b_hand <= b_hand + 5'd1;
-            if (w_done) begin
-                b_sent <= b_sent + 5'd4;
-                if (!(marker_head && !marker_empty))
-                    sent <= sent + 32'd1;
-            end
+            if (w_done && !(marker_head && !marker_empty))
+                sent <= sent + 32'd1;
         end
     end
 

@@ -66,8 +66,14 @@ EOF
 case "${1:-}" in
     --break)
         # a USB reset resumes after the records handed to the bridge instead of the first not sent
-        count break_tb resume_point rtl/core/trace_capture.v "                b_hand <= b_sent;" \
-            "                b_hand <= b_hand;"
+        count break_tb resume_point rtl/core/trace_capture.v "packet_rst ? done : hand" \
+            "packet_rst ? hand : hand"
+        # a record read out of the ring is never taken off the ring's count
+        count break_tb held_count rtl/core/trace_capture.v "held + {{(CW-1){1'b0}}, w_record} - {{(CW-1){1'b0}}, r_record}" \
+            "held + {{(CW-1){1'b0}}, w_record}"
+        # the record FIFO's output register is never emptied, so a record repeats
+        count break_tb record_repeat rtl/core/trace_capture.v "loaded <= fetch || (loaded && !rec_pop);" \
+            "loaded <= fetch || loaded;"
         # the reset sequence flushes without waiting for outstanding loads
         count break_tb quiet_wait rtl/core/reg_bus.v \
             "wire       quiet   = !ingress_valid && stores_open == 6'd0 && loads_open == 6'd0;" \

@@ -836,7 +836,8 @@ module tb_regbus;
         check(k <= 1, $sformatf("%0d records replaced by a marker", k));
         $display("  records replaced by a marker at the SDRAM reset: %0d", k);
 
-        // hold the SDRAM in reset: 512 records fill the FIFO, one waits, the rest drop.
+        // hold the SDRAM in reset: 513 records fill the FIFO (512 in its RAM and one
+        // in the RAM's output register), one waits in its hold, the rest drop.
         // Stop mode keeps the small ring from overwriting them while they drain.
         write_reg(16'h0100, 32'h0000_0007);
         got_n = 0;
@@ -845,15 +846,15 @@ module tb_regbus;
         do_loads(700, 0);
         #2000;
         sdram_hold = 1'b0;
-        wait_records(514, 2000);
+        wait_records(515, 2000);
         #20000;
-        drops = 700 - 513;
-        for (i = 0; i < 512 && i < got_n; i = i + 1)
+        drops = 700 - 514;
+        for (i = 0; i < 513 && i < got_n; i = i + 1)
             check(code_of(got[i]) == 8'h02 && b_of(got[i]) == first + i, $sformatf("record %0d before the drops", i));
-        check(code_of(got[512]) == 8'h7E && a_of(got[512]) == drops,
-              $sformatf("records-lost record %h, %0d drops", got[512], drops));
-        check(code_of(got[513]) == 8'h02 && b_of(got[513]) == first + 512, "held record after the marker");
-        check(got_n == 514, $sformatf("%0d records after the drops", got_n));
+        check(code_of(got[513]) == 8'h7E && a_of(got[513]) == drops,
+              $sformatf("records-lost record %h, %0d drops", got[513], drops));
+        check(code_of(got[514]) == 8'h02 && b_of(got[514]) == first + 513, "held record after the marker");
+        check(got_n == 515, $sformatf("%0d records after the drops", got_n));
         expect_read(16'h0094, drops, "TRACE_DROPS");
 
         // ---------------------------------------------------------------
