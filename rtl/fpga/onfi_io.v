@@ -29,49 +29,99 @@ module onfi_io (
     input  [1:0] pad_rb_n
 );
 
-    // Strobes, CLE, ALE and DQ leave through ODDRX1F, so they share one
-    // latency, and WE# and RE# are low for the first half of their cycle.
-    // The ODDRX1F resets stay off because they would drive the strobes low.
-    // CE# is an output register preset by reset instead, which keeps the
-    // dies deselected until the channel runs.
-    ODDRX1F cle_out (.SCLK(clk), .RST(1'b0), .D0(cle), .D1(cle), .Q(pad_cle));
-    ODDRX1F ale_out (.SCLK(clk), .RST(1'b0), .D0(ale), .D1(ale), .Q(pad_ale));
-    ODDRX1F we_out  (.SCLK(clk), .RST(1'b0), .D0(!we_pulse), .D1(1'b1), .Q(pad_we_n));
-    ODDRX1F re_out  (.SCLK(clk), .RST(1'b0), .D0(!re_pulse), .D1(1'b1), .Q(pad_re_n));
+    // A strobe pulse toggles the leading register on clk, and the trailing
+    // register follows on the falling edge of capture_clk. The pin is their
+    // XNOR, low for 10 ns plus the capture_clk phase, which no output cell
+    // on one 50 MHz clock can give. Only one gate input changes at a time,
+    // so the pin cannot glitch. The gate sits in fabric, and its routing
+    // counts in the timing budget.
+    reg we_lead, re_lead, we_trail, re_trail;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            we_lead <= 1'b0;
+            re_lead <= 1'b0;
+        end else begin
+            we_lead <= we_lead ^ we_pulse;
+            re_lead <= re_lead ^ re_pulse;
+        end
+    end
+
+    always @(negedge capture_clk or posedge rst) begin
+        if (rst) begin
+            we_trail <= 1'b0;
+            re_trail <= 1'b0;
+        end else begin
+            we_trail <= we_lead;
+            re_trail <= re_lead;
+        end
+    end
+
+    assign pad_we_n = !(we_lead ^ we_trail);
+    assign pad_re_n = !(re_lead ^ re_trail);
+
+    // Move DQ, its enable, CLE and ALE to capture_clk on its falling edge,
+    // so the crossing from clk has half a cycle on each side. The I/O
+    // registers launch them on the next rising edge, the capture_clk phase
+    // after the strobe's leading edge and half a cycle before its trailing
+    // edge. The capture_clk registers come out of reset on a clk edge at an
+    // arbitrary point of their own cycle, which is harmless because their
+    // inputs hold the reset values for cycles after it.
+    reg [7:0] dq_stage;
+    reg       oe_stage, cle_stage, ale_stage;
+
+    always @(negedge capture_clk or posedge rst) begin
+        if (rst) begin
+            dq_stage  <= 8'd0;
+            oe_stage  <= 1'b0;
+            cle_stage <= 1'b0;
+            ale_stage <= 1'b0;
+        end else begin
+            dq_stage  <= dq_out;
+            oe_stage  <= dq_oe;
+            cle_stage <= cle;
+            ale_stage <= ale;
+        end
+    end
+
+    OFS1P3DX cle_out (.CD(rst), .D(cle_stage), .SP(1'b1), .SCLK(capture_clk), .Q(pad_cle));
+    OFS1P3DX ale_out (.CD(rst), .D(ale_stage), .SP(1'b1), .SCLK(capture_clk), .Q(pad_ale));
+
+    // drive DQ from its I/O logic
+    wire [7:0] pad_in;
 
     genvar i;
     generate
-        for (i = 0; i < 2; i = i + 1) begin : g_ce
-            OFS1P3BX ce_out (.PD(rst), .D(ce_n[i]), .SP(1'b1), .SCLK(clk), .Q(pad_ce_n[i]));
-        end
-    endgenerate
-
-    // Drive DQ with the strobes and release it in reset. The two registers
-    // of a DQ cell share its reset, as the I/O logic has one for both.
-    wire [7:0] pad_in;
-
-    generate
         for (i = 0; i < 8; i = i + 1) begin : g_dq
             wire out_bit, hiz;
-            ODDRX1F  dq_drive (.SCLK(clk), .RST(rst), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
-            OFS1P3BX oe_reg   (.PD(rst), .D(!dq_oe), .SP(1'b1), .SCLK(clk), .Q(hiz));
+            OFS1P3DX dq_drive (.CD(rst), .D(dq_stage[i]), .SP(1'b1), .SCLK(capture_clk), .Q(out_bit));
+            OFS1P3BX oe_reg   (.PD(rst), .D(!oe_stage), .SP(1'b1), .SCLK(capture_clk), .Q(hiz));
             BB       pad      (.I(out_bit), .T(hiz), .O(pad_in[i]), .B(pad_dq[i]));
         end
     endgenerate
 
-    // Capture read data in fabric flip-flops on capture_clk, because the I/O
-    // logic of a pin runs on one clock and its output side needs clk. The
-    // byte is taken into clk on the next edge, 17.5 ns later.
+    // Capture read data in fabric on the falling edge of clk, 30 ns after
+    // the RE# leading edge. The I/O logic of a DQ pin has one clock, which
+    // its output registers need, and the fabric route is part of the
+    // round trip that the budget centres in the die's output window.
     reg [7:0] captured;
     reg [7:0] data_in;
 
-    always @(posedge capture_clk)
+    always @(negedge clk)
         captured <= pad_in;
 
     always @(posedge clk)
         data_in <= captured;
 
     assign dq_in = data_in;
+
+    // CE# is preset by reset, which keeps the dies deselected until the
+    // channel runs
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_ce
+            OFS1P3BX ce_out (.PD(rst), .D(ce_n[i]), .SP(1'b1), .SCLK(clk), .Q(pad_ce_n[i]));
+        end
+    endgenerate
 
     // Hold WP# and DQS high through output registers, so that each pin has
     // a driver of its own rather than one shared constant net.

@@ -14,7 +14,8 @@ module onfi_die #(
     parameter integer T_DBSY_NS   = 500,
     parameter integer T_CBSY_NS   = 1000,
     parameter integer T_RST_NS    = 5000,
-    parameter integer TIME_DIV    = 1
+    parameter integer TIME_DIV    = 1,
+    parameter integer STRICT_HOLD = 0
 ) (
     input  wire       ce_n,
     input  wire       cle,
@@ -44,6 +45,8 @@ module onfi_die #(
     localparam real T_REA  = 16.0;
     localparam real T_CEA  = 25.0;
     localparam real T_RHOH = 15.0;
+    localparam real T_RLOH = 5.0;
+    localparam real T_RHZ  = 100.0;
     localparam real T_CHZ  = 30.0;
     localparam real T_WB   = 100.0;
     localparam real T_WHR  = 80.0;
@@ -250,8 +253,69 @@ module onfi_die #(
         end
     endtask
 
-    task check_min(input real actual, input real limit, input string name);
+    // smallest value each check has seen, for the testbench's report
+    localparam integer CHECKS = 21;
+    real seen_min [0:CHECKS-1];
+
+    function string check_name(input integer index);
+        case (index)
+            0: check_name = "tWC";
+            1: check_name = "tWP";
+            2: check_name = "tWH";
+            3: check_name = "tRC";
+            4: check_name = "tRP";
+            5: check_name = "tREH";
+            6: check_name = "tCLS";
+            7: check_name = "tCLH";
+            8: check_name = "tALS";
+            9: check_name = "tALH";
+            10: check_name = "tDS";
+            11: check_name = "tDH";
+            12: check_name = "tCS";
+            13: check_name = "tCH";
+            14: check_name = "tADL";
+            15: check_name = "tWB";
+            16: check_name = "tWHR";
+            17: check_name = "tRHW";
+            18: check_name = "tRR";
+            19: check_name = "tCLR";
+            20: check_name = "tAR";
+            default: check_name = "?";
+        endcase
+    endfunction
+
+    function integer check_index(input string name);
+        integer k;
         begin
+            check_index = -1;
+            for (k = 0; k < CHECKS; k = k + 1)
+                if (check_name(k) == name)
+                    check_index = k;
+        end
+    endfunction
+
+    initial begin : clear_minimums
+        integer k;
+        for (k = 0; k < CHECKS; k = k + 1)
+            seen_min[k] = 1.0e9;
+    end
+
+    task print_minimums;
+        integer k;
+        begin
+            for (k = 0; k < CHECKS; k = k + 1)
+                if (seen_min[k] < 1.0e8)
+                    $display("onfi_die %0d: smallest %0s %0.3f ns", DIE_ID, check_name(k), seen_min[k]);
+        end
+    endtask
+
+    task check_min(input real actual, input real limit, input string name);
+        integer index;
+        begin
+            index = check_index(name);
+            // waits of microseconds are the die's own busy times, not bus timing
+            if (index >= 0 && actual < seen_min[index] && actual < 1.0e5)
+                seen_min[index] = actual;
             if (actual + EPS < limit) begin
                 timing_errors = timing_errors + 1;
                 report("timing", $sformatf("%s %0.3f ns < %0.3f ns", name, actual, limit));
@@ -781,6 +845,35 @@ module onfi_die #(
     // RE# falling edge drives the next byte after tREA
     reg [7:0] next_out;
     real      out_delay;
+    integer   re_falls;
+
+    initial re_falls = 0;
+
+    // A die may change DQ from tRLOH after the next RE# fall, and may
+    // release it from tRHOH after RE# rises if no fall follows. With
+    // STRICT_HOLD the model drives the inverted byte from those times, so a
+    // capture outside the guaranteed window reads wrong data in both
+    // simulators. Otherwise the byte stays until the next one or until tRHZ,
+    // the longest a die may hold it, which suits a testbench without pin
+    // delays.
+    task automatic spoil_after(input real delay, input integer falls);
+        begin
+            #(delay);
+            if (re_falls == falls && dq_oe)
+                dq_out = ~dq_out;
+        end
+    endtask
+
+    task automatic release_after_rise(input integer falls);
+        begin
+            #(T_RHOH);
+            if (STRICT_HOLD && re_falls == falls && dq_oe)
+                dq_out = ~dq_out;
+            #(T_RHZ - T_RHOH);
+            if (re_falls == falls)
+                dq_oe = 1'b0;
+        end
+    endtask
 
     always @(negedge re_n) begin
         t_re_fall_raw = $realtime;
@@ -798,6 +891,11 @@ module onfi_die #(
             if (t_ce_fall + T_CEA - t_re_fall_raw > out_delay)
                 out_delay = t_ce_fall + T_CEA - t_re_fall_raw;
             t_re_fall = t_re_fall_raw;
+            re_falls = re_falls + 1;
+            if (STRICT_HOLD && dq_oe)
+                fork
+                    spoil_after(T_RLOH - GLITCH, re_falls);
+                join_none
             // The process waits here, so a RE# fall sooner than tREA is missed. tRC already flagged it.
             #(out_delay - GLITCH);
             if (ce_n === 1'b0) begin
@@ -832,7 +930,7 @@ module onfi_die #(
         end
     endtask
 
-    // RE# rising edge advances the column and ends the data after tRHOH
+    // RE# rising edge advances the column and ends the data output
     always @(posedge re_n) begin
         if ($realtime - t_re_fall_raw < GLITCH)
             glitch("RE#");
@@ -841,8 +939,9 @@ module onfi_die #(
             if (data_mode)
                 out_column = out_column + 1;
             t_re_rise = $realtime;
-            #(T_RHOH);
-            dq_oe = 1'b0;
+            fork
+                release_after_rise(re_falls);
+            join_none
         end else
             t_re_rise = $realtime;
     end

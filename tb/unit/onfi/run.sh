@@ -49,19 +49,22 @@ iverilog -g2012 "${inc[@]}" -o "$out/tb_bch.vvp" -s tb_onfi_bch tb/unit/onfi/tb_
 vvp -n "$out/tb_bch.vvp" +cases="$out/bch" +max=3 > "$out/bch_icarus.log" 2>&1
 check "codec under Icarus" "$out/bch_icarus.log" $?
 
-# channel on two die models, through the pin layer
+# channel on two die models, through the pin layer and a board with the
+# pin delays of the slow and the fast corner of the timing budget
 chan=(tb/unit/onfi/tb_onfi_channel.sv tb/models/onfi_die.v rtl/onfi/*.v rtl/fpga/onfi_io.v
       rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/*.v
-      sim/ecp5/ODDRX1F.v sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v)
+      sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v)
 # the built configuration only; the codec test above covers two lanes
-echo "onfi: building channel testbench"
-rm -rf "$out/vchan"
-verilator "${vflags[@]}" --top-module tb_onfi_channel -Mdir "$out/vchan" -o tb "${chan[@]}" \
-    > "$out/vchan.build.log" 2>&1
-"$out/vchan/tb" > "$out/chan.log" 2>&1
-check "channel" "$out/chan.log" $?
+for corner in 1 2; do
+    echo "onfi: building channel testbench, corner $corner"
+    rm -rf "$out/vchan$corner"
+    verilator "${vflags[@]}" -GCORNER=$corner --top-module tb_onfi_channel -Mdir "$out/vchan$corner" -o tb "${chan[@]}" \
+        > "$out/vchan$corner.build.log" 2>&1
+    "$out/vchan$corner/tb" > "$out/chan$corner.log" 2>&1
+    check "channel, corner $corner" "$out/chan$corner.log" $?
+done
 
-# power-up, programs and reads in four-state simulation
+# power-up, programs and reads in four-state simulation, slow corner
 echo "onfi: channel under Icarus, short run"
 iverilog -g2012 "${inc[@]}" -o "$out/tb_chan.vvp" -s tb_onfi_channel "${chan[@]}" \
     > "$out/tb_chan.build.log" 2>&1

@@ -3,25 +3,38 @@
 `timescale 1ns/1ps
 
 module tb_onfi_channel #(
-    parameter CHIEN_LANES = 1,
-    parameter TIME_DIV    = 20,
-    parameter POR_WAIT    = 700
+    parameter CHIEN_LANES   = 1,
+    parameter TIME_DIV      = 20,
+    parameter POR_WAIT      = 700,
+    parameter real CAPTURE_PHASE = 1.591,
+    parameter CORNER        = 1,
+    parameter real READ_SKEW     = 0.0
 );
 
     localparam MAX_IDS = 64;
 
-    // clocks: core 55 MHz, flash 50 MHz, capture 2.5 ns after flash
+    // clocks: core 55 MHz, flash 50 MHz, capture_clk CAPTURE_PHASE after flash
     reg core_clk = 1'b0, flash_clk = 1'b0, capture_clk = 1'b0;
     always #9.091 core_clk = ~core_clk;
+    always #10 flash_clk = ~flash_clk;
     initial begin
-        forever begin
-            flash_clk = 1'b1;
-            #2.5 capture_clk = 1'b1;
-            #7.5 flash_clk = 1'b0;
-            #2.5 capture_clk = 1'b0;
-            #7.5;
-        end
+        #(CAPTURE_PHASE);
+        forever #10 capture_clk = ~capture_clk;
     end
+
+    // Pin delays of one corner, ns, from the pin to the die and back. The
+    // slow corner has the latest strobes and read data with the narrowest
+    // strobe pulse, the fast corner the earliest with the widest. Each
+    // includes the losses of the timing budget, so the die's checks at the
+    // mode 5 minimums pass only while every margin is positive. Corner 0
+    // has no delays and the die holds its bytes as long as a die may.
+    localparam real WE_FALL = (CORNER == 1) ? 7.48 : (CORNER == 2) ? 3.29 : 0.0;
+    localparam real WE_RISE = (CORNER == 1) ? 6.66 : (CORNER == 2) ? 3.92 : 0.0;
+    localparam real RE_FALL = (CORNER == 1) ? 6.78 : (CORNER == 2) ? 3.29 : 0.0;
+    localparam real RE_RISE = (CORNER == 1) ? 5.96 : (CORNER == 2) ? 3.92 : 0.0;
+    localparam real IO_OUT  = (CORNER == 1) ? 2.45 : (CORNER == 2) ? 2.33 : 0.0;
+    localparam real DQ_IN   = ((CORNER == 1) ? 5.80 : (CORNER == 2) ? 1.74 : 0.0) + READ_SKEW;
+    localparam      STRICT  = (CORNER != 0) ? 1 : 0;
 
     reg core_rst = 1'b1, flash_rst = 1'b1;
     integer seed = 11;
@@ -82,14 +95,53 @@ module tb_onfi_channel #(
         .pad_rb_n(pin_rb_n)
     );
 
-    onfi_die #(.DIE_ID(0), .BLOCKS(16), .POOL_PAGES(96), .TIME_DIV(TIME_DIV)) die0 (
-        .ce_n(pin_ce_n[0]), .cle(pin_cle), .ale(pin_ale), .we_n(pin_we_n), .re_n(pin_re_n),
-        .wp_n(pin_wp_n), .dq(pin_dq), .rb_n(pin_rb_n[0])
+    // board between the pins and the dies, transport delays of the corner
+    reg       die_we_n = 1'b1, die_re_n = 1'b1, die_cle = 1'b0, die_ale = 1'b0, die_wp_n = 1'b1;
+    reg [1:0] die_ce_n = 2'b11;
+    wire [7:0] die_dq;
+
+    always @(pin_we_n) die_we_n <= #(pin_we_n ? WE_RISE : WE_FALL) pin_we_n;
+    always @(pin_re_n) die_re_n <= #(pin_re_n ? RE_RISE : RE_FALL) pin_re_n;
+    always @(pin_cle)  die_cle  <= #(IO_OUT) pin_cle;
+    always @(pin_ale)  die_ale  <= #(IO_OUT) pin_ale;
+    always @(pin_wp_n) die_wp_n <= #(IO_OUT) pin_wp_n;
+    always @(pin_ce_n) die_ce_n <= #(IO_OUT) pin_ce_n;
+
+    // DQ in both directions, each side's drive delayed to the other
+    wire [7:0] fpga_dq, fpga_hiz;
+    reg  [7:0] to_die = 8'd0, to_die_hiz = 8'hFF, to_fpga = 8'd0;
+    reg        to_fpga_oe = 1'b0;
+    wire [7:0] die_value = die0.dq_oe ? die0.dq_out : die1.dq_out;
+    wire       die_oe    = die0.dq_oe || die1.dq_oe;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_board_dq
+            assign fpga_dq[bit_index]  = pins.g_dq[bit_index].out_bit;
+            assign fpga_hiz[bit_index] = pins.g_dq[bit_index].hiz;
+            assign die_dq[bit_index]   = to_die_hiz[bit_index] ? 1'bz : to_die[bit_index];
+            assign pin_dq[bit_index]   = to_fpga_oe ? to_fpga[bit_index] : 1'bz;
+        end
+    endgenerate
+
+    always @(fpga_dq or fpga_hiz) begin
+        to_die     <= #(IO_OUT) fpga_dq;
+        to_die_hiz <= #(IO_OUT) fpga_hiz;
+    end
+
+    always @(die_value or die_oe) begin
+        to_fpga    <= #(DQ_IN) die_value;
+        to_fpga_oe <= #(DQ_IN) die_oe;
+    end
+
+    onfi_die #(.DIE_ID(0), .BLOCKS(16), .POOL_PAGES(96), .TIME_DIV(TIME_DIV), .STRICT_HOLD(STRICT)) die0 (
+        .ce_n(die_ce_n[0]), .cle(die_cle), .ale(die_ale), .we_n(die_we_n), .re_n(die_re_n),
+        .wp_n(die_wp_n), .dq(die_dq), .rb_n(pin_rb_n[0])
     );
 
-    onfi_die #(.DIE_ID(1), .BLOCKS(16), .POOL_PAGES(96), .TIME_DIV(TIME_DIV)) die1 (
-        .ce_n(pin_ce_n[1]), .cle(pin_cle), .ale(pin_ale), .we_n(pin_we_n), .re_n(pin_re_n),
-        .wp_n(pin_wp_n), .dq(pin_dq), .rb_n(pin_rb_n[1])
+    onfi_die #(.DIE_ID(1), .BLOCKS(16), .POOL_PAGES(96), .TIME_DIV(TIME_DIV), .STRICT_HOLD(STRICT)) die1 (
+        .ce_n(die_ce_n[1]), .cle(die_cle), .ale(die_ale), .we_n(die_we_n), .re_n(die_re_n),
+        .wp_n(die_wp_n), .dq(die_dq), .rb_n(pin_rb_n[1])
     );
 
     // ------------------------------------------------------------------
@@ -351,6 +403,8 @@ module tb_onfi_channel #(
         core_rst = 1'b0;
         flash_rst = 1'b0;
 
+        $display("corner %0d, capture_clk %0.3f ns after flash_clk, strict die hold %0d", CORNER, CAPTURE_PHASE, STRICT);
+
         // power-up: FFh to both dies, then their status
         $display("%0t power-up", $time);
         check(chan_ready === 1'b0, "not ready in reset");
@@ -400,6 +454,8 @@ module tb_onfi_channel #(
         // the four-state run stops here
         if ($test$plusargs("quick")) begin
             check_dies;
+            die0.print_minimums;
+            die1.print_minimums;
             $display("%0t done, quick run", $time);
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0) $fatal(1);
@@ -530,6 +586,8 @@ module tb_onfi_channel #(
         wait_done(6'd47, 3000);
         expect_pass(6'd47, 8'h00);
 
+        die0.print_minimums;
+        die1.print_minimums;
         $display("%0t done", $time);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1);

@@ -1,6 +1,6 @@
 # Out-of-context run: one ONFI channel with its BCH codec
 
-`scripts/ooc_onfi.sh` (`make ooc-onfi`) synthesizes `onfi_channel` with its sequencer, codec and bridges with `yosys synth_ecp5 -nowidelut`, then places and routes it with `nextpnr-ecp5 --out-of-context --85k --package CABGA756 --placer static --seed 1`, with `flash_clk` at 66.7 MHz and `core_clk` at 73.3 MHz, a third above 50 and 55 MHz. No allow-fail option is given. It fails on a LUT count over 3,000 (before packing, LUT4 + 2 per CCU2C + 6 per 16x4 distributed RAM, which is nextpnr's own count before packing), on nextpnr's packed TRELLIS_COMB count over 3,000, on more than two block RAMs, on any multiplier, on a clock below target, on a tool error or a missing report line. Tools: Yosys 0.69+post, nextpnr-0.11.1. The pin layer `onfi_io` is not in this run, because its I/O logic needs placed pins.
+`scripts/ooc_onfi.sh` (`make ooc-onfi`) synthesizes `onfi_channel` with its sequencer, codec and bridges with `yosys synth_ecp5 -nowidelut`, then places and routes it with `nextpnr-ecp5 --out-of-context --85k --package CABGA756 --placer static --seed 1`, with `flash_clk` at 66.7 MHz and `core_clk` at 73.3 MHz, a third above 50 and 55 MHz. No allow-fail option is given. It fails on a LUT count over 3,000 (before packing, LUT4 + 2 per CCU2C + 6 per 16x4 distributed RAM, which is nextpnr's own count before packing), on nextpnr's packed TRELLIS_COMB count over 3,000, on more than two block RAMs, on any multiplier, on a clock below target, on a tool error or a missing report line. Tools: Yosys 0.69+post, nextpnr-0.11.1. A second stage places and routes the pin layer `onfi_io` of all eight channels on their pins from `constraints/pins.lpf` with PLL A (`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed 1`), described below.
 
 ## Runs
 
@@ -31,23 +31,59 @@ Placing the read capture in fabric flip-flops (the I/O logic of a DQ pin has one
 ## Final run
 
 ```
-LUT4 2315
+LUT4 2319
 CCU2C 107
 TRELLIS_DPR16X4 50
-LUTs 2829 (LUT4 + 2 CCU2C + 6 DPR16X4), budget 3000
-TRELLIS_FF 1689
+LUTs 2833 (LUT4 + 2 CCU2C + 6 DPR16X4), budget 3000
+TRELLIS_FF 1685
 DP16KD 1
 MULT18X18D 0
-ooc_onfi: flash_clk: Max frequency for clock 'flash_clk': 87.52 MHz (PASS at 66.70 MHz)
-ooc_onfi: core_clk: Max frequency for clock  'core_clk': 92.08 MHz (PASS at 73.30 MHz)
-ooc_onfi: nextpnr LUT4s before packing: 2829
-Info:         TRELLIS_COMB:    2955/  83640     3%
-Info:         TRELLIS_RAMW:      50/  10455     0%
-ooc_onfi: 2955 packed LUT sites within the budget of 3000
+ooc_onfi: flash_clk: Max frequency for clock 'flash_clk': 79.45 MHz (PASS at 66.70 MHz)
+ooc_onfi: core_clk: Max frequency for clock  'core_clk': 94.55 MHz (PASS at 73.30 MHz)
+ooc_onfi: nextpnr LUT4s before packing: 2833
+Info: 	        TRELLIS_COMB:    2959/  83640     3%
+ooc_onfi: 2959 packed LUT sites within the budget of 3000
+ooc_onfi: pins: strobe leading path 2.60 to 4.43 ns, trailing path 2.77 to 4.31 ns, pulse width error -0.52 to +0.33 ns
+ooc_onfi: pins: DQ input to capture flip-flop 1.77 to 4.15 ns
 ooc_onfi: pass
 ```
 
-The worst `flash_clk` path runs from a decoder state flip-flop through the locator ring input into the accumulator, 11.4 ns (2.9 ns logic, 8.5 ns routing). The packed count leaves 45 LUTs of the 3,000. Only seed 1 was run. Paths between `core_clk` and `flash_clk` pass only through the Gray-pointer FIFOs and two-flop synchronizers of the channel, and nextpnr reports them as cross-domain paths of about 1.6 ns without a constraint.
+The channel is four LUTs larger than in the run before the include change (2,829 and 2,955), from RTL that changed between the two, and `flash_clk` reaches 79.5 MHz against 87.5 MHz then, on a different placement. The packed count leaves 41 LUTs of the 3,000. Only seed 1 was run. Paths between `core_clk` and `flash_clk` pass only through the Gray-pointer FIFOs and two-flop synchronizers of the channel, and nextpnr reports them as cross-domain paths of about 1.6 ns without a constraint.
+
+## Pin layer and interface timing
+
+The earlier pin layer sent WE# and RE# through ODDRX1F on `flash_clk`, low for exactly 10 ns, so tWP and tRP had no margin and lost the output's duty-cycle distortion (-0.2 ns). Its read capture on `capture_clk` at 2.5 ns sampled 22.5 ns after RE# fell, 1.0 ns before the data of a 7 ns round trip arrived. Each strobe is now the XNOR of a register toggled on `flash_clk` and one that follows it on the falling edge of `capture_clk`, low for 10 ns plus the phase. DQ, CLE and ALE leave from I/O registers on `capture_clk`, and read data is captured in fabric on the falling edge of `flash_clk`, 30 ns after the RE# leading edge. The pin stage gave the routed paths of that layout:
+
+```
+ooc_onfi: yosys and nextpnr-ecp5 on the pin layer of eight channels, capture_clk coarse 5 fine 7
+ooc_onfi: pins: Max frequency for clock '$glbnet$flash_clk_capture': 157.63 MHz (PASS at 50.00 MHz)
+ooc_onfi: pins: Max frequency for clock         '$glbnet$flash_clk': 204.79 MHz (PASS at 50.00 MHz)
+ooc_onfi: pins: Max delay posedge $glbnet$flash_clk         -> negedge $glbnet$flash_clk_capture: 3.61 ns
+ooc_onfi: pins: strobe leading path 2.60 to 4.43 ns, trailing path 2.77 to 4.31 ns, pulse width error -0.52 to +0.33 ns
+ooc_onfi: pins: DQ input to capture flip-flop 1.77 to 4.15 ns
+```
+
+A first placement of the same layout with the capture in the DQ I/O registers on `capture_clk` gave strobe paths of 2.00 to 3.43 ns. That capture samples 21.6 ns after the RE# leading edge and missed the setup of the latest round trip by about 1 ns, so the capture moved to fabric. The margins of the specification, section Interface timing, with these figures:
+
+| Parameter | Before | After, placed | After, fast corner |
+|---|---|---|---|
+| tWP, tRP | -0.2 ns | 0.77 ns | |
+| tWH, tREH | 2.8 ns | 0.78 ns | |
+| tWC, tRC | 0 ns less jitter | -0.1 ns (jitter) | -0.1 ns (jitter) |
+| tDS | 2.6 ns | 4.87 ns | 4.08 ns |
+| tDH, tCLH, tALH | 4.6 ns | 0.79 ns | |
+| read setup | -1.0 ns | 1.42 ns | |
+| read hold | 9.0 ns | 2.67 ns | 0.03 ns |
+
+The channel testbench proves the margins against die models that check every mode 5 minimum exactly, through a board model that delays each pin by the budget's figures with the losses folded in, and with the dies' strict output hold. Both corners pass under Verilator (73 passed, 0 failed each) and the slow corner's short run under Icarus (35 passed). The smallest values the dies saw over both corners were tWP and tRP 10.771 ns, tWH and tREH 7.779 ns, tDS 11.590 ns, tDH, tCLH and tALH 5.790 ns, tWC and tRC 20.000 ns. The checks failed on bad inputs:
+
+| Run | Result |
+|---|---|
+| fast corner, read data 0.1 ns earlier (`-GREAD_SKEW=-0.1`) | 45 passed, 28 failed (status and read data) |
+| slow corner, read data 1.5 ns later (`-GREAD_SKEW=1.5`) | 28 passed, 23 failed |
+| fast corner, `capture_clk` at 2.5 ns (`-GCAPTURE_PHASE=2.5`) | 69 passed, 4 failed, 40 die timing errors, first `tWH 6.870 ns < 7.000 ns` |
+
+Not checked: the figures are those of the pin layer placed alone, and the whole design's routed delays were not available. The fast corner is an assumed 0.65 of the placed delays, since nextpnr times one corner. The output and input buffers, the board and the PLL jitter are assumed. The top-level testbench has no pin delays and runs the dies with their long output hold. `pocono_top` still sets the 2.5 ns phase. The pin stage's own check (16 strobe gates and 64 capture routes found) was seen to fail on a routes file cut to 40 lines (`FAIL: found 4 of 16 strobe gates and 8 of 64 DQ capture routes`).
 
 ## Checks of the script itself
 
