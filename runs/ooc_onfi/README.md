@@ -1,6 +1,6 @@
 # Out-of-context run: one ONFI channel with its BCH codec
 
-`scripts/ooc_onfi.sh` (`make ooc-onfi`) synthesizes `onfi_channel` with its sequencer, codec and bridges with `yosys synth_ecp5 -nowidelut`, then places and routes it with `nextpnr-ecp5 --out-of-context --85k --package CABGA756 --placer static --seed 1`, with `flash_clk` at 66.7 MHz and `core_clk` at 73.3 MHz, a third above 50 and 55 MHz. No allow-fail option is given. It fails on a LUT count over 3,000 (before packing, LUT4 + 2 per CCU2C + 6 per 16x4 distributed RAM, which is nextpnr's own count before packing), on nextpnr's packed TRELLIS_COMB count over 3,000, on more than two block RAMs, on any multiplier, on a clock below target, on a tool error or a missing report line. Tools: Yosys 0.69+post, nextpnr-0.11.1. A second stage places and routes the pin layer `onfi_io` of all eight channels on their pins from `constraints/pins.lpf` with PLL A (`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed 1`), described below.
+`scripts/ooc_onfi.sh` (`make ooc-onfi`) synthesizes `onfi_channel` with its sequencer, codec and bridges with `yosys synth_ecp5 -nowidelut`, then places and routes it with `nextpnr-ecp5 --out-of-context --85k --package CABGA756 --placer static --seed 1`, with `flash_clk` at 66.7 MHz and `core_clk` at 73.3 MHz, a third above 50 and 55 MHz. No allow-fail option is given. It fails on a LUT count over 3,000 (before packing, LUT4 + 2 per CCU2C + 6 per 16x4 distributed RAM, which is nextpnr's own count before packing), on nextpnr's packed TRELLIS_COMB count over 3,000, on more than two block RAMs, on any multiplier, on a clock below target, on a tool error or a missing report line. Tools: Yosys 0.69+post, nextpnr-0.11.1. A second stage places and routes the pin layer `onfi_io` of all eight channels on their pins from `constraints/pins.lpf` with PLL A (`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed 1`), and a third synthesizes the byte-rate syndrome registers that the decoder does not use. Both are described below.
 
 ## Runs
 
@@ -45,6 +45,9 @@ Info: 	        TRELLIS_COMB:    2959/  83640     3%
 ooc_onfi: 2959 packed LUT sites within the budget of 3000
 ooc_onfi: pins: strobe leading path 2.60 to 4.43 ns, trailing path 2.77 to 4.31 ns, pulse width error -0.52 to +0.33 ns
 ooc_onfi: pins: DQ input to capture flip-flop 1.77 to 4.15 ns
+ooc_onfi: byte-rate syndromes, alpha form: 648 LUT4, 224 FF
+ooc_onfi: byte-rate syndromes, remainder form: 339 LUT4, 224 FF
+ooc_onfi: codec as built: 1458 LUT4, 23 CCU2C
 ooc_onfi: pass
 ```
 
@@ -84,6 +87,10 @@ The channel testbench proves the margins against die models that check every mod
 | fast corner, `capture_clk` at 2.5 ns (`-GCAPTURE_PHASE=2.5`) | 69 passed, 4 failed, 40 die timing errors, first `tWH 6.870 ns < 7.000 ns` |
 
 Not checked: the figures are those of the pin layer placed alone, and the whole design's routed delays were not available. The fast corner is an assumed 0.65 of the placed delays, since nextpnr times one corner. The output and input buffers, the board and the PLL jitter are assumed. The top-level testbench has no pin delays and runs the dies with their long output hold. `pocono_top` still sets the 2.5 ns phase. The pin stage's own check (16 strobe gates and 64 capture routes found) was seen to fail on a routes file cut to 40 lines (`FAIL: found 4 of 16 strobe gates and 8 of 64 DQ capture routes`).
+
+## Byte-rate syndromes
+
+The stage generates the 16 odd syndrome registers, 14 bits each with one byte a cycle, in two forms and synthesizes them alone: 648 LUT4 in the polynomial basis of alpha, 339 LUT4 as remainders by the minimal polynomials (224 flip-flops each). The remainder form still needs its conversion to the alpha basis, about 210 LUTs as a selection of the 16 registers into the shared multiplier, and would replace about 100 LUTs of the present conversion (an estimate, not a run). The channel has 41 LUTs to spare, so the decoder keeps computing the syndromes from the remainder after the sector, at a worst case of 11,713 cycles.
 
 ## Checks of the script itself
 
