@@ -60,3 +60,38 @@ txnmap: planted fault busy_answer caught
 ```
 
 Both testbenches also pass under Verilator 5.046 (`--binary --timing`), run by hand. The map testbench first failed there: it sampled the map port handshake right after the clock edge, which Verilator resumes after the edge's updates. It now drives at the falling edge and learns of each transfer from a register set at the rising edge. Its share check also assumed that an interval touches at most one partial window of 1024 cycles; the bound now allows two.
+
+## SDRAM clock margin, read capture and trace clients
+
+The placement of the whole device put `sdram_clk` far below target, with the worst paths in trace capture's SDRAM side and the read capture. Out of context the controller had little margin too: its path from the request state through the row compare of the current request to the load enable of the request queue ran through eight to fourteen LUT levels, depending on placement. The script also read the placement estimate as well as the routed report, so the first run below failed on the estimate (130.3 MHz) although routing reached 137.4 MHz. It now reads only the report after routing.
+
+Three changes followed. Each trace client enters the controller through a skid buffer of two registers, so `tw_ready` and `tr_ready` are registers and no trace logic sits in the arbiter's path. The current request's row hit is a register, loaded with the request from a compare of registers and updated by its own activate and precharge. Read data is captured in the input register of each DQ cell on `sdram_clk` and retimed by one fabric register, so no path runs between `sdram_pin_clk` and `sdram_clk`. A first version of the hit register found the hit a cycle after a request came straight from the arbiter. That bubble cut the full-share efficiency of the unit testbench from 89 to 62 percent (246.8 MB/s), and it was replaced by the compare of each waiting request. A placed and routed run of the version without the hit register gave 122.2 MHz, and of the bubble version 132.7 MHz.
+
+| Block | Item | Start (tree at d2a2e47) | Final | Target |
+|---|---|---|---|---|
+| map_cache + sdram_ctrl | LUTs (nextpnr TRELLIS_COMB) | 1,529 | 1,814 | 3,000 |
+| map_cache + sdram_ctrl | flip-flops | 773 | 938 | |
+| map_cache + sdram_ctrl | block RAMs | 8 | 8 | 8 |
+| map_cache + sdram_ctrl | `sdram_clk` Fmax, routed | 137.4 MHz | 138.0 MHz | 133 MHz |
+| map_cache + sdram_ctrl | `core_clk` Fmax, routed | 98.2 MHz | 97.6 MHz | 73 MHz |
+| txn_layer | LUTs, `core_clk` Fmax | 2,242, 115.9 MHz | unchanged | 2,500 with the register bus, 73 MHz |
+
+```
+map_cache + sdram_ctrl: yosys LUT4 1288, DPR16X4 38, FF 938, DP16KD 8; nextpnr TRELLIS_COMB 1814 (budget 3000 LUTs, 8 block RAMs)
+  Max frequency for clock      'clk': 137.97 MHz (PASS at 133.01 MHz)
+  Max frequency for clock 'core_clk': 97.61 MHz (PASS at 73.00 MHz)
+ooc_txnmap: passed
+```
+
+The placement estimate of the final run was 123.4 MHz, so the routed margin of 4 percent depends on placement. Only the default seed was run. The pin layer is still outside this run, because its I/O cells need placed pins, and the joined run of trace capture and the controller is in the run record ooc_regbus.
+
+## Trace share run (design review DR-3)
+
+The map testbench's phase 3 saturates both trace clients while map traffic runs, with the default shares, and phase 3 of the `--full` build gives both clients the whole window. Results of the final RTL:
+
+| Build | Cycles | Capture | Readout | Map | Total |
+|---|---|---|---|---|---|
+| default shares | 60,917 | 160.3 MB/s | 39.8 MB/s | 12.2 MB/s | 212.2 MB/s |
+| full shares | 135,217 | 175.4 MB/s | 175.3 MB/s | 5.5 MB/s | 356.2 MB/s, 89 percent of 400 MB/s |
+
+Capture and readout together take 200.1 MB/s, at the 200 MB/s cap of the design review within the one-window slack that the share check allows. No top-level rate case was run.
