@@ -21,7 +21,7 @@ module buffer_stripe #(
     input      [127:0]    bf_data,
     output                bf_ready,
 
-    // parity read-out when no fold reads, data one cycle later
+    // parity read-out when no fold reads, data two cycles later
     input                 ro_en,
     input      [AW-1:0]   ro_acc,
     input      [8:0]      ro_beat,
@@ -43,44 +43,29 @@ module buffer_stripe #(
     wire [8:0]     in_beat  = ff_valid ? ff_beat : bf_beat;
     wire [127:0]   in_data  = ff_valid ? ff_data : bf_data;
 
+    // A fold into the accumulator being cleared is dropped, including one that
+    // read it before the clear started or writes after it ends.
+    reg  [AW-1:0]  clr_sel;
+    wire           in_drop = clr_busy && in_acc == clr_sel;
+
     // hold the fold for its read
-    reg            f2_valid;
+    reg            f2_valid, f2_drop;
     reg [AW-1:0]   f2_acc;
     reg [8:0]      f2_beat;
     reg [127:0]    f2_data;
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             f2_valid <= 1'b0;
-        else
+            f2_drop  <= 1'b0;
+        end else begin
             f2_valid <= in_valid;
+            f2_drop  <= in_drop;
+        end
     end
     always @(posedge clk) begin
         f2_acc  <= in_acc;
         f2_beat <= in_beat;
         f2_data <= in_data;
-    end
-
-    // clear sequencer, all accumulators after reset
-    reg [8:0]      clr_beat;
-    reg [AW-1:0]   clr_sel;
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            init_done <= 1'b0;
-            clr_busy  <= 1'b0;
-            clr_beat  <= 9'd0;
-            clr_sel   <= {AW{1'b0}};
-        end else if (!init_done) begin
-            clr_beat <= clr_beat + 1'b1;
-            if (&clr_beat)
-                init_done <= 1'b1;
-        end else if (clr_busy) begin
-            clr_beat <= clr_beat + 1'b1;
-            if (&clr_beat)
-                clr_busy <= 1'b0;
-        end else if (clr_start) begin
-            clr_busy <= 1'b1;
-            clr_sel  <= clr_acc;
-        end
     end
 
     // one accumulator read a cycle, folds first
@@ -89,25 +74,18 @@ module buffer_stripe #(
     wire [AW-1:0] rd_acc  = in_valid ? in_acc : ro_acc;
     wire [8:0]    rd_beat = in_valid ? in_beat : ro_beat;
 
-    wire [128*ACCS-1:0] acc_rdata;
-    reg  [AW-1:0]       rd_acc_q;
-    always @(posedge clk)
-        if (rd_en) rd_acc_q <= rd_acc;
-
-    // register the read bus, so the fold works on a flip-flop and not on the RAM output
-    reg [127:0] acc_q;
-    always @(posedge clk)
-        acc_q <= acc_rdata[128*rd_acc_q +: 128];
-
-    reg            f3_valid;
+    reg            f3_valid, f3_drop;
     reg [AW-1:0]   f3_acc;
     reg [8:0]      f3_beat;
     reg [127:0]    f3_data;
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             f3_valid <= 1'b0;
-        else
+            f3_drop  <= 1'b0;
+        end else begin
             f3_valid <= f2_valid;
+            f3_drop  <= f2_drop;
+        end
     end
     always @(posedge clk) begin
         f3_acc  <= f2_acc;
@@ -115,11 +93,42 @@ module buffer_stripe #(
         f3_data <= f2_data;
     end
 
+    // clear in cycles without a fold write, every accumulator after reset
+    wire           clearing = !init_done || clr_busy;
+    wire           clr_wr   = clearing && !f3_valid;
+    wire           fold_wr  = f3_valid && !f3_drop && !(clr_busy && f3_acc == clr_sel);
+    reg  [8:0]     clr_beat;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            init_done <= 1'b0;
+            clr_busy  <= 1'b0;
+            clr_beat  <= 9'd0;
+            clr_sel   <= {AW{1'b0}};
+        end else if (clearing) begin
+            if (clr_wr) begin
+                clr_beat <= clr_beat + 1'b1;
+                if (&clr_beat) begin
+                    if (clr_busy)
+                        clr_busy <= 1'b0;
+                    else if (clr_sel == ACCS - 1) begin
+                        init_done <= 1'b1;
+                        clr_sel   <= {AW{1'b0}};
+                    end else
+                        clr_sel <= clr_sel + 1'b1;
+                end
+            end
+        end else if (clr_start) begin
+            clr_busy <= 1'b1;
+            clr_sel  <= clr_acc;
+        end
+    end
+
     // forward the writes of the two cycles before, whose reads had not seen them
     reg            w1_valid, w2_valid;
     reg [AW-1:0]   w1_acc, w2_acc;
     reg [8:0]      w1_beat, w2_beat;
     reg [127:0]    w1_data, w2_data;
+    reg [127:0]    acc_q;
     wire           w1_hit = w1_valid && w1_acc == f3_acc && w1_beat == f3_beat;
     wire           w2_hit = w2_valid && w2_acc == f3_acc && w2_beat == f3_beat;
     wire [127:0]   folded = (w1_hit ? w1_data : w2_hit ? w2_data : acc_q) ^ f3_data;
@@ -128,7 +137,7 @@ module buffer_stripe #(
             w1_valid <= 1'b0;
             w2_valid <= 1'b0;
         end else begin
-            w1_valid <= f3_valid;
+            w1_valid <= fold_wr;
             w2_valid <= w1_valid;
         end
     end
@@ -141,18 +150,24 @@ module buffer_stripe #(
         w2_data <= w1_data;
     end
 
+    // Keep every accumulator in one memory addressed {accumulator, beat}, so
+    // the read bus needs no multiplexer and the fold write no fan-out.
+    wire [127:0] acc_rdata;
+    pc_ram_2p #(.ADDR_W(AW + 9), .DATA_W(128), .BE_W(1)) accs (
+        .wclk(clk), .we(fold_wr || clr_wr), .wbe(1'b1),
+        .waddr(f3_valid ? {f3_acc, f3_beat} : {clr_sel, clr_beat}),
+        .wdata(f3_valid ? folded : 128'd0),
+        .rclk(clk), .re(rd_en), .raddr({rd_acc, rd_beat}),
+        .rdata(acc_rdata)
+    );
+
+    // register the read bus, so the fold works on a flip-flop and not on the RAM output
+    always @(posedge clk)
+        acc_q <= acc_rdata;
+
     genvar a;
     generate
-        for (a = 0; a < ACCS; a = a + 1) begin : acc
-            wire fold_wr = f3_valid && f3_acc == a;
-            wire clr_wr  = !init_done || (clr_busy && clr_sel == a);
-            pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(1)) ram (
-                .wclk(clk), .we(fold_wr || clr_wr), .wbe(1'b1),
-                .waddr(clr_wr ? clr_beat : f3_beat),
-                .wdata(clr_wr ? 128'd0 : folded),
-                .rclk(clk), .re(rd_en && rd_acc == a), .raddr(rd_beat),
-                .rdata(acc_rdata[128*a +: 128])
-            );
+        for (a = 0; a < ACCS; a = a + 1) begin : busy
             assign acc_busy[a] = (in_valid && in_acc == a) || (f2_valid && f2_acc == a) ||
                                  (f3_valid && f3_acc == a);
         end
