@@ -77,6 +77,45 @@ The testbench holds ``rst_n`` low for 1 us, waits for the link to come up, and t
 
 After the last line the testbench waits until every request is acknowledged and every expected response has arrived, then runs its final checks and prints ``N passed, N failed``. A failed check ends the simulation with ``$fatal``, so the simulator exits non-zero.
 
+Register and trace lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register and trace cases use three stimulus lines and three expected lines that only this testbench reads. Addresses and values are hexadecimal. A register line waits, as a reset does, until the requests before it have started on the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - File
+     - Meaning
+   * - ``reg_write ADDR VALUE``
+     - stimulus
+     - write the register over the USB bridge, retrying while it answers BUSY
+   * - ``reg_read ADDR``
+     - stimulus
+     - read the register the same way
+   * - ``trace_check``
+     - stimulus
+     - poll TRACE_WRITTEN and TRACE_SENT every 20 us (at most 200 times) until they are equal and that many records have arrived, then compare the records with the ``trace`` lines
+   * - ``reg write ADDR STATUS``
+     - expected
+     - the status of the next ``reg_write``
+   * - ``reg read ADDR STATUS VALUE MASK``
+     - expected
+     - the status of the next ``reg_read``, and its data ANDed with ``MASK``
+   * - ``trace CODE UNIT A AMASK B BMASK``
+     - expected
+     - one record of that code. A unit of ``ff`` matches any unit, and fields A and B are compared under their masks.
+   * - ``trace_absent CODE``
+     - expected
+     - no record of that code may arrive
+
+The counts can stand still while records wait in the record FIFO. In a run on commit ``a42b5f3``, records of stores made 120 us after the power-up reset had not reached the ring 285 us after it, with SDRAM_READY set, and a case with the same stores read them all out after the map clear. A case must therefore not reach ``trace_check`` before CORE_READY. The generated cases first wait for it with a load of a never-written address and ``wait_idle``.
+
+Register lines are matched to the expected register lines in order, so a missing or extra access fails. A USB monitor in the testbench parses every byte the bridge sends, as a host would, and keeps each complete trace record. In ``trace_check`` each record whose code has ``trace`` lines takes the first unmatched line that it fits. A record that fits none and a line that no record takes both fail, so the order among the records of one code is free, while their fields (the sequence number of a store, for example) are exact. The timestamps must not fall, except on a records-lost record, and the load response records must carry consecutive response numbers.
+
+A ``reset usb`` line writes USB_RESET, then holds TXE# of the USB model high for 20 us, which covers the reset 4.7 us after the answer. Both the monitor and the USB model then drop a partly received packet and start again at the next command byte, because the bridge drops the packet it was sending and starts again at the first record not completely sent.
+
 Progress is printed as ``[tb]`` lines: one for every 256 requests, one for every waiting, reset or link fault line of the stimulus, and a heartbeat every 500 us of simulated time with the stimulus line, the link state and the counts of acknowledged requests and checked responses.
 
 Checks
@@ -105,6 +144,8 @@ Checks
      - the host partner saw an acknowledgement beyond the last request sent, a replay request outside its window, a response for a tag with no load, or a response whose address is not the load's
    * - registers
      - a register access was not answered, or answered with a status other than done after the BUSY retries
+   * - register lines
+     - a ``reg_read`` or ``reg_write`` differs from its expected line in status or masked data, has no expected line in step, or an expected register line is left over
 
 .. list-table:: Checks of particular cases
    :header-rows: 1
@@ -174,6 +215,30 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``rv04_word_slip_retrain``
      - a retrain after the slips
      - 30 ms
+   * - ``bch_error_counts``
+     - none beyond the check of every case that each injected bit error met a read
+     - 30 ms
+   * - ``registers_*``, ``trace_readout``
+     - the register lines, and in ``trace_readout`` the trace records
+     - 30 ms
+
+The register and trace cases are written by ``model/gen_register_cases.py``, which extends the reference model's case generator with the register lines above. It holds the register map of the Host interface (address, access, reset value and the bits a write keeps) and takes the counter values, SLOTS and ACCUMULATORS from the reference model's device at the point of the read. ``python3 model/gen_register_cases.py --check`` compares the committed files with its output. The generator gives the model's selector the interval registers as they are written, in steps of 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Exercises
+   * - ``bch_error_counts``
+     - two complete lines and a flush make a padded stripe (dies 1 and 2, parity on die 0). Seventeen loads of the first line follow, one a sector read, with 1 to 17 bit errors, then 16 and 17 on the second line, and a full read-back. A sector with 17 errors is rebuilt from the stripe's flash parity. This case is written by ``model/gen_cases.py``.
+   * - ``registers_access``
+     - every register of the Host interface read after power-up (the bits that power-up still changes are masked), sixteen unaligned or unused addresses read and written (status 2, data zero), patterns written into every writable register and read back, INJECT with DISABLE set only, writes to every read-only register, and STATUS, SLOTS, ACCUMULATORS, LINK_NUMBERS, RESPONSE_NUMBERS and TIMESTAMP_HI after traffic. FLUSH_BUSY is read at once after a FLUSH with an Open line.
+   * - ``registers_intervals``
+     - both intervals off (a partial line stays Open for 800 us), FLUSH_INTERVAL of 640 cycles (the line closes, its stripe stays open), IDLE_INTERVAL back at 1,100 cycles (the stripe is sealed), and the idle close of a last Open member, each seen in SLOTS and ACCUMULATORS
+   * - ``registers_counters``
+     - COUNTERS_CLEAR, then two complete lines and a partial one closed by a flush, a sector with 5 bit errors and one with 17, and every counter read against the model's counts. A link reset must raise LINK_RESETS by one, and a second COUNTERS_CLEAR must return every counter to zero.
+   * - ``trace_readout``
+     - capture of every event class with readout from a cleared ring, stores (a third of them masked) and loads with a USB reset in the readout, then every store, load and response record, the capture-started, domain-reset, flush-started and flush-done records, no link or records-lost record, and TRACE_CLEAR
 
 The protocol models' counterexample scenarios (``tests/cases/model_*.txt``) are written as cases by ``tb/top/gen_model_cases.py``, whose expected data is that of a flat memory, as in the reference model's cases. ``python3 tb/top/gen_model_cases.py --check`` compares the committed files with its output. The pins give no cycle-exact control of the device, so each case sets up its scenario as closely as the link allows, and the responses and checks hold however the timing falls. Four of them use testbench lines beyond the stimulus format, given in the Unit interfaces under Additions for the top-level testbench.
 
