@@ -25,8 +25,10 @@ fi
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
-nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static --router "${ROUTER:-router2}" \
+PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
+    --router "${ROUTER:-router1}" --detailed-timing-report --pre-route scripts/placement_dump.py \
     --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" -q || status=$?
 echo "pnr: nextpnr exited $status after $(( $(date +%s) - start )) s"
 python3 scripts/timing_report.py "$out" || status=1
+python3 scripts/floorplan_report.py "$out" | tee "$out/floorplan.txt" || status=1
 exit $status
