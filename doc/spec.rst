@@ -1028,14 +1028,14 @@ The built design departs from the rules above in these points. Each stays listed
 
    * - Rule
      - As built
-   * - A failed program, an uncorrectable sector and a degraded line are rebuilt, and a failed parity line's stripe is copied forward (Program failures and rebuild).
-     - The buffer only flags the failure (``status_counts`` bit 31, STATUS bit LINES_LOST). No map entry is marked degraded. A program's status event, failed or not, releases the version rule as a pass. A load of such a line is answered with status 1 (data lost), and a fill merges the sector as read. The parity line's accumulator is released without a copy forward.
-   * - A read cut by a flash-domain reset is issued again (Program failures and rebuild).
-     - The channel ends it with status 0x80, and the buffer answers the load with status 1 (data lost).
+   * - A failed parity line's stripe is copied forward, and an uncorrectable sector met by a fill is rebuilt (Program failures and rebuild).
+     - A failed parity line counts as passed and its accumulator is released without a copy forward. A fill merges an uncorrectable sector of an entry that is not degraded as read. Failed data lines, degraded entries and uncorrectable sectors of loads are rebuilt.
+   * - Two failed members of one stripe are reported lost (Program failures and rebuild).
+     - Nothing records them. A load of such a line gets status 1 only if a flash read of its rebuild is uncorrectable, else the XOR of the wrong members with status 0.
    * - A program cut by a flash-domain reset is handled as a failure.
-     - The channel reports it failed as the rule says, but the buffer does not rebuild it (first row). A reset in a program's data input leaves the die in data input, and the die model reports the status read and the next ``80h`` after it as command errors.
+     - The buffer rebuilds it, but a reset in a program's data input leaves the die in data input, and the die model reports the status read and the next ``80h`` after it as command errors.
    * - Rows are erased when unmapped, reclaimed when Erased and Empty rows run low, and erased before first use after a pin reset (Erase and reclaim).
-     - No row counts, erase, reclaim or reverse-map reads. Every row is taken once, so the log does not wrap, and after a pin reset new stripes are programmed into rows that still hold data. Reverse-map words are written for data lines only.
+     - No row counts, erase, reclaim or reverse-map reads. The row pointers wrap at ``BLOCKS`` and ``PAGES``, but a row is written again without an erase, so ``dr10_log_wrap`` builds and fails, and after a pin reset new stripes are programmed into rows that still hold data. Reverse-map words are written for data lines only.
    * - The save area is written before a register-requested core reset and read back after it (Resets).
      - It is not written. Row pointers and the write sequence number restart as after a pin reset, so new stripes are programmed into rows that still hold mapped lines.
    * - The idle and flush intervals count only time in which no store waits for a slot or an accumulator (Victim selector and eviction scheduler).
@@ -1044,8 +1044,6 @@ The built design departs from the rules above in these points. Each stays listed
      - A Closed, Filling or Ready line counts only at its die's turn, and lines waiting only for their program status do not count.
    * - Loss of PLL C lock resets the link and SDRAM domains (Resets).
      - It is a hard reset of every domain, like ``rst_n``.
-   * - ``pocono_top`` takes ``BLOCKS``, ``PAGES`` and ``LINES_PER_DIE`` (Geometry parameters).
-     - It takes none of them, so ``dr10_log_wrap`` and ``rv03_lines_per_die_2`` cannot be built.
    * - Load responses leave at the link's payload rate, 400 MB/s less control frames (Load responses and their replay).
      - 250 MB/s, because the transmitter fetches the header bytes before each response and waits four words after each frame.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.

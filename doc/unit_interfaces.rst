@@ -682,9 +682,12 @@ Additions for the buffer
    * - ``LINES_PER_DIE``
      - 1
      - slots per die, 16 slots in all for 1; 2 builds and simulates
+   * - ``BLOCKS``, ``PAGES``
+     - 1024, 64
+     - blocks per plane and pages per block; the row pointers wrap at them and group 1 starts at page ``PAGES``/2
    * - ``ACCUMULATORS``
      - 6
-     - 8 KB accumulators, one kept in reserve
+     - 8 KB accumulators, one kept in reserve; the stripe builder holds one more, the rebuild scratch
    * - ``FILLS``, ``LOADS``
      - 2, 4
      - fills and flash reads of loads in progress at once
@@ -706,6 +709,10 @@ Command identifiers on ``cmd_id`` and the events and read data that return with 
      - sector read of fill ``fff``
    * - ``11_0lll``
      - sector read of the flash read of a load, in read engine ``lll``
+   * - ``11_1sss``
+     - sector read of sector ``sss`` of a stripe member for the rebuild engine
+
+The buffer also writes map entries with the degraded bit set: after a data line fails program it swaps its LLA's entry for the same entry with bit 30 set, and discards the old word that the swap returns. No reverse word follows such a swap.
 
 Additions for the register bus and trace capture
 ------------------------------------------------

@@ -17,7 +17,7 @@ Combining buffer, stripe builder and victim selector
      - 16 slot banks (``pc_ram_2p`` 512 x 128 with 16 byte enables, 64 block RAMs), byte-valid map (8 ``pc_ram_2p`` of 1024 x 17, 8 block RAMs), the shared read and write buses
    * - ``buffer_stripe``
      - stripe builder
-     - six accumulators (``pc_ram_2p`` 512 x 128, 24 block RAMs), fold read-modify-write, parity read-out, zeroing
+     - six accumulators and the rebuild scratch (``pc_ram_2p`` 512 x 128, 28 block RAMs), fold read-modify-write, parity read-out, zeroing
    * - ``buffer_select``
      - victim selector
      - scan of every slot from registered state, priorities 1, 3 and 4, sealing
@@ -26,7 +26,7 @@ Combining buffer, stripe builder and victim selector
      - stripe table, row pointers, die order, allocation offer, program issue, transfers, events, pending-program table, accumulator release
    * - ``buffer_reads``
      - eviction scheduler
-     - fill engines, flash reads of loads, the map port
+     - fill engines, flash reads of loads, the rebuild engine, the map port
 
 The ports are those of the Unit interfaces, sections Transaction layer to buffer, Buffer to map cache and Buffer to ONFI channel, with the additions listed there for the buffer.
 
@@ -209,7 +209,7 @@ A load reads, for each of its four beats, the older version first and then the O
 Against the pipeline model
 ''''''''''''''''''''''''''
 
-The rules that the pipeline model forced (Protocol models, section Rules the models forced) hold as follows. A load needs no write-stage bypass (rule 10), because it reads the byte-valid map and the line in S1 and S3, after the writes of every store before it in S4. A line allocated at T2 is found by the next store's lookup (rule 11), because the next first beat reaches T1 only after the allocating store's three later beats. Rules 12, 13 and 16 are the close barrier, the fill merge by the valid bits at write time, and the floor. The map entry of a line moves when the channel reports its data and confirm with the die (kind 0 event), and the slot is freed when that swap is answered; rule 18 moves it at the start of the transfer instead. Both keep the slot until the map points to the new copy, and a load never reads the map for a version that is in Programming, whose 64 bytes are all valid. Rules 14, 15 and 17 concern rebuilds, which are not built.
+The rules that the pipeline model forced (Protocol models, section Rules the models forced) hold as follows. A load needs no write-stage bypass (rule 10), because it reads the byte-valid map and the line in S1 and S3, after the writes of every store before it in S4. A line allocated at T2 is found by the next store's lookup (rule 11), because the next first beat reaches T1 only after the allocating store's three later beats. Rules 12, 13 and 16 are the close barrier, the fill merge by the valid bits at write time, and the floor. The map entry of a line moves when the channel reports its data and confirm with the die (kind 0 event), and the slot is freed when that swap is answered; rule 18 moves it at the start of the transfer instead. Both keep the slot until the map points to the new copy, and a load never reads the map for a version that is in Programming, whose 64 bytes are all valid. Rules 14, 15 and 17 concern rebuilds: a rebuild reads the accumulator only with no fold into it in flight (see Rebuilds), and a failed line is merged into the Open version of its LLA instead of being staged beside it.
 
 Stripes, allocation and page reservation
 ----------------------------------------
@@ -302,14 +302,53 @@ Each channel with a program in progress has a read pointer and a beat counter. O
 Events and the pending-program table
 ''''''''''''''''''''''''''''''''''''
 
-One event is taken a cycle into a register and acted on in the next. For a data line, kind 0 queues a map swap of its LLA to the new location, followed by a reverse-map write, and the swap's answer frees the slot. Kind 1 counts down the die's programs, broadcasts the LLA for the version rule and frees the table entry once the swap has also been answered. For a parity line, kind 0 marks the parity sent and kind 1 passed. Read events go to the read engines. A program failure is only flagged (``status_counts`` bit 31); nothing is rebuilt.
+One event is taken a cycle into a register and acted on in the next. For a data line, kind 0 queues a map swap of its LLA to the new location, followed by a reverse-map write, and the swap's answer frees the slot. Kind 1 counts down the die's programs, broadcasts the LLA for the version rule and frees the table entry once the swap has also been answered. For a parity line, kind 0 marks the parity sent and kind 1 passed, whatever its status. Read events go to the read engines.
+
+Program failures
+''''''''''''''''
+
+A data line whose kind 1 event has fail set keeps its pending-program entry, so a store to its LLA still finds an older version. The scheduler queues a swap that writes the same map entry with the degraded bit (its answer frees nothing and no reverse word follows it) and puts the line's LLA and entry in the restage queue (8 entries). The tag stage takes the head of the queue as a request of its own, between two requests, and looks the LLA up like a store:
+
+* If the LLA has an Open version, that version loses its version flag and is marked for a flush close. Its fill then reads the degraded entry and rebuilds the missing bytes.
+* Otherwise the line is staged: it takes the allocation offer like a store, and may open a stripe with the reserve accumulator, but its slot goes straight to Closed with no valid byte. Its fill reads the degraded entry and rebuilds the whole line, and the staged line is the older version of its LLA until it passes.
+
+Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order.
+
+Rebuilds
+''''''''
+
+One rebuild engine serves the fills whose map entry is degraded and the loads whose sector cannot be read. A fill that finds a degraded entry gives its context back and waits by slot, with its missing sectors and the entry in a 16-entry distributed RAM. A rebuild XORs the failed line's sectors from the other members of its stripe into a seventh accumulator, the scratch, which starts and ends zero.
+
+.. list-table:: Rebuild steps
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - look up
+     - find the stripe by group, block and page among the active stripes
+   * - freeze, stripe held
+     - seal the stripe, mark its Open lines for a flush close and hold every issue of its positions, then wait until every other member is Ready, waiting for a rebuild, or Free, and no fold into its accumulator is in flight (two cycles in a row)
+   * - sources, stripe held
+     - the accumulator, every member slot with its valid bytes, and the flash copy of every member whose slot is gone; the parity, pads, untaken positions and the target itself are left out
+   * - sources, stripe released
+     - the flash copies of the other seven positions, parity and pads included
+   * - fold
+     - accumulator and slot beats come through the transfer read path when no channel wants a beat; slot beats pass the fill merge stage for their valid bits and write nothing; flash sectors arrive as sector reads with ``cmd_id`` ``11_1sss``
+   * - deliver
+     - the scratch is read out through the same path as if it came from flash: into a fill context that then merges the missing bytes and folds them, or into the load's capture
+   * - clear
+     - the scratch is zeroed (512 cycles)
+
+A rebuild whose flash read was uncorrectable is done once more. If that fails too, the data is delivered as it is, a load gets status 2 and ``status_counts`` bit 31 is set. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for.
 
 Reads
 '''''
 
 A fill engine takes a Filling slot, scans its 512 byte-valid entries for sectors with a missing byte and reads the map entry of the LLA. It then reads each such sector (in ascending order, on the old copy's channel), or, for an LLA that was never written, generates zero beats. Every beat of those sectors is written with the missing bytes as byte enables, marked valid, and folded. A slot keeps its engine mark until it has left Filling, so one fill never gets a second engine.
 
-A load's flash read takes its entry from the tag table, reads the one sector that holds the chunk, keeps the chunk's four beats, and answers on ``frd`` with status 0, 1 (corrected) or 2 (the decoder could not correct, or the line is marked degraded). An LLA that was never written is answered with zeros and status 0.
+A load's flash read takes its entry from the tag table, reads the one sector that holds the chunk, keeps the chunk's four beats, and answers on ``frd`` with status 0 or 1 (corrected). An uncorrectable sector is read once more and then rebuilt, and a degraded entry is rebuilt at once. Status 2 is left for a rebuild that fails. An LLA that was never written is answered with zeros and status 0.
+
+A beat taken from a channel whose ``chan_ready`` is low belongs to a read that a flash reset cut. A fill drops such beats and reads the sector again once all its reads have ended. A load reads again without counting the retry.
 
 The map port serves the load map reads first, then swaps with their reverse writes, then the fill map reads, and a small queue routes the answers.
 
@@ -328,7 +367,7 @@ Verification
 * that the members of every programmed stripe, pads included, XOR to zero;
 * that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it becomes Ready, and that a slot leaves Closed only with no store of it in the pipeline.
 
-Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, and slot pressure from stores to 40 lines. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, a short run (first two phases) under Icarus.
+Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
 
 .. list-table:: Results
    :header-rows: 1
@@ -351,8 +390,9 @@ Each check was seen to fail on a planted fault in a copy of the RTL: the stripe 
 Not built
 ---------
 
-* Rebuild of a line after a program failure or an uncorrectable sector, degraded map entries, and the copy-forward after a parity failure. A failure is only flagged.
-* Row mapped-line counts, erase, reclaim and the reverse-map reads. Every row is taken once, so the log does not wrap.
+* The copy-forward after a parity failure. A failed parity line counts as passed and its accumulator is released.
+* A fill that meets an uncorrectable sector of an entry that is not degraded. The merge writes beats before the read's status arrives, so the sector is merged as read and only ``status_counts`` would show it, which it does not.
+* Lines lost to two failures of one stripe are not recorded, so their loads get the rebuilt data (wrong) with status 0 unless a flash read of the rebuild is uncorrectable.
+* Row mapped-line counts, erase, reclaim and the reverse-map reads. ``BLOCKS`` and ``PAGES`` set where the row pointers wrap, but every row is written again without an erase.
 * Reverse-map words are written for data lines only, not for parity and pad lines.
-* Recovery from a flash-domain reset: a program whose transfer had not ended is not issued again, and reads in flight are not reissued. The buffer stops issuing while ``chan_ready`` is low.
 * The closes and seals are not counted for the registers (CLOSE_COMPLETE and the others), and no trace events are produced.

@@ -2,6 +2,8 @@
 
 module pocono_core #(
     parameter CHANNELS       = 8,
+    parameter BLOCKS         = 1024,
+    parameter PAGES          = 64,
     parameter LINES_PER_DIE  = 1,
     parameter SDRAM_INIT     = 20000,
     parameter IDLE_INTERVAL  = 1100,
@@ -197,7 +199,9 @@ module pocono_core #(
         .frd_status(frd_status), .frd_last(frd_last)
     );
 
-    buffer_core #(.CHANNELS(CHANNELS), .LINES_PER_DIE(LINES_PER_DIE)) buffer (
+    buffer_core #(
+        .CHANNELS(CHANNELS), .BLOCKS(BLOCKS), .PAGES(PAGES), .LINES_PER_DIE(LINES_PER_DIE)
+    ) buffer (
         .clk(core_clk), .rst(core_rst),
         .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_chunk(req_chunk),
         .req_tag(req_tag), .req_beat(req_beat), .req_data(req_data), .req_mask(req_mask),

@@ -1,6 +1,8 @@
 // Pocono front end, LFE5U-85F top level
 
 module pocono_top #(
+    parameter BLOCKS               = 1024,
+    parameter PAGES                = 64,
     parameter LINES_PER_DIE        = 1,
     parameter SDRAM_INIT           = 20000,
     parameter FLASH_CAPTURE_CPHASE = 6,
@@ -149,7 +151,9 @@ module pocono_top #(
     // controller core
     wire link_up, core_ready;
 
-    pocono_core #(.LINES_PER_DIE(LINES_PER_DIE), .SDRAM_INIT(SDRAM_INIT)) core (
+    pocono_core #(
+        .BLOCKS(BLOCKS), .PAGES(PAGES), .LINES_PER_DIE(LINES_PER_DIE), .SDRAM_INIT(SDRAM_INIT)
+    ) core (
         .hard_reset(hard_reset),
         .core_clk(core_clk), .core_rst(core_rst), .flash_clk(flash_clk), .flash_rst(flash_rst),
         .sdram_clk(sdram_clk_int), .sdram_rst(sdram_rst), .tx_sclk(tx_sclk), .tx_rst(tx_rst),

@@ -2,6 +2,8 @@
 
 module buffer_core #(
     parameter CHANNELS      = 8,
+    parameter BLOCKS        = 1024,
+    parameter PAGES         = 64,
     parameter LINES_PER_DIE = 1,
     parameter ACCUMULATORS  = 6,
     parameter FILLS         = 2,
@@ -99,7 +101,7 @@ module buffer_core #(
     wire [SLOTS-1:0]     slot_program, slot_release, fill_done;
 
     // allocation and versions
-    wire          offer_valid, alloc_need, alloc_take;
+    wire          offer_valid, alloc_need, alloc_take, alloc_stage;
     wire [SW-1:0] offer_slot;
     wire [AW-1:0] offer_acc;
     wire [18:0]   lookup_lla, pass_lla;
@@ -139,7 +141,19 @@ module buffer_core #(
     wire [AW-1:0] ff_acc, bf_acc, ro_acc, clr_acc;
     wire [8:0]    ff_beat, bf_beat, ro_beat;
     wire [127:0]  ff_data, bf_data, ro_data;
-    wire [ACCS-1:0] acc_busy;
+    wire [ACCS:0]   acc_busy;
+
+    // staging of failed lines and the rebuild engine
+    wire          stage_valid, stage_done, sw_degrade;
+    wire [18:0]   stage_lla;
+    wire [16:0]   rb_loc;
+    wire          rb_held, rb_freeze, rbx_start, rbx_par, rbx_busy, rbo_valid, rbo_ready;
+    wire          rb_clear, rb_cleared, line_lost;
+    wire [AW-1:0] rb_acc, rb_freeze_acc;
+    wire [7:0]    rb_taken, rbx_sectors;
+    wire [SW-1:0] rbx_src;
+    wire [8:0]    rbo_beat;
+    wire [127:0]  rbo_data;
 
     // scheduler and read engines
     wire                  lm_valid;
@@ -175,11 +189,13 @@ module buffer_core #(
         .slot_flush(slot_flush),
         .slot_program(slot_program), .slot_release(slot_release), .fill_done(fill_done),
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
-        .alloc_need(alloc_need), .alloc_take(alloc_take),
+        .alloc_need(alloc_need), .alloc_take(alloc_take), .alloc_stage(alloc_stage),
         .floor_valid(floor_valid), .floor_acc(floor_acc),
         .lookup_start(lookup_start), .lookup_lla(lookup_lla), .lookup_done(lookup_done),
         .lookup_older(lookup_older), .pass_valid(pass_valid), .pass_lla(pass_lla),
         .touch_valid(touch_valid), .touch_acc(touch_acc),
+        .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
+        .close_acc_valid(rb_freeze), .close_acc(rb_freeze_acc),
         .close_valid(close_valid), .close_slot(close_slot),
         .flush_req(flush_req), .idle_interval(idle_interval), .flush_interval(flush_interval),
         .tick(tick),
@@ -204,7 +220,8 @@ module buffer_core #(
         .tb_en(tb_en), .tb_slot(tb_slot), .tb_beat(tb_beat), .tb_grant(tb_grant), .rd_data(rd_data)
     );
 
-    buffer_stripe #(.ACCS(ACCS), .AW(AW)) stripe (
+    // one accumulator beyond the stripes is the scratch of rebuilds
+    buffer_stripe #(.ACCS(ACCS + 1), .AW(AW)) stripe (
         .clk(clk), .rst(rst), .init_done(stripe_ready),
         .ff_valid(ff_valid), .ff_acc(ff_acc), .ff_beat(ff_beat), .ff_data(ff_data),
         .bf_valid(bf_valid), .bf_acc(bf_acc), .bf_beat(bf_beat), .bf_data(bf_data),
@@ -226,28 +243,35 @@ module buffer_core #(
     );
 
     buffer_sched #(.CHANNELS(CHANNELS), .DIES(DIES), .SLOTS(SLOTS), .SW(SW),
-                   .ACCS(ACCS), .AW(AW)) sched (
+                   .ACCS(ACCS), .AW(AW), .BLOCKS(BLOCKS), .PAGES(PAGES)) sched (
         .clk(clk), .rst(rst), .init_done(core_ready),
         .slot_state(slot_state), .slot_acc(slot_acc), .slot_lla(slot_lla),
         .slot_program(slot_program), .slot_release(slot_release),
-        .alloc_need(alloc_need), .alloc_take(alloc_take),
+        .alloc_need(alloc_need), .alloc_take(alloc_take), .alloc_stage(alloc_stage),
         .floor_valid(floor_valid), .floor_acc(floor_acc),
         .touch_valid(touch_valid), .touch_acc(touch_acc),
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
+        .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
         .slot_turn(slot_turn), .stripe_active(stripe_active), .stripe_building(stripe_building),
         .stripe_idle(stripe_idle), .stripe_older(stripe_older),
         .starve(starve), .draining(draining), .seal(seal), .tick(tick),
         .idle_interval(idle_interval), .flush_req(flush_req), .flush_busy(flush_busy),
         .lookup_start(lookup_start), .lookup_lla(lookup_lla), .lookup_done(lookup_done),
         .lookup_older(lookup_older), .pass_valid(pass_valid), .pass_lla(pass_lla),
-        .acc_busy(acc_busy), .ro_en(ro_en), .ro_acc(ro_acc), .ro_beat(ro_beat), .ro_data(ro_data),
+        .acc_busy(acc_busy[ACCS-1:0]), .ro_en(ro_en), .ro_acc(ro_acc), .ro_beat(ro_beat), .ro_data(ro_data),
         .clr_start(clr_start), .clr_acc(clr_acc), .clr_busy(clr_busy),
         .tb_grant(tb_grant), .ro_grant(ro_grant),
         .tb_en(tb_en), .tb_slot(tb_slot), .tb_beat(tb_beat), .tb_data(rd_data),
         .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
         .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
-        .sw_entry(sw_entry), .sw_line(sw_line), .swr_valid(swr_valid), .swr_index(swr_index),
+        .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
+        .swr_valid(swr_valid), .swr_index(swr_index),
+        .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
+        .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
+        .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
+        .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),
+        .rbo_ready(rbo_ready), .rb_clear(rb_clear), .rb_cleared(rb_cleared),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op), .cmd_ce(cmd_ce),
         .cmd_block(cmd_block), .cmd_page(cmd_page), .cmd_sector(cmd_sector),
         .cmd_cache(cmd_cache), .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
@@ -257,11 +281,11 @@ module buffer_core #(
         .prog_fail(prog_fail), .pending(pending), .idle(sched_idle)
     );
 
-    buffer_reads #(.CHANNELS(CHANNELS), .SLOTS(SLOTS), .SW(SW), .AW(AW),
+    buffer_reads #(.CHANNELS(CHANNELS), .SLOTS(SLOTS), .SW(SW), .ACCS(ACCS), .AW(AW),
                    .FILLS(FILLS), .LOADS(LOADS)) reads (
         .clk(clk), .rst(rst),
         .slot_state(slot_state), .slot_lla(slot_lla), .slot_epoch(slot_epoch), .slot_acc(slot_acc),
-        .fill_done(fill_done),
+        .fill_done(fill_done), .stripe_building(stripe_building), .acc_busy(acc_busy),
         .bv_en(bv_en), .bv_slot(bv_slot), .bv_beat(bv_beat), .bv_data(bv_data),
         .fv_en(fv_en), .fv_slot(fv_slot),
         .back_block(back_block),
@@ -277,11 +301,17 @@ module buffer_core #(
         .map_req_key(map_req_key), .map_req_data(map_req_data),
         .map_rsp_valid(map_rsp_valid), .map_rsp_data(map_rsp_data),
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
-        .sw_entry(sw_entry), .sw_line(sw_line), .swr_valid(swr_valid), .swr_index(swr_index),
+        .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
+        .swr_valid(swr_valid), .swr_index(swr_index),
+        .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
+        .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
+        .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
+        .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),
+        .rbo_ready(rbo_ready), .rb_clear(rb_clear), .rb_cleared(rb_cleared), .line_lost(line_lost),
         .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
         .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata),
-        .rdata_id(rdata_id), .rdata_last(rdata_last)
+        .rdata_id(rdata_id), .rdata_last(rdata_last), .chan_ready(chan_ready)
     );
 
     assign buffer_idle = sched_idle;
@@ -307,7 +337,7 @@ module buffer_core #(
         if (rst)
             status_q <= 32'd0;
         else
-            status_q <= {status_q[31] | prog_fail, 3'd0, stripes_now, 2'd0, pending, open_now, used_now};
+            status_q <= {status_q[31] | prog_fail | line_lost, 3'd0, stripes_now, 2'd0, pending, open_now, used_now};
     end
     assign status_counts = status_q;
 

@@ -55,6 +55,7 @@ module buffer_front #(
     input      [AW-1:0]        offer_acc,
     output                     alloc_need,
     output                     alloc_take,
+    output                     alloc_stage,
     output                     floor_valid,
     output     [AW-1:0]        floor_acc,
     output                     lookup_start,
@@ -65,6 +66,13 @@ module buffer_front #(
     input      [18:0]          pass_lla,
     output reg                 touch_valid,
     output reg [AW-1:0]        touch_acc,
+
+    // failed lines staged again, and closes for a rebuild
+    input                      stage_valid,
+    input      [18:0]          stage_lla,
+    output reg                 stage_done,
+    input                      close_acc_valid,
+    input      [AW-1:0]        close_acc,
 
     // selector
     input                      close_valid,
@@ -160,7 +168,12 @@ module buffer_front #(
     reg  [15:0]  t1_mask;
     reg          t1_last;
     wire         t1_move;
-    assign req_ready = init_done && (!t1_valid || t1_move);
+    reg          t1_stage, t2_stage, stage_busy, mid_store;
+
+    // A failed line is staged as a request of its own, between two requests, so
+    // its lookup and allocation are ordered with the stores to its LLA.
+    wire stage_take = stage_valid && !stage_busy && !mid_store && init_done && (!t1_valid || t1_move);
+    assign req_ready = init_done && (!t1_valid || t1_move) && !stage_take;
 
     reg [SLOTS-1:0] t1_match;
     always @(*) begin
@@ -221,6 +234,7 @@ module buffer_front #(
     assign lookup_lla   = t2_chunk[25:7];
     assign alloc_need   = need_alloc;
     assign alloc_take   = need_alloc && walk_state == 2'd2 && offer_valid;
+    assign alloc_stage  = t2_valid && t2_stage;
 
     wire          store_go   = t2_valid && !t2_op && (!t2_first || t2_has_open || alloc_take);
     wire [SW-1:0] store_slot = !t2_first ? cur_slot : t2_has_open ? t2_open_slot : offer_slot;
@@ -246,7 +260,7 @@ module buffer_front #(
     assign t1_move = t1_valid && (!t2_valid || t2_done);
 
     // micro-op into the pipeline
-    wire          u_valid = store_go || t2_load;
+    wire          u_valid = (store_go && !t2_stage) || t2_load;
     wire [1:0]    u_kind  = t2_op ? load_kind : K_STORE;
     wire [SW-1:0] u_slot  = t2_op ? load_slot : store_slot;
     wire [8:0]    u_beat  = {t2_chunk[6:0], t2_op ? lphase[2:1] : t2_beat};
@@ -362,6 +376,11 @@ module buffer_front #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             t1_valid   <= 1'b0;
+            t1_stage   <= 1'b0;
+            t2_stage   <= 1'b0;
+            stage_busy <= 1'b0;
+            stage_done <= 1'b0;
+            mid_store  <= 1'b0;
             t2_valid   <= 1'b0;
             t2_first   <= 1'b0;
             cur_active <= 1'b0;
@@ -399,8 +418,21 @@ module buffer_front #(
             idle_count <= {12*SLOTS{1'b0}};
         end else begin
             // input register
-            if (req_valid && req_ready) begin
+            stage_done <= 1'b0;
+            if (req_valid && req_ready && !req_op)
+                mid_store <= !req_last;
+            if (stage_take) begin
+                t1_valid   <= 1'b1;
+                t1_stage   <= 1'b1;
+                t1_op      <= 1'b0;
+                t1_chunk   <= {stage_lla, 7'd0};
+                t1_beat    <= 2'd0;
+                t1_mask    <= 16'd0;
+                t1_last    <= 1'b1;
+                stage_busy <= 1'b1;
+            end else if (req_valid && req_ready) begin
                 t1_valid <= 1'b1;
+                t1_stage <= 1'b0;
                 t1_op    <= req_op;
                 t1_chunk <= req_chunk;
                 t1_tag   <= req_tag;
@@ -414,6 +446,7 @@ module buffer_front #(
             // tag stage register
             if (t1_move) begin
                 t2_valid <= 1'b1;
+                t2_stage <= t1_stage;
                 t2_op    <= t1_op;
                 t2_first <= t1_op || t1_beat == 2'd0;
                 t2_chunk <= t1_chunk;
@@ -442,8 +475,14 @@ module buffer_front #(
                 default: if (alloc_take) walk_state <= 2'd0;
             endcase
 
+            // a staged line merges into the Open version, which closes at once, or takes a slot
+            if (t2_valid && t2_stage && (t2_has_open || alloc_take)) begin
+                stage_done <= 1'b1;
+                stage_busy <= 1'b0;
+            end
+
             // a store owns its line from its first beat to its last
-            if (store_go) begin
+            if (store_go && !t2_stage) begin
                 cur_slot <= store_slot;
                 cur_active <= !t2_last;
             end
@@ -571,6 +610,12 @@ module buffer_front #(
                     count[8*q +: 8] <= count[8*q +: 8] + 1'b1;
                 if (flush_req && is_open[q])
                     flush[q] <= 1'b1;
+                if (close_acc_valid && is_open[q] && acc[AW*q +: AW] == close_acc)
+                    flush[q] <= 1'b1;
+                if (t2_valid && t2_stage && t2_has_open && t2_open_slot == q[SW-1:0]) begin
+                    flush[q] <= 1'b1;
+                    older[q] <= 1'b0;
+                end
 
                 // a pass clears the version wait of newer lines and marks a line in transfer
                 if (pass_valid && lla[19*q +: 19] == pass_lla) begin
@@ -581,12 +626,12 @@ module buffer_front #(
                 case (st[3*q +: 3])
                     `SLOT_FREE:
                         if (alloc_take && offer_slot == q[SW-1:0]) begin
-                            st[3*q +: 3]  <= `SLOT_OPEN;
+                            st[3*q +: 3]  <= t2_stage ? `SLOT_CLOSED : `SLOT_OPEN;
                             lla[19*q +: 19] <= t2_chunk[25:7];
                             acc[AW*q +: AW] <= offer_acc;
                             epoch[q]      <= !epoch[q];
                             count[8*q +: 8] <= 8'd0;
-                            older[q]      <= (|older_hit || lookup_older) &&
+                            older[q]      <= (|older_hit || lookup_older) && !t2_stage &&
                                              !(pass_valid && pass_lla == t2_chunk[25:7]);
                             flush[q]      <= 1'b0;
                             idle_count[12*q +: 12] <= 12'd0;

@@ -7,6 +7,7 @@ module buffer_reads #(
     parameter CHANNELS = 8,
     parameter SLOTS    = 16,
     parameter SW       = 4,
+    parameter ACCS     = 6,
     parameter AW       = 3,
     parameter FILLS    = 2,
     parameter LOADS    = 4
@@ -20,6 +21,8 @@ module buffer_reads #(
     input      [SLOTS-1:0]         slot_epoch,
     input      [AW*SLOTS-1:0]      slot_acc,
     output reg [SLOTS-1:0]         fill_done,
+    input      [ACCS-1:0]          stripe_building,
+    input      [ACCS:0]            acc_busy,
 
     // byte-valid reads and line writes behind the front
     output reg                     bv_en,
@@ -76,8 +79,29 @@ module buffer_reads #(
     input      [18:0]              sw_lla,
     input      [31:0]              sw_entry,
     input      [19:0]              sw_line,
+    input                          sw_degrade,
     output reg                     swr_valid,
     output reg [4:0]               swr_index,
+
+    // rebuild engine: stripe lookup, freeze, scratch reads and clear
+    output     [16:0]              rb_loc,
+    input                          rb_held,
+    input      [AW-1:0]            rb_acc,
+    input      [7:0]               rb_taken,
+    output                         rb_freeze,
+    output     [AW-1:0]            rb_freeze_acc,
+    output reg                     rbx_start,
+    output reg                     rbx_par,
+    output reg [SW-1:0]            rbx_src,
+    output reg [7:0]               rbx_sectors,
+    input                          rbx_busy,
+    input                          rbo_valid,
+    input      [8:0]               rbo_beat,
+    input      [127:0]             rbo_data,
+    output                         rbo_ready,
+    output reg                     rb_clear,
+    input                          rb_cleared,
+    output reg                     line_lost,
 
     // read commands and their events
     output reg                     rq_valid,
@@ -93,11 +117,13 @@ module buffer_reads #(
     output     [CHANNELS-1:0]      rdata_ready,
     input      [128*CHANNELS-1:0]  rdata,
     input      [6*CHANNELS-1:0]    rdata_id,
-    input      [CHANNELS-1:0]      rdata_last
+    input      [CHANNELS-1:0]      rdata_last,
+    input      [CHANNELS-1:0]      chan_ready
 );
 
     integer i, k;
     integer ri, rk;
+    integer e1, e2, e3, e4, e5;
 
     // ------------------------------------------------------------------
     // load map reads wait in request order
@@ -130,6 +156,9 @@ module buffer_reads #(
     // fill contexts
 
     localparam F_FREE = 3'd0, F_SCAN = 3'd1, F_ISSUE = 3'd2, F_ZERO = 3'd3, F_WAIT = 3'd4;
+    localparam SCRATCH = ACCS;
+    localparam DIES    = 2 * CHANNELS;
+    localparam PER_DIE = SLOTS / DIES;
     localparam FW = (FILLS > 1) ? $clog2(FILLS) : 1;
     localparam LW = (LOADS > 1) ? $clog2(LOADS) : 1;
 
@@ -141,6 +170,7 @@ module buffer_reads #(
     reg [10*FILLS-1:0]  fc_scan;
     reg [4*FILLS-1:0]   fc_events;
     reg [9*FILLS-1:0]   fc_zero_beat;
+    reg [FILLS-1:0]     fc_cut;
     reg [SLOTS-1:0]     assigned;
 
     // pick a Filling slot without a context
@@ -168,13 +198,14 @@ module buffer_reads #(
     // ------------------------------------------------------------------
     // load contexts
 
-    localparam L_FREE = 3'd0, L_ENTRY = 3'd1, L_ISSUE = 3'd2, L_WAIT = 3'd3, L_OUT = 3'd4;
+    localparam L_FREE = 3'd0, L_ENTRY = 3'd1, L_ISSUE = 3'd2, L_WAIT = 3'd3, L_OUT = 3'd4,
+               L_REBUILD = 3'd5;
 
     reg [3*LOADS-1:0]  lc_state;
     reg [5*LOADS-1:0]  lc_tag;
     reg [7*LOADS-1:0]  lc_chunk;
     reg [32*LOADS-1:0] lc_entry;
-    reg [LOADS-1:0]    lc_data_done, lc_evt_done;
+    reg [LOADS-1:0]    lc_data_done, lc_evt_done, lc_retry, lc_cut, lc_rb;
     reg [2*LOADS-1:0]  lc_status;
 
     reg          lc_free_any;
@@ -217,7 +248,33 @@ module buffer_reads #(
     );
 
     // ------------------------------------------------------------------
-    // read command requests, loads ahead of fills
+    // rebuild engine state
+
+    localparam R_IDLE = 3'd0, R_LOOK = 3'd1, R_FREEZE = 3'd2, R_RUN = 3'd3, R_DELIVER = 3'd4,
+               R_CLEAR = 3'd5;
+    localparam PW = (PER_DIE > 1) ? $clog2(PER_DIE) : 1;
+
+    reg [2:0]    rb_state;
+    reg          rb_load, rb_has_target, rb_in_acc, rb_acc_src, rb_deliver;
+    reg          rb_bad, rb_retry, rb_restart, rb_frozen_q;
+    reg [2:0]    rb_client;
+    reg [SW-1:0] rb_target;
+    reg [19:0]   rb_line;
+    reg [7:0]    rb_mask, rb_flash, rb_slots;
+    reg [8*PW-1:0] rb_slot_line;
+    reg [AW-1:0] rb_a;
+    reg [7:0]    rb_iss_left, rb_iss_sectors;
+    reg [2:0]    rb_iss_sector;
+    reg [6:0]    rb_out;
+    reg [1:0]    rb_wait, rb_gap;
+    reg [1:0]    rb_settle;
+
+    assign rb_loc        = rb_line[19:3];
+    assign rb_freeze     = rb_state == R_FREEZE || (rb_state == R_RUN && rb_in_acc);
+    assign rb_freeze_acc = rb_a;
+
+    // ------------------------------------------------------------------
+    // read command requests, loads ahead of fills ahead of rebuilds
 
     // lowest set sector
     function [2:0] first_pending;
@@ -238,6 +295,11 @@ module buffer_reads #(
         rq_next        = 1'b0;
         rq_next_ch     = 3'd0;
         rq_next_fields = 26'd0;
+        if (rb_state == R_RUN && rb_iss_left != 8'd0) begin
+            rq_next        = 1'b1;
+            rq_next_ch     = first_pending(rb_iss_left);
+            rq_next_fields = {`ID_LOAD, 1'b1, rb_iss_sector, rb_line[19:3], rb_iss_sector};
+        end
         for (i = FILLS - 1; i >= 0; i = i - 1) begin
             if (fc_state[3*i +: 3] == F_ISSUE &&
                 (fc_missing[8*i +: 8] & ~fc_issued[8*i +: 8]) != 8'd0) begin
@@ -298,19 +360,35 @@ module buffer_reads #(
     reg  [127:0] r0_data;
     reg  [5:0]   r0_index;
     reg          r0_last;
+    reg          r0_cut, r0_pseudo, r0_src;
     wire         r0_free;
-    wire         r0_load = ch_sel && r0_free;
-    assign rdata_ready = r0_load ? ({{CHANNELS-1{1'b0}}, 1'b1} << ch_pick) : {CHANNELS{1'b0}};
+    // rebuild beats from slots and accumulators come in when no channel has one
+    wire         pseudo_sel = !ch_sel && rbo_valid;
+    wire         r0_load = (ch_sel || pseudo_sel) && r0_free;
+    assign rdata_ready = (r0_load && ch_sel) ? ({{CHANNELS-1{1'b0}}, 1'b1} << ch_pick) : {CHANNELS{1'b0}};
+    assign rbo_ready   = r0_load && pseudo_sel;
+    wire [5:0]   rb_client_id = rb_load ? {`ID_LOAD, 1'b0, rb_client} : {`ID_FILL, 1'b0, rb_client};
 
     wire         in_sel   = r0_valid;
     wire [5:0]   in_id    = r0_id;
     wire [127:0] in_data  = r0_data;
     wire [5:0]   in_index = r0_index;
-    wire         in_load  = in_id[5:4] == `ID_LOAD;
+    wire         in_load  = in_id[5:3] == {`ID_LOAD, 1'b0};
+    wire         in_rb    = in_id[5:3] == {`ID_LOAD, 1'b1};
+    wire         in_fill  = in_id[5:4] == `ID_FILL;
     wire [FW-1:0] in_fctx = in_id[FW-1:0];
     wire [LW-1:0] in_lctx = in_id[LW-1:0];
 
     wire [2:0] in_sector = first_pending(fc_issued[8*in_fctx +: 8] & ~fc_taken[8*in_fctx +: 8]);
+
+    // slot of a line of a die
+    function [SW-1:0] slot_of;
+        input [PW-1:0] line;
+        input [3:0]    die;
+        begin
+            slot_of = line * DIES + die;
+        end
+    endfunction
 
     // the byte-valid read port of a slot pair belongs to the front when it reads it
     function pair_free;
@@ -323,9 +401,17 @@ module buffer_reads #(
 
     // merge stage 0: take a beat and read its valid bits
     wire         f1_free   = !f1_valid || f1_go;
-    wire         take_fill = in_sel && !in_load && f1_free && pair_free(fc_slot[SW*in_fctx + 1 +: SW-1]);
+    // a beat read while its channel recovers from a flash reset is dropped, and
+    // the sector is read again
+    wire         take_fill = in_sel && in_fill && !r0_cut && f1_free &&
+                             pair_free(fc_slot[SW*in_fctx + 1 +: SW-1]);
+    wire         drop_fill = in_sel && in_fill && r0_cut;
     wire         take_load = in_sel && in_load;
-    assign r0_free = !r0_valid || take_fill || take_load;
+    wire         take_rb;
+    // a slot read for a rebuild counts with its valid bytes only, so it goes
+    // through the merge stage for its byte-valid bits but writes nothing
+    wire         take_src  = in_sel && in_rb && r0_src && f1_free && pair_free(rbx_src[SW-1:1]);
+    assign r0_free = !r0_valid || take_fill || drop_fill || take_load || take_rb || take_src;
 
     // zero fill beats when no channel beat is taken
     reg          zero_sel;
@@ -340,9 +426,9 @@ module buffer_reads #(
             end
     end
     wire [8:0] zero_beat = fc_zero_beat[9*zero_ctx +: 9];
-    wire       take_zero = !take_fill && zero_sel && f1_free && pair_free(fc_slot[SW*zero_ctx + 1 +: SW-1]) &&
+    wire       take_zero = !take_fill && !take_src && zero_sel && f1_free && pair_free(fc_slot[SW*zero_ctx + 1 +: SW-1]) &&
                            fc_missing[8*zero_ctx + zero_beat[8:6]];
-    wire       skip_zero = !take_fill && zero_sel && !fc_missing[8*zero_ctx + zero_beat[8:6]];
+    wire       skip_zero = !take_fill && !take_src && zero_sel && !fc_missing[8*zero_ctx + zero_beat[8:6]];
 
     // scan of byte-valid bits when the merge does not need the port
     reg          scan_sel;
@@ -356,14 +442,16 @@ module buffer_reads #(
                 scan_ctx = i[FW-1:0];
             end
     end
-    wire take_scan = !take_fill && !take_zero && scan_sel && pair_free(fc_slot[SW*scan_ctx + 1 +: SW-1]);
+    wire take_scan = !take_fill && !take_src && !take_zero && scan_sel && pair_free(fc_slot[SW*scan_ctx + 1 +: SW-1]);
 
     always @(*) begin
-        bv_en   = take_fill || take_zero || take_scan;
+        bv_en   = take_fill || take_src || take_zero || take_scan;
         bv_slot = take_fill ? fc_slot[SW*in_fctx +: SW]
+                : take_src  ? rbx_src
                 : take_zero ? fc_slot[SW*zero_ctx +: SW]
                             : fc_slot[SW*scan_ctx +: SW];
         bv_beat = take_fill ? {in_sector, in_index}
+                : take_src  ? {in_id[2:0], in_index}
                 : take_zero ? zero_beat
                             : fc_scan[10*scan_ctx +: 9];
     end
@@ -374,7 +462,7 @@ module buffer_reads #(
     reg [SW-1:0] f1_slot;
     reg [8:0]    f1_beat;
     reg [127:0]  f1_data;
-    reg          f1_zero;
+    reg          f1_zero, f1_src;
     reg [15:0]   f1_have;
     reg          scan_valid;
     reg [FW-1:0] scan_q_ctx;
@@ -386,10 +474,12 @@ module buffer_reads #(
     // register, so the write never waits on the RAM output
     wire [15:0] have      = f1_have;
     wire [15:0] missing   = ~have;
-    reg  [127:0] fill_bytes;
+    reg  [127:0] fill_bytes, src_bytes;
     always @(*) begin
-        for (k = 0; k < 16; k = k + 1)
+        for (k = 0; k < 16; k = k + 1) begin
             fill_bytes[8*k +: 8] = missing[k] ? f1_data[8*k +: 8] : 8'd0;
+            src_bytes[8*k +: 8]  = have[k] ? f1_data[8*k +: 8] : 8'd0;
+        end
     end
     // the fold of fill bytes waits in its own register, so the write needs no
     // answer from the stripe builder in the same cycle
@@ -400,8 +490,10 @@ module buffer_reads #(
     always @(*) begin
         f1_go = f1_valid && !f1_first && !back_block && (f1_zero || !f2_valid);
     end
+    // rebuild sources fold into the scratch accumulator through the fill fold register
+    assign take_rb = in_sel && in_rb && !r0_src && !f2_valid && !(f1_go && !f1_zero);
 
-    assign bw_en    = f1_go;
+    assign bw_en    = f1_go && !f1_src;
     assign bw_slot  = f1_slot;
     assign bw_beat  = f1_beat;
     assign bw_be    = missing;
@@ -418,7 +510,7 @@ module buffer_reads #(
     // ------------------------------------------------------------------
     // map port
 
-    localparam M_LOAD = 2'd0, M_SWAP = 2'd1, M_FILL = 2'd2;
+    localparam M_LOAD = 2'd0, M_SWAP = 2'd1, M_FILL = 2'd2, M_DEGRADE = 2'd3;
 
     wire       mo_empty, mo_full;
     wire [3:0] mo_level;
@@ -457,7 +549,7 @@ module buffer_reads #(
         lmq_pop = map_load;
         mo_push = map_load || map_swap || map_fill;
         mo_data = map_load ? {M_LOAD, lmq_head[23:19]}
-                : map_swap ? {M_SWAP, sw_index}
+                : map_swap ? {sw_degrade ? M_DEGRADE : M_SWAP, sw_index}
                            : {M_FILL, {5-FW{1'b0}}, fmap_ctx};
     end
 
@@ -481,6 +573,110 @@ module buffer_reads #(
     end
 
     // ------------------------------------------------------------------
+    // rebuild engine: requests, freeze test and source list
+
+    // fills first, so a load's rebuild never holds the engine from a fill it waits for
+    // A fill whose old copy is degraded gives its context back and waits by slot,
+    // with its sectors and line in a small table, so waiting rebuilds never hold
+    // the contexts that the members of a frozen stripe need.
+    reg  [SLOTS-1:0] rb_need;
+    wire [27:0]      need_rdata;
+    reg              need_we;
+    reg  [SW-1:0]    need_waddr;
+    reg  [27:0]      need_wdata;
+    reg  [FW-1:0]    need_ctx;
+    reg              rq_fill_any, rq_load_any;
+    reg  [SW-1:0]    rq_fill_slot;
+    reg  [LW-1:0]    rq_load_ctx;
+    pc_ram_lut #(.ADDR_W(SW), .DATA_W(28)) rebuild_needs (
+        .wclk(clk), .we(need_we), .waddr(need_waddr), .wdata(need_wdata),
+        .raddr(rq_fill_slot), .rdata(need_rdata)
+    );
+    always @(*) begin
+        need_we    = 1'b0;
+        need_waddr = {SW{1'b0}};
+        need_wdata = 28'd0;
+        need_ctx   = {FW{1'b0}};
+        for (e1 = FILLS - 1; e1 >= 0; e1 = e1 - 1)
+            if (fc_state[3*e1 +: 3] == F_SCAN && fc_scan[10*e1 + 9] && fc_map_done[e1] &&
+                fc_missing[8*e1 +: 8] != 8'd0 && fc_entry[32*e1 + 31] && fc_entry[32*e1 + 30] &&
+                !(scan_valid && scan_q_ctx == e1[FW-1:0])) begin
+                need_we    = 1'b1;
+                need_ctx   = e1[FW-1:0];
+                need_waddr = fc_slot[SW*e1 +: SW];
+                need_wdata = {fc_missing[8*e1 +: 8], fc_entry[32*e1 + 10 +: 20]};
+            end
+        rq_fill_any  = |rb_need;
+        rq_fill_slot = {SW{1'b0}};
+        for (e1 = SLOTS - 1; e1 >= 0; e1 = e1 - 1)
+            if (rb_need[e1])
+                rq_fill_slot = e1[SW-1:0];
+        rq_load_any = 1'b0;
+        rq_load_ctx = {LW{1'b0}};
+        for (e1 = LOADS - 1; e1 >= 0; e1 = e1 - 1)
+            if (lc_state[3*e1 +: 3] == L_REBUILD) begin
+                rq_load_any = 1'b1;
+                rq_load_ctx = e1[LW-1:0];
+            end
+    end
+
+    // The stripe is still being built, so its accumulator is read only once no
+    // member but the target can change: every other member Ready or on flash,
+    // and no fold into it in flight.
+    reg          frozen_now;
+    reg [2:0]    st_now;
+    reg [SLOTS-1:0] rb_waiting;
+    always @(*) begin
+        rb_waiting = rb_need;
+        frozen_now = rb_held && rb_acc == rb_a && !stripe_building[rb_a] && !acc_busy[rb_a] &&
+                     !(f2_valid && f2_acc == rb_a) && !(f1_valid && slot_acc[AW*f1_slot +: AW] == rb_a);
+        for (e2 = 0; e2 < SLOTS; e2 = e2 + 1) begin
+            st_now = slot_state[3*e2 +: 3];
+            if (slot_acc[AW*e2 +: AW] == rb_a && st_now != `SLOT_FREE && st_now != `SLOT_READY &&
+                !rb_waiting[e2] && !(rb_has_target && rb_target == e2[SW-1:0]))
+                frozen_now = 1'b0;
+        end
+    end
+
+    // sources by channel: a Ready slot of the stripe, or the flash copy
+    reg [7:0]      src_slot, src_flash;
+    reg [8*PW-1:0] src_line;
+    reg            on_die;
+    always @(*) begin
+        for (e3 = 0; e3 < 8; e3 = e3 + 1) begin
+            src_slot[e3]  = 1'b0;
+            src_line[PW*e3 +: PW] = {PW{1'b0}};
+            on_die = 1'b0;
+            for (e4 = 0; e4 < PER_DIE; e4 = e4 + 1) begin
+                e5 = e4 * DIES + (rb_line[19] ? 8 : 0) + e3;
+                if (slot_acc[AW*e5 +: AW] == rb_a && slot_state[3*e5 +: 3] != `SLOT_FREE) begin
+                    if (rb_has_target && rb_target == e5[SW-1:0])
+                        on_die = 1'b1;
+                    else if (slot_state[3*e5 +: 3] == `SLOT_READY || rb_waiting[e5]) begin
+                        src_slot[e3] = 1'b1;
+                        src_line[PW*e3 +: PW] = e4[PW-1:0];
+                    end
+                end
+            end
+            if (e3[2:0] == rb_line[2:0] ||
+                (rb_in_acc && (e3[2:0] == rb_line[5:3] || !rb_taken[e3] || on_die))) begin
+                src_slot[e3]  = 1'b0;
+                src_flash[e3] = 1'b0;
+            end else begin
+                src_slot[e3]  = src_slot[e3] && rb_in_acc;
+                src_flash[e3] = !src_slot[e3];
+            end
+        end
+    end
+
+    wire rb_go   = rb_state == R_RUN && &rb_settle;
+    wire rb_redo = rb_go && rb_bad && !rb_retry;
+    wire rb_hand = rb_go && !rb_redo && (rb_load || ctx_free);
+    wire fill_go = new_fill && ctx_free && !(rb_hand && !rb_load);
+    wire rb_quiet = !(r0_valid && (in_rb || r0_pseudo)) && !(f1_valid && f1_src) && !(f2_valid && f2_acc == SCRATCH[AW-1:0]) &&
+                    !acc_busy[SCRATCH] && !rbx_busy && rb_gap == 2'd0;
+
+    // ------------------------------------------------------------------
     // state
 
     always @(posedge clk or posedge rst) begin
@@ -498,7 +694,47 @@ module buffer_reads #(
             fc_events    <= {4*FILLS{1'b0}};
             cap_wdata    <= 128'd0;
             fc_zero_beat <= {9*FILLS{1'b0}};
+            fc_cut       <= {FILLS{1'b0}};
             assigned     <= {SLOTS{1'b0}};
+            lc_retry     <= {LOADS{1'b0}};
+            lc_cut       <= {LOADS{1'b0}};
+            lc_rb        <= {LOADS{1'b0}};
+            r0_cut       <= 1'b0;
+            r0_pseudo    <= 1'b0;
+            r0_src       <= 1'b0;
+            f1_src       <= 1'b0;
+            rb_state     <= R_IDLE;
+            rb_need      <= {SLOTS{1'b0}};
+            rb_load      <= 1'b0;
+            rb_has_target <= 1'b0;
+            rb_in_acc    <= 1'b0;
+            rb_acc_src   <= 1'b0;
+            rb_deliver   <= 1'b0;
+            rb_bad       <= 1'b0;
+            rb_retry     <= 1'b0;
+            rb_restart   <= 1'b0;
+            rb_frozen_q  <= 1'b0;
+            rb_client    <= 3'd0;
+            rb_target    <= {SW{1'b0}};
+            rb_line      <= 20'd0;
+            rb_mask      <= 8'd0;
+            rb_flash     <= 8'd0;
+            rb_slots     <= 8'd0;
+            rb_slot_line <= {8*PW{1'b0}};
+            rb_a         <= {AW{1'b0}};
+            rb_iss_left  <= 8'd0;
+            rb_iss_sectors <= 8'd0;
+            rb_iss_sector <= 3'd0;
+            rb_out       <= 7'd0;
+            rb_wait      <= 2'd0;
+            rb_gap       <= 2'd0;
+            rb_settle    <= 2'd0;
+            rbx_start    <= 1'b0;
+            rbx_par      <= 1'b0;
+            rbx_src      <= {SW{1'b0}};
+            rbx_sectors  <= 8'd0;
+            rb_clear     <= 1'b0;
+            line_lost    <= 1'b0;
             fill_done    <= {SLOTS{1'b0}};
             lc_state     <= {3*LOADS{1'b0}};
             lc_tag       <= {5*LOADS{1'b0}};
@@ -547,6 +783,9 @@ module buffer_reads #(
         end else begin
             fill_done <= {SLOTS{1'b0}};
             swr_valid <= 1'b0;
+            rbx_start <= 1'b0;
+            rb_clear  <= 1'b0;
+            line_lost <= 1'b0;
             cap_we    <= 1'b0;
             frd_valid <= 1'b0;
 
@@ -556,7 +795,7 @@ module buffer_reads #(
             scan_q_beat <= fc_scan[10*scan_ctx +: 9];
             for (ri = 0; ri < FILLS; ri = ri + 1) begin
                 // start on a Filling slot
-                if (new_fill && ctx_free && new_ctx == ri[FW-1:0]) begin
+                if (fill_go && new_ctx == ri[FW-1:0]) begin
                     fc_state[3*ri +: 3]    <= F_SCAN;
                     fc_slot[SW*ri +: SW]   <= new_slot;
                     fc_missing[8*ri +: 8]  <= 8'd0;
@@ -582,7 +821,8 @@ module buffer_reads #(
                     if (fc_missing[8*ri +: 8] == 8'd0)
                         fc_state[3*ri +: 3] <= F_WAIT;
                     else if (fc_entry[32*ri + 31])
-                        fc_state[3*ri +: 3] <= F_ISSUE;
+                        fc_state[3*ri +: 3] <= !fc_entry[32*ri + 30] ? F_ISSUE :
+                                               need_ctx == ri[FW-1:0] ? F_FREE : F_SCAN;
                     else
                         fc_state[3*ri +: 3] <= F_ZERO;
                 end
@@ -593,6 +833,21 @@ module buffer_reads #(
                     (fc_received[8*ri +: 8] & fc_missing[8*ri +: 8]) == fc_missing[8*ri +: 8] &&
                     fc_events[4*ri +: 4] == 4'd0 && !(f1_valid && f1_ctx == ri[FW-1:0]) && !f2_valid)
                     fc_state[3*ri +: 3] <= F_FREE;
+
+                // sectors cut by a flash reset are read again once every read has ended
+                if (fc_state[3*ri +: 3] == F_WAIT && fc_cut[ri] &&
+                    (fc_received[8*ri +: 8] & fc_missing[8*ri +: 8]) != fc_missing[8*ri +: 8] &&
+                    fc_events[4*ri +: 4] == 4'd0 && !(f1_valid && f1_ctx == ri[FW-1:0]) &&
+                    !(r0_valid && in_fill && in_fctx == ri[FW-1:0])) begin
+                    fc_state[3*ri +: 3]  <= F_ISSUE;
+                    fc_issued[8*ri +: 8] <= fc_issued[8*ri +: 8] & fc_received[8*ri +: 8];
+                    fc_taken[8*ri +: 8]  <= fc_taken[8*ri +: 8] & fc_received[8*ri +: 8];
+                    fc_cut[ri]           <= 1'b0;
+                end
+                if (drop_fill && in_fctx == ri[FW-1:0])
+                    fc_cut[ri] <= 1'b1;
+                if (fill_go && new_ctx == ri[FW-1:0])
+                    fc_cut[ri] <= 1'b0;
 
                 // sector reads taken by a channel
                 for (rk = 0; rk < 8; rk = rk + 1)
@@ -609,9 +864,9 @@ module buffer_reads #(
 
                 // sectors taken from the channel and written
                 for (rk = 0; rk < 8; rk = rk + 1) begin
-                    if (take_fill && &in_index && in_fctx == ri[FW-1:0] && in_sector == rk[2:0])
+                    if ((take_fill || drop_fill) && &in_index && in_fctx == ri[FW-1:0] && in_sector == rk[2:0])
                         fc_taken[8*ri + rk] <= 1'b1;
-                    if (f1_go && &f1_beat[5:0] && f1_ctx == ri[FW-1:0] && f1_beat[8:6] == rk[2:0])
+                    if (f1_go && !f1_src && &f1_beat[5:0] && f1_ctx == ri[FW-1:0] && f1_beat[8:6] == rk[2:0])
                         fc_received[8*ri + rk] <= 1'b1;
                 end
 
@@ -631,7 +886,7 @@ module buffer_reads #(
             for (ri = 0; ri < SLOTS; ri = ri + 1) begin
                 if (slot_state[3*ri +: 3] != `SLOT_FILLING)
                     assigned[ri] <= 1'b0;
-                if (new_fill && ctx_free && new_slot == ri[SW-1:0])
+                if (fill_go && new_slot == ri[SW-1:0])
                     assigned[ri] <= 1'b1;
                 for (rk = 0; rk < FILLS; rk = rk + 1)
                     if (fc_state[3*rk +: 3] == F_WAIT && fc_slot[SW*rk +: SW] == ri[SW-1:0] &&
@@ -651,32 +906,49 @@ module buffer_reads #(
                 f2_valid <= 1'b0;
             if (f1_go && !f1_zero) begin
                 f2_valid <= 1'b1;
-                f2_acc   <= slot_acc[AW*f1_slot +: AW];
+                f2_acc   <= f1_src ? SCRATCH[AW-1:0] : slot_acc[AW*f1_slot +: AW];
                 f2_beat  <= f1_beat;
-                f2_data  <= fill_bytes;
+                f2_data  <= f1_src ? src_bytes : fill_bytes;
+            end else if (take_rb) begin
+                f2_valid <= 1'b1;
+                f2_acc   <= SCRATCH[AW-1:0];
+                f2_beat  <= {in_id[2:0], in_index};
+                f2_data  <= in_data;
             end
-            if (take_fill || take_zero) begin
+            if (take_fill || take_src || take_zero) begin
                 f1_valid <= 1'b1;
                 f1_first <= 1'b1;
                 f1_ctx   <= take_fill ? in_fctx : zero_ctx;
                 f1_slot  <= bv_slot;
                 f1_beat  <= bv_beat;
-                f1_data  <= take_fill ? in_data : 128'd0;
+                f1_data  <= (take_fill || take_src) ? in_data : 128'd0;
                 f1_zero  <= take_zero;
+                f1_src   <= take_src;
             end
 
             // channel beats
             if (r0_free)
                 r0_valid <= r0_load;
-            if (r0_load) begin
-                rd_rr    <= ch_pick + 1'b1;
-                r0_id    <= rdata_id[6*ch_pick +: 6];
-                r0_data  <= rdata[128*ch_pick +: 128];
-                r0_index <= rd_count[6*ch_pick +: 6];
-                r0_last  <= rdata_last[ch_pick];
+            if (r0_load && ch_sel) begin
+                rd_rr     <= ch_pick + 1'b1;
+                r0_id     <= rdata_id[6*ch_pick +: 6];
+                r0_data   <= rdata[128*ch_pick +: 128];
+                r0_index  <= rd_count[6*ch_pick +: 6];
+                r0_last   <= rdata_last[ch_pick];
+                r0_cut    <= !chan_ready[ch_pick];
+                r0_pseudo <= 1'b0;
+                r0_src    <= 1'b0;
+            end else if (r0_load) begin
+                r0_id     <= rb_deliver ? rb_client_id : {`ID_LOAD, 1'b1, rbo_beat[8:6]};
+                r0_data   <= rbo_data;
+                r0_index  <= rbo_beat[5:0];
+                r0_last   <= &rbo_beat[5:0];
+                r0_cut    <= 1'b0;
+                r0_pseudo <= 1'b1;
+                r0_src    <= !rb_deliver && !rbx_par;
             end
             for (ri = 0; ri < CHANNELS; ri = ri + 1)
-                if (r0_load && ch_pick == ri[2:0])
+                if (r0_load && ch_sel && ch_pick == ri[2:0])
                     rd_count[6*ri +: 6] <= rdata_last[ri] ? 6'd0 : rd_count[6*ri +: 6] + 1'b1;
             if (take_load && in_index[5:2] == lc_chunk[7*in_lctx +: 4]) begin
                 cap_we    <= 1'b1;
@@ -692,30 +964,226 @@ module buffer_reads #(
                     lc_chunk[7*ri +: 7] <= fr_chunk[6:0];
                     lc_data_done[ri]    <= 1'b0;
                     lc_evt_done[ri]     <= 1'b0;
+                    lc_retry[ri]        <= 1'b0;
+                    lc_cut[ri]          <= 1'b0;
+                    lc_rb[ri]           <= 1'b0;
                 end
                 if (look && look_ctx == ri[LW-1:0]) begin
                     lc_entry[32*ri +: 32] <= ent_rdata;
-                    if (ent_rdata[`PC_MAP_VALID] && !ent_rdata[`PC_MAP_DEGRADED])
-                        lc_state[3*ri +: 3] <= L_ISSUE;
+                    if (ent_rdata[`PC_MAP_VALID])
+                        lc_state[3*ri +: 3] <= ent_rdata[`PC_MAP_DEGRADED] ? L_REBUILD : L_ISSUE;
                     else begin
                         lc_state[3*ri +: 3]  <= L_OUT;
-                        lc_status[2*ri +: 2] <= ent_rdata[`PC_MAP_VALID] ? 2'd2 : 2'd0;
+                        lc_status[2*ri +: 2] <= 2'd0;
                         lc_data_done[ri]     <= 1'b0;
                     end
                 end
-                if (rq_taken && rq_fields[25:24] == `ID_LOAD && rq_fields[20 +: LW] == ri[LW-1:0])
+                if (rq_taken && rq_fields[25:23] == {`ID_LOAD, 1'b0} && rq_fields[20 +: LW] == ri[LW-1:0])
                     lc_state[3*ri +: 3] <= L_WAIT;
                 if (take_load && r0_last && in_lctx == ri[LW-1:0])
                     lc_data_done[ri] <= 1'b1;
-                if (rev_valid && rev_id[5:4] == `ID_LOAD && rev_id[LW-1:0] == ri[LW-1:0]) begin
+                if (take_load && r0_cut && in_lctx == ri[LW-1:0])
+                    lc_cut[ri] <= 1'b1;
+                if (rev_valid && rev_id[5:3] == {`ID_LOAD, 1'b0} && rev_id[LW-1:0] == ri[LW-1:0]) begin
                     lc_evt_done[ri] <= 1'b1;
                     lc_status[2*ri +: 2] <= rev_status[7] ? 2'd2 :
                                            (rev_status[4:0] != 5'd0) ? 2'd1 : 2'd0;
                 end
-                if (lc_state[3*ri +: 3] == L_WAIT && lc_data_done[ri] && lc_evt_done[ri])
-                    lc_state[3*ri +: 3] <= L_OUT;
+
+                // An uncorrectable read is tried once more, then rebuilt. A read cut
+                // by a flash reset is issued again without counting.
+                if (lc_state[3*ri +: 3] == L_WAIT && lc_data_done[ri] && lc_evt_done[ri]) begin
+                    if (lc_status[2*ri +: 2] == 2'd2 && !lc_rb[ri]) begin
+                        lc_state[3*ri +: 3] <= (lc_cut[ri] || !lc_retry[ri]) ? L_ISSUE : L_REBUILD;
+                        lc_retry[ri]        <= lc_retry[ri] || !lc_cut[ri];
+                        lc_cut[ri]          <= 1'b0;
+                        lc_data_done[ri]    <= 1'b0;
+                        lc_evt_done[ri]     <= 1'b0;
+                    end else
+                        lc_state[3*ri +: 3] <= L_OUT;
+                end
                 if (out_busy && &out_beat && out_ctx == ri[LW-1:0])
                     lc_state[3*ri +: 3] <= L_FREE;
+            end
+
+            // rebuild engine
+            if (rb_gap != 2'd0)
+                rb_gap <= rb_gap - 1'b1;
+            if (rq_taken && rq_fields[25:23] == {`ID_LOAD, 1'b1}) begin
+                rb_iss_left[rq_ch] <= 1'b0;
+                if ((rb_iss_left & ~(8'd1 << rq_ch)) == 8'd0) begin
+                    rb_iss_sectors <= rb_iss_sectors & ~(8'd1 << rb_iss_sector);
+                    rb_iss_sector  <= first_pending(rb_iss_sectors & ~(8'd1 << rb_iss_sector));
+                    if ((rb_iss_sectors & ~(8'd1 << rb_iss_sector)) != 8'd0)
+                        rb_iss_left <= rb_flash;
+                end
+            end
+            rb_out <= rb_out + {6'd0, rq_taken && rq_fields[25:23] == {`ID_LOAD, 1'b1}}
+                             - {6'd0, rev_valid && rev_id[5:3] == {`ID_LOAD, 1'b1}};
+            if (rev_valid && rev_id[5:3] == {`ID_LOAD, 1'b1} && rev_status[7])
+                rb_bad <= 1'b1;
+
+            case (rb_state)
+                // take a fill first, then a load
+                R_IDLE: begin
+                    rb_bad     <= 1'b0;
+                    rb_retry   <= 1'b0;
+                    rb_deliver <= 1'b0;
+                    if (rq_fill_any) begin
+                        rb_state      <= R_LOOK;
+                        rb_load       <= 1'b0;
+                        rb_line       <= need_rdata[19:0];
+                        rb_mask       <= need_rdata[27:20];
+                        rb_target     <= rq_fill_slot;
+                        rb_has_target <= 1'b1;
+                        rb_wait       <= 2'd2;
+                    end else if (rq_load_any) begin
+                        rb_state      <= R_LOOK;
+                        rb_load       <= 1'b1;
+                        rb_client     <= {{3-LW{1'b0}}, rq_load_ctx};
+                        rb_line       <= lc_entry[32*rq_load_ctx + 10 +: 20];
+                        rb_mask       <= 8'd1 << lc_chunk[7*rq_load_ctx + 4 +: 3];
+                        rb_has_target <= 1'b0;
+                        rb_wait       <= 2'd2;
+                    end
+                end
+
+                // the stripe's accumulator is used while it is held, else flash parity
+                R_LOOK: begin
+                    rb_frozen_q <= 1'b0;
+                    if (rb_wait != 2'd0)
+                        rb_wait <= rb_wait - 1'b1;
+                    else if (rb_held) begin
+                        rb_state  <= R_FREEZE;
+                        rb_in_acc <= 1'b1;
+                        rb_a      <= rb_acc;
+                    end else begin
+                        rb_state       <= R_RUN;
+                        rb_in_acc      <= 1'b0;
+                        rb_acc_src     <= 1'b0;
+                        rb_slots       <= 8'd0;
+                        rb_flash       <= ~(8'd1 << rb_line[2:0]);
+                        rb_iss_left    <= ~(8'd1 << rb_line[2:0]);
+                        rb_iss_sectors <= rb_mask;
+                        rb_iss_sector  <= first_pending(rb_mask);
+                    end
+                end
+
+                // seal the stripe, close its Open lines and hold its programs
+                R_FREEZE: begin
+                    rb_frozen_q <= frozen_now;
+                    if (rb_load && rq_fill_any) begin
+                        rb_state <= R_IDLE;
+                    end else if (!rb_held || rb_acc != rb_a) begin
+                        rb_state <= R_LOOK;
+                        rb_wait  <= 2'd2;
+                    end else if (frozen_now && rb_frozen_q) begin
+                        rb_state       <= R_RUN;
+                        rb_acc_src     <= 1'b1;
+                        rb_slots       <= src_slot;
+                        rb_slot_line   <= src_line;
+                        rb_flash       <= src_flash;
+                        rb_iss_left    <= src_flash;
+                        rb_iss_sectors <= src_flash != 8'd0 ? rb_mask : 8'd0;
+                        rb_iss_sector  <= first_pending(rb_mask);
+                    end
+                end
+
+                // fold every source into the scratch accumulator
+                R_RUN: begin
+                    if (!rbx_busy && rb_gap == 2'd0 && !rbx_start) begin
+                        if (rb_acc_src) begin
+                            rbx_start   <= 1'b1;
+                            rbx_par     <= 1'b1;
+                            rbx_src     <= {{SW-AW{1'b0}}, rb_a};
+                            rbx_sectors <= rb_mask;
+                            rb_acc_src  <= 1'b0;
+                            rb_gap      <= 2'd3;
+                        end else if (rb_slots != 8'd0) begin
+                            rbx_start   <= 1'b1;
+                            rbx_par     <= 1'b0;
+                            rbx_src     <= slot_of(rb_slot_line[PW*first_pending(rb_slots) +: PW],
+                                                   {rb_line[19], first_pending(rb_slots)});
+                            rbx_sectors <= rb_mask;
+                            rb_slots    <= rb_slots & ~(8'd1 << first_pending(rb_slots));
+                            rb_gap      <= 2'd3;
+                        end
+                    end
+                    if (rb_iss_sectors == 8'd0 && rb_iss_left == 8'd0 && rb_out == 7'd0 && !rb_acc_src &&
+                        rb_slots == 8'd0 && rb_quiet && !rbx_start)
+                        rb_settle <= rb_settle + {1'b0, !(&rb_settle)};
+                    else
+                        rb_settle <= 2'd0;
+                    if (rb_redo || rb_hand) begin
+                        rb_settle <= 2'd0;
+                        rb_in_acc <= 1'b0;
+                        if (rb_redo) begin
+                            rb_retry   <= 1'b1;
+                            rb_bad     <= 1'b0;
+                            rb_restart <= 1'b1;
+                            rb_clear   <= 1'b1;
+                            rb_state   <= R_CLEAR;
+                        end else begin
+                            rb_state    <= R_DELIVER;
+                            rbx_start   <= 1'b1;
+                            rbx_par     <= 1'b1;
+                            rbx_src     <= SCRATCH[SW-1:0];
+                            rbx_sectors <= rb_mask;
+                            rb_deliver  <= 1'b1;
+                            rb_gap      <= 2'd3;
+                        end
+                    end
+                end
+
+                // stream the rebuilt sectors to the client as if read from flash
+                R_DELIVER: begin
+                    if (rb_quiet && !rbx_start) begin
+                        rb_deliver <= 1'b0;
+                        rb_restart <= 1'b0;
+                        rb_clear   <= 1'b1;
+                        rb_state   <= R_CLEAR;
+                    end
+                end
+
+                default: begin
+                    if (rb_cleared)
+                        rb_state <= rb_restart ? R_LOOK : R_IDLE;
+                    rb_wait <= 2'd2;
+                end
+            endcase
+
+            // hand the client over at the start of the delivery, a fill with a context of its own
+            if (need_we)
+                rb_need[need_waddr] <= 1'b1;
+            if (rb_hand && !rb_load) begin
+                rb_client           <= {{3-FW{1'b0}}, new_ctx};
+                rb_need[rb_target]  <= 1'b0;
+            end
+            if (rb_hand) begin
+                if (rb_load) begin
+                    for (ri = 0; ri < LOADS; ri = ri + 1)
+                        if (rb_client[LW-1:0] == ri[LW-1:0]) begin
+                            lc_state[3*ri +: 3]  <= L_WAIT;
+                            lc_rb[ri]            <= 1'b1;
+                            lc_data_done[ri]     <= 1'b0;
+                            lc_evt_done[ri]      <= 1'b1;
+                            lc_status[2*ri +: 2] <= rb_bad ? 2'd2 : 2'd0;
+                        end
+                end else begin
+                    line_lost <= rb_bad;
+                    for (ri = 0; ri < FILLS; ri = ri + 1)
+                        if (new_ctx == ri[FW-1:0]) begin
+                            fc_state[3*ri +: 3]    <= F_WAIT;
+                            fc_slot[SW*ri +: SW]   <= rb_target;
+                            fc_missing[8*ri +: 8]  <= rb_mask;
+                            fc_issued[8*ri +: 8]   <= rb_mask;
+                            fc_taken[8*ri +: 8]    <= 8'd0;
+                            fc_received[8*ri +: 8] <= 8'd0;
+                            fc_map_sent[ri]        <= 1'b1;
+                            fc_map_done[ri]        <= 1'b1;
+                            fc_cut[ri]             <= 1'b0;
+                        end
+                end
             end
 
             // entries of loads by tag
@@ -772,7 +1240,7 @@ module buffer_reads #(
                 map_req_op    <= `PC_MOP_SWAP;
                 map_req_key   <= {1'b0, sw_lla};
                 map_req_data  <= sw_entry;
-                rev_pend      <= 1'b1;
+                rev_pend      <= !sw_degrade;
                 rev_line      <= sw_line;
                 rev_lla       <= sw_lla;
             end else if (map_fill) begin

@@ -9,7 +9,9 @@ module buffer_sched #(
     parameter SLOTS      = 16,
     parameter SW         = 4,
     parameter ACCS       = 6,
-    parameter AW         = 3
+    parameter AW         = 3,
+    parameter BLOCKS     = 1024,
+    parameter PAGES      = 64
 ) (
     input                       clk,
     input                       rst,
@@ -25,6 +27,7 @@ module buffer_sched #(
     // allocation offer to the tag stage
     input                       alloc_need,
     input                       alloc_take,
+    input                       alloc_stage,
     input                       floor_valid,
     input      [AW-1:0]         floor_acc,
     input                       touch_valid,
@@ -32,6 +35,11 @@ module buffer_sched #(
     output                      offer_valid,
     output reg [SW-1:0]         offer_slot,
     output reg [AW-1:0]         offer_acc,
+
+    // failed data lines staged again through the tag stage
+    output                      stage_valid,
+    output     [18:0]           stage_lla,
+    input                       stage_done,
 
     // selector view
     output     [SLOTS-1:0]      slot_turn,
@@ -91,8 +99,28 @@ module buffer_sched #(
     output     [18:0]           sw_lla,
     output     [31:0]           sw_entry,
     output     [19:0]           sw_line,
+    output                      sw_degrade,
     input                       swr_valid,
     input      [4:0]            swr_index,
+
+    // rebuilds: stripe lookup, freeze, reads of slots and accumulators, scratch clear
+    input      [16:0]           rb_loc,
+    output reg                  rb_held,
+    output reg [AW-1:0]         rb_acc,
+    output     [7:0]            rb_taken,
+    input                       rb_freeze,
+    input      [AW-1:0]         rb_freeze_acc,
+    input                       rbx_start,
+    input                       rbx_par,
+    input      [SW-1:0]         rbx_src,
+    input      [7:0]            rbx_sectors,
+    output                      rbx_busy,
+    output reg                  rbo_valid,
+    output reg [8:0]            rbo_beat,
+    output reg [127:0]          rbo_data,
+    input                       rbo_ready,
+    input                       rb_clear,
+    output reg                  rb_cleared,
 
     // channels
     output reg [CHANNELS-1:0]     cmd_valid,
@@ -124,6 +152,14 @@ module buffer_sched #(
     localparam GROUPS  = 2;
     localparam PER_DIE = SLOTS / DIES;
     localparam FLIGHTS = 4 * CHANNELS;
+    localparam SCRATCH = ACCS;
+    // group 1 starts half a block in, so the groups cross block boundaries apart
+    localparam integer HALF_PAGE_I  = PAGES / 2;
+    localparam integer LAST_PAGE_I  = PAGES - 1;
+    localparam integer LAST_BLOCK_I = BLOCKS - 1;
+    localparam [5:0] HALF_PAGE  = HALF_PAGE_I[5:0];
+    localparam [5:0] LAST_PAGE  = LAST_PAGE_I[5:0];
+    localparam [9:0] LAST_BLOCK = LAST_BLOCK_I[9:0];
 
     integer i, j, c, g, l;
     integer ri, rj, rc, rg;
@@ -222,6 +258,13 @@ module buffer_sched #(
     reg [FLIGHTS-1:0]  fl_valid;
     reg [CHANNELS-1:0] fl_room;
 
+    // a stripe whose member is rebuilt issues nothing until its sources are read
+    reg [ACCS-1:0] frozen;
+    always @(*) begin
+        for (j = 0; j < ACCS; j = j + 1)
+            frozen[j] = rb_freeze && rb_freeze_acc == j[AW-1:0];
+    end
+
     // The issue logic looks at one channel a cycle, both of its dies. A channel
     // starts a program at most once per line transfer, so the scan costs nothing.
     reg [2:0]           scan_ch;
@@ -239,7 +282,7 @@ module buffer_sched #(
             hit = {ACCS{1'b0}};
             for (c = 0; c < CHANNELS; c = c + 1)
                 if (scan_ch == c[2:0])
-                    hit = die_hit[ACCS*(8*g + c) +: ACCS];
+                    hit = die_hit[ACCS*(8*g + c) +: ACCS] & ~frozen;
             any = 1'b0; taken = 1'b0; issued = 1'b0; pok = 1'b0; sealed = 1'b0;
             die_parity[g] = 1'b0;
             die_acc[AW*g +: AW] = {AW{1'b0}};
@@ -277,6 +320,17 @@ module buffer_sched #(
         for (c = 0; c < CHANNELS; c = c + 1)
             fl_room[c] = !(&fl_valid[4*c +: 4]);
     end
+
+    function [2:0] first_sector;
+        input [7:0] v;
+        integer n;
+        begin
+            first_sector = 3'd0;
+            for (n = 7; n >= 0; n = n - 1)
+                if (v[n])
+                    first_sector = n[2:0];
+        end
+    endfunction
 
     function [1:0] first_free4;
         input [2:0] v;
@@ -410,11 +464,12 @@ module buffer_sched #(
     // swap queue of flight entries whose data reached the die
     wire        swq_empty;
     wire        swq_full;
-    wire [43:0] swq_head;
+    wire [44:0] swq_head;
     wire [5:0]  swq_level;
-    pc_sync_fifo #(.ADDR_W(5), .DATA_W(44)) swap_queue (
+    wire        ev_failed = ev_data && ev_kind && ev_status[0];
+    pc_sync_fifo #(.ADDR_W(5), .DATA_W(45)) swap_queue (
         .clk(clk), .rst(rst),
-        .wr_en(ev_data && !ev_kind), .wr_data({ev_fl, ev_info}), .full(swq_full),
+        .wr_en((ev_data && !ev_kind) || ev_failed), .wr_data({ev_failed, ev_fl, ev_info}), .full(swq_full),
         .rd_en(sw_valid && sw_ready), .rd_data(swq_head), .empty(swq_empty),
         .level(swq_level)
     );
@@ -422,7 +477,25 @@ module buffer_sched #(
     assign sw_index = swq_head[43:39];
     assign sw_lla   = swq_head[38:20];
     assign sw_line  = swq_head[19:0];
-    assign sw_entry = {1'b1, 1'b0, sw_line[19], sw_line[18:9], sw_line[8:3], sw_line[2:0], 10'd0};
+    assign sw_degrade = swq_head[44];
+    assign sw_entry = {1'b1, sw_degrade, sw_line[19], sw_line[18:9], sw_line[8:3], sw_line[2:0], 10'd0};
+
+    // A failed data line keeps its pending-program entry, and so the version rule,
+    // until the tag stage has staged it again or merged it into the Open version.
+    wire        rsq_empty, rsq_full;
+    wire [23:0] rsq_head;
+    wire [3:0]  rsq_level;
+    pc_sync_fifo #(.ADDR_W(3), .DATA_W(24)) restage_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(ev_failed), .wr_data({ev_fl, ev_info[38:20]}), .full(rsq_full),
+        .rd_en(stage_done), .rd_data(rsq_head), .empty(rsq_empty), .level(rsq_level)
+    );
+    // The line is staged only once its own swap is answered and its slot freed, so
+    // a load never finds two older versions of the LLA.
+    wire [4:0] stage_fl = rsq_head[23:19];
+    assign stage_valid = !rsq_empty && fl_released[stage_fl];
+    assign stage_lla   = rsq_head[18:0];
+
 
     // ------------------------------------------------------------------
     // allocation offer from the building stripes
@@ -535,7 +608,9 @@ module buffer_sched #(
     wire prefer1 = grp_pending1 < grp_pending0 ||
                    (grp_pending1 == grp_pending0 && !last_group);
     wire create_group = grp_room1 && (!grp_room0 || prefer1);
-    wire can_create = init_done && started && free_acc_valid && active_count < ACCS - 1 &&
+    // a staged line may take the reserve accumulator
+    wire can_create = init_done && started && free_acc_valid &&
+                      (active_count < ACCS - 1 || (alloc_stage && active_count < ACCS)) &&
                       (grp_room0 || grp_room1);
     // the choice of a new stripe is registered; a create is followed by three quiet
     // cycles, so a stale choice is never used twice
@@ -562,7 +637,7 @@ module buffer_sched #(
     // A beat read is chosen a cycle ahead into the request register, which
     // then waits for its read port: the front has the line read bus first,
     // folds have the accumulator read bus first.
-    reg          xq_valid, xq_par;
+    reg          xq_valid, xq_par, xq_rb;
     reg [2:0]    xq_ch;
     reg [SW-1:0] xq_src;
     reg [8:0]    xq_beat;
@@ -589,6 +664,24 @@ module buffer_sched #(
         end
     end
 
+    // Rebuild reads of slots and accumulators share the transfer read path. They
+    // take a beat only when no channel wants one, one beat in flight at a time,
+    // and land in their own output register.
+    reg          rbx_active, rbx_inflight, rbx_src_par;
+    reg [SW-1:0] rbx_source;
+    reg [7:0]    rbx_left;
+    reg [8:0]    rbx_ptr, rbx_cur;
+    assign rbx_busy = rbx_active || rbx_inflight || rbo_valid;
+    wire   xr_rb = !xr && rbx_active && !rbx_inflight && !rbo_valid && xq_free;
+    wire [7:0] rbx_rest = rbx_left & ~(8'd1 << rbx_ptr[8:6]);
+    reg  [2:0] rbx_next;
+    always @(*) begin
+        rbx_next = 3'd0;
+        for (c = 7; c >= 0; c = c - 1)
+            if (rbx_rest[c])
+                rbx_next = c[2:0];
+    end
+
     always @(*) begin
         tb_en   = xq_valid && !xq_par;
         tb_slot = xq_src;
@@ -599,7 +692,7 @@ module buffer_sched #(
     end
 
     // line and parity data come two cycles after the read
-    reg          rd2_valid, rd2_par;
+    reg          rd2_valid, rd2_par, rd_rb, rd2_rb;
     reg [2:0]    rd2_ch;
     wire [127:0] rd_data = rd2_par ? ro_data : tb_data;
 
@@ -632,6 +725,22 @@ module buffer_sched #(
     end
 
     // ------------------------------------------------------------------
+    // stripe of a rebuilt line, by row position
+
+    reg rb_clear_pend;
+    always @(posedge clk) begin
+        rb_held <= 1'b0;
+        rb_acc  <= {AW{1'b0}};
+        for (j = 0; j < ACCS; j = j + 1)
+            if (st_active[j] && st_group[j] == rb_loc[16] && st_block[10*j +: 10] == rb_loc[15:6] &&
+                st_page[6*j +: 6] == rb_loc[5:0]) begin
+                rb_held <= 1'b1;
+                rb_acc  <= j[AW-1:0];
+            end
+    end
+    assign rb_taken = st_taken[8*rb_freeze_acc +: 8];
+
+    // ------------------------------------------------------------------
     // stripe release and accumulator clear
 
     reg [ACCS-1:0] st_done;
@@ -639,7 +748,7 @@ module buffer_sched #(
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1)
             st_done[j] = st_active[j] && !st_building[j] && st_par_passed[j] &&
-                         &st_issued[8*j +: 8];
+                         &st_issued[8*j +: 8] && !frozen[j];
     end
 
     // ------------------------------------------------------------------
@@ -681,7 +790,7 @@ module buffer_sched #(
             last_group    <= 1'b1;
             started       <= 1'b0;
             grp_block     <= {10*GROUPS{1'b0}};
-            grp_page      <= {6'd32, 6'd0};
+            grp_page      <= {HALF_PAGE, 6'd0};
             grp_seq       <= {4*GROUPS{1'b0}};
             die_seq       <= {4*DIES{1'b0}};
             die_out       <= {2*DIES{1'b0}};
@@ -725,6 +834,21 @@ module buffer_sched #(
             rd2_ch        <= 3'd0;
             xq_valid      <= 1'b0;
             xq_par        <= 1'b0;
+            xq_rb         <= 1'b0;
+            rd_rb         <= 1'b0;
+            rd2_rb        <= 1'b0;
+            rbx_active    <= 1'b0;
+            rbx_inflight  <= 1'b0;
+            rbx_src_par   <= 1'b0;
+            rbx_source    <= {SW{1'b0}};
+            rbx_left      <= 8'd0;
+            rbx_ptr       <= 9'd0;
+            rbx_cur       <= 9'd0;
+            rbo_valid     <= 1'b0;
+            rbo_beat      <= 9'd0;
+            rb_cleared    <= 1'b0;
+            rb_clear_pend <= 1'b0;
+
             xq_ch         <= 3'd0;
             xq_src        <= {SW{1'b0}};
             xq_beat       <= 9'd0;
@@ -771,7 +895,7 @@ module buffer_sched #(
                     st_idle[12*rj +: 12] <= 12'd0;
                 else if (tick && st_idle[12*rj +: 12] != 12'hFFF)
                     st_idle[12*rj +: 12] <= st_idle[12*rj +: 12] + 1'b1;
-                if (seal[rj])
+                if (seal[rj] || frozen[rj])
                     st_building[rj] <= 1'b0;
                 if (st_done[rj])
                     st_active[rj] <= 1'b0;
@@ -832,8 +956,11 @@ module buffer_sched #(
                 if (create && create_group_q == rg[0]) begin
                     grp_seq[4*rg +: 4]  <= grp_seq[4*rg +: 4] + 1'b1;
                     grp_page[6*rg +: 6] <= grp_page[6*rg +: 6] + 1'b1;
-                    if (&grp_page[6*rg +: 6])
-                        grp_block[10*rg +: 10] <= grp_block[10*rg +: 10] + 1'b1;
+                    if (grp_page[6*rg +: 6] == LAST_PAGE) begin
+                        grp_page[6*rg +: 6]    <= 6'd0;
+                        grp_block[10*rg +: 10] <= grp_block[10*rg +: 10] == LAST_BLOCK ? 10'd0 :
+                                                  grp_block[10*rg +: 10] + 1'b1;
+                    end
                 end
             end
 
@@ -904,7 +1031,7 @@ module buffer_sched #(
                     if (xf_sent[10*rc +: 10] == 10'd511)
                         xf_active[rc] <= 1'b0;
                 end
-                if (rd2_valid && rd2_ch == rc[2:0]) begin
+                if (rd2_valid && !rd2_rb && rd2_ch == rc[2:0]) begin
                     xf_inflight[rc] <= 1'b0;
                     wdata_valid[rc] <= 1'b1;
                     wdata[128*rc +: 128] <= rd_data;
@@ -913,17 +1040,53 @@ module buffer_sched #(
             rd_valid  <= xq_grant;
             rd_par    <= xq_par;
             rd_ch     <= xq_ch;
+            rd_rb     <= xq_rb;
             rd2_valid <= rd_valid;
             rd2_par   <= rd_par;
             rd2_ch    <= rd_ch;
+            rd2_rb    <= rd_rb;
             if (xq_free)
-                xq_valid <= xr;
+                xq_valid <= xr || xr_rb;
             if (xr) begin
                 xf_rr   <= xr_ch + 1'b1;
                 xq_par  <= xf_par[xr_ch];
                 xq_ch   <= xr_ch;
+                xq_rb   <= 1'b0;
                 xq_src  <= xf_src[SW*xr_ch +: SW];
                 xq_beat <= xf_rd[10*xr_ch +: 9];
+            end else if (xr_rb) begin
+                xq_par  <= rbx_src_par;
+                xq_rb   <= 1'b1;
+                xq_src  <= rbx_source;
+                xq_beat <= rbx_ptr;
+            end
+
+            // rebuild read stream: the sectors of one slot or accumulator
+            if (rbx_start) begin
+                rbx_active  <= rbx_sectors != 8'd0;
+                rbx_src_par <= rbx_par;
+                rbx_source  <= rbx_src;
+                rbx_left    <= rbx_sectors;
+                rbx_ptr     <= {first_sector(rbx_sectors), 6'd0};
+            end
+            if (xr_rb) begin
+                rbx_inflight <= 1'b1;
+                rbx_cur      <= rbx_ptr;
+                if (&rbx_ptr[5:0]) begin
+                    rbx_left <= rbx_rest;
+                    rbx_ptr  <= {rbx_next, 6'd0};
+                    if (rbx_rest == 8'd0)
+                        rbx_active <= 1'b0;
+                end else
+                    rbx_ptr <= rbx_ptr + 1'b1;
+            end
+            if (rbo_valid && rbo_ready)
+                rbo_valid <= 1'b0;
+            if (rd2_valid && rd2_rb) begin
+                rbx_inflight <= 1'b0;
+                rbo_valid    <= 1'b1;
+                rbo_beat     <= rbx_cur;
+                rbo_data     <= rd_data;
             end
 
             // entries of the pending-program table
@@ -954,7 +1117,8 @@ module buffer_sched #(
                     fl_passed[ri]   <= 1'b0;
                     fl_released[ri] <= 1'b0;
                 end
-                if (ev_data && ev_kind && ev_fl == ri[4:0]) begin
+                if ((ev_data && ev_kind && !ev_status[0] && ev_fl == ri[4:0]) ||
+                    (stage_done && stage_fl == ri[4:0])) begin
                     fl_passed[ri] <= 1'b1;
                     if (fl_released[ri] || (swr_valid && swr_index == ri[4:0]))
                         fl_valid[ri] <= 1'b0;
@@ -973,11 +1137,13 @@ module buffer_sched #(
             end
 
             // events
-            if (ev_data && ev_kind) begin
+            // a pass releases the version rule; a failed line hands it to its staged copy
+            if (ev_data && ev_kind && !ev_status[0]) begin
                 pass_valid <= 1'b1;
                 pass_lla   <= ev_info[38:20];
-                prog_fail  <= ev_status[0];
             end
+            if (ev_data && ev_kind)
+                prog_fail <= ev_status[0];
             if (ev_stripe && !ev_id[3])
                 prog_fail <= ev_status[0];
             if (ev && ev_id[5]) begin
@@ -986,7 +1152,10 @@ module buffer_sched #(
                 rev_status <= ev_status;
             end
 
-            // zero released accumulators, one at a time
+            // zero released accumulators and the rebuild scratch, one at a time
+            rb_cleared <= 1'b0;
+            if (rb_clear)
+                rb_clear_pend <= 1'b1;
             case (clr_phase)
                 2'd0: begin
                     for (rj = ACCS - 1; rj >= 0; rj = rj - 1)
@@ -995,9 +1164,21 @@ module buffer_sched #(
                             clr_start <= 1'b1;
                             clr_acc   <= rj[AW-1:0];
                         end
+                    if (rb_clear_pend) begin
+                        clr_phase <= 2'd1;
+                        clr_start <= 1'b1;
+                        clr_acc   <= SCRATCH[AW-1:0];
+                    end
                 end
                 2'd1: clr_phase <= 2'd2;
-                default: if (!clr_busy) clr_phase <= 2'd0;
+                default:
+                    if (!clr_busy) begin
+                        clr_phase <= 2'd0;
+                        if (clr_acc == SCRATCH[AW-1:0] && rb_clear_pend) begin
+                            rb_cleared    <= 1'b1;
+                            rb_clear_pend <= 1'b0;
+                        end
+                    end
             endcase
         end
     end
@@ -1005,6 +1186,6 @@ module buffer_sched #(
     assign idle = !(|st_active) && !(|fl_valid) && &is_free;
 
     // unused bits of shared buses
-    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1]};
+    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level};
 
 endmodule

@@ -146,7 +146,12 @@ module tb_buffer_core;
     reg         pool_parity [0:POOL-1];
     reg         pool_pad [0:POOL-1];
     reg [18:0]  pool_lla [0:POOL-1];
+    reg         pool_failed [0:POOL-1];
+    reg [7:0]   pool_bad [0:POOL-1];
     integer     pool_used = 0;
+    integer     fail_percent = 0;
+    reg         fail_row [0:131071];
+    integer     prog_failures = 0;
 
     // ------------------------------------------------------------------
     // host memory model and request queue
@@ -375,6 +380,12 @@ module tb_buffer_core;
     // channel stubs: flash pages in a pool, programs and sector reads
 
 
+    function unreadable(input integer n, input [2:0] sector);
+        begin
+            unreadable = n >= 0 && (pool_failed[n] || pool_bad[n][sector]);
+        end
+    endfunction
+
     function integer pool_find(input [19:0] key);
         integer n;
         begin
@@ -467,6 +478,8 @@ module tb_buffer_core;
                         pool_pad[p]    = cmd_pad[c];
                         pool_parity[p] = cmd_spare[64*c + 30];
                         pool_lla[p]    = cmd_spare[64*c +: 19];
+                        pool_failed[p] = 1'b0;
+                        pool_bad[p]    = 8'd0;
                         check(cmd_spare[64*c + 31] == cmd_pad[c], "pad flag in the spare word");
                         ch_pool[c] = p;
                         ch_beat[c] = 0;
@@ -518,6 +531,15 @@ module tb_buffer_core;
                     d = ch_key[c][19:16];
                     add_event(c, 1'b0, ch_id[c], 8'd0, cycle + 2);
                     die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + PROG_TIME;
+                    // a failed page reads back uncorrectable from then on
+                    // at most one failure a stripe, which single parity can rebuild
+                    if (!pool_pad[ch_pool[c]] && !pool_parity[ch_pool[c]] && ($urandom % 100) < fail_percent &&
+                        !fail_row[{ch_key[c][19], ch_key[c][15:0]}]) begin
+                        ch_fail_next[d] = 1'b1;
+                        fail_row[{ch_key[c][19], ch_key[c][15:0]}] = 1'b1;
+                    end
+                    pool_failed[ch_pool[c]] = ch_fail_next[d];
+                    if (ch_fail_next[d]) prog_failures = prog_failures + 1;
                     add_event(c, 1'b1, ch_id[c], {7'd0, ch_fail_next[d]}, die_busy_until[d]);
                     ch_fail_next[d] = 1'b0;
                     ch_state[c] = 0;
@@ -529,12 +551,14 @@ module tb_buffer_core;
                         rd_on = 1'b0;
                     end
                     if (ch_beat[c] == 64) begin
-                        add_event(c, 1'b1, ch_id[c], 8'd0, cycle + 1);
+                        add_event(c, 1'b1, ch_id[c], unreadable(ch_pool[c], ch_sector[c]) ? 8'h80 : 8'd0,
+                                  cycle + 1);
                         ch_state[c] = 0;
                     end else if (!rd_on && ($urandom % 8) != 0) begin
                         rd_on = 1'b1;
-                        rdata[128*c +: 128] <= ch_pool[c] >= 0 ?
-                            pool_line[ch_pool[c]*512 + ch_sector[c]*64 + ch_beat[c]] : 128'd0;
+                        rdata[128*c +: 128] <= ch_pool[c] < 0 ? 128'd0 :
+                            pool_line[ch_pool[c]*512 + ch_sector[c]*64 + ch_beat[c]] ^
+                            (unreadable(ch_pool[c], ch_sector[c]) ? {4{32'hDEAD_BEEF}} : 128'd0);
                         rdata_id[6*c +: 6] <= ch_id[c];
                         rdata_last[c] <= ch_beat[c] == 63;
                     end
@@ -549,6 +573,18 @@ module tb_buffer_core;
 
     // ------------------------------------------------------------------
     // checks of programmed stripes: members XOR to zero
+
+    // a stripe without a failed or unreadable member
+    function stripe_sound(input integer n);
+        integer m2;
+        begin
+            stripe_sound = 1'b1;
+            for (m2 = 0; m2 < pool_used; m2 = m2 + 1)
+                if (pool_key[m2][19] == pool_key[n][19] && pool_key[m2][15:0] == pool_key[n][15:0] &&
+                    (pool_failed[m2] || pool_bad[m2] != 8'd0))
+                    stripe_sound = 1'b0;
+        end
+    endfunction
 
     task check_parity;
         integer n, m, b, members, stripes;
@@ -606,6 +642,34 @@ module tb_buffer_core;
         end
     endtask
 
+    // state of the slots, stripes and engines, printed when the buffer does not drain
+    task dump_state;
+        integer n2;
+        begin
+            for (n2 = 0; n2 < 16 * LPD; n2 = n2 + 1)
+                $display("  slot %0d state %0d lla %0d acc %0d count %0d older %0d", n2,
+                         dut.front.st[3*n2 +: 3], dut.front.lla[19*n2 +: 19], dut.front.acc[3*n2 +: 3],
+                         dut.front.count[8*n2 +: 8], dut.front.older[n2]);
+            $display("  stripes active %b building %b parity sent %b passed %b", dut.sched.st_active,
+                     dut.sched.st_building, dut.sched.st_par_sent, dut.sched.st_par_passed);
+            for (n2 = 0; n2 < 6; n2 = n2 + 1)
+                $display("  stripe %0d group %0d block %0d page %0d taken %b issued %b", n2,
+                         dut.sched.st_group[n2], dut.sched.st_block[10*n2 +: 10], dut.sched.st_page[6*n2 +: 6],
+                         dut.sched.st_taken[8*n2 +: 8], dut.sched.st_issued[8*n2 +: 8]);
+            $display("  flights valid %h passed %h released %h", dut.sched.fl_valid, dut.sched.fl_passed,
+                     dut.sched.fl_released);
+            $display("  fills %h loads %h rebuild state %0d client %0d load %0d line %h mask %b",
+                     dut.reads.fc_state, dut.reads.lc_state, dut.reads.rb_state, dut.reads.rb_client,
+                     dut.reads.rb_load, dut.reads.rb_line, dut.reads.rb_mask);
+            $display("  rebuild held %0d acc %0d a %0d frozen %0d waiting %b f1 %0d slot %0d f2 %0d acc %0d busy %b",
+                     dut.reads.rb_held, dut.reads.rb_acc, dut.reads.rb_a, dut.reads.frozen_now,
+                     dut.reads.rb_waiting, dut.reads.f1_valid, dut.reads.f1_slot, dut.reads.f2_valid,
+                     dut.reads.f2_acc, dut.reads.acc_busy);
+            $display("  stage valid %0d busy %0d, walk %0d, t2 valid %0d stage %0d", dut.sched.stage_valid,
+                     dut.front.stage_busy, dut.front.walk_state, dut.front.t2_valid, dut.front.t2_stage);
+        end
+    endtask
+
     task flush_and_wait;
         integer t0;
         begin
@@ -616,6 +680,8 @@ module tb_buffer_core;
             t0 = cycle;
             while (!buffer_idle && cycle - t0 < 2000000) @(posedge clk);
             check(buffer_idle, "buffer drains after a flush");
+            if (!buffer_idle)
+                dump_state;
         end
     endtask
 
@@ -644,6 +710,7 @@ module tb_buffer_core;
         for (n = 0; n < NLLA*8192; n = n + 1) model[n] = 8'd0;
         for (n = 0; n < NLLA*128; n = n + 1) ever[n] = 1'b0;
         for (n = 0; n < NLLA; n = n + 1) fwd[n] = 32'd0;
+        for (n = 0; n < 131072; n = n + 1) fail_row[n] = 1'b0;
         for (n = 0; n < CH; n = n + 1) begin
             ch_state[n] = 0;
             ev_n[n] = 0;
@@ -661,6 +728,9 @@ module tb_buffer_core;
         t0 = cycle;
         while (!core_ready && cycle - t0 < 10000) @(posedge clk);
         check(core_ready, "core ready after reset");
+
+        // +failures runs only the failure phases
+        if (!$test$plusargs("failures")) begin
 
         // full lines, sequential, with loads mixed in
         $display("tb: sequential full lines");
@@ -761,7 +831,44 @@ module tb_buffer_core;
         flush_and_wait;
         read_back(100, 40);
 
+        end
+
+        // program failures of data lines, with rewrites and loads while they are rebuilt
+        $display("tb: program failures");
+        fail_percent = 30;
+        for (k = 0; k < 3; k = k + 1) begin
+            for (n = 0; n < 12; n = n + 1)
+                for (m = 0; m < 128; m = m + 1) begin
+                    if (k == 0 || (m % 5) == (n % 5))
+                        push_store({n[18:0] + 19'd150, m[6:0]}, k == 0 ? {64{1'b1}} : 64'hFFFF_0000_FF00_00FF,
+                                   pattern({n[18:0] + 19'd150, m[6:0]}, 600 + k));
+                    if (m % 29 == 3)
+                        push_load({n[18:0] + 19'd150, m[6:0] ^ 7'd5});
+                end
+            for (n = 0; n < 12; n = n + 1)
+                push_load({n[18:0] + 19'd150, 7'd77});
+        end
+        wait_acks;
+        wait_loads;
+        flush_and_wait;
+        fail_percent = 0;
+        read_back(150, 12);
+
+        // uncorrectable sectors of lines on flash: loads rebuild them from their stripes
+        $display("tb: uncorrectable sectors");
+        for (n = 0; n < 12; n = n + 1) begin
+            sw_pool = pool_find({fwd[150 + n][29], fwd[150 + n][12:10], fwd[150 + n][28:19], fwd[150 + n][18:13]});
+            if (sw_pool >= 0 && stripe_sound(sw_pool)) begin
+                pool_bad[sw_pool] = 8'b0000_0001 << (n % 8);
+                for (m = 0; m < 16; m = m + 1)
+                    push_load({n[18:0] + 19'd150, n[2:0], m[3:0]});
+            end
+        end
+        wait_loads;
+        check(prog_failures > 0, "program failures were injected");
+
         check_parity;
+        $display("tb: %0d program failures", prog_failures);
         $display("tb: %0d cycles with a Closed slot still receiving stores", barrier_seen);
         $display("tb: %0d programs, %0d parity, %0d pads, %0d sector reads, %0d swaps, %0d flash loads",
                  programs, parities, pads, reads, swaps, loads_flash);
