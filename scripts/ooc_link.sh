@@ -3,7 +3,14 @@
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
+
+# OOC_SEED=N places with nextpnr seed N in a folder of its own; unset, nextpnr's default seed is used
+seed_option=()
 out=$root/build/link/ooc
+if [ -n "${OOC_SEED:-}" ]; then
+    seed_option=(--seed "$OOC_SEED")
+    out=$root/build/link/ooc-seed$OOC_SEED
+fi
 mkdir -p "$out"
 cd "$out"
 
@@ -120,7 +127,7 @@ yosys -l yosys.log -q -p "read_verilog -I$root/rtl/include \
 # place and route
 echo "ooc_link: placing and routing"
 status=0
-nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static --json link.json \
+nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static "${seed_option[@]}" --json link.json \
     --pre-pack constrain.py --report report.json --log nextpnr.log > /dev/null 2>&1 || status=$?
 
 # report resources against the budget

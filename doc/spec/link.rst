@@ -177,7 +177,7 @@ The ``core_clk`` ports are those of the Unit interfaces, section Link to transac
      - out
      - LVDS pads
 
-The PHY ties ECLKSYNCB ``STOP``, CLKDIVF ``RST`` and ``ALIGNWD`` and IDDRX2F ``ALIGNWD`` to zero. Bit and word alignment are done in fabric, so no gearbox slip is needed and the simulation models do not have to reproduce one.
+The PHY ties ECLKSYNCB ``STOP``, CLKDIVF ``RST`` and ``ALIGNWD`` and IDDRX2F ``ALIGNWD`` to zero. It registers the DELAYF controls once more beside the pads, so a tap move takes effect one cycle after ``link_rx_align`` orders it, well inside the settle time that follows every move. Bit and word alignment are done in fabric, so no gearbox slip is needed and the simulation models do not have to reproduce one.
 
 Training and alignment
 ----------------------
@@ -186,7 +186,7 @@ The receiver aligns while the host sends its training sequence (30 training word
 
 1. Tap sweep. Every DELAYF starts at tap 0 and steps up one tap at a time to tap 127. At each tap the lanes settle for 9 cycles and are then observed for 65 cycles. In the pattern the newest nibble of a lane has at most one change between neighbouring bits, and the nibble before it is its complement. A lane matches when this has held for three cycles in a row, which covers 16 bits of the pattern. The run length of the newest bit gives the delay to the word boundary (0 to 3 bits), and the run's value with the word parity gives the half, so that a steady lane shows one phase, 0 to 7, in every cycle. A tap is clean for a lane when it saw at least 16 matches with one phase and no match with another. Host control frames in the window mostly miss the pattern, so they cost matches, and a false match needs 16 bits of frame data to fit the pattern.
 2. Centring. For every lane the sweep keeps the longest run of clean taps with one phase. A run that is bounded by unclean or other-phase taps on both sides is an eye, and the lane goes to its middle. A run that reaches tap 0 or tap 127 shows only one edge, and the lane goes 40 taps (half a bit time at about 25 ps a tap) from that edge. A lane whose run is shorter than 16 taps fails the sweep. The delay lines are then reloaded to tap 0 and each lane is stepped to its centre.
-3. Deskew. The lanes are observed once more to read their phases at the centred taps. Lane-to-lane skew makes the phases differ, and a lane whose bits arrive earlier needs more delay. The receiver looks for a start phase ``a`` such that every lane's phase lies in ``a`` to ``a+3`` modulo 8, with at least one lane at ``a``. Lane ``L`` is then delayed by ``(phase_L - a) mod 8 + (a mod 4)`` bit times, which is 0 to 6, taken from its 12-bit history. This lines all lanes up and puts the word boundary between the ones and the zeros of the pattern. Up to three bit times of skew are absorbed, against the two required.
+3. Deskew. The lanes are observed once more to read their phases at the centred taps. Lane-to-lane skew makes the phases differ, and a lane whose bits arrive earlier needs more delay. The receiver looks for a start phase ``a`` such that every lane's phase lies in ``a`` to ``a+3`` modulo 8, with at least one lane at ``a``. Lane ``L`` is then delayed by ``(phase_L - a) mod 8 + (a mod 4)`` bit times, which is 0 to 6, taken from the last 11 bits it received. This lines all lanes up and puts the word boundary between the ones and the zeros of the pattern. Up to three bit times of skew are absorbed, against the two required.
 4. Check. For 129 words the deskewed words are checked: at least 32 must be training words (``0xFFFFFFFF`` or zero) and none may have four equal bytes other than ``0x00`` and ``0xFF``, which is what a lane a word off would produce.
 
 A failure in any step restarts the sweep. After the check the receiver is aligned and the deframer starts. The deframer is one stage behind the deskewed word, and the header decode one stage before it.
@@ -227,7 +227,7 @@ Frame handling
 
 A header is a word whose bits 7:0 are a request or host control type, bits 15:8 zero, and for a host control frame bits 31:16 zero too. Between frames the deframer skips idle words and training words. Any other word is a bad header: it counts as a bad frame, and the deframer then skips words until an idle word or a header, counting one more bad frame for every 20 words skipped.
 
-The CRC register rests at ``0xFFFFFFFF`` between frames and takes each frame word but the last. The last word is compared with the inverted register, and the outcome of the frame is applied in the next cycle.
+The CRC register rests at ``0xFFFFFFFF`` between frames and takes each frame word but the last. The last word is compared with the inverted register. In the next cycle the outcome is formed and registered, and in the cycle after that it moves the expected number, the replay request, the counters and the link state. Only the staging ring's pointers move in the first cycle, because back-to-back masked stores leave the ring no cycle to spare. The distance of the sequence number from the expected number is taken at the third word of a frame, after the outcome of the frame before has been applied, and classified at the fourth.
 
 .. list-table:: Outcome of a frame with good CRC in state Up
    :header-rows: 1

@@ -30,6 +30,15 @@ module link_phy_rx #(
         .CLKI(rx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(rx_sclk)
     );
 
+    // register the delay controls once more next to the pads; the step logic
+    // sits far from the I/O, and the alignment settles long after every move
+    reg [LANES-1:0] loadn_q, move_q;
+
+    always @(posedge rx_sclk) begin
+        loadn_q <= delay_loadn;
+        move_q  <= delay_move;
+    end
+
     // one delay line and 1:4 deserializer per lane; the deserializer is left
     // out of reset, since the receiver retrains after every link reset and a
     // reset net from the fabric to every lane's I/O logic would only cost timing
@@ -45,7 +54,7 @@ module link_phy_rx #(
             // the tap count is kept in the fabric, so the limit flag is not needed
             /* verilator lint_off PINCONNECTEMPTY */
             DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
-                .A(pad_in), .LOADN(delay_loadn[lane]), .MOVE(delay_move[lane]),
+                .A(pad_in), .LOADN(loadn_q[lane]), .MOVE(move_q[lane]),
                 .DIRECTION(delay_direction[lane]), .Z(delayed), .CFLAG()
             );
             /* verilator lint_on PINCONNECTEMPTY */

@@ -110,6 +110,7 @@ module link_rx #(
     reg         decide;
     reg         crc_match;
     reg [1:0]   seq_class;
+    reg [15:0]  seq_distance;
     reg         no_room;
     reg [4:0]   hunt_count;
     reg [4:0]   pattern_count;
@@ -145,7 +146,6 @@ module link_rx #(
             mask_word <= aligned && in_frame && (kind == KIND_MASKED) && (index == 5'd3);
         end
     end
-    wire [15:0] seq_diff   = seq - expected_seq;
     wire [4:0]  entry_used = entry_ptr - copy_ptr;
     wire        ring_full  = entry_used[4] || (side_pending && entry_used == 5'd15);
 
@@ -186,6 +186,7 @@ module link_rx #(
             decide     <= 1'b0;
             crc_match  <= 1'b0;
             seq_class  <= SEQ_EXPECTED;
+            seq_distance <= 16'd0;
             no_room    <= 1'b0;
             hunt_count <= 5'd0;
         end else begin
@@ -197,9 +198,23 @@ module link_rx #(
             if (side_pending) begin
                 entry_write <= 1'b1;
                 entry_ptr   <= entry_ptr + 5'd1;
-                entry_data  <= {side_high, word, previous};
             end
+
+            // form a half beat every cycle from the registered word roles, so no
+            // frame state sits in front of the data; entry_write marks the ones kept
+            entry_data[63:32] <= word;
+            entry_data[31:0]  <= load_word ? {previous[31:26], chunk} : previous;
+            if (load_word || mask_word)
+                entry_data[71:64] <= 8'd0;
+            else if (data_word && data_count[0])
+                entry_data[71:64] <= data_count[1] ? data_side[15:8] : data_side[7:0];
+            else
+                entry_data[71:64] <= side_high;
             crc        <= ((in_frame && !at_last) || (!in_frame && header_ok && aligned)) ? crc_next : 32'hFFFF_FFFF;
+
+            // compare every word with the running CRC; only the compare made on
+            // the last word of a frame is used, by decide in the next cycle
+            crc_match <= (word == ~crc);
 
             if (!aligned) begin
                 in_frame <= 1'b0;
@@ -226,10 +241,16 @@ module link_rx #(
                 index <= index + 5'd1;
 
                 if (index == 5'd1) begin
-                    address   <= word;
-                    seq_class <= (seq_diff == 16'd0) ? SEQ_EXPECTED : seq_diff[15] ? SEQ_OLD : SEQ_AHEAD;
-                    no_room   <= 1'b0;
+                    address <= word;
+                    no_room <= 1'b0;
                 end
+
+                // compare the number a word later, once the outcome of the frame
+                // before has moved the expected number, and classify it a word after that
+                if (index == 5'd2)
+                    seq_distance <= seq - expected_seq;
+                if (index == 5'd3)
+                    seq_class <= (seq_distance == 16'd0) ? SEQ_EXPECTED : seq_distance[15] ? SEQ_OLD : SEQ_AHEAD;
 
                 // write each pair of data words as half a beat with half its side bits
                 previous <= word;
@@ -238,7 +259,6 @@ module link_rx #(
                     if (data_count[0]) begin
                         entry_write <= 1'b1;
                         entry_ptr   <= frame_base + {2'd0, data_count[3:1]};
-                        entry_data  <= {data_count[1] ? data_side[15:8] : data_side[7:0], word, previous};
                     end
                 end
 
@@ -246,7 +266,6 @@ module link_rx #(
                 if (mask_word) begin
                     entry_write  <= 1'b1;
                     entry_ptr    <= frame_base + 5'd8;
-                    entry_data   <= {8'd0, word, previous};
                     side_pending <= 1'b1;
                     side_high    <= {1'b0, 1'b1, `PC_ING_STORE_MASK, 4'd0};
                 end
@@ -255,7 +274,6 @@ module link_rx #(
                 if (load_word) begin
                     entry_write  <= 1'b1;
                     entry_ptr    <= frame_base;
-                    entry_data   <= {8'd0, word, previous[31:26], chunk};
                     side_pending <= 1'b1;
                     side_high    <= {1'b1, 1'b1, `PC_ING_LOAD, 4'd0};
                 end
@@ -266,9 +284,8 @@ module link_rx #(
                     no_room <= 1'b1;
 
                 if (at_last) begin
-                    in_frame  <= 1'b0;
-                    decide    <= 1'b1;
-                    crc_match <= (word == ~crc);
+                    in_frame <= 1'b0;
+                    decide   <= 1'b1;
                 end
             end
         end
@@ -283,17 +300,46 @@ module link_rx #(
     wire        accept       = take && (seq_class == SEQ_EXPECTED) && !no_room;
     wire        duplicate    = take && (seq_class == SEQ_OLD);
     wire        gap          = take && !accept && !duplicate;
-    wire        control_good = decide_good && !request;
     wire [3:0]  frame_entries = (kind == KIND_STORE) ? 4'd8 : (kind == KIND_MASKED) ? 4'd10 : 4'd2;
-    wire        flag_nak     = address[16 + `PC_CF_NAK];
-    wire        flag_aligned = address[16 + `PC_CF_RX_ALIGNED];
-    wire        flag_training = address[16 + `PC_CF_TRAINING];
 
     wire        header_bad   = aligned && !in_frame && !hunting && !header_ok && !word_idle && !word_train;
     wire        hunt_bad     = aligned && !in_frame && hunting && !header_ok && !word_idle &&
                                (hunt_count == HUNT_WORDS - 1);
-    wire        bad_now      = decide_bad || header_bad || hunt_bad;
-    wire        want_nak     = is_up && (decide_bad || gap || header_bad || hunt_bad);
+
+    // register the outcome as events and apply them a cycle later; only the
+    // ring pointers move at once, as back-to-back masked stores leave the ring
+    // no cycle to spare
+    reg         got_good, got_bad, got_nak, got_accept, got_duplicate, got_overrun, got_control;
+    reg [15:0]  got_number;
+    reg         flag_nak, flag_aligned, flag_training;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            got_good      <= 1'b0;
+            got_bad       <= 1'b0;
+            got_nak       <= 1'b0;
+            got_accept    <= 1'b0;
+            got_duplicate <= 1'b0;
+            got_overrun   <= 1'b0;
+            got_control   <= 1'b0;
+            got_number    <= 16'd0;
+            flag_nak      <= 1'b0;
+            flag_aligned  <= 1'b0;
+            flag_training <= 1'b0;
+        end else begin
+            got_good      <= decide_good;
+            got_bad       <= decide_bad || header_bad || hunt_bad;
+            got_nak       <= is_up && (decide_bad || gap || header_bad || hunt_bad);
+            got_accept    <= accept;
+            got_duplicate <= duplicate;
+            got_overrun   <= take && (seq_class == SEQ_EXPECTED) && no_room;
+            got_control   <= decide_good && !request;
+            got_number    <= address[15:0];
+            flag_nak      <= address[16 + `PC_CF_NAK];
+            flag_aligned  <= address[16 + `PC_CF_RX_ALIGNED];
+            flag_training <= address[16 + `PC_CF_TRAINING];
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -314,10 +360,10 @@ module link_rx #(
             host_ctrl_valid <= 1'b0;
             host_ctrl_data  <= 17'd0;
         end else begin
-            bad_frame       <= bad_now;
+            bad_frame       <= got_bad;
             nak_sent        <= 1'b0;
-            old_frame       <= duplicate;
-            overrun         <= take && (seq_class == SEQ_EXPECTED) && no_room;
+            old_frame       <= got_duplicate;
+            overrun         <= got_overrun;
             host_ctrl_valid <= 1'b0;
 
             // the acknowledged number is the expected number until the link is up
@@ -325,9 +371,9 @@ module link_rx #(
                 expected_seq <= resume_seq;
 
             // Training to Exchange to Up, driven by host control frames
-            if (control_good) begin
+            if (got_control) begin
                 host_ctrl_valid <= is_up || (link_state == EXCHANGE && !flag_training);
-                host_ctrl_data  <= {(is_up && flag_nak) || link_state == EXCHANGE, address[15:0]};
+                host_ctrl_data  <= {(is_up && flag_nak) || link_state == EXCHANGE, got_number};
                 if (link_state == TRAINING && aligned && flag_aligned)
                     link_state <= EXCHANGE;
                 if (link_state == EXCHANGE && !flag_training)
@@ -342,25 +388,27 @@ module link_rx #(
 
             // keep the staged beats of an accepted request
             if (accept) begin
-                frame_base   <= frame_base + {1'b0, frame_entries};
-                commit_ptr   <= frame_base + {1'b0, frame_entries};
+                frame_base <= frame_base + {1'b0, frame_entries};
+                commit_ptr <= frame_base + {1'b0, frame_entries};
+            end
+            if (got_accept) begin
                 expected_seq <= expected_seq + 16'd1;
                 nak_armed    <= 1'b1;
             end
 
-            if (duplicate)
+            if (got_duplicate)
                 reack_toggle <= ~reack_toggle;
 
             // one replay request per loss
-            if (want_nak && nak_armed) begin
+            if (got_nak && nak_armed) begin
                 nak_armed  <= 1'b0;
                 nak_sent   <= 1'b1;
             end
 
             // count consecutive bad frames
-            if (bad_now)
-                bad_run <= (decide_good ? 4'd0 : bad_run) + 4'd1;
-            else if (decide_good)
+            if (got_bad)
+                bad_run <= (got_good ? 4'd0 : bad_run) + 4'd1;
+            else if (got_good)
                 bad_run <= 4'd0;
             if (bad_run >= BAD_FRAME_LIMIT)
                 retrain_req <= 1'b1;

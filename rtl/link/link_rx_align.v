@@ -134,6 +134,12 @@ module link_rx_align #(
     wire [6:0] middle      = best_start + best_length[7:1];
     reg  [6:0] visit_center;
 
+    // the centre is registered before it loads the step count
+    reg  [6:0] center_q;
+
+    always @(posedge clk)
+        center_q <= visit_center;
+
     always @(*) begin
         if (best_start == 7'd0 && best_end[7])
             visit_center = 7'd64;
@@ -192,7 +198,7 @@ module link_rx_align #(
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
-            reg  [11:0] history;
+            reg  [11:1] history;
             reg  [4:0]  agree_count;
             reg         disagree;
             reg  [2:0]  phase;
@@ -200,12 +206,13 @@ module link_rx_align #(
             reg  [2:0]  skew;
             reg  [1:0]  streak;
 
-            // keep three nibbles, newest bit at the top
+            // keep three nibbles, newest bit at the top; the oldest bit is
+            // never needed, since the largest delay is six bits
             always @(posedge clk or posedge rst) begin
                 if (rst)
-                    history <= 12'd0;
+                    history <= 11'd0;
                 else
-                    history <= {lanes[4*lane+3 -: 4], history[11:4]};
+                    history <= {lanes[4*lane+3 -: 4], history[11:5]};
             end
 
             // the pattern makes the newest nibble one run-shaped value and the
@@ -295,8 +302,23 @@ module link_rx_align #(
                                      (state == ST_STEP_HIGH && step_lane == lane && steps_left != 7'd0);
             end
 
-            // delayed nibble of this lane
-            assign deskewed[4*lane+3 -: 4] = history[4'd11 - {1'b0, skew} -: 4];
+            // delayed nibble of this lane, picked by a case so that no
+            // subtraction sits in front of the word register
+            reg [3:0] delayed;
+            always @(*) begin
+                case (skew)
+                    3'd0:    delayed = history[11:8];
+                    3'd1:    delayed = history[10:7];
+                    3'd2:    delayed = history[9:6];
+                    3'd3:    delayed = history[8:5];
+                    3'd4:    delayed = history[7:4];
+                    3'd5:    delayed = history[6:3];
+                    3'd6:    delayed = history[5:2];
+                    default: delayed = history[4:1];
+                endcase
+            end
+
+            assign deskewed[4*lane+3 -: 4] = delayed;
         end
     endgenerate
 
@@ -407,12 +429,11 @@ module link_rx_align #(
 
                 // find one lane's centre, give up if its eye is too narrow
                 ST_CENTER: begin
-                    if (timer[0]) begin
-                        steps_left <= visit_center;
-                        eye_wide   <= (best_length >= MIN_EYE_TAPS);
-                    end
+                    if (timer[0])
+                        eye_wide <= (best_length >= MIN_EYE_TAPS);
                     if (timer[1]) begin
-                        timer <= 8'd0;
+                        steps_left <= center_q;
+                        timer      <= 8'd0;
                         state <= eye_wide ? ST_STEP_HIGH : ST_LOAD;
                     end
                 end
