@@ -254,7 +254,7 @@ Sequence numbers, credits and responses
 
 The acknowledged number in ``core_clk`` counts ``req_done`` pulses. The credit limit steps by one a cycle toward the acknowledged number plus 102 while ``credit_stop`` is low, and stays where it is while it is high. It is 0 after ``core_rst``, so a transaction layer that holds ``credit_stop`` through its initialization keeps the limit at the acknowledged number until it is ready. The transmitter sends a control frame in Up when the acknowledged number or the credit limit differs from the last one sent, when a replay request or a re-acknowledgement is pending, and at least every 200 words.
 
-Load responses are written into the replay buffer in ``core_clk``, 64 bits a cycle. A response takes one slot of eight 72-bit words. Bits 63:0 of word ``k`` hold data words ``2k`` and ``2k+1``, and bits 71:64 hold header byte ``k``: the status, the tag, then the chunk address in four bytes. The transmitter first reads the six header bytes (eight cycles, during which the link idles), then sends the frame, reading one buffer word every two cycles. The response number is the slot number's count, and a slot is reused only after the host's number has passed it, so at most 64 responses are outstanding.
+Load responses are written into the replay buffer in ``core_clk``, 64 bits a cycle. A response takes one slot of eight 72-bit words. Bits 63:0 of word ``k`` hold data words ``2k`` and ``2k+1``, and bits 71:64 hold header byte ``k``: the status, the tag, then the chunk address in four bytes. The transmitter reads the buffer three cycles ahead of use, the last cycle being a register behind the block RAM. A response reads its eight words in every second cycle. In the cycles between, it reads the six header bytes of the next response if that response is already written, so the next response can start right after the CRC word. A response whose header has not been fetched, the first after an idle link or a resend, waits 16 cycles while its header is read in the same cycles. The next frame is chosen a cycle before the current one ends, and frames follow each other without idle words. The response number is the slot number's count, and a slot is reused only after the host's number has passed it, so at most 64 responses are outstanding.
 
 .. list-table:: Response resend
    :header-rows: 1
@@ -268,7 +268,7 @@ Load responses are written into the replay buffer in ``core_clk``, 64 bits a cyc
    * - responses outstanding and the host's number unchanged for 901 ``core_clk`` cycles (2048 words at 55 MHz)
      - the last number the host gave
 
-Every resend is counted in RESPONSE_REPLAYS. A load response frame is 20 words. With the eight-cycle header fetch and four idle words after every frame, the response rate is 64 bytes in 32 words, 250 MB/s.
+Every resend is counted in RESPONSE_REPLAYS. A load response frame is 20 words, so back-to-back responses carry 64 bytes in 20 words, 400 MB/s, less the control frames sent between them.
 
 Resets and the clock monitor
 ----------------------------
@@ -338,7 +338,7 @@ Retrain time
      -
      - 128.4 us
 
-A retrain after bad frames, the pattern or a reset request takes the same steps without the clock detection, at most 109.8 us. Both are well within the 1 ms allowed. The unit testbench measures 118.9 us from the clock's return to Up (run ``tb_host_link``, below).
+A retrain after bad frames, the pattern or a reset request takes the same steps without the clock detection, at most 109.8 us. Both are well within the 1 ms allowed. The unit testbench measures 118.7 us from the clock's return to Up (run ``tb_host_link``, below).
 
 Clock crossings
 ---------------
@@ -408,9 +408,11 @@ Verification
    * - Case
      - Checked
    * - training with skew
-     - link up, 118.8 us after reset, the exchange carries RESTART
+     - link up, 118.7 us after reset, the exchange carries RESTART
    * - clean traffic
      - every request delivered once, in order, every response returned, no NAK
+   * - burst of 96 loads
+     - responses 32 to 95 leave back to back: 400.2 MB/s of payload without the 12 control frames between them (385.5 MB/s with them). The check asks for 398 MB/s and failed at 241.5 MB/s on the transmitter that fetched each header before its response.
    * - request CRC error
      - one bad frame, one NAK, go-back-N, nothing lost or doubled
    * - response CRC error
@@ -418,9 +420,9 @@ Verification
    * - last response lost
      - resent after 2048 words without a NAK
    * - clock stop of 20 us in traffic, restart one bit later
-     - loss detected, link reset, Up 118.9 us after the clock's return, nothing lost or doubled
+     - loss detected, link reset, Up 118.7 us after the clock's return, nothing lost or doubled
    * - clock gap of 150 ns, restart three bits later
-     - below the loss threshold, retrain from bad frames, Up 101.6 us after the gap
+     - below the loss threshold, retrain from bad frames, Up 101.9 us after the gap
    * - word slip of one bit
      - retrain after eight bad frames
    * - host trains while Up
@@ -443,6 +445,6 @@ The out-of-context flow is ``scripts/ooc_link.sh``. Its results are recorded in 
 Limits
 ------
 
-The response rate is 250 MB/s, below the link's 400 MB/s, because the header bytes are fetched before each response and the frame choice waits four words after each frame. A core reset in traffic is not exercised by the unit testbench. Its host checks where RESTART appears but does not restart its numbering on it, and the top-level cases ``dr09_core_reset_register``, ``dr09_core_reset_pin`` and ``short_mixed`` cover the renumbering. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
+A core reset in traffic is not exercised by the unit testbench. Its host checks where RESTART appears but does not restart its numbering on it, and the top-level cases ``dr09_core_reset_register``, ``dr09_core_reset_pin`` and ``short_mixed`` cover the renumbering. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
 
-The testbench was seen to fail on faulty RTL during the work: a staging-ring address error made 8 of its checks fail, and an undersized ring made the clean-traffic check report replay requests.
+The testbench was seen to fail on faulty RTL during the work: a staging-ring address error made 8 of its checks fail, an undersized ring made the clean-traffic check report replay requests, and a first back-to-back transmitter that let a control frame's last word overwrite the next response's first word failed the burst check (157 MB/s) and two replay checks.

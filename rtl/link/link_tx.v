@@ -40,8 +40,8 @@ module link_tx #(
 
     reg  [2:0]  state;
     reg  [4:0]  index;
-    reg  [1:0]  settle;
     reg  [15:0] send_seq;
+    reg  [5:0]  frame_slot;
     reg         resume_wait;
     reg         rewind_pending;
     reg  [15:0] rewind_target;
@@ -49,7 +49,7 @@ module link_tx #(
     reg  [15:0] nak_seq;
     reg         reack_flag;
     reg         announce;
-    reg  [1:0]  mode_seen;
+    reg  [1:0]  mode;
     reg         last_control;
     reg  [7:0]  since_control;
     reg  [15:0] ack_sent;
@@ -58,81 +58,128 @@ module link_tx #(
     reg  [15:0] control_w2;
     reg  [31:0] frame_word;
     reg         head_phase;
+    reg         head_ready;
+    reg         fetch_next;
     reg  [7:0]  rsp_status;
     reg  [4:0]  rsp_tag;
     reg  [25:0] rsp_chunk;
     reg  [63:0] data_pair;
+    reg  [71:0] ram_word;
     reg         rsp_avail;
     reg         control_due;
 
-    wire        is_up       = (link_state == UP);
-    wire        exchanging  = (link_state == EXCHANGE);
-    wire [6:0]  rsp_waiting = rsp_written - send_seq[6:0];
+    // frame decisions follow a registered copy of the link state, a cycle late
+    wire        training    = (mode == TRAINING);
+    wire        is_up       = (mode == UP);
+    wire        exchanging  = (mode == EXCHANGE);
 
-    // register the frame choice inputs, a frame end waits for them to settle
+    // send_seq is the next response to start, so the distance already counts
+    // the one on the wire; it is registered, and the choice skips the cycle
+    // after a resend moves send_seq
+    reg  [6:0]  rsp_waiting;
+    reg         rewound;
+    wire        rsp_ready = (rsp_waiting != 7'd0) && (rsp_waiting <= 7'd64);
+
+    // register the frame choice inputs; send_seq moves when a response starts,
+    // so both are current again by the end of any frame
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            rsp_waiting <= 7'd0;
             rsp_avail   <= 1'b0;
             control_due <= 1'b0;
         end else begin
-            rsp_avail   <= is_up && (rsp_waiting != 7'd0) && (rsp_waiting <= 7'd64) &&
-                           !rewind_pending && !resume_wait;
+            rsp_waiting <= rsp_written - send_seq[6:0];
+            rsp_avail   <= is_up && rsp_ready && !rewind_pending && !rewound && !resume_wait;
             control_due <= exchanging ? (drained && (announce || since_control >= CONTROL_INTERVAL)) :
                            (nak_flag || reack_flag || announce || (ack_seq != ack_sent) ||
                             (credit_limit != credit_sent) || (since_control >= CONTROL_INTERVAL));
         end
     end
 
-    // pick the next frame, registered, and take it at a frame boundary
+    // flag the last word of each frame a cycle ahead, pick the next frame a
+    // cycle ahead too, and take it at every frame end, so frames follow back to back
+    reg  train_end, control_end, prefetch_end, response_end;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            train_end    <= 1'b0;
+            control_end  <= 1'b0;
+            prefetch_end <= 1'b0;
+            response_end <= 1'b0;
+        end else begin
+            train_end    <= (state == S_TRAIN) && (index == TRAINING_WORDS - 2);
+            control_end  <= (state == S_CONTROL) && (index == 5'd2);
+            prefetch_end <= (state == S_PREFETCH) && (index == 5'd14);
+            response_end <= (state == S_RESPONSE) && (index == 5'd18);
+        end
+    end
+
+    wire boundary = (state == S_IDLE) || control_end || response_end ||
+                    (train_end && !training) || (state > S_RESPONSE);
+
     reg  [2:0] next_frame;
-    reg  [2:0] pick;
     always @(*) begin
-        if (link_state == TRAINING)
+        if (training)
             next_frame = S_TRAIN;
         else if (control_due && !(last_control && rsp_avail))
             next_frame = S_CONTROL;
-        else if (rsp_avail)
-            next_frame = S_PREFETCH;
+        else if (rsp_avail && !rewind_pending)
+            next_frame = head_ready ? S_RESPONSE : S_PREFETCH;
         else
             next_frame = S_IDLE;
     end
 
-    wire train_end     = (state == S_TRAIN) && (index == TRAINING_WORDS - 1);
-    wire control_end   = (state == S_CONTROL) && (index == 5'd3);
-    wire prefetch_end  = (state == S_PREFETCH) && (index == 5'd7);
-    wire response_end  = (state == S_RESPONSE) && (index == 5'd19);
-    wire enter_control = (state == S_IDLE && settle == 2'd0 && pick == S_CONTROL) ||
-                         (train_end && link_state == TRAINING);
-    wire send_nak      = is_up && nak_flag;
+    // a resend that became due since the pick holds the responses back
+    reg  [2:0] pick;
+    wire       pick_held      = rewind_pending && (pick == S_RESPONSE || pick == S_PREFETCH);
+    wire       enter_control  = (boundary && pick == S_CONTROL) || (train_end && training);
+    wire       start_response = (boundary && pick == S_RESPONSE && !rewind_pending) || prefetch_end;
+    wire send_nak       = is_up && nak_flag;
 
-    // read the response buffer, header bytes first, then data pairs; the
-    // read request is registered, so it reaches the RAM a cycle later
+    // read the response buffer three cycles ahead of use: data words one RAM
+    // word every two cycles, and in the free cycles the header bytes of the
+    // next response, so it can follow without a prefetch; a prefetch reads
+    // the header in the same cycles
+    wire header_fetch = (state == S_PREFETCH) || (state == S_RESPONSE && fetch_next);
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             ram_re    <= 1'b0;
             ram_raddr <= 9'd0;
         end else begin
-            ram_re    <= (state == S_PREFETCH && index <= 5'd5) ||
-                         (state == S_RESPONSE && !index[0] && index <= 5'd14);
-            ram_raddr <= {send_seq[5:0], (state == S_PREFETCH) ? index[2:0] : index[3:1]};
+            ram_re <= start_response ||
+                      (state == S_RESPONSE && index[0] && index <= 5'd13) ||
+                      (header_fetch && !index[0] && index >= 5'd2 && index <= 5'd12);
+            if (start_response)
+                ram_raddr <= {send_seq[5:0], 3'd0};
+            else if (index[0])
+                ram_raddr <= {frame_slot, index[3:1] + 3'd1};
+            else
+                ram_raddr <= {send_seq[5:0], index[3:1] - 3'd1};
         end
     end
+
+    // take the block RAM output into a register of its own, its clock-to-out
+    // leaves no time for logic behind it
+    always @(posedge clk)
+        ram_word <= ram_rdata;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state          <= S_IDLE;
             pick           <= S_IDLE;
             index          <= 5'd0;
-            settle         <= 2'd0;
             send_seq       <= 16'd0;
+            frame_slot     <= 6'd0;
             resume_wait    <= 1'b1;
             rewind_pending <= 1'b0;
+            rewound        <= 1'b0;
             rewind_target  <= 16'd0;
             nak_flag       <= 1'b0;
             nak_seq        <= 16'd0;
             reack_flag     <= 1'b0;
             announce       <= 1'b0;
-            mode_seen      <= TRAINING;
+            mode           <= TRAINING;
             last_control   <= 1'b0;
             since_control  <= 8'd0;
             ack_sent       <= 16'd0;
@@ -141,6 +188,8 @@ module link_tx #(
             control_w2     <= 16'd0;
             frame_word     <= 32'd0;
             head_phase     <= 1'b0;
+            head_ready     <= 1'b0;
+            fetch_next     <= 1'b0;
             rsp_status     <= 8'd0;
             rsp_tag        <= 5'd0;
             rsp_chunk      <= 26'd0;
@@ -152,8 +201,8 @@ module link_tx #(
                 since_control <= since_control + 8'd1;
 
             // a new state is announced with a control frame at once
-            mode_seen <= link_state;
-            if (link_state != mode_seen)
+            mode <= link_state;
+            if (link_state != mode)
                 announce <= 1'b1;
 
             if (nak_event) begin
@@ -168,18 +217,25 @@ module link_tx #(
                 rewind_pending <= 1'b1;
                 rewind_target  <= rewind_seq;
                 resume_wait    <= 1'b0;
-            end else if (link_state == TRAINING) begin
+            end else if (training) begin
                 resume_wait <= 1'b1;
             end
 
-            if (rewind_pending && state != S_PREFETCH && state != S_RESPONSE) begin
+            // a resend waits for the end of the response on the wire and drops
+            // a fetched header
+            rewound <= 1'b0;
+            if (rewind_pending && state != S_PREFETCH && state != S_RESPONSE && !start_response) begin
                 send_seq       <= rewind_target;
                 rewind_pending <= rewind_valid;
+                rewound        <= 1'b1;
+                head_ready     <= 1'b0;
             end
+            if (training)
+                head_ready <= 1'b0;
 
             // snapshot a control frame as it starts, its first word goes out next
             if (enter_control) begin
-                frame_word    <= {16'd0, 4'd0, link_state == TRAINING, rx_aligned || link_state != TRAINING,
+                frame_word    <= {16'd0, 4'd0, training, rx_aligned || !training,
                                   restart, send_nak, `PC_FT_DEV_CTRL};
                 control_w1    <= {credit_limit, ack_seq};
                 control_w2    <= send_nak ? nak_seq : ack_seq;
@@ -193,75 +249,66 @@ module link_tx #(
                     reack_flag <= 1'b0;
             end
 
-            // shift the header words of a control frame or a response
-            if (state == S_CONTROL)
-                frame_word <= (index == 5'd0) ? control_w1 : {16'd0, control_w2};
-            if (prefetch_end) begin
+            // start a response with the header already fetched
+            if (start_response) begin
                 frame_word <= {send_seq, rsp_status, `PC_FT_LOAD_RSP};
                 head_phase <= 1'b1;
+                head_ready <= 1'b0;
+                frame_slot <= send_seq[5:0];
+                send_seq   <= send_seq + 16'd1;
             end
+
+            // shift the header words of a control frame or a response
+            if (state == S_CONTROL && index == 5'd0)
+                frame_word <= control_w1;
+            if (state == S_CONTROL && index == 5'd1)
+                frame_word <= {16'd0, control_w2};
             if (state == S_RESPONSE) begin
-                frame_word <= (index == 5'd0) ? {27'd0, rsp_tag} : {rsp_chunk, 6'd0};
+                if (index == 5'd0)
+                    frame_word <= {27'd0, rsp_tag};
+                if (index == 5'd1)
+                    frame_word <= {rsp_chunk, 6'd0};
                 if (index == 5'd2)
                     head_phase <= 1'b0;
             end
 
-            // gather the header bytes of the response
-            if (state == S_PREFETCH) begin
+            // fetch the next header only if that response is already written
+            if (state == S_RESPONSE && index == 5'd1)
+                fetch_next <= rsp_ready && !rewind_pending && !rewind_valid;
+
+            // gather the header bytes
+            if (header_fetch) begin
                 case (index)
-                    5'd2: rsp_status       <= ram_rdata[71:64];
-                    5'd3: rsp_tag          <= ram_rdata[68:64];
-                    5'd4: rsp_chunk[7:0]   <= ram_rdata[71:64];
-                    5'd5: rsp_chunk[15:8]  <= ram_rdata[71:64];
-                    5'd6: rsp_chunk[23:16] <= ram_rdata[71:64];
-                    5'd7: rsp_chunk[25:24] <= ram_rdata[65:64];
+                    5'd5:  rsp_status       <= ram_word[71:64];
+                    5'd7:  rsp_tag          <= ram_word[68:64];
+                    5'd9:  rsp_chunk[7:0]   <= ram_word[71:64];
+                    5'd11: rsp_chunk[15:8]  <= ram_word[71:64];
+                    5'd13: rsp_chunk[23:16] <= ram_word[71:64];
+                    5'd15: rsp_chunk[25:24] <= ram_word[65:64];
                     default: ;
                 endcase
             end
+            if (state == S_RESPONSE && fetch_next && index == 5'd15)
+                head_ready <= 1'b1;
 
             if (state == S_RESPONSE && !index[0] && index >= 5'd2 && index <= 5'd16)
-                data_pair <= ram_rdata[63:0];
+                data_pair <= ram_word[63:0];
 
             // move between frames
-            case (state)
-                S_IDLE: begin
-                    index <= 5'd0;
-                    if (settle != 2'd0)
-                        settle <= settle - 2'd1;
-                    else
-                        state <= pick;
-                end
-                S_TRAIN:
-                    if (train_end) begin
-                        index  <= 5'd0;
-                        settle <= 2'd3;
-                        state  <= (link_state == TRAINING) ? S_CONTROL : S_IDLE;
-                    end
-                S_CONTROL:
-                    if (control_end) begin
-                        index        <= 5'd0;
-                        last_control <= 1'b1;
-                        settle       <= 2'd3;
-                        state        <= S_IDLE;
-                    end
-                S_PREFETCH:
-                    if (prefetch_end) begin
-                        index <= 5'd0;
-                        state <= S_RESPONSE;
-                    end
-                S_RESPONSE:
-                    if (response_end) begin
-                        index        <= 5'd0;
-                        last_control <= 1'b0;
-                        send_seq     <= send_seq + 16'd1;
-                        settle       <= 2'd3;
-                        state        <= S_IDLE;
-                    end
-                default: begin
-                    index <= 5'd0;
-                    state <= S_IDLE;
-                end
-            endcase
+            if (train_end && training) begin
+                index <= 5'd0;
+                state <= S_CONTROL;
+            end else if (prefetch_end) begin
+                index <= 5'd0;
+                state <= S_RESPONSE;
+            end else if (boundary) begin
+                index <= 5'd0;
+                state <= pick_held ? S_IDLE : pick;
+                if (control_end)
+                    last_control <= 1'b1;
+                if (response_end)
+                    last_control <= 1'b0;
+            end
         end
     end
 

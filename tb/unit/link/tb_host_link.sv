@@ -138,6 +138,8 @@ module tb_host_link;
 
     reg [31:0]  load_addr [0:MAX_RSP-1];
     reg [4:0]   load_tag  [0:MAX_RSP-1];
+    time        load_done [0:MAX_RSP-1];
+    integer     load_controls [0:MAX_RSP-1];
 
     integer host_next_seq    = 0;
     integer host_send_ptr    = 0;
@@ -531,6 +533,8 @@ module tb_host_link;
                         for (i = 0; i < 16; i = i + 1)
                             if (rx_frame[3 + i] != response_word(load_addr[r % MAX_RSP][31:6], load_tag[r % MAX_RSP], i))
                                 error("response data differs");
+                        load_done[r % MAX_RSP] = $time;
+                        load_controls[r % MAX_RSP] = device_controls;
                         rsp_expected  = rsp_expected + 1;
                         host_ctrl_due = 1'b1;
                     end else if (r < rsp_expected) begin
@@ -683,7 +687,9 @@ module tb_host_link;
 
     // ------------------------------------------------------------------
     // scenario
-    integer taken_ns, base_retrains, base_bad, base_naks, base_replays, i;
+    integer taken_ns, base_retrains, base_bad, base_naks, base_replays, base_loads, i;
+    real    response_rate, net_rate, burst_ps;
+    integer burst_controls;
     reg     done;
     time    restart_time;
 
@@ -715,6 +721,19 @@ module tb_host_link;
         wait_quiet(400, done);
         check(done && errors == 0, "300 requests delivered once and in order, responses returned");
         check(stat_naks == 0, "no replay request in clean traffic");
+
+        // a burst of loads: responses 32 to 95 of it must leave back to back with
+        // only control frames between them, 64 bytes in 20 words of 8 ns
+        base_loads = loads_issued;
+        generate_requests(96, 100);
+        wait_quiet(400, done);
+        burst_ps       = load_done[(base_loads + 95) % MAX_RSP] - load_done[(base_loads + 32) % MAX_RSP];
+        burst_controls = load_controls[(base_loads + 95) % MAX_RSP] - load_controls[(base_loads + 32) % MAX_RSP];
+        response_rate  = 64.0 * 63 * 1.0e6 / burst_ps;
+        net_rate       = 64.0 * 63 * 1.0e6 / (burst_ps - burst_controls * 4 * 8000.0);
+        $display("    load responses 32 to 95 of the burst: %0.1f MB/s, %0d control frames between them, %0.1f MB/s without them",
+                 response_rate, burst_controls, net_rate);
+        check(done && errors == 0 && net_rate >= 398.0, "load responses back to back at the link's payload rate");
 
         // CRC error on a request, replay from the expected number
         base_bad  = stat_bad_frames;
