@@ -73,3 +73,20 @@ Input: the same tree synthesized with `synth_ecp5 -nowidelut`: 40,426 LUT4 and n
 | usb_clk | 60 | 115.13 | 117.74 |
 
 Router1 was stopped after 72,000 iterations with 209,000 arcs still in its queue, falling by about 2,000 every 10,000 iterations, so it would not have finished. `scripts/synth.sh` now passes `-nowidelut`.
+
+## Run 9: one slot memory, router2, seed 1
+
+Input: the tree of commit a7db6d7 with the 16 slot banks replaced by one 8192 x 128 memory, the change that commit 80f3f1f then made in the tree; synthesized without wide LUTs: 43,205 LUT equivalents, 127 block RAMs, 50,003 TRELLIS_COMB after packing. Static placer, router2 with congestion maps, stopped at iteration 53.
+
+| Clock | Target MHz | Placed MHz |
+|---|---|---|
+| core_clk | 55 | 58.12 |
+| rx_sclk | 125 | 83.19 |
+| tx_sclk | 125 | 140.23 |
+| sdram_clk | 100 | 60.79 |
+| flash_clk | 50 | 89.29 |
+| usb_clk | 60 | 118.86 |
+
+Router2 fell from 61,232 overused wires to 700 by iteration 24 (run 7 had 11,927 at iteration 7 and never went below 14,000) and then stayed between 700 and 820 up to iteration 53. At iteration 53 the map shows one hot spot, about 32 columns wide around the block RAM row at row 46, and the nets left are the accumulators' (`acc_q`, `acc_rdata`, `folded`: 493 of 1,638 overuse), then the scheduler's and the loads' channel multiplexers. Router1 on the same placement still had 148,000 arcs queued after 148,000 iterations and was stopped.
+
+What followed: the six accumulators become one memory, as the slot banks did, so that the fold reads and writes one block RAM column set without a 6:1 multiplexer. The rx_sclk and sdram_clk paths are being pipelined in the link receiver and the trace capture SDRAM side.
