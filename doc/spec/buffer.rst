@@ -384,6 +384,14 @@ Its phases are sequential full lines, masked overlapping stores, rewrites of lin
      - 164,904 to 177,077 checks each, 0 failed
    * - core, short (Icarus)
      - 12,298 passed, 0 failed
+   * - core, failure phases only, ``LINES_PER_DIE`` 1, seeds 1 to 4 (Verilator)
+     - 21,156 to 27,894 checks each, 0 failed, 3 to 9 program failures each
+   * - core, failure phases only, ``LINES_PER_DIE`` 2, seeds 1 to 3 (Verilator)
+     - 21,156 to 28,038 checks each, 0 failed, 3 to 9 program failures each
+
+The rows for seeds 1 to 8 and 1 to 3 of the full core run were taken before the rebuild engine was added and have not been repeated on it. The Icarus short run was repeated on it. The ``LINES_PER_DIE`` 1 failure runs were taken before the last two changes to the engine (a fill that waits for a rebuild is recorded from one context a cycle, and a slot beat still in the merge stage holds off the delivery); the ``LINES_PER_DIE`` 2 runs include them.
+
+The failure phases were first seen to fail on the design as it was then: with 20 percent of programs failing and no limit per stripe, two fills waiting for rebuilds held both fill contexts while the stripe they rebuilt from waited for a fill, and the buffer never drained (seed 1). That led to fills giving their context back while they wait.
 
 Each check was seen to fail on a planted fault in a copy of the RTL: the stripe builder testbench without the fold forwarding (12 failures), and the core testbench with the version rule removed from the selector and the tag stage (load data), with the fold taking the new bytes instead of new XOR old (stripe parity), with the slot generation bit never flipped (byte-valid rewrite), and with a Closed slot leaving Closed while its stores were in flight (close barrier). Two faults of the design itself were found this way and fixed: a second fill engine could take a slot in the cycle its fill finished and wrote the old LLA's flash data into the slot's next line, and a load lost a beat when a close came between its micro-ops.
 
