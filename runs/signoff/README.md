@@ -1,6 +1,6 @@
 # Sign-off checks
 
-The release checks outside CI, run on a copy of the tree at commit 15d0900 (the RTL, testbench and cases of that commit with the sign-off scripts added). Synthesis of that tree: 48,132 LUT equivalents, 32,997 flip-flops, 127 block RAMs (`make synth`, 568 s).
+The release checks outside CI. Each section names the commit its run was made on. The four-state run, the block RAM model check and the crossing check were run on a copy of the tree at commit 15d0900 (the RTL, testbench and cases of that commit with the sign-off scripts added), whose synthesis gave 48,132 LUT equivalents, 32,997 flip-flops and 127 block RAMs (`make synth`, 568 s).
 
 ## Coverage (`make coverage`)
 
@@ -36,9 +36,32 @@ Yosys's `cells_sim.v` has DP16KD only as a black box, so the project model `sim/
 
 ## Netlist simulation (`make netlist-sim`)
 
-The netlist from `write_verilog -noattr` builds with the Yosys models (`common_sim.vh`, `ccu2c_sim.vh`, `cells_ff.vh`, `cells_io.vh`; `cells_sim.v` itself includes the last two twice) and the project's models of CLKDIVF, DELAYF, DP16KD, ECLKSYNCB, EHXPLLL, IDDRX2F, ODDRX1F and ODDRX2F. Verilator rejects the Yosys TRELLIS_IO model (`Unsupported: tristate in top-level IO: 'T'`), so it runs under Icarus. The Icarus build takes about 35 minutes and the simulation runs at 0.14 us of simulated time a second, so the 6.2 ms smoke case needs about 12 hours.
+### Run on commit 58f61ae: the smoke case passes under Verilator
 
-The first run never brought the link up: at the 500 us heartbeat the host was still training. The same fault showed in the link unit testbench with only `host_link` synthesized (RTL links at 115.9 us, the netlist not by 520 us). The VCDs of the two differ first at 2.0 us, where `tx_clk_pin` is X in the netlist. The TRELLIS_IO model computes its output enable in an `always @(*)` block, which Icarus never runs while T holds still, and an OB leaves T unconnected, so every LVDS output stays X. With the enable evaluated once at 1 ps the unit testbench links at 115.9 us, as the RTL does. `netlist_sim.sh` now wraps the netlist in a `pocono_top` that does this for all 113 output and bidirectional pads. On that build the full netlist links at 114.3 us, the same time as the RTL run, and reaches the case's flush and `wait_idle`. The whole smoke case had not finished when this record was written, so the netlist check has not yet passed.
+The netlist was synthesized by `scripts/synth.sh` of commit 58f61ae from an export of that commit (672 s, 46,371 LUT equivalents, 28,838 flip-flops, 127 block RAMs) and simulated with `scripts/netlist_sim.sh` of commit babd91e, Verilator 5.046, on a machine with a load average of 20 to 26 on its 15 cores.
+
+```
+netlist-sim: pads 104 bidir, 9 input, 9 output
+netlist-sim: cells CCU2C 2338, CLKDIVF 2, DELAYF 8, DP16KD 127, ECLKSYNCB 2, EHXPLLL 2, IDDRX2F 8, L6MUX21 679, LUT4 41695, ODDRX1F 97, ODDRX2F 9, PFUMX 5134, TRELLIS_DPR16X4 760, TRELLIS_FF 28838, pc_netlist_bidir 104, pc_netlist_input 9, pc_netlist_output 9
+run_cases: built default in 3242 s
+117656.0 ns host_partner: link up
+[tb] 6439.6 us check passed: 0 responses differ from the expected file
+smoke: PASS (14 passed, 0 failed, 6439.6 us simulated in 912 s, 7.1 us/s)
+netlist-sim: pass
+```
+
+Verilator had rejected the Yosys TRELLIS_IO model (`Unsupported: tristate in top-level IO: 'T'`), because the model compares T with z. The script now retypes every TRELLIS_IO in the JSON by its DIR parameter to one of three pad cells in `sim/netlist/pc_netlist_pads.v` before `write_verilog`. An input pad has an input B, so no input port of `pocono_top` is driven (the earlier `ASSIGNIN` waiver is gone), and an output or bidirectional pad drives B unless T is exactly 1, which also holds for the unconnected T of an output pad under Icarus (z) and under Verilator (0). The wrapper that forced each enable at 1 ps is no longer needed. All other cells still come from the Yosys models where they are installed (`common_sim.vh`, `ccu2c_sim.vh`, `cells_ff.vh`, `cells_io.vh`), and the project's models of the ECP5 primitives that Yosys does not model. The netlist links at 117.7 us, as the RTL does, and every response of the case is right.
+
+| Run | Simulator | Build | Speed | Smoke case |
+|---|---|---|---|---|
+| commit 15d0900, wrapper forcing the enables | Icarus 13 | about 35 min | 0.14 us/s | not finished (about 12 h needed) |
+| commit 58f61ae, project pad cells | Verilator 5.046 | 3242 s | 7.1 us/s | pass in 912 s |
+
+Not checked: the netlist of the current flow, which synthesizes with `-nowidelut` since commit dd39e1d, was not simulated, and no other case than smoke ran on a netlist. The build time includes heavy contention for the machine.
+
+### Earlier run on commit 15d0900 (Icarus)
+
+The netlist from `write_verilog -noattr` built with the Yosys models and the project's models of CLKDIVF, DELAYF, DP16KD, ECLKSYNCB, EHXPLLL, IDDRX2F, ODDRX1F and ODDRX2F. The first run never brought the link up: at the 500 us heartbeat the host was still training, because the TRELLIS_IO model computes its output enable in an `always @(*)` block that Icarus never runs while T holds still, so every LVDS output stayed X. A wrapper that evaluated each enable at 1 ps let the netlist link at 114.3 us, but the 6.2 ms case needed about 12 hours at 0.14 us/s and had not finished.
 
 ## Clock crossings (`make cdc`)
 
