@@ -384,6 +384,8 @@ Its phases are sequential full lines, masked overlapping stores, rewrites of lin
      - 164,904 to 177,077 checks each, 0 failed
    * - core, short (Icarus)
      - 12,298 passed, 0 failed
+   * - core, all phases, ``LINES_PER_DIE`` 1, seed 1 (Verilator)
+     - 256,626 passed, 0 failed
    * - core, failure phases only, ``LINES_PER_DIE`` 1, seeds 1 to 4 (Verilator)
      - 21,156 to 27,894 checks each, 0 failed, 3 to 9 program failures each
    * - core, failure phases only, ``LINES_PER_DIE`` 2, seeds 1 to 3 (Verilator)
