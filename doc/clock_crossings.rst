@@ -39,9 +39,9 @@ The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``
      - 10.0 ns, 5.0 ns after ``sdram_clk``
      - PLL C CLKOS2
    * - ``usb_clk``
-     - ``usb_clkout``
+     - ``usb_clk``
      - 16.67 ns
-     - ``usb_clkout`` pin
+     - PLL B CLKOP from the ``usb_clkout`` pin
 
 Synchronizer types
 ------------------
@@ -300,12 +300,42 @@ Crossing list
      - core_clk
      - two-flop synchronizer
      - ring full, ring wrapped
-   * - ``g_onfi_io[*].io.data_in`` ``core.g_channel[*].chan.pad_dq_in``
+   * - ``g_onfi_io[*].io.we_trail``
      - 8
-     - flash_capture_clk
      - flash_clk
+     - flash_capture_clk
      - fixed phase
-     - ONFI read data, captured 2.5 ns after ``flash_clk`` and taken 17.5 ns later
+     - WE# trailing edge register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+   * - ``g_onfi_io[*].io.re_trail``
+     - 8
+     - flash_clk
+     - flash_capture_clk
+     - fixed phase
+     - RE# trailing edge register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+   * - ``g_onfi_io[*].io.dq_stage``
+     - 8
+     - flash_clk
+     - flash_capture_clk
+     - fixed phase
+     - DQ output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+   * - ``g_onfi_io[*].io.cle_stage``
+     - 8
+     - flash_clk
+     - flash_capture_clk
+     - fixed phase
+     - CLE output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+   * - ``g_onfi_io[*].io.ale_stage``
+     - 8
+     - flash_clk
+     - flash_capture_clk
+     - fixed phase
+     - ALE output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+   * - ``g_onfi_io[*].io.oe_stage``
+     - 8
+     - flash_clk
+     - flash_capture_clk
+     - fixed phase
+     - DQ drive enable output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
    * - ``core.link.expected_seq``
      - 1
      - core_clk
@@ -396,7 +426,7 @@ These are pins, not clock crossings, and the timing budgets cover them. R/B# of 
 Delay bounds
 ------------
 
-The delay bound of a crossing is the shorter period of its two clocks, as the specification's clock section states. For a fixed-phase crossing it is the window between the two edges, 17.5 ns for ONFI read data. nextpnr does not time paths between two clocks. It reports the longest routed path of every clock pair in its log ("Max delay"), and ``check_cdc.py`` checks each pair that the table uses against its bound. Because every path of a pair is at most that long, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``); where the report has none, the check says so and fails. The first seed 1 run was stopped before routing, so no crossing has a routed figure yet.
+The delay bound of a crossing is the shorter period of its two clocks, as the specification's clock section states. For a fixed-phase crossing it is the window between the two edges, 11.59 ns from ``flash_clk`` to the falling edge of ``capture_clk`` for the ONFI strobes and outputs. nextpnr does not time paths between two clocks. It reports the longest routed path of every clock pair in its log ("Max delay"), and ``check_cdc.py`` checks each pair that the table uses against its bound. Because every path of a pair is at most that long, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``); where the report has none, the check says so and fails. The first seed 1 run was stopped before routing, so no crossing has a routed figure yet.
 
 Multicycle and false paths
 --------------------------

@@ -609,9 +609,9 @@ Clocks
      - PLL A CLKOS
      - ONFI sequencers and BCH codecs
    * - ``flash_clk_capture``
-     - 50 MHz, 2.5 ns after ``flash_clk``
+     - 50 MHz, 1.59 ns after ``flash_clk``
      - PLL A CLKOS2
-     - ONFI read data capture flip-flops (``capture_clk`` of the pin layer)
+     - ONFI strobe trailing registers and DQ, CLE and ALE output registers (``capture_clk`` of the pin layer)
    * - ``rx_eclk``, ``rx_sclk``
      - 250, 125 MHz
      - ``rx_clk`` pin, ECLKSYNCB, CLKDIVF divide by 2
@@ -627,10 +627,10 @@ Clocks
    * - ``sdram_pin_clk``
      - 100 MHz, 180 degrees (5.0 ns after ``sdram_clk``)
      - PLL C CLKOS2
-     - forwarded ``sdram_clk`` pin through an ODDRX1F, read data capture
+     - forwarded ``sdram_clk`` pin through an ODDRX1F
    * - ``usb_clk``
      - 60 MHz
-     - ``usb_clkout`` on a PCLK pin of bank 3
+     - PLL B CLKOP from ``usb_clkout`` on a PCLK pin of bank 3
      - USB FIFO bridge, trace packet builder
 
 .. list-table:: PLL settings
@@ -645,16 +645,21 @@ Clocks
      - 25 MHz
      - CLKI_DIV 5, CLKFB_DIV 11 (feedback from CLKOP), PFD 5 MHz
      - 550 MHz
-     - CLKOP_DIV 10: 55 MHz. CLKOS_DIV 11: 50 MHz. CLKOS2_DIV 11: 50 MHz at CPHASE 6, FPHASE 3, which is 1.375 VCO periods (2.5 ns) after the zero-phase setting of CPHASE 5.
+     - CLKOP_DIV 10: 55 MHz. CLKOS_DIV 11: 50 MHz. CLKOS2_DIV 11: 50 MHz at CPHASE 5, FPHASE 7, which is 0.875 VCO periods (1.59 ns) after the zero-phase setting of CPHASE 5.
    * - C
      - 25 MHz
      - CLKI_DIV 1, CLKFB_DIV 10 (feedback from CLKOP), PFD 25 MHz
      - 500 MHz
      - CLKOP_DIV 2: 250 MHz. CLKOS_DIV 5: 100 MHz. CLKOS2_DIV 5: 100 MHz at CPHASE 4, FPHASE 4, which is 2.5 VCO periods (5.0 ns, 180 degrees) after the zero-phase setting of CPHASE 2.
+   * - B
+     - 60 MHz from ``usb_clkout``
+     - CLKI_DIV 1, CLKFB_DIV 1 (feedback from CLKOP), PFD 60 MHz
+     - 600 MHz
+     - CLKOP_DIV 10: 60 MHz in phase with ``usb_clkout`` at the pin, so the clock tree's insertion delay no longer eats the USB input hold time. The other outputs are unused.
 
-The zero-phase coarse setting of an output is (DIV - 1)/2, and a fine step is an eighth of a VCO period. The ONFI read capture phase comes from the die's data-valid window: the sample at 22.5 ns after RE# falls holds for a round trip of 0 to 6.5 ns (chapter ONFI channel and BCH codec, section Read capture). The SDRAM pin clock phase gives the SDRAM half a cycle of setup and hold on every command (chapter Map cache and SDRAM controller, section Pin layer).
+The zero-phase coarse setting of an output is (DIV - 1)/2, and a fine step is an eighth of a VCO period. The ONFI phase sets the strobe low time, 10 ns plus the phase, chosen to balance tWP against tWH (chapter ONFI channel and BCH codec, section Interface timing). The SDRAM pin clock phase gives the SDRAM half a cycle of setup and hold on every command (chapter Map cache and SDRAM controller, section Pin layer).
 
-PLL B is kept for ``usb_clk`` in case the USB timing budget needs a phase shift, and the fourth PLL is spare. The ASIC's dividers and gates are wrapper cells that map to PLL outputs, CLKDIVF and clock enables. A port on a divided clock (``rx_sclk``, ``tx_sclk``) receives that clock at the boundary. Each domain's reset is held until its PLL is locked. Loss of PLL A lock is a hard reset, as ``rst_n`` low is. Loss of PLL C lock resets the link and SDRAM domains, which run on it.
+PLL B serves ``usb_clk`` because the USB input hold budget needs the clock tree delay compensated, and the fourth PLL is spare. The ASIC's dividers and gates are wrapper cells that map to PLL outputs, CLKDIVF and clock enables. A port on a divided clock (``rx_sclk``, ``tx_sclk``) receives that clock at the boundary. Each domain's reset is held until its PLL is locked. Loss of PLL A lock is a hard reset, as ``rst_n`` low is. Loss of PLL C lock resets the link and SDRAM domains, which run on it, and loss of PLL B lock resets the USB domain.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -714,10 +719,10 @@ PLL B is kept for ``usb_clk`` in case the USB timing budget needs a phase shift,
      - per channel: read data, events, ``chan_ready``
      - asynchronous FIFO, Gray pointers, distributed RAM, two-flop
      - 18.2 ns
-   * - ``flash_clk_capture``
-     - ``flash_clk``
-     - read data
-     - same frequency, fixed phase, timed path of 17.5 ns
+   * - ``flash_clk``
+     - ``flash_clk_capture``
+     - strobe trailing and DQ, CLE and ALE staging registers
+     - same frequency, fixed phase, to the falling edge 11.59 ns later
      - timed
    * - ``core_clk``
      - ``sdram_clk``
@@ -729,11 +734,6 @@ PLL B is kept for ``usb_clk`` in case the USB timing budget needs a phase shift,
      - map read data, ``ready``, TRACE_WRITTEN, ring full and wrapped
      - asynchronous FIFO with Gray pointers, Gray count, two-flop synchronizers
      - 10.0 ns
-   * - ``sdram_pin_clk``
-     - ``sdram_clk``
-     - read data
-     - same frequency, fixed phase, timed path of half a cycle
-     - timed
    * - ``sdram_clk``
      - ``usb_clk``
      - trace readout
@@ -1042,8 +1042,6 @@ The built design departs from the rules above in these points. Each stays listed
      - They count every cycle, so interleaved streams can close each other's half-filled lines as idle.
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).
      - A Closed, Filling or Ready line counts only at its die's turn, and lines waiting only for their program status do not count.
-   * - Loss of PLL C lock resets the link and SDRAM domains (Resets).
-     - It is a hard reset of every domain, like ``rst_n``.
    * - Load responses leave at the link's payload rate, 400 MB/s less control frames (Load responses and their replay).
      - 250 MB/s, because the transmitter fetches the header bytes before each response and waits four words after each frame.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.

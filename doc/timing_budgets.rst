@@ -66,78 +66,7 @@ Skew between the host's lanes on the board beyond this is the host receiver's to
 ONFI SDR timing mode 5, 50 MHz
 ------------------------------
 
-WE#, RE#, CLE, ALE and DQ leave through ODDRX1F on ``flash_clk``, so they switch together. WE# and RE# are low for the first half of a 20 ns cycle. CLE and ALE are raised one cycle before the first WE# pulse of a sequence.
-
-.. list-table:: Write and command timing at the die
-   :header-rows: 1
-
-   * - Parameter
-     - Mode 5
-     - Nominal
-     - Loss
-     - Margin
-   * - tWP, tRP (low pulse)
-     - 10 ns min
-     - 10.0 ns
-     - duty-cycle distortion of the LVCMOS18 output 0.2 ns *(assumed)*
-     - -0.2 ns
-   * - tWH, tREH
-     - 7 ns min
-     - 10.0 ns
-     - 0.2 ns as above
-     - 2.8 ns
-   * - tDS
-     - 7 ns min
-     - 10.0 ns
-     - pin and board skew WE# to DQ 0.4 ns *(assumed)*
-     - 2.6 ns
-   * - tDH
-     - 5 ns min
-     - 10.0 ns
-     - 0.4 ns as above
-     - 4.6 ns
-   * - tCLS, tALS
-     - 10 ns min
-     - 30.0 ns
-     - 0.4 ns
-     - 19.6 ns
-   * - tCLH, tALH
-     - 5 ns min
-     - 10.0 ns
-     - 0.4 ns
-     - 4.6 ns
-
-tWP and tRP are met only by an exactly symmetric strobe. Any duty-cycle distortion at the pin violates them. The specification's ONFI chapter states this, and it stays open until the strobe is made longer than half a cycle.
-
-Read data is captured in fabric flip-flops on ``flash_capture_clk``, 2.5 ns after ``flash_clk``, so the byte requested when RE# falls at time 0 is sampled at 22.5 ns. The die drives it tREA = 16 ns after RE# falls and holds it until tRLOH = 5 ns after the next fall at 20 ns. With a round trip d (RE# clock-to-pad, board both ways, DQ pad to the capture flip-flop), the byte is valid at the flip-flop from 16 + d to 25 + d.
-
-.. list-table:: Read capture
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - RE# clock-to-pad, ODDRX1F and LVCMOS18 output *(assumed)*
-     - 2.5 ns
-   * - Board, both ways *(assumed)*
-     - 0.7 ns
-   * - DQ pad to capture flip-flop *(placed)*
-     - 3.84 ns
-   * - Round trip d
-     - 7.0 ns
-   * - Flip-flop setup and clock skew *(assumed)*
-     - 0.5 ns
-   * - Setup margin at 2.5 ns capture phase, 22.5 - 16 - d - 0.5
-     - -1.0 ns
-   * - Hold margin at 2.5 ns capture phase, 25 + d - 22.5 - 0.5
-     - 9.0 ns
-   * - Setup margin at 5.0 ns capture phase, 25 - 16 - d - 0.5
-     - 1.5 ns
-   * - Hold margin at 5.0 ns capture phase, 25 + d - 25 - 0.5
-     - 6.5 ns
-
-The ONFI chapter assumes a round trip of 3 to 5 ns, for which the 2.5 ns phase works. The placed input path alone is 3.84 ns, because DQ is captured in fabric rather than in the I/O register, so the round trip is nearer 7 ns and the capture phase must be later. The specification's clock table gives 5.0 ns, which the RTL does not use. The byte moves into ``flash_clk`` 17.5 ns (at 2.5 ns) or 15 ns (at 5.0 ns) after capture, which the clock crossing check bounds.
-
-What sets it: PLL A (VCO 550 MHz, CLKOS_DIV 11 for ``flash_clk``), CLKOS2 at coarse phase ``FLASH_CAPTURE_CPHASE`` = 6 and fine phase ``FLASH_CAPTURE_FPHASE`` = 3 (2.5 ns, 0.23 ns a fine step), ``onfi_io`` and the strobe pattern of ``onfi_sequencer``.
+The ONFI budget is derived in the specification, chapter ONFI channel and BCH codec, section Interface timing, from the pin layer placed on its own pins. Every mode 5 parameter has positive margin there except tWC and tRC, which equal the 20 ns byte time, so the assumed PLL jitter leaves -0.1 ns. The read hold at the assumed fast corner is +0.03 ns. What sets it: PLL A (VCO 550 MHz, CLKOS_DIV 11 for ``flash_clk``), CLKOS2 at coarse phase ``FLASH_CAPTURE_CPHASE`` = 5 and fine phase ``FLASH_CAPTURE_FPHASE`` = 7 (1.59 ns), ``onfi_io`` and the strobe pattern of ``onfi_sequencer``.
 
 SDRAM, 100 MHz, CAS latency 3
 -----------------------------
@@ -201,14 +130,14 @@ What sets it: PLL C CLKOS (``sdram_clk``) and CLKOS2 at coarse phase 4 and fine 
 USB FIFO bridge, 60 MHz, synchronous 245 mode
 ---------------------------------------------
 
-The bridge's CLKOUT drives ``usb_clk`` directly, without a PLL. RD#, WR# and OE# come from fabric flip-flops, the data bus from the send queue's distributed RAM, and RXF#, TXE# and the received data go straight into fabric logic, because the bridge decides each bus cycle from the flags of the same edge. None of them uses an I/O register.
+The bridge's CLKOUT drives ``usb_clk`` through PLL B. RD#, WR# and OE# come from fabric flip-flops, the data bus from the send queue's distributed RAM, and RXF#, TXE# and the received data go straight into fabric logic, because the bridge decides each bus cycle from the flags of the same edge. None of them uses an I/O register.
 
 .. list-table:: USB bridge
    :header-rows: 1
 
    * - Item
-     - Direct CLKOUT (built)
-     - Through PLL B
+     - Direct CLKOUT
+     - Through PLL B (built)
    * - Clock period
      - 16.67 ns
      - 16.67 ns
@@ -252,8 +181,8 @@ The bridge's CLKOUT drives ``usb_clk`` directly, without a PLL. RD#, WR# and OE#
      - -1.0 ns
      - 1.3 ns
 
-In the PLL B column the latest clock is used for the output and input hold margins and the earliest for the input setup margin. Without the PLL, the clock insertion delay costs the output setup and breaks the input hold. PLL B with its feedback taken from CLKOP through the primary clock net compensates the insertion delay, so the flip-flop edges return to within the residual offset of the CLKOUT edge at the pin. The offset covers the route from the PCLK pin to the PLL input, which the feedback does not see, and the PLL's static phase error. The top level does not have PLL B yet, so the built design still has -1.0 ns of input hold.
+In the PLL B column the latest clock is used for the output and input hold margins and the earliest for the input setup margin. Without the PLL, the clock insertion delay costs the output setup and breaks the input hold. PLL B with its feedback taken from CLKOP through the primary clock net compensates the insertion delay, so the flip-flop edges return to within the residual offset of the CLKOUT edge at the pin. The offset covers the route from the PCLK pin to the PLL input, which the feedback does not see, and the PLL's static phase error. The top level takes ``usb_clk`` from PLL B, so the PLL B column applies to the built design.
 
 An I/O register on the flags would move the decision a cycle later and need a send queue that can rewind a byte the bridge did not take. An input delay on each input would fix the hold as well, but the flags do not pass through the bridge's pin layer. PLL B fixes all three figures at once.
 
-What sets it: ``usb_fifo`` (registered strobes, combinational data and flag use), ``usb_io`` and the direct use of the ``usb_clkout`` pin as ``usb_clk`` in ``pocono_top``.
+What sets it: ``usb_fifo`` (registered strobes, combinational data and flag use), ``usb_io`` and PLL B in ``pocono_top``.

@@ -584,13 +584,13 @@ Map entry bits 9:0 are zero by format. The cache does not store them and returns
      - take the 200 us power-up wait at the next initialization, else the short one
    * - ``tw_valid``, ``tw_ready``, ``tw_addr[22:0]``, ``tw_data[31:0]``
      - in, out, in
-     - trace capture writes on ``sdram_clk``, word address
+     - trace capture writes on ``sdram_clk``, word address; ``tw_ready`` is registered and does not depend on ``tw_valid``
    * - ``tr_valid``, ``tr_ready``, ``tr_addr[22:0]``, ``tr_rsp_valid``, ``tr_rsp_data[31:0]``
      - in, out, in, out
-     - trace readout reads on ``sdram_clk``, answers in order without flow control
+     - trace readout reads on ``sdram_clk``, answers in order without flow control; ``tr_ready`` is registered and does not depend on ``tr_valid``
    * - ``pin_clk``
      - in
-     - ``sdram_pin_clk``, 100 MHz at 180 degrees, clocks the forwarded SDRAM clock and the DQ capture registers
+     - ``sdram_pin_clk``, 100 MHz at 180 degrees, clocks the forwarded SDRAM clock
 
 Additions for the ONFI channel
 ------------------------------
@@ -617,7 +617,7 @@ These ports come on top of the ``onfi_channel`` list above. The behaviour behind
      - levels for the next pin cycle
    * - ``pad_we_pulse``, ``pad_re_pulse``
      - out
-     - a WE# or RE# low pulse in the first half of the next pin cycle
+     - a WE# or RE# low pulse from the start of the next pin cycle to the next falling edge of ``capture_clk``
    * - ``pad_rb_n[1:0]``
      - in
      - R/B# pins, synchronized inside the channel
@@ -638,7 +638,7 @@ These ports come on top of the ``onfi_channel`` list above. The behaviour behind
      - 12500
      - ``flash_clk`` cycles with both R/B# high before the power-up reset (FFh) of the dies
 
-``onfi_io`` is the pin layer of one channel. It takes ``clk`` (``flash_clk``), ``capture_clk`` (``flash_clk`` delayed by 2.5 ns) and ``rst`` (``flash_rst``), the channel-side signals above under the names ``dq_out``, ``dq_oe``, ``dq_in``, ``cle``, ``ale``, ``we_pulse``, ``re_pulse``, ``wp_n``, ``ce_n`` and ``rb_n``, and the 18 pins ``pad_dq[7:0]``, ``pad_cle``, ``pad_ale``, ``pad_we_n``, ``pad_re_n``, ``pad_wp_n``, ``pad_dqs``, ``pad_ce_n[1:0]`` and ``pad_rb_n[1:0]``.
+``onfi_io`` is the pin layer of one channel. It takes ``clk`` (``flash_clk``), ``capture_clk`` (``flash_clk`` delayed by 1.59 ns; it clocks the strobe trailing edges on its falling edge and the DQ, CLE and ALE output registers) and ``rst`` (``flash_rst``), the channel-side signals above under the names ``dq_out``, ``dq_oe``, ``dq_in``, ``cle``, ``ale``, ``we_pulse``, ``re_pulse``, ``wp_n``, ``ce_n`` and ``rb_n``, and the 18 pins ``pad_dq[7:0]``, ``pad_cle``, ``pad_ale``, ``pad_we_n``, ``pad_re_n``, ``pad_wp_n``, ``pad_dqs``, ``pad_ce_n[1:0]`` and ``pad_rb_n[1:0]``.
 
 Additions for the buffer
 ------------------------
@@ -660,6 +660,9 @@ Additions for the buffer
    * - ``idle_interval[31:0]``, ``flush_interval[31:0]``
      - in
      - the intervals of the registers IDLE_INTERVAL and FLUSH_INTERVAL in ``core_clk`` cycles, 0 turns the close off; counted in steps of 64 cycles, and a value above 262,080 never fires
+   * - ``reclaim_low[3:0]``
+     - in
+     - the register RECLAIM_LOW: a group reclaims a row when its erased, erasing and empty rows number fewer
    * - ``core_ready``
      - out
      - the byte-valid map and the accumulators have been cleared after reset (1,024 cycles); ``req_ready`` stays low until then
@@ -701,6 +704,8 @@ Command identifiers on ``cmd_id`` and the events and read data that return with 
      - Command
    * - ``00_00kk``
      - program of a data line, entry ``kk`` of the channel's part of the pending-program table
+   * - ``00_1gs0``
+     - erase of a block of group ``g`` for erase slot ``s`` of that group
    * - ``01_0aaa``
      - program of the parity line from accumulator ``aaa``
    * - ``01_1aaa``

@@ -15,13 +15,13 @@ from collections import defaultdict
 PERIOD_NS = {
     "core_clk": 1000.0 / 55, "flash_clk": 20.0, "flash_clk_capture": 20.0,
     "sdram_clk_int": 10.0, "sdram_clk_shift": 10.0, "rx_sclk": 8.0, "tx_sclk": 8.0,
-    "usb_clkout": 1000.0 / 60, "rx_eclk": 4.0, "tx_eclk": 4.0,
+    "usb_clk": 1000.0 / 60, "rx_eclk": 4.0, "tx_eclk": 4.0,
 }
 
 # names the document uses for netlist clocks
 DOC_NAME = {
     "sdram_clk_int": "sdram_clk", "sdram_clk_shift": "sdram_pin_clk",
-    "flash_clk_capture": "flash_capture_clk", "usb_clkout": "usb_clk",
+    "flash_clk_capture": "flash_capture_clk",
 }
 
 # register names a crossing may end in, by synchronizer type (after the instance path)
@@ -509,7 +509,7 @@ def main():
         problems.extend(routed_problems)
         capture = pll_phase_ns(netlist, "pll_a", "CLKOS2")
         pin = pll_phase_ns(netlist, "pll_c", "CLKOS2")
-        windows = {("flash_clk_capture", "flash_clk"): 20.0 - capture if capture is not None else None,
+        windows = {("flash_clk", "flash_clk_capture"): 10.0 + capture if capture is not None else None,
                    ("sdram_clk_shift", "sdram_clk_int"): 10.0 - pin if pin is not None else None}
         say("")
         say(f"routed run {args.routed}")

@@ -5,8 +5,8 @@ module pocono_top #(
     parameter PAGES                = 64,
     parameter LINES_PER_DIE        = 1,
     parameter SDRAM_INIT           = 20000,
-    parameter FLASH_CAPTURE_CPHASE = 6,
-    parameter FLASH_CAPTURE_FPHASE = 3
+    parameter FLASH_CAPTURE_CPHASE = 5,
+    parameter FLASH_CAPTURE_FPHASE = 7
 ) (
     input         osc_25m,
     input         rst_n,
@@ -57,8 +57,8 @@ module pocono_top #(
     wire tx_eclk, sdram_clk_int, sdram_clk_shift, link_locked;
     wire rx_sclk, tx_sclk;
 
-    // PLL A: VCO 550 MHz, 55 MHz core, 50 MHz flash, and its capture copy 2.5 ns later
-    // (1.375 VCO periods), inside the window the die drives DQ after RE# falls
+    // PLL A: VCO 550 MHz, 55 MHz core, 50 MHz flash, and its copy 1.59 ns later (0.875 VCO periods)
+    // for the ONFI strobe trailing edges and the DQ, CLE and ALE output registers
     fpga_pll #(
         .CLKI_DIV(5), .CLKFB_DIV(11), .CLKOP_DIV(10), .CLKOS_DIV(11), .CLKOS2_DIV(11),
         .CLKOS2_CPHASE(FLASH_CAPTURE_CPHASE), .CLKOS2_FPHASE(FLASH_CAPTURE_FPHASE)
@@ -74,17 +74,27 @@ module pocono_top #(
         .clki(osc_25m), .clkop(tx_eclk), .clkos(sdram_clk_int), .clkos2(sdram_clk_shift), .locked(link_locked)
     );
 
+    // PLL B: VCO 600 MHz, usb_clk from the bridge's CLKOUT with the clock tree delay taken out
+    wire usb_clk, usb_locked;
+    fpga_pll #(
+        .CLKI_DIV(1), .CLKFB_DIV(1), .CLKOP_DIV(10), .CLKOS_DIV(10), .CLKOS2_DIV(10), .CLKOS2_CPHASE(4)
+    ) pll_b (
+        .clki(usb_clkout), .clkop(usb_clk), .clkos(), .clkos2(), .locked(usb_locked)
+    );
+
     // domain resets from the pin, the PLLs and register requests
-    wire hard_reset = !rst_n || !core_locked || !link_locked;
+    wire hard_reset = !rst_n || !core_locked;
     wire [4:0] domain_reset_req;
     wire core_rst, flash_rst, sdram_rst, tx_rst, usb_rst;
-    wire usb_clk = usb_clkout;
 
     pc_reset_sync reset_core  (.clk(core_clk),      .arst(hard_reset || domain_reset_req[0]), .rst(core_rst));
     pc_reset_sync reset_flash (.clk(flash_clk),     .arst(hard_reset || domain_reset_req[1]), .rst(flash_rst));
-    pc_reset_sync reset_sdram (.clk(sdram_clk_int), .arst(hard_reset || domain_reset_req[2]), .rst(sdram_rst));
-    pc_reset_sync reset_tx    (.clk(tx_sclk),       .arst(hard_reset || domain_reset_req[3]), .rst(tx_rst));
-    pc_reset_sync reset_usb   (.clk(usb_clk),       .arst(hard_reset || domain_reset_req[4]), .rst(usb_rst));
+    pc_reset_sync reset_sdram (.clk(sdram_clk_int), .arst(hard_reset || !link_locked || domain_reset_req[2]),
+                               .rst(sdram_rst));
+    pc_reset_sync reset_tx    (.clk(tx_sclk),       .arst(hard_reset || !link_locked || domain_reset_req[3]),
+                               .rst(tx_rst));
+    pc_reset_sync reset_usb   (.clk(usb_clk),       .arst(hard_reset || !usb_locked || domain_reset_req[4]),
+                               .rst(usb_rst));
 
     // host link PHY
     wire        rx_phy_rst, tx_phy_rst;
