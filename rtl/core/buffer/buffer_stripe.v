@@ -98,6 +98,7 @@ module buffer_stripe #(
     wire           clr_wr   = clearing && !f3_valid;
     wire           fold_wr  = f3_valid && !f3_drop && !(clr_busy && f3_acc == clr_sel);
     reg  [8:0]     clr_beat;
+    localparam integer LAST_ACC = ACCS - 1;
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             init_done <= 1'b0;
@@ -110,7 +111,7 @@ module buffer_stripe #(
                 if (&clr_beat) begin
                     if (clr_busy)
                         clr_busy <= 1'b0;
-                    else if (clr_sel == ACCS - 1) begin
+                    else if (clr_sel == LAST_ACC[AW-1:0]) begin
                         init_done <= 1'b1;
                         clr_sel   <= {AW{1'b0}};
                     end else
@@ -151,10 +152,19 @@ module buffer_stripe #(
     end
 
     // Keep every accumulator in one memory addressed {accumulator, beat}, so
-    // the read bus needs no multiplexer and the fold write no fan-out.
+    // the read bus needs no multiplexer and the fold write no fan-out. A fold
+    // writes only the bytes its change touches. Besides saving writes, the byte
+    // enables make Yosys build the memory from 4096 x 4 block RAMs, where a
+    // plain write port gives 2048 x 9 ones with a 2:1 multiplexer on every bit.
+    reg [15:0] touched;
+    integer    lane;
+    always @(*)
+        for (lane = 0; lane < 16; lane = lane + 1)
+            touched[lane] = |f3_data[8*lane +: 8];
+
     wire [127:0] acc_rdata;
-    pc_ram_2p #(.ADDR_W(AW + 9), .DATA_W(128), .BE_W(1)) accs (
-        .wclk(clk), .we(fold_wr || clr_wr), .wbe(1'b1),
+    pc_ram_2p #(.ADDR_W(AW + 9), .DATA_W(128), .BE_W(16)) accs (
+        .wclk(clk), .we(fold_wr || clr_wr), .wbe(f3_valid ? touched : 16'hffff),
         .waddr(f3_valid ? {f3_acc, f3_beat} : {clr_sel, clr_beat}),
         .wdata(f3_valid ? folded : 128'd0),
         .rclk(clk), .re(rd_en), .raddr({rd_acc, rd_beat}),

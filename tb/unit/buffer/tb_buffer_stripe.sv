@@ -4,7 +4,8 @@
 
 module tb_buffer_stripe;
 
-    localparam ACCS = 6;
+    // the six stripe accumulators and the rebuild scratch
+    localparam ACCS = 7;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
