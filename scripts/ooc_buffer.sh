@@ -14,24 +14,24 @@ command -v nextpnr-ecp5 >/dev/null || { echo "ooc_buffer: nextpnr-ecp5 not found
 files=(rtl/core/buffer/*.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/pc_ram_2p.v rtl/fpga/cells/pc_ram_lut.v)
 echo "ooc_buffer: synthesizing ${#files[@]} files"
 
-# Keep the units apart for their counts, then flatten for placement. The wrapper
-# cell leaves same-cycle read and write of one address undefined, which
-# no_rw_check tells yosys, so it adds no read-first bypass around each RAM.
+# Keep the units apart for their counts. The memories get no_rw_check from the
+# wrapper cell alone, as in the whole-design synthesis.
 start=$(date +%s)
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -Irtl/include -Irtl/core/buffer ${files[*]}
     hierarchy -check -top buffer_core
-    setattr -set no_rw_check 1 */m:*
     setattr -mod -set keep_hierarchy 1 *buffer_front *buffer_banks *buffer_stripe *buffer_select *buffer_sched *buffer_reads
     synth_ecp5 -nowidelut -top buffer_core
     tee -q -o $out/stat.txt stat
-    flatten
-    opt_clean
     write_json $out/buffer_core.json
 "
 echo "ooc_buffer: yosys finished in $(( $(date +%s) - start )) s"
 budget=0
 python3 scripts/ooc_buffer_check.py stat "$out/stat.txt" || budget=1
+
+# check for same-address bypasses and read buses straight from block RAM
+memories=0
+python3 scripts/ooc_buffer_check.py mem "$out/yosys.log" "$out/buffer_core.json" || memories=1
 
 # core_clk at 73 MHz, a third above 55 MHz
 echo 'ctx.addClock("clk", 73)' > "$out/clocks.py"
@@ -44,4 +44,5 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 echo "ooc_buffer: nextpnr exited $status after $(( $(date +%s) - start )) s"
 python3 scripts/ooc_buffer_check.py pnr "$out/report.json" "$out/nextpnr.log" || status=1
 [ "$budget" -eq 0 ] || { echo "ooc_buffer: over budget"; status=1; }
+[ "$memories" -eq 0 ] || { echo "ooc_buffer: memory mapping check failed"; status=1; }
 exit $status

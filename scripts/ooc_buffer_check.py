@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Budget and timing check of the out-of-context buffer_core run
+# Budget, memory and timing check of the out-of-context buffer_core run
 #
 # usage: ooc_buffer_check.py stat STAT_TXT
+#        ooc_buffer_check.py mem YOSYS_LOG NETLIST_JSON
 #        ooc_buffer_check.py pnr REPORT_JSON NEXTPNR_LOG
 
 import json
@@ -84,6 +85,77 @@ def check_stat(path):
     print("ooc_buffer_check: every unit within its budget")
 
 
+def read_ports(log_path):
+    with open(log_path) as handle:
+        text = handle.read()
+    # block RAM read ports whose output register went into the RAM, with their write ports
+    brams = set(re.findall(r"mapping memory (\S+) via \$__(?:DP16KD|PDPW16KD)_", text))
+    ports = re.findall(r"Checking read port `\\?(\S+?)'\[\d+\] in module `\\?(\S+?)': merging output FF to cell\.\n"
+                       r"((?:    Write port \d+: [^\n]*\n)*)", text)
+    return [(memory, module, lines) for memory, module, lines in ports if f"{module}.{memory}" in brams]
+
+
+def module_of(netlist, name):
+    for key, module in netlist["modules"].items():
+        if key.split("\\")[-1] == name:
+            return module
+    fail(f"no module {name} in the netlist")
+
+
+def bram_fed(module, net):
+    # count the bits of a register whose flip-flops take D straight from a block RAM
+    if net not in module["netnames"]:
+        fail(f"no net {net} in the netlist")
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell["connections"].get(port, []):
+                    drivers[bit] = (name, cell)
+    bits = module["netnames"][net]["bits"]
+    direct, brams = 0, {}
+    for bit in bits:
+        name, cell = drivers.get(bit, (None, None))
+        if cell is None or "TRELLIS_FF" not in cell["type"]:
+            continue
+        source = drivers.get(cell["connections"]["DI"][0], (None, None))
+        if source[1] is not None and source[1]["type"] == "DP16KD":
+            direct += 1
+            brams[source[0]] = int(source[1]["parameters"]["DATA_WIDTH_B"], 2)
+    return direct, len(bits), brams
+
+
+def check_mem(log_path, json_path):
+    # every memory read port without a bypass for a same-address write
+    ports = read_ports(log_path)
+    if not ports:
+        fail(f"no block RAM read port found in {log_path}")
+    bypassed = [f"{module}.{memory}" for memory, module, lines in ports
+                if any("don't care on collision" not in line for line in lines.splitlines())]
+    print(f"{len(ports)} block RAM read ports, {len(bypassed)} with a same-address bypass")
+    ok = not bypassed
+    for name in bypassed[:8]:
+        print(f"  bypass around {name}")
+
+    # slot and accumulator read buses straight from the block RAMs
+    try:
+        with open(json_path) as handle:
+            netlist = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"no netlist: {error}")
+    direct, total, brams = bram_fed(module_of(netlist, "buffer_banks"), "rd_q")
+    widths = sorted(set(brams.values()))
+    print(f"slot read bus: {direct} of {total} bits straight from {len(brams)} DP16KD of width {widths}")
+    ok = ok and direct == total
+    direct, total, brams = bram_fed(module_of(netlist, "buffer_stripe"), "acc_q")
+    widths = sorted(set(brams.values()))
+    print(f"accumulator read bus: {direct} of {total} bits straight from {len(brams)} DP16KD of width {widths}")
+    ok = ok and direct == total
+    if not ok:
+        fail("a memory has a bypass or a read bus passes through logic")
+    print("ooc_buffer_check: memories mapped without bypass or read multiplexer")
+
+
 def check_pnr(report_path, log_path):
     try:
         with open(report_path) as handle:
@@ -121,10 +193,12 @@ def check_pnr(report_path, log_path):
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "stat":
         check_stat(sys.argv[2])
+    elif len(sys.argv) == 4 and sys.argv[1] == "mem":
+        check_mem(sys.argv[2], sys.argv[3])
     elif len(sys.argv) == 4 and sys.argv[1] == "pnr":
         check_pnr(sys.argv[2], sys.argv[3])
     else:
-        fail("usage: ooc_buffer_check.py stat STAT_TXT | pnr REPORT_JSON NEXTPNR_LOG")
+        fail("usage: ooc_buffer_check.py stat STAT_TXT | mem YOSYS_LOG NETLIST_JSON | pnr REPORT_JSON NEXTPNR_LOG")
 
 
 if __name__ == "__main__":

@@ -1,31 +1,52 @@
 # Out-of-context run: buffer_core
 
-`scripts/ooc_buffer.sh` synthesizes `buffer_core` (combining buffer, stripe builder, victim selector and eviction scheduler, prototype parameters: 16 slots, 8 channels, 6 accumulators) with `yosys synth_ecp5 -nowidelut`, keeping the six modules apart for their counts, then flattens it and runs `nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static` with `core_clk` at 73 MHz, a third above 55 MHz, and no allow-fail option. It fails on a unit over its LUT or block RAM budget, any multiplier, a clock below 73 MHz, a tool error or a missing report. Tools: Yosys 0.69+post, nextpnr-0.11.1. LUTs are LUT4 plus two per CCU2C plus six per 16x4 distributed RAM (two slices of storage and the write-port slice); nextpnr's TRELLIS_COMB count is given beside them.
+`scripts/ooc_buffer.sh` synthesizes `buffer_core` (combining buffer, stripe builder, victim selector and eviction scheduler, prototype parameters: 16 slots, 8 channels) with `yosys synth_ecp5 -nowidelut`, keeping the six modules apart for their counts, and runs `nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static` with `core_clk` at 73 MHz, a third above 55 MHz, and no allow-fail option. It fails on a unit over its LUT or block RAM budget, any multiplier, a block RAM with a same-address bypass, a slot or accumulator read bus that passes through logic, a clock below 73 MHz, a tool error or a missing report. Tools: Yosys 0.69+post, nextpnr-0.11.1. LUTs are LUT4 plus two per CCU2C plus six per 16x4 distributed RAM (two slices of storage and the write-port slice); nextpnr's TRELLIS_COMB count is given beside them.
 
-The wrapper cell `pc_ram_2p` leaves a read of an address written in the same cycle undefined, but its behavioural body is read-first, and Yosys builds a read-first bypass around every block RAM from it (182 LUTs and 343 flip-flops for one 512 x 128 bank and one 1024 x 17 map RAM in a test module, 16 LUTs with the attribute). The script sets `no_rw_check` on the wrapper memories, which states the cell's own contract; the buffer never reads an address in the cycle it writes it (see the specification chapter Combining buffer, stripe builder and victim selector). The whole-design synthesis does not set it yet.
+The wrapper cell `pc_ram_2p` leaves a read of an address written in the same cycle undefined and carries `no_rw_check` on its memory, so Yosys builds no read-first bypass around a block RAM. Up to run 7 the script also set the attribute on every memory itself. It no longer does, so the buffer is synthesized as in the whole-design run. The memory check reads Yosys's log and netlist. Every block RAM read port must show "don't care on collision" for each write port, and every bit of the slot read bus register (`rd_q` in `buffer_banks`) must be a flip-flop fed straight from a DP16KD output. The accumulator read bus (`acc_q` in `buffer_stripe`) must pass the same test. The check was seen to fail on each count: on the log of a test module whose wrapper copy lacks the attribute ("non-transparent", 156 LUT4 and 301 flip-flops around one 8192 x 128 memory against 16 LUT4 with it), on the netlist of run 7, whose slot read bus goes through a 16:1 multiplexer (0 of 128 bits straight from a block RAM), and on a netlist whose accumulator memory had a single write enable (0 of 128 bits, see Causes and fixes).
 
-## Result (sixth run, seed 1)
+## Result (run 8, seeds 1 and 2)
 
 | Unit | LUTs | Budget | Flip-flops | Block RAMs | Budget |
 |---|---|---|---|---|---|
-| combining buffer (`buffer_front`, `buffer_banks`) | 5,717 | 8,000 | 2,806 | 72 | 72 |
-| stripe builder (`buffer_stripe`) | 1,839 | 4,000 | 709 | 24 | 24 |
-| selector and scheduler (`buffer_select`, `buffer_sched`, `buffer_reads`) | 9,647 | 5,000 | 5,194 | 0 | 4 |
+| combining buffer (`buffer_front`, `buffer_banks`) | 3,754 | 8,000 | 2,802 | 72 | 72 |
+| stripe builder (`buffer_stripe`) | 831 | 4,000 | 708 | 32 | 24 |
+| selector and scheduler (`buffer_select`, `buffer_sched`, `buffer_reads`) | 9,048 | 5,000 | 5,079 | 0 | 4 |
 | top-level glue (status counters) | 77 | | | | |
-| total | 17,280 | 17,000 | 8,709 | 96 | 100 |
+| total | 13,710 | 17,000 | 8,589 | 104 | 100 |
 
 ```
-selector and scheduler      9647    5000    5194     0      4      112  OVER
-  buffer_select             1339             970     0
+  buffer_banks               529             145    72
+  buffer_stripe              831             708    32
+  buffer_select              897             855     0
   buffer_sched              4830            2910     0
-  buffer_reads              3478            1314     0
-utilization TRELLIS_COMB: 17822 of 83640
-clock clk: Fmax 79.37 MHz against 73.00 MHz, met
+  buffer_reads              3321            1314     0
+10 block RAM read ports, 0 with a same-address bypass
+slot read bus: 128 of 128 bits straight from 64 DP16KD of width [2]
+accumulator read bus: 128 of 128 bits straight from 32 DP16KD of width [4]
+utilization TRELLIS_COMB: 14220 of 83640
+clock clk: Fmax 76.70 MHz against 73.00 MHz, met        (seed 1)
+clock clk: Fmax 80.46 MHz against 73.00 MHz, met        (seed 2)
 ```
 
-Timing is met with 1.1 ns of slack on seed 1, and on seed 2 at 81.39 MHz. The worst path runs from the front's S4 registers through the store write enable, the fill engine's wait for a free write port and its choice of the next byte-valid read, to the clock enable of a byte-valid block RAM (3.5 ns logic, 9.1 ns routing). No multiplier is used.
+Run 8 is the tree of commit 189a2e1 with the selector of commit cf950c7 and the stripe builder of commit 1a55114, so `buffer_front`, `buffer_sched`, `buffer_reads` and `buffer_core` are those of run 7. Its before-and-after figures:
 
-The selector and scheduler are 4,647 LUTs over their budget, and the whole buffer is 280 LUTs over the sum of the three budgets. The largest parts are the parallel per-slot, per-stripe and per-die state of the scheduler (die turns, stripe table, allocation offer, 32-entry pending-program table, eight command registers), the read-data funnel from eight channels (an 8:1 multiplexer of 128 bits, about 900 LUTs) with the fill merge, and the four load read engines. The script therefore still exits non-zero. This is listed as a known miss.
+| | Run 7 | Run 7, current flow | Run 8 |
+|---|---|---|---|
+| LUTs, all units | 17,280 | 17,113 | 13,710 |
+| `buffer_banks` | 2,474 | 2,474 | 529 |
+| `buffer_stripe` | 1,839 | 1,839 | 831 |
+| `buffer_select` | 1,339 | 1,339 | 897 |
+| `buffer_select` and `buffer_sched` | 6,169 | 6,169 | 5,727 |
+| selector and scheduler unit, with `buffer_reads` | 9,647 | 9,490 | 9,048 |
+| TRELLIS_COMB after packing | 17,822 | | 14,220 |
+| block RAMs | 96 | 96 | 104 |
+| Fmax seed 1, MHz | 79.37 | | 76.70 |
+| Fmax seed 2, MHz | 81.39 | | 80.46 |
+| nextpnr time, seed 1 | 2,621 s | | 407 s |
+
+"Run 7, current flow" is a synthesis of the run 7 tree by the present script, without the global `no_rw_check`. It moves `buffer_reads` from 3,478 to 3,321 LUTs and `buffer_front` from 3,243 to 3,233, with no change to their RTL, so those differences are not part of this work.
+
+Timing is met on both seeds with less margin on seed 1. Its worst path starts at a byte-valid map block RAM (4.26 ns clock to output), passes the 8:1 pair multiplexer of the fill engines' byte-valid read and ends in the fill scan of `buffer_reads` (1.6 ns logic, 7.2 ns routing). Seed 2 has the path of run 7, from the front's S4 registers through the store write enable and the fill engine's wait to a byte-valid block RAM (2.7 ns logic, 9.1 ns routing). Placement and routing took about a sixth of the time of run 7, on the same shared machine.
 
 ## Runs
 
@@ -38,8 +59,10 @@ The selector and scheduler are 4,647 LUTs over their budget, and the whole buffe
 | 5 | die turns registered; issue scan in two registered steps with the die row picked by constant indices; events, read beats and the allocation offer registered | 57.4 MHz | 17,147 |
 | 6 | selector in five registered stages; load versions found at T1; read commands and the new-stripe choice registered | 64.0 MHz | 17,072 |
 | 7 | fill merge writes from registered valid bits | 79.4 MHz | 17,280 |
+| 8 | one slot memory, one accumulator memory with byte enables, smaller selector; no global `no_rw_check` | 76.7 MHz (seed 2: 80.5) | 13,710 |
+| 9 | the tree of commit cf950c7 (rebuild engine and a seventh accumulator) with the stripe builder of run 8 | 62.9 MHz, missed | 17,135 |
 
-Run 3 was a routed run of the same flow by hand (router2) on the netlist of that day; runs 4 to 7 are the script's own.
+Run 3 was a routed run of the same flow by hand (router2) on the netlist of that day; runs 4 to 9 are the script's own.
 
 ## Causes and fixes
 
@@ -53,6 +76,12 @@ In run 5 the selector went from its registered inputs through the per-stripe cou
 
 In run 6 the fill merge compared the byte-valid RAM output with the slot's generation and wrote the missing bytes into a slot bank in the same cycle. The valid bits are now registered first, which halves the fill merge rate to a beat every two cycles, still far above a channel's 3 M beats/s.
 
-## Not checked
+Up to run 7 every one of the 128 line read bits was a 16:1 multiplexer fed from 64 block RAMs, and the write data went to all 64. The whole-design routing stalls in these multiplexers and in the accumulators' 6:1 one. In run 8 the 16 slots are one `pc_ram_2p` of 8192 x 128 addressed {slot, beat}, which Yosys builds from 64 block RAMs of 8192 x 2, each holding two bits of every slot. The read bus register takes its bits straight from them, and a write goes to each block RAM once. The accumulators are one memory of 4096 x 128 addressed {accumulator, beat}. With one write enable Yosys built it from 30 block RAMs of 2048 x 9 with a 2:1 multiplexer on every bit (128 LUT4). A fold now writes only the bytes its change touches, and with byte enables Yosys takes 32 block RAMs of 4096 x 4 with no multiplexer. Clearing a released accumulator uses the write port in cycles without a fold write, so it takes 512 cycles or more instead of exactly 512, and the start-up clear writes all of them one after the other.
 
-Seeds 1 and 2 were placed and routed for the final design, no others. Ports of the out-of-context block are not timed to or from pins. Paths into the ONFI channels and the map cache are timed only in the whole-design run. The script was seen to fail on a bad input in every run before the seventh: on timing in runs 2 to 6, and on the budget in all of them from run 2.
+The selector lost a third of its LUTs without a change of stages. It counts Open members per stripe only up to two, works on one stripe number per priority, and gives slots s and s + 8 (one channel in different groups) one leaf of the fullest-line tree, because no stripe holds both. That leaves a tree of 8 leaves instead of 16. One priority search serves priorities 1, 3b and 4.
+
+Run 9 is the buffer as it stands after the rebuild engine was added: 17,135 LUTs, 104 block RAMs (the seventh accumulator fits in the same 32), seven MULT18X18D cells, and the selector and scheduler at 12,304 LUTs (`buffer_select` 897, `buffer_sched` 5,206, `buffer_reads` 6,201). It misses 73 MHz at 62.89 MHz on seed 1. The worst path runs from the rebuild engine's line register in `buffer_reads` through a multiplier (3.07 ns) and 12 LUTs to a fill context's free flag (5.2 ns logic, 10.3 ns routing). Yosys also warns of flip-flops in `buffer_sched` whose outputs conflict with constant drivers. Both are open in those modules.
+
+## Not checked, and what still fails
+
+The script still exits non-zero. The selector and scheduler are 9,048 LUTs against 5,000, the stripe builder has 32 block RAMs against the architecture's 24, and the buffer 104 against 100. Seeds 1 and 2 were placed and routed for run 8 and seed 1 for run 9, no others, and run 9 fails timing. Ports of the out-of-context block are not timed to or from pins. Paths into the ONFI channels and the map cache are timed only in the whole-design run. The start of a clear can be delayed by folds in every cycle; the fold sources leave most cycles free at the link's 400 MB/s, but no testbench measures the longest clear under full traffic.
