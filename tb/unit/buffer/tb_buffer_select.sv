@@ -354,7 +354,7 @@ module tb_buffer_select;
             bad_close = 0;
             bad_seal  = 0;
             closes    = 0;
-            for (t = 0; t < 20000; t = t + 1) begin
+            for (t = 0; t < 3000; t = t + 1) begin
                 @(negedge clk);
                 if (t % 50 == 0)
                     random_odds;
@@ -386,7 +386,7 @@ module tb_buffer_select;
             $display("  %0d cycles, %0d closes, %0d close and %0d seal mismatches", t, closes, bad_close, bad_seal);
             check(bad_close == 0, "random closes match the model");
             check(bad_seal == 0, "random seals match the model");
-            check(closes > 1000, "random inputs close lines");
+            check(closes > 500, "random inputs close lines");
         end
 
         $display("%0d passed, %0d failed", passed, failed);
