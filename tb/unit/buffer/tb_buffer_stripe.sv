@@ -249,6 +249,7 @@ module tb_buffer_stripe;
             step(40, 40, 2, cycles % 64 < 32, 5);
             cycles = cycles + 1;
         end
+        $display("  clear took %0d cycles", cycles);
         check(!clr_busy, "clear ends under folds");
         check(cycles >= 512, "clear takes at least 512 cycles");
         idle_inputs;
