@@ -4,6 +4,8 @@
 
 The wrapper cell `pc_ram_2p` leaves a read of an address written in the same cycle undefined and carries `no_rw_check` on its memory, so Yosys builds no read-first bypass around a block RAM. Up to run 7 the script also set the attribute on every memory itself. It no longer does, so the buffer is synthesized as in the whole-design run. The memory check reads Yosys's log and netlist. Every block RAM read port must show "don't care on collision" for each write port, and every bit of the slot read bus register (`rd_q` in `buffer_banks`) must be a flip-flop fed straight from a DP16KD output. The accumulator read bus (`acc_q` in `buffer_stripe`) must pass the same test. The check was seen to fail on each count: on the log of a test module whose wrapper copy lacks the attribute ("non-transparent", 156 LUT4 and 301 flip-flops around one 8192 x 128 memory against 16 LUT4 with it), on the netlist of run 7, whose slot read bus goes through a 16:1 multiplexer (0 of 128 bits straight from a block RAM), and on a netlist whose accumulator memory had a single write enable (0 of 128 bits, see Causes and fixes).
 
+The whole-design synthesis (`scripts/synth.sh`, which sets no attribute) of commit 6073094 maps both memories the same way: `core.buffer.banks.lines` to 64 DP16KD of width 2 and `core.buffer.stripe.accs` to 32 of width 4, each write port "don't care on collision" in its log. That run has 44,208 LUT equivalents and 135 block RAMs and passes `check_util.py`.
+
 ## Result (run 8, seeds 1 and 2)
 
 | Unit | LUTs | Budget | Flip-flops | Block RAMs | Budget |
