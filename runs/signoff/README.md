@@ -4,27 +4,59 @@ The release checks outside CI. Each section names the commit its run was made on
 
 ## Coverage (`make coverage`)
 
-Nineteen cases with line coverage under Verilator 5.046, two jobs in parallel, merged with `verilator_coverage`. Thirteen passed; six failed and wrote no coverage data, so the figure comes from the thirteen.
+### Run on commit fa884ef: 93.1 percent
 
-| Case | Result |
-|---|---|
-| dr10_log_wrap, rv03_lines_per_die_2 | build failed: `pocono_top` has no parameter `BLOCKS`, `PAGES` or `LINES_PER_DIE` (PINNOTFOUND) |
-| rv01_late_prog_fail | 63 responses differ, first at 8057 us (0x01a00040, byte 48 0x68 for 0x97) |
-| dr06_prog_fail_open_stripe | 95 responses differ with status 1 (data lost) where the rebuild should return data; time-out at 30 ms |
-| dr06_flash_reset_during_program | die errors after the flash reset: tCH 0.168 ns at 289.7 us, then 70h and 00h in data-input state; 95 responses differ; time-out |
-| dr09_core_reset_pin | stopped at its 40 ms limit with 1 of 44 responses checked |
+`COMMIT=fa884ef JOBS=2 BUILD=build/verif scripts/coverage.sh` with all 31 cases, Verilator 5.046, line coverage merged with `verilator_coverage`. The script exported the commit, so edits in the working tree did not enter the figure. Twenty-two cases passed and nine failed. A failing case writes no coverage data, so the figure comes from the 22.
 
 ```
-rtl/core/reg_bus.v                              190    154     81.1
-rtl/core/trace_capture.v                        394    283     71.8
+source: fa884ef
+cases run: 31, failed: 9, with coverage data: 22
+rtl/core/reg_bus.v                              190    187     98.4
+rtl/core/trace_capture.v                        394    360     91.4
 rtl/link/link_crc32.v                            16      0      0.0
 rtl/onfi/onfi_bch.v                             234    121     51.7
+rtl/onfi/onfi_bch_chien.v                        16     10     62.5
 rtl/onfi/onfi_bch_tables.vh                      40      4     10.0
-total                                          4176   3751     89.8
-line coverage 89.8 percent against the required 90 percent: FAIL
+rtl/usb/usb_fifo.v                              120    106     88.3
+total                                          4228   3936     93.1
+line coverage 93.1 percent against the required 90 percent: pass
 ```
 
-The 16 lines of `link_crc32.v` are constant functions that run only at elaboration, so no run can reach them. They are counted as they are.
+| File | 15d0900 (13 of 19 cases) | fa884ef (22 of 31 cases) |
+|---|---|---|
+| `rtl/core/reg_bus.v` | 81.1 | 98.4 |
+| `rtl/core/trace_capture.v` | 71.8 | 91.4 |
+| `rtl/onfi/onfi_bch.v` | 51.7 | 51.7 |
+| total | 89.8 (3751 of 4176) | 93.1 (3936 of 4228) |
+
+Five cases were added for the files that fell short, written from the Host interface and the reference model (`model/gen_cases.py`, `model/gen_register_cases.py`). `registers_access` reads every register after power-up, writes patterns into every writable one, reads sixteen unaligned or unused addresses and checks the registers that follow traffic. `registers_intervals` turns FLUSH_INTERVAL and IDLE_INTERVAL off, short and back, and sees the result in SLOTS and ACCUMULATORS. `trace_readout` captures every event class and reads the ring out over USB, with a USB reset in the readout, and matches every store, load and response record exactly. These three pass, and they lifted the register bus and trace capture. `registers_counters` and `bch_error_counts` fail on this commit (below), so their coverage is missing from the figure.
+
+No passing case gave the BCH decoder a sector with errors: its Berlekamp-Massey, Chien and correction states have no hit, although `dr06_uncorrectable_open_stripe` injects 16 and 17 bit errors and passes. Its loads therefore do not read the corrupted sector through the decoder. To measure the decoder, `bch_error_counts` was run alone on commit 0ae9721, where it passes (`COMMIT=0ae9721 CASES=bch_error_counts JOBS=1`). That run is not part of the figure above.
+
+```
+source: 0ae9721
+cases run: 1, failed: 0, with coverage data: 1
+rtl/onfi/onfi_bch.v                             234    229     97.9
+rtl/onfi/onfi_bch_chien.v                        16     16    100.0
+rtl/onfi/onfi_bch_tables.vh                      40     38     95.0
+```
+
+| Case | Result on fa884ef | Cause |
+|---|---|---|
+| bch_error_counts | fail | the loads with 1 to 16 bit errors are right, but both loads with 17 come back with status 1 instead of data rebuilt from the stripe's flash parity. Passes on 0ae9721. |
+| registers_counters | fail | the same 17-error load with status 1. OLD_FRAMES reads 3 where the model expects 0, because the host partner timed out 5 times on loads not acknowledged within 16,384 words and resent them. REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED read 0, since no unit reports those events yet. On 0ae9721 the responses are right and these five register reads still differ. |
+| rv01_late_prog_fail | fail | 63 responses differ: the failed version's chunks come back with status 0 and the failed page's bytes |
+| model_rebuild_behind_open_version | fail | one response has bytes 32 and 48 of the failed page |
+| dr06_prog_fail_open_stripe, model_rebuild_fold | fail at 30 ms | loads of the failed line come back with status 1 |
+| dr06_flash_reset_during_program | fail at 30 ms | status 1 after the flash resets, and die 1 reports tCH 0.168 ns and 70h and 00h in its data-input state |
+| dr09_core_reset_pin | fail | every response right and RESTART seen, but after the pin reset dies 0 to 7 program block 0 page 0 again without an erase (16 page-order errors) |
+| dr10_log_wrap | build failed | `pocono_top` of fa884ef has no `BLOCKS` or `PAGES` parameter, added in 21a7d8a |
+
+`short_mixed` and `dr09_core_reset_register`, which failed on c76c0b3 for want of RESTART, pass. The 16 lines of `link_crc32.v` are constant functions that run only at elaboration, so no run can reach them, and they are counted as they are. The simulations took 6975 s on two jobs, on a machine shared at a load average of about 20.
+
+### Earlier run on commit 15d0900: 89.8 percent
+
+Nineteen cases, thirteen passed. dr10_log_wrap and rv03_lines_per_die_2 did not build (no `BLOCKS`, `PAGES` or `LINES_PER_DIE` parameter), rv01_late_prog_fail had 63 responses wrong, and dr06_prog_fail_open_stripe, dr06_flash_reset_during_program and dr09_core_reset_pin ran to their limits.
 
 ## Four-state run (`make fourstate`)
 
@@ -82,3 +114,15 @@ No routed run exists: the first seed 1 run was stopped in routing. Its placement
 | clock crossings | a document with one row | 23,407 unlisted crossings |
 | clock crossings | core to flash delay edited to 25.2 ns in a copy of the log | over its 18.18 ns bound, FAIL |
 | netlist | Verilator, and the netlist before the enable wrapper | build failure, then no link in 500 us |
+| coverage, `COMMIT` | `COMMIT=no_such_commit` | `coverage: FAIL, no commit no_such_commit`, exit 1 |
+| coverage, cases | the fa884ef run, with nine failing cases | figure 93.1 reported, `coverage: FAIL, 9 of 31 cases failed`, exit 1 |
+| netlist, top module | the JSON of a small design whose top is not `pocono_top` | `FAIL, no module pocono_top in the written netlist` |
+| netlist, cell models | the same design as `pocono_top` with a LUT4 retyped `FOO_CELL` | `FAIL, no simulation model for FOO_CELL` |
+| netlist, pad direction | a TRELLIS_IO with DIR `SIDEWAYS` | `FAIL, TRELLIS_IO with DIR SIDEWAYS` |
+| netlist, runner | the small design run with the smoke case | `PINNOTFOUND`, `smoke: FAIL (build default failed)`, `netlist-sim: FAIL` |
+| register lines | `tb/top/tests/bad/bad_registers`: a wrong CONFIG value, a read with no expected line in step, a left-over expected write | `2 differ, 4 of 5 expected lines used`, case fails (commit a42b5f3) |
+| trace records | `bad_trace`: a wrong sequence number for a store, load-acknowledged records forbidden | `1 unmatched, 1 expected lines missing` and `2 trace records of codes the case does not allow` (commit a42b5f3 with the inputs of f4c3083) |
+| trace count | `good_trace` with `+trace_break=1`, which drops the first record received | the capture-started record reported missing, case fails |
+| trace order | `good_trace` with `+trace_break=2`, which swaps the two load response records | `timestamp 304249 below 304259` and `response number 1 after 2`, case fails |
+| trace inputs | `good_trace` unchanged | `19 passed, 0 failed` |
+| register case generator | `model/tests/test_register_cases.py` edits an expected ID value and feeds malformed lines | `--check` reports `0 passed, 1 failed`, the format check rejects each line |
