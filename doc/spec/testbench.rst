@@ -275,7 +275,7 @@ A case's ``# param NAME VALUE`` lines are given to ``tb_top`` as parameters and 
 Results
 -------
 
-The table is from one Verilator 5.046 run of every case on the tree of commit ``c76c0b3`` (``tb/run_cases.sh verilator`` with ``TB_BUILD`` and ``SRC`` set to an export of that commit, three cases at a time). A failing case stays in the list with the cause that its log shows.
+The table is from the coverage run of every case on the tree of commit ``fa884ef`` (``COMMIT=fa884ef JOBS=2 scripts/coverage.sh``, Verilator 5.046 with line coverage). A failing case stays in the list with the cause that its log shows.
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +289,9 @@ The table is from one Verilator 5.046 run of every case on the tree of commit ``
      - 6.4 ms
      -
    * - ``short_mixed``
-     - fail
-     - 30 ms (limit)
-     - the exchange after the register core reset carries no RESTART (the device sets it only in its training frames), so the host keeps its numbering, cannot send below the new credit limit, and the loads after the reset never go out
+     - pass
+     - 9.4 ms
+     -
    * - ``dr01_clock_loss``
      - pass
      - 0.7 ms
@@ -302,16 +302,16 @@ The table is from one Verilator 5.046 run of every case on the tree of commit ``
      - 400.0 MB/s of store payload into the buffer
    * - ``dr06_prog_fail_open_stripe``
      - fail
-     - 30 ms (limit)
-     - loads of the failed line come back with status 1 and the failed page's data instead of the rebuilt line, each after about 250 us
+     - 30.0 ms (limit)
+     - loads of the failed line come back with status 1 (94 responses differ, 98 of 142 arrived by the limit)
    * - ``dr06_uncorrectable_open_stripe``
      - pass
      - 12.3 ms
      -
    * - ``dr06_flash_reset_during_program``
      - fail
-     - 30 ms (limit)
-     - loads of the line programmed across the flash resets come back with status 1
+     - 30.0 ms (limit)
+     - loads of the line programmed across the flash resets come back with status 1, and die 1 reports tCH 0.168 ns at 289.7 us and 70h and 00h in its data-input state
    * - ``dr07_rewrite_closed_incomplete``
      - pass
      - 13.2 ms
@@ -321,17 +321,17 @@ The table is from one Verilator 5.046 run of every case on the tree of commit ``
      - 14.2 ms
      -
    * - ``dr09_core_reset_register``
-     - fail
-     - 30 ms (limit)
-     - as ``short_mixed``: no RESTART in the exchange
+     - pass
+     - 9.4 ms
+     -
    * - ``dr09_core_reset_pin``
      - fail
-     - 40 ms (limit)
-     - no RESTART in the exchange after the pin reset, and the device's NAK from 0 then lies outside the host's window
+     - 13.5 ms
+     - every response is right and RESTART is seen, but after the pin reset dies 0 to 7 program block 0 page 0 again without an erase (16 page-order errors), because the row pointers restart at the reset
    * - ``dr10_log_wrap``
      - fail
      - not run
-     - ``pocono_top`` has no ``BLOCKS`` or ``PAGES`` parameter, so the build with the case's parameters stops
+     - build failed: ``pocono_top`` of this commit has no ``BLOCKS`` or ``PAGES`` parameter (added in ``21a7d8a``)
    * - ``dr11_link_reset_ingress``
      - pass
      - 0.5 ms
@@ -343,7 +343,7 @@ The table is from one Verilator 5.046 run of every case on the tree of commit ``
    * - ``rv01_late_prog_fail``
      - fail
      - 14.1 ms
-     - 63 responses differ: chunks of the failed version 1 are returned with status 0 and the failed page's data (every 16th byte inverted by the die)
+     - 63 responses differ: chunks of the failed version 1 come back with status 0 and the failed page's bytes (byte 48 0x68 for 0x97)
    * - ``rv02_interleaved_streams``
      - pass
      - 0.3 ms
@@ -354,7 +354,7 @@ The table is from one Verilator 5.046 run of every case on the tree of commit ``
      - built with ``LINES_PER_DIE`` = 2
    * - ``rv04_word_slip_retrain``
      - pass
-     - 0.4 ms
+     - 0.5 ms
      -
    * - ``rv05_parity_prog_fail``
      - pass
@@ -369,9 +369,9 @@ The table is from one Verilator 5.046 run of every case on the tree of commit ``
      - 0.4 ms
      -
    * - ``model_link_request_in_exchange``
-     - fail
-     - 0.3 ms
-     - the link comes up after one retrain although every host control frame of the exchange had a bad CRC, so the stores sent meanwhile were taken, not dropped
+     - pass
+     - 0.4 ms
+     -
    * - ``model_link_stale_exchange_answer``
      - pass
      - 0.4 ms
@@ -383,20 +383,42 @@ The table is from one Verilator 5.046 run of every case on the tree of commit ``
    * - ``model_rebuild_behind_open_version``
      - fail
      - 8.5 ms
-     - the load of the chunk that the newer version overwrote only in part returns the other bytes from the failed page with status 0 (bytes 32 and 48 inverted by the die), as in ``rv01_late_prog_fail``
+     - the load of the chunk that the newer version overwrote only in part returns bytes 32 and 48 from the failed page with status 0
    * - ``model_rebuild_fold``
      - fail
-     - 30 ms (limit)
+     - 30.0 ms (limit)
      - loads of the failed line come back with status 1, as in ``dr06_prog_fail_open_stripe``
+   * - ``bch_error_counts``
+     - fail
+     - 22.9 ms
+     - the 16 loads with 1 to 16 bit errors are right. Both loads with 17 errors come back with status 1 instead of data rebuilt from the stripe's flash parity. The case passes on commit ``0ae9721``.
+   * - ``registers_access``
+     - pass
+     - 7.3 ms
+     -
+   * - ``registers_intervals``
+     - pass
+     - 9.2 ms
+     -
+   * - ``registers_counters``
+     - fail
+     - 19.4 ms
+     - the load with 17 bit errors comes back with status 1, OLD_FRAMES reads 3 where the model expects 0 (the host partner timed out 5 times on loads not acknowledged within 16,384 words and resent them), and REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED read 0 (no unit reports these events yet). On commit ``0ae9721`` the responses are right and the five register differences remain.
+   * - ``trace_readout``
+     - pass
+     - 8.5 ms
+     - every store, load and response record of the case matched
 
-That is 16 cases passed and 10 failed. Under Icarus 13 the ``smoke`` case passed on the tree of commit ``2a87298``.
+That is 22 cases passed and 9 failed. On commit ``0ae9721``, ``bch_error_counts`` passes, and ``registers_counters`` returns every response right but still differs in OLD_FRAMES, REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED. In the earlier run on commit ``c76c0b3``, ``short_mixed`` and ``dr09_core_reset_register`` failed for want of RESTART in the exchange, ``model_link_request_in_exchange`` failed, and the cases with a program failure failed as they do here. Under Icarus 13 the ``smoke`` case passed on the tree of commit ``2a87298``.
 
 Each case spends its first 5.5 ms of simulated time, about three minutes under Verilator, before a load can miss the buffer, because the device clears the forward map after the power-up reset.
 
 Simulation speed
 ----------------
 
-The whole top level with its models ran at 19 to 30 simulated microseconds per wall second under Verilator in the run above (three simulations sharing the machine), and at 22 to 39 us/s in earlier single runs. A build takes about 3 minutes with three compile jobs. Loops in the testbench are not unrolled beyond four iterations (``--unroll-count 4``), which cut the build of the testbench around the stand-in from 104 s to 36 s. Under Icarus 13 the ``smoke`` case took 1992 s for 6.2 ms, 3.1 us/s, after a 2 s build. The host partner's loopback self-test runs at 432 us/s under Verilator and 12 us/s under Icarus.
+The whole top level with its models ran at 17 to 27 simulated microseconds per wall second under Verilator with line coverage in the run above (two simulations on a heavily shared machine), and at 22 to 39 us/s in earlier single runs without coverage. A build takes about 3 minutes with three compile jobs. Loops in the testbench are not unrolled beyond four iterations (``--unroll-count 4``), which cut the build of the testbench around the stand-in from 104 s to 36 s. Under Icarus 13 the ``smoke`` case took 1992 s for 6.2 ms, 3.1 us/s, after a 2 s build. The host partner's loopback self-test runs at 432 us/s under Verilator and 12 us/s under Icarus.
+
+The synthesized netlist of commit ``58f61ae`` runs the ``smoke`` case under Verilator at 7.1 us/s (6.4 ms in 912 s) after a build of 3242 s (``scripts/netlist_sim.sh``, run record Sign-off checks, section Netlist simulation). The netlist's pads are the project's cells in ``sim/netlist/pc_netlist_pads.v``, one for each TRELLIS_IO direction, and every other cell is a Yosys or project model.
 
 Host link partner
 -----------------
