@@ -215,6 +215,19 @@ module buffer_front #(
         end
     endfunction
 
+    // pick a slot's accumulator by constant indices, so no index multiplier is built
+    function [AW-1:0] acc_of;
+        input [AW*SLOTS-1:0] table_in;
+        input [SW-1:0]       slot;
+        integer n;
+        begin
+            acc_of = {AW{1'b0}};
+            for (n = 0; n < SLOTS; n = n + 1)
+                if (slot == n[SW-1:0])
+                    acc_of = table_in[AW*n +: AW];
+        end
+    endfunction
+
     // versions of the LLA in the slots
     wire [SLOTS-1:0] waiting    = t2_match & (is_closed | is_filling | is_ready);
     wire [SLOTS-1:0] older_hit  = waiting | (t2_match & is_prog & ~passed);
@@ -238,7 +251,7 @@ module buffer_front #(
 
     wire          store_go   = t2_valid && !t2_op && (!t2_first || t2_has_open || alloc_take);
     wire [SW-1:0] store_slot = !t2_first ? cur_slot : t2_has_open ? t2_open_slot : offer_slot;
-    wire [AW-1:0] store_acc  = alloc_take ? offer_acc : acc[AW*store_slot +: AW];
+    wire [AW-1:0] store_acc  = alloc_take ? offer_acc : acc_of(acc, store_slot);
     wire          store_epoch = alloc_take ? !epoch[offer_slot] : epoch[store_slot];
 
     // load: older version then Open version for each beat, the Open half only
@@ -466,7 +479,7 @@ module buffer_front #(
                 t2_valid <= 1'b0;
 
             floor_q     <= |waiting && t2_store_first;
-            floor_acc_q <= acc[AW*encode(waiting) +: AW];
+            floor_acc_q <= acc_of(acc, encode(waiting));
 
             // allocation: walk the pending-program table, then take the offer
             case (walk_state)

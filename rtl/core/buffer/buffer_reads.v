@@ -588,6 +588,10 @@ module buffer_reads #(
     reg              rq_fill_any, rq_load_any;
     reg  [SW-1:0]    rq_fill_slot;
     reg  [LW-1:0]    rq_load_ctx;
+
+    // take the chosen load's fields whole, then slice them, so no index multiplier is built
+    wire [31:0] rq_load_entry = lc_entry[32*rq_load_ctx +: 32];
+    wire [6:0]  rq_load_chunk = lc_chunk[7*rq_load_ctx +: 7];
     pc_ram_lut #(.ADDR_W(SW), .DATA_W(28)) rebuild_needs (
         .wclk(clk), .we(need_we), .waddr(need_waddr), .wdata(need_wdata),
         .raddr(rq_fill_slot), .rdata(need_rdata)
@@ -647,14 +651,16 @@ module buffer_reads #(
             src_slot[e3]  = 1'b0;
             src_line[PW*e3 +: PW] = {PW{1'b0}};
             on_die = 1'b0;
-            for (e4 = 0; e4 < PER_DIE; e4 = e4 + 1) begin
-                e5 = e4 * DIES + (rb_line[19] ? 8 : 0) + e3;
-                if (slot_acc[AW*e5 +: AW] == rb_a && slot_state[3*e5 +: 3] != `SLOT_FREE) begin
+            // walk both groups with constant slot numbers, so no index multiplier is built
+            for (e4 = 0; e4 < 2 * PER_DIE; e4 = e4 + 1) begin
+                e5 = (e4 / 2) * DIES + (e4 % 2) * 8 + e3;
+                if (e4[0] == rb_line[19] &&
+                    slot_acc[AW*e5 +: AW] == rb_a && slot_state[3*e5 +: 3] != `SLOT_FREE) begin
                     if (rb_has_target && rb_target == e5[SW-1:0])
                         on_die = 1'b1;
                     else if (slot_state[3*e5 +: 3] == `SLOT_READY || rb_waiting[e5]) begin
                         src_slot[e3] = 1'b1;
-                        src_line[PW*e3 +: PW] = e4[PW-1:0];
+                        src_line[PW*e3 +: PW] = e4[PW:1];
                     end
                 end
             end
@@ -1041,8 +1047,8 @@ module buffer_reads #(
                         rb_state      <= R_LOOK;
                         rb_load       <= 1'b1;
                         rb_client     <= {{3-LW{1'b0}}, rq_load_ctx};
-                        rb_line       <= lc_entry[32*rq_load_ctx + 10 +: 20];
-                        rb_mask       <= 8'd1 << lc_chunk[7*rq_load_ctx + 4 +: 3];
+                        rb_line       <= rq_load_entry[29:10];
+                        rb_mask       <= 8'd1 << rq_load_chunk[6:4];
                         rb_has_target <= 1'b0;
                         rb_wait       <= 2'd2;
                     end
