@@ -90,3 +90,32 @@ Input: the tree of commit a7db6d7 with the 16 slot banks replaced by one 8192 x 
 Router2 fell from 61,232 overused wires to 700 by iteration 24 (run 7 had 11,927 at iteration 7 and never went below 14,000) and then stayed between 700 and 820 up to iteration 53. At iteration 53 the map shows one hot spot, about 32 columns wide around the block RAM row at row 46, and the nets left are the accumulators' (`acc_q`, `acc_rdata`, `folded`: 493 of 1,638 overuse), then the scheduler's and the loads' channel multiplexers. Router1 on the same placement still had 148,000 arcs queued after 148,000 iterations and was stopped.
 
 What followed: the six accumulators become one memory, as the slot banks did, so that the fold reads and writes one block RAM column set without a 6:1 multiplexer. The rx_sclk and sdram_clk paths are being pipelined in the link receiver and the trace capture SDRAM side.
+
+## Run 10: the first complete route, seed 1
+
+Input: commit 524a47c (one slot memory, the rebuild engine, the pipelined link receiver, the SDRAM and ONFI pin-layer changes, six separate accumulators), synthesized without wide LUTs: 44,792 LUT equivalents, 133 block RAMs, 8 MULT18X18D. Static placer, router2 with congestion maps, the command of `scripts/pnr.sh` apart from the maps. Packing gave 51,590 TRELLIS_COMB (61 percent), 29,028 flip-flops, 237 I/O and 2 PLLs.
+
+Router2 converged: 61,731 overused wires at iteration 1, none at iteration 108, 841 s of routing. This is the first placed and routed whole design. nextpnr exited with an error because four clocks miss their targets:
+
+| Clock | Target MHz | Placed MHz | Routed MHz | Result |
+|---|---|---|---|---|
+| core_clk | 55 | 47.68 | 47.53 | missed |
+| rx_sclk | 125 | 110.49 | 120.98 | missed |
+| tx_sclk | 125 | 144.11 | 105.37 | missed |
+| sdram_clk | 100 | 92.69 | 95.79 | missed |
+| flash_clk | 50 | 82.71 | 61.63 | met |
+| flash_clk_capture | 50 | 89.72 | 123.58 | met |
+| usb_clk | 60 | 121.52 | 98.28 | met |
+
+nextpnr reported no hold or min-time violation. Worst paths after routing:
+
+```
+core_clk  21.04 ns  core.buffer.reads.rb_line -> MULT18X18D -> buffer_front -> buffer_sched pos_q (17 LUT levels) -> buffer_reads rq_next   6.34 ns logic, 14.70 ns routing
+tx_sclk    9.49 ns  core.link.cross_limit.sync.chain -> Gray to binary -> cross_limit.dst_count                                             3.10 ns logic, 6.39 ns routing
+rx_sclk    8.26 ns  core.link.rx.word -> carry chain -> core.link.rx.accept                                                               1.29 ns logic, 6.97 ns routing
+sdram_clk 10.44 ns  core.sdram.map_cmd_fifo pop -> trace readout_fifo hand_next carry chain                                              2.19 ns logic, 8.24 ns routing
+```
+
+The core_clk path starts in the rebuild engine, whose slot index arithmetic (`AW * e5` with a variable `e5`) Yosys built as eight MULT18X18D, although the requirements allow none; commit 3c472f8 picks those fields by constant indices. The link and SDRAM paths are short in logic and long in routing: the static placer spreads each domain across the die (host link cells from column 6 to 118, `scripts/floorplan_report.py`).
+
+What followed: the accumulators became one memory (commits 189a2e1, 1a55114), the multipliers were removed (commit 3c472f8), and the release run places and routes commit 3c472f8 on four seeds.
