@@ -107,8 +107,10 @@ module reg_bus #(
             stores_open <= 6'd0;
             loads_open  <= 6'd0;
         end else begin
-            stores_open <= stores_open + {5'd0, store_taken} - {5'd0, store_ack};
-            loads_open  <= loads_open + {5'd0, load_taken} - {5'd0, rsp_taken};
+            if (store_taken != store_ack)
+                stores_open <= stores_open + {{5{store_ack}}, 1'b1};
+            if (load_taken != rsp_taken)
+                loads_open  <= loads_open + {{5{rsp_taken}}, 1'b1};
         end
     end
 
@@ -124,8 +126,12 @@ module reg_bus #(
     wire        wr        = reg_valid && reg_write && aligned;
     wire        is_control = (word == 14'h003);
 
-    // counters from 0x040 to 0x0AC are numbered 0 to 27
+    // Counters from 0x040 to 0x0AC are numbered 0 to 27. Those without a
+    // source (12, 14, 15, 18 to 20, 22 to 27) read zero without a wait.
     assign counter_index = {reg_addr[7], reg_addr[5:2]};
+
+    wire sourced = counter_index <= 5'd11 || counter_index == 5'd13 || counter_index == 5'd16 ||
+                   counter_index == 5'd17 || counter_index == 5'd21;
 
     // Hold the writable registers
     reg [3:0]  reclaim_low;
@@ -194,76 +200,126 @@ module reg_bus #(
         end
     end
 
-    // Select the read data
-    wire [31:0] status_word;
-    reg  [31:0] read_word;
-    reg         known;
+    // Decode the access into one select line per register, and register it
+    localparam SEL_ID      = 0;
+    localparam SEL_CONFIG  = 1;
+    localparam SEL_STATUS  = 2;
+    localparam SEL_FLUSH   = 3;
+    localparam SEL_IDLE    = 4;
+    localparam SEL_RECLAIM = 5;
+    localparam SEL_SCRATCH = 6;
+    localparam SEL_TS_LO   = 7;
+    localparam SEL_TS_HI   = 8;
+    localparam SEL_SLOTS   = 9;
+    localparam SEL_ACCUMS  = 10;
+    localparam SEL_LINK    = 11;
+    localparam SEL_RESP    = 12;
+    localparam SEL_TCTRL   = 13;
+    localparam SEL_TMASK   = 14;
+    localparam SEL_WRITTEN = 15;
+    localparam SEL_SENT    = 16;
+    localparam SEL_INJECT  = 17;
+    localparam SEL_COUNT   = 18;
+    localparam NS          = 19;
 
-    assign status_word = {23'd0, link_training, lines_lost, trace_wrapped, sdram_ready, flash_ready,
-                          flush_busy || flush_recent != 3'd0,
-                          core_reset_busy, core_ready, link_up};
+    reg [NS-1:0] decode;
+    reg          known;
 
     always @(*) begin
-        known     = 1'b1;
-        read_word = 32'd0;
-        if (reg_addr[15:9] != 7'd0)
-            known = 1'b0;
-        else if (is_count)
-            read_word = counter_value;
-        else begin
-            case (word)
-                14'h000: read_word = ID_VALUE;
-                14'h001: read_word = CONFIG_VALUE;
-                14'h002: read_word = status_word;
-                14'h003: read_word = 32'd0;
-                14'h004: read_word = flush_interval;
-                14'h005: read_word = idle_interval;
-                14'h006: read_word = {28'd0, reclaim_low};
-                14'h007: read_word = scratch;
-                14'h008: read_word = timestamp[31:0];
-                14'h009: read_word = {16'd0, timestamp_high};
-                14'h030: read_word = {8'd0, 2'd0, status_counts[21:16], status_counts[15:8],
-                                      status_counts[7:0]};
-                14'h031: read_word = {27'd0, 1'b0, status_counts[27:24]};
-                14'h032: read_word = 32'd0;
-                14'h033: read_word = {credit_limit, ack_number};
-                14'h034: read_word = {response_oldest, response_next};
-                14'h040: read_word = {29'd0, trace_ctrl};
-                14'h041: read_word = {24'd0, trace_mask};
-                14'h042: read_word = trace_written;
-                14'h043: read_word = trace_sent;
-                14'h048: read_word = {inject_disable, 12'd0, inject_channel, 3'd0, inject_count, 5'd0,
-                                      inject_disable ? 3'd0 : inject_ops};
-                default: known = 1'b0;
-            endcase
+        decode = {NS{1'b0}};
+        known  = 1'b1;
+        case (word)
+            14'h000: decode[SEL_ID]      = 1'b1;
+            14'h001: decode[SEL_CONFIG]  = 1'b1;
+            14'h002: decode[SEL_STATUS]  = 1'b1;
+            14'h003: ;
+            14'h004: decode[SEL_FLUSH]   = 1'b1;
+            14'h005: decode[SEL_IDLE]    = 1'b1;
+            14'h006: decode[SEL_RECLAIM] = 1'b1;
+            14'h007: decode[SEL_SCRATCH] = 1'b1;
+            14'h008: decode[SEL_TS_LO]   = 1'b1;
+            14'h009: decode[SEL_TS_HI]   = 1'b1;
+            14'h030: decode[SEL_SLOTS]   = 1'b1;
+            14'h031: decode[SEL_ACCUMS]  = 1'b1;
+            14'h032: ;
+            14'h033: decode[SEL_LINK]    = 1'b1;
+            14'h034: decode[SEL_RESP]    = 1'b1;
+            14'h040: decode[SEL_TCTRL]   = 1'b1;
+            14'h041: decode[SEL_TMASK]   = 1'b1;
+            14'h042: decode[SEL_WRITTEN] = 1'b1;
+            14'h043: decode[SEL_SENT]    = 1'b1;
+            14'h048: decode[SEL_INJECT]  = 1'b1;
+            default: begin
+                decode[SEL_COUNT] = is_count && sourced;
+                known           = is_count;
+            end
+        endcase
+        if (!aligned || reg_addr[15:9] != 7'd0) begin
+            decode = {NS{1'b0}};
+            known  = 1'b0;
         end
-        if (!aligned)
-            known = 1'b0;
     end
 
-    // Answer in the cycle after the request, or for a counter once the
+    // Answer in the second cycle after the request, or for a counter once the
     // counter scan has reached it (at most 16 cycles)
-    reg  asked;
-    wire pending_access = reg_valid || asked;
-    wire counter_wait   = !reg_write && aligned && reg_addr[15:9] == 7'd0 && is_count && !counter_hit;
-    wire answer         = pending_access && !counter_wait;
+    reg          asked, selected;
+    reg [NS-1:0] select;
+    reg [31:0]   counter_q;
+    wire         pending_access = reg_valid || asked;
+    wire         counter_wait   = !reg_write && aligned && is_count && sourced && !counter_hit;
+    wire         answer         = pending_access && !counter_wait;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            asked          <= 1'b0;
+            asked      <= 1'b0;
+            selected   <= 1'b0;
+            select     <= {NS{1'b0}};
+            counter_q  <= 32'd0;
+            reg_status <= ST_DONE;
+        end else begin
+            asked    <= pending_access && !answer;
+            selected <= answer;
+            if (answer) begin
+                select     <= reg_write ? {NS{1'b0}} : decode;
+                counter_q  <= counter_value;
+                reg_status <= known ? ST_DONE : ST_NOREG;
+            end
+        end
+    end
+
+    // OR the selected register into the read data
+    wire [31:0] status_word = {23'd0, link_training, lines_lost, trace_wrapped, sdram_ready, flash_ready,
+                               flush_busy || flush_recent != 3'd0, core_reset_busy, core_ready, link_up};
+    wire [31:0] slots_word  = {10'd0, status_counts[21:16], status_counts[15:8], status_counts[7:0]};
+    wire [31:0] inject_word = {inject_disable, 12'd0, inject_channel, 3'd0, inject_count, 5'd0,
+                               inject_disable ? 3'd0 : inject_ops};
+
+    wire [32*NS-1:0] sources = {
+        counter_q, inject_word, trace_sent, trace_written, {24'd0, trace_mask}, {29'd0, trace_ctrl},
+        {response_oldest, response_next}, {credit_limit, ack_number}, {28'd0, status_counts[27:24]},
+        slots_word, {16'd0, timestamp_high}, timestamp[31:0], scratch, {28'd0, reclaim_low},
+        idle_interval, flush_interval, status_word, CONFIG_VALUE, ID_VALUE
+    };
+
+    reg [31:0] read_word;
+    integer    r;
+    always @(*) begin
+        read_word = 32'd0;
+        for (r = 0; r < NS; r = r + 1)
+            read_word = read_word | (sources[32*r +: 32] & {32{select[r]}});
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
             reg_done       <= 1'b0;
-            reg_status     <= ST_DONE;
             reg_rdata      <= 32'd0;
             timestamp_high <= 16'd0;
         end else begin
-            asked    <= pending_access && !answer;
-            reg_done <= answer;
-            if (answer) begin
-                reg_status <= known ? ST_DONE : ST_NOREG;
-                reg_rdata  <= (known && !reg_write) ? read_word : 32'd0;
-                if (!reg_write && known && word == 14'h008)
-                    timestamp_high <= timestamp[47:32];
-            end
+            reg_done <= selected;
+            if (selected)
+                reg_rdata <= read_word;
+            if (select[SEL_TS_LO])
+                timestamp_high <= timestamp[47:32];
         end
     end
 

@@ -106,25 +106,26 @@ module trace_capture #(
 
     localparam IW        = $clog2(RING_RECORDS);
     localparam CW        = IW + 2;
-    localparam [31:0] RING      = RING_RECORDS;
+    localparam AW        = 21;
     localparam [31:0] RING_SAFE = RING_RECORDS - MARGIN;
     localparam [31:0] RING_LAND = RING_RECORDS - 2 * MARGIN;
+    localparam [31:0] RING_LAST = {11'd0, RING_BASE[22:2]} + RING_RECORDS - 1;
+
+    // ring slots are kept as record addresses, so the SDRAM address needs no adder
+    localparam [AW-1:0] FIRST = RING_BASE[22:2];
+    localparam [AW-1:0] LAST  = RING_LAST[AW-1:0];
     localparam RO_DEPTH  = 512;
 
     localparam OP_PROGRAM = 2'd0;
     localparam OP_READ    = 2'd1;
 
-    function [31:0] to_gray(input [31:0] b);
-        to_gray = b ^ (b >> 1);
+    // record counts cross as 3-bit Gray steps
+    function [2:0] gray3(input [2:0] b);
+        gray3 = b ^ (b >> 1);
     endfunction
 
-    function [31:0] from_gray(input [31:0] g);
-        integer i;
-        begin
-            from_gray[31] = g[31];
-            for (i = 30; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i+1] ^ g[i];
-        end
+    function [2:0] bin3(input [2:0] g);
+        bin3 = {g[2], g[2] ^ g[1], g[2] ^ g[1] ^ g[0]};
     endfunction
 
     // FIFO pointers, 512 entries and a wrap bit
@@ -141,8 +142,8 @@ module trace_capture #(
         end
     endfunction
 
-    function [IW-1:0] next_index(input [IW-1:0] x);
-        next_index = (x == RING_RECORDS - 1) ? {IW{1'b0}} : x + 1'b1;
+    function [AW-1:0] next_index(input [AW-1:0] x);
+        next_index = (x == LAST) ? FIRST : x + 1'b1;
     endfunction
 
     // The record FIFO's read-side reset and the packet reset are also sampled
@@ -152,9 +153,10 @@ module trace_capture #(
     // Reset domains: the ring and its counts survive core, SDRAM and USB
     // resets and restart only on a pin reset or TRACE_CLEAR
     wire ring_arst = hard_rst | trace_clear;
-    wire trace_rst, sd_ring_rst, usb_ring_rst, fifo_wrst, fifo_rrst, packet_rst;
+    wire trace_rst, core_ring_rst, sd_ring_rst, usb_ring_rst, fifo_wrst, fifo_rrst, packet_rst;
 
     pc_reset_sync reset_trace    (.clk(clk),     .arst(rst | trace_clear),   .rst(trace_rst));
+    pc_reset_sync reset_core_ring(.clk(clk),     .arst(ring_arst),           .rst(core_ring_rst));
     pc_reset_sync reset_sd_ring  (.clk(sd_clk),  .arst(ring_arst),           .rst(sd_ring_rst));
     pc_reset_sync reset_usb_ring (.clk(usb_clk), .arst(ring_arst),           .rst(usb_ring_rst));
     pc_reset_sync reset_fifo_w   (.clk(clk),     .arst(rst | trace_clear),   .rst(fifo_wrst));
@@ -207,20 +209,20 @@ module trace_capture #(
     integer c, ct, ce;
 
     // Pick the lowest channel with a command to record
-    reg       table_we;
-    reg [2:0] table_ch;
+    wire [CHANNELS-1:0] table_grant = cmd_pending & ~(cmd_pending - 1'b1);
+    wire                table_we    = (cmd_pending != {CHANNELS{1'b0}});
+    reg  [2:0]          table_ch;
+    reg  [48:0]         table_pick;
     always @(*) begin
-        table_we = 1'b0;
-        table_ch = 3'd0;
-        for (c = CHANNELS - 1; c >= 0; c = c - 1)
-            if (cmd_pending[c]) begin
-                table_we = 1'b1;
-                table_ch = c[2:0];
-            end
+        table_ch   = 3'd0;
+        table_pick = 49'd0;
+        for (c = 0; c < CHANNELS; c = c + 1) begin
+            table_ch   = table_ch | (c[2:0] & {3{table_grant[c]}});
+            table_pick = table_pick | (cmd_info[49*c +: 49] & {49{table_grant[c]}});
+        end
     end
 
     // a read keeps its sector where a program keeps its LLA
-    wire [48:0] table_pick = cmd_info[49*table_ch +: 49];
     wire [45:0] table_info = {table_pick[45:19],
                               table_pick[39:38] == OP_READ ? {16'd0, table_pick[48:46]} : table_pick[18:0]};
 
@@ -230,7 +232,7 @@ module trace_capture #(
             cmd_info    <= {49*CHANNELS{1'b0}};
         end else begin
             for (ct = 0; ct < CHANNELS; ct = ct + 1) begin
-                if (table_we && table_ch == ct[2:0])
+                if (table_grant[ct])
                     cmd_pending[ct] <= 1'b0;
                 if (cmd_valid[ct] && cmd_ready[ct]) begin
                     cmd_pending[ct] <= 1'b1;
@@ -303,28 +305,61 @@ module trace_capture #(
     wire prog_status = e_valid && e_kind && t_op == OP_PROGRAM;
     wire read_fixed  = e_valid && e_kind && t_op == OP_READ && (t_bad || t_fixed);
 
+    reg        decode_event;
+    reg [7:0]  decode_code, decode_unit;
+    reg [31:0] decode_a, decode_b;
+    always @(*) begin
+        decode_event = prog_xfer || prog_status || read_fixed;
+        decode_code  = 8'h15;
+        decode_unit  = t_die;
+        decode_a     = {!t_pad && !t_parity, t_parity, 11'd0, table_q[18:0]};
+        decode_b     = {12'd0, t_line};
+        if (prog_status && t_pad) begin
+            decode_code = 8'h24;
+            decode_a    = {12'd0, t_line};
+            decode_b    = 32'd0;
+        end else if (prog_status) begin
+            decode_code = 8'h16;
+            decode_a    = {12'd0, t_line};
+            decode_b    = {31'd0, t_fail};
+        end else if (read_fixed) begin
+            decode_code = 8'h34;
+            decode_unit = {5'd0, e_ch};
+            decode_a    = {12'd0, t_line};
+            decode_b    = {16'd0, t_bad, 2'd0, e_status[4:0], 5'd0, table_q[2:0]};
+        end
+    end
+
+    // Register the decoded event, because the table's read data arrives late
+    // in the cycle and the record grant and drop count follow it
     reg        chan_event;
     reg [7:0]  chan_code, chan_unit;
     reg [31:0] chan_a, chan_b;
-    always @(*) begin
-        chan_event = prog_xfer || prog_status || read_fixed;
-        chan_code  = 8'h15;
-        chan_unit  = t_die;
-        chan_a     = {!t_pad && !t_parity, t_parity, 11'd0, table_q[18:0]};
-        chan_b     = {12'd0, t_line};
-        if (prog_status && t_pad) begin
-            chan_code = 8'h24;
-            chan_a    = {12'd0, t_line};
-            chan_b    = 32'd0;
-        end else if (prog_status) begin
-            chan_code = 8'h16;
-            chan_a    = {12'd0, t_line};
-            chan_b    = {31'd0, t_fail};
-        end else if (read_fixed) begin
-            chan_code = 8'h34;
-            chan_unit = {5'd0, e_ch};
-            chan_a    = {12'd0, t_line};
-            chan_b    = {16'd0, t_bad, 2'd0, e_status[4:0], 5'd0, table_q[2:0]};
+    reg [5:0]  chan_count;
+    reg [4:0]  chan_bits;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            chan_event <= 1'b0;
+            chan_code  <= 8'd0;
+            chan_unit  <= 8'd0;
+            chan_a     <= 32'd0;
+            chan_b     <= 32'd0;
+            chan_count <= 6'd0;
+            chan_bits  <= 5'd0;
+        end else begin
+            chan_event <= decode_event;
+            chan_code  <= decode_code;
+            chan_unit  <= decode_unit;
+            chan_a     <= decode_a;
+            chan_b     <= decode_b;
+            chan_count <= {read_fixed && t_bad,
+                           prog_status && t_fail,
+                           prog_status && t_pad,
+                           prog_status && !t_fail && !t_pad && t_parity,
+                           prog_status && !t_fail && !t_pad && !t_parity,
+                           read_fixed && !t_bad};
+            chan_bits  <= e_status[4:0];
         end
     end
 
@@ -334,87 +369,90 @@ module trace_capture #(
 
     localparam NC = 16;
 
-    wire [3:0] bad_delta, nak_delta, old_delta, overrun_delta, reset_delta, replay_delta;
-    reg  [3:0] bad_seen, nak_seen, old_seen, overrun_seen, reset_seen, replay_seen;
+    reg  [3:0] bad_seen, nak_seen, old_seen, replay_seen;
     reg  [2:0] drops_now;
 
-    // the link's 16-bit counts move by less than 16 a cycle
-    assign bad_delta     = stat_bad_frames[3:0] - bad_seen;
-    assign nak_delta     = stat_naks[3:0]       - nak_seen;
-    assign old_delta     = stat_old_frames[3:0] - old_seen;
-    assign overrun_delta = stat_overruns[3:0]   - overrun_seen;
-    assign reset_delta   = stat_resets[3:0]     - reset_seen;
-    assign replay_delta  = stat_replays[3:0]    - replay_seen;
+    // Note a change of the link's counts for the records
+    wire bad_moved    = stat_bad_frames[3:0] != bad_seen;
+    wire nak_moved    = stat_naks[3:0] != nak_seen;
+    wire old_moved    = stat_old_frames[3:0] != old_seen;
+    wire replay_moved = stat_replays[3:0] != replay_seen;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            bad_seen     <= 4'd0;
-            nak_seen     <= 4'd0;
-            old_seen     <= 4'd0;
-            overrun_seen <= 4'd0;
-            reset_seen   <= 4'd0;
-            replay_seen  <= 4'd0;
+            bad_seen    <= 4'd0;
+            nak_seen    <= 4'd0;
+            old_seen    <= 4'd0;
+            replay_seen <= 4'd0;
         end else begin
-            bad_seen     <= stat_bad_frames[3:0];
-            nak_seen     <= stat_naks[3:0];
-            old_seen     <= stat_old_frames[3:0];
-            overrun_seen <= stat_overruns[3:0];
-            reset_seen   <= stat_resets[3:0];
-            replay_seen  <= stat_replays[3:0];
+            bad_seen    <= stat_bad_frames[3:0];
+            nak_seen    <= stat_naks[3:0];
+            old_seen    <= stat_old_frames[3:0];
+            replay_seen <= stat_replays[3:0];
         end
     end
 
     // one entry per counter that has a source, in address order
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [9*NC-1:0] increment = {
         6'd0, drops_now,                                            // 15 TRACE_DROPS
-        8'd0, read_fixed && t_bad,                                  // 14 UNCORRECTABLE
-        4'd0, (read_fixed && !t_bad) ? e_status[4:0] : 5'd0,        // 13 CORRECTED_BITS
-        8'd0, prog_status && t_fail,                                // 12 PROGRAM_FAILS
-        8'd0, prog_status && t_pad,                                 // 11 PAD_LINES
-        8'd0, prog_status && !t_fail && !t_pad && t_parity,         // 10 PARITY_LINES
-        8'd0, prog_status && !t_fail && !t_pad && !t_parity,        //  9 DATA_LINES
-        5'd0, replay_delta,                                         //  8 RESPONSE_REPLAYS
-        5'd0, reset_delta,                                          //  7 LINK_RESETS
-        5'd0, overrun_delta,                                        //  6 CREDIT_OVERRUNS
-        5'd0, old_delta,                                            //  5 OLD_FRAMES
-        5'd0, nak_delta,                                            //  4 REPLAY_REQUESTS
-        5'd0, bad_delta,                                            //  3 BAD_FRAMES
+        8'd0, chan_count[5],                                        // 14 UNCORRECTABLE
+        4'd0, chan_count[0] ? chan_bits : 5'd0,                     // 13 CORRECTED_BITS
+        8'd0, chan_count[4],                                        // 12 PROGRAM_FAILS
+        8'd0, chan_count[3],                                        // 11 PAD_LINES
+        8'd0, chan_count[2],                                        // 10 PARITY_LINES
+        8'd0, chan_count[1],                                        //  9 DATA_LINES
+        54'd0,                                                      //  3 to 8, the link's counts
         8'd0, rsp_take,                                             //  2 LOAD_RESPONSES
         8'd0, load_take,                                            //  1 LOADS
         8'd0, store_ack                                             //  0 STORES
     };
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [9*NC-1:0] pending;
     reg  [3:0]      scan;
     reg  [4:0]      clear_left;
     wire [31:0]     scan_value;
-    wire [8:0]      scan_add = pending[9*scan +: 9];
-    wire [31:0]     scan_sum = (clear_left != 5'd0 ? 32'd0 : scan_value) + {23'd0, scan_add};
+
+    // The link's counts (entries 3 to 8) are followed by value. A visit adds
+    // how far the count moved since the last visit, less than 256 in 16 cycles.
+    wire [47:0] link_now  = {stat_replays[7:0], stat_resets[7:0], stat_overruns[7:0],
+                             stat_old_frames[7:0], stat_naks[7:0], stat_bad_frames[7:0]};
+    reg  [47:0] link_visited;
+    wire        link_entry = (scan >= 4'd3) && (scan <= 4'd8);
+    wire [2:0]  link_pick  = scan[2:0] - 3'd3;
+    wire [7:0]  link_add   = link_now[8*link_pick +: 8] - link_visited[8*link_pick +: 8];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            link_visited <= 48'd0;
+        else if (link_entry)
+            link_visited[8*link_pick +: 8] <= link_now[8*link_pick +: 8];
+    end
+
+    wire [8:0]  scan_add = link_entry ? {1'b0, link_add} : pending[9*scan +: 9];
+    wire [31:0] scan_sum = (clear_left != 5'd0 ? 32'd0 : scan_value) + {23'd0, scan_add};
 
     pc_ram_lut #(.ADDR_W(4), .DATA_W(32)) counters_scan (
         .wclk(clk), .we(1'b1), .waddr(scan), .wdata(scan_sum), .raddr(scan), .rdata(scan_value)
     );
 
-    // a register read is answered when the scan passes its counter
+    // A register read is answered when the scan passes its counter after any
+    // clear pass. The register bus answers the counters without a source itself.
     reg [3:0] read_entry;
-    reg       read_known;
 
     always @(*) begin
-        read_known = 1'b1;
         case (counter_index)
-            5'd13: read_entry = 4'd12;
-            5'd16: read_entry = 4'd13;
-            5'd17: read_entry = 4'd14;
-            5'd21: read_entry = 4'd15;
-            default: begin
-                read_entry = counter_index[3:0];
-                read_known = (counter_index <= 5'd11);
-            end
+            5'd13:   read_entry = 4'd12;
+            5'd16:   read_entry = 4'd13;
+            5'd17:   read_entry = 4'd14;
+            5'd21:   read_entry = 4'd15;
+            default: read_entry = counter_index[3:0];
         endcase
     end
 
-    assign counter_hit   = !read_known || clear_left != 5'd0 || scan == read_entry;
-    assign counter_value = (read_known && clear_left == 5'd0) ? scan_sum : 32'd0;
+    assign counter_hit   = clear_left == 5'd0 && scan == read_entry;
+    assign counter_value = scan_sum;
 
     // The RAM is not reset, so a core reset clears it with one pass of the scan
     always @(posedge clk or posedge rst) begin
@@ -430,25 +468,29 @@ module trace_capture #(
         end
     end
 
-    // Each counter collects at most 16 cycles of increments between visits:
-    // 5 bits for single events, 8 for the link counts and drops, 9 for bits
+    // Each event counter collects at most 16 cycles of increments between
+    // visits: 5 bits for single events, 8 for drops, 9 for bits
     genvar gk;
     generate
         for (gk = 0; gk < NC; gk = gk + 1) begin : g_pending
-            localparam PW = (gk == 13) ? 9 : ((gk >= 3 && gk <= 8) || gk == 15) ? 8 : 5;
-            reg  [PW-1:0] count;
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [8:0]    step = increment[9*gk +: 9];
-            /* verilator lint_on UNUSEDSIGNAL */
+            if (gk >= 3 && gk <= 8) begin : g_link
+                assign pending[9*gk +: 9] = 9'd0;
+            end else begin : g_events
+                localparam PW = (gk == 13) ? 9 : (gk == 15) ? 8 : 5;
+                reg  [PW-1:0] count;
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [8:0]    step = increment[9*gk +: 9];
+                /* verilator lint_on UNUSEDSIGNAL */
 
-            always @(posedge clk or posedge rst) begin
-                if (rst)
-                    count <= {PW{1'b0}};
-                else
-                    count <= (scan == gk ? {PW{1'b0}} : count) + step[PW-1:0];
+                always @(posedge clk or posedge rst) begin
+                    if (rst)
+                        count <= {PW{1'b0}};
+                    else
+                        count <= (scan == gk ? {PW{1'b0}} : count) + step[PW-1:0];
+                end
+
+                assign pending[9*gk +: 9] = {{(9-PW){1'b0}}, count};
             end
-
-            assign pending[9*gk +: 9] = {{(9-PW){1'b0}}, count};
         end
     endgenerate
 
@@ -586,10 +628,10 @@ module trace_capture #(
     assign arrive[M_UP]      = link_rise && class_on[5];
     assign arrive[M_FSTART]  = flush_req && class_on[6];
     assign arrive[M_FDONE]   = !flush_busy && flush_busy_q && class_on[6];
-    assign arrive[M_BAD]     = (bad_delta != 4'd0) && class_on[5];
-    assign arrive[M_NAK]     = (nak_delta != 4'd0) && class_on[5];
-    assign arrive[M_OLD]     = (old_delta != 4'd0) && class_on[5];
-    assign arrive[M_REPLAY]  = (replay_delta != 4'd0) && class_on[5];
+    assign arrive[M_BAD]     = bad_moved && class_on[5];
+    assign arrive[M_NAK]     = nak_moved && class_on[5];
+    assign arrive[M_OLD]     = old_moved && class_on[5];
+    assign arrive[M_REPLAY]  = replay_moved && class_on[5];
 
     reg [9:0] pick;
     integer   m;
@@ -676,12 +718,13 @@ module trace_capture #(
 
     generate
         if (1) begin : record_fifo
-            reg  [9:0] wptr, wgray, rptr_w, rptr, rgray, wptr_r;
+            // full and empty compare the Gray pointers as they cross
+            reg  [9:0] wptr, wgray, rptr, rgray;
             reg        loaded;
             wire [9:0] rgray_w, wgray_r;
-            wire       fetch = (!loaded || rec_pop) && (rptr != wptr_r);
+            wire       fetch = (!loaded || rec_pop) && (rgray != wgray_r);
 
-            assign fifo_full = (wptr[9] != rptr_w[9]) && (wptr[8:0] == rptr_w[8:0]);
+            assign fifo_full = (wgray == {~rgray_w[9:8], rgray_w[7:0]});
             assign rec_valid = loaded;
 
             pc_sync #(.WIDTH(10)) sync_rptr (.clk(clk), .rst(fifo_wrst), .d(rgray), .q(rgray_w));
@@ -695,11 +738,9 @@ module trace_capture #(
             // push is granted only while the FIFO has room
             always @(posedge clk or posedge fifo_wrst) begin
                 if (fifo_wrst) begin
-                    wptr   <= 10'd0;
-                    wgray  <= 10'd0;
-                    rptr_w <= 10'd0;
+                    wptr  <= 10'd0;
+                    wgray <= 10'd0;
                 end else begin
-                    rptr_w <= bin10(rgray_w);
                     if (push) begin
                         wptr  <= wptr + 10'd1;
                         wgray <= gray10(wptr + 10'd1);
@@ -712,10 +753,8 @@ module trace_capture #(
                 if (fifo_rrst) begin
                     rptr   <= 10'd0;
                     rgray  <= 10'd0;
-                    wptr_r <= 10'd0;
                     loaded <= 1'b0;
                 end else begin
-                    wptr_r <= bin10(wgray_r);
                     loaded <= fetch || (loaded && !rec_pop);
                     if (fetch) begin
                         rptr  <= rptr + 10'd1;
@@ -737,8 +776,8 @@ module trace_capture #(
     reg  [1:0]    w_word;
     reg           marking, sd_ready_q, ring_full, ring_wrapped;
     reg  [5:0]    since_end;
-    reg  [IW-1:0] prev_index, w_index;
-    reg  [31:0]   written, written_gray;
+    reg  [AW-1:0] prev_index, w_index;
+    reg  [2:0]    written, written_gray;
     reg  [CW-1:0] held;
 
     // the records-lost marker that replaces a record an SDRAM reset may have cut
@@ -751,11 +790,11 @@ module trace_capture #(
         endcase
     end
 
-    wire [IW-1:0] w_slot = marking ? prev_index : w_index;
+    wire [AW-1:0] w_slot = marking ? prev_index : w_index;
     wire          w_new  = rec_valid && !fifo_rrst && !(ctrl_sd[1] && ring_full);
 
     assign tw_valid = sd_ready && (marking || w_new);
-    assign tw_addr  = RING_BASE + {{(21-IW){1'b0}}, w_slot, w_word};
+    assign tw_addr  = {w_slot, w_word};
     assign tw_data  = marking ? marker_word : rec_head[32*w_word +: 32];
 
     wire w_step = tw_valid && tw_ready;
@@ -771,16 +810,16 @@ module trace_capture #(
             w_word       <= 2'd0;
             marking      <= 1'b0;
             since_end    <= 6'd63;
-            prev_index   <= {IW{1'b0}};
-            w_index      <= {IW{1'b0}};
-            written      <= 32'd0;
-            written_gray <= 32'd0;
+            prev_index   <= FIRST;
+            w_index      <= FIRST;
+            written      <= 3'd0;
+            written_gray <= 3'd0;
             sd_ready_q   <= 1'b0;
             ring_full    <= 1'b0;
             ring_wrapped <= 1'b0;
         end else begin
             sd_ready_q   <= sd_ready;
-            written_gray <= to_gray(written);
+            written_gray <= gray3(written);
             // in stop mode a record copied out to the readout FIFO frees its slot
             ring_full    <= held >= RING_SAFE[CW-1:0];
             if (since_end != 6'd63)
@@ -794,8 +833,8 @@ module trace_capture #(
                     prev_index <= w_index;
                     since_end  <= 6'd0;
                     w_index    <= next_index(w_index);
-                    written    <= written + 32'd1;
-                    if (w_index == RING_RECORDS - 1)
+                    written    <= written + 3'd1;
+                    if (w_index == LAST)
                         ring_wrapped <= 1'b1;
                 end
             end
@@ -813,7 +852,7 @@ module trace_capture #(
     // In wrap mode the reader follows an overrunning writer even while
     // readout is off, and reports the records it passed in one marker.
 
-    reg  [IW-1:0] r_index;
+    reg  [AW-1:0] r_index;
     reg  [2:0]    r_issued, r_got;
     reg           busy_rec, r_wait;
     reg  [2:0]    inject;
@@ -823,14 +862,14 @@ module trace_capture #(
     // The records held in the ring, written and not yet read, are counted in one
     // register. Its flags are registered, and a decision waits a cycle after the
     // reader moves, so no arithmetic lies on the decision path.
-    reg           ahead_q, overrun_q;
+    reg           ahead_q, overrun_q, beyond_q;
     wire [9:0]    ro_level;
     reg           ro_room;
     wire          r_idle  = !busy_rec && (inject == 3'd0) && (settle == 4'd0) && !r_wait;
     wire          r_lost  = sd_ready_q && !sd_ready;
 
     assign tr_valid = sd_ready && busy_rec && !r_issued[2];
-    assign tr_addr  = RING_BASE + {{(21-IW){1'b0}}, r_index, r_issued[1:0]};
+    assign tr_addr  = {r_index, r_issued[1:0]};
 
     // answers to reads issued before a ring reset find no record in progress
     wire          r_step  = tr_valid && tr_ready;
@@ -840,17 +879,14 @@ module trace_capture #(
                             (inject == 3'd2) ? 33'h1_007E_0000 :
                             (inject == 3'd3) ? {1'b1, {(32-CW){1'b0}}, skipped} : 33'h1_0000_0000;
 
-    // Skip ahead of an overrun to 2 x MARGIN behind the writer's last readable
-    // record, so that a writer that stays ahead does not cause a marker for every record
+    // Pass an overrun one record each time the reader is idle, from RING_SAFE
+    // records behind the writer down to RING_LAND, so that a writer that stays
+    // ahead does not cause a marker for every record.
     // A written record reaches the count a cycle late, which keeps the
     // controller's ready off the adder; the flags only lag by that cycle.
-    reg           w_record;
-    wire          r_record  = r_take && r_got == 3'd3 && !r_lost;
-    wire          skip      = r_idle && sd_ready && overrun_q && !r_lost;
-    wire [CW-1:0] skip_step = held + {{(CW-1){1'b0}}, w_record} - {{(CW-1){1'b0}}, marking} - RING_LAND[CW-1:0];
-    wire [CW:0]   skip_add  = {1'b0, skipped} + {1'b0, skip_step};
-    wire [IW-1:0] skip_slot = (w_slot >= RING_LAND[IW-1:0]) ? w_slot - RING_LAND[IW-1:0]
-                                                             : w_slot + (RING[IW-1:0] - RING_LAND[IW-1:0]);
+    reg           w_record, skipping;
+    wire          r_record = r_take && r_got == 3'd3 && !r_lost;
+    wire          skip     = r_idle && sd_ready && !r_lost && (overrun_q || (skipping && beyond_q));
 
     always @(posedge sd_clk or posedge sd_ring_rst) begin
         if (sd_ring_rst) begin
@@ -858,16 +894,13 @@ module trace_capture #(
             held     <= {CW{1'b0}};
         end else begin
             w_record <= w_end && !marking;
-            if (skip)
-                held <= RING_LAND[CW-1:0] + {{(CW-1){1'b0}}, marking};
-            else
-                held <= held + {{(CW-1){1'b0}}, w_record} - {{(CW-1){1'b0}}, r_record};
+            held     <= held + {{(CW-1){1'b0}}, w_record} - {{(CW-1){1'b0}}, r_record || skip};
         end
     end
 
     always @(posedge sd_clk or posedge sd_ring_rst) begin
         if (sd_ring_rst) begin
-            r_index  <= {IW{1'b0}};
+            r_index  <= FIRST;
             r_issued <= 3'd0;
             r_got    <= 3'd0;
             busy_rec <= 1'b0;
@@ -877,6 +910,8 @@ module trace_capture #(
             skipped  <= {CW{1'b0}};
             ahead_q   <= 1'b0;
             overrun_q <= 1'b0;
+            beyond_q  <= 1'b0;
+            skipping  <= 1'b0;
             ro_room   <= 1'b0;
         end else if (r_lost) begin
             // reads in flight are lost with the controller's reset
@@ -885,6 +920,7 @@ module trace_capture #(
             ro_room   <= ro_level <= RO_DEPTH - 4;
             ahead_q   <= held > {{(CW-1){1'b0}}, marking};
             overrun_q <= !ctrl_sd[1] && held > RING_SAFE[CW-1:0] + {{(CW-1){1'b0}}, marking};
+            beyond_q  <= !ctrl_sd[1] && held > RING_LAND[CW-1:0] + {{(CW-1){1'b0}}, marking};
             r_wait    <= 1'b0;
             if (settle != 4'd0)
                 settle <= settle - 4'd1;
@@ -907,9 +943,10 @@ module trace_capture #(
                 skipped <= {CW{1'b0}};
 
             if (r_idle && sd_ready) begin
+                skipping <= skip;
                 if (skip) begin
-                    skipped <= skip_add[CW] ? {CW{1'b1}} : skip_add[CW-1:0];
-                    r_index <= skip_slot;
+                    skipped <= skipped + {{(CW-1){1'b0}}, skipped != {CW{1'b1}}};
+                    r_index <= next_index(r_index);
                     r_wait  <= 1'b1;
                 end else if (ctrl_sd[2] && ro_room) begin
                     if (skipped != {CW{1'b0}})
@@ -995,7 +1032,7 @@ module trace_capture #(
     reg  [1:0]  p_state;
     reg  [5:0]  p_records, p_left;
     reg  [1:0]  p_byte, p_word;
-    reg  [31:0] sent, sent_gray_q;
+    reg  [2:0]  sent, sent_gray;
 
     pc_sync #(.WIDTH(1)) readout_to_usb (.clk(usb_clk), .rst(packet_rst), .d(trace_ctrl[2]), .q(readout_usb));
 
@@ -1114,34 +1151,42 @@ module trace_capture #(
     // Count the ring records completely sent, not the reader's markers
     always @(posedge usb_clk or posedge usb_ring_rst) begin
         if (usb_ring_rst) begin
-            sent        <= 32'd0;
-            sent_gray_q <= 32'd0;
+            sent      <= 3'd0;
+            sent_gray <= 3'd0;
         end else begin
-            sent_gray_q <= to_gray(sent);
+            sent_gray <= gray3(sent);
             if (w_done && !(marker_head && !marker_empty))
-                sent <= sent + 32'd1;
+                sent <= sent + 3'd1;
         end
     end
-
-    wire [31:0] sent_gray = sent_gray_q;
 
     // ------------------------------------------------------------------
     // core_clk: ring counts and the stop-when-full flag
 
-    wire [31:0] written_gray_core, sent_gray_core;
+    wire [2:0] written_gray_core, sent_gray_core;
+    reg  [2:0] written_seen, sent_seen;
 
-    pc_sync #(.WIDTH(32)) written_to_core (.clk(clk), .rst(rst), .d(written_gray), .q(written_gray_core));
-    pc_sync #(.WIDTH(32)) sent_to_core (.clk(clk), .rst(rst), .d(sent_gray), .q(sent_gray_core));
-    pc_sync #(.WIDTH(1))  full_to_core (.clk(clk), .rst(rst), .d(ring_full), .q(ring_full_core));
-    pc_sync #(.WIDTH(1))  wrapped_to_core (.clk(clk), .rst(rst), .d(ring_wrapped), .q(wrapped));
+    pc_sync #(.WIDTH(3)) written_to_core (.clk(clk), .rst(core_ring_rst), .d(written_gray), .q(written_gray_core));
+    pc_sync #(.WIDTH(3)) sent_to_core (.clk(clk), .rst(core_ring_rst), .d(sent_gray), .q(sent_gray_core));
+    pc_sync #(.WIDTH(1)) full_to_core (.clk(clk), .rst(rst), .d(ring_full), .q(ring_full_core));
+    pc_sync #(.WIDTH(1)) wrapped_to_core (.clk(clk), .rst(rst), .d(ring_wrapped), .q(wrapped));
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    // Add the steps seen since the last cycle. Both ends restart together on a
+    // ring reset, and a core reset leaves the counts alone.
+    wire [2:0] written_now = bin3(written_gray_core);
+    wire [2:0] sent_now    = bin3(sent_gray_core);
+
+    always @(posedge clk or posedge core_ring_rst) begin
+        if (core_ring_rst) begin
+            written_seen  <= 3'd0;
+            sent_seen     <= 3'd0;
             written_count <= 32'd0;
             sent_count    <= 32'd0;
         end else begin
-            written_count <= from_gray(written_gray_core);
-            sent_count    <= from_gray(sent_gray_core);
+            written_seen  <= written_now;
+            sent_seen     <= sent_now;
+            written_count <= written_count + {29'd0, written_now - written_seen};
+            sent_count    <= sent_count + {29'd0, sent_now - sent_seen};
         end
     end
 

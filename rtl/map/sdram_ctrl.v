@@ -131,6 +131,9 @@ module sdram_ctrl #(
 
     assign ready = (state == S_RUN);
 
+    // the run state a cycle late, for the command decision and the trace clients
+    reg         run_q;
+
     // Bank state and timers
     reg  [3:0]  bank_open;
     reg  [11:0] bank_row [0:3];
@@ -143,56 +146,54 @@ module sdram_ctrl #(
     reg  [3:0]  t_mrd;
     reg  [3:0]  t_turn;
 
-    // Request queue of two: the request being served and the next one
-    reg  [1:0]  q_count;
-    reg  [1:0]  cur_client, nxt_client;
-    reg  [1:0]  cur_op, nxt_op;
-    reg  [1:0]  cur_bank, nxt_bank;
-    reg  [11:0] cur_row, nxt_row;
-    reg  [8:0]  cur_col, nxt_col;
-    reg  [31:0] cur_data, nxt_data;
+    // Each timer has a registered flag that is set when it reads zero, so the
+    // command decision compares no counter
+    reg  [3:0]  rcd_zero, ras_zero, rp_zero, rc_zero;
+    reg         rrd_zero, rfc_zero, mrd_zero, turn_zero;
+
+    // The request being served, and two waiting requests as {client, op,
+    // bank, row, column, data}. A granted request always waits at least a cycle.
+    reg         cur_valid;
+    reg  [1:0]  cur_client;
+    reg  [1:0]  cur_op;
+    reg  [1:0]  cur_bank;
+    reg  [11:0] cur_row;
+    reg  [8:0]  cur_col;
+    reg  [31:0] cur_data;
+    reg         cur_more;
+    reg  [1:0]  queued;
+    reg  [58:0] wait_slot0, wait_slot1;
+    reg         wait_wsel, wait_rsel;
+    wire [58:0] wait_head = wait_rsel ? wait_slot1 : wait_slot0;
 
     // The current request's row hit is a register, so the row compare stays off
-    // the command decision. Each waiting request's hit is compared from registers
+    // the command decision. The waiting head's hit is compared from registers
     // and loaded with it, and the register then follows the request's own
     // activate and precharge. A cycle that loads a request issues no activate or
     // precharge, only a precharge of every bank for a refresh.
     reg  hit_q;
-    wire cur_valid = (q_count != 2'd0);
     wire cur_open  = bank_open[cur_bank];
     wire cur_hit   = hit_q;
-    wire nxt_hit   = bank_open[nxt_bank] && (bank_row[nxt_bank] == nxt_row);
+    wire head_hit  = bank_open[wait_head[54:53]] && (bank_row[wait_head[54:53]] == wait_head[52:41]);
     wire cur_rd    = (cur_op == OP_READ);
 
     // A reset of the map side drops its queued requests without a command
     wire drop = map_kill && cur_valid && (cur_client == C_MAP);
 
     // Choose the command for this cycle
-    reg  all_ras_done, all_rp_done;
-    integer b;
-    always @(*) begin
-        all_ras_done = 1'b1;
-        all_rp_done  = 1'b1;
-        for (b = 0; b < 4; b = b + 1) begin
-            if (bank_open[b] && t_ras[b] != 4'd0)
-                all_ras_done = 1'b0;
-            if (t_rp[b] != 4'd0)
-                all_rp_done = 1'b0;
-        end
-    end
-
-    wire quiet       = (t_rfc == 4'd0) && (t_mrd == 4'd0);
-    wire want_ref    = (state == S_RUN) && (owed != 2'd0);
-    wire do_pall     = quiet && all_ras_done && (state == S_PALL || (want_ref && bank_open != 4'd0));
-    wire do_ref      = quiet && (bank_open == 4'd0) && all_rp_done && (want_ref || state == S_REF);
-    wire do_mode     = quiet && (state == S_MODE) && all_rp_done;
-    wire serve       = (state == S_RUN) && !want_ref && cur_valid && !drop && quiet;
-    wire do_col      = serve && cur_hit && (t_rcd[cur_bank] == 4'd0) && (cur_rd || t_turn == 4'd0);
-    wire do_pre      = serve && cur_open && !cur_hit && (t_ras[cur_bank] == 4'd0);
-    wire do_act      = serve && !cur_open && (t_rp[cur_bank] == 4'd0) && (t_rc[cur_bank] == 4'd0) &&
-                       (t_rrd == 4'd0);
-    wire cur_done    = do_col && (cur_op != OP_ZERO || cur_col == 9'h1FF);
-    wire pop         = cur_done || drop;
+    wire all_ras_done = &(ras_zero | ~bank_open);
+    wire all_rp_done  = &rp_zero;
+    wire quiet        = rfc_zero && mrd_zero;
+    wire want_ref     = run_q && (owed != 2'd0);
+    wire do_pall      = quiet && all_ras_done && (state == S_PALL || (want_ref && bank_open != 4'd0));
+    wire do_ref       = quiet && (bank_open == 4'd0) && all_rp_done && (want_ref || state == S_REF);
+    wire do_mode      = quiet && (state == S_MODE) && all_rp_done;
+    wire serve        = run_q && !want_ref && cur_valid && !drop && quiet;
+    wire do_col       = serve && cur_hit && rcd_zero[cur_bank] && (cur_rd || turn_zero);
+    wire do_pre       = serve && cur_open && !cur_hit && ras_zero[cur_bank];
+    wire do_act       = serve && !cur_open && rp_zero[cur_bank] && rc_zero[cur_bank] && rrd_zero;
+    wire cur_done     = do_col && !cur_more;
+    wire pop          = cur_done || drop;
 
     // Arbitrate between clients, round robin with bursts and per-window shares
     reg  [1:0]  last_client;
@@ -210,97 +211,81 @@ module sdram_ctrl #(
 
     assign map_pop = map_head_valid && !map_held && !map_kill;
 
-    // Take each trace client through a skid buffer of two registers, so the
-    // arbiter sees registered requests and each client a registered ready
-    reg         run_q;
-    reg         tw_head_valid, tw_spare_valid, tr_head_valid, tr_spare_valid;
-    reg  [54:0] tw_head, tw_spare;
-    reg  [22:0] tr_head, tr_spare;
+    // Take each trace client into two registers used in turn, so the arbiter
+    // sees registered requests, each client a registered ready, and a grant
+    // moves only a read pointer
+    reg  [54:0] tw_slot0, tw_slot1;
+    reg  [22:0] tr_slot0, tr_slot1;
+    reg  [1:0]  tw_count, tr_count;
+    reg         tw_wsel, tw_rsel, tr_wsel, tr_rsel;
     wire        tw_pop, tr_pop;
     wire        tw_take = tw_valid && tw_ready;
     wire        tr_take = tr_valid && tr_ready;
+    wire [54:0] tw_head = tw_rsel ? tw_slot1 : tw_slot0;
+    wire [22:0] tr_head = tr_rsel ? tr_slot1 : tr_slot0;
 
-    assign tw_ready = run_q && !tw_spare_valid;
-    assign tr_ready = run_q && !tr_spare_valid;
+    assign tw_ready = run_q && !tw_count[1];
+    assign tr_ready = run_q && !tr_count[1];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            run_q          <= 1'b0;
-            tw_head_valid  <= 1'b0;
-            tw_spare_valid <= 1'b0;
-            tw_head        <= 55'd0;
-            tw_spare       <= 55'd0;
-            tr_head_valid  <= 1'b0;
-            tr_spare_valid <= 1'b0;
-            tr_head        <= 23'd0;
-            tr_spare       <= 23'd0;
+            run_q    <= 1'b0;
+            tw_slot0 <= 55'd0;
+            tw_slot1 <= 55'd0;
+            tr_slot0 <= 23'd0;
+            tr_slot1 <= 23'd0;
+            tw_count <= 2'd0;
+            tr_count <= 2'd0;
+            tw_wsel  <= 1'b0;
+            tw_rsel  <= 1'b0;
+            tr_wsel  <= 1'b0;
+            tr_rsel  <= 1'b0;
         end else begin
             run_q <= (state == S_RUN);
 
-            if (tw_pop || !tw_head_valid) begin
-                tw_head_valid  <= tw_spare_valid || tw_take;
-                tw_head        <= tw_spare_valid ? tw_spare : {tw_addr, tw_data};
-                tw_spare_valid <= 1'b0;
-            end else if (tw_take) begin
-                tw_spare_valid <= 1'b1;
-                tw_spare       <= {tw_addr, tw_data};
+            if (tw_take) begin
+                if (tw_wsel)
+                    tw_slot1 <= {tw_addr, tw_data};
+                else
+                    tw_slot0 <= {tw_addr, tw_data};
+                tw_wsel <= !tw_wsel;
             end
+            if (tw_pop)
+                tw_rsel <= !tw_rsel;
+            tw_count <= tw_count + {1'b0, tw_take} - {1'b0, tw_pop};
 
-            if (tr_pop || !tr_head_valid) begin
-                tr_head_valid  <= tr_spare_valid || tr_take;
-                tr_head        <= tr_spare_valid ? tr_spare : tr_addr;
-                tr_spare_valid <= 1'b0;
-            end else if (tr_take) begin
-                tr_spare_valid <= 1'b1;
-                tr_spare       <= tr_addr;
+            if (tr_take) begin
+                if (tr_wsel)
+                    tr_slot1 <= tr_addr;
+                else
+                    tr_slot0 <= tr_addr;
+                tr_wsel <= !tr_wsel;
             end
+            if (tr_pop)
+                tr_rsel <= !tr_rsel;
+            tr_count <= tr_count + {1'b0, tr_take} - {1'b0, tr_pop};
         end
     end
 
     wire [2:0] want;
     assign want[C_MAP] = map_held && !map_kill;
-    assign want[C_TW]  = tw_head_valid && tw_has;
-    assign want[C_TR]  = tr_head_valid && tr_has;
+    assign want[C_TW]  = (tw_count != 2'd0) && tw_has;
+    assign want[C_TR]  = (tr_count != 2'd0) && tr_has;
 
-    reg [1:0] grant;
+    // the client chosen in the cycle before and whether it asked, see below
+    reg [1:0] grant_q;
     reg       grant_valid;
-    always @(*) begin
-        grant       = last_client;
-        grant_valid = 1'b0;
-        if (want[last_client] && burst_ok) begin
-            grant       = last_client;
-            grant_valid = 1'b1;
-        end else begin
-            case (last_client)
-                C_MAP:   begin
-                             if (want[C_TW])       begin grant = C_TW;  grant_valid = 1'b1; end
-                             else if (want[C_TR])  begin grant = C_TR;  grant_valid = 1'b1; end
-                             else if (want[C_MAP]) begin grant = C_MAP; grant_valid = 1'b1; end
-                         end
-                C_TW:    begin
-                             if (want[C_TR])       begin grant = C_TR;  grant_valid = 1'b1; end
-                             else if (want[C_MAP]) begin grant = C_MAP; grant_valid = 1'b1; end
-                             else if (want[C_TW])  begin grant = C_TW;  grant_valid = 1'b1; end
-                         end
-                default: begin
-                             if (want[C_MAP])      begin grant = C_MAP; grant_valid = 1'b1; end
-                             else if (want[C_TW])  begin grant = C_TW;  grant_valid = 1'b1; end
-                             else if (want[C_TR])  begin grant = C_TR;  grant_valid = 1'b1; end
-                         end
-            endcase
-        end
-    end
 
-    // Take a request whenever the queue had room at the start of the cycle
-    assign push   = (state == S_RUN) && (q_count != 2'd2) && grant_valid;
-    assign tw_pop = push && (grant == C_TW);
-    assign tr_pop = push && (grant == C_TR);
+    // Take a request whenever a waiting place was free at the start of the cycle
+    assign push   = run_q && (queued != 2'd2) && grant_valid && !(map_kill && grant_q == C_MAP);
+    assign tw_pop = push && (grant_q == C_TW);
+    assign tr_pop = push && (grant_q == C_TR);
 
     reg [1:0]  in_op;
     reg [22:0] in_addr;
     reg [31:0] in_data;
     always @(*) begin
-        case (grant)
+        case (grant_q)
             C_MAP:   begin in_op = map_word[56:55]; in_addr = map_word[54:32]; in_data = map_word[31:0]; end
             C_TW:    begin in_op = OP_WRITE;        in_addr = tw_head[54:32];  in_data = tw_head[31:0];  end
             default: begin in_op = OP_READ;         in_addr = tr_head;         in_data = 32'd0;          end
@@ -308,13 +293,52 @@ module sdram_ctrl #(
     end
 
     wire        in_zero   = (in_op == OP_ZERO);
-    wire        map_hit   = bank_open[map_word[42:41]] && (bank_row[map_word[42:41]] == map_word[54:43]);
-    wire        tw_hit    = bank_open[tw_head[42:41]] && (bank_row[tw_head[42:41]] == tw_head[54:43]);
-    wire        tr_hit    = bank_open[tr_head[10:9]] && (bank_row[tr_head[10:9]] == tr_head[22:11]);
-    wire        in_hit    = (grant == C_MAP) ? map_hit : (grant == C_TW) ? tw_hit : tr_hit;
-    wire [5:0]  burst_new = !push ? (want[last_client] ? burst : 6'd0)
-                                  : (grant == last_client) ? burst + 6'd1 : 6'd1;
+    // Keep the arithmetic of the burst and share counts off the grant: each
+    // next value is computed from registers and only selected by the grant
+    wire        same      = (grant_q == last_client);
+    wire [5:0]  burst_inc = burst + 6'd1;
+    wire        inc_ok    = (burst_inc < BURST_MAX);
+    wire [5:0]  burst_new = !push ? (want[last_client] ? burst : 6'd0) : same ? burst_inc : 6'd1;
     wire        reload    = (window_count == WINDOW - 1);
+    wire [10:0] tw_less   = tw_tokens - 11'd1;
+    wire [10:0] tr_less   = tr_tokens - 11'd1;
+    wire        tw_last   = (tw_tokens == 11'd1);
+    wire        tr_last   = (tr_tokens == 11'd1);
+
+    // Choose the client a cycle ahead, from the state the next cycle will
+    // have, so that only a register selects the request
+    function [1:0] arbitrate(input [2:0] asks, input [1:0] last, input keep);
+        begin
+            arbitrate = last;
+            if (!(asks[last] && keep)) begin
+                case (last)
+                    C_MAP:   arbitrate = asks[C_TW] ? C_TW : asks[C_TR] ? C_TR : C_MAP;
+                    C_TW:    arbitrate = asks[C_TR] ? C_TR : asks[C_MAP] ? C_MAP : C_TW;
+                    default: arbitrate = asks[C_MAP] ? C_MAP : asks[C_TW] ? C_TW : C_TR;
+                endcase
+            end
+        end
+    endfunction
+
+    // The map's ask is taken without a change of map_kill, which the push
+    // checks itself, so the map may only lose a cycle when its bridge resets.
+    wire       burst_ok_next = !push ? (!want[last_client] || burst_ok) : same ? inc_ok : (BURST_MAX > 1);
+    wire       tw_has_next   = reload ? (TW_SHARE != 0) : tw_has && !(tw_pop && tw_last);
+    wire       tr_has_next   = reload ? (TR_SHARE != 0) : tr_has && !(tr_pop && tr_last);
+    wire       tw_more       = tw_take || tw_count[1] || (tw_count[0] && !tw_pop);
+    wire       tr_more       = tr_take || tr_count[1] || (tr_count[0] && !tr_pop);
+    wire       map_next      = map_pop || (map_held && !map_kill && !(push && grant_q == C_MAP));
+    wire [2:0] want_next     = {tr_more && tr_has_next, tw_more && tw_has_next, map_next && !map_kill};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            grant_q     <= C_MAP;
+            grant_valid <= 1'b0;
+        end else begin
+            grant_q     <= arbitrate(want_next, push ? grant_q : last_client, burst_ok_next);
+            grant_valid <= (want_next != 3'd0);
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -324,7 +348,7 @@ module sdram_ctrl #(
             if (map_pop) begin
                 map_held <= 1'b1;
                 map_word <= map_head;
-            end else if (map_kill || (push && grant == C_MAP))
+            end else if (map_kill || (push && grant_q == C_MAP))
                 map_held <= 1'b0;
         end
     end
@@ -341,9 +365,9 @@ module sdram_ctrl #(
             tr_has       <= (TR_SHARE != 0);
         end else begin
             if (push)
-                last_client <= grant;
+                last_client <= grant_q;
             burst        <= burst_new;
-            burst_ok     <= (burst_new < BURST_MAX);
+            burst_ok     <= burst_ok_next;
             window_count <= reload ? 11'd0 : window_count + 11'd1;
             if (reload) begin
                 tw_tokens <= TW_SHARE;
@@ -351,67 +375,69 @@ module sdram_ctrl #(
                 tw_has    <= (TW_SHARE != 0);
                 tr_has    <= (TR_SHARE != 0);
             end else begin
-                tw_tokens <= tw_tokens - {10'd0, tw_pop};
-                tr_tokens <= tr_tokens - {10'd0, tr_pop};
-                if (tw_pop && tw_tokens == 11'd1)
-                    tw_has <= 1'b0;
-                if (tr_pop && tr_tokens == 11'd1)
-                    tr_has <= 1'b0;
+                if (tw_pop)
+                    tw_tokens <= tw_less;
+                if (tr_pop)
+                    tr_tokens <= tr_less;
+                tw_has <= tw_has && !(tw_pop && tw_last);
+                tr_has <= tr_has && !(tr_pop && tr_last);
             end
         end
     end
 
-    // Shift the queue as requests finish and fill it from the arbiter
+    // Move the waiting head into service as the current request finishes, and
+    // queue granted requests behind it
+    wire        load_cur = (queued != 2'd0) && (!cur_valid || pop);
+    wire [8:0]  in_col   = in_zero ? 9'd0 : in_addr[8:0];
+    wire [58:0] in_req   = {grant_q, in_op, in_addr[10:9], in_addr[22:11], in_col, in_zero ? 32'd0 : in_data};
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            q_count    <= 2'd0;
+            cur_valid  <= 1'b0;
             cur_client <= C_MAP;
             cur_op     <= OP_READ;
             cur_bank   <= 2'd0;
             cur_row    <= 12'd0;
             cur_col    <= 9'd0;
             cur_data   <= 32'd0;
-            nxt_client <= C_MAP;
-            nxt_op     <= OP_READ;
-            nxt_bank   <= 2'd0;
-            nxt_row    <= 12'd0;
-            nxt_col    <= 9'd0;
-            nxt_data   <= 32'd0;
+            cur_more   <= 1'b0;
             hit_q      <= 1'b0;
+            queued     <= 2'd0;
+            wait_slot0 <= 59'd0;
+            wait_slot1 <= 59'd0;
+            wait_wsel  <= 1'b0;
+            wait_rsel  <= 1'b0;
         end else begin
-            q_count <= q_count + {1'b0, push} - {1'b0, pop};
-            if ((pop && q_count == 2'd2)) begin
-                cur_client <= nxt_client;
-                cur_op     <= nxt_op;
-                cur_bank   <= nxt_bank;
-                cur_row    <= nxt_row;
-                cur_col    <= nxt_col;
-                cur_data   <= nxt_data;
-                hit_q      <= nxt_hit && !do_pall;
-            end else if (push && (q_count == 2'd0 || pop)) begin
-                cur_client <= grant;
-                cur_op     <= in_op;
-                cur_bank   <= in_addr[10:9];
-                cur_row    <= in_addr[22:11];
-                cur_col    <= in_zero ? 9'd0 : in_addr[8:0];
-                cur_data   <= in_zero ? 32'd0 : in_data;
-                hit_q      <= in_hit && !do_pall;
+            queued     <= queued + {1'b0, push} - {1'b0, load_cur};
+            if (pop)
+                cur_valid <= 1'b0;
+            if (load_cur) begin
+                cur_valid <= 1'b1;
+                {cur_client, cur_op, cur_bank, cur_row, cur_col, cur_data} <= wait_head;
+                hit_q    <= head_hit && !do_pall;
+                cur_more <= (wait_head[56:55] == OP_ZERO);
             end else begin
-                if (do_col)
-                    cur_col <= cur_col + 9'd1;
+                // a zero fill starts at column 0 and ends at its last column
+                if (do_col) begin
+                    cur_col  <= cur_col + 9'd1;
+                    cur_more <= cur_more && (cur_col != 9'h1FE);
+                end
                 if (do_act)
                     hit_q <= 1'b1;
                 else if (do_pre || do_pall)
                     hit_q <= 1'b0;
             end
+
+            // the two waiting places are used in turn
             if (push) begin
-                nxt_client <= grant;
-                nxt_op     <= in_op;
-                nxt_bank   <= in_addr[10:9];
-                nxt_row    <= in_addr[22:11];
-                nxt_col    <= in_zero ? 9'd0 : in_addr[8:0];
-                nxt_data   <= in_zero ? 32'd0 : in_data;
+                if (wait_wsel)
+                    wait_slot1 <= in_req;
+                else
+                    wait_slot0 <= in_req;
+                wait_wsel <= !wait_wsel;
             end
+            if (load_cur)
+                wait_rsel <= !wait_rsel;
         end
     end
 
@@ -467,6 +493,21 @@ module sdram_ctrl #(
         max4 = (x > y) ? x : y;
     endfunction
 
+    // a timer reads zero next cycle if it is loaded with zero or now reads 0 or 1
+    function ends(input [3:0] value);
+        ends = (value <= 4'd1);
+    endfunction
+
+    localparam RCD_ZERO = (T_RCD <= 1);
+    localparam RAS_ZERO = (T_RAS <= 1);
+    localparam RP_ZERO  = (T_RP <= 1);
+    localparam RC_ZERO  = (T_RC <= 1);
+    localparam RRD_ZERO = (T_RRD <= 1);
+    localparam RFC_ZERO = (T_RFC <= 1);
+    localparam MRD_ZERO = (T_MRD <= 1);
+    localparam TURN_ZERO = (T_TURN <= 1);
+    localparam WR_ZERO  = (T_WR <= 1);
+
     integer k;
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -475,6 +516,14 @@ module sdram_ctrl #(
             t_rfc     <= 4'd0;
             t_mrd     <= 4'd0;
             t_turn    <= 4'd0;
+            rrd_zero  <= 1'b1;
+            rfc_zero  <= 1'b1;
+            mrd_zero  <= 1'b1;
+            turn_zero <= 1'b1;
+            rcd_zero  <= 4'hF;
+            ras_zero  <= 4'hF;
+            rp_zero   <= 4'hF;
+            rc_zero   <= 4'hF;
             for (k = 0; k < 4; k = k + 1) begin
                 bank_row[k] <= 12'd0;
                 t_rcd[k]    <= 4'd0;
@@ -483,29 +532,44 @@ module sdram_ctrl #(
                 t_rc[k]     <= 4'd0;
             end
         end else begin
-            t_rrd  <= down(t_rrd);
-            t_rfc  <= down(t_rfc);
-            t_mrd  <= down(t_mrd);
-            t_turn <= down(t_turn);
+            t_rrd     <= down(t_rrd);
+            t_rfc     <= down(t_rfc);
+            t_mrd     <= down(t_mrd);
+            t_turn    <= down(t_turn);
+            rrd_zero  <= ends(t_rrd);
+            rfc_zero  <= ends(t_rfc);
+            mrd_zero  <= ends(t_mrd);
+            turn_zero <= ends(t_turn);
             for (k = 0; k < 4; k = k + 1) begin
-                t_rcd[k] <= down(t_rcd[k]);
-                t_ras[k] <= down(t_ras[k]);
-                t_rp[k]  <= down(t_rp[k]);
-                t_rc[k]  <= down(t_rc[k]);
+                t_rcd[k]    <= down(t_rcd[k]);
+                t_ras[k]    <= down(t_ras[k]);
+                t_rp[k]     <= down(t_rp[k]);
+                t_rc[k]     <= down(t_rc[k]);
+                rcd_zero[k] <= ends(t_rcd[k]);
+                ras_zero[k] <= ends(t_ras[k]);
+                rp_zero[k]  <= ends(t_rp[k]);
+                rc_zero[k]  <= ends(t_rc[k]);
             end
 
             if (do_pall) begin
                 bank_open <= 4'd0;
-                for (k = 0; k < 4; k = k + 1)
-                    t_rp[k] <= T_RP - 1;
+                for (k = 0; k < 4; k = k + 1) begin
+                    t_rp[k]    <= T_RP - 1;
+                    rp_zero[k] <= RP_ZERO;
+                end
             end
-            if (do_ref)
-                t_rfc <= T_RFC - 1;
-            if (do_mode)
-                t_mrd <= T_MRD - 1;
+            if (do_ref) begin
+                t_rfc    <= T_RFC - 1;
+                rfc_zero <= RFC_ZERO;
+            end
+            if (do_mode) begin
+                t_mrd    <= T_MRD - 1;
+                mrd_zero <= MRD_ZERO;
+            end
             if (do_pre) begin
                 bank_open[cur_bank] <= 1'b0;
                 t_rp[cur_bank]      <= T_RP - 1;
+                rp_zero[cur_bank]   <= RP_ZERO;
             end
             if (do_act) begin
                 bank_open[cur_bank] <= 1'b1;
@@ -514,11 +578,19 @@ module sdram_ctrl #(
                 t_ras[cur_bank]     <= T_RAS - 1;
                 t_rc[cur_bank]      <= T_RC - 1;
                 t_rrd               <= T_RRD - 1;
+                rcd_zero[cur_bank]  <= RCD_ZERO;
+                ras_zero[cur_bank]  <= RAS_ZERO;
+                rc_zero[cur_bank]   <= RC_ZERO;
+                rrd_zero            <= RRD_ZERO;
             end
-            if (do_col && cur_rd)
-                t_turn <= T_TURN - 1;
-            if (do_col && !cur_rd)
-                t_ras[cur_bank] <= max4(down(t_ras[cur_bank]), T_WR - 1);
+            if (do_col && cur_rd) begin
+                t_turn    <= T_TURN - 1;
+                turn_zero <= TURN_ZERO;
+            end
+            if (do_col && !cur_rd) begin
+                t_ras[cur_bank]    <= max4(down(t_ras[cur_bank]), T_WR - 1);
+                ras_zero[cur_bank] <= WR_ZERO && ends(t_ras[cur_bank]);
+            end
         end
     end
 

@@ -277,7 +277,7 @@ module usb_fifo (
             if (waiting && reg_done) begin
                 waiting         <= 1'b0;
                 answer_status_q <= reg_status;
-                answer_data_q   <= reg_write ? 32'd0 : reg_rdata;
+                answer_data_q   <= reg_rdata;
                 answer_toggle   <= !answer_toggle;
             end
         end

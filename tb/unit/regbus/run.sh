@@ -69,8 +69,8 @@ case "${1:-}" in
         count break_tb resume_point rtl/core/trace_capture.v "packet_rst ? done : hand" \
             "packet_rst ? hand : hand"
         # a record read out of the ring is never taken off the ring's count
-        count break_tb held_count rtl/core/trace_capture.v "held + {{(CW-1){1'b0}}, w_record} - {{(CW-1){1'b0}}, r_record}" \
-            "held + {{(CW-1){1'b0}}, w_record}"
+        count break_tb held_count rtl/core/trace_capture.v "- {{(CW-1){1'b0}}, r_record || skip}" \
+            "- {{(CW-1){1'b0}}, skip}"
         # the record FIFO's output register is never emptied, so a record repeats
         count break_tb record_repeat rtl/core/trace_capture.v "loaded <= fetch || (loaded && !rec_pop);" \
             "loaded <= fetch || loaded;"
@@ -79,12 +79,20 @@ case "${1:-}" in
             "wire       quiet   = !ingress_valid && stores_open == 6'd0 && loads_open == 6'd0;" \
             "wire       quiet   = 1'b1;"
         # counters answered from the wrong entry
-        count break_tb counter_map rtl/core/trace_capture.v "            5'd21: read_entry = 4'd15;" \
-            "            5'd21: read_entry = 4'd14;"
+        count break_tb counter_map rtl/core/trace_capture.v "            5'd21:   read_entry = 4'd15;" \
+            "            5'd21:   read_entry = 4'd14;"
         # an unaligned address answered as a register
-        count break_tb unaligned rtl/core/reg_bus.v "        if (!aligned)
-            known = 1'b0;" "        if (1'b0)
-            known = 1'b0;"
+        count break_tb unaligned rtl/core/reg_bus.v "if (!aligned || reg_addr[15:9] != 7'd0) begin" \
+            "if (reg_addr[15:9] != 7'd0) begin"
+        # an overrun reader that keeps passing records after it is 32 behind
+        count break_tb skip_stop rtl/core/trace_capture.v "(overrun_q || (skipping && beyond_q))" \
+            "(overrun_q || skipping)"
+        # a link count visit that never remembers the value it added
+        count break_tb link_visit rtl/core/trace_capture.v "            link_visited[8*link_pick +: 8] <= link_now[8*link_pick +: 8];" \
+            "            link_visited[8*link_pick +: 8] <= link_visited[8*link_pick +: 8];"
+        # TRACE_DROPS taken for a counter without a source, so it reads zero
+        count break_tb sourced rtl/core/reg_bus.v "counter_index == 5'd17 || counter_index == 5'd21;" \
+            "counter_index == 5'd17;"
         ;;
     *)
         count run_tb regbus "$SOURCES"

@@ -1007,6 +1007,9 @@ module tb_regbus;
         direct_valid = 1'b1;
         @(negedge core_clk);
         direct_valid = 1'b0;
+        // the answer comes in the second cycle after the request
+        check(!direct_done, "no answer in the cycle after the request");
+        @(negedge core_clk);
         check(direct_done && direct_status == 8'h00 && direct_rdata == 32'h006A_0601,
               "register read in the first cycle after reset");
 
