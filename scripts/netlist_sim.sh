@@ -53,7 +53,11 @@ yosys -q -l "$out/write.log" -p "read_json $out/pads.json; write_verilog -noattr
 rm -f "$out/pads.json"
 grep -q '^module pocono_top(' "$src/rtl/netlist.v" ||
     { echo "netlist-sim: FAIL, no module pocono_top in the written netlist"; exit 1; }
-ln -s "$repo/$pad_model" "$src/rtl/pc_netlist_pads.v"
+
+# the project's netlist models: the pad cells and the primitives that synthesis infers
+netlist_models=(sim/netlist/*.v)
+for model in "${netlist_models[@]}"; do ln -s "$repo/$model" "$src/rtl/$(basename "$model")"; done
+mapfile -t netlist_defined < <(grep -h -o -E '^\s*module\s+[A-Za-z0-9_]+' "${netlist_models[@]}" | awk '{print $2}' | sort -u)
 
 # Take the Yosys cell models through the files that cells_sim.v includes.
 # cells_sim.v itself cannot be read: it includes cells_ff.vh and cells_io.vh a
@@ -77,10 +81,10 @@ for model in sim/ecp5/*.v; do
     ln -s "$repo/$model" "$src/sim/ecp5/$name.v"
     project+=("$name")
 done
-echo "netlist-sim: Yosys models for ${#defined[@]} cells, project models for ${project[*]} and the pad cells of sim/netlist"
+echo "netlist-sim: Yosys models for ${#defined[@]} cells, project models for ${project[*]}, and ${netlist_defined[*]} from sim/netlist"
 
 # every cell type of the netlist needs a model ($scopeinfo is hierarchy only and not written)
-python3 - "$json" pc_netlist_input pc_netlist_output pc_netlist_bidir "${defined[@]}" "${project[@]}" <<'PY' || exit 1
+python3 - "$json" "${netlist_defined[@]}" "${defined[@]}" "${project[@]}" <<'PY' || exit 1
 import json, sys
 design = json.load(open(sys.argv[1]))
 known = set(sys.argv[2:])
