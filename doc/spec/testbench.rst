@@ -114,6 +114,8 @@ The counts can stand still while records wait in the record FIFO. In a run on co
 
 Register lines are matched to the expected register lines in order, so a missing or extra access fails. A USB monitor in the testbench parses every byte the bridge sends, as a host would, and keeps each complete trace record. In ``trace_check`` each record whose code has ``trace`` lines takes the first unmatched line that it fits. A record that fits none and a line that no record takes both fail, so the order among the records of one code is free, while their fields (the sequence number of a store, for example) are exact. The timestamps must not fall, except on a records-lost record, and the load response records must carry consecutive response numbers.
 
+The hand-written inputs in ``tb/top/tests/bad/`` show each of these checks failing. Copy them into a case folder and run them as cases: ``bad_registers`` (a wrong value, a read out of step and a left-over expected line), ``bad_trace`` (a wrong sequence number and a forbidden code), and ``good_trace``, which passes as it is and fails with ``+trace_break=1`` (the first record dropped) or ``+trace_break=2`` (two load response records swapped).
+
 A ``reset usb`` line writes USB_RESET, then holds TXE# of the USB model high for 20 us, which covers the reset 4.7 us after the answer. Both the monitor and the USB model then drop a partly received packet and start again at the next command byte, because the bridge drops the packet it was sending and starts again at the first record not completely sent.
 
 Progress is printed as ``[tb]`` lines: one for every 256 requests, one for every waiting, reset or link fault line of the stimulus, and a heartbeat every 500 us of simulated time with the stimulus line, the link state and the counts of acknowledged requests and checked responses.
