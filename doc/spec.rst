@@ -1035,7 +1035,7 @@ The built design departs from the rules above in these points. Each stays listed
    * - A program cut by a flash-domain reset is handled as a failure.
      - The buffer rebuilds it, but a reset in a program's data input leaves the die in data input, and the die model reports the status read and the next ``80h`` after it as command errors.
    * - Rows are erased when unmapped, reclaimed when Erased and Empty rows run low, and erased before first use after a pin reset (Erase and reclaim).
-     - No row counts, erase, reclaim or reverse-map reads. The row pointers wrap at ``BLOCKS`` and ``PAGES``, but a row is written again without an erase, so ``dr10_log_wrap`` builds and fails, and after a pin reset new stripes are programmed into rows that still hold data. Reverse-map words are written for data lines only.
+     - Rows keep their mapped-line counts, an unmapped row is erased on all eight dies, and every row is erased before its first use after a pin reset. Nothing reclaims: there are no reverse-map reads and no copies forward, so a log whose rows hold live lines stops taking new stripes and ``dr10_log_wrap`` fails. An erase that a flash reset cuts retires its row instead of being issued again. Reverse-map words are written for data lines only.
    * - The save area is written before a register-requested core reset and read back after it (Resets).
      - It is not written. Row pointers and the write sequence number restart as after a pin reset, so new stripes are programmed into rows that still hold mapped lines.
    * - The idle and flush intervals count only time in which no store waits for a slot or an accumulator (Victim selector and eviction scheduler).

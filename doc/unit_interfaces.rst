@@ -660,9 +660,6 @@ Additions for the buffer
    * - ``idle_interval[31:0]``, ``flush_interval[31:0]``
      - in
      - the intervals of the registers IDLE_INTERVAL and FLUSH_INTERVAL in ``core_clk`` cycles, 0 turns the close off; counted in steps of 64 cycles, and a value above 262,080 never fires
-   * - ``reclaim_low[3:0]``
-     - in
-     - the register RECLAIM_LOW: a group reclaims a row when its erased, erasing and empty rows number fewer
    * - ``core_ready``
      - out
      - the byte-valid map and the accumulators have been cleared after reset (1,024 cycles); ``req_ready`` stays low until then

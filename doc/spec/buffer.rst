@@ -23,7 +23,7 @@ Combining buffer, stripe builder and victim selector
      - scan of every slot from registered state, priorities 1, 3 and 4, sealing
    * - ``buffer_sched``
      - eviction scheduler
-     - stripe table, row pointers, die order, allocation offer, program issue, transfers, events, pending-program table, accumulator release
+     - stripe table, row pointers, die order, allocation offer, program issue, transfers, events, pending-program table, accumulator release; the row manager ``buffer_rows`` (row table, erase slots)
    * - ``buffer_reads``
      - eviction scheduler
      - fill engines, flash reads of loads, the rebuild engine, the map port
@@ -226,9 +226,9 @@ The scheduler keeps up to six stripes, one per accumulator. A stripe holds its g
    * - floor
      - a store whose LLA has an older version still waiting for its die skips the stripes of that group older than the older version's stripe
    * - new stripe
-     - when a store waits and no stripe offers a position: the group with fewer stripes whose parity has not yet been sent, ties to the group not used last, and only a group with a Free slot at a data position of its next row. At most five stripes, so the sixth accumulator stays in reserve. The choice is registered, and a new stripe is followed by three cycles without another.
+     - when a store waits and no stripe offers a position: a group none of whose dies erases, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last, and only a group whose current row is erased and which has a Free slot at a data position of its next row. At most five stripes, so the sixth accumulator stays in reserve. The choice is registered, and a new stripe is followed by three cycles without another.
    * - row pointer
-     - each new stripe takes its group's next page, the next block after page 63. Group 1 starts at page 32 of block 0. The parity position is channel ``page mod 8``.
+     - each new stripe takes its group's next page. After the last page of a row the pointer moves to a row that the row manager has erased, and the group takes no stripe until there is one. Group 1 starts at page ``PAGES``/2 of its first row. The parity position is channel ``page mod 8``.
    * - sealing
      - seven data lines taken, a seal from the selector, or a flush
 
@@ -352,6 +352,50 @@ A beat taken from a channel whose ``chan_ready`` is low belongs to a read that a
 
 The map port serves the load map reads first, then swaps with their reverse writes, then the fill map reads, and a small queue routes the answers.
 
+Rows and erase
+--------------
+
+The row manager ``buffer_rows`` keeps one 12-bit entry per row of both groups in a ``pc_ram_2p`` of ``2 x BLOCKS`` words (2,048 x 12, two block RAMs): a state and the row's mapped-line count. It works on one entry at a time, each a read followed by a write two cycles later, so no entry is read in the cycle it is written. After reset it writes every entry as Unknown with a count of zero (``2 x BLOCKS`` cycles). The Erased, Erasing and Current states of the specification are not kept in the table but in four erase slots, two per group, and the table marks such a row Busy.
+
+.. list-table:: Row table states
+   :header-rows: 1
+
+   * - State
+     - Specification state
+     - Set when
+   * - Unknown
+     - Unknown
+     - reset
+   * - Busy
+     - Erasing, Erased, Current
+     - an erase of the row is started
+   * - Used
+     - Used, Empty (count zero)
+     - the group's row pointer takes the row's last position
+   * - Retired
+     - Retired
+     - an erase of the row fails on any die
+
+.. list-table:: Count changes
+   :header-rows: 1
+
+   * - Event
+     - Change
+   * - data line issued to its channel
+     - plus one in the row it is programmed to
+   * - map swap answered with a valid old entry
+     - minus one in the old entry's row
+   * - degraded swap
+     - none
+
+A line counts in its new row from its issue rather than from its swap, so a row never looks empty while a line bound for it is still in transfer or waiting for its kind 0 event. The changes wait in two 16-entry queues. Decrements go first, then increments.
+
+Between the changes the manager sweeps the table, one row per operation, and finds for each group the first row that can be erased: Unknown, or Used with a count of zero and no active stripe in the row. A sweep starts at most every 2,048 cycles, or every ``6 x BLOCKS`` cycles when that is longer. At its end a group with fewer than two erase slots in use takes that row into a free slot and marks it Busy, provided no load is between its map read and its answer. After a pin reset every row is Unknown, so each group's first rows are erased before they are used.
+
+An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program and only while that die has no other erase outstanding, and holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
+
+A group takes new stripes only while its current row is erased. When both groups can take one, a new stripe goes to the group none of whose dies erases, so the group that is ready first takes it, and only then to the group with fewer stripes whose parity is not yet sent. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
+
 Timing exceptions
 -----------------
 
@@ -366,8 +410,9 @@ Verification
 * that every map swap points at a line programmed for its LLA, and that chunks never stored reach flash as zero;
 * that the members of every programmed stripe, pads included, XOR to zero;
 * that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it becomes Ready, and that a slot leaves Closed only with no store of it in the pipeline.
+* that no mapped line lies in a block when it is erased, that every erase has its fields clear, that the pages of a block are programmed in ascending order after the block's erase, and that no page is read after its block was erased (an erased block's pages leave the page store).
 
-Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
+Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
 
 .. list-table:: Results
    :header-rows: 1
@@ -390,6 +435,14 @@ Its phases are sequential full lines, masked overlapping stores, rewrites of lin
      - 21,156 to 27,894 checks each, 0 failed, 3 to 9 program failures each
    * - core, failure phases only, ``LINES_PER_DIE`` 2, seeds 1 to 3 (Verilator)
      - 21,156 to 28,038 checks each, 0 failed, 3 to 9 program failures each
+   * - core with row counts and erase, ``LINES_PER_DIE`` 1, seed 1 (Verilator)
+     - 250,263 passed, 0 failed
+   * - core with row counts and erase, ``LINES_PER_DIE`` 2, seed 1 (Verilator)
+     - 185,621 passed, 0 failed
+   * - core with row counts and erase, 16 blocks of 4 pages, seed 1 (Verilator)
+     - 255,705 passed, 0 failed, 168 block erases (21 rows)
+   * - core with row counts and erase, short (Icarus)
+     - 12,394 passed, 0 failed
 
 The rows for seeds 1 to 8 and 1 to 3 of the full core run were taken before the rebuild engine was added and have not been repeated on it. The Icarus short run was repeated on it. The ``LINES_PER_DIE`` 1 failure runs were taken before the last two changes to the engine (a fill that waits for a rebuild is recorded from one context a cycle, and a slot beat still in the merge stage holds off the delivery); the ``LINES_PER_DIE`` 2 runs include them.
 
@@ -397,12 +450,18 @@ The failure phases were first seen to fail on the design as it was then: with 20
 
 Each check was seen to fail on a planted fault in a copy of the RTL: the stripe builder testbench without the fold forwarding (12 failures), and the core testbench with the version rule removed from the selector and the tag stage (load data), with the fold taking the new bytes instead of new XOR old (stripe parity), with the slot generation bit never flipped (byte-valid rewrite), and with a Closed slot leaving Closed while its stores were in flight (close barrier). Two faults of the design itself were found this way and fixed: a second fill engine could take a slot in the cycle its fill finished and wrote the old LLA's flash data into the slot's next line, and a load lost a beat when a close came between its micro-ops.
 
+The erase checks were seen to fail on a planted fault: with a Used row taken for erase at a count of one instead of zero, the run on 16 blocks of 4 pages failed 11 checks (erased block holds no mapped line, read of a programmed page, load data).
+
 Not built
 ---------
 
 * The copy-forward after a parity failure. A failed parity line counts as passed and its accumulator is released.
 * A fill that meets an uncorrectable sector of an entry that is not degraded. The merge writes beats before the read's status arrives, so the sector is merged as read and only ``status_counts`` would show it, which it does not.
 * Lines lost to two failures of one stripe are not recorded, so their loads get the rebuilt data (wrong) with status 0 unless a flash read of the rebuild is uncorrectable.
-* Row mapped-line counts, erase, reclaim and the reverse-map reads. ``BLOCKS`` and ``PAGES`` set where the row pointers wrap, but every row is written again without an erase.
+* An erase that a flash reset cuts reports a failure and retires its row instead of being issued again.
+* An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
+* Reclaim. Nothing copies the live lines of a row forward, so a row is erased only once every line in it has been written again elsewhere, and a log that fills with live lines stops taking new stripes (``dr10_log_wrap`` fails). The reverse-map reads and RECLAIM_LOW are unused.
+* Erases are not counted for ROW_ERASES and ERASED_ROWS.
+* The row table has no save area, so a register-requested core reset treats every row as Unknown and erases it again before use.
 * Reverse-map words are written for data lines only, not for parity and pad lines.
 * The closes and seals are not counted for the registers (CLOSE_COMPLETE and the others), and no trace events are produced.

@@ -146,6 +146,10 @@ module buffer_core #(
     // staging of failed lines and the rebuild engine
     wire          stage_valid, stage_done, sw_degrade;
     wire [18:0]   stage_lla;
+
+    // rows: the old entry of a swap, loads in flight
+    wire          loads_busy, erase_count;
+    wire [31:0]   swr_old;
     wire [16:0]   rb_loc;
     wire          rb_held, rb_freeze, rbx_start, rbx_par, rbx_busy, rbo_valid, rbo_ready;
     wire          rb_clear, rb_cleared, line_lost;
@@ -252,6 +256,7 @@ module buffer_core #(
         .touch_valid(touch_valid), .touch_acc(touch_acc),
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
+        .swr_old(swr_old), .loads_busy(loads_busy), .erase_count(erase_count),
         .slot_turn(slot_turn), .stripe_active(stripe_active), .stripe_building(stripe_building),
         .stripe_idle(stripe_idle), .stripe_older(stripe_older),
         .starve(starve), .draining(draining), .seal(seal), .tick(tick),
@@ -302,7 +307,7 @@ module buffer_core #(
         .map_rsp_valid(map_rsp_valid), .map_rsp_data(map_rsp_data),
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
         .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
-        .swr_valid(swr_valid), .swr_index(swr_index),
+        .swr_valid(swr_valid), .swr_index(swr_index), .swr_old(swr_old), .loads_busy(loads_busy),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
@@ -315,6 +320,9 @@ module buffer_core #(
     );
 
     assign buffer_idle = sched_idle;
+
+    // erase starts have no counter yet
+    wire unused_rows = &{1'b0, erase_count};
 
     // status: slots in use, Open slots, pending programs, stripes, a failure seen
     reg [7:0] used_now, open_now;

@@ -82,6 +82,8 @@ module buffer_reads #(
     input                          sw_degrade,
     output reg                     swr_valid,
     output reg [4:0]               swr_index,
+    output reg [31:0]              swr_old,
+    output reg                     loads_busy,
 
     // rebuild engine: stripe lookup, freeze, scratch reads and clear
     output     [16:0]              rb_loc,
@@ -545,6 +547,25 @@ module buffer_reads #(
     wire map_fill  = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && fmap_sel;
     assign sw_ready = map_swap;
 
+    // loads between their map read and their answer hold off erases
+    reg [5:0] lmap_out;
+    reg       lc_any;
+    always @(*) begin
+        lc_any = 1'b0;
+        for (i = 0; i < LOADS; i = i + 1)
+            if (lc_state[3*i +: 3] != L_FREE)
+                lc_any = 1'b1;
+    end
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lmap_out   <= 6'd0;
+            loads_busy <= 1'b0;
+        end else begin
+            lmap_out   <= lmap_out + {5'd0, map_load} - {5'd0, map_rsp_valid && rsp_kind == M_LOAD};
+            loads_busy <= !lmq_empty || lm_valid || |ent_ready || lc_any || lmap_out != 6'd0;
+        end
+    end
+
     always @(*) begin
         lmq_pop = map_load;
         mo_push = map_load || map_swap || map_fill;
@@ -778,6 +799,7 @@ module buffer_reads #(
             rev_lla      <= 19'd0;
             swr_valid    <= 1'b0;
             swr_index    <= 5'd0;
+            swr_old      <= 32'd0;
             out_busy     <= 1'b0;
             out_ctx      <= {LW{1'b0}};
             out_beat     <= 2'd0;
@@ -1260,6 +1282,7 @@ module buffer_reads #(
             if (map_rsp_valid && rsp_kind == M_SWAP) begin
                 swr_valid <= 1'b1;
                 swr_index <= rsp_index;
+                swr_old   <= map_rsp_data;
             end
         end
     end

@@ -41,6 +41,11 @@ module buffer_sched #(
     output     [18:0]           stage_lla,
     input                       stage_done,
 
+    // rows: the old entry of an answered swap, loads in flight
+    input      [31:0]           swr_old,
+    input                       loads_busy,
+    output                      erase_count,
+
     // selector view
     output     [SLOTS-1:0]      slot_turn,
     output     [ACCS-1:0]       stripe_active,
@@ -156,10 +161,8 @@ module buffer_sched #(
     // group 1 starts half a block in, so the groups cross block boundaries apart
     localparam integer HALF_PAGE_I  = PAGES / 2;
     localparam integer LAST_PAGE_I  = PAGES - 1;
-    localparam integer LAST_BLOCK_I = BLOCKS - 1;
     localparam [5:0] HALF_PAGE  = HALF_PAGE_I[5:0];
     localparam [5:0] LAST_PAGE  = LAST_PAGE_I[5:0];
-    localparam [9:0] LAST_BLOCK = LAST_BLOCK_I[9:0];
 
     integer i, j, c, g, l;
     integer ri, rj, rc, rg;
@@ -184,6 +187,15 @@ module buffer_sched #(
     reg [4*GROUPS-1:0]    grp_seq;
     reg [4*DIES-1:0]      die_seq;
     reg [2*DIES-1:0]      die_out;
+    reg [GROUPS-1:0]      grp_ok, grp_first;
+
+    // erase slots of the row manager and the dies they hold
+    wire [31:0]           er_todo;
+    wire [39:0]           er_block;
+    wire [1:0]            row_erasing, row_next_ok;
+    wire [19:0]           row_next_block;
+    reg  [1:0]            row_next_take;
+    reg  [DIES-1:0]       er_busy;
 
     assign stripe_active   = st_active;
     assign stripe_building = st_building;
@@ -306,7 +318,7 @@ module buffer_sched #(
                 end
             end
             die_pad[g]   = !die_parity[g] && !taken;
-            die_ready[g] = any && !issued && die_out[2*die_at +: 2] != 2'd2 &&
+            die_ready[g] = any && !issued && die_out[2*die_at +: 2] != 2'd2 && !er_busy[die_at] &&
                            (die_parity[g] ? pok : die_pad[g] ? sealed : data_ready && fl_room[scan_ch]);
         end
     end
@@ -444,7 +456,8 @@ module buffer_sched #(
 
     wire [4:0] ev_fl     = {ev_ch, ev_id[1:0]};
     wire [AW-1:0] ev_acc = ev_id[AW-1:0];
-    wire       ev_data   = ev && ev_id[5:4] == `ID_DATA;
+    wire       ev_data   = ev && ev_id[5:4] == `ID_DATA && !ev_id[3];
+    wire       ev_erase  = ev && ev_id[5:4] == `ID_DATA && ev_id[3] && ev_kind;
     wire       ev_stripe = ev && ev_id[5:4] == `ID_STRIPE && ev_kind;
     // flight entries: LLA and line by event, slot by swap answer
     wire [38:0]   ev_info;
@@ -603,10 +616,13 @@ module buffer_sched #(
                 (PER_DIE > 1 || die_seq[4*(8 + c) +: 4] == grp_seq[7:4]))
                 grp_room1 = 1'b1;
         end
+        grp_room0 = grp_room0 && grp_ok[0];
+        grp_room1 = grp_room1 && grp_ok[1];
     end
     reg  last_group;
-    wire prefer1 = grp_pending1 < grp_pending0 ||
-                   (grp_pending1 == grp_pending0 && !last_group);
+    // a group none of whose dies erases is ready first
+    wire prefer1 = row_erasing[1] != row_erasing[0] ? row_erasing[0] :
+                   grp_pending1 < grp_pending0 || (grp_pending1 == grp_pending0 && !last_group);
     wire create_group = grp_room1 && (!grp_room0 || prefer1);
     // a staged line may take the reserve accumulator
     wire can_create = init_done && started && free_acc_valid &&
@@ -696,15 +712,40 @@ module buffer_sched #(
     reg [2:0]    rd2_ch;
     wire [127:0] rd_data = rd2_par ? ro_data : tb_data;
 
-    // one command a cycle: a read first, else a program
-    wire        cmd_go     = rq_taken || issue;
-    wire [2:0]  cmd_ch     = rq_taken ? rq_ch : issue_ch;
-    wire        next_ce    = rq_taken ? rq_fields[19] : issue_die[3];
-    wire [9:0]  next_block = rq_taken ? rq_fields[18:9] : issue_block;
-    wire [5:0]  next_page  = rq_taken ? rq_fields[8:3] : issue_page;
-    wire [63:0] next_spare = rq_taken ? 64'd0 : {write_seq, issue_pad, issue_par, 11'd0,
-                                                 issue_data ? issue_lla : 19'd0};
+    // An erase waits for a cycle with neither a read nor a program. Its channel
+    // and slot are picked a cycle ahead and checked again when it goes.
+    reg          eq_valid;
+    reg  [1:0]   eq_slot;
+    reg  [2:0]   eq_ch;
+    reg          ep_valid;
+    reg  [1:0]   ep_slot;
+    reg  [2:0]   ep_ch;
+    always @(*) begin
+        ep_valid = 1'b0;
+        ep_slot  = 2'd0;
+        ep_ch    = 3'd0;
+        for (i = 3; i >= 0; i = i - 1)
+            for (c = CHANNELS - 1; c >= 0; c = c - 1)
+                if (er_todo[8*i + c] && !cmd_valid[c] && chan_ready[c] && !er_busy[8*(i/2) + c]) begin
+                    ep_valid = 1'b1;
+                    ep_slot  = i[1:0];
+                    ep_ch    = c[2:0];
+                end
+    end
+    wire        erase_go = eq_valid && !rq_taken && !issue && !cmd_valid[eq_ch] && chan_ready[eq_ch] &&
+                           er_todo[{eq_slot, eq_ch}] && !er_busy[{eq_slot[1], eq_ch}];
+    wire [9:0]  erase_block = er_block[10*eq_slot +: 10];
+
+    // one command a cycle: a read first, else a program, else an erase
+    wire        cmd_go     = rq_taken || issue || erase_go;
+    wire [2:0]  cmd_ch     = rq_taken ? rq_ch : issue ? issue_ch : eq_ch;
+    wire        next_ce    = rq_taken ? rq_fields[19] : issue ? issue_die[3] : eq_slot[1];
+    wire [9:0]  next_block = rq_taken ? rq_fields[18:9] : issue ? issue_block : erase_block;
+    wire [5:0]  next_page  = rq_taken ? rq_fields[8:3] : issue ? issue_page : 6'd0;
+    wire [63:0] next_spare = rq_taken || !issue ? 64'd0 : {write_seq, issue_pad, issue_par, 11'd0,
+                                                           issue_data ? issue_lla : 19'd0};
     wire [5:0]  next_id    = rq_taken ? rq_fields[25:20] :
+                             !issue ? {`ID_DATA, 1'b1, eq_slot, 1'b0} :
                              issue_data ? {`ID_DATA, 2'b00, issue_fl} : {`ID_STRIPE, issue_pad, issue_acc};
 
     // ------------------------------------------------------------------
@@ -791,6 +832,12 @@ module buffer_sched #(
             started       <= 1'b0;
             grp_block     <= {10*GROUPS{1'b0}};
             grp_page      <= {HALF_PAGE, 6'd0};
+            grp_ok        <= {GROUPS{1'b0}};
+            grp_first     <= {GROUPS{1'b1}};
+            eq_valid      <= 1'b0;
+            eq_slot       <= 2'd0;
+            eq_ch         <= 3'd0;
+            er_busy       <= {DIES{1'b0}};
             grp_seq       <= {4*GROUPS{1'b0}};
             die_seq       <= {4*DIES{1'b0}};
             die_out       <= {2*DIES{1'b0}};
@@ -886,7 +933,7 @@ module buffer_sched #(
             seal_d     <= seal;
             create_wait <= create ? 2'd3 : create_wait - {1'b0, create_wait != 2'd0};
             starve     <= alloc_need && !cand_valid && !can_create && !offer_q && create_wait == 2'd0;
-            draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) |
+            draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) | (|row_erasing) |
                           |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving);
 
             // stripe table
@@ -951,17 +998,33 @@ module buffer_sched #(
             if (create)
                 last_group <= create_group_q;
 
-            // row pointers of the groups
+            // row pointers of the groups move to the next erased row
             for (rg = 0; rg < GROUPS; rg = rg + 1) begin
                 if (create && create_group_q == rg[0]) begin
                     grp_seq[4*rg +: 4]  <= grp_seq[4*rg +: 4] + 1'b1;
                     grp_page[6*rg +: 6] <= grp_page[6*rg +: 6] + 1'b1;
                     if (grp_page[6*rg +: 6] == LAST_PAGE) begin
                         grp_page[6*rg +: 6]    <= 6'd0;
-                        grp_block[10*rg +: 10] <= grp_block[10*rg +: 10] == LAST_BLOCK ? 10'd0 :
-                                                  grp_block[10*rg +: 10] + 1'b1;
+                        grp_block[10*rg +: 10] <= row_next_block[10*rg +: 10];
+                        grp_ok[rg]             <= row_next_ok[rg];
                     end
+                end else if (!grp_ok[rg] && row_next_ok[rg]) begin
+                    grp_ok[rg]             <= 1'b1;
+                    grp_first[rg]          <= 1'b0;
+                    grp_block[10*rg +: 10] <= row_next_block[10*rg +: 10];
+                    grp_page[6*rg +: 6]    <= grp_first[rg] && rg == 1 ? HALF_PAGE : 6'd0;
                 end
+            end
+
+            // erases: pick, issue, and hold the die's programs until its event
+            eq_valid <= ep_valid;
+            eq_slot  <= ep_slot;
+            eq_ch    <= ep_ch;
+            for (ri = 0; ri < DIES; ri = ri + 1) begin
+                if (erase_go && {eq_slot[1], eq_ch} == ri[3:0])
+                    er_busy[ri] <= 1'b1;
+                if (ev_erase && {ev_id[2], ev_ch} == ri[3:0])
+                    er_busy[ri] <= 1'b0;
             end
 
             // die order and outstanding programs
@@ -999,13 +1062,13 @@ module buffer_sched #(
                     cmd_valid[rc] <= 1'b0;
                 if (cmd_go && cmd_ch == rc[2:0]) begin
                     cmd_valid[rc]          <= 1'b1;
-                    cmd_op[3*rc +: 3]      <= rq_taken ? `PC_OP_READ : `PC_OP_PROGRAM;
+                    cmd_op[3*rc +: 3]      <= rq_taken ? `PC_OP_READ : issue ? `PC_OP_PROGRAM : `PC_OP_ERASE;
                     cmd_ce[rc]             <= next_ce;
                     cmd_block[10*rc +: 10] <= next_block;
                     cmd_page[6*rc +: 6]    <= next_page;
                     cmd_sector[3*rc +: 3]  <= rq_taken ? rq_fields[2:0] : 3'd0;
-                    cmd_cache[rc]          <= !rq_taken;
-                    cmd_pad[rc]            <= !rq_taken && issue_pad;
+                    cmd_cache[rc]          <= !rq_taken && issue;
+                    cmd_pad[rc]            <= !rq_taken && issue && issue_pad;
                     cmd_spare[64*rc +: 64] <= next_spare;
                     cmd_id[6*rc +: 6]      <= next_id;
                 end
@@ -1185,7 +1248,394 @@ module buffer_sched #(
 
     assign idle = !(|st_active) && !(|fl_valid) && &is_free;
 
+    // ------------------------------------------------------------------
+    // rows: mapped-line counts, erases, reclaim
+
+    // a row is full when its last position is taken
+    reg         row_full;
+    reg  [10:0] row_full_at;
+    always @(*) begin
+        row_full    = create && grp_page[6*create_group_q +: 6] == LAST_PAGE;
+        row_full_at = {create_group_q, grp_block[10*create_group_q +: 10]};
+        for (g = 0; g < GROUPS; g = g + 1)
+            row_next_take[g] = row_next_ok[g] && (create && create_group_q == g[0] ?
+                                          grp_page[6*g +: 6] == LAST_PAGE : !grp_ok[g]);
+    end
+
+    // A line counts in its new row from its issue, so a row never looks empty
+    // while a line bound for it is still in transfer. The old entry of every
+    // answered swap counts out of its row.
+    buffer_rows #(.BLOCKS(BLOCKS), .ACCS(ACCS)) rows (
+        .clk(clk), .rst(rst), .loads_busy(loads_busy),
+        .inc_valid(issue && issue_data), .inc_row({issue_die[3], issue_block}),
+        .dec_valid(swr_valid && swr_old[31]), .dec_row(swr_old[29:19]),
+        .st_active(st_active), .st_group(st_group), .st_block(st_block),
+        .full_valid(row_full), .full_row(row_full_at),
+        .er_todo(er_todo), .er_block(er_block),
+        .er_issue(erase_go), .er_issue_slot(eq_slot), .er_issue_ch(eq_ch),
+        .er_done(ev_erase), .er_done_slot(ev_id[2:1]), .er_done_ch(ev_ch), .er_done_fail(ev_status[0]),
+        .erasing(row_erasing), .next_ok(row_next_ok), .next_block(row_next_block), .next_take(row_next_take),
+        .erase_count(erase_count)
+    );
+
     // unused bits of shared buses
-    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level};
+    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level, swr_old[30], swr_old[18:0]};
+
+endmodule
+
+// Row counts and erase
+
+// The row manager sits in the scheduler's file, as only the scheduler uses it.
+/* verilator lint_off DECLFILENAME */
+module buffer_rows #(
+    parameter BLOCKS = 1024,
+    parameter ACCS   = 6
+) (
+    input                     clk,
+    input                     rst,
+    input                     loads_busy,
+
+    // count changes: a data line issued, the old entry of an answered swap
+    input                     inc_valid,
+    input      [10:0]         inc_row,
+    input                     dec_valid,
+    input      [10:0]         dec_row,
+
+    // rows of the active stripes, and a row whose last position was taken
+    input      [ACCS-1:0]     st_active,
+    input      [ACCS-1:0]     st_group,
+    input      [10*ACCS-1:0]  st_block,
+    input                     full_valid,
+    input      [10:0]         full_row,
+
+    // erase slots, two a group: channels left to issue, issues and events
+    output     [31:0]         er_todo,
+    output     [39:0]         er_block,
+    input                     er_issue,
+    input      [1:0]          er_issue_slot,
+    input      [2:0]          er_issue_ch,
+    input                     er_done,
+    input      [1:0]          er_done_slot,
+    input      [2:0]          er_done_ch,
+    input                     er_done_fail,
+    output     [1:0]          erasing,
+
+    // erased rows handed to the row pointers
+    output     [1:0]          next_ok,
+    output     [19:0]         next_block,
+    input      [1:0]          next_take,
+
+    output reg                erase_count
+);
+
+    localparam BW    = (BLOCKS > 1) ? $clog2(BLOCKS) : 1;
+    localparam RW    = BW + 1;
+    localparam ROWS  = 2 * BLOCKS;
+    localparam integer LAST_ROW_I = ROWS - 1;
+    localparam [RW-1:0] LAST_ROW = LAST_ROW_I[RW-1:0];
+    // a sweep starts at most every PACE cycles
+    localparam integer PACE_I = (3 * ROWS > 2048) ? 3 * ROWS : 2048;
+    localparam [15:0] PACE = PACE_I[15:0];
+
+    localparam R_UNKNOWN = 2'd0, R_USED = 2'd1, R_BUSY = 2'd2, R_RETIRED = 2'd3;
+    localparam O_INIT = 3'd0, O_INC = 3'd1, O_DEC = 3'd2, O_SET = 3'd3, O_SWEEP = 3'd4;
+    localparam E_FREE = 2'd0, E_ERASING = 2'd1, E_ERASED = 2'd2;
+
+    integer j, k;
+
+    function [9:0] widen;
+        input [BW-1:0] b;
+        integer n;
+        begin
+            widen = 10'd0;
+            for (n = 0; n < BW; n = n + 1)
+                widen[n] = b[n];
+        end
+    endfunction
+
+    // row entries: state and mapped-line count
+    reg           ram_re, ram_we;
+    reg  [RW-1:0] ram_raddr, ram_waddr;
+    reg  [11:0]   ram_wdata;
+    wire [11:0]   ram_rdata;
+    pc_ram_2p #(.ADDR_W(RW), .DATA_W(12)) row_table (
+        .wclk(clk), .we(ram_we), .wbe(1'b1), .waddr(ram_waddr), .wdata(ram_wdata),
+        .rclk(clk), .re(ram_re), .raddr(ram_raddr), .rdata(ram_rdata)
+    );
+
+    // count changes wait in two queues
+    wire          incq_empty, decq_empty, incq_full, decq_full;
+    wire [RW-1:0] incq_head, decq_head;
+    wire [4:0]    incq_level, decq_level;
+    reg           incq_pop, decq_pop;
+    pc_sync_fifo #(.ADDR_W(4), .DATA_W(RW)) inc_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(inc_valid), .wr_data({inc_row[10], inc_row[BW-1:0]}), .full(incq_full),
+        .rd_en(incq_pop), .rd_data(incq_head), .empty(incq_empty), .level(incq_level)
+    );
+    pc_sync_fifo #(.ADDR_W(4), .DATA_W(RW)) dec_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(dec_valid), .wr_data({dec_row[10], dec_row[BW-1:0]}), .full(decq_full),
+        .rd_en(decq_pop), .rd_data(decq_head), .empty(decq_empty), .level(decq_level)
+    );
+
+    // erase slots {group, index}
+    reg [7:0]      es_state;
+    reg [4*BW-1:0] es_blk;
+    reg [31:0]     es_todo, es_left;
+    reg [3:0]      es_fail;
+    genvar ge;
+    generate
+        for (ge = 0; ge < 4; ge = ge + 1) begin : eslot
+            assign er_block[10*ge +: 10] = widen(es_blk[BW*ge +: BW]);
+        end
+        for (ge = 0; ge < 2; ge = ge + 1) begin : egroup
+            assign erasing[ge]  = es_state[4*ge +: 2] == E_ERASING || es_state[4*ge + 2 +: 2] == E_ERASING;
+            assign next_ok[ge]  = es_state[4*ge +: 2] == E_ERASED || es_state[4*ge + 2 +: 2] == E_ERASED;
+            assign next_block[10*ge +: 10] = es_state[4*ge +: 2] == E_ERASED ?
+                                             widen(es_blk[BW*(2*ge) +: BW]) : widen(es_blk[BW*(2*ge+1) +: BW]);
+        end
+    endgenerate
+    assign er_todo = es_todo;
+
+    // pending state writes
+    reg [1:0]     set_used, set_busy;
+    reg [2*BW-1:0] set_used_blk, set_busy_blk;
+    reg           set_retired;
+    reg [RW-1:0]  set_retired_row;
+
+    // sweep tallies by group
+    reg           sweeping, sweep_end;
+    reg [RW-1:0]  sweep_row;
+    reg [15:0]    pace;
+    reg [1:0]     cand_found;
+    reg [2*BW-1:0] cand_blk;
+
+    // engine: pick an operation, read its row, write it back
+    reg [1:0]     phase;
+    reg [2:0]     op;
+    reg [RW-1:0]  op_row;
+    reg [1:0]     op_state;
+    reg           init_busy;
+    reg [RW-1:0]  init_row;
+
+    wire [1:0]  rd_state = ram_rdata[11:10];
+    wire [9:0]  rd_count = ram_rdata[9:0];
+    wire        op_g     = op_row[RW-1];
+    wire [BW-1:0] op_blk = op_row[BW-1:0];
+
+    // a row of an active stripe is not erased
+    reg row_active;
+    always @(*) begin
+        row_active = 1'b0;
+        for (j = 0; j < ACCS; j = j + 1)
+            if (st_active[j] && st_group[j] == op_g && st_block[10*j +: 10] == widen(op_blk))
+                row_active = 1'b1;
+    end
+
+    always @(*) begin
+        ram_re    = phase == 2'd1 && op != O_INIT;
+        ram_raddr = op_row;
+        ram_we    = 1'b0;
+        ram_waddr = op_row;
+        ram_wdata = ram_rdata;
+        incq_pop  = 1'b0;
+        decq_pop  = 1'b0;
+        if (phase == 2'd1 && op == O_INIT) begin
+            ram_we    = 1'b1;
+            ram_wdata = {R_UNKNOWN, 10'd0};
+        end
+        if (phase == 2'd2) begin
+            case (op)
+                O_INC: begin
+                    ram_we    = 1'b1;
+                    ram_wdata = {rd_state, rd_count + 10'd1};
+                end
+                O_DEC: begin
+                    ram_we    = 1'b1;
+                    ram_wdata = {rd_state, rd_count - {9'd0, rd_count != 10'd0}};
+                end
+                O_SET: begin
+                    ram_we    = 1'b1;
+                    ram_wdata = {op_state, rd_count};
+                end
+                default: ;
+            endcase
+        end
+        if (phase == 2'd0 && !init_busy && set_used == 2'd0 && set_busy == 2'd0 && !set_retired) begin
+            decq_pop = !decq_empty;
+            incq_pop = decq_empty && !incq_empty;
+        end
+    end
+
+    // per-group counts of erase slots in use
+    wire [1:0] ahead0 = {1'b0, es_state[1:0] != E_FREE} + {1'b0, es_state[3:2] != E_FREE};
+    wire [1:0] ahead1 = {1'b0, es_state[5:4] != E_FREE} + {1'b0, es_state[7:6] != E_FREE};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            phase         <= 2'd0;
+            op            <= O_INIT;
+            op_row        <= {RW{1'b0}};
+            op_state      <= R_UNKNOWN;
+            init_busy     <= 1'b1;
+            init_row      <= {RW{1'b0}};
+            es_state      <= 8'd0;
+            es_blk        <= {4*BW{1'b0}};
+            es_todo       <= 32'd0;
+            es_left       <= 32'd0;
+            es_fail       <= 4'd0;
+            set_used      <= 2'd0;
+            set_busy      <= 2'd0;
+            set_used_blk  <= {2*BW{1'b0}};
+            set_busy_blk  <= {2*BW{1'b0}};
+            set_retired   <= 1'b0;
+            set_retired_row <= {RW{1'b0}};
+            sweeping      <= 1'b0;
+            sweep_end     <= 1'b0;
+            sweep_row     <= {RW{1'b0}};
+            pace          <= 16'd0;
+            cand_found    <= 2'd0;
+            cand_blk      <= {2*BW{1'b0}};
+            erase_count   <= 1'b0;
+        end else begin
+            sweep_end     <= 1'b0;
+            erase_count   <= 1'b0;
+            if (pace != 16'd0)
+                pace <= pace - 1'b1;
+
+            // requests of state writes
+            for (k = 0; k < 2; k = k + 1)
+                if (full_valid && full_row[10] == k[0]) begin
+                    set_used[k] <= 1'b1;
+                    set_used_blk[BW*k +: BW] <= full_row[BW-1:0];
+                end
+
+            // pick the next operation
+            case (phase)
+                2'd0: begin
+                    phase <= 2'd1;
+                    if (init_busy) begin
+                        op     <= O_INIT;
+                        op_row <= init_row;
+                        init_row <= init_row + 1'b1;
+                        if (init_row == LAST_ROW)
+                            init_busy <= 1'b0;
+                    end else if (set_used[0] || set_used[1]) begin
+                        op       <= O_SET;
+                        op_state <= R_USED;
+                        op_row   <= set_used[0] ? {1'b0, set_used_blk[0 +: BW]} : {1'b1, set_used_blk[BW +: BW]};
+                        if (set_used[0])
+                            set_used[0] <= 1'b0;
+                        else
+                            set_used[1] <= 1'b0;
+                    end else if (set_busy[0] || set_busy[1]) begin
+                        op       <= O_SET;
+                        op_state <= R_BUSY;
+                        op_row   <= set_busy[0] ? {1'b0, set_busy_blk[0 +: BW]} : {1'b1, set_busy_blk[BW +: BW]};
+                        if (set_busy[0])
+                            set_busy[0] <= 1'b0;
+                        else
+                            set_busy[1] <= 1'b0;
+                    end else if (set_retired) begin
+                        op          <= O_SET;
+                        op_state    <= R_RETIRED;
+                        op_row      <= set_retired_row;
+                        set_retired <= 1'b0;
+                    end else if (!decq_empty) begin
+                        op     <= O_DEC;
+                        op_row <= decq_head;
+                    end else if (!incq_empty) begin
+                        op     <= O_INC;
+                        op_row <= incq_head;
+                    end else if (sweeping) begin
+                        op     <= O_SWEEP;
+                        op_row <= sweep_row;
+                        sweep_row <= sweep_row == LAST_ROW ? {RW{1'b0}} : sweep_row + 1'b1;
+                        if (sweep_row == LAST_ROW)
+                            sweeping <= 1'b0;
+                    end else begin
+                        phase <= 2'd0;
+                        if (pace == 16'd0) begin
+                            sweeping   <= 1'b1;
+                            sweep_row  <= {RW{1'b0}};
+                            pace       <= PACE;
+                            cand_found <= 2'd0;
+                        end
+                    end
+                end
+                2'd1: phase <= op == O_INIT ? 2'd0 : 2'd2;
+                default: begin
+                    phase <= 2'd0;
+
+                    // tally the swept row for its group
+                    if (op == O_SWEEP) begin
+                        if ((rd_state == R_UNKNOWN || (rd_state == R_USED && rd_count == 10'd0 && !row_active)) &&
+                            !cand_found[op_g]) begin
+                            cand_found[op_g]        <= 1'b1;
+                            cand_blk[BW*op_g +: BW] <= op_blk;
+                        end
+                        if (op_row == LAST_ROW)
+                            sweep_end <= 1'b1;
+                    end
+                end
+            endcase
+
+            // erase issues and events
+            for (k = 0; k < 4; k = k + 1) begin
+                if (er_issue && er_issue_slot == k[1:0])
+                    es_todo[8*k + {29'd0, er_issue_ch}] <= 1'b0;
+                if (er_done && er_done_slot == k[1:0]) begin
+                    es_left[8*k + {29'd0, er_done_ch}] <= 1'b0;
+                    if (er_done_fail)
+                        es_fail[k] <= 1'b1;
+                end
+                if (es_state[2*k +: 2] == E_ERASING && es_todo[8*k +: 8] == 8'd0 && es_left[8*k +: 8] == 8'd0 &&
+                    !(er_done && er_done_slot == k[1:0])) begin
+                    es_state[2*k +: 2] <= es_fail[k] ? E_FREE : E_ERASED;
+                    if (es_fail[k]) begin
+                        set_retired     <= 1'b1;
+                        set_retired_row <= {k[1], es_blk[BW*k +: BW]};
+                    end
+                end
+            end
+
+            // hand an erased row to the row pointer, slot 0 of the group first
+            for (k = 0; k < 2; k = k + 1)
+                if (next_take[k]) begin
+                    if (es_state[4*k +: 2] == E_ERASED)
+                        es_state[4*k +: 2] <= E_FREE;
+                    else
+                        es_state[4*k + 2 +: 2] <= E_FREE;
+                end
+
+            // decide at the end of a sweep: erase an Empty row when fewer than two
+            // rows are erased or erasing ahead
+            if (sweep_end) begin
+                for (k = 0; k < 2; k = k + 1) begin
+                    if ((k == 0 ? ahead0 : ahead1) != 2'd2 && cand_found[k] && !loads_busy) begin
+                        set_busy[k] <= 1'b1;
+                        set_busy_blk[BW*k +: BW] <= cand_blk[BW*k +: BW];
+                        erase_count <= 1'b1;
+                        if (es_state[4*k +: 2] == E_FREE) begin
+                            es_state[4*k +: 2]     <= E_ERASING;
+                            es_blk[BW*(2*k) +: BW] <= cand_blk[BW*k +: BW];
+                            es_todo[16*k +: 8]     <= 8'hFF;
+                            es_left[16*k +: 8]     <= 8'hFF;
+                            es_fail[2*k]           <= 1'b0;
+                        end else begin
+                            es_state[4*k + 2 +: 2]   <= E_ERASING;
+                            es_blk[BW*(2*k+1) +: BW] <= cand_blk[BW*k +: BW];
+                            es_todo[16*k + 8 +: 8]   <= 8'hFF;
+                            es_left[16*k + 8 +: 8]   <= 8'hFF;
+                            es_fail[2*k+1]           <= 1'b0;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    wire unused = &{1'b0, incq_full, decq_full, incq_level, decq_level, inc_row, dec_row, full_row};
 
 endmodule

@@ -2,8 +2,9 @@
 # Run the buffer unit testbenches
 #
 # usage: tb/unit/buffer/run.sh [SEED]
-# The core testbench runs in full under Verilator for LINES_PER_DIE 1 and 2, and
-# in its short form under Icarus; the stripe builder and selector run under Icarus.
+# The core testbench runs in full under Verilator for LINES_PER_DIE 1 and 2 and on
+# small dies, and in its short form under Icarus; the stripe builder and selector
+# run under Icarus.
 
 set -uo pipefail
 seed=${1:-1}
@@ -53,6 +54,13 @@ for lpd in 1 2; do
         > "$out/vl_lpd$lpd.build.log" 2>&1 || { echo "buffer: verilator build failed"; status=1; }
     run "core_lpd$lpd" "$out/vl_lpd$lpd/Vtb_buffer_core" +seed=$seed
 done
+
+# small dies: 16 blocks of 4 pages wrap the log, so rows are erased throughout
+rm -f "$out/vl_wrap/Vtb_buffer_core"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 "${inc[@]}" -DLPD=1 -DTB_BLOCKS=16 -DTB_PAGES=4 \
+    --top-module tb_buffer_core -Mdir "$out/vl_wrap" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" \
+    > "$out/vl_wrap.build.log" 2>&1 || { echo "buffer: verilator build failed"; status=1; }
+run core_wrap "$out/vl_wrap/Vtb_buffer_core" +seed=$seed
 
 [ "$status" -eq 0 ] && echo "buffer: all passed" || echo "buffer: FAILED"
 exit $status

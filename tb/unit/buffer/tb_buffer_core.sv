@@ -12,8 +12,18 @@ module tb_buffer_core;
     localparam CH        = 8;
     localparam DIES      = 16;
     localparam NLLA      = 256;
+`ifndef TB_BLOCKS
+    localparam BLOCKS    = 1024;
+    localparam PAGES     = 64;
     localparam POOL      = 768;
+`else
+    // small dies wrap the log, so erases and reclaims run in every phase
+    localparam BLOCKS    = `TB_BLOCKS;
+    localparam PAGES     = `TB_PAGES;
+    localparam POOL      = 2048;
+`endif
     localparam PROG_TIME = 1500;
+    localparam ERASE_TIME = 6000;
     localparam READ_TIME = 60;
 
     reg clk = 1'b0;
@@ -107,7 +117,7 @@ module tb_buffer_core;
     reg  [31:0]  flush_interval = 32'd55000;
     wire [31:0]  status_counts;
 
-    buffer_core #(.LINES_PER_DIE(LPD)) dut (
+    buffer_core #(.LINES_PER_DIE(LPD), .BLOCKS(BLOCKS), .PAGES(PAGES)) dut (
         .clk(clk), .rst(rst),
         .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_chunk(req_chunk),
         .req_tag(req_tag), .req_beat(req_beat), .req_data(req_data), .req_mask(req_mask),
@@ -406,8 +416,8 @@ module tb_buffer_core;
     reg [2:0]  ch_sector [0:CH-1];
     reg        ch_fail_next [0:DIES-1];
     integer die_busy_until [0:DIES-1];
-    integer die_last_row [0:DIES-1];
-    integer programs = 0, pads = 0, parities = 0, reads = 0;
+    integer block_next [0:DIES*1024-1];
+    integer programs = 0, pads = 0, parities = 0, reads = 0, erases = 0, erase_live = 0;
 
     // events per channel, due times
     localparam EQ = 16;
@@ -468,9 +478,10 @@ module tb_buffer_core;
                     ch_id[c]  = cmd_id[6*c +: 6];
                     ch_key[c] = key;
                     if (cmd_op[3*c +: 3] == 3'd0) begin
-                        row = cmd_block[10*c +: 10] * 64 + cmd_page[6*c +: 6];
-                        check(row > die_last_row[d], "pages programmed in ascending order");
-                        die_last_row[d] = row;
+                        row = d * 1024 + cmd_block[10*c +: 10];
+                        check(cmd_page[6*c +: 6] >= block_next[row] && cmd_block[10*c +: 10] < BLOCKS &&
+                              cmd_page[6*c +: 6] < PAGES, "pages programmed in ascending order");
+                        block_next[row] = cmd_page[6*c +: 6] + 1;
                         check(pool_find(key) < 0, "page programmed once");
                         p = pool_used;
                         pool_used = pool_used + 1;
@@ -501,6 +512,25 @@ module tb_buffer_core;
                         ch_beat[c]   = 0;
                         reads = reads + 1;
                         ch_state[c] = 3;
+                    end else if (cmd_op[3*c +: 3] == 3'd2) begin
+                        // no mapped line may sit in an erased block; its pages leave the page store
+                        bad_chunks = 0;
+                        for (e = 0; e < NLLA; e = e + 1)
+                            if (fwd[e][31] && {fwd[e][29], fwd[e][12:10]} == d[3:0] &&
+                                fwd[e][28:19] == cmd_block[10*c +: 10])
+                                bad_chunks = bad_chunks + 1;
+                        check(bad_chunks == 0, "erased block holds no mapped line");
+                        if (bad_chunks != 0) erase_live = erase_live + 1;
+                        for (e = 0; e < pool_used; e = e + 1)
+                            if (pool_key[e][19:6] == key[19:6]) begin
+                                pool_key[e]    = 20'hFFFFF;
+                                pool_parity[e] = 1'b0;
+                            end
+                        check(cmd_spare[64*c +: 64] == 64'd0 && !cmd_pad[c] && !cmd_cache[c], "erase fields");
+                        block_next[d * 1024 + cmd_block[10*c +: 10]] = 0;
+                        erases = erases + 1;
+                        die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + ERASE_TIME;
+                        add_event(c, 1'b1, ch_id[c], 8'd0, die_busy_until[d]);
                     end else
                         check(1'b0, "unexpected channel operation");
                 end
@@ -710,6 +740,7 @@ module tb_buffer_core;
         for (n = 0; n < NLLA*8192; n = n + 1) model[n] = 8'd0;
         for (n = 0; n < NLLA*128; n = n + 1) ever[n] = 1'b0;
         for (n = 0; n < NLLA; n = n + 1) fwd[n] = 32'd0;
+        for (n = 0; n < DIES * 1024; n = n + 1) block_next[n] = 0;
         for (n = 0; n < 131072; n = n + 1) fail_row[n] = 1'b0;
         for (n = 0; n < CH; n = n + 1) begin
             ch_state[n] = 0;
@@ -717,7 +748,6 @@ module tb_buffer_core;
         end
         for (n = 0; n < DIES; n = n + 1) begin
             die_busy_until[n] = 0;
-            die_last_row[n] = -1;
             ch_fail_next[n] = 1'b0;
         end
 
@@ -869,6 +899,7 @@ module tb_buffer_core;
 
         check_parity;
         $display("tb: %0d program failures", prog_failures);
+        $display("tb: %0d erase commands", erases);
         $display("tb: %0d cycles with a Closed slot still receiving stores", barrier_seen);
         $display("tb: %0d programs, %0d parity, %0d pads, %0d sector reads, %0d swaps, %0d flash loads",
                  programs, parities, pads, reads, swaps, loads_flash);
@@ -953,6 +984,22 @@ module tb_buffer_core;
     initial begin
         #400000000;
         $display("tb: timeout at cycle %0d", cycle);
+        // show where the buffer stands
+        $display("tb: slot states %h, stripes active %b building %b, parity sent %b passed %b",
+                 dut.slot_state, dut.sched.st_active, dut.sched.st_building, dut.sched.st_par_sent,
+                 dut.sched.st_par_passed);
+        $display("tb: rows ok %b erasing %b, erase slots %h todo %h left %h, stage %b",
+                 dut.sched.grp_ok, dut.sched.row_erasing, dut.sched.rows.es_state, dut.sched.rows.es_todo,
+                 dut.sched.rows.es_left, dut.sched.stage_valid);
+        $display("tb: %0d erases, %0d programs", erases, programs);
+        $display("tb: need %b offer %b cand %b can_create %b starve %b draining %b walk %0d close %b/%0d older %b",
+                 dut.alloc_need, dut.offer_valid, dut.sched.cand_valid, dut.sched.can_create, dut.sched.starve,
+                 dut.sched.draining, dut.front.walk_state, dut.close_valid, dut.close_slot, dut.slot_older);
+        $display("tb: st_seq %h die_seq %h grp_seq %h grp_page %h grp_block %h st_taken %h st_issued %h st_page %h die_out %h",
+                 dut.sched.st_seq, dut.sched.die_seq, dut.sched.grp_seq, dut.sched.grp_page, dut.sched.grp_block,
+                 dut.sched.st_taken, dut.sched.st_issued, dut.sched.st_page, dut.sched.die_out);
+        $display("tb: t2 lla %h stage %b, slot acc %h, flush %b, stage lla %h",
+                 dut.front.t2_chunk[25:7], dut.front.t2_stage, dut.slot_acc, dut.slot_flush, dut.sched.stage_lla);
         $display("%0d passed, %0d failed", passed, failed + 1);
         $fatal(1, "timeout");
     end
