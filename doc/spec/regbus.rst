@@ -6,7 +6,7 @@ The register bus (``rtl/core/reg_bus.v``) holds the registers of the Host interf
 Register access
 ---------------
 
-The bridge presents one request at a time as a one-cycle ``reg_valid`` with the address, the write flag and the data, and waits for ``reg_done``. The register bus answers in the next cycle, except for a read of an event counter, which it answers when the counter scan reaches that counter, at most 17 cycles later. An address that is not a multiple of 4 or names no register is answered with status 2, a write to it is ignored and a read returns zero. A write to a read-only register is answered with status 0 and has no effect.
+The bridge presents one request at a time as a one-cycle ``reg_valid`` with the address, the write flag and the data, and waits for ``reg_done``. The register bus decodes the address into one select line per register and registers it, and ORs the selected register into the read data in the following cycle, so ``reg_done`` rises in the second cycle after the request. A read of an event counter that has a source first waits until the counter scan reaches that counter, at most 16 cycles, or 32 while a clear pass runs. Counters without a source are answered by the register bus itself and read zero. An address that is not a multiple of 4 or names no register is answered with status 2, a write to it is ignored and a read returns zero. A write to a read-only register is answered with status 0 and has no effect.
 
 Every register is cleared to its reset value by a core reset of either kind, except TRACE_WRITTEN and TRACE_SENT. These two follow the ring, which a register-requested core reset keeps, and return to zero on a pin reset or TRACE_CLEAR.
 
@@ -92,7 +92,7 @@ The buffer has no handshake for writing its save area (row counts, row pointers,
 Event counters
 --------------
 
-The sixteen counters that have a source live in a 16 x 32 distributed RAM, written by a scan that visits one counter each ``core_clk`` cycle and adds the increments collected for it since its last visit. A counter therefore lags its events by at most 16 cycles. A register read is answered from the scan when it reaches the counter. The RAM is not reset, so a core reset and COUNTERS_CLEAR clear it with one pass of the scan, and reads during that pass return zero.
+The sixteen counters that have a source live in a 16 x 32 distributed RAM, written by a scan that visits one counter each ``core_clk`` cycle and adds the increments collected for it since its last visit. The six counts of the host link are followed by value instead: a visit adds how far the link's count has moved since the previous visit, which is less than 256 in 16 cycles. A counter therefore lags its events by at most 16 cycles. A register read is answered from the scan when it reaches the counter. The RAM is not reset, so a core reset and COUNTERS_CLEAR clear it with one pass of the scan, and a read waits until that pass is over.
 
 .. list-table:: Counter sources
    :header-rows: 1
@@ -159,7 +159,7 @@ Events of several kinds share one hold through a flag each, so a second event of
 Channel events
 ''''''''''''''
 
-Every command a channel takes is written into a command table, one 40-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, and the LLA of a program or the sector of a read. Commands taken by several channels in one cycle wait in one register per channel and enter the table one a cycle. A channel event reads the table in the cycle it is taken, and the record is built in the next.
+Every command a channel takes is written into a command table, one 40-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, and the LLA of a program or the sector of a read. Commands taken by several channels in one cycle wait in one register per channel and enter the table one a cycle, lowest channel first. A channel event reads the table in the cycle it is taken. The record and the counter increments are decoded in the next cycle and registered, and the record reaches its hold in the cycle after that.
 
 .. list-table:: Channel event records
    :header-rows: 1
@@ -182,9 +182,9 @@ The table assumes that a channel's identifiers in flight are distinct, which the
 The ring
 --------
 
-The ring holds ``RING_RECORDS`` records (1,572,864 in the prototype, the trace region of the SDRAM) of four 32-bit words at word address ``0x20_0000 + 4 x slot``, word 0 first. The record FIFO crosses records from ``core_clk`` in 512 x 128 bits of block RAM with Gray pointers. The writer reads one record into the RAM's output register and writes its words from there through ``tw_*`` in order, and the next record is read as the last word is taken. The FIFO therefore holds 513 records, 512 in the RAM and one in its output register. It counts whole records in TRACE_WRITTEN and sets TRACE_WRAPPED when it first passes the end of the ring.
+The ring holds ``RING_RECORDS`` records (1,572,864 in the prototype, the trace region of the SDRAM) of four 32-bit words at word address ``0x20_0000 + 4 x slot``, word 0 first. The record FIFO crosses records from ``core_clk`` in 512 x 128 bits of block RAM with Gray pointers. The writer reads one record into the RAM's output register and writes its words from there through ``tw_*`` in order, and the next record is read as the last word is taken. The FIFO therefore holds 513 records, 512 in the RAM and one in its output register. It counts whole records in a 3-bit Gray count that crosses to ``core_clk``, where TRACE_WRITTEN adds the steps seen since the previous cycle, and it sets TRACE_WRAPPED when it first passes the end of the ring. A record takes at least four ``sdram_clk`` cycles (40 ns), so the count moves less than once per ``core_clk`` cycle and never wraps between two samples. TRACE_SENT is kept the same way from ``usb_clk``, where a record takes 16 bytes.
 
-The writer and the reader count the records held in the ring, written and not yet read, in one register, and every decision of the reader uses flags registered from it. The reader copies one record at a time into the readout FIFO through ``tr_*``, four reads and then their four answers, whenever READOUT is set and the FIFO has room. In wrap mode the writer may overrun the reader. When the reader is more than ``RING_RECORDS - 16`` records behind, it moves to 32 records behind the writer and counts the records it passed. This happens with READOUT clear too, so the distance stays bounded. Before the next record it reads, the reader puts a records-lost record with that count into the readout stream. Its timestamp is zero and its count saturates at 2^23 - 1. In stop mode the writer waits while the reader is ``RING_RECORDS - 16`` records behind, and CAPTURE stops taking records meanwhile. A record that has been copied to the readout FIFO frees its slot.
+The writer and the reader count the records held in the ring, written and not yet read, in one register, and every decision of the reader uses flags registered from it. The reader copies one record at a time into the readout FIFO through ``tr_*``, four reads and then their four answers, whenever READOUT is set and the FIFO has room. In wrap mode the writer may overrun the reader. When the reader is more than ``RING_RECORDS - 16`` records behind, it passes one record each time it is idle, every second ``sdram_clk`` cycle, until it is 32 records behind, and counts the records it passed. The writer adds a record at most every fourth cycle, so the reader gains on it. This happens with READOUT clear too, so the distance stays bounded. Before the next record it reads, the reader puts a records-lost record with that count into the readout stream. Its timestamp is zero and its count saturates at 2^23 - 1. In stop mode the writer waits while the reader is ``RING_RECORDS - 16`` records behind, and CAPTURE stops taking records meanwhile. A record that has been copied to the readout FIFO frees its slot.
 
 An SDRAM reset loses the words the controller had taken but not yet issued. The writer restarts its current record from the first word, and when the previous record ended less than 48 ``sdram_clk`` cycles before the reset, it overwrites that record with a records-lost record of count 1. The reader issues again the reads whose answers had not arrived.
 
@@ -235,12 +235,12 @@ Resets
      - asynchronous FIFO of 512 entries in one block RAM, Gray pointers through ``pc_sync``, freed by the sent pointer
    * - ``sdram_clk``
      - ``core_clk``
-     - TRACE_WRITTEN
-     - 32-bit Gray count, two-flop synchronizer
+     - records written, added up in TRACE_WRITTEN
+     - 3-bit Gray count, two-flop synchronizer
    * - ``usb_clk``
      - ``core_clk``
-     - TRACE_SENT
-     - 32-bit Gray count, two-flop synchronizer
+     - records sent, added up in TRACE_SENT
+     - 3-bit Gray count, two-flop synchronizer
    * - ``sdram_clk``
      - ``core_clk``
      - ring full, ring wrapped
@@ -328,7 +328,7 @@ Ports
 Resources
 ---------
 
-The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone and of ``trace_capture`` joined to ``usb_fifo``, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
+The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
 
 .. list-table::
    :header-rows: 1
@@ -339,35 +339,39 @@ The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_r
      - Budget
    * - ``reg_bus``
      - LUT equivalents (yosys), LUT sites (nextpnr)
-     - 663, 701
+     - 548, 586
      - 176, the 2,500 of the transaction layer and register bus less the transaction layer's 2,324
    * - ``reg_bus``
      - flip-flops, block RAMs
-     - 300, 0
+     - 352, 0
      - 0 block RAMs left
    * - ``reg_bus``
      - ``core_clk`` Fmax, routed
-     - 219.4 MHz
+     - 234.1 MHz
      - 73 MHz
    * - trace capture and USB bridge
      - LUT equivalents (yosys), LUT sites (nextpnr)
-     - 2,993, 3,191
+     - 2,637, 2,807
      - 2,500
    * - trace capture and USB bridge
      - flip-flops, block RAMs
-     - 1,887, 7
+     - 1,700, 7
      - 8 block RAMs
    * - trace capture and USB bridge
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 75.5, 123.8, 108.0 MHz
+     - 87.6, 170.2, 108.7 MHz
+     - 73, 133, 80 MHz
+   * - trace capture, USB bridge and SDRAM controller
+     - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
+     - 92.4, 138.9, 94.2 MHz
      - 73, 133, 80 MHz
 
-Both blocks are over their LUT budgets, and ``sdram_clk`` misses the out-of-context target of 133 MHz while it meets the 100 MHz it runs at. The USB bridge alone is 292 LUT equivalents. Of trace capture, the record holds with the record sources and the channel event decode take about 680 LUT equivalents, the event counters about 390 and the multiplexer of the eight channels' pending commands about 310 (each measured by removing it in a copy). The ``sdram_clk`` path runs from the ring count through the skip amount and the skipped count. A third block of the script joins trace capture to the SDRAM controller, so the trace clients' paths through the arbiter are timed as well.
+Both blocks are over their LUT budgets, and every clock meets its out-of-context target. The read multiplexer of the register bus is about 280 of its 548 LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. The USB bridge alone is 262 LUT equivalents. Of trace capture, the rare events with their hold take about 160 LUT equivalents, the store queue with its hold about 110, the channel event records about 100, and the response and transfer records about 50 each (each measured by removing it in a copy). The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
 
 Verification
 ------------
 
-The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB bridge, the register bus, trace capture with a ring of 64 records, and the SDRAM controller, pin layer and SDRAM model. The core's ports are driven by the testbench, and small stand-ins answer the buffer's flush and the map cache's write-back. Every register access goes through the chip model with the byte protocol of the Host interface, and a second monitor parses the trace packets on the USB bus. ``tb/unit/regbus/run.sh`` runs it under Icarus and prints ``N passed, N failed``. ``run.sh --break`` plants six faults in copies of the RTL.
+The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB bridge, the register bus, trace capture with a ring of 64 records, and the SDRAM controller, pin layer and SDRAM model. The core's ports are driven by the testbench, and small stand-ins answer the buffer's flush and the map cache's write-back. Every register access goes through the chip model with the byte protocol of the Host interface, and a second monitor parses the trace packets on the USB bus. ``tb/unit/regbus/run.sh`` runs it under Icarus and prints ``N passed, N failed``.
 
 .. list-table:: Testbench phases
    :header-rows: 1
@@ -395,6 +399,6 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 11
      - core reset by register: credits held, no flush while a load is outstanding, flush after its response, map write-back after the buffer drained, core reset after the write-back, 16 cycles, registers back to their reset values, the ring and its records kept
    * - 12
-     - a read in the first cycle after the reset of a second register bus, a pin reset clearing the ring, no SDRAM model or USB protocol error
+     - a read in the first cycle after the reset of a second register bus, answered in the second cycle, a pin reset clearing the ring, no SDRAM model or USB protocol error
 
-The last run gave ``4818 passed, 0 failed`` in 862 us of simulated time. Four planted faults (a USB reset resuming after the records handed to the bridge, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register) were each caught on an earlier version of the RTL. The resume fault now plants the hand pointer of the readout FIFO, and two faults were added (a ring count that never drops a record read out, a record FIFO output that never empties). ``run.sh --break`` has not been run on the current RTL. The testbench was not built under Verilator, and no top-level case was run with these units.
+The last run gave ``4747 passed, 0 failed`` in 861 us of simulated time. ``run.sh --break`` plants nine faults in copies of the RTL: a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, and TRACE_DROPS decoded as a counter without a source. Each made the testbench fail on the final RTL (between 2 and 1,198 failed checks). The testbench was not built under Verilator. Of the top-level cases under Verilator, ``smoke`` passed and ``registers_counters`` failed only on the five register differences known before (OLD_FRAMES, REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH, STRIPES_SEALED) with every response right. ``trace_readout`` passed on the committed tree, and failed on a tree with other units' changes in progress, with one records-lost record among 85 (run record ooc_regbus).

@@ -69,3 +69,82 @@ Info: Max frequency for clock     'clk': 75.45 MHz (PASS at 73.00 MHz)
 Both LUT budgets are still missed, and the `sdram_clk` target of trace capture is missed too. Its path now runs from the ring count through the skip amount (three additions in one chain) and the addition to the skipped count into the register that the records-lost marker reads. Registering the skip amount, as the first version of the reader registered its distance, would cut it. That change was not made in this round. The joined block reached 117.2 MHz for `sdram_clk` (76.2 MHz for `core_clk`, 98.9 MHz for `usb_clk`); its worst path was not analysed in this round. Only the default seed was run, and the joined block is the only one in which the trace clients meet the controller.
 
 The unit testbench gave `4818 passed, 0 failed` on the final RTL. Its phase 7 now expects 513 records in the record FIFO and 186 drops. The planted fault of the USB resume point moved to the hand pointer, and two faults were added, a ring count that never drops a record read out and a record FIFO output that never empties. `run.sh --break` was not run on the final RTL.
+
+## `sdram_clk` closure and a second LUT round
+
+Tools as above (Yosys 0.69+post, nextpnr-0.11.1), default seed. The start is the tree at 362cea3.
+
+Trace capture alone missed 133 MHz on the reader's jump past an overrun: the skip amount (three additions in one chain) fed the addition into the skipped count. Registering the amount from a snapshot of the cycle before gave 167.5 MHz for trace capture alone, but the joined block stayed at 115.5 MHz, because its worst paths were in the controller. Each fix moved the worst path to the next one, in this order: the command decision (`cur_rd` through `do_col` and `pop` to the load of the current request, 11 LUT levels), the row hit of a request taken straight from the arbiter, the load enable of the waiting request, the arbiter through `tw_pop` to the skid buffer's enable, and the share counter's carry chain behind `tw_pop`.
+
+The changes that stayed:
+
+- Trace capture keeps ring slots as SDRAM record addresses, so `tw_addr` and `tr_addr` need no adder. The reader passes an overrun one record each time it is idle instead of jumping, which drops the snapshot and the skip arithmetic altogether. The decoded channel event is registered before it reaches the record holds, because the command table's read data arrives 4.1 ns into the cycle.
+- The controller keeps a registered zero flag for every timer and a registered flag for the columns left in a zero fill. A granted request always waits a cycle in one of two waiting places used in turn, so the current request's hit is compared from registers and no request reaches service straight from the arbiter. Each trace client enters through two registers used in turn, so a grant moves only a read pointer. The burst and share arithmetic is computed from registers and only selected by the grant.
+- The arbiter chooses its client a cycle ahead. A first version chose from the current state and reached 138.95 MHz, but it lost a cycle whenever the chosen client had stopped asking, and the full-share efficiency of the map testbench fell from 89 to 83 percent (333.3 MB/s). The kept version chooses from the state the next cycle will have, with the chosen client's ask registered beside it. Its decisions are those of the old arbiter, and the map testbench gives the same cycle counts as before the change (62,043 and 135,118 cycles).
+
+| Run | Change | Trace alone `sdram_clk` | Joined `sdram_clk` |
+|---|---|---|---|
+| start | | 123.8 MHz | 117.2 MHz |
+| 1 | registered skip amount, record addresses, registered channel decode | 167.5 MHz | 115.5 MHz |
+| 2 | reader passes one record at a time, timer flags | 155.7 MHz | 115.4 MHz |
+| 3 | waiting places, no request straight into service | 146.1 MHz | 117.0 MHz |
+| 4 | columns-left flag, run flag a cycle late | | 120.7 MHz |
+| 5 | trace clients and waiting places used in turn | | 109.6 MHz |
+| 6 | burst and share arithmetic off the grant | | 125.1 MHz |
+| 7 | grant chosen a cycle ahead from the current state | 155.5 MHz | 137.1 MHz, 83 percent efficiency |
+| 8 | grant from the next state, ask computed in the grant's path | | 127.2 MHz |
+| final | grant and ask registered from the next state | 170.2 MHz | 138.9 MHz |
+
+Runs 4 to 6 and 8 placed only the joined block, with the same yosys and nextpnr commands as the script.
+
+The LUT changes, with the yosys LUT equivalents of trace capture and the bridge after each: record addresses (2,969), one record at a time past an overrun (2,873), TRACE_WRITTEN and TRACE_SENT added up in `core_clk` from 3-bit Gray steps instead of 32-bit Gray counts with their conversions (2,777), no zeroing of write answers in the bridge, which sends no data for a write (2,741), an AND-OR multiplexer for the pending commands and counter reads without a zero gate, since the register bus answers the counters without a source (2,671), the link's counts followed by value at each scan visit instead of per-cycle deltas into pending counts (2,648), and full and empty of the record FIFO compared on the Gray pointers (2,637). The register bus registers a one-hot select from the address decode and ORs the selected register into the read data a cycle later (562), and counts open stores and loads with one adder each (548). Its answer comes a cycle later than before.
+
+| Block | Item | Start | Final | Budget or target |
+|---|---|---|---|---|
+| reg_bus | LUT equivalents / nextpnr LUT sites | 663 / 701 | 548 / 586 | 176 |
+| reg_bus | flip-flops | 300 | 352 | |
+| reg_bus | `core_clk` Fmax, routed | 219.4 MHz | 234.1 MHz | 73 MHz |
+| trace + usb_fifo | LUT equivalents / nextpnr LUT sites | 2,993 / 3,191 | 2,637 / 2,807 | 2,500 |
+| trace + usb_fifo | flip-flops, block RAMs | 1,887, 7 | 1,700, 7 | 8 block RAMs |
+| trace + usb_fifo | `core_clk` Fmax, routed | 75.5 MHz | 87.6 MHz | 73 MHz |
+| trace + usb_fifo | `sdram_clk` Fmax, routed | 123.8 MHz | 170.2 MHz | 133 MHz |
+| trace + usb_fifo | `usb_clk` Fmax, routed | 108.0 MHz | 108.7 MHz | 80 MHz |
+| trace + usb_fifo + sdram_ctrl | `sdram_clk`, `core_clk`, `usb_clk` Fmax, routed | 117.2, 76.2, 98.9 MHz | 138.9, 92.4, 94.2 MHz | 133, 73, 80 MHz |
+| map_cache + sdram_ctrl (ooc_txnmap) | `sdram_clk` Fmax, LUT sites | 138.0 MHz, 1,814 | 150.7 MHz, 1,621 | 133 MHz, 3,000 |
+
+```
+reg_bus: LUT4 444, CCU2C 52, DPR16X4 0, FF 352, DP16KD 0, LUT equivalents 548 (budget 176 LUTs, 0 block RAMs)
+FAIL: reg_bus: 548 LUTs over the budget of 176
+trace capture and USB bridge: LUT4 1969, CCU2C 262, DPR16X4 24, FF 1700, DP16KD 7, LUT equivalents 2637 (budget 2500 LUTs, 8 block RAMs)
+FAIL: trace capture and USB bridge: 2637 LUTs over the budget of 2500
+Info: Max frequency for clock  'sd_clk': 170.15 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock     'clk': 87.55 MHz (PASS at 73.00 MHz)
+== nextpnr-ecp5: trace_sdram
+Info: Max frequency for clock  'sd_clk': 138.93 MHz (PASS at 133.01 MHz)
+map_cache + sdram_ctrl: yosys LUT4 1095, DPR16X4 38, FF 1030, DP16KD 8; nextpnr TRELLIS_COMB 1621 (budget 3000 LUTs, 8 block RAMs)
+  Max frequency for clock      'clk': 150.69 MHz (PASS at 133.01 MHz)
+```
+
+Every clock now meets its target, and both LUT budgets are still missed, so the script still exits non-zero. The joined block's margin is 4 percent on the default seed, and no other seed was run. Removing one part at a time in a copy of the tree at 2,648 LUT equivalents gives the largest remaining shares of trace capture: the rare events with their hold about 160, the store queue with its hold about 110, the channel event records about 100, the response and transfer records about 50 each. In the register bus about 280 of the 548 are the read multiplexer for about 390 source bits, near the two thirds of a LUT per source bit that a multiplexer of 4-input LUTs needs, so the register bus cannot reach its share of 176 while it holds these registers.
+
+The unit testbench gave `4747 passed, 0 failed` on the final RTL, and the map testbench (run with `--full`) gave 211.7 MB/s with the default shares and 356.2 MB/s, 89 percent, with full shares. The regbus planted faults were updated for the changed lines, and three were added (a reader that keeps passing records below 32 behind, a link count visit that forgets the value it added, TRACE_DROPS decoded as a counter without a source). `run.sh --break` on the final RTL caught all nine, each through failed checks and not a build error:
+
+```
+break_held_count.summary: 2363 passed, 1160 failed
+break_link_visit.summary: 4735 passed, 12 failed
+break_skip_stop.summary: 4689 passed, 4 failed
+break_sourced.summary: 4746 passed, 2 failed
+regbus: 9 passed, 0 failed
+```
+
+The map testbench's own planted faults (`tb/unit/txnmap/run.sh --break`, among them the controller's turnaround and read latency) were all caught with the new controller (7 passed, 0 failed). The unit testbench was not built under Verilator, and the whole-device placement was not run.
+
+Top-level cases under Verilator (`tb/run_cases.sh verilator smoke trace_readout registers_counters`, three jobs) were run twice. On the working tree, which also held other units' buffer and core changes not yet committed, `smoke` passed (14 passed, 0 failed), `registers_counters` failed only on the five register differences listed in the testbench chapter (OLD_FRAMES 3, REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH, STRIPES_SEALED 0) with all 271 responses right, and `trace_readout` failed with one records-lost record among 85, which the case forbids:
+
+```
+[tb] 10497.1 us check passed: trace readout drained: 85 records written, 85 sent, 85 received
+[tb] 10497.1 us trace record 63 has code 7e, which the case does not allow
+trace_readout: FAIL (18 passed, 1 failed, 12419.2 us simulated in 400 s, 31.0 us/s, ...)
+```
+
+On the committed tree with these four files, `trace_readout` passed (19 passed, 0 failed, 8519.0 us simulated), so the record lost appears with the changes in progress elsewhere. The marker was written to the ring (TRACE_WRITTEN counts it), so a record found its hold full in `core_clk`. The likely one is a second old-frame record while the first still waited in the shared hold of the rare events, because that run also took 12.4 ms instead of 8.5 ms with more link time-outs. This was not traced further. `smoke` and `registers_counters` were not rerun on the committed tree.
