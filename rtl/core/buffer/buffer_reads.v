@@ -611,8 +611,10 @@ module buffer_reads #(
     reg  [LW-1:0]    rq_load_ctx;
 
     // take the chosen load's fields whole, then slice them, so no index multiplier is built
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] rq_load_entry = lc_entry[32*rq_load_ctx +: 32];
     wire [6:0]  rq_load_chunk = lc_chunk[7*rq_load_ctx +: 7];
+    /* verilator lint_on UNUSEDSIGNAL */
     pc_ram_lut #(.ADDR_W(SW), .DATA_W(28)) rebuild_needs (
         .wclk(clk), .we(need_we), .waddr(need_waddr), .wdata(need_wdata),
         .raddr(rq_fill_slot), .rdata(need_rdata)
