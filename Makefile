@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 RTL_FILES   = $(sort $(shell find rtl -name '*.v' -not -path 'rtl/include/*'))
 SIM_MODELS  = $(sort $(wildcard sim/ecp5/*.v))
 LPF_FILES   = constraints/pins.lpf constraints/clocks.lpf
+FLOORPLAN   = constraints/floorplan.py
 STAGE       = scripts/stage.sh
 
 .PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants model pins \
@@ -66,12 +67,12 @@ model:
 	bash model/murphi/run.sh
 
 pnr: synth
-	$(STAGE) pnr-seed$(SEED) $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) scripts/pnr.sh -- \
+	$(STAGE) pnr-seed$(SEED) $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) $(FLOORPLAN) scripts/pnr.sh -- \
 	    bash scripts/pnr.sh route $(BUILD)/pnr/seed$(SEED) $(SEED)
 
 pnr-seeds: synth
 	for seed in $(SEEDS); do \
-	    $(STAGE) pnr-seed$$seed $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) scripts/pnr.sh -- \
+	    $(STAGE) pnr-seed$$seed $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) $(FLOORPLAN) scripts/pnr.sh -- \
 	        bash scripts/pnr.sh route $(BUILD)/pnr/seed$$seed $$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
 	done; wait; python3 scripts/timing_summary.py $(BUILD)/pnr $(SEEDS)
 

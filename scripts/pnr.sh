@@ -26,7 +26,8 @@ echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
 PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
-    --router "${ROUTER:-router2}" --detailed-timing-report --pre-route scripts/placement_dump.py \
+    --router "${ROUTER:-router2}" --detailed-timing-report --pre-place constraints/floorplan.py \
+    --pre-route scripts/placement_dump.py \
     --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" -q || status=$?
 echo "pnr: nextpnr exited $status after $(( $(date +%s) - start )) s"
 python3 scripts/timing_report.py "$out" || status=1

@@ -27,13 +27,13 @@ module link_gray_cross #(
         .clk(dst_clk), .rst(dst_rst), .d(src_gray), .q(dst_gray)
     );
 
-    // convert back to binary
+    // Convert back to binary with one XOR reduction per bit. The prefix chain of the
+    // same function was placed as a serial path of eight LUTs at 125 MHz.
     reg [WIDTH-1:0] binary;
     integer i;
     always @(*) begin
-        binary[WIDTH-1] = dst_gray[WIDTH-1];
-        for (i = WIDTH - 2; i >= 0; i = i - 1)
-            binary[i] = binary[i+1] ^ dst_gray[i];
+        for (i = 0; i < WIDTH; i = i + 1)
+            binary[i] = ^(dst_gray >> i);
     end
 
     always @(posedge dst_clk or posedge dst_rst) begin

@@ -1,0 +1,23 @@
+# Placement regions, run by nextpnr before placement
+#
+# Columns and rows are nextpnr tile coordinates of the LFE5U-85F (126 x 95 tiles,
+# row 0 at the top). Only logic cells and block RAMs are constrained; pads, PLLs,
+# edge clocks and gearing cells keep their sites.
+
+REGIONS = {
+    # host link receive domain beside its bank 7 pads, left side, upper half
+    "link_rx": ((1, 6, 42, 50), ("core.link.rx.", "core.link.ingress.")),
+}
+
+KINDS = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+
+for region, ((x0, y0, x1, y1), prefixes) in REGIONS.items():
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    count = 0
+    for name, cell in ctx.cells:
+        if cell.type in KINDS and name.startswith(prefixes):
+            ctx.constrainCellToRegion(name, region)
+            count += 1
+    if count == 0:
+        raise RuntimeError(f"floorplan: region {region} matches no cell")
+    print(f"floorplan: {count} cells in {region} ({x0},{y0})-({x1},{y1})")
