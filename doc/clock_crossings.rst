@@ -411,13 +411,6 @@ Rules the synchronizers rely on
 * The source holds handshake data from the toggle until the answer has crossed back. The destination takes the data two or three of its cycles after the toggle changed, so the data has been still for longer than its routed delay, which the delay bounds below limit to one period.
 * ``sync_to_core`` in each channel carries two independent levels. ``ctrl_to_sd`` carries two TRACE_CONTROL bits that the register bus writes together. A write that changes both may reach the SDRAM domain one cycle apart, which at worst starts capture one cycle before stop-when-full applies.
 
-Faults the check reports
-------------------------
-
-One path between clocks breaks these rules, and ``check_cdc.py`` fails on it until the RTL changes:
-
-* ``link_core`` computes ``drained`` as a 16-bit compare of ``ack_seq`` and ``pop_seq`` and sends it to ``tx_sclk`` through ``sync_tx_status`` without a register, so a glitch of the compare can cross as a pulse.
-
 Asynchronous inputs
 -------------------
 

@@ -264,7 +264,7 @@ Linking
 
 A side that is not linked sends 30 training words, alternately ``0xFFFFFFFF`` and ``0x00000000``, then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. The device's receiver sweeps its delay taps, aligns and exchanges within 128.4 us of the clock's return, 18.6 us of which detect the clock (the specification, chapter Host link, section Retrain time).
 
-Once its receiver is aligned and it has seen your control frame with RX_ALIGNED set, the device sends its exchange: a device control frame without TRAINING, whose acknowledged number is the number you resume from, with RESTART set if the core was reset. It repeats the exchange at least every 256 words. You answer with a host control frame without TRAINING, carrying your next expected response number, before any request. The device is then up. Any such frame ends the exchange, also the answer to an earlier exchange, and requests sent before it are dropped without NAK. The device returns to training if no answer arrives within 4096 words.
+Once its receiver is aligned and it has seen your control frame with RX_ALIGNED set, the device sends its exchange: a device control frame without TRAINING, whose acknowledged number is the number you resume from, with RESTART set if the core was reset. RESTART stays set on every device control frame until the device has taken your first request after the reset, so it can also arrive while you are up, where you take the frame as an ordinary control frame. It repeats the exchange at least every 256 words. You answer with a host control frame without TRAINING, carrying your next expected response number, before any request. The device is then up. Any such frame ends the exchange, also the answer to an earlier exchange, and requests sent before it are dropped without NAK. The device returns to training if no answer arrives within 4096 words.
 
 While you train, take any good device control frame without TRAINING as the exchange and resume from its acknowledged number. The training pattern ahead of an exchange can be lost, so you can also receive an exchange frame while you are up. Take it then as an ordinary control frame.
 

@@ -31,7 +31,7 @@ A side that is not linked sends 30 training words (alternately ``0xFFFFFFFF`` an
      - training words and control frames with TRAINING set and RX_ALIGNED showing the receiver
      - the receiver is aligned and a good host control frame with RX_ALIGNED set arrives, then goes to Exchange
    * - Exchange
-     - a device control frame without TRAINING: acknowledged number, credit limit, replay-from number equal to the acknowledged number, and RESTART if the core was reset since the last link-up. Repeated at least every 256 words.
+     - a device control frame without TRAINING: acknowledged number, credit limit, replay-from number equal to the acknowledged number, and RESTART if the core was reset and has taken no request since. Repeated at least every 256 words.
      - any good host control frame without TRAINING arrives (its response number is the host's next expected load response), then goes to Up. After 4096 words without one, goes back to Reset.
    * - Up
      - load responses and device control frames
@@ -893,49 +893,49 @@ The budget columns are this specification's. The built columns are out-of-contex
      - RAM use
    * - host link, framing, speed bridge
      - 3,500
-     - 3,473 (LUT4 count, ``runs/ooc_link``)
+     - 3,422 (LUT4 count, ``runs/ooc_link``)
      - 6
      - 6
      - ingress bridge 4, replay buffer 2
    * - transaction layer, register bus
      - 2,500
-     - 2,324 + 701 = 3,025 (``runs/ooc_txnmap``, ``runs/ooc_regbus``)
+     - 2,242 + 586 = 2,828 (``runs/ooc_txnmap``, ``runs/ooc_regbus``)
      - 2
      - 2
      - load RAM
    * - combining buffer, tags, byte merge
      - 8,000
-     - no record
+     - 3,754 (LUT equivalents, ``runs/ooc_buffer`` run 8)
      - 72
-     - no record
-     - 16 slot banks of 4, byte-valid map 8
+     - 72
+     - one slot memory of 64 (8192 x 2 each), byte-valid map 8
    * - stripe builder, parity fold
      - 4,000
-     - no record
+     - 831 (LUT equivalents, ``runs/ooc_buffer`` run 8)
      - 24
-     - no record
-     - six accumulators of 4
+     - 32
+     - one memory of seven accumulators (six and the rebuild scratch), 4096 x 4 each
    * - victim selector, eviction scheduler
      - 5,000
-     - no record
+     - 12,304 with the loads and fills of ``buffer_reads`` (LUT equivalents, ``runs/ooc_buffer`` run 9)
      - 4
-     - no record
+     - 1 after the row table, no record
      - channel command queues, die state, pending-program table, row counts (2048 x 9 bits)
    * - ONFI channel with BCH codec, 8 of them
      - 3,000 each
-     - 2,955 each (``runs/ooc_onfi``)
+     - 2,959 each (``runs/ooc_onfi``)
      - 2 each
      - 1 each
      - sector buffer (1024 x 16)
    * - map cache, SDRAM controller
      - 3,000
-     - 1,538 (``runs/ooc_txnmap``)
+     - 1,621 (``runs/ooc_txnmap``)
      - 8
      - 8
      - 4096 map entries
    * - trace capture, USB bridge
      - 2,500
-     - 3,854 (``runs/ooc_regbus``)
+     - 2,807 (``runs/ooc_regbus``)
      - 8
      - 7
      - trace FIFO 4, command table 2, readout FIFO 1
@@ -1042,9 +1042,7 @@ The built design departs from the rules above in these points. Each stays listed
      - They count every cycle, so interleaved streams can close each other's half-filled lines as idle.
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).
      - A Closed, Filling or Ready line counts only at its die's turn, and lines waiting only for their program status do not count.
-   * - Load responses leave at the link's payload rate, 400 MB/s less control frames (Load responses and their replay).
-     - 250 MB/s, because the transmitter fetches the header bytes before each response and waits four words after each frame.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
      - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH, STRIPES_SEALED, COPY_FORWARDS and ERASED_ROWS read zero. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, and some fields of the others are zero. RECLAIM_LOW and INJECT have no effect.
    * - Each unit meets its LUT budget (Logic and memory).
-     - The register bus needs 701 LUTs where the transaction layer leaves 176, and trace capture with the USB bridge needs 3,854 of 2,500.
+     - The register bus needs 586 LUTs where the transaction layer leaves 258, trace capture with the USB bridge needs 2,807 of 2,500, the selector and scheduler with the buffer's loads and fills 12,304 of 5,000, and the stripe builder 32 block RAMs of 24.

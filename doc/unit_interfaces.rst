@@ -662,7 +662,7 @@ Additions for the buffer
      - the intervals of the registers IDLE_INTERVAL and FLUSH_INTERVAL in ``core_clk`` cycles, 0 turns the close off; counted in steps of 64 cycles, and a value above 262,080 never fires
    * - ``core_ready``
      - out
-     - the byte-valid map and the accumulators have been cleared after reset (1,024 cycles); ``req_ready`` stays low until then
+     - the byte-valid map and the accumulators have been cleared after reset (3,584 cycles); ``req_ready`` stays low until then
    * - ``buffer_idle``
      - out
      - no slot is in use, no stripe is active and no program waits for its status

@@ -14,10 +14,10 @@ Combining buffer, stripe builder and victim selector
      - input and tag stage, 16-entry tag CAM and slot table, store and load pipeline, fill counts, idle counters
    * - ``buffer_banks``
      - combining buffer
-     - 16 slot banks (``pc_ram_2p`` 512 x 128 with 16 byte enables, 64 block RAMs), byte-valid map (8 ``pc_ram_2p`` of 1024 x 17, 8 block RAMs), the shared read and write buses
+     - the slot memory (one ``pc_ram_2p`` of 8192 x 128 with 16 byte enables, addressed {slot, beat}, 64 block RAMs of 8192 x 2), byte-valid map (8 ``pc_ram_2p`` of 1024 x 17, 8 block RAMs), the read and write ports
    * - ``buffer_stripe``
      - stripe builder
-     - six accumulators and the rebuild scratch (``pc_ram_2p`` 512 x 128, 28 block RAMs), fold read-modify-write, parity read-out, zeroing
+     - six accumulators and the rebuild scratch (one ``pc_ram_2p`` of 4096 x 128 with 16 byte enables, addressed {accumulator, beat}, 32 block RAMs of 4096 x 4), fold read-modify-write, parity read-out, zeroing
    * - ``buffer_select``
      - victim selector
      - scan of every slot from registered state, priorities 1, 3 and 4, sealing
@@ -35,9 +35,9 @@ Slot banks and the byte-valid map
 
 Slot ``s`` lives on die ``s mod 16`` (``{group, channel}``), so with ``LINES_PER_DIE`` = 2 slots 16 to 31 are the second line of each die. Beat ``b`` of a slot (0 to 511) is beat ``b`` of the line.
 
-The byte-valid map holds, for each beat of each slot, 16 valid bits and a generation bit. Slots ``2p`` and ``2p+1`` share one block RAM of 1024 x 18 bits. A slot flips its generation bit when it is allocated, and an entry whose generation bit differs from the slot's reads as sixteen invalid bytes. A new line therefore starts empty without clearing 512 entries. This needs every entry of a slot to be written in each generation, which holds because a slot becomes Ready only when every sector is either complete from stores (all 64 of its beats written with sixteen valid bits) or rewritten beat by beat by its fill, zero fill included. The core testbench checks the invariant on every slot as it becomes Ready. After reset the map is written with generation 0 and no valid byte, which takes 1,024 cycles, and ``core_ready`` rises at the end.
+The byte-valid map holds, for each beat of each slot, 16 valid bits and a generation bit. Slots ``2p`` and ``2p+1`` share one block RAM of 1024 x 18 bits. A slot flips its generation bit when it is allocated, and an entry whose generation bit differs from the slot's reads as sixteen invalid bytes. A new line therefore starts empty without clearing 512 entries. This needs every entry of a slot to be written in each generation, which holds because a slot becomes Ready only when every sector is either complete from stores (all 64 of its beats written with sixteen valid bits) or rewritten beat by beat by its fill, zero fill included. The core testbench checks the invariant on every slot as it becomes Ready. After reset the map is written with generation 0 and no valid byte (1,024 cycles) and every accumulator is zeroed (3,584 cycles), and ``core_ready`` rises when both are done.
 
-The banks have one line write a cycle and one line read a cycle, each on a single address bus to all 16 banks:
+The slot memory has one line write a cycle and one line read a cycle. Its read bus register takes every bit straight from a block RAM, so no multiplexer sits between the slots and the bus:
 
 .. list-table:: Bank ports and their order
    :header-rows: 1
@@ -48,7 +48,7 @@ The banks have one line write a cycle and one line read a cycle, each on a singl
    * - line and byte-valid write
      - store at stage S4
      - fill write, only in a cycle with no S4 write and no front read of the same slot
-   * - line read, 16:1 output multiplexer
+   * - line read
      - front read at S3 (overlap or load)
      - transfer beat to a channel
    * - byte-valid read, per slot pair
@@ -237,7 +237,7 @@ Each die issues the positions of its group's stripes in sequence order (data, pa
 Stripe builder
 --------------
 
-A fold is a 128-bit read-modify-write of one accumulator beat in three cycles: the read, the registered read bus, and the write of old XOR change. A fold of the same beat in either of the two cycles after another takes the value that one wrote from a forwarding register instead of the RAM, because its own read came before that write. Front folds (from S5) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler. After the stripe's parity passes and every position is issued, the scheduler releases the stripe and zeroes the accumulator over 512 cycles. After reset all six are zeroed before ``core_ready`` rises.
+A fold is a 128-bit read-modify-write of one accumulator beat in three cycles: the read, the registered read bus, and the write of old XOR change. A fold of the same beat in either of the two cycles after another takes the value that one wrote from a forwarding register instead of the RAM, because its own read came before that write. Front folds (from S5) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler. A fold writes only the bytes its change touches. After the stripe's parity passes and every position is issued, the scheduler releases the stripe and the accumulator is zeroed in cycles without a fold write, which takes at least 512 cycles. A fold into the accumulator being zeroed, or one in flight when the zeroing starts, is dropped, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
 
 Victim selector
 ---------------
@@ -278,7 +278,7 @@ Priority 2, the parity line of a stripe whose data lines are all final, is the s
 
 Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, or a sealed stripe with no unfinished member has its parity issued or next on its die. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception.
 
-The selector works in five registered stages: its inputs; the per-slot wishes and the per-stripe facts (Open, closable, one Open line); the stripes each priority works on and their slots; and the two halves of a comparison tree that finds the fullest line. A close therefore comes five cycles after the state it was decided from, and T2 ignores a close of a slot that is no longer Open or has an older version.
+The selector works in five registered stages: its inputs; the per-slot wishes and the per-stripe facts (Open, closable, one Open line); the stripes each priority works on and their slots; and the two halves of a comparison tree that finds the fullest line. Slots ``s`` and ``s + SLOTS/2`` share one leaf of the comparison tree, the lower slot first, because they sit on one channel (or one die with two lines per die) and so are never in one stripe. A close therefore comes five cycles after the state it was decided from, and T2 ignores a close of a slot that is no longer Open or has an older version.
 
 Eviction scheduler
 ------------------
@@ -337,7 +337,7 @@ One rebuild engine serves the fills whose map entry is degraded and the loads wh
    * - deliver
      - the scratch is read out through the same path as if it came from flash: into a fill context that then merges the missing bytes and folds them, or into the load's capture
    * - clear
-     - the scratch is zeroed (512 cycles)
+     - the scratch is zeroed (at least 512 cycles)
 
 A rebuild whose flash read was uncorrectable is done once more. If that fails too, the data is delivered as it is, a load gets status 2 and ``status_counts`` bit 31 is set. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for.
 
@@ -399,7 +399,7 @@ A group takes new stripes only while its current row is erased. When both groups
 Timing exceptions
 -----------------
 
-There are no multicycle or false paths: every path in ``buffer_core`` is timed at one ``core_clk`` cycle. The out-of-context run sets ``no_rw_check`` on the wrapper memories, as the wrapper cell's contract leaves a same-cycle read and write of one address undefined, and the design never depends on it (see Slot banks and the byte-valid map).
+There are no multicycle or false paths: every path in ``buffer_core`` is timed at one ``core_clk`` cycle. The wrapper cell carries ``no_rw_check`` on its memory, as its contract leaves a same-cycle read and write of one address undefined, the out-of-context run checks that no block RAM gets a same-address bypass, and the design never depends on it (see Slot banks and the byte-valid map).
 
 Verification
 ------------

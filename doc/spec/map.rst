@@ -97,7 +97,7 @@ SDRAM controller
 
 The controller drives a 4-bank SDRAM of 4096 rows and 512 columns of 32 bits at CAS latency 3 with a burst length of one. Every column command moves one word, and column commands to an open row issue on consecutive cycles. Banks stay open after an access (open-row policy) and close only for a row miss or a refresh. A word address maps as row = bits 22:11, bank = bits 10:9 and column = bits 8:0, so a sequential stream changes bank when it leaves a row.
 
-Requests pass through a queue of two: the request being served and the next one, so the arbiter and the command logic each have a cycle of their own. For the request being served the controller issues, in order of need, a precharge of its bank if another row is open, an activate, and the column command once tRCD has passed. A refresh that is due first precharges every bank and then refreshes, and a request waits meanwhile.
+A granted request waits at least one cycle in one of two waiting places before it is served, so the arbiter and the command logic each have a cycle of their own and the row hit of the request entering service is compared from registers. The arbiter chooses its client a cycle ahead from the state the next cycle will have, and every bank timer has a registered flag that is set when it reads zero. For the request being served the controller issues, in order of need, a precharge of its bank if another row is open, an activate, and the column command once tRCD has passed. A refresh that is due first precharges every bank and then refreshes, and a request waits meanwhile.
 
 .. list-table:: Timing parameters, cycles of 10 ns
    :header-rows: 1
@@ -166,7 +166,7 @@ CKE stays high throughout, in reset too, and the command outputs rest at COMMAND
 Clients and shares
 ''''''''''''''''''
 
-Three clients share the SDRAM: the map (client 0, from ``core_clk`` through the map bridge), trace capture (client 1, writes) and trace readout (client 2, reads), both on ``sdram_clk``. The map bridge's head is held in a register, and each trace client enters through a skid buffer of two registers, so the arbiter sees only registered requests and ``tw_ready`` and ``tr_ready`` are registered. A trace client's ready is high while its spare register is empty and the controller is running, whatever its valid, and a word is taken in every cycle in which valid and ready are both high. A client's share counts the words the arbiter takes from its skid buffer. The arbiter grants round robin and keeps a grant for up to ``BURST_MAX`` (32) requests while the same client keeps asking, so a stream stays in its row. Each trace client has a share of ``TW_SHARE`` and ``TR_SHARE`` words in every window of ``WINDOW`` (1024) cycles. A client that has used its share waits for the next window. The map has no share and takes whatever is left.
+Three clients share the SDRAM: the map (client 0, from ``core_clk`` through the map bridge), trace capture (client 1, writes) and trace readout (client 2, reads), both on ``sdram_clk``. The map bridge's head is held in a register, and each trace client enters through two registers used in turn, so the arbiter sees only registered requests and ``tw_ready`` and ``tr_ready`` are registered. A trace client's ready is high while fewer than two of its words wait and the controller has been running for a cycle, whatever its valid, and a word is taken in every cycle in which valid and ready are both high. A client's share counts the words the arbiter takes from its two registers. The arbiter grants round robin and keeps a grant for up to ``BURST_MAX`` (32) requests while the same client keeps asking, so a stream stays in its row. Each trace client has a share of ``TW_SHARE`` and ``TR_SHARE`` words in every window of ``WINDOW`` (1024) cycles. A client that has used its share waits for the next window. The map has no share and takes whatever is left.
 
 The SDRAM moves 32 bits x 100 MHz = 400 MB/s, and the requirements count on 70 percent of it, 280 MB/s. Trace capture and readout together may take at most 200 MB/s (design review, DR-3). The default shares hold capture to 409 / 1024 x 400 = 159.8 MB/s and readout to 102 / 1024 x 400 = 39.8 MB/s, 199.6 MB/s together. The map needs about 25 MB/s at most (the specification's SDRAM shares), well within the 80 MB/s left at 70 percent.
 
