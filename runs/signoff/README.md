@@ -89,7 +89,32 @@ Verilator had rejected the Yosys TRELLIS_IO model (`Unsupported: tristate in top
 | commit 15d0900, wrapper forcing the enables | Icarus 13 | about 35 min | 0.14 us/s | not finished (about 12 h needed) |
 | commit 58f61ae, project pad cells | Verilator 5.046 | 3242 s | 7.1 us/s | pass in 912 s |
 
-Not checked: the netlist of the current flow, which synthesizes with `-nowidelut` since commit dd39e1d, was not simulated, and no other case than smoke ran on a netlist. The build time includes heavy contention for the machine.
+The build time includes heavy contention for the machine, and no other case than smoke ran on a netlist.
+
+### Netlist of commit c4a15f6 (current flow)
+
+The flow synthesizes with `-nowidelut` since commit dd39e1d. Synthesis of an export of c4a15f6 took 534 s (44,208 LUT equivalents, 29,207 flip-flops, 135 block RAMs). Its first netlist run stopped at the model check:
+
+```
+netlist-sim: cells CCU2C 2275, ..., LUT4 39658, MULT18X18D 8, ...
+netlist-sim: FAIL, no simulation model for MULT18X18D
+```
+
+The buffer's read path (`core.buffer.reads`, cells `rb_line_MULT18X18D_*` and one behind `rq_next_fields`) now has multiplications that synth_ecp5 maps to eight MULT18X18D, against the specification's budget of no multipliers. Yosys has that cell only as a black box, so `sim/netlist/MULT18X18D.v` models the unregistered multiply that synthesis infers and stops the run on any registered, bypass or shift-chain use. `sim/netlist/tests/tb_mult18x18d.v` compares 4000 random products in all four sign modes with integer arithmetic (4000 passed under Icarus and Verilator); with SIGNEDA ignored in a copy of the model, 989 differ. The second run, with `scripts/netlist_sim.sh` of commit 7b91794, is recorded below.
+
+```
+netlist-sim: Yosys models for 47 cells, project models for CLKDIVF DELAYF DP16KD ECLKSYNCB EHXPLLL IDDRX2F ODDRX1F ODDRX2F, and MULT18X18D pc_netlist_bidir pc_netlist_input pc_netlist_output from sim/netlist
+run_cases: built default in 1831 s
+117416.0 ns host_partner: link up
+smoke: PASS (14 passed, 0 failed, 6439.6 us simulated in 633 s, 10.2 us/s)
+netlist-sim: pass
+```
+
+| Run | Simulator | Build | Speed | Smoke case |
+|---|---|---|---|---|
+| netlist of c4a15f6, script of 7b91794 | Verilator 5.046 | 1831 s | 10.2 us/s | pass in 633 s |
+
+The smoke case passes on the netlist of the current flow too. The build ran at a load average of about 10.
 
 ### Earlier run on commit 15d0900 (Icarus)
 
