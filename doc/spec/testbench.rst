@@ -420,7 +420,7 @@ Simulation speed
 
 The whole top level with its models ran at 17 to 27 simulated microseconds per wall second under Verilator with line coverage in the run above (two simulations on a heavily shared machine), and at 22 to 39 us/s in earlier single runs without coverage. A build takes about 3 minutes with three compile jobs. Loops in the testbench are not unrolled beyond four iterations (``--unroll-count 4``), which cut the build of the testbench around the stand-in from 104 s to 36 s. Under Icarus 13 the ``smoke`` case took 1992 s for 6.2 ms, 3.1 us/s, after a 2 s build. The host partner's loopback self-test runs at 432 us/s under Verilator and 12 us/s under Icarus.
 
-The synthesized netlist of commit ``58f61ae`` runs the ``smoke`` case under Verilator at 7.1 us/s (6.4 ms in 912 s) after a build of 3242 s (``scripts/netlist_sim.sh``, run record Sign-off checks, section Netlist simulation). The netlist's pads are the project's cells in ``sim/netlist/pc_netlist_pads.v``, one for each TRELLIS_IO direction, and every other cell is a Yosys or project model.
+The synthesized netlist of commit ``c4a15f6`` runs the ``smoke`` case under Verilator at 10.2 us/s (6.4 ms in 633 s) after a build of 1831 s, and that of ``58f61ae`` ran it at 7.1 us/s after 3242 s on a busier machine (``scripts/netlist_sim.sh``, run record Sign-off checks, section Netlist simulation). The netlist's pads are the project's cells in ``sim/netlist/pc_netlist_pads.v``, one for each TRELLIS_IO direction, the inferred multipliers use ``sim/netlist/MULT18X18D.v``, and every other cell is a Yosys or project model.
 
 Host link partner
 -----------------
