@@ -143,6 +143,8 @@ No routed run exists: the first seed 1 run was stopped in routing. Its placement
 | coverage, cases | the fa884ef run, with nine failing cases | figure 93.1 reported, `coverage: FAIL, 9 of 31 cases failed`, exit 1 |
 | netlist, top module | the JSON of a small design whose top is not `pocono_top` | `FAIL, no module pocono_top in the written netlist` |
 | netlist, cell models | the same design as `pocono_top` with a LUT4 retyped `FOO_CELL` | `FAIL, no simulation model for FOO_CELL` |
+| netlist, cell models | the netlist of c4a15f6 before `sim/netlist/MULT18X18D.v` existed | `FAIL, no simulation model for MULT18X18D` |
+| MULT18X18D model | a copy of the model that ignores SIGNEDA | `3011 passed, 989 failed`, `$fatal` |
 | netlist, pad direction | a TRELLIS_IO with DIR `SIDEWAYS` | `FAIL, TRELLIS_IO with DIR SIDEWAYS` |
 | netlist, runner | the small design run with the smoke case | `PINNOTFOUND`, `smoke: FAIL (build default failed)`, `netlist-sim: FAIL` |
 | register lines | `tb/top/tests/bad/bad_registers`: a wrong CONFIG value, a read with no expected line in step, a left-over expected write | `2 differ, 4 of 5 expected lines used`, case fails (commit a42b5f3) |
