@@ -548,6 +548,8 @@ The protocol-model scenario cases (``model_*``) also use these lines, which only
    * - ``clock_stop_at_exchange NS PHASE``
      - after the host's next exchange answer, stop the clock as ``clock_stop`` does
 
+The register and trace lines (``reg_write ADDR VALUE``, ``reg_read ADDR``, ``trace_check`` in the stimulus, and ``reg``, ``trace`` and ``trace_absent CODE`` in the expected file) are defined in the specification's testbench chapter, section Register and trace lines.
+
 The die model starts with every block erased. Its seed is the plusarg ``onfi_seed``.
 
 Additions for the map cache and SDRAM controller
