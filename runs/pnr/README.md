@@ -34,7 +34,7 @@ Inputs: run 2 the tree at commit 2e15fa0 (47,719 LUT equivalents, 127 block RAMs
 
 tx_sclk (162.6 to 182.7 MHz), flash_clk (76.2 to 83.2 MHz) and usb_clk (111 to 141 MHz) met their targets after placement in every run. None of the three router1 runs had converged when this record was written: each hovered between about 200 and 500 overused wires. No routed timing report and no hold figure exists yet, so no clock is reported as met after routing.
 
-`placement_run4.png` is the placement of run 4, drawn by `scripts/placement_png.py` from nextpnr's `--placed-svg` as cell density (darker is denser). The static placer spreads the design over the whole device.
+The picture of run 4 was replaced by that of run 11. The static placer spread the design over the whole device in both.
 
 ## Cause and what follows
 
@@ -119,3 +119,35 @@ sdram_clk 10.44 ns  core.sdram.map_cmd_fifo pop -> trace readout_fifo hand_next 
 The core_clk path starts in the rebuild engine, whose slot index arithmetic (`AW * e5` with a variable `e5`) Yosys built as eight MULT18X18D, although the requirements allow none; commit 3c472f8 picks those fields by constant indices. The link and SDRAM paths are short in logic and long in routing: the static placer spreads each domain across the die (host link cells from column 6 to 118, `scripts/floorplan_report.py`).
 
 What followed: the accumulators became one memory (commits 189a2e1, 1a55114), the multipliers were removed (commit 3c472f8), and the release run places and routes commit 3c472f8 on four seeds.
+
+## Run 11: release flow on four seeds, commit 3c472f8
+
+`make pnr-seeds SEEDS="1 2 3 4"` in a clean clone of commit 3c472f8 (one slot memory, one accumulator memory, the rebuild engine without multipliers, PLL B for usb_clk), `scripts/pnr.sh` with the static placer and router2, no allow-fail option. Synthesis: 42,756 LUT equivalents (38,204 LUT4 and 2,276 CCU2C), 29,207 flip-flops, 135 block RAMs, no multiplier. Packing: 49,518 TRELLIS_COMB (59 percent), 28,912 TRELLIS_FF, 766 TRELLIS_RAMW, 135 DP16KD, 237 I/O, 3 PLLs, 0 MULT18X18D.
+
+Seeds 1 to 3 routed in 18 to 19 minutes each (router2 converged at iterations 82, 86 and 94, 324 to 341 s of routing). Seed 4 placed with core_clk at 49.57 MHz and sdram_clk at 77.17 MHz and did not converge: its overuse grew from about 2,500 wires at iteration 50 to 5,238 at iteration 64. nextpnr exited with an error on every routed seed because clocks miss. `scripts/timing_summary.py` over the routed seeds:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 55.00 | 50.77 | 45.07 | 54.32 |
+| rx_sclk | 125.00 | 122.53 | 112.91 | 111.74 |
+| tx_sclk | 125.00 | 110.35 | 122.03 | 106.39 |
+| sdram_clk | 100.00 | 98.12 | 96.49 | 89.44 |
+| flash_clk | 50.00 | 63.47 | 67.14 | 59.19 |
+| flash_clk_capture | 50.00 | 123.95 | 145.82 | 102.08 |
+| usb_clk | 60.00 | 102.33 | 104.12 | 97.09 |
+| hold violations reported | | 0 | 0 | 0 |
+
+Every worst path is mostly routing:
+
+```
+seed 1 core_clk  19.70 ns  buffer_front s3_kind -> byte-valid map read address (bv_beat 6.69 ns net)   2.73 logic, 16.97 routing
+seed 2 core_clk  22.19 ns  buffer_front s4_kind -> fv_en (4.78 ns net) -> buffer_reads r0_data enable    2.19 logic, 20.00 routing
+seed 3 core_clk  18.41 ns  trace table_ch -> push_record                                              3.54 logic, 14.87 routing
+seed 1 rx_sclk    8.16 ns  link_rx word -> decide_good (3.05 ns net) -> accept                         1.29 logic, 6.87 routing
+seed 1 tx_sclk    9.06 ns  link cross_ack Gray sync -> binary -> dst_count                              3.10 logic, 5.97 routing
+seed 1 sdram_clk 10.19 ns  sdram cur_rd -> cur_row enable                                               2.19 logic, 8.00 routing
+```
+
+`placement_run11.png` is seed 1's placement. The static placer spreads every domain: the link receive logic runs from column 5 to 117 toward the transaction layer, and the buffer's front, scheduler and loads cover rows 30 to 90 (`floorplan.txt`, doc/floorplan.rst).
+
+What followed: the link's Gray counts are converted by one XOR reduction per bit, and `constraints/floorplan.py` keeps the receive domain and the ingress FIFO beside bank 7 (commit 54065bf, run 12). The core_clk paths need registers on the byte-valid read address and enables and on trace capture's event path, which are not built.
