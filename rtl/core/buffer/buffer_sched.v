@@ -151,7 +151,8 @@ module buffer_sched #(
 
     output reg                  prog_fail,
     output reg [5:0]            pending,
-    output                      idle
+    output                      idle,
+    output                      rows_ready
 );
 
     localparam GROUPS  = 2;
@@ -188,6 +189,16 @@ module buffer_sched #(
     reg [4*DIES-1:0]      die_seq;
     reg [2*DIES-1:0]      die_out;
     reg [GROUPS-1:0]      grp_ok, grp_first;
+
+    // a group's row pointer stands on an erased row, so new lines can be placed
+    reg rows_ready_q;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            rows_ready_q <= 1'b0;
+        else
+            rows_ready_q <= |grp_ok;
+    end
+    assign rows_ready = rows_ready_q;
 
     // erase slots of the row manager and the dies they hold
     wire [31:0]           er_todo;
@@ -769,14 +780,15 @@ module buffer_sched #(
     // stripe of a rebuilt line, by row position
 
     reg rb_clear_pend;
+    integer rh;
     always @(posedge clk) begin
         rb_held <= 1'b0;
         rb_acc  <= {AW{1'b0}};
-        for (j = 0; j < ACCS; j = j + 1)
-            if (st_active[j] && st_group[j] == rb_loc[16] && st_block[10*j +: 10] == rb_loc[15:6] &&
-                st_page[6*j +: 6] == rb_loc[5:0]) begin
+        for (rh = 0; rh < ACCS; rh = rh + 1)
+            if (st_active[rh] && st_group[rh] == rb_loc[16] && st_block[10*rh +: 10] == rb_loc[15:6] &&
+                st_page[6*rh +: 6] == rb_loc[5:0]) begin
                 rb_held <= 1'b1;
-                rb_acc  <= j[AW-1:0];
+                rb_acc  <= rh[AW-1:0];
             end
     end
     assign rb_taken = st_taken[8*rb_freeze_acc +: 8];
