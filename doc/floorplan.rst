@@ -1,0 +1,120 @@
+Floorplan
+=========
+
+The LFE5U-85F has 126 x 95 tiles, with row 0 at the top. Block RAMs sit in four rows across the whole width (rows 22, 46, 70 and 82) and the multiplier rows (10, 34 and 58) are unused. Each interface keeps to one side of the die, as the pin plan (doc/pins.rst) places its banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Banks
+     - Pins
+     - Logic placed beside them
+   * - left, upper
+     - 7
+     - host link receive
+     - ``phy_rx``, ``core.link.rx``, the ingress FIFO
+   * - left, lower
+     - 6
+     - ONFI channels 0 to 2
+     - ``core.g_channel[0..2]``, ``g_onfi_io[0..2]``
+   * - top
+     - 0, 1
+     - ONFI channels 3 to 7
+     - ``core.g_channel[3..7]``, ``g_onfi_io[3..7]``
+   * - right, upper
+     - 2
+     - host link transmit
+     - ``phy_tx``, ``core.link.tx``, the link's core-side state
+   * - right, lower and bottom
+     - 3, 4
+     - SDRAM, USB bridge
+     - ``core.sdram``, ``core.map``, ``core.usb``, the trace ring writer and reader
+
+The combining buffer, stripe builder, selector and scheduler fill the middle of the die, because they feed every channel and take every store. Their 104 block RAMs take most of the block RAM rows 22 and 46 in the middle columns.
+
+Placement constraints
+---------------------
+
+nextpnr places the design with its static placer and runs ``constraints/floorplan.py`` before placement. The script gives the host link's receive domain (``core.link.rx``) and the ingress FIFO a region of columns 1 to 42 and rows 6 to 50 beside the bank 7 pads. Without it the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). Every other unit is placed freely. The script fails if a region matches no cell.
+
+Placed result
+-------------
+
+``scripts/floorplan_report.py`` gives each unit's cell count and the box holding the middle 80 percent of its cells, from the placement that ``scripts/pnr.sh`` dumps before routing. On seed 1 of commit 3c472f8 (runs/pnr, run 11, before the receive region) the units were placed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Block RAMs
+     - Columns
+     - Rows
+   * - host link
+     - 6,009
+     - 6
+     - 5 to 117
+     - 15 to 33
+   * - transaction layer
+     - 2,645
+     - 2
+     - 77 to 104
+     - 19 to 45
+   * - combining buffer front
+     - 5,675
+     - 0
+     - 68 to 100
+     - 31 to 86
+   * - slot memory and byte-valid map
+     - 997
+     - 72
+     - 44 to 80
+     - 26 to 56
+   * - stripe builder
+     - 1,471
+     - 32
+     - 36 to 103
+     - 23 to 53
+   * - victim selector
+     - 2,612
+     - 0
+     - 70 to 101
+     - 54 to 92
+   * - eviction scheduler
+     - 7,619
+     - 0
+     - 37 to 90
+     - 42 to 84
+   * - buffer loads and fills
+     - 5,091
+     - 0
+     - 40 to 102
+     - 30 to 78
+   * - map cache
+     - 529
+     - 8
+     - 106 to 115
+     - 64 to 71
+   * - SDRAM controller
+     - 2,269
+     - 0
+     - 108 to 124
+     - 48 to 71
+   * - trace capture
+     - 4,526
+     - 7
+     - 49 to 120
+     - 38 to 73
+   * - ONFI channel 0 (left)
+     - 4,559
+     - 1
+     - 4 to 27
+     - 50 to 75
+   * - ONFI channel 5 (top)
+     - 4,565
+     - 1
+     - 33 to 54
+     - 5 to 28
+
+Cells are nextpnr's packed cells (LUT and flip-flop sites counted apart). Trace capture spreads widest, because it takes events from every unit, and its core_clk paths are among the longest after routing.
