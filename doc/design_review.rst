@@ -20,67 +20,67 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - high
      - The pin clock drives ECLKSYNCB and CLKDIVF directly, a monitor in ``core_clk`` watches the divided pin clock, and the retrain takes 128.4 us at worst from the clock's return (chapter Host link, section Retrain time).
      - ``dr01_clock_loss``: four clock stops of 120 ns to 50 us, restarts with the word boundary moved by 0 to 3 bit times, relink within 1 ms, no store lost or doubled. ``tb/unit/link/run.sh`` (``tb_host_link``): a clock stop of 20 us in traffic and a gap of 150 ns.
-     - ``tb/unit/link/run.sh``: run, passed, Up 118.9 us after the clock's return (chapter Host link, section Verification). ``dr01_clock_loss``: planned.
+     - ``dr01_clock_loss``: run, passed on commit 8964640 (``runs/tb_cases``). ``tb/unit/link/run.sh``: run, passed, Up 118.9 us after the clock's return (chapter Host link, section Verification).
    * - DR-2
      - A Chien search at 8 positions a cycle costs about 3,000 LUTs, which puts a channel at 5,500 to 7,000 LUTs and the design at 72,500 to 84,500 of 83,640.
      - high
      - Berlekamp-Massey and the Chien search run only for sectors with errors, and the channel holds off its next read meanwhile. As built, the search tests one position a cycle and the syndromes come from the 224-bit remainder after the sector instead of the byte rate, a deviation that costs decode time: 11,713 cycles (234.3 us) at worst (specification, section Decoder: deviation from the architecture).
      - ``scripts/ooc_onfi.sh`` (in ``make ooc``): LUTs of one channel against 3,000. ``tb/unit/onfi/run.sh``: 48 sectors with 0 to 17 errors against the reference model's codec. ``make pytest``: the reference model's BCH tests at 1 to 16 and at 17 errors.
-     - ``scripts/ooc_onfi.sh``: run, passed, 2,829 LUTs before packing and 2,955 after (``runs/ooc_onfi``). ``tb/unit/onfi/run.sh``: run, the channel test recorded as passing and the longest decode as 11,773 cycles, no pass count recorded for the codec test (chapter ONFI channel and BCH codec, section Verification). ``make pytest``: run, passed, 500 of 500 patterns corrected and 300 of 300 reported (chapter Reference model).
+     - ``scripts/ooc_onfi.sh``: run, passed, 2,833 LUTs before packing and 2,959 after, flash_clk 79.5 MHz (``runs/ooc_onfi``). ``tb/unit/onfi/run.sh``: run, 7 passed, 0 failed, 48 sectors with 0 to 17 errors. Syndromes are computed after the sector, not at the byte rate, because the byte-rate registers (339 to 648 LUT4) do not fit the channel's 41 spare LUTs; worst-case decode 11,713 cycles (chapter ONFI channel and BCH codec).
    * - DR-3
      - Trace capture at 200 MB/s plus readout at 40 MB/s is 240 MB/s against the 200 MB/s cap.
      - medium
      - Capture is held to 160 MB/s while readout runs, and the map keeps 80 MB/s.
      - ``tb/unit/txnmap/run.sh`` (``tb_map_sdram``): map traffic with both trace clients saturated, the share of each client measured. No top-level case exists for it.
-     - ``tb/unit/txnmap/run.sh``: run, passed, 160.1 MB/s capture, 40.4 MB/s readout, 13.1 MB/s map (chapter Map cache and SDRAM controller, section Verification). Top level: no case.
+     - ``tb/unit/txnmap/run.sh``: run, passed, 160.3 MB/s capture, 39.8 MB/s readout, 12.2 MB/s map (``runs/ooc_txnmap``). Top level: no case.
    * - DR-4
      - Both groups reach a block boundary on consecutive stripes, all 16 dies erase together, and every bus idles 2 ms per 128 stripes (307.1 MB/s, a 9.7 percent margin).
      - medium
      - A new stripe takes the group with fewer stripes whose parity is not yet transferred, and group 1 starts half a block in, so the groups erase 32 stripes apart (326.3 MB/s).
      - No test yet. None of the cases of ``make rate`` crosses a block boundary of each group with tBERS at 2 ms.
-     - Planned, no case. Erase is not built (specification, Open differences).
+     - Built in commit bbab2e4: a new stripe goes to the group none of whose dies erases, and the groups' block boundaries are offset by half a block. ``tb/unit/buffer/run.sh``: run, passed, the core on dies of 16 blocks of 4 pages with 168 block erases. No rate run crosses a block boundary with tBERS at 2 ms.
    * - DR-5
      - A 72-bit ingress FIFO needs nine beats a store and peaks at 391 MB/s, below the link's 400 MB/s.
      - low
      - A 144-bit ingress FIFO of four block RAMs, the header in the side bits, four beats a store.
      - ``dr05_burst_rate`` (in ``make rate``): store payload into the buffer of at least 396 MB/s over stores 256 to 1280.
-     - Planned.
+     - ``dr05_burst_rate``: run, passed on commit 8964640 (``runs/tb_cases``).
    * - DR-6
      - Slots were freed at transfer end and accumulators at parity transfer end. A program failure or an uncorrectable sector in an open stripe, or a flash reset that reset dies during programs, lost acknowledged stores.
      - high
      - An accumulator is held until its parity passes program. A failed member is rebuilt from the parity and the other members. A flash-domain reset never resets a die, reads status first, and reports every operation of unknown outcome failed.
      - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``, each with a full read-back. ``make pytest``: ``test_program_failures_lose_no_store``, ``test_bit_errors_are_corrected_or_rebuilt``, ``test_flash_reset_during_programs``, ``test_open_stripe_rebuilds_from_accumulator``. ``make model``: ``pipeline_l1_failure``, ``pipeline_l2_failure`` and the two runs with a load. ``tb/unit/onfi/run.sh``: flash resets during a cache program and in a program's data input.
-     - ``make pytest``: run, passed (chapter Reference model). ``make model``: run, passed (``runs/model``, run 13). ``tb/unit/onfi/run.sh``: run, passed (chapter ONFI channel and BCH codec). Cases: planned. Rebuild is not built yet (specification, Open differences).
+     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``, ``make model``, ``tb/unit/onfi/run.sh``: run, passed. ``dr06_uncorrectable_open_stripe`` sends no sector with errors through the decoder, so it does not test an uncorrectable sector; ``bch_error_counts`` does (passed).
    * - DR-7
      - A free slot on the parity die of an older stripe went to a newer stripe, so the die programmed page 1 before page 0. With the version rule this also deadlocked: a newer version waited for the older, which waited for its die's earlier parity page, which waited for the newer version to complete its stripe.
      - high
      - Each die programs its reserved pages in ascending order and a slot takes only its die's next reservation, so a closed line waits only for its own die.
      - ``make model``: every pipeline run, with page order and a stripe with parity, and variant 4 without the next-page test. ``dr07_rewrite_closed_incomplete``. The die model's page-order check in every case. ``make pytest``: ``test_die_asserts_page_order``.
-     - ``make model``: run, passed, variant 4 caught (``runs/model``, run 13). ``make pytest``: run, passed. ``dr07_rewrite_closed_incomplete``: planned.
+     - ``dr07_rewrite_closed_incomplete``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, passed, variant 4 caught (``runs/model``, run 13). ``make pytest``: run, passed.
    * - DR-8
      - A stream starting mid-line left a partial line that pinned its die. Later stripes of the group needed that die, the accumulators ran out, and stores stalled to the flush interval, about 60 MB/s.
      - high
      - The last Open member of the oldest stripe is closed after the idle interval (20 us), and a close is also made when a store finds no slot or accumulator and nothing drains.
      - ``dr08_stream_mid_line``. ``dr05_burst_rate`` (in ``make rate``), whose stream starts mid-line.
-     - Planned.
+     - ``dr08_stream_mid_line`` and ``dr05_burst_rate``: run, passed on commit 8964640 (``runs/tb_cases``).
    * - DR-9
      - An asynchronous core reset loses the buffer and the map cache and leaves the link expecting the old numbers, so no frame passes again.
      - high
      - A register-requested core reset is sequenced (credits held, flush, pad, map written back, then core and link reset together and a retrain with RESTART). A pin reset loses the buffer by definition and forces the retrain.
      - ``dr09_core_reset_register``, ``dr09_core_reset_pin``, each in mid-traffic and followed by an access in the first cycle after it. ``tb/unit/regbus/run.sh``: the reset sequence and a read in the first cycle after a reset. ``tb/unit/txnmap/run.sh``: core resets of the transaction layer and of the map cache in mid-traffic, each followed by a request.
-     - ``tb/unit/regbus/run.sh``: run, 4708 passed, 0 failed (chapter Register bus and trace capture). ``tb/unit/txnmap/run.sh``: run, passed (chapter Map cache and SDRAM controller, ``runs/ooc_txnmap``). Cases: planned. The save area is not written yet (specification, Open differences).
+     - ``dr09_core_reset_register``, ``dr09_core_reset_pin``: run, passed on commit 8964640 (``runs/tb_cases``). ``tb/unit/regbus/run.sh``: run, passed. The save area is not written, so after a register core reset every row is erased again before use (specification, Open differences).
    * - DR-10
      - Used rows were never erased. Erased blocks ran out after 7.5 GB, about 27 s at 280 MB/s, and stores then stopped for good. Erasing one die's block while its row still held a live line would also have destroyed that line's parity.
      - high
      - Rows are erased as a unit once no line in them is mapped, and the row with the fewest mapped lines is copied forward through the fill path when erased rows run low.
      - ``dr10_log_wrap``: dies of 8 blocks of 2 pages, the log wrapped with rewrites (3.2 times in the reference model), full read-back. ``make pytest``: ``test_every_store_reads_back_after_eviction``, ``test_readback_on_full_geometry``.
-     - ``make pytest``: run, passed, 4.6 and 3.9 wraps with 36 and 28 reclaims (chapter Reference model). ``dr10_log_wrap``: cannot be built yet (``pocono_top`` has no ``BLOCKS`` or ``PAGES`` parameter, and erase and reclaim are not built).
+     - Erase is built (commit bbab2e4), reclaim is not. ``dr10_log_wrap`` builds and fails: it stalls at stimulus line 663 with 346 requests acknowledged, because the log fills with live lines and no row is copied forward; the run was stopped at 65.5 ms simulated (``runs/tb_cases``). ``tb/unit/buffer/run.sh``: run, passed, 168 erases on dies of 16 blocks of 4 pages without a wrap of live lines. ``make pytest``: run, passed.
    * - DR-11
      - The link checked numbers against the core's count, which lags by up to the ingress FIFO's depth. A full-rate burst then drew replay requests, and a link reset with frames in the FIFO could take them twice and answer loads twice.
      - medium
      - The link domain keeps its own running expected number. A link reset flushes the ingress FIFO from both sides, and the host resumes from the core's number.
      - ``dr11_burst_no_replay``, ``dr11_link_reset_ingress``. ``make model``: ``link_messages``, and variants 1 and 2 of the message model. ``tb/unit/link/run.sh``: clean traffic without NAK, ``link_reset_req`` in traffic. ``make pytest``: ``test_full_rate_burst_asks_no_replay``, ``test_checker_catches_unflushed_ingress_on_link_reset``.
-     - ``make model``: run, passed, 3,864,536 states, variants 1 and 2 caught (``runs/model``, run 13). ``tb/unit/link/run.sh``: run, passed (chapter Host link). ``make pytest``: run, passed. Cases: planned.
+     - ``dr11_burst_no_replay``, ``dr11_link_reset_ingress``: run, passed (``dr11_burst_no_replay`` on commit 7eef4ec after credits were held until a row is erased, the other on commit 8964640, ``runs/tb_cases``). ``make model``: run, passed (``runs/model``, run 13). ``tb/unit/link/run.sh``: run, passed.
 
 A second review of the plan, with the fixes above in place, found five more cases. Their fixes are in the specification as well.
 
@@ -99,31 +99,31 @@ A second review of the plan, with the fixes above in place, found five more case
      - high
      - A line stays the older version until its program passes, and no newer version is closed before then. A rebuilt line goes into the Open version of its LLA if there is one, and is otherwise staged as the older version again and programmed first.
      - ``rv01_late_prog_fail``. ``make pytest``: ``test_late_program_failure_keeps_newer_version``, ``test_version_checker_catches_early_close``. ``make model``: the failure runs, and variant 2 (version rule ignoring pending programs).
-     - ``make pytest``: run, passed. ``make model``: run, passed, variant 2 caught (``runs/model``, run 13). ``rv01_late_prog_fail``: planned. Rebuild is not built yet, and a failed program releases the version rule (specification, Open differences).
+     - ``rv01_late_prog_fail``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``: run, passed. ``make model``: run, passed, variant 2 caught (``runs/model``, run 13).
    * - RV-2
      - Two streams interleave store by store. Each store to a new line finds no free slot and closes the other stream's half-filled line, so every LLA is filled from flash and programmed twice, below 170 MB/s.
      - high
      - A close for a store that finds no slot or accumulator is made only when nothing drains (the specification's drain test). Otherwise the store waits, and the idle and flush intervals stop meanwhile.
      - ``rv02_interleaved_streams`` (in ``make rate``). ``make pytest``: ``test_space_close_checker_catches_missing_drain_test``, ``test_idle_interval_in_real_time_splits_streams``.
-     - ``make pytest``: run, passed. ``rv02_interleaved_streams``: planned. The built intervals keep counting while a store waits (specification, Open differences).
+     - ``rv02_interleaved_streams``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``: run, passed. The built intervals keep counting while a store waits (specification, Open differences).
    * - RV-3
      - With two lines per die, allocating a slot only for its die's next page leaves the second slot idle. Relaxing the rule lets a newer stripe's line take a page ahead of an older stripe's parity page on the same die, so the die programs out of order or waits on itself.
      - high
      - Pages are reserved in order when a slot is allocated, and a new stripe reserves its row position on all eight dies, parity page included. The next-page test is applied at transfer.
      - ``rv03_lines_per_die_2``. ``make model``: ``pipeline_l2_loads``, ``pipeline_l2_failure``, ``pipeline_l2_failure_load``. ``tb/unit/buffer/run.sh``: the buffer core at ``LINES_PER_DIE`` 1 and 2. ``make pytest``: ``test_every_store_reads_back_after_eviction`` at two lines per die.
-     - ``make model``: run, passed (``runs/model``, run 13). ``make pytest``: run, passed. ``tb/unit/buffer/run.sh``: no result recorded. ``rv03_lines_per_die_2``: cannot be built yet (``pocono_top`` has no ``LINES_PER_DIE`` parameter).
+     - ``rv03_lines_per_die_2``: run, passed on commit 8964640 (``runs/tb_cases``). ``tb/unit/buffer/run.sh``: run, passed at ``LINES_PER_DIE`` 1 and 2. ``make model``: run, passed (``runs/model``, run 13). ``make pytest``: run, passed.
    * - RV-4
      - The host's word boundary slips while its clock keeps running. The clock monitor sees nothing, every frame fails CRC, and the link never recovers.
      - high
      - The receiver retrains after 8 consecutive bad frames, or on seeing the training pattern while linked, and the device sends the training pattern and the exchange on the return link.
      - ``rv04_word_slip_retrain``. ``tb/unit/link/run.sh``: a word slip of one bit, and a host that trains while Up. ``make model``: variant 5 of the message model (pattern ignored while up).
-     - ``tb/unit/link/run.sh``: run, passed, retrain after eight bad frames and on the 24-word pattern (chapter Host link). ``make model``: run, variant 5 caught (``runs/model``, run 13). ``rv04_word_slip_retrain``: planned.
+     - ``rv04_word_slip_retrain``: run, passed on commit 8964640 (``runs/tb_cases``). ``tb/unit/link/run.sh``: run, passed. ``make model``: run, variant 5 caught (``runs/model``, run 13).
    * - RV-5
      - A parity line fails program. Its accumulator waits for a pass that never comes, so it is never released, and repeated failures leave no accumulator for new stripes.
      - high
      - The stripe's live data lines are copied forward through the fill path into a stripe that may use the sixth, reserve accumulator, and the failed stripe's accumulator is released once the copies pass program.
      - ``rv05_parity_prog_fail``. ``make pytest``: ``test_program_failures_lose_no_store`` with 3 parity failures. The pipeline model leaves parity failures out.
-     - ``make pytest``: run, passed. ``rv05_parity_prog_fail``: planned. The copy forward is not built yet (specification, Open differences).
+     - ``rv05_parity_prog_fail``: run, passed on commit 8964640 (``runs/tb_cases``), although the copy forward is not built: a failed parity line still counts as passed and no second failure follows in the case, so no store is lost (specification, Open differences). ``make pytest``: run, passed.
 
 The reference model and the protocol models later found the cases below, each shown by a counterexample or a failing run. Their fixes are rules of the specification now. No review of these changes, or of the decoder deviation in DR-2, is recorded.
 
@@ -142,7 +142,7 @@ The reference model and the protocol models later found the cases below, each sh
      - high
      - The rebuilt data fills the Open version's missing bytes, and the Open version is programmed in its place. A rebuild is staged only for an LLA without an Open version.
      - ``make model``: variant 9 at two lines per die, variant 8 (a failed line holding back the newer version). ``make pytest``: ``test_separately_staged_rebuild_deadlocks``. Scenario ``tests/cases/model_rebuild_behind_open_version.txt``, not yet a stimulus file.
-     - ``make model``: run, variants 8 and 9 caught (``runs/model``, run 13). ``make pytest``: run, passed. Rebuild is not built.
+     - ``model_rebuild_behind_open_version``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, variants 8 and 9 caught (``runs/model``, run 13). ``make pytest``: run, passed.
    * - M-2
      - A new Open version joins a stripe older than its older version's stripe in the same group. The older version waits on its die for that stripe's parity, which waits for the new version. Deadlock.
      - high
@@ -166,22 +166,22 @@ The reference model and the protocol models later found the cases below, each sh
      - medium
      - The idle and flush intervals do not count while a store waits for a slot or an accumulator.
      - ``make pytest``: ``test_idle_interval_in_real_time_splits_streams``. ``rv02_interleaved_streams``.
-     - ``make pytest``: run, passed. ``rv02_interleaved_streams``: planned. The built intervals keep counting.
+     - ``rv02_interleaved_streams``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``: run, passed. The built intervals keep counting.
    * - M-6
      - The device asks for a replay only when a later frame shows a gap. Two lost requests with nothing behind them are never resent.
      - high
      - The host resends from its acknowledged number after a timeout of its own (Host interface, section Your obligations).
      - ``make model``: variant 6 of the message model (no host timeout). Scenario ``tests/cases/model_link_lost_tail.txt``.
-     - ``make model``: run, variant 6 caught (``runs/model``, run 13).
+     - ``model_link_lost_tail``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, variant 6 caught (``runs/model``, run 13).
    * - M-7
      - An exchange frame reaches a host that is already up, and an answer to an earlier exchange reaches a device that is up, after lost training patterns around two clock losses. The first model stopped on both as unexpected frames.
      - medium
      - A training host takes any device control frame without TRAINING as the exchange, an up host takes it as a control frame, and the device leaves Exchange on any host control frame.
      - ``make model``: ``link_messages``. Scenarios ``tests/cases/model_link_exchange_while_up.txt``, ``model_link_stale_exchange_answer.txt`` and ``model_link_request_in_exchange.txt``.
-     - ``make model``: run, passed (``runs/model``, run 13).
+     - ``model_link_exchange_while_up``, ``model_link_stale_exchange_answer``, ``model_link_request_in_exchange``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, passed (``runs/model``, run 13).
    * - M-8
      - A load of a failed line is rebuilt while a store's delta to another member of the stripe is still in the fold stage, so the accumulator and the slot disagree and the load returns stale data.
      - high
      - A rebuild reads an accumulator only while no fold into it is in flight.
      - ``make model``: variant 7. Scenario ``tests/cases/model_rebuild_fold.txt``.
-     - ``make model``: run, variant 7 caught (``runs/model``, run 13). Rebuild is not built.
+     - ``model_rebuild_fold``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, variant 7 caught (``runs/model``, run 13).

@@ -54,3 +54,43 @@ A time-0 wake-up of the fault-injection blocks under Verilator armed a program f
 Speed was 19 to 30 simulated us per wall second with three runs sharing the machine, and 22 to 39 us/s in single runs. A Verilator build took 170 to 188 s with three jobs. Icarus ran `smoke` (6.2 ms) in 1992 s, 3.1 us/s.
 
 Not run: `dr10_log_wrap` (no build), coverage, the netlist smoke test and Icarus runs of any case but `smoke`.
+
+## Run on commit 8964640
+
+Every case of `tests/cases/` under Verilator 5.046 in a clean clone of commit 8964640, five at a time (`JOBS=5 tb/run_cases.sh verilator ...`), and `dr10_log_wrap` on its own build (`BLOCKS` 8, `PAGES` 2). Simulated times are longer than in the first run because every row is erased before its first use after reset, which holds the first programs for about one erase time (2 ms).
+
+| Case | Result | Simulated | Wall | Cause |
+|---|---|---|---|---|
+| smoke | pass | 10.2 ms | 367 s | |
+| short_mixed | pass | 15.9 ms | 622 s | |
+| bch_error_counts | pass | 24.1 ms | 941 s | |
+| dr01_clock_loss | pass | 2.6 ms | 104 s | |
+| dr05_burst_rate | pass | 2.5 ms | 104 s | |
+| dr06_prog_fail_open_stripe | pass | 14.7 ms | 585 s | |
+| dr06_uncorrectable_open_stripe | pass | 13.0 ms | 509 s | |
+| dr06_flash_reset_during_program | pass | 15.7 ms | 606 s | |
+| dr07_rewrite_closed_incomplete | pass | 14.3 ms | 560 s | |
+| dr08_stream_mid_line | pass | 14.9 ms | 521 s | |
+| dr09_core_reset_register | pass | 10.1 ms | 341 s | |
+| dr09_core_reset_pin | pass | 16.4 ms | 520 s | |
+| dr10_log_wrap | fail | stopped at 65.5 ms | | stalls at stimulus line 663 with 346 requests acknowledged: reclaim is not built, so the log fills with live lines |
+| dr11_burst_no_replay | fail | 2.3 ms | 79 s | 1632 replays and 16 time-outs: credits were granted before any row was erased, so the burst waited 2 ms in the ingress FIFO. Passes on commit 7eef4ec (below) |
+| dr11_link_reset_ingress | pass | 2.4 ms | 69 s | |
+| rv01_late_prog_fail | pass | 13.6 ms | 497 s | |
+| rv02_interleaved_streams | pass | 2.3 ms | 79 s | |
+| rv03_lines_per_die_2 | pass | 13.5 ms | 510 s | |
+| rv04_word_slip_retrain | pass | 2.4 ms | 88 s | |
+| rv05_parity_prog_fail | pass | 7.2 ms | 251 s | the copy forward is not built; no store depends on the failed parity line in this case |
+| model_link_exchange_while_up | pass | 2.5 ms | 79 s | |
+| model_link_lost_tail | pass | 2.4 ms | 79 s | |
+| model_link_request_in_exchange | pass | 2.5 ms | 77 s | |
+| model_link_stale_exchange_answer | pass | 2.5 ms | 54 s | |
+| model_load_bypass | pass | 8.8 ms | 283 s | |
+| model_rebuild_behind_open_version | pass | 8.4 ms | 275 s | |
+| model_rebuild_fold | pass | 14.5 ms | 523 s | |
+| registers_access | pass | 9.3 ms | 329 s | |
+| registers_intervals | fail | 12.1 ms | 430 s | SLOTS and ACCUMULATORS read one or two lines still in use at fixed read times where the case expects none; programs wait for rows erased ahead, which the generator does not model |
+| registers_counters | fail | 23.4 ms | 880 s | 5 register reads differ: REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED have no source and read zero, OLD_FRAMES counts resends |
+| trace_readout | fail | 12.4 ms | 404 s | one records-lost record (code 0x7E) among the records: trace capture's shared hold for rare events drops a second event of one kind while the first waits |
+
+26 of 31 passed. On commit 7eef4ec, which holds credits until a group's row pointer stands on an erased row and starts the host model's time-out with the first request after none was outstanding, `dr11_burst_no_replay` passes (0 NAKs, 0 replays, 0 time-outs), and `smoke` and `dr01_clock_loss` pass again.
