@@ -300,13 +300,13 @@ Crossing list
      - core_clk
      - two-flop synchronizer
      - ring full, ring wrapped
-   * - ``g_onfi_io[*].io.we_trail``
+   * - ``g_onfi_io[*].io.we_trail`` ``g_onfi_io[*].io.pad_we_n_LUT4_Z_C``
      - 8
      - flash_clk
      - flash_capture_clk
      - fixed phase
      - WE# trailing edge register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
-   * - ``g_onfi_io[*].io.re_trail``
+   * - ``g_onfi_io[*].io.re_trail`` ``g_onfi_io[*].io.pad_re_n_LUT4_Z_C``
      - 8
      - flash_clk
      - flash_capture_clk
@@ -330,7 +330,7 @@ Crossing list
      - flash_capture_clk
      - fixed phase
      - ALE output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
-   * - ``g_onfi_io[*].io.oe_stage``
+   * - ``g_onfi_io[*].io.oe_stage`` ``core.g_channel[*].chan.sequencer.io_dq_oe_TRELLIS_FF_DI_Q``
      - 8
      - flash_clk
      - flash_capture_clk

@@ -391,7 +391,11 @@ def net_delays(report):
     delays = {}
     for net in (report or {}).get("detailed_net_timings", []):
         for endpoint in net.get("endpoints", []):
-            delays[(net.get("driver"), endpoint.get("cell"))] = float(endpoint.get("delay", 0.0))
+            # nextpnr writes a delay as one figure or as [min, max]
+            delay = endpoint.get("delay", 0.0)
+            if isinstance(delay, list):
+                delay = max(float(value) for value in delay)
+            delays[(net.get("driver"), endpoint.get("cell"))] = float(delay)
     return delays
 
 
