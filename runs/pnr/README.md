@@ -151,3 +151,16 @@ seed 1 sdram_clk 10.19 ns  sdram cur_rd -> cur_row enable                       
 `placement_run11.png` is seed 1's placement. The static placer spreads every domain: the link receive logic runs from column 5 to 117 toward the transaction layer, and the buffer's front, scheduler and loads cover rows 30 to 90 (`floorplan.txt`, doc/floorplan.rst).
 
 What followed: the link's Gray counts are converted by one XOR reduction per bit, and `constraints/floorplan.py` keeps the receive domain and the ingress FIFO beside bank 7 (commit 54065bf, run 12). The core_clk paths need registers on the byte-valid read address and enables and on trace capture's event path, which are not built.
+
+## Run 12: receive-domain region and Gray conversion, seed 1
+
+`make pnr SEED=1` in a clean clone of commit 54065bf (run 11's tree with the erase logic of commit bbab2e4, the trace capture and SDRAM controller changes of commit 058e6da, the link's per-bit Gray conversion and `constraints/floorplan.py`). Synthesis: 43,218 LUT equivalents, 137 block RAMs, no multiplier. The floorplan script put 3,563 cells in the receive region.
+
+| Clock | Target MHz | Run 11 seeds 1 to 3, placed | Run 12, placed |
+|---|---|---|---|
+| rx_sclk | 125 | 102.1 to 110.5 | 156.59 |
+| tx_sclk | 125 | 131.2 to 144.1 | 131.15 |
+| sdram_clk | 100 | 77.2 to 95.7 | 95.68 |
+| core_clk | 55 | 45.1 to 54.3 | 46.70 |
+
+The region lifts rx_sclk well clear of its target after placement. Router2 did not converge on this placement: overuse fell to 694 wires at iteration 30 and then grew to 5,043 at iteration 54, when the run was stopped for the end of the working session. Run 11's seed 4 diverged the same way without the region, so the divergence is not shown to come from it. No routed figure exists for this tree.
