@@ -153,3 +153,22 @@ No routed run exists: the first seed 1 run was stopped in routing. Its placement
 | trace order | `good_trace` with `+trace_break=2`, which swaps the two load response records | `timestamp 304249 below 304259` and `response number 1 after 2`, case fails |
 | trace inputs | `good_trace` unchanged | `19 passed, 0 failed` |
 | register case generator | `model/tests/test_register_cases.py` edits an expected ID value and feeds malformed lines | `--check` reports `0 passed, 1 failed`, the format check rejects each line |
+
+## Clock crossings on a routed run (`check_cdc.py`)
+
+`scripts/check_cdc.py` on the netlist and routed seed 1 of run 11 (runs/pnr, commit 3c472f8), with the crossing list of commit 8964640 and later. The first attempt stopped on nextpnr's detailed net timings, which give a delay as `[min, max]`; the script now takes the larger. Every pair of core, link, SDRAM and USB clocks is within its bound (core to flash 7.22 ns against 18.18, rx to tx 4.41 against 8.00, core to SDRAM 3.93 against 10.00). The check fails with 23 problems, all in the ONFI pin layer:
+
+```
+flash_clk  flash_capture_clk     13.19     11.59  FAIL
+FAIL: g_onfi_io[*].io.we_trail: 0 instances carry a crossing, the list says 8
+FAIL: unlisted crossing flash_clk -> flash_capture_clk from flash_rst into 168 register inputs (...)
+FAIL: unlisted crossing flash_clk -> flash_capture_clk from g_onfi_io[0].io.we_lead into 1 register inputs (g_onfi_io[0].io.pad_we_n_LUT4_Z_C[0].DI)
+FAIL: first to second stage delay 2.11 ns over 2.0 ns
+check_cdc: FAIL, 23 problems
+```
+
+The 13.19 ns path is the release of `flash_rst`, routed from its synchronizer at column 108 to channel 2's strobe register at column 23. The list rows of the strobe and drive-enable registers do not match the names Yosys gives them, and the reset into the capture-clock registers has no row.
+
+## Bitstream
+
+`ecppack --compress` of run 11 seed 1's routed configuration (`pocono_top.config`) wrote 1,393,775 bytes and exited 0 in 5.5 s. That seed does not meet timing (runs/pnr, run 11), so the bitstream is not a release bitstream.
