@@ -459,17 +459,20 @@ def build(name):
     raise KeyError(name)
 
 
-def main():
+def main(all_names=None, build_case=None):
+    """Write or check the cases; the register case generator reuses this with its own builder."""
+    all_names = all_names or [name for name, *_ in CASES]
+    build_case = build_case or build
     parser = argparse.ArgumentParser(description="write tests/cases/NAME.stim and NAME.exp")
     parser.add_argument("names", nargs="*", help="cases to write (all when none)")
     parser.add_argument("--out", default=CASES_DIR, help="output folder")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the output folder instead of writing")
     args = parser.parse_args()
-    names = args.names or [name for name, *_ in CASES]
+    names = args.names or all_names
     differ = 0
     for name in names:
-        stim, exp, summary = build(name)
+        stim, exp, summary = build_case(name)
         print(summary, flush=True)
         for suffix, text in ((".stim", stim), (".exp", exp)):
             path = os.path.join(args.out, name + suffix)

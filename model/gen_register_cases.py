@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Register and trace cases for the top-level testbench."""
 
-import argparse
 import dataclasses
 import os
 import random
@@ -11,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import CASES_DIR, line_address, write_line  # noqa: E402
+from gen_cases import CASES_DIR, line_address, main as write_cases, write_line  # noqa: E402
 from pocono_ref.device import FREE  # noqa: E402
 from pocono_ref.flash import Geometry  # noqa: E402
 from pocono_ref.stimulus import Case, syntax_errors  # noqa: E402
@@ -530,33 +529,5 @@ def build(name):
     raise KeyError(name)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="write tests/cases/NAME.stim and NAME.exp")
-    parser.add_argument("names", nargs="*", help="cases to write (all when none)")
-    parser.add_argument("--out", default=CASES_DIR, help="output folder")
-    parser.add_argument("--check", action="store_true",
-                        help="compare with the files in the output folder instead of writing")
-    args = parser.parse_args()
-    names = args.names or [name for name, *_ in CASES]
-    differ = 0
-    for name in names:
-        stim, exp, summary = build(name)
-        print(summary, flush=True)
-        for suffix, text in ((".stim", stim), (".exp", exp)):
-            path = os.path.join(args.out, name + suffix)
-            if args.check:
-                old = open(path).read() if os.path.exists(path) else None
-                if old != text:
-                    print(f"  {path} differs from the generator's output")
-                    differ += 1
-            else:
-                os.makedirs(args.out, exist_ok=True)
-                with open(path, "w") as handle:
-                    handle.write(text)
-    if args.check:
-        print(f"{len(names) - differ} passed, {differ} failed")
-    return 1 if differ else 0
-
-
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(write_cases([name for name, *_ in CASES], build))
