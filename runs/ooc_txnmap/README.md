@@ -95,3 +95,7 @@ The map testbench's phase 3 saturates both trace clients while map traffic runs,
 | full shares | 135,217 | 175.4 MB/s | 175.3 MB/s | 5.5 MB/s | 356.2 MB/s, 89 percent of 400 MB/s |
 
 Capture and readout together take 200.1 MB/s, at the 200 MB/s cap of the design review within the one-window slack that the share check allows. No top-level rate case was run.
+
+## Run after the controller's waiting places (commit 058e6da)
+
+`scripts/ooc_txnmap.sh` on the controller of commit 058e6da, which serves a granted request only after a cycle in one of two waiting places, keeps a registered zero flag per bank timer and chooses the client a cycle ahead: map cache and controller 1,621 LUT sites (from 1,814), sdram_clk 150.7 MHz routed (from 138.0), default seed only. The map testbench gives the same cycle counts as before, 356.2 MB/s with full shares.
