@@ -80,7 +80,7 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - medium
      - The link domain keeps its own running expected number. A link reset flushes the ingress FIFO from both sides, and the host resumes from the core's number.
      - ``dr11_burst_no_replay``, ``dr11_link_reset_ingress``. ``make model``: ``link_messages``, and variants 1 and 2 of the message model. ``tb/unit/link/run.sh``: clean traffic without NAK, ``link_reset_req`` in traffic. ``make pytest``: ``test_full_rate_burst_asks_no_replay``, ``test_checker_catches_unflushed_ingress_on_link_reset``.
-     - ``dr11_burst_no_replay``, ``dr11_link_reset_ingress``: run, passed (``dr11_burst_no_replay`` on commit 7eef4ec after credits were held until a row is erased, the other on commit 8964640, ``runs/tb_cases``). ``make model``: run, passed (``runs/model``, run 13). ``tb/unit/link/run.sh``: run, passed.
+     - ``dr11_link_reset_ingress``: run, passed on commit 8964640. ``dr11_burst_no_replay``: run, failed on commit 8964640: credits are granted before any row is erased, so the burst waits about 2 ms in the ingress FIFO and the host times out and replays (``runs/tb_cases``). ``make model``: run, passed (``runs/model``, run 13). ``tb/unit/link/run.sh``: run, passed.
 
 A second review of the plan, with the fixes above in place, found five more cases. Their fixes are in the specification as well.
 

@@ -131,7 +131,7 @@ module pocono_core #(
     wire [8*CHANNELS-1:0]   evt_status;
     wire [CHANNELS-1:0]     chan_ready;
 
-    wire buffer_ready, buffer_idle, flush_busy, sdram_ready, rows_ready;
+    wire buffer_ready, buffer_idle, flush_busy, sdram_ready;
 
     // remember a pin reset until the map is cleared and the SDRAM initialized
     reg map_cold, sdram_cold;
@@ -171,7 +171,7 @@ module pocono_core #(
         .ing_valid(ing_valid), .ing_beat(ing_beat), .ing_pop(ing_pop), .req_done(req_done),
         .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_last(rsp_last),
         .rsp_tag(rsp_tag), .rsp_status(rsp_status), .rsp_chunk(rsp_chunk),
-        .link_up(link_up), .credit_stop(!core_ready || credit_hold || !rows_ready), .link_reset_req(link_reset_req),
+        .link_up(link_up), .credit_stop(!core_ready || credit_hold), .link_reset_req(link_reset_req),
         .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks), .stat_old_frames(stat_old_frames),
         .stat_overruns(stat_overruns), .stat_resets(stat_resets), .stat_replays(stat_replays),
         .stat_ack_seq(stat_ack_seq), .stat_credit_limit(stat_credit_limit), .stat_rsp_next(stat_rsp_next),
@@ -224,8 +224,7 @@ module pocono_core #(
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy),
         .idle_interval(idle_interval), .flush_interval(flush_interval),
-        .core_ready(buffer_ready), .rows_ready(rows_ready), .buffer_idle(buffer_idle),
-        .status_counts(status_counts)
+        .core_ready(buffer_ready), .buffer_idle(buffer_idle), .status_counts(status_counts)
     );
 
     map_cache map (

@@ -81,7 +81,6 @@ module buffer_core #(
     input      [31:0]           idle_interval,
     input      [31:0]           flush_interval,
     output                      core_ready,
-    output                      rows_ready,
     output                      buffer_idle,
     output     [31:0]           status_counts
 );
@@ -284,7 +283,7 @@ module buffer_core #(
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
-        .prog_fail(prog_fail), .pending(pending), .idle(sched_idle), .rows_ready(rows_ready)
+        .prog_fail(prog_fail), .pending(pending), .idle(sched_idle)
     );
 
     buffer_reads #(.CHANNELS(CHANNELS), .SLOTS(SLOTS), .SW(SW), .ACCS(ACCS), .AW(AW),

@@ -151,8 +151,7 @@ module buffer_sched #(
 
     output reg                  prog_fail,
     output reg [5:0]            pending,
-    output                      idle,
-    output                      rows_ready
+    output                      idle
 );
 
     localparam GROUPS  = 2;
@@ -189,16 +188,6 @@ module buffer_sched #(
     reg [4*DIES-1:0]      die_seq;
     reg [2*DIES-1:0]      die_out;
     reg [GROUPS-1:0]      grp_ok, grp_first;
-
-    // a group's row pointer stands on an erased row, so new lines can be placed
-    reg rows_ready_q;
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            rows_ready_q <= 1'b0;
-        else
-            rows_ready_q <= |grp_ok;
-    end
-    assign rows_ready = rows_ready_q;
 
     // erase slots of the row manager and the dies they hold
     wire [31:0]           er_todo;

@@ -93,4 +93,4 @@ Every case of `tests/cases/` under Verilator 5.046 in a clean clone of commit 89
 | registers_counters | fail | 23.4 ms | 880 s | 5 register reads differ: REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED have no source and read zero, OLD_FRAMES counts resends |
 | trace_readout | fail | 12.4 ms | 404 s | one records-lost record (code 0x7E) among the records: trace capture's shared hold for rare events drops a second event of one kind while the first waits |
 
-26 of 31 passed. On commit 7eef4ec, which holds credits until a group's row pointer stands on an erased row and starts the host model's time-out with the first request after none was outstanding, `dr11_burst_no_replay` passes (0 NAKs, 0 replays, 0 time-outs), and `smoke` and `dr01_clock_loss` pass again.
+26 of 31 passed. On commit 7eef4ec, which holds credits until a group's row pointer stands on an erased row and starts the host model's time-out with the first request after none was outstanding, `dr11_burst_no_replay` passes (0 NAKs, 0 replays, 0 time-outs), and `smoke` and `dr01_clock_loss` pass again. The CI run of commit 123f9fb then failed `short_mixed`: from 16.8 ms on, 22 loads were answered with status 1 (data lost) and the case ran to its 30 ms limit. The cause was not found, so the credit hold and the host model change were taken back, and `dr11_burst_no_replay` is a listed miss again.
