@@ -68,7 +68,7 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - high
      - A register-requested core reset is sequenced (credits held, flush, pad, map written back, then core and link reset together and a retrain with RESTART). A pin reset loses the buffer by definition and forces the retrain.
      - ``dr09_core_reset_register``, ``dr09_core_reset_pin``, each in mid-traffic and followed by an access in the first cycle after it. ``tb/unit/regbus/run.sh``: the reset sequence and a read in the first cycle after a reset. ``tb/unit/txnmap/run.sh``: core resets of the transaction layer and of the map cache in mid-traffic, each followed by a request.
-     - ``dr09_core_reset_register``, ``dr09_core_reset_pin``: run, passed on commit 8964640 (``runs/tb_cases``). ``tb/unit/regbus/run.sh``: run, passed. The save area is not written, so after a register core reset every row is erased again before use (specification, Open differences).
+     - ``dr09_core_reset_register``, ``dr09_core_reset_pin``: run, passed on commit 8964640 (``runs/tb_cases``). ``tb/unit/regbus/run.sh``: run, passed. The save area is not written, so after a register core reset every row is erased again before use while the map still points into it, which can lose acknowledged stores: on commit 123f9fb ``short_mixed`` read 22 chunks as erased pages after its core reset (specification, Open differences). Open.
    * - DR-10
      - Used rows were never erased. Erased blocks ran out after 7.5 GB, about 27 s at 280 MB/s, and stores then stopped for good. Erasing one die's block while its row still held a live line would also have destroyed that line's parity.
      - high

@@ -1037,7 +1037,7 @@ The built design departs from the rules above in these points. Each stays listed
    * - Rows are erased when unmapped, reclaimed when Erased and Empty rows run low, and erased before first use after a pin reset (Erase and reclaim).
      - Rows keep their mapped-line counts, an unmapped row is erased on all eight dies, and every row is erased before its first use after a pin reset. Nothing reclaims: there are no reverse-map reads and no copies forward, so a log whose rows hold live lines stops taking new stripes and ``dr10_log_wrap`` fails. An erase that a flash reset cuts retires its row instead of being issued again. Reverse-map words are written for data lines only.
    * - The save area is written before a register-requested core reset and read back after it (Resets).
-     - It is not written. Row pointers and the write sequence number restart as after a pin reset, so new stripes are programmed into rows that still hold mapped lines.
+     - It is not written. Row counts, row pointers and the write sequence number restart as after a pin reset, so every row is erased again before use although the map still points into it, and acknowledged stores written before the reset can be lost.
    * - The idle and flush intervals count only time in which no store waits for a slot or an accumulator (Victim selector and eviction scheduler).
      - They count every cycle, so interleaved streams can close each other's half-filled lines as idle.
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).
