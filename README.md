@@ -10,7 +10,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases under Verilator on the real top level, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the four planted bugs of `tests/cases/mutants.tsv` are caught. The stages run four at a time.
+It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the four planted bugs of `tests/cases/mutants.tsv` are caught. The stages run four at a time.
 
 Full-size runs are make targets outside CI:
 
@@ -38,53 +38,59 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 | doc/clock_crossings.rst | every clock crossing and its synchronizer |
 | doc/timing_budgets.rst | external interface timing budgets with assumed figures marked |
 | doc/protocol_models.rst | Murphi protocol models and the rules they forced |
+| doc/floorplan.rst | floorplan: the side of each interface, placement regions, placed units |
 | runs/ | records of the runs that decided something |
 
 ## Status
 
-The figures below come from the runs named beside them. The design and its checks are those of commit 7045a43 unless a run names another commit.
+The figures below come from the runs named beside them, each on the commit it names. Timing and utilization after routing come from run 11 of runs/pnr on commit 3c472f8. The case results come from runs/tb_cases on commit 8964640.
 
 | Item | State | Figure and run |
 |---|---|---|
-| Specification, host interface, review table | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst |
+| Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst, doc/floorplan.rst |
 | Protocol models | met | `make model`, run 13 of runs/model: link model 3,864,536 states in 72 s, six pipeline runs each under 5 minutes, 16 broken variants caught |
-| Reference model | met | `make pytest`: 70 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
-| Unit testbenches | met | `make unit` in the CI run of commit 9f44927: 5 passed (buffer, link, ONFI, register bus, transaction layer and map) |
-| CI | passes | `bash .ci/run` on a clean clone of commit 9f44927 with an empty HOME: every stage passed in 33 minutes, short_mixed a listed miss, 4 of 4 planted bugs caught |
-| Top-level testbench, CI cases | partly met | `smoke` passes under Verilator on the full top level (13 checks, 6.2 ms simulated at about 35 us a second); `short_mixed` fails after its register core reset and is a listed miss in tests/cases/known_misses.txt |
-| Top-level cases | 16 of 26 pass, 9 fail, 1 cannot be built | every case on commit c76c0b3 under Verilator (runs/tb_cases), failures listed under Known issues |
-| Burst rate (DR-5) | met | dr05_burst_rate: 400.0 MB/s of store payload enters the buffer over acknowledgements 256 to 1280 |
-| Retrain (DR-1) | met | dr01_clock_loss: link retrained 98.8 us after the clock's return; host link chapter derives 128.4 us worst case |
-| Sustained 280 MB/s to flash | open | no long rate run yet |
-| Synthesis | fits | 46,371 LUT equivalents (LUT4 + 2 x CCU2C), 127 block RAMs, 0 multipliers (commit 583b1ed) |
-| Pack | met | nextpnr-ecp5 --pack-only with every port constrained: 53,169 TRELLIS_COMB of 83,640 (over the 52,500 estimate by 669), 127 of 208 block RAMs, 237 I/O on 255 pins |
-| Place and route | open | router1 does not converge (200 to 500 overused wires), router2 neither; runs/pnr |
-| Timing at 55 MHz core | open | placement estimate 51.9 MHz for core_clk, 106.1 MHz for rx_sclk against 125, 73.4 MHz for sdram_clk against 100 (runs/pnr, run 5) |
-| Units out of context | partly met | ONFI channel 2,955 LUT sites and 87.5 MHz; buffer 79.4 MHz but 17,280 LUTs against 17,000; link rx_sclk 135.7 MHz against 167; transaction layer and map met; register bus and trace over budget (runs/ooc_*) |
-| Coverage | open | 89.8 percent of RTL lines from 13 cases, against 90 (runs/signoff) |
-| Four-state run | met | no X or Z on 26 outputs after reset (runs/signoff) |
-| Netlist smoke test | open | first run failed on the I/O model, rerun unfinished (runs/signoff) |
-| Clock crossings | listed | doc/clock_crossings.rst, scripts/check_cdc.py; routed bounds need a routed run |
-| Bitstream | open | needs a routed design |
+| Reference model | met | `make pytest`: 78 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
+| Unit testbenches | met | `make unit` in the CI run of commit 670164b: 5 of 5 passed |
+| CI | passes | `bash .ci/run` on a clean clone of commit 670164b with an empty HOME: every stage passed in 43.5 minutes (below) |
+| Top-level cases | 26 of 31 pass | runs/tb_cases, commit 8964640; failing cases under Known issues |
+| Burst rate (DR-5) | met | `dr05_burst_rate`: 400 MB/s of store payload into the buffer (runs/tb_cases, first run) |
+| Retrain (DR-1) | met | `dr01_clock_loss` passes; relink 98.8 us after the clock's return in the first run; the host link chapter derives 128.4 us worst case |
+| Load response rate | met in the unit test | `tb/unit/link/run.sh`: 400.2 MB/s of responses between control frames (runs/ooc_link) |
+| Sustained 280 MB/s to flash | open | no long rate run |
+| Synthesis | fits | 42,756 LUT equivalents (38,204 LUT4 and 2,276 CCU2C), 29,207 flip-flops, 135 block RAMs, no multiplier (commit 3c472f8, run 11); 43,218 and 137 on commit 54065bf (run 12) |
+| Pack | met | 49,518 TRELLIS_COMB of 83,640, 28,912 TRELLIS_FF, 135 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (run 11) |
+| Place and route | met on three of four seeds | router2 converges on seeds 1 to 3 of run 11 in 18 to 19 minutes each; seed 4, and seed 1 of run 12, diverged |
+| Timing at every clock | not met | best routed seed per clock (run 11): core_clk 54.32 MHz of 55 (seed 3), rx_sclk 122.53 of 125 (seed 1), tx_sclk 122.03 of 125 (seed 2), sdram_clk 98.12 of 100 (seed 1); flash_clk, its capture copy and usb_clk meet on every seed; no hold violation reported on any routed seed |
+| Units out of context | partly met | ONFI channel 2,959 LUT sites at 79.5 MHz (runs/ooc_onfi); host link 3,422 LUTs, rx_sclk 168.7, tx_sclk 176.4 MHz (runs/ooc_link); SDRAM controller 150.7 MHz (runs/ooc_txnmap); trace capture 170.2 MHz alone and 138.9 MHz joined to the controller (runs/ooc_regbus); buffer 76.7 MHz before the rebuild engine and 62.9 MHz with it (runs/ooc_buffer, runs 8 and 9) |
+| Coverage | met | 93.1 percent of RTL lines from 22 passing cases on commit fa884ef (runs/signoff) |
+| Four-state run | met | no X or Z on 26 outputs after reset, commit c4a15f6 (runs/signoff) |
+| Netlist smoke test | met | the smoke case passes on the synthesized netlist under Verilator, commits 58f61ae and c4a15f6 (runs/signoff) |
+| Clock crossings | not met | `check_cdc.py` on run 11 seed 1: every core, link, SDRAM and USB pair within its bound; it fails on 23 problems of the ONFI pin layer (runs/signoff) |
+| Bitstream | packs | `ecppack --compress` of run 11 seed 1's routed configuration: 1,393,775 bytes, exit 0; that seed does not meet timing |
+
+### CI
+
+`bash .ci/run` on a clean clone of commit 670164b with an empty HOME passed every stage in 43.5 minutes (20:22:55 to 21:06:25, on a machine shared with other runs): constraints, lint, 78 pytest tests, the 5 unit testbenches, `smoke` (383 s) and `short_mixed` (727 s) side by side, synthesis (50,064 LUTs after packing, 137 block RAMs, `check_util.py` pass), pack, and the 4 planted bugs of `tests/cases/mutants.tsv`, each caught. Later commits change documents only. Earlier runs this round failed and were fixed: commit b6714df at lint (two unused-bit warnings in `buffer_reads`), commit 0553838 at the planted bugs (the anchor of M03 was lost when its line was rewritten, so the row now follows the rewritten line), and commit 123f9fb at `short_mixed` (known issues 1 and 7).
 
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not built, with its reason.
 
-1. Place and route has not converged, so no clock is met after routing, no hold figure exists and no bitstream is packed. The likely cause is the 128-bit buses between the buffer and the eight channels across the die (runs/pnr).
-2. core_clk reaches 51.9 MHz after placement against 55 MHz; rx_sclk 106.1 MHz against 125 MHz (the link's frame-outcome logic); sdram_clk 73.4 MHz against 100 MHz (trace capture's SDRAM side and the read capture).
-3. Failing top-level cases (commit c76c0b3, runs/tb_cases): short_mixed (listed miss in CI), dr06_prog_fail_open_stripe and rv01_late_prog_fail (no rebuild after a program failure), dr06_flash_reset_during_program (no flash-reset recovery in the buffer, and the die model flags the interrupted data input), dr09_core_reset_register and short_mixed (the exchange after a register core reset does not carry RESTART, so the host keeps its response numbering; a link trace shows the device's training control frames with RESTART and its exchange frame without it), dr09_core_reset_pin (stops at its 40 ms limit), model_rebuild_fold and model_rebuild_behind_open_version (failed page data returned instead of the rebuilt line), model_link_request_in_exchange (the link came up although every host answer in the exchange had a bad CRC).
-4. dr10_log_wrap cannot be built: the buffer has no row counts, erase or reclaim, and the design takes no reduced die geometry.
-5. Not built in the buffer: rebuild after a program failure or an uncorrectable sector, degraded map entries, the copy-forward after a parity program failure, row erase and reclaim, reverse-map words of parity and pad lines, recovery after a flash-domain reset, close counters and line, stripe, fault and row trace events.
-6. Over budget: selector and scheduler 9,647 LUTs against 5,000; register bus 701 against 176 left in the shared 2,500; trace and USB bridge 3,854 against 2,500; the whole design 53,169 against the 52,500 estimate. Requirements' multiplier budget of zero is met.
-7. Load responses leave the link at 250 MB/s instead of 400 MB/s.
-8. The BCH decoder computes syndromes from the remainder after the sector rather than at the byte rate; worst-case decode is 11,713 flash cycles (234 us).
-9. Line coverage is 89.8 percent, below the required 90.
-10. The sustained 280 MB/s rate to flash, the rate under reclaim and the trace share run (DR-3 at top level) have not been run; `make rate` runs only the burst cases.
-11. Open differences between the specification and the RTL are listed in the specification, section Open differences.
-12. The netlist smoke test has no pass yet. It builds under Icarus only (Verilator rejects the Yosys I/O model) in about 35 minutes. Its first run never brought the link up, because the Yosys TRELLIS_IO model left every LVDS output X under Icarus; the rerun with the output enables evaluated had not finished when this was written (runs/signoff).
-13. The clock-crossing check reports two crossings that break the rules: `usb_fifo` takes the USB-domain `is_write` straight into `answer_data_q` on core_clk, and `link_core`'s 16-bit compare `drained` feeds a synchronizer without a register, so a glitch can cross as a pulse (doc/clock_crossings.rst).
-14. Weaknesses found by reasoning and unit tests: the selector acts on state five cycles old; allocation stalls a store about 18 cycles per new line; one read-command register lets an unreachable channel hold up reads on the others; intervals over 262,080 cycles never fire; the transaction layer keeps at most 4 flash reads for loads outstanding; a reused load tag holds up the ingress queue; the ONFI strobes have no margin on tWP, tRP, tWC and tRC at mode 5.
-15. The interface timing budgets (doc/timing_budgets.rst) show negative margins: ONFI tWP and tRP at -0.2 ns with 0.2 ns of duty-cycle distortion, ONFI read capture setup at -1.0 ns with the placed 3.84 ns input path at the 2.5 ns capture phase, SDRAM read capture setup at -0.56 ns on the pin clock, USB input hold at -1.0 ns (PLL B would fix the USB figures). The specification's clock table still gives a 5.0 ns ONFI capture shift where the RTL uses 2.5 ns.
-16. The ONFI RTL includes its table files by paths relative to the repository root, so it compiles only from there.
-17. Every top-level case spends its first 5.5 ms (about 3 minutes under Verilator) on the power-up map clear, and the failing short_mixed runs to its 30 ms limit, about 20 minutes of the CI run.
+1. A register-requested core reset can lose acknowledged stores. The save area is not written, so the row counts and row pointers restart as after a pin reset while the map still points into the programmed rows, and every row is erased again before use. In the CI run of commit 123f9fb, `short_mixed` read 22 chunks stored before its core reset as erased pages (all 0xFF, status 1). The case passes on commits 8964640 and 670164b, where the timing of its traffic differs, which does not show the hazard to be absent. Before erase was built, new stripes were programmed over the same rows instead.
+2. Timing is not met after routing. core_clk reaches 45.1 to 54.3 MHz against 55, rx_sclk 111.7 to 122.5 against 125, tx_sclk 106.4 to 122.0 against 125, sdram_clk 89.4 to 98.1 against 100 (run 11). Every worst path is 75 to 90 percent routing: the static placer spreads each domain across the die. The core_clk paths run from the buffer front's stage registers to the byte-valid map's read address and enables and to `buffer_reads`' 128-bit data register enable, and through trace capture's event path; they need registers near the block RAMs, which are not built. The receive region of run 12 placed rx_sclk at 156.6 MHz, but that run did not route.
+3. Router2 does not converge on every placement: run 11 seed 4 and run 12 seed 1 diverged after about 30 iterations (overuse rising from under 1,000 to over 5,000 wires). The release needs the committed seed and one other to meet timing, so this also stands open.
+4. Failing top-level cases (runs/tb_cases, commit 8964640): `dr10_log_wrap` stalls because reclaim is not built; `dr11_burst_no_replay` sees 1,632 replays and 16 time-outs, because credits are granted before any row is erased after reset and the burst waits about 2 ms in the ingress FIFO; `registers_intervals` reads one or two lines still in use where the reference model expects none, because programs wait for rows erased ahead and the generator has no erase time; `registers_counters` differs in REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED (no source in the register bus) and OLD_FRAMES (host resends after load time-outs); `trace_readout` has one records-lost record because trace capture's shared hold for rare events drops a second event of one kind while the first waits. They are listed in tests/cases/known_misses.txt.
+5. Not built in the buffer: reclaim (copy forward of the row with the fewest mapped lines), the copy forward after a parity program failure with the reserve accumulator (a failed parity line counts as passed), the save area for a register-requested core reset (every row is erased again after it), reverse-map words for parity and pad lines, reissue of an erase cut by a flash-domain reset (its row is retired), the interval and drain-test rules of the specification's Open differences, and sources for the counters and trace events listed there.
+6. Weaknesses of the rebuild found by its unit tests and reasoning: a fill that meets an uncorrectable sector of an entry not marked degraded merges bad data, because the read status arrives after the data; two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines; the restage queue holds 8 entries and its overflow is not handled.
+7. Erase holds: an erase is decided only when no load is between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off; both groups' first two rows are erased after every reset, so the first stores wait about one erase time (2 ms). Holding credits until a row is erased (commit 7eef4ec) fixed `dr11_burst_no_replay` but made `short_mixed` answer 22 loads with status 1 after its core reset (known issue 1), so it was taken back.
+8. Over budget: the selector and scheduler with the buffer's loads and fills are 12,304 LUTs against 5,000 (runs/ooc_buffer, run 9); the register bus 586 LUT sites where the transaction layer leaves 258; trace capture with the USB bridge 2,807 against 2,500; the stripe builder 32 block RAMs against 24. The whole design fits the 52,500 estimate (42,756 LUT equivalents), and no multiplier is used.
+9. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate: the byte-rate registers alone take 339 to 648 LUT4 and the channel has 41 to spare. Worst-case decode is 11,713 flash cycles (234 us).
+10. ONFI interface timing: tWC and tRC have -0.1 ns margin with the assumed PLL jitter, and the fast-corner read hold +0.03 ns rests on an assumed delay scaling (specification, chapter ONFI channel and BCH codec, section Interface timing). After routing, the longest flash_clk path into a capture_clk register is the release of `flash_rst`, routed 12.5 ns from its synchronizer at column 108 to channel 2's strobe register at column 23 (13.19 ns against the 11.59 ns window, run 11 seed 1). The pin layer relies on its inputs holding their reset values for cycles after the release, which is reasoned in `onfi_io` and not checked by a testbench assertion; the strobe and data paths themselves have no routed figure of their own in the check.
+11. The clock-crossing check fails on run 11 seed 1 with 23 problems, all in the ONFI pin layer: the crossings into the capture_clk registers (strobe trailing registers and DQ drive enable staging, whose Yosys names the list does not match, and `flash_rst` into 168 register inputs, which has no row), the 13.19 ns reset path above, and one first-to-second synchronizer stage at 2.11 ns against 2.0 ns.
+12. The sustained 280 MB/s rate to flash, the rate under reclaim and the trace share at top level (DR-3) have not been run; `make rate` runs only the burst cases. DR-3 was run in the map unit testbench (160.3 MB/s capture, 39.8 MB/s readout).
+13. The SDRAM read capture hold margin is 0.7 ns with assumed figures (doc/timing_budgets.rst).
+14. The host link's out-of-context run exits non-zero on 12 to 15 hold violations caused by the unglobalized out-of-context clocks; no hold violation is reported in the whole design. Its rx_sclk margin out of context is 0.2 ns on the default seed.
+15. Coverage counts only passing cases, so a file's figure can depend on one case: `onfi_bch.v` reaches 97.9 percent only when `bch_error_counts` passes, which it did not on the coverage commit.
+16. Specification contradictions found by the cases: the host interface defines event counters that the register bus chapter says read zero, and trace fields (slot, new version, complete from the buffer) are zero in the RTL.
+17. Top-level cases spend their first 5.5 ms on the power-up map clear and then an erase time, about 3 to 4 minutes each under Verilator; CI runs two cases and took the time given under CI.
+18. `dr06_uncorrectable_open_stripe` passes without any sector with errors reaching the decoder, so it does not test what its name says; `bch_error_counts` covers uncorrectable sectors.
