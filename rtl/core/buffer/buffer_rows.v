@@ -1,0 +1,357 @@
+// Row manager: row counts and erase
+
+`include "pocono_defs.vh"
+`include "buffer_defs.vh"
+
+module buffer_rows #(
+    parameter BLOCKS = 1024,
+    parameter ACCS   = 6
+) (
+    input                     clk,
+    input                     rst,
+    input                     loads_busy,
+
+    // count changes: a data line issued, the old entry of an answered swap
+    input                     inc_valid,
+    input      [10:0]         inc_row,
+    input                     dec_valid,
+    input      [10:0]         dec_row,
+
+    // rows of the active stripes, and a row whose last position was taken
+    input      [ACCS-1:0]     st_active,
+    input      [ACCS-1:0]     st_group,
+    input      [10*ACCS-1:0]  st_block,
+    input                     full_valid,
+    input      [10:0]         full_row,
+
+    // erase slots, two a group: channels left to issue, issues and events
+    output     [31:0]         er_todo,
+    output     [39:0]         er_block,
+    input                     er_issue,
+    input      [1:0]          er_issue_slot,
+    input      [2:0]          er_issue_ch,
+    input                     er_done,
+    input      [1:0]          er_done_slot,
+    input      [2:0]          er_done_ch,
+    input                     er_done_fail,
+    output     [1:0]          erasing,
+
+    // erased rows handed to the row pointers
+    output     [1:0]          next_ok,
+    output     [19:0]         next_block,
+    input      [1:0]          next_take,
+
+    output reg                erase_count
+);
+
+    localparam BW    = (BLOCKS > 1) ? $clog2(BLOCKS) : 1;
+    localparam RW    = BW + 1;
+    localparam ROWS  = 2 * BLOCKS;
+    localparam integer LAST_ROW_I = ROWS - 1;
+    localparam [RW-1:0] LAST_ROW = LAST_ROW_I[RW-1:0];
+    // a sweep starts at most every PACE cycles
+    localparam integer PACE_I = (3 * ROWS > 2048) ? 3 * ROWS : 2048;
+    localparam [15:0] PACE = PACE_I[15:0];
+
+    localparam R_UNKNOWN = 2'd0, R_USED = 2'd1, R_BUSY = 2'd2, R_RETIRED = 2'd3;
+    localparam O_INIT = 3'd0, O_INC = 3'd1, O_DEC = 3'd2, O_SET = 3'd3, O_SWEEP = 3'd4;
+    localparam E_FREE = 2'd0, E_ERASING = 2'd1, E_ERASED = 2'd2;
+
+    integer j, k;
+
+    function [9:0] widen;
+        input [BW-1:0] b;
+        integer n;
+        begin
+            widen = 10'd0;
+            for (n = 0; n < BW; n = n + 1)
+                widen[n] = b[n];
+        end
+    endfunction
+
+    // row entries: state and mapped-line count
+    reg           ram_re, ram_we;
+    reg  [RW-1:0] ram_raddr, ram_waddr;
+    reg  [11:0]   ram_wdata;
+    wire [11:0]   ram_rdata;
+    pc_ram_2p #(.ADDR_W(RW), .DATA_W(12)) row_table (
+        .wclk(clk), .we(ram_we), .wbe(1'b1), .waddr(ram_waddr), .wdata(ram_wdata),
+        .rclk(clk), .re(ram_re), .raddr(ram_raddr), .rdata(ram_rdata)
+    );
+
+    // count changes wait in two queues
+    wire          incq_empty, decq_empty, incq_full, decq_full;
+    wire [RW-1:0] incq_head, decq_head;
+    wire [4:0]    incq_level, decq_level;
+    reg           incq_pop, decq_pop;
+    pc_sync_fifo #(.ADDR_W(4), .DATA_W(RW)) inc_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(inc_valid), .wr_data({inc_row[10], inc_row[BW-1:0]}), .full(incq_full),
+        .rd_en(incq_pop), .rd_data(incq_head), .empty(incq_empty), .level(incq_level)
+    );
+    pc_sync_fifo #(.ADDR_W(4), .DATA_W(RW)) dec_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(dec_valid), .wr_data({dec_row[10], dec_row[BW-1:0]}), .full(decq_full),
+        .rd_en(decq_pop), .rd_data(decq_head), .empty(decq_empty), .level(decq_level)
+    );
+
+    // erase slots {group, index}
+    reg [7:0]      es_state;
+    reg [4*BW-1:0] es_blk;
+    reg [31:0]     es_todo, es_left;
+    reg [3:0]      es_fail;
+    genvar ge;
+    generate
+        for (ge = 0; ge < 4; ge = ge + 1) begin : eslot
+            assign er_block[10*ge +: 10] = widen(es_blk[BW*ge +: BW]);
+        end
+        for (ge = 0; ge < 2; ge = ge + 1) begin : egroup
+            assign erasing[ge]  = es_state[4*ge +: 2] == E_ERASING || es_state[4*ge + 2 +: 2] == E_ERASING;
+            assign next_ok[ge]  = es_state[4*ge +: 2] == E_ERASED || es_state[4*ge + 2 +: 2] == E_ERASED;
+            assign next_block[10*ge +: 10] = es_state[4*ge +: 2] == E_ERASED ?
+                                             widen(es_blk[BW*(2*ge) +: BW]) : widen(es_blk[BW*(2*ge+1) +: BW]);
+        end
+    endgenerate
+    assign er_todo = es_todo;
+
+    // pending state writes
+    reg [1:0]     set_used, set_busy;
+    reg [2*BW-1:0] set_used_blk, set_busy_blk;
+    reg           set_retired;
+    reg [RW-1:0]  set_retired_row;
+
+    // sweep tallies by group
+    reg           sweeping, sweep_end;
+    reg [RW-1:0]  sweep_row;
+    reg [15:0]    pace;
+    reg [1:0]     cand_found;
+    reg [2*BW-1:0] cand_blk;
+
+    // engine: pick an operation, read its row, write it back
+    reg [1:0]     phase;
+    reg [2:0]     op;
+    reg [RW-1:0]  op_row;
+    reg [1:0]     op_state;
+    reg           init_busy;
+    reg [RW-1:0]  init_row;
+
+    wire [1:0]  rd_state = ram_rdata[11:10];
+    wire [9:0]  rd_count = ram_rdata[9:0];
+    wire        op_g     = op_row[RW-1];
+    wire [BW-1:0] op_blk = op_row[BW-1:0];
+
+    // a row of an active stripe is not erased
+    reg row_active;
+    always @(*) begin
+        row_active = 1'b0;
+        for (j = 0; j < ACCS; j = j + 1)
+            if (st_active[j] && st_group[j] == op_g && st_block[10*j +: 10] == widen(op_blk))
+                row_active = 1'b1;
+    end
+
+    always @(*) begin
+        ram_re    = phase == 2'd1 && op != O_INIT;
+        ram_raddr = op_row;
+        ram_we    = 1'b0;
+        ram_waddr = op_row;
+        ram_wdata = ram_rdata;
+        incq_pop  = 1'b0;
+        decq_pop  = 1'b0;
+        if (phase == 2'd1 && op == O_INIT) begin
+            ram_we    = 1'b1;
+            ram_wdata = {R_UNKNOWN, 10'd0};
+        end
+        if (phase == 2'd2) begin
+            case (op)
+                O_INC: begin
+                    ram_we    = 1'b1;
+                    ram_wdata = {rd_state, rd_count + 10'd1};
+                end
+                O_DEC: begin
+                    ram_we    = 1'b1;
+                    ram_wdata = {rd_state, rd_count - {9'd0, rd_count != 10'd0}};
+                end
+                O_SET: begin
+                    ram_we    = 1'b1;
+                    ram_wdata = {op_state, rd_count};
+                end
+                default: ;
+            endcase
+        end
+        if (phase == 2'd0 && !init_busy && set_used == 2'd0 && set_busy == 2'd0 && !set_retired) begin
+            decq_pop = !decq_empty;
+            incq_pop = decq_empty && !incq_empty;
+        end
+    end
+
+    // per-group counts of erase slots in use
+    wire [1:0] ahead0 = {1'b0, es_state[1:0] != E_FREE} + {1'b0, es_state[3:2] != E_FREE};
+    wire [1:0] ahead1 = {1'b0, es_state[5:4] != E_FREE} + {1'b0, es_state[7:6] != E_FREE};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            phase         <= 2'd0;
+            op            <= O_INIT;
+            op_row        <= {RW{1'b0}};
+            op_state      <= R_UNKNOWN;
+            init_busy     <= 1'b1;
+            init_row      <= {RW{1'b0}};
+            es_state      <= 8'd0;
+            es_blk        <= {4*BW{1'b0}};
+            es_todo       <= 32'd0;
+            es_left       <= 32'd0;
+            es_fail       <= 4'd0;
+            set_used      <= 2'd0;
+            set_busy      <= 2'd0;
+            set_used_blk  <= {2*BW{1'b0}};
+            set_busy_blk  <= {2*BW{1'b0}};
+            set_retired   <= 1'b0;
+            set_retired_row <= {RW{1'b0}};
+            sweeping      <= 1'b0;
+            sweep_end     <= 1'b0;
+            sweep_row     <= {RW{1'b0}};
+            pace          <= 16'd0;
+            cand_found    <= 2'd0;
+            cand_blk      <= {2*BW{1'b0}};
+            erase_count   <= 1'b0;
+        end else begin
+            sweep_end     <= 1'b0;
+            erase_count   <= 1'b0;
+            if (pace != 16'd0)
+                pace <= pace - 1'b1;
+
+            // requests of state writes
+            for (k = 0; k < 2; k = k + 1)
+                if (full_valid && full_row[10] == k[0]) begin
+                    set_used[k] <= 1'b1;
+                    set_used_blk[BW*k +: BW] <= full_row[BW-1:0];
+                end
+
+            // pick the next operation
+            case (phase)
+                2'd0: begin
+                    phase <= 2'd1;
+                    if (init_busy) begin
+                        op     <= O_INIT;
+                        op_row <= init_row;
+                        init_row <= init_row + 1'b1;
+                        if (init_row == LAST_ROW)
+                            init_busy <= 1'b0;
+                    end else if (set_used[0] || set_used[1]) begin
+                        op       <= O_SET;
+                        op_state <= R_USED;
+                        op_row   <= set_used[0] ? {1'b0, set_used_blk[0 +: BW]} : {1'b1, set_used_blk[BW +: BW]};
+                        if (set_used[0])
+                            set_used[0] <= 1'b0;
+                        else
+                            set_used[1] <= 1'b0;
+                    end else if (set_busy[0] || set_busy[1]) begin
+                        op       <= O_SET;
+                        op_state <= R_BUSY;
+                        op_row   <= set_busy[0] ? {1'b0, set_busy_blk[0 +: BW]} : {1'b1, set_busy_blk[BW +: BW]};
+                        if (set_busy[0])
+                            set_busy[0] <= 1'b0;
+                        else
+                            set_busy[1] <= 1'b0;
+                    end else if (set_retired) begin
+                        op          <= O_SET;
+                        op_state    <= R_RETIRED;
+                        op_row      <= set_retired_row;
+                        set_retired <= 1'b0;
+                    end else if (!decq_empty) begin
+                        op     <= O_DEC;
+                        op_row <= decq_head;
+                    end else if (!incq_empty) begin
+                        op     <= O_INC;
+                        op_row <= incq_head;
+                    end else if (sweeping) begin
+                        op     <= O_SWEEP;
+                        op_row <= sweep_row;
+                        sweep_row <= sweep_row == LAST_ROW ? {RW{1'b0}} : sweep_row + 1'b1;
+                        if (sweep_row == LAST_ROW)
+                            sweeping <= 1'b0;
+                    end else begin
+                        phase <= 2'd0;
+                        if (pace == 16'd0) begin
+                            sweeping   <= 1'b1;
+                            sweep_row  <= {RW{1'b0}};
+                            pace       <= PACE;
+                            cand_found <= 2'd0;
+                        end
+                    end
+                end
+                2'd1: phase <= op == O_INIT ? 2'd0 : 2'd2;
+                default: begin
+                    phase <= 2'd0;
+
+                    // tally the swept row for its group
+                    if (op == O_SWEEP) begin
+                        if ((rd_state == R_UNKNOWN || (rd_state == R_USED && rd_count == 10'd0 && !row_active)) &&
+                            !cand_found[op_g]) begin
+                            cand_found[op_g]        <= 1'b1;
+                            cand_blk[BW*op_g +: BW] <= op_blk;
+                        end
+                        if (op_row == LAST_ROW)
+                            sweep_end <= 1'b1;
+                    end
+                end
+            endcase
+
+            // erase issues and events
+            for (k = 0; k < 4; k = k + 1) begin
+                if (er_issue && er_issue_slot == k[1:0])
+                    es_todo[8*k + {29'd0, er_issue_ch}] <= 1'b0;
+                if (er_done && er_done_slot == k[1:0]) begin
+                    es_left[8*k + {29'd0, er_done_ch}] <= 1'b0;
+                    if (er_done_fail)
+                        es_fail[k] <= 1'b1;
+                end
+                if (es_state[2*k +: 2] == E_ERASING && es_todo[8*k +: 8] == 8'd0 && es_left[8*k +: 8] == 8'd0 &&
+                    !(er_done && er_done_slot == k[1:0])) begin
+                    es_state[2*k +: 2] <= es_fail[k] ? E_FREE : E_ERASED;
+                    if (es_fail[k]) begin
+                        set_retired     <= 1'b1;
+                        set_retired_row <= {k[1], es_blk[BW*k +: BW]};
+                    end
+                end
+            end
+
+            // hand an erased row to the row pointer, slot 0 of the group first
+            for (k = 0; k < 2; k = k + 1)
+                if (next_take[k]) begin
+                    if (es_state[4*k +: 2] == E_ERASED)
+                        es_state[4*k +: 2] <= E_FREE;
+                    else
+                        es_state[4*k + 2 +: 2] <= E_FREE;
+                end
+
+            // decide at the end of a sweep: erase an Empty row when fewer than two
+            // rows are erased or erasing ahead
+            if (sweep_end) begin
+                for (k = 0; k < 2; k = k + 1) begin
+                    if ((k == 0 ? ahead0 : ahead1) != 2'd2 && cand_found[k] && !loads_busy) begin
+                        set_busy[k] <= 1'b1;
+                        set_busy_blk[BW*k +: BW] <= cand_blk[BW*k +: BW];
+                        erase_count <= 1'b1;
+                        if (es_state[4*k +: 2] == E_FREE) begin
+                            es_state[4*k +: 2]     <= E_ERASING;
+                            es_blk[BW*(2*k) +: BW] <= cand_blk[BW*k +: BW];
+                            es_todo[16*k +: 8]     <= 8'hFF;
+                            es_left[16*k +: 8]     <= 8'hFF;
+                            es_fail[2*k]           <= 1'b0;
+                        end else begin
+                            es_state[4*k + 2 +: 2]   <= E_ERASING;
+                            es_blk[BW*(2*k+1) +: BW] <= cand_blk[BW*k +: BW];
+                            es_todo[16*k + 8 +: 8]   <= 8'hFF;
+                            es_left[16*k + 8 +: 8]   <= 8'hFF;
+                            es_fail[2*k+1]           <= 1'b0;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    wire unused = &{1'b0, incq_full, decq_full, incq_level, decq_level, inc_row, dec_row, full_row};
+
+endmodule
