@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pocono_ref.flash import Geometry  # noqa: E402
+from pocono_ref.flash import Geometry, entry_location  # noqa: E402
 from pocono_ref.stimulus import Case, syntax_errors  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests",
@@ -158,15 +158,49 @@ def dr06_prog_fail_open_stripe(case):
     case.readback()
 
 
+def open_stripe_read(case, lla):
+    """Stop unless a load of lla now misses the buffer and reads a line of an open stripe."""
+    device = case.device
+    if lla in device.open_slot or lla in device.older:
+        raise ValueError(f"{case.name}: LLA {lla:#x} is still in the buffer")
+    location = entry_location(device.forward[lla])
+    stripe = device.positions.get(location.position)
+    if stripe is None or stripe.sealed or stripe.acc is None:
+        raise ValueError(f"{case.name}: the stripe of LLA {lla:#x} is no longer open")
+
+
 def dr06_uncorrectable_open_stripe(case):
-    open_stripe_setup(case, 0x510)
-    case.comment("one corrected and one uncorrectable sector read of the programmed line")
+    failing = 0x510
+    case.comment("the model places the first line of the first stripe on die 1, block 0, "
+                 "page 0 (group 0, parity on channel 0)")
+    write_line(case, failing)
+    for lla in (failing + 1, failing + 2):
+        write_line(case, lla, (0, 5))
+    case.comment("wait until every store is in the buffer, then for the transfer of the "
+                 "complete line, while two Open lines keep its stripe open")
+    case.wait_acks()
+    case.idle(60_000)
+
+    # each read is armed alone and given time to happen, because a second bit_errors line
+    # on the same die replaces the first; stores to the Open lines hold off the flush interval
+    case.comment("a sector read with 16 bit errors, corrected")
+    case.store(line_address(failing + 1, 1))
+    open_stripe_read(case, failing)
     case.bit_errors(1, 16)
-    case.load(line_address(0x510, 3))
+    case.load(line_address(failing, 3))
+    case.idle(25_000)
+    case.comment("a sector read with 17 bit errors, rebuilt from the accumulator and the "
+                 "Open lines while the stripe is open")
+    case.store(line_address(failing + 2, 1))
+    open_stripe_read(case, failing)
+    uncorrectable = case.device.stats["sectors_uncorrectable"]
     case.bit_errors(1, 17)
-    case.load(line_address(0x510, 70))
-    case.load(line_address(0x510, 71))
-    write_line(case, 0x512, range(6, 12))
+    case.load(line_address(failing, 70))
+    if case.device.stats["sectors_uncorrectable"] != uncorrectable + 1:
+        raise ValueError(f"{case.name}: the model read no uncorrectable sector")
+    case.idle(25_000)
+    case.load(line_address(failing, 71))
+    write_line(case, failing + 2, range(6, 12))
     case.wait_idle()
     case.readback()
 
@@ -232,6 +266,49 @@ def dr09_core_reset_register(case):
     case.readback()
 
 
+def dr09_core_reset_register_rows(case):
+    rng = case.rng
+    groups = case.device.groups
+
+    def stripes(first, count, chunks):
+        for lla in range(first, first + 7 * count):
+            write_line(case, lla, chunks)
+            if (lla - first) % 7 == 6:
+                case.flush()
+
+    case.comment("dies of 8 blocks of 2 pages: a row holds two stripes of each group")
+    case.comment("before the reset: four stripes on rows of both groups, programmed")
+    stripes(0x1300, 4, (0, 37, 64, 127))
+    for lla in range(0x1300, 0x131C, 5):
+        case.store(line_address(lla, 37), mask=rng.getrandbits(64))
+    case.wait_idle()
+    rows_before = [group.block for group in groups]
+
+    case.comment("stores in flight at the reset, some over programmed chunks")
+    write_line(case, 0x1320, range(3))
+    write_line(case, 0x1321, range(3))
+    for lla in (0x1301, 0x1309, 0x1311):
+        case.store(line_address(lla, 64), mask=rng.getrandbits(64))
+    case.reset("core_reg")
+    case.comment("a store in the first cycle after the reset, and a load of it")
+    case.store(line_address(0x1302, 0))
+    case.load(line_address(0x1302, 0))
+
+    case.comment("after the reset: six more stripes, so both groups take and erase new rows")
+    stripes(0x1330, 6, (1, 100))
+    for lla in (0x1303, 0x1310, 0x131B):
+        case.store(line_address(lla, 127), mask=rng.getrandbits(64))
+    case.load(line_address(0x1303, 127))
+    case.flush()
+    for group, before in zip(groups, rows_before):
+        if group.block == before:
+            raise ValueError(f"{case.name}: group {group.index} took no new row after the reset")
+    case.comment("wait longer than an erase (2 ms), then read everything back")
+    case.idle(300_000)
+    case.wait_idle()
+    case.readback()
+
+
 def dr09_core_reset_pin(case):
     case.comment(PIN_RULE, expected=True)
     case.comment("phase A: stores that are acknowledged before the reset")
@@ -251,6 +328,22 @@ def dr09_core_reset_pin(case):
     case.load(line_address(0x777, 0))
     case.wait_idle()
     case.readback()
+
+
+def rate_sustained(case):
+    first, last = 0x1400 * 128 + 64, 0x1480 * 128 + 32
+    case.comment("16,352 back-to-back full stores from the middle of one line to the middle "
+                 "of another, 1 MB, so the program rate can be measured with the buffer full")
+    case.comment("each word of a chunk is its byte address plus its word number")
+    for chunk in range(first, last):
+        address = chunk << 6
+        data = b"".join(((address + word) & 0xFFFF_FFFF).to_bytes(4, "little")
+                        for word in range(16))
+        case.store(address, data)
+    case.wait_acks()
+    case.comment("every 64th chunk, the first and the last, instead of a full read-back")
+    for chunk in sorted(set(range(first, last, 64)) | {first, last - 1}):
+        case.load(chunk << 6)
 
 
 def dr10_log_wrap(case):
@@ -402,6 +495,7 @@ def bch_error_counts(case):
     case.readback()
 
 
+# a case's seed follows its place in this list, so new cases are added at the end
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
      "dirty-data hits, then flash", (), ()),
@@ -441,6 +535,11 @@ CASES = [
      "its copy-forward", (), ()),
     ("bch_error_counts", bch_error_counts, "sector reads with 1 to 17 bit errors on a "
      "programmed, padded stripe", (), ()),
+    ("dr09_core_reset_register_rows", dr09_core_reset_register_rows, "sequenced core reset "
+     "with programmed rows in both groups, then new rows", (("BLOCKS", 8), ("PAGES", 2)),
+     Geometry(blocks=8, pages=2)),
+    ("rate_sustained", rate_sustained, "1 MB of back-to-back full stores for the sustained "
+     "program rate", (), ()),
 ]
 
 

@@ -63,6 +63,9 @@ Running cases
    * - ``+link_trace``
      - off
      - print every device control frame the host partner receives outside the up state, and every one with a flag other than RX_ALIGNED
+   * - ``+rate_target=N``
+     - 280
+     - host data rate in MB/s that the ``rate_*`` cases must reach
 
 The options without a plus sign are environment variables of the runner.
 
@@ -163,7 +166,11 @@ Checks
    * - ``dr11_link_reset*``
      - the link retrained, and (by the response check) no load was answered twice
    * - ``dr09_*``
-     - the exchange after the core reset carried RESTART
+     - the exchange after the core reset carried RESTART. The block erases of each group since the last register core reset are printed.
+   * - ``dr06_uncorrectable_open_stripe``
+     - at least one read with more than 16 injected bit errors was made before the parity page of its stripe was programmed, so the decoder met an uncorrectable sector while the stripe's parity existed only in its accumulator
+   * - ``rate_*``
+     - host data programmed to flash at 280 MB/s or more with the buffer full, over at least 64 data lines and 1 ms (see Sustained rate)
    * - ``rv04_*``
      - the clock slip caused a retrain
 
@@ -187,8 +194,11 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``dr05_burst_rate``
      - store payload into the buffer of at least 396 MB/s
      - 30 ms
-   * - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``rv01_late_prog_fail``, ``rv05_parity_prog_fail``
+   * - ``dr06_prog_fail_open_stripe``, ``rv01_late_prog_fail``, ``rv05_parity_prog_fail``
      - none beyond the check of every case that each injected failure met a program and each injected bit error a read
+     - 30 ms
+   * - ``dr06_uncorrectable_open_stripe``
+     - a sector beyond correction read before its stripe's parity page was programmed
      - 30 ms
    * - ``dr06_flash_reset_during_program``
      - no die operation is aborted, because a flash reset must not reset a die
@@ -198,6 +208,9 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
      - 30 ms
    * - ``dr09_core_reset_register``
      - RESTART in the exchange after the reset
+     - 30 ms
+   * - ``dr09_core_reset_register_rows``
+     - RESTART in the exchange, on dies of 8 blocks of 2 pages, so that the rows programmed before the reset must survive it while both groups take and erase new rows
      - 30 ms
    * - ``dr09_core_reset_pin``
      - RESTART in the exchange. Program aborts by the power-up ``FFh`` are allowed here.
@@ -222,6 +235,9 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
      - 30 ms
    * - ``registers_*``, ``trace_readout``
      - the register lines, and in ``trace_readout`` the trace records
+     - 30 ms
+   * - ``rate_sustained``
+     - host data to flash of at least 280 MB/s with the buffer full
      - 30 ms
 
 The register and trace cases are written by ``model/gen_register_cases.py``, which extends the reference model's case generator with the register lines above. It holds the register map of the Host interface (address, access, reset value and the bits a write keeps) and takes the counter values, SLOTS and ACCUMULATORS from the reference model's device at the point of the read. ``python3 model/gen_register_cases.py --check`` compares the committed files with its output. The generator gives the model's selector the interval registers as they are written, in steps of 64 cycles.
@@ -422,6 +438,11 @@ The whole top level with its models ran at 17 to 27 simulated microseconds per w
 
 The synthesized netlist of commit ``c4a15f6`` runs the ``smoke`` case under Verilator at 10.2 us/s (6.4 ms in 633 s) after a build of 1831 s, and that of ``58f61ae`` ran it at 7.1 us/s after 3242 s on a busier machine (``scripts/netlist_sim.sh``, run record Sign-off checks, section Netlist simulation). The netlist's pads are the project's cells in ``sim/netlist/pc_netlist_pads.v``, one for each TRELLIS_IO direction, the inferred multipliers use ``sim/netlist/MULT18X18D.v``, and every other cell is a Yosys or project model.
 
+Sustained rate
+--------------
+
+Each die counts the lines whose array program it starts, by the kind in the spare word (data, parity or pad). The testbench counts a data line as started under pressure when the host partner still holds stores of the stream that it has not sent, and the stream ends with the requests given before the first ``wait_acks`` or ``wait_idle``. The window opens at the 24th data line started under pressure, after the first program rounds that drain the lines gathered during the first erases, and closes at the last one. The host data rate is the number of data lines started in the window times 8192 bytes over its length. The testbench also prints the rate of all lines (parity and pad included) and of store acknowledgements over the same window. The check fails if the window holds fewer than 64 data lines or lasts less than 1 ms, so a stream too short to measure never passes.
+
 Host link partner
 -----------------
 
@@ -506,7 +527,7 @@ Read data is driven tREA (16 ns) after RE# falls, or tCEA (25 ns) after CE# fall
 
 An ``FFh`` while the array programs or erases aborts the operation. The die stays busy until the operation's time has passed and then for tRST, the page is left as unreadable as a failed one and the block is not erased. The die counts such aborts, because only a pin reset of the device may cause them.
 
-A testbench task makes the next program of a block and page fail (both plane pages are then corrupted beyond correction) and another flips a given number of distinct random bits in the next page read, within the 1052 bytes from the read column.
+A testbench task makes the next program of a block and page fail (both plane pages are then corrupted beyond correction) and another flips a given number of distinct random bits in the next page read, within the 1052 bytes from the read column. A second request before that read replaces the first. The die prints every read that carries injected errors with its block, page, plane and column, and the testbench adds whether the parity page of that stripe was already programmed.
 
 SDRAM
 -----

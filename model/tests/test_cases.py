@@ -63,3 +63,32 @@ def test_model_disagreement_is_reported():
     case.wait_idle()
     with pytest.raises(ModelMismatch):
         case.load(0x2000)
+
+
+def test_open_stripe_read_rejects_a_sealed_stripe():
+    # break check: once a flush has sealed the stripe and programmed its parity, the
+    # uncorrectable read of dr06_uncorrectable_open_stripe would no longer test an open stripe
+    case = Case("sealed", "flushed stripe", random.Random(1))
+    gen_cases.write_line(case, 0x510)
+    case.store(gen_cases.line_address(0x511, 0))
+    case.store(gen_cases.line_address(0x512, 0))
+    case.idle(60_000)
+    gen_cases.open_stripe_read(case, 0x510)
+    case.flush()
+    case.wait_idle()
+    with pytest.raises(ValueError, match="no longer open"):
+        gen_cases.open_stripe_read(case, 0x510)
+
+
+def test_rows_case_needs_new_rows_after_the_reset(monkeypatch):
+    # break check: with too few stripes after the reset no group takes a new row
+    original = gen_cases.write_line
+
+    def fewer(case, lla, chunks=range(128)):
+        if lla >= 0x1330:
+            return
+        original(case, lla, chunks)
+
+    monkeypatch.setattr(gen_cases, "write_line", fewer)
+    with pytest.raises(ValueError, match="took no new row"):
+        gen_cases.build("dr09_core_reset_register_rows")

@@ -59,6 +59,7 @@ module onfi_die #(
     localparam real EPS    = 0.001;
 
     localparam integer SECTOR_SPAN = 1052;
+    localparam integer SPARE_TOP   = 4211;
     localparam integer MAX_ERR     = 64;
     localparam integer MAX_FAILS   = 16;
     localparam integer PRINT_LIMIT = 20;
@@ -98,6 +99,13 @@ module onfi_die #(
     integer erases;
     integer program_fails_injected;
     integer read_errors_injected;
+    integer error_reads;
+    integer error_read_block;
+    integer error_read_page;
+    integer error_read_bits;
+    integer data_programs;
+    integer parity_programs;
+    integer pad_programs;
     integer resets_during_array;
     integer glitches;
 
@@ -182,6 +190,13 @@ module onfi_die #(
         erases = 0;
         program_fails_injected = 0;
         read_errors_injected = 0;
+        error_reads = 0;
+        error_read_block = -1;
+        error_read_page = -1;
+        error_read_bits = 0;
+        data_programs = 0;
+        parity_programs = 0;
+        pad_programs = 0;
         resets_during_array = 0;
 
         rdy = 1'b1;
@@ -437,6 +452,14 @@ module onfi_die #(
                     for (k = 0; k < PAGE_BYTES; k = k + 1)
                         pool[slot*PAGE_BYTES + k] = cache_reg[p*PAGE_BYTES + k];
                 end
+
+                // count the line's kind from bits 31 (pad) and 30 (parity) of its spare word
+                if (cache_reg[SPARE_TOP][7])
+                    pad_programs = pad_programs + 1;
+                else if (cache_reg[SPARE_TOP][6])
+                    parity_programs = parity_programs + 1;
+                else
+                    data_programs = data_programs + 1;
                 programs = programs + 1;
             end
             array_go = 1'b1;
@@ -570,6 +593,16 @@ module onfi_die #(
                 end
             end
             read_errors_injected = read_errors_injected + n;
+
+            // report every read that carries injected errors, so a case can see what the decoder got
+            if (n > 0) begin
+                error_read_block = row_block[read_plane];
+                error_read_page = row_page[read_plane];
+                error_read_bits = n;
+                error_reads = error_reads + 1;
+                $display("%0.1f ns onfi_die %0d: %0d bit errors in the read of block %0d page %0d plane %0d from column %0d",
+                         $realtime, DIE_ID, n, error_read_block, error_read_page, read_plane, column);
+            end
             data_mode = 1'b1;
             status_mode = 1'b0;
         end

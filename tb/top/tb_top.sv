@@ -81,6 +81,22 @@ module tb_top;
     integer        die_aborts [0:15];
     integer        die_glitches [0:15];
     integer        die_unused_faults [0:15];
+    integer        die_data_lines [0:15];
+    integer        die_parity_lines [0:15];
+    integer        die_pad_lines [0:15];
+    reg            page_programmed [0:16*BLOCKS*PAGES-1];
+
+    // erases per group, and those since the last register core reset
+    integer        group_erases [0:1];
+    integer        erases_at_core_reset [0:1];
+    integer        core_resets = 0;
+
+    initial begin
+        group_erases[0] = 0;
+        group_erases[1] = 0;
+        erases_at_core_reset[0] = 0;
+        erases_at_core_reset[1] = 0;
+    end
 
     genvar d;
     generate
@@ -100,6 +116,27 @@ module tb_top;
                 if (error_requests[d] != 0)
                     die.inject_read_errors(error_bits[d]);
 
+            // line programs, erases and reads with injected errors, for the case checks
+            always @(die.programs)
+                if (die.programs != 0)
+                    page_programmed[(d*BLOCKS + die.array_block[0])*PAGES + die.array_page[0]] = 1'b1;
+
+            always @(die.erases)
+                if (die.erases != 0)
+                    block_erased(d, die.array_block[0]);
+
+            always @(die.data_programs)
+                if (die.data_programs != 0)
+                    line_started(1'b1);
+
+            always @(die.parity_programs or die.pad_programs)
+                if (die.parity_programs != 0 || die.pad_programs != 0)
+                    line_started(1'b0);
+
+            always @(die.error_reads)
+                if (die.error_reads != 0)
+                    error_read(d, die.error_read_block, die.error_read_page, die.error_read_bits);
+
             always @(collect) begin
                 die_errors[d] = die.timing_errors + die.order_errors + die.command_errors;
                 die_programs[d] = die.programs;
@@ -107,6 +144,9 @@ module tb_top;
                 die_erases[d] = die.erases;
                 die_aborts[d] = die.resets_during_array;
                 die_glitches[d] = die.glitches;
+                die_data_lines[d] = die.data_programs;
+                die_parity_lines[d] = die.parity_programs;
+                die_pad_lines[d] = die.pad_programs;
                 die_unused_faults[d] = die.fail_count;
                 if (die.pending_read_errors != 0)
                     die_unused_faults[d] = die_unused_faults[d] + 1;
@@ -739,8 +779,12 @@ module tb_top;
                 rst_n = 1'b0;
                 #(2000);
                 rst_n = 1'b1;
-            end else if (domain == "core_reg")
+            end else if (domain == "core_reg") begin
+                core_resets = core_resets + 1;
+                erases_at_core_reset[0] = group_erases[0];
+                erases_at_core_reset[1] = group_erases[1];
                 write_register(REG_CONTROL, 32'h2);
+            end
             else if (domain == "link")
                 write_register(REG_CONTROL, 32'h4);
             else if (domain == "flash")
@@ -818,9 +862,11 @@ module tb_top;
                             #(8.0 * number);
                         end else if (word == "wait_acks") begin
                             note($sformatf("line %0d: wait_acks", stim_line));
+                            end_of_stream;
                             wait_until_acked;
                         end else if (word == "wait_idle") begin
                             note($sformatf("line %0d: wait_idle", stim_line));
+                            end_of_stream;
                             wait_buffer_idle;
                         end else if (word == "flush") begin
                             wait_sent;
@@ -928,6 +974,108 @@ module tb_top;
                      (RATE_LAST - RATE_FIRST) * 64.0 / (t_rate_last - t_rate_first) * 1000.0 : 0.0;
     endfunction
 
+    task block_erased(input integer die_index, input integer block);
+        integer page;
+        begin
+            for (page = 0; page < PAGES; page = page + 1)
+                page_programmed[(die_index*BLOCKS + block)*PAGES + page] = 1'b0;
+            group_erases[die_index / 8] = group_erases[die_index / 8] + 1;
+        end
+    endtask
+
+    // Reads with injected errors. A stripe at page p has its parity on channel p mod 8 of
+    // its group, so a read made before that die programs the page reads an open stripe,
+    // whose parity exists only in the accumulator.
+    integer error_reads = 0;
+    integer open_stripe_uncorrectable = 0;
+
+    task error_read(input integer die_index, input integer block, input integer page, input integer bits);
+        integer parity_die;
+        reg     parity_programmed;
+        begin
+            parity_die = (die_index / 8) * 8 + page % 8;
+            parity_programmed = page_programmed[(parity_die*BLOCKS + block)*PAGES + page];
+            error_reads = error_reads + 1;
+            if (bits > 16 && !parity_programmed)
+                open_stripe_uncorrectable = open_stripe_uncorrectable + 1;
+            note($sformatf("die %0d read block %0d page %0d with %0d injected bit errors (%0s), parity page on die %0d %0s",
+                           die_index, block, page, bits, bits > 16 ? "beyond correction" : "correctable",
+                           parity_die, parity_programmed ? "programmed" : "not yet programmed"));
+        end
+    endtask
+
+    // Sustained rate. Lines count from the start of their array program. The window opens
+    // at the RATE_SKIP-th data line started while the host still holds unsent stores and
+    // closes at the last such line, so the buffer stays full throughout.
+    localparam integer RATE_SKIP = 24;
+    localparam integer RATE_MIN_LINES = 64;
+    integer data_lines = 0;
+    integer other_lines = 0;
+    integer pressed_lines = 0;
+    integer window_data_first = 0, window_data_last = 0;
+    integer window_other_first = 0, window_other_last = 0;
+    integer window_acks_first = 0, window_acks_last = 0;
+    real    t_window_first = -1.0, t_window_last = -1.0;
+    integer rate_target = 280;
+    integer stream_tail = -1;
+
+    initial
+        if (!$value$plusargs("rate_target=%d", rate_target))
+            rate_target = 280;
+
+    task line_started(input reg data_line);
+        begin
+            if (data_line)
+                data_lines = data_lines + 1;
+            else
+                other_lines = other_lines + 1;
+            if (data_line && host.sent_high < (stream_tail >= 0 ? stream_tail : host.tail)) begin
+                pressed_lines = pressed_lines + 1;
+                if (pressed_lines == RATE_SKIP) begin
+                    t_window_first = $realtime;
+                    window_data_first = data_lines;
+                    window_other_first = other_lines;
+                    window_acks_first = host.stores_acked;
+                end else if (pressed_lines > RATE_SKIP) begin
+                    t_window_last = $realtime;
+                    window_data_last = data_lines;
+                    window_other_last = other_lines;
+                    window_acks_last = host.stores_acked;
+                end
+            end
+        end
+    endtask
+
+    function real window_rate(input integer lines);
+        window_rate = (t_window_last > t_window_first && t_window_first >= 0.0) ?
+                      lines * 8192.0 / (t_window_last - t_window_first) * 1000.0 : 0.0;
+    endfunction
+
+    // The stream of a rate case ends with the requests given before its first wait
+    task end_of_stream;
+        if (stream_tail < 0)
+            stream_tail = host.tail;
+    endtask
+
+    task rate_check;
+        real    data_rate, line_rate, ack_rate, span_us;
+        integer window_lines;
+        begin
+            window_lines = window_data_last - window_data_first;
+            span_us = (t_window_last - t_window_first) / 1000.0;
+            data_rate = window_rate(window_lines);
+            line_rate = window_rate(window_lines + window_other_last - window_other_first);
+            ack_rate = window_rate(window_acks_last - window_acks_first) / 128.0;
+            note($sformatf("rate window %0.1f to %0.1f us: %0d data lines, %0d parity and pad lines, %0d stores acknowledged",
+                           t_window_first / 1000.0, t_window_last / 1000.0, window_lines,
+                           window_other_last - window_other_first, window_acks_last - window_acks_first));
+            note($sformatf("flash lines %0.1f MB/s, store acknowledgements %0.1f MB/s", line_rate, ack_rate));
+            check(window_lines >= RATE_MIN_LINES && span_us >= 1000.0 && data_rate >= rate_target,
+                  $sformatf("sustained host data to flash %0.1f MB/s over %0d data lines in %0.1f us with the buffer full, target %0d MB/s",
+                            data_rate, window_lines, span_us, rate_target));
+        end
+    endtask
+
     function reg starts_with(input string text, input string prefix);
         starts_with = (text.len() >= prefix.len()) && (text.substr(0, prefix.len() - 1) == prefix);
     endfunction
@@ -949,6 +1097,15 @@ module tb_top;
                 check(host.retrains >= 1, "the link reset retrained the link");
             if (starts_with(case_name, "dr09"))
                 check(host.restarts_seen >= 1, "the exchange after the core reset carried RESTART");
+            if (starts_with(case_name, "dr09") && core_resets > 0)
+                note($sformatf("block erases since the last core reset: %0d in group 0, %0d in group 1",
+                               group_erases[0] - erases_at_core_reset[0], group_erases[1] - erases_at_core_reset[1]));
+            if (case_name == "dr06_uncorrectable_open_stripe")
+                check(open_stripe_uncorrectable >= 1,
+                      $sformatf("%0d reads beyond correction before their stripe's parity was programmed, of %0d reads with injected errors",
+                                open_stripe_uncorrectable, error_reads));
+            if (starts_with(case_name, "rate_"))
+                rate_check;
             if (starts_with(case_name, "rv04"))
                 check(host.retrains >= 1, "the word slip caused a retrain");
             if (case_name == "model_link_lost_tail")
@@ -1086,6 +1243,8 @@ module tb_top;
                            host.frames_sent, host.replays, host.naks_seen, host.retrains, host.timeouts, host.rx_bad_frames));
             note($sformatf("flash: %0d page programs, %0d page reads, %0d block erases, %0d zero-width strobe pulses ignored",
                            total_programs, total_reads, total_erases, total_glitches));
+            note($sformatf("flash lines: %0d data, %0d parity and pad; %0d reads with injected errors",
+                           data_lines, other_lines, error_reads));
             if (burst_rate(1'b0) > 0.0)
                 note($sformatf("store acknowledgement rate %0.1f MB/s", burst_rate(1'b0)));
             $display("[tb] case %s simulated %0.1f us", case_name, $realtime / 1000.0);
