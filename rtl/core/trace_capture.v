@@ -128,6 +128,17 @@ module trace_capture #(
         bin3 = {g[2], g[2] ^ g[1], g[2] ^ g[1] ^ g[0]};
     endfunction
 
+    // Compare a count with a constant in LUTs, bit by bit from the
+    // bottom, where a carry chain would take a cell for every two bits
+    function above(input [31:0] x, input [31:0] k);
+        integer b;
+        begin
+            above = 1'b0;
+            for (b = 0; b < 32; b = b + 1)
+                above = k[b] ? (x[b] && above) : (x[b] || above);
+        end
+    endfunction
+
     // FIFO pointers, 512 entries and a wrap bit
     function [9:0] gray10(input [9:0] b);
         gray10 = b ^ (b >> 1);
@@ -142,8 +153,20 @@ module trace_capture #(
         end
     endfunction
 
+    // The prototype's ring ends at the top of the record address space, so
+    // the increment's carry marks the wrap and only the base bits are set.
+    // A ring that ends lower compares with its last slot.
+    localparam TOP_END = (LAST == {AW{1'b1}});
+
     function [AW-1:0] next_index(input [AW-1:0] x);
-        next_index = (x == LAST) ? FIRST : x + 1'b1;
+        reg [AW:0] sum;
+        begin
+            sum = {1'b0, x} + 1'b1;
+            if (TOP_END)
+                next_index = sum[AW-1:0] | (sum[AW] ? FIRST : {AW{1'b0}});
+            else
+                next_index = (x == LAST) ? FIRST : sum[AW-1:0];
+        end
     endfunction
 
     // The record FIFO's read-side reset and the packet reset are also sampled
@@ -164,26 +187,149 @@ module trace_capture #(
     pc_reset_sync reset_packet   (.clk(usb_clk), .arst(usb_rst | ring_arst), .rst(packet_rst));
 
     // ------------------------------------------------------------------
+    // core_clk: every event input lands in a flip-flop at the boundary,
+    // with no logic in front of it, because the sources sit all over the die
+
+    reg         req_valid_q, req_ready_q, req_op_q, req_last_q, store_ack_q;
+    reg  [25:0] req_chunk_q;
+    reg  [4:0]  req_tag_q;
+    reg  [15:0] req_mask_q;
+    reg         rsp_valid_q, rsp_ready_q, rsp_last_q;
+    reg  [4:0]  rsp_tag_q;
+    reg  [7:0]  rsp_status_q;
+    reg  [25:0] rsp_chunk_q;
+    reg  [15:0] response_number_q;
+
+    reg  [CHANNELS-1:0]    cmd_valid_q, cmd_ready_q, evt_valid_q, evt_ready_q;
+    reg  [49*CHANNELS-1:0] cmd_fields_q;
+    reg  [13*CHANNELS-1:0] evt_fields_q;
+
+    reg         link_up_q, link_clock_q, link_reset_q;
+    reg  [47:0] link_counts_q;
+    reg  [15:0] ack_number_q, credit_limit_q;
+    reg         domain_event_q, flush_req_q, flush_busy_q;
+    reg  [2:0]  domain_code_q;
+    reg  [7:0]  open_slots_q;
+    reg  [47:0] timestamp_q;
+    reg  [2:0]  trace_ctrl_q;
+    reg  [7:0]  trace_mask_q;
+    reg         counters_clear_q;
+    integer     cb;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            req_valid_q       <= 1'b0;
+            req_ready_q       <= 1'b0;
+            req_op_q          <= 1'b0;
+            req_last_q        <= 1'b0;
+            req_chunk_q       <= 26'd0;
+            req_tag_q         <= 5'd0;
+            req_mask_q        <= 16'd0;
+            store_ack_q       <= 1'b0;
+            rsp_valid_q       <= 1'b0;
+            rsp_ready_q       <= 1'b0;
+            rsp_last_q        <= 1'b0;
+            rsp_tag_q         <= 5'd0;
+            rsp_status_q      <= 8'd0;
+            rsp_chunk_q       <= 26'd0;
+            response_number_q <= 16'd0;
+            cmd_valid_q       <= {CHANNELS{1'b0}};
+            cmd_ready_q       <= {CHANNELS{1'b0}};
+            cmd_fields_q      <= {49*CHANNELS{1'b0}};
+            evt_valid_q       <= {CHANNELS{1'b0}};
+            evt_ready_q       <= {CHANNELS{1'b0}};
+            evt_fields_q      <= {13*CHANNELS{1'b0}};
+            link_up_q         <= 1'b0;
+            link_clock_q      <= 1'b0;
+            link_reset_q      <= 1'b0;
+            link_counts_q     <= 48'd0;
+            ack_number_q      <= 16'd0;
+            credit_limit_q    <= 16'd0;
+            domain_event_q    <= 1'b0;
+            domain_code_q     <= 3'd0;
+            flush_req_q       <= 1'b0;
+            flush_busy_q      <= 1'b0;
+            open_slots_q      <= 8'd0;
+            timestamp_q       <= 48'd0;
+            trace_ctrl_q      <= 3'd0;
+            trace_mask_q      <= 8'd0;
+            counters_clear_q  <= 1'b0;
+        end else begin
+            req_valid_q       <= req_valid;
+            req_ready_q       <= req_ready;
+            req_op_q          <= req_op;
+            req_last_q        <= req_last;
+            req_chunk_q       <= req_chunk;
+            req_tag_q         <= req_tag;
+            req_mask_q        <= req_mask;
+            store_ack_q       <= store_ack;
+            rsp_valid_q       <= rsp_valid;
+            rsp_ready_q       <= rsp_ready;
+            rsp_last_q        <= rsp_last;
+            rsp_tag_q         <= rsp_tag;
+            rsp_status_q      <= rsp_status;
+            rsp_chunk_q       <= rsp_chunk;
+            response_number_q <= response_number;
+            cmd_valid_q       <= cmd_valid;
+            cmd_ready_q       <= cmd_ready;
+            evt_valid_q       <= evt_valid;
+            evt_ready_q       <= evt_ready;
+            // per channel {id, op, pad, parity, ce, block, page, LLA, sector} and {kind, id, status 7, 4:0}
+            for (cb = 0; cb < CHANNELS; cb = cb + 1) begin
+                cmd_fields_q[49*cb +: 49] <= {cmd_id[6*cb +: 6], cmd_op[3*cb +: 2], cmd_pad[cb],
+                                              cmd_spare[64*cb + 30], cmd_ce[cb], cmd_block[10*cb +: 10],
+                                              cmd_page[6*cb +: 6], cmd_spare[64*cb +: 19], cmd_sector[3*cb +: 3]};
+                evt_fields_q[13*cb +: 13] <= {evt_kind[cb], evt_id[6*cb +: 6], evt_status[8*cb + 7],
+                                              evt_status[8*cb +: 5]};
+            end
+            link_up_q         <= link_up;
+            link_clock_q      <= link_clock;
+            link_reset_q      <= link_reset_req;
+            link_counts_q     <= {stat_replays[7:0], stat_resets[7:0], stat_overruns[7:0],
+                                  stat_old_frames[7:0], stat_naks[7:0], stat_bad_frames[7:0]};
+            ack_number_q      <= ack_number;
+            credit_limit_q    <= credit_limit;
+            domain_event_q    <= domain_event;
+            domain_code_q     <= domain_code;
+            flush_req_q       <= flush_req;
+            flush_busy_q      <= flush_busy;
+            open_slots_q      <= open_slots;
+            timestamp_q       <= timestamp;
+            trace_ctrl_q      <= trace_ctrl;
+            trace_mask_q      <= trace_mask;
+            counters_clear_q  <= counters_clear;
+        end
+    end
+
+    wire ring_full_core;
+    wire capture_on = trace_ctrl_q[0] && !(trace_ctrl_q[1] && ring_full_core);
+    // class 4 (rows) has no source yet, and the capture record takes its
+    // class from the mask alone
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0] class_on = capture_on ? trace_mask_q : 8'd0;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // ------------------------------------------------------------------
     // core_clk: request numbering and the stores waiting for their ack
 
-    wire req_take   = req_valid && req_ready;
-    wire store_done = req_take && !req_op && req_last;
-    wire load_take  = req_take && req_op && req_last;
-    wire rsp_take   = rsp_valid && rsp_ready && rsp_last;
+    wire req_take   = req_valid_q && req_ready_q;
+    wire store_done = req_take && !req_op_q && req_last_q;
+    wire load_take  = req_take && req_op_q && req_last_q;
+    wire rsp_take   = rsp_valid_q && rsp_ready_q && rsp_last_q;
 
     reg  [15:0] req_seq;
     reg         store_masked;
-    wire        beat_masked = (req_mask != 16'hFFFF);
+    wire        beat_masked = (req_mask_q != 16'hFFFF);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             req_seq      <= 16'd0;
             store_masked <= 1'b0;
         end else begin
-            if (req_take && req_last)
+            if (req_take && req_last_q)
                 req_seq <= req_seq + 16'd1;
-            if (req_take && !req_op)
-                store_masked <= req_last ? 1'b0 : (store_masked | beat_masked);
+            if (req_take && !req_op_q)
+                store_masked <= req_last_q ? 1'b0 : (store_masked | beat_masked);
         end
     end
 
@@ -193,85 +339,130 @@ module trace_capture #(
 
     pc_sync_fifo #(.ADDR_W(3), .DATA_W(43)) store_queue (
         .clk(clk), .rst(rst),
-        .wr_en(store_done), .wr_data({store_masked | beat_masked, req_seq, req_chunk}), .full(),
-        .rd_en(store_ack), .rd_data(store_head), .empty(store_empty), .level()
+        .wr_en(store_done), .wr_data({store_masked | beat_masked, req_seq, req_chunk_q}), .full(),
+        .rd_en(store_ack_q), .rd_data(store_head), .empty(store_empty), .level()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    wire store_event = store_ack && !store_empty;
+    wire store_event = store_ack_q && !store_empty;
 
     // ------------------------------------------------------------------
     // core_clk: command table, written at each channel command and read
-    // at each channel event
+    // at each channel event. Both wait per channel and are taken one a
+    // cycle, lowest channel first.
 
-    reg  [CHANNELS-1:0]    cmd_pending;
-    reg  [49*CHANNELS-1:0] cmd_info;
-    integer c, ct, ce;
+    localparam CI = 49;   // id 6, then the 43 bits the table keeps
+    localparam EI = 13;   // kind, id 6, status 6
 
-    // Pick the lowest channel with a command to record
-    wire [CHANNELS-1:0] table_grant = cmd_pending & ~(cmd_pending - 1'b1);
-    wire                table_we    = (cmd_pending != {CHANNELS{1'b0}});
-    reg  [2:0]          table_ch;
-    reg  [48:0]         table_pick;
+    reg  [CHANNELS-1:0]    cmd_pending, evt_pending;
+    reg  [CI*CHANNELS-1:0] cmd_info;
+    reg  [EI*CHANNELS-1:0] evt_info;
+    reg                    xfer_wait, table_write, e_valid, chan_valid;
+    integer                c, ct;
+
+    // A transfer record waits in the table stage, so the next command waits
+    // for it; a channel event is read only when its record has a free hold
+    wire table_free = !xfer_wait;
+    wire lookup_free = !e_valid && !chan_valid;
+
+    reg  [CHANNELS-1:0] table_grant, lookup_grant;
+    reg  [CI-1:0]       table_pick;
+    reg  [EI-1:0]       lookup_pick;
+    reg  [2:0]          pick_ch, lookup_ch;
+    reg                 cmd_seen, evt_seen;
+
     always @(*) begin
-        table_ch   = 3'd0;
-        table_pick = 49'd0;
+        table_grant  = {CHANNELS{1'b0}};
+        lookup_grant = {CHANNELS{1'b0}};
+        cmd_seen     = 1'b0;
+        evt_seen     = 1'b0;
         for (c = 0; c < CHANNELS; c = c + 1) begin
-            table_ch   = table_ch | (c[2:0] & {3{table_grant[c]}});
-            table_pick = table_pick | (cmd_info[49*c +: 49] & {49{table_grant[c]}});
+            table_grant[c]  = cmd_pending[c] && !cmd_seen && table_free;
+            lookup_grant[c] = evt_pending[c] && !evt_seen && lookup_free;
+            cmd_seen        = cmd_seen || cmd_pending[c];
+            evt_seen        = evt_seen || evt_pending[c];
+        end
+        table_pick  = {CI{1'b0}};
+        lookup_pick = {EI{1'b0}};
+        pick_ch     = 3'd0;
+        lookup_ch   = 3'd0;
+        for (c = 0; c < CHANNELS; c = c + 1) begin
+            table_pick  = table_pick | (cmd_info[CI*c +: CI] & {CI{table_grant[c]}});
+            lookup_pick = lookup_pick | (evt_info[EI*c +: EI] & {EI{lookup_grant[c]}});
+            pick_ch     = pick_ch | (c[2:0] & {3{table_grant[c]}});
+            lookup_ch   = lookup_ch | (c[2:0] & {3{lookup_grant[c]}});
         end
     end
 
-    // a read keeps its sector where a program keeps its LLA
-    wire [45:0] table_info = {table_pick[45:19],
-                              table_pick[39:38] == OP_READ ? {16'd0, table_pick[48:46]} : table_pick[18:0]};
-
+    // Keep each channel's command and event until taken
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             cmd_pending <= {CHANNELS{1'b0}};
-            cmd_info    <= {49*CHANNELS{1'b0}};
+            evt_pending <= {CHANNELS{1'b0}};
+            cmd_info    <= {CI*CHANNELS{1'b0}};
+            evt_info    <= {EI*CHANNELS{1'b0}};
         end else begin
             for (ct = 0; ct < CHANNELS; ct = ct + 1) begin
                 if (table_grant[ct])
                     cmd_pending[ct] <= 1'b0;
-                if (cmd_valid[ct] && cmd_ready[ct]) begin
-                    cmd_pending[ct] <= 1'b1;
-                    cmd_info[49*ct +: 49] <= {cmd_sector[3*ct +: 3], cmd_id[6*ct +: 6], cmd_op[3*ct +: 2],
-                                              cmd_pad[ct], cmd_spare[64*ct + 30], cmd_ce[ct],
-                                              cmd_block[10*ct +: 10], cmd_page[6*ct +: 6],
-                                              cmd_spare[64*ct +: 19]};
+                if (lookup_grant[ct])
+                    evt_pending[ct] <= 1'b0;
+                if (cmd_valid_q[ct] && cmd_ready_q[ct]) begin
+                    cmd_pending[ct]         <= 1'b1;
+                    cmd_info[CI*ct +: CI]   <= cmd_fields_q[49*ct +: 49];
+                end
+                if (evt_valid_q[ct] && evt_ready_q[ct]) begin
+                    evt_pending[ct]         <= 1'b1;
+                    evt_info[EI*ct +: EI]   <= evt_fields_q[13*ct +: 13];
                 end
             end
         end
     end
 
-    // Report the start of each line transfer
-    wire        xfer_event = table_we && table_info[39:38] == OP_PROGRAM && !table_info[37];
-    wire [31:0] xfer_a     = {!table_info[36], table_info[36], 11'd0, table_info[18:0]};
-    wire [31:0] xfer_b     = {12'd0, table_info[35:19], table_ch};
+    // Table stage: the command being written, which is also the source of
+    // its transfer-started record
+    reg [2:0]    table_ch;
+    reg [CI-1:0] table_entry;
+    wire         grant_xfer;
 
-    // Look the command up when its event is taken
-    reg       evt_take;
-    reg [2:0] evt_ch;
-    always @(*) begin
-        evt_take = 1'b0;
-        evt_ch   = 3'd0;
-        for (ce = CHANNELS - 1; ce >= 0; ce = ce - 1)
-            if (evt_valid[ce] && evt_ready[ce]) begin
-                evt_take = 1'b1;
-                evt_ch   = ce[2:0];
+    wire        table_parity = table_entry[39];
+    wire [16:0] table_place  = table_entry[38:22];
+    wire [18:0] table_lla    = table_entry[21:3];
+    wire        pick_xfer    = table_pick[42:41] == OP_PROGRAM && !table_pick[40] && class_on[1];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            table_write <= 1'b0;
+            table_ch    <= 3'd0;
+            table_entry <= {CI{1'b0}};
+        end else begin
+            table_write <= table_free && cmd_seen;
+            if (table_free && cmd_seen) begin
+                table_ch    <= pick_ch;
+                table_entry <= table_pick;
             end
+        end
     end
 
-    wire [39:0] table_q;
+    // TRACE_CLEAR drops a waiting record but not the table write
+    always @(posedge clk or posedge trace_rst) begin
+        if (trace_rst)
+            xfer_wait <= 1'b0;
+        else if (table_free && cmd_seen)
+            xfer_wait <= pick_xfer;
+        else if (grant_xfer)
+            xfer_wait <= 1'b0;
+    end
 
-    pc_ram_2p #(.ADDR_W(9), .DATA_W(40), .BE_W(1)) command_table (
-        .wclk(clk), .we(table_we), .wbe(1'b1), .waddr({table_ch, table_info[45:40]}),
-        .wdata(table_info[39:0]),
-        .rclk(clk), .re(evt_take), .raddr({evt_ch, evt_id[6*evt_ch +: 6]}), .rdata(table_q)
+    wire [42:0] table_q;
+
+    pc_ram_2p #(.ADDR_W(9), .DATA_W(43), .BE_W(1)) command_table (
+        .wclk(clk), .we(table_write), .wbe(1'b1), .waddr({table_ch, table_entry[48:43]}),
+        .wdata(table_entry[42:0]),
+        .rclk(clk), .re(lookup_free && evt_seen), .raddr({lookup_ch, lookup_pick[11:6]}), .rdata(table_q)
     );
 
-    reg       e_valid, e_kind;
+    reg       e_kind;
     reg [2:0] e_ch;
     reg [5:0] e_status;
 
@@ -282,21 +473,21 @@ module trace_capture #(
             e_ch     <= 3'd0;
             e_status <= 6'd0;
         end else begin
-            e_valid <= evt_take;
-            if (evt_take) begin
-                e_kind   <= evt_kind[evt_ch];
-                e_ch     <= evt_ch;
-                e_status <= {evt_status[8*evt_ch + 7], evt_status[8*evt_ch +: 5]};
+            e_valid <= lookup_free && evt_seen;
+            if (lookup_free && evt_seen) begin
+                e_kind   <= lookup_pick[12];
+                e_ch     <= lookup_ch;
+                e_status <= lookup_pick[5:0];
             end
         end
     end
 
     // Decode the event against its command
-    wire [1:0]  t_op     = table_q[39:38];
-    wire        t_pad    = table_q[37];
-    wire        t_parity = table_q[36];
-    wire [19:0] t_line   = {table_q[35:19], e_ch};
-    wire [7:0]  t_die    = {4'd0, table_q[35], e_ch};
+    wire [1:0]  t_op     = table_q[42:41];
+    wire        t_pad    = table_q[40];
+    wire        t_parity = table_q[39];
+    wire [19:0] t_line   = {table_q[38:22], e_ch};
+    wire [7:0]  t_die    = {4'd0, table_q[38], e_ch};
     wire        t_fail   = e_status[0];
     wire        t_bad    = e_status[5];
     wire        t_fixed  = (e_status[4:0] != 5'd0);
@@ -305,16 +496,17 @@ module trace_capture #(
     wire prog_status = e_valid && e_kind && t_op == OP_PROGRAM;
     wire read_fixed  = e_valid && e_kind && t_op == OP_READ && (t_bad || t_fixed);
 
-    reg        decode_event;
+    reg        decode_on;
     reg [7:0]  decode_code, decode_unit;
     reg [31:0] decode_a, decode_b;
     always @(*) begin
-        decode_event = prog_xfer || prog_status || read_fixed;
-        decode_code  = 8'h15;
-        decode_unit  = t_die;
-        decode_a     = {!t_pad && !t_parity, t_parity, 11'd0, table_q[18:0]};
-        decode_b     = {12'd0, t_line};
+        decode_on   = (prog_xfer || prog_status) && class_on[1];
+        decode_code = 8'h15;
+        decode_unit = t_die;
+        decode_a    = {!t_pad && !t_parity, t_parity, 11'd0, table_q[21:3]};
+        decode_b    = {12'd0, t_line};
         if (prog_status && t_pad) begin
+            decode_on   = class_on[2];
             decode_code = 8'h24;
             decode_a    = {12'd0, t_line};
             decode_b    = 32'd0;
@@ -323,6 +515,7 @@ module trace_capture #(
             decode_a    = {12'd0, t_line};
             decode_b    = {31'd0, t_fail};
         end else if (read_fixed) begin
+            decode_on   = class_on[3];
             decode_code = 8'h34;
             decode_unit = {5'd0, e_ch};
             decode_a    = {12'd0, t_line};
@@ -331,28 +524,38 @@ module trace_capture #(
     end
 
     // Register the decoded event, because the table's read data arrives late
-    // in the cycle and the record grant and drop count follow it
-    reg        chan_event;
-    reg [7:0]  chan_code, chan_unit;
-    reg [31:0] chan_a, chan_b;
-    reg [5:0]  chan_count;
-    reg [4:0]  chan_bits;
+    // in the cycle. The register is the hold of the channel event records.
+    reg  [7:0]  chan_code, chan_unit;
+    reg  [31:0] chan_a, chan_b;
+    reg  [5:0]  chan_count;
+    reg  [4:0]  chan_bits;
+    wire        grant_chan;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            chan_event <= 1'b0;
+    always @(posedge clk or posedge trace_rst) begin
+        if (trace_rst) begin
+            chan_valid <= 1'b0;
             chan_code  <= 8'd0;
             chan_unit  <= 8'd0;
             chan_a     <= 32'd0;
             chan_b     <= 32'd0;
+        end else begin
+            if (grant_chan)
+                chan_valid <= 1'b0;
+            if (e_valid) begin
+                chan_valid <= (prog_xfer || prog_status || read_fixed) && decode_on;
+                chan_code  <= decode_code;
+                chan_unit  <= decode_unit;
+                chan_a     <= decode_a;
+                chan_b     <= decode_b;
+            end
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
             chan_count <= 6'd0;
             chan_bits  <= 5'd0;
         end else begin
-            chan_event <= decode_event;
-            chan_code  <= decode_code;
-            chan_unit  <= decode_unit;
-            chan_a     <= decode_a;
-            chan_b     <= decode_b;
             chan_count <= {read_fixed && t_bad,
                            prog_status && t_fail,
                            prog_status && t_pad,
@@ -364,38 +567,260 @@ module trace_capture #(
     end
 
     // ------------------------------------------------------------------
+    // core_clk: rare events share one hold. Each kind has a flag, and the
+    // link's counts are followed by the records still owed to each.
+
+    reg        link_up_last, link_restart, link_asked, flush_busy_last, capture_last, following;
+    reg [5:0]  pend;
+    reg [15:0] owed_seen;
+    reg [2:0]  p_domain_code, p_down_cause;
+    reg        p_restart;
+    reg [7:0]  p_open;
+    wire       misc_free;
+
+    // pending events in priority order
+    localparam M_CAPTURE = 0;
+    localparam M_DOMAIN  = 1;
+    localparam M_DOWN    = 2;
+    localparam M_UP      = 3;
+    localparam M_FSTART  = 4;
+    localparam M_FDONE   = 5;
+    localparam M_BAD     = 6;
+    localparam M_NAK     = 7;
+    localparam M_OLD     = 8;
+
+    wire link_rise = link_up_q && !link_up_last;
+    wire link_fall = !link_up_q && link_up_last;
+
+    // a flagged event that finds its flag still set loses its record
+    wire [5:0] arrive;
+    assign arrive[M_CAPTURE] = trace_ctrl_q[0] && !capture_last && trace_mask_q[7];
+    assign arrive[M_DOMAIN]  = domain_event_q && class_on[6];
+    assign arrive[M_DOWN]    = link_fall && class_on[5];
+    assign arrive[M_UP]      = link_rise && class_on[5];
+    assign arrive[M_FSTART]  = flush_req_q && class_on[6];
+    assign arrive[M_FDONE]   = !flush_busy_q && flush_busy_last && class_on[6];
+
+    // Records owed to the bad-frame, NAK, old-frame and replay counts. One
+    // that falls eight behind gives up a record, which is counted as dropped,
+    // so the four-bit difference never wraps.
+    wire [15:0] owed_count = {link_counts_q[43:40], link_counts_q[19:16], link_counts_q[11:8], link_counts_q[3:0]};
+    wire [15:0] owed_ahead;
+    wire [3:0]  owed, behind;
+    genvar      gw;
+    generate
+        for (gw = 0; gw < 4; gw = gw + 1) begin : g_owed
+            assign owed_ahead[4*gw +: 4] = owed_count[4*gw +: 4] - owed_seen[4*gw +: 4];
+            assign owed[gw]   = following && class_on[5] && owed_ahead[4*gw +: 4] != 4'd0;
+            assign behind[gw] = following && class_on[5] && owed_ahead[4*gw + 3];
+        end
+    endgenerate
+
+    wire [9:0] pending = {owed, pend};
+    reg  [9:0] pick;
+    reg  [3:0] give_up;
+    integer    m;
+    always @(*) begin
+        pick = 10'd0;
+        for (m = 9; m >= 0; m = m - 1)
+            if (pending[m])
+                pick = 10'd1 << m;
+        if (!misc_free)
+            pick = 10'd0;
+        give_up = 4'd0;
+        for (m = 3; m >= 0; m = m - 1)
+            if (behind[m] && !pick[6 + m])
+                give_up = 4'd1 << m;
+    end
+
+    wire misc_event = (pick != 10'd0);
+    wire flag_drop  = |(pend & ~pick[5:0] & arrive);
+    wire owed_drop  = (give_up != 4'd0);
+
+    reg [79:0] misc_record;
+    always @(*) begin
+        misc_record = {32'd0, 32'd0, 8'd0, 8'h55};
+        case (1'b1)
+            pick[M_CAPTURE]: misc_record = {24'd0, trace_mask_q, 29'd0, trace_ctrl_q, 8'd0, 8'h7F};
+            pick[M_DOMAIN]:  misc_record = {32'd0, 32'd0, 5'd0, p_domain_code, 8'h60};
+            pick[M_DOWN]:    misc_record = {16'd0, ack_number_q, 32'd0, 5'd0, p_down_cause, 8'h50};
+            pick[M_UP]:      misc_record = {32'd0, credit_limit_q, ack_number_q, 7'd0, p_restart, 8'h51};
+            pick[M_FSTART]:  misc_record = {32'd0, 24'd0, p_open, 8'd0, 8'h61};
+            pick[M_FDONE]:   misc_record = {32'd0, 32'd0, 8'd0, 8'h62};
+            pick[M_BAD]:     misc_record = {32'd0, 32'd0, 8'd0, 8'h52};
+            pick[M_NAK]:     misc_record = {32'd0, 32'd0, 8'd0, 8'h53};
+            pick[M_OLD]:     misc_record = {32'd0, 32'd0, 8'd0, 8'h54};
+            // replays take the default
+            default: ;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            link_up_last    <= 1'b0;
+            link_restart    <= 1'b1;
+            link_asked      <= 1'b0;
+            flush_busy_last <= 1'b0;
+            capture_last    <= 1'b0;
+        end else begin
+            link_up_last    <= link_up_q;
+            flush_busy_last <= flush_busy_q;
+            capture_last    <= trace_ctrl_q[0];
+            if (link_up_q)
+                link_restart <= 1'b0;
+            if (link_reset_q)
+                link_asked <= 1'b1;
+            else if (link_fall)
+                link_asked <= 1'b0;
+        end
+    end
+
+    // Owed records start from the counts as they stand, after a reset and
+    // whenever the link class is off
+    integer w;
+    always @(posedge clk or posedge trace_rst) begin
+        if (trace_rst) begin
+            pend          <= 6'd0;
+            following     <= 1'b0;
+            owed_seen     <= 16'd0;
+            p_domain_code <= 3'd0;
+            p_down_cause  <= 3'd0;
+            p_restart     <= 1'b0;
+            p_open        <= 8'd0;
+        end else begin
+            pend      <= (pend & ~pick[5:0]) | arrive;
+            following <= 1'b1;
+            for (w = 0; w < 4; w = w + 1)
+                if (!following || !class_on[5])
+                    owed_seen[4*w +: 4] <= owed_count[4*w +: 4];
+                else if (pick[6 + w] || give_up[w])
+                    owed_seen[4*w +: 4] <= owed_seen[4*w +: 4] + 4'd1;
+            if (arrive[M_DOMAIN])
+                p_domain_code <= domain_code_q;
+            if (arrive[M_DOWN])
+                p_down_cause <= link_asked ? 3'd4 : !link_clock_q ? 3'd1 : 3'd0;
+            if (arrive[M_UP])
+                p_restart <= link_restart;
+            if (arrive[M_FSTART])
+                p_open <= open_slots_q;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // core_clk: one hold per source and the push into the FIFO. Sources
+    // that cannot wait come first. Channel events and transfer starts
+    // come last, because they wait in the table stage and never drop.
+
+    localparam H_MISC  = 0;
+    localparam H_STORE = 1;
+    localparam H_LOAD  = 2;
+    localparam H_RSP   = 3;
+    localparam H_CHAN  = 4;
+    localparam H_XFER  = 5;
+    localparam NH      = 6;
+    localparam NQ      = 4;
+
+    wire [NQ-1:0]    source_event;
+    wire [80*NQ-1:0] source_record;
+
+    assign source_event[H_MISC]  = misc_event;
+    assign source_event[H_STORE] = store_event && class_on[0];
+    assign source_event[H_LOAD]  = load_take && class_on[0];
+    assign source_event[H_RSP]   = rsp_take && class_on[0];
+
+    // each record is {B, A, unit, code}
+    assign source_record[80*H_MISC +: 80]  = misc_record;
+    assign source_record[80*H_STORE +: 80] = {14'd0, 1'b0, store_head[42], store_head[41:26],
+                                              6'd0, store_head[25:0], 8'd0, 8'h01};
+    assign source_record[80*H_LOAD +: 80]  = {15'd0, 1'b0, req_seq, 6'd0, req_chunk_q, 3'd0, req_tag_q, 8'h02};
+    assign source_record[80*H_RSP +: 80]   = {8'd0, rsp_status_q, response_number_q, 6'd0, rsp_chunk_q,
+                                              3'd0, rsp_tag_q, 8'h03};
+
+    reg  [NQ-1:0]    hold_valid;
+    reg  [80*NQ-1:0] hold_record;
+    wire [NH-1:0]    waiting = {xfer_wait, chan_valid, hold_valid};
+    wire [80*NH-1:0] waiting_record = {
+        {12'd0, table_place, table_ch},
+        {!table_parity, table_parity, 11'd0, table_lla},
+        {4'd0, table_place[16], table_ch}, 8'h14,
+        chan_b, chan_a, chan_unit, chan_code,
+        hold_record};
+
+    reg  [NH-1:0]    grant;
+    reg  [15:0]      lost;
+    reg  [2:0]       drop_count;
+    reg              drop_seen;
+    wire             fifo_full;
+    wire             lost_grant = !fifo_full && lost != 16'd0;
+    integer h, hm, hs;
+
+    // Grant the lost-records marker first, then the holds in order. Drops of
+    // the cycle before also hold the grant back, so the marker comes next.
+    always @(*) begin
+        grant = {NH{1'b0}};
+        for (h = NH - 1; h >= 0; h = h - 1)
+            if (waiting[h])
+                grant = {{NH-1{1'b0}}, 1'b1} << h;
+        if (fifo_full || lost != 16'd0 || drop_seen)
+            grant = {NH{1'b0}};
+    end
+
+    assign grant_chan = grant[H_CHAN];
+    assign grant_xfer = grant[H_XFER];
+    assign misc_free  = !hold_valid[H_MISC] || grant[H_MISC];
+
+    reg [79:0] push_record;
+    always @(*) begin
+        push_record = {32'd0, 16'd0, lost, 8'd0, 8'h7E};
+        for (hm = 0; hm < NH; hm = hm + 1)
+            if (grant[hm])
+                push_record = waiting_record[80*hm +: 80];
+    end
+
+    wire          push_grant = lost_grant || (grant != {NH{1'b0}});
+    wire [NQ-1:0] hold_free  = ~hold_valid | grant[NQ-1:0];
+    wire [NQ-1:0] dropped    = source_event & ~hold_free;
+    wire [2:0]    drops_now  = {2'd0, dropped[H_STORE]} + {2'd0, dropped[H_LOAD]} + {2'd0, dropped[H_RSP]}
+                             + {2'd0, flag_drop} + {2'd0, owed_drop};
+
+    // Load the holds and count the records that find theirs full
+    always @(posedge clk or posedge trace_rst) begin
+        if (trace_rst) begin
+            hold_valid  <= {NQ{1'b0}};
+            hold_record <= {80*NQ{1'b0}};
+            lost        <= 16'd0;
+            drop_count  <= 3'd0;
+            drop_seen   <= 1'b0;
+        end else begin
+            for (hs = 0; hs < NQ; hs = hs + 1) begin
+                if (grant[hs])
+                    hold_valid[hs] <= 1'b0;
+                if (source_event[hs] && hold_free[hs]) begin
+                    hold_valid[hs] <= 1'b1;
+                    hold_record[80*hs +: 80] <= source_record[80*hs +: 80];
+                end
+            end
+            drop_count <= drops_now;
+            drop_seen  <= drops_now != 3'd0;
+            if (lost_grant)
+                lost <= {13'd0, drop_count};
+            else if (lost[15:3] == 13'h1FFF)
+                lost <= 16'hFFFF;
+            else
+                lost <= lost + {13'd0, drop_count};
+        end
+    end
+
+    // ------------------------------------------------------------------
     // core_clk: event counters in distributed RAM, visited in turn by a
     // scan that adds each counter's pending increments
 
     localparam NC = 16;
 
-    reg  [3:0] bad_seen, nak_seen, old_seen, replay_seen;
-    reg  [2:0] drops_now;
-
-    // Note a change of the link's counts for the records
-    wire bad_moved    = stat_bad_frames[3:0] != bad_seen;
-    wire nak_moved    = stat_naks[3:0] != nak_seen;
-    wire old_moved    = stat_old_frames[3:0] != old_seen;
-    wire replay_moved = stat_replays[3:0] != replay_seen;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            bad_seen    <= 4'd0;
-            nak_seen    <= 4'd0;
-            old_seen    <= 4'd0;
-            replay_seen <= 4'd0;
-        end else begin
-            bad_seen    <= stat_bad_frames[3:0];
-            nak_seen    <= stat_naks[3:0];
-            old_seen    <= stat_old_frames[3:0];
-            replay_seen <= stat_replays[3:0];
-        end
-    end
-
     // one entry per counter that has a source, in address order
     /* verilator lint_off UNUSEDSIGNAL */
     wire [9*NC-1:0] increment = {
-        6'd0, drops_now,                                            // 15 TRACE_DROPS
+        6'd0, drop_count,                                           // 15 TRACE_DROPS
         8'd0, chan_count[5],                                        // 14 UNCORRECTABLE
         4'd0, chan_count[0] ? chan_bits : 5'd0,                     // 13 CORRECTED_BITS
         8'd0, chan_count[4],                                        // 12 PROGRAM_FAILS
@@ -405,33 +830,48 @@ module trace_capture #(
         54'd0,                                                      //  3 to 8, the link's counts
         8'd0, rsp_take,                                             //  2 LOAD_RESPONSES
         8'd0, load_take,                                            //  1 LOADS
-        8'd0, store_ack                                             //  0 STORES
+        8'd0, store_ack_q                                           //  0 STORES
     };
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [9*NC-1:0] pending;
+    wire [9*NC-1:0] pending_count;
     reg  [3:0]      scan;
     reg  [4:0]      clear_left;
+    reg             clearing;
+    reg  [4:0]      scan_register;
     wire [31:0]     scan_value;
 
     // The link's counts (entries 3 to 8) are followed by value. A visit adds
     // how far the count moved since the last visit, less than 256 in 16 cycles.
-    wire [47:0] link_now  = {stat_replays[7:0], stat_resets[7:0], stat_overruns[7:0],
-                             stat_old_frames[7:0], stat_naks[7:0], stat_bad_frames[7:0]};
     reg  [47:0] link_visited;
+    reg  [7:0]  link_now, link_then;
     wire        link_entry = (scan >= 4'd3) && (scan <= 4'd8);
-    wire [2:0]  link_pick  = scan[2:0] - 3'd3;
-    wire [7:0]  link_add   = link_now[8*link_pick +: 8] - link_visited[8*link_pick +: 8];
+    integer     lv, lw;
+
+    // Select with constant indices, since a computed part-select costs an adder
+    always @(*) begin
+        link_now  = 8'd0;
+        link_then = 8'd0;
+        for (lv = 0; lv < 6; lv = lv + 1)
+            if (scan == lv[3:0] + 4'd3) begin
+                link_now  = link_counts_q[8*lv +: 8];
+                link_then = link_visited[8*lv +: 8];
+            end
+    end
+
+    wire [7:0] link_add = link_now - link_then;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
             link_visited <= 48'd0;
-        else if (link_entry)
-            link_visited[8*link_pick +: 8] <= link_now[8*link_pick +: 8];
+        else
+            for (lw = 0; lw < 6; lw = lw + 1)
+                if (scan == lw[3:0] + 4'd3)
+                    link_visited[8*lw +: 8] <= link_counts_q[8*lw +: 8];
     end
 
-    wire [8:0]  scan_add = link_entry ? {1'b0, link_add} : pending[9*scan +: 9];
-    wire [31:0] scan_sum = (clear_left != 5'd0 ? 32'd0 : scan_value) + {23'd0, scan_add};
+    wire [8:0]  scan_add = link_entry ? {1'b0, link_add} : pending_count[9*scan +: 9];
+    wire [31:0] scan_sum = (clearing ? 32'd0 : scan_value) + {23'd0, scan_add};
 
     pc_ram_lut #(.ADDR_W(4), .DATA_W(32)) counters_scan (
         .wclk(clk), .we(1'b1), .waddr(scan), .wdata(scan_sum), .raddr(scan), .rdata(scan_value)
@@ -439,44 +879,50 @@ module trace_capture #(
 
     // A register read is answered when the scan passes its counter after any
     // clear pass. The register bus answers the counters without a source itself.
-    reg [3:0] read_entry;
-
-    always @(*) begin
-        case (counter_index)
-            5'd13:   read_entry = 4'd12;
-            5'd16:   read_entry = 4'd13;
-            5'd17:   read_entry = 4'd14;
-            5'd21:   read_entry = 4'd15;
-            default: read_entry = counter_index[3:0];
+    function [4:0] entry_register(input [3:0] entry);
+        case (entry)
+            4'd12:   entry_register = 5'd13;
+            4'd13:   entry_register = 5'd16;
+            4'd14:   entry_register = 5'd17;
+            4'd15:   entry_register = 5'd21;
+            default: entry_register = {1'b0, entry};
         endcase
-    end
+    endfunction
 
-    assign counter_hit   = clear_left == 5'd0 && scan == read_entry;
+    assign counter_hit   = !clearing && counter_index == scan_register;
     assign counter_value = scan_sum;
 
     // The RAM is not reset, so a core reset clears it with one pass of the scan
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            scan       <= 4'd0;
-            clear_left <= 5'd16;
+            scan          <= 4'd0;
+            scan_register <= 5'd0;
+            clear_left    <= 5'd16;
+            clearing      <= 1'b1;
         end else begin
-            scan <= scan + 4'd1;
-            if (counters_clear)
+            scan          <= scan + 4'd1;
+            scan_register <= entry_register(scan + 4'd1);
+            if (counters_clear_q) begin
                 clear_left <= 5'd16;
-            else if (clear_left != 5'd0)
+                clearing   <= 1'b1;
+            end else if (clear_left != 5'd0) begin
                 clear_left <= clear_left - 5'd1;
+                clearing   <= clear_left != 5'd1;
+            end
         end
     end
 
     // Each event counter collects at most 16 cycles of increments between
-    // visits: 5 bits for single events, 8 for drops, 9 for bits
+    // visits: 5 bits for host events, 4 for channel events, which are looked
+    // up at most every second cycle, and 8 for drops (at most 5 a cycle) and
+    // corrected bits (at most 31 an event)
     genvar gk;
     generate
         for (gk = 0; gk < NC; gk = gk + 1) begin : g_pending
             if (gk >= 3 && gk <= 8) begin : g_link
-                assign pending[9*gk +: 9] = 9'd0;
+                assign pending_count[9*gk +: 9] = 9'd0;
             end else begin : g_events
-                localparam PW = (gk == 13) ? 9 : (gk == 15) ? 8 : 5;
+                localparam PW = (gk == 13 || gk == 15) ? 8 : (gk >= 9) ? 4 : 5;
                 reg  [PW-1:0] count;
                 /* verilator lint_off UNUSEDSIGNAL */
                 wire [8:0]    step = increment[9*gk +: 9];
@@ -489,222 +935,10 @@ module trace_capture #(
                         count <= (scan == gk ? {PW{1'b0}} : count) + step[PW-1:0];
                 end
 
-                assign pending[9*gk +: 9] = {{(9-PW){1'b0}}, count};
+                assign pending_count[9*gk +: 9] = {{(9-PW){1'b0}}, count};
             end
         end
     endgenerate
-
-    // ------------------------------------------------------------------
-    // core_clk: record sources, one hold each, and the push into the FIFO
-
-    wire ring_full_core;
-    wire capture_on = trace_ctrl[0] && !(trace_ctrl[1] && ring_full_core);
-    wire [7:0] class_on = capture_on ? trace_mask : 8'd0;
-
-    // hold order is also the priority: misc, channel event, transfer, store, load, response
-    localparam H_MISC  = 0;
-    localparam H_CHAN  = 1;
-    localparam H_XFER  = 2;
-    localparam H_STORE = 3;
-    localparam H_LOAD  = 4;
-    localparam H_RSP   = 5;
-    localparam NH      = 6;
-
-    wire [NH-1:0] source_event;
-    wire [80*NH-1:0] source_record;
-    wire          misc_event;
-    wire [79:0]   misc_record;
-
-    assign source_event[H_MISC]  = misc_event;
-    assign source_event[H_CHAN]  = chan_event && class_on[chan_code[6:4]];
-    assign source_event[H_XFER]  = xfer_event && class_on[1];
-    assign source_event[H_STORE] = store_event && class_on[0];
-    assign source_event[H_LOAD]  = load_take && class_on[0];
-    assign source_event[H_RSP]   = rsp_take && class_on[0];
-
-    // each record is {B, A, unit, code}
-    assign source_record[80*H_MISC +: 80]  = misc_record;
-    assign source_record[80*H_CHAN +: 80]  = {chan_b, chan_a, chan_unit, chan_code};
-    assign source_record[80*H_XFER +: 80]  = {xfer_b, xfer_a, 4'd0, table_info[35], table_ch, 8'h14};
-    assign source_record[80*H_STORE +: 80] = {14'd0, 1'b0, store_head[42], store_head[41:26],
-                                              6'd0, store_head[25:0], 8'd0, 8'h01};
-    assign source_record[80*H_LOAD +: 80]  = {15'd0, 1'b0, req_seq, 6'd0, req_chunk, 3'd0, req_tag, 8'h02};
-    assign source_record[80*H_RSP +: 80]   = {8'd0, rsp_status, response_number, 6'd0, rsp_chunk,
-                                              3'd0, rsp_tag, 8'h03};
-
-    reg  [NH-1:0]    hold_valid;
-    reg  [80*NH-1:0] hold_record;
-    reg  [NH-1:0]    grant;
-    reg              lost_grant;
-    reg  [15:0]      lost;
-    wire             fifo_full;
-    integer h, hm, hd, hs;
-
-    // Grant the lost-records marker first, then the holds in order
-    always @(*) begin
-        grant = {NH{1'b0}};
-        for (h = NH - 1; h >= 0; h = h - 1)
-            if (hold_valid[h])
-                grant = {{NH-1{1'b0}}, 1'b1} << h;
-        lost_grant = !fifo_full && lost != 16'd0;
-        if (fifo_full || lost != 16'd0)
-            grant = {NH{1'b0}};
-    end
-
-    reg [79:0] push_record;
-    always @(*) begin
-        push_record = {32'd0, 16'd0, lost, 8'd0, 8'h7E};
-        for (hm = 0; hm < NH; hm = hm + 1)
-            if (grant[hm])
-                push_record = hold_record[80*hm +: 80];
-    end
-
-    wire         push = lost_grant || (grant != {NH{1'b0}});
-    wire [127:0] push_data = {push_record[79:16], push_record[15:8], push_record[7:0], timestamp};
-
-    // Load the holds and count the records that find theirs full
-    wire [NH-1:0] hold_free = ~hold_valid | grant;
-    wire [NH-1:0] dropped   = source_event & ~hold_free;
-    wire          misc_drop;
-
-    always @(*) begin
-        drops_now = {2'd0, misc_drop};
-        for (hd = 1; hd < NH; hd = hd + 1)
-            drops_now = drops_now + {2'd0, dropped[hd]};
-    end
-
-    always @(posedge clk or posedge trace_rst) begin
-        if (trace_rst) begin
-            hold_valid  <= {NH{1'b0}};
-            hold_record <= {80*NH{1'b0}};
-            lost        <= 16'd0;
-        end else begin
-            for (hs = 0; hs < NH; hs = hs + 1) begin
-                if (grant[hs])
-                    hold_valid[hs] <= 1'b0;
-                if (source_event[hs] && hold_free[hs]) begin
-                    hold_valid[hs] <= 1'b1;
-                    hold_record[80*hs +: 80] <= source_record[80*hs +: 80];
-                end
-            end
-            if (lost_grant)
-                lost <= {13'd0, drops_now};
-            else if (lost > 16'hFFF8)
-                lost <= 16'hFFFF;
-            else
-                lost <= lost + {13'd0, drops_now};
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // core_clk: rare events share one hold through their own pending flags
-
-    reg        link_up_q, link_restart, link_asked, flush_busy_q, capture_q;
-    reg [9:0]  pend;
-    reg [2:0]  p_domain_code, p_down_cause;
-    reg        p_restart;
-    reg [7:0]  p_open;
-
-    // pending events in priority order
-    localparam M_CAPTURE = 0;
-    localparam M_DOMAIN  = 1;
-    localparam M_DOWN    = 2;
-    localparam M_UP      = 3;
-    localparam M_FSTART  = 4;
-    localparam M_FDONE   = 5;
-    localparam M_BAD     = 6;
-    localparam M_NAK     = 7;
-    localparam M_OLD     = 8;
-    localparam M_REPLAY  = 9;
-
-    wire link_rise = link_up && !link_up_q;
-    wire link_fall = !link_up && link_up_q;
-
-    // an event that finds its flag still set loses its record
-    wire [9:0] arrive;
-    assign arrive[M_CAPTURE] = trace_ctrl[0] && !capture_q && trace_mask[7];
-    assign arrive[M_DOMAIN]  = domain_event && class_on[6];
-    assign arrive[M_DOWN]    = link_fall && class_on[5];
-    assign arrive[M_UP]      = link_rise && class_on[5];
-    assign arrive[M_FSTART]  = flush_req && class_on[6];
-    assign arrive[M_FDONE]   = !flush_busy && flush_busy_q && class_on[6];
-    assign arrive[M_BAD]     = bad_moved && class_on[5];
-    assign arrive[M_NAK]     = nak_moved && class_on[5];
-    assign arrive[M_OLD]     = old_moved && class_on[5];
-    assign arrive[M_REPLAY]  = replay_moved && class_on[5];
-
-    reg [9:0] pick;
-    integer   m;
-    always @(*) begin
-        pick = 10'd0;
-        for (m = 9; m >= 0; m = m - 1)
-            if (pend[m])
-                pick = 10'd1 << m;
-        if (!hold_free[H_MISC])
-            pick = 10'd0;
-    end
-
-    assign misc_event = (pick != 10'd0);
-    assign misc_drop  = |(pend & ~pick & arrive);
-
-    reg [79:0] misc_next;
-    always @(*) begin
-        misc_next = {32'd0, 32'd0, 8'd0, 8'h55};
-        case (1'b1)
-            pick[M_CAPTURE]: misc_next = {24'd0, trace_mask, 29'd0, trace_ctrl, 8'd0, 8'h7F};
-            pick[M_DOMAIN]:  misc_next = {32'd0, 32'd0, 5'd0, p_domain_code, 8'h60};
-            pick[M_DOWN]:    misc_next = {16'd0, ack_number, 32'd0, 5'd0, p_down_cause, 8'h50};
-            pick[M_UP]:      misc_next = {32'd0, credit_limit, ack_number, 7'd0, p_restart, 8'h51};
-            pick[M_FSTART]:  misc_next = {32'd0, 24'd0, p_open, 8'd0, 8'h61};
-            pick[M_FDONE]:   misc_next = {32'd0, 32'd0, 8'd0, 8'h62};
-            pick[M_BAD]:     misc_next = {32'd0, 32'd0, 8'd0, 8'h52};
-            pick[M_NAK]:     misc_next = {32'd0, 32'd0, 8'd0, 8'h53};
-            pick[M_OLD]:     misc_next = {32'd0, 32'd0, 8'd0, 8'h54};
-            default: ;
-        endcase
-    end
-
-    assign misc_record = misc_next;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            link_up_q    <= 1'b0;
-            link_restart <= 1'b1;
-            link_asked   <= 1'b0;
-            flush_busy_q <= 1'b0;
-            capture_q    <= 1'b0;
-        end else begin
-            link_up_q    <= link_up;
-            flush_busy_q <= flush_busy;
-            capture_q    <= trace_ctrl[0];
-            if (link_up)
-                link_restart <= 1'b0;
-            if (link_reset_req)
-                link_asked <= 1'b1;
-            else if (link_fall)
-                link_asked <= 1'b0;
-        end
-    end
-
-    always @(posedge clk or posedge trace_rst) begin
-        if (trace_rst) begin
-            pend          <= 10'd0;
-            p_domain_code <= 3'd0;
-            p_down_cause  <= 3'd0;
-            p_restart     <= 1'b0;
-            p_open        <= 8'd0;
-        end else begin
-            pend <= (pend & ~pick) | arrive;
-            if (arrive[M_DOMAIN])
-                p_domain_code <= domain_code;
-            if (arrive[M_DOWN])
-                p_down_cause <= link_asked ? 3'd4 : !link_clock ? 3'd1 : 3'd0;
-            if (arrive[M_UP])
-                p_restart <= link_restart;
-            if (arrive[M_FSTART])
-                p_open <= open_slots;
-        end
-    end
 
     // ------------------------------------------------------------------
     // core_clk to sdram_clk: records through 512 x 128 bits of block RAM,
@@ -718,32 +952,45 @@ module trace_capture #(
 
     generate
         if (1) begin : record_fifo
-            // full and empty compare the Gray pointers as they cross
-            reg  [9:0] wptr, wgray, rptr, rgray;
-            reg        loaded;
-            wire [9:0] rgray_w, wgray_r;
-            wire       fetch = (!loaded || rec_pop) && (rgray != wgray_r);
+            // The granted record is registered and written a cycle later.
+            // Full counts it from the grant, and the read side sees the write
+            // pointer move with the write.
+            reg  [9:0]  gptr, ggray, wgray, rptr, rgray;
+            reg  [8:0]  waddr;
+            reg         push;
+            reg  [79:0] push_data;
+            reg         loaded;
+            wire [9:0]  rgray_w, wgray_r;
+            wire        fetch = (!loaded || rec_pop) && (rgray != wgray_r);
 
-            assign fifo_full = (wgray == {~rgray_w[9:8], rgray_w[7:0]});
+            assign fifo_full = (ggray == {~rgray_w[9:8], rgray_w[7:0]});
             assign rec_valid = loaded;
 
             pc_sync #(.WIDTH(10)) sync_rptr (.clk(clk), .rst(fifo_wrst), .d(rgray), .q(rgray_w));
             pc_sync #(.WIDTH(10)) sync_wptr (.clk(sd_clk), .rst(fifo_rrst), .d(wgray), .q(wgray_r));
 
+            // the timestamp is the boundary copy of the cycle of the write
             pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(1)) ram (
-                .wclk(clk), .we(push), .wbe(1'b1), .waddr(wptr[8:0]), .wdata(push_data),
+                .wclk(clk), .we(push), .wbe(1'b1), .waddr(waddr), .wdata({push_data, timestamp_q}),
                 .rclk(sd_clk), .re(fetch), .raddr(rptr[8:0]), .rdata(rec_head)
             );
 
-            // push is granted only while the FIFO has room
             always @(posedge clk or posedge fifo_wrst) begin
                 if (fifo_wrst) begin
-                    wptr  <= 10'd0;
-                    wgray <= 10'd0;
+                    gptr      <= 10'd0;
+                    ggray     <= 10'd0;
+                    wgray     <= 10'd0;
+                    waddr     <= 9'd0;
+                    push      <= 1'b0;
+                    push_data <= 80'd0;
                 end else begin
-                    if (push) begin
-                        wptr  <= wptr + 10'd1;
-                        wgray <= gray10(wptr + 10'd1);
+                    push  <= push_grant;
+                    wgray <= ggray;
+                    if (push_grant) begin
+                        gptr      <= gptr + 10'd1;
+                        ggray     <= gray10(gptr + 10'd1);
+                        waddr     <= gptr[8:0];
+                        push_data <= push_record;
                     end
                 end
             end
@@ -821,7 +1068,7 @@ module trace_capture #(
             sd_ready_q   <= sd_ready;
             written_gray <= gray3(written);
             // in stop mode a record copied out to the readout FIFO frees its slot
-            ring_full    <= held >= RING_SAFE[CW-1:0];
+            ring_full    <= above({{(32-CW){1'b0}}, held}, RING_SAFE - 1);
             if (since_end != 6'd63)
                 since_end <= since_end + 6'd1;
             if (w_step)
@@ -917,10 +1164,10 @@ module trace_capture #(
             // reads in flight are lost with the controller's reset
             r_issued <= r_got;
         end else begin
-            ro_room   <= ro_level <= RO_DEPTH - 4;
-            ahead_q   <= held > {{(CW-1){1'b0}}, marking};
-            overrun_q <= !ctrl_sd[1] && held > RING_SAFE[CW-1:0] + {{(CW-1){1'b0}}, marking};
-            beyond_q  <= !ctrl_sd[1] && held > RING_LAND[CW-1:0] + {{(CW-1){1'b0}}, marking};
+            ro_room   <= !above({22'd0, ro_level}, RO_DEPTH - 4);
+            ahead_q   <= (held[CW-1:1] != {(CW-1){1'b0}}) || (held[0] && !marking);
+            overrun_q <= !ctrl_sd[1] && above({{(32-CW){1'b0}}, held}, RING_SAFE);
+            beyond_q  <= !ctrl_sd[1] && above({{(32-CW){1'b0}}, held}, RING_LAND);
             r_wait    <= 1'b0;
             if (settle != 4'd0)
                 settle <= settle - 4'd1;
@@ -1058,7 +1305,7 @@ module trace_capture #(
             case (p_state)
                 P_IDLE:
                     if (readout_usb && ready_records != 8'd0) begin
-                        p_records <= (ready_records > 8'd32) ? 6'd32 : ready_records[5:0];
+                        p_records <= above({24'd0, ready_records}, 32) ? 6'd32 : ready_records[5:0];
                         p_state   <= P_HEAD;
                     end
                 P_HEAD:
@@ -1130,7 +1377,7 @@ module trace_capture #(
                         w_state <= W_CMD;
                 end
                 W_COUNT:
-                    if (bus_data != 8'd0 && bus_data <= 8'd32) begin
+                    if (bus_data != 8'd0 && !above({24'd0, bus_data}, 32)) begin
                         w_state <= W_DATA;
                         w_left  <= bus_data[5:0];
                         w_byte  <= 4'd0;

@@ -130,6 +130,7 @@ module usb_fifo (
     reg         is_write;
     reg  [47:0] reply;
     reg  [2:0]  reply_left;
+    integer     byte_index;
     wire        core_busy;
     reg         core_side_up;
     wire        answered;
@@ -169,7 +170,9 @@ module usb_fifo (
                         parse <= P_TRACE;
                 P_ARGS:
                     if (rx_pop) begin
-                        args[8*arg_index +: 8] <= rx_head;
+                        for (byte_index = 0; byte_index < 6; byte_index = byte_index + 1)
+                            if (arg_index == byte_index[2:0])
+                                args[8*byte_index +: 8] <= rx_head;
                         arg_index <= arg_index + 3'd1;
                         args_left <= args_left - 3'd1;
                         if (args_left == 3'd1)
