@@ -453,14 +453,14 @@ The reverse map holds one word per physical line (``{group, block, page, channel
      - reverse map
    * - ``0x0060_0000``
      - 2 MB
-     - save area: row counts, row pointers, erased and retired rows, write sequence number, written before a register-requested core reset and read back after it
+     - reserved, not used
    * - ``0x0080_0000``
      - 24 MB
      - trace ring, 1,572,864 records of 16 bytes
 
 The map cache holds 4096 entries in front of the forward map. Requests to one entry are performed in order, and a request that was outstanding when the SDRAM domain was reset is issued again. Erase never touches a row that holds a mapped line, so a load's flash read stays valid after the map has moved on.
 
-The write sequence number in the spare area is a 32-bit count of every line programmed (data, parity and pad), kept in the core and saved across a register-requested core reset.
+The write sequence number in the spare area is a 32-bit count of every line programmed (data, parity and pad). It is kept in the core, and only a pin reset clears it.
 
 .. include:: spec/map.rst
 
@@ -770,10 +770,10 @@ Every domain has its own active-high reset, asserted asynchronously and released
      - What it does
    * - core by register
      - CONTROL bit CORE_RESET
-     - Sequenced. Credits are held, the core takes every frame left in the ingress bridge, every load in the load table is answered, every line is closed and programmed, open stripes are sealed and padded, failures are rebuilt, the map cache is written back and the save area written. Then the core and both link domains are reset together for 16 ``core_clk`` cycles. The ONFI channels are reset with the core. Each waits until both its dies have been ready for 250 us and sends them ``FFh``, which cuts nothing because every program has passed. The core reads the save area back, and the link retrains and exchanges with RESTART set, acknowledged number 0, response number 0 and credit limit 102. No acknowledged store is lost. The SDRAM and USB domains are not reset, and the trace ring is kept.
+     - Sequenced. Credits are held, the core takes every frame left in the ingress bridge, every load in the load table is answered, every line is closed and programmed, open stripes are sealed and padded, failures are rebuilt, the map cache is written back, and the sequence waits until no erase is in flight. Then the core and both link domains are reset together for 16 ``core_clk`` cycles. The row state is kept, because the map in the SDRAM still points into the programmed rows: the row table with its mapped-line counts, the erase slots with their erased rows, the row pointers of both groups and the write sequence number are reset only by a pin reset. The ONFI channels are reset with the core. Each waits until both its dies have been ready for 250 us and sends them ``FFh``, which cuts nothing because every program and erase has ended. The link retrains and exchanges with RESTART set, acknowledged number 0, response number 0 and credit limit 102. Credits return as soon as the core is initialized, because the erased rows are kept. No acknowledged store is lost. The SDRAM and USB domains are not reset, and the trace ring is kept.
    * - core by pin
      - ``rst_n`` low, loss of PLL A lock
-     - Hard reset of every domain. The buffer, the map cache, the load table and the replay buffer are lost by definition. The PLLs keep running. After release the SDRAM is initialized (200 us) and the forward map cleared (1024 SDRAM rows x 520 cycles x 10 ns = 5.4 ms), every die gets ``FFh`` as at power-up, every row is erased before its first use, and every LLA reads as zero until written again. Credits stay at zero until the core is ready. The link retrains and exchanges with RESTART set. The host then resends every request whose acknowledgement it had not received, so such a store is applied after the reset and reads back, while a store whose acknowledgement had arrived reads zero.
+     - Hard reset of every domain. The buffer, the map cache, the load table and the replay buffer are lost by definition. The PLLs keep running. After release the SDRAM is initialized (200 us) and the forward map cleared (1024 SDRAM rows x 520 cycles x 10 ns = 5.4 ms), every die gets ``FFh`` as at power-up, every row is erased before its first use, and every LLA reads as zero until written again. Credits stay at zero until the core is ready and one row of either group has been erased on all eight of its dies, so that the first stores can be placed at once instead of waiting in the ingress bridge for an erase. The link retrains and exchanges with RESTART set. The host then resends every request whose acknowledgement it had not received, so such a store is applied after the reset and reads back, while a store whose acknowledgement had arrived reads zero.
    * - link RX
      - clock loss, 8 bad frames, training pattern seen, exchange not answered, CONTROL bit LINK_RESET
      - Both link domains are reset and the ingress bridge is flushed (see Link reset and the ingress flush). Only unacknowledged frames are dropped, and the host replays them after the exchange. Load responses are resent from the host's number.
@@ -1036,8 +1036,6 @@ The built design departs from the rules above in these points. Each stays listed
      - The buffer rebuilds it, but a reset in a program's data input leaves the die in data input, and the die model reports the status read and the next ``80h`` after it as command errors.
    * - Rows are erased when unmapped, reclaimed when Erased and Empty rows run low, and erased before first use after a pin reset (Erase and reclaim).
      - Rows keep their mapped-line counts, an unmapped row is erased on all eight dies, and every row is erased before its first use after a pin reset. Nothing reclaims: there are no reverse-map reads and no copies forward, so a log whose rows hold live lines stops taking new stripes and ``dr10_log_wrap`` fails. An erase that a flash reset cuts retires its row instead of being issued again. Reverse-map words are written for data lines only.
-   * - The save area is written before a register-requested core reset and read back after it (Resets).
-     - It is not written. Row counts, row pointers and the write sequence number restart as after a pin reset, so every row is erased again before use although the map still points into it, and acknowledged stores written before the reset can be lost.
    * - The idle and flush intervals count only time in which no store waits for a slot or an accumulator (Victim selector and eviction scheduler).
      - They count every cycle, so interleaved streams can close each other's half-filled lines as idle.
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).

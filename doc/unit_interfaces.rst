@@ -718,6 +718,11 @@ Command identifiers on ``cmd_id`` and the events and read data that return with 
 
 The buffer also writes map entries with the degraded bit set: after a data line fails program it swaps its LLA's entry for the same entry with bit 30 set, and discards the old word that the swap returns. No reverse word follows such a swap.
 
+Additions for the row state across a core reset
+-----------------------------------------------
+
+``buffer_core`` has one more input, ``pin_rst``, the pin reset released on ``core_clk`` (the output of ``pocono_core``'s ``pc_reset_sync`` on ``hard_reset``). It resets the row manager, the row pointers and the write sequence number, which ``rst`` leaves as they are. A testbench without a core reset of its own connects ``rst`` to both.
+
 Additions for the register bus and trace capture
 ------------------------------------------------
 

@@ -355,7 +355,7 @@ The map port serves the load map reads first, then swaps with their reverse writ
 Rows and erase
 --------------
 
-The row manager ``buffer_rows`` keeps one 12-bit entry per row of both groups in a ``pc_ram_2p`` of ``2 x BLOCKS`` words (2,048 x 12, two block RAMs): a state and the row's mapped-line count. It works on one entry at a time, each a read followed by a write two cycles later, so no entry is read in the cycle it is written. After reset it writes every entry as Unknown with a count of zero (``2 x BLOCKS`` cycles). The Erased, Erasing and Current states of the specification are not kept in the table but in four erase slots, two per group, and the table marks such a row Busy.
+The row manager ``buffer_rows`` keeps one 12-bit entry per row of both groups in a ``pc_ram_2p`` of ``2 x BLOCKS`` words (2,048 x 12, two block RAMs): a state and the row's mapped-line count. It works on one entry at a time, each a read followed by a write two cycles later, so no entry is read in the cycle it is written. After a pin reset it writes every entry as Unknown with a count of zero (``2 x BLOCKS`` cycles). The Erased, Erasing and Current states of the specification are not kept in the table but in four erase slots, two per group, and the table marks such a row Busy.
 
 .. list-table:: Row table states
    :header-rows: 1
@@ -365,7 +365,7 @@ The row manager ``buffer_rows`` keeps one 12-bit entry per row of both groups in
      - Set when
    * - Unknown
      - Unknown
-     - reset
+     - pin reset
    * - Busy
      - Erasing, Erased, Current
      - an erase of the row is started
@@ -395,6 +395,30 @@ Between the changes the manager sweeps the table, one row per operation, and fin
 An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program and only while that die has no other erase outstanding, and holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
 
 A group takes new stripes only while its current row is erased. When both groups can take one, a new stripe goes to the group none of whose dies erases, so the group that is ready first takes it, and only then to the group with fewer stripes whose parity is not yet sent. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
+
+Row state across a core reset
+'''''''''''''''''''''''''''''
+
+A register-requested core reset keeps the map in the SDRAM, and the map points into the programmed rows. The row state is therefore reset only by the pin reset (``pin_rst``, the ``core_clk`` copy of the hard reset that ``pocono_core`` already makes for the register bus), which ``buffer_core`` passes to the scheduler and the row manager.
+
+.. list-table:: Registers reset only by the pin reset
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - ``buffer_rows``
+     - all of them: the row table's start-up sweep, the count queues, the sweep and its candidates, the pending state writes and the four erase slots (the table RAM itself is never reset)
+   * - ``buffer_sched``
+     - the row pointers of both groups (``grp_block``, ``grp_page``, ``grp_ok``), the first-row flags that start group 1 at page ``PAGES``/2 (``grp_first``), and the 32-bit write sequence number (``write_seq``)
+
+Every other register of the scheduler is cleared by the core reset. This is safe because the reset sequence first drains the buffer: no stripe is active, every line has passed program, every swap has been answered and no erase is in flight. The stripe numbers of the groups and of the dies (``grp_seq``, ``die_seq``) are cleared together, and after a drain every die has had its position of every stripe of its group issued, so the two stay equal. The erase holds (``er_busy``) and the outstanding-program counts are zero after a drain anyway.
+
+An erase can still start in the few cycles between the sequence's last check and the reset, and the channels, reset with the core, would then lose its event. For every slot that is erasing, the row manager therefore adds the dies that have not reported the erase back to the dies still to be given it, in every cycle of a core reset. Such a die is erased twice, which does no harm, and the slot completes as usual.
+
+Credits after a pin reset
+'''''''''''''''''''''''''
+
+After a pin reset every row is Unknown, and no stripe can be placed until a group's first row is erased (about 2 ms). A host that sends at full rate meanwhile fills the slots and then the ingress bridge, and its requests time out. ``pocono_core`` therefore holds ``credit_stop`` until it has seen one erase slot get a passing kind 1 erase event from every channel since the pin reset. It follows the erase events on the channel ports by their ``cmd_id`` (``00_1gs0``), and a round with a failed die does not count. The flag is reset only by the pin reset, so after a register-requested core reset the credits return as soon as the core is ready, because the erased rows are kept. CORE_READY in STATUS does not wait for this flag.
 
 Timing exceptions
 -----------------
@@ -462,6 +486,5 @@ Not built
 * An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
 * Reclaim. Nothing copies the live lines of a row forward, so a row is erased only once every line in it has been written again elsewhere, and a log that fills with live lines stops taking new stripes (``dr10_log_wrap`` fails). The reverse-map reads and RECLAIM_LOW are unused.
 * Erases are not counted for ROW_ERASES and ERASED_ROWS.
-* The row table has no save area, so a register-requested core reset treats every row as Unknown and erases it again before use.
 * Reverse-map words are written for data lines only, not for parity and pad lines.
 * The closes and seals are not counted for the registers (CLOSE_COMPLETE and the others), and no trace events are produced.

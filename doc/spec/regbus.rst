@@ -78,16 +78,19 @@ Core reset by register
      - one ``flush_req`` to the buffer, then 8 cycles for FLUSH_BUSY to rise
      - Drain
    * - Drain
-     - waits for the buffer's ``flush_busy`` low and ``buffer_idle`` high: every line programmed, every stripe padded and its parity programmed
+     - waits for the buffer's ``flush_busy`` low and ``buffer_idle`` high: every line programmed, every stripe padded and its parity programmed, and no erase in flight
      - Map
    * - Map
      - raises the map cache's ``flush_req`` and waits for ``flush_done``
+     - Erase
+   * - Erase
+     - waits again for ``flush_busy`` low and ``buffer_idle`` high, 16 cycles in a row, because the row manager can start an erase during the write-back
      - Reset
    * - Reset
      - core reset request for 16 cycles. The core reset also resets the host link's core side, which holds both link domains in reset and retrains with RESTART set.
      -
 
-The buffer has no handshake for writing its save area (row counts, row pointers, erased and retired rows, write sequence number) before the reset, so that step is not done, and these values restart after a register-requested core reset as after a pin reset. The sequence has no time-out. A flush that never completes leaves CORE_RESET_BUSY set until a pin reset.
+The ``buffer_idle`` input is low while an erase is in flight. ``pocono_core`` watches the channel ports for this: an erase is in flight on a die from the cycle it enters the channel's command register until its kind 1 event is taken. A core reset would cut such an erase and lose its event, so the sequence resets the core only with none in flight. The buffer's row state (row table, erase slots, row pointers and write sequence number) is reset only by a pin reset and needs no saving. The sequence has no time-out. A flush that never completes leaves CORE_RESET_BUSY set until a pin reset.
 
 Event counters
 --------------
@@ -274,7 +277,7 @@ Ports
      - answer to the bridge
    * - ``link_up``, ``core_ready``, ``flush_busy``, ``buffer_idle``, ``flash_ready``, ``sdram_ready``, ``link_training``
      - in
-     - status levels
+     - status levels; ``buffer_idle`` is the buffer's, low also while an erase is in flight
    * - ``ack_number``, ``credit_limit``, ``response_next``, ``response_oldest``, ``status_counts``
      - in
      - link numbers and the buffer's status word

@@ -1,5 +1,7 @@
 // Pocono controller core
 
+`include "pocono_defs.vh"
+
 module pocono_core #(
     parameter CHANNELS       = 8,
     parameter BLOCKS         = 1024,
@@ -132,6 +134,7 @@ module pocono_core #(
     wire [CHANNELS-1:0]     chan_ready;
 
     wire buffer_ready, buffer_idle, flush_busy, sdram_ready;
+    reg  rows_ready;
 
     // remember a pin reset until the map is cleared and the SDRAM initialized
     reg map_cold, sdram_cold;
@@ -171,7 +174,8 @@ module pocono_core #(
         .ing_valid(ing_valid), .ing_beat(ing_beat), .ing_pop(ing_pop), .req_done(req_done),
         .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_last(rsp_last),
         .rsp_tag(rsp_tag), .rsp_status(rsp_status), .rsp_chunk(rsp_chunk),
-        .link_up(link_up), .credit_stop(!core_ready || credit_hold), .link_reset_req(link_reset_req),
+        .link_up(link_up), .credit_stop(!core_ready || credit_hold || !rows_ready),
+        .link_reset_req(link_reset_req),
         .stat_bad_frames(stat_bad_frames), .stat_naks(stat_naks), .stat_old_frames(stat_old_frames),
         .stat_overruns(stat_overruns), .stat_resets(stat_resets), .stat_replays(stat_replays),
         .stat_ack_seq(stat_ack_seq), .stat_credit_limit(stat_credit_limit), .stat_rsp_next(stat_rsp_next),
@@ -202,7 +206,7 @@ module pocono_core #(
     buffer_core #(
         .CHANNELS(CHANNELS), .BLOCKS(BLOCKS), .PAGES(PAGES), .LINES_PER_DIE(LINES_PER_DIE)
     ) buffer (
-        .clk(core_clk), .rst(core_rst),
+        .clk(core_clk), .rst(core_rst), .pin_rst(pin_rst),
         .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_chunk(req_chunk),
         .req_tag(req_tag), .req_beat(req_beat), .req_data(req_data), .req_mask(req_mask),
         .req_last(req_last), .store_ack(store_ack),
@@ -283,6 +287,60 @@ module pocono_core #(
 
     assign core_ready = buffer_ready && sd_ready;
 
+    // erases seen on the channel ports
+    integer ch, es;
+    reg     [CHANNELS-1:0] erase_event;
+    always @(*) begin
+        for (ch = 0; ch < CHANNELS; ch = ch + 1)
+            erase_event[ch] = evt_valid[ch] && evt_ready[ch] && evt_kind[ch] &&
+                              evt_id[6*ch + 3 +: 3] == 3'b001;
+    end
+
+    // An erase is in flight from the cycle it enters a command register until
+    // its event. The core reset sequence waits for none, because a channel reset
+    // can cut an erase and would lose its event.
+    reg [2*CHANNELS-1:0] erase_open;
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            erase_open <= {2*CHANNELS{1'b0}};
+        end else begin
+            for (ch = 0; ch < CHANNELS; ch = ch + 1) begin
+                if (cmd_valid[ch] && cmd_op[3*ch +: 3] == `PC_OP_ERASE)
+                    erase_open[CHANNELS*cmd_ce[ch] + ch] <= 1'b1;
+                if (erase_event[ch])
+                    erase_open[CHANNELS*evt_id[6*ch + 2] + ch] <= 1'b0;
+            end
+        end
+    end
+
+    // Credits wait after a pin reset until one erase slot has seen every channel
+    // pass, so the core can place lines before the host sends. The flag survives
+    // a core reset together with the erased rows.
+    reg [4*CHANNELS-1:0] erase_seen;
+    reg [3:0]            erase_failed;
+    always @(posedge core_clk or posedge pin_rst) begin
+        if (pin_rst) begin
+            erase_seen   <= {4*CHANNELS{1'b0}};
+            erase_failed <= 4'd0;
+            rows_ready   <= 1'b0;
+        end else begin
+            for (es = 0; es < 4; es = es + 1) begin
+                if (&erase_seen[CHANNELS*es +: CHANNELS]) begin
+                    erase_seen[CHANNELS*es +: CHANNELS] <= {CHANNELS{1'b0}};
+                    erase_failed[es] <= 1'b0;
+                    if (!erase_failed[es])
+                        rows_ready <= 1'b1;
+                end
+                for (ch = 0; ch < CHANNELS; ch = ch + 1)
+                    if (erase_event[ch] && evt_id[6*ch + 1 +: 2] == es[1:0]) begin
+                        erase_seen[CHANNELS*es + ch] <= 1'b1;
+                        if (evt_status[8*ch])
+                            erase_failed[es] <= 1'b1;
+                    end
+            end
+        end
+    end
+
     // USB bridge, registers and trace
     wire        reg_valid, reg_write, reg_done;
     wire [15:0] reg_addr;
@@ -320,7 +378,8 @@ module pocono_core #(
         .clk(core_clk), .rst(core_rst), .pin_rst(pin_rst),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_done(reg_done), .reg_status(reg_status), .reg_rdata(reg_rdata),
-        .link_up(link_up), .core_ready(core_ready), .flush_busy(flush_busy), .buffer_idle(buffer_idle),
+        .link_up(link_up), .core_ready(core_ready), .flush_busy(flush_busy),
+        .buffer_idle(buffer_idle && erase_open == {2*CHANNELS{1'b0}}),
         .flash_ready(&chan_ready),
         .sdram_ready(sd_ready), .link_training(stat_training), .ack_number(stat_ack_seq),
         .credit_limit(stat_credit_limit), .response_next(stat_rsp_next), .response_oldest(stat_rsp_oldest),

@@ -337,14 +337,16 @@ module reg_bus #(
     end
 
     // Sequence a core reset by register: wait for the answer to leave, hold
-    // credits, drain requests, flush the buffer, write the map cache back
+    // credits, drain requests, flush the buffer, write the map cache back, and
+    // let the last erase end
     localparam R_IDLE  = 3'd0;
     localparam R_DELAY = 3'd1;
     localparam R_QUIET = 3'd2;
     localparam R_FLUSH = 3'd3;
     localparam R_DRAIN = 3'd4;
     localparam R_MAP   = 3'd5;
-    localparam R_GO    = 3'd6;
+    localparam R_ERASE = 3'd6;
+    localparam R_GO    = 3'd7;
 
     reg  [8:0] seq_timer;
     reg        core_go;
@@ -396,9 +398,22 @@ module reg_bus #(
                         seq_state <= R_MAP;
                 R_MAP: begin
                     map_flush_req <= 1'b1;
-                    if (map_flush_req && map_flush_done)
-                        seq_state <= R_GO;
+                    if (map_flush_req && map_flush_done) begin
+                        seq_state <= R_ERASE;
+                        seq_timer <= 9'd0;
+                    end
                 end
+
+                // The buffer counts as idle only with no erase in flight. An
+                // erase can start during the write-back, so the check is repeated
+                // right before the reset.
+                R_ERASE:
+                    if (!drained)
+                        seq_timer <= 9'd0;
+                    else if (seq_timer == QUIET_CYCLES - 1)
+                        seq_state <= R_GO;
+                    else
+                        seq_timer <= seq_timer + 9'd1;
                 default:
                     core_go <= 1'b1;
             endcase

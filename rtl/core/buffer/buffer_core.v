@@ -11,6 +11,7 @@ module buffer_core #(
 ) (
     input                       clk,
     input                       rst,
+    input                       pin_rst,
 
     // transaction layer
     input                       req_valid,
@@ -248,7 +249,7 @@ module buffer_core #(
 
     buffer_sched #(.CHANNELS(CHANNELS), .DIES(DIES), .SLOTS(SLOTS), .SW(SW),
                    .ACCS(ACCS), .AW(AW), .BLOCKS(BLOCKS), .PAGES(PAGES)) sched (
-        .clk(clk), .rst(rst), .init_done(core_ready),
+        .clk(clk), .rst(rst), .pin_rst(pin_rst), .init_done(core_ready),
         .slot_state(slot_state), .slot_acc(slot_acc), .slot_lla(slot_lla),
         .slot_program(slot_program), .slot_release(slot_release),
         .alloc_need(alloc_need), .alloc_take(alloc_take), .alloc_stage(alloc_stage),

@@ -9,6 +9,7 @@ module buffer_rows #(
 ) (
     input                     clk,
     input                     rst,
+    input                     pin_rst,
     input                     loads_busy,
 
     // count changes: a data line issued, the old entry of an answered swap
@@ -85,12 +86,12 @@ module buffer_rows #(
     wire [4:0]    incq_level, decq_level;
     reg           incq_pop, decq_pop;
     pc_sync_fifo #(.ADDR_W(4), .DATA_W(RW)) inc_queue (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(pin_rst),
         .wr_en(inc_valid), .wr_data({inc_row[10], inc_row[BW-1:0]}), .full(incq_full),
         .rd_en(incq_pop), .rd_data(incq_head), .empty(incq_empty), .level(incq_level)
     );
     pc_sync_fifo #(.ADDR_W(4), .DATA_W(RW)) dec_queue (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(pin_rst),
         .wr_en(dec_valid), .wr_data({dec_row[10], dec_row[BW-1:0]}), .full(decq_full),
         .rd_en(decq_pop), .rd_data(decq_head), .empty(decq_empty), .level(decq_level)
     );
@@ -188,8 +189,19 @@ module buffer_rows #(
     wire [1:0] ahead0 = {1'b0, es_state[1:0] != E_FREE} + {1'b0, es_state[3:2] != E_FREE};
     wire [1:0] ahead1 = {1'b0, es_state[5:4] != E_FREE} + {1'b0, es_state[7:6] != E_FREE};
 
+    // flag the cycles of a core reset
+    reg core_restart;
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
+            core_restart <= 1'b1;
+        else
+            core_restart <= 1'b0;
+    end
+
+    // Everything here survives a core reset, because the map in SDRAM still
+    // points into the rows. Only a pin reset starts the table over.
+    always @(posedge clk or posedge pin_rst) begin
+        if (pin_rst) begin
             phase         <= 2'd0;
             op            <= O_INIT;
             op_row        <= {RW{1'b0}};
@@ -299,6 +311,10 @@ module buffer_rows #(
 
             // erase issues and events
             for (k = 0; k < 4; k = k + 1) begin
+                // A core reset loses the events of erases in flight, so every die
+                // that has not answered gets its erase again.
+                if (core_restart && es_state[2*k +: 2] == E_ERASING)
+                    es_todo[8*k +: 8] <= es_todo[8*k +: 8] | es_left[8*k +: 8];
                 if (er_issue && er_issue_slot == k[1:0])
                     es_todo[8*k + {29'd0, er_issue_ch}] <= 1'b0;
                 if (er_done && er_done_slot == k[1:0]) begin

@@ -15,6 +15,7 @@ module buffer_sched #(
 ) (
     input                       clk,
     input                       rst,
+    input                       pin_rst,
     input                       init_done,
 
     // slot table
@@ -831,10 +832,6 @@ module buffer_sched #(
             flush_mask    <= {ACCS{1'b0}};
             last_group    <= 1'b1;
             started       <= 1'b0;
-            grp_block     <= {10*GROUPS{1'b0}};
-            grp_page      <= {HALF_PAGE, 6'd0};
-            grp_ok        <= {GROUPS{1'b0}};
-            grp_first     <= {GROUPS{1'b1}};
             eq_valid      <= 1'b0;
             eq_slot       <= 2'd0;
             eq_ch         <= 3'd0;
@@ -846,7 +843,6 @@ module buffer_sched #(
             scan_ch       <= 3'd0;
             sc_valid      <= 1'b0;
             sa_valid      <= 1'b0;
-            write_seq     <= 32'd0;
             offer_q       <= 1'b0;
             take_d        <= 1'b0;
             seal_d        <= {ACCS{1'b0}};
@@ -999,23 +995,10 @@ module buffer_sched #(
             if (create)
                 last_group <= create_group_q;
 
-            // row pointers of the groups move to the next erased row
-            for (rg = 0; rg < GROUPS; rg = rg + 1) begin
-                if (create && create_group_q == rg[0]) begin
-                    grp_seq[4*rg +: 4]  <= grp_seq[4*rg +: 4] + 1'b1;
-                    grp_page[6*rg +: 6] <= grp_page[6*rg +: 6] + 1'b1;
-                    if (grp_page[6*rg +: 6] == LAST_PAGE) begin
-                        grp_page[6*rg +: 6]    <= 6'd0;
-                        grp_block[10*rg +: 10] <= row_next_block[10*rg +: 10];
-                        grp_ok[rg]             <= row_next_ok[rg];
-                    end
-                end else if (!grp_ok[rg] && row_next_ok[rg]) begin
-                    grp_ok[rg]             <= 1'b1;
-                    grp_first[rg]          <= 1'b0;
-                    grp_block[10*rg +: 10] <= row_next_block[10*rg +: 10];
-                    grp_page[6*rg +: 6]    <= grp_first[rg] && rg == 1 ? HALF_PAGE : 6'd0;
-                end
-            end
+            // stripe numbers of the groups
+            for (rg = 0; rg < GROUPS; rg = rg + 1)
+                if (create && create_group_q == rg[0])
+                    grp_seq[4*rg +: 4] <= grp_seq[4*rg +: 4] + 1'b1;
 
             // erases: pick, issue, and hold the die's programs until its event
             eq_valid <= ep_valid;
@@ -1054,8 +1037,6 @@ module buffer_sched #(
             sc_block <= st_block[10*sa_acc_g +: 10];
             sc_page  <= st_page[6*sa_acc_g +: 6];
             sc_lla   <= slot_lla[19*sa_slot_g +: 19];
-            if (issue)
-                write_seq <= write_seq + 1'b1;
 
             // channel command registers load the one command of the cycle
             for (rc = 0; rc < CHANNELS; rc = rc + 1) begin
@@ -1249,6 +1230,39 @@ module buffer_sched #(
 
     assign idle = !(|st_active) && !(|fl_valid) && &is_free;
 
+    // The row pointers and the write sequence number survive a core reset,
+    // because the rows they point into are programmed and mapped.
+    integer pg;
+    always @(posedge clk or posedge pin_rst) begin
+        if (pin_rst) begin
+            grp_block <= {10*GROUPS{1'b0}};
+            grp_page  <= {HALF_PAGE, 6'd0};
+            grp_ok    <= {GROUPS{1'b0}};
+            grp_first <= {GROUPS{1'b1}};
+            write_seq <= 32'd0;
+        end else begin
+            // move the row pointers of the groups to the next erased row
+            for (pg = 0; pg < GROUPS; pg = pg + 1) begin
+                if (create && create_group_q == pg[0]) begin
+                    grp_page[6*pg +: 6] <= grp_page[6*pg +: 6] + 1'b1;
+                    if (grp_page[6*pg +: 6] == LAST_PAGE) begin
+                        grp_page[6*pg +: 6]    <= 6'd0;
+                        grp_block[10*pg +: 10] <= row_next_block[10*pg +: 10];
+                        grp_ok[pg]             <= row_next_ok[pg];
+                    end
+                end else if (!grp_ok[pg] && row_next_ok[pg]) begin
+                    grp_ok[pg]             <= 1'b1;
+                    grp_first[pg]          <= 1'b0;
+                    grp_block[10*pg +: 10] <= row_next_block[10*pg +: 10];
+                    grp_page[6*pg +: 6]    <= grp_first[pg] && pg == 1 ? HALF_PAGE : 6'd0;
+                end
+            end
+
+            if (issue)
+                write_seq <= write_seq + 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------
     // rows: mapped-line counts, erases, reclaim
 
@@ -1267,7 +1281,7 @@ module buffer_sched #(
     // while a line bound for it is still in transfer. The old entry of every
     // answered swap counts out of its row.
     buffer_rows #(.BLOCKS(BLOCKS), .ACCS(ACCS)) rows (
-        .clk(clk), .rst(rst), .loads_busy(loads_busy),
+        .clk(clk), .rst(rst), .pin_rst(pin_rst), .loads_busy(loads_busy),
         .inc_valid(issue && issue_data), .inc_row({issue_die[3], issue_block}),
         .dec_valid(swr_valid && swr_old[31]), .dec_row(swr_old[29:19]),
         .st_active(st_active), .st_group(st_group), .st_block(st_block),

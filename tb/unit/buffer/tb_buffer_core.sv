@@ -118,7 +118,7 @@ module tb_buffer_core;
     wire [31:0]  status_counts;
 
     buffer_core #(.LINES_PER_DIE(LPD), .BLOCKS(BLOCKS), .PAGES(PAGES)) dut (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst), .pin_rst(rst),
         .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_chunk(req_chunk),
         .req_tag(req_tag), .req_beat(req_beat), .req_data(req_data), .req_mask(req_mask),
         .req_last(req_last), .store_ack(store_ack),
