@@ -873,8 +873,10 @@ module trace_capture #(
     wire [8:0]  scan_add = link_entry ? {1'b0, link_add} : pending_count[9*scan +: 9];
     wire [31:0] scan_sum = (clearing ? 32'd0 : scan_value) + {23'd0, scan_add};
 
-    pc_ram_lut #(.ADDR_W(4), .DATA_W(32)) counters_scan (
-        .wclk(clk), .we(1'b1), .waddr(scan), .wdata(scan_sum), .raddr(scan), .rdata(scan_value)
+    // Read each counter a cycle ahead of its visit from the spare block RAM
+    pc_ram_2p #(.ADDR_W(4), .DATA_W(32), .BE_W(1)) counters_scan (
+        .wclk(clk), .we(1'b1), .wbe(1'b1), .waddr(scan), .wdata(scan_sum),
+        .rclk(clk), .re(1'b1), .raddr(scan + 4'd1), .rdata(scan_value)
     );
 
     // A register read is answered when the scan passes its counter after any
