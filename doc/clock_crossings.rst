@@ -1,7 +1,7 @@
 Clock crossings
 ===============
 
-The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``flash_capture_clk``, ``rx_sclk``, ``tx_sclk`` and ``sdram_clk``) and one that it receives from the USB bridge (``usb_clk``). The edge clocks ``rx_eclk`` and ``tx_eclk`` drive only the I/O gearing of their word clocks, and ``sdram_pin_clk`` drives only the ODDRX1F that forwards the SDRAM clock. Every path between two of the others goes through one of the structures below. Each is built from the wrapper cells ``pc_sync`` and ``pc_reset_sync``, or from ``pc_async_fifo`` and the link's ``link_gray_cross`` and ``link_mailbox`` on top of them. The two trace FIFOs are built in ``trace_capture`` from ``pc_ram_2p`` and ``pc_sync`` with the same Gray pointers and instance names as ``pc_async_fifo``.
+The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``flash_capture_clk``, ``rx_sclk``, ``tx_sclk`` and ``sdram_clk``) and one that it receives from the USB bridge (``usb_clk``). The edge clocks ``rx_eclk`` and ``tx_eclk`` drive only the I/O gearing of their word clocks, and ``sdram_pin_clk`` drives only the ODDRX1F that forwards the SDRAM clock. Every path between two of the others goes through one of the structures below. Each is built from the wrapper cells ``pc_sync`` and ``pc_reset_sync``, or from ``pc_async_fifo`` and the link's ``link_gray_cross`` and ``link_mailbox`` on top of them. The two trace FIFOs are built in ``trace_capture`` from ``pc_ram_2p`` and ``pc_sync`` with the same Gray pointers and instance names as ``pc_async_fifo``. The reset synchronizer of each channel's pin layer (``capture_hold`` in ``onfi_io``) is written out in place, with the same two stages as ``pc_reset_sync`` and a keep attribute, because Yosys would otherwise merge the eight copies, whose inputs are the same, into one.
 
 .. list-table:: Clocks as the netlist names them
    :header-rows: 1
@@ -300,42 +300,42 @@ Crossing list
      - core_clk
      - two-flop synchronizer
      - ring full, ring wrapped
-   * - ``g_onfi_io[*].io.we_trail`` ``g_onfi_io[*].io.pad_we_n_LUT4_Z_C``
+   * - ``g_onfi_io[*].io.we_trail``
      - 8
      - flash_clk
      - flash_capture_clk
      - fixed phase
-     - WE# trailing edge register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
-   * - ``g_onfi_io[*].io.re_trail`` ``g_onfi_io[*].io.pad_re_n_LUT4_Z_C``
+     - WE# trailing edge register, taken on the falling edge of ``capture_clk`` 11.59 ns after its ``flash_clk`` edge
+   * - ``g_onfi_io[*].io.re_trail``
      - 8
      - flash_clk
      - flash_capture_clk
      - fixed phase
-     - RE# trailing edge register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+     - RE# trailing edge register, taken on the falling edge of ``capture_clk`` 11.59 ns after its ``flash_clk`` edge
    * - ``g_onfi_io[*].io.dq_stage``
      - 8
      - flash_clk
      - flash_capture_clk
      - fixed phase
-     - DQ output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+     - DQ output register, taken on the falling edge of ``capture_clk`` 11.59 ns after its ``flash_clk`` edge
    * - ``g_onfi_io[*].io.cle_stage``
      - 8
      - flash_clk
      - flash_capture_clk
      - fixed phase
-     - CLE output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+     - CLE output register, taken on the falling edge of ``capture_clk`` 11.59 ns after its ``flash_clk`` edge
    * - ``g_onfi_io[*].io.ale_stage``
      - 8
      - flash_clk
      - flash_capture_clk
      - fixed phase
-     - ALE output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
-   * - ``g_onfi_io[*].io.oe_stage`` ``core.g_channel[*].chan.sequencer.io_dq_oe_TRELLIS_FF_DI_Q``
+     - ALE output register, taken on the falling edge of ``capture_clk`` 11.59 ns after its ``flash_clk`` edge
+   * - ``g_onfi_io[*].io.oe_stage``
      - 8
      - flash_clk
      - flash_capture_clk
      - fixed phase
-     - DQ drive enable output register, taken on ``capture_clk`` 1.59 ns or 11.59 ns after its ``flash_clk`` edge
+     - DQ drive enable output register, taken on the falling edge of ``capture_clk`` 11.59 ns after its ``flash_clk`` edge
    * - ``core.link.expected_seq``
      - 1
      - core_clk
@@ -372,6 +372,12 @@ Crossing list
      - flash_clk
      - reset synchronizer
      - flash side of a channel, on a flash or core reset
+   * - ``g_onfi_io[*].io.capture_hold``
+     - 8
+     - any
+     - flash_capture_clk
+     - reset synchronizer
+     - capture side of each channel's pin layer, from ``flash_rst``
    * - ``core.link.reset_rx`` ``core.link.reset_monitor`` ``core.link.reset_fifo_w``
      - 3
      - any
@@ -384,12 +390,12 @@ Crossing list
      - tx_sclk
      - reset synchronizer
      - link transmit domain
-   * - ``core.sdram.core_side`` ``core.usb.usb_reset_in_core``
-     - 2
+   * - ``core.sdram.core_side`` ``core.usb.usb_reset_in_core`` ``core.trace.reset_core_ring``
+     - 3
      - any
      - core_clk
      - reset synchronizer
-     - map bridge core side, register path core side
+     - map bridge core side, register path core side, trace ring counts in the core
    * - ``core.sdram.sdram_side`` ``core.trace.reset_sd_ring`` ``core.trace.reset_fifo_r``
      - 3
      - any
@@ -419,12 +425,28 @@ These are pins, not clock crossings, and the timing budgets cover them. R/B# of 
 Delay bounds
 ------------
 
-The delay bound of a crossing is the shorter period of its two clocks, as the specification's clock section states. For a fixed-phase crossing it is the window between the two edges, 11.59 ns from ``flash_clk`` to the falling edge of ``capture_clk`` for the ONFI strobes and outputs. nextpnr does not time paths between two clocks. It reports the longest routed path of every clock pair in its log ("Max delay"), and ``check_cdc.py`` checks each pair that the table uses against its bound. Because every path of a pair is at most that long, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``); where the report has none, the check says so and fails. The first seed 1 run was stopped before routing, so no crossing has a routed figure yet.
+nextpnr does not time paths between two clocks. It reports the longest routed path of every pair of clock edges in its log ("Max delay posedge flash_clk -> negedge flash_clk_capture"), and ``check_cdc.py`` bounds each edge pair of every clock pair that carries a crossing. The bound depends on the crossings that the netlist shows at that edge pair.
+
+.. list-table:: Delay bounds
+   :header-rows: 1
+
+   * - Crossings at the edge pair
+     - Bound
+   * - fixed phase
+     - time from the launching edge to the next capturing edge, 11.59 ns from a rising ``flash_clk`` edge to a falling ``capture_clk`` edge and 5.0 ns from ``sdram_pin_clk`` to ``sdram_clk``
+   * - reset synchronizer inputs only
+     - one period of the destination clock
+   * - any other, or none that the netlist shows
+     - the shorter period of the two clocks
+
+A reset synchronizer samples its input on two stages, so its input may change at any time. The bound of one destination period keeps its release two or three destination cycles after the source reset is released, which the ONFI pin layer relies on (below). Because every path of a pair is at most its figure, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``). Where the report has none, the check says so and fails.
 
 Multicycle and false paths
 --------------------------
 
 nextpnr ignores timing exceptions, so the design must not rely on any. None is used. A search of ``rtl/`` for comments on multicycle, two-cycle, false or untimed paths and for settling values found pipeline latencies only, and every path inside one clock is timed at its full period. The only values used without a synchronizer are the quasi-static register and the asynchronous set flags in the crossing list.
+
+``flash_clk`` and ``flash_capture_clk`` are one clock at two phases, and one rule of the ONFI pin layer spans them. Its ``capture_clk`` registers leave reset up to three ``capture_clk`` cycles after ``flash_rst``, and the channel must not request a strobe, drive DQ or raise CLE or ALE before then, or a strobe would be cut. ``tb_onfi_channel`` asserts the rule at every flash reset, with one ``flash_clk`` cycle of margin for the routed delay of ``flash_rst`` to the synchronizer, and prints the number of idle cycles it saw. The sequencer's first request after a reset came at least 12 ``flash_clk`` cycles after the capture side left reset.
 
 Running the check
 -----------------
@@ -434,5 +456,6 @@ Running the check
    make synth
    make cdc                      # uses build/pnr/seed$SEED when it exists
    python3 scripts/check_cdc.py build/synth/pocono_top.json --routed build/pnr/seed1
+   python3 scripts/check_cdc.py build/synth/pocono_top.json --routed build/pnr/seed1 --self-test
 
-The check fails on a crossing that the table does not list, on a listed instance that is missing or present a different number of times, on a routed delay over its bound, and on a missing routed run or report section.
+The check fails on a crossing that the table does not list, on a listed instance that is missing or present a different number of times, on a routed delay over its bound, and on a missing routed run or report section. The self-test runs the check on copies of the inputs with one planted fault each (a row removed, a count changed, a delay raised over its bound, the delays removed, the routing removed) and fails unless every fault adds a problem of its kind.

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 # Clock crossing check against doc/clock_crossings.rst
 #
-# A copy of the document without one of its rows (--doc) must fail with an
-# unlisted crossing and, for a synchronizer row, a missing instance.
+# --self-test plants one fault at a time in copies of the crossing list and
+# of the routed log (a missing row, a wrong count, a delay over its bound, no
+# delays, no routing) and fails unless the check reports each.
 
 import argparse
 import json
 import os
 import re
 import sys
+import tempfile
 from collections import defaultdict
 
 # nominal clock periods in ns, by netlist clock name, from the specification's clock table
@@ -27,7 +29,7 @@ DOC_NAME = {
 # register names a crossing may end in, by synchronizer type (after the instance path)
 ENDPOINTS = {
     "two-flop": r"\.chain",
-    "reset": r"\.hold",
+    "reset": r"(\.hold)?",
     "gray": r"(\.sync)?\.chain",
     "handshake": r"\.chain",
     "fifo": r"\.(sync_rptr|sync_wptr)\.chain",
@@ -163,12 +165,24 @@ def output_clock(netlist, cell_name, port):
     return None
 
 
+def clock_edge(netlist, cell_name):
+    """Active edge of a register's clock."""
+    params = netlist.cells[cell_name].get("parameters", {})
+    return "negedge" if str(params.get("CLKMUX", "")).strip() == "INV" else "posedge"
+
+
 class Cones:
-    """Launch points behind each bit: (clock, RAM cell or None) tokens with an example source."""
+    """Launch points behind each bit: (clock, RAM cell or None) tokens with an example source,
+    and the clock edges that launch them."""
 
     def __init__(self, netlist):
         self.netlist = netlist
         self.memo = {}
+        self.edge_memo = {}
+
+    def edges(self, bit):
+        """Launch edges by clock behind a bit, after sources() has visited it."""
+        return self.edge_memo.get(bit, {})
 
     def sources(self, bit):
         if not isinstance(bit, int):
@@ -177,6 +191,14 @@ class Cones:
             return self.memo[bit]
         self.memo[bit] = {}
         result = {}
+        edges = defaultdict(set)
+
+        def take(in_bit):
+            for key, value in self.sources(in_bit).items():
+                result.setdefault(key, value)
+            for clock, found in self.edges(in_bit).items():
+                edges[clock] |= found
+
         netlist = self.netlist
         if bit in netlist.inputs and bit not in netlist.driver:
             result[("pin", None)] = netlist.name(bit)
@@ -191,24 +213,26 @@ class Cones:
                 result[("async", None)] = f"{cell_name}.{port}"
             elif clock is not None:
                 result[(clock, None)] = netlist.name(bit)
+                edges[clock].add(clock_edge(netlist, cell_name))
             elif kind == "TRELLIS_DPR16X4":
                 write_clock = netlist.clock_of(netlist.bit(cell_name, "WCK"))
                 result[(write_clock, cell_name)] = cell_name
+                edges[write_clock].add("posedge")
                 for rad in cell["connections"].get("RAD", []):
-                    result.update({key: value for key, value in self.sources(rad).items() if key not in result})
+                    take(rad)
             elif kind in COMBINATIONAL or kind.startswith("$"):
                 directions = cell.get("port_directions", {})
                 for in_port, bits in cell["connections"].items():
                     if directions.get(in_port) != "input":
                         continue
                     for in_bit in bits:
-                        for key, value in self.sources(in_bit).items():
-                            result.setdefault(key, value)
+                        take(in_bit)
             elif kind in ("VHI", "VLO"):
                 pass
             else:
                 result[("unknown", None)] = f"{cell_name} ({kind})"
         self.memo[bit] = result
+        self.edge_memo[bit] = dict(edges)
         return result
 
 
@@ -353,31 +377,41 @@ def qualifying_row(rows, netlist, cell_name, source_clock, dest_clock, limit=400
 # routed figures
 
 def routed_pairs(run_dir):
-    """Worst routed delay per clock pair, from report.json or the nextpnr log."""
+    """Worst routed delay per clock pair and edge pair, from the nextpnr log, and whether it is routed."""
     pairs, problems = {}, []
     log_path = os.path.join(run_dir, "nextpnr.log")
     report_path = os.path.join(run_dir, "report.json")
     if not os.path.exists(log_path):
-        return pairs, None, [f"{log_path} missing"]
+        return pairs, False, None, [f"{log_path} missing"]
     with open(log_path) as handle:
         log = handle.read()
     routed_at = max(log.rfind("Router2 time"), log.rfind("Finished routing"), log.rfind("Routing complete"))
     if routed_at < 0:
         problems.append(f"{log_path} shows no completed routing")
-    for match in re.finditer(r"Max delay (\S+) (\S+)\s*-> (\S+) (\S+)\s*: ([0-9.]+) ns", log[max(routed_at, 0):]):
+    pattern = r"Max delay (posedge|negedge) (\S+)\s*-> (posedge|negedge) (\S+)\s*: ([0-9.]+) ns"
+    for match in re.finditer(pattern, log[max(routed_at, 0):]):
         source, dest = clock_label(match.group(2)), clock_label(match.group(4))
-        pairs[(source, dest)] = float(match.group(5))
+        pairs[(source, match.group(1), dest, match.group(3))] = float(match.group(5))
     if not pairs:
-        problems.append(f"{log_path} has no 'Max delay' lines")
-    if routed_at < 0:
-        pairs = {key: None for key in pairs} if not pairs else {("placed",) + key: value for key, value in pairs.items()}
+        problems.append(f"{log_path} has no 'Max delay' lines between two clock edges")
     report = None
     if os.path.exists(report_path):
         with open(report_path) as handle:
             report = json.load(handle)
     else:
         problems.append(f"{report_path} missing")
-    return pairs, report, problems
+    return pairs, routed_at >= 0, report, problems
+
+
+def phase_window(phases, source, source_edge, dest, dest_edge):
+    """Time from a launching edge to the next capturing edge of two clocks of one period and fixed phase."""
+    if source not in phases or dest not in phases or PERIOD_NS[source] != PERIOD_NS[dest]:
+        return None
+    period = PERIOD_NS[source]
+    launch = phases[source] + (period / 2 if source_edge == "negedge" else 0.0)
+    capture = phases[dest] + (period / 2 if dest_edge == "negedge" else 0.0)
+    window = (capture - launch) % period
+    return window if window > 1e-6 else period
 
 
 def clock_label(text):
@@ -415,32 +449,20 @@ def pll_phase_ns(netlist, pll_suffix, output):
 
 # ---------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="yosys JSON of the synthesized design")
-    parser.add_argument("--doc", default="doc/clock_crossings.rst")
-    parser.add_argument("--routed", help="nextpnr run folder (report.json, nextpnr.log)")
-    parser.add_argument("--out", help="report file")
-    parser.add_argument("--stage-limit", type=float, default=2.0, help="largest first to second stage delay, ns")
-    args = parser.parse_args()
-
-    lines = []
-
-    def say(text):
-        print(text)
-        lines.append(text)
-
-    if not os.path.exists(args.netlist):
-        fail(f"{args.netlist} missing")
-    rows = read_document(args.doc)
-    netlist = Netlist(args.netlist)
-    cones = Cones(netlist)
+def run_check(netlist_path, doc_path, routed, stage_limit, say, loaded=None):
+    """Check one netlist against the crossing list and a routed run; return the problems."""
+    if not os.path.exists(netlist_path):
+        return [f"{netlist_path} missing"]
+    rows = read_document(doc_path)
+    netlist, cones = loaded or (Netlist(netlist_path), None)
+    cones = cones or Cones(netlist)
     problems = []
-    say(f"check_cdc: {len(rows)} listed crossings, netlist {args.netlist}")
+    say(f"check_cdc: {len(rows)} listed crossings, netlist {netlist_path}")
 
-    # find every crossing at a clocked input
+    # find every crossing at a clocked input, with the types at each clock edge pair
     register_of = {}
     crossings = defaultdict(set)
+    edge_types = defaultdict(set)
     unlisted = []
     for cell_name, cell in netlist.cells.items():
         q_bits = cell["connections"].get("Q", [])
@@ -448,6 +470,7 @@ def main():
         register = netlist.name(q_bit) if q_bit is not None else cell_name
         names = netlist.all_names.get(q_bit, []) + [register, cell_name]
         register_of[cell_name] = register
+        dest_edge = clock_edge(netlist, cell_name)
         for port, clock, kind in sequential_pins(netlist, cell_name):
             for in_bit in cell["connections"][port]:
                 for (source_clock, ram), example in cones.sources(in_bit).items():
@@ -459,6 +482,8 @@ def main():
                     row, instance = matching_row(rows, names, source_clock, clock, ram)
                     if row is None and ram is None:
                         row, instance = qualifying_row(rows, netlist, cell_name, source_clock, clock)
+                    for source_edge in cones.edges(in_bit).get(source_clock, {"posedge"}):
+                        edge_types[(source_clock, source_edge, clock, dest_edge)].add(row["type"] if row else "unlisted")
                     if row is None:
                         unlisted.append((f"{DOC_NAME.get(source_clock, source_clock)} -> {DOC_NAME.get(clock, clock)} "
                                          f"from {strip_index(example)}", f"{register}.{port}"))
@@ -471,9 +496,11 @@ def main():
             clock_a = netlist.clock_of(netlist.bit(cell_name, "CLKA"))
             clock_b = netlist.clock_of(netlist.bit(cell_name, "CLKB"))
             writes_a = any(bit != "0" for bit in cell["connections"].get("WEA", []))
-            if clock_a != clock_b:
+            # a port whose clock is tied off moves no data, so it crosses nothing
+            if clock_a != clock_b and clock_a is not None and clock_b is not None:
                 source, dest = (clock_a, clock_b) if writes_a else (clock_b, clock_a)
                 row, instance = matching_row(rows, [], source, dest, cell_name)
+                edge_types[(source, "posedge", dest, "posedge")].add(row["type"] if row else "unlisted")
                 if row is None:
                     unlisted.append((f"{DOC_NAME.get(source, source)} -> {DOC_NAME.get(dest, dest)} inside a block RAM",
                                      cell_name))
@@ -507,78 +534,175 @@ def main():
                 problems.append(f"{register_of[cell_name]} samples combinational logic of {len(sources)} registers "
                                 f"({', '.join(sorted(sources)[:3])}, ...), which can glitch")
 
-    # routed delays per clock pair
-    if args.routed:
-        pairs, report, routed_problems = routed_pairs(args.routed)
-        problems.extend(routed_problems)
-        capture = pll_phase_ns(netlist, "pll_a", "CLKOS2")
-        pin = pll_phase_ns(netlist, "pll_c", "CLKOS2")
-        windows = {("flash_clk", "flash_clk_capture"): 10.0 + capture if capture is not None else None,
-                   ("sdram_clk_shift", "sdram_clk_int"): 10.0 - pin if pin is not None else None}
-        say("")
-        say(f"routed run {args.routed}")
-        say(f"{'from':>18s} {'to':>18s} {'worst ns':>9s} {'bound ns':>9s}  result")
-        needed = set()
-        for row in rows:
-            if row["type"] == "reset" or row["from"] == "async":
-                continue
-            source = next((key for key, value in DOC_NAME.items() if value == row["from"]), row["from"])
-            dest = next((key for key, value in DOC_NAME.items() if value == row["to"]), row["to"])
-            needed.add((source, dest))
-            if row["type"] == "fifo":
-                needed.add((dest, source))
-        for source, dest in sorted(needed):
-            bound = windows.get((source, dest))
-            if bound is None:
-                bound = min(PERIOD_NS.get(source, 0.0), PERIOD_NS.get(dest, 0.0))
-            worst = pairs.get((source, dest))
-            placed = pairs.get(("placed", source, dest))
-            if placed is not None:
-                say(f"{DOC_NAME.get(source, source):>18s} {DOC_NAME.get(dest, dest):>18s} {placed:9.2f} {bound:9.2f}  "
-                    f"placement estimate only, not a routed figure")
-                continue
-            if worst is None:
-                say(f"{DOC_NAME.get(source, source):>18s} {DOC_NAME.get(dest, dest):>18s} {'-':>9s} {bound:9.2f}  FAIL, no routed figure")
-                problems.append(f"no routed delay for {source} -> {dest} in {args.routed}")
+    if not routed:
+        problems.append("no routed run given (--routed), so no crossing delay is bounded")
+        return problems
+
+    # Routed delays per clock pair and edge pair. A fixed-phase crossing is
+    # bounded by the time from its launching to its capturing edge, every
+    # other synchronizer by the shorter period, and the asynchronous input of
+    # a reset synchronizer by one destination period, so that the release
+    # reaches the first stage within a cycle and leaves the synchronizer two
+    # or three cycles after its source.
+    pairs, is_routed, report, routed_problems = routed_pairs(routed)
+    problems.extend(routed_problems)
+    capture = pll_phase_ns(netlist, "pll_a", "CLKOS2")
+    pin = pll_phase_ns(netlist, "pll_c", "CLKOS2")
+    phases = {}
+    if capture is not None:
+        phases.update({"flash_clk": 0.0, "flash_clk_capture": capture})
+    if pin is not None:
+        phases.update({"sdram_clk_int": 0.0, "sdram_clk_shift": pin})
+    say("")
+    say(f"routed run {routed}")
+    say(f"{'from':>18s} {'to':>18s} {'edges':>17s} {'worst ns':>9s} {'bound ns':>9s}  crossings, result")
+    needed = set()
+    for row in rows:
+        if row["type"] == "reset" or row["from"] == "async":
+            continue
+        source = next((key for key, value in DOC_NAME.items() if value == row["from"]), row["from"])
+        dest = next((key for key, value in DOC_NAME.items() if value == row["to"]), row["to"])
+        needed.add((source, dest))
+        if row["type"] == "fifo":
+            needed.add((dest, source))
+    needed.update((source, dest) for source, _, dest, _ in edge_types if source != "async")
+    for source, dest in sorted(needed):
+        names = f"{DOC_NAME.get(source, source):>18s} {DOC_NAME.get(dest, dest):>18s}"
+        found = sorted(key for key in pairs if key[0] == source and key[2] == dest)
+        if not found:
+            say(f"{names} {'-':>17s} {'-':>9s} {'-':>9s}  FAIL, no routed figure")
+            problems.append(f"no routed delay for {source} -> {dest} in {routed}")
+            continue
+        for key in found:
+            _, source_edge, _, dest_edge = key
+            types = edge_types.get(key, set())
+            bounds = []
+            for kind in types or {"none"}:
+                if kind == "reset":
+                    bounds.append(PERIOD_NS.get(dest, 0.0))
+                elif kind == "phase" and phase_window(phases, *key) is not None:
+                    bounds.append(phase_window(phases, *key))
+                else:
+                    bounds.append(min(PERIOD_NS.get(source, 0.0), PERIOD_NS.get(dest, 0.0)))
+            bound = min(bounds)
+            worst = pairs[key]
+            edges = f"{source_edge[:3]} -> {dest_edge[:3]}"
+            kinds = ", ".join(sorted(types)) or "none found in the netlist"
+            if not is_routed:
+                say(f"{names} {edges:>17s} {worst:9.2f} {bound:9.2f}  {kinds}, placement estimate only, not a routed figure")
                 continue
             verdict = "met" if worst <= bound else "FAIL"
-            say(f"{DOC_NAME.get(source, source):>18s} {DOC_NAME.get(dest, dest):>18s} {worst:9.2f} {bound:9.2f}  {verdict}")
+            say(f"{names} {edges:>17s} {worst:9.2f} {bound:9.2f}  {kinds}, {verdict}")
             if worst > bound:
-                problems.append(f"{source} -> {dest} routed delay {worst:.2f} ns over its bound {bound:.2f} ns")
+                problems.append(f"{source} -> {dest} ({edges}) routed delay {worst:.2f} ns over its bound {bound:.2f} ns")
+    if not is_routed:
+        problems.append(f"{routed} has placement estimates only")
 
-        # per synchronizer figures need nextpnr's detailed net timings
-        delays = net_delays(report)
-        if not delays:
-            problems.append("report.json has no detailed net timings (nextpnr --detailed-timing-report), "
-                            "so Gray skew and first to second stage delays are not measured per instance")
-        else:
-            chain_of = {}
-            for cell_name, cell in netlist.cells.items():
-                q_bits = cell["connections"].get("Q", [])
-                if q_bits and isinstance(q_bits[0], int):
-                    for name in netlist.all_names.get(q_bits[0], []):
-                        match = re.fullmatch(r"(.*\.chain)\[\d+\]", name)
-                        if match:
-                            chain_of[cell_name] = (match.group(1), name)
-            stages = []
-            for row in rows:
-                for cell_name, port, in_bit in crossings[id(row)]:
-                    if port != "DI" or cell_name not in chain_of:
-                        continue
-                    chain, first = chain_of[cell_name]
-                    for (driver, sink), delay in delays.items():
-                        if driver == cell_name and chain_of.get(sink, ("",))[0] == chain:
-                            stages.append((delay, first, chain_of[sink][1]))
-            stages.sort(reverse=True)
-            if not stages:
-                problems.append("no first to second stage net found in the detailed net timings")
-            for delay, first, second in stages[:10]:
-                say(f"stage {first} -> {second}: {delay:.2f} ns")
-            if stages and stages[0][0] > args.stage_limit:
-                problems.append(f"first to second stage delay {stages[0][0]:.2f} ns over {args.stage_limit} ns")
-    else:
-        problems.append("no routed run given (--routed), so no crossing delay is bounded")
+    # per synchronizer figures need nextpnr's detailed net timings
+    delays = net_delays(report)
+    if not delays:
+        problems.append("report.json has no detailed net timings (nextpnr --detailed-timing-report), "
+                        "so Gray skew and first to second stage delays are not measured per instance")
+        return problems
+    chain_of = {}
+    for cell_name, cell in netlist.cells.items():
+        q_bits = cell["connections"].get("Q", [])
+        if q_bits and isinstance(q_bits[0], int):
+            for name in netlist.all_names.get(q_bits[0], []):
+                match = re.fullmatch(r"(.*\.chain)\[\d+\]", name)
+                if match:
+                    chain_of[cell_name] = (match.group(1), name)
+    stages = []
+    for row in rows:
+        for cell_name, port, in_bit in crossings[id(row)]:
+            if port != "DI" or cell_name not in chain_of:
+                continue
+            chain, first = chain_of[cell_name]
+            for (driver, sink), delay in delays.items():
+                if driver == cell_name and chain_of.get(sink, ("",))[0] == chain:
+                    stages.append((delay, first, chain_of[sink][1]))
+    stages.sort(reverse=True)
+    if not stages:
+        problems.append("no first to second stage net found in the detailed net timings")
+    for delay, first, second in stages[:10]:
+        say(f"stage {first} -> {second}: {delay:.2f} ns")
+    if stages and stages[0][0] > stage_limit:
+        problems.append(f"first to second stage delay {stages[0][0]:.2f} ns over {stage_limit} ns")
+    return problems
 
+
+def self_test(args):
+    """Plant one fault at a time in copies of the inputs; each must add a problem of its kind."""
+    if not args.routed:
+        print("check_cdc: FAIL, the self-test needs --routed")
+        return 1
+    print(f"check_cdc: self-test, loading {args.netlist}")
+    netlist = Netlist(args.netlist)
+    loaded = (netlist, Cones(netlist))
+    base = set(run_check(args.netlist, args.doc, args.routed, args.stage_limit, lambda text: None, loaded))
+    print(f"check_cdc: self-test, the inputs as given give {len(base)} problems")
+    with open(args.doc) as handle:
+        doc = handle.read()
+    with open(os.path.join(args.routed, "nextpnr.log")) as handle:
+        log = handle.read()
+    row = re.compile(r"   \* - ``" + re.escape(args.self_test_row) + r"``\n(     - .*\n)+")
+    count = re.compile(r"(   \* - ``" + re.escape(args.self_test_row) + r"``\n     - )(\d+)")
+    worst = re.compile(r"(Max delay posedge \S+flash_clk\s*-> negedge \S+flash_clk_capture\s*: )([0-9.]+)")
+    faults = [
+        ("crossing list without the row " + args.self_test_row, row.sub("", doc, count=1), log, "unlisted crossing"),
+        ("crossing list with one instance more in that row",
+         count.sub(lambda match: match.group(1) + str(int(match.group(2)) + 1), doc, count=1), log,
+         "instances carry a crossing"),
+        ("flash_clk to the capture_clk falling edge 20 ns in the log", doc,
+         worst.sub(lambda match: match.group(1) + "20.00", log), "over its bound"),
+        ("log without Max delay lines", doc, re.sub(r".*Max delay.*\n", "", log), "no routed delay"),
+        ("log of a run stopped before routing", doc,
+         re.sub(r"Router2 time|Finished routing|Routing complete", "Stopped", log), "no completed routing"),
+    ]
+    failed = 0
+    with tempfile.TemporaryDirectory() as work:
+        os.symlink(os.path.abspath(os.path.join(args.routed, "report.json")), os.path.join(work, "report.json"))
+        for name, planted_doc, planted_log, expected in faults:
+            if planted_doc == doc and planted_log == log:
+                print(f"check_cdc: self-test FAIL, could not plant: {name}")
+                failed += 1
+                continue
+            with open(os.path.join(work, "doc.rst"), "w") as handle:
+                handle.write(planted_doc)
+            with open(os.path.join(work, "nextpnr.log"), "w") as handle:
+                handle.write(planted_log)
+            found = set(run_check(args.netlist, os.path.join(work, "doc.rst"), work, args.stage_limit,
+                                  lambda text: None, loaded)) - base
+            caught = [problem for problem in found if expected in problem]
+            print(f"check_cdc: self-test {'caught' if caught else 'FAIL, missed'}: {name}"
+                  + (f" ({caught[0]})" if caught else f", {len(found)} new problems"))
+            failed += 0 if caught else 1
+    print(f"{len(faults) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="yosys JSON of the synthesized design")
+    parser.add_argument("--doc", default="doc/clock_crossings.rst")
+    parser.add_argument("--routed", help="nextpnr run folder (report.json, nextpnr.log)")
+    parser.add_argument("--out", help="report file")
+    parser.add_argument("--stage-limit", type=float, default=2.0, help="largest first to second stage delay, ns")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run the check on planted faults in copies of the inputs and expect each to fail")
+    parser.add_argument("--self-test-row", default="g_onfi_io[*].io.capture_hold",
+                        help="crossing list row that the self-test removes")
+    args = parser.parse_args()
+    if args.self_test:
+        sys.exit(self_test(args))
+
+    lines = []
+
+    def say(text):
+        print(text)
+        lines.append(text)
+
+    problems = run_check(args.netlist, args.doc, args.routed, args.stage_limit, say)
     say("")
     for problem in problems:
         say(f"FAIL: {problem}")

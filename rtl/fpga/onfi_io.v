@@ -35,7 +35,27 @@ module onfi_io (
     // on one 50 MHz clock can give. Only one gate input changes at a time,
     // so the pin cannot glitch. The gate sits in fabric, and its routing
     // counts in the timing budget.
-    reg we_lead, re_lead, we_trail, re_trail;
+    reg we_lead, re_lead;
+
+    // keep the names that the crossing list gives
+    (* keep *)
+    reg we_trail, re_trail;
+
+    // The capture_clk registers leave reset from a synchronizer of their own
+    // clock beside them, so flash_rst reaches only its asynchronous input.
+    // The keep stops Yosys from merging the eight channels' copies, whose
+    // inputs are the same, into one that is far from most of the pins.
+    (* async_reg = "true" *)
+    reg [1:0] capture_hold;
+    wire      capture_rst = capture_hold[1];
+
+    (* keep *)
+    always @(posedge capture_clk or posedge rst) begin
+        if (rst)
+            capture_hold <= 2'b11;
+        else
+            capture_hold <= {capture_hold[0], 1'b0};
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -47,8 +67,8 @@ module onfi_io (
         end
     end
 
-    always @(negedge capture_clk or posedge rst) begin
-        if (rst) begin
+    always @(negedge capture_clk or posedge capture_rst) begin
+        if (capture_rst) begin
             we_trail <= 1'b0;
             re_trail <= 1'b0;
         end else begin
@@ -64,14 +84,16 @@ module onfi_io (
     // so the crossing from clk has half a cycle on each side. The I/O
     // registers launch them on the next rising edge, the capture_clk phase
     // after the strobe's leading edge and half a cycle before its trailing
-    // edge. The capture_clk registers come out of reset on a clk edge at an
-    // arbitrary point of their own cycle, which is harmless because their
-    // inputs hold the reset values for cycles after it.
+    // edge. The channel must hold its strobe requests, drive enable, CLE and
+    // ALE low until capture_rst has been released, which takes up to three
+    // capture_clk cycles after rst.
+    (* keep *)
     reg [7:0] dq_stage;
+    (* keep *)
     reg       oe_stage, cle_stage, ale_stage;
 
-    always @(negedge capture_clk or posedge rst) begin
-        if (rst) begin
+    always @(negedge capture_clk or posedge capture_rst) begin
+        if (capture_rst) begin
             dq_stage  <= 8'd0;
             oe_stage  <= 1'b0;
             cle_stage <= 1'b0;
@@ -84,8 +106,8 @@ module onfi_io (
         end
     end
 
-    OFS1P3DX cle_out (.CD(rst), .D(cle_stage), .SP(1'b1), .SCLK(capture_clk), .Q(pad_cle));
-    OFS1P3DX ale_out (.CD(rst), .D(ale_stage), .SP(1'b1), .SCLK(capture_clk), .Q(pad_ale));
+    OFS1P3DX cle_out (.CD(capture_rst), .D(cle_stage), .SP(1'b1), .SCLK(capture_clk), .Q(pad_cle));
+    OFS1P3DX ale_out (.CD(capture_rst), .D(ale_stage), .SP(1'b1), .SCLK(capture_clk), .Q(pad_ale));
 
     // drive DQ from its I/O logic
     wire [7:0] pad_in;
@@ -94,8 +116,8 @@ module onfi_io (
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_dq
             wire out_bit, hiz;
-            OFS1P3DX dq_drive (.CD(rst), .D(dq_stage[i]), .SP(1'b1), .SCLK(capture_clk), .Q(out_bit));
-            OFS1P3BX oe_reg   (.PD(rst), .D(!oe_stage), .SP(1'b1), .SCLK(capture_clk), .Q(hiz));
+            OFS1P3DX dq_drive (.CD(capture_rst), .D(dq_stage[i]), .SP(1'b1), .SCLK(capture_clk), .Q(out_bit));
+            OFS1P3BX oe_reg   (.PD(capture_rst), .D(!oe_stage), .SP(1'b1), .SCLK(capture_clk), .Q(hiz));
             BB       pad      (.I(out_bit), .T(hiz), .O(pad_in[i]), .B(pad_dq[i]));
         end
     endgenerate

@@ -2,7 +2,7 @@
 # ONFI channel and BCH codec unit tests
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/onfi/unit
+out=${ONFI_UNIT_OUT:-$root/build/onfi/unit}
 mkdir -p "$out"
 cd "$root"
 

@@ -95,6 +95,51 @@ module tb_onfi_channel #(
         .pad_rb_n(pin_rb_n)
     );
 
+    // The pin layer's capture_clk registers leave reset up to three
+    // capture_clk cycles after flash_rst falls. Check at every release that
+    // the channel asks nothing of the pins until then, with one flash_clk
+    // cycle more for the routed delay of flash_rst to that synchronizer.
+    wire    pins_requested = we_pulse || re_pulse || dq_oe || cle || ale;
+    reg     capture_was_reset = 1'b1;
+    reg     counting_quiet = 1'b0;
+    integer capture_releases = 0, capture_early = 0, quiet_cycles = 0, quiet_least = 1000000;
+
+    always @(posedge flash_clk) begin
+        capture_was_reset <= pins.capture_rst;
+        if (!flash_rst && pins_requested && (pins.capture_rst || capture_was_reset)) begin
+            capture_early = capture_early + 1;
+            $display("%0t FAIL: pin request while the capture side is in reset", $time);
+        end
+
+        // count flash_clk cycles from each release to the first request
+        if (!flash_rst && capture_was_reset && !pins.capture_rst) begin
+            capture_releases = capture_releases + 1;
+            counting_quiet = !pins_requested;
+            quiet_cycles = 0;
+            if (pins_requested)
+                quiet_least = 0;
+        end else if (counting_quiet) begin
+            quiet_cycles = quiet_cycles + 1;
+            if (pins_requested && quiet_cycles < quiet_least)
+                quiet_least = quiet_cycles;
+            if (pins_requested || pins.capture_rst)
+                counting_quiet = 1'b0;
+        end
+    end
+
+    // hold the capture side in reset longer after each flash reset to see
+    // the check fail
+    initial begin
+        if ($test$plusargs("late_capture_reset")) begin
+            forever begin
+                @(negedge flash_rst);
+                force pins.capture_hold = 2'b11;
+                repeat (24) @(posedge capture_clk);
+                release pins.capture_hold;
+            end
+        end
+    end
+
     // board between the pins and the dies, transport delays of the corner
     reg       die_we_n = 1'b1, die_re_n = 1'b1, die_cle = 1'b0, die_ale = 1'b0, die_wp_n = 1'b1;
     reg [1:0] die_ce_n = 2'b11;
@@ -373,6 +418,14 @@ module tb_onfi_channel #(
         end
     endtask
 
+    task check_capture_reset(input integer releases);
+        begin
+            check(capture_early == 0 && capture_releases >= releases, "pins idle until the capture side left reset");
+            $display("  capture side left reset %0d times, first pin request at least %0d flash_clk cycles later, 1 needed",
+                     capture_releases, quiet_least);
+        end
+    endtask
+
     task wait_ready;
         integer t;
         begin
@@ -454,6 +507,7 @@ module tb_onfi_channel #(
         // the four-state run stops here
         if ($test$plusargs("quick")) begin
             check_dies;
+            check_capture_reset(1);
             die0.print_minimums;
             die1.print_minimums;
             $display("%0t done, quick run", $time);
@@ -586,6 +640,7 @@ module tb_onfi_channel #(
         wait_done(6'd47, 3000);
         expect_pass(6'd47, 8'h00);
 
+        check_capture_reset(4);
         die0.print_minimums;
         die1.print_minimums;
         $display("%0t done", $time);

@@ -88,6 +88,36 @@ The channel testbench proves the margins against die models that check every mod
 
 Not checked: the figures are those of the pin layer placed alone, and the whole design's routed delays were not available. The fast corner is an assumed 0.65 of the placed delays, since nextpnr times one corner. The output and input buffers, the board and the PLL jitter are assumed. The top-level testbench has no pin delays and runs the dies with their long output hold. `pocono_top` still sets the 2.5 ns phase. The pin stage's own check (16 strobe gates and 64 capture routes found) was seen to fail on a routes file cut to 40 lines (`FAIL: found 4 of 16 strobe gates and 8 of 64 DQ capture routes`).
 
+## Capture-side reset synchronizer
+
+The `capture_clk` registers of the pin layer were reset by `flash_rst` directly, so its release was a path from a `flash_clk` register to every channel's pins with 1.59 ns or 11.59 ns to arrive. In the whole design it was routed 13.19 ns from its synchronizer to channel 2 (runs/signoff, crossing check). Each channel's pin layer now has a two-stage synchronizer on `capture_clk` that resets those registers, with a keep attribute so that Yosys does not merge the eight copies. The trailing and stage registers keep their names in the netlist for the crossing list. The channel itself did not change, so its figures repeat those of the final run. The pin stage placed differently:
+
+```
+ooc_onfi: 2959 packed LUT sites within the budget of 3000
+ooc_onfi: flash_clk: Max frequency for clock 'flash_clk': 79.45 MHz (PASS at 66.70 MHz)
+ooc_onfi: pins: Max delay posedge $glbnet$flash_clk         -> posedge $glbnet$flash_clk_capture: 4.10 ns
+ooc_onfi: pins: Max delay posedge $glbnet$flash_clk         -> negedge $glbnet$flash_clk_capture: 2.21 ns
+ooc_onfi: pins: strobe leading path 2.54 to 3.98 ns, trailing path 1.85 to 3.15 ns, pulse width error -1.01 to +0.01 ns
+ooc_onfi: pins: DQ input to capture flip-flop 1.32 to 3.62 ns
+ooc_onfi: pass
+```
+
+| Pin stage figure | Before | With the synchronizer |
+|---|---|---|
+| `flash_clk` rising to `capture_clk` rising | 4.57 ns (reset into the I/O registers) | 4.10 ns (reset into the synchronizers only) |
+| `flash_clk` rising to `capture_clk` falling | 3.61 ns | 2.21 ns |
+| strobe leading path | 2.60 to 4.43 ns | 2.54 to 3.98 ns |
+| strobe trailing path | 2.77 to 4.31 ns | 1.85 to 3.15 ns |
+| pulse width error | -0.52 to +0.33 ns | -1.01 to +0.01 ns |
+| DQ input to capture flip-flop | 1.77 to 4.15 ns | 1.32 to 3.62 ns |
+| tWP, tRP margin | 0.77 ns | 0.28 ns |
+| tWH, tREH margin | 0.78 ns | 1.10 ns |
+| read hold, fast corner | 0.03 ns | -0.31 ns |
+
+The same script on the tree before the change gave the earlier figures exactly, so the difference is the placement of the new layout and not noise between runs. The read hold at the assumed fast corner is now negative. The specification's budget and the channel testbench's corners still use the earlier figures, and the specification says so. Only seed 1 was run.
+
+The testbench's new reset check was seen to fail: with `+late_capture_reset`, which holds the capture side in reset for 24 `capture_clk` cycles after every flash reset, the slow corner ended `72 passed, 2 failed`, with `pin request while the capture side is in reset` at each of the three flash resets after power-up and timing errors in the die models.
+
 ## Byte-rate syndromes
 
 The stage generates the 16 odd syndrome registers, 14 bits each with one byte a cycle, in two forms and synthesizes them alone: 648 LUT4 in the polynomial basis of alpha, 339 LUT4 as remainders by the minimal polynomials (224 flip-flops each). The remainder form still needs its conversion to the alpha basis, about 210 LUTs as a selection of the 16 registers into the shared multiplier, and would replace about 100 LUTs of the present conversion (an estimate, not a run). The channel has 41 LUTs to spare, so the decoder keeps computing the syndromes from the remainder after the sector, at a worst case of 11,713 cycles.
