@@ -23,6 +23,14 @@ def line_address(lla, chunk=0):
     return lla * LINE + chunk * 64
 
 
+def wait_until_ready(case):
+    """Return once the device answers a load from the map, which it clears after power-up."""
+    case.comment("a load of a never-written chunk is answered once the forward map is clear "
+                 "(5.5 ms after power-up), and no line leaves the buffer before then")
+    case.load(0xFFFF_0000)
+    case.wait_idle()
+
+
 def write_line(case, lla, chunks=range(128)):
     for chunk in chunks:
         case.store(line_address(lla, chunk))
@@ -171,6 +179,10 @@ def open_stripe_read(case, lla):
 
 def dr06_uncorrectable_open_stripe(case):
     failing = 0x510
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups, which hold every "
+                 "program after power-up")
+    case.idle(750_000)
     case.comment("the model places the first line of the first stripe on die 1, block 0, "
                  "page 0 (group 0, parity on channel 0)")
     write_line(case, failing)
@@ -270,13 +282,17 @@ def dr09_core_reset_register_rows(case):
     rng = case.rng
     groups = case.device.groups
 
+    # each flush follows the acknowledgement of its seven lines, because a flush register
+    # write can overtake stores still in the ingress bridge
     def stripes(first, count, chunks):
         for lla in range(first, first + 7 * count):
             write_line(case, lla, chunks)
             if (lla - first) % 7 == 6:
+                case.wait_acks()
                 case.flush()
 
-    case.comment("dies of 8 blocks of 2 pages: a row holds two stripes of each group")
+    case.comment("dies of 8 blocks of 4 pages: a row holds four stripes of each group, and "
+                 "group 1 starts at page 2")
     case.comment("before the reset: four stripes on rows of both groups, programmed")
     stripes(0x1300, 4, (0, 37, 64, 127))
     for lla in range(0x1300, 0x131C, 5):
@@ -332,6 +348,7 @@ def dr09_core_reset_pin(case):
 
 def rate_sustained(case):
     first, last = 0x1400 * 128 + 64, 0x1480 * 128 + 32
+    wait_until_ready(case)
     case.comment("16,352 back-to-back full stores from the middle of one line to the middle "
                  "of another, 1 MB, so the program rate can be measured with the buffer full")
     case.comment("each word of a chunk is its byte address plus its word number")
@@ -340,6 +357,7 @@ def rate_sustained(case):
         data = b"".join(((address + word) & 0xFFFF_FFFF).to_bytes(4, "little")
                         for word in range(16))
         case.store(address, data)
+    case.comment("the stream ends at the first wait_acks")
     case.wait_acks()
     case.comment("every 64th chunk, the first and the last, instead of a full read-back")
     for chunk in sorted(set(range(first, last, 64)) | {first, last - 1}):
@@ -536,8 +554,8 @@ CASES = [
     ("bch_error_counts", bch_error_counts, "sector reads with 1 to 17 bit errors on a "
      "programmed, padded stripe", (), ()),
     ("dr09_core_reset_register_rows", dr09_core_reset_register_rows, "sequenced core reset "
-     "with programmed rows in both groups, then new rows", (("BLOCKS", 8), ("PAGES", 2)),
-     Geometry(blocks=8, pages=2)),
+     "with programmed rows in both groups, then new rows", (("BLOCKS", 8), ("PAGES", 4)),
+     Geometry(blocks=8, pages=4)),
     ("rate_sustained", rate_sustained, "1 MB of back-to-back full stores for the sustained "
      "program rate", (), ()),
 ]

@@ -210,8 +210,8 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
      - RESTART in the exchange after the reset
      - 30 ms
    * - ``dr09_core_reset_register_rows``
-     - RESTART in the exchange, on dies of 8 blocks of 2 pages, so that the rows programmed before the reset must survive it while both groups take and erase new rows
-     - 30 ms
+     - RESTART in the exchange, on dies of 8 blocks of 4 pages, so that the rows programmed before the reset must survive it while both groups take and erase new rows
+     - 60 ms, given as ``TIMEOUT_MS=60`` while the runner's table lacks it
    * - ``dr09_core_reset_pin``
      - RESTART in the exchange. Program aborts by the power-up ``FFh`` are allowed here.
      - 40 ms
@@ -441,7 +441,7 @@ The synthesized netlist of commit ``c4a15f6`` runs the ``smoke`` case under Veri
 Sustained rate
 --------------
 
-Each die counts the lines whose array program it starts, by the kind in the spare word (data, parity or pad). The testbench counts a data line as started under pressure when the host partner still holds stores of the stream that it has not sent, and the stream ends with the requests given before the first ``wait_acks`` or ``wait_idle``. The window opens at the 24th data line started under pressure, after the first program rounds that drain the lines gathered during the first erases, and closes at the last one. The host data rate is the number of data lines started in the window times 8192 bytes over its length. The testbench also prints the rate of all lines (parity and pad included) and of store acknowledgements over the same window. The check fails if the window holds fewer than 64 data lines or lasts less than 1 ms, so a stream too short to measure never passes.
+Each die counts the lines whose array program it starts, by the kind in the spare word (data, parity or pad). The testbench counts a data line as started under pressure when the host partner still holds stores of the stream that it has not sent, and the stream ends with the requests given before the first ``wait_acks``. The window opens at the 24th data line started under pressure, after the first program rounds that drain the lines gathered during the first erases, and closes at the last one. The host data rate is the number of data lines started in the window times 8192 bytes over its length. The testbench also prints the rate of all lines (parity and pad included) and of store acknowledgements over the same window. The check fails if the window holds fewer than 64 data lines or lasts less than 1 ms, so a stream too short to measure never passes.
 
 Host link partner
 -----------------

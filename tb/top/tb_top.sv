@@ -866,7 +866,6 @@ module tb_top;
                             wait_until_acked;
                         end else if (word == "wait_idle") begin
                             note($sformatf("line %0d: wait_idle", stim_line));
-                            end_of_stream;
                             wait_buffer_idle;
                         end else if (word == "flush") begin
                             wait_sent;
@@ -1051,7 +1050,7 @@ module tb_top;
                       lines * 8192.0 / (t_window_last - t_window_first) * 1000.0 : 0.0;
     endfunction
 
-    // The stream of a rate case ends with the requests given before its first wait
+    // The stream of a rate case ends with the requests given before its first wait_acks
     task end_of_stream;
         if (stream_tail < 0)
             stream_tail = host.tail;
