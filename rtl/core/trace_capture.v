@@ -870,7 +870,16 @@ module trace_capture #(
                     link_visited[8*lw +: 8] <= link_counts_q[8*lw +: 8];
     end
 
-    wire [8:0]  scan_add = link_entry ? {1'b0, link_add} : pending_count[9*scan +: 9];
+    reg  [8:0]  pending_now;
+    integer     pv;
+    always @(*) begin
+        pending_now = 9'd0;
+        for (pv = 0; pv < NC; pv = pv + 1)
+            if (scan == pv[3:0])
+                pending_now = pending_count[9*pv +: 9];
+    end
+
+    wire [8:0]  scan_add = link_entry ? {1'b0, link_add} : pending_now;
     wire [31:0] scan_sum = (clearing ? 32'd0 : scan_value) + {23'd0, scan_add};
 
     // Read each counter a cycle ahead of its visit from the spare block RAM
@@ -1124,9 +1133,11 @@ module trace_capture #(
     wire          r_step  = tr_valid && tr_ready;
     wire          r_take  = tr_rsp_valid && busy_rec;
     wire          ro_push = r_take || (inject != 3'd0);
-    wire [32:0]   ro_word = (inject == 3'd0) ? {1'b0, tr_rsp_data} :
-                            (inject == 3'd2) ? 33'h1_007E_0000 :
-                            (inject == 3'd3) ? {1'b1, {(32-CW){1'b0}}, skipped} : 33'h1_0000_0000;
+    wire          ro_data = (inject == 3'd0);
+    wire [32:0]   ro_word = ({1'b0, tr_rsp_data} & {33{ro_data}})
+                          | ({{(33-CW){1'b0}}, skipped} & {33{inject == 3'd3}})
+                          | ((inject == 3'd2) ? 33'h0_007E_0000 : 33'd0)
+                          | {!ro_data, 32'd0};
 
     // Pass an overrun one record each time the reader is idle, from RING_SAFE
     // records behind the writer down to RING_LAND, so that a writer that stays
@@ -1137,13 +1148,17 @@ module trace_capture #(
     wire          r_record = r_take && r_got == 3'd3 && !r_lost;
     wire          skip     = r_idle && sd_ready && !r_lost && (overrun_q || (skipping && beyond_q));
 
+    // one adder for a step of one either way
+    wire          held_up   = w_record && !(r_record || skip);
+    wire          held_down = (r_record || skip) && !w_record;
+
     always @(posedge sd_clk or posedge sd_ring_rst) begin
         if (sd_ring_rst) begin
             w_record <= 1'b0;
             held     <= {CW{1'b0}};
         end else begin
             w_record <= w_end && !marking;
-            held     <= held + {{(CW-1){1'b0}}, w_record} - {{(CW-1){1'b0}}, r_record || skip};
+            held     <= held + {{(CW-1){held_down}}, held_up || held_down};
         end
     end
 
