@@ -3,7 +3,8 @@
 module pc_async_fifo #(
     parameter ADDR_W = 4,
     parameter DATA_W = 8,
-    parameter BLOCK  = 0
+    parameter BLOCK  = 0,
+    parameter FULL_Q = 0
 ) (
     input               wclk,
     input               wrst,
@@ -24,12 +25,12 @@ module pc_async_fifo #(
         to_gray = b ^ (b >> 1);
     endfunction
 
+    // one XOR reduction per bit, so no serial chain is built
     function [ADDR_W:0] from_gray(input [ADDR_W:0] g);
         integer i;
         begin
-            from_gray[ADDR_W] = g[ADDR_W];
-            for (i = ADDR_W - 1; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i+1] ^ g[i];
+            for (i = 0; i <= ADDR_W; i = i + 1)
+                from_gray[i] = ^(g >> i);
         end
     endfunction
 
@@ -47,7 +48,26 @@ module pc_async_fifo #(
     end
 
     assign wr_level = wptr_bin - rptr_bin_w;
-    assign wr_full  = wr_level[ADDR_W];
+
+    // With FULL_Q the full flag is a register, set from the level of the cycle
+    // before at one entry short of full, so a push and the RAM write enable sit
+    // one gate behind registers. The FIFO then holds one entry less.
+    generate
+        if (FULL_Q) begin : g_full_q
+            reg full_q;
+
+            always @(posedge wclk or posedge wrst) begin
+                if (wrst)
+                    full_q <= 1'b0;
+                else
+                    full_q <= (wr_level >= (1 << ADDR_W) - 1);
+            end
+
+            assign wr_full = full_q;
+        end else begin : g_full
+            assign wr_full = wr_level[ADDR_W];
+        end
+    endgenerate
 
     always @(posedge wclk or posedge wrst) begin
         if (wrst) begin

@@ -120,7 +120,7 @@ module host_link #(
     wire [9:0] fifo_wr_level, fifo_rd_level;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    pc_async_fifo #(.ADDR_W(9), .DATA_W(144), .BLOCK(1)) ingress (
+    pc_async_fifo #(.ADDR_W(9), .DATA_W(144), .BLOCK(1), .FULL_Q(1)) ingress (
         .wclk(rx_sclk), .wrst(fifo_wrst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
         .wr_full(fifo_wr_full), .wr_level(fifo_wr_level),
         .rclk(core_clk), .rrst(fifo_rrst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),

@@ -49,9 +49,19 @@ module link_rx #(
     localparam KIND_LOAD    = 2'd2;
     localparam KIND_CONTROL = 2'd3;
 
-    localparam SEQ_EXPECTED = 2'd0;
-    localparam SEQ_AHEAD    = 2'd1;
-    localparam SEQ_OLD      = 2'd2;
+    // Take the domain reset through a register of this block's own, so the
+    // wide reset net starts next to the flip-flops it releases. The copy
+    // releases a cycle after the domain reset, and keep stops Yosys from
+    // merging it with the copies of other blocks.
+    reg block_rst;
+
+    (* keep *)
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            block_rst <= 1'b1;
+        else
+            block_rst <= 1'b0;
+    end
 
     wire [31:0] aligned_word;
     wire        pattern;
@@ -67,10 +77,11 @@ module link_rx #(
 
     // decode each word as a header one stage ahead of the deframer
     reg [31:0] word;
+    reg [31:0] word_data;
     reg        type_store, type_masked, type_load, header_ok, word_idle, word_train;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             word         <= 32'd0;
             type_store   <= 1'b0;
             type_masked  <= 1'b0;
@@ -92,6 +103,11 @@ module link_rx #(
         end
     end
 
+    // Keep a second copy of the word, without reset so it is not merged, for the
+    // staging data and the header fields. The CRC tree alone then loads word.
+    always @(posedge clk)
+        word_data <= aligned_word;
+
     reg         in_frame;
     reg         hunting;
     reg [1:0]   kind;
@@ -108,8 +124,8 @@ module link_rx #(
     reg         side_pending;
     reg [7:0]   side_high;
     reg         decide;
-    reg         crc_match;
-    reg [1:0]   seq_class;
+    reg         crc_good;
+    reg         seq_expected, seq_old;
     reg [15:0]  seq_distance;
     reg         no_room;
     reg [4:0]   hunt_count;
@@ -118,6 +134,7 @@ module link_rx #(
     reg [3:0]   bad_run;
     reg         nak_armed;
     reg [4:0]   frame_base;
+    reg [4:0]   frame_next;
     reg [4:0]   commit_ptr;
     reg [4:0]   copy_ptr;
 
@@ -132,8 +149,8 @@ module link_rx #(
     // flag the role of the next word a cycle ahead
     reg         data_word, load_word, mask_word;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             at_last   <= 1'b0;
             data_word <= 1'b0;
             load_word <= 1'b0;
@@ -166,8 +183,8 @@ module link_rx #(
     wire [15:0] data_side = {data_sop, data_eop, beat_type, fragment};
 
     // deframe, collect beats and check the CRC
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             in_frame   <= 1'b0;
             hunting    <= 1'b0;
             kind       <= KIND_STORE;
@@ -184,8 +201,9 @@ module link_rx #(
             side_pending <= 1'b0;
             side_high    <= 8'd0;
             decide     <= 1'b0;
-            crc_match  <= 1'b0;
-            seq_class  <= SEQ_EXPECTED;
+            crc_good   <= 1'b0;
+            seq_expected <= 1'b0;
+            seq_old    <= 1'b0;
             seq_distance <= 16'd0;
             no_room    <= 1'b0;
             hunt_count <= 5'd0;
@@ -202,7 +220,7 @@ module link_rx #(
 
             // form a half beat every cycle from the registered word roles, so no
             // frame state sits in front of the data; entry_write marks the ones kept
-            entry_data[63:32] <= word;
+            entry_data[63:32] <= word_data;
             entry_data[31:0]  <= load_word ? {previous[31:26], chunk} : previous;
             if (load_word || mask_word)
                 entry_data[71:64] <= 8'd0;
@@ -212,9 +230,9 @@ module link_rx #(
                 entry_data[71:64] <= side_high;
             crc        <= ((in_frame && !at_last) || (!in_frame && header_ok && aligned)) ? crc_next : 32'hFFFF_FFFF;
 
-            // compare every word with the running CRC; only the compare made on
-            // the last word of a frame is used, by decide in the next cycle
-            crc_match <= (word == ~crc);
+            // the CRC verdict is formed on the last word and registered, so the
+            // frame outcome starts from registers only
+            crc_good <= at_last && aligned && (word == ~crc);
 
             if (!aligned) begin
                 in_frame <= 1'b0;
@@ -228,7 +246,7 @@ module link_rx #(
                     kind       <= type_store ? KIND_STORE : type_masked ? KIND_MASKED :
                                   type_load ? KIND_LOAD : KIND_CONTROL;
                     last_index <= type_store ? 5'd19 : type_masked ? 5'd21 : 5'd3;
-                    seq        <= word[31:16];
+                    seq        <= word_data[31:16];
                     data_count <= 4'd0;
                 end else if (word_idle) begin
                     hunting <= 1'b0;
@@ -241,7 +259,7 @@ module link_rx #(
                 index <= index + 5'd1;
 
                 if (index == 5'd1) begin
-                    address <= word;
+                    address <= word_data;
                     no_room <= 1'b0;
                 end
 
@@ -249,11 +267,13 @@ module link_rx #(
                 // before has moved the expected number, and classify it a word after that
                 if (index == 5'd2)
                     seq_distance <= seq - expected_seq;
-                if (index == 5'd3)
-                    seq_class <= (seq_distance == 16'd0) ? SEQ_EXPECTED : seq_distance[15] ? SEQ_OLD : SEQ_AHEAD;
+                if (index == 5'd3) begin
+                    seq_expected <= (seq_distance == 16'd0);
+                    seq_old      <= seq_distance[15];
+                end
 
                 // write each pair of data words as half a beat with half its side bits
-                previous <= word;
+                previous <= word_data;
                 if (data_word) begin
                     data_count <= data_count + 4'd1;
                     if (data_count[0]) begin
@@ -294,11 +314,11 @@ module link_rx #(
     // outcome of the frame that ended last cycle
     wire        request      = (kind != KIND_CONTROL);
     wire        is_up        = (link_state == UP);
-    wire        decide_bad   = decide && !crc_match;
-    wire        decide_good  = decide && crc_match;
+    wire        decide_bad   = decide && !crc_good;
+    wire        decide_good  = crc_good;
     wire        take         = decide_good && request && is_up;
-    wire        accept       = take && (seq_class == SEQ_EXPECTED) && !no_room;
-    wire        duplicate    = take && (seq_class == SEQ_OLD);
+    wire        accept       = take && seq_expected && !no_room;
+    wire        duplicate    = take && seq_old;
     wire        gap          = take && !accept && !duplicate;
     wire [3:0]  frame_entries = (kind == KIND_STORE) ? 4'd8 : (kind == KIND_MASKED) ? 4'd10 : 4'd2;
 
@@ -313,8 +333,8 @@ module link_rx #(
     reg [15:0]  got_number;
     reg         flag_nak, flag_aligned, flag_training;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             got_good      <= 1'b0;
             got_bad       <= 1'b0;
             got_nak       <= 1'b0;
@@ -332,7 +352,7 @@ module link_rx #(
             got_nak       <= is_up && (decide_bad || gap || header_bad || hunt_bad);
             got_accept    <= accept;
             got_duplicate <= duplicate;
-            got_overrun   <= take && (seq_class == SEQ_EXPECTED) && no_room;
+            got_overrun   <= take && seq_expected && no_room;
             got_control   <= decide_good && !request;
             got_number    <= address[15:0];
             flag_nak      <= address[16 + `PC_CF_NAK];
@@ -341,10 +361,11 @@ module link_rx #(
         end
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             link_state      <= TRAINING;
             frame_base      <= 5'd0;
+            frame_next      <= 5'd0;
             commit_ptr      <= 5'd0;
             expected_seq    <= 16'd0;
             retrain_req     <= 1'b0;
@@ -386,10 +407,12 @@ module link_rx #(
             if (exchange_timer == EXCHANGE_WORDS - 1)
                 retrain_req <= 1'b1;
 
-            // keep the staged beats of an accepted request
+            // keep the staged beats of an accepted request; the end of the frame
+            // is added up ahead, so accept only enables registers
+            frame_next <= frame_base + {1'b0, frame_entries};
             if (accept) begin
-                frame_base <= frame_base + {1'b0, frame_entries};
-                commit_ptr <= frame_base + {1'b0, frame_entries};
+                frame_base <= frame_next;
+                commit_ptr <= frame_next;
             end
             if (got_accept) begin
                 expected_seq <= expected_seq + 16'd1;
@@ -430,20 +453,44 @@ module link_rx #(
         .wdata(entry_data), .raddr(copy_ptr[3:0]), .rdata(staged_half)
     );
 
-    // pair the halves again, pushing a beat on each high half
-    assign fifo_wr_en   = staged_any && copy_ptr[0] && !fifo_wr_full;
-    assign fifo_wr_data = {staged_half[71:64], low_half[71:64], staged_half[63:0], low_half[63:0]};
-    assign frame_pushed = fifo_wr_en && staged_half[64 + `PC_ING_EOP - 136];
+    // Pair the halves again into a push register ahead of the bridge, so the
+    // block RAM's write data and enable start at registers. The register waits
+    // while the bridge is full, and a frame counts as pushed with its last beat.
+    reg          push_valid;
+    reg          push_eop;
+    reg  [143:0] push_beat;
+    wire         push_free = !push_valid || !fifo_wr_full;
+    wire         copy      = staged_any && (!copy_ptr[0] || push_free);
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            copy_ptr <= 5'd0;
-            low_half <= 72'd0;
-        end else if (staged_any && (!copy_ptr[0] || !fifo_wr_full)) begin
-            copy_ptr <= copy_ptr + 5'd1;
-            if (!copy_ptr[0])
-                low_half <= staged_half;
+    assign fifo_wr_en   = push_valid;
+    assign fifo_wr_data = push_beat;
+    assign frame_pushed = push_valid && !fifo_wr_full && push_eop;
+
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
+            copy_ptr   <= 5'd0;
+            push_valid <= 1'b0;
+            push_eop   <= 1'b0;
+        end else begin
+            if (copy)
+                copy_ptr <= copy_ptr + 5'd1;
+            if (copy && copy_ptr[0]) begin
+                push_valid <= 1'b1;
+                push_eop   <= staged_half[64 + `PC_ING_EOP - 136];
+            end else if (push_free) begin
+                push_valid <= 1'b0;
+            end
         end
+    end
+
+    // Load the wide data registers whenever they are free rather than on a
+    // copy, so their enables come straight from registers. What they take
+    // outside a copy is never pushed.
+    always @(posedge clk) begin
+        if (!copy_ptr[0])
+            low_half <= staged_half;
+        if (push_free)
+            push_beat <= {staged_half[71:64], low_half[71:64], staged_half[63:0], low_half[63:0]};
     end
 
 endmodule

@@ -58,6 +58,20 @@ module link_rx_align #(
     // every tap sweep only ever increases the delay
     assign delay_direction = 8'h00;
 
+    // Take the domain reset through a register of this block's own, so the
+    // wide reset net starts next to the flip-flops it releases. The copy
+    // releases a cycle after the domain reset, and keep stops Yosys from
+    // merging it with the copies of other blocks.
+    reg block_rst;
+
+    (* keep *)
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            block_rst <= 1'b1;
+        else
+            block_rst <= 1'b0;
+    end
+
     // per-lane status gathered by the generate block
     wire [7:0]  lane_ok;
     wire [7:0]  lane_hit;
@@ -73,8 +87,8 @@ module link_rx_align #(
     reg  lanes_clean;
     wire take_arc      = (state == ST_DESKEW) && timer[0] && arc_found && lanes_clean;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             arc_found   <= 1'b0;
             lanes_clean <= 1'b0;
         end else begin
@@ -151,8 +165,8 @@ module link_rx_align #(
             visit_center = middle;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             read_state  <= 42'd0;
             read_ok     <= 1'b0;
             read_phase  <= 3'd0;
@@ -208,8 +222,8 @@ module link_rx_align #(
 
             // keep three nibbles, newest bit at the top; the oldest bit is
             // never needed, since the largest delay is six bits
-            always @(posedge clk or posedge rst) begin
-                if (rst)
+            always @(posedge clk or posedge block_rst) begin
+                if (block_rst)
                     history <= 11'd0;
                 else
                     history <= {lanes[4*lane+3 -: 4], history[11:5]};
@@ -222,8 +236,8 @@ module link_rx_align #(
             wire       one_edge = !(edges[2] && edges[1]) && !(edges[2] && edges[0]) && !(edges[1] && edges[0]);
             wire       shaped   = one_edge && (history[7:4] == ~newest);
 
-            always @(posedge clk or posedge rst) begin
-                if (rst)
+            always @(posedge clk or posedge block_rst) begin
+                if (block_rst)
                     streak <= 2'd0;
                 else
                     streak <= !shaped ? 2'd0 : (streak == 2'd3) ? streak : streak + 2'd1;
@@ -241,8 +255,8 @@ module link_rx_align #(
             reg        seen;
             reg  [2:0] seen_phase;
 
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
+            always @(posedge clk or posedge block_rst) begin
+                if (block_rst) begin
                     seen       <= 1'b0;
                     seen_phase <= 3'd0;
                 end else begin
@@ -253,8 +267,8 @@ module link_rx_align #(
 
             assign lane_hit[lane] = seen;
 
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
+            always @(posedge clk or posedge block_rst) begin
+                if (block_rst) begin
                     agree_count <= 5'd0;
                     disagree    <= 1'b0;
                     phase       <= 3'd0;
@@ -286,8 +300,8 @@ module link_rx_align #(
             assign lane_in_arc[lane]   = (distance <= 3'd3);
             assign lane_at_start[lane] = (distance == 3'd0);
 
-            always @(posedge clk or posedge rst) begin
-                if (rst)
+            always @(posedge clk or posedge block_rst) begin
+                if (block_rst)
                     skew <= 3'd0;
                 else if (take_arc)
                     skew <= distance + {1'b0, candidate[1:0]};
@@ -338,8 +352,8 @@ module link_rx_align #(
     reg        seen_split;
     integer    b;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             byte_ones     <= 4'd0;
             byte_zeros    <= 4'd0;
             byte_same     <= 3'd0;
@@ -361,8 +375,8 @@ module link_rx_align #(
     reg       verify_bad;
 
     // sequence the sweep, the centring and the deskew
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             state       <= ST_LOAD;
             timer       <= 8'd0;
             tap         <= 7'd0;
