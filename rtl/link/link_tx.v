@@ -38,6 +38,20 @@ module link_tx #(
     localparam S_PREFETCH = 3'd3;
     localparam S_RESPONSE = 3'd4;
 
+    // Take the domain reset through a register of this block's own, so the
+    // wide reset net starts next to the flip-flops it releases. The copy
+    // releases a cycle after the domain reset, and keep stops Yosys from
+    // merging it with the copies of other blocks.
+    reg block_rst;
+
+    (* keep *)
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            block_rst <= 1'b1;
+        else
+            block_rst <= 1'b0;
+    end
+
     reg  [2:0]  state;
     reg  [4:0]  index;
     reg  [15:0] send_seq;
@@ -67,6 +81,7 @@ module link_tx #(
     reg  [71:0] ram_word;
     reg         rsp_avail;
     reg         control_due;
+    reg         ack_changed, credit_changed, interval_due;
 
     // frame decisions follow a registered copy of the link state, a cycle late
     wire        training    = (mode == TRAINING);
@@ -80,19 +95,26 @@ module link_tx #(
     reg         rewound;
     wire        rsp_ready = (rsp_waiting != 7'd0) && (rsp_waiting <= 7'd64);
 
-    // register the frame choice inputs; send_seq moves when a response starts,
-    // so both are current again by the end of any frame
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            rsp_waiting <= 7'd0;
-            rsp_avail   <= 1'b0;
-            control_due <= 1'b0;
+    // Register the frame choice inputs, the crossed counts' compares a cycle
+    // ahead of the rest. A frame snapshot moves ack_sent, credit_sent and
+    // send_seq, and every frame lasts long enough for all of them to be
+    // current again at its end.
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
+            rsp_waiting    <= 7'd0;
+            rsp_avail      <= 1'b0;
+            ack_changed    <= 1'b0;
+            credit_changed <= 1'b0;
+            interval_due   <= 1'b0;
+            control_due    <= 1'b0;
         end else begin
-            rsp_waiting <= rsp_written - send_seq[6:0];
-            rsp_avail   <= is_up && rsp_ready && !rewind_pending && !rewound && !resume_wait;
-            control_due <= exchanging ? (drained && (announce || since_control >= CONTROL_INTERVAL)) :
-                           (nak_flag || reack_flag || announce || (ack_seq != ack_sent) ||
-                            (credit_limit != credit_sent) || (since_control >= CONTROL_INTERVAL));
+            rsp_waiting    <= rsp_written - send_seq[6:0];
+            rsp_avail      <= is_up && rsp_ready && !rewind_pending && !rewound && !resume_wait;
+            ack_changed    <= (ack_seq != ack_sent);
+            credit_changed <= (credit_limit != credit_sent);
+            interval_due   <= (since_control >= CONTROL_INTERVAL);
+            control_due    <= exchanging ? (drained && (announce || interval_due)) :
+                              (nak_flag || reack_flag || announce || ack_changed || credit_changed || interval_due);
         end
     end
 
@@ -100,8 +122,8 @@ module link_tx #(
     // cycle ahead too, and take it at every frame end, so frames follow back to back
     reg  train_end, control_end, prefetch_end, response_end;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             train_end    <= 1'b0;
             control_end  <= 1'b0;
             prefetch_end <= 1'b0;
@@ -114,8 +136,9 @@ module link_tx #(
         end
     end
 
-    wire boundary = (state == S_IDLE) || control_end || response_end ||
-                    (train_end && !training) || (state > S_RESPONSE);
+    // The frame boundary is a register too, formed from what the four terms
+    // above will be in the next cycle, so a frame start fans out from one gate
+    reg  boundary;
 
     reg  [2:0] next_frame;
     always @(*) begin
@@ -131,9 +154,30 @@ module link_tx #(
 
     // a resend that became due since the pick holds the responses back
     reg  [2:0] pick;
+    reg        pick_control, pick_response;
     wire       pick_held      = rewind_pending && (pick == S_RESPONSE || pick == S_PREFETCH);
-    wire       enter_control  = (boundary && pick == S_CONTROL) || (train_end && training);
-    wire       start_response = (boundary && pick == S_RESPONSE && !rewind_pending) || prefetch_end;
+    wire       enter_control  = (boundary && pick_control) || (train_end && training);
+    wire       start_response = (boundary && pick_response && !rewind_pending) || prefetch_end;
+
+    // the state will be Idle next cycle
+    wire       idle_next      = !(train_end && training) && !prefetch_end &&
+                                (boundary ? (pick_held || pick == S_IDLE) : (state == S_IDLE));
+
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
+            boundary      <= 1'b1;
+            pick_control  <= 1'b0;
+            pick_response <= 1'b0;
+        end else begin
+            boundary      <= idle_next ||
+                             (state == S_CONTROL && index == 5'd2) ||
+                             (state == S_RESPONSE && index == 5'd18) ||
+                             (state == S_TRAIN && index == TRAINING_WORDS - 2 && link_state != TRAINING);
+            pick_control  <= (next_frame == S_CONTROL);
+            pick_response <= (next_frame == S_RESPONSE);
+        end
+    end
+
     wire send_nak       = is_up && nak_flag;
 
     // read the response buffer three cycles ahead of use: data words one RAM
@@ -142,8 +186,8 @@ module link_tx #(
     // the header in the same cycles
     wire header_fetch = (state == S_PREFETCH) || (state == S_RESPONSE && fetch_next);
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             ram_re    <= 1'b0;
             ram_raddr <= 9'd0;
         end else begin
@@ -164,8 +208,8 @@ module link_tx #(
     always @(posedge clk)
         ram_word <= ram_rdata;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             state          <= S_IDLE;
             pick           <= S_IDLE;
             index          <= 5'd0;
@@ -340,8 +384,8 @@ module link_tx #(
                 lanes_next[4*bit_index + byte_index] = word_out[8*byte_index + bit_index];
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             word_q     <= 32'd0;
             frame_q    <= 1'b0;
             crc_slot_q <= 1'b0;
