@@ -113,6 +113,20 @@ module sdram_ctrl #(
         .rd_valid(map_rsp_valid), .rd_level()
     );
 
+    // Take the domain reset through a register of this block's own, so the
+    // wide reset net starts next to the flip-flops it releases. The copy
+    // releases a cycle after the domain reset, and keep stops Yosys from
+    // merging it with the copies of other blocks.
+    reg block_rst;
+
+    (* keep *)
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            block_rst <= 1'b1;
+        else
+            block_rst <= 1'b0;
+    end
+
     // Initialization and refresh sequencer
     localparam S_WAIT = 3'd0;
     localparam S_PALL = 3'd1;
@@ -129,10 +143,11 @@ module sdram_ctrl #(
 
     pc_sync #(.WIDTH(1)) cold_sync (.clk(clk), .rst(1'b0), .d(init_cold), .q(cold));
 
-    assign ready = (state == S_RUN);
-
-    // the run state a cycle late, for the command decision and the trace clients
+    // the run state a cycle late, for the command decision and the trace
+    // clients, and as the ready output, so no client sees a decoded state
     reg         run_q;
+
+    assign ready = run_q;
 
     // Bank state and timers
     reg  [3:0]  bank_open;
@@ -152,19 +167,28 @@ module sdram_ctrl #(
     reg         rrd_zero, rfc_zero, mrd_zero, turn_zero;
 
     // The request being served, and two waiting requests as {client, op,
-    // bank, row, column, data}. A granted request always waits at least a cycle.
+    // bank, row, column}. A granted request always waits at least a cycle.
     reg         cur_valid;
     reg  [1:0]  cur_client;
     reg  [1:0]  cur_op;
     reg  [1:0]  cur_bank;
-    reg  [11:0] cur_row;
     reg  [8:0]  cur_col;
-    reg  [31:0] cur_data;
     reg         cur_more;
     reg  [1:0]  queued;
-    reg  [58:0] wait_slot0, wait_slot1;
+    reg  [26:0] wait_slot0, wait_slot1;
     reg         wait_wsel, wait_rsel;
-    wire [58:0] wait_head = wait_rsel ? wait_slot1 : wait_slot0;
+    // the row of a waiting request is read only by its hit compare below
+    wire [14:0] wait_head = wait_rsel ? {wait_slot1[26:21], wait_slot1[8:0]} :
+                                        {wait_slot0[26:21], wait_slot0[8:0]};
+
+    // Row and data of the three requests held stay in a ring in arrival
+    // order, so serving the next request moves a two-bit index instead of
+    // loading 44 flip-flops from the decision of the same cycle
+    reg  [11:0] ring_row  [0:2];
+    reg  [31:0] ring_data [0:2];
+    reg  [1:0]  ring_w, ring_r, cur_index;
+    wire [11:0] cur_row   = ring_row[cur_index];
+    wire [31:0] cur_data  = ring_data[cur_index];
 
     // The current request's row hit is a register, so the row compare stays off
     // the command decision. The waiting head's hit is compared from registers
@@ -174,7 +198,9 @@ module sdram_ctrl #(
     reg  hit_q;
     wire cur_open  = bank_open[cur_bank];
     wire cur_hit   = hit_q;
-    wire head_hit  = bank_open[wait_head[54:53]] && (bank_row[wait_head[54:53]] == wait_head[52:41]);
+    wire slot0_hit = bank_open[wait_slot0[22:21]] && (bank_row[wait_slot0[22:21]] == wait_slot0[20:9]);
+    wire slot1_hit = bank_open[wait_slot1[22:21]] && (bank_row[wait_slot1[22:21]] == wait_slot1[20:9]);
+    wire head_hit  = wait_rsel ? slot1_hit : slot0_hit;
     wire cur_rd    = (cur_op == OP_READ);
 
     // A reset of the map side drops its queued requests without a command
@@ -212,28 +238,45 @@ module sdram_ctrl #(
     assign map_pop = map_head_valid && !map_held && !map_kill;
 
     // Take each trace client into two registers used in turn, so the arbiter
-    // sees registered requests, each client a registered ready, and a grant
-    // moves only a read pointer
+    // sees registered requests, each client a ready straight from a register,
+    // and a grant moves only a read pointer. A ready is the run state and room
+    // for one more request, both as the next cycle will have them.
     reg  [54:0] tw_slot0, tw_slot1;
     reg  [22:0] tr_slot0, tr_slot1;
     reg  [1:0]  tw_count, tr_count;
     reg         tw_wsel, tw_rsel, tr_wsel, tr_rsel;
+    reg         tw_ready_q, tr_ready_q;
     wire        tw_pop, tr_pop;
-    wire        tw_take = tw_valid && tw_ready;
-    wire        tr_take = tr_valid && tr_ready;
+    wire        tw_take = tw_valid && tw_ready_q;
+    wire        tr_take = tr_valid && tr_ready_q;
     wire [54:0] tw_head = tw_rsel ? tw_slot1 : tw_slot0;
     wire [22:0] tr_head = tr_rsel ? tr_slot1 : tr_slot0;
+    wire        tw_full_next = !tw_pop && (tw_count[1] || (tw_count[0] && tw_take));
+    wire        tr_full_next = !tr_pop && (tr_count[1] || (tr_count[0] && tr_take));
 
-    assign tw_ready = run_q && !tw_count[1];
-    assign tr_ready = run_q && !tr_count[1];
+    // A slot is written whenever its client is ready, since the write select
+    // then points at a free slot, and it counts only when the client's valid
+    // is seen. The wide enables thus come from registers, not from a valid
+    // that may arrive from far away.
+    always @(posedge clk) begin
+        if (tw_ready_q && !tw_wsel)
+            tw_slot0 <= {tw_addr, tw_data};
+        if (tw_ready_q && tw_wsel)
+            tw_slot1 <= {tw_addr, tw_data};
+        if (tr_ready_q && !tr_wsel)
+            tr_slot0 <= tr_addr;
+        if (tr_ready_q && tr_wsel)
+            tr_slot1 <= tr_addr;
+    end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    assign tw_ready = tw_ready_q;
+    assign tr_ready = tr_ready_q;
+
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             run_q    <= 1'b0;
-            tw_slot0 <= 55'd0;
-            tw_slot1 <= 55'd0;
-            tr_slot0 <= 23'd0;
-            tr_slot1 <= 23'd0;
+            tw_ready_q <= 1'b0;
+            tr_ready_q <= 1'b0;
             tw_count <= 2'd0;
             tr_count <= 2'd0;
             tw_wsel  <= 1'b0;
@@ -241,26 +284,18 @@ module sdram_ctrl #(
             tr_wsel  <= 1'b0;
             tr_rsel  <= 1'b0;
         end else begin
-            run_q <= (state == S_RUN);
+            run_q      <= (state == S_RUN);
+            tw_ready_q <= (state == S_RUN) && !tw_full_next;
+            tr_ready_q <= (state == S_RUN) && !tr_full_next;
 
-            if (tw_take) begin
-                if (tw_wsel)
-                    tw_slot1 <= {tw_addr, tw_data};
-                else
-                    tw_slot0 <= {tw_addr, tw_data};
+            if (tw_take)
                 tw_wsel <= !tw_wsel;
-            end
             if (tw_pop)
                 tw_rsel <= !tw_rsel;
             tw_count <= tw_count + {1'b0, tw_take} - {1'b0, tw_pop};
 
-            if (tr_take) begin
-                if (tr_wsel)
-                    tr_slot1 <= tr_addr;
-                else
-                    tr_slot0 <= tr_addr;
+            if (tr_take)
                 tr_wsel <= !tr_wsel;
-            end
             if (tr_pop)
                 tr_rsel <= !tr_rsel;
             tr_count <= tr_count + {1'b0, tr_take} - {1'b0, tr_pop};
@@ -330,8 +365,8 @@ module sdram_ctrl #(
     wire       map_next      = map_pop || (map_held && !map_kill && !(push && grant_q == C_MAP));
     wire [2:0] want_next     = {tr_more && tr_has_next, tw_more && tw_has_next, map_next && !map_kill};
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             grant_q     <= C_MAP;
             grant_valid <= 1'b0;
         end else begin
@@ -340,21 +375,24 @@ module sdram_ctrl #(
         end
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             map_held <= 1'b0;
-            map_word <= 57'd0;
         end else begin
-            if (map_pop) begin
+            if (map_pop)
                 map_held <= 1'b1;
-                map_word <= map_head;
-            end else if (map_kill || (push && grant_q == C_MAP))
+            else if (map_kill || (push && grant_q == C_MAP))
                 map_held <= 1'b0;
         end
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    // follow the bridge head until a pop holds it
+    always @(posedge clk)
+        if (!map_held)
+            map_word <= map_head;
+
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             last_client  <= C_MAP;
             burst        <= 6'd0;
             burst_ok     <= 1'b1;
@@ -389,22 +427,50 @@ module sdram_ctrl #(
     // queue granted requests behind it
     wire        load_cur = (queued != 2'd0) && (!cur_valid || pop);
     wire [8:0]  in_col   = in_zero ? 9'd0 : in_addr[8:0];
-    wire [58:0] in_req   = {grant_q, in_op, in_addr[10:9], in_addr[22:11], in_col, in_zero ? 32'd0 : in_data};
+    wire [26:0] in_req   = {grant_q, in_op, in_addr[10:9], in_addr[22:11], in_col};
+    wire        ring_free = !(queued[1] && cur_valid);
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    // Write the free waiting place and the free ring entry whenever they are
+    // free; only a push counts them
+    always @(posedge clk) begin
+        if (!queued[1] && !wait_wsel)
+            wait_slot0 <= in_req;
+        if (!queued[1] && wait_wsel)
+            wait_slot1 <= in_req;
+    end
+
+    genvar e;
+    generate
+        for (e = 0; e < 3; e = e + 1) begin : g_ring
+            always @(posedge clk or posedge block_rst) begin
+                if (block_rst) begin
+                    ring_row[e]  <= 12'd0;
+                    ring_data[e] <= 32'd0;
+                end else if (ring_free && ring_w == e) begin
+                    ring_row[e]  <= in_addr[22:11];
+                    ring_data[e] <= in_zero ? 32'd0 : in_data;
+                end
+            end
+        end
+    endgenerate
+
+    function [1:0] ring_next(input [1:0] index);
+        ring_next = (index == 2'd2) ? 2'd0 : index + 2'd1;
+    endfunction
+
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             cur_valid  <= 1'b0;
             cur_client <= C_MAP;
             cur_op     <= OP_READ;
             cur_bank   <= 2'd0;
-            cur_row    <= 12'd0;
             cur_col    <= 9'd0;
-            cur_data   <= 32'd0;
             cur_more   <= 1'b0;
+            cur_index  <= 2'd0;
+            ring_w     <= 2'd0;
+            ring_r     <= 2'd0;
             hit_q      <= 1'b0;
             queued     <= 2'd0;
-            wait_slot0 <= 59'd0;
-            wait_slot1 <= 59'd0;
             wait_wsel  <= 1'b0;
             wait_rsel  <= 1'b0;
         end else begin
@@ -413,9 +479,10 @@ module sdram_ctrl #(
                 cur_valid <= 1'b0;
             if (load_cur) begin
                 cur_valid <= 1'b1;
-                {cur_client, cur_op, cur_bank, cur_row, cur_col, cur_data} <= wait_head;
-                hit_q    <= head_hit && !do_pall;
-                cur_more <= (wait_head[56:55] == OP_ZERO);
+                {cur_client, cur_op, cur_bank, cur_col} <= wait_head;
+                cur_index <= ring_r;
+                hit_q     <= head_hit && !do_pall;
+                cur_more  <= (wait_head[12:11] == OP_ZERO);
             end else begin
                 // a zero fill starts at column 0 and ends at its last column
                 if (do_col) begin
@@ -428,22 +495,21 @@ module sdram_ctrl #(
                     hit_q <= 1'b0;
             end
 
-            // the two waiting places are used in turn
+            // the two waiting places are used in turn, the ring in order
             if (push) begin
-                if (wait_wsel)
-                    wait_slot1 <= in_req;
-                else
-                    wait_slot0 <= in_req;
                 wait_wsel <= !wait_wsel;
+                ring_w    <= ring_next(ring_w);
             end
-            if (load_cur)
+            if (load_cur) begin
                 wait_rsel <= !wait_rsel;
+                ring_r    <= ring_next(ring_r);
+            end
         end
     end
 
     // Sequence initialization and count refreshes owed
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             state         <= S_WAIT;
             wait_count    <= 15'd0;
             init_refs     <= 4'd0;
@@ -509,8 +575,8 @@ module sdram_ctrl #(
     localparam WR_ZERO  = (T_WR <= 1);
 
     integer k;
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             bank_open <= 4'd0;
             t_rrd     <= 4'd0;
             t_rfc     <= 4'd0;
@@ -597,8 +663,8 @@ module sdram_ctrl #(
     // Drive the command registers
     assign io_dqm = 4'd0;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             io_cke    <= 1'b1;
             io_cs_n   <= 1'b1;
             io_ras_n  <= 1'b1;
@@ -655,8 +721,8 @@ module sdram_ctrl #(
 
     wire issue_rsp = do_col && (cur_rd || (cur_client == C_MAP && cur_done));
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
             pipe_valid   <= {READ_LATENCY{1'b0}};
             pipe_map     <= {READ_LATENCY{1'b0}};
             pipe_read    <= {READ_LATENCY{1'b0}};
