@@ -69,8 +69,8 @@ case "${1:-}" in
         count break_tb resume_point rtl/core/trace_capture.v "packet_rst ? done : hand" \
             "packet_rst ? hand : hand"
         # a record read out of the ring is never taken off the ring's count
-        count break_tb held_count rtl/core/trace_capture.v "- {{(CW-1){1'b0}}, r_record || skip}" \
-            "- {{(CW-1){1'b0}}, skip}"
+        count break_tb held_count rtl/core/trace_capture.v "wire          held_down = (r_record || skip) && !w_record;" \
+            "wire          held_down = skip && !w_record;"
         # the record FIFO's output register is never emptied, so a record repeats
         count break_tb record_repeat rtl/core/trace_capture.v "loaded <= fetch || (loaded && !rec_pop);" \
             "loaded <= fetch || loaded;"
@@ -79,8 +79,8 @@ case "${1:-}" in
             "wire       quiet   = !ingress_valid && stores_open == 6'd0 && loads_open == 6'd0;" \
             "wire       quiet   = 1'b1;"
         # counters answered from the wrong entry
-        count break_tb counter_map rtl/core/trace_capture.v "            5'd21:   read_entry = 4'd15;" \
-            "            5'd21:   read_entry = 4'd14;"
+        count break_tb counter_map rtl/core/trace_capture.v "assign counter_hit   = !clearing && counter_index == scan_register;" \
+            "assign counter_hit   = !clearing && counter_index[3:0] == scan_register[3:0];"
         # an unaligned address answered as a register
         count break_tb unaligned rtl/core/reg_bus.v "if (!aligned || reg_addr[15:9] != 7'd0) begin" \
             "if (reg_addr[15:9] != 7'd0) begin"
@@ -88,8 +88,16 @@ case "${1:-}" in
         count break_tb skip_stop rtl/core/trace_capture.v "(overrun_q || (skipping && beyond_q))" \
             "(overrun_q || skipping)"
         # a link count visit that never remembers the value it added
-        count break_tb link_visit rtl/core/trace_capture.v "            link_visited[8*link_pick +: 8] <= link_now[8*link_pick +: 8];" \
-            "            link_visited[8*link_pick +: 8] <= link_visited[8*link_pick +: 8];"
+        count break_tb link_visit rtl/core/trace_capture.v "link_visited[8*lw +: 8] <= link_counts_q[8*lw +: 8];" \
+            "link_visited[8*lw +: 8] <= link_visited[8*lw +: 8];"
+        # a link count record that moves its copy of the count by two
+        count break_tb owed_step rtl/core/trace_capture.v "owed_seen[4*w +: 4] <= owed_seen[4*w +: 4] + 4'd1;" \
+            "owed_seen[4*w +: 4] <= owed_seen[4*w +: 4] + 4'd2;"
+        # events of several channels in one cycle: only the lowest is kept
+        count break_tb event_wait rtl/core/trace_capture.v "if (evt_valid_q[ct] && evt_ready_q[ct]) begin" \
+            "if (evt_valid_q[ct] && evt_ready_q[ct] && (evt_valid_q & ((1 << ct) - 1)) == 0) begin"
+        # a transfer record that is never held for its grant
+        count break_tb xfer_hold rtl/core/trace_capture.v "xfer_wait <= pick_xfer;" "xfer_wait <= 1'b0;"
         # TRACE_DROPS taken for a counter without a source, so it reads zero
         count break_tb sourced rtl/core/reg_bus.v "counter_index == 5'd17 || counter_index == 5'd21;" \
             "counter_index == 5'd17;"

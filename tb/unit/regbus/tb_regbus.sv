@@ -712,6 +712,41 @@ module tb_regbus;
         do_evt(3, 1'b1, 6'd52, 8'h00);
         pulse_wait(10);
 
+        // commands taken on four channels in one cycle, then their program
+        // status in one cycle along with two old frames counted at once
+        @(negedge core_clk);
+        for (k = 4; k < 8; k = k + 1) begin
+            cmd_valid[k]          = 1'b1;
+            cmd_op[3*k +: 3]      = 3'd0;
+            cmd_ce[k]             = 1'b0;
+            cmd_block[10*k +: 10] = 10'h040 + k;
+            cmd_page[6*k +: 6]    = 6'd1;
+            cmd_sector[3*k +: 3]  = 3'd0;
+            cmd_pad[k]            = 1'b0;
+            cmd_spare[64*k +: 64] = 64'h1000 + k;
+            cmd_id[6*k +: 6]      = 6'd20 + k;
+        end
+        @(negedge core_clk);
+        cmd_valid = 8'd0;
+        for (k = 4; k < 8; k = k + 1)
+            expect_record(8'h14, k, 32'h8000_1000 + k, line(1'b0, 10'h040 + k, 6'd1, k));
+        pulse_wait(20);
+        @(negedge core_clk);
+        for (k = 4; k < 8; k = k + 1) begin
+            evt_valid[k]         = 1'b1;
+            evt_kind[k]          = 1'b1;
+            evt_id[6*k +: 6]     = 6'd20 + k;
+            evt_status[8*k +: 8] = 8'h00;
+        end
+        stat_old = stat_old + 2;
+        @(negedge core_clk);
+        evt_valid = 8'd0;
+        expect_record(8'h54, 8'h00, 32'h0, 32'h0);
+        expect_record(8'h54, 8'h00, 32'h0, 32'h0);
+        for (k = 4; k < 8; k = k + 1)
+            expect_record(8'h16, k, line(1'b0, 10'h040 + k, 6'd1, k), 32'h0);
+        pulse_wait(20);
+
         // link up, link down and the link's counts
         ack_number = 16'h0010; credit_limit = 16'h0076;
         @(negedge core_clk); link_up = 1'b1;
@@ -784,11 +819,11 @@ module tb_regbus;
         expect_read(16'h0048, 1, "LOAD_RESPONSES");
         expect_read(16'h004C, 2, "BAD_FRAMES");
         expect_read(16'h0050, 1, "REPLAY_REQUESTS");
-        expect_read(16'h0054, 1, "OLD_FRAMES");
+        expect_read(16'h0054, 3, "OLD_FRAMES");
         expect_read(16'h0058, 3, "CREDIT_OVERRUNS");
         expect_read(16'h005C, 1, "LINK_RESETS");
         expect_read(16'h0060, 1, "RESPONSE_REPLAYS");
-        expect_read(16'h0064, 1, "DATA_LINES");
+        expect_read(16'h0064, 5, "DATA_LINES");
         expect_read(16'h0068, 0, "PARITY_LINES");
         expect_read(16'h006C, 1, "PAD_LINES");
         expect_read(16'h0074, 1, "PROGRAM_FAILS");
@@ -817,6 +852,10 @@ module tb_regbus;
             do_loads(30, 3);
             begin
                 pulse_wait(40);
+                // assert the reset clear of the SDRAM's clock edge, as the
+                // model checks the pins' hold time against it
+                @(posedge sdram_clk);
+                #2;
                 sdram_hold = 1'b1;
                 #200;
                 sdram_hold = 1'b0;
@@ -841,6 +880,8 @@ module tb_regbus;
         // Stop mode keeps the small ring from overwriting them while they drain.
         write_reg(16'h0100, 32'h0000_0007);
         got_n = 0;
+        @(posedge sdram_clk);
+        #2;
         sdram_hold = 1'b1;
         first = seq;
         do_loads(700, 0);
