@@ -1,7 +1,7 @@
 USB FIFO bridge
 ===============
 
-The USB FIFO bridge (``rtl/usb/usb_fifo.v``) runs the board's USB chip in synchronous 245 FIFO mode on ``usb_clk``, the chip's 60 MHz CLKOUT. It reads command bytes, carries each register access to ``core_clk`` and back, and writes responses and trace packets to the chip, as the Host interface describes in its section USB register protocol. The register block behind it and the trace readout are not built yet. The bridge offers them a register request port and a trace byte port.
+The USB FIFO bridge (``rtl/usb/usb_fifo.v``) runs the board's USB chip in synchronous 245 FIFO mode on ``usb_clk``, the chip's 60 MHz CLKOUT. It reads command bytes, carries each register access to ``core_clk`` and back, and writes responses and trace packets to the chip, as the Host interface describes in its section USB register protocol. It offers the register bus a register request port and trace capture a trace byte port, both described in the chapter Register bus and trace capture.
 
 Bus
 ---
@@ -111,6 +111,6 @@ A USB reset empties both queues and drops a partly received command, as the spec
 Resources and verification
 --------------------------
 
-Yosys (``synth_ecp5 -nowidelut``, not placed) maps the bridge to 238 LUT4, 15 carry cells, 4 distributed RAMs and 240 flip-flops, about 300 LUT sites. It has not been placed and routed, and the timing of its pads against the chip's setup and output times has not been budgeted.
+Yosys (``synth_ecp5 -nowidelut`` in ``scripts/ooc_regbus.sh``) maps the bridge alone to 159 LUT4, 11 carry cells, 4 distributed RAMs and 240 flip-flops, 205 LUT equivalents. The argument bytes of a command are written by constant indices, because a part-select at a computed byte offset cost a 33-bit adder, and the bridge took 262 LUT equivalents with it. The bridge is placed and routed only together with trace capture, in the same run (run record ooc_regbus). The timing of its pads against the chip's setup and output times has not been budgeted.
 
 The testbench ``tb/unit/txnmap/tb_usb_fifo.sv`` runs the bridge against the project's USB chip model with a 64-register file on ``core_clk`` that answers after random delays. It checks 200 random register writes and reads, an unaligned address, an unknown command byte, register reads while trace packets stream, BUSY during a core reset and a read in the first access after it, and a USB reset in the middle of a command followed by a read. The chip model reports no protocol error.
