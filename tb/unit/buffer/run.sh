@@ -18,12 +18,20 @@ rtl=(rtl/core/buffer/*.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/pc_ram_2p.v rtl/f
 inc=(-Irtl/include -Irtl/core/buffer)
 status=0
 
-# run one testbench and require its closing count line with no failure
-run() {
+# Build and run every testbench side by side. A job writes its build and run
+# logs, and its result is counted in the order started.
+declare -A pid
+names=()
+job() {
     local name=$1; shift
-    echo "buffer: running $name"
-    "$@" > "$out/$name.log" 2>&1
-    local rc=$?
+    "$@" &
+    pid[$name]=$!
+    names+=("$name")
+}
+
+# require the closing count line with no failure
+check() {
+    local name=$1 rc=$2
     if grep -q -E "^[0-9]+ passed, 0 failed" "$out/$name.log" && [ $rc -eq 0 ]; then
         echo "buffer: $name $(grep -E '^[0-9]+ passed' "$out/$name.log")"
     else
@@ -33,34 +41,44 @@ run() {
     fi
 }
 
+icarus() {
+    local name=$1 top=$2 options=$3 plusargs=$4; shift 4
+    iverilog -g2012 $options -o "$out/$name.vvp" "$top" "$@" > "$out/$name.build.log" 2>&1 ||
+        { echo "buffer: iverilog build of $name failed"; cat "$out/$name.build.log"; }
+    vvp -n "$out/$name.vvp" $plusargs > "$out/$name.log" 2>&1
+}
+
+verilated() {
+    local name=$1; shift
+    rm -f "$out/$name/Vtb_buffer_core"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j "$build_jobs" "${inc[@]}" "$@" \
+        --top-module tb_buffer_core -Mdir "$out/$name" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" \
+        > "$out/$name.build.log" 2>&1 || echo "buffer: verilator build of $name failed"
+    "$out/$name/Vtb_buffer_core" +seed=$seed > "$out/core_${name#vl_}.log" 2>&1
+}
+
 rm -f "$out"/*.vvp
-iverilog -g2012 -o "$out/stripe.vvp" tb/unit/buffer/tb_buffer_stripe.sv rtl/core/buffer/buffer_stripe.v \
-    rtl/fpga/cells/pc_ram_2p.v || status=1
-run stripe vvp -n "$out/stripe.vvp"
-
+build_jobs=${BUILD_JOBS:-3}
+echo "buffer: building and running seven testbenches side by side"
+job stripe icarus stripe tb/unit/buffer/tb_buffer_stripe.sv "" "" rtl/core/buffer/buffer_stripe.v \
+    rtl/fpga/cells/pc_ram_2p.v
 for lpd in 1 2; do
-    iverilog -g2012 -DLPD=$lpd -o "$out/select_lpd$lpd.vvp" tb/unit/buffer/tb_buffer_select.sv \
-        rtl/core/buffer/buffer_select.v || status=1
-    run "select_lpd$lpd" vvp -n "$out/select_lpd$lpd.vvp"
+    job "select_lpd$lpd" icarus "select_lpd$lpd" tb/unit/buffer/tb_buffer_select.sv "-DLPD=$lpd" "" \
+        rtl/core/buffer/buffer_select.v
 done
-
-iverilog -g2012 -DLPD=1 "${inc[@]}" -o "$out/core_short.vvp" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" || status=1
-run core_icarus_short vvp -n "$out/core_short.vvp" +seed=$seed +short
-
+job core_icarus_short icarus core_icarus_short tb/unit/buffer/tb_buffer_core.sv "-DLPD=1 ${inc[*]}" "+seed=$seed +short" \
+    "${rtl[@]}"
 for lpd in 1 2; do
-    rm -f "$out/vl_lpd$lpd/Vtb_buffer_core"
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 "${inc[@]}" -DLPD=$lpd \
-        --top-module tb_buffer_core -Mdir "$out/vl_lpd$lpd" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" \
-        > "$out/vl_lpd$lpd.build.log" 2>&1 || { echo "buffer: verilator build failed"; status=1; }
-    run "core_lpd$lpd" "$out/vl_lpd$lpd/Vtb_buffer_core" +seed=$seed
+    job "core_lpd$lpd" verilated "vl_lpd$lpd" -DLPD=$lpd
 done
 
 # small dies: 16 blocks of 4 pages wrap the log, so rows are erased throughout
-rm -f "$out/vl_wrap/Vtb_buffer_core"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 "${inc[@]}" -DLPD=1 -DTB_BLOCKS=16 -DTB_PAGES=4 \
-    --top-module tb_buffer_core -Mdir "$out/vl_wrap" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" \
-    > "$out/vl_wrap.build.log" 2>&1 || { echo "buffer: verilator build failed"; status=1; }
-run core_wrap "$out/vl_wrap/Vtb_buffer_core" +seed=$seed
+job core_wrap verilated vl_wrap -DLPD=1 -DTB_BLOCKS=16 -DTB_PAGES=4
+
+for name in "${names[@]}"; do
+    wait "${pid[$name]}"
+    check "$name" $?
+done
 
 [ "$status" -eq 0 ] && echo "buffer: all passed" || echo "buffer: FAILED"
 exit $status

@@ -32,22 +32,39 @@ echo "onfi: writing sector code cases, checked against the reference model"
 python3 tb/unit/onfi/bch_cases.py "$out/bch" --ref model > "$out/bch_cases.log" 2>&1
 check "sector cases against the reference model" "$out/bch_cases.log" $?
 
+# start a testbench in the background; NAME is its log, TITLE its line
+declare -A title pid
+names=()
+job() {
+    local name=$1
+    title[$name]=$2
+    shift 2
+    "$@" &
+    pid[$name]=$!
+    names+=("$name")
+}
+
 # codec at one and two Chien lanes under Verilator
-for lanes in 1 2; do
-    echo "onfi: building codec testbench, $lanes Chien lane(s)"
+codec_verilator() {
+    local lanes=$1
     rm -rf "$out/vbch$lanes"
     verilator "${vflags[@]}" -GCHIEN_LANES=$lanes --top-module tb_onfi_bch -Mdir "$out/vbch$lanes" -o tb \
         tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" > "$out/vbch$lanes.build.log" 2>&1
     "$out/vbch$lanes/tb" +cases="$out/bch" > "$out/bch_lanes$lanes.log" 2>&1
-    check "codec, $lanes lane(s)" "$out/bch_lanes$lanes.log" $?
+}
+for lanes in 1 2; do
+    echo "onfi: building codec testbench, $lanes Chien lane(s)"
+    job "bch_lanes$lanes" "codec, $lanes lane(s)" codec_verilator $lanes
 done
 
 # a few codec cases in four-state simulation
+codec_icarus() {
+    iverilog -g2012 "${inc[@]}" -o "$out/tb_bch.vvp" -s tb_onfi_bch tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" \
+        > "$out/tb_bch.build.log" 2>&1
+    vvp -n "$out/tb_bch.vvp" +cases="$out/bch" +max=3 > "$out/bch_icarus.log" 2>&1
+}
 echo "onfi: codec under Icarus, first cases"
-iverilog -g2012 "${inc[@]}" -o "$out/tb_bch.vvp" -s tb_onfi_bch tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" \
-    > "$out/tb_bch.build.log" 2>&1
-vvp -n "$out/tb_bch.vvp" +cases="$out/bch" +max=3 > "$out/bch_icarus.log" 2>&1
-check "codec under Icarus" "$out/bch_icarus.log" $?
+job bch_icarus "codec under Icarus" codec_icarus
 
 # channel on two die models, through the pin layer and a board with the
 # pin delays of the slow and the fast corner of the timing budget
@@ -55,21 +72,32 @@ chan=(tb/unit/onfi/tb_onfi_channel.sv tb/models/onfi_die.v rtl/onfi/*.v rtl/fpga
       rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/*.v
       sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v)
 # the built configuration only; the codec test above covers two lanes
-for corner in 1 2; do
-    echo "onfi: building channel testbench, corner $corner"
+channel_verilator() {
+    local corner=$1
     rm -rf "$out/vchan$corner"
     verilator "${vflags[@]}" -GCORNER=$corner --top-module tb_onfi_channel -Mdir "$out/vchan$corner" -o tb "${chan[@]}" \
         > "$out/vchan$corner.build.log" 2>&1
     "$out/vchan$corner/tb" > "$out/chan$corner.log" 2>&1
-    check "channel, corner $corner" "$out/chan$corner.log" $?
+}
+for corner in 1 2; do
+    echo "onfi: building channel testbench, corner $corner"
+    job "chan$corner" "channel, corner $corner" channel_verilator $corner
 done
 
 # power-up, programs and reads in four-state simulation, slow corner
+channel_icarus() {
+    iverilog -g2012 "${inc[@]}" -o "$out/tb_chan.vvp" -s tb_onfi_channel "${chan[@]}" \
+        > "$out/tb_chan.build.log" 2>&1
+    vvp -n "$out/tb_chan.vvp" +quick > "$out/chan_icarus.log" 2>&1
+}
 echo "onfi: channel under Icarus, short run"
-iverilog -g2012 "${inc[@]}" -o "$out/tb_chan.vvp" -s tb_onfi_channel "${chan[@]}" \
-    > "$out/tb_chan.build.log" 2>&1
-vvp -n "$out/tb_chan.vvp" +quick > "$out/chan_icarus.log" 2>&1
-check "channel under Icarus" "$out/chan_icarus.log" $?
+job chan_icarus "channel under Icarus" channel_icarus
+
+# count each result in the order started
+for name in "${names[@]}"; do
+    wait "${pid[$name]}"
+    check "${title[$name]}" "$out/$name.log" $?
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

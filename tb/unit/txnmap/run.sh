@@ -41,6 +41,27 @@ count() {
     if "$@"; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "txnmap: FAIL $2"; fi
 }
 
+# Run testbenches side by side, each one's lines held until it is counted in
+# the order started
+declare -A pid
+names=()
+spawn() {
+    local name=$1
+    run_tb "$@" > "$OUT/$name.summary" 2>&1 &
+    pid[$name]=$!
+    names+=("$name")
+}
+
+collect() {
+    local name status
+    for name in "${names[@]}"; do
+        wait "${pid[$name]}"
+        status=$?
+        cat "$OUT/$name.summary"
+        if [ $status -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "txnmap: FAIL $name"; fi
+    done
+}
+
 # Run on a copy of the sources with one fault planted; the testbench must fail
 break_tb() {
     local name=$1 file=$2 from=$3 to=$4 top=$5 sources=$6
@@ -89,12 +110,13 @@ case "${1:-}" in
                         parse <= P_REPLY;" tb/unit/txnmap/tb_usb_fifo.sv "$USB_SRC"
         ;;
     *)
-        count run_tb txn_layer tb/unit/txnmap/tb_txn_layer.sv "$TXN_SRC"
-        count run_tb map_sdram tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
-        count run_tb usb_fifo tb/unit/txnmap/tb_usb_fifo.sv "$USB_SRC"
+        spawn txn_layer tb/unit/txnmap/tb_txn_layer.sv "$TXN_SRC"
+        spawn map_sdram tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC"
+        spawn usb_fifo tb/unit/txnmap/tb_usb_fifo.sv "$USB_SRC"
         if [ "${1:-}" = "--full" ]; then
-            count run_tb map_sdram_full tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC" -DFULL_SHARES
+            spawn map_sdram_full tb/unit/txnmap/tb_map_sdram.sv "$MAP_SRC" -DFULL_SHARES
         fi
+        collect
         ;;
 esac
 
