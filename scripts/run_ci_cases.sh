@@ -11,7 +11,8 @@ list=tests/cases/known_misses.txt
 
 log=build/ci_cases.log
 mkdir -p build
-JOBS=${JOBS:-2} bash tb/run_cases.sh verilator "$@" 2>&1 | tee "$log"
+# build on eight cores at -O2, as the build and the longer case make the longest stage
+JOBS=${JOBS:-2} BUILD_JOBS=${BUILD_JOBS:-8} TB_OPT_FAST=${TB_OPT_FAST:--O2} bash tb/run_cases.sh verilator "$@" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 
 passed=0; failed=0; missed=0

@@ -69,7 +69,9 @@ build_for() {
     if [ "$sim" = verilator ]; then
         local extra=()
         [ "$coverage" = 1 ] && extra=(--coverage-line)
-        verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 --unroll-count 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+        # BUILD_JOBS compilers; TB_OPT_FAST=-O2 takes a fifth less CPU time per case for a longer build
+        verilator --binary --timing --timescale 1ns/1ps -O2 -j "${BUILD_JOBS:-3}" -MAKEFLAGS "OPT_FAST=${TB_OPT_FAST:--Os}" \
+            --unroll-count 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
             "${extra[@]}" "${includes[@]}" "${params[@]}" "${defines[@]}" --top-module tb_top -Mdir "$dir/obj" -o tb_top \
             "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$dir/build.log" 2>&1
         status=$?
