@@ -14,8 +14,9 @@ SIM_MODELS  = $(sort $(wildcard sim/ecp5/*.v))
 LPF_FILES   = constraints/pins.lpf constraints/clocks.lpf
 FLOORPLAN   = constraints/floorplan.py
 STAGE       = scripts/stage.sh
+CI_JOBS     ?= 8
 
-.PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants model pins \
+.PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants mutants-source mutants-netlist model pins \
         pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate cdc bitstream release clean
 
 help:
@@ -24,9 +25,11 @@ help:
 	@echo "make pnr         place and route on seed \$$SEED"
 	@echo "make release     every full-size run from a clean checkout"
 
-# independent stages run side by side, their progress lines interleaved
+# Run every stage at once, their progress lines interleaved. The unit
+# testbenches and the source planted bugs run at low priority, so that the
+# top-level cases and synthesis, the longest stages, keep a core each.
 ci:
-	$(MAKE) --no-print-directory -j4 ci-stages
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-stages CI_NICE="nice -n 10"
 	@echo "ci: all stages passed"
 
 ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
@@ -45,7 +48,7 @@ pytest:
 	cd model && python3 -m pytest -q tests
 
 unit:
-	bash scripts/run_units.sh
+	$(CI_NICE) bash scripts/run_units.sh
 
 sim-smoke:
 	bash scripts/run_ci_cases.sh smoke short_mixed
@@ -60,8 +63,14 @@ pack: synth
 	$(STAGE) pack $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) -- \
 	    bash scripts/pnr.sh pack $(BUILD)/pack
 
-mutants: synth
-	python3 scripts/mutants.py run
+# planted bugs; those whose check packs the synthesized netlist wait for synthesis
+mutants: mutants-source mutants-netlist
+
+mutants-source:
+	$(CI_NICE) python3 scripts/mutants.py run --group source
+
+mutants-netlist: synth
+	python3 scripts/mutants.py run --group netlist
 
 model:
 	bash model/murphi/run.sh

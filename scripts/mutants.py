@@ -2,7 +2,7 @@
 # Planted-bug check
 #
 # usage: scripts/mutants.py draw N [--seed S] [--population P]
-#        scripts/mutants.py run [ID...]
+#        scripts/mutants.py run [--group all|source|netlist] [--jobs N] [ID...]
 #
 # The table tests/cases/mutants.tsv lists every planted bug that has been drawn.
 # A row is located again by its anchor text, so the fault follows a line that
@@ -14,6 +14,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -131,19 +132,43 @@ def plant(row, tree):
     return lines[index].strip()
 
 
-def run_check(check, tree, log, limit):
-    # MUTANT_ROOT lets a check use results of the unmodified tree, such as its synthesis
-    env = dict(os.environ, MUTANT_ROOT=os.getcwd())
-    with open(log, "w") as handle:
-        process = subprocess.Popen(["bash", "-c", check], cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
-                                   env=env, start_new_session=True)
+class Check:
+    """One check running on its own copy of the tree."""
+
+    def __init__(self, name, check, tree, log):
+        self.name, self.check, self.tree, self.log = name, check, tree, log
+        self.process = None
+        self.status = None
+        self.stopped = False
+
+    def start(self):
+        # MUTANT_ROOT lets a check use results of the unmodified tree, such as its synthesis
+        env = dict(os.environ, MUTANT_ROOT=os.getcwd())
+        self.handle = open(self.log, "w")
+        self.process = subprocess.Popen(["bash", "-c", self.check], cwd=self.tree, stdout=self.handle,
+                                        stderr=subprocess.STDOUT, env=env, start_new_session=True)
+        self.began = time.time()
+
+    def running(self):
+        return self.process is not None and self.status is None and not self.stopped
+
+    def poll(self):
+        if self.running() and self.process.poll() is not None:
+            self.status = self.process.returncode
+            self.seconds = time.time() - self.began
+            self.handle.close()
+        return self.status is not None
+
+    def stop(self, reason):
         try:
-            return process.wait(timeout=limit)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, 9)
-            process.wait()
-            handle.write(f"mutants: check stopped at its time limit of {limit:.0f} s\n")
-            return None
+            os.killpg(self.process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+        self.process.wait()
+        self.handle.write(f"mutants: check stopped {reason}\n")
+        self.handle.close()
+        self.stopped = True
+        self.seconds = time.time() - self.began
 
 
 def copy_tree(dest):
@@ -160,50 +185,102 @@ def copy_tree(dest):
     os.makedirs(os.path.join(dest, "build"), exist_ok=True)
 
 
-def run(ids):
+# A check that reads $MUTANT_ROOT is in the netlist group, which make starts after synthesis
+def uses_results(row):
+    return "MUTANT_ROOT" in row["check"]
+
+
+def run(ids, group, jobs):
     rows = [row for row in read_table() if row["status"] == "active" and (not ids or row["id"] in ids)]
     if len(rows) < 3:
         sys.exit("mutants: fewer than three active planted bugs")
     if not any(row["file"].endswith(".lpf") for row in rows):
         sys.exit("mutants: no planted bug in the constraints")
+    if group != "all":
+        rows = [row for row in rows if uses_results(row) == (group == "netlist")]
+        print(f"mutants: group {group}: {' '.join(row['id'] for row in rows) or 'none'}")
+        if not rows:
+            return
     work = os.path.abspath("build/mutants")
     os.makedirs(work, exist_ok=True)
-    caught = missed = 0
 
-    # every check must pass on the clean tree first; a planted bug gets three
-    # times the clean run's time, and a check stopped at that limit has failed
-    limits = {}
-    for check in sorted({row["check"] for row in rows}):
-        clean = os.path.join(work, "clean")
-        copy_tree(clean)
+    # Every check must pass on the clean tree. A planted bug runs at the same
+    # time as that clean run and gets three times the clean run's time, at
+    # least 60 s; a check stopped at that limit has failed.
+    checks = sorted({row["check"] for row in rows})
+    cleans = {}
+    for index, check in enumerate(checks):
+        tree = os.path.join(work, f"clean-{group}-{index + 1}")
         log = os.path.join(work, "clean-" + re.sub(r"\W+", "_", check)[:60] + ".log")
-        print(f"mutants: clean run of '{check}'")
-        start = time.time()
-        if run_check(check, clean, log, 3600) != 0:
-            sys.exit(f"mutants: '{check}' fails on the clean tree, see {log}")
-        limits[check] = max(60.0, 3 * (time.time() - start))
-        shutil.rmtree(clean)
-
+        cleans[check] = Check(f"clean run of '{check}'", check, tree, log)
+    planted = {row["id"]: Check(row["id"], row["check"], os.path.join(work, row["id"]),
+                                os.path.join(work, row["id"] + ".log")) for row in rows}
+    queue = list(cleans.values()) + list(planted.values())
     for row in rows:
-        tree = os.path.join(work, row["id"])
-        copy_tree(tree)
-        changed = plant(row, tree)
-        log = os.path.join(work, row["id"] + ".log")
+        copy_tree(planted[row["id"]].tree)
+        changed = plant(row, planted[row["id"]].tree)
         print(f"mutants: {row['id']} {row['operator']} in {row['file']}: {changed}")
-        status = run_check(row["check"], tree, log, limits[row["check"]])
-        if status != 0:
-            caught += 1
-            how = f"exit {status}" if status is not None else "stopped at its time limit"
-            print(f"mutants: {row['id']} caught by '{row['check']}' ({how})")
-        else:
-            missed += 1
-            print(f"mutants: {row['id']} MISSED by '{row['check']}', see {log}")
-        shutil.rmtree(tree)
+    for clean in cleans.values():
+        copy_tree(clean.tree)
+
+    # stop every check when this script is stopped
+    def stop_all(signum, frame):
+        for task in queue:
+            if task.running():
+                task.stop(f"by signal {signum}")
+        sys.exit(f"mutants: stopped by signal {signum}")
+    signal.signal(signal.SIGTERM, stop_all)
+    signal.signal(signal.SIGINT, stop_all)
+
+    limits = {}
+    caught = missed = 0
+    pending = list(queue)
+    while any(task.running() for task in queue) or pending:
+        while pending and (jobs == 0 or sum(task.running() for task in queue) < jobs):
+            task = pending.pop(0)
+            print(f"mutants: starting {task.name}")
+            task.start()
+        time.sleep(1)
+
+        # clean runs set the limits
+        for check, clean in cleans.items():
+            if clean.running() and time.time() - clean.began > 3600:
+                clean.stop("at its time limit of 3600 s")
+            if clean.stopped or (clean.poll() and clean.status != 0):
+                for task in queue:
+                    if task.running():
+                        task.stop("because a clean run failed")
+                sys.exit(f"mutants: '{check}' fails on the clean tree, see {clean.log}")
+            if clean.status == 0 and check not in limits:
+                limits[check] = max(60.0, 3 * clean.seconds)
+                print(f"mutants: clean run of '{check}' passed in {clean.seconds:.0f} s, "
+                      f"limit {limits[check]:.0f} s")
+                shutil.rmtree(clean.tree)
+
+        # planted bugs end, or stop at their limit
+        for row in rows:
+            task = planted[row["id"]]
+            if not task.running():
+                continue
+            if not task.poll():
+                limit = limits.get(row["check"])
+                if limit is None or time.time() - task.began <= limit:
+                    continue
+                task.stop(f"at its time limit of {limit:.0f} s")
+            if task.status != 0:
+                caught += 1
+                how = f"exit {task.status}" if task.status is not None else "stopped at its time limit"
+                print(f"mutants: {row['id']} caught by '{row['check']}' ({how}, {task.seconds:.0f} s)")
+            else:
+                missed += 1
+                print(f"mutants: {row['id']} MISSED by '{row['check']}', see {task.log}")
+            shutil.rmtree(task.tree)
     print(f"mutants: {caught} passed, {missed} failed")
     sys.exit(1 if missed else 0)
 
 
 def main():
+    sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
     draw_parser = sub.add_parser("draw")
@@ -213,12 +290,16 @@ def main():
                              help="FILE=CHECK, a file to draw from and the check that must catch its bugs")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
+    run_parser.add_argument("--group", choices=["all", "source", "netlist"], default="all",
+                            help="only the bugs whose check does not read (source) or reads (netlist) "
+                                 "results of the unmodified tree")
+    run_parser.add_argument("--jobs", type=int, default=0, help="checks side by side, 0 for all at once")
     args = parser.parse_args()
     if args.command == "draw":
         population = [tuple(item.split("=", 1)) for item in args.population]
         draw(args.count, args.seed, population)
     else:
-        run(args.ids)
+        run(args.ids, args.group, args.jobs)
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the four planted bugs of `tests/cases/mutants.tsv` are caught. The stages run four at a time.
+It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the four planted bugs of `tests/cases/mutants.tsv` are caught. The stages run side by side, and only the planted bug whose check packs the synthesized netlist waits for synthesis.
 
 Full-size runs are make targets outside CI:
 
