@@ -333,6 +333,41 @@ module trace_capture #(
         end
     end
 
+    // Hand the host records to their holds a cycle later, from registers,
+    // so the hold and drop logic does not follow the boundary directly
+    reg         store_ack_late, load_late, rsp_late;
+    reg  [15:0] load_seq_late;
+    reg  [25:0] load_chunk_late, rsp_chunk_late;
+    reg  [4:0]  load_tag_late, rsp_tag_late;
+    reg  [7:0]  rsp_status_late;
+    reg  [15:0] rsp_number_late;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            store_ack_late  <= 1'b0;
+            load_late       <= 1'b0;
+            rsp_late        <= 1'b0;
+            load_seq_late   <= 16'd0;
+            load_chunk_late <= 26'd0;
+            load_tag_late   <= 5'd0;
+            rsp_chunk_late  <= 26'd0;
+            rsp_tag_late    <= 5'd0;
+            rsp_status_late <= 8'd0;
+            rsp_number_late <= 16'd0;
+        end else begin
+            store_ack_late  <= store_ack_q;
+            load_late       <= load_take;
+            rsp_late        <= rsp_take;
+            load_seq_late   <= req_seq;
+            load_chunk_late <= req_chunk_q;
+            load_tag_late   <= req_tag_q;
+            rsp_chunk_late  <= rsp_chunk_q;
+            rsp_tag_late    <= rsp_tag_q;
+            rsp_status_late <= rsp_status_q;
+            rsp_number_late <= response_number_q;
+        end
+    end
+
     /* verilator lint_off PINCONNECTEMPTY */
     wire        store_empty;
     wire [42:0] store_head;
@@ -340,11 +375,11 @@ module trace_capture #(
     pc_sync_fifo #(.ADDR_W(3), .DATA_W(43)) store_queue (
         .clk(clk), .rst(rst),
         .wr_en(store_done), .wr_data({store_masked | beat_masked, req_seq, req_chunk_q}), .full(),
-        .rd_en(store_ack_q), .rd_data(store_head), .empty(store_empty), .level()
+        .rd_en(store_ack_late), .rd_data(store_head), .empty(store_empty), .level()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    wire store_event = store_ack_q && !store_empty;
+    wire store_event = store_ack_late && !store_empty;
 
     // ------------------------------------------------------------------
     // core_clk: command table, written at each channel command and read
@@ -725,16 +760,17 @@ module trace_capture #(
 
     assign source_event[H_MISC]  = misc_event;
     assign source_event[H_STORE] = store_event && class_on[0];
-    assign source_event[H_LOAD]  = load_take && class_on[0];
-    assign source_event[H_RSP]   = rsp_take && class_on[0];
+    assign source_event[H_LOAD]  = load_late && class_on[0];
+    assign source_event[H_RSP]   = rsp_late && class_on[0];
 
     // each record is {B, A, unit, code}
     assign source_record[80*H_MISC +: 80]  = misc_record;
     assign source_record[80*H_STORE +: 80] = {14'd0, 1'b0, store_head[42], store_head[41:26],
                                               6'd0, store_head[25:0], 8'd0, 8'h01};
-    assign source_record[80*H_LOAD +: 80]  = {15'd0, 1'b0, req_seq, 6'd0, req_chunk_q, 3'd0, req_tag_q, 8'h02};
-    assign source_record[80*H_RSP +: 80]   = {8'd0, rsp_status_q, response_number_q, 6'd0, rsp_chunk_q,
-                                              3'd0, rsp_tag_q, 8'h03};
+    assign source_record[80*H_LOAD +: 80]  = {15'd0, 1'b0, load_seq_late, 6'd0, load_chunk_late, 3'd0,
+                                              load_tag_late, 8'h02};
+    assign source_record[80*H_RSP +: 80]   = {8'd0, rsp_status_late, rsp_number_late, 6'd0, rsp_chunk_late,
+                                              3'd0, rsp_tag_late, 8'h03};
 
     reg  [NQ-1:0]    hold_valid;
     reg  [80*NQ-1:0] hold_record;
