@@ -121,11 +121,11 @@ def plant(row, tree):
         lines = handle.read().split("\n")
     matches = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
     if len(matches) != 1:
-        sys.exit(f"mutants: {row['id']} anchor found {len(matches)} times in {row['file']}; update the anchor")
+        raise ValueError(f"anchor found {len(matches)} times in {row['file']}; update the anchor")
     index = matches[0]
     new = mutate_line(row["operator"], lines[index], lines)
     if new is None or new == lines[index]:
-        sys.exit(f"mutants: {row['id']} operator {row['operator']} does not change its line")
+        raise ValueError(f"operator {row['operator']} does not change its line")
     lines[index] = new
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -215,13 +215,25 @@ def run(ids, group, jobs):
         cleans[check] = Check(f"clean run of '{check}'", check, tree, log)
     planted = {row["id"]: Check(row["id"], row["check"], os.path.join(work, row["id"]),
                                 os.path.join(work, row["id"] + ".log")) for row in rows}
-    queue = list(cleans.values()) + list(planted.values())
-    for row in rows:
+    # a bug that cannot be planted fails, and the others still run
+    caught = missed = 0
+    for row in list(rows):
         copy_tree(planted[row["id"]].tree)
-        changed = plant(row, planted[row["id"]].tree)
+        try:
+            changed = plant(row, planted[row["id"]].tree)
+        except ValueError as error:
+            missed += 1
+            print(f"mutants: {row['id']} FAILED, {error}")
+            shutil.rmtree(planted.pop(row["id"]).tree)
+            rows.remove(row)
+            continue
         print(f"mutants: {row['id']} {row['operator']} in {row['file']}: {changed}")
+    for check in list(cleans):
+        if not any(row["check"] == check for row in rows):
+            del cleans[check]
     for clean in cleans.values():
         copy_tree(clean.tree)
+    queue = list(cleans.values()) + list(planted.values())
 
     # stop every check when this script is stopped
     def stop_all(signum, frame):
@@ -233,7 +245,6 @@ def run(ids, group, jobs):
     signal.signal(signal.SIGINT, stop_all)
 
     limits = {}
-    caught = missed = 0
     pending = list(queue)
     while any(task.running() for task in queue) or pending:
         while pending and (jobs == 0 or sum(task.running() for task in queue) < jobs):
