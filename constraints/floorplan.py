@@ -7,6 +7,12 @@
 REGIONS = {
     # host link receive domain beside its bank 7 pads, left side, upper half
     "link_rx": ((1, 6, 42, 50), ("core.link.rx.", "core.link.ingress.")),
+
+    # host link transmit domain beside its bank 2 pads, right side, upper half
+    "link_tx": ((84, 4, 125, 40), ("core.link.tx.",)),
+
+    # SDRAM controller, map cache, USB bridge and trace readout beside banks 3 and 4
+    "sdram": ((92, 42, 125, 93), ("core.sdram.", "core.map.", "core.usb.", "core.trace.readout_fifo.")),
 }
 
 KINDS = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}

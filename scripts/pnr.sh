@@ -28,8 +28,15 @@ status=0
 PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
     --router "${ROUTER:-router2}" --detailed-timing-report --pre-place constraints/floorplan.py \
     --pre-route scripts/placement_dump.py \
-    --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" -q || status=$?
+    --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" \
+    --sdf "$out/routed.sdf" --write "$out/routed.json" -q || status=$?
 echo "pnr: nextpnr exited $status after $(( $(date +%s) - start )) s"
 python3 scripts/timing_report.py "$out" || status=1
 python3 scripts/floorplan_report.py "$out" | tee "$out/floorplan.txt" || status=1
+
+# every failing endpoint, as nextpnr names only the worst path of each clock
+slack=0
+python3 scripts/slack_report.py "$out" > "$out/slack.txt" || slack=$?
+[ "$slack" -le 1 ] || { echo "pnr: slack report failed" >&2; status=1; }
+grep -E "^clock|failing endpoints" "$out/slack.txt" || status=1
 exit $status
