@@ -29,7 +29,7 @@ PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 "${common[@]}" --seed "$seed" --pl
     --router "${ROUTER:-router2}" --detailed-timing-report --pre-place constraints/floorplan.py \
     --pre-route scripts/placement_dump.py \
     --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" \
-    --sdf "$out/routed.sdf" --write "$out/routed.json" -q || status=$?
+    --sdf "$out/routed.sdf" --write "$out/routed.json" ${PNR_OPTS:-} -q || status=$?
 echo "pnr: nextpnr exited $status after $(( $(date +%s) - start )) s"
 python3 scripts/timing_report.py "$out" || status=1
 python3 scripts/floorplan_report.py "$out" | tee "$out/floorplan.txt" || status=1
