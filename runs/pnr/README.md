@@ -164,3 +164,31 @@ What followed: the link's Gray counts are converted by one XOR reduction per bit
 | core_clk | 55 | 45.1 to 54.3 | 46.70 |
 
 The region lifts rx_sclk well clear of its target after placement. Router2 did not converge on this placement: overuse fell to 694 wires at iteration 30 and then grew to 5,043 at iteration 54, when the run was stopped for the end of the working session. Run 11's seed 4 diverged the same way without the region, so the divergence is not shown to come from it. No routed figure exists for this tree.
+
+## Run 13: regions for every interface domain, seed 1, and four seeds without them
+
+Input: commit ba8c9b7 (the tree of run 12 with the row manager's and scheduler's last changes), synthesized once: 38,654 LUT4, 2,288 CCU2C, 29,522 flip-flops, 137 block RAMs. Four seeds ran `scripts/pnr.sh` with the receive region of run 12 alone, and a fifth run (seed 1) added a region for the link's transmit domain (columns 84 to 125, rows 4 to 40, 1,071 cells) and one for the SDRAM controller, map cache, USB bridge and trace readout FIFO (columns 92 to 125, rows 42 to 93, 3,455 cells). The machine ran other work at a load of 30 to 60 throughout.
+
+| Clock | Target MHz | Four seeds, placed | Regions, placed | Regions, routed |
+|---|---|---|---|---|
+| core_clk | 55 | 46.43 to 52.81 | 47.11 | 39.07 |
+| rx_sclk | 125 | 159.31 to 187.16 | 162.63 | 142.71 |
+| tx_sclk | 125 | 116.24 to 158.15 | 129.89 | 128.95 |
+| sdram_clk | 100 | 84.88 to 132.68 | 98.94 | 109.29 |
+| flash_clk | 50 | 83.33 to 85.30 | 76.59 | 58.82 |
+| flash_clk_capture | 50 | 109.15 to 120.57 | 139.31 | 177.24 |
+| usb_clk | 60 | 110.56 to 121.85 | 107.68 | 102.67 |
+
+With the three regions router2 converged smoothly (61,207 overused wires at iteration 1, 132 at iteration 20, none at iteration 88, 1,316 s of routing), and rx_sclk, tx_sclk and sdram_clk met after routing for the first time, together with the flash, capture and USB clocks. No hold violation was reported. The four seeds without the two new regions were stopped after 45 minutes of routing: seed 2 fell to 22 overused wires at iteration 85 and then rose to 315 by iteration 179, and seeds 1, 3 and 4 were still above 2,000 after 16 to 26 slow iterations.
+
+core_clk is the one clock left. Its worst path after routing starts at the core reset and runs through logic, not through a reset pin:
+
+```
+core_clk 25.59 ns  core_rst (5.18 ns net) -> channel 0 core_bridge_rst (9.47 ns net) -> channel 1 chan_ready
+                   -> scheduler erase pick ep_ch -> sa_valid -> issue -> sc_pad -> flight_lla_b write enable
+                   -> issue_fl -> fl_count enable                                 2.19 ns logic, 23.40 ns routing
+```
+
+Each channel's `chan_ready` and `cmd_ready` are a combination of the reset and of registers, and the scheduler takes them through ten LUT levels spread over 30 columns in one cycle.
+
+What followed: `constraints/floorplan.py` keeps the three regions; `scripts/pnr.sh` writes the routed netlist and an SDF, from which `scripts/slack_report.py` lists every failing endpoint of each clock, because nextpnr names only the worst one.
