@@ -36,7 +36,29 @@ The combining buffer, stripe builder, selector and scheduler fill the middle of 
 Placement constraints
 ---------------------
 
-nextpnr places the design with its static placer and runs ``constraints/floorplan.py`` before placement. The script gives the host link's receive domain (``core.link.rx``) and the ingress FIFO a region of columns 1 to 42 and rows 6 to 50 beside the bank 7 pads. Without it the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). Every other unit is placed freely. The script fails if a region matches no cell.
+nextpnr places the design with its static placer and runs ``constraints/floorplan.py`` before placement. The script gives three interface domains a region beside their pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Cells whose names begin with
+   * - ``link_rx``
+     - 1 to 42
+     - 6 to 50
+     - ``core.link.rx.``, ``core.link.ingress.``
+   * - ``link_tx``
+     - 84 to 125
+     - 4 to 40
+     - ``core.link.tx.``
+   * - ``sdram``
+     - 92 to 125
+     - 42 to 93
+     - ``core.sdram.``, ``core.map.``, ``core.usb.``, ``core.trace.readout_fifo.``
+
+Without them the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the ingress FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). With all three, rx_sclk, tx_sclk and sdram_clk met their targets after routing and router2 converged without the rise in overuse seen on other placements (runs/pnr, run 13). Only logic cells and block RAMs are constrained, because pads, PLLs, edge clocks and gearing cells keep the sites the LPF and the packer give them. Every other unit is placed freely. The script fails if a region matches no cell.
 
 Placed result
 -------------
