@@ -396,9 +396,13 @@ module trace_capture #(
     integer                c, ct;
 
     // A transfer record waits in the table stage, so the next command waits
-    // for it; a channel event is read only when its record has a free hold
-    wire table_free = !xfer_wait;
-    wire lookup_free = !e_valid && !chan_valid;
+    // for it, and a channel event is read only when its record has a free
+    // hold. While the record FIFO is full they go on and replace the waiting
+    // record, which is counted as dropped, so the table and the counters
+    // never wait for the SDRAM.
+    wire fifo_full;
+    wire table_free  = !xfer_wait || fifo_full;
+    wire lookup_free = (!e_valid && !chan_valid) || fifo_full;
 
     reg  [CHANNELS-1:0] table_grant, lookup_grant;
     reg  [CI-1:0]       table_pick;
@@ -478,6 +482,8 @@ module trace_capture #(
             end
         end
     end
+
+    wire xfer_drop = table_free && cmd_seen && xfer_wait && !grant_xfer;
 
     // TRACE_CLEAR drops a waiting record but not the table write
     always @(posedge clk or posedge trace_rst) begin
@@ -560,11 +566,13 @@ module trace_capture #(
 
     // Register the decoded event, because the table's read data arrives late
     // in the cycle. The register is the hold of the channel event records.
+    wire        grant_chan;
+    wire        chan_new  = (prog_xfer || prog_status || read_fixed) && decode_on;
+    wire        chan_drop = chan_new && chan_valid && !grant_chan;
     reg  [7:0]  chan_code, chan_unit;
     reg  [31:0] chan_a, chan_b;
     reg  [5:0]  chan_count;
     reg  [4:0]  chan_bits;
-    wire        grant_chan;
 
     always @(posedge clk or posedge trace_rst) begin
         if (trace_rst) begin
@@ -576,8 +584,8 @@ module trace_capture #(
         end else begin
             if (grant_chan)
                 chan_valid <= 1'b0;
-            if (e_valid) begin
-                chan_valid <= (prog_xfer || prog_status || read_fixed) && decode_on;
+            if (chan_new) begin
+                chan_valid <= 1'b1;
                 chan_code  <= decode_code;
                 chan_unit  <= decode_unit;
                 chan_a     <= decode_a;
@@ -786,7 +794,6 @@ module trace_capture #(
     reg  [15:0]      lost;
     reg  [2:0]       drop_count;
     reg              drop_seen;
-    wire             fifo_full;
     wire             lost_grant = !fifo_full && lost != 16'd0;
     integer h, hm, hs;
 
@@ -817,7 +824,7 @@ module trace_capture #(
     wire [NQ-1:0] hold_free  = ~hold_valid | grant[NQ-1:0];
     wire [NQ-1:0] dropped    = source_event & ~hold_free;
     wire [2:0]    drops_now  = {2'd0, dropped[H_STORE]} + {2'd0, dropped[H_LOAD]} + {2'd0, dropped[H_RSP]}
-                             + {2'd0, flag_drop} + {2'd0, owed_drop};
+                             + {2'd0, flag_drop} + {2'd0, owed_drop} + {2'd0, chan_drop} + {2'd0, xfer_drop};
 
     // Load the holds and count the records that find theirs full
     always @(posedge clk or posedge trace_rst) begin
@@ -961,7 +968,7 @@ module trace_capture #(
 
     // Each event counter collects at most 16 cycles of increments between
     // visits: 5 bits for host events, 4 for channel events, which are looked
-    // up at most every second cycle, and 8 for drops (at most 5 a cycle) and
+    // up at most every second cycle, and 8 for drops (at most 7 a cycle) and
     // corrected bits (at most 31 an event)
     genvar gk;
     generate

@@ -898,6 +898,37 @@ module tb_regbus;
         check(got_n == 515, $sformatf("%0d records after the drops", got_n));
         expect_read(16'h0094, drops, "TRACE_DROPS");
 
+        // channel commands and events while the record FIFO is full still
+        // reach the command table and the counters
+        read_reg(16'h0064, value);
+        count_before = value;
+        write_reg(16'h0104, 32'h0000_0003);
+        write_reg(16'h0100, 32'h0000_0005);
+        @(posedge sdram_clk);
+        #2;
+        sdram_hold = 1'b1;
+        do_loads(600, 0);
+        for (i = 0; i < 3; i = i + 1) begin
+            do_cmd(2, 3'd0, 1'b0, 10'h100 + i, 6'd2, 3'd0, 1'b0, 64'h2000 + i, 6'd30 + i);
+            pulse_wait(4);
+        end
+        for (i = 0; i < 3; i = i + 1) begin
+            do_evt(2, 1'b1, 6'd30 + i, 8'h00);
+            pulse_wait(4);
+        end
+        pulse_wait(40);
+        expect_read(16'h0064, count_before + 3, "DATA_LINES counted while the record FIFO is full");
+        write_reg(16'h0100, 32'h0000_0004);
+        sdram_hold = 1'b0;
+        // let the readout go quiet before the next phase clears the ring
+        k = -1;
+        while (k != got_n) begin
+            k = got_n;
+            #50000;
+        end
+        read_reg(16'h0094, value);
+        drops = value;
+
         // ---------------------------------------------------------------
         $display("phase 8: ring wraps, readout skips to the oldest record present (%0.1f us)", $realtime / 1000.0);
         write_reg(16'h0100, 32'h0000_0000);
