@@ -69,8 +69,10 @@ build_for() {
     if [ "$sim" = verilator ]; then
         local extra=()
         [ "$coverage" = 1 ] && extra=(--coverage-line)
-        # BUILD_JOBS compilers; TB_OPT_FAST=-O2 takes a fifth less CPU time per case for a longer build
-        verilator --binary --timing --timescale 1ns/1ps -O2 -j "${BUILD_JOBS:-3}" -MAKEFLAGS "OPT_FAST=${TB_OPT_FAST:--Os}" \
+        # BUILD_JOBS compilers; TB_OPT_FAST=-O2 takes a fifth less CPU time per case for a longer build.
+        # Under a calling make, Verilator leaves out -j and takes jobs from that make's job server,
+        # which the other CI stages hold, so the call runs without MAKEFLAGS.
+        env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --binary --timing --timescale 1ns/1ps -O2 -j "${BUILD_JOBS:-3}" -MAKEFLAGS "OPT_FAST=${TB_OPT_FAST:--Os}" \
             --unroll-count 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
             "${extra[@]}" "${includes[@]}" "${params[@]}" "${defines[@]}" --top-module tb_top -Mdir "$dir/obj" -o tb_top \
             "${rtl[@]}" "${prims[@]}" "${tb[@]}" > "$dir/build.log" 2>&1

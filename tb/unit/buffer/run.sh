@@ -48,10 +48,11 @@ icarus() {
     vvp -n "$out/$name.vvp" $plusargs > "$out/$name.log" 2>&1
 }
 
+# Verilator leaves out -j under a calling make, whose job server CI's stages hold
 verilated() {
     local name=$1; shift
     rm -f "$out/$name/Vtb_buffer_core"
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j "$build_jobs" "${inc[@]}" "$@" \
+    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j "$build_jobs" "${inc[@]}" "$@" \
         --top-module tb_buffer_core -Mdir "$out/$name" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" \
         > "$out/$name.build.log" 2>&1 || echo "buffer: verilator build of $name failed"
     "$out/$name/Vtb_buffer_core" +seed=$seed > "$out/core_${name#vl_}.log" 2>&1

@@ -9,6 +9,8 @@ cd "$root"
 codec=(rtl/onfi/onfi_bch.v rtl/onfi/onfi_bch_lfsr.v rtl/onfi/onfi_bch_chien.v rtl/onfi/onfi_gf_mul.v
        rtl/fpga/cells/pc_ram_2p.v)
 inc=(-I"$root/rtl/include" -I"$root/rtl/onfi")
+# Verilator leaves out -j under a calling make, whose job server CI's stages hold
+verilate=(env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator)
 vflags=(--binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD "${inc[@]}")
 passed=0
 failed=0
@@ -48,7 +50,7 @@ job() {
 codec_verilator() {
     local lanes=$1
     rm -rf "$out/vbch$lanes"
-    verilator "${vflags[@]}" -GCHIEN_LANES=$lanes --top-module tb_onfi_bch -Mdir "$out/vbch$lanes" -o tb \
+    "${verilate[@]}" "${vflags[@]}" -GCHIEN_LANES=$lanes --top-module tb_onfi_bch -Mdir "$out/vbch$lanes" -o tb \
         tb/unit/onfi/tb_onfi_bch.sv "${codec[@]}" > "$out/vbch$lanes.build.log" 2>&1
     "$out/vbch$lanes/tb" +cases="$out/bch" > "$out/bch_lanes$lanes.log" 2>&1
 }
@@ -75,7 +77,7 @@ chan=(tb/unit/onfi/tb_onfi_channel.sv tb/models/onfi_die.v rtl/onfi/*.v rtl/fpga
 channel_verilator() {
     local corner=$1
     rm -rf "$out/vchan$corner"
-    verilator "${vflags[@]}" -GCORNER=$corner --top-module tb_onfi_channel -Mdir "$out/vchan$corner" -o tb "${chan[@]}" \
+    "${verilate[@]}" "${vflags[@]}" -GCORNER=$corner --top-module tb_onfi_channel -Mdir "$out/vchan$corner" -o tb "${chan[@]}" \
         > "$out/vchan$corner.build.log" 2>&1
     "$out/vchan$corner/tb" > "$out/chan$corner.log" 2>&1
 }
