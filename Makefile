@@ -26,10 +26,11 @@ help:
 	@echo "make release     every full-size run from a clean checkout"
 
 # Run every stage at once, their progress lines interleaved. The unit
-# testbenches and the source planted bugs run at low priority, so that the
-# top-level cases and synthesis, the longest stages, keep a core each.
+# testbenches and the source planted bugs run at lower priority, so that the
+# top-level cases and synthesis, the longest stages, keep a core each. Nice 10
+# starved them on a machine loaded by other runs (regbus ran at 5 percent of a core).
 ci:
-	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-stages CI_NICE="nice -n 10"
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-stages CI_NICE="nice -n 5"
 	@echo "ci: all stages passed"
 
 ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
