@@ -376,6 +376,9 @@ def qualifying_row(rows, netlist, cell_name, source_clock, dest_clock, limit=400
 # ---------------------------------------------------------------------------
 # routed figures
 
+REPORTS = {}
+
+
 def routed_pairs(run_dir):
     """Worst routed delay per clock pair and edge pair, from the nextpnr log, and whether it is routed."""
     pairs, problems = {}, []
@@ -396,8 +399,12 @@ def routed_pairs(run_dir):
         problems.append(f"{log_path} has no 'Max delay' lines between two clock edges")
     report = None
     if os.path.exists(report_path):
-        with open(report_path) as handle:
-            report = json.load(handle)
+        # the self-test reads one report several times
+        real_path = os.path.realpath(report_path)
+        if real_path not in REPORTS:
+            with open(real_path) as handle:
+                REPORTS[real_path] = json.load(handle)
+        report = REPORTS[real_path]
     else:
         problems.append(f"{report_path} missing")
     return pairs, routed_at >= 0, report, problems

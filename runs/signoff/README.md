@@ -169,6 +169,46 @@ check_cdc: FAIL, 23 problems
 
 The 13.19 ns path is the release of `flash_rst`, routed from its synchronizer at column 108 to channel 2's strobe register at column 23. The list rows of the strobe and drive-enable registers do not match the names Yosys gives them, and the reset into the capture-clock registers has no row.
 
+That check also compared only one edge pair per clock pair. nextpnr lists `posedge flash_clk -> posedge flash_clk_capture` before `posedge flash_clk -> negedge flash_clk_capture`, and the script kept the last line, so the 13.19 ns figure is the release into the falling-edge registers, and the same release into the DQ, CLE and ALE I/O registers on the rising edge, with a window of 1.59 ns, was not compared at all.
+
+### ONFI pin layer with its own capture reset (commit c998330)
+
+Each channel's pin layer now resets its `capture_clk` registers from a two-stage synchronizer on `capture_clk` (`g_onfi_io[*].io.capture_hold`), so `flash_rst` ends only at the asynchronous inputs of eight synchronizers. A keep attribute stops Yosys from merging them, and keep on the trailing and stage registers preserves the names that the list gives. The check now reads every edge pair of nextpnr's log and bounds it by the crossings that the netlist shows there: the fixed-phase window for the pin-layer registers (11.59 ns to the falling `capture_clk` edge), one destination period for the inputs of reset synchronizers, and the shorter period otherwise. A block RAM port with a tied-off clock is no longer counted as a crossing (the row table of the buffer's row manager has one), and the trace unit's `reset_core_ring` joins the core_clk reset synchronizer row.
+
+On the synthesized netlist of commit c998330 (on top of cb137ef, `scripts/synth.sh`, 989 s, 43,215 LUT equivalents, 137 block RAMs) every crossing is listed and every row is found as often as listed, 8 of 8 for each pin-layer row:
+
+```
+g_onfi_io[*].io.we_trail                                   phase              flash_clk  flash_capture_clk   8/8
+g_onfi_io[*].io.oe_stage                                   phase              flash_clk  flash_capture_clk   8/8
+g_onfi_io[*].io.capture_hold                               reset                    any  flash_capture_clk   8/8
+FAIL: no routed run given (--routed), so no crossing delay is bounded
+check_cdc: FAIL, 1 problems
+```
+
+The same script and list on the netlist of commit ba8c9b7, without the pin-layer change, give 23 problems, all in the ONFI pin layer (the unnamed trailing and drive-enable registers, the missing synchronizers and the `flash_rst` release into 168 register inputs).
+
+No seed of this netlist routed in the session, so the check has no routed figure and fails. Seed 1 with `scripts/pnr.sh` diverged in router2 (2,366 overused wires at iteration 44, 3,032 at iteration 49) and was stopped, as run 12 and the four seeds of ba8c9b7 did, on a machine at a load average of about 50. Its placement estimates for the two edge pairs of the pin layer, against those of the four placed seeds of ba8c9b7:
+
+| Edge pair | Crossings | Bound | ba8c9b7, seeds 1 to 4, placed | c998330, seed 1, placed |
+|---|---|---|---|---|
+| `flash_clk` rising to `capture_clk` falling | pin-layer registers | 11.59 ns | 9.30 to 10.11 ns (`flash_rst` release) | 2.57 ns |
+| `flash_clk` rising to `capture_clk` rising | reset synchronizer inputs only | 20.0 ns | 9.80 to 10.60 ns (release into the I/O registers, 1.59 ns window) | 9.49 ns |
+
+Every other clock pair of that seed is within its bound on placement estimates. The pin layer placed and routed on its own pins (runs/ooc_onfi) gives routed figures of 2.21 ns to the falling edge and 4.10 ns to the rising edge.
+
+`--self-test` plants one fault at a time in copies of the list and of the log. On run 10's netlist and routed log (commit 524a47c, runs/pnr) each fault added a problem of its kind:
+
+```
+check_cdc: self-test caught: crossing list without the row core.link.ingress (unlisted crossing core_clk -> rx_sclk from core.link.ingress.rptr_gray into 9 register inputs ...)
+check_cdc: self-test caught: crossing list with one instance more in that row (core.link.ingress: 1 instances carry a crossing, the list says 2)
+check_cdc: self-test caught: flash_clk to the capture_clk falling edge 20 ns in the log (flash_clk -> flash_clk_capture (pos -> neg) routed delay 20.00 ns over its bound 12.50 ns)
+check_cdc: self-test caught: log without Max delay lines (no routed delay for usb_clk -> sdram_clk_int in ...)
+check_cdc: self-test caught: log of a run stopped before routing (... shows no completed routing)
+5 passed, 0 failed
+```
+
+Not checked: any routed delay of commit c998330, the first to second stage delays (run 11's 2.11 ns stage was not located), and the stages of the reset synchronizers, which the check does not measure. The self-test was not run on a routed run of the new netlist.
+
 ## Bitstream
 
 `ecppack --compress` of run 11 seed 1's routed configuration (`pocono_top.config`) wrote 1,393,775 bytes and exited 0 in 5.5 s. That seed does not meet timing (runs/pnr, run 11), so the bitstream is not a release bitstream.
