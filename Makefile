@@ -25,12 +25,12 @@ help:
 	@echo "make pnr         place and route on seed \$$SEED"
 	@echo "make release     every full-size run from a clean checkout"
 
-# Run every stage at once, their progress lines interleaved. The unit
-# testbenches and the source planted bugs run at lower priority, so that the
-# top-level cases and synthesis, the longest stages, keep a core each. Nice 10
-# starved them on a machine loaded by other runs (regbus ran at 5 percent of a core).
+# Run every stage at once and keep going after a failed one, so that one run
+# reports every failure. The unit testbenches and the source planted bugs run
+# at nice 5, so that the top-level cases and synthesis keep a core each (at
+# nice 10 they starved beside other runs).
 ci:
-	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-stages CI_NICE="nice -n 5"
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-stages CI_NICE="nice -n 5"
 	@echo "ci: all stages passed"
 
 ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
