@@ -34,24 +34,66 @@ module pc_async_fifo #(
         end
     endfunction
 
-    // write side, with the read pointer decoded a cycle after it is synchronized
+    // the same conversion in two steps: each bit's parity over its own nibble
+    // from that bit up, then the parities of the nibbles above it
+    function [ADDR_W:0] nibble_parity(input [ADDR_W:0] g);
+        integer i, j;
+        begin
+            for (i = 0; i <= ADDR_W; i = i + 1) begin
+                nibble_parity[i] = 1'b0;
+                for (j = i; j <= ADDR_W && j < 4 * (i / 4 + 1); j = j + 1)
+                    nibble_parity[i] = nibble_parity[i] ^ g[j];
+            end
+        end
+    endfunction
+
+    function [ADDR_W:0] from_nibbles(input [ADDR_W:0] p);
+        integer i, j;
+        begin
+            for (i = 0; i <= ADDR_W; i = i + 1) begin
+                from_nibbles[i] = p[i];
+                for (j = i / 4 + 1; 4 * j <= ADDR_W; j = j + 1)
+                    from_nibbles[i] = from_nibbles[i] ^ p[4 * j];
+            end
+        end
+    endfunction
+
+    // write side, with the read pointer decoded a cycle after it is
+    // synchronized, and with FULL_Q in two registered steps of one LUT level
     reg  [ADDR_W:0] wptr_bin, wptr_gray;
     wire [ADDR_W:0] rptr_gray_w;
     reg  [ADDR_W:0] rptr_bin_w;
     wire            push       = wr_en && !wr_full;
 
-    always @(posedge wclk or posedge wrst) begin
-        if (wrst)
-            rptr_bin_w <= 0;
-        else
-            rptr_bin_w <= from_gray(rptr_gray_w);
-    end
+    generate
+        if (FULL_Q) begin : g_decode_q
+            reg [ADDR_W:0] rptr_nibbles;
+
+            always @(posedge wclk or posedge wrst) begin
+                if (wrst) begin
+                    rptr_nibbles <= 0;
+                    rptr_bin_w   <= 0;
+                end else begin
+                    rptr_nibbles <= nibble_parity(rptr_gray_w);
+                    rptr_bin_w   <= from_nibbles(rptr_nibbles);
+                end
+            end
+        end else begin : g_decode
+            always @(posedge wclk or posedge wrst) begin
+                if (wrst)
+                    rptr_bin_w <= 0;
+                else
+                    rptr_bin_w <= from_gray(rptr_gray_w);
+            end
+        end
+    endgenerate
 
     assign wr_level = wptr_bin - rptr_bin_w;
 
     // With FULL_Q the full flag is a register, set from the level of the cycle
     // before at one entry short of full, so a push and the RAM write enable sit
-    // one gate behind registers. The FIFO then holds one entry less.
+    // one gate behind registers. The FIFO then holds one entry less, and the
+    // write side sees reads a cycle later.
     generate
         if (FULL_Q) begin : g_full_q
             reg full_q;

@@ -374,6 +374,26 @@ module link_rx_align #(
     reg [7:0] verify_good;
     reg       verify_bad;
 
+    // Compares that the steps test are kept as flags, so every transition
+    // reads registers only. A lagging flag is used only where its value
+    // has been still for at least two cycles.
+    reg       tap_last, lane_last, candidate_last, steps_done, verify_enough;
+    reg       timer_low;
+
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst) begin
+            tap_last       <= 1'b0;
+            lane_last      <= 1'b0;
+            candidate_last <= 1'b0;
+            timer_low      <= 1'b0;
+        end else begin
+            tap_last       <= (tap == LAST_TAP);
+            lane_last      <= (step_lane == 3'd7);
+            candidate_last <= (candidate == 3'd7);
+            timer_low      <= (timer[7:2] == 6'd0);
+        end
+    end
+
     // sequence the sweep, the centring and the deskew
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
@@ -390,6 +410,8 @@ module link_rx_align #(
             word        <= 32'd0;
             verify_good <= 8'd0;
             verify_bad  <= 1'b0;
+            steps_done    <= 1'b1;
+            verify_enough <= 1'b0;
         end else begin
             parity  <= ~parity;
             word    <= word_next;
@@ -420,7 +442,7 @@ module link_rx_align #(
                 ST_RECORD:
                     if (timer[3] && timer[1] && timer[0]) begin
                         timer <= 8'd0;
-                        state <= (tap == LAST_TAP) ? ST_ZERO : ST_MOVE_HIGH;
+                        state <= tap_last ? ST_ZERO : ST_MOVE_HIGH;
                     end
 
                 ST_MOVE_HIGH:
@@ -447,22 +469,24 @@ module link_rx_align #(
                         eye_wide <= (best_length >= MIN_EYE_TAPS);
                     if (timer[1]) begin
                         steps_left <= center_q;
+                        steps_done <= (center_q == 7'd0);
                         timer      <= 8'd0;
                         state <= eye_wide ? ST_STEP_HIGH : ST_LOAD;
                     end
                 end
 
                 ST_STEP_HIGH:
-                    if (steps_left != 7'd0) begin
+                    if (!steps_done) begin
                         state <= ST_STEP_LOW;
                     end else begin
                         step_lane <= step_lane + 3'd1;
                         timer     <= 8'd0;
-                        state     <= (step_lane == 3'd7) ? ST_PHASE_SETTLE : ST_CENTER;
+                        state     <= lane_last ? ST_PHASE_SETTLE : ST_CENTER;
                     end
 
                 ST_STEP_LOW: begin
                     steps_left <= steps_left - 7'd1;
+                    steps_done <= (steps_left == 7'd1);
                     state      <= ST_STEP_HIGH;
                 end
 
@@ -481,8 +505,9 @@ module link_rx_align #(
                     end
 
                 ST_DESKEW: begin
-                    verify_good <= 8'd0;
-                    verify_bad  <= 1'b0;
+                    verify_good   <= 8'd0;
+                    verify_enough <= 1'b0;
+                    verify_bad    <= 1'b0;
                     if (timer[0]) begin
                         timer     <= 8'd0;
                         candidate <= candidate + 3'd1;
@@ -490,7 +515,7 @@ module link_rx_align #(
                             state <= ST_LOAD;
                         else if (arc_found)
                             state <= ST_VERIFY;
-                        else if (candidate == 3'd7)
+                        else if (candidate_last)
                             state <= ST_LOAD;
                     end
                 end
@@ -501,18 +526,24 @@ module link_rx_align #(
                 end
 
                 ST_VERIFY: begin
-                    if (seen_training && verify_good != 8'hFF)
-                        verify_good <= verify_good + 8'd1;
+                    // the count cannot wrap, since the check lasts at most 129 cycles
+                    if (seen_training) begin
+                        verify_good   <= verify_good + 8'd1;
+                        verify_enough <= verify_enough || (verify_good >= MIN_VERIFY - 1);
+                    end
                     if (seen_split)
                         verify_bad <= 1'b1;
-                    // allow five cycles for the new skew to reach the classified word
-                    if (timer[7:3] == 5'd0 && timer[2:0] < 3'd5) begin
-                        verify_good <= 8'd0;
-                        verify_bad  <= 1'b0;
+                    // Allow five cycles for the new skew to reach the classified
+                    // word. The timer counts up from 0 here, so a timer below 4 in
+                    // the cycle before marks them.
+                    if (timer_low) begin
+                        verify_good   <= 8'd0;
+                        verify_enough <= 1'b0;
+                        verify_bad    <= 1'b0;
                     end
                     if (timer[VERIFY_BIT]) begin
                         timer <= 8'd0;
-                        if (verify_good >= MIN_VERIFY && !verify_bad)
+                        if (verify_enough && !verify_bad)
                             state <= ST_DONE;
                         else
                             state <= ST_LOAD;
