@@ -5,11 +5,13 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 # OOC_SEED=N places with nextpnr seed N in a folder of its own; unset, nextpnr's default seed is used
+# OOC_OUT names the parent of that folder (build/link by default)
 seed_option=()
-out=$root/build/link/ooc
+base=${OOC_OUT:-$root/build/link}
+out=$base/ooc
 if [ -n "${OOC_SEED:-}" ]; then
     seed_option=(--seed "$OOC_SEED")
-    out=$root/build/link/ooc-seed$OOC_SEED
+    out=$base/ooc-seed$OOC_SEED
 fi
 mkdir -p "$out"
 cd "$out"
@@ -140,6 +142,24 @@ echo "ooc_link: LUT4 $luts of $lut_budget, FF $ffs, block RAM $brams of $bram_bu
 # report every constrained clock
 grep "Max frequency for clock" nextpnr.log | sed 's/^Info: */ooc_link: /' | tail -3
 clocks=$(grep "Max frequency for clock" nextpnr.log | tail -3 | grep -c PASS || true)
+
+# Show each hold violation with its clock skew taken out. Out of context the
+# word clocks are not routed on the global network, and a violation that turns
+# positive without the skew is that routing's doing (see the run record).
+cat > hold.py <<'PYTHON'
+import re, sys
+log = open("nextpnr.log").read()
+total = re.search(r"(\d+) Hold/min time violations", log)
+blocks = log.split("Hold/min time violation for clock")[1:]
+for block in blocks:
+    clock = block.split("'")[1]
+    skew = float(re.search(r"clk-skew\s+(-?[\d.]+)", block).group(1))
+    slack = float(re.findall(r"hold\s+-?[\d.]+\s+(-?[\d.]+)", block)[-1])
+    print("ooc_link: hold %-16s slack %5.2f ns, clock skew %5.2f ns, %5.2f ns without the skew" % (clock, slack, skew, slack - skew))
+if total:
+    print("ooc_link: %s hold violations, %d of them shown by nextpnr" % (total.group(1), len(blocks)))
+PYTHON
+python3 hold.py
 
 miss=0
 [ "$status" -eq 0 ] || { echo "ooc_link: nextpnr failed with status $status"; miss=1; }

@@ -20,7 +20,7 @@ The host link (``rtl/link/host_link.v``) terminates the link frames of the Unit 
      - deframer, CRC check, expected number, link state, replay requests, staging ring
    * - ingress bridge
      - ``rx_sclk`` to ``core_clk``
-     - ``pc_async_fifo`` of 512 beats of 144 bits (four block RAMs)
+     - ``pc_async_fifo`` of 512 beats of 144 bits (four block RAMs) with a registered full flag, 511 beats usable
    * - ``link_core``
      - ``core_clk``
      - clock monitor, link reset sequencer, acknowledged number, credit limit, response numbers, response writer
@@ -227,7 +227,7 @@ Frame handling
 
 A header is a word whose bits 7:0 are a request or host control type, bits 15:8 zero, and for a host control frame bits 31:16 zero too. Between frames the deframer skips idle words and training words. Any other word is a bad header: it counts as a bad frame, and the deframer then skips words until an idle word or a header, counting one more bad frame for every 20 words skipped.
 
-The CRC register rests at ``0xFFFFFFFF`` between frames and takes each frame word but the last. The last word is compared with the inverted register. In the next cycle the outcome is formed and registered, and in the cycle after that it moves the expected number, the replay request, the counters and the link state. Only the staging ring's pointers move in the first cycle, because back-to-back masked stores leave the ring no cycle to spare. The distance of the sequence number from the expected number is taken at the third word of a frame, after the outcome of the frame before has been applied, and classified at the fourth.
+The CRC register rests at ``0xFFFFFFFF`` between frames and takes each frame word but the last. The last word is compared with the inverted register as it arrives, and the verdict is registered. In the next cycle the outcome is formed from that verdict and other registers (the sequence class, the ring overrun flag, the frame kind and the link state) and registered, and in the cycle after that it moves the expected number, the replay request, the counters and the link state. Only the staging ring's pointers move in the first cycle, because back-to-back masked stores leave the ring no cycle to spare. Their new values are summed in the cycle before, so an accepted frame only loads registers. The distance of the sequence number from the expected number is taken at the third word of a frame, after the outcome of the frame before has been applied, and classified at the fourth.
 
 .. list-table:: Outcome of a frame with good CRC in state Up
    :header-rows: 1
@@ -247,7 +247,7 @@ The CRC register rests at ``0xFFFFFFFF`` between frames and takes each frame wor
 
 A frame with a bad CRC counts as a bad frame and, in Up, asks for a replay if armed. A replay request is armed again only by an accepted request, so one loss gives one request. It carries the expected number of the moment, which becomes the replay-from number of the next control frame.
 
-Request beats are staged while their frame is still being checked, in a ring of 16 half beats (72 bits: 64 data bits and half the side bits). Data words are written in pairs. The mask of a masked store arrives before its data but is written to the fifth beat's place, and a load is written as one beat whose bits 25:0 hold the chunk address and bits 36:32 the tag. The other bits of a load beat and bits 127:64 of a mask beat are undefined. A committed frame is copied from the ring into the ingress bridge, one half beat a cycle, pushing a beat with every second half. The copy drains twice as fast as the link fills the ring, so the ring holds the frame being received and the tail of the one before it. A write that would overrun the ring drops its frame as a credit overrun.
+Request beats are staged while their frame is still being checked, in a ring of 16 half beats (72 bits: 64 data bits and half the side bits). Data words are written in pairs. The mask of a masked store arrives before its data but is written to the fifth beat's place, and a load is written as one beat whose bits 25:0 hold the chunk address and bits 36:32 the tag. The other bits of a load beat and bits 127:64 of a mask beat are undefined. A committed frame is copied from the ring into the ingress bridge, one half beat a cycle, pairing the halves in a push register, so the bridge's block RAMs are written from registers. The push register waits while the bridge is full, and the bridge's full flag is a register too, set at 511 beats from a read pointer that the write side decodes in two registered steps. A frame counts as whole in the bridge when its last beat leaves the push register. The copy drains twice as fast as the link fills the ring, so the ring holds the frame being received and the tail of the one before it. A write that would overrun the ring drops its frame as a credit overrun. The credit window of 102 frames of at most five beats fills at most 510 beats of the bridge.
 
 Sequence numbers, credits and responses
 ---------------------------------------
@@ -320,7 +320,7 @@ Retrain time
      - 1024 ``core_clk`` cycles at 18.2 ns
      - 18.6 us
    * - reset released
-     - two ``rx_sclk`` edges after the hold of 16 ``core_clk`` cycles
+     - three ``rx_sclk`` edges after the hold of 16 ``core_clk`` cycles
      - 0.3 us
    * - tap sweep
      - 128 taps x (2 move + 9 settle + 65 observe + 12 record) cycles x 8 ns
@@ -395,7 +395,7 @@ Clock crossings
      - ``core_clk``, each domain
      - ``pc_reset_sync``, asserted asynchronously
 
-A toggle handshake sends a value and waits for its acknowledgement before the next. The source holds its data until its next send, so a send that arrives while one is in flight is launched later with the newest value. For the host control message the resend flag of every merged message is kept. The receiving side ignores the toggle for three cycles after its own reset and, for the host control message, while the link is down, so a reset of one side alone never delivers a stale value.
+A crossed Gray count wider than four bits is converted back to binary in two registered steps of one LUT level each, the parity of each bit's nibble from that bit up and then the parities of the nibbles above it, so the binary count follows the source four destination edges after it changes. The 4-bit counts need only the first step and follow after three edges. A toggle handshake sends a value and waits for its acknowledgement before the next. The source holds its data until its next send, so a send that arrives while one is in flight is launched later with the newest value. For the host control message the resend flag of every merged message is kept. The receiving side ignores the toggle for three cycles after its own reset and, for the host control message, while the link is down, so a reset of one side alone never delivers a stale value.
 
 Verification
 ------------
@@ -412,7 +412,7 @@ Verification
    * - clean traffic
      - every request delivered once, in order, every response returned, no NAK
    * - burst of 96 loads
-     - responses 32 to 95 leave back to back: 400.2 MB/s of payload without the 12 control frames between them (385.5 MB/s with them). The check asks for 398 MB/s and failed at 241.5 MB/s on the transmitter that fetched each header before its response.
+     - responses 32 to 95 leave back to back: 400.2 MB/s of payload without the 9 control frames between them (389.1 MB/s with them). The check asks for 398 MB/s and failed at 241.5 MB/s on the transmitter that fetched each header before its response.
    * - request CRC error
      - one bad frame, one NAK, go-back-N, nothing lost or doubled
    * - response CRC error

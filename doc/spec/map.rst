@@ -166,7 +166,7 @@ CKE stays high throughout, in reset too, and the command outputs rest at COMMAND
 Clients and shares
 ''''''''''''''''''
 
-Three clients share the SDRAM: the map (client 0, from ``core_clk`` through the map bridge), trace capture (client 1, writes) and trace readout (client 2, reads), both on ``sdram_clk``. The map bridge's head is held in a register, and each trace client enters through two registers used in turn, so the arbiter sees only registered requests and ``tw_ready`` and ``tr_ready`` are registered. A trace client's ready is high while fewer than two of its words wait and the controller has been running for a cycle, whatever its valid, and a word is taken in every cycle in which valid and ready are both high. A client's share counts the words the arbiter takes from its two registers. The arbiter grants round robin and keeps a grant for up to ``BURST_MAX`` (32) requests while the same client keeps asking, so a stream stays in its row. Each trace client has a share of ``TW_SHARE`` and ``TR_SHARE`` words in every window of ``WINDOW`` (1024) cycles. A client that has used its share waits for the next window. The map has no share and takes whatever is left.
+Three clients share the SDRAM: the map (client 0, from ``core_clk`` through the map bridge), trace capture (client 1, writes) and trace readout (client 2, reads), both on ``sdram_clk``. The map bridge's head is held in a register, and each trace client enters through two registers used in turn, so the arbiter sees only registered requests. ``tw_ready`` and ``tr_ready`` are flip-flop outputs. A trace client's ready is high while fewer than two of its words wait and the controller has been running for a cycle, whatever its valid, and a word is taken in every cycle in which valid and ready are both high. The free register of a client, the free waiting place and the map bridge's head register are loaded in every cycle in which they are free, and a load counts only when a transfer takes place. Their wide enables therefore come from registers, and a valid that arrives from far away drives only a few flip-flops. A client's share counts the words the arbiter takes from its two registers. The arbiter grants round robin and keeps a grant for up to ``BURST_MAX`` (32) requests while the same client keeps asking, so a stream stays in its row. Each trace client has a share of ``TW_SHARE`` and ``TR_SHARE`` words in every window of ``WINDOW`` (1024) cycles. A client that has used its share waits for the next window. The map has no share and takes whatever is left.
 
 The SDRAM moves 32 bits x 100 MHz = 400 MB/s, and the requirements count on 70 percent of it, 280 MB/s. Trace capture and readout together may take at most 200 MB/s (design review, DR-3). The default shares hold capture to 409 / 1024 x 400 = 159.8 MB/s and readout to 102 / 1024 x 400 = 39.8 MB/s, 199.6 MB/s together. The map needs about 25 MB/s at most (the specification's SDRAM shares), well within the 80 MB/s left at 70 percent.
 
@@ -208,7 +208,7 @@ The worst case of mixed trace traffic is therefore about 80 percent, above the 7
    * - ``ready``
      - out
      - ``sdram_clk``
-     - initialized and running
+     - initialized and running, a register that rises a cycle after the Run state is entered
    * - ``core_clk``, ``core_rst``
      - in
      - ``core_clk``

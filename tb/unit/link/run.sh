@@ -2,7 +2,7 @@
 # Host link unit tests under Icarus
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/link/unit
+out=${UNIT_OUT:-$root/build/link/unit}
 mkdir -p "$out"
 
 # check the CRC against the reference model's frames; a vector file with one

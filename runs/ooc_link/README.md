@@ -1,6 +1,6 @@
 # Host link out of context
 
-`scripts/ooc_link.sh` synthesizes `host_link` with `link_phy_rx`, `link_phy_tx` and a PLL for the transmit edge clock (yosys `synth_ecp5 -nowidelut`), and places and routes it with `nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static`. The 19 link and oscillator pads take their sites from `constraints/pins.lpf` through a pre-pack script, because the I/O logic (DELAYF, IDDRX2F, ODDRX2F) can only be placed on a pin-constrained pad. The word clocks are constrained to 167 MHz and `core_clk` to 73 MHz. The script fails on a tool error, on any clock below its target, or on more than 3,500 LUTs or 6 block RAMs. With `OOC_SEED=N` it places with nextpnr seed N into `build/link/ooc-seedN`, and without it nextpnr's default seed is used.
+`scripts/ooc_link.sh` synthesizes `host_link` with `link_phy_rx`, `link_phy_tx` and a PLL for the transmit edge clock (yosys `synth_ecp5 -nowidelut`), and places and routes it with `nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static`. The 19 link and oscillator pads take their sites from `constraints/pins.lpf` through a pre-pack script, because the I/O logic (DELAYF, IDDRX2F, ODDRX2F) can only be placed on a pin-constrained pad. The word clocks are constrained to 167 MHz and `core_clk` to 73 MHz. The script fails on a tool error, on any clock below its target, or on more than 3,500 LUTs or 6 block RAMs. With `OOC_SEED=N` it places with nextpnr seed N into `build/link/ooc-seedN`, and without it nextpnr's default seed is used. `OOC_OUT` moves both folders elsewhere. After the clock lines the script lists each hold violation that nextpnr shows, with its clock skew and its slack without that skew.
 
 Out of context nextpnr routes no clock on the global network. Every clock reaches its flip-flops through general routing, so the reports carry 0.4 to 3 ns of clock skew that the full design does not have. The figures below include it. The same skew makes nextpnr report hold violations in every run, 21 in the first run of the series below and 12 to 15 in its last, and nextpnr then exits with an error even where every clock meets its frequency.
 
@@ -95,6 +95,48 @@ The same netlist placed with two other seeds:
 
 Every hold violation of these runs sits behind 0.9 to 1.1 ns of negative clock skew on a general-routed clock, and the worst of the default-seed run has -0.26 ns of slack. Earlier RTL shows how little margin there is: with seed 2 the row "CRC compared on every word" gave 157.6 MHz on `rx_sclk` and 156.4 MHz on `tx_sclk`, and the row after it 167.0 and 162.8 MHz.
 
+## Paths that stay short when the placement stretches
+
+In the routed whole design (place-and-route record, run 11) both word clocks missed on paths with little logic and long routes: on `rx_sclk` from the deframer's word register through the CRC verdict and the sequence class into `accept` (3.05 to 5.69 ns on the first net), and on seed 2 from `copy_ptr` through the staging ring into the data input of the ingress block RAM (5.03 and 3.07 ns of routing); on `tx_sclk` from the `cross_ack` and `cross_limit` synchronizers through a fifteen-LUT Gray conversion. The receive logic was spread from column 5 to 117. The RTL now keeps every path whose ends can sit far apart to a register and one or two gates:
+
+- The CRC verdict is registered with the last word, the sequence class is two flags and the frame end pointer is summed a cycle ahead, so `accept` is formed from registers only (three LUT levels into the commit pointer's enable, counted in the synthesized netlist) and only loads the commit pointer.
+- A push register pairs the half beats in front of the ingress bridge, and the bridge has a registered full flag (`FULL_Q`, set at 511 beats, read pointer decoded in two registered steps). The block RAM data input is a register, its write enable and address one gate behind registers.
+- The wide staging registers load whenever they are free, so their enables come from registers.
+- The CRC tree alone loads `word`. A reset-free copy (`word_data`) feeds the staging data and the header fields.
+- Crossed Gray counts wider than four bits are converted in two registered steps, and the transmitter registers the compares of the crossed numbers before its frame decision. The frame boundary and the picked frame kind are registers.
+- The deframer, the alignment and the transmitter each release from a reset register of their own (`block_rst`, kept apart by a `keep` attribute), so the domain reset drives a few flip-flops and each wide reset net starts next to its block. A run between two of these changes showed the shared reset net as the worst `rx_sclk` path (3.83 ns from the synchronizer to a lane register).
+- The alignment's state transitions read flags (last tap, last lane, last candidate, steps done, enough training words, the check's first five cycles) instead of compares, and the count of training words no longer saturates, since it cannot reach 255 in the 129 cycles of the check.
+
+The Gray conversions and the FIFO library's decode were proved equal to the plain conversion with `yosys sat` for 4, 7, 10 and 16 bits and for `ADDR_W` 4 and 9, and the proof found a planted error in the nibble bound. Yosys's mapper still shares terms between bits, so the second conversion step maps to three LUT levels rather than one.
+
+Both trees were placed and routed with five seeds (LUT4 3570 and FF 2534 before, LUT4 3639 and FF 2793 after, in every run):
+
+| Seed | rx_sclk before | rx_sclk after | tx_sclk before | tx_sclk after | core_clk before | core_clk after | Hold violations before, after |
+|---|---|---|---|---|---|---|---|
+| default | 170.0 | 177.1 | 176.4 | 171.9 | 140.7 | 143.2 | 18, 29 |
+| 2 | 185.3 | 184.3 | 171.5 | 172.8 | 121.3 | 131.8 | 60, 11 |
+| 3 | 185.3 | 164.0 | 155.3 | 170.4 | 125.3 | 132.7 | 27, 68 |
+| 4 | 170.8 | 174.8 | 165.5 | 169.0 | 130.8 | 136.3 | 28, 24 |
+| 5 | 166.0 | 183.9 | 161.5 | 168.0 | 113.3 | 128.3 | 15, 21 |
+| lowest | 166.0 | 164.0 | 155.3 | 168.0 | 113.3 | 128.3 | |
+
+Frequencies are in MHz, the target is 167 MHz for the word clocks. `tx_sclk` now meets it on every seed (three of five missed before). `rx_sclk` misses on seed 3 by 3 MHz (one of five before, seed 5), on a path inside the alignment's sequencing (six LUT levels between two of its registers, 0.56 ns of clock skew).
+
+The figures move by 10 to 15 percent with the seed and with changes that do not touch the worst path, because every out-of-context path carries up to 2.3 ns of clock skew. Intermediate netlists of this series gave 146.0 to 164.2 MHz on `rx_sclk`, limited by the alignment's sweep bookkeeping and the check's count, which the last two items above then shortened. A version that split the CRC into the word's share, registered a stage ahead, and the state's share cost 126 LUTs and was taken back.
+
+```
+ooc_link: LUT4 3639 of 3500, FF 2793, block RAM 6 of 6
+ooc_link: Max frequency for clock  'tx_sclk': 171.88 MHz (PASS at 167.00 MHz)
+ooc_link: Max frequency for clock  'rx_sclk': 177.12 MHz (PASS at 167.00 MHz)
+ooc_link: Max frequency for clock 'core_clk': 143.23 MHz (PASS at 73.00 MHz)
+ooc_link: hold posedge rx_sclk  slack -0.50 ns, clock skew -1.25 ns,  0.75 ns without the skew
+ooc_link: 29 hold violations, 10 of them shown by nextpnr
+```
+
+### Hold violations
+
+The out-of-context hold violations are not real. nextpnr promotes both word clocks to the global network out of context but routes them through general routing. Every violation shown in the ten runs of the table has 0.4 to 2.3 ns of negative clock skew and at least 0.40 ns of slack without it. nextpnr shows only the ten worst of 11 to 68, so the rest were not seen, but their negative slack is smaller. In the whole design the word clocks are on global buffers, and run 11 reports no hold violation on any clock. An attempt to route the word clocks on global buffers out of context, with DCCA cells in the wrapper of this script, made nextpnr's router stop on an assertion (`router1.cc:445`), so it was not kept.
+
 ## Not met
 
-The last RTL meets all three clocks and the LUT budget on three seeds, but `scripts/ooc_link.sh` still exits with status 1, because nextpnr fails on the hold violations that the out-of-context clock skew causes. No hold figure exists for the link inside the full design. `rx_sclk` has 0.2 ns of margin with the default seed, and the replay buffer's read into its register needs 4.26 ns of the 5.99 ns, so both word clocks can miss again after an unrelated change moves the placement. An output register in `pc_ram_2p` (the block RAM's own, REGMODE OUTREG) would remove the second. The LUT count moves by up to 200 between netlists of nearly the same RTL (3422 to 3631 in this series), so 78 LUTs of margin under 3,500 is not a safe margin either. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above), and the LUT count is over the budget of 3,500. It was already over on commit a5ba281 (3570), and this work adds 69 (3639), mostly in the two-step Gray conversions, the push register's control and the transmitter's registered decisions. The count moves by up to 200 between netlists of nearly the same RTL. `rx_sclk` misses its out-of-context target on one seed of five. The remaining deep paths are local to one block: the alignment's sequencing (six LUT levels), the CRC compare and update in the deframer (up to six LUT levels between `word`, `crc` and `crc_good`), the staging write address, and the transmitter's CRC. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.

@@ -99,3 +99,28 @@ Capture and readout together take 200.1 MB/s, at the 200 MB/s cap of the design 
 ## Run after the controller's waiting places (commit 058e6da)
 
 `scripts/ooc_txnmap.sh` on the controller of commit 058e6da, which serves a granted request only after a cycle in one of two waiting places, keeps a registered zero flag per bank timer and chooses the client a cycle ahead: map cache and controller 1,621 LUT sites (from 1,814), sdram_clk 150.7 MHz routed (from 138.0), default seed only. The map testbench gives the same cycle counts as before, 356.2 MB/s with full shares.
+
+## Controller paths to far clients (this round)
+
+In the routed whole design (place-and-route record, run 11, controller of commit 3c472f8) `sdram_clk` reached 89.4 to 98.1 MHz. The worst paths ran from the current request's operation through the command decision into the enable of the current row (11 LUT levels, 8.00 ns of routing), and from the map bridge's pop through the arbiter into trace capture's readout hand-off and back into the controller's trace registers (run 10, and seed 3 of run 11). The controller of commit 058e6da had already moved the arbiter a cycle ahead. This change keeps every path toward trace capture, the map bridge and the pin layer at a register and one or two gates:
+
+- `tw_ready`, `tr_ready` and `ready` are flip-flop outputs. Each ready is formed from the room the next cycle will have, which gives exactly the old handshake.
+- The trace registers, the waiting places and the map bridge's head register load in every cycle in which they are free. A transfer only counts them, so their wide enables come from registers, and a trace valid that comes from far away drives only the write select, the count and the ready.
+- Row and data of the three requests held (the one served and two waiting) stay in a ring in arrival order. Serving the next request moves a two-bit index and loads 15 control bits, where it loaded 59 bits from the same cycle's decision before. Each waiting place's row hit is compared before the head is selected.
+- The controller releases from a reset register of its own.
+
+| Block | Item | Before (commit a5ba281) | Without the ring | After | Target |
+|---|---|---|---|---|---|
+| map_cache + sdram_ctrl | LUTs (nextpnr TRELLIS_COMB) | 1,621 | 1,703 | 1,749 | 3,000 |
+| map_cache + sdram_ctrl | flip-flops (yosys) | 1,030 | 1,033 | 1,063 | |
+| map_cache + sdram_ctrl | `sdram_clk` Fmax, routed | 150.7 MHz | 175.7 MHz | 161.0 MHz | 133 MHz |
+| map_cache + sdram_ctrl | `core_clk` Fmax, routed | 92.8 MHz | 104.3 MHz | 95.8 MHz | 73 MHz |
+
+```
+map_cache + sdram_ctrl: yosys LUT4 1231, DPR16X4 38, FF 1063, DP16KD 8; nextpnr TRELLIS_COMB 1749 (budget 3000 LUTs, 8 block RAMs)
+  Max frequency for clock      'clk': 160.95 MHz (PASS at 133.01 MHz)
+  Max frequency for clock 'core_clk': 95.81 MHz (PASS at 73.00 MHz)
+ooc_txnmap: passed
+```
+
+Only the default seed was run. The ring cost 46 LUT sites, and its last run came out 15 MHz below the run without it, with the worst path inside the command decision (six LUT levels, starting at the run flag) and not through the ring. The decision itself (the current request's bank timers, hit flag and turnaround into the column command, the pop and the load of the next request) is still four to six LUT levels, all inside the controller, which must therefore be placed as one block beside its pins. The map testbench gives 17,717 checks passed and no SDRAM timing or command error. Its phase 3 (both trace clients saturated beside map traffic) takes 62,691 cycles with 160.9 MB/s of capture, 40.0 MB/s of readout and 11.8 MB/s of map traffic, against 62,043 cycles and 160.0, 39.7 and 11.9 MB/s before. The registered readies and the loads of free registers, without the ring and the reset register, gave the same 62,043 cycles as before. The difference comes from the controller's own reset register, which lets it leave reset a cycle later and shifts it against the testbench's traffic. The efficiency build (`run.sh --full`) was not run.
