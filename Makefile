@@ -15,6 +15,7 @@ LPF_FILES   = constraints/pins.lpf constraints/clocks.lpf
 FLOORPLAN   = constraints/floorplan.py
 STAGE       = scripts/stage.sh
 CI_JOBS     ?= 8
+CI_NICENESS ?= 5
 
 .PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants mutants-source mutants-netlist model pins \
         pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate cdc bitstream release clean
@@ -27,10 +28,11 @@ help:
 
 # Run every stage at once and keep going after a failed one, so that one run
 # reports every failure. The unit testbenches and the source planted bugs run
-# at nice 5, so that the top-level cases and synthesis keep a core each (at
-# nice 10 they starved beside other runs).
+# at nice CI_NICENESS, so that the top-level cases and synthesis keep a core
+# each. Beside other runs the niced stages get little CPU, and CI_NICENESS=0
+# turns this off.
 ci:
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-stages CI_NICE="nice -n 5"
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-stages CI_NICE="nice -n $(CI_NICENESS)"
 	@echo "ci: all stages passed"
 
 ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
