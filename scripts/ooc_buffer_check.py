@@ -125,6 +125,43 @@ def bram_fed(module, net):
     return direct, len(bits), brams
 
 
+def drivers_of(module):
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell["connections"].get(port, []):
+                    drivers[bit] = (name, cell, port)
+    return drivers
+
+
+RAM_CONTROL = re.compile(r"^(AD[AB]\d+|CE[AB]|OCE[AB]|WE[AB]|CS[AB]\d)$")
+
+
+def ram_controls(module, part):
+    # count the address, write-enable and clock-enable pins of the block RAMs
+    # of one memory that a flip-flop drives with no logic between
+    drivers = drivers_of(module)
+    direct, total, rams, example = 0, 0, 0, None
+    for name, cell in module["cells"].items():
+        if cell["type"] != "DP16KD" or part not in name:
+            continue
+        rams += 1
+        for port, bits in cell["connections"].items():
+            if not RAM_CONTROL.match(port):
+                continue
+            for bit in bits:
+                if bit in ("0", "1", "x", "z"):
+                    continue
+                total += 1
+                source = drivers.get(bit)
+                if source is not None and source[1]["type"] == "TRELLIS_FF" and source[2] == "Q":
+                    direct += 1
+                elif example is None:
+                    example = f"{name}.{port} from {source[0] if source else 'a module port'}"
+    return direct, total, rams, example
+
+
 def check_mem(log_path, json_path):
     # every memory read port without a bypass for a same-address write
     ports = read_ports(log_path)
@@ -151,8 +188,18 @@ def check_mem(log_path, json_path):
     widths = sorted(set(brams.values()))
     print(f"accumulator read bus: {direct} of {total} bits straight from {len(brams)} DP16KD of width {widths}")
     ok = ok and direct == total
+
+    # block RAM addresses and enables straight from flip-flops
+    for label, module_name, part in (("slot memory", "buffer_banks", "lines"),
+                                     ("byte-valid map", "buffer_banks", "pair"),
+                                     ("accumulators", "buffer_stripe", "accs")):
+        direct, total, rams, example = ram_controls(module_of(netlist, module_name), part)
+        print(f"{label}: {direct} of {total} address and enable pins of {rams} DP16KD straight from flip-flops")
+        if rams == 0 or direct != total:
+            print(f"  first through logic: {example}")
+            ok = False
     if not ok:
-        fail("a memory has a bypass or a read bus passes through logic")
+        fail("a memory has a bypass, a read bus or a RAM input passes through logic")
     print("ooc_buffer_check: memories mapped without bypass or read multiplexer")
 
 
@@ -178,6 +225,12 @@ def check_pnr(report_path, log_path):
     for path in report.get("critical_paths", [])[:1]:
         steps = path.get("path", [])
         print(f"worst path {path.get('from')} -> {path.get('to')}, {len(steps)} steps")
+        totals = {}
+        for step in steps:
+            totals[step.get("type")] = totals.get(step.get("type"), 0.0) + step.get("delay", 0.0)
+        levels = sum(1 for step in steps if step.get("type") == "logic")
+        print(f"  {sum(totals.values()):.2f} ns: {totals.get('logic', 0.0):.2f} logic in {levels} cells, "
+              f"{totals.get('routing', 0.0):.2f} routing")
         for step in steps:
             if step.get("type") in ("clk-to-q", "source", "logic", "setup"):
                 print(f"  {step.get('type'):9s} {step.get('delay', 0):6.2f} ns  {step.get('to', {}).get('cell', '')}")

@@ -290,51 +290,67 @@ module buffer_front #(
                      !(t2_store_first && t2_match[close_slot]);
 
     // ------------------------------------------------------------------
-    // pipeline: S1 byte-valid read, S2 overlap, S3 line read, S4 write and
-    // snapshot, S5 fold and snapshot out
+    // pipeline: S1 byte-valid read request, S2 byte-valid read, S3 valid bytes
+    // and overlap, S4 line read request and byte-valid write request, S5 line
+    // read, byte-valid write and line write request, S6 line write, S7 fold and
+    // snapshot out. Every RAM request is registered in the banks, so it is made
+    // from flip-flops a cycle before the RAM acts on it.
 
-    reg          s1_valid, s2_valid, s3_valid, s4_valid;
-    reg  [1:0]   s1_kind, s2_kind, s3_kind, s4_kind;
-    reg  [SW-1:0] s1_slot, s2_slot, s3_slot, s4_slot, s5_slot;
-    reg  [8:0]   s1_beat, s2_beat, s3_beat, s4_beat;
+    reg          s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid;
+    reg  [1:0]   s1_kind, s2_kind, s3_kind, s4_kind, s5_kind, s6_kind, s7_kind;
+    reg  [SW-1:0] s1_slot, s2_slot, s3_slot, s4_slot, s5_slot, s6_slot, s7_slot;
+    reg  [8:0]   s1_beat, s2_beat, s3_beat, s4_beat, s5_beat, s6_beat, s7_beat;
     reg          s1_epoch, s2_epoch, s3_epoch, s4_epoch;
-    reg  [127:0] s1_data, s2_data, s3_data, s4_data;
-    reg  [15:0]  s1_mask, s2_mask, s3_mask, s4_mask;
-    reg  [AW-1:0] s1_acc, s2_acc, s3_acc, s4_acc;
-    reg          s1_last, s2_last, s3_last, s4_last;
-    reg  [4:0]   s1_tag, s2_tag, s3_tag, s4_tag;
-    reg  [18:0]  s1_lla, s2_lla, s3_lla, s4_lla;
-    reg  [15:0]  s3_have, s4_have;
-    reg          s3_overlap, s4_read;
-    reg          s5_store;
-    reg          s5_valid, s5_read, s5_last;
-    reg  [1:0]   s5_kind;
-    reg  [8:0]   s5_beat;
-    reg  [127:0] s5_data;
-    reg  [15:0]  s5_mask, s5_have;
-    reg  [AW-1:0] s5_acc;
-    reg  [4:0]   s5_tag;
-    reg  [18:0]  s5_lla;
+    reg  [127:0] s1_data, s2_data, s3_data, s4_data, s5_data, s6_data, s7_data;
+    reg  [15:0]  s1_mask, s2_mask, s3_mask, s4_mask, s5_mask, s6_mask, s7_mask;
+    reg          s1_any, s2_any, s3_any, s4_any, s5_any, s6_any, s7_any;
+    reg  [AW-1:0] s1_acc, s2_acc, s3_acc, s4_acc, s5_acc, s6_acc, s7_acc;
+    reg          s1_last, s2_last, s3_last, s4_last, s5_last, s6_last, s7_last;
+    reg  [4:0]   s1_tag, s2_tag, s3_tag, s4_tag, s5_tag, s6_tag, s7_tag;
+    reg  [18:0]  s1_lla, s2_lla, s3_lla, s4_lla, s5_lla, s6_lla, s7_lla;
+    reg  [15:0]  s4_have, s5_have, s6_have, s7_have;
+    reg          s4_overlap, s5_read, s6_read, s7_read;
+    wire [3:0]   s7_hold;
+    reg          s1_fv;
     reg  [SW-1:0] ff_slot;
 
-    // S1: byte-valid bits
-    assign fv_en   = s1_valid && s1_kind != K_NONE;
+    // S1: byte-valid read in the next cycle
+    assign fv_en   = s1_fv;
     assign fv_slot = s1_slot;
     assign fv_beat = s1_beat;
 
-    // S2: bytes already valid, current generation only
-    wire [15:0] s2_have    = (s2_valid && s2_kind != K_NONE && fv_data[16] == s2_epoch) ? fv_data[15:0] : 16'd0;
-    wire        s2_overlap = |(s2_have & s2_mask);
+    // S3: bytes already valid, current generation only
+    wire [15:0] s3_have = (s3_valid && s3_kind != K_NONE && fv_data[16] == s3_epoch) ? fv_data[15:0] : 16'd0;
 
-    // S3: the old line is read only for an overlap or a load
-    wire s3_read = s3_valid && (s3_kind == K_STORE ? s3_overlap : s3_kind != K_NONE);
-    assign fb_en   = s3_read;
-    assign fb_slot = s3_slot;
-    assign fb_beat = s3_beat;
+    // S4: the old line is read only for an overlap or a load
+    wire s4_read  = s4_valid && (s4_kind == K_STORE ? s4_overlap : s4_kind != K_NONE);
+    wire s4_store = s4_valid && s4_kind == K_STORE;
+    assign fb_en   = s4_read;
+    assign fb_slot = s4_slot;
+    assign fb_beat = s4_beat;
 
-    // S4: merge the store, fold the change, build the snapshot
-    wire         s4_store = s4_valid && s4_kind == K_STORE;
-    wire [127:0] s5_old   = s5_read ? fb_data : 128'd0;
+    // S4: the store's write, with the mask as byte enables. The banks write
+    // the valid bits in the next cycle (S5) and the bytes a cycle later (S6).
+    // A later micro-op of the same beat is at least four behind, so it reads
+    // the valid bits at S2 after their write and the line at S5 after the
+    // bytes are written.
+    wire s5_store = s5_valid && s5_kind == K_STORE;
+    assign wr_en   = s4_store && s4_any;
+    assign wr_slot = s4_slot;
+    assign wr_beat = s4_beat;
+    assign wr_be   = s4_mask;
+    assign wr_data = s4_data;
+    assign vw_data = {s4_epoch, s4_have | s4_mask};
+
+    // The back end writes in the next cycle only when the front then writes
+    // neither port and neither reads that slot.
+    assign back_block = wr_en || (s5_store && s5_any) || (s1_fv && s1_slot == back_slot) ||
+                        (s4_read && s4_slot == back_slot);
+
+    // S7: merge the store, fold the change, build the snapshot
+    wire         s6_store = s6_valid && s6_kind == K_STORE;
+    wire         s7_store = s7_valid && s7_kind == K_STORE;
+    wire [127:0] s7_old   = s7_read ? fb_data : 128'd0;
     reg  [127:0] delta;
     reg  [127:0] hold_data;
     reg  [15:0]  hold_have;
@@ -342,20 +358,10 @@ module buffer_front #(
     integer b;
     always @(*) begin
         for (b = 0; b < 16; b = b + 1) begin
-            delta[8*b +: 8]  = s5_mask[b] ? s5_data[8*b +: 8] ^ (s5_have[b] ? s5_old[8*b +: 8] : 8'd0) : 8'd0;
-            merged[8*b +: 8] = s5_have[b] ? s5_old[8*b +: 8] : hold_have[b] ? hold_data[8*b +: 8] : 8'd0;
+            delta[8*b +: 8]  = s7_mask[b] ? s7_data[8*b +: 8] ^ (s7_have[b] ? s7_old[8*b +: 8] : 8'd0) : 8'd0;
+            merged[8*b +: 8] = s7_have[b] ? s7_old[8*b +: 8] : hold_have[b] ? hold_data[8*b +: 8] : 8'd0;
         end
     end
-
-    assign wr_en   = s4_store && |s4_mask;
-    assign wr_slot = s4_slot;
-    assign wr_beat = s4_beat;
-    assign wr_be   = s4_mask;
-    assign wr_data = s4_data;
-    assign vw_data = {s4_epoch, s4_have | s4_mask};
-
-    // the back end writes only when the front neither writes nor reads that slot
-    assign back_block = wr_en || (fv_en && s1_slot == back_slot) || (s3_read && s3_slot == back_slot);
 
     // fill count: the chunk turns fully valid with this store
     reg chunk_was_full, chunk_is_full;
@@ -376,8 +382,10 @@ module buffer_front #(
                       (s1_valid && s1_kind == K_STORE && s1_slot == s[SW-1:0]) ||
                       (s2_valid && s2_kind == K_STORE && s2_slot == s[SW-1:0]) ||
                       (s3_valid && s3_kind == K_STORE && s3_slot == s[SW-1:0]) ||
-                      (s4_valid && s4_kind == K_STORE && s4_slot == s[SW-1:0]) ||
+                      (s4_store && s4_slot == s[SW-1:0]) ||
                       (s5_store && s5_slot == s[SW-1:0]) ||
+                      (s6_store && s6_slot == s[SW-1:0]) ||
+                      (s7_store && s7_slot == s[SW-1:0]) ||
                       (ff_valid && ff_slot == s[SW-1:0]);
     end
 
@@ -405,10 +413,10 @@ module buffer_front #(
             s2_valid   <= 1'b0;
             s3_valid   <= 1'b0;
             s4_valid   <= 1'b0;
-            s5_store   <= 1'b0;
             s5_valid   <= 1'b0;
-            s3_overlap <= 1'b0;
-            s4_read    <= 1'b0;
+            s6_valid   <= 1'b0;
+            s7_valid   <= 1'b0;
+            s1_fv      <= 1'b0;
             hold_have  <= 16'd0;
             chunk_was_full <= 1'b0;
             chunk_is_full  <= 1'b0;
@@ -505,107 +513,43 @@ module buffer_front #(
                 lcount <= load_last_phase ? 3'd0 : lcount + 3'd1;
 
 
-            // pipeline registers
+            // pipeline valid bits
             s1_valid <= u_valid;
-            s1_kind  <= u_kind;
-            s1_slot  <= u_slot;
-            s1_beat  <= u_beat;
-            s1_epoch <= u_epoch;
-            s1_data  <= t2_data;
-            s1_mask  <= t2_op ? 16'd0 : t2_mask;
-            s1_acc   <= u_acc;
-            s1_last  <= u_last;
-            s1_tag   <= t2_tag;
-            s1_lla   <= t2_chunk[25:7];
-
+            s1_fv    <= u_valid && u_kind != K_NONE;
             s2_valid <= s1_valid;
-            s2_kind  <= s1_kind;
-            s2_slot  <= s1_slot;
-            s2_beat  <= s1_beat;
-            s2_epoch <= s1_epoch;
-            s2_data  <= s1_data;
-            s2_mask  <= s1_mask;
-            s2_acc   <= s1_acc;
-            s2_last  <= s1_last;
-            s2_tag   <= s1_tag;
-            s2_lla   <= s1_lla;
-
-            s3_valid   <= s2_valid;
-            s3_kind    <= s2_kind;
-            s3_slot    <= s2_slot;
-            s3_beat    <= s2_beat;
-            s3_epoch   <= s2_epoch;
-            s3_data    <= s2_data;
-            s3_mask    <= s2_mask;
-            s3_acc     <= s2_acc;
-            s3_last    <= s2_last;
-            s3_tag     <= s2_tag;
-            s3_lla     <= s2_lla;
-            s3_have    <= s2_have;
-            s3_overlap <= s2_overlap;
-
+            s3_valid <= s2_valid;
             s4_valid <= s3_valid;
-            s4_kind  <= s3_kind;
-            s4_slot  <= s3_slot;
-            s4_beat  <= s3_beat;
-            s4_epoch <= s3_epoch;
-            s4_data  <= s3_data;
-            s4_mask  <= s3_mask;
-            s4_acc   <= s3_acc;
-            s4_last  <= s3_last;
-            s4_tag   <= s3_tag;
-            s4_lla   <= s3_lla;
-            s4_have  <= s3_have;
-            s4_read  <= s3_read;
-
-            // S4 store: count full chunks, acknowledge
             s5_valid <= s4_valid;
-            s5_store <= s4_store;
-            s5_slot  <= s4_slot;
-            s5_kind  <= s4_kind;
-            s5_read  <= s4_read;
-            s5_beat  <= s4_beat;
-            s5_data  <= s4_data;
-            s5_mask  <= s4_mask;
-            s5_have  <= s4_have;
-            s5_acc   <= s4_acc;
-            s5_last  <= s4_last;
-            s5_tag   <= s4_tag;
-            s5_lla   <= s4_lla;
+            s6_valid <= s5_valid;
+            s7_valid <= s6_valid;
+
+            // S4 store: count full chunks
             if (s4_store) begin
                 chunk_was_full <= was_full;
                 chunk_is_full  <= is_full;
             end
-            store_ack   <= s4_store && s4_last;
             touch_valid <= s4_store;
-            touch_acc   <= s4_acc;
 
-            // S5 store: fold the change, with the old line data read at S3
-            ff_valid <= s5_store && |s5_mask;
-            ff_acc   <= s5_acc;
-            ff_beat  <= s5_beat;
-            ff_data  <= delta;
-            ff_slot  <= s5_slot;
+            // S6 store: acknowledge once the bytes are written
+            store_ack <= s6_store && s6_last;
 
-            // S5 load: hold the older version, then merge the Open one over it
-            snap_valid <= s5_valid && s5_kind != K_STORE && s5_kind != K_OLD;
-            snap_tag   <= s5_tag;
-            snap_beat  <= s5_beat[1:0];
-            snap_data  <= merged;
-            snap_bytes <= s5_have | hold_have;
+            // S7 store: fold the change, with the old line data read at S5
+            ff_valid <= s7_store && s7_any;
+
+            // S7 load: hold the older version, then merge the Open one over it
+            snap_valid <= s7_valid && s7_kind != K_STORE && s7_kind != K_OLD;
+            snap_bytes <= s7_have | hold_have;
             lm_valid   <= 1'b0;
-            if (s5_valid && s5_kind == K_OLD) begin
-                hold_have <= s5_have;
-                for (qb = 0; qb < 16; qb = qb + 1)
-                    hold_data[8*qb +: 8] <= s5_old[8*qb +: 8];
-            end else if (s5_valid && s5_kind != K_STORE)
+            if (s7_valid && s7_kind == K_OLD)
+                hold_have <= s7_have;
+            else if (s7_valid && s7_kind != K_STORE)
                 hold_have <= 16'd0;
-            if (s5_valid && (s5_kind == K_OPEN || s5_kind == K_NONE)) begin
-                snap_all <= s5_last ? 1'b1 : snap_all && &(s5_have | hold_have);
-                if (s5_last && !(snap_all && &(s5_have | hold_have))) begin
+            if (s7_valid && (s7_kind == K_OPEN || s7_kind == K_NONE)) begin
+                snap_all <= s7_last ? 1'b1 : snap_all && &(s7_have | hold_have);
+                if (s7_last && !(snap_all && &(s7_have | hold_have))) begin
                     lm_valid <= 1'b1;
-                    lm_tag   <= s5_tag;
-                    lm_lla   <= s5_lla;
+                    lm_tag   <= s7_tag;
+                    lm_lla   <= s7_lla;
                 end
             end
 
@@ -671,6 +615,126 @@ module buffer_front #(
                 endcase
             end
         end
+    end
+
+    // Hold the older version's beat on four copies of its enable, each in a
+    // process of its own with keep so that Yosys does not merge them.
+    genvar gh;
+    generate
+        for (gh = 0; gh < 4; gh = gh + 1) begin : hold_copy
+            reg load;
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    load <= 1'b0;
+                else
+                    load <= s6_valid && s6_kind == K_OLD;
+            assign s7_hold[gh] = load;
+        end
+    endgenerate
+
+    // pipeline data, not reset
+    always @(posedge clk) begin
+        touch_acc <= s4_acc;
+        ff_acc    <= s7_acc;
+        ff_beat   <= s7_beat;
+        ff_data   <= delta;
+        ff_slot   <= s7_slot;
+        snap_tag  <= s7_tag;
+        snap_beat <= s7_beat[1:0];
+        snap_data <= merged;
+        for (qb = 0; qb < 16; qb = qb + 1)
+            if (s7_hold[qb / 4])
+                hold_data[8*qb +: 8] <= s7_old[8*qb +: 8];
+
+        s1_kind  <= u_kind;
+        s1_slot  <= u_slot;
+        s1_beat  <= u_beat;
+        s1_epoch <= u_epoch;
+        s1_data  <= t2_data;
+        s1_mask  <= t2_op ? 16'd0 : t2_mask;
+        s1_any   <= !t2_op && |t2_mask;
+        s1_acc   <= u_acc;
+        s1_last  <= u_last;
+        s1_tag   <= t2_tag;
+        s1_lla   <= t2_chunk[25:7];
+
+        s2_kind  <= s1_kind;
+        s2_slot  <= s1_slot;
+        s2_beat  <= s1_beat;
+        s2_epoch <= s1_epoch;
+        s2_data  <= s1_data;
+        s2_mask  <= s1_mask;
+        s2_any   <= s1_any;
+        s2_acc   <= s1_acc;
+        s2_last  <= s1_last;
+        s2_tag   <= s1_tag;
+        s2_lla   <= s1_lla;
+
+        s3_kind  <= s2_kind;
+        s3_slot  <= s2_slot;
+        s3_beat  <= s2_beat;
+        s3_epoch <= s2_epoch;
+        s3_data  <= s2_data;
+        s3_mask  <= s2_mask;
+        s3_any   <= s2_any;
+        s3_acc   <= s2_acc;
+        s3_last  <= s2_last;
+        s3_tag   <= s2_tag;
+        s3_lla   <= s2_lla;
+
+        s4_kind    <= s3_kind;
+        s4_slot    <= s3_slot;
+        s4_beat    <= s3_beat;
+        s4_epoch   <= s3_epoch;
+        s4_data    <= s3_data;
+        s4_mask    <= s3_mask;
+        s4_any     <= s3_any;
+        s4_acc     <= s3_acc;
+        s4_last    <= s3_last;
+        s4_tag     <= s3_tag;
+        s4_lla     <= s3_lla;
+        s4_have    <= s3_have;
+        s4_overlap <= |(s3_have & s3_mask);
+
+        s5_kind  <= s4_kind;
+        s5_slot  <= s4_slot;
+        s5_beat  <= s4_beat;
+        s5_data  <= s4_data;
+        s5_mask  <= s4_mask;
+        s5_any   <= s4_any;
+        s5_acc   <= s4_acc;
+        s5_last  <= s4_last;
+        s5_tag   <= s4_tag;
+        s5_lla   <= s4_lla;
+        s5_have  <= s4_have;
+        s5_read  <= s4_read;
+
+        s6_kind  <= s5_kind;
+        s6_slot  <= s5_slot;
+        s6_beat  <= s5_beat;
+        s6_data  <= s5_data;
+        s6_mask  <= s5_mask;
+        s6_any   <= s5_any;
+        s6_acc   <= s5_acc;
+        s6_last  <= s5_last;
+        s6_tag   <= s5_tag;
+        s6_lla   <= s5_lla;
+        s6_have  <= s5_have;
+        s6_read  <= s5_read;
+
+        s7_kind  <= s6_kind;
+        s7_slot  <= s6_slot;
+        s7_beat  <= s6_beat;
+        s7_data  <= s6_data;
+        s7_mask  <= s6_mask;
+        s7_any   <= s6_any;
+        s7_acc   <= s6_acc;
+        s7_last  <= s6_last;
+        s7_tag   <= s6_tag;
+        s7_lla   <= s6_lla;
+        s7_have  <= s6_have;
+        s7_read  <= s6_read;
     end
 
 endmodule

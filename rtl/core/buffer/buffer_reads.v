@@ -341,7 +341,17 @@ module buffer_reads #(
     reg                   f1_valid;
     reg                   f1_go;
 
-    // a beat from a channel first lands in a register
+    // A beat from a channel or from a rebuild read lands in one of two entries.
+    // The pick is made a cycle ahead and registered, so the channel's ready and
+    // the entry enables come from flip-flops. A beat is picked only while an
+    // entry is sure to be free without counting the takes of this cycle.
+    reg          cap_q, cap_pseudo_q;
+    reg  [2:0]   cap_ch_q;
+    reg  [1:0]   cap_entry_q;
+    reg  [1:0]   q_valid;
+    reg          q_wp, q_rp;
+    wire [CHANNELS-1:0] popping = (cap_q && !cap_pseudo_q) ? ({{CHANNELS-1{1'b0}}, 1'b1} << cap_ch_q) :
+                                                             {CHANNELS{1'b0}};
     reg        ch_sel;
     reg [2:0]  ch_pick;
     reg [2:0]  pick;
@@ -350,26 +360,87 @@ module buffer_reads #(
         ch_pick = 3'd0;
         for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
             pick = i[2:0] + rd_rr;
-            if (rdata_valid[pick]) begin
+            if (rdata_valid[pick] && !popping[pick]) begin
                 ch_sel  = 1'b1;
                 ch_pick = pick;
             end
         end
     end
+    wire pseudo_sel = !ch_sel && rbo_valid && !(cap_q && cap_pseudo_q);
+    wire room       = !(&q_valid) && !(cap_q && |q_valid);
+    wire cap_next   = (ch_sel || pseudo_sel) && room;
+    assign rdata_ready = popping & rdata_valid;
+    assign rbo_ready   = cap_q && cap_pseudo_q;
+    wire   cap_beat    = cap_q && (cap_pseudo_q || rdata_valid[cap_ch_q]);
 
-    reg          r0_valid;
-    reg  [5:0]   r0_id;
-    reg  [127:0] r0_data;
-    reg  [5:0]   r0_index;
-    reg          r0_last;
-    reg          r0_cut, r0_pseudo, r0_src;
+    reg  [11:0]  q_id;
+    reg  [255:0] q_data;
+    reg  [11:0]  q_index;
+    reg  [1:0]   q_last, q_cut, q_pseudo, q_src;
+    wire         r0_valid  = q_valid[q_rp];
+    wire [5:0]   r0_id     = q_id[6*q_rp +: 6];
+    wire [127:0] r0_data   = q_data[128*q_rp +: 128];
+    wire [5:0]   r0_index  = q_index[6*q_rp +: 6];
+    wire         r0_last   = q_last[q_rp];
+    wire         r0_cut    = q_cut[q_rp];
+    wire         r0_src    = q_src[q_rp];
     wire         r0_free;
-    // rebuild beats from slots and accumulators come in when no channel has one
-    wire         pseudo_sel = !ch_sel && rbo_valid;
-    wire         r0_load = (ch_sel || pseudo_sel) && r0_free;
-    assign rdata_ready = (r0_load && ch_sel) ? ({{CHANNELS-1{1'b0}}, 1'b1} << ch_pick) : {CHANNELS{1'b0}};
-    assign rbo_ready   = r0_load && pseudo_sel;
     wire [5:0]   rb_client_id = rb_load ? {`ID_LOAD, 1'b0, rb_client} : {`ID_FILL, 1'b0, rb_client};
+
+    // capture the picked beat into its entry
+    wire [5:0]   cap_id    = cap_pseudo_q ? (rb_deliver ? rb_client_id : {`ID_LOAD, 1'b1, rbo_beat[8:6]})
+                                          : rdata_id[6*cap_ch_q +: 6];
+    wire [127:0] cap_data  = cap_pseudo_q ? rbo_data : rdata[128*cap_ch_q +: 128];
+    wire [5:0]   cap_index = cap_pseudo_q ? rbo_beat[5:0] : rd_count[6*cap_ch_q +: 6];
+    // Keep four copies of each entry enable, one for each quarter of the data,
+    // so that no copy drives more than about 32 flip-flops. Each copy has a
+    // process of its own with keep, or Yosys merges them.
+    wire [7:0] cap_load;
+    genvar ge, gq;
+    generate
+        for (ge = 0; ge < 2; ge = ge + 1) begin : entry
+            for (gq = 0; gq < 4; gq = gq + 1) begin : copy
+                reg load;
+                (* keep *)
+                always @(posedge clk or posedge rst)
+                    if (rst)
+                        load <= 1'b0;
+                    else
+                        load <= cap_next && (q_wp ^ cap_q) == ge;
+                assign cap_load[4*ge + gq] = load;
+            end
+        end
+    endgenerate
+
+    integer qe, qq;
+    always @(posedge clk)
+        for (qe = 0; qe < 2; qe = qe + 1) begin
+            for (qq = 0; qq < 4; qq = qq + 1)
+                if (cap_load[4*qe + qq])
+                    q_data[128*qe + 32*qq +: 32] <= cap_data[32*qq +: 32];
+            if (cap_load[4*qe]) begin
+                q_id[6*qe +: 6]       <= cap_id;
+                q_index[6*qe +: 6]    <= cap_index;
+                q_last[qe]            <= cap_pseudo_q ? &rbo_beat[5:0] : rdata_last[cap_ch_q];
+                q_cut[qe]             <= !cap_pseudo_q && !chan_ready[cap_ch_q];
+                q_pseudo[qe]          <= cap_pseudo_q;
+                q_src[qe]             <= cap_pseudo_q && !rb_deliver && !rbx_par;
+            end
+        end
+
+    // beats of fills and of rebuilds still waiting in either entry
+    reg [FILLS-1:0] q_fill;
+    reg             q_rb;
+    always @(*) begin
+        q_fill = {FILLS{1'b0}};
+        q_rb   = 1'b0;
+        for (qe = 0; qe < 2; qe = qe + 1) begin
+            if (q_valid[qe] && q_id[6*qe + 4 +: 2] == `ID_FILL)
+                q_fill = q_fill | ({{FILLS-1{1'b0}}, 1'b1} << q_id[6*qe +: FW]);
+            if (q_valid[qe] && (q_id[6*qe + 3 +: 3] == {`ID_LOAD, 1'b1} || q_pseudo[qe]))
+                q_rb = 1'b1;
+        end
+    end
 
     wire         in_sel   = r0_valid;
     wire [5:0]   in_id    = r0_id;
@@ -402,7 +473,10 @@ module buffer_reads #(
     wire unused_pair = &{1'b0, fv_slot[0]};
 
     // merge stage 0: take a beat and read its valid bits
-    wire         f1_free   = !f1_valid || f1_go;
+    // A beat is taken only into an empty stage, so no take waits on the write
+    // decision of the beat before, and the stage's data register is enabled
+    // from its valid flip-flop alone.
+    wire         f1_free   = !f1_valid;
     // a beat read while its channel recovers from a flash reset is dropped, and
     // the sector is read again
     wire         take_fill = in_sel && in_fill && !r0_cut && f1_free &&
@@ -414,6 +488,7 @@ module buffer_reads #(
     // through the merge stage for its byte-valid bits but writes nothing
     wire         take_src  = in_sel && in_rb && r0_src && f1_free && pair_free(rbx_src[SW-1:1]);
     assign r0_free = !r0_valid || take_fill || drop_fill || take_load || take_rb || take_src;
+    wire   r0_pop  = r0_valid && r0_free;
 
     // zero fill beats when no channel beat is taken
     reg          zero_sel;
@@ -459,27 +534,27 @@ module buffer_reads #(
     end
 
     // merge stage 1: write the missing bytes, fold them, mark the beat valid
-    reg          f1_first;
+    reg          f1_first, f1_second, f1_third;
     reg [FW-1:0] f1_ctx;
     reg [SW-1:0] f1_slot;
     reg [8:0]    f1_beat;
     reg [127:0]  f1_data;
     reg          f1_zero, f1_src;
     reg [15:0]   f1_have;
-    reg          scan_valid;
-    reg [FW-1:0] scan_q_ctx;
-    reg [8:0]    scan_q_beat;
+    reg          scan_valid, scan_valid2, scan_valid3;
+    reg [FW-1:0] scan_q_ctx, scan_q2_ctx, scan_q3_ctx;
+    reg [8:0]    scan_q_beat, scan_q2_beat, scan_q3_beat;
 
     wire        f1_epoch  = slot_epoch[f1_slot];
     wire [15:0] have_now  = (bv_data[16] == f1_epoch) ? bv_data[15:0] : 16'd0;
-    // the valid bits are registered in the first cycle of the stage and used from the
-    // register, so the write never waits on the RAM output
-    wire [15:0] have      = f1_have;
+    // the valid bits arrive in the third cycle of the stage, from a register
+    // after the RAM, and are kept for a write that has to wait
+    wire [15:0] have      = f1_third ? have_now : f1_have;
     wire [15:0] missing   = ~have;
     reg  [127:0] fill_bytes, src_bytes;
     always @(*) begin
         for (k = 0; k < 16; k = k + 1) begin
-            fill_bytes[8*k +: 8] = missing[k] ? f1_data[8*k +: 8] : 8'd0;
+            fill_bytes[8*k +: 8] = (missing[k] && !f1_zero) ? f1_data[8*k +: 8] : 8'd0;
             src_bytes[8*k +: 8]  = have[k] ? f1_data[8*k +: 8] : 8'd0;
         end
     end
@@ -490,7 +565,7 @@ module buffer_reads #(
     reg [8:0]    f2_beat;
     reg [127:0]  f2_data;
     always @(*) begin
-        f1_go = f1_valid && !f1_first && !back_block && (f1_zero || !f2_valid);
+        f1_go = f1_valid && !f1_first && !f1_second && !back_block && (f1_zero || !f2_valid);
     end
     // rebuild sources fold into the scratch accumulator through the fill fold register
     assign take_rb = in_sel && in_rb && !r0_src && !f2_valid && !(f1_go && !f1_zero);
@@ -506,8 +581,51 @@ module buffer_reads #(
     assign bf_beat  = f2_beat;
     assign bf_data  = f2_data;
 
-    wire scan_epoch = slot_epoch[fc_slot[SW*scan_q_ctx +: SW]];
+    wire scan_epoch = slot_epoch[fc_slot[SW*scan_q3_ctx +: SW]];
     wire scan_full  = bv_data[16] == scan_epoch && &bv_data[15:0];
+
+    // The merge and fold data registers load whenever their stage is empty,
+    // so their enables come from flip-flops, four copies each; the valid bits
+    // say what they hold.
+    wire       f1_next = take_fill || take_src || take_zero || (f1_valid && !f1_go);
+    wire       f2_next = (f1_go && !f1_zero) || take_rb || (f2_valid && !(bf_valid && bf_ready));
+    wire [3:0] f1_open, f2_open;
+    genvar gc;
+    generate
+        for (gc = 0; gc < 4; gc = gc + 1) begin : open_copy
+            reg one, two;
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    one <= 1'b1;
+                else
+                    one <= !f1_next;
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    two <= 1'b1;
+                else
+                    two <= !f2_next;
+            assign f1_open[gc] = one;
+            assign f2_open[gc] = two;
+        end
+    endgenerate
+
+    integer dq;
+    always @(posedge clk) begin
+        for (dq = 0; dq < 4; dq = dq + 1) begin
+            if (f1_open[dq])
+                f1_data[32*dq +: 32] <= in_data[32*dq +: 32];
+            if (f2_open[dq])
+                f2_data[32*dq +: 32] <= (f1_go && !f1_zero) ? (f1_src ? src_bytes[32*dq +: 32] : fill_bytes[32*dq +: 32])
+                                                           : in_data[32*dq +: 32];
+        end
+        if (f2_open[0]) begin
+            f2_acc  <= (f1_go && !f1_zero && !f1_src) ? slot_acc[AW*f1_slot +: AW] : SCRATCH[AW-1:0];
+            f2_beat <= (f1_go && !f1_zero) ? f1_beat : {in_id[2:0], in_index};
+        end
+        cap_wdata <= in_data;
+    end
 
     // ------------------------------------------------------------------
     // map port
@@ -627,7 +745,8 @@ module buffer_reads #(
         for (e1 = FILLS - 1; e1 >= 0; e1 = e1 - 1)
             if (fc_state[3*e1 +: 3] == F_SCAN && fc_scan[10*e1 + 9] && fc_map_done[e1] &&
                 fc_missing[8*e1 +: 8] != 8'd0 && fc_entry[32*e1 + 31] && fc_entry[32*e1 + 30] &&
-                !(scan_valid && scan_q_ctx == e1[FW-1:0])) begin
+                !(scan_valid && scan_q_ctx == e1[FW-1:0]) && !(scan_valid2 && scan_q2_ctx == e1[FW-1:0]) &&
+                !(scan_valid3 && scan_q3_ctx == e1[FW-1:0])) begin
                 need_we    = 1'b1;
                 need_ctx   = e1[FW-1:0];
                 need_waddr = fc_slot[SW*e1 +: SW];
@@ -702,7 +821,7 @@ module buffer_reads #(
     wire rb_redo = rb_go && rb_bad && !rb_retry;
     wire rb_hand = rb_go && !rb_redo && (rb_load || ctx_free);
     wire fill_go = new_fill && ctx_free && !(rb_hand && !rb_load);
-    wire rb_quiet = !(r0_valid && (in_rb || r0_pseudo)) && !(f1_valid && f1_src) && !(f2_valid && f2_acc == SCRATCH[AW-1:0]) &&
+    wire rb_quiet = !q_rb && !(f1_valid && f1_src) && !(f2_valid && f2_acc == SCRATCH[AW-1:0]) &&
                     !acc_busy[SCRATCH] && !rbx_busy && rb_gap == 2'd0;
 
     // ------------------------------------------------------------------
@@ -721,16 +840,19 @@ module buffer_reads #(
             fc_entry     <= {32*FILLS{1'b0}};
             fc_scan      <= {10*FILLS{1'b0}};
             fc_events    <= {4*FILLS{1'b0}};
-            cap_wdata    <= 128'd0;
             fc_zero_beat <= {9*FILLS{1'b0}};
             fc_cut       <= {FILLS{1'b0}};
             assigned     <= {SLOTS{1'b0}};
             lc_retry     <= {LOADS{1'b0}};
             lc_cut       <= {LOADS{1'b0}};
             lc_rb        <= {LOADS{1'b0}};
-            r0_cut       <= 1'b0;
-            r0_pseudo    <= 1'b0;
-            r0_src       <= 1'b0;
+            cap_q        <= 1'b0;
+            cap_pseudo_q <= 1'b0;
+            cap_ch_q     <= 3'd0;
+            cap_entry_q  <= 2'd0;
+            q_valid      <= 2'd0;
+            q_wp         <= 1'b0;
+            q_rp         <= 1'b0;
             f1_src       <= 1'b0;
             rb_state     <= R_IDLE;
             rb_need      <= {SLOTS{1'b0}};
@@ -777,11 +899,12 @@ module buffer_reads #(
             rd_rr        <= 3'd0;
             f1_valid     <= 1'b0;
             f2_valid     <= 1'b0;
-            r0_valid     <= 1'b0;
             rq_valid     <= 1'b0;
             rq_ch        <= 3'd0;
             rq_fields    <= 26'd0;
             f1_first     <= 1'b0;
+            f1_second    <= 1'b0;
+            f1_third     <= 1'b0;
             f1_ctx       <= {FW{1'b0}};
             f1_slot      <= {SW{1'b0}};
             f1_beat      <= 9'd0;
@@ -790,6 +913,12 @@ module buffer_reads #(
             scan_valid   <= 1'b0;
             scan_q_ctx   <= {FW{1'b0}};
             scan_q_beat  <= 9'd0;
+            scan_valid2  <= 1'b0;
+            scan_q2_ctx  <= {FW{1'b0}};
+            scan_q2_beat <= 9'd0;
+            scan_valid3  <= 1'b0;
+            scan_q3_ctx  <= {FW{1'b0}};
+            scan_q3_beat <= 9'd0;
             cap_we       <= 1'b0;
             cap_waddr    <= {LW+2{1'b0}};
             map_req_valid <= 1'b0;
@@ -820,9 +949,15 @@ module buffer_reads #(
             frd_valid <= 1'b0;
 
             // fill contexts
-            scan_valid  <= take_scan;
-            scan_q_ctx  <= scan_ctx;
-            scan_q_beat <= fc_scan[10*scan_ctx +: 9];
+            scan_valid   <= take_scan;
+            scan_q_ctx   <= scan_ctx;
+            scan_q_beat  <= fc_scan[10*scan_ctx +: 9];
+            scan_valid2  <= scan_valid;
+            scan_q2_ctx  <= scan_q_ctx;
+            scan_q2_beat <= scan_q_beat;
+            scan_valid3  <= scan_valid2;
+            scan_q3_ctx  <= scan_q2_ctx;
+            scan_q3_beat <= scan_q2_beat;
             for (ri = 0; ri < FILLS; ri = ri + 1) begin
                 // start on a Filling slot
                 if (fill_go && new_ctx == ri[FW-1:0]) begin
@@ -842,12 +977,13 @@ module buffer_reads #(
                 if (take_scan && scan_ctx == ri[FW-1:0])
                     fc_scan[10*ri +: 10] <= fc_scan[10*ri +: 10] + 1'b1;
                 for (rk = 0; rk < 8; rk = rk + 1)
-                    if (scan_valid && !scan_full && scan_q_ctx == ri[FW-1:0] && scan_q_beat[8:6] == rk[2:0])
+                    if (scan_valid3 && !scan_full && scan_q3_ctx == ri[FW-1:0] && scan_q3_beat[8:6] == rk[2:0])
                         fc_missing[8*ri + rk] <= 1'b1;
 
                 // scan and map entry done: read sectors, zero fill or finish
                 if (fc_state[3*ri +: 3] == F_SCAN && fc_scan[10*ri + 9] && fc_map_done[ri] &&
-                    !(scan_valid && scan_q_ctx == ri[FW-1:0])) begin
+                    !(scan_valid && scan_q_ctx == ri[FW-1:0]) && !(scan_valid2 && scan_q2_ctx == ri[FW-1:0]) &&
+                    !(scan_valid3 && scan_q3_ctx == ri[FW-1:0])) begin
                     if (fc_missing[8*ri +: 8] == 8'd0)
                         fc_state[3*ri +: 3] <= F_WAIT;
                     else if (fc_entry[32*ri + 31])
@@ -868,7 +1004,7 @@ module buffer_reads #(
                 if (fc_state[3*ri +: 3] == F_WAIT && fc_cut[ri] &&
                     (fc_received[8*ri +: 8] & fc_missing[8*ri +: 8]) != fc_missing[8*ri +: 8] &&
                     fc_events[4*ri +: 4] == 4'd0 && !(f1_valid && f1_ctx == ri[FW-1:0]) &&
-                    !(r0_valid && in_fill && in_fctx == ri[FW-1:0])) begin
+                    !q_fill[ri]) begin
                     fc_state[3*ri +: 3]  <= F_ISSUE;
                     fc_issued[8*ri +: 8] <= fc_issued[8*ri +: 8] & fc_received[8*ri +: 8];
                     fc_taken[8*ri +: 8]  <= fc_taken[8*ri +: 8] & fc_received[8*ri +: 8];
@@ -926,64 +1062,54 @@ module buffer_reads #(
             end
 
             // merge stage 1
-            if (f1_valid && f1_first)
+            if (f1_valid && f1_third)
                 f1_have <= have_now;
-            if (f1_valid)
-                f1_first <= 1'b0;
+            if (f1_valid) begin
+                f1_first  <= 1'b0;
+                f1_second <= f1_first;
+                f1_third  <= f1_second;
+            end
             if (f1_go)
                 f1_valid <= 1'b0;
             if (bf_valid && bf_ready)
                 f2_valid <= 1'b0;
-            if (f1_go && !f1_zero) begin
+            if ((f1_go && !f1_zero) || take_rb)
                 f2_valid <= 1'b1;
-                f2_acc   <= f1_src ? SCRATCH[AW-1:0] : slot_acc[AW*f1_slot +: AW];
-                f2_beat  <= f1_beat;
-                f2_data  <= f1_src ? src_bytes : fill_bytes;
-            end else if (take_rb) begin
-                f2_valid <= 1'b1;
-                f2_acc   <= SCRATCH[AW-1:0];
-                f2_beat  <= {in_id[2:0], in_index};
-                f2_data  <= in_data;
-            end
             if (take_fill || take_src || take_zero) begin
-                f1_valid <= 1'b1;
-                f1_first <= 1'b1;
+                f1_valid  <= 1'b1;
+                f1_first  <= 1'b1;
+                f1_second <= 1'b0;
+                f1_third  <= 1'b0;
                 f1_ctx   <= take_fill ? in_fctx : zero_ctx;
                 f1_slot  <= bv_slot;
                 f1_beat  <= bv_beat;
-                f1_data  <= (take_fill || take_src) ? in_data : 128'd0;
                 f1_zero  <= take_zero;
                 f1_src   <= take_src;
             end
 
-            // channel beats
-            if (r0_free)
-                r0_valid <= r0_load;
-            if (r0_load && ch_sel) begin
-                rd_rr     <= ch_pick + 1'b1;
-                r0_id     <= rdata_id[6*ch_pick +: 6];
-                r0_data   <= rdata[128*ch_pick +: 128];
-                r0_index  <= rd_count[6*ch_pick +: 6];
-                r0_last   <= rdata_last[ch_pick];
-                r0_cut    <= !chan_ready[ch_pick];
-                r0_pseudo <= 1'b0;
-                r0_src    <= 1'b0;
-            end else if (r0_load) begin
-                r0_id     <= rb_deliver ? rb_client_id : {`ID_LOAD, 1'b1, rbo_beat[8:6]};
-                r0_data   <= rbo_data;
-                r0_index  <= rbo_beat[5:0];
-                r0_last   <= &rbo_beat[5:0];
-                r0_cut    <= 1'b0;
-                r0_pseudo <= 1'b1;
-                r0_src    <= !rb_deliver && !rbx_par;
+            // channel beats: pick a cycle ahead, capture, take from the head
+            cap_q        <= cap_next;
+            cap_pseudo_q <= !ch_sel;
+            cap_ch_q     <= ch_pick;
+            cap_entry_q  <= cap_next ? (q_wp ^ cap_q ? 2'b10 : 2'b01) : 2'b00;
+            if (cap_next && ch_sel)
+                rd_rr <= ch_pick + 1'b1;
+            if (cap_q)
+                q_wp <= !q_wp;
+            for (ri = 0; ri < 2; ri = ri + 1) begin
+                if (r0_pop && q_rp == ri[0])
+                    q_valid[ri] <= 1'b0;
+                if (cap_entry_q[ri])
+                    q_valid[ri] <= cap_beat;
             end
+            if (r0_pop)
+                q_rp <= !q_rp;
             for (ri = 0; ri < CHANNELS; ri = ri + 1)
-                if (r0_load && ch_sel && ch_pick == ri[2:0])
+                if (cap_beat && !cap_pseudo_q && cap_ch_q == ri[2:0])
                     rd_count[6*ri +: 6] <= rdata_last[ri] ? 6'd0 : rd_count[6*ri +: 6] + 1'b1;
             if (take_load && in_index[5:2] == lc_chunk[7*in_lctx +: 4]) begin
                 cap_we    <= 1'b1;
                 cap_waddr <= {in_lctx, in_index[1:0]};
-                cap_wdata <= in_data;
             end
 
             // load contexts
@@ -1291,6 +1417,6 @@ module buffer_reads #(
 
     // unused bits
     wire unused = &{1'b0, lmq_full, lmq_level, mo_empty, mo_level, rsp_index[4:FW],
-                       fr_chunk[25:7], rev_id[3], rev_status[6:5], in_id[3:2], scan_q_beat[5:0]};
+                       fr_chunk[25:7], rev_id[3], rev_status[6:5], in_id[3:2], scan_q3_beat[5:0]};
 
 endmodule

@@ -708,10 +708,51 @@ module buffer_sched #(
         ro_beat = xq_beat;
     end
 
-    // line and parity data come two cycles after the read
-    reg          rd2_valid, rd2_par, rd_rb, rd2_rb;
+    // Line and parity data come three cycles after the grant, because the
+    // banks and the stripe builder register every read.
+    reg          rd2_valid, rd2_par, rd_rb, rd2_rb, rd3_par;
     reg [2:0]    rd2_ch;
-    wire [127:0] rd_data = rd2_par ? ro_data : tb_data;
+    wire [127:0] rd_data = rd3_par ? ro_data : tb_data;
+
+    // The registers that take the beats are enabled from flip-flops set a
+    // cycle ahead, four copies for each, one per quarter of the bits. Each
+    // copy has a process of its own with keep, or Yosys merges them.
+    wire [4*CHANNELS-1:0] rd3_xf;
+    wire [3:0]            rd3_rbo;
+    genvar gx, gy;
+    generate
+        for (gy = 0; gy < 4; gy = gy + 1) begin : take_copy
+            for (gx = 0; gx < CHANNELS; gx = gx + 1) begin : channel
+                reg load;
+                (* keep *)
+                always @(posedge clk or posedge rst)
+                    if (rst)
+                        load <= 1'b0;
+                    else
+                        load <= rd2_valid && !rd2_rb && rd2_ch == gx;
+                assign rd3_xf[4*gx + gy] = load;
+            end
+            reg rebuild;
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    rebuild <= 1'b0;
+                else
+                    rebuild <= rd2_valid && rd2_rb;
+            assign rd3_rbo[gy] = rebuild;
+        end
+    endgenerate
+
+    // take line and parity beats
+    integer wq, wc;
+    always @(posedge clk)
+        for (wq = 0; wq < 4; wq = wq + 1) begin
+            for (wc = 0; wc < CHANNELS; wc = wc + 1)
+                if (rd3_xf[4*wc + wq])
+                    wdata[128*wc + 32*wq +: 32] <= rd_data[32*wq +: 32];
+            if (rd3_rbo[wq])
+                rbo_data[32*wq +: 32] <= rd_data[32*wq +: 32];
+        end
 
     // An erase waits for a cycle with neither a read nor a program. Its channel
     // and slot are picked a cycle ahead and checked again when it goes.
@@ -881,6 +922,7 @@ module buffer_sched #(
             xq_rb         <= 1'b0;
             rd_rb         <= 1'b0;
             rd2_rb        <= 1'b0;
+            rd3_par       <= 1'b0;
             rbx_active    <= 1'b0;
             rbx_inflight  <= 1'b0;
             rbx_src_par   <= 1'b0;
@@ -1076,10 +1118,9 @@ module buffer_sched #(
                     if (xf_sent[10*rc +: 10] == 10'd511)
                         xf_active[rc] <= 1'b0;
                 end
-                if (rd2_valid && !rd2_rb && rd2_ch == rc[2:0]) begin
+                if (rd3_xf[4*rc]) begin
                     xf_inflight[rc] <= 1'b0;
                     wdata_valid[rc] <= 1'b1;
-                    wdata[128*rc +: 128] <= rd_data;
                 end
             end
             rd_valid  <= xq_grant;
@@ -1090,6 +1131,7 @@ module buffer_sched #(
             rd2_par   <= rd_par;
             rd2_ch    <= rd_ch;
             rd2_rb    <= rd_rb;
+            rd3_par   <= rd2_par;
             if (xq_free)
                 xq_valid <= xr || xr_rb;
             if (xr) begin
@@ -1127,11 +1169,10 @@ module buffer_sched #(
             end
             if (rbo_valid && rbo_ready)
                 rbo_valid <= 1'b0;
-            if (rd2_valid && rd2_rb) begin
+            if (rd3_rbo[0]) begin
                 rbx_inflight <= 1'b0;
                 rbo_valid    <= 1'b1;
                 rbo_beat     <= rbx_cur;
-                rbo_data     <= rd_data;
             end
 
             // entries of the pending-program table

@@ -48,55 +48,58 @@ module buffer_stripe #(
     reg  [AW-1:0]  clr_sel;
     wire           in_drop = clr_busy && in_acc == clr_sel;
 
-    // hold the fold for its read
-    reg            f2_valid, f2_drop;
-    reg [AW-1:0]   f2_acc;
-    reg [8:0]      f2_beat;
-    reg [127:0]    f2_data;
+    // Register the read: every address and enable of the accumulator RAM comes
+    // from a flip-flop, so a fold reads a cycle after it is taken.
+    assign ro_grant = !in_valid;
+    reg            rd_en_q;
+    reg [AW+8:0]   rd_addr_q;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            rd_en_q <= 1'b0;
+        else
+            rd_en_q <= in_valid || ro_en;
+    end
+    always @(posedge clk)
+        rd_addr_q <= in_valid ? {in_acc, in_beat} : {ro_acc, ro_beat};
+
+    // hold the fold for its read, then for the read data
+    reg            f1_valid, f1_drop, f2_valid, f2_drop, f3_valid;
+    reg [AW-1:0]   f1_acc, f2_acc, f3_acc;
+    reg [8:0]      f1_beat, f2_beat, f3_beat;
+    reg [127:0]    f1_data, f2_data, f3_data;
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            f1_valid <= 1'b0;
+            f1_drop  <= 1'b0;
             f2_valid <= 1'b0;
             f2_drop  <= 1'b0;
-        end else begin
-            f2_valid <= in_valid;
-            f2_drop  <= in_drop;
-        end
-    end
-    always @(posedge clk) begin
-        f2_acc  <= in_acc;
-        f2_beat <= in_beat;
-        f2_data <= in_data;
-    end
-
-    // one accumulator read a cycle, folds first
-    assign ro_grant = !in_valid;
-    wire          rd_en   = in_valid || ro_en;
-    wire [AW-1:0] rd_acc  = in_valid ? in_acc : ro_acc;
-    wire [8:0]    rd_beat = in_valid ? in_beat : ro_beat;
-
-    reg            f3_valid, f3_drop;
-    reg [AW-1:0]   f3_acc;
-    reg [8:0]      f3_beat;
-    reg [127:0]    f3_data;
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
             f3_valid <= 1'b0;
-            f3_drop  <= 1'b0;
         end else begin
+            f1_valid <= in_valid;
+            f1_drop  <= in_drop;
+            f2_valid <= f1_valid;
+            f2_drop  <= f1_drop;
             f3_valid <= f2_valid;
-            f3_drop  <= f2_drop;
         end
     end
     always @(posedge clk) begin
+        f1_acc  <= in_acc;
+        f1_beat <= in_beat;
+        f1_data <= in_data;
+        f2_acc  <= f1_acc;
+        f2_beat <= f1_beat;
+        f2_data <= f1_data;
         f3_acc  <= f2_acc;
         f3_beat <= f2_beat;
         f3_data <= f2_data;
     end
 
-    // clear in cycles without a fold write, every accumulator after reset
+    // The write of a fold or a clear is chosen a cycle ahead and registered.
+    // A clear beat is counted when it is chosen, so the clear ends with its
+    // last write already in the register.
     wire           clearing = !init_done || clr_busy;
-    wire           clr_wr   = clearing && !f3_valid;
-    wire           fold_wr  = f3_valid && !f3_drop && !(clr_busy && f3_acc == clr_sel);
+    wire           clr_next = clearing && !f2_valid;
+    wire           fold_next = f2_valid && !f2_drop && !(clr_busy && f2_acc == clr_sel);
     reg  [8:0]     clr_beat;
     localparam integer LAST_ACC = ACCS - 1;
     always @(posedge clk or posedge rst) begin
@@ -106,7 +109,7 @@ module buffer_stripe #(
             clr_beat  <= 9'd0;
             clr_sel   <= {AW{1'b0}};
         end else if (clearing) begin
-            if (clr_wr) begin
+            if (clr_next) begin
                 clr_beat <= clr_beat + 1'b1;
                 if (&clr_beat) begin
                     if (clr_busy)
@@ -123,6 +126,30 @@ module buffer_stripe #(
             clr_sel  <= clr_acc;
         end
     end
+
+    // bytes the change touches, one write enable per byte
+    reg [15:0] touched;
+    integer    lane;
+    always @(*)
+        for (lane = 0; lane < 16; lane = lane + 1)
+            touched[lane] = |f2_data[8*lane +: 8];
+
+    reg            fold_wr, clr_wr;
+    reg [15:0]     wr_be_q;
+    reg [AW+8:0]   wr_addr_q;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fold_wr <= 1'b0;
+            clr_wr  <= 1'b0;
+            wr_be_q <= 16'd0;
+        end else begin
+            fold_wr <= fold_next;
+            clr_wr  <= clr_next;
+            wr_be_q <= fold_next ? touched : clr_next ? 16'hffff : 16'd0;
+        end
+    end
+    always @(posedge clk)
+        wr_addr_q <= f2_valid ? {f2_acc, f2_beat} : {clr_sel, clr_beat};
 
     // forward the writes of the two cycles before, whose reads had not seen them
     reg            w1_valid, w2_valid;
@@ -156,18 +183,11 @@ module buffer_stripe #(
     // writes only the bytes its change touches. Besides saving writes, the byte
     // enables make Yosys build the memory from 4096 x 4 block RAMs, where a
     // plain write port gives 2048 x 9 ones with a 2:1 multiplexer on every bit.
-    reg [15:0] touched;
-    integer    lane;
-    always @(*)
-        for (lane = 0; lane < 16; lane = lane + 1)
-            touched[lane] = |f3_data[8*lane +: 8];
-
     wire [127:0] acc_rdata;
     pc_ram_2p #(.ADDR_W(AW + 9), .DATA_W(128), .BE_W(16)) accs (
-        .wclk(clk), .we(fold_wr || clr_wr), .wbe(f3_valid ? touched : 16'hffff),
-        .waddr(f3_valid ? {f3_acc, f3_beat} : {clr_sel, clr_beat}),
-        .wdata(f3_valid ? folded : 128'd0),
-        .rclk(clk), .re(rd_en), .raddr({rd_acc, rd_beat}),
+        .wclk(clk), .we(1'b1), .wbe(wr_be_q),
+        .waddr(wr_addr_q), .wdata(clr_wr ? 128'd0 : folded),
+        .rclk(clk), .re(rd_en_q), .raddr(rd_addr_q),
         .rdata(acc_rdata)
     );
 
@@ -178,12 +198,12 @@ module buffer_stripe #(
     genvar a;
     generate
         for (a = 0; a < ACCS; a = a + 1) begin : busy
-            assign acc_busy[a] = (in_valid && in_acc == a) || (f2_valid && f2_acc == a) ||
-                                 (f3_valid && f3_acc == a);
+            assign acc_busy[a] = (in_valid && in_acc == a) || (f1_valid && f1_acc == a) ||
+                                 (f2_valid && f2_acc == a) || (f3_valid && f3_acc == a);
         end
     endgenerate
 
-    // parity beats come two cycles after their read
+    // parity beats come three cycles after their grant
     assign ro_data = acc_q;
 
 endmodule

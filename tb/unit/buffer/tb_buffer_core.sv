@@ -955,6 +955,30 @@ module tb_buffer_core;
         if (dut.bw_en)
             check(dut.front.st[3*dut.bw_slot +: 3] == 3'd3, "fill writes only a Filling slot");
 
+    // No block RAM reads an address in the cycle it is written. Every RAM
+    // request is registered a cycle ahead, and this checks that the write and
+    // read stages chosen for it never meet on one address.
+    localparam LINE_AW = $clog2(16 * LPD) + 9;
+    integer hh, hq;
+    always @(posedge clk) begin
+        for (hh = 0; hh < 2; hh = hh + 1)
+            if (|dut.banks.lw_be_q[8*hh +: 8] && dut.banks.lr_en_q[hh])
+                check(dut.banks.lw_addr_q[LINE_AW*hh +: LINE_AW] != dut.banks.lr_addr_q[LINE_AW*hh +: LINE_AW],
+                      "no line read of the beat being written");
+        for (hq = 0; hq < 8 * LPD; hq = hq + 1)
+            if (dut.banks.vw_we_q[hq] && dut.banks.vr_en_q[hq])
+                check(dut.banks.vw_addr_q != dut.banks.vr_addr_q[10*hq +: 10],
+                      "no byte-valid read of the entry being written");
+    end
+    reg        ro_q = 1'b0;
+    reg [11:0] ro_addr_q;
+    always @(posedge clk) begin
+        if (ro_q && |dut.stripe.wr_be_q)
+            check(dut.stripe.wr_addr_q != ro_addr_q, "no parity read of the accumulator beat being written");
+        ro_q      <= dut.ro_en && dut.ro_grant;
+        ro_addr_q <= {dut.ro_acc, dut.ro_beat};
+    end
+
     // every byte-valid entry of a slot is rewritten before it leaves Filling
     genvar gp;
     generate

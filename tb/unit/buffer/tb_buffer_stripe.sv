@@ -79,20 +79,23 @@ module tb_buffer_stripe;
     // Read-out checks run against the model of an accumulator that no fold of
     // the same phase touches. A read of a beat with a fold in flight is not
     // ordered by the builder, and the scheduler never issues one.
-    reg  [2:0]   ro_q1_acc, ro_q2_acc;
-    reg  [8:0]   ro_q1_beat, ro_q2_beat;
-    reg          ro_q1, ro_q2;
+    reg  [2:0]   ro_q1_acc, ro_q2_acc, ro_q3_acc;
+    reg  [8:0]   ro_q1_beat, ro_q2_beat, ro_q3_beat;
+    reg          ro_q1, ro_q2, ro_q3;
     integer      ro_checks = 0, ro_bad = 0;
     always @(posedge clk) begin
-        if (ro_q2) begin
+        if (ro_q3) begin
             ro_checks = ro_checks + 1;
-            if (ro_data !== model[ro_q2_acc*512 + ro_q2_beat]) begin
+            if (ro_data !== model[ro_q3_acc*512 + ro_q3_beat]) begin
                 if (ro_bad < 3)
-                    $display("  read-out of accumulator %0d beat %0d: %h, expected %h", ro_q2_acc, ro_q2_beat,
-                             ro_data, model[ro_q2_acc*512 + ro_q2_beat]);
+                    $display("  read-out of accumulator %0d beat %0d: %h, expected %h", ro_q3_acc, ro_q3_beat,
+                             ro_data, model[ro_q3_acc*512 + ro_q3_beat]);
                 ro_bad = ro_bad + 1;
             end
         end
+        ro_q3      <= ro_q2;
+        ro_q3_acc  <= ro_q2_acc;
+        ro_q3_beat <= ro_q2_beat;
         ro_q2      <= ro_q1;
         ro_q2_acc  <= ro_q1_acc;
         ro_q2_beat <= ro_q1_beat;
@@ -103,6 +106,7 @@ module tb_buffer_stripe;
     initial begin
         ro_q1 = 1'b0;
         ro_q2 = 1'b0;
+        ro_q3 = 1'b0;
     end
 
     // One cycle of stimulus. A fold source is active with the given odds in
@@ -172,6 +176,8 @@ module tb_buffer_stripe;
                     ro_en = 1'b0;
                     if (!ro_grant)
                         bad = bad + 1;
+                    // the read is registered, so data comes three cycles after the grant
+                    @(negedge clk);
                     @(negedge clk);
                     if (ro_data !== model[x*512 + y]) begin
                         if (bad < 3) $display("  accumulator %0d beat %0d: %h, expected %h", x, y, ro_data, model[x*512 + y]);

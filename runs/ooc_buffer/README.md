@@ -1,8 +1,8 @@
 # Out-of-context run: buffer_core
 
-`scripts/ooc_buffer.sh` synthesizes `buffer_core` (combining buffer, stripe builder, victim selector and eviction scheduler, prototype parameters: 16 slots, 8 channels) with `yosys synth_ecp5 -nowidelut`, keeping the six modules apart for their counts, and runs `nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static` with `core_clk` at 73 MHz, a third above 55 MHz, and no allow-fail option. It fails on a unit over its LUT or block RAM budget, any multiplier, a block RAM with a same-address bypass, a slot or accumulator read bus that passes through logic, a clock below 73 MHz, a tool error or a missing report. Tools: Yosys 0.69+post, nextpnr-0.11.1. LUTs are LUT4 plus two per CCU2C plus six per 16x4 distributed RAM (two slices of storage and the write-port slice); nextpnr's TRELLIS_COMB count is given beside them.
+`scripts/ooc_buffer.sh` synthesizes `buffer_core` (combining buffer, stripe builder, victim selector and eviction scheduler, prototype parameters: 16 slots, 8 channels) with `yosys synth_ecp5 -nowidelut`, keeping the six modules apart for their counts, and runs `nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static` with `core_clk` at 73 MHz, a third above 55 MHz, and no allow-fail option. It fails on a unit over its LUT or block RAM budget, any multiplier, a block RAM with a same-address bypass, a slot or accumulator read bus that passes through logic, a block RAM address or enable of the slot memory, the byte-valid map or the accumulators that a flip-flop does not drive directly, a clock below 73 MHz, a tool error or a missing report. Tools: Yosys 0.69+post, nextpnr-0.11.1. LUTs are LUT4 plus two per CCU2C plus six per 16x4 distributed RAM (two slices of storage and the write-port slice); nextpnr's TRELLIS_COMB count is given beside them.
 
-The wrapper cell `pc_ram_2p` leaves a read of an address written in the same cycle undefined and carries `no_rw_check` on its memory, so Yosys builds no read-first bypass around a block RAM. Up to run 7 the script also set the attribute on every memory itself. It no longer does, so the buffer is synthesized as in the whole-design run. The memory check reads Yosys's log and netlist. Every block RAM read port must show "don't care on collision" for each write port, and every bit of the slot read bus register (`rd_q` in `buffer_banks`) must be a flip-flop fed straight from a DP16KD output. The accumulator read bus (`acc_q` in `buffer_stripe`) must pass the same test. The check was seen to fail on each count: on the log of a test module whose wrapper copy lacks the attribute ("non-transparent", 156 LUT4 and 301 flip-flops around one 8192 x 128 memory against 16 LUT4 with it), on the netlist of run 7, whose slot read bus goes through a 16:1 multiplexer (0 of 128 bits straight from a block RAM), and on a netlist whose accumulator memory had a single write enable (0 of 128 bits, see Causes and fixes).
+The wrapper cell `pc_ram_2p` leaves a read of an address written in the same cycle undefined and carries `no_rw_check` on its memory, so Yosys builds no read-first bypass around a block RAM. Up to run 7 the script also set the attribute on every memory itself. It no longer does, so the buffer is synthesized as in the whole-design run. The memory check reads Yosys's log and netlist. Every block RAM read port must show "don't care on collision" for each write port, and every bit of the slot read bus register (`rd_q` in `buffer_banks`) must be a flip-flop fed straight from a DP16KD output. The accumulator read bus (`acc_q` in `buffer_stripe`) must pass the same test. The check was seen to fail on each count: on the log of a test module whose wrapper copy lacks the attribute ("non-transparent", 156 LUT4 and 301 flip-flops around one 8192 x 128 memory against 16 LUT4 with it), on the netlist of run 7, whose slot read bus goes through a 16:1 multiplexer (0 of 128 bits straight from a block RAM), and on a netlist whose accumulator memory had a single write enable (0 of 128 bits, see Causes and fixes). Since run 10 the check also follows every address, write-enable, clock-enable and chip-select pin of the DP16KD cells of those memories and of the byte-valid map back to its driver, which must be a TRELLIS_FF output or a constant. On the netlist of run 10 it fails with 0 of 1,792 such pins of the slot memory, 0 of 192 of the byte-valid map and 0 of 832 of the accumulators (the first slot memory address comes from the write-port multiplexer).
 
 The whole-design synthesis (`scripts/synth.sh`, which sets no attribute) of commit 6073094 maps both memories the same way: `core.buffer.banks.lines` to 64 DP16KD of width 2 and `core.buffer.stripe.accs` to 32 of width 4, each write port "don't care on collision" in its log. That run has 44,208 LUT equivalents and 135 block RAMs and passes `check_util.py`.
 
@@ -63,8 +63,49 @@ Timing is met on both seeds with less margin on seed 1. Its worst path starts at
 | 7 | fill merge writes from registered valid bits | 79.4 MHz | 17,280 |
 | 8 | one slot memory, one accumulator memory with byte enables, smaller selector; no global `no_rw_check` | 76.7 MHz (seed 2: 80.5) | 13,710 |
 | 9 | the tree of commit cf950c7 (rebuild engine and a seventh accumulator) with the stripe builder of run 8 | 62.9 MHz, missed | 17,135 |
+| 10 | the tree of commit a5ba281 (rebuild engine without multipliers) | 61.8 MHz (seed 2: 64.9), missed | 16,531 |
+| 11 | every block RAM address and enable from a flip-flop; transfer and parity reads a cycle longer; read beats through a two-entry queue with a registered pick | 78.7 MHz | 16,632 |
+| 12 | merge stage takes a beat only when empty; wide registers enabled from duplicated flip-flops; tree of commit c998330 | 76.3 MHz (seed 2: 78.5) | 16,693 |
+| 13 | valid bits of the fill engines registered after the pair multiplexer | 81.4 MHz (seed 2: 86.1) | 16,843 |
 
-Run 3 was a routed run of the same flow by hand (router2) on the netlist of that day; runs 4 to 9 are the script's own.
+Run 3 was a routed run of the same flow by hand (router2) on the netlist of that day; runs 4 to 13 are the script's own. Runs 10, 12 and 13 placed and routed seeds 1 and 2, run 11 seed 1 only.
+
+## Runs 10 to 13: block RAM inputs from flip-flops
+
+Both worst paths of run 10 were the chain that run 11 of the full-device place-and-route record shows on its seed 1: a front stage register, the back end's write wait (`back_block`), the fill engines' choice of a beat, and the multiplexer of a byte-valid read address into a block RAM. Seed 1 took 16.17 ns, of which 2.70 ns were logic in 15 cells and 12.90 ns routing.
+
+```
+run 10 seed 1  61.84 MHz  front.s4_mask -> wr_en -> back_block -> reads.take_zero -> bv_beat -> banks.pair[4].ram raddr
+run 10 seed 2  64.87 MHz  front.s3_kind -> s3_read -> back_block -> reads.take_src -> bv_beat -> banks.pair[4].ram raddr
+```
+
+Every address, write enable and read enable of the slot memory, the byte-valid map and the accumulators now comes from a flip-flop. Each requester states its request a cycle ahead, and `buffer_banks` or `buffer_stripe` registers the choice between requesters. The front's stages grow from S5 to S7, and a store is acknowledged two cycles later. Its valid bits are written at S5 and its bytes at S6, so a later micro-op of the same beat, which is at least four cycles behind, still reads both after they are written. The fill engines' write is chosen a cycle ahead as well, against the front's writes and reads of the next cycle. The transfer and parity reads of `buffer_sched` take their data three cycles after the grant instead of two. The slot memory is built from two halves of 64 bits with a copy of the address registers for each, but Yosys merges the equal copies, so each address flip-flop still drives all 64 block RAMs. The unit testbench checks in every cycle that no block RAM of the banks is read at an address it writes in the same cycle, and that no parity read meets a write of its accumulator beat.
+
+Run 11 met 73 MHz on seed 1. Its worst path ran from a front stage register through the write wait to the enable of the 128-bit merge data register in `buffer_reads` (2.70 ns logic in 15 cells, 9.33 ns routing). The merge stage now takes a beat only while it is empty, so that enable is a flip-flop, and it merges a beat every four cycles instead of two. Read beats from the channels wait in a two-entry queue whose pick is registered, so the channels' ready and the entry enables are flip-flops too. The enables of the front's older-version hold register, the two queue entries, the merge and fold data registers of the fill engines, and the scheduler's channel beat and rebuild output registers come from four flip-flop copies each, one per quarter of the bits. Each copy is a process of its own with `keep`, because Yosys merges equal flip-flops otherwise.
+
+Runs 11 and 12 then had the same worst path: a byte-valid block RAM (4.26 ns clock to output), the 8:1 pair multiplexer of the fill engines' read, and the fill scan's missing-sector flags (1.80 ns logic in 10 cells, 7.04 ns routing on seed 1). Run 13 registers those valid bits after the multiplexer, a cycle before the scan and the merge use them.
+
+| | Run 10 | Run 12 | Run 13 |
+|---|---|---|---|
+| LUTs, all units | 16,531 | 16,693 | 16,843 |
+| flip-flops | 9,285 | 10,546 | 10,569 |
+| block RAMs | 106 | 106 | 106 |
+| Fmax seed 1, MHz | 61.84 | 76.34 | 81.4 |
+| Fmax seed 2, MHz | 64.87 | 78.47 | 86.1 |
+| RAM input pins straight from flip-flops | 0 of 2,816 | 2,816 of 2,816 | 2,816 of 2,816 |
+
+The tree of commit c998330 without these changes synthesizes to 16,559 LUTs and 9,286 flip-flops with the same 106 block RAMs, so runs 12 and 13 cost 134 and 284 LUTs and about 1,280 flip-flops, and no block RAM. Of the 284, `buffer_front` takes 62, `buffer_banks` 24, `buffer_reads` 194 and `buffer_sched` 5; `buffer_stripe` has one fewer.
+
+Run 13 meets 73 MHz on both seeds with a margin of 8 and 13 MHz. Its worst path is now the front's own byte-valid read: the block RAM, the 8:1 pair multiplexer, the generation compare and the overlap with the store's mask into `s4_overlap` (12.28 ns on seed 1, 1.62 ns logic in 9 cells, 6.40 ns routing):
+
+```
+run 13 seed 1  81.41 MHz  banks.pair[1].ram (4.26 ns clock to output) -> fv_data -> s3_have -> s4_overlap
+run 13 seed 2  86.10 MHz  banks.pair[1].ram (4.26 ns clock to output) -> fv_data -> s3_have -> s4_overlap
+```
+
+On the RTL of run 13, with the rest of the tree of commit c998330, the buffer unit testbenches pass: the core testbench under Verilator with 316,545 checks (`LINES_PER_DIE` 1), 237,726 (2) and 329,351 (small dies), its short form under Icarus with 15,825, the stripe builder with 74 and the selector with 14 each. The cases smoke, short_mixed, dr07_rewrite_closed_incomplete, dr05_burst_rate (store payload 400.0 MB/s into the buffer) and rv02_interleaved_streams pass as well. The new checks of the core testbench were seen to fail with the front's line read moved from S4 to S5, where a store reads and writes its beat in the same cycle: 311,163 passed, 636 failed, 220 of them line reads of a beat being written. The check of parity reads against accumulator writes was not seen to fail.
+
+The whole design was not placed and routed with these changes here, so the core_clk paths of the place-and-route record are not remeasured.
 
 ## Causes and fixes
 
@@ -86,4 +127,4 @@ Run 9 is the buffer as it stands after the rebuild engine was added: 17,135 LUTs
 
 ## Not checked, and what still fails
 
-The script still exits non-zero. The selector and scheduler are 9,048 LUTs against 5,000, the stripe builder has 32 block RAMs against the architecture's 24, and the buffer 104 against 100. Seeds 1 and 2 were placed and routed for run 8 and seed 1 for run 9, no others, and run 9 fails timing. Ports of the out-of-context block are not timed to or from pins. Paths into the ONFI channels and the map cache are timed only in the whole-design run. The start of a clear can be delayed by folds in every cycle; the fold sources leave most cycles free at the link's 400 MB/s, but no testbench measures the longest clear under full traffic.
+The script still exits non-zero. In run 13 the selector and scheduler are 11,901 LUTs against 5,000, the stripe builder has 32 block RAMs against the architecture's 24, and the buffer 106 against 100 (two of them in `buffer_sched`). Seeds 1 and 2 were placed and routed for runs 8, 10, 12 and 13 and seed 1 for runs 9 and 11, no others. Runs 9 and 10 fail timing. Some 64-bit and wider registers still take their enable from logic: the front's input and tag-stage data (`t1_data`, `t2_data`, enabled by the request handshake and `t1_move`) and the scheduler's per-channel command registers (`cmd_spare` and the fields loaded with it). Ports of the out-of-context block are not timed to or from pins. Paths into the ONFI channels and the map cache are timed only in the whole-design run. The start of a clear can be delayed by folds in every cycle; the fold sources leave most cycles free at the link's 400 MB/s, but no testbench measures the longest clear under full traffic.
