@@ -33,8 +33,10 @@ module onfi_io (
     // register follows on the falling edge of capture_clk. The pin is their
     // XNOR, low for 10 ns plus the capture_clk phase, which no output cell
     // on one 50 MHz clock can give. Only one gate input changes at a time,
-    // so the pin cannot glitch. The gate sits in fabric, and its routing
-    // counts in the timing budget.
+    // so the pin cannot glitch in operation. A reset that finds both
+    // registers at one clears the leading register a little before the
+    // trailing one, so the pin can dip low for that skew while CE# rises.
+    // The gate sits in fabric, and its routing counts in the timing budget.
     reg we_lead, re_lead;
 
     // keep the names that the crossing list gives
