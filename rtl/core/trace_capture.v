@@ -569,6 +569,7 @@ module trace_capture #(
     wire        grant_chan;
     wire        chan_new  = (prog_xfer || prog_status || read_fixed) && decode_on;
     wire        chan_drop = chan_new && chan_valid && !grant_chan;
+    reg         chan_dropped;
     reg  [7:0]  chan_code, chan_unit;
     reg  [31:0] chan_a, chan_b;
     reg  [5:0]  chan_count;
@@ -596,9 +597,11 @@ module trace_capture #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            chan_count <= 6'd0;
-            chan_bits  <= 5'd0;
+            chan_count   <= 6'd0;
+            chan_bits    <= 5'd0;
+            chan_dropped <= 1'b0;
         end else begin
+            chan_dropped <= chan_drop;
             chan_count <= {read_fixed && t_bad,
                            prog_status && t_fail,
                            prog_status && t_pad,
@@ -798,13 +801,15 @@ module trace_capture #(
     integer h, hm, hs;
 
     // Grant the lost-records marker first, then the holds in order. Drops of
-    // the cycle before also hold the grant back, so the marker comes next.
+    // the cycle before also hold the grant back, so the marker comes next. A
+    // replaced channel record is counted a cycle late, because it is decoded
+    // from the table's read data, and holds the grant back one cycle more.
     always @(*) begin
         grant = {NH{1'b0}};
         for (h = NH - 1; h >= 0; h = h - 1)
             if (waiting[h])
                 grant = {{NH-1{1'b0}}, 1'b1} << h;
-        if (fifo_full || lost != 16'd0 || drop_seen)
+        if (fifo_full || lost != 16'd0 || drop_seen || chan_dropped)
             grant = {NH{1'b0}};
     end
 
@@ -824,7 +829,7 @@ module trace_capture #(
     wire [NQ-1:0] hold_free  = ~hold_valid | grant[NQ-1:0];
     wire [NQ-1:0] dropped    = source_event & ~hold_free;
     wire [2:0]    drops_now  = {2'd0, dropped[H_STORE]} + {2'd0, dropped[H_LOAD]} + {2'd0, dropped[H_RSP]}
-                             + {2'd0, flag_drop} + {2'd0, owed_drop} + {2'd0, chan_drop} + {2'd0, xfer_drop};
+                             + {2'd0, flag_drop} + {2'd0, owed_drop} + {2'd0, chan_dropped} + {2'd0, xfer_drop};
 
     // Load the holds and count the records that find theirs full
     always @(posedge clk or posedge trace_rst) begin
