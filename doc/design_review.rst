@@ -37,7 +37,7 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - Both groups reach a block boundary on consecutive stripes, all 16 dies erase together, and every bus idles 2 ms per 128 stripes (307.1 MB/s, a 9.7 percent margin).
      - medium
      - A new stripe takes the group with fewer stripes whose parity is not yet transferred, and group 1 starts half a block in, so the groups erase 32 stripes apart (326.3 MB/s).
-     - No test yet. None of the cases of ``make rate`` crosses a block boundary of each group with tBERS at 2 ms.
+     - No test yet. None of the cases of ``make rate``, nor ``rate_sustained`` (1 MB, 26 stripes), crosses a block boundary of each group with tBERS at 2 ms.
      - Built in commit bbab2e4: a new stripe goes to the group none of whose dies erases, and the groups' block boundaries are offset by half a block. ``tb/unit/buffer/run.sh``: run, passed, the core on dies of 16 blocks of 4 pages with 168 block erases. No rate run crosses a block boundary with tBERS at 2 ms.
    * - DR-5
      - A 72-bit ingress FIFO needs nine beats a store and peaks at 391 MB/s, below the link's 400 MB/s.
@@ -49,8 +49,8 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - Slots were freed at transfer end and accumulators at parity transfer end. A program failure or an uncorrectable sector in an open stripe, or a flash reset that reset dies during programs, lost acknowledged stores.
      - high
      - An accumulator is held until its parity passes program. A failed member is rebuilt from the parity and the other members. A flash-domain reset never resets a die, reads status first, and reports every operation of unknown outcome failed.
-     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``, each with a full read-back. ``make pytest``: ``test_program_failures_lose_no_store``, ``test_bit_errors_are_corrected_or_rebuilt``, ``test_flash_reset_during_programs``, ``test_open_stripe_rebuilds_from_accumulator``. ``make model``: ``pipeline_l1_failure``, ``pipeline_l2_failure`` and the two runs with a load. ``tb/unit/onfi/run.sh``: flash resets during a cache program and in a program's data input.
-     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``, ``make model``, ``tb/unit/onfi/run.sh``: run, passed. ``dr06_uncorrectable_open_stripe`` sends no sector with errors through the decoder, so it does not test an uncorrectable sector; ``bch_error_counts`` does (passed).
+     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe`` (sectors with 16 and 17 bit errors of a programmed line read by loads before its stripe's parity page is programmed, which the testbench checks), ``dr06_flash_reset_during_program``, each with a full read-back. ``make pytest``: ``test_program_failures_lose_no_store``, ``test_bit_errors_are_corrected_or_rebuilt``, ``test_flash_reset_during_programs``, ``test_open_stripe_rebuilds_from_accumulator``. ``make model``: ``pipeline_l1_failure``, ``pipeline_l2_failure`` and the two runs with a load. ``tb/unit/onfi/run.sh``: flash resets during a cache program and in a program's data input.
+     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``, ``make model``, ``tb/unit/onfi/run.sh``: run, passed. ``dr06_uncorrectable_open_stripe`` as rewritten: run, passed on commit 7f57a6e, the 17-error read of die 1 at 12,260.9 us came before die 0 programmed the parity page, and every response was right (``runs/tb_cases``). Before it was rewritten the case read its only sector with errors in the read-back, after the parity was programmed.
    * - DR-7
      - A free slot on the parity die of an older stripe went to a newer stripe, so the die programmed page 1 before page 0. With the version rule this also deadlocked: a newer version waited for the older, which waited for its die's earlier parity page, which waited for the newer version to complete its stripe.
      - high
@@ -61,14 +61,14 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - A stream starting mid-line left a partial line that pinned its die. Later stripes of the group needed that die, the accumulators ran out, and stores stalled to the flush interval, about 60 MB/s.
      - high
      - The last Open member of the oldest stripe is closed after the idle interval (20 us), and a close is also made when a store finds no slot or accumulator and nothing drains.
-     - ``dr08_stream_mid_line``. ``dr05_burst_rate`` (in ``make rate``), whose stream starts mid-line.
-     - ``dr08_stream_mid_line`` and ``dr05_burst_rate``: run, passed on commit 8964640 (``runs/tb_cases``).
+     - ``dr08_stream_mid_line``. ``dr05_burst_rate`` (in ``make rate``) and ``rate_sustained``, whose streams start mid-line; ``rate_sustained`` measures the program rate with the buffer full against 280 MB/s.
+     - ``dr08_stream_mid_line`` and ``dr05_burst_rate``: run, passed on commit 8964640 (``runs/tb_cases``). ``rate_sustained``: run, passed on commit 7f57a6e with 308.0 MB/s of host data over 96 data lines in 2.55 ms, and failed on the RTL of commit a5ba281 with an earlier version of its stimulus at 254.3 MB/s (``runs/tb_cases``).
    * - DR-9
      - An asynchronous core reset loses the buffer and the map cache and leaves the link expecting the old numbers, so no frame passes again.
      - high
      - A register-requested core reset is sequenced (credits held, flush, pad, map written back, then core and link reset together and a retrain with RESTART). A pin reset loses the buffer by definition and forces the retrain.
-     - ``dr09_core_reset_register``, ``dr09_core_reset_pin``, each in mid-traffic and followed by an access in the first cycle after it. ``tb/unit/regbus/run.sh``: the reset sequence and a read in the first cycle after a reset. ``tb/unit/txnmap/run.sh``: core resets of the transaction layer and of the map cache in mid-traffic, each followed by a request.
-     - ``dr09_core_reset_register``, ``dr09_core_reset_pin``: run, passed on commit 8964640 (``runs/tb_cases``). ``tb/unit/regbus/run.sh``: run, passed. The save area is not written, so after a register core reset every row is erased again before use while the map still points into it, which can lose acknowledged stores: on commit 123f9fb ``short_mixed`` read 22 chunks as erased pages after its core reset (specification, Open differences). Open.
+     - ``dr09_core_reset_register``, ``dr09_core_reset_pin``, each in mid-traffic and followed by an access in the first cycle after it. ``dr09_core_reset_register_rows``: programmed stripes on both groups before a register core reset, stores in flight at it, a store right after it, new rows taken and erased by both groups, a wait longer than an erase and a full read-back. ``tb/unit/regbus/run.sh``: the reset sequence and a read in the first cycle after a reset. ``tb/unit/txnmap/run.sh``: core resets of the transaction layer and of the map cache in mid-traffic, each followed by a request.
+     - ``dr09_core_reset_register``, ``dr09_core_reset_pin``: run, passed on commit 8964640 (``runs/tb_cases``). ``tb/unit/regbus/run.sh``: run, passed. ``dr09_core_reset_register_rows``: run, passed on commit 7f57a6e, which keeps the row state across the core reset (16 block erases per group after the reset, every response right). On the RTL of commit a5ba281, which erased every row again after the reset, a version of the case on dies of 2 pages per block ran past its 30 ms limit with 18 of 204 read-back responses in, all right so far, so that run showed no loss (``runs/tb_cases``). On commit 123f9fb ``short_mixed`` had read 22 chunks as erased pages after its core reset.
    * - DR-10
      - Used rows were never erased. Erased blocks ran out after 7.5 GB, about 27 s at 280 MB/s, and stores then stopped for good. Erasing one die's block while its row still held a live line would also have destroyed that line's parity.
      - high

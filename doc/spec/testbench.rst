@@ -211,7 +211,7 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
      - 30 ms
    * - ``dr09_core_reset_register_rows``
      - RESTART in the exchange, on dies of 8 blocks of 4 pages, so that the rows programmed before the reset must survive it while both groups take and erase new rows
-     - 60 ms, given as ``TIMEOUT_MS=60`` while the runner's table lacks it
+     - 30 ms
    * - ``dr09_core_reset_pin``
      - RESTART in the exchange. Program aborts by the power-up ``FFh`` are allowed here.
      - 40 ms
