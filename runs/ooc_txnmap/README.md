@@ -123,4 +123,4 @@ map_cache + sdram_ctrl: yosys LUT4 1231, DPR16X4 38, FF 1063, DP16KD 8; nextpnr 
 ooc_txnmap: passed
 ```
 
-Only the default seed was run. The ring cost 46 LUT sites, and its last run came out 15 MHz below the run without it, with the worst path inside the command decision (six LUT levels, starting at the run flag) and not through the ring. The decision itself (the current request's bank timers, hit flag and turnaround into the column command, the pop and the load of the next request) is still four to six LUT levels, all inside the controller, which must therefore be placed as one block beside its pins. The map testbench gives 17,717 checks passed and no SDRAM timing or command error. Its phase 3 (both trace clients saturated beside map traffic) takes 62,691 cycles with 160.9 MB/s of capture, 40.0 MB/s of readout and 11.8 MB/s of map traffic, against 62,043 cycles and 160.0, 39.7 and 11.9 MB/s before. The registered readies and the loads of free registers, without the ring and the reset register, gave the same 62,043 cycles as before. The difference comes from the controller's own reset register, which lets it leave reset a cycle later and shifts it against the testbench's traffic. The efficiency build (`run.sh --full`) was not run.
+Only the default seed was run. The ring cost 46 LUT sites, and its last run came out 15 MHz below the run without it, with the worst path inside the command decision (six LUT levels, starting at the run flag) and not through the ring. The decision itself (the current request's bank timers, hit flag and turnaround into the column command, the pop and the load of the next request) is still four to six LUT levels, all inside the controller, which must therefore be placed as one block beside its pins. The map testbench gives 17,717 checks passed and no SDRAM timing or command error. Its phase 3 (both trace clients saturated beside map traffic) takes 62,691 cycles with 160.9 MB/s of capture, 40.0 MB/s of readout and 11.8 MB/s of map traffic, against 62,043 cycles and 160.0, 39.7 and 11.9 MB/s before. The registered readies and the loads of free registers, without the ring and the reset register, gave the same 62,043 cycles as before. The difference comes from the controller's own reset register, which lets it leave reset a cycle later and shifts it against the testbench's traffic. The efficiency build (`run.sh --full`, both trace clients given the whole window) takes 135,165 cycles for 356.3 MB/s (135,217 cycles and 356.2 MB/s before), and `run.sh --break` still catches all seven planted faults.
