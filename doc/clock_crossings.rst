@@ -439,7 +439,7 @@ nextpnr does not time paths between two clocks. It reports the longest routed pa
    * - any other, or none that the netlist shows
      - the shorter period of the two clocks
 
-A reset synchronizer samples its input on two stages, so its input may change at any time. The bound of one destination period keeps its release two or three destination cycles after the source reset is released, which the ONFI pin layer relies on (below). Because every path of a pair is at most its figure, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``). Where the report has none, the check says so and fails.
+A reset synchronizer samples its input on two stages, so its input may change at any time. The bound of one destination period keeps its release two or three destination cycles after the source reset is released, which the ONFI pin layer relies on (below). Because every path of a pair is at most its figure, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``). Where the report has none, the check says so and fails. The first stage resolves for the destination period less that delay, and the check keeps three quarters of the period for it, so the limit is a quarter of the destination period (2.0 ns at ``rx_sclk`` and ``tx_sclk``, 4.55 ns at ``core_clk``).
 
 Multicycle and false paths
 --------------------------

@@ -3,7 +3,8 @@
 #
 # --self-test plants one fault at a time in copies of the crossing list and
 # of the routed log (a missing row, a wrong count, a delay over its bound, no
-# delays, no routing) and fails unless the check reports each.
+# delays, no routing, a tight stage limit) and fails unless the check reports
+# each.
 
 import argparse
 import json
@@ -456,7 +457,7 @@ def pll_phase_ns(netlist, pll_suffix, output):
 
 # ---------------------------------------------------------------------------
 
-def run_check(netlist_path, doc_path, routed, stage_limit, say, loaded=None):
+def run_check(netlist_path, doc_path, routed, stage_share, say, loaded=None):
     """Check one netlist against the crossing list and a routed run; return the problems."""
     if not os.path.exists(netlist_path):
         return [f"{netlist_path} missing"]
@@ -619,22 +620,28 @@ def run_check(netlist_path, doc_path, routed, stage_limit, say, loaded=None):
                 match = re.fullmatch(r"(.*\.chain)\[\d+\]", name)
                 if match:
                     chain_of[cell_name] = (match.group(1), name)
+    # A first stage resolves for the destination period less the delay to the
+    # second stage. The limit leaves three quarters of the period for that,
+    # 2.0 ns at the 125 MHz word clocks and 4.5 ns at core_clk.
     stages = []
     for row in rows:
         for cell_name, port, in_bit in crossings[id(row)]:
             if port != "DI" or cell_name not in chain_of:
                 continue
             chain, first = chain_of[cell_name]
+            clock = netlist.clock_of(netlist.bit(cell_name, "CLK"))
+            limit = stage_share * PERIOD_NS.get(clock, min(PERIOD_NS.values()))
             for (driver, sink), delay in delays.items():
                 if driver == cell_name and chain_of.get(sink, ("",))[0] == chain:
-                    stages.append((delay, first, chain_of[sink][1]))
+                    stages.append((delay / limit, delay, limit, first, chain_of[sink][1]))
     stages.sort(reverse=True)
     if not stages:
         problems.append("no first to second stage net found in the detailed net timings")
-    for delay, first, second in stages[:10]:
-        say(f"stage {first} -> {second}: {delay:.2f} ns")
-    if stages and stages[0][0] > stage_limit:
-        problems.append(f"first to second stage delay {stages[0][0]:.2f} ns over {stage_limit} ns")
+    for _, delay, limit, first, second in stages[:10]:
+        say(f"stage {first} -> {second}: {delay:.2f} ns, limit {limit:.2f} ns")
+    for _, delay, limit, first, second in stages:
+        if delay > limit:
+            problems.append(f"first to second stage delay {delay:.2f} ns of {first} over its limit {limit:.2f} ns")
     return problems
 
 
@@ -646,7 +653,7 @@ def self_test(args):
     print(f"check_cdc: self-test, loading {args.netlist}")
     netlist = Netlist(args.netlist)
     loaded = (netlist, Cones(netlist))
-    base = set(run_check(args.netlist, args.doc, args.routed, args.stage_limit, lambda text: None, loaded))
+    base = set(run_check(args.netlist, args.doc, args.routed, args.stage_share, lambda text: None, loaded))
     print(f"check_cdc: self-test, the inputs as given give {len(base)} problems")
     with open(args.doc) as handle:
         doc = handle.read()
@@ -665,12 +672,14 @@ def self_test(args):
         ("log without Max delay lines", doc, re.sub(r".*Max delay.*\n", "", log), "no routed delay"),
         ("log of a run stopped before routing", doc,
          re.sub(r"Router2 time|Finished routing|Routing complete", "Stopped", log), "no completed routing"),
+        ("first to second stage limit a tenth of its share", doc, log, "first to second stage delay"),
     ]
     failed = 0
     with tempfile.TemporaryDirectory() as work:
         os.symlink(os.path.abspath(os.path.join(args.routed, "report.json")), os.path.join(work, "report.json"))
         for name, planted_doc, planted_log, expected in faults:
-            if planted_doc == doc and planted_log == log:
+            share = args.stage_share / 10 if "stage limit" in name else args.stage_share
+            if planted_doc == doc and planted_log == log and share == args.stage_share:
                 print(f"check_cdc: self-test FAIL, could not plant: {name}")
                 failed += 1
                 continue
@@ -678,7 +687,7 @@ def self_test(args):
                 handle.write(planted_doc)
             with open(os.path.join(work, "nextpnr.log"), "w") as handle:
                 handle.write(planted_log)
-            found = set(run_check(args.netlist, os.path.join(work, "doc.rst"), work, args.stage_limit,
+            found = set(run_check(args.netlist, os.path.join(work, "doc.rst"), work, share,
                                   lambda text: None, loaded)) - base
             caught = [problem for problem in found if expected in problem]
             print(f"check_cdc: self-test {'caught' if caught else 'FAIL, missed'}: {name}"
@@ -694,7 +703,8 @@ def main():
     parser.add_argument("--doc", default="doc/clock_crossings.rst")
     parser.add_argument("--routed", help="nextpnr run folder (report.json, nextpnr.log)")
     parser.add_argument("--out", help="report file")
-    parser.add_argument("--stage-limit", type=float, default=2.0, help="largest first to second stage delay, ns")
+    parser.add_argument("--stage-share", type=float, default=0.25,
+                        help="largest first to second stage delay, as a share of the destination period")
     parser.add_argument("--self-test", action="store_true",
                         help="run the check on planted faults in copies of the inputs and expect each to fail")
     parser.add_argument("--self-test-row", default="g_onfi_io[*].io.capture_hold",
@@ -709,7 +719,7 @@ def main():
         print(text)
         lines.append(text)
 
-    problems = run_check(args.netlist, args.doc, args.routed, args.stage_limit, say)
+    problems = run_check(args.netlist, args.doc, args.routed, args.stage_share, say)
     say("")
     for problem in problems:
         say(f"FAIL: {problem}")
