@@ -1,0 +1,93 @@
+# CI time
+
+`make ci` runs the same checks as before: constraints, lint, the reference model's tests, the five unit testbenches, `smoke` and `short_mixed` on the whole top level, synthesis, pack, and the planted bugs of `tests/cases/mutants.tsv`. What changed is how the stages share the machine.
+
+## Where the time went
+
+The last passing CI run before this work (commit 670164b, 43.5 minutes) ran its stages four at a time. The planted-bug stage waited for synthesis and then ran eight checks one after another, so it ended the run 33 minutes after synthesis. The times below come from that run's output and from the modification times of its logs.
+
+| Stage | Start | Took | Note |
+|---|---|---|---|
+| Unit testbenches | 0:00 | 1,170 s | buffer 518, link 183, onfi 317, regbus 45, txnmap 107, one after another |
+| Top-level build and cases | 0:00 | 949 s | build 222 s, then `short_mixed` 727 s beside `smoke` 383 s |
+| Synthesis and pack | 0:00 | 616 s | Yosys 585 s |
+| Planted bugs | 10:20 | 1,990 s | four clean runs (675 s), then M01 to M04 (1,315 s) |
+
+## Changes
+
+The unit testbenches run side by side, and so do the builds and runs inside the buffer, ONFI and transaction-layer runners. The buffer's Icarus run of its core testbench now bounds the stage.
+
+A planted bug starts at the same time as the clean run of its check. It is still stopped at three times the clean run's time, counted from its own start, and a clean run that fails still fails the stage. The bug whose check packs the synthesized netlist (M04) is in its own make target after synthesis. The others start at once. A row whose anchor is lost now fails on its own while the other rows still run.
+
+Every stage starts at once (eight make jobs). The unit and source planted-bug stages run at nice 5, so that the top-level cases and synthesis keep a core each. At nice 10 they ran at about 5 percent of a core beside other runs on a loaded machine.
+
+Verilator builds run without the calling make's `MAKEFLAGS`. Under `make -j`, Verilator leaves out its own `-j` and takes jobs from the calling make's job server, which the other stages hold. In the first CI run below, the top-level model then built on one compiler for more than 14 minutes. A stand-in build under `make -j2` shows `make ... -j 4` again with the change.
+
+The top-level model for the CI cases builds on 8 compilers with the fast path at `-O2` (`BUILD_JOBS` and `TB_OPT_FAST` of `tb/run_cases.sh`, which keeps 3 and Verilator's `-Os` for everyone else).
+
+## Measurements
+
+These were taken on the team's machine beside other runs, at load averages of 30 to 75 on 15 cores, so only figures taken side by side compare well.
+
+| Measurement | Before | After |
+|---|---|---|
+| `make unit` (load 30 to 45) | 2,241 s, the sum of the five runners' own times | 1,267 s |
+| Source planted bugs M01 to M03 on commit a5ba281 (load about 30) | about 1,990 s with M04 in the last passing CI run | 653 s |
+| Top-level build (load about 33) | 354 s on 3 compilers | 282 s on 6 compilers, 424 s at `-O2` |
+| `smoke`, CPU time of the simulator | 328 s at `-Os` | 268 s at `-O2` |
+
+In the planted-bug run of commit a5ba281, every bug was caught by the same check and in the same way as in the last passing CI run:
+
+```
+mutants: clean run of 'bash tb/unit/txnmap/run.sh' passed in 164 s, limit 493 s
+mutants: clean run of 'bash tb/unit/link/run.sh' passed in 216 s, limit 649 s
+mutants: clean run of 'bash tb/unit/onfi/run.sh' passed in 422 s, limit 1267 s
+mutants: M02 caught by 'bash tb/unit/onfi/run.sh' (exit 1, 453 s)
+mutants: M03 caught by 'bash tb/unit/txnmap/run.sh' (stopped at its time limit, 493 s)
+mutants: M01 caught by 'bash tb/unit/link/run.sh' (stopped at its time limit, 649 s)
+```
+
+## CI runs
+
+Both runs were `bash .ci/run` on a clean clone with an empty HOME, on the shared machine.
+
+The run of commit a982424 (started 23:20:42) was stopped after 21 minutes. Synthesis ended at 23:24:34 with `make[1]: *** [Makefile:60: synth] Terminated`, a SIGTERM from outside the run, and the top-level model was still building on one compiler (the job-server fault above). M03 failed because its anchor is lost, which every later run also shows.
+
+The run of commit 1cd3cab took 38.3 minutes (23:42:30 to 00:20:45) at load averages of 35 to 77 and exited 2, because M03 could not be planted:
+
+```
+mutants: M03 FAILED, anchor found 0 times in rtl/map/sdram_ctrl.v; update the anchor
+82 passed in 631.18s (0:10:31)
+mutants: M01 caught by 'bash tb/unit/link/run.sh' (stopped at its time limit, 652 s)
+run_cases: built default in 1122 s
+smoke: PASS (14 passed, 0 failed, 8654.3 us simulated in 726 s, 11.9 us/s)
+short_mixed: PASS (14 passed, 0 failed, 12934.1 us simulated in 1025 s, 12.6 us/s)
+synth: yosys finished in 2153 s
+check_util: 43427 LUTs, within the specification's estimate of 52500
+units: buffer passed in 2290 s
+units: 5 passed, 0 failed
+```
+
+That commit had no `-k`, so make started neither pack nor M04 after the failure. Run afterwards in the same clone, `make pack mutants-netlist` took 24 s: pack passed (50,165 LUTs, 138 block RAMs) and M04 was caught by exit 1 of its check, as before.
+
+| Stage | Commit 670164b | Commit 1cd3cab |
+|---|---|---|
+| Reference model tests | 35 s | 631 s |
+| Unit testbenches | 1,170 s | 2,290 s (niced) |
+| Top-level build | 222 s | 1,122 s |
+| `smoke`, `short_mixed` | 383 s, 727 s | 726 s, 1,025 s |
+| Synthesis (Yosys) | 585 s | 2,153 s |
+| Planted bugs | 1,990 s after synthesis | 663 s from the start (source), 24 s after synthesis (netlist) |
+| Whole run | 43.5 min | 38.3 min, M03 failed |
+
+The reference model's tests (78, then 82 of them) took 18 times as long in the second run, which shows how loaded the machine was. On that machine the run was bounded by synthesis and by the top-level build and cases, which ended within 6 s of each other. The planted bugs, which bounded the earlier run, ended 25 minutes before them.
+
+## Checks seen to fail
+
+`scripts/run_units.sh` was run on three stand-in units, one of them exiting 3, and reported `2 passed, 1 failed beta` with exit 1. The buffer, ONFI and transaction-layer runners were run with `iverilog` and `verilator` replaced by scripts that exit 1, and each exited 1 (`buffer: FAILED`, `1 passed, 6 failed`, `0 passed, 3 failed`). `scripts/mutants.py` was run on a scratch table in a scratch repository: a check that passes on the planted bug gave `1 passed, 1 failed` and exit 1, a check that fails on the clean tree stopped the group with exit 1, a changed anchor gave `M01 FAILED, anchor found 0 times` and exit 1, and a SIGTERM stopped every running check.
+
+## Not done or not measured
+
+No run was made on an idle machine, so the 20-minute goal is not shown. `--threads 2` was tried on the top-level model and dropped. Beside other runs its threads spun, and it used 156 CPU seconds for the first millisecond of `smoke`, where the single-threaded model at the same optimization used 328 for all ten.
+
+The clean runs of the planted bugs' unit checks build the same Verilator models as the unit stage. They were not merged, because the planted-bug stage would then wait for the whole unit stage.
