@@ -215,6 +215,7 @@ def run(ids, group, jobs):
         cleans[check] = Check(f"clean run of '{check}'", check, tree, log)
     planted = {row["id"]: Check(row["id"], row["check"], os.path.join(work, row["id"]),
                                 os.path.join(work, row["id"] + ".log")) for row in rows}
+
     # a bug that cannot be planted fails, and the others still run
     caught = missed = 0
     for row in list(rows):
