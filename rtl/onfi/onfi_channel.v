@@ -230,7 +230,9 @@ module onfi_channel #(
     );
 
     // commands
-    wire run = (mode == M_RUN) && !core_bridge_rst && core_ready_sync;
+    // The core reset is not a term here: it holds mode at M_INIT, so the
+    // readies stay flip-flop functions and the reset net feeds no logic.
+    wire run = (mode == M_RUN) && !flash_down && core_ready_sync;
 
     // owed stays below 16384 - 512
     assign cmd_ready  = run && !cmdq_full && !rid_full && !discard && (owed[13:9] != 5'b11111);
