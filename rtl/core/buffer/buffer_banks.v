@@ -91,38 +91,54 @@ module buffer_banks #(
         wd_data <= wr_data;
     end
 
-    // line write register, one copy per half of the bus
-    reg [8*HALVES-1:0]      lw_be_q;
-    reg [(SW+9)*HALVES-1:0] lw_addr_q;
-    reg [127:0]             lw_data_q;
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            lw_be_q <= {8*HALVES{1'b0}};
-        else
-            lw_be_q <= wd_en ? wd_be : bw_en ? bw_be : 16'd0;
-    end
-    always @(posedge clk) begin
-        lw_addr_q <= {HALVES{wd_en ? {wd_slot, wd_beat} : {bw_slot, bw_beat}}};
-        lw_data_q <= wd_en ? wd_data : bw_data;
-    end
-
-    // line read register, one copy per half; the front has the port first
-    reg [HALVES-1:0]        lr_en_q;
-    reg [(SW+9)*HALVES-1:0] lr_addr_q;
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            lr_en_q <= {HALVES{1'b0}};
-        else
-            lr_en_q <= {HALVES{fb_en || tb_en}};
-    end
+    // line write and read registers, one copy per half of the bus; the front
+    // has the read port first
+    wire [8*HALVES-1:0]      lw_be_q;
+    wire [(SW+9)*HALVES-1:0] lw_addr_q;
+    wire [HALVES-1:0]        lr_en_q;
+    wire [(SW+9)*HALVES-1:0] lr_addr_q;
+    reg  [127:0]             lw_data_q;
     always @(posedge clk)
-        lr_addr_q <= {HALVES{fb_en ? {fb_slot, fb_beat} : {tb_slot, tb_beat}}};
+        lw_data_q <= wd_en ? wd_data : bw_data;
     assign tb_grant = !fb_en;
+
+    // Each copy is a process of its own with keep, or Yosys merges the equal
+    // copies and every address flip-flop drives all 64 block RAMs.
+    genvar c;
+    generate
+        for (c = 0; c < HALVES; c = c + 1) begin : copy
+            reg [7:0]    be;
+            reg [SW+8:0] waddr, raddr;
+            reg          re;
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    be <= 8'd0;
+                else
+                    be <= wd_en ? wd_be[8*c +: 8] : bw_en ? bw_be[8*c +: 8] : 8'd0;
+            (* keep *)
+            always @(posedge clk)
+                waddr <= wd_en ? {wd_slot, wd_beat} : {bw_slot, bw_beat};
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    re <= 1'b0;
+                else
+                    re <= fb_en || tb_en;
+            (* keep *)
+            always @(posedge clk)
+                raddr <= fb_en ? {fb_slot, fb_beat} : {tb_slot, tb_beat};
+            assign lw_be_q[8*c +: 8]            = be;
+            assign lw_addr_q[(SW+9)*c +: SW+9] = waddr;
+            assign lr_en_q[c]                   = re;
+            assign lr_addr_q[(SW+9)*c +: SW+9] = raddr;
+        end
+    endgenerate
 
     // Keep every slot in one memory addressed {slot, beat}, split in two halves
     // of the bus, so that each maps to 32 block RAMs of 2 bits x 8192 that
     // hold every slot. No read multiplexer and no write fan-out across banks
-    // are needed.
+    // are needed, and each half has its own copy of the address registers.
     wire [127:0] line_rdata;
     genvar l;
     generate

@@ -67,10 +67,11 @@ Timing is met on both seeds with less margin on seed 1. Its worst path starts at
 | 11 | every block RAM address and enable from a flip-flop; transfer and parity reads a cycle longer; read beats through a two-entry queue with a registered pick | 78.7 MHz | 16,632 |
 | 12 | merge stage takes a beat only when empty; wide registers enabled from duplicated flip-flops; tree of commit c998330 | 76.3 MHz (seed 2: 78.5) | 16,693 |
 | 13 | valid bits of the fill engines registered after the pair multiplexer | 81.4 MHz (seed 2: 86.1) | 16,843 |
+| 14 | each half of the slot memory with its own kept copy of the address and enable registers | 84.9 MHz (seed 2: 85.4) | 16,788 |
 
-Run 3 was a routed run of the same flow by hand (router2) on the netlist of that day; runs 4 to 13 are the script's own. Runs 10, 12 and 13 placed and routed seeds 1 and 2, run 11 seed 1 only.
+Run 3 was a routed run of the same flow by hand (router2) on the netlist of that day; runs 4 to 14 are the script's own. Runs 10, 12, 13 and 14 placed and routed seeds 1 and 2, run 11 seed 1 only.
 
-## Runs 10 to 13: block RAM inputs from flip-flops
+## Runs 10 to 14: block RAM inputs from flip-flops
 
 Both worst paths of run 10 were the chain that run 11 of the full-device place-and-route record shows on its seed 1: a front stage register, the back end's write wait (`back_block`), the fill engines' choice of a beat, and the multiplexer of a byte-valid read address into a block RAM. Seed 1 took 16.17 ns, of which 2.70 ns were logic in 15 cells and 12.90 ns routing.
 
@@ -79,20 +80,20 @@ run 10 seed 1  61.84 MHz  front.s4_mask -> wr_en -> back_block -> reads.take_zer
 run 10 seed 2  64.87 MHz  front.s3_kind -> s3_read -> back_block -> reads.take_src -> bv_beat -> banks.pair[4].ram raddr
 ```
 
-Every address, write enable and read enable of the slot memory, the byte-valid map and the accumulators now comes from a flip-flop. Each requester states its request a cycle ahead, and `buffer_banks` or `buffer_stripe` registers the choice between requesters. The front's stages grow from S5 to S7, and a store is acknowledged two cycles later. Its valid bits are written at S5 and its bytes at S6, so a later micro-op of the same beat, which is at least four cycles behind, still reads both after they are written. The fill engines' write is chosen a cycle ahead as well, against the front's writes and reads of the next cycle. The transfer and parity reads of `buffer_sched` take their data three cycles after the grant instead of two. The slot memory is built from two halves of 64 bits with a copy of the address registers for each, but Yosys merges the equal copies, so each address flip-flop still drives all 64 block RAMs. The unit testbench checks in every cycle that no block RAM of the banks is read at an address it writes in the same cycle, and that no parity read meets a write of its accumulator beat.
+Every address, write enable and read enable of the slot memory, the byte-valid map and the accumulators now comes from a flip-flop. Each requester states its request a cycle ahead, and `buffer_banks` or `buffer_stripe` registers the choice between requesters. The front's stages grow from S5 to S7, and a store is acknowledged two cycles later. Its valid bits are written at S5 and its bytes at S6, so a later micro-op of the same beat, which is at least four cycles behind, still reads both after they are written. The fill engines' write is chosen a cycle ahead as well, against the front's writes and reads of the next cycle. The transfer and parity reads of `buffer_sched` take their data three cycles after the grant instead of two. The slot memory is built from two halves of 64 bits, each with its own copy of the address and enable registers, so none of them drives more than 32 block RAMs (from run 14; up to run 13 Yosys merged the equal copies). The unit testbench checks in every cycle that no block RAM of the banks is read at an address it writes in the same cycle, and that no parity read meets a write of its accumulator beat.
 
 Run 11 met 73 MHz on seed 1. Its worst path ran from a front stage register through the write wait to the enable of the 128-bit merge data register in `buffer_reads` (2.70 ns logic in 15 cells, 9.33 ns routing). The merge stage now takes a beat only while it is empty, so that enable is a flip-flop, and it merges a beat every four cycles instead of two. Read beats from the channels wait in a two-entry queue whose pick is registered, so the channels' ready and the entry enables are flip-flops too. The enables of the front's older-version hold register, the two queue entries, the merge and fold data registers of the fill engines, and the scheduler's channel beat and rebuild output registers come from four flip-flop copies each, one per quarter of the bits. Each copy is a process of its own with `keep`, because Yosys merges equal flip-flops otherwise.
 
 Runs 11 and 12 then had the same worst path: a byte-valid block RAM (4.26 ns clock to output), the 8:1 pair multiplexer of the fill engines' read, and the fill scan's missing-sector flags (1.80 ns logic in 10 cells, 7.04 ns routing on seed 1). Run 13 registers those valid bits after the multiplexer, a cycle before the scan and the merge use them.
 
-| | Run 10 | Run 12 | Run 13 |
-|---|---|---|---|
-| LUTs, all units | 16,531 | 16,693 | 16,843 |
-| flip-flops | 9,285 | 10,546 | 10,569 |
-| block RAMs | 106 | 106 | 106 |
-| Fmax seed 1, MHz | 61.84 | 76.34 | 81.4 |
-| Fmax seed 2, MHz | 64.87 | 78.47 | 86.1 |
-| RAM input pins straight from flip-flops | 0 of 2,816 | 2,816 of 2,816 | 2,816 of 2,816 |
+| | Run 10 | Run 12 | Run 13 | Run 14 |
+|---|---|---|---|---|
+| LUTs, all units | 16,531 | 16,693 | 16,843 | 16,788 |
+| flip-flops | 9,285 | 10,546 | 10,569 | 10,596 |
+| block RAMs | 106 | 106 | 106 | 106 |
+| Fmax seed 1, MHz | 61.84 | 76.34 | 81.41 | 84.86 |
+| Fmax seed 2, MHz | 64.87 | 78.47 | 86.10 | 85.43 |
+| RAM input pins straight from flip-flops | 0 of 2,816 | 2,816 of 2,816 | 2,816 of 2,816 | 2,816 of 2,816 |
 
 The tree of commit c998330 without these changes synthesizes to 16,559 LUTs and 9,286 flip-flops with the same 106 block RAMs, so runs 12 and 13 cost 134 and 284 LUTs and about 1,280 flip-flops, and no block RAM. Of the 284, `buffer_front` takes 62, `buffer_banks` 24, `buffer_reads` 194 and `buffer_sched` 5; `buffer_stripe` has one fewer.
 
@@ -105,7 +106,14 @@ run 13 seed 2  86.10 MHz  banks.pair[1].ram (4.26 ns clock to output) -> fv_data
 
 On the RTL of run 13, with the rest of the tree of commit c998330, the buffer unit testbenches pass: the core testbench under Verilator with 316,545 checks (`LINES_PER_DIE` 1), 237,726 (2) and 329,351 (small dies), its short form under Icarus with 15,825, the stripe builder with 74 and the selector with 14 each. The cases smoke, short_mixed, dr07_rewrite_closed_incomplete, dr05_burst_rate (store payload 400.0 MB/s into the buffer) and rv02_interleaved_streams pass as well. The new checks of the core testbench were seen to fail with the front's line read moved from S4 to S5, where a store reads and writes its beat in the same cycle: 311,163 passed, 636 failed, 220 of them line reads of a beat being written. The check of parity reads against accumulator writes was not seen to fail.
 
-The whole design was not placed and routed with these changes here, so the core_clk paths of the place-and-route record are not remeasured.
+Run 14 keeps a copy of the slot memory's address and enable registers for each half, which Yosys had merged. Its logic is that of run 13: the core testbench gives the same 316,545, 237,726 and 329,351 checks, none failed. Seed 1 now has the same worst path as run 13 with less routing (11.78 ns, 5.90 ns of it routing). Seed 2 has a path of 12 LUTs from the front's line read request through the banks' grant into the scheduler's choice of the next transfer beat (11.71 ns, 2.16 ns logic, 9.15 ns routing):
+
+```
+run 14 seed 1  84.86 MHz  banks.pair[2].ram (4.26 ns clock to output) -> fv_data -> s3_have -> s4_overlap
+run 14 seed 2  85.43 MHz  front.s4_valid -> s4_read -> banks.tb_grant -> sched.xq_grant -> xq_free -> xr_ch -> ro_acc
+```
+
+The whole design was not placed and routed with these changes before this record, so the core_clk paths of the place-and-route record are not remeasured.
 
 ## Causes and fixes
 
