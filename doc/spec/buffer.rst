@@ -435,8 +435,9 @@ Verification
 * that the members of every programmed stripe, pads included, XOR to zero;
 * that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it becomes Ready, and that a slot leaves Closed only with no store of it in the pipeline.
 * that no mapped line lies in a block when it is erased, that every erase has its fields clear, that the pages of a block are programmed in ascending order after the block's erase, and that no page is read after its block was erased (an erased block's pages leave the page store).
+* that a core reset with ``pin_rst`` held low keeps the row pointers, the write sequence number, the erase slots and the row table, and that every erase slot that a core reset cut leaves Erasing afterwards.
 
-Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
+The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
 
 .. list-table:: Results
    :header-rows: 1
@@ -467,14 +468,24 @@ Its phases are sequential full lines, masked overlapping stores, rewrites of lin
      - 255,705 passed, 0 failed, 168 block erases (21 rows)
    * - core with row counts and erase, short (Icarus)
      - 12,394 passed, 0 failed
+   * - core with two core resets, ``LINES_PER_DIE`` 1, seed 1 (Verilator)
+     - 350,816 passed, 0 failed
+   * - core with two core resets, ``LINES_PER_DIE`` 2, seed 1 (Verilator)
+     - 280,240 passed, 0 failed
+   * - core with two core resets, 16 blocks of 4 pages, seed 1 (Verilator)
+     - 330,673 passed, 0 failed, 192 block erases, 16 of them before the first reset
+   * - core with two core resets, short (Icarus)
+     - 19,436 passed, 0 failed
 
-The rows for seeds 1 to 8 and 1 to 3 of the full core run were taken before the rebuild engine was added and have not been repeated on it. The Icarus short run was repeated on it. The ``LINES_PER_DIE`` 1 failure runs were taken before the last two changes to the engine (a fill that waits for a rebuild is recorded from one context a cycle, and a slot beat still in the merge stage holds off the delivery); the ``LINES_PER_DIE`` 2 runs include them.
+The rows with two core resets were taken on the RTL of commit ``e809ec2`` (run record core_reset_rows). The rows for seeds 1 to 8 and 1 to 3 of the full core run were taken before the rebuild engine was added and have not been repeated on it. The Icarus short run was repeated on it. The ``LINES_PER_DIE`` 1 failure runs were taken before the last two changes to the engine (a fill that waits for a rebuild is recorded from one context a cycle, and a slot beat still in the merge stage holds off the delivery); the ``LINES_PER_DIE`` 2 runs include them.
 
 The failure phases were first seen to fail on the design as it was then: with 20 percent of programs failing and no limit per stripe, two fills waiting for rebuilds held both fill contexts while the stripe they rebuilt from waited for a fill, and the buffer never drained (seed 1). That led to fills giving their context back while they wait.
 
 Each check was seen to fail on a planted fault in a copy of the RTL: the stripe builder testbench without the fold forwarding (12 failures), and the core testbench with the version rule removed from the selector and the tag stage (load data), with the fold taking the new bytes instead of new XOR old (stripe parity), with the slot generation bit never flipped (byte-valid rewrite), and with a Closed slot leaving Closed while its stores were in flight (close barrier). Two faults of the design itself were found this way and fixed: a second fill engine could take a slot in the cycle its fill finished and wrote the old LLA's flash data into the slot's next line, and a load lost a beat when a close came between its micro-ops.
 
 The erase checks were seen to fail on a planted fault: with a Used row taken for erase at a count of one instead of zero, the run on 16 blocks of 4 pages failed 11 checks (erased block holds no mapped line, read of a programmed page, load data).
+
+The core-reset checks were seen to fail in the short run on two planted faults. With ``rst`` in place of ``pin_rst`` for the scheduler, as before the row state was kept, 8 checks failed: the four kept-state checks and four erases of blocks that held mapped lines. Without the second erase after a core reset, the check that every cut erase slot completes failed.
 
 Not built
 ---------

@@ -404,4 +404,4 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 12
      - a read in the first cycle after the reset of a second register bus, answered in the second cycle, a pin reset clearing the ring, no SDRAM model or USB protocol error
 
-The last run gave ``4747 passed, 0 failed`` in 861 us of simulated time. ``run.sh --break`` plants nine faults in copies of the RTL: a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, and TRACE_DROPS decoded as a counter without a source. Each made the testbench fail on the final RTL (between 2 and 1,198 failed checks). The testbench was not built under Verilator. Of the top-level cases under Verilator, ``smoke`` passed and ``registers_counters`` failed only on the five register differences known before (OLD_FRAMES, REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH, STRIPES_SEALED) with every response right. ``trace_readout`` passed on the committed tree, and failed on a tree with other units' changes in progress, with one records-lost record among 85 (run record ooc_regbus).
+The last run gave ``4747 passed, 0 failed`` in 861 us of simulated time. With the Erase state added to the reset sequencer, it gave ``4746 passed, 0 failed`` (run record core_reset_rows). ``run.sh --break`` plants nine faults in copies of the RTL: a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, and TRACE_DROPS decoded as a counter without a source. Each made the testbench fail on the final RTL (between 2 and 1,198 failed checks). The testbench was not built under Verilator. Of the top-level cases under Verilator, ``smoke`` passed and ``registers_counters`` failed only on the five register differences known before (OLD_FRAMES, REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH, STRIPES_SEALED) with every response right. ``trace_readout`` passed on the committed tree, and failed on a tree with other units' changes in progress, with one records-lost record among 85 (run record ooc_regbus).

@@ -28,6 +28,7 @@ module tb_buffer_core;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
+    reg pin_rst = 1'b1;
     always #9 clk = !clk;
 
     integer seed;
@@ -118,7 +119,7 @@ module tb_buffer_core;
     wire [31:0]  status_counts;
 
     buffer_core #(.LINES_PER_DIE(LPD), .BLOCKS(BLOCKS), .PAGES(PAGES)) dut (
-        .clk(clk), .rst(rst), .pin_rst(rst),
+        .clk(clk), .rst(rst), .pin_rst(pin_rst),
         .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_chunk(req_chunk),
         .req_tag(req_tag), .req_beat(req_beat), .req_data(req_data), .req_mask(req_mask),
         .req_last(req_last), .store_ack(store_ack),
@@ -446,6 +447,12 @@ module tb_buffer_core;
     reg        ev_on, rd_on;
     integer    bad_chunks;
     always @(posedge clk) begin
+        // a core reset resets the channels, which lose their events
+        if (rst)
+            for (c = 0; c < CH; c = c + 1) begin
+                ev_n[c] = 0;
+                ch_state[c] = 0;
+            end
         for (c = 0; c < CH; c = c + 1) begin
             // events: emit the earliest due one
             ev_on = evt_valid[c] && !evt_ready[c];
@@ -715,6 +722,37 @@ module tb_buffer_core;
         end
     endtask
 
+    // reset the core alone, with the channels
+    task core_reset;
+        begin
+            rst <= 1'b1;
+            chan_ready <= {CH{1'b0}};
+            repeat (16) @(posedge clk);
+            rst <= 1'b0;
+            repeat (3) @(posedge clk);
+            chan_ready <= {CH{1'b1}};
+        end
+    endtask
+
+    task wait_core_ready;
+        integer t1;
+        begin
+            t1 = cycle;
+            while (!core_ready && cycle - t1 < 10000) @(posedge clk);
+            check(core_ready, "core ready after a core reset");
+        end
+    endtask
+
+    // row state before and after a core reset
+    reg [19:0] kept_block;
+    reg [11:0] kept_page;
+    reg [1:0]  kept_ok;
+    reg [31:0] kept_seq;
+    reg [7:0]  kept_slots;
+    integer    erases_before;
+    reg [3:0]  cut_slots;
+    integer    sl;
+
     task read_back(input integer first, input integer count);
         integer n, m;
         begin
@@ -753,11 +791,38 @@ module tb_buffer_core;
 
         repeat (5) @(posedge clk);
         rst <= 1'b0;
+        pin_rst <= 1'b0;
         repeat (3) @(posedge clk);
         chan_ready <= {CH{1'b1}};
         t0 = cycle;
         while (!core_ready && cycle - t0 < 10000) @(posedge clk);
         check(core_ready, "core ready after reset");
+
+        // a core reset while the first erases are on their dies loses their
+        // events, so the row manager must give those dies the erase again
+        $display("tb: core reset during erases");
+        t0 = cycle;
+        while (!(erases != 0 && dut.sched.er_busy != 0) && cycle - t0 < 100000) @(posedge clk);
+        check(erases != 0 && dut.sched.er_busy != 0, "an erase on its die before the core reset");
+        erases_before = erases;
+        for (sl = 0; sl < 4; sl = sl + 1)
+            cut_slots[sl] = dut.sched.rows.es_state[2*sl +: 2] == 2'd1;
+        core_reset;
+        wait_core_ready;
+
+        // every slot that was erasing must leave Erasing, or its row is lost
+        t0 = cycle;
+        while (cut_slots != 4'd0 && cycle - t0 < 200000) begin
+            @(posedge clk);
+            for (sl = 0; sl < 4; sl = sl + 1)
+                if (dut.sched.rows.es_state[2*sl +: 2] != 2'd1)
+                    cut_slots[sl] = 1'b0;
+        end
+        check(cut_slots == 4'd0, "every erase slot cut by the core reset completes");
+        t0 = cycle;
+        while (dut.sched.grp_ok != 2'b11 && cycle - t0 < 200000) @(posedge clk);
+        check(dut.sched.grp_ok == 2'b11, "both groups get an erased row after erases were cut");
+        $display("tb: %0d erase commands before the reset, %0d after", erases_before, erases - erases_before);
 
         // +failures runs only the failure phases
         if (!$test$plusargs("failures")) begin
@@ -774,6 +839,25 @@ module tb_buffer_core;
         wait_loads;
         flush_and_wait;
         check(swaps >= lines, "every full line swapped");
+        read_back(0, lines);
+
+        // A core reset after a flush keeps the row table, erase slots, row
+        // pointers and write sequence number. The lines on flash read back, and
+        // the page and erase checks of the channel stub catch any reuse.
+        $display("tb: core reset with programmed rows");
+        while (dut.sched.er_busy != 0) @(posedge clk);
+        kept_block  = dut.sched.grp_block;
+        kept_page   = dut.sched.grp_page;
+        kept_ok     = dut.sched.grp_ok;
+        kept_seq    = dut.sched.write_seq;
+        kept_slots  = dut.sched.rows.es_state;
+        core_reset;
+        check(dut.sched.grp_block == kept_block && dut.sched.grp_page == kept_page &&
+              dut.sched.grp_ok == kept_ok, "row pointers kept through a core reset");
+        check(dut.sched.write_seq == kept_seq, "write sequence number kept through a core reset");
+        check(dut.sched.rows.es_state == kept_slots, "erase slots kept through a core reset");
+        check(!dut.sched.rows.init_busy, "row table not swept again after a core reset");
+        wait_core_ready;
         read_back(0, lines);
 
         // masked stores that overlap, partial lines, loads of missing bytes
