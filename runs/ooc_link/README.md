@@ -137,6 +137,19 @@ ooc_link: 29 hold violations, 10 of them shown by nextpnr
 
 The out-of-context hold violations are not real. nextpnr promotes both word clocks to the global network out of context but routes them through general routing. Every violation shown in the ten runs of the table has 0.4 to 2.3 ns of negative clock skew and at least 0.40 ns of slack without it. nextpnr shows only the ten worst of 11 to 68, so the rest were not seen, but their negative slack is smaller. In the whole design the word clocks are on global buffers, and run 11 reports no hold violation on any clock. An attempt to route the word clocks on global buffers out of context, with DCCA cells in the wrapper of this script, made nextpnr's router stop on an assertion (`router1.cc:445`), so it was not kept.
 
+### Whole-design placement
+
+The whole design of commit 8d22dce was synthesized with `scripts/synth.sh` and placed with the command of `scripts/pnr.sh` and its region script, but not routed (`--no-route`), for seeds 1 and 4. The placement of commit ba8c9b7, which has none of this work but an older trace capture and buffer, gave these estimates with the same seeds:
+
+| Clock | Seed 1, ba8c9b7 | Seed 1, 8d22dce | Seed 4, ba8c9b7 | Seed 4, 8d22dce | Target |
+|---|---|---|---|---|---|
+| rx_sclk | 182.9 | 165.7 | 187.2 | 164.0 | 125 |
+| tx_sclk | 116.2 | 121.2 | 117.7 | 148.0 | 125 |
+| sdram_clk | 97.5 | 106.4 | 132.7 | 128.9 | 100 |
+| core_clk | 52.8 | 48.7 | 48.0 | 44.0 | 55 |
+
+Placement estimates are not routed figures, and the two trees differ in other units too. `tx_sclk` still misses after placement on seed 1. With `--no-route` nextpnr writes no path report, so the path behind that figure was not seen.
+
 ## Not met
 
 `scripts/ooc_link.sh` still exits with status 1, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above), and the LUT count is over the budget of 3,500. It was already over on commit a5ba281 (3570), and this work adds 69 (3639), mostly in the two-step Gray conversions, the push register's control and the transmitter's registered decisions. The count moves by up to 200 between netlists of nearly the same RTL. `rx_sclk` misses its out-of-context target on one seed of five. The remaining deep paths are local to one block: the alignment's sequencing (six LUT levels), the CRC compare and update in the deframer (up to six LUT levels between `word`, `crc` and `crc_good`), the staging write address, and the transmitter's CRC. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
