@@ -139,16 +139,16 @@ The out-of-context hold violations are not real. nextpnr promotes both word cloc
 
 ### Whole-design placement
 
-The whole design of commit 8d22dce was synthesized with `scripts/synth.sh` and placed with the command of `scripts/pnr.sh` and its region script, but not routed (`--no-route`), for seeds 1 and 4. The placement of commit ba8c9b7, which has none of this work but an older trace capture and buffer, gave these estimates with the same seeds:
+The whole design of commit e825424, with the link and SDRAM RTL of commit cc2011f in place of its own, was synthesized with `scripts/synth.sh` and placed with the command of `scripts/pnr.sh` and its region script, but not routed (`--no-route`), for seeds 1 and 4. That region script already has the transmit and SDRAM regions of the place-and-route record, run 13. The four placements of commit ba8c9b7 without those regions gave these estimates with the same seeds:
 
-| Clock | Seed 1, ba8c9b7 | Seed 1, 8d22dce | Seed 4, ba8c9b7 | Seed 4, 8d22dce | Target |
+| Clock | Seed 1, ba8c9b7 | Seed 1, this tree | Seed 4, ba8c9b7 | Seed 4, this tree | Target |
 |---|---|---|---|---|---|
 | rx_sclk | 182.9 | 165.7 | 187.2 | 164.0 | 125 |
 | tx_sclk | 116.2 | 121.2 | 117.7 | 148.0 | 125 |
 | sdram_clk | 97.5 | 106.4 | 132.7 | 128.9 | 100 |
 | core_clk | 52.8 | 48.7 | 48.0 | 44.0 | 55 |
 
-Placement estimates are not routed figures, and the two trees differ in other units too. `tx_sclk` still misses after placement on seed 1. With `--no-route` nextpnr writes no path report, so the path behind that figure was not seen.
+Placement estimates are not routed figures, and the two trees differ in the regions and in other units, so the table does not separate this work from the regions. `tx_sclk` still misses after placement on seed 1. With `--no-route` nextpnr writes no path report, so the path behind that figure was not seen.
 
 ## Not met
 
