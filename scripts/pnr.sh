@@ -21,12 +21,12 @@ if [ "$mode" = pack ]; then
     exit 0
 fi
 
-# place with the static placer, route, write the configuration
+# place with the static placer, route with timing-driven rip-up, write the configuration
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
 PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
-    --router "${ROUTER:-router2}" --detailed-timing-report --pre-place constraints/floorplan.py \
+    --router "${ROUTER:-router2}" --tmg-ripup --detailed-timing-report --pre-place constraints/floorplan.py \
     --pre-route scripts/placement_dump.py \
     --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" \
     --sdf "$out/routed.sdf" --write "$out/routed.json" ${PNR_OPTS:-} -q || status=$?
