@@ -148,7 +148,7 @@ seed 1 tx_sclk    9.06 ns  link cross_ack Gray sync -> binary -> dst_count      
 seed 1 sdram_clk 10.19 ns  sdram cur_rd -> cur_row enable                                               2.19 logic, 8.00 routing
 ```
 
-`placement_run11.png` is seed 1's placement. The static placer spreads every domain: the link receive logic runs from column 5 to 117 toward the transaction layer, and the buffer's front, scheduler and loads cover rows 30 to 90 (`floorplan.txt`, doc/floorplan.rst).
+Seed 1's placement was the picture of this record until run 14. The static placer spreads every domain: the link receive logic runs from column 5 to 117 toward the transaction layer, and the buffer's front, scheduler and loads cover rows 30 to 90 (`floorplan.txt`, doc/floorplan.rst).
 
 What followed: the link's Gray counts are converted by one XOR reduction per bit, and `constraints/floorplan.py` keeps the receive domain and the ingress FIFO beside bank 7 (commit 54065bf, run 12). The core_clk paths need registers on the byte-valid read address and enables and on trace capture's event path, which are not built.
 
@@ -192,3 +192,34 @@ core_clk 25.59 ns  core_rst (5.18 ns net) -> channel 0 core_bridge_rst (9.47 ns 
 Each channel's `chan_ready` and `cmd_ready` are a combination of the reset and of registers, and the scheduler takes them through ten LUT levels spread over 30 columns in one cycle.
 
 What followed: `constraints/floorplan.py` keeps the three regions; `scripts/pnr.sh` writes the routed netlist and an SDF, from which `scripts/slack_report.py` lists every failing endpoint of each clock, because nextpnr names only the worst one.
+
+## Run 14: three regions, and timing-driven rip-up in the router
+
+Input: commit b8ddd89 (the tree of run 13 with the row state kept through a register-requested core reset, trace capture's registered event inputs and the registered SDRAM and link paths; the buffer timing work and the ONFI ready change came later), synthesized once: 39,019 LUT4, 2,216 CCU2C, 30,906 flip-flops, 138 block RAMs. `make pnr-seeds SEEDS="1 2 3"` with the three regions of `constraints/floorplan.py`, and seed 1 once more with `--tmg-ripup`, nextpnr's timing-driven rip-up in router2. The machine ran other work at a load of 20 to 80.
+
+| Clock | Target MHz | Seed 1 | Seed 3 | Seed 1, `--tmg-ripup` |
+|---|---|---|---|---|
+| core_clk | 55 | 45.58 | 51.62 | 55.04 |
+| rx_sclk | 125 | 160.82 | 160.98 | 160.82 |
+| tx_sclk | 125 | 149.57 | 139.63 | 145.03 |
+| sdram_clk | 100 | 118.69 | 103.87 | 118.69 |
+| flash_clk | 50 | 61.38 | 59.92 | 59.04 |
+| flash_clk_capture | 50 | 127.81 | 156.59 | 127.81 |
+| usb_clk | 60 | 87.10 | 99.84 | 88.00 |
+| failing core_clk endpoints (`slack_report.py`) | | 490 | 148 | 0 |
+| router2 iterations, routing time | | 98 | 96 | 123, 1,020 s |
+
+The run with `--tmg-ripup` is the first in which every clock meets its target: nextpnr exited 0 after 3,794 s, with no hold violation reported, and `ecppack --compress` wrote a 1,428,288-byte bitstream from it. Its core_clk slack is 0.01 ns, so the margin is nil. Seed 2 did not converge (963 overused wires at iteration 131, rising) and was stopped. Utilization: 50,189 TRELLIS_COMB (60 percent), 30,611 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 DP16KD, no MULT18X18D, 237 I/O, 3 PLLs. `placement_run14.png` is this placement.
+
+Without the rip-up, the failing core_clk endpoints fall into two families (`slack.txt` of seeds 1 and 3):
+
+```
+seed 1  core.buffer.front -> core.buffer.reads      418 endpoints, worst -3.76 ns  s4_mask -> r0_data enable
+seed 1  core.buffer.front -> core.g_channel[*]       70 endpoints, worst -1.84 ns  s4_mask -> read_ids pop
+seed 3  core.buffer.banks -> core.buffer.sched       92 endpoints, worst -1.19 ns  core_rst -> chan_ready -> cmd_spare enable
+seed 3  core.buffer.banks -> core.g_channel[*]       14 endpoints, worst -0.78 ns  core_rst -> chan_ready -> id_table address
+```
+
+The second family starts at the core reset, which reached the scheduler as a term of each channel's `chan_ready` (commit 6e2b63a removes it). The first runs from the front's write stage through the loads' beat decision to the read data register enable and back into each channel's read FIFO. The worst paths of the other clocks on the rip-up run are 82 to 90 percent routing and have 1.1 to 1.8 ns of slack.
+
+What followed: `scripts/pnr.sh` routes with `--tmg-ripup`. The release run places and routes the final commit on four seeds with it.
