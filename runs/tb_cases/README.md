@@ -94,3 +94,92 @@ Every case of `tests/cases/` under Verilator 5.046 in a clean clone of commit 89
 | trace_readout | fail | 12.4 ms | 404 s | one records-lost record (code 0x7E) among the records: trace capture's shared hold for rare events drops a second event of one kind while the first waits |
 
 26 of 31 passed. On commit 7eef4ec, which holds credits until a group's row pointer stands on an erased row and starts the host model's time-out with the first request after none was outstanding, `dr11_burst_no_replay` passes (0 NAKs, 0 replays, 0 time-outs), and `smoke` and `dr01_clock_loss` pass again. The CI run of commit 123f9fb then failed `short_mixed`: from 16.8 ms on, 22 loads were answered with status 1 (data lost) and the case ran to its 30 ms limit. The cause was not found, so the credit hold and the host model change were taken back, and `dr11_burst_no_replay` is a listed miss again.
+
+## Run on commit 7f57a6e
+
+Every case of `tests/cases/` but `dr10_log_wrap` ran under Verilator 5.046 from an export of commit 7f57a6e (`git archive`), three at a time (`JOBS=3 TB_BUILD=build/h7/full tb/run_cases.sh verilator ...`), longest cases first. The commit holds the row state across a register core reset (commit cb137ef) and this round's new and rewritten cases. The machine was shared with other runs at a load average of 20 to 31 on 15 cores, so the cases ran at 12.6 to 33.3 simulated us per wall second, the slowest while the load was highest, and each of the three builds took about 300 s. The run took from 22:45 to 00:52.
+
+| Case | Result | Simulated | Wall | Cause or figure |
+|---|---|---|---|---|
+| smoke | pass | 8.7 ms | 411 s |  |
+| short_mixed | pass | 12.9 ms | 1027 s |  |
+| bch_error_counts | pass | 24.1 ms | 1748 s |  |
+| dr01_clock_loss | pass | 2.8 ms | 108 s | longest relink 98.8 us after the clock's return |
+| dr05_burst_rate | pass | 2.5 ms | 80 s | 400.0 MB/s of store payload into the buffer |
+| dr06_prog_fail_open_stripe | pass | 14.7 ms | 1148 s |  |
+| dr06_uncorrectable_open_stripe | pass | 19.5 ms | 1345 s | 17-error read at 12.26 ms, before die 0 programmed the parity page |
+| dr06_flash_reset_during_program | pass | 15.7 ms | 1163 s |  |
+| dr07_rewrite_closed_incomplete | pass | 14.3 ms | 764 s |  |
+| dr08_stream_mid_line | pass | 14.9 ms | 781 s |  |
+| dr09_core_reset_register | pass | 10.0 ms | 467 s |  |
+| dr09_core_reset_register_rows | pass | 25.3 ms | 1727 s | 16 block erases per group after the core reset |
+| dr09_core_reset_pin | pass | 16.4 ms | 792 s |  |
+| dr10_log_wrap | not run | | | see below |
+| dr11_burst_no_replay | fail | 2.3 ms | 79 s | 1 replay and 1 host time-out before the first acknowledgement, which waited for the first row erase until about 2.2 ms |
+| dr11_link_reset_ingress | pass | 2.6 ms | 101 s |  |
+| rv01_late_prog_fail | pass | 14.6 ms | 752 s |  |
+| rv02_interleaved_streams | pass | 2.3 ms | 70 s |  |
+| rv03_lines_per_die_2 | pass | 14.1 ms | 705 s |  |
+| rv04_word_slip_retrain | pass | 2.6 ms | 84 s |  |
+| rv05_parity_prog_fail | pass | 8.0 ms | 284 s |  |
+| rate_sustained | pass | 16.2 ms | 1165 s | 308.0 MB/s of host data to flash over 96 data lines in 2.55 ms |
+| model_link_exchange_while_up | pass | 2.5 ms | 102 s |  |
+| model_link_lost_tail | pass | 2.4 ms | 85 s |  |
+| model_link_request_in_exchange | pass | 2.5 ms | 91 s |  |
+| model_link_stale_exchange_answer | pass | 2.5 ms | 94 s |  |
+| model_load_bypass | pass | 8.8 ms | 353 s |  |
+| model_rebuild_behind_open_version | pass | 8.6 ms | 336 s |  |
+| model_rebuild_fold | pass | 14.5 ms | 992 s |  |
+| registers_access | pass | 9.3 ms | 380 s |  |
+| registers_intervals | fail | 9.2 ms | 427 s | SLOTS reads 1 at line 20 where the case expects 0 |
+| registers_counters | fail | 21.4 ms | 1533 s | 5 register reads differ: OLD_FRAMES reads 3 where the model expects 0, and REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED read 0 |
+| trace_readout | pass | 10.5 ms | 527 s |  |
+
+29 of 32 passed. `trace_readout` passes, after commit 19d4479 changed trace capture so that a second event of one kind is no longer dropped. `dr11_burst_no_replay` is down to one replay, from 1,632 on commit 8964640. The failing lines:
+
+```
+[tb] 2322.2 us CHECK FAILED: no replay request in a full-rate burst (0 NAKs, 1 replays, 1 time-outs)
+[tb] 7135.7 us register read 00c0 at line 20: status 00 value 00000001, expected status 00 value 00000000 under mask ffffffff
+[tb] 8528.0 us register read 0054 at line 319: status 00 value 00000003, expected status 00 value 00000000 under mask ffffffff
+```
+
+`dr10_log_wrap` was not run. Its limit of 300 ms would have taken four to six hours at these speeds, and the cause listed for it, that reclaim is not built, still stands in the specification's Open differences. The version of `dr09_core_reset_register_rows` on pages of 4 was not run on the RTL of commit a5ba281, before the row state was kept across a core reset.
+
+## The new cases and checks
+
+`dr06_uncorrectable_open_stripe` passed before this round without testing what its name says. Its `bit_errors 1 17` line replaced the 16 errors armed just before it, because the load between them hit the buffer, and the one read with errors fell in the read-back after the stripe's parity line was programmed. The case now waits for the cleared map and for the first erases, writes the complete line and two Open lines, waits for every acknowledgement and 480 us more, and arms each injection alone with 200 us before the next, while a store to an Open line before each read holds off the flush interval. The dies print every read that carries injected errors, and the testbench checks that at least one read beyond correction came before the parity page of its stripe was programmed. On commit 7f57a6e:
+
+```
+12260911.6 ns onfi_die 1: 17 bit errors in the read of block 0 page 0 plane 1 from column 0
+[tb] 12260.9 us die 1 read block 0 page 0 with 17 injected bit errors (beyond correction), parity page on die 0 not yet programmed
+[tb] 19531.5 us check passed: 1 reads beyond correction before their stripe's parity was programmed, of 2 reads with injected errors
+```
+
+The check was seen to fail on the first version of the new stimulus, run on the RTL of commit a5ba281. That version waited only for the acknowledgements, and programs wait for the first erases until about 9.5 ms after power-up, so both loads still hit the buffer:
+
+```
+[tb] 6667.2 us die 1 read block 0 page 0 with 17 injected bit errors (beyond correction), parity page on die 0 programmed
+[tb] 13341.3 us CHECK FAILED: 0 reads beyond correction before their stripe's parity was programmed, of 1 reads with injected errors
+```
+
+`rate_sustained` streams 1 MB of full stores from the middle of a line. The testbench counts data lines from the start of their array program while the host still holds unsent stores of the stream, skips the first 24, and divides the rest by the window (specification, Testbench, section Sustained rate). Its first run, on the RTL of commit a5ba281 with a stimulus that started the stream at power-up, failed the target. On commit 7f57a6e, where the stream starts once the map is clear, it passed.
+
+| Figure | a5ba281, first stimulus | 7f57a6e |
+|---|---|---|
+| host data to flash, window | 254.3 MB/s | 308.0 MB/s |
+| flash lines, parity and pad included | 332.4 MB/s | 378.5 MB/s |
+| store acknowledgements, window | 236.7 MB/s | 314.4 MB/s |
+| data lines, parity and pad lines in the window | 101, 31 | 96, 22 |
+| data lines, parity and pad lines in the case | 129, 59 | 129, 39 |
+| simulated, wall | 15.7 ms, 937 s | 16.2 ms, 1165 s |
+
+The two runs differ in RTL and in stimulus, so the gain is not assigned to either. Both windows lie before any block boundary, so the erase of a later row during a stream (DR-4) is not measured. The reference model, which follows the specification's seal rule, programs the same stream with 65 pad lines and 26 parity lines for 115 data lines, 199 MB/s over the same window, because it seals the older group's stripe as idle while the stream fills a line of the other group's stripe. The design as built pads fewer stripes than the model.
+
+The rate check was seen to fail twice: below the target on the first run above, and with no window at all on the stimulus of `dr05_burst_rate` run under the name `rate_short` (1408 stores, all acknowledged before the first program):
+
+```
+[tb] 2505.7 us rate window -0.0 to -0.0 us: 0 data lines, 0 parity and pad lines, 0 stores acknowledged
+[tb] 2505.7 us CHECK FAILED: sustained host data to flash 0.0 MB/s over 0 data lines in 0.0 us with the buffer full, target 280 MB/s
+```
+
+`dr09_core_reset_register_rows` passed on commit 7f57a6e in 25.3 ms, with 16 block erases in each group after the core reset and every response right. A first version on dies of 8 blocks of 2 pages ran on the RTL of commit a5ba281, which erased every row again after a core reset. There every second stripe of a group waited for an erase, the host partner timed out 151 times, and the case reached its 30 ms limit with 18 of 204 read-back responses in, all of them right, so that run neither showed nor excluded the loss. The case now uses pages of 4. It was not run again on the RTL of commit a5ba281 for lack of time.
