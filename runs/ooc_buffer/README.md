@@ -113,7 +113,7 @@ run 14 seed 1  84.86 MHz  banks.pair[2].ram (4.26 ns clock to output) -> fv_data
 run 14 seed 2  85.43 MHz  front.s4_valid -> s4_read -> banks.tb_grant -> sched.xq_grant -> xq_free -> xr_ch -> ro_acc
 ```
 
-The whole design was not routed with these changes. `scripts/pnr.sh` on seed 1, with the RTL of run 13 in the tree of commit e825424, estimated core_clk at 55.37 MHz after placement (the placement estimates of seeds 1 to 3 of commit ba8c9b7 were 46.4 to 52.8 MHz, but the two trees also differ in trace capture, the SDRAM controller and the link, so the gain is not the buffer's alone). Router2 had not converged on it when this record was written: 648 overused wires at iteration 37, then 1,300 at iteration 44. So the core_clk paths of the place-and-route record are not remeasured.
+The whole design was not routed with these changes. `scripts/pnr.sh` on seed 1, with the RTL of run 13 in the tree of commit e825424, estimated core_clk at 55.37 MHz after placement (the placement estimates of seeds 1 to 3 of commit ba8c9b7 were 46.4 to 52.8 MHz, but the two trees also differ in trace capture, the SDRAM controller and the link, so the gain is not the buffer's alone). Router2, without the timing-driven rip-up that the flow of that tree did not yet use, did not converge: 648 overused wires at iteration 37, then 1,568 at iteration 47, when the run was stopped. So the core_clk paths of the place-and-route record are not remeasured.
 
 ## Causes and fixes
 
