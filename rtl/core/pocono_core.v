@@ -288,7 +288,7 @@ module pocono_core #(
     assign core_ready = buffer_ready && sd_ready;
 
     // erases seen on the channel ports
-    integer ch, es;
+    integer ch, co, cs, es;
     reg     [CHANNELS-1:0] erase_event;
     always @(*) begin
         for (ch = 0; ch < CHANNELS; ch = ch + 1)
@@ -304,11 +304,11 @@ module pocono_core #(
         if (core_rst) begin
             erase_open <= {2*CHANNELS{1'b0}};
         end else begin
-            for (ch = 0; ch < CHANNELS; ch = ch + 1) begin
-                if (cmd_valid[ch] && cmd_op[3*ch +: 3] == `PC_OP_ERASE)
-                    erase_open[CHANNELS*cmd_ce[ch] + ch] <= 1'b1;
-                if (erase_event[ch])
-                    erase_open[CHANNELS*evt_id[6*ch + 2] + ch] <= 1'b0;
+            for (co = 0; co < CHANNELS; co = co + 1) begin
+                if (cmd_valid[co] && cmd_op[3*co +: 3] == `PC_OP_ERASE)
+                    erase_open[CHANNELS*cmd_ce[co] + co] <= 1'b1;
+                if (erase_event[co])
+                    erase_open[CHANNELS*evt_id[6*co + 2] + co] <= 1'b0;
             end
         end
     end
@@ -331,10 +331,10 @@ module pocono_core #(
                     if (!erase_failed[es])
                         rows_ready <= 1'b1;
                 end
-                for (ch = 0; ch < CHANNELS; ch = ch + 1)
-                    if (erase_event[ch] && evt_id[6*ch + 1 +: 2] == es[1:0]) begin
-                        erase_seen[CHANNELS*es + ch] <= 1'b1;
-                        if (evt_status[8*ch])
+                for (cs = 0; cs < CHANNELS; cs = cs + 1)
+                    if (erase_event[cs] && evt_id[6*cs + 1 +: 2] == es[1:0]) begin
+                        erase_seen[CHANNELS*es + cs] <= 1'b1;
+                        if (evt_status[8*cs])
                             erase_failed[es] <= 1'b1;
                     end
             end

@@ -431,13 +431,14 @@ module buffer_reads #(
     // beats of fills and of rebuilds still waiting in either entry
     reg [FILLS-1:0] q_fill;
     reg             q_rb;
+    integer         qf;
     always @(*) begin
         q_fill = {FILLS{1'b0}};
         q_rb   = 1'b0;
-        for (qe = 0; qe < 2; qe = qe + 1) begin
-            if (q_valid[qe] && q_id[6*qe + 4 +: 2] == `ID_FILL)
-                q_fill = q_fill | ({{FILLS-1{1'b0}}, 1'b1} << q_id[6*qe +: FW]);
-            if (q_valid[qe] && (q_id[6*qe + 3 +: 3] == {`ID_LOAD, 1'b1} || q_pseudo[qe]))
+        for (qf = 0; qf < 2; qf = qf + 1) begin
+            if (q_valid[qf] && q_id[6*qf + 4 +: 2] == `ID_FILL)
+                q_fill = q_fill | ({{FILLS-1{1'b0}}, 1'b1} << q_id[6*qf +: FW]);
+            if (q_valid[qf] && (q_id[6*qf + 3 +: 3] == {`ID_LOAD, 1'b1} || q_pseudo[qf]))
                 q_rb = 1'b1;
         end
     end
