@@ -14,7 +14,7 @@ Combining buffer, stripe builder and victim selector
      - input and tag stage, 16-entry tag CAM and slot table, store and load pipeline, fill counts, idle counters
    * - ``buffer_banks``
      - combining buffer
-     - the slot memory (one ``pc_ram_2p`` of 8192 x 128 with 16 byte enables, addressed {slot, beat}, 64 block RAMs of 8192 x 2), byte-valid map (8 ``pc_ram_2p`` of 1024 x 17, 8 block RAMs), the read and write ports
+     - the slot memory (two ``pc_ram_2p`` of 8192 x 64 with 8 byte enables each, addressed {slot, beat}, each built from 32 block RAMs of 8192 x 2), byte-valid map (8 ``pc_ram_2p`` of 1024 x 17, 8 block RAMs), the registered read and write ports
    * - ``buffer_stripe``
      - stripe builder
      - six accumulators and the rebuild scratch (one ``pc_ram_2p`` of 4096 x 128 with 16 byte enables, addressed {accumulator, beat}, 32 block RAMs of 4096 x 4), fold read-modify-write, parity read-out, zeroing
@@ -37,7 +37,9 @@ Slot ``s`` lives on die ``s mod 16`` (``{group, channel}``), so with ``LINES_PER
 
 The byte-valid map holds, for each beat of each slot, 16 valid bits and a generation bit. Slots ``2p`` and ``2p+1`` share one block RAM of 1024 x 18 bits. A slot flips its generation bit when it is allocated, and an entry whose generation bit differs from the slot's reads as sixteen invalid bytes. A new line therefore starts empty without clearing 512 entries. This needs every entry of a slot to be written in each generation, which holds because a slot becomes Ready only when every sector is either complete from stores (all 64 of its beats written with sixteen valid bits) or rewritten beat by beat by its fill, zero fill included. The core testbench checks the invariant on every slot as it becomes Ready. After reset the map is written with generation 0 and no valid byte (1,024 cycles) and every accumulator is zeroed (3,584 cycles), and ``core_ready`` rises when both are done.
 
-The slot memory has one line write a cycle and one line read a cycle. Its read bus register takes every bit straight from a block RAM, so no multiplexer sits between the slots and the bus:
+The slot memory has one line write a cycle and one line read a cycle. It is built as two halves of 64 bits, and its read bus register takes every bit straight from a block RAM, so no multiplexer sits between the slots and the bus.
+
+Every address and enable of the slot memory and the byte-valid map comes from a flip-flop. A requester states its request a cycle before the RAM acts on it, and the banks register the choice between requesters. Each half of the slot memory has its own copy of the address and enable registers, so none of them drives more than 32 block RAMs. The copies carry ``keep``, because Yosys merges equal flip-flops otherwise.
 
 .. list-table:: Bank ports and their order
    :header-rows: 1
@@ -45,22 +47,27 @@ The slot memory has one line write a cycle and one line read a cycle. Its read b
    * - Port
      - First
      - Otherwise
-   * - line and byte-valid write
-     - store at stage S4
-     - fill write, only in a cycle with no S4 write and no front read of the same slot
+   * - byte-valid write
+     - store, requested at S4 and written at S5
+     - fill write, requested a cycle ahead and only when the front will then write neither port and read neither the valid bits nor the line of that slot
+   * - line write
+     - store at S6, with the mask as byte enables
+     - fill write, in the same cycle as its valid bits
    * - line read
-     - front read at S3 (overlap or load)
-     - transfer beat to a channel
+     - front read (overlap or load), requested at S4 and read at S5
+     - transfer beat to a channel, data three cycles after the grant
    * - byte-valid read, per slot pair
-     - front read at S1
-     - fill scan and fill merge on another pair
+     - front read, requested at S1 and read at S2
+     - fill scan and fill merge on another pair, data three cycles after the request
 
-A read of an address written in the same cycle is undefined in the wrapper cell, so the fill write waits whenever the front reads the slot it writes.
+The front's valid bits come two cycles after the request. The fill engines' valid bits pass a further register after the pair multiplexer, because their scan and merge decisions are deeper than the front's. Line data is on the read bus three cycles after its request.
+
+A read of an address written in the same cycle is undefined in the wrapper cell. The fill write therefore waits while the front reads the slot it writes, and the front's own timing keeps its reads off its writes (see Store and load pipeline).
 
 Store and load pipeline
 -----------------------
 
-A request beat goes through an input register (T1), the tag stage (T2) and five stages, S1 to S5. A store is four beats and a load becomes four or eight micro-ops, one for each beat of the older version and of the Open version.
+A request beat goes through an input register (T1), the tag stage (T2) and seven stages, S1 to S7. A store is four beats and a load becomes four or eight micro-ops, one for each beat of the older version and of the Open version. Every RAM request is made from stage registers a cycle before the RAM acts on it, so each access takes a request stage and an access stage.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
@@ -75,25 +82,31 @@ A request beat goes through an input register (T1), the tag stage (T2) and five 
      - first beat: merge into the Open version, or allocate a new one; a close takes effect here
      - one micro-op a cycle, older version before Open version for each beat
    * - S1
-     - byte-valid read
-     - byte-valid read
+     - byte-valid read request
+     - byte-valid read request
    * - S2
-     - valid bytes of this generation; overlap with the mask
-     - valid bytes
+     - byte-valid read
+     - byte-valid read
    * - S3
-     - line read, only on an overlap
-     - line read
+     - valid bytes of this generation and their overlap with the mask
+     - valid bytes
    * - S4
-     - line write with the mask as byte enables, byte-valid write, fill count on the fourth beat
-     -
+     - line read request, only on an overlap; byte-valid write request; fill count on the fourth beat
+     - line read request
    * - S5
+     - line read; byte-valid write
+     - line read
+   * - S6
+     - line write with the mask as byte enables
+     -
+   * - S7
      - change to fold: new XOR old where old is valid, new elsewhere, zero outside the mask; ``store_ack`` on the fourth beat
      - older version held; the Open version merged over it into a snapshot beat
    * - out
      - fold request to the stripe builder
      - ``snap_valid``; after the fourth beat, the map read of an incomplete snapshot is queued
 
-The line read bus is registered, so a line read at S3 is seen at S5. A store followed by a load of the same chunk, with no stall:
+The banks register the line read request and the read bus, so a line read requested at S4 is seen at S7. ``store_ack`` is registered from the fourth beat at S6 and is high while that beat is at S7, after its bytes are written. In the cycle table below, micro-op ``m`` is at T2 in cycle ``m + 1`` and at stage ``Sk`` in cycle ``m + 1 + k``. It shows a store followed by a load of the same chunk, with no stall:
 
 .. list-table:: Cycle table
    :header-rows: 1
@@ -105,8 +118,12 @@ The line read bus is registered, so a line read at S3 is seen at S5. A store fol
      - S3
      - S4
      - S5
+     - S6
+     - S7
    * - 1
      - store beat 0
+     -
+     -
      -
      -
      -
@@ -119,6 +136,8 @@ The line read bus is registered, so a line read at S3 is seen at S5. A store fol
      -
      -
      -
+     -
+     -
    * - 4
      - store beat 3
      - store beat 2
@@ -126,28 +145,74 @@ The line read bus is registered, so a line read at S3 is seen at S5. A store fol
      - store beat 0
      -
      -
+     -
+     -
    * - 5
      - load beat 0
      - store beat 3
      - store beat 2
      - store beat 1
-     - store beat 0 written
+     - store beat 0
+     -
+     -
      -
    * - 6
+     - load beat 1
+     - load beat 0
+     - store beat 3
+     - store beat 2
+     - store beat 1
+     - store beat 0 writes valid bits
+     -
+     -
+   * - 7
+     - load beat 2
      - load beat 1
      - load beat 0 reads valid bits
      - store beat 3
      - store beat 2
-     - store beat 1 written
-     - store beat 0 folds
+     - store beat 1
+     - store beat 0 writes bytes
+     -
    * - 8
      - load beat 3
      - load beat 2
      - load beat 1
-     - load beat 0 reads the line
-     - store beat 3 written
-     - store beat 2 folds
+     - load beat 0
+     - store beat 3
+     - store beat 2
+     - store beat 1
+     - store beat 0 folds
+   * - 9
+     -
+     - load beat 3
+     - load beat 2
+     - load beat 1
+     - load beat 0
+     - store beat 3
+     - store beat 2
+     - store beat 1
    * - 10
+     -
+     -
+     - load beat 3
+     - load beat 2
+     - load beat 1
+     - load beat 0 reads the line
+     - store beat 3
+     - store beat 2
+   * - 11
+     -
+     -
+     -
+     - load beat 3
+     - load beat 2
+     - load beat 1
+     - load beat 0
+     - store beat 3, ``store_ack``
+   * - 12
+     -
+     -
      -
      -
      - load beat 3
@@ -155,9 +220,9 @@ The line read bus is registered, so a line read at S3 is seen at S5. A store fol
      - load beat 1
      - load beat 0 merged
 
-Two micro-ops that touch the same beat of the same slot are at least four apart, because a store has four beats and a load starts after the request before it. The later one reads the byte-valid map at S1 one cycle after the earlier one wrote it at S4, and reads the line at S3 three cycles after. The pipeline therefore needs no bypass and never stalls after T2: the snapshot a load takes in S1 to S5 holds exactly the stores before it, which is what the pipeline model checks with a tag-stage snapshot and a write-stage bypass. A store waits only at T2, for an allocation.
+Two micro-ops that touch the same beat of the same slot are at least four cycles apart, because a store has four beats and a load starts after the request before it. The later one reads the byte-valid map at S2 at least one cycle after the earlier one wrote it at S5, and reads the line at S5 at least three cycles after the earlier one's bytes were written at S6. A store reads its own old line at S5 and writes it at S6. The pipeline therefore needs no bypass and never stalls after T2. The snapshot a load takes in S1 to S7 holds exactly the stores before it, which is what the pipeline model checks with a tag-stage snapshot and a write-stage bypass. A store waits only at T2, for an allocation.
 
-The old bytes of a store are read from the line only when the byte-valid bits show an overlap (S2), and that read is issued a stage later (S3) from a registered decision. The fill count of a slot counts the chunks that a store turns fully valid (0 to 128).
+The old bytes of a store are read from the line only when the byte-valid bits show an overlap. The overlap is found at S3 and registered, and the read is requested at S4. The fill count of a slot counts the chunks that a store turns fully valid (0 to 128).
 
 Slot states
 -----------
@@ -175,7 +240,7 @@ Slot states
      - a close takes effect at T2
      - Closed
    * - Closed
-     - no store of the slot is left in T2, S1 to S5 or the fold register
+     - no store of the slot is left in T2, S1 to S7 or the fold register
      - Ready if the fill count is 128, else Filling
    * - Filling
      - the fill engine has written and folded every missing byte
@@ -192,7 +257,7 @@ Ready is the specification's Closed state once the fill is done. A line whose LL
 Close barrier
 '''''''''''''
 
-The selector's close takes effect at T2. A store's Open version is found at T1, so a close of a slot waits while the first beat of a store to that LLA is in T1 or T2, and the store then lands in the line; since a store has four beats, the close waits at most two cycles. Stores already past T2, including the three later beats of a store whose first beat passed, finish into the closed line. The slot stays Closed, and no fill, scan or transfer starts, until none of them is left in the pipeline or in the fold register. The core testbench checks this on every slot. The stripe builder's own two fold stages are covered by its busy flags, which the scheduler checks before it reads out a parity line.
+The selector's close takes effect at T2. A store's Open version is found at T1, so a close of a slot waits while the first beat of a store to that LLA is in T1 or T2, and the store then lands in the line; since a store has four beats, the close waits at most two cycles. Stores already past T2, including the three later beats of a store whose first beat passed, finish into the closed line. The slot stays Closed, and no fill, scan or transfer starts, until none of them is left in the pipeline or in the fold register. The core testbench checks this on every slot. The stripe builder's own fold stages are covered by its busy flags, which mark an accumulator from the cycle a fold is taken until its write, and which the scheduler checks before it reads out a parity line.
 
 Versions
 ''''''''
@@ -209,7 +274,7 @@ A load reads, for each of its four beats, the older version first and then the O
 Against the pipeline model
 ''''''''''''''''''''''''''
 
-The rules that the pipeline model forced (Protocol models, section Rules the models forced) hold as follows. A load needs no write-stage bypass (rule 10), because it reads the byte-valid map and the line in S1 and S3, after the writes of every store before it in S4. A line allocated at T2 is found by the next store's lookup (rule 11), because the next first beat reaches T1 only after the allocating store's three later beats. Rules 12, 13 and 16 are the close barrier, the fill merge by the valid bits at write time, and the floor. The map entry of a line moves when the channel reports its data and confirm with the die (kind 0 event), and the slot is freed when that swap is answered; rule 18 moves it at the start of the transfer instead. Both keep the slot until the map points to the new copy, and a load never reads the map for a version that is in Programming, whose 64 bytes are all valid. Rules 14, 15 and 17 concern rebuilds: a rebuild reads the accumulator only with no fold into it in flight (see Rebuilds), and a failed line is merged into the Open version of its LLA instead of being staged beside it.
+The rules that the pipeline model forced (Protocol models, section Rules the models forced) hold as follows. A load needs no write-stage bypass (rule 10), because it reads the byte-valid map and the line at S2 and S5, after every store before it has written them at S5 and S6. A line allocated at T2 is found by the next store's lookup (rule 11), because the next first beat reaches T1 only after the allocating store's three later beats. Rules 12, 13 and 16 are the close barrier, the fill merge by the valid bits at write time, and the floor. The map entry of a line moves when the channel reports its data and confirm with the die (kind 0 event), and the slot is freed when that swap is answered; rule 18 moves it at the start of the transfer instead. Both keep the slot until the map points to the new copy, and a load never reads the map for a version that is in Programming, whose 64 bytes are all valid. Rules 14, 15 and 17 concern rebuilds: a rebuild reads the accumulator only with no fold into it in flight (see Rebuilds), and a failed line is merged into the Open version of its LLA instead of being staged beside it.
 
 Stripes, allocation and page reservation
 ----------------------------------------
@@ -237,7 +302,9 @@ Each die issues the positions of its group's stripes in sequence order (data, pa
 Stripe builder
 --------------
 
-A fold is a 128-bit read-modify-write of one accumulator beat in three cycles: the read, the registered read bus, and the write of old XOR change. A fold of the same beat in either of the two cycles after another takes the value that one wrote from a forwarding register instead of the RAM, because its own read came before that write. Front folds (from S5) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler. A fold writes only the bytes its change touches. After the stripe's parity passes and every position is issued, the scheduler releases the stripe and the accumulator is zeroed in cycles without a fold write, which takes at least 512 cycles. A fold into the accumulator being zeroed, or one in flight when the zeroing starts, is dropped, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
+A fold is a 128-bit read-modify-write of one accumulator beat in four cycles: the registered read request, the read, the registered read bus, and the write of old XOR change. Every address and enable of the accumulator RAM comes from a flip-flop, so the write's address and byte enables are chosen a cycle ahead, while the read bus is loaded. A fold of the same beat in either of the two cycles after another takes the value that one wrote from a forwarding register instead of the RAM, because its own read came no later than that write. Front folds (from S7) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler, whose data comes three cycles after the grant. A fold writes only the bytes its change touches.
+
+After the stripe's parity passes and every position is issued, the scheduler releases the stripe and the accumulator is zeroed in cycles in which no fold write is chosen, which takes at least 512 cycles. A zeroing counts a beat when its write is chosen. A fold into the accumulator being zeroed, or one whose write is not yet chosen when the zeroing starts, is dropped. A fold whose write is chosen in the cycle the zeroing starts lands before the first zero write and is cleared with the rest, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
 
 Victim selector
 ---------------
@@ -297,7 +364,7 @@ When both dies can go, they alternate. A read command from the read engines goes
 Transfers
 '''''''''
 
-Each channel with a program in progress has a read pointer and a beat counter. One beat a cycle is chosen, round robin, into a request register, for a channel with no beat in flight whose output register is free or being taken. The request then waits for its read bus, the slot banks' or the accumulators'. Both buses are registered, so the beat lands two cycles after its read in the channel's own 128-bit output register (``wdata``), which the channel takes with ``wdata_ready``. The 512th beat taken ends the transfer.
+Each channel with a program in progress has a read pointer and a beat counter. One beat a cycle is chosen, round robin, into a request register, for a channel with no beat in flight whose output register is free or being taken. The request then waits for its read bus, the slot banks' or the accumulators'. Both register the read request and the read bus, so the beat arrives three cycles after the grant and is loaded into the channel's own 128-bit output register (``wdata``), which the channel takes with ``wdata_ready``. Rebuild beats arrive into the rebuild engine's output register in the same way. The load enables of these registers are flip-flops set a cycle ahead, four copies each, one per quarter of the bits. The 512th beat taken ends the transfer.
 
 Events and the pending-program table
 ''''''''''''''''''''''''''''''''''''
@@ -345,6 +412,8 @@ Reads
 '''''
 
 A fill engine takes a Filling slot, scans its 512 byte-valid entries for sectors with a missing byte and reads the map entry of the LLA. It then reads each such sector (in ascending order, on the old copy's channel), or, for an LLA that was never written, generates zero beats. Every beat of those sectors is written with the missing bytes as byte enables, marked valid, and folded. A slot keeps its engine mark until it has left Filling, so one fill never gets a second engine.
+
+Read beats from the channels and from the rebuild engine's output register wait in a two-entry queue. The beat to take is picked a cycle ahead and the pick is registered, so ``rdata_ready`` is decoded from flip-flops and the entry enables are flip-flops. A beat is picked only while an entry is sure to be free without counting the beat that leaves in that cycle, so the queue takes at most two beats in three cycles. Load beats leave the head of the queue as they arrive. The fill merge stage takes a beat (from the queue, a zero beat, or a rebuild source beat) only while it is empty. It requests the beat's valid bits in the cycle it takes the beat, receives them three cycles later, and requests the write of the missing bytes in that cycle unless the front or a full fold register holds it back. The stage therefore merges at most one beat every four cycles.
 
 A load's flash read takes its entry from the tag table, reads the one sector that holds the chunk, keeps the chunk's four beats, and answers on ``frd`` with status 0 or 1 (corrected). An uncorrectable sector is read once more and then rebuilt, and a degraded entry is rebuilt at once. Status 2 is left for a rebuild that fails. An LLA that was never written is answered with zeros and status 0.
 
@@ -423,7 +492,7 @@ After a pin reset every row is Unknown, and no stripe can be placed until a grou
 Timing exceptions
 -----------------
 
-There are no multicycle or false paths: every path in ``buffer_core`` is timed at one ``core_clk`` cycle. The wrapper cell carries ``no_rw_check`` on its memory, as its contract leaves a same-cycle read and write of one address undefined, the out-of-context run checks that no block RAM gets a same-address bypass, and the design never depends on it (see Slot banks and the byte-valid map).
+There are no multicycle or false paths: every path in ``buffer_core`` is timed at one ``core_clk`` cycle. The wrapper cell carries ``no_rw_check`` on its memory, as its contract leaves a same-cycle read and write of one address undefined, the out-of-context run checks that no block RAM gets a same-address bypass, and the design never depends on it (see Slot banks and the byte-valid map). The out-of-context run also fails if an address or enable pin of a block RAM of the slot memory, the byte-valid map or the accumulators is driven through logic rather than straight from a flip-flop. Run 14 of the buffer's out-of-context record reaches 84.86 and 85.43 MHz on seeds 1 and 2 against its 73 MHz target, with 16,788 LUTs and 106 block RAMs.
 
 Verification
 ------------
@@ -435,6 +504,7 @@ Verification
 * that the members of every programmed stripe, pads included, XOR to zero;
 * that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it becomes Ready, and that a slot leaves Closed only with no store of it in the pipeline.
 * that no mapped line lies in a block when it is erased, that every erase has its fields clear, that the pages of a block are programmed in ascending order after the block's erase, and that no page is read after its block was erased (an erased block's pages leave the page store).
+* that no bank RAM reads an address in the cycle it is written, and that no parity read meets a write of its accumulator beat.
 * that a core reset with ``pin_rst`` held low keeps the row pointers, the write sequence number, the erase slots and the row table, and that every erase slot that a core reset cut leaves Erasing afterwards.
 
 The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
@@ -482,6 +552,8 @@ The rows with two core resets were taken on the RTL of commit ``e809ec2`` (run r
 The failure phases were first seen to fail on the design as it was then: with 20 percent of programs failing and no limit per stripe, two fills waiting for rebuilds held both fill contexts while the stripe they rebuilt from waited for a fill, and the buffer never drained (seed 1). That led to fills giving their context back while they wait.
 
 Each check was seen to fail on a planted fault in a copy of the RTL: the stripe builder testbench without the fold forwarding (12 failures), and the core testbench with the version rule removed from the selector and the tag stage (load data), with the fold taking the new bytes instead of new XOR old (stripe parity), with the slot generation bit never flipped (byte-valid rewrite), and with a Closed slot leaving Closed while its stores were in flight (close barrier). Two faults of the design itself were found this way and fixed: a second fill engine could take a slot in the cycle its fill finished and wrote the old LLA's flash data into the slot's next line, and a load lost a beat when a close came between its micro-ops.
+
+The same-cycle read check was seen to fail with the front's line read requested at S5 instead of S4, so that a store reads its beat in the cycle it writes it: 636 checks failed, 220 of them line reads of a beat being written (run 13 of the buffer's out-of-context record). The check of parity reads against accumulator writes has not been seen to fail.
 
 The erase checks were seen to fail on a planted fault: with a Used row taken for erase at a count of one instead of zero, the run on 16 blocks of 4 pages failed 11 checks (erased block holds no mapped line, read of a programmed page, load data).
 
