@@ -21,7 +21,7 @@ module buffer_stripe #(
     input      [127:0]    bf_data,
     output                bf_ready,
 
-    // parity read-out when no fold reads, data two cycles later
+    // parity read-out when no fold reads, data three cycles after the grant
     input                 ro_en,
     input      [AW-1:0]   ro_acc,
     input      [8:0]      ro_beat,
