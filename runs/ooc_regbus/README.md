@@ -148,3 +148,72 @@ trace_readout: FAIL (18 passed, 1 failed, 12419.2 us simulated in 400 s, 31.0 us
 ```
 
 On the committed tree with these four files, `trace_readout` passed (19 passed, 0 failed, 8519.0 us simulated), so the record lost appears with the changes in progress elsewhere. The marker was written to the ring (TRACE_WRITTEN counts it), so a record found its hold full in `core_clk`. The likely one is a second old-frame record while the first still waited in the shared hold of the rare events, because that run also took 12.4 ms instead of 8.5 ms with more link time-outs. This was not traced further. `smoke` and `registers_counters` were not rerun on the committed tree.
+
+## Boundary registers, records that wait, and the budget
+
+Tools as above, default seed, the script's commands. The start is the tree at ba8c9b7, rerun here with the same tools, and the end is commit e426ef1. In the routed whole design (runs/pnr, run 11 seed 3) trace capture held the worst `core_clk` path, 18.41 ns from the command table's pending channels to the record push, 14.87 ns of it routing. Out of context the same path was the worst one too, from the pending commands through the lowest-channel pick, the transfer record and the drop count into the lost-records count (11.1 ns, 89.8 MHz).
+
+The case `trace_readout` failed with one records-lost record among 85. An instrumented copy of that tree printed the drop at 9927.0 us: a channel event was decoded while the channel hold still held the record before it, which waited behind a rare-event record, so a pad-line status (`0x24`) was lost (11 in the readout, 12 after the fix). The rare-event hold itself did not drop. Two more losses were found by reading the code and then shown by the testbench. Events of two channels in one cycle lost all but the lowest channel, uncounted, because the table was read for one channel a cycle. A link count that moved by two in one cycle gave one record.
+
+What changed:
+
+- Every event input, the trace controls, COUNTERS_CLEAR and the timestamp enter a flip-flop with no logic in front of it. Store, load and response records reach their holds from a second register, so no hold or drop logic follows a boundary register directly.
+- Commands and channel events wait in one register per channel. A table stage register writes the command table and holds the transfer-started record until it is granted, and the next command waits for it. An event is read from the table only while the decode register, which is the channel records' hold, is empty. These records come last in the grant order, after the records-lost record, the rare events, stores, loads and responses. While the record FIFO is full the table stage and the lookup go on and replace a waiting record, counted as a drop, so the command table and the channel counters never wait for the SDRAM.
+- The link's bad-frame, NAK, old-frame and replay counts are followed by the records still owed to each, so every step of a count gives a record. A count eight records ahead gives one up, counted as a drop.
+- The granted record and the drop count are registered. The FIFO counts a record as held from its grant, and its timestamp is the boundary copy of the write cycle, so records still leave in timestamp order and the FIFO still holds 513.
+- LUTs: ring compares and the ring index wrap without carry chains (the prototype's ring ends at the top of the address space, so the increment's carry is the wrap), constant-index selects where a computed part-select cost a 33-bit adder (link counter visits, the bridge's argument bytes, the pending counts), one adder for the ring count, an AND-OR readout word, and the event counters in the eighth block RAM instead of eight distributed RAMs.
+
+| Block | Item | Start (ba8c9b7) | End (e426ef1) | Budget or target |
+|---|---|---|---|---|
+| trace + usb_fifo | LUT equivalents / nextpnr LUT sites | 2,637 / 2,807 | 2,328 / 2,446 | 2,500 |
+| trace + usb_fifo | flip-flops, block RAMs | 1,700, 7 | 2,756, 8 | 8 block RAMs |
+| trace + usb_fifo | `core_clk`, `sdram_clk`, `usb_clk` Fmax, routed | 89.8, 155.5, 100.8 MHz | 104.5, 154.2, 107.8 MHz | 73, 133, 80 MHz |
+| trace + usb_fifo + sdram_ctrl | `core_clk`, `sdram_clk`, `usb_clk` Fmax, routed | 92.4, 138.9, 94.2 MHz | 103.6, 139.6, 118.9 MHz | 73, 133, 80 MHz |
+| usb_fifo alone | LUT equivalents | 262 | 205 | |
+
+```
+trace capture and USB bridge: LUT4 1860, CCU2C 186, DPR16X4 16, FF 2756, DP16KD 8, LUT equivalents 2328 (budget 2500 LUTs, 8 block RAMs)
+== nextpnr-ecp5: trace
+Info:           TRELLIS_COMB:    2446/  83640     2%
+Info: Max frequency for clock  'sd_clk': 154.15 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'usb_clk': 107.75 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock     'clk': 104.49 MHz (PASS at 73.00 MHz)
+== nextpnr-ecp5: trace_sdram
+Info: Max frequency for clock 'usb_clk': 118.85 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock  'sd_clk': 139.55 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock     'clk': 103.61 MHz (PASS at 73.00 MHz)
+```
+
+Intermediate commits, same flow: 19d4479 (boundary registers, table stage, owed link records) 2,453 LUT equivalents; 6ca725c (counters in block RAM) 2,401 and 2,519 LUT sites, `core_clk` 108.6 MHz alone and 114.0 MHz joined; 04980a8 2,369 and 2,487 LUT sites, 110.2, 142.5 and 122.5 MHz alone, 109.9, 145.4 and 129.6 MHz joined; 2956d1e 2,374 and 2,492 LUT sites, 107.4, 151.8 and 114.1 MHz alone; 49b9815 (replaced records while the FIFO is full) 2,338 and 2,456 LUT sites, 93.2, 151.5 and 128.7 MHz alone, 82.9, 142.4 and 112.9 MHz joined. Registering the owed-record flags against the next copy of the count was tried and dropped, because it cost 17 LUT equivalents that the budget has no room for.
+
+On 49b9815 the worst `core_clk` path ran from the command table's read data (4.1 ns clock to output of the block RAM) through the channel event decode and the count of a replaced channel record into the registered drop count, 12.1 ns joined to the controller. The replaced record is now counted a cycle later from a register. The worst path of trace capture alone is then the counter scan, from the scan position through the pending count select and the 32-bit adder into the counter block RAM's write data (9.6 ns). The block meets its budget of 2,500 LUT sites with 54 to spare and uses all 8 of its block RAMs. The script still exits non-zero, because the register bus is over its own budget (558 LUT equivalents against 176).
+
+Checks. The unit testbench gained three checks: commands and program status on four channels in one cycle with two old frames counted in one cycle, and three commands and events of one channel while the record FIFO is full. It also starts its SDRAM resets clear of the model's clock edge, because once the phases moved a reset at an arbitrary phase gave one tDH error in the SDRAM model. It gave 6969 passed, 0 failed on e426ef1. The start tree fails the first check (31 of 35 records read out in phase 5, one program status of four and no old-frame record there), and 2956d1e fails the second (DATA_LINES rose by 1 of 3). Top-level cases under Verilator, each from a clean copy of the commit:
+
+| Case | ba8c9b7 | 19d4479 | 04980a8 | 49b9815 | e426ef1 |
+|---|---|---|---|---|---|
+| trace_readout | FAIL, 18 passed, 1 failed (record 63 is `0x7e`) | PASS, 19 passed | PASS, 19 passed | PASS, 19 passed | PASS, 19 passed, 10502.6 us |
+| registers_access | not run | not run | PASS, 14 passed | PASS, 14 passed | PASS, 14 passed, 9338.1 us |
+| smoke | not run | not run | PASS, 14 passed | stopped | PASS, 14 passed, 8654.3 us |
+
+The planted faults of `run.sh --break` were run on e426ef1 by a helper that reads the script's list and runs the faults side by side, because one after another they took about ten minutes each on the loaded machine. The three new faults are a link count record that moves its copy by two, channel events of one cycle of which only the lowest is kept, and a transfer record that is never held. Eleven were caught, each through failed checks and not a build error:
+
+```
+resume_point caught: 6928 passed, 38 failed
+held_count caught: 14544 passed, 549 failed
+quiet_wait caught: 6959 passed, 6 failed
+counter_map caught: 6966 passed, 2 failed
+unaligned caught: 6967 passed, 2 failed
+skip_stop caught: 6840 passed, 4 failed
+link_visit caught: 6957 passed, 12 failed
+owed_step caught: 12368 passed, 506 failed
+event_wait caught: 6932 passed, 17 failed
+xfer_hold caught: 6894 passed, 28 failed
+sourced caught: 6966 passed, 1 failed
+```
+
+The twelfth, a record FIFO output that never empties (`record_repeat`), had been running for 18 minutes without a result when this record was written, so it is not counted as caught.
+
+Events reach the counters a cycle later than before, so a counter now lags an event at the core's ports by up to 17 cycles, one more than the Host interface states, and a channel counter also waits while earlier channel events are looked up.
+
+Not done: the whole-device placement of these commits, so the routed `core_clk` figure of trace capture in the full design is not known yet. Paths after the boundary registers still have up to about seven LUT levels where they stay inside trace capture (the owed link records through the rare-event pick, the counter scan). They are short only while the placer keeps the boundary registers next to their loads, as it does out of context.
