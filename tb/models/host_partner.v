@@ -633,6 +633,9 @@ module host_partner #(
                     send_ptr = send_ptr + 1;
                     frames_sent = frames_sent + 1;
                     if (send_ptr > sent_high) begin
+                        // start the time-out with the first request after none was outstanding
+                        if (sent_high == head)
+                            words_since_ack = 0;
                         sent_high = send_ptr;
                         new_frames = new_frames + 1;
                     end else
