@@ -39,3 +39,5 @@ It was seen to fail on two planted faults, run in its short form under Icarus:
 | no second erase after a core reset in `buffer_rows` | every erase slot cut by the core reset completes (at cycle 213,851; the run was stopped before its count line) |
 
 Nothing else was run: no synthesis, place and route, coverage, netlist or four-state run of these changes.
+
+The host model change was made in commit d3eccb6. On that commit `dr11_burst_no_replay` passed: 2.3 ms simulated in 80 s, 344 frames sent, 0 replays, 0 NAKs, 0 time-outs.
