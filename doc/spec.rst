@@ -935,10 +935,10 @@ The budget columns are this specification's. The built columns are out-of-contex
      - 4096 map entries
    * - trace capture, USB bridge
      - 2,500
-     - 2,807 (``runs/ooc_regbus``)
+     - 2,446 (``runs/ooc_regbus``)
      - 8
-     - 7
-     - trace FIFO 4, command table 2, readout FIFO 1
+     - 8
+     - trace FIFO 4, command table 2, readout FIFO 1, event counters 1
    * - total
      - 52,500 of 83,640 (62.8 percent)
      -
@@ -1043,4 +1043,4 @@ The built design departs from the rules above in these points. Each stays listed
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
      - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH, STRIPES_SEALED, COPY_FORWARDS and ERASED_ROWS read zero. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, and some fields of the others are zero. RECLAIM_LOW and INJECT have no effect.
    * - Each unit meets its LUT budget (Logic and memory).
-     - The register bus needs 586 LUTs where the transaction layer leaves 258, trace capture with the USB bridge needs 2,807 of 2,500, the selector and scheduler with the buffer's loads and fills 12,304 of 5,000, and the stripe builder 32 block RAMs of 24.
+     - The register bus needs 586 LUTs where the transaction layer leaves 258, the selector and scheduler with the buffer's loads and fills 12,304 of 5,000, and the stripe builder 32 block RAMs of 24.

@@ -95,7 +95,7 @@ The ``buffer_idle`` input is low while an erase is in flight. ``pocono_core`` wa
 Event counters
 --------------
 
-The sixteen counters that have a source live in a 16 x 32 distributed RAM, written by a scan that visits one counter each ``core_clk`` cycle and adds the increments collected for it since its last visit. The six counts of the host link are followed by value instead: a visit adds how far the link's count has moved since the previous visit, which is less than 256 in 16 cycles. A counter therefore lags its events by at most 16 cycles. A register read is answered from the scan when it reaches the counter. The RAM is not reset, so a core reset and COUNTERS_CLEAR clear it with one pass of the scan, and a read waits until that pass is over.
+The sixteen counters that have a source live in a 16 x 32 block RAM, each entry read a cycle ahead of its visit and written by a scan that visits one counter each ``core_clk`` cycle and adds the increments collected for it since its last visit. The six counts of the host link are followed by value instead: a visit adds how far the link's count has moved since the previous visit, which is less than 256 in 16 cycles. A counter of host events therefore lags them by at most 17 cycles after the event at the core's ports. A channel counter lags by at most 20 cycles, because a channel event is registered, looked up in the command table and decoded first, and TRACE_DROPS by at most 21, because a replaced channel record is counted a cycle after its decode. Both also wait while earlier channel events are looked up (see Channel events). A register read is answered from the scan when it reaches the counter. The RAM is not reset, so a core reset and COUNTERS_CLEAR clear it with one pass of the scan, and a read waits until that pass is over.
 
 .. list-table:: Counter sources
    :header-rows: 1
@@ -118,7 +118,9 @@ FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE
 Trace capture
 -------------
 
-Each source of records has a hold of one record. A record is loaded into its hold when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle the record FIFO takes at most one record, in this order: a records-lost record, the rare events, channel events, transfer starts, stores, loads, responses. The timestamp is the cycle in which the record enters the FIFO, so records leave in timestamp order. A record whose hold is still full is dropped and counted, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
+Every event input of trace capture, TRACE_CTRL, TRACE_MASK, COUNTERS_CLEAR and the timestamp is registered once where it enters, with no logic in front of the flip-flop. Store, load and response records pass one more register before their holds. Each source of records has a hold of one record, loaded when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle at most one record is granted, in this order: a records-lost record, the rare events, stores, loads, responses, channel events, transfer starts. The granted record is registered and written into the record FIFO in the next cycle together with the registered timestamp of that cycle, so records leave in timestamp order. The FIFO counts a record as held from its grant.
+
+A store, load or response record whose hold is still full is dropped and counted. Channel event and transfer records wait instead, and are dropped only when a newer one replaces them while the record FIFO is full (see Channel events). No record is granted in the cycle after a drop, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
 
 .. list-table:: Events captured and their source
    :header-rows: 1
@@ -157,12 +159,14 @@ Each source of records has a hold of one record. A record is loaded into its hol
      - drops, ring overruns and SDRAM resets; CAPTURE rising
      -
 
-Events of several kinds share one hold through a flag each, so a second event of one kind while its flag is still set is dropped. The link's counts are followed at one event a cycle. The events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43``, and a core reset by pin, have no source signal at the core's ports and are not captured.
+The rare events share one hold. Link down and up, the domain reset, the flush start and end, and CAPTURE rising have one flag each, and a second event of one kind while its flag is set is dropped and counted (two such drops in one cycle count as one). The link's bad-frame, NAK, old-frame and replay counts are followed by the records owed to each. A record moves a four-bit copy of the count by one, so every step of a count gives one record, even when the count moves by more than one in a cycle. While a count is eight or more records ahead of its copy and gets no grant, the copy moves by one without a record, which is counted as a drop. While CAPTURE or the link class is off, the copies follow the counts without records. The events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43``, and a core reset by pin, have no source signal at the core's ports and are not captured.
 
 Channel events
 ''''''''''''''
 
-Every command a channel takes is written into a command table, one 40-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, and the LLA of a program or the sector of a read. Commands taken by several channels in one cycle wait in one register per channel and enter the table one a cycle, lowest channel first. A channel event reads the table in the cycle it is taken. The record and the counter increments are decoded in the next cycle and registered, and the record reaches its hold in the cycle after that.
+Every command a channel takes is written into a command table, one 43-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, the LLA and the sector. Each channel keeps its last command and its last event in a register until the table takes them, one command and one event a cycle, lowest channel first. A table stage register writes the command in the next cycle and, for a program that is not a pad, holds its transfer-started record until it is granted. The next command waits for that grant. An event is read from the table only while neither the event read in the cycle before nor a decoded record waits, so lookups are at least two cycles apart while the record FIFO has room. The record and the counter increments are decoded in the next cycle and registered, and that decode register is the hold of the channel event records.
+
+While the record FIFO is full, the table stage and the lookup do not wait. A new command replaces a waiting transfer-started record, and a new event that decodes to a record replaces a waiting channel record. The replaced record is dropped and counted a cycle later, so the command table and the channel counters never wait for the SDRAM.
 
 .. list-table:: Channel event records
    :header-rows: 1
@@ -180,7 +184,7 @@ Every command a channel takes is written into a command table, one 40-bit word p
    * - any other
      - none
 
-The table assumes that a channel's identifiers in flight are distinct, which the buffer's command identifiers provide. A channel that takes a second command before its first has entered the table loses the first from the table.
+The table assumes that a channel's identifiers in flight are distinct, which the buffer's command identifiers provide. A channel that takes a second command, or reports a second event, before the table has taken its first loses the first.
 
 The ring
 --------
@@ -331,7 +335,7 @@ Ports
 Resources
 ---------
 
-The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
+The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. The trace figures are of commit e426ef1 and the register bus figures of commit 058e6da. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
 
 .. list-table::
    :header-rows: 1
@@ -354,22 +358,24 @@ The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_r
      - 73 MHz
    * - trace capture and USB bridge
      - LUT equivalents (yosys), LUT sites (nextpnr)
-     - 2,637, 2,807
+     - 2,328, 2,446
      - 2,500
    * - trace capture and USB bridge
      - flip-flops, block RAMs
-     - 1,700, 7
+     - 2,756, 8
      - 8 block RAMs
    * - trace capture and USB bridge
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 87.6, 170.2, 108.7 MHz
+     - 104.5, 154.2, 107.8 MHz
      - 73, 133, 80 MHz
    * - trace capture, USB bridge and SDRAM controller
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 92.4, 138.9, 94.2 MHz
+     - 103.6, 139.6, 118.9 MHz
      - 73, 133, 80 MHz
 
-Both blocks are over their LUT budgets, and every clock meets its out-of-context target. The read multiplexer of the register bus is about 280 of its 548 LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. The USB bridge alone is 262 LUT equivalents. Of trace capture, the rare events with their hold take about 160 LUT equivalents, the store queue with its hold about 110, the channel event records about 100, and the response and transfer records about 50 each (each measured by removing it in a copy). The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
+The register bus is over its LUT budget, at 558 LUT equivalents against 176 in the run of commit e426ef1. Trace capture with the USB bridge is within its LUT and block RAM budgets, with 54 LUT sites to spare and all 8 block RAMs in use, and every clock meets its out-of-context target. The read multiplexer of the register bus is about 280 of its 548 LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. The USB bridge alone is 205 LUT equivalents. The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
+
+The worst ``core_clk`` path of trace capture alone is the counter scan, from the scan position through the pending count select and the 32-bit adder into the write data of the counter RAM (9.6 ns). Paths behind the boundary registers still have up to about seven LUT levels inside trace capture, and they stay short only while the placer keeps the boundary registers next to their loads, as it does out of context. No whole-design placement of commit e426ef1 has been run, so the routed ``core_clk`` figure of trace capture in the full design is not known.
 
 Verification
 ------------
@@ -388,11 +394,11 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 3
      - STATUS, SLOTS, ACCUMULATORS, ERASED_ROWS, LINK_NUMBERS, RESPONSE_NUMBERS, LINES_LOST and its clear
    * - 4, 5
-     - 25 records of every captured code read back over USB with every field, rising timestamps, TRACE_WRITTEN and TRACE_SENT, and the FLUSH, LINK_RESET, FLASH_RESET and SDRAM_RESET actions with their widths
+     - 35 records of every captured code read back over USB with every field, rising timestamps, TRACE_WRITTEN and TRACE_SENT, and the FLUSH, LINK_RESET, FLASH_RESET and SDRAM_RESET actions with their widths. Commands and program status on four channels in one cycle, and two old frames counted in one cycle.
    * - 6
      - the sixteen counters with a source, the rest at zero, COUNTERS_CLEAR
    * - 7
-     - an SDRAM reset in mid-traffic (30 records, at most one replaced by a records-lost record), then the SDRAM held in reset: 513 records in the FIFO, one held, 186 dropped, the records-lost record with 186 and TRACE_DROPS
+     - an SDRAM reset in mid-traffic (30 records, at most one replaced by a records-lost record), then the SDRAM held in reset: 513 records in the FIFO, one held, 186 dropped, the records-lost record with 186 and TRACE_DROPS. Three commands and events of one channel while the record FIFO is full, all counted in DATA_LINES.
    * - 8
      - 201 records into the 64-record ring with READOUT clear: a records-lost record whose count and the records after it add up to 201, the newest records in order, TRACE_WRAPPED
    * - 9
@@ -404,4 +410,4 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 12
      - a read in the first cycle after the reset of a second register bus, answered in the second cycle, a pin reset clearing the ring, no SDRAM model or USB protocol error
 
-The last run gave ``4747 passed, 0 failed`` in 861 us of simulated time. With the Erase state added to the reset sequencer, it gave ``4746 passed, 0 failed`` (run record core_reset_rows). ``run.sh --break`` plants nine faults in copies of the RTL: a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, and TRACE_DROPS decoded as a counter without a source. Each made the testbench fail on the final RTL (between 2 and 1,198 failed checks). The testbench was not built under Verilator. Of the top-level cases under Verilator, ``smoke`` passed and ``registers_counters`` failed only on the five register differences known before (OLD_FRAMES, REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH, STRIPES_SEALED) with every response right. ``trace_readout`` passed on the committed tree, and failed on a tree with other units' changes in progress, with one records-lost record among 85 (run record ooc_regbus).
+The last run gave ``6969 passed, 0 failed`` on commit e426ef1 (run record ooc_regbus). ``run.sh --break`` plants twelve faults in copies of the RTL: a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, TRACE_DROPS decoded as a counter without a source, an owed link record stepping its copy by two, only the lowest channel's event kept when several arrive in one cycle, and a transfer record never held. On commit e426ef1 eleven were caught through failed checks (between 1 and 549), and the record FIFO output that never empties had not finished after 18 minutes and is not counted as caught. The testbench was not built under Verilator. Of the top-level cases under Verilator, each run from a clean copy of commit e426ef1, ``trace_readout`` (19 passed), ``registers_access`` (14 passed) and ``smoke`` (14 passed) pass. On commit ba8c9b7 ``trace_readout`` failed with one records-lost record among 85, because a pad-line status was decoded while the channel hold still held the record before it, which waited behind a rare-event record. Channel records now wait in the decode register, and while the record FIFO has room no event is looked up until the waiting record is granted. ``registers_counters`` was last run before these changes and failed then only on the five register differences known before (OLD_FRAMES, REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH, STRIPES_SEALED) with every response right.
