@@ -81,7 +81,7 @@ The testbench holds ``rst_n`` low for 1 us, waits for the link to come up, and t
 After the last line the testbench waits until every request is acknowledged and every expected response has arrived, then runs its final checks and prints ``N passed, N failed``. A failed check ends the simulation with ``$fatal``, so the simulator exits non-zero.
 
 Register and trace lines
-~~~~~~~~~~~~~~~~~~~~~~~~
+''''''''''''''''''''''''
 
 The register and trace cases use three stimulus lines and three expected lines that only this testbench reads. Addresses and values are hexadecimal. A register line waits, as a reset does, until the requests before it have started on the wire.
 
