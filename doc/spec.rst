@@ -917,7 +917,7 @@ The budget columns are this specification's. The built columns are out-of-contex
      - one memory of seven accumulators (six and the rebuild scratch), 4096 x 4 each
    * - victim selector, eviction scheduler
      - 5,000
-     - 12,304 with the loads and fills of ``buffer_reads`` (LUT equivalents, ``runs/ooc_buffer`` run 9)
+     - 11,846 with the loads and fills of ``buffer_reads`` (LUT equivalents, ``runs/ooc_buffer`` run 14)
      - 4
      - 1 after the row table, no record
      - channel command queues, die state, pending-program table, row counts (2048 x 9 bits)
@@ -1043,4 +1043,4 @@ The built design departs from the rules above in these points. Each stays listed
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
      - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH, STRIPES_SEALED, COPY_FORWARDS and ERASED_ROWS read zero. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, and some fields of the others are zero. RECLAIM_LOW and INJECT have no effect.
    * - Each unit meets its LUT budget (Logic and memory).
-     - The register bus needs 586 LUTs where the transaction layer leaves 258, the selector and scheduler with the buffer's loads and fills 12,304 of 5,000, and the stripe builder 32 block RAMs of 24.
+     - The register bus needs 586 LUTs where the transaction layer leaves 258, the selector and scheduler with the buffer's loads and fills 11,846 of 5,000, and the stripe builder 32 block RAMs of 24.

@@ -106,7 +106,16 @@ run 13 seed 2  86.10 MHz  banks.pair[1].ram (4.26 ns clock to output) -> fv_data
 
 On the RTL of run 13, with the rest of the tree of commit c998330, the buffer unit testbenches pass: the core testbench under Verilator with 316,545 checks (`LINES_PER_DIE` 1), 237,726 (2) and 329,351 (small dies), its short form under Icarus with 15,825, the stripe builder with 74 and the selector with 14 each. The cases smoke, short_mixed, dr07_rewrite_closed_incomplete, dr05_burst_rate (store payload 400.0 MB/s into the buffer) and rv02_interleaved_streams pass as well. The new checks of the core testbench were seen to fail with the front's line read moved from S4 to S5, where a store reads and writes its beat in the same cycle: 311,163 passed, 636 failed, 220 of them line reads of a beat being written. The check of parity reads against accumulator writes was not seen to fail.
 
-Run 14 keeps a copy of the slot memory's address and enable registers for each half, which Yosys had merged. Its logic is that of run 13: the core testbench gives the same 316,545, 237,726 and 329,351 checks, none failed. Seed 1 now has the same worst path as run 13 with less routing (11.78 ns, 5.90 ns of it routing). Seed 2 has a path of 12 LUTs from the front's line read request through the banks' grant into the scheduler's choice of the next transfer beat (11.71 ns, 2.16 ns logic, 9.15 ns routing):
+Run 14 keeps a copy of the slot memory's address and enable registers for each half, which Yosys had merged. Its budget check on seed 1:
+
+```
+combining buffer            4037    8000    3714    72     72        0
+stripe builder               828    4000     892    32     24        0  OVER
+selector and scheduler     11846    5000    5990     2      4      133  OVER
+total                      16788   17000   10596   106    100
+```
+
+Its logic is that of run 13: the core testbench gives the same 316,545, 237,726 and 329,351 checks, none failed. Seed 1 now has the same worst path as run 13 with less routing (11.78 ns, 5.90 ns of it routing). Seed 2 has a path of 12 LUTs from the front's line read request through the banks' grant into the scheduler's choice of the next transfer beat (11.71 ns, 2.16 ns logic, 9.15 ns routing):
 
 ```
 run 14 seed 1  84.86 MHz  banks.pair[2].ram (4.26 ns clock to output) -> fv_data -> s3_have -> s4_overlap
