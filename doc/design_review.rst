@@ -80,7 +80,7 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - medium
      - The link domain keeps its own running expected number. A link reset flushes the ingress FIFO from both sides, and the host resumes from the core's number.
      - ``dr11_burst_no_replay``, ``dr11_link_reset_ingress``. ``make model``: ``link_messages``, and variants 1 and 2 of the message model. ``tb/unit/link/run.sh``: clean traffic without NAK, ``link_reset_req`` in traffic. ``make pytest``: ``test_full_rate_burst_asks_no_replay``, ``test_checker_catches_unflushed_ingress_on_link_reset``.
-     - ``dr11_link_reset_ingress``: run, passed on commit 8964640. ``dr11_burst_no_replay``: run, failed on commit 8964640: credits are granted before any row is erased, so the burst waits about 2 ms in the ingress FIFO and the host times out and replays (``runs/tb_cases``). ``make model``: run, passed (``runs/model``, run 13). ``tb/unit/link/run.sh``: run, passed.
+     - ``dr11_link_reset_ingress``: run, passed on commit 8964640. ``dr11_burst_no_replay``: run, failed on commit 8964640: credits were granted before any row was erased, so the burst waited about 2 ms in the ingress FIFO and the host timed out and replayed (``runs/tb_cases``). Run, passed on commit d3eccb6, where credits wait for an erased row after a pin reset and the host model starts its time-out with the first request after none was outstanding: 0 replays, 0 NAKs, 0 time-outs in 2.3 ms (``runs/core_reset_rows``). ``make model``: run, passed (``runs/model``, run 13). ``tb/unit/link/run.sh``: run, passed.
 
 A second review of the plan, with the fixes above in place, found five more cases. Their fixes are in the specification as well.
 
