@@ -223,3 +223,20 @@ seed 3  core.buffer.banks -> core.g_channel[*]       14 endpoints, worst -0.78 n
 The second family starts at the core reset, which reached the scheduler as a term of each channel's `chan_ready` (commit 6e2b63a removes it). The first runs from the front's write stage through the loads' beat decision to the read data register enable and back into each channel's read FIFO. The worst paths of the other clocks on the rip-up run are 82 to 90 percent routing and have 1.1 to 1.8 ns of slack.
 
 What followed: `scripts/pnr.sh` routes with `--tmg-ripup`. The release run places and routes the final commit on four seeds with it.
+
+## Run 15: the buffer's registered memory inputs, the ONFI ready change and rip-up, three seeds
+
+Input: commit d46daa5 (the buffer with every block RAM address and enable from a flip-flop, commits e809ec2 and 3551edf; the channel readies without the core reset, commit 6e2b63a; trace capture, link and SDRAM changes of this round; `scripts/pnr.sh` with `--tmg-ripup`), synthesized once: 39,564 LUT4, 2,223 CCU2C, 32,076 flip-flops, 138 block RAMs. `make pnr-seeds SEEDS="1 2 3"`, at a machine load of 5 to 45. Packing gave 50,756 TRELLIS_COMB (61 percent), 31,781 TRELLIS_FF, 764 TRELLIS_RAMW, 138 DP16KD, no MULT18X18D, 237 I/O, 3 PLLs.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 55 | 55.60 | 58.95 | 57.14 |
+| rx_sclk | 125 | 166.67 | 164.20 | 169.49 |
+| tx_sclk | 125 | 143.60 | 135.96 | 131.98 |
+| sdram_clk | 100 | 118.71 | 112.54 | 120.80 |
+| flash_clk | 50 | 58.94 | 56.68 | 54.60 |
+| flash_clk_capture | 50 | 164.69 | 163.24 | 143.55 |
+| usb_clk | 60 | 92.28 | 96.15 | 96.50 |
+| router2 iterations, routing time | | 78, 672 s | 182, 860 s | 85, 701 s |
+
+Every clock met its target on all three seeds, nextpnr exited 0 each time (1,468 to 1,839 s in all), and no hold violation was reported. The placement estimates of core_clk were 52.8 to 53.0 MHz, against 46.0 to 48.5 MHz for commit b8ddd89 in run 14, so the buffer and ONFI changes moved the placement and the rip-up recovered the rest. Seed 2's router took 182 iterations but converged.
