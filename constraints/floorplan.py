@@ -6,10 +6,14 @@
 
 REGIONS = {
     # host link receive domain beside its bank 7 pads, left side, upper half
-    "link_rx": ((1, 6, 42, 50), ("core.link.rx.", "core.link.ingress.")),
+    "link_rx": ((1, 6, 42, 50), ("core.link.rx.", "core.link.ingress.",
+                                 "core.link.cross_host_ctrl.sync_acknowledge.", "core.link.cross_nak.sync_acknowledge.")),
 
-    # host link transmit domain beside its bank 2 pads, right side, upper half
-    "link_tx": ((84, 4, 125, 40), ("core.link.tx.",)),
+    # host link transmit domain beside its bank 2 pads, right side, upper half,
+    # with the synchronizers into it, whose stages the placer otherwise pulls toward their sources
+    "link_tx": ((84, 4, 125, 40), ("core.link.tx.", "core.link.sync_tx_status.", "core.link.cross_ack.sync.",
+                                   "core.link.cross_limit.sync.", "core.link.cross_written.sync.",
+                                   "core.link.cross_rewind.sync_request.", "core.link.cross_nak.sync_request.")),
 
     # SDRAM controller, map cache, USB bridge and trace readout beside banks 3 and 4
     "sdram": ((92, 42, 125, 93), ("core.sdram.", "core.map.", "core.usb.", "core.trace.readout_fifo.")),
