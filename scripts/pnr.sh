@@ -25,12 +25,15 @@ fi
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
-PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
+# Router2 with rip-up can go on ripping up for one failing arc, so a run is
+# stopped after PNR_TIMEOUT seconds and counts as failed.
+PLACEMENT_CSV=$out/placement.csv timeout "${PNR_TIMEOUT:-7200}" nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
     --router "${ROUTER:-router2}" --tmg-ripup --detailed-timing-report --pre-place constraints/floorplan.py \
     --pre-route scripts/placement_dump.py \
     --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" \
     --sdf "$out/routed.sdf" --write "$out/routed.json" ${PNR_OPTS:-} -q || status=$?
 echo "pnr: nextpnr exited $status after $(( $(date +%s) - start )) s"
+[ "$status" -ne 124 ] || echo "pnr: nextpnr stopped at its time limit of ${PNR_TIMEOUT:-7200} s" >&2
 python3 scripts/timing_report.py "$out" || status=1
 python3 scripts/floorplan_report.py "$out" | tee "$out/floorplan.txt" || status=1
 
