@@ -240,3 +240,29 @@ Input: commit d46daa5 (the buffer with every block RAM address and enable from a
 | router2 iterations, routing time | | 78, 672 s | 182, 860 s | 85, 701 s |
 
 Every clock met its target on all three seeds, nextpnr exited 0 each time (1,468 to 1,839 s in all), and no hold violation was reported. The placement estimates of core_clk were 52.8 to 53.0 MHz, against 46.0 to 48.5 MHz for commit b8ddd89 in run 14, so the buffer and ONFI changes moved the placement and the rip-up recovered the rest. Seed 2's router took 182 iterations but converged.
+
+## Run 16: release run of commit d3eccb6, four seeds
+
+`make -j8 pnr-seeds rate netlist-sim fourstate` in a clean clone of commit d3eccb6 (the RTL of run 15 with loop variables renamed, which Yosys had reported as flip-flops driven against constants, and the host model's time-out change), at a machine load of 10 to 45. Synthesis: 39,533 LUT4, 2,221 CCU2C (43,975 LUT equivalents), 32,076 flip-flops, 138 block RAMs. Packing: 50,717 TRELLIS_COMB (61 percent), 31,781 TRELLIS_FF, 764 TRELLIS_RAMW, 138 DP16KD, no MULT18X18D, 237 I/O, 3 PLLs.
+
+| Clock | Target MHz | Seed 3 | Seed 4 |
+|---|---|---|---|
+| core_clk | 55 | 55.70 | 54.60 |
+| rx_sclk | 125 | 171.38 | 141.72 |
+| tx_sclk | 125 | 155.50 | 131.37 |
+| sdram_clk | 100 | 112.01 | 111.63 |
+| flash_clk | 50 | 62.30 | 59.04 |
+| flash_clk_capture | 50 | 156.35 | 142.98 |
+| usb_clk | 60 | 89.84 | 95.30 |
+| router2 iterations, routing time | | 80, 407 s | 105, 384 s |
+
+Seed 3 met every clock (nextpnr exit 0 after 1,253 s, no hold violation); `ecppack --compress` wrote 1,440,024 bytes from it. Seed 4 missed core_clk by 0.13 ns on 20 endpoints, all on one path from channel 4's write-data FIFO pointer through the write-data ready into the scheduler's scan registers (34 pins). Seeds 1 and 2 placed core_clk at 53.71 and 55.94 MHz and were stopped after 40 minutes of routing: seed 1 had no overused wire but kept ripping up one failing arc for over 400 iterations, and seed 2 stood at 407 overused wires and 228 failing arcs at iteration 307. `scripts/pnr.sh` now stops nextpnr after two hours.
+
+The crossing check on seed 3 (`scripts/check_cdc.py`) found every one of the 54 listed crossings and failed on one stage:
+
+```
+FAIL: first to second stage delay 4.20 ns of core.link.sync_tx_status.chain[0] over its limit 2.00 ns
+check_cdc: FAIL, 1 problems
+```
+
+The placer had put `sync_tx_status`, a synchronizer into tx_sclk, beside the receive pads at columns 21 to 41, where its sources are. `constraints/floorplan.py` now puts the synchronizers into the transmit and receive domains in those domains' regions (commit 0e5f8d9, run 17).
