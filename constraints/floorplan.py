@@ -11,9 +11,13 @@ REGIONS = {
 
     # host link transmit domain beside its bank 2 pads, right side, upper half,
     # with the synchronizers into it, whose stages the placer otherwise pulls toward their sources
-    "link_tx": ((84, 4, 125, 40), ("core.link.tx.", "core.link.sync_tx_status.", "core.link.cross_ack.sync.",
+    "link_tx": ((84, 4, 125, 40), ("core.link.tx.", "core.link.cross_ack.sync.",
                                    "core.link.cross_limit.sync.", "core.link.cross_written.sync.",
                                    "core.link.cross_rewind.sync_request.", "core.link.cross_nak.sync_request.")),
+
+    # the link state into tx_sclk, kept in a small box beside the transmit logic because in the
+    # transmit region the placer still drew its first stage up to 2.5 ns from the second
+    "tx_status_sync": ((110, 20, 113, 23), ("core.link.sync_tx_status.",)),
 
     # SDRAM controller, map cache, USB bridge and trace readout beside banks 3 and 4
     "sdram": ((92, 42, 125, 93), ("core.sdram.", "core.map.", "core.usb.", "core.trace.readout_fifo.")),
