@@ -266,3 +266,23 @@ check_cdc: FAIL, 1 problems
 ```
 
 The placer had put `sync_tx_status`, a synchronizer into tx_sclk, beside the receive pads at columns 21 to 41, where its sources are. `constraints/floorplan.py` now puts the synchronizers into the transmit and receive domains in those domains' regions (commit 0e5f8d9, run 17).
+
+## Run 17: synchronizers into the link domains in their regions, commit 0e5f8d9
+
+`make pnr-seeds SEEDS="1 2 3 4"` in a clean clone of commit 0e5f8d9, whose RTL is that of commit d3eccb6, so the netlist of run 16 was kept (the flow's content check found the inputs of synthesis unchanged). Only `constraints/floorplan.py` differs from run 16: the synchronizers into tx_sclk and rx_sclk are in those domains' regions.
+
+| Clock | Target MHz | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 55 | 58.05 | 56.39 | 56.34 |
+| rx_sclk | 125 | 176.71 | 192.72 | 149.75 |
+| tx_sclk | 125 | 134.90 | 151.49 | 153.35 |
+| sdram_clk | 100 | 114.89 | 115.69 | 117.44 |
+| flash_clk | 50 | 63.76 | 59.42 | 64.93 |
+| flash_clk_capture | 50 | 147.06 | 161.13 | 160.77 |
+| usb_clk | 60 | 98.50 | 97.20 | 97.92 |
+| core_clk slack, failing endpoints (`slack_report.py`) | | 0.95 ns, 0 | 0.45 ns, 0 | 0.43 ns, 0 |
+| router2 iterations, routing time | | 132, 464 s | 61, 380 s | 98, 445 s |
+
+Seeds 2, 3 and 4 met every clock with nextpnr exiting 0 after 1,172 to 1,302 s, and no hold violation was reported. Seed 1 did not converge (1,078 overused wires at iteration 112, rising) and was stopped. Utilization as in run 16. `ecppack --compress` wrote 1,436,064 bytes from seed 2. On seed 2 the worst core_clk path runs from channel 7's read identifier FIFO to the loads (2.38 ns logic, 14.85 ns routing), and the worst flash_clk path is inside channel 7's Chien search (2.73 ns logic, 12.95 ns routing).
+
+The crossing check still failed, now by less: the first stage of `sync_tx_status` sat 2.01 to 2.50 ns from its second stage on every routed seed (limit 2.00 ns), one or two bits each, because the transmit region is 42 columns wide and the placer draws the first stage toward its sources on the left. Commit 33e6866 gives that synchronizer a box of 4 x 4 tiles beside the transmit logic (run 18).
