@@ -60,13 +60,19 @@ Nineteen cases, thirteen passed. dr10_log_wrap and rv03_lines_per_die_2 did not 
 
 ## Four-state run (`make fourstate`)
 
-Icarus 13, case smoke for 300 us of simulated time (103 s). All 26 outputs of `pocono_top` were free of X and Z from four cycles after their domain's reset was released (1.1 us); the three data buses were checked only while driven. With `FOURSTATE_BREAK=1` an unknown forced onto channel 0's CLE at 200 us fails the run (25 passed, 1 failed). The first version of the monitor checked an enable and its pad in the same delta cycle and reported `usb_d` as Z when its enable rose; it now judges both 1 ps later.
+On commit d3eccb6 (`make fourstate` in the release clone of run 16 of runs/pnr): 26 passed, 0 failed, run ended after 194 s with exit 0.
+
+Earlier: Icarus 13, case smoke for 300 us of simulated time (103 s). All 26 outputs of `pocono_top` were free of X and Z from four cycles after their domain's reset was released (1.1 us); the three data buses were checked only while driven. With `FOURSTATE_BREAK=1` an unknown forced onto channel 0's CLE at 200 us fails the run (25 passed, 1 failed). The first version of the monitor checked an enable and its pad in the same delta cycle and reported `usb_d` as Z when its enable rose; it now judges both 1 ps later.
 
 ## Block RAM model (`scripts/check_dp16kd.sh`)
 
 Yosys's `cells_sim.v` has DP16KD only as a black box, so the project model `sim/ecp5/DP16KD.v` was written. The seven `pc_ram_2p` shapes of the design, mapped by `synth_ecp5` to 22 DP16KD, match the RTL on 10,055 random reads. With the upper row of the 36-bit mode moved onto the lower one, all 10,055 differ.
 
 ## Netlist simulation (`make netlist-sim`)
+
+### Run on commit d3eccb6: the smoke case passes under Verilator
+
+`make netlist-sim` in the release clone of run 16 of runs/pnr: the block RAM model check passed (22 DP16KD in the mapped shapes), the netlist of the synthesis (39,533 LUT4, 2,221 CCU2C, 32,076 TRELLIS_FF, 138 DP16KD, 764 TRELLIS_DPR16X4) was written in 25 s, its Verilator model built in 2,173 s, and the smoke case passed on it: 14 passed, 0 failed, 8,654.3 us simulated in 822 s.
 
 ### Run on commit 58f61ae: the smoke case passes under Verilator
 
