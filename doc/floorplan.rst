@@ -36,7 +36,7 @@ The combining buffer, stripe builder, selector and scheduler fill the middle of 
 Placement constraints
 ---------------------
 
-nextpnr places the design with its static placer and runs ``constraints/floorplan.py`` before placement. The script gives three interface domains a region beside their pads:
+nextpnr places the design with its static placer and runs ``constraints/floorplan.py`` before placement. The script gives three interface domains a region beside their pads, and one synchronizer a box of its own:
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +48,21 @@ nextpnr places the design with its static placer and runs ``constraints/floorpla
    * - ``link_rx``
      - 1 to 42
      - 6 to 50
-     - ``core.link.rx.``, ``core.link.ingress.``
+     - ``core.link.rx.``, ``core.link.ingress.``, and the synchronizers into rx_sclk (``cross_host_ctrl.sync_acknowledge``, ``cross_nak.sync_acknowledge``)
    * - ``link_tx``
      - 84 to 125
      - 4 to 40
-     - ``core.link.tx.``
+     - ``core.link.tx.``, and the synchronizers into tx_sclk of ``cross_ack``, ``cross_limit``, ``cross_written``, ``cross_rewind`` and ``cross_nak``
+   * - ``tx_status_sync``
+     - 110 to 113
+     - 20 to 23
+     - ``core.link.sync_tx_status.``
    * - ``sdram``
      - 92 to 125
      - 42 to 93
      - ``core.sdram.``, ``core.map.``, ``core.usb.``, ``core.trace.readout_fifo.``
 
-Without them the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the ingress FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). With all three, rx_sclk, tx_sclk and sdram_clk met their targets after routing and router2 converged without the rise in overuse seen on other placements (runs/pnr, run 13). Only logic cells and block RAMs are constrained, because pads, PLLs, edge clocks and gearing cells keep the sites the LPF and the packer give them. Every other unit is placed freely. The script fails if a region matches no cell.
+Without the regions the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the ingress FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). With them, rx_sclk, tx_sclk and sdram_clk met their targets after routing and router2 converged without the rise in overuse seen on other placements (runs/pnr, run 13). A synchronizer's first stage is drawn toward its source, so the synchronizers into the link's word clocks are kept with their destination domain. ``sync_tx_status``, whose sources sit beside the receive pads, still had its first stage up to 2.5 ns from the second within the transmit region (run 17), hence its own box. Only logic cells and block RAMs are constrained, because pads, PLLs, edge clocks and gearing cells keep the sites the LPF and the packer give them. Every other unit is placed freely. The script fails if a region matches no cell.
 
 Placed result
 -------------
