@@ -209,7 +209,7 @@ Input: commit b8ddd89 (the tree of run 13 with the row state kept through a regi
 | failing core_clk endpoints (`slack_report.py`) | | 490 | 148 | 0 |
 | router2 iterations, routing time | | 98 | 96 | 123, 1,020 s |
 
-The run with `--tmg-ripup` is the first in which every clock meets its target: nextpnr exited 0 after 3,794 s, with no hold violation reported, and `ecppack --compress` wrote a 1,428,288-byte bitstream from it. Its core_clk slack is 0.01 ns, so the margin is nil. Seed 2 did not converge (963 overused wires at iteration 131, rising) and was stopped. Utilization: 50,189 TRELLIS_COMB (60 percent), 30,611 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 DP16KD, no MULT18X18D, 237 I/O, 3 PLLs. `placement_run14.png` is this placement.
+The run with `--tmg-ripup` is the first in which every clock meets its target: nextpnr exited 0 after 3,794 s, with no hold violation reported, and `ecppack --compress` wrote a 1,428,288-byte bitstream from it. Its core_clk slack is 0.01 ns, so the margin is nil. Seed 2 did not converge (963 overused wires at iteration 131, rising) and was stopped. Utilization: 50,189 TRELLIS_COMB (60 percent), 30,611 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 DP16KD, no MULT18X18D, 237 I/O, 3 PLLs. Its placement was the picture of this record until run 18.
 
 Without the rip-up, the failing core_clk endpoints fall into two families (`slack.txt` of seeds 1 and 3):
 
@@ -286,3 +286,34 @@ The placer had put `sync_tx_status`, a synchronizer into tx_sclk, beside the rec
 Seeds 2, 3 and 4 met every clock with nextpnr exiting 0 after 1,172 to 1,302 s, and no hold violation was reported. Seed 1 did not converge (1,078 overused wires at iteration 112, rising) and was stopped. Utilization as in run 16. `ecppack --compress` wrote 1,436,064 bytes from seed 2. On seed 2 the worst core_clk path runs from channel 7's read identifier FIFO to the loads (2.38 ns logic, 14.85 ns routing), and the worst flash_clk path is inside channel 7's Chien search (2.73 ns logic, 12.95 ns routing).
 
 The crossing check still failed, now by less: the first stage of `sync_tx_status` sat 2.01 to 2.50 ns from its second stage on every routed seed (limit 2.00 ns), one or two bits each, because the transmit region is 42 columns wide and the placer draws the first stage toward its sources on the left. Commit 33e6866 gives that synchronizer a box of 4 x 4 tiles beside the transmit logic (run 18).
+
+## Run 18: a box for the link state's synchronizer, commit 33e6866
+
+`make pnr-seeds SEEDS="1 2 3 4"` in a clean clone of commit 33e6866, with the netlist of run 16 kept as in run 17 (RTL unchanged since commit d3eccb6). Only `constraints/floorplan.py` differs from run 17: `sync_tx_status` has a box of 4 x 4 tiles (columns 110 to 113, rows 20 to 23) beside the transmit logic.
+
+| Clock | Target MHz | Seed 1 | Seed 3 |
+|---|---|---|---|
+| core_clk | 55 | 56.55 | 57.08 |
+| rx_sclk | 125 | 168.55 | 168.58 |
+| tx_sclk | 125 | 149.50 | 128.19 |
+| sdram_clk | 100 | 120.86 | 118.51 |
+| flash_clk | 50 | 60.65 | 63.58 |
+| flash_clk_capture | 50 | 150.83 | 153.61 |
+| usb_clk | 60 | 96.76 | 98.79 |
+| core_clk slack, failing endpoints (`slack_report.py`) | | 0.50 ns, 0 | 0.66 ns, 0 |
+| router2 iterations, routing time | | 84, 389 s | 100, 412 s |
+
+Seeds 1 and 3 met every clock, nextpnr exited 0 after 1,455 and 1,425 s, and no hold violation was reported. Utilization as in run 16: 50,717 TRELLIS_COMB (61 percent), 31,781 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 DP16KD, no MULT18X18D, 237 I/O, 3 PLLs. Seed 2 placed core_clk at 53.37 MHz and did not converge (2,480 overused wires at iteration 40); seed 4 was still legalising its placement after 40 minutes. Both were stopped when this record was written.
+
+The crossing check passed on both routed seeds (`scripts/check_cdc.py`, all 54 listed crossings found, no unlisted crossing):
+
+```
+routed run build/pnr/seed1
+          core_clk          flash_clk        pos -> pos      7.85     18.18  fifo, reset, two-flop, met
+         flash_clk  flash_capture_clk        pos -> neg      1.62     11.59  phase, met
+           rx_sclk            tx_sclk        pos -> pos      4.82      8.00  gray, handshake, met
+stage core.link.sync_tx_status.chain[4] -> core.link.sync_tx_status.chain[10]: 1.11 ns, limit 2.00 ns
+check_cdc: pass, 0 problems
+```
+
+`ecppack --compress` wrote 1,439,973 bytes from seed 1's configuration. `placement_run18.png` is seed 1's placement.
