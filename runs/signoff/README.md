@@ -226,6 +226,12 @@ check_cdc: self-test caught: log of a run stopped before routing (... shows no c
 
 Not checked: a routed run of this netlist with the receive-domain region, which `make cdc` would use, and any seed but 1. The stages of the reset synchronizers are not measured by the check.
 
+### Release runs (runs 16 to 18 of runs/pnr)
+
+On run 16 (commit d3eccb6) seed 3 the check found all 54 listed crossings and failed on one stage: `core.link.sync_tx_status.chain[0]` to its second stage 4.20 ns against 2.00 ns, because the placer had put that synchronizer into tx_sclk beside the receive pads, where its sources are. With the synchronizers in their destination regions (run 17, commit 0e5f8d9) it still failed on seeds 2, 3 and 4, by 2.01 to 2.50 ns on one or two bits of the same synchronizer. With a 4 x 4 box for it (run 18, commit 33e6866) the check passed on seeds 1 and 3: `check_cdc: pass, 0 problems`, every pair of clocks within its bound (core_clk to flash_clk 7.85 ns of 18.18, rx_sclk to tx_sclk 4.82 of 8.00, flash_clk to the falling capture edge 1.62 of 11.59), the widest first-to-second stage 2.08 ns against 4.55 ns (`sync_down` of channel 7) and 1.11 ns for `sync_tx_status`.
+
 ## Bitstream
 
-`ecppack --compress` of run 11 seed 1's routed configuration (`pocono_top.config`) wrote 1,393,775 bytes and exited 0 in 5.5 s. That seed does not meet timing (runs/pnr, run 11), so the bitstream is not a release bitstream.
+`ecppack --compress` of run 18 seed 1's configuration (commit 33e6866, every clock met) wrote 1,439,973 bytes and exited 0. This is the release bitstream of that commit; it is not committed.
+
+Earlier: `ecppack --compress` of run 11 seed 1's routed configuration (`pocono_top.config`) wrote 1,393,775 bytes and exited 0 in 5.5 s. That seed does not meet timing (runs/pnr, run 11), so the bitstream is not a release bitstream.
