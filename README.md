@@ -17,11 +17,11 @@ Full-size runs are make targets outside CI:
 | Target | Run |
 |---|---|
 | `make model` | Murphi protocol models (rumur from Debian's packages) |
-| `make pnr`, `make pnr-seeds` | place and route on seed `SEED`, or on four seeds side by side |
+| `make pnr`, `make pnr-seeds` | place and route on seed `SEED`, or on four seeds side by side, each with its timing summary and every failing endpoint (`slack.txt`) |
 | `make ooc` (`ooc-onfi`, `ooc-link`, `ooc-buffer`, `ooc-txnmap`, `ooc-regbus`) | each unit alone, out of context, a third above its clock |
 | `make sim-cases CASES="..."`, `make rate` | top-level cases, the rate cases |
 | `make coverage`, `make netlist-sim`, `make fourstate`, `make cdc` | line coverage, smoke case on the netlist, four-state run under Icarus, clock-crossing check |
-| `make bitstream` | ecppack of the routed design |
+| `make bitstream` | ecppack of the routed design (`make cdc bitstream SEED=N` for a seed other than 1) |
 | `make release` | all of the above from a clean checkout |
 
 Results go to `build/`, which you can make a link to a folder outside the checkout. A flow stage reruns only when the content of its inputs changes. Tools are used where they are installed: Yosys, nextpnr-ecp5 and ecppack with the Trellis database, Verilator, Icarus Verilog and Python 3. `.ci/run` installs pytest and numpy from `model/requirements.txt`.
@@ -43,54 +43,57 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 
 ## Status
 
-The figures below come from the runs named beside them, each on the commit it names. Timing and utilization after routing come from run 11 of runs/pnr on commit 3c472f8. The case results come from runs/tb_cases on commit 8964640.
+The figures below come from the runs named beside them, each on the commit it names. Timing and utilization after routing come from run 18 of runs/pnr on commit 33e6866, whose RTL is that of commit d3eccb6 (later commits change documents and run records only). The case results come from runs/tb_cases on commit 7f57a6e and from the runs named in the table for the later commits.
 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst, doc/floorplan.rst |
 | Protocol models | met | `make model`, run 13 of runs/model: link model 3,864,536 states in 72 s, six pipeline runs each under 5 minutes, 16 broken variants caught |
-| Reference model | met | `make pytest`: 78 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
-| Unit testbenches | met | `make unit` in the CI run of commit 670164b: 5 of 5 passed |
-| CI | passes | `bash .ci/run` on a clean clone of commit 670164b with an empty HOME: every stage passed in 43.5 minutes (below) |
-| Top-level cases | 26 of 31 pass | runs/tb_cases, commit 8964640; failing cases under Known issues |
-| Burst rate (DR-5) | met | `dr05_burst_rate`: 400 MB/s of store payload into the buffer (runs/tb_cases, first run) |
-| Retrain (DR-1) | met | `dr01_clock_loss` passes; relink 98.8 us after the clock's return in the first run; the host link chapter derives 128.4 us worst case |
-| Load response rate | met in the unit test | `tb/unit/link/run.sh`: 400.2 MB/s of responses between control frames (runs/ooc_link) |
-| Sustained 280 MB/s to flash | open | no long rate run |
-| Synthesis | fits | 42,756 LUT equivalents (38,204 LUT4 and 2,276 CCU2C), 29,207 flip-flops, 135 block RAMs, no multiplier (commit 3c472f8, run 11); 43,218 and 137 on commit 54065bf (run 12) |
-| Pack | met | 49,518 TRELLIS_COMB of 83,640, 28,912 TRELLIS_FF, 135 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (run 11) |
-| Place and route | met on three of four seeds | router2 converges on seeds 1 to 3 of run 11 in 18 to 19 minutes each; seed 4, and seed 1 of run 12, diverged |
-| Timing at every clock | not met | best routed seed per clock (run 11): core_clk 54.32 MHz of 55 (seed 3), rx_sclk 122.53 of 125 (seed 1), tx_sclk 122.03 of 125 (seed 2), sdram_clk 98.12 of 100 (seed 1); flash_clk, its capture copy and usb_clk meet on every seed; no hold violation reported on any routed seed |
-| Units out of context | partly met | ONFI channel 2,959 LUT sites at 79.5 MHz (runs/ooc_onfi); host link 3,422 LUTs, rx_sclk 168.7, tx_sclk 176.4 MHz (runs/ooc_link); SDRAM controller 150.7 MHz (runs/ooc_txnmap); trace capture 170.2 MHz alone and 138.9 MHz joined to the controller (runs/ooc_regbus); buffer 76.7 MHz before the rebuild engine and 62.9 MHz with it (runs/ooc_buffer, runs 8 and 9) |
-| Coverage | met | 93.1 percent of RTL lines from 22 passing cases on commit fa884ef (runs/signoff) |
-| Four-state run | met | no X or Z on 26 outputs after reset, commit c4a15f6 (runs/signoff) |
-| Netlist smoke test | met | the smoke case passes on the synthesized netlist under Verilator, commits 58f61ae and c4a15f6 (runs/signoff) |
-| Clock crossings | not met | `check_cdc.py` on run 11 seed 1: every core, link, SDRAM and USB pair within its bound; it fails on 23 problems of the ONFI pin layer (runs/signoff) |
-| Bitstream | packs | `ecppack --compress` of run 11 seed 1's routed configuration: 1,393,775 bytes, exit 0; that seed does not meet timing |
+| Reference model | met | `make pytest` in the CI run of commit 33e6866: 82 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
+| Unit testbenches | met | `make unit` in the CI run of commit 33e6866: 5 of 5 passed |
+| CI | passes | `bash .ci/run` on a clean clone of commit 33e6866 with an empty HOME: every stage passed in 17.8 minutes (below) |
+| Top-level cases | 30 of 33 pass | runs/tb_cases, commit 7f57a6e: 29 of 32 passed, `dr10_log_wrap` not run; on commit d3eccb6 `dr11_burst_no_replay` passes (runs/core_reset_rows) and `dr10_log_wrap` stalls; `registers_intervals` and `registers_counters` fail (known issue 4) |
+| Core reset by register with programmed rows (DR-9) | met | `dr09_core_reset_register_rows` passes on commit 7f57a6e: 16 block erases per group after the reset, every response right (runs/tb_cases) |
+| Burst rate (DR-5, DR-11) | met | `make rate` on commit d3eccb6: `dr05_burst_rate` 400 MB/s of store payload into the buffer, `dr11_burst_no_replay` 0 replays, 0 NAKs, 0 time-outs, `rv02_interleaved_streams` passes, `rate_sustained` passes with 308.1 MB/s |
+| Sustained 280 MB/s to flash | met in one case | `rate_sustained` in `make rate` on commit d3eccb6: 308.1 MB/s of host data to flash over 96 data lines in 2.55 ms with the buffer full (308.0 MB/s on commit 7f57a6e, runs/tb_cases); no run crosses a block boundary (known issue 12) |
+| Retrain (DR-1) | met | `dr01_clock_loss` passes; relink 98.8 us after the clock's return (runs/tb_cases); the host link chapter derives 128.4 us worst case |
+| Load response rate | met in the unit test | `tb/unit/link/run.sh`: 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames among them (doc/spec/link.rst, Verification) |
+| Synthesis | fits | 43,975 LUT equivalents (39,533 LUT4 and 2,221 CCU2C), 32,076 flip-flops, 138 block RAMs, no multiplier (commit d3eccb6, the netlist of runs 16 to 18; 43,975 in the CI run of commit 33e6866) |
+| Pack | met | 50,717 TRELLIS_COMB of 83,640 (61 percent), 31,781 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, 0 MULT18X18D, every port constrained (run 16) |
+| Place and route | met on two of four seeds | run 18 (commit 33e6866): router2 with timing-driven rip-up converged on seeds 1 and 3 in 1,425 and 1,455 s; seed 2 diverged and seed 4 was stopped while placing. Run 17 (the same netlist, a region less) converged on seeds 2 to 4 |
+| Timing at every clock | met | run 18 seeds 1 and 3: core_clk 56.55 and 57.08 MHz of 55, rx_sclk 168.55 and 168.58 of 125, tx_sclk 149.50 and 128.19 of 125, sdram_clk 120.86 and 118.51 of 100, flash_clk 60.65 and 63.58 of 50, flash_clk_capture 150.83 and 153.61 of 50, usb_clk 96.76 and 98.79 of 60; no hold violation; nextpnr exit 0. Run 17 met every clock on seeds 2 to 4 (core_clk 56.34 to 58.05 MHz) |
+| Units out of context | partly met | buffer 84.9 and 85.4 MHz against 73 (runs/ooc_buffer, run 14); ONFI channel 2,959 LUT sites at 79.5 MHz (runs/ooc_onfi); host link rx_sclk 164.0 to 184.3 MHz and tx_sclk 168.0 to 172.8 MHz on five seeds against 167, missed on one seed, 3,639 LUT4 against 3,500 (runs/ooc_link); SDRAM controller 161.0 MHz (runs/ooc_txnmap); trace capture with the USB bridge 2,446 LUT sites against 2,500, core_clk 104.5 MHz (runs/ooc_regbus) |
+| Coverage | met on an older commit | 93.1 percent of RTL lines from 22 passing cases on commit fa884ef (runs/signoff); not run again this round |
+| Four-state run | met | no X or Z on 26 outputs after reset, commit d3eccb6 (`make fourstate`, runs/signoff) |
+| Netlist smoke test | met | the smoke case passes on the synthesized netlist of commit d3eccb6 under Verilator, 8,654 us simulated (runs/signoff) |
+| Clock crossings | met | `check_cdc.py` on run 18 seeds 1 and 3: all 54 listed crossings found, every bound met, no unlisted crossing (runs/signoff) |
+| Bitstream | packs | `ecppack --compress` of run 18 seed 1: 1,439,973 bytes, exit 0 |
 
 ### CI
 
-`bash .ci/run` on a clean clone of commit 670164b with an empty HOME passed every stage in 43.5 minutes (20:22:55 to 21:06:25, on a machine shared with other runs): constraints, lint, 78 pytest tests, the 5 unit testbenches, `smoke` (383 s) and `short_mixed` (727 s) side by side, synthesis (50,064 LUTs after packing, 137 block RAMs, `check_util.py` pass), pack, and the 4 planted bugs of `tests/cases/mutants.tsv`, each caught. Later commits change documents only. Earlier runs this round failed and were fixed: commit b6714df at lint (two unused-bit warnings in `buffer_reads`), commit 0553838 at the planted bugs (the anchor of M03 was lost when its line was rewritten, so the row now follows the rewritten line), and commit 123f9fb at `short_mixed` (known issues 1 and 7).
+`bash .ci/run` on a clean clone of commit 33e6866 with an empty HOME passed every stage in 17.8 minutes (02:18:53 to 02:36:43, beside place-and-route and case runs at load averages of 11 to 21): constraints, lint, 82 pytest tests (166 s), the 5 unit testbenches side by side (buffer 1,067 s, link 538 s, onfi 456 s, txnmap 429 s, regbus 414 s), `smoke` (303 s) and `short_mixed` (609 s) side by side, synthesis (Yosys 767 s, 43,975 LUT equivalents, 138 block RAMs, `check_util.py` pass), pack (50,717 TRELLIS_COMB of 83,640), and the 4 planted bugs of `tests/cases/mutants.tsv`, each caught (M02 by exit 1, M01 and M03 at their time limits, M04 by exit 1). Synthesis and pack bound the run (runs/ci_time). Later commits change documents and run records only. The run of commit 06dff2a passed in 17.3 minutes as well. An earlier run this round (commit 1cd3cab, 38.3 minutes) failed because planted bug M03 had lost its anchor when the SDRAM controller's line was rewritten; the row follows the line again since commit d26b43c.
 
 ## Known issues
 
-Each entry is a missed target, a failing test or a part not built, with its reason.
+Each entry is a missed target, a failing test, a part not built or a weakness found, with its reason.
 
-1. A register-requested core reset can lose acknowledged stores. The save area is not written, so the row counts and row pointers restart as after a pin reset while the map still points into the programmed rows, and every row is erased again before use. In the CI run of commit 123f9fb, `short_mixed` read 22 chunks stored before its core reset as erased pages (all 0xFF, status 1). The case passes on commits 8964640 and 670164b, where the timing of its traffic differs, which does not show the hazard to be absent. Before erase was built, new stripes were programmed over the same rows instead.
-2. Timing is not met after routing. core_clk reaches 45.1 to 54.3 MHz against 55, rx_sclk 111.7 to 122.5 against 125, tx_sclk 106.4 to 122.0 against 125, sdram_clk 89.4 to 98.1 against 100 (run 11). Every worst path is 75 to 90 percent routing: the static placer spreads each domain across the die. The core_clk paths run from the buffer front's stage registers to the byte-valid map's read address and enables and to `buffer_reads`' 128-bit data register enable, and through trace capture's event path; they need registers near the block RAMs, which are not built. The receive region of run 12 placed rx_sclk at 156.6 MHz, but that run did not route.
-3. Router2 does not converge on every placement: run 11 seed 4 and run 12 seed 1 diverged after about 30 iterations (overuse rising from under 1,000 to over 5,000 wires). The release needs the committed seed and one other to meet timing, so this also stands open.
-4. Failing top-level cases (runs/tb_cases, commit 8964640): `dr10_log_wrap` stalls because reclaim is not built; `dr11_burst_no_replay` sees 1,632 replays and 16 time-outs, because credits are granted before any row is erased after reset and the burst waits about 2 ms in the ingress FIFO; `registers_intervals` reads one or two lines still in use where the reference model expects none, because programs wait for rows erased ahead and the generator has no erase time; `registers_counters` differs in REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED (no source in the register bus) and OLD_FRAMES (host resends after load time-outs); `trace_readout` has one records-lost record because trace capture's shared hold for rare events drops a second event of one kind while the first waits. They are listed in tests/cases/known_misses.txt.
-5. Not built in the buffer: reclaim (copy forward of the row with the fewest mapped lines), the copy forward after a parity program failure with the reserve accumulator (a failed parity line counts as passed), the save area for a register-requested core reset (every row is erased again after it), reverse-map words for parity and pad lines, reissue of an erase cut by a flash-domain reset (its row is retired), the interval and drain-test rules of the specification's Open differences, and sources for the counters and trace events listed there.
+1. Timing closes with little margin and only with nextpnr's timing-driven rip-up (`--tmg-ripup`). On run 18 the core_clk slack is 0.50 and 0.66 ns on the two routed seeds, and on run 16 seed 4 core_clk missed by 0.13 ns on one path from channel 4's write-data FIFO pointer through the write-data ready into the scheduler's scan registers (34 pins). Without the rip-up, run 14 left 148 to 490 failing core_clk endpoints on the same kind of placement. The core_clk paths with the least slack run from the buffer's front stages and the byte-valid map into the loads' beat decision and the scheduler's choice of the next transfer beat, through 10 to 12 LUT levels, mostly routing (runs/pnr, runs 14 to 16; runs/ooc_buffer, run 14).
+2. Router2 does not converge on every placement. In the release runs 16 to 18, 6 of 12 seeds met every clock, 1 routed with a core_clk miss, 4 did not converge (overuse rising, or rip-up repeating on one failing arc for over 400 iterations) and 1 was stopped while placing; `scripts/pnr.sh` stops nextpnr after two hours. Earlier, run 11 seed 4, run 12 seed 1 and run 14 seed 2 diverged, and the four seeds of run 13 without the transmit and SDRAM regions did not converge in 45 minutes.
+3. A register-requested core reset keeps the row state (row table, erase slots, row pointers, write sequence number) in registers that only a pin reset clears, instead of the save area that the architecture's reset sequence suggests. An erase cut by the reset is issued again. The sequence's wait for no erase in flight, like its other waits, has no time-out, so a drain that never finishes leaves CORE_RESET_BUSY set until a pin reset. The clearing of the stripe numbers on a core reset relies on the drain leaving them equal, which no assertion checks. The credit hold and the erase-in-flight flag are rebuilt in `pocono_core` from the channel ports rather than taken from the row manager.
+4. Failing top-level cases, listed in tests/cases/known_misses.txt: `registers_intervals` reads one slot still in use at a fixed read time where the case expects none, because programs wait while the first rows are erased and the generator has no erase time; `registers_counters` differs in REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED (no source in the register bus) and in OLD_FRAMES (the host's resends after load time-outs). `dr10_log_wrap` stalls at the `wait_idle` of stimulus line 709 with 426 requests acknowledged, because reclaim is not built and the log fills with live lines (commit d3eccb6).
+5. Not built in the buffer: reclaim (copy forward of the row with the fewest mapped lines), the copy forward after a parity program failure with the reserve accumulator (a failed parity line counts as passed), reverse-map words for parity and pad lines, reissue of an erase cut by a flash-domain reset (its row is retired), the interval and drain-test rules of the specification's Open differences, and sources for the counters and trace events listed there.
 6. Weaknesses of the rebuild found by its unit tests and reasoning: a fill that meets an uncorrectable sector of an entry not marked degraded merges bad data, because the read status arrives after the data; two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines; the restage queue holds 8 entries and its overflow is not handled.
-7. Erase holds: an erase is decided only when no load is between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off; both groups' first two rows are erased after every reset, so the first stores wait about one erase time (2 ms). Holding credits until a row is erased (commit 7eef4ec) fixed `dr11_burst_no_replay` but made `short_mixed` answer 22 loads with status 1 after its core reset (known issue 1), so it was taken back.
-8. Over budget: the selector and scheduler with the buffer's loads and fills are 12,304 LUTs against 5,000 (runs/ooc_buffer, run 9); the register bus 586 LUT sites where the transaction layer leaves 258; trace capture with the USB bridge 2,807 against 2,500; the stripe builder 32 block RAMs against 24. The whole design fits the 52,500 estimate (42,756 LUT equivalents), and no multiplier is used.
+7. Erase holds: an erase is decided only when no load is between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off. After a pin reset, credits are held until a row is erased on all eight channels, so no line leaves the buffer before about 9.5 ms after power-up (map clear, then the first erases), and every top-level case spends that long first.
+8. Over budget: the selector and scheduler with the buffer's loads and fills are 11,846 LUTs against 5,000 (runs/ooc_buffer, run 14); the register bus 558 LUTs where the transaction layer leaves 176 (runs/ooc_regbus); the host link 3,639 LUT4 against 3,500 (runs/ooc_link); the stripe builder 32 block RAMs against 24 and the buffer 106 against 100. The whole design fits the device (43,975 LUT equivalents against the specification's estimate of 52,500, 50,717 of 83,640 TRELLIS_COMB), and no multiplier is used.
 9. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate: the byte-rate registers alone take 339 to 648 LUT4 and the channel has 41 to spare. Worst-case decode is 11,713 flash cycles (234 us).
-10. ONFI interface timing: tWC and tRC have -0.1 ns margin with the assumed PLL jitter, and the fast-corner read hold +0.03 ns rests on an assumed delay scaling (specification, chapter ONFI channel and BCH codec, section Interface timing). After routing, the longest flash_clk path into a capture_clk register is the release of `flash_rst`, routed 12.5 ns from its synchronizer at column 108 to channel 2's strobe register at column 23 (13.19 ns against the 11.59 ns window, run 11 seed 1). The pin layer relies on its inputs holding their reset values for cycles after the release, which is reasoned in `onfi_io` and not checked by a testbench assertion; the strobe and data paths themselves have no routed figure of their own in the check.
-11. The clock-crossing check fails on run 11 seed 1 with 23 problems, all in the ONFI pin layer: the crossings into the capture_clk registers (strobe trailing registers and DQ drive enable staging, whose Yosys names the list does not match, and `flash_rst` into 168 register inputs, which has no row), the 13.19 ns reset path above, and one first-to-second synchronizer stage at 2.11 ns against 2.0 ns.
-12. The sustained 280 MB/s rate to flash, the rate under reclaim and the trace share at top level (DR-3) have not been run; `make rate` runs only the burst cases. DR-3 was run in the map unit testbench (160.3 MB/s capture, 39.8 MB/s readout).
+10. ONFI interface timing: tWC and tRC have -0.1 ns margin with the assumed PLL jitter. The fast-corner read hold is -0.31 ns with the pin-stage placement of the capture-reset change (out-of-context pin stage, runs/ooc_onfi), where it was +0.03 ns before; the ONFI chapter's tables and the channel testbench corners still use the earlier figures. If both strobe registers are at one when a reset arrives, WE# or RE# can dip low for the skew between their two clears (1 to 2 ns) while CE# rises. The pin layer's rule that the channel asks nothing of the pins until the capture side is out of reset holds because the sequencer stays idle after a reset, and only the ONFI unit testbench asserts it.
+11. Clock-crossing check: it passes on the routed seeds of run 18 only since the link state's synchronizer into tx_sclk has a placement box of its own; in runs 16 and 17 its first stage lay 2.01 to 4.20 ns from the second, over the 2.00 ns limit, so the check depends on the floorplan. The check does not measure the stages of reset synchronizers. Yosys merges the eight channels' `reset_flash_side` and `sync_down` synchronizers into one copy; `sync_down` has 3.65 ns against its 4.55 ns stage limit on the routed seed of runs/signoff.
+12. Rates not run: no rate run crosses a block boundary of each group with a 2 ms erase (DR-4), the rate under reclaim has not been run, and the trace share (DR-3) has been measured only in the map unit testbench (160.3 MB/s capture, 39.8 MB/s readout). The reference model, which follows the specification's seal rule, programs the `rate_sustained` stream at only 199 MB/s (65 pad lines for 115 data lines), because it seals the older group's stripe as idle while the stream fills a line of the other group's stripe; the design as built pads fewer stripes, so the specification's own rule does not meet 280 MB/s on that stream.
 13. The SDRAM read capture hold margin is 0.7 ns with assumed figures (doc/timing_budgets.rst).
-14. The host link's out-of-context run exits non-zero on 12 to 15 hold violations caused by the unglobalized out-of-context clocks; no hold violation is reported in the whole design. Its rx_sclk margin out of context is 0.2 ns on the default seed.
-15. Coverage counts only passing cases, so a file's figure can depend on one case: `onfi_bch.v` reaches 97.9 percent only when `bch_error_counts` passes, which it did not on the coverage commit.
+14. The host link's out-of-context run exits non-zero on hold violations that the general-routed out-of-context clocks cause (0.4 to 2.3 ns of skew); each shown violation is positive without the skew, but nextpnr shows only the worst 10 of 11 to 68, so the rest were not seen. No hold violation is reported in the whole design.
+15. Coverage counts only passing cases, so a file's figure can depend on one case, and it was not run again on this round's RTL.
 16. Specification contradictions found by the cases: the host interface defines event counters that the register bus chapter says read zero, and trace fields (slot, new version, complete from the buffer) are zero in the RTL.
-17. Top-level cases spend their first 5.5 ms on the power-up map clear and then an erase time, about 3 to 4 minutes each under Verilator; CI runs two cases and took the time given under CI.
-18. `dr06_uncorrectable_open_stripe` passes without any sector with errors reaching the decoder, so it does not test what its name says; `bch_error_counts` covers uncorrectable sectors.
+17. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles (two before), a full zero-filled line takes about 2,048 cycles and this was not measured under heavy fill load; channel read beats enter a two-entry queue at most 2 in 3 cycles, and a fill beat at its head holds load beats behind it; stores are acknowledged and loads answered two cycles later. Some wide registers still take their enable from logic (`t1_data`, `t2_data`, the scheduler's command registers, `frd_data`). The buffer testbench's check of parity reads against accumulator writes has not been seen to fail.
+18. Trace capture: counters lag their events by up to 17 cycles, 20 for channel counters and 21 for TRACE_DROPS; while the record FIFO is full a waiting transfer or channel record is replaced and counted as dropped, and channel events can be looked up every cycle, faster than the pending counts are sized for; two flagged rare-event drops in one cycle count as one; a channel that takes a second command or reports a second event before the table takes the first loses the first; the ring's wrap at the top of the address space is not exercised; one of twelve planted faults of its testbench (`record_repeat`) was not seen to be caught.
+19. Testbench: a second `bit_errors` line replaces an injection not yet read, so cases must space their injections; `dr09_core_reset_register_rows` was not run on RTL that loses the rows with its final stimulus, so it has not been shown to catch that loss.
+20. CI: the unit and source planted-bug stages run at nice 5 (`CI_NICENESS`), which helps only on an idle machine; planted bug M01 is caught only by its time limit, and a planted bug's time limit comes from a clean run under the same load. A Verilator build folder that is reused is not rebuilt when `TB_OPT_FAST` changes.
