@@ -79,7 +79,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 
 1. Timing closes with little margin and only with nextpnr's timing-driven rip-up (`--tmg-ripup`). On run 18 the core_clk slack is 0.50 and 0.66 ns on the two routed seeds, and on run 16 seed 4 core_clk missed by 0.13 ns on one path from channel 4's write-data FIFO pointer through the write-data ready into the scheduler's scan registers (34 pins). Without the rip-up, run 14 left 148 to 490 failing core_clk endpoints on the same kind of placement. The core_clk paths with the least slack run from the buffer's front stages and the byte-valid map into the loads' beat decision and the scheduler's choice of the next transfer beat, through 10 to 12 LUT levels, mostly routing (runs/pnr, runs 14 to 16; runs/ooc_buffer, run 14).
 2. Router2 does not converge on every placement. In the release runs 16 to 18, 6 of 12 seeds met every clock, 1 routed with a core_clk miss, 4 did not converge (overuse rising, or rip-up repeating on one failing arc for over 400 iterations) and 1 was stopped while placing; `scripts/pnr.sh` stops nextpnr after two hours. Earlier, run 11 seed 4, run 12 seed 1 and run 14 seed 2 diverged, and the four seeds of run 13 without the transmit and SDRAM regions did not converge in 45 minutes.
-3. A register-requested core reset keeps the row state (row table, erase slots, row pointers, write sequence number) in registers that only a pin reset clears, instead of the save area that the architecture's reset sequence suggests. An erase cut by the reset is issued again. The sequence's wait for no erase in flight, like its other waits, has no time-out, so a drain that never finishes leaves CORE_RESET_BUSY set until a pin reset. The clearing of the stripe numbers on a core reset relies on the drain leaving them equal, which no assertion checks. The credit hold and the erase-in-flight flag are rebuilt in `pocono_core` from the channel ports rather than taken from the row manager.
+3. A register-requested core reset keeps the row state (row table, erase slots, row pointers, write sequence number) in registers that only a pin reset clears, instead of writing it to a save area in the SDRAM and reading it back. This keeps every acknowledged store (`dr09_core_reset_register_rows`, `short_mixed`). An erase cut by the reset is issued again. The sequence's wait for no erase in flight, like its other waits, has no time-out, so a drain that never finishes leaves CORE_RESET_BUSY set until a pin reset. The clearing of the stripe numbers on a core reset relies on the drain leaving them equal, which no assertion checks. The credit hold and the erase-in-flight flag are rebuilt in `pocono_core` from the channel ports rather than taken from the row manager.
 4. Failing top-level cases, listed in tests/cases/known_misses.txt: `registers_intervals` reads one slot still in use at a fixed read time where the case expects none, because programs wait while the first rows are erased and the generator has no erase time; `registers_counters` differs in REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED (no source in the register bus) and in OLD_FRAMES (the host's resends after load time-outs). `dr10_log_wrap` stalls at the `wait_idle` of stimulus line 709 with 426 requests acknowledged, because reclaim is not built and the log fills with live lines (commit d3eccb6).
 5. Not built in the buffer: reclaim (copy forward of the row with the fewest mapped lines), the copy forward after a parity program failure with the reserve accumulator (a failed parity line counts as passed), reverse-map words for parity and pad lines, reissue of an erase cut by a flash-domain reset (its row is retired), the interval and drain-test rules of the specification's Open differences, and sources for the counters and trace events listed there.
 6. Weaknesses of the rebuild found by its unit tests and reasoning: a fill that meets an uncorrectable sector of an entry not marked degraded merges bad data, because the read status arrives after the data; two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines; the restage queue holds 8 entries and its overflow is not handled.
