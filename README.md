@@ -43,7 +43,7 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 
 ## Status
 
-The figures below come from the runs named beside them, each on the commit it names. Timing and utilization after routing come from run 18 of runs/pnr on commit 33e6866, whose RTL is that of commit d3eccb6 (later commits change documents and run records only). The case results come from runs/tb_cases on commit 7f57a6e and from the runs named in the table for the later commits.
+The figures below come from the runs named beside them, each on the commit it names. Timing and utilization after routing come from run 18 of runs/pnr on commit 33e6866, whose RTL is that of commit d3eccb6 (later commits change documents and run records only). The case results come from runs/tb_cases on commit d3eccb6.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -52,8 +52,8 @@ The figures below come from the runs named beside them, each on the commit it na
 | Reference model | met | `make pytest` in the CI run of commit 33e6866: 82 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
 | Unit testbenches | met | `make unit` in the CI run of commit 33e6866: 5 of 5 passed |
 | CI | passes | `bash .ci/run` on a clean clone of commit 33e6866 with an empty HOME: every stage passed in 17.8 minutes (below) |
-| Top-level cases | 30 of 33 pass | runs/tb_cases, commit 7f57a6e: 29 of 32 passed, `dr10_log_wrap` not run; on commit d3eccb6 `dr11_burst_no_replay` passes (runs/core_reset_rows) and `dr10_log_wrap` stalls; `registers_intervals` and `registers_counters` fail (known issue 4) |
-| Core reset by register with programmed rows (DR-9) | met | `dr09_core_reset_register_rows` passes on commit 7f57a6e: 16 block erases per group after the reset, every response right (runs/tb_cases) |
+| Top-level cases | 30 of 33 pass | runs/tb_cases, commit d3eccb6: 30 of 32 passed, `registers_intervals` and `registers_counters` fail, and `dr10_log_wrap`, run alone, stalls (known issue 4) |
+| Core reset by register with programmed rows (DR-9) | met | `dr09_core_reset_register_rows` passes on commits 7f57a6e (16 block erases per group after the reset, every response right) and d3eccb6 (runs/tb_cases) |
 | Burst rate (DR-5, DR-11) | met | `make rate` on commit d3eccb6: `dr05_burst_rate` 400 MB/s of store payload into the buffer, `dr11_burst_no_replay` 0 replays, 0 NAKs, 0 time-outs, `rv02_interleaved_streams` passes, `rate_sustained` passes with 308.1 MB/s |
 | Sustained 280 MB/s to flash | met in one case | `rate_sustained` in `make rate` on commit d3eccb6: 308.1 MB/s of host data to flash over 96 data lines in 2.55 ms with the buffer full (308.0 MB/s on commit 7f57a6e, runs/tb_cases); no run crosses a block boundary (known issue 12) |
 | Retrain (DR-1) | met | `dr01_clock_loss` passes; relink 98.8 us after the clock's return (runs/tb_cases); the host link chapter derives 128.4 us worst case |
@@ -80,7 +80,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 1. Timing closes with little margin and only with nextpnr's timing-driven rip-up (`--tmg-ripup`). On run 18 the core_clk slack is 0.50 and 0.66 ns on the two routed seeds, and on run 16 seed 4 core_clk missed by 0.13 ns on one path from channel 4's write-data FIFO pointer through the write-data ready into the scheduler's scan registers (34 pins). Without the rip-up, run 14 left 148 to 490 failing core_clk endpoints on the same kind of placement. The core_clk paths with the least slack run from the buffer's front stages and the byte-valid map into the loads' beat decision and the scheduler's choice of the next transfer beat, through 10 to 12 LUT levels, mostly routing (runs/pnr, runs 14 to 16; runs/ooc_buffer, run 14).
 2. Router2 does not converge on every placement. In the release runs 16 to 18, 6 of 12 seeds met every clock, 1 routed with a core_clk miss, 4 did not converge (overuse rising, or rip-up repeating on one failing arc for over 400 iterations) and 1 was stopped while placing; `scripts/pnr.sh` stops nextpnr after two hours. Earlier, run 11 seed 4, run 12 seed 1 and run 14 seed 2 diverged, and the four seeds of run 13 without the transmit and SDRAM regions did not converge in 45 minutes.
 3. A register-requested core reset keeps the row state (row table, erase slots, row pointers, write sequence number) in registers that only a pin reset clears, instead of writing it to a save area in the SDRAM and reading it back. This keeps every acknowledged store (`dr09_core_reset_register_rows`, `short_mixed`). An erase cut by the reset is issued again. The sequence's wait for no erase in flight, like its other waits, has no time-out, so a drain that never finishes leaves CORE_RESET_BUSY set until a pin reset. The clearing of the stripe numbers on a core reset relies on the drain leaving them equal, which no assertion checks. The credit hold and the erase-in-flight flag are rebuilt in `pocono_core` from the channel ports rather than taken from the row manager.
-4. Failing top-level cases, listed in tests/cases/known_misses.txt: `registers_intervals` reads one slot still in use at a fixed read time where the case expects none, because programs wait while the first rows are erased and the generator has no erase time; `registers_counters` differs in REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED (no source in the register bus) and in OLD_FRAMES (the host's resends after load time-outs). `dr10_log_wrap` stalls at the `wait_idle` of stimulus line 709 with 426 requests acknowledged, because reclaim is not built and the log fills with live lines (commit d3eccb6).
+4. Failing top-level cases, listed in tests/cases/known_misses.txt: `registers_intervals` reads one slot still in use at a fixed read time where the case expects none, because programs wait while the first rows are erased and the generator has no erase time; `registers_counters` differs in REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED, which have no source in the register bus. `dr10_log_wrap` stalls at the `wait_idle` of stimulus line 709 with 426 requests acknowledged, because reclaim is not built and the log fills with live lines (commit d3eccb6).
 5. Not built in the buffer: reclaim (copy forward of the row with the fewest mapped lines), the copy forward after a parity program failure with the reserve accumulator (a failed parity line counts as passed), reverse-map words for parity and pad lines, reissue of an erase cut by a flash-domain reset (its row is retired), the interval and drain-test rules of the specification's Open differences, and sources for the counters and trace events listed there.
 6. Weaknesses of the rebuild found by its unit tests and reasoning: a fill that meets an uncorrectable sector of an entry not marked degraded merges bad data, because the read status arrives after the data; two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines; the restage queue holds 8 entries and its overflow is not handled.
 7. Erase holds: an erase is decided only when no load is between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off. After a pin reset, credits are held until a row is erased on all eight channels, so no line leaves the buffer before about 9.5 ms after power-up (map clear, then the first erases), and every top-level case spends that long first.

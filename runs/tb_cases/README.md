@@ -183,3 +183,51 @@ The rate check was seen to fail twice: below the target on the first run above, 
 ```
 
 `dr09_core_reset_register_rows` passed on commit 7f57a6e in 25.3 ms, with 16 block erases in each group after the core reset and every response right. A first version on dies of 8 blocks of 2 pages ran on the RTL of commit a5ba281, which erased every row again after a core reset. There every second stripe of a group waited for an erase, the host partner timed out 151 times, and the case reached its 30 ms limit with 18 of 204 read-back responses in, all of them right, so that run neither showed nor excluded the loss. The case now uses pages of 4. It was not run again on the RTL of commit a5ba281 for lack of time.
+
+## Run on commit d3eccb6 (the RTL of the release runs)
+
+`JOBS=6 BUILD_JOBS=6 TB_OPT_FAST=-O2 tb/run_cases.sh verilator` with every case but `dr10_log_wrap`, in a clean clone of commit 6a29128, whose RTL, testbench and cases are those of commit d3eccb6, on Verilator 5.046 beside place-and-route runs. The three builds took 378, 185 and 194 s. The run ended with `30 passed, 2 failed registers_counters registers_intervals`.
+
+| Case | Result | Simulated | Wall | Note |
+|---|---|---|---|---|
+| bch_error_counts | pass | 24.1 ms | 632 s |  |
+| dr01_clock_loss | pass | 2.8 ms | 84 s |  |
+| dr05_burst_rate | pass | 2.5 ms | 71 s |  |
+| dr06_flash_reset_during_program | pass | 15.7 ms | 394 s |  |
+| dr06_prog_fail_open_stripe | pass | 14.8 ms | 367 s |  |
+| dr06_uncorrectable_open_stripe | pass | 19.6 ms | 491 s |  |
+| dr07_rewrite_closed_incomplete | pass | 14.3 ms | 359 s |  |
+| dr08_stream_mid_line | pass | 14.9 ms | 359 s |  |
+| dr09_core_reset_pin | pass | 16.4 ms | 451 s |  |
+| dr09_core_reset_register | pass | 10.0 ms | 296 s |  |
+| dr09_core_reset_register_rows | pass | 24.3 ms | 692 s | 24.3 ms of its 40 ms limit |
+| dr11_burst_no_replay | pass | 2.3 ms | 75 s |  |
+| dr11_link_reset_ingress | pass | 2.6 ms | 75 s |  |
+| model_link_exchange_while_up | pass | 2.5 ms | 75 s |  |
+| model_link_lost_tail | pass | 2.4 ms | 68 s |  |
+| model_link_request_in_exchange | pass | 2.5 ms | 75 s |  |
+| model_link_stale_exchange_answer | pass | 2.5 ms | 72 s |  |
+| model_load_bypass | pass | 8.8 ms | 237 s |  |
+| model_rebuild_behind_open_version | pass | 8.6 ms | 219 s |  |
+| model_rebuild_fold | pass | 14.9 ms | 406 s |  |
+| rate_sustained | pass | 16.2 ms | 454 s | 308.1 MB/s of host data to flash over 96 data lines in 2.55 ms |
+| registers_access | pass | 9.3 ms | 274 s |  |
+| registers_counters | fail | 21.4 ms | 627 s | 4 register reads differ: REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED read 0 |
+| registers_intervals | fail | 9.2 ms | 279 s | SLOTS reads 1 at stimulus line 20 where the case expects 0 |
+| rv01_late_prog_fail | pass | 14.6 ms | 374 s |  |
+| rv02_interleaved_streams | pass | 2.3 ms | 66 s |  |
+| rv03_lines_per_die_2 | pass | 14.1 ms | 375 s |  |
+| rv04_word_slip_retrain | pass | 2.6 ms | 45 s |  |
+| rv05_parity_prog_fail | pass | 8.0 ms | 187 s |  |
+| short_mixed | pass | 14.4 ms | 485 s |  |
+| smoke | pass | 8.7 ms | 273 s |  |
+| trace_readout | pass | 10.5 ms | 330 s |  |
+
+OLD_FRAMES of `registers_counters`, which differed on commit 7f57a6e, now matches the expected file; commit d3eccb6 changed the host partner so that its time-out starts with the first request after none was outstanding, and the cause of the match was not looked into further. The four counters left have no source in the register bus. The failing lines:
+
+```
+registers_intervals [tb] 7135.5 us register read 00c0 at line 20: status 00 value 00000001, expected status 00 value 00000000 under mask ffffffff
+registers_counters [tb] 8555.6 us register read 0088 at line 332: status 00 value 00000000, expected status 00 value 00000001 under mask ffffffff
+```
+
+`dr10_log_wrap` ran alone on commit d3eccb6 with its limit of 300 ms and stalled at the `wait_idle` of stimulus line 709, with 426 requests acknowledged and 6 of 107 read-back responses checked. Nothing moved after 35 ms, and the run was stopped at 65 ms simulated. Reclaim is not built. The rate cases of `make rate` also passed on commit d3eccb6 in the release run (run 16 of runs/pnr): `dr05_burst_rate` (store acknowledgements 400.0 MB/s), `dr11_burst_no_replay`, `rv02_interleaved_streams` and `rate_sustained` (308.1 MB/s).
