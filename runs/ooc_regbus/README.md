@@ -196,7 +196,7 @@ Checks. The unit testbench gained three checks: commands and program status on f
 | registers_access | not run | not run | PASS, 14 passed | PASS, 14 passed | PASS, 14 passed, 9338.1 us |
 | smoke | not run | not run | PASS, 14 passed | stopped | PASS, 14 passed, 8654.3 us |
 
-The planted faults of `run.sh --break` were run on e426ef1 by a helper that reads the script's list and runs the faults side by side, because one after another they took about ten minutes each on the loaded machine. The three new faults are a link count record that moves its copy by two, channel events of one cycle of which only the lowest is kept, and a transfer record that is never held. Eleven were caught, each through failed checks and not a build error:
+The planted faults of `run.sh --break` were run on e426ef1 by an uncommitted driver that reads the script's list and runs the faults side by side, because one after another they took about ten minutes each on the loaded machine. The three new faults are a link count record that moves its copy by two, channel events of one cycle of which only the lowest is kept, and a transfer record that is never held. Eleven were caught, each through failed checks and not a build error:
 
 ```
 resume_point caught: 6928 passed, 38 failed
