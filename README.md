@@ -49,16 +49,16 @@ The figures below come from the runs named beside them, each on the commit it na
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst, doc/floorplan.rst |
 | Protocol models | met | `make model`, run 13 of runs/model: link model 3,864,536 states in 72 s, six pipeline runs each under 5 minutes, 16 broken variants caught |
-| Reference model | met | `make pytest` in the CI run of commit 33e6866: 82 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
-| Unit testbenches | met | `make unit` in the CI run of commit 33e6866: 5 of 5 passed |
-| CI | passes | `bash .ci/run` on a clean clone of commit 33e6866 with an empty HOME: every stage passed in 17.8 minutes (below) |
+| Reference model | met | `make pytest` in the CI run of commit d5f0d4d: 82 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
+| Unit testbenches | met | `make unit` in the CI run of commit d5f0d4d: 5 of 5 passed |
+| CI | passes | `bash .ci/run` on a clean clone of commit d5f0d4d with an empty HOME: every stage passed in 14.7 minutes (below) |
 | Top-level cases | 30 of 33 pass | runs/tb_cases, commit d3eccb6: 30 of 32 passed, `registers_intervals` and `registers_counters` fail, and `dr10_log_wrap`, run alone, stalls (known issue 4) |
 | Core reset by register with programmed rows (DR-9) | met | `dr09_core_reset_register_rows` passes on commits 7f57a6e (16 block erases per group after the reset, every response right) and d3eccb6 (runs/tb_cases) |
 | Burst rate (DR-5, DR-11) | met | `make rate` on commit d3eccb6: `dr05_burst_rate` 400 MB/s of store payload into the buffer, `dr11_burst_no_replay` 0 replays, 0 NAKs, 0 time-outs, `rv02_interleaved_streams` passes, `rate_sustained` passes with 308.1 MB/s |
 | Sustained 280 MB/s to flash | met in one case | `rate_sustained` in `make rate` on commit d3eccb6: 308.1 MB/s of host data to flash over 96 data lines in 2.55 ms with the buffer full (308.0 MB/s on commit 7f57a6e, runs/tb_cases); no run crosses a block boundary (known issue 12) |
 | Retrain (DR-1) | met | `dr01_clock_loss` passes; relink 98.8 us after the clock's return (runs/tb_cases); the host link chapter derives 128.4 us worst case |
 | Load response rate | met in the unit test | `tb/unit/link/run.sh`: 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames among them (doc/spec/link.rst, Verification) |
-| Synthesis | fits | 43,975 LUT equivalents (39,533 LUT4 and 2,221 CCU2C), 32,076 flip-flops, 138 block RAMs, no multiplier (commit d3eccb6, the netlist of runs 16 to 18; 43,975 in the CI run of commit 33e6866) |
+| Synthesis | fits | 43,975 LUT equivalents (39,533 LUT4 and 2,221 CCU2C), 32,076 flip-flops, 138 block RAMs, no multiplier (commit d3eccb6, the netlist of runs 16 to 18; 43,975 in the CI run of commit d5f0d4d) |
 | Pack | met | 50,717 TRELLIS_COMB of 83,640 (61 percent), 31,781 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, 0 MULT18X18D, every port constrained (run 16) |
 | Place and route | met on two of four seeds | run 18 (commit 33e6866): router2 with timing-driven rip-up converged on seeds 1 and 3 in 1,425 and 1,455 s; seed 2 diverged and seed 4 was stopped while placing. Run 17 (the same netlist, a region less) converged on seeds 2 to 4 |
 | Timing at every clock | met | run 18 seeds 1 and 3: core_clk 56.55 and 57.08 MHz of 55, rx_sclk 168.55 and 168.58 of 125, tx_sclk 149.50 and 128.19 of 125, sdram_clk 120.86 and 118.51 of 100, flash_clk 60.65 and 63.58 of 50, flash_clk_capture 150.83 and 153.61 of 50, usb_clk 96.76 and 98.79 of 60; no hold violation; nextpnr exit 0. Run 17 met every clock on seeds 2 to 4 (core_clk 56.34 to 58.05 MHz) |
@@ -71,7 +71,7 @@ The figures below come from the runs named beside them, each on the commit it na
 
 ### CI
 
-`bash .ci/run` on a clean clone of commit 33e6866 with an empty HOME passed every stage in 17.8 minutes (02:18:53 to 02:36:43, beside place-and-route and case runs at load averages of 11 to 21): constraints, lint, 82 pytest tests (166 s), the 5 unit testbenches side by side (buffer 1,067 s, link 538 s, onfi 456 s, txnmap 429 s, regbus 414 s), `smoke` (303 s) and `short_mixed` (609 s) side by side, synthesis (Yosys 767 s, 43,975 LUT equivalents, 138 block RAMs, `check_util.py` pass), pack (50,717 TRELLIS_COMB of 83,640), and the 4 planted bugs of `tests/cases/mutants.tsv`, each caught (M02 by exit 1, M01 and M03 at their time limits, M04 by exit 1). Synthesis and pack bound the run (runs/ci_time). Later commits change documents and run records only. The run of commit 06dff2a passed in 17.3 minutes as well. An earlier run this round (commit 1cd3cab, 38.3 minutes) failed because planted bug M03 had lost its anchor when the SDRAM controller's line was rewritten; the row follows the line again since commit d26b43c.
+`bash .ci/run` on a clean clone of commit d5f0d4d with an empty HOME passed every stage in 14.7 minutes (03:02:51 to 03:17:31, with no other run on the machine): constraints, lint, 82 pytest tests (149 s), the 5 unit testbenches side by side (buffer 875 s, link 341 s, txnmap 274 s, onfi 272 s, regbus 259 s), `smoke` (250 s) and `short_mixed` (517 s) side by side, synthesis (Yosys 724 s, 43,975 LUT equivalents, 138 block RAMs, `check_util.py` pass), pack (50,717 TRELLIS_COMB of 83,640), and the 4 planted bugs of `tests/cases/mutants.tsv`, each caught (M02 and M04 by exit 1, M01 and M03 at their time limits). Synthesis and pack bound the run. The runs of commits 06dff2a and 33e6866 passed too, in 17.3 and 17.8 minutes beside other runs (runs/ci_time). An earlier run this round (commit 1cd3cab, 38.3 minutes) failed because planted bug M03 had lost its anchor when the SDRAM controller's line was rewritten; the row follows the line again since commit d26b43c. Later commits change this README and run records only.
 
 ## Known issues
 

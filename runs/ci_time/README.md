@@ -95,3 +95,5 @@ The clean runs of the planted bugs' unit checks build the same Verilator models 
 The run of commit 06dff2a (the tree of d3eccb6 with documents changed) passed every stage in 17.3 minutes (01:15:53 to 01:33:12), at load averages of 12 to 45 beside place-and-route and case runs: 82 pytest tests in 215 s, the five unit testbenches side by side (buffer 1,035 s, link 489 s, onfi 433 s, txnmap 420 s, regbus 399 s), `smoke` 230 s and `short_mixed` 525 s, Yosys 828 s (43,975 LUT equivalents, 138 block RAMs), pack (50,717 TRELLIS_COMB of 83,640), and the four planted bugs, each caught by its check (M02 by exit 1 in 203 s, M03 and M01 at their time limits of 446 s and 710 s, M04 by exit 1 in 1 s). Synthesis and pack bounded the run.
 
 The run of commit 33e6866 passed every stage in 17.8 minutes (02:18:53 to 02:36:43, load averages of 11 to 21): 82 pytest tests in 166 s, the unit testbenches side by side (buffer 1,067 s, link 538 s, onfi 456 s, txnmap 429 s, regbus 414 s), `smoke` 303 s and `short_mixed` 609 s, Yosys 767 s, pack, and the four planted bugs, each caught (M02 by exit 1 in 152 s, M03 and M01 at their time limits of 283 s and 518 s, M04 by exit 1 in 1 s).
+
+The run of commit d5f0d4d passed every stage in 14.7 minutes (03:02:51 to 03:17:31) with no other run on the machine: 82 pytest tests in 149 s, the unit testbenches side by side (buffer 875 s, link 341 s, txnmap 274 s, onfi 272 s, regbus 259 s), `smoke` 250 s and `short_mixed` 517 s, Yosys 724 s, pack, and the four planted bugs, each caught (M02 by exit 1 in 177 s, M03 and M01 at their time limits of 302 s and 620 s, M04 by exit 1).
