@@ -153,6 +153,9 @@ module pocono_core #(
             sdram_cold <= 1'b0;
     end
     wire [31:0] status_counts;
+    wire [10:0] buffer_events;
+    wire [2:0]  sealed_count;
+    wire [3:0]  erased_rows;
 
     // register bus and trace wiring
     wire        pin_rst;
@@ -228,7 +231,8 @@ module pocono_core #(
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy),
         .idle_interval(idle_interval), .flush_interval(flush_interval),
-        .core_ready(buffer_ready), .buffer_idle(buffer_idle), .status_counts(status_counts)
+        .core_ready(buffer_ready), .buffer_idle(buffer_idle), .status_counts(status_counts),
+        .buffer_events(buffer_events), .sealed_count(sealed_count), .erased_rows(erased_rows)
     );
 
     map_cache map (
@@ -383,7 +387,7 @@ module pocono_core #(
         .flash_ready(&chan_ready),
         .sdram_ready(sd_ready), .link_training(stat_training), .ack_number(stat_ack_seq),
         .credit_limit(stat_credit_limit), .response_next(stat_rsp_next), .response_oldest(stat_rsp_oldest),
-        .status_counts(status_counts), .store_taken(req_take && !req_op),
+        .status_counts(status_counts), .erased_rows(erased_rows), .store_taken(req_take && !req_op),
         .load_taken(req_take && req_op), .store_ack(store_ack), .rsp_taken(rsp_take),
         .ingress_valid(ing_valid),
         .flush_req(flush_req), .map_flush_req(map_flush_req), .map_flush_done(map_flush_done),
@@ -418,6 +422,7 @@ module pocono_core #(
         .ack_number(stat_ack_seq), .credit_limit(stat_credit_limit),
         .domain_event(domain_event), .domain_code(domain_code), .flush_req(flush_req),
         .flush_busy(flush_busy), .open_slots(status_counts[15:8]),
+        .buffer_events(buffer_events), .sealed_count(sealed_count),
         .sd_clk(sdram_clk), .sd_ready(sdram_ready),
         .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
         .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),

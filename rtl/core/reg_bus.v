@@ -40,6 +40,7 @@ module reg_bus #(
     /* verilator lint_off UNUSEDSIGNAL */
     input      [31:0] status_counts,
     /* verilator lint_on UNUSEDSIGNAL */
+    input      [3:0]  erased_rows,
 
     // traffic seen at the core ports
     input             store_taken,
@@ -126,12 +127,8 @@ module reg_bus #(
     wire        wr        = reg_valid && reg_write && aligned;
     wire        is_control = (word == 14'h003);
 
-    // Counters from 0x040 to 0x0AC are numbered 0 to 27. Those without a
-    // source (12, 14, 15, 18 to 20, 22 to 27) read zero without a wait.
+    // Counters from 0x040 to 0x0AC are numbered 0 to 27
     assign counter_index = {reg_addr[7], reg_addr[5:2]};
-
-    wire sourced = counter_index <= 5'd11 || counter_index == 5'd13 || counter_index == 5'd16 ||
-                   counter_index == 5'd17 || counter_index == 5'd21;
 
     // Hold the writable registers
     reg [3:0]  reclaim_low;
@@ -220,7 +217,8 @@ module reg_bus #(
     localparam SEL_SENT    = 16;
     localparam SEL_INJECT  = 17;
     localparam SEL_COUNT   = 18;
-    localparam NS          = 19;
+    localparam SEL_ERASED  = 19;
+    localparam NS          = 20;
 
     reg [NS-1:0] decode;
     reg          known;
@@ -241,7 +239,7 @@ module reg_bus #(
             14'h009: decode[SEL_TS_HI]   = 1'b1;
             14'h030: decode[SEL_SLOTS]   = 1'b1;
             14'h031: decode[SEL_ACCUMS]  = 1'b1;
-            14'h032: ;
+            14'h032: decode[SEL_ERASED]  = 1'b1;
             14'h033: decode[SEL_LINK]    = 1'b1;
             14'h034: decode[SEL_RESP]    = 1'b1;
             14'h040: decode[SEL_TCTRL]   = 1'b1;
@@ -250,7 +248,7 @@ module reg_bus #(
             14'h043: decode[SEL_SENT]    = 1'b1;
             14'h048: decode[SEL_INJECT]  = 1'b1;
             default: begin
-                decode[SEL_COUNT] = is_count && sourced;
+                decode[SEL_COUNT] = is_count;
                 known           = is_count;
             end
         endcase
@@ -261,12 +259,12 @@ module reg_bus #(
     end
 
     // Answer in the second cycle after the request, or for a counter once the
-    // counter scan has reached it (at most 16 cycles)
+    // counter scan has reached it (at most 28 cycles)
     reg          asked, selected;
     reg [NS-1:0] select;
     reg [31:0]   counter_q;
     wire         pending_access = reg_valid || asked;
-    wire         counter_wait   = !reg_write && aligned && is_count && sourced && !counter_hit;
+    wire         counter_wait   = !reg_write && aligned && is_count && !counter_hit;
     wire         answer         = pending_access && !counter_wait;
 
     always @(posedge clk or posedge rst) begin
@@ -295,7 +293,7 @@ module reg_bus #(
                                inject_disable ? 3'd0 : inject_ops};
 
     wire [32*NS-1:0] sources = {
-        counter_q, inject_word, trace_sent, trace_written, {24'd0, trace_mask}, {29'd0, trace_ctrl},
+        {14'd0, erased_rows[3:2], 14'd0, erased_rows[1:0]}, counter_q, inject_word, trace_sent, trace_written, {24'd0, trace_mask}, {29'd0, trace_ctrl},
         {response_oldest, response_next}, {credit_limit, ack_number}, {28'd0, status_counts[27:24]},
         slots_word, {16'd0, timestamp_high}, timestamp[31:0], scratch, {28'd0, reclaim_low},
         idle_interval, flush_interval, status_word, CONFIG_VALUE, ID_VALUE

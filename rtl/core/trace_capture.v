@@ -79,6 +79,10 @@ module trace_capture #(
     input                         flush_busy,
     input      [7:0]              open_slots,
 
+    // buffer events
+    input      [10:0]             buffer_events,
+    input      [2:0]              sealed_count,
+
     // sdram_clk
     input                         sd_clk,
     input                         sd_ready,
@@ -210,6 +214,8 @@ module trace_capture #(
     reg         domain_event_q, flush_req_q, flush_busy_q;
     reg  [2:0]  domain_code_q;
     reg  [7:0]  open_slots_q;
+    reg  [10:0] buffer_events_q;
+    reg  [2:0]  sealed_count_q;
     reg  [47:0] timestamp_q;
     reg  [2:0]  trace_ctrl_q;
     reg  [7:0]  trace_mask_q;
@@ -250,6 +256,8 @@ module trace_capture #(
             flush_req_q       <= 1'b0;
             flush_busy_q      <= 1'b0;
             open_slots_q      <= 8'd0;
+            buffer_events_q   <= 11'd0;
+            sealed_count_q    <= 3'd0;
             timestamp_q       <= 48'd0;
             trace_ctrl_q      <= 3'd0;
             trace_mask_q      <= 8'd0;
@@ -294,6 +302,8 @@ module trace_capture #(
             flush_req_q       <= flush_req;
             flush_busy_q      <= flush_busy;
             open_slots_q      <= open_slots;
+            buffer_events_q   <= buffer_events;
+            sealed_count_q    <= sealed_count;
             timestamp_q       <= timestamp;
             trace_ctrl_q      <= trace_ctrl;
             trace_mask_q      <= trace_mask;
@@ -863,15 +873,29 @@ module trace_capture #(
     // core_clk: event counters in distributed RAM, visited in turn by a
     // scan that adds each counter's pending increments
 
-    localparam NC = 16;
+    localparam NC = 28;
+    localparam [4:0] ENTRIES    = NC;
+    localparam [4:0] LAST_ENTRY = NC - 1;
 
-    // one entry per counter that has a source, in address order
+    // one entry per counter, at its register's place
     /* verilator lint_off UNUSEDSIGNAL */
     wire [9*NC-1:0] increment = {
-        6'd0, drop_count,                                           // 15 TRACE_DROPS
-        8'd0, chan_count[5],                                        // 14 UNCORRECTABLE
-        4'd0, chan_count[0] ? chan_bits : 5'd0,                     // 13 CORRECTED_BITS
-        8'd0, chan_count[4],                                        // 12 PROGRAM_FAILS
+        8'd0, buffer_events_q[10],                                  // 27 COPY_FORWARDS
+        6'd0, sealed_count_q,                                       // 26 STRIPES_SEALED
+        8'd0, buffer_events_q[9],                                   // 25 CLOSE_FLUSH
+        8'd0, buffer_events_q[8],                                   // 24 CLOSE_IDLE
+        8'd0, buffer_events_q[7],                                   // 23 CLOSE_PRESSURE
+        8'd0, buffer_events_q[6],                                   // 22 CLOSE_COMPLETE
+        6'd0, drop_count,                                           // 21 TRACE_DROPS
+        8'd0, buffer_events_q[5],                                   // 20 RECLAIM_COPIES
+        8'd0, buffer_events_q[4],                                   // 19 LOST_LINES
+        8'd0, buffer_events_q[3],                                   // 18 REBUILDS
+        8'd0, chan_count[5],                                        // 17 UNCORRECTABLE
+        4'd0, chan_count[0] ? chan_bits : 5'd0,                     // 16 CORRECTED_BITS
+        8'd0, buffer_events_q[2],                                   // 15 ERASE_FAILS
+        8'd0, buffer_events_q[1],                                   // 14 ROW_ERASES
+        8'd0, chan_count[4],                                        // 13 PROGRAM_FAILS
+        8'd0, buffer_events_q[0],                                   // 12 FILL_READS
         8'd0, chan_count[3],                                        // 11 PAD_LINES
         8'd0, chan_count[2],                                        // 10 PARITY_LINES
         8'd0, chan_count[1],                                        //  9 DATA_LINES
@@ -883,17 +907,17 @@ module trace_capture #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [9*NC-1:0] pending_count;
-    reg  [3:0]      scan;
+    reg  [4:0]      scan;
     reg  [4:0]      clear_left;
     reg             clearing;
-    reg  [4:0]      scan_register;
     wire [31:0]     scan_value;
+    wire [4:0]      scan_next = (scan == LAST_ENTRY) ? 5'd0 : scan + 5'd1;
 
     // The link's counts (entries 3 to 8) are followed by value. A visit adds
-    // how far the count moved since the last visit, less than 256 in 16 cycles.
+    // how far the count moved since the last visit, less than 256 in 28 cycles.
     reg  [47:0] link_visited;
     reg  [7:0]  link_now, link_then;
-    wire        link_entry = (scan >= 4'd3) && (scan <= 4'd8);
+    wire        link_entry = (scan >= 5'd3) && (scan <= 5'd8);
     integer     lv, lw;
 
     // Select with constant indices, since a computed part-select costs an adder
@@ -901,7 +925,7 @@ module trace_capture #(
         link_now  = 8'd0;
         link_then = 8'd0;
         for (lv = 0; lv < 6; lv = lv + 1)
-            if (scan == lv[3:0] + 4'd3) begin
+            if (scan == lv[4:0] + 5'd3) begin
                 link_now  = link_counts_q[8*lv +: 8];
                 link_then = link_visited[8*lv +: 8];
             end
@@ -914,7 +938,7 @@ module trace_capture #(
             link_visited <= 48'd0;
         else
             for (lw = 0; lw < 6; lw = lw + 1)
-                if (scan == lw[3:0] + 4'd3)
+                if (scan == lw[4:0] + 5'd3)
                     link_visited[8*lw +: 8] <= link_counts_q[8*lw +: 8];
     end
 
@@ -923,7 +947,7 @@ module trace_capture #(
     always @(*) begin
         pending_now = 9'd0;
         for (pv = 0; pv < NC; pv = pv + 1)
-            if (scan == pv[3:0])
+            if (scan == pv[4:0])
                 pending_now = pending_count[9*pv +: 9];
     end
 
@@ -931,38 +955,26 @@ module trace_capture #(
     wire [31:0] scan_sum = (clearing ? 32'd0 : scan_value) + {23'd0, scan_add};
 
     // Read each counter a cycle ahead of its visit from the spare block RAM
-    pc_ram_2p #(.ADDR_W(4), .DATA_W(32), .BE_W(1)) counters_scan (
+    pc_ram_2p #(.ADDR_W(5), .DATA_W(32), .BE_W(1)) counters_scan (
         .wclk(clk), .we(1'b1), .wbe(1'b1), .waddr(scan), .wdata(scan_sum),
-        .rclk(clk), .re(1'b1), .raddr(scan + 4'd1), .rdata(scan_value)
+        .rclk(clk), .re(1'b1), .raddr(scan_next), .rdata(scan_value)
     );
 
     // A register read is answered when the scan passes its counter after any
-    // clear pass. The register bus answers the counters without a source itself.
-    function [4:0] entry_register(input [3:0] entry);
-        case (entry)
-            4'd12:   entry_register = 5'd13;
-            4'd13:   entry_register = 5'd16;
-            4'd14:   entry_register = 5'd17;
-            4'd15:   entry_register = 5'd21;
-            default: entry_register = {1'b0, entry};
-        endcase
-    endfunction
-
-    assign counter_hit   = !clearing && counter_index == scan_register;
+    // clear pass
+    assign counter_hit   = !clearing && counter_index == scan;
     assign counter_value = scan_sum;
 
     // The RAM is not reset, so a core reset clears it with one pass of the scan
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            scan          <= 4'd0;
-            scan_register <= 5'd0;
-            clear_left    <= 5'd16;
-            clearing      <= 1'b1;
+            scan       <= 5'd0;
+            clear_left <= ENTRIES;
+            clearing   <= 1'b1;
         end else begin
-            scan          <= scan + 4'd1;
-            scan_register <= entry_register(scan + 4'd1);
+            scan <= scan_next;
             if (counters_clear_q) begin
-                clear_left <= 5'd16;
+                clear_left <= ENTRIES;
                 clearing   <= 1'b1;
             end else if (clear_left != 5'd0) begin
                 clear_left <= clear_left - 5'd1;
@@ -971,20 +983,34 @@ module trace_capture #(
         end
     end
 
-    // Each event counter collects at most 16 cycles of increments between
-    // visits: 5 bits for host events, 4 for channel events, which are looked
-    // up at most every second cycle, and 8 for drops (at most 7 a cycle) and
-    // corrected bits (at most 31 an event)
+    // Size each pending count for the most increments between two visits,
+    // 28 cycles apart: host events and closes one a cycle (5 bits), channel
+    // events looked up at most every second cycle (4), corrected bits at most
+    // 31 an event (9), drops at most 7 a cycle (8), seals of at most six
+    // stripes with new stripes four cycles apart (4), erase ends of four slots
+    // (3), fills of two contexts and rebuilds of one engine (2)
+    function integer pending_width(input integer entry);
+        case (entry)
+            9, 10, 11, 13, 17, 26: pending_width = 4;
+            16:                    pending_width = 9;
+            21:                    pending_width = 8;
+            14, 15:                pending_width = 3;
+            12, 18, 19, 27:        pending_width = 2;
+            default:               pending_width = 5;
+        endcase
+    endfunction
+
     genvar gk;
     generate
         for (gk = 0; gk < NC; gk = gk + 1) begin : g_pending
             if (gk >= 3 && gk <= 8) begin : g_link
                 assign pending_count[9*gk +: 9] = 9'd0;
             end else begin : g_events
-                localparam PW = (gk == 13 || gk == 15) ? 8 : (gk >= 9) ? 4 : 5;
+                localparam PW = pending_width(gk);
                 reg  [PW-1:0] count;
                 /* verilator lint_off UNUSEDSIGNAL */
                 wire [8:0]    step = increment[9*gk +: 9];
+                wire [9:0]    wide = {{(10-PW){1'b0}}, count};
                 /* verilator lint_on UNUSEDSIGNAL */
 
                 always @(posedge clk or posedge rst) begin
@@ -994,7 +1020,7 @@ module trace_capture #(
                         count <= (scan == gk ? {PW{1'b0}} : count) + step[PW-1:0];
                 end
 
-                assign pending_count[9*gk +: 9] = {{(9-PW){1'b0}}, count};
+                assign pending_count[9*gk +: 9] = wide[8:0];
             end
         end
     endgenerate

@@ -83,7 +83,12 @@ module buffer_core #(
     input      [31:0]           flush_interval,
     output                      core_ready,
     output                      buffer_idle,
-    output     [31:0]           status_counts
+    output     [31:0]           status_counts,
+
+    // event counters
+    output reg [10:0]           buffer_events,
+    output reg [2:0]            sealed_count,
+    output reg [3:0]            erased_rows
 );
 
     localparam DIES  = 2 * CHANNELS;
@@ -113,6 +118,7 @@ module buffer_core #(
     // selector
     wire             close_valid;
     wire [SW-1:0]    close_slot;
+    wire [1:0]       close_cause;
     wire [ACCS-1:0]  seal, stripe_active, stripe_building, stripe_idle;
     wire [ACCS*ACCS-1:0] stripe_older;
     wire             starve, draining, tick;
@@ -149,7 +155,9 @@ module buffer_core #(
     wire [18:0]   stage_lla;
 
     // rows: the old entry of a swap, loads in flight
-    wire          loads_busy, erase_count;
+    wire          loads_busy, erase_count, row_erased, row_retired, rebuild_done, fill_read;
+    wire [3:0]    erased_now;
+    wire [ACCS-1:0] stripe_sealed;
     wire [31:0]   swr_old;
     wire [16:0]   rb_loc;
     wire          rb_held, rb_freeze, rbx_start, rbx_par, rbx_busy, rbo_valid, rbo_ready;
@@ -244,7 +252,7 @@ module buffer_core #(
         .stripe_building(stripe_building),
         .stripe_idle(stripe_idle), .stripe_older(stripe_older),
         .need_slot(starve), .draining(draining), .flush_active(flush_req),
-        .close_valid(close_valid), .close_slot(close_slot), .seal(seal)
+        .close_valid(close_valid), .close_slot(close_slot), .close_cause(close_cause), .seal(seal)
     );
 
     buffer_sched #(.CHANNELS(CHANNELS), .DIES(DIES), .SLOTS(SLOTS), .SW(SW),
@@ -258,6 +266,8 @@ module buffer_core #(
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
         .swr_old(swr_old), .loads_busy(loads_busy), .erase_count(erase_count),
+        .row_erased(row_erased), .row_retired(row_retired), .erased_rows(erased_now),
+        .stripe_sealed(stripe_sealed),
         .slot_turn(slot_turn), .stripe_active(stripe_active), .stripe_building(stripe_building),
         .stripe_idle(stripe_idle), .stripe_older(stripe_older),
         .starve(starve), .draining(draining), .seal(seal), .tick(tick),
@@ -314,6 +324,7 @@ module buffer_core #(
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),
         .rbo_ready(rbo_ready), .rb_clear(rb_clear), .rb_cleared(rb_cleared), .line_lost(line_lost),
+        .rebuild_done(rebuild_done), .fill_read(fill_read),
         .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
         .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata),
@@ -322,8 +333,48 @@ module buffer_core #(
 
     assign buffer_idle = sched_idle;
 
-    // erase starts have no counter yet
+    // erase starts are counted at their end
     wire unused_rows = &{1'b0, erase_count};
+
+    // reclaim and the parity copy forward have no source yet
+    wire reclaim_start = 1'b0;
+    wire reclaim_done  = 1'b0;
+    wire reclaim_copy  = 1'b0;
+    wire copy_forward  = 1'b0;
+    wire unused_reclaim = &{1'b0, reclaim_start, reclaim_done};
+
+    // A slot leaves Open only through a close, one a cycle, with the cause
+    // the selector gave in the cycle before
+    reg  [SLOTS-1:0] open_last;
+    reg  [1:0]       cause_last;
+    wire             closed = |(open_last & ~slot_open);
+    reg  [2:0]       seals;
+    integer          e;
+    always @(*) begin
+        seals = 3'd0;
+        for (e = 0; e < ACCS; e = e + 1)
+            seals = seals + {2'd0, stripe_sealed[e]};
+    end
+
+    // Register the events where they leave the buffer
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            open_last     <= {SLOTS{1'b0}};
+            cause_last    <= 2'd0;
+            buffer_events <= 11'd0;
+            sealed_count  <= 3'd0;
+            erased_rows   <= 4'd0;
+        end else begin
+            open_last     <= slot_open;
+            cause_last    <= close_cause;
+            buffer_events <= {copy_forward,
+                              closed && cause_last == 2'd3, closed && cause_last == 2'd2,
+                              closed && cause_last == 2'd1, closed && cause_last == 2'd0,
+                              reclaim_copy, line_lost, rebuild_done, row_retired, row_erased, fill_read};
+            sealed_count  <= seals;
+            erased_rows   <= erased_now;
+        end
+    end
 
     // status: slots in use, Open slots, pending programs, stripes, a failure seen
     reg [7:0] used_now, open_now;

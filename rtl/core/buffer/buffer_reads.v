@@ -104,6 +104,8 @@ module buffer_reads #(
     output reg                     rb_clear,
     input                          rb_cleared,
     output reg                     line_lost,
+    output reg                     rebuild_done,
+    output reg                     fill_read,
 
     // read commands and their events
     output reg                     rq_valid,
@@ -887,6 +889,8 @@ module buffer_reads #(
             rbx_sectors  <= 8'd0;
             rb_clear     <= 1'b0;
             line_lost    <= 1'b0;
+            rebuild_done <= 1'b0;
+            fill_read    <= 1'b0;
             fill_done    <= {SLOTS{1'b0}};
             lc_state     <= {3*LOADS{1'b0}};
             lc_tag       <= {5*LOADS{1'b0}};
@@ -946,6 +950,10 @@ module buffer_reads #(
             rbx_start <= 1'b0;
             rb_clear  <= 1'b0;
             line_lost <= 1'b0;
+
+            // flag rebuilds handed to their client and fills of a mapped line
+            rebuild_done <= rb_hand;
+            fill_read    <= map_rsp_valid && rsp_kind == M_FILL && map_rsp_data[31];
             cap_we    <= 1'b0;
             frd_valid <= 1'b0;
 

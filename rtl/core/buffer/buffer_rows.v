@@ -42,7 +42,10 @@ module buffer_rows #(
     output     [19:0]         next_block,
     input      [1:0]          next_take,
 
-    output reg                erase_count
+    output reg                erase_count,
+    output reg                row_erased,
+    output reg                row_retired,
+    output     [3:0]          erased_rows
 );
 
     localparam BW    = (BLOCKS > 1) ? $clog2(BLOCKS) : 1;
@@ -108,6 +111,8 @@ module buffer_rows #(
         end
         for (ge = 0; ge < 2; ge = ge + 1) begin : egroup
             assign erasing[ge]  = es_state[4*ge +: 2] == E_ERASING || es_state[4*ge + 2 +: 2] == E_ERASING;
+            assign erased_rows[2*ge +: 2] = {1'b0, es_state[4*ge +: 2] == E_ERASED} +
+                                            {1'b0, es_state[4*ge + 2 +: 2] == E_ERASED};
             assign next_ok[ge]  = es_state[4*ge +: 2] == E_ERASED || es_state[4*ge + 2 +: 2] == E_ERASED;
             assign next_block[10*ge +: 10] = es_state[4*ge +: 2] == E_ERASED ?
                                              widen(es_blk[BW*(2*ge) +: BW]) : widen(es_blk[BW*(2*ge+1) +: BW]);
@@ -226,9 +231,13 @@ module buffer_rows #(
             cand_found    <= 2'd0;
             cand_blk      <= {2*BW{1'b0}};
             erase_count   <= 1'b0;
+            row_erased    <= 1'b0;
+            row_retired   <= 1'b0;
         end else begin
             sweep_end     <= 1'b0;
             erase_count   <= 1'b0;
+            row_erased    <= 1'b0;
+            row_retired   <= 1'b0;
             if (pace != 16'd0)
                 pace <= pace - 1'b1;
 
@@ -325,6 +334,8 @@ module buffer_rows #(
                 if (es_state[2*k +: 2] == E_ERASING && es_todo[8*k +: 8] == 8'd0 && es_left[8*k +: 8] == 8'd0 &&
                     !(er_done && er_done_slot == k[1:0])) begin
                     es_state[2*k +: 2] <= es_fail[k] ? E_FREE : E_ERASED;
+                    row_erased         <= !es_fail[k];
+                    row_retired        <= es_fail[k];
                     if (es_fail[k]) begin
                         set_retired     <= 1'b1;
                         set_retired_row <= {k[1], es_blk[BW*k +: BW]};

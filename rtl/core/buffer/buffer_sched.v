@@ -46,6 +46,10 @@ module buffer_sched #(
     input      [31:0]           swr_old,
     input                       loads_busy,
     output                      erase_count,
+    output                      row_erased,
+    output                      row_retired,
+    output     [3:0]            erased_rows,
+    output reg [ACCS-1:0]       stripe_sealed,
 
     // selector view
     output     [SLOTS-1:0]      slot_turn,
@@ -855,6 +859,14 @@ module buffer_sched #(
                 taken_count = taken_count + 1'b1;
     end
 
+    // flag stripes sealed before their last data line, for the event counters
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stripe_sealed <= {ACCS{1'b0}};
+        else
+            stripe_sealed <= (seal | frozen) & st_building &
+                             ~({{ACCS-1{1'b0}}, alloc_take && taken_count == 4'd7} << take_acc);
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             st_active     <= {ACCS{1'b0}};
@@ -1331,7 +1343,8 @@ module buffer_sched #(
         .er_issue(erase_go), .er_issue_slot(eq_slot), .er_issue_ch(eq_ch),
         .er_done(ev_erase), .er_done_slot(ev_id[2:1]), .er_done_ch(ev_ch), .er_done_fail(ev_status[0]),
         .erasing(row_erasing), .next_ok(row_next_ok), .next_block(row_next_block), .next_take(row_next_take),
-        .erase_count(erase_count)
+        .erase_count(erase_count), .row_erased(row_erased), .row_retired(row_retired),
+        .erased_rows(erased_rows)
     );
 
     // unused bits of shared buses

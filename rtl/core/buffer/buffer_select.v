@@ -31,6 +31,7 @@ module buffer_select #(
 
     output reg               close_valid,
     output reg [SW-1:0]      close_slot,
+    output reg [1:0]         close_cause,
     output reg [ACCS-1:0]    seal
 );
 
@@ -285,7 +286,7 @@ module buffer_select #(
     wire [SLOTS-1:0] wishes   = any_full ? c_full : any_idle ? c_idle_last : c_flush;
 
     reg [SLOTS-1:0] wishes_d;
-    reg             full_d, starved_d, flush_all_d;
+    reg             full_d, idle_d, starved_d, flush_all_d;
     reg [ACCS-1:0]  seal_now_d, space_seal_d, building_d;
     always @(posedge clk) begin
         mid_cnt <= node_cnt[9*MID +: 9*MID];
@@ -295,6 +296,7 @@ module buffer_select #(
         if (rst) begin
             wishes_d     <= {SLOTS{1'b0}};
             full_d       <= 1'b0;
+            idle_d       <= 1'b0;
             starved_d    <= 1'b0;
             seal_now_d   <= {ACCS{1'b0}};
             space_seal_d <= {ACCS{1'b0}};
@@ -303,6 +305,7 @@ module buffer_select #(
         end else begin
             wishes_d     <= wishes;
             full_d       <= any_full;
+            idle_d       <= any_idle;
             starved_d    <= c_starved;
             seal_now_d   <= c_seal_now;
             space_seal_d <= c_space_seal;
@@ -337,9 +340,12 @@ module buffer_select #(
         if (rst) begin
             close_valid <= 1'b0;
             close_slot  <= {SW{1'b0}};
+            close_cause <= 2'd0;
             seal        <= {ACCS{1'b0}};
         end else begin
             close_valid <= 1'b1;
+            // cause 0 complete, 1 pressure, 2 idle, 3 flush
+            close_cause <= full_d ? 2'd0 : (starved_d && fullest_valid) ? 2'd1 : idle_d ? 2'd2 : 2'd3;
             if (full_d)
                 close_slot <= pick[SW-1:0];
             else if (starved_d && fullest_valid)

@@ -79,8 +79,8 @@ case "${1:-}" in
             "wire       quiet   = !ingress_valid && stores_open == 6'd0 && loads_open == 6'd0;" \
             "wire       quiet   = 1'b1;"
         # counters answered from the wrong entry
-        count break_tb counter_map rtl/core/trace_capture.v "assign counter_hit   = !clearing && counter_index == scan_register;" \
-            "assign counter_hit   = !clearing && counter_index[3:0] == scan_register[3:0];"
+        count break_tb counter_map rtl/core/trace_capture.v "assign counter_hit   = !clearing && counter_index == scan;" \
+            "assign counter_hit   = !clearing && counter_index[3:0] == scan[3:0];"
         # an unaligned address answered as a register
         count break_tb unaligned rtl/core/reg_bus.v "if (!aligned || reg_addr[15:9] != 7'd0) begin" \
             "if (reg_addr[15:9] != 7'd0) begin"
@@ -98,9 +98,8 @@ case "${1:-}" in
             "if (evt_valid_q[ct] && evt_ready_q[ct] && (evt_valid_q & ((1 << ct) - 1)) == 0) begin"
         # a transfer record that is never held for its grant
         count break_tb xfer_hold rtl/core/trace_capture.v "xfer_wait <= pick_xfer;" "xfer_wait <= 1'b0;"
-        # TRACE_DROPS taken for a counter without a source, so it reads zero
-        count break_tb sourced rtl/core/reg_bus.v "counter_index == 5'd17 || counter_index == 5'd21;" \
-            "counter_index == 5'd17;"
+        # the stripes sealed in one cycle counted as one
+        count break_tb seal_count rtl/core/trace_capture.v "6'd0, sealed_count_q," "8'd0, |sealed_count_q,"
         ;;
     *)
         count run_tb regbus "$SOURCES"

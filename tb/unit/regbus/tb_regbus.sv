@@ -131,6 +131,9 @@ module tb_regbus;
     reg  [7:0]  evt_valid = 8'd0, evt_kind = 8'd0;
     reg  [47:0] evt_id = 48'd0;
     reg  [63:0] evt_status = 64'd0;
+    reg  [10:0] buffer_events = 11'd0;
+    reg  [2:0]  sealed_count = 3'd0;
+    reg  [3:0]  erased_rows = 4'd0;
 
     // ------------------------------------------------------------------
     // Units under test
@@ -152,7 +155,7 @@ module tb_regbus;
         .link_up(link_up), .core_ready(core_ready), .flush_busy(flush_busy), .buffer_idle(buffer_idle),
         .flash_ready(flash_ready), .sdram_ready(sdram_ready), .link_training(link_training),
         .ack_number(ack_number), .credit_limit(credit_limit), .response_next(rsp_next),
-        .response_oldest(rsp_oldest), .status_counts(status_counts),
+        .response_oldest(rsp_oldest), .status_counts(status_counts), .erased_rows(erased_rows),
         .store_taken(req_take && !req_op), .load_taken(req_take && req_op), .store_ack(store_ack),
         .rsp_taken(rsp_take), .ingress_valid(ingress_valid),
         .flush_req(flush_req), .map_flush_req(map_flush_req), .map_flush_done(map_flush_done),
@@ -192,6 +195,7 @@ module tb_regbus;
         .ack_number(ack_number), .credit_limit(credit_limit),
         .domain_event(domain_event), .domain_code(domain_code), .flush_req(flush_req),
         .flush_busy(flush_busy), .open_slots(status_counts[15:8]),
+        .buffer_events(buffer_events), .sealed_count(sealed_count),
         .sd_clk(sdram_clk), .sd_ready(ctrl_ready),
         .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
         .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),
@@ -215,7 +219,7 @@ module tb_regbus;
         .link_up(1'b0), .core_ready(1'b0), .flush_busy(1'b0), .buffer_idle(1'b1),
         .flash_ready(1'b0), .sdram_ready(1'b0), .link_training(1'b0),
         .ack_number(16'd0), .credit_limit(16'd0), .response_next(16'd0), .response_oldest(16'd0),
-        .status_counts(32'd0), .store_taken(1'b0), .load_taken(1'b0), .store_ack(1'b0),
+        .status_counts(32'd0), .erased_rows(4'd0), .store_taken(1'b0), .load_taken(1'b0), .store_ack(1'b0),
         .rsp_taken(1'b0), .ingress_valid(1'b0),
         .flush_req(), .map_flush_req(), .map_flush_done(1'b0), .credit_hold(), .link_reset_req(),
         .domain_reset_req(), .idle_interval(), .flush_interval(), .timestamp(), .trace_ctrl(),
@@ -501,6 +505,23 @@ module tb_regbus;
         end
     endtask
 
+    // Pulse each buffer event bit in as many cycles in a row as its count
+    // asks, and the seal counts in the first two cycles
+    task do_buffer_events(input [43:0] counts, input [2:0] seals_first, input [2:0] seals_second);
+        integer cycle, bit_index;
+        begin
+            for (cycle = 0; cycle < 16; cycle = cycle + 1) begin
+                @(negedge core_clk);
+                for (bit_index = 0; bit_index < 11; bit_index = bit_index + 1)
+                    buffer_events[bit_index] = cycle < counts[4*bit_index +: 4];
+                sealed_count = cycle == 0 ? seals_first : cycle == 1 ? seals_second : 3'd0;
+            end
+            @(negedge core_clk);
+            buffer_events = 11'd0;
+            sealed_count  = 3'd0;
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // Expected records
 
@@ -634,6 +655,10 @@ module tb_regbus;
         expect_read(16'h00C0, 32'h0003_0A0B, "SLOTS");
         expect_read(16'h00C4, 32'h0000_0005, "ACCUMULATORS");
         expect_read(16'h00C8, 32'h0000_0000, "ERASED_ROWS");
+        erased_rows = 4'b1001;
+        @(negedge core_clk);
+        expect_read(16'h00C8, 32'h0002_0001, "ERASED_ROWS by group");
+        erased_rows = 4'b0000;
         expect_read(16'h00CC, 32'h129A_1234, "LINK_NUMBERS");
         expect_read(16'h00D0, 32'h0040_0042, "RESPONSE_NUMBERS");
         write_reg(16'h000C, 32'h0000_0100);
@@ -814,6 +839,21 @@ module tb_regbus;
 
         // ---------------------------------------------------------------
         $display("phase 6: event counters (%0.1f us)", $realtime / 1000.0);
+        // counts by bit from COPY_FORWARDS down to FILL_READS, CLOSE_FLUSH in 15 cycles in a row
+        do_buffer_events({4'd1, 4'd15, 4'd2, 4'd1, 4'd5, 4'd2, 4'd1, 4'd3, 4'd1, 4'd2, 4'd1}, 3'd6, 3'd3);
+        pulse_wait(40);
+        expect_read(16'h0070, 1, "FILL_READS");
+        expect_read(16'h0078, 2, "ROW_ERASES");
+        expect_read(16'h007C, 1, "ERASE_FAILS");
+        expect_read(16'h0088, 3, "REBUILDS");
+        expect_read(16'h008C, 1, "LOST_LINES");
+        expect_read(16'h0090, 2, "RECLAIM_COPIES");
+        expect_read(16'h0098, 5, "CLOSE_COMPLETE");
+        expect_read(16'h009C, 1, "CLOSE_PRESSURE");
+        expect_read(16'h00A0, 2, "CLOSE_IDLE");
+        expect_read(16'h00A4, 15, "CLOSE_FLUSH");
+        expect_read(16'h00A8, 9, "STRIPES_SEALED");
+        expect_read(16'h00AC, 1, "COPY_FORWARDS");
         expect_read(16'h0040, 2, "STORES");
         expect_read(16'h0044, 1, "LOADS");
         expect_read(16'h0048, 1, "LOAD_RESPONSES");
