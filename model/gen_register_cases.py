@@ -379,6 +379,12 @@ def registers_intervals(case):
 
 def registers_counters(case):
     wait_core_ready(case)
+    # After a pin reset the device erases the first rows of each group before and just after
+    # credits are granted, and the model has no erase time, so the counters start once the
+    # erases a few milliseconds later are over
+    case.comment("wait 5 ms for the erases that follow power-up, so ROW_ERASES starts from "
+                 "rows the model knows")
+    case.idle(625_000)
     case.comment("counters from zero. The idle interval is off, so only the flush closes the "
                  "partial line")
     case.control("COUNTERS_CLEAR")
@@ -414,6 +420,7 @@ def registers_counters(case):
         "PARITY_LINES": stats["programs_parity"],
         "PAD_LINES": stats["pads"],
         "FILL_READS": stats["fills"],
+        "ROW_ERASES": stats["erases"],
         "CORRECTED_BITS": 5,
         "UNCORRECTABLE": stats["sectors_uncorrectable"],
         "REBUILDS": stats["sector_rebuilds"],

@@ -375,16 +375,22 @@ class Device:
         if lla in self.lost:
             return 1, np.zeros(CHUNK_BYTES, np.uint8)
         sector, within = divmod(offset, SECTOR_BYTES)
-        data = self._read_sector(entry, sector)
+        data = self._read_sector(entry, sector, reads=2)
         if data is None:
             self.stats["loads_lost"] += 1
             return 1, np.zeros(CHUNK_BYTES, np.uint8)
         return 0, data[within:within + CHUNK_BYTES]
 
-    def _read_sector(self, entry, sector):
-        """Corrected sector at a map entry, rebuilt from its stripe when it cannot be read."""
+    def _read_sector(self, entry, sector, reads=1):
+        """Corrected sector at a map entry, rebuilt from its stripe when it cannot be read.
+
+        A load reads an uncorrectable sector once more before it rebuilds it
+        (specification, chapter Combining buffer, stripe builder and victim
+        selector, section Reads), so its caller asks for two reads.
+        """
         location = entry_location(entry)
-        if not entry & MAP_DEGRADED:
+        while reads and not entry & MAP_DEGRADED:
+            reads -= 1
             status, data, _ = self.dies[location.die].read_sector(
                 location.block, location.page, sector, self.rng)
             self.stats["sector_reads"] += 1
@@ -393,6 +399,8 @@ class Device:
                     self.stats["sectors_corrected"] += 1
                 return data
             self.stats["sectors_" + status] += 1
+            if status != "uncorrectable":
+                break
         self.stats["sector_rebuilds"] += 1
         return self._rebuild(location, slice(sector * SECTOR_BYTES, (sector + 1) * SECTOR_BYTES))
 

@@ -874,8 +874,7 @@ module trace_capture #(
     // scan that adds each counter's pending increments
 
     localparam NC = 28;
-    localparam [4:0] ENTRIES    = NC;
-    localparam [4:0] LAST_ENTRY = NC - 1;
+    localparam [4:0] ENTRIES = NC;
 
     // one entry per counter, at its register's place
     /* verilator lint_off UNUSEDSIGNAL */
@@ -908,27 +907,27 @@ module trace_capture #(
 
     wire [9*NC-1:0] pending_count;
     reg  [4:0]      scan;
+    reg  [NC-1:0]   visit;
     reg  [4:0]      clear_left;
     reg             clearing;
     wire [31:0]     scan_value;
-    wire [4:0]      scan_next = (scan == LAST_ENTRY) ? 5'd0 : scan + 5'd1;
+    wire [4:0]      scan_next = visit[NC-1] ? 5'd0 : scan + 5'd1;
 
     // The link's counts (entries 3 to 8) are followed by value. A visit adds
     // how far the count moved since the last visit, less than 256 in 28 cycles.
     reg  [47:0] link_visited;
     reg  [7:0]  link_now, link_then;
-    wire        link_entry = (scan >= 5'd3) && (scan <= 5'd8);
+    wire        link_entry = |visit[8:3];
     integer     lv, lw;
 
-    // Select with constant indices, since a computed part-select costs an adder
+    // Select by the one-hot visit, since a computed part-select costs an adder
     always @(*) begin
         link_now  = 8'd0;
         link_then = 8'd0;
-        for (lv = 0; lv < 6; lv = lv + 1)
-            if (scan == lv[4:0] + 5'd3) begin
-                link_now  = link_counts_q[8*lv +: 8];
-                link_then = link_visited[8*lv +: 8];
-            end
+        for (lv = 0; lv < 6; lv = lv + 1) begin
+            link_now  = link_now | (link_counts_q[8*lv +: 8] & {8{visit[lv + 3]}});
+            link_then = link_then | (link_visited[8*lv +: 8] & {8{visit[lv + 3]}});
+        end
     end
 
     wire [7:0] link_add = link_now - link_then;
@@ -938,7 +937,7 @@ module trace_capture #(
             link_visited <= 48'd0;
         else
             for (lw = 0; lw < 6; lw = lw + 1)
-                if (scan == lw[4:0] + 5'd3)
+                if (visit[lw + 3])
                     link_visited[8*lw +: 8] <= link_counts_q[8*lw +: 8];
     end
 
@@ -947,8 +946,7 @@ module trace_capture #(
     always @(*) begin
         pending_now = 9'd0;
         for (pv = 0; pv < NC; pv = pv + 1)
-            if (scan == pv[4:0])
-                pending_now = pending_count[9*pv +: 9];
+            pending_now = pending_now | (pending_count[9*pv +: 9] & {9{visit[pv]}});
     end
 
     wire [8:0]  scan_add = link_entry ? {1'b0, link_add} : pending_now;
@@ -965,14 +963,18 @@ module trace_capture #(
     assign counter_hit   = !clearing && counter_index == scan;
     assign counter_value = scan_sum;
 
-    // The RAM is not reset, so a core reset clears it with one pass of the scan
+    // The RAM is not reset, so a core reset clears it with one pass of the
+    // scan. A one-hot copy of the scan position selects the pending counts
+    // without decoders.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             scan       <= 5'd0;
+            visit      <= {{NC-1{1'b0}}, 1'b1};
             clear_left <= ENTRIES;
             clearing   <= 1'b1;
         end else begin
-            scan <= scan_next;
+            scan  <= scan_next;
+            visit <= {visit[NC-2:0], visit[NC-1]};
             if (counters_clear_q) begin
                 clear_left <= ENTRIES;
                 clearing   <= 1'b1;
@@ -1013,11 +1015,30 @@ module trace_capture #(
                 wire [9:0]    wide = {{(10-PW){1'b0}}, count};
                 /* verilator lint_on UNUSEDSIGNAL */
 
+                reg  [PW-1:0] next;
+
+                // Count single steps with a ripple of LUTs, which maps smaller
+                // than a carry chain and its clear in front
+                if (gk == 16 || gk == 21 || gk == 26) begin : g_add
+                    always @(*)
+                        next = (visit[gk] ? {PW{1'b0}} : count) + step[PW-1:0];
+                end else begin : g_step
+                    reg     carry;
+                    integer b;
+                    always @(*) begin
+                        carry = step[0];
+                        for (b = 0; b < PW; b = b + 1) begin
+                            next[b] = (count[b] && !visit[gk]) ^ carry;
+                            carry   = carry && count[b] && !visit[gk];
+                        end
+                    end
+                end
+
                 always @(posedge clk or posedge rst) begin
                     if (rst)
                         count <= {PW{1'b0}};
                     else
-                        count <= (scan == gk ? {PW{1'b0}} : count) + step[PW-1:0];
+                        count <= next;
                 end
 
                 assign pending_count[9*gk +: 9] = wide[8:0];
