@@ -1041,6 +1041,6 @@ The built design departs from the rules above in these points. Each stays listed
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).
      - A Closed, Filling or Ready line counts only at its die's turn, and lines waiting only for their program status do not count.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
-     - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH, STRIPES_SEALED, COPY_FORWARDS and ERASED_ROWS read zero. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, and some fields of the others are zero. RECLAIM_LOW and INJECT have no effect.
+     - RECLAIM_COPIES and COPY_FORWARDS read zero, because reclaim and the copy forward are not built. A line closed for a rebuild or merged with a staged rebuilt line counts in CLOSE_FLUSH. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, because trace capture has no LUTs left for them, and some fields of the others are zero. RECLAIM_LOW and INJECT have no effect.
    * - Each unit meets its LUT budget (Logic and memory).
-     - The register bus needs 586 LUTs where the transaction layer leaves 258, the selector and scheduler with the buffer's loads and fills 11,846 of 5,000, and the stripe builder 32 block RAMs of 24.
+     - The register bus needs 598 LUTs where the transaction layer leaves 258, trace capture with the USB bridge 2,523 LUT sites of 2,500, the selector and scheduler with the buffer's loads and fills 11,846 of 5,000, and the stripe builder 32 block RAMs of 24.

@@ -759,3 +759,87 @@ Trace records as built differ from the Host interface in these points:
 * a records-lost record written by the ring writer after an SDRAM reset (count 1) or by the ring reader after an overrun has a timestamp of zero, and the reader's count saturates at 2^23 - 1,
 * the fields listed as left zero in the specification chapter carry zero,
 * TRACE_WRITTEN and TRACE_SENT are kept over a register-requested core reset, with the ring.
+
+Buffer events to trace capture
+------------------------------
+
+``buffer_core`` reports the events behind the buffer's counters on one port to ``trace_capture``, and the count of erased rows to ``reg_bus``. Every bit of ``buffer_events`` is a pulse from a flip-flop in ``buffer_core``, high for one cycle per event, so no buffer path reaches trace capture in the cycle of the event. At most one event of each bit occurs in a cycle. Stripes can be sealed several at once, so their number comes as a count, ``sealed_count``, from a flip-flop as well. Trace capture registers both again where they enter.
+
+.. list-table:: Event ports of ``buffer_core``, all on ``core_clk``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``buffer_events[10:0]``
+     - out
+     - one pulse per event, bits as below
+   * - ``sealed_count[2:0]``
+     - out
+     - stripes sealed in the cycle while at least one of their data positions was not taken, 0 to 6
+   * - ``erased_rows[3:0]``
+     - out
+     - level, bits 1:0 the Erased rows of group 0 and 3:2 those of group 1, 0 to 2 each
+
+.. list-table:: ``buffer_events`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Counter
+     - Event
+   * - 0
+     - FILL_READS
+     - the map entry of a fill's old copy arrives with the valid bit set, so the line is filled from flash
+   * - 1
+     - ROW_ERASES
+     - an erase slot ends with every die passed
+   * - 2
+     - ERASE_FAILS
+     - an erase slot ends with a failed die, and its row is retired
+   * - 3
+     - REBUILDS
+     - the rebuild engine hands a rebuilt line or sector to its fill or load
+   * - 4
+     - LOST_LINES
+     - a rebuild for a fill ends with an uncorrectable member
+   * - 5
+     - RECLAIM_COPIES
+     - ``reclaim_copy``, tied low until reclaim is built
+   * - 6
+     - CLOSE_COMPLETE
+     - a slot leaves Open, closed by selector priority 1
+   * - 7
+     - CLOSE_PRESSURE
+     - a slot leaves Open, closed for space (priority 3a)
+   * - 8
+     - CLOSE_IDLE
+     - a slot leaves Open, closed as the idle last member of the oldest stripe (priority 3b)
+   * - 9
+     - CLOSE_FLUSH
+     - a slot leaves Open, closed by the flush interval or by its flush mark (priority 4)
+   * - 10
+     - COPY_FORWARDS
+     - ``copy_forward``, tied low until the copy forward after a parity failure is built
+
+A slot leaves Open only through the close that the selector asks for in the cycle before, so ``buffer_core`` takes the cause from the selector's ``close_cause`` of that cycle (0 complete, 1 pressure, 2 idle, 3 flush). A line closed for a rebuild, or merged with a staged line, carries the flush mark, so it counts in CLOSE_FLUSH. ``reclaim_start``, ``reclaim_done``, ``reclaim_copy`` and ``copy_forward`` are wires in ``buffer_core`` tied low, for the reclaim and copy-forward logic to drive. The port carries no fields of the buffer's trace records (codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43``), because trace capture has no LUTs left for them (see the specification, chapter Register bus and trace capture, section Resources).
+
+The pulses come from these one-cycle outputs of the buffer's units, which ``buffer_core`` registers once more.
+
+.. list-table:: Event outputs inside ``buffer_core``
+   :header-rows: 1
+
+   * - Unit
+     - Output
+     - Meaning
+   * - ``buffer_select``
+     - ``close_cause[1:0]``
+     - cause of the close asked for with ``close_slot``
+   * - ``buffer_sched``
+     - ``stripe_sealed[ACCS-1:0]``
+     - a stripe still taking data lines is sealed or frozen for a rebuild, and its last data line is not taken in that cycle
+   * - ``buffer_rows`` (through ``buffer_sched``)
+     - ``row_erased``, ``row_retired``, ``erased_rows[3:0]``
+     - an erase slot ends passed or failed, and the Erased slots of each group
+   * - ``buffer_reads``
+     - ``fill_read``, ``rebuild_done``
+     - a fill's map entry is valid, and the rebuild engine hands over its result

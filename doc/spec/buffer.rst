@@ -568,6 +568,5 @@ Not built
 * An erase that a flash reset cuts reports a failure and retires its row instead of being issued again.
 * An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
 * Reclaim. Nothing copies the live lines of a row forward, so a row is erased only once every line in it has been written again elsewhere, and a log that fills with live lines stops taking new stripes (``dr10_log_wrap`` fails). The reverse-map reads and RECLAIM_LOW are unused.
-* Erases are not counted for ROW_ERASES and ERASED_ROWS.
 * Reverse-map words are written for data lines only, not for parity and pad lines.
-* The closes and seals are not counted for the registers (CLOSE_COMPLETE and the others), and no trace events are produced.
+* No trace events are produced for lines, stripes, rebuilds and erases. Their counters have sources (the Unit interfaces, section Buffer events to trace capture).
