@@ -53,7 +53,7 @@ A write to CONTROL acts on every bit set. The domain reset requests leave the co
    * - USB_RESET
      - the USB request for 16 cycles, 256 cycles (4.7 us) after the write, so that the answer to the write leaves the bridge first
    * - COUNTERS_CLEAR
-     - clears every event counter within 16 cycles, and LINES_LOST
+     - clears every event counter within 29 cycles, and LINES_LOST
    * - TRACE_CLEAR
      - empties the record FIFO and the readout FIFO, and clears the ring writer and reader, TRACE_WRITTEN and TRACE_SENT
 
