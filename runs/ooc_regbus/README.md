@@ -217,3 +217,42 @@ The twelfth, a record FIFO output that never empties (`record_repeat`), had been
 Events reach the counters a cycle later than before, so a counter now lags an event at the core's ports by up to 17 cycles, one more than the Host interface states, and a channel counter also waits while earlier channel events are looked up.
 
 Not done: the whole-device placement of these commits, so the routed `core_clk` figure of trace capture in the full design is not known yet. Paths after the boundary registers still have up to about seven LUT levels where they stay inside trace capture (the owed link records through the rare-event pick, the counter scan). They are short only while the placer keeps the boundary registers next to their loads, as it does out of context.
+
+## Buffer event counters
+
+Twelve counters and ERASED_ROWS read zero because the buffer reported none of their events. The buffer now gives trace capture a registered event port (`buffer_events`, `sealed_count`), and the counter scan grew from 16 to 28 entries, one per register, in the same 16 x 32 block RAM widened to 32 entries. No block RAM was free for a second scan, and the single scan keeps the count at 8 block RAMs. The price is the lag: a counter is visited every 28 cycles, so host counters now lag by 29 cycles (17 before), channel counters by 32 and TRACE_DROPS by 33. The Host interface and the register bus chapter give the new figures.
+
+The first version (commit 35eb7f7) took 2,481 LUT equivalents and 2,627 LUT sites, 181 sites over the budget. Most of it was the pending counts: each was a carry chain with a clear in front and a 5-bit compare of the scan position. Commit 16405bd selects and clears them with a one-hot copy of the scan (28 flip-flops, no decoders) and steps single-event counts with a ripple of LUTs, which also shrank the sixteen counters that were there before.
+
+| Block | Item | e426ef1 | 35eb7f7 | 16405bd | Budget or target |
+|---|---|---|---|---|---|
+| reg_bus | LUT equivalents / LUT sites | 558 / | 560 / 598 | 560 / 598 | 176 |
+| trace + usb_fifo | LUT equivalents / LUT sites | 2,328 / 2,446 | 2,481 / 2,627 | 2,413 / 2,523 | 2,500 |
+| trace + usb_fifo | flip-flops, block RAMs | 2,756, 8 | 2,815, 8 | 2,843, 8 | 8 block RAMs |
+| trace + usb_fifo | `core_clk`, `sdram_clk`, `usb_clk` Fmax | 104.5, 154.2, 107.8 MHz | 101.0, 150.7, 127.3 MHz | 109.7, 148.2, 115.1 MHz | 73, 133, 80 MHz |
+| trace + usb_fifo + sdram_ctrl | `core_clk`, `sdram_clk`, `usb_clk` Fmax | 103.6, 139.6, 118.9 MHz | 104.3, 141.0, 118.5 MHz | 113.5, 135.6, 126.4 MHz | 73, 133, 80 MHz |
+
+```
+trace capture and USB bridge: LUT4 1955, CCU2C 181, DPR16X4 16, FF 2843, DP16KD 8, LUT equivalents 2413 (budget 2500 LUTs, 8 block RAMs)
+== nextpnr-ecp5: trace
+Info:           TRELLIS_COMB:    2523/  83640     3%
+Info: Max frequency for clock  'sd_clk': 148.21 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'usb_clk': 115.09 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock     'clk': 109.67 MHz (PASS at 73.00 MHz)
+```
+
+Trace capture with the USB bridge is within its budget by the script's measure (2,413 LUT equivalents) and 23 LUT sites over it after packing. Two more changes in a copy, the scan step as a LUT ripple and an OR in place of the link entry multiplexer, saved only 4 LUT equivalents and were dropped. The buffer's trace records (codes 0x10 to 0x43) are therefore not built, and the event port carries no record fields. The worst `core_clk` path of the block alone is no longer the counter scan but the record FIFO's write pointer through the full flag and the grant into the drop count of a replaced channel record (9.1 ns).
+
+Checks on commit 16405bd. The regbus unit testbench gave 6994 passed, 0 failed, with new checks of every buffer event bit (1 to 15 pulses in a row, 6 and 3 seals in two cycles) and of ERASED_ROWS. Two planted faults were run by hand with a copy of `run.sh` that holds only them, and both were caught: the counter read from the wrong entry (`counter_map`, rewritten for the new scan: 6992 passed, 2 failed) and the stripes sealed in one cycle counted as one (`seal_count`, which replaces the TRACE_DROPS fault whose line is gone: 6993 passed, 1 failed, STRIPES_SEALED read 2 where 9 were sealed). The other ten faults of `run.sh --break` were not run again.
+
+`registers_counters` failed on commit 35eb7f7 with two register reads: ROW_ERASES read 2 and REBUILDS 0 where the model expected 0 and 1. The design follows the specification in both. After a pin reset it erases rows before their first use, and those erases end after COUNTERS_CLEAR, while the model has no erase time. A load reads an uncorrectable sector once more before it rebuilds it (the buffer chapter, section Reads), and the injected errors hit only the first read, while the model rebuilt at once. The model now reads a load's uncorrectable sector twice, and the case waits 5 ms before COUNTERS_CLEAR and expects the model's erase count. No other case file changed (`gen_cases.py --check` 22 passed), and `make pytest` gave 82 passed.
+
+| Case (Verilator) | 35eb7f7 | 16405bd |
+|---|---|---|
+| registers_counters | FAIL, 2 reads differ (ROW_ERASES, REBUILDS) | PASS, 14 passed, 91 of 91 reads right |
+| registers_access | PASS, 14 passed | PASS, 14 passed |
+| trace_readout | PASS, 19 passed | PASS, 19 passed |
+| smoke | PASS, 14 passed | PASS, 14 passed |
+| short_mixed | PASS, 14 passed | PASS, 14 passed |
+
+Not checked: the close, seal, fill, erase and rebuild pulses of the buffer against a count of their own in the buffer unit testbench; a nonzero ROW_ERASES, ERASE_FAILS, FILL_READS, LOST_LINES, CLOSE_PRESSURE or CLOSE_IDLE in any top-level case; the whole-device placement with the new port.
