@@ -409,6 +409,10 @@ def registers_counters(case):
     case.bit_errors(1, 17)
     case.load(line_address(0x1500, 90))
     case.wait_idle()
+    case.comment("three chunks of the first line again: the flush interval closes it, and a "
+                 "fill reads the rest from flash")
+    write_line(case, 0x1500, range(3))
+    case.wait_idle()
 
     stats = Counter({key: value - stats_before.get(key, 0)
                      for key, value in case.device.stats.items()})

@@ -254,7 +254,7 @@ The register and trace cases are written by ``model/gen_register_cases.py``, whi
    * - ``registers_intervals``
      - both intervals off (a partial line stays Open for 800 us), FLUSH_INTERVAL of 640 cycles (the line closes, its stripe stays open), IDLE_INTERVAL back at 1,100 cycles (the stripe is sealed), and the idle close of a last Open member, each seen in SLOTS and ACCUMULATORS
    * - ``registers_counters``
-     - COUNTERS_CLEAR, then two complete lines and a partial one closed by a flush, a sector with 5 bit errors and one with 17, and every counter read against the model's counts. A link reset must raise LINK_RESETS by one, and a second COUNTERS_CLEAR must return every counter to zero.
+     - COUNTERS_CLEAR 5 ms after the first load, once the erases that follow power-up are over, then two complete lines and a partial one closed by a flush, a sector with 5 bit errors and one with 17, three chunks of the first line again (a fill from flash), and every counter read against the model's counts. A link reset must raise LINK_RESETS by one, and a second COUNTERS_CLEAR must return every counter to zero.
    * - ``trace_readout``
      - capture of every event class with readout from a cleared ring, stores (a third of them masked) and loads with a USB reset in the readout, then every store, load and response record, the capture-started, domain-reset, flush-started and flush-done records, no link or records-lost record, and TRACE_CLEAR
 

@@ -255,4 +255,6 @@ Checks on commit 16405bd. The regbus unit testbench gave 6994 passed, 0 failed, 
 | smoke | PASS, 14 passed | PASS, 14 passed |
 | short_mixed | PASS, 14 passed | PASS, 14 passed |
 
-Not checked: the close, seal, fill, erase and rebuild pulses of the buffer against a count of their own in the buffer unit testbench; a nonzero ROW_ERASES, ERASE_FAILS, FILL_READS, LOST_LINES, CLOSE_PRESSURE or CLOSE_IDLE in any top-level case; the whole-device placement with the new port.
+The case then gained a rewrite of three chunks of its first line, which the flush interval closes and a fill completes from flash. On commit 16405bd it passes with FILL_READS 1, CLOSE_COMPLETE 2, CLOSE_FLUSH 2, STRIPES_SEALED 2 and PAD_LINES 10 as the model counts them (14 passed, 25.3 ms simulated). The buffer unit testbench passes with the new outputs (`core_lpd1` 350,816 passed, 0 failed, and the other runs as before), and `make synth` of the whole design gives 44,049 LUT equivalents (43,975 before), 32,188 flip-flops and 138 block RAMs, with `check_util.py` passing.
+
+Not checked: the close, seal, fill, erase and rebuild pulses of the buffer against a count of their own in the buffer unit testbench; a nonzero ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, CLOSE_PRESSURE or CLOSE_IDLE in any top-level case; the whole-device placement with the new port.
