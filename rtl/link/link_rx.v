@@ -64,6 +64,7 @@ module link_rx #(
     end
 
     wire [31:0] aligned_word;
+    wire        word_idle, word_train;
     wire        pattern;
 
     link_rx_align #(
@@ -72,13 +73,15 @@ module link_rx #(
     ) align (
         .clk(clk), .rst(rst), .lanes(lanes),
         .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
-        .aligned(aligned), .word(aligned_word), .pattern(pattern)
+        .aligned(aligned), .word(aligned_word),
+        .word_ones(word_train), .word_zeros(word_idle), .pattern(pattern)
     );
 
-    // decode each word as a header one stage ahead of the deframer
+    // decode each word as a header one stage ahead of the deframer; the
+    // alignment flags idle and training words in the same stage
     reg [31:0] word;
     reg [31:0] word_data;
-    reg        type_store, type_masked, type_load, header_ok, word_idle, word_train;
+    reg        type_store, type_masked, type_load, header_ok;
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
@@ -87,8 +90,6 @@ module link_rx #(
             type_masked  <= 1'b0;
             type_load    <= 1'b0;
             header_ok    <= 1'b0;
-            word_idle    <= 1'b1;
-            word_train   <= 1'b0;
         end else begin
             word         <= aligned_word;
             type_store   <= (aligned_word[7:0] == `PC_FT_STORE);
@@ -98,8 +99,6 @@ module link_rx #(
                             (aligned_word[7:0] == `PC_FT_STORE || aligned_word[7:0] == `PC_FT_STORE_MASK ||
                              aligned_word[7:0] == `PC_FT_LOAD ||
                              (aligned_word[7:0] == `PC_FT_HOST_CTRL && aligned_word[31:16] == 16'h0000));
-            word_idle    <= (aligned_word == 32'h0000_0000);
-            word_train   <= (aligned_word == `PC_TRAIN_WORD0);
         end
     end
 

@@ -19,10 +19,15 @@ module link_rx_align #(
 
     output reg        aligned,
     output reg [31:0] word,
+    output reg        word_ones,
+    output reg        word_zeros,
     output reg        pattern
 );
 
     localparam LAST_TAP = 7'd127;
+
+    // the match count of a lane is four bits wide, so MIN_MATCHES is at most 16
+    localparam LAST_MATCH = MIN_MATCHES - 1;
 
     // the state timer ends a state when one of its bits first rises, so the
     // settle, observe and verify lengths are powers of two (plus one cycle)
@@ -54,6 +59,8 @@ module link_rx_align #(
     reg [2:0] step_lane;
     reg [2:0] candidate;
     reg       parity;
+    reg       tap_last, lane_last, candidate_last, steps_done, verify_enough;
+    reg       timer_low;
 
     // every tap sweep only ever increases the delay
     assign delay_direction = 8'h00;
@@ -100,28 +107,30 @@ module link_rx_align #(
     // per-lane run state, read one lane per cycle and written back two
     // cycles later so the arithmetic has a whole cycle
     wire [2:0]  visit = (state == ST_CENTER) ? step_lane : timer[2:0];
-    wire [41:0] run_state;
-    reg  [41:0] read_state;
+    wire [34:0] run_state;
+    reg  [34:0] read_state;
     reg         read_ok;
     reg  [2:0]  read_phase;
     reg  [2:0]  read_lane;
     reg         read_valid;
-    reg  [41:0] write_state;
+    reg  [34:0] write_state;
     reg  [2:0]  write_lane;
     reg         write_valid;
 
-    pc_ram_lut #(.ADDR_W(3), .DATA_W(42)) runs (
+    pc_ram_lut #(.ADDR_W(3), .DATA_W(35)) runs (
         .wclk(clk), .we(write_valid), .waddr(write_lane),
         .wdata(write_state), .raddr(visit), .rdata(run_state)
     );
 
-    wire       run_valid   = read_state[41];
-    wire [2:0] run_phase   = read_state[40:38];
-    wire [6:0] run_start   = read_state[37:31];
-    wire [7:0] run_length  = read_state[30:23];
-    wire [6:0] best_start  = read_state[22:16];
-    wire [7:0] best_length = read_state[15:8];
-    wire [7:0] best_end    = read_state[7:0];
+    // the best run ends at the last tap when best_last is set; the run's
+    // end tap itself is not needed for the centre
+    wire       run_valid   = read_state[34];
+    wire [2:0] run_phase   = read_state[33:31];
+    wire [6:0] run_start   = read_state[30:24];
+    wire [7:0] run_length  = read_state[23:16];
+    wire [6:0] best_start  = read_state[15:9];
+    wire [7:0] best_length = read_state[8:1];
+    wire       best_last   = read_state[0];
 
     // extend the run of clean taps with one phase, keep the longest; the
     // state read at tap zero is left over from the last sweep and ignored
@@ -136,14 +145,14 @@ module link_rx_align #(
     reg  [7:0] next_length;
     reg  [6:0] held_start;
     reg  [7:0] held_length;
-    reg  [7:0] held_end;
+    reg        held_last;
     reg        next_first;
     reg  [2:0] next_lane;
     reg        next_valid;
     wire       new_best = next_first || (next_length > held_length);
 
     // centre inside the eye, or half a bit from the one edge seen
-    wire [6:0] below_end   = best_end[6:0] - HALF_UI_TAPS[6:0];
+    wire [6:0] below_end   = best_length[6:0] - HALF_UI_TAPS[6:0];
     wire [7:0] above_start = {1'b0, best_start} + HALF_UI_TAPS[7:0];
     wire [6:0] middle      = best_start + best_length[7:1];
     reg  [6:0] visit_center;
@@ -155,11 +164,11 @@ module link_rx_align #(
         center_q <= visit_center;
 
     always @(*) begin
-        if (best_start == 7'd0 && best_end[7])
+        if (best_start == 7'd0 && best_last)
             visit_center = 7'd64;
         else if (best_start == 7'd0)
-            visit_center = (best_end > HALF_UI_TAPS[7:0]) ? below_end : 7'd0;
-        else if (best_end[7])
+            visit_center = (best_length > HALF_UI_TAPS[7:0]) ? below_end : 7'd0;
+        else if (best_last)
             visit_center = above_start[7] ? LAST_TAP : above_start[6:0];
         else
             visit_center = middle;
@@ -167,7 +176,7 @@ module link_rx_align #(
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
-            read_state  <= 42'd0;
+            read_state  <= 35'd0;
             read_ok     <= 1'b0;
             read_phase  <= 3'd0;
             read_lane   <= 3'd0;
@@ -178,11 +187,11 @@ module link_rx_align #(
             next_length <= 8'd0;
             held_start  <= 7'd0;
             held_length <= 8'd0;
-            held_end    <= 8'd0;
+            held_last   <= 1'b0;
             next_first  <= 1'b0;
             next_lane   <= 3'd0;
             next_valid  <= 1'b0;
-            write_state <= 42'd0;
+            write_state <= 35'd0;
             write_lane  <= 3'd0;
             write_valid <= 1'b0;
         end else begin
@@ -197,13 +206,13 @@ module link_rx_align #(
             next_length <= new_length;
             held_start  <= best_start;
             held_length <= best_length;
-            held_end    <= best_end;
+            held_last   <= best_last;
             next_first  <= first_tap;
             next_lane   <= read_lane;
             next_valid  <= read_valid;
             write_state <= {next_ok, next_phase, next_start, next_length,
                             new_best ? next_start : held_start, new_best ? next_length : held_length,
-                            new_best ? {1'b0, tap} + 8'd1 : held_end};
+                            new_best ? tap_last : held_last};
             write_lane  <= next_lane;
             write_valid <= next_valid;
         end
@@ -213,7 +222,8 @@ module link_rx_align #(
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
             reg  [11:1] history;
-            reg  [4:0]  agree_count;
+            reg  [3:0]  match_count;
+            reg         enough;
             reg         disagree;
             reg  [2:0]  phase;
             reg         have_phase;
@@ -267,31 +277,36 @@ module link_rx_align #(
 
             assign lane_hit[lane] = seen;
 
+            // Count every match and flag any phase other than the first. A
+            // disagreement fails the lane anyway, so the count of all matches
+            // stands for the count of agreeing ones and stops at 16.
             always @(posedge clk or posedge block_rst) begin
                 if (block_rst) begin
-                    agree_count <= 5'd0;
+                    match_count <= 4'd0;
+                    enough      <= 1'b0;
                     disagree    <= 1'b0;
                     phase       <= 3'd0;
                     have_phase  <= 1'b0;
                 end else if (clear_observe) begin
-                    agree_count <= 5'd0;
+                    match_count <= 4'd0;
+                    enough      <= 1'b0;
                     disagree    <= 1'b0;
                     have_phase  <= 1'b0;
                 end else if (observing && seen) begin
+                    if (!enough) begin
+                        match_count <= match_count + 4'd1;
+                        enough      <= (match_count == LAST_MATCH[3:0]);
+                    end
                     if (!have_phase) begin
-                        phase       <= seen_phase;
-                        have_phase  <= 1'b1;
-                        agree_count <= 5'd1;
-                    end else if (seen_phase == phase) begin
-                        if (agree_count != 5'd31)
-                            agree_count <= agree_count + 5'd1;
-                    end else begin
+                        phase      <= seen_phase;
+                        have_phase <= 1'b1;
+                    end else if (seen_phase != phase) begin
                         disagree <= 1'b1;
                     end
                 end
             end
 
-            assign lane_ok[lane]             = have_phase && (agree_count >= MIN_MATCHES) && !disagree;
+            assign lane_ok[lane]             = enough && !disagree;
             assign lane_phase[3*lane +: 3]   = phase;
 
 
@@ -316,21 +331,10 @@ module link_rx_align #(
                                      (state == ST_STEP_HIGH && step_lane == lane && steps_left != 7'd0);
             end
 
-            // delayed nibble of this lane, picked by a case so that no
-            // subtraction sits in front of the word register
-            reg [3:0] delayed;
-            always @(*) begin
-                case (skew)
-                    3'd0:    delayed = history[11:8];
-                    3'd1:    delayed = history[10:7];
-                    3'd2:    delayed = history[9:6];
-                    3'd3:    delayed = history[8:5];
-                    3'd4:    delayed = history[7:4];
-                    3'd5:    delayed = history[6:3];
-                    3'd6:    delayed = history[5:2];
-                    default: delayed = history[4:1];
-                endcase
-            end
+            // delay this lane by four, two and one bits in turn
+            wire [6:0] shift_four = skew[2] ? history[7:1] : history[11:5];
+            wire [4:0] shift_two  = skew[1] ? shift_four[4:0] : shift_four[6:2];
+            wire [3:0] delayed    = skew[0] ? shift_two[3:0] : shift_two[4:1];
 
             assign deskewed[4*lane+3 -: 4] = delayed;
         end
@@ -345,8 +349,8 @@ module link_rx_align #(
                 word_next[8*byte_index + bit_index] = deskewed[4*bit_index + byte_index];
     end
 
-    // classify the deskewed words, two cycles late, while verifying
-    reg  [3:0] byte_ones, byte_zeros;
+    // classify the deskewed words, two cycles late, while verifying; the
+    // deframer takes the whole-word flags for its idle and training words
     reg  [2:0] byte_same;
     reg        seen_training;
     reg        seen_split;
@@ -354,20 +358,18 @@ module link_rx_align #(
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
-            byte_ones     <= 4'd0;
-            byte_zeros    <= 4'd0;
+            word_ones     <= 1'b0;
+            word_zeros    <= 1'b0;
             byte_same     <= 3'd0;
             seen_training <= 1'b0;
             seen_split    <= 1'b0;
         end else begin
-            for (b = 0; b < 4; b = b + 1) begin
-                byte_ones[b]  <= (word[8*b +: 8] == 8'hFF);
-                byte_zeros[b] <= (word[8*b +: 8] == 8'h00);
-            end
+            word_ones  <= (word == 32'hFFFF_FFFF);
+            word_zeros <= (word == 32'h0000_0000);
             for (b = 1; b < 4; b = b + 1)
                 byte_same[b-1] <= (word[8*b +: 8] == word[7:0]);
-            seen_training <= (&byte_ones) || (&byte_zeros);
-            seen_split    <= (&byte_same) && !(&byte_ones) && !(&byte_zeros);
+            seen_training <= word_ones || word_zeros;
+            seen_split    <= (&byte_same) && !word_ones && !word_zeros;
         end
     end
 
@@ -377,9 +379,6 @@ module link_rx_align #(
     // Compares that the steps test are kept as flags, so every transition
     // reads registers only. A lagging flag is used only where its value
     // has been still for at least two cycles.
-    reg       tap_last, lane_last, candidate_last, steps_done, verify_enough;
-    reg       timer_low;
-
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
             tap_last       <= 1'b0;
