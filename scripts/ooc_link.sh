@@ -122,7 +122,7 @@ grep -E '"(rx_clk|rx_data\[[0-7]\]|tx_clk|tx_data\[[0-7]\]|osc_25m)"' "$pins" > 
 # synthesize
 echo "ooc_link: synthesizing"
 yosys -l yosys.log -q -p "read_verilog -I$root/rtl/include \
-    $root/rtl/link/*.v $root/rtl/lib/pc_async_fifo.v $root/rtl/fpga/cells/*.v \
+    $root/rtl/link/*.v $root/rtl/lib/pc_async_fifo.v $root/rtl/lib/pc_block_reset.v $root/rtl/fpga/cells/*.v \
     $root/rtl/fpga/link_phy_rx.v $root/rtl/fpga/link_phy_tx.v link_ooc_top.v; \
     synth_ecp5 -nowidelut -top link_ooc_top -json link.json; tee -o stat.txt stat"
 

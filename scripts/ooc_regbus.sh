@@ -173,7 +173,7 @@ endmodule
 EOF
 
 CELLS="$ROOT/rtl/fpga/cells/pc_ram_2p.v $ROOT/rtl/fpga/cells/pc_ram_lut.v $ROOT/rtl/fpga/cells/pc_sync.v $ROOT/rtl/fpga/cells/pc_reset_sync.v"
-LIB="$ROOT/rtl/lib/pc_async_fifo.v $ROOT/rtl/lib/pc_sync_fifo.v"
+LIB="$ROOT/rtl/lib/pc_async_fifo.v $ROOT/rtl/lib/pc_sync_fifo.v $ROOT/rtl/lib/pc_block_reset.v"
 
 echo "== yosys: reg_bus"
 yosys -q -l reg_yosys.log -p "read_verilog -I$ROOT/rtl/include $ROOT/rtl/core/reg_bus.v $CELLS; synth_ecp5 -nowidelut -top reg_bus -json reg.json; tee -q -o reg_stat.txt stat"

@@ -81,7 +81,7 @@ yosys -q -l txn_yosys.log -p "read_verilog -I$ROOT/rtl/include $ROOT/rtl/core/tx
     || { echo "FAIL: yosys txn_layer"; exit 1; }
 
 echo "== yosys: map_cache + sdram_ctrl"
-yosys -q -l map_yosys.log -p "read_verilog -I$ROOT/rtl/include map_ooc_top.v $ROOT/rtl/map/map_cache.v $ROOT/rtl/map/sdram_ctrl.v $ROOT/rtl/lib/pc_async_fifo.v $CELLS; synth_ecp5 -nowidelut -top map_ooc_top -json map.json; tee -q -o map_stat.txt stat" \
+yosys -q -l map_yosys.log -p "read_verilog -I$ROOT/rtl/include map_ooc_top.v $ROOT/rtl/map/map_cache.v $ROOT/rtl/map/sdram_ctrl.v $ROOT/rtl/lib/pc_async_fifo.v $ROOT/rtl/lib/pc_block_reset.v $CELLS; synth_ecp5 -nowidelut -top map_ooc_top -json map.json; tee -q -o map_stat.txt stat" \
     || { echo "FAIL: yosys map_cache + sdram_ctrl"; exit 1; }
 
 # Clock constraints, a third above the operating frequencies

@@ -49,19 +49,10 @@ module link_rx #(
     localparam KIND_LOAD    = 2'd2;
     localparam KIND_CONTROL = 2'd3;
 
-    // Take the domain reset through a register of this block's own, so the
-    // wide reset net starts next to the flip-flops it releases. The copy
-    // releases a cycle after the domain reset, and keep stops Yosys from
-    // merging it with the copies of other blocks.
-    reg block_rst;
+    // release this block from a reset register of its own
+    wire block_rst;
 
-    (* keep *)
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            block_rst <= 1'b1;
-        else
-            block_rst <= 1'b0;
-    end
+    pc_block_reset local_reset (.clk(clk), .rst(rst), .block_rst(block_rst));
 
     wire [31:0] aligned_word;
     wire        word_idle, word_train;

@@ -38,19 +38,10 @@ module link_tx #(
     localparam S_PREFETCH = 3'd3;
     localparam S_RESPONSE = 3'd4;
 
-    // Take the domain reset through a register of this block's own, so the
-    // wide reset net starts next to the flip-flops it releases. The copy
-    // releases a cycle after the domain reset, and keep stops Yosys from
-    // merging it with the copies of other blocks.
-    reg block_rst;
+    // release this block from a reset register of its own
+    wire block_rst;
 
-    (* keep *)
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            block_rst <= 1'b1;
-        else
-            block_rst <= 1'b0;
-    end
+    pc_block_reset local_reset (.clk(clk), .rst(rst), .block_rst(block_rst));
 
     reg  [2:0]  state;
     reg  [4:0]  index;

@@ -113,19 +113,10 @@ module sdram_ctrl #(
         .rd_valid(map_rsp_valid), .rd_level()
     );
 
-    // Take the domain reset through a register of this block's own, so the
-    // wide reset net starts next to the flip-flops it releases. The copy
-    // releases a cycle after the domain reset, and keep stops Yosys from
-    // merging it with the copies of other blocks.
-    reg block_rst;
+    // release this block from a reset register of its own
+    wire block_rst;
 
-    (* keep *)
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            block_rst <= 1'b1;
-        else
-            block_rst <= 1'b0;
-    end
+    pc_block_reset local_reset (.clk(clk), .rst(rst), .block_rst(block_rst));
 
     // Initialization and refresh sequencer
     localparam S_WAIT = 3'd0;

@@ -13,7 +13,7 @@ command -v iverilog >/dev/null || { echo "regbus: iverilog not found"; exit 1; }
 command -v vvp >/dev/null || { echo "regbus: vvp not found"; exit 1; }
 
 TOP=tb/unit/regbus/tb_regbus.sv
-SOURCES="rtl/core/reg_bus.v rtl/core/trace_capture.v rtl/usb/usb_fifo.v rtl/map/sdram_ctrl.v rtl/fpga/sdram_io.v
+SOURCES="rtl/core/reg_bus.v rtl/core/trace_capture.v rtl/usb/usb_fifo.v rtl/map/sdram_ctrl.v rtl/lib/pc_block_reset.v rtl/fpga/sdram_io.v
  rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v
  rtl/fpga/cells/pc_ram_2p.v rtl/fpga/cells/pc_ram_lut.v rtl/fpga/cells/pc_sync.v rtl/fpga/cells/pc_reset_sync.v
  sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v sim/ecp5/IFS1P3DX.v sim/ecp5/BB.v

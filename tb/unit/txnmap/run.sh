@@ -15,7 +15,7 @@ command -v iverilog >/dev/null || { echo "txnmap: iverilog not found"; exit 1; }
 MODELS="sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v sim/ecp5/IFS1P3DX.v sim/ecp5/BB.v"
 CELLS="rtl/fpga/cells/pc_ram_2p.v rtl/fpga/cells/pc_ram_lut.v rtl/fpga/cells/pc_sync.v rtl/fpga/cells/pc_reset_sync.v"
 TXN_SRC="rtl/core/txn_layer.v rtl/lib/pc_sync_fifo.v"
-MAP_SRC="rtl/map/map_cache.v rtl/map/sdram_ctrl.v rtl/fpga/sdram_io.v rtl/lib/pc_async_fifo.v tb/models/sdram_model.v"
+MAP_SRC="rtl/map/map_cache.v rtl/map/sdram_ctrl.v rtl/lib/pc_block_reset.v rtl/fpga/sdram_io.v rtl/lib/pc_async_fifo.v tb/models/sdram_model.v"
 USB_SRC="rtl/usb/usb_fifo.v rtl/lib/pc_sync_fifo.v tb/models/usb_host.v"
 
 passed=0
