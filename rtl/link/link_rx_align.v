@@ -301,16 +301,20 @@ module link_rx_align #(
             assign lane_phase[3*lane +: 3]   = phase;
 
 
-            // place this lane on the arc that starts at the candidate phase
-            wire [2:0] distance = phase - candidate;
-            assign lane_in_arc[lane]   = (distance <= 3'd3);
-            assign lane_at_start[lane] = (distance == 3'd0);
+            // Place this lane on the arc that starts at the candidate phase.
+            // On the arc, (phase - candidate) mod 8 + candidate mod 4 reduces to
+            // the low phase bits, plus four where they are below the
+            // candidate's, so the skew needs no adder.
+            wire wraps = (phase[1:0] < candidate[1:0]);
+
+            assign lane_in_arc[lane]   = !(phase[2] ^ candidate[2] ^ wraps);
+            assign lane_at_start[lane] = (phase == candidate);
 
             always @(posedge clk or posedge block_rst) begin
                 if (block_rst)
                     skew <= 3'd0;
                 else if (take_arc)
-                    skew <= distance + {1'b0, candidate[1:0]};
+                    skew <= {wraps, phase[1:0]};
             end
 
             // step every delay line during the sweep, then one lane at a time to
