@@ -397,6 +397,39 @@ Clock crossings
 
 A crossed Gray count wider than four bits is converted back to binary in two registered steps of one LUT level each, the parity of each bit's nibble from that bit up and then the parities of the nibbles above it, so the binary count follows the source four destination edges after it changes. The 4-bit counts need only the first step and follow after three edges. A toggle handshake sends a value and waits for its acknowledgement before the next. The source holds its data until its next send, so a send that arrives while one is in flight is launched later with the newest value. For the host control message the resend flag of every merged message is kept. The receiving side ignores the toggle for three cycles after its own reset and, for the host control message, while the link is down, so a reset of one side alone never delivers a stale value.
 
+Size
+----
+
+The specification gives the host link, its framing and the speed bridge 3,500 LUTs and 6 block RAMs. The block RAMs are the ingress bridge (4) and the replay buffer (2). The LUT4 figures below come from a synthesis of ``host_link`` on commit ``9977a2f`` with ``synth_ecp5 -nowidelut -noflatten``, counting a CCU2C as two LUT4 and a distributed RAM as six, as nextpnr does.
+
+.. list-table:: LUT4 by block
+   :header-rows: 1
+
+   * - Block
+     - LUT4
+   * - ``link_rx_align``
+     - 687
+   * - ``link_core``
+     - 523
+   * - ``link_tx``
+     - 517
+   * - ``link_rx`` without the alignment and its CRC
+     - 402
+   * - ingress bridge (``pc_async_fifo``)
+     - 268
+   * - ``link_crc32``, receive and transmit
+     - 344
+   * - Gray crossings and mailboxes
+     - 170
+   * - staging ring and lane run state (distributed RAM)
+     - 162
+   * - ``host_link`` itself and the block RAM wrappers
+     - 37
+   * - total
+     - 3,110
+
+The flattened out-of-context netlist of the same commit has 3,299 LUT4, so 201 are left. Yosys's mapper moves the flat figure by up to about 125 LUT4 with changes that leave the logic alone, so you should read a change of that size as noise and compare the per-block figures.
+
 Verification
 ------------
 

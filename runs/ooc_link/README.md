@@ -29,6 +29,8 @@ Out of context nextpnr routes no clock on the global network. Every clock reache
 | CRC compared on every word | 3591 | 2510 | 6 | 173.7 | 170.4 | 130.2 |
 | sequence distance registered before it is classified, transmitter decisions on a registered link state | 3562 | 2526 | 6 | 185.4 | 165.8 | 121.1 |
 | distance to the written responses registered | 3422 | 2534 | 6 | 168.7 | 176.4 | 126.0 |
+| short paths for the whole-design placement, a reset register per block (commit `ab93d83`) | 3639 | 2793 | 6 | 177.1 | 171.9 | 143.2 |
+| lane deskew as a shifter, narrower lane and run state, one shared reset register (commit `9977a2f`) | 3299 | 2764 | 6 | 178.7 | 164.2 | 133.4 |
 
 Up to the row of the FIFO change, the transmit figure moved by about 10 MHz between runs with the placement, because its worst path was the replay buffer's output into a flip-flop:
 
@@ -150,6 +152,62 @@ The whole design of commit e825424, with the link and SDRAM RTL of commit cc2011
 
 Placement estimates are not routed figures, and the two trees differ in the regions and in other units, so the table does not separate this work from the regions. `tx_sclk` still misses after placement on seed 1. With `--no-route` nextpnr writes no path report, so the path behind that figure was not seen.
 
+## Size under the budget
+
+On commit `ab93d83` the link took 3,639 LUT4 against the budget of 3,500 (the default seed of that commit gave exactly the figures of the table above). To see where they went, `host_link` was synthesized with `synth_ecp5 -nowidelut -noflatten` and each module counted as nextpnr counts it, one per LUT4, two per CCU2C and six per distributed RAM (`TRELLIS_DPR16X4`, four RAM LUTs and two write LUTs):
+
+| Block | LUT4 before | LUT4 after |
+|---|---|---|
+| `link_rx_align` | 876 | 687 |
+| `link_core` | 523 | 523 |
+| `link_tx` | 478 | 517 |
+| `link_rx` without the alignment and its CRC | 408 | 402 |
+| `pc_async_fifo` (ingress bridge) | 268 | 268 |
+| `link_crc32`, two instances | 344 | 344 |
+| Gray crossings | 141 | 141 |
+| mailboxes | 29 | 29 |
+| `host_link` itself and the block RAM wrappers | 37 | 37 |
+| distributed RAM, staging ring and lane run state | 174 | 162 |
+| total | 3,278 | 3,110 |
+
+The alignment was the largest block, and its lane deskew alone took about 250 LUTs, measured by tying the deskew off. The `case` on the skew mapped to a seven-way multiplexer of about eight LUTs per bit. The changes, none of which moves a cycle or a decision:
+
+- The deskew is a shifter of three steps (four, two and one bits), 16 two-input multiplexers a lane.
+- A lane counts all its matches up to 16 and flags a second phase. A disagreement fails the lane anyway, so the count of all matches stands for the count of agreeing ones, and the five-bit saturating count with its two compares is gone.
+- The run state of a lane keeps the best run's start, length and a flag for a run that reaches the last tap, instead of its end tap. The centre needs only whether the end is tap 127, and for a run from tap 0 the end equals the length. The state is 35 bits instead of 42 (nine distributed RAMs instead of eleven), and the `tap + 1` adder is gone.
+- The skew of a lane, `(phase - a) mod 8 + (a mod 4)` on the arc, equals the low two phase bits plus four where they are below those of `a`. The borrow of that compare also gives the arc test, so the per-lane subtractor and adder are gone. All 64 pairs of phase and candidate were checked against the old arithmetic in Python.
+- The deframer's idle and training word flags were the same compares as the alignment's whole-word flags of the check, in the same cycle. The alignment now exports them.
+
+The nine-line reset register of `link_rx`, `link_rx_align`, `link_tx` and `sdram_ctrl` is now one cell, `rtl/lib/pc_block_reset.v`, with the same `keep` attribute. The flat netlist still has three separate reset flip-flops in the link (deframer, alignment and transmitter), and the SDRAM controller keeps its own. The map unit testbench shows the same 62,691 cycles in its trace phase as its record. `duplicates` on commit `ab93d83` listed the idiom as identical runs (`link_tx.v:45-53 ~ sdram_ctrl.v:120-128`, and the pairs of `link_rx.v`, `link_rx_align.v` and `link_tx.v` around it). On commit `9977a2f` no identical run between these four files is left. The pairs that remain are marked `shape` (port lists, state constants and the declarations around the one-line instance).
+
+The flat count fell further than the sum of the modules, by 340 against 168, because the mapper's result moves with changes that leave the logic alone. The shared reset cell, which maps to the same three flip-flops as the copies, took the flat count from 3,287 to 3,409 on its own, and a `DCCA` on each clock in the wrapper of a trial moved it from 3,299 to 3,422. The margin of 201 LUT4 is larger than any such move seen in this series (up to 125), but a few gates of unrelated change can take a part of it.
+
+Commit `9977a2f`, five seeds (LUT4 3,639 and FF 2,793 before, 3,299 and 2,764 after, 6 block RAMs, in every run). The before columns are those of the table in the section above:
+
+| Seed | rx_sclk before | rx_sclk after | tx_sclk before | tx_sclk after | core_clk before | core_clk after | Hold violations before, after |
+|---|---|---|---|---|---|---|---|
+| default | 177.1 | 178.7 | 171.9 | 164.2 | 143.2 | 133.4 | 29, 35 |
+| 2 | 184.3 | 180.9 | 172.8 | 170.0 | 131.8 | 137.5 | 11, 21 |
+| 3 | 164.0 | 195.1 | 170.4 | 166.3 | 132.7 | 125.6 | 68, 19 |
+| 4 | 174.8 | 178.9 | 169.0 | 170.3 | 136.3 | 140.8 | 24, 37 |
+| 5 | 183.9 | 175.1 | 168.0 | 170.9 | 128.3 | 130.9 | 21, 50 |
+| lowest | 164.0 | 175.1 | 168.0 | 164.2 | 128.3 | 125.6 | |
+
+`rx_sclk` now meets 167 MHz on every seed, with 8 MHz to spare on the worst. `tx_sclk` misses on the default seed and on seed 3, although its RTL is unchanged but for the reset cell. The default seed's path is the replay buffer's block RAM straight into `ram_word`, with no logic at all:
+
+```
+  clk-skew  0.84  0.84 Net tx_sclk (84,22) -> (84,23)
+  clk-to-q  4.26  5.10 Source link.replay.mem.0.1.DOB16
+  routing   0.99  6.09 Net link.ram_rdata[70] (84,22) -> (84,23)
+  setup     0.00  6.09 Source link.tx.ram_word_TRELLIS_FF_Q_70.M
+```
+
+Seed 3 misses on a path into the transmitter's CRC register through the CRC tree (five LUT levels, 4.53 ns of logic and routing behind 1.48 ns of clock skew). Without the out-of-context skew both paths would pass, but the block RAM path leaves only about 0.7 ns for skew at 167 MHz whatever the placement. That path needs the block RAM's own output register (DP16KD `REGMODE_B` set to `OUTREG`), which `pc_ram_2p` does not offer and Yosys does not infer. Splitting the CRC into a registered data share and the register's share would cut the loop to three levels, but the same split cost 126 LUTs on the receive side earlier, so it was not tried again here.
+
+Every hold violation shown in the five runs has 0.55 to 2.65 ns of negative clock skew and at least 0.33 ns of slack without it, the worst slack being -0.77 ns. nextpnr shows 10 of 19 to 50 per run. A trial with a `DCCA` on each of the three clocks in the wrapper and `--router router2` failed to route `core_clk` (`Failed to route arc 0.0 of net 'core_gclk'`) and was not kept.
+
+Commit `9977a2f` also passes the link unit testbench (35 passed, 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames), the CRC testbench (11 passed), the txnmap unit testbench, lint, and the cases `smoke`, `dr01_clock_loss` (retrained 98.8 us after the clock's return), `dr11_link_reset_ingress` and `rv04_word_slip_retrain` under Verilator.
+
 ## Not met
 
-`scripts/ooc_link.sh` still exits with status 1, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above), and the LUT count is over the budget of 3,500. It was already over on commit a5ba281 (3570), and this work adds 69 (3639), mostly in the two-step Gray conversions, the push register's control and the transmitter's registered decisions. The count moves by up to 200 between netlists of nearly the same RTL. `rx_sclk` misses its out-of-context target on one seed of five. The remaining deep paths are local to one block: the alignment's sequencing (six LUT levels), the CRC compare and update in the deframer (up to six LUT levels between `word`, `crc` and `crc_good`), the staging write address, and the transmitter's CRC. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,299 of 3,500), and `rx_sclk` meets its target on all five seeds. `tx_sclk` misses on two of five (164.2 and 166.3 MHz), on the block RAM output into `ram_word` and on the transmitter's CRC loop, each behind 0.84 to 1.48 ns of clock skew. Before this work it met on all five seeds with the same transmit RTL, so which seeds miss is decided by the placement. The remaining deep paths are local to one block: the transmitter's CRC, the CRC compare and update in the deframer, and the staging write address. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
