@@ -70,19 +70,16 @@ module link_rx #(
 
     // decode each word as a header one stage ahead of the deframer; the
     // alignment flags idle and training words in the same stage
-    reg [31:0] word;
     reg [31:0] word_data;
     reg        type_store, type_masked, type_load, header_ok;
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
-            word         <= 32'd0;
             type_store   <= 1'b0;
             type_masked  <= 1'b0;
             type_load    <= 1'b0;
             header_ok    <= 1'b0;
         end else begin
-            word         <= aligned_word;
             type_store   <= (aligned_word[7:0] == `PC_FT_STORE);
             type_masked  <= (aligned_word[7:0] == `PC_FT_STORE_MASK);
             type_load    <= (aligned_word[7:0] == `PC_FT_LOAD);
@@ -93,8 +90,7 @@ module link_rx #(
         end
     end
 
-    // Keep a second copy of the word, without reset so it is not merged, for the
-    // staging data and the header fields. The CRC tree alone then loads word.
+    // register the word for the staging data and the header fields
     always @(posedge clk)
         word_data <= aligned_word;
 
@@ -103,7 +99,7 @@ module link_rx #(
     reg [1:0]   kind;
     reg [4:0]   index;
     reg [4:0]   last_index;
-    reg [31:0]  crc;
+    reg [31:0]  mixed;
     reg [15:0]  seq;
     reg [31:0]  address;
     reg [3:0]   data_count;
@@ -128,10 +124,13 @@ module link_rx #(
     reg [4:0]   commit_ptr;
     reg [4:0]   copy_ptr;
 
-    // running CRC, held at its initial value between frames
+    // Keep the running CRC summed with the word that enters it next (mixed is
+    // crc ^ word), so the register loop is the CRC matrix alone and the word
+    // joins at its last level. The CRC is held at its initial value between
+    // frames, and a frame's last word matches when mixed is all ones.
     wire [31:0] crc_next;
 
-    link_crc32 crc_unit (.crc_in(crc), .data(word), .crc_out(crc_next));
+    link_crc32 crc_unit (.crc_in(mixed), .data(32'd0), .crc_out(crc_next));
 
     reg         at_last;
     wire [25:0] chunk      = address[31:6];
@@ -180,7 +179,7 @@ module link_rx #(
             kind       <= KIND_STORE;
             index      <= 5'd0;
             last_index <= 5'd0;
-            crc        <= 32'hFFFF_FFFF;
+            mixed      <= 32'hFFFF_FFFF;
             seq        <= 16'd0;
             address    <= 32'd0;
             data_count <= 4'd0;
@@ -218,11 +217,12 @@ module link_rx #(
                 entry_data[71:64] <= data_count[1] ? data_side[15:8] : data_side[7:0];
             else
                 entry_data[71:64] <= side_high;
-            crc        <= ((in_frame && !at_last) || (!in_frame && header_ok && aligned)) ? crc_next : 32'hFFFF_FFFF;
+            mixed      <= (((in_frame && !at_last) || (!in_frame && header_ok && aligned)) ? crc_next : 32'hFFFF_FFFF) ^
+                          aligned_word;
 
             // the CRC verdict is formed on the last word and registered, so the
             // frame outcome starts from registers only
-            crc_good <= at_last && aligned && (word == ~crc);
+            crc_good <= at_last && aligned && (&mixed);
 
             if (!aligned) begin
                 in_frame <= 1'b0;

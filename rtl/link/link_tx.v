@@ -359,12 +359,16 @@ module link_tx #(
     reg         frame_q;
     reg         crc_slot_q;
 
-    // the CRC rests at its initial value outside frames, the last slot carries it
-    reg  [31:0] crc;
+    // Keep the CRC summed with the word that enters it next (mixed = crc ^ word_q),
+    // so the register loop is the CRC matrix alone and the word joins at its
+    // last level. The CRC rests at its initial value outside frames, and the
+    // last slot carries it.
+    reg  [31:0] mixed;
     wire [31:0] crc_next;
 
-    link_crc32 crc_unit (.crc_in(crc), .data(word_q), .crc_out(crc_next));
+    link_crc32 crc_unit (.crc_in(mixed), .data(32'd0), .crc_out(crc_next));
 
+    wire [31:0] crc      = mixed ^ word_q;
     wire [31:0] word_out = crc_slot_q ? ~crc : word_q;
 
     integer byte_index, bit_index;
@@ -380,13 +384,13 @@ module link_tx #(
             word_q     <= 32'd0;
             frame_q    <= 1'b0;
             crc_slot_q <= 1'b0;
-            crc        <= 32'hFFFF_FFFF;
+            mixed      <= 32'hFFFF_FFFF;
             lanes      <= 32'd0;
         end else begin
             word_q     <= word_next;
             frame_q    <= (state == S_CONTROL && index <= 5'd2) || (state == S_RESPONSE && index <= 5'd18);
             crc_slot_q <= control_end || response_end;
-            crc        <= frame_q ? crc_next : 32'hFFFF_FFFF;
+            mixed      <= (frame_q ? crc_next : 32'hFFFF_FFFF) ^ word_next;
             lanes      <= lanes_next;
         end
     end
