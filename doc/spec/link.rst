@@ -227,7 +227,7 @@ Frame handling
 
 A header is a word whose bits 7:0 are a request or host control type, bits 15:8 zero, and for a host control frame bits 31:16 zero too. Between frames the deframer skips idle words and training words. Any other word is a bad header: it counts as a bad frame, and the deframer then skips words until an idle word or a header, counting one more bad frame for every 20 words skipped.
 
-The CRC register rests at ``0xFFFFFFFF`` between frames and takes each frame word but the last. The last word is compared with the inverted register as it arrives, and the verdict is registered. In the next cycle the outcome is formed from that verdict and other registers (the sequence class, the ring overrun flag, the frame kind and the link state) and registered, and in the cycle after that it moves the expected number, the replay request, the counters and the link state. Only the staging ring's pointers move in the first cycle, because back-to-back masked stores leave the ring no cycle to spare. Their new values are summed in the cycle before, so an accepted frame only loads registers. The distance of the sequence number from the expected number is taken at the third word of a frame, after the outcome of the frame before has been applied, and classified at the fourth.
+The CRC register rests at ``0xFFFFFFFF`` between frames and takes each frame word but the last. The last word is compared with the inverted register as it arrives, and the verdict is registered. The register holds the CRC summed with the word that enters it next, so the loop through it is the CRC matrix alone, and the comparison is a test for all ones. The transmitter's CRC register is kept the same way. In the next cycle the outcome is formed from that verdict and other registers (the sequence class, the ring overrun flag, the frame kind and the link state) and registered, and in the cycle after that it moves the expected number, the replay request, the counters and the link state. Only the staging ring's pointers move in the first cycle, because back-to-back masked stores leave the ring no cycle to spare. Their new values are summed in the cycle before, so an accepted frame only loads registers. The distance of the sequence number from the expected number is taken at the third word of a frame, after the outcome of the frame before has been applied, and classified at the fourth.
 
 .. list-table:: Outcome of a frame with good CRC in state Up
    :header-rows: 1
@@ -400,7 +400,7 @@ A crossed Gray count wider than four bits is converted back to binary in two reg
 Size
 ----
 
-The specification gives the host link, its framing and the speed bridge 3,500 LUTs and 6 block RAMs. The block RAMs are the ingress bridge (4) and the replay buffer (2). The LUT4 figures below come from a synthesis of ``host_link`` on commit ``9977a2f`` with ``synth_ecp5 -nowidelut -noflatten``, counting a CCU2C as two LUT4 and a distributed RAM as six, as nextpnr does.
+The specification gives the host link, its framing and the speed bridge 3,500 LUTs and 6 block RAMs. The block RAMs are the ingress bridge (4) and the replay buffer (2). The LUT4 figures below come from a synthesis of ``host_link`` on commit ``2b60c3e`` with ``synth_ecp5 -nowidelut -noflatten``, counting a CCU2C as two LUT4 and a distributed RAM as six, as nextpnr does.
 
 .. list-table:: LUT4 by block
    :header-rows: 1
@@ -412,12 +412,12 @@ The specification gives the host link, its framing and the speed bridge 3,500 LU
    * - ``link_core``
      - 523
    * - ``link_tx``
-     - 517
+     - 516
    * - ``link_rx`` without the alignment and its CRC
-     - 402
+     - 382
    * - ingress bridge (``pc_async_fifo``)
      - 268
-   * - ``link_crc32``, receive and transmit
+   * - ``link_crc32``, receive and transmit, counted with its data port
      - 344
    * - Gray crossings and mailboxes
      - 170
@@ -426,9 +426,9 @@ The specification gives the host link, its framing and the speed bridge 3,500 LU
    * - ``host_link`` itself and the block RAM wrappers
      - 37
    * - total
-     - 3,110
+     - 3,089
 
-The flattened out-of-context netlist of the same commit has 3,299 LUT4, so 201 are left. Yosys's mapper moves the flat figure by up to about 125 LUT4 with changes that leave the logic alone, so you should read a change of that size as noise and compare the per-block figures.
+Both CRC instances tie their data port to zero, so the flat netlist has fewer CRC LUTs than the table. The flattened out-of-context netlist of the same commit has 3,368 LUT4, so 132 are left. Yosys's mapper moves the flat figure by up to about 125 LUT4 with changes that leave the logic alone, so you should read a change of that size as noise and compare the per-block figures.
 
 Verification
 ------------

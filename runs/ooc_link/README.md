@@ -31,6 +31,7 @@ Out of context nextpnr routes no clock on the global network. Every clock reache
 | distance to the written responses registered | 3422 | 2534 | 6 | 168.7 | 176.4 | 126.0 |
 | short paths for the whole-design placement, a reset register per block (commit `ab93d83`) | 3639 | 2793 | 6 | 177.1 | 171.9 | 143.2 |
 | lane deskew as a shifter, narrower lane and run state, one shared reset register (commit `9977a2f`) | 3299 | 2764 | 6 | 178.7 | 164.2 | 133.4 |
+| CRC registers hold the CRC summed with the next word (commit `2b60c3e`) | 3368 | 2732 | 6 | 175.7 | 178.0 | 138.1 |
 
 Up to the row of the FIFO change, the transmit figure moved by about 10 MHz between runs with the placement, because its worst path was the replay buffer's output into a flip-flop:
 
@@ -160,15 +161,15 @@ On commit `ab93d83` the link took 3,639 LUT4 against the budget of 3,500 (the de
 |---|---|---|
 | `link_rx_align` | 876 | 687 |
 | `link_core` | 523 | 523 |
-| `link_tx` | 478 | 517 |
-| `link_rx` without the alignment and its CRC | 408 | 402 |
+| `link_tx` | 478 | 516 |
+| `link_rx` without the alignment and its CRC | 408 | 382 |
 | `pc_async_fifo` (ingress bridge) | 268 | 268 |
 | `link_crc32`, two instances | 344 | 344 |
 | Gray crossings | 141 | 141 |
 | mailboxes | 29 | 29 |
 | `host_link` itself and the block RAM wrappers | 37 | 37 |
 | distributed RAM, staging ring and lane run state | 174 | 162 |
-| total | 3,278 | 3,110 |
+| total | 3,278 | 3,089 |
 
 The alignment was the largest block, and its lane deskew alone took about 250 LUTs, measured by tying the deskew off. The `case` on the skew mapped to a seven-way multiplexer of about eight LUTs per bit. The changes, none of which moves a cycle or a decision:
 
@@ -180,34 +181,39 @@ The alignment was the largest block, and its lane deskew alone took about 250 LU
 
 The nine-line reset register of `link_rx`, `link_rx_align`, `link_tx` and `sdram_ctrl` is now one cell, `rtl/lib/pc_block_reset.v`, with the same `keep` attribute. The flat netlist still has three separate reset flip-flops in the link (deframer, alignment and transmitter), and the SDRAM controller keeps its own. The map unit testbench shows the same 62,691 cycles in its trace phase as its record. `duplicates` on commit `ab93d83` listed the idiom as identical runs (`link_tx.v:45-53 ~ sdram_ctrl.v:120-128`, and the pairs of `link_rx.v`, `link_rx_align.v` and `link_tx.v` around it). On commit `9977a2f` no identical run between these four files is left. The pairs that remain are marked `shape` (port lists, state constants and the declarations around the one-line instance).
 
-The flat count fell further than the sum of the modules, by 340 against 168, because the mapper's result moves with changes that leave the logic alone. The shared reset cell, which maps to the same three flip-flops as the copies, took the flat count from 3,287 to 3,409 on its own, and a `DCCA` on each clock in the wrapper of a trial moved it from 3,299 to 3,422. The margin of 201 LUT4 is larger than any such move seen in this series (up to 125), but a few gates of unrelated change can take a part of it.
+The flat count does not follow the sum of the modules, because the mapper's result moves with changes that leave the logic alone. The shared reset cell, which maps to the same three flip-flops as the copies, took the flat count from 3,287 to 3,409 on its own. A `DCCA` on each clock in the wrapper of a trial moved it from 3,299 to 3,422, and the CRC change below took 21 LUT4 off the modules but added 69 to the flat count. The margin of 132 LUT4 on commit `2b60c3e` is about the size of the largest such move seen in this series (123), so a few gates of unrelated change can use it up.
 
-Commit `9977a2f`, five seeds (LUT4 3,639 and FF 2,793 before, 3,299 and 2,764 after, 6 block RAMs, in every run). The before columns are those of the table in the section above:
+Commit `9977a2f` carried these changes and the shared reset cell (3,299 LUT4). It met `rx_sclk` on five seeds (175.1 to 195.1 MHz) but missed `tx_sclk` on the default seed (164.2 MHz) and on seed 3 (166.3 MHz), although the transmit RTL was unchanged but for the reset cell. The default seed's path was the replay buffer's block RAM straight into `ram_word`. Seed 3's was the transmitter's CRC register loop, five LUT levels (4.53 ns) behind 1.48 ns of clock skew. Both CRC registers now hold the CRC summed with the word that enters it next (`mixed` is `crc ^ word`). The update becomes `mixed <= M(mixed) ^ next_word` for the CRC matrix `M`, so the loop is the matrix alone and the next word joins at its last level. The transmitter forms `crc` again for its CRC slot from `mixed ^ word_q`, a gate it had anyway, and the receiver's check becomes an all-ones test of `mixed`, so its word register is gone. Both are equal to the old registers in every cycle from reset on, and the link unit testbench's frame and response CRC error cases pass. The per-block count above includes this change (`link_rx` 402 to 382). The `link_crc32` row still counts its data port, which both instances now tie to zero, so the flat netlist has fewer.
+
+Commit `2b60c3e`, five seeds (LUT4 3,639 and FF 2,793 before, 3,368 and 2,732 after, 6 block RAMs, in every run). The before columns are those of the table in the section above:
 
 | Seed | rx_sclk before | rx_sclk after | tx_sclk before | tx_sclk after | core_clk before | core_clk after | Hold violations before, after |
 |---|---|---|---|---|---|---|---|
-| default | 177.1 | 178.7 | 171.9 | 164.2 | 143.2 | 133.4 | 29, 35 |
-| 2 | 184.3 | 180.9 | 172.8 | 170.0 | 131.8 | 137.5 | 11, 21 |
-| 3 | 164.0 | 195.1 | 170.4 | 166.3 | 132.7 | 125.6 | 68, 19 |
-| 4 | 174.8 | 178.9 | 169.0 | 170.3 | 136.3 | 140.8 | 24, 37 |
-| 5 | 183.9 | 175.1 | 168.0 | 170.9 | 128.3 | 130.9 | 21, 50 |
-| lowest | 164.0 | 175.1 | 168.0 | 164.2 | 128.3 | 125.6 | |
+| default | 177.1 | 175.7 | 171.9 | 178.0 | 143.2 | 138.1 | 29, 13 |
+| 2 | 184.3 | 185.8 | 172.8 | 177.5 | 131.8 | 143.2 | 11, 12 |
+| 3 | 164.0 | 191.4 | 170.4 | 170.6 | 132.7 | 141.0 | 68, 20 |
+| 4 | 174.8 | 191.5 | 169.0 | 161.4 | 136.3 | 142.9 | 24, 12 |
+| 5 | 183.9 | 195.9 | 168.0 | 188.9 | 128.3 | 138.9 | 21, 79 |
+| lowest | 164.0 | 175.7 | 168.0 | 161.4 | 128.3 | 138.1 | |
 
-`rx_sclk` now meets 167 MHz on every seed, with 8 MHz to spare on the worst. `tx_sclk` misses on the default seed and on seed 3, although its RTL is unchanged but for the reset cell. The default seed's path is the replay buffer's block RAM straight into `ram_word`, with no logic at all:
+`rx_sclk` meets 167 MHz on every seed, with 8.7 MHz to spare on the worst. `tx_sclk` misses on seed 4 only, and its worst path on seeds 3 and 4 is the block RAM output, with no logic at all:
 
 ```
-  clk-skew  0.84  0.84 Net tx_sclk (84,22) -> (84,23)
-  clk-to-q  4.26  5.10 Source link.replay.mem.0.1.DOB16
-  routing   0.99  6.09 Net link.ram_rdata[70] (84,22) -> (84,23)
-  setup     0.00  6.09 Source link.tx.ram_word_TRELLIS_FF_Q_70.M
+ooc_link: LUT4 3368 of 3500, FF 2732, block RAM 6 of 6
+ERROR: Max frequency for clock  'tx_sclk': 161.37 MHz (FAIL at 167.00 MHz)
+ooc_link: Max frequency for clock  'rx_sclk': 191.53 MHz (PASS at 167.00 MHz)
+  clk-skew  1.04  1.04 Net tx_sclk (91,22) -> (91,25)
+  clk-to-q  4.26  5.31 Source link.replay.mem.0.0.DOB5
+  routing   0.89  6.20 Net link.ram_rdata[23] (91,22) -> (91,25)
+  setup     0.00  6.20 Source link.tx.ram_word_TRELLIS_FF_Q_23.M
 ```
 
-Seed 3 misses on a path into the transmitter's CRC register through the CRC tree (five LUT levels, 4.53 ns of logic and routing behind 1.48 ns of clock skew). Without the out-of-context skew both paths would pass, but the block RAM path leaves only about 0.7 ns for skew at 167 MHz whatever the placement. That path needs the block RAM's own output register (DP16KD `REGMODE_B` set to `OUTREG`), which `pc_ram_2p` does not offer and Yosys does not infer. Splitting the CRC into a registered data share and the register's share would cut the loop to three levels, but the same split cost 126 LUTs on the receive side earlier, so it was not tried again here.
+The block RAM's clock-to-out leaves about 0.7 ns for the route and the skew at 167 MHz, so this path passes or fails with the placement. It needs the block RAM's own output register (DP16KD `REGMODE_B` set to `OUTREG`), which `pc_ram_2p` does not offer and Yosys does not infer. In the whole design the word clock is on the global network and its target is 125 MHz.
 
-Every hold violation shown in the five runs has 0.55 to 2.65 ns of negative clock skew and at least 0.33 ns of slack without it, the worst slack being -0.77 ns. nextpnr shows 10 of 19 to 50 per run. A trial with a `DCCA` on each of the three clocks in the wrapper and `--router router2` failed to route `core_clk` (`Failed to route arc 0.0 of net 'core_gclk'`) and was not kept.
+Every hold violation shown in the five runs has 0.57 to 2.22 ns of negative clock skew and at least 0.41 ns of slack without it, the worst slack being -0.47 ns. nextpnr shows 10 of 12 to 79 per run. A trial with a `DCCA` on each of the three clocks in the wrapper and `--router router2` failed to route `core_clk` (`Failed to route arc 0.0 of net 'core_gclk'`) and was not kept.
 
-Commit `9977a2f` also passes the link unit testbench (35 passed, 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames), the CRC testbench (11 passed), the txnmap unit testbench, lint, and the cases `smoke`, `dr01_clock_loss` (retrained 98.8 us after the clock's return), `dr11_link_reset_ingress` and `rv04_word_slip_retrain` under Verilator.
+Commit `2b60c3e` passes the link unit testbench (35 passed, 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames), the CRC testbench (11 passed) and lint. Commit `9977a2f` passed the same and the txnmap unit testbench, and both passed the cases `smoke`, `dr01_clock_loss` (retrained 98.8 us after the clock's return), `dr11_link_reset_ingress` and `rv04_word_slip_retrain` under Verilator.
 
 ## Not met
 
-`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,299 of 3,500), and `rx_sclk` meets its target on all five seeds. `tx_sclk` misses on two of five (164.2 and 166.3 MHz), on the block RAM output into `ram_word` and on the transmitter's CRC loop, each behind 0.84 to 1.48 ns of clock skew. Before this work it met on all five seeds with the same transmit RTL, so which seeds miss is decided by the placement. The remaining deep paths are local to one block: the transmitter's CRC, the CRC compare and update in the deframer, and the staging write address. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,368 of 3,500 on commit `2b60c3e`), and `rx_sclk` meets its target on all five seeds. `tx_sclk` misses on seed 4 (161.4 MHz) on the replay buffer's block RAM output into `ram_word`, which has no logic and depends on the placement and the out-of-context skew. The remaining deep paths are local to one block: the alignment's lane bookkeeping (the read of a lane's run state), the CRC compare and update in the deframer, and the staging write address. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
