@@ -183,7 +183,7 @@ The nine-line reset register of `link_rx`, `link_rx_align`, `link_tx` and `sdram
 
 The flat count does not follow the sum of the modules, because the mapper's result moves with changes that leave the logic alone. The shared reset cell, which maps to the same three flip-flops as the copies, took the flat count from 3,287 to 3,409 on its own. A `DCCA` on each clock in the wrapper of a trial moved it from 3,299 to 3,422, and the CRC change below took 21 LUT4 off the modules but added 69 to the flat count. The margin of 132 LUT4 on commit `2b60c3e` is about the size of the largest such move seen in this series (123), so a few gates of unrelated change can use it up.
 
-Commit `9977a2f` carried these changes and the shared reset cell (3,299 LUT4). It met `rx_sclk` on five seeds (175.1 to 195.1 MHz) but missed `tx_sclk` on the default seed (164.2 MHz) and on seed 3 (166.3 MHz), although the transmit RTL was unchanged but for the reset cell. The default seed's path was the replay buffer's block RAM straight into `ram_word`. Seed 3's was the transmitter's CRC register loop, five LUT levels (4.53 ns) behind 1.48 ns of clock skew. Both CRC registers now hold the CRC summed with the word that enters it next (`mixed` is `crc ^ word`). The update becomes `mixed <= M(mixed) ^ next_word` for the CRC matrix `M`, so the loop is the matrix alone and the next word joins at its last level. The transmitter forms `crc` again for its CRC slot from `mixed ^ word_q`, a gate it had anyway, and the receiver's check becomes an all-ones test of `mixed`, so its word register is gone. Both are equal to the old registers in every cycle from reset on, and the link unit testbench's frame and response CRC error cases pass. The per-block count above includes this change (`link_rx` 402 to 382). The `link_crc32` row still counts its data port, which both instances now tie to zero, so the flat netlist has fewer.
+Commit `9977a2f` carried these changes and the shared reset cell (3,299 LUT4). It met `rx_sclk` on five seeds (175.1 to 195.1 MHz) but missed `tx_sclk` on the default seed (164.2 MHz) and on seed 3 (166.3 MHz), although the transmit RTL was unchanged but for the reset cell. The default seed's path was the replay buffer's block RAM straight into `ram_word`. Seed 3's ran into the transmitter's CRC register through the CRC tree, five LUT levels (4.53 ns) behind 1.48 ns of clock skew. Both CRC registers now hold the CRC summed with the word that enters it next (`mixed` is `crc ^ word`). The update becomes `mixed <= M(mixed) ^ next_word` for the CRC matrix `M`, so the loop is the matrix alone and the next word joins at its last level. The transmitter forms `crc` again for its CRC slot from `mixed ^ word_q`, a gate it had anyway, and the receiver's check becomes an all-ones test of `mixed`, so its word register is gone. Both are equal to the old registers in every cycle from reset on, and the link unit testbench's frame and response CRC error cases pass. The per-block count above includes this change (`link_rx` 402 to 382). The `link_crc32` row still counts its data port, which both instances now tie to zero, so the flat netlist has fewer.
 
 Commit `2b60c3e`, five seeds (LUT4 3,639 and FF 2,793 before, 3,368 and 2,732 after, 6 block RAMs, in every run). The before columns are those of the table in the section above:
 
@@ -212,8 +212,8 @@ The block RAM's clock-to-out leaves about 0.7 ns for the route and the skew at 1
 
 Every hold violation shown in the five runs has 0.57 to 2.22 ns of negative clock skew and at least 0.41 ns of slack without it, the worst slack being -0.47 ns. nextpnr shows 10 of 12 to 79 per run. A trial with a `DCCA` on each of the three clocks in the wrapper and `--router router2` failed to route `core_clk` (`Failed to route arc 0.0 of net 'core_gclk'`) and was not kept.
 
-Commit `2b60c3e` passes the link unit testbench (35 passed, 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames), the CRC testbench (11 passed) and lint. Commit `9977a2f` passed the same and the txnmap unit testbench, and both passed the cases `smoke`, `dr01_clock_loss` (retrained 98.8 us after the clock's return), `dr11_link_reset_ingress` and `rv04_word_slip_retrain` under Verilator.
+Commit `2b60c3e` passes the link unit testbench (35 passed, 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames), the CRC testbench (11 passed), lint, and the cases `smoke`, `dr01_clock_loss` (retrained 98.8 us after the clock's return), `dr11_link_reset_ingress` and `rv04_word_slip_retrain` under Verilator. The txnmap unit testbench (the same 62,691 cycles in its map testbench's trace phase as its record) and the regbus unit testbench, whose source lists now name the reset cell, pass on it too. Commit `9977a2f` passed the link tests and the cases as well. With the receiver's `mixed` register fed the word a cycle late (`word_data` for `aligned_word`), in a copy of the tree, the link unit testbench reported 17 failed checks, from the initial training on, before it was stopped at 6.6 ms of simulated time (the link never comes up, since no host control frame passes its CRC), so it sees a fault in the new CRC structure.
 
 ## Not met
 
-`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,368 of 3,500 on commit `2b60c3e`), and `rx_sclk` meets its target on all five seeds. `tx_sclk` misses on seed 4 (161.4 MHz) on the replay buffer's block RAM output into `ram_word`, which has no logic and depends on the placement and the out-of-context skew. The remaining deep paths are local to one block: the alignment's lane bookkeeping (the read of a lane's run state), the CRC compare and update in the deframer, and the staging write address. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,368 of 3,500 on commit `2b60c3e`), and `rx_sclk` meets its target on all five seeds. `tx_sclk` misses on seed 4 (161.4 MHz) on the replay buffer's block RAM output into `ram_word`, which has no logic and depends on the placement and the out-of-context skew. The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
