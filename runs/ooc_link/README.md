@@ -179,7 +179,7 @@ The alignment was the largest block, and its lane deskew alone took about 250 LU
 - The skew of a lane, `(phase - a) mod 8 + (a mod 4)` on the arc, equals the low two phase bits plus four where they are below those of `a`. The borrow of that compare also gives the arc test, so the per-lane subtractor and adder are gone. All 64 pairs of phase and candidate were checked against the old arithmetic in Python.
 - The deframer's idle and training word flags were the same compares as the alignment's whole-word flags of the check, in the same cycle. The alignment now exports them.
 
-The nine-line reset register of `link_rx`, `link_rx_align`, `link_tx` and `sdram_ctrl` is now one cell, `rtl/lib/pc_block_reset.v`, with the same `keep` attribute. The flat netlist still has three separate reset flip-flops in the link (deframer, alignment and transmitter), and the SDRAM controller keeps its own. The map unit testbench shows the same 62,691 cycles in its trace phase as its record. `duplicates` on commit `ab93d83` listed the idiom as identical runs (`link_tx.v:45-53 ~ sdram_ctrl.v:120-128`, and the pairs of `link_rx.v`, `link_rx_align.v` and `link_tx.v` around it). On commit `9977a2f` no identical run between these four files is left. The pairs that remain are marked `shape` (port lists, state constants and the declarations around the one-line instance).
+The nine-line reset register of `link_rx`, `link_rx_align`, `link_tx` and `sdram_ctrl` is now one cell, `rtl/lib/pc_block_reset.v`, with the same `keep` attribute. The flat netlist still has three separate reset flip-flops in the link (deframer, alignment and transmitter). `scripts/synth.sh` on commit `2b60c3e` keeps all four in the whole design (those three and the SDRAM controller's) and gives 43,704 LUT equivalents, 32,015 flip-flops and 138 block RAMs, against 43,975, 32,076 and 138 on commit `d3eccb6`. The map unit testbench shows the same 62,691 cycles in its trace phase as its record. `duplicates` on commit `ab93d83` listed the idiom as identical runs (`link_tx.v:45-53 ~ sdram_ctrl.v:120-128`, and the pairs of `link_rx.v`, `link_rx_align.v` and `link_tx.v` around it). On commit `9977a2f` no identical run between these four files is left. The pairs that remain are marked `shape` (port lists, state constants and the declarations around the one-line instance).
 
 The flat count does not follow the sum of the modules, because the mapper's result moves with changes that leave the logic alone. The shared reset cell, which maps to the same three flip-flops as the copies, took the flat count from 3,287 to 3,409 on its own. A `DCCA` on each clock in the wrapper of a trial moved it from 3,299 to 3,422, and the CRC change below took 21 LUT4 off the modules but added 69 to the flat count. The margin of 132 LUT4 on commit `2b60c3e` is about the size of the largest such move seen in this series (123), so a few gates of unrelated change can use it up.
 
