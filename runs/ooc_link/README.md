@@ -29,6 +29,9 @@ Out of context nextpnr routes no clock on the global network. Every clock reache
 | CRC compared on every word | 3591 | 2510 | 6 | 173.7 | 170.4 | 130.2 |
 | sequence distance registered before it is classified, transmitter decisions on a registered link state | 3562 | 2526 | 6 | 185.4 | 165.8 | 121.1 |
 | distance to the written responses registered | 3422 | 2534 | 6 | 168.7 | 176.4 | 126.0 |
+| short paths for the whole-design placement, a reset register per block (commit `ab93d83`) | 3639 | 2793 | 6 | 177.1 | 171.9 | 143.2 |
+| lane deskew as a shifter, narrower lane and run state, one shared reset register (commit `9977a2f`) | 3299 | 2764 | 6 | 178.7 | 164.2 | 133.4 |
+| CRC registers hold the CRC summed with the next word (commit `2b60c3e`) | 3368 | 2732 | 6 | 175.7 | 178.0 | 138.1 |
 
 Up to the row of the FIFO change, the transmit figure moved by about 10 MHz between runs with the placement, because its worst path was the replay buffer's output into a flip-flop:
 
@@ -150,6 +153,67 @@ The whole design of commit e825424, with the link and SDRAM RTL of commit cc2011
 
 Placement estimates are not routed figures, and the two trees differ in the regions and in other units, so the table does not separate this work from the regions. `tx_sclk` still misses after placement on seed 1. With `--no-route` nextpnr writes no path report, so the path behind that figure was not seen.
 
+## Size under the budget
+
+On commit `ab93d83` the link took 3,639 LUT4 against the budget of 3,500 (the default seed of that commit gave exactly the figures of the table above). To see where they went, `host_link` was synthesized with `synth_ecp5 -nowidelut -noflatten` and each module counted as nextpnr counts it, one per LUT4, two per CCU2C and six per distributed RAM (`TRELLIS_DPR16X4`, four RAM LUTs and two write LUTs):
+
+| Block | LUT4 before | LUT4 after |
+|---|---|---|
+| `link_rx_align` | 876 | 687 |
+| `link_core` | 523 | 523 |
+| `link_tx` | 478 | 516 |
+| `link_rx` without the alignment and its CRC | 408 | 382 |
+| `pc_async_fifo` (ingress bridge) | 268 | 268 |
+| `link_crc32`, two instances | 344 | 344 |
+| Gray crossings | 141 | 141 |
+| mailboxes | 29 | 29 |
+| `host_link` itself and the block RAM wrappers | 37 | 37 |
+| distributed RAM, staging ring and lane run state | 174 | 162 |
+| total | 3,278 | 3,089 |
+
+The alignment was the largest block, and its lane deskew alone took about 250 LUTs, measured by tying the deskew off. The `case` on the skew mapped to a seven-way multiplexer of about eight LUTs per bit. The changes, none of which moves a cycle or a decision:
+
+- The deskew is a shifter of three steps (four, two and one bits), 16 two-input multiplexers a lane.
+- A lane counts all its matches up to 16 and flags a second phase. A disagreement fails the lane anyway, so the count of all matches stands for the count of agreeing ones, and the five-bit saturating count with its two compares is gone.
+- The run state of a lane keeps the best run's start, length and a flag for a run that reaches the last tap, instead of its end tap. The centre needs only whether the end is tap 127, and for a run from tap 0 the end equals the length. The state is 35 bits instead of 42 (nine distributed RAMs instead of eleven), and the `tap + 1` adder is gone.
+- The skew of a lane, `(phase - a) mod 8 + (a mod 4)` on the arc, equals the low two phase bits plus four where they are below those of `a`. The borrow of that compare also gives the arc test, so the per-lane subtractor and adder are gone. All 64 pairs of phase and candidate were checked against the old arithmetic in Python.
+- The deframer's idle and training word flags were the same compares as the alignment's whole-word flags of the check, in the same cycle. The alignment now exports them.
+
+The nine-line reset register of `link_rx`, `link_rx_align`, `link_tx` and `sdram_ctrl` is now one cell, `rtl/lib/pc_block_reset.v`, with the same `keep` attribute. The flat netlist still has three separate reset flip-flops in the link (deframer, alignment and transmitter). `scripts/synth.sh` on commit `2b60c3e` keeps all four in the whole design (those three and the SDRAM controller's) and gives 43,704 LUT equivalents, 32,015 flip-flops and 138 block RAMs, against 43,975, 32,076 and 138 on commit `d3eccb6`. The map unit testbench shows the same 62,691 cycles in its trace phase as its record. `duplicates` on commit `ab93d83` listed the idiom as identical runs (`link_tx.v:45-53 ~ sdram_ctrl.v:120-128`, and the pairs of `link_rx.v`, `link_rx_align.v` and `link_tx.v` around it). On commit `9977a2f` no identical run between these four files is left. The pairs that remain are marked `shape` (port lists, state constants and the declarations around the one-line instance).
+
+The flat count does not follow the sum of the modules, because the mapper's result moves with changes that leave the logic alone. The shared reset cell, which maps to the same three flip-flops as the copies, took the flat count from 3,287 to 3,409 on its own. A `DCCA` on each clock in the wrapper of a trial moved it from 3,299 to 3,422, and the CRC change below took 21 LUT4 off the modules but added 69 to the flat count. The margin of 132 LUT4 on commit `2b60c3e` is about the size of the largest such move seen in this series (123), so a few gates of unrelated change can use it up.
+
+Commit `9977a2f` carried these changes and the shared reset cell (3,299 LUT4). It met `rx_sclk` on five seeds (175.1 to 195.1 MHz) but missed `tx_sclk` on the default seed (164.2 MHz) and on seed 3 (166.3 MHz), although the transmit RTL was unchanged but for the reset cell. The default seed's path was the replay buffer's block RAM straight into `ram_word`. Seed 3's ran into the transmitter's CRC register through the CRC tree, five LUT levels (4.53 ns) behind 1.48 ns of clock skew. Both CRC registers now hold the CRC summed with the word that enters it next (`mixed` is `crc ^ word`). The update becomes `mixed <= M(mixed) ^ next_word` for the CRC matrix `M`, so the loop is the matrix alone and the next word joins at its last level. The transmitter forms `crc` again for its CRC slot from `mixed ^ word_q`, a gate it had anyway, and the receiver's check becomes an all-ones test of `mixed`, so its word register is gone. Both are equal to the old registers in every cycle from reset on, and the link unit testbench's frame and response CRC error cases pass. The per-block count above includes this change (`link_rx` 402 to 382). The `link_crc32` row still counts its data port, which both instances now tie to zero, so the flat netlist has fewer.
+
+Commit `2b60c3e`, five seeds (LUT4 3,639 and FF 2,793 before, 3,368 and 2,732 after, 6 block RAMs, in every run). The before columns are those of the table in the section above:
+
+| Seed | rx_sclk before | rx_sclk after | tx_sclk before | tx_sclk after | core_clk before | core_clk after | Hold violations before, after |
+|---|---|---|---|---|---|---|---|
+| default | 177.1 | 175.7 | 171.9 | 178.0 | 143.2 | 138.1 | 29, 13 |
+| 2 | 184.3 | 185.8 | 172.8 | 177.5 | 131.8 | 143.2 | 11, 12 |
+| 3 | 164.0 | 191.4 | 170.4 | 170.6 | 132.7 | 141.0 | 68, 20 |
+| 4 | 174.8 | 191.5 | 169.0 | 161.4 | 136.3 | 142.9 | 24, 12 |
+| 5 | 183.9 | 195.9 | 168.0 | 188.9 | 128.3 | 138.9 | 21, 79 |
+| lowest | 164.0 | 175.7 | 168.0 | 161.4 | 128.3 | 138.1 | |
+
+`rx_sclk` meets 167 MHz on every seed, with 8.7 MHz to spare on the worst. `tx_sclk` misses on seed 4 only, and its worst path on seeds 3 and 4 is the block RAM output, with no logic at all:
+
+```
+ooc_link: LUT4 3368 of 3500, FF 2732, block RAM 6 of 6
+ERROR: Max frequency for clock  'tx_sclk': 161.37 MHz (FAIL at 167.00 MHz)
+ooc_link: Max frequency for clock  'rx_sclk': 191.53 MHz (PASS at 167.00 MHz)
+  clk-skew  1.04  1.04 Net tx_sclk (91,22) -> (91,25)
+  clk-to-q  4.26  5.31 Source link.replay.mem.0.0.DOB5
+  routing   0.89  6.20 Net link.ram_rdata[23] (91,22) -> (91,25)
+  setup     0.00  6.20 Source link.tx.ram_word_TRELLIS_FF_Q_23.M
+```
+
+The block RAM's clock-to-out leaves about 0.7 ns for the route and the skew at 167 MHz, so this path passes or fails with the placement. It needs the block RAM's own output register (DP16KD `REGMODE_B` set to `OUTREG`), which `pc_ram_2p` does not offer and Yosys does not infer. In the whole design the word clock is on the global network and its target is 125 MHz.
+
+Every hold violation shown in the five runs has 0.57 to 2.22 ns of negative clock skew and at least 0.41 ns of slack without it, the worst slack being -0.47 ns. nextpnr shows 10 of 12 to 79 per run. A trial with a `DCCA` on each of the three clocks in the wrapper and `--router router2` failed to route `core_clk` (`Failed to route arc 0.0 of net 'core_gclk'`) and was not kept.
+
+Commit `2b60c3e` passes the link unit testbench (35 passed, 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames), the CRC testbench (11 passed), lint, and the cases `smoke`, `dr01_clock_loss` (retrained 98.8 us after the clock's return), `dr11_link_reset_ingress` and `rv04_word_slip_retrain` under Verilator. The txnmap unit testbench (the same 62,691 cycles in its map testbench's trace phase as its record) and the regbus unit testbench, whose source lists now name the reset cell, pass on it too. Commit `9977a2f` passed the link tests and the cases as well. With the receiver's `mixed` register fed the word a cycle late (`word_data` for `aligned_word`), in a copy of the tree, the link unit testbench reported 17 failed checks, from the initial training on, before it was stopped at 6.6 ms of simulated time (the link never comes up, since no host control frame passes its CRC), so it sees a fault in the new CRC structure.
+
 ## Not met
 
-`scripts/ooc_link.sh` still exits with status 1, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above), and the LUT count is over the budget of 3,500. It was already over on commit a5ba281 (3570), and this work adds 69 (3639), mostly in the two-step Gray conversions, the push register's control and the transmitter's registered decisions. The count moves by up to 200 between netlists of nearly the same RTL. `rx_sclk` misses its out-of-context target on one seed of five. The remaining deep paths are local to one block: the alignment's sequencing (six LUT levels), the CRC compare and update in the deframer (up to six LUT levels between `word`, `crc` and `crc_good`), the staging write address, and the transmitter's CRC. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,368 of 3,500 on commit `2b60c3e`), and `rx_sclk` meets its target on all five seeds. `tx_sclk` misses on seed 4 (161.4 MHz) on the replay buffer's block RAM output into `ram_word`, which has no logic and depends on the placement and the out-of-context skew. The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
