@@ -364,6 +364,28 @@ def rate_sustained(case):
         case.load(chunk << 6)
 
 
+def rate_block_boundary(case):
+    # A group's dies erase the row after next when they leave their first row. Group 1 starts
+    # at page 32, so it leaves row 0 after 32 of its stripes and group 0 after 64. 1,024
+    # lines (146 stripes of seven data lines) take both groups past that point.
+    first = 0x1800 * 128 + 64
+    last = first + 1024 * 128
+    wait_until_ready(case)
+    case.comment("131,072 back-to-back full stores, 8 MB from the middle of a line, so that "
+                 "both groups cross a block boundary and erase while the buffer is full")
+    case.comment("each word of a chunk is its byte address plus its word number")
+    for chunk in range(first, last):
+        address = chunk << 6
+        data = b"".join(((address + word) & 0xFFFF_FFFF).to_bytes(4, "little")
+                        for word in range(16))
+        case.store(address, data)
+    case.comment("the stream ends at the first wait_acks")
+    case.wait_acks()
+    case.comment("every 128th chunk, the first and the last, instead of a full read-back")
+    for chunk in sorted(set(range(first, last, 128)) | {first, last - 1}):
+        case.load(chunk << 6)
+
+
 def dr10_log_wrap(case):
     rng = case.rng
     hot = [0xA00 + i for i in range(4)]
@@ -558,6 +580,8 @@ CASES = [
      Geometry(blocks=8, pages=4)),
     ("rate_sustained", rate_sustained, "1 MB of back-to-back full stores for the sustained "
      "program rate", (), ()),
+    ("rate_block_boundary", rate_block_boundary, "8 MB of back-to-back full stores across "
+     "a block boundary of each group", (), ()),
 ]
 
 

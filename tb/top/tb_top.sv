@@ -8,7 +8,7 @@ module tb_top;
     parameter integer LINES_PER_DIE = 1;
     parameter integer POOL_PAGES    = 512;
     parameter integer MAX_EXPECT = 65536;
-    parameter integer MAX_CHUNKS = 65536;
+    parameter integer MAX_CHUNKS = 262144;
 
     // ------------------------------------------------------------------
     // Board
@@ -126,8 +126,15 @@ module tb_top;
                     block_erased(d, die.array_block[0]);
 
             always @(die.data_programs)
-                if (die.data_programs != 0)
+                if (die.data_programs != 0) begin
                     line_started(1'b1);
+                    block_reached(d / 8, die.array_block[0]);
+                end
+
+            // The die sets its array fields before it lowers ARDY
+            always @(negedge die.ardy)
+                if (die.array_erase)
+                    erase_started(d, die.array_block[0]);
 
             always @(die.parity_programs or die.pad_programs)
                 if (die.parity_programs != 0 || die.pad_programs != 0)
@@ -979,6 +986,7 @@ module tb_top;
             for (page = 0; page < PAGES; page = page + 1)
                 page_programmed[(die_index*BLOCKS + block)*PAGES + page] = 1'b0;
             group_erases[die_index / 8] = group_erases[die_index / 8] + 1;
+            erase_ended(die_index, block);
         end
     endtask
 
@@ -1075,6 +1083,122 @@ module tb_top;
         end
     endtask
 
+    // Block erases of each group after the first data line, each from its first die's start to
+    // its last die's end, with the data lines started by then
+    localparam integer ERASE_ROWS = 8;
+    integer erase_block [0:2*ERASE_ROWS-1];
+    integer erase_dies  [0:2*ERASE_ROWS-1];
+    real    erase_start [0:2*ERASE_ROWS-1];
+    real    erase_end   [0:2*ERASE_ROWS-1];
+    integer erase_lines_start [0:2*ERASE_ROWS-1];
+    integer erase_lines_end   [0:2*ERASE_ROWS-1];
+    integer erase_rows [0:1];
+    integer group_block [0:1];
+
+    initial begin
+        erase_rows[0] = 0;
+        erase_rows[1] = 0;
+        group_block[0] = -1;
+        group_block[1] = -1;
+    end
+
+    task erase_started(input integer die_index, input integer block);
+        integer g, e, found;
+        begin
+            g = die_index / 8;
+            found = -1;
+            for (e = g*ERASE_ROWS; e < g*ERASE_ROWS + erase_rows[g]; e = e + 1)
+                if (erase_block[e] == block && erase_dies[e] < 8)
+                    found = e;
+            if (found < 0 && data_lines > 0 && erase_rows[g] < ERASE_ROWS) begin
+                found = g*ERASE_ROWS + erase_rows[g];
+                erase_rows[g] = erase_rows[g] + 1;
+                erase_block[found] = block;
+                erase_dies[found] = 0;
+                erase_start[found] = $realtime;
+                erase_end[found] = -1.0;
+                erase_lines_start[found] = data_lines;
+                note($sformatf("group %0d starts the erase of block %0d on die %0d", g, block, die_index));
+            end
+        end
+    endtask
+
+    task erase_ended(input integer die_index, input integer block);
+        integer g, e;
+        begin
+            g = die_index / 8;
+            for (e = g*ERASE_ROWS; e < g*ERASE_ROWS + erase_rows[g]; e = e + 1)
+                if (erase_block[e] == block && erase_dies[e] < 8) begin
+                    erase_dies[e] = erase_dies[e] + 1;
+                    if (erase_dies[e] == 8) begin
+                        erase_end[e] = $realtime;
+                        erase_lines_end[e] = data_lines;
+                        note($sformatf("group %0d erased block %0d on its 8 dies from %0.1f to %0.1f us, %0.1f us",
+                                       g, block, erase_start[e] / 1000.0, erase_end[e] / 1000.0,
+                                       (erase_end[e] - erase_start[e]) / 1000.0));
+                    end
+                end
+        end
+    endtask
+
+    task block_reached(input integer g, input integer block);
+        begin
+            if (block > group_block[g]) begin
+                if (group_block[g] >= 0)
+                    note($sformatf("group %0d crosses from block %0d to block %0d (data line %0d)",
+                                   g, group_block[g], block, data_lines));
+                group_block[g] = block;
+            end
+        end
+    endtask
+
+    // The window of the boundary case runs from the first erase start to the last erase end
+    task boundary_check;
+        integer g, e, erased [0:1], lines;
+        real    first, last, span, rate;
+        reg     overlap, contained;
+        begin
+            first = -1.0;
+            last = -1.0;
+            lines = 0;
+            overlap = 1'b0;
+            contained = 1'b1;
+            for (g = 0; g < 2; g = g + 1) begin
+                erased[g] = 0;
+                for (e = g*ERASE_ROWS; e < g*ERASE_ROWS + erase_rows[g]; e = e + 1)
+                    if (erase_dies[e] == 8) begin
+                        erased[g] = erased[g] + 1;
+                        if (first < 0.0 || erase_start[e] < first) begin
+                            first = erase_start[e];
+                            lines = erase_lines_start[e];
+                        end
+                        if (erase_end[e] > last)
+                            last = erase_end[e];
+                        if (erase_start[e] < t_window_first || erase_end[e] > t_window_last)
+                            contained = 1'b0;
+                    end
+            end
+            for (e = 0; e < erase_rows[0]; e = e + 1)
+                for (g = ERASE_ROWS; g < ERASE_ROWS + erase_rows[1]; g = g + 1)
+                    if (erase_dies[e] == 8 && erase_dies[g] == 8 &&
+                        erase_start[e] < erase_end[g] && erase_start[g] < erase_end[e])
+                        overlap = 1'b1;
+            for (e = 0; e < 2*ERASE_ROWS; e = e + 1)
+                if (e % ERASE_ROWS < erase_rows[e / ERASE_ROWS] && erase_dies[e] == 8 && erase_end[e] == last)
+                    lines = erase_lines_end[e] - lines;
+            span = last - first;
+            rate = (span > 0.0) ? lines * 8192.0 / span * 1000.0 : 0.0;
+            note($sformatf("block erases in the stream: %0d in group 0, %0d in group 1; blocks reached %0d and %0d",
+                           erased[0], erased[1], group_block[0], group_block[1]));
+            note($sformatf("host data to flash from the first erase start to the last erase end (%0.1f to %0.1f us): %0d data lines, %0.1f MB/s",
+                           first / 1000.0, last / 1000.0, lines, rate));
+            check(erased[0] >= 1 && erased[1] >= 1 && group_block[0] >= 1 && group_block[1] >= 1,
+                  "both groups crossed a block boundary and erased a block during the stream");
+            check(contained && first >= 0.0, "every erase of the stream lies inside the rate window");
+            check(!overlap, "the two groups never erased at the same time during the stream");
+        end
+    endtask
+
     function reg starts_with(input string text, input string prefix);
         starts_with = (text.len() >= prefix.len()) && (text.substr(0, prefix.len() - 1) == prefix);
     endfunction
@@ -1105,6 +1229,8 @@ module tb_top;
                                 open_stripe_uncorrectable, error_reads));
             if (starts_with(case_name, "rate_"))
                 rate_check;
+            if (case_name == "rate_block_boundary")
+                boundary_check;
             if (starts_with(case_name, "rv04"))
                 check(host.retrains >= 1, "the word slip caused a retrain");
             if (case_name == "model_link_lost_tail")
