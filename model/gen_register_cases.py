@@ -340,6 +340,14 @@ def registers_access(case):
 
 def registers_intervals(case):
     wait_core_ready(case)
+    case.comment("two partial lines, each drained by a flush, so that the erases of the "
+                 "power-up are over before the intervals are read. A line programs only once "
+                 "its die has no erase outstanding, and the reads below are at fixed times.")
+    write_line(case, 0x13FE, range(2))
+    case.wait_idle()
+    write_line(case, 0x13FF, range(2))
+    case.wait_idle()
+
     case.comment("both intervals off: a partial line stays Open")
     case.reg_write("IDLE_INTERVAL", 0)
     case.reg_write("FLUSH_INTERVAL", 0)
