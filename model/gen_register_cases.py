@@ -511,6 +511,34 @@ def trace_readout(case):
     case.reg_read("STATUS", STATUS_RUNNING)
     case.readback()
 
+def dr03_trace_share(case):
+    wait_core_ready(case)
+    case.comment("capture of every class into a cleared ring that wraps, with readout on")
+    case.control("TRACE_CLEAR")
+    case.reg_write("TRACE_MASK", 0xFF)
+    case.reg_write("TRACE_CTRL", 0x5)
+
+    # Each store is followed by a load, alternately of a chunk stored 64 requests earlier
+    # (a buffer hit) and of a never-written chunk of a line not seen before, which needs a
+    # map read from the SDRAM.
+    case.comment("6,144 full stores over 48 lines, each followed by a load, at the full rate "
+                 "of the link")
+    rng = case.rng
+    base = 0x1700 * 128
+    fresh = rng.sample(range(0x20000, 0x60000), 3104)
+    for index in range(6144):
+        case.store((base + index) << 6)
+        if index % 2 or index < 64:
+            case.load(line_address(fresh.pop(), rng.randrange(128)))
+        else:
+            case.load((base + index - 64) << 6)
+    case.wait_acks()
+
+    case.comment("capture and readout off, and the ring cleared")
+    case.reg_write("TRACE_CTRL", 0)
+    case.control("TRACE_CLEAR")
+
+
 CASES = [
     ("registers_access", registers_access, "every register read after power-up, written "
      "and read back, unknown addresses, and the registers that follow traffic"),
@@ -520,6 +548,8 @@ CASES = [
      "after traffic, BCH errors and a link reset, and COUNTERS_CLEAR"),
     ("trace_readout", trace_readout, "trace capture of every class read out over USB "
      "with a USB reset in the readout, and TRACE_CLEAR"),
+    ("dr03_trace_share", dr03_trace_share, "trace capture saturated by stores and loads "
+     "while the ring is read out, for the SDRAM share of each client"),
 ]
 
 

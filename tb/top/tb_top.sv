@@ -1199,6 +1199,108 @@ module tb_top;
         end
     endtask
 
+    // SDRAM share of each client. The controller's grants count the words of the map, trace
+    // capture and trace readout, the SDRAM model counts the column commands and refreshes at
+    // the pins, and the USB monitor the records that arrive. The window runs from store
+    // acknowledgement SHARE_FIRST to SHARE_LAST.
+    localparam integer SHARE_FIRST = 512;
+    localparam integer SHARE_LAST  = 4608;
+    integer sdram_words [0:2];
+    integer sdram_cycles = 0;
+    integer capture_waits = 0;
+    integer share_words [0:5];
+    integer share_columns [0:1];
+    integer share_refreshes [0:1];
+    integer share_records [0:1];
+    integer share_cycles [0:1];
+    integer share_waits [0:1];
+    real    share_time [0:1];
+
+    initial begin
+        sdram_words[0] = 0;
+        sdram_words[1] = 0;
+        sdram_words[2] = 0;
+        share_time[0] = -1.0;
+        share_time[1] = -1.0;
+    end
+
+`ifdef TB_SDRAM_GRANTS
+    // Sample the grant before the clock edge takes it
+    always @(posedge dut.core.sdram.clk) begin
+        sdram_cycles = sdram_cycles + 1;
+        if (dut.core.sdram.push)
+            sdram_words[dut.core.sdram.grant_q > 2 ? 2 : dut.core.sdram.grant_q] =
+                sdram_words[dut.core.sdram.grant_q > 2 ? 2 : dut.core.sdram.grant_q] + 1;
+        if (dut.core.sdram.tw_count != 2'd0)
+            capture_waits = capture_waits + 1;
+    end
+`endif
+
+    task share_mark(input integer side);
+        begin
+            share_time[side] = $realtime;
+            share_words[3*side] = sdram_words[0];
+            share_words[3*side + 1] = sdram_words[1];
+            share_words[3*side + 2] = sdram_words[2];
+            share_columns[side] = sdram.reads + sdram.writes;
+            share_refreshes[side] = sdram.refreshes;
+            share_records[side] = trace_records;
+            share_cycles[side] = sdram_cycles;
+            share_waits[side] = capture_waits;
+        end
+    endtask
+
+    always @(host.stores_acked) begin
+        if (host.stores_acked == SHARE_FIRST)
+            share_mark(0);
+        if (host.stores_acked == SHARE_LAST)
+            share_mark(1);
+    end
+
+    function real share_rate(input integer bytes);
+        share_rate = (share_time[1] > share_time[0] && share_time[0] >= 0.0) ?
+                     bytes / (share_time[1] - share_time[0]) * 1000.0 : 0.0;
+    endfunction
+
+    task share_check;
+        integer map_words, capture_words, readout_words, columns, refreshes, records, cycles, waits;
+        real    span_us, map_rate, capture_rate, readout_rate, usb_rate;
+        begin
+            map_words = share_words[3] - share_words[0];
+            capture_words = share_words[4] - share_words[1];
+            readout_words = share_words[5] - share_words[2];
+            columns = share_columns[1] - share_columns[0];
+            refreshes = share_refreshes[1] - share_refreshes[0];
+            records = share_records[1] - share_records[0];
+            cycles = share_cycles[1] - share_cycles[0];
+            waits = share_waits[1] - share_waits[0];
+            span_us = (share_time[1] - share_time[0]) / 1000.0;
+            map_rate = share_rate(4 * map_words);
+            capture_rate = share_rate(4 * capture_words);
+            readout_rate = share_rate(4 * readout_words);
+            usb_rate = share_rate(16 * records);
+            note($sformatf("SDRAM window %0.1f to %0.1f us (store acknowledgements %0d to %0d), %0d sdram_clk cycles",
+                           share_time[0] / 1000.0, share_time[1] / 1000.0, SHARE_FIRST, SHARE_LAST, cycles));
+            note($sformatf("SDRAM words: map %0d (%0.1f MB/s), trace capture %0d (%0.1f MB/s), trace readout %0d (%0.1f MB/s)",
+                           map_words, map_rate, capture_words, capture_rate, readout_words, readout_rate));
+            note($sformatf("SDRAM refresh: %0d AUTO REFRESH commands, one per %0.2f us",
+                           refreshes, refreshes > 0 ? span_us / refreshes : 0.0));
+            note($sformatf("SDRAM pins: %0d READ and WRITE commands against %0d words granted",
+                           columns, map_words + capture_words + readout_words));
+            note($sformatf("trace readout at the USB monitor: %0d records, %0.1f MB/s; a capture word waited in %0.1f percent of the cycles",
+                           records, usb_rate, cycles > 0 ? 100.0 * waits / cycles : 0.0));
+            check(span_us >= 500.0 && cycles > 0, $sformatf("SDRAM share window of %0.1f us, at least 500 us", span_us));
+            check(capture_rate + readout_rate <= 200.0,
+                  $sformatf("trace capture and readout together %0.1f MB/s, at most 200 MB/s", capture_rate + readout_rate));
+            check(cycles > 0 && waits >= cycles * 9 / 10,
+                  $sformatf("trace capture saturated: a capture word waited in %0d of %0d cycles", waits, cycles));
+            check(readout_words > 0 && records > 0, "the trace readout ran in the window");
+            check(columns - (map_words + capture_words + readout_words) <= 8 &&
+                  (map_words + capture_words + readout_words) - columns <= 8,
+                  "column commands at the SDRAM pins match the words granted, within 8");
+        end
+    endtask
+
     function reg starts_with(input string text, input string prefix);
         starts_with = (text.len() >= prefix.len()) && (text.substr(0, prefix.len() - 1) == prefix);
     endfunction
@@ -1231,6 +1333,8 @@ module tb_top;
                 rate_check;
             if (case_name == "rate_block_boundary")
                 boundary_check;
+            if (case_name == "dr03_trace_share")
+                share_check;
             if (starts_with(case_name, "rv04"))
                 check(host.retrains >= 1, "the word slip caused a retrain");
             if (case_name == "model_link_lost_tail")
