@@ -518,7 +518,7 @@ def dr03_trace_share(case):
     case.reg_write("TRACE_MASK", 0xFF)
     case.reg_write("TRACE_CTRL", 0x5)
 
-    # Each store is followed by a load, alternately of a chunk stored 64 requests earlier
+    # Each store is followed by a load, alternately of the chunk stored 64 stores earlier
     # (a buffer hit) and of a never-written chunk of a line not seen before, which needs a
     # map read from the SDRAM.
     case.comment("6,144 full stores over 48 lines, each followed by a load, at the full rate "

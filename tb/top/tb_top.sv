@@ -121,20 +121,17 @@ module tb_top;
                 if (die.programs != 0)
                     page_programmed[(d*BLOCKS + die.array_block[0])*PAGES + die.array_page[0]] = 1'b1;
 
+            // An erase ends exactly tBERS after it starts, so its start is taken from its end
             always @(die.erases)
                 if (die.erases != 0)
-                    block_erased(d, die.array_block[0]);
+                    block_erased(d, die.array_block[0],
+                                 (die.T_BERS_NS / die.time_div > 200) ? die.T_BERS_NS / die.time_div : 200);
 
             always @(die.data_programs)
                 if (die.data_programs != 0) begin
                     line_started(1'b1);
                     block_reached(d / 8, die.array_block[0]);
                 end
-
-            // The die sets its array fields before it lowers ARDY
-            always @(negedge die.ardy)
-                if (die.array_erase)
-                    erase_started(d, die.array_block[0]);
 
             always @(die.parity_programs or die.pad_programs)
                 if (die.parity_programs != 0 || die.pad_programs != 0)
@@ -980,13 +977,13 @@ module tb_top;
                      (RATE_LAST - RATE_FIRST) * 64.0 / (t_rate_last - t_rate_first) * 1000.0 : 0.0;
     endfunction
 
-    task block_erased(input integer die_index, input integer block);
+    task block_erased(input integer die_index, input integer block, input integer erase_ns);
         integer page;
         begin
             for (page = 0; page < PAGES; page = page + 1)
                 page_programmed[(die_index*BLOCKS + block)*PAGES + page] = 1'b0;
             group_erases[die_index / 8] = group_erases[die_index / 8] + 1;
-            erase_ended(die_index, block);
+            erase_ended(die_index, block, erase_ns);
         end
     endtask
 
@@ -1017,6 +1014,8 @@ module tb_top;
     localparam integer RATE_SKIP = 24;
     localparam integer RATE_MIN_LINES = 64;
     integer data_lines = 0;
+    localparam integer MAX_LINE_TIMES = 8192;
+    real    line_time [0:MAX_LINE_TIMES-1];
     integer other_lines = 0;
     integer pressed_lines = 0;
     integer window_data_first = 0, window_data_last = 0;
@@ -1032,8 +1031,11 @@ module tb_top;
 
     task line_started(input reg data_line);
         begin
-            if (data_line)
+            if (data_line) begin
+                if (data_lines < MAX_LINE_TIMES)
+                    line_time[data_lines] = $realtime;
                 data_lines = data_lines + 1;
+            end
             else
                 other_lines = other_lines + 1;
             if (data_line && host.sent_high < (stream_tail >= 0 ? stream_tail : host.tail)) begin
@@ -1083,15 +1085,13 @@ module tb_top;
         end
     endtask
 
-    // Block erases of each group after the first data line, each from its first die's start to
-    // its last die's end, with the data lines started by then
+    // Block erases of each group that start after the first data line, each from its first
+    // die's start to its last die's end
     localparam integer ERASE_ROWS = 8;
     integer erase_block [0:2*ERASE_ROWS-1];
     integer erase_dies  [0:2*ERASE_ROWS-1];
     real    erase_start [0:2*ERASE_ROWS-1];
     real    erase_end   [0:2*ERASE_ROWS-1];
-    integer erase_lines_start [0:2*ERASE_ROWS-1];
-    integer erase_lines_end   [0:2*ERASE_ROWS-1];
     integer erase_rows [0:1];
     integer group_block [0:1];
 
@@ -1102,42 +1102,34 @@ module tb_top;
         group_block[1] = -1;
     end
 
-    task erase_started(input integer die_index, input integer block);
+    task erase_ended(input integer die_index, input integer block, input integer erase_ns);
         integer g, e, found;
+        real    start;
         begin
             g = die_index / 8;
+            start = $realtime - erase_ns;
             found = -1;
             for (e = g*ERASE_ROWS; e < g*ERASE_ROWS + erase_rows[g]; e = e + 1)
                 if (erase_block[e] == block && erase_dies[e] < 8)
                     found = e;
-            if (found < 0 && data_lines > 0 && erase_rows[g] < ERASE_ROWS) begin
+            if (found < 0 && data_lines > 0 && start > line_time[0] && erase_rows[g] < ERASE_ROWS) begin
                 found = g*ERASE_ROWS + erase_rows[g];
                 erase_rows[g] = erase_rows[g] + 1;
                 erase_block[found] = block;
                 erase_dies[found] = 0;
-                erase_start[found] = $realtime;
-                erase_end[found] = -1.0;
-                erase_lines_start[found] = data_lines;
-                note($sformatf("group %0d starts the erase of block %0d on die %0d", g, block, die_index));
+                erase_start[found] = start;
             end
-        end
-    endtask
-
-    task erase_ended(input integer die_index, input integer block);
-        integer g, e;
-        begin
-            g = die_index / 8;
-            for (e = g*ERASE_ROWS; e < g*ERASE_ROWS + erase_rows[g]; e = e + 1)
-                if (erase_block[e] == block && erase_dies[e] < 8) begin
-                    erase_dies[e] = erase_dies[e] + 1;
-                    if (erase_dies[e] == 8) begin
-                        erase_end[e] = $realtime;
-                        erase_lines_end[e] = data_lines;
-                        note($sformatf("group %0d erased block %0d on its 8 dies from %0.1f to %0.1f us, %0.1f us",
-                                       g, block, erase_start[e] / 1000.0, erase_end[e] / 1000.0,
-                                       (erase_end[e] - erase_start[e]) / 1000.0));
-                    end
+            if (found >= 0) begin
+                erase_dies[found] = erase_dies[found] + 1;
+                if (start < erase_start[found])
+                    erase_start[found] = start;
+                if (erase_dies[found] == 8) begin
+                    erase_end[found] = $realtime;
+                    note($sformatf("group %0d erased block %0d on its 8 dies from %0.1f to %0.1f us, %0.1f us",
+                                   g, block, erase_start[found] / 1000.0, erase_end[found] / 1000.0,
+                                   (erase_end[found] - erase_start[found]) / 1000.0));
                 end
+            end
         end
     endtask
 
@@ -1168,10 +1160,8 @@ module tb_top;
                 for (e = g*ERASE_ROWS; e < g*ERASE_ROWS + erase_rows[g]; e = e + 1)
                     if (erase_dies[e] == 8) begin
                         erased[g] = erased[g] + 1;
-                        if (first < 0.0 || erase_start[e] < first) begin
+                        if (first < 0.0 || erase_start[e] < first)
                             first = erase_start[e];
-                            lines = erase_lines_start[e];
-                        end
                         if (erase_end[e] > last)
                             last = erase_end[e];
                         if (erase_start[e] < t_window_first || erase_end[e] > t_window_last)
@@ -1183,9 +1173,9 @@ module tb_top;
                     if (erase_dies[e] == 8 && erase_dies[g] == 8 &&
                         erase_start[e] < erase_end[g] && erase_start[g] < erase_end[e])
                         overlap = 1'b1;
-            for (e = 0; e < 2*ERASE_ROWS; e = e + 1)
-                if (e % ERASE_ROWS < erase_rows[e / ERASE_ROWS] && erase_dies[e] == 8 && erase_end[e] == last)
-                    lines = erase_lines_end[e] - lines;
+            for (e = 0; e < data_lines && e < MAX_LINE_TIMES; e = e + 1)
+                if (line_time[e] >= first && line_time[e] <= last)
+                    lines = lines + 1;
             span = last - first;
             rate = (span > 0.0) ? lines * 8192.0 / span * 1000.0 : 0.0;
             note($sformatf("block erases in the stream: %0d in group 0, %0d in group 1; blocks reached %0d and %0d",
