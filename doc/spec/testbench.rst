@@ -171,6 +171,10 @@ Checks
      - at least one read with more than 16 injected bit errors was made before the parity page of its stripe was programmed, so the decoder met an uncorrectable sector while the stripe's parity existed only in its accumulator
    * - ``rate_*``
      - host data programmed to flash at 280 MB/s or more with the buffer full, over at least 64 data lines and 1 ms (see Sustained rate)
+   * - ``rate_block_boundary``
+     - each group crossed into a new block and erased a block during the stream, every such erase lies inside the rate window, and the two groups never erased at the same time (see Block boundaries)
+   * - ``dr03_trace_share``
+     - trace capture and readout together take at most 200 MB/s of the SDRAM, a capture word waited in at least 90 percent of the cycles, the readout ran, and the column commands at the SDRAM pins match the granted words within 8, over a window of at least 500 us (see SDRAM share)
    * - ``rv04_*``
      - the clock slip caused a retrain
 
@@ -239,6 +243,12 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``rate_sustained``
      - host data to flash of at least 280 MB/s with the buffer full
      - 30 ms
+   * - ``rate_block_boundary``
+     - the same rate with both groups crossing a block boundary, and the erase checks
+     - 120 ms
+   * - ``dr03_trace_share``
+     - the register lines and the SDRAM share checks
+     - 30 ms
 
 The register and trace cases are written by ``model/gen_register_cases.py``, which extends the reference model's case generator with the register lines above. It holds the register map of the Host interface (address, access, reset value and the bits a write keeps) and takes the counter values, SLOTS and ACCUMULATORS from the reference model's device at the point of the read. ``python3 model/gen_register_cases.py --check`` compares the committed files with its output. The generator gives the model's selector the interval registers as they are written, in steps of 64 cycles.
 
@@ -252,9 +262,11 @@ The register and trace cases are written by ``model/gen_register_cases.py``, whi
    * - ``registers_access``
      - every register of the Host interface read after power-up (the bits that power-up still changes are masked), sixteen unaligned or unused addresses read and written (status 2, data zero), patterns written into every writable register and read back, INJECT with DISABLE set only, writes to every read-only register, and STATUS, SLOTS, ACCUMULATORS, LINK_NUMBERS, RESPONSE_NUMBERS and TIMESTAMP_HI after traffic. FLUSH_BUSY is read at once after a FLUSH with an Open line.
    * - ``registers_intervals``
-     - both intervals off (a partial line stays Open for 800 us), FLUSH_INTERVAL of 640 cycles (the line closes, its stripe stays open), IDLE_INTERVAL back at 1,100 cycles (the stripe is sealed), and the idle close of a last Open member, each seen in SLOTS and ACCUMULATORS
+     - two partial lines, each drained with ``wait_idle``, so that the erases of the power-up are over before any read, then both intervals off (a partial line stays Open for 800 us), FLUSH_INTERVAL of 640 cycles (the line closes, its stripe stays open), IDLE_INTERVAL back at 1,100 cycles (the stripe is sealed), and the idle close of a last Open member, each seen in SLOTS and ACCUMULATORS
    * - ``registers_counters``
      - COUNTERS_CLEAR, then two complete lines and a partial one closed by a flush, a sector with 5 bit errors and one with 17, and every counter read against the model's counts. A link reset must raise LINK_RESETS by one, and a second COUNTERS_CLEAR must return every counter to zero.
+   * - ``dr03_trace_share``
+     - capture of every event class into a cleared ring with readout on, while 6,144 full stores run at the link's rate, each followed by a load, alternately of the chunk stored 64 stores before (a buffer hit) and of a never-written chunk of a new line (a map read from the SDRAM). Capture and readout are then turned off and the ring cleared.
    * - ``trace_readout``
      - capture of every event class with readout from a cleared ring, stores (a third of them masked) and loads with a USB reset in the readout, then every store, load and response record, the capture-started, domain-reset, flush-started and flush-done records, no link or records-lost record, and TRACE_CLEAR
 
@@ -442,6 +454,20 @@ Sustained rate
 --------------
 
 Each die counts the lines whose array program it starts, by the kind in the spare word (data, parity or pad). The testbench counts a data line as started under pressure when the host partner still holds stores of the stream that it has not sent, and the stream ends with the requests given before the first ``wait_acks``. The window opens at the 24th data line started under pressure, after the first program rounds that drain the lines gathered during the first erases, and closes at the last one. The host data rate is the number of data lines started in the window times 8192 bytes over its length. The testbench also prints the rate of all lines (parity and pad included) and of store acknowledgements over the same window. The check fails if the window holds fewer than 64 data lines or lasts less than 1 ms, so a stream too short to measure never passes.
+
+Block boundaries
+----------------
+
+Each group erases one block on each of its eight dies about once per row that it fills, so the erases fall near the group's block boundaries. Group 1 starts at page 32 of its first block and group 0 at page 0, so group 1 crosses after 32 of its stripes and group 0 after 64. ``rate_block_boundary`` streams 1,024 lines (8 MB) of full stores, enough for about 146 stripes of seven data lines, so that both groups cross with the dies' tBERS of 2 ms at the full geometry of 64 pages. The case simulates 54.2 ms, read-back included, in about 36 minutes under Verilator, so it runs at the full geometry rather than with fewer pages per block.
+
+The testbench follows every erase that starts after the first data line. The die model ends an erase exactly tBERS after its start, so the testbench takes the end from the die's erase count and the start as the end less tBERS. For each group and block it prints the first start and the last end over the group's eight dies, and it prints each group's crossing into a new block, taken from the block of its data programs. Over the span from the first of these erase starts to the last erase end it prints the host data rate, computed as in Sustained rate. The case fails if either group did not cross and erase, if an erase lies outside the rate window, or if the two groups' erases overlap in time.
+
+SDRAM share
+-----------
+
+The SDRAM controller's grants are counted through hierarchical references into ``pocono_core`` (``sdram.push`` and ``sdram.grant_q``, sampled at the controller's clock edge), one 32-bit word per grant for the map, trace capture and trace readout. The SDRAM model counts the READ, WRITE and AUTO REFRESH commands at the pins, and the USB monitor counts the trace records that arrive. ``tb/run_cases.sh`` defines ``TB_SDRAM_GRANTS`` only for builds on the RTL, because the link-level stand-in and a netlist have no such hierarchy. Without it the share checks fail.
+
+In ``dr03_trace_share`` the window runs from the 512th to the 4,608th store acknowledgement. The testbench prints the bytes per second of each client, the refresh commands, the column commands against the granted words, the records read out at the USB monitor, and the share of cycles in which a capture word waited in the controller. The controller's shares are 409 and 102 of every 1,024 cycles, so at 100 MHz capture can take at most 160 MB/s and readout 40 MB/s.
 
 Host link partner
 -----------------

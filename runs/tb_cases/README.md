@@ -231,3 +231,75 @@ registers_counters [tb] 8555.6 us register read 0088 at line 332: status 00 valu
 ```
 
 `dr10_log_wrap` ran alone on commit d3eccb6 with its limit of 300 ms and stalled at the `wait_idle` of stimulus line 709, with 426 requests acknowledged and 6 of 107 read-back responses checked. Nothing moved after 35 ms, and the run was stopped at 65 ms simulated. Reclaim is not built. The rate cases of `make rate` also passed on commit d3eccb6 in the release run (run 16 of runs/pnr): `dr05_burst_rate` (store acknowledgements 400.0 MB/s), `dr11_burst_no_replay`, `rv02_interleaved_streams` and `rate_sustained` (308.1 MB/s).
+
+## Rate runs at the block boundaries and the SDRAM share (DR-4, DR-3), and registers_intervals
+
+Three new runs under Verilator 5.046 on the RTL of commit d3eccb6 (unchanged up to commit 3c02997), each with `tb/run_cases.sh verilator CASE` into a build folder of its own, on a machine shared with other runs at a load average of 9 to 19.
+
+| Case | Commit of the testbench and case | Result | Simulated | Wall | Figures |
+|---|---|---|---|---|---|
+| rate_block_boundary | 3c02997 | fail | 54.2 ms | 2157 s (25.1 us/s), build 322 s | 270.2 MB/s of host data to flash over 986 data lines in 29.9 ms, target 280; 216.3 MB/s over the span of the two boundary erases |
+| dr03_trace_share | a2afbbe | pass | 7.0 ms | 302 s (23.2 us/s), build 378 s | trace capture 159.9 MB/s, readout 39.9 MB/s, map 8.7 MB/s of SDRAM in a window of 968.1 us |
+| registers_intervals | a2afbbe (stimulus of 2b5c376) | pass | 12.1 ms | 446 s (27.0 us/s) | 14 of 14 register lines match |
+
+### rate_block_boundary
+
+The case streams 131,072 full stores (8 MB, 1,024 lines) at the full geometry of 64 pages per block and tBERS of 2 ms. Group 1 starts at page 32 and group 0 at page 0, so each group had to cross from block 0 into its next block during the stream. Both did, and each group's eight dies erased block 3 shortly before the group entered block 2:
+
+```
+[tb] 21259.4 us group 1 erased block 3 on its 8 dies from 19249.2 to 21259.4 us, 2010.3 us
+[tb] 21704.7 us group 1 crosses from block 0 to block 2 (data line 476)
+[tb] 30651.4 us group 0 erased block 3 on its 8 dies from 28585.7 to 30651.4 us, 2065.8 us
+[tb] 31104.5 us group 0 crosses from block 0 to block 2 (data line 745)
+[tb] 54182.5 us rate window 8432.4 to 38329.3 us: 986 data lines, 316 parity and pad lines, 126844 stores acknowledged
+[tb] 54182.5 us flash lines 356.8 MB/s, store acknowledgements 271.5 MB/s
+[tb] 54182.5 us CHECK FAILED: sustained host data to flash 270.2 MB/s over 986 data lines in 29896.9 us with the buffer full, target 280 MB/s
+[tb] 54182.5 us host data to flash from the first erase start to the last erase end (19249.2 to 30651.4 us): 301 data lines, 216.3 MB/s
+[tb] 54182.5 us link: 136036 frames sent, 3938 replays, 0 NAKs seen, 0 retrains, 39 time-outs, 0 bad frames received
+```
+
+The two groups' erases were 9.3 ms apart and did not overlap, so the offset of DR-4 works as intended. The rate still falls below the target around each erase. The store acknowledgement rate, taken from the progress lines of the log, shows where:
+
+| Span | Store acknowledgements |
+|---|---|
+| 9.0 to 19.0 ms, before any boundary | 313.8 MB/s |
+| 19.0 to 24.5 ms, group 1 erases (19.2 to 21.3 ms) | 180.2 MB/s |
+| 24.5 to 28.5 ms | 322.0 MB/s |
+| 28.5 to 31.5 ms, group 0 erases (28.6 to 30.7 ms) | 140.5 MB/s |
+| 31.5 to 38.2 ms | 306.6 MB/s |
+| 9.0 to 38.2 ms | 270.3 MB/s |
+
+While a group erases, only the other group takes stripes, and eight dies at 200 us per two-plane page give at most 286 MB/s of host data with seven data lines per stripe. The dips are deeper than that and outlast the erases by about 3 ms after group 1's erase. The host partner timed out 39 times (no acknowledgement for 16,384 words) and resent its unacknowledged requests, 3,938 replays in all, so part of each dip may be the host's go-back-N recovery rather than the device. This run does not separate the two. The whole-stream figure of 270.2 MB/s misses the 280 MB/s target, and `rate_block_boundary` is listed in tests/cases/known_misses.txt.
+
+The first run of the case, on commit 2f480ac, took 2328 s for the same 54.2 ms and gave the same rate, crossings and link counts. Its testbench took an erase's start from the die lowering ARDY with an erase in its array, and it saw none of the erases (64 block erases counted in all), so the check that both groups erased failed for a testbench fault. The die lowers ARDY before it sets its erase flag. Commit 3c02997 takes the start as the end less tBERS, which is exact in the die model.
+
+The boundary checks were seen to fail on bad inputs. With the stimulus of `rate_sustained` (1 MB) run under the name `rate_block_boundary` on the build of commit 3c02997, no group crossed a block boundary, and both the crossing check and the window check failed while the rate passed (308.1 MB/s). With a planted fault in an export of the RTL (`HALF_PAGE_I` of `buffer_sched` set to 0, so that group 1 also starts at page 0) and the same 1 MB stream on dies of 8 pages (`# param PAGES 8`), the two groups erased block 3 from 9.90 to 11.91 ms and from 10.29 to 12.39 ms, and the overlap check failed. The first two lines are from the short stream, the third from the planted fault:
+
+```
+[tb] 16168.0 us CHECK FAILED: both groups crossed a block boundary and erased a block during the stream
+[tb] 16168.0 us CHECK FAILED: every erase of the stream lies inside the rate window
+[tb] 18990.1 us CHECK FAILED: the two groups never erased at the same time during the stream
+```
+
+The die model starts with every block erased, so it does not show whether a block was erased after power-up before its first program. The runs above do not check that blocks 0 and 2 were erased before use.
+
+### dr03_trace_share
+
+Trace capture of every class runs into a cleared ring with readout on, while 6,144 full stores go out at the link's rate, each followed by a load, alternately of the chunk stored 64 stores before and of a never-written chunk of a new line. The window runs from store acknowledgement 512 to 4,608:
+
+```
+[tb] 6996.0 us SDRAM window 5655.7 to 6623.8 us (store acknowledgements 512 to 4608), 96807 sdram_clk cycles
+[tb] 6996.0 us SDRAM words: map 2111 (8.7 MB/s), trace capture 38700 (159.9 MB/s), trace readout 9654 (39.9 MB/s)
+[tb] 6996.0 us SDRAM refresh: 65 AUTO REFRESH commands, one per 14.89 us
+[tb] 6996.0 us SDRAM pins: 50466 READ and WRITE commands against 50465 words granted
+[tb] 6996.0 us trace readout at the USB monitor: 2409 records, 39.8 MB/s; a capture word waited in 100.0 percent of the cycles
+[tb] 6996.0 us check passed: trace capture and readout together 199.8 MB/s, at most 200 MB/s
+```
+
+Capture was saturated (a capture word waited in every cycle of the window) and took its share of 409 in 1,024 cycles, and the readout its 102, together 199.8 MB/s. Store acknowledgements ran at 271.2 MB/s. The map took only 8.7 MB/s, because loads of never-written chunks need a single map read and the buffer had no evictions in the window, so this run does not show the map's share while it is contended. The figures agree with the map unit testbench (160.3 and 39.8 MB/s).
+
+The share checks were seen to fail. With `TW_SHARE` planted at 512 in the export above, trace capture and readout took 240.1 MB/s and the 200 MB/s check failed. A build without `TB_SDRAM_GRANTS` counts no grants, and the saturation, readout and column-command checks fail (below).
+
+### registers_intervals
+
+The case now begins with two partial lines, each drained with `wait_idle`. The first drain ended 2.4 ms after it began, because the line's die was still erasing for the power-up, and the second took 0.4 ms. After them, SLOTS and ACCUMULATORS matched the reference model at every read, including the read that failed before (stimulus line 20 of the old file, now line 26). The case is removed from tests/cases/known_misses.txt.
