@@ -298,7 +298,14 @@ Trace capture of every class runs into a cleared ring with readout on, while 6,1
 
 Capture was saturated (a capture word waited in every cycle of the window) and took its share of 409 in 1,024 cycles, and the readout its 102, together 199.8 MB/s. Store acknowledgements ran at 271.2 MB/s. The map took only 8.7 MB/s, because loads of never-written chunks need a single map read and the buffer had no evictions in the window, so this run does not show the map's share while it is contended. The figures agree with the map unit testbench (160.3 and 39.8 MB/s).
 
-The share checks were seen to fail. With `TW_SHARE` planted at 512 in the export above, trace capture and readout took 240.1 MB/s and the 200 MB/s check failed. A build without `TB_SDRAM_GRANTS` counts no grants, and the saturation, readout and column-command checks fail (below).
+The share checks were seen to fail. With `TW_SHARE` planted at 512 in the export above, trace capture and readout took 240.1 MB/s and the 200 MB/s check failed. A build of commit 531f3c4 without `TB_SDRAM_GRANTS` counts no grants and no controller cycles, and four checks failed:
+
+```
+[tb] 6996.0 us CHECK FAILED: SDRAM share window of 968.1 us, at least 500 us
+[tb] 6996.0 us CHECK FAILED: trace capture saturated: a capture word waited in 0 of 0 cycles
+[tb] 6996.0 us CHECK FAILED: the trace readout ran in the window
+[tb] 6996.0 us CHECK FAILED: column commands at the SDRAM pins match the words granted, within 8
+```
 
 ### registers_intervals
 
