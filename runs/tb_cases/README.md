@@ -242,6 +242,8 @@ Three new runs under Verilator 5.046 on the RTL of commit d3eccb6 (unchanged up 
 | dr03_trace_share | a2afbbe | pass | 7.0 ms | 302 s (23.2 us/s), build 378 s | trace capture 159.9 MB/s, readout 39.9 MB/s, map 8.7 MB/s of SDRAM in a window of 968.1 us |
 | registers_intervals | a2afbbe (stimulus of 2b5c376) | pass | 12.1 ms | 446 s (27.0 us/s) | 14 of 14 register lines match |
 
+The other cases of `make rate` then ran on the build of commit 3c02997 (`REUSE=1 JOBS=3`) and passed: `dr05_burst_rate` (400.0 MB/s of store payload into the buffer, 77 s), `dr11_burst_no_replay` (0 NAKs, 0 replays, 0 time-outs, 74 s), `rv02_interleaved_streams` (74 s) and `dr03_trace_share` again with the same figures (211 s). `rate_sustained` itself was not run under its own name; its stimulus, run as the short-stream check below on the same build, gave 308.1 MB/s as before. `make rate` as a whole was not run.
+
 ### rate_block_boundary
 
 The case streams 131,072 full stores (8 MB, 1,024 lines) at the full geometry of 64 pages per block and tBERS of 2 ms. Group 1 starts at page 32 and group 0 at page 0, so each group had to cross from block 0 into its next block during the stream. Both did, and each group's eight dies erased block 3 shortly before the group entered block 2:
