@@ -12,7 +12,7 @@ command -v "$([ "$sim" = verilator ] && echo verilator || echo iverilog)" >/dev/
     { echo "run_cases: $sim not found" >&2; exit 1; }
 
 # simulated-time limits: about three times the reference model's estimate, with the power-up and link training
-declare -A limit_ms=([dr09_core_reset_pin]=40 [dr09_core_reset_register_rows]=40 [dr10_log_wrap]=300 [bch_error_counts]=40)
+declare -A limit_ms=([dr09_core_reset_pin]=40 [dr09_core_reset_register_rows]=40 [dr10_log_wrap]=300 [bch_error_counts]=40 [rate_block_boundary]=120)
 coverage=${COVERAGE:-0}
 root=${TB_BUILD:-build/tb}/$sim
 [ "$coverage" = 1 ] && { [ "$sim" = verilator ] || { echo "run_cases: coverage needs verilator" >&2; exit 2; }; root=$root-coverage; }
@@ -58,6 +58,10 @@ build_for() {
         list+=(".$name($value)")
         if [ "$sim" = verilator ]; then params+=("-G$name=$value"); else params+=("-Ptb_top.$name=$value"); fi
     done
+    # the RTL's SDRAM controller grants, which the stand-in lacks
+    if [ "${TB_STANDIN:-0}" != 1 ]; then
+        if [ "$sim" = verilator ]; then defines+=("+define+TB_SDRAM_GRANTS"); else defines+=("-DTB_SDRAM_GRANTS"); fi
+    fi
     if [ ${#list[@]} -gt 0 ]; then
         local joined
         joined=$(IFS=,; echo "${list[*]}")

@@ -8,7 +8,7 @@ module tb_top;
     parameter integer LINES_PER_DIE = 1;
     parameter integer POOL_PAGES    = 512;
     parameter integer MAX_EXPECT = 65536;
-    parameter integer MAX_CHUNKS = 65536;
+    parameter integer MAX_CHUNKS = 262144;
 
     // ------------------------------------------------------------------
     // Board
@@ -121,13 +121,17 @@ module tb_top;
                 if (die.programs != 0)
                     page_programmed[(d*BLOCKS + die.array_block[0])*PAGES + die.array_page[0]] = 1'b1;
 
+            // An erase ends exactly tBERS after it starts, so its start is taken from its end
             always @(die.erases)
                 if (die.erases != 0)
-                    block_erased(d, die.array_block[0]);
+                    block_erased(d, die.array_block[0],
+                                 (die.T_BERS_NS / die.time_div > 200) ? die.T_BERS_NS / die.time_div : 200);
 
             always @(die.data_programs)
-                if (die.data_programs != 0)
+                if (die.data_programs != 0) begin
                     line_started(1'b1);
+                    block_reached(d / 8, die.array_block[0]);
+                end
 
             always @(die.parity_programs or die.pad_programs)
                 if (die.parity_programs != 0 || die.pad_programs != 0)
@@ -973,12 +977,13 @@ module tb_top;
                      (RATE_LAST - RATE_FIRST) * 64.0 / (t_rate_last - t_rate_first) * 1000.0 : 0.0;
     endfunction
 
-    task block_erased(input integer die_index, input integer block);
+    task block_erased(input integer die_index, input integer block, input integer erase_ns);
         integer page;
         begin
             for (page = 0; page < PAGES; page = page + 1)
                 page_programmed[(die_index*BLOCKS + block)*PAGES + page] = 1'b0;
             group_erases[die_index / 8] = group_erases[die_index / 8] + 1;
+            erase_ended(die_index, block, erase_ns);
         end
     endtask
 
@@ -1009,6 +1014,8 @@ module tb_top;
     localparam integer RATE_SKIP = 24;
     localparam integer RATE_MIN_LINES = 64;
     integer data_lines = 0;
+    localparam integer MAX_LINE_TIMES = 8192;
+    real    line_time [0:MAX_LINE_TIMES-1];
     integer other_lines = 0;
     integer pressed_lines = 0;
     integer window_data_first = 0, window_data_last = 0;
@@ -1024,8 +1031,11 @@ module tb_top;
 
     task line_started(input reg data_line);
         begin
-            if (data_line)
+            if (data_line) begin
+                if (data_lines < MAX_LINE_TIMES)
+                    line_time[data_lines] = $realtime;
                 data_lines = data_lines + 1;
+            end
             else
                 other_lines = other_lines + 1;
             if (data_line && host.sent_high < (stream_tail >= 0 ? stream_tail : host.tail)) begin
@@ -1075,6 +1085,212 @@ module tb_top;
         end
     endtask
 
+    // Block erases of each group that start after the first data line, each from its first
+    // die's start to its last die's end
+    localparam integer ERASE_ROWS = 8;
+    integer erase_block [0:2*ERASE_ROWS-1];
+    integer erase_dies  [0:2*ERASE_ROWS-1];
+    real    erase_start [0:2*ERASE_ROWS-1];
+    real    erase_end   [0:2*ERASE_ROWS-1];
+    integer erase_rows [0:1];
+    integer group_block [0:1];
+
+    initial begin
+        erase_rows[0] = 0;
+        erase_rows[1] = 0;
+        group_block[0] = -1;
+        group_block[1] = -1;
+    end
+
+    task erase_ended(input integer die_index, input integer block, input integer erase_ns);
+        integer g, e, found;
+        real    start;
+        begin
+            g = die_index / 8;
+            start = $realtime - erase_ns;
+            found = -1;
+            for (e = g*ERASE_ROWS; e < g*ERASE_ROWS + erase_rows[g]; e = e + 1)
+                if (erase_block[e] == block && erase_dies[e] < 8)
+                    found = e;
+            if (found < 0 && data_lines > 0 && start > line_time[0] && erase_rows[g] < ERASE_ROWS) begin
+                found = g*ERASE_ROWS + erase_rows[g];
+                erase_rows[g] = erase_rows[g] + 1;
+                erase_block[found] = block;
+                erase_dies[found] = 0;
+                erase_start[found] = start;
+            end
+            if (found >= 0) begin
+                erase_dies[found] = erase_dies[found] + 1;
+                if (start < erase_start[found])
+                    erase_start[found] = start;
+                if (erase_dies[found] == 8) begin
+                    erase_end[found] = $realtime;
+                    note($sformatf("group %0d erased block %0d on its 8 dies from %0.1f to %0.1f us, %0.1f us",
+                                   g, block, erase_start[found] / 1000.0, erase_end[found] / 1000.0,
+                                   (erase_end[found] - erase_start[found]) / 1000.0));
+                end
+            end
+        end
+    endtask
+
+    task block_reached(input integer g, input integer block);
+        begin
+            if (block > group_block[g]) begin
+                if (group_block[g] >= 0)
+                    note($sformatf("group %0d crosses from block %0d to block %0d (data line %0d)",
+                                   g, group_block[g], block, data_lines));
+                group_block[g] = block;
+            end
+        end
+    endtask
+
+    // The window of the boundary case runs from the first erase start to the last erase end
+    task boundary_check;
+        integer g, e, erased [0:1], lines;
+        real    first, last, span, rate;
+        reg     overlap, contained;
+        begin
+            first = -1.0;
+            last = -1.0;
+            lines = 0;
+            overlap = 1'b0;
+            contained = 1'b1;
+            for (g = 0; g < 2; g = g + 1) begin
+                erased[g] = 0;
+                for (e = g*ERASE_ROWS; e < g*ERASE_ROWS + erase_rows[g]; e = e + 1)
+                    if (erase_dies[e] == 8) begin
+                        erased[g] = erased[g] + 1;
+                        if (first < 0.0 || erase_start[e] < first)
+                            first = erase_start[e];
+                        if (erase_end[e] > last)
+                            last = erase_end[e];
+                        if (erase_start[e] < t_window_first || erase_end[e] > t_window_last)
+                            contained = 1'b0;
+                    end
+            end
+            for (e = 0; e < erase_rows[0]; e = e + 1)
+                for (g = ERASE_ROWS; g < ERASE_ROWS + erase_rows[1]; g = g + 1)
+                    if (erase_dies[e] == 8 && erase_dies[g] == 8 &&
+                        erase_start[e] < erase_end[g] && erase_start[g] < erase_end[e])
+                        overlap = 1'b1;
+            for (e = 0; e < data_lines && e < MAX_LINE_TIMES; e = e + 1)
+                if (line_time[e] >= first && line_time[e] <= last)
+                    lines = lines + 1;
+            span = last - first;
+            rate = (span > 0.0) ? lines * 8192.0 / span * 1000.0 : 0.0;
+            note($sformatf("block erases in the stream: %0d in group 0, %0d in group 1; blocks reached %0d and %0d",
+                           erased[0], erased[1], group_block[0], group_block[1]));
+            note($sformatf("host data to flash from the first erase start to the last erase end (%0.1f to %0.1f us): %0d data lines, %0.1f MB/s",
+                           first / 1000.0, last / 1000.0, lines, rate));
+            check(erased[0] >= 1 && erased[1] >= 1 && group_block[0] >= 1 && group_block[1] >= 1,
+                  "both groups crossed a block boundary and erased a block during the stream");
+            check(contained && first >= 0.0, "every erase of the stream lies inside the rate window");
+            check(!overlap, "the two groups never erased at the same time during the stream");
+        end
+    endtask
+
+    // SDRAM share of each client. The controller's grants count the words of the map, trace
+    // capture and trace readout, the SDRAM model counts the column commands and refreshes at
+    // the pins, and the USB monitor the records that arrive. The window runs from store
+    // acknowledgement SHARE_FIRST to SHARE_LAST.
+    localparam integer SHARE_FIRST = 512;
+    localparam integer SHARE_LAST  = 4608;
+    integer sdram_words [0:2];
+    integer sdram_cycles = 0;
+    integer capture_waits = 0;
+    integer share_words [0:5];
+    integer share_columns [0:1];
+    integer share_refreshes [0:1];
+    integer share_records [0:1];
+    integer share_cycles [0:1];
+    integer share_waits [0:1];
+    real    share_time [0:1];
+
+    initial begin
+        sdram_words[0] = 0;
+        sdram_words[1] = 0;
+        sdram_words[2] = 0;
+        share_time[0] = -1.0;
+        share_time[1] = -1.0;
+    end
+
+`ifdef TB_SDRAM_GRANTS
+    // Sample the grant before the clock edge takes it
+    always @(posedge dut.core.sdram.clk) begin
+        sdram_cycles = sdram_cycles + 1;
+        if (dut.core.sdram.push)
+            sdram_words[dut.core.sdram.grant_q > 2 ? 2 : dut.core.sdram.grant_q] =
+                sdram_words[dut.core.sdram.grant_q > 2 ? 2 : dut.core.sdram.grant_q] + 1;
+        if (dut.core.sdram.tw_count != 2'd0)
+            capture_waits = capture_waits + 1;
+    end
+`endif
+
+    task share_mark(input integer side);
+        begin
+            share_time[side] = $realtime;
+            share_words[3*side] = sdram_words[0];
+            share_words[3*side + 1] = sdram_words[1];
+            share_words[3*side + 2] = sdram_words[2];
+            share_columns[side] = sdram.reads + sdram.writes;
+            share_refreshes[side] = sdram.refreshes;
+            share_records[side] = trace_records;
+            share_cycles[side] = sdram_cycles;
+            share_waits[side] = capture_waits;
+        end
+    endtask
+
+    always @(host.stores_acked) begin
+        if (host.stores_acked == SHARE_FIRST)
+            share_mark(0);
+        if (host.stores_acked == SHARE_LAST)
+            share_mark(1);
+    end
+
+    function real share_rate(input integer bytes);
+        share_rate = (share_time[1] > share_time[0] && share_time[0] >= 0.0) ?
+                     bytes / (share_time[1] - share_time[0]) * 1000.0 : 0.0;
+    endfunction
+
+    task share_check;
+        integer map_words, capture_words, readout_words, columns, refreshes, records, cycles, waits;
+        real    span_us, map_rate, capture_rate, readout_rate, usb_rate;
+        begin
+            map_words = share_words[3] - share_words[0];
+            capture_words = share_words[4] - share_words[1];
+            readout_words = share_words[5] - share_words[2];
+            columns = share_columns[1] - share_columns[0];
+            refreshes = share_refreshes[1] - share_refreshes[0];
+            records = share_records[1] - share_records[0];
+            cycles = share_cycles[1] - share_cycles[0];
+            waits = share_waits[1] - share_waits[0];
+            span_us = (share_time[1] - share_time[0]) / 1000.0;
+            map_rate = share_rate(4 * map_words);
+            capture_rate = share_rate(4 * capture_words);
+            readout_rate = share_rate(4 * readout_words);
+            usb_rate = share_rate(16 * records);
+            note($sformatf("SDRAM window %0.1f to %0.1f us (store acknowledgements %0d to %0d), %0d sdram_clk cycles",
+                           share_time[0] / 1000.0, share_time[1] / 1000.0, SHARE_FIRST, SHARE_LAST, cycles));
+            note($sformatf("SDRAM words: map %0d (%0.1f MB/s), trace capture %0d (%0.1f MB/s), trace readout %0d (%0.1f MB/s)",
+                           map_words, map_rate, capture_words, capture_rate, readout_words, readout_rate));
+            note($sformatf("SDRAM refresh: %0d AUTO REFRESH commands, one per %0.2f us",
+                           refreshes, refreshes > 0 ? span_us / refreshes : 0.0));
+            note($sformatf("SDRAM pins: %0d READ and WRITE commands against %0d words granted",
+                           columns, map_words + capture_words + readout_words));
+            note($sformatf("trace readout at the USB monitor: %0d records, %0.1f MB/s; a capture word waited in %0.1f percent of the cycles",
+                           records, usb_rate, cycles > 0 ? 100.0 * waits / cycles : 0.0));
+            check(span_us >= 500.0 && cycles > 0, $sformatf("SDRAM share window of %0.1f us, at least 500 us", span_us));
+            check(capture_rate + readout_rate <= 200.0,
+                  $sformatf("trace capture and readout together %0.1f MB/s, at most 200 MB/s", capture_rate + readout_rate));
+            check(cycles > 0 && waits >= cycles * 9 / 10,
+                  $sformatf("trace capture saturated: a capture word waited in %0d of %0d cycles", waits, cycles));
+            check(readout_words > 0 && records > 0, "the trace readout ran in the window");
+            check(columns - (map_words + capture_words + readout_words) <= 8 &&
+                  (map_words + capture_words + readout_words) - columns <= 8,
+                  "column commands at the SDRAM pins match the words granted, within 8");
+        end
+    endtask
+
     function reg starts_with(input string text, input string prefix);
         starts_with = (text.len() >= prefix.len()) && (text.substr(0, prefix.len() - 1) == prefix);
     endfunction
@@ -1105,6 +1321,10 @@ module tb_top;
                                 open_stripe_uncorrectable, error_reads));
             if (starts_with(case_name, "rate_"))
                 rate_check;
+            if (case_name == "rate_block_boundary")
+                boundary_check;
+            if (case_name == "dr03_trace_share")
+                share_check;
             if (starts_with(case_name, "rv04"))
                 check(host.retrains >= 1, "the word slip caused a retrain");
             if (case_name == "model_link_lost_tail")
