@@ -336,6 +336,12 @@ Crossing list
      - flash_capture_clk
      - fixed phase
      - DQ drive enable output register, taken on the falling edge of ``capture_clk`` 11.59 ns after its ``flash_clk`` edge
+   * - ``g_onfi_io[*].io.data_in``
+     - 8
+     - flash_capture_clk
+     - flash_clk
+     - fixed phase
+     - read data register, taken on the falling edge of ``flash_clk`` 8.41 ns after the DQ input cells present their samples on the rising edge of ``capture_clk``
    * - ``core.link.expected_seq``
      - 1
      - core_clk

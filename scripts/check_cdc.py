@@ -159,7 +159,7 @@ def output_clock(netlist, cell_name, port):
         if port.startswith("DOA") and parameter_int(params.get("DATA_WIDTH_B", 18)) != 36:
             return netlist.clock_of(netlist.bit(cell_name, "CLKA"))
         return netlist.clock_of(netlist.bit(cell_name, "CLKB"))
-    if kind == "IDDRX2F":
+    if kind in ("IDDRX2F", "IDDRX1F"):
         return netlist.clock_of(netlist.bit(cell_name, "SCLK"))
     if kind in ("OFS1P3BX", "OFS1P3DX", "OFS1P3IX", "IFS1P3DX", "IFS1P3BX", "ODDRX1F", "ODDRX2F"):
         return netlist.clock_of(netlist.bit(cell_name, "SCLK"))

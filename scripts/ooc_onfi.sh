@@ -152,20 +152,21 @@ yosys -q -l "$pins/yosys.log" -p "
     synth_ecp5 -top onfi_pins_top -json $pins/onfi_pins.json
 " || fail "yosys exited with an error on the pin layer, see $pins/yosys.log"
 
-# write the routed delay of every strobe gate input and output and of every
-# DQ input to its capture flip-flop, in ps
+# write the routed delay of every strobe gate input and output, of each DQ
+# pad into its input register and of each captured bit into clk, in ps
 cat > "$pins/paths.py" <<'PY'
+import re
+
+wanted = re.compile(r"pad_we_n_LUT4_Z$|re_gate_LUT4_Z$|g_dq\[\d\]\.pad|data_in|onfi_re_n")
 with open(PINS + "/routes.txt", "w") as out:
     for name, net in ctx.nets:
         driver = net.driver.cell
-        if driver is None:
+        if driver is None or driver.type == "DCCA":
             continue
         for user in net.users:
-            sink = user.cell.name
-            if "pad_we_n_LUT4_Z" in sink or "pad_re_n_LUT4_Z" in sink or "pad_we_n_LUT4_Z" in driver.name \
-                    or "pad_re_n_LUT4_Z" in driver.name or (driver.type == "TRELLIS_IO" and "captured" in sink):
-                out.write(f"{driver.name} {driver.type} {sink} {user.cell.type} {user.port} "
-                          f"{ctx.getNetinfoRouteDelay(net, user)}\n")
+            if wanted.search(driver.name) or wanted.search(user.cell.name):
+                out.write(f"{driver.name} {driver.type} {net.driver.port} {user.cell.name} {user.cell.type} "
+                          f"{user.port} {ctx.getNetinfoRouteDelay(net, user)}\n")
 PY
 sed -i "1i PINS = '$pins'" "$pins/paths.py"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$pins/onfi_pins.json" --lpf "$pins/pins.lpf" \
@@ -173,38 +174,126 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$pins/onfi_pins.json" --
     { echo "ooc_onfi: FAIL: nextpnr-ecp5 exited with an error on the pin layer, see $pins/nextpnr.log"; status=1; }
 grep -E "Max frequency|Max delay" "$pins/nextpnr.log" | tail -n 8 | sed 's/^Info: /ooc_onfi: pins: /' | tee -a "$out/summary.txt"
 
-# sum the paths with nextpnr's clock-to-Q and LUT delays
-python3 - "$pins/routes.txt" <<'PY' | tee -a "$out/summary.txt" || status=1
+# Sum the paths with nextpnr's clock-to-Q and LUT delays, add the delay
+# taps of the netlist and the assumed figures, and check every margin of the
+# interface budget except tWC and tRC, which equal the byte time. The
+# environment may raise the required margin to show that the check fails.
+python3 - "$pins/routes.txt" "$pins/onfi_pins.json" "$capture_cphase" "$capture_fphase" \
+    "${ONFI_PIN_MARGIN:-0}" <<'PY' | tee -a "$out/summary.txt" || status=1
+import json
 import re
 import sys
 
+routes, netlist, cphase, fphase, required = sys.argv[1:6]
 CLK_TO_Q, LUT = 0.40, 0.18
-gates = {}
-captures = []
-for line in open(sys.argv[1]):
-    driver, driver_type, sink, sink_type, port, delay = line.split()
-    delay = int(delay) / 1000
-    if driver_type == "TRELLIS_IO":
-        captures.append(delay)
-        continue
-    gate = re.search(r"g_ch\[(\d)\]\.io\.pad_(we|re)_n_LUT4_Z$", sink if sink_type == "TRELLIS_COMB" else driver)
-    if not gate:
-        continue
-    entry = gates.setdefault(gate.groups(), {})
-    if sink_type == "TRELLIS_COMB":
-        entry["lead" if "lead" in driver else "trail"] = delay
-    elif sink_type == "TRELLIS_IO":
-        entry["out"] = delay
-complete = {key: value for key, value in gates.items() if len(value) == 3}
-if len(complete) != 16 or len(captures) != 64:
-    print(f"ooc_onfi: FAIL: found {len(complete)} of 16 strobe gates and {len(captures)} of 64 DQ capture routes")
+
+# assumed figures of the budget, ns
+OUT_BUFFER, IO_REGISTER, IN_BUFFER, BOARD = 2.0, 2.5, 0.9, 0.35
+DISTORTION, SKEW, PHASE_ERROR, JITTER = 0.2, 0.4, 0.1, 0.1
+SETUP, HOLD, TAP = 0.3, 0.2, 0.025
+FAST, FAST_BOARD = 0.65, 0.3
+TREA, TRLOH = 16.0, 5.0
+
+VCO = 40.0 * 5 / (11 * 10)
+phase = (int(cphase) - 5 + int(fphase) / 8) * VCO
+
+
+def fail(text):
+    print(f"ooc_onfi: FAIL: {text}")
     sys.exit(1)
-lead = [CLK_TO_Q + v["lead"] + LUT + v["out"] for v in complete.values()]
-trail = [CLK_TO_Q + v["trail"] + LUT + v["out"] for v in complete.values()]
-width = [v["trail"] - v["lead"] for v in complete.values()]
-print(f"ooc_onfi: pins: strobe leading path {min(lead):.2f} to {max(lead):.2f} ns, "
-      f"trailing path {min(trail):.2f} to {max(trail):.2f} ns, pulse width error {min(width):+.2f} to {max(width):+.2f} ns")
-print(f"ooc_onfi: pins: DQ input to capture flip-flop {min(captures):.2f} to {max(captures):.2f} ns")
+
+
+# delay taps from the netlist
+taps = {"re_delay": set(), "dq_delay": set()}
+for name, cell in json.load(open(netlist))["modules"]["onfi_pins_top"]["cells"].items():
+    if cell["type"] == "DELAYG":
+        kind = name.split(".")[-1]
+        value = cell["parameters"]["DEL_VALUE"]
+        taps.setdefault(kind, set()).add(int(value, 2) if re.fullmatch(r"[01]+", str(value)) else int(value))
+if len(taps["re_delay"]) != 1 or len(taps["dq_delay"]) != 1:
+    fail(f"expected one RE# and one DQ delay setting, found {taps}")
+re_delay = TAP * taps["re_delay"].pop()
+dq_delay = TAP * taps["dq_delay"].pop()
+
+gates, pad_in, cell_in, crossing = {}, [], [], []
+for line in open(routes):
+    driver, driver_type, driver_port, sink, sink_type, port, delay = line.split()
+    delay = int(delay) / 1000
+    gate = re.search(r"g_ch\[(\d)\]\.io\.(pad_we_n|re_gate)_LUT4_Z$", sink if sink_type == "TRELLIS_COMB" else driver)
+    if gate:
+        entry = gates.setdefault(gate.groups(), {})
+        if sink_type == "TRELLIS_COMB":
+            entry["lead" if "lead" in driver else "trail"] = delay
+        else:
+            entry["out"] = delay
+    elif re.search(r"g_dq\[\d\]\.pad$", driver) and driver_port == "O" and port == "PADDI":
+        pad_in.append(delay)
+    elif driver_type.endswith("IOLOGIC") and driver_port == "INDD":
+        cell_in.append(delay)
+    elif driver_type.endswith("IOLOGIC") and driver_port == "RXDATA1" and "data_in" in sink:
+        crossing.append(delay)
+    elif driver_type.endswith("IOLOGIC") and driver_port == "IOLDO" and "re_n" in driver:
+        gates.setdefault((re.search(r"onfi_re_n\[(\d)\]", driver).group(1), "re_gate"), {})["pad"] = delay
+
+complete = {key: value for key, value in gates.items() if {"lead", "trail", "out"} <= set(value)}
+strobes = {kind: [v for (_, k), v in complete.items() if k == kind] for kind in ("pad_we_n", "re_gate")}
+if len(strobes["pad_we_n"]) != 8 or len(strobes["re_gate"]) != 8 or len(pad_in) != 64 or len(cell_in) != 64 or len(crossing) != 64:
+    fail(f"found {len(strobes['pad_we_n'])} of 8 WE# and {len(strobes['re_gate'])} of 8 RE# gates, "
+         f"{len(pad_in) + len(cell_in)} of 128 DQ input cell routes and {len(crossing)} of 64 captured bits")
+
+
+def paths(kind):
+    out = [v["out"] + v.get("pad", 0.0) for v in strobes[kind]]
+    lead = [CLK_TO_Q + v["lead"] + LUT + o for v, o in zip(strobes[kind], out)]
+    trail = [CLK_TO_Q + v["trail"] + LUT + o for v, o in zip(strobes[kind], out)]
+    width = [v["trail"] - v["lead"] for v in strobes[kind]]
+    return lead, trail, width
+
+
+we_lead, we_trail, we_width = paths("pad_we_n")
+re_lead, re_trail, re_width = paths("re_gate")
+pad_cell = max(pad_in) + max(cell_in)
+print(f"ooc_onfi: pins: WE# leading path {min(we_lead):.2f} to {max(we_lead):.2f} ns, "
+      f"trailing path {min(we_trail):.2f} to {max(we_trail):.2f} ns, pulse width error {min(we_width):+.2f} to {max(we_width):+.2f} ns")
+print(f"ooc_onfi: pins: RE# leading path {min(re_lead):.2f} to {max(re_lead):.2f} ns, "
+      f"trailing path {min(re_trail):.2f} to {max(re_trail):.2f} ns, pulse width error {min(re_width):+.2f} to {max(re_width):+.2f} ns, "
+      f"then {re_delay:.2f} ns of delay taps")
+print(f"ooc_onfi: pins: DQ pad to input register {min(pad_in) + min(cell_in):.2f} to {pad_cell:.2f} ns, "
+      f"then {dq_delay:.2f} ns of delay taps; captured bit to clk {min(crossing):.2f} to {max(crossing):.2f} ns "
+      f"of {10 - phase:.2f}")
+
+# margins, from the rising clk edge that starts the pin cycle
+width_low = min(min(we_width), min(re_width))
+width_high = max(max(we_width), max(re_width))
+trail_min, trail_max = min(we_trail), max(we_trail)
+round_max = max(re_lead) + re_delay + OUT_BUFFER + 2 * BOARD + IN_BUFFER + pad_cell + dq_delay
+round_min = min(re_lead) + re_delay + OUT_BUFFER + 2 * BOARD + IN_BUFFER + pad_cell + dq_delay
+round_fast = FAST * (min(re_lead) + re_delay + OUT_BUFFER + IN_BUFFER + pad_cell + dq_delay) + 2 * FAST_BOARD
+capture = 30 + phase
+tds_placed = 10 + phase + trail_min + OUT_BUFFER - (phase + IO_REGISTER) - SKEW
+tds_fast = 10 + phase + FAST * (trail_min + OUT_BUFFER) - (phase + FAST * IO_REGISTER) - SKEW
+tdh_placed = 20 + phase + IO_REGISTER - (10 + phase + trail_max + OUT_BUFFER) - SKEW
+tdh_fast = 20 + phase + FAST * IO_REGISTER - (10 + phase + FAST * (trail_max + OUT_BUFFER)) - SKEW
+margins = [
+    ("tWP, tRP", 10 + phase + width_low - DISTORTION - PHASE_ERROR - 10),
+    ("tWH, tREH", 10 - phase - width_high - DISTORTION - PHASE_ERROR - 7),
+    ("tDS", min(tds_placed, tds_fast) - 7),
+    ("tDH, tCLH, tALH", min(tdh_placed, tdh_fast) - 5),
+    ("read setup", capture - JITTER - PHASE_ERROR - (TREA + round_max) - SETUP),
+    ("read hold, placed", 20 + TRLOH + round_min - capture - JITTER - PHASE_ERROR - HOLD),
+    ("read hold, fast corner", 20 + TRLOH + round_fast - capture - JITTER - PHASE_ERROR - HOLD),
+    ("captured bit into clk", 10 - phase - CLK_TO_Q - max(crossing) - PHASE_ERROR - SETUP),
+]
+print(f"ooc_onfi: pins: read round trip {round_min:.2f} to {round_max:.2f} ns placed, {round_fast:.2f} ns at the fast corner, "
+      f"capture at {capture:.2f} ns")
+short = []
+for name, margin in margins:
+    print(f"ooc_onfi: pins: margin {name}: {margin:+.2f} ns")
+    if margin < float(required):
+        short.append(name)
+print(f"ooc_onfi: pins: margin tWC, tRC: {-JITTER:+.2f} ns, the PLL A period jitter at a 20 ns byte time")
+if short:
+    fail(f"margin below {float(required):.2f} ns: {', '.join(short)}")
 PY
 
 # Cost of the 16 odd syndromes at the byte rate, against the codec as built:

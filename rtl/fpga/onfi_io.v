@@ -1,6 +1,10 @@
 // ONFI pin layer for one channel
 
-module onfi_io (
+module onfi_io #(
+    // input and output delay taps, nominally 25 ps each
+    parameter RE_DELAY = 120,
+    parameter DQ_DELAY = 120
+) (
     input        clk,
     input        capture_clk,
     input        rst,
@@ -33,15 +37,21 @@ module onfi_io (
     // register follows on the falling edge of capture_clk. The pin is their
     // XNOR, low for 10 ns plus the capture_clk phase, which no output cell
     // on one 50 MHz clock can give. Only one gate input changes at a time,
-    // so the pin cannot glitch in operation. A reset that finds both
-    // registers at one clears the leading register a little before the
-    // trailing one, so the pin can dip low for that skew while CE# rises.
-    // The gate sits in fabric, and its routing counts in the timing budget.
-    reg we_lead, re_lead;
+    // so the pin cannot glitch. The gate sits in fabric, and its routing
+    // counts in the timing budget.
+    //
+    // Neither register is cleared by reset, because two clears that reach
+    // them at different times dip the pin low for the skew while CE# rises.
+    // Reset holds the leading register instead, so a pulse in progress ends
+    // at its full width and the pair then stays equal. Both start at zero
+    // from configuration.
+    /* verilator lint_off PROCASSINIT */
+    reg we_lead = 1'b0, re_lead = 1'b0;
 
     // keep the names that the crossing list gives
     (* keep *)
-    reg we_trail, re_trail;
+    reg we_trail = 1'b0, re_trail = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
     // The capture_clk registers leave reset from a synchronizer of their own
     // clock beside them, so flash_rst reaches only its asynchronous input.
@@ -59,28 +69,26 @@ module onfi_io (
             capture_hold <= {capture_hold[0], 1'b0};
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            we_lead <= 1'b0;
-            re_lead <= 1'b0;
-        end else begin
+    // hold the leading registers in reset
+    always @(posedge clk) begin
+        if (!rst) begin
             we_lead <= we_lead ^ we_pulse;
             re_lead <= re_lead ^ re_pulse;
         end
     end
 
-    always @(negedge capture_clk or posedge capture_rst) begin
-        if (capture_rst) begin
-            we_trail <= 1'b0;
-            re_trail <= 1'b0;
-        end else begin
-            we_trail <= we_lead;
-            re_trail <= re_lead;
-        end
+    always @(negedge capture_clk) begin
+        we_trail <= we_lead;
+        re_trail <= re_lead;
     end
 
     assign pad_we_n = !(we_lead ^ we_trail);
-    assign pad_re_n = !(re_lead ^ re_trail);
+
+    // Delay RE# in its output cell. With the DQ input delay below it puts
+    // the capture edge inside the die's output window at both corners.
+    wire re_gate = !(re_lead ^ re_trail);
+
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RE_DELAY)) re_delay (.A(re_gate), .Z(pad_re_n));
 
     // Move DQ, its enable, CLE and ALE to capture_clk on its falling edge,
     // so the crossing from clk has half a cycle on each side. The I/O
@@ -111,31 +119,33 @@ module onfi_io (
     OFS1P3DX cle_out (.CD(capture_rst), .D(cle_stage), .SP(1'b1), .SCLK(capture_clk), .Q(pad_cle));
     OFS1P3DX ale_out (.CD(capture_rst), .D(ale_stage), .SP(1'b1), .SCLK(capture_clk), .Q(pad_ale));
 
-    // drive DQ from its I/O logic
-    wire [7:0] pad_in;
+    // Drive DQ from its I/O logic, and capture read data in the same cell
+    // on the falling edge of capture_clk, 31.59 ns after the RE# leading
+    // edge. The cell has one clock, which its output registers need, so the
+    // falling edge comes from the DDR input register, which presents that
+    // sample at Q1 on the next rising edge.
+    wire [7:0] pad_in, delayed_in, sample;
 
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_dq
-            wire out_bit, hiz;
+            wire out_bit, hiz, unused_rise;
             OFS1P3DX dq_drive (.CD(capture_rst), .D(dq_stage[i]), .SP(1'b1), .SCLK(capture_clk), .Q(out_bit));
             OFS1P3BX oe_reg   (.PD(capture_rst), .D(!oe_stage), .SP(1'b1), .SCLK(capture_clk), .Q(hiz));
             BB       pad      (.I(out_bit), .T(hiz), .O(pad_in[i]), .B(pad_dq[i]));
+            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DQ_DELAY)) dq_delay (.A(pad_in[i]), .Z(delayed_in[i]));
+            IDDRX1F  capture  (.D(delayed_in[i]), .SCLK(capture_clk), .RST(capture_rst), .Q0(unused_rise), .Q1(sample[i]));
         end
     endgenerate
 
-    // Capture read data in fabric on the falling edge of clk, 30 ns after
-    // the RE# leading edge. The I/O logic of a DQ pin has one clock, which
-    // its output registers need, and the fabric route is part of the
-    // round trip that the budget centres in the die's output window.
-    reg [7:0] captured;
+    // Take the sample into clk on its falling edge at 50 ns, 8.41 ns after
+    // Q1 changes, so the channel takes the byte at 60 ns with a
+    // CAPTURE_DELAY of 3.
+    (* keep *)
     reg [7:0] data_in;
 
     always @(negedge clk)
-        captured <= pad_in;
-
-    always @(posedge clk)
-        data_in <= captured;
+        data_in <= sample;
 
     assign dq_in = data_in;
 

@@ -72,7 +72,7 @@ job bch_icarus "codec under Icarus" codec_icarus
 # pin delays of the slow and the fast corner of the timing budget
 chan=(tb/unit/onfi/tb_onfi_channel.sv tb/models/onfi_die.v rtl/onfi/*.v rtl/fpga/onfi_io.v
       rtl/lib/pc_async_fifo.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/*.v
-      sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v)
+      sim/ecp5/BB.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v sim/ecp5/DELAYG.v sim/ecp5/IDDRX1F.v)
 # the built configuration only; the codec test above covers two lanes
 channel_verilator() {
     local corner=$1

@@ -26,14 +26,17 @@ module tb_onfi_channel #(
     // slow corner has the latest strobes and read data with the narrowest
     // strobe pulse, the fast corner the earliest with the widest. Each
     // includes the losses of the timing budget, so the die's checks at the
-    // mode 5 minimums pass only while every margin is positive. Corner 0
-    // has no delays and the die holds its bytes as long as a die may.
-    localparam real WE_FALL = (CORNER == 1) ? 7.48 : (CORNER == 2) ? 3.29 : 0.0;
-    localparam real WE_RISE = (CORNER == 1) ? 6.66 : (CORNER == 2) ? 3.92 : 0.0;
-    localparam real RE_FALL = (CORNER == 1) ? 6.78 : (CORNER == 2) ? 3.29 : 0.0;
-    localparam real RE_RISE = (CORNER == 1) ? 5.96 : (CORNER == 2) ? 3.92 : 0.0;
+    // mode 5 minimums pass only while every margin is positive. At the slow
+    // corner the RE# and DQ delay cells add their taps of 25 ps, at the fast
+    // corner they are set to zero and their scaled delay is in the figures
+    // below. Corner 0 has no board delays and the die holds its bytes as
+    // long as a die may.
+    localparam real WE_FALL = (CORNER == 1) ? 6.28 : (CORNER == 2) ? 3.34 : 0.0;
+    localparam real WE_RISE = (CORNER == 1) ? 5.35 : (CORNER == 2) ? 3.83 : 0.0;
+    localparam real RE_FALL = (CORNER == 1) ? 5.93 : (CORNER == 2) ? 5.23 : 0.0;
+    localparam real RE_RISE = (CORNER == 1) ? 5.00 : (CORNER == 2) ? 5.72 : 0.0;
     localparam real IO_OUT  = (CORNER == 1) ? 2.45 : (CORNER == 2) ? 2.33 : 0.0;
-    localparam real DQ_IN   = ((CORNER == 1) ? 5.80 : (CORNER == 2) ? 1.74 : 0.0) + READ_SKEW;
+    localparam real DQ_IN   = ((CORNER == 1) ? 1.90 : (CORNER == 2) ? 2.53 : 0.0) + READ_SKEW;
     localparam      STRICT  = (CORNER != 0) ? 1 : 0;
 
     reg core_rst = 1'b1, flash_rst = 1'b1;
@@ -138,6 +141,53 @@ module tb_onfi_channel #(
                 release pins.capture_hold;
             end
         end
+    end
+
+    // zero the delay taps at the fast corner
+    genvar tap_bit;
+    generate
+        if (CORNER == 2) begin : g_fast_taps
+            initial pins.re_delay.tap_ps = 0;
+            for (tap_bit = 0; tap_bit < 8; tap_bit = tap_bit + 1) begin : g_bit
+                initial pins.g_dq[tap_bit].dq_delay.tap_ps = 0;
+            end
+        end
+    endgenerate
+
+    // Measure every low time of WE# and RE# at the pins, so that a reset
+    // that cuts a pulse or dips a strobe shows as a short one.
+    real    we_fell = 0.0, re_fell = 0.0, strobe_least = 1000.0;
+    reg     we_low = 1'b0, re_low = 1'b0;
+    integer strobe_short = 0;
+
+    task strobe_width(input real width, input [8*3-1:0] name);
+        begin
+            if (width < strobe_least)
+                strobe_least = width;
+            if (width < 10.0) begin
+                strobe_short = strobe_short + 1;
+                $display("%0t FAIL: %0s low for %0.3f ns at the pin", $time, name, width);
+            end
+        end
+    endtask
+
+    always @(negedge pin_we_n) begin
+        we_fell = $realtime;
+        we_low  = 1'b1;
+    end
+    always @(posedge pin_we_n) begin
+        if (we_low)
+            strobe_width($realtime - we_fell, "WE#");
+        we_low = 1'b0;
+    end
+    always @(negedge pin_re_n) begin
+        re_fell = $realtime;
+        re_low  = 1'b1;
+    end
+    always @(posedge pin_re_n) begin
+        if (re_low)
+            strobe_width($realtime - re_fell, "RE#");
+        re_low = 1'b0;
     end
 
     // board between the pins and the dies, transport delays of the corner
@@ -426,6 +476,13 @@ module tb_onfi_channel #(
         end
     endtask
 
+    task check_strobes;
+        begin
+            check(strobe_short == 0, "no strobe low for less than 10 ns at the pins");
+            $display("  shortest strobe low time at the pins %0.3f ns", strobe_least);
+        end
+    endtask
+
     task wait_ready;
         integer t;
         begin
@@ -508,6 +565,7 @@ module tb_onfi_channel #(
         if ($test$plusargs("quick")) begin
             check_dies;
             check_capture_reset(1);
+            check_strobes;
             die0.print_minimums;
             die1.print_minimums;
             $display("%0t done, quick run", $time);
@@ -641,6 +699,7 @@ module tb_onfi_channel #(
         expect_pass(6'd47, 8'h00);
 
         check_capture_reset(4);
+        check_strobes;
         die0.print_minimums;
         die1.print_minimums;
         $display("%0t done", $time);
