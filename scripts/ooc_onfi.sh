@@ -242,23 +242,26 @@ if len(strobes["pad_we_n"]) != 8 or len(strobes["re_gate"]) != 8 or len(pad_in) 
          f"{len(pad_in) + len(cell_in)} of 128 DQ input cell routes and {len(crossing)} of 64 captured bits")
 
 
+# round each figure as printed, so that the arithmetic can be redone from them
 def paths(kind):
     out = [v["out"] + v.get("pad", 0.0) for v in strobes[kind]]
-    lead = [CLK_TO_Q + v["lead"] + LUT + o for v, o in zip(strobes[kind], out)]
-    trail = [CLK_TO_Q + v["trail"] + LUT + o for v, o in zip(strobes[kind], out)]
-    width = [v["trail"] - v["lead"] for v in strobes[kind]]
+    lead = [round(CLK_TO_Q + v["lead"] + LUT + o, 2) for v, o in zip(strobes[kind], out)]
+    trail = [round(CLK_TO_Q + v["trail"] + LUT + o, 2) for v, o in zip(strobes[kind], out)]
+    width = [round(v["trail"] - v["lead"], 2) for v in strobes[kind]]
     return lead, trail, width
 
 
 we_lead, we_trail, we_width = paths("pad_we_n")
 re_lead, re_trail, re_width = paths("re_gate")
-pad_cell = max(pad_in) + max(cell_in)
+pad_cell = round(max(pad_in) + max(cell_in), 2)
+crossing = [round(value, 2) for value in crossing]
+phase = round(phase, 2)
 print(f"ooc_onfi: pins: WE# leading path {min(we_lead):.2f} to {max(we_lead):.2f} ns, "
       f"trailing path {min(we_trail):.2f} to {max(we_trail):.2f} ns, pulse width error {min(we_width):+.2f} to {max(we_width):+.2f} ns")
 print(f"ooc_onfi: pins: RE# leading path {min(re_lead):.2f} to {max(re_lead):.2f} ns, "
       f"trailing path {min(re_trail):.2f} to {max(re_trail):.2f} ns, pulse width error {min(re_width):+.2f} to {max(re_width):+.2f} ns, "
       f"then {re_delay:.2f} ns of delay taps")
-print(f"ooc_onfi: pins: DQ pad to input register {min(pad_in) + min(cell_in):.2f} to {pad_cell:.2f} ns, "
+print(f"ooc_onfi: pins: DQ pad to input register {round(min(pad_in) + min(cell_in), 2):.2f} to {pad_cell:.2f} ns, "
       f"then {dq_delay:.2f} ns of delay taps; captured bit to clk {min(crossing):.2f} to {max(crossing):.2f} ns "
       f"of {10 - phase:.2f}")
 
