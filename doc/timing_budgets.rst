@@ -66,7 +66,7 @@ Skew between the host's lanes on the board beyond this is the host receiver's to
 ONFI SDR timing mode 5, 50 MHz
 ------------------------------
 
-The ONFI budget is derived in the specification, chapter ONFI channel and BCH codec, section Interface timing, from the pin layer placed on its own pins. Every mode 5 parameter has positive margin there except tWC and tRC, which equal the 20 ns byte time, so the assumed PLL jitter leaves -0.1 ns. The read hold at the assumed fast corner is +0.03 ns. What sets it: PLL A (VCO 550 MHz, CLKOS_DIV 11 for ``flash_clk``), CLKOS2 at coarse phase ``FLASH_CAPTURE_CPHASE`` = 5 and fine phase ``FLASH_CAPTURE_FPHASE`` = 7 (1.59 ns), ``onfi_io`` and the strobe pattern of ``onfi_sequencer``.
+The ONFI budget is derived in the specification, chapter ONFI channel and BCH codec, section Interface timing, from the pin layer placed on its own pins (``make ooc-onfi``, pin stage, commit 5d72f32). Every mode 5 parameter has positive margin there except tWC and tRC, which equal the 20 ns byte time, so the assumed PLL jitter leaves -0.1 ns. Read data is sampled in the DQ input cells behind a fixed input delay, and RE# leaves through a fixed output delay, so no fabric route lies on the DQ side of the read. The read setup margin is 1.43 ns and the read hold at the assumed fast corner 0.82 ns. Both rest on the assumed 25 ps delay tap, and a tap 10 percent longer would take 0.60 ns of the setup margin. What sets it: PLL A (VCO 550 MHz, CLKOS_DIV 11 for ``flash_clk``), CLKOS2 at coarse phase ``FLASH_CAPTURE_CPHASE`` = 5 and fine phase ``FLASH_CAPTURE_FPHASE`` = 7 (1.59 ns), ``onfi_io`` with its 120-tap ``RE_DELAY`` and ``DQ_DELAY`` and its IDDRX1F capture, and the strobe pattern of ``onfi_sequencer``.
 
 SDRAM, 100 MHz, CAS latency 3
 -----------------------------

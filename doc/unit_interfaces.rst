@@ -640,12 +640,14 @@ These ports come on top of the ``onfi_channel`` list above. The behaviour behind
      - 12500
      - ``flash_clk`` cycles with both R/B# high before the power-up reset (FFh) of the dies
 
-``onfi_io`` is the pin layer of one channel. It takes ``clk`` (``flash_clk``), ``capture_clk`` (``flash_clk`` delayed by 1.59 ns; it clocks the strobe trailing edges on its falling edge and the DQ, CLE and ALE output registers) and ``rst`` (``flash_rst``), the channel-side signals above under the names ``dq_out``, ``dq_oe``, ``dq_in``, ``cle``, ``ale``, ``we_pulse``, ``re_pulse``, ``wp_n``, ``ce_n`` and ``rb_n``, and the 18 pins ``pad_dq[7:0]``, ``pad_cle``, ``pad_ale``, ``pad_we_n``, ``pad_re_n``, ``pad_wp_n``, ``pad_dqs``, ``pad_ce_n[1:0]`` and ``pad_rb_n[1:0]``.
+``onfi_io`` is the pin layer of one channel. It takes ``clk`` (``flash_clk``), ``capture_clk`` (``flash_clk`` delayed by 1.59 ns; it clocks the strobe trailing edges on its falling edge, the DQ, CLE and ALE output registers and the DQ input cells) and ``rst`` (``flash_rst``), the channel-side signals above under the names ``dq_out``, ``dq_oe``, ``dq_in``, ``cle``, ``ale``, ``we_pulse``, ``re_pulse``, ``wp_n``, ``ce_n`` and ``rb_n``, and the 18 pins ``pad_dq[7:0]``, ``pad_cle``, ``pad_ale``, ``pad_we_n``, ``pad_re_n``, ``pad_wp_n``, ``pad_dqs``, ``pad_ce_n[1:0]`` and ``pad_rb_n[1:0]``.
 
 Additions for the ONFI pin layer
 --------------------------------
 
 ``onfi_io`` resets its ``capture_clk`` registers from a synchronizer of its own on ``capture_clk``, which leaves reset up to three ``capture_clk`` cycles after ``rst`` falls. Until then the channel must hold ``we_pulse``, ``re_pulse``, ``dq_oe``, ``cle`` and ``ale`` low. ``onfi_sequencer`` does so for at least 12 ``flash_clk`` cycles after that release in the channel testbench, which asserts the rule.
+
+``rst`` holds the strobe leading registers of ``onfi_io`` and clears none of the strobe registers, so a pulse requested in the cycle before a reset ends at its full width with CE# already high.
 
 Additions for the buffer
 ------------------------

@@ -31,10 +31,10 @@ module tb_onfi_channel #(
     // corner they are set to zero and their scaled delay is in the figures
     // below. Corner 0 has no board delays and the die holds its bytes as
     // long as a die may.
-    localparam real WE_FALL = (CORNER == 1) ? 6.28 : (CORNER == 2) ? 3.34 : 0.0;
-    localparam real WE_RISE = (CORNER == 1) ? 5.35 : (CORNER == 2) ? 3.83 : 0.0;
-    localparam real RE_FALL = (CORNER == 1) ? 5.93 : (CORNER == 2) ? 5.23 : 0.0;
-    localparam real RE_RISE = (CORNER == 1) ? 5.00 : (CORNER == 2) ? 5.72 : 0.0;
+    localparam real WE_FALL = (CORNER == 1) ? 6.47 : (CORNER == 2) ? 2.85 : 0.0;
+    localparam real WE_RISE = (CORNER == 1) ? 5.63 : (CORNER == 2) ? 3.36 : 0.0;
+    localparam real RE_FALL = (CORNER == 1) ? 6.26 : (CORNER == 2) ? 4.88 : 0.0;
+    localparam real RE_RISE = (CORNER == 1) ? 5.42 : (CORNER == 2) ? 5.39 : 0.0;
     localparam real IO_OUT  = (CORNER == 1) ? 2.45 : (CORNER == 2) ? 2.33 : 0.0;
     localparam real DQ_IN   = ((CORNER == 1) ? 1.90 : (CORNER == 2) ? 2.53 : 0.0) + READ_SKEW;
     localparam      STRICT  = (CORNER != 0) ? 1 : 0;

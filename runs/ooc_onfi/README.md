@@ -125,3 +125,63 @@ The stage generates the 16 odd syndrome registers, 14 bits each with one byte a 
 ## Checks of the script itself
 
 The script was seen to fail on bad inputs: with the budget set to 2,800 (`ONFI_LUT_BUDGET=2800`) it stopped with `FAIL: 2829 LUTs over the budget of 2800` and `FAIL: 2955 packed LUT sites over the budget of 2800`; with `flash_clk` at 100 MHz (`ONFI_FLASH_MHZ=100`) with `FAIL: flash_clk misses its target` and nextpnr's exit status; with the tools off the PATH with `FAIL: yosys not found`. Each exited 1. An earlier version that read the packed count with the wrong pattern stopped with `FAIL: no TRELLIS_COMB count` instead of passing.
+
+## Read capture in the I/O cell, strobes at reset
+
+The read hold at the fast corner had gone from +0.03 ns to -0.31 ns when the capture-side synchronizer moved the placement, because the read round trip contained the fabric route from each DQ pad to its capture flip-flop (1.32 to 4.15 ns over the two placements). The pin layer now samples read data in the I/O cell of each DQ pin. That cell has one clock, which its output registers need on `capture_clk`, so the sample is the falling-edge half of an IDDRX1F on `capture_clk` at 31.59 ns, which no single-data-rate input register can take there. The die's output window at that cell runs from 16 ns plus the longest round trip to 25 ns plus the shortest, and no edge of `flash_clk` or `capture_clk` falls inside it without delay. The capture edge was therefore chosen from the budget and the window moved onto it by a 120-tap delay (3.00 ns at the assumed 25 ps) in each DQ input cell and another in the RE# output cell. A fabric register takes Q1 on the falling edge of `flash_clk` at 50 ns, so `CAPTURE_DELAY` stays 3. The only route left in the read path is the RE# leading path through its gate.
+
+A reset cleared the strobe leading register from `flash_rst` and the trailing register from the capture-side synchronizer, so a reset that found both at one dipped the pin low, and a reset during a pulse cut it short. Neither register is cleared now. `flash_rst` holds the leading register, a pulse in progress ends at its full width and the pair stays equal. Both start at zero from configuration.
+
+The pin stage now computes every margin of the budget from its routed figures and the assumed ones and fails when one other than tWC and tRC is negative. Its run on commit 5d72f32 (`make ooc-onfi`, seed 1):
+
+```
+ooc_onfi: 2811 LUTs within the budget of 3000
+ooc_onfi: flash_clk: Max frequency for clock 'flash_clk': 85.48 MHz (PASS at 66.70 MHz)
+ooc_onfi: 2937 packed LUT sites within the budget of 3000
+ooc_onfi: pins: WE# leading path 1.92 to 3.25 ns, trailing path 1.81 to 3.28 ns, pulse width error -0.34 to +0.15 ns
+ooc_onfi: pins: RE# leading path 2.05 to 3.91 ns, trailing path 1.81 to 3.38 ns, pulse width error -0.54 to +0.21 ns, then 3.00 ns of delay taps
+ooc_onfi: pins: DQ pad to input register 0.15 to 0.15 ns, then 3.00 ns of delay taps; captured bit to clk 0.52 to 1.73 ns of 8.41
+ooc_onfi: pins: read round trip 11.80 to 13.66 ns placed, 7.81 ns at the fast corner, capture at 31.59 ns
+ooc_onfi: pins: margin read setup: +1.43 ns
+ooc_onfi: pins: margin read hold, fast corner: +0.82 ns
+ooc_onfi: pins: margin tWC, tRC: -0.10 ns, the PLL A period jitter at a 20 ns byte time
+ooc_onfi: pass
+```
+
+The channel's own figures differ from the final run above (2,811 LUTs, 2,937 packed, 85.5 MHz) because the channel RTL changed after that run, not with this change.
+
+| Margin | Specification tables before | Synchronizer placement before | After, commit 5d72f32 |
+|---|---|---|---|
+| tWP, tRP | 0.77 ns | 0.28 ns | 0.75 ns |
+| tWH, tREH | 0.78 ns | 1.10 ns | 0.90 ns |
+| tWC, tRC | -0.1 ns | -0.1 ns | -0.1 ns |
+| tDS | 4.08 ns | | 3.45 ns |
+| tDH, tCLH, tALH | 0.79 ns | 1.95 ns | 1.82 ns |
+| read setup | 1.42 ns | 2.40 ns | 1.43 ns |
+| read hold, placed | 2.67 ns | 2.16 ns | 4.81 ns |
+| read hold, fast corner | 0.03 ns | -0.31 ns | 0.82 ns |
+| shortest strobe low time at the pins, channel testbench | 0.000 ns | | 11.591 ns |
+
+The fast-corner hold stays positive for any RE# leading path above 0.79 ns and the setup for any below 5.34 ns. The same RTL placed before the leading registers were held in reset gave RE# leading paths of 2.58 to 3.58 ns and margins of 1.76 ns (setup) and 1.17 ns (fast hold), so the two margins still move with the RE# gate's placement, by 0.3 to 0.4 ns between these two runs.
+
+tWC and tRC stay at -0.1 ns. The byte time is 20 ns at the 50 MHz of the requirements and mode 5 allows exactly 20 ns, so any period jitter is lost, and the budget gives nothing to trade for it.
+
+### Checks
+
+The channel testbench corners were recomputed from the run above (RE# and DQ delay models at 25 ps a tap at the slow corner, folded into the board delays at the fast corner). `tb/unit/onfi/run.sh` passed, 7 of 7, with both channel corners at 75 passed under Verilator and the short Icarus run at 37 passed. The smallest values the dies saw were tWP and tRP 10.751 ns, tWH and tREH 7.899 ns, tDH, tCLH and tALH 6.820 ns, tWC and tRC 20.000 ns. The smoke case passed on commit d1736a6 (`TB_BUILD=build/tb bash tb/run_cases.sh verilator smoke`, 14 passed, 0 failed, 8,654 us simulated). Lint passed.
+
+The checks were seen to fail on bad inputs:
+
+| Run | Result |
+|---|---|
+| fast corner, read data 0.9 ns earlier (`-GREAD_SKEW=-0.9`) | 47 passed, 28 failed (status and read data) |
+| fast corner, read data 0.8 ns earlier | 75 passed |
+| slow corner, read data 1.5 ns later (`-GREAD_SKEW=1.5`) | 28 passed, 23 failed (status reads, so the dies never became ready) |
+| slow corner, read data 1.4 ns later | 75 passed |
+| strobe width check on the pin layer before this change, slow corner | 74 passed, 1 failed: RE# low for 0.000 ns, WE# low for 0.439 ns at the flash reset in a data transfer |
+| the same with its two strobe clears 1.5 ns apart | 74 passed, 1 failed: RE# 1.500 ns, WE# 1.939 ns |
+| pin stage with a required margin of 1 ns (`ONFI_PIN_MARGIN=1.0`) | `FAIL: margin below 1.00 ns: tWP, tRP, tWH, tREH, read hold, fast corner`, exit 1 |
+| pin stage with `capture_clk` at fine phase 2, 0.45 ns (`ONFI_CAPTURE_FPHASE=2`, pin stage alone) | tWP and tRP margin -0.39 ns, `FAIL: margin below 0.00 ns: tWP, tRP` |
+| capture side held in reset 24 cycles after each flash reset (`+late_capture_reset`), slow corner | 73 passed, 2 failed, 9 pin requests while the capture side was in reset |
+
+Not checked: the whole design's routed pin paths were not put through the margin check, and only seed 1 of the pin stage was run. The delay tap, the buffers, the board and the PLL jitter are assumed, and the IDDRX1F latency (Q1 on the rising edge after its falling-edge sample) is that of the project's model, not a vendor model or hardware. The fast corner is an assumed 0.65 of the placed delays, the delay taps included. The top-level testbench runs the dies without board delays, with the delay models at 25 ps a tap.
