@@ -7,7 +7,10 @@ module onfi_io #(
 ) (
     input        clk,
     input        capture_clk,
+    // rst also holds the strobe leading registers as data
+    /* verilator lint_off SYNCASYNCNET */
     input        rst,
+    /* verilator lint_on SYNCASYNCNET */
 
     // channel side, flash_clk
     input  [7:0] dq_out,
