@@ -184,4 +184,8 @@ The checks were seen to fail on bad inputs:
 | pin stage with `capture_clk` at fine phase 2, 0.45 ns (`ONFI_CAPTURE_FPHASE=2`, pin stage alone) | tWP and tRP margin -0.39 ns, `FAIL: margin below 0.00 ns: tWP, tRP` |
 | capture side held in reset 24 cycles after each flash reset (`+late_capture_reset`), slow corner | 73 passed, 2 failed, 9 pin requests while the capture side was in reset |
 
+The new crossing from the IDDRX1F outputs on `capture_clk` into `data_in` on `flash_clk` is listed in the crossing list as a fixed-phase crossing with an 8.41 ns window, and the crossing check now takes an IDDRX1F output as launched by its SCLK. On the whole design synthesized from commit d1736a6, `check_cdc.py` found all 55 listed crossings, `g_onfi_io[*].io.data_in` 8 of 8, and no unlisted crossing; its routed part needs a routed run (below). The same check without the IDDRX1F line found `data_in` 0 of 8 and stopped with `FAIL: onfi_dq_in[0].DI is fed by a cell the check does not know: g_onfi_io[0].io.g_dq[0].capture (IDDRX1F)` for each of the 64 bits.
+
+Lint failed on commits d1736a6 to 88050f1 (`SYNCASYNCNET` on `rst`, which both resets and holds registers of the pin layer) and passes from commit 9a3f22b, which waives that warning on the port.
+
 Not checked: the whole design's routed pin paths were not put through the margin check, and only seed 1 of the pin stage was run. The delay tap, the buffers, the board and the PLL jitter are assumed, and the IDDRX1F latency (Q1 on the rising edge after its falling-edge sample) is that of the project's model, not a vendor model or hardware. The fast corner is an assumed 0.65 of the placed delays, the delay taps included. The top-level testbench runs the dies without board delays, with the delay models at 25 ps a tap.
