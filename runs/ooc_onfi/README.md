@@ -186,7 +186,7 @@ The checks were seen to fail on bad inputs:
 
 The new crossing from the IDDRX1F outputs on `capture_clk` into `data_in` on `flash_clk` is listed in the crossing list as a fixed-phase crossing with an 8.41 ns window, and the crossing check now takes an IDDRX1F output as launched by its SCLK. On the whole design synthesized from commit d1736a6, `check_cdc.py` found all 55 listed crossings, `g_onfi_io[*].io.data_in` 8 of 8, and no unlisted crossing; its routed part needs a routed run (below). The same check without the IDDRX1F line found `data_in` 0 of 8 and stopped with `FAIL: onfi_dq_in[0].DI is fed by a cell the check does not know: g_onfi_io[0].io.g_dq[0].capture (IDDRX1F)` for each of the 64 bits.
 
-The whole design from commit d1736a6 packs to 50,685 TRELLIS_COMB of 83,640, 31,717 TRELLIS_FF, 237 I/O, 118 IOLOGIC and 75 SIOLOGIC (`make pnr SEED=1`). Router2 did not converge on seed 1: overuse fell to 20 wires at iteration 188 and then rose to 750 at iteration 437, 58 minutes into the run, and the run was stopped, so no routed figure of this pin layer in the whole design exists. Each delay cell is packed as a DELAYF whose LOADN, MOVE and DIRECTION inputs nextpnr ties to constants through the fabric, 5.4 to 6.2 ns of routing each in the pin stage, so the 72 delay cells add 216 routed nets at the device edge. Whether they add to the congestion was not measured.
+The whole design from commit d1736a6 packs to 50,685 TRELLIS_COMB of 83,640, 31,717 TRELLIS_FF, 237 I/O, 118 IOLOGIC and 75 SIOLOGIC (`make pnr SEED=1`). Router2 did not converge on seed 1: overuse fell to 20 wires at iteration 188 and then rose to 750 at iteration 437, about 41 minutes after nextpnr started and 30 minutes into routing, and the run was stopped, so no routed figure of this pin layer in the whole design exists. Each delay cell is packed as a DELAYF whose LOADN, MOVE and DIRECTION inputs nextpnr ties to constants through the fabric, 5.4 to 6.2 ns of routing each in the pin stage, so the 72 delay cells add 216 routed nets at the device edge. Whether they add to the congestion was not measured.
 
 Lint failed on commits d1736a6 to 88050f1 (`SYNCASYNCNET` on `rst`, which both resets and holds registers of the pin layer) and passes from commit 9a3f22b, which waives that warning on the port.
 
