@@ -188,6 +188,8 @@ The new crossing from the IDDRX1F outputs on `capture_clk` into `data_in` on `fl
 
 The whole design from commit d1736a6 packs to 50,685 TRELLIS_COMB of 83,640, 31,717 TRELLIS_FF, 237 I/O, 118 IOLOGIC and 75 SIOLOGIC (`make pnr SEED=1`). Router2 did not converge on seed 1: overuse fell to 20 wires at iteration 188 and then rose to 750 at iteration 437, about 41 minutes after nextpnr started and 30 minutes into routing, and the run was stopped, so no routed figure of this pin layer in the whole design exists. Each delay cell is packed as a DELAYF whose LOADN, MOVE and DIRECTION inputs nextpnr ties to constants through the fabric, 5.4 to 6.2 ns of routing each in the pin stage, so the 72 delay cells add 216 routed nets at the device edge. Whether they add to the congestion was not measured.
 
+Seed 3 (`bash scripts/pnr.sh route build/pnr/seed3 3` on the same netlist, 16 minutes from start to end) routed and met every clock with no hold violation: core_clk 57.52 MHz against 55, flash_clk 60.19 against 50, flash_clk_capture worst slack 17.43 ns, rx_sclk 163.75 against 125, tx_sclk 139.24 against 125, sdram_clk 122.77 against 100, usb_clk 97.26 against 60. The crossing check on that run passed with 0 problems, all 55 listed crossings found, and the new crossing from `capture_clk` into `data_in` routed at 3.38 ns against its 8.41 ns window (`flash_clk` to the falling `capture_clk` edge 1.84 ns against 11.59). The pin-layer margins were not computed from this routed design, because the pin stage's route extraction reads the probe top's names and was not run on it.
+
 Lint failed on commits d1736a6 to 88050f1 (`SYNCASYNCNET` on `rst`, which both resets and holds registers of the pin layer) and passes from commit 9a3f22b, which waives that warning on the port.
 
 Not checked: the whole design's routed pin paths were not put through the margin check, and only seed 1 of the pin stage was run. The delay tap, the buffers, the board and the PLL jitter are assumed, and the IDDRX1F latency (Q1 on the rising edge after its falling-edge sample) is that of the project's model, not a vendor model or hardware. The fast corner is an assumed 0.65 of the placed delays, the delay taps included. The top-level testbench runs the dies without board delays, with the delay models at 25 ps a tap.
