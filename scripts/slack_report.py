@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # Setup slack of every endpoint of a routed run
 #
-# usage: scripts/slack_report.py RUN_DIR [--clock NAME] [--top N] [--check-fmax]
+# usage: scripts/slack_report.py RUN_DIR [--clock NAME] [--top N] [--near NS] [--path N]
 #
 # RUN_DIR holds the routed netlist (routed.json) and the delays (routed.sdf)
 # that scripts/pnr.sh writes. nextpnr reports only the worst path of each
 # clock, so this walks every same-clock path from the SDF and lists each
 # failing endpoint with its worst path, grouped by the units at its ends.
+# With --near NS, endpoints with less than NS of slack are listed the same
+# way, and --path N prints the cells and nets of the N worst paths.
 # Exit status 1 means failing endpoints, 2 that the report could not be made.
 
 import argparse
@@ -118,14 +120,17 @@ def read_clocks(path):
                 current = bit_name.get(bit)
                 if current is None or (current.startswith("$") and not name.startswith("$")):
                     bit_name[bit] = name
-    clocks, inverted = {}, set()
+    clocks, inverted, pin_nets = {}, set(), {}
     for inst, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if bits and isinstance(bits[0], int):
+                pin_nets[(inst, port)] = bit_name.get(bits[0], str(bits[0]))
         for port, bits in cell["connections"].items():
             if port in CLOCK_PORTS and bits and isinstance(bits[0], int):
                 clocks[(inst, port)] = bit_name.get(bits[0], str(bits[0]))
         if cell["parameters"].get("CLKMUX") == "INV":
             inverted.add(inst)
-    return clocks, inverted
+    return clocks, inverted, pin_nets
 
 
 def unit(name):
@@ -135,13 +140,49 @@ def unit(name):
     return parts[0].split("_TRELLIS")[0].split("$")[0]
 
 
+# List endpoints grouped by the units at the ends of their worst paths
+def report_group(title, selected, previous, top):
+    groups = collections.defaultdict(lambda: [0, 0.0, None])
+    paths = []
+    for slack, node in selected:
+        trace = [node]
+        while previous.get(trace[-1]) is not None:
+            trace.append(previous[trace[-1]])
+        start = trace[-1]
+        key = (unit(start[0]), unit(node[0]))
+        group = groups[key]
+        group[0] += 1
+        if group[2] is None:
+            group[1], group[2] = slack, (start, node)
+        paths.append((slack, start, node, len(trace)))
+    if not groups:
+        return
+    print(f"  {title}, from unit -> to unit: endpoints, worst slack")
+    for key, (count, slack, _) in sorted(groups.items(), key=lambda item: item[1][1]):
+        print(f"    {key[0]} -> {key[1]}: {count}, {slack:.2f} ns")
+    print(f"  {title}, worst {min(top, len(paths))} endpoints (slack, pins on path, start -> end)")
+    shown = set()
+    for slack, start, node, length in paths:
+        label = (start[0].split("_TRELLIS")[0], node[0].split("_TRELLIS")[0])
+        if label in shown:
+            continue
+        shown.add(label)
+        print(f"    {slack:7.2f} {length:3d}  {start[0]}.{start[1]} -> {node[0]}.{node[1]}")
+        if len(shown) >= top:
+            break
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run")
     parser.add_argument("--clock", action="append")
     parser.add_argument("--top", type=int, default=25)
     parser.add_argument("--period", action="append", default=[], help="CLOCK=NS for a clock not in report.json")
+    parser.add_argument("--near", type=float, default=0.0, help="also list endpoints with less slack than NS")
+    parser.add_argument("--path", type=int, default=0, help="print the cells and nets of the N worst paths")
     args = parser.parse_args()
+    if args.near < 0 or args.path < 0:
+        fail("--near and --path take a value of zero or more")
 
     sdf_path = os.path.join(args.run, "routed.sdf")
     json_path = os.path.join(args.run, "routed.json")
@@ -160,7 +201,7 @@ def main():
         periods[name] = float(value)
 
     types, cell_arcs, checks, wires = read_arcs(parse_sdf(sdf_path))
-    clocks, inverted = read_clocks(json_path)
+    clocks, inverted, pin_nets = read_clocks(json_path)
     print(f"slack_report: {len(types)} cells, {len(wires)} wires, {len(checks)} checked cells, "
           f"{len(clocks)} clock pins")
     if not wires or not checks or not clocks:
@@ -242,34 +283,24 @@ def main():
         if failing:
             status = 1
 
-        # group the failing endpoints by the units at their ends
-        groups = collections.defaultdict(lambda: [0, 0.0, None])
-        paths = []
-        for slack, node in failing:
+        # group the failing and near-critical endpoints by the units at their ends
+        listed = [("failing", failing)]
+        if args.near > 0:
+            near = [item for item in endpoints if item[0] < args.near]
+            print(f"  endpoints within {args.near:.2f} ns: {len(near)}")
+            listed.append((f"within {args.near:.2f} ns", near))
+        for title, selected in listed:
+            report_group(title, selected, previous, args.top)
+
+        # cells and nets of the worst paths
+        for slack, node in endpoints[:args.path]:
             trace = [node]
             while previous.get(trace[-1]) is not None:
                 trace.append(previous[trace[-1]])
-            start = trace[-1]
-            key = (unit(start[0]), unit(node[0]))
-            group = groups[key]
-            group[0] += 1
-            if group[2] is None:
-                group[1], group[2] = slack, (start, node)
-            paths.append((slack, start, node, len(trace)))
-        if groups:
-            print("  from unit -> to unit: endpoints, worst slack")
-            for key, (count, slack, _) in sorted(groups.items(), key=lambda item: item[1][1]):
-                print(f"    {key[0]} -> {key[1]}: {count}, {slack:.2f} ns")
-            print(f"  worst {min(args.top, len(paths))} endpoints (slack, pins on path, start -> end)")
-            shown = set()
-            for slack, start, node, length in paths:
-                label = (start[0].split("_TRELLIS")[0], node[0].split("_TRELLIS")[0])
-                if label in shown:
-                    continue
-                shown.add(label)
-                print(f"    {slack:7.2f} {length:3d}  {start[0]}.{start[1]} -> {node[0]}.{node[1]}")
-                if len(shown) >= args.top:
-                    break
+            print(f"  path to {node[0]}.{node[1]}, slack {slack:.2f} ns, {len(trace)} pins")
+            for inst, port in reversed(trace):
+                print(f"    {arrival[(inst, port)]:6.2f}  {types.get(inst, '?'):12s} {inst}.{port}"
+                      f"  ({pin_nets.get((inst, port), '?')})")
     return status
 
 

@@ -13,7 +13,7 @@ module onfi_channel #(
     input          flash_rst,
 
     input          cmd_valid,
-    output         cmd_ready,
+    output reg     cmd_ready,
     input  [2:0]   cmd_op,
     input          cmd_ce,
     input  [9:0]   cmd_block,
@@ -25,7 +25,7 @@ module onfi_channel #(
     input  [5:0]   cmd_id,
 
     input          wdata_valid,
-    output         wdata_ready,
+    output reg     wdata_ready,
     input  [127:0] wdata,
 
     output         rdata_valid,
@@ -40,7 +40,7 @@ module onfi_channel #(
     output reg [5:0] evt_id,
     output reg [7:0] evt_status,
 
-    output         chan_ready,
+    output reg     chan_ready,
 
     output [7:0]   pad_dq_out,
     output         pad_dq_oe,
@@ -67,10 +67,19 @@ module onfi_channel #(
 
     // The flash side restarts on either reset. The core side keeps its
     // bookkeeping through a flash reset and only resets its bridge halves.
-    wire flash_side_rst, flash_down;
+    wire flash_side_rst, down_next;
+    reg  flash_down;
 
     pc_reset_sync reset_flash_side (.clk(flash_clk), .arst(flash_rst || core_rst), .rst(flash_side_rst));
-    pc_sync #(.WIDTH(1)) sync_down (.clk(core_clk), .rst(core_rst), .d(flash_side_rst), .q(flash_down));
+    pc_sync #(.WIDTH(1)) sync_down (.clk(core_clk), .rst(core_rst), .d(flash_side_rst), .q(down_next));
+
+    // Take the flash reset a cycle after the synchronizer, so that the
+    // registered readies below see its next value.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            flash_down <= 1'b0;
+        else
+            flash_down <= down_next;
 
     wire core_bridge_rst = core_rst || flash_down;
 
@@ -78,24 +87,26 @@ module onfi_channel #(
     // bridges
     // ------------------------------------------------------------------
 
-    wire              cmdq_full, cmdq_valid, cmdq_pop;
+    wire              cmdq_valid, cmdq_pop;
+    wire [4:0]        cmdq_level;
     wire [CMD_W-1:0]  cmdq_word;
     wire              cmd_accept = cmd_valid && cmd_ready;
 
     pc_async_fifo #(.ADDR_W(4), .DATA_W(CMD_W), .BLOCK(0)) cmd_fifo (
         .wclk(core_clk), .wrst(core_bridge_rst), .wr_en(cmd_accept),
         .wr_data({cmd_op[1:0], cmd_ce, cmd_block, cmd_page, cmd_sector, cmd_cache, cmd_pad, cmd_spare, cmd_id}),
-        .wr_full(cmdq_full), .wr_level(),
+        .wr_full(), .wr_level(cmdq_level),
         .rclk(flash_clk), .rrst(flash_side_rst), .rd_en(cmdq_pop), .rd_data(cmdq_word),
         .rd_valid(cmdq_valid), .rd_level()
     );
 
     wire        wdq_full, wdq_push, wdq_valid, wdq_pop;
+    wire [4:0]  wdq_level;
     wire [31:0] wdq_word_in, wdq_word;
 
     pc_async_fifo #(.ADDR_W(4), .DATA_W(32), .BLOCK(0)) wdata_fifo (
         .wclk(core_clk), .wrst(core_bridge_rst), .wr_en(wdq_push), .wr_data(wdq_word_in),
-        .wr_full(wdq_full), .wr_level(),
+        .wr_full(wdq_full), .wr_level(wdq_level),
         .rclk(flash_clk), .rrst(flash_side_rst), .rd_en(wdq_pop), .rd_data(wdq_word),
         .rd_valid(wdq_valid), .rd_level()
     );
@@ -208,14 +219,15 @@ module onfi_channel #(
     assign dies_reset_q = dies_reset;
 
     // ids of reads in flight, oldest first
-    wire       rid_full, rid_empty;
+    wire       rid_empty;
+    wire [4:0] rid_level;
     wire [5:0] rid_head;
     wire       rid_push = cmd_accept && (cmd_op == `PC_OP_READ);
     wire       rid_pop;
 
     pc_sync_fifo #(.ADDR_W(4), .DATA_W(6)) read_ids (
-        .clk(core_clk), .rst(core_rst), .wr_en(rid_push), .wr_data(cmd_id), .full(rid_full),
-        .rd_en(rid_pop), .rd_data(rid_head), .empty(rid_empty), .level()
+        .clk(core_clk), .rst(core_rst), .wr_en(rid_push), .wr_data(cmd_id), .full(),
+        .rd_en(rid_pop), .rd_data(rid_head), .empty(rid_empty), .level(rid_level)
     );
 
     // program and erase ids without their last event
@@ -229,24 +241,46 @@ module onfi_channel #(
         .raddr(scan), .rdata(table_q)
     );
 
-    // commands
-    // The core reset is not a term here: it holds mode at M_INIT, so the
-    // readies stay flip-flop functions and the reset net feeds no logic.
-    wire run = (mode == M_RUN) && !flash_down && core_ready_sync;
-
-    // owed stays below 16384 - 512
-    assign cmd_ready  = run && !cmdq_full && !rid_full && !discard && (owed[13:9] != 5'b11111);
-    assign chan_ready = run;
-
     // write data, one 32-bit word a cycle, the beat taken with its last word
+    // and only while the registered ready is set
     wire wdata_take = wdata_valid && (owed != 14'd0) && !flash_down;
-    assign wdq_push    = wdata_take && !discard && (mode == M_RUN) && !wdq_full;
+    assign wdq_push    = wdata_take && !discard && (mode == M_RUN) && !wdq_full &&
+                         (word_index != 2'd3 || wdata_ready);
     assign wdq_word_in = wdata[32*word_index +: 32];
-    assign wdata_ready = (owed != 14'd0) && !flash_down
-                      && (discard || ((mode == M_RUN) && !wdq_full && (word_index == 2'd3)));
     wire   beat_taken  = wdata_valid && wdata_ready;
     wire   owes_more   = cmd_accept && (cmd_op == `PC_OP_PROGRAM) && !cmd_pad;
     wire [13:0] owed_step = owes_more ? (beat_taken ? 14'd511 : 14'd512) : {14{beat_taken}};
+
+    // next state of the terms of the readies
+    wire       down_edge    = flash_down && !down_seen && (mode != M_INIT);
+    wire       discard_next = down_edge ? (owed != 14'd0) :
+                              discard && !(owed == 14'd0 || (owed == 14'd1 && beat_taken));
+    wire       still_owed    = owes_more || (owed > {13'd0, beat_taken});
+    wire [1:0] word_next    = word_index + {1'b0, wdq_push};
+    wire       run_next     = (mode == M_RUN) && !flash_down && !down_next && core_ready_sync;
+
+    // Register the readies toward the scheduler, set from the state of the
+    // next cycle. A FIFO level does not yet count a push of this cycle, so a
+    // ready needs room for two entries: one for that push and one for the
+    // push the ready allows. The flash side sets the rate, so the entry
+    // given up costs no throughput. The flash side's ready falls only with a
+    // flash reset, and a command taken in the cycle after it falls is lost
+    // and reported failed like those taken while the reset crosses.
+    // owed stays below 16384 - 512.
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            cmd_ready   <= 1'b0;
+            wdata_ready <= 1'b0;
+            chan_ready  <= 1'b0;
+        end else begin
+            cmd_ready   <= run_next && (cmdq_level <= 5'd14) && (rid_level <= 5'd14) && !discard_next &&
+                           (owes_more ? (owed[13:9] < 5'b11110) : (owed[13:9] != 5'b11111));
+            wdata_ready <= still_owed && !down_next &&
+                           (discard_next || ((mode == M_RUN) && !flash_down && (wdq_level <= 5'd14) &&
+                                             (word_next == 2'd3)));
+            chan_ready  <= run_next;
+        end
+    end
 
     // read data: four words a beat, a sector held until its event is taken
     wire   fill_ok = !beat_valid && !sector_done && (mode == M_RUN);
@@ -313,8 +347,7 @@ module onfi_channel #(
             owed <= owed + owed_step;
             if (wdq_push)
                 word_index <= {word_index[1] ^ word_index[0], ~word_index[0]};
-            if (discard && (owed == 14'd0 || (owed == 14'd1 && beat_taken)))
-                discard <= 1'b0;
+            discard <= discard_next;
 
             // assemble a read beat
             if (rdq_pop) begin
@@ -388,9 +421,8 @@ module onfi_channel #(
             // a flash reset lost the operations in flight: report them. The
             // table is cleared first after a core reset.
             down_seen <= flash_down;
-            if (flash_down && !down_seen && mode != M_INIT) begin
+            if (down_edge) begin
                 mode       <= M_READS;
-                discard    <= (owed != 14'd0);
                 word_index <= 2'd0;
                 fill_index <= 2'd0;
             end

@@ -439,6 +439,45 @@ module tb_onfi_channel #(
     endtask
 
     // ------------------------------------------------------------------
+    // registered readies
+    // ------------------------------------------------------------------
+
+    // Count cycles in which a ready is set while the channel could not take
+    // the command, the beat or a new operation in that cycle.
+    integer ready_early = 0, beats_while_ready = 0;
+    reg     flash_ready_seen = 1'b0;
+    always @(posedge core_clk) begin
+        flash_ready_seen <= dut.core_ready_sync;
+        if (!core_rst) begin
+            if (dut.wdata_ready && !(dut.owed != 14'd0 && !dut.flash_down &&
+                                     (dut.discard || (dut.mode == 2'd1 && !dut.wdata_fifo.wr_full &&
+                                                      dut.word_index == 2'd3)))) begin
+                ready_early = ready_early + 1;
+                $display("%0t write-data ready set early", $time);
+            end
+            if (dut.cmd_ready && !(dut.mode == 2'd1 && !dut.flash_down && flash_ready_seen &&
+                                   !dut.cmd_fifo.wr_full && !dut.read_ids.full && !dut.discard &&
+                                   dut.owed[13:9] != 5'b11111)) begin
+                ready_early = ready_early + 1;
+                $display("%0t command ready set early", $time);
+            end
+            if (dut.chan_ready && !(dut.mode == 2'd1 && !dut.flash_down && flash_ready_seen)) begin
+                ready_early = ready_early + 1;
+                $display("%0t channel ready set early", $time);
+            end
+            if (wdata_valid && wdata_ready)
+                beats_while_ready = beats_while_ready + 1;
+        end
+    end
+
+    task check_readies;
+        begin
+            $display("  write beats taken: %0d, readies set too early: %0d", beats_while_ready, ready_early);
+            check(beats_while_ready > 0 && ready_early == 0, "registered readies hold in their cycle");
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // sequence
     // ------------------------------------------------------------------
 
@@ -510,6 +549,7 @@ module tb_onfi_channel #(
             check_capture_reset(1);
             die0.print_minimums;
             die1.print_minimums;
+            check_readies;
             $display("%0t done, quick run", $time);
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0) $fatal(1);
@@ -641,6 +681,7 @@ module tb_onfi_channel #(
         expect_pass(6'd47, 8'h00);
 
         check_capture_reset(4);
+        check_readies;
         die0.print_minimums;
         die1.print_minimums;
         $display("%0t done", $time);
