@@ -317,3 +317,41 @@ check_cdc: pass, 0 problems
 ```
 
 `ecppack --compress` wrote 1,439,973 bytes from seed 1's configuration. `placement_run18.png` is seed 1's placement.
+
+## Run 19: registered channel readies, a command stage and a second transfer request entry
+
+In run 18 every core_clk endpoint within 2.5 ns of failing started in an ONFI channel (`slack_report.py --near 2.5`): 916 endpoints on seed 1, 836 of them from channel 6 into the scheduler, and 770 on seed 3, 698 of them from channel 6 into the scheduler. Within 1 ns there were 18 endpoints on each seed. Two kinds of path made them. The write-data ready was a combination of the write-data FIFO's level, a carry chain from `wptr_bin`, and the scheduler took it through its transfer choice (`xf_want`, `xr`), the rebuild read choice (`xr_rb`) and the request register in the same cycle. `chan_ready`, a combination of the synchronized flash-side ready, went through the issue decision into the enables of the command registers of all eight channels, 100 bits each. No endpoint within 2.5 ns started or ended in the buffer's front stages or the byte-valid map, so those were left as they are.
+
+```
+run 18 seed 1  0.50 ns  g_channel[6].wdata_fifo.wptr_bin -> carry chain -> sched xf_want, xr, xr_rb -> request register   13 LUTs, 3.47 ns logic, 14.21 ns routing
+run 18 seed 3  0.66 ns  g_channel[6].sync_to_core -> chan_ready -> sched issue -> cmd_id, cmd_op, cmd_spare enables
+```
+
+Commit 1c79bf9 registers `cmd_ready`, `wdata_ready` and `chan_ready` in the channel's core-side bridge. Each is set from the state of the next cycle, and because a FIFO level does not count a push of the same cycle, each needs room for two entries in the command, write-data and read identifier FIFOs. The flash reset is taken a cycle after its synchronizer, so that the readies see its next value, and the core side sees a flash reset three cycles after the flash side instead of two. Commit ca2dedb stages each channel command for a cycle, so the command registers load from flip-flops, and marks a channel busy (`cmd_held`) from the cycle after its command is chosen. It also adds a second entry behind the transfer request register, so the transfer and rebuild read choices no longer wait on the read ports' grants of the same cycle. A command reaches its channel a cycle later, which the rate cases do not show.
+
+| Synthesis | Commit d3eccb6 (runs 16 to 18) | Channel readies only | Commit ca2dedb |
+|---|---|---|---|
+| LUT4 | 39,533 | 39,706 | 39,610 |
+| CCU2C | 2,221 | 2,228 | 2,229 |
+| LUT equivalents | 43,975 | 44,162 | 44,068 |
+| flip-flops | 32,076 | 32,101 | 32,215 |
+| block RAMs | 138 | 138 | 138 |
+
+The column for the channel readies is the tree of commit 1c79bf9 before a wire was renamed. `check_util.py` passed on each.
+
+The channel testbench counts cycles in which a registered ready is set while the channel could not take the command or the beat in that cycle. It counted 6, all at flash resets, before the flash side's ready was taken from its synchronizer output, and 0 after (`tb/unit/onfi/run.sh`, 7 passed). The buffer core testbench checks that a staged command meets an idle command register and that the two request entries never hold beats of one channel. The first check failed 2 times with the choices made on `cmd_valid` instead of `cmd_held`, and the second in every cycle from cycle 28,651 with the second entry loading the first entry's channel. `tb/unit/buffer/run.sh` passed all seven testbenches (core 358,247, 296,896 and 368,469 checks, Icarus 21,242). `smoke`, `short_mixed`, `dr05_burst_rate` (400.0 MB/s into the buffer), `dr07_rewrite_closed_incomplete`, `rv02_interleaved_streams`, `rate_sustained` (308.1 MB/s, as before) and `dr06_uncorrectable_open_stripe` passed on the RTL of commit ca2dedb.
+
+`make pnr SEED=N` on commit ca2dedb, seeds 1 and 3 side by side, then 2 and 4, and 5 and 6, at a machine load of 10 to 16. The placement estimates of core_clk rose, but router2 did not converge on any seed:
+
+| Seed | core_clk after placement, MHz (run 18) | Overused wires by router2 iteration | Outcome |
+|---|---|---|---|
+| 1 | 63.65 (55.50) | 3,210 at 10, 1,957 at 18, 3,377 at 32 | stopped, rising |
+| 3 | 64.75 (54.84) | 3,119 at 10, 1,260 at 24, 3,495 at 40 | stopped, rising |
+| 2 | 50.22 (53.37) | 3,835 at 10, 2,425 at 17 | still routing, level |
+| 4 | 64.73 | 3,721 at 10, 2,238 at 19 | still routing, rising |
+| 5 | 56.37 | 3,425 at 12 | stopped for the bisection below |
+| 6 | 57.09 | 2,949 at 11 | stopped for the bisection below |
+
+On the same seeds the netlist of run 18 had 1,751 (seed 1) and 1,536 (seed 3) overused wires at iteration 10 and reached none at iterations 84 and 100. Overuse falls about half as fast on every placement of this netlist, so the changes of this run make the routing harder, and no routed timing, slack count or worst path after routing exists for them. The total wire length after placement is the same (333,988 and 339,027 against 336,783 and 334,586), and the unit boxes of `floorplan_report.py` moved by a few columns only.
+
+Not run: the out-of-context buffer run, the crossing check and the bitstream, because no seed routed. The channels' event path into the scheduler (`evt_valid` into the event pick, 1.37 ns on run 18 seed 1) is unchanged. Yosys merges the eight channels' new `flash_down` registers into one, as it does their `sync_down` synchronizers, so a register in channel 0 drives every channel's bridge reset and readies.
