@@ -359,12 +359,12 @@ The issue logic looks at one channel a cycle and at both of its dies, and regist
 * the parity line: the stripe is sealed, no member is Open, Closed or Filling, and no fold into the accumulator is in flight;
 * a pad: the stripe is sealed and the position has no line.
 
-When both dies can go, they alternate. A read command from the read engines goes first, and a program is issued only to a channel with no command waiting and no transfer in progress, so the write beats of one program never interleave with another. One command is issued a cycle. It waits a cycle in a staging register, so that the channel's command register loads from flip-flops, and is held there until ``cmd_ready``. A channel counts as busy from the cycle after its command is chosen, so it never gets a second one. Every program uses cache program (``cmd_cache`` set), the spare word carries the LLA with the pad and parity bits and the 32-bit write sequence number.
+When both dies can go, they alternate. A read command from the read engines goes first, and a program is issued only to a channel with no command waiting and no transfer in progress, so the write beats of one program never interleave with another. One command is issued a cycle, into the channel's command register, which holds it until ``cmd_ready``. Every program uses cache program (``cmd_cache`` set), the spare word carries the LLA with the pad and parity bits and the 32-bit write sequence number.
 
 Transfers
 '''''''''
 
-Each channel with a program in progress has a read pointer and a beat counter. One beat a cycle is chosen, round robin, into a request register, for a channel with no beat in flight whose output register is free or being taken. The request then waits for its read bus, the slot banks' or the accumulators'. While it waits, a second entry takes the next choice, so the choice depends on registers only and not on the grants of the read buses in the same cycle. Both register the read request and the read bus, so the beat arrives three cycles after the grant and is loaded into the channel's own 128-bit output register (``wdata``), which the channel takes with ``wdata_ready``. Rebuild beats arrive into the rebuild engine's output register in the same way. The load enables of these registers are flip-flops set a cycle ahead, four copies each, one per quarter of the bits. The 512th beat taken ends the transfer.
+Each channel with a program in progress has a read pointer and a beat counter. One beat a cycle is chosen, round robin, into a request register, for a channel with no beat in flight whose output register is free or being taken. The request then waits for its read bus, the slot banks' or the accumulators'. Both register the read request and the read bus, so the beat arrives three cycles after the grant and is loaded into the channel's own 128-bit output register (``wdata``), which the channel takes with ``wdata_ready``. Rebuild beats arrive into the rebuild engine's output register in the same way. The load enables of these registers are flip-flops set a cycle ahead, four copies each, one per quarter of the bits. The 512th beat taken ends the transfer.
 
 Events and the pending-program table
 ''''''''''''''''''''''''''''''''''''

@@ -358,7 +358,6 @@ module buffer_sched #(
 
     reg [CHANNELS-1:0] xf_active;
     reg [CHANNELS-1:0] die_rr;
-    reg [CHANNELS-1:0] cmd_held;
 
     // The scan of a channel is registered twice before its issue: first the state
     // of both dies, then the chosen die with its row and LLA. Nothing but an
@@ -381,7 +380,7 @@ module buffer_sched #(
     reg [5:0]     sc_page;
     reg [18:0]    sc_lla;
 
-    wire          issue      = sc_valid && chan_ready[sc_ch] && !cmd_held[sc_ch] && !xf_active[sc_ch] &&
+    wire          issue      = sc_valid && chan_ready[sc_ch] && !cmd_valid[sc_ch] && !xf_active[sc_ch] &&
                                !rq_taken;
     wire [2:0]    issue_ch   = sc_ch;
     wire [3:0]    issue_die  = {sc_g, sc_ch};
@@ -662,13 +661,6 @@ module buffer_sched #(
     wire         xq_grant = xq_valid && (xq_par ? ro_grant : tb_grant);
     wire         xq_free  = !xq_valid || xq_grant;
 
-    // A second entry takes a new choice while the request register waits,
-    // so the choice depends on flip-flops and not on this cycle's grants.
-    reg          xw_valid, xw_par, xw_rb;
-    reg [2:0]    xw_ch;
-    reg [SW-1:0] xw_src;
-    reg [8:0]    xw_beat;
-
     reg [CHANNELS-1:0] xf_want;
     always @(*) begin
         for (c = 0; c < CHANNELS; c = c + 1)
@@ -682,7 +674,7 @@ module buffer_sched #(
         xr_ch = 3'd0;
         for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
             pick_xf = i[2:0] + xf_rr;
-            if (xf_want[pick_xf] && !xw_valid) begin
+            if (xf_want[pick_xf] && xq_free) begin
                 xr    = 1'b1;
                 xr_ch = pick_xf;
             end
@@ -697,12 +689,7 @@ module buffer_sched #(
     reg [7:0]    rbx_left;
     reg [8:0]    rbx_ptr, rbx_cur;
     assign rbx_busy = rbx_active || rbx_inflight || rbo_valid;
-    wire   xr_rb = !xr && rbx_active && !rbx_inflight && !rbo_valid && !xw_valid;
-
-    // the chosen transfer or rebuild beat
-    wire          xn_par  = xr ? xf_par[xr_ch] : rbx_src_par;
-    wire [SW-1:0] xn_src  = xr ? xf_src[SW*xr_ch +: SW] : rbx_source;
-    wire [8:0]    xn_beat = xr ? xf_rd[10*xr_ch +: 9] : rbx_ptr;
+    wire   xr_rb = !xr && rbx_active && !rbx_inflight && !rbo_valid && xq_free;
     wire [7:0] rbx_rest = rbx_left & ~(8'd1 << rbx_ptr[8:6]);
     reg  [2:0] rbx_next;
     always @(*) begin
@@ -781,13 +768,13 @@ module buffer_sched #(
         ep_ch    = 3'd0;
         for (i = 3; i >= 0; i = i - 1)
             for (c = CHANNELS - 1; c >= 0; c = c - 1)
-                if (er_todo[8*i + c] && !cmd_held[c] && chan_ready[c] && !er_busy[8*(i/2) + c]) begin
+                if (er_todo[8*i + c] && !cmd_valid[c] && chan_ready[c] && !er_busy[8*(i/2) + c]) begin
                     ep_valid = 1'b1;
                     ep_slot  = i[1:0];
                     ep_ch    = c[2:0];
                 end
     end
-    wire        erase_go = eq_valid && !rq_taken && !issue && !cmd_held[eq_ch] && chan_ready[eq_ch] &&
+    wire        erase_go = eq_valid && !rq_taken && !issue && !cmd_valid[eq_ch] && chan_ready[eq_ch] &&
                            er_todo[{eq_slot, eq_ch}] && !er_busy[{eq_slot[1], eq_ch}];
     wire [9:0]  erase_block = er_block[10*eq_slot +: 10];
 
@@ -803,32 +790,10 @@ module buffer_sched #(
                              !issue ? {`ID_DATA, 1'b1, eq_slot, 1'b0} :
                              issue_data ? {`ID_DATA, 2'b00, issue_fl} : {`ID_STRIPE, issue_pad, issue_acc};
 
-    // Stage the command for a cycle, so that the channel's command registers
-    // load from flip-flops. cmd_held marks a channel from the cycle after
-    // its command is chosen until the channel takes it, and stands in for
-    // cmd_valid in every choice above, so no channel gets a second command.
-    reg          cs_valid, cs_ce, cs_cache, cs_pad;
-    reg [2:0]    cs_ch, cs_op, cs_sector;
-    reg [9:0]    cs_block;
-    reg [5:0]    cs_page, cs_id;
-    reg [63:0]   cs_spare;
-    always @(posedge clk) begin
-        cs_ch     <= cmd_ch;
-        cs_op     <= rq_taken ? `PC_OP_READ : issue ? `PC_OP_PROGRAM : `PC_OP_ERASE;
-        cs_ce     <= next_ce;
-        cs_block  <= next_block;
-        cs_page   <= next_page;
-        cs_sector <= rq_taken ? rq_fields[2:0] : 3'd0;
-        cs_cache  <= !rq_taken && issue;
-        cs_pad    <= !rq_taken && issue && issue_pad;
-        cs_spare  <= next_spare;
-        cs_id     <= next_id;
-    end
-
     // ------------------------------------------------------------------
     // read commands take an idle command register
 
-    assign rq_taken = rq_valid && !cmd_held[rq_ch] && chan_ready[rq_ch];
+    assign rq_taken = rq_valid && !cmd_valid[rq_ch] && chan_ready[rq_ch];
 
     // parity lines that are issued or next on their die
     reg [ACCS-1:0] par_moving;
@@ -941,8 +906,6 @@ module buffer_sched #(
             prog_fail     <= 1'b0;
             pending       <= 6'd0;
             cmd_valid     <= {CHANNELS{1'b0}};
-            cmd_held      <= {CHANNELS{1'b0}};
-            cs_valid      <= 1'b0;
             xf_active     <= {CHANNELS{1'b0}};
             xf_par        <= {CHANNELS{1'b0}};
             xf_src        <= {SW*CHANNELS{1'b0}};
@@ -955,12 +918,6 @@ module buffer_sched #(
             rd2_par       <= 1'b0;
             rd2_ch        <= 3'd0;
             xq_valid      <= 1'b0;
-            xw_valid      <= 1'b0;
-            xw_par        <= 1'b0;
-            xw_rb         <= 1'b0;
-            xw_ch         <= 3'd0;
-            xw_src        <= {SW{1'b0}};
-            xw_beat       <= 9'd0;
             xq_par        <= 1'b0;
             xq_rb         <= 1'b0;
             rd_rb         <= 1'b0;
@@ -1123,26 +1080,21 @@ module buffer_sched #(
             sc_page  <= st_page[6*sa_acc_g +: 6];
             sc_lla   <= slot_lla[19*sa_slot_g +: 19];
 
-            // channel command registers load the staged command
-            cs_valid <= cmd_go;
+            // channel command registers load the one command of the cycle
             for (rc = 0; rc < CHANNELS; rc = rc + 1) begin
-                if (cmd_valid[rc] && cmd_ready[rc]) begin
+                if (cmd_valid[rc] && cmd_ready[rc])
                     cmd_valid[rc] <= 1'b0;
-                    cmd_held[rc]  <= 1'b0;
-                end
-                if (cmd_go && cmd_ch == rc[2:0])
-                    cmd_held[rc] <= 1'b1;
-                if (cs_valid && cs_ch == rc[2:0]) begin
+                if (cmd_go && cmd_ch == rc[2:0]) begin
                     cmd_valid[rc]          <= 1'b1;
-                    cmd_op[3*rc +: 3]      <= cs_op;
-                    cmd_ce[rc]             <= cs_ce;
-                    cmd_block[10*rc +: 10] <= cs_block;
-                    cmd_page[6*rc +: 6]    <= cs_page;
-                    cmd_sector[3*rc +: 3]  <= cs_sector;
-                    cmd_cache[rc]          <= cs_cache;
-                    cmd_pad[rc]            <= cs_pad;
-                    cmd_spare[64*rc +: 64] <= cs_spare;
-                    cmd_id[6*rc +: 6]      <= cs_id;
+                    cmd_op[3*rc +: 3]      <= rq_taken ? `PC_OP_READ : issue ? `PC_OP_PROGRAM : `PC_OP_ERASE;
+                    cmd_ce[rc]             <= next_ce;
+                    cmd_block[10*rc +: 10] <= next_block;
+                    cmd_page[6*rc +: 6]    <= next_page;
+                    cmd_sector[3*rc +: 3]  <= rq_taken ? rq_fields[2:0] : 3'd0;
+                    cmd_cache[rc]          <= !rq_taken && issue;
+                    cmd_pad[rc]            <= !rq_taken && issue && issue_pad;
+                    cmd_spare[64*rc +: 64] <= next_spare;
+                    cmd_id[6*rc +: 6]      <= next_id;
                 end
                 if (issue && issue_ch == rc[2:0]) begin
                     die_rr[rc] <= !issue_die[3];
@@ -1180,33 +1132,20 @@ module buffer_sched #(
             rd2_ch    <= rd_ch;
             rd2_rb    <= rd_rb;
             rd3_par   <= rd2_par;
-            if (xr)
-                xf_rr <= xr_ch + 1'b1;
-
-            // request register and the entry behind it
-            if (xq_free) begin
-                xq_valid <= xw_valid || xr || xr_rb;
-                xw_valid <= 1'b0;
-                if (xw_valid) begin
-                    xq_par  <= xw_par;
-                    xq_ch   <= xw_ch;
-                    xq_rb   <= xw_rb;
-                    xq_src  <= xw_src;
-                    xq_beat <= xw_beat;
-                end else begin
-                    xq_par  <= xn_par;
-                    xq_ch   <= xr_ch;
-                    xq_rb   <= !xr;
-                    xq_src  <= xn_src;
-                    xq_beat <= xn_beat;
-                end
-            end else if (xr || xr_rb) begin
-                xw_valid <= 1'b1;
-                xw_par   <= xn_par;
-                xw_ch    <= xr_ch;
-                xw_rb    <= !xr;
-                xw_src   <= xn_src;
-                xw_beat  <= xn_beat;
+            if (xq_free)
+                xq_valid <= xr || xr_rb;
+            if (xr) begin
+                xf_rr   <= xr_ch + 1'b1;
+                xq_par  <= xf_par[xr_ch];
+                xq_ch   <= xr_ch;
+                xq_rb   <= 1'b0;
+                xq_src  <= xf_src[SW*xr_ch +: SW];
+                xq_beat <= xf_rd[10*xr_ch +: 9];
+            end else if (xr_rb) begin
+                xq_par  <= rbx_src_par;
+                xq_rb   <= 1'b1;
+                xq_src  <= rbx_source;
+                xq_beat <= rbx_ptr;
             end
 
             // rebuild read stream: the sectors of one slot or accumulator

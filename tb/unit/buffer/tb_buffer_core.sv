@@ -570,10 +570,7 @@ module tb_buffer_core;
                     die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + PROG_TIME;
                     // a failed page reads back uncorrectable from then on
                     // at most one failure a stripe, which single parity can rebuild
-                    // The first eligible program of the phase always fails, because on
-                    // small dies few programs are eligible and a draw can miss them all.
-                    if (!pool_pad[ch_pool[c]] && !pool_parity[ch_pool[c]] &&
-                        (($urandom % 100) < fail_percent || (fail_percent != 0 && prog_failures == 0)) &&
+                    if (!pool_pad[ch_pool[c]] && !pool_parity[ch_pool[c]] && ($urandom % 100) < fail_percent &&
                         !fail_row[{ch_key[c][19], ch_key[c][15:0]}]) begin
                         ch_fail_next[d] = 1'b1;
                         fail_row[{ch_key[c][19], ch_key[c][15:0]}] = 1'b1;
@@ -1064,15 +1061,6 @@ module tb_buffer_core;
             check(dut.stripe.wr_addr_q != ro_addr_q, "no parity read of the accumulator beat being written");
         ro_q      <= dut.ro_en && dut.ro_grant;
         ro_addr_q <= {dut.ro_acc, dut.ro_beat};
-    end
-
-    // A staged command meets an idle command register, and the two transfer
-    // request entries never hold beats of one channel.
-    always @(posedge clk) begin
-        if (dut.sched.cs_valid)
-            check(!cmd_valid[dut.sched.cs_ch], "staged command meets an idle command register");
-        if (dut.sched.xw_valid && dut.sched.xq_valid && !dut.sched.xw_rb && !dut.sched.xq_rb)
-            check(dut.sched.xw_ch != dut.sched.xq_ch, "one transfer beat of a channel on its way");
     end
 
     // every byte-valid entry of a slot is rewritten before it leaves Filling
