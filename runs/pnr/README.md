@@ -341,17 +341,39 @@ The column for the channel readies is the tree of commit 1c79bf9 before a wire w
 
 The channel testbench counts cycles in which a registered ready is set while the channel could not take the command or the beat in that cycle. It counted 6, all at flash resets, before the flash side's ready was taken from its synchronizer output, and 0 after (`tb/unit/onfi/run.sh`, 7 passed). The buffer core testbench checks that a staged command meets an idle command register and that the two request entries never hold beats of one channel. The first check failed 2 times with the choices made on `cmd_valid` instead of `cmd_held`, and the second in every cycle from cycle 28,651 with the second entry loading the first entry's channel. `tb/unit/buffer/run.sh` passed all seven testbenches (core 358,247, 296,896 and 368,469 checks, Icarus 21,242). `smoke`, `short_mixed`, `dr05_burst_rate` (400.0 MB/s into the buffer), `dr07_rewrite_closed_incomplete`, `rv02_interleaved_streams`, `rate_sustained` (308.1 MB/s, as before) and `dr06_uncorrectable_open_stripe` passed on the RTL of commit ca2dedb.
 
-`make pnr SEED=N` on commit ca2dedb, seeds 1 and 3 side by side, then 2 and 4, and 5 and 6, at a machine load of 10 to 16. The placement estimates of core_clk rose, but router2 did not converge on any seed:
+`make pnr SEED=N` on commit ca2dedb, seeds 1 and 3 side by side, then 2 and 4, and 5 and 6, at a machine load of 10 to 16. The netlist of run 18, placed and routed again on seed 1 with the same flow as a control, gave the overuse of run 18 exactly (1,751 at iteration 10). The placement estimates of core_clk rose, but router2 did not converge on any seed:
 
 | Seed | core_clk after placement, MHz (run 18) | Overused wires by router2 iteration | Outcome |
 |---|---|---|---|
 | 1 | 63.65 (55.50) | 3,210 at 10, 1,957 at 18, 3,377 at 32 | stopped, rising |
 | 3 | 64.75 (54.84) | 3,119 at 10, 1,260 at 24, 3,495 at 40 | stopped, rising |
-| 2 | 50.22 (53.37) | 3,835 at 10, 2,425 at 17 | still routing, level |
-| 4 | 64.73 | 3,721 at 10, 2,238 at 19 | still routing, rising |
-| 5 | 56.37 | 3,425 at 12 | stopped for the bisection below |
-| 6 | 57.09 | 2,949 at 11 | stopped for the bisection below |
+| 2 | 50.22 (53.37) | 3,835 at 10, 2,265 at 26, 2,991 at 32 | stopped, rising |
+| 4 | 64.73 | 3,721 at 10, 2,238 at 19, 4,137 at 34 | stopped, rising |
+| 5 | 56.37 | 3,425 at 12 | stopped for the runs below |
+| 6 | 57.09 | 2,949 at 11 | stopped for the runs below |
 
 On the same seeds the netlist of run 18 had 1,751 (seed 1) and 1,536 (seed 3) overused wires at iteration 10 and reached none at iterations 84 and 100. Overuse falls about half as fast on every placement of this netlist, so the changes of this run make the routing harder, and no routed timing, slack count or worst path after routing exists for them. The total wire length after placement is the same (333,988 and 339,027 against 336,783 and 334,586), and the unit boxes of `floorplan_report.py` moved by a few columns only.
 
-Not run: the out-of-context buffer run, the crossing check and the bitstream, because no seed routed. The channels' event path into the scheduler (`evt_valid` into the event pick, 1.37 ns on run 18 seed 1) is unchanged. Yosys merges the eight channels' new `flash_down` registers into one, as it does their `sync_down` synchronizers, so a register in channel 0 drives every channel's bridge reset and readies.
+To separate the two commits, the tree of commit 1c79bf9 (channel readies only) was synthesized (39,706 LUT4, 32,101 flip-flops) and placed and routed with the same flow. Seed 3 placed core_clk at 57.50 MHz, its overuse fell as in run 18 (1,509 at iteration 10, 829 at iteration 13) and router2 converged at iteration 109. The congestion therefore comes from the scheduler change, and commit 7596d83 reverts it, so the branch carries the channel readies alone. Seed 1 of that tree was still placing when this record was written. Seed 3 against run 18 seed 3:
+
+| Clock | Target MHz | Run 18 seed 3 | Commit 1c79bf9, seed 3 |
+|---|---|---|---|
+| core_clk | 55 | 57.08 | 60.35 |
+| rx_sclk | 125 | 168.58 | 164.96 |
+| tx_sclk | 125 | 128.19 | 131.42 |
+| sdram_clk | 100 | 118.51 | 119.67 |
+| flash_clk | 50 | 63.58 | 66.41 |
+| flash_clk_capture | 50 | 153.61 | 158.78 |
+| usb_clk | 60 | 98.79 | 97.42 |
+| core_clk slack, endpoints within 1 ns (`slack_report.py --near 1`) | | 0.66 ns, 18 | 1.61 ns, 0 |
+| router2 iterations, routing time | | 100, 412 s | 109, 478 s |
+
+nextpnr exited 0 after 1,229 s with no hold violation. The worst core_clk path now starts at channel 7's registered `chan_ready` and runs through the read command choice (`rq_taken`) and the issue decision into the enables of the command registers, the path that the reverted command stage removed:
+
+```
+commit 1c79bf9 seed 3  1.61 ns  g_channel[7] chan_ready (flip-flop) -> reads rq_taken -> sched issue -> cmd_id enable   20 pins, 2.02 ns logic, 14.55 ns routing
+```
+
+The cases of this record ran on commit ca2dedb. On the tree of commit 1c79bf9 only `smoke` was run (passed, 14 checks), with the ONFI unit testbenches; the buffer is that of commit d3eccb6 there.
+
+Not run: the out-of-context buffer run, the crossing check and the bitstream, and seeds other than 3 of commit 1c79bf9. The channels' event path into the scheduler (`evt_valid` into the event pick, 1.37 ns on run 18 seed 1) is unchanged. Yosys merges the eight channels' new `flash_down` registers into one, as it does their `sync_down` synchronizers, so a register in channel 0 drives every channel's bridge reset and readies.
