@@ -354,7 +354,7 @@ The channel testbench counts cycles in which a registered ready is set while the
 
 On the same seeds the netlist of run 18 had 1,751 (seed 1) and 1,536 (seed 3) overused wires at iteration 10 and reached none at iterations 84 and 100. Overuse falls about half as fast on every placement of this netlist, so the changes of this run make the routing harder, and no routed timing, slack count or worst path after routing exists for them. The total wire length after placement is the same (333,988 and 339,027 against 336,783 and 334,586), and the unit boxes of `floorplan_report.py` moved by a few columns only.
 
-To separate the two commits, the tree of commit 1c79bf9 (channel readies only) was synthesized (39,706 LUT4, 32,101 flip-flops) and placed and routed with the same flow. Seed 3 placed core_clk at 57.50 MHz, its overuse fell as in run 18 (1,509 at iteration 10, 829 at iteration 13) and router2 converged at iteration 109. The congestion therefore comes from the scheduler change, and commit 7596d83 reverts it, so the branch carries the channel readies alone. Seed 1 of that tree was still placing when this record was written. Seed 3 against run 18 seed 3:
+To separate the two commits, the tree of commit 1c79bf9 (channel readies only) was synthesized (39,706 LUT4, 32,101 flip-flops) and placed and routed with the same flow. Seed 3 placed core_clk at 57.50 MHz, its overuse fell as in run 18 (1,509 at iteration 10, 829 at iteration 13) and router2 converged at iteration 109. The congestion therefore comes from the scheduler change, and commit 7596d83 reverts it, so the branch carries the channel readies alone. Seed 1 of that tree stayed in the placer's strict legalisation for over 30 minutes, as seed 4 of run 18 did, and was stopped. Seed 3 against run 18 seed 3:
 
 | Clock | Target MHz | Run 18 seed 3 | Commit 1c79bf9, seed 3 |
 |---|---|---|---|
@@ -374,6 +374,6 @@ nextpnr exited 0 after 1,229 s with no hold violation. The worst core_clk path n
 commit 1c79bf9 seed 3  1.61 ns  g_channel[7] chan_ready (flip-flop) -> reads rq_taken -> sched issue -> cmd_id enable   20 pins, 2.02 ns logic, 14.55 ns routing
 ```
 
-The cases of this record ran on commit ca2dedb. On the tree of commit 1c79bf9 only `smoke` was run (passed, 14 checks), with the ONFI unit testbenches; the buffer is that of commit d3eccb6 there.
+The cases of this record ran on commit ca2dedb. On the tree of commit 1c79bf9, whose buffer is that of commit d3eccb6, `smoke`, `dr05_burst_rate` (400.0 MB/s), `rv02_interleaved_streams` and `rate_sustained` passed with the ONFI unit testbenches. `rate_sustained` gave 308.0 MB/s against 308.1 MB/s before, 2,553.0 us against 2,552.4 us for its 96 lines, a fall of 0.6 us that the later readies and the later view of a flash reset may cause. `short_mixed`, `dr06_uncorrectable_open_stripe` and `dr07_rewrite_closed_incomplete` were not run on that tree.
 
-Not run: the out-of-context buffer run, the crossing check and the bitstream, and seeds other than 3 of commit 1c79bf9. The channels' event path into the scheduler (`evt_valid` into the event pick, 1.37 ns on run 18 seed 1) is unchanged. Yosys merges the eight channels' new `flash_down` registers into one, as it does their `sync_down` synchronizers, so a register in channel 0 drives every channel's bridge reset and readies.
+Not run: the out-of-context buffer run, the crossing check and the bitstream, and seeds other than 3 of commit 1c79bf9 to the end. The channels' event path into the scheduler (`evt_valid` into the event pick, 1.37 ns on run 18 seed 1) is unchanged. Yosys merges the eight channels' new `flash_down` registers into one, as it does their `sync_down` synchronizers, so a register in channel 0 drives every channel's bridge reset and readies.
