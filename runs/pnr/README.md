@@ -337,7 +337,7 @@ Commit 1c79bf9 registers `cmd_ready`, `wdata_ready` and `chan_ready` in the chan
 | flip-flops | 32,076 | 32,101 | 32,215 |
 | block RAMs | 138 | 138 | 138 |
 
-The column for the channel readies is the tree of commit 1c79bf9 before a wire was renamed. `check_util.py` passed on each.
+Commit 1c79bf9 synthesized to the counts of its column both before and after a wire was renamed in it. `check_util.py` passed on each.
 
 The channel testbench counts cycles in which a registered ready is set while the channel could not take the command or the beat in that cycle. It counted 6, all at flash resets, before the flash side's ready was taken from its synchronizer output, and 0 after (`tb/unit/onfi/run.sh`, 7 passed). The buffer core testbench checks that a staged command meets an idle command register and that the two request entries never hold beats of one channel. The first check failed 2 times with the choices made on `cmd_valid` instead of `cmd_held`, and the second in every cycle from cycle 28,651 with the second entry loading the first entry's channel. `tb/unit/buffer/run.sh` passed all seven testbenches (core 358,247, 296,896 and 368,469 checks, Icarus 21,242). `smoke`, `short_mixed`, `dr05_burst_rate` (400.0 MB/s into the buffer), `dr07_rewrite_closed_incomplete`, `rv02_interleaved_streams`, `rate_sustained` (308.1 MB/s, as before) and `dr06_uncorrectable_open_stripe` passed on the RTL of commit ca2dedb.
 
