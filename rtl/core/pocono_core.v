@@ -158,6 +158,7 @@ module pocono_core #(
     wire        pin_rst;
     wire        flush_req, map_flush_req, map_flush_done, credit_hold, link_reset_req;
     wire [31:0] idle_interval, flush_interval;
+    wire [3:0]  reclaim_low;
     wire [15:0] stat_bad_frames, stat_naks, stat_old_frames, stat_overruns, stat_resets, stat_replays;
     wire [15:0] stat_ack_seq, stat_credit_limit, stat_rsp_next, stat_rsp_oldest;
     wire        stat_training, stat_rx_clock;
@@ -227,7 +228,8 @@ module pocono_core #(
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy),
-        .idle_interval(idle_interval), .flush_interval(flush_interval),
+        .idle_interval(idle_interval), .flush_interval(flush_interval), .reclaim_low(reclaim_low),
+        .reclaim_start(), .reclaim_done(), .reclaim_copy(),
         .core_ready(buffer_ready), .buffer_idle(buffer_idle), .status_counts(status_counts)
     );
 
@@ -388,7 +390,7 @@ module pocono_core #(
         .ingress_valid(ing_valid),
         .flush_req(flush_req), .map_flush_req(map_flush_req), .map_flush_done(map_flush_done),
         .credit_hold(credit_hold), .link_reset_req(link_reset_req), .domain_reset_req(domain_reset_req),
-        .idle_interval(idle_interval), .flush_interval(flush_interval),
+        .idle_interval(idle_interval), .flush_interval(flush_interval), .reclaim_low(reclaim_low),
         .timestamp(timestamp), .trace_ctrl(trace_ctrl), .trace_mask(trace_mask),
         .trace_clear(trace_clear), .counters_clear(counters_clear),
         .counter_index(counter_index), .counter_value(counter_value),

@@ -57,6 +57,7 @@ module reg_bus #(
     output     [4:0]  domain_reset_req,
     output reg [31:0] idle_interval,
     output reg [31:0] flush_interval,
+    output reg [3:0]  reclaim_low,
 
     // trace capture
     output reg [47:0] timestamp,
@@ -134,7 +135,6 @@ module reg_bus #(
                    counter_index == 5'd17 || counter_index == 5'd21;
 
     // Hold the writable registers
-    reg [3:0]  reclaim_low;
     reg [31:0] scratch;
     reg        inject_disable;
     reg [2:0]  inject_ops;

@@ -81,6 +81,10 @@ module buffer_core #(
     output                      flush_busy,
     input      [31:0]           idle_interval,
     input      [31:0]           flush_interval,
+    input      [3:0]            reclaim_low,
+    output                      reclaim_start,
+    output                      reclaim_done,
+    output                      reclaim_copy,
     output                      core_ready,
     output                      buffer_idle,
     output     [31:0]           status_counts
@@ -146,6 +150,11 @@ module buffer_core #(
 
     // staging of failed lines and the rebuild engine
     wire          stage_valid, stage_done, sw_degrade;
+    wire          stage_reclaim, stage_skip;
+    wire          rc_req_valid, rc_req_ready, rcr_valid;
+    wire [1:0]    rc_req_op;
+    wire [19:0]   rc_req_key;
+    wire [31:0]   rcr_data;
     wire [18:0]   stage_lla;
 
     // rows: the old entry of a swap, loads in flight
@@ -200,6 +209,7 @@ module buffer_core #(
         .lookup_older(lookup_older), .pass_valid(pass_valid), .pass_lla(pass_lla),
         .touch_valid(touch_valid), .touch_acc(touch_acc),
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
+        .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
         .close_acc_valid(rb_freeze), .close_acc(rb_freeze_acc),
         .close_valid(close_valid), .close_slot(close_slot),
         .flush_req(flush_req), .idle_interval(idle_interval), .flush_interval(flush_interval),
@@ -257,7 +267,11 @@ module buffer_core #(
         .touch_valid(touch_valid), .touch_acc(touch_acc),
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
+        .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
         .swr_old(swr_old), .loads_busy(loads_busy), .erase_count(erase_count),
+        .reclaim_low(reclaim_low), .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready),
+        .rc_req_op(rc_req_op), .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
+        .reclaim_start(reclaim_start), .reclaim_done(reclaim_done), .reclaim_copy(reclaim_copy),
         .slot_turn(slot_turn), .stripe_active(stripe_active), .stripe_building(stripe_building),
         .stripe_idle(stripe_idle), .stripe_older(stripe_older),
         .starve(starve), .draining(draining), .seal(seal), .tick(tick),
@@ -309,6 +323,8 @@ module buffer_core #(
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
         .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
         .swr_valid(swr_valid), .swr_index(swr_index), .swr_old(swr_old), .loads_busy(loads_busy),
+        .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready), .rc_req_op(rc_req_op),
+        .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),

@@ -70,7 +70,9 @@ module buffer_front #(
     // failed lines staged again, and closes for a rebuild
     input                      stage_valid,
     input      [18:0]          stage_lla,
+    input                      stage_reclaim,
     output reg                 stage_done,
+    output reg                 stage_skip,
     input                      close_acc_valid,
     input      [AW-1:0]        close_acc,
 
@@ -169,6 +171,7 @@ module buffer_front #(
     reg          t1_last;
     wire         t1_move;
     reg          t1_stage, t2_stage, stage_busy, mid_store;
+    reg          t1_reclaim, t2_reclaim;
 
     // A failed line is staged as a request of its own, between two requests, so
     // its lookup and allocation are ordered with the stores to its LLA.
@@ -242,14 +245,19 @@ module buffer_front #(
     // store first beat: merge into the Open version or allocate a new one
     wire t2_store_first = t2_valid && !t2_op && t2_first;
     wire t2_load        = t2_valid && t2_op;
-    wire need_alloc     = t2_store_first && !t2_has_open;
+    // A reclaim copy is dropped when an older version of its LLA is in flight,
+    // because that version's map swap moves the LLA out of the row anyway.
+    wire rc_skip        = t2_valid && t2_stage && t2_reclaim && walk_state != 2'd1 &&
+                          (|older_hit || (t2_has_open && older[t2_open_slot]) ||
+                           (walk_state == 2'd2 && lookup_older));
+    wire need_alloc     = t2_store_first && !t2_has_open && !rc_skip;
     assign lookup_start = need_alloc && walk_state == 2'd0;
     assign lookup_lla   = t2_chunk[25:7];
     assign alloc_need   = need_alloc;
     assign alloc_take   = need_alloc && walk_state == 2'd2 && offer_valid;
     assign alloc_stage  = t2_valid && t2_stage;
 
-    wire          store_go   = t2_valid && !t2_op && (!t2_first || t2_has_open || alloc_take);
+    wire          store_go   = t2_valid && !t2_op && (!t2_first || t2_has_open || alloc_take || rc_skip);
     wire [SW-1:0] store_slot = !t2_first ? cur_slot : t2_has_open ? t2_open_slot : offer_slot;
     wire [AW-1:0] store_acc  = alloc_take ? offer_acc : acc_of(acc, store_slot);
     wire          store_epoch = alloc_take ? !epoch[offer_slot] : epoch[store_slot];
@@ -401,6 +409,9 @@ module buffer_front #(
             t2_stage   <= 1'b0;
             stage_busy <= 1'b0;
             stage_done <= 1'b0;
+            stage_skip <= 1'b0;
+            t1_reclaim <= 1'b0;
+            t2_reclaim <= 1'b0;
             mid_store  <= 1'b0;
             t2_valid   <= 1'b0;
             t2_first   <= 1'b0;
@@ -445,6 +456,7 @@ module buffer_front #(
             if (stage_take) begin
                 t1_valid   <= 1'b1;
                 t1_stage   <= 1'b1;
+                t1_reclaim <= stage_reclaim;
                 t1_op      <= 1'b0;
                 t1_chunk   <= {stage_lla, 7'd0};
                 t1_beat    <= 2'd0;
@@ -468,6 +480,7 @@ module buffer_front #(
             if (t1_move) begin
                 t2_valid <= 1'b1;
                 t2_stage <= t1_stage;
+                t2_reclaim <= t1_reclaim;
                 t2_op    <= t1_op;
                 t2_first <= t1_op || t1_beat == 2'd0;
                 t2_chunk <= t1_chunk;
@@ -495,10 +508,13 @@ module buffer_front #(
                 2'd1: if (lookup_done) walk_state <= 2'd2;
                 default: if (alloc_take) walk_state <= 2'd0;
             endcase
+            if (rc_skip)
+                walk_state <= 2'd0;
 
             // a staged line merges into the Open version, which closes at once, or takes a slot
-            if (t2_valid && t2_stage && (t2_has_open || alloc_take)) begin
+            if (t2_valid && t2_stage && (t2_has_open || alloc_take || rc_skip)) begin
                 stage_done <= 1'b1;
+                stage_skip <= rc_skip;
                 stage_busy <= 1'b0;
             end
 
@@ -569,7 +585,7 @@ module buffer_front #(
                     flush[q] <= 1'b1;
                 if (close_acc_valid && is_open[q] && acc[AW*q +: AW] == close_acc)
                     flush[q] <= 1'b1;
-                if (t2_valid && t2_stage && t2_has_open && t2_open_slot == q[SW-1:0]) begin
+                if (t2_valid && t2_stage && !rc_skip && t2_has_open && t2_open_slot == q[SW-1:0]) begin
                     flush[q] <= 1'b1;
                     older[q] <= 1'b0;
                 end

@@ -85,6 +85,14 @@ module buffer_reads #(
     output reg [31:0]              swr_old,
     output reg                     loads_busy,
 
+    // reverse-word and entry reads of reclaim, last on the map port
+    input                          rc_req_valid,
+    output                         rc_req_ready,
+    input      [1:0]               rc_req_op,
+    input      [19:0]              rc_req_key,
+    output reg                     rcr_valid,
+    output reg [31:0]              rcr_data,
+
     // rebuild engine: stripe lookup, freeze, scratch reads and clear
     output     [16:0]              rb_loc,
     input                          rb_held,
@@ -140,7 +148,7 @@ module buffer_reads #(
         .rd_en(lmq_pop), .rd_data(lmq_head), .empty(lmq_empty), .level(lmq_level)
     );
 
-    wire [6:0] mo_head;
+    wire [7:0] mo_head;
     wire [1:0] rsp_kind  = mo_head[6:5];
     wire [4:0] rsp_index = mo_head[4:0];
 
@@ -636,8 +644,8 @@ module buffer_reads #(
     wire       mo_empty, mo_full;
     wire [3:0] mo_level;
     reg        mo_push;
-    reg  [6:0] mo_data;
-    pc_sync_fifo #(.ADDR_W(3), .DATA_W(7)) map_order (
+    reg  [7:0] mo_data;
+    pc_sync_fifo #(.ADDR_W(3), .DATA_W(8)) map_order (
         .clk(clk), .rst(rst),
         .wr_en(mo_push), .wr_data(mo_data), .full(mo_full),
         .rd_en(map_rsp_valid), .rd_data(mo_head), .empty(mo_empty), .level(mo_level)
@@ -665,6 +673,8 @@ module buffer_reads #(
     wire map_swap  = map_free && !mo_full && !rev_pend && lmq_empty && sw_valid;
     wire map_fill  = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && fmap_sel;
     assign sw_ready = map_swap;
+    wire map_rc    = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && !fmap_sel && rc_req_valid;
+    assign rc_req_ready = map_rc;
 
     // loads between their map read and their answer hold off erases
     reg [5:0] lmap_out;
@@ -687,10 +697,12 @@ module buffer_reads #(
 
     always @(*) begin
         lmq_pop = map_load;
-        mo_push = map_load || map_swap || map_fill;
-        mo_data = map_load ? {M_LOAD, lmq_head[23:19]}
-                : map_swap ? {sw_degrade ? M_DEGRADE : M_SWAP, sw_index}
-                           : {M_FILL, {5-FW{1'b0}}, fmap_ctx};
+        mo_push = map_load || map_swap || map_fill || map_rc;
+        // reclaim answers carry the degrade kind, which no one else reads
+        mo_data = map_load ? {1'b0, M_LOAD, lmq_head[23:19]}
+                : map_swap ? {1'b0, sw_degrade ? M_DEGRADE : M_SWAP, sw_index}
+                : map_fill ? {1'b0, M_FILL, {5-FW{1'b0}}, fmap_ctx}
+                           : {1'b1, M_DEGRADE, 5'd0};
     end
 
     // ------------------------------------------------------------------
@@ -932,6 +944,8 @@ module buffer_reads #(
             swr_valid    <= 1'b0;
             swr_index    <= 5'd0;
             swr_old      <= 32'd0;
+            rcr_valid    <= 1'b0;
+            rcr_data     <= 32'd0;
             out_busy     <= 1'b0;
             out_ctx      <= {LW{1'b0}};
             out_beat     <= 2'd0;
@@ -1405,7 +1419,16 @@ module buffer_reads #(
                 map_req_op    <= `PC_MOP_READ;
                 map_req_key   <= {1'b0, slot_lla[19*fc_slot[SW*fmap_ctx +: SW] +: 19]};
                 map_req_data  <= 32'd0;
+            end else if (map_rc) begin
+                map_req_valid <= 1'b1;
+                map_req_op    <= rc_req_op;
+                map_req_key   <= rc_req_key;
+                map_req_data  <= 32'd0;
             end
+
+            // reclaim answers
+            rcr_valid <= map_rsp_valid && mo_head[7];
+            rcr_data  <= map_rsp_data;
 
             // swap answers
             if (map_rsp_valid && rsp_kind == M_SWAP) begin

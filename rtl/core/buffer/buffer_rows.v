@@ -42,6 +42,14 @@ module buffer_rows #(
     output     [19:0]         next_block,
     input      [1:0]          next_take,
 
+    // reclaim: the row picked, a walk of it, the end of a walk
+    input      [3:0]          reclaim_low,
+    output reg                rc_walk,
+    output     [10:0]         rc_row,
+    input                     rc_walk_end,
+    output reg                reclaim_start,
+    output reg                reclaim_done,
+
     output reg                erase_count
 );
 
@@ -128,6 +136,15 @@ module buffer_rows #(
     reg [1:0]     cand_found;
     reg [2*BW-1:0] cand_blk;
 
+    // reclaim: rows erased or soon erased, the Used row with fewest lines
+    reg [7:0]     low_rows;
+    reg [1:0]     rc_found;
+    reg [2*BW-1:0] rc_blk;
+    reg [19:0]    rc_count;
+    reg           rc_active, rc_walking, rc_seen, rc_empty;
+    reg [RW-1:0]  rc_at;
+    assign rc_row = {rc_at[RW-1], widen(rc_at[BW-1:0])};
+
     // engine: pick an operation, read its row, write it back
     reg [1:0]     phase;
     reg [2:0]     op;
@@ -188,6 +205,9 @@ module buffer_rows #(
     // per-group counts of erase slots in use
     wire [1:0] ahead0 = {1'b0, es_state[1:0] != E_FREE} + {1'b0, es_state[3:2] != E_FREE};
     wire [1:0] ahead1 = {1'b0, es_state[5:4] != E_FREE} + {1'b0, es_state[7:6] != E_FREE};
+    wire [4:0] low0   = {3'd0, ahead0} + {1'b0, low_rows[3:0]};
+    wire [4:0] low1   = {3'd0, ahead1} + {1'b0, low_rows[7:4]};
+    wire [4:0] low_limit = reclaim_low < 4'd2 ? 5'd2 : {1'b0, reclaim_low};
 
     // flag the cycles of a core reset
     reg core_restart;
@@ -226,9 +246,24 @@ module buffer_rows #(
             cand_found    <= 2'd0;
             cand_blk      <= {2*BW{1'b0}};
             erase_count   <= 1'b0;
+            low_rows      <= 8'd0;
+            rc_found      <= 2'd0;
+            rc_blk        <= {2*BW{1'b0}};
+            rc_count      <= 20'd0;
+            rc_active     <= 1'b0;
+            rc_walking    <= 1'b0;
+            rc_seen       <= 1'b0;
+            rc_empty      <= 1'b0;
+            rc_at         <= {RW{1'b0}};
+            rc_walk       <= 1'b0;
+            reclaim_start <= 1'b0;
+            reclaim_done  <= 1'b0;
         end else begin
             sweep_end     <= 1'b0;
             erase_count   <= 1'b0;
+            rc_walk       <= 1'b0;
+            reclaim_start <= 1'b0;
+            reclaim_done  <= 1'b0;
             if (pace != 16'd0)
                 pace <= pace - 1'b1;
 
@@ -289,6 +324,8 @@ module buffer_rows #(
                             sweep_row  <= {RW{1'b0}};
                             pace       <= PACE;
                             cand_found <= 2'd0;
+                            rc_found   <= 2'd0;
+                            low_rows   <= 8'd0;
                         end
                     end
                 end
@@ -305,6 +342,25 @@ module buffer_rows #(
                         end
                         if (op_row == LAST_ROW)
                             sweep_end <= 1'b1;
+
+                        // count Unknown and Empty rows, and find the Used row with
+                        // the fewest mapped lines
+                        if ((rd_state == R_UNKNOWN || (rd_state == R_USED && rd_count == 10'd0 && !row_active)) &&
+                            low_rows[4*op_g +: 4] != 4'hF)
+                            low_rows[4*op_g +: 4] <= low_rows[4*op_g +: 4] + 1'b1;
+                        if (rd_state == R_USED && rd_count != 10'd0 && !row_active &&
+                            !(rc_active && op_row == rc_at) &&
+                            (!rc_found[op_g] || rd_count < rc_count[10*op_g +: 10])) begin
+                            rc_found[op_g]          <= 1'b1;
+                            rc_blk[BW*op_g +: BW]   <= op_blk;
+                            rc_count[10*op_g +: 10] <= rd_count;
+                        end
+
+                        // the reclaimed row is looked at once its walk has ended
+                        if (rc_active && !rc_walking && op_row == rc_at) begin
+                            rc_seen  <= 1'b1;
+                            rc_empty <= rd_state != R_USED || rd_count == 10'd0;
+                        end
                     end
                 end
             endcase
@@ -340,6 +396,42 @@ module buffer_rows #(
                     else
                         es_state[4*k + 2 +: 2] <= E_FREE;
                 end
+
+            // A walk cut by a core reset is started again by the next sweep.
+            if (rc_walk_end || core_restart) begin
+                rc_walking <= 1'b0;
+                rc_seen    <= 1'b0;
+            end
+
+            // Reclaim one row at a time. An erasing row counts as erased, and the
+            // row is walked again until its count is zero, because a line whose map
+            // swap was still due during a walk was not found live.
+            if (sweep_end && !core_restart) begin
+                if (rc_active) begin
+                    if (!rc_walking && rc_seen) begin
+                        rc_seen <= 1'b0;
+                        if (rc_empty) begin
+                            rc_active    <= 1'b0;
+                            reclaim_done <= 1'b1;
+                        end else begin
+                            rc_walking <= 1'b1;
+                            rc_walk    <= 1'b1;
+                        end
+                    end
+                end else if (rc_found[0] && low0 < low_limit && !(rc_found[1] && low1 < low0)) begin
+                    rc_active     <= 1'b1;
+                    rc_walking    <= 1'b1;
+                    rc_walk       <= 1'b1;
+                    rc_at         <= {1'b0, rc_blk[0 +: BW]};
+                    reclaim_start <= 1'b1;
+                end else if (rc_found[1] && low1 < low_limit) begin
+                    rc_active     <= 1'b1;
+                    rc_walking    <= 1'b1;
+                    rc_walk       <= 1'b1;
+                    rc_at         <= {1'b1, rc_blk[BW +: BW]};
+                    reclaim_start <= 1'b1;
+                end
+            end
 
             // decide at the end of a sweep: erase an Empty row when fewer than two
             // rows are erased or erasing ahead

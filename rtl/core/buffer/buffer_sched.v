@@ -40,12 +40,26 @@ module buffer_sched #(
     // failed data lines staged again through the tag stage
     output                      stage_valid,
     output     [18:0]           stage_lla,
+    output                      stage_reclaim,
     input                       stage_done,
+    input                       stage_skip,
 
     // rows: the old entry of an answered swap, loads in flight
     input      [31:0]           swr_old,
     input                       loads_busy,
     output                      erase_count,
+
+    // reclaim: reverse-word and entry reads, and its events
+    input      [3:0]            reclaim_low,
+    output                      rc_req_valid,
+    input                       rc_req_ready,
+    output     [1:0]            rc_req_op,
+    output     [19:0]           rc_req_key,
+    input                       rcr_valid,
+    input      [31:0]           rcr_data,
+    output                      reclaim_start,
+    output                      reclaim_done,
+    output                      reclaim_copy,
 
     // selector view
     output     [SLOTS-1:0]      slot_turn,
@@ -196,6 +210,8 @@ module buffer_sched #(
     wire [1:0]            row_erasing, row_next_ok;
     wire [19:0]           row_next_block;
     reg  [1:0]            row_next_take;
+    wire                  rc_walk, rc_walk_end;
+    wire [10:0]           rc_row;
     reg  [DIES-1:0]       er_busy;
 
     assign stripe_active   = st_active;
@@ -502,13 +518,27 @@ module buffer_sched #(
     pc_sync_fifo #(.ADDR_W(3), .DATA_W(24)) restage_queue (
         .clk(clk), .rst(rst),
         .wr_en(ev_failed), .wr_data({ev_fl, ev_info[38:20]}), .full(rsq_full),
-        .rd_en(stage_done), .rd_data(rsq_head), .empty(rsq_empty), .level(rsq_level)
+        .rd_en(stage_done && !stage_rc), .rd_data(rsq_head), .empty(rsq_empty), .level(rsq_level)
     );
     // The line is staged only once its own swap is answered and its slot freed, so
     // a load never finds two older versions of the LLA.
     wire [4:0] stage_fl = rsq_head[23:19];
-    assign stage_valid = !rsq_empty && fl_released[stage_fl];
-    assign stage_lla   = rsq_head[18:0];
+    wire       restage_ready = !rsq_empty && fl_released[stage_fl];
+
+    // Failed lines go to the tag stage ahead of reclaim copies. The source shown
+    // is held from its first cycle until the tag stage is done with it.
+    reg        stage_lock, stage_rc;
+    reg        cp_valid;
+    reg [18:0] cp_lla;
+    reg [SLOTS-1:0] cp_mark;
+    reg [4:0]  cp_count;
+    localparam [4:0] COPY_LIMIT = 5'd7;
+    wire       cp_ready = cp_valid && cp_count < COPY_LIMIT;
+    wire       pick_rc = stage_lock ? stage_rc : !restage_ready && cp_ready;
+    assign stage_valid   = pick_rc ? cp_valid : restage_ready;
+    assign stage_lla     = pick_rc ? cp_lla : rsq_head[18:0];
+    assign stage_reclaim = pick_rc;
+    assign reclaim_copy  = stage_done && stage_rc && !stage_skip;
 
 
     // ------------------------------------------------------------------
@@ -1204,7 +1234,7 @@ module buffer_sched #(
                     fl_released[ri] <= 1'b0;
                 end
                 if ((ev_data && ev_kind && !ev_status[0] && ev_fl == ri[4:0]) ||
-                    (stage_done && stage_fl == ri[4:0])) begin
+                    (stage_done && !stage_rc && stage_fl == ri[4:0])) begin
                     fl_passed[ri] <= 1'b1;
                     if (fl_released[ri] || (swr_valid && swr_index == ri[4:0]))
                         fl_valid[ri] <= 1'b0;
@@ -1331,8 +1361,123 @@ module buffer_sched #(
         .er_issue(erase_go), .er_issue_slot(eq_slot), .er_issue_ch(eq_ch),
         .er_done(ev_erase), .er_done_slot(ev_id[2:1]), .er_done_ch(ev_ch), .er_done_fail(ev_status[0]),
         .erasing(row_erasing), .next_ok(row_next_ok), .next_block(row_next_block), .next_take(row_next_take),
+        .reclaim_low(reclaim_low), .rc_walk(rc_walk), .rc_row(rc_row), .rc_walk_end(rc_walk_end),
+        .reclaim_start(reclaim_start), .reclaim_done(reclaim_done),
         .erase_count(erase_count)
     );
+
+    // Walk the data positions of the reclaimed row: its reverse word, then the
+    // entry of the LLA named there. A live line is handed to the tag stage,
+    // which closes an empty slot for it or closes its Open version.
+    localparam W_IDLE = 3'd0, W_REV = 3'd1, W_REV_WAIT = 3'd2, W_FWD = 3'd3, W_FWD_WAIT = 3'd4,
+               W_COPY = 3'd5, W_DRAIN = 3'd6;
+    reg  [2:0]  wk_state;
+    reg  [10:0] wk_row;
+    reg  [5:0]  wk_page;
+    reg  [2:0]  wk_ch;
+    reg  [18:0] wk_lla;
+    reg         rc_walk_end_q;
+    wire [19:0] wk_line = {wk_row, wk_page, wk_ch};
+    wire        wk_last = wk_page == LAST_PAGE && wk_ch == 3'd7;
+    assign rc_req_valid = wk_state == W_REV && wk_ch != wk_page[2:0] || wk_state == W_FWD;
+    assign rc_req_op    = wk_state == W_FWD ? `PC_MOP_READ : `PC_MOP_RREAD;
+    assign rc_req_key   = wk_state == W_FWD ? {1'b0, wk_lla} : wk_line;
+    assign rc_walk_end  = rc_walk_end_q;
+
+    // count the slots that copies hold
+    integer ci;
+    always @(*) begin
+        cp_count = 5'd0;
+        for (ci = 0; ci < SLOTS; ci = ci + 1)
+            cp_count = cp_count + {4'd0, cp_mark[ci]};
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            wk_state      <= W_IDLE;
+            wk_row        <= 11'd0;
+            wk_page       <= 6'd0;
+            wk_ch         <= 3'd0;
+            wk_lla        <= 19'd0;
+            rc_walk_end_q <= 1'b0;
+            cp_valid      <= 1'b0;
+            cp_lla        <= 19'd0;
+            cp_mark       <= {SLOTS{1'b0}};
+            stage_lock    <= 1'b0;
+            stage_rc      <= 1'b0;
+        end else begin
+            rc_walk_end_q <= 1'b0;
+
+            // hold the stage source until it is done
+            if (stage_done) begin
+                stage_lock <= 1'b0;
+                if (stage_rc)
+                    cp_valid <= 1'b0;
+            end else if (stage_valid) begin
+                stage_lock <= 1'b1;
+                stage_rc   <= pick_rc;
+            end
+
+            // slots taken by copies, until their swap frees them
+            for (ci = 0; ci < SLOTS; ci = ci + 1) begin
+                if (slot_release[ci])
+                    cp_mark[ci] <= 1'b0;
+                if (alloc_take && alloc_stage && stage_rc && offer_slot == ci[SW-1:0])
+                    cp_mark[ci] <= 1'b1;
+            end
+
+            case (wk_state)
+                W_IDLE:
+                    if (rc_walk) begin
+                        wk_state <= W_REV;
+                        wk_row   <= rc_row;
+                        wk_page  <= 6'd0;
+                        wk_ch    <= 3'd0;
+                    end
+                W_REV:
+                    if (wk_ch == wk_page[2:0] || rc_req_ready) begin
+                        if (wk_ch != wk_page[2:0])
+                            wk_state <= W_REV_WAIT;
+                        else if (wk_last)
+                            wk_state <= W_DRAIN;
+                        {wk_page, wk_ch} <= {wk_page, wk_ch} + (wk_ch != wk_page[2:0] ? 9'd0 : 9'd1);
+                    end
+                W_REV_WAIT:
+                    if (rcr_valid) begin
+                        wk_lla   <= rcr_data[18:0];
+                        wk_state <= rcr_data[31] && !rcr_data[30] ? W_FWD : wk_last ? W_DRAIN : W_REV;
+                        if (!(rcr_data[31] && !rcr_data[30]) && !wk_last)
+                            {wk_page, wk_ch} <= {wk_page, wk_ch} + 9'd1;
+                    end
+                W_FWD:
+                    if (rc_req_ready)
+                        wk_state <= W_FWD_WAIT;
+                W_FWD_WAIT:
+                    if (rcr_valid) begin
+                        if (rcr_data[31] && rcr_data[29:10] == wk_line)
+                            wk_state <= W_COPY;
+                        else begin
+                            wk_state <= wk_last ? W_DRAIN : W_REV;
+                            if (!wk_last)
+                                {wk_page, wk_ch} <= {wk_page, wk_ch} + 9'd1;
+                        end
+                    end
+                W_COPY:
+                    if (!cp_valid) begin
+                        cp_valid <= 1'b1;
+                        cp_lla   <= wk_lla;
+                        wk_state <= wk_last ? W_DRAIN : W_REV;
+                        if (!wk_last)
+                            {wk_page, wk_ch} <= {wk_page, wk_ch} + 9'd1;
+                    end
+                default:
+                    if (!cp_valid && cp_mark == {SLOTS{1'b0}} && !(stage_lock && stage_rc)) begin
+                        wk_state      <= W_IDLE;
+                        rc_walk_end_q <= 1'b1;
+                    end
+            endcase
+        end
+    end
 
     // unused bits of shared buses
     wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level, swr_old[30], swr_old[18:0]};

@@ -140,7 +140,7 @@ module tb_buffer_core;
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy), .idle_interval(idle_interval),
-        .flush_interval(flush_interval), .core_ready(core_ready), .buffer_idle(buffer_idle),
+        .flush_interval(flush_interval), .reclaim_low(4'd4), .core_ready(core_ready), .buffer_idle(buffer_idle),
         .status_counts(status_counts)
     );
 
@@ -347,6 +347,9 @@ module tb_buffer_core;
 
     reg [31:0] fwd [0:NLLA-1];
     reg [31:0] rev_count = 0;
+    reg [31:0] rev_map [0:(1<<20)-1];
+    integer    rev_reads = 0;
+    initial for (int n = 0; n < (1<<20); n++) rev_map[n] = 32'd0;
     reg [31:0] mq_data [0:15];
     integer    mq_due  [0:15];
     integer    mq_head = 0, mq_tail = 0;
@@ -375,8 +378,16 @@ module tb_buffer_core;
                         $display("  swap of LLA %0d to %h, line holds LLA %0d", map_req_key, map_req_data,
                                  sw_pool >= 0 ? pool_lla[sw_pool] : -1);
                 end
-                2'd2: rev_count = rev_count + 1;
-                default: check(1'b0, "reverse read not expected");
+                2'd2: begin
+                    rev_count = rev_count + 1;
+                    rev_map[map_req_key] = map_req_data;
+                end
+                default: begin
+                    mq_data[mq_tail % 16] = rev_map[map_req_key];
+                    mq_due[mq_tail % 16]  = cycle + 8 + ($urandom % 20);
+                    mq_tail = mq_tail + 1;
+                    rev_reads = rev_reads + 1;
+                end
             endcase
         end
         if (mq_head != mq_tail && cycle >= mq_due[mq_head % 16]) begin
@@ -983,7 +994,7 @@ module tb_buffer_core;
 
         check_parity;
         $display("tb: %0d program failures", prog_failures);
-        $display("tb: %0d erase commands", erases);
+        $display("tb: %0d erase commands, %0d reverse-word reads", erases, rev_reads);
         $display("tb: %0d cycles with a Closed slot still receiving stores", barrier_seen);
         $display("tb: %0d programs, %0d parity, %0d pads, %0d sector reads, %0d swaps, %0d flash loads",
                  programs, parities, pads, reads, swaps, loads_flash);
