@@ -195,6 +195,7 @@ module buffer_sched #(
     reg                   started;
     reg [12*ACCS-1:0]     st_idle;
     reg [ACCS-1:0]        flush_mask;
+    wire                  walk_busy;
 
     // group row positions and die order
     reg [10*GROUPS-1:0]   grp_block;
@@ -510,6 +511,14 @@ module buffer_sched #(
     assign sw_degrade = swq_head[44];
     assign sw_entry = {1'b1, sw_degrade, sw_line[19], sw_line[18:9], sw_line[8:3], sw_line[2:0], 10'd0};
 
+    // reclaim copies beside the failed lines at the tag stage
+    reg        stage_lock, stage_rc;
+    reg        cp_valid;
+    reg [18:0] cp_lla;
+    reg [SLOTS-1:0] cp_mark;
+    reg [4:0]  cp_count;
+    localparam [4:0] COPY_LIMIT = 5'd7;
+
     // A failed data line keeps its pending-program entry, and so the version rule,
     // until the tag stage has staged it again or merged it into the Open version.
     wire        rsq_empty, rsq_full;
@@ -527,12 +536,6 @@ module buffer_sched #(
 
     // Failed lines go to the tag stage ahead of reclaim copies. The source shown
     // is held from its first cycle until the tag stage is done with it.
-    reg        stage_lock, stage_rc;
-    reg        cp_valid;
-    reg [18:0] cp_lla;
-    reg [SLOTS-1:0] cp_mark;
-    reg [4:0]  cp_count;
-    localparam [4:0] COPY_LIMIT = 5'd7;
     wire       cp_ready = cp_valid && cp_count < COPY_LIMIT;
     wire       pick_rc = stage_lock ? stage_rc : !restage_ready && cp_ready;
     assign stage_valid   = pick_rc ? cp_valid : restage_ready;
@@ -1009,7 +1012,7 @@ module buffer_sched #(
             for (rj = 0; rj < ACCS; rj = rj + 1) begin
                 if (touch_valid && touch_acc == rj[AW-1:0])
                     st_idle[12*rj +: 12] <= 12'd0;
-                else if (tick && st_idle[12*rj +: 12] != 12'hFFF)
+                else if (tick && !walk_busy && st_idle[12*rj +: 12] != 12'hFFF)
                     st_idle[12*rj +: 12] <= st_idle[12*rj +: 12] + 1'b1;
                 if (seal[rj] || frozen[rj])
                     st_building[rj] <= 1'b0;
@@ -1383,6 +1386,13 @@ module buffer_sched #(
     assign rc_req_op    = wk_state == W_FWD ? `PC_MOP_READ : `PC_MOP_RREAD;
     assign rc_req_key   = wk_state == W_FWD ? {1'b0, wk_lla} : wk_line;
     assign rc_walk_end  = rc_walk_end_q;
+
+    // A reclaim walk finds live lines a few map reads apart, often further apart
+    // than the idle interval. The stripes' idle clocks stop while it reads, or
+    // the idle seal gives each copy a stripe of its own and the pad lines cost
+    // more positions than the reclaim frees. They run while copies wait for slots.
+    assign walk_busy = wk_state == W_REV || wk_state == W_REV_WAIT || wk_state == W_FWD ||
+                       wk_state == W_FWD_WAIT || (wk_state == W_COPY && !(cp_valid && cp_count >= COPY_LIMIT));
 
     // count the slots that copies hold
     integer ci;
