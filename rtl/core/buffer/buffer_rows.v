@@ -5,6 +5,7 @@
 
 module buffer_rows #(
     parameter BLOCKS = 1024,
+    parameter PAGES  = 64,
     parameter ACCS   = 6
 ) (
     input                     clk,
@@ -61,6 +62,10 @@ module buffer_rows #(
     // a sweep starts at most every PACE cycles
     localparam integer PACE_I = (3 * ROWS > 2048) ? 3 * ROWS : 2048;
     localparam [15:0] PACE = PACE_I[15:0];
+    // A row is reclaimed only if its copies fit in fewer stripes than it holds,
+    // or a reclaim frees nothing and the next one starts at once.
+    localparam integer GAIN_I = 7 * (PAGES - 1);
+    localparam [9:0] GAIN_MAX = GAIN_I[9:0];
 
     localparam R_UNKNOWN = 2'd0, R_USED = 2'd1, R_BUSY = 2'd2, R_RETIRED = 2'd3;
     localparam O_INIT = 3'd0, O_INC = 3'd1, O_DEC = 3'd2, O_SET = 3'd3, O_SWEEP = 3'd4;
@@ -348,7 +353,7 @@ module buffer_rows #(
                         if ((rd_state == R_UNKNOWN || (rd_state == R_USED && rd_count == 10'd0 && !row_active)) &&
                             low_rows[4*op_g +: 4] != 4'hF)
                             low_rows[4*op_g +: 4] <= low_rows[4*op_g +: 4] + 1'b1;
-                        if (rd_state == R_USED && rd_count != 10'd0 && !row_active &&
+                        if (rd_state == R_USED && rd_count != 10'd0 && rd_count <= GAIN_MAX && !row_active &&
                             !(rc_active && op_row == rc_at) &&
                             (!rc_found[op_g] || rd_count < rc_count[10*op_g +: 10])) begin
                             rc_found[op_g]          <= 1'b1;

@@ -1354,7 +1354,7 @@ module buffer_sched #(
     // A line counts in its new row from its issue, so a row never looks empty
     // while a line bound for it is still in transfer. The old entry of every
     // answered swap counts out of its row.
-    buffer_rows #(.BLOCKS(BLOCKS), .ACCS(ACCS)) rows (
+    buffer_rows #(.BLOCKS(BLOCKS), .PAGES(PAGES), .ACCS(ACCS)) rows (
         .clk(clk), .rst(rst), .pin_rst(pin_rst), .loads_busy(loads_busy),
         .inc_valid(issue && issue_data), .inc_row({issue_die[3], issue_block}),
         .dec_valid(swr_valid && swr_old[31]), .dec_row(swr_old[29:19]),
