@@ -387,11 +387,15 @@ Rows are erased as a unit across the eight dies of their group, and only when no
      - never used again
      -
 
-When a group's Erased and Empty rows together number fewer than RECLAIM_LOW (4 by default), the scheduler reclaims the row with the fewest mapped lines. For each data position it reads the reverse-map word, and for each word with the host-data bit it reads the forward entry of that LLA. If the entry still points to this position, the line is live.
+When a group's Erased and Empty rows together number fewer than RECLAIM_LOW (4 by default), the scheduler reclaims the row with the fewest mapped lines. Rows that are Erasing count as Erased, and Unknown rows as Empty, because both will be erased without a copy. A row is reclaimed only if it holds at most 7 x (``PAGES`` - 1) mapped lines, so that its copies fit in fewer stripes than the row has. A fuller row would cost as many positions as its reclaim frees, and on small dies reclaim could then go on without freeing space. For each data position it reads the reverse-map word, and for each word with the host-data bit it reads the forward entry of that LLA. If the entry still points to this position, the line is live.
 
 * A live LLA without a buffered version gets an empty slot that is closed at once, so the fill read copies it forward through the ordinary path.
 * A live LLA with an Open version has that version closed instead. Its fill reads the same old copy, and the result holds the newest data.
 * An LLA with an older version in a slot or pending program is skipped, because that version's map swap already moves it out of the row.
+
+Reclaim does not need a reverse word at a parity or pad position. Such a position can still hold the word of the row's previous use, which names an LLA, but that LLA's forward entry never points to the position: the row was erased only when none of its lines was mapped, and since then only a data line programmed at the position can have been mapped there. The forward-entry test therefore rejects every stale word. For the same reason a position read before its line's map swap is not found live, so a row whose count is still above zero after its walk is walked again.
+
+Copies hold slots from their allocation until their program, and stores must still find slots meanwhile. Reclaim therefore holds at most seven slots at a time, one stripe's data positions, which leaves nine for stores. Fewer would let the idle interval seal a stripe that holds only part of a batch of copies, and the pad lines could then cost as many positions as the reclaim frees. For the same reason the idle interval of the stripes does not count while the walk reads reverse words and entries, because live lines can lie further apart in the walk than 20 us. It counts again while the copies wait for slots, so that a stripe holding some of them can still be sealed and programmed.
 
 The host window of 2^32 bytes is 57 percent of the data pages (16 dies x 512 MiB x 7/8 = 7 GiB, or 7.5 GB), so the row with the fewest mapped lines is at most 57 percent live, reclaim always frees space, and stores that wait for a row are only delayed. The 280 MB/s target is measured before the log first wraps. The rate under reclaim is reported with the live fraction at which it was measured.
 
@@ -1034,13 +1038,13 @@ The built design departs from the rules above in these points. Each stays listed
      - Nothing records them. A load of such a line gets status 1 only if a flash read of its rebuild is uncorrectable, else the XOR of the wrong members with status 0.
    * - A program cut by a flash-domain reset is handled as a failure.
      - The buffer rebuilds it, but a reset in a program's data input leaves the die in data input, and the die model reports the status read and the next ``80h`` after it as command errors.
-   * - Rows are erased when unmapped, reclaimed when Erased and Empty rows run low, and erased before first use after a pin reset (Erase and reclaim).
-     - Rows keep their mapped-line counts, an unmapped row is erased on all eight dies, and every row is erased before its first use after a pin reset. Nothing reclaims: there are no reverse-map reads and no copies forward, so a log whose rows hold live lines stops taking new stripes and ``dr10_log_wrap`` fails. An erase that a flash reset cuts retires its row instead of being issued again. Reverse-map words are written for data lines only.
+   * - An erase that a flash-domain reset cuts is issued again (Program failures and rebuild), and reverse-map words are written for parity and pad lines (Map).
+     - An erase that a flash reset cuts retires its row. Reverse-map words are written for data lines only, which reclaim does not need (Erase and reclaim).
    * - The idle and flush intervals count only time in which no store waits for a slot or an accumulator (Victim selector and eviction scheduler).
      - They count every cycle, so interleaved streams can close each other's half-filled lines as idle.
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).
      - A Closed, Filling or Ready line counts only at its die's turn, and lines waiting only for their program status do not count.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
-     - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH, STRIPES_SEALED, COPY_FORWARDS and ERASED_ROWS read zero. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, and some fields of the others are zero. RECLAIM_LOW and INJECT have no effect.
+     - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH, STRIPES_SEALED, COPY_FORWARDS and ERASED_ROWS read zero. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, and some fields of the others are zero. INJECT has no effect.
    * - Each unit meets its LUT budget (Logic and memory).
      - The register bus needs 586 LUTs where the transaction layer leaves 258, the selector and scheduler with the buffer's loads and fills 11,846 of 5,000, and the stripe builder 32 block RAMs of 24.

@@ -23,7 +23,7 @@ Combining buffer, stripe builder and victim selector
      - scan of every slot from registered state, priorities 1, 3 and 4, sealing
    * - ``buffer_sched``
      - eviction scheduler
-     - stripe table, row pointers, die order, allocation offer, program issue, transfers, events, pending-program table, accumulator release; the row manager ``buffer_rows`` (row table, erase slots)
+     - stripe table, row pointers, die order, allocation offer, program issue, transfers, events, pending-program table, accumulator release, the reclaim walk; the row manager ``buffer_rows`` (row table, erase slots, the choice of the reclaimed row)
    * - ``buffer_reads``
      - eviction scheduler
      - fill engines, flash reads of loads, the rebuild engine, the map port
@@ -419,7 +419,7 @@ A load's flash read takes its entry from the tag table, reads the one sector tha
 
 A beat taken from a channel whose ``chan_ready`` is low belongs to a read that a flash reset cut. A fill drops such beats and reads the sector again once all its reads have ended. A load reads again without counting the retry.
 
-The map port serves the load map reads first, then swaps with their reverse writes, then the fill map reads, and a small queue routes the answers.
+The map port serves the load map reads first, then swaps with their reverse writes, then the fill map reads, then the reads of the reclaim walk, and a small queue routes the answers.
 
 Rows and erase
 --------------
@@ -464,6 +464,43 @@ Between the changes the manager sweeps the table, one row per operation, and fin
 An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program and only while that die has no other erase outstanding, and holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
 
 A group takes new stripes only while its current row is erased. When both groups can take one, a new stripe goes to the group none of whose dies erases, so the group that is ready first takes it, and only then to the group with fewer stripes whose parity is not yet sent. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
+
+Reclaim
+'''''''
+
+The row manager also decides reclaim at the end of a sweep. For each group it counts the rows that are erased or will be soon: its erase slots in use (Erasing or Erased), and the Unknown rows and Used rows with a count of zero and no active stripe. When that number is below RECLAIM_LOW (``reclaim_low`` from the register bus, 4 after a pin reset, values below 2 taken as 2), the group's Used row with the fewest mapped lines, above zero and at most ``7 x (PAGES - 1)`` (``GAIN_MAX``), and without an active stripe, becomes the reclaimed row. The group with the smaller number goes first, and one row is reclaimed at a time across both groups. The reference model reclaims one row per group at a time, which changes only the order of the copies.
+
+The scheduler then walks the row's data positions in page and channel order, skipping the parity channel of each page. For each position it reads the reverse word (``map_req_op`` 3) and, if the word has the host-data bit and not the parity bit, the forward entry of the LLA it names. The line is live when the entry is valid and its group, block, page and channel are those of the position, with or without the degraded bit. One request is outstanding at a time, and the map port serves these reads after every other requester.
+
+A live LLA is held in a one-entry copy register and goes to the tag stage like a failed line, behind any failed line that is waiting. The tag stage looks it up like a store:
+
+.. list-table:: Reclaim at the tag stage
+   :header-rows: 1
+
+   * - The LLA has
+     - Action
+   * - an older version in a slot (Closed, Filling, Ready, or Programming without a pass), or an Open version with its version flag set, or an entry in the pending-program table
+     - nothing: the copy is dropped, because that version's map swap moves the LLA out of the row
+   * - an Open version without its version flag
+     - the Open version is marked for a flush close, and its fill reads the old copy
+   * - no version in the buffer
+     - a slot is taken from the allocation offer (the reserve accumulator allowed) and goes straight to Closed with no valid byte, so the fill engine copies the whole line from flash
+
+The copy slot then moves like any other line, and its map swap takes the LLA's count out of the reclaimed row. A walk ends when its last position is done, the copy register is empty and every slot taken by a copy has been freed. At the next sweep that reads the row after that, the reclaim is done if the row's count is zero or the row is no longer Used, and otherwise the row is walked again. A core reset clears the walk, and the next sweep starts it again.
+
+The copy register is offered to the tag stage only while fewer than seven slots hold copies (``COPY_LIMIT``), counted from the allocation of a copy slot to its release. The stripe idle counters stop (``walk_busy``) while the walk reads or hands a copy on, and run while the copy register waits for that limit. A staged line goes into the tag stage ahead of a waiting request, but a store that waits for a slot holds the tag stage, so copies never take the slots that free up under it.
+
+.. list-table:: Reclaim events (ports of ``buffer_core``, not yet connected)
+   :header-rows: 1
+
+   * - Port
+     - One-cycle pulse when
+   * - ``reclaim_start``
+     - a row is picked for reclaim
+   * - ``reclaim_done``
+     - the reclaimed row's count is seen at zero after a walk
+   * - ``reclaim_copy``
+     - a live LLA has been given a closed empty slot or had its Open version marked for closing
 
 Row state across a core reset
 '''''''''''''''''''''''''''''
@@ -555,6 +592,8 @@ Each check was seen to fail on a planted fault in a copy of the RTL: the stripe 
 
 The same-cycle read check was seen to fail with the front's line read requested at S5 instead of S4, so that a store reads its beat in the cycle it writes it: 636 checks failed, 220 of them line reads of a beat being written (run 13 of the buffer's out-of-context record). The check of parity reads against accumulator writes has not been seen to fail.
 
+With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but its rewrites keep enough rows empty that no run reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is therefore exercised only by the top-level case ``dr10_log_wrap``, which with reclaim gets every store acknowledged but does not drain at its final ``wait_idle`` and fails (run record reclaim).
+
 The erase checks were seen to fail on a planted fault: with a Used row taken for erase at a count of one instead of zero, the run on 16 blocks of 4 pages failed 11 checks (erased block holds no mapped line, read of a programmed page, load data).
 
 The core-reset checks were seen to fail in the short run on two planted faults. With ``rst`` in place of ``pin_rst`` for the scheduler, as before the row state was kept, 8 checks failed: the four kept-state checks and four erases of blocks that held mapped lines. Without the second erase after a core reset, the check that every cut erase slot completes failed.
@@ -567,7 +606,6 @@ Not built
 * Lines lost to two failures of one stripe are not recorded, so their loads get the rebuilt data (wrong) with status 0 unless a flash read of the rebuild is uncorrectable.
 * An erase that a flash reset cuts reports a failure and retires its row instead of being issued again.
 * An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
-* Reclaim. Nothing copies the live lines of a row forward, so a row is erased only once every line in it has been written again elsewhere, and a log that fills with live lines stops taking new stripes (``dr10_log_wrap`` fails). The reverse-map reads and RECLAIM_LOW are unused.
 * Erases are not counted for ROW_ERASES and ERASED_ROWS.
-* Reverse-map words are written for data lines only, not for parity and pad lines.
+* Reverse-map words are written for data lines only, not for parity and pad lines. Reclaim does not need them (see Reclaim).
 * The closes and seals are not counted for the registers (CLOSE_COMPLETE and the others), and no trace events are produced.

@@ -1,0 +1,34 @@
+# Reclaim and the log-wrap case
+
+Before reclaim was built, `dr10_log_wrap` (dies of 8 blocks of 2 pages, eight rows per group) stalled at the `wait_idle` of stimulus line 709 with 426 requests acknowledged: rows full of live lines were never erased, so no group could open a stripe. Commit `b2b2d98` adds reclaim as the specification's section Erase and reclaim gives it (row choice in `buffer_rows`, the reverse-word and entry walk in `buffer_sched`, copies and Open-version closes through the tag stage). The case still fails: every store is now acknowledged, but the buffer does not drain at the last `wait_idle`.
+
+## Runs of `dr10_log_wrap`
+
+Each run is `TB_BUILD=<folder> tb/run_cases.sh verilator dr10_log_wrap` under Verilator 5.046 on a machine shared with other runs (load average 15 to 21 on 15 cores), about 30 simulated us per wall second.
+
+| Commit | Change | Result |
+|---|---|---|
+| `d3eccb6` | no reclaim | stalls at the `wait_idle` of line 709, 426 requests acknowledged (runs/tb_cases) |
+| `b2b2d98` (copy limit 7) | reclaim | every store of the stimulus acknowledged (483 requests), then no drain at the `wait_idle` of line 709: SLOTS kept changing (2 to 5 slots in use, 0 to 3 pending programs) from 47 to 59 ms simulated, stopped at 59 ms |
+| `5391bc5` | stripe idle clocks stop while the walk reads | the same as `b2b2d98` to 48 ms, the same non-drain from 48 to 55 ms, stopped at 55.5 ms |
+| `0dec4e0` | only rows with at most 7 x (`PAGES` - 1) mapped lines are reclaimed | the same as `b2b2d98`, stopped at 54.5 ms |
+
+Nothing in the testbench output shows reclaim itself. Two ways were found by reasoning in which a reclaim can cost as many row positions as it frees: the walk finds live lines further apart than the 20 us idle interval, so the idle seal can give each copy a stripe of its own, and a row of two pages with more than seven mapped lines needs a whole row of copies for the one row it frees. Commits `5391bc5` and `0dec4e0` close both, but the three runs print the same SLOTS and STATUS reads at the same simulated times (48,949.0 us SLOTS 0x00010007, 54,169.4 us SLOTS 0x00010003), so neither way occurred, and the cause of the non-drain is still open. The two changes are kept, because each closes a way to reclaim without gain.
+
+## Regression on the reclaim RTL
+
+| Case or testbench | Commit | Result |
+|---|---|---|
+| smoke | `b2b2d98` | pass, 8,654.3 us simulated (the same as on `d3eccb6`) |
+| short_mixed | `b2b2d98` | pass, 14,413.0 us |
+| dr07_rewrite_closed_incomplete | `b2b2d98` | pass, 14,337.1 us |
+| dr06_prog_fail_open_stripe | `b2b2d98` | pass, 14,752.6 us |
+| dr06_uncorrectable_open_stripe | `b2b2d98` | pass, 19,552.9 us |
+| dr09_core_reset_register_rows | `5391bc5` | pass, 24,309.3 us |
+| rv02_interleaved_streams | `5391bc5` | pass, 2,330.3 us |
+| rate_sustained | `5391bc5` | pass, 308.1 MB/s of host data to flash over 96 data lines in 2,552.9 us (308.1 MB/s on `d3eccb6`) |
+| `tb/unit/buffer/run.sh` | `5391bc5` | all seven pass: stripe 74, selector 14 and 14, core short 19,436, `LINES_PER_DIE` 1 350,816, `LINES_PER_DIE` 2 280,240, wrap 330,673, each with 0 failed |
+
+The default-geometry cases never reclaim, because their 1,024 rows a group start Unknown and count as empty, and their simulated times equal those of `d3eccb6`. The unit testbench made no reverse-word read in any run, so it does not exercise reclaim. `dr09_core_reset_register_rows` (8 blocks of 4 pages) also ended at the same simulated time as before reclaim, which suggests that it did not reclaim either.
+
+Not run: the rate of stores under reclaim with its live fraction, which the testbench does not report; the other cases of `tests/cases/`; Icarus runs of the top-level cases (the top level was compiled under Icarus without error); synthesis.
