@@ -20,7 +20,7 @@ Every register is cleared to its reset value by a core reset of either kind, exc
    * - FLUSH_INTERVAL, IDLE_INTERVAL
      - drive the buffer's ``flush_interval`` and ``idle_interval`` ports. Their reset values are the core parameters ``FLUSH_INTERVAL`` and ``IDLE_INTERVAL``.
    * - RECLAIM_LOW, SCRATCH, INJECT
-     - held and read back. No unit takes RECLAIM_LOW or INJECT yet, so INJECT bits 2:0 stay set once written while DISABLE is clear.
+     - held and read back. RECLAIM_LOW drives the buffer's ``reclaim_low`` port. No unit takes INJECT yet, so INJECT bits 2:0 stay set once written while DISABLE is clear.
    * - TIMESTAMP_LO, TIMESTAMP_HI
      - a 48-bit count of ``core_clk`` cycles since the core's reset. A read of TIMESTAMP_LO latches bits 47:32 for TIMESTAMP_HI.
    * - SLOTS, ACCUMULATORS

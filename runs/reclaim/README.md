@@ -24,7 +24,7 @@ Nothing in the testbench output shows reclaim itself. Two ways were found by rea
 | dr07_rewrite_closed_incomplete | `b2b2d98` | pass, 14,337.1 us |
 | dr06_prog_fail_open_stripe | `b2b2d98` | pass, 14,752.6 us |
 | dr06_uncorrectable_open_stripe | `b2b2d98` | pass, 19,552.9 us |
-| dr09_core_reset_register_rows | `5391bc5` | pass, 24,309.3 us |
+| dr09_core_reset_register_rows | `5391bc5`, `0dec4e0` | pass, 24,309.3 us on both |
 | rv02_interleaved_streams | `5391bc5` | pass, 2,330.3 us |
 | rate_sustained | `5391bc5` | pass, 308.1 MB/s of host data to flash over 96 data lines in 2,552.9 us (308.1 MB/s on `d3eccb6`) |
 | `tb/unit/buffer/run.sh` | `5391bc5` | all seven pass: stripe 74, selector 14 and 14, core short 19,436, `LINES_PER_DIE` 1 350,816, `LINES_PER_DIE` 2 280,240, wrap 330,673, each with 0 failed |
