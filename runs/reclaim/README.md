@@ -1,6 +1,6 @@
 # Reclaim and the log-wrap case
 
-Before reclaim was built, `dr10_log_wrap` (dies of 8 blocks of 2 pages, eight rows per group) stalled at the `wait_idle` of stimulus line 709 with 426 requests acknowledged: rows full of live lines were never erased, so no group could open a stripe. Commit `b2b2d98` adds reclaim as the specification's section Erase and reclaim gives it (row choice in `buffer_rows`, the reverse-word and entry walk in `buffer_sched`, copies and Open-version closes through the tag stage). The case still fails: every store is now acknowledged, but the buffer does not drain at the last `wait_idle`.
+Before reclaim was built, `dr10_log_wrap` (dies of 8 blocks of 2 pages, eight rows per group) stalled at the `wait_idle` of stimulus line 709 with 426 requests acknowledged: rows full of live lines were never erased, so no group could open a stripe. Commit `b2b2d98` adds reclaim as the specification's section Erase and reclaim gives it (row choice in `buffer_rows`, the reverse-word and entry walk in `buffer_sched`, copies and Open-version closes through the tag stage). The case has not been seen to pass: every store is now acknowledged, but no run was carried through the drain at the last `wait_idle`.
 
 ## Runs of `dr10_log_wrap`
 
@@ -9,11 +9,13 @@ Each run is `TB_BUILD=<folder> tb/run_cases.sh verilator dr10_log_wrap` under Ve
 | Commit | Change | Result |
 |---|---|---|
 | `d3eccb6` | no reclaim | stalls at the `wait_idle` of line 709, 426 requests acknowledged (runs/tb_cases) |
-| `b2b2d98` (copy limit 7) | reclaim | every store of the stimulus acknowledged (483 requests), then no drain at the `wait_idle` of line 709: SLOTS kept changing (2 to 5 slots in use, 0 to 3 pending programs) from 47 to 59 ms simulated, stopped at 59 ms |
+| `b2b2d98` (copy limit 7) | reclaim | every store of the stimulus acknowledged (483 requests), then no drain yet at the `wait_idle` of line 709: SLOTS kept changing (2 to 5 slots in use, 0 to 3 pending programs) from 48 to 59 ms simulated, stopped by hand at 59 ms |
 | `5391bc5` | stripe idle clocks stop while the walk reads | the same as `b2b2d98` to 48 ms, the same non-drain from 48 to 55 ms, stopped at 55.5 ms |
 | `0dec4e0` | only rows with at most 7 x (`PAGES` - 1) mapped lines are reclaimed | the same as `b2b2d98`, stopped at 54.5 ms |
 
-Nothing in the testbench output shows reclaim itself. Two ways were found by reasoning in which a reclaim can cost as many row positions as it frees: the walk finds live lines further apart than the 20 us idle interval, so the idle seal can give each copy a stripe of its own, and a row of two pages with more than seven mapped lines needs a whole row of copies for the one row it frees. Commits `5391bc5` and `0dec4e0` close both, but the three runs print the same SLOTS and STATUS reads at the same simulated times (48,949.0 us SLOTS 0x00010007, 54,169.4 us SLOTS 0x00010003), so neither way occurred, and the cause of the non-drain is still open. The two changes are kept, because each closes a way to reclaim without gain.
+Nothing in the testbench output shows reclaim itself. Two ways were found by reasoning in which a reclaim can cost as many row positions as it frees: the walk finds live lines further apart than the 20 us idle interval, so the idle seal can give each copy a stripe of its own, and a row of two pages with more than seven mapped lines needs a whole row of copies for the one row it frees. Commits `5391bc5` and `0dec4e0` close both, but the three runs print the same SLOTS and STATUS reads at the same simulated times (48,949.0 us SLOTS 0x00010007, 54,169.4 us SLOTS 0x00010003), so neither way occurred. The two changes are kept, because each closes a way to reclaim without gain.
+
+Every run was stopped by hand at 54.5 to 59 ms simulated, 7 to 11 ms into the final drain and far inside the case's 300 ms limit, so none of them shows a hang. A run of the RTL of `0dec4e0` with a trace of the reclaim events (prints added in a private copy, not committed) shows the first reclaim at 19.30 ms on row 0 of group 1: 14 reverse words read, 1 live line found and copied, the walk ended at 21.97 ms once the copy had been programmed, and the reclaim was done at 21.98 ms. The second started at 25.22 ms. A reclaim thus takes about 2.7 ms while stores arrive, because the walk waits for its copies, which wait for their stripe to fill or seal. At that pace the drain at line 709 may need tens of milliseconds. Whether it ends was not seen.
 
 ## Regression on the reclaim RTL
 
