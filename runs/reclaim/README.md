@@ -15,7 +15,16 @@ Each run is `TB_BUILD=<folder> tb/run_cases.sh verilator dr10_log_wrap` under Ve
 
 Nothing in the testbench output shows reclaim itself. Two ways were found by reasoning in which a reclaim can cost as many row positions as it frees: the walk finds live lines further apart than the 20 us idle interval, so the idle seal can give each copy a stripe of its own, and a row of two pages with more than seven mapped lines needs a whole row of copies for the one row it frees. Commits `5391bc5` and `0dec4e0` close both, but the three runs print the same SLOTS and STATUS reads at the same simulated times (48,949.0 us SLOTS 0x00010007, 54,169.4 us SLOTS 0x00010003), so neither way occurred. The two changes are kept, because each closes a way to reclaim without gain.
 
-Every run was stopped by hand at 54.5 to 59 ms simulated, 7 to 11 ms into the final drain and far inside the case's 300 ms limit, so none of them shows a hang. A run of the RTL of `0dec4e0` with a trace of the reclaim events (prints added in a private copy, not committed) shows the first reclaim at 19.30 ms on row 0 of group 1: 14 reverse words read, 1 live line found and copied, the walk ended at 21.97 ms once the copy had been programmed, and the reclaim was done at 21.98 ms. The second started at 25.22 ms. A reclaim thus takes about 2.7 ms while stores arrive, because the walk waits for its copies, which wait for their stripe to fill or seal. At that pace the drain at line 709 may need tens of milliseconds. Whether it ends was not seen.
+Every run was stopped by hand at 54.5 to 59 ms simulated, 7 to 11 ms into the final drain and far inside the case's 300 ms limit, so none of them shows a hang. A run of the RTL of `0dec4e0` with a trace of the reclaim events (prints added in a private copy, not committed) shows the first reclaim at 19.30 ms on row 0 of group 1: 14 reverse words read, 1 live line found and copied, the walk ended at 21.97 ms once the copy had been programmed, and the reclaim was done at 21.98 ms. The next reclaims ran back to back:
+
+| Row (group, block) | Start | Done | Copies |
+|---|---|---|---|
+| 1, 0 | 19.30 ms | 21.98 ms | 1 |
+| 0, 1 | 25.22 ms | 29.77 ms | 3 |
+| 1, 1 | 29.81 ms | 33.46 ms | 1 |
+| 0, 2 | 33.49 ms | not done at 39.0 ms | 1 or more |
+
+At 39.0 ms each group still counted 2 erased, erasing and empty rows against RECLAIM_LOW 4. A reclaim thus takes 2.7 to over 5.5 ms while stores arrive, almost all of it spent after the walk, waiting for the copies to be programmed, which wait for their stripe to fill or seal. That is slower than the row use of the stimulus, so the log still runs short, and at that pace the drain at line 709 may need tens of milliseconds. Why a copy waits milliseconds for its program was not found, and whether the drain ends was not seen.
 
 ## Regression on the reclaim RTL
 
