@@ -24,7 +24,9 @@ Every run was stopped by hand at 54.5 to 59 ms simulated, 7 to 11 ms into the fi
 | 1, 1 | 29.81 ms | 33.46 ms | 1 |
 | 0, 2 | 33.49 ms | not done at 39.0 ms | 1 or more |
 
-At 39.0 ms each group still counted 2 erased, erasing and empty rows against RECLAIM_LOW 4. A reclaim thus takes 2.7 to over 5.5 ms while stores arrive, almost all of it spent after the walk, waiting for the copies to be programmed, which wait for their stripe to fill or seal. The empty-row counts did not rise over these reclaims, and at that pace the drain at line 709 may need tens of milliseconds. Why a copy waits milliseconds for its program was not found. In the fourth reclaim the two copies went to different stripes: one joined a host stripe of group 0 opened 10 us earlier, and the other opened a stripe of group 1 for itself, which was still open 3.5 ms later. Only the oldest open stripe is sealed for idleness, so a copy's stripe can wait behind an older stripe of the other group that still has an Open line. That was not checked in the trace, and whether the drain ends was not seen.
+At 39.0 ms each group still counted 2 erased, erasing and empty rows against RECLAIM_LOW 4. A reclaim thus takes 2.7 to over 5.5 ms while stores arrive, almost all of it spent after the walk, waiting for the copies to be programmed, which wait for their stripe to fill or seal. The empty-row counts did not rise over these reclaims, and at that pace the drain at line 709 may need tens of milliseconds. Why a copy waits milliseconds for its program was not found. In the fourth reclaim the two copies went to different stripes: one joined a host stripe of group 0 opened 10 us earlier, and the other opened a stripe of group 1 for itself, which was still open 3.5 ms later. Only the oldest open stripe is sealed for idleness, so a copy's stripe can wait behind an older stripe of the other group that still has an Open line. That was not checked in the trace.
+
+The traced run went on to 57.5 ms. From the last store to then, 10 more reclaims ran back to back, 0.7 to 3.9 ms each, and the same LLAs were copied again and again (LLA 0xB06 five times after 48 ms), while each group's count of erased, erasing and empty rows stayed at 2 or 3 against 4. So the drain is a reclaim loop that frees no space, not a hang. The likeliest cause seen in the trace is that the copies of one walk spread over stripes of both groups, so a reclaim of a sparse row uses about as many positions as it frees. A fix would keep the copies of one walk in one stripe; it was not tried.
 
 ## Regression on the reclaim RTL
 
