@@ -806,7 +806,7 @@ Buffer events to trace capture
      - a rebuild for a fill ends with an uncorrectable member
    * - 5
      - RECLAIM_COPIES
-     - ``reclaim_copy``, tied low until reclaim is built
+     - ``reclaim_copy``, one live line of a reclaimed row sent to the tag stage as a copy
    * - 6
      - CLOSE_COMPLETE
      - a slot leaves Open, closed by selector priority 1

@@ -20,7 +20,7 @@ Every register is cleared to its reset value by a core reset of either kind, exc
    * - FLUSH_INTERVAL, IDLE_INTERVAL
      - drive the buffer's ``flush_interval`` and ``idle_interval`` ports. Their reset values are the core parameters ``FLUSH_INTERVAL`` and ``IDLE_INTERVAL``.
    * - RECLAIM_LOW, SCRATCH, INJECT
-     - held and read back. No unit takes RECLAIM_LOW or INJECT yet, so INJECT bits 2:0 stay set once written while DISABLE is clear.
+     - held and read back. RECLAIM_LOW drives the buffer's ``reclaim_low`` port. No unit takes INJECT yet, so INJECT bits 2:0 stay set once written while DISABLE is clear.
    * - TIMESTAMP_LO, TIMESTAMP_HI
      - a 48-bit count of ``core_clk`` cycles since the core's reset. A read of TIMESTAMP_LO latches bits 47:32 for TIMESTAMP_HI.
    * - SLOTS, ACCUMULATORS
@@ -142,12 +142,12 @@ Every counter collects its increments in a pending count sized for the most that
      - channel events of kind 1 for reads: status bits 4:0 unless bit 7 is set, and bit 7
    * - TRACE_DROPS
      - records that found their hold full
-   * - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH
+   * - FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, CLOSE_COMPLETE, CLOSE_PRESSURE, CLOSE_IDLE, CLOSE_FLUSH
      - the bits of the buffer's ``buffer_events`` (see Buffer events)
    * - STRIPES_SEALED
      - the buffer's ``sealed_count``
-   * - RECLAIM_COPIES, COPY_FORWARDS
-     - bits 5 and 10 of ``buffer_events``, tied low in the buffer until reclaim and the copy forward after a parity failure are built, so these two read zero
+   * - COPY_FORWARDS
+     - bit 10 of ``buffer_events``, tied low in the buffer until the copy forward after a parity failure is built, so it reads zero
 
 Buffer events
 '''''''''''''
