@@ -1360,6 +1360,36 @@ module tb_top;
         end
     end
 
+    // A case that acknowledges no request, checks no response and reads no
+    // stimulus line for stall_ms of simulated time ends as failed at once, so
+    // that a stall costs minutes instead of the whole time-out.
+    integer stall_ms;
+    reg     stalled = 1'b0;
+
+    initial begin : stall_watch
+        integer signature, last_signature, quiet_us;
+        if (!$value$plusargs("stall_ms=%d", stall_ms))
+            stall_ms = 25;
+        last_signature = -1;
+        quiet_us = 0;
+        forever begin
+            #(500000);
+            signature = stim_line + host.stores_acked + host.loads_acked + exp_matched;
+            if (signature != last_signature) begin
+                last_signature = signature;
+                quiet_us = 0;
+            end else
+                quiet_us = quiet_us + 500;
+            if (stall_ms > 0 && quiet_us >= stall_ms * 1000 && !timed_out) begin
+                stalled = 1'b1;
+                timed_out = 1'b1;
+                note($sformatf("stalled: no progress for %0d ms at line %0d", stall_ms, stim_line));
+                #(20000);
+                finish_case;
+            end
+        end
+    end
+
     initial begin : watchdog
         if (!$value$plusargs("timeout_ms=%d", timeout_ms))
             timeout_ms = 50;
@@ -1437,7 +1467,8 @@ module tb_top;
                 total_erases = total_erases + die_erases[k];
             end
 
-            check(!timed_out, $sformatf("case finished within %0d ms", timeout_ms));
+            check(!stalled, $sformatf("progress at least every %0d ms", stall_ms));
+            check(!timed_out || stalled, $sformatf("case finished within %0d ms", timeout_ms));
             check(host.all_acked(1'b0), $sformatf("every request acknowledged (%0d stores, %0d loads)",
                                                  host.stores_acked, host.loads_acked));
             check(exp_matched == exp_count, $sformatf("%0d of %0d expected responses arrived", exp_matched, exp_count));
