@@ -322,7 +322,7 @@ Every close obeys the version rule. The missing bytes of a closed line come from
 Something drains, for priority 3a, when any of these holds:
 
 * a slot is Filling or Programming, or a line waits for its program status,
-* an erase is on a die, or can be given to one (see Erase and reclaim),
+* a row is being erased,
 * a Closed or Ready line, or the parity line of a sealed stripe whose data lines are all closed, can reach its die without another close. That is the case when every page reserved before it on its die belongs to a Closed or Ready line, a pad, or the parity line of a sealed stripe without Open lines.
 
 A Closed line that waits on its die behind the parity page of a stripe with Open lines does not count. It can't move until one of those lines closes, and counting it would hold the store for ever.
@@ -354,9 +354,7 @@ A flash-domain reset ends, for the buffer, every operation that a channel took w
 Erase and reclaim
 -----------------
 
-Rows are erased as a unit across the eight dies of their group, and only when none of their lines is mapped and no read of them is in flight. Each row keeps a count of its mapped data lines (0 to 448). A map swap adds one to the count of the new row and subtracts one from the row of the old entry. A group erases an Empty row when it has fewer than two Erased rows ahead of its row pointer, so its dies stop for an erase about once per 64 of its stripes. A row whose erase fails on any die is retired.
-
-A group counts as erasing from the decision to erase a row until every die of the group has ended that erase. An erasing group takes no new stripe, and each of its dies gets the erase only once no open stripe of the group has a line, pad or parity line left to send to that die. The group's open stripes therefore finish before its dies stop, and their slots and accumulators are not held through tBERS while the other group alone takes the new stripes. That group's eight dies can take about 286 MB/s of host data (seven data lines of 8 KB per 200 us), above the 280 MB/s target.
+Rows are erased as a unit across the eight dies of their group, and only when none of their lines is mapped and no read of them is in flight. Each row keeps a count of its mapped data lines (0 to 448). A map swap adds one to the count of the new row and subtracts one from the row of the old entry. A group erases an Empty row when it has fewer than two Erased rows ahead of its row pointer, so its dies stop for an erase about once per 64 of its stripes. A row whose erase fails on any die is retired. A group counts as erasing from the decision to erase a row until every die of the group has ended that erase, and it takes no new stripe meanwhile.
 
 .. list-table:: Row states
    :header-rows: 1

@@ -461,9 +461,9 @@ A line counts in its new row from its issue rather than from its swap, so a row 
 
 Between the changes the manager sweeps the table, one row per operation, and finds for each group the first row that can be erased: Unknown, or Used with a count of zero and no active stripe in the row. A sweep starts at most every 2,048 cycles, or every ``6 x BLOCKS`` cycles when that is longer. At its end a group with fewer than two erase slots in use takes that row into a free slot and marks it Busy, provided no load is between its map read and its answer. After a pin reset every row is Unknown, so each group's first rows are erased before they are used.
 
-An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program, only while that die has no other erase outstanding, and only once no active stripe of the group still has that die's position to issue. It holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
+An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program and only while that die has no other erase outstanding, and holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
 
-A group takes new stripes only while its current row is erased and none of its erase slots is Erasing. A slot counts as Erasing from the sweep that takes its row, before any die has the erase. The group then takes no new stripe, its active stripes fill and issue their lines, and each die gets the erase as soon as nothing of those stripes is left for it. An erase given at once would stop the lines of the group's open stripes for tBERS, and with them their slots and up to five accumulators, so the other group would run short of accumulators while it alone can program. The group that is not erasing takes every new stripe meanwhile, and when both can take one, the group with fewer stripes whose parity is not yet sent takes it. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
+A group takes new stripes only while its current row is erased and none of its erase slots is Erasing. A slot counts as Erasing from the sweep that takes its row, so a group whose dies are about to stop for tBERS opens no stripe that would wait for them, and the other group takes every new stripe meanwhile. When both groups can take one, the group with fewer stripes whose parity is not yet sent takes it. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
 
 Row state across a core reset
 '''''''''''''''''''''''''''''

@@ -17,8 +17,6 @@ OPEN = "open"
 CLOSED = "closed"
 FILLING = "filling"
 PROGRAMMING = "programming"
-# member states before the line leaves for its die
-UNSENT = ("unclaimed", "open", "closed", "ready", "waiting")
 
 FULL_MASK = (1 << 64) - 1
 
@@ -681,16 +679,7 @@ class Device:
                 return True
             if any(m.state in ("xfer", "programmed") for m in stripe.members):
                 return True
-        return self._erase_can_run()
-
-    def _erase_can_run(self):
-        # an erase that waits for the open stripes of its group does not drain
-        for channel, queue in enumerate(self.erase_queue):
-            for _, group, _ in queue:
-                if not any(stripe.group == group and stripe.members[channel].state in UNSENT
-                           for stripe in self.stripes):
-                    return True
-        return sum(self.erasing.values()) > sum(len(queue) for queue in self.erase_queue)
+        return bool(self.erasing)
 
     def _close_for_space(self):
         for stripe in self.stripes:
@@ -943,10 +932,6 @@ class Device:
         queue = self.erase_queue[channel]
         for index, (die_index, group, block) in enumerate(queue):
             die = self.dies[die_index]
-            # wait until no stripe of the group has a line left to send to this die
-            if any(stripe.group == group and stripe.members[channel].state in UNSENT
-                   for stripe in self.stripes):
-                continue
             if die.array_free_at <= self.now and die.accept_at <= self.now:
                 del queue[index]
                 die.array_free_at = self.now + self.timing.erase_ns

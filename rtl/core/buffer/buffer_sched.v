@@ -762,38 +762,20 @@ module buffer_sched #(
     reg          ep_valid;
     reg  [1:0]   ep_slot;
     reg  [2:0]   ep_ch;
-
-    // An erase goes to a die only once no stripe of its group has a position
-    // left to issue there. Issued earlier, it would hold those stripes, their
-    // slots and accumulators for tBERS and starve the other group. Until then
-    // it does not count as draining, because those stripes may need a close
-    // for space first.
-    reg [DIES-1:0] die_owed, er_free;
-    always @(*) begin
-        for (i = 0; i < DIES; i = i + 1) begin
-            die_owed[i] = 1'b0;
-            for (j = 0; j < ACCS; j = j + 1)
-                if (st_active[j] && st_group[j] == i[3] && !st_issued[8*j + (i % 8)])
-                    die_owed[i] = 1'b1;
-            er_free[i] = (er_todo[16*(i/8) + (i % 8)] || er_todo[16*(i/8) + 8 + (i % 8)]) && !die_owed[i];
-        end
-    end
-
     always @(*) begin
         ep_valid = 1'b0;
         ep_slot  = 2'd0;
         ep_ch    = 3'd0;
         for (i = 3; i >= 0; i = i - 1)
             for (c = CHANNELS - 1; c >= 0; c = c - 1)
-                if (er_todo[8*i + c] && !cmd_valid[c] && chan_ready[c] && !er_busy[8*(i/2) + c] &&
-                    !die_owed[8*(i/2) + c]) begin
+                if (er_todo[8*i + c] && !cmd_valid[c] && chan_ready[c] && !er_busy[8*(i/2) + c]) begin
                     ep_valid = 1'b1;
                     ep_slot  = i[1:0];
                     ep_ch    = c[2:0];
                 end
     end
     wire        erase_go = eq_valid && !rq_taken && !issue && !cmd_valid[eq_ch] && chan_ready[eq_ch] &&
-                           er_todo[{eq_slot, eq_ch}] && !er_busy[{eq_slot[1], eq_ch}] && !die_owed[{eq_slot[1], eq_ch}];
+                           er_todo[{eq_slot, eq_ch}] && !er_busy[{eq_slot[1], eq_ch}];
     wire [9:0]  erase_block = er_block[10*eq_slot +: 10];
 
     // one command a cycle: a read first, else a program, else an erase
@@ -990,7 +972,7 @@ module buffer_sched #(
             seal_d     <= seal;
             create_wait <= create ? 2'd3 : create_wait - {1'b0, create_wait != 2'd0};
             starve     <= alloc_need && !cand_valid && !can_create && !offer_q && create_wait == 2'd0;
-            draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) | (|er_busy) | (|er_free) |
+            draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) | (|row_erasing) |
                           |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving);
 
             // stripe table
