@@ -296,7 +296,7 @@ Each store sends the XOR of its new and old bytes (old bytes count as zero where
 Pad lines and sealing
 '''''''''''''''''''''
 
-A stripe is sealed, and takes no more members, when a flush asks for it, when priority 3a seals it (see Victim selector), or when it is the oldest open stripe, has no Open member, and neither a line has joined it nor a store has written one of its lines for the idle interval. A sequential stream at 400 MB/s fills a line in 20.5 us, longer than the 20 us interval, so a rule that counted only joins would seal every stripe after its first line and pad the rest. Every position of a sealed stripe without a line is programmed as a pad line: the channel generates 8 KB of zeros (``cmd_pad``) and marks the spare word as pad. The pad's reverse-map word has neither the host-data nor the parity bit. A rebuild takes pad members as zero without reading them, so a pad line whose program fails needs no further action.
+A stripe is sealed, and takes no more members, when a flush asks for it, when priority 3a seals it (see Victim selector), or when it is the oldest open stripe, has no Open member, and for the idle interval no line has joined it and no store has been written to any line of the buffer. A sequential stream at 400 MB/s fills a line in 20.5 us, longer than the 20 us interval, so a rule that counted only joins would seal every stripe after its first line and pad the rest. A rule that counted only stores to the stripe's own lines would seal the oldest stripe whenever its remaining dies are still busy while the stream fills a line of a newer stripe, and the stream's next lines would then wait behind pad lines on those dies. While stores keep arriving, a stripe that never fills is closed for space by priority 3a. Every position of a sealed stripe without a line is programmed as a pad line: the channel generates 8 KB of zeros (``cmd_pad``) and marks the spare word as pad. The pad's reverse-map word has neither the host-data nor the parity bit. A rebuild takes pad members as zero without reading them, so a pad line whose program fails needs no further action.
 
 Accumulators
 ''''''''''''

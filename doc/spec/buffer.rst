@@ -339,7 +339,7 @@ The selector registers all its inputs and decides from them in the next cycles, 
    * - 4
      - an Open line untouched for the flush interval, or Open when a flush was asked
    * - seal
-     - the oldest open stripe with no Open line and no store or join for the idle interval; every open stripe at a flush
+     - the oldest open stripe with no Open line, no join and no store to any slot for the idle interval (every store clears the idle count of every stripe); every open stripe at a flush
 
 Priority 2, the parity line of a stripe whose data lines are all final, is the scheduler's.
 

@@ -80,7 +80,7 @@ The model showed five faults in the selector and allocation rules as written. It
      - A Closed line, or a parity line, counts as draining only if every page reserved before it on its die belongs to a Closed line, a pad, or the parity of a sealed stripe without Open lines.
    * - A stripe is sealed when no line has joined it for the idle interval (Pad lines and sealing).
      - A sequential stream fills a line in 20.5 us at 400 MB/s, longer than the 20 us interval, so every stripe is sealed after its first line and padded.
-     - A store to any line of the stripe counts as activity, like a join.
+     - A store to any line of the buffer counts as activity for every stripe. Counting only the stripe's own lines still sealed the oldest stripe while its dies were busy and the stream filled a newer stripe, so the model programmed ``rate_sustained`` in 26 stripes for 115 data lines and ``rate_block_boundary`` in 250 stripes for 1,012 data lines. With every store counted they take 16 and 144 stripes.
    * - The idle and flush intervals count time since the last write (priorities 3b and 4).
      - While a store waits for a slot, the stores of another stream queue behind it, and that stream's half-filled line is closed as idle. Interleaved streams then program lines twice: 2 of 60 lines for two streams of 30 lines, which took 3.28 ms of model time instead of 2.22 ms.
      - The intervals do not count while a store is held off.
@@ -166,7 +166,7 @@ Each checker is also run on a broken input and must report it. These runs are te
      - 14 stripes of one data line instead of 2 of seven
    * - idle interval in real time (as written)
      - ``test_idle_interval_in_real_time_splits_streams``
-     - 1 of 40 lines programmed twice
+     - 2 of 60 lines programmed twice, with six interleaved streams
    * - non-primitive and reducible polynomials
      - ``test_primitive_check_rejects_non_primitive``
      - both rejected

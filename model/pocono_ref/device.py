@@ -320,9 +320,11 @@ class Device:
         slot.valid[window] |= selected
         slot.last_write = self._clock()
 
-        # a store keeps its stripe from being sealed as idle, as a join does
+        # a store keeps every stripe from being sealed as idle: one that waits for
+        # busy dies while the stream fills a newer stripe is not idle
         if "join_only_seal" not in self.breaks:
-            stripe.last_activity = slot.last_write
+            for other in self.stripes:
+                other.last_activity = slot.last_write
         self.stats["stores"] += 1
         self._schedule()
 

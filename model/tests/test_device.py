@@ -156,10 +156,10 @@ def test_separately_staged_rebuild_deadlocks():
 def test_open_version_never_joins_an_older_stripe():
     # break check: an Open version in a stripe older than its older version's stripe
     # (same group) closes a circular wait through the die's page order
-    device, memory, faults = run_random(32, SMALL, 3000, 24, request_clock=False)
+    device, memory, faults = run_random(37, SMALL, 3000, 24, request_clock=False)
     assert faults == [] and readback_faults(device, memory) == []
     with pytest.raises(ModelDeadlock):
-        run_random(32, SMALL, 3000, 24, breaks=("no_floor",), request_clock=False)
+        run_random(37, SMALL, 3000, 24, breaks=("no_floor",), request_clock=False)
 
 
 def test_drain_test_follows_the_die_queue():
@@ -226,10 +226,10 @@ def test_die_asserts_page_order():
     assert faults == []
 
 
-def interleaved_streams(breaks, request_clock=True):
+def interleaved_streams(breaks, request_clock=True, count=4):
     rng = random.Random(42)
     device, memory = Device(seed=42, breaks=breaks, request_clock=request_clock), Memory()
-    streams = [1000, 2000, 3000, 4000]
+    streams = [1000 * (number + 1) for number in range(count)]
     for chunk in range(10 * 128):
         for base in streams:
             data = random_bytes(rng, 64)
@@ -265,7 +265,7 @@ def test_space_close_checker_catches_missing_drain_test():
 def test_idle_interval_in_real_time_splits_streams():
     # with the idle interval counted while stores are held off, a stream's half-filled
     # line is closed for idleness while its own stores wait behind another stream's
-    device, memory, programs = interleaved_streams((), request_clock=False)
+    device, memory, programs = interleaved_streams((), request_clock=False, count=6)
     assert readback_faults(device, memory) == []
     twice = [lla for lla, count in programs.items() if count > 1]
     print(f"\nreal-time idle interval: {len(twice)} of {len(programs)} lines programmed twice, "

@@ -977,7 +977,10 @@ module buffer_sched #(
 
             // stripe table
             for (rj = 0; rj < ACCS; rj = rj + 1) begin
-                if (touch_valid && touch_acc == rj[AW-1:0])
+                // Every store restarts the idle count of every stripe. A stripe whose
+                // dies are still busy while the stream fills a newer one is not idle,
+                // and sealing it would program pads in place of that stream's lines.
+                if (touch_valid)
                     st_idle[12*rj +: 12] <= 12'd0;
                 else if (tick && st_idle[12*rj +: 12] != 12'hFFF)
                     st_idle[12*rj +: 12] <= st_idle[12*rj +: 12] + 1'b1;
@@ -1335,7 +1338,7 @@ module buffer_sched #(
     );
 
     // unused bits of shared buses
-    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level, swr_old[30], swr_old[18:0]};
+    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level, swr_old[30], swr_old[18:0], touch_acc};
 
 endmodule
 
