@@ -312,3 +312,62 @@ The share checks were seen to fail. With `TW_SHARE` planted at 512 in the export
 ### registers_intervals
 
 The case now begins with two partial lines, each drained with `wait_idle`. The first drain ended 2.4 ms after it began, because the line's die was still erasing for the power-up, and the second took 0.4 ms. After them, SLOTS and ACCUMULATORS matched the reference model at every read, including the read that failed before (stimulus line 20 of the old file, now line 26). The case is removed from tests/cases/known_misses.txt.
+
+## Block boundary rate: idle seals and the erasing group (DR-4)
+
+Runs under Verilator 5.046 with `tb/run_cases.sh verilator CASE` on a machine shared with other runs (load average 9 to 10). The diagnostic runs used copies of the RTL in a build folder with a monitor added to `buffer_sched` that printed every 4,096 cycles the erase slots, the active stripes of each group, the free slots and the cycles in which a store waited for a stripe. They also used a stimulus of the first 40,960 stores of `rate_block_boundary` on dies of 16 pages (`# param PAGES 16`, tBERS 2 ms). Neither the monitor nor that stimulus is committed.
+
+### Cause
+
+On the RTL of commit 4e6fd8d the short stimulus gave 175.0 MB/s, with 287 data lines against 212 parity and pad lines, that is about 171 pad lines for 41 parity lines. With 16 pages the two groups' erases overlapped, so that run does not stand for the full case, but the mechanism around each erase was the same as in the full case. While group 1 erased (10.46 to 12.49 ms), its last open stripe kept a position unsent and its accumulator. Group 0 held 2 to 4 of the 5 host accumulators, had no Free slot at any sample and left a store waiting in 75 to 100 percent of the cycles:
+
+```
+[probe] 10576.3 erasing 10 todo 00000000 acc g0 3 (unsent 1) g1 1 (unsent 1) room 00 starve 830 need 958 create 0
+[probe] 10874.2 erasing 10 todo 00000000 acc g0 4 (unsent 2) g1 1 (unsent 1) room 00 starve 8110 need 8115 create 0
+```
+
+The die trace (`+onfi_trace`) of dies 2 to 4 of group 0 over the same span shows a program transfer every 200 us (on die 2 at 10,469, 10,644, 10,844, 11,044, 11,244 and 11,444 us), so the dies of the group that was not erasing were busy, as the architecture expects, while store acknowledgements ran at 119 MB/s from 11 to 12 ms. The trace does not show which of those programs were pads, but the run's totals (212 parity and pad lines for 287 data lines) point there. The specification sealed the oldest open stripe when it had no Open member and neither a join nor a store to one of its own lines for the idle interval (20 us). In a sequential stream the oldest stripe often waits for dies whose slots are still transferring, while the stream fills a line of a newer stripe, so after 20 us it was sealed and its empty positions were programmed as pad lines. With one group's dies stopped for tBERS, this happened at almost every stripe. The reference model, with the same rule, padded 22 of the 26 stripes of `rate_sustained`.
+
+### Fix
+
+Every store now restarts the idle count of every stripe (commit 5d11904), so a stripe is sealed as idle only when no store has been written to any line for the idle interval. A stripe that waits while stores keep arriving is closed for space by priority 3a if the buffer runs out of slots or accumulators. The specification (Pad lines and sealing), the buffer chapter and the reference model follow. The model's cases are unchanged (`gen_cases.py --check`, 23 passed), and its `rate_block_boundary` summary drops from 250 stripes for 1,012 data lines to 144 stripes for 1,011.
+
+Commit b538329 also keeps a group whose erase slot is Erasing from taking new stripes, from the sweep that decides the erase, as the specification's rule on a new stripe already said and the model already did. A first attempt (commit 28b95cb) went further and gave a die its erase only once no open stripe of its group had a line left for it. It stalled `rate_sustained` and `rate_block_boundary` for good at 14,657 acknowledged stores (12.4 ms simulated, no progress by 20 ms), and it was taken back in commit b538329 before the cause was found.
+
+### Results
+
+| Run | RTL | Result | Figures |
+|---|---|---|---|
+| rate_block_boundary | d3eccb6 (run above) | fail | 270.2 MB/s; acknowledgements 180.2 and 140.5 MB/s around the erases; 39 time-outs, 3,938 replays |
+| short stimulus, 16 pages | 4e6fd8d | fail (expected) | 175.0 MB/s, 212 parity and pad lines for 287 data lines, 60 time-outs, 5,867 replays, erases overlap |
+| rate_sustained | 4e6fd8d | pass | 308.1 MB/s, 22 parity and pad lines for 96 data lines in the window |
+| rate_sustained | 28b95cb | stalled | 14,657 stores acknowledged, none after 12.4 ms; stopped at 20 ms |
+| rate_block_boundary | 28b95cb | stalled | as `rate_sustained`; stopped at 20 ms |
+| short stimulus, 16 pages | 28b95cb | stopped at 21.5 ms | the groups' erases no longer overlapped; acknowledgements 110 to 145 MB/s from 10 to 13 ms while group 0 alone took stripes |
+| rate_sustained | b538329 | pass | 299.2 MB/s over 93 data lines, 23 parity and pad lines |
+| rate_block_boundary | b538329 | stopped at 24.2 ms | acknowledgements 189, 165 and 156 MB/s from 19 to 22 ms while group 1 erased (19.23 to 21.25 ms) |
+| smoke | b538329 | pass | 14 passed |
+| rate_sustained | 5d11904 | pass | 310.7 MB/s over 91 data lines, 19 parity and pad lines, 16 time-outs |
+| rate_block_boundary | 5d11904 | pass | 283.8 MB/s over 987 data lines in 28.5 ms; 245.3 MB/s from the first erase start to the last erase end; 250 parity and pad lines; 31 time-outs, 3,162 replays |
+| smoke | 5d11904 | pass | 14 passed |
+| short_mixed | 5d11904 | pass | 14 passed |
+| dr07_rewrite_closed_incomplete | 5d11904 | pass | 14 passed |
+| dr05_burst_rate | 5d11904 | pass | 15 passed |
+| rv02_interleaved_streams | 5d11904 | pass | 14 passed |
+
+`rate_block_boundary` on commit 5d11904 (2,238 s for 52.4 ms simulated, 18 checks):
+
+```
+[tb] 21206.3 us group 1 erased block 3 on its 8 dies from 19169.2 to 21206.3 us, 2037.1 us
+[tb] 30690.6 us group 0 erased block 3 on its 8 dies from 28611.7 to 30690.6 us, 2078.9 us
+[tb] 52442.3 us rate window 8432.0 to 36921.6 us: 987 data lines, 250 parity and pad lines, 126738 stores acknowledged
+[tb] 52442.3 us check passed: sustained host data to flash 283.8 MB/s over 987 data lines in 28489.7 us with the buffer full, target 280 MB/s
+[tb] 52442.3 us host data to flash from the first erase start to the last erase end (19169.2 to 30690.6 us): 345 data lines, 245.3 MB/s
+[tb] 52442.3 us link: 135260 frames sent, 3162 replays, 0 NAKs seen, 0 retrains, 31 time-outs, 0 bad frames received
+```
+
+The margin is small (1.4 percent). Store acknowledgements, from the progress lines, still fall while a group erases: 182 and 170 MB/s from 19 to 21 ms, and 86, 147 and 257 MB/s from 29 to 32 ms, against 297 to 341 MB/s elsewhere. The window holds 250 parity and pad lines for 987 data lines, so about 109 pad lines remain (141 parity lines for full stripes), and the host still timed out 31 times. The erase still goes to the dies as soon as it is decided, so the erasing group's open stripes keep their slots and accumulators through tBERS, as the monitor showed on commit 4e6fd8d (no monitor ran on commit 5d11904). One group alone can give about 286 MB/s of host data (eight dies at 200 us per two-plane page, seven data lines of eight), and no span of these runs reached it while a group erased.
+
+### Other checks, and what was not run
+
+The buffer unit testbench passed on commit 5d11904 (stripe 74, selector 14 and 14, core short run 19,446, core 339,942 and 282,102 for `LINES_PER_DIE` 1 and 2, core on small dies 334,774 checks, 0 failed), run on two cores. `make rate` as a whole, `dr11_burst_no_replay`, `dr03_trace_share`, `dr08_stream_mid_line`, `dr10_log_wrap` and the other cases were not run on the new RTL, nor was synthesis, so the scheduler's LUT count and timing after the change are not known. The cause of the stall of commit 28b95cb was not found. The run of `rate_block_boundary` on commit b538329 was stopped at 24.2 ms, when the dip at group 1's erase had shown that this commit alone does not help.
