@@ -38,7 +38,7 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - medium
      - A new stripe takes the group with fewer stripes whose parity is not yet transferred, and group 1 starts half a block in, so the groups erase 32 stripes apart (326.3 MB/s).
      - ``rate_block_boundary``: 8 MB of full stores, both groups cross a block boundary with tBERS at 2 ms, and their erases must not overlap.
-     - Built in commit bbab2e4: a new stripe goes to the group none of whose dies erases, and the groups' block boundaries are offset by half a block. Since commit 5d11904 a group with an erase slot Erasing takes no new stripe, and every store restarts the idle count of every stripe, so the oldest stripe is no longer padded while its dies are busy. ``rate_block_boundary``: run, passed, 283.8 MB/s, erases 9.5 ms apart (runs/tb_cases). ``tb/unit/buffer/run.sh``: run, passed.
+     - Built in commit bbab2e4: a new stripe goes to the group none of whose dies erases, and the groups' block boundaries are offset by half a block. Since commit b538329 a group with an erase slot Erasing takes no new stripe, and since commit 5d11904 every store restarts the idle count of every stripe, so the oldest stripe is no longer padded while its dies are busy. ``rate_block_boundary``: run, passed, 283.8 MB/s, erases 9.5 ms apart (runs/tb_cases). ``tb/unit/buffer/run.sh``: run, passed.
    * - DR-5
      - A 72-bit ingress FIFO needs nine beats a store and peaks at 391 MB/s, below the link's 400 MB/s.
      - low
