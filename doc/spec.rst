@@ -281,7 +281,7 @@ Page reservation and the next-page rule
 Every die programs the pages of a block in ascending order.
 
 * Each group has a row pointer. A new stripe takes the next row position of its group and reserves it on all eight dies, the parity page included.
-* A new stripe is opened only when a store waits and no open stripe offers it a position. It takes the group that has fewer stripes whose parity has not yet been transferred, among the groups that have a Free slot on a data position of their next row position and whose dies are not erasing. Ties go to the group not used by the previous stripe.
+* A new stripe is opened only when a store waits and no open stripe offers it a position. It takes the group that has fewer stripes whose parity has not yet been transferred, among the groups that have a Free slot on a data position of their next row position and that are not erasing (see Erase and reclaim). Ties go to the group not used by the previous stripe.
 * Group 1 starts at the middle page of its first row (page 32), so the two groups cross their block boundaries 32 stripes apart and never erase at the same time. The die model accepts skipped pages as long as the order is ascending.
 * A store that allocates a slot takes, on the die of that slot, the lowest unreserved data position of any open stripe, subject to the version rule on stripe order. Among the dies with a Free slot, the allocator chooses the one whose position is in the oldest stripe.
 * The next-page test is applied when a line is transferred: a die programs its reserved pages (data, parity and pad) in ascending order, so a line waits only for its own die.
@@ -296,7 +296,7 @@ Each store sends the XOR of its new and old bytes (old bytes count as zero where
 Pad lines and sealing
 '''''''''''''''''''''
 
-A stripe is sealed, and takes no more members, when a flush asks for it, when priority 3a seals it (see Victim selector), or when it is the oldest open stripe, has no Open member, and neither a line has joined it nor a store has written one of its lines for the idle interval. A sequential stream at 400 MB/s fills a line in 20.5 us, longer than the 20 us interval, so a rule that counted only joins would seal every stripe after its first line and pad the rest. Every position of a sealed stripe without a line is programmed as a pad line: the channel generates 8 KB of zeros (``cmd_pad``) and marks the spare word as pad. The pad's reverse-map word has neither the host-data nor the parity bit. A rebuild takes pad members as zero without reading them, so a pad line whose program fails needs no further action.
+A stripe is sealed, and takes no more members, when a flush asks for it, when priority 3a seals it (see Victim selector), or when it is the oldest open stripe, has no Open member, and for the idle interval no line has joined it and no store has been written to any line of the buffer. A sequential stream at 400 MB/s fills a line in 20.5 us, longer than the 20 us interval, so a rule that counted only joins would seal every stripe after its first line and pad the rest. A rule that counted only stores to the stripe's own lines would seal the oldest stripe whenever its remaining dies are still busy while the stream fills a line of a newer stripe, and the stream's next lines would then wait behind pad lines on those dies. While stores keep arriving, a stripe that never fills is closed for space by priority 3a. Every position of a sealed stripe without a line is programmed as a pad line: the channel generates 8 KB of zeros (``cmd_pad``) and marks the spare word as pad. The pad's reverse-map word has neither the host-data nor the parity bit. A rebuild takes pad members as zero without reading them, so a pad line whose program fails needs no further action.
 
 Accumulators
 ''''''''''''
@@ -354,7 +354,7 @@ A flash-domain reset ends, for the buffer, every operation that a channel took w
 Erase and reclaim
 -----------------
 
-Rows are erased as a unit across the eight dies of their group, and only when none of their lines is mapped and no read of them is in flight. Each row keeps a count of its mapped data lines (0 to 448). A map swap adds one to the count of the new row and subtracts one from the row of the old entry. A group erases an Empty row when it has fewer than two Erased rows ahead of its row pointer, so its dies stop for an erase about once per 64 of its stripes. A row whose erase fails on any die is retired.
+Rows are erased as a unit across the eight dies of their group, and only when none of their lines is mapped and no read of them is in flight. Each row keeps a count of its mapped data lines (0 to 448). A map swap adds one to the count of the new row and subtracts one from the row of the old entry. A group erases an Empty row when it has fewer than two Erased rows ahead of its row pointer, so its dies stop for an erase about once per 64 of its stripes. A row whose erase fails on any die is retired. A group counts as erasing from the decision to erase a row until every die of the group has ended that erase, and it takes no new stripe meanwhile.
 
 .. list-table:: Row states
    :header-rows: 1

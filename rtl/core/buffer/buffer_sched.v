@@ -654,8 +654,8 @@ module buffer_sched #(
                 (PER_DIE > 1 || die_seq[4*(8 + c) +: 4] == grp_seq[7:4]))
                 grp_room1 = 1'b1;
         end
-        grp_room0 = grp_room0 && grp_ok[0];
-        grp_room1 = grp_room1 && grp_ok[1];
+        grp_room0 = grp_room0 && grp_ok[0] && !row_erasing[0];
+        grp_room1 = grp_room1 && grp_ok[1] && !row_erasing[1];
     end
     reg  last_group;
     // a group none of whose dies erases is ready first
@@ -1022,7 +1022,10 @@ module buffer_sched #(
 
             // stripe table
             for (rj = 0; rj < ACCS; rj = rj + 1) begin
-                if (touch_valid && touch_acc == rj[AW-1:0])
+                // Every store restarts the idle count of every stripe. A stripe whose
+                // dies are still busy while the stream fills a newer one is not idle,
+                // and sealing it would program pads in place of that stream's lines.
+                if (touch_valid)
                     st_idle[12*rj +: 12] <= 12'd0;
                 else if (tick && !walk_busy && st_idle[12*rj +: 12] != 12'hFFF)
                     st_idle[12*rj +: 12] <= st_idle[12*rj +: 12] + 1'b1;
@@ -1503,7 +1506,7 @@ module buffer_sched #(
     end
 
     // unused bits of shared buses
-    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level, swr_old[30], swr_old[18:0]};
+    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level, swr_old[30], swr_old[18:0], touch_acc};
 
 endmodule
 
