@@ -354,7 +354,7 @@ A flash-domain reset ends, for the buffer, every operation that a channel took w
 Erase and reclaim
 -----------------
 
-Rows are erased as a unit across the eight dies of their group, and only when none of their lines is mapped and no read of them is in flight. Each row keeps a count of its mapped data lines (0 to 448). A map swap adds one to the count of the new row and subtracts one from the row of the old entry. A group erases an Empty row when it has fewer than two Erased rows ahead of its row pointer, so its dies stop for an erase about once per 64 of its stripes. A row whose erase fails on any die is retired. A group counts as erasing from the decision to erase a row until every die of the group has ended that erase, and it takes no new stripe meanwhile.
+Rows are erased as a unit across the eight dies of their group, and only when none of their lines is mapped and no read of them is in flight. Each row keeps a count of its mapped data lines (0 to 448). A map swap adds one to the count of the new row and subtracts one from the row of the old entry. A group erases an Empty row when it has fewer than two Erased rows ahead of its row pointer, so its dies stop for an erase about once per 64 of its stripes. A row whose erase fails on any die is retired. A group counts as erasing from the decision to erase a row until every die of the group has ended that erase, and it takes no new stripe meanwhile unless the other group is erasing too. Both groups erase at once only after a pin reset, when every row is erased before its first use, and stripes then open on either group so that stores are not held until the first rows are erased.
 
 .. list-table:: Row states
    :header-rows: 1

@@ -471,7 +471,11 @@ class Device:
         """Group for a new stripe: fewer stripes with parity not yet transferred, then alternate."""
         choices = []
         for group in self.groups:
-            if not group.row_available() or any(key[0] == group.index for key in self.erasing):
+            if not group.row_available():
+                continue
+            # an erasing group waits while the other group does not erase
+            erasing = {key[0] for key in self.erasing}
+            if group.index in erasing and len(erasing) == 1:
                 continue
             if not self._free_slot_in_group(group.index):
                 continue

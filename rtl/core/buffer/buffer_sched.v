@@ -654,8 +654,11 @@ module buffer_sched #(
                 (PER_DIE > 1 || die_seq[4*(8 + c) +: 4] == grp_seq[7:4]))
                 grp_room1 = 1'b1;
         end
-        grp_room0 = grp_room0 && grp_ok[0] && !row_erasing[0];
-        grp_room1 = grp_room1 && grp_ok[1] && !row_erasing[1];
+        // An erasing group takes no new stripe while the other group does not
+        // erase. After a pin reset both groups erase their first rows at once,
+        // and stripes then open as usual, so stores are not held for 6 ms.
+        grp_room0 = grp_room0 && grp_ok[0] && !(row_erasing[0] && !row_erasing[1]);
+        grp_room1 = grp_room1 && grp_ok[1] && !(row_erasing[1] && !row_erasing[0]);
     end
     reg  last_group;
     // a group none of whose dies erases is ready first
@@ -1411,7 +1414,7 @@ module buffer_sched #(
                        wk_state == W_FWD_WAIT || (wk_state == W_COPY && !(cp_valid && cp_count >= COPY_LIMIT));
 
     // count the slots that copies hold
-    integer ci;
+    integer ci, cm;
     always @(*) begin
         cp_count = 5'd0;
         for (ci = 0; ci < SLOTS; ci = ci + 1)
@@ -1445,11 +1448,11 @@ module buffer_sched #(
             end
 
             // slots taken by copies, until their swap frees them
-            for (ci = 0; ci < SLOTS; ci = ci + 1) begin
-                if (slot_release[ci])
-                    cp_mark[ci] <= 1'b0;
-                if (alloc_take && alloc_stage && stage_rc && offer_slot == ci[SW-1:0])
-                    cp_mark[ci] <= 1'b1;
+            for (cm = 0; cm < SLOTS; cm = cm + 1) begin
+                if (slot_release[cm])
+                    cp_mark[cm] <= 1'b0;
+                if (alloc_take && alloc_stage && stage_rc && offer_slot == cm[SW-1:0])
+                    cp_mark[cm] <= 1'b1;
             end
 
             case (wk_state)
