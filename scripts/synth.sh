@@ -22,5 +22,12 @@ yosys -q -l "$out/yosys.log" -p "
 "
 echo "synth: yosys finished in $(( $(date +%s) - start )) s"
 
+# fail on conflicting drivers, which Yosys reports only as a warning
+if grep -q -E "Drivers conflicting|multiple conflicting drivers" "$out/yosys.log"; then
+    grep -m 5 -A 2 -E "Drivers conflicting|multiple conflicting drivers" "$out/yosys.log"
+    echo "synth: FAIL, conflicting drivers, see $out/yosys.log"
+    exit 1
+fi
+
 # check the cell counts against the device
 python3 scripts/check_util.py yosys "$out/stat.txt"
