@@ -113,7 +113,7 @@ mkdir -p "$work/build"
 for folder in tb tests; do ln -sfn "$repo/$folder" "$work/$folder"; done
 echo "netlist-sim: running $cases with $sim"
 start=$(date +%s)
-SRC=$src TB_BUILD=$work/build/tb bash "$work/tb/run_cases.sh" "$sim" $cases 2>&1 | tee "$out/run.log"
+SRC=$src TB_NETLIST=1 TB_BUILD=$work/build/tb bash "$work/tb/run_cases.sh" "$sim" $cases 2>&1 | tee "$out/run.log"
 status=${PIPESTATUS[0]}
 echo "netlist-sim: runner exited $status after $(( $(date +%s) - start )) s, log $out/run.log"
 grep -E '^run_cases: built ' "$out/run.log" | sed 's/^/netlist-sim: /'

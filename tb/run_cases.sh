@@ -58,8 +58,8 @@ build_for() {
         list+=(".$name($value)")
         if [ "$sim" = verilator ]; then params+=("-G$name=$value"); else params+=("-Ptb_top.$name=$value"); fi
     done
-    # the RTL's SDRAM controller grants, which the stand-in lacks
-    if [ "${TB_STANDIN:-0}" != 1 ]; then
+    # the RTL's SDRAM controller grants, which the stand-in and the flat netlist lack
+    if [ "${TB_STANDIN:-0}" != 1 ] && [ "${TB_NETLIST:-0}" != 1 ]; then
         if [ "$sim" = verilator ]; then defines+=("+define+TB_SDRAM_GRANTS"); else defines+=("-DTB_SDRAM_GRANTS"); fi
     fi
     if [ ${#list[@]} -gt 0 ]; then
