@@ -346,11 +346,8 @@ def dr09_core_reset_pin(case):
     case.readback()
 
 
-def rate_sustained(case):
-    first, last = 0x1400 * 128 + 64, 0x1480 * 128 + 32
-    wait_until_ready(case)
-    case.comment("16,352 back-to-back full stores from the middle of one line to the middle "
-                 "of another, 1 MB, so the program rate can be measured with the buffer full")
+def full_store_stream(case, first, last, step):
+    """Full stores of chunks first to last - 1, then loads of every step-th chunk."""
     case.comment("each word of a chunk is its byte address plus its word number")
     for chunk in range(first, last):
         address = chunk << 6
@@ -359,9 +356,17 @@ def rate_sustained(case):
         case.store(address, data)
     case.comment("the stream ends at the first wait_acks")
     case.wait_acks()
-    case.comment("every 64th chunk, the first and the last, instead of a full read-back")
-    for chunk in sorted(set(range(first, last, 64)) | {first, last - 1}):
+    case.comment(f"every {step}th chunk, the first and the last, instead of a full read-back")
+    for chunk in sorted(set(range(first, last, step)) | {first, last - 1}):
         case.load(chunk << 6)
+
+
+def rate_sustained(case):
+    first, last = 0x1400 * 128 + 64, 0x1480 * 128 + 32
+    wait_until_ready(case)
+    case.comment("16,352 back-to-back full stores from the middle of one line to the middle "
+                 "of another, 1 MB, so the program rate can be measured with the buffer full")
+    full_store_stream(case, first, last, 64)
 
 
 def rate_block_boundary(case):
@@ -373,17 +378,7 @@ def rate_block_boundary(case):
     wait_until_ready(case)
     case.comment("131,072 back-to-back full stores, 8 MB from the middle of a line, so that "
                  "both groups cross a block boundary and erase while the buffer is full")
-    case.comment("each word of a chunk is its byte address plus its word number")
-    for chunk in range(first, last):
-        address = chunk << 6
-        data = b"".join(((address + word) & 0xFFFF_FFFF).to_bytes(4, "little")
-                        for word in range(16))
-        case.store(address, data)
-    case.comment("the stream ends at the first wait_acks")
-    case.wait_acks()
-    case.comment("every 128th chunk, the first and the last, instead of a full read-back")
-    for chunk in sorted(set(range(first, last, 128)) | {first, last - 1}):
-        case.load(chunk << 6)
+    full_store_stream(case, first, last, 128)
 
 
 def dr10_log_wrap(case):
