@@ -316,7 +316,7 @@ stage core.link.sync_tx_status.chain[4] -> core.link.sync_tx_status.chain[10]: 1
 check_cdc: pass, 0 problems
 ```
 
-`ecppack --compress` wrote 1,439,973 bytes from seed 1's configuration. `placement_run18.png` is seed 1's placement.
+`ecppack --compress` wrote 1,439,973 bytes from seed 1's configuration. Run 18 seed 1's picture was replaced by that of run 20.
 
 ## Run 19: registered channel readies, a command stage and a second transfer request entry
 
@@ -377,3 +377,29 @@ commit 1c79bf9 seed 3  1.61 ns  g_channel[7] chan_ready (flip-flop) -> reads rq_
 The cases of this record ran on commit ca2dedb. On the tree of commit 1c79bf9, whose buffer is that of commit d3eccb6, `smoke`, `dr05_burst_rate` (400.0 MB/s), `rv02_interleaved_streams` and `rate_sustained` passed with the ONFI unit testbenches. `rate_sustained` gave 308.0 MB/s against 308.1 MB/s before, 2,553.0 us against 2,552.4 us for its 96 lines, a fall of 0.6 us that the later readies and the later view of a flash reset may cause. `short_mixed`, `dr06_uncorrectable_open_stripe` and `dr07_rewrite_closed_incomplete` were not run on that tree.
 
 Not run: the out-of-context buffer run, the crossing check and the bitstream, and seeds other than 3 of commit 1c79bf9 to the end. The channels' event path into the scheduler (`evt_valid` into the event pick, 1.37 ns on run 18 seed 1) is unchanged. Yosys merges the eight channels' new `flash_down` registers into one, as it does their `sync_down` synchronizers, so a register in channel 0 drives every channel's bridge reset and readies.
+
+## Run 20: release run of commit b16ca87, four seeds
+
+Input: commit b16ca87, which carries the registered channel readies of commit 1c79bf9 without the reverted command stage, the event counters, the smaller host link, the ONFI input-cell capture, reclaim and the erase rules of the buffer. `make pnr-seeds` in a clean clone, four seeds side by side beside the rate, coverage and netlist runs. A release run of commit af70c4d, started before it, ended without a routed seed when its machine was shut down; its placement estimates of core_clk were 53.67, 58.12, 58.61 and 60.36 MHz on seeds 1 to 4.
+
+Synthesis (`make synth`, Yosys 653 s): 40,142 LUT4, 2,234 CCU2C, 44,610 LUT equivalents, 32,293 flip-flops, 138 block RAMs, 764 DPR16X4, 3 PLLs, no multiplier; `check_util.py` pass, and no conflicting-driver warning, which `scripts/synth.sh` now fails on. Pack: 51,388 TRELLIS_COMB of 83,640 (61 percent), 31,998 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 DP16KD, 237 I/O, 3 of 4 PLLs.
+
+| Clock | Target MHz | Seed 1 | Seed 4 |
+|---|---|---|---|
+| core_clk | 55 | 63.23 | 60.62 |
+| rx_sclk | 125 | 152.25 | 164.74 |
+| tx_sclk | 125 | 150.60 | 125.66 |
+| sdram_clk | 100 | 125.68 | 120.48 |
+| flash_clk | 50 | 61.44 | 62.82 |
+| flash_clk_capture | 50 | 160.36 | 156.10 |
+| usb_clk | 60 | 94.69 | 95.56 |
+| core_clk slack, failing endpoints (`slack_report.py`) | | 2.37 ns, 0 | 1.69 ns, 0 |
+| router2 iterations, nextpnr time | | 88, 1,045 s | 104, 1,164 s |
+
+Seeds 1 and 4 met every clock with no hold violation, and nextpnr exited 0. Seed 2 was still in the analytic placer (iteration 552) and seed 3's router2 fell to 67 overused wires at iteration 40 and then rose to 11,705 at iteration 286; `scripts/pnr.sh` stopped both at its two-hour limit. Seed 4's tx_sclk has 0.04 ns of slack. The worst core_clk path of seed 1 starts at channel 6's `run_next` and runs through the read request choice (`rq_next`) into the enable of the scheduler's command page register, 2.02 ns of logic and 13.80 ns of routing.
+
+```
+seed 1  2.37 ns  g_channel[6].chan.run_next -> buffer.reads.rq_next -> sched cmd_page enable
+```
+
+`make cdc SEED=1`: all listed crossings found, every bound met, no unlisted crossing (`check_cdc: pass, 0 problems`). `make bitstream SEED=1`: `ecppack --compress` exit 0. `placement_run20.png` is seed 1's placement (`scripts/placement_png.py`).
