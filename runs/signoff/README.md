@@ -235,3 +235,17 @@ On run 16 (commit d3eccb6) seed 3 the check found all 54 listed crossings and fa
 `ecppack --compress` of run 18 seed 1's configuration (commit 33e6866, every clock met) wrote 1,439,973 bytes and exited 0. This is the release bitstream of that commit; it is not committed.
 
 Earlier: `ecppack --compress` of run 11 seed 1's routed configuration (`pocono_top.config`) wrote 1,393,775 bytes and exited 0 in 5.5 s. That seed does not meet timing (runs/pnr, run 11), so the bitstream is not a release bitstream.
+
+## Release run of commit b16ca87
+
+In a clean clone of commit b16ca87, beside the four place-and-route seeds of run 20 of runs/pnr:
+
+| Run | Result |
+|---|---|
+| `make fourstate` | pass, no X or Z on 26 outputs after reset, 324 s |
+| `make netlist-sim` | `check_dp16kd.sh` pass; the smoke case passes on the synthesized netlist under Verilator, 15 checks, 8,654.3 us simulated (build 1,688 s, run 802 s). Its first try on commit af70c4d failed to build, because the testbench's SDRAM grant probes name RTL signals that the flat netlist lacks; commit b16ca87 leaves them out of netlist builds |
+| `make coverage` | 95.9 percent of RTL lines from 33 passing cases of 35 (`rate_block_boundary` and `dr10_log_wrap` fail, runs/tb_cases) |
+| `make cdc SEED=1` | pass: 55 listed crossings, all found, every bound met, no unlisted crossing |
+| `make bitstream SEED=1` | `ecppack --compress` exit 0, 1,450,281 bytes |
+
+The synthesis check of `scripts/synth.sh` for conflicting drivers was seen to fail on the Yosys log of commit af70c4d, where the scheduler's two loops shared the variable `ci`; commit 2b21931 gives the second loop its own variable, and the release synthesis passed it.

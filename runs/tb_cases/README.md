@@ -371,3 +371,22 @@ The margin is small (1.4 percent). Store acknowledgements, from the progress lin
 ### Other checks, and what was not run
 
 The buffer unit testbench passed on commit 5d11904 (stripe 74, selector 14 and 14, core short run 19,446, core 339,942 and 282,102 for `LINES_PER_DIE` 1 and 2, core on small dies 334,774 checks, 0 failed), run on two cores. `make rate` as a whole, `dr11_burst_no_replay`, `dr03_trace_share`, `dr08_stream_mid_line`, `dr10_log_wrap` and the other cases were not run on the new RTL, nor was synthesis, so the scheduler's LUT count and timing after the change are not known. The cause of the stall of commit 28b95cb was not found. The run of `rate_block_boundary` on commit b538329 was stopped at 24.2 ms, when the dip at group 1's erase had shown that this commit alone does not help.
+
+## Release run of commit b16ca87
+
+Commit af70c4d (the strict rule of the previous section: an erasing group takes no new stripe) failed `dr11_burst_no_replay` in its release run: no store was acknowledged for 6 ms after power-up, with 3,060 replays, 30 time-outs and 48 block erases, because after a pin reset both groups erase their first rows at once and the rule opened no stripe. Commit 2b21931 keeps an erasing group out only while the other group does not erase, in the RTL and in the reference model (`gen_cases.py --check`: 23 passed).
+
+`JOBS=3 make rate` and `JOBS=5 make coverage` (35 cases) in a clean clone of commit b16ca87, beside place and route:
+
+| Case | Result |
+|---|---|
+| `dr05_burst_rate` | pass, 400.0 MB/s of store payload into the buffer |
+| `dr11_burst_no_replay` | pass |
+| `rv02_interleaved_streams` | pass |
+| `rate_sustained` | pass, 308.0 MB/s over 96 data lines in 2,553.0 us |
+| `dr03_trace_share` | pass, trace capture and readout together 199.8 MB/s |
+| `rate_block_boundary` | FAIL, 266.6 MB/s over 987 data lines in 30,327.3 us against 280; 18 of 19 checks pass (283.8 MB/s on commit 5d11904) |
+| `dr10_log_wrap` | FAIL, 355 stores and 5 loads acknowledged, 5 of 107 read-back responses; ended by the 25 ms progress watch at 60.5 ms simulated |
+| the other 28 cases of `make coverage` | pass, among them `registers_counters`, `registers_intervals` and every DR case but the two above |
+
+Line coverage from the passing cases: 95.9 percent against 90 (`make coverage`). The cause of the drop in `rate_block_boundary` was not traced. In the measured interval the groups' erases do not overlap (group 1 erased from 19,251.8 to 21,264.7 us, group 0 from 28,669.2 to 30,727.1 us), so the relaxed rule of commit 2b21931 acts there only if an erase overlaps outside these lines. Commit 5d11904 lacked the event counters, the smaller host link, the ONFI pin change, the registered channel readies and reclaim, which commit b16ca87 carries, and no run separates their effects on this case.
