@@ -43,57 +43,58 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 
 ## Status
 
-The figures below come from the runs named beside them, each on the commit it names. Timing and utilization after routing come from run 18 of runs/pnr on commit 33e6866, whose RTL is that of commit d3eccb6 (later commits change documents and run records only). The case results come from runs/tb_cases on commit d3eccb6.
+The figures below come from the runs named beside them, each on the commit it names. The release run of commit b16ca87 (the RTL of this tree; later commits change the model's tests, documents and run records only) gives synthesis, place and route (run 20 of runs/pnr), the rate cases, coverage, the netlist and four-state runs, the crossing check and the bitstream (runs/tb_cases, runs/signoff).
 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst, doc/floorplan.rst |
-| Protocol models | met | `make model`, run 13 of runs/model: link model 3,864,536 states in 72 s, six pipeline runs each under 5 minutes, 16 broken variants caught |
-| Reference model | met | `make pytest` in the CI run of commit d5f0d4d: 82 passed; BCH corrects 500 of 500 patterns of 1 to 16 errors and reports 300 of 300 with 17, no miscorrection |
-| Unit testbenches | met | `make unit` in the CI run of commit d5f0d4d: 5 of 5 passed |
-| CI | passes | `bash .ci/run` on a clean clone of commit d5f0d4d with an empty HOME: every stage passed in 14.7 minutes (below) |
-| Top-level cases | 30 of 33 pass | runs/tb_cases, commit d3eccb6: 30 of 32 passed, `registers_intervals` and `registers_counters` fail, and `dr10_log_wrap`, run alone, stalls (known issue 4) |
-| Core reset by register with programmed rows (DR-9) | met | `dr09_core_reset_register_rows` passes on commits 7f57a6e (16 block erases per group after the reset, every response right) and d3eccb6 (runs/tb_cases) |
-| Burst rate (DR-5, DR-11) | met | `make rate` on commit d3eccb6: `dr05_burst_rate` 400 MB/s of store payload into the buffer, `dr11_burst_no_replay` 0 replays, 0 NAKs, 0 time-outs, `rv02_interleaved_streams` passes, `rate_sustained` passes with 308.1 MB/s |
-| Sustained 280 MB/s to flash | met in one case | `rate_sustained` in `make rate` on commit d3eccb6: 308.1 MB/s of host data to flash over 96 data lines in 2.55 ms with the buffer full (308.0 MB/s on commit 7f57a6e, runs/tb_cases); no run crosses a block boundary (known issue 12) |
-| Retrain (DR-1) | met | `dr01_clock_loss` passes; relink 98.8 us after the clock's return (runs/tb_cases); the host link chapter derives 128.4 us worst case |
-| Load response rate | met in the unit test | `tb/unit/link/run.sh`: 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames among them (doc/spec/link.rst, Verification) |
-| Synthesis | fits | 43,975 LUT equivalents (39,533 LUT4 and 2,221 CCU2C), 32,076 flip-flops, 138 block RAMs, no multiplier (commit d3eccb6, the netlist of runs 16 to 18; 43,975 in the CI run of commit d5f0d4d) |
-| Pack | met | 50,717 TRELLIS_COMB of 83,640 (61 percent), 31,781 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, 0 MULT18X18D, every port constrained (run 16) |
-| Place and route | met on two of four seeds | run 18 (commit 33e6866): router2 with timing-driven rip-up converged on seeds 1 and 3 in 1,425 and 1,455 s; seed 2 diverged and seed 4 was stopped while placing. Run 17 (the same netlist, a region less) converged on seeds 2 to 4 |
-| Timing at every clock | met | run 18 seeds 1 and 3: core_clk 56.55 and 57.08 MHz of 55, rx_sclk 168.55 and 168.58 of 125, tx_sclk 149.50 and 128.19 of 125, sdram_clk 120.86 and 118.51 of 100, flash_clk 60.65 and 63.58 of 50, flash_clk_capture 150.83 and 153.61 of 50, usb_clk 96.76 and 98.79 of 60; no hold violation; nextpnr exit 0. Run 17 met every clock on seeds 2 to 4 (core_clk 56.34 to 58.05 MHz) |
-| Units out of context | partly met | buffer 84.9 and 85.4 MHz against 73 (runs/ooc_buffer, run 14); ONFI channel 2,959 LUT sites at 79.5 MHz (runs/ooc_onfi); host link rx_sclk 164.0 to 184.3 MHz and tx_sclk 168.0 to 172.8 MHz on five seeds against 167, missed on one seed, 3,639 LUT4 against 3,500 (runs/ooc_link); SDRAM controller 161.0 MHz (runs/ooc_txnmap); trace capture with the USB bridge 2,446 LUT sites against 2,500, core_clk 104.5 MHz (runs/ooc_regbus) |
-| Coverage | met on an older commit | 93.1 percent of RTL lines from 22 passing cases on commit fa884ef (runs/signoff); not run again this round |
-| Four-state run | met | no X or Z on 26 outputs after reset, commit d3eccb6 (`make fourstate`, runs/signoff) |
-| Netlist smoke test | met | the smoke case passes on the synthesized netlist of commit d3eccb6 under Verilator, 8,654 us simulated (runs/signoff) |
-| Clock crossings | met | `check_cdc.py` on run 18 seeds 1 and 3: all 54 listed crossings found, every bound met, no unlisted crossing (runs/signoff) |
-| Bitstream | packs | `ecppack --compress` of run 18 seed 1: 1,439,973 bytes, exit 0 |
+| Protocol models | met on an older commit | `make model`, run 13 of runs/model: link model 3,864,536 states in 72 s, six pipeline runs each under 5 minutes, 16 broken variants caught; not run on commit b16ca87 |
+| Reference model | met | `make pytest`: 84 passed in the CI run of commit 64b60e2 (below); `gen_cases.py --check` 23 passed on commit b16ca87 |
+| Unit testbenches | met | `make unit`: 5 of 5 passed in the CI runs of commits b16ca87 and 64b60e2 |
+| CI | passes | `bash .ci/run` on a clean clone of commit 64b60e2 with an empty HOME: every stage passed in 12.9 minutes (below) |
+| Top-level cases | 33 of 35 pass | `make coverage` and `make rate` on commit b16ca87 (runs/tb_cases): `rate_block_boundary` and `dr10_log_wrap` fail (known issues 4 and 12) |
+| Burst rate (DR-5, DR-11) | met | `make rate` on commit b16ca87: `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` and `rv02_interleaved_streams` pass |
+| Sustained 280 MB/s to flash | met in one case of two | `rate_sustained` 308.0 MB/s over 96 data lines; `rate_block_boundary`, which crosses a block boundary of each group with 2 ms erases (DR-4), 266.6 MB/s over 987 data lines, a miss (commit b16ca87, runs/tb_cases) |
+| Trace share of the SDRAM (DR-3) | met | `dr03_trace_share` on commit b16ca87: capture and readout together 199.8 MB/s, at most 200 |
+| Retrain (DR-1) | met | `dr01_clock_loss` passes on commit b16ca87 (`make coverage`); relink 98.8 us after the clock's return on commit 2b60c3e (runs/ooc_link); the host link chapter derives 128.4 us worst case |
+| Load response rate | met in the unit test | `tb/unit/link/run.sh` on commit 2b60c3e: 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames among them (runs/ooc_link) |
+| Synthesis | fits | 44,610 LUT equivalents (40,142 LUT4 and 2,234 CCU2C), 32,293 flip-flops, 138 block RAMs, no multiplier, no conflicting driver (commit b16ca87, run 20) |
+| Pack | met | 51,388 TRELLIS_COMB of 83,640 (61 percent), 31,998 TRELLIS_FF, 764 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (run 20) |
+| Place and route | met on two of four seeds | run 20 (commit b16ca87): seeds 1 and 4 routed in 1,045 and 1,164 s; seed 2 was still placing and seed 3's router2 diverged when `scripts/pnr.sh` stopped them at two hours |
+| Timing at every clock | met | run 20 seeds 1 and 4: core_clk 63.23 and 60.62 MHz of 55 (slack 2.37 and 1.69 ns), rx_sclk 152.25 and 164.74 of 125, tx_sclk 150.60 and 125.66 of 125, sdram_clk 125.68 and 120.48 of 100, flash_clk 61.44 and 62.82 of 50, flash_clk_capture 160.36 and 156.10 of 50, usb_clk 94.69 and 95.56 of 60; no hold violation; nextpnr exit 0 |
+| Units out of context | partly met | buffer 84.9 and 85.4 MHz against 73 (runs/ooc_buffer, run 14); ONFI channel 2,959 LUT sites at 79.5 MHz, fast-corner read hold +0.82 ns on commit 5d72f32 (runs/ooc_onfi); host link 3,368 LUT4 against 3,500, rx_sclk 175.7 to 195.9 MHz on five seeds against 167, tx_sclk 161.4 to 188.9 MHz, missed on seed 4 (runs/ooc_link, commit 2b60c3e); SDRAM controller 161.0 MHz (runs/ooc_txnmap); trace capture with the USB bridge 2,413 LUT equivalents and 2,523 LUT sites against 2,500 (runs/ooc_regbus) |
+| Coverage | met | 95.9 percent of RTL lines from 33 passing cases, commit b16ca87 (`make coverage`, runs/signoff) |
+| Four-state run | met | no X or Z on 26 outputs after reset, commit b16ca87 (runs/signoff) |
+| Netlist smoke test | met | the smoke case passes on the synthesized netlist of commit b16ca87 under Verilator, 8,654.3 us simulated (runs/signoff) |
+| Clock crossings | met | `check_cdc.py` on run 20 seed 1: all 55 listed crossings found, every bound met, no unlisted crossing (runs/signoff) |
+| Bitstream | packs | `ecppack --compress` of run 20 seed 1: 1,450,281 bytes, exit 0 |
 
 ### CI
 
-`bash .ci/run` on a clean clone of commit d5f0d4d with an empty HOME passed every stage in 14.7 minutes (03:02:51 to 03:17:31, with no other run on the machine): constraints, lint, 82 pytest tests (149 s), the 5 unit testbenches side by side (buffer 875 s, link 341 s, txnmap 274 s, onfi 272 s, regbus 259 s), `smoke` (250 s) and `short_mixed` (517 s) side by side, synthesis (Yosys 724 s, 43,975 LUT equivalents, 138 block RAMs, `check_util.py` pass), pack (50,717 TRELLIS_COMB of 83,640), and the 4 planted bugs of `tests/cases/mutants.tsv`, each caught (M02 and M04 by exit 1, M01 and M03 at their time limits). Synthesis and pack bound the run. The runs of commits 06dff2a and 33e6866 passed too, in 17.3 and 17.8 minutes beside other runs (runs/ci_time). An earlier run this round (commit 1cd3cab, 38.3 minutes) failed because planted bug M03 had lost its anchor when the SDRAM controller's line was rewritten; the row follows the line again since commit d26b43c. Later commits change this README and run records only.
+`bash .ci/run` on a clean clone of commit 64b60e2 with an empty HOME passed every stage in 12.9 minutes (14:17:25 to 14:30:18): constraints, lint, 84 pytest tests (170 s), the 5 unit testbenches side by side (buffer 771 s, link 299 s, onfi 254 s, regbus 245 s, txnmap 244 s), `smoke` (239 s) and `short_mixed` (511 s) side by side, synthesis (Yosys 586 s, 44,610 LUT equivalents, 138 block RAMs, `check_util.py` pass), pack (51,388 TRELLIS_COMB of 83,640), and the 4 planted bugs of `tests/cases/mutants.tsv`, each caught (M02 and M04 by exit 1, M01 and M03 at their time limits). The run of commit b16ca87 failed in the reference model's tests only: a break check on a fixed seed no longer reached its deadlock after the erase rule changed, and commit 64b60e2 moves it to a seed that does (runs/ci_time). Later commits change the case generator's structure (its output is unchanged), documents and run records.
 
 ## Known issues
 
 Each entry is a missed target, a failing test, a part not built or a weakness found, with its reason.
 
-1. Timing closes with little margin and only with nextpnr's timing-driven rip-up (`--tmg-ripup`). On run 18 the core_clk slack is 0.50 and 0.66 ns on the two routed seeds, and on run 16 seed 4 core_clk missed by 0.13 ns on one path from channel 4's write-data FIFO pointer through the write-data ready into the scheduler's scan registers (34 pins). Without the rip-up, run 14 left 148 to 490 failing core_clk endpoints on the same kind of placement. The core_clk paths with the least slack run from the buffer's front stages and the byte-valid map into the loads' beat decision and the scheduler's choice of the next transfer beat, through 10 to 12 LUT levels, mostly routing (runs/pnr, runs 14 to 16; runs/ooc_buffer, run 14).
-2. Router2 does not converge on every placement. In the release runs 16 to 18, 6 of 12 seeds met every clock, 1 routed with a core_clk miss, 4 did not converge (overuse rising, or rip-up repeating on one failing arc for over 400 iterations) and 1 was stopped while placing; `scripts/pnr.sh` stops nextpnr after two hours. Earlier, run 11 seed 4, run 12 seed 1 and run 14 seed 2 diverged, and the four seeds of run 13 without the transmit and SDRAM regions did not converge in 45 minutes.
+1. Timing margins are small on some clocks and seeds. On run 20 seed 4 tx_sclk has 0.04 ns of slack (125.66 MHz of 125), and core_clk has 1.69 ns; the worst core_clk paths run from the ONFI channels' state (`run_next`, `chan_ready`) through the buffer's read request choice into the enables of the scheduler's command registers, about 2 ns of logic and 14 ns of routing (runs/pnr, runs 19 and 20). Timing closes only with nextpnr's timing-driven rip-up (`--tmg-ripup`).
+2. Router2 does not converge on every placement. In run 20, 2 of 4 seeds routed; seed 2 stayed in the placer and seed 3 diverged (67 overused wires at iteration 40, 11,705 at 286), both stopped at the two-hour limit of `scripts/pnr.sh`. In runs 16 to 18, 6 of 12 seeds met every clock. A command stage in the scheduler (commit ca2dedb) made router2 diverge on all six seeds tried and was reverted (run 19), so the routing is sensitive to small changes of the scheduler.
 3. A register-requested core reset keeps the row state (row table, erase slots, row pointers, write sequence number) in registers that only a pin reset clears, instead of writing it to a save area in the SDRAM and reading it back. This keeps every acknowledged store (`dr09_core_reset_register_rows`, `short_mixed`). An erase cut by the reset is issued again. The sequence's wait for no erase in flight, like its other waits, has no time-out, so a drain that never finishes leaves CORE_RESET_BUSY set until a pin reset. The clearing of the stripe numbers on a core reset relies on the drain leaving them equal, which no assertion checks. The credit hold and the erase-in-flight flag are rebuilt in `pocono_core` from the channel ports rather than taken from the row manager.
-4. Failing top-level cases, listed in tests/cases/known_misses.txt: `registers_intervals` reads one slot still in use at a fixed read time where the case expects none, because programs wait while the first rows are erased and the generator has no erase time; `registers_counters` differs in REBUILDS, CLOSE_COMPLETE, CLOSE_FLUSH and STRIPES_SEALED, which have no source in the register bus. `dr10_log_wrap` stalls at the `wait_idle` of stimulus line 709 with 426 requests acknowledged, because reclaim is not built and the log fills with live lines (commit d3eccb6).
-5. Not built in the buffer: reclaim (copy forward of the row with the fewest mapped lines), the copy forward after a parity program failure with the reserve accumulator (a failed parity line counts as passed), reverse-map words for parity and pad lines, reissue of an erase cut by a flash-domain reset (its row is retired), the interval and drain-test rules of the specification's Open differences, and sources for the counters and trace events listed there.
+4. `dr10_log_wrap` fails (tests/cases/known_misses.txt). Reclaim is built (the row with the fewest mapped lines is walked through its reverse words and forward entries and its live lines are copied forward), but the log does not drain: on commit 0dec4e0 every store was acknowledged and reclaim looped, copying the same lines from row to row while each group kept fewer than its low mark of erased and empty rows (runs/reclaim); on commit b16ca87 the case stalls with 355 stores and 5 loads acknowledged and is ended by the 25 ms progress watch at 60.5 ms simulated. The rate under reclaim has not been run.
+5. Not built in the buffer: the copy forward after a parity program failure with the reserve accumulator (a failed parity line counts as passed), reverse-map words for parity and pad lines, reissue of an erase cut by a flash-domain reset (its row is retired), the interval and drain-test rules of the specification's Open differences, and the buffer's trace events (slot, new version, complete).
 6. Weaknesses of the rebuild found by its unit tests and reasoning: a fill that meets an uncorrectable sector of an entry not marked degraded merges bad data, because the read status arrives after the data; two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines; the restage queue holds 8 entries and its overflow is not handled.
-7. Erase holds: an erase is decided only when no load is between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off. After a pin reset, credits are held until a row is erased on all eight channels, so no line leaves the buffer before about 9.5 ms after power-up (map clear, then the first erases), and every top-level case spends that long first.
-8. Over budget: the selector and scheduler with the buffer's loads and fills are 11,846 LUTs against 5,000 (runs/ooc_buffer, run 14); the register bus 558 LUTs where the transaction layer leaves 176 (runs/ooc_regbus); the host link 3,639 LUT4 against 3,500 (runs/ooc_link); the stripe builder 32 block RAMs against 24 and the buffer 106 against 100. The whole design fits the device (43,975 LUT equivalents against the specification's estimate of 52,500, 50,717 of 83,640 TRELLIS_COMB), and no multiplier is used.
+7. Erase holds: an erase is decided only when no load is between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off. After a pin reset, credits are held until a row is erased on all eight channels, so no line leaves the buffer before about 9.5 ms after power-up, and every top-level case spends that long first. An erasing group takes stripes while the other group erases too (commit 2b21931); with the strict rule, under which an erasing group never takes a stripe, `dr11_burst_no_replay` had no acknowledgement for 6 ms after power-up, and with the relaxed rule `rate_block_boundary` fell to 266.6 MB/s (issue 12).
+8. Over budget: the selector and scheduler with the buffer's loads and fills are 11,846 LUTs against 5,000 (runs/ooc_buffer, run 14); the register bus 560 LUT equivalents (598 LUT sites) where the transaction layer leaves 176, and trace capture with the USB bridge 2,523 LUT sites against 2,500 (runs/ooc_regbus); the stripe builder 32 block RAMs against 24 and the buffer 106 against 100. The host link is now within its budget (3,368 LUT4 of 3,500). The whole design fits the device (44,610 LUT equivalents against the specification's estimate of 52,500, 51,388 of 83,640 TRELLIS_COMB), and no multiplier is used.
 9. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate: the byte-rate registers alone take 339 to 648 LUT4 and the channel has 41 to spare. Worst-case decode is 11,713 flash cycles (234 us).
-10. ONFI interface timing: tWC and tRC have -0.1 ns margin with the assumed PLL jitter. The fast-corner read hold is -0.31 ns with the pin-stage placement of the capture-reset change (out-of-context pin stage, runs/ooc_onfi), where it was +0.03 ns before; the ONFI chapter's tables and the channel testbench corners still use the earlier figures. If both strobe registers are at one when a reset arrives, WE# or RE# can dip low for the skew between their two clears (1 to 2 ns) while CE# rises. The pin layer's rule that the channel asks nothing of the pins until the capture side is out of reset holds because the sequencer stays idle after a reset, and only the ONFI unit testbench asserts it.
-11. Clock-crossing check: it passes on the routed seeds of run 18 only since the link state's synchronizer into tx_sclk has a placement box of its own; in runs 16 and 17 its first stage lay 2.01 to 4.20 ns from the second, over the 2.00 ns limit, so the check depends on the floorplan. The check does not measure the stages of reset synchronizers. Yosys merges the eight channels' `reset_flash_side` and `sync_down` synchronizers into one copy; `sync_down` has 3.65 ns against its 4.55 ns stage limit on the routed seed of runs/signoff.
-12. Rates not run: no rate run crosses a block boundary of each group with a 2 ms erase (DR-4), the rate under reclaim has not been run, and the trace share (DR-3) has been measured only in the map unit testbench (160.3 MB/s capture, 39.8 MB/s readout). The reference model, which follows the specification's seal rule, programs the `rate_sustained` stream at only 199 MB/s (65 pad lines for 115 data lines), because it seals the older group's stripe as idle while the stream fills a line of the other group's stripe; the design as built pads fewer stripes, so the specification's own rule does not meet 280 MB/s on that stream.
+10. ONFI interface timing: tWC and tRC have -0.1 ns margin with the assumed PLL jitter (runs/ooc_onfi). Read data is sampled in each DQ input cell (IDDRX1F) behind a fixed delay of 120 taps; the tap delay and the input cell's setup and hold are assumed figures, not measured ones. The pin layer's rule that the channel asks nothing of the pins until the capture side is out of reset holds because the sequencer stays idle after a reset, and only the ONFI unit testbench asserts it.
+11. Clock-crossing check: it passes on run 20 seed 1 and on run 18, but the link state's synchronizer into tx_sclk meets its 2.00 ns stage limit only with a placement box of its own, so the check depends on the floorplan. The check does not measure the stages of reset synchronizers. Yosys merges the eight channels' `reset_flash_side` and `sync_down` synchronizers and their `flash_down` registers into one copy each, so one register in channel 0 drives every channel's bridge reset and readies.
+12. Rates: `rate_block_boundary` (DR-4) gives 266.6 MB/s against 280 on commit b16ca87; it gave 283.8 MB/s on commit 5d11904, which lacked the relaxed erase rule, the event counters, the ONFI pin change, the registered channel readies and reclaim, and no run separates their effects (runs/tb_cases). In the measured interval the two groups' erases do not overlap. Its block-boundary margin was 1.4 percent when it passed. The rate under reclaim has not been run.
 13. The SDRAM read capture hold margin is 0.7 ns with assumed figures (doc/timing_budgets.rst).
-14. The host link's out-of-context run exits non-zero on hold violations that the general-routed out-of-context clocks cause (0.4 to 2.3 ns of skew); each shown violation is positive without the skew, but nextpnr shows only the worst 10 of 11 to 68, so the rest were not seen. No hold violation is reported in the whole design.
-15. Coverage counts only passing cases, so a file's figure can depend on one case, and it was not run again on this round's RTL.
-16. Specification contradictions found by the cases: the host interface defines event counters that the register bus chapter says read zero, and trace fields (slot, new version, complete from the buffer) are zero in the RTL.
-17. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles (two before), a full zero-filled line takes about 2,048 cycles and this was not measured under heavy fill load; channel read beats enter a two-entry queue at most 2 in 3 cycles, and a fill beat at its head holds load beats behind it; stores are acknowledged and loads answered two cycles later. Some wide registers still take their enable from logic (`t1_data`, `t2_data`, the scheduler's command registers, `frd_data`). The buffer testbench's check of parity reads against accumulator writes has not been seen to fail.
-18. Trace capture: counters lag their events by up to 17 cycles, 20 for channel counters and 21 for TRACE_DROPS; while the record FIFO is full a waiting transfer or channel record is replaced and counted as dropped, and channel events can be looked up every cycle, faster than the pending counts are sized for; two flagged rare-event drops in one cycle count as one; a channel that takes a second command or reports a second event before the table takes the first loses the first; the ring's wrap at the top of the address space is not exercised; one of twelve planted faults of its testbench (`record_repeat`) was not seen to be caught.
-19. Testbench: a second `bit_errors` line replaces an injection not yet read, so cases must space their injections; `dr09_core_reset_register_rows` was not run on RTL that loses the rows with its final stimulus, so it has not been shown to catch that loss.
-20. CI: the unit and source planted-bug stages run at nice 5 (`CI_NICENESS`), which helps only on an idle machine; planted bug M01 is caught only by its time limit, and a planted bug's time limit comes from a clean run under the same load. A Verilator build folder that is reused is not rebuilt when `TB_OPT_FAST` changes.
+14. The host link's out-of-context run exits non-zero on hold violations that the general-routed out-of-context clocks cause (0.57 to 2.22 ns of skew); each shown violation is positive without the skew, but nextpnr shows only the worst 10 of 12 to 79, so the rest were not seen. Out of context, tx_sclk misses 167 MHz on seed 4 (161.4 MHz) on a path from the replay block RAM's output, which needs the block RAM's own output register that the RAM wrapper does not offer. No hold violation is reported in the whole design.
+15. Coverage counts only passing cases, so a file's figure can depend on one case.
+16. Specification contradictions found by the cases: trace fields (slot, new version, complete from the buffer) are zero in the RTL.
+17. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles, a full zero-filled line takes about 2,048 cycles and this was not measured under heavy fill load; channel read beats enter a two-entry queue at most 2 in 3 cycles, and a fill beat at its head holds load beats behind it; stores are acknowledged and loads answered two cycles later. The registered channel readies need room for two entries in the command, write-data and read identifier FIFOs, and the core side sees a flash reset three cycles after the flash side. The buffer testbench's check of parity reads against accumulator writes has not been seen to fail.
+18. Trace capture: one counter scan of 28 entries serves every counter, so host counters lag their events by up to 29 cycles, channel counters by 32 and TRACE_DROPS by 33; while the record FIFO is full a waiting transfer or channel record is replaced and counted as dropped; two flagged rare-event drops in one cycle count as one; a channel that takes a second command or reports a second event before the table takes the first loses the first; the ring's wrap at the top of the address space is not exercised; one of twelve planted faults of its testbench (`record_repeat`) was not seen to be caught.
+19. Testbench: the die model starts with every block erased; a second `bit_errors` line replaces an injection not yet read, so cases must space their injections; the SDRAM share probes of `dr03_trace_share` name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms of simulated time with no progress (`+stall_ms`), which was seen to fail with `+stall_ms=2` on `smoke`; `dr09_core_reset_register_rows` was not run on RTL that loses the rows with its final stimulus, so it has not been shown to catch that loss.
+20. CI: the unit and source planted-bug stages run at nice 5 (`CI_NICENESS`), which helps only on an idle machine; planted bug M01 is caught only by its time limit, and a planted bug's time limit comes from a clean run under the same load. A Verilator build folder that is reused is not rebuilt when `TB_OPT_FAST` changes. The reference model's break checks run on fixed random seeds, and a change of the model's rules can move a seed off the state the break needs: the no-floor check moved from seed 37 to seed 32 when the group choice changed (commit 64b60e2).
+21. The protocol models (`make model`) and the out-of-context runs were not run again on commit b16ca87.

@@ -97,3 +97,5 @@ The run of commit 06dff2a (the tree of d3eccb6 with documents changed) passed ev
 The run of commit 33e6866 passed every stage in 17.8 minutes (02:18:53 to 02:36:43, load averages of 11 to 21): 82 pytest tests in 166 s, the unit testbenches side by side (buffer 1,067 s, link 538 s, onfi 456 s, txnmap 429 s, regbus 414 s), `smoke` 303 s and `short_mixed` 609 s, Yosys 767 s, pack, and the four planted bugs, each caught (M02 by exit 1 in 152 s, M03 and M01 at their time limits of 283 s and 518 s, M04 by exit 1 in 1 s).
 
 The run of commit d5f0d4d passed every stage in 14.7 minutes (03:02:51 to 03:17:31) with no other run on the machine: 82 pytest tests in 149 s, the unit testbenches side by side (buffer 875 s, link 341 s, txnmap 274 s, onfi 272 s, regbus 259 s), `smoke` 250 s and `short_mixed` 517 s, Yosys 724 s, pack, and the four planted bugs, each caught (M02 by exit 1 in 177 s, M03 and M01 at their time limits of 302 s and 620 s, M04 by exit 1).
+
+The run of commit b16ca87 failed in 14.5 minutes (09:44:33 to 09:59) beside the release synthesis and rate runs: every stage passed but the reference model's tests, where the break check `test_open_version_never_joins_an_older_stripe` (seed 37) no longer reached its deadlock after the group choice changed (1 failed, 83 passed in 251 s). Commit 64b60e2 moves the check to seed 32. The run of commit 64b60e2 passed every stage in 12.9 minutes (14:17:25 to 14:30:18) beside one other CI run's tail: 84 pytest tests in 170 s, the unit testbenches (buffer 771 s, link 299 s, onfi 254 s, regbus 245 s, txnmap 244 s), `smoke` (239 s) and `short_mixed` (511 s), synthesis (Yosys 586 s, 44,610 LUT equivalents, 138 block RAMs), pack (51,388 TRELLIS_COMB of 83,640) and the 4 planted bugs, each caught (M01 and M03 at their time limits).
