@@ -580,6 +580,11 @@ CASES = [
 ]
 
 
+# Cases too large to commit. tb/run_cases.sh writes them into the build folder
+# before it runs them, so they always follow the model of the checkout.
+BUILT_CASES = ("rate_sustained", "rate_block_boundary")
+
+
 def build(name):
     for index, (case_name, function, description, params, geometry) in enumerate(CASES):
         if case_name == name:
@@ -604,8 +609,19 @@ def main(all_names=None, build_case=None):
     parser.add_argument("--out", default=CASES_DIR, help="output folder")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the output folder instead of writing")
+    parser.add_argument("--list-built", action="store_true",
+                        help="print the cases that are written at run time, not committed")
     args = parser.parse_args()
-    names = args.names or all_names
+    if args.list_built:
+        print("\n".join(name for name in BUILT_CASES if name in all_names))
+        return 0
+    committed = os.path.realpath(args.out) == os.path.realpath(CASES_DIR)
+    names = args.names or [name for name in all_names
+                           if not (committed and name in BUILT_CASES)]
+    for name in names:
+        if committed and name in BUILT_CASES:
+            print(f"{name}: not committed, give --out (tb/run_cases.sh writes it into its build folder)")
+            return 2
     differ = 0
     for name in names:
         stim, exp, summary = build_case(name)

@@ -38,7 +38,9 @@ fi
 if [ -n "${CASES:-}" ]; then
     read -ra cases <<< "$CASES"
 else
-    mapfile -t cases < <(for stim in tests/cases/*.stim; do
+    # the generated cases are the longest, so they go first
+    mapfile -t cases < <(python3 model/gen_cases.py --list-built
+        for stim in tests/cases/*.stim; do
         name=$(basename "$stim" .stim)
         [ -f "tests/cases/$name.exp" ] && echo "$(wc -l < "$stim") $name"
     done | sort -rn | cut -d' ' -f2)
@@ -58,7 +60,7 @@ rm -f "$out"/results.txt "$out"/merged.dat "$out"/summary.txt
 for job in $(seq 1 "$jobs"); do
     work=$out/work/job$job
     mkdir -p "$work/build"
-    for folder in rtl sim tb tests; do ln -sfn "$repo/$folder" "$work/$folder"; done
+    for folder in rtl sim tb tests model; do ln -sfn "$repo/$folder" "$work/$folder"; done
     rm -f "$work"/build/tb/verilator-coverage/*.dat "$work"/*.out
 done
 

@@ -98,10 +98,35 @@ declare -A built
 declare -A case_key
 passed=0; failed=0; failures=()
 
+# Write the cases that are too large to commit into the build folder. They are
+# written again when the content of the model changes, not when its dates do.
+declare -A case_dir
+generated=${CASE_BUILD:-build/cases}
+mapfile -t built_cases < <(python3 model/gen_cases.py --list-built 2>/dev/null)
+for case in "$@"; do
+    if [ -f "tests/cases/$case.stim" ]; then
+        case_dir[$case]=tests/cases
+        continue
+    fi
+    printf '%s\n' "${built_cases[@]}" | grep -qx "$case" || continue
+    mkdir -p "$generated"
+    digest=$(cat model/gen_cases.py model/pocono_ref/*.py | sha256sum | cut -c1-16)
+    if [ "$(cat "$generated/$case.digest" 2>/dev/null)" != "$digest" ] ||
+       [ ! -f "$generated/$case.stim" ] || [ ! -f "$generated/$case.exp" ]; then
+        echo "run_cases: writing $case into $generated"
+        rm -f "$generated/$case.digest"
+        python3 model/gen_cases.py --out "$generated" "$case" ||
+            { echo "run_cases: the generator failed on $case"; continue; }
+        echo "$digest" > "$generated/$case.digest"
+    fi
+    case_dir[$case]=$generated
+done
+
 # build every parameter set the cases need
 for case in "$@"; do
-    stim=tests/cases/$case.stim
-    [ -f "$stim" ] && [ -f "tests/cases/$case.exp" ] || continue
+    [ -n "${case_dir[$case]:-}" ] || continue
+    stim=${case_dir[$case]}/$case.stim
+    [ -f "$stim" ] && [ -f "${case_dir[$case]}/$case.exp" ] || continue
     mapfile -t pairs < <(sed -n 's/^# param \([A-Z_][A-Z0-9_]*\) \([0-9][0-9]*\)$/\1=\2/p' "$stim" | LC_ALL=C sort)
     key=default
     [ ${#pairs[@]} -gt 0 ] && key=$(IFS=_; echo "${pairs[*]}" | tr '=' '-')
@@ -126,7 +151,7 @@ run_case() {
     [ "$coverage" = 1 ] && plus=(+verilator+coverage+file+"$root/$case.dat")
     echo "run_cases: $case"
     start=$(date +%s)
-    timeout "$wall_limit" "${binary[@]}" +case="$case" +cases=tests/cases +timeout_ms="$timeout_ms" "${plus[@]}" ${PLUSARGS:-} 2>&1 |
+    timeout "$wall_limit" "${binary[@]}" +case="$case" +cases="${case_dir[$case]}" +timeout_ms="$timeout_ms" "${plus[@]}" ${PLUSARGS:-} 2>&1 |
         tee "$log" | grep --line-buffered -E '^\[tb\]|ERROR|FATAL|link up' | sed -u "s/^/$prefix/"
     status=${PIPESTATUS[0]}
     wall=$(( $(date +%s) - start ))
@@ -151,7 +176,7 @@ jobs=${JOBS:-1}
 runnable=()
 for case in "$@"; do
     if [ -z "${case_key[$case]:-}" ]; then
-        echo "$case: FAIL (tests/cases/$case.stim or .exp missing)"
+        echo "$case: FAIL (no stimulus: tests/cases/$case.stim or .exp missing, and not a generated case)"
         failed=$((failed + 1)); failures+=("$case")
     elif [ "${built[${case_key[$case]}]}" != ok ]; then
         echo "$case: FAIL (build ${case_key[$case]} failed)"
