@@ -127,8 +127,9 @@ bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
 	@echo "bitstream: $(BUILD)/$(TOP).bit"
 
-release: ci model pnr-seeds ooc rate coverage netlist-sim fourstate cdc bitstream
-	@echo "release: all full-size runs finished"
+# every full-size run, side by side, logs in $(BUILD)/release
+release:
+	BUILD=$(BUILD) bash scripts/release.sh
 
 clean:
 	rm -rf $(BUILD)/*
