@@ -237,12 +237,13 @@ module host_link #(
     assign stat_training     = !link_up;
     assign stat_rx_aligned   = aligned_core;
 
-    // load-response replay buffer, two block RAMs
+    // Load-response replay buffer, two block RAMs. Their output register is
+    // on, because the block RAM's clock-to-out alone takes 4.3 ns of tx_sclk.
     wire        ram_re;
     wire [8:0]  ram_raddr;
     wire [71:0] ram_rdata;
 
-    pc_ram_2p #(.ADDR_W(9), .DATA_W(72), .BE_W(1)) replay (
+    pc_ram_2p #(.ADDR_W(9), .DATA_W(72), .BE_W(1), .OUTPUT_REG(1)) replay (
         .wclk(core_clk), .we(ram_we), .wbe(1'b1), .waddr(ram_waddr), .wdata(ram_wdata),
         .rclk(tx_sclk), .re(ram_re), .raddr(ram_raddr), .rdata(ram_rdata)
     );

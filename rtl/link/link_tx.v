@@ -69,7 +69,6 @@ module link_tx #(
     reg  [4:0]  rsp_tag;
     reg  [25:0] rsp_chunk;
     reg  [63:0] data_pair;
-    reg  [71:0] ram_word;
     reg         rsp_avail;
     reg         control_due;
     reg         ack_changed, credit_changed, interval_due;
@@ -171,10 +170,11 @@ module link_tx #(
 
     wire send_nak       = is_up && nak_flag;
 
-    // read the response buffer three cycles ahead of use: data words one RAM
-    // word every two cycles, and in the free cycles the header bytes of the
-    // next response, so it can follow without a prefetch; a prefetch reads
-    // the header in the same cycles
+    // Read the response buffer three cycles ahead of use, the last of them in
+    // the block RAM's output register. Data words take one RAM word every two
+    // cycles, and the free cycles read the header bytes of the next response,
+    // so it can follow without a prefetch. A prefetch reads the header in the
+    // same cycles.
     wire header_fetch = (state == S_PREFETCH) || (state == S_RESPONSE && fetch_next);
 
     always @(posedge clk or posedge block_rst) begin
@@ -193,11 +193,6 @@ module link_tx #(
                 ram_raddr <= {send_seq[5:0], index[3:1] - 3'd1};
         end
     end
-
-    // take the block RAM output into a register of its own, its clock-to-out
-    // leaves no time for logic behind it
-    always @(posedge clk)
-        ram_word <= ram_rdata;
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
@@ -314,12 +309,12 @@ module link_tx #(
             // gather the header bytes
             if (header_fetch) begin
                 case (index)
-                    5'd5:  rsp_status       <= ram_word[71:64];
-                    5'd7:  rsp_tag          <= ram_word[68:64];
-                    5'd9:  rsp_chunk[7:0]   <= ram_word[71:64];
-                    5'd11: rsp_chunk[15:8]  <= ram_word[71:64];
-                    5'd13: rsp_chunk[23:16] <= ram_word[71:64];
-                    5'd15: rsp_chunk[25:24] <= ram_word[65:64];
+                    5'd5:  rsp_status       <= ram_rdata[71:64];
+                    5'd7:  rsp_tag          <= ram_rdata[68:64];
+                    5'd9:  rsp_chunk[7:0]   <= ram_rdata[71:64];
+                    5'd11: rsp_chunk[15:8]  <= ram_rdata[71:64];
+                    5'd13: rsp_chunk[23:16] <= ram_rdata[71:64];
+                    5'd15: rsp_chunk[25:24] <= ram_rdata[65:64];
                     default: ;
                 endcase
             end
@@ -327,7 +322,7 @@ module link_tx #(
                 head_ready <= 1'b1;
 
             if (state == S_RESPONSE && !index[0] && index >= 5'd2 && index <= 5'd16)
-                data_pair <= ram_word[63:0];
+                data_pair <= ram_rdata[63:0];
 
             // move between frames
             if (train_end && training) begin

@@ -1,11 +1,14 @@
-// DP16KD behavioural model, no output register
+// DP16KD behavioural model
 
 `timescale 1ns / 1ps
 
 // The array is 1024 rows of 18 bits. A 36-bit word is two rows (DIA/DOA the
 // lower), a 9-bit word half a row, and 4, 2 and 1-bit words use the 16 bits
-// that are not the ninth bit of a byte. Only REGMODE NOREG is modelled; any
-// other mode stops the simulation. CSDECODE is matched against CS[2:0].
+// that are not the ninth bit of a byte. REGMODE OUTREG adds a register behind
+// a port's read data, loaded under its OCE and cleared by its RST. In the
+// 36-bit mode port B reads all 36 bits, so its clock, OCEB and RSTB drive both
+// halves, and the two REGMODE settings must be equal. CSDECODE is matched
+// against CS[2:0].
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off MULTIDRIVEN */
@@ -103,13 +106,16 @@ module DP16KD #(
 
     reg [17:0] mem [0:1023];
     reg [17:0] out_a, out_b;
+    reg [17:0] reg_a, reg_b;
 
     wire [17:0] di_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
     wire [17:0] di_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
     wire [13:0] ad_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
     wire [13:0] ad_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
-    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+    wire        outreg_a = (REGMODE_A == "OUTREG");
+    wire        outreg_b = (REGMODE_B == "OUTREG");
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = outreg_a ? reg_a : out_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = outreg_b ? reg_b : out_b;
 
     wire clock_a = (CLKAMUX == "INV") ? !CLKA : CLKA;
     wire clock_b = (CLKBMUX == "INV") ? !CLKB : CLKB;
@@ -210,6 +216,8 @@ module DP16KD #(
     initial begin
         out_a = 18'd0;
         out_b = 18'd0;
+        reg_a = 18'd0;
+        reg_b = 18'd0;
         load_init(6'h00, INITVAL_00); load_init(6'h01, INITVAL_01); load_init(6'h02, INITVAL_02); load_init(6'h03, INITVAL_03);
         load_init(6'h04, INITVAL_04); load_init(6'h05, INITVAL_05); load_init(6'h06, INITVAL_06); load_init(6'h07, INITVAL_07);
         load_init(6'h08, INITVAL_08); load_init(6'h09, INITVAL_09); load_init(6'h0A, INITVAL_0A); load_init(6'h0B, INITVAL_0B);
@@ -226,8 +234,10 @@ module DP16KD #(
         load_init(6'h34, INITVAL_34); load_init(6'h35, INITVAL_35); load_init(6'h36, INITVAL_36); load_init(6'h37, INITVAL_37);
         load_init(6'h38, INITVAL_38); load_init(6'h39, INITVAL_39); load_init(6'h3A, INITVAL_3A); load_init(6'h3B, INITVAL_3B);
         load_init(6'h3C, INITVAL_3C); load_init(6'h3D, INITVAL_3D); load_init(6'h3E, INITVAL_3E); load_init(6'h3F, INITVAL_3F);
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin
-            $display("DP16KD %m: only REGMODE NOREG is modelled");
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG") ||
+            ((DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36) && REGMODE_A != REGMODE_B)) begin
+            $display("DP16KD %m: REGMODE_A %0s and REGMODE_B %0s are not modelled at widths %0d and %0d",
+                     REGMODE_A, REGMODE_B, DATA_WIDTH_A, DATA_WIDTH_B);
             $finish;
         end
     end
@@ -267,6 +277,43 @@ module DP16KD #(
                 end else if (enable_b) begin
                     if (WEB && DATA_WIDTH_B != 36) write_word(DATA_WIDTH_B, ad_b, {18'd0, di_b});
                     port_b_read;
+                end
+        end
+    endgenerate
+
+    // output registers, both halves on port B in the 36-bit mode
+    wire narrow = (DATA_WIDTH_A != 36 && DATA_WIDTH_B != 36);
+
+    generate
+        if (RESETMODE == "ASYNC") begin : g_output_async
+            always @(posedge clock_a or posedge RSTA)
+                if (RSTA) begin
+                    if (narrow) reg_a <= 18'd0;
+                end else if (OCEA && narrow) begin
+                    reg_a <= out_a;
+                end
+            always @(posedge clock_b or posedge RSTB)
+                if (RSTB) begin
+                    reg_b <= 18'd0;
+                    if (!narrow) reg_a <= 18'd0;
+                end else if (OCEB) begin
+                    reg_b <= out_b;
+                    if (!narrow) reg_a <= out_a;
+                end
+        end else begin : g_output_sync
+            always @(posedge clock_a)
+                if (RSTA) begin
+                    if (narrow) reg_a <= 18'd0;
+                end else if (OCEA && narrow) begin
+                    reg_a <= out_a;
+                end
+            always @(posedge clock_b)
+                if (RSTB) begin
+                    reg_b <= 18'd0;
+                    if (!narrow) reg_a <= 18'd0;
+                end else if (OCEB) begin
+                    reg_b <= out_b;
+                    if (!narrow) reg_a <= out_a;
                 end
         end
     endgenerate

@@ -22,6 +22,8 @@ module dp16kd_shapes (
         .wdata(wdata[39:0]), .rclk(clk), .re(re), .raddr(raddr[8:0]), .rdata(rdata[135:96]));
     pc_ram_2p #(.ADDR_W(9),  .DATA_W(72),  .BE_W(1))  ram_512x72 (.wclk(clk), .we(we), .wbe(wbe[0]), .waddr(waddr[8:0]),
         .wdata(wdata[71:0]), .rclk(clk), .re(re), .raddr(raddr[8:0]), .rdata(rdata[263:192]));
+    pc_ram_2p #(.ADDR_W(9),  .DATA_W(72),  .BE_W(1), .OUTPUT_REG(1)) ram_512x72_outreg (.wclk(clk), .we(we), .wbe(wbe[0]),
+        .waddr(waddr[8:0]), .wdata(wdata[71:0]), .rclk(clk), .re(re), .raddr(raddr[8:0]), .rdata(rdata[711:640]));
     pc_ram_2p #(.ADDR_W(9),  .DATA_W(144), .BE_W(1))  ram_512x144 (.wclk(clk), .we(we), .wbe(wbe[0]), .waddr(waddr[8:0]),
         .wdata(wdata), .rclk(clk), .re(re), .raddr(raddr[8:0]), .rdata(rdata[463:320]));
     pc_ram_2p #(.ADDR_W(9),  .DATA_W(128), .BE_W(16)) ram_512x128_be (.wclk(clk), .we(we), .wbe(wbe), .waddr(waddr[8:0]),
@@ -33,6 +35,6 @@ module dp16kd_shapes (
     assign rdata[191:136]  = 56'd0;
     assign rdata[319:264]  = 56'd0;
     assign rdata[511:464]  = 48'd0;
-    assign rdata[1023:640] = 384'd0;
+    assign rdata[1023:712] = 312'd0;
 
 endmodule

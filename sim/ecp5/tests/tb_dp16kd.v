@@ -20,16 +20,19 @@ module tb_dp16kd;
         random_word = {$random, $random, $random, $random, $random};
     endfunction
 
-    // compare the read data one cycle after each read
-    reg read_q = 1'b0;
+    // compare the read data one cycle after each read, and two cycles after
+    // it for the memory with an output register (bits 711:640)
+    reg read_q = 1'b0, read_qq = 1'b0;
     always @(posedge clk) begin
-        read_q <= re;
-        if (read_q) begin
+        read_q  <= re;
+        read_qq <= read_q;
+        if (read_q || read_qq) begin
             checks = checks + 1;
-            if (rdata_rtl !== rdata_net) begin
+            if ((read_q && rdata_rtl[639:0] !== rdata_net[639:0]) ||
+                (read_qq && rdata_rtl[1023:640] !== rdata_net[1023:640])) begin
                 errors = errors + 1;
                 if (errors <= 5)
-                    $display("%0t ns: read of %h differs, rtl %h net %h", $time, raddr, rdata_rtl[639:0], rdata_net[639:0]);
+                    $display("%0t ns: read of %h differs, rtl %h net %h", $time, raddr, rdata_rtl[711:0], rdata_net[711:0]);
             end
         end
     end
