@@ -252,7 +252,7 @@ Frames from the device
      - replay-from number: with NAK the number to resend from, otherwise equal to the acknowledged number
    * - 2
      - 31:16
-     - zero
+     - received number: every request numbered below it has reached the device with a good CRC. It is never behind the acknowledged number, and it equals it outside Up.
    * - 3
      - 31:0
      - CRC-32
@@ -269,6 +269,8 @@ Once its receiver is aligned and it has seen your control frame with RX_ALIGNED 
 While you train, take any good device control frame without TRAINING as the exchange and resume from its acknowledged number. The training pattern ahead of an exchange can be lost, so you can also receive an exchange frame while you are up. Take it then as an ordinary control frame.
 
 While up, the device sends a device control frame whenever its acknowledged number or credit limit changes and at least every 256 words. The device needs no host control frame at any interval. You send one when your next expected response number changes or to ask for a response replay.
+
+A store is acknowledged only once it is written into the buffer, and while the buffer is full across an erase that can take milliseconds. The received number tells you meanwhile that your requests have arrived, so you can tell a request that the device holds from one that was lost. It reaches you in the next device control frame, within 300 words of your request's last word: the control interval of at most 256 words, the frame itself and both receivers.
 
 What the device does with your frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,13 +298,15 @@ What the device does with your frames
      - frees every response below its number, and resends from that number if NAK is set
    * - nothing, while responses are unacknowledged
      - resends from your last number once the oldest has been sent and 2048 words have passed without progress
+   * - nothing, while it holds requests that it has received
+     - sends a device control frame at least every 256 words, so a lost acknowledgement or credit limit is repeated
 
 Your obligations
 ~~~~~~~~~~~~~~~~
 
 * Send requests in number order and only below the credit limit.
 * On NAK, resend every request from the replay-from number. Repeated frames are harmless.
-* When a request stays unacknowledged and nothing arrives within a timeout of your own, resend from the acknowledged number. The device asks for a replay only when a later frame shows a gap, so a lost last request is resent only by your timeout.
+* Keep a timer that runs only while a request you sent is numbered at or beyond the received number, and restart it whenever the received number or the acknowledged number moves. When it expires, resend from the received number. It must be longer than 300 words, and 1,024 words is a good choice. The device asks for a replay only when a later frame shows a gap, so a lost last request is resent only by this timer. A request that has been received never times out, however long the device holds it.
 * Keep every request until it is acknowledged.
 * Accept only the response numbered as you expect next. Drop any other, and send NAK for a gap.
 * Acknowledge every response you receive, a duplicate too, with a host control frame carrying your next expected number. Otherwise a lost acknowledgement makes the device resend the same responses every 2048 words.

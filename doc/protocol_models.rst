@@ -16,7 +16,7 @@ The message model has the host, the wire in both directions, the device's link d
    * - Part
      - State
    * - host
-     - up or training, next number to send, highest number sent, acknowledged number, credit limit, load responses received
+     - up or training, next number to send, highest number sent, acknowledged number, received number, credit limit, load responses received
    * - wire, each way
      - up to two frames in flight, in order
    * - link domain
@@ -26,11 +26,13 @@ The message model has the host, the wire in both directions, the device's link d
    * - core
      - taken (acknowledged) number, credit grant, response number, the held load response and whether it must be sent
 
-Requests are three stores and one load in one sequence space of four numbers, with the load at any of the four positions. Frames follow the Unit interfaces, section Host link words and frames. The device control frame carries the acknowledged number, the credit limit (acknowledged number plus the FIFO's two frames) and, with NAK, the replay-from number. The host control frame carries the host's next expected response number. A training frame stands for the training words and the control frame with TRAINING set that follows them.
+Requests are three stores and one load in one sequence space of four numbers, with the load at any of the four positions. Frames follow the Unit interfaces, section Host link words and frames. The device control frame carries the acknowledged number, the credit limit (acknowledged number plus the FIFO's two frames), the received number (the link's expected number in Up, the acknowledged number otherwise) and, with NAK, the replay-from number. The host control frame carries the host's next expected response number. A training frame stands for the training words and the control frame with TRAINING set that follows them.
 
 The device checks each request against its running expected number. A request with that number enters the FIFO, an old number (one or two behind) is dropped and acknowledged again, and any other number is a gap that asks for a replay once. A bad frame counts toward the retrain limit (two in the model, eight in the RTL) and asks for a replay once. A training pattern seen while the link is up resets the link (the specification, section Bad frames and retraining). A link reset flushes the FIFO and sends the training pattern. When the host's training arrives, the device enters Exchange, sets its expected number to the core's, and sends its exchange frame. Any host control frame ends the exchange and resends a held response from the host's number.
 
-The host accepts only the response it expects next, acknowledges every response it receives, goes back to its acknowledged number when nothing is in flight and something is unacknowledged, and takes a device control frame as the exchange while it trains.
+The host accepts only the response it expects next, acknowledges every response it receives, goes back to the received number when nothing is in flight and a request it sent is beyond that number, and takes a device control frame as the exchange while it trains. Requests that the device has received but not acknowledged never make the host resend.
+
+The device sends a control frame at least every 200 words in the RTL. The model sends one only when a control frame has been lost or corrupted on its way down, with the numbers of the moment. A control frame after every quiet period would keep the model busy forever and made its liveness proof run far past five minutes.
 
 Any state and frame that the rules do not name is an error. Frame loss, corruption, clock stops and host retrains can occur any number of times until a rule stops them for good. The progress property is judged after that point.
 
@@ -188,6 +190,9 @@ Every property check fails on a model with one rule broken on purpose (constant 
    * - link 6
      - no host timeout
      - progress (stuck state)
+   * - link 7
+     - the link counts a request dropped for a gap as received
+     - progress (stuck state)
    * - pipeline 1
      - transfer starts with a store of the line in the write or fold stage
      - data (store into a line that left)
@@ -234,7 +239,7 @@ Host link
 3. Requests that arrive in Exchange are dropped without a replay request. A host sends them when its exchange answer was lost, and the exchange's repetition and its 4096-word timeout bring the link back.
 4. A bad frame in Exchange changes nothing. The exchange repeats, and its timeout resets the link.
 5. A request number 1 to W behind the expected number is old and is acknowledged again, one 1 to W - 1 ahead is a gap, where W is the credit window in frames. The window must be at most half the sequence space so that the two never overlap.
-6. The host resends from its acknowledged number when a request stays unacknowledged and nothing comes back within its timeout. The device asks for a replay only when a later frame shows a gap, so without this timeout a lost final request is never resent.
+6. The host resends from the device's received number when a request it sent stays beyond that number and nothing comes back within its timeout. The device asks for a replay only when a later frame shows a gap, so without this timeout a lost final request is never resent. The received number counts only requests committed to the ingress FIFO (variant 7 counts a request dropped for a gap, and a lost replay request then leaves the host waiting). Because the host's timer is held while every request it sent has been received, the device must repeat its control frame at an interval, or a lost acknowledgement or credit limit is never repeated. The first run with the received number stopped on such a stuck state: the host had sent up to its credit limit, the device had taken both requests, and the control frame carrying the new limit was lost.
 7. The device resends a held load response when it is not acknowledged within its timeout, at the exchange from the host's number, and the host acknowledges every response it receives, a duplicate as well.
 8. A training pattern seen while the link is up resets the link. Without it a host that retrains on its own waits forever.
 9. A link reset discards the frames still queued in the transmitter. Frames already on the wire arrive before the training pattern.

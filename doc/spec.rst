@@ -71,7 +71,7 @@ A replay request is a device control frame with NAK set and the replay-from numb
 
 Old numbers and gaps never overlap because the credit window is below half the sequence space. With a window of W frames, a correct host can only send numbers from W behind to W - 1 ahead of the expected number, and W = 102 is far below 32768.
 
-The device asks for a replay only when a later frame shows a gap. The host must therefore also resend from its acknowledged number when a request stays unacknowledged and nothing arrives within a timeout of its own. Without that timeout a lost last request is never resent.
+The device asks for a replay only when a later frame shows a gap. The host must therefore also resend when a request it sent stays beyond the device's received number (the count of requests committed to the ingress bridge, carried by every device control frame) for longer than a timeout of its own. Without that timeout a lost last request is never resent. A request that the device has received never times out, however long the buffer holds up its acknowledgement, and the control frames that the device sends at least every 200 words repeat a lost acknowledgement.
 
 A header is a word whose bits 7:0 are a request or host control type code and whose bits 15:8 are zero (bits 31:16 also zero for a host control frame). The frame length follows from the type. After a bad frame the receiver skips words until it sees an idle word or a header. Every 20 words it skips without finding either count as another bad frame, so a receiver that has lost the word boundary still counts bad frames while the host keeps sending.
 

@@ -530,6 +530,21 @@ def bch_error_counts(case):
     case.readback()
 
 
+def link_lost_last_request(case):
+    case.comment("a burst whose last store is lost on the wire with nothing behind it, so only "
+                 "the host's time-out recovers it")
+    write_line(case, 0xC20, range(100))
+    case.drop()
+    case.store(line_address(0xC20, 100))
+    case.wait_acks()
+    case.comment("a lost last load, with the stores before it still unacknowledged")
+    write_line(case, 0xC21, range(8))
+    case.drop()
+    case.load(line_address(0xC20, 100))
+    case.wait_acks()
+    case.readback()
+
+
 # a case's seed follows its place in this list, so new cases are added at the end
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
@@ -577,6 +592,8 @@ CASES = [
      "program rate", (), ()),
     ("rate_block_boundary", rate_block_boundary, "8 MB of back-to-back full stores across "
      "a block boundary of each group", (), ()),
+    ("link_lost_last_request", link_lost_last_request, "last store and last load of a burst "
+     "lost on the wire with nothing behind them", (), ()),
 ]
 
 

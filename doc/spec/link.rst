@@ -26,7 +26,7 @@ The host link (``rtl/link/host_link.v``) terminates the link frames of the Unit 
      - clock monitor, link reset sequencer, acknowledged number, credit limit, response numbers, response writer
    * - replay buffer
      - ``core_clk`` to ``tx_sclk``
-     - ``pc_ram_2p`` of 512 words of 72 bits (two block RAMs), 64 responses
+     - ``pc_ram_2p`` of 512 words of 72 bits (two block RAMs) with its output register, 64 responses
    * - ``link_tx``
      - ``tx_sclk``
      - training words, control frames, load responses, CRC
@@ -254,7 +254,11 @@ Sequence numbers, credits and responses
 
 The acknowledged number in ``core_clk`` counts ``req_done`` pulses. The credit limit steps by one a cycle toward the acknowledged number plus 102 while ``credit_stop`` is low, and stays where it is while it is high. It is 0 after ``core_rst``, so a transaction layer that holds ``credit_stop`` through its initialization keeps the limit at the acknowledged number until it is ready. The transmitter sends a control frame in Up when the acknowledged number or the credit limit differs from the last one sent, when a replay request or a re-acknowledgement is pending, and at least every 200 words.
 
-Load responses are written into the replay buffer in ``core_clk``, 64 bits a cycle. A response takes one slot of eight 72-bit words. Bits 63:0 of word ``k`` hold data words ``2k`` and ``2k+1``, and bits 71:64 hold header byte ``k``: the status, the tag, then the chunk address in four bytes. The transmitter reads the buffer three cycles ahead of use, the last cycle being a register behind the block RAM. A response reads its eight words in every second cycle. In the cycles between, it reads the six header bytes of the next response if that response is already written, so the next response can start right after the CRC word. A response whose header has not been fetched, the first after an idle link or a resend, waits 16 cycles while its header is read in the same cycles. The next frame is chosen a cycle before the current one ends, and frames follow each other without idle words. The response number is the slot number's count, and a slot is reused only after the host's number has passed it, so at most 64 responses are outstanding.
+Every device control frame also carries the received number, the count of requests committed to the ingress bridge. In Up it is the receive domain's expected number, crossed to ``tx_sclk`` as a Gray count. Outside Up the transmitter sends the acknowledged number in its place, because the expected number then follows the core's count and can jump. The received number lets the host hold its time-out while the device holds its requests, for example while the buffer is full across an erase (Host interface, section Your obligations). A committed request stays in the bridge until the core takes it, and only a link reset, which retrains the host, can flush it. The received number passes through fewer stages than the acknowledged number (the commit, two registers of the Gray count and the two conversion steps, against the bridge, the transaction layer and the buffer), so it is never behind it in a frame.
+
+The host's timer must therefore outlast the time from a request's last word to the first control frame that counts it. The commit takes three ``rx_sclk`` cycles after the CRC word, the crossing about six ``tx_sclk`` cycles, and the next control frame follows within 200 words, or after the response frame on the wire, 20 words more. The frame itself is four words. With the receive and transmit pipelines of both sides, the bound is about 240 words, which the Host interface rounds up to 300. The host partner of the testbench uses 1,024 words.
+
+Load responses are written into the replay buffer in ``core_clk``, 64 bits a cycle. A response takes one slot of eight 72-bit words. Bits 63:0 of word ``k`` hold data words ``2k`` and ``2k+1``, and bits 71:64 hold header byte ``k``: the status, the tag, then the chunk address in four bytes. The transmitter reads the buffer three cycles ahead of use, the last cycle being the block RAM's own output register (``OUTPUT_REG`` of ``pc_ram_2p``, DP16KD ``REGMODE`` OUTREG), so no logic follows the 4.3 ns clock-to-out of the array. A response reads its eight words in every second cycle. In the cycles between, it reads the six header bytes of the next response if that response is already written, so the next response can start right after the CRC word. A response whose header has not been fetched, the first after an idle link or a resend, waits 16 cycles while its header is read in the same cycles. The next frame is chosen a cycle before the current one ends, and frames follow each other without idle words. The response number is the slot number's count, and a slot is reused only after the host's number has passed it, so at most 64 responses are outstanding.
 
 .. list-table:: Response resend
    :header-rows: 1
@@ -373,6 +377,9 @@ Clock crossings
    * - acknowledged number, credit limit (16 bits each)
      - ``core_clk``, ``tx_sclk``
      - Gray counters stepping by one, two-flop synchronizers
+   * - received number (16 bits)
+     - ``rx_sclk``, ``tx_sclk``
+     - Gray counter, two-flop synchronizer. It steps by one in Up and jumps only before, when the transmitter does not use it.
    * - responses written (low 7 bits)
      - ``core_clk``, ``tx_sclk``
      - Gray counter

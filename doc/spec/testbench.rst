@@ -246,6 +246,9 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``rate_block_boundary``
      - the same rate with both groups crossing a block boundary, and the erase checks
      - 120 ms
+   * - ``link_lost_last_request``
+     - none. The last store and the last load are acknowledged only if the host's time-out resends them, so the completion check fails without it.
+     - 30 ms
    * - ``dr03_trace_share``
      - the register lines and the SDRAM share checks
      - 30 ms
@@ -478,7 +481,7 @@ Its receiver aligns itself on the training pattern. Each lane's last 64 bits mus
 
 Its link states follow the device's: training (30 training words and a control frame with TRAINING, repeated), exchange (a host control frame without TRAINING, answered again after the device's exchange frame, after which requests flow), and up. It goes back to training when the device's training pattern lasts 24 words while up, after 8 bad frames in a row, on a device control frame with TRAINING, and after its own clock stop.
 
-The sender is go-back-N. Requests wait in a ring of 1024 until acknowledged, and a request goes out only below the device's credit limit. A NAK sends it back to the replay-from number. When every request has been sent and none is acknowledged for 16,384 words, it resends from the oldest one and counts a time-out. After an exchange with RESTART it numbers again from the device's acknowledged number and resends, in their original order, the loads still waiting for a response and every unacknowledged request. It accepts only the next response number, sends NAK once for a gap or a bad frame, and acknowledges every accepted response with a host control frame. Apart from the exchange it sends host control frames only for these, so a store burst runs at the full 400 MB/s.
+The sender is go-back-N. Requests wait in a ring of 1024 until acknowledged, and a request goes out only below the device's credit limit. A NAK sends it back to the replay-from number. When every request has been sent and one is beyond the device's received number for 1,024 words, it resends from the received number and counts a time-out. The timer restarts whenever the received or the acknowledged number moves, so requests that the device holds never time out. The partner reports a received number behind the acknowledged number or beyond the last request sent as an error. After an exchange with RESTART it numbers again from the device's acknowledged number and resends, in their original order, the loads still waiting for a response and every unacknowledged request. It accepts only the next response number, sends NAK once for a gap or a bad frame, and acknowledges every accepted response with a host control frame. Apart from the exchange it sends host control frames only for these, so a store burst runs at the full 400 MB/s.
 
 .. list-table:: Host partner faults, set by the stimulus
    :header-rows: 1

@@ -15,6 +15,8 @@ const
   -- 4 host accepts a load response without checking its number
   -- 5 link ignores the training pattern while it is up
   -- 6 host has no timeout and waits for a replay request
+  -- 7 link counts a request as received when it sees its number, also one
+  --   it drops for a gap
   BROKEN : 0;
 
 type
@@ -39,6 +41,7 @@ type
     limit  : Wire;      -- credit limit
     nak    : boolean;
     from   : Wire;      -- replay-from number
+    received : Wire;    -- requests that reached the link whole
   end;
 
 var
@@ -50,6 +53,7 @@ var
   host_next      : Count;
   host_sent      : Count;
   host_acked     : Count;
+  host_received  : Count;
   host_limit     : Limit;
   host_responses : Responses;
   host_control   : boolean;
@@ -63,6 +67,7 @@ var
   -- device link domain
   link_state    : enum { LinkUp, LinkTraining, LinkExchange };
   link_expected : Count;
+  link_received : Count;
   link_bad_run  : 0..BAD_LIMIT;
   replay_armed  : boolean;
   replay_due    : boolean;
@@ -134,6 +139,11 @@ begin
   if kind = DeviceControl then
     down[down_count].number := WireOf(core_taken);
     down[down_count].limit := WireOf(core_taken + CreditGrant());
+    if link_state = LinkUp then
+      down[down_count].received := WireOf(link_received);
+    else
+      down[down_count].received := WireOf(core_taken);
+    end;
     down[down_count].nak := nak;
     if nak then
       down[down_count].from := from;
@@ -207,6 +217,7 @@ begin
   cover "link reset with frames in the ingress FIFO" fifo_count > 0;
   link_state := LinkTraining;
   undefine link_expected;
+  undefine link_received;
   link_bad_run := 0;
   replay_armed := true;
   replay_due := false;
@@ -260,6 +271,9 @@ begin
     fifo[fifo_count] := number;
     fifo_count := fifo_count + 1;
     link_expected := link_expected + 1;
+    if link_received < link_expected then
+      link_received := link_expected;
+    end;
     replay_armed := true;
   elsif distance >= SEQ_SPACE - FIFO_DEPTH then
     -- old number: drop and acknowledge again
@@ -268,6 +282,9 @@ begin
   else
     cover "gap answered by a replay request" replay_armed;
     RequestReplay();
+    if BROKEN = 7 & link_expected + distance + 1 <= REQUESTS then
+      link_received := link_expected + distance + 1;
+    end;
   end;
 end;
 
@@ -303,6 +320,7 @@ begin
     case HostTraining:
       link_state := LinkExchange;
       link_expected := core_taken;
+      link_received := core_taken;
       RoomDown();
       SendDown(DeviceControl, 0, false, 0);
     end;
@@ -331,6 +349,7 @@ begin
   ack := host_acked + Distance(frame.number, WireOf(host_acked));
   assert ack <= host_sent "exchange acknowledges frames never sent";
   host_acked := ack;
+  host_received := ack;
   host_limit := ack + Distance(frame.limit, frame.number);
   host_next := ack;
   host_state := HostUp;
@@ -355,6 +374,9 @@ begin
       if host_next < host_acked then
         host_next := host_acked;
       end;
+      target := ack + Distance(frame.received, frame.number);
+      assert target <= host_sent "received number beyond the frames sent";
+      host_received := target;
       if frame.nak then
         target := host_acked + Distance(frame.from, WireOf(host_acked));
         assert target <= host_sent "replay request beyond the frames sent";
@@ -397,6 +419,7 @@ ruleset position : 0..REQUESTS-1 do
     host_next := 0;
     host_sent := 0;
     host_acked := 0;
+    host_received := 0;
     host_limit := FIFO_DEPTH;
     host_responses := 0;
     host_control := false;
@@ -408,6 +431,7 @@ ruleset position : 0..REQUESTS-1 do
 
     link_state := LinkUp;
     link_expected := 0;
+    link_received := 0;
     link_bad_run := 0;
     replay_armed := true;
     replay_due := false;
@@ -445,13 +469,15 @@ begin
   host_control := false;
 end;
 
--- go back to the acknowledged number when nothing comes back
+-- Go back to the received number when nothing comes back. The timer runs
+-- only while a request sent is beyond that number, so requests that the
+-- device holds never time out.
 rule "host timeout"
   BROKEN != 6
-  & host_state = HostUp & host_acked < host_sent & host_next != host_acked & Quiet()
+  & host_state = HostUp & host_received < host_sent & host_next != host_received & Quiet()
 ==>
 begin
-  host_next := host_acked;
+  host_next := host_received;
 end;
 
 rule "host training repeats"
@@ -500,10 +526,19 @@ begin
   HostReceive(frame);
 end;
 
+-- The device sends a control frame at a fixed interval when it sends nothing
+-- else, so a lost control frame is followed by another with the numbers of
+-- the moment. The host's timer is held while the device has received every
+-- request, and only this frame recovers a lost acknowledgement or credit
+-- limit. The model sends it only after a loss, which keeps the state space
+-- small.
 rule "downstream frame lost or corrupted"
   faults & down_count > 0
 ==>
 begin
+  if down[0].kind = DeviceControl & link_state = LinkUp then
+    control_due := true;
+  end;
   PopDown();
 end;
 

@@ -146,6 +146,7 @@ check link_broken2_flush "$link" "FIFO holds the link's accepted frames" stuck B
 check link_broken3_credit "$link" "credits within the FIFO" stuck BROKEN=3
 check link_broken4_response "$link" "duplicate load response" stuck BROKEN=4
 check link_broken6_timeout "$link" "deadlock" stuck BROKEN=6
+check link_broken7_received "$link" "deadlock" stuck BROKEN=7
 
 check pipeline_broken1_barrier "$pipe" "store written into a line that left the buffer" stuttering \
     BROKEN=1 STORES=3 LOADS=0 FAILS=0

@@ -44,6 +44,7 @@ class Frame:
     number: int = 0        # host: next expected response; device: acknowledged number
     limit: int = 0         # device control credit limit
     replay_from: int = 0   # device control replay-from number
+    received: int = 0      # device control received number
     extra: dict = field(default_factory=dict)
 
     @property
@@ -102,7 +103,7 @@ def build(frame):
         words = [header, frame.tag & 0x1F, frame.addr] + _data_words(frame.data)
     else:
         words = [header, (frame.number & 0xFFFF) | ((frame.limit & 0xFFFF) << 16),
-                 frame.replay_from & 0xFFFF]
+                 (frame.replay_from & 0xFFFF) | ((frame.received & 0xFFFF) << 16)]
 
     words.append(crc32(words_to_bytes(words)))
     return words
@@ -148,7 +149,7 @@ def parse(words):
         return Frame(kind, status=(header >> 8) & 0xFF, number=seq, tag=words[1] & 0x1F,
                      addr=words[2], data=words_to_bytes(words[3:19]))
     return Frame(kind, flags=(header >> 8) & 0xFF, number=words[1] & 0xFFFF,
-                 limit=words[1] >> 16, replay_from=words[2] & 0xFFFF)
+                 limit=words[1] >> 16, replay_from=words[2] & 0xFFFF, received=words[2] >> 16)
 
 
 def seq_before(a, b):

@@ -72,7 +72,7 @@ class DeviceLink:
         self.nak_due = False
         return fr.Frame(fr.DEVICE_CONTROL, flags=flags, number=self.completed & 0xFFFF,
                         limit=self.credit_limit() & 0xFFFF,
-                        replay_from=self.expected & 0xFFFF)
+                        replay_from=self.expected & 0xFFFF, received=self.expected & 0xFFFF)
 
     def link_reset(self):
         # flush the ingress FIFO from both sides: nothing in it was acknowledged
@@ -86,13 +86,19 @@ class DeviceLink:
 
 
 class HostLink:
-    """Host sender with go-back-N replay from its own copy of every unacknowledged frame."""
+    """Host sender with go-back-N replay from its own copy of every unacknowledged frame.
+
+    The time-out runs only while a request sent is beyond the device's received
+    number, and resends from that number.
+    """
 
     def __init__(self, requests, start=0):
         self.requests = requests
         self.start = start
         self.next = start
+        self.sent = start
         self.acked = start
+        self.received = start
         self.limit = start
 
     def _unwrap(self, wire):
@@ -107,20 +113,28 @@ class HostLink:
         frame = self.requests[self.next - self.start]
         frame.seq = self.next & 0xFFFF
         self.next += 1
+        self.sent = max(self.sent, self.next)
         return fr.build(frame)
 
     def on_control(self, frame):
         acked = self._unwrap(frame.number)
         if acked >= self.acked:
             self.acked = acked
+        # a received number outside the window counts for nothing
+        received = self._unwrap(frame.received)
+        self.received = received if received <= self.sent else max(self.received, self.acked)
         self.limit = self.acked + ((frame.limit - self.acked) & 0xFFFF)
         if frame.flags & fr.FLAG_NAK:
             self.next = max(self.acked, min(self.next, self._unwrap(frame.replay_from)))
         self.next = max(self.next, self.acked)
 
+    def timer_running(self):
+        return self.received < self.sent
+
     def timeout(self):
-        self.next = self.acked
+        self.next = self.received
 
     def resume(self, number):
         self.acked = self._unwrap(number & 0xFFFF)
+        self.received = self.acked
         self.next = self.acked

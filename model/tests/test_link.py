@@ -24,7 +24,7 @@ def sample_frames(rng):
         fr.Frame(fr.HOST_CONTROL, number=0x00AB, flags=fr.FLAG_RX_ALIGNED),
         fr.Frame(fr.LOAD_RESPONSE, number=0xBEEF, status=1, tag=5, addr=0x40, data=data),
         fr.Frame(fr.DEVICE_CONTROL, flags=fr.FLAG_NAK | fr.FLAG_RX_ALIGNED, number=3,
-                 limit=105, replay_from=3),
+                 limit=105, replay_from=3, received=0xFFFE),
     ]
 
 
@@ -44,7 +44,7 @@ def test_frame_round_trip_and_residue():
         assert crc32(fr.words_to_bytes(words), final=False) ^ 0xFFFFFFFF == RESIDUE
         back = fr.parse(words)
         for name in ("kind", "seq", "addr", "data", "mask", "tag", "status", "number",
-                     "limit", "replay_from", "flags"):
+                     "limit", "replay_from", "received", "flags"):
             if frame.kind in (fr.HOST_CONTROL, fr.DEVICE_CONTROL) and name == "seq":
                 continue
             assert getattr(back, name) == getattr(frame, name), (hex(frame.kind), name)
@@ -133,7 +133,7 @@ def run_link(requests, seed, loss=0.05, corrupt=0.05, control_loss=0.1, resets=0
             control = device.control()
             if rng.random() >= control_loss:
                 host.on_control(fr.parse(fr.build(control)))
-        if words is None and rng.random() < 0.02:
+        if words is None and host.timer_running() and rng.random() < 0.02:
             host.timeout()
     if must_finish:
         raise AssertionError("link did not finish")
@@ -216,3 +216,73 @@ def test_checker_catches_unflushed_ingress_on_link_reset():
     faults = applied_once_in_order(device, requests)
     assert faults, "checker missed duplicated requests"
     print("caught:", faults[0])
+
+
+def test_held_requests_never_time_out():
+    # the core takes nothing, so no request is acknowledged, but every one was received
+    rng = random.Random(7)
+    requests = make_requests(rng, 50)
+    host = HostLink(requests)
+    device = DeviceLink()
+    host.on_control(device.control())
+    while (words := host.next_frame()) is not None:
+        device.receive(words)
+    host.on_control(fr.parse(fr.build(device.control())))
+    assert host.acked == 0 and host.sent == 50 and not host.timer_running()
+
+
+def test_lost_last_request_resent_by_the_time_out():
+    rng = random.Random(8)
+    requests = make_requests(rng, 20)
+    host = HostLink(requests)
+    device = DeviceLink()
+    host.on_control(device.control())
+    for _ in range(19):
+        device.receive(host.next_frame())
+    host.next_frame()
+    assert host.next_frame() is None
+    host.on_control(fr.parse(fr.build(device.control())))
+    assert device.stats["nak"] == 0 and host.timer_running()
+    host.timeout()
+    device.receive(host.next_frame())
+    device.core_take(20)
+    host.on_control(fr.parse(fr.build(device.control())))
+    assert not host.pending() and device.stats["old"] == 0
+    assert applied_once_in_order(device, requests) == []
+
+
+class GapCountedLink(DeviceLink):
+    """Link that reports a request dropped for a gap as received."""
+
+    def receive(self, words):
+        ahead = self.expected + ((fr.parse(words).seq - self.expected) & 0xFFFF) + 1
+        frame = super().receive(words)
+        if ahead - self.expected < 0x8000:
+            self.seen = max(getattr(self, "seen", 0), ahead)
+        return frame
+
+    def control(self):
+        frame = super().control()
+        frame.received = max(getattr(self, "seen", 0), self.expected) & 0xFFFF
+        return frame
+
+
+def test_checker_catches_a_received_number_that_counts_gaps():
+    # break check: the lost request is never resent, since the host's timer never runs
+    rng = random.Random(9)
+    requests = make_requests(rng, 20)
+    host = HostLink(requests)
+    device = GapCountedLink()
+    host.on_control(device.control())
+    for index in range(20):
+        words = host.next_frame()
+        if index != 10:
+            device.receive(words)
+    device.nak_due = False
+    device.core_take(20)
+    host.on_control(fr.parse(fr.build(device.control())))
+    assert not host.timer_running() and host.pending()
+    run_link(requests, 9, device=device, host=host, loss=0, corrupt=0, control_loss=0,
+             steps=5000, must_finish=False)
+    assert host.pending(), "checker missed the lost request"
+    print("caught: request 10 never resent, acknowledged number", host.acked)

@@ -264,6 +264,16 @@ module host_link #(
         .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(limit_tx)
     );
 
+    // The received number steps by one while the link is up. It jumps to the
+    // core's number only before that, when the transmitter sends the
+    // acknowledged number in its place.
+    wire [15:0] received_tx;
+
+    link_gray_cross #(.WIDTH(16)) cross_received (
+        .src_clk(rx_sclk), .src_rst(rx_rst), .src_count(expected_seq),
+        .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(received_tx)
+    );
+
     // the transmitter needs only the distance to its own number, at most 64
     link_gray_cross #(.WIDTH(7)) cross_written (
         .src_clk(core_clk), .src_rst(core_rst), .src_count(rsp_written[6:0]),
@@ -305,7 +315,7 @@ module host_link #(
     ) tx (
         .clk(tx_sclk), .rst(tx_link_rst), .lanes(tx_lanes),
         .link_state(state_tx), .rx_aligned(aligned_tx), .restart(restart_tx), .drained(drained_tx),
-        .ack_seq(ack_tx), .credit_limit(limit_tx),
+        .ack_seq(ack_tx), .credit_limit(limit_tx), .received_seq(received_tx),
         .nak_event(nak_valid_tx), .nak_from(nak_from_tx), .reack_event(reack_tx != reack_seen_tx),
         .rsp_written(written_tx),
         .rewind_valid(rewind_valid_tx), .rewind_seq(rewind_tx),

@@ -14,6 +14,7 @@ module link_tx #(
     input             drained,
     input      [15:0] ack_seq,
     input      [15:0] credit_limit,
+    input      [15:0] received_seq,
     input             nak_event,
     input      [15:0] nak_from,
     input             reack_event,
@@ -60,7 +61,7 @@ module link_tx #(
     reg  [15:0] ack_sent;
     reg  [15:0] credit_sent;
     reg  [31:0] control_w1;
-    reg  [15:0] control_w2;
+    reg  [31:0] control_w2;
     reg  [31:0] frame_word;
     reg         head_phase;
     reg         head_ready;
@@ -215,7 +216,7 @@ module link_tx #(
             ack_sent       <= 16'd0;
             credit_sent    <= 16'd0;
             control_w1     <= 32'd0;
-            control_w2     <= 16'd0;
+            control_w2     <= 32'd0;
             frame_word     <= 32'd0;
             head_phase     <= 1'b0;
             head_ready     <= 1'b0;
@@ -268,7 +269,7 @@ module link_tx #(
                 frame_word    <= {16'd0, 4'd0, training, rx_aligned || !training,
                                   restart, send_nak, `PC_FT_DEV_CTRL};
                 control_w1    <= {credit_limit, ack_seq};
-                control_w2    <= send_nak ? nak_seq : ack_seq;
+                control_w2    <= {is_up ? received_seq : ack_seq, send_nak ? nak_seq : ack_seq};
                 ack_sent      <= ack_seq;
                 credit_sent   <= credit_limit;
                 since_control <= 8'd0;
@@ -292,7 +293,7 @@ module link_tx #(
             if (state == S_CONTROL && index == 5'd0)
                 frame_word <= control_w1;
             if (state == S_CONTROL && index == 5'd1)
-                frame_word <= {16'd0, control_w2};
+                frame_word <= control_w2;
             if (state == S_RESPONSE) begin
                 if (index == 5'd0)
                     frame_word <= {27'd0, rsp_tag};

@@ -4,7 +4,7 @@
 module host_partner #(
     parameter integer DEVICE_MODE   = 0,
     parameter integer RING          = 1024,
-    parameter integer ACK_TIMEOUT   = 16384,
+    parameter integer ACK_TIMEOUT   = 1024,
     parameter integer DEVICE_CREDITS = 102,
     parameter integer ID            = 0
 ) (
@@ -129,6 +129,7 @@ module host_partner #(
     integer    tail;
     integer    send_ptr;
     integer    sent_high;
+    integer    received_high;
     reg [15:0] head_seq;
     reg [15:0] credit_limit;
     integer    order_count;
@@ -241,6 +242,7 @@ module host_partner #(
         tail = 0;
         send_ptr = 0;
         sent_high = 0;
+        received_high = 0;
         head_seq = 16'd0;
         credit_limit = 16'd0;
         order_count = 0;
@@ -561,7 +563,7 @@ module host_partner #(
             if (DEVICE_MODE) begin
                 ctrl_w0 = {16'h0, 4'h0, flags, FT_DEV_CTRL};
                 ctrl_w1 = {dev_credit, dev_expected};
-                ctrl_w2 = {16'h0, dev_expected};
+                ctrl_w2 = {dev_expected, dev_expected};
             end else begin
                 ctrl_w0 = {24'h0, FT_HOST_CTRL};
                 ctrl_w1 = {12'h0, flags, rsp_expected};
@@ -621,10 +623,12 @@ module host_partner #(
                 end else if (words_since_ctrl >= CTRL_INTERVAL)
                     start_ctrl(1'b0, 1'b0);
             end else if (state == S_UP) begin
-                // go back to the oldest unacknowledged request on a timeout of our own
-                if (head != tail && send_ptr == sent_high && sent_high > head && words_since_ack > ACK_TIMEOUT) begin
+                // Resend from the device's received number on a time-out of our
+                // own. The timer runs only while a request sent is beyond that
+                // number, and restarts whenever it or the acknowledged number moves.
+                if (head != tail && send_ptr == sent_high && sent_high > received_high && words_since_ack > ACK_TIMEOUT) begin
                     timeouts = timeouts + 1;
-                    send_ptr = head;
+                    send_ptr = received_high;
                     words_since_ack = 0;
                 end
                 seq = head_seq + (send_ptr - head);
@@ -633,8 +637,8 @@ module host_partner #(
                     send_ptr = send_ptr + 1;
                     frames_sent = frames_sent + 1;
                     if (send_ptr > sent_high) begin
-                        // start the time-out with the first request after none was outstanding
-                        if (sent_high == head)
+                        // start the time-out with the first request beyond the received number
+                        if (sent_high == received_high)
                             words_since_ack = 0;
                         sent_high = send_ptr;
                         new_frames = new_frames + 1;
@@ -1014,7 +1018,7 @@ module host_partner #(
             if (DEVICE_MODE)
                 device_frame;
             else if (rx_buf[0][7:0] == FT_DEV_CTRL)
-                host_sees_control(rx_buf[0][11:8], rx_buf[1][15:0], rx_buf[1][31:16], rx_buf[2][15:0]);
+                host_sees_control(rx_buf[0][11:8], rx_buf[1][15:0], rx_buf[1][31:16], rx_buf[2][15:0], rx_buf[2][31:16]);
             else
                 host_sees_response;
         end
@@ -1023,11 +1027,12 @@ module host_partner #(
     // ------------------------------------------------------------------
     // Host side of the protocol
     // ------------------------------------------------------------------
-    task host_sees_control(input [3:0] flags, input [15:0] ack, input [15:0] credit, input [15:0] replay_from);
+    task host_sees_control(input [3:0] flags, input [15:0] ack, input [15:0] credit, input [15:0] replay_from,
+                           input [15:0] received);
         begin
             if (trace && (state != S_UP || flags != 4'b0100))
-                $display("%0.1f ns host_partner: device control in state %0d, flags %b, acknowledged %h, credit %h, replay from %h",
-                         $realtime, state, flags, ack, credit, replay_from);
+                $display("%0.1f ns host_partner: device control in state %0d, flags %b, acknowledged %h, credit %h, replay from %h, received %h",
+                         $realtime, state, flags, ack, credit, replay_from, received);
             if (state == S_TRAIN && hold_exchange) begin
                 if (!flags[F_TRAINING])
                     exchange_held = 1'b1;
@@ -1046,6 +1051,7 @@ module host_partner #(
                     enter_training;
                 end else begin
                     take_ack(ack);
+                    take_received(received);
                     credit_limit = credit;
                     if (flags[F_NAK]) begin
                         naks_seen = naks_seen + 1;
@@ -1079,6 +1085,26 @@ module host_partner #(
                 head_seq = ack;
                 if (send_ptr < head)
                     send_ptr = head;
+                if (received_high < head)
+                    received_high = head;
+                words_since_ack = 0;
+            end
+        end
+    endtask
+
+    // The received number counts the requests that reached the device with a
+    // good CRC. It is never behind the acknowledged number in the same frame.
+    task take_received(input [15:0] received);
+        integer count;
+        begin
+            count = diff16(received, head_seq);
+            if (count > 32768)
+                report($sformatf("received number %h behind the acknowledged number %h", received, head_seq));
+            else if (count > sent_high - head)
+                report($sformatf("received number %h beyond the last request sent (%h)",
+                                 received, head_seq + (sent_high - head)));
+            else if (head + count != received_high) begin
+                received_high = head + count;
                 words_since_ack = 0;
             end
         end
@@ -1113,6 +1139,7 @@ module host_partner #(
             end
             credit_limit = credit;
             send_ptr = head;
+            received_high = head;
             ctrl_due = 1'b1;
             up_after_ctrl = 1'b1;
         end
@@ -1180,6 +1207,7 @@ module host_partner #(
             head = k;
             if (sent_high < head)
                 sent_high = head;
+            received_high = head;
         end
     endtask
 

@@ -151,6 +151,8 @@ module tb_host_link;
     integer host_naks_seen   = 0;
     integer resends          = 0;
     integer loads_acked      = 0;
+    integer received_bad     = 0;
+    integer received_ahead   = 0;
 
     task generate_requests(input integer count, input integer load_percent);
         integer n, r, w;
@@ -504,6 +506,13 @@ module tb_host_link;
                     end else begin
                         advance_acked(unwrap(rx_frame[1][15:0], host_acked));
                         host_credit = unwrap(rx_frame[1][31:16], host_acked);
+
+                        // check the received number against the acknowledged one
+                        r = unwrap(rx_frame[2][31:16], host_acked);
+                        if (r < host_acked || r > host_next_seq)
+                            received_bad = received_bad + 1;
+                        else if (r - host_acked > received_ahead)
+                            received_ahead = r - host_acked;
                         if (flags[0]) begin
                             host_naks_seen = host_naks_seen + 1;
                             r = unwrap(rx_frame[2][15:0], host_acked);
@@ -891,6 +900,9 @@ module tb_host_link;
         check(done && errors == 0, "traffic completes after credits resume");
 
         check(errors == 0, "no data or order error");
+        check(received_bad == 0 && received_ahead > 0,
+              "received number within the acknowledged and made requests");
+        $display("    received number up to %0d ahead of the acknowledged number", received_ahead);
         check(restart_exchanges == 1, "no exchange after requests were taken carries RESTART");
         $display("    %0d exchanges, %0d with RESTART", exchanges, restart_exchanges);
         $display("    bad frames %0d, NAKs %0d, response replays %0d, retrains %0d, host resends %0d, duplicate responses %0d",
