@@ -135,7 +135,7 @@ Each direction carries one byte per bit time on its eight lanes. Lane ``L`` carr
      - w0 header with status in bits 15:8 and response number in bits 31:16, w1 tag in bits 4:0, w2 byte address, w3 to w18 data, w19 CRC
    * - device control
      - 4
-     - w0 header with flags in bits 15:8 and sequence field zero, w1 bits 15:0 acknowledged number (every request below it is acknowledged), w1 bits 31:16 credit limit (the host may send requests numbered below it), w2 bits 15:0 replay-from number, w2 bits 31:16 zero, w3 CRC
+     - w0 header with flags in bits 15:8 and sequence field zero, w1 bits 15:0 acknowledged number (every request below it is acknowledged), w1 bits 31:16 credit limit (the host may send requests numbered below it), w2 bits 15:0 replay-from number, w2 bits 31:16 received number (every request below it reached the device with a good CRC), w3 CRC
 
 A request header (w0) holds the frame type in bits 7:0, zero in bits 15:8 and the 16-bit sequence number in bits 31:16. The type codes are ``0xA1`` store, ``0xA2`` masked store, ``0xA3`` load, ``0xC1`` host control, ``0xB1`` load response and ``0xD1`` device control. The control flags are bit 0 NAK (replay from the replay-from number), bit 1 RESTART (the core was reset), bit 2 RX_ALIGNED (the sender's receiver is aligned) and bit 3 TRAINING. A load response status is 0 for good data and 1 for data lost. Sequence numbers compare modulo 2^16.
 
@@ -342,8 +342,8 @@ The core RTL instantiates only these cells for memories, synchronizers and clock
      - Parameters
      - Ports
    * - ``pc_ram_2p``
-     - ``ADDR_W``, ``DATA_W``, ``BE_W``
-     - ``wclk``, ``we``, ``wbe[BE_W-1:0]``, ``waddr``, ``wdata``, ``rclk``, ``re``, ``raddr``, ``rdata``. Block RAM, read data registered one cycle after ``re``. A read of an address written in the same cycle returns undefined data.
+     - ``ADDR_W``, ``DATA_W``, ``BE_W``, ``OUTPUT_REG`` (0)
+     - ``wclk``, ``we``, ``wbe[BE_W-1:0]``, ``waddr``, ``wdata``, ``rclk``, ``re``, ``raddr``, ``rdata``. Block RAM, read data registered one cycle after ``re``. A read of an address written in the same cycle returns undefined data. With ``OUTPUT_REG`` set, the block RAM's own output register follows, loaded in every cycle, so ``rdata`` follows ``re`` by two cycles. It needs ``BE_W`` 1 and ``ADDR_W`` of at most 9.
    * - ``pc_ram_lut``
      - ``ADDR_W``, ``DATA_W``
      - ``wclk``, ``we``, ``waddr``, ``wdata``, ``raddr``, ``rdata``. Distributed RAM, combinational read.

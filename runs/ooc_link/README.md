@@ -214,6 +214,61 @@ Every hold violation shown in the five runs has 0.57 to 2.22 ns of negative cloc
 
 Commit `2b60c3e` passes the link unit testbench (35 passed, 400.2 MB/s of response payload between control frames, 389.1 MB/s with the 9 control frames), the CRC testbench (11 passed), lint, and the cases `smoke`, `dr01_clock_loss` (retrained 98.8 us after the clock's return), `dr11_link_reset_ingress` and `rv04_word_slip_retrain` under Verilator. The txnmap unit testbench (the same 62,691 cycles in its map testbench's trace phase as its record) and the regbus unit testbench, whose source lists now name the reset cell, pass on it too. Commit `9977a2f` passed the link tests and the cases as well. With the receiver's `mixed` register fed the word a cycle late (`word_data` for `aligned_word`), in a copy of the tree, the link unit testbench reported 17 failed checks, from the initial training on, before it was stopped at 6.6 ms of simulated time (the link never comes up, since no host control frame passes its CRC), so it sees a fault in the new CRC structure.
 
+## Replay buffer output register
+
+Seed 4 of commit `2b60c3e` missed `tx_sclk` on the replay buffer's block RAM output into `ram_word` (above). `pc_ram_2p` now has an `OUTPUT_REG` parameter, and the replay buffer sets it (commit `e9549a6`). Yosys maps no register into a DP16KD, so under synthesis the wrapper instantiates DP16KD cells in their 512 x 36 mode with `REGMODE_A` and `REGMODE_B` set to `OUTREG`, and in simulation it adds a register behind the read data. The transmitter's `ram_word` register is gone, because the block RAM's register takes its place, so the read still takes three cycles and no transmitter timing changes. The Trellis timing database (speed 8) gives 0.68 to 0.74 ns of clock-to-out for a registered port, against 4.07 to 4.26 ns without.
+
+`make ooc-link` on commit `080f43e` (before) and `e9549a6` (after), default seed and `OOC_SEED=4`, each from an exported tree:
+
+| Seed | Commit | LUT4 | FF | tx_sclk | rx_sclk | core_clk | Hold violations |
+|---|---|---|---|---|---|---|---|
+| default | 080f43e | 3,368 | 2,732 | 178.0 | 175.7 | 138.1 | 13 |
+| default | e9549a6 | 3,393 | 2,660 | 213.3 | 181.4 | 139.7 | 16 |
+| 4 | 080f43e | 3,368 | 2,732 | 161.4 (miss) | 191.5 | 142.9 | 12 |
+| 4 | e9549a6 | 3,393 | 2,660 | 197.8 | 187.7 | 135.0 | 19 |
+
+The figures of commit `080f43e` repeat those of `2b60c3e` exactly. After the change the worst `tx_sclk` path of seed 4 is the frame choice, from a link-state register through `start_response` into the word multiplexer, four LUT levels and 3.94 ns of routing in 5.06 ns:
+
+```
+ooc_link: Max frequency for clock  'tx_sclk': 197.75 MHz (PASS at 167.00 MHz)
+  clk-skew  0.36  Net tx_sclk (91,30) -> (94,24)
+  logic     0.18  link.tx.start_response_LUT4_Z.F
+  setup     0.00  link.tx.word_next_LUT4_Z_12_C_TRELLIS_FF_Q.DI
+  1.12 ns logic, 3.94 ns routing
+```
+
+`scripts/check_dp16kd.sh` now maps a 512 x 72 memory with `OUTPUT_REG` beside the other shapes and compares it two cycles after each read. It passes (15,053 reads), fails with `DP16KD_BREAK=1`, and failed with a copy of the model whose port B output register was left out (5,046 of 15,053 reads differ). Its first run failed on every read of the new shape, because the cells' write enable ignored `wbe`, which the behavioural model honours. The link unit testbench passes on commit `e9549a6` (35 passed, 400.2 MB/s of responses between control frames). The mode's silicon behaviour was not checked on hardware. The wrapper assumes that in the 36-bit mode port B's clock, `OCEB` and `RSTB` drive the register of both halves, as the PDPW16KD primitive has one `REGMODE`, and the project's DP16KD model stops a simulation whose two settings differ in that mode.
+
+## Received number for the host time-out
+
+The Host interface told the host to resend from the acknowledged number after a timeout of its own. The buffer holds acknowledgements for about 2 ms across an erase, and the host partner's 16,384 words are 131 us, so it timed out 39 times in `rate_block_boundary` on commit `3c02997` and resent 3,938 frames that the device had already received and dropped as old (`runs/tb_cases`, the `rate_block_boundary` run of that commit). `rate_sustained` showed 16 time-outs on commit `5d11904`.
+
+Every device control frame now carries the received number in word 2, bits 31:16: the receive domain's expected number, crossed to `tx_sclk` as a Gray count, and the acknowledged number outside Up. The host's timer runs only while a request it sent is beyond the received number, restarts when either number moves, and resends from the received number (Host interface, section Your obligations). The device's control frame every 200 words bounds the time until a request is counted at about 240 words. The host partner's timer is now 1,024 words.
+
+The message model took the rule first without a repeated control frame and stopped on a stuck state after 112,315 states: the host had sent up to its credit limit, the core had taken both requests, and the control frame with the new limit was lost. With the host's timer held, nothing repeated it. The model now sends a control frame again after a lost one, which stands for the RTL's interval. Runs with rumur 2025.02.02, two threads, `cc -O2 -mcx16`:
+
+| Run | States | Seconds | Result |
+|---|---|---|---|
+| `link_messages`, commit `080f43e` | 3,864,536 | 134 | pass |
+| `link_messages`, received number, no repeat | 112,315 | 1 | stuck state |
+| `link_messages`, commit `42ac3fa` | 7,606,928 | 244 | pass |
+| `link_broken6_timeout` (one thread) | 868 | 1 | caught, deadlock |
+| `link_broken7_received` (one thread) | 14,778 | 1 | caught, deadlock |
+
+Variant 7 counts a request dropped for a gap as received. Its trace loses request 0, takes request 1 as a gap, loses the replay request and leaves the host with its timer held.
+
+Top-level cases on commit `42ac3fa` (Verilator, `JOBS=2`), from the link line of each log:
+
+| Case | Result | Frames sent | Replays | NAKs | Time-outs |
+|---|---|---|---|---|---|
+| `link_lost_last_request` | pass | 221 | 2 | 0 | 2 |
+| `dr05_burst_rate` | pass, 400.0 MB/s | 1,585 | 0 | 0 | 0 |
+| `smoke` | pass | 22 | 0 | 0 | 0 |
+
+`link_lost_last_request` drops the last store of a burst and later the last load, each with nothing behind it. Each was resent once by a time-out, and nothing else was replayed, because the resend starts at the received number. The link unit testbench checks the received number of every control frame in Up against the acknowledged number and the requests made (36 passed, up to 123 ahead of the acknowledged number). The host partner's self-test passes (12 passed, one time-out on its dropped last frame). The reference model's link tests pass (15), among them a break check with a device that counts gaps as received, after which the lost request is never resent.
+
+The received-number crossing costs 51 LUT4 and 96 flip-flops out of context (default seed, commit `42ac3fa`: 3,444 LUT4 of 3,500, 2,756 FF, `tx_sclk` 184.7, `rx_sclk` 185.5, `core_clk` 127.9 MHz, 37 hold violations, each positive without its clock skew). The margin under the budget is now 56 LUT4, less than the mapper's noise of about 125.
+
 ## Not met
 
-`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,368 of 3,500 on commit `2b60c3e`), and `rx_sclk` meets its target on all five seeds. `tx_sclk` misses on seed 4 (161.4 MHz) on the replay buffer's block RAM output into `ram_word`, which has no logic and depends on the placement and the out-of-context skew. The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,444 of 3,500 on commit `42ac3fa`, with 56 to spare). `tx_sclk` met 167 MHz on seed 4 once the replay buffer's output register was on, and `rx_sclk` on every seed run. The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
