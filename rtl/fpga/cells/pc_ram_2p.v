@@ -49,7 +49,7 @@ module pc_ram_2p #(
         if (CELLS_OUTREG) begin : g_cells
             localparam CELLS = (DATA_W + 35) / 36;
 
-            wire [CELLS*36-1:0] cell_wdata = {{(CELLS*36-DATA_W){1'b0}}, wdata};
+            wire [CELLS*36-1:0] cell_wdata = wdata;
             wire [CELLS*36-1:0] cell_rdata;
             wire [8:0]          cell_waddr = waddr;
             wire [8:0]          cell_raddr = raddr;

@@ -267,8 +267,8 @@ Top-level cases on commit `42ac3fa` (Verilator, `JOBS=2`), from the link line of
 
 `link_lost_last_request` drops the last store of a burst and later the last load, each with nothing behind it. Each was resent once by a time-out, and nothing else was replayed, because the resend starts at the received number. The link unit testbench checks the received number of every control frame in Up against the acknowledged number and the requests made (36 passed, up to 123 ahead of the acknowledged number). The host partner's self-test passes (12 passed, one time-out on its dropped last frame). The reference model's link tests pass (15), among them a break check with a device that counts gaps as received, after which the lost request is never resent.
 
-The received-number crossing costs 51 LUT4 and 96 flip-flops out of context (default seed, commit `42ac3fa`: 3,444 LUT4 of 3,500, 2,756 FF, `tx_sclk` 184.7, `rx_sclk` 185.5, `core_clk` 127.9 MHz, 37 hold violations, each positive without its clock skew). The margin under the budget is now 56 LUT4, less than the mapper's noise of about 125.
+The received-number crossing costs 51 LUT4 and 96 flip-flops out of context (default seed, commit `42ac3fa`: 3,444 LUT4 of 3,500, 2,756 FF, `tx_sclk` 184.7, `rx_sclk` 185.5, `core_clk` 127.9 MHz, 37 hold violations, each positive without its clock skew). The margin under the budget is now 56 LUT4, less than the mapper's noise of about 125. With `OOC_SEED=4` the same netlist met `tx_sclk` (202.7 MHz) but missed `rx_sclk` at 166.0 MHz, on a path inside the alignment from its tap counter into the delay-line step controls, five LUT levels behind 1.25 ns of out-of-context clock skew. The change does not touch that logic, and seed 3 of commit `ab93d83` missed on the alignment in the same way.
 
 ## Not met
 
-`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,444 of 3,500 on commit `42ac3fa`, with 56 to spare). `tx_sclk` met 167 MHz on seed 4 once the replay buffer's output register was on, and `rx_sclk` on every seed run. The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,444 of 3,500 on commit `42ac3fa`, with 56 to spare). `tx_sclk` met 167 MHz on seed 4 once the replay buffer's output register was on. `rx_sclk` misses on seed 4 of commit `42ac3fa` by 1 MHz on the alignment's step controls (above). The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
