@@ -270,7 +270,7 @@ While you train, take any good device control frame without TRAINING as the exch
 
 While up, the device sends a device control frame whenever its acknowledged number or credit limit changes and at least every 256 words. The device needs no host control frame at any interval. You send one when your next expected response number changes or to ask for a response replay.
 
-A store is acknowledged only once it is written into the buffer, and while the buffer is full across an erase that can take milliseconds. The received number tells you meanwhile that your requests have arrived, so you can tell a request that the device holds from one that was lost. It reaches you in the next device control frame, within 300 words of your request's last word: the control interval of at most 256 words, the frame itself and both receivers.
+A store is acknowledged only once it is written into the buffer, which can take milliseconds while the buffer is full across an erase. The received number tells you meanwhile that your requests have arrived, so you can tell a request that the device holds from one that was lost. It reaches you in the next device control frame, within 300 words of your request's last word: the control interval of at most 256 words, the frame itself and both receivers.
 
 What the device does with your frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

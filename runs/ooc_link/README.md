@@ -255,6 +255,8 @@ The message model took the rule first without a repeated control frame and stopp
 | `link_broken6_timeout` (one thread) | 868 | 1 | caught, deadlock |
 | `link_broken7_received` (one thread) | 14,778 | 1 | caught, deadlock |
 
+`bash model/murphi/run.sh '^link'` (the link runs of `make model`, four threads) on the same model: `link_messages` passes with 7,606,928 states in 184 s, under the five-minute limit, variants 1 to 4, 6 and 7 are caught as before (1 s each), and variant 5 is caught on the progress property after 7,605,686 states in 152 s. The pipeline model was not changed and not run.
+
 Variant 7 counts a request dropped for a gap as received. Its trace loses request 0, takes request 1 as a gap, loses the replay request and leaves the host with its timer held.
 
 Top-level cases on commit `42ac3fa` (Verilator, `JOBS=2`), from the link line of each log:
@@ -262,10 +264,18 @@ Top-level cases on commit `42ac3fa` (Verilator, `JOBS=2`), from the link line of
 | Case | Result | Frames sent | Replays | NAKs | Time-outs |
 |---|---|---|---|---|---|
 | `link_lost_last_request` | pass | 221 | 2 | 0 | 2 |
-| `dr05_burst_rate` | pass, 400.0 MB/s | 1,585 | 0 | 0 | 0 |
+| `dr05_burst_rate` | pass, 400.0 MB/s into the buffer | 1,585 | 0 | 0 | 0 |
+| `rate_sustained` | pass, 308.0 MB/s to flash | 16,610 | 0 | 0 | 0 |
+| `dr11_burst_no_replay` | pass | 344 | 0 | 0 | 0 |
 | `smoke` | pass | 22 | 0 | 0 | 0 |
+| `short_mixed` | pass | 261 | 40 | 2 | 0 |
+| `dr01_clock_loss` | pass | 133 | 25 | 2 | 0 |
+| `dr11_link_reset_ingress` | pass | 116 | 8 | 0 | 0 |
+| `rv04_word_slip_retrain` | pass | 76 | 19 | 2 | 1 |
 
-`link_lost_last_request` drops the last store of a burst and later the last load, each with nothing behind it. Each was resent once by a time-out, and nothing else was replayed, because the resend starts at the received number. The link unit testbench checks the received number of every control frame in Up against the acknowledged number and the requests made (36 passed, up to 123 ahead of the acknowledged number). The host partner's self-test passes (12 passed, one time-out on its dropped last frame). The reference model's link tests pass (15), among them a break check with a device that counts gaps as received, after which the lost request is never resent.
+The time-out of `rv04_word_slip_retrain` falls in a word slip, while the host receives no good control frame. `rate_block_boundary` was not run (about 40 minutes), so its time-outs across the erases are still to be seen.
+
+`link_lost_last_request` drops the last store of a burst and later the last load, each with nothing behind it. Each was resent once by a time-out, and nothing else was replayed, because the resend starts at the received number. The same case with the host partner's timer set to 10^9 words, in an exported tree with a 6 ms limit, failed: 100 of 101 stores acknowledged, no load sent, 0 time-outs, and four failed checks (case finished, every request acknowledged, responses arrived, loads sent). The link unit testbench checks the received number of every control frame in Up against the acknowledged number and the requests made (36 passed, up to 123 ahead of the acknowledged number). The host partner's self-test passes (12 passed, one time-out on its dropped last frame). The reference model's link tests pass (15), among them a break check with a device that counts gaps as received, after which the lost request is never resent.
 
 The received-number crossing costs 51 LUT4 and 96 flip-flops out of context (default seed, commit `42ac3fa`: 3,444 LUT4 of 3,500, 2,756 FF, `tx_sclk` 184.7, `rx_sclk` 185.5, `core_clk` 127.9 MHz, 37 hold violations, each positive without its clock skew). The margin under the budget is now 56 LUT4, less than the mapper's noise of about 125. With `OOC_SEED=4` the same netlist met `tx_sclk` (202.7 MHz) but missed `rx_sclk` at 166.0 MHz, on a path inside the alignment from its tap counter into the delay-line step controls, five LUT levels behind 1.25 ns of out-of-context clock skew. The change does not touch that logic, and seed 3 of commit `ab93d83` missed on the alignment in the same way.
 
