@@ -254,7 +254,7 @@ Sequence numbers, credits and responses
 
 The acknowledged number in ``core_clk`` counts ``req_done`` pulses. The credit limit steps by one a cycle toward the acknowledged number plus 102 while ``credit_stop`` is low, and stays where it is while it is high. It is 0 after ``core_rst``, so a transaction layer that holds ``credit_stop`` through its initialization keeps the limit at the acknowledged number until it is ready. The transmitter sends a control frame in Up when the acknowledged number or the credit limit differs from the last one sent, when a replay request or a re-acknowledgement is pending, and at least every 200 words.
 
-Every device control frame also carries the received number, the count of requests committed to the ingress bridge. In Up it is the receive domain's expected number, crossed to ``tx_sclk`` as a Gray count. Outside Up the transmitter sends the acknowledged number in its place, because the expected number then follows the core's count and can jump. The received number lets the host hold its time-out while the device holds its requests, for example while the buffer is full across an erase (Host interface, section Your obligations). A committed request stays in the bridge until the core takes it, and only a link reset, which retrains the host, can flush it. The received number passes through fewer stages than the acknowledged number (the commit, two registers of the Gray count and the two conversion steps, against the bridge, the transaction layer and the buffer), so it is never behind it in a frame.
+Every device control frame also carries the received number, the count of requests committed to the ingress bridge. In Up it is the receive domain's expected number, crossed to ``tx_sclk`` as a Gray count. Outside Up the transmitter sends the acknowledged number in its place, because the expected number then follows the core's count and can jump. The received number lets the host hold its time-out while the device holds its requests, for example while the buffer is full across an erase (Host interface, section Your obligations). A committed request stays in the bridge until the core takes it, and only a link reset, which retrains the host, can flush it. The received number passes through fewer stages than the acknowledged number (the commit, two registers of the Gray count and the two conversion steps, against the bridge, the transaction layer and the buffer), so it is never behind it in a frame. The host partner of the top-level testbench and the link unit testbench check this in every control frame.
 
 The host's timer must therefore outlast the time from a request's last word to the first control frame that counts it. The commit takes three ``rx_sclk`` cycles after the CRC word, the crossing about six ``tx_sclk`` cycles, and the next control frame follows within 200 words, or after the response frame on the wire, 20 words more. The frame itself is four words. With the receive and transmit pipelines of both sides, the bound is about 240 words, which the Host interface rounds up to 300. The host partner of the testbench uses 1,024 words.
 
@@ -478,7 +478,7 @@ Verification
    * - ``credit_stop``
      - the host stays within the held limit, traffic completes after release
    * - end of the run
-     - no exchange after the first request carries RESTART (8 exchanges, 1 with RESTART)
+     - no exchange after the first request carries RESTART (8 exchanges, 1 with RESTART), and the received number of every control frame in Up lies between the acknowledged number and the requests made (up to 123 ahead of the acknowledged number)
 
 The out-of-context flow is ``scripts/ooc_link.sh``. Its results are recorded in ``runs/ooc_link/README.md``.
 
