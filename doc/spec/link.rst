@@ -435,7 +435,7 @@ The specification gives the host link, its framing and the speed bridge 3,500 LU
    * - total
      - 3,089
 
-Both CRC instances tie their data port to zero, so the flat netlist has fewer CRC LUTs than the table. The flattened out-of-context netlist of the same commit has 3,368 LUT4, so 132 are left. Yosys's mapper moves the flat figure by up to about 125 LUT4 with changes that leave the logic alone, so you should read a change of that size as noise and compare the per-block figures.
+Both CRC instances tie their data port to zero, so the flat netlist has fewer CRC LUTs than the table. The flattened out-of-context netlist of the same commit has 3,368 LUT4, so 132 are left. With the replay buffer's output register and the received-number crossing, the out-of-context run of commit ``42ac3fa`` has 3,444 LUT4, so 56 are left. Yosys's mapper moves the flat figure by up to about 125 LUT4 with changes that leave the logic alone, so you should read a change of that size as noise and compare the per-block figures.
 
 Verification
 ------------
