@@ -277,7 +277,16 @@ The time-out of `rv04_word_slip_retrain` falls in a word slip, while the host re
 
 `link_lost_last_request` drops the last store of a burst and later the last load, each with nothing behind it. Each was resent once by a time-out, and nothing else was replayed, because the resend starts at the received number. The same case with the host partner's timer set to 10^9 words, in an exported tree with a 6 ms limit, failed: 100 of 101 stores acknowledged, no load sent, 0 time-outs, and four failed checks (case finished, every request acknowledged, responses arrived, loads sent). The link unit testbench checks the received number of every control frame in Up against the acknowledged number and the requests made (36 passed, up to 123 ahead of the acknowledged number). The host partner's self-test passes (12 passed, one time-out on its dropped last frame). The reference model's link tests pass (15), among them a break check with a device that counts gaps as received, after which the lost request is never resent.
 
-The received-number crossing costs 51 LUT4 and 96 flip-flops out of context (default seed, commit `42ac3fa`: 3,444 LUT4 of 3,500, 2,756 FF, `tx_sclk` 184.7, `rx_sclk` 185.5, `core_clk` 127.9 MHz, 37 hold violations, each positive without its clock skew). The margin under the budget is now 56 LUT4, less than the mapper's noise of about 125. With `OOC_SEED=4` the same netlist met `tx_sclk` (202.7 MHz) but missed `rx_sclk` at 166.0 MHz, on a path inside the alignment from its tap counter into the delay-line step controls, five LUT levels behind 1.25 ns of out-of-context clock skew. The change does not touch that logic, and seed 3 of commit `ab93d83` missed on the alignment in the same way.
+The received-number crossing costs 51 LUT4 and 96 flip-flops out of context (default seed, commit `42ac3fa`: 3,444 LUT4 of 3,500, 2,756 FF, `tx_sclk` 184.7, `rx_sclk` 185.5, `core_clk` 127.9 MHz, 37 hold violations, each positive without its clock skew). The margin under the budget is now 56 LUT4, less than the mapper's noise of about 125. The same netlist with three other seeds:
+
+| Seed | tx_sclk | rx_sclk | core_clk | Hold violations |
+|---|---|---|---|---|
+| default | 184.7 | 185.5 | 127.9 | 37 |
+| 2 | 169.5 | 171.5 | 145.4 | 22 |
+| 3 | 179.6 | 179.4 | 140.8 | 46 |
+| 4 | 202.7 | 166.0 (miss) | 126.5 | 14 |
+
+Seed 4 missed `rx_sclk` on a path inside the alignment from its tap counter into the delay-line step controls, five LUT levels behind 1.25 ns of out-of-context clock skew. The change does not touch that logic, and seed 3 of commit `ab93d83` missed on the alignment in the same way. The worst `tx_sclk` path of seeds 2 and the default is the frame choice into the transmit word, not the block RAM. Every hold violation shown on seeds 2 to 4 has at least 0.40 ns of slack without its clock skew.
 
 ## Not met
 
