@@ -259,7 +259,7 @@ The message model took the rule first without a repeated control frame and stopp
 
 Variant 7 counts a request dropped for a gap as received. Its trace loses request 0, takes request 1 as a gap, loses the replay request and leaves the host with its timer held.
 
-Top-level cases on commit `42ac3fa` (Verilator, `JOBS=2`), from the link line of each log:
+Top-level cases on commit `42ac3fa` and again on commit `753775c`, whose RTL and testbench are those of the last commit of this series (Verilator, `JOBS=2`). Both runs gave the same figures, here from the link line of each log:
 
 | Case | Result | Frames sent | Replays | NAKs | Time-outs |
 |---|---|---|---|---|---|
