@@ -237,12 +237,13 @@ module host_link #(
     assign stat_training     = !link_up;
     assign stat_rx_aligned   = aligned_core;
 
-    // load-response replay buffer, two block RAMs
+    // Load-response replay buffer, two block RAMs. Their output register is
+    // on, because the block RAM's clock-to-out alone takes 4.3 ns of tx_sclk.
     wire        ram_re;
     wire [8:0]  ram_raddr;
     wire [71:0] ram_rdata;
 
-    pc_ram_2p #(.ADDR_W(9), .DATA_W(72), .BE_W(1)) replay (
+    pc_ram_2p #(.ADDR_W(9), .DATA_W(72), .BE_W(1), .OUTPUT_REG(1)) replay (
         .wclk(core_clk), .we(ram_we), .wbe(1'b1), .waddr(ram_waddr), .wdata(ram_wdata),
         .rclk(tx_sclk), .re(ram_re), .raddr(ram_raddr), .rdata(ram_rdata)
     );
@@ -261,6 +262,16 @@ module host_link #(
     link_gray_cross #(.WIDTH(16)) cross_limit (
         .src_clk(core_clk), .src_rst(core_rst), .src_count(credit_limit),
         .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(limit_tx)
+    );
+
+    // The received number steps by one while the link is up. It jumps to the
+    // core's number only before that, when the transmitter sends the
+    // acknowledged number in its place.
+    wire [15:0] received_tx;
+
+    link_gray_cross #(.WIDTH(16)) cross_received (
+        .src_clk(rx_sclk), .src_rst(rx_rst), .src_count(expected_seq),
+        .dst_clk(tx_sclk), .dst_rst(tx_link_rst), .dst_count(received_tx)
     );
 
     // the transmitter needs only the distance to its own number, at most 64
@@ -304,7 +315,7 @@ module host_link #(
     ) tx (
         .clk(tx_sclk), .rst(tx_link_rst), .lanes(tx_lanes),
         .link_state(state_tx), .rx_aligned(aligned_tx), .restart(restart_tx), .drained(drained_tx),
-        .ack_seq(ack_tx), .credit_limit(limit_tx),
+        .ack_seq(ack_tx), .credit_limit(limit_tx), .received_seq(received_tx),
         .nak_event(nak_valid_tx), .nak_from(nak_from_tx), .reack_event(reack_tx != reack_seen_tx),
         .rsp_written(written_tx),
         .rewind_valid(rewind_valid_tx), .rewind_seq(rewind_tx),

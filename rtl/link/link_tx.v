@@ -14,6 +14,7 @@ module link_tx #(
     input             drained,
     input      [15:0] ack_seq,
     input      [15:0] credit_limit,
+    input      [15:0] received_seq,
     input             nak_event,
     input      [15:0] nak_from,
     input             reack_event,
@@ -60,7 +61,7 @@ module link_tx #(
     reg  [15:0] ack_sent;
     reg  [15:0] credit_sent;
     reg  [31:0] control_w1;
-    reg  [15:0] control_w2;
+    reg  [31:0] control_w2;
     reg  [31:0] frame_word;
     reg         head_phase;
     reg         head_ready;
@@ -69,7 +70,6 @@ module link_tx #(
     reg  [4:0]  rsp_tag;
     reg  [25:0] rsp_chunk;
     reg  [63:0] data_pair;
-    reg  [71:0] ram_word;
     reg         rsp_avail;
     reg         control_due;
     reg         ack_changed, credit_changed, interval_due;
@@ -171,10 +171,11 @@ module link_tx #(
 
     wire send_nak       = is_up && nak_flag;
 
-    // read the response buffer three cycles ahead of use: data words one RAM
-    // word every two cycles, and in the free cycles the header bytes of the
-    // next response, so it can follow without a prefetch; a prefetch reads
-    // the header in the same cycles
+    // Read the response buffer three cycles ahead of use, the last of them in
+    // the block RAM's output register. Data words take one RAM word every two
+    // cycles, and the free cycles read the header bytes of the next response,
+    // so it can follow without a prefetch. A prefetch reads the header in the
+    // same cycles.
     wire header_fetch = (state == S_PREFETCH) || (state == S_RESPONSE && fetch_next);
 
     always @(posedge clk or posedge block_rst) begin
@@ -193,11 +194,6 @@ module link_tx #(
                 ram_raddr <= {send_seq[5:0], index[3:1] - 3'd1};
         end
     end
-
-    // take the block RAM output into a register of its own, its clock-to-out
-    // leaves no time for logic behind it
-    always @(posedge clk)
-        ram_word <= ram_rdata;
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
@@ -220,7 +216,7 @@ module link_tx #(
             ack_sent       <= 16'd0;
             credit_sent    <= 16'd0;
             control_w1     <= 32'd0;
-            control_w2     <= 16'd0;
+            control_w2     <= 32'd0;
             frame_word     <= 32'd0;
             head_phase     <= 1'b0;
             head_ready     <= 1'b0;
@@ -273,7 +269,7 @@ module link_tx #(
                 frame_word    <= {16'd0, 4'd0, training, rx_aligned || !training,
                                   restart, send_nak, `PC_FT_DEV_CTRL};
                 control_w1    <= {credit_limit, ack_seq};
-                control_w2    <= send_nak ? nak_seq : ack_seq;
+                control_w2    <= {is_up ? received_seq : ack_seq, send_nak ? nak_seq : ack_seq};
                 ack_sent      <= ack_seq;
                 credit_sent   <= credit_limit;
                 since_control <= 8'd0;
@@ -297,7 +293,7 @@ module link_tx #(
             if (state == S_CONTROL && index == 5'd0)
                 frame_word <= control_w1;
             if (state == S_CONTROL && index == 5'd1)
-                frame_word <= {16'd0, control_w2};
+                frame_word <= control_w2;
             if (state == S_RESPONSE) begin
                 if (index == 5'd0)
                     frame_word <= {27'd0, rsp_tag};
@@ -314,12 +310,12 @@ module link_tx #(
             // gather the header bytes
             if (header_fetch) begin
                 case (index)
-                    5'd5:  rsp_status       <= ram_word[71:64];
-                    5'd7:  rsp_tag          <= ram_word[68:64];
-                    5'd9:  rsp_chunk[7:0]   <= ram_word[71:64];
-                    5'd11: rsp_chunk[15:8]  <= ram_word[71:64];
-                    5'd13: rsp_chunk[23:16] <= ram_word[71:64];
-                    5'd15: rsp_chunk[25:24] <= ram_word[65:64];
+                    5'd5:  rsp_status       <= ram_rdata[71:64];
+                    5'd7:  rsp_tag          <= ram_rdata[68:64];
+                    5'd9:  rsp_chunk[7:0]   <= ram_rdata[71:64];
+                    5'd11: rsp_chunk[15:8]  <= ram_rdata[71:64];
+                    5'd13: rsp_chunk[23:16] <= ram_rdata[71:64];
+                    5'd15: rsp_chunk[25:24] <= ram_rdata[65:64];
                     default: ;
                 endcase
             end
@@ -327,7 +323,7 @@ module link_tx #(
                 head_ready <= 1'b1;
 
             if (state == S_RESPONSE && !index[0] && index >= 5'd2 && index <= 5'd16)
-                data_pair <= ram_word[63:0];
+                data_pair <= ram_rdata[63:0];
 
             // move between frames
             if (train_end && training) begin
