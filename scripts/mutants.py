@@ -7,7 +7,10 @@
 # The table tests/cases/mutants.tsv lists every planted bug that has been drawn.
 # A row is located again by its anchor text, so the fault follows a line that
 # moves. Each run copies the tree, plants one bug and runs the row's check,
-# which must fail; the same check must pass on the unmodified tree.
+# which must fail; the same check must pass on the unmodified tree. A row whose
+# check was seen to pass on its bug keeps its place with the status "missed",
+# and one whose bug changes nothing the design does with "equivalent"; run
+# lists both and runs neither.
 
 import argparse
 import os
@@ -191,11 +194,25 @@ def uses_results(row):
 
 
 def run(ids, group, jobs):
-    rows = [row for row in read_table() if row["status"] == "active" and (not ids or row["id"] in ids)]
+    table = read_table()
+    for row in table:
+        if row["status"] not in ("active", "missed", "equivalent"):
+            sys.exit(f"mutants: {row['id']} has the unknown status {row['status']}")
+        if row["status"] != "active" and (not ids or row["id"] in ids):
+            print(f"mutants: {row['id']} is listed as {row['status']} and not run")
+    rows = [row for row in table if row["status"] == "active"]
     if len(rows) < 3:
         sys.exit("mutants: fewer than three active planted bugs")
     if not any(row["file"].endswith(".lpf") for row in rows):
         sys.exit("mutants: no planted bug in the constraints")
+
+    # IDs pick rows of the table, and one that is not there fails
+    unknown = [name for name in ids if name not in {row["id"] for row in table}]
+    if unknown:
+        sys.exit(f"mutants: no row {' '.join(unknown)} in {TABLE}")
+    rows = [row for row in rows if not ids or row["id"] in ids]
+    if not rows:
+        sys.exit("mutants: no active planted bug among " + " ".join(ids))
     if group != "all":
         rows = [row for row in rows if uses_results(row) == (group == "netlist")]
         print(f"mutants: group {group}: {' '.join(row['id'] for row in rows) or 'none'}")

@@ -5,6 +5,20 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${UNIT_OUT:-$root/build/link/unit}
 mkdir -p "$out"
 
+# Elaborate the link RTL under Verilator first. Icarus has no bound on a loop
+# in a constant function and hangs in elaboration when one never ends, before
+# any testbench runs; Verilator stops such a loop at its unroll limit. The
+# longest loop of a link constant function takes 32 steps.
+echo "link: elaborating the link RTL under Verilator"
+command -v verilator >/dev/null || { echo "link: verilator not found"; exit 1; }
+if ! verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --unroll-limit 1024 -I"$root/rtl/include" \
+        --top-module host_link "$root"/rtl/link/*.v "$root"/rtl/lib/pc_async_fifo.v "$root"/rtl/lib/pc_block_reset.v \
+        "$root"/rtl/fpga/cells/*.v > "$out/elaborate.log" 2>&1; then
+    grep -E "%Error" "$out/elaborate.log" | head -n 4
+    echo "link: the link RTL does not elaborate, so no testbench runs"
+    exit 1
+fi
+
 # check the CRC against the reference model's frames; a vector file with one
 # CRC word zeroed makes this test report 1 failed
 echo "link: writing CRC vectors from the reference model"

@@ -78,6 +78,25 @@ module tb_onfi_bch #(
         end
     endtask
 
+    // Fail once one case has run for case_us of simulated time (+case_us)
+    integer case_us = 1000;
+    time    case_start = 0;
+    time    longest_case = 0;
+    reg     running = 1'b0;
+
+    initial begin
+        if ($value$plusargs("case_us=%d", case_us))
+            $display("case watch: %0d us", case_us);
+        forever begin
+            #1000;
+            if (running && $time - case_start > case_us * 1000) begin
+                $display("FAIL case %0d not done after %0d us, %0d words out", c, case_us, words);
+                $display("%0d passed, %0d failed", passed, failed + 1);
+                $fatal(1, "codec made no progress");
+            end
+        end
+    end
+
     initial begin
         seed = 7;
         cycle = 0;
@@ -102,7 +121,9 @@ module tb_onfi_bch #(
         rst <= 1'b0;
         repeat (2) tick;
 
+        running = 1'b1;
         for (c = 0; c < cases; c = c + 1) begin
+            case_start = $time;
             base = c * CASE_BYTES;
 
             // encode the clean data and compare the parity
@@ -158,9 +179,12 @@ module tb_onfi_bch #(
             end
             check(!dec_busy, "decoder idle after event");
             $display("case %0d done, status %02x, %0d cycles after the last byte", c, evt_status, cycles);
+            if ($time - case_start > longest_case)
+                longest_case = $time - case_start;
         end
 
-        $display("worst decode %0d cycles", worst_cycles);
+        $display("worst decode %0d cycles, longest case %0d us, watch at %0d us", worst_cycles, longest_case / 1000,
+                 case_us);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1);
         $finish;

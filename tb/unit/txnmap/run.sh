@@ -32,7 +32,7 @@ run_tb() {
     fi
     vvp -n "$OUT/$name.vvp" > "$OUT/$name.log" 2>&1
     local status=$?
-    grep -E "^phase|^  |passed, .* failed" "$OUT/$name.log"
+    grep -E "^phase|^  |^FAIL|passed, .* failed" "$OUT/$name.log"
     grep -q -E "^[0-9]+ passed, 0 failed$" "$OUT/$name.log" || status=1
     return $status
 }

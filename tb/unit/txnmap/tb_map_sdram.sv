@@ -249,6 +249,37 @@ module tb_map_sdram;
         end
     endtask
 
+    // Fail once a phase has run for phase_us of simulated time (+phase_us),
+    // whether the map port has stopped or only crawls, rather than run until
+    // the job is stopped.
+    integer phase_us = 2000;
+    integer phase = 0;
+    time    phase_start = 0;
+    time    longest_phase = 0;
+
+    task begin_phase(input integer number);
+        begin
+            if ($time - phase_start > longest_phase)
+                longest_phase = $time - phase_start;
+            phase       = number;
+            phase_start = $time;
+        end
+    endtask
+
+    initial begin
+        if ($value$plusargs("phase_us=%d", phase_us))
+            $display("phase watch: %0d us", phase_us);
+        forever begin
+            #1000;
+            if (phase != 0 && $time - phase_start > phase_us * 1000) begin
+                $display("FAIL %0t phase %0d not done after %0d us, %0d of %0d map requests answered", $time, phase,
+                         phase_us, exp_head, exp_tail);
+                $display("%0d passed, %0d failed", passed, failed + 1);
+                $fatal(1, "phase %0d made too little progress", phase);
+            end
+        end
+    end
+
     integer i, t0, cycles;
     real    mbs_tw, mbs_tr, mbs_map;
 
@@ -265,6 +296,7 @@ module tb_map_sdram;
 
         // cold start with the forward map cleared, a request waiting from the first cycle
         $display("phase 1: cold start, clear, first request waiting");
+        begin_phase(1);
         repeat (3) @(posedge core_clk);
         core_rst  <= 1'b0;
         sdram_rst <= 1'b0;
@@ -276,11 +308,13 @@ module tb_map_sdram;
 
         // random map traffic alone
         $display("phase 2: map traffic");
+        begin_phase(2);
         random_requests(3000);
         wait_answers(10000);
 
         // map traffic with both trace clients saturated, and share measurement
         $display("phase 3: map traffic with trace capture and readout");
+        begin_phase(3);
         tw_on = 1'b1;
         tr_on = 1'b1;
         repeat (200) @(posedge sdram_clk);
@@ -305,6 +339,7 @@ module tb_map_sdram;
 
         // SDRAM domain reset alone in mid-map-traffic
         $display("phase 4: SDRAM reset alone in mid-traffic");
+        begin_phase(4);
         tw_on = 1'b0;
         tr_on = 1'b0;
         repeat (100) @(posedge sdram_clk);
@@ -322,6 +357,7 @@ module tb_map_sdram;
 
         // read every key back
         $display("phase 5: read back every entry");
+        begin_phase(5);
         for (i = 0; i < KEYS; i = i + 1)
             map_request(2'd0, i, 32'd0);
         for (i = 0; i < RKEYS; i = i + 1)
@@ -331,6 +367,7 @@ module tb_map_sdram;
 
         // sequenced core reset: flush, reset without clearing, first request waiting
         $display("phase 6: flush, core reset alone, read back");
+        begin_phase(6);
         random_requests(300);
         wait_answers(20000);
         flush_req <= 1'b1;
@@ -347,6 +384,7 @@ module tb_map_sdram;
 
         // hard core reset in mid-traffic clears the forward map
         $display("phase 7: core reset in mid-traffic with clear");
+        begin_phase(7);
         fork
             random_requests(200);
             begin
@@ -370,6 +408,8 @@ module tb_map_sdram;
         $display("  SDRAM model: %0d timing errors, %0d command errors, %0d refreshes",
                  model.timing_errors, model.command_errors, model.refreshes);
         check(model.timing_errors == 0 && model.command_errors == 0, "SDRAM model saw no error");
+        begin_phase(0);
+        $display("  longest phase %0d us, watch at %0d us", longest_phase / 1000, phase_us);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1);

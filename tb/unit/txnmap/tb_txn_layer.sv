@@ -438,6 +438,30 @@ module tb_txn_layer;
         end
     endtask
 
+    // Fail once no ingress beat is taken, no request is done and no response
+    // beat leaves for stall_us of simulated time (+stall_us).
+    integer stall_us = 200;
+    time    last_progress = 0;
+    always @(posedge clk)
+        if (ing_pop || req_done || (rsp_valid && rsp_ready))
+            last_progress = $time;
+
+    initial begin
+        if ($value$plusargs("stall_us=%d", stall_us))
+            $display("progress watch: %0d us", stall_us);
+        forever begin
+            #1000;
+            if ($time - last_progress > stall_us * 1000) begin
+                $display("FAIL %0t no ingress beat taken, no request done and no response beat for %0d us",
+                         $time, stall_us);
+                $display("  requests done %0d of %0d, loads answered %0d of %0d", done_count, r_count, responses,
+                         loads_sent);
+                $display("%0d passed, %0d failed", passed, failed + 1);
+                $fatal(1, "transaction layer made no progress");
+            end
+        end
+    end
+
     integer phase_cycles;
 
     initial begin

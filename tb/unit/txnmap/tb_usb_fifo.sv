@@ -103,6 +103,28 @@ module tb_usb_fifo;
         .reg_done(reg_done), .reg_status(reg_status), .reg_rdata(reg_rdata)
     );
 
+    // Fail once the bridge has moved no byte in either direction for stall_us
+    // of simulated time (+stall_us).
+    integer stall_us = 200;
+    time    last_progress = 0;
+    always @(posedge usb_clk)
+        if (!rd_n || !wr_n)
+            last_progress = $time;
+
+    initial begin
+        if ($value$plusargs("stall_us=%d", stall_us))
+            $display("progress watch: %0d us", stall_us);
+        forever begin
+            #1000;
+            if ($time - last_progress > stall_us * 1000) begin
+                $display("FAIL %0t no byte read from or written to the USB chip for %0d us", $time, stall_us);
+                $display("  %0d responses received", chip.responses);
+                $display("%0d passed, %0d failed", passed, failed + 1);
+                $fatal(1, "USB bridge made no progress");
+            end
+        end
+    end
+
     reg  [31:0] model [0:63];
     reg  [31:0] value;
     reg  [7:0]  status;
