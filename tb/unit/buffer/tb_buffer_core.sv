@@ -780,6 +780,40 @@ module tb_buffer_core;
     integer n, m, t0, s0;
     integer short_run, lines, stores;
     reg [63:0] mask;
+
+    // Fail once no store is acknowledged, no load answered and no program or
+    // erase issued for stall_us of simulated time (+stall_us). A passing run
+    // prints its longest such interval.
+    integer stall_us = 5000;
+    integer progress_count = 0, progress_seen = 0;
+    time    last_progress = 0;
+    time    longest_quiet = 0;
+    always @(posedge clk) begin
+        progress_count = acks + loads_done + programs + erases;
+        if (progress_count != progress_seen) begin
+            if ($time - last_progress > longest_quiet)
+                longest_quiet = $time - last_progress;
+            progress_seen = progress_count;
+            last_progress = $time;
+        end
+    end
+
+    initial begin
+        if ($value$plusargs("stall_us=%d", stall_us))
+            $display("tb: progress watch at %0d us", stall_us);
+        forever begin
+            #10000;
+            if ($time - last_progress > stall_us * 1000) begin
+                $display("FAIL %0d no store acknowledged, no load answered, no program or erase for %0d us", cycle,
+                         stall_us);
+                $display("tb: %0d stores acknowledged of %0d, %0d loads answered of %0d", acks, stores_sent,
+                         loads_done, loads_sent);
+                $display("%0d passed, %0d failed", passed, failed + 1);
+                $fatal(1, "buffer made no progress");
+            end
+        end
+    end
+
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         short_run = $test$plusargs("short");
@@ -890,6 +924,7 @@ module tb_buffer_core;
 
         if (short_run) begin
             check_parity;
+            $display("tb: longest time without progress %0d us, watch at %0d us", longest_quiet / 1000, stall_us);
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0) $fatal(1, "buffer testbench failed");
             $finish;
@@ -998,6 +1033,7 @@ module tb_buffer_core;
         $display("tb: %0d cycles with a Closed slot still receiving stores", barrier_seen);
         $display("tb: %0d programs, %0d parity, %0d pads, %0d sector reads, %0d swaps, %0d flash loads",
                  programs, parities, pads, reads, swaps, loads_flash);
+        $display("tb: longest time without progress %0d us, watch at %0d us", longest_quiet / 1000, stall_us);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "buffer testbench failed");
         $finish;
