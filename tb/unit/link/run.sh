@@ -14,7 +14,7 @@ command -v verilator >/dev/null || { echo "link: verilator not found"; exit 1; }
 if ! verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --unroll-limit 1024 -I"$root/rtl/include" \
         --top-module host_link "$root"/rtl/link/*.v "$root"/rtl/lib/pc_async_fifo.v "$root"/rtl/lib/pc_block_reset.v \
         "$root"/rtl/fpga/cells/*.v > "$out/elaborate.log" 2>&1; then
-    grep -E "%Error" "$out/elaborate.log" | head -n 4
+    grep -E "%Error|Loop" "$out/elaborate.log" | head -n 4
     echo "link: the link RTL does not elaborate, so no testbench runs"
     exit 1
 fi
