@@ -90,8 +90,11 @@ def mutate_line(operator, line, lines):
 
 
 def draw(count, seed, population):
+    # Seed with the number of rows as well. With the seed alone, each draw of
+    # one row took the same place in a list one shorter, so successive draws
+    # landed on neighbouring lines.
     rows = read_table()
-    rng = random.Random(seed)
+    rng = random.Random(f"{seed}:{len(rows)}")
     candidates = []
     for path, check in population:
         with open(path) as handle:

@@ -30,10 +30,10 @@ FATAL: tb/unit/txnmap/tb_map_sdram.sv:278: phase 2 made too little progress
 | Testbench | Fails after | Clean run | Seen to fail |
 |---|---|---|---|
 | tb_map_sdram | a phase of 2 ms | longest phase 821 us, 1,353 us with full shares | M03, above |
-| tb_txn_layer | 200 us without an ingress beat taken, a request done or a response beat | passes | `+stall_us=1`: fails at 377 us in phase 4 (slow flash) |
-| tb_usb_fifo | 200 us without a byte read or written | passes | `+stall_us=1`: fails at 202 us |
-| tb_onfi_bch | a case of 1 ms | longest case 139 us of the first 3 cases | `+case_us=20`: fails in case 0 |
-| tb_buffer_core | 5 ms without a store acknowledged, a load answered or a program or erase issued | see below | `+stall_us=20` under Icarus: fails at cycle 1,667 |
+| tb_txn_layer | 200 us without an ingress beat taken, a request done or a response beat | passes with `+stall_us=10`, fails with 5 | `+stall_us=1`: fails at 377 us in phase 4 (slow flash) |
+| tb_usb_fifo | 200 us without a byte read or written | passes with `+stall_us=10` | `+stall_us=1`: fails at 202 us |
+| tb_onfi_bch | a case of 1 ms | longest case 139 us of the first 3 cases under Icarus | `+case_us=20`: fails in case 0 |
+| tb_buffer_core | 5 ms without a store acknowledged, a load answered or a program or erase issued | longest interval 245, 267 and 230 us (`LINES_PER_DIE` 1 and 2, small dies) | `+stall_us=20` under Icarus: fails at cycle 1,667 |
 
 The host link, ONFI channel and register bus testbenches keep their limits of 20, 50 and 20 ms of simulated time, the buffer selector and stripe testbenches bound each of their waits in cycles, and the link CRC testbench advances 1 ns a word. They were not changed.
 
