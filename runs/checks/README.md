@@ -53,3 +53,64 @@ mutants: 2 passed, 0 failed
 |---|---|---|
 | M01 | stopped at its time limit | exit 1 in 7 s, Verilator's unroll limit |
 | M03 | stopped at its time limit | exit 1 in 83 s, phase watch |
+
+## A planted bug in the victim selector
+
+`scripts/mutants.py draw 1 --population "rtl/core/buffer/buffer_select.v=BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed"` drew the selector's rows. The check is `short_mixed` rather than `smoke`, because `smoke` stores 3 data lines and hardly reaches the selector's choices. `BUILD_JOBS=4` keeps the two top-level builds of such a row (clean tree and planted bug) to 4 compilers each beside the CI stages.
+
+| Row | Fault | smoke | short_mixed | Status |
+|---|---|---|---|---|
+| M05 | `(hit4[0] && hit4[1]) && (hit4[0] && hit4[2]) \|\| ...`, so two Open members of a stripe in slots 0 and 1 or 0 and 2 of a group of four count as one | pass, 8,654.3 us | pass, 14,413.0 us | missed |
+| M06 | `(hit4[1] \|\| hit4[2]) \|\| ...`, so one Open member in slot 1 or 2 of a group of four counts as two | not run | pass, 14,413.0 us | missed |
+
+Both faults change only which stripe the idle rule (priority 3b) may close the last Open line of. `short_mixed` ran to the same 14,413.0 us on both and on the clean tree, with the same drain waits at the same times, so it never reaches a stripe where the count matters. They stay in the table as listed misses. M05 was run with `tb/run_cases.sh` on a private copy with the row planted by `mutants.plant`; M06 by `python3 scripts/mutants.py run --group source M06` on commit 5408198:
+
+```
+mutants: M06 MISSED by 'BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed', see build/mutants/M06.log
+mutants: clean run of 'BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed' passed in 780 s, limit 2339 s
+```
+
+M05, M06 and the next two draws on seed 1 (previewed on a scratch copy of the table) all fell in the same four lines of the Open-member count. With the seed alone, a one-row draw takes the same place in a candidate list that is one entry shorter each time, so successive draws land on neighbouring lines. The draw now seeds its generator with the seed and the number of rows, and M07 was drawn that way.
+
+## Parity reads against accumulator writes
+
+The buffer core testbench checks that no parity read of an accumulator beat meets a write of the same beat in one cycle (`no parity read of the accumulator beat being written`). It was run on four private changes of `buffer_sched.v` in scratch copies of the RTL, which this branch leaves as on commit 080f43e, and none of them was committed. B and D ran with the testbench of commit 150a353 with its limit of 30 printed failures raised, so that every failed check shows. The first three did not reach the check:
+
+| Change | Run | Result |
+|---|---|---|
+| A: a stripe's parity may be read while a fold into its accumulator is in flight (`!acc_busy[j]` left out of `parity_ok`) | Icarus, short form | 19,436 passed, 0 failed |
+| B: parity may be read as soon as the stripe is sealed (`parity_ok[j] = !st_building[j]`) | Verilator, `LINES_PER_DIE` 1 | 43 failed, all `stripe parity` |
+| C: an active stripe's accumulator may be zeroed | Icarus, short form | 1 failed, `stripe parity` |
+| D: as C, and no accumulator is ever marked zeroed, so the zeroing goes round every accumulator | Verilator, `LINES_PER_DIE` 1 | 5 failed on the parity-read check, then the progress watch |
+
+With B the reads ran ahead of the folds and returned stale beats, and with C each accumulator was zeroed once while it was empty, so neither put a read and a write on one beat in one cycle. D did:
+
+```
+FAIL 35126 no parity read of the accumulator beat being written
+FAIL 40208 no parity read of the accumulator beat being written
+tb: core reset with programmed rows
+tb: masked overlapping stores
+FAIL 1069220 no parity read of the accumulator beat being written
+...
+tb: interleaved streams
+FAIL 1672222 no store acknowledged, no load answered, no program or erase for 5000 us
+81799 passed, 6 failed
+```
+
+Change A is a weakness of the testbench: the short form passes without the guard on folds in flight, and the full runs were not tried on it.
+
+## dr09_core_reset_register_rows against RTL that loses the rows
+
+The case was run on a private copy of commit 080f43e in which the scheduler's `pin_rst` is tied to `rst` in `buffer_core` (`.pin_rst(rst)`), the behaviour before the row state was kept across a register-requested core reset. `tb/run_cases.sh verilator dr09_core_reset_register_rows` (dies of 8 blocks of 4 pages) failed. Every load of a chunk stored before the reset at line 144 came back with status 1 and all bytes 0xFF, and the case ran to its 40 ms limit:
+
+```
+[tb] 27084.6 us response tag 16 (expected line 19) differs: address 02608000 status 1, expected 02608000 status 0
+[tb] 40020.0 us CHECK FAILED: case finished within 40 ms
+[tb] 40020.0 us CHECK FAILED: 46 of 204 expected responses arrived
+[tb] 40020.0 us CHECK FAILED: 78 loads sent for 204 expected responses
+[tb] 40020.0 us CHECK FAILED: 16 responses differ from the expected file
+[tb] 40020.0 us block erases since the last core reset: 32 in group 0, 32 in group 1
+dr09_core_reset_register_rows: FAIL (12 passed, 4 failed, 40020.0 us simulated in 2719 s, 14.7 us/s, ...)
+```
+
+All 16 differing responses have status 1. The case was not run again on the unchanged RTL of this commit; it passed on commit b16ca87, whose RTL is the same.
