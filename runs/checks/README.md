@@ -62,12 +62,20 @@ mutants: 2 passed, 0 failed
 |---|---|---|---|---|
 | M05 | `(hit4[0] && hit4[1]) && (hit4[0] && hit4[2]) \|\| ...`, so two Open members of a stripe in slots 0 and 1 or 0 and 2 of a group of four count as one | pass, 8,654.3 us | pass, 14,413.0 us | missed |
 | M06 | `(hit4[1] \|\| hit4[2]) \|\| ...`, so one Open member in slot 1 or 2 of a group of four counts as two | not run | pass, 14,413.0 us | missed |
+| M07 | `if (j == i && ...)` in `oldest_of`, so every stripe of a set counts as the oldest | not run | pass, 14,413.0 us | missed |
 
-Both faults change only which stripe the idle rule (priority 3b) may close the last Open line of. `short_mixed` ran to the same 14,413.0 us on both and on the clean tree, with the same drain waits at the same times, so it never reaches a stripe where the count matters. They stay in the table as listed misses. M05 was run with `tb/run_cases.sh` on a private copy with the row planted by `mutants.plant`; M06 by `python3 scripts/mutants.py run --group source M06` on commit 5408198:
+M05 and M06 change only which stripe the idle rule (priority 3b) may close the last Open line of, and M07 which stripe the space, idle and seal rules take when more than one is open. On all three, `short_mixed` printed exactly the 71 testbench lines of the clean run of commit 6daf9ae, times included, ending at 14,413.0 us. The case programs 8 data lines and 8 parity and pad lines, so no choice among stripes arises where these faults act. They stay in the table as listed misses. M05 was run with `tb/run_cases.sh` on a private copy with the row planted by `mutants.plant`; M06 by `python3 scripts/mutants.py run --group source M06` on commit 5408198:
 
 ```
 mutants: M06 MISSED by 'BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed', see build/mutants/M06.log
 mutants: clean run of 'BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed' passed in 780 s, limit 2339 s
+```
+
+M07, by the same command on commit 6daf9ae:
+
+```
+mutants: clean run of 'BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed' passed in 690 s, limit 2071 s
+mutants: M07 MISSED by 'BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed', see build/mutants/M07.log
 ```
 
 M05, M06 and the next two draws on seed 1 (previewed on a scratch copy of the table) all fell in the same four lines of the Open-member count. With the seed alone, a one-row draw takes the same place in a candidate list that is one entry shorter each time, so successive draws land on neighbouring lines. The draw now seeds its generator with the seed and the number of rows, and M07 was drawn that way.
