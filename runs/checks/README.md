@@ -32,10 +32,10 @@ FATAL: tb/unit/txnmap/tb_map_sdram.sv:278: phase 2 made too little progress
 | tb_map_sdram | a phase of 2 ms | longest phase 821 us, 1,353 us with full shares | M03, above |
 | tb_txn_layer | 200 us without an ingress beat taken, a request done or a response beat | passes with `+stall_us=10`, fails with 5 | `+stall_us=1`: fails at 377 us in phase 4 (slow flash) |
 | tb_usb_fifo | 200 us without a byte read or written | passes with `+stall_us=10` | `+stall_us=1`: fails at 202 us |
-| tb_onfi_bch | a case of 1 ms | longest case 139 us of the first 3 cases under Icarus | `+case_us=20`: fails in case 0 |
-| tb_buffer_core | 5 ms without a store acknowledged, a load answered or a program or erase issued | longest interval 245, 267 and 230 us (`LINES_PER_DIE` 1 and 2, small dies) | `+stall_us=20` under Icarus: fails at cycle 1,667 |
+| tb_onfi_bch | a case of 1 ms | longest case 280 us with 1 Chien lane (worst decode 11,773 cycles), 195 us with 2 | `+case_us=20`: fails in case 0 |
+| tb_buffer_core | 5 ms without a store acknowledged, a load answered or a program or erase issued | longest interval 184 us in the short form, 245, 267 and 230 us with `LINES_PER_DIE` 1 and 2 and on small dies | `+stall_us=20` under Icarus: fails at cycle 1,667; a planted fault, below |
 
-The host link, ONFI channel and register bus testbenches keep their limits of 20, 50 and 20 ms of simulated time, the buffer selector and stripe testbenches bound each of their waits in cycles, and the link CRC testbench advances 1 ns a word. They were not changed.
+The figures of the clean runs come from `make unit` on commit 21eddb6, which passed all 5 units (txnmap 261 s, onfi 338 s, regbus 361 s, link 426 s, buffer 882 s). A watch adds no check to a passing run's count (buffer core 19,436, 331,717, 280,240 and 330,673 passed, map and SDRAM 17,717). The host link, ONFI channel and register bus testbenches keep their limits of 20, 50 and 20 ms of simulated time, the buffer selector and stripe testbenches bound each of their waits in cycles, and the link CRC testbench advances 1 ns a word. They were not changed.
 
 ## Planted-bug runs
 
