@@ -78,6 +78,16 @@ mutants: clean run of 'BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed' pa
 mutants: M07 MISSED by 'BUILD_JOBS=4 bash scripts/run_ci_cases.sh short_mixed', see build/mutants/M07.log
 ```
 
+M08 was drawn next, with the check `BUILD_JOBS=4 PLUSARGS=+stall_ms=12 bash scripts/run_ci_cases.sh short_mixed`. The clean case is quiet (no acknowledgement, checked response or stimulus line) for 6 to 7 ms while it waits for the buffer to drain at line 212 (between the heartbeats of 6.0 and 12.5 ms), so a 12 ms watch passes it, and a planted bug that stops the drain ends after about 17.5 ms of simulated time instead of at the case's 30 ms limit. M08 negates `if (v[i])` in `first_of`, so the slot the complete, idle and flush rules close is the lowest one that does not wish to be closed. The buffer never drained (`SLOTS 00000404` from 6.6 ms on, where the clean run drains by 11.8 ms), and the case failed on its progress watch:
+
+```
+[tb] 18000.0 us stalled: no progress for 12 ms at line 212
+[tb] 18003.1 us CHECK FAILED: progress at least every 12 ms
+[tb] 18003.1 us CHECK FAILED: 55 of 101 expected responses arrived
+[tb] 18003.1 us flash lines: 0 data, 3 parity and pad; 0 reads with injected errors
+short_mixed: FAIL (12 passed, 3 failed, 18003.1 us simulated in 639 s, 28.2 us/s, ...)
+```
+
 M05, M06 and the next two draws on seed 1 (previewed on a scratch copy of the table) all fell in the same four lines of the Open-member count. With the seed alone, a one-row draw takes the same place in a candidate list that is one entry shorter each time, so successive draws land on neighbouring lines. The draw now seeds its generator with the seed and the number of rows, and M07 was drawn that way.
 
 ## Parity reads against accumulator writes
@@ -122,3 +132,29 @@ dr09_core_reset_register_rows: FAIL (12 passed, 4 failed, 40020.0 us simulated i
 ```
 
 All 16 differing responses have status 1. The case was not run again on the unchanged RTL of this commit; it passed on commit b16ca87, whose RTL is the same.
+
+## Final planted-bug run
+
+`python3 scripts/mutants.py run --group source` (all checks at once, at nice 5) on commit e58f97d, beside `make unit` and other engineers' runs at load 25 to 30:
+
+```
+mutants: M05 is listed as missed and not run
+mutants: M06 is listed as missed and not run
+mutants: M07 is listed as missed and not run
+mutants: group source: M01 M02 M03 M08
+mutants: M01 caught by 'bash tb/unit/link/run.sh' (exit 1, 8 s)
+mutants: M03 caught by 'bash tb/unit/txnmap/run.sh' (exit 1, 86 s)
+mutants: clean run of 'bash tb/unit/txnmap/run.sh' passed in 103 s, limit 308 s
+mutants: clean run of 'bash tb/unit/link/run.sh' passed in 158 s, limit 473 s
+mutants: clean run of 'bash tb/unit/onfi/run.sh' passed in 312 s, limit 936 s
+mutants: M02 caught by 'bash tb/unit/onfi/run.sh' (exit 1, 325 s)
+mutants: clean run of 'BUILD_JOBS=4 PLUSARGS=+stall_ms=12 bash scripts/run_ci_cases.sh short_mixed' passed in 903 s, limit 2708 s
+mutants: M08 caught by 'BUILD_JOBS=4 PLUSARGS=+stall_ms=12 bash scripts/run_ci_cases.sh short_mixed' (exit 1, 1015 s)
+mutants: 4 passed, 0 failed
+```
+
+M04, which packs the synthesized netlist, was not run, and neither were synthesis nor a whole CI run.
+
+## Cost in CI
+
+The Makefile's planted-bug targets are unchanged. `mutants-source` runs every active row whose check does not read results of the clean tree, so CI runs M08 beside M01 to M03 from its start. M08 costs two builds of the whole top level on 4 compilers each and two runs of `short_mixed`: the clean tree's (903 s here, 14.4 ms simulated) and the planted bug's (1,015 s here, 18.0 ms). The planted RTL needs a build of its own. The clean run repeats the CI stage's build and `short_mixed` on the same sources, and could share them only with a check that the CI build came from the same sources and options, which the build folders do not keep (a reused folder is not rebuilt when `TB_OPT_FAST` changes), so it does not share them. In the CI run of commit 64b60e2 the same work (build on 8 compilers and `short_mixed`) ended within the run's 12.9 minutes. M08's pair runs at nice 5 on fewer compilers, so it will likely end later than that stage. How much later, and whether CI stays within 20 minutes, was not measured.
