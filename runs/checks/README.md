@@ -1,6 +1,6 @@
 # Checks seen to fail
 
-Planted bugs M01 and M03 of `tests/cases/mutants.tsv` were caught only when `scripts/mutants.py` stopped their checks at three times the clean run's time. Neither was a hang of the kind a simulated-time watch sees, so each got the watch that fits what it does. The selector gained a planted bug drawn by the script, and the buffer testbench's parity-read check and `dr09_core_reset_register_rows` were each run once on RTL changed to break what they check. All runs were made on the shared machine at load averages of 18 to 21 on 15 cores.
+Planted bugs M01 and M03 of `tests/cases/mutants.tsv` were caught only when `scripts/mutants.py` stopped their checks at three times the clean run's time. Neither was a hang of the kind a simulated-time watch sees, so each got the watch that fits what it does. The selector gained a planted bug drawn by the script, and the buffer testbench's parity-read check and `dr09_core_reset_register_rows` were each run once on RTL changed to break what they check. All runs were made on the shared machine beside other runs, at load averages of 18 to 31 on 15 cores.
 
 ## M01: a loop that never ends in elaboration
 
@@ -87,6 +87,8 @@ M08 was drawn next, with the check `BUILD_JOBS=4 PLUSARGS=+stall_ms=12 bash scri
 [tb] 18003.1 us flash lines: 0 data, 3 parity and pad; 0 reads with injected errors
 short_mixed: FAIL (12 passed, 3 failed, 18003.1 us simulated in 639 s, 28.2 us/s, ...)
 ```
+
+`scripts/mutants.py run` now lists the rows it does not run and takes IDs on their own, checking the three-row and constraint rules on the whole table. On a scratch copy of the table it stopped with exit 1 on a status it does not know (`M05 has the unknown status skipped`), on an ID not in the table (`no row M09`) and on a missed row chosen alone (`no active planted bug among M05`).
 
 M05, M06 and the next two draws on seed 1 (previewed on a scratch copy of the table) all fell in the same four lines of the Open-member count. With the seed alone, a one-row draw takes the same place in a candidate list that is one entry shorter each time, so successive draws land on neighbouring lines. The draw now seeds its generator with the seed and the number of rows, and M07 was drawn that way.
 
