@@ -1,6 +1,6 @@
 # Checks seen to fail
 
-Planted bugs M01 and M03 of `tests/cases/mutants.tsv` were caught only when `scripts/mutants.py` stopped their checks at three times the clean run's time. Neither was a hang of the kind a simulated-time watch sees, so each got the watch that fits what it does. The selector gained a planted bug drawn by the script, and the buffer testbench's parity-read check and `dr09_core_reset_register_rows` were each run once on RTL changed to break what they check. All runs were made on the shared machine beside other runs, at load averages of 18 to 31 on 15 cores.
+Planted bugs M01 and M03 of `tests/cases/mutants.tsv` were caught only when `scripts/mutants.py` stopped their checks at three times the clean run's time. Neither was a hang that a watch in simulated time can see: M01 hangs in elaboration and M03 only slows down. M01 is now stopped by a loop bound in elaboration and M03 by a watch on the length of a phase. The selector gained a planted bug drawn by the script, and the buffer testbench's parity-read check and `dr09_core_reset_register_rows` were each run once on RTL changed to break what they check. All runs were made on the shared machine beside other runs, at load averages of 18 to 31 on 15 cores.
 
 ## M01: a loop that never ends in elaboration
 
