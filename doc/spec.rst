@@ -270,7 +270,7 @@ A stripe has seven data lines and one parity line on the eight dies of one chip-
      - the parity line passes program (Released) or fails (Copy-forward)
    * - Copy-forward
      - the live data lines are being copied into a new stripe
-     - every copy has passed program
+     - no map entry points into the stripe any more
    * - Released
      - the accumulator is zeroed and free
      -
@@ -345,7 +345,7 @@ A rebuilt line must not be staged as a separate older version while its LLA has 
 
 Two failed members of one stripe are beyond single parity, and the lines are reported lost: loads of them return status 1.
 
-A parity line that fails program has its stripe's live data lines copied forward. For each live LLA a slot is closed empty and filled from flash, as reclaim does, and the copies join a stripe that may use the reserve accumulator. The failed stripe's accumulator is released once every copy has passed program. A second parity failure while the reserve is in use waits for it.
+A parity line that fails program has its stripe's live data lines copied forward. For each live LLA a slot is closed empty and filled from flash, as reclaim does, and the copies join a stripe that may use the reserve accumulator. Until the copies are mapped, the failed stripe keeps its accumulator, so a member that can't be read is still rebuilt from it. The accumulator is released once no map entry points into the stripe, that is, once every copy, or a newer version of its LLA, has reached its die and its map swap is done. A copy whose own program fails later is rebuilt from its new stripe. A second parity failure while the reserve is in use waits for it.
 
 After the rebuilt copy of a failed member has been programmed, the old stripe no longer protects its other members against a second fault, because the failed page is not rewritten in place. A later uncorrectable sector in that stripe is reported lost.
 

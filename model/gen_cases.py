@@ -530,6 +530,67 @@ def bch_error_counts(case):
     case.readback()
 
 
+def next_stripe_position(case):
+    """Group, block and page of the model's next stripe, which the design also takes.
+
+    With the buffer idle, both designs give a new stripe to the group not used
+    last, at its next row position.
+    """
+    group = case.device._pick_group()
+    if group is None or group.block is None:
+        raise ValueError(f"{case.name}: the model has no row position ready")
+    return group.index, group.block, group.next_page
+
+
+def rv05_parity_fail_rebuild(case):
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups")
+    case.idle(750_000)
+    for round_index in range(7):
+        group, block, page = next_stripe_position(case)
+        parity_die = 8 * group + page % 8
+        case.comment(f"seven partial lines and a flush give a stripe at group {group}, block "
+                     f"{block}, page {page}, whose parity line on die {parity_die} fails program")
+        case.prog_fail(parity_die, block, page)
+        llas = [0x1300 + 8 * round_index + k for k in range(7)]
+        if round_index == 2:
+            channel = 0 if page % 8 != 0 else 1
+            member_die = 8 * group + channel
+            case.comment(f"the first data member (die {member_die}, LLA {llas[0]:#x}) reads "
+                         f"its next sector with 17 bit errors, so the fill of its copy meets an "
+                         f"uncorrectable sector while the failed stripe is copied forward")
+            case.bit_errors(member_die, 17)
+        for lla in llas:
+            write_line(case, lla, range(3))
+        case.flush()
+        case.wait_idle()
+        if round_index == 2:
+            case.comment("a partial store to that member and its fill")
+            case.store(line_address(llas[0], 40))
+            case.flush()
+            case.wait_idle()
+    case.readback()
+
+
+def dr06_fill_uncorrectable(case):
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups")
+    case.idle(750_000)
+    case.comment("the model places the first line of the first stripe on die 1, block 0, "
+                 "page 0 (group 0, parity on channel 0), padded by the flush")
+    write_line(case, 0x1400)
+    case.flush()
+    case.wait_idle()
+    case.comment("a partial store to the line, whose fill reads its first sector with 17 bit "
+                 "errors and must rebuild it from the stripe")
+    case.bit_errors(1, 17)
+    case.store(line_address(0x1400, 5))
+    case.store(line_address(0x1400, 70), mask=case.rng.getrandbits(64))
+    case.flush()
+    case.wait_idle()
+    case.readback()
+
+
 # a case's seed follows its place in this list, so new cases are added at the end
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
@@ -577,6 +638,10 @@ CASES = [
      "program rate", (), ()),
     ("rate_block_boundary", rate_block_boundary, "8 MB of back-to-back full stores across "
      "a block boundary of each group", (), ()),
+    ("rv05_parity_fail_rebuild", rv05_parity_fail_rebuild, "seven parity program failures, "
+     "one with an uncorrectable sector in a data member while it is copied forward", (), ()),
+    ("dr06_fill_uncorrectable", dr06_fill_uncorrectable, "partial store to a line whose fill "
+     "meets an uncorrectable sector of an entry not marked degraded", (), ()),
 ]
 
 

@@ -369,17 +369,19 @@ Each channel with a program in progress has a read pointer and a beat counter. O
 Events and the pending-program table
 ''''''''''''''''''''''''''''''''''''
 
-One event is taken a cycle into a register and acted on in the next. For a data line, kind 0 queues a map swap of its LLA to the new location, followed by a reverse-map write, and the swap's answer frees the slot. Kind 1 counts down the die's programs, broadcasts the LLA for the version rule and frees the table entry once the swap has also been answered. For a parity line, kind 0 marks the parity sent and kind 1 passed, whatever its status. Read events go to the read engines.
+One event is taken a cycle into a register and acted on in the next. For a data line, kind 0 queues a map swap of its LLA to the new location, followed by a reverse-map write, and the swap's answer frees the slot. Kind 1 counts down the die's programs, broadcasts the LLA for the version rule and frees the table entry once the swap has also been answered. For a parity line, kind 0 marks the parity sent and kind 1 ends it. Read events go to the read engines.
 
 Program failures
 ''''''''''''''''
 
-A data line whose kind 1 event has fail set keeps its pending-program entry, so a store to its LLA still finds an older version. The scheduler queues a swap that writes the same map entry with the degraded bit (its answer frees nothing and no reverse word follows it) and puts the line's LLA and entry in the restage queue (8 entries). The tag stage takes the head of the queue as a request of its own, between two requests, and looks the LLA up like a store:
+A data line whose kind 1 event has fail set keeps its pending-program entry, so a store to its LLA still finds an older version. The scheduler queues a swap that writes the same map entry with the degraded bit (its answer frees nothing and no reverse word follows it) and puts the line's LLA and entry in the restage queue. The queue has 32 entries, one for each entry of the pending-program table, and every queued line keeps its table entry until the tag stage takes it, so the queue can't overflow. The buffer testbench checks that no failed line meets a full queue. The tag stage takes the head of the queue as a request of its own, between two requests, and looks the LLA up like a store:
 
 * If the LLA has an Open version, that version loses its version flag and is marked for a flush close. Its fill then reads the degraded entry and rebuilds the missing bytes.
 * Otherwise the line is staged: it takes the allocation offer like a store, and may open a stripe with the reserve accumulator, but its slot goes straight to Closed with no valid byte. Its fill reads the degraded entry and rebuilds the whole line, and the staged line is the older version of its LLA until it passes.
 
 Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order.
+
+A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. The start of each such walk is counted in ``COPY_FORWARDS``.
 
 Rebuilds
 ''''''''
@@ -601,7 +603,6 @@ The core-reset checks were seen to fail in the short run on two planted faults. 
 Not built
 ---------
 
-* The copy-forward after a parity failure. A failed parity line counts as passed and its accumulator is released.
 * A fill that meets an uncorrectable sector of an entry that is not degraded. The merge writes beats before the read's status arrives, so the sector is merged as read and only ``status_counts`` would show it, which it does not.
 * Lines lost to two failures of one stripe are not recorded, so their loads get the rebuilt data (wrong) with status 0 unless a flash read of the rebuild is uncorrectable.
 * An erase that a flash reset cuts reports a failure and retires its row instead of being issued again.

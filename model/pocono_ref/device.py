@@ -84,7 +84,6 @@ class Member:
         self.lla = None
         self.slot = None
         self.state = "unclaimed"
-        self.copy_for = None
         self.op = None
 
     def __repr__(self):
@@ -1017,7 +1016,9 @@ class Device:
             self.row_count[location.row] += 1
             self.reverse[location.physical] = REVERSE_HOST | lla
             slot = member.slot
-            member.copy_for = slot.copy_for
+            # a failed parity line's stripe is released once no live line is mapped in it
+            if slot.copy_for is not None:
+                self._copy_passed(slot.copy_for)
             if self.older.get(lla) is slot:
                 self.older[lla] = member
             slot.clear()
@@ -1042,8 +1043,6 @@ class Device:
                 member.state = "passed"
                 if self.older.get(member.lla) is member:
                     del self.older[member.lla]
-                if member.copy_for is not None:
-                    self._copy_passed(member.copy_for)
             else:
                 member.state = "failed"
                 self.stats["program_failures"] += 1
@@ -1087,15 +1086,13 @@ class Device:
         newer = self.open_slot.get(lla)
         if newer is not None and not self.breaks & {"version_order", "stage_rebuild"}:
             self._merge_under(newer, content)
-            if newer.copy_for is None:
-                newer.copy_for = member.copy_for
             if self.older.get(lla) is member:
                 del self.older[lla]
             self.stats["rebuilds_merged"] += 1
             return
 
         # stage the rebuilt line as the older version again
-        item = PendingLine("rebuild", lla, content, member.copy_for)
+        item = PendingLine("rebuild", lla, content)
         self.pending_lines.append(item)
         self.older[lla] = item
         self.stats["rebuilds"] += 1
@@ -1225,7 +1222,7 @@ class Device:
                     continue
                 if member.slot is not None:
                     folded ^= member.slot.folded()
-                elif member.state in ("programmed", "passed") and member.copy_for is None:
+                elif member.state in ("programmed", "passed"):
                     line = self.raw_line(member.location)
                     folded ^= line
                 else:

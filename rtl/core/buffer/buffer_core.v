@@ -265,6 +265,7 @@ module buffer_core #(
         .close_valid(close_valid), .close_slot(close_slot), .close_cause(close_cause), .seal(seal)
     );
 
+    wire copy_forward;
     buffer_sched #(.CHANNELS(CHANNELS), .DIES(DIES), .SLOTS(SLOTS), .SW(SW),
                    .ACCS(ACCS), .AW(AW), .BLOCKS(BLOCKS), .PAGES(PAGES)) sched (
         .clk(clk), .rst(rst), .pin_rst(pin_rst), .init_done(core_ready),
@@ -280,6 +281,7 @@ module buffer_core #(
         .reclaim_low(reclaim_low), .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready),
         .rc_req_op(rc_req_op), .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .reclaim_start(reclaim_start), .reclaim_done(reclaim_done), .reclaim_copy(reclaim_copy),
+        .copy_start(copy_forward),
         .row_erased(row_erased), .row_retired(row_retired), .erased_rows(erased_now),
         .stripe_sealed(stripe_sealed),
         .slot_turn(slot_turn), .stripe_active(stripe_active), .stripe_building(stripe_building),
@@ -352,8 +354,6 @@ module buffer_core #(
     // erase starts are counted at their end
     wire unused_rows = &{1'b0, erase_count};
 
-    // the parity copy forward has no source yet
-    wire copy_forward  = 1'b0;
 
     // A slot leaves Open only through a close, one a cycle, with the cause
     // the selector gave in the cycle before

@@ -64,6 +64,7 @@ module buffer_sched #(
     output                      reclaim_start,
     output                      reclaim_done,
     output                      reclaim_copy,
+    output reg                  copy_start,
 
     // selector view
     output     [SLOTS-1:0]      slot_turn,
@@ -190,6 +191,7 @@ module buffer_sched #(
     // stripe table
 
     reg [ACCS-1:0]        st_active, st_building, st_par_sent, st_par_passed, st_clean;
+    reg [ACCS-1:0]        st_par_failed, st_copied;
     reg [ACCS-1:0]        st_group;
     reg [10*ACCS-1:0]     st_block;
     reg [6*ACCS-1:0]      st_page;
@@ -517,6 +519,8 @@ module buffer_sched #(
 
     // reclaim copies beside the failed lines at the tag stage
     reg        stage_lock, stage_rc;
+    reg        wk_stripe, copy_end;
+    reg [AW-1:0] wk_acc;
     reg        cp_valid;
     reg [18:0] cp_lla;
     reg [SLOTS-1:0] cp_mark;
@@ -525,10 +529,12 @@ module buffer_sched #(
 
     // A failed data line keeps its pending-program entry, and so the version rule,
     // until the tag stage has staged it again or merged it into the Open version.
+    // Every queued line holds its own entry, so a queue as deep as the table
+    // cannot overflow.
     wire        rsq_empty, rsq_full;
     wire [23:0] rsq_head;
-    wire [3:0]  rsq_level;
-    pc_sync_fifo #(.ADDR_W(3), .DATA_W(24)) restage_queue (
+    wire [5:0]  rsq_level;
+    pc_sync_fifo #(.ADDR_W(5), .DATA_W(24)) restage_queue (
         .clk(clk), .rst(rst),
         .wr_en(ev_failed), .wr_data({ev_fl, ev_info[38:20]}), .full(rsq_full),
         .rd_en(stage_done && !stage_rc), .rd_data(rsq_head), .empty(rsq_empty), .level(rsq_level)
@@ -545,7 +551,7 @@ module buffer_sched #(
     assign stage_valid   = pick_rc ? cp_valid : restage_ready;
     assign stage_lla     = pick_rc ? cp_lla : rsq_head[18:0];
     assign stage_reclaim = pick_rc;
-    assign reclaim_copy  = stage_done && stage_rc && !stage_skip;
+    assign reclaim_copy  = stage_done && stage_rc && !stage_skip && !wk_stripe;
 
 
     // ------------------------------------------------------------------
@@ -872,7 +878,37 @@ module buffer_sched #(
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1)
             st_done[j] = st_active[j] && !st_building[j] && st_par_passed[j] &&
-                         &st_issued[8*j +: 8] && !frozen[j];
+                         &st_issued[8*j +: 8] && !frozen[j] && (!st_par_failed[j] || st_copied[j]);
+    end
+
+    // stripes with a data line whose map swap is not yet answered
+    reg [AW*FLIGHTS-1:0] fl_acc;
+    reg [ACCS-1:0]       swap_due;
+    always @(posedge clk)
+        for (ri = 0; ri < FLIGHTS; ri = ri + 1)
+            if (issue && issue_data && {issue_ch, issue_fl} == ri[4:0])
+                fl_acc[AW*ri +: AW] <= issue_acc;
+    always @(*) begin
+        swap_due = {ACCS{1'b0}};
+        for (i = 0; i < FLIGHTS; i = i + 1)
+            if (fl_valid[i] && !fl_released[i])
+                for (j = 0; j < ACCS; j = j + 1)
+                    if (fl_acc[AW*i +: AW] == j[AW-1:0])
+                        swap_due[j] = 1'b1;
+    end
+
+    // a failed parity line's stripe is walked once every member has its map entry
+    reg          copy_due;
+    reg [AW-1:0] copy_acc;
+    always @(*) begin
+        copy_due = 1'b0;
+        copy_acc = {AW{1'b0}};
+        for (j = ACCS - 1; j >= 0; j = j - 1)
+            if (st_active[j] && st_par_failed[j] && !st_copied[j] && &st_issued[8*j +: 8] &&
+                !swap_due[j]) begin
+                copy_due = 1'b1;
+                copy_acc = j[AW-1:0];
+            end
     end
 
     // ------------------------------------------------------------------
@@ -910,6 +946,8 @@ module buffer_sched #(
             st_par_sent   <= {ACCS{1'b0}};
             st_par_passed <= {ACCS{1'b0}};
             st_clean      <= {ACCS{1'b0}};
+            st_par_failed <= {ACCS{1'b0}};
+            st_copied     <= {ACCS{1'b0}};
             st_group      <= {ACCS{1'b0}};
             st_block      <= {10*ACCS{1'b0}};
             st_page       <= {6*ACCS{1'b0}};
@@ -1053,6 +1091,8 @@ module buffer_sched #(
                     st_building[rj]   <= 1'b1;
                     st_par_sent[rj]   <= 1'b0;
                     st_par_passed[rj] <= 1'b0;
+                    st_par_failed[rj] <= 1'b0;
+                    st_copied[rj]     <= 1'b0;
                     st_clean[rj]      <= 1'b0;
                     st_group[rj]      <= create_group_q;
                     st_block[10*rj +: 10] <= create_group_q ? grp_block[19:10] : grp_block[9:0];
@@ -1067,13 +1107,19 @@ module buffer_sched #(
                     end
                 end
 
-                // parity line sent and passed
+                // parity line sent and ended; a failed one holds the accumulator
+                // until its stripe's live lines are copied forward
                 if (ev && ev_id[5:4] == `ID_STRIPE && !ev_id[3] && ev_acc == rj[AW-1:0]) begin
                     if (!ev_kind)
                         st_par_sent[rj] <= 1'b1;
-                    else
+                    else begin
                         st_par_passed[rj] <= 1'b1;
+                        if (ev_status[0])
+                            st_par_failed[rj] <= 1'b1;
+                    end
                 end
+                if (copy_end && wk_acc == rj[AW-1:0])
+                    st_copied[rj] <= 1'b1;
 
                 // accumulator zeroed
                 if (clr_phase == 2'd2 && !clr_busy && clr_acc == rj[AW-1:0])
@@ -1388,19 +1434,22 @@ module buffer_sched #(
         .erased_rows(erased_rows)
     );
 
-    // Walk the data positions of the reclaimed row: its reverse word, then the
-    // entry of the LLA named there. A live line is handed to the tag stage,
-    // which closes an empty slot for it or closes its Open version.
+    // Walk the data positions of the reclaimed row, or of the one row position
+    // of a stripe whose parity line failed: its reverse word, then the entry of
+    // the LLA named there. A live line is handed to the tag stage, which closes
+    // an empty slot for it or closes its Open version.
     localparam W_IDLE = 3'd0, W_REV = 3'd1, W_REV_WAIT = 3'd2, W_FWD = 3'd3, W_FWD_WAIT = 3'd4,
-               W_COPY = 3'd5, W_DRAIN = 3'd6;
+               W_COPY = 3'd5, W_DRAIN = 3'd6, W_PAUSE = 3'd7;
     reg  [2:0]  wk_state;
     reg  [10:0] wk_row;
     reg  [5:0]  wk_page;
     reg  [2:0]  wk_ch;
     reg  [18:0] wk_lla;
+    reg         wk_found, rc_pend;
+    reg  [9:0]  wk_pause;
     reg         rc_walk_end_q;
     wire [19:0] wk_line = {wk_row, wk_page, wk_ch};
-    wire        wk_last = wk_page == LAST_PAGE && wk_ch == 3'd7;
+    wire        wk_last = wk_ch == 3'd7 && (wk_stripe || wk_page == LAST_PAGE);
     assign rc_req_valid = wk_state == W_REV && wk_ch != wk_page[2:0] || wk_state == W_FWD;
     assign rc_req_op    = wk_state == W_FWD ? `PC_MOP_READ : `PC_MOP_RREAD;
     assign rc_req_key   = wk_state == W_FWD ? {1'b0, wk_lla} : wk_line;
@@ -1429,6 +1478,13 @@ module buffer_sched #(
             wk_ch         <= 3'd0;
             wk_lla        <= 19'd0;
             rc_walk_end_q <= 1'b0;
+            wk_stripe     <= 1'b0;
+            wk_acc        <= {AW{1'b0}};
+            wk_found      <= 1'b0;
+            wk_pause      <= 10'd0;
+            rc_pend       <= 1'b0;
+            copy_start    <= 1'b0;
+            copy_end      <= 1'b0;
             cp_valid      <= 1'b0;
             cp_lla        <= 19'd0;
             cp_mark       <= {SLOTS{1'b0}};
@@ -1436,6 +1492,10 @@ module buffer_sched #(
             stage_rc      <= 1'b0;
         end else begin
             rc_walk_end_q <= 1'b0;
+            copy_start    <= 1'b0;
+            copy_end      <= 1'b0;
+            if (rc_walk)
+                rc_pend <= 1'b1;
 
             // hold the stage source until it is done
             if (stage_done) begin
@@ -1456,12 +1516,25 @@ module buffer_sched #(
             end
 
             case (wk_state)
+                // a failed parity line's stripe goes ahead of a reclaim, whose
+                // request waits meanwhile
                 W_IDLE:
-                    if (rc_walk) begin
-                        wk_state <= W_REV;
-                        wk_row   <= rc_row;
-                        wk_page  <= 6'd0;
-                        wk_ch    <= 3'd0;
+                    if (copy_due) begin
+                        wk_state   <= W_REV;
+                        wk_stripe  <= 1'b1;
+                        wk_acc     <= copy_acc;
+                        wk_found   <= 1'b0;
+                        wk_row     <= {st_group[copy_acc], st_block[10*copy_acc +: 10]};
+                        wk_page    <= st_page[6*copy_acc +: 6];
+                        wk_ch      <= 3'd0;
+                        copy_start <= 1'b1;
+                    end else if (rc_walk || rc_pend) begin
+                        wk_state  <= W_REV;
+                        wk_stripe <= 1'b0;
+                        wk_row    <= rc_row;
+                        wk_page   <= 6'd0;
+                        wk_ch     <= 3'd0;
+                        rc_pend   <= 1'b0;
                     end
                 W_REV:
                     if (wk_ch == wk_page[2:0] || rc_req_ready) begin
@@ -1493,17 +1566,40 @@ module buffer_sched #(
                     end
                 W_COPY:
                     if (!cp_valid) begin
+                        wk_found <= 1'b1;
                         cp_valid <= 1'b1;
                         cp_lla   <= wk_lla;
                         wk_state <= wk_last ? W_DRAIN : W_REV;
                         if (!wk_last)
                             {wk_page, wk_ch} <= {wk_page, wk_ch} + 9'd1;
                     end
-                default:
+                // A copy that closed an Open version, or was dropped for an older
+                // version in flight, leaves its line mapped in the stripe until that
+                // version's swap. The stripe is walked again until no line is live,
+                // and only then is its accumulator released.
+                W_DRAIN:
                     if (!cp_valid && cp_mark == {SLOTS{1'b0}} && !(stage_lock && stage_rc)) begin
-                        wk_state      <= W_IDLE;
-                        rc_walk_end_q <= 1'b1;
+                        if (!wk_stripe) begin
+                            wk_state      <= W_IDLE;
+                            rc_walk_end_q <= 1'b1;
+                        end else if (wk_found) begin
+                            wk_state <= W_PAUSE;
+                            wk_pause <= 10'd0;
+                        end else begin
+                            wk_state  <= W_IDLE;
+                            wk_stripe <= 1'b0;
+                            copy_end  <= 1'b1;
+                        end
                     end
+                default: begin
+                    wk_pause <= wk_pause + 1'b1;
+                    if (&wk_pause) begin
+                        wk_state <= W_REV;
+                        wk_found <= 1'b0;
+                        wk_page  <= st_page[6*wk_acc +: 6];
+                        wk_ch    <= 3'd0;
+                    end
+                end
             endcase
         end
     end

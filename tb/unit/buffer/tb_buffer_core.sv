@@ -163,6 +163,8 @@ module tb_buffer_core;
     integer     fail_percent = 0;
     reg         fail_row [0:131071];
     integer     prog_failures = 0;
+    integer     parity_failures = 0;
+    reg         fail_parity = 1'b0;
 
     // ------------------------------------------------------------------
     // host memory model and request queue
@@ -581,13 +583,14 @@ module tb_buffer_core;
                     die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + PROG_TIME;
                     // a failed page reads back uncorrectable from then on
                     // at most one failure a stripe, which single parity can rebuild
-                    if (!pool_pad[ch_pool[c]] && !pool_parity[ch_pool[c]] && ($urandom % 100) < fail_percent &&
-                        !fail_row[{ch_key[c][19], ch_key[c][15:0]}]) begin
+                    if (!pool_pad[ch_pool[c]] && (!pool_parity[ch_pool[c]] || fail_parity) &&
+                        ($urandom % 100) < fail_percent && !fail_row[{ch_key[c][19], ch_key[c][15:0]}]) begin
                         ch_fail_next[d] = 1'b1;
                         fail_row[{ch_key[c][19], ch_key[c][15:0]}] = 1'b1;
                     end
                     pool_failed[ch_pool[c]] = ch_fail_next[d];
                     if (ch_fail_next[d]) prog_failures = prog_failures + 1;
+                    if (ch_fail_next[d] && pool_parity[ch_pool[c]]) parity_failures = parity_failures + 1;
                     add_event(c, 1'b1, ch_id[c], {7'd0, ch_fail_next[d]}, die_busy_until[d]);
                     ch_fail_next[d] = 1'b0;
                     ch_state[c] = 0;
@@ -961,6 +964,7 @@ module tb_buffer_core;
         // program failures of data lines, with rewrites and loads while they are rebuilt
         $display("tb: program failures");
         fail_percent = 30;
+        fail_parity  = 1'b1;
         for (k = 0; k < 3; k = k + 1) begin
             for (n = 0; n < 12; n = n + 1)
                 for (m = 0; m < 128; m = m + 1) begin
@@ -977,6 +981,7 @@ module tb_buffer_core;
         wait_loads;
         flush_and_wait;
         fail_percent = 0;
+        fail_parity  = 1'b0;
         read_back(150, 12);
 
         // uncorrectable sectors of lines on flash: loads rebuild them from their stripes
@@ -991,9 +996,10 @@ module tb_buffer_core;
         end
         wait_loads;
         check(prog_failures > 0, "program failures were injected");
+        check(parity_failures > 0, "parity program failures were injected");
 
         check_parity;
-        $display("tb: %0d program failures", prog_failures);
+        $display("tb: %0d program failures, %0d of them parity lines", prog_failures, parity_failures);
         $display("tb: %0d erase commands, %0d reverse-word reads", erases, rev_reads);
         $display("tb: %0d cycles with a Closed slot still receiving stores", barrier_seen);
         $display("tb: %0d programs, %0d parity, %0d pads, %0d sector reads, %0d swaps, %0d flash loads",
@@ -1044,6 +1050,11 @@ module tb_buffer_core;
             end
         end
     endgenerate
+
+    // a failed data line never meets a full restage queue
+    always @(posedge clk)
+        if (dut.sched.ev_failed)
+            check(!dut.sched.rsq_full, "restage queue has room for a failed line");
 
     // fill bytes land only in a Filling slot
     always @(posedge clk)
