@@ -1032,8 +1032,8 @@ The built design departs from the rules above in these points. Each stays listed
 
    * - Rule
      - As built
-   * - A failed parity line's stripe is copied forward, and an uncorrectable sector met by a fill is rebuilt (Program failures and rebuild).
-     - A failed parity line counts as passed and its accumulator is released without a copy forward. A fill merges an uncorrectable sector of an entry that is not degraded as read. Failed data lines, degraded entries and uncorrectable sectors of loads are rebuilt.
+   * - An uncorrectable sector met by a fill is rebuilt (Program failures and rebuild).
+     - A fill merges an uncorrectable sector of an entry that is not degraded as read. Failed data lines, degraded entries and uncorrectable sectors of loads are rebuilt, and a failed parity line's stripe is copied forward.
    * - Two failed members of one stripe are reported lost (Program failures and rebuild).
      - Nothing records them. A load of such a line gets status 1 only if a flash read of its rebuild is uncorrectable, else the XOR of the wrong members with status 0.
    * - A program cut by a flash-domain reset is handled as a failure.
@@ -1045,6 +1045,6 @@ The built design departs from the rules above in these points. Each stays listed
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).
      - A Closed, Filling or Ready line counts only at its die's turn, and lines waiting only for their program status do not count.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
-     - COPY_FORWARDS reads zero, because the copy forward is not built. A line closed for a rebuild or merged with a staged rebuilt line counts in CLOSE_FLUSH. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, because trace capture has no LUTs left for them, and some fields of the others are zero. INJECT has no effect.
+     - A line closed for a rebuild or merged with a staged rebuilt line counts in CLOSE_FLUSH. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, because trace capture has no LUTs left for them, and some fields of the others are zero. INJECT has no effect.
    * - Each unit meets its LUT budget (Logic and memory).
      - The register bus needs 598 LUTs where the transaction layer leaves 258, trace capture with the USB bridge 2,523 LUT sites of 2,500, the selector and scheduler with the buffer's loads and fills 11,846 of 5,000, and the stripe builder 32 block RAMs of 24.

@@ -562,11 +562,15 @@ def rv05_parity_fail_rebuild(case):
             case.bit_errors(member_die, 17)
         for lla in llas:
             write_line(case, lla, range(3))
+        case.comment("every line in the buffer before the flush, which would otherwise seal the "
+                     "stripe ahead of the last lines")
+        case.wait_acks()
         case.flush()
         case.wait_idle()
         if round_index == 2:
             case.comment("a partial store to that member and its fill")
             case.store(line_address(llas[0], 40))
+            case.wait_acks()
             case.flush()
             case.wait_idle()
     case.readback()
@@ -579,6 +583,7 @@ def dr06_fill_uncorrectable(case):
     case.comment("the model places the first line of the first stripe on die 1, block 0, "
                  "page 0 (group 0, parity on channel 0), padded by the flush")
     write_line(case, 0x1400)
+    case.wait_acks()
     case.flush()
     case.wait_idle()
     case.comment("a partial store to the line, whose fill reads its first sector with 17 bit "
@@ -586,6 +591,7 @@ def dr06_fill_uncorrectable(case):
     case.bit_errors(1, 17)
     case.store(line_address(0x1400, 5))
     case.store(line_address(0x1400, 70), mask=case.rng.getrandbits(64))
+    case.wait_acks()
     case.flush()
     case.wait_idle()
     case.readback()

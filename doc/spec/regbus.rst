@@ -147,7 +147,7 @@ Every counter collects its increments in a pending count sized for the most that
    * - STRIPES_SEALED
      - the buffer's ``sealed_count``
    * - COPY_FORWARDS
-     - bit 10 of ``buffer_events``, tied low in the buffer until the copy forward after a parity failure is built, so it reads zero
+     - bit 10 of ``buffer_events``, the start of the walk of a stripe whose parity line failed
 
 Buffer events
 '''''''''''''
