@@ -2,7 +2,7 @@
 
 A parity line that failed program used to count as passed, so its stripe and accumulator were released at once and the stripe's data lines stayed on flash with no valid parity. The scheduler now keeps such a stripe active with its accumulator, and once every position is issued and every data line of it has its map swap answered, the reclaim walk reads that one row position (reverse word, then forward entry) and hands each live LLA to the tag stage as a copy. The walk repeats every 1,024 cycles until it finds no live line, and only then is the stripe released. A rebuild of a member in the meantime finds the stripe held and takes the parity from the accumulator. The restage queue is now 32 entries deep, one for each pending-program entry, and a failed line keeps its entry until the tag stage takes it, so the queue cannot overflow. The buffer testbench checks that no failed line meets a full queue.
 
-Every run below is `tb/run_cases.sh verilator CASE` under Verilator 5.046, on a machine shared with seven other engineers (load average 20 to 26 on 15 cores, 10 to 24 simulated us per wall second). "Before" is the RTL of commit `080f43e`, built into its own folder (`TB_BUILD=build/tb-base`). "After" is the RTL of this branch.
+Every run below is `tb/run_cases.sh verilator CASE` under Verilator 5.046, on a machine shared with seven other engineers (load average 20 to 26 on 15 cores, 10 to 24 simulated us per wall second). "Before" is the RTL of commit `080f43e`, built into its own folder (`TB_BUILD=build/tb-base`). "After" is the RTL of commit `ae20f46`, which later commits of this branch do not change.
 
 ## New cases
 
@@ -14,16 +14,28 @@ The first version of `rv05_parity_fail_rebuild` sent the flush right after the s
 
 | Case | Before | After |
 |---|---|---|
-| `rv05_parity_fail_rebuild`, first version | fail: 2 responses differ (LLA 0x1310, the line whose fill met the 17 bit errors), 20,876.9 us | fail: 6 injected failures never met a program, data right, 22,697.3 us |
-| `rv05_parity_fail_rebuild` | RESULT_BEFORE | RESULT_AFTER |
-| `dr06_fill_uncorrectable`, first version | fail: 11 responses differ (chunks of the first sector), 19,136.2 us | |
-| `dr06_fill_uncorrectable` | | RESULT_DR06_AFTER |
+| `rv05_parity_fail_rebuild`, first version | fail: 2 responses differ (LLA 0x1310, whose fill met the 17 bit errors), 20,876.9 us simulated | fail: 6 injected failures never met a program, every response right, 22,697.3 us |
+| `rv05_parity_fail_rebuild` | fail: 2 responses differ (LLA 0x1310, chunks 0 and 1), 3 injected failures never met a program, 64 page programs (50 data), 20,073.7 us | fail: 2 responses differ (the same two chunks), every injected fault met, 120 page programs (99 data, 21 parity and pad) and 548 page reads, 33,751.0 us in 1,375 s |
+| `dr06_fill_uncorrectable`, first version | fail: 11 responses differ (chunks of the first sector), 19,136.2 us | not run |
+| `dr06_fill_uncorrectable` | not run | fail: 11 responses differ, 18,970.7 us in 845 s |
+
+In the after run the design's programs and page reads equal the model's (99 data lines, 15 parity and 6 pad lines, 548 sector reads), so each failing parity line sat where the generator put its fault, and the 49 live lines of the seven stripes were copied. The 17-bit read came at 17,488.8 us from die 0, block 0, page 2, the armed member of the third stripe, while its copy was filled. The before run programs no copies, so its later stripes sit at other pages and 3 of its faults met nothing. The after run takes about 2.9 ms a round against the model's 1 ms, most likely because the two fill contexts read the eight sectors of each copy one line at a time; this was not traced.
 
 Both new cases fail for one cause: the fill merges the beats of a sector before the sector's read status arrives, and nothing undoes the merge and the fold when the status is uncorrectable. In `rv05_parity_fail_rebuild` the copy's fill of the armed member meets the bad sector in the after run, and the partial store's fill meets it in the before run. The testbench's die model applies one armed error count to one page read, and a load reads a sector twice before it rebuilds it, so no load can bring a member of the failed stripe to a rebuild. Only a fill can, and the fill has this weakness. Both cases stay listed misses until the fill handles an uncorrectable sector. Two ways were considered and not built: mark the fill's bytes valid only when the sector's status is known, and fold the bad bytes out again through the rebuild's slot-read path when it is uncorrectable; or have the channel flag an uncorrectable sector on its data beats, since it holds the whole sector for correction before it sends it.
 
 ## Regression
 
-REGRESSION
+`bash tb/unit/buffer/run.sh` was not run as a whole, because it runs seven testbenches side by side. The core testbench was built alone from the same sources and options (`-DLPD=1`, seed 1), with parity lines now failing in its failure phase as well:
+
+| Run | Result |
+|---|---|
+| core testbench, full | 332,356 passed, 0 failed; 7 program failures, 1 of them a parity line; 21 reverse-word reads |
+| core testbench, `+failures` | 25,046 passed, 0 failed; 3 program failures, 1 of them a parity line |
+| `make pytest` | 86 passed in 82.5 s |
+| `gen_cases.py --check`, `gen_register_cases.py --check` | 23 and 5 passed |
+| `scripts/lint.sh` | pass |
+
+TOPLEVEL
 
 ## Not run or not checked
 
