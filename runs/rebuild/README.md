@@ -31,6 +31,8 @@ Both new cases fail for one cause: the fill merges the beats of a sector before 
 |---|---|
 | core testbench, full | 332,356 passed, 0 failed; 7 program failures, 1 of them a parity line; 21 reverse-word reads |
 | core testbench, `+failures` | 25,046 passed, 0 failed; 3 program failures, 1 of them a parity line |
+| core testbench, `+failures`, restage queue of 2 entries that is never read (planted in a copy of the RTL, not committed) | the new check fails, first at cycle 113,867 ("restage queue has room for a failed line"), then more; stopped after 100 s |
+| core testbench, full, restage queue of 2 entries read as usual (planted) | 332,356 passed, 0 failed: with at most one failure a stripe the queue never held more than two lines |
 | `make pytest` | 86 passed in 82.5 s |
 | `gen_cases.py --check`, `gen_register_cases.py --check` | 23 and 5 passed |
 | `scripts/lint.sh` | pass |
