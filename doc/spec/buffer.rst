@@ -546,7 +546,7 @@ Verification
 * that no bank RAM reads an address in the cycle it is written, and that no parity read meets a write of its accumulator beat.
 * that a core reset with ``pin_rst`` held low keeps the row pointers, the write sequence number, the erase slots and the row table, and that every erase slot that a core reset cut leaves Erasing afterwards.
 
-The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
+The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
 
 .. list-table:: Results
    :header-rows: 1
@@ -595,6 +595,8 @@ Each check was seen to fail on a planted fault in a copy of the RTL: the stripe 
 The same-cycle read check was seen to fail with the front's line read requested at S5 instead of S4, so that a store reads its beat in the cycle it writes it: 636 checks failed, 220 of them line reads of a beat being written (run 13 of the buffer's out-of-context record). The check of parity reads against accumulator writes has not been seen to fail.
 
 With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but its rewrites keep enough rows empty that no run reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is therefore exercised only by the top-level case ``dr10_log_wrap``, which with reclaim gets every store acknowledged but loops at its final ``wait_idle``: the same lines are copied again and again and the buffer never drains, most likely because the copies of a walk spread over stripes of both groups (run record reclaim).
+
+With the parity copy forward (commit ae20f46), the full core run for ``LINES_PER_DIE`` 1, seed 1, passes 332,356 checks with 7 program failures, one of them a parity line, and the ``+failures`` run 25,046 checks. The ``LINES_PER_DIE`` 2, small-die and Icarus runs were not repeated on it. The restage check was seen to fail on a planted queue of two entries that is never read.
 
 The erase checks were seen to fail on a planted fault: with a Used row taken for erase at a count of one instead of zero, the run on 16 blocks of 4 pages failed 11 checks (erased block holds no mapped line, read of a programmed page, load data).
 
