@@ -37,8 +37,21 @@ Both new cases fail for one cause: the fill merges the beats of a sector before 
 | `gen_cases.py --check`, `gen_register_cases.py --check` | 23 and 5 passed |
 | `scripts/lint.sh` | pass |
 
-TOPLEVEL
+Top-level cases on the RTL of `ae20f46` (`TB_BUILD=build/tb REUSE=1 tb/run_cases.sh verilator CASE...`, two cases at a time):
+
+| Case | Result | Simulated | Wall |
+|---|---|---|---|
+| smoke | pass, 15 checks | 8,654.3 us (as on `b16ca87`) | 301 s |
+| rv05_parity_prog_fail | pass, 15 checks; 13 data and 19 parity and pad lines against the model's 15 data lines in 3 stripes, because its flush is not held for acknowledgements | 8,978.0 us | 584 s |
+| dr06_prog_fail_open_stripe | pass, 15 checks | 14,752.6 us | 805 s |
+| dr06_flash_reset_during_program | pass, 15 checks | 15,729.4 us | 667 s |
+| rv01_late_prog_fail | pass, 15 checks | 14,570.4 us | 595 s |
+| short_mixed | SHORT_MIXED | | |
+| dr06_uncorrectable_open_stripe | DR06_UNC | | |
 
 ## Not run or not checked
 
-NOTRUN
+- `tb/unit/buffer/run.sh` as a whole (the stripe builder and selector testbenches, the core runs for `LINES_PER_DIE` 2, on small dies and under Icarus), because it runs seven testbenches side by side on a two-core share.
+- The other top-level cases, synthesis and place and route. The walk's new state and the flight entries' accumulator numbers (96 flip-flops) add logic to the scheduler, whose LUT count and timing were not measured.
+- The other weaknesses of the rebuild were not worked on: the fill of an uncorrectable sector (the cause of both failing cases), two failed members of one stripe recorded as lost, two fills waiting for rebuilds with both fill contexts busy, and the rate cost of a load's rebuild sealing its stripe.
+- The copy forward of a stripe whose line stays mapped behind an Open or older version, which makes the walk repeat, was not seen in a run; nor was a second parity failure while a walk is running, or a reclaim waiting for one.
