@@ -46,8 +46,8 @@ Top-level cases on the RTL of `ae20f46` (`TB_BUILD=build/tb REUSE=1 tb/run_cases
 | dr06_prog_fail_open_stripe | pass, 15 checks | 14,752.6 us | 805 s |
 | dr06_flash_reset_during_program | pass, 15 checks | 15,729.4 us | 667 s |
 | rv01_late_prog_fail | pass, 15 checks | 14,570.4 us | 595 s |
-| short_mixed | SHORT_MIXED | | |
-| dr06_uncorrectable_open_stripe | DR06_UNC | | |
+| short_mixed | pass, 15 checks | 14,413.0 us (as on `b2b2d98`) | 866 s |
+| dr06_uncorrectable_open_stripe | pass, 16 checks | 19,552.9 us | 978 s |
 
 ## Not run or not checked
 
