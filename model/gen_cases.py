@@ -542,6 +542,70 @@ def link_lost_last_request(case):
     case.drop()
     case.load(line_address(0xC20, 100))
     case.wait_acks()
+def next_stripe_position(case):
+    """Group, block and page of the model's next stripe, which the design also takes.
+
+    With the buffer idle, both designs give a new stripe to the group not used
+    last, at its next row position.
+    """
+    group = case.device._pick_group()
+    if group is None or group.block is None:
+        raise ValueError(f"{case.name}: the model has no row position ready")
+    return group.index, group.block, group.next_page
+
+
+def rv05_parity_fail_rebuild(case):
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups")
+    case.idle(750_000)
+    for round_index in range(7):
+        group, block, page = next_stripe_position(case)
+        parity_die = 8 * group + page % 8
+        case.comment(f"seven partial lines and a flush give a stripe at group {group}, block "
+                     f"{block}, page {page}, whose parity line on die {parity_die} fails program")
+        case.prog_fail(parity_die, block, page)
+        llas = [0x1300 + 8 * round_index + k for k in range(7)]
+        if round_index == 2:
+            channel = 0 if page % 8 != 0 else 1
+            member_die = 8 * group + channel
+            case.comment(f"the first data member (die {member_die}, LLA {llas[0]:#x}) reads "
+                         f"its next sector with 17 bit errors, so the fill of its copy meets an "
+                         f"uncorrectable sector while the failed stripe is copied forward")
+            case.bit_errors(member_die, 17)
+        for lla in llas:
+            write_line(case, lla, range(3))
+        case.comment("every line in the buffer before the flush, which would otherwise seal the "
+                     "stripe ahead of the last lines")
+        case.wait_acks()
+        case.flush()
+        case.wait_idle()
+        if round_index == 2:
+            case.comment("a partial store to that member and its fill")
+            case.store(line_address(llas[0], 40))
+            case.wait_acks()
+            case.flush()
+            case.wait_idle()
+    case.readback()
+
+
+def dr06_fill_uncorrectable(case):
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups")
+    case.idle(750_000)
+    case.comment("the model places the first line of the first stripe on die 1, block 0, "
+                 "page 0 (group 0, parity on channel 0), padded by the flush")
+    write_line(case, 0x1400)
+    case.wait_acks()
+    case.flush()
+    case.wait_idle()
+    case.comment("a partial store to the line, whose fill reads its first sector with 17 bit "
+                 "errors and must rebuild it from the stripe")
+    case.bit_errors(1, 17)
+    case.store(line_address(0x1400, 5))
+    case.store(line_address(0x1400, 70), mask=case.rng.getrandbits(64))
+    case.wait_acks()
+    case.flush()
+    case.wait_idle()
     case.readback()
 
 
@@ -594,6 +658,10 @@ CASES = [
      "a block boundary of each group", (), ()),
     ("link_lost_last_request", link_lost_last_request, "last store and last load of a burst "
      "lost on the wire with nothing behind them", (), ()),
+    ("rv05_parity_fail_rebuild", rv05_parity_fail_rebuild, "seven parity program failures, "
+     "one with an uncorrectable sector in a data member while it is copied forward", (), ()),
+    ("dr06_fill_uncorrectable", dr06_fill_uncorrectable, "partial store to a line whose fill "
+     "meets an uncorrectable sector of an entry not marked degraded", (), ()),
 ]
 
 

@@ -1,0 +1,57 @@
+# Parity program failure and rebuild weaknesses
+
+A parity line that failed program used to count as passed, so its stripe and accumulator were released at once and the stripe's data lines stayed on flash with no valid parity. The scheduler now keeps such a stripe active with its accumulator, and once every position is issued and every data line of it has its map swap answered, the reclaim walk reads that one row position (reverse word, then forward entry) and hands each live LLA to the tag stage as a copy. The walk repeats every 1,024 cycles until it finds no live line, and only then is the stripe released. A rebuild of a member in the meantime finds the stripe held and takes the parity from the accumulator. The restage queue is now 32 entries deep, one for each pending-program entry, and a failed line keeps its entry until the tag stage takes it, so the queue cannot overflow. The buffer testbench checks that no failed line meets a full queue.
+
+Every run below is `tb/run_cases.sh verilator CASE` under Verilator 5.046, on a machine shared with seven other engineers (load average 20 to 26 on 15 cores, 10 to 24 simulated us per wall second). "Before" is the RTL of commit `080f43e`, built into its own folder (`TB_BUILD=build/tb-base`). "After" is the RTL of commit `ae20f46`, which later commits of this branch do not change.
+
+## New cases
+
+`rv05_parity_fail_rebuild` makes seven stripes of seven partial lines, one after another, whose parity lines fail program. The generator takes each failing position from the model's next stripe (group not used last, at its next row position). In the third round the first data member (die 0) is armed with 17 bit errors, which the fill of its copy should meet while the stripe is copied forward, and a partial store to that line follows. `dr06_fill_uncorrectable` stores a complete line, flushes it into a padded stripe, arms 17 bit errors on its die and stores to it again, so its fill meets an uncorrectable sector of an entry that is not degraded.
+
+The first version of `rv05_parity_fail_rebuild` sent the flush right after the stores. The flush goes over the register bus and overtook the last stores on the link, so it sealed the first stripe after two of its seven lines, and the other five opened a stripe of group 1. From there the design's stripes differed from the model's and 6 of the 7 injected failures never met a program (die command trace with `+onfi_trace`). Each round now waits for its acknowledgements before the flush.
+
+## Results
+
+| Case | Before | After |
+|---|---|---|
+| `rv05_parity_fail_rebuild`, first version | fail: 2 responses differ (LLA 0x1310, whose fill met the 17 bit errors), 20,876.9 us simulated | fail: 6 injected failures never met a program, every response right, 22,697.3 us |
+| `rv05_parity_fail_rebuild` | fail: 2 responses differ (LLA 0x1310, chunks 0 and 1), 3 injected failures never met a program, 64 page programs (50 data), 20,073.7 us | fail: 2 responses differ (the same two chunks), every injected fault met, 120 page programs (99 data, 21 parity and pad) and 548 page reads, 33,751.0 us in 1,375 s |
+| `dr06_fill_uncorrectable`, first version | fail: 11 responses differ (chunks of the first sector), 19,136.2 us | not run |
+| `dr06_fill_uncorrectable` | not run | fail: 11 responses differ, 18,970.7 us in 845 s |
+
+In the after run the design's programs and page reads equal the model's (99 data lines, 15 parity and 6 pad lines, 548 sector reads), so each failing parity line sat where the generator put its fault, and the 49 live lines of the seven stripes were copied. The 17-bit read came at 17,488.8 us from die 0, block 0, page 2, the armed member of the third stripe, while its copy was filled. The before run programs no copies, so its later stripes sit at other pages and 3 of its faults met nothing. The after run takes about 2.9 ms a round against the model's 1 ms, most likely because the two fill contexts read the eight sectors of each copy one line at a time; this was not traced.
+
+Both new cases fail for one cause: the fill merges the beats of a sector before the sector's read status arrives, and nothing undoes the merge and the fold when the status is uncorrectable. In `rv05_parity_fail_rebuild` the copy's fill of the armed member meets the bad sector in the after run, and the partial store's fill meets it in the before run. The testbench's die model applies one armed error count to one page read, and a load reads a sector twice before it rebuilds it, so no load can bring a member of the failed stripe to a rebuild. Only a fill can, and the fill has this weakness. Both cases stay listed misses until the fill handles an uncorrectable sector. Two ways were considered and not built: mark the fill's bytes valid only when the sector's status is known, and fold the bad bytes out again through the rebuild's slot-read path when it is uncorrectable; or have the channel flag an uncorrectable sector on its data beats, since it holds the whole sector for correction before it sends it.
+
+## Regression
+
+`bash tb/unit/buffer/run.sh` was not run as a whole, because it runs seven testbenches side by side. The core testbench was built alone from the same sources and options (`-DLPD=1`, seed 1), with parity lines now failing in its failure phase as well:
+
+| Run | Result |
+|---|---|
+| core testbench, full | 332,356 passed, 0 failed; 7 program failures, 1 of them a parity line; 21 reverse-word reads |
+| core testbench, `+failures` | 25,046 passed, 0 failed; 3 program failures, 1 of them a parity line |
+| core testbench, `+failures`, restage queue of 2 entries that is never read (planted in a copy of the RTL, not committed) | the new check fails, first at cycle 113,867 ("restage queue has room for a failed line"), then more; stopped after 100 s |
+| core testbench, full, restage queue of 2 entries read as usual (planted) | 332,356 passed, 0 failed: with at most one failure a stripe the queue never held more than two lines |
+| `make pytest` | 86 passed in 82.5 s |
+| `gen_cases.py --check`, `gen_register_cases.py --check` | 23 and 5 passed |
+| `scripts/lint.sh` | pass |
+
+Top-level cases on the RTL of `ae20f46` (`TB_BUILD=build/tb REUSE=1 tb/run_cases.sh verilator CASE...`, two cases at a time):
+
+| Case | Result | Simulated | Wall |
+|---|---|---|---|
+| smoke | pass, 15 checks | 8,654.3 us (as on `b16ca87`) | 301 s |
+| rv05_parity_prog_fail | pass, 15 checks; 13 data and 19 parity and pad lines against the model's 15 data lines in 3 stripes, because its flush is not held for acknowledgements | 8,978.0 us | 584 s |
+| dr06_prog_fail_open_stripe | pass, 15 checks | 14,752.6 us | 805 s |
+| dr06_flash_reset_during_program | pass, 15 checks | 15,729.4 us | 667 s |
+| rv01_late_prog_fail | pass, 15 checks | 14,570.4 us | 595 s |
+| short_mixed | pass, 15 checks | 14,413.0 us (as on `b2b2d98`) | 866 s |
+| dr06_uncorrectable_open_stripe | pass, 16 checks | 19,552.9 us | 978 s |
+
+## Not run or not checked
+
+- `tb/unit/buffer/run.sh` as a whole (the stripe builder and selector testbenches, the core runs for `LINES_PER_DIE` 2, on small dies and under Icarus), because it runs seven testbenches side by side on a two-core share.
+- The other top-level cases, synthesis and place and route. The walk's new state and the flight entries' accumulator numbers (96 flip-flops) add logic to the scheduler, whose LUT count and timing were not measured.
+- The other weaknesses of the rebuild were not worked on: the fill of an uncorrectable sector (the cause of both failing cases), two failed members of one stripe recorded as lost, two fills waiting for rebuilds with both fill contexts busy, and the rate cost of a load's rebuild sealing its stripe.
+- The copy forward of a stripe whose line stays mapped behind an Open or older version, which makes the walk repeat, was not seen in a run; nor was a second parity failure while a walk is running, or a reclaim waiting for one.
