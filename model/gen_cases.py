@@ -542,6 +542,9 @@ def link_lost_last_request(case):
     case.drop()
     case.load(line_address(0xC20, 100))
     case.wait_acks()
+    case.readback()
+
+
 def next_stripe_position(case):
     """Group, block and page of the model's next stripe, which the design also takes.
 
