@@ -13,7 +13,7 @@ module onfi_channel #(
     input          flash_rst,
 
     input          cmd_valid,
-    output reg     cmd_ready,
+    output         cmd_ready,
     input  [2:0]   cmd_op,
     input          cmd_ce,
     input  [9:0]   cmd_block,
@@ -25,7 +25,7 @@ module onfi_channel #(
     input  [5:0]   cmd_id,
 
     input          wdata_valid,
-    output reg     wdata_ready,
+    output         wdata_ready,
     input  [127:0] wdata,
 
     output         rdata_valid,
@@ -40,7 +40,7 @@ module onfi_channel #(
     output reg [5:0] evt_id,
     output reg [7:0] evt_status,
 
-    output reg     chan_ready,
+    output         chan_ready,
 
     output [7:0]   pad_dq_out,
     output         pad_dq_oe,
@@ -70,11 +70,14 @@ module onfi_channel #(
     wire flash_side_rst, down_next;
     reg  flash_down;
 
+    // Keep stops Yosys from merging the eight channels' copies, which would
+    // leave one register driving every channel's bridge reset across the die.
     pc_reset_sync reset_flash_side (.clk(flash_clk), .arst(flash_rst || core_rst), .rst(flash_side_rst));
     pc_sync #(.WIDTH(1)) sync_down (.clk(core_clk), .rst(core_rst), .d(flash_side_rst), .q(down_next));
 
     // Take the flash reset a cycle after the synchronizer, so that the
     // registered readies below see its next value.
+    (* keep *)
     always @(posedge core_clk or posedge core_rst)
         if (core_rst)
             flash_down <= 1'b0;
@@ -90,7 +93,8 @@ module onfi_channel #(
     wire              cmdq_valid, cmdq_pop;
     wire [4:0]        cmdq_level;
     wire [CMD_W-1:0]  cmdq_word;
-    wire              cmd_accept = cmd_valid && cmd_ready;
+    wire              cmd_ready_here, wdata_ready_here;
+    wire              cmd_accept = cmd_valid && cmd_ready_here;
 
     pc_async_fifo #(.ADDR_W(4), .DATA_W(CMD_W), .BLOCK(0)) cmd_fifo (
         .wclk(core_clk), .wrst(core_bridge_rst), .wr_en(cmd_accept),
@@ -242,12 +246,12 @@ module onfi_channel #(
     );
 
     // write data, one 32-bit word a cycle, the beat taken with its last word
-    // and only while the registered ready is set
+    // and only while the ready is set
     wire wdata_take = wdata_valid && (owed != 14'd0) && !flash_down;
     assign wdq_push    = wdata_take && !discard && (mode == M_RUN) && !wdq_full &&
-                         (word_index != 2'd3 || wdata_ready);
+                         (word_index != 2'd3 || wdata_ready_here);
     assign wdq_word_in = wdata[32*word_index +: 32];
-    wire   beat_taken  = wdata_valid && wdata_ready;
+    wire   beat_taken  = wdata_valid && wdata_ready_here;
     wire   owes_more   = cmd_accept && (cmd_op == `PC_OP_PROGRAM) && !cmd_pad;
     wire [13:0] owed_step = owes_more ? (beat_taken ? 14'd511 : 14'd512) : {14{beat_taken}};
 
@@ -255,32 +259,54 @@ module onfi_channel #(
     wire       down_edge    = flash_down && !down_seen && (mode != M_INIT);
     wire       discard_next = down_edge ? (owed != 14'd0) :
                               discard && !(owed == 14'd0 || (owed == 14'd1 && beat_taken));
-    wire       still_owed    = owes_more || (owed > {13'd0, beat_taken});
+    wire [13:0] owed_next   = owed + owed_step;
     wire [1:0] word_next    = word_index + {1'b0, wdq_push};
     wire       run_next     = (mode == M_RUN) && !flash_down && !down_next && core_ready_sync;
 
-    // Register the readies toward the scheduler, set from the state of the
-    // next cycle. A FIFO level does not yet count a push of this cycle, so a
-    // ready needs room for two entries: one for that push and one for the
-    // push the ready allows. The flash side sets the rate, so the entry
-    // given up costs no throughput. The flash side's ready falls only with a
-    // flash reset, and a command taken in the cycle after it falls is lost
-    // and reported failed like those taken while the reset crosses.
-    // owed stays below 16384 - 512.
+    // Set the readies two cycles ahead of their use. Each is registered here
+    // and once more in the buffer-side stage, which clears it when the flash
+    // reset rises in between, so a ready never meets a flash reset at the
+    // port. A FIFO level does not yet count the pushes of this cycle and the
+    // next, so a ready needs room for three entries. The flash side sets the
+    // rate, so the entries given up cost no throughput.
+    reg  cmd_ready_early, wdata_ready_early, chan_ready_early;
+
+    // The beat is taken with its last word. That word is known to come in
+    // two cycles if it waits now for a ready not yet given, or if the third
+    // word is pushed next cycle: the beat stays valid until it is taken and
+    // room for three words covers the FIFO.
+    wire last_word_due  = (word_next == 2'd3) ? !wdata_ready_early : (word_next == 2'd2);
+    wire discard_stays  = owed_next > {13'd0, wdata_ready_early};
+
+    // owed stays below 16384 - 512 with two more programs taken.
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            cmd_ready   <= 1'b0;
-            wdata_ready <= 1'b0;
-            chan_ready  <= 1'b0;
+            cmd_ready_early   <= 1'b0;
+            wdata_ready_early <= 1'b0;
+            chan_ready_early  <= 1'b0;
         end else begin
-            cmd_ready   <= run_next && (cmdq_level <= 5'd14) && (rid_level <= 5'd14) && !discard_next &&
-                           (owes_more ? (owed[13:9] < 5'b11110) : (owed[13:9] != 5'b11111));
-            wdata_ready <= still_owed && !down_next &&
-                           (discard_next || ((mode == M_RUN) && !flash_down && (wdq_level <= 5'd14) &&
-                                             (word_next == 2'd3)));
-            chan_ready  <= run_next;
+            cmd_ready_early   <= run_next && (cmdq_level <= 5'd13) && (rid_level <= 5'd13) && !discard_next &&
+                                 (owes_more ? (owed[13:9] < 5'd29) : (owed[13:9] < 5'd30));
+            wdata_ready_early <= !down_next &&
+                                 (discard_next ? discard_stays :
+                                                 (mode == M_RUN) && !flash_down && (wdq_level <= 5'd13) && last_word_due);
+            chan_ready_early  <= run_next;
         end
     end
+
+    // The buffer's copy is placed beside its command choice. The channel
+    // takes commands and beats on its own copy, so that its bookkeeping does
+    // not wait for a ready from across the die.
+    onfi_ready_stage #(.WIDTH(3)) buffer_side (
+        .clk(core_clk), .rst(core_rst), .flash_down_next(down_next),
+        .early({cmd_ready_early, wdata_ready_early, chan_ready_early}),
+        .ready({cmd_ready, wdata_ready, chan_ready})
+    );
+    onfi_ready_stage #(.WIDTH(2)) channel_side (
+        .clk(core_clk), .rst(core_rst), .flash_down_next(down_next),
+        .early({cmd_ready_early, wdata_ready_early}),
+        .ready({cmd_ready_here, wdata_ready_here})
+    );
 
     // read data: four words a beat, a sector held until its event is taken
     wire   fill_ok = !beat_valid && !sector_done && (mode == M_RUN);
