@@ -19,6 +19,12 @@ REGIONS = {
     # transmit region the placer still drew its first stage up to 2.5 ns from the second
     "tx_status_sync": ((110, 20, 113, 23), ("core.link.sync_tx_status.",)),
 
+    # The channels' readies, registered a second time beside the scheduler's command
+    # choice, so the route across the die ends at a flip-flop and not in that choice.
+    # Yosys names these registers after the nets they drive, so they are found by
+    # their floorplan_region attribute.
+    "ready_stage": ((56, 50, 59, 53), ()),
+
     # SDRAM controller, map cache, USB bridge and trace readout beside banks 3 and 4
     "sdram": ((92, 42, 125, 93), ("core.sdram.", "core.map.", "core.usb.", "core.trace.readout_fifo.")),
 }
@@ -29,7 +35,8 @@ for region, ((x0, y0, x1, y1), prefixes) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     count = 0
     for name, cell in ctx.cells:
-        if cell.type in KINDS and name.startswith(prefixes):
+        marked = "floorplan_region" in cell.attrs and str(cell.attrs["floorplan_region"]) == region
+        if cell.type in KINDS and (marked or (prefixes and name.startswith(prefixes))):
             ctx.constrainCellToRegion(name, region)
             count += 1
     if count == 0:

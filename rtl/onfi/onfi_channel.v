@@ -93,7 +93,7 @@ module onfi_channel #(
     wire              cmdq_valid, cmdq_pop;
     wire [4:0]        cmdq_level;
     wire [CMD_W-1:0]  cmdq_word;
-    wire              cmd_ready_here, wdata_ready_here;
+    reg               cmd_ready_here, wdata_ready_here;
     wire              cmd_accept = cmd_valid && cmd_ready_here;
 
     pc_async_fifo #(.ADDR_W(4), .DATA_W(CMD_W), .BLOCK(0)) cmd_fifo (
@@ -297,16 +297,18 @@ module onfi_channel #(
     // The buffer's copy is placed beside its command choice. The channel
     // takes commands and beats on its own copy, so that its bookkeeping does
     // not wait for a ready from across the die.
-    onfi_ready_stage #(.WIDTH(3)) buffer_side (
+    onfi_ready_stage buffer_side (
         .clk(core_clk), .rst(core_rst), .flash_down_next(down_next),
         .early({cmd_ready_early, wdata_ready_early, chan_ready_early}),
         .ready({cmd_ready, wdata_ready, chan_ready})
     );
-    onfi_ready_stage #(.WIDTH(2)) channel_side (
-        .clk(core_clk), .rst(core_rst), .flash_down_next(down_next),
-        .early({cmd_ready_early, wdata_ready_early}),
-        .ready({cmd_ready_here, wdata_ready_here})
-    );
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            {cmd_ready_here, wdata_ready_here} <= 2'b00;
+        else
+            {cmd_ready_here, wdata_ready_here} <= {cmd_ready_early, wdata_ready_early} & {2{!down_next}};
 
     // read data: four words a beat, a sector held until its event is taken
     wire   fill_ok = !beat_valid && !sector_done && (mode == M_RUN);

@@ -9,6 +9,9 @@ module pc_reset_sync (
     (* async_reg = "true" *)
     reg [1:0] hold;
 
+    // Keep every copy, so that units whose synchronizers see the same input
+    // each have their own chain beside them.
+    (* keep *)
     always @(posedge clk or posedge arst) begin
         if (arst)
             hold <= 2'b11;

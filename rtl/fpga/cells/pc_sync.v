@@ -13,6 +13,9 @@ module pc_sync #(
     (* async_reg = "true" *)
     reg [WIDTH*STAGES-1:0] chain;
 
+    // Keep every copy, so that units whose synchronizers see the same input
+    // each have their own chain beside them.
+    (* keep *)
     always @(posedge clk or posedge rst) begin
         if (rst)
             chain <= {WIDTH*STAGES{1'b0}};
