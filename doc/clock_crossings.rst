@@ -1,7 +1,7 @@
 Clock crossings
 ===============
 
-The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``flash_capture_clk``, ``rx_sclk``, ``tx_sclk`` and ``sdram_clk``) and one that it receives from the USB bridge (``usb_clk``). The edge clocks ``rx_eclk`` and ``tx_eclk`` drive only the I/O gearing of their word clocks, and ``sdram_pin_clk`` drives only the ODDRX1F that forwards the SDRAM clock. Every path between two of the others goes through one of the structures below. Each is built from the wrapper cells ``pc_sync`` and ``pc_reset_sync``, or from ``pc_async_fifo`` and the link's ``link_gray_cross`` and ``link_mailbox`` on top of them. The two trace FIFOs are built in ``trace_capture`` from ``pc_ram_2p`` and ``pc_sync`` with the same Gray pointers and instance names as ``pc_async_fifo``. The reset synchronizer of each channel's pin layer (``capture_hold`` in ``onfi_io``) is written out in place, with the same two stages as ``pc_reset_sync`` and a keep attribute, because Yosys would otherwise merge the eight copies, whose inputs are the same, into one.
+The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``flash_capture_clk``, ``rx_sclk``, ``tx_sclk`` and ``sdram_clk``) and one that it receives from the USB bridge (``usb_clk``). The edge clocks ``rx_eclk`` and ``tx_eclk`` drive only the I/O gearing of their word clocks, and ``sdram_pin_clk`` drives only the ODDRX1F that forwards the SDRAM clock. Every path between two of the others goes through one of the structures below. Each is built from the wrapper cells ``pc_sync`` and ``pc_reset_sync``, or from ``pc_async_fifo`` and the link's ``link_gray_cross`` and ``link_mailbox`` on top of them. The two trace FIFOs are built in ``trace_capture`` from ``pc_ram_2p`` and ``pc_sync`` with the same Gray pointers and instance names as ``pc_async_fifo``. The reset synchronizer of each channel's pin layer (``capture_hold`` in ``onfi_io``) is written out in place, with the same two stages as ``pc_reset_sync``. The registers of ``pc_sync``, ``pc_reset_sync`` and ``capture_hold`` carry a keep attribute, because Yosys would otherwise merge copies whose inputs are the same, such as the eight channels' synchronizers of the flash reset, into one register that drives every channel across the die.
 
 .. list-table:: Clocks as the netlist names them
    :header-rows: 1
@@ -73,7 +73,7 @@ Quasi-static register and asynchronous set
 Crossing list
 -------------
 
-``scripts/check_cdc.py`` reads the table below. The Instance column gives the instance path in the synthesized netlist, with ``[*]`` for a generate index. A second name in that column is the name Yosys gives a register that has lost its own. Count is the number of instances that must carry a crossing. For a reset synchronizer the source may be any domain. The eight channels' ``reset_flash_side`` and ``sync_down`` have the same inputs, so Yosys merges them into the copy of channel 0, and the count is 1.
+``scripts/check_cdc.py`` reads the table below. The Instance column gives the instance path in the synthesized netlist, with ``[*]`` for a generate index. A second name in that column is the name Yosys gives a register that has lost its own. Count is the number of instances that must carry a crossing. For a reset synchronizer the source may be any domain.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -253,7 +253,7 @@ Crossing list
      - two-flop synchronizer
      - restart flag, drained
    * - ``core.g_channel[*].chan.sync_down``
-     - 1
+     - 8
      - flash_clk
      - core_clk
      - two-flop synchronizer
@@ -373,7 +373,7 @@ Crossing list
      - reset synchronizer
      - pin reset for the register bus
    * - ``core.g_channel[*].chan.reset_flash_side``
-     - 1
+     - 8
      - any
      - flash_clk
      - reset synchronizer
@@ -445,7 +445,7 @@ nextpnr does not time paths between two clocks. It reports the longest routed pa
    * - any other, or none that the netlist shows
      - the shorter period of the two clocks
 
-A reset synchronizer samples its input on two stages, so its input may change at any time. The bound of one destination period keeps its release two or three destination cycles after the source reset is released, which the ONFI pin layer relies on (below). Because every path of a pair is at most its figure, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``). Where the report has none, the check says so and fails. The first stage resolves for the destination period less that delay, and the check keeps three quarters of the period for it, so the limit is a quarter of the destination period (2.0 ns at ``rx_sclk`` and ``tx_sclk``, 4.55 ns at ``core_clk``).
+A reset synchronizer samples its input on two stages, so its input may change at any time. The bound of one destination period keeps its release two or three destination cycles after the source reset is released, which the ONFI pin layer relies on (below). Because every path of a pair is at most its figure, the skew across the bits of a Gray pointer is also below the bound. The delay from the first to the second stage of a synchronizer lies inside one clock and needs nextpnr's detailed net timings (``--detailed-timing-report``). Where the report has none, the check says so and fails. The first stage resolves for the destination period less that delay, and the check keeps three quarters of the period for it, so the limit is a quarter of the destination period (2.0 ns at ``rx_sclk`` and ``tx_sclk``, 4.55 ns at ``core_clk``). Every stage of a reset synchronizer is set by its input, and the release passes from one stage to the next like a data bit, so the same limit applies to the net between two stages of one reset synchronizer. The check fails when a listed reset synchronizer has no such net in the detailed net timings.
 
 Multicycle and false paths
 --------------------------
@@ -464,4 +464,4 @@ Running the check
    python3 scripts/check_cdc.py build/synth/pocono_top.json --routed build/pnr/seed1
    python3 scripts/check_cdc.py build/synth/pocono_top.json --routed build/pnr/seed1 --self-test
 
-The check fails on a crossing that the table does not list, on a listed instance that is missing or present a different number of times, on a routed delay over its bound, and on a missing routed run or report section. The self-test runs the check on copies of the inputs with one planted fault each (a row removed, a count changed, a delay raised over its bound, the delays removed, the routing removed) and fails unless every fault adds a problem of its kind.
+The check fails on a crossing that the table does not list, on a listed instance that is missing or present a different number of times, on a routed delay over its bound, on a stage to stage delay over its limit, and on a missing routed run or report section. The self-test runs the check on copies of the inputs with one planted fault each (a row removed, a count changed, a delay raised over its bound, the delays removed, the routing removed, the stage limit of data and of reset synchronizers cut to a tenth) and fails unless every fault adds a problem of its kind.

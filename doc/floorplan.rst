@@ -36,7 +36,7 @@ The combining buffer, stripe builder, selector and scheduler fill the middle of 
 Placement constraints
 ---------------------
 
-nextpnr places the design with its static placer and runs ``constraints/floorplan.py`` before placement. The script gives three interface domains a region beside their pads, and one synchronizer a box of its own:
+nextpnr places the design with its static placer and runs ``constraints/floorplan.py`` before placement. The script gives three interface domains a region beside their pads, and one synchronizer and the channels' ready stages a box of their own:
 
 .. list-table::
    :header-rows: 1
@@ -57,12 +57,16 @@ nextpnr places the design with its static placer and runs ``constraints/floorpla
      - 110 to 113
      - 20 to 23
      - ``core.link.sync_tx_status.``
+   * - ``ready_stage``
+     - 56 to 59
+     - 50 to 53
+     - ``core.g_channel[0..7].chan.buffer_side.``
    * - ``sdram``
      - 92 to 125
      - 42 to 93
      - ``core.sdram.``, ``core.map.``, ``core.usb.``, ``core.trace.readout_fifo.``
 
-Without the regions the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the ingress FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). With them, rx_sclk, tx_sclk and sdram_clk met their targets after routing and router2 converged without the rise in overuse seen on other placements (runs/pnr, run 13). A synchronizer's first stage is drawn toward its source, so the synchronizers into the link's word clocks are kept with their destination domain. ``sync_tx_status``, whose sources sit beside the receive pads, still had its first stage up to 2.5 ns from the second within the transmit region (run 17), hence its own box. Only logic cells and block RAMs are constrained, because pads, PLLs, edge clocks and gearing cells keep the sites the LPF and the packer give them. Every other unit is placed freely. The script fails if a region matches no cell.
+Without the regions the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the ingress FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). With them, rx_sclk, tx_sclk and sdram_clk met their targets after routing and router2 converged without the rise in overuse seen on other placements (runs/pnr, run 13). A synchronizer's first stage is drawn toward its source, so the synchronizers into the link's word clocks are kept with their destination domain. ``sync_tx_status``, whose sources sit beside the receive pads, still had its first stage up to 2.5 ns from the second within the transmit region (run 17), hence its own box. Each channel registers its ``cmd_ready``, ``wdata_ready`` and ``chan_ready`` a second time in ``buffer_side``, whose 24 flip-flops are kept beside the scheduler's command choice, so the route from the channel across the die ends at a flip-flop and the choice starts from one next to it. Only logic cells and block RAMs are constrained, because pads, PLLs, edge clocks and gearing cells keep the sites the LPF and the packer give them. Every other unit is placed freely. The script fails if a region matches no cell.
 
 Placed result
 -------------

@@ -3,8 +3,8 @@
 #
 # --self-test plants one fault at a time in copies of the crossing list and
 # of the routed log (a missing row, a wrong count, a delay over its bound, no
-# delays, no routing, a tight stage limit) and fails unless the check reports
-# each.
+# delays, no routing, a tight stage limit for data and reset synchronizers)
+# and fails unless the check reports each.
 
 import argparse
 import json
@@ -470,6 +470,7 @@ def run_check(netlist_path, doc_path, routed, stage_share, say, loaded=None):
     # find every crossing at a clocked input, with the types at each clock edge pair
     register_of = {}
     crossings = defaultdict(set)
+    reset_stages = defaultdict(lambda: defaultdict(set))
     edge_types = defaultdict(set)
     unlisted = []
     for cell_name, cell in netlist.cells.items():
@@ -498,6 +499,8 @@ def run_check(netlist_path, doc_path, routed, stage_share, say, loaded=None):
                         continue
                     row["matches"].add(instance)
                     crossings[id(row)].add((cell_name, port, in_bit))
+                    if row["type"] == "reset":
+                        reset_stages[id(row)][instance].add(cell_name)
 
         # a block RAM with two port clocks is a crossing of its own
         if cell["type"] == "DP16KD":
@@ -642,6 +645,33 @@ def run_check(netlist_path, doc_path, routed, stage_share, say, loaded=None):
     for _, delay, limit, first, second in stages:
         if delay > limit:
             problems.append(f"first to second stage delay {delay:.2f} ns of {first} over its limit {limit:.2f} ns")
+
+    # Every stage of a reset synchronizer is set by its input, and the
+    # release passes from one stage to the next, so the net between two
+    # stages of one instance is bounded like a data synchronizer's.
+    sinks_of = defaultdict(list)
+    for (driver, sink), delay in delays.items():
+        sinks_of[driver].append((sink, delay))
+    reset_measured = []
+    for row in rows:
+        for instance, cells in sorted(reset_stages[id(row)].items()):
+            found = []
+            for cell_name in cells:
+                clock = netlist.clock_of(netlist.bit(cell_name, "CLK"))
+                limit = stage_share * PERIOD_NS.get(clock, min(PERIOD_NS.values()))
+                for sink, delay in sinks_of.get(cell_name, []):
+                    if sink in cells and sink != cell_name:
+                        found.append((delay / limit, delay, limit, register_of[cell_name], register_of[sink]))
+            if not found:
+                problems.append(f"reset synchronizer {instance}: no stage to stage net in the detailed net timings")
+            reset_measured.extend(found)
+    reset_measured.sort(reverse=True)
+    say(f"reset synchronizer stages measured: {len(reset_measured)}")
+    for _, delay, limit, first, second in reset_measured[:5]:
+        say(f"reset stage {first} -> {second}: {delay:.2f} ns, limit {limit:.2f} ns")
+    for _, delay, limit, first, second in reset_measured:
+        if delay > limit:
+            problems.append(f"reset synchronizer stage delay {delay:.2f} ns of {first} over its limit {limit:.2f} ns")
     return problems
 
 
@@ -673,6 +703,7 @@ def self_test(args):
         ("log of a run stopped before routing", doc,
          re.sub(r"Router2 time|Finished routing|Routing complete", "Stopped", log), "no completed routing"),
         ("first to second stage limit a tenth of its share", doc, log, "first to second stage delay"),
+        ("reset synchronizer stage limit a tenth of its share", doc, log, "reset synchronizer stage delay"),
     ]
     failed = 0
     with tempfile.TemporaryDirectory() as work:
