@@ -403,3 +403,43 @@ seed 1  2.37 ns  g_channel[6].chan.run_next -> buffer.reads.rq_next -> sched cmd
 ```
 
 `make cdc SEED=1`: all listed crossings found, every bound met, no unlisted crossing (`check_cdc: pass, 0 problems`). `make bitstream SEED=1`: `ecppack --compress` exit 0. `placement_run20.png` is seed 1's placement (`scripts/placement_png.py`).
+
+## Run 21: channel readies registered again beside the scheduler, one reset synchronizer per channel
+
+Input: commit 6432c66 on top of commit 080f43e (RTL of commit b16ca87). Each channel sets `cmd_ready`, `wdata_ready` and `chan_ready` two cycles ahead and registers them a second time in `buffer_side` (`rtl/onfi/onfi_ready_stage.v`), whose 24 flip-flops `constraints/floorplan.py` keeps in a box of 4 x 4 tiles (columns 56 to 59, rows 50 to 53) by their `floorplan_region` attribute. Yosys names these registers after the nets they drive (`run_next_TRELLIS_FF_DI_Q_...`), so a name prefix found none of them, and the first start of this run stopped in the floorplan script. The stage clears the readies when the flash reset reaches the core side, so a ready never meets that cycle. The channel keeps its own copy for its bookkeeping, so no path inside the channel starts from across the die. Every ready keeps room for three FIFO entries. `pc_sync`, `pc_reset_sync` and `flash_down` carry keep, so the netlist holds 8 copies each of `reset_flash_side`, `sync_down` and `flash_down` where commit b16ca87 held one.
+
+| Synthesis | Commit b16ca87 (run 20) | Commit 6432c66 |
+|---|---|---|
+| LUT4 | 40,142 | 40,038 |
+| CCU2C | 2,234 | 2,345 |
+| LUT equivalents | 44,610 | 44,728 |
+| flip-flops | 32,293 | 32,379 |
+| block RAMs | 138 | 138 |
+
+`make pnr SEED=N`, seeds 1 to 3 side by side and seed 4 after the cases below, at a machine load of about 25. Placement estimates of core_clk were 60.34, 61.49 and 55.16 MHz on seeds 1, 2 and 4.
+
+| Clock | Target MHz | Run 20 seed 1 | Run 20 seed 4 | Run 21 seed 2 |
+|---|---|---|---|---|
+| core_clk | 55 | 63.23 | 60.62 | 56.61 |
+| rx_sclk | 125 | 152.25 | 164.74 | 154.01 |
+| tx_sclk | 125 | 150.60 | 125.66 | 145.52 |
+| sdram_clk | 100 | 125.68 | 120.48 | 117.63 |
+| flash_clk | 50 | 61.44 | 62.82 | 65.07 |
+| flash_clk_capture | 50 | 160.36 | 156.10 | 146.76 |
+| usb_clk | 60 | 94.69 | 95.56 | 90.64 |
+| core_clk slack, failing endpoints | | 2.37 ns, 0 | 1.69 ns, 0 | 0.52 ns, 0 |
+| router2 iterations, nextpnr time | | 88, 1,045 s | 104, 1,164 s | 182, 2,784 s |
+
+Seed 2 met every clock with no hold violation and nextpnr exit 0; its router2 held one overused wire from iteration 130 to 181. The channel readies no longer make the worst paths. Every core_clk endpoint within 1.5 ns lies in the read beat capture of the buffer's loads, from `cap_pseudo_q` through the channel pick (`ch_pick`, `cap_next`) into the queue entries' load enables, with one net of 7.06 ns from `cap_pseudo_q`, a flip-flop 6 tiles from its first load. The worst path from the stage runs from channel 7's `chan_ready` copy into the enables of the command registers at 2.20 ns, and the event path (channel 7's `evt_valid` into the event pick) at 1.83 ns:
+
+```
+run 21 seed 2  0.52 ns  reads.cap_pseudo_q -> cap_q -> ch_pick -> cap_next -> entry[1].copy[1].load   24 pins
+run 21 seed 2  1.83 ns  g_channel[7].chan.evt_valid -> sched ev_id
+run 21 seed 2  2.20 ns  g_channel[7] buffer_side chan_ready -> sched cmd_page, cmd_spare enables      20 pins
+```
+
+Of the 24 stage flip-flops, 19 were placed in the box on seeds 1 and 2 and 16 on seed 4. The channels' `cmd_ready` copies of channels 0 to 4 lay up to 5 tiles outside, which nextpnr allowed although the region constrains them. The 184 loads of the stage sit around column 49, row 68 (10 to 90 percent in columns 43 to 56, rows 55 to 73), so the box lies at the upper right edge of its loads.
+
+The crossing check on seed 2 passed (`scripts/check_cdc.py`, 55 listed crossings, `reset_flash_side` and `sync_down` found 8 times each), and it now measures the stage to stage net of every reset synchronizer: 35 of the 35 listed instances, worst 1.19 ns against 2.00 ns (`core.link.reset_rx`). Its self-test caught all 7 planted faults, the new one with "reset synchronizer stage delay 1.59 ns of g_onfi_io[5].io.capture_hold[0] over its limit 0.50 ns". The crossing list of commit b16ca87 fails on the new netlist with "8 instances carry a crossing, the list says 1" for both rows.
+
+The ONFI unit testbenches passed on commit 6432c66 (7 passed, no registered ready set while the channel could not take it, 8,704 write beats at each corner). With a planted fault that kept the write-data ready set after its beat was taken, the channel testbench failed with 1,739 early readies at each corner and 1,761 under Icarus. `smoke` and `dr05_burst_rate` (400.0 MB/s) passed on commit 6432c66, and `short_mixed` and `rate_sustained` (308.1 MB/s over 96 data lines in 2,552.9 us, against 308.0 MB/s and 2,553.0 us on commit b16ca87) on commit 851f661, whose readies have the same values in every cycle.
