@@ -430,7 +430,7 @@ Input: commit 6432c66 on top of commit 080f43e (RTL of commit b16ca87). Each cha
 | core_clk slack, failing endpoints | | 2.37 ns, 0 | 1.69 ns, 0 | 0.52 ns, 0 |
 | router2 iterations, nextpnr time | | 88, 1,045 s | 104, 1,164 s | 182, 2,784 s |
 
-Seed 2 met every clock with no hold violation and nextpnr exit 0; its router2 held one overused wire from iteration 130 to 181. The channel readies no longer make the worst paths. Every core_clk endpoint within 1.5 ns lies in the read beat capture of the buffer's loads, from `cap_pseudo_q` through the channel pick (`ch_pick`, `cap_next`) into the queue entries' load enables, with one net of 7.06 ns from `cap_pseudo_q`, a flip-flop 6 tiles from its first load. The worst path from the stage runs from channel 7's `chan_ready` copy into the enables of the command registers at 2.20 ns, and the event path (channel 7's `evt_valid` into the event pick) at 1.83 ns:
+Seed 2 met every clock with no hold violation and nextpnr exit 0; its router2 held one overused wire from iteration 130 to 181. The other three seeds did not route. Seed 1's overuse fell to 149 at iteration 58 and rose to 1,410 at 121, and seed 4's fell to 430 at iteration 30 and rose to 2,210 at 61, both with timing failures among the rip-ups; seed 3 was still in the placer's strict legalisation more than an hour after its start. All three were stopped to end the run, before the two-hour limit of `scripts/pnr.sh`. Routability is therefore no better than in run 20 (2 of 4 seeds routed there), and the aim of three seeds meeting every clock with router2 converging on all four is not reached. The wire length after placement was 341,393, 339,561 and 352,342 on seeds 1, 2 and 4, against 333,988 to 339,027 in runs 18 and 19, and overuse at router2 iteration 10 was 1,828 on seed 2 and 2,931 on seed 4 (1,751 and 1,536 in run 18). No run separates the stage, its box and the kept synchronizers, so the cause of the divergence is open. The channel readies no longer make the worst paths. Every core_clk endpoint within 1.5 ns lies in the read beat capture of the buffer's loads, from `cap_pseudo_q` through the channel pick (`ch_pick`, `cap_next`) into the queue entries' load enables, with one net of 7.06 ns from `cap_pseudo_q`, a flip-flop 6 tiles from its first load. The worst path from the stage runs from channel 7's `chan_ready` copy into the enables of the command registers at 2.20 ns, and the event path (channel 7's `evt_valid` into the event pick) at 1.83 ns:
 
 ```
 run 21 seed 2  0.52 ns  reads.cap_pseudo_q -> cap_q -> ch_pick -> cap_next -> entry[1].copy[1].load   24 pins
@@ -442,4 +442,6 @@ Of the 24 stage flip-flops, 19 were placed in the box on seeds 1 and 2 and 16 on
 
 The crossing check on seed 2 passed (`scripts/check_cdc.py`, 55 listed crossings, `reset_flash_side` and `sync_down` found 8 times each), and it now measures the stage to stage net of every reset synchronizer: 35 of the 35 listed instances, worst 1.19 ns against 2.00 ns (`core.link.reset_rx`). Its self-test caught all 7 planted faults, the new one with "reset synchronizer stage delay 1.59 ns of g_onfi_io[5].io.capture_hold[0] over its limit 0.50 ns". The crossing list of commit b16ca87 fails on the new netlist with "8 instances carry a crossing, the list says 1" for both rows.
 
-The ONFI unit testbenches passed on commit 6432c66 (7 passed, no registered ready set while the channel could not take it, 8,704 write beats at each corner). With a planted fault that kept the write-data ready set after its beat was taken, the channel testbench failed with 1,739 early readies at each corner and 1,761 under Icarus. `smoke` and `dr05_burst_rate` (400.0 MB/s) passed on commit 6432c66, and `short_mixed` and `rate_sustained` (308.1 MB/s over 96 data lines in 2,552.9 us, against 308.0 MB/s and 2,553.0 us on commit b16ca87) on commit 851f661, whose readies have the same values in every cycle.
+The ONFI unit testbenches passed on commit 6432c66 (7 passed, no registered ready set while the channel could not take it, 8,704 write beats at each corner). With a planted fault that kept the write-data ready set after its beat was taken, the channel testbench failed with 1,739 early readies at each corner and 1,761 under Icarus. `smoke`, `short_mixed`, `dr05_burst_rate` (400.0 MB/s into the buffer) and `rate_sustained` (308.1 MB/s over 96 data lines in 2,552.9 us, against 308.0 MB/s and 2,553.0 us on commit b16ca87) passed on commit 6432c66 under Verilator, and the same four on commit 851f661 with the same figures.
+
+The worst path of seed 2 starts at `cap_pseudo_q` in the buffer's loads, a flip-flop with 154 loads that selects the 128-bit capture data and also steers the channel pick, so a copy for the pick alone is the likely next step. Not run: seeds other than 1 to 4, the netlist and four-state runs, the bitstream, and the out-of-context runs.
