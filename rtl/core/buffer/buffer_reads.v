@@ -356,6 +356,10 @@ module buffer_reads #(
     // the entry enables come from flip-flops. A beat is picked only while an
     // entry is sure to be free without counting the takes of this cycle.
     reg          cap_q, cap_pseudo_q;
+
+    // Copy of cap_pseudo_q for the 128-bit capture mux and the entry fields,
+    // kept apart so that the pick and the entry enables see a short net.
+    (* keep *) reg cap_pseudo_data_q;
     reg  [2:0]   cap_ch_q;
     reg  [1:0]   cap_entry_q;
     reg  [1:0]   q_valid;
@@ -398,10 +402,10 @@ module buffer_reads #(
     wire [5:0]   rb_client_id = rb_load ? {`ID_LOAD, 1'b0, rb_client} : {`ID_FILL, 1'b0, rb_client};
 
     // capture the picked beat into its entry
-    wire [5:0]   cap_id    = cap_pseudo_q ? (rb_deliver ? rb_client_id : {`ID_LOAD, 1'b1, rbo_beat[8:6]})
+    wire [5:0]   cap_id    = cap_pseudo_data_q ? (rb_deliver ? rb_client_id : {`ID_LOAD, 1'b1, rbo_beat[8:6]})
                                           : rdata_id[6*cap_ch_q +: 6];
-    wire [127:0] cap_data  = cap_pseudo_q ? rbo_data : rdata[128*cap_ch_q +: 128];
-    wire [5:0]   cap_index = cap_pseudo_q ? rbo_beat[5:0] : rd_count[6*cap_ch_q +: 6];
+    wire [127:0] cap_data  = cap_pseudo_data_q ? rbo_data : rdata[128*cap_ch_q +: 128];
+    wire [5:0]   cap_index = cap_pseudo_data_q ? rbo_beat[5:0] : rd_count[6*cap_ch_q +: 6];
     // Keep four copies of each entry enable, one for each quarter of the data,
     // so that no copy drives more than about 32 flip-flops. Each copy has a
     // process of its own with keep, or Yosys merges them.
@@ -431,10 +435,10 @@ module buffer_reads #(
             if (cap_load[4*qe]) begin
                 q_id[6*qe +: 6]       <= cap_id;
                 q_index[6*qe +: 6]    <= cap_index;
-                q_last[qe]            <= cap_pseudo_q ? &rbo_beat[5:0] : rdata_last[cap_ch_q];
-                q_cut[qe]             <= !cap_pseudo_q && !chan_ready[cap_ch_q];
-                q_pseudo[qe]          <= cap_pseudo_q;
-                q_src[qe]             <= cap_pseudo_q && !rb_deliver && !rbx_par;
+                q_last[qe]            <= cap_pseudo_data_q ? &rbo_beat[5:0] : rdata_last[cap_ch_q];
+                q_cut[qe]             <= !cap_pseudo_data_q && !chan_ready[cap_ch_q];
+                q_pseudo[qe]          <= cap_pseudo_data_q;
+                q_src[qe]             <= cap_pseudo_data_q && !rb_deliver && !rbx_par;
             end
         end
 
@@ -863,6 +867,7 @@ module buffer_reads #(
             lc_rb        <= {LOADS{1'b0}};
             cap_q        <= 1'b0;
             cap_pseudo_q <= 1'b0;
+            cap_pseudo_data_q <= 1'b0;
             cap_ch_q     <= 3'd0;
             cap_entry_q  <= 2'd0;
             q_valid      <= 2'd0;
@@ -1113,6 +1118,7 @@ module buffer_reads #(
             // channel beats: pick a cycle ahead, capture, take from the head
             cap_q        <= cap_next;
             cap_pseudo_q <= !ch_sel;
+            cap_pseudo_data_q <= !ch_sel;
             cap_ch_q     <= ch_pick;
             cap_entry_q  <= cap_next ? (q_wp ^ cap_q ? 2'b10 : 2'b01) : 2'b00;
             if (cap_next && ch_sel)
