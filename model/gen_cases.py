@@ -530,6 +530,44 @@ def bch_error_counts(case):
     case.readback()
 
 
+def dr04_loads_during_erase(case):
+    rng = case.rng
+    groups = case.device.groups
+    chunks = (0, 41, 86, 127)
+
+    def stripe(first, targets, loads):
+        for lla in range(first, first + 7):
+            write_line(case, lla, chunks)
+            for _ in range(loads):
+                case.load(line_address(rng.choice(targets), rng.choice(chunks)))
+        case.wait_acks()
+        case.flush()
+
+    wait_until_ready(case)
+    case.comment("dies of 8 blocks of 4 pages: a row holds four stripes of each group, and "
+                 "group 1 starts at page 2")
+    case.comment("two stripes of lines on flash, which the loads below read")
+    targets = range(0x400, 0x40E)
+    stripe(0x400, targets, 0)
+    stripe(0x407, targets, 0)
+    case.wait_idle()
+    rows_before = [group.block for group in groups]
+
+    case.comment("14 flushes of seven new lines, four loads of the lines on flash after each "
+                 "line, so that loads miss the buffer back to back while both groups cross "
+                 "block boundaries and erase")
+    reached = list(rows_before)
+    for index in range(14):
+        stripe(0x500 + 7 * index, targets, 4)
+        reached = [max(r, g.block if g.block is not None else r) for r, g in zip(reached, groups)]
+    for group, before, after in zip(groups, rows_before, reached):
+        if after - before < 3:
+            raise ValueError(f"{case.name}: group {group.index} crossed fewer than three "
+                             "block boundaries under the loads")
+    case.wait_idle()
+    case.readback()
+
+
 # a case's seed follows its place in this list, so new cases are added at the end
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
@@ -577,6 +615,9 @@ CASES = [
      "program rate", (), ()),
     ("rate_block_boundary", rate_block_boundary, "8 MB of back-to-back full stores across "
      "a block boundary of each group", (), ()),
+    ("dr04_loads_during_erase", dr04_loads_during_erase, "loads that miss the buffer back to "
+     "back while stores cross block boundaries", (("BLOCKS", 8), ("PAGES", 4)),
+     Geometry(blocks=8, pages=4)),
 ]
 
 

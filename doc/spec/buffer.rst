@@ -339,11 +339,11 @@ The selector registers all its inputs and decides from them in the next cycles, 
    * - 4
      - an Open line untouched for the flush interval, or Open when a flush was asked
    * - seal
-     - the oldest open stripe with no Open line, no join and no store to any slot for the idle interval (every store clears the idle count of every stripe); every open stripe at a flush
+     - the oldest open stripe with no Open line, no join and no store to any slot for the idle interval (every store clears the idle count of every stripe, and the count stops while a store waits for a slot or an accumulator); every open stripe at a flush
 
 Priority 2, the parity line of a stripe whose data lines are all final, is the scheduler's.
 
-Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, or a sealed stripe with no unfinished member has its parity issued or next on its die. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception.
+Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, a sealed stripe with no unfinished member has its parity issued or next on its die, or an erase is on a die or free to be given to one. An erase that waits for a line that an active stripe still owes its die does not count, because that line may be Open and need this close. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception.
 
 The selector works in five registered stages: its inputs; the per-slot wishes and the per-stripe facts (Open, closable, one Open line); the stripes each priority works on and their slots; and the two halves of a comparison tree that finds the fullest line. Slots ``s`` and ``s + SLOTS/2`` share one leaf of the comparison tree, the lower slot first, because they sit on one channel (or one die with two lines per die) and so are never in one stripe. A close therefore comes five cycles after the state it was decided from, and T2 ignores a close of a slot that is no longer Open or has an older version.
 
@@ -459,9 +459,11 @@ The row manager ``buffer_rows`` keeps one 12-bit entry per row of both groups in
 
 A line counts in its new row from its issue rather than from its swap, so a row never looks empty while a line bound for it is still in transfer or waiting for its kind 0 event. The changes wait in two 16-entry queues. Decrements go first, then increments.
 
-Between the changes the manager sweeps the table, one row per operation, and finds for each group the first row that can be erased: Unknown, or Used with a count of zero and no active stripe in the row. A sweep starts at most every 2,048 cycles, or every ``6 x BLOCKS`` cycles when that is longer. At its end a group with fewer than two erase slots in use takes that row into a free slot and marks it Busy, provided no load is between its map read and its answer. After a pin reset every row is Unknown, so each group's first rows are erased before they are used.
+Between the changes the manager sweeps the table, one row per operation, and finds for each group the first row that can be erased: Unknown, or Used with a count of zero and no active stripe in the row. A sweep starts at most every 2,048 cycles, or every ``6 x BLOCKS`` cycles when that is longer. At its end a group with fewer than two erase slots in use takes that row into a free slot and marks it Busy. After a pin reset every row is Unknown, so each group's first rows are erased before they are used.
 
-An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program and only while that die has no other erase outstanding, and holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
+A row is taken for erase only while no load is between its map read and its answer, because such a load may still read the row. A load still waiting for its map read cannot find the row, whose count is zero. When the sweep ends with a row to take and a load past its map read, the manager raises ``load_hold``, which stops new map reads of loads (their queue keeps its order, and swaps, fill reads and reclaim reads still wait behind it), and takes the row in the first cycle in which no load is past its map read. The hold lasts at most 8,192 cycles (149 us at 55 MHz, ``HOLD_CYCLES``). If loads are still out then, the hold ends without an erase and the next sweep tries again. Loads that arrive during the hold do not extend it, so a stream of loads that miss the buffer delays an erase only by the answer time of the loads already mapped, and a load's map read waits at most 8,192 cycles for it.
+
+An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program, only while that die has no other erase outstanding, and only once every active stripe of the group has issued its position on that die. A line still owed to the die would otherwise wait out tBERS behind the erase and hold its slot and its stripe's accumulator for 2 ms, while the other group needs them. The scheduler holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
 
 A group takes new stripes only while its current row is erased and none of its erase slots is Erasing. A slot counts as Erasing from the sweep that takes its row, so a group whose dies are about to stop for tBERS opens no stripe that would wait for them, and the other group takes every new stripe meanwhile. When both groups can take one, the group with fewer stripes whose parity is not yet sent takes it. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
 

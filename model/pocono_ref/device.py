@@ -693,7 +693,17 @@ class Device:
                 return True
             if any(m.state in ("xfer", "programmed") for m in stripe.members):
                 return True
-        return bool(self.erasing)
+        return self._erase_progresses()
+
+    def _erase_progresses(self):
+        # an erase that waits for the Open lines of its group's stripes is no progress
+        queued = Counter()
+        for queue in self.erase_queue:
+            for die_index, group, block in queue:
+                if not self.die_queue[die_index]:
+                    return True
+                queued[(group, block)] += 1
+        return any(left > queued[key] for key, left in self.erasing.items())
 
     def _close_for_space(self):
         for stripe in self.stripes:
@@ -946,6 +956,9 @@ class Device:
         queue = self.erase_queue[channel]
         for index, (die_index, group, block) in enumerate(queue):
             die = self.dies[die_index]
+            # a die erases once no stripe of its group still owes it a line
+            if self.die_queue[die_index]:
+                continue
             if die.array_free_at <= self.now and die.accept_at <= self.now:
                 del queue[index]
                 die.array_free_at = self.now + self.timing.erase_ns

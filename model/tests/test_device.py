@@ -155,13 +155,13 @@ def test_separately_staged_rebuild_deadlocks():
 
 def test_open_version_never_joins_an_older_stripe():
     # break check: an Open version in a stripe older than its older version's stripe
-    # (same group) closes a circular wait through the die's page order. Seed 32: with the
-    # group choice that lets both erasing groups take stripes, seed 37 no longer reaches
-    # the wait; of seeds 30 to 45, seeds 32, 34 and 41 reach it.
-    device, memory, faults = run_random(32, SMALL, 3000, 24, request_clock=False)
+    # (same group) closes a circular wait through the die's page order. Seed 30: since a
+    # die's erase waits for the lines that open stripes of its group still owe it, seed 32
+    # no longer reaches the wait; of seeds 30 to 59, seeds 30, 42, 43, 47 and 57 do.
+    device, memory, faults = run_random(30, SMALL, 3000, 24, request_clock=False)
     assert faults == [] and readback_faults(device, memory) == []
     with pytest.raises(ModelDeadlock):
-        run_random(32, SMALL, 3000, 24, breaks=("no_floor",), request_clock=False)
+        run_random(30, SMALL, 3000, 24, breaks=("no_floor",), request_clock=False)
 
 
 def test_drain_test_follows_the_die_queue():

@@ -168,6 +168,7 @@ module tb_top;
     integer stim_line = 0;
     integer requests = 0;
     integer loads_sent = 0;
+    integer stores_pushed = 0;
     integer prints = 0;
 
     task check(input reg condition, input string name);
@@ -849,6 +850,7 @@ module tb_top;
                             if (r != 3)
                                 check(1'b0, $sformatf("stimulus line %0d parses", stim_line));
                             host.push_store(addr, mask_order(mask), byte_order(data));
+                            stores_pushed = stores_pushed + 1;
                             remember_chunk(addr);
                             requests = requests + 1;
                             progress;
@@ -1304,6 +1306,12 @@ module tb_top;
                 check(burst_rate(1'b0) >= 396.0,
                       $sformatf("store payload entering the buffer %0.1f MB/s over acknowledgements %0d to %0d",
                                 burst_rate(1'b0), RATE_FIRST, RATE_LAST));
+            if (case_name == "dr04_loads_during_erase") begin
+                check(load_span_max >= 2.0e6,
+                      $sformatf("loads pending without a break for %0.1f us, at least 2 ms", load_span_max / 1000.0));
+                check(store_wait_max < 1.0e6,
+                      $sformatf("longest wait for a store acknowledgement %0.1f us, below 1 ms", store_wait_max / 1000.0));
+            end
             if (case_name == "dr11_burst_no_replay")
                 check(host.naks_seen == 0 && host.replays == 0 && host.timeouts == 0,
                       $sformatf("no replay request in a full-rate burst (%0d NAKs, %0d replays, %0d time-outs)",
@@ -1357,6 +1365,36 @@ module tb_top;
             note($sformatf("heartbeat: line %0d, link %0s, %0d requests acknowledged, %0d of %0d responses checked",
                            stim_line, host.state == 2 ? "up" : "training", host.stores_acked + host.loads_acked,
                            exp_matched, exp_count));
+        end
+    end
+
+    // Sample every microsecond the longest span with a load pending at the host
+    // and the longest wait for a store acknowledgement while a store is pushed.
+    real    load_span_max = 0.0, store_wait_max = 0.0;
+
+    initial begin : request_watch
+        real    load_since, store_since;
+        integer acked_before;
+        load_since = -1.0;
+        store_since = -1.0;
+        acked_before = 0;
+        forever begin
+            #(1000);
+            if (host.loads_pending(1'b0) != 0) begin
+                if (load_since < 0.0)
+                    load_since = $realtime;
+                if ($realtime - load_since > load_span_max)
+                    load_span_max = $realtime - load_since;
+            end else
+                load_since = -1.0;
+            if (stores_pushed > host.stores_acked && host.stores_acked == acked_before) begin
+                if (store_since < 0.0)
+                    store_since = $realtime;
+                if ($realtime - store_since > store_wait_max)
+                    store_wait_max = $realtime - store_since;
+            end else
+                store_since = -1.0;
+            acked_before = host.stores_acked;
         end
     end
 

@@ -84,6 +84,7 @@ module buffer_reads #(
     output reg [4:0]               swr_index,
     output reg [31:0]              swr_old,
     output reg                     loads_busy,
+    input                          load_hold,
 
     // reverse-word and entry reads of reclaim, last on the map port
     input                          rc_req_valid,
@@ -670,7 +671,7 @@ module buffer_reads #(
     end
 
     wire map_free  = !map_req_valid || map_req_ready;
-    wire map_load  = map_free && !mo_full && !rev_pend && !lmq_empty;
+    wire map_load  = map_free && !mo_full && !rev_pend && !lmq_empty && !load_hold;
     wire map_rev   = map_free && rev_pend;
     wire map_swap  = map_free && !mo_full && !rev_pend && lmq_empty && sw_valid;
     wire map_fill  = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && fmap_sel;
@@ -678,7 +679,8 @@ module buffer_reads #(
     wire map_rc    = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && !fmap_sel && rc_req_valid;
     assign rc_req_ready = map_rc;
 
-    // loads between their map read and their answer hold off erases
+    // Loads between their map read and their answer hold off erases. A load still
+    // queued for its map read cannot find a row that an erase takes.
     reg [5:0] lmap_out;
     reg       lc_any;
     always @(*) begin
@@ -693,7 +695,7 @@ module buffer_reads #(
             loads_busy <= 1'b0;
         end else begin
             lmap_out   <= lmap_out + {5'd0, map_load} - {5'd0, map_rsp_valid && rsp_kind == M_LOAD};
-            loads_busy <= !lmq_empty || lm_valid || |ent_ready || lc_any || lmap_out != 6'd0;
+            loads_busy <= map_load || |ent_ready || lc_any || lmap_out != 6'd0;
         end
     end
 

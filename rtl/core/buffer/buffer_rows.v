@@ -12,6 +12,7 @@ module buffer_rows #(
     input                     rst,
     input                     pin_rst,
     input                     loads_busy,
+    output reg                load_hold,
 
     // count changes: a data line issued, the old entry of an answered swap
     input                     inc_valid,
@@ -69,6 +70,9 @@ module buffer_rows #(
     // or a reclaim frees nothing and the next one starts at once.
     localparam integer GAIN_I = 7 * (PAGES - 1);
     localparam [9:0] GAIN_MAX = GAIN_I[9:0];
+
+    // longest hold of the map reads of loads for one erase decision
+    localparam [13:0] HOLD_CYCLES = 14'd8191;
 
     localparam R_UNKNOWN = 2'd0, R_USED = 2'd1, R_BUSY = 2'd2, R_RETIRED = 2'd3;
     localparam O_INIT = 3'd0, O_INC = 3'd1, O_DEC = 3'd2, O_SET = 3'd3, O_SWEEP = 3'd4;
@@ -132,6 +136,10 @@ module buffer_rows #(
         end
     endgenerate
     assign er_todo = es_todo;
+
+    // erase decision waiting for loads past their map read
+    reg           er_wait;
+    reg [13:0]    hold_left;
 
     // pending state writes
     reg [1:0]     set_used, set_busy;
@@ -219,6 +227,10 @@ module buffer_rows #(
     wire [4:0] low1   = {3'd0, ahead1} + {1'b0, low_rows[7:4]};
     wire [4:0] low_limit = reclaim_low < 4'd2 ? 5'd2 : {1'b0, reclaim_low};
 
+    // a group with fewer than two erase slots in use erases its candidate row
+    wire [1:0] want_erase = {ahead1 != 2'd2 && cand_found[1], ahead0 != 2'd2 && cand_found[0]};
+    wire       decide     = !loads_busy && (sweep_end || er_wait);
+
     // flag the cycles of a core reset
     reg core_restart;
     always @(posedge clk or posedge rst) begin
@@ -270,6 +282,9 @@ module buffer_rows #(
             reclaim_done  <= 1'b0;
             row_erased    <= 1'b0;
             row_retired   <= 1'b0;
+            er_wait       <= 1'b0;
+            hold_left     <= 14'd0;
+            load_hold     <= 1'b0;
         end else begin
             sweep_end     <= 1'b0;
             erase_count   <= 1'b0;
@@ -333,7 +348,7 @@ module buffer_rows #(
                             sweeping <= 1'b0;
                     end else begin
                         phase <= 2'd0;
-                        if (pace == 16'd0) begin
+                        if (pace == 16'd0 && !er_wait) begin
                             sweeping   <= 1'b1;
                             sweep_row  <= {RW{1'b0}};
                             pace       <= PACE;
@@ -449,11 +464,27 @@ module buffer_rows #(
                 end
             end
 
-            // decide at the end of a sweep: erase an Empty row when fewer than two
-            // rows are erased or erasing ahead
-            if (sweep_end) begin
+            // An erase is decided at the end of a sweep only while no load is between
+            // its map read and its answer, because such a load may still read the row.
+            // Otherwise new map reads of loads are held until those loads have answered,
+            // for at most HOLD_CYCLES, and the next sweep tries again after a time-out.
+            if (sweep_end && (want_erase[0] || want_erase[1]) && loads_busy) begin
+                er_wait   <= 1'b1;
+                load_hold <= 1'b1;
+                hold_left <= HOLD_CYCLES;
+            end
+            if (er_wait) begin
+                hold_left <= hold_left - 1'b1;
+                if (!loads_busy || hold_left == 14'd0) begin
+                    er_wait   <= 1'b0;
+                    load_hold <= 1'b0;
+                end
+            end
+
+            // take a row into a free erase slot of each group that wants one
+            if (decide)
                 for (k = 0; k < 2; k = k + 1) begin
-                    if ((k == 0 ? ahead0 : ahead1) != 2'd2 && cand_found[k] && !loads_busy) begin
+                    if (want_erase[k]) begin
                         set_busy[k] <= 1'b1;
                         set_busy_blk[BW*k +: BW] <= cand_blk[BW*k +: BW];
                         erase_count <= 1'b1;
@@ -472,7 +503,6 @@ module buffer_rows #(
                         end
                     end
                 end
-            end
         end
     end
 

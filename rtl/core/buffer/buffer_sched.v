@@ -47,6 +47,7 @@ module buffer_sched #(
     // rows: the old entry of an answered swap, loads in flight
     input      [31:0]           swr_old,
     input                       loads_busy,
+    output                      load_hold,
     output                      erase_count,
     output                      row_erased,
     output                      row_retired,
@@ -231,6 +232,14 @@ module buffer_sched #(
             assign stripe_idle[ga] = idle_interval != 32'd0 && st_idle[12*ga +: 12] >= idle_ticks;
         end
     endgenerate
+
+    // a store waits at the tag stage for a slot or an accumulator
+    reg store_waits;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            store_waits <= 1'b0;
+        else
+            store_waits <= alloc_need;
 
     // an offer lapses when its stripe was sealed meanwhile
     reg offer_q;
@@ -802,20 +811,48 @@ module buffer_sched #(
     reg          ep_valid;
     reg  [1:0]   ep_slot;
     reg  [2:0]   ep_ch;
+    // A die erases only once every active stripe of its group has issued its line
+    // there, or that line would wait out tBERS on the die and hold its slot and
+    // accumulator meanwhile. The flags lag the stripe table by a cycle.
+    reg [DIES-1:0] die_owed;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            die_owed <= {DIES{1'b0}};
+        else
+            for (i = 0; i < DIES; i = i + 1) begin
+                die_owed[i] <= 1'b0;
+                for (j = 0; j < ACCS; j = j + 1)
+                    if (st_active[j] && st_group[j] == i[3] && !st_issued[8*j + (i % 8)])
+                        die_owed[i] <= 1'b1;
+            end
+
     always @(*) begin
         ep_valid = 1'b0;
         ep_slot  = 2'd0;
         ep_ch    = 3'd0;
         for (i = 3; i >= 0; i = i - 1)
             for (c = CHANNELS - 1; c >= 0; c = c - 1)
-                if (er_todo[8*i + c] && !cmd_valid[c] && chan_ready[c] && !er_busy[8*(i/2) + c]) begin
+                if (er_todo[8*i + c] && !cmd_valid[c] && chan_ready[c] && !er_busy[8*(i/2) + c] &&
+                    !die_owed[8*(i/2) + c]) begin
                     ep_valid = 1'b1;
                     ep_slot  = i[1:0];
                     ep_ch    = c[2:0];
                 end
     end
+    // An erase that waits for the Open lines of its group is no progress, so only
+    // dies with an erase on them or free to take one count as draining.
+    reg erase_moving;
+    always @(*) begin
+        erase_moving = |er_busy;
+        for (i = 0; i < 4; i = i + 1)
+            for (c = 0; c < CHANNELS; c = c + 1)
+                if (er_todo[8*i + c] && !die_owed[8*(i/2) + c])
+                    erase_moving = 1'b1;
+    end
+
     wire        erase_go = eq_valid && !rq_taken && !issue && !cmd_valid[eq_ch] && chan_ready[eq_ch] &&
-                           er_todo[{eq_slot, eq_ch}] && !er_busy[{eq_slot[1], eq_ch}];
+                           er_todo[{eq_slot, eq_ch}] && !er_busy[{eq_slot[1], eq_ch}] &&
+                           !die_owed[{eq_slot[1], eq_ch}];
     wire [9:0]  erase_block = er_block[10*eq_slot +: 10];
 
     // one command a cycle: a read first, else a program, else an erase
@@ -1020,17 +1057,19 @@ module buffer_sched #(
             seal_d     <= seal;
             create_wait <= create ? 2'd3 : create_wait - {1'b0, create_wait != 2'd0};
             starve     <= alloc_need && !cand_valid && !can_create && !offer_q && create_wait == 2'd0;
-            draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) | (|row_erasing) |
+            draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) | erase_moving |
                           |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving);
 
             // stripe table
             for (rj = 0; rj < ACCS; rj = rj + 1) begin
-                // Every store restarts the idle count of every stripe. A stripe whose
-                // dies are still busy while the stream fills a newer one is not idle,
-                // and sealing it would program pads in place of that stream's lines.
+                // Every store restarts the idle count of every stripe, and the count
+                // stops while a store waits for a slot or an accumulator. A stripe whose
+                // dies are still busy while the stream fills a newer one, or waits for
+                // room, is not idle, and sealing it would program pads in place of that
+                // stream's lines.
                 if (touch_valid)
                     st_idle[12*rj +: 12] <= 12'd0;
-                else if (tick && !walk_busy && st_idle[12*rj +: 12] != 12'hFFF)
+                else if (tick && !walk_busy && !store_waits && st_idle[12*rj +: 12] != 12'hFFF)
                     st_idle[12*rj +: 12] <= st_idle[12*rj +: 12] + 1'b1;
                 if (seal[rj] || frozen[rj])
                     st_building[rj] <= 1'b0;
@@ -1373,7 +1412,7 @@ module buffer_sched #(
     // while a line bound for it is still in transfer. The old entry of every
     // answered swap counts out of its row.
     buffer_rows #(.BLOCKS(BLOCKS), .PAGES(PAGES), .ACCS(ACCS)) rows (
-        .clk(clk), .rst(rst), .pin_rst(pin_rst), .loads_busy(loads_busy),
+        .clk(clk), .rst(rst), .pin_rst(pin_rst), .loads_busy(loads_busy), .load_hold(load_hold),
         .inc_valid(issue && issue_data), .inc_row({issue_die[3], issue_block}),
         .dec_valid(swr_valid && swr_old[31]), .dec_row(swr_old[29:19]),
         .st_active(st_active), .st_group(st_group), .st_block(st_block),
