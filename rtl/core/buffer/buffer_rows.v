@@ -467,7 +467,7 @@ module buffer_rows #(
             // An erase is decided at the end of a sweep only while no load is between
             // its map read and its answer, because such a load may still read the row.
             // Otherwise new map reads of loads are held until those loads have answered,
-            // for at most HOLD_CYCLES, and the next sweep tries again after a time-out.
+            // for at most HOLD_CYCLES, and a later sweep tries again after a time-out.
             if (sweep_end && (want_erase[0] || want_erase[1]) && loads_busy) begin
                 er_wait   <= 1'b1;
                 load_hold <= 1'b1;
@@ -479,6 +479,11 @@ module buffer_rows #(
                     er_wait   <= 1'b0;
                     load_hold <= 1'b0;
                 end
+
+                // After a time-out the next sweep waits a full PACE, so the held loads,
+                // swaps and fill reads get the map port before the next hold.
+                if (loads_busy && hold_left == 14'd0)
+                    pace <= PACE;
             end
 
             // take a row into a free erase slot of each group that wants one
