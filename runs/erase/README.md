@@ -18,7 +18,36 @@ A die gets its erase only once every active stripe of its group has issued its p
 
 ### Results
 
-FILL
+| Case | RTL | Result | Figures |
+|---|---|---|---|
+| `rate_sustained` | 080f43e | pass | 308.0 MB/s over 96 data lines, 22 parity and pad lines, 16 time-outs, 1,632 replays |
+| `rate_sustained` | 5594001 | pass | 325.1 MB/s over 95 data lines, 13 parity and pad lines, 13 time-outs, 1,326 replays |
+| `rate_block_boundary` | b16ca87 (release run, run record tb_cases) | fail | 266.6 MB/s over 987 data lines |
+| `rate_block_boundary` | 080f43e | stopped at 24.4 ms | the group 1 span below, then stopped to free a core |
+| `rate_block_boundary` | 5594001 | pass, 19 of 19 checks | 300.1 MB/s over 991 data lines in 27,052.6 us, 140 parity and pad lines; 287.7 MB/s of host data to flash from the first erase start to the last erase end; 18 time-outs, 1,836 replays |
+
+Store acknowledgements of `rate_block_boundary` by span:
+
+| Span | 080f43e | 5594001 |
+|---|---|---|
+| 9.0 to 19.0 ms, before any boundary | 314.3 MB/s | 312.6 MB/s |
+| group 1 erasing block 3 (19.25 to 21.26 ms, and 19.45 to 21.46 ms) | 129.9 MB/s | 213.5 MB/s |
+| 19.0 to 24.5 ms | 162.3 MB/s | 274.2 MB/s |
+| 24.5 to 28.5 ms | not run | 319.7 MB/s |
+| group 0 erasing block 3 (29.69 to 31.78 ms) | not run | 227.1 MB/s |
+| 28.5 to 33.5 ms | not run | 272.1 MB/s |
+| 9.0 to 35.1 ms, the whole stream | not run | 299.2 MB/s |
+
+```
+[tb] 21459.1 us group 1 erased block 3 on its 8 dies from 19452.7 to 21459.1 us, 2006.4 us
+[tb] 31781.5 us group 0 erased block 3 on its 8 dies from 29694.6 to 31781.5 us, 2086.9 us
+[tb] 51015.0 us rate window 8225.0 to 35277.5 us: 991 data lines, 140 parity and pad lines, 126208 stores acknowledged
+[tb] 51015.0 us check passed: sustained host data to flash 300.1 MB/s over 991 data lines in 27052.6 us with the buffer full, target 280 MB/s
+[tb] 51015.0 us host data to flash from the first erase start to the last erase end (19452.7 to 31781.5 us): 433 data lines, 287.7 MB/s
+[tb] 51015.0 us link: 133934 frames sent, 1836 replays, 0 NAKs seen, 0 retrains, 18 time-outs, 0 bad frames received
+```
+
+The dips no longer outlast the erases: acknowledgements are back above 290 MB/s within a millisecond of each erase's end. During the erase itself they stay near 220 MB/s, below the 286 MB/s that one group's eight dies can take. At the start of group 1's erase no store was acknowledged for about 0.4 ms (256 stores from 19,198 to 19,636 us), which is when the erasing group's last stripes drain and the other group takes over; no run traced that gap. The host partner timed out 18 times and resent 1,836 requests, against 13 time-outs in `rate_sustained` on the same RTL, which has no erase, so the time-outs come mostly from the full buffer and not from the erase spans. They are left to the host time-out rule of the host interface.
 
 ## Loads that hold erases off
 
@@ -26,4 +55,15 @@ An erase was decided at the end of a sweep only if no load was between its map r
 
 The new case `dr04_loads_during_erase` (dies of 8 blocks of 4 pages) programs two stripes of partial lines, then writes 14 flushed groups of seven partial lines with four loads of the programmed lines after each line, so that loads miss the buffer back to back while both groups cross three block boundaries, and reads every stored chunk back. The testbench checks that a load was pending without a break for at least 2 ms, and that at least 8 die erases ran from start to end while a load was pending.
 
-FILL
+| RTL | Result | Figures |
+|---|---|---|
+| 080f43e, 30 ms limit, first testbench check | fail, 5 of 17 checks | time-out at 30 ms with 304 of 448 stores and 249 of 841 loads acknowledged; longest wait for a store acknowledgement 3,506 us; 71 time-outs, 1,497 replays |
+| 080f43e, 30 ms limit | fail, 4 of 17 checks | the same run; the erase check passes (96 die erases under pending loads) |
+| 5594001 | stalled | no request acknowledged after the `wait_acks` of line 302 (12.2 ms, 265 requests acknowledged, 105 responses); stopped at 24.5 ms |
+| 6827454 | FILL | FILL |
+
+On the RTL of commit 080f43e every erase after the first rows waited for a break in the loads, and such a break came only when the stream itself stalled for lack of an erased row. The stores then waited 3.5 ms at a time, and the case ran out of its 30 ms.
+
+On the RTL of commit 5594001 the case stalled for good. Every hold ran to its time-out, the next sweep started at once because its pace had run out during the hold, and the next hold came about 50 cycles later (a sweep of 16 rows). While a hold was up, the map port served neither the queued loads nor any swap, fill read or reclaim read, because those wait behind queued loads, so slots were not freed and fills did not finish. Commit 6827454 restarts the pace when a hold times out, so at least 2,048 cycles pass before the next hold. The cause was found by reading the RTL after the stall and is confirmed only by the later run passing the point of the stall, not by a trace.
+
+The erase check does not tell the two designs apart, because the host still has loads pending while the device has drained its own. What fails on the old RTL is the case's time limit and its store waits.
