@@ -461,7 +461,7 @@ A line counts in its new row from its issue rather than from its swap, so a row 
 
 Between the changes the manager sweeps the table, one row per operation, and finds for each group the first row that can be erased: Unknown, or Used with a count of zero and no active stripe in the row. A sweep starts at most every 2,048 cycles, or every ``6 x BLOCKS`` cycles when that is longer. At its end a group with fewer than two erase slots in use takes that row into a free slot and marks it Busy. After a pin reset every row is Unknown, so each group's first rows are erased before they are used.
 
-A row is taken for erase only while no load is between its map read and its answer, because such a load may still read the row. A load still waiting for its map read cannot find the row, whose count is zero. When the sweep ends with a row to take and a load past its map read, the manager raises ``load_hold``, which stops new map reads of loads (their queue keeps its order, and swaps, fill reads and reclaim reads still wait behind it), and takes the row in the first cycle in which no load is past its map read. The hold lasts at most 8,192 cycles (149 us at 55 MHz, ``HOLD_CYCLES``). If loads are still out then, the hold ends without an erase and the next sweep tries again. Loads that arrive during the hold do not extend it, so a stream of loads that miss the buffer delays an erase only by the answer time of the loads already mapped, and a load's map read waits at most 8,192 cycles for it.
+A row is taken for erase only while no load is between its map read and its answer, because such a load may still read the row. A load still waiting for its map read cannot find the row, whose count is zero. When the sweep ends with a row to take and a load past its map read, the manager raises ``load_hold``, which stops new map reads of loads (their queue keeps its order, and swaps, fill reads and reclaim reads still wait behind it), and takes the row in the first cycle in which no load is past its map read. The hold lasts at most 8,192 cycles (149 us at 55 MHz, ``HOLD_CYCLES``). If loads are still out then, the hold ends without an erase, and the next sweep starts only a full sweep pace later (2,048 cycles here), so that the held loads and the swaps and fill reads queued behind them get the map port before the next hold. Loads that arrive during the hold do not extend it, so a stream of loads that miss the buffer delays an erase only by the answer time of the loads already mapped, and a load's map read waits at most 8,192 cycles for it.
 
 An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program, only while that die has no other erase outstanding, and only once every active stripe of the group has issued its position on that die. A line still owed to the die would otherwise wait out tBERS behind the erase and hold its slot and its stripe's accumulator for 2 ms, while the other group needs them. The scheduler holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
 

@@ -58,12 +58,12 @@ The new case `dr04_loads_during_erase` (dies of 8 blocks of 4 pages) programs tw
 | RTL | Result | Figures |
 |---|---|---|
 | 080f43e, 30 ms limit, first testbench check | fail, 5 of 17 checks | time-out at 30 ms with 304 of 448 stores and 249 of 841 loads acknowledged; longest wait for a store acknowledgement 3,506 us; 71 time-outs, 1,497 replays |
-| 080f43e, 30 ms limit | fail, 4 of 17 checks | the same run; the erase check passes (96 die erases under pending loads) |
+| 080f43e, 30 ms limit, erase check | fail, 4 of 17 checks | the same figures; the erase check passes (96 die erases under pending loads) |
 | 5594001 | stalled | no request acknowledged after the `wait_acks` of line 302 (12.2 ms, 265 requests acknowledged, 105 responses); stopped at 24.5 ms |
 | 6827454 | FILL | FILL |
 
 On the RTL of commit 080f43e every erase after the first rows waited for a break in the loads, and such a break came only when the stream itself stalled for lack of an erased row. The stores then waited 3.5 ms at a time, and the case ran out of its 30 ms.
 
-On the RTL of commit 5594001 the case stalled for good. Every hold ran to its time-out, the next sweep started at once because its pace had run out during the hold, and the next hold came about 50 cycles later (a sweep of 16 rows). While a hold was up, the map port served neither the queued loads nor any swap, fill read or reclaim read, because those wait behind queued loads, so slots were not freed and fills did not finish. Commit 6827454 restarts the pace when a hold times out, so at least 2,048 cycles pass before the next hold. The cause was found by reading the RTL after the stall and is confirmed only by the later run passing the point of the stall, not by a trace.
+On the RTL of commit 5594001 the case stalled for good. The likely cause is that a hold that ran to its time-out was followed at once by the next sweep, because the sweep pace had run out during the hold, and so by the next hold about 50 cycles later (a sweep of 16 rows). While a hold is up, the map port served neither the queued loads nor any swap, fill read or reclaim read, because those wait behind queued loads, so slots are not freed and fills do not finish. Commit 6827454 restarts the pace when a hold times out, so at least 2,048 cycles pass before the next hold. The cause was found by reading the RTL after the stall and is confirmed only by the later run passing the point of the stall, not by a trace.
 
 The erase check does not tell the two designs apart, because the host still has loads pending while the device has drained its own. What fails on the old RTL is the case's time limit and its store waits.
