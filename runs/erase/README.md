@@ -1,6 +1,6 @@
 # Erase scheduling and loads that hold erases
 
-Runs under Verilator 5.046 with `tb/run_cases.sh verilator CASE` on a machine shared with other runs (load average 15 to 20 on 15 cores, 15 to 20 simulated us per wall second). The "before" runs use the RTL of commit 080f43e (the same RTL as the release run of commit b16ca87), exported into the build folder and built with `SRC=`. The "after" runs use the RTL of commit 5594001. The acknowledgement rates in the erase spans are taken from the testbench's progress lines, as in the run record tb_cases.
+Runs under Verilator 5.046 with `tb/run_cases.sh verilator CASE` on a machine shared with other runs (load average 15 to 20 on 15 cores, 15 to 20 simulated us per wall second). The "before" runs use the RTL of commit 080f43e (the same RTL as the release run of commit b16ca87), and the case runs on it use an export of that RTL built with `SRC=`. The "after" runs use the RTL of commit 5594001 or 6827454, as each table says. The acknowledgement rates in the erase spans are taken from the testbench's progress lines, as in the run record tb_cases.
 
 ## Block boundary rate (DR-4)
 
