@@ -61,13 +61,13 @@ The new case `dr04_loads_during_erase` (dies of 8 blocks of 4 pages) programs tw
 | 080f43e, 30 ms limit, erase check | fail, 4 of 17 checks | the same figures; the erase check passes (96 die erases under pending loads) |
 | 5594001 | stalled | no request acknowledged after the `wait_acks` of line 302 (12.2 ms, 265 requests acknowledged, 105 responses); stopped at 24.5 ms |
 | 6827454, 80 ms limit | not finished, stopped | every store of the stream acknowledged (the final `wait_idle`, line 884, reached at 36.0 ms against 30 ms timed out on 080f43e); the drain then met reclaim on the 8 blocks (group 0 erased block 1 again at 37.7 ms) and had not ended at 54.3 ms |
-| 6827454 with `HOLD_CYCLES` 65,535 (exported copy, not committed) | not finished, stopped | the waits at the `wait_acks` of line 418 fell from 2,082 us to 179 us, and line 708 was reached at 26.6 ms against 24.4 ms, so the erases were decided under the loads |
+| 6827454 with `HOLD_CYCLES` 65,535 (exported copy, not committed) | not finished, stopped | the wait at the `wait_acks` of line 418 fell from 2,082 us to 179 us, but the final `wait_idle` was reached at 37.6 ms (36.0 ms with 8,192), and the drain met reclaim as above; stopped at 49.3 ms |
 
 On the RTL of commit 080f43e every erase after the first rows waited for a break in the loads, and such a break came only when the stream itself stalled for lack of an erased row. The stores then waited 3.5 ms at a time, and the case ran out of its 30 ms.
 
 On the RTL of commit 5594001 the case stalled for good. The likely cause is that a hold that ran to its time-out was followed at once by the next sweep, because the sweep pace had run out during the hold, and so by the next hold about 50 cycles later (a sweep of 16 rows). While a hold is up, the map port served neither the queued loads nor any swap, fill read or reclaim read, because those wait behind queued loads, so slots are not freed and fills do not finish. Commit 6827454 restarts the pace when a hold times out, so at least 2,048 cycles pass before the next hold. The cause was found by reading the RTL after the stall and is confirmed only by the later run passing the point of the stall, not by a trace.
 
-On commit 6827454 the erases are still decided mostly at breaks in the loads. At the `wait_acks` of line 418 the stream waited 2,082 us, while both groups erased block 3 from 14.88 ms, as on the old RTL. A hold of 8,192 cycles is shorter than the answer time of the loads already past their map read, up to 32 of them sharing four load contexts and dies busy with programs and erases, so the hold times out. With 65,535 cycles in an exported copy, the same wait was 179 us. That value was not committed, because no run of `rate_block_boundary`, `smoke` or `short_mixed` was made with it. Two further weaknesses showed in these runs. On 8 blocks the case reuses rows and meets reclaim, whose drain is the open issue of `dr10_log_wrap`, so the case should move to 16 blocks. And while both groups erase, the erasing group still takes stripes and a die's erase waits for their lines, so one row's erase spread over 5.6 ms (group 1, block 5) in this case and over 7.1 ms in `short_mixed`.
+On commit 6827454 the erases are still decided mostly at breaks in the loads. At the `wait_acks` of line 418 the stream waited 2,082 us, while both groups erased block 3 from 14.88 ms, as on the old RTL. A hold of 8,192 cycles is shorter than the answer time of the loads already past their map read, up to 32 of them sharing four load contexts and dies busy with programs and erases, so the hold times out. With 65,535 cycles in an exported copy, the same wait was 179 us, but the stream as a whole took no less time, so the longer hold alone is not the fix. It was not committed. Two further weaknesses showed in these runs. On 8 blocks the case reuses rows and meets reclaim, whose drain is the open issue of `dr10_log_wrap`, so the case should move to 16 blocks. And while both groups erase, the erasing group still takes stripes and a die's erase waits for their lines, so one row's erase spread over 5.6 ms (group 1, block 5) in this case and over 7.1 ms in `short_mixed`.
 
 The erase check does not tell the two designs apart, because the host still has loads pending while the device has drained its own. What fails on the old RTL is the case's time limit and its store waits.
 
