@@ -1,0 +1,76 @@
+# Erase scheduling and loads that hold erases
+
+Runs under Verilator 5.046 with `tb/run_cases.sh verilator CASE` on a machine shared with other runs (load average 15 to 20 on 15 cores, 15 to 20 simulated us per wall second). The "before" runs use the RTL of commit 080f43e (the same RTL as the release run of commit b16ca87), and the case runs on it use an export of that RTL built with `SRC=`. The "after" runs use the RTL of commit 5594001 or 6827454, as each table says. The acknowledgement rates in the erase spans are taken from the testbench's progress lines, as in the run record tb_cases.
+
+## Block boundary rate (DR-4)
+
+### Cause
+
+In `rate_block_boundary` on the RTL of commit 080f43e, store acknowledgements ran at 304 to 326 MB/s in every millisecond from 9 to 19 ms, then fell to 232, 79, 129, 158, 214 and 182 MB/s in the milliseconds from 19 to 25 ms, while group 1 erased block 3 (19.25 to 21.26 ms on the release run). Three causes were found in the scheduler.
+
+1. The scheduler gave a die its erase as soon as the row manager had decided it, although the erasing group's open stripes still had lines for that die. Those lines waited out tBERS in their slots, and their stripes kept their accumulators for 2 ms, while the other group needed both to take every new stripe. The reference model did the same.
+2. The stripe idle counts kept running while a store waited for a slot or an accumulator. With one group erasing, slots turn over about every 40 us, so the oldest stripe was sealed as idle and its free positions were programmed as pad lines. The host interface chapter already says that time in which a store waits does not count toward the idle interval, and the reference model stops its clock then, so only the RTL was wrong.
+3. An erase counted as something that drains (priority 3a) from its decision to its end. Once a die's erase waits for the lines its group still owes it, those lines may be Open, and only a close for space closes them, which waits until nothing drains. This is the circular wait that stalled commit 28b95cb for good at 14,657 acknowledged stores: the reference model with rule 1 alone deadlocked in `test_every_store_reads_back_after_eviction` in the same way (16 Open slots, a store waiting, the erase waiting for the Open lines).
+
+### Fix
+
+A die gets its erase only once every active stripe of its group has issued its position on that die (`die_owed` in `buffer_sched`, registered, and in the model the die's queue of reserved pages). Only an erase that is on a die or free to be given to one counts as draining. The stripe idle counts stop while a store waits at the tag stage (`store_waits`). The specification (Rows and erase, Closes and priorities) and the reference model follow. The model's committed cases are unchanged (`gen_cases.py --check`, 22 passed), and pytest passes 84 tests after the no-floor break check moved to seed 30, the first of seeds 30 to 59 that still reaches its circular wait.
+
+### Results
+
+| Case | RTL | Result | Figures |
+|---|---|---|---|
+| `rate_sustained` | 080f43e | pass | 308.0 MB/s over 96 data lines, 22 parity and pad lines, 16 time-outs, 1,632 replays |
+| `rate_sustained` | 5594001 | pass | 325.1 MB/s over 95 data lines, 13 parity and pad lines, 13 time-outs, 1,326 replays |
+| `rate_block_boundary` | b16ca87 (release run, run record tb_cases) | fail | 266.6 MB/s over 987 data lines |
+| `rate_block_boundary` | 080f43e | stopped at 24.4 ms | the group 1 span below, then stopped to free a core |
+| `rate_block_boundary` | 5594001 | pass, 19 of 19 checks | 300.1 MB/s over 991 data lines in 27,052.6 us, 140 parity and pad lines; 287.7 MB/s of host data to flash from the first erase start to the last erase end; 18 time-outs, 1,836 replays |
+
+Store acknowledgements of `rate_block_boundary` by span:
+
+| Span | 080f43e | 5594001 |
+|---|---|---|
+| 9.0 to 19.0 ms, before any boundary | 314.3 MB/s | 312.6 MB/s |
+| group 1 erasing block 3 (19.25 to 21.26 ms, and 19.45 to 21.46 ms) | 129.9 MB/s | 213.5 MB/s |
+| 19.0 to 24.5 ms | 162.3 MB/s | 274.2 MB/s |
+| 24.5 to 28.5 ms | not run | 319.7 MB/s |
+| group 0 erasing block 3 (29.69 to 31.78 ms) | not run | 227.1 MB/s |
+| 28.5 to 33.5 ms | not run | 272.1 MB/s |
+| 9.0 to 35.1 ms, the whole stream | not run | 299.2 MB/s |
+
+```
+[tb] 21459.1 us group 1 erased block 3 on its 8 dies from 19452.7 to 21459.1 us, 2006.4 us
+[tb] 31781.5 us group 0 erased block 3 on its 8 dies from 29694.6 to 31781.5 us, 2086.9 us
+[tb] 51015.0 us rate window 8225.0 to 35277.5 us: 991 data lines, 140 parity and pad lines, 126208 stores acknowledged
+[tb] 51015.0 us check passed: sustained host data to flash 300.1 MB/s over 991 data lines in 27052.6 us with the buffer full, target 280 MB/s
+[tb] 51015.0 us host data to flash from the first erase start to the last erase end (19452.7 to 31781.5 us): 433 data lines, 287.7 MB/s
+[tb] 51015.0 us link: 133934 frames sent, 1836 replays, 0 NAKs seen, 0 retrains, 18 time-outs, 0 bad frames received
+```
+
+The dips no longer outlast the erases: acknowledgements are back above 290 MB/s within a millisecond of each erase's end. During the erase itself they stay near 220 MB/s, below the 286 MB/s that one group's eight dies can take. At the start of group 1's erase no store was acknowledged for about 0.4 ms (256 stores from 19,198 to 19,636 us), which is when the erasing group's last stripes drain and the other group takes over; no run traced that gap. The host partner timed out 18 times and resent 1,836 requests, against 13 time-outs in `rate_sustained` on the same RTL, which has no erase, so the time-outs come mostly from the full buffer and not from the erase spans. They are left to the host time-out rule of the host interface.
+
+## Loads that hold erases off
+
+An erase was decided at the end of a sweep only if no load was between its map read and its answer in that very cycle. Loads that miss the buffer back to back keep a load in that state at every sweep end, so no row was erased until the stream stopped for another reason. Now the row manager raises `load_hold` when a sweep ends with a row to take and a load past its map read. New map reads of loads then wait, and the row is taken in the first cycle with no load past its map read, within at most 8,192 cycles, after which the next sweep tries again. A load still queued for its map read cannot find a row whose count is zero, so `loads_busy` no longer counts the queue.
+
+The new case `dr04_loads_during_erase` (dies of 8 blocks of 4 pages) programs two stripes of partial lines, then writes 14 flushed groups of seven partial lines with four loads of the programmed lines after each line, so that loads miss the buffer back to back while both groups cross three block boundaries, and reads every stored chunk back. The testbench checks that a load was pending without a break for at least 2 ms, and that at least 8 die erases ran from start to end while a load was pending.
+
+| RTL | Result | Figures |
+|---|---|---|
+| 080f43e, 30 ms limit, first testbench check | fail, 5 of 17 checks | time-out at 30 ms with 304 of 448 stores and 249 of 841 loads acknowledged; longest wait for a store acknowledgement 3,506 us; 71 time-outs, 1,497 replays |
+| 080f43e, 30 ms limit, erase check | fail, 4 of 17 checks | the same figures; the erase check passes (96 die erases under pending loads) |
+| 5594001 | stalled | no request acknowledged after the `wait_acks` of line 302 (12.2 ms, 265 requests acknowledged, 105 responses); stopped at 24.5 ms |
+| 6827454, 80 ms limit | not finished, stopped | every store of the stream acknowledged (the final `wait_idle`, line 884, reached at 36.0 ms against 30 ms timed out on 080f43e); the drain then met reclaim on the 8 blocks (group 0 erased block 1 again at 37.7 ms) and had not ended at 54.3 ms |
+| 6827454 with `HOLD_CYCLES` 65,535 (exported copy, not committed) | not finished, stopped | the wait at the `wait_acks` of line 418 fell from 2,082 us to 179 us, but the final `wait_idle` was reached at 37.6 ms (36.0 ms with 8,192), and the drain met reclaim as above; stopped at 49.3 ms |
+
+On the RTL of commit 080f43e every erase after the first rows waited for a break in the loads, and such a break came only when the stream itself stalled for lack of an erased row. The stores then waited 3.5 ms at a time, and the case ran out of its 30 ms.
+
+On the RTL of commit 5594001 the case stalled for good. The likely cause is that a hold that ran to its time-out was followed at once by the next sweep, because the sweep pace had run out during the hold, and so by the next hold about 50 cycles later (a sweep of 16 rows). While a hold is up, the map port served neither the queued loads nor any swap, fill read or reclaim read, because those wait behind queued loads, so slots are not freed and fills do not finish. Commit 6827454 restarts the pace when a hold times out, so at least 2,048 cycles pass before the next hold. The cause was found by reading the RTL after the stall and is confirmed only by the later run passing the point of the stall, not by a trace.
+
+On commit 6827454 the erases are still decided mostly at breaks in the loads. At the `wait_acks` of line 418 the stream waited 2,082 us, while both groups erased block 3 from 14.88 ms, as on the old RTL. A hold of 8,192 cycles is shorter than the answer time of the loads already past their map read, up to 32 of them sharing four load contexts and dies busy with programs and erases, so the hold times out. With 65,535 cycles in an exported copy, the same wait was 179 us, but the stream as a whole took no less time, so the longer hold alone is not the fix. It was not committed. Two further weaknesses showed in these runs. On 8 blocks the case reuses rows and meets reclaim, whose drain is the open issue of `dr10_log_wrap`, so the case should move to 16 blocks. And while both groups erase, the erasing group still takes stripes and a die's erase waits for their lines, so one row's erase spread over 5.6 ms (group 1, block 5) in this case and over 7.1 ms in `short_mixed`.
+
+The erase check does not tell the two designs apart, because the host still has loads pending while the device has drained its own. What fails on the old RTL is the case's time limit and its store waits.
+
+## Other cases on the final RTL
+
+The RTL of commit 6827454, built into its own folder: `JOBS=1 tb/run_cases.sh verilator dr11_burst_no_replay smoke dr05_burst_rate short_mixed` passes all four (16, 15, 16 and 15 checks; `dr05_burst_rate` 400.0 MB/s into the buffer). `rate_block_boundary` and `rate_sustained` ran on the RTL of commit 5594001, which differs only in the restart of the sweep pace after a hold times out; neither case has a load during its stream, so no hold occurs in them. `scripts/lint.sh` passes. Not run on this branch: synthesis and timing of the changed scheduler and row manager, the buffer unit testbench, the other top-level cases, coverage, `make model`.
