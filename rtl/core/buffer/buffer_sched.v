@@ -919,19 +919,22 @@ module buffer_sched #(
     end
 
     // stripes with a data line whose map swap is not yet answered
+    // Each block has its own loop variables, because Yosys sees a variable
+    // shared with another process as a second driver.
     reg [AW*FLIGHTS-1:0] fl_acc;
     reg [ACCS-1:0]       swap_due;
+    integer flight_w, flight_r, acc_r;
     always @(posedge clk)
-        for (ri = 0; ri < FLIGHTS; ri = ri + 1)
-            if (issue && issue_data && {issue_ch, issue_fl} == ri[4:0])
-                fl_acc[AW*ri +: AW] <= issue_acc;
+        for (flight_w = 0; flight_w < FLIGHTS; flight_w = flight_w + 1)
+            if (issue && issue_data && {issue_ch, issue_fl} == flight_w[4:0])
+                fl_acc[AW*flight_w +: AW] <= issue_acc;
     always @(*) begin
         swap_due = {ACCS{1'b0}};
-        for (i = 0; i < FLIGHTS; i = i + 1)
-            if (fl_valid[i] && !fl_released[i])
-                for (j = 0; j < ACCS; j = j + 1)
-                    if (fl_acc[AW*i +: AW] == j[AW-1:0])
-                        swap_due[j] = 1'b1;
+        for (flight_r = 0; flight_r < FLIGHTS; flight_r = flight_r + 1)
+            for (acc_r = 0; acc_r < ACCS; acc_r = acc_r + 1)
+                if (fl_valid[flight_r] && !fl_released[flight_r] &&
+                    fl_acc[AW*flight_r +: AW] == acc_r[AW-1:0])
+                    swap_due[acc_r] = 1'b1;
     end
 
     // a failed parity line's stripe is walked once every member has its map entry
