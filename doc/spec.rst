@@ -1038,13 +1038,13 @@ The built design departs from the rules above in these points. Each stays listed
      - Nothing records them. A load of such a line gets status 1 only if a flash read of its rebuild is uncorrectable, else the XOR of the wrong members with status 0.
    * - A program cut by a flash-domain reset is handled as a failure.
      - The buffer rebuilds it, but a reset in a program's data input leaves the die in data input, and the die model reports the status read and the next ``80h`` after it as command errors.
-   * - An erase that a flash-domain reset cuts is issued again (Program failures and rebuild), and reverse-map words are written for parity and pad lines (Map).
-     - An erase that a flash reset cuts retires its row. Reverse-map words are written for data lines only, which reclaim does not need (Erase and reclaim).
+   * - Reverse-map words are written for parity and pad lines (Map).
+     - A parity or pad line's word waits in a queue of 32 for the map port and is dropped when the queue is full, which needs the map port held off for longer than 32 such lines. Reclaim does not need these words (Erase and reclaim).
    * - The idle and flush intervals count only time in which no store waits for a slot or an accumulator (Victim selector and eviction scheduler).
      - They count every cycle, so interleaved streams can close each other's half-filled lines as idle.
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).
      - A Closed, Filling or Ready line counts only at its die's turn, and lines waiting only for their program status do not count.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
-     - COPY_FORWARDS reads zero, because the copy forward is not built. A line closed for a rebuild or merged with a staged rebuilt line counts in CLOSE_FLUSH. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are not captured, because trace capture has no LUTs left for them, and some fields of the others are zero. INJECT has no effect.
+     - COPY_FORWARDS reads zero, because the copy forward is not built. A line closed for a rebuild or merged with a staged rebuilt line counts in CLOSE_FLUSH. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33`` are not captured, because trace capture has no LUTs left for them, and some fields of the link records and the outcome-unknown bit of ``0x16`` are zero. INJECT has no effect.
    * - Each unit meets its LUT budget (Logic and memory).
      - The register bus needs 598 LUTs where the transaction layer leaves 258, trace capture with the USB bridge 2,523 LUT sites of 2,500, the selector and scheduler with the buffer's loads and fills 11,846 of 5,000, and the stripe builder 32 block RAMs of 24.

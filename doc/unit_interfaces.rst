@@ -782,6 +782,15 @@ Buffer events to trace capture
    * - ``erased_rows[3:0]``
      - out
      - level, bits 1:0 the Erased rows of group 0 and 3:2 those of group 1, 0 to 2 each
+   * - ``ack_slot[7:0]``, ``ack_new``
+     - out
+     - with ``store_ack``: the slot the store wrote, and whether its first beat took a new slot (a new version)
+   * - ``load_seen``, ``load_complete``
+     - out
+     - one pulse per load, in request order, when its last micro-op leaves the front pipeline, and whether the buffer's versions held all 64 bytes
+   * - ``row_event``, ``row_code[1:0]``, ``row_group``, ``row_block[9:0]``, ``row_value[9:0]``
+     - out
+     - one row record: code 0 erase started (value 0), 1 erase done (value the failing channels), 2 reclaim started (value the mapped lines), 3 reclaim done (value the lines copied)
 
 .. list-table:: ``buffer_events`` bits
    :header-rows: 1
@@ -823,7 +832,9 @@ Buffer events to trace capture
      - COPY_FORWARDS
      - ``copy_forward``, tied low until the copy forward after a parity failure is built
 
-A slot leaves Open only through the close that the selector asks for in the cycle before, so ``buffer_core`` takes the cause from the selector's ``close_cause`` of that cycle (0 complete, 1 pressure, 2 idle, 3 flush). A line closed for a rebuild, or merged with a staged line, carries the flush mark, so it counts in CLOSE_FLUSH. ``reclaim_start``, ``reclaim_done``, ``reclaim_copy`` and ``copy_forward`` are wires in ``buffer_core`` tied low, for the reclaim and copy-forward logic to drive. The port carries no fields of the buffer's trace records (codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43``), because trace capture has no LUTs left for them (see the specification, chapter Register bus and trace capture, section Resources).
+A slot leaves Open only through the close that the selector asks for in the cycle before, so ``buffer_core`` takes the cause from the selector's ``close_cause`` of that cycle (0 complete, 1 pressure, 2 idle, 3 flush). A line closed for a rebuild, or merged with a staged line, carries the flush mark, so it counts in CLOSE_FLUSH. ``copy_forward`` is a wire in ``buffer_core`` tied low, for the copy-forward logic to drive. The port carries the slot and new version of store records, the completeness of load records and the row records (codes ``0x40`` to ``0x43``), but no fields of the line, stripe and rebuild records (codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33``), because trace capture has no LUTs left for them (see the specification, chapter Register bus and trace capture, section Resources).
+
+``ack_slot`` and ``ack_new`` leave ``buffer_front`` from flip-flops in the cycle of ``store_ack``. The new-version bit of each store waits in a four-entry queue from its first beat at the tag stage to its acknowledgement. ``load_seen`` and ``load_complete`` also come from flip-flops of ``buffer_front``. The row records come from ``buffer_rows``, which keeps one waiting record of each kind (one erase start per group) and sends one a cycle, and ``buffer_core`` registers them once more. Erases and reclaims are milliseconds apart, so a record is never replaced while it waits.
 
 The pulses come from these one-cycle outputs of the buffer's units, which ``buffer_core`` registers once more.
 

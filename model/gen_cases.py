@@ -234,6 +234,33 @@ def dr06_flash_reset_during_program(case):
     case.readback()
 
 
+def dr06_flash_reset_during_erase(case):
+    case.comment("dies of 8 blocks of 4 pages, so each group takes a new row and erases "
+                 "another every four of its stripes")
+    case.comment("a flash reset 1 ms after power-up, while the first rows are erased")
+    case.idle(110_000)
+    case.reset("flash")
+    wait_until_ready(case)
+    lla = 0x1500
+    for round_number in range(3):
+        case.comment(f"round {round_number}: every eighth chunk of 28 lines, and once they "
+                     "are programmed a flash reset while the row they opened may still be "
+                     "erased. A reset in a program's data input would leave the die in data "
+                     "input.")
+        for _ in range(28):
+            write_line(case, lla, range(0, 128, 8))
+            lla += 1
+        case.wait_idle()
+        case.reset("flash")
+    case.comment("traffic after the resets: partial lines and rewrites of earlier lines")
+    for index in range(14):
+        write_line(case, lla + index, range(0, 128, 9))
+        write_line(case, 0x1500 + 5 * index, range(3))
+    case.load(line_address(0x1505, 1))
+    case.wait_idle()
+    case.readback()
+
+
 def dr07_rewrite_closed_incomplete(case):
     rng = case.rng
     case.comment("a complete line closes while its stripe has one member, and is rewritten")
@@ -577,6 +604,9 @@ CASES = [
      "program rate", (), ()),
     ("rate_block_boundary", rate_block_boundary, "8 MB of back-to-back full stores across "
      "a block boundary of each group", (), ()),
+    ("dr06_flash_reset_during_erase", dr06_flash_reset_during_erase, "flash domain resets "
+     "while rows are erased, then traffic and a full read-back", (("BLOCKS", 8), ("PAGES", 4)),
+     Geometry(blocks=8, pages=4)),
 ]
 
 

@@ -85,7 +85,7 @@ CONTROL_BITS = {"FLUSH": 0, "CORE_RESET": 1, "LINK_RESET": 2, "FLASH_RESET": 3,
                 "SDRAM_RESET": 4, "USB_RESET": 5, "COUNTERS_CLEAR": 8, "TRACE_CLEAR": 9}
 STATUS_BITS = {"LINK_UP": 0, "CORE_READY": 1, "CORE_RESET_BUSY": 2, "FLUSH_BUSY": 3,
                "FLASH_READY": 4, "SDRAM_READY": 5, "TRACE_WRAPPED": 6, "LINES_LOST": 7,
-               "LINK_TRAINING": 8}
+               "LINK_TRAINING": 8, "CORE_RESET_TIMEOUT": 9}
 STATUS_RUNNING = sum(1 << STATUS_BITS[name] for name in
                      ("LINK_UP", "CORE_READY", "FLASH_READY", "SDRAM_READY"))
 
@@ -550,6 +550,91 @@ def dr03_trace_share(case):
     case.control("TRACE_CLEAR")
 
 
+def trace_buffer_events(case):
+    device = case.device
+    wait_core_ready(case)
+    case.comment("the third erase of each group after power-up ends by 6.5 ms, before capture")
+    case.idle(200_000)
+    case.comment("class 0 (host requests) and class 4 (rows), with the idle interval off so "
+                 "that only the flushes close lines")
+    case.reg_write("IDLE_INTERVAL", 0)
+    case.control("TRACE_CLEAR")
+    case.reg_write("TRACE_MASK", 0x11)
+    case.reg_write("TRACE_CTRL", 0x5)
+    case.trace(0x7F, 0, 0x5, 0x11)
+    for code in (0x42, 0x43, 0x7E):
+        case.trace_absent(code)
+
+    def store(lla, chunk, mask=(1 << 64) - 1):
+        number = case.requests
+        case.store(line_address(lla, chunk), mask=mask)
+        masked = 0 if mask == (1 << 64) - 1 else 1
+        case.trace(0x01, 0, (line_address(lla, chunk)) >> 6,
+                   number | (masked << 16) | (device.last_store_new << 17), b_mask=0x0003_FFFF,
+                   unit_any=True)
+
+    def load(lla, chunk):
+        number = case.requests
+        case.load(line_address(lla, chunk))
+        tag = (case.tag - 1) % 32
+        case.trace(0x02, tag, line_address(lla, chunk) >> 6,
+                   number | (device.last_load_complete << 16), b_mask=0x0001_FFFF)
+        case.trace(0x03, tag, line_address(lla, chunk) >> 6, 0, b_mask=0x00FF_0000)
+
+    case.comment("new versions and loads answered from the buffer alone or not")
+    for chunk in range(10):
+        store(0x1800, chunk)
+    store(0x1801, 0, mask=case.rng.getrandbits(64) | 1)
+    case.wait_acks()
+    load(0x1800, 3)
+    load(0x1801, 0)
+    load(0x1802, 0)
+    case.flush()
+    case.wait_idle()
+    store(0x1800, 20)
+    store(0x1800, 21)
+    case.wait_acks()
+    load(0x1800, 20)
+    load(0x1800, 3)
+    case.flush()
+    case.wait_idle()
+
+    # The row pointer of a group takes its next erased row when its current row fills,
+    # and the group then erases the first Unknown row. After power-up each group has
+    # erased blocks 0, 1 and 2, so the rows it fills in the capture are followed by
+    # erases of blocks 3, 4 and so on. An erase holds its group's new stripes for
+    # 2 ms, so each fill is followed by a wait, and the two groups keep alternating.
+    case.comment("stripes of seven lines, one at a time, until both groups have filled a "
+                 "row, each fill followed by the erase of the next row")
+    case.reg_write("TRACE_MASK", 0x10)
+    filled_before = len(device.rows_filled)
+    lla = 0x1810
+    while {group for group, _ in device.rows_filled[filled_before:]} != {0, 1}:
+        filled = len(device.rows_filled)
+        for _ in range(7):
+            write_line(case, lla, (0, 64, 127))
+            lla += 1
+        case.wait_acks()
+        case.flush()
+        case.wait_idle()
+        if len(device.rows_filled) > filled:
+            case.idle(300_000)
+        if lla > 0x1900:
+            raise ValueError(f"{case.name}: the groups did not both fill a row")
+    erases = Counter()
+    for group, _ in device.rows_filled[filled_before:]:
+        block = 3 + erases[group]
+        erases[group] += 1
+        case.trace(0x40, group, block, 0)
+        case.trace(0x41, group, block, 0)
+    case.trace_check()
+
+    case.comment("capture off, the idle interval back, and everything read back")
+    case.reg_write("TRACE_CTRL", 0)
+    case.reg_write("IDLE_INTERVAL", 0x44C)
+    case.readback()
+
+
 CASES = [
     ("registers_access", registers_access, "every register read after power-up, written "
      "and read back, unknown addresses, and the registers that follow traffic"),
@@ -561,13 +646,21 @@ CASES = [
      "with a USB reset in the readout, and TRACE_CLEAR"),
     ("dr03_trace_share", dr03_trace_share, "trace capture saturated by stores and loads "
      "while the ring is read out, for the SDRAM share of each client"),
+    ("trace_buffer_events", trace_buffer_events, "store, load and row records of the buffer "
+     "against the model: new versions, loads complete from the buffer, erases"),
 ]
+
+# cases on dies of another size, with the testbench parameters that give it
+GEOMETRY = {
+    "trace_buffer_events": ((("BLOCKS", 8), ("PAGES", 4)), Geometry(blocks=8, pages=4)),
+}
 
 
 def build(name):
     for index, (case_name, function, description) in enumerate(CASES):
         if case_name == name:
-            case = RegisterCase(name, description, random.Random(2000 + index), Geometry())
+            params, geometry = GEOMETRY.get(case_name, ((), Geometry()))
+            case = RegisterCase(name, description, random.Random(2000 + index), geometry, params)
             function(case)
             summary = case.finish()
             stim, exp = case.texts()

@@ -371,6 +371,8 @@ Events and the pending-program table
 
 One event is taken a cycle into a register and acted on in the next. For a data line, kind 0 queues a map swap of its LLA to the new location, followed by a reverse-map write, and the swap's answer frees the slot. Kind 1 counts down the die's programs, broadcasts the LLA for the version rule and frees the table entry once the swap has also been answered. For a parity line, kind 0 marks the parity sent and kind 1 passed, whatever its status. Read events go to the read engines.
 
+A parity or pad line's reverse word is queued when the line is issued to its channel: bit 30 set for a parity line, zero for a pad line. The queue (``reverse_words``, 32 entries of the physical line and the parity bit) is served by the map port after the swaps and before the fill map reads, as a reverse write with no answer. A word that finds the queue full is dropped, because reclaim never reads these words, and the scheduler counts as idle only with the queue empty.
+
 Program failures
 ''''''''''''''''
 
@@ -419,7 +421,7 @@ A load's flash read takes its entry from the tag table, reads the one sector tha
 
 A beat taken from a channel whose ``chan_ready`` is low belongs to a read that a flash reset cut. A fill drops such beats and reads the sector again once all its reads have ended. A load reads again without counting the retry.
 
-The map port serves the load map reads first, then swaps with their reverse writes, then the fill map reads, then the reads of the reclaim walk, and a small queue routes the answers.
+The map port serves the load map reads first, then swaps with their reverse writes, then the reverse words of parity and pad lines, then the fill map reads, then the reads of the reclaim walk, and a small queue routes the answers.
 
 Rows and erase
 --------------
@@ -462,6 +464,8 @@ A line counts in its new row from its issue rather than from its swap, so a row 
 Between the changes the manager sweeps the table, one row per operation, and finds for each group the first row that can be erased: Unknown, or Used with a count of zero and no active stripe in the row. A sweep starts at most every 2,048 cycles, or every ``6 x BLOCKS`` cycles when that is longer. At its end a group with fewer than two erase slots in use takes that row into a free slot and marks it Busy, provided no load is between its map read and its answer. After a pin reset every row is Unknown, so each group's first rows are erased before they are used.
 
 An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program and only while that die has no other erase outstanding, and holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
+
+A flash reset cuts the erases in flight, and the channel reports each with kind 1 and fail set while its ``chan_ready`` is low. The scheduler registers ``!chan_ready`` of the event's channel beside the event, and the slot gives such a channel its erase again instead of counting a failure, because the die may have stopped the erase. A failure that the die reports while its channel is ready retires the row as before. A real failure reported between a flash reset and the return of ``chan_ready`` is taken as cut, so its erase is issued again, and that erase's failure retires the row. ``pocono_core`` leaves cut events out of the credit release after a pin reset in the same way.
 
 A group takes new stripes only while its current row is erased and none of its erase slots is Erasing. A slot counts as Erasing from the sweep that takes its row, so a group whose dies are about to stop for tBERS opens no stripe that would wait for them, and the other group takes every new stripe meanwhile. When both groups can take one, the group with fewer stripes whose parity is not yet sent takes it. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
 
@@ -517,7 +521,7 @@ A register-requested core reset keeps the map in the SDRAM, and the map points i
    * - ``buffer_sched``
      - the row pointers of both groups (``grp_block``, ``grp_page``, ``grp_ok``), the first-row flags that start group 1 at page ``PAGES``/2 (``grp_first``), and the 32-bit write sequence number (``write_seq``)
 
-Every other register of the scheduler is cleared by the core reset. This is safe because the reset sequence first drains the buffer: no stripe is active, every line has passed program, every swap has been answered and no erase is in flight. The stripe numbers of the groups and of the dies (``grp_seq``, ``die_seq``) are cleared together, and after a drain every die has had its position of every stripe of its group issued, so the two stay equal. The erase holds (``er_busy``) and the outstanding-program counts are zero after a drain anyway.
+Every other register of the scheduler is cleared by the core reset. This is safe because the reset sequence first drains the buffer: no stripe is active, every line has passed program, every swap has been answered and no erase is in flight. The stripe numbers of the groups and of the dies (``grp_seq``, ``die_seq``) are cleared together, and after a drain every die has had its position of every stripe of its group issued, so the two stay equal. A simulation-only check at the first clock edge of a core reset that is not a pin reset stops the simulation with an error if they differ. The erase holds (``er_busy``) and the outstanding-program counts are zero after a drain anyway.
 
 An erase can still start in the few cycles between the sequence's last check and the reset, and the channels, reset with the core, would then lose its event. For every slot that is erasing, the row manager therefore adds the dies that have not reported the erase back to the dies still to be given it, in every cycle of a core reset. Such a die is erased twice, which does no harm, and the slot completes as usual.
 
@@ -604,7 +608,6 @@ Not built
 * The copy-forward after a parity failure. A failed parity line counts as passed and its accumulator is released.
 * A fill that meets an uncorrectable sector of an entry that is not degraded. The merge writes beats before the read's status arrives, so the sector is merged as read and only ``status_counts`` would show it, which it does not.
 * Lines lost to two failures of one stripe are not recorded, so their loads get the rebuilt data (wrong) with status 0 unless a flash read of the rebuild is uncorrectable.
-* An erase that a flash reset cuts reports a failure and retires its row instead of being issued again.
 * An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
-* Reverse-map words are written for data lines only, not for parity and pad lines. Reclaim does not need them (see Reclaim).
-* No trace events are produced for lines, stripes, rebuilds, erases and reclaims. Their counters have sources (the Unit interfaces, section Buffer events to trace capture).
+* A reverse-map word of a parity or pad line that finds its queue of 32 full is dropped. Reclaim does not need these words (see Reclaim).
+* No trace events are produced for lines, stripes and rebuilds. Their counters have sources (the Unit interfaces, section Buffer events to trace capture).

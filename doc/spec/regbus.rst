@@ -16,7 +16,7 @@ Every register is cleared to its reset value by a core reset of either kind, exc
    * - Register
      - Source
    * - STATUS
-     - LINK_UP from the host link, CORE_READY from the core, CORE_RESET_BUSY from the reset sequencer, FLUSH_BUSY from the buffer (set from the cycle of the FLUSH write), FLASH_READY as every channel's ``chan_ready``, SDRAM_READY as the controller's map-side ready, TRACE_WRAPPED from the ring writer, LINES_LOST set when the buffer's failure flag rises and cleared by COUNTERS_CLEAR, LINK_TRAINING from the host link
+     - LINK_UP from the host link, CORE_READY from the core, CORE_RESET_BUSY from the reset sequencer, FLUSH_BUSY from the buffer (set from the cycle of the FLUSH write), FLASH_READY as every channel's ``chan_ready``, SDRAM_READY as the controller's map-side ready, TRACE_WRAPPED from the ring writer, LINES_LOST set when the buffer's failure flag rises and cleared by COUNTERS_CLEAR, LINK_TRAINING from the host link, CORE_RESET_TIMEOUT from the reset sequencer
    * - FLUSH_INTERVAL, IDLE_INTERVAL
      - drive the buffer's ``flush_interval`` and ``idle_interval`` ports. Their reset values are the core parameters ``FLUSH_INTERVAL`` and ``IDLE_INTERVAL``.
    * - RECLAIM_LOW, SCRATCH, INJECT
@@ -90,7 +90,11 @@ Core reset by register
      - core reset request for 16 cycles. The core reset also resets the host link's core side, which holds both link domains in reset and retrains with RESTART set.
      -
 
-The ``buffer_idle`` input is low while an erase is in flight. ``pocono_core`` watches the channel ports for this: an erase is in flight on a die from the cycle it enters the channel's command register until its kind 1 event is taken. A core reset would cut such an erase and lose its event, so the sequence resets the core only with none in flight. The buffer's row state (row table, erase slots, row pointers and write sequence number) is reset only by a pin reset and needs no saving. The sequence has no time-out. A flush that never completes leaves CORE_RESET_BUSY set until a pin reset.
+The ``buffer_idle`` input is low while an erase is in flight. ``pocono_core`` watches the channel ports for this: an erase is in flight on a die from the cycle it enters the channel's command register until its kind 1 event is taken. A core reset would cut such an erase and lose its event, so the sequence resets the core only with none in flight. The buffer's row state (row table, erase slots, row pointers and write sequence number) is reset only by a pin reset and needs no saving.
+
+The waits from Quiet to Erase share one time-out of 1,048,575 cycles (19.1 ms), counted from the first cycle of Quiet. A drain of a full buffer takes a few milliseconds, even with an erase of 2 ms and a rebuild in it, so the time-out fires only when something is stuck. It ends the sequence without a reset: the sequencer returns to idle, the credit hold and the map cache's ``flush_req`` are released, and STATUS bit CORE_RESET_TIMEOUT is set until the next CORE_RESET write or core reset. The register state is kept, and the host can then reset the device by its pin.
+
+The core reset clears the stripe numbers of the groups and of the dies together (see Victim selector and eviction scheduler, section Reset). A simulation-only check in ``buffer_sched`` stops the simulation with an error if a core reset that is not a pin reset finds a die whose number differs from its group's.
 
 Event counters
 --------------
@@ -157,9 +161,9 @@ The buffer reports its events as one-cycle pulses on ``buffer_events`` and a cou
 Trace capture
 -------------
 
-Every event input of trace capture, TRACE_CTRL, TRACE_MASK, COUNTERS_CLEAR and the timestamp is registered once where it enters, with no logic in front of the flip-flop. Store, load and response records pass one more register before their holds. Each source of records has a hold of one record, loaded when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle at most one record is granted, in this order: a records-lost record, the rare events, stores, loads, responses, channel events, transfer starts. The granted record is registered and written into the record FIFO in the next cycle together with the registered timestamp of that cycle, so records leave in timestamp order. The FIFO counts a record as held from its grant.
+Every event input of trace capture, TRACE_CTRL, TRACE_MASK, COUNTERS_CLEAR and the timestamp is registered once where it enters, with no logic in front of the flip-flop. Store, load and response records pass one more register before their holds. Each source of records has a hold of one record, loaded when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle at most one record is granted, in this order: a records-lost record, the rare events, stores, loads, responses, row records, channel events, transfer starts. The granted record is registered and written into the record FIFO in the next cycle together with the registered timestamp of that cycle, so records leave in timestamp order. The FIFO counts a record as held from its grant.
 
-A store, load or response record whose hold is still full is dropped and counted. Channel event and transfer records wait instead, and are dropped only when a newer one replaces them while the record FIFO is full (see Channel events). No record is granted in the cycle after a drop, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
+A store, load, response or row record whose hold is still full is dropped and counted. A load's record waits in an eight-entry queue from its beat until the buffer reports it with ``load_seen``, at least nine cycles later. A load takes at least four cycles in the tag stage, so the two tag stages and the seven pipeline stages hold at most four loads, and with the registers on both sides the queue never fills. Channel event and transfer records wait instead, and are dropped only when a newer one replaces them while the record FIFO is full (see Channel events). No record is granted in the cycle after a drop, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
 
 .. list-table:: Events captured and their source
    :header-rows: 1
@@ -168,11 +172,11 @@ A store, load or response record whose hold is still full is dropped and counted
      - Taken from
      - Fields left zero
    * - ``0x01``
-     - ``store_ack``, with the chunk, mask and number of the store queued when its last beat was taken
-     - slot, new version
+     - ``store_ack`` with the buffer's ``ack_slot`` and ``ack_new``, and the chunk, mask and number of the store queued when its last beat was taken
+     -
    * - ``0x02``
-     - a load beat taken by the buffer
-     - complete from the buffer
+     - the buffer's ``load_seen`` with ``load_complete``, and the chunk, tag and number of the load queued when its beat was taken
+     -
    * - ``0x03``
      - the last beat of a response taken by the host link, with its response number
      -
@@ -188,6 +192,9 @@ A store, load or response record whose hold is still full is dropped and counted
    * - ``0x52``, ``0x53``, ``0x54``, ``0x55``
      - an increment of the link's bad-frame, NAK, old-frame and replay counts
      - every field
+   * - ``0x40``, ``0x41``, ``0x42``, ``0x43``
+     - the buffer's row records
+     -
    * - ``0x60``
      - a domain reset by register (core at the start of the sequence)
      -
@@ -198,7 +205,7 @@ A store, load or response record whose hold is still full is dropped and counted
      - drops, ring overruns and SDRAM resets; CAPTURE rising
      -
 
-The rare events share one hold. Link down and up, the domain reset, the flush start and end, and CAPTURE rising have one flag each, and a second event of one kind while its flag is set is dropped and counted (two such drops in one cycle count as one). The link's bad-frame, NAK, old-frame and replay counts are followed by the records owed to each. A record moves a four-bit copy of the count by one, so every step of a count gives one record, even when the count moves by more than one in a cycle. While a count is eight or more records ahead of its copy and gets no grant, the copy moves by one without a record, which is counted as a drop. While CAPTURE or the link class is off, the copies follow the counts without records. The buffer's events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23``, ``0x30`` to ``0x33`` and ``0x40`` to ``0x43`` are counted but not captured, because trace capture has no LUTs left for their records and the buffer's event port carries no record fields (see Resources). A core reset by pin has no source signal and is not captured.
+The rare events share one hold. Link down and up, the domain reset, the flush start and end, and CAPTURE rising have one flag each, and a second event of one kind while its flag is set is dropped and counted (two such drops in one cycle count as one). The link's bad-frame, NAK, old-frame and replay counts are followed by the records owed to each. A record moves a four-bit copy of the count by one, so every step of a count gives one record, even when the count moves by more than one in a cycle. While a count is eight or more records ahead of its copy and gets no grant, the copy moves by one without a record, which is counted as a drop. While CAPTURE or the link class is off, the copies follow the counts without records. The buffer's events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33`` are counted but not captured, because trace capture has no LUTs left for their records and the buffer's event port carries no fields for them (see Resources). A core reset by pin has no source signal and is not captured.
 
 Channel events
 ''''''''''''''
@@ -436,7 +443,7 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 3
      - STATUS, SLOTS, ACCUMULATORS, ERASED_ROWS at zero and with both groups set, LINK_NUMBERS, RESPONSE_NUMBERS, LINES_LOST and its clear
    * - 4, 5
-     - 35 records of every captured code read back over USB with every field, rising timestamps, TRACE_WRITTEN and TRACE_SENT, and the FLUSH, LINK_RESET, FLASH_RESET and SDRAM_RESET actions with their widths. Commands and program status on four channels in one cycle, and two old frames counted in one cycle.
+     - 39 records of every captured code read back over USB with every field, a store's slot and new version, a load complete from the buffer and the four row records among them, rising timestamps, TRACE_WRITTEN and TRACE_SENT, and the FLUSH, LINK_RESET, FLASH_RESET and SDRAM_RESET actions with their widths. Commands and program status on four channels in one cycle, and two old frames counted in one cycle.
    * - 6
      - every counter: the buffer's event bits pulsed 1 to 15 times in consecutive cycles and 6 and 3 stripes sealed in two cycles, the host, link and channel counters from the earlier phases, COUNTERS_CLEAR
    * - 7
@@ -448,7 +455,7 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 10
      - a USB reset while the chip takes no bytes in the middle of a packet: exactly the 41 records once each afterwards. USB_RESET by register: the answer first, the reset 16 cycles long after it, registers kept.
    * - 11
-     - core reset by register: credits held, no flush while a load is outstanding, flush after its response, map write-back after the buffer drained, core reset after the write-back, 16 cycles, registers back to their reset values, the ring and its records kept
+     - a core reset whose drain never ends (a testbench build with a time-out of 6,000 cycles): the sequence ends after the time-out without a reset, credits and the map cache released, CORE_RESET_TIMEOUT set, registers kept. Then a core reset by register: credits held, no flush while a load is outstanding, flush after its response, map write-back after the buffer drained, core reset after the write-back, 16 cycles, registers back to their reset values with CORE_RESET_TIMEOUT clear, the ring and its records kept
    * - 12
      - a read in the first cycle after the reset of a second register bus, answered in the second cycle, a pin reset clearing the ring, no SDRAM model or USB protocol error
 

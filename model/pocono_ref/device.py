@@ -173,6 +173,11 @@ class Device:
         self.erase_ahead = erase_ahead
         self.request_clock = request_clock
         self.last_group = None
+        # what the trace records of the last store and load carry, and the rows
+        # filled so far as (group, block)
+        self.last_store_new = False
+        self.last_load_complete = False
+        self.rows_filled = []
         self.now = 0
         self._events = []
         self._event_count = 0
@@ -286,6 +291,7 @@ class Device:
         steps = 0
         while True:
             slot = self.open_slot.get(lla)
+            self.last_store_new = slot is None
             if slot is None and not self.pending_lines:
                 slot = self._place(lla, "host")
             if slot is not None:
@@ -341,6 +347,7 @@ class Device:
                 snapshot = np.where(slot.valid[window], slot.data[window], snapshot)
                 have |= slot.valid[window]
         self.stats["loads"] += 1
+        self.last_load_complete = bool(have.all())
         if have.all():
             self.stats["load_hits"] += 1
             return 0, snapshot.tobytes()
@@ -503,6 +510,7 @@ class Device:
         if group.next_page == self.geometry.pages:
             group.rows[group.block] = "full"
             self.full_rows.add((group.index, group.block))
+            self.rows_filled.append((group.index, group.block))
             group.block = None
         return position
 

@@ -156,6 +156,10 @@ module pocono_core #(
     wire [10:0] buffer_events;
     wire [2:0]  sealed_count;
     wire [3:0]  erased_rows;
+    wire [7:0]  ack_slot;
+    wire        ack_new, load_seen, load_complete, row_event, row_group;
+    wire [1:0]  row_code;
+    wire [9:0]  row_block, row_value;
 
     // register bus and trace wiring
     wire        pin_rst;
@@ -234,7 +238,10 @@ module pocono_core #(
         .idle_interval(idle_interval), .flush_interval(flush_interval), .reclaim_low(reclaim_low),
         .reclaim_start(), .reclaim_done(), .reclaim_copy(),
         .core_ready(buffer_ready), .buffer_idle(buffer_idle), .status_counts(status_counts),
-        .buffer_events(buffer_events), .sealed_count(sealed_count), .erased_rows(erased_rows)
+        .buffer_events(buffer_events), .sealed_count(sealed_count), .erased_rows(erased_rows),
+        .ack_slot(ack_slot), .ack_new(ack_new), .load_seen(load_seen), .load_complete(load_complete),
+        .row_event(row_event), .row_code(row_code), .row_group(row_group), .row_block(row_block),
+        .row_value(row_value)
     );
 
     map_cache map (
@@ -321,7 +328,8 @@ module pocono_core #(
 
     // Credits wait after a pin reset until one erase slot has seen every channel
     // pass, so the core can place lines before the host sends. The flag survives
-    // a core reset together with the erased rows.
+    // a core reset together with the erased rows. An event from a channel that
+    // is not ready is one that a flash reset cut, and its erase comes again.
     reg [4*CHANNELS-1:0] erase_seen;
     reg [3:0]            erase_failed;
     always @(posedge core_clk or posedge pin_rst) begin
@@ -338,7 +346,7 @@ module pocono_core #(
                         rows_ready <= 1'b1;
                 end
                 for (cs = 0; cs < CHANNELS; cs = cs + 1)
-                    if (erase_event[cs] && evt_id[6*cs + 1 +: 2] == es[1:0]) begin
+                    if (erase_event[cs] && chan_ready[cs] && evt_id[6*cs + 1 +: 2] == es[1:0]) begin
                         erase_seen[CHANNELS*es + cs] <= 1'b1;
                         if (evt_status[8*cs])
                             erase_failed[es] <= 1'b1;
@@ -425,6 +433,9 @@ module pocono_core #(
         .domain_event(domain_event), .domain_code(domain_code), .flush_req(flush_req),
         .flush_busy(flush_busy), .open_slots(status_counts[15:8]),
         .buffer_events(buffer_events), .sealed_count(sealed_count),
+        .ack_slot(ack_slot), .ack_new(ack_new), .load_seen(load_seen), .load_complete(load_complete),
+        .row_event(row_event), .row_code(row_code), .row_group(row_group), .row_block(row_block),
+        .row_value(row_value),
         .sd_clk(sdram_clk), .sd_ready(sdram_ready),
         .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
         .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),

@@ -9,7 +9,8 @@ module reg_bus #(
     parameter FLUSH_INTERVAL = 55000,
     parameter RESET_DELAY    = 256,
     parameter RESET_HOLD     = 16,
-    parameter QUIET_CYCLES   = 16
+    parameter QUIET_CYCLES   = 16,
+    parameter RESET_WAIT     = 1048575
 ) (
     input             clk,
     input             rst,
@@ -118,6 +119,7 @@ module reg_bus #(
 
     // Sequencer state, stepped further below
     reg  [2:0] seq_state;
+    reg        reset_timeout;
     wire       core_reset_busy;
 
     // Decode the access
@@ -286,7 +288,7 @@ module reg_bus #(
     end
 
     // OR the selected register into the read data
-    wire [31:0] status_word = {23'd0, link_training, lines_lost, trace_wrapped, sdram_ready, flash_ready,
+    wire [31:0] status_word = {22'd0, reset_timeout, link_training, lines_lost, trace_wrapped, sdram_ready, flash_ready,
                                flush_busy || flush_recent != 3'd0, core_reset_busy, core_ready, link_up};
     wire [31:0] slots_word  = {10'd0, status_counts[21:16], status_counts[15:8], status_counts[7:0]};
     wire [31:0] inject_word = {inject_disable, 12'd0, inject_channel, 3'd0, inject_count, 5'd0,
@@ -347,6 +349,7 @@ module reg_bus #(
     localparam R_GO    = 3'd7;
 
     reg  [8:0] seq_timer;
+    reg  [19:0] seq_wait;
     reg        core_go;
     wire       drained = !flush_busy && buffer_idle;
     wire       quiet   = !ingress_valid && stores_open == 6'd0 && loads_open == 6'd0;
@@ -358,17 +361,27 @@ module reg_bus #(
         if (rst) begin
             seq_state     <= R_IDLE;
             seq_timer     <= 9'd0;
+            seq_wait      <= 20'd0;
+            reset_timeout <= 1'b0;
             core_go       <= 1'b0;
             flush_req     <= 1'b0;
             map_flush_req <= 1'b0;
         end else begin
             flush_req <= control_pulse && control_bits[C_FLUSH];
             core_go   <= 1'b0;
+
+            // time the waits from the quiet wait to the reset
+            if (seq_state == R_IDLE || seq_state == R_DELAY)
+                seq_wait <= 20'd0;
+            else
+                seq_wait <= seq_wait + 20'd1;
+
             case (seq_state)
                 R_IDLE:
                     if (control_pulse && control_bits[C_CORE_RESET]) begin
-                        seq_state <= R_DELAY;
-                        seq_timer <= 9'd0;
+                        seq_state     <= R_DELAY;
+                        seq_timer     <= 9'd0;
+                        reset_timeout <= 1'b0;
                     end
                 R_DELAY: begin
                     seq_timer <= seq_timer + 9'd1;
@@ -415,6 +428,15 @@ module reg_bus #(
                 default:
                     core_go <= 1'b1;
             endcase
+
+            // A drain that does not end in time ends the sequence without a
+            // reset, so credits return and the host can decide on a pin reset.
+            if (seq_state != R_IDLE && seq_state != R_DELAY && seq_state != R_GO &&
+                seq_wait == RESET_WAIT[19:0]) begin
+                seq_state     <= R_IDLE;
+                map_flush_req <= 1'b0;
+                reset_timeout <= 1'b1;
+            end
         end
     end
 

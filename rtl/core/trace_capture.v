@@ -79,9 +79,18 @@ module trace_capture #(
     input                         flush_busy,
     input      [7:0]              open_slots,
 
-    // buffer events
+    // buffer events and record fields
     input      [10:0]             buffer_events,
     input      [2:0]              sealed_count,
+    input      [7:0]              ack_slot,
+    input                         ack_new,
+    input                         load_seen,
+    input                         load_complete,
+    input                         row_event,
+    input      [1:0]              row_code,
+    input                         row_group,
+    input      [9:0]              row_block,
+    input      [9:0]              row_value,
 
     // sdram_clk
     input                         sd_clk,
@@ -216,6 +225,9 @@ module trace_capture #(
     reg  [7:0]  open_slots_q;
     reg  [10:0] buffer_events_q;
     reg  [2:0]  sealed_count_q;
+    reg  [7:0]  ack_slot_q;
+    reg         ack_new_q, load_seen_q, load_complete_q, row_event_q;
+    reg  [22:0] row_fields_q;
     reg  [47:0] timestamp_q;
     reg  [2:0]  trace_ctrl_q;
     reg  [7:0]  trace_mask_q;
@@ -258,6 +270,12 @@ module trace_capture #(
             open_slots_q      <= 8'd0;
             buffer_events_q   <= 11'd0;
             sealed_count_q    <= 3'd0;
+            ack_slot_q        <= 8'd0;
+            ack_new_q         <= 1'b0;
+            load_seen_q       <= 1'b0;
+            load_complete_q   <= 1'b0;
+            row_event_q       <= 1'b0;
+            row_fields_q      <= 23'd0;
             timestamp_q       <= 48'd0;
             trace_ctrl_q      <= 3'd0;
             trace_mask_q      <= 8'd0;
@@ -304,6 +322,12 @@ module trace_capture #(
             open_slots_q      <= open_slots;
             buffer_events_q   <= buffer_events;
             sealed_count_q    <= sealed_count;
+            ack_slot_q        <= ack_slot;
+            ack_new_q         <= ack_new;
+            load_seen_q       <= load_seen;
+            load_complete_q   <= load_complete;
+            row_event_q       <= row_event;
+            row_fields_q      <= {row_code, row_group, row_block, row_value};
             timestamp_q       <= timestamp;
             trace_ctrl_q      <= trace_ctrl;
             trace_mask_q      <= trace_mask;
@@ -313,8 +337,7 @@ module trace_capture #(
 
     wire ring_full_core;
     wire capture_on = trace_ctrl_q[0] && !(trace_ctrl_q[1] && ring_full_core);
-    // class 4 (rows) has no source yet, and the capture record takes its
-    // class from the mask alone
+    // the capture record takes its class from the mask alone
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] class_on = capture_on ? trace_mask_q : 8'd0;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -345,32 +368,32 @@ module trace_capture #(
 
     // Hand the host records to their holds a cycle later, from registers,
     // so the hold and drop logic does not follow the boundary directly
-    reg         store_ack_late, load_late, rsp_late;
-    reg  [15:0] load_seq_late;
-    reg  [25:0] load_chunk_late, rsp_chunk_late;
-    reg  [4:0]  load_tag_late, rsp_tag_late;
+    reg         store_ack_late, store_new_late, load_late, load_complete_late, rsp_late;
+    reg  [7:0]  store_slot_late;
+    reg  [25:0] rsp_chunk_late;
+    reg  [4:0]  rsp_tag_late;
     reg  [7:0]  rsp_status_late;
     reg  [15:0] rsp_number_late;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             store_ack_late  <= 1'b0;
+            store_new_late  <= 1'b0;
+            store_slot_late <= 8'd0;
             load_late       <= 1'b0;
+            load_complete_late <= 1'b0;
             rsp_late        <= 1'b0;
-            load_seq_late   <= 16'd0;
-            load_chunk_late <= 26'd0;
-            load_tag_late   <= 5'd0;
             rsp_chunk_late  <= 26'd0;
             rsp_tag_late    <= 5'd0;
             rsp_status_late <= 8'd0;
             rsp_number_late <= 16'd0;
         end else begin
             store_ack_late  <= store_ack_q;
-            load_late       <= load_take;
+            store_new_late  <= ack_new_q;
+            store_slot_late <= ack_slot_q;
+            load_late       <= load_seen_q;
+            load_complete_late <= load_complete_q;
             rsp_late        <= rsp_take;
-            load_seq_late   <= req_seq;
-            load_chunk_late <= req_chunk_q;
-            load_tag_late   <= req_tag_q;
             rsp_chunk_late  <= rsp_chunk_q;
             rsp_tag_late    <= rsp_tag_q;
             rsp_status_late <= rsp_status_q;
@@ -390,6 +413,23 @@ module trace_capture #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     wire store_event = store_ack_late && !store_empty;
+
+    // A load's record waits for the buffer to find whether the buffer alone
+    // completes it. The buffer reports loads in order, at least nine cycles
+    // after their beat, and the tag stages and the seven pipeline stages hold
+    // at most four loads, so eight entries never fill.
+    wire        load_empty;
+    wire [46:0] load_head;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    pc_sync_fifo #(.ADDR_W(3), .DATA_W(47)) load_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(load_take), .wr_data({req_seq, req_tag_q, req_chunk_q}), .full(),
+        .rd_en(load_late), .rd_data(load_head), .empty(load_empty), .level()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire load_event = load_late && !load_empty;
 
     // ------------------------------------------------------------------
     // core_clk: command table, written at each channel command and read
@@ -771,27 +811,31 @@ module trace_capture #(
     localparam H_STORE = 1;
     localparam H_LOAD  = 2;
     localparam H_RSP   = 3;
-    localparam H_CHAN  = 4;
-    localparam H_XFER  = 5;
-    localparam NH      = 6;
-    localparam NQ      = 4;
+    localparam H_ROW   = 4;
+    localparam H_CHAN  = 5;
+    localparam H_XFER  = 6;
+    localparam NH      = 7;
+    localparam NQ      = 5;
 
     wire [NQ-1:0]    source_event;
     wire [80*NQ-1:0] source_record;
 
     assign source_event[H_MISC]  = misc_event;
     assign source_event[H_STORE] = store_event && class_on[0];
-    assign source_event[H_LOAD]  = load_late && class_on[0];
+    assign source_event[H_LOAD]  = load_event && class_on[0];
     assign source_event[H_RSP]   = rsp_late && class_on[0];
+    assign source_event[H_ROW]   = row_event_q && class_on[4];
 
     // each record is {B, A, unit, code}
     assign source_record[80*H_MISC +: 80]  = misc_record;
-    assign source_record[80*H_STORE +: 80] = {14'd0, 1'b0, store_head[42], store_head[41:26],
-                                              6'd0, store_head[25:0], 8'd0, 8'h01};
-    assign source_record[80*H_LOAD +: 80]  = {15'd0, 1'b0, load_seq_late, 6'd0, load_chunk_late, 3'd0,
-                                              load_tag_late, 8'h02};
+    assign source_record[80*H_STORE +: 80] = {14'd0, store_new_late, store_head[42], store_head[41:26],
+                                              6'd0, store_head[25:0], store_slot_late, 8'h01};
+    assign source_record[80*H_LOAD +: 80]  = {15'd0, load_complete_late, load_head[46:31], 6'd0,
+                                              load_head[25:0], 3'd0, load_head[30:26], 8'h02};
     assign source_record[80*H_RSP +: 80]   = {8'd0, rsp_status_late, rsp_number_late, 6'd0, rsp_chunk_late,
                                               3'd0, rsp_tag_late, 8'h03};
+    assign source_record[80*H_ROW +: 80]   = {22'd0, row_fields_q[9:0], 22'd0, row_fields_q[19:10],
+                                              7'd0, row_fields_q[20], 6'b010000, row_fields_q[22:21]};
 
     reg  [NQ-1:0]    hold_valid;
     reg  [80*NQ-1:0] hold_record;
@@ -805,7 +849,7 @@ module trace_capture #(
 
     reg  [NH-1:0]    grant;
     reg  [15:0]      lost;
-    reg  [2:0]       drop_count;
+    reg  [3:0]       drop_count;
     reg              drop_seen;
     wire             lost_grant = !fifo_full && lost != 16'd0;
     integer h, hm, hs;
@@ -838,8 +882,9 @@ module trace_capture #(
     wire          push_grant = lost_grant || (grant != {NH{1'b0}});
     wire [NQ-1:0] hold_free  = ~hold_valid | grant[NQ-1:0];
     wire [NQ-1:0] dropped    = source_event & ~hold_free;
-    wire [2:0]    drops_now  = {2'd0, dropped[H_STORE]} + {2'd0, dropped[H_LOAD]} + {2'd0, dropped[H_RSP]}
-                             + {2'd0, flag_drop} + {2'd0, owed_drop} + {2'd0, chan_dropped} + {2'd0, xfer_drop};
+    wire [3:0]    drops_now  = {3'd0, dropped[H_STORE]} + {3'd0, dropped[H_LOAD]} + {3'd0, dropped[H_RSP]}
+                             + {3'd0, dropped[H_ROW]} + {3'd0, flag_drop} + {3'd0, owed_drop}
+                             + {3'd0, chan_dropped} + {3'd0, xfer_drop};
 
     // Load the holds and count the records that find theirs full
     always @(posedge clk or posedge trace_rst) begin
@@ -847,7 +892,7 @@ module trace_capture #(
             hold_valid  <= {NQ{1'b0}};
             hold_record <= {80*NQ{1'b0}};
             lost        <= 16'd0;
-            drop_count  <= 3'd0;
+            drop_count  <= 4'd0;
             drop_seen   <= 1'b0;
         end else begin
             for (hs = 0; hs < NQ; hs = hs + 1) begin
@@ -859,13 +904,13 @@ module trace_capture #(
                 end
             end
             drop_count <= drops_now;
-            drop_seen  <= drops_now != 3'd0;
+            drop_seen  <= drops_now != 4'd0;
             if (lost_grant)
-                lost <= {13'd0, drop_count};
-            else if (lost[15:3] == 13'h1FFF)
+                lost <= {12'd0, drop_count};
+            else if (lost[15:4] == 12'hFFF)
                 lost <= 16'hFFFF;
             else
-                lost <= lost + {13'd0, drop_count};
+                lost <= lost + {12'd0, drop_count};
         end
     end
 
@@ -885,7 +930,7 @@ module trace_capture #(
         8'd0, buffer_events_q[8],                                   // 24 CLOSE_IDLE
         8'd0, buffer_events_q[7],                                   // 23 CLOSE_PRESSURE
         8'd0, buffer_events_q[6],                                   // 22 CLOSE_COMPLETE
-        6'd0, drop_count,                                           // 21 TRACE_DROPS
+        5'd0, drop_count,                                           // 21 TRACE_DROPS
         8'd0, buffer_events_q[5],                                   // 20 RECLAIM_COPIES
         8'd0, buffer_events_q[4],                                   // 19 LOST_LINES
         8'd0, buffer_events_q[3],                                   // 18 REBUILDS
@@ -988,7 +1033,7 @@ module trace_capture #(
     // Size each pending count for the most increments between two visits,
     // 28 cycles apart: host events and closes one a cycle (5 bits), channel
     // events looked up at most every second cycle (4), corrected bits at most
-    // 31 an event (9), drops at most 7 a cycle (8), seals of at most six
+    // 31 an event (9), drops at most 8 a cycle (8), seals of at most six
     // stripes with new stripes four cycles apart (4), erase ends of four slots
     // (3), fills of two contexts and rebuilds of one engine (2)
     function integer pending_width(input integer entry);

@@ -91,6 +91,13 @@ module tb_top;
     integer        erases_at_core_reset [0:1];
     integer        core_resets = 0;
 
+    // erases in the array when a flash reset is written, and their erases since
+    integer        flash_resets = 0;
+    integer        cut_erases_seen = 0;
+    integer        cut_erases_missed = 0;
+    integer        cut_block [0:15];
+    integer        cut_block_erases [0:15];
+
     initial begin
         group_erases[0] = 0;
         group_erases[1] = 0;
@@ -121,11 +128,27 @@ module tb_top;
                 if (die.programs != 0)
                     page_programmed[(d*BLOCKS + die.array_block[0])*PAGES + die.array_page[0]] = 1'b1;
 
+            // Note the erase a flash reset finds in the array, and count the erases of
+            // its block from then on: the die's own end and the erase issued again
+            initial cut_block[d] = -1;
+            always @(flash_resets)
+                if (flash_resets != 0 && die.array_erase && !die.ardy) begin
+                    if (cut_block[d] >= 0 && cut_block_erases[d] < 2)
+                        cut_erases_missed = cut_erases_missed + 1;
+                    cut_block[d] = die.array_block[0];
+                    cut_block_erases[d] = 0;
+                    cut_erases_seen = cut_erases_seen + 1;
+                    note($sformatf("flash reset with die %0d erasing block %0d", d, die.array_block[0]));
+                end
+
             // An erase ends exactly tBERS after it starts, so its start is taken from its end
-            always @(die.erases)
+            always @(die.erases) begin
+                if (die.erases != 0 && cut_block[d] >= 0 && die.array_block[0] == cut_block[d])
+                    cut_block_erases[d] = cut_block_erases[d] + 1;
                 if (die.erases != 0)
                     block_erased(d, die.array_block[0],
                                  (die.T_BERS_NS / die.time_div > 200) ? die.T_BERS_NS / die.time_div : 200);
+            end
 
             always @(die.data_programs)
                 if (die.data_programs != 0) begin
@@ -791,8 +814,10 @@ module tb_top;
             end
             else if (domain == "link")
                 write_register(REG_CONTROL, 32'h4);
-            else if (domain == "flash")
+            else if (domain == "flash") begin
                 write_register(REG_CONTROL, 32'h8);
+                flash_resets = flash_resets + 1;
+            end
             else if (domain == "sdram")
                 write_register(REG_CONTROL, 32'h10);
             else if (domain == "usb")
@@ -1296,6 +1321,7 @@ module tb_top;
     endfunction
 
     task case_checks;
+        integer e;
         begin
             if (starts_with(case_name, "dr01"))
                 check(host.retrains >= 1 && host.max_relink_time > 0.0 && host.max_relink_time < 1.0e6,
@@ -1315,6 +1341,14 @@ module tb_top;
             if (starts_with(case_name, "dr09") && core_resets > 0)
                 note($sformatf("block erases since the last core reset: %0d in group 0, %0d in group 1",
                                group_erases[0] - erases_at_core_reset[0], group_erases[1] - erases_at_core_reset[1]));
+            if (case_name == "dr06_flash_reset_during_erase") begin
+                for (e = 0; e < 16; e = e + 1)
+                    if (cut_block[e] >= 0 && cut_block_erases[e] < 2)
+                        cut_erases_missed = cut_erases_missed + 1;
+                check(cut_erases_seen >= 1 && cut_erases_missed == 0,
+                      $sformatf("%0d erases found in the array by a flash reset, %0d of them not issued again",
+                                cut_erases_seen, cut_erases_missed));
+            end
             if (case_name == "dr06_uncorrectable_open_stripe")
                 check(open_stripe_uncorrectable >= 1,
                       $sformatf("%0d reads beyond correction before their stripe's parity was programmed, of %0d reads with injected errors",

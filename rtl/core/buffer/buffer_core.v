@@ -92,7 +92,19 @@ module buffer_core #(
     // event counters
     output reg [10:0]           buffer_events,
     output reg [2:0]            sealed_count,
-    output reg [3:0]            erased_rows
+    output reg [3:0]            erased_rows,
+
+    // trace record fields: the slot and new version of an acknowledged store,
+    // a load's completeness, and the row records
+    output     [7:0]            ack_slot,
+    output                      ack_new,
+    output                      load_seen,
+    output                      load_complete,
+    output reg                  row_event,
+    output reg [1:0]            row_code,
+    output reg                  row_group,
+    output reg [9:0]            row_block,
+    output reg [9:0]            row_value
 );
 
     localparam DIES  = 2 * CHANNELS;
@@ -147,6 +159,13 @@ module buffer_core #(
     wire [127:0]  bw_data;
     wire [16:0]   bw_valid;
 
+    // trace fields
+    wire [SW-1:0] front_slot;
+    wire          rows_event, rows_group;
+    wire [1:0]    rows_code;
+    wire [9:0]    rows_block, rows_value;
+    assign ack_slot = {{8-SW{1'b0}}, front_slot};
+
     // stripe builder
     wire          ff_valid, bf_valid, bf_ready, ro_en, ro_grant, clr_start, clr_busy;
     wire [AW-1:0] ff_acc, bf_acc, ro_acc, clr_acc;
@@ -192,6 +211,8 @@ module buffer_core #(
     wire [18:0]           sw_lla;
     wire [31:0]           sw_entry;
     wire [19:0]           sw_line;
+    wire                  rw_valid, rw_ready, rw_parity;
+    wire [19:0]           rw_line;
     wire                  prog_fail, sched_idle;
     wire [5:0]            pending;
 
@@ -201,7 +222,8 @@ module buffer_core #(
         .clk(clk), .rst(rst), .init_done(core_ready),
         .req_valid(req_valid), .req_ready(req_ready), .req_op(req_op), .req_chunk(req_chunk),
         .req_tag(req_tag), .req_beat(req_beat), .req_data(req_data), .req_mask(req_mask),
-        .req_last(req_last), .store_ack(store_ack),
+        .req_last(req_last), .store_ack(store_ack), .ack_slot(front_slot), .ack_new(ack_new),
+        .load_seen(load_seen), .load_complete(load_complete),
         .snap_valid(snap_valid), .snap_tag(snap_tag), .snap_beat(snap_beat),
         .snap_data(snap_data), .snap_bytes(snap_bytes),
         .lm_valid(lm_valid), .lm_tag(lm_tag), .lm_lla(lm_lla),
@@ -280,6 +302,8 @@ module buffer_core #(
         .reclaim_low(reclaim_low), .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready),
         .rc_req_op(rc_req_op), .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .reclaim_start(reclaim_start), .reclaim_done(reclaim_done), .reclaim_copy(reclaim_copy),
+        .row_event(rows_event), .row_code(rows_code), .row_group(rows_group), .row_block(rows_block),
+        .row_value(rows_value),
         .row_erased(row_erased), .row_retired(row_retired), .erased_rows(erased_now),
         .stripe_sealed(stripe_sealed),
         .slot_turn(slot_turn), .stripe_active(stripe_active), .stripe_building(stripe_building),
@@ -296,6 +320,7 @@ module buffer_core #(
         .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
         .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
+        .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_line(rw_line), .rw_parity(rw_parity),
         .swr_valid(swr_valid), .swr_index(swr_index),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
@@ -332,6 +357,7 @@ module buffer_core #(
         .map_rsp_valid(map_rsp_valid), .map_rsp_data(map_rsp_data),
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
         .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
+        .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_line(rw_line), .rw_parity(rw_parity),
         .swr_valid(swr_valid), .swr_index(swr_index), .swr_old(swr_old), .loads_busy(loads_busy),
         .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready), .rc_req_op(rc_req_op),
         .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
@@ -376,7 +402,17 @@ module buffer_core #(
             buffer_events <= 11'd0;
             sealed_count  <= 3'd0;
             erased_rows   <= 4'd0;
+            row_event     <= 1'b0;
+            row_code      <= 2'd0;
+            row_group     <= 1'b0;
+            row_block     <= 10'd0;
+            row_value     <= 10'd0;
         end else begin
+            row_event     <= rows_event;
+            row_code      <= rows_code;
+            row_group     <= rows_group;
+            row_block     <= rows_block;
+            row_value     <= rows_value;
             open_last     <= slot_open;
             cause_last    <= close_cause;
             buffer_events <= {copy_forward,

@@ -22,6 +22,10 @@ module buffer_front #(
     input      [15:0]          req_mask,
     input                      req_last,
     output reg                 store_ack,
+    output reg [SW-1:0]        ack_slot,
+    output reg                 ack_new,
+    output reg                 load_seen,
+    output reg                 load_complete,
     output reg                 snap_valid,
     output reg [4:0]           snap_tag,
     output reg [1:0]           snap_beat,
@@ -380,6 +384,17 @@ module buffer_front #(
     // snapshot completeness over the four beats of a load
     reg snap_all;
 
+    // Keep for each store in the pipeline whether its first beat took a new
+    // slot, until its acknowledgement
+    wire new_head, new_empty;
+    /* verilator lint_off PINCONNECTEMPTY */
+    pc_sync_fifo #(.ADDR_W(2), .DATA_W(1)) new_versions (
+        .clk(clk), .rst(rst),
+        .wr_en(store_go && !t2_stage && t2_first), .wr_data(alloc_take), .full(),
+        .rd_en(s6_store && s6_last), .rd_data(new_head), .empty(new_empty), .level()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     // ------------------------------------------------------------------
     // slots with stores still in the pipeline
 
@@ -433,6 +448,10 @@ module buffer_front #(
             chunk_is_full  <= 1'b0;
             snap_all   <= 1'b1;
             store_ack  <= 1'b0;
+            ack_slot   <= {SW{1'b0}};
+            ack_new    <= 1'b0;
+            load_seen  <= 1'b0;
+            load_complete <= 1'b0;
             snap_valid <= 1'b0;
             lm_valid   <= 1'b0;
             ff_valid   <= 1'b0;
@@ -548,6 +567,8 @@ module buffer_front #(
 
             // S6 store: acknowledge once the bytes are written
             store_ack <= s6_store && s6_last;
+            ack_slot  <= s6_slot;
+            ack_new   <= new_head && !new_empty;
 
             // S7 store: fold the change, with the old line data read at S5
             ff_valid <= s7_store && s7_any;
@@ -560,6 +581,8 @@ module buffer_front #(
                 hold_have <= s7_have;
             else if (s7_valid && s7_kind != K_STORE)
                 hold_have <= 16'd0;
+            load_seen     <= s7_valid && (s7_kind == K_OPEN || s7_kind == K_NONE) && s7_last;
+            load_complete <= snap_all && &(s7_have | hold_have);
             if (s7_valid && (s7_kind == K_OPEN || s7_kind == K_NONE)) begin
                 snap_all <= s7_last ? 1'b1 : snap_all && &(s7_have | hold_have);
                 if (s7_last && !(snap_all && &(s7_have | hold_have))) begin

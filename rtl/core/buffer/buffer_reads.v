@@ -80,6 +80,10 @@ module buffer_reads #(
     input      [31:0]              sw_entry,
     input      [19:0]              sw_line,
     input                          sw_degrade,
+    input                          rw_valid,
+    output                         rw_ready,
+    input      [19:0]              rw_line,
+    input                          rw_parity,
     output reg                     swr_valid,
     output reg [4:0]               swr_index,
     output reg [31:0]              swr_old,
@@ -673,9 +677,12 @@ module buffer_reads #(
     wire map_load  = map_free && !mo_full && !rev_pend && !lmq_empty;
     wire map_rev   = map_free && rev_pend;
     wire map_swap  = map_free && !mo_full && !rev_pend && lmq_empty && sw_valid;
-    wire map_fill  = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && fmap_sel;
+    wire map_rw    = map_free && !rev_pend && lmq_empty && !sw_valid && rw_valid;
+    wire map_fill  = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && !rw_valid && fmap_sel;
     assign sw_ready = map_swap;
-    wire map_rc    = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && !fmap_sel && rc_req_valid;
+    assign rw_ready = map_rw;
+    wire map_rc    = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && !rw_valid && !fmap_sel &&
+                     rc_req_valid;
     assign rc_req_ready = map_rc;
 
     // loads between their map read and their answer hold off erases
@@ -1422,6 +1429,11 @@ module buffer_reads #(
                 rev_pend      <= !sw_degrade;
                 rev_line      <= sw_line;
                 rev_lla       <= sw_lla;
+            end else if (map_rw) begin
+                map_req_valid <= 1'b1;
+                map_req_op    <= `PC_MOP_RWRITE;
+                map_req_key   <= rw_line;
+                map_req_data  <= {1'b0, rw_parity, 30'd0};
             end else if (map_fill) begin
                 map_req_valid <= 1'b1;
                 map_req_op    <= `PC_MOP_READ;

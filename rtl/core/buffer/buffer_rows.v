@@ -36,6 +36,7 @@ module buffer_rows #(
     input      [1:0]          er_done_slot,
     input      [2:0]          er_done_ch,
     input                     er_done_fail,
+    input                     er_done_cut,
     output     [1:0]          erasing,
 
     // erased rows handed to the row pointers
@@ -50,6 +51,14 @@ module buffer_rows #(
     input                     rc_walk_end,
     output reg                reclaim_start,
     output reg                reclaim_done,
+    input                     reclaim_copy,
+
+    // row records for the trace: erase started and done, reclaim started and done
+    output reg                row_event,
+    output reg [1:0]          row_code,
+    output reg                row_group,
+    output reg [9:0]          row_block,
+    output reg [9:0]          row_value,
 
     output reg                erase_count,
     output reg                row_erased,
@@ -116,7 +125,7 @@ module buffer_rows #(
     reg [7:0]      es_state;
     reg [4*BW-1:0] es_blk;
     reg [31:0]     es_todo, es_left;
-    reg [3:0]      es_fail;
+    reg [31:0]     es_fail;
     genvar ge;
     generate
         for (ge = 0; ge < 4; ge = ge + 1) begin : eslot
@@ -138,6 +147,15 @@ module buffer_rows #(
     reg [2*BW-1:0] set_used_blk, set_busy_blk;
     reg           set_retired;
     reg [RW-1:0]  set_retired_row;
+
+    // row records waiting for the trace port, one of each kind
+    reg [1:0]      start_pend;
+    reg [2*BW-1:0] start_blk;
+    reg            done_pend, done_group;
+    reg [BW-1:0]   done_blk;
+    reg [7:0]      done_fail;
+    reg            rcs_pend, rcd_pend;
+    reg [9:0]      rcs_lines, rc_copies;
 
     // sweep tallies by group
     reg           sweeping, sweep_end;
@@ -242,7 +260,7 @@ module buffer_rows #(
             es_blk        <= {4*BW{1'b0}};
             es_todo       <= 32'd0;
             es_left       <= 32'd0;
-            es_fail       <= 4'd0;
+            es_fail       <= 32'd0;
             set_used      <= 2'd0;
             set_busy      <= 2'd0;
             set_used_blk  <= {2*BW{1'b0}};
@@ -270,6 +288,21 @@ module buffer_rows #(
             reclaim_done  <= 1'b0;
             row_erased    <= 1'b0;
             row_retired   <= 1'b0;
+            start_pend    <= 2'd0;
+            start_blk     <= {2*BW{1'b0}};
+            done_pend     <= 1'b0;
+            done_group    <= 1'b0;
+            done_blk      <= {BW{1'b0}};
+            done_fail     <= 8'd0;
+            rcs_pend      <= 1'b0;
+            rcd_pend      <= 1'b0;
+            rcs_lines     <= 10'd0;
+            rc_copies     <= 10'd0;
+            row_event     <= 1'b0;
+            row_code      <= 2'd0;
+            row_group     <= 1'b0;
+            row_block     <= 10'd0;
+            row_value     <= 10'd0;
         end else begin
             sweep_end     <= 1'b0;
             erase_count   <= 1'b0;
@@ -280,6 +313,44 @@ module buffer_rows #(
             row_retired   <= 1'b0;
             if (pace != 16'd0)
                 pace <= pace - 1'b1;
+
+            // Send one waiting row record a cycle. A record of a kind set again
+            // below in the same cycle stays waiting.
+            row_event <= 1'b0;
+            if (start_pend[0] || start_pend[1]) begin
+                row_event <= 1'b1;
+                row_code  <= 2'd0;
+                row_group <= !start_pend[0];
+                row_block <= widen(start_pend[0] ? start_blk[0 +: BW] : start_blk[BW +: BW]);
+                row_value <= 10'd0;
+                if (start_pend[0])
+                    start_pend[0] <= 1'b0;
+                else
+                    start_pend[1] <= 1'b0;
+            end else if (done_pend) begin
+                row_event <= 1'b1;
+                row_code  <= 2'd1;
+                row_group <= done_group;
+                row_block <= widen(done_blk);
+                row_value <= {2'd0, done_fail};
+                done_pend <= 1'b0;
+            end else if (rcs_pend) begin
+                row_event <= 1'b1;
+                row_code  <= 2'd2;
+                row_group <= rc_at[RW-1];
+                row_block <= widen(rc_at[BW-1:0]);
+                row_value <= rcs_lines;
+                rcs_pend  <= 1'b0;
+            end else if (rcd_pend) begin
+                row_event <= 1'b1;
+                row_code  <= 2'd3;
+                row_group <= rc_at[RW-1];
+                row_block <= widen(rc_at[BW-1:0]);
+                row_value <= rc_copies;
+                rcd_pend  <= 1'b0;
+            end
+            if (reclaim_copy && rc_active)
+                rc_copies <= rc_copies + 10'd1;
 
             // requests of state writes
             for (k = 0; k < 2; k = k + 1)
@@ -387,17 +458,26 @@ module buffer_rows #(
                     es_todo[8*k +: 8] <= es_todo[8*k +: 8] | es_left[8*k +: 8];
                 if (er_issue && er_issue_slot == k[1:0])
                     es_todo[8*k + {29'd0, er_issue_ch}] <= 1'b0;
+                // An erase that a flash reset cut is issued again, because the die
+                // may have stopped it. Only a failure that the die reports retires.
                 if (er_done && er_done_slot == k[1:0]) begin
-                    es_left[8*k + {29'd0, er_done_ch}] <= 1'b0;
-                    if (er_done_fail)
-                        es_fail[k] <= 1'b1;
+                    if (er_done_cut)
+                        es_todo[8*k + {29'd0, er_done_ch}] <= 1'b1;
+                    else
+                        es_left[8*k + {29'd0, er_done_ch}] <= 1'b0;
+                    if (er_done_fail && !er_done_cut)
+                        es_fail[8*k + {29'd0, er_done_ch}] <= 1'b1;
                 end
                 if (es_state[2*k +: 2] == E_ERASING && es_todo[8*k +: 8] == 8'd0 && es_left[8*k +: 8] == 8'd0 &&
                     !(er_done && er_done_slot == k[1:0])) begin
-                    es_state[2*k +: 2] <= es_fail[k] ? E_FREE : E_ERASED;
-                    row_erased         <= !es_fail[k];
-                    row_retired        <= es_fail[k];
-                    if (es_fail[k]) begin
+                    es_state[2*k +: 2] <= |es_fail[8*k +: 8] ? E_FREE : E_ERASED;
+                    row_erased         <= !(|es_fail[8*k +: 8]);
+                    row_retired        <= |es_fail[8*k +: 8];
+                    done_pend          <= 1'b1;
+                    done_group         <= k[1];
+                    done_blk           <= es_blk[BW*k +: BW];
+                    done_fail          <= es_fail[8*k +: 8];
+                    if (|es_fail[8*k +: 8]) begin
                         set_retired     <= 1'b1;
                         set_retired_row <= {k[1], es_blk[BW*k +: BW]};
                     end
@@ -429,6 +509,7 @@ module buffer_rows #(
                         if (rc_empty) begin
                             rc_active    <= 1'b0;
                             reclaim_done <= 1'b1;
+                            rcd_pend     <= 1'b1;
                         end else begin
                             rc_walking <= 1'b1;
                             rc_walk    <= 1'b1;
@@ -440,12 +521,18 @@ module buffer_rows #(
                     rc_walk       <= 1'b1;
                     rc_at         <= {1'b0, rc_blk[0 +: BW]};
                     reclaim_start <= 1'b1;
+                    rcs_pend      <= 1'b1;
+                    rcs_lines     <= rc_count[9:0];
+                    rc_copies     <= 10'd0;
                 end else if (rc_found[1] && low1 < low_limit) begin
                     rc_active     <= 1'b1;
                     rc_walking    <= 1'b1;
                     rc_walk       <= 1'b1;
                     rc_at         <= {1'b1, rc_blk[BW +: BW]};
                     reclaim_start <= 1'b1;
+                    rcs_pend      <= 1'b1;
+                    rcs_lines     <= rc_count[19:10];
+                    rc_copies     <= 10'd0;
                 end
             end
 
@@ -457,18 +544,20 @@ module buffer_rows #(
                         set_busy[k] <= 1'b1;
                         set_busy_blk[BW*k +: BW] <= cand_blk[BW*k +: BW];
                         erase_count <= 1'b1;
+                        start_pend[k] <= 1'b1;
+                        start_blk[BW*k +: BW] <= cand_blk[BW*k +: BW];
                         if (es_state[4*k +: 2] == E_FREE) begin
                             es_state[4*k +: 2]     <= E_ERASING;
                             es_blk[BW*(2*k) +: BW] <= cand_blk[BW*k +: BW];
                             es_todo[16*k +: 8]     <= 8'hFF;
                             es_left[16*k +: 8]     <= 8'hFF;
-                            es_fail[2*k]           <= 1'b0;
+                            es_fail[16*k +: 8]     <= 8'd0;
                         end else begin
                             es_state[4*k + 2 +: 2]   <= E_ERASING;
                             es_blk[BW*(2*k+1) +: BW] <= cand_blk[BW*k +: BW];
                             es_todo[16*k + 8 +: 8]   <= 8'hFF;
                             es_left[16*k + 8 +: 8]   <= 8'hFF;
-                            es_fail[2*k+1]           <= 1'b0;
+                            es_fail[16*k + 8 +: 8]   <= 8'd0;
                         end
                     end
                 end

@@ -64,6 +64,11 @@ module buffer_sched #(
     output                      reclaim_start,
     output                      reclaim_done,
     output                      reclaim_copy,
+    output                      row_event,
+    output     [1:0]            row_code,
+    output                      row_group,
+    output     [9:0]            row_block,
+    output     [9:0]            row_value,
 
     // selector view
     output     [SLOTS-1:0]      slot_turn,
@@ -126,6 +131,12 @@ module buffer_sched #(
     output                      sw_degrade,
     input                       swr_valid,
     input      [4:0]            swr_index,
+
+    // reverse words of parity and pad lines
+    output                      rw_valid,
+    input                       rw_ready,
+    output     [19:0]           rw_line,
+    output                      rw_parity,
 
     // rebuilds: stripe lookup, freeze, reads of slots and accumulators, scratch clear
     input      [16:0]           rb_loc,
@@ -455,7 +466,7 @@ module buffer_sched #(
     end
     assign evt_ready = ev_take ? ({{CHANNELS-1{1'b0}}, 1'b1} << ev_pick) : {CHANNELS{1'b0}};
 
-    reg        ev, ev_kind;
+    reg        ev, ev_kind, ev_cut;
     reg  [2:0] ev_ch;
     reg  [5:0] ev_id;
     reg  [7:0] ev_status;
@@ -474,6 +485,9 @@ module buffer_sched #(
         ev_kind   <= evt_kind[ev_pick];
         ev_id     <= evt_id[6*ev_pick +: 6];
         ev_status <= evt_status[8*ev_pick +: 8];
+        // An event taken while its channel is not ready was made up by the
+        // channel for an operation that a flash reset cut.
+        ev_cut    <= !chan_ready[ev_pick];
     end
 
     wire [4:0] ev_fl     = {ev_ch, ev_id[1:0]};
@@ -494,6 +508,24 @@ module buffer_sched #(
         .raddr(swr_index), .rdata(swr_slot)
     );
     wire [3:0] ev_die    = ev_data ? {ev_info[19], ev_ch} : {st_group[ev_acc], ev_ch};
+
+    // Queue the reverse word of a parity or pad line when the line is issued.
+    // Reclaim never needs these words, so one that finds the queue full, which
+    // takes a map port held off for longer than 32 such issues, is dropped.
+    wire        rw_empty, rw_full;
+    wire [20:0] rw_head;
+    /* verilator lint_off PINCONNECTEMPTY */
+    pc_sync_fifo #(.ADDR_W(5), .DATA_W(21)) reverse_words (
+        .clk(clk), .rst(rst),
+        .wr_en(issue && !issue_data && !rw_full),
+        .wr_data({issue_par, issue_die[3], issue_block, issue_page, issue_ch}), .full(rw_full),
+        .rd_en(rw_valid && rw_ready), .rd_data(rw_head), .empty(rw_empty), .level()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+    assign rw_valid  = !rw_empty;
+    assign rw_line   = rw_head[19:0];
+    assign rw_parity = rw_head[20];
+
     wire       ev_done   = (ev_data || ev_stripe) && ev_kind;
 
     // swap queue of flight entries whose data reached the die
@@ -1320,7 +1352,7 @@ module buffer_sched #(
         end
     end
 
-    assign idle = !(|st_active) && !(|fl_valid) && &is_free;
+    assign idle = !(|st_active) && !(|fl_valid) && &is_free && rw_empty;
 
     // The row pointers and the write sequence number survive a core reset,
     // because the rows they point into are programmed and mapped.
@@ -1381,9 +1413,12 @@ module buffer_sched #(
         .er_todo(er_todo), .er_block(er_block),
         .er_issue(erase_go), .er_issue_slot(eq_slot), .er_issue_ch(eq_ch),
         .er_done(ev_erase), .er_done_slot(ev_id[2:1]), .er_done_ch(ev_ch), .er_done_fail(ev_status[0]),
+        .er_done_cut(ev_cut),
         .erasing(row_erasing), .next_ok(row_next_ok), .next_block(row_next_block), .next_take(row_next_take),
         .reclaim_low(reclaim_low), .rc_walk(rc_walk), .rc_row(rc_row), .rc_walk_end(rc_walk_end),
-        .reclaim_start(reclaim_start), .reclaim_done(reclaim_done),
+        .reclaim_start(reclaim_start), .reclaim_done(reclaim_done), .reclaim_copy(reclaim_copy),
+        .row_event(row_event), .row_code(row_code), .row_group(row_group), .row_block(row_block),
+        .row_value(row_value),
         .erase_count(erase_count), .row_erased(row_erased), .row_retired(row_retired),
         .erased_rows(erased_rows)
     );
@@ -1509,6 +1544,33 @@ module buffer_sched #(
     end
 
     // unused bits of shared buses
+`ifndef SYNTHESIS
+    // The core reset clears the stripe numbers of the groups and of the dies
+    // together, which is right only if the drain before a register core reset
+    // left every die at its group's number. The value before the reset is kept
+    // and checked at the first clock edge of the reset.
+    reg     numbers_equal, reset_checked;
+    integer dn;
+    /* verilator lint_off LATCH */
+    always @(*)
+        if (!rst) begin
+            numbers_equal = 1'b1;
+            for (dn = 0; dn < DIES; dn = dn + 1)
+                if (die_seq[4*dn +: 4] != grp_seq[4*(dn / 8) +: 4])
+                    numbers_equal = 1'b0;
+        end
+    /* verilator lint_on LATCH */
+    always @(posedge clk) begin
+        if (!rst)
+            reset_checked <= 1'b0;
+        else if (!reset_checked) begin
+            reset_checked <= 1'b1;
+            if (!pin_rst && numbers_equal === 1'b0)
+                $error("buffer_sched: a core reset cleared stripe numbers that differ between a group and its dies");
+        end
+    end
+`endif
+
     wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level, swr_old[30], swr_old[18:0], touch_acc};
 
 endmodule

@@ -134,6 +134,19 @@ module tb_regbus;
     reg  [10:0] buffer_events = 11'd0;
     reg  [2:0]  sealed_count = 3'd0;
     reg  [3:0]  erased_rows = 4'd0;
+    reg  [7:0]  ack_slot = 8'd0;
+    reg         ack_new = 1'b0;
+    reg         row_event = 1'b0, row_group = 1'b0;
+    reg  [1:0]  row_code = 2'd0;
+    reg  [9:0]  row_block = 10'd0, row_value = 10'd0;
+
+    // Stand in for the buffer's load pipeline: each load is seen five cycles
+    // after its beat, complete from the buffer only for chunk 0x777
+    reg  [4:0]  load_line = 5'd0, complete_line = 5'd0;
+    always @(posedge core_clk) begin
+        load_line     <= {load_line[3:0], req_valid && req_op && req_last};
+        complete_line <= {complete_line[3:0], req_chunk == 26'h000_0777};
+    end
 
     // ------------------------------------------------------------------
     // Units under test
@@ -148,7 +161,8 @@ module tb_regbus;
     wire        req_take = req_valid && req_last;
     wire        rsp_take = rsp_valid && rsp_last;
 
-    reg_bus registers (
+    // a short drain time-out, which phase 11 stays well inside
+    reg_bus #(.RESET_WAIT(6000)) registers (
         .clk(core_clk), .rst(core_rst), .pin_rst(pin_rst),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_done(reg_done), .reg_status(reg_status), .reg_rdata(reg_rdata),
@@ -196,6 +210,9 @@ module tb_regbus;
         .domain_event(domain_event), .domain_code(domain_code), .flush_req(flush_req),
         .flush_busy(flush_busy), .open_slots(status_counts[15:8]),
         .buffer_events(buffer_events), .sealed_count(sealed_count),
+        .ack_slot(ack_slot), .ack_new(ack_new), .load_seen(load_line[4]), .load_complete(complete_line[4]),
+        .row_event(row_event), .row_code(row_code), .row_group(row_group), .row_block(row_block),
+        .row_value(row_value),
         .sd_clk(sdram_clk), .sd_ready(ctrl_ready),
         .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
         .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),
@@ -419,6 +436,8 @@ module tb_regbus;
             store_ack = 1'b1;
             @(negedge core_clk);
             store_ack = 1'b0;
+            ack_slot  = 8'd0;
+            ack_new   = 1'b0;
         end
     endtask
 
@@ -505,6 +524,21 @@ module tb_regbus;
         end
     endtask
 
+    // Pulse one row record
+    task do_row(input [1:0] code, input group, input [9:0] block, input [9:0] value);
+        begin
+            @(negedge core_clk);
+            row_event = 1'b1;
+            row_code  = code;
+            row_group = group;
+            row_block = block;
+            row_value = value;
+            @(negedge core_clk);
+            row_event = 1'b0;
+            pulse_wait(4);
+        end
+    endtask
+
     // Pulse each buffer event bit in as many cycles in a row as its count
     // asks, and the seal counts in the first two cycles
     task do_buffer_events(input [43:0] counts, input [2:0] seals_first, input [2:0] seals_second);
@@ -563,6 +597,10 @@ module tb_regbus;
     integer i, base, first, t0, t1, t2, t3, count_before, sent_before, drops, k;
     reg     ok;
     reg [31:0] written_before;
+
+    function core_reset_seen;
+        core_reset_seen = registers.seq_state != 3'd0;
+    endfunction
 
     // time of each control step of the core reset sequence
     integer hold_at = 0, flush_at = 0, map_at = 0, reset_at = 0, load_answered_at = 0;
@@ -681,14 +719,16 @@ module tb_regbus;
         pulse_wait(10);
 
         base = seq;
+        ack_slot = 8'd13;
+        ack_new  = 1'b1;
         do_store(26'h12_3456, 1'b0);
-        expect_record(8'h01, 8'h00, 32'h0012_3456, base);
+        expect_record(8'h01, 8'd13, 32'h0012_3456, 32'h0002_0000 | base);
         pulse_wait(10);
         do_store(26'h3FF_FFC0, 1'b1);
         expect_record(8'h01, 8'h00, 32'h03FF_FFC0, 32'h0001_0000 | (base + 1));
         pulse_wait(10);
         do_load(26'h00_0777, 5'd5);
-        expect_record(8'h02, 8'h05, 32'h0000_0777, base + 2);
+        expect_record(8'h02, 8'h05, 32'h0000_0777, 32'h0001_0000 | (base + 2));
         pulse_wait(10);
         rsp_next = 16'd7;
         do_rsp(5'd5, 26'h00_0777, 8'h01);
@@ -735,6 +775,17 @@ module tb_regbus;
         expect_record(8'h34, 8'h00, line(1'b0, 10'd101, 6'd11, 3'd0), 32'h0000_8002);
         pulse_wait(10);
         do_evt(3, 1'b1, 6'd52, 8'h00);
+        pulse_wait(10);
+
+        // row records: erase started and done, reclaim started and done
+        do_row(2'd0, 1'b1, 10'h155, 10'd0);
+        expect_record(8'h40, 8'h01, 32'h0000_0155, 32'h0);
+        do_row(2'd1, 1'b0, 10'h003, 10'h024);
+        expect_record(8'h41, 8'h00, 32'h0000_0003, 32'h0000_0024);
+        do_row(2'd2, 1'b1, 10'h2AA, 10'd448);
+        expect_record(8'h42, 8'h01, 32'h0000_02AA, 32'd448);
+        do_row(2'd3, 1'b1, 10'h2AA, 10'd301);
+        expect_record(8'h43, 8'h01, 32'h0000_02AA, 32'd301);
         pulse_wait(10);
 
         // commands taken on four channels in one cycle, then their program
@@ -1066,6 +1117,27 @@ module tb_regbus;
         expect_read(16'h001C, 32'hCAFE_F00D, "register state kept over a USB reset");
 
         // ---------------------------------------------------------------
+        $display("phase 11a: a core reset whose drain does not end (%0.1f us)", $realtime / 1000.0);
+        write_reg(16'h0100, 32'h0000_0000);
+        flush_busy_extra = 1;
+        hold_at = 0; reset_at = 0;
+        write_reg(16'h000C, 32'h0000_0002);
+        read_reg(16'h0008, value);
+        check(value[2] && !value[9], "CORE_RESET_BUSY set and no time-out while the drain waits");
+        t1 = $time;
+        while (core_reset_seen() && $time - t1 < 200000)
+            @(posedge core_clk);
+        check(!core_reset_seen(), "the sequence ended after its time-out");
+        check($time - t1 > 80000, $sformatf("the sequence waited %0d ns before its time-out", $time - t1));
+        check(reset_at == 0 && !core_rst, "no core reset after the time-out");
+        check(!credit_hold && !map_flush_req, "credits and the map returned after the time-out");
+        read_reg(16'h0008, value);
+        check(!value[2] && value[9], "CORE_RESET_TIMEOUT set and CORE_RESET_BUSY clear");
+        expect_read(16'h001C, 32'hCAFE_F00D, "register state kept after the time-out");
+        flush_busy_extra = 0;
+        pulse_wait(400);
+
+        // ---------------------------------------------------------------
         $display("phase 11: core reset by register (%0.1f us)", $realtime / 1000.0);
         // answer every load so far, as the device would, before the sequence waits for them
         write_reg(16'h0100, 32'h0000_0000);
@@ -1100,7 +1172,7 @@ module tb_regbus;
         expect_read(16'h0010, 32'h0000_D6D8, "FLUSH_INTERVAL back to reset value");
         expect_read(16'h0044, 32'd0, "LOADS back to reset value");
         read_reg(16'h0008, value);
-        check(!value[2], "CORE_RESET_BUSY clear after the reset");
+        check(!value[2] && !value[9], "CORE_RESET_BUSY and CORE_RESET_TIMEOUT clear after the reset");
         read_reg(16'h0108, value);
         check(value == 41 + 6, $sformatf("ring kept over the core reset: %0d records", value));
 
