@@ -553,15 +553,16 @@ def dr03_trace_share(case):
 def trace_buffer_events(case):
     device = case.device
     wait_core_ready(case)
-    case.comment("the third erase of each group after power-up ends by 6.5 ms, before capture")
-    case.idle(200_000)
-    case.comment("class 0 (host requests) and class 4 (rows), with the idle interval off so "
-                 "that only the flushes close lines")
+    case.comment("the third erase of each group after power-up waits for the load above "
+                 "and ends about 2 ms after it, before the capture starts")
+    case.idle(400_000)
+    case.comment("class 0 (host requests), class 4 (rows) and the capture record, with the "
+                 "idle interval off so that only the flushes close lines")
     case.reg_write("IDLE_INTERVAL", 0)
     case.control("TRACE_CLEAR")
-    case.reg_write("TRACE_MASK", 0x11)
+    case.reg_write("TRACE_MASK", 0x91)
     case.reg_write("TRACE_CTRL", 0x5)
-    case.trace(0x7F, 0, 0x5, 0x11)
+    case.trace(0x7F, 0, 0x5, 0x91)
     for code in (0x42, 0x43, 0x7E):
         case.trace_absent(code)
 

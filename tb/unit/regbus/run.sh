@@ -100,6 +100,11 @@ case "${1:-}" in
         count break_tb xfer_hold rtl/core/trace_capture.v "xfer_wait <= pick_xfer;" "xfer_wait <= 1'b0;"
         # the stripes sealed in one cycle counted as one
         count break_tb seal_count rtl/core/trace_capture.v "6'd0, sealed_count_q," "8'd0, |sealed_count_q,"
+        # a reset sequence that ends at its time-out without setting CORE_RESET_TIMEOUT
+        count break_tb timeout_flag rtl/core/reg_bus.v "reset_timeout <= 1'b1;" "reset_timeout <= 1'b0;"
+        # a load record that never says the buffer completed it
+        count break_tb load_complete rtl/core/trace_capture.v "load_complete_late <= load_complete_q;" \
+            "load_complete_late <= 1'b0;"
         ;;
     *)
         count run_tb regbus "$SOURCES"
