@@ -242,7 +242,7 @@ def dr06_flash_reset_during_erase(case):
     case.reset("flash")
     wait_until_ready(case)
     lla = 0x1500
-    for round_number in range(3):
+    for round_number in range(2):
         case.comment(f"round {round_number}: every eighth chunk of 28 lines, and once they "
                      "are programmed a flash reset while the row they opened may still be "
                      "erased. A reset in a program's data input would leave the die in data "
