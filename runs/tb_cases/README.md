@@ -390,3 +390,21 @@ Commit af70c4d (the strict rule of the previous section: an erasing group takes 
 | the other 28 cases of `make coverage` | pass, among them `registers_counters`, `registers_intervals` and every DR case but the two above |
 
 Line coverage from the passing cases: 95.9 percent against 90 (`make coverage`). The cause of the drop in `rate_block_boundary` was not traced. In the measured interval the groups' erases do not overlap (group 1 erased from 19,251.8 to 21,264.7 us, group 0 from 28,669.2 to 30,727.1 us), so the relaxed rule of commit 2b21931 acts there only if an erase overlaps outside these lines. Commit 5d11904 lacked the event counters, the smaller host link, the ONFI pin change, the registered channel readies and reclaim, which commit b16ca87 carries, and no run separates their effects on this case.
+
+## Erase cut by a flash reset, and the core reset time-out
+
+The RTL retired a row whose erase a flash-domain reset cut: the channel reports such an erase with kind 1 and fail set, and the row manager counted every failure. The specification issues the erase again, because the die may have stopped it, and the reference model does so. From commit 059d442 the scheduler registers `!chan_ready` of the event's channel with each event. An erase event taken while its channel is not ready is one the channel made up after a flash reset, and its slot gives that channel the erase again. `pocono_core` leaves such events out of the credit release after a pin reset. The same commit gives the waits of the register core reset one time-out of 1,048,575 cycles, which ends the sequence without a reset and sets STATUS bit CORE_RESET_TIMEOUT, and adds a simulation-only check in `buffer_sched` that the stripe numbers of the groups and dies are equal when a register core reset clears them.
+
+The new case `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) writes a flash reset 1 ms after power-up, two rounds of 28 lines each followed by a flash reset once the lines are programmed, then partial lines, rewrites and a full read-back. The testbench notes every die whose array is erasing when a flash reset is written, and the case fails unless each such die erases the same block at least twice from then on (its own end of the cut erase and the erase issued again). A first version reset the flash while lines were still being transferred, and the dies then reported the known command errors of a reset in a program's data input (specification, Open differences), so each round now waits for its lines to be programmed.
+
+Run on the RTL of commit 059d442 without its reverse-word queue, with three rounds and the default 30 ms limit (1,665 s):
+
+```
+[tb] 997.2 us line 8: reset flash
+[tb] 997.7 us flash reset with die 0 erasing block 0
+[tb] 30020.0 us CHECK FAILED: case finished within 30 ms
+[tb] 30020.0 us check passed: 0 die timing, page-order or command errors
+[tb] 30020.0 us check passed: 16 erases found in the array by a flash reset, 0 of them not issued again
+```
+
+The reset at 1 ms found all 16 dies erasing block 0, and all 16 erased it again. The resets after the rounds found no erase in the array. The case ran out of time in its last `wait_idle`, because on dies of 4 pages each group stops for a 2 ms erase every four of its stripes. It now has two rounds and a 60 ms limit (`tb/run_cases.sh`).

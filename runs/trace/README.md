@@ -26,6 +26,18 @@ Every store record matched its new-version bit from the model, every load record
 | load record complete | zero | bit 16 from the snapshot |
 | records `0x40` to `0x43` | counted, not captured | captured in class 4 |
 
+Final run on the RTL of commit 059d442, which later commits leave unchanged, with the case of commit 50760c5 (`TB_BUILD=build/final`, 1,077 s for 24.5 ms simulated, 20 checks passed):
+
+```
+[tb] 12845.7 us group 1 erased block 3 on its 8 dies from 10845.5 to 12845.7 us, 2000.3 us
+[tb] 18955.5 us group 0 erased block 3 on its 8 dies from 16955.3 to 18955.5 us, 2000.2 us
+[tb] 21782.4 us trace: 13 records of code 01
+[tb] 21782.4 us trace: 5 records of code 02
+[tb] 21782.4 us trace: 2 records of code 40
+[tb] 21782.4 us trace: 2 records of code 41
+[tb] 21782.4 us check passed: trace records against the expected file: 0 unmatched, 0 expected lines missing
+```
+
 ## Not run
 
 The reclaim records were checked only in the unit testbench, because no passing top-level case reclaims. The row record of a failed erase and the dropping of a row record were not exercised. Trace capture's LUT count after the change was not measured (`scripts/ooc_regbus.sh` was not run), and it was already 23 LUT sites over its budget. The final runs of the case are in runs/tb_cases.
