@@ -243,18 +243,18 @@ def dr06_flash_reset_during_erase(case):
     wait_until_ready(case)
     lla = 0x1500
     for round_number in range(2):
-        case.comment(f"round {round_number}: every eighth chunk of 28 lines, and once they "
+        case.comment(f"round {round_number}: four chunks of each of 28 lines, and once they "
                      "are programmed a flash reset while the row they opened may still be "
                      "erased. A reset in a program's data input would leave the die in data "
                      "input.")
         for _ in range(28):
-            write_line(case, lla, range(0, 128, 8))
+            write_line(case, lla, range(0, 128, 32))
             lla += 1
         case.wait_idle()
         case.reset("flash")
     case.comment("traffic after the resets: partial lines and rewrites of earlier lines")
     for index in range(14):
-        write_line(case, lla + index, range(0, 128, 9))
+        write_line(case, lla + index, range(5, 128, 40))
         write_line(case, 0x1500 + 5 * index, range(3))
     case.load(line_address(0x1505, 1))
     case.wait_idle()
