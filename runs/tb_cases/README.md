@@ -408,3 +408,20 @@ Run on the RTL of commit 059d442 without its reverse-word queue, with three roun
 ```
 
 The reset at 1 ms found all 16 dies erasing block 0, and all 16 erased it again. The resets after the rounds found no erase in the array. The case ran out of time in its last `wait_idle`, because on dies of 4 pages each group stops for a 2 ms erase every four of its stripes. It now has two rounds and a 60 ms limit (`tb/run_cases.sh`).
+
+### Final runs
+
+`tb/run_cases.sh verilator` with `TB_BUILD=build/final`, one case at a time with `REUSE=1`, on the RTL of commit 059d442, which the later commits of this section leave unchanged (they change cases, limits and records):
+
+| Case | Result | Simulated | Wall |
+|---|---|---|---|
+| smoke | pass, 15 checks | 8.7 ms | 482 s |
+| dr09_core_reset_register | pass, 16 checks | 10.0 ms | 458 s |
+| dr09_core_reset_register_rows | pass, 16 checks | 25.5 ms | 993 s |
+| registers_access | pass, 15 checks | 9.3 ms | 374 s |
+| registers_intervals | pass, 15 checks | 12.1 ms | 510 s |
+| registers_counters | pass, 15 checks | 25.3 ms | 997 s |
+| trace_readout | pass, 20 checks | 10.5 ms | 431 s |
+| trace_buffer_events (commit 50760c5) | pass, 20 checks | 24.5 ms | 1,077 s |
+| short_mixed | pass, 15 checks | 13.0 ms | 760 s |
+| dr06_flash_reset_during_program | pass, 15 checks | 15.7 ms | 756 s |
