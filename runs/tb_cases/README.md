@@ -425,3 +425,20 @@ The reset at 1 ms found all 16 dies erasing block 0, and all 16 erased it again.
 | trace_buffer_events (commit 50760c5) | pass, 20 checks | 24.5 ms | 1,077 s |
 | short_mixed | pass, 15 checks | 13.0 ms | 760 s |
 | dr06_flash_reset_during_program | pass, 15 checks | 15.7 ms | 756 s |
+| dr06_flash_reset_during_erase (commit dc21ce7) | pass, 16 checks | 31.4 ms | 1,444 s |
+
+In the final erase case the reset at 997 us found all 16 dies erasing block 0, each erased it again, and the resets after the two rounds (12.4 and 16.5 ms) found no erase in the array. The same case on the RTL of commit 080f43e (`SRC` an export of that commit, with this testbench, `TIMEOUT_MS=8`) fails the new check:
+
+```
+[tb] 997.7 us flash reset with die 0 erasing block 0
+[tb] 8002.5 us CHECK FAILED: every request acknowledged (56 stores, 1 loads)
+[tb] 8002.5 us CHECK FAILED: 16 erases found in the array by a flash reset, 16 of them not issued again
+```
+
+| Flash reset during the power-up erases | Commit 080f43e | Commit 059d442 |
+|---|---|---|
+| erases cut | 16 | 16 |
+| erases issued again | 0, both groups' block 0 retired | 16 |
+| case | fails its check (run stopped at 8 ms) | passes, 31.4 ms |
+
+The core reset time-out did not fire in any of these runs, and the simulation-only stripe-number check did not stop a run, so neither was seen at the top level. The time-out is covered by the register bus unit testbench (phase 11a, a testbench build with a time-out of 6,000 cycles). The stripe-number check was not seen to fail. The buffer unit testbench (`tb/unit/buffer/run.sh`), `dr09_core_reset_pin`, the rate cases and synthesis were not run on these commits.
