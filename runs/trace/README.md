@@ -38,6 +38,8 @@ Final run on the RTL of commit 059d442, which later commits leave unchanged, wit
 [tb] 21782.4 us check passed: trace records against the expected file: 0 unmatched, 0 expected lines missing
 ```
 
+Two planted faults were added to `tb/unit/regbus/run.sh --break` and run alone (Icarus, the same sources and testbench): a sequence that ends at its time-out without setting CORE_RESET_TIMEOUT (`7028 passed, 1 failed`, the check "CORE_RESET_TIMEOUT set and CORE_RESET_BUSY clear") and a load record that never carries the complete bit (`7028 passed, 1 failed`, record 3 with B `00000002` against `00010002`). Both were caught. The other twelve rows were not run again.
+
 ## Not run
 
 The reclaim records were checked only in the unit testbench, because no passing top-level case reclaims. The row record of a failed erase and the dropping of a row record were not exercised. Trace capture's LUT count after the change was not measured (`scripts/ooc_regbus.sh` was not run), and it was already 23 LUT sites over its budget. The final runs of the case are in runs/tb_cases.
