@@ -459,4 +459,4 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 12
      - a read in the first cycle after the reset of a second register bus, answered in the second cycle, a pin reset clearing the ring, no SDRAM model or USB protocol error
 
-The last run gave ``6994 passed, 0 failed`` on commit 16405bd (run record ooc_regbus). ``run.sh --break`` plants twelve faults in copies of the RTL: a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, the stripes sealed in one cycle counted as one, an owed link record stepping its copy by two, only the lowest channel's event kept when several arrive in one cycle, and a transfer record never held. On commit 16405bd the counter read from the wrong entry (2 checks failed) and the stripes sealed in one cycle counted as one (1 failed) were caught. The other ten were last run on commit e426ef1, where nine were caught through failed checks (between 2 and 549) and the record FIFO output that never empties had not finished after 18 minutes and is not counted as caught. The testbench was not built under Verilator. Of the top-level cases under Verilator, ``registers_counters`` (14 passed), ``registers_access`` (14 passed), ``trace_readout`` (19 passed), ``smoke`` (14 passed) and ``short_mixed`` (14 passed) pass on commit 16405bd. ``registers_counters`` failed on commit 35eb7f7 on ROW_ERASES and REBUILDS only. The design follows the specification in both, so the reference model was changed: a load now reads an uncorrectable sector twice before its rebuild there too, and the case starts its counters after the erases that follow power-up.
+The last run gave ``6994 passed, 0 failed`` on commit 16405bd (run record ooc_regbus). ``run.sh --break`` plants fourteen faults in copies of the RTL. Two of them, a reset sequence that ends at its time-out without setting CORE_RESET_TIMEOUT and a load record that never carries the complete bit, were each caught by one failed check when run alone (run record trace). The other twelve are a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, the stripes sealed in one cycle counted as one, an owed link record stepping its copy by two, only the lowest channel's event kept when several arrive in one cycle, and a transfer record never held. On commit 16405bd the counter read from the wrong entry (2 checks failed) and the stripes sealed in one cycle counted as one (1 failed) were caught. The other ten were last run on commit e426ef1, where nine were caught through failed checks (between 2 and 549) and the record FIFO output that never empties had not finished after 18 minutes and is not counted as caught. The testbench was not built under Verilator. Of the top-level cases under Verilator, ``registers_counters`` (14 passed), ``registers_access`` (14 passed), ``trace_readout`` (19 passed), ``smoke`` (14 passed) and ``short_mixed`` (14 passed) pass on commit 16405bd. ``registers_counters`` failed on commit 35eb7f7 on ROW_ERASES and REBUILDS only. The design follows the specification in both, so the reference model was changed: a load now reads an uncorrectable sector twice before its rebuild there too, and the case starts its counters after the erases that follow power-up.
