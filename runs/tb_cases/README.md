@@ -426,6 +426,8 @@ The reset at 1 ms found all 16 dies erasing block 0, and all 16 erased it again.
 | short_mixed | pass, 15 checks | 13.0 ms | 760 s |
 | dr06_flash_reset_during_program | pass, 15 checks | 15.7 ms | 756 s |
 | dr06_flash_reset_during_erase (commit dc21ce7) | pass, 16 checks | 31.4 ms | 1,444 s |
+| dr06_prog_fail_open_stripe | pass, 15 checks | 14.8 ms | 576 s |
+| dr06_uncorrectable_open_stripe | pass, 16 checks | 19.6 ms | 798 s |
 
 In the final erase case the reset at 997 us found all 16 dies erasing block 0, each erased it again, and the resets after the two rounds (12.4 and 16.5 ms) found no erase in the array. The same case on the RTL of commit 080f43e (`SRC` an export of that commit, with this testbench, `TIMEOUT_MS=8`) fails the new check:
 
@@ -441,4 +443,4 @@ In the final erase case the reset at 997 us found all 16 dies erasing block 0, e
 | erases issued again | 0, both groups' block 0 retired | 16 |
 | case | fails its check (run stopped at 8 ms) | passes, 31.4 ms |
 
-The core reset time-out did not fire in any of these runs, and the simulation-only stripe-number check did not stop a run, so neither was seen at the top level. The time-out is covered by the register bus unit testbench (phase 11a, a testbench build with a time-out of 6,000 cycles). The stripe-number check was not seen to fail. The buffer unit testbench (`tb/unit/buffer/run.sh`), `dr09_core_reset_pin`, the rate cases and synthesis were not run on these commits.
+The core reset time-out did not fire in any of these runs, and the simulation-only stripe-number check did not stop a run, so neither was seen at the top level. The time-out is covered by the register bus unit testbench (phase 11a, a testbench build with a time-out of 6,000 cycles). The stripe-number check was not seen to fail. Of the buffer unit testbench only its short Icarus run of the core was made, by hand with the commands of `tb/unit/buffer/run.sh` (`19436 passed, 0 failed`, the count of commit 5391bc5). Its three Verilator runs and the stripe and selector testbenches, `dr09_core_reset_pin`, the rate cases, coverage and synthesis were not run on these commits, so the LUT cost of the new queues and records is not known.
