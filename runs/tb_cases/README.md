@@ -390,3 +390,57 @@ Commit af70c4d (the strict rule of the previous section: an erasing group takes 
 | the other 28 cases of `make coverage` | pass, among them `registers_counters`, `registers_intervals` and every DR case but the two above |
 
 Line coverage from the passing cases: 95.9 percent against 90 (`make coverage`). The cause of the drop in `rate_block_boundary` was not traced. In the measured interval the groups' erases do not overlap (group 1 erased from 19,251.8 to 21,264.7 us, group 0 from 28,669.2 to 30,727.1 us), so the relaxed rule of commit 2b21931 acts there only if an erase overlaps outside these lines. Commit 5d11904 lacked the event counters, the smaller host link, the ONFI pin change, the registered channel readies and reclaim, which commit b16ca87 carries, and no run separates their effects on this case.
+
+## Erase cut by a flash reset, and the core reset time-out
+
+The RTL retired a row whose erase a flash-domain reset cut: the channel reports such an erase with kind 1 and fail set, and the row manager counted every failure. The specification issues the erase again, because the die may have stopped it, and the reference model does so. From commit 059d442 the scheduler registers `!chan_ready` of the event's channel with each event. An erase event taken while its channel is not ready is one the channel made up after a flash reset, and its slot gives that channel the erase again. `pocono_core` leaves such events out of the credit release after a pin reset. The same commit gives the waits of the register core reset one time-out of 1,048,575 cycles, which ends the sequence without a reset and sets STATUS bit CORE_RESET_TIMEOUT, and adds a simulation-only check in `buffer_sched` that the stripe numbers of the groups and dies are equal when a register core reset clears them.
+
+The new case `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) writes a flash reset 1 ms after power-up, two rounds of 28 lines each followed by a flash reset once the lines are programmed, then partial lines, rewrites and a full read-back. The testbench notes every die whose array is erasing when a flash reset is written, and the case fails unless each such die erases the same block at least twice from then on (its own end of the cut erase and the erase issued again). A first version reset the flash while lines were still being transferred, and the dies then reported the known command errors of a reset in a program's data input (specification, Open differences), so each round now waits for its lines to be programmed.
+
+Run on the RTL of commit 059d442 without its reverse-word queue, with three rounds and the default 30 ms limit (1,665 s):
+
+```
+[tb] 997.2 us line 8: reset flash
+[tb] 997.7 us flash reset with die 0 erasing block 0
+[tb] 30020.0 us CHECK FAILED: case finished within 30 ms
+[tb] 30020.0 us check passed: 0 die timing, page-order or command errors
+[tb] 30020.0 us check passed: 16 erases found in the array by a flash reset, 0 of them not issued again
+```
+
+The reset at 1 ms found all 16 dies erasing block 0, and all 16 erased it again. The resets after the rounds found no erase in the array. The case ran out of time in its last `wait_idle`, because on dies of 4 pages each group stops for a 2 ms erase every four of its stripes. It now has two rounds and a 60 ms limit (`tb/run_cases.sh`).
+
+### Final runs
+
+`tb/run_cases.sh verilator` with `TB_BUILD=build/final`, one case at a time with `REUSE=1`, on the RTL of commit 059d442, which the later commits of this section leave unchanged (they change cases, limits and records):
+
+| Case | Result | Simulated | Wall |
+|---|---|---|---|
+| smoke | pass, 15 checks | 8.7 ms | 482 s |
+| dr09_core_reset_register | pass, 16 checks | 10.0 ms | 458 s |
+| dr09_core_reset_register_rows | pass, 16 checks | 25.5 ms | 993 s |
+| registers_access | pass, 15 checks | 9.3 ms | 374 s |
+| registers_intervals | pass, 15 checks | 12.1 ms | 510 s |
+| registers_counters | pass, 15 checks | 25.3 ms | 997 s |
+| trace_readout | pass, 20 checks | 10.5 ms | 431 s |
+| trace_buffer_events (commit 50760c5) | pass, 20 checks | 24.5 ms | 1,077 s |
+| short_mixed | pass, 15 checks | 13.0 ms | 760 s |
+| dr06_flash_reset_during_program | pass, 15 checks | 15.7 ms | 756 s |
+| dr06_flash_reset_during_erase (commit dc21ce7) | pass, 16 checks | 31.4 ms | 1,444 s |
+| dr06_prog_fail_open_stripe | pass, 15 checks | 14.8 ms | 576 s |
+| dr06_uncorrectable_open_stripe | pass, 16 checks | 19.6 ms | 798 s |
+
+In the final erase case the reset at 997 us found all 16 dies erasing block 0, each erased it again, and the resets after the two rounds (12.4 and 16.5 ms) found no erase in the array. The same case on the RTL of commit 080f43e (`SRC` an export of that commit, with this testbench, `TIMEOUT_MS=8`) fails the new check:
+
+```
+[tb] 997.7 us flash reset with die 0 erasing block 0
+[tb] 8002.5 us CHECK FAILED: every request acknowledged (56 stores, 1 loads)
+[tb] 8002.5 us CHECK FAILED: 16 erases found in the array by a flash reset, 16 of them not issued again
+```
+
+| Flash reset during the power-up erases | Commit 080f43e | Commit 059d442 |
+|---|---|---|
+| erases cut | 16 | 16 |
+| erases issued again | 0, both groups' block 0 retired | 16 |
+| case | fails its check (run stopped at 8 ms) | passes, 31.4 ms |
+
+The core reset time-out did not fire in any of these runs, and the simulation-only stripe-number check did not stop a run, so neither was seen at the top level. The time-out is covered by the register bus unit testbench (phase 11a, a testbench build with a time-out of 6,000 cycles). The stripe-number check was not seen to fail. Of the buffer unit testbench only its short Icarus run of the core was made, by hand with the commands of `tb/unit/buffer/run.sh` (`19436 passed, 0 failed`, the count of commit 5391bc5). Its three Verilator runs and the stripe and selector testbenches, `dr09_core_reset_pin`, the rate cases, coverage and synthesis were not run on these commits, so the LUT cost of the new queues and records is not known.
