@@ -853,15 +853,17 @@ module buffer_sched #(
     // there, or that line would wait out tBERS on the die and hold its slot and
     // accumulator meanwhile. The flags lag the stripe table by a cycle.
     reg [DIES-1:0] die_owed;
+    integer owed_die, owed_acc;
     always @(posedge clk or posedge rst)
         if (rst)
             die_owed <= {DIES{1'b0}};
         else
-            for (i = 0; i < DIES; i = i + 1) begin
-                die_owed[i] <= 1'b0;
-                for (j = 0; j < ACCS; j = j + 1)
-                    if (st_active[j] && st_group[j] == i[3] && !st_issued[8*j + (i % 8)])
-                        die_owed[i] <= 1'b1;
+            for (owed_die = 0; owed_die < DIES; owed_die = owed_die + 1) begin
+                die_owed[owed_die] <= 1'b0;
+                for (owed_acc = 0; owed_acc < ACCS; owed_acc = owed_acc + 1)
+                    if (st_active[owed_acc] && st_group[owed_acc] == owed_die[3] &&
+                        !st_issued[8*owed_acc + (owed_die % 8)])
+                        die_owed[owed_die] <= 1'b1;
             end
 
     always @(*) begin
