@@ -264,6 +264,8 @@ Versions
 
 When a store allocates a new Open version, its version flag is set if an older version of the LLA is in a slot (Closed, Filling, Ready, or Programming without a pass) or in the pending-program table. The table is searched at allocation by a walk of two entries a cycle over 16 cycles, while the store waits at T2. A program pass broadcasts its LLA, and every slot with that LLA clears its flag (and a Programming slot notes that its line has passed). A pass during the walk clears its result. The selector never closes a line with the flag set.
 
+The T1 compare sees the slot table as it was before the clock edge, so a slot that T2 allocates in the cycle a request moves from T1 to T2 still shows its former LLA and state. The request therefore takes that slot as T2 leaves it: matched only if the LLA is its own, and Open or Closed as allocated. Without this, a store that follows a staged line can take the slot of its own older version, freed and reused by the staged line for another LLA, as an older version that still waits, and set a version flag that no pass clears. Its Open version then never closes.
+
 An older version that still waits for its die (Closed, Filling or Ready) also bounds the new one: it may not join a stripe of the same group that is older than the older version's stripe. Otherwise the older line would wait on its die for that stripe's parity, which would wait for the new line, which waits for the older one to pass.
 
 Load snapshot

@@ -184,6 +184,20 @@ module buffer_front #(
             t1_match[s] = lla[19*s +: 19] == t1_chunk[25:7];
     end
 
+    // A slot the tag stage allocates in this cycle still shows its former LLA
+    // and state, so the request moving up takes the slot as it will be. A stale
+    // match would hold that request's Open version behind a version that never
+    // passes.
+    reg [SLOTS-1:0] new_slot;
+    reg [SLOTS-1:0] next_match, next_open, next_old;
+    always @(*) begin
+        for (s = 0; s < SLOTS; s = s + 1)
+            new_slot[s] = alloc_take && offer_slot == s[SW-1:0];
+        next_match = (t1_match & ~new_slot) | (t2_chunk[25:7] == t1_chunk[25:7] ? new_slot : {SLOTS{1'b0}});
+        next_open  = is_open | (t2_stage ? {SLOTS{1'b0}} : new_slot);
+        next_old   = is_closed | is_filling | is_ready | is_prog | (t2_stage ? new_slot : {SLOTS{1'b0}});
+    end
+
     // ------------------------------------------------------------------
     // tag stage, second half: hit, allocation, close barrier, load versions
 
@@ -489,13 +503,13 @@ module buffer_front #(
                 t2_data  <= t1_data;
                 t2_mask  <= t1_mask;
                 t2_last  <= t1_last;
-                t2_match <= t1_match;
-                t2_has_open  <= |(t1_match & is_open);
-                t2_open_slot <= encode(t1_match & is_open);
-                l_has_open   <= |(t1_match & is_open);
-                l_open_slot  <= encode(t1_match & is_open);
-                l_has_old    <= |(t1_match & (is_closed | is_filling | is_ready | is_prog));
-                l_old_slot   <= encode(t1_match & (is_closed | is_filling | is_ready | is_prog));
+                t2_match <= next_match;
+                t2_has_open  <= |(next_match & next_open);
+                t2_open_slot <= encode(next_match & next_open);
+                l_has_open   <= |(next_match & next_open);
+                l_open_slot  <= encode(next_match & next_open);
+                l_has_old    <= |(next_match & next_old);
+                l_old_slot   <= encode(next_match & next_old);
             end else if (t2_done)
                 t2_valid <= 1'b0;
 
