@@ -106,7 +106,7 @@ ooc-regbus:
 	PNR=1 bash scripts/ooc_regbus.sh
 
 rate:
-	bash tb/run_cases.sh verilator dr05_burst_rate dr11_burst_no_replay rv02_interleaved_streams rate_sustained dr03_trace_share rate_block_boundary
+	bash tb/run_cases.sh verilator dr05_burst_rate dr11_burst_no_replay rv02_interleaved_streams rate_sustained dr03_trace_share rate_block_boundary rate_log_wrap
 
 coverage:
 	BUILD=$(BUILD) bash scripts/coverage.sh

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from pocono_ref.device import Timing  # noqa: E402
 from pocono_ref.flash import Geometry, entry_location  # noqa: E402
 from pocono_ref.stimulus import Case, syntax_errors  # noqa: E402
 
@@ -401,6 +402,28 @@ def dr10_log_wrap(case):
     case.readback()
 
 
+def rate_log_wrap(case):
+    # A group's eight rows of four pages hold 32 stripes. The 1,248 lines of the stream
+    # take about 180 stripes, so every row of both groups is erased at least twice. The
+    # working set of 96 lines leaves the four erased rows a group keeps before it reclaims.
+    first, lines, passes = 0x2000, 96, 13
+    wait_until_ready(case)
+    case.comment(f"{passes} passes of back-to-back full stores over the {lines} lines from "
+                 f"{first:#x}, so the log of the small dies wraps at least twice")
+    for rewrite in range(passes):
+        for chunk in range(first * 128, (first + lines) * 128):
+            address = chunk << 6
+            data = b"".join(((address + word + rewrite) & 0xFFFF_FFFF).to_bytes(4, "little")
+                            for word in range(16))
+            case.store(address, data)
+    case.comment("the stream ends at the first wait_acks")
+    case.wait_acks()
+    case.comment("the first and the last chunk of every line of the working set")
+    for lla in range(first, first + lines):
+        case.load(line_address(lla, 0))
+        case.load(line_address(lla, 127))
+
+
 def dr11_link_reset_ingress(case):
     hot = [line_address(0xC00, c) for c in range(6)]
     case.comment("a back-to-back burst fills the ingress bridge, then the link is reset")
@@ -577,19 +600,24 @@ CASES = [
      "program rate", (), ()),
     ("rate_block_boundary", rate_block_boundary, "8 MB of back-to-back full stores across "
      "a block boundary of each group", (), ()),
+    ("rate_log_wrap", rate_log_wrap, "sequential full stores over a working set that wrap "
+     "the log of small dies, tBERS cut with the block", (("BLOCKS", 8), ("PAGES", 4),
+     ("T_BERS_NS", 125_000)), Geometry(blocks=8, pages=4)),
 ]
 
 
 # Cases too large to commit. tb/run_cases.sh writes them into the build folder
 # before it runs them, so they always follow the model of the checkout.
-BUILT_CASES = ("rate_sustained", "rate_block_boundary")
+BUILT_CASES = ("rate_sustained", "rate_block_boundary", "rate_log_wrap")
 
 
 def build(name):
     for index, (case_name, function, description, params, geometry) in enumerate(CASES):
         if case_name == name:
+            timing = Timing(erase_ns=dict(params)["T_BERS_NS"]) if "T_BERS_NS" in dict(params) \
+                else Timing()
             case = Case(name, description, random.Random(1000 + index),
-                        geometry or Geometry(), params)
+                        geometry or Geometry(), params, timing)
             function(case)
             summary = case.finish()
             stim, exp = case.texts()

@@ -12,7 +12,7 @@ command -v "$([ "$sim" = verilator ] && echo verilator || echo iverilog)" >/dev/
     { echo "run_cases: $sim not found" >&2; exit 1; }
 
 # simulated-time limits: about three times the reference model's estimate, with the power-up and link training
-declare -A limit_ms=([dr09_core_reset_pin]=40 [dr09_core_reset_register_rows]=40 [dr10_log_wrap]=300 [bch_error_counts]=40 [rate_block_boundary]=120)
+declare -A limit_ms=([dr09_core_reset_pin]=40 [dr09_core_reset_register_rows]=40 [dr10_log_wrap]=300 [bch_error_counts]=40 [rate_block_boundary]=120 [rate_log_wrap]=100)
 coverage=${COVERAGE:-0}
 root=${TB_BUILD:-build/tb}/$sim
 [ "$coverage" = 1 ] && { [ "$sim" = verilator ] || { echo "run_cases: coverage needs verilator" >&2; exit 2; }; root=$root-coverage; }
@@ -49,18 +49,19 @@ for prim in $(grep -ho -E '^\s*(EHXPLLL|ECLKSYNCB|CLKDIVF|DELAYF|DELAYG|IDDRX2F|
 done
 [ ${#missing[@]} -eq 0 ] || echo "run_cases: ECP5 primitives without a model in sim/ecp5: ${missing[*]}"
 
-# Build once per set of "# param NAME VALUE" lines; they go to tb_top and, as TB_DUT_PARAMS, to pocono_top
+# Build once per set of "# param NAME VALUE" lines; they go to tb_top and, as TB_DUT_PARAMS, to
+# pocono_top, except die timings (T_ names), which only the die models take
 build_for() {
     local key=$1 dir=$root/$1 params=() defines=() list=() name value start status
     shift
     for pair in "$@"; do
         name=${pair%%=*}; value=${pair#*=}
-        list+=(".$name($value)")
+        [[ $name == T_* ]] || list+=(".$name($value)")
         if [ "$sim" = verilator ]; then params+=("-G$name=$value"); else params+=("-Ptb_top.$name=$value"); fi
     done
-    # the RTL's SDRAM controller grants, which the stand-in and the flat netlist lack
+    # the RTL's SDRAM controller grants and reclaim copies, which the stand-in and the flat netlist lack
     if [ "${TB_STANDIN:-0}" != 1 ] && [ "${TB_NETLIST:-0}" != 1 ]; then
-        if [ "$sim" = verilator ]; then defines+=("+define+TB_SDRAM_GRANTS"); else defines+=("-DTB_SDRAM_GRANTS"); fi
+        if [ "$sim" = verilator ]; then defines+=("+define+TB_SDRAM_GRANTS" "+define+TB_RTL_PROBES"); else defines+=("-DTB_SDRAM_GRANTS" "-DTB_RTL_PROBES"); fi
     fi
     if [ ${#list[@]} -gt 0 ]; then
         local joined

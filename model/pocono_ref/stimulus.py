@@ -2,7 +2,7 @@
 
 import re
 
-from .device import Device
+from .device import Device, Timing
 from .flash import Geometry
 from .memory import FULL_MASK, Memory
 
@@ -63,11 +63,11 @@ class Case:
     checks, and by the device model, which must agree on every known byte.
     """
 
-    def __init__(self, name, description, rng, geometry=Geometry(), params=()):
+    def __init__(self, name, description, rng, geometry=Geometry(), params=(), timing=Timing()):
         self.name = name
         self.rng = rng
         self.memory = Memory()
-        self.device = Device(geometry, seed=rng.randrange(1 << 30))
+        self.device = Device(geometry, timing, seed=rng.randrange(1 << 30))
         self.stim = [GENERATED, f"# Case {name}: {description}"]
         self.exp = [GENERATED, f"# Case {name}: expected load responses, in stimulus order."]
         for key, value in params:

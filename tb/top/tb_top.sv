@@ -7,6 +7,7 @@ module tb_top;
     parameter integer PAGES         = 64;
     parameter integer LINES_PER_DIE = 1;
     parameter integer POOL_PAGES    = 512;
+    parameter integer T_BERS_NS     = 2000000;
     parameter integer MAX_EXPECT = 65536;
     parameter integer MAX_CHUNKS = 262144;
 
@@ -101,7 +102,7 @@ module tb_top;
     genvar d;
     generate
         for (d = 0; d < 16; d = d + 1) begin : g_die
-            onfi_die #(.DIE_ID(d), .BLOCKS(BLOCKS), .PAGES(PAGES), .POOL_PAGES(POOL_PAGES)) die (
+            onfi_die #(.DIE_ID(d), .BLOCKS(BLOCKS), .PAGES(PAGES), .POOL_PAGES(POOL_PAGES), .T_BERS_NS(T_BERS_NS)) die (
                 .ce_n(onfi_ce_n[2*(d%8) + d/8]), .cle(onfi_cle[d%8]), .ale(onfi_ale[d%8]),
                 .we_n(onfi_we_n[d%8]), .re_n(onfi_re_n[d%8]), .wp_n(onfi_wp_n[d%8]),
                 .dq(onfi_dq[8*(d%8) +: 8]), .rb_n(onfi_rb_n[2*(d%8) + d/8])
@@ -1021,6 +1022,15 @@ module tb_top;
     integer window_data_first = 0, window_data_last = 0;
     integer window_other_first = 0, window_other_last = 0;
     integer window_acks_first = 0, window_acks_last = 0;
+    integer window_copies_first = 0, window_copies_last = 0;
+
+    // count reclaim copies at the buffer's own pulse, which the stand-in and the flat netlist lack
+    integer reclaim_copies = 0;
+`ifdef TB_RTL_PROBES
+    always @(posedge dut.core.buffer.clk)
+        if (dut.core.buffer.reclaim_copy)
+            reclaim_copies = reclaim_copies + 1;
+`endif
     real    t_window_first = -1.0, t_window_last = -1.0;
     integer rate_target = 280;
     integer stream_tail = -1;
@@ -1045,11 +1055,13 @@ module tb_top;
                     window_data_first = data_lines;
                     window_other_first = other_lines;
                     window_acks_first = host.stores_acked;
+                    window_copies_first = reclaim_copies;
                 end else if (pressed_lines > RATE_SKIP) begin
                     t_window_last = $realtime;
                     window_data_last = data_lines;
                     window_other_last = other_lines;
                     window_acks_last = host.stores_acked;
+                    window_copies_last = reclaim_copies;
                 end
             end
         end
@@ -1068,20 +1080,22 @@ module tb_top;
 
     task rate_check;
         real    data_rate, line_rate, ack_rate, span_us;
-        integer window_lines;
+        integer window_lines, window_copies;
         begin
             window_lines = window_data_last - window_data_first;
+            window_copies = window_copies_last - window_copies_first;
             span_us = (t_window_last - t_window_first) / 1000.0;
-            data_rate = window_rate(window_lines);
+            data_rate = window_rate(window_lines - window_copies);
             line_rate = window_rate(window_lines + window_other_last - window_other_first);
             ack_rate = window_rate(window_acks_last - window_acks_first) / 128.0;
             note($sformatf("rate window %0.1f to %0.1f us: %0d data lines, %0d parity and pad lines, %0d stores acknowledged",
                            t_window_first / 1000.0, t_window_last / 1000.0, window_lines,
                            window_other_last - window_other_first, window_acks_last - window_acks_first));
             note($sformatf("flash lines %0.1f MB/s, store acknowledgements %0.1f MB/s", line_rate, ack_rate));
-            check(window_lines >= RATE_MIN_LINES && span_us >= 1000.0 && data_rate >= rate_target,
-                  $sformatf("sustained host data to flash %0.1f MB/s over %0d data lines in %0.1f us with the buffer full, target %0d MB/s",
-                            data_rate, window_lines, span_us, rate_target));
+            note($sformatf("reclaim copies in the rate window: %0d of the %0d data lines", window_copies, window_lines));
+            check(window_lines - window_copies >= RATE_MIN_LINES && span_us >= 1000.0 && data_rate >= rate_target,
+                  $sformatf("sustained host data to flash %0.1f MB/s over %0d host data lines in %0.1f us with the buffer full, target %0d MB/s",
+                            data_rate, window_lines - window_copies, span_us, rate_target));
         end
     endtask
 
@@ -1495,6 +1509,11 @@ module tb_top;
                            total_programs, total_reads, total_erases, total_glitches));
             note($sformatf("flash lines: %0d data, %0d parity and pad; %0d reads with injected errors",
                            data_lines, other_lines, error_reads));
+`ifdef TB_RTL_PROBES
+            if (reclaim_copies > 0 && data_lines > reclaim_copies)
+                note($sformatf("reclaim: %0d lines copied for %0d host data lines, %0.3f copies per host line",
+                               reclaim_copies, data_lines - reclaim_copies, reclaim_copies * 1.0 / (data_lines - reclaim_copies)));
+`endif
             if (burst_rate(1'b0) > 0.0)
                 note($sformatf("store acknowledgement rate %0.1f MB/s", burst_rate(1'b0)));
             $display("[tb] case %s simulated %0.1f us", case_name, $realtime / 1000.0);
