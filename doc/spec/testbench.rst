@@ -170,7 +170,7 @@ Checks
    * - ``dr06_uncorrectable_open_stripe``
      - at least one read with more than 16 injected bit errors was made before the parity page of its stripe was programmed, so the decoder met an uncorrectable sector while the stripe's parity existed only in its accumulator
    * - ``rate_*``
-     - host data programmed to flash at 280 MB/s or more with the buffer full, over at least 64 data lines and 1 ms (see Sustained rate)
+     - host data programmed to flash at 280 MB/s or more with the buffer full, over at least 64 host data lines and 1 ms (see Sustained rate)
    * - ``rate_block_boundary``
      - each group crossed into a new block and erased a block during the stream, every such erase lies inside the rate window, and the two groups never erased at the same time (see Block boundaries)
    * - ``dr03_trace_share``
@@ -246,6 +246,9 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``rate_block_boundary``
      - the same rate with both groups crossing a block boundary, and the erase checks
      - 120 ms
+   * - ``rate_log_wrap``
+     - the same rate while the log of dies of 8 blocks of 4 pages wraps twice
+     - 100 ms
    * - ``dr03_trace_share``
      - the register lines and the SDRAM share checks
      - 30 ms
@@ -300,7 +303,7 @@ The protocol models' counterexample scenarios (``tests/cases/model_*.txt``) are 
      - a complete line fails program while a store folds into another line of its stripe and a load of the failed line follows
      - the failure meets a program
 
-A case's ``# param NAME VALUE`` lines are given to ``tb_top`` as parameters and to ``pocono_top`` through the macro ``TB_DUT_PARAMS``, so the design must have parameters of the same names (``BLOCKS``, ``PAGES``, ``LINES_PER_DIE``). The runner builds once per distinct set of parameters.
+A case's ``# param NAME VALUE`` lines are given to ``tb_top`` as parameters and to ``pocono_top`` through the macro ``TB_DUT_PARAMS``, so the design must have parameters of the same names (``BLOCKS``, ``PAGES``, ``LINES_PER_DIE``). A name that begins with ``T_`` is a die timing (``T_BERS_NS``), which ``tb_top`` passes to the 16 die models and the design never sees. The runner builds once per distinct set of parameters.
 
 Results
 -------
@@ -453,7 +456,7 @@ The synthesized netlist of commit ``c4a15f6`` runs the ``smoke`` case under Veri
 Sustained rate
 --------------
 
-Each die counts the lines whose array program it starts, by the kind in the spare word (data, parity or pad). The testbench counts a data line as started under pressure when the host partner still holds stores of the stream that it has not sent, and the stream ends with the requests given before the first ``wait_acks``. The window opens at the 24th data line started under pressure, after the first program rounds that drain the lines gathered during the first erases, and closes at the last one. The host data rate is the number of data lines started in the window times 8192 bytes over its length. The testbench also prints the rate of all lines (parity and pad included) and of store acknowledgements over the same window. The check fails if the window holds fewer than 64 data lines or lasts less than 1 ms, so a stream too short to measure never passes.
+Each die counts the lines whose array program it starts, by the kind in the spare word (data, parity or pad). The testbench counts a data line as started under pressure when the host partner still holds stores of the stream that it has not sent, and the stream ends with the requests given before the first ``wait_acks``. The window opens at the 24th data line started under pressure, after the first program rounds that drain the lines gathered during the first erases, and closes at the last one. The host data rate is the number of data lines started in the window, less the reclaim copies made in it, times 8192 bytes over its length. The copies are counted at the buffer's ``reclaim_copy`` pulse through a hierarchical reference, which ``tb/run_cases.sh`` enables with ``TB_RTL_PROBES`` only for builds on the RTL. At the end of a case that copied lines the testbench prints the copies per host data line. The testbench also prints the rate of all lines (parity and pad included) and of store acknowledgements over the same window. The check fails if the window holds fewer than 64 data lines or lasts less than 1 ms, so a stream too short to measure never passes.
 
 Block boundaries
 ----------------
