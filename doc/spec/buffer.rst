@@ -308,6 +308,8 @@ A fold is a 128-bit read-modify-write of one accumulator beat in four cycles: th
 
 After the stripe's parity passes and every position is issued, the scheduler releases the stripe and the accumulator is zeroed in cycles in which no fold write is chosen, which takes at least 512 cycles. A zeroing counts a beat when its write is chosen. A fold into the accumulator being zeroed, or one whose write is not yet chosen when the zeroing starts, is dropped. A fold whose write is chosen in the cycle the zeroing starts lands before the first zero write and is cleared with the rest, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
 
+A released accumulator takes no new stripe until every parity and pad program of its last stripe has its status. The status event of such a program names only the channel and the accumulator, and the scheduler finds its die by the accumulator's group, which a new stripe of the other group would change. A pad can finish after the parity has passed, so without the wait its status would count against the other group's die, and that die would keep two programs without status and never issue again.
+
 Victim selector
 ---------------
 

@@ -191,6 +191,7 @@ module buffer_sched #(
 
     reg [ACCS-1:0]        st_active, st_building, st_par_sent, st_par_passed, st_clean;
     reg [ACCS-1:0]        st_group;
+    reg [3*ACCS-1:0]      st_out;
     reg [10*ACCS-1:0]     st_block;
     reg [6*ACCS-1:0]      st_page;
     reg [4*ACCS-1:0]      st_seq;
@@ -639,7 +640,7 @@ module buffer_sched #(
             end
             if (st_active[j])
                 active_count = active_count + 1'b1;
-            if (!st_active[j] && st_clean[j]) begin
+            if (!st_active[j] && st_clean[j] && st_out[3*j +: 3] == 3'd0) begin
                 free_acc_valid = 1'b1;
                 free_acc = j[AW-1:0];
             end
@@ -928,6 +929,7 @@ module buffer_sched #(
             grp_seq       <= {4*GROUPS{1'b0}};
             die_seq       <= {4*DIES{1'b0}};
             die_out       <= {2*DIES{1'b0}};
+            st_out        <= {3*ACCS{1'b0}};
             die_rr        <= {CHANNELS{1'b0}};
             scan_ch       <= 3'd0;
             sc_valid      <= 1'b0;
@@ -1036,6 +1038,14 @@ module buffer_sched #(
                     st_building[rj] <= 1'b0;
                 if (st_done[rj])
                     st_active[rj] <= 1'b0;
+
+                // A stripe event finds its die by the group of its accumulator, so an
+                // accumulator is not reused while a parity or pad program of its last
+                // stripe still waits for status. A pad can outlast the parity, and its
+                // status would otherwise count against the other group's die.
+                st_out[3*rj +: 3] <= st_out[3*rj +: 3]
+                                   + {2'd0, issue && !issue_data && issue_acc == rj[AW-1:0]}
+                                   - {2'd0, ev_stripe && ev_acc == rj[AW-1:0]};
 
                 // take the offered slot
                 if (alloc_take && take_acc == rj[AW-1:0]) begin
