@@ -2,6 +2,42 @@
 
 Before reclaim was built, `dr10_log_wrap` (dies of 8 blocks of 2 pages, eight rows per group) stalled at the `wait_idle` of stimulus line 709 with 426 requests acknowledged: rows full of live lines were never erased, so no group could open a stripe. Commit `b2b2d98` adds reclaim as the specification's section Erase and reclaim gives it (row choice in `buffer_rows`, the reverse-word and entry walk in `buffer_sched`, copies and Open-version closes through the tag stage). The case has not been seen to pass: every store is now acknowledged, but no run was carried through the drain at the last `wait_idle`.
 
+## The stall of commit b16ca87: outstanding-program counts
+
+Each run below is `SRC=<copy> TB_BUILD=<folder> tb/run_cases.sh verilator CASE` on a copy of the RTL with `$display` prints of the reclaim decisions, slot allocations, closes, passes and a once-a-millisecond dump of the slot, stripe and scheduler state. The prints change no logic and are not committed. Verilator 5.046, 11 to 25 simulated us per wall second on the shared machine.
+
+On commit 080f43e, whose RTL is that of b16ca87, `dr10_log_wrap` ends exactly as on b16ca87: 355 stores and 5 loads acknowledged, stopped by the 25 ms progress watch at 60,502.5 us. Three reclaims started (rows 1/0, 0/4 and 0/1 as group/block, with 1, 2 and 3 live lines). The third never ended, because from 29.4 ms slots 7 and 15 (dies 7 and 15) stayed Ready and were never programmed, so its copies never passed. No reclaim loop occurred.
+
+A store's registered LLA match did go stale once, at 27,522.5 us: the copy of LLA 0xB04 took slot 15, which last held LLA 0xA03, in the cycle a store to 0xA03 moved from T1 to T2. That store merged into its Open version, so nothing followed from it here, but had it allocated, its version flag would have been set by the copy and never cleared. Commit ce82065 makes the request moving up take the slot as T2 leaves it. `dr10_log_wrap` on ce82065 stalled in the same way (360 requests acknowledged at 47 ms, stopped by hand), so this was not the cause of the stall.
+
+`rate_log_wrap` on ce82065 stalled sooner, at 11.4 ms with 12,673 requests acknowledged, and the state dump showed the cause:
+
+    TR 13000015000 SCHED ... need=1 cand=0 cancreate=0 facc=0 act=6 ... starve=1
+    TR 13000015000 FLIGHT valid=00000000 ... prog=0000 dieout=ac24a42c erbusy=0000 dieready=00
+
+No program was in flight, yet dies 2, 6, 7, 10, 14 and 15 counted two programs without status, which holds every issue to them, and dies 1 and 13 had counted below zero (3). Slots waiting for dies 2, 7 and 14 were Ready, and all six accumulators were held by stripes waiting for those dies. A parity or pad status event names only its channel and accumulator, and the scheduler takes the die's group from the accumulator. A stripe is released once its parity has passed and every position is issued, so a pad still programming can see its accumulator go to a stripe of the other group, and its status then counts against the other group's die. Rows of 2 and 4 pages make both groups take stripes in quick turns, which is why the small-die cases met it. Commit 39fab18 keeps a released accumulator from taking a new stripe until every parity and pad program of its last stripe has its status.
+
+| Case | Commit | Result |
+|---|---|---|
+| `dr10_log_wrap` | 080f43e | stalls, 355 stores and 5 loads acknowledged, ends at 60,502.5 us on the progress watch |
+| `dr10_log_wrap` | ce82065 | stalls the same way, 360 requests acknowledged at 47 ms (stopped) |
+| `rate_log_wrap` | ce82065 | stalls at 11.4 ms, 12,673 requests acknowledged, ends at 36,520.0 us on the progress watch (the run without prints) |
+| `rate_log_wrap` | 39fab18 | no stall: RATE_RESULT |
+| `dr10_log_wrap` | 39fab18 | pass, 15 checks, 67,935.2 us simulated in 2,932 s: 477 stores and 107 loads, 15 reclaims, 39 lines copied for 88 host data lines (0.443 copies per host line), 224 block erases, 303 host time-outs with 26,270 replays |
+
+## Reclaim against the reference model
+
+The reference model (`model/gen_cases.py`, traced by wrapping its row manager in a private script) and the RTL part on the same stimulus well before their first reclaim, so their decisions cannot be compared one by one. The model seals every stripe at each `flush` of the stimulus and pads the rest of it, while the RTL's stripes take the lines of several flush rounds:
+
+| Stimulus line | Model: stripes, data lines, erases, reclaims, copies | RTL of 39fab18 |
+|---|---|---|
+| 202 | 14, 21, 0, 0, 0 | no reclaim |
+| 304 | 43, 75, 11, 13, 20 | no reclaim |
+| 502 | 97, 184, 37, 33, 63 | first reclaim at line 516 (20,232.0 us): row 1/0, 1 live line |
+| 701 | 164, 354, 71, 61, 151 | 7 reclaims done by line 709, 15 by the end of the case |
+
+The model's first reclaim comes at stimulus line 204 (row 0/0, 2 live lines), the RTL's at line 516. The rows differ as well, because the RTL's erase slots hand erased rows to the row pointer in slot order rather than in block order. Whether the RTL should seal stripes on a flush request as the model does was not settled. Over the whole case the model makes 63 reclaims and copies 157 lines forward for 215 host lines, 0.73 copies per host line.
+
 ## Runs of `dr10_log_wrap`
 
 Each run is `TB_BUILD=<folder> tb/run_cases.sh verilator dr10_log_wrap` under Verilator 5.046 on a machine shared with other runs (load average 15 to 21 on 15 cores), about 30 simulated us per wall second.
