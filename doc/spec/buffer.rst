@@ -596,7 +596,7 @@ Each check was seen to fail on a planted fault in a copy of the RTL: the stripe 
 
 The same-cycle read check was seen to fail with the front's line read requested at S5 instead of S4, so that a store reads its beat in the cycle it writes it: 636 checks failed, 220 of them line reads of a beat being written (run 13 of the buffer's out-of-context record). The check of parity reads against accumulator writes has not been seen to fail.
 
-With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but its rewrites keep enough rows empty that no run reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is therefore exercised only by the top-level case ``dr10_log_wrap``, which with reclaim gets every store acknowledged but loops at its final ``wait_idle``: the same lines are copied again and again and the buffer never drains, most likely because the copies of a walk spread over stripes of both groups (run record reclaim).
+With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but its rewrites keep enough rows empty that no run reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is therefore exercised by the top-level cases ``dr10_log_wrap`` and ``rate_log_wrap``. ``dr10_log_wrap`` passes on commit 39fab18 with 15 reclaims and 39 lines copied for 88 host data lines (run record reclaim). Its earlier stall was not in reclaim: the status of a pad counted against the other group's die after the pad's accumulator had been reused (see Stripe builder).
 
 The erase checks were seen to fail on a planted fault: with a Used row taken for erase at a count of one instead of zero, the run on 16 blocks of 4 pages failed 11 checks (erased block holds no mapped line, read of a programmed page, load data).
 
