@@ -22,7 +22,7 @@ No program was in flight, yet dies 2, 6, 7, 10, 14 and 15 counted two programs w
 | `dr10_log_wrap` | 080f43e | stalls, 355 stores and 5 loads acknowledged, ends at 60,502.5 us on the progress watch |
 | `dr10_log_wrap` | ce82065 | stalls the same way, 360 requests acknowledged at 47 ms (stopped) |
 | `rate_log_wrap` | ce82065 | stalls at 11.4 ms, 12,673 requests acknowledged, ends at 36,520.0 us on the progress watch (the run without prints) |
-| `rate_log_wrap` | 39fab18 | no stall: RATE_RESULT |
+| `rate_log_wrap` | 39fab18 | fails only its rate check, 15 of 16 checks pass, 81,381.6 us simulated in 4,128 s: 141.8 MB/s of host data to flash over 1,217 host data lines in 70.3 ms against 280; 1,273 data and 951 parity and pad lines in the window, 56 reclaim copies (0.045 per host line), 247 host time-outs with 24,865 replays |
 | `dr10_log_wrap` | 39fab18 | pass, 15 checks, 67,935.2 us simulated in 2,932 s: 477 stores and 107 loads, 15 reclaims, 39 lines copied for 88 host data lines (0.443 copies per host line), 224 block erases, 303 host time-outs with 26,270 replays |
 
 ## Reclaim against the reference model
@@ -36,7 +36,7 @@ The reference model (`model/gen_cases.py`, traced by wrapping its row manager in
 | 502 | 97, 184, 37, 33, 63 | first reclaim at line 516 (20,232.0 us): row 1/0, 1 live line |
 | 701 | 164, 354, 71, 61, 151 | 7 reclaims done by line 709, 15 by the end of the case |
 
-The model's first reclaim comes at stimulus line 204 (row 0/0, 2 live lines), the RTL's at line 516. The rows differ as well, because the RTL's erase slots hand erased rows to the row pointer in slot order rather than in block order. Whether the RTL should seal stripes on a flush request as the model does was not settled. Over the whole case the model makes 63 reclaims and copies 157 lines forward for 215 host lines, 0.73 copies per host line.
+The model's first reclaim comes at stimulus line 204 (row 0/0, 2 live lines), the RTL's at line 516. The rows differ as well, because the RTL's erase slots hand erased rows to the row pointer in slot order rather than in block order. Whether the RTL should seal stripes on a flush request as the model does was not settled. `rate_log_wrap` loses its rate to pad lines: 951 parity and pad lines for 1,273 data lines, where full stripes would need 182 parity lines, while the model fills 175 stripes with 1,235 data lines. The pads were not traced to their seals; the idle interval, which keeps counting while a store waits for a slot, and the host's time-outs and replays are the first places to look. Not run: the other cases of `tests/cases/`, `make rate` as a whole, the unit testbenches other than the core testbench on small dies (330,673 passed, 0 failed on 39fab18). Over the whole case the model makes 63 reclaims and copies 157 lines forward for 215 host lines, 0.73 copies per host line.
 
 ## Runs of `dr10_log_wrap`
 
