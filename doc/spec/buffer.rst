@@ -264,6 +264,8 @@ Versions
 
 When a store allocates a new Open version, its version flag is set if an older version of the LLA is in a slot (Closed, Filling, Ready, or Programming without a pass) or in the pending-program table. The table is searched at allocation by a walk of two entries a cycle over 16 cycles, while the store waits at T2. A program pass broadcasts its LLA, and every slot with that LLA clears its flag (and a Programming slot notes that its line has passed). A pass during the walk clears its result. The selector never closes a line with the flag set.
 
+The T1 compare sees the slot table as it was before the clock edge, so a slot that T2 allocates in the cycle a request moves from T1 to T2 still shows its former LLA and state. The request therefore takes that slot as T2 leaves it: matched only if the LLA is its own, and Open or Closed as allocated. Without this, a store that follows a staged line can take the slot of its own older version, freed and reused by the staged line for another LLA, as an older version that still waits, and set a version flag that no pass clears. Its Open version then never closes.
+
 An older version that still waits for its die (Closed, Filling or Ready) also bounds the new one: it may not join a stripe of the same group that is older than the older version's stripe. Otherwise the older line would wait on its die for that stripe's parity, which would wait for the new line, which waits for the older one to pass.
 
 Load snapshot
@@ -305,6 +307,8 @@ Stripe builder
 A fold is a 128-bit read-modify-write of one accumulator beat in four cycles: the registered read request, the read, the registered read bus, and the write of old XOR change. Every address and enable of the accumulator RAM comes from a flip-flop, so the write's address and byte enables are chosen a cycle ahead, while the read bus is loaded. A fold of the same beat in either of the two cycles after another takes the value that one wrote from a forwarding register instead of the RAM, because its own read came no later than that write. Front folds (from S7) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler, whose data comes three cycles after the grant. A fold writes only the bytes its change touches.
 
 After the stripe's parity passes and every position is issued, the scheduler releases the stripe and the accumulator is zeroed in cycles in which no fold write is chosen, which takes at least 512 cycles. A zeroing counts a beat when its write is chosen. A fold into the accumulator being zeroed, or one whose write is not yet chosen when the zeroing starts, is dropped. A fold whose write is chosen in the cycle the zeroing starts lands before the first zero write and is cleared with the rest, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
+
+A released accumulator takes no new stripe until every parity and pad program of its last stripe has its status. The status event of such a program names only the channel and the accumulator, and the scheduler finds its die by the accumulator's group, which a new stripe of the other group would change. A pad can finish after the parity has passed, so without the wait its status would count against the other group's die, and that die would keep two programs without status and never issue again.
 
 Victim selector
 ---------------
@@ -600,7 +604,7 @@ Each check was seen to fail on a planted fault in a copy of the RTL: the stripe 
 
 The same-cycle read check was seen to fail with the front's line read requested at S5 instead of S4, so that a store reads its beat in the cycle it writes it: 636 checks failed, 220 of them line reads of a beat being written (run 13 of the buffer's out-of-context record). The check of parity reads against accumulator writes has not been seen to fail.
 
-With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but its rewrites keep enough rows empty that no run reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is therefore exercised only by the top-level case ``dr10_log_wrap``, which with reclaim gets every store acknowledged but loops at its final ``wait_idle``: the same lines are copied again and again and the buffer never drains, most likely because the copies of a walk spread over stripes of both groups (run record reclaim).
+With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but its rewrites keep enough rows empty that no run reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is therefore exercised by the top-level cases ``dr10_log_wrap`` and ``rate_log_wrap``. ``dr10_log_wrap`` passes on commit 39fab18 with 15 reclaims and 39 lines copied for 88 host data lines (run record reclaim). Its earlier stall was not in reclaim: the status of a pad counted against the other group's die after the pad's accumulator had been reused (see Stripe builder).
 
 With the parity copy forward (commit ae20f46), the full core run for ``LINES_PER_DIE`` 1, seed 1, passes 332,356 checks with 7 program failures, one of them a parity line, and the ``+failures`` run 25,046 checks. The ``LINES_PER_DIE`` 2, small-die and Icarus runs were not repeated on it. The restage check was seen to fail on a planted queue of two entries that is never read.
 
