@@ -751,6 +751,7 @@ CASES = [
      "meets an uncorrectable sector of an entry not marked degraded", (), ()),
     ("dr04_loads_during_erase", dr04_loads_during_erase, "loads that miss the buffer back to "
      "back while stores cross block boundaries", (("BLOCKS", 8), ("PAGES", 4)),
+     Geometry(blocks=8, pages=4)),
     ("dr06_flash_reset_during_erase", dr06_flash_reset_during_erase, "flash domain resets "
      "while rows are erased, then traffic and a full read-back", (("BLOCKS", 8), ("PAGES", 4)),
      Geometry(blocks=8, pages=4)),
