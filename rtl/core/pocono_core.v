@@ -125,7 +125,7 @@ module pocono_core #(
     wire [64*CHANNELS-1:0]  cmd_spare;
     wire [CHANNELS-1:0]     wdata_valid, wdata_ready;
     wire [128*CHANNELS-1:0] wdata;
-    wire [CHANNELS-1:0]     rdata_valid, rdata_ready, rdata_last;
+    wire [CHANNELS-1:0]     rdata_valid, rdata_ready, rdata_last, rdata_bad;
     wire [128*CHANNELS-1:0] rdata;
     wire [6*CHANNELS-1:0]   rdata_id;
     wire [CHANNELS-1:0]     evt_valid, evt_ready, evt_kind;
@@ -227,7 +227,7 @@ module pocono_core #(
         .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata), .rdata_id(rdata_id),
-        .rdata_last(rdata_last),
+        .rdata_last(rdata_last), .rdata_bad(rdata_bad),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy),
@@ -277,7 +277,7 @@ module pocono_core #(
                 .wdata(wdata[128*channel +: 128]),
                 .rdata_valid(rdata_valid[channel]), .rdata_ready(rdata_ready[channel]),
                 .rdata(rdata[128*channel +: 128]), .rdata_id(rdata_id[6*channel +: 6]),
-                .rdata_last(rdata_last[channel]),
+                .rdata_last(rdata_last[channel]), .rdata_bad(rdata_bad[channel]),
                 .evt_valid(evt_valid[channel]), .evt_ready(evt_ready[channel]), .evt_kind(evt_kind[channel]),
                 .evt_id(evt_id[6*channel +: 6]), .evt_status(evt_status[8*channel +: 8]),
                 .chan_ready(chan_ready[channel]),

@@ -33,6 +33,7 @@ module onfi_channel #(
     output [127:0] rdata,
     output [5:0]   rdata_id,
     output         rdata_last,
+    output         rdata_bad,
 
     output reg     evt_valid,
     input          evt_ready,
@@ -112,10 +113,15 @@ module onfi_channel #(
     );
 
     wire        rdq_full, rdq_push, rdq_valid, rdq_pop;
-    wire [31:0] rdq_word_in, rdq_word;
+    wire [31:0] rdq_word_in;
+    wire [32:0] rdq_word;
+    wire        rdq_bad_in;
 
-    pc_async_fifo #(.ADDR_W(4), .DATA_W(32), .BLOCK(0)) rdata_fifo (
-        .wclk(flash_clk), .wrst(flash_side_rst), .wr_en(rdq_push), .wr_data(rdq_word_in),
+    // Each read word carries the decoder's verdict on its sector, which is
+    // known before the first word leaves, so a fill can drop an uncorrectable
+    // sector before its event arrives.
+    pc_async_fifo #(.ADDR_W(4), .DATA_W(33), .BLOCK(0)) rdata_fifo (
+        .wclk(flash_clk), .wrst(flash_side_rst), .wr_en(rdq_push), .wr_data({rdq_bad_in, rdq_word_in}),
         .wr_full(rdq_full), .wr_level(),
         .rclk(core_clk), .rrst(core_bridge_rst), .rd_en(rdq_pop), .rd_data(rdq_word),
         .rd_valid(rdq_valid), .rd_level()
@@ -186,6 +192,7 @@ module onfi_channel #(
         .out_push(rdq_push), .out_word(rdq_word_in), .out_full(rdq_full),
         .evt_valid(dec_evt_valid), .evt_ready(dec_evt_ready), .evt_id(dec_evt_id), .evt_status(dec_evt_status)
     );
+    assign rdq_bad_in = dec_evt_status[7];
 
     // WP# stays high, so a reset never protects a die under a queued program
     assign pad_wp_n = 1'b1;
@@ -213,6 +220,7 @@ module onfi_channel #(
     reg  [1:0]  fill_index;
     reg  [5:0]  beat;
     reg         beat_valid;
+    reg         beat_bad;
     reg         sector_done;
     reg  [127:0] beat_data;
 
@@ -290,6 +298,7 @@ module onfi_channel #(
     assign rdata       = beat_data;
     assign rdata_id    = rid_head;
     assign rdata_last  = (beat == 6'd63);
+    assign rdata_bad   = beat_bad;
     wire   beat_out    = rdata_valid && rdata_ready;
 
     // events: a read event waits for the last beat of its sector
@@ -334,6 +343,7 @@ module onfi_channel #(
             fill_index  <= 2'd0;
             beat        <= 6'd0;
             beat_valid  <= 1'b0;
+            beat_bad    <= 1'b0;
             sector_done <= 1'b0;
             evt_valid   <= 1'b0;
             evt_kind    <= 1'b0;
@@ -351,6 +361,7 @@ module onfi_channel #(
 
             // assemble a read beat
             if (rdq_pop) begin
+                beat_bad   <= rdq_word[32];
                 fill_index <= {fill_index[1] ^ fill_index[0], ~fill_index[0]};
                 if (fill_index == 2'd3)
                     beat_valid <= 1'b1;
@@ -383,6 +394,7 @@ module onfi_channel #(
 
                 // finish every read with zero beats and an uncorrectable event
                 M_READS: begin
+                    beat_bad <= 1'b1;
                     if (!sector_done && !rid_empty) begin
                         if (!beat_valid || beat_out)
                             beat_valid <= !(beat_out && beat == 6'd63);
@@ -434,7 +446,7 @@ module onfi_channel #(
         if ((mode == M_READS) && !beat_valid)
             beat_data <= 128'd0;
         else if (rdq_pop)
-            beat_data[32*fill_index +: 32] <= rdq_word;
+            beat_data[32*fill_index +: 32] <= rdq_word[31:0];
     end
 
 endmodule

@@ -69,6 +69,7 @@ module buffer_core #(
     input      [128*CHANNELS-1:0] rdata,
     input      [6*CHANNELS-1:0]   rdata_id,
     input      [CHANNELS-1:0]     rdata_last,
+    input      [CHANNELS-1:0]     rdata_bad,
     input      [CHANNELS-1:0]     evt_valid,
     output     [CHANNELS-1:0]     evt_ready,
     input      [CHANNELS-1:0]     evt_kind,
@@ -346,7 +347,7 @@ module buffer_core #(
         .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
         .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata),
-        .rdata_id(rdata_id), .rdata_last(rdata_last), .chan_ready(chan_ready)
+        .rdata_id(rdata_id), .rdata_last(rdata_last), .rdata_bad(rdata_bad), .chan_ready(chan_ready)
     );
 
     assign buffer_idle = sched_idle;

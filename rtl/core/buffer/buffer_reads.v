@@ -130,6 +130,7 @@ module buffer_reads #(
     input      [128*CHANNELS-1:0]  rdata,
     input      [6*CHANNELS-1:0]    rdata_id,
     input      [CHANNELS-1:0]      rdata_last,
+    input      [CHANNELS-1:0]      rdata_bad,
     input      [CHANNELS-1:0]      chan_ready
 );
 
@@ -183,6 +184,7 @@ module buffer_reads #(
     reg [4*FILLS-1:0]   fc_events;
     reg [9*FILLS-1:0]   fc_zero_beat;
     reg [FILLS-1:0]     fc_cut;
+    reg [8*FILLS-1:0]   fc_bad;
     reg [SLOTS-1:0]     assigned;
 
     // pick a Filling slot without a context
@@ -386,13 +388,14 @@ module buffer_reads #(
     reg  [11:0]  q_id;
     reg  [255:0] q_data;
     reg  [11:0]  q_index;
-    reg  [1:0]   q_last, q_cut, q_pseudo, q_src;
+    reg  [1:0]   q_last, q_cut, q_pseudo, q_src, q_bad;
     wire         r0_valid  = q_valid[q_rp];
     wire [5:0]   r0_id     = q_id[6*q_rp +: 6];
     wire [127:0] r0_data   = q_data[128*q_rp +: 128];
     wire [5:0]   r0_index  = q_index[6*q_rp +: 6];
     wire         r0_last   = q_last[q_rp];
     wire         r0_cut    = q_cut[q_rp];
+    wire         r0_bad    = q_bad[q_rp];
     wire         r0_src    = q_src[q_rp];
     wire         r0_free;
     wire [5:0]   rb_client_id = rb_load ? {`ID_LOAD, 1'b0, rb_client} : {`ID_FILL, 1'b0, rb_client};
@@ -433,6 +436,7 @@ module buffer_reads #(
                 q_index[6*qe +: 6]    <= cap_index;
                 q_last[qe]            <= cap_pseudo_q ? &rbo_beat[5:0] : rdata_last[cap_ch_q];
                 q_cut[qe]             <= !cap_pseudo_q && !chan_ready[cap_ch_q];
+                q_bad[qe]             <= !cap_pseudo_q && rdata_bad[cap_ch_q];
                 q_pseudo[qe]          <= cap_pseudo_q;
                 q_src[qe]             <= cap_pseudo_q && !rb_deliver && !rbx_par;
             end
@@ -490,15 +494,17 @@ module buffer_reads #(
     wire         f1_free   = !f1_valid;
     // a beat read while its channel recovers from a flash reset is dropped, and
     // the sector is read again
-    wire         take_fill = in_sel && in_fill && !r0_cut && f1_free &&
+    wire         take_fill = in_sel && in_fill && !r0_cut && !r0_bad && f1_free &&
                              pair_free(fc_slot[SW*in_fctx + 1 +: SW-1]);
     wire         drop_fill = in_sel && in_fill && r0_cut;
+    // an uncorrectable sector is dropped unmerged and later rebuilt from its stripe
+    wire         bad_fill  = in_sel && in_fill && !r0_cut && r0_bad;
     wire         take_load = in_sel && in_load;
     wire         take_rb;
     // a slot read for a rebuild counts with its valid bytes only, so it goes
     // through the merge stage for its byte-valid bits but writes nothing
     wire         take_src  = in_sel && in_rb && r0_src && f1_free && pair_free(rbx_src[SW-1:1]);
-    assign r0_free = !r0_valid || take_fill || drop_fill || take_load || take_rb || take_src;
+    assign r0_free = !r0_valid || take_fill || drop_fill || bad_fill || take_load || take_rb || take_src;
     wire   r0_pop  = r0_valid && r0_free;
 
     // zero fill beats when no channel beat is taken
@@ -739,6 +745,7 @@ module buffer_reads #(
     reg  [SW-1:0]    need_waddr;
     reg  [27:0]      need_wdata;
     reg  [FW-1:0]    need_ctx;
+    reg              need_scan, need_bad;
     reg              rq_fill_any, rq_load_any;
     reg  [SW-1:0]    rq_fill_slot;
     reg  [LW-1:0]    rq_load_ctx;
@@ -757,16 +764,23 @@ module buffer_reads #(
         need_waddr = {SW{1'b0}};
         need_wdata = 28'd0;
         need_ctx   = {FW{1'b0}};
-        for (e1 = FILLS - 1; e1 >= 0; e1 = e1 - 1)
-            if (fc_state[3*e1 +: 3] == F_SCAN && fc_scan[10*e1 + 9] && fc_map_done[e1] &&
-                fc_missing[8*e1 +: 8] != 8'd0 && fc_entry[32*e1 + 31] && fc_entry[32*e1 + 30] &&
-                !(scan_valid && scan_q_ctx == e1[FW-1:0]) && !(scan_valid2 && scan_q2_ctx == e1[FW-1:0]) &&
-                !(scan_valid3 && scan_q3_ctx == e1[FW-1:0])) begin
+        for (e1 = FILLS - 1; e1 >= 0; e1 = e1 - 1) begin
+            need_scan = fc_state[3*e1 +: 3] == F_SCAN && fc_scan[10*e1 + 9] && fc_map_done[e1] &&
+                        fc_missing[8*e1 +: 8] != 8'd0 && fc_entry[32*e1 + 31] && fc_entry[32*e1 + 30] &&
+                        !(scan_valid && scan_q_ctx == e1[FW-1:0]) && !(scan_valid2 && scan_q2_ctx == e1[FW-1:0]) &&
+                        !(scan_valid3 && scan_q3_ctx == e1[FW-1:0]);
+            // a read that ended with uncorrectable sectors waits the same way for their rebuild
+            need_bad  = fc_state[3*e1 +: 3] == F_WAIT && fc_bad[8*e1 +: 8] != 8'd0 && !fc_cut[e1] &&
+                        ((fc_received[8*e1 +: 8] | fc_bad[8*e1 +: 8]) & fc_missing[8*e1 +: 8]) == fc_missing[8*e1 +: 8] &&
+                        fc_events[4*e1 +: 4] == 4'd0 && !(f1_valid && f1_ctx == e1[FW-1:0]) && !f2_valid &&
+                        !q_fill[e1];
+            if (need_scan || need_bad) begin
                 need_we    = 1'b1;
                 need_ctx   = e1[FW-1:0];
                 need_waddr = fc_slot[SW*e1 +: SW];
-                need_wdata = {fc_missing[8*e1 +: 8], fc_entry[32*e1 + 10 +: 20]};
+                need_wdata = {need_scan ? fc_missing[8*e1 +: 8] : fc_bad[8*e1 +: 8], fc_entry[32*e1 + 10 +: 20]};
             end
+        end
         rq_fill_any  = |rb_need;
         rq_fill_slot = {SW{1'b0}};
         for (e1 = SLOTS - 1; e1 >= 0; e1 = e1 - 1)
@@ -857,6 +871,7 @@ module buffer_reads #(
             fc_events    <= {4*FILLS{1'b0}};
             fc_zero_beat <= {9*FILLS{1'b0}};
             fc_cut       <= {FILLS{1'b0}};
+            fc_bad       <= {8*FILLS{1'b0}};
             assigned     <= {SLOTS{1'b0}};
             lc_retry     <= {LOADS{1'b0}};
             lc_cut       <= {LOADS{1'b0}};
@@ -1032,11 +1047,21 @@ module buffer_reads #(
                     fc_issued[8*ri +: 8] <= fc_issued[8*ri +: 8] & fc_received[8*ri +: 8];
                     fc_taken[8*ri +: 8]  <= fc_taken[8*ri +: 8] & fc_received[8*ri +: 8];
                     fc_cut[ri]           <= 1'b0;
+                    fc_bad[8*ri +: 8]    <= 8'd0;
                 end
                 if (drop_fill && in_fctx == ri[FW-1:0])
                     fc_cut[ri] <= 1'b1;
                 if (fill_go && new_ctx == ri[FW-1:0])
                     fc_cut[ri] <= 1'b0;
+
+                // uncorrectable sectors go to the rebuild engine once every read has ended
+                for (rk = 0; rk < 8; rk = rk + 1)
+                    if (bad_fill && in_fctx == ri[FW-1:0] && in_sector == rk[2:0])
+                        fc_bad[8*ri + rk] <= 1'b1;
+                if (fill_go && new_ctx == ri[FW-1:0])
+                    fc_bad[8*ri +: 8] <= 8'd0;
+                if (need_we && need_ctx == ri[FW-1:0] && fc_state[3*ri +: 3] == F_WAIT)
+                    fc_state[3*ri +: 3] <= F_FREE;
 
                 // sector reads taken by a channel
                 for (rk = 0; rk < 8; rk = rk + 1)
@@ -1053,7 +1078,7 @@ module buffer_reads #(
 
                 // sectors taken from the channel and written
                 for (rk = 0; rk < 8; rk = rk + 1) begin
-                    if ((take_fill || drop_fill) && &in_index && in_fctx == ri[FW-1:0] && in_sector == rk[2:0])
+                    if ((take_fill || drop_fill || bad_fill) && &in_index && in_fctx == ri[FW-1:0] && in_sector == rk[2:0])
                         fc_taken[8*ri + rk] <= 1'b1;
                     if (f1_go && !f1_src && &f1_beat[5:0] && f1_ctx == ri[FW-1:0] && f1_beat[8:6] == rk[2:0])
                         fc_received[8*ri + rk] <= 1'b1;
@@ -1361,6 +1386,7 @@ module buffer_reads #(
                             fc_map_sent[ri]        <= 1'b1;
                             fc_map_done[ri]        <= 1'b1;
                             fc_cut[ri]             <= 1'b0;
+                            fc_bad[8*ri +: 8]      <= 8'd0;
                         end
                 end
             end

@@ -56,7 +56,7 @@ module tb_onfi_channel #(
     reg          wdata_valid = 1'b0;
     wire         wdata_ready;
     reg  [127:0] wdata = 128'd0;
-    wire         rdata_valid, rdata_last;
+    wire         rdata_valid, rdata_last, rdata_bad;
     reg          rdata_ready = 1'b0;
     wire [127:0] rdata;
     wire [5:0]   rdata_id;
@@ -77,7 +77,7 @@ module tb_onfi_channel #(
         .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata), .rdata_id(rdata_id),
-        .rdata_last(rdata_last),
+        .rdata_last(rdata_last), .rdata_bad(rdata_bad),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
         .pad_dq_out(dq_out), .pad_dq_oe(dq_oe), .pad_dq_in(dq_in), .pad_cle(cle), .pad_ale(ale),
@@ -250,6 +250,7 @@ module tb_onfi_channel #(
     reg [7:0]  id_status  [0:MAX_IDS-1];
     integer    id_beats   [0:MAX_IDS-1];
     integer    id_bad     [0:MAX_IDS-1];
+    reg        id_flag    [0:MAX_IDS-1];
     reg [2:0]  id_sector  [0:MAX_IDS-1];
     integer    passed = 0, failed = 0, i, k, cycle = 0;
 
@@ -323,6 +324,11 @@ module tb_onfi_channel #(
                     id_bad[rdata_id] = id_bad[rdata_id] + 1;
             if (rdata_last !== (id_beats[rdata_id] == 63))
                 id_bad[rdata_id] = id_bad[rdata_id] + 1000;
+            // check every beat of a sector carries one flag
+            if (id_beats[rdata_id] == 0)
+                id_flag[rdata_id] = rdata_bad;
+            else if (rdata_bad !== id_flag[rdata_id])
+                id_bad[rdata_id] = id_bad[rdata_id] + 1000;
             id_beats[rdata_id] = id_beats[rdata_id] + 1;
         end
         if (evt_valid && evt_ready) begin
@@ -344,6 +350,11 @@ module tb_onfi_channel #(
                 if (id_op[evt_id] == 3'd1 && id_beats[evt_id] != 64) begin
                     failed = failed + 1;
                     $display("%0t FAIL: id %0d read event after %0d beats", $time, evt_id, id_beats[evt_id]);
+                end
+                if (id_op[evt_id] == 3'd1 && id_flag[evt_id] !== evt_status[7]) begin
+                    failed = failed + 1;
+                    $display("%0t FAIL: id %0d beats flagged %0d, status %02h", $time, evt_id,
+                             id_flag[evt_id], evt_status);
                 end
                 id_kind1[evt_id] = cycle;
                 id_status[evt_id] = evt_status;
