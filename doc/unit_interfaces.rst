@@ -298,6 +298,9 @@ The channel holds its own distributed-RAM bridges between ``core_clk`` and ``fla
    * - ``rdata_valid``, ``rdata_ready``, ``rdata[127:0]``, ``rdata_id[5:0]``, ``rdata_last``
      - out, in, out
      - 64 beats of the corrected sector per read
+   * - ``rdata_bad``
+     - out
+     - set on every beat of a sector that could not be corrected, as bit 7 of its read event will be
    * - ``evt_valid``, ``evt_ready``, ``evt_kind``, ``evt_id[5:0]``, ``evt_status[7:0]``
      - out, in
      - kind 0: program data and its confirm command are with the die. Kind 1: the operation ended. For a program or erase, status bit 0 is fail. For a read, bits 4:0 count the corrected bits and bit 7 marks a sector that could not be corrected.

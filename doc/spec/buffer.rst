@@ -386,7 +386,7 @@ A parity line whose kind 1 event has fail set keeps its stripe, with the accumul
 Rebuilds
 ''''''''
 
-One rebuild engine serves the fills whose map entry is degraded and the loads whose sector cannot be read. A fill that finds a degraded entry gives its context back and waits by slot, with its missing sectors and the entry in a 16-entry distributed RAM. A rebuild XORs the failed line's sectors from the other members of its stripe into a seventh accumulator, the scratch, which starts and ends zero.
+One rebuild engine serves the fills whose map entry is degraded or whose sector cannot be read, and the loads whose sector cannot be read. A fill that finds a degraded entry gives its context back and waits by slot, with its missing sectors and the entry in a 16-entry distributed RAM. A fill whose read met an uncorrectable sector waits the same way with the bad sectors only. A rebuild XORs the failed line's sectors from the other members of its stripe into a seventh accumulator, the scratch, which starts and ends zero.
 
 .. list-table:: Rebuild steps
    :header-rows: 1
@@ -418,6 +418,8 @@ A fill engine takes a Filling slot, scans its 512 byte-valid entries for sectors
 Read beats from the channels and from the rebuild engine's output register wait in a two-entry queue. The beat to take is picked a cycle ahead and the pick is registered, so ``rdata_ready`` is decoded from flip-flops and the entry enables are flip-flops. A beat is picked only while an entry is sure to be free without counting the beat that leaves in that cycle, so the queue takes at most two beats in three cycles. Load beats leave the head of the queue as they arrive. The fill merge stage takes a beat (from the queue, a zero beat, or a rebuild source beat) only while it is empty. It requests the beat's valid bits in the cycle it takes the beat, receives them three cycles later, and requests the write of the missing bytes in that cycle unless the front or a full fold register holds it back. The stage therefore merges at most one beat every four cycles.
 
 A load's flash read takes its entry from the tag table, reads the one sector that holds the chunk, keeps the chunk's four beats, and answers on ``frd`` with status 0 or 1 (corrected). An uncorrectable sector is read once more and then rebuilt, and a degraded entry is rebuilt at once. Status 2 is left for a rebuild that fails. An LLA that was never written is answered with zeros and status 0.
+
+A fill never merges a sector that could not be corrected. The channel decodes the whole sector before it sends the first beat, so it marks every beat of such a sector with ``rdata_bad``, and the fill drops those beats unmerged. Once all its reads have ended, the fill gives its context back and waits for the rebuild engine with the bad sectors, as a fill of a degraded entry does. The read is not repeated, because the reference model rebuilds a fill's sector after one uncorrectable read.
 
 A beat taken from a channel whose ``chan_ready`` is low belongs to a read that a flash reset cut. A fill drops such beats and reads the sector again once all its reads have ended. A load reads again without counting the retry.
 
@@ -605,7 +607,6 @@ The core-reset checks were seen to fail in the short run on two planted faults. 
 Not built
 ---------
 
-* A fill that meets an uncorrectable sector of an entry that is not degraded. The merge writes beats before the read's status arrives, so the sector is merged as read and only ``status_counts`` would show it, which it does not.
 * Lines lost to two failures of one stripe are not recorded, so their loads get the rebuilt data (wrong) with status 0 unless a flash read of the rebuild is uncorrectable.
 * An erase that a flash reset cuts reports a failure and retires its row instead of being issued again.
 * An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
