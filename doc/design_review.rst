@@ -123,7 +123,7 @@ A second review of the plan, with the fixes above in place, found five more case
      - high
      - The stripe's live data lines are copied forward through the fill path into a stripe that may use the sixth, reserve accumulator, and the failed stripe's accumulator is released once no map entry points into it.
      - ``rv05_parity_prog_fail``, ``rv05_parity_fail_rebuild`` (seven parity failures, a member read uncorrectable while its stripe is copied forward, full read-back). ``tb/unit/buffer/run.sh``: parity lines fail program in the failure phase. ``make pytest``: ``test_program_failures_lose_no_store`` with 3 parity failures. The pipeline model leaves parity failures out.
-     - ``rv05_parity_prog_fail``: run, passed on commit 8964640 (``runs/tb_cases``). The copy forward is built since commit ae20f46. ``rv05_parity_fail_rebuild``: run, failed on commit 080f43e (before) and on ae20f46, a listed miss: on ae20f46 every injected fault met its parity line and the 49 live lines were copied, but the copy's fill merged the uncorrectable sector as read (``runs/rebuild``). The core testbench with a parity failure: run, passed on ae20f46. ``make pytest``: run, passed.
+     - ``rv05_parity_prog_fail``: run, passed on commit 8964640 (``runs/tb_cases``). The copy forward is built since commit ae20f46. ``rv05_parity_fail_rebuild``: run, failed on commit 080f43e (before) and on ae20f46, where the copy's fill merged the uncorrectable sector as read, and passed on commit cd3ca27, where such a fill drops the sector and rebuilds it (``runs/rebuild``). The core testbench with a parity failure: run, passed on ae20f46. ``make pytest``: run, passed.
 
 The reference model and the protocol models later found the cases below, each shown by a counterexample or a failing run. Their fixes are rules of the specification now. No review of these changes, or of the decoder deviation in DR-2, is recorded.
 

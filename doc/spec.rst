@@ -1032,8 +1032,6 @@ The built design departs from the rules above in these points. Each stays listed
 
    * - Rule
      - As built
-   * - An uncorrectable sector met by a fill is rebuilt (Program failures and rebuild).
-     - A fill merges an uncorrectable sector of an entry that is not degraded as read. Failed data lines, degraded entries and uncorrectable sectors of loads are rebuilt, and a failed parity line's stripe is copied forward.
    * - Two failed members of one stripe are reported lost (Program failures and rebuild).
      - Nothing records them. A load of such a line gets status 1 only if a flash read of its rebuild is uncorrectable, else the XOR of the wrong members with status 0.
    * - A program cut by a flash-domain reset is handled as a failure.

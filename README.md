@@ -82,7 +82,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 3. A register-requested core reset keeps the row state (row table, erase slots, row pointers, write sequence number) in registers that only a pin reset clears, instead of writing it to a save area in the SDRAM and reading it back. This keeps every acknowledged store (`dr09_core_reset_register_rows`, `short_mixed`). An erase cut by the reset is issued again. The sequence's wait for no erase in flight, like its other waits, has no time-out, so a drain that never finishes leaves CORE_RESET_BUSY set until a pin reset. The clearing of the stripe numbers on a core reset relies on the drain leaving them equal, which no assertion checks. The credit hold and the erase-in-flight flag are rebuilt in `pocono_core` from the channel ports rather than taken from the row manager.
 4. `dr10_log_wrap` fails (tests/cases/known_misses.txt). Reclaim is built (the row with the fewest mapped lines is walked through its reverse words and forward entries and its live lines are copied forward), but the log does not drain: on commit 0dec4e0 every store was acknowledged and reclaim looped, copying the same lines from row to row while each group kept fewer than its low mark of erased and empty rows (runs/reclaim); on commit b16ca87 the case stalls with 355 stores and 5 loads acknowledged and is ended by the 25 ms progress watch at 60.5 ms simulated. The rate under reclaim has not been run.
 5. Not built in the buffer: reverse-map words for parity and pad lines, reissue of an erase cut by a flash-domain reset (its row is retired), the interval and drain-test rules of the specification's Open differences, and the buffer's trace events (slot, new version, complete). The copy forward after a parity program failure is built (runs/rebuild), and its case `rv05_parity_fail_rebuild` fails for the cause of known issue 6.
-6. Weaknesses of the rebuild: a fill that meets an uncorrectable sector of an entry not marked degraded merges the sector's bad data, because the read status arrives after the data (`dr06_fill_uncorrectable` fails, and `rv05_parity_fail_rebuild` fails where the copy of a line meets its uncorrectable sector, runs/rebuild); two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines, and its rate cost has not been measured. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, and these map reads are not bounded. A second failed parity stripe waits for the walk of the first, and a reclaim waits for both.
+6. Weaknesses of the rebuild: two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines, and its rate cost has not been measured. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, and these map reads are not bounded. A second failed parity stripe waits for the walk of the first, and a reclaim waits for both.
 7. Erase holds: an erase is decided only when no load is between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off. After a pin reset, credits are held until a row is erased on all eight channels, so no line leaves the buffer before about 9.5 ms after power-up, and every top-level case spends that long first. An erasing group takes stripes while the other group erases too (commit 2b21931); with the strict rule, under which an erasing group never takes a stripe, `dr11_burst_no_replay` had no acknowledgement for 6 ms after power-up, and with the relaxed rule `rate_block_boundary` fell to 266.6 MB/s (known issue 12).
 8. Over budget: the selector and scheduler with the buffer's loads and fills are 11,846 LUTs against 5,000 (runs/ooc_buffer, run 14); the register bus 560 LUT equivalents (598 LUT sites) where the transaction layer leaves 176, and trace capture with the USB bridge 2,523 LUT sites against 2,500 (runs/ooc_regbus); the stripe builder 32 block RAMs against 24 and the buffer 106 against 100. The host link is now within its budget (3,368 LUT4 of 3,500). The whole design fits the device (44,610 LUT equivalents against the specification's estimate of 52,500, 51,388 of 83,640 TRELLIS_COMB), and no multiplier is used.
 9. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate: the byte-rate registers alone take 339 to 648 LUT4 and the channel has 41 to spare. Worst-case decode is 11,713 flash cycles (234 us).
