@@ -55,3 +55,16 @@ Top-level cases on the RTL of `ae20f46` (`TB_BUILD=build/tb REUSE=1 tb/run_cases
 - The other top-level cases, synthesis and place and route. The walk's new state and the flight entries' accumulator numbers (96 flip-flops) add logic to the scheduler, whose LUT count and timing were not measured.
 - The other weaknesses of the rebuild were not worked on: the fill of an uncorrectable sector (the cause of both failing cases), two failed members of one stripe recorded as lost, two fills waiting for rebuilds with both fill contexts busy, and the rate cost of a load's rebuild sealing its stripe.
 - The copy forward of a stripe whose line stays mapped behind an Open or older version, which makes the walk repeat, was not seen in a run; nor was a second parity failure while a walk is running, or a reclaim waiting for one.
+
+# Fill of an uncorrectable sector
+
+Of the two ways above, the channel flag was built, because it adds no state to the merge timing and needs no undo. The decoder holds the whole sector before the first word leaves, so its uncorrectable flag is stable while the sector's words are pushed. The channel's read FIFO is one bit wider (33) and carries the flag with each word, and the channel sets `rdata_bad` on every beat of such a sector (and on the zero beats that end reads after a flash reset). The fill's intake queue keeps the flag, and a fill beat with it set is dropped unmerged, with no write and no fold. Once every sector of the fill is written or dropped and no read event is outstanding, the context writes the dropped sectors and the old copy's line into the rebuild table, gives its context back and waits by slot, as a fill of a degraded entry does. The rebuild engine then delivers those sectors into a fill context as before. The read is not repeated, as in the reference model, which rebuilds a fill's sector after one uncorrectable read, so the model needed no change.
+
+Every run is `tb/run_cases.sh verilator CASE` under Verilator 5.046 on the RTL of commit `cd3ca27` (`JOBS=3 BUILD_JOBS=3`, one build for all seven cases), on the shared machine. "Before" is the RTL of commit `ae20f46` from the section above.
+
+| Case | Before (`ae20f46`) | After (`cd3ca27`) |
+|---|---|---|
+| `dr06_fill_uncorrectable` | fail: 11 responses differ, 18,970.7 us | pass, 15 checks, 19,054.2 us in 678 s; 16 programs, 143 page reads |
+| `rv05_parity_fail_rebuild` | fail: 2 responses differ (LLA 0x1310) | pass, 15 checks, 33,751.0 us in 1,270 s; 120 programs (99 data), 554 page reads (548 before; the 6 more were not traced, most likely the rebuild's reads of the other members) |
+| smoke | pass, 15 checks, 8,654.3 us | pass, 15 checks, 8,654.3 us in 300 s |
+| bch_error_counts | not run | pass, 15 checks, 24,113.0 us in 954 s |
