@@ -658,6 +658,10 @@ def dr06_fill_uncorrectable(case):
     case.store(line_address(0x1400, 70), mask=case.rng.getrandbits(64))
     case.wait_acks()
     case.flush()
+    case.wait_idle()
+    case.readback()
+
+
 def dr04_loads_during_erase(case):
     rng = case.rng
     groups = case.device.groups
