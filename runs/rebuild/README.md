@@ -68,3 +68,8 @@ Every run is `tb/run_cases.sh verilator CASE` under Verilator 5.046 on the RTL o
 | `rv05_parity_fail_rebuild` | fail: 2 responses differ (LLA 0x1310) | pass, 15 checks, 33,751.0 us in 1,270 s; 120 programs (99 data), 554 page reads (548 before; the 6 more were not traced, most likely the rebuild's reads of the other members) |
 | smoke | pass, 15 checks, 8,654.3 us | pass, 15 checks, 8,654.3 us in 300 s |
 | bch_error_counts | not run | pass, 15 checks, 24,113.0 us in 954 s |
+| short_mixed | pass, 15 checks, 14,413.0 us | pass, 15 checks, 14,413.0 us in 687 s |
+| dr06_prog_fail_open_stripe | pass, 15 checks, 14,752.6 us | pass, 15 checks, 14,752.6 us in 649 s |
+| dr06_uncorrectable_open_stripe | pass, 16 checks, 19,552.9 us | pass, 16 checks, 19,552.9 us in 857 s |
+
+The channel testbench now checks that every read's beats carry one `rdata_bad` value, equal to bit 7 of the read's event. In a copy of the RTL with `rdata_bad` tied low (not committed), the channel testbench at corner 1 failed 3 checks ("76 passed, 3 failed": ids 22, 41 and 45, "beats flagged 0, status 80", the 17-bit read and reads ended by flash resets).
