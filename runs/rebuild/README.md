@@ -72,4 +72,6 @@ Every run is `tb/run_cases.sh verilator CASE` under Verilator 5.046 on the RTL o
 | dr06_prog_fail_open_stripe | pass, 15 checks, 14,752.6 us | pass, 15 checks, 14,752.6 us in 649 s |
 | dr06_uncorrectable_open_stripe | pass, 16 checks, 19,552.9 us | pass, 16 checks, 19,552.9 us in 857 s |
 
-The channel testbench now checks that every read's beats carry one `rdata_bad` value, equal to bit 7 of the read's event. In a copy of the RTL with `rdata_bad` tied low (not committed), the channel testbench at corner 1 failed 3 checks ("76 passed, 3 failed": ids 22, 41 and 45, "beats flagged 0, status 80", the 17-bit read and reads ended by flash resets).
+`bash tb/unit/onfi/run.sh` passes on commit `22e04b2` (7 passed, 0 failed: sector cases 48, codec 282 at one and at two lanes, codec under Icarus 18, channel 76 at each corner, channel under Icarus 38). The channel testbench now checks that every read's beats carry one `rdata_bad` value, equal to bit 7 of the read's event. In a copy of the RTL with `rdata_bad` tied low (not committed), the channel testbench at corner 1 failed 3 checks ("76 passed, 3 failed": ids 22, 41 and 45, "beats flagged 0, status 80", the 17-bit read and reads ended by flash resets).
+
+`scripts/lint.sh` passes on the RTL of `cd3ca27`. Not run on it: `tb/unit/buffer/run.sh`, `make pytest` and the case generators' `--check` (the model and the cases are unchanged), the other top-level cases, synthesis and place and route. The read FIFO's extra bit, the 16 flip-flops of the dropped sectors and the wider rebuild-table write add a little logic to the channel and the fill engines, whose LUT count and timing were not measured. The core testbench's channel stand-in ties `rdata_bad` low, so it does not exercise the dropped-sector path.
