@@ -68,3 +68,10 @@ Every run is `tb/run_cases.sh verilator CASE` under Verilator 5.046 on the RTL o
 | `rv05_parity_fail_rebuild` | fail: 2 responses differ (LLA 0x1310) | pass, 15 checks, 33,751.0 us in 1,270 s; 120 programs (99 data), 554 page reads (548 before; the 6 more were not traced, most likely the rebuild's reads of the other members) |
 | smoke | pass, 15 checks, 8,654.3 us | pass, 15 checks, 8,654.3 us in 300 s |
 | bch_error_counts | not run | pass, 15 checks, 24,113.0 us in 954 s |
+| short_mixed | pass, 15 checks, 14,413.0 us | pass, 15 checks, 14,413.0 us in 687 s |
+| dr06_prog_fail_open_stripe | pass, 15 checks, 14,752.6 us | pass, 15 checks, 14,752.6 us in 649 s |
+| dr06_uncorrectable_open_stripe | pass, 16 checks, 19,552.9 us | pass, 16 checks, 19,552.9 us in 857 s |
+
+`bash tb/unit/onfi/run.sh` passes on commit `22e04b2` (7 passed, 0 failed: sector cases 48, codec 282 at one and at two lanes, codec under Icarus 18, channel 76 at each corner, channel under Icarus 38). The channel testbench now checks that every read's beats carry one `rdata_bad` value, equal to bit 7 of the read's event. In a copy of the RTL with `rdata_bad` tied low (not committed), the channel testbench at corner 1 failed 3 checks ("76 passed, 3 failed": ids 22, 41 and 45, "beats flagged 0, status 80", the 17-bit read and reads ended by flash resets).
+
+`scripts/lint.sh` passes on the RTL of `cd3ca27`. Not run on it: `tb/unit/buffer/run.sh`, `make pytest` and the case generators' `--check` (the model and the cases are unchanged), the other top-level cases, synthesis and place and route. The read FIFO's extra bit, the 16 flip-flops of the dropped sectors and the wider rebuild-table write add a little logic to the channel and the fill engines, whose LUT count and timing were not measured. The core testbench's channel stand-in ties `rdata_bad` low, so it does not exercise the dropped-sector path.
