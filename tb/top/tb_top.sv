@@ -1340,6 +1340,9 @@ module tb_top;
         starts_with = (text.len() >= prefix.len()) && (text.substr(0, prefix.len() - 1) == prefix);
     endfunction
 
+    // longest load span and store wait, sampled by request_watch
+    real    load_span_max = 0.0, store_wait_max = 0.0;
+
     task case_checks;
         integer e;
         begin
@@ -1423,7 +1426,6 @@ module tb_top;
 
     // Sample every microsecond the longest span with a load pending at the host
     // and the longest wait for a store acknowledgement while a store is pushed.
-    real    load_span_max = 0.0, store_wait_max = 0.0;
 
     initial begin : request_watch
         real    store_since;

@@ -188,20 +188,6 @@ module buffer_front #(
             t1_match[s] = lla[19*s +: 19] == t1_chunk[25:7];
     end
 
-    // A slot the tag stage allocates in this cycle still shows its former LLA
-    // and state, so the request moving up takes the slot as it will be. A stale
-    // match would hold that request's Open version behind a version that never
-    // passes.
-    reg [SLOTS-1:0] new_slot;
-    reg [SLOTS-1:0] next_match, next_open, next_old;
-    always @(*) begin
-        for (s = 0; s < SLOTS; s = s + 1)
-            new_slot[s] = alloc_take && offer_slot == s[SW-1:0];
-        next_match = (t1_match & ~new_slot) | (t2_chunk[25:7] == t1_chunk[25:7] ? new_slot : {SLOTS{1'b0}});
-        next_open  = is_open | (t2_stage ? {SLOTS{1'b0}} : new_slot);
-        next_old   = is_closed | is_filling | is_ready | is_prog | (t2_stage ? new_slot : {SLOTS{1'b0}});
-    end
-
     // ------------------------------------------------------------------
     // tag stage, second half: hit, allocation, close barrier, load versions
 
@@ -219,6 +205,20 @@ module buffer_front #(
     reg  [SLOTS-1:0] t2_match;
     reg              t2_has_open;
     reg  [SW-1:0]    t2_open_slot;
+
+    // A slot the tag stage allocates in this cycle still shows its former LLA
+    // and state, so the request moving up takes the slot as it will be. A stale
+    // match would hold that request's Open version behind a version that never
+    // passes.
+    reg [SLOTS-1:0] new_slot;
+    reg [SLOTS-1:0] next_match, next_open, next_old;
+    always @(*) begin
+        for (s = 0; s < SLOTS; s = s + 1)
+            new_slot[s] = alloc_take && offer_slot == s[SW-1:0];
+        next_match = (t1_match & ~new_slot) | (t2_chunk[25:7] == t1_chunk[25:7] ? new_slot : {SLOTS{1'b0}});
+        next_open  = is_open | (t2_stage ? {SLOTS{1'b0}} : new_slot);
+        next_old   = is_closed | is_filling | is_ready | is_prog | (t2_stage ? new_slot : {SLOTS{1'b0}});
+    end
 
     reg          cur_active;
     reg  [SW-1:0] cur_slot;
