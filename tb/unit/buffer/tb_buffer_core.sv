@@ -584,8 +584,12 @@ module tb_buffer_core;
                     die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + PROG_TIME;
                     // a failed page reads back uncorrectable from then on
                     // at most one failure a stripe, which single parity can rebuild
-                    if (!pool_pad[ch_pool[c]] && (!pool_parity[ch_pool[c]] || fail_parity) &&
-                        ($urandom % 100) < fail_percent && !fail_row[{ch_key[c][19], ch_key[c][15:0]}]) begin
+                    // In the failure phase the first parity line fails for sure and data
+                    // lines fail only after it, because a row with a failed data line can
+                    // take no parity failure and most rows have one at 30 percent.
+                    if (!pool_pad[ch_pool[c]] && !fail_row[{ch_key[c][19], ch_key[c][15:0]}] &&
+                        (pool_parity[ch_pool[c]] ? fail_parity && (parity_failures == 0 || ($urandom % 100) < fail_percent)
+                                                 : !(fail_parity && parity_failures == 0) && ($urandom % 100) < fail_percent)) begin
                         ch_fail_next[d] = 1'b1;
                         fail_row[{ch_key[c][19], ch_key[c][15:0]}] = 1'b1;
                     end
