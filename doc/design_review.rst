@@ -185,3 +185,52 @@ The reference model and the protocol models later found the cases below, each sh
      - A rebuild reads an accumulator only while no fold into it is in flight.
      - ``make model``: variant 7. Scenario ``tests/cases/model_rebuild_fold.txt``.
      - ``model_rebuild_fold``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, variant 7 caught (``runs/model``, run 13).
+
+The rules changed for release 1.0 were reviewed against the requirements and the specification alone: the received number in the control frames, the erase rules (a die waits for the lines its group's stripes owe it, the load hold of 8,192 cycles, stripe idle counts held while a store waits), the copy forward after a parity program failure, the flag of an uncorrectable sector on the channel's read beats, the hold of a released accumulator until its parity and pad statuses, the channel readies registered on the buffer side, the erase issued again after a flash reset and the time-out of the register core reset. The review found the six cases below. None is fixed in release 1.0, and no test for them has been written yet. The restage queue depth, the accumulator hold and the ready stage gave no failing case.
+
+.. list-table:: Findings of the review of the release 1.0 changes
+   :header-rows: 1
+   :widths: 5 24 6 22 23 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CR-1
+     - The host keeps all 32 load tags busy with loads of lines on flash while it stores. At most four flash reads are out at once, at 57.2 us each on an idle die, so the loads already past their map read need at least 458 us to answer, and the load hold gives up after 8,192 cycles (149 us). Every hold times out, no erase starts, and stores stop once each group has used its erased rows. Each failed hold also parks swaps and fill map reads for 149 us, so a slot lives about 520 us against the 410 us that one slot a die allows at 280 MB/s.
+     - high
+     - Take a row for erase when no load past its map read, and no map answer in flight, names that group and block, instead of holding every load.
+     - A case on dies of 8 blocks of 4 pages with 32 loads of flash lines outstanding while stores wrap the log, ROW_ERASES rising and every store acknowledged, and a full-geometry rate run with loads at half the requests.
+     - Open. ``dr04_loads_during_erase`` shows the short hold (a listed miss).
+   * - CR-2
+     - After a pin reset both groups take their first rows together and their second rows one sweep later. When credits return a freed slot can take a third row, so each group has a slot Erasing until about 4 ms, and under the buffer chapter's rule that a group with a slot Erasing opens no stripe the first stores wait 2 ms in the ingress bridge. The section Erase and reclaim lets a group take stripes while both groups erase, so the two texts disagree.
+     - low
+     - Keep the rule of Erase and reclaim and correct the buffer chapter.
+     - A full-geometry variant of ``dr09_core_reset_pin`` that stores as soon as credits rise and needs its first acknowledgement within 100 us.
+     - Open.
+   * - CR-3
+     - A parity line fails and a data member has an uncorrectable sector. A load of that sector reads the map (entry in the failed stripe) and waits behind other flash reads. Meanwhile the walk copies the line, finds nothing live and releases the stripe and its accumulator. The load's reads are uncorrectable, its rebuild no longer finds the stripe, reads the failed parity page and returns status 1 for data that is intact in the copy.
+     - medium
+     - Release the stripe only when no load past its map read holds an entry in its row position, or read the map again when a rebuild finds its stripe released.
+     - A buffer core testbench phase with a parity failure and an uncorrectable sector in one stripe and a load delayed past the release.
+     - Open.
+   * - CR-4
+     - The buffer tells a cut read or erase from a failed one only by ``chan_ready`` being low when the beat or event arrives. After a flash reset ``chan_ready`` can return after about 1.6 us, while the zero beats of cut reads still pass the shared read queue (768 cycles with eight channels cut). The fill then rebuilds a good sector instead of reading it again, and a cut erase retires a good row.
+     - medium
+     - Mark cut reports explicitly (a cut bit on the zero beats and on erase events), or hold ``chan_ready`` low until the core side is back in Run.
+     - A flash reset with a read in data output and an erase queued on every channel, with the erase issued again, ERASE_FAILS and REBUILDS unchanged and the sector read again.
+     - Open.
+   * - CR-5
+     - The host has its 102 credits out as rewrites of different lines on flash and writes CORE_RESET. Beyond the 16 slots, 86 stores each need a fill, which two fill contexts take in about 16 ms with clean sectors and 88 ms with errors in every sector, so the 19.1 ms time-out ends a sequence that is still progressing, and the host interface then points to a pin reset, which clears the map.
+     - medium
+     - Restart the time-out on any progress, and advise a second CORE_RESET rather than a pin reset.
+     - The credit window filled with rewrites of lines on flash, bit errors in every sector, then CORE_RESET, which must complete without CORE_RESET_TIMEOUT.
+     - Open.
+   * - CR-6
+     - The host interface derives its minimum time-out of 300 words from a 256-word control interval and leaves out the 20-word load response that can precede a control frame, which leaves 4 words for the wire. The specification gives both 200 and 256 words for the control interval.
+     - low
+     - State one interval (200 words) and derive the bound with the response frame and an assumed wire delay.
+     - The host partner with its timer at the stated minimum, a wire delay and a response stream during a buffer hold, with no time-out.
+     - Open.
