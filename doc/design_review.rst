@@ -32,25 +32,25 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - medium
      - Capture is held to 160 MB/s while readout runs, and the map keeps 80 MB/s.
      - ``tb/unit/txnmap/run.sh`` (``tb_map_sdram``): map traffic with both trace clients saturated, the share of each client measured. ``dr03_trace_share`` (in ``make rate``): trace capture and readout together at most 200 MB/s at the top level.
-     - ``tb/unit/txnmap/run.sh``: run, passed, 160.3 MB/s capture, 39.8 MB/s readout, 12.2 MB/s map (``runs/ooc_txnmap``). ``dr03_trace_share``: run, passed on commit b16ca87, capture and readout together 199.8 MB/s (``runs/tb_cases``, run of that commit).
+     - ``tb/unit/txnmap/run.sh``: run, passed, 160.3 MB/s capture, 39.8 MB/s readout, 12.2 MB/s map (``runs/ooc_txnmap``). ``dr03_trace_share``: run, passed on commit b16ca87, capture and readout together 199.8 MB/s (``runs/tb_cases``, run of that commit). Release 1.0 (commit af2f2d7): ``dr03_trace_share`` fails its saturation check, capture 62.3 MB/s and readout 39.8 MB/s, 102.2 MB/s together, so the cap under a saturated capture client is not shown (``runs/signoff``).
    * - DR-4
      - Both groups reach a block boundary on consecutive stripes, all 16 dies erase together, and every bus idles 2 ms per 128 stripes (307.1 MB/s, a 9.7 percent margin).
      - medium
      - A new stripe takes the group with fewer stripes whose parity is not yet transferred, and group 1 starts half a block in, so the groups erase 32 stripes apart (326.3 MB/s).
      - ``rate_block_boundary``: 8 MB of full stores, both groups cross a block boundary with tBERS at 2 ms, and their erases must not overlap.
-     - Built in commit bbab2e4: a new stripe goes to the group none of whose dies erases, and the groups' block boundaries are offset by half a block. Since commit b538329 a group with an erase slot Erasing takes no new stripe, and since commit 5d11904 every store restarts the idle count of every stripe, so the oldest stripe is no longer padded while its dies are busy. ``rate_block_boundary``: run, passed on commit 5d11904, 283.8 MB/s, erases 9.5 ms apart (runs/tb_cases). Commit 2b21931 lets an erasing group take stripes while the other group erases too, because with the strict rule ``dr11_burst_no_replay`` had no acknowledgement for 6 ms after a pin reset; on commit b16ca87, which also carries the counters, the ONFI pin change, the registered channel readies and reclaim, ``rate_block_boundary`` fails with 266.6 MB/s against 280 (``runs/tb_cases``), a listed miss whose cause was not traced. ``tb/unit/buffer/run.sh``: run, passed.
+     - Built in commit bbab2e4: a new stripe goes to the group none of whose dies erases, and the groups' block boundaries are offset by half a block. Since commit b538329 a group with an erase slot Erasing takes no new stripe, and since commit 5d11904 every store restarts the idle count of every stripe, so the oldest stripe is no longer padded while its dies are busy. ``rate_block_boundary``: run, passed on commit 5d11904, 283.8 MB/s, erases 9.5 ms apart (runs/tb_cases). Commit 2b21931 lets an erasing group take stripes while the other group erases too, because with the strict rule ``dr11_burst_no_replay`` had no acknowledgement for 6 ms after a pin reset; on commit b16ca87, which also carries the counters, the ONFI pin change, the registered channel readies and reclaim, ``rate_block_boundary`` fails with 266.6 MB/s against 280 (``runs/tb_cases``), a listed miss whose cause was not traced. ``tb/unit/buffer/run.sh``: run, passed. Release 1.0 (commit af2f2d7): a die erases only once no active stripe of its group owes it a line, and stripe idle counts stop while a store waits (``runs/erase``). ``rate_block_boundary``: 294.6 MB/s with the buffer full, 0 host time-outs, the groups' erases never overlap, but group 0's first erase lies before the rate window, so its erase check fails (269.6 MB/s from the first erase start to the last erase end), a listed miss (``runs/signoff``).
    * - DR-5
      - A 72-bit ingress FIFO needs nine beats a store and peaks at 391 MB/s, below the link's 400 MB/s.
      - low
      - A 144-bit ingress FIFO of four block RAMs, the header in the side bits, four beats a store.
      - ``dr05_burst_rate`` (in ``make rate``): store payload into the buffer of at least 396 MB/s over stores 256 to 1280.
-     - ``dr05_burst_rate``: run, passed on commit 8964640 (``runs/tb_cases``).
+     - ``dr05_burst_rate``: run, passed on commit 8964640 (``runs/tb_cases``). Release 1.0 (commit af2f2d7): ``dr05_burst_rate`` passes, 400.0 MB/s (``runs/signoff``).
    * - DR-6
      - Slots were freed at transfer end and accumulators at parity transfer end. A program failure or an uncorrectable sector in an open stripe, or a flash reset that reset dies during programs, lost acknowledged stores.
      - high
      - An accumulator is held until its parity passes program. A failed member is rebuilt from the parity and the other members. A flash-domain reset never resets a die, reads status first, and reports every operation of unknown outcome failed.
      - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe`` (sectors with 16 and 17 bit errors of a programmed line read by loads before its stripe's parity page is programmed, which the testbench checks), ``dr06_flash_reset_during_program``, each with a full read-back. ``make pytest``: ``test_program_failures_lose_no_store``, ``test_bit_errors_are_corrected_or_rebuilt``, ``test_flash_reset_during_programs``, ``test_open_stripe_rebuilds_from_accumulator``. ``make model``: ``pipeline_l1_failure``, ``pipeline_l2_failure`` and the two runs with a load. ``tb/unit/onfi/run.sh``: flash resets during a cache program and in a program's data input.
-     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``, ``make model``, ``tb/unit/onfi/run.sh``: run, passed. ``dr06_uncorrectable_open_stripe`` as rewritten: run, passed on commit 7f57a6e, the 17-error read of die 1 at 12,260.9 us came before die 0 programmed the parity page, and every response was right (``runs/tb_cases``). Before it was rewritten the case read its only sector with errors in the read-back, after the parity was programmed.
+     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``, ``make model``, ``tb/unit/onfi/run.sh``: run, passed. ``dr06_uncorrectable_open_stripe`` as rewritten: run, passed on commit 7f57a6e, the 17-error read of die 1 at 12,260.9 us came before die 0 programmed the parity page, and every response was right (``runs/tb_cases``). Before it was rewritten the case read its only sector with errors in the read-back, after the parity was programmed. Release 1.0 (commit af2f2d7): the DR-6 cases pass in the coverage run; a fill that meets an uncorrectable sector now rebuilds it (``dr06_fill_uncorrectable``, ``runs/rebuild``). ``dr06_flash_reset_during_erase`` fails: 6 of 34 cut erases were not issued again (known misses).
    * - DR-7
      - A free slot on the parity die of an older stripe went to a newer stripe, so the die programmed page 1 before page 0. With the version rule this also deadlocked: a newer version waited for the older, which waited for its die's earlier parity page, which waited for the newer version to complete its stripe.
      - high
@@ -74,13 +74,13 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - high
      - Rows are erased as a unit once no line in them is mapped, and the row with the fewest mapped lines is copied forward through the fill path when erased rows run low.
      - ``dr10_log_wrap``: dies of 8 blocks of 2 pages, the log wrapped with rewrites (3.2 times in the reference model), full read-back. ``make pytest``: ``test_every_store_reads_back_after_eviction``, ``test_readback_on_full_geometry``.
-     - Erase is built (commit bbab2e4), reclaim is not. ``dr10_log_wrap`` builds and fails: it stalls at stimulus line 663 with 346 requests acknowledged, because the log fills with live lines and no row is copied forward; the run was stopped at 65.5 ms simulated (``runs/tb_cases``). On commit d3eccb6 it stalls at the ``wait_idle`` of stimulus line 709 with 426 requests acknowledged and 6 of 107 read-back responses checked; that run was stopped at 65 ms simulated, 30 ms after its last progress. Reclaim is built since commit 08db05e: on commit 0dec4e0 every store is acknowledged (483 requests), but reclaim loops at the ``wait_idle`` of stimulus line 709 and the buffer never drains. On commit b16ca87 the case stalls with 355 stores and 5 loads acknowledged and ends at 60.5 ms simulated on the testbench's 25 ms progress watch (``runs/tb_cases``); it stays a listed miss. ``tb/unit/buffer/run.sh``: run, passed, 168 erases on dies of 16 blocks of 4 pages without a wrap of live lines. ``make pytest``: run, passed.
+     - Erase is built (commit bbab2e4), reclaim is not. ``dr10_log_wrap`` builds and fails: it stalls at stimulus line 663 with 346 requests acknowledged, because the log fills with live lines and no row is copied forward; the run was stopped at 65.5 ms simulated (``runs/tb_cases``). On commit d3eccb6 it stalls at the ``wait_idle`` of stimulus line 709 with 426 requests acknowledged and 6 of 107 read-back responses checked; that run was stopped at 65 ms simulated, 30 ms after its last progress. Reclaim is built since commit 08db05e: on commit 0dec4e0 every store is acknowledged (483 requests), but reclaim loops at the ``wait_idle`` of stimulus line 709 and the buffer never drains. On commit b16ca87 the case stalls with 355 stores and 5 loads acknowledged and ends at 60.5 ms simulated on the testbench's 25 ms progress watch (``runs/tb_cases``); it stays a listed miss. ``tb/unit/buffer/run.sh``: run, passed, 168 erases on dies of 16 blocks of 4 pages without a wrap of live lines. ``make pytest``: run, passed. Release 1.0 (commit af2f2d7): ``dr10_log_wrap`` passes, 78,300.8 us, 0.276 reclaim copies per host line (the stall of commit b16ca87 lay in the outstanding-program counts, ``runs/reclaim``). ``rate_log_wrap`` (tBERS cut to 125 us on dies of 8 blocks of 4 pages) gives 246.0 MB/s against 280, a listed miss.
    * - DR-11
      - The link checked numbers against the core's count, which lags by up to the ingress FIFO's depth. A full-rate burst then drew replay requests, and a link reset with frames in the FIFO could take them twice and answer loads twice.
      - medium
      - The link domain keeps its own running expected number. A link reset flushes the ingress FIFO from both sides, and the host resumes from the core's number.
      - ``dr11_burst_no_replay``, ``dr11_link_reset_ingress``. ``make model``: ``link_messages``, and variants 1 and 2 of the message model. ``tb/unit/link/run.sh``: clean traffic without NAK, ``link_reset_req`` in traffic. ``make pytest``: ``test_full_rate_burst_asks_no_replay``, ``test_checker_catches_unflushed_ingress_on_link_reset``.
-     - ``dr11_link_reset_ingress``: run, passed on commit 8964640. ``dr11_burst_no_replay``: run, failed on commit 8964640: credits were granted before any row was erased, so the burst waited about 2 ms in the ingress FIFO and the host timed out and replayed (``runs/tb_cases``). Run, passed on commit d3eccb6, where credits wait for an erased row after a pin reset and the host model starts its time-out with the first request after none was outstanding: 0 replays, 0 NAKs, 0 time-outs in 2.3 ms (``runs/core_reset_rows``). Failed on commit af70c4d, whose erasing groups took no stripe, so no store was acknowledged for 6 ms after power-up; passed on commit b16ca87 (``make rate``, ``runs/tb_cases``). ``make model``: run, passed (``runs/model``, run 13). ``tb/unit/link/run.sh``: run, passed.
+     - ``dr11_link_reset_ingress``: run, passed on commit 8964640. ``dr11_burst_no_replay``: run, failed on commit 8964640: credits were granted before any row was erased, so the burst waited about 2 ms in the ingress FIFO and the host timed out and replayed (``runs/tb_cases``). Run, passed on commit d3eccb6, where credits wait for an erased row after a pin reset and the host model starts its time-out with the first request after none was outstanding: 0 replays, 0 NAKs, 0 time-outs in 2.3 ms (``runs/core_reset_rows``). Failed on commit af70c4d, whose erasing groups took no stripe, so no store was acknowledged for 6 ms after power-up; passed on commit b16ca87 (``make rate``, ``runs/tb_cases``). ``make model``: run, passed (``runs/model``, run 13). ``tb/unit/link/run.sh``: run, passed. Release 1.0 (commit af2f2d7): ``dr11_burst_no_replay`` passes with 0 replays, and ``dr11_link_reset_ingress`` passes (``runs/signoff``).
 
 A second review of the plan, with the fixes above in place, found five more cases. Their fixes are in the specification as well.
 
@@ -172,7 +172,7 @@ The reference model and the protocol models later found the cases below, each sh
      - high
      - The host resends from its acknowledged number after a timeout of its own (Host interface, section Your obligations).
      - ``make model``: variant 6 of the message model (no host timeout). Scenario ``tests/cases/model_link_lost_tail.txt``.
-     - ``model_link_lost_tail``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, variant 6 caught (``runs/model``, run 13).
+     - ``model_link_lost_tail``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, variant 6 caught (``runs/model``, run 13). Since release 1.0 the host resends from the device's received number, carried in every control frame, and times out only on a request beyond it (``link_lost_last_request``; ``make model`` variant 7 caught; review finding CR-6 on the stated bound is open).
    * - M-7
      - An exchange frame reaches a host that is already up, and an answer to an earlier exchange reaches a device that is up, after lost training patterns around two clock losses. The first model stopped on both as unexpected frames.
      - medium

@@ -402,7 +402,7 @@ Seeds 1 and 4 met every clock with no hold violation, and nextpnr exited 0. Seed
 seed 1  2.37 ns  g_channel[6].chan.run_next -> buffer.reads.rq_next -> sched cmd_page enable
 ```
 
-`make cdc SEED=1`: all listed crossings found, every bound met, no unlisted crossing (`check_cdc: pass, 0 problems`). `make bitstream SEED=1`: `ecppack --compress` exit 0. `placement_run20.png` is seed 1's placement (`scripts/placement_png.py`).
+`make cdc SEED=1`: all listed crossings found, every bound met, no unlisted crossing (`check_cdc: pass, 0 problems`). `make bitstream SEED=1`: `ecppack --compress` exit 0. Seed 1's placement picture was drawn with `scripts/placement_png.py`; it has since been replaced by that of release 1.0 (run 22).
 
 ## Run 21: channel readies registered again beside the scheduler, one reset synchronizer per channel
 
@@ -445,3 +445,20 @@ The crossing check on seed 2 passed (`scripts/check_cdc.py`, 55 listed crossings
 The ONFI unit testbenches passed on commit 6432c66 (7 passed, no registered ready set while the channel could not take it, 8,704 write beats at each corner). With a planted fault that kept the write-data ready set after its beat was taken, the channel testbench failed with 1,739 early readies at each corner and 1,761 under Icarus. `smoke`, `short_mixed`, `dr05_burst_rate` (400.0 MB/s into the buffer) and `rate_sustained` (308.1 MB/s over 96 data lines in 2,552.9 us, against 308.0 MB/s and 2,553.0 us on commit b16ca87) passed on commit 6432c66 under Verilator, and the same four on commit 851f661 with the same figures.
 
 The worst path of seed 2 starts at `cap_pseudo_q` in the buffer's loads, a flip-flop with 154 loads that selects the 128-bit capture data and also steers the channel pick, so a copy for the pick alone is the likely next step. Not run: seeds other than 1 to 4, the netlist and four-state runs, the bitstream, and the out-of-context runs.
+
+## Run 22: release 1.0, commit af2f2d7, four seeds
+
+`make pnr-seeds` in the release run (`scripts/release.sh` from a clean clone, build folder empty), started at 01:40 beside the coverage, rate, out-of-context and netlist runs at a load average of 10 to 17. The netlist is the release's synthesis: 46,172 LUT equivalents and 32,816 flip-flops, against 44,728 and 32,379 in run 21, with the erase, reclaim, parity copy forward, fill rebuild, trace records and received-number work merged, and the kept copy of `cap_pseudo_q` that takes the 128-bit capture mux off the net that limited run 21.
+
+No seed routed. Router2's overuse fell and then rose again on every seed, and seeds 1, 3 and 4 were stopped by hand at 02:33, after 50 to 72 iterations with rising overuse, to give their cores to the coverage run. Seed 2 was left to run to the two-hour limit of `scripts/pnr.sh`.
+
+| Seed | core_clk after placement | Wire length after placement | Router2 when stopped |
+|---|---|---|---|
+| 1 | 53.87 MHz | 364,569 | iteration 72, 5,422 overused wires, rising |
+| 2 | 54.95 MHz | 368,043 | @SEED2@ |
+| 3 | 53.16 MHz | 374,184 | iteration 54, 5,645 overused wires, rising |
+| 4 | 60.19 MHz | 364,293 | iteration 50, 5,001 overused wires, rising |
+
+Runs 18 and 19 placed with 333,988 to 339,027 of wire length, and run 21 with 339,561 to 352,342, so the wire length has grown by about 8 percent since run 19 while the LUT count grew by about 3 percent. Three changes since run 20 can add wire: the channels' ready stage in a box of its own (run 21 found only 16 to 19 of its 24 flip-flops placed inside it, away from their 184 loads), the eight unmerged reset synchronizers, and the new buffer logic. No run separates them, and none of them was changed after this run. The placement estimate of core_clk is below 55 MHz on three seeds, so the paths that run 21 moved off the channel boundary are back at the limit. `placement_release1.png` is seed 1's placement (`scripts/placement_png.py`).
+
+Not run on this commit for want of a routed seed: the crossing check, the bitstream, and the routed timing of every clock.

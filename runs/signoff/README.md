@@ -2,6 +2,24 @@
 
 The release checks outside CI. Each section names the commit its run was made on. The four-state run, the block RAM model check and the crossing check were run on a copy of the tree at commit 15d0900 (the RTL, testbench and cases of that commit with the sign-off scripts added), whose synthesis gave 48,132 LUT equivalents, 32,997 flip-flops and 127 block RAMs (`make synth`, 568 s).
 
+## Release 1.0, commit af2f2d7
+
+`make release` ran `scripts/release.sh` on a clean clone of commit af2f2d7 with an empty build folder, from 01:22 UTC, every stage side by side on the 15 cores. An earlier start on commit c5a0156 was stopped after a minute, because its four-state build failed under Icarus on two names used before their declaration (fixed in af2f2d7).
+
+| Stage | Result |
+|---|---|
+| `make ci` | failed in one stage after 1,323 s: the buffer core testbench at `LINES_PER_DIE` 2 injected no parity program failure in its failure phase (`FAIL parity program failures were injected`, 271,924 passed, 1 failed). Lint, constraints, pytest (94 passed), the other four unit testbenches, `smoke`, `short_mixed`, synthesis, pack and the planted bugs passed. Commit bc51387 makes the first parity line of that phase fail; `tb/unit/buffer/run.sh` then passed all seven testbenches, and `bash .ci/run` on a clean clone of bc51387 with an empty HOME passed every stage in 18.4 minutes |
+| synthesis | 46,172 LUT equivalents (41,386 LUT4, 2,393 CCU2C), 32,816 flip-flops, 138 block RAMs, 803 DPR16X4, 3 PLLs, 1,079 s |
+| pack | 53,352 TRELLIS_COMB of 83,640, 32,521 TRELLIS_FF, 237 I/O |
+| `make model` | six pipeline runs pass, 17 broken variants caught, `link_messages` stopped at its 300 s limit (failed) |
+| `make ooc` | stopped at its first unit: the ONFI channel packs to 3,046 LUT sites against 3,000 (2,900 LUTs before packing). The other four units were run after it with `make -k`: host link 3,444 LUT4, tx_sclk 184.7 and rx_sclk 185.5 MHz, 37 out-of-context hold violations; buffer over its budgets (selector and scheduler 13,586 LUTs, stripe builder 32 block RAMs), 78.2 MHz against 73; transaction layer and map pass; register bus 607 LUT equivalents against 176, trace capture 2,489 LUT sites |
+| `make pnr-seeds` | no seed routed (runs/pnr, run 22); seeds were stopped by hand once router2's overuse kept rising |
+| `make cdc`, `make bitstream` | failed for want of a routed seed; `make bitstream` began to place and route seed 1 again, because its target depends on `pnr`, and was stopped by hand |
+| `make fourstate` | pass, 26 outputs with no X or Z after reset over 300 us of `smoke`, 443 s |
+| `make netlist-sim` | pass, `smoke` on the synthesized netlist, 8,543.4 us simulated in 1,785 s after a 1,977 s build |
+| `make rate` | 4 of 7 pass: `dr05_burst_rate` 400.0 MB/s into the buffer, `dr11_burst_no_replay` (0 replays), `rv02_interleaved_streams`, `rate_sustained` 299.0 MB/s to flash over 93 host lines. `rate_block_boundary` gives 294.6 MB/s over 991 host lines with 0 time-outs but fails its check that every erase lies inside the rate window (269.6 MB/s from the first erase start to the last erase end). `rate_log_wrap` gives 246.0 MB/s against 280 with 0 reclaim copies in its window and 0 time-outs. `dr03_trace_share` fails its saturation check (capture 62.3 MB/s, a capture word waiting in 38.6 percent of the cycles) |
+| `make coverage` | @COV@ |
+
 ## Coverage (`make coverage`)
 
 ### Run on commit fa884ef: 93.1 percent
