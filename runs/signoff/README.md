@@ -18,7 +18,7 @@ The release checks outside CI. Each section names the commit its run was made on
 | `make fourstate` | pass, 26 outputs with no X or Z after reset over 300 us of `smoke`, 443 s |
 | `make netlist-sim` | pass, `smoke` on the synthesized netlist, 8,543.4 us simulated in 1,785 s after a 1,977 s build |
 | `make rate` | 4 of 7 pass: `dr05_burst_rate` 400.0 MB/s into the buffer, `dr11_burst_no_replay` (0 replays), `rv02_interleaved_streams`, `rate_sustained` 299.0 MB/s to flash over 93 host lines. `rate_block_boundary` gives 294.6 MB/s over 991 host lines with 0 time-outs but fails its check that every erase lies inside the rate window (269.6 MB/s from the first erase start to the last erase end). `rate_log_wrap` gives 246.0 MB/s against 280 with 0 reclaim copies in its window and 0 time-outs. `dr03_trace_share` fails its saturation check (capture 62.3 MB/s, a capture word waiting in 38.6 percent of the cycles) |
-| `make coverage` | @COV@ |
+| `make coverage` | running when this was written |
 
 ## Coverage (`make coverage`)
 
