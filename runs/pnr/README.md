@@ -450,12 +450,12 @@ The worst path of seed 2 starts at `cap_pseudo_q` in the buffer's loads, a flip-
 
 `make pnr-seeds` in the release run (`scripts/release.sh` from a clean clone, build folder empty), started at 01:40 beside the coverage, rate, out-of-context and netlist runs at a load average of 10 to 17. The netlist is the release's synthesis: 46,172 LUT equivalents and 32,816 flip-flops, against 44,728 and 32,379 in run 21, with the erase, reclaim, parity copy forward, fill rebuild, trace records and received-number work merged, and the kept copy of `cap_pseudo_q` that takes the 128-bit capture mux off the net that limited run 21.
 
-No seed routed. Router2's overuse fell and then rose again on every seed, and seeds 1, 3 and 4 were stopped by hand at 02:33, after 50 to 72 iterations with rising overuse, to give their cores to the coverage run. Seed 2 was left to run to the two-hour limit of `scripts/pnr.sh`.
+No seed routed. Router2's overuse fell and then rose again on every seed, and seeds 1, 3 and 4 were stopped by hand at 02:33, after 50 to 72 iterations with rising overuse, to give their cores to the coverage run. Seed 2 was left to run until 02:46 and stopped by hand as well, its overuse still rising.
 
 | Seed | core_clk after placement | Wire length after placement | Router2 when stopped |
 |---|---|---|---|
 | 1 | 53.87 MHz | 364,569 | iteration 72, 5,422 overused wires, rising |
-| 2 | 54.95 MHz | 368,043 | @SEED2@ |
+| 2 | 54.95 MHz | 368,043 | iteration 88, 5,268 overused wires, rising; stopped by hand at 02:46 |
 | 3 | 53.16 MHz | 374,184 | iteration 54, 5,645 overused wires, rising |
 | 4 | 60.19 MHz | 364,293 | iteration 50, 5,001 overused wires, rising |
 
