@@ -47,7 +47,7 @@ Release 1.0 is commit af2f2d7. Its release run (`make release`, `scripts/release
 
 What release 1.0 meets: the sustained rate of 280 MB/s to flash with the buffer full (`rate_sustained` 299.0 MB/s, `rate_block_boundary` 294.6 MB/s across both groups' block boundaries with 0 host time-outs, against 266.6 MB/s on commit b16ca87), the burst rate of 400 MB/s into the buffer, the log wrap with reclaim (`dr10_log_wrap`, 0.276 copies per host line), the copy forward after a parity program failure, the rebuild of a fill that meets an uncorrectable sector, the host's received-number time-out rule, the buffer trace records, the four-state run, synthesis and pack within the device.
 
-What it does not meet, each with its cause in the known issues: place and route (no seed routed with every clock met, known issue 1), the block-boundary erase-span check of `rate_block_boundary` and the rate after the log wraps (`rate_log_wrap`, known issue 3), the erase issued again after every flash reset (`dr06_flash_reset_during_erase`, known issue 7), the trace share case (known issue 5), loads that hold erases off (known issue 4), the findings CR-1 to CR-6 of the review of the release 1.0 changes (doc/design_review.rst), `make model`'s link message model within its 5-minute limit beside the release runs (known issue 13), and several unit budgets (known issue 9).
+What it does not meet, each with its cause in the known issues: place and route (no seed routed with every clock met, known issue 1), the block-boundary erase-span check of `rate_block_boundary` and the rate after the log wraps (`rate_log_wrap`, known issue 3), the erase issued again after every flash reset (`dr06_flash_reset_during_erase`, known issue 7), the trace share case (known issue 5), loads that hold erases off (known issue 4), the findings CR-1 to CR-6 of the review of the release 1.0 changes (doc/design_review.rst), and several unit budgets (known issue 9).
 
 ## Status
 
@@ -57,7 +57,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 | CI stages in the release run | 7 of 8 passed | `make ci` in the release run of af2f2d7, 1,323 s beside the other release stages: lint, constraints, 94 pytest tests, `smoke` and `short_mixed`, synthesis, pack and the planted bugs pass; the unit stage failed in the buffer core testbench at `LINES_PER_DIE` 2, whose failure phase injected no parity program failure (a check of the stimulus, not of the design). The next commit makes the first parity line of that phase fail, and `tb/unit/buffer/run.sh` then passes all seven testbenches |
 | Planted bugs | 5 active rows caught | M01 (exit 1, 10 s), M02 (211 s), M03, M04 (pack) and M08 (`short_mixed` with a 12 ms progress watch, 948 s) caught in the release run; M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed |
 | Reference model | met | `make pytest` 94 passed (release run); `gen_cases.py --check` 26 passed and `gen_register_cases.py --check` 6 passed on af2f2d7 |
-| Protocol models | met but one run over its limit | `make model` in the release run: the six pipeline runs pass (176,763 to 1,567,239 states, 6 to 67 s), 17 broken variants caught (link 1 to 7, pipeline 1 to 9 and 11); `link_messages` stopped at its 300 s limit beside the release runs, and passed alone in 184 s with 7,606,928 states on commit 42ac3fa, whose link model is that of af2f2d7 (runs/ooc_link) |
+| Protocol models | met, one run only when run alone | `make model` in the release run: the six pipeline runs pass (176,763 to 1,567,239 states, 6 to 67 s), 17 broken variants caught (link 1 to 7, pipeline 1 to 9 and 11); `link_messages` stopped at its 300 s limit beside the release runs, and passed when run alone afterwards on the same clone of af2f2d7 (`model/murphi/run.sh '^link_messages$'`, 7,606,928 states, 130 s) |
 | Top-level cases | coverage run not finished when this was written | release run of af2f2d7 (`make coverage` and `make rate`, runs/signoff) |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` and `rv02_interleaved_streams` pass (release run) |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met with the buffer full, missed across the erase span | `rate_sustained` 299.0 MB/s over 93 host lines; `rate_block_boundary` 294.6 MB/s over 991 host lines with 0 time-outs and 0 replays, but group 0's first erase lies before the rate window and the span from the first erase to the last gives 269.6 MB/s, so its erase check fails (release run) |
@@ -95,7 +95,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 10. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate, because the byte-rate registers take 339 to 648 LUT4 that the channel does not have. Worst-case decode is 11,713 flash cycles (234 us).
 11. Interface timing with assumed figures: ONFI tWC and tRC have -0.10 ns of margin with the assumed PLL jitter; the ONFI read capture uses an assumed tap delay and input cell setup and hold; the SDRAM read capture hold margin is 0.7 ns (doc/timing_budgets.rst). The replay buffer's OUTREG mode assumes that port B's clock, enable and reset drive both output register halves, as the PDPW16KD primitive implies.
 12. The host link's out-of-context run exits non-zero on 37 hold violations that its general-routed clocks cause (0.67 to 1.60 ns of skew); each shown violation is positive without the skew, but nextpnr shows only 10. The rule that the received number is never behind the acknowledged number rests on the received path having fewer stages, checked by testbench assertions, not proved. The message model stands for the device's 200-word control frame with a repeat after a lost frame, and its stuck-state counterexample (a lost control frame with the host's timer held) is not a testbench case, because the host partner cannot drop a device control frame.
-13. `make model`: `link_messages` needs 184 s alone and ran past its 300 s limit beside the release runs, so its pass is shown only by a run on its own.
+13. `make model`: `link_messages` needs 130 s alone and ran past its 300 s limit beside the release runs, so its pass is shown only by a run on its own.
 14. Register core reset: the row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The stripe-number assertion has not been seen to fail, and the sequence's time-out fired only in the register bus unit testbench.
 15. Trace capture: codes 0x10 to 0x13, 0x20 to 0x23 and 0x30 to 0x33 are not captured, the outcome-unknown bit of 0x16 and some link record fields are zero; load records are stamped when the buffer reports the load, 10 or more cycles after its beat; one counter scan of 28 entries serves every counter, so counters lag their events by up to 33 cycles; reclaim records were checked only in the unit testbench.
 16. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles; channel read beats enter a two-entry queue at most 2 in 3 cycles; stores are acknowledged and loads answered two cycles later; the channel readies are set two cycles ahead and need room for three entries in the command, write-data and read identifier FIFOs. The slot idle and flush counts in the tag stage still run while a store waits, which the host interface chapter forbids (the stripe idle counts stop).

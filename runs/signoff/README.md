@@ -11,7 +11,7 @@ The release checks outside CI. Each section names the commit its run was made on
 | `make ci` | failed in one stage after 1,323 s: the buffer core testbench at `LINES_PER_DIE` 2 injected no parity program failure in its failure phase (`FAIL parity program failures were injected`, 271,924 passed, 1 failed). Lint, constraints, pytest (94 passed), the other four unit testbenches, `smoke`, `short_mixed`, synthesis, pack and the planted bugs passed. Commit bc51387 makes the first parity line of that phase fail; `tb/unit/buffer/run.sh` then passed all seven testbenches, and `bash .ci/run` on a clean clone of bc51387 with an empty HOME passed every stage in 18.4 minutes |
 | synthesis | 46,172 LUT equivalents (41,386 LUT4, 2,393 CCU2C), 32,816 flip-flops, 138 block RAMs, 803 DPR16X4, 3 PLLs, 1,079 s |
 | pack | 53,352 TRELLIS_COMB of 83,640, 32,521 TRELLIS_FF, 237 I/O |
-| `make model` | six pipeline runs pass, 17 broken variants caught, `link_messages` stopped at its 300 s limit (failed) |
+| `make model` | six pipeline runs pass, 17 broken variants caught, `link_messages` stopped at its 300 s limit (failed); run alone afterwards on the same clone (`model/murphi/run.sh '^link_messages$'`) it passed, 7,606,928 states in 130 s |
 | `make ooc` | stopped at its first unit: the ONFI channel packs to 3,046 LUT sites against 3,000 (2,900 LUTs before packing). The other four units were run after it with `make -k`: host link 3,444 LUT4, tx_sclk 184.7 and rx_sclk 185.5 MHz, 37 out-of-context hold violations; buffer over its budgets (selector and scheduler 13,586 LUTs, stripe builder 32 block RAMs), 78.2 MHz against 73; transaction layer and map pass; register bus 607 LUT equivalents against 176, trace capture 2,489 LUT sites |
 | `make pnr-seeds` | no seed routed (runs/pnr, run 22); seeds were stopped by hand once router2's overuse kept rising |
 | `make cdc`, `make bitstream` | failed for want of a routed seed; `make bitstream` began to place and route seed 1 again, because its target depends on `pnr`, and was stopped by hand |
