@@ -58,18 +58,18 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Planted bugs | 5 active rows caught | M01 (exit 1, 10 s), M02 (211 s), M03, M04 (pack) and M08 (`short_mixed` with a 12 ms progress watch, 948 s) caught in the release run; M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed |
 | Reference model | met | `make pytest` 94 passed (release run); `gen_cases.py --check` 26 passed and `gen_register_cases.py --check` 6 passed on af2f2d7 |
 | Protocol models | met, one run only when run alone | `make model` in the release run: the six pipeline runs pass (176,763 to 1,567,239 states, 6 to 67 s), 17 broken variants caught (link 1 to 7, pipeline 1 to 9 and 11); `link_messages` stopped at its 300 s limit beside the release runs, and passed when run alone afterwards on the same clone of af2f2d7 (`model/murphi/run.sh '^link_messages$'`, 7,606,928 states, 130 s) |
-| Top-level cases | coverage run not finished when this was written | release run of af2f2d7 (`make coverage` and `make rate`, runs/signoff) |
+| Top-level cases | 37 of 42 pass | release run of af2f2d7 (`make coverage` and `make rate`, runs/signoff); the five failures are the listed misses `rate_block_boundary`, `rate_log_wrap`, `dr03_trace_share`, `dr04_loads_during_erase` and `dr06_flash_reset_during_erase` (tests/cases/known_misses.txt) |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` and `rv02_interleaved_streams` pass (release run) |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met with the buffer full, missed across the erase span | `rate_sustained` 299.0 MB/s over 93 host lines; `rate_block_boundary` 294.6 MB/s over 991 host lines with 0 time-outs and 0 replays, but group 0's first erase lies before the rate window and the span from the first erase to the last gives 269.6 MB/s, so its erase check fails (release run) |
 | Rate after the log wraps (DR-10) | not met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 246.0 MB/s of host data to flash over 1,213 host lines against 280, 0 reclaim copies in the rate window, 0 time-outs (release run); 141.8 MB/s on commit 39fab18 |
 | Log wrap (DR-10) | met | `dr10_log_wrap` passes, 78,300.8 us simulated, 208 block erases, 29 lines copied by reclaim for 105 host data lines (0.276 copies per host line), 0 host time-outs (release coverage run); the drain at the last `wait_idle` took from 63 to 78 ms simulated |
 | Trace share of the SDRAM (DR-3) | not shown | `dr03_trace_share`: capture and readout together 102.2 MB/s, within 200, but capture was not saturated (a capture word waited in 38.6 percent of the cycles), so the case fails its saturation check (release run) |
-| Retrain (DR-1) | met in the case | `dr01_clock_loss` not yet in the release run; the host link chapter derives 128.4 us worst case |
+| Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release coverage run); the host link chapter derives 128.4 us worst case |
 | Synthesis | fits | 46,172 LUT equivalents (41,386 LUT4 and 2,393 CCU2C), 32,816 flip-flops, 138 block RAMs, 803 DPR16X4, 3 PLLs, no multiplier (release run) |
 | Pack | met | 53,352 TRELLIS_COMB of 83,640 (64 percent), 32,521 TRELLIS_FF, 803 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
 | Place and route | not met | run 22 (release run, runs/pnr): no seed of four routed; router2 overuse rose again after 50 to 88 iterations on every seed, and the seeds were stopped by hand; core_clk after placement 53.87, 54.95, 53.16 and 60.19 MHz against 55 |
 | Units out of context | partly met | release run: host link 3,444 LUT4 of 3,500, tx_sclk 184.7 and rx_sclk 185.5 MHz against 167; buffer at 78.2 MHz against 73; transaction layer 2,242 of 2,500 and map cache with the SDRAM controller 1,764 of 3,000 TRELLIS_COMB; trace capture with the USB bridge 2,489 LUT sites of 2,500; ONFI channel 2,900 LUTs before packing and 3,046 LUT sites after, over its 3,000 (known issue 9) |
-| Coverage | partial | 90.7 percent of RTL lines from the first 13 passing cases of the release coverage run (`make coverage`); the other cases were still running |
+| Coverage | met | 96.9 percent of RTL lines (5,854 of 6,039) from the 37 passing cases of the release coverage run, merged with `verilator_coverage` over the run's three sets of job folders (runs/signoff) |
 | Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (release run) |
 | Netlist smoke test | met | the smoke case passes on the synthesized netlist of af2f2d7 under Verilator, 8,543.4 us simulated (release run) |
 | Clock crossings | not run on a routed seed | `check_cdc.py` needs a routed seed (known issue 1); on run 21 (commit 6432c66, seed 2) it passed with all 35 reset synchronizers measured, the worst stage 1.19 ns of 2.00 (runs/pnr) |
@@ -101,6 +101,6 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 16. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles; channel read beats enter a two-entry queue at most 2 in 3 cycles; stores are acknowledged and loads answered two cycles later; the channel readies are set two cycles ahead and need room for three entries in the command, write-data and read identifier FIFOs. The slot idle and flush counts in the tag stage still run while a store waits, which the host interface chapter forbids (the stripe idle counts stop).
 17. Checks: the CI cases exercise the selector little (`short_mixed` programs 8 data lines and `smoke` 3), and three of four planted selector faults (M05 to M07) changed nothing in `short_mixed`. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks). Removing `!acc_busy[j]` from `parity_ok` passes the buffer testbench's short form. `dr04_loads_during_erase`'s count of erases run while loads were pending also passes on the old RTL.
 18. Testbench: the die model starts with every block erased; a second `bit_errors` line replaces an injection not yet read; the SDRAM share probes name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms with no progress (`+stall_ms`); `link_lost_last_request` fails only through the completion and time-limit checks.
-19. Coverage counts only passing cases, so a file's figure can depend on one case.
+19. Coverage counts only passing cases, so a file's figure can depend on one case. `make coverage` builds the testbench in each job folder one build at a time and rebuilds nothing between cases of a job only by chance of Verilator's own make, so at four jobs it ran 18 of 42 cases in two hours; the release figure was completed by a second run and by cases run by hand in the first run's folders, and the three sets were merged by hand (runs/signoff).
 20. Names: the largest units (`buffer_sched.v`, `buffer_reads.v`, `buffer_front.v`, `trace_capture.v`) still use short names (`xf_want`, `xr`, `rbx_rest`), and the scheduler has not been split by function.
 21. CI takes about 22 minutes beside other runs, above its 20-minute aim, because planted bug M08 builds the top-level testbench twice and runs `short_mixed` twice.

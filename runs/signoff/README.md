@@ -18,7 +18,23 @@ The release checks outside CI. Each section names the commit its run was made on
 | `make fourstate` | pass, 26 outputs with no X or Z after reset over 300 us of `smoke`, 443 s |
 | `make netlist-sim` | pass, `smoke` on the synthesized netlist, 8,543.4 us simulated in 1,785 s after a 1,977 s build |
 | `make rate` | 4 of 7 pass: `dr05_burst_rate` 400.0 MB/s into the buffer, `dr11_burst_no_replay` (0 replays), `rv02_interleaved_streams`, `rate_sustained` 299.0 MB/s to flash over 93 host lines. `rate_block_boundary` gives 294.6 MB/s over 991 host lines with 0 time-outs but fails its check that every erase lies inside the rate window (269.6 MB/s from the first erase start to the last erase end). `rate_log_wrap` gives 246.0 MB/s against 280 with 0 reclaim copies in its window and 0 time-outs. `dr03_trace_share` fails its saturation check (capture 62.3 MB/s, a capture word waiting in 38.6 percent of the cycles) |
-| `make coverage` | running when this was written |
+| `make coverage` | 96.9 percent of RTL lines from the 37 passing cases of 42, against 90 (below) |
+
+The coverage stage builds the testbench once in each job folder, one build at a time, so its four jobs had run only 18 of the 42 cases after two hours. The rest were run as a second `scripts/coverage.sh` with `CASES` set to them and six jobs (`BUILD=build/cov2`), and nine of those were then taken from its queue and run with the same runner (`COVERAGE=1 REUSE=1 tb/run_cases.sh`) in the four finished job folders of the first run. Each case ran once, on the same clone of af2f2d7. The 37 coverage files of the passing cases were merged with `verilator_coverage --write` and reported with `scripts/coverage_report.py`:
+
+```
+cases with coverage data: 37
+rtl/core/buffer/buffer_reads.v                  751    710     94.5
+rtl/core/buffer/buffer_sched.v                  785    784     99.9
+rtl/core/trace_capture.v                        653    616     94.3
+rtl/link/link_crc32.v                            16      0      0.0
+rtl/onfi/onfi_channel.v                         123    114     92.7
+rtl/usb/usb_fifo.v                              122    108     88.5
+total                                          6039   5854     96.9
+line coverage 96.9 percent against the required 90 percent: pass
+```
+
+The first run alone, with its 13 passing cases, gave 90.7 percent, and the second alone, with 24, gave 95.9. The five failing cases (`rate_block_boundary`, `rate_log_wrap`, `dr03_trace_share`, `dr04_loads_during_erase`, `dr06_flash_reset_during_erase`) wrote no coverage data. `dr10_log_wrap` passed in 3,665 s (78,300.8 us simulated), the longest case.
 
 ## Coverage (`make coverage`)
 
