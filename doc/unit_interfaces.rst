@@ -533,7 +533,7 @@ Where the stimulus table leaves a choice, the top-level testbench reads the line
    * - ``prog_fail DIE BLOCK PAGE``
      - The next two-plane program of that block and page on that die ends with FAIL. Both plane pages are then unreadable (far more than 16 errors a sector).
    * - ``bit_errors DIE N``
-     - The next page read (``00h`` to ``30h``) on that die has N distinct bits flipped at random among the 1052 bytes from the column of the read.
+     - The next page read (``00h`` to ``30h``) on that die has N distinct bits flipped at random among the 1052 bytes from the column of the read. Further lines for a die wait in a queue of eight and apply to its following reads in turn, as in the reference model.
 
 The protocol-model scenario cases (``model_*``) also use these lines, which only the testbench reads.
 

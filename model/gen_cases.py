@@ -700,6 +700,151 @@ def dr04_loads_during_erase(case):
     case.readback()
 
 
+def flash_place(case, lla):
+    """Location of the flash copy the model maps LLA to, after a wait_idle."""
+    entry = case.device.forward.get(lla, 0)
+    if not entry >> 31:
+        raise ValueError(f"{case.name}: LLA {lla:#x} is not on flash in the model")
+    return entry_location(entry)
+
+
+def dr06_two_members_lost(case):
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups")
+    case.idle(750_000)
+    case.comment("seven partial lines and a flush make one stripe (group 0, block 0, page 0, "
+                 "parity on die 0), closed and programmed")
+    llas = range(0x1600, 0x1607)
+    for lla in llas:
+        write_line(case, lla, (0, 41, 86, 127))
+    case.wait_acks()
+    case.flush()
+    case.wait_idle()
+    first, second = flash_place(case, llas[0]), flash_place(case, llas[1])
+    if first.position != second.position or first.position in case.device.positions:
+        raise ValueError(f"{case.name}: the two lines are not in one closed stripe")
+
+    # a load reads its sector twice and its rebuild reads the other members twice, so each
+    # die gets two bit_errors lines a load, which the testbench applies to its reads in turn
+    for lla, own_die, other_die in ((llas[0], first.die, second.die),
+                                    (llas[1], second.die, first.die)):
+        case.comment(f"LLA {lla:#x} (die {own_die}) reads sector 0 twice with 17 bit errors, "
+                     f"and both tries of its rebuild read 17 in sector 0 of die {other_die}, so "
+                     "its load returns data lost")
+        for die in (own_die, own_die, other_die, other_die):
+            case.bit_errors(die, 17)
+        case.load(line_address(lla, 0), lost=True)
+        case.wait_idle()
+    case.comment("the same sectors read without errors, then every chunk")
+    case.load(line_address(llas[0], 0))
+    case.load(line_address(llas[1], 0))
+    case.readback()
+
+
+def dr06_two_fills_rebuild(case):
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups")
+    case.idle(750_000)
+    case.comment("six partial lines, each alone in a stripe padded by its flush, so that a "
+                 "rebuild reads the parity die only")
+    llas = list(range(0x1700, 0x1706))
+    for lla in llas:
+        write_line(case, lla, (0, 41, 86, 127))
+        case.wait_acks()
+        case.flush()
+        case.wait_idle()
+
+    # Single-line stripes put their lines on dies 0, 1, 8 and 9, which the rebuilds read as
+    # parity. A rebuild that reads a die before that die's fill takes its bit errors and is
+    # done once more, so every order of reads keeps the data.
+    failing = llas[:4]
+    dies = [flash_place(case, lla).die for lla in failing]
+    if len(set(dies)) != len(dies):
+        raise ValueError(f"{case.name}: two failing lines share a die")
+    case.comment("the first sector read of each of dies " + ", ".join(map(str, dies))
+                 + " has 17 bit errors, which the fills of the first four lines meet")
+    for die in dies:
+        case.bit_errors(die, 17)
+    case.comment("partial stores to the four lines and to two clean lines on flash, back to "
+                 "back, and a flush that closes all six at once, so both fill contexts wait "
+                 "for rebuilds together")
+    for lla in llas:
+        case.store(line_address(lla, 64))
+        case.store(line_address(lla, 100), mask=case.rng.getrandbits(64))
+    case.wait_acks()
+    case.flush()
+    case.wait_idle()
+    case.readback()
+
+
+def cr04_flash_reset_cut_read_erase(case):
+    groups = case.device.groups
+    wait_until_ready(case)
+    case.comment("dies of 8 blocks of 4 pages: a row holds four stripes of each group")
+    case.comment("eight stripes of partial lines, programmed, so each group fills its first row")
+    llas = range(0x1800, 0x1838)
+    for first in range(0x1800, 0x1838, 7):
+        for lla in range(first, first + 7):
+            write_line(case, lla, (0, 41, 86, 127))
+        case.wait_acks()
+        case.flush()
+    case.wait_idle()
+    rows_before = [group.block for group in groups]
+    case.comment("a rewrite of each line, so 56 fills read the lines back while their copies "
+                 "fill new stripes and both groups take and erase new rows")
+    for lla in llas:
+        case.store(line_address(lla, 64))
+    case.flush()
+    case.comment("the testbench holds the flash reset until a read is in data output on a "
+                 "channel that holds a queued erase, with no die in a program's data input")
+    case.reset("flash")
+    case.wait_idle()
+    for group, before in zip(groups, rows_before):
+        if group.block == before:
+            raise ValueError(f"{case.name}: group {group.index} took no new row in the rewrites")
+    case.readback()
+
+
+def cr05_core_reset_long_drain(case):
+    wait_until_ready(case)
+    lines = range(0x1900, 0x1900 + 102)
+    case.comment("one chunk of each of 102 lines, programmed")
+    for lla in lines:
+        case.store(line_address(lla, 0))
+    case.wait_acks()
+    case.flush()
+    case.wait_idle()
+    case.comment("the testbench gives every sector read 16 bit errors until the core reset "
+                 "is over")
+    case.comment("the whole credit window of 102 as partial stores to the 102 lines on flash, "
+                 "so 86 of them wait for fills, then CORE_RESET")
+    for lla in lines:
+        case.store(line_address(lla, 64))
+    case.reset("core_reg")
+    case.wait_idle()
+    case.readback()
+
+
+def cr02_first_store_after_pin_reset(case):
+    case.comment(PIN_RULE, expected=True)
+    wait_until_ready(case)
+    case.comment("stores acknowledged before the pin reset, which then read zero")
+    write_line(case, 0x1A00, range(8))
+    case.wait_acks()
+    case.reset("pin")
+    case.comment("stores queued at once, so the host sends them as soon as credits return; "
+                 "40 partial lines 150 us apart keep the stream going for 6 ms, across the "
+                 "first erases of both groups")
+    for index in range(40):
+        write_line(case, 0x1A10 + index, range(32))
+        case.idle(18_000)
+    case.wait_acks()
+    case.comment("every 16th chunk of the stream and two chunks stored before the reset")
+    stored = [chunk for chunk in case.memory.stored_chunks() if chunk >= 0x1A10 * 128]
+    for chunk in [0x1A00 * 128, 0x1A00 * 128 + 7] + stored[::16] + [stored[-1]]:
+        case.load(chunk << 6)
+
+
 # a case's seed follows its place in this list, so new cases are added at the end
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
@@ -762,6 +907,17 @@ CASES = [
     ("rate_log_wrap", rate_log_wrap, "sequential full stores over a working set that wrap "
      "the log of small dies, tBERS cut with the block", (("BLOCKS", 8), ("PAGES", 4),
      ("T_BERS_NS", 125_000)), Geometry(blocks=8, pages=4)),
+    ("dr06_two_members_lost", dr06_two_members_lost, "uncorrectable sectors in two data members "
+     "of one closed stripe, whose loads return data lost", (), ()),
+    ("dr06_two_fills_rebuild", dr06_two_fills_rebuild, "partial stores to four lines whose fills "
+     "meet uncorrectable sectors and two clean lines, all filled at once", (), ()),
+    ("cr04_flash_reset_cut_read_erase", cr04_flash_reset_cut_read_erase, "flash reset with a "
+     "fill read in data output and erases queued in the channels", (("BLOCKS", 8), ("PAGES", 4)),
+     Geometry(blocks=8, pages=4)),
+    ("cr05_core_reset_long_drain", cr05_core_reset_long_drain, "register core reset with the "
+     "credit window of partial stores to lines on flash, read with bit errors", (), ()),
+    ("cr02_first_store_after_pin_reset", cr02_first_store_after_pin_reset, "stores queued at a "
+     "pin reset, acknowledged within 100 us of the credits' return", (), ()),
 ]
 
 

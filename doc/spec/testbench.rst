@@ -177,6 +177,18 @@ Checks
      - trace capture and readout together take at most 200 MB/s of the SDRAM, a capture word waited in at least 90 percent of the cycles, the readout ran, and the column commands at the SDRAM pins match the granted words within 8, over a window of at least 500 us (see SDRAM share)
    * - ``rv04_*``
      - the clock slip caused a retrain
+   * - ``dr06_two_members_lost``
+     - LOST_LINES reads 2 and STATUS has LINES_LOST set at the end of the case
+   * - ``dr06_two_fills_rebuild``
+     - UNCORRECTABLE reads 4 and LOST_LINES 0 at the end of the case. REBUILDS is printed.
+   * - ``cr04_flash_reset_cut_read_erase``
+     - The flash reset is held, for at most 5 ms, until a die is in the data output of a read (a falling RE# within the last 200 ns), its channel holds an erase that it has taken and that has not started in a die's array, and no program taken by a channel has ended in its die's array. The case needs the reset to meet such a read and such an erase. Each erase cut in the array must be followed by two erases of its block on its die, each erase cut in a channel by one, and ERASE_FAILS and REBUILDS must read 0 at the end.
+   * - ``cr05_core_reset_long_drain``
+     - Every sector read has 16 bit errors from the start of the stimulus until the register core reset is over. After the CORE_RESET write the testbench polls STATUS every 50 us until CORE_RESET_BUSY is clear. The sequence must end with a reset (RESTART in the exchange) and without CORE_RESET_TIMEOUT.
+   * - ``cr02_first_store_after_pin_reset``
+     - After the pin reset, the credits count as returned once the host is up after an exchange with RESTART and its credit limit is beyond its oldest request. The first store acknowledgement must follow within 100 us. The longest wait for a store acknowledgement is printed.
+
+The erases taken by a channel and the programs it has taken are counted at the channel's command port (``cmd_accept``), so these two counts are absent from netlist and stand-in builds.
 
 Cases
 -----
@@ -255,6 +267,21 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``dr03_trace_share``
      - the register lines and the SDRAM share checks
      - 30 ms
+   * - ``dr06_two_members_lost``
+     - LOST_LINES and LINES_LOST after two loads that lose their data
+     - 30 ms
+   * - ``dr06_two_fills_rebuild``
+     - UNCORRECTABLE and LOST_LINES after four fills that meet uncorrectable sectors
+     - 30 ms
+   * - ``cr04_flash_reset_cut_read_erase``
+     - a flash reset held until it cuts a read and a queued erase, the cut erases issued again, ERASE_FAILS and REBUILDS zero
+     - 60 ms
+   * - ``cr05_core_reset_long_drain``
+     - the register core reset ends without CORE_RESET_TIMEOUT while every sector read has 16 bit errors
+     - 150 ms
+   * - ``cr02_first_store_after_pin_reset``
+     - the first store acknowledged within 100 us of the credits' return after a pin reset
+     - 40 ms
 
 The register and trace cases are written by ``model/gen_register_cases.py``, which extends the reference model's case generator with the register lines above. It holds the register map of the Host interface (address, access, reset value and the bits a write keeps) and takes the counter values, SLOTS and ACCUMULATORS from the reference model's device at the point of the read. ``python3 model/gen_register_cases.py --check`` compares the committed files with its output. The generator gives the model's selector the interval registers as they are written, in steps of 64 cycles.
 

@@ -409,8 +409,11 @@ class Device:
             self.stats["sectors_" + status] += 1
             if status != "uncorrectable":
                 break
+        # a rebuild that meets an uncorrectable member is done once more before it fails
         self.stats["sector_rebuilds"] += 1
-        return self._rebuild(location, slice(sector * SECTOR_BYTES, (sector + 1) * SECTOR_BYTES))
+        window = slice(sector * SECTOR_BYTES, (sector + 1) * SECTOR_BYTES)
+        data = self._rebuild(location, window)
+        return data if data is not None else self._rebuild(location, window)
 
     def _flash_member(self, location, window):
         die = self.dies[location.die]

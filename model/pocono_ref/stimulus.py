@@ -95,19 +95,29 @@ class Case:
         self.stores += 1
         return data
 
-    def load(self, addr):
+    def load(self, addr, lost=False):
+        """A load, answered from the flat memory, or with status 1 when LOST is set.
+
+        A lost load returns the bytes held in the buffer and zero elsewhere, which
+        the device model gives.
+        """
         chunk = addr >> 6
         expected, known = self.memory.load(chunk)
         if not known.all():
             raise ValueError(f"{self.name}: load of {addr:#x} has bytes the rules leave open")
         status, data = self.device.load(chunk)
-        if status != 0 or data != expected:
+        if lost:
+            if status != 1:
+                raise ModelMismatch(f"{self.name}: device model load of {addr:#x} returned "
+                                    f"status {status}, not data lost")
+            expected = data
+        elif status != 0 or data != expected:
             raise ModelMismatch(f"{self.name}: device model load of {addr:#x} returned "
                                 f"status {status} and other data than the memory")
         tag = self.tag
         self.tag = (self.tag + 1) % 32
         self.stim.append(f"load {addr:08x} {tag}")
-        self.exp.append(f"resp {tag} {addr:08x} 0 {expected.hex()}")
+        self.exp.append(f"resp {tag} {addr:08x} {status} {expected.hex()}")
         self.device.advance(4 * 8)
         self.loads += 1
 

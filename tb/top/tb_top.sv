@@ -75,6 +75,19 @@ module tb_top;
     integer        fail_block [0:15];
     integer        fail_page  [0:15];
     integer        error_bits [0:15];
+    localparam integer ERROR_QUEUE = 8;
+    integer        error_queue [0:16*ERROR_QUEUE-1];
+    integer        error_taken [0:15];
+    integer        read_errors_everywhere = 0;
+    real           read_output_time [0:15];
+    integer        erases_started [0:15];
+    integer        erases_taken [0:15];
+    integer        erase_taken_block [0:15];
+    reg     [15:0] program_input = 16'h0;
+    integer        programs_taken [0:15];
+    integer        programs_ended [0:15];
+    integer        queued_cut_block [0:15];
+    integer        queued_cut_erases [0:15];
     integer        die_errors [0:15];
     integer        die_programs [0:15];
     integer        die_reads [0:15];
@@ -120,9 +133,32 @@ module tb_top;
                 if (fail_requests[d] != 0)
                     die.fail_program(fail_block[d], fail_page[d]);
 
-            always @(error_request[d])
-                if (error_requests[d] != 0)
-                    die.inject_read_errors(error_bits[d]);
+            // Arm the die with the next queued count whenever it has none pending, so that
+            // bit_errors lines for one die apply to its reads in turn, as in the reference model
+            always @(error_request[d] or die.error_reads)
+                if (error_taken[d] < error_requests[d] && die.pending_read_errors == 0) begin
+                    die.inject_read_errors(error_queue[ERROR_QUEUE*d + error_taken[d] % ERROR_QUEUE]);
+                    error_taken[d] = error_taken[d] + 1;
+                end
+
+            always @(read_errors_everywhere)
+                die.persistent_read_errors = read_errors_everywhere;
+
+            // reads in data output, and erases a channel has taken that have not reached the array
+            always @(negedge onfi_re_n[d%8])
+                if (onfi_ce_n[2*(d%8) + d/8] === 1'b0 && die.data_mode)
+                    read_output_time[d] = $realtime;
+
+            always @(die.seq)
+                program_input[d] = (die.seq == 4'd2 || die.seq == 4'd3 || die.seq == 4'd4);
+
+            always @(negedge die.ardy)
+                if (die.array_erase)
+                    erases_started[d] = erases_started[d] + 1;
+
+            always @(posedge die.ardy)
+                if (!die.array_erase && programs_taken[d] > programs_ended[d])
+                    programs_ended[d] = programs_ended[d] + 1;
 
             // line programs, erases and reads with injected errors, for the case checks
             always @(die.programs)
@@ -146,6 +182,8 @@ module tb_top;
             always @(die.erases) begin
                 if (die.erases != 0 && cut_block[d] >= 0 && die.array_block[0] == cut_block[d])
                     cut_block_erases[d] = cut_block_erases[d] + 1;
+                if (die.erases != 0 && queued_cut_block[d] >= 0 && die.array_block[0] == queued_cut_block[d])
+                    queued_cut_erases[d] = queued_cut_erases[d] + 1;
                 if (die.erases != 0)
                     block_erased(d, die.array_block[0],
                                  (die.T_BERS_NS / die.time_div > 200) ? die.T_BERS_NS / die.time_div : 200);
@@ -175,7 +213,7 @@ module tb_top;
                 die_data_lines[d] = die.data_programs;
                 die_parity_lines[d] = die.parity_programs;
                 die_pad_lines[d] = die.pad_programs;
-                die_unused_faults[d] = die.fail_count;
+                die_unused_faults[d] = die.fail_count + error_requests[d] - error_taken[d];
                 if (die.pending_read_errors != 0)
                     die_unused_faults[d] = die_unused_faults[d] + 1;
             end
@@ -366,6 +404,15 @@ module tb_top;
         for (k = 0; k < 16; k = k + 1) begin
             fail_requests[k] = 0;
             error_requests[k] = 0;
+            error_taken[k] = 0;
+            read_output_time[k] = -1.0e9;
+            erases_started[k] = 0;
+            erases_taken[k] = 0;
+            erase_taken_block[k] = -1;
+            queued_cut_block[k] = -1;
+            queued_cut_erases[k] = 0;
+            programs_taken[k] = 0;
+            programs_ended[k] = 0;
         end
     end
 
@@ -803,10 +850,121 @@ module tb_top;
         end
     endtask
 
+    // A read in data output on a die whose channel holds an erase not yet in the array. No
+    // program may be taken by a channel and not yet ended in its die's array, because the
+    // reset would end it failed and its line would be rebuilt.
+    function integer programs_open(input dummy);
+        integer die_index;
+        begin
+            programs_open = 0;
+            for (die_index = 0; die_index < 16; die_index = die_index + 1)
+                programs_open = programs_open + programs_taken[die_index] - programs_ended[die_index];
+        end
+    endfunction
+
+    function integer cut_read_die(input dummy);
+        integer die_index, other;
+        begin
+            cut_read_die = -1;
+            for (die_index = 0; die_index < 16 && program_input == 16'h0 && programs_open(1'b0) == 0;
+                 die_index = die_index + 1) begin
+                other = (die_index + 8) % 16;
+                if ($realtime - read_output_time[die_index] < 200.0 &&
+                    (erases_taken[die_index] > erases_started[die_index] || erases_taken[other] > erases_started[other]))
+                    cut_read_die = die_index;
+            end
+        end
+    endfunction
+
+    // Note the reads in data output and the erases queued in the channels at a flash reset,
+    // then drop the queued erases from the count, because the reset ends them
+    integer cut_reads_seen = 0;
+    integer queued_erases_cut = 0;
+    integer queued_erases_missed = 0;
+
+    task note_cut_operations;
+        integer die_index, channels;
+        reg [7:0] queued_channels;
+        begin
+            note($sformatf("flash reset with %0d programs taken by the channels and not ended", programs_open(1'b0)));
+            if (cut_read_die(1'b0) >= 0) begin
+                cut_reads_seen = cut_reads_seen + 1;
+                note($sformatf("flash reset with die %0d in the data output of a read", cut_read_die(1'b0)));
+            end
+            queued_channels = 8'h0;
+            for (die_index = 0; die_index < 16; die_index = die_index + 1)
+                if (erases_taken[die_index] > erases_started[die_index]) begin
+                    if (queued_cut_block[die_index] >= 0 && queued_cut_erases[die_index] < 1)
+                        queued_erases_missed = queued_erases_missed + 1;
+                    queued_cut_block[die_index] = erase_taken_block[die_index];
+                    queued_cut_erases[die_index] = 0;
+                    queued_erases_cut = queued_erases_cut + 1;
+                    queued_channels[die_index % 8] = 1'b1;
+                    note($sformatf("flash reset with an erase of block %0d queued for die %0d", erase_taken_block[die_index], die_index));
+                    erases_taken[die_index] = erases_started[die_index];
+                end
+            channels = 0;
+            for (die_index = 0; die_index < 8; die_index = die_index + 1)
+                channels = channels + queued_channels[die_index];
+            note($sformatf("flash reset with erases queued on %0d of 8 channels", channels));
+        end
+    endtask
+
+    // CORE_RESET_BUSY and CORE_RESET_TIMEOUT after a register core reset
+    reg core_reset_ended = 1'b0;
+    reg core_reset_timeout = 1'b0;
+
+    task wait_core_reset_end;
+        reg [31:0] status;
+        real       since;
+        begin
+            since = $realtime;
+            status = 32'h4;
+            while (status[2] && !timed_out && register_errors == 0) begin
+                #(50000);
+                read_register(REG_STATUS, status);
+            end
+            core_reset_ended = !status[2];
+            core_reset_timeout = status[9];
+            note($sformatf("core reset sequence over after %0.1f us, STATUS %h", ($realtime - since) / 1000.0, status));
+        end
+    endtask
+
+    // The first store acknowledgement after a pin reset, timed from the credits' return
+    integer restarts_at_pin = 0;
+    real    t_pin_reset = -1.0;
+    reg     credit_watch = 1'b0;
+    real    t_credit = -1.0, t_first_ack = -1.0;
+    integer acked_at_credit = 0;
+
+    initial begin : credit_return_watch
+        forever begin
+            #(100);
+            if (credit_watch && host.state == 2 && host.restarts_seen > restarts_at_pin &&
+                ((host.credit_limit - host.head_seq) & 16'hFFFF) != 0 &&
+                ((host.credit_limit - host.head_seq) & 16'hFFFF) <= 16'h8000) begin
+                credit_watch = 1'b0;
+                t_credit = $realtime;
+                acked_at_credit = host.stores_acked;
+                note($sformatf("credits returned %0.1f us after the pin reset", (t_credit - t_pin_reset) / 1000.0));
+            end
+            if (t_credit >= 0.0 && t_first_ack < 0.0 && host.stores_acked > acked_at_credit) begin
+                t_first_ack = $realtime;
+                note($sformatf("first store acknowledged %0.1f us after the credits returned", (t_first_ack - t_credit) / 1000.0));
+            end
+        end
+    end
+
     task pulse_reset(input string domain);
+        integer tries;
         begin
             if (domain == "pin") begin
                 pin_resets = pin_resets + 1;
+                restarts_at_pin = host.restarts_seen;
+                t_pin_reset = $realtime;
+                t_credit = -1.0;
+                t_first_ack = -1.0;
+                credit_watch = 1'b1;
                 rst_n = 1'b0;
                 #(2000);
                 rst_n = 1'b1;
@@ -815,12 +973,24 @@ module tb_top;
                 erases_at_core_reset[0] = group_erases[0];
                 erases_at_core_reset[1] = group_erases[1];
                 write_register(REG_CONTROL, 32'h2);
+                // wait for the sequence's end, then stop the bit errors of the drain
+                if (case_name == "cr05_core_reset_long_drain") begin
+                    wait_core_reset_end;
+                    read_errors_everywhere = 0;
+                end
             end
             else if (domain == "link")
                 write_register(REG_CONTROL, 32'h4);
             else if (domain == "flash") begin
+                // wait up to 5 ms for a read in data output beside a queued erase
+                if (case_name == "cr04_flash_reset_cut_read_erase") begin
+                    for (tries = 0; tries < 250000 && cut_read_die(1'b0) < 0 && !timed_out; tries = tries + 1)
+                        #(20);
+                    note($sformatf("flash reset after a wait of %0.1f us for a read beside a queued erase", tries * 0.02));
+                end
                 write_register(REG_CONTROL, 32'h8);
                 flash_resets = flash_resets + 1;
+                note_cut_operations;
             end
             else if (domain == "sdram")
                 write_register(REG_CONTROL, 32'h10);
@@ -943,6 +1113,9 @@ module tb_top;
                         end else if (word == "bit_errors") begin
                             r = $sscanf(line, "bit_errors %d %d", number, number2);
                             error_bits[number] = number2;
+                            if (error_requests[number] - error_taken[number] >= ERROR_QUEUE)
+                                check(1'b0, $sformatf("stimulus line %0d: room for another bit_errors line on die %0d", stim_line, number));
+                            error_queue[ERROR_QUEUE*number + error_requests[number] % ERROR_QUEUE] = number2;
                             error_requests[number] = error_requests[number] + 1;
                             error_request[number] = ~error_request[number];
                         end else if (word == "crc_errors") begin
@@ -1054,6 +1227,24 @@ module tb_top;
     integer window_other_first = 0, window_other_last = 0;
     integer window_acks_first = 0, window_acks_last = 0;
     integer window_copies_first = 0, window_copies_last = 0;
+
+    // count the erases each channel takes, by die, which the stand-in and the flat netlist lack
+`ifdef TB_RTL_PROBES
+    genvar c;
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_erase_probe
+            always @(posedge dut.core.g_channel[c].chan.core_clk)
+                if (dut.core.g_channel[c].chan.cmd_accept && dut.core.g_channel[c].chan.cmd_op == 3'd0)
+                    programs_taken[c + 8*dut.core.g_channel[c].chan.cmd_ce] =
+                        programs_taken[c + 8*dut.core.g_channel[c].chan.cmd_ce] + 1;
+                else if (dut.core.g_channel[c].chan.cmd_accept && dut.core.g_channel[c].chan.cmd_op == 3'd2) begin
+                    erases_taken[c + 8*dut.core.g_channel[c].chan.cmd_ce] =
+                        erases_taken[c + 8*dut.core.g_channel[c].chan.cmd_ce] + 1;
+                    erase_taken_block[c + 8*dut.core.g_channel[c].chan.cmd_ce] = dut.core.g_channel[c].chan.cmd_block;
+                end
+        end
+    endgenerate
+`endif
 
     // count reclaim copies at the buffer's own pulse, which the stand-in and the flat netlist lack
     integer reclaim_copies = 0;
@@ -1343,8 +1534,14 @@ module tb_top;
     // longest load span and store wait, sampled by request_watch
     real    load_span_max = 0.0, store_wait_max = 0.0;
 
+    localparam [15:0] REG_ERASE_FAILS   = 16'h07C;
+    localparam [15:0] REG_UNCORRECTABLE = 16'h084;
+    localparam [15:0] REG_REBUILDS      = 16'h088;
+    localparam [15:0] REG_LOST_LINES    = 16'h08C;
+
     task case_checks;
         integer e;
+        reg [31:0] counter, lost, status;
         begin
             if (starts_with(case_name, "dr01"))
                 check(host.retrains >= 1 && host.max_relink_time > 0.0 && host.max_relink_time < 1.0e6,
@@ -1378,6 +1575,47 @@ module tb_top;
                 check(cut_erases_seen >= 1 && cut_erases_missed == 0,
                       $sformatf("%0d erases found in the array by a flash reset, %0d of them not issued again",
                                 cut_erases_seen, cut_erases_missed));
+            end
+            if (case_name == "dr06_two_members_lost") begin
+                read_register(REG_LOST_LINES, counter);
+                read_register(REG_STATUS, status);
+                check(counter == 2, $sformatf("LOST_LINES %0d for the 2 lines whose loads were lost", counter));
+                check(status[7], $sformatf("STATUS %h has LINES_LOST set", status));
+            end
+            if (case_name == "dr06_two_fills_rebuild") begin
+                read_register(REG_UNCORRECTABLE, counter);
+                read_register(REG_LOST_LINES, lost);
+                read_register(REG_REBUILDS, status);
+                note($sformatf("REBUILDS %0d", status));
+                check(counter == 4 && lost == 0,
+                      $sformatf("UNCORRECTABLE %0d for the 4 injected sectors, LOST_LINES %0d", counter, lost));
+            end
+            if (case_name == "cr04_flash_reset_cut_read_erase") begin
+                for (e = 0; e < 16; e = e + 1) begin
+                    if (cut_block[e] >= 0 && cut_block_erases[e] < 2)
+                        cut_erases_missed = cut_erases_missed + 1;
+                    if (queued_cut_block[e] >= 0 && queued_cut_erases[e] < 1)
+                        queued_erases_missed = queued_erases_missed + 1;
+                end
+                read_register(REG_ERASE_FAILS, counter);
+                read_register(REG_REBUILDS, lost);
+                check(cut_reads_seen >= 1 && queued_erases_cut >= 1,
+                      $sformatf("a flash reset met a read in data output (%0d) and erases queued in the channels (%0d)",
+                                cut_reads_seen, queued_erases_cut));
+                check(cut_erases_missed == 0 && queued_erases_missed == 0,
+                      $sformatf("cut erases issued again: %0d of %0d in the array and %0d of %0d queued not issued again",
+                                cut_erases_missed, cut_erases_seen, queued_erases_missed, queued_erases_cut));
+                check(counter == 0 && lost == 0, $sformatf("ERASE_FAILS %0d and REBUILDS %0d after the flash reset, both 0", counter, lost));
+            end
+            if (case_name == "cr05_core_reset_long_drain")
+                check(core_reset_ended && !core_reset_timeout && host.restarts_seen >= 1,
+                      $sformatf("register core reset completed without CORE_RESET_TIMEOUT (ended %0d, time-out %0d, %0d restarts)",
+                                core_reset_ended, core_reset_timeout, host.restarts_seen));
+            if (case_name == "cr02_first_store_after_pin_reset") begin
+                check(t_credit >= 0.0 && t_first_ack >= t_credit && t_first_ack - t_credit <= 100000.0,
+                      $sformatf("first store acknowledged %0.1f us after the credits returned from the pin reset, at most 100 us",
+                                t_first_ack >= 0.0 && t_credit >= 0.0 ? (t_first_ack - t_credit) / 1000.0 : -1.0));
+                note($sformatf("longest wait for a store acknowledgement %0.1f us", store_wait_max / 1000.0));
             end
             if (case_name == "dr06_uncorrectable_open_stripe")
                 check(open_stripe_uncorrectable >= 1,
@@ -1515,6 +1753,10 @@ module tb_top;
         note($sformatf("link up, host relinked %0d times", host.link_ups));
 
         t_start = $realtime;
+        if (case_name == "cr05_core_reset_long_drain") begin
+            note("16 bit errors in every sector read until the core reset is over");
+            read_errors_everywhere = 16;
+        end
         if (!timed_out)
             run_stimulus({case_dir, "/", case_name, ".stim"});
         note($sformatf("stimulus done at line %0d: %0d requests, %0d loads", stim_line, requests, loads_sent));
