@@ -2,6 +2,7 @@
 # Planted-bug check
 #
 # usage: scripts/mutants.py draw N [--seed S] [--population P]
+#        scripts/mutants.py again ID... --check CHECK
 #        scripts/mutants.py run [--group all|source|netlist] [--jobs N] [ID...]
 #
 # The table tests/cases/mutants.tsv lists every planted bug that has been drawn.
@@ -10,7 +11,8 @@
 # which must fail; the same check must pass on the unmodified tree. A row whose
 # check was seen to pass on its bug keeps its place with the status "missed",
 # and one whose bug changes nothing the design does with "equivalent"; run
-# lists both and runs neither.
+# lists both and runs neither. A missed bug can be planted again for another
+# check under a new row, so its missed row stays as it was.
 
 import argparse
 import os
@@ -118,6 +120,19 @@ def draw(count, seed, population):
         rows.append({"id": f"M{start + index + 1:02d}", "file": path, "anchor": anchor, "operator": operator,
                      "check": check, "status": "active"})
         print(f"mutants: drew M{start + index + 1:02d} {operator} in {path}: {anchor}")
+    write_table(rows)
+
+
+def again(ids, check):
+    rows = read_table()
+    by_id = {row["id"]: row for row in rows}
+    unknown = [name for name in ids if name not in by_id]
+    if unknown:
+        sys.exit(f"mutants: no row {' '.join(unknown)} in {TABLE}")
+    for name in ids:
+        row = dict(by_id[name], id=f"M{len(rows) + 1:02d}", check=check, status="active")
+        rows.append(row)
+        print(f"mutants: {row['id']} plants the bug of {name} for '{check}'")
     write_table(rows)
 
 
@@ -320,6 +335,9 @@ def main():
     draw_parser.add_argument("--seed", type=int, default=1)
     draw_parser.add_argument("--population", action="append", required=True,
                              help="FILE=CHECK, a file to draw from and the check that must catch its bugs")
+    again_parser = sub.add_parser("again", help="add rows that plant the bugs of earlier rows for another check")
+    again_parser.add_argument("ids", nargs="+")
+    again_parser.add_argument("--check", required=True)
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--group", choices=["all", "source", "netlist"], default="all",
@@ -330,6 +348,8 @@ def main():
     if args.command == "draw":
         population = [tuple(item.split("=", 1)) for item in args.population]
         draw(args.count, args.seed, population)
+    elif args.command == "again":
+        again(args.ids, args.check)
     else:
         run(args.ids, args.group, args.jobs)
 
