@@ -339,9 +339,9 @@ The selector registers all its inputs and decides from them in the next cycles, 
    * - 3a
      - a store waits and nothing drains: in the oldest stripe that has a closable line or is still open with no Open line, close its fullest line, or seal it if it has none
    * - 3b
-     - the only Open line of the oldest stripe that is open or has Open lines, untouched for the idle interval
+     - the only Open line of the oldest stripe that is open or has Open lines, untouched for the idle interval (the slot's count restarts with every store to the line and stops while a store waits for a slot or an accumulator)
    * - 4
-     - an Open line untouched for the flush interval, or Open when a flush was asked
+     - an Open line untouched for the flush interval (counted as for 3b), or Open when a flush was asked
    * - seal
      - the oldest open stripe with no Open line, no join and no store to any slot for the idle interval (every store clears the idle count of every stripe, and the count stops while a store waits for a slot or an accumulator); every open stripe at a flush
 

@@ -431,6 +431,16 @@ module buffer_front #(
 
     reg [5:0] prescale;
 
+    // A store waiting at T2 for a slot or an accumulator stops the slot idle
+    // and flush counts, as it stops the stripe idle counts. Otherwise the Open
+    // lines of another stream would close as idle behind the waiting store.
+    reg store_waits;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            store_waits <= 1'b0;
+        else
+            store_waits <= need_alloc;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             t1_valid   <= 1'b0;
@@ -612,7 +622,7 @@ module buffer_front #(
 
             // slot table
             for (q = 0; q < SLOTS; q = q + 1) begin
-                if (tick && idle_count[12*q +: 12] != 12'hFFF)
+                if (tick && !store_waits && idle_count[12*q +: 12] != 12'hFFF)
                     idle_count[12*q +: 12] <= idle_count[12*q +: 12] + 1'b1;
                 if (s4_store && s4_slot == q[SW-1:0])
                     idle_count[12*q +: 12] <= 12'd0;

@@ -457,6 +457,7 @@ module tb_buffer_core;
     endtask
 
     integer c, e, best, d, row, p;
+    reg     hold_commands = 1'b0;
     reg [19:0] key;
     reg        ev_on, rd_on;
     integer    bad_chunks;
@@ -622,7 +623,7 @@ module tb_buffer_core;
                 end
                 default: ;
             endcase
-            cmd_ready[c]   <= ch_state[c] == 0 && ($urandom % 4) != 0 && chan_ready[c];
+            cmd_ready[c]   <= ch_state[c] == 0 && ($urandom % 4) != 0 && chan_ready[c] && !hold_commands;
             wdata_ready[c] <= ch_state[c] == 1 && ($urandom % 4) != 0;
         end
     end
@@ -781,6 +782,22 @@ module tb_buffer_core;
             wait_loads;
         end
     endtask
+
+    // cycles in a row in which a store has waited at T2 for a slot or an accumulator
+    integer store_wait_run = 0;
+    always @(posedge clk)
+        store_wait_run <= dut.front.need_alloc ? store_wait_run + 1 : 0;
+
+    // an Open line of the LLA in some slot
+    function open_lla(input [18:0] l);
+        integer n2;
+        begin
+            open_lla = 1'b0;
+            for (n2 = 0; n2 < 16 * LPD; n2 = n2 + 1)
+                if (dut.front.is_open[n2] && dut.front.lla[19*n2 +: 19] == l)
+                    open_lla = 1'b1;
+        end
+    endfunction
 
     // ------------------------------------------------------------------
     // tests
@@ -998,6 +1015,40 @@ module tb_buffer_core;
         wait_loads;
         flush_and_wait;
         read_back(100, 40);
+
+        // Two partial lines stay Open while a store waits for a slot longer
+        // than both intervals, because the wait does not count toward either.
+        // The channels take no command meanwhile, so no slot frees, and the
+        // stores queue until the watch below lets the channels go again.
+        $display("tb: Open lines while a store waits");
+        flush_interval = 32'd1920;
+        hold_commands  = 1'b1;
+        fork
+            begin
+                push_store({19'd200, 7'd0}, {64{1'b1}}, pattern({19'd200, 7'd0}, 700));
+                push_store({19'd201, 7'd0}, {64{1'b1}}, pattern({19'd201, 7'd0}, 700));
+                for (n = 0; n < 16 * LPD - 1; n = n + 1) begin
+                    m = 202 + n;
+                    for (s0 = 0; s0 < 128; s0 = s0 + 1)
+                        push_store({m[18:0], s0[6:0]}, {64{1'b1}}, pattern({m[18:0], s0[6:0]}, 701));
+                    push_store({19'd200, n[6:0] + 7'd1}, {64{1'b1}}, pattern({19'd200, n[6:0] + 7'd1}, 700));
+                    push_store({19'd201, n[6:0] + 7'd1}, {64{1'b1}}, pattern({19'd201, n[6:0] + 7'd1}, 700));
+                end
+            end
+            begin
+                t0 = cycle;
+                while (store_wait_run < 4000 && cycle - t0 < 400000) @(posedge clk);
+                check(store_wait_run >= 4000, "a store waits 4,000 cycles for a slot");
+                check(open_lla(200) && open_lla(201), "partial lines stay Open while a store waits");
+                $display("tb: after %0d cycles of a store waiting, LLA 200 Open %0d, LLA 201 Open %0d",
+                         store_wait_run, open_lla(200), open_lla(201));
+                hold_commands = 1'b0;
+            end
+        join
+        flush_interval = 32'd55000;
+        wait_acks;
+        flush_and_wait;
+        read_back(200, 2);
 
         end
 
