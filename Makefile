@@ -31,8 +31,16 @@ help:
 # at nice CI_NICENESS, so that the top-level cases and synthesis keep a core
 # each. Beside other runs the niced stages get little CPU, and CI_NICENESS=0
 # turns this off.
+#
+# The CI cases run with the 12 ms progress watch of planted bug M08's check,
+# so that they are also the clean run of that check, and M08 takes its clean
+# result from their record instead of building and running short_mixed again.
+CI_RECORD = $(BUILD)/ci_cases.record
+
 ci:
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-stages CI_NICE="nice -n $(CI_NICENESS)"
+	rm -f $(CI_RECORD)
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-stages CI_NICE="nice -n $(CI_NICENESS)" \
+	    SMOKE_RECORD="CLEAN_RECORD=$(CI_RECORD)" MUTANT_RECORDS="--clean-record M08=$(CI_RECORD)"
 	@echo "ci: all stages passed"
 
 ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
@@ -54,7 +62,7 @@ unit:
 	$(CI_NICE) bash scripts/run_units.sh
 
 sim-smoke:
-	bash scripts/run_ci_cases.sh smoke short_mixed
+	$(SMOKE_RECORD) PLUSARGS=+stall_ms=12 bash scripts/run_ci_cases.sh smoke short_mixed
 
 sim-cases:
 	bash tb/run_cases.sh verilator $(CASES)
@@ -70,7 +78,7 @@ pack: synth
 mutants: mutants-source mutants-netlist
 
 mutants-source:
-	$(CI_NICE) python3 scripts/mutants.py run --group source
+	$(CI_NICE) python3 scripts/mutants.py run --group source $(MUTANT_RECORDS)
 
 mutants-netlist: synth
 	python3 scripts/mutants.py run --group netlist

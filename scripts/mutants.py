@@ -192,6 +192,35 @@ class Check:
         self.seconds = time.time() - self.began
 
 
+class Record(Check):
+    """The clean run of a check, made by another stage that writes a record
+    file of its exit status and seconds when it ends."""
+
+    def __init__(self, name, check, path):
+        super().__init__(name, check, None, path)
+
+    def start(self):
+        self.began = time.time()
+        self.process = True
+
+    def poll(self):
+        if self.running() and os.path.exists(self.log):
+            with open(self.log) as handle:
+                fields = handle.read().split()
+            if len(fields) < 2 or not all(field.isdigit() for field in fields[:2]):
+                self.status = 1
+                print(f"mutants: unreadable record {self.log}: {' '.join(fields) or 'empty'}")
+            else:
+                self.status = int(fields[0])
+            self.seconds = float(fields[1]) if self.status == 0 else time.time() - self.began
+        return self.status is not None
+
+    def stop(self, reason):
+        print(f"mutants: stopped waiting for {self.log} {reason}")
+        self.stopped = True
+        self.seconds = time.time() - self.began
+
+
 def copy_tree(dest):
     if os.path.exists(dest):
         shutil.rmtree(dest)
@@ -211,7 +240,7 @@ def uses_results(row):
     return "MUTANT_ROOT" in row["check"]
 
 
-def run(ids, group, jobs):
+def run(ids, group, jobs, records):
     table = read_table()
     for row in table:
         if row["status"] not in ("active", "missed", "equivalent"):
@@ -248,6 +277,16 @@ def run(ids, group, jobs):
         tree = os.path.join(work, f"clean-{group}-{index + 1}")
         log = os.path.join(work, "clean-" + re.sub(r"\W+", "_", check)[:60] + ".log")
         cleans[check] = Check(f"clean run of '{check}'", check, tree, log)
+
+    # a row named in a record takes the clean run of its check from that record
+    for name, path in records.items():
+        row = next((row for row in rows if row["id"] == name), None)
+        if row is None:
+            if name not in {row["id"] for row in table}:
+                sys.exit(f"mutants: no row {name} for the record {path}")
+            continue
+        cleans[row["check"]] = Record(f"clean run of '{row['check']}' from {path}", row["check"], path)
+        print(f"mutants: {name} takes the clean run of its check from {path}")
     planted = {row["id"]: Check(row["id"], row["check"], os.path.join(work, row["id"]),
                                 os.path.join(work, row["id"] + ".log")) for row in rows}
 
@@ -268,7 +307,8 @@ def run(ids, group, jobs):
         if not any(row["check"] == check for row in rows):
             del cleans[check]
     for clean in cleans.values():
-        copy_tree(clean.tree)
+        if clean.tree:
+            copy_tree(clean.tree)
     queue = list(cleans.values()) + list(planted.values())
 
     # stop every check when this script is stopped
@@ -302,7 +342,8 @@ def run(ids, group, jobs):
                 limits[check] = max(60.0, 3 * clean.seconds)
                 print(f"mutants: clean run of '{check}' passed in {clean.seconds:.0f} s, "
                       f"limit {limits[check]:.0f} s")
-                shutil.rmtree(clean.tree)
+                if clean.tree:
+                    shutil.rmtree(clean.tree)
 
         # planted bugs end, or stop at their limit
         for row in rows:
@@ -344,6 +385,9 @@ def main():
                             help="only the bugs whose check does not read (source) or reads (netlist) "
                                  "results of the unmodified tree")
     run_parser.add_argument("--jobs", type=int, default=0, help="checks side by side, 0 for all at once")
+    run_parser.add_argument("--clean-record", action="append", default=[], metavar="ID=FILE",
+                            help="take the clean run of row ID's check from FILE, written as "
+                                 "'STATUS SECONDS' by a stage that runs that check on this tree")
     args = parser.parse_args()
     if args.command == "draw":
         population = [tuple(item.split("=", 1)) for item in args.population]
@@ -351,7 +395,8 @@ def main():
     elif args.command == "again":
         again(args.ids, args.check)
     else:
-        run(args.ids, args.group, args.jobs)
+        records = dict(item.split("=", 1) for item in args.clean_record)
+        run(args.ids, args.group, args.jobs, records)
 
 
 if __name__ == "__main__":

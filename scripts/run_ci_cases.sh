@@ -11,6 +11,8 @@ list=tests/cases/known_misses.txt
 
 log=build/ci_cases.log
 mkdir -p build
+start=$(date +%s)
+[ -z "${CLEAN_RECORD:-}" ] || rm -f "$CLEAN_RECORD"
 # build on eight cores at -O2, as the build and the longer case make the longest stage
 JOBS=${JOBS:-2} BUILD_JOBS=${BUILD_JOBS:-8} TB_OPT_FAST=${TB_OPT_FAST:--O2} bash tb/run_cases.sh verilator "$@" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
@@ -33,4 +35,11 @@ for case in "$@"; do
     fi
 done
 echo "ci cases: $passed passed, $failed failed, $missed known misses (runner exit $status)"
+
+# CLEAN_RECORD=FILE records the exit status and seconds of this run for a
+# planted bug whose check is this run on the same tree
+if [ -n "${CLEAN_RECORD:-}" ]; then
+    mkdir -p "$(dirname "$CLEAN_RECORD")"
+    echo "$([ "$failed" -eq 0 ] && echo 0 || echo 1) $(( $(date +%s) - start )) $*" > "$CLEAN_RECORD"
+fi
 [ "$failed" -eq 0 ]
