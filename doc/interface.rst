@@ -264,13 +264,39 @@ Linking
 
 A side that is not linked sends 30 training words, alternately ``0xFFFFFFFF`` and ``0x00000000``, then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. The device's receiver sweeps its delay taps, aligns and exchanges within 128.4 us of the clock's return, 18.6 us of which detect the clock (the specification, chapter Host link, section Retrain time).
 
-Once its receiver is aligned and it has seen your control frame with RX_ALIGNED set, the device sends its exchange: a device control frame without TRAINING, whose acknowledged number is the number you resume from, with RESTART set if the core was reset. RESTART stays set on every device control frame until the device has taken your first request after the reset, so it can also arrive while you are up, where you take the frame as an ordinary control frame. It repeats the exchange at least every 256 words. You answer with a host control frame without TRAINING, carrying your next expected response number, before any request. The device is then up. Any such frame ends the exchange, also the answer to an earlier exchange, and requests sent before it are dropped without NAK. The device returns to training if no answer arrives within 4096 words.
+Once its receiver is aligned and it has seen your control frame with RX_ALIGNED set, the device sends its exchange: a device control frame without TRAINING, whose acknowledged number is the number you resume from, with RESTART set if the core was reset. RESTART stays set on every device control frame until the device has taken your first request after the reset, so it can also arrive while you are up, where you take the frame as an ordinary control frame. It repeats the exchange at least every 200 words. You answer with a host control frame without TRAINING, carrying your next expected response number, before any request. The device is then up. Any such frame ends the exchange, also the answer to an earlier exchange, and requests sent before it are dropped without NAK. The device returns to training if no answer arrives within 4096 words.
 
 While you train, take any good device control frame without TRAINING as the exchange and resume from its acknowledged number. The training pattern ahead of an exchange can be lost, so you can also receive an exchange frame while you are up. Take it then as an ordinary control frame.
 
-While up, the device sends a device control frame whenever its acknowledged number or credit limit changes and at least every 256 words. The device needs no host control frame at any interval. You send one when your next expected response number changes or to ask for a response replay.
+While up, the device sends a device control frame whenever its acknowledged number or credit limit changes and at least every 200 words (the control interval). The interval is counted from the start of the last control frame, and a load response that has already been chosen goes out first. The device needs no host control frame at any interval. You send one when your next expected response number changes or to ask for a response replay.
 
-A store is acknowledged only once it is written into the buffer, which can take milliseconds while the buffer is full across an erase. The received number tells you meanwhile that your requests have arrived, so you can tell a request that the device holds from one that was lost. It reaches you in the next device control frame, within 300 words of your request's last word: the control interval of at most 256 words, the frame itself and both receivers.
+A store is acknowledged only once it is written into the buffer, which can take milliseconds while the buffer is full across an erase. The received number tells you meanwhile that your requests have arrived, so you can tell a request that the device holds from one that was lost. It reaches you in the next device control frame that starts after the request is committed. While the device holds your stores, its acknowledged number and credit limit stand still, so only the control interval sends that frame, and a load response can go ahead of it. Counted from the first word of your request, the received number reaches you within the words below, a word being 8 ns.
+
+.. list-table:: Time until the received number covers a request
+   :header-rows: 1
+
+   * - Part
+     - Words
+   * - your request frame (a masked store, the longest)
+     - 22
+   * - the device's receiver, the commit to the ingress bridge and the crossing of the received number to the transmitter
+     - 8
+   * - the control interval, counted from the start of the control frame that just missed the request
+     - 200
+   * - the choice of the next frame, registered
+     - 3
+   * - a load response chosen before the control frame, with the fetch of its header
+     - 35
+   * - the control frame
+     - 4
+   * - your receiver
+     - 8
+   * - the wire both ways, assumed at most 1 us each way
+     - 250
+   * - total
+     - 530
+
+With a longer wire, add twice the extra delay in words.
 
 What the device does with your frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,14 +325,14 @@ What the device does with your frames
    * - nothing, while responses are unacknowledged
      - resends from your last number once the oldest has been sent and 2048 words have passed without progress
    * - nothing, while it holds requests that it has received
-     - sends a device control frame at least every 256 words, so a lost acknowledgement or credit limit is repeated
+     - sends a device control frame at least every 200 words, so a lost acknowledgement or credit limit is repeated
 
 Your obligations
 ~~~~~~~~~~~~~~~~
 
 * Send requests in number order and only below the credit limit.
 * On NAK, resend every request from the replay-from number. Repeated frames are harmless.
-* Keep a timer that runs only while a request you sent is numbered at or beyond the received number, and restart it whenever the received number or the acknowledged number moves. When it expires, resend from the received number. It must be longer than 300 words, and 1,024 words is a good choice. The device asks for a replay only when a later frame shows a gap, so a lost last request is resent only by this timer. A request that has been received never times out, however long the device holds it.
+* Keep a timer that runs only while a request you sent is numbered at or beyond the received number, and restart it whenever the received number or the acknowledged number moves. When it expires, resend from the received number. It must be longer than the 530 words of the table above, and 1,024 words is a good choice. The device asks for a replay only when a later frame shows a gap, so a lost last request is resent only by this timer. A request that has been received never times out, however long the device holds it.
 * Keep every request until it is acknowledged.
 * Accept only the response numbered as you expect next. Drop any other, and send NAK for a gap.
 * Acknowledge every response you receive, a duplicate too, with a host control frame carrying your next expected number. Otherwise a lost acknowledgement makes the device resend the same responses every 2048 words.

@@ -31,7 +31,7 @@ A side that is not linked sends 30 training words (alternately ``0xFFFFFFFF`` an
      - training words and control frames with TRAINING set and RX_ALIGNED showing the receiver
      - the receiver is aligned and a good host control frame with RX_ALIGNED set arrives, then goes to Exchange
    * - Exchange
-     - a device control frame without TRAINING: acknowledged number, credit limit, replay-from number equal to the acknowledged number, and RESTART if the core was reset and has taken no request since. Repeated at least every 256 words.
+     - a device control frame without TRAINING: acknowledged number, credit limit, replay-from number equal to the acknowledged number, and RESTART if the core was reset and has taken no request since. Repeated at least every 200 words.
      - any good host control frame without TRAINING arrives (its response number is the host's next expected load response), then goes to Up. After 4096 words without one, goes back to Reset.
    * - Up
      - load responses and device control frames
@@ -80,7 +80,7 @@ Acknowledgements and credits
 
 Acknowledgements are cumulative. The acknowledged number in a device control frame is the count, modulo 2^16, of requests that the core has completed: a store once its data and byte-valid bits are written into the buffer, a load once it has a place in the load table. Every request below it is acknowledged. An acknowledgement therefore depends on no link, flash or SDRAM state.
 
-Credits are counted in frames of the ingress bridge. The credit limit is the acknowledged number plus 102, and the host may send only requests numbered below it. The device moves the limit toward that value by one a cycle, so it follows a change of the acknowledged number within a few cycles. A register-requested core reset holds the limit where it is (``credit_stop``). A device control frame is sent whenever the acknowledged number or the credit limit has changed since the last one, and at least every 256 words. If the numbers change again while a control frame waits behind a load response, the waiting frame carries the newest values.
+Credits are counted in frames of the ingress bridge. The credit limit is the acknowledged number plus 102, and the host may send only requests numbered below it. The device moves the limit toward that value by one a cycle, so it follows a change of the acknowledged number within a few cycles. A register-requested core reset holds the limit where it is (``credit_stop``). A device control frame is sent whenever the acknowledged number or the credit limit has changed since the last one, and at least every 200 words (``CONTROL_INTERVAL``). If the numbers change again while a control frame waits behind a load response, the waiting frame carries the newest values.
 
 The device needs no host control frame at any interval. A host that sends one every 256 words during a burst lowers its own store payload to 400 x 252/256 = 393.75 MB/s, so the burst rate runs send host control frames only when the host's response number changes.
 

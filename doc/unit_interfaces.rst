@@ -141,7 +141,7 @@ A request header (w0) holds the frame type in bits 7:0, zero in bits 15:8 and th
 
 Every request frame (store, masked store or load) takes the next sequence number. Control frames and load responses do not. The load response number is a separate 16-bit count from the device.
 
-Training sends ``0xFFFFFFFF`` and ``0x00000000`` in alternate words, so each lane carries ``11110000`` repeatedly. A side that is not linked sends 30 training words and then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. A side is linked once its receiver is aligned and it has received a good control frame with RX_ALIGNED set. A linked device sends a control frame at least every 256 words and whenever its acknowledged number or credit limit changes. A linked host sends a control frame only when its next expected response number changes, so store traffic keeps the full 400 MB/s.
+Training sends ``0xFFFFFFFF`` and ``0x00000000`` in alternate words, so each lane carries ``11110000`` repeatedly. A side that is not linked sends 30 training words and then one control frame with TRAINING set and RX_ALIGNED showing its receiver, and repeats. A side is linked once its receiver is aligned and it has received a good control frame with RX_ALIGNED set. A linked device sends a control frame at least every 200 words and whenever its acknowledged number or credit limit changes. A linked host sends a control frame only when its next expected response number changes, so store traffic keeps the full 400 MB/s.
 
 Ingress bridge beat
 -------------------

@@ -30,7 +30,7 @@ module host_partner #(
 
     localparam real    NOMINAL_BIT = 2.0;
     localparam integer TRAIN_WORDS = 30;
-    localparam integer CTRL_INTERVAL = 256;
+    localparam integer CTRL_INTERVAL = 200;
     localparam integer TRAIN_SEEN_BITS = 96;
     localparam integer ALIGN_BITS = 64;
     localparam integer BAD_FRAME_LIMIT = 8;
@@ -64,6 +64,8 @@ module host_partner #(
     integer naks_sent;
     integer retrains;
     integer timeouts;
+    integer ack_timeout;
+    integer longest_timer;
     integer crc_injected;
     integer drops_injected;
     integer rx_bad_frames;
@@ -199,6 +201,10 @@ module host_partner #(
         naks_sent = 0;
         retrains = 0;
         timeouts = 0;
+        longest_timer = 0;
+        // +ack_timeout=WORDS sets the resend timer, ACK_TIMEOUT by default
+        if (!$value$plusargs("ack_timeout=%d", ack_timeout))
+            ack_timeout = ACK_TIMEOUT;
         crc_injected = 0;
         drops_injected = 0;
         rx_bad_frames = 0;
@@ -626,7 +632,7 @@ module host_partner #(
                 // Resend from the device's received number on a time-out of our
                 // own. The timer runs only while a request sent is beyond that
                 // number, and restarts whenever it or the acknowledged number moves.
-                if (head != tail && send_ptr == sent_high && sent_high > received_high && words_since_ack > ACK_TIMEOUT) begin
+                if (head != tail && send_ptr == sent_high && sent_high > received_high && words_since_ack > ack_timeout) begin
                     timeouts = timeouts + 1;
                     send_ptr = received_high;
                     words_since_ack = 0;
@@ -748,6 +754,9 @@ module host_partner #(
             end
             words_since_ctrl = words_since_ctrl + 1;
             words_since_ack = words_since_ack + 1;
+            if (!DEVICE_MODE && state == S_UP && head != tail && send_ptr == sent_high && sent_high > received_high &&
+                words_since_ack > longest_timer)
+                longest_timer = words_since_ack;
             drsp_idle_words = drsp_idle_words + 1;
             // The relink after a clock stop counts once the link has stayed up for 10 us
             if (state == S_UP && t_clock_return >= 0.0 && $realtime - t_link_up > 10000.0) begin

@@ -51,8 +51,24 @@ module tb_top;
         .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n)
     );
 
+    // +wire_ns=N delays both directions of the link by N ns, as a cable would
+    integer    wire_ns = 0;
+    wire       host_tx_clk, host_rx_clk;
+    wire [7:0] host_tx_data, host_rx_data;
+    reg        rx_clk_late = 1'b0, tx_clk_late = 1'b0;
+    reg  [7:0] rx_data_late = 8'h00, tx_data_late = 8'h00;
+    initial if ($value$plusargs("wire_ns=%d", wire_ns)) $display("[tb] link wire delay %0d ns each way", wire_ns);
+    always @(host_tx_clk)  if (wire_ns > 0) rx_clk_late  <= #(wire_ns) host_tx_clk;
+    always @(host_tx_data) if (wire_ns > 0) rx_data_late <= #(wire_ns) host_tx_data;
+    always @(tx_clk)       if (wire_ns > 0) tx_clk_late  <= #(wire_ns) tx_clk;
+    always @(tx_data)      if (wire_ns > 0) tx_data_late <= #(wire_ns) tx_data;
+    assign rx_clk       = wire_ns > 0 ? rx_clk_late : host_tx_clk;
+    assign rx_data      = wire_ns > 0 ? rx_data_late : host_tx_data;
+    assign host_rx_clk  = wire_ns > 0 ? tx_clk_late : tx_clk;
+    assign host_rx_data = wire_ns > 0 ? tx_data_late : tx_data;
+
     host_partner host (
-        .tx_clk(rx_clk), .tx_data(rx_data), .rx_clk(tx_clk), .rx_data(tx_data)
+        .tx_clk(host_tx_clk), .tx_data(host_tx_data), .rx_clk(host_rx_clk), .rx_data(host_rx_data)
     );
 
     sdram_model sdram (
@@ -1402,6 +1418,11 @@ module tb_top;
             if (case_name == "model_link_exchange_while_up")
                 check(host.retrains >= 1 && host.t_first_crc > 0.0 && host.t_link_up - host.t_first_crc < 1.0e6,
                       $sformatf("link up again %0.1f us after the first bad frame", (host.t_link_up - host.t_first_crc) / 1000.0));
+            // +ack_timeout=WORDS runs the host's resend timer at that length, which must not expire
+            if ($test$plusargs("ack_timeout"))
+                check(host.timeouts == 0,
+                      $sformatf("no host time-out with its timer at %0d words and a wire delay of %0d ns (longest run of the timer %0d words)",
+                                host.ack_timeout, wire_ns, host.longest_timer));
             if (case_name == "model_link_stale_exchange_answer")
                 check(host.retrains >= 2, $sformatf("both clock stops retrained the link (%0d retrains)", host.retrains));
         end
@@ -1584,6 +1605,7 @@ module tb_top;
 
             note($sformatf("link: %0d frames sent, %0d replays, %0d NAKs seen, %0d retrains, %0d time-outs, %0d bad frames received",
                            host.frames_sent, host.replays, host.naks_seen, host.retrains, host.timeouts, host.rx_bad_frames));
+            note($sformatf("link: host's resend timer ran at most %0d words of %0d", host.longest_timer, host.ack_timeout));
             note($sformatf("flash: %0d page programs, %0d page reads, %0d block erases, %0d zero-width strobe pulses ignored",
                            total_programs, total_reads, total_erases, total_glitches));
             note($sformatf("flash lines: %0d data, %0d parity and pad; %0d reads with injected errors",
