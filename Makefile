@@ -32,15 +32,19 @@ help:
 # each. Beside other runs the niced stages get little CPU, and CI_NICENESS=0
 # turns this off.
 #
-# The CI cases run with the 12 ms progress watch of planted bug M08's check,
-# so that they are also the clean run of that check, and M08 takes its clean
-# result from their record instead of building and running short_mixed again.
-CI_RECORD = $(BUILD)/ci_cases.record
+# A planted bug's check must pass on the clean tree. Where a CI stage runs
+# that same check on the same tree, the bug takes its clean result from the
+# stage's record instead of running the check again: M01 to M03 from the unit
+# runners, and M08 from the CI cases, which run with M08's 12 ms progress watch.
+RECORDS = $(BUILD)/records
+CI_RECORDS = --clean-record M01=$(RECORDS)/link --clean-record M02=$(RECORDS)/onfi \
+             --clean-record M03=$(RECORDS)/txnmap --clean-record M08=$(RECORDS)/ci_cases
 
 ci:
-	rm -f $(CI_RECORD)
+	rm -rf $(RECORDS)
 	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-stages CI_NICE="nice -n $(CI_NICENESS)" \
-	    SMOKE_RECORD="CLEAN_RECORD=$(CI_RECORD)" MUTANT_RECORDS="--clean-record M08=$(CI_RECORD)"
+	    UNIT_RECORD="UNIT_RECORDS=$(RECORDS)" SMOKE_RECORD="CLEAN_RECORD=$(RECORDS)/ci_cases" \
+	    MUTANT_RECORDS="$(CI_RECORDS)"
 	@echo "ci: all stages passed"
 
 ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
@@ -59,7 +63,7 @@ pytest:
 	cd model && python3 -m pytest -q tests
 
 unit:
-	$(CI_NICE) bash scripts/run_units.sh
+	$(UNIT_RECORD) $(CI_NICE) bash scripts/run_units.sh
 
 sim-smoke:
 	$(SMOKE_RECORD) PLUSARGS=+stall_ms=12 bash scripts/run_ci_cases.sh smoke short_mixed

@@ -17,6 +17,13 @@ for runner in "${runners[@]}"; do
     unit_of[$!]=$unit
 done
 
+# UNIT_RECORDS=DIR writes each unit's exit status and seconds to DIR/UNIT,
+# for the planted bugs whose check is that unit's runner on the same tree
+record() {
+    [ -z "${UNIT_RECORDS:-}" ] || echo "$2 $3" > "$UNIT_RECORDS/$1"
+}
+[ -z "${UNIT_RECORDS:-}" ] || mkdir -p "$UNIT_RECORDS"
+
 # report each as it ends
 passed=0; failed=0; failures=()
 while [ ${#unit_of[@]} -gt 0 ]; do
@@ -27,6 +34,7 @@ while [ ${#unit_of[@]} -gt 0 ]; do
     unit=${unit_of[$pid]}
     unset "unit_of[$pid]"
     seconds=$(( $(date +%s) - start_of[$unit] ))
+    record "$unit" "$status" "$seconds"
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "units: $unit passed in $seconds s"
@@ -40,6 +48,7 @@ done
 # a runner lost without an exit status counts as failed
 for unit in "${unit_of[@]}"; do
     failed=$((failed + 1)); failures+=("$unit")
+    record "$unit" 1 0
     echo "units: $unit FAILED, no exit status"
 done
 echo "units: ${passed} passed, ${failed} failed ${failures[*]:-}"
