@@ -817,12 +817,44 @@ module host_partner #(
         word_acc = 32'h0;
     end
 
+    // +wire_ns=N stands for N ns of wire each way. Every received byte is
+    // taken twice that later, which gives the device's frames the same round
+    // trip, so the host's own transmit side is left as it is.
+    localparam integer LATE_BYTES = 4096;
+    integer    wire_ns;
+    real       late_time [0:LATE_BYTES-1];
+    reg  [7:0] late_byte [0:LATE_BYTES-1];
+    integer    late_head, late_tail;
+    initial begin
+        late_head = 0;
+        late_tail = 0;
+        if (DEVICE_MODE || !$value$plusargs("wire_ns=%d", wire_ns))
+            wire_ns = 0;
+    end
+
     always @(rx_clk) begin
         if ($realtime > 0.0) begin
-            t_last_rx_edge = $realtime;
+            if (wire_ns == 0)
+                t_last_rx_edge = $realtime;
             #(NOMINAL_BIT / 2.0);
-            receive_byte(rx_data);
+            if (wire_ns == 0)
+                receive_byte(rx_data);
+            else if (late_tail - late_head < LATE_BYTES) begin
+                late_time[late_tail % LATE_BYTES] = $realtime + 2.0 * wire_ns;
+                late_byte[late_tail % LATE_BYTES] = rx_data;
+                late_tail = late_tail + 1;
+            end else
+                report("more bytes on the wire than the delay line holds");
         end
+    end
+
+    always begin : late_receiver
+        wait (late_tail != late_head);
+        if (late_time[late_head % LATE_BYTES] > $realtime)
+            #(late_time[late_head % LATE_BYTES] - $realtime);
+        t_last_rx_edge = $realtime - NOMINAL_BIT / 2.0;
+        receive_byte(late_byte[late_head % LATE_BYTES]);
+        late_head = late_head + 1;
     end
 
     function lane_bit(input integer lane, input integer age);

@@ -51,24 +51,12 @@ module tb_top;
         .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n)
     );
 
-    // +wire_ns=N delays both directions of the link by N ns, as a cable would
-    integer    wire_ns = 0;
-    wire       host_tx_clk, host_rx_clk;
-    wire [7:0] host_tx_data, host_rx_data;
-    reg        rx_clk_late = 1'b0, tx_clk_late = 1'b0;
-    reg  [7:0] rx_data_late = 8'h00, tx_data_late = 8'h00;
+    // +wire_ns=N: the host partner takes the device's frames as if N ns of wire lay each way
+    integer wire_ns = 0;
     initial if ($value$plusargs("wire_ns=%d", wire_ns)) $display("[tb] link wire delay %0d ns each way", wire_ns);
-    always @(host_tx_clk)  if (wire_ns > 0) rx_clk_late  <= #(wire_ns) host_tx_clk;
-    always @(host_tx_data) if (wire_ns > 0) rx_data_late <= #(wire_ns) host_tx_data;
-    always @(tx_clk)       if (wire_ns > 0) tx_clk_late  <= #(wire_ns) tx_clk;
-    always @(tx_data)      if (wire_ns > 0) tx_data_late <= #(wire_ns) tx_data;
-    assign rx_clk       = wire_ns > 0 ? rx_clk_late : host_tx_clk;
-    assign rx_data      = wire_ns > 0 ? rx_data_late : host_tx_data;
-    assign host_rx_clk  = wire_ns > 0 ? tx_clk_late : tx_clk;
-    assign host_rx_data = wire_ns > 0 ? tx_data_late : tx_data;
 
     host_partner host (
-        .tx_clk(host_tx_clk), .tx_data(host_tx_data), .rx_clk(host_rx_clk), .rx_data(host_rx_data)
+        .tx_clk(rx_clk), .tx_data(rx_data), .rx_clk(tx_clk), .rx_data(tx_data)
     );
 
     sdram_model sdram (
