@@ -31,8 +31,20 @@ help:
 # at nice CI_NICENESS, so that the top-level cases and synthesis keep a core
 # each. Beside other runs the niced stages get little CPU, and CI_NICENESS=0
 # turns this off.
+#
+# A planted bug's check must pass on the clean tree. Where a CI stage runs
+# that same check on the same tree, the bug takes its clean result from the
+# stage's record instead of running the check again: M01 to M03 from the unit
+# runners, and M08 from the CI cases, which run with M08's 12 ms progress watch.
+RECORDS = $(BUILD)/records
+CI_RECORDS = --clean-record M01=$(RECORDS)/link --clean-record M02=$(RECORDS)/onfi \
+             --clean-record M03=$(RECORDS)/txnmap --clean-record M08=$(RECORDS)/ci_cases
+
 ci:
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-stages CI_NICE="nice -n $(CI_NICENESS)"
+	rm -rf $(RECORDS)
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-stages CI_NICE="nice -n $(CI_NICENESS)" \
+	    UNIT_RECORD="UNIT_RECORDS=$(RECORDS)" SMOKE_RECORD="CLEAN_RECORD=$(RECORDS)/ci_cases" \
+	    MUTANT_RECORDS="$(CI_RECORDS)"
 	@echo "ci: all stages passed"
 
 ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
@@ -51,10 +63,10 @@ pytest:
 	cd model && python3 -m pytest -q tests
 
 unit:
-	$(CI_NICE) bash scripts/run_units.sh
+	$(UNIT_RECORD) $(CI_NICE) bash scripts/run_units.sh
 
 sim-smoke:
-	bash scripts/run_ci_cases.sh smoke short_mixed
+	$(SMOKE_RECORD) PLUSARGS=+stall_ms=12 bash scripts/run_ci_cases.sh smoke short_mixed
 
 sim-cases:
 	bash tb/run_cases.sh verilator $(CASES)
@@ -70,7 +82,7 @@ pack: synth
 mutants: mutants-source mutants-netlist
 
 mutants-source:
-	$(CI_NICE) python3 scripts/mutants.py run --group source
+	$(CI_NICE) python3 scripts/mutants.py run --group source $(MUTANT_RECORDS)
 
 mutants-netlist: synth
 	python3 scripts/mutants.py run --group netlist

@@ -2,6 +2,7 @@
 # Planted-bug check
 #
 # usage: scripts/mutants.py draw N [--seed S] [--population P]
+#        scripts/mutants.py again ID... --check CHECK
 #        scripts/mutants.py run [--group all|source|netlist] [--jobs N] [ID...]
 #
 # The table tests/cases/mutants.tsv lists every planted bug that has been drawn.
@@ -10,7 +11,8 @@
 # which must fail; the same check must pass on the unmodified tree. A row whose
 # check was seen to pass on its bug keeps its place with the status "missed",
 # and one whose bug changes nothing the design does with "equivalent"; run
-# lists both and runs neither.
+# lists both and runs neither. A missed bug can be planted again for another
+# check under a new row, so its missed row stays as it was.
 
 import argparse
 import os
@@ -121,6 +123,19 @@ def draw(count, seed, population):
     write_table(rows)
 
 
+def again(ids, check):
+    rows = read_table()
+    by_id = {row["id"]: row for row in rows}
+    unknown = [name for name in ids if name not in by_id]
+    if unknown:
+        sys.exit(f"mutants: no row {' '.join(unknown)} in {TABLE}")
+    for name in ids:
+        row = dict(by_id[name], id=f"M{len(rows) + 1:02d}", check=check, status="active")
+        rows.append(row)
+        print(f"mutants: {row['id']} plants the bug of {name} for '{check}'")
+    write_table(rows)
+
+
 def plant(row, tree):
     path = os.path.join(tree, row["file"])
     with open(path) as handle:
@@ -177,6 +192,35 @@ class Check:
         self.seconds = time.time() - self.began
 
 
+class Record(Check):
+    """The clean run of a check, made by another stage that writes a record
+    file of its exit status and seconds when it ends."""
+
+    def __init__(self, name, check, path):
+        super().__init__(name, check, None, path)
+
+    def start(self):
+        self.began = time.time()
+        self.process = True
+
+    def poll(self):
+        if self.running() and os.path.exists(self.log):
+            with open(self.log) as handle:
+                fields = handle.read().split()
+            if len(fields) < 2 or not all(field.isdigit() for field in fields[:2]):
+                self.status = 1
+                print(f"mutants: unreadable record {self.log}: {' '.join(fields) or 'empty'}")
+            else:
+                self.status = int(fields[0])
+            self.seconds = float(fields[1]) if self.status == 0 else time.time() - self.began
+        return self.status is not None
+
+    def stop(self, reason):
+        print(f"mutants: stopped waiting for {self.log} {reason}")
+        self.stopped = True
+        self.seconds = time.time() - self.began
+
+
 def copy_tree(dest):
     if os.path.exists(dest):
         shutil.rmtree(dest)
@@ -196,7 +240,7 @@ def uses_results(row):
     return "MUTANT_ROOT" in row["check"]
 
 
-def run(ids, group, jobs):
+def run(ids, group, jobs, records):
     table = read_table()
     for row in table:
         if row["status"] not in ("active", "missed", "equivalent"):
@@ -233,6 +277,16 @@ def run(ids, group, jobs):
         tree = os.path.join(work, f"clean-{group}-{index + 1}")
         log = os.path.join(work, "clean-" + re.sub(r"\W+", "_", check)[:60] + ".log")
         cleans[check] = Check(f"clean run of '{check}'", check, tree, log)
+
+    # a row named in a record takes the clean run of its check from that record
+    for name, path in records.items():
+        row = next((row for row in rows if row["id"] == name), None)
+        if row is None:
+            if name not in {row["id"] for row in table}:
+                sys.exit(f"mutants: no row {name} for the record {path}")
+            continue
+        cleans[row["check"]] = Record(f"clean run of '{row['check']}' from {path}", row["check"], path)
+        print(f"mutants: {name} takes the clean run of its check from {path}")
     planted = {row["id"]: Check(row["id"], row["check"], os.path.join(work, row["id"]),
                                 os.path.join(work, row["id"] + ".log")) for row in rows}
 
@@ -253,7 +307,8 @@ def run(ids, group, jobs):
         if not any(row["check"] == check for row in rows):
             del cleans[check]
     for clean in cleans.values():
-        copy_tree(clean.tree)
+        if clean.tree:
+            copy_tree(clean.tree)
     queue = list(cleans.values()) + list(planted.values())
 
     # stop every check when this script is stopped
@@ -287,7 +342,8 @@ def run(ids, group, jobs):
                 limits[check] = max(60.0, 3 * clean.seconds)
                 print(f"mutants: clean run of '{check}' passed in {clean.seconds:.0f} s, "
                       f"limit {limits[check]:.0f} s")
-                shutil.rmtree(clean.tree)
+                if clean.tree:
+                    shutil.rmtree(clean.tree)
 
         # planted bugs end, or stop at their limit
         for row in rows:
@@ -320,18 +376,27 @@ def main():
     draw_parser.add_argument("--seed", type=int, default=1)
     draw_parser.add_argument("--population", action="append", required=True,
                              help="FILE=CHECK, a file to draw from and the check that must catch its bugs")
+    again_parser = sub.add_parser("again", help="add rows that plant the bugs of earlier rows for another check")
+    again_parser.add_argument("ids", nargs="+")
+    again_parser.add_argument("--check", required=True)
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--group", choices=["all", "source", "netlist"], default="all",
                             help="only the bugs whose check does not read (source) or reads (netlist) "
                                  "results of the unmodified tree")
     run_parser.add_argument("--jobs", type=int, default=0, help="checks side by side, 0 for all at once")
+    run_parser.add_argument("--clean-record", action="append", default=[], metavar="ID=FILE",
+                            help="take the clean run of row ID's check from FILE, written as "
+                                 "'STATUS SECONDS' by a stage that runs that check on this tree")
     args = parser.parse_args()
     if args.command == "draw":
         population = [tuple(item.split("=", 1)) for item in args.population]
         draw(args.count, args.seed, population)
+    elif args.command == "again":
+        again(args.ids, args.check)
     else:
-        run(args.ids, args.group, args.jobs)
+        records = dict(item.split("=", 1) for item in args.clean_record)
+        run(args.ids, args.group, args.jobs, records)
 
 
 if __name__ == "__main__":

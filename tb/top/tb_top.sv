@@ -51,6 +51,10 @@ module tb_top;
         .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n)
     );
 
+    // +wire_ns=N: the host partner takes the device's frames as if N ns of wire lay each way
+    integer wire_ns = 0;
+    initial if ($value$plusargs("wire_ns=%d", wire_ns)) $display("[tb] link wire delay %0d ns each way", wire_ns);
+
     host_partner host (
         .tx_clk(rx_clk), .tx_data(rx_data), .rx_clk(tx_clk), .rx_data(tx_data)
     );
@@ -1640,6 +1644,11 @@ module tb_top;
             if (case_name == "model_link_exchange_while_up")
                 check(host.retrains >= 1 && host.t_first_crc > 0.0 && host.t_link_up - host.t_first_crc < 1.0e6,
                       $sformatf("link up again %0.1f us after the first bad frame", (host.t_link_up - host.t_first_crc) / 1000.0));
+            // +ack_timeout=WORDS runs the host's resend timer at that length, which must not expire
+            if ($test$plusargs("ack_timeout"))
+                check(host.timeouts == 0,
+                      $sformatf("no host time-out with its timer at %0d words and a wire delay of %0d ns (longest run of the timer %0d words)",
+                                host.ack_timeout, wire_ns, host.longest_timer));
             if (case_name == "model_link_stale_exchange_answer")
                 check(host.retrains >= 2, $sformatf("both clock stops retrained the link (%0d retrains)", host.retrains));
         end
@@ -1826,6 +1835,7 @@ module tb_top;
 
             note($sformatf("link: %0d frames sent, %0d replays, %0d NAKs seen, %0d retrains, %0d time-outs, %0d bad frames received",
                            host.frames_sent, host.replays, host.naks_seen, host.retrains, host.timeouts, host.rx_bad_frames));
+            note($sformatf("link: host's resend timer ran at most %0d words of %0d", host.longest_timer, host.ack_timeout));
             note($sformatf("flash: %0d page programs, %0d page reads, %0d block erases, %0d zero-width strobe pulses ignored",
                            total_programs, total_reads, total_erases, total_glitches));
             note($sformatf("flash lines: %0d data, %0d parity and pad; %0d reads with injected errors",
