@@ -120,12 +120,20 @@ fourstate:
 	BUILD=$(BUILD) bash scripts/fourstate.sh
 
 # crossings of the netlist against doc/clock_crossings.rst, delays from the routed seed
-cdc: synth
-	python3 scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --routed $(BUILD)/pnr/seed$(SEED) --out $(BUILD)/cdc.txt
+# The crossing check and the bitstream take the best seed routed from the
+# current netlist and constraints, or SEED when it is given on the command
+# line. They never start place and route, and fail when no such seed exists.
+PICK_SEEDS = $(if $(filter command line environment,$(origin SEED)),$(SEED),$(SEEDS))
+PICK_SEED  = python3 scripts/timing_summary.py --best $(BUILD)/synth/$(TOP).json $(BUILD)/pnr $(PICK_SEEDS)
 
-bitstream: pnr
-	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
-	@echo "bitstream: $(BUILD)/$(TOP).bit"
+cdc:
+	seed=$$($(PICK_SEED)) && echo "cdc: seed $$seed" && \
+	python3 scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --routed $(BUILD)/pnr/seed$$seed --out $(BUILD)/cdc.txt
+
+bitstream:
+	seed=$$($(PICK_SEED)) && echo "bitstream: seed $$seed" && \
+	ecppack --compress $(BUILD)/pnr/seed$$seed/$(TOP).config $(BUILD)/$(TOP).bit && \
+	echo "bitstream: $(BUILD)/$(TOP).bit from seed $$seed"
 
 # every full-size run, side by side, logs in $(BUILD)/release
 release:

@@ -21,6 +21,10 @@ if [ "$mode" = pack ]; then
     exit 0
 fi
 
+# clear the last result, then record the inputs that the bitstream and crossing check match against
+rm -f "$out"/{pocono_top.config,report.json,routed.json,routed.sdf,inputs.sha256}
+sha256sum "$json" constraints/pins.lpf constraints/clocks.lpf constraints/floorplan.py > "$out/inputs.sha256"
+
 # place with the static placer, route with timing-driven rip-up, write the configuration
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
