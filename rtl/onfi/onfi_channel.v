@@ -284,20 +284,29 @@ module onfi_channel #(
     // word is pushed next cycle: the beat stays valid until it is taken and
     // room for three words covers the FIFO.
     wire last_word_due  = (word_next == 2'd3) ? !wdata_ready_early : (word_next == 2'd2);
-    wire discard_stays  = owed_next > {13'd0, wdata_ready_early};
+    wire discard_stays  = (owed_next[13:1] != 13'd0) || (owed_next[0] && !wdata_ready_early);
 
-    // owed stays below 16384 - 512 with two more programs taken.
+    // The level and owed limits are written as logic, because a compare
+    // against a constant would each take a carry chain.
+    function room_for_three(input [4:0] level);
+        room_for_three = !level[4] && !(&level[3:1]);
+    endfunction
+
+    // owed stays below 16384 - 512 with two more programs taken
+    // (owed[13:9] below 29 with a program taken now, else below 30)
+    wire owed_near_limit = &owed[13:11];
+
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             cmd_ready_early   <= 1'b0;
             wdata_ready_early <= 1'b0;
             chan_ready_early  <= 1'b0;
         end else begin
-            cmd_ready_early   <= run_next && (cmdq_level <= 5'd13) && (rid_level <= 5'd13) && !discard_next &&
-                                 (owes_more ? (owed[13:9] < 5'd29) : (owed[13:9] < 5'd30));
+            cmd_ready_early   <= run_next && room_for_three(cmdq_level) && room_for_three(rid_level) && !discard_next &&
+                                 !(owed_near_limit && (owed[10] || (owes_more && owed[9])));
             wdata_ready_early <= !down_next &&
                                  (discard_next ? discard_stays :
-                                                 (mode == M_RUN) && !flash_down && (wdq_level <= 5'd13) && last_word_due);
+                                                 (mode == M_RUN) && !flash_down && room_for_three(wdq_level) && last_word_due);
             chan_ready_early  <= run_next;
         end
     end
@@ -382,7 +391,7 @@ module onfi_channel #(
                 dies_reset <= 1'b1;
 
             // count beats owed for accepted programs
-            owed <= owed + owed_step;
+            owed <= owed_next;
             if (wdq_push)
                 word_index <= {word_index[1] ^ word_index[0], ~word_index[0]};
             discard <= discard_next;
@@ -474,7 +483,12 @@ module onfi_channel #(
         if ((mode == M_READS) && !beat_valid)
             beat_data <= 128'd0;
         else if (rdq_pop)
-            beat_data[32*fill_index +: 32] <= rdq_word[31:0];
+            case (fill_index)
+                2'd0: beat_data[31:0]   <= rdq_word[31:0];
+                2'd1: beat_data[63:32]  <= rdq_word[31:0];
+                2'd2: beat_data[95:64]  <= rdq_word[31:0];
+                default: beat_data[127:96] <= rdq_word[31:0];
+            endcase
     end
 
 endmodule

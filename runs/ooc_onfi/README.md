@@ -193,3 +193,16 @@ Seed 3 (`bash scripts/pnr.sh route build/pnr/seed3 3` on the same netlist, 16 mi
 Lint failed on commits d1736a6 to 88050f1 (`SYNCASYNCNET` on `rst`, which both resets and holds registers of the pin layer) and passes from commit 9a3f22b, which waives that warning on the port.
 
 Not checked: the whole design's routed pin paths were not put through the margin check, and only seed 1 of the pin stage was run. The delay tap, the buffers, the board and the PLL jitter are assumed, and the IDDRX1F latency (Q1 on the rising edge after its falling-edge sample) is that of the project's model, not a vendor model or hardware. The fast corner is an assumed 0.65 of the placed delays, the delay taps included. The top-level testbench runs the dies without board delays, with the delay models at 25 ps a tap.
+
+## Channel core side without constant compares
+
+Release 1.0 (commit af2f2d7) gave 2,900 LUTs before packing and 3,046 packed TRELLIS_COMB, over the budget of 3,000. Of the packed count, 388 COMB sat in carry chains for 122 CCU2C, so each chain cost nextpnr about two more cells. The channel's core side built five of these chains for compares against constants or against a single bit: the three FIFO room checks (`cmdq_level`, `rid_level` and `wdq_level` at most 13), the owed-beat limit (`owed[13:9]` below 29 or 30) and `discard_stays` (`owed_next` above 0 or 1). It also added `owed + owed_step` a second time for the register although `owed_next` holds the same sum, and indexed `beat_data` by `32*fill_index`, which Yosys built as a multiplier into a shifter. The compares are now logic, the register takes `owed_next`, and the beat words are written by a case on `fill_index`.
+
+| Commit | LUTs before packing | Packed COMB | CCU2C | `flash_clk` Fmax | `core_clk` Fmax |
+|---|---|---|---|---|---|
+| af2f2d7 (release 1.0) | 2,900 | 3,046 | 122 | | |
+| this change | 2,726 | 2,848 | 103 | 85.31 MHz | 112.40 MHz |
+
+`make ooc-onfi` passed on the change (`ooc_onfi: 2726 LUTs within the budget of 3000`, `ooc_onfi: 2848 packed LUT sites within the budget of 3000`), with every pin-layer margin as in the run above (tWC and tRC still -0.10 ns). The 152 packed sites left cover the cut flag that the read beats and erase events will gain.
+
+The channel's function is unchanged. `yosys equiv_make` of the old and new `onfi_channel` (submodules as black boxes, `equiv_simple` and `equiv_induct`) proved all 857 equivalence points. The same check on a copy whose room check ignored `level[1]` stopped with an error and exit 1, so it does not pass a changed channel, although it stops on the black-box synchronizer rather than naming the point. `tb/unit/onfi/run.sh` passed 7 of 7 (channel corners 76 passed each, Icarus 38, codec 282 at one and two lanes).
