@@ -524,6 +524,14 @@ def trace_readout(case):
 
 def dr03_trace_share(case):
     wait_core_ready(case)
+
+    # The load above holds the third erase of each group after power-up until the map is
+    # cleared, and both groups then erase at once for about 2.2 ms. No die can program
+    # meanwhile, so stores stop when the buffer fills, and so does trace capture. The stream
+    # therefore starts after those erases.
+    case.comment("idle 3.6 ms until both groups have erased their third row after power-up")
+    case.idle(450_000)
+
     case.comment("capture of every class into a cleared ring that wraps, with readout on")
     case.control("TRACE_CLEAR")
     case.reg_write("TRACE_MASK", 0xFF)

@@ -272,7 +272,7 @@ The register and trace cases are written by ``model/gen_register_cases.py``, whi
    * - ``registers_counters``
      - COUNTERS_CLEAR 5 ms after the first load, once the erases that follow power-up are over, then two complete lines and a partial one closed by a flush, a sector with 5 bit errors and one with 17, three chunks of the first line again (a fill from flash), and every counter read against the model's counts. A link reset must raise LINK_RESETS by one, and a second COUNTERS_CLEAR must return every counter to zero.
    * - ``dr03_trace_share``
-     - capture of every event class into a cleared ring with readout on, while 6,144 full stores run at the link's rate, each followed by a load, alternately of the chunk stored 64 stores before (a buffer hit) and of a never-written chunk of a new line (a map read from the SDRAM). Capture and readout are then turned off and the ring cleared.
+     - an idle of 3.6 ms after the first load, in which both groups end the third erase after power-up, then capture of every event class into a cleared ring with readout on, while 6,144 full stores run at the link's rate, each followed by a load, alternately of the chunk stored 64 stores before (a buffer hit) and of a never-written chunk of a new line (a map read from the SDRAM). Capture and readout are then turned off and the ring cleared.
    * - ``trace_readout``
      - capture of every event class with readout from a cleared ring, stores (a third of them masked) and loads with a USB reset in the readout, then every store, load and response record, the capture-started, domain-reset, flush-started and flush-done records, no link or records-lost record, and TRACE_CLEAR
 
@@ -473,7 +473,7 @@ SDRAM share
 
 The SDRAM controller's grants are counted through hierarchical references into ``pocono_core`` (``sdram.push`` and ``sdram.grant_q``, sampled at the controller's clock edge), one 32-bit word per grant for the map, trace capture and trace readout. The SDRAM model counts the READ, WRITE and AUTO REFRESH commands at the pins, and the USB monitor counts the trace records that arrive. ``tb/run_cases.sh`` defines ``TB_SDRAM_GRANTS`` only for builds on the RTL, because the link-level stand-in and a netlist have no such hierarchy. Without it the share checks fail.
 
-In ``dr03_trace_share`` the window runs from the 512th to the 4,608th store acknowledgement. The testbench prints the bytes per second of each client, the refresh commands, the column commands against the granted words, the records read out at the USB monitor, and the share of cycles in which a capture word waited in the controller. The controller's shares are 409 and 102 of every 1,024 cycles, so at 100 MHz capture can take at most 160 MB/s and readout 40 MB/s.
+In ``dr03_trace_share`` the window runs from the 512th to the 4,608th store acknowledgement. The testbench prints the bytes per second of each client, the refresh commands, the column commands against the granted words, the records read out at the USB monitor, the share of cycles in which a capture word waited in the controller, and the longest wait between two store acknowledgements with the die erases that ended in the window. Capture saturates only while the stores run, so a stall of the stream shows in the last two figures. The controller's shares are 409 and 102 of every 1,024 cycles, so at 100 MHz capture can take at most 160 MB/s and readout 40 MB/s.
 
 Host link partner
 -----------------

@@ -1249,6 +1249,7 @@ module tb_top;
     integer share_records [0:1];
     integer share_cycles [0:1];
     integer share_waits [0:1];
+    integer share_erases [0:1];
     real    share_time [0:1];
 
     initial begin
@@ -1282,14 +1283,22 @@ module tb_top;
             share_records[side] = trace_records;
             share_cycles[side] = sdram_cycles;
             share_waits[side] = capture_waits;
+            share_erases[side] = group_erases[0] + group_erases[1];
         end
     endtask
+
+    // longest wait between two store acknowledgements in the window
+    real share_ack_last = -1.0, share_ack_gap = 0.0;
 
     always @(host.stores_acked) begin
         if (host.stores_acked == SHARE_FIRST)
             share_mark(0);
         if (host.stores_acked == SHARE_LAST)
             share_mark(1);
+        if (host.stores_acked > SHARE_FIRST && host.stores_acked <= SHARE_LAST &&
+            $realtime - share_ack_last > share_ack_gap)
+            share_ack_gap = $realtime - share_ack_last;
+        share_ack_last = $realtime;
     end
 
     function real share_rate(input integer bytes);
@@ -1324,6 +1333,8 @@ module tb_top;
                            columns, map_words + capture_words + readout_words));
             note($sformatf("trace readout at the USB monitor: %0d records, %0.1f MB/s; a capture word waited in %0.1f percent of the cycles",
                            records, usb_rate, cycles > 0 ? 100.0 * waits / cycles : 0.0));
+            note($sformatf("longest wait between two store acknowledgements in the window: %0.1f us, %0d die erases ended in it",
+                           share_ack_gap / 1000.0, share_erases[1] - share_erases[0]));
             check(span_us >= 500.0 && cycles > 0, $sformatf("SDRAM share window of %0.1f us, at least 500 us", span_us));
             check(capture_rate + readout_rate <= 200.0,
                   $sformatf("trace capture and readout together %0.1f MB/s, at most 200 MB/s", capture_rate + readout_rate));
