@@ -939,7 +939,7 @@ The budget columns are this specification's. The built columns are out-of-contex
      - 4096 map entries
    * - trace capture, USB bridge
      - 2,500
-     - 2,446 (``runs/ooc_regbus``)
+     - 2,643 (``runs/trace``)
      - 8
      - 8
      - trace FIFO 4, command table 2, readout FIFO 1, event counters 1
@@ -1043,6 +1043,6 @@ The built design departs from the rules above in these points. Each stays listed
    * - Something drains when a line can reach its die without another close, a line waits for its program status, or a row is being erased (Victim selector and eviction scheduler).
      - A Closed, Filling or Ready line counts only at its die's turn, and lines waiting only for their program status do not count.
    * - Every event counter and trace event has a source, and RECLAIM_LOW, INJECT and ERASED_ROWS act as the Host interface gives.
-     - A line closed for a rebuild or merged with a staged rebuilt line counts in CLOSE_FLUSH. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33`` are not captured, because trace capture has no LUTs left for them, and some fields of the link records and the outcome-unknown bit of ``0x16`` are zero. INJECT has no effect.
+     - A line closed for a rebuild or merged with a staged rebuilt line counts in CLOSE_FLUSH. Events ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33`` are not captured, because trace capture is over its LUT budget without them and the buffer's event port carries none of their fields, and some fields of the link records and the outcome-unknown bit of ``0x16`` are zero. INJECT has no effect.
    * - Each unit meets its LUT budget (Logic and memory).
-     - The register bus needs 598 LUTs where the transaction layer leaves 258, trace capture with the USB bridge 2,523 LUT sites of 2,500, the selector and scheduler with the buffer's loads and fills 11,846 of 5,000, and the stripe builder 32 block RAMs of 24.
+     - The register bus needs 598 LUTs where the transaction layer leaves 258, trace capture with the USB bridge 2,643 LUT sites of 2,500, the selector and scheduler with the buffer's loads and fills 11,846 of 5,000, and the stripe builder 32 block RAMs of 24.

@@ -43,6 +43,8 @@ module trace_ooc_top (
     input  [15:0]  stat_replays, ack_number, credit_limit,
     input          domain_event, input [2:0] domain_code, input flush_req, flush_busy,
     input  [7:0]   open_slots, input [10:0] buffer_events, input [2:0] sealed_count,
+    input  [7:0]   ack_slot, input ack_new, load_seen, load_complete, row_event,
+    input  [1:0]   row_code, input row_group, input [9:0] row_block, row_value,
     output         tw_valid, input tw_ready, output [22:0] tw_addr, output [31:0] tw_data,
     output         tr_valid, input tr_ready, output [22:0] tr_addr, input tr_rsp_valid,
     input  [31:0]  tr_rsp_data,
@@ -75,6 +77,9 @@ module trace_ooc_top (
         .domain_event(domain_event), .domain_code(domain_code), .flush_req(flush_req),
         .flush_busy(flush_busy), .open_slots(open_slots),
         .buffer_events(buffer_events), .sealed_count(sealed_count),
+        .ack_slot(ack_slot), .ack_new(ack_new), .load_seen(load_seen), .load_complete(load_complete),
+        .row_event(row_event), .row_code(row_code), .row_group(row_group), .row_block(row_block),
+        .row_value(row_value),
         .sd_clk(sd_clk), .sd_ready(sd_ready),
         .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
         .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),
@@ -115,6 +120,8 @@ module trace_sdram_top (
     input  [15:0]  stat_replays, ack_number, credit_limit,
     input          domain_event, input [2:0] domain_code, input flush_req, flush_busy,
     input  [7:0]   open_slots, input [10:0] buffer_events, input [2:0] sealed_count,
+    input  [7:0]   ack_slot, input ack_new, load_seen, load_complete, row_event,
+    input  [1:0]   row_code, input row_group, input [9:0] row_block, row_value,
     input  [7:0]   d_in, output [7:0] d_out, output d_oe, input rxf_n, txe_n,
     output         rd_n, wr_n, oe_n, siwu_n,
     output         reg_valid, reg_write, output [15:0] reg_addr, output [31:0] reg_wdata,
@@ -151,6 +158,9 @@ module trace_sdram_top (
         .domain_event(domain_event), .domain_code(domain_code), .flush_req(flush_req),
         .flush_busy(flush_busy), .open_slots(open_slots),
         .buffer_events(buffer_events), .sealed_count(sealed_count),
+        .ack_slot(ack_slot), .ack_new(ack_new), .load_seen(load_seen), .load_complete(load_complete),
+        .row_event(row_event), .row_code(row_code), .row_group(row_group), .row_block(row_block),
+        .row_value(row_value),
         .tw_valid(tw_valid), .tw_ready(tw_ready), .tw_addr(tw_addr), .tw_data(tw_data),
         .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_addr(tr_addr), .tr_rsp_valid(tr_rsp_valid),
         .tr_rsp_data(tr_rsp_data),
@@ -188,6 +198,13 @@ yosys -q -l trace_yosys.log -p "read_verilog -I$ROOT/rtl/include trace_ooc_top.v
 
 echo "== yosys: trace capture with the USB bridge and the SDRAM controller, for timing"
 yosys -q -l trace_sdram_yosys.log -p "read_verilog -I$ROOT/rtl/include trace_sdram_top.v trace_ooc_top.v $ROOT/rtl/core/trace_capture.v $ROOT/rtl/usb/usb_fifo.v $ROOT/rtl/map/sdram_ctrl.v $LIB $CELLS; synth_ecp5 -nowidelut -top trace_sdram_top -json trace_sdram.json"
+
+# Fail on an input that a wrapper leaves unconnected, because yosys then
+# trims the logic behind it and the count comes out low
+for log in reg_yosys.log usb_yosys.log trace_yosys.log trace_sdram_yosys.log; do
+    undriven=$(grep -c "is used but has no driver" "$log" || true)
+    [ "$undriven" = 0 ] || fail "$log: $undriven wire bits used without a driver"
+done
 
 # LUT equivalents: a carry cell holds two LUTs, a 16x4 distributed RAM six
 # (four in its two RAM slices and two for the write port)

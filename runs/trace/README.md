@@ -43,3 +43,57 @@ Two planted faults were added to `tb/unit/regbus/run.sh --break` and run alone (
 ## Not run
 
 The reclaim records were checked only in the unit testbench, because no passing top-level case reclaims. The row record of a failed erase and the dropping of a row record were not exercised. Trace capture's LUT count after the change was not measured (`scripts/ooc_regbus.sh` was not run), and it was already 23 LUT sites over its budget. The final runs of the case are in runs/tb_cases.
+
+# Trace share under a saturated capture
+
+`dr03_trace_share` failed on release 1.0 (commit af2f2d7) with capture at 62.3 MB/s. The same run on this branch's tree, whose RTL is that of the release (`TB_BUILD=build/base tb/run_cases.sh verilator dr03_trace_share`, Verilator 5.046), shows that the stream itself stopped. Stores ran at the link's rate from 5.5 ms, then none was acknowledged from 6,415 to about 8,000 us:
+
+```
+[tb] 6414.9 us line 7177: 7168 requests, 7153 acknowledged, 3551 responses checked
+[tb] 8256.1 us line 8201: 8192 requests, 8157 acknowledged, 4063 responses checked
+[tb] 8120.7 us group 0 erased block 2 on its 8 dies from 5940.3 to 8120.7 us, 2180.3 us
+[tb] 8494.8 us group 1 erased block 2 on its 8 dies from 6314.4 to 8494.8 us, 2180.3 us
+[tb] 8790.0 us SDRAM window 5655.5 to 8378.5 us (store acknowledgements 512 to 4608), 272294 sdram_clk cycles
+[tb] 8790.0 us CHECK FAILED: trace capture saturated: a capture word waited in 105070 of 272294 cycles
+```
+
+The load that waits for the cleared map holds the third erase of each group after power-up until about 5.5 ms, as in `trace_buffer_events`. Both groups then erase block 2 together, all 16 dies are busy for 1.8 ms, the buffer fills and stores stop. Capture has no events to record meanwhile, so the window of 4,096 store acknowledgements stretched from 968 to 2,723 us, and capture averaged 62.3 MB/s. The trace unit, its record FIFO and the controller's grant to the trace writer were not the cause. The passing run of commit a2afbbe (runs/tb_cases) had a window of 968.1 us from the same start, so its stream did not stop. Why the erases moved into the stream since then was not traced.
+
+The case now idles 3.6 ms after that load, so the stream starts once both groups have erased, and the target and checks are as before. The testbench also prints the longest wait between two store acknowledgements in the window and the die erases that ended in it. The erase overlap itself is a property of the row manager after a pin reset and is not changed here.
+
+| | Stimulus of af2f2d7 | Stream after the erases (commit f5a7f5b) |
+|---|---|---|
+| window (acknowledgements 512 to 4,608) | 2,722.9 us | 968.2 us |
+| trace capture | 62.3 MB/s | 159.6 MB/s |
+| trace readout | 39.8 MB/s | 39.8 MB/s |
+| capture and readout together | 102.2 MB/s | 199.4 MB/s, at most 200 |
+| map | 3.1 MB/s | 8.7 MB/s |
+| a capture word waiting | 38.6 percent of cycles | 100.0 percent |
+| result | FAIL, 19 passed, 1 failed | PASS, 20 passed, 0 failed |
+
+```
+[tb] 10595.3 us SDRAM window 9255.5 to 10223.7 us (store acknowledgements 512 to 4608), 96816 sdram_clk cycles
+[tb] 10595.3 us SDRAM words: map 2115 (8.7 MB/s), trace capture 38640 (159.6 MB/s), trace readout 9625 (39.8 MB/s)
+[tb] 10595.3 us trace readout at the USB monitor: 2411 records, 39.8 MB/s; a capture word waited in 100.0 percent of the cycles
+[tb] 10595.3 us longest wait between two store acknowledgements in the window: 1.0 us, 0 die erases ended in it
+dr03_trace_share: PASS (20 passed, 0 failed, 10595.3 us simulated in 473 s, 22.4 us/s)
+```
+
+Not shown by this case: the map's share while it is contended, because the buffer evicts nothing in the window and loads of never-written chunks need one map read each (8.7 MB/s).
+
+# Out-of-context count of the trace unit
+
+`scripts/ooc_regbus.sh` joined trace capture to the USB bridge in a wrapper that left the buffer's record inputs (`ack_slot`, `ack_new`, `load_seen`, `load_complete` and the row record) unconnected. Yosys warned of 35 wire bits used without a driver and trimmed the logic behind them, the load queue among it, so the release figure of 2,489 LUT sites left out the buffer records. The wrapper now connects every input, and the script fails on any such warning. That check was run on the logs of both runs below and failed on the first (`FAIL: trace_yosys.log: 35 wire bits used without a driver`, the same for the joined block) and passed on the second.
+
+`PNR=1 scripts/ooc_regbus.sh` (Yosys 0.69+post, nextpnr-ecp5, default seed), trace capture of af2f2d7 in both columns:
+
+| Trace capture and USB bridge | Wrapper of af2f2d7 | Every input connected |
+|---|---|---|
+| LUT4, CCU2C, DPR16X4 | 1,921, 181, 16 | 2,003, 181, 28 |
+| LUT equivalents (yosys) | 2,379 | 2,533 |
+| LUT sites (nextpnr), budget 2,500 | 2,489 | 2,643 |
+| flip-flops, block RAMs | 2,743, 8 | 2,890, 8 |
+| `core_clk`, `sdram_clk`, `usb_clk` Fmax | 110.9, 143.7, 117.6 MHz | 113.9, 140.9, 110.4 MHz |
+| joined to the SDRAM controller | | 109.7, 139.7, 106.8 MHz |
+
+The unit is 143 LUT sites over its budget with its records in place. No buffer, stripe or fault record (codes `0x10` to `0x13`, `0x20` to `0x23`, `0x30` to `0x33`) was added, because each needs a hold, a multiplexer input and fields that the buffer's event port does not carry, and the unit has no margin left for them. The outcome-unknown bit of `0x16` and the zero fields of the link records need sources outside trace capture (a status bit from the channel, the link's expected and received numbers), so they stay open as well.
