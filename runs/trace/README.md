@@ -59,7 +59,11 @@ The reclaim records were checked only in the unit testbench, because no passing 
 
 The load that waits for the cleared map holds the third erase of each group after power-up until about 5.5 ms, as in `trace_buffer_events`. Both groups then erase block 2 together, all 16 dies are busy for 1.8 ms, the buffer fills and stores stop. Capture has no events to record meanwhile, so the window of 4,096 store acknowledgements stretched from 968 to 2,723 us, and capture averaged 62.3 MB/s. The trace unit, its record FIFO and the controller's grant to the trace writer were not the cause. The passing run of commit a2afbbe (runs/tb_cases) had a window of 968.1 us from the same start, so its stream did not stop. Why the erases moved into the stream since then was not traced.
 
-The case now idles 3.6 ms after that load, so the stream starts once both groups have erased, and the target and checks are as before. The testbench also prints the longest wait between two store acknowledgements in the window and the die erases that ended in it. The erase overlap itself is a property of the row manager after a pin reset and is not changed here.
+The case now idles 3.6 ms after that load, so the stream starts once both groups have erased, and the target and checks are as before. The testbench also prints the longest wait between two store acknowledgements in the window and the die erases that ended in it. Run on the stimulus of af2f2d7 with the new testbench, it gives:
+
+```
+[tb] 8790.0 us longest wait between two store acknowledgements in the window: 1525.0 us, 11 die erases ended in it
+``` The erase overlap itself is a property of the row manager after a pin reset and is not changed here.
 
 | | Stimulus of af2f2d7 | Stream after the erases (commit f5a7f5b) |
 |---|---|---|
