@@ -70,6 +70,7 @@ class Slot:
         self.last_write = 0
         self.copy_for = None
         self.valid_count = 0
+        self.lost = False
 
     def folded(self):
         return np.where(self.valid, self.data, 0).astype(np.uint8)
@@ -138,11 +139,12 @@ class Group:
 
 
 class PendingLine:
-    def __init__(self, kind, lla, content=None, copy_for=None):
+    def __init__(self, kind, lla, content=None, copy_for=None, lost=False):
         self.kind = kind
         self.lla = lla
         self.content = content
         self.copy_for = copy_for
+        self.lost = lost
 
 
 class Op:
@@ -378,10 +380,11 @@ class Device:
     # flash reads
     def _read_chunk(self, lla, offset):
         entry = self.forward.get(lla, 0)
+        if lla in self.lost:
+            self.stats["loads_lost"] += 1
+            return 1, np.zeros(CHUNK_BYTES, np.uint8)
         if not entry & MAP_VALID:
             return 0, np.zeros(CHUNK_BYTES, np.uint8)
-        if lla in self.lost:
-            return 1, np.zeros(CHUNK_BYTES, np.uint8)
         sector, within = divmod(offset, SECTOR_BYTES)
         data = self._read_sector(entry, sector, reads=2)
         if data is None:
@@ -602,6 +605,7 @@ class Device:
             newer.copy_for = item.copy_for
         if item.content is not None:
             self._merge_under(newer, item.content)
+            newer.lost = newer.lost or item.lost
             self.stats["rebuilds_merged"] += 1
         else:
             self._close(newer, "copy")
@@ -637,10 +641,13 @@ class Device:
     def _start_fill(self, slot):
         missing = ~slot.valid
         if not missing.any():
+            # a line stored whole is not lost
+            slot.lost = False
             self._ready(slot)
             return
         entry = self.forward.get(slot.lla, 0)
-        if not entry & MAP_VALID:
+        slot.lost = slot.lla in self.lost
+        if not entry & MAP_VALID or slot.lost:
             slot.data[missing] = 0
             slot.valid[:] = True
             slot.valid_count = LINE_BYTES
@@ -747,6 +754,7 @@ class Device:
                 break
             self.pending_lines.popleft()
             slot.copy_for = item.copy_for
+            slot.lost = item.lost
             slot.member.stripe.open_count -= 1
             slot.member.state = "closed"
             slot.state = CLOSED
@@ -986,6 +994,7 @@ class Device:
             data = self._read_sector(entry, sector)
             if data is None:
                 self.lost.add(slot.lla)
+                slot.lost = True
                 self.stats["fill_lost"] += 1
                 continue
             source[sector * SECTOR_BYTES:(sector + 1) * SECTOR_BYTES] = data
@@ -1030,13 +1039,18 @@ class Device:
         # map the line and free its slot
         if member.kind == "data":
             lla = member.lla
+            slot = member.slot
             old = self.forward.get(lla, 0)
             if old & MAP_VALID:
                 self.row_count[entry_location(old).row] -= 1
-            self.forward[lla] = map_entry(location)
-            self.row_count[location.row] += 1
+            # a lost line keeps its loss in a lost entry (degraded, not valid)
+            if slot.lost:
+                self.forward[lla] = MAP_DEGRADED
+            else:
+                self.forward[lla] = map_entry(location)
+                self.row_count[location.row] += 1
+                self.lost.discard(lla)
             self.reverse[location.physical] = REVERSE_HOST | lla
-            slot = member.slot
             # a failed parity line's stripe is released once no live line is mapped in it
             if slot.copy_for is not None:
                 self._copy_passed(slot.copy_for)
@@ -1093,18 +1107,26 @@ class Device:
         if current:
             self.forward[lla] = entry | MAP_DEGRADED
         content = self._rebuild(member.location)
+        newer = self.open_slot.get(lla)
         if content is None:
+            # A lost line is staged with no content, or its Open version takes
+            # the loss, so either fill writes zeros and programs a lost entry.
             self.lost.add(lla)
             self.stats["lines_lost"] += 1
             if self.older.get(lla) is member:
                 del self.older[lla]
+            if newer is not None and not self.breaks & {"version_order", "stage_rebuild"}:
+                newer.lost = True
+                return
+            item = PendingLine("rebuild", lla, None, lost=True)
+            self.pending_lines.append(item)
+            self.older[lla] = item
             return
 
         # merge the rebuilt line under an Open version of the LLA. Staging it as a
         # separate older version would put it in a newer stripe than the Open version,
         # where it waits on its die for that stripe's parity, which waits for the
         # Open version, which waits for the rebuilt line.
-        newer = self.open_slot.get(lla)
         if newer is not None and not self.breaks & {"version_order", "stage_rebuild"}:
             self._merge_under(newer, content)
             if self.older.get(lla) is member:

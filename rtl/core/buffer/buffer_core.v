@@ -188,6 +188,8 @@ module buffer_core #(
     wire [3:0]    erased_now;
     wire [ACCS-1:0] stripe_sealed;
     wire [31:0]   swr_old;
+    wire          lost_dec, drain_start, drain_busy;
+    wire [10:0]   lost_row;
     wire [16:0]   rb_loc;
     wire          rb_held, rb_freeze, rbx_start, rbx_par, rbx_busy, rbo_valid, rbo_ready;
     wire          rb_clear, rb_cleared, line_lost;
@@ -301,6 +303,7 @@ module buffer_core #(
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
         .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
         .swr_old(swr_old), .loads_busy(loads_busy), .load_hold(load_hold), .erase_count(erase_count),
+        .lost_dec(lost_dec), .lost_row(lost_row), .drain_start(drain_start), .drain_busy(drain_busy),
         .reclaim_low(reclaim_low), .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready),
         .rc_req_op(rc_req_op), .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .reclaim_start(reclaim_start), .reclaim_done(reclaim_done), .reclaim_copy(reclaim_copy),
@@ -362,7 +365,8 @@ module buffer_core #(
         .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_line(rw_line), .rw_parity(rw_parity),
         .swr_valid(swr_valid), .swr_index(swr_index), .swr_old(swr_old), .loads_busy(loads_busy),
-        .load_hold(load_hold),
+        .load_hold(load_hold), .lost_dec(lost_dec), .lost_row(lost_row),
+        .drain_start(drain_start), .drain_busy(drain_busy),
         .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready), .rc_req_op(rc_req_op),
         .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),

@@ -87,8 +87,12 @@ module buffer_reads #(
     output reg                     swr_valid,
     output reg [4:0]               swr_index,
     output reg [31:0]              swr_old,
+    output reg                     lost_dec,
+    output reg [10:0]              lost_row,
     output reg                     loads_busy,
     input                          load_hold,
+    input                          drain_start,
+    output                         drain_busy,
 
     // reverse-word and entry reads of reclaim, last on the map port
     input                          rc_req_valid,
@@ -672,6 +676,20 @@ module buffer_reads #(
     reg [19:0] rev_line;
     reg [18:0] rev_lla;
 
+    // A slot whose fill found its line lost programs zeros where bytes are
+    // missing. Its swap is followed by a write of the lost entry (valid clear,
+    // degraded set), whose answer takes the new line out of its row count.
+    reg  [SLOTS-1:0] slot_lost;
+    reg              lost_pend;
+    reg  [18:0]      lost_lla;
+    reg              swap_lost;
+    always @(*) begin
+        swap_lost = 1'b0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            if (slot_lost[i] && slot_state[3*i +: 3] == `SLOT_PROGRAMMING && slot_lla[19*i +: 19] == sw_lla)
+                swap_lost = 1'b1;
+    end
+
     reg          fmap_sel;
     reg [FW-1:0] fmap_ctx;
     always @(*) begin
@@ -685,14 +703,16 @@ module buffer_reads #(
     end
 
     wire map_free  = !map_req_valid || map_req_ready;
-    wire map_load  = map_free && !mo_full && !rev_pend && !lmq_empty && !load_hold;
-    wire map_rev   = map_free && rev_pend;
-    wire map_swap  = map_free && !mo_full && !rev_pend && lmq_empty && sw_valid;
-    wire map_rw    = map_free && !rev_pend && lmq_empty && !sw_valid && rw_valid;
-    wire map_fill  = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && !rw_valid && fmap_sel;
+    wire map_lost  = map_free && !mo_full && lost_pend;
+    wire map_hold  = rev_pend || lost_pend;
+    wire map_load  = map_free && !mo_full && !map_hold && !lmq_empty && !load_hold;
+    wire map_rev   = map_free && rev_pend && !lost_pend;
+    wire map_swap  = map_free && !mo_full && !map_hold && lmq_empty && sw_valid;
+    wire map_rw    = map_free && !map_hold && lmq_empty && !sw_valid && rw_valid;
+    wire map_fill  = map_free && !mo_full && !map_hold && lmq_empty && !sw_valid && !rw_valid && fmap_sel;
     assign sw_ready = map_swap;
     assign rw_ready = map_rw;
-    wire map_rc    = map_free && !mo_full && !rev_pend && lmq_empty && !sw_valid && !rw_valid && !fmap_sel &&
+    wire map_rc    = map_free && !mo_full && !map_hold && lmq_empty && !sw_valid && !rw_valid && !fmap_sel &&
                      rc_req_valid;
     assign rc_req_ready = map_rc;
 
@@ -716,12 +736,46 @@ module buffer_reads #(
         end
     end
 
+    // Loads that may hold a map entry of a failed parity stripe drain before
+    // the stripe is released. Each load that waits for a map read is counted
+    // in the generation current at its request, and a drain flips the
+    // generation and waits for the old one to answer, so new loads never hold
+    // it. A drain asked while one runs flips again when the first ends.
+    reg  [31:0] load_gen;
+    reg  [5:0]  gen_count0, gen_count1;
+    reg         gen_now, drain_more;
+    wire        gen_in   = lm_valid;
+    wire        gen_out  = frd_valid && frd_last;
+    wire        gen_old  = load_gen[frd_tag];
+    wire [5:0]  old_count = gen_now ? gen_count0 : gen_count1;
+    wire        gen_flip = (drain_start || drain_more) && old_count == 6'd0;
+    assign drain_busy = drain_more || old_count != 6'd0;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            load_gen   <= 32'd0;
+            gen_count0 <= 6'd0;
+            gen_count1 <= 6'd0;
+            gen_now    <= 1'b0;
+            drain_more <= 1'b0;
+        end else begin
+            if (gen_in)
+                load_gen[lm_tag] <= gen_now;
+            gen_count0 <= gen_count0 + {5'd0, gen_in && !gen_now} - {5'd0, gen_out && !gen_old};
+            gen_count1 <= gen_count1 + {5'd0, gen_in && gen_now} - {5'd0, gen_out && gen_old};
+            if (gen_flip)
+                gen_now <= !gen_now;
+            drain_more <= (drain_start || drain_more) && !gen_flip;
+        end
+    end
+
     always @(*) begin
         lmq_pop = map_load;
-        mo_push = map_load || map_swap || map_fill || map_rc;
-        // reclaim answers carry the degrade kind, which no one else reads
-        mo_data = map_load ? {1'b0, M_LOAD, lmq_head[23:19]}
-                : map_swap ? {1'b0, sw_degrade ? M_DEGRADE : M_SWAP, sw_index}
+        mo_push = map_load || map_swap || map_fill || map_rc || map_lost;
+        // reclaim answers carry the degrade kind, which no one else reads, and
+        // the answer of a lost-entry write is the degrade kind with index 1
+        mo_data = map_lost ? {1'b0, M_DEGRADE, 5'd1}
+                : map_load ? {1'b0, M_LOAD, lmq_head[23:19]}
+                : map_swap ? {1'b0, sw_degrade ? M_DEGRADE : M_SWAP, sw_degrade ? 5'd0 : sw_index}
                 : map_fill ? {1'b0, M_FILL, {5-FW{1'b0}}, fmap_ctx}
                            : {1'b1, M_DEGRADE, 5'd0};
     end
@@ -974,6 +1028,11 @@ module buffer_reads #(
             rev_pend     <= 1'b0;
             rev_line     <= 20'd0;
             rev_lla      <= 19'd0;
+            lost_pend    <= 1'b0;
+            lost_lla     <= 19'd0;
+            lost_dec     <= 1'b0;
+            lost_row     <= 11'd0;
+            slot_lost    <= {SLOTS{1'b0}};
             swr_valid    <= 1'b0;
             swr_index    <= 5'd0;
             swr_old      <= 32'd0;
@@ -1041,8 +1100,11 @@ module buffer_reads #(
                     else if (fc_entry[32*ri + 31])
                         fc_state[3*ri +: 3] <= !fc_entry[32*ri + 30] ? F_ISSUE :
                                                need_ctx == ri[FW-1:0] ? F_FREE : F_SCAN;
-                    else
+                    else begin
                         fc_state[3*ri +: 3] <= F_ZERO;
+                        if (fc_entry[32*ri + 30])
+                            slot_lost[fc_slot[SW*ri +: SW]] <= 1'b1;
+                    end
                 end
                 if (fc_state[3*ri +: 3] == F_ISSUE &&
                     (fc_issued[8*ri +: 8] & fc_missing[8*ri +: 8]) == fc_missing[8*ri +: 8])
@@ -1112,6 +1174,8 @@ module buffer_reads #(
             // slots with a context, and finished fills; a slot keeps its mark
             // until it has left Filling, so one fill never gets two contexts
             for (ri = 0; ri < SLOTS; ri = ri + 1) begin
+                if (slot_state[3*ri +: 3] == `SLOT_FREE)
+                    slot_lost[ri] <= 1'b0;
                 if (slot_state[3*ri +: 3] != `SLOT_FILLING)
                     assigned[ri] <= 1'b0;
                 if (fill_go && new_slot == ri[SW-1:0])
@@ -1193,7 +1257,7 @@ module buffer_reads #(
                         lc_state[3*ri +: 3] <= ent_rdata[`PC_MAP_DEGRADED] ? L_REBUILD : L_ISSUE;
                     else begin
                         lc_state[3*ri +: 3]  <= L_OUT;
-                        lc_status[2*ri +: 2] <= 2'd0;
+                        lc_status[2*ri +: 2] <= ent_rdata[`PC_MAP_DEGRADED] ? 2'd2 : 2'd0;
                         lc_data_done[ri]     <= 1'b0;
                     end
                 end
@@ -1342,6 +1406,10 @@ module buffer_reads #(
                             rb_restart <= 1'b1;
                             rb_clear   <= 1'b1;
                             rb_state   <= R_CLEAR;
+                        end else if (rb_bad && !rb_load) begin
+                            rb_restart <= 1'b0;
+                            rb_clear   <= 1'b1;
+                            rb_state   <= R_CLEAR;
                         end else begin
                             rb_state    <= R_DELIVER;
                             rbx_start   <= 1'b1;
@@ -1389,10 +1457,14 @@ module buffer_reads #(
                             lc_status[2*ri +: 2] <= rb_bad ? 2'd2 : 2'd0;
                         end
                 end else begin
+                    // a line that cannot be rebuilt is lost: its sectors are zero filled
                     line_lost <= rb_bad;
+                    if (rb_bad)
+                        slot_lost[rb_target] <= 1'b1;
                     for (ri = 0; ri < FILLS; ri = ri + 1)
                         if (new_ctx == ri[FW-1:0]) begin
-                            fc_state[3*ri +: 3]    <= F_WAIT;
+                            fc_state[3*ri +: 3]    <= rb_bad ? F_ZERO : F_WAIT;
+                            fc_zero_beat[9*ri +: 9] <= 9'd0;
                             fc_slot[SW*ri +: SW]   <= rb_target;
                             fc_missing[8*ri +: 8]  <= rb_mask;
                             fc_issued[8*ri +: 8]   <= rb_mask;
@@ -1444,7 +1516,13 @@ module buffer_reads #(
             // map requests
             if (map_req_valid && map_req_ready)
                 map_req_valid <= 1'b0;
-            if (map_load) begin
+            if (map_lost) begin
+                map_req_valid <= 1'b1;
+                map_req_op    <= `PC_MOP_SWAP;
+                map_req_key   <= {1'b0, lost_lla};
+                map_req_data  <= {1'b0, 1'b1, 30'd0};
+                lost_pend     <= 1'b0;
+            end else if (map_load) begin
                 map_req_valid <= 1'b1;
                 map_req_op    <= `PC_MOP_READ;
                 map_req_key   <= {1'b0, lmq_head[18:0]};
@@ -1463,6 +1541,8 @@ module buffer_reads #(
                 rev_pend      <= !sw_degrade;
                 rev_line      <= sw_line;
                 rev_lla       <= sw_lla;
+                lost_pend     <= swap_lost && !sw_degrade;
+                lost_lla      <= sw_lla;
             end else if (map_rw) begin
                 map_req_valid <= 1'b1;
                 map_req_op    <= `PC_MOP_RWRITE;
@@ -1483,6 +1563,10 @@ module buffer_reads #(
             // reclaim answers
             rcr_valid <= map_rsp_valid && mo_head[7];
             rcr_data  <= map_rsp_data;
+
+            // the answer of a lost-entry write names the row the line leaves
+            lost_dec <= map_rsp_valid && !mo_head[7] && rsp_kind == M_DEGRADE && rsp_index[0] && map_rsp_data[31];
+            lost_row <= map_rsp_data[29:19];
 
             // swap answers
             if (map_rsp_valid && rsp_kind == M_SWAP) begin

@@ -48,6 +48,10 @@ module buffer_sched #(
     input      [31:0]           swr_old,
     input                       loads_busy,
     output                      load_hold,
+    input                       lost_dec,
+    input      [10:0]           lost_row,
+    output                      drain_start,
+    input                       drain_busy,
     output                      erase_count,
     output                      row_erased,
     output                      row_retired,
@@ -950,7 +954,7 @@ module buffer_sched #(
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1)
             st_done[j] = st_active[j] && !st_building[j] && st_par_passed[j] &&
-                         &st_issued[8*j +: 8] && !frozen[j] && (!st_par_failed[j] || st_copied[j]);
+                         &st_issued[8*j +: 8] && !frozen[j] && (!st_par_failed[j] || (st_copied[j] && !drain_busy));
     end
 
     // stripes with a data line whose map swap is not yet answered
@@ -1507,7 +1511,7 @@ module buffer_sched #(
     buffer_rows #(.BLOCKS(BLOCKS), .PAGES(PAGES), .ACCS(ACCS)) rows (
         .clk(clk), .rst(rst), .pin_rst(pin_rst), .loads_busy(loads_busy), .load_hold(load_hold),
         .inc_valid(issue && issue_data), .inc_row({issue_die[3], issue_block}),
-        .dec_valid(swr_valid && swr_old[31]), .dec_row(swr_old[29:19]),
+        .dec_valid((swr_valid && swr_old[31]) || lost_dec), .dec_row(lost_dec ? lost_row : swr_old[29:19]),
         .st_active(st_active), .st_group(st_group), .st_block(st_block),
         .full_valid(row_full), .full_row(row_full_at),
         .er_todo(er_todo), .er_block(er_block),
@@ -1543,6 +1547,7 @@ module buffer_sched #(
     assign rc_req_op    = wk_state == W_FWD ? `PC_MOP_READ : `PC_MOP_RREAD;
     assign rc_req_key   = wk_state == W_FWD ? {1'b0, wk_lla} : wk_line;
     assign rc_walk_end  = rc_walk_end_q;
+    assign drain_start  = copy_end;
 
     // A reclaim walk finds live lines a few map reads apart, often further apart
     // than the idle interval. The stripes' idle clocks stop while it reads, or
