@@ -103,7 +103,7 @@ module tb_buffer_core;
     reg  [128*CH-1:0] rdata;
     reg  [6*CH-1:0]   rdata_id;
     reg  [CH-1:0]     rdata_last = 0;
-    wire [CH-1:0]     rdata_bad = 0;
+    reg  [CH-1:0]     rdata_bad = 0;
     reg  [CH-1:0]     evt_valid = 0;
     wire [CH-1:0]     evt_ready;
     reg  [CH-1:0]     evt_kind;
@@ -166,6 +166,23 @@ module tb_buffer_core;
     integer     prog_failures = 0;
     integer     parity_failures = 0;
     reg         fail_parity = 1'b0;
+
+    // a failed parity stripe with a load held on one of its members
+    reg         hold_arm = 1'b0;
+    reg         hold_seen = 1'b0;
+    reg  [19:0] hold_stripe;
+    reg  [19:0] hold_key = 20'hFFFFF;
+    reg  [18:0] hold_lla = 19'h7FFFF;
+    reg         held = 1'b0, held_q = 1'b0;
+    integer     hold_until = 0;
+    integer     held_reads = 0;
+    integer     copy_ends = 0;
+    always @(posedge clk)
+        if (dut.sched.copy_end) begin
+            copy_ends = copy_ends + 1;
+            if (hold_key != 20'hFFFFF && hold_until == 0)
+                hold_until = cycle + 20000;
+        end
 
     // ------------------------------------------------------------------
     // host memory model and request queue
@@ -337,7 +354,13 @@ module tb_buffer_core;
         if (fr_valid && fr_ready) begin
             fr_head = fr_head + 1;
         end
-        if (fr_head != fr_tail && !(fr_valid && !fr_ready)) begin
+        // the flash read of a held load waits until after the walk's end
+        held = fr_head != fr_tail && exp_chunk[fr_q[fr_head % 64]][25:7] == hold_lla &&
+               !(hold_until != 0 && cycle >= hold_until);
+        if (held && !held_q)
+            held_reads = held_reads + 1;
+        held_q = held;
+        if (fr_head != fr_tail && !held && !(fr_valid && !fr_ready)) begin
             fr_valid <= 1'b1;
             fr_tag   <= fr_q[fr_head % 64];
             fr_chunk <= exp_chunk[fr_q[fr_head % 64]];
@@ -593,6 +616,13 @@ module tb_buffer_core;
                         ch_fail_next[d] = 1'b1;
                         fail_row[{ch_key[c][19], ch_key[c][15:0]}] = 1'b1;
                     end
+                    if (hold_arm && pool_parity[ch_pool[c]] && !fail_row[{ch_key[c][19], ch_key[c][15:0]}]) begin
+                        ch_fail_next[d] = 1'b1;
+                        fail_row[{ch_key[c][19], ch_key[c][15:0]}] = 1'b1;
+                        hold_arm    = 1'b0;
+                        hold_seen   = 1'b1;
+                        hold_stripe = ch_key[c];
+                    end
                     pool_failed[ch_pool[c]] = ch_fail_next[d];
                     if (ch_fail_next[d]) prog_failures = prog_failures + 1;
                     if (ch_fail_next[d] && pool_parity[ch_pool[c]]) parity_failures = parity_failures + 1;
@@ -617,6 +647,7 @@ module tb_buffer_core;
                             (unreadable(ch_pool[c], ch_sector[c]) ? {4{32'hDEAD_BEEF}} : 128'd0);
                         rdata_id[6*c +: 6] <= ch_id[c];
                         rdata_last[c] <= ch_beat[c] == 63;
+                        rdata_bad[c] <= unreadable(ch_pool[c], ch_sector[c]);
                     end
                     rdata_valid[c] <= rd_on;
                 end
@@ -723,6 +754,8 @@ module tb_buffer_core;
                      dut.reads.f2_acc, dut.reads.acc_busy);
             $display("  stage valid %0d busy %0d, walk %0d, t2 valid %0d stage %0d", dut.sched.stage_valid,
                      dut.front.stage_busy, dut.front.walk_state, dut.front.t2_valid, dut.front.t2_stage);
+            $display("  parity failed %b copied %b, %0d walk ends, held key %h until %0d, %0d held reads",
+                     dut.sched.st_par_failed, dut.sched.st_copied, copy_ends, hold_key, hold_until, held_reads);
         end
     endtask
 
@@ -816,6 +849,7 @@ module tb_buffer_core;
                          stall_us);
                 $display("tb: %0d stores acknowledged of %0d, %0d loads answered of %0d", acks, stores_sent,
                          loads_done, loads_sent);
+                dump_state;
                 $display("%0d passed, %0d failed", passed, failed + 1);
                 $fatal(1, "buffer made no progress");
             end
@@ -1035,6 +1069,50 @@ module tb_buffer_core;
             end
         end
         wait_loads;
+
+        // A load reads the map entry of a member of a stripe whose parity line
+        // failed, and its reads of an uncorrectable sector are held until after
+        // the stripe's walk has found no live line. Its rebuild must still find
+        // the stripe held and use the accumulator, not the failed parity page.
+        $display("tb: load held across a failed parity stripe's walk");
+        hold_arm = 1'b1;
+        for (n = 0; n < 7; n = n + 1)
+            for (m = 0; m < 128; m = m + 1)
+                push_store({n[18:0] + 19'd200, m[6:0]}, {64{1'b1}}, pattern({n[18:0] + 19'd200, m[6:0]}, 700));
+        wait_acks;
+        @(posedge clk) flush_req <= 1'b1;
+        @(posedge clk) flush_req <= 1'b0;
+        t0 = cycle;
+        while (!hold_seen && cycle - t0 < 400000) @(posedge clk);
+        check(hold_seen, "a parity line of the held stripe failed");
+        sw_pool = -1;
+        while (hold_seen && sw_pool < 0 && cycle - t0 < 400000) begin
+            @(posedge clk);
+            for (k = 0; k < pool_used; k = k + 1)
+                if (sw_pool < 0 && !pool_parity[k] && !pool_pad[k] && pool_key[k][19] == hold_stripe[19] &&
+                    pool_key[k][15:0] == hold_stripe[15:0] &&
+                    {fwd[pool_lla[k]][29], fwd[pool_lla[k]][12:10], fwd[pool_lla[k]][28:19],
+                     fwd[pool_lla[k]][18:13]} == pool_key[k] && fwd[pool_lla[k]][31])
+                    sw_pool = k;
+        end
+        check(sw_pool >= 0, "a data member of the held stripe is mapped");
+        if (sw_pool >= 0) begin
+            // load after the member's slot is freed, so the load reads flash
+            repeat (200) @(posedge clk);
+            pool_bad[sw_pool] = 8'b0000_1000;
+            hold_key = pool_key[sw_pool];
+            hold_lla = pool_lla[sw_pool];
+            for (m = 0; m < 4; m = m + 1)
+                push_load({pool_lla[sw_pool][18:0], 3'd3, m[3:0]});
+            wait_loads;
+            check(held_reads > 0 && hold_until != 0, "flash reads of loads held past the walk's end");
+            $display("tb: %0d flash reads of loads held, walk ended at cycle %0d, held until %0d", held_reads,
+                     hold_until - 20000, hold_until);
+            hold_key = 20'hFFFFF;
+            hold_lla = 19'h7FFFF;
+        end
+        flush_and_wait;
+        read_back(200, 7);
         check(prog_failures > 0, "program failures were injected");
         check(parity_failures > 0, "parity program failures were injected");
 
