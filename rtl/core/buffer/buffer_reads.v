@@ -1446,7 +1446,9 @@ module buffer_reads #(
                 rb_client           <= {{3-FW{1'b0}}, new_ctx};
                 rb_need[rb_target]  <= 1'b0;
             end
+            // a rebuild that fails twice loses its line, for a load as for a fill
             if (rb_hand) begin
+                line_lost <= rb_bad;
                 if (rb_load) begin
                     for (ri = 0; ri < LOADS; ri = ri + 1)
                         if (rb_client[LW-1:0] == ri[LW-1:0]) begin
@@ -1458,7 +1460,6 @@ module buffer_reads #(
                         end
                 end else begin
                     // a line that cannot be rebuilt is lost: its sectors are zero filled
-                    line_lost <= rb_bad;
                     if (rb_bad)
                         slot_lost[rb_target] <= 1'b1;
                     for (ri = 0; ri < FILLS; ri = ri + 1)
