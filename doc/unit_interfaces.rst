@@ -58,7 +58,7 @@ Map entry
    * - 31
      - valid
    * - 30
-     - degraded
+     - degraded (with valid clear: the line is lost, and loads of it return status 2)
    * - 29
      - group
    * - 28:19
@@ -815,7 +815,7 @@ Buffer events to trace capture
      - the rebuild engine hands a rebuilt line or sector to its fill or load
    * - 4
      - LOST_LINES
-     - a rebuild for a fill ends with an uncorrectable member
+     - a rebuild for a fill or a load fails twice on an uncorrectable member, so its line is lost
    * - 5
      - RECLAIM_COPIES
      - ``reclaim_copy``, one live line of a reclaimed row sent to the tag stage as a copy

@@ -387,7 +387,7 @@ A data line whose kind 1 event has fail set keeps its pending-program entry, so 
 
 Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order.
 
-A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. The start of each such walk is counted in ``COPY_FORWARDS``.
+A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. The start of each such walk is counted in ``COPY_FORWARDS``.
 
 Rebuilds
 ''''''''
@@ -414,7 +414,7 @@ One rebuild engine serves the fills whose map entry is degraded or whose sector 
    * - clear
      - the scratch is zeroed (at least 512 cycles)
 
-A rebuild whose flash read was uncorrectable is done once more. If that fails too, the data is delivered as it is, a load gets status 2 and ``status_counts`` bit 31 is set. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for.
+A rebuild whose flash read was uncorrectable is done once more. If that fails too, two members of the stripe are bad and the line is lost. The engine pulses ``line_lost`` (LOST_LINES, and ``status_counts`` bit 31, which sets LINES_LOST). A load then gets status 2 with zero data. A fill is not delivered the scratch. Its context zero-fills the missing bytes of the rebuilt sectors instead, and the slot is marked lost. When the lost slot's line is swapped, a second map write follows it at once, ahead of every other map request, and writes the lost entry (valid clear, degraded set). Its answer takes the new line out of its row count. A load that reads a lost entry is answered with status 2 and zero data without a flash read, and a fill that reads one zero-fills its missing bytes and marks its slot lost again, so a line stays lost until it is stored whole. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for.
 
 Reads
 '''''
@@ -423,7 +423,7 @@ A fill engine takes a Filling slot, scans its 512 byte-valid entries for sectors
 
 Read beats from the channels and from the rebuild engine's output register wait in a two-entry queue. The beat to take is picked a cycle ahead and the pick is registered, so ``rdata_ready`` is decoded from flip-flops and the entry enables are flip-flops. A beat is picked only while an entry is sure to be free without counting the beat that leaves in that cycle, so the queue takes at most two beats in three cycles. Load beats leave the head of the queue as they arrive. The fill merge stage takes a beat (from the queue, a zero beat, or a rebuild source beat) only while it is empty. It requests the beat's valid bits in the cycle it takes the beat, receives them three cycles later, and requests the write of the missing bytes in that cycle unless the front or a full fold register holds it back. The stage therefore merges at most one beat every four cycles.
 
-A load's flash read takes its entry from the tag table, reads the one sector that holds the chunk, keeps the chunk's four beats, and answers on ``frd`` with status 0 or 1 (corrected). An uncorrectable sector is read once more and then rebuilt, and a degraded entry is rebuilt at once. Status 2 is left for a rebuild that fails. An LLA that was never written is answered with zeros and status 0.
+A load's flash read takes its entry from the tag table, reads the one sector that holds the chunk, keeps the chunk's four beats, and answers on ``frd`` with status 0 or 1 (corrected). An uncorrectable sector is read once more and then rebuilt, and a degraded entry is rebuilt at once. Status 2 is left for a rebuild that fails and for a lost entry. An LLA that was never written is answered with zeros and status 0.
 
 A fill never merges a sector that could not be corrected. The channel decodes the whole sector before it sends the first beat, so it marks every beat of such a sector with ``rdata_bad``, and the fill drops those beats unmerged. Once all its reads have ended, the fill gives its context back and waits for the rebuild engine with the bad sectors, as a fill of a degraded entry does. The read is not repeated, because the reference model rebuilds a fill's sector after one uncorrectable read.
 
@@ -466,6 +466,8 @@ The row manager ``buffer_rows`` keeps one 12-bit entry per row of both groups in
      - minus one in the old entry's row
    * - degraded swap
      - none
+   * - lost-entry write answered with a valid old entry
+     - minus one in the old entry's row (the lost line's own row)
 
 A line counts in its new row from its issue rather than from its swap, so a row never looks empty while a line bound for it is still in transfer or waiting for its kind 0 event. The changes wait in two 16-entry queues. Decrements go first, then increments.
 
@@ -617,7 +619,7 @@ The core-reset checks were seen to fail in the short run on two planted faults. 
 Not built
 ---------
 
-* Lines lost to two failures of one stripe are not recorded, so their loads get the rebuilt data (wrong) with status 0 unless a flash read of the rebuild is uncorrectable.
+* A lost line's slot holds zeros where bytes were missing from the end of its fill until its swap, and a load of those bytes in that time gets the zeros with status 0.
 * An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
 * A reverse-map word of a parity or pad line that finds its queue of 32 full is dropped. Reclaim does not need these words (see Reclaim).
 * No trace events are produced for lines, stripes and rebuilds. Their counters have sources (the Unit interfaces, section Buffer events to trace capture).

@@ -45,7 +45,7 @@ The device model works at event level, not cycle level. Time is kept in nanoseco
 
 After every store and event the selector runs until nothing changes, in the order of the specification: complete Open lines, parity lines, closes for space and for the idle interval, the flush interval and flush requests. Lines take slots by the allocation rule of the section Page reservation and the next-page rule, stripes reserve their row position on all eight dies, and each die programs its reserved pages strictly in order. The die raises an error on any program below its last page in a block. Rows follow the row states of the specification, with an erase when fewer than two Erased rows are ahead and a reclaim when Erased and Empty rows number fewer than four. A die's erase waits until no stripe of its group still has a line for that die. Loads are answered at once, so the model has no counterpart of the load hold that lets the RTL decide an erase.
 
-Every store folds new XOR old into its stripe's accumulator, and every fill folds the filled bytes. A failed program or an uncorrectable sector is rebuilt from the accumulator while it is held, and from flash parity afterwards, with members still in slots taken from their slots and pads taken as zero. A rebuild of a sector that meets an uncorrectable member is done once more, and a load whose rebuild fails both times returns status 1 with the bytes held in the buffer and zero elsewhere. Bit errors injected into a die pass through the real BCH encoder and decoder of the ``bch`` module. A flash reset issues unfinished transfers again and treats programs of unknown outcome as failed. A pin reset starts the model again from erased dies with an empty map.
+Every store folds new XOR old into its stripe's accumulator, and every fill folds the filled bytes. A failed program or an uncorrectable sector is rebuilt from the accumulator while it is held, and from flash parity afterwards, with members still in slots taken from their slots and pads taken as zero. A rebuild of a sector that meets an uncorrectable member is done once more, and a load whose rebuild fails both times returns status 1 with the bytes held in the buffer and zero elsewhere. A failed program or a fill whose rebuild fails loses its line: the line is programmed with zeros in its missing bytes and mapped as lost, and its loads return status 1 until the LLA is stored whole. Bit errors injected into a die pass through the real BCH encoder and decoder of the ``bch`` module. A flash reset issues unfinished transfers again and treats programs of unknown outcome as failed. A pin reset starts the model again from erased dies with an empty map.
 
 The model does not cover the close barrier within a cycle, the map cache and SDRAM, the trace unit, the 32-entry load table, response replay or credits (the ``link`` module covers the last two at frame level).
 

@@ -176,6 +176,15 @@ module tb_buffer_core;
     reg         held = 1'b0, held_q = 1'b0;
     integer     hold_until = 0;
     integer     held_reads = 0;
+
+    // load rebuilds that freeze a stripe still held
+    integer     freezes = 0, probe_pads, probe_programs, probe_freezes, probe_pass, probe_n;
+    reg         freeze_q = 1'b0;
+    always @(posedge clk) begin
+        if (dut.reads.rb_state == 3'd2 && dut.reads.rb_load && !freeze_q)
+            freezes = freezes + 1;
+        freeze_q <= dut.reads.rb_state == 3'd2 && dut.reads.rb_load;
+    end
     integer     copy_ends = 0;
     always @(posedge clk)
         if (dut.sched.copy_end) begin
@@ -910,6 +919,44 @@ module tb_buffer_core;
         while (dut.sched.grp_ok != 2'b11 && cycle - t0 < 200000) @(posedge clk);
         check(dut.sched.grp_ok == 2'b11, "both groups get an erased row after erases were cut");
         $display("tb: %0d erase commands before the reset, %0d after", erases_before, erases - erases_before);
+
+        // +rebuild_probe streams full lines twice with a load of the newest line
+        // on flash every seventh line, the second time from an uncorrectable
+        // sector, so that the loads are rebuilt, and stops
+        if ($test$plusargs("rebuild_probe")) begin
+            for (probe_pass = 0; probe_pass < 2; probe_pass = probe_pass + 1) begin
+                t0 = cycle;
+                probe_pads = pads;
+                probe_programs = programs;
+                probe_freezes = freezes;
+                for (n = 0; n < 70; n = n + 1) begin
+                    for (m = 0; m < 128; m = m + 1)
+                        push_store({n[18:0] + 19'd110 + 19'd70 * probe_pass[18:0], m[6:0]}, {64{1'b1}},
+                                   pattern({n[18:0] + 19'd110 + 19'd70 * probe_pass[18:0], m[6:0]}, 800 + probe_pass));
+                    // the newest line on flash loses a sector, and a load of it is rebuilt
+                    if (n % 7 == 6) begin
+                        sw_pool = -1;
+                        for (probe_n = 0; probe_n < pool_used; probe_n = probe_n + 1)
+                            if (!pool_parity[probe_n] && !pool_pad[probe_n] && pool_lla[probe_n] >= 110 + 70 * probe_pass &&
+                                pool_lla[probe_n] < 180 + 70 * probe_pass && fwd[pool_lla[probe_n]][31] && stripe_sound(probe_n))
+                                sw_pool = probe_n;
+                        if (sw_pool >= 0) begin
+                            if (probe_pass == 1)
+                                pool_bad[sw_pool] = 8'b0000_0100;
+                            push_load({pool_lla[sw_pool][18:0], 3'd2, 4'd9});
+                        end
+                    end
+                end
+                wait_acks;
+                wait_loads;
+                flush_and_wait;
+                $display("tb: rebuild probe %0d: 70 lines in %0d cycles, %0d programs, %0d pads, %0d load rebuilds that froze a stripe",
+                         probe_pass, cycle - t0, programs - probe_programs, pads - probe_pads, freezes - probe_freezes);
+            end
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0) $fatal(1, "buffer testbench failed");
+            $finish;
+        end
 
         // +failures runs only the failure phases
         if (!$test$plusargs("failures")) begin
