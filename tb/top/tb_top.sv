@@ -130,12 +130,17 @@ module tb_top;
                     page_programmed[(d*BLOCKS + die.array_block[0])*PAGES + die.array_page[0]] = 1'b1;
 
             // Note the erase a flash reset finds in the array, and count the erases of
-            // its block from then on: the die's own end and the erase issued again
+            // its block from then on: the die's own end and the erase issued again.
+            // A die that erases the same block again after its own end runs the
+            // erase issued again, which this reset cuts in turn.
             initial cut_block[d] = -1;
             always @(flash_resets)
                 if (flash_resets != 0 && die.array_erase && !die.ardy) begin
-                    if (cut_block[d] >= 0 && cut_block_erases[d] < 2)
+                    if (cut_block[d] >= 0 && cut_block_erases[d] < 2 &&
+                        !(cut_block_erases[d] == 1 && die.array_block[0] == cut_block[d]))
                         cut_erases_missed = cut_erases_missed + 1;
+                    if (cut_block[d] >= 0 && cut_block_erases[d] == 1 && die.array_block[0] == cut_block[d])
+                        note($sformatf("flash reset with die %0d erasing block %0d again", d, cut_block[d]));
                     cut_block[d] = die.array_block[0];
                     cut_block_erases[d] = 0;
                     cut_erases_seen = cut_erases_seen + 1;
