@@ -92,7 +92,13 @@ Core reset by register
 
 The ``buffer_idle`` input is low while an erase is in flight. ``pocono_core`` watches the channel ports for this: an erase is in flight on a die from the cycle it enters the channel's command register until its kind 1 event is taken. A core reset would cut such an erase and lose its event, so the sequence resets the core only with none in flight. The buffer's row state (row table, erase slots, row pointers and write sequence number) is reset only by a pin reset and needs no saving.
 
-The waits from Quiet to Erase share one time-out of 1,048,575 cycles (19.1 ms), counted from the first cycle of Quiet. A drain of a full buffer takes a few milliseconds, even with an erase of 2 ms and a rebuild in it, so the time-out fires only when something is stuck. It ends the sequence without a reset: the sequencer returns to idle, the credit hold and the map cache's ``flush_req`` are released, and STATUS bit CORE_RESET_TIMEOUT is set until the next CORE_RESET write or core reset. The register state is kept, and the host can then reset the device by its pin.
+The waits from Quiet to Erase share one time-out of 1,048,575 cycles (19.1 ms). It counts cycles without progress and starts again at each of these:
+
+* a step of the sequence from one state to the next,
+* a store acknowledged or a load answered,
+* an event taken by the buffer from a channel (a sector read, a program transfer or a program or erase ended, cut ones included).
+
+A drain can take much longer than the time-out and still move. With 102 credits out as rewrites of lines on flash, 86 stores need a fill, and two fill contexts take about 88 ms for them when every sector has bit errors. Each fill reads a sector at least every 234 us (the worst-case decode), so the time-out fires only when nothing moves for 19.1 ms. It ends the sequence without a reset: the sequencer returns to idle, the credit hold and the map cache's ``flush_req`` are released, and STATUS bit CORE_RESET_TIMEOUT is set until the next CORE_RESET write or core reset. The register state is kept, and the host can write CORE_RESET again. A pin reset clears the map, so it is the last resort.
 
 The core reset clears the stripe numbers of the groups and of the dies together (see Victim selector and eviction scheduler, section Reset). A simulation-only check in ``buffer_sched`` stops the simulation with an error if a core reset that is not a pin reset finds a die whose number differs from its group's.
 
@@ -455,7 +461,7 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 10
      - a USB reset while the chip takes no bytes in the middle of a packet: exactly the 41 records once each afterwards. USB_RESET by register: the answer first, the reset 16 cycles long after it, registers kept.
    * - 11
-     - a core reset whose drain never ends (a testbench build with a time-out of 6,000 cycles): the sequence ends after the time-out without a reset, credits and the map cache released, CORE_RESET_TIMEOUT set, registers kept. Then a core reset by register: credits held, no flush while a load is outstanding, flush after its response, map write-back after the buffer drained, core reset after the write-back, 16 cycles, registers back to their reset values with CORE_RESET_TIMEOUT clear, the ring and its records kept
+     - a core reset whose drain never ends (a testbench build with a time-out of 6,000 cycles): no time-out while a flash event comes every 4,000 cycles for 20,000 cycles, then the sequence ends after the time-out without a reset, credits and the map cache released, CORE_RESET_TIMEOUT set, registers kept. Then a core reset by register: credits held, no flush while a load is outstanding, flush after its response, map write-back after the buffer drained, core reset after the write-back, 16 cycles, registers back to their reset values with CORE_RESET_TIMEOUT clear, the ring and its records kept
    * - 12
      - a read in the first cycle after the reset of a second register bus, answered in the second cycle, a pin reset clearing the ring, no SDRAM model or USB protocol error
 

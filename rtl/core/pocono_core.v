@@ -399,7 +399,7 @@ module pocono_core #(
         .credit_limit(stat_credit_limit), .response_next(stat_rsp_next), .response_oldest(stat_rsp_oldest),
         .status_counts(status_counts), .erased_rows(erased_rows), .store_taken(req_take && !req_op),
         .load_taken(req_take && req_op), .store_ack(store_ack), .rsp_taken(rsp_take),
-        .ingress_valid(ing_valid),
+        .ingress_valid(ing_valid), .flash_event(|(evt_valid & evt_ready)),
         .flush_req(flush_req), .map_flush_req(map_flush_req), .map_flush_done(map_flush_done),
         .credit_hold(credit_hold), .link_reset_req(link_reset_req), .domain_reset_req(domain_reset_req),
         .idle_interval(idle_interval), .flush_interval(flush_interval), .reclaim_low(reclaim_low),

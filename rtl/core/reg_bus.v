@@ -49,6 +49,7 @@ module reg_bus #(
     input             store_ack,
     input             rsp_taken,
     input             ingress_valid,
+    input             flash_event,
 
     // controls
     output reg        flush_req,
@@ -350,9 +351,11 @@ module reg_bus #(
 
     reg  [8:0] seq_timer;
     reg  [19:0] seq_wait;
+    reg  [2:0] seq_last;
     reg        core_go;
     wire       drained = !flush_busy && buffer_idle;
     wire       quiet   = !ingress_valid && stores_open == 6'd0 && loads_open == 6'd0;
+    wire       progress = flash_event || store_ack || rsp_taken || seq_last != seq_state;
 
     assign core_reset_busy = (seq_state != R_IDLE);
     assign credit_hold     = (seq_state != R_IDLE && seq_state != R_DELAY);
@@ -362,6 +365,7 @@ module reg_bus #(
             seq_state     <= R_IDLE;
             seq_timer     <= 9'd0;
             seq_wait      <= 20'd0;
+            seq_last      <= R_IDLE;
             reset_timeout <= 1'b0;
             core_go       <= 1'b0;
             flush_req     <= 1'b0;
@@ -370,8 +374,11 @@ module reg_bus #(
             flush_req <= control_pulse && control_bits[C_FLUSH];
             core_go   <= 1'b0;
 
-            // time the waits from the quiet wait to the reset
-            if (seq_state == R_IDLE || seq_state == R_DELAY)
+            // Time the waits from the quiet wait to the reset, again from each
+            // step of progress, because a drain of fills from flash with bit
+            // errors can take several times the time-out and still move.
+            seq_last <= seq_state;
+            if (seq_state == R_IDLE || seq_state == R_DELAY || progress)
                 seq_wait <= 20'd0;
             else
                 seq_wait <= seq_wait + 20'd1;
@@ -429,8 +436,8 @@ module reg_bus #(
                     core_go <= 1'b1;
             endcase
 
-            // A drain that does not end in time ends the sequence without a
-            // reset, so credits return and the host can decide on a pin reset.
+            // A sequence without progress for the time-out ends without a reset,
+            // so credits return and the host can write CORE_RESET again.
             if (seq_state != R_IDLE && seq_state != R_DELAY && seq_state != R_GO &&
                 seq_wait == RESET_WAIT[19:0]) begin
                 seq_state     <= R_IDLE;

@@ -102,6 +102,10 @@ case "${1:-}" in
         count break_tb seal_count rtl/core/trace_capture.v "6'd0, sealed_count_q," "8'd0, |sealed_count_q,"
         # a reset sequence that ends at its time-out without setting CORE_RESET_TIMEOUT
         count break_tb timeout_flag rtl/core/reg_bus.v "reset_timeout <= 1'b1;" "reset_timeout <= 1'b0;"
+        # a reset sequence whose time-out ignores flash events as progress
+        count break_tb event_progress rtl/core/reg_bus.v \
+            "wire       progress = flash_event || store_ack || rsp_taken || seq_last != seq_state;" \
+            "wire       progress = store_ack || rsp_taken || seq_last != seq_state;"
         # a load record that never says the buffer completed it
         count break_tb load_complete rtl/core/trace_capture.v "load_complete_late <= load_complete_q;" \
             "load_complete_late <= 1'b0;"

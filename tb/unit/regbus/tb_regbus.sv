@@ -92,6 +92,7 @@ module tb_regbus;
     reg         map_flush_done = 1'b0;
     integer     flush_timer = 0, map_timer = 0, flush_pulses = 0, link_pulses = 0;
     integer     flush_busy_extra = 0;
+    reg         flash_event = 1'b0;
     wire        flush_busy  = (flush_timer != 0) || (flush_busy_extra != 0);
     wire        buffer_idle = !flush_busy;
 
@@ -171,7 +172,7 @@ module tb_regbus;
         .ack_number(ack_number), .credit_limit(credit_limit), .response_next(rsp_next),
         .response_oldest(rsp_oldest), .status_counts(status_counts), .erased_rows(erased_rows),
         .store_taken(req_take && !req_op), .load_taken(req_take && req_op), .store_ack(store_ack),
-        .rsp_taken(rsp_take), .ingress_valid(ingress_valid),
+        .rsp_taken(rsp_take), .ingress_valid(ingress_valid), .flash_event(flash_event),
         .flush_req(flush_req), .map_flush_req(map_flush_req), .map_flush_done(map_flush_done),
         .credit_hold(credit_hold), .link_reset_req(link_reset_req), .domain_reset_req(domain_reset_req),
         .idle_interval(idle_interval), .flush_interval(flush_interval),
@@ -237,7 +238,7 @@ module tb_regbus;
         .flash_ready(1'b0), .sdram_ready(1'b0), .link_training(1'b0),
         .ack_number(16'd0), .credit_limit(16'd0), .response_next(16'd0), .response_oldest(16'd0),
         .status_counts(32'd0), .erased_rows(4'd0), .store_taken(1'b0), .load_taken(1'b0), .store_ack(1'b0),
-        .rsp_taken(1'b0), .ingress_valid(1'b0),
+        .rsp_taken(1'b0), .ingress_valid(1'b0), .flash_event(1'b0),
         .flush_req(), .map_flush_req(), .map_flush_done(1'b0), .credit_hold(), .link_reset_req(),
         .domain_reset_req(), .idle_interval(), .flush_interval(), .timestamp(), .trace_ctrl(),
         .trace_mask(), .trace_clear(), .counters_clear(), .counter_index(), .counter_value(32'd0), .counter_hit(1'b1),
@@ -1117,13 +1118,24 @@ module tb_regbus;
         expect_read(16'h001C, 32'hCAFE_F00D, "register state kept over a USB reset");
 
         // ---------------------------------------------------------------
-        $display("phase 11a: a core reset whose drain does not end (%0.1f us)", $realtime / 1000.0);
+        $display("phase 11a: a core reset whose drain progresses past the time-out, then stops (%0.1f us)",
+                 $realtime / 1000.0);
         write_reg(16'h0100, 32'h0000_0000);
         flush_busy_extra = 1;
         hold_at = 0; reset_at = 0;
         write_reg(16'h000C, 32'h0000_0002);
         read_reg(16'h0008, value);
         check(value[2] && !value[9], "CORE_RESET_BUSY set and no time-out while the drain waits");
+
+        // report a flash event every 4,000 cycles for three time-outs of 6,000
+        repeat (5) begin
+            pulse_wait(4000);
+            flash_event = 1'b1;
+            pulse_wait(1);
+            flash_event = 1'b0;
+        end
+        read_reg(16'h0008, value);
+        check(value[2] && !value[9], "no time-out while flash events keep coming");
         t1 = $time;
         while (core_reset_seen() && $time - t1 < 200000)
             @(posedge core_clk);
