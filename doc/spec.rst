@@ -349,7 +349,7 @@ A parity line that fails program has its stripe's live data lines copied forward
 
 After the rebuilt copy of a failed member has been programmed, the old stripe no longer protects its other members against a second fault, because the failed page is not rewritten in place. A later uncorrectable sector in that stripe is reported lost.
 
-A flash-domain reset ends, for the buffer, every operation that a channel took without a known outcome. The channel reports a program without its kind 0 event with kind 0 and then kind 1 with fail set, and a program or erase without its status with kind 1 and fail set. The buffer treats each as a failure: a data line is rebuilt and programmed elsewhere, a parity line copied forward and an erase issued again. A page whose program was cut is not used again. A read cut by the reset ends with the uncorrectable status (0x80) while its channel recovers, and the buffer issues it again. It is neither rebuilt nor answered as lost, so loads are only delayed.
+A flash-domain reset ends, for the buffer, every operation that a channel took without a known outcome. The channel reports each of them cut: a program without its kind 0 event with kind 0 and then kind 1 with fail set, a program or erase without its status with kind 1 and fail set, and a read with zero beats and the uncorrectable status. Every such report carries the cut bit (status bit 6, and ``rdata_cut`` on the zero beats), which no die or decoder report carries. The buffer treats a cut program as a failure: a data line is rebuilt and programmed elsewhere and a parity line copied forward, and a page whose program was cut is not used again. A cut erase is issued again, because the die may have stopped it, and never retires its row. A cut read is issued again. It is neither rebuilt nor answered as lost, so loads are only delayed. The buffer decides by the cut bit alone, never by ``chan_ready``, because ``chan_ready`` can return before the last cut report is taken.
 
 Erase and reclaim
 -----------------

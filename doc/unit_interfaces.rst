@@ -301,14 +301,17 @@ The channel holds its own distributed-RAM bridges between ``core_clk`` and ``fla
    * - ``rdata_bad``
      - out
      - set on every beat of a sector that could not be corrected, as bit 7 of its read event will be
+   * - ``rdata_cut``
+     - out
+     - set on the zero beats with which the channel finishes a read that a flash-domain reset cut
    * - ``evt_valid``, ``evt_ready``, ``evt_kind``, ``evt_id[5:0]``, ``evt_status[7:0]``
      - out, in
-     - kind 0: program data and its confirm command are with the die. Kind 1: the operation ended. For a program or erase, status bit 0 is fail. For a read, bits 4:0 count the corrected bits and bit 7 marks a sector that could not be corrected.
+     - kind 0: program data and its confirm command are with the die. Kind 1: the operation ended. For a program or erase, status bit 0 is fail. For a read, bits 4:0 count the corrected bits and bit 7 marks a sector that could not be corrected. Bit 6 marks an operation that a flash-domain reset cut.
    * - ``chan_ready``
      - out
      - the channel has read the status of both dies since its reset
 
-A program or erase whose outcome is unknown after a flash-domain reset is reported with kind 1 and fail set.
+A program or erase whose outcome is unknown after a flash-domain reset is reported with kind 1, fail and the cut bit set.
 
 ONFI command subset
 -------------------

@@ -427,7 +427,7 @@ A load's flash read takes its entry from the tag table, reads the one sector tha
 
 A fill never merges a sector that could not be corrected. The channel decodes the whole sector before it sends the first beat, so it marks every beat of such a sector with ``rdata_bad``, and the fill drops those beats unmerged. Once all its reads have ended, the fill gives its context back and waits for the rebuild engine with the bad sectors, as a fill of a degraded entry does. The read is not repeated, because the reference model rebuilds a fill's sector after one uncorrectable read.
 
-A beat taken from a channel whose ``chan_ready`` is low belongs to a read that a flash reset cut. A fill drops such beats and reads the sector again once all its reads have ended. A load reads again without counting the retry.
+A beat with ``rdata_cut`` set, or a read event with the cut bit (status bit 6), belongs to a read that a flash reset cut. A fill drops such beats and reads the sector again once all its reads have ended. A load reads again without counting the retry, and a rebuild whose member read was cut starts again without counting its one retry.
 
 The map port serves the load map reads first, then swaps with their reverse writes, then the reverse words of parity and pad lines, then the fill map reads, then the reads of the reclaim walk, and a small queue routes the answers.
 
@@ -475,7 +475,7 @@ A row is taken for erase only while no load is between its map read and its answ
 
 An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program, only while that die has no other erase outstanding, and only once every active stripe of the group has issued its position on that die. A line still owed to the die would otherwise wait out tBERS behind the erase and hold its slot and its stripe's accumulator for 2 ms, while the other group needs them. The scheduler holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
 
-A flash reset cuts the erases in flight, and the channel reports each with kind 1 and fail set while its ``chan_ready`` is low. The scheduler registers ``!chan_ready`` of the event's channel beside the event, and the slot gives such a channel its erase again instead of counting a failure, because the die may have stopped the erase. A failure that the die reports while its channel is ready retires the row as before. A real failure reported between a flash reset and the return of ``chan_ready`` is taken as cut, so its erase is issued again, and that erase's failure retires the row. ``pocono_core`` leaves cut events out of the credit release after a pin reset in the same way.
+A flash reset cuts the erases in flight, and the channel reports each with kind 1, fail and the cut bit set. The scheduler registers the cut bit beside the event, and the slot gives such a channel its erase again instead of counting a failure, because the die may have stopped the erase. Only a failure that the die reports, which never carries the cut bit, retires the row. ``pocono_core`` leaves cut events out of the credit release after a pin reset in the same way. Release 1.0 took every event that arrived while ``chan_ready`` was low as cut. The cut events of a channel follow its cut reads, whose zero beats pass one read queue shared by all channels, so ``chan_ready`` can return first (review finding CR-4).
 
 A group takes new stripes only while its current row is erased and none of its erase slots is Erasing. A slot counts as Erasing from the sweep that takes its row, so a group whose dies are about to stop for tBERS opens no stripe that would wait for them, and the other group takes every new stripe meanwhile. When both groups can take one, the group with fewer stripes whose parity is not yet sent takes it. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
 

@@ -125,7 +125,7 @@ module pocono_core #(
     wire [64*CHANNELS-1:0]  cmd_spare;
     wire [CHANNELS-1:0]     wdata_valid, wdata_ready;
     wire [128*CHANNELS-1:0] wdata;
-    wire [CHANNELS-1:0]     rdata_valid, rdata_ready, rdata_last, rdata_bad;
+    wire [CHANNELS-1:0]     rdata_valid, rdata_ready, rdata_last, rdata_bad, rdata_cut;
     wire [128*CHANNELS-1:0] rdata;
     wire [6*CHANNELS-1:0]   rdata_id;
     wire [CHANNELS-1:0]     evt_valid, evt_ready, evt_kind;
@@ -231,7 +231,7 @@ module pocono_core #(
         .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata), .rdata_id(rdata_id),
-        .rdata_last(rdata_last), .rdata_bad(rdata_bad),
+        .rdata_last(rdata_last), .rdata_bad(rdata_bad), .rdata_cut(rdata_cut),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy),
@@ -284,7 +284,7 @@ module pocono_core #(
                 .wdata(wdata[128*channel +: 128]),
                 .rdata_valid(rdata_valid[channel]), .rdata_ready(rdata_ready[channel]),
                 .rdata(rdata[128*channel +: 128]), .rdata_id(rdata_id[6*channel +: 6]),
-                .rdata_last(rdata_last[channel]), .rdata_bad(rdata_bad[channel]),
+                .rdata_last(rdata_last[channel]), .rdata_bad(rdata_bad[channel]), .rdata_cut(rdata_cut[channel]),
                 .evt_valid(evt_valid[channel]), .evt_ready(evt_ready[channel]), .evt_kind(evt_kind[channel]),
                 .evt_id(evt_id[6*channel +: 6]), .evt_status(evt_status[8*channel +: 8]),
                 .chan_ready(chan_ready[channel]),
@@ -328,8 +328,8 @@ module pocono_core #(
 
     // Credits wait after a pin reset until one erase slot has seen every channel
     // pass, so the core can place lines before the host sends. The flag survives
-    // a core reset together with the erased rows. An event from a channel that
-    // is not ready is one that a flash reset cut, and its erase comes again.
+    // a core reset together with the erased rows. An erase that a flash reset
+    // cut comes again, so its event does not count.
     reg [4*CHANNELS-1:0] erase_seen;
     reg [3:0]            erase_failed;
     always @(posedge core_clk or posedge pin_rst) begin
@@ -346,7 +346,7 @@ module pocono_core #(
                         rows_ready <= 1'b1;
                 end
                 for (cs = 0; cs < CHANNELS; cs = cs + 1)
-                    if (erase_event[cs] && chan_ready[cs] && evt_id[6*cs + 1 +: 2] == es[1:0]) begin
+                    if (erase_event[cs] && !evt_status[8*cs + `PC_EVT_CUT_BIT] && evt_id[6*cs + 1 +: 2] == es[1:0]) begin
                         erase_seen[CHANNELS*es + cs] <= 1'b1;
                         if (evt_status[8*cs])
                             erase_failed[es] <= 1'b1;

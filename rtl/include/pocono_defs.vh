@@ -62,6 +62,9 @@
 // channel events
 `define PC_EVT_XFER_DONE   1'b0
 `define PC_EVT_OP_DONE     1'b1
+// status bit of an operation that a flash reset cut
+`define PC_EVT_CUT_BIT     6
+`define PC_EVT_CUT         8'h40
 
 // map port operations
 `define PC_MOP_READ        2'd0

@@ -34,6 +34,7 @@ module onfi_channel #(
     output [5:0]   rdata_id,
     output         rdata_last,
     output         rdata_bad,
+    output         rdata_cut,
 
     output reg     evt_valid,
     input          evt_ready,
@@ -225,6 +226,7 @@ module onfi_channel #(
     reg  [5:0]  beat;
     reg         beat_valid;
     reg         beat_bad;
+    reg         beat_cut;
     reg         sector_done;
     reg  [127:0] beat_data;
 
@@ -327,6 +329,7 @@ module onfi_channel #(
     assign rdata_id    = rid_head;
     assign rdata_last  = (beat == 6'd63);
     assign rdata_bad   = beat_bad;
+    assign rdata_cut   = beat_cut;
     wire   beat_out    = rdata_valid && rdata_ready;
 
     // events: a read event waits for the last beat of its sector
@@ -372,6 +375,7 @@ module onfi_channel #(
             beat        <= 6'd0;
             beat_valid  <= 1'b0;
             beat_bad    <= 1'b0;
+            beat_cut    <= 1'b0;
             sector_done <= 1'b0;
             evt_valid   <= 1'b0;
             evt_kind    <= 1'b0;
@@ -390,6 +394,7 @@ module onfi_channel #(
             // assemble a read beat
             if (rdq_pop) begin
                 beat_bad   <= rdq_word[32];
+                beat_cut   <= 1'b0;
                 fill_index <= {fill_index[1] ^ fill_index[0], ~fill_index[0]};
                 if (fill_index == 2'd3)
                     beat_valid <= 1'b1;
@@ -420,9 +425,12 @@ module onfi_channel #(
                         mode <= M_RUN;
                 end
 
-                // finish every read with zero beats and an uncorrectable event
+                // Finish every read with zero beats and an uncorrectable event, each
+                // marked cut, because the buffer cannot tell them from a failure by
+                // chan_ready, which can return before they are taken.
                 M_READS: begin
                     beat_bad <= 1'b1;
+                    beat_cut <= 1'b1;
                     if (!sector_done && !rid_empty) begin
                         if (!beat_valid || beat_out)
                             beat_valid <= !(beat_out && beat == 6'd63);
@@ -430,7 +438,7 @@ module onfi_channel #(
                         evt_valid   <= 1'b1;
                         evt_kind    <= `PC_EVT_OP_DONE;
                         evt_id      <= rid_head;
-                        evt_status  <= 8'h80;
+                        evt_status  <= `PC_EVT_CUT | 8'h80;
                         sector_done <= 1'b0;
                     end else if (rid_empty && !sector_done && !beat_valid) begin
                         scan <= 6'd0;
@@ -438,14 +446,14 @@ module onfi_channel #(
                     end
                 end
 
-                // programs and erases end failed, a program with its transfer event first
+                // programs and erases end failed and cut, a program with its transfer event first
                 M_SCAN: begin
                     if (!evt_valid) begin
                         if (table_q != T_IDLE) begin
                             evt_valid  <= 1'b1;
                             evt_kind   <= (table_q == T_PROGRAM) ? `PC_EVT_XFER_DONE : `PC_EVT_OP_DONE;
                             evt_id     <= scan;
-                            evt_status <= (table_q == T_PROGRAM) ? 8'h00 : 8'h01;
+                            evt_status <= (table_q == T_PROGRAM) ? `PC_EVT_CUT : `PC_EVT_CUT | 8'h01;
                         end
                         if (table_q != T_PROGRAM) begin
                             scan <= scan + 6'd1;

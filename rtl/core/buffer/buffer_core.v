@@ -70,6 +70,7 @@ module buffer_core #(
     input      [6*CHANNELS-1:0]   rdata_id,
     input      [CHANNELS-1:0]     rdata_last,
     input      [CHANNELS-1:0]     rdata_bad,
+    input      [CHANNELS-1:0]     rdata_cut,
     input      [CHANNELS-1:0]     evt_valid,
     output     [CHANNELS-1:0]     evt_ready,
     input      [CHANNELS-1:0]     evt_kind,
@@ -374,7 +375,7 @@ module buffer_core #(
         .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
         .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata),
-        .rdata_id(rdata_id), .rdata_last(rdata_last), .rdata_bad(rdata_bad), .chan_ready(chan_ready)
+        .rdata_id(rdata_id), .rdata_last(rdata_last), .rdata_bad(rdata_bad), .rdata_cut(rdata_cut)
     );
 
     assign buffer_idle = sched_idle;

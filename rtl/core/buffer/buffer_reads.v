@@ -136,7 +136,7 @@ module buffer_reads #(
     input      [6*CHANNELS-1:0]    rdata_id,
     input      [CHANNELS-1:0]      rdata_last,
     input      [CHANNELS-1:0]      rdata_bad,
-    input      [CHANNELS-1:0]      chan_ready
+    input      [CHANNELS-1:0]      rdata_cut
 );
 
     integer i, k;
@@ -275,7 +275,7 @@ module buffer_reads #(
 
     reg [2:0]    rb_state;
     reg          rb_load, rb_has_target, rb_in_acc, rb_acc_src, rb_deliver;
-    reg          rb_bad, rb_retry, rb_restart, rb_frozen_q;
+    reg          rb_bad, rb_cut, rb_retry, rb_restart, rb_frozen_q;
     reg [2:0]    rb_client;
     reg [SW-1:0] rb_target;
     reg [19:0]   rb_line;
@@ -444,7 +444,7 @@ module buffer_reads #(
                 q_id[6*qe +: 6]       <= cap_id;
                 q_index[6*qe +: 6]    <= cap_index;
                 q_last[qe]            <= cap_pseudo_data_q ? &rbo_beat[5:0] : rdata_last[cap_ch_q];
-                q_cut[qe]             <= !cap_pseudo_data_q && !chan_ready[cap_ch_q];
+                q_cut[qe]             <= !cap_pseudo_data_q && rdata_cut[cap_ch_q];
                 q_bad[qe]             <= !cap_pseudo_data_q && rdata_bad[cap_ch_q];
                 q_pseudo[qe]          <= cap_pseudo_data_q;
                 q_src[qe]             <= cap_pseudo_data_q && !rb_deliver && !rbx_par;
@@ -501,8 +501,7 @@ module buffer_reads #(
     // decision of the beat before, and the stage's data register is enabled
     // from its valid flip-flop alone.
     wire         f1_free   = !f1_valid;
-    // a beat read while its channel recovers from a flash reset is dropped, and
-    // the sector is read again
+    // a beat that a flash reset cut is dropped, and the sector is read again
     wire         take_fill = in_sel && in_fill && !r0_cut && !r0_bad && f1_free &&
                              pair_free(fc_slot[SW*in_fctx + 1 +: SW-1]);
     wire         drop_fill = in_sel && in_fill && r0_cut;
@@ -860,7 +859,7 @@ module buffer_reads #(
     end
 
     wire rb_go   = rb_state == R_RUN && &rb_settle;
-    wire rb_redo = rb_go && rb_bad && !rb_retry;
+    wire rb_redo = rb_go && rb_bad && (!rb_retry || rb_cut);
     wire rb_hand = rb_go && !rb_redo && (rb_load || ctx_free);
     wire fill_go = new_fill && ctx_free && !(rb_hand && !rb_load);
     wire rb_quiet = !q_rb && !(f1_valid && f1_src) && !(f2_valid && f2_acc == SCRATCH[AW-1:0]) &&
@@ -906,6 +905,7 @@ module buffer_reads #(
             rb_acc_src   <= 1'b0;
             rb_deliver   <= 1'b0;
             rb_bad       <= 1'b0;
+            rb_cut       <= 1'b0;
             rb_retry     <= 1'b0;
             rb_restart   <= 1'b0;
             rb_frozen_q  <= 1'b0;
@@ -1203,6 +1203,9 @@ module buffer_reads #(
                     lc_data_done[ri] <= 1'b1;
                 if (take_load && r0_cut && in_lctx == ri[LW-1:0])
                     lc_cut[ri] <= 1'b1;
+                if (rev_valid && rev_id[5:3] == {`ID_LOAD, 1'b0} && rev_id[LW-1:0] == ri[LW-1:0] &&
+                    rev_status[`PC_EVT_CUT_BIT])
+                    lc_cut[ri] <= 1'b1;
                 if (rev_valid && rev_id[5:3] == {`ID_LOAD, 1'b0} && rev_id[LW-1:0] == ri[LW-1:0]) begin
                     lc_evt_done[ri] <= 1'b1;
                     lc_status[2*ri +: 2] <= rev_status[7] ? 2'd2 :
@@ -1239,13 +1242,18 @@ module buffer_reads #(
             end
             rb_out <= rb_out + {6'd0, rq_taken && rq_fields[25:23] == {`ID_LOAD, 1'b1}}
                              - {6'd0, rev_valid && rev_id[5:3] == {`ID_LOAD, 1'b1}};
+            // A rebuild read that a flash reset cut is done again without
+            // counting as the retry.
             if (rev_valid && rev_id[5:3] == {`ID_LOAD, 1'b1} && rev_status[7])
                 rb_bad <= 1'b1;
+            if (rev_valid && rev_id[5:3] == {`ID_LOAD, 1'b1} && rev_status[`PC_EVT_CUT_BIT])
+                rb_cut <= 1'b1;
 
             case (rb_state)
                 // take a fill first, then a load
                 R_IDLE: begin
                     rb_bad     <= 1'b0;
+                    rb_cut     <= 1'b0;
                     rb_retry   <= 1'b0;
                     rb_deliver <= 1'b0;
                     if (rq_fill_any) begin
@@ -1337,8 +1345,9 @@ module buffer_reads #(
                         rb_settle <= 2'd0;
                         rb_in_acc <= 1'b0;
                         if (rb_redo) begin
-                            rb_retry   <= 1'b1;
+                            rb_retry   <= rb_retry || !rb_cut;
                             rb_bad     <= 1'b0;
+                            rb_cut     <= 1'b0;
                             rb_restart <= 1'b1;
                             rb_clear   <= 1'b1;
                             rb_state   <= R_CLEAR;

@@ -497,9 +497,7 @@ module buffer_sched #(
         ev_kind   <= evt_kind[ev_pick];
         ev_id     <= evt_id[6*ev_pick +: 6];
         ev_status <= evt_status[8*ev_pick +: 8];
-        // An event taken while its channel is not ready was made up by the
-        // channel for an operation that a flash reset cut.
-        ev_cut    <= !chan_ready[ev_pick];
+        ev_cut    <= evt_status[8*ev_pick + `PC_EVT_CUT_BIT];
     end
 
     wire [4:0] ev_fl     = {ev_ch, ev_id[1:0]};

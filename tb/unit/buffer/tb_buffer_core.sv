@@ -104,6 +104,7 @@ module tb_buffer_core;
     reg  [6*CH-1:0]   rdata_id;
     reg  [CH-1:0]     rdata_last = 0;
     wire [CH-1:0]     rdata_bad = 0;
+    wire [CH-1:0]     rdata_cut = 0;
     reg  [CH-1:0]     evt_valid = 0;
     wire [CH-1:0]     evt_ready;
     reg  [CH-1:0]     evt_kind;
@@ -137,7 +138,7 @@ module tb_buffer_core;
         .cmd_cache(cmd_cache), .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata),
-        .rdata_id(rdata_id), .rdata_last(rdata_last), .rdata_bad(rdata_bad),
+        .rdata_id(rdata_id), .rdata_last(rdata_last), .rdata_bad(rdata_bad), .rdata_cut(rdata_cut),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy), .idle_interval(idle_interval),

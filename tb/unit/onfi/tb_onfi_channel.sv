@@ -56,7 +56,7 @@ module tb_onfi_channel #(
     reg          wdata_valid = 1'b0;
     wire         wdata_ready;
     reg  [127:0] wdata = 128'd0;
-    wire         rdata_valid, rdata_last, rdata_bad;
+    wire         rdata_valid, rdata_last, rdata_bad, rdata_cut;
     reg          rdata_ready = 1'b0;
     wire [127:0] rdata;
     wire [5:0]   rdata_id;
@@ -77,7 +77,7 @@ module tb_onfi_channel #(
         .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
         .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
         .rdata_valid(rdata_valid), .rdata_ready(rdata_ready), .rdata(rdata), .rdata_id(rdata_id),
-        .rdata_last(rdata_last), .rdata_bad(rdata_bad),
+        .rdata_last(rdata_last), .rdata_bad(rdata_bad), .rdata_cut(rdata_cut),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_kind(evt_kind), .evt_id(evt_id),
         .evt_status(evt_status), .chan_ready(chan_ready),
         .pad_dq_out(dq_out), .pad_dq_oe(dq_oe), .pad_dq_in(dq_in), .pad_cle(cle), .pad_ale(ale),
@@ -251,6 +251,7 @@ module tb_onfi_channel #(
     integer    id_beats   [0:MAX_IDS-1];
     integer    id_bad     [0:MAX_IDS-1];
     reg        id_flag    [0:MAX_IDS-1];
+    integer    id_cuts    [0:MAX_IDS-1];
     reg [2:0]  id_sector  [0:MAX_IDS-1];
     integer    passed = 0, failed = 0, i, k, cycle = 0;
 
@@ -330,6 +331,8 @@ module tb_onfi_channel #(
             else if (rdata_bad !== id_flag[rdata_id])
                 id_bad[rdata_id] = id_bad[rdata_id] + 1000;
             id_beats[rdata_id] = id_beats[rdata_id] + 1;
+            if (rdata_cut)
+                id_cuts[rdata_id] = id_cuts[rdata_id] + 1;
         end
         if (evt_valid && evt_ready) begin
             if (evt_kind == 1'b0) begin
@@ -355,6 +358,12 @@ module tb_onfi_channel #(
                     failed = failed + 1;
                     $display("%0t FAIL: id %0d beats flagged %0d, status %02h", $time, evt_id,
                              id_flag[evt_id], evt_status);
+                end
+                // only a read that a flash reset cut has cut beats and the cut bit
+                if (id_op[evt_id] == 3'd1 && (id_cuts[evt_id] != 0) !== evt_status[6]) begin
+                    failed = failed + 1;
+                    $display("%0t FAIL: id %0d %0d beats marked cut, status %02h", $time, evt_id,
+                             id_cuts[evt_id], evt_status);
                 end
                 id_kind1[evt_id] = cycle;
                 id_status[evt_id] = evt_status;
@@ -557,6 +566,7 @@ module tb_onfi_channel #(
             id_kind1[i] = 0;
             id_beats[i] = 0;
             id_bad[i] = 0;
+            id_cuts[i] = 0;
             id_op[i] = 3'd7;
         end
         #100;
@@ -694,8 +704,8 @@ module tb_onfi_channel #(
         flash_rst <= 1'b0;
         wait_done(6'd40, 1000);
         wait_done(6'd41, 1000);
-        expect_pass(6'd40, 8'h01);
-        expect_pass(6'd41, 8'h80);
+        expect_pass(6'd40, 8'h41);
+        expect_pass(6'd41, 8'hC0);
         check(id_beats[41] == 64, "reset read finished with 64 beats");
         wait_ready;
         issue(3'd0, 1'b0, 10'd2, 6'd1, 3'd0, 1'b0, 1'b0, 6'd42, 8'h42);
@@ -711,7 +721,7 @@ module tb_onfi_channel #(
         tick;
         flash_rst <= 1'b0;
         wait_done(6'd43, 3000);
-        expect_pass(6'd43, 8'h01);
+        expect_pass(6'd43, 8'h41);
         check(id_kind0[43] != 0, "cut program reported its transfer first");
         wait_ready;
         issue(3'd0, 1'b1, 10'd3, 6'd0, 3'd0, 1'b0, 1'b0, 6'd44, 8'h44);
@@ -731,7 +741,7 @@ module tb_onfi_channel #(
         flash_rst <= 1'b0;
         issue(3'd1, 1'b0, 10'd1, 6'd1, 3'd6, 1'b0, 1'b0, 6'd45, 8'h33);
         wait_done(6'd45, 3000);
-        check(id_status[45] === 8'h80 || (id_status[45] === 8'h00 && id_bad[45] == 0), "read with the reset pulse");
+        check(id_status[45] === 8'hC0 || (id_status[45] === 8'h00 && id_bad[45] == 0), "read with the reset pulse");
         while (chan_ready !== 1'b0) tick;
         while (chan_ready !== 1'b1) tick;
         issue(3'd1, 1'b0, 10'd1, 6'd1, 3'd5, 1'b0, 1'b0, 6'd46, 8'h33);
