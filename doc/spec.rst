@@ -786,7 +786,7 @@ Every domain has its own active-high reset, asserted asynchronously and released
      - Both link domains are reset, with the same outcome as a link RX reset. A TX reset alone sends the training pattern, which the host answers with its own, and that resets the RX side too.
    * - flash
      - CONTROL bit FLASH_RESET
-     - The channels' ``flash_clk`` logic is reset, but no die is. An operation already started on a die finishes. Each channel reads the status of both dies before it accepts a command (``chan_ready``). Every operation without a known outcome is reported failed and handled as a failure, and reads cut by the reset are issued again (see Program failures and rebuild). Loads are delayed, and nothing is lost.
+     - The channels' ``flash_clk`` logic is reset, but no die is. An operation already started on a die finishes. Each channel reads the status of both dies before it accepts a command (``chan_ready``). Every operation without a known outcome is reported cut. A cut program is handled as a failure, and cut erases and reads are issued again (see Program failures and rebuild). Loads are delayed, and nothing is lost.
    * - SDRAM
      - CONTROL bit SDRAM_RESET, loss of PLL C lock
      - The controller runs its short initialization (16 cycles of NOP, precharge all, eight refreshes, mode register, about 1 us) without clearing the SDRAM. The eight refreshes make up for those missed in a reset of up to 100 us, so the map and the trace ring survive. Map requests wait and are issued again. Stores are still acknowledged, and the buffer fills if the wait is long. Trace records that find the FIFO full, or were in flight, are dropped and counted.

@@ -416,9 +416,11 @@ module onfi_die #(
     task start_array(input reg erase);
         integer p, idx, slot, k;
         begin
+            // Set the kind before ARDY falls, because the testbench counts
+            // erase starts on that edge
             failc = fail;
-            ardy = 1'b0;
             array_erase = erase;
+            ardy = 1'b0;
             array_fail = !wp_n;
             for (p = 0; p < 2; p = p + 1) begin
                 array_block[p] = row_block[p];
