@@ -220,14 +220,14 @@ The rules changed for release 1.0 were reviewed against the requirements and the
      - The buffer tells a cut read or erase from a failed one only by ``chan_ready`` being low when the beat or event arrives. After a flash reset ``chan_ready`` can return after about 1.6 us, while the zero beats of cut reads still pass the shared read queue (768 cycles with eight channels cut). The fill then rebuilds a good sector instead of reading it again, and a cut erase retires a good row.
      - medium
      - Mark cut reports explicitly (a cut bit on the zero beats and on erase events), or hold ``chan_ready`` low until the core side is back in Run.
-     - A flash reset with a read in data output and an erase queued on every channel, with the erase issued again, ERASE_FAILS and REBUILDS unchanged and the sector read again.
-     - Open.
+     - ``cr04_flash_reset_cut_read_erase``: a flash reset with a read in data output and an erase queued on every channel, with the erase issued again, ERASE_FAILS and REBUILDS unchanged and the sector read again. ``tb/unit/onfi/run.sh``: a cut read has a beat with ``rdata_cut`` exactly when its event has the cut bit.
+     - Fixed on branch reset: the channel marks every report it makes up after a flash reset (status bit 6 on events, ``rdata_cut`` on the zero beats), and the buffer and the credit release decide by that mark (``runs/core_reset_rows``). ``cr04_flash_reset_cut_read_erase`` on that branch: every response right, ERASE_FAILS 0 and REBUILDS 0, but the testbench counted 8 of 16 queued erases not issued again because its count of erase starts missed erases, a listed miss. The die model change that fixes the count was not run again, and the case was not run on release 1.0.
    * - CR-5
      - The host has its 102 credits out as rewrites of different lines on flash and writes CORE_RESET. Beyond the 16 slots, 86 stores each need a fill, which two fill contexts take in about 16 ms with clean sectors and 88 ms with errors in every sector, so the 19.1 ms time-out ends a sequence that is still progressing, and the host interface then points to a pin reset, which clears the map.
      - medium
      - Restart the time-out on any progress, and advise a second CORE_RESET rather than a pin reset.
-     - The credit window filled with rewrites of lines on flash, bit errors in every sector, then CORE_RESET, which must complete without CORE_RESET_TIMEOUT.
-     - Open.
+     - ``cr05_core_reset_long_drain``: the credit window filled with rewrites of lines on flash, bit errors in every sector, then CORE_RESET, which must complete without CORE_RESET_TIMEOUT. ``tb/unit/regbus/run.sh``: no time-out while flash events come for three time-outs, and the planted fault ``event_progress`` of ``--break``.
+     - Fixed on branch reset: the time-out counts cycles without progress (a step of the sequence, a store acknowledged, a load answered or a channel event), and the host interface advises a second CORE_RESET. ``tb/unit/regbus/run.sh``: run, passed, and the planted fault was caught (``runs/core_reset_rows``). CR05_RESULT
    * - CR-6
      - The host interface derives its minimum time-out of 300 words from a 256-word control interval and leaves out the 20-word load response that can precede a control frame, which leaves 4 words for the wire. The specification gives both 200 and 256 words for the control interval.
      - low
