@@ -186,7 +186,7 @@ The reference model and the protocol models later found the cases below, each sh
      - ``make model``: variant 7. Scenario ``tests/cases/model_rebuild_fold.txt``.
      - ``model_rebuild_fold``: run, passed on commit 8964640 (``runs/tb_cases``). ``make model``: run, variant 7 caught (``runs/model``, run 13).
 
-The rules changed for release 1.0 were reviewed against the requirements and the specification alone: the received number in the control frames, the erase rules (a die waits for the lines its group's stripes owe it, the load hold of 8,192 cycles, stripe idle counts held while a store waits), the copy forward after a parity program failure, the flag of an uncorrectable sector on the channel's read beats, the hold of a released accumulator until its parity and pad statuses, the channel readies registered on the buffer side, the erase issued again after a flash reset and the time-out of the register core reset. The review found the six cases below. None is fixed in release 1.0, and no test for them has been written yet. The restage queue depth, the accumulator hold and the ready stage gave no failing case.
+The rules changed for release 1.0 were reviewed against the requirements and the specification alone: the received number in the control frames, the erase rules (a die waits for the lines its group's stripes owe it, the load hold of 8,192 cycles, stripe idle counts held while a store waits), the copy forward after a parity program failure, the flag of an uncorrectable sector on the channel's read beats, the hold of a released accumulator until its parity and pad statuses, the channel readies registered on the buffer side, the erase issued again after a flash reset and the time-out of the register core reset. The review found the six cases below. None is fixed in release 1.0. CR-4 and CR-5 are fixed in later commits, and cases for them were written afterwards. The restage queue depth, the accumulator hold and the ready stage gave no failing case.
 
 .. list-table:: Findings of the review of the release 1.0 changes
    :header-rows: 1
@@ -221,13 +221,13 @@ The rules changed for release 1.0 were reviewed against the requirements and the
      - medium
      - Mark cut reports explicitly (a cut bit on the zero beats and on erase events), or hold ``chan_ready`` low until the core side is back in Run.
      - ``cr04_flash_reset_cut_read_erase``: a flash reset with a read in data output and an erase queued on every channel, with the erase issued again, ERASE_FAILS and REBUILDS unchanged and the sector read again. ``tb/unit/onfi/run.sh``: a cut read has a beat with ``rdata_cut`` exactly when its event has the cut bit.
-     - Fixed on branch reset: the channel marks every report it makes up after a flash reset (status bit 6 on events, ``rdata_cut`` on the zero beats), and the buffer and the credit release decide by that mark (``runs/core_reset_rows``). ``cr04_flash_reset_cut_read_erase`` on that branch: every response right, ERASE_FAILS 0 and REBUILDS 0, but the testbench counted 8 of 16 queued erases not issued again because its count of erase starts missed erases, a listed miss. The die model change that fixes the count was not run again, and the case was not run on release 1.0.
+     - Fixed in commit 4a22eaf: the channel marks every report it makes up after a flash reset (status bit 6 on events, ``rdata_cut`` on the zero beats), and the buffer and the credit release decide by that mark (``runs/core_reset_rows``). ``cr04_flash_reset_cut_read_erase`` on commit f9a9f6a: every response right, ERASE_FAILS 0 and REBUILDS 0, but the testbench counted 8 of 16 queued erases not issued again because its count of erase starts missed erases, a listed miss. The die model change that fixes the count was not run again, and the case was not run on release 1.0.
    * - CR-5
      - The host has its 102 credits out as rewrites of different lines on flash and writes CORE_RESET. Beyond the 16 slots, 86 stores each need a fill, which two fill contexts take in about 16 ms with clean sectors and 88 ms with errors in every sector, so the 19.1 ms time-out ends a sequence that is still progressing, and the host interface then points to a pin reset, which clears the map.
      - medium
      - Restart the time-out on any progress, and advise a second CORE_RESET rather than a pin reset.
      - ``cr05_core_reset_long_drain``: the credit window filled with rewrites of lines on flash, bit errors in every sector, then CORE_RESET, which must complete without CORE_RESET_TIMEOUT. ``tb/unit/regbus/run.sh``: no time-out while flash events come for three time-outs, and the planted fault ``event_progress`` of ``--break``.
-     - Fixed on branch reset: the time-out counts cycles without progress (a step of the sequence, a store acknowledged, a load answered or a channel event), and the host interface advises a second CORE_RESET. ``tb/unit/regbus/run.sh``: run, passed, and the planted fault was caught (``runs/core_reset_rows``). CR05_RESULT
+     - Fixed in commit b430c6d: the time-out counts cycles without progress (a step of the sequence, a store acknowledged, a load answered or a channel event), and the host interface advises a second CORE_RESET. ``tb/unit/regbus/run.sh``: run, passed, and the planted fault was caught (``runs/core_reset_rows``). CR05_RESULT
    * - CR-6
      - The host interface derives its minimum time-out of 300 words from a 256-word control interval and leaves out the 20-word load response that can precede a control frame, which leaves 4 words for the wire. The specification gives both 200 and 256 words for the control interval.
      - low

@@ -88,7 +88,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 3. Rates across erases and after the log wraps: `rate_block_boundary` fails its check that every erase lies inside the rate window, because group 0 erased block 2 from 5,936 to 8,039 us, before the window began, and from the first erase start to the last erase end it gives 269.6 MB/s. `rate_log_wrap` gives 246.0 MB/s against 280 on release 1.0 with 0 host time-outs and 0 reclaim copies in its window (a sequential stream leaves whole rows dead), so the loss is in the stripes and erases of the small dies, not in copies; it was not traced. On commit 39fab18 it gave 141.8 MB/s, because most row positions went to pad lines (951 parity and pad lines for 1,273 data lines), whose seals were not traced. `dr10_log_wrap` passes, but its final drain takes about 15 ms of reclaims after the last store.
 4. Erases held by loads: the load hold gives up after 8,192 cycles, shorter than the answer time of 32 loads already past their map read, so a steady stream of loads that miss the buffer still delays erases; `dr04_loads_during_erase` is a listed miss (on release 1.0 it stalls at stimulus line 884 and ends on the 25 ms progress watch at 63.5 ms with 393 of 841 load responses in). Review finding CR-1 shows that such a stream can stop stores for good, and gives a fix that takes a row only when no load names it.
 5. `dr03_trace_share` fails: with the trace records added to the buffer and the row manager, capture reached 62.3 MB/s and did not saturate, so the SDRAM share under a saturated capture client (DR-3) was not measured on release 1.0.
-6. Findings of the review of the release 1.0 changes, none fixed: CR-1 (loads hold erases off for good, high), CR-2 (two texts disagree on whether a group takes stripes while both groups erase), CR-3 (a failed parity stripe released while a load still reads it), CR-4 (cut reads and erases told from failures only by `chan_ready`, which can return first; fixed on branch reset by a cut bit, runs/core_reset_rows), CR-5 (the 19.1 ms core reset time-out ends a drain that still progresses; fixed on branch reset by restarting the time-out on progress), CR-6 (the host time-out bound leaves out the response frame). Each is written out with its failing case in doc/design_review.rst.
+6. Findings of the review of the release 1.0 changes, of which only CR-4 and CR-5 are fixed since: CR-1 (loads hold erases off for good, high), CR-2 (two texts disagree on whether a group takes stripes while both groups erase), CR-3 (a failed parity stripe released while a load still reads it), CR-4 (cut reads and erases told from failures only by `chan_ready`, which can return first; fixed in commit 4a22eaf by a cut bit, runs/core_reset_rows), CR-5 (the 19.1 ms core reset time-out ends a drain that still progresses; fixed in commit b430c6d by restarting the time-out on progress), CR-6 (the host time-out bound leaves out the response frame). Each is written out with its failing case in doc/design_review.rst.
 7. Rebuild weaknesses: two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines, and its rate cost has not been measured. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, and these map reads are not bounded; a second failed parity stripe waits for the first, and a reclaim waits for both. The buffer core testbench's channel stand-in ties `rdata_bad` low, so only the top-level cases exercise a fill that drops an uncorrectable sector. `dr06_flash_reset_during_erase` failed on release 1.0 with 6 of 34 cut erases counted as not issued again. A trace showed every one issued again, 1.7 to 2.8 ms after its cut because an erase waits for the lines that its group's stripes owe the die, and the next flash reset cut those six in turn. The testbench now counts such an erase as issued (runs/core_reset_rows). Under repeated flash resets less than about 5 ms apart a cut erase can thus be cut again and again, and no bound on the wait is stated. `cr04_flash_reset_cut_read_erase` is a listed miss: the testbench's count of erase starts missed erases under Verilator, and the die model change that fixes it was not run again.
 8. Reclaim: the reference model and the RTL reclaim at different points of the same stimulus (the model first at stimulus line 204, the RTL at line 516 on commit 39fab18), so their decisions were not compared event by event; the testbench writes FLUSH after the stores are sent, not acknowledged, which is a likely cause. Each reclaim waits for its copies to be programmed, 1 to 5 ms. Erased rows go to the row pointer in erase-slot order, not block order. A parity or pad reverse word is dropped when its queue of 32 is full.
 9. Over budget: the ONFI channel 3,046 LUT sites after packing against 3,000 (2,900 before packing); the selector and scheduler with the buffer's loads and fills 13,586 LUTs against 5,000; the register bus 607 LUT equivalents where the transaction layer leaves 176; the stripe builder 32 block RAMs against 24 and the buffer 106 against 100 (release run). The whole design fits the device (46,172 LUT equivalents, 53,352 of 83,640 TRELLIS_COMB), no multiplier is used, and the host link keeps only 56 LUT4 of its budget.
@@ -96,7 +96,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 11. Interface timing with assumed figures: ONFI tWC and tRC have -0.10 ns of margin with the assumed PLL jitter; the ONFI read capture uses an assumed tap delay and input cell setup and hold; the SDRAM read capture hold margin is 0.7 ns (doc/timing_budgets.rst). The replay buffer's OUTREG mode assumes that port B's clock, enable and reset drive both output register halves, as the PDPW16KD primitive implies.
 12. The host link's out-of-context run exits non-zero on 37 hold violations that its general-routed clocks cause (0.67 to 1.60 ns of skew); each shown violation is positive without the skew, but nextpnr shows only 10. The rule that the received number is never behind the acknowledged number rests on the received path having fewer stages, checked by testbench assertions, not proved. The message model stands for the device's 200-word control frame with a repeat after a lost frame, and its stuck-state counterexample (a lost control frame with the host's timer held) is not a testbench case, because the host partner cannot drop a device control frame.
 13. `make model`: `link_messages` needs 130 s alone and ran past its 300 s limit beside the release runs, so its pass is shown only by a run on its own.
-14. Register core reset: the row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The stripe-number assertion has not been seen to fail, and the sequence's time-out fired only in the register bus unit testbench (both runs at top level were planned on branch reset and not made). The time-out now restarts on every channel event, so a drain that keeps reading or programming without ending, such as a reclaim that loops, never times out.
+14. Register core reset: the row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The stripe-number assertion has not been seen to fail, and the sequence's time-out fired only in the register bus unit testbench (the runs at top level that would show both were not made). The time-out now restarts on every channel event, so a drain that keeps reading or programming without ending, such as a reclaim that loops, never times out.
 15. Trace capture: codes 0x10 to 0x13, 0x20 to 0x23 and 0x30 to 0x33 are not captured, the outcome-unknown bit of 0x16 and some link record fields are zero; load records are stamped when the buffer reports the load, 10 or more cycles after its beat; one counter scan of 28 entries serves every counter, so counters lag their events by up to 33 cycles; reclaim records were checked only in the unit testbench.
 16. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles; channel read beats enter a two-entry queue at most 2 in 3 cycles; stores are acknowledged and loads answered two cycles later; the channel readies are set two cycles ahead and need room for three entries in the command, write-data and read identifier FIFOs. The slot idle and flush counts in the tag stage still run while a store waits, which the host interface chapter forbids (the stripe idle counts stop).
 17. Checks: the CI cases exercise the selector little (`short_mixed` programs 8 data lines and `smoke` 3), and three of four planted selector faults (M05 to M07) changed nothing in `short_mixed`. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks). Removing `!acc_busy[j]` from `parity_ok` passes the buffer testbench's short form. `dr04_loads_during_erase`'s count of erases run while loads were pending also passes on the old RTL.
