@@ -50,7 +50,7 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - high
      - An accumulator is held until its parity passes program. A failed member is rebuilt from the parity and the other members. A flash-domain reset never resets a die, reads status first, and reports every operation of unknown outcome failed.
      - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe`` (sectors with 16 and 17 bit errors of a programmed line read by loads before its stripe's parity page is programmed, which the testbench checks), ``dr06_flash_reset_during_program``, each with a full read-back. ``make pytest``: ``test_program_failures_lose_no_store``, ``test_bit_errors_are_corrected_or_rebuilt``, ``test_flash_reset_during_programs``, ``test_open_stripe_rebuilds_from_accumulator``. ``make model``: ``pipeline_l1_failure``, ``pipeline_l2_failure`` and the two runs with a load. ``tb/unit/onfi/run.sh``: flash resets during a cache program and in a program's data input.
-     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``, ``make model``, ``tb/unit/onfi/run.sh``: run, passed. ``dr06_uncorrectable_open_stripe`` as rewritten: run, passed on commit 7f57a6e, the 17-error read of die 1 at 12,260.9 us came before die 0 programmed the parity page, and every response was right (``runs/tb_cases``). Before it was rewritten the case read its only sector with errors in the read-back, after the parity was programmed. Release 1.0 (commit af2f2d7): the DR-6 cases pass in the coverage run; a fill that meets an uncorrectable sector now rebuilds it (``dr06_fill_uncorrectable``, ``runs/rebuild``). ``dr06_flash_reset_during_erase`` fails: 6 of 34 cut erases were not issued again (known misses).
+     - ``dr06_prog_fail_open_stripe``, ``dr06_uncorrectable_open_stripe``, ``dr06_flash_reset_during_program``: run, passed on commit 8964640 (``runs/tb_cases``). ``make pytest``, ``make model``, ``tb/unit/onfi/run.sh``: run, passed. ``dr06_uncorrectable_open_stripe`` as rewritten: run, passed on commit 7f57a6e, the 17-error read of die 1 at 12,260.9 us came before die 0 programmed the parity page, and every response was right (``runs/tb_cases``). Before it was rewritten the case read its only sector with errors in the read-back, after the parity was programmed. Release 1.0 (commit af2f2d7): the DR-6 cases pass in the coverage run; a fill that meets an uncorrectable sector now rebuilds it (``dr06_fill_uncorrectable``, ``runs/rebuild``). ``dr06_flash_reset_during_erase`` fails: 6 of 34 cut erases were counted as not issued again. Each was issued again and cut by the next flash reset, which the testbench's count missed. With the count corrected the case passes on commit f9a9f6a (``runs/core_reset_rows``).
    * - DR-7
      - A free slot on the parity die of an older stripe went to a newer stripe, so the die programmed page 1 before page 0. With the version rule this also deadlocked: a newer version waited for the older, which waited for its die's earlier parity page, which waited for the newer version to complete its stripe.
      - high

@@ -89,7 +89,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 4. Erases held by loads: the load hold gives up after 8,192 cycles, shorter than the answer time of 32 loads already past their map read, so a steady stream of loads that miss the buffer still delays erases; `dr04_loads_during_erase` is a listed miss (on release 1.0 it stalls at stimulus line 884 and ends on the 25 ms progress watch at 63.5 ms with 393 of 841 load responses in). Review finding CR-1 shows that such a stream can stop stores for good, and gives a fix that takes a row only when no load names it.
 5. `dr03_trace_share` fails: with the trace records added to the buffer and the row manager, capture reached 62.3 MB/s and did not saturate, so the SDRAM share under a saturated capture client (DR-3) was not measured on release 1.0.
 6. Findings of the review of the release 1.0 changes, of which only CR-4 and CR-5 are fixed since: CR-1 (loads hold erases off for good, high), CR-2 (two texts disagree on whether a group takes stripes while both groups erase), CR-3 (a failed parity stripe released while a load still reads it), CR-4 (cut reads and erases told from failures only by `chan_ready`, which can return first; fixed in commit 4a22eaf by a cut bit, runs/core_reset_rows), CR-5 (the 19.1 ms core reset time-out ends a drain that still progresses; fixed in commit b430c6d by restarting the time-out on progress), CR-6 (the host time-out bound leaves out the response frame). Each is written out with its failing case in doc/design_review.rst.
-7. Rebuild weaknesses: two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines, and its rate cost has not been measured. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, and these map reads are not bounded; a second failed parity stripe waits for the first, and a reclaim waits for both. The buffer core testbench's channel stand-in ties `rdata_bad` low, so only the top-level cases exercise a fill that drops an uncorrectable sector. `dr06_flash_reset_during_erase` failed on release 1.0 with 6 of 34 cut erases counted as not issued again. A trace showed every one issued again, 1.7 to 2.8 ms after its cut because an erase waits for the lines that its group's stripes owe the die, and the next flash reset cut those six in turn. The testbench now counts such an erase as issued (runs/core_reset_rows). Under repeated flash resets less than about 5 ms apart a cut erase can thus be cut again and again, and no bound on the wait is stated. `cr04_flash_reset_cut_read_erase` is a listed miss: the testbench's count of erase starts missed erases under Verilator, and the die model change that fixes it was not run again.
+7. Rebuild weaknesses: two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines, and its rate cost has not been measured. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, and these map reads are not bounded; a second failed parity stripe waits for the first, and a reclaim waits for both. The buffer core testbench's channel stand-in ties `rdata_bad` low, so only the top-level cases exercise a fill that drops an uncorrectable sector. `dr06_flash_reset_during_erase` failed on release 1.0 with 6 of 34 cut erases counted as not issued again. A trace showed every one issued again, 1.7 to 2.8 ms after its cut because an erase waits for the lines that its group's stripes owe the die, and the next flash reset cut those six in turn. The testbench now counts such an erase as issued, and the case passes on commit f9a9f6a (runs/core_reset_rows). Under repeated flash resets less than about 5 ms apart a cut erase can thus be cut again and again, and no bound on the wait is stated. `cr04_flash_reset_cut_read_erase` is a listed miss: the testbench's count of erase starts missed erases under Verilator, and the die model change that fixes it was not run again.
 8. Reclaim: the reference model and the RTL reclaim at different points of the same stimulus (the model first at stimulus line 204, the RTL at line 516 on commit 39fab18), so their decisions were not compared event by event; the testbench writes FLUSH after the stores are sent, not acknowledged, which is a likely cause. Each reclaim waits for its copies to be programmed, 1 to 5 ms. Erased rows go to the row pointer in erase-slot order, not block order. A parity or pad reverse word is dropped when its queue of 32 is full.
 9. Over budget: the ONFI channel 3,046 LUT sites after packing against 3,000 (2,900 before packing); the selector and scheduler with the buffer's loads and fills 13,586 LUTs against 5,000; the register bus 607 LUT equivalents where the transaction layer leaves 176; the stripe builder 32 block RAMs against 24 and the buffer 106 against 100 (release run). The whole design fits the device (46,172 LUT equivalents, 53,352 of 83,640 TRELLIS_COMB), no multiplier is used, and the host link keeps only 56 LUT4 of its budget.
 10. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate, because the byte-rate registers take 339 to 648 LUT4 that the channel does not have. Worst-case decode is 11,713 flash cycles (234 us).

@@ -19,7 +19,19 @@ The run was repeated on a copy of the release RTL with two `$display` lines in `
 
 The six misses are the six erases issued again 12,470 to 12,744 us that the third reset cut in turn, 2.0 to 2.3 ms after their issue. The testbench counted erase ends of the cut block and required two (the die's own end and the erase issued again) before the next reset that finds the die erasing, so an erase issued again and cut again counted as never issued. An erase issued again waits for the die's own erase to end (`chan_ready` stays low until both dies have answered a status read) and, since the erase rule of release 1.0, for every active stripe of its group to issue its line on that die. The erases came 1.7 to 2.8 ms after their cut here, which left six of them in the array at the third reset. Commit `059d442`, before the erase rule, issued the erases again right after the die's own end, so they had ended before the next reset.
 
-The check now also counts a cut erase as issued again when the next reset finds the die erasing the same block after its own end, and counts that erase as a cut erase of its own, whose repeat it then requires. The RTL was not changed for this.
+The check now also counts a cut erase as issued again when the next reset finds the die erasing the same block after its own end, and counts that erase as a cut erase of its own, whose repeat it then requires. The RTL was not changed for this. On commit `f9a9f6a` (the check, the cut marks below and the new cases) the case passes:
+
+```
+[tb] 31613.0 us check passed: 34 erases found in the array by a flash reset, 0 of them not issued again
+dr06_flash_reset_during_erase: PASS (16 passed, 0 failed, 31613.0 us simulated in 1828 s, 17.3 us/s)
+```
+
+| Commit | Checks | Cut erases counted as not issued again |
+|---|---|---|
+| `af2f2d7` (release 1.0, old check) | 15 passed, 1 failed | 6 of 34 |
+| `f9a9f6a` (new check, cut marks) | 16 passed, 0 failed | 0 of 34 |
+
+The release RTL was not run with the new check, and the branch RTL was not run with the old one.
 
 ## Cut marks (review finding CR-4)
 
