@@ -462,3 +462,35 @@ No seed routed. Router2's overuse fell and then rose again on every seed, and se
 Runs 18 and 19 placed with 333,988 to 339,027 of wire length, and run 21 with 339,561 to 352,342, so the wire length has grown by about 8 percent since run 19 while the LUT count grew by about 3 percent. Three changes since run 20 can add wire: the channels' ready stage in a box of its own (run 21 found only 16 to 19 of its 24 flip-flops placed inside it, away from their 184 loads), the eight unmerged reset synchronizers, and the new buffer logic. No run separates them, and none of them was changed after this run. The placement estimate of core_clk is below 55 MHz on three seeds, so the paths that run 21 moved off the channel boundary are back at the limit. `placement_release1.png` is seed 1's placement (`scripts/placement_png.py`).
 
 Not run on this commit for want of a routed seed: the crossing check, the bitstream, and the routed timing of every clock.
+
+## Run 23: where release 1.0 runs out of wires
+
+Input: the release netlist of commit af2f2d7 (the synthesis of run 22), placed and routed with the command of `scripts/pnr.sh` on seed 1, with router2's heat maps (`--router2-heatmap`) and a dump of every net's bounding box before routing. The control reproduced run 22's seed 1 exactly: core_clk 53.87 MHz after placement, a wire length of 364,569, and overuse that fell to 431 wires at iteration 30 and rose to 3,079 at iteration 66, when the run was stopped.
+
+The overuse is not spread over the die. Summed over iterations 20 to 66 (`scripts/congestion_report.py`), 84 percent of it lies in columns 32 to 63 and rows 32 to 55, around the block RAM row 46 and left of the middle, and the worst tiles are (46, 44) and (48, 44) with 14 to 16 overused wires each. The cells placed in columns 42 to 52 and rows 40 to 52 are the scheduler, the core side of channels 0 to 3 (read FIFO, beat register, command FIFO input), the buffer's read beat capture and trace capture's command table and channel taps. By net group, the overuse belongs to the channel interface and to what taps it:
+
+```
+   4306   5.1 %  buffer.reads.cap_data       read beat capture
+   4143   4.9 %  trace.lookup_pick           trace command table lookup
+   3816   4.5 %  core.ing_beat               ingress beats into the transaction layer
+   3005   3.5 %  trace.table_pick
+   2530   3.0 %  channel.rdata_fifo
+   2215   2.6 %  trace.misc_record
+   2096   2.5 %  core.evt_id                 channel events
+   1756   2.1 %  core.cmd_spare              channel commands
+   1723   2.0 %  trace.cmd_fields_q          trace taps of the channel commands
+   1396   1.6 %  trace.evt_fields_q          trace taps of the channel events
+```
+
+Trace capture registers 49 bits of every channel's command and 13 bits of every event (496 flip-flops) and looks each command up in its own table, so it adds a second load to each of those buses in the place where they are already densest. These taps were already in run 21's netlist. Release 1.0 added 1,348 LUT4 and 437 flip-flops to that netlist, mostly in the buffer, whose logic is placed in the same middle of the die. Reset nets are not a cause: `core_rst` (7,563 loads) carries 0.8 percent of the overuse. The eight flash-side reset synchronizers all sat at column 28, row 25, beside the source of the flash reset, so each drove its channel's 307 flash-side loads from there, but those nets run along the top and left edges, away from the congested area.
+
+Two of the three suspected causes were then changed alone on seed 1:
+
+| Seed 1, release netlist | Wire length after placement | core_clk after placement | Overused wires at router2 iteration 10, 20, 30 |
+|---|---|---|---|
+| release floorplan (control) | 364,569 | 53.87 MHz | 2,190, 659, 431 (3,079 at 66) |
+| without the ready stage box | 355,064 | 55.54 MHz | 2,520, 1,296, 1,431 |
+| without the box, each channel's codec, sequencer and flash-side reset synchronizer in a box beside its pads | 356,350 | 51.79 MHz | 2,145, 806, 1,033 |
+| the box kept, each channel's flash side boxed | | | still in strict legalisation after 25 minutes, stopped |
+
+Both changes shorten the wire but route worse, and the hot spot stays at the block RAM row 46 (it moved to columns 56 to 79 with the channel boxes). The ready stage box therefore helps rather than harms, and the unmerged synchronizers are not what congests the router. The wire length is not the measure of routability here, since the placement with the shortest wire routed worst. All three runs were stopped once their overuse rose.
