@@ -22,7 +22,7 @@ if [ "$mode" = pack ]; then
 fi
 
 # clear the last result, then record the inputs that the bitstream and crossing check match against
-rm -f "$out"/{pocono_top.config,report.json,routed.json,routed.sdf,inputs.sha256}
+rm -f "$out"/{pocono_top.config,report.json,routed.json,routed.sdf,inputs.sha256} "$out"/heat_congestion_by_*.csv
 sha256sum "$json" constraints/pins.lpf constraints/clocks.lpf constraints/floorplan.py > "$out/inputs.sha256"
 
 # place with the static placer, route with timing-driven rip-up, write the configuration
@@ -33,13 +33,16 @@ status=0
 # stopped after PNR_TIMEOUT seconds and counts as failed.
 PLACEMENT_CSV=$out/placement.csv timeout "${PNR_TIMEOUT:-7200}" nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
     --router "${ROUTER:-router2}" --tmg-ripup --detailed-timing-report --pre-place constraints/floorplan.py \
-    --pre-route scripts/placement_dump.py \
+    --pre-route scripts/placement_dump.py --router2-heatmap "$out/heat" \
     --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" \
     --sdf "$out/routed.sdf" --write "$out/routed.json" ${PNR_OPTS:-} -q || status=$?
 echo "pnr: nextpnr exited $status after $(( $(date +%s) - start )) s"
 [ "$status" -ne 124 ] || echo "pnr: nextpnr stopped at its time limit of ${PNR_TIMEOUT:-7200} s" >&2
 python3 scripts/timing_report.py "$out" || status=1
 python3 scripts/floorplan_report.py "$out" | tee "$out/floorplan.txt" || status=1
+
+# where the router found too few wires, from its heat maps
+python3 scripts/congestion_report.py "$out" > "$out/congestion.txt" || status=1
 
 # every failing endpoint, as nextpnr names only the worst path of each clock
 slack=0
