@@ -25,8 +25,10 @@ REGIONS = {
     # their floorplan_region attribute.
     "ready_stage": ((56, 50, 59, 53), ()),
 
-    # SDRAM controller, map cache, USB bridge and trace readout beside banks 3 and 4
-    "sdram": ((92, 42, 125, 93), ("core.sdram.", "core.map.", "core.usb.", "core.trace.readout_fifo.")),
+    # SDRAM controller, map cache, USB bridge and trace capture beside banks 3 and 4. Trace
+    # capture taps the channels' command and event buses, and placed freely it sat in the
+    # middle of the die among those buses and the scheduler, where the router ran out of wires.
+    "sdram": ((92, 42, 125, 93), ("core.sdram.", "core.map.", "core.usb.", "core.trace.")),
 }
 
 KINDS = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
