@@ -494,3 +494,44 @@ Two of the three suspected causes were then changed alone on seed 1:
 | the box kept, each channel's flash side boxed | | | still in strict legalisation after 25 minutes, stopped |
 
 Both changes shorten the wire but route worse, and the hot spot stays at the block RAM row 46 (it moved to columns 56 to 79 with the channel boxes). The ready stage box therefore helps rather than harms, and the unmerged synchronizers are not what congests the router. The wire length is not the measure of routability here, since the placement with the shortest wire routed worst. All three runs were stopped once their overuse rose.
+
+## Run 24: trace capture beside the SDRAM
+
+Input: the release netlist of run 22 and the floorplan of commit bb41537, in which `core.trace.` joins the `sdram` region (columns 92 to 125, rows 42 to 93, 7,453 constrained cells instead of 3,366). `scripts/pnr.sh route` on seeds 1 to 4 side by side, and seed 5 half an hour later, at a machine load of 30 to 36 on 15 cores, with heat maps.
+
+| Seed | Wire length after placement | core_clk after placement | Overused wires at iteration 20, 30, 50 | Lowest overuse | When stopped |
+|---|---|---|---|---|---|
+| 2 | 370,216 | 54.14 MHz | 346, 161, 71 | 23 at iteration 142 | iteration 382, 341 overused, 66 timing failures, rising |
+| 3 | 365,189 | 57.21 MHz | 514, 279, 114 | 64 at iteration 107 | iteration 247, 866 overused, 333 timing failures, rising |
+| 1 | | | | | in strict legalisation for 50 minutes |
+| 4 | | | | | in strict legalisation for 50 minutes |
+| 5 | | | | | in strict legalisation for 20 minutes |
+
+On the two seeds that placed, the overuse fell far below that of run 22 (seed 2 there: 467, 326 and 327 at iterations 20, 30 and 50, then rising; seed 3: 1,122 and 822 at iterations 20 and 30), and the middle of the die no longer congests. It did not reach zero. Over iterations 150 to 202 of seed 2, 94 percent of the remaining overuse lay in columns 88 to 111 and rows 40 to 55, the corner of the new region nearest the scheduler, where the placer packed trace capture's command lookup and record logic against the region's edge:
+
+```
+    685  13.4 %  trace.misc_record
+    661  13.0 %  trace.table_pick
+    609  11.9 %  trace.lookup_pick
+    321   6.3 %  trace.cmd_fields_q
+    207   4.1 %  channel.cmd_ready
+```
+
+From iteration 108 (seed 3) and 123 (seed 2) on, core_clk arcs began to fail, and the timing-driven rip-up then raised the overuse again on both seeds. Seed 2 placed core_clk at 54.14 MHz, below its 55 MHz. Every run was stopped at 06:24 to write this record. The static placer stayed in its strict legalisation on seeds 1, 4 and 5, as on single seeds of runs 18 and 21, where it had no trace region. Whether the larger region makes this more likely was not separated.
+
+The region moves the congestion but does not yet remove it, so the aim of three seeds of four with every clock met is not reached and no routed timing exists for this floorplan. The next step is a region that gives trace capture more room toward the middle (its cells used 3,718 of about 14,000 LUT sites of the region, but a corner of it), or a narrower tap of the channel buses in trace capture itself. Not run: the crossing check and the bitstream (no routed seed), the out-of-context runs apart from the ONFI channel.
+
+### Bitstream and crossing check without a routed seed
+
+`make bitstream` and `make cdc` now choose the best seed routed from the current netlist and constraints (`scripts/timing_summary.py --best`), or the seed given as `SEED=N`, and never start place and route. `scripts/pnr.sh` writes the SHA-256 of the netlist, both LPF files and the floorplan into `inputs.sha256` of the run and deletes the last configuration before it starts. Checked on a scratch build folder:
+
+| Build folder | `make bitstream` |
+|---|---|
+| no netlist | `timing: FAIL, build/picktest/synth/pocono_top.json missing`, exit 2 |
+| run 21's routed seed 2 without an input record, seed 3 unrouted | `seed 2 not usable, no record of its inputs`, `FAIL, no routed seed of the current netlist`, exit 2 |
+| seed 2 recorded against another netlist | `seed 2 not usable, placed and routed from another netlist`, exit 2 |
+| seed 2 recorded against this netlist | `seed 2 routed, every clock met, smallest margin 2.9 percent`, `ecppack` exit 0 |
+| the same, `SEED=3` | `FAIL, no routed seed of the current netlist in build/picktest/pnr (seeds 3)`, exit 2 |
+| the five seeds of this run | `seed N not usable, routing did not finish` for each, exit 2 (`make bitstream` and `make cdc`) |
+
+`placement_trace_region.png` is seed 2's placement (`scripts/placement_png.py`).
