@@ -66,7 +66,7 @@ nextpnr places the design with its static placer and runs ``constraints/floorpla
      - 42 to 93
      - ``core.sdram.``, ``core.map.``, ``core.usb.``, ``core.trace.``
 
-Without the regions the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the ingress FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). With them, rx_sclk, tx_sclk and sdram_clk met their targets after routing and router2 converged without the rise in overuse seen on other placements (runs/pnr, run 13). A synchronizer's first stage is drawn toward its source, so the synchronizers into the link's word clocks are kept with their destination domain. ``sync_tx_status``, whose sources sit beside the receive pads, still had its first stage up to 2.5 ns from the second within the transmit region (run 17), hence its own box. Each channel registers its ``cmd_ready``, ``wdata_ready`` and ``chan_ready`` a second time in ``buffer_side``, whose 24 flip-flops are constrained to a box beside the scheduler's command choice, so the route from the channel across the die ends at a flip-flop and the choice starts from one near it. Yosys names these registers after the nets they drive, so the script finds them by their ``floorplan_region`` attribute rather than by name. In run 21 (runs/pnr) nextpnr placed 16 to 19 of them in the box and the others within 5 tiles of it, and their 184 loads lay around column 49, row 68, below and left of the box. Trace capture shares the SDRAM region, where its records are written. It registers every channel's command and event fields and looks each command up in its own table. Placed freely, that logic sat in the middle of the die among the channel buses and the scheduler, where the router ran short of wires (runs/pnr, run 23). Only logic cells and block RAMs are constrained, because pads, PLLs, edge clocks and gearing cells keep the sites the LPF and the packer give them. Every other unit is placed freely. The script fails if a region matches no cell.
+Without the regions the placer spread the receive logic from column 4 to column 99, toward the transaction layer that reads the ingress FIFO, and rx_sclk paths lost 7 ns of their 8 ns to routing (runs/pnr, runs 10 and 11). With them, rx_sclk, tx_sclk and sdram_clk met their targets after routing and router2 converged without the rise in overuse seen on other placements (runs/pnr, run 13). A synchronizer's first stage is drawn toward its source, so the synchronizers into the link's word clocks are kept with their destination domain. ``sync_tx_status``, whose sources sit beside the receive pads, still had its first stage up to 2.5 ns from the second within the transmit region (run 17), hence its own box. Each channel registers its ``cmd_ready``, ``wdata_ready`` and ``chan_ready`` a second time in ``buffer_side``, whose 24 flip-flops are constrained to a box beside the scheduler's command choice, so the route from the channel across the die ends at a flip-flop and the choice starts from one near it. Yosys names these registers after the nets they drive, so the script finds them by their ``floorplan_region`` attribute rather than by name. In run 21 (runs/pnr) nextpnr placed 16 to 19 of them in the box and the others within 5 tiles of it, and their 184 loads lay around column 49, row 68, below and left of the box. Trace capture shares the SDRAM region, where its records are written. It registers every channel's command and event fields and looks each command up in its own table. Placed freely, that logic sat in the middle of the die among the channel buses and the scheduler, where the router ran short of wires (runs/pnr, run 23). In the region, the remaining overuse gathers in its corner nearest the scheduler, and no seed has yet routed with this floorplan (run 24). Only logic cells and block RAMs are constrained, because pads, PLLs, edge clocks and gearing cells keep the sites the LPF and the packer give them. Every other unit is placed freely. The script fails if a region matches no cell.
 
 Placed result
 -------------
