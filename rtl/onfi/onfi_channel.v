@@ -287,10 +287,13 @@ module onfi_channel #(
     wire discard_stays  = (owed_next[13:1] != 13'd0) || (owed_next[0] && !wdata_ready_early);
 
     // The level and owed limits are written as logic, because a compare
-    // against a constant would each take a carry chain.
+    // against a constant would each take a carry chain. Bit 0 does not
+    // decide a level of at most 13.
+    /* verilator lint_off UNUSEDSIGNAL */
     function room_for_three(input [4:0] level);
         room_for_three = !level[4] && !(&level[3:1]);
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // owed stays below 16384 - 512 with two more programs taken
     // (owed[13:9] below 29 with a program taken now, else below 30)
