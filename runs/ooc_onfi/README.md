@@ -205,4 +205,4 @@ Release 1.0 (commit af2f2d7) gave 2,900 LUTs before packing and 3,046 packed TRE
 
 `make ooc-onfi` passed on the change (`ooc_onfi: 2726 LUTs within the budget of 3000`, `ooc_onfi: 2848 packed LUT sites within the budget of 3000`), with every pin-layer margin as in the run above (tWC and tRC still -0.10 ns). The 152 packed sites left cover the cut flag that the read beats and erase events will gain.
 
-The channel's function is unchanged. `yosys equiv_make` of the old and new `onfi_channel` (submodules as black boxes, `equiv_simple` and `equiv_induct`) proved all 857 equivalence points. The same check on a copy whose room check ignored `level[1]` stopped with an error and exit 1, so it does not pass a changed channel, although it stops on the black-box synchronizer rather than naming the point. `tb/unit/onfi/run.sh` passed 7 of 7 (channel corners 76 passed each, Icarus 38, codec 282 at one and two lanes).
+The channel's function is unchanged. `yosys equiv_make` of the old and new `onfi_channel` (submodules as black boxes, `equiv_simple` and `equiv_induct`) proved all 857 equivalence points. The same check on a copy whose room check ignored `level[1]` stopped with an error and exit 1, so it does not pass a changed channel, although it stops on the black-box synchronizer rather than naming the point. `tb/unit/onfi/run.sh` passed 7 of 7 (channel corners 76 passed each, Icarus 38, codec 282 at one and two lanes), and the top-level `smoke` case passed under Verilator (`TB_BUILD=build/tb bash tb/run_cases.sh verilator smoke`, 15 passed, 0 failed, 8,543.4 us simulated). Lint failed once on the new room check (`UNUSEDSIGNAL`, level bit 0 does not decide a limit of 13) and passes with a waiver around it.
