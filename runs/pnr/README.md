@@ -462,3 +462,76 @@ No seed routed. Router2's overuse fell and then rose again on every seed, and se
 Runs 18 and 19 placed with 333,988 to 339,027 of wire length, and run 21 with 339,561 to 352,342, so the wire length has grown by about 8 percent since run 19 while the LUT count grew by about 3 percent. Three changes since run 20 can add wire: the channels' ready stage in a box of its own (run 21 found only 16 to 19 of its 24 flip-flops placed inside it, away from their 184 loads), the eight unmerged reset synchronizers, and the new buffer logic. No run separates them, and none of them was changed after this run. The placement estimate of core_clk is below 55 MHz on three seeds, so the paths that run 21 moved off the channel boundary are back at the limit. `placement_release1.png` is seed 1's placement (`scripts/placement_png.py`).
 
 Not run on this commit for want of a routed seed: the crossing check, the bitstream, and the routed timing of every clock.
+
+## Run 23: where release 1.0 runs out of wires
+
+Input: the release netlist of commit af2f2d7 (the synthesis of run 22), placed and routed with the command of `scripts/pnr.sh` on seed 1, with router2's heat maps (`--router2-heatmap`) and a dump of every net's bounding box before routing. The control reproduced run 22's seed 1 exactly: core_clk 53.87 MHz after placement, a wire length of 364,569, and overuse that fell to 431 wires at iteration 30 and rose to 3,079 at iteration 66, when the run was stopped.
+
+The overuse is not spread over the die. Summed over iterations 20 to 66 (`scripts/congestion_report.py`), 84 percent of it lies in columns 32 to 63 and rows 32 to 55, around the block RAM row 46 and left of the middle, and the worst tiles are (46, 44) and (48, 44) with 14 to 16 overused wires each. The cells placed in columns 42 to 52 and rows 40 to 52 are the scheduler, the core side of channels 0 to 3 (read FIFO, beat register, command FIFO input), the buffer's read beat capture and trace capture's command table and channel taps. By net group, the overuse belongs to the channel interface and to what taps it:
+
+```
+   4306   5.1 %  buffer.reads.cap_data       read beat capture
+   4143   4.9 %  trace.lookup_pick           trace command table lookup
+   3816   4.5 %  core.ing_beat               ingress beats into the transaction layer
+   3005   3.5 %  trace.table_pick
+   2530   3.0 %  channel.rdata_fifo
+   2215   2.6 %  trace.misc_record
+   2096   2.5 %  core.evt_id                 channel events
+   1756   2.1 %  core.cmd_spare              channel commands
+   1723   2.0 %  trace.cmd_fields_q          trace taps of the channel commands
+   1396   1.6 %  trace.evt_fields_q          trace taps of the channel events
+```
+
+Trace capture registers 49 bits of every channel's command and 13 bits of every event (496 flip-flops) and looks each command up in its own table, so it adds a second load to each of those buses in the place where they are already densest. These taps were already in run 21's netlist. Release 1.0 added 1,348 LUT4 and 437 flip-flops to that netlist, mostly in the buffer, whose logic is placed in the same middle of the die. Reset nets are not a cause: `core_rst` (7,563 loads) carries 0.8 percent of the overuse. The eight flash-side reset synchronizers all sat at column 28, row 25, beside the source of the flash reset, so each drove its channel's 307 flash-side loads from there, but those nets run along the top and left edges, away from the congested area.
+
+Two of the three suspected causes were then changed alone on seed 1:
+
+| Seed 1, release netlist | Wire length after placement | core_clk after placement | Overused wires at router2 iteration 10, 20, 30 |
+|---|---|---|---|
+| release floorplan (control) | 364,569 | 53.87 MHz | 2,190, 659, 431 (3,079 at 66) |
+| without the ready stage box | 355,064 | 55.54 MHz | 2,520, 1,296, 1,431 |
+| without the box, each channel's codec, sequencer and flash-side reset synchronizer in a box beside its pads | 356,350 | 51.79 MHz | 2,145, 806, 1,033 |
+| the box kept, each channel's flash side boxed | | | still in strict legalisation after 25 minutes, stopped |
+
+Both changes shorten the wire but route worse, and the hot spot stays at the block RAM row 46 (it moved to columns 56 to 79 with the channel boxes). The ready stage box therefore helps rather than harms, and the unmerged synchronizers are not what congests the router. The wire length is not the measure of routability here, since the placement with the shortest wire routed worst. All three runs were stopped once their overuse rose.
+
+## Run 24: trace capture beside the SDRAM
+
+Input: the release netlist of run 22 and the floorplan of commit bb41537, in which `core.trace.` joins the `sdram` region (columns 92 to 125, rows 42 to 93, 7,453 constrained cells instead of 3,366). `scripts/pnr.sh route` on seeds 1 to 4 side by side, and seed 5 half an hour later, at a machine load of 30 to 36 on 15 cores, with heat maps.
+
+| Seed | Wire length after placement | core_clk after placement | Overused wires at iteration 20, 30, 50 | Lowest overuse | When stopped |
+|---|---|---|---|---|---|
+| 2 | 370,216 | 54.14 MHz | 346, 161, 71 | 23 at iteration 142 | iteration 382, 341 overused, 66 timing failures, rising |
+| 3 | 365,189 | 57.21 MHz | 514, 279, 114 | 64 at iteration 107 | iteration 247, 866 overused, 333 timing failures, rising |
+| 1 | | | | | in strict legalisation for 50 minutes |
+| 4 | | | | | in strict legalisation for 50 minutes |
+| 5 | | | | | in strict legalisation for 20 minutes |
+
+On the two seeds that placed, the overuse fell far below that of run 22 (seed 2 there: 467, 326 and 327 at iterations 20, 30 and 50, then rising; seed 3: 1,122 and 822 at iterations 20 and 30), and the middle of the die no longer congests. It did not reach zero. Over iterations 150 to 202 of seed 2, 94 percent of the remaining overuse lay in columns 88 to 111 and rows 40 to 55, the corner of the new region nearest the scheduler, where the placer packed trace capture's command lookup and record logic against the region's edge:
+
+```
+    685  13.4 %  trace.misc_record
+    661  13.0 %  trace.table_pick
+    609  11.9 %  trace.lookup_pick
+    321   6.3 %  trace.cmd_fields_q
+    207   4.1 %  channel.cmd_ready
+```
+
+From iteration 108 (seed 3) and 123 (seed 2) on, core_clk arcs began to fail, and the timing-driven rip-up then raised the overuse again on both seeds. Seed 2 placed core_clk at 54.14 MHz, below its 55 MHz. Every run was stopped at 06:24 to write this record. The static placer stayed in its strict legalisation on seeds 1, 4 and 5, as on single seeds of runs 18 and 21, where it had no trace region. Whether the larger region makes this more likely was not separated.
+
+The region moves the congestion but does not yet remove it, so the aim of three seeds of four with every clock met is not reached and no routed timing exists for this floorplan. The next step is a region that gives trace capture more room toward the middle (its cells used 3,718 of about 14,000 LUT sites of the region, but a corner of it), or a narrower tap of the channel buses in trace capture itself. Not run: the crossing check and the bitstream (no routed seed), the out-of-context runs apart from the ONFI channel.
+
+### Bitstream and crossing check without a routed seed
+
+`make bitstream` and `make cdc` now choose the best seed routed from the current netlist and constraints (`scripts/timing_summary.py --best`), or the seed given as `SEED=N`, and never start place and route. `scripts/pnr.sh` writes the SHA-256 of the netlist, both LPF files and the floorplan into `inputs.sha256` of the run and deletes the last configuration before it starts. Checked on a scratch build folder:
+
+| Build folder | `make bitstream` |
+|---|---|
+| no netlist | `timing: FAIL, build/picktest/synth/pocono_top.json missing`, exit 2 |
+| run 21's routed seed 2 without an input record, seed 3 unrouted | `seed 2 not usable, no record of its inputs`, `FAIL, no routed seed of the current netlist`, exit 2 |
+| seed 2 recorded against another netlist | `seed 2 not usable, placed and routed from another netlist`, exit 2 |
+| seed 2 recorded against this netlist | `seed 2 routed, every clock met, smallest margin 2.9 percent`, `ecppack` exit 0 |
+| the same, `SEED=3` | `FAIL, no routed seed of the current netlist in build/picktest/pnr (seeds 3)`, exit 2 |
+| the five seeds of this run | `seed N not usable, routing did not finish` for each, exit 2 (`make bitstream` and `make cdc`) |
+
+`placement_trace_region.png` is seed 2's placement (`scripts/placement_png.py`).
