@@ -57,7 +57,7 @@ The reclaim records were checked only in the unit testbench, because no passing 
 [tb] 8790.0 us CHECK FAILED: trace capture saturated: a capture word waited in 105070 of 272294 cycles
 ```
 
-The load that waits for the cleared map holds the third erase of each group after power-up until about 5.5 ms, as in `trace_buffer_events`. Both groups then erase block 2 together, all 16 dies are busy for 1.8 ms, the buffer fills and stores stop. Capture has no events to record meanwhile, so the window of 4,096 store acknowledgements stretched from 968 to 2,723 us, and capture averaged 62.3 MB/s. The trace unit, its record FIFO and the controller's grant to the trace writer were not the cause. The passing run of commit a2afbbe (runs/tb_cases) had a window of 968.1 us from the same start, so its stream did not stop. Why the erases moved into the stream since then was not traced.
+The first load, which waits for the cleared map, was answered at about 5.5 ms, and the third erase of each group after power-up began 0.4 and 0.8 ms later. The record of `trace_buffer_events` above found that this load holds those erases; that was not traced again here. Both groups then erase block 2 together, all 16 dies are busy for 1.8 ms, the buffer fills and stores stop. Capture has no events to record meanwhile, so the window of 4,096 store acknowledgements stretched from 968 to 2,723 us, and capture averaged 62.3 MB/s. The trace unit, its record FIFO and the controller's grant to the trace writer were not the cause. The passing run of commit a2afbbe (runs/tb_cases) had a window of 968.1 us from the same start, so its stream did not stop. Why the erases moved into the stream since then was not traced.
 
 The case now idles 3.6 ms after that load, so the stream starts once both groups have erased, and the target and checks are as before. The testbench also prints the longest wait between two store acknowledgements in the window and the die erases that ended in it. Run on the stimulus of af2f2d7 with the new testbench, it gives:
 
@@ -101,3 +101,5 @@ Not shown by this case: the map's share while it is contended, because the buffe
 | joined to the SDRAM controller | | 109.7, 139.7, 106.8 MHz |
 
 The unit is 143 LUT sites over its budget with its records in place. No buffer, stripe or fault record (codes `0x10` to `0x13`, `0x20` to `0x23`, `0x30` to `0x33`) was added, because each needs a hold, a multiplexer input and fields that the buffer's event port does not carry, and the unit has no margin left for them. The outcome-unknown bit of `0x16` and the zero fields of the link records need sources outside trace capture (a status bit from the channel, the link's expected and received numbers), so they stay open as well.
+
+The cases that must keep passing were run with the testbench of commit f5a7f5b, which later commits leave unchanged, on the RTL of af2f2d7 (`tb/run_cases.sh verilator`): `smoke` PASS (15 passed, 8,543.4 us), `short_mixed` PASS (15 passed, 14,867.2 us), `trace_buffer_events` PASS (20 passed, 20,993.6 us), and beside them `trace_readout` PASS (20 passed, 10,480.2 us) and `registers_counters` PASS (15 passed, 25,269.8 us). The testbench also builds under Icarus (`iverilog -g2012` with the RTL probes). `make ci`, the regbus unit testbench and `make rate` were not run, and no RTL changed.
