@@ -213,10 +213,6 @@ module trace_capture #(
     reg  [25:0] rsp_chunk_q;
     reg  [15:0] response_number_q;
 
-    reg  [CHANNELS-1:0]    cmd_valid_q, cmd_ready_q, evt_valid_q, evt_ready_q;
-    reg  [49*CHANNELS-1:0] cmd_fields_q;
-    reg  [13*CHANNELS-1:0] evt_fields_q;
-
     reg         link_up_q, link_clock_q, link_reset_q;
     reg  [47:0] link_counts_q;
     reg  [15:0] ack_number_q, credit_limit_q;
@@ -232,7 +228,6 @@ module trace_capture #(
     reg  [2:0]  trace_ctrl_q;
     reg  [7:0]  trace_mask_q;
     reg         counters_clear_q;
-    integer     cb;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -251,12 +246,6 @@ module trace_capture #(
             rsp_status_q      <= 8'd0;
             rsp_chunk_q       <= 26'd0;
             response_number_q <= 16'd0;
-            cmd_valid_q       <= {CHANNELS{1'b0}};
-            cmd_ready_q       <= {CHANNELS{1'b0}};
-            cmd_fields_q      <= {49*CHANNELS{1'b0}};
-            evt_valid_q       <= {CHANNELS{1'b0}};
-            evt_ready_q       <= {CHANNELS{1'b0}};
-            evt_fields_q      <= {13*CHANNELS{1'b0}};
             link_up_q         <= 1'b0;
             link_clock_q      <= 1'b0;
             link_reset_q      <= 1'b0;
@@ -296,18 +285,6 @@ module trace_capture #(
             rsp_status_q      <= rsp_status;
             rsp_chunk_q       <= rsp_chunk;
             response_number_q <= response_number;
-            cmd_valid_q       <= cmd_valid;
-            cmd_ready_q       <= cmd_ready;
-            evt_valid_q       <= evt_valid;
-            evt_ready_q       <= evt_ready;
-            // per channel {id, op, pad, parity, ce, block, page, LLA, sector} and {kind, id, status 7, 4:0}
-            for (cb = 0; cb < CHANNELS; cb = cb + 1) begin
-                cmd_fields_q[49*cb +: 49] <= {cmd_id[6*cb +: 6], cmd_op[3*cb +: 2], cmd_pad[cb],
-                                              cmd_spare[64*cb + 30], cmd_ce[cb], cmd_block[10*cb +: 10],
-                                              cmd_page[6*cb +: 6], cmd_spare[64*cb +: 19], cmd_sector[3*cb +: 3]};
-                evt_fields_q[13*cb +: 13] <= {evt_kind[cb], evt_id[6*cb +: 6], evt_status[8*cb + 7],
-                                              evt_status[8*cb +: 5]};
-            end
             link_up_q         <= link_up;
             link_clock_q      <= link_clock;
             link_reset_q      <= link_reset_req;
@@ -439,10 +416,32 @@ module trace_capture #(
     localparam CI = 49;   // id 6, then the 43 bits the table keeps
     localparam EI = 13;   // kind, id 6, status 6
 
-    reg  [CHANNELS-1:0]    cmd_pending, evt_pending;
+    // The channel handshake is the clock enable of each channel's boundary
+    // register, so that register also holds the command or event until it
+    // is taken, and the channel buses have no other load in trace capture.
+    // A command that finds its channel's command still waiting replaces it.
+    wire [CHANNELS-1:0]    cmd_take = cmd_valid & cmd_ready;
+    wire [CHANNELS-1:0]    evt_take = evt_valid & evt_ready;
     reg  [CI*CHANNELS-1:0] cmd_info;
     reg  [EI*CHANNELS-1:0] evt_info;
-    reg                    xfer_wait, table_write, e_valid, chan_valid;
+    integer                cb;
+
+    // per channel {id, op, pad, parity, ce, block, page, LLA, sector} and {kind, id, status 7, 4:0}
+    always @(posedge clk) begin
+        for (cb = 0; cb < CHANNELS; cb = cb + 1) begin
+            if (cmd_take[cb])
+                cmd_info[CI*cb +: CI] <= {cmd_id[6*cb +: 6], cmd_op[3*cb +: 2], cmd_pad[cb],
+                                          cmd_spare[64*cb + 30], cmd_ce[cb], cmd_block[10*cb +: 10],
+                                          cmd_page[6*cb +: 6], cmd_spare[64*cb +: 19], cmd_sector[3*cb +: 3]};
+            if (evt_take[cb])
+                evt_info[EI*cb +: EI] <= {evt_kind[cb], evt_id[6*cb +: 6], evt_status[8*cb + 7],
+                                          evt_status[8*cb +: 5]};
+        end
+    end
+
+    reg  [CHANNELS-1:0]    cmd_pending, evt_pending;
+    reg                    xfer_armed, table_write, lookup_read, e_valid, chan_valid;
+    wire                   xfer_wait;
     integer                c, ct;
 
     // A transfer record waits in the table stage, so the next command waits
@@ -452,97 +451,115 @@ module trace_capture #(
     // never wait for the SDRAM.
     wire fifo_full;
     wire table_free  = !xfer_wait || fifo_full;
-    wire lookup_free = (!e_valid && !chan_valid) || fifo_full;
+    wire lookup_free = !lookup_read && ((!e_valid && !chan_valid) || fifo_full);
 
     reg  [CHANNELS-1:0] table_grant, lookup_grant;
-    reg  [CI-1:0]       table_pick;
-    reg  [EI-1:0]       lookup_pick;
-    reg  [2:0]          pick_ch, lookup_ch;
+    reg  [2:0]          pick_ch, lookup_pick_ch;
     reg                 cmd_seen, evt_seen;
 
     always @(*) begin
-        table_grant  = {CHANNELS{1'b0}};
-        lookup_grant = {CHANNELS{1'b0}};
-        cmd_seen     = 1'b0;
-        evt_seen     = 1'b0;
+        table_grant    = {CHANNELS{1'b0}};
+        lookup_grant   = {CHANNELS{1'b0}};
+        cmd_seen       = 1'b0;
+        evt_seen       = 1'b0;
+        pick_ch        = 3'd0;
+        lookup_pick_ch = 3'd0;
         for (c = 0; c < CHANNELS; c = c + 1) begin
             table_grant[c]  = cmd_pending[c] && !cmd_seen && table_free;
             lookup_grant[c] = evt_pending[c] && !evt_seen && lookup_free;
             cmd_seen        = cmd_seen || cmd_pending[c];
             evt_seen        = evt_seen || evt_pending[c];
-        end
-        table_pick  = {CI{1'b0}};
-        lookup_pick = {EI{1'b0}};
-        pick_ch     = 3'd0;
-        lookup_ch   = 3'd0;
-        for (c = 0; c < CHANNELS; c = c + 1) begin
-            table_pick  = table_pick | (cmd_info[CI*c +: CI] & {CI{table_grant[c]}});
-            lookup_pick = lookup_pick | (evt_info[EI*c +: EI] & {EI{lookup_grant[c]}});
-            pick_ch     = pick_ch | (c[2:0] & {3{table_grant[c]}});
-            lookup_ch   = lookup_ch | (c[2:0] & {3{lookup_grant[c]}});
+            pick_ch         = pick_ch | (c[2:0] & {3{table_grant[c]}});
+            lookup_pick_ch  = lookup_pick_ch | (c[2:0] & {3{lookup_grant[c]}});
         end
     end
 
-    // Keep each channel's command and event until taken
+    wire table_load  = table_free && cmd_seen;
+    wire lookup_load = lookup_free && evt_seen;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             cmd_pending <= {CHANNELS{1'b0}};
             evt_pending <= {CHANNELS{1'b0}};
-            cmd_info    <= {CI*CHANNELS{1'b0}};
-            evt_info    <= {EI*CHANNELS{1'b0}};
         end else begin
-            for (ct = 0; ct < CHANNELS; ct = ct + 1) begin
-                if (table_grant[ct])
-                    cmd_pending[ct] <= 1'b0;
-                if (lookup_grant[ct])
-                    evt_pending[ct] <= 1'b0;
-                if (cmd_valid_q[ct] && cmd_ready_q[ct]) begin
-                    cmd_pending[ct]         <= 1'b1;
-                    cmd_info[CI*ct +: CI]   <= cmd_fields_q[49*ct +: 49];
-                end
-                if (evt_valid_q[ct] && evt_ready_q[ct]) begin
-                    evt_pending[ct]         <= 1'b1;
-                    evt_info[EI*ct +: EI]   <= evt_fields_q[13*ct +: 13];
-                end
-            end
+            cmd_pending <= (cmd_pending & ~table_grant) | cmd_take;
+            evt_pending <= (evt_pending & ~lookup_grant) | evt_take;
+        end
+    end
+
+    // Copy the granted command and event into a register of their channel
+    // and clear the other channels' copies with the flip-flops' synchronous
+    // reset. The table stage is then an OR of the eight copies, where a
+    // multiplexer would need the grants at every bit. The copies need no
+    // core reset, because the table stage is read only after a grant.
+    reg  [CI*CHANNELS-1:0] cmd_copy;
+    reg  [EI*CHANNELS-1:0] evt_copy;
+    wire [CHANNELS-1:0]    cmd_clear = {CHANNELS{table_load}} & ~table_grant;
+    wire [CHANNELS-1:0]    evt_clear = {CHANNELS{lookup_load}} & ~lookup_grant;
+
+    always @(posedge clk) begin
+        for (ct = 0; ct < CHANNELS; ct = ct + 1) begin
+            if (cmd_clear[ct])
+                cmd_copy[CI*ct +: CI] <= {CI{1'b0}};
+            else if (table_grant[ct])
+                cmd_copy[CI*ct +: CI] <= cmd_info[CI*ct +: CI];
+            if (evt_clear[ct])
+                evt_copy[EI*ct +: EI] <= {EI{1'b0}};
+            else if (lookup_grant[ct])
+                evt_copy[EI*ct +: EI] <= evt_info[EI*ct +: EI];
+        end
+    end
+
+    reg [CI-1:0] table_entry;
+    reg [EI-1:0] lookup_pick;
+    always @(*) begin
+        table_entry = {CI{1'b0}};
+        lookup_pick = {EI{1'b0}};
+        for (c = 0; c < CHANNELS; c = c + 1) begin
+            table_entry = table_entry | cmd_copy[CI*c +: CI];
+            lookup_pick = lookup_pick | evt_copy[EI*c +: EI];
         end
     end
 
     // Table stage: the command being written, which is also the source of
     // its transfer-started record
-    reg [2:0]    table_ch;
-    reg [CI-1:0] table_entry;
+    reg  [2:0]   table_ch, lookup_ch;
     wire         grant_xfer;
 
     wire        table_parity = table_entry[39];
     wire [16:0] table_place  = table_entry[38:22];
     wire [18:0] table_lla    = table_entry[21:3];
-    wire        pick_xfer    = table_pick[42:41] == OP_PROGRAM && !table_pick[40] && class_on[1];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             table_write <= 1'b0;
             table_ch    <= 3'd0;
-            table_entry <= {CI{1'b0}};
+            lookup_read <= 1'b0;
+            lookup_ch   <= 3'd0;
         end else begin
-            table_write <= table_free && cmd_seen;
-            if (table_free && cmd_seen) begin
-                table_ch    <= pick_ch;
-                table_entry <= table_pick;
-            end
+            table_write <= table_load;
+            lookup_read <= lookup_load;
+            if (table_load)
+                table_ch <= pick_ch;
+            if (lookup_load)
+                lookup_ch <= lookup_pick_ch;
         end
     end
 
-    wire xfer_drop = table_free && cmd_seen && xfer_wait && !grant_xfer;
+    wire xfer_drop = table_load && xfer_wait && !grant_xfer;
 
-    // TRACE_CLEAR drops a waiting record but not the table write
+    // The class is sampled with the grant, the operation is decoded from
+    // the table stage. TRACE_CLEAR drops a waiting record but not the table
+    // write.
+    assign xfer_wait = xfer_armed && table_entry[42:41] == OP_PROGRAM && !table_entry[40];
+
     always @(posedge clk or posedge trace_rst) begin
         if (trace_rst)
-            xfer_wait <= 1'b0;
-        else if (table_free && cmd_seen)
-            xfer_wait <= pick_xfer;
+            xfer_armed <= 1'b0;
+        else if (table_load)
+            xfer_armed <= class_on[1];
         else if (grant_xfer)
-            xfer_wait <= 1'b0;
+            xfer_armed <= 1'b0;
     end
 
     wire [42:0] table_q;
@@ -550,7 +567,7 @@ module trace_capture #(
     pc_ram_2p #(.ADDR_W(9), .DATA_W(43), .BE_W(1)) command_table (
         .wclk(clk), .we(table_write), .wbe(1'b1), .waddr({table_ch, table_entry[48:43]}),
         .wdata(table_entry[42:0]),
-        .rclk(clk), .re(lookup_free && evt_seen), .raddr({lookup_ch, lookup_pick[11:6]}), .rdata(table_q)
+        .rclk(clk), .re(lookup_read), .raddr({lookup_ch, lookup_pick[11:6]}), .rdata(table_q)
     );
 
     reg       e_kind;
@@ -564,8 +581,8 @@ module trace_capture #(
             e_ch     <= 3'd0;
             e_status <= 6'd0;
         end else begin
-            e_valid <= lookup_free && evt_seen;
-            if (lookup_free && evt_seen) begin
+            e_valid <= lookup_read;
+            if (lookup_read) begin
                 e_kind   <= lookup_pick[12];
                 e_ch     <= lookup_ch;
                 e_status <= lookup_pick[5:0];
@@ -852,7 +869,7 @@ module trace_capture #(
     reg  [3:0]       drop_count;
     reg              drop_seen;
     wire             lost_grant = !fifo_full && lost != 16'd0;
-    integer h, hm, hs;
+    integer h, hm, hs, hc;
 
     // Grant the lost-records marker first, then the holds in order. Drops of
     // the cycle before also hold the grant back, so the marker comes next. A
@@ -871,12 +888,29 @@ module trace_capture #(
     assign grant_xfer = grant[H_XFER];
     assign misc_free  = !hold_valid[H_MISC] || grant[H_MISC];
 
-    reg [79:0] push_record;
+    // Copy the granted record into a register of its source and clear the
+    // other sources' copies with the synchronous reset, so the FIFO's write
+    // data is an OR of the copies in the cycle after the grant. The copies
+    // need no reset, because the FIFO writes them only after a grant.
+    reg [80*(NH+1)-1:0] push_copy;
+    reg [79:0]          push_record;
+
+    always @(posedge clk) begin
+        for (hc = 0; hc < NH; hc = hc + 1)
+            if (!grant[hc])
+                push_copy[80*hc +: 80] <= 80'd0;
+            else
+                push_copy[80*hc +: 80] <= waiting_record[80*hc +: 80];
+        if (!lost_grant)
+            push_copy[80*NH +: 80] <= 80'd0;
+        else
+            push_copy[80*NH +: 80] <= {32'd0, 16'd0, lost, 8'd0, 8'h7E};
+    end
+
     always @(*) begin
-        push_record = {32'd0, 16'd0, lost, 8'd0, 8'h7E};
-        for (hm = 0; hm < NH; hm = hm + 1)
-            if (grant[hm])
-                push_record = waiting_record[80*hm +: 80];
+        push_record = 80'd0;
+        for (hm = 0; hm <= NH; hm = hm + 1)
+            push_record = push_record | push_copy[80*hm +: 80];
     end
 
     wire          push_grant = lost_grant || (grant != {NH{1'b0}});
@@ -1103,13 +1137,12 @@ module trace_capture #(
 
     generate
         if (1) begin : record_fifo
-            // The granted record is registered and written a cycle later.
-            // Full counts it from the grant, and the read side sees the write
+            // The granted record is written a cycle after its grant. Full
+            // counts it from the grant, and the read side sees the write
             // pointer move with the write.
             reg  [9:0]  gptr, ggray, wgray, rptr, rgray;
             reg  [8:0]  waddr;
             reg         push;
-            reg  [79:0] push_data;
             reg         loaded;
             wire [9:0]  rgray_w, wgray_r;
             wire        fetch = (!loaded || rec_pop) && (rgray != wgray_r);
@@ -1122,7 +1155,7 @@ module trace_capture #(
 
             // the timestamp is the boundary copy of the cycle of the write
             pc_ram_2p #(.ADDR_W(9), .DATA_W(128), .BE_W(1)) ram (
-                .wclk(clk), .we(push), .wbe(1'b1), .waddr(waddr), .wdata({push_data, timestamp_q}),
+                .wclk(clk), .we(push), .wbe(1'b1), .waddr(waddr), .wdata({push_record, timestamp_q}),
                 .rclk(sd_clk), .re(fetch), .raddr(rptr[8:0]), .rdata(rec_head)
             );
 
@@ -1133,7 +1166,6 @@ module trace_capture #(
                     wgray     <= 10'd0;
                     waddr     <= 9'd0;
                     push      <= 1'b0;
-                    push_data <= 80'd0;
                 end else begin
                     push  <= push_grant;
                     wgray <= ggray;
@@ -1141,7 +1173,6 @@ module trace_capture #(
                         gptr      <= gptr + 10'd1;
                         ggray     <= gray10(gptr + 10'd1);
                         waddr     <= gptr[8:0];
-                        push_data <= push_record;
                     end
                 end
             end
