@@ -161,7 +161,7 @@ The buffer reports its events as one-cycle pulses on ``buffer_events`` and a cou
 Trace capture
 -------------
 
-Every event input of trace capture, TRACE_CTRL, TRACE_MASK, COUNTERS_CLEAR and the timestamp is registered once where it enters, with no logic in front of the flip-flop. Store, load and response records pass one more register before their holds. Each source of records has a hold of one record, loaded when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle at most one record is granted, in this order: a records-lost record, the rare events, stores, loads, responses, row records, channel events, transfer starts. The granted record is registered and written into the record FIFO in the next cycle together with the registered timestamp of that cycle, so records leave in timestamp order. The FIFO counts a record as held from its grant.
+Every event input of trace capture, TRACE_CTRL, TRACE_MASK, COUNTERS_CLEAR and the timestamp is registered once where it enters, with no logic in front of the flip-flop. The channel command and event fields are the exception, because they take their channel's handshake as clock enable (see Channel events). Store, load and response records pass one more register before their holds. Each source of records has a hold of one record, loaded when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle at most one record is granted, in this order: a records-lost record, the rare events, stores, loads, responses, row records, channel events, transfer starts. The granted record is copied into a register of its source, the other sources' registers are cleared by their synchronous reset, and the OR of these registers is written into the record FIFO in the next cycle together with the registered timestamp of that cycle, so records leave in timestamp order. The FIFO counts a record as held from its grant.
 
 A store, load, response or row record whose hold is still full is dropped and counted. A load's record waits in an eight-entry queue from its beat until the buffer reports it with ``load_seen``, at least nine cycles later. A load takes at least four cycles in the tag stage, so the two tag stages and the seven pipeline stages hold at most four loads, and with the registers on both sides the queue never fills. Channel event and transfer records wait instead, and are dropped only when a newer one replaces them while the record FIFO is full (see Channel events). No record is granted in the cycle after a drop, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
 
@@ -210,7 +210,7 @@ The rare events share one hold. Link down and up, the domain reset, the flush st
 Channel events
 ''''''''''''''
 
-Every command a channel takes is written into a command table, one 43-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, the LLA and the sector. Each channel keeps its last command and its last event in a register until the table takes them, one command and one event a cycle, lowest channel first. A table stage register writes the command in the next cycle and, for a program that is not a pad, holds its transfer-started record until it is granted. The next command waits for that grant. An event is read from the table only while neither the event read in the cycle before nor a decoded record waits, so lookups are at least two cycles apart while the record FIFO has room. The record and the counter increments are decoded in the next cycle and registered, and that decode register is the hold of the channel event records.
+Every command a channel takes is written into a command table, one 43-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, the LLA and the sector. A channel's command and event fields are registered where they enter, with the channel's ``cmd_valid`` and ``cmd_ready`` (``evt_valid`` and ``evt_ready``) as clock enable, so that register keeps the channel's last command and last event until the table takes them, one command and one event a cycle, lowest channel first. The granted command is copied into a second register of its channel while the copies of the other channels are cleared, and the table stage is the OR of the eight copies. It writes the command in the next cycle and, for a program that is not a pad, holds its transfer-started record until it is granted. The next command waits for that grant. A granted event passes a copy stage of the same kind, which addresses the table. An event is granted only while no event is read or decoded and no decoded record waits, so grants are at least three cycles apart while the record FIFO has room. While it is full, an event can be granted in every cycle. The record and the counter increments are decoded in the next cycle and registered, and that decode register is the hold of the channel event records.
 
 While the record FIFO is full, the table stage and the lookup do not wait. A new command replaces a waiting transfer-started record, and a new event that decodes to a record replaces a waiting channel record. The replaced record is dropped and counted a cycle later, so the command table and the channel counters never wait for the SDRAM.
 

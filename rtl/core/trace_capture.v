@@ -201,7 +201,9 @@ module trace_capture #(
 
     // ------------------------------------------------------------------
     // core_clk: every event input lands in a flip-flop at the boundary,
-    // with no logic in front of it, because the sources sit all over the die
+    // with no logic in front of it, because the sources sit all over the die.
+    // The channel fields are taken further down, with their handshakes as
+    // clock enables.
 
     reg         req_valid_q, req_ready_q, req_op_q, req_last_q, store_ack_q;
     reg  [25:0] req_chunk_q;
@@ -451,7 +453,7 @@ module trace_capture #(
     // never wait for the SDRAM.
     wire fifo_full;
     wire table_free  = !xfer_wait || fifo_full;
-    wire lookup_free = !lookup_read && ((!e_valid && !chan_valid) || fifo_full);
+    wire lookup_free = (!lookup_read && !e_valid && !chan_valid) || fifo_full;
 
     reg  [CHANNELS-1:0] table_grant, lookup_grant;
     reg  [2:0]          pick_ch, lookup_pick_ch;
