@@ -238,12 +238,19 @@ if [ "${PNR:-0}" = 1 ]; then
     echo 'ctx.addClock("clk", 73)' > reg_clocks.py
     printf 'ctx.addClock("clk", 73)\nctx.addClock("sd_clk", 133)\nctx.addClock("usb_clk", 80)\n' > trace_clocks.py
     cp trace_clocks.py trace_sdram_clocks.py
+    # LUT sites after packing; the joined block is for timing only and has no budget
+    declare -A site_budget=([reg]=176 [trace]=2500)
     for block in reg trace trace_sdram; do
         echo "== nextpnr-ecp5: $block"
         nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static \
             --json $block.json --pre-pack ${block}_clocks.py -l ${block}_pnr.log > /dev/null 2>&1 \
             || fail "nextpnr-ecp5 $block (see $OUT/${block}_pnr.log)"
         grep -E "TRELLIS_COMB: *[0-9]+/" ${block}_pnr.log | tail -n 1 || fail "$block: no TRELLIS_COMB line"
+        sites=$(sed -n 's/^Info:[[:space:]]*TRELLIS_COMB:[[:space:]]*\([0-9]*\)\/.*/\1/p' ${block}_pnr.log | tail -n 1)
+        budget=${site_budget[$block]:-}
+        if [ -n "$budget" ] && [ -n "$sites" ] && [ "$sites" -gt "$budget" ]; then
+            fail "$block: $sites LUT sites over the budget of $budget"
+        fi
         # only the report after routing counts; the one after placement is an estimate
         lines=$(sed -n '/Routing complete/,$p' ${block}_pnr.log | grep -E "Max frequency for clock" || true)
         [ -n "$lines" ] || fail "$block: no routed Max frequency line"

@@ -205,7 +205,7 @@ A store, load, response or row record whose hold is still full is dropped and co
      - drops, ring overruns and SDRAM resets; CAPTURE rising
      -
 
-The rare events share one hold. Link down and up, the domain reset, the flush start and end, and CAPTURE rising have one flag each, and a second event of one kind while its flag is set is dropped and counted (two such drops in one cycle count as one). The link's bad-frame, NAK, old-frame and replay counts are followed by the records owed to each. A record moves a four-bit copy of the count by one, so every step of a count gives one record, even when the count moves by more than one in a cycle. While a count is eight or more records ahead of its copy and gets no grant, the copy moves by one without a record, which is counted as a drop. While CAPTURE or the link class is off, the copies follow the counts without records. The buffer's events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33`` are counted but not captured, because trace capture has no LUTs left for their records and the buffer's event port carries no fields for them (see Resources). A core reset by pin has no source signal and is not captured.
+The rare events share one hold. Link down and up, the domain reset, the flush start and end, and CAPTURE rising have one flag each, and a second event of one kind while its flag is set is dropped and counted (two such drops in one cycle count as one). The link's bad-frame, NAK, old-frame and replay counts are followed by the records owed to each. A record moves a four-bit copy of the count by one, so every step of a count gives one record, even when the count moves by more than one in a cycle. While a count is eight or more records ahead of its copy and gets no grant, the copy moves by one without a record, which is counted as a drop. While CAPTURE or the link class is off, the copies follow the counts without records. The buffer's events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33`` are counted but not captured, because the buffer's event port carries no fields for them. A core reset by pin has no source signal and is not captured.
 
 Channel events
 ''''''''''''''
@@ -384,7 +384,7 @@ Ports
 Resources
 ---------
 
-The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. The register bus figures are of commit 16405bd, and the trace figures are of the RTL of release 1.0 with every input of the wrapper connected. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
+The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. The register bus figures are of commit 16405bd, and the trace figures are of commit 7215ea4 with every input of the wrapper connected. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
 
 .. list-table::
    :header-rows: 1
@@ -407,24 +407,24 @@ The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_r
      - 73 MHz
    * - trace capture and USB bridge
      - LUT equivalents (yosys), LUT sites (nextpnr)
-     - 2,533, 2,643
+     - 2,284, 2,394
      - 2,500
    * - trace capture and USB bridge
      - flip-flops, block RAMs
-     - 2,890, 8
+     - 3,092, 8
      - 8 block RAMs
    * - trace capture and USB bridge
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 113.9, 140.9, 110.4 MHz
+     - 114.2, 158.7, 104.8 MHz
      - 73, 133, 80 MHz
    * - trace capture, USB bridge and SDRAM controller
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 109.7, 139.7, 106.8 MHz
+     - 106.2, 136.1, 107.6 MHz
      - 73, 133, 80 MHz
 
-The register bus is over its LUT budget, at 560 LUT equivalents against 176. Trace capture with the USB bridge is 143 LUT sites over its budget after packing (2,643 of 2,500), with all 8 block RAMs in use, and every clock meets its out-of-context target. The store, load and row records with the load queue take 154 of those sites. The script fails when a wrapper leaves an input unconnected, because yosys then removes the logic behind it and the count comes out low. The twelve buffer counters cost 85 LUT equivalents and 77 LUT sites over commit e426ef1, after their pending counts were selected by a one-hot copy of the scan and stepped by a LUT ripple instead of a carry chain. The read multiplexer of the register bus is about 280 of its LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. The USB bridge alone is 205 LUT equivalents. The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
+The register bus is over its LUT budget, at 560 LUT equivalents against 176. Trace capture with the USB bridge takes 2,394 LUT sites of its 2,500 after packing, with all 8 block RAMs in use, and every clock meets its out-of-context target. The script fails when a wrapper leaves an input unconnected, because yosys then removes the logic behind it and the count comes out low, and when a block's LUT sites exceed its budget. The twelve buffer counters cost 85 LUT equivalents and 77 LUT sites over commit e426ef1, after their pending counts were selected by a one-hot copy of the scan and stepped by a LUT ripple instead of a carry chain. The read multiplexer of the register bus is about 280 of its LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. Trace capture avoids that cost at its command table and at its record FIFO. The granted source is copied into a register of its own while the other sources' registers are cleared by their synchronous reset, so an OR of the copies, about a third of a LUT per source bit, replaces the multiplexer. This saved 249 LUT4 for 202 more flip-flops. The USB bridge alone is 205 LUT equivalents. The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
 
-On commit 16405bd the worst ``core_clk`` path of trace capture alone ran from the record FIFO's write pointer through the full flag and the grant into the drop count of a replaced channel record (9.1 ns). Paths behind the boundary registers still have up to about seven LUT levels inside trace capture, and they stay short only while the placer keeps the boundary registers next to their loads, as it does out of context. No whole-design placement of commit 16405bd has been run, so the routed ``core_clk`` figure of trace capture in the full design is not known.
+On commit 16405bd the worst ``core_clk`` path of trace capture alone ran from the record FIFO's write pointer through the full flag and the grant into the drop count of a replaced channel record (9.1 ns). Paths behind the boundary registers still have up to about seven LUT levels inside trace capture, and they stay short only while the placer keeps the boundary registers next to their loads, as it does out of context. No whole-design placement of commit 16405bd has been run, so the routed ``core_clk`` figure of trace capture in the full design is not known. On commit 7215ea4 the worst path runs from the command table's read data through the decode into the drop of a replaced channel record (8.8 ns). The clock enables of the channel boundary registers are the AND of a channel's valid and ready, which come from the scheduler and the channel's ready stage, and that path is not timed out of context.
 
 Verification
 ------------

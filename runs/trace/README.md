@@ -103,3 +103,32 @@ Not shown by this case: the map's share while it is contended, because the buffe
 The unit is 143 LUT sites over its budget with its records in place. No buffer, stripe or fault record (codes `0x10` to `0x13`, `0x20` to `0x23`, `0x30` to `0x33`) was added, because each needs a hold, a multiplexer input and fields that the buffer's event port does not carry, and the unit has no margin left for them. The outcome-unknown bit of `0x16` and the zero fields of the link records need sources outside trace capture (a status bit from the channel, the link's expected and received numbers), so they stay open as well.
 
 The cases that must keep passing were run with the testbench of commit f5a7f5b, which later commits leave unchanged, on the RTL of af2f2d7 (`tb/run_cases.sh verilator`): `smoke` PASS (15 passed, 8,543.4 us), `short_mixed` PASS (15 passed, 14,867.2 us), `trace_buffer_events` PASS (20 passed, 20,993.6 us), and beside them `trace_readout` PASS (20 passed, 10,480.2 us) and `registers_counters` PASS (15 passed, 25,269.8 us). The testbench also builds under Icarus (`iverilog -g2012` with the RTL probes). `make ci`, the regbus unit testbench and `make rate` were not run, and no RTL changed.
+
+# Trace capture under its LUT budget
+
+Trace capture took each channel's command (49 bits) and event (13 bits) into a boundary register in every cycle, copied them into a second register per channel on the handshake, and chose one channel's copy for the table stage and one for the lookup through multiplexers with one grant per channel. A multiplexer of that kind needs about two thirds of a LUT per source bit, and the 8 x 62 source bits came to about 336 LUT4 (yosys gives 2,003 LUT4 with 8 channels and 1,667 with one). The granted record went through a second such multiplexer of seven holds and the records-lost marker into the FIFO's write register.
+
+The channel's handshake (`cmd_valid` and `cmd_ready`, `evt_valid` and `evt_ready`) is now the clock enable of the boundary register, so that register is also the hold, and the per-cycle copy is gone. The granted command and event are copied into a register of their channel while the other channels' copies are cleared by the flip-flops' synchronous reset, and the table stage and the lookup address are the OR of the eight copies. The FIFO's write data is built the same way, from a copy of each granted record. An OR of eight needs three LUTs a bit where the multiplexer needed five. The lookup gained a cycle, so while the record FIFO has room a channel event is granted at most every third cycle (every second before); while it is full, one is granted in every cycle, as before. Every record keeps its fields, and the transfer-started record is granted one cycle earlier.
+
+`PNR=1 scripts/ooc_regbus.sh` (Yosys 0.69+post, nextpnr-ecp5, default seed), before on the RTL of af2f2d7 with every input connected, after on commit 7215ea4:
+
+| Trace capture and USB bridge | Before | After |
+|---|---|---|
+| LUT4, CCU2C, DPR16X4 | 2,003, 181, 28 | 1,754, 181, 28 |
+| LUT equivalents (yosys) | 2,533 | 2,284 |
+| LUT sites (nextpnr), budget 2,500 | 2,643 | 2,394 |
+| flip-flops, block RAMs | 2,890, 8 | 3,092, 8 |
+| `core_clk`, `sdram_clk`, `usb_clk` Fmax | 113.9, 140.9, 110.4 MHz | 114.2, 158.7, 104.8 MHz |
+| joined to the SDRAM controller | 109.7, 139.7, 106.8 MHz | 106.2, 136.1, 107.6 MHz |
+
+```
+trace capture and USB bridge: LUT4 1754, CCU2C 181, DPR16X4 28, FF 3092, DP16KD 8, LUT equivalents 2284 (budget 2500 LUTs, 8 block RAMs)
+Info: 	        TRELLIS_COMB:    2394/  83640     2%
+Info: Max frequency for clock     'clk': 114.21 MHz (PASS at 73.00 MHz)
+```
+
+The two steps were measured apart in yosys: the channel copies took 114 LUT4 (2,003 to 1,889) and 77 flip-flops, and the record copies another 133 LUT4 for 279 flip-flops. The worst `core_clk` path still runs from the command table's read data through the decode into the drop of a replaced channel record (8.8 ns).
+
+On the channel buses, the field bits keep one load each in trace capture, the boundary flip-flop, and the valid and ready bits now load a LUT instead of a flip-flop. The nets that go are trace capture's own: the per-cycle boundary copies (`cmd_fields_q`, 392 bits, and `evt_fields_q`, 104 bits), the multiplexer outputs `table_pick` and `lookup_pick` with the grants that fanned out to each of their 62 bits, and the 49-bit table stage register. The grants now drive the clock enable and reset of the copies, about 32 slices a channel. No field could be dropped from the taps. The operation, pad and parity bits follow from the buffer's command identifier, but the register bus unit testbench sends identifiers outside that layout, and trace capture would then depend on it.
+
+The script now also fails when nextpnr's LUT sites exceed the budget of a block (176 for `reg_bus`, 2,500 for trace capture).
