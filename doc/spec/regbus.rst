@@ -167,7 +167,7 @@ The buffer reports its events as one-cycle pulses on ``buffer_events`` and a cou
 Trace capture
 -------------
 
-Every event input of trace capture, TRACE_CTRL, TRACE_MASK, COUNTERS_CLEAR and the timestamp is registered once where it enters, with no logic in front of the flip-flop. Store, load and response records pass one more register before their holds. Each source of records has a hold of one record, loaded when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle at most one record is granted, in this order: a records-lost record, the rare events, stores, loads, responses, row records, channel events, transfer starts. The granted record is registered and written into the record FIFO in the next cycle together with the registered timestamp of that cycle, so records leave in timestamp order. The FIFO counts a record as held from its grant.
+Every event input of trace capture, TRACE_CTRL, TRACE_MASK, COUNTERS_CLEAR and the timestamp is registered once where it enters, with no logic in front of the flip-flop. The channel command and event fields are the exception, because they take their channel's handshake as clock enable (see Channel events). Store, load and response records pass one more register before their holds. Each source of records has a hold of one record, loaded when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle at most one record is granted, in this order: a records-lost record, the rare events, stores, loads, responses, row records, channel events, transfer starts. The granted record is copied into a register of its source, the other sources' registers are cleared by their synchronous reset, and the OR of these registers is written into the record FIFO in the next cycle together with the registered timestamp of that cycle, so records leave in timestamp order. The FIFO counts a record as held from its grant.
 
 A store, load, response or row record whose hold is still full is dropped and counted. A load's record waits in an eight-entry queue from its beat until the buffer reports it with ``load_seen``, at least nine cycles later. A load takes at least four cycles in the tag stage, so the two tag stages and the seven pipeline stages hold at most four loads, and with the registers on both sides the queue never fills. Channel event and transfer records wait instead, and are dropped only when a newer one replaces them while the record FIFO is full (see Channel events). No record is granted in the cycle after a drop, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
 
@@ -211,12 +211,12 @@ A store, load, response or row record whose hold is still full is dropped and co
      - drops, ring overruns and SDRAM resets; CAPTURE rising
      -
 
-The rare events share one hold. Link down and up, the domain reset, the flush start and end, and CAPTURE rising have one flag each, and a second event of one kind while its flag is set is dropped and counted (two such drops in one cycle count as one). The link's bad-frame, NAK, old-frame and replay counts are followed by the records owed to each. A record moves a four-bit copy of the count by one, so every step of a count gives one record, even when the count moves by more than one in a cycle. While a count is eight or more records ahead of its copy and gets no grant, the copy moves by one without a record, which is counted as a drop. While CAPTURE or the link class is off, the copies follow the counts without records. The buffer's events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33`` are counted but not captured, because trace capture has no LUTs left for their records and the buffer's event port carries no fields for them (see Resources). A core reset by pin has no source signal and is not captured.
+The rare events share one hold. Link down and up, the domain reset, the flush start and end, and CAPTURE rising have one flag each, and a second event of one kind while its flag is set is dropped and counted (two such drops in one cycle count as one). The link's bad-frame, NAK, old-frame and replay counts are followed by the records owed to each. A record moves a four-bit copy of the count by one, so every step of a count gives one record, even when the count moves by more than one in a cycle. While a count is eight or more records ahead of its copy and gets no grant, the copy moves by one without a record, which is counted as a drop. While CAPTURE or the link class is off, the copies follow the counts without records. The buffer's events of codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33`` are counted but not captured, because the buffer's event port carries no fields for them. A core reset by pin has no source signal and is not captured.
 
 Channel events
 ''''''''''''''
 
-Every command a channel takes is written into a command table, one 43-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, the LLA and the sector. Each channel keeps its last command and its last event in a register until the table takes them, one command and one event a cycle, lowest channel first. A table stage register writes the command in the next cycle and, for a program that is not a pad, holds its transfer-started record until it is granted. The next command waits for that grant. An event is read from the table only while neither the event read in the cycle before nor a decoded record waits, so lookups are at least two cycles apart while the record FIFO has room. The record and the counter increments are decoded in the next cycle and registered, and that decode register is the hold of the channel event records.
+Every command a channel takes is written into a command table, one 43-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, the LLA and the sector. A channel's command and event fields are registered where they enter, with the channel's ``cmd_valid`` and ``cmd_ready`` (``evt_valid`` and ``evt_ready``) as clock enable, so that register keeps the channel's last command and last event until the table takes them, one command and one event a cycle, lowest channel first. The granted command is copied into a second register of its channel while the copies of the other channels are cleared, and the table stage is the OR of the eight copies. It writes the command in the next cycle and, for a program that is not a pad, holds its transfer-started record until it is granted. The next command waits for that grant. A granted event passes a copy stage of the same kind, which addresses the table. An event is granted only while no event is read or decoded and no decoded record waits, so grants are at least three cycles apart while the record FIFO has room. While it is full, an event can be granted in every cycle. The record and the counter increments are decoded in the next cycle and registered, and that decode register is the hold of the channel event records.
 
 While the record FIFO is full, the table stage and the lookup do not wait. A new command replaces a waiting transfer-started record, and a new event that decodes to a record replaces a waiting channel record. The replaced record is dropped and counted a cycle later, so the command table and the channel counters never wait for the SDRAM.
 
@@ -390,7 +390,7 @@ Ports
 Resources
 ---------
 
-The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. The register bus figures are of commit 16405bd, and the trace figures are of the RTL of release 1.0 with every input of the wrapper connected. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
+The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. The register bus figures are of commit 16405bd, and the trace figures are of commit 7215ea4 with every input of the wrapper connected. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
 
 .. list-table::
    :header-rows: 1
@@ -413,24 +413,24 @@ The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_r
      - 73 MHz
    * - trace capture and USB bridge
      - LUT equivalents (yosys), LUT sites (nextpnr)
-     - 2,533, 2,643
+     - 2,284, 2,394
      - 2,500
    * - trace capture and USB bridge
      - flip-flops, block RAMs
-     - 2,890, 8
+     - 3,092, 8
      - 8 block RAMs
    * - trace capture and USB bridge
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 113.9, 140.9, 110.4 MHz
+     - 114.2, 158.7, 104.8 MHz
      - 73, 133, 80 MHz
    * - trace capture, USB bridge and SDRAM controller
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 109.7, 139.7, 106.8 MHz
+     - 106.2, 136.1, 107.6 MHz
      - 73, 133, 80 MHz
 
-The register bus is over its LUT budget, at 560 LUT equivalents against 176. Trace capture with the USB bridge is 143 LUT sites over its budget after packing (2,643 of 2,500), with all 8 block RAMs in use, and every clock meets its out-of-context target. The store, load and row records with the load queue take 154 of those sites. The script fails when a wrapper leaves an input unconnected, because yosys then removes the logic behind it and the count comes out low. The twelve buffer counters cost 85 LUT equivalents and 77 LUT sites over commit e426ef1, after their pending counts were selected by a one-hot copy of the scan and stepped by a LUT ripple instead of a carry chain. The read multiplexer of the register bus is about 280 of its LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. The USB bridge alone is 205 LUT equivalents. The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
+The register bus is over its LUT budget, at 560 LUT equivalents against 176. Trace capture with the USB bridge takes 2,394 LUT sites of its 2,500 after packing, with all 8 block RAMs in use, and every clock meets its out-of-context target. The script fails when a wrapper leaves an input unconnected, because yosys then removes the logic behind it and the count comes out low, and when a block's LUT sites exceed its budget. The twelve buffer counters cost 85 LUT equivalents and 77 LUT sites over commit e426ef1, after their pending counts were selected by a one-hot copy of the scan and stepped by a LUT ripple instead of a carry chain. The read multiplexer of the register bus is about 280 of its LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. Trace capture avoids that cost at its command table and at its record FIFO. The granted source is copied into a register of its own while the other sources' registers are cleared by their synchronous reset, so an OR of the copies, about a third of a LUT per source bit, replaces the multiplexer. This saved 249 LUT4 for 202 more flip-flops. The USB bridge alone is 205 LUT equivalents. The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
 
-On commit 16405bd the worst ``core_clk`` path of trace capture alone ran from the record FIFO's write pointer through the full flag and the grant into the drop count of a replaced channel record (9.1 ns). Paths behind the boundary registers still have up to about seven LUT levels inside trace capture, and they stay short only while the placer keeps the boundary registers next to their loads, as it does out of context. No whole-design placement of commit 16405bd has been run, so the routed ``core_clk`` figure of trace capture in the full design is not known.
+On commit 16405bd the worst ``core_clk`` path of trace capture alone ran from the record FIFO's write pointer through the full flag and the grant into the drop count of a replaced channel record (9.1 ns). Paths behind the boundary registers still have up to about seven LUT levels inside trace capture, and they stay short only while the placer keeps the boundary registers next to their loads, as it does out of context. No whole-design placement of commit 16405bd has been run, so the routed ``core_clk`` figure of trace capture in the full design is not known. On commit 7215ea4 the worst path runs from the command table's read data through the decode into the drop of a replaced channel record (8.8 ns). The clock enables of the channel boundary registers are the AND of a channel's valid and ready, which come from the scheduler and the channel's ready stage, and that path is not timed out of context.
 
 Verification
 ------------
