@@ -99,3 +99,28 @@ The run of commit 33e6866 passed every stage in 17.8 minutes (02:18:53 to 02:36:
 The run of commit d5f0d4d passed every stage in 14.7 minutes (03:02:51 to 03:17:31) with no other run on the machine: 82 pytest tests in 149 s, the unit testbenches side by side (buffer 875 s, link 341 s, txnmap 274 s, onfi 272 s, regbus 259 s), `smoke` 250 s and `short_mixed` 517 s, Yosys 724 s, pack, and the four planted bugs, each caught (M02 by exit 1 in 177 s, M03 and M01 at their time limits of 302 s and 620 s, M04 by exit 1).
 
 The run of commit b16ca87 failed in 14.5 minutes (09:44:33 to 09:59) beside the release synthesis and rate runs: every stage passed but the reference model's tests, where the break check `test_open_version_never_joins_an_older_stripe` (seed 37) no longer reached its deadlock after the group choice changed (1 failed, 83 passed in 251 s). Commit 64b60e2 moves the check to seed 32. The run of commit 64b60e2 passed every stage in 12.9 minutes (14:17:25 to 14:30:18) beside one other CI run's tail: 84 pytest tests in 170 s, the unit testbenches (buffer 771 s, link 299 s, onfi 254 s, regbus 245 s, txnmap 244 s), `smoke` (239 s) and `short_mixed` (511 s), synthesis (Yosys 586 s, 44,610 LUT equivalents, 138 block RAMs), pack (51,388 TRELLIS_COMB of 83,640) and the 4 planted bugs, each caught (M01 and M03 at their time limits).
+
+## Clean runs taken from the CI stages
+
+In the CI run of bc51387 (18.4 minutes, 02:35 to 02:54 UTC) and in the release run (1,323 s), the planted-bug stage repeated four checks of other CI stages on the same tree. Planted bug M08's clean run built the whole top level again on 4 compilers and ran `short_mixed` again (718 s in the bc51387 run), beside the CI cases' own build (312 s) and `short_mixed` (576 s). The clean runs of M01 to M03 ran the link, ONFI and transaction-layer unit testbenches again (131, 170 and 98 s), beside the unit stage's own runs of the same runners. All of these ran in the first 12 minutes, when every stage builds at once.
+
+A planted bug's check must still pass on the clean tree, and its time still sets the bug's limit. Where a CI stage runs that same check on the same tree, the stage now writes a record of its exit status and seconds, and `scripts/mutants.py run --clean-record ID=FILE` takes the clean result of row ID from that file instead of running the check. It waits for the file as for a clean run, at most 3,600 s, and a record with a non-zero status, or one it cannot read, fails the stage as a failing clean run does. The planted bugs themselves start at once, as before.
+
+| Row | Check | Record written by |
+|---|---|---|
+| M01, M02, M03 | `bash tb/unit/link/run.sh`, `.../onfi/run.sh`, `.../txnmap/run.sh` | `scripts/run_units.sh` with `UNIT_RECORDS`, one file per unit as it ends |
+| M08 | `short_mixed` with `+stall_ms=12` | `scripts/run_ci_cases.sh` with `CLEAN_RECORD` |
+
+The CI cases now run with M08's 12 ms progress watch (`PLUSARGS=+stall_ms=12`), so that their run is M08's check on the clean tree; `smoke` ends at 8.5 ms and cannot reach the watch. Only `make ci` passes the records. `make mutants` alone still runs every clean run itself. Nothing was taken out of what CI checks: the same stages, cases, unit testbenches and planted bugs run, each planted bug with the same check, and the rows M09 to M11 (runs/checks) add the three selector faults at about 40 s of one core.
+
+What was run: the CI cases with the record on commit 3165ac4 (`CLEAN_RECORD=build/ci_cases.record PLUSARGS=+stall_ms=12 BUILD_JOBS=2 JOBS=2 bash scripts/run_ci_cases.sh smoke short_mixed`, with the tag-stage change of 4f1f373), which passed both cases and wrote `0 1097 smoke short_mixed`:
+
+```
+smoke: PASS (15 passed, 0 failed, 8543.4 us simulated in 244 s, 35.0 us/s)
+short_mixed: PASS (15 passed, 0 failed, 14867.2 us simulated in 594 s, 25.0 us/s)
+ci cases: 2 passed, 0 failed, 0 known misses (runner exit 0)
+```
+
+The record path of `scripts/mutants.py` was run on a scratch table in a scratch repository. A record written 3 s after the start set the limit (`clean run of ... passed in 3 s, limit 60 s`) and the three planted bugs were caught. A record of `1 5` stopped the stage with `fails on the clean tree` and exit 1, an unreadable record gave `unreadable record ...: garbage` and the same failure, and a record for a row not in the table gave `no row M09 for the record` and exit 1. `scripts/run_units.sh` with stand-in units wrote `0 1` and `3 0` for a unit that passed and one that exited 3.
+
+What was not run: a whole `make ci` or `.ci/run`, because the task had 2 cores and CI uses all 15, so the 20-minute goal is not shown. The planted bug M08 was not run with the record either (its check builds on 4 compilers). Its check and its planted tree are those of the runs above in which it was caught, and only the source of its clean result changed. The work taken out of CI is one top-level build on 4 compilers and one `short_mixed` (718 s of wall time at nice 5 in the bc51387 run), and one more run of each of three unit runners (131, 170 and 98 s there), all in the first 12 minutes, when every stage builds at once. The bc51387 run ended at 18.4 minutes with the buffer unit runner (1,100 s) and synthesis (973 s) last, so the gain should show mostly when the machine is loaded, as in the release run's 22 minutes. The buffer core testbench's new phase runs only in its Verilator runs, which ended minutes before its Icarus short run in the release run.
