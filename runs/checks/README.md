@@ -160,3 +160,84 @@ M04, which packs the synthesized netlist, was not run, and neither were synthesi
 ## Cost in CI
 
 The Makefile's planted-bug targets are unchanged. `mutants-source` runs every active row whose check does not read results of the clean tree, so CI runs M08 beside M01 to M03 from its start. M08 costs two builds of the whole top level on 4 compilers each and two runs of `short_mixed`: the clean tree's (903 s here, 14.4 ms simulated) and the planted bug's (1,015 s here, 18.0 ms). The planted RTL needs a build of its own. The clean run repeats the CI stage's build and `short_mixed` on the same sources, and could share them only with a check that the CI build came from the same sources and options, which the build folders do not keep (a reused folder is not rebuilt when `TB_OPT_FAST` changes), so it does not share them. In the CI run of commit 64b60e2 the same work (build on 8 compilers and `short_mixed`) ended within the run's 12.9 minutes. M08's pair runs at nice 5 on fewer compilers, so it will likely end later than that stage. How much later, and whether CI stays within 20 minutes, was not measured.
+
+## Slot idle and flush counts while a store waits
+
+The host interface says that time in which a store waits for a slot or an accumulator counts toward neither the idle nor the flush interval. The stripe idle counts of the scheduler stopped then, but the slot counts of the tag stage (`idle_count` in `buffer_front.v`, which drives `slot_idle` and `slot_stale`) kept running. The Open line of one stream was therefore closed as idle, or for the flush interval, behind the waiting store of another. The tag stage now registers its own `need_alloc` as `store_waits` and counts a tick only while no store waits, as the scheduler does. The reference model already stopped both intervals while a store was held off (its request clock), so it was not changed.
+
+The buffer core testbench gained the phase `Open lines while a store waits`. It sets the flush interval to 1,920 cycles (the idle interval stays at 1,100), stops the channel stand-ins from taking commands, and opens two partial lines (LLAs 200 and 201) that it touches between full lines until every slot is taken. The next store then waits, and once it has waited 4,000 cycles the phase checks that both partial lines are still Open. It then lets the channels go, drains, and reads the two lines back. The phase runs in the three Verilator runs of `tb/unit/buffer/run.sh`, not in the Icarus short form, and costs them about 4,000 cycles of hold and 256 loads each. The Icarus short form was compiled with the phase (`iverilog` without errors) but not run, and `tb/unit/buffer/run.sh` as a whole was not run.
+
+Every run used the testbench of commit 4f1f373 under Verilator with seed 1 and the options of `run.sh` (`verilator --binary --timing -O2`), at `LINES_PER_DIE` 1 unless the table says otherwise:
+
+| RTL | Result | Phase |
+|---|---|---|
+| release 1.0 (af2f2d7) | 361,203 passed, 1 failed | `FAIL 3926221 partial lines stay Open while a store waits`, both lines closed |
+| commit 4f1f373 | 336,914 passed, 0 failed | both lines Open after 4,000 cycles of waiting |
+| commit 4f1f373, `LINES_PER_DIE` 2 | 269,441 passed, 0 failed | both lines Open (31 full lines fill the 32 slots) |
+| commit 4f1f373, small dies (16 blocks of 4 pages) | 347,131 passed, 0 failed | both lines Open |
+
+```
+tb: Open lines while a store waits
+FAIL 3926221 partial lines stay Open while a store waits
+tb: after 4000 cycles of a store waiting, LLA 200 Open 0, LLA 201 Open 0
+```
+
+The first version of the phase queued its stores before it waited, and the queue of 64 requests filled behind the held store, so the testbench itself never reached the release of the channels and ended on the 5 ms progress watch. The phase now queues its stores in a thread of its own beside the watch.
+
+## Selector faults M05 to M07 in the selector testbench
+
+The victim selector testbench (`tb_buffer_select.sv`) drives random inputs into `buffer_select` every cycle for 3,000 cycles and compares each close and seal with a model of the priorities. Its random stripes share members among few accumulators and make many stripes open at once, which `short_mixed` never does. Each of M05 to M07, planted by `mutants.plant` into a copy of `buffer_select.v` and run under Icarus with the testbench unchanged, failed it at both `LINES_PER_DIE` 1 and 2 (M05: 12 passed, 2 failed at 1, 13 and 1 at 2; M06: 13 and 1; M07: 10 and 4). The random phase is already the selector traffic that `short_mixed` lacks, so no phase was added.
+
+`scripts/mutants.py again M05 M06 M07 --check ...` adds rows M09 to M11 that plant the same three faults for the selector testbench at `LINES_PER_DIE` 1 (`iverilog ... && vvp -n build/select.vvp`), and M05 to M07 stay listed as missed by `short_mixed`. `python3 scripts/mutants.py run --group source --jobs 2 M09 M10 M11` on commit cc1c5b0:
+
+```
+mutants: M09 caught by 'iverilog -g2012 -DLPD=1 -o build/select.vvp tb/unit/buffer/tb_buffer_select.sv rtl/core/buffer/buffer_select.v && vvp -n build/select.vvp' (exit 1, 6 s)
+mutants: clean run of 'iverilog -g2012 -DLPD=1 -o build/select.vvp ...' passed in 11 s, limit 60 s
+mutants: M10 caught by '...' (exit 1, 10 s)
+mutants: M11 caught by '...' (exit 1, 12 s)
+mutants: 3 passed, 0 failed
+```
+
+The three rows are in the source group, so `make ci` runs them beside M01 to M03 and M08, at about 40 s of one core in all.
+
+## Coverage from one build
+
+`scripts/coverage.sh` ran each case through `tb/run_cases.sh` in a job folder of its own, and each job folder built its own coverage testbench, one build at a time under a lock. At four jobs the release run had run 18 of 42 cases after two hours. The script now calls `tb/run_cases.sh` once with `COVERAGE=1` and `JOBS`, which builds the coverage testbench once for each parameter set and runs the cases from it side by side. It then takes each case's result from the runner's own result file. A passing case must have written its data file, and only those files are merged with `verilator_coverage --write`. A case that fails, crashes, has no stimulus or leaves no result line, and a passing case without a data file, each give a FAIL line and a non-zero exit after the summary is written. `make rate` and `make sim-cases` already call `tb/run_cases.sh` directly, which builds once for each parameter set and honours `JOBS`, so they were not changed.
+
+Both runs took the same four short cases at `JOBS=2` and `BUILD_JOBS=2`, at nice 5 on the shared machine. The old script ran from an export of commit a6187a1, the new one on commit 19c5872 (`COMMIT=HEAD`) with a fifth case name that does not exist:
+
+| | Old script | New script |
+|---|---|---|
+| Builds of the coverage testbench | 2, one after the other: 593 s and 873 s | 1: 1,009 s |
+| Cases | `rv02_interleaved_streams` 218 s, `dr05_burst_rate` 211 s, `model_link_lost_tail` 148 s, `model_link_stale_exchange_answer` 117 s | 231, 258, 215 and 235 s |
+| Wall time | 1,741 s | 1,505 s |
+| Load average | 15 to 24 | 30 to 37 |
+
+The second job of the old script waited 1,466 s for both builds before it started `dr05_burst_rate`. With more jobs the old script adds a whole build for each, so at four jobs it spent about three builds more before the last job started. The figures of the two runs are not the same load, so only the count of builds compares well. Each case gave the same simulated time in both runs, and the merged figure is 76.1 percent in both (4,596 of 6,039 lines, and 4,600 of 6,043 on the later RTL).
+
+The new script was seen to fail: the nonexistent case gave `coverage: no_such_case: FAIL (no stimulus: ...)` and `coverage: FAIL, 1 of 5 cases failed` with exit 1, after it had merged the other four. With a stand-in runner in a scratch repository, a case that passed without a data file, a failing case and a case with no result line each gave a FAIL line, and the script stopped with `coverage: FAIL, no case passed with coverage data (4 failed)` and exit 1. The full set of 42 cases was not run with the new script.
+
+## Host time-out at the stated minimum
+
+Review finding CR-6: the host interface gave a minimum host time-out of 300 words from a control interval of 256 words and left out the load response that can go ahead of a control frame, while the specification and the RTL (`CONTROL_INTERVAL` of `link_tx`) use 200 words. The host interface and the specification now give 200 words everywhere, and the host interface derives the minimum as a table: the request (22 words), the device's receiver and the crossing of the received number (8), the interval (200), the registered choice of the next frame (3), a load response with its header fetch (35), the control frame (4), the host's receiver (8) and 1 us of wire each way (250), 530 words in all. The host partner's own device-mode interval follows at 200 words.
+
+The top testbench takes `+ack_timeout=WORDS`, which sets the host partner's resend timer and adds the check that no host time-out happened, and `+wire_ns=N`, with which the host partner takes every byte from the device 2N ns late. That gives the device's frames the same round trip as N ns of wire each way. A first version delayed the four link wires in the testbench instead. Under Icarus it linked, but under Verilator the host partner received nothing from the device and the link never came up, even at 10 ns, and the cause was not found. Every run ends with the longest run of the host's timer (`host's resend timer ran at most ... words`).
+
+`rate_sustained` (16,352 back-to-back stores with the buffer full, written into `build/cases` by the generator) ran on the build of commit 5cb5f15 with `+wire_ns=1000`:
+
+| Host timer | Result | Time-outs | Longest run of the timer |
+|---|---|---|---|
+| 530 words, the stated minimum | PASS, 17 checks, 301.1 MB/s to flash | 0 | 309 words |
+| 300 words, the former minimum | PASS, 17 checks | 0 | 309 words |
+| 250 words, below the wire round trip | FAIL, 16 passed and 1 failed, 451 replays | 132 | 265 words |
+
+```
+[tb] 16067.1 us check passed: no host time-out with its timer at 530 words and a wire delay of 1000 ns (longest run of the timer 309 words)
+rate_sustained: PASS (17 passed, 0 failed, 16067.1 us simulated in 1045 s, 15.4 us/s)
+
+[tb] 16035.5 us CHECK FAILED: no host time-out with its timer at 250 words and a wire delay of 1000 ns (longest run of the timer 265 words)
+[tb] 16035.5 us link: 17061 frames sent, 451 replays, 0 NAKs seen, 0 retrains, 132 time-outs, 0 bad frames received
+rate_sustained: FAIL (16 passed, 1 failed, 16035.5 us simulated in 845 s, 19.0 us/s, ...)
+```
+
+In `rate_sustained` the acknowledgements move often enough that each control frame came within 309 words of the request, so the case does not reach the derived bound. The host partner decides a time-out only between its own frames, which is why 309 words of timer did not fire at 300 words. The case also has no loads during its stream, so no response went ahead of a control frame. `dr04_loads_during_erase` has such a response stream while erases hold the stores, but it was not run: its dies of 8 blocks of 4 pages need a top-level build of their own, which did not fit the 2 cores and the time left, and the case is a listed miss that stalls at 63.5 ms. No run reached the 530 words of the table, so the bound rests on the derivation, and the response term of it was not exercised.
