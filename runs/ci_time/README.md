@@ -111,7 +111,7 @@ A planted bug's check must still pass on the clean tree, and its time still sets
 | M01, M02, M03 | `bash tb/unit/link/run.sh`, `.../onfi/run.sh`, `.../txnmap/run.sh` | `scripts/run_units.sh` with `UNIT_RECORDS`, one file per unit as it ends |
 | M08 | `short_mixed` with `+stall_ms=12` | `scripts/run_ci_cases.sh` with `CLEAN_RECORD` |
 
-The CI cases now run with M08's 12 ms progress watch (`PLUSARGS=+stall_ms=12`), so that their run is M08's check on the clean tree; `smoke` ends at 8.5 ms and cannot reach the watch. Only `make ci` passes the records. `make mutants` alone still runs every clean run itself. Nothing was taken out of what CI checks: the same stages, cases, unit testbenches and planted bugs run, each planted bug with the same check, and the rows M09 to M11 (runs/checks) add the three selector faults at about 40 s of one core.
+The CI cases now run with M08's 12 ms progress watch (`PLUSARGS=+stall_ms=12`), so that their run is M08's check on the clean tree. `smoke` ends at 8.5 ms, so the watch cannot fire in it. Only `make ci` passes the records. `make mutants` alone still runs every clean run itself. Nothing was taken out of what CI checks: the same stages, cases, unit testbenches and planted bugs run, each planted bug with the same check, and the rows M09 to M11 (run record Checks seen to fail, section Selector faults M05 to M07 in the selector testbench) add the three selector faults at about 40 s of one core.
 
 What was run: the CI cases with the record on commit 3165ac4 (`CLEAN_RECORD=build/ci_cases.record PLUSARGS=+stall_ms=12 BUILD_JOBS=2 JOBS=2 bash scripts/run_ci_cases.sh smoke short_mixed`, with the tag-stage change of 4f1f373), which passed both cases and wrote `0 1097 smoke short_mixed`:
 
