@@ -165,7 +165,7 @@ The Makefile's planted-bug targets are unchanged. `mutants-source` runs every ac
 
 The host interface says that time in which a store waits for a slot or an accumulator counts toward neither the idle nor the flush interval. The stripe idle counts of the scheduler stopped then, but the slot counts of the tag stage (`idle_count` in `buffer_front.v`, which drives `slot_idle` and `slot_stale`) kept running. The Open line of one stream was therefore closed as idle, or for the flush interval, behind the waiting store of another. The tag stage now registers its own `need_alloc` as `store_waits` and counts a tick only while no store waits, as the scheduler does. The reference model already stopped both intervals while a store was held off (its request clock), so it was not changed.
 
-The buffer core testbench gained the phase `Open lines while a store waits`. It sets the flush interval to 1,920 cycles (the idle interval stays at 1,100), stops the channel stand-ins from taking commands, and opens two partial lines (LLAs 200 and 201) that it touches between full lines until every slot is taken. The next store then waits, and once it has waited 4,000 cycles the phase checks that both partial lines are still Open. It then lets the channels go, drains, and reads the two lines back. The phase runs in the three Verilator runs of `tb/unit/buffer/run.sh`, not in the Icarus short form, and costs them about 4,000 cycles of hold and 256 loads each. The Icarus short form was compiled with the phase (`iverilog` without errors) but not run, and `tb/unit/buffer/run.sh` as a whole was not run.
+The buffer core testbench gained the phase `Open lines while a store waits`. It sets the flush interval to 1,920 cycles (the idle interval stays at 1,100), stops the channel stand-ins from taking commands, and opens two partial lines (LLAs 200 and 201) that it touches between full lines until every slot is taken. The next store then waits, and once it has waited 4,000 cycles the phase checks that both partial lines are still Open. It then lets the channels go, drains, and reads the two lines back. The phase runs in the three Verilator runs of `tb/unit/buffer/run.sh`, not in the Icarus short form, and costs them about 4,000 cycles of hold and 256 loads each. The Icarus short form of the same testbench and RTL (`vvp -n ... +seed=1 +short`) passed 20,564 checks in 690 s, the count of the release run. The stripe and selector testbenches were not run again, and `tb/unit/buffer/run.sh` was not run as a whole.
 
 Every run used the testbench of commit 4f1f373 under Verilator with seed 1 and the options of `run.sh` (`verilator --binary --timing -O2`), at `LINES_PER_DIE` 1 unless the table says otherwise:
 
