@@ -66,6 +66,9 @@ Running cases
    * - ``+rate_target=N``
      - 280
      - host data rate in MB/s that the ``rate_*`` cases must reach
+   * - ``+sched_probe=N``
+     - off
+     - on builds with ``TB_RTL_PROBES``, print a summary of the eviction scheduler every N us (lines programmed per group, the share of cycles in which a store waits, each group's erase state, channels in transfer, mean slot counts by state), and each stripe opened or sealed, row record and flush as it happens, with the prefix ``[probe]``
 
 The options without a plus sign are environment variables of the runner.
 

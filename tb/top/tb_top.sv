@@ -1603,4 +1603,156 @@ module tb_top;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // Scheduler probe
+    // ------------------------------------------------------------------
+
+    // +sched_probe=US prints a summary of the scheduler every US microseconds, and
+    // each stripe, row record and flush as it happens. It only reads the design.
+`ifdef TB_RTL_PROBES
+    integer probe_span_us = 0;
+    real    probe_next;
+    integer probe_cycles, probe_waits;
+    integer probe_data [0:1], probe_other [0:1], probe_opened [0:1];
+    integer probe_erasing [0:1], probe_erase_busy [0:1], probe_erase_owed [0:1];
+    integer probe_transfers, probe_states [0:7], probe_acked;
+    integer probe_g, probe_i, probe_n;
+    reg [5:0] probe_building, probe_idle_q, probe_space_q, probe_idle, probe_space, probe_flush;
+    reg       probe_flush_q;
+
+    initial begin
+        if (!$value$plusargs("sched_probe=%d", probe_span_us))
+            probe_span_us = 0;
+        probe_next = probe_span_us * 1000.0;
+        probe_acked = 0;
+        probe_building = 6'd0;
+        probe_idle_q = 6'd0;
+        probe_space_q = 6'd0;
+        probe_flush_q = 1'b0;
+        probe_idle = 6'd0;
+        probe_space = 6'd0;
+        probe_flush = 6'd0;
+        probe_clear;
+    end
+
+    task probe_clear;
+        begin
+            probe_cycles = 0;
+            probe_waits = 0;
+            probe_transfers = 0;
+            for (probe_g = 0; probe_g < 2; probe_g = probe_g + 1) begin
+                probe_data[probe_g] = 0;
+                probe_other[probe_g] = 0;
+                probe_opened[probe_g] = 0;
+                probe_erasing[probe_g] = 0;
+                probe_erase_busy[probe_g] = 0;
+                probe_erase_owed[probe_g] = 0;
+            end
+            for (probe_i = 0; probe_i < 8; probe_i = probe_i + 1)
+                probe_states[probe_i] = 0;
+        end
+    endtask
+
+    function real probe_mean(input integer count);
+        probe_mean = probe_cycles > 0 ? count * 1.0 / probe_cycles : 0.0;
+    endfunction
+
+    always @(posedge dut.core.buffer.clk)
+        if (probe_span_us > 0) begin
+            probe_cycles = probe_cycles + 1;
+
+            // count issues and waits
+            if (dut.core.buffer.sched.issue) begin
+                probe_g = dut.core.buffer.sched.issue_die[3];
+                if (dut.core.buffer.sched.issue_data)
+                    probe_data[probe_g] = probe_data[probe_g] + 1;
+                else
+                    probe_other[probe_g] = probe_other[probe_g] + 1;
+            end
+            if (dut.core.buffer.sched.alloc_need)
+                probe_waits = probe_waits + 1;
+            for (probe_g = 0; probe_g < 2; probe_g = probe_g + 1) begin
+                if (dut.core.buffer.sched.row_erasing[probe_g])
+                    probe_erasing[probe_g] = probe_erasing[probe_g] + 1;
+                for (probe_i = 0; probe_i < 8; probe_i = probe_i + 1) begin
+                    probe_erase_busy[probe_g] = probe_erase_busy[probe_g] + dut.core.buffer.sched.er_busy[8*probe_g + probe_i];
+                    if (dut.core.buffer.sched.die_owed[8*probe_g + probe_i] &&
+                        (dut.core.buffer.sched.er_todo[16*probe_g + probe_i] || dut.core.buffer.sched.er_todo[16*probe_g + 8 + probe_i]))
+                        probe_erase_owed[probe_g] = probe_erase_owed[probe_g] + 1;
+                end
+            end
+            for (probe_i = 0; probe_i < 8; probe_i = probe_i + 1)
+                probe_transfers = probe_transfers + dut.core.buffer.sched.xf_active[probe_i];
+            for (probe_i = 0; probe_i < 16; probe_i = probe_i + 1)
+                probe_states[dut.core.buffer.sched.slot_state[3*probe_i +: 3]] =
+                    probe_states[dut.core.buffer.sched.slot_state[3*probe_i +: 3]] + 1;
+
+            // note why the selector sealed, from its reasons a cycle before the seal
+            for (probe_i = 0; probe_i < 6; probe_i = probe_i + 1)
+                if (dut.core.buffer.select.seal[probe_i]) begin
+                    probe_idle[probe_i] = probe_idle_q[probe_i];
+                    probe_space[probe_i] = probe_space_q[probe_i];
+                    probe_flush[probe_i] = probe_flush_q;
+                end
+            probe_idle_q = dut.core.buffer.select.seal_now_d;
+            probe_space_q = dut.core.buffer.select.space_seal_d;
+            probe_flush_q = dut.core.buffer.select.flush_all_d;
+
+            // print stripes opened and sealed
+            if (dut.core.buffer.sched.create) begin
+                probe_g = dut.core.buffer.sched.create_group_q;
+                probe_opened[probe_g] = probe_opened[probe_g] + 1;
+                $display("[probe] %0.1f us stripe opened: accumulator %0d, group %0d, block %0d, page %0d", $realtime / 1000.0,
+                         dut.core.buffer.sched.free_acc_q, probe_g, dut.core.buffer.sched.grp_block[10*probe_g +: 10],
+                         dut.core.buffer.sched.grp_page[6*probe_g +: 6]);
+            end
+            for (probe_i = 0; probe_i < 6; probe_i = probe_i + 1)
+                if (probe_building[probe_i] && !dut.core.buffer.sched.st_building[probe_i]) begin
+                    probe_n = 0;
+                    for (probe_g = 0; probe_g < 8; probe_g = probe_g + 1)
+                        probe_n = probe_n + dut.core.buffer.sched.st_taken[8*probe_i + probe_g];
+                    $display("[probe] %0.1f us stripe sealed: accumulator %0d, group %0d, page %0d, %0d lines%0s%0s%0s", $realtime / 1000.0,
+                             probe_i, dut.core.buffer.sched.st_group[probe_i], dut.core.buffer.sched.st_page[6*probe_i +: 6], probe_n,
+                             probe_idle[probe_i] ? ", idle" : "", probe_space[probe_i] ? ", space" : "",
+                             probe_flush[probe_i] ? ", flush" : "");
+                    probe_idle[probe_i] = 1'b0;
+                    probe_space[probe_i] = 1'b0;
+                    probe_flush[probe_i] = 1'b0;
+                end
+            probe_building = dut.core.buffer.sched.st_building;
+
+            // print row records and flushes
+            if (dut.core.buffer.sched.rows.row_event)
+                $display("[probe] %0.1f us row %0s: group %0d, block %0d, value %0d", $realtime / 1000.0,
+                         dut.core.buffer.sched.rows.row_code == 2'd0 ? "erase started" :
+                         dut.core.buffer.sched.rows.row_code == 2'd1 ? "erase done" :
+                         dut.core.buffer.sched.rows.row_code == 2'd2 ? "reclaim started" : "reclaim done",
+                         dut.core.buffer.sched.rows.row_group, dut.core.buffer.sched.rows.row_block,
+                         dut.core.buffer.sched.rows.row_value);
+            if (dut.core.buffer.sched.flush_req) begin
+                probe_n = 0;
+                // count Open slots
+                for (probe_i = 0; probe_i < 16; probe_i = probe_i + 1)
+                    probe_n = probe_n + (dut.core.buffer.sched.slot_state[3*probe_i +: 3] == 3'd1);
+                $display("[probe] %0.1f us flush: %0d requests sent, %0d of them unacknowledged, %0d Open slots, stripes building %b",
+                         $realtime / 1000.0, host.sent_high, host.sent_high - host.head, probe_n, dut.core.buffer.sched.st_building);
+            end
+
+            // print the span
+            if ($realtime >= probe_next) begin
+                $display("[probe] %0.1f us span: lines %0d/%0d data, %0d/%0d parity and pad, %0d/%0d stripes opened, %0d stores acknowledged, store waits %0.2f, erasing %0.2f/%0.2f, dies erasing %0.2f/%0.2f, erases held by an owed line %0.2f/%0.2f, channels in transfer %0.2f, slots free %0.1f open %0.1f closed %0.1f filling %0.1f ready %0.1f programming %0.1f",
+                         $realtime / 1000.0, probe_data[0], probe_data[1], probe_other[0], probe_other[1],
+                         probe_opened[0], probe_opened[1], host.stores_acked - probe_acked, probe_mean(probe_waits),
+                         probe_mean(probe_erasing[0]), probe_mean(probe_erasing[1]),
+                         probe_mean(probe_erase_busy[0]), probe_mean(probe_erase_busy[1]),
+                         probe_mean(probe_erase_owed[0]), probe_mean(probe_erase_owed[1]), probe_mean(probe_transfers),
+                         probe_mean(probe_states[0]), probe_mean(probe_states[1]), probe_mean(probe_states[2]),
+                         probe_mean(probe_states[3]), probe_mean(probe_states[4]), probe_mean(probe_states[5]));
+                probe_acked = host.stores_acked;
+                probe_next = probe_next + probe_span_us * 1000.0;
+                probe_clear;
+            end
+        end
+`endif
+
 endmodule

@@ -81,3 +81,50 @@ The traced run went on to 57.5 ms. From the last store to then, 10 more reclaims
 The default-geometry cases never reclaim, because their 1,024 rows a group start Unknown and count as empty, and their simulated times equal those of `d3eccb6`. The unit testbench made no reverse-word read in any run, so it does not exercise reclaim. `dr09_core_reset_register_rows` (8 blocks of 4 pages) also ended at the same simulated time as before reclaim, which suggests that it did not reclaim either.
 
 Not run: the rate of stores under reclaim with its live fraction, which the testbench does not report; the other cases of `tests/cases/`; Icarus runs of the top-level cases (the top level was compiled under Icarus without error); synthesis.
+
+## The rate of `rate_log_wrap` on release 1.0
+
+`rate_log_wrap` gives 246.0 MB/s against 280 on release 1.0 (sign-off record). The loss was traced on the RTL of release 1.0 (commit `a6187a1`, whose RTL is that of `af2f2d7`) with a probe that reads the scheduler every cycle and prints a summary every 50 us, and every stripe, row record and flush as it happens. The probe is now part of the testbench (`+sched_probe=N`, runs/reclaim is its first user), and the runs below used a private copy with the same prints. Each run is `PLUSARGS=+sched_probe=50 TB_BUILD=<folder> tb/run_cases.sh verilator rate_log_wrap` under Verilator 5.046, at 7 to 10 simulated us per wall second on a machine with a load average of 18 to 25. Both runs were stopped before the end of the case, so the figures are the probe's counts of data lines issued from 6.0 ms (the stream starts at 5.5 ms), not the testbench's rate check.
+
+Every one of the 80 stripes sealed by 24.3 ms took seven data lines, and no reclaim started, so neither pads nor copies cost anything. The loss is in the erases. A small die erases one row for every four pages it programs, and on release 1.0 an erase keeps its group's erase slot Erasing for 128 to 1,758 us (mean 998 us over 25 erases), against a tBERS of 125 us. The two groups' rows empty at about the same time, because the stream writes both groups in turn, so their erases overlap, and for 47 percent of the spans both groups erased at once:
+
+| Spans of 50 us from 6.0 to 24.3 ms, release 1.0 | Share | Host data to flash |
+|---|---|---|
+| no erase slot Erasing | 19 % | 299.6 MB/s |
+| one group erasing | 24 % | 237.3 MB/s |
+| both groups erasing | 47 % | 200.2 MB/s |
+| erase state changed within the span | 10 % | 332.0 MB/s |
+| all | 100 % | 241.7 MB/s |
+
+    PR 10650.0 SPAN d=0/0 ... need=0.83 ... erasing=1.00/1.00 erbusy=6.00/8.00 owed=2.00/0.00 xf=8.00 s=1.0,0.2,0.0,0.0,7.8,7.0,0.0
+    PR 10700.0 SPAN d=0/0 ... need=1.00 ... erasing=1.00/1.00 erbusy=6.00/8.00 owed=2.00/0.00 xf=8.00 s=1.0,0.0,0.0,0.0,8.0,7.0,0.0
+
+The spans above (slot counts Free, Open, Closed, Filling, Ready, Programming) show the stall. Fourteen dies wait for their erase events, two dies of group 0 have not yet been given the erase because an active stripe still owes them a line, eight slots are Ready on erasing dies, seven are Programming, and the store at the tag stage waits in every cycle. Two causes add up to the long erases:
+
+* An erase waits for every line owed to its die, and while both groups erase each group may still open stripes, so new stripes keep owing lines to dies that have not started their erase (owed dies for 300 to 700 us per erase).
+* The channel's command queue is in order, and the scheduler queues a program as soon as the previous transfer's beats are taken. A private trace of the channel commands of channels 0 and 1 (run stopped at 10.5 ms) shows the erase of die 1, block 4, accepted at 8,298.7 us, taken by the channel's sequencer at 8,674.7 us behind a program of each die, and reported done at 8,854.6 us. The erase of die 0, block 4, accepted at 8,470.8 us, was taken at 9,056.0 us and reported at 9,255.9 us. The sequencer reads an erasing die's status only while it waits for the other die, so the event comes up to 200 us after tBERS.
+
+While one group erases, its dies take no line and the other group's eight dies, each with one slot, carry the stream at about 230 MB/s. The steady rate between erases is about 300 MB/s, so the case reaches 280 MB/s only if a group's erase span lasts at most about 240 us. A group erases once for every four of its stripes, which at 280 MB/s is one erase every 0.8 ms across both groups.
+
+### Attempt: erases of one group at a time
+
+A private copy changed two rules. The row manager started an erase only while the other group erased nothing, the group with fewer erased rows ahead first, and a group with no row ahead at once. A group took new stripes again once every die of it had been given its erase, instead of only after the erase ended, so that the new stripe's slots took stores during the erase. The reference model took both rules and `python3 model/gen_cases.py --check` passed (26 cases). The run (stopped at 16.2 ms) removed the overlap but not the loss:
+
+| Run | Erase span (mean, from the stream's start) | Spans with one group erasing | Rate then | Rate over the spans |
+|---|---|---|---|---|
+| release 1.0, 6.0 to 24.3 ms | 998 us (25 erases) | 24 % (both 47 %) | 237.3 MB/s (both 200.2) | 241.7 MB/s |
+| one group at a time, 6.0 to 16.2 ms | 761 us (16 erases) | 88 % (both 6 %) | 230.9 MB/s | 241.5 MB/s |
+
+Each erase still took about 300 us of owed lines and 400 to 500 us of queueing in the channel and status polling (the erase of group 1, block 4 from 8,638.2 to 9,501.3 us). Erases then followed each other without a gap, so a group was erasing in nearly every span. The change was not committed, because it gave no rate and was not run on the other cases. The 280 MB/s target is still missed.
+
+What remains would have to shorten the erase span itself. The erase could be given to a die ahead of the lines its group still owes it, which removes the owed wait, at the cost that those lines wait out tBERS (2 ms on the default dies). Then the erase command should reach the channel with no program queued ahead of it, and the channel should read the erasing die's status while it transfers for the other die. The second and third are changes to the channel and its command queue. From the measured spans, removing the owed wait alone gives an estimated 260 MB/s (erase spans of about 460 us), so it was not tried in the time left.
+
+## Flushes against the reference model
+
+The reference model applies each `flush` of `dr10_log_wrap` after every store before it has reached the buffer. The testbench writes the flush register once those stores have started on the wire, as the testbench chapter intends, and the register path through the USB FIFO overtakes them. The run `PLUSARGS=+sched_probe=500 TB_OPT_FAST=-O2 TB_BUILD=<folder> tb/run_cases.sh verilator dr10_log_wrap` on `a6187a1` printed, at each flush the buffer saw, how many requests the host had sent and how many of them were still unacknowledged:
+
+    [probe] 2301.9 us flush: 9 requests sent, 4 of them unacknowledged, 5 Open slots, stripes building 000010
+    [probe] 2695.9 us flush: 97 requests sent, 87 of them unacknowledged, 1 Open slots, stripes building 000000
+    [probe] 17220.3 us flush: 272 requests sent, 84 of them unacknowledged, 4 Open slots, stripes building 000000
+
+Every one of the first 73 flushes (to 25 ms) met unacknowledged requests, 73 on average and up to 102, which is 15 to 20 rounds of the stimulus. From the fourth flush on the device holds its requests while the testbench runs on through the short idles, so a flush acts on the Open lines of rounds written long before it, and often finds no stripe building. Stores to the four hot lines that arrive after such a flush stay in Open versions that the next rounds can rewrite, which is the likely reason that the RTL programs far fewer lines than the model (15 stripes with 48 data lines by stimulus line 477 at 25 ms, where the model has sealed 73 stripes with 179 data lines by the same line), wraps the log later and reclaims later. The flush order is therefore the cause of the different reclaim points, and a stimulus line names different buffer states in the two.
