@@ -128,3 +128,32 @@ The reference model applies each `flush` of `dr10_log_wrap` after every store be
     [probe] 17220.3 us flush: 272 requests sent, 84 of them unacknowledged, 4 Open slots, stripes building 000000
 
 Every one of the first 73 flushes (to 25 ms) met unacknowledged requests, 73 on average and up to 102, which is 15 to 20 rounds of the stimulus. From the fourth flush on the device holds its requests while the testbench runs on through the short idles, so a flush acts on the Open lines of rounds written long before it, and often finds no stripe building. Stores to the four hot lines that arrive after such a flush stay in Open versions that the next rounds can rewrite, which is the likely reason that the RTL programs far fewer lines than the model (15 stripes with 48 data lines by stimulus line 477 at 25 ms, where the model has sealed 73 stripes with 179 data lines by the same line), wraps the log later and reclaims later. The flush order is therefore the cause of the different reclaim points, and a stimulus line names different buffer states in the two.
+
+A private variant of the case with `wait_acks` before every `flush` (the same stimulus otherwise, run with the same command on a copy, stopped at about 25 ms) makes the flush meet the same stores in both. The RTL then sealed 17 stripes with 41 lines by stimulus line 196 of the variant, where the model sealed 12 stripes with 25 lines, and the first reclaims still differ:
+
+| | First reclaim | Row (group, block) | Mapped lines |
+|---|---|---|---|
+| reference model, original stimulus | line 204 | 0, 0 | 2 |
+| RTL of `39fab18`, original stimulus | line 516 | 1, 0 | 1 |
+| RTL of `a6187a1`, original stimulus | line 496 (29,143.3 us) | 1, 0 | 1 |
+| reference model, `wait_acks` before each flush | line 235 (the same point as 204) | 0, 0 | 2 |
+| RTL of `a6187a1`, `wait_acks` before each flush | line 196 (22,839.8 us) | 0, 2 | 1 |
+
+With the flushes aligned the RTL reclaims earlier than the model rather than later, so the flush order accounts for the large gap, but the two are still not comparable event by event. Two further differences remain and were not removed. The model's rows start erased and its row pointer takes them in block order, while the RTL's rows start Unknown, are erased two a group ahead, and go to the row pointer in erase-slot order, so the same stimulus fills different blocks. The RTL also programs more lines per round than the model, for a reason not traced. The variant was not committed, because changing the case needs a full run of it, which takes over an hour.
+
+## Drain of `dr10_log_wrap`
+
+In the run of `a6187a1` above, each reclaim of the case took 4.7 to 5.7 ms for one or two mapped lines:
+
+| Row (group, block) | Mapped lines | Start | Done |
+|---|---|---|---|
+| 1, 0 | 1 | 29,143.3 us | 34,806.0 us |
+| 1, 2 | 2 | 34,843.3 us | 39,543.1 us |
+| 0, 0 | 1 | 39,580.3 us | 44,348.9 us |
+| 0, 2 | 1 | 44,386.2 us | 49,043.1 us |
+
+The spans show the same erase pattern as `rate_log_wrap`, with tBERS of 2 ms on rows of two pages. Both groups were erasing in every span from 44.5 to 49.0 ms, five to eight dies of group 1 had an erase held by an owed line, and five slots stayed Filling for 2 ms at a time:
+
+    [probe] 46500.0 us span: lines 0/0 data, 0/0 parity and pad, ... store waits 1.00, erasing 1.00/1.00, dies erasing 6.58/0.00, erases held by an owed line 0.00/8.00, channels in transfer 0.00, slots free 9.0 open 2.0 closed 0.0 filling 5.0 ready 0.0 programming 0.0
+
+The owed lines were most likely in those Filling slots, whose flash reads wait while the die they read from erases, so an erase can wait for the other group's erase to end and a reclaim's copy for both. The reads of the fills were not traced. The drain is thus slow in the same scheduling as the rate (erases held by owed lines while both groups erase), and it was not shortened here.
