@@ -143,7 +143,7 @@ With the flushes aligned the RTL reclaims earlier than the model rather than lat
 
 ## Drain of `dr10_log_wrap`
 
-In the run of `a6187a1` above, each reclaim of the case took 4.7 to 5.7 ms for one or two mapped lines:
+The run of `a6187a1` above passed all 15 checks in 3,195 s (78,300.8 us simulated, the same as in the sign-off run), with 0 host time-outs and 29 lines copied for 105 host data lines (0.276 copies per host line). The `wait_idle` of line 709 began at 50,286.7 us, the last store was acknowledged at about 59.0 ms (between the heartbeats of 58.5 and 59.0 ms), and the buffer was idle by 75,130.2 us, when the read-back began. The drain therefore took about 16 ms after the last acknowledgement, and 11 reclaims ran in it back to back, the last ending at 74,935.2 us. The first four reclaims of the case took 4.7 to 5.7 ms each for one or two mapped lines:
 
 | Row (group, block) | Mapped lines | Start | Done |
 |---|---|---|---|
@@ -152,7 +152,11 @@ In the run of `a6187a1` above, each reclaim of the case took 4.7 to 5.7 ms for o
 | 0, 0 | 1 | 39,580.3 us | 44,348.9 us |
 | 0, 2 | 1 | 44,386.2 us | 49,043.1 us |
 
-The spans show the same erase pattern as `rate_log_wrap`, with tBERS of 2 ms on rows of two pages. Both groups were erasing in every span from 44.5 to 49.0 ms, five to eight dies of group 1 had an erase held by an owed line, and five slots stayed Filling for 2 ms at a time:
+The spans show the same erase pattern as `rate_log_wrap`, with tBERS of 2 ms on rows of two pages. The testbench's own erase lines give each row's erase from its first die's start to its last die's end, and the 15 erases of the run took 7.3 to 45.9 ms for a tBERS of 2 ms:
+
+    [tb] 52242.8 us group 1 erased block 2 on its 8 dies from 6318.1 to 52242.8 us, 45924.7 us
+    [tb] 63335.9 us group 0 erased block 0 on its 8 dies from 47514.8 to 63335.9 us, 15821.1 us
+ Both groups were erasing in every span from 44.5 to 49.0 ms, five to eight dies of group 1 had an erase held by an owed line, and five slots stayed Filling for 2 ms at a time:
 
     [probe] 46500.0 us span: lines 0/0 data, 0/0 parity and pad, ... store waits 1.00, erasing 1.00/1.00, dies erasing 6.58/0.00, erases held by an owed line 0.00/8.00, channels in transfer 0.00, slots free 9.0 open 2.0 closed 0.0 filling 5.0 ready 0.0 programming 0.0
 
