@@ -117,7 +117,17 @@ A private copy changed two rules. The row manager started an erase only while th
 
 Each erase still took about 300 us of owed lines and 400 to 500 us of queueing in the channel and status polling (the erase of group 1, block 4 from 8,638.2 to 9,501.3 us). Erases then followed each other without a gap, so a group was erasing in nearly every span. The change was not committed, because it gave no rate and was not run on the other cases. The 280 MB/s target is still missed.
 
-What remains would have to shorten the erase span itself. The erase could be given to a die ahead of the lines its group still owes it, which removes the owed wait, at the cost that those lines wait out tBERS (2 ms on the default dies). Then the erase command should reach the channel with no program queued ahead of it, and the channel should read the erasing die's status while it transfers for the other die. The second and third are changes to the channel and its command queue. From the measured spans, removing the owed wait alone gives an estimated 260 MB/s (erase spans of about 460 us), so it was not tried in the time left.
+### Attempt: erases ahead of owed lines
+
+A second private copy kept both rules and also gave a die its erase ahead of the lines its group still owed it, so that an owed line waited in its slot for the erase event. From the measured spans this was expected to give about 260 MB/s with erase spans of about 460 us. The run with the same command (figures from 6.0 to 14.0 ms) gave:
+
+| Run | Erase span (mean, range) | Spans with a group erasing | Rate over the spans |
+|---|---|---|---|
+| second attempt, 6.0 to 14.0 ms | 452 us (195 to 557 us, 11 erases) | 61 % (both 2 %) | 261.1 MB/s |
+
+All 46 stripes sealed by then took seven lines. The rate between erases fell from about 300 to 264 MB/s, because the owed lines now wait out the erase in their slots and hold their stripes' accumulators. The change was not committed. It still misses 280 MB/s, and on the default dies it would make an owed line wait out a tBERS of 2 ms, which is the wait the rule was written to avoid, and no default-geometry case was run on it.
+
+What remains would have to shorten the erase in the channel. The erase command should reach the channel with no program queued ahead of it, and the channel should read the erasing die's status while it transfers for the other die, so that an erase span comes near tBERS plus one transfer. These are changes to the channel and its command queue, outside the scheduler.
 
 ## Flushes against the reference model
 
