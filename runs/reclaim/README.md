@@ -171,3 +171,7 @@ The spans show the same erase pattern as `rate_log_wrap`, with tBERS of 2 ms on 
     [probe] 46500.0 us span: lines 0/0 data, 0/0 parity and pad, ... store waits 1.00, erasing 1.00/1.00, dies erasing 6.58/0.00, erases held by an owed line 0.00/8.00, channels in transfer 0.00, slots free 9.0 open 2.0 closed 0.0 filling 5.0 ready 0.0 programming 0.0
 
 The owed lines were most likely in those Filling slots, whose flash reads wait while the die they read from erases, so an erase can wait for the other group's erase to end and a reclaim's copy for both. The reads of the fills were not traced. The drain is thus slow in the same scheduling as the rate (erases held by owed lines while both groups erase), and it was not shortened here.
+
+## What was run on the committed state
+
+The RTL of this record is that of release 1.0, and only the testbench gained the probe, which is off unless `+sched_probe` is given. `smoke` passes on commit `308aae3` (15 checks, 8,543.4 us simulated in 320 s). The `dr10_log_wrap` run above used the probe before its seal reasons were corrected (the reason of each seal was read a cycle late and printed empty), which changed no other print. Not run on the committed state: `short_mixed` (stopped at the start to free a core), `rate_sustained`, `rate_block_boundary`, a clean run of `rate_log_wrap` to its rate check, the unit testbenches and any Icarus run.
