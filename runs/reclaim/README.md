@@ -125,7 +125,12 @@ A second private copy kept both rules and also gave a die its erase ahead of the
 |---|---|---|---|
 | second attempt, 6.0 to 14.0 ms | 452 us (195 to 557 us, 11 erases) | 61 % (both 2 %) | 261.1 MB/s |
 
-All 46 stripes sealed by then took seven lines. The rate between erases fell from about 300 to 264 MB/s, because the owed lines now wait out the erase in their slots and hold their stripes' accumulators. The change was not committed. It still misses 280 MB/s, and on the default dies it would make an owed line wait out a tBERS of 2 ms, which is the wait the rule was written to avoid, and no default-geometry case was run on it.
+The same run went on to the end of the case and failed only its rate check, 15 of 16 checks passing at 48,833.3 us simulated:
+
+    [tb] 48833.3 us rate window 6561.0 to 44837.7 us: 1212 data lines, 172 parity and pad lines, 154703 stores acknowledged
+    [tb] 48833.3 us CHECK FAILED: sustained host data to flash 259.4 MB/s over 1212 host data lines in 38276.7 us with the buffer full, target 280 MB/s
+
+It had 0 reclaim copies in the window and 0 host time-outs, and every stripe took seven lines. The rate between erases fell from about 300 to 264 MB/s, because the owed lines now wait out the erase in their slots and hold their stripes' accumulators. The change was not committed. It still misses 280 MB/s, and on the default dies it would make an owed line wait out a tBERS of 2 ms, which is the wait the rule was written to avoid, and no default-geometry case was run on it.
 
 What remains would have to shorten the erase in the channel. The erase command should reach the channel with no program queued ahead of it, and the channel should read the erasing die's status while it transfers for the other die, so that an erase span comes near tBERS plus one transfer. These are changes to the channel and its command queue, outside the scheduler.
 
