@@ -745,29 +745,31 @@ def dr06_two_fills_rebuild(case):
     wait_until_ready(case)
     case.comment("wait 6 ms more for the first erases of both groups")
     case.idle(750_000)
-    case.comment("six partial lines, each alone in a stripe padded by its flush, so that a "
-                 "rebuild reads the parity die only")
-    llas = list(range(0x1700, 0x1706))
-    for lla in llas:
-        write_line(case, lla, (0, 41, 86, 127))
+    case.comment("two stripes of seven partial lines, programmed: dies 1 to 7 of group 0 and "
+                 "dies 9 to 15 of group 1")
+    llas = list(range(0x1700, 0x170E))
+    for first in (0x1700, 0x1707):
+        for lla in range(first, first + 7):
+            write_line(case, lla, (0, 41, 86, 127))
         case.wait_acks()
         case.flush()
-        case.wait_idle()
+    case.wait_idle()
 
-    # Single-line stripes put their lines on dies 0, 1, 8 and 9, which the rebuilds read as
-    # parity. A rebuild that reads a die before that die's fill takes its bit errors and is
-    # done once more, so every order of reads keeps the data.
-    failing = llas[:4]
+    # Two failing lines a stripe, each with one bit_errors line on its die: a rebuild that
+    # reads the other die before that die's own fill takes its errors and is done once
+    # more, and the second try then reads no die with errors left, so every order of reads
+    # keeps the data.
+    failing = [lla for lla in llas if (lla - 0x1700) % 7 < 2]
     dies = [flash_place(case, lla).die for lla in failing]
     if len(set(dies)) != len(dies):
         raise ValueError(f"{case.name}: two failing lines share a die")
-    case.comment("the first sector read of each of dies " + ", ".join(map(str, dies))
-                 + " has 17 bit errors, which the fills of the first four lines meet")
+    case.comment("the next sector read of each of dies " + ", ".join(map(str, dies))
+                 + " has 17 bit errors, which the fills of their lines meet")
     for die in dies:
         case.bit_errors(die, 17)
-    case.comment("partial stores to the four lines and to two clean lines on flash, back to "
-                 "back, and a flush that closes all six at once, so both fill contexts wait "
-                 "for rebuilds together")
+    case.comment("a full and a masked store to each of the 14 lines, back to back, and a flush "
+                 "that closes them all, so both fill contexts are busy with clean fills while "
+                 "fills wait for rebuilds")
     for lla in llas:
         case.store(line_address(lla, 64))
         case.store(line_address(lla, 100), mask=case.rng.getrandbits(64))

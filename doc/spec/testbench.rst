@@ -180,11 +180,11 @@ Checks
    * - ``dr06_two_members_lost``
      - LOST_LINES reads 2 and STATUS has LINES_LOST set at the end of the case
    * - ``dr06_two_fills_rebuild``
-     - UNCORRECTABLE reads 4 and LOST_LINES 0 at the end of the case. REBUILDS is printed.
+     - UNCORRECTABLE equals the number of die reads with more than 16 injected bit errors, and LOST_LINES reads 0, at the end of the case. REBUILDS is printed.
    * - ``cr04_flash_reset_cut_read_erase``
      - The flash reset is held, for at most 5 ms, until a die is in the data output of a read (a falling RE# within the last 200 ns), its channel holds an erase that it has taken and that has not started in a die's array, and no program taken by a channel has ended in its die's array. The case needs the reset to meet such a read and such an erase. Each erase cut in the array must be followed by two erases of its block on its die, each erase cut in a channel by one, and ERASE_FAILS and REBUILDS must read 0 at the end.
    * - ``cr05_core_reset_long_drain``
-     - Every sector read has 16 bit errors from the start of the stimulus until the register core reset is over. After the CORE_RESET write the testbench polls STATUS every 50 us until CORE_RESET_BUSY is clear. The sequence must end with a reset (RESTART in the exchange) and without CORE_RESET_TIMEOUT.
+     - Every sector read has 16 bit errors from the start of the stimulus until the register core reset is over. After the CORE_RESET write the testbench polls STATUS every 50 us until CORE_RESET_BUSY is clear. The sequence must end with a reset (an exchange with RESTART after the write) and without CORE_RESET_TIMEOUT.
    * - ``cr02_first_store_after_pin_reset``
      - After the pin reset, the credits count as returned once the host is up after an exchange with RESTART and its credit limit is beyond its oldest request. The first store acknowledgement must follow within 100 us. The longest wait for a store acknowledgement is printed.
 
@@ -271,7 +271,7 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
      - LOST_LINES and LINES_LOST after two loads that lose their data
      - 30 ms
    * - ``dr06_two_fills_rebuild``
-     - UNCORRECTABLE and LOST_LINES after four fills that meet uncorrectable sectors
+     - UNCORRECTABLE and LOST_LINES after 14 fills, four of whose lines have an uncorrectable sector
      - 30 ms
    * - ``cr04_flash_reset_cut_read_erase``
      - a flash reset held until it cuts a read and a queued erase, the cut erases issued again, ERASE_FAILS and REBUILDS zero

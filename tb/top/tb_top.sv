@@ -134,12 +134,18 @@ module tb_top;
                     die.fail_program(fail_block[d], fail_page[d]);
 
             // Arm the die with the next queued count whenever it has none pending, so that
-            // bit_errors lines for one die apply to its reads in turn, as in the reference model
-            always @(error_request[d] or die.error_reads)
-                if (error_taken[d] < error_requests[d] && die.pending_read_errors == 0) begin
-                    die.inject_read_errors(error_queue[ERROR_QUEUE*d + error_taken[d] % ERROR_QUEUE]);
-                    error_taken[d] = error_taken[d] + 1;
+            // bit_errors lines for one die apply to its reads in turn, as in the reference model.
+            // The die is polled every 200 ns, because two lines for one die in the same time
+            // step toggle its request bit back, which Verilator does not see as a change.
+            initial begin : arm_errors
+                forever begin
+                    #(200);
+                    if (error_taken[d] < error_requests[d] && die.pending_read_errors == 0) begin
+                        die.inject_read_errors(error_queue[ERROR_QUEUE*d + error_taken[d] % ERROR_QUEUE]);
+                        error_taken[d] = error_taken[d] + 1;
+                    end
                 end
+            end
 
             always @(read_errors_everywhere)
                 die.persistent_read_errors = read_errors_everywhere;
@@ -149,16 +155,16 @@ module tb_top;
                 if (onfi_ce_n[2*(d%8) + d/8] === 1'b0 && die.data_mode)
                     read_output_time[d] = $realtime;
 
-            always @(die.seq)
-                program_input[d] = (die.seq == 4'd2 || die.seq == 4'd3 || die.seq == 4'd4);
-
-            always @(negedge die.ardy)
-                if (die.array_erase)
-                    erases_started[d] = erases_started[d] + 1;
-
-            always @(posedge die.ardy)
-                if (!die.array_erase && programs_taken[d] > programs_ended[d])
-                    programs_ended[d] = programs_ended[d] + 1;
+            // Sample the die's array every 20 ns: erases ended or running, programs started
+            // and running, and the program data input, which a flash reset leaves unfinished
+            initial begin : array_watch
+                forever begin
+                    #(20);
+                    erases_started[d] = die.erases + (die.array_erase && !die.ardy);
+                    programs_ended[d] = die.programs - (!die.array_erase && !die.ardy);
+                    program_input[d] = (die.seq == 4'd2 || die.seq == 4'd3 || die.seq == 4'd4);
+                end
+            end
 
             // line programs, erases and reads with injected errors, for the case checks
             always @(die.programs)
@@ -850,9 +856,7 @@ module tb_top;
         end
     endtask
 
-    // A read in data output on a die whose channel holds an erase not yet in the array. No
-    // program may be taken by a channel and not yet ended in its die's array, because the
-    // reset would end it failed and its line would be rebuilt.
+    // Programs taken by the channels and not yet ended in their dies' arrays
     function integer programs_open(input dummy);
         integer die_index;
         begin
@@ -862,6 +866,21 @@ module tb_top;
         end
     endfunction
 
+    // Erases a channel has taken for a die, less those ended or running in its array and
+    // those a flash reset cut while they waited
+    integer erase_offset [0:15];
+
+    initial
+        for (k = 0; k < 16; k = k + 1)
+            erase_offset[k] = 0;
+
+    function integer erases_queued(input integer die_index);
+        erases_queued = erases_taken[die_index] - erases_started[die_index] - erase_offset[die_index];
+    endfunction
+
+    // A read in data output on a die whose channel holds an erase not yet in the array. No
+    // program may be open, because the reset would end it failed and its line would be
+    // rebuilt.
     function integer cut_read_die(input dummy);
         integer die_index, other;
         begin
@@ -870,14 +889,14 @@ module tb_top;
                  die_index = die_index + 1) begin
                 other = (die_index + 8) % 16;
                 if ($realtime - read_output_time[die_index] < 200.0 &&
-                    (erases_taken[die_index] > erases_started[die_index] || erases_taken[other] > erases_started[other]))
+                    (erases_queued(die_index) > 0 || erases_queued(other) > 0))
                     cut_read_die = die_index;
             end
         end
     endfunction
 
     // Note the reads in data output and the erases queued in the channels at a flash reset,
-    // then drop the queued erases from the count, because the reset ends them
+    // then take the queued erases out of the count, because the reset ends them
     integer cut_reads_seen = 0;
     integer queued_erases_cut = 0;
     integer queued_erases_missed = 0;
@@ -893,7 +912,7 @@ module tb_top;
             end
             queued_channels = 8'h0;
             for (die_index = 0; die_index < 16; die_index = die_index + 1)
-                if (erases_taken[die_index] > erases_started[die_index]) begin
+                if (erases_queued(die_index) > 0) begin
                     if (queued_cut_block[die_index] >= 0 && queued_cut_erases[die_index] < 1)
                         queued_erases_missed = queued_erases_missed + 1;
                     queued_cut_block[die_index] = erase_taken_block[die_index];
@@ -901,18 +920,20 @@ module tb_top;
                     queued_erases_cut = queued_erases_cut + 1;
                     queued_channels[die_index % 8] = 1'b1;
                     note($sformatf("flash reset with an erase of block %0d queued for die %0d", erase_taken_block[die_index], die_index));
-                    erases_taken[die_index] = erases_started[die_index];
                 end
             channels = 0;
             for (die_index = 0; die_index < 8; die_index = die_index + 1)
                 channels = channels + queued_channels[die_index];
+            for (die_index = 0; die_index < 16; die_index = die_index + 1)
+                erase_offset[die_index] = erases_taken[die_index] - erases_started[die_index];
             note($sformatf("flash reset with erases queued on %0d of 8 channels", channels));
         end
     endtask
 
     // CORE_RESET_BUSY and CORE_RESET_TIMEOUT after a register core reset
-    reg core_reset_ended = 1'b0;
-    reg core_reset_timeout = 1'b0;
+    reg     core_reset_ended = 1'b0;
+    reg     core_reset_timeout = 1'b0;
+    integer restarts_at_core_reset = 0;
 
     task wait_core_reset_end;
         reg [31:0] status;
@@ -972,6 +993,7 @@ module tb_top;
                 core_resets = core_resets + 1;
                 erases_at_core_reset[0] = group_erases[0];
                 erases_at_core_reset[1] = group_erases[1];
+                restarts_at_core_reset = host.restarts_seen;
                 write_register(REG_CONTROL, 32'h2);
                 // wait for the sequence's end, then stop the bit errors of the drain
                 if (case_name == "cr05_core_reset_long_drain") begin
@@ -1196,6 +1218,7 @@ module tb_top;
     // its group, so a read made before that die programs the page reads an open stripe,
     // whose parity exists only in the accumulator.
     integer error_reads = 0;
+    integer uncorrectable_reads = 0;
     integer open_stripe_uncorrectable = 0;
 
     task error_read(input integer die_index, input integer block, input integer page, input integer bits);
@@ -1205,6 +1228,8 @@ module tb_top;
             parity_die = (die_index / 8) * 8 + page % 8;
             parity_programmed = page_programmed[(parity_die*BLOCKS + block)*PAGES + page];
             error_reads = error_reads + 1;
+            if (bits > 16)
+                uncorrectable_reads = uncorrectable_reads + 1;
             if (bits > 16 && !parity_programmed)
                 open_stripe_uncorrectable = open_stripe_uncorrectable + 1;
             note($sformatf("die %0d read block %0d page %0d with %0d injected bit errors (%0s), parity page on die %0d %0s",
@@ -1587,8 +1612,9 @@ module tb_top;
                 read_register(REG_LOST_LINES, lost);
                 read_register(REG_REBUILDS, status);
                 note($sformatf("REBUILDS %0d", status));
-                check(counter == 4 && lost == 0,
-                      $sformatf("UNCORRECTABLE %0d for the 4 injected sectors, LOST_LINES %0d", counter, lost));
+                check(counter == uncorrectable_reads && lost == 0,
+                      $sformatf("UNCORRECTABLE %0d for the %0d reads beyond correction, LOST_LINES %0d",
+                                counter, uncorrectable_reads, lost));
             end
             if (case_name == "cr04_flash_reset_cut_read_erase") begin
                 for (e = 0; e < 16; e = e + 1) begin
@@ -1608,9 +1634,9 @@ module tb_top;
                 check(counter == 0 && lost == 0, $sformatf("ERASE_FAILS %0d and REBUILDS %0d after the flash reset, both 0", counter, lost));
             end
             if (case_name == "cr05_core_reset_long_drain")
-                check(core_reset_ended && !core_reset_timeout && host.restarts_seen >= 1,
-                      $sformatf("register core reset completed without CORE_RESET_TIMEOUT (ended %0d, time-out %0d, %0d restarts)",
-                                core_reset_ended, core_reset_timeout, host.restarts_seen));
+                check(core_reset_ended && !core_reset_timeout && host.restarts_seen > restarts_at_core_reset,
+                      $sformatf("register core reset completed without CORE_RESET_TIMEOUT (ended %0d, time-out %0d, %0d exchanges with RESTART after it)",
+                                core_reset_ended, core_reset_timeout, host.restarts_seen - restarts_at_core_reset));
             if (case_name == "cr02_first_store_after_pin_reset") begin
                 check(t_credit >= 0.0 && t_first_ack >= t_credit && t_first_ack - t_credit <= 100000.0,
                       $sformatf("first store acknowledged %0.1f us after the credits returned from the pin reset, at most 100 us",

@@ -444,3 +444,15 @@ In the final erase case the reset at 997 us found all 16 dies erasing block 0, e
 | case | fails its check (run stopped at 8 ms) | passes, 31.4 ms |
 
 The core reset time-out did not fire in any of these runs, and the simulation-only stripe-number check did not stop a run, so neither was seen at the top level. The time-out is covered by the register bus unit testbench (phase 11a, a testbench build with a time-out of 6,000 cycles). The stripe-number check was not seen to fail. Of the buffer unit testbench only its short Icarus run of the core was made, by hand with the commands of `tb/unit/buffer/run.sh` (`19436 passed, 0 failed`, the count of commit 5391bc5). Its three Verilator runs and the stripe and selector testbenches, `dr09_core_reset_pin`, the rate cases, coverage and synthesis were not run on these commits, so the LUT cost of the new queues and records is not known.
+
+## Cases from the review findings, run on release 1.0
+
+Five directed cases were written from the specification for the findings of the review of the release 1.0 changes and for known issue 7 of the README: `dr06_two_members_lost`, `dr06_two_fills_rebuild`, `cr04_flash_reset_cut_read_erase`, `cr05_core_reset_long_drain` and `cr02_first_store_after_pin_reset` (tests/cases/README.rst). Each was run alone with `tb/run_cases.sh verilator NAME` on the RTL of release 1.0 (af2f2d7, unchanged on this branch), with `REUSE=1` and the build folder named below, on a shared machine with a load average of 23 to 28, so the wall times are long.
+
+### Testbench additions and what they showed
+
+The testbench gained case checks for the five cases (doc/spec/testbench.rst, Checks of particular cases), a queue of `bit_errors` lines per die and three probes. Two of them failed on their first run, each for a reason of the testbench itself.
+
+The first `dr06_two_members_lost` (commit 063a91b, `build/tb`) armed no die. Its two `bit_errors` lines for one die, written in the same time step, toggled the die's request bit back, and Verilator saw no change, so the loads read clean sectors (`0 reads with injected errors`, `8 injected program failures or bit errors never met a program or read`) and returned good data with status 0. The die trace (`+onfi_trace`) showed the load's read of die 1 at 12,186 us with no error. A die is now armed from a poll every 200 ns.
+
+The first `cr04_flash_reset_cut_read_erase` counted the erases that reached a die's array on a falling R/B of the die model, which missed them, so every erase taken by a channel looked queued at the reset (`erases queued on 8 of 8 channels`, group 0's erase of block 3 among them, although it had ended 950 us before). The array of each die is now sampled every 20 ns. That run was stopped at 22 ms.
