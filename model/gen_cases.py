@@ -780,11 +780,12 @@ def dr06_two_fills_rebuild(case):
 
 
 def cr04_flash_reset_cut_read_erase(case):
+    rng = case.rng
     groups = case.device.groups
     wait_until_ready(case)
     case.comment("dies of 8 blocks of 4 pages: a row holds four stripes of each group")
     case.comment("eight stripes of partial lines, programmed, so each group fills its first row")
-    llas = range(0x1800, 0x1838)
+    targets = range(0x1800, 0x1838)
     for first in range(0x1800, 0x1838, 7):
         for lla in range(first, first + 7):
             write_line(case, lla, (0, 41, 86, 127))
@@ -792,18 +793,24 @@ def cr04_flash_reset_cut_read_erase(case):
         case.flush()
     case.wait_idle()
     rows_before = [group.block for group in groups]
-    case.comment("a rewrite of each line, so 56 fills read the lines back while their copies "
-                 "fill new stripes and both groups take and erase new rows")
-    for lla in llas:
-        case.store(line_address(lla, 64))
-    case.flush()
-    case.comment("the testbench holds the flash reset until a read is in data output on a "
-                 "channel that holds a queued erase, with no die in a program's data input")
-    case.reset("flash")
-    case.wait_idle()
+    case.comment("four more stripes, so that both groups take new rows and erase, then 96 "
+                 "loads of the lines on flash, whose reads keep every channel busy while the "
+                 "erases are issued")
+    for first in range(0x1840, 0x185C, 7):
+        for lla in range(first, first + 7):
+            write_line(case, lla, (0, 64))
+        case.wait_acks()
+        case.flush()
     for group, before in zip(groups, rows_before):
         if group.block == before:
-            raise ValueError(f"{case.name}: group {group.index} took no new row in the rewrites")
+            raise ValueError(f"{case.name}: group {group.index} took no new row")
+    for _ in range(96):
+        case.load(line_address(rng.choice(targets), rng.choice((0, 41, 86, 127))))
+    case.comment("the testbench holds the flash reset, without waiting for the loads to be "
+                 "sent, until a read is in data output on a channel that holds a queued erase "
+                 "and no program is open")
+    case.reset("flash")
+    case.wait_idle()
     case.readback()
 
 

@@ -182,7 +182,7 @@ Checks
    * - ``dr06_two_fills_rebuild``
      - UNCORRECTABLE equals the number of die reads with more than 16 injected bit errors, and LOST_LINES reads 0, at the end of the case. REBUILDS is printed.
    * - ``cr04_flash_reset_cut_read_erase``
-     - The flash reset is held, for at most 5 ms, until a die is in the data output of a read (a falling RE# within the last 200 ns), its channel holds an erase that it has taken and that has not started in a die's array, and no program taken by a channel has ended in its die's array. The case needs the reset to meet such a read and such an erase. Each erase cut in the array must be followed by two erases of its block on its die, each erase cut in a channel by one, and ERASE_FAILS and REBUILDS must read 0 at the end.
+     - The flash reset does not wait for the requests before it to be sent. It is held, for at most 5 ms, until a die is in the data output of a read (a falling RE# within the last 200 ns), its channel holds an erase that it has taken and that has not started in a die's array, and no program taken by a channel has ended in its die's array. The case needs the reset to meet such a read and such an erase. Each erase cut in the array must be followed by two erases of its block on its die, each erase cut in a channel by one, and ERASE_FAILS and REBUILDS must read 0 at the end.
    * - ``cr05_core_reset_long_drain``
      - Every sector read has 16 bit errors from the start of the stimulus until the register core reset is over. After the CORE_RESET write the testbench polls STATUS every 50 us until CORE_RESET_BUSY is clear. The sequence must end with a reset (an exchange with RESTART after the write) and without CORE_RESET_TIMEOUT.
    * - ``cr02_first_store_after_pin_reset``

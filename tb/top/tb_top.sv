@@ -1123,7 +1123,9 @@ module tb_top;
                             host.set_drift(number);
                         end else if (word == "reset") begin
                             r = $sscanf(line, "reset %s", domain);
-                            wait_sent;
+                            // the cut-read case waits for its own moment, while loads are still sent
+                            if (case_name != "cr04_flash_reset_cut_read_erase")
+                                wait_sent;
                             note($sformatf("line %0d: reset %s", stim_line, domain));
                             pulse_reset(domain);
                         end else if (word == "prog_fail") begin

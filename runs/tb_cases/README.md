@@ -456,3 +456,40 @@ The testbench gained case checks for the five cases (doc/spec/testbench.rst, Che
 The first `dr06_two_members_lost` (commit 063a91b, `build/tb`) armed no die. Its two `bit_errors` lines for one die, written in the same time step, toggled the die's request bit back, and Verilator saw no change, so the loads read clean sectors (`0 reads with injected errors`, `8 injected program failures or bit errors never met a program or read`) and returned good data with status 0. The die trace (`+onfi_trace`) showed the load's read of die 1 at 12,186 us with no error. A die is now armed from a poll every 200 ns.
 
 The first `cr04_flash_reset_cut_read_erase` counted the erases that reached a die's array on a falling R/B of the die model, which missed them, so every erase taken by a channel looked queued at the reset (`erases queued on 8 of 8 channels`, group 0's erase of block 3 among them, although it had ended 950 us before). The array of each die is now sampled every 20 ns. That run was stopped at 22 ms.
+
+### Results
+
+| Case | Testbench (commit) | Result on release 1.0 | Simulated | Wall |
+|---|---|---|---|---|
+| dr06_two_members_lost | 439440a (`build/tb2`) | FAIL, 14 passed, 3 failed (listed miss) | 15,336.0 us | 1,288 s |
+| cr05_core_reset_long_drain | 063a91b (`build/tb`) | FAIL, 15 passed, 1 failed (listed miss) | 60,196.8 us | 3,553 s |
+
+`dr06_two_members_lost` reaches the fault of known issue 7. Each load read its sector twice with 17 bit errors, and its rebuild read 17 in the other member twice, eight injected reads in all. Release 1.0 answers both loads with status 1, as the host interface asks, but with the rebuild's data, not with zero where the buffer holds nothing, and it counts nothing:
+
+```
+[tb] 13330.9 us response tag 1 (expected line 2) differs: address 02c00000 status 1, expected 02c00000 status 1
+[tb] 13330.9 us   bytes 48..63 got 2307e126aaea98885a8757dd21352390 expected 00000000000000000000000000000000
+[tb] 15336.0 us CHECK FAILED: LOST_LINES 0 for the 2 lines whose loads were lost
+[tb] 15336.0 us CHECK FAILED: STATUS 00000033 has LINES_LOST set
+```
+
+The data returned is the stored chunk with a few bits flipped. In `buffer_reads.v` the loss event `line_lost` is set only when a failed rebuild is handed to a fill, so a load's loss reaches neither LOST_LINES nor LINES_LOST. This was read in the RTL, not traced in a run.
+
+`cr05_core_reset_long_drain` reaches finding CR-5. The core reset was written at 16,336.3 us with 102 stores to lines on flash in flight, and the sequence ended 19,115.6 us later with CORE_RESET_TIMEOUT and without a reset, while the fills still progressed (117 stores acknowledged at the write, 128 at 32.5 ms). Every store then read back right. The check counted the exchange of the power-up as the reset's RESTART, so commit 439440a counts only exchanges after the write; the run was not repeated with it, because it takes an hour.
+
+```
+[tb] 35452.3 us core reset sequence over after 19115.6 us, STATUS 00000233
+[tb] 60196.8 us CHECK FAILED: register core reset completed without CORE_RESET_TIMEOUT (ended 1, time-out 1, 1 restarts)
+```
+| dr06_two_fills_rebuild, six padded stripes | 063a91b (`build/tb`) | pass, 16 checks | 18,735.8 us | 895 s |
+| dr06_two_fills_rebuild, 14 fills | 439440a (`build/tb2`) | pass, 16 checks | 18,475.7 us | 1,049 s |
+| cr02_first_store_after_pin_reset | 439440a (`build/tb2`) | pass, 16 checks | 16,691.8 us | 1,348 s |
+
+`dr06_two_fills_rebuild` does not reach the deadlock of known issue 7. The first version put six lines alone in padded stripes, so their fills read dies 0, 1, 8 and 9 only, and the rebuild of the first line took the bit errors meant for the third line's fill (its parity read of die 0), which left three fills waiting for rebuilds (REBUILDS 3). The second version rewrites two full stripes, 14 fills with four uncorrectable sectors (dies 1, 2, 9 and 10), and all four met them: two fills of each stripe waited for the rebuild engine while the clean fills held both fill contexts, and the buffer drained in about 4.5 ms (REBUILDS 4, UNCORRECTABLE 4, LOST_LINES 0). No probe shows the fill contexts' states, so it is not shown that both were busy at the moment a rebuild was handed over, which is what the known issue names. A sharper case needs that condition stated as a rule the pins can reach.
+
+`cr02_first_store_after_pin_reset` passes. After the pin reset at 5,532.6 us the credits returned 2,261.0 us later and the first store was acknowledged 1.1 us after them. Both groups then erased block 2 during the stream (11,443.5 to 13,651.8 us and 11,817.6 to 14,025.9 us), and every store was acknowledged. Release 1.0 opens stripes on either group while both erase, the rule of the section Erase and reclaim, so the wait that CR-2 derives from the buffer chapter's rule does not arise, and the finding is a disagreement of the two texts that no stimulus at the pins can turn into a failure of this RTL.
+
+```
+[tb] 7793.6 us credits returned 2261.0 us after the pin reset
+[tb] 7794.7 us first store acknowledged 1.1 us after the credits returned
+```
