@@ -793,19 +793,18 @@ def cr04_flash_reset_cut_read_erase(case):
         case.flush()
     case.wait_idle()
     rows_before = [group.block for group in groups]
-    case.comment("four more stripes, so that both groups take new rows and erase, then 96 "
-                 "loads of the lines on flash, whose reads keep every channel busy while the "
-                 "erases are issued")
+    case.comment("four more stripes sent back to back, so that both groups take new rows and "
+                 "erase, with 32 loads of the lines on flash, whose reads keep the channels "
+                 "busy while the erases are issued")
     for first in range(0x1840, 0x185C, 7):
         for lla in range(first, first + 7):
             write_line(case, lla, (0, 64))
-        case.wait_acks()
+        for _ in range(8):
+            case.load(line_address(rng.choice(targets), rng.choice((0, 41, 86, 127))))
         case.flush()
     for group, before in zip(groups, rows_before):
         if group.block == before:
             raise ValueError(f"{case.name}: group {group.index} took no new row")
-    for _ in range(96):
-        case.load(line_address(rng.choice(targets), rng.choice((0, 41, 86, 127))))
     case.comment("the testbench holds the flash reset, without waiting for the loads to be "
                  "sent, until a read is in data output on a channel that holds a queued erase "
                  "and no program is open")

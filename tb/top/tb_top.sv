@@ -152,7 +152,7 @@ module tb_top;
 
             // reads in data output, and erases a channel has taken that have not reached the array
             always @(negedge onfi_re_n[d%8])
-                if (onfi_ce_n[2*(d%8) + d/8] === 1'b0 && die.data_mode)
+                if (onfi_ce_n[2*(d%8) + d/8] === 1'b0 && die.data_mode && !die.status_mode)
                     read_output_time[d] = $realtime;
 
             // Sample the die's array every 20 ns: erases ended or running, programs started

@@ -449,22 +449,19 @@ The core reset time-out did not fire in any of these runs, and the simulation-on
 
 Five directed cases were written from the specification for the findings of the review of the release 1.0 changes and for known issue 7 of the README: `dr06_two_members_lost`, `dr06_two_fills_rebuild`, `cr04_flash_reset_cut_read_erase`, `cr05_core_reset_long_drain` and `cr02_first_store_after_pin_reset` (tests/cases/README.rst). Each was run alone with `tb/run_cases.sh verilator NAME` on the RTL of release 1.0 (af2f2d7, unchanged on this branch), with `REUSE=1` and the build folder named below, on a shared machine with a load average of 23 to 28, so the wall times are long.
 
-### Testbench additions and what they showed
-
-The testbench gained case checks for the five cases (doc/spec/testbench.rst, Checks of particular cases), a queue of `bit_errors` lines per die and three probes. Two of them failed on their first run, each for a reason of the testbench itself.
-
-The first `dr06_two_members_lost` (commit 063a91b, `build/tb`) armed no die. Its two `bit_errors` lines for one die, written in the same time step, toggled the die's request bit back, and Verilator saw no change, so the loads read clean sectors (`0 reads with injected errors`, `8 injected program failures or bit errors never met a program or read`) and returned good data with status 0. The die trace (`+onfi_trace`) showed the load's read of die 1 at 12,186 us with no error. A die is now armed from a poll every 200 ns.
-
-The first `cr04_flash_reset_cut_read_erase` counted the erases that reached a die's array on a falling R/B of the die model, which missed them, so every erase taken by a channel looked queued at the reset (`erases queued on 8 of 8 channels`, group 0's erase of block 3 among them, although it had ended 950 us before). The array of each die is now sampled every 20 ns. That run was stopped at 22 ms.
-
-### Results
-
-| Case | Testbench (commit) | Result on release 1.0 | Simulated | Wall |
+| Case | Testbench (commit, build) | Result on release 1.0 | Simulated | Wall |
 |---|---|---|---|---|
-| dr06_two_members_lost | 439440a (`build/tb2`) | FAIL, 14 passed, 3 failed (listed miss) | 15,336.0 us | 1,288 s |
-| cr05_core_reset_long_drain | 063a91b (`build/tb`) | FAIL, 15 passed, 1 failed (listed miss) | 60,196.8 us | 3,553 s |
+| dr06_two_members_lost | 439440a, `build/tb2` | FAIL, 14 passed, 3 failed (listed miss) | 15,336.0 us | 1,288 s |
+| dr06_two_fills_rebuild, six padded stripes | 063a91b, `build/tb` | pass, 16 checks | 18,735.8 us | 895 s |
+| dr06_two_fills_rebuild, 14 fills | 439440a, `build/tb2` | pass, 16 checks | 18,475.7 us | 1,049 s |
+| cr04_flash_reset_cut_read_erase, 56 rewrites | 439440a, `build/tb3` | stopped at 17.4 ms, the reset met no read beside a queued erase | 17,359 us | about 1,700 s |
+| cr04_flash_reset_cut_read_erase, loads | c7ed689, `build/tb4` | CR04_RESULT | CR04_SIM | CR04_WALL |
+| cr05_core_reset_long_drain | 063a91b, `build/tb` | FAIL, 15 passed, 1 failed (listed miss) | 60,196.8 us | 3,553 s |
+| cr02_first_store_after_pin_reset | 439440a, `build/tb2` | pass, 16 checks | 16,691.8 us | 1,348 s |
 
-`dr06_two_members_lost` reaches the fault of known issue 7. Each load read its sector twice with 17 bit errors, and its rebuild read 17 in the other member twice, eight injected reads in all. Release 1.0 answers both loads with status 1, as the host interface asks, but with the rebuild's data, not with zero where the buffer holds nothing, and it counts nothing:
+### Lost members of one stripe
+
+`dr06_two_members_lost` reaches the fault of known issue 7. Each load read its sector twice with 17 bit errors, and its rebuild read 17 in the other member twice, eight injected reads in all. Release 1.0 answers both loads with status 1, as the host interface asks, but with the rebuild's data instead of zero where the buffer holds nothing, and it counts nothing:
 
 ```
 [tb] 13330.9 us response tag 1 (expected line 2) differs: address 02c00000 status 1, expected 02c00000 status 1
@@ -475,21 +472,42 @@ The first `cr04_flash_reset_cut_read_erase` counted the erases that reached a di
 
 The data returned is the stored chunk with a few bits flipped. In `buffer_reads.v` the loss event `line_lost` is set only when a failed rebuild is handed to a fill, so a load's loss reaches neither LOST_LINES nor LINES_LOST. This was read in the RTL, not traced in a run.
 
-`cr05_core_reset_long_drain` reaches finding CR-5. The core reset was written at 16,336.3 us with 102 stores to lines on flash in flight, and the sequence ended 19,115.6 us later with CORE_RESET_TIMEOUT and without a reset, while the fills still progressed (117 stores acknowledged at the write, 128 at 32.5 ms). Every store then read back right. The check counted the exchange of the power-up as the reset's RESTART, so commit 439440a counts only exchanges after the write; the run was not repeated with it, because it takes an hour.
+`dr06_two_fills_rebuild` does not reach the deadlock of known issue 7. The first version put six lines alone in padded stripes, so their fills read dies 0, 1, 8 and 9 only, and the rebuild of the first line took the bit errors meant for the third line's fill (its parity read of die 0), which left three fills waiting for rebuilds (REBUILDS 3). The second version rewrites two full stripes, 14 fills with four uncorrectable sectors (dies 1, 2, 9 and 10), and all four met them. Two fills of each stripe waited for the rebuild engine while the clean fills held the fill contexts, and the buffer drained in about 4.5 ms (REBUILDS 4, UNCORRECTABLE 4, LOST_LINES 0). No probe shows the fill contexts' states, so it is not shown that both were busy at the moment a rebuild was handed over, which is the condition the known issue names. A sharper case needs that condition stated as a rule that the pins can reach.
+
+### Flash reset with a cut read and queued erases
+
+CR04_TEXT
+
+### Core reset drain
+
+`cr05_core_reset_long_drain` reaches finding CR-5. The core reset was written at 16,336.3 us with 102 stores to lines on flash in flight, and the sequence ended 19,115.6 us later with CORE_RESET_TIMEOUT and without a reset, while the fills still progressed (117 stores acknowledged at the write, 128 at 32.5 ms). Every store then read back right. The check of this run counted the exchange of the power-up as the reset's RESTART. From commit 439440a it counts only exchanges after the write, and the run was not repeated with it, because it takes an hour.
 
 ```
 [tb] 35452.3 us core reset sequence over after 19115.6 us, STATUS 00000233
 [tb] 60196.8 us CHECK FAILED: register core reset completed without CORE_RESET_TIMEOUT (ended 1, time-out 1, 1 restarts)
 ```
-| dr06_two_fills_rebuild, six padded stripes | 063a91b (`build/tb`) | pass, 16 checks | 18,735.8 us | 895 s |
-| dr06_two_fills_rebuild, 14 fills | 439440a (`build/tb2`) | pass, 16 checks | 18,475.7 us | 1,049 s |
-| cr02_first_store_after_pin_reset | 439440a (`build/tb2`) | pass, 16 checks | 16,691.8 us | 1,348 s |
 
-`dr06_two_fills_rebuild` does not reach the deadlock of known issue 7. The first version put six lines alone in padded stripes, so their fills read dies 0, 1, 8 and 9 only, and the rebuild of the first line took the bit errors meant for the third line's fill (its parity read of die 0), which left three fills waiting for rebuilds (REBUILDS 3). The second version rewrites two full stripes, 14 fills with four uncorrectable sectors (dies 1, 2, 9 and 10), and all four met them: two fills of each stripe waited for the rebuild engine while the clean fills held both fill contexts, and the buffer drained in about 4.5 ms (REBUILDS 4, UNCORRECTABLE 4, LOST_LINES 0). No probe shows the fill contexts' states, so it is not shown that both were busy at the moment a rebuild was handed over, which is what the known issue names. A sharper case needs that condition stated as a rule the pins can reach.
+### First store after a pin reset
 
-`cr02_first_store_after_pin_reset` passes. After the pin reset at 5,532.6 us the credits returned 2,261.0 us later and the first store was acknowledged 1.1 us after them. Both groups then erased block 2 during the stream (11,443.5 to 13,651.8 us and 11,817.6 to 14,025.9 us), and every store was acknowledged. Release 1.0 opens stripes on either group while both erase, the rule of the section Erase and reclaim, so the wait that CR-2 derives from the buffer chapter's rule does not arise, and the finding is a disagreement of the two texts that no stimulus at the pins can turn into a failure of this RTL.
+`cr02_first_store_after_pin_reset` passes. After the pin reset at 5,532.6 us the credits returned 2,261.0 us later and the first store was acknowledged 1.1 us after them. Both groups then erased block 2 during the stream (11,443.5 to 13,651.8 us and 11,817.6 to 14,025.9 us), and every store was acknowledged. Release 1.0 opens stripes on either group while both erase, the rule of the section Erase and reclaim, so the wait that CR-2 derives from the buffer chapter's rule does not arise. The finding is a disagreement of two texts that no stimulus at the pins turns into a failure of this RTL.
 
 ```
 [tb] 7793.6 us credits returned 2261.0 us after the pin reset
 [tb] 7794.7 us first store acknowledged 1.1 us after the credits returned
 ```
+
+The check was seen to fail once on a bad input: a copy of the case's stimulus in the build folder (not committed) with `idle 320000` after the pin reset, so that the first stores are queued 2.56 ms after it, run with the binary of `build/tb2` (`+cases=build/badcases`), 8,098.6 us simulated:
+
+```
+[tb] 8098.6 us CHECK FAILED: first store acknowledged 302.2 us after the credits returned from the pin reset, at most 100 us
+```
+
+### Testbench faults found on the way
+
+The first `dr06_two_members_lost` (commit 063a91b, `build/tb`) armed no die. Its two `bit_errors` lines for one die, written in the same time step, toggled the die's request bit back, and Verilator saw no change, so the loads read clean sectors (`0 reads with injected errors`, `8 injected program failures or bit errors never met a program or read`) and returned good data with status 0. The die trace (`+onfi_trace`) showed the load's read of die 1 at 12,186 us with no error. A die is now armed from a poll every 200 ns.
+
+The first `cr04_flash_reset_cut_read_erase` (commit 063a91b) counted the erases that reached a die's array on a falling R/B of the die model, which missed them, so every erase taken by a channel looked queued at the reset (`erases queued on 8 of 8 channels`, group 0's erase of block 3 among them, although it had ended 950 us before). The array of each die is now sampled every 20 ns. That run was stopped at 22 ms.
+
+### Not run
+
+`cr01_loads_at_half`, the full-geometry rate case with loads at half the requests, was not written. `make pytest` was run only for the device tests that cover rebuilds, bit errors and flash resets (7 passed), and `gen_cases.py --check` (31 passed) and `gen_register_cases.py --check` (6 passed) on the generator. `smoke` and the other earlier cases were not run with the new testbench, whose queue of `bit_errors` lines changes what a second line for one die does.
