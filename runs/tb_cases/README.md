@@ -454,8 +454,9 @@ Five directed cases were written from the specification for the findings of the 
 | dr06_two_members_lost | 439440a, `build/tb2` | FAIL, 14 passed, 3 failed (listed miss) | 15,336.0 us | 1,288 s |
 | dr06_two_fills_rebuild, six padded stripes | 063a91b, `build/tb` | pass, 16 checks | 18,735.8 us | 895 s |
 | dr06_two_fills_rebuild, 14 fills | 439440a, `build/tb2` | pass, 16 checks | 18,475.7 us | 1,049 s |
-| cr04_flash_reset_cut_read_erase, 56 rewrites | 439440a, `build/tb3` | stopped at 17.4 ms, the reset met no read beside a queued erase | 17,359 us | about 1,700 s |
-| cr04_flash_reset_cut_read_erase, loads | c7ed689, `build/tb4` | CR04_RESULT | CR04_SIM | CR04_WALL |
+| cr04_flash_reset_cut_read_erase, 56 rewrites | 439440a, `build/tb3` | stopped after the reset, which met no read beside a queued erase | 17.4 ms | about 1,700 s |
+| cr04_flash_reset_cut_read_erase, 96 loads after the stripes | c7ed689, `build/tb4` | stopped in the reset's wait, the loads came after the erases | 17 ms | about 800 s |
+| cr04_flash_reset_cut_read_erase, loads between the stripes | 20ca4d4 (stimulus), c7ed689 (testbench), `build/tb4` | CR04_RESULT | CR04_SIM | CR04_WALL |
 | cr05_core_reset_long_drain | 063a91b, `build/tb` | FAIL, 15 passed, 1 failed (listed miss) | 60,196.8 us | 3,553 s |
 | cr02_first_store_after_pin_reset | 439440a, `build/tb2` | pass, 16 checks | 16,691.8 us | 1,348 s |
 
@@ -476,7 +477,14 @@ The data returned is the stored chunk with a few bits flipped. In `buffer_reads.
 
 ### Flash reset with a cut read and queued erases
 
-CR04_TEXT
+`cr04_flash_reset_cut_read_erase` needs its flash reset to meet a read in data output on a channel that holds an erase not yet in a die's array, with no program open, because a cut program is rebuilt and would change REBUILDS for a reason of its own. The testbench holds the reset for up to 5 ms until that moment. Its first form rewrote the 56 programmed lines: the copies kept programs open on both groups, and the reset went out after the full 5 ms with no erase queued, while dies 2, 3 and 5 erased block 4 in their arrays:
+
+```
+[tb] 17358.7 us flash reset after a wait of 5000.0 us for a read beside a queued erase
+[tb] 17359.2 us flash reset with erases queued on 0 of 8 channels
+```
+
+Its second form wrote four more stripes, waited for each one's acknowledgements, and then sent 96 loads, but both groups had issued their erases of block 4 before (11,585.5 to 14,209.6 us and 12,776.5 to 15,424.0 us), and the loads began at 14.2 ms. The third form sends the four stripes back to back with eight loads after each. It met no such moment either. Group 0 crossed to block 3 at 12,769.5 us and erased block 4 from 15,414.8 us, inside the reset's wait, and the reset went out at 17,361.3 us with no erase queued in a channel and all eight dies of group 0 erasing in their arrays. So on release 1.0 the erases of this stimulus reach the arrays without waiting in a channel behind a read while no program is open, and the case fails on its first check without reaching finding CR-4. It stays a listed miss until a stimulus reaches that moment; a probe of the channels' command FIFOs, or a check that allows open programs and counts their rebuilds, would be the next step.
 
 ### Core reset drain
 
@@ -510,4 +518,4 @@ The first `cr04_flash_reset_cut_read_erase` (commit 063a91b) counted the erases 
 
 ### Not run
 
-`cr01_loads_at_half`, the full-geometry rate case with loads at half the requests, was not written. `make pytest` was run only for the device tests that cover rebuilds, bit errors and flash resets (7 passed), and `gen_cases.py --check` (31 passed) and `gen_register_cases.py --check` (6 passed) on the generator. `smoke` and the other earlier cases were not run with the new testbench, whose queue of `bit_errors` lines changes what a second line for one die does.
+`cr01_loads_at_half`, the full-geometry rate case with loads at half the requests, was not written. `make pytest` was run only for the device tests that cover rebuilds, bit errors and flash resets (7 passed), and `gen_cases.py --check` (31 passed) and `gen_register_cases.py --check` (6 passed) on the generator. `smoke` passes with the testbench of commit c7ed689 (`build/tb5`, 15 checks, 8,543.4 us simulated in 299 s). `short_mixed` and the other earlier cases were not run with the new testbench, whose queue of `bit_errors` lines changes what a second line for one die does, and `cr05_core_reset_long_drain` was not run again with the check of commit 439440a. No run shows the RTL passing `dr06_two_members_lost`, `cr04_flash_reset_cut_read_erase` or `cr05_core_reset_long_drain`, because none of the fixes is on this branch.
