@@ -456,7 +456,7 @@ Five directed cases were written from the specification for the findings of the 
 | dr06_two_fills_rebuild, 14 fills | 439440a, `build/tb2` | pass, 16 checks | 18,475.7 us | 1,049 s |
 | cr04_flash_reset_cut_read_erase, 56 rewrites | 439440a, `build/tb3` | stopped after the reset, which met no read beside a queued erase | 17.4 ms | about 1,700 s |
 | cr04_flash_reset_cut_read_erase, 96 loads after the stripes | c7ed689, `build/tb4` | stopped in the reset's wait, the loads came after the erases | 17 ms | about 800 s |
-| cr04_flash_reset_cut_read_erase, loads between the stripes | 20ca4d4 (stimulus), c7ed689 (testbench), `build/tb4` | CR04_RESULT | CR04_SIM | CR04_WALL |
+| cr04_flash_reset_cut_read_erase, loads between the stripes | 20ca4d4 (stimulus), c7ed689 (testbench), `build/tb4` | FAIL, 17 passed, 1 failed (listed miss) | 28,107.3 us | 1,312 s |
 | cr05_core_reset_long_drain | 063a91b, `build/tb` | FAIL, 15 passed, 1 failed (listed miss) | 60,196.8 us | 3,553 s |
 | cr02_first_store_after_pin_reset | 439440a, `build/tb2` | pass, 16 checks | 16,691.8 us | 1,348 s |
 
@@ -484,7 +484,15 @@ The data returned is the stored chunk with a few bits flipped. In `buffer_reads.
 [tb] 17359.2 us flash reset with erases queued on 0 of 8 channels
 ```
 
-Its second form wrote four more stripes, waited for each one's acknowledgements, and then sent 96 loads, but both groups had issued their erases of block 4 before (11,585.5 to 14,209.6 us and 12,776.5 to 15,424.0 us), and the loads began at 14.2 ms. The third form sends the four stripes back to back with eight loads after each. It met no such moment either. Group 0 crossed to block 3 at 12,769.5 us and erased block 4 from 15,414.8 us, inside the reset's wait, and the reset went out at 17,361.3 us with no erase queued in a channel and all eight dies of group 0 erasing in their arrays. So on release 1.0 the erases of this stimulus reach the arrays without waiting in a channel behind a read while no program is open, and the case fails on its first check without reaching finding CR-4. It stays a listed miss until a stimulus reaches that moment; a probe of the channels' command FIFOs, or a check that allows open programs and counts their rebuilds, would be the next step.
+Its second form wrote four more stripes, waited for each one's acknowledgements, and then sent 96 loads, but both groups had issued their erases of block 4 before (11,585.5 to 14,209.6 us and 12,776.5 to 15,424.0 us), and the loads began at 14.2 ms. The third form sends the four stripes back to back with eight loads after each. It met no such moment either. Group 0 crossed to block 3 at 12,769.5 us and erased block 4 from 15,414.8 us, inside the reset's wait, and the reset went out at 17,361.3 us with no erase queued in a channel and all eight dies of group 0 erasing in their arrays. So on release 1.0 the erases of this stimulus reach the arrays without waiting in a channel behind a read while no program is open, and the case fails on its first check without reaching finding CR-4. Every other check passed: the eight erases cut in the arrays were each issued again, every load read back right, and ERASE_FAILS and REBUILDS read 0.
+
+```
+[tb] 28107.3 us CHECK FAILED: a flash reset met a read in data output (0) and erases queued in the channels (0)
+[tb] 28107.3 us check passed: cut erases issued again: 0 of 8 in the array and 0 of 0 queued not issued again
+[tb] 28107.3 us check passed: ERASE_FAILS 0 and REBUILDS 0 after the flash reset, both 0
+```
+
+It stays a listed miss until a stimulus reaches that moment; a probe of the channels' command FIFOs, or a check that allows open programs and counts their rebuilds, would be the next step.
 
 ### Core reset drain
 
