@@ -444,3 +444,86 @@ In the final erase case the reset at 997 us found all 16 dies erasing block 0, e
 | case | fails its check (run stopped at 8 ms) | passes, 31.4 ms |
 
 The core reset time-out did not fire in any of these runs, and the simulation-only stripe-number check did not stop a run, so neither was seen at the top level. The time-out is covered by the register bus unit testbench (phase 11a, a testbench build with a time-out of 6,000 cycles). The stripe-number check was not seen to fail. Of the buffer unit testbench only its short Icarus run of the core was made, by hand with the commands of `tb/unit/buffer/run.sh` (`19436 passed, 0 failed`, the count of commit 5391bc5). Its three Verilator runs and the stripe and selector testbenches, `dr09_core_reset_pin`, the rate cases, coverage and synthesis were not run on these commits, so the LUT cost of the new queues and records is not known.
+
+## Cases from the review findings, run on release 1.0
+
+Five directed cases were written from the specification for the findings of the review of the release 1.0 changes and for known issue 7 of the README: `dr06_two_members_lost`, `dr06_two_fills_rebuild`, `cr04_flash_reset_cut_read_erase`, `cr05_core_reset_long_drain` and `cr02_first_store_after_pin_reset` (tests/cases/README.rst). Each was run alone with `tb/run_cases.sh verilator NAME` on the RTL of release 1.0 (af2f2d7, unchanged on this branch), with `REUSE=1` and the build folder named below, on a shared machine with a load average of 23 to 28, so the wall times are long.
+
+| Case | Testbench (commit, build) | Result on release 1.0 | Simulated | Wall |
+|---|---|---|---|---|
+| dr06_two_members_lost | 439440a, `build/tb2` | FAIL, 14 passed, 3 failed (listed miss) | 15,336.0 us | 1,288 s |
+| dr06_two_fills_rebuild, six padded stripes | 063a91b, `build/tb` | pass, 16 checks | 18,735.8 us | 895 s |
+| dr06_two_fills_rebuild, 14 fills | 439440a, `build/tb2` | pass, 16 checks | 18,475.7 us | 1,049 s |
+| cr04_flash_reset_cut_read_erase, 56 rewrites | 439440a, `build/tb3` | stopped after the reset, which met no read beside a queued erase | 17.4 ms | about 1,700 s |
+| cr04_flash_reset_cut_read_erase, 96 loads after the stripes | c7ed689, `build/tb4` | stopped in the reset's wait, the loads came after the erases | 17 ms | about 800 s |
+| cr04_flash_reset_cut_read_erase, loads between the stripes | 20ca4d4 (stimulus), c7ed689 (testbench), `build/tb4` | FAIL, 17 passed, 1 failed (listed miss) | 28,107.3 us | 1,312 s |
+| cr05_core_reset_long_drain | 063a91b, `build/tb` | FAIL, 15 passed, 1 failed (listed miss) | 60,196.8 us | 3,553 s |
+| cr02_first_store_after_pin_reset | 439440a, `build/tb2` | pass, 16 checks | 16,691.8 us | 1,348 s |
+
+### Lost members of one stripe
+
+`dr06_two_members_lost` reaches the fault of known issue 7. Each load read its sector twice with 17 bit errors, and its rebuild read 17 in the other member twice, eight injected reads in all. Release 1.0 answers both loads with status 1, as the host interface asks, but with the rebuild's data instead of zero where the buffer holds nothing, and it counts nothing:
+
+```
+[tb] 13330.9 us response tag 1 (expected line 2) differs: address 02c00000 status 1, expected 02c00000 status 1
+[tb] 13330.9 us   bytes 48..63 got 2307e126aaea98885a8757dd21352390 expected 00000000000000000000000000000000
+[tb] 15336.0 us CHECK FAILED: LOST_LINES 0 for the 2 lines whose loads were lost
+[tb] 15336.0 us CHECK FAILED: STATUS 00000033 has LINES_LOST set
+```
+
+The data returned is the stored chunk with a few bits flipped. In `buffer_reads.v` the loss event `line_lost` is set only when a failed rebuild is handed to a fill, so a load's loss reaches neither LOST_LINES nor LINES_LOST. This was read in the RTL, not traced in a run.
+
+`dr06_two_fills_rebuild` does not reach the deadlock of known issue 7. The first version put six lines alone in padded stripes, so their fills read dies 0, 1, 8 and 9 only, and the rebuild of the first line took the bit errors meant for the third line's fill (its parity read of die 0), which left three fills waiting for rebuilds (REBUILDS 3). The second version rewrites two full stripes, 14 fills with four uncorrectable sectors (dies 1, 2, 9 and 10), and all four met them. Two fills of each stripe waited for the rebuild engine while the clean fills held the fill contexts, and the buffer drained in about 4.5 ms (REBUILDS 4, UNCORRECTABLE 4, LOST_LINES 0). No probe shows the fill contexts' states, so it is not shown that both were busy at the moment a rebuild was handed over, which is the condition the known issue names. A sharper case needs that condition stated as a rule that the pins can reach.
+
+### Flash reset with a cut read and queued erases
+
+`cr04_flash_reset_cut_read_erase` needs its flash reset to meet a read in data output on a channel that holds an erase not yet in a die's array, with no program open, because a cut program is rebuilt and would change REBUILDS for a reason of its own. The testbench holds the reset for up to 5 ms until that moment. Its first form rewrote the 56 programmed lines: the copies kept programs open on both groups, and the reset went out after the full 5 ms with no erase queued, while dies 2, 3 and 5 erased block 4 in their arrays:
+
+```
+[tb] 17358.7 us flash reset after a wait of 5000.0 us for a read beside a queued erase
+[tb] 17359.2 us flash reset with erases queued on 0 of 8 channels
+```
+
+Its second form wrote four more stripes, waited for each one's acknowledgements, and then sent 96 loads, but both groups had issued their erases of block 4 before (11,585.5 to 14,209.6 us and 12,776.5 to 15,424.0 us), and the loads began at 14.2 ms. The third form sends the four stripes back to back with eight loads after each. It met no such moment either. Group 0 crossed to block 3 at 12,769.5 us and erased block 4 from 15,414.8 us, inside the reset's wait, and the reset went out at 17,361.3 us with no erase queued in a channel and all eight dies of group 0 erasing in their arrays. So on release 1.0 the erases of this stimulus reach the arrays without waiting in a channel behind a read while no program is open, and the case fails on its first check without reaching finding CR-4. Every other check passed: the eight erases cut in the arrays were each issued again, every load read back right, and ERASE_FAILS and REBUILDS read 0.
+
+```
+[tb] 28107.3 us CHECK FAILED: a flash reset met a read in data output (0) and erases queued in the channels (0)
+[tb] 28107.3 us check passed: cut erases issued again: 0 of 8 in the array and 0 of 0 queued not issued again
+[tb] 28107.3 us check passed: ERASE_FAILS 0 and REBUILDS 0 after the flash reset, both 0
+```
+
+It stays a listed miss until a stimulus reaches that moment; a probe of the channels' command FIFOs, or a check that allows open programs and counts their rebuilds, would be the next step.
+
+### Core reset drain
+
+`cr05_core_reset_long_drain` reaches finding CR-5. The core reset was written at 16,336.3 us with 102 stores to lines on flash in flight, and the sequence ended 19,115.6 us later with CORE_RESET_TIMEOUT and without a reset, while the fills still progressed (117 stores acknowledged at the write, 128 at 32.5 ms). Every store then read back right. The check of this run counted the exchange of the power-up as the reset's RESTART. From commit 439440a it counts only exchanges after the write, and the run was not repeated with it, because it takes an hour.
+
+```
+[tb] 35452.3 us core reset sequence over after 19115.6 us, STATUS 00000233
+[tb] 60196.8 us CHECK FAILED: register core reset completed without CORE_RESET_TIMEOUT (ended 1, time-out 1, 1 restarts)
+```
+
+### First store after a pin reset
+
+`cr02_first_store_after_pin_reset` passes. After the pin reset at 5,532.6 us the credits returned 2,261.0 us later and the first store was acknowledged 1.1 us after them. Both groups then erased block 2 during the stream (11,443.5 to 13,651.8 us and 11,817.6 to 14,025.9 us), and every store was acknowledged. Release 1.0 opens stripes on either group while both erase, the rule of the section Erase and reclaim, so the wait that CR-2 derives from the buffer chapter's rule does not arise. The finding is a disagreement of two texts that no stimulus at the pins turns into a failure of this RTL.
+
+```
+[tb] 7793.6 us credits returned 2261.0 us after the pin reset
+[tb] 7794.7 us first store acknowledged 1.1 us after the credits returned
+```
+
+The check was seen to fail once on a bad input: a copy of the case's stimulus in the build folder (not committed) with `idle 320000` after the pin reset, so that the first stores are queued 2.56 ms after it, run with the binary of `build/tb2` (`+cases=build/badcases`), 8,098.6 us simulated:
+
+```
+[tb] 8098.6 us CHECK FAILED: first store acknowledged 302.2 us after the credits returned from the pin reset, at most 100 us
+```
+
+### Testbench faults found on the way
+
+The first `dr06_two_members_lost` (commit 063a91b, `build/tb`) armed no die. Its two `bit_errors` lines for one die, written in the same time step, toggled the die's request bit back, and Verilator saw no change, so the loads read clean sectors (`0 reads with injected errors`, `8 injected program failures or bit errors never met a program or read`) and returned good data with status 0. The die trace (`+onfi_trace`) showed the load's read of die 1 at 12,186 us with no error. A die is now armed from a poll every 200 ns.
+
+The first `cr04_flash_reset_cut_read_erase` (commit 063a91b) counted the erases that reached a die's array on a falling R/B of the die model, which missed them, so every erase taken by a channel looked queued at the reset (`erases queued on 8 of 8 channels`, group 0's erase of block 3 among them, although it had ended 950 us before). The array of each die is now sampled every 20 ns. That run was stopped at 22 ms.
+
+### Not run
+
+`cr01_loads_at_half`, the full-geometry rate case with loads at half the requests, was not written. `make pytest` was run only for the device tests that cover rebuilds, bit errors and flash resets (7 passed), and `gen_cases.py --check` (31 passed) and `gen_register_cases.py --check` (6 passed) on the generator. `smoke` passes with the testbench of commit c7ed689 (`build/tb5`, 15 checks, 8,543.4 us simulated in 299 s). `short_mixed` and the other earlier cases were not run with the new testbench, whose queue of `bit_errors` lines changes what a second line for one die does, and `cr05_core_reset_long_drain` was not run again with the check of commit 439440a. No run shows the RTL passing `dr06_two_members_lost`, `cr04_flash_reset_cut_read_erase` or `cr05_core_reset_long_drain`, because none of the fixes is on this branch.
