@@ -676,8 +676,8 @@ def dr04_loads_during_erase(case):
         case.flush()
 
     wait_until_ready(case)
-    case.comment("dies of 8 blocks of 4 pages: a row holds four stripes of each group, and "
-                 "group 1 starts at page 2")
+    case.comment("dies of 16 blocks of 4 pages: a row holds four stripes of each group, "
+                 "group 1 starts at page 2, and the stream never needs reclaim")
     case.comment("two stripes of lines on flash, which the loads below read")
     targets = range(0x400, 0x40E)
     stripe(0x400, targets, 0)
@@ -754,8 +754,8 @@ CASES = [
     ("dr06_fill_uncorrectable", dr06_fill_uncorrectable, "partial store to a line whose fill "
      "meets an uncorrectable sector of an entry not marked degraded", (), ()),
     ("dr04_loads_during_erase", dr04_loads_during_erase, "loads that miss the buffer back to "
-     "back while stores cross block boundaries", (("BLOCKS", 8), ("PAGES", 4)),
-     Geometry(blocks=8, pages=4)),
+     "back while stores cross block boundaries", (("BLOCKS", 16), ("PAGES", 4)),
+     Geometry(blocks=16, pages=4)),
     ("dr06_flash_reset_during_erase", dr06_flash_reset_during_erase, "flash domain resets "
      "while rows are erased, then traffic and a full read-back", (("BLOCKS", 8), ("PAGES", 4)),
      Geometry(blocks=8, pages=4)),

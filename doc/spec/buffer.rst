@@ -293,7 +293,7 @@ The scheduler keeps up to six stripes, one per accumulator. A stripe holds its g
    * - floor
      - a store whose LLA has an older version still waiting for its die skips the stripes of that group older than the older version's stripe
    * - new stripe
-     - when a store waits and no stripe offers a position: only a group with no erase slot Erasing, whose current row is erased and which has a Free slot at a data position of its next row, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. At most five stripes, so the sixth accumulator stays in reserve. The choice is registered, and a new stripe is followed by three cycles without another.
+     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. At most five stripes, so the sixth accumulator stays in reserve. The choice is registered, and a new stripe is followed by three cycles without another.
    * - row pointer
      - each new stripe takes its group's next page. After the last page of a row the pointer moves to a row that the row manager has erased, and the group takes no stripe until there is one. Group 1 starts at page ``PAGES``/2 of its first row. The parity position is channel ``page mod 8``.
    * - sealing
@@ -471,13 +471,15 @@ A line counts in its new row from its issue rather than from its swap, so a row 
 
 Between the changes the manager sweeps the table, one row per operation, and finds for each group the first row that can be erased: Unknown, or Used with a count of zero and no active stripe in the row. A sweep starts at most every 2,048 cycles, or every ``6 x BLOCKS`` cycles when that is longer. At its end a group with fewer than two erase slots in use takes that row into a free slot and marks it Busy. After a pin reset every row is Unknown, so each group's first rows are erased before they are used.
 
-A row is taken for erase only while no load is between its map read and its answer, because such a load may still read the row. A load still waiting for its map read cannot find the row, whose count is zero. When the sweep ends with a row to take and a load past its map read, the manager raises ``load_hold``, which stops new map reads of loads (their queue keeps its order, and swaps, fill reads and reclaim reads still wait behind it), and takes the row in the first cycle in which no load is past its map read. The hold lasts at most 8,192 cycles (149 us at 55 MHz, ``HOLD_CYCLES``). If loads are still out then, the hold ends without an erase, and the next sweep starts only a full sweep pace later (2,048 cycles here), so that the held loads and the swaps and fill reads queued behind them get the map port before the next hold. Loads that arrive during the hold do not extend it, so a stream of loads that miss the buffer delays an erase only by the answer time of the loads already mapped, and a load's map read waits at most 8,192 cycles for it.
+A row is taken for erase only when no load past its map read names it, because such a load may still read the row. Map reads of loads are never held for an erase, and loads of other rows go on. At the end of a sweep the row manager raises ``probe_valid`` for each group that wants its candidate row and gives the row's block to the read engines (``probe_block``). These keep a copy of the valid, group and block bits of every load entry by tag (a 32 x 12 ``pc_ram_lut`` written with the map answer) and read one tag a cycle. A tag names the row while its entry waits for a load context (``ent_ready``), and a load context names it from its entry lookup until it ends. The row is clear (``probe_clear``) once 32 consecutive cycles have passed with no tag and no context naming it, and the manager takes it in that cycle. If both groups are clear in the same cycle, group 1 is taken a cycle later, so each take has its own count and trace record.
+
+A load whose map read is still queued or whose answer is in flight cannot name the row. The sweep read the row's count as zero, a count falls only after the swap that moved the row's last line has been answered, and the map port answers in request order, so every map read issued before that swap has already landed in an entry. A candidate that a load still names is probed until the next sweep starts (at most ``6 x BLOCKS`` or 2,048 cycles later), which picks a row again. The erase of a row therefore waits at most for the loads that hold an entry in it, 32 at most, each bounded by its flash read, and never for loads of other rows.
 
 An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program, only while that die has no other erase outstanding, and only once every active stripe of the group has issued its position on that die. A line still owed to the die would otherwise wait out tBERS behind the erase and hold its slot and its stripe's accumulator for 2 ms, while the other group needs them. The scheduler holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
 
 A flash reset cuts the erases in flight, and the channel reports each with kind 1 and fail set while its ``chan_ready`` is low. The scheduler registers ``!chan_ready`` of the event's channel beside the event, and the slot gives such a channel its erase again instead of counting a failure, because the die may have stopped the erase. A failure that the die reports while its channel is ready retires the row as before. A real failure reported between a flash reset and the return of ``chan_ready`` is taken as cut, so its erase is issued again, and that erase's failure retires the row. ``pocono_core`` leaves cut events out of the credit release after a pin reset in the same way.
 
-A group takes new stripes only while its current row is erased and none of its erase slots is Erasing. A slot counts as Erasing from the sweep that takes its row, so a group whose dies are about to stop for tBERS opens no stripe that would wait for them, and the other group takes every new stripe meanwhile. When both groups can take one, the group with fewer stripes whose parity is not yet sent takes it. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
+A group takes new stripes only while its current row is erased. A group with an erase slot Erasing takes one only while the other group has an erase slot Erasing too, as the section Erase and reclaim of the specification states. A slot counts as Erasing from the take of its row, so a group whose dies are about to stop for tBERS opens no stripe that would wait for them, and the other group takes every new stripe meanwhile. After a pin reset both groups erase their first rows, and each takes the row after next as soon as its first row becomes current, so both have a slot Erasing until about 4 ms after the reset. Both groups then take stripes, so the first stores do not wait for an erase. When both groups can take one, the group with fewer stripes whose parity is not yet sent takes it. Group 1 starts at page ``PAGES``/2 of its first row, and each group erases about one row per row that it fills, so with steady traffic the two groups cross their row boundaries, and erase, half a row apart.
 
 Reclaim
 '''''''
@@ -618,6 +620,5 @@ Not built
 ---------
 
 * Lines lost to two failures of one stripe are not recorded, so their loads get the rebuilt data (wrong) with status 0 unless a flash read of the rebuild is uncorrectable.
-* An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
 * A reverse-map word of a parity or pad line that finds its queue of 32 full is dropped. Reclaim does not need these words (see Reclaim).
 * No trace events are produced for lines, stripes and rebuilds. Their counters have sources (the Unit interfaces, section Buffer events to trace capture).

@@ -43,7 +43,7 @@ Device model
 
 The device model works at event level, not cycle level. Time is kept in nanoseconds and only orders events: a line transfer takes 169 us of its channel, a program 200 us of its die, a fill read 25 us plus 21 us a sector, an erase 2 ms. A store is applied at once if a slot takes it. Otherwise the model runs events until one does, which stands for the link's back-pressure. A load is answered at once from a snapshot of the Open and older versions, and, if that is not complete, from the map entry and one sector of flash, rebuilt from its stripe when the sector cannot be read.
 
-After every store and event the selector runs until nothing changes, in the order of the specification: complete Open lines, parity lines, closes for space and for the idle interval, the flush interval and flush requests. Lines take slots by the allocation rule of the section Page reservation and the next-page rule, stripes reserve their row position on all eight dies, and each die programs its reserved pages strictly in order. The die raises an error on any program below its last page in a block. Rows follow the row states of the specification, with an erase when fewer than two Erased rows are ahead and a reclaim when Erased and Empty rows number fewer than four. A die's erase waits until no stripe of its group still has a line for that die. Loads are answered at once, so the model has no counterpart of the load hold that lets the RTL decide an erase.
+After every store and event the selector runs until nothing changes, in the order of the specification: complete Open lines, parity lines, closes for space and for the idle interval, the flush interval and flush requests. Lines take slots by the allocation rule of the section Page reservation and the next-page rule, stripes reserve their row position on all eight dies, and each die programs its reserved pages strictly in order. The die raises an error on any program below its last page in a block. Rows follow the row states of the specification, with an erase when fewer than two Erased rows are ahead and a reclaim when Erased and Empty rows number fewer than four. A die's erase waits until no stripe of its group still has a line for that die. A row named by a load's map entry is not erased while the load reads it, as in the RTL, but loads are answered at once, so in the model no erase ever waits for a load.
 
 Every store folds new XOR old into its stripe's accumulator, and every fill folds the filled bytes. A failed program or an uncorrectable sector is rebuilt from the accumulator while it is held, and from flash parity afterwards, with members still in slots taken from their slots and pads taken as zero. Bit errors injected into a die pass through the real BCH encoder and decoder of the ``bch`` module. A flash reset issues unfinished transfers again and treats programs of unknown outcome as failed. A pin reset starts the model again from erased dies with an empty map.
 

@@ -200,6 +200,7 @@ class Device:
         self.round_robin = [0] * CHANNELS
         self.erasing = {}
         self.fills_from_row = defaultdict(int)
+        self.loads_from_row = defaultdict(int)
         self.active_in_row = defaultdict(int)
         self.full_rows = set()
         self.pending_lines = deque()
@@ -383,7 +384,13 @@ class Device:
         if lla in self.lost:
             return 1, np.zeros(CHUNK_BYTES, np.uint8)
         sector, within = divmod(offset, SECTOR_BYTES)
-        data = self._read_sector(entry, sector, reads=2)
+        # A row named by a load's entry is not erased until the load has answered
+        row = entry_location(entry).row
+        self.loads_from_row[row] += 1
+        try:
+            data = self._read_sector(entry, sector, reads=2)
+        finally:
+            self.loads_from_row[row] -= 1
         if data is None:
             self.stats["loads_lost"] += 1
             return 1, np.zeros(CHUNK_BYTES, np.uint8)
@@ -820,7 +827,8 @@ class Device:
 
     # rows
     def _row_busy(self, group, block):
-        return bool(self.fills_from_row[(group, block)] or self.active_in_row[(group, block)])
+        return bool(self.fills_from_row[(group, block)] or self.active_in_row[(group, block)] or
+                    self.loads_from_row[(group, block)])
 
     def _manage_rows(self):
         changed = False

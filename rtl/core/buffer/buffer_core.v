@@ -183,8 +183,10 @@ module buffer_core #(
     wire [31:0]   rcr_data;
     wire [18:0]   stage_lla;
 
-    // rows: the old entry of a swap, loads in flight
-    wire          loads_busy, load_hold, erase_count, row_erased, row_retired, rebuild_done, fill_read;
+    // rows: the old entry of a swap, rows probed against the loads
+    wire [1:0]    probe_valid, probe_clear;
+    wire [19:0]   probe_block;
+    wire          erase_count, row_erased, row_retired, rebuild_done, fill_read;
     wire [3:0]    erased_now;
     wire [ACCS-1:0] stripe_sealed;
     wire [31:0]   swr_old;
@@ -300,7 +302,8 @@ module buffer_core #(
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
         .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
-        .swr_old(swr_old), .loads_busy(loads_busy), .load_hold(load_hold), .erase_count(erase_count),
+        .swr_old(swr_old), .probe_valid(probe_valid), .probe_block(probe_block), .probe_clear(probe_clear),
+        .erase_count(erase_count),
         .reclaim_low(reclaim_low), .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready),
         .rc_req_op(rc_req_op), .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .reclaim_start(reclaim_start), .reclaim_done(reclaim_done), .reclaim_copy(reclaim_copy),
@@ -361,8 +364,8 @@ module buffer_core #(
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
         .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_line(rw_line), .rw_parity(rw_parity),
-        .swr_valid(swr_valid), .swr_index(swr_index), .swr_old(swr_old), .loads_busy(loads_busy),
-        .load_hold(load_hold),
+        .swr_valid(swr_valid), .swr_index(swr_index), .swr_old(swr_old), .probe_valid(probe_valid),
+        .probe_block(probe_block), .probe_clear(probe_clear),
         .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready), .rc_req_op(rc_req_op),
         .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),

@@ -87,8 +87,9 @@ module buffer_reads #(
     output reg                     swr_valid,
     output reg [4:0]               swr_index,
     output reg [31:0]              swr_old,
-    output reg                     loads_busy,
-    input                          load_hold,
+    input      [1:0]               probe_valid,
+    input      [19:0]              probe_block,
+    output     [1:0]               probe_clear,
 
     // reverse-word and entry reads of reclaim, last on the map port
     input                          rc_req_valid,
@@ -685,7 +686,7 @@ module buffer_reads #(
     end
 
     wire map_free  = !map_req_valid || map_req_ready;
-    wire map_load  = map_free && !mo_full && !rev_pend && !lmq_empty && !load_hold;
+    wire map_load  = map_free && !mo_full && !rev_pend && !lmq_empty;
     wire map_rev   = map_free && rev_pend;
     wire map_swap  = map_free && !mo_full && !rev_pend && lmq_empty && sw_valid;
     wire map_rw    = map_free && !rev_pend && lmq_empty && !sw_valid && rw_valid;
@@ -696,23 +697,48 @@ module buffer_reads #(
                      rc_req_valid;
     assign rc_req_ready = map_rc;
 
-    // Loads between their map read and their answer hold off erases. A load still
-    // queued for its map read cannot find a row that an erase takes.
-    reg [5:0] lmap_out;
-    reg       lc_any;
+    // Rows named by loads past their map read. The row manager probes one row
+    // of each group, and the row is clear once a whole round of the 32 load
+    // entries and every load context has passed without naming it. A map answer
+    // that arrives during the probe cannot name the row: its count was zero
+    // when the sweep read it, and a count falls only after the swap that moved
+    // the row's last line has been answered, behind every earlier map read.
+    wire [11:0] probe_rdata;
+    reg  [4:0]  probe_at;
+    pc_ram_lut #(.ADDR_W(5), .DATA_W(12)) load_rows (
+        .wclk(clk), .we(ent_we), .waddr(rsp_index),
+        .wdata({map_rsp_data[`PC_MAP_VALID], map_rsp_data[`PC_MAP_GROUP], map_rsp_data[`PC_MAP_BLOCK]}),
+        .raddr(probe_at), .rdata(probe_rdata)
+    );
+
+    reg [1:0] probe_named;
+    integer   pg;
     always @(*) begin
-        lc_any = 1'b0;
-        for (i = 0; i < LOADS; i = i + 1)
-            if (lc_state[3*i +: 3] != L_FREE)
-                lc_any = 1'b1;
+        for (pg = 0; pg < 2; pg = pg + 1) begin
+            probe_named[pg] = ent_ready[probe_at] && probe_rdata[11] && probe_rdata[10] == pg[0] &&
+                              probe_rdata[9:0] == probe_block[10*pg +: 10];
+            for (i = 0; i < LOADS; i = i + 1)
+                if (lc_state[3*i +: 3] != L_FREE && lc_state[3*i +: 3] != L_ENTRY &&
+                    lc_entry[32*i + `PC_MAP_VALID] && lc_entry[32*i + `PC_MAP_GROUP] == pg[0] &&
+                    lc_entry[32*i + 19 +: 10] == probe_block[10*pg +: 10])
+                    probe_named[pg] = 1'b1;
+        end
     end
+
+    // count the entries passed since the last one that named the row
+    reg [11:0] probe_run;
+    assign probe_clear = {probe_run[11], probe_run[5]};
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            lmap_out   <= 6'd0;
-            loads_busy <= 1'b0;
+            probe_at  <= 5'd0;
+            probe_run <= 12'd0;
         end else begin
-            lmap_out   <= lmap_out + {5'd0, map_load} - {5'd0, map_rsp_valid && rsp_kind == M_LOAD};
-            loads_busy <= map_load || |ent_ready || lc_any || lmap_out != 6'd0;
+            probe_at <= probe_at + 1'b1;
+            for (pg = 0; pg < 2; pg = pg + 1)
+                if (!probe_valid[pg] || probe_named[pg])
+                    probe_run[6*pg +: 6] <= 6'd0;
+                else if (!probe_run[6*pg + 5])
+                    probe_run[6*pg +: 6] <= probe_run[6*pg +: 6] + 1'b1;
         end
     end
 

@@ -11,8 +11,9 @@ module buffer_rows #(
     input                     clk,
     input                     rst,
     input                     pin_rst,
-    input                     loads_busy,
-    output reg                load_hold,
+    output     [1:0]          probe_valid,
+    output     [19:0]         probe_block,
+    input      [1:0]          probe_clear,
 
     // count changes: a data line issued, the old entry of an answered swap
     input                     inc_valid,
@@ -80,9 +81,6 @@ module buffer_rows #(
     localparam integer GAIN_I = 7 * (PAGES - 1);
     localparam [9:0] GAIN_MAX = GAIN_I[9:0];
 
-    // longest hold of the map reads of loads for one erase decision
-    localparam [13:0] HOLD_CYCLES = 14'd8191;
-
     localparam R_UNKNOWN = 2'd0, R_USED = 2'd1, R_BUSY = 2'd2, R_RETIRED = 2'd3;
     localparam O_INIT = 3'd0, O_INC = 3'd1, O_DEC = 3'd2, O_SET = 3'd3, O_SWEEP = 3'd4;
     localparam E_FREE = 2'd0, E_ERASING = 2'd1, E_ERASED = 2'd2;
@@ -146,9 +144,8 @@ module buffer_rows #(
     endgenerate
     assign er_todo = es_todo;
 
-    // erase decision waiting for loads past their map read
-    reg           er_wait;
-    reg [13:0]    hold_left;
+    // candidate rows probed against the loads past their map read
+    reg [1:0]     er_wait;
 
     // pending state writes
     reg [1:0]     set_used, set_busy;
@@ -245,9 +242,19 @@ module buffer_rows #(
     wire [4:0] low1   = {3'd0, ahead1} + {1'b0, low_rows[7:4]};
     wire [4:0] low_limit = reclaim_low < 4'd2 ? 5'd2 : {1'b0, reclaim_low};
 
-    // a group with fewer than two erase slots in use erases its candidate row
+    // A group with fewer than two erase slots in use erases its candidate row
+    // once no load past its map read names it. Group 1 waits a cycle when both
+    // are clear at once, so each take has its own count and record.
     wire [1:0] want_erase = {ahead1 != 2'd2 && cand_found[1], ahead0 != 2'd2 && cand_found[0]};
-    wire       decide     = !loads_busy && (sweep_end || er_wait);
+    wire       take0      = er_wait[0] && want_erase[0] && probe_clear[0];
+    wire       take1      = er_wait[1] && want_erase[1] && probe_clear[1] && !take0;
+    wire [1:0] take       = {take1, take0};
+    assign probe_valid = er_wait;
+    generate
+        for (ge = 0; ge < 2; ge = ge + 1) begin : probe
+            assign probe_block[10*ge +: 10] = widen(cand_blk[BW*ge +: BW]);
+        end
+    endgenerate
 
     // flag the cycles of a core reset
     reg core_restart;
@@ -300,9 +307,7 @@ module buffer_rows #(
             reclaim_done  <= 1'b0;
             row_erased    <= 1'b0;
             row_retired   <= 1'b0;
-            er_wait       <= 1'b0;
-            hold_left     <= 14'd0;
-            load_hold     <= 1'b0;
+            er_wait       <= 2'd0;
             start_pend    <= 2'd0;
             start_blk     <= {2*BW{1'b0}};
             done_pend     <= 1'b0;
@@ -419,7 +424,8 @@ module buffer_rows #(
                             sweeping <= 1'b0;
                     end else begin
                         phase <= 2'd0;
-                        if (pace == 16'd0 && !er_wait) begin
+                        if (pace == 16'd0) begin
+                            er_wait    <= 2'd0;
                             sweeping   <= 1'b1;
                             sweep_row  <= {RW{1'b0}};
                             pace       <= PACE;
@@ -551,50 +557,32 @@ module buffer_rows #(
                 end
             end
 
-            // An erase is decided at the end of a sweep only while no load is between
-            // its map read and its answer, because such a load may still read the row.
-            // Otherwise new map reads of loads are held until those loads have answered,
-            // for at most HOLD_CYCLES, and a later sweep tries again after a time-out.
-            if (sweep_end && (want_erase[0] || want_erase[1]) && loads_busy) begin
-                er_wait   <= 1'b1;
-                load_hold <= 1'b1;
-                hold_left <= HOLD_CYCLES;
-            end
-            if (er_wait) begin
-                hold_left <= hold_left - 1'b1;
-                if (!loads_busy || hold_left == 14'd0) begin
-                    er_wait   <= 1'b0;
-                    load_hold <= 1'b0;
-                end
+            // probe each group's candidate from the end of the sweep to the next one
+            if (sweep_end)
+                er_wait <= want_erase;
 
-                // After a time-out the next sweep waits a full PACE, so the held loads,
-                // swaps and fill reads get the map port before the next hold.
-                if (loads_busy && hold_left == 14'd0)
-                    pace <= PACE;
-            end
-
-            // take a row into a free erase slot of each group that wants one
-            if (decide)
-                for (k = 0; k < 2; k = k + 1) begin
-                    if (want_erase[k]) begin
-                        set_busy[k] <= 1'b1;
-                        set_busy_blk[BW*k +: BW] <= cand_blk[BW*k +: BW];
-                        erase_count <= 1'b1;
-                        start_pend[k] <= 1'b1;
-                        start_blk[BW*k +: BW] <= cand_blk[BW*k +: BW];
-                        if (es_state[4*k +: 2] == E_FREE) begin
-                            es_state[4*k +: 2]     <= E_ERASING;
-                            es_blk[BW*(2*k) +: BW] <= cand_blk[BW*k +: BW];
-                            es_todo[16*k +: 8]     <= 8'hFF;
-                            es_left[16*k +: 8]     <= 8'hFF;
-                            es_fail[16*k +: 8]     <= 8'd0;
-                        end else begin
-                            es_state[4*k + 2 +: 2]   <= E_ERASING;
-                            es_blk[BW*(2*k+1) +: BW] <= cand_blk[BW*k +: BW];
-                            es_todo[16*k + 8 +: 8]   <= 8'hFF;
-                            es_left[16*k + 8 +: 8]   <= 8'hFF;
-                            es_fail[16*k + 8 +: 8]   <= 8'd0;
-                        end
+            // take a clear row into a free erase slot of its group
+            for (k = 0; k < 2; k = k + 1)
+                if (take[k]) begin
+                    er_wait[k]               <= 1'b0;
+                    cand_found[k]            <= 1'b0;
+                    set_busy[k]              <= 1'b1;
+                    set_busy_blk[BW*k +: BW] <= cand_blk[BW*k +: BW];
+                    erase_count              <= 1'b1;
+                    start_pend[k]            <= 1'b1;
+                    start_blk[BW*k +: BW]    <= cand_blk[BW*k +: BW];
+                    if (es_state[4*k +: 2] == E_FREE) begin
+                        es_state[4*k +: 2]     <= E_ERASING;
+                        es_blk[BW*(2*k) +: BW] <= cand_blk[BW*k +: BW];
+                        es_todo[16*k +: 8]     <= 8'hFF;
+                        es_left[16*k +: 8]     <= 8'hFF;
+                        es_fail[16*k +: 8]     <= 8'd0;
+                    end else begin
+                        es_state[4*k + 2 +: 2]   <= E_ERASING;
+                        es_blk[BW*(2*k+1) +: BW] <= cand_blk[BW*k +: BW];
+                        es_todo[16*k + 8 +: 8]   <= 8'hFF;
+                        es_left[16*k + 8 +: 8]   <= 8'hFF;
+                        es_fail[16*k + 8 +: 8]   <= 8'd0;
                     end
                 end
         end

@@ -44,10 +44,11 @@ module buffer_sched #(
     input                       stage_done,
     input                       stage_skip,
 
-    // rows: the old entry of an answered swap, loads in flight
+    // rows: the old entry of an answered swap, rows probed against the loads
     input      [31:0]           swr_old,
-    input                       loads_busy,
-    output                      load_hold,
+    output     [1:0]            probe_valid,
+    output     [19:0]           probe_block,
+    input      [1:0]            probe_clear,
     output                      erase_count,
     output                      row_erased,
     output                      row_retired,
@@ -1505,7 +1506,8 @@ module buffer_sched #(
     // while a line bound for it is still in transfer. The old entry of every
     // answered swap counts out of its row.
     buffer_rows #(.BLOCKS(BLOCKS), .PAGES(PAGES), .ACCS(ACCS)) rows (
-        .clk(clk), .rst(rst), .pin_rst(pin_rst), .loads_busy(loads_busy), .load_hold(load_hold),
+        .clk(clk), .rst(rst), .pin_rst(pin_rst), .probe_valid(probe_valid), .probe_block(probe_block),
+        .probe_clear(probe_clear),
         .inc_valid(issue && issue_data), .inc_row({issue_die[3], issue_block}),
         .dec_valid(swr_valid && swr_old[31]), .dec_row(swr_old[29:19]),
         .st_active(st_active), .st_group(st_group), .st_block(st_block),
