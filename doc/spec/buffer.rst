@@ -473,7 +473,7 @@ Between the changes the manager sweeps the table, one row per operation, and fin
 
 A row is taken for erase only when no load past its map read names it, because such a load may still read the row. Map reads of loads are never held for an erase, and loads of other rows go on. At the end of a sweep the row manager raises ``probe_valid`` for each group that wants its candidate row and gives the row's block to the read engines (``probe_block``). These keep a copy of the valid, group and block bits of every load entry by tag (a 32 x 12 ``pc_ram_lut`` written with the map answer) and read one tag a cycle. A tag names the row while its entry waits for a load context (``ent_ready``), and a load context names it from its entry lookup until it ends. The row is clear (``probe_clear``) once 32 consecutive cycles have passed with no tag and no context naming it, and the manager takes it in that cycle. If both groups are clear in the same cycle, group 1 is taken a cycle later, so each take has its own count and trace record.
 
-A load whose map read is still queued or whose answer is in flight cannot name the row. The sweep read the row's count as zero, a count falls only after the swap that moved the row's last line has been answered, and the map port answers in request order, so every map read issued before that swap has already landed in an entry. A candidate that a load still names is probed until the next sweep starts (at most ``6 x BLOCKS`` or 2,048 cycles later), which picks a row again. The erase of a row therefore waits at most for the loads that hold an entry in it, 32 at most, each bounded by its flash read, and never for loads of other rows.
+A load whose map read is still queued or whose answer is in flight cannot name the row. The sweep read the row's count as zero, a count falls only after the swap that moved the row's last line has been answered, and the map port answers in request order, so every map read issued before that swap has already landed in an entry. A candidate is probed for at most 2,048 cycles (``PROBE_CYCLES``, 37 us at 55 MHz), and no sweep starts meanwhile, so the probed row stays the candidate. If a load still names it then, the next sweep picks a row again. The erase of a row therefore waits at most for the loads that hold an entry in it, 32 at most, each bounded by its flash read, and never for loads of other rows.
 
 An erase slot holds the row's block, the channels still to be given the erase and the channels whose kind 1 event is still due. The scheduler gives a channel its erase (``cmd_op`` 2 on both planes, ``cmd_id`` ``00_1gs0`` for group ``g`` and slot ``s``) in a cycle with neither a read nor a program, only while that die has no other erase outstanding, and only once every active stripe of the group has issued its position on that die. A line still owed to the die would otherwise wait out tBERS behind the erase and hold its slot and its stripe's accumulator for 2 ms, while the other group needs them. The scheduler holds further program issues to the die until its event, so no program or second erase waits behind the erase in the channel. When all eight dies have passed, the slot is Erased and is handed to the row pointer of its group, which takes it when its current row is full. A failure on any die retires the row.
 

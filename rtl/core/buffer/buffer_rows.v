@@ -76,6 +76,8 @@ module buffer_rows #(
     // a sweep starts at most every PACE cycles
     localparam integer PACE_I = (3 * ROWS > 2048) ? 3 * ROWS : 2048;
     localparam [15:0] PACE = PACE_I[15:0];
+    // longest probe of a candidate row before the next sweep picks one again
+    localparam [10:0] PROBE_CYCLES = 11'd2047;
     // A row is reclaimed only if its copies fit in fewer stripes than it holds,
     // or a reclaim frees nothing and the next one starts at once.
     localparam integer GAIN_I = 7 * (PAGES - 1);
@@ -146,6 +148,7 @@ module buffer_rows #(
 
     // candidate rows probed against the loads past their map read
     reg [1:0]     er_wait;
+    reg [10:0]    probe_left;
 
     // pending state writes
     reg [1:0]     set_used, set_busy;
@@ -308,6 +311,7 @@ module buffer_rows #(
             row_erased    <= 1'b0;
             row_retired   <= 1'b0;
             er_wait       <= 2'd0;
+            probe_left    <= 11'd0;
             start_pend    <= 2'd0;
             start_blk     <= {2*BW{1'b0}};
             done_pend     <= 1'b0;
@@ -424,8 +428,7 @@ module buffer_rows #(
                             sweeping <= 1'b0;
                     end else begin
                         phase <= 2'd0;
-                        if (pace == 16'd0) begin
-                            er_wait    <= 2'd0;
+                        if (pace == 16'd0 && er_wait == 2'd0) begin
                             sweeping   <= 1'b1;
                             sweep_row  <= {RW{1'b0}};
                             pace       <= PACE;
@@ -557,9 +560,16 @@ module buffer_rows #(
                 end
             end
 
-            // probe each group's candidate from the end of the sweep to the next one
-            if (sweep_end)
-                er_wait <= want_erase;
+            // Probe each group's candidate for at most PROBE_CYCLES after its sweep.
+            // No sweep starts meanwhile, so the candidate stays the probed row.
+            if (sweep_end) begin
+                er_wait    <= want_erase;
+                probe_left <= PROBE_CYCLES;
+            end else if (er_wait != 2'd0) begin
+                probe_left <= probe_left - 1'b1;
+                if (probe_left == 11'd0)
+                    er_wait <= 2'd0;
+            end
 
             // take a clear row into a free erase slot of its group
             for (k = 0; k < 2; k = k + 1)
