@@ -74,3 +74,53 @@ The erase check does not tell the two designs apart, because the host still has 
 ## Other cases on the final RTL
 
 The RTL of commit 6827454, built into its own folder: `JOBS=1 tb/run_cases.sh verilator dr11_burst_no_replay smoke dr05_burst_rate short_mixed` passes all four (16, 15, 16 and 15 checks; `dr05_burst_rate` 400.0 MB/s into the buffer). `rate_block_boundary` and `rate_sustained` ran on the RTL of commit 5594001, which differs only in the restart of the sweep pace after a hold times out; neither case has a load during its stream, so no hold occurs in them. `scripts/lint.sh` passes. Not run on this branch: synthesis and timing of the changed scheduler and row manager, the buffer unit testbench, the other top-level cases, coverage, `make model`.
+
+## Release 1.0: erases under loads (CR-1), the first rows after power-up, and the stripe rule while both groups erase (CR-2)
+
+These runs are on the same shared machine (load average 17 to 21 on 15 cores, 17 to 24 simulated us per wall second). "Release" is the RTL of commit af2f2d7.
+
+### Where the block-boundary rate went on release 1.0
+
+A diagnostic copy of release 1.0 with a print of the scheduler's state every 100 us (`rate_block_boundary`, stopped at 6.9 ms) shows the cause of the erase before the rate window. The case loads a never-written chunk at 117 us, and that load's map read waits for the map clear until 5.5 ms. While it was out, the load hold held every erase decision, so neither group took its third row when its first row became current at about 2.3 ms. Both took it only at 5.6 ms, after the stream had started, and all 16 dies erased together from 5.65 ms. Every store then waited for 2 ms with 14 slots Ready.
+
+```
+[diag] 5700.0 us lines 0 acks 1054 ... erasing 11 es 10011001 ... slots F7 O1 C0 f0 R1 P7 stripes 1/1 erbusy ffff
+[diag] 6100.0 us lines 7 acks 2624 ... wait 5499 ... nocreate 5499 erasing 11 ... slots F2 O0 C0 f0 R14 P0 stripes 1/1 erbusy ffff
+```
+
+So the span from the first erase to the last on release 1.0 (269.6 MB/s) included a stop of both groups that the block boundaries do not need. The rate window itself was placed correctly, and it is not moved.
+
+### Fix (CR-1)
+
+A row is now taken for erase once no load past its map read names it, and map reads of loads are never held. At the end of a sweep the row manager raises `probe_valid` for each group with a candidate. The read engines keep the valid, group and block bits of every load entry by tag, read one tag a cycle, and compare the entries of the load contexts every cycle. After 32 cycles with no match the row is clear (`probe_clear`) and is taken. A map answer still in flight cannot name the row, because its count was zero at the sweep and counts fall only after the swap that moved the last line has been answered, in order with every earlier map read. A candidate is probed for at most 2,048 cycles, and no sweep starts meanwhile. The first form (commit e608ecf) let the next sweep start during the probe, so at full geometry the candidate could change while its probe count ran on; commit 0693ba9 holds the sweep. The buffer chapter (Rows and erase) and the reference model (a row named by a load's entry is busy while the load reads it) state the rule.
+
+With the fix, the power-up load no longer holds the third rows. Both groups take them between 2.3 and 2.4 ms and erase them from about 4.3 to 6.4 ms, after their second rows, so the stream that starts at 5.5 ms waits for them until 6.3 ms (1,728 stores acknowledged, 14 slots Ready). This is before the first data line and before the rate window (6,979 us), so the erases of the stream are group 1's block 3 and group 0's block 3.
+
+| Case | RTL | Result | Figures |
+|---|---|---|---|
+| `rate_block_boundary` | release (release run) | fail, 18 of 19 | 294.6 MB/s over 991 lines, 0 time-outs; group 0's block 2 erased 5,936 to 8,039 us, before the window; 269.6 MB/s from the first erase start to the last erase end |
+| `rate_block_boundary` | e608ecf, `PLUSARGS=+erase_trace` | pass, 19 of 19 | 299.9 MB/s over 991 lines in 27,070.6 us; 288.0 MB/s from the first erase start to the last erase end (18,225.7 to 30,514.8 us, 432 lines); 0 time-outs, 0 replays; 49,753.2 us in 2,863 s |
+
+```
+[tb] 49753.2 us rate window 6979.0 to 34049.6 us: 991 data lines, 141 parity and pad lines, 126208 stores acknowledged
+[tb] 49753.2 us check passed: sustained host data to flash 299.9 MB/s over 991 host data lines in 27070.6 us with the buffer full, target 280 MB/s
+[tb] 49753.2 us host data to flash from the first erase start to the last erase end (18225.7 to 30514.8 us): 432 data lines, 288.0 MB/s
+[tb] 49753.2 us check passed: every erase of the stream lies inside the rate window
+```
+
+### Where the rate goes while one group erases
+
+The `+erase_trace` lines of that run give, per 100 us, the program issues of each group, the cycles in which a store waited and no stripe could be opened, and the slot and stripe states. Host data lines started, from those lines:
+
+| Span | Data lines | MB/s |
+|---|---|---|
+| 9.0 to 17.9 ms, no erase | 343 | 315.7 |
+| 18.2 to 20.2 ms, group 1 erasing | 58 | 237.6 |
+| 20.2 to 28.4 ms, no erase | 313 | 312.7 |
+| 28.4 to 30.5 ms, group 0 erasing | 60 | 234.1 |
+
+Outside the erases a store waits in about 30 percent of the cycles with five stripes active, so the five accumulators that stripes may use set the rate there. While a group erases, only the other group's eight slots take lines, one a die, and a store waits in 60 to 70 percent of the cycles with no stripe offering a position and none that can be opened. At the start of group 1's erase no store was acknowledged from 18.1 to 18.4 ms: group 1's dies began the erase at once (no line owed), and group 0's eight slots were all in transfer (slots 8 Free, 1 Ready, 7 Programming, all Free ones group 1's). That gap and the single slot per die, not the erase decision, are what keep the erase spans near 235 MB/s. No change was made for them.
+
+### Loads during erase (dr04)
+
+`dr04_loads_during_erase` moves to dies of 16 blocks, so its final drain no longer meets reclaim, whose drain time is not the subject of the case. Its erase check now counts rows taken for erase while a load holds its map entry (between the map answer and the response, read from `ent_ready` and the load contexts), at least 4. The old count of die erases under host-pending loads passed on release 1.0 because the host still had loads pending when the device had none.
