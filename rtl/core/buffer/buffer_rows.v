@@ -428,7 +428,7 @@ module buffer_rows #(
                             sweeping <= 1'b0;
                     end else begin
                         phase <= 2'd0;
-                        if (pace == 16'd0 && er_wait == 2'd0) begin
+                        if (pace == 16'd0 && er_wait == 2'd0 && !sweep_end) begin
                             sweeping   <= 1'b1;
                             sweep_row  <= {RW{1'b0}};
                             pace       <= PACE;
