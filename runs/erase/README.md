@@ -124,3 +124,7 @@ Outside the erases a store waits in about 30 percent of the cycles with five str
 ### Loads during erase (dr04)
 
 `dr04_loads_during_erase` moves to dies of 16 blocks, so its final drain no longer meets reclaim, whose drain time is not the subject of the case. Its erase check now counts rows taken for erase while a load holds its map entry (between the map answer and the response, read from `ent_ready` and the load contexts), at least 4. The old count of die erases under host-pending loads passed on release 1.0 because the host still had loads pending when the device had none.
+
+### Candidate rows cleared by the next sweep
+
+The first run of `cr02_first_store_after_pin_reset` on commit 0693ba9 failed: the credits returned 2,261.0 us after the pin reset, and the first store was acknowledged 4,004.8 us after that, against 100 us. Its `+erase_trace` lines showed that group 1 never took a row after either power-up (`erasing 01, erase slots 00001001` at 4.3 ms), so group 0 erased alone, was barred from new stripes because group 1 did not erase, and group 1 had no erased row. At full geometry a sweep takes as long as its pace, so in the cycle a sweep ended the next one could start and clear both candidates. Group 0's candidate is found again within a few rows, but group 1's only after 1,024 rows, later than the 2,048-cycle probe. A standalone Icarus run of `buffer_rows` (probe answered 32 cycles after `probe_valid`) showed the same: group 0 took blocks 0 and 1, group 1 none in 2 ms. Commit 4b4df88 starts no sweep in the cycle a sweep ends, and the same run then shows both groups taking their first rows at 185.1 us and their second rows at 296.4 us. On dies of 16 blocks a sweep is much shorter than its pace, so `dr04_loads_during_erase` behaves the same on 0693ba9 and 4b4df88 (its first five erase spans match those of e608ecf to the tenth of a microsecond).
