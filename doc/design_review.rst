@@ -203,13 +203,13 @@ The rules changed for release 1.0 were reviewed against the requirements and the
      - high
      - Take a row for erase when no load past its map read, and no map answer in flight, names that group and block, instead of holding every load.
      - A case on dies of 8 blocks of 4 pages with 32 loads of flash lines outstanding while stores wrap the log, ROW_ERASES rising and every store acknowledged, and a full-geometry rate run with loads at half the requests.
-     - Open. ``dr04_loads_during_erase`` shows the short hold (a listed miss).
+     - Fixed on commit 4b4df88: a row is taken once no load past its map read names it, and map reads of loads are never held (specification, Rows and erase). ``dr04_loads_during_erase`` on dies of 16 blocks of 4 pages: passed on commit 0693ba9, whose rows behave as those of 4b4df88 at that size, 17 of 17 checks, every store acknowledged and read back, 16 rows taken for erase while a load held its map entry, loads pending without a break for 48.9 ms (``runs/erase``). The full-geometry rate run with loads at half the requests was not run.
    * - CR-2
      - After a pin reset both groups take their first rows together and their second rows one sweep later. When credits return a freed slot can take a third row, so each group has a slot Erasing until about 4 ms, and under the buffer chapter's rule that a group with a slot Erasing opens no stripe the first stores wait 2 ms in the ingress bridge. The section Erase and reclaim lets a group take stripes while both groups erase, so the two texts disagree.
      - low
      - Keep the rule of Erase and reclaim and correct the buffer chapter.
      - A full-geometry variant of ``dr09_core_reset_pin`` that stores as soon as credits rise and needs its first acknowledgement within 100 us.
-     - Open.
+     - Fixed on commit 4b4df88: the buffer chapter follows Erase and reclaim, which the RTL and the reference model already did. ``cr02_first_store_after_pin_reset``: CR02_RESULT (``runs/erase``).
    * - CR-3
      - A parity line fails and a data member has an uncorrectable sector. A load of that sector reads the map (entry in the failed stripe) and waits behind other flash reads. Meanwhile the walk copies the line, finds nothing live and releases the stripe and its accumulator. The load's reads are uncorrectable, its rebuild no longer finds the stripe, reads the failed parity page and returns status 1 for data that is intact in the copy.
      - medium

@@ -128,3 +128,18 @@ Outside the erases a store waits in about 30 percent of the cycles with five str
 ### Candidate rows cleared by the next sweep
 
 The first run of `cr02_first_store_after_pin_reset` on commit 0693ba9 failed: the credits returned 2,261.0 us after the pin reset, and the first store was acknowledged 4,004.8 us after that, against 100 us. Its `+erase_trace` lines showed that group 1 never took a row after either power-up (`erasing 01, erase slots 00001001` at 4.3 ms), so group 0 erased alone, was barred from new stripes because group 1 did not erase, and group 1 had no erased row. At full geometry a sweep takes as long as its pace, so in the cycle a sweep ended the next one could start and clear both candidates. Group 0's candidate is found again within a few rows, but group 1's only after 1,024 rows, later than the 2,048-cycle probe. A standalone Icarus run of `buffer_rows` (probe answered 32 cycles after `probe_valid`) showed the same: group 0 took blocks 0 and 1, group 1 none in 2 ms. Commit 4b4df88 starts no sweep in the cycle a sweep ends, and the same run then shows both groups taking their first rows at 185.1 us and their second rows at 296.4 us. On dies of 16 blocks a sweep is much shorter than its pace, so `dr04_loads_during_erase` behaves the same on 0693ba9 and 4b4df88 (its first five erase spans match those of e608ecf to the tenth of a microsecond).
+
+### Results
+
+| Case | RTL | Result | Figures |
+|---|---|---|---|
+| `dr04_loads_during_erase` (8 blocks) | release (release coverage run) | fail | stalls at the `wait_idle` of stimulus line 884, ends on the 25 ms progress watch at 63.5 ms with 393 of 841 load responses |
+| `dr04_loads_during_erase` (16 blocks) | e608ecf | stopped at 45.0 ms to free a core | line 731 of 1,333, 694 requests acknowledged, no failed check so far |
+| `dr04_loads_during_erase` (16 blocks) | 0693ba9 | pass, 17 of 17 | 68,848.4 us in 3,959 s; 448 stores and 841 loads acknowledged, 0 responses differ; loads pending without a break for 48,915.0 us; 16 rows taken for erase while a load held its map entry; 176 block erases; 0 time-outs |
+
+```
+[tb] 68848.4 us check passed: loads pending without a break for 48915.0 us, at least 2 ms
+[tb] 68848.4 us check passed: 16 rows taken for erase while a load held its map entry, at least 4
+```
+
+The case is slow on the RTL (68.8 ms against the model's 5.2 ms) because its loads read the dies of a group that is erasing and wait for tBERS, and with rows of four pages the two groups erase almost without a break. The model answers loads at once.
