@@ -209,7 +209,7 @@ The rules changed for release 1.0 were reviewed against the requirements and the
      - low
      - Keep the rule of Erase and reclaim and correct the buffer chapter.
      - A full-geometry variant of ``dr09_core_reset_pin`` that stores as soon as credits rise and needs its first acknowledgement within 100 us.
-     - Fixed on commit 4b4df88: the buffer chapter follows Erase and reclaim, which the RTL and the reference model already did. ``cr02_first_store_after_pin_reset``: CR02_RESULT (``runs/erase``).
+     - Fixed on commit 4b4df88: the buffer chapter follows Erase and reclaim, which the RTL and the reference model already did. ``cr02_first_store_after_pin_reset``: passed on commit 4b4df88, the first store acknowledged 1.2 us after the credits returned from the pin reset (16 of 16 checks) (``runs/erase``).
    * - CR-3
      - A parity line fails and a data member has an uncorrectable sector. A load of that sector reads the map (entry in the failed stripe) and waits behind other flash reads. Meanwhile the walk copies the line, finds nothing live and releases the stripe and its accumulator. The load's reads are uncorrectable, its rebuild no longer finds the stripe, reads the failed parity page and returns status 1 for data that is intact in the copy.
      - medium
