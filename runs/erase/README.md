@@ -134,12 +134,14 @@ The first run of `cr02_first_store_after_pin_reset` on commit 0693ba9 failed: th
 | Case | RTL | Result | Figures |
 |---|---|---|---|
 | `dr04_loads_during_erase` (8 blocks) | release (release coverage run) | fail | stalls at the `wait_idle` of stimulus line 884, ends on the 25 ms progress watch at 63.5 ms with 393 of 841 load responses |
+| `dr04_loads_during_erase` (16 blocks), new check | release RTL exported with `SRC=`, testbench of 4b4df88, `TIMEOUT_MS=16` | fail, 12 of 17 | 0 rows taken for erase while a load held its map entry (the check fails as intended); the time limit and completion checks fail with it; loads pending without a break for 7,931.0 us |
 | `dr04_loads_during_erase` (16 blocks) | e608ecf | stopped at 45.0 ms to free a core | line 731 of 1,333, 694 requests acknowledged, no failed check so far |
 | `cr02_first_store_after_pin_reset` | 0693ba9 | fail | first store acknowledged 4,004.8 us after the credits returned (2,261.0 us after the pin reset), against 100 us; group 1 took no row |
 | `cr02_first_store_after_pin_reset` | 4b4df88 | pass, 16 of 16 | first store acknowledged 1.2 us after the credits returned (2,993.3 us after the pin reset); 16,691.8 us in 801 s |
 | `dr04_loads_during_erase` (16 blocks) | 0693ba9 | pass, 17 of 17 | 68,848.4 us in 3,959 s; 448 stores and 841 loads acknowledged, 0 responses differ; loads pending without a break for 48,915.0 us; 16 rows taken for erase while a load held its map entry; 176 block erases; 0 time-outs |
 
 ```
+[tb] 16002.6 us CHECK FAILED: 0 rows taken for erase while a load held its map entry, at least 4    (release RTL)
 [tb] 68848.4 us check passed: loads pending without a break for 48915.0 us, at least 2 ms
 [tb] 68848.4 us check passed: 16 rows taken for erase while a load held its map entry, at least 4
 ```
