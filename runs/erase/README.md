@@ -158,7 +158,8 @@ The case is slow on the RTL (68.8 ms against the model's 5.2 ms) because its loa
 | `short_mixed` | pass, 15 of 15 | 14,867.2 us |
 | `dr11_burst_no_replay` | pass, 16 of 16 | 0 NAKs, 0 replays, 0 time-outs |
 | `dr05_burst_rate` | pass, 16 of 16 | 400.0 MB/s of store payload into the buffer |
+| `smoke` | pass, 15 of 15 | 8,543.4 us |
 
-`smoke` passed on e608ecf (15 of 15, 8,543.4 us), `python3 -m pytest -q model/tests` passes 99 tests, `gen_cases.py --check` 31 and `gen_register_cases.py --check` 6 pass, and `scripts/lint.sh` passes on 4b4df88.
+`smoke` also passed on e608ecf, `python3 -m pytest -q model/tests` passes 99 tests, `gen_cases.py --check` 31 and `gen_register_cases.py --check` 6 pass, and `scripts/lint.sh` passes on 4b4df88.
 
-Not run on the final RTL: `rate_block_boundary` (run on e608ecf, whose rows take a probed row when the next sweep reaches it again instead of 34 cycles after the sweep's end; at full geometry that moves a take by at most one sweep, 112 us), `dr10_log_wrap` (an hour of wall time), the other top-level cases, the buffer unit testbenches (`tb/unit/buffer/run.sh`), `make ci`, synthesis and timing of the changed row manager and read engines (a 32 x 12 LUT RAM and two 12-bit compares per load context), coverage and `make model`. No run exercises a load that still names a candidate when the probe ends, so the retry by the next sweep is shown only by reading the RTL.
+Not run on the final RTL: `rate_block_boundary` (run on e608ecf, whose rows take a probed row when the next sweep reaches it again instead of 34 cycles after the sweep's end; at full geometry that moves a take by at most one sweep, 112 us), `dr10_log_wrap` (an hour of wall time), the other top-level cases, the buffer unit testbenches (`tb/unit/buffer/run.sh`), `make ci`, synthesis and timing of the changed row manager and read engines (a 32 x 12 LUT RAM and two 12-bit compares per load context), coverage and `make model`. No run was checked for a candidate that a load still named when its probe ended, so the retry by the next sweep rests on reading the RTL.
