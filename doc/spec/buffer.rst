@@ -416,6 +416,8 @@ One rebuild engine serves the fills whose map entry is degraded or whose sector 
 
 A rebuild whose flash read was uncorrectable is done once more. If that fails too, two members of the stripe are bad and the line is lost. The engine pulses ``line_lost`` (LOST_LINES, and ``status_counts`` bit 31, which sets LINES_LOST). A load then gets status 2 with zero data. A fill is not delivered the scratch. Its context zero-fills the missing bytes of the rebuilt sectors instead, and the slot is marked lost. When the lost slot's line is swapped, a second map write follows it at once, ahead of every other map request, and writes the lost entry (valid clear, degraded set). Its answer takes the new line out of its row count. A load that reads a lost entry is answered with status 2 and zero data without a flash read, and a fill that reads one zero-fills its missing bytes and marks its slot lost again, so a line stays lost until it is stored whole. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for.
 
+A load's rebuild of a member of a held stripe seals the stripe and closes its Open lines, which can cost pad lines and so program rate. The core testbench's probe (``+rebuild_probe``) streams 70 full lines with a load of the newest line on flash every seventh line. With clean reads the stream takes 64,872 cycles. With each of the ten loads rebuilt from an uncorrectable sector it takes 76,985 cycles, with the same 88 programs and 7 pads. Only one of the ten rebuilds found its stripe held, and its seal added no pad, so the 19 percent is the time of the rebuilds' own reads, not of the seal, and the seal is kept.
+
 Reads
 '''''
 
@@ -560,7 +562,7 @@ Verification
 * that no bank RAM reads an address in the cycle it is written, and that no parity read meets a write of its accumulator beat.
 * that a core reset with ``pin_rst`` held low keeps the row pointers, the write sequence number, the erase slots and the row table, and that every erase slot that a core reset cut leaves Erasing afterwards.
 
-The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The last phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
+The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures and uncorrectable sectors. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The next phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The last phase fails the parity line of a stripe of seven new lines, makes a sector of one of its data members uncorrectable and loads four chunks of it, holding their flash reads until 20,000 cycles after the stripe's walk has ended, so each load must still be rebuilt from the held accumulator. The channel stand-in sets ``rdata_bad`` on every beat of an unreadable sector, so the fill of the walk's copy drops that sector and has it rebuilt. ``+rebuild_probe`` runs only a probe of the rate cost of load rebuilds (see Rebuilds). The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the last two phases.
 
 .. list-table:: Results
    :header-rows: 1
@@ -609,6 +611,8 @@ Each check was seen to fail on a planted fault in a copy of the RTL: the stripe 
 The same-cycle read check was seen to fail with the front's line read requested at S5 instead of S4, so that a store reads its beat in the cycle it writes it: 636 checks failed, 220 of them line reads of a beat being written (run 13 of the buffer's out-of-context record). The check of parity reads against accumulator writes has not been seen to fail.
 
 With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but its rewrites keep enough rows empty that no run reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is therefore exercised by the top-level cases ``dr10_log_wrap`` and ``rate_log_wrap``. ``dr10_log_wrap`` passes on commit 39fab18 with 15 reclaims and 39 lines copied for 88 host data lines (run record reclaim). Its earlier stall was not in reclaim: the status of a pad counted against the other group's die after the pad's accumulator had been reused (see Stripe builder).
+
+With the lost lines and the release drain, ``tb/unit/buffer/run.sh`` passes all seven testbenches: the core run 357,288 checks for ``LINES_PER_DIE`` 1, 295,531 for ``LINES_PER_DIE`` 2, 351,452 on small dies and 20,564 under Icarus, with the held load in each full run (run record rebuild). On release 1.0 the held-load phase fails four load checks.
 
 With the parity copy forward (commit ae20f46), the full core run for ``LINES_PER_DIE`` 1, seed 1, passes 332,356 checks with 7 program failures, one of them a parity line, and the ``+failures`` run 25,046 checks. The ``LINES_PER_DIE`` 2, small-die and Icarus runs were not repeated on it. The restage check was seen to fail on a planted queue of two entries that is never read.
 

@@ -135,7 +135,7 @@ module tb_top;
 
             // Arm the die with the next queued count whenever it has none pending, so that
             // bit_errors lines for one die apply to its reads in turn, as in the reference model
-            always @(error_request[d] or die.error_reads)
+            always @(error_requests[d] or die.error_reads)
                 if (error_taken[d] < error_requests[d] && die.pending_read_errors == 0) begin
                     die.inject_read_errors(error_queue[ERROR_QUEUE*d + error_taken[d] % ERROR_QUEUE]);
                     error_taken[d] = error_taken[d] + 1;

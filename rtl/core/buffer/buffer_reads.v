@@ -760,8 +760,8 @@ module buffer_reads #(
         end else begin
             if (gen_in)
                 load_gen[lm_tag] <= gen_now;
-            gen_count0 <= gen_count0 + {5'd0, gen_in && !gen_now} - {5'd0, gen_out && !gen_old};
-            gen_count1 <= gen_count1 + {5'd0, gen_in && gen_now} - {5'd0, gen_out && gen_old};
+            gen_count0 <= gen_count0 + {5'd0, gen_in && !gen_now} - {5'd0, gen_out && !gen_old && gen_count0 != 6'd0};
+            gen_count1 <= gen_count1 + {5'd0, gen_in && gen_now} - {5'd0, gen_out && gen_old && gen_count1 != 6'd0};
             if (gen_flip)
                 gen_now <= !gen_now;
             drain_more <= (drain_start || drain_more) && !gen_flip;

@@ -75,3 +75,46 @@ Every run is `tb/run_cases.sh verilator CASE` under Verilator 5.046 on the RTL o
 `bash tb/unit/onfi/run.sh` passes on commit `22e04b2` (7 passed, 0 failed: sector cases 48, codec 282 at one and at two lanes, codec under Icarus 18, channel 76 at each corner, channel under Icarus 38). The channel testbench now checks that every read's beats carry one `rdata_bad` value, equal to bit 7 of the read's event. In a copy of the RTL with `rdata_bad` tied low (not committed), the channel testbench at corner 1 failed 3 checks ("76 passed, 3 failed": ids 22, 41 and 45, "beats flagged 0, status 80", the 17-bit read and reads ended by flash resets).
 
 `scripts/lint.sh` passes on the RTL of `cd3ca27`. Not run on it: `tb/unit/buffer/run.sh`, `make pytest` and the case generators' `--check` (the model and the cases are unchanged), the other top-level cases, synthesis and place and route. The read FIFO's extra bit, the 16 flip-flops of the dropped sectors and the wider rebuild-table write add a little logic to the channel and the fill engines, whose LUT count and timing were not measured. The core testbench's channel stand-in ties `rdata_bad` low, so it does not exercise the dropped-sector path.
+
+# Lost lines, the release drain and the fills that wait together
+
+A rebuild that fails twice meets a second bad member of its stripe, so its line is lost. Release 1.0 delivered the scratch to a fill anyway and programmed it as good data, and counted the loss in LOST_LINES only for fills. The rebuild engine now pulses `line_lost` for a load and for a fill. A fill is not delivered the scratch, but zero-fills the missing bytes of its rebuilt sectors, and its slot is marked lost. The swap of a lost slot's line is followed at once by a second map write, the lost entry (valid clear, degraded set), whose answer takes the line out of its row count. A load that reads a lost entry gets status 2 at once, and a fill that reads one zero-fills and stays lost, so a line stays lost until it is stored whole. The reference model follows: a failed program whose rebuild fails stages a zero line that carries the loss, and a fill that meets a lost LLA zero-fills it.
+
+For CR-3, the walk's end of a failed parity stripe now starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Loads are counted in two generations by their request, so later loads never hold the release.
+
+Every top-level run is `tb/run_cases.sh verilator CASE` under Verilator 5.046 on the shared machine (load average 16 to 20 on 15 cores, 4 to 11 simulated us per wall second). "Release" is the RTL of af2f2d7 (`SRC` pointing at an export of it), with the testbench of this branch.
+
+## Cases from the specification
+
+`dr06_two_members_lost` and `dr06_two_fills_rebuild` came from the case branch. The first run of `dr06_two_members_lost` met none of its eight `bit_errors` lines, on either RTL ("8 injected program failures or bit errors never met a program or read", "0 reads with injected errors"). The testbench armed a die's next count on a change of a toggle bit, and the case gives each die two lines back to back, so the two toggles cancelled under Verilator. The testbench now wakes on the die's request count. No check and no case parameter was changed.
+
+| Case | Release 1.0 | This branch |
+|---|---|---|
+| `dr06_two_members_lost`, toggle testbench | fail: 2 responses differ (status 0, expected 1), 8 injected errors unused, LOST_LINES 0, LINES_LOST clear; 13,163.7 us | fail, the same four checks (commit 68591df) |
+| `dr06_two_members_lost` | RELLOST | NEWLOST |
+| `dr06_two_fills_rebuild` | pass, 16 checks, 18,735.8 us in 1,705 s; UNCORRECTABLE 4, LOST_LINES 0, REBUILDS 3 | pass, the same figures (commit 68591df) |
+
+`dr06_two_fills_rebuild` passes on release 1.0, so it does not show the deadlock of two fills waiting for rebuilds with both fill contexts busy. Its four rebuilds read released stripes from flash, so no freeze waits for a member, and a context always frees when its fill ends or gives it back. The deadlock was not reproduced and no change was made for it.
+
+## Buffer core testbench
+
+The channel stand-in now sets `rdata_bad` on every beat of an unreadable sector. The new last phase fails the parity line of a stripe of seven new lines, makes sector 3 of a data member uncorrectable after its map entry is on flash, and holds the flash reads of four loads of that sector until 20,000 cycles after the stripe's walk ends (`copy_end`).
+
+| Run (`-DLPD=1`, seed 1, `+failures`) | Result |
+|---|---|
+| release 1.0 RTL | 48,923 passed, 4 failed: "load data" for the four held loads (rebuilt from the failed parity page) |
+| this branch (commit 3f7f44b) | 48,895 passed, 0 failed; walk ended at cycle 554,105, reads held until 574,105 |
+| a first version that held the load's read in the channel stand-in | stall after 5 ms: the held read blocked channel 0, so the copy's fill could not read and the walk never ended (a fault of the phase, not of the design) |
+
+`BUILD_JOBS=1 bash tb/unit/buffer/run.sh` on commit 3f7f44b: all seven pass (stripe 74, selector 14 and 14, core 357,288 for `LINES_PER_DIE` 1, 295,531 for 2, 351,452 on small dies, 20,564 under Icarus), each full run with its held load.
+
+## Rate cost of a load's rebuild
+
+`+rebuild_probe` streams 70 full lines with a load of the newest line on flash every seventh line, clean, then with each of the ten loads made to rebuild (`-DLPD=1`, seed 1, RTL of 68591df):
+
+| Pass | Cycles | Programs | Pads | Rebuilds that froze a held stripe |
+|---|---|---|---|---|
+| clean loads | 64,872 | 88 | 7 | 0 |
+| rebuilt loads | 76,985 | 88 | 7 | 1 |
+
+The seal of the one held stripe added no pad, so the 19 percent is the rebuilds' own reads. The seal was kept. A full-rate figure (`rate_sustained` with rebuilt loads) was not run, because the testbench has no way to make a share of reads uncorrectable.
