@@ -215,7 +215,7 @@ The rules changed for release 1.0 were reviewed against the requirements and the
      - medium
      - Release the stripe only when no load past its map read holds an entry in its row position, or read the map again when a rebuild finds its stripe released.
      - A buffer core testbench phase with a parity failure and an uncorrectable sector in one stripe and a load delayed past the release.
-     - Open.
+     - Fixed: the walk's end starts a drain of the loads that asked for a map read before it, and the stripe is released after it. The testbench phase fails four load checks on release 1.0 and passes with the drain, and ``tb/unit/buffer/run.sh`` passes all seven testbenches (run record rebuild).
    * - CR-4
      - The buffer tells a cut read or erase from a failed one only by ``chan_ready`` being low when the beat or event arrives. After a flash reset ``chan_ready`` can return after about 1.6 us, while the zero beats of cut reads still pass the shared read queue (768 cycles with eight channels cut). The fill then rebuilds a good sector instead of reading it again, and a cut erase retires a good row.
      - medium
