@@ -624,6 +624,8 @@ Not built
 ---------
 
 * A lost line's slot holds zeros where bytes were missing from the end of its fill until its swap, and a load of those bytes in that time gets the zeros with status 0.
+* A lost line is programmed although its lost entry never points at it, so it takes a row position and a program.
+* A failed parity stripe's walk reads the row position again every 1,024 cycles while a line stays mapped behind an Open or older version, with no bound on these map reads, a second failed parity stripe waits for the first, and a reclaim waits for both.
 * An erase is started only at a sweep's end with no load between its map read and its answer, so a steady stream of loads that miss the buffer holds every erase off.
 * A reverse-map word of a parity or pad line that finds its queue of 32 full is dropped. Reclaim does not need these words (see Reclaim).
 * No trace events are produced for lines, stripes and rebuilds. Their counters have sources (the Unit interfaces, section Buffer events to trace capture).
