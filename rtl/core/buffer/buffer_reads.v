@@ -1406,7 +1406,7 @@ module buffer_reads #(
                             rb_restart <= 1'b1;
                             rb_clear   <= 1'b1;
                             rb_state   <= R_CLEAR;
-                        end else if (rb_bad && !rb_load) begin
+                        end else if (rb_bad) begin
                             rb_restart <= 1'b0;
                             rb_clear   <= 1'b1;
                             rb_state   <= R_CLEAR;
@@ -1452,14 +1452,15 @@ module buffer_reads #(
                 if (rb_load) begin
                     for (ri = 0; ri < LOADS; ri = ri + 1)
                         if (rb_client[LW-1:0] == ri[LW-1:0]) begin
-                            lc_state[3*ri +: 3]  <= L_WAIT;
+                            lc_state[3*ri +: 3]  <= rb_bad ? L_OUT : L_WAIT;
                             lc_rb[ri]            <= 1'b1;
                             lc_data_done[ri]     <= 1'b0;
                             lc_evt_done[ri]      <= 1'b1;
                             lc_status[2*ri +: 2] <= rb_bad ? 2'd2 : 2'd0;
                         end
                 end else begin
-                    // a line that cannot be rebuilt is lost: its sectors are zero filled
+                    // a line that cannot be rebuilt is lost: its sectors are zero filled,
+                    // as a lost load is answered with zero data
                     if (rb_bad)
                         slot_lost[rb_target] <= 1'b1;
                     for (ri = 0; ri < FILLS; ri = ri + 1)
