@@ -91,8 +91,10 @@ Every top-level run is `tb/run_cases.sh verilator CASE` under Verilator 5.046 on
 | Case | Release 1.0 | This branch |
 |---|---|---|
 | `dr06_two_members_lost`, toggle testbench | fail: 2 responses differ (status 0, expected 1), 8 injected errors unused, LOST_LINES 0, LINES_LOST clear; 13,163.7 us | fail, the same four checks (commit 68591df) |
-| `dr06_two_members_lost` | RELLOST | NEWLOST |
+| `dr06_two_members_lost` | fail: 2 responses differ (status 1, but the wrongly rebuilt bytes instead of zero), LOST_LINES 0, LINES_LOST clear; every injected error met; 15,336.0 us in 958 s | commit 53e552e: fail, the 2 responses alone (status 1 and LOST_LINES 2, but the same bytes), because the delivery of the failed rebuild set the load's data valid; commit 9eb57ce: pass, 17 checks, 15,319.7 us in 1,220 s |
 | `dr06_two_fills_rebuild` | pass, 16 checks, 18,735.8 us in 1,705 s; UNCORRECTABLE 4, LOST_LINES 0, REBUILDS 3 | pass, the same figures (commit 68591df) |
+
+On commit 9eb57ce a load whose rebuild fails twice is answered at once with status 2 and zero data, and the case passes with LOST_LINES 2 and LINES_LOST set.
 
 `dr06_two_fills_rebuild` passes on release 1.0, so it does not show the deadlock of two fills waiting for rebuilds with both fill contexts busy. Its four rebuilds read released stripes from flash, so no freeze waits for a member, and a context always frees when its fill ends or gives it back. The deadlock was not reproduced and no change was made for it.
 
@@ -118,3 +120,7 @@ The channel stand-in now sets `rdata_bad` on every beat of an unreadable sector.
 | rebuilt loads | 76,985 | 88 | 7 | 1 |
 
 The seal of the one held stripe added no pad, so the 19 percent is the rebuilds' own reads. The seal was kept. A full-rate figure (`rate_sustained` with rebuilt loads) was not run, because the testbench has no way to make a share of reads uncorrectable.
+
+## Regression
+
+On the final RTL (commit 9eb57ce, `TB_BUILD=build/tb4`, one build): `short_mixed` passes (15 checks, 14,867.2 us in 1,380 s). On commit 68591df, which differs only in a load's failed rebuild and in the drain counts' floor: `smoke` passes (15 checks, 8,543.4 us in 1,159 s) and `rv05_parity_prog_fail` passes (15 checks, 10,314.4 us in 1,370 s). On commit fbd2277, the first of this work: `rv05_parity_fail_rebuild` passes (15 checks, 33,751.0 us in 3,664 s, the same simulated time as before). `make pytest` 99 passed, `gen_cases.py --check` 31 passed and `gen_register_cases.py --check` 6 passed on the merged model, and `scripts/lint.sh` passes on 9eb57ce. The core testbench with `+failures` passes on 9eb57ce (48,895 checks).
