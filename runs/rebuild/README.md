@@ -86,7 +86,7 @@ Every top-level run is `tb/run_cases.sh verilator CASE` under Verilator 5.046 on
 
 ## Cases from the specification
 
-`dr06_two_members_lost` and `dr06_two_fills_rebuild` came from the case branch. The first run of `dr06_two_members_lost` met none of its eight `bit_errors` lines, on either RTL ("8 injected program failures or bit errors never met a program or read", "0 reads with injected errors"). The testbench armed a die's next count on a change of a toggle bit, and the case gives each die two lines back to back, so the two toggles cancelled under Verilator. The testbench now wakes on the die's request count. No check and no case parameter was changed.
+`dr06_two_members_lost` and `dr06_two_fills_rebuild` were written from the specification. The first run of `dr06_two_members_lost` met none of its eight `bit_errors` lines, on either RTL ("8 injected program failures or bit errors never met a program or read", "0 reads with injected errors"). The testbench armed a die's next count on a change of a toggle bit, and the case gives each die two lines back to back, so the two toggles cancelled under Verilator. The testbench now wakes on the die's request count. No check and no case parameter was changed.
 
 | Case | Release 1.0 | This branch |
 |---|---|---|
