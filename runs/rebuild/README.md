@@ -123,4 +123,14 @@ The seal of the one held stripe added no pad, so the 19 percent is the rebuilds'
 
 ## Regression
 
-On the final RTL (commit 9eb57ce, `TB_BUILD=build/tb4`, one build): `short_mixed` passes (15 checks, 14,867.2 us in 1,380 s). On commit 68591df, which differs only in a load's failed rebuild and in the drain counts' floor: `smoke` passes (15 checks, 8,543.4 us in 1,159 s) and `rv05_parity_prog_fail` passes (15 checks, 10,314.4 us in 1,370 s). On commit fbd2277, the first of this work: `rv05_parity_fail_rebuild` passes (15 checks, 33,751.0 us in 3,664 s, the same simulated time as before). `make pytest` 99 passed, `gen_cases.py --check` 31 passed and `gen_register_cases.py --check` 6 passed on the merged model, and `scripts/lint.sh` passes on 9eb57ce. The core testbench with `+failures` passes on 9eb57ce (48,895 checks).
+On the final RTL (commit 9eb57ce, `TB_BUILD=build/tb4`, one build):
+
+| Case | Result |
+|---|---|
+| `smoke` | pass, 15 checks, 8,543.4 us in 331 s |
+| `short_mixed` | pass, 15 checks, 14,867.2 us in 1,380 s |
+| `rv05_parity_prog_fail` | pass, 15 checks, 10,314.4 us in 386 s |
+| `dr06_fill_uncorrectable` | pass, 15 checks, 19,054.2 us in 1,227 s |
+| `dr06_uncorrectable_open_stripe` | pass, 16 checks, 19,552.9 us in 839 s |
+| `dr06_two_members_lost` | pass, 17 checks, 15,319.7 us in 1,220 s |
+ On commit fbd2277, the first of this work: `rv05_parity_fail_rebuild` passes (15 checks, 33,751.0 us in 3,664 s, the same simulated time as before). `make pytest` 99 passed, `gen_cases.py --check` 31 passed and `gen_register_cases.py --check` 6 passed on the merged model, and `scripts/lint.sh` passes on 9eb57ce. The core testbench with `+failures` passes on 9eb57ce (48,895 checks).
