@@ -133,4 +133,7 @@ On the final RTL (commit 9eb57ce, `TB_BUILD=build/tb4`, one build):
 | `dr06_fill_uncorrectable` | pass, 15 checks, 19,054.2 us in 1,227 s |
 | `dr06_uncorrectable_open_stripe` | pass, 16 checks, 19,552.9 us in 839 s |
 | `dr06_two_members_lost` | pass, 17 checks, 15,319.7 us in 1,220 s |
+| `dr06_prog_fail_open_stripe` | pass, 15 checks, 17,947.5 us in 918 s |
+
+`rv01_late_prog_fail` was still running at the close of this record. `tb/unit/buffer/run.sh` as a whole was not repeated on 9eb57ce, whose changes after 3f7f44b touch only a load's failed rebuild and the drain counts' floor. The two-fills deadlock, the repeated walk of a failed parity stripe and synthesis or timing of the added logic (the lost-slot compare of 16 LLAs on the swap path, 32 generation bits and two counters) were not worked on or measured.
  On commit fbd2277, the first of this work: `rv05_parity_fail_rebuild` passes (15 checks, 33,751.0 us in 3,664 s, the same simulated time as before). `make pytest` 99 passed, `gen_cases.py --check` 31 passed and `gen_register_cases.py --check` 6 passed on the merged model, and `scripts/lint.sh` passes on 9eb57ce. The core testbench with `+failures` passes on 9eb57ce (48,895 checks).
