@@ -48,3 +48,15 @@ cr04_flash_reset_cut_read_erase: FAIL (17 passed, 1 failed, 40153.0 us simulated
 ```
 
 Every response was right and the cut read was read again without a rebuild. The failed check is the testbench's. It listed an erase queued in the channel for all 16 dies, among them dies 8 to 15, which were erasing block 4 in the array, and dies 0 to 7 with block 3, whose erase had ended at 11,494 us, before the reset at 12,441.9 us. The first flash reset of `dr06_flash_reset_during_erase` on the same build did the same: all 16 dies listed with an erase of block 0 queued while all 16 were erasing block 0 in the array, the only erases issued by then. The testbench counts an erase start on the fall of the die model's ARDY when the model's erase flag is set, and the model set the flag after ARDY fell. That order is the likely reason why erases that followed power-up or a program were missed, and the model now sets the flag first. The case was not run again after that change, and it was not run on release 1.0, so it has not yet been seen to fail there. It stays a listed miss.
+
+## Other runs of the branch
+
+On commit `f9a9f6a`, one case at a time beside the long cases above, reusing their builds:
+
+| Run | Result |
+|---|---|
+| `short_mixed` | PASS, 15 passed, 14,867.2 us simulated |
+| `dr06_flash_reset_during_program` | PASS, 15 passed, 15,725.8 us simulated |
+| ONFI channel testbench, corner 1 (Verilator, one compile job, as in `tb/unit/onfi/run.sh`) | `76 passed, 0 failed` |
+| `scripts/lint.sh` | pass |
+| `gen_cases.py --check`, `gen_register_cases.py --check` | 31 and 6 passed |
