@@ -59,6 +59,7 @@ On commit `f9a9f6a`, one case at a time beside the long cases above, reusing the
 | `dr06_flash_reset_during_program` | PASS, 15 passed, 15,725.8 us simulated |
 | `dr09_core_reset_register` | PASS, 16 passed, 11,259.0 us simulated |
 | ONFI channel testbench, corner 1 (Verilator, one compile job, as in `tb/unit/onfi/run.sh`, with the die model of commit `558c6e4`) | `76 passed, 0 failed` |
+| the same, with `beat_cut` never set in a copy of `onfi_channel` (planted fault) | `76 passed, 2 failed`: "id 41 0 beats marked cut, status c0" and the same for id 45 |
 | `scripts/lint.sh` | pass |
 | `gen_cases.py --check`, `gen_register_cases.py --check` | 31 and 6 passed |
 
