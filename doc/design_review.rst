@@ -227,7 +227,7 @@ The rules changed for release 1.0 were reviewed against the requirements and the
      - medium
      - Restart the time-out on any progress, and advise a second CORE_RESET rather than a pin reset.
      - ``cr05_core_reset_long_drain``: the credit window filled with rewrites of lines on flash, bit errors in every sector, then CORE_RESET, which must complete without CORE_RESET_TIMEOUT. ``tb/unit/regbus/run.sh``: no time-out while flash events come for three time-outs, and the planted fault ``event_progress`` of ``--break``.
-     - Fixed in commit b430c6d: the time-out counts cycles without progress (a step of the sequence, a store acknowledged, a load answered or a channel event), and the host interface advises a second CORE_RESET. ``tb/unit/regbus/run.sh``: run, passed, and the planted fault was caught (``runs/core_reset_rows``). ``cr05_core_reset_long_drain`` on commit f9a9f6a: still draining without CORE_RESET_TIMEOUT 71 ms after CORE_RESET (176 of 205 requests acknowledged), run stopped before its end, so not yet a pass. Not run on release 1.0.
+     - Fixed in commit b430c6d: the time-out counts cycles without progress (a step of the sequence, a store acknowledged, a load answered or a channel event), and the host interface advises a second CORE_RESET. ``tb/unit/regbus/run.sh``: run, passed, and the planted fault was caught (``runs/core_reset_rows``). ``cr05_core_reset_long_drain`` on commit f9a9f6a: still draining without CORE_RESET_TIMEOUT 106 ms after CORE_RESET (all 205 requests acknowledged), run not finished, so not yet a pass. Not run on release 1.0.
    * - CR-6
      - The host interface derives its minimum time-out of 300 words from a 256-word control interval and leaves out the 20-word load response that can precede a control frame, which leaves 4 words for the wire. The specification gives both 200 and 256 words for the control interval.
      - low

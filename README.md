@@ -96,7 +96,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 11. Interface timing with assumed figures: ONFI tWC and tRC have -0.10 ns of margin with the assumed PLL jitter; the ONFI read capture uses an assumed tap delay and input cell setup and hold; the SDRAM read capture hold margin is 0.7 ns (doc/timing_budgets.rst). The replay buffer's OUTREG mode assumes that port B's clock, enable and reset drive both output register halves, as the PDPW16KD primitive implies.
 12. The host link's out-of-context run exits non-zero on 37 hold violations that its general-routed clocks cause (0.67 to 1.60 ns of skew); each shown violation is positive without the skew, but nextpnr shows only 10. The rule that the received number is never behind the acknowledged number rests on the received path having fewer stages, checked by testbench assertions, not proved. The message model stands for the device's 200-word control frame with a repeat after a lost frame, and its stuck-state counterexample (a lost control frame with the host's timer held) is not a testbench case, because the host partner cannot drop a device control frame.
 13. `make model`: `link_messages` needs 130 s alone and ran past its 300 s limit beside the release runs, so its pass is shown only by a run on its own.
-14. Register core reset: the row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The stripe-number assertion has not been seen to fail, and the sequence's time-out fired only in the register bus unit testbench (the runs at top level that would show both were not made). The time-out now restarts on every channel event, so a drain that keeps reading or programming without ending, such as a reclaim that loops, never times out. `cr05_core_reset_long_drain` was not run to its end: 71 ms after CORE_RESET it still drained without a time-out.
+14. Register core reset: the row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The stripe-number assertion has not been seen to fail, and the sequence's time-out fired only in the register bus unit testbench (the runs at top level that would show both were not made). The time-out now restarts on every channel event, so a drain that keeps reading or programming without ending, such as a reclaim that loops, never times out. `cr05_core_reset_long_drain` was not run to its end: 106 ms after CORE_RESET it still drained without a time-out, all its stores acknowledged.
 15. Trace capture: codes 0x10 to 0x13, 0x20 to 0x23 and 0x30 to 0x33 are not captured, the outcome-unknown bit of 0x16 and some link record fields are zero; load records are stamped when the buffer reports the load, 10 or more cycles after its beat; one counter scan of 28 entries serves every counter, so counters lag their events by up to 33 cycles; reclaim records were checked only in the unit testbench.
 16. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles; channel read beats enter a two-entry queue at most 2 in 3 cycles; stores are acknowledged and loads answered two cycles later; the channel readies are set two cycles ahead and need room for three entries in the command, write-data and read identifier FIFOs. The slot idle and flush counts in the tag stage still run while a store waits, which the host interface chapter forbids (the stripe idle counts stop).
 17. Checks: the CI cases exercise the selector little (`short_mixed` programs 8 data lines and `smoke` 3), and three of four planted selector faults (M05 to M07) changed nothing in `short_mixed`. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks). Removing `!acc_busy[j]` from `parity_ok` passes the buffer testbench's short form. `dr04_loads_during_erase`'s count of erases run while loads were pending also passes on the old RTL.

@@ -58,9 +58,10 @@ On commit `f9a9f6a`, one case at a time beside the long cases above, reusing the
 | `short_mixed` | PASS, 15 passed, 14,867.2 us simulated |
 | `dr06_flash_reset_during_program` | PASS, 15 passed, 15,725.8 us simulated |
 | `dr09_core_reset_register` | PASS, 16 passed, 11,259.0 us simulated |
+| ONFI channel testbench, corner 2 (Verilator, one compile job) | `76 passed, 0 failed` |
 | ONFI channel testbench, corner 1 (Verilator, one compile job, as in `tb/unit/onfi/run.sh`, with the die model of commit `558c6e4`) | `76 passed, 0 failed` |
 | the same, with `beat_cut` never set in a copy of `onfi_channel` (planted fault) | `76 passed, 2 failed`: "id 41 0 beats marked cut, status c0" and the same for id 45 |
 | `scripts/lint.sh` | pass |
 | `gen_cases.py --check`, `gen_register_cases.py --check` | 31 and 6 passed |
 
-Not run on the branch: `dr09_core_reset_register_rows`, `dr01_clock_loss` and `smoke`, the ONFI channel testbench at corner 2 and under Icarus, the codec testbenches, the buffer core testbench (whose channel stand-in only gained a tied-off `rdata_cut`), `make pytest`, synthesis, the out-of-context ONFI channel and the planted bugs of CI.
+Not run on the branch: `dr09_core_reset_register_rows`, `dr01_clock_loss` and `smoke`, the ONFI channel testbench under Icarus, the codec testbenches, the buffer core testbench (whose channel stand-in only gained a tied-off `rdata_cut`), `make pytest`, synthesis, the out-of-context ONFI channel and the planted bugs of CI.

@@ -24,7 +24,8 @@ The case from the case branch programs one chunk of each of 102 lines, then send
 | 50,000 us | 145 |
 | 70,000 us | 161 |
 | 87,500 us | 176 |
+| 120,500 us | 205, all, still in the drain at 122 ms |
 
-At 87.5 ms the sequence had drained for 71 ms, more than three times the 19.1 ms of release 1.0, without CORE_RESET_TIMEOUT, at about one store a millisecond, as the review finding estimated. The end of the sequence, the RESTART exchange and the read-back were not reached. The case was not run on release 1.0, where the time-out would have ended the sequence about 19.1 ms after Quiet began.
+At 122 ms the sequence had drained for 106 ms, more than three times the 19.1 ms of release 1.0, without CORE_RESET_TIMEOUT, at about one store a millisecond, as the review finding estimated. The end of the sequence, the RESTART exchange and the read-back were not reached. The case was not run on release 1.0, where the time-out would have ended the sequence about 19.1 ms after Quiet began.
 
 The two bad-input runs that known issue 14 asks for, the stripe-number assertion of `buffer_sched` and the time-out at top level, were prepared as a copy of the release RTL with a drain wait that can be skipped by a plusarg, but not built or run for lack of time.
