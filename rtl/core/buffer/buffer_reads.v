@@ -746,6 +746,7 @@ module buffer_reads #(
 
     // count the entries passed since the last one that named the row
     reg [11:0] probe_run;
+    integer    pr;
     assign probe_clear = {probe_run[11], probe_run[5]};
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -753,11 +754,11 @@ module buffer_reads #(
             probe_run <= 12'd0;
         end else begin
             probe_at <= probe_at + 1'b1;
-            for (pg = 0; pg < 2; pg = pg + 1)
-                if (!probe_valid[pg] || probe_named[pg])
-                    probe_run[6*pg +: 6] <= 6'd0;
-                else if (!probe_run[6*pg + 5])
-                    probe_run[6*pg +: 6] <= probe_run[6*pg +: 6] + 1'b1;
+            for (pr = 0; pr < 2; pr = pr + 1)
+                if (!probe_valid[pr] || probe_named[pr])
+                    probe_run[6*pr +: 6] <= 6'd0;
+                else if (!probe_run[6*pr + 5])
+                    probe_run[6*pr +: 6] <= probe_run[6*pr +: 6] + 1'b1;
         end
     end
 
