@@ -10,7 +10,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the active planted bugs of `tests/cases/mutants.tsv` are caught (M01 to M04 and M08; M05 to M07 were drawn, not caught by their checks, and stay listed as missed). The stages run side by side, and only the planted bug whose check packs the synthesized netlist waits for synthesis.
+It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the active planted bugs of `tests/cases/mutants.tsv` are caught (M01 to M04, M08 and M09 to M11; M05 to M07 were drawn in the victim selector, not caught by `short_mixed`, and stay listed as missed, and M09 to M11 plant the same faults for the victim selector testbench). The stages run side by side, and only the planted bug whose check packs the synthesized netlist waits for synthesis. The CI cases run with a 12 ms progress watch, and a planted bug whose check is a CI stage of the same tree takes its clean run from that stage's record instead of running it again.
 
 Full-size runs are make targets outside CI:
 
@@ -21,7 +21,7 @@ Full-size runs are make targets outside CI:
 | `make ooc` (`ooc-onfi`, `ooc-link`, `ooc-buffer`, `ooc-txnmap`, `ooc-regbus`) | each unit alone, out of context, a third above its clock |
 | `make sim-cases CASES="..."`, `make rate` | top-level cases, the rate cases (the three largest cases are written into `build/cases` by `tb/run_cases.sh` at run time, see tests/cases/README.rst) |
 | `make coverage`, `make netlist-sim`, `make fourstate`, `make cdc` | line coverage, smoke case on the netlist, four-state run under Icarus, clock-crossing check |
-| `make bitstream` | ecppack of the routed design (`make cdc bitstream SEED=N` for a seed other than 1) |
+| `make bitstream` | ecppack of the best seed routed from the current netlist and constraints, or of seed `SEED=N`; it fails when no such seed exists and never starts place and route |
 | `make release` | all of the above side by side from a clean checkout (`scripts/release.sh`, logs in `build/release`) |
 
 Results go to `build/`, which you can make a link to a folder outside the checkout. A flow stage reruns only when the content of its inputs changes. Tools are used where they are installed: Yosys, nextpnr-ecp5 and ecppack with the Trellis database, Verilator, Icarus Verilog and Python 3. `.ci/run` installs pytest and numpy from `model/requirements.txt`.
