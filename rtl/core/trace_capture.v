@@ -420,7 +420,7 @@ module trace_capture #(
 
     // The channel handshake is the clock enable of each channel's boundary
     // register, so that register also holds the command or event until it
-    // is taken, and the channel buses have no other load in trace capture.
+    // is taken, and a channel field has no other load in trace capture.
     // A command that finds its channel's command still waiting replaces it.
     wire [CHANNELS-1:0]    cmd_take = cmd_valid & cmd_ready;
     wire [CHANNELS-1:0]    evt_take = evt_valid & evt_ready;

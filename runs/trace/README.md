@@ -131,4 +131,34 @@ The two steps were measured apart in yosys: the channel copies took 114 LUT4 (2,
 
 On the channel buses, the field bits keep one load each in trace capture, the boundary flip-flop, and the valid and ready bits now load a LUT instead of a flip-flop. The nets that go are trace capture's own: the per-cycle boundary copies (`cmd_fields_q`, 392 bits, and `evt_fields_q`, 104 bits), the multiplexer outputs `table_pick` and `lookup_pick` with the grants that fanned out to each of their 62 bits, and the 49-bit table stage register. The grants now drive the clock enable and reset of the copies, about 32 slices a channel. No field could be dropped from the taps. The operation, pad and parity bits follow from the buffer's command identifier, but the register bus unit testbench sends identifiers outside that layout, and trace capture would then depend on it.
 
-The script now also fails when nextpnr's LUT sites exceed the budget of a block (176 for `reg_bus`, 2,500 for trace capture).
+The script now also fails when nextpnr's LUT sites exceed the budget of a block (176 for `reg_bus`, 2,500 for trace capture). That check was run on the logs of both runs above, with a stand-in for nextpnr that hands back the earlier log: it failed on the first (`FAIL: trace: 2643 LUT sites over the budget of 2500`) and passed trace capture on the second. It also fails `reg_bus` (`649 LUT sites over the budget of 176`), which was over its budget before.
+
+## Cases
+
+`tb/unit/regbus/run.sh` (Icarus) on commits ee32d29 and 7215ea4: `7029 passed, 0 failed`, as before. Its phase with four channels taking commands and reporting program status in one cycle gives the same `0x14` and `0x16` records. `--break` was not run.
+
+`tb/run_cases.sh verilator` (Verilator 5.046) on commit 7215ea4, whose RTL later commits change in comments only:
+
+| Case | Before (RTL of af2f2d7) | After |
+|---|---|---|
+| `trace_buffer_events` | PASS, 20 passed | PASS, 20 passed, 20,993.6 us |
+| `trace_readout` | PASS, 20 passed | PASS, 20 passed, 10,480.2 us |
+| `registers_counters` | PASS, 15 passed | PASS, 15 passed, 25,269.8 us |
+| `dr03_trace_share` | PASS, 20 passed | PASS, 20 passed, 10,595.3 us |
+| `short_mixed` | PASS, 15 passed | PASS, 15 passed, 14,867.2 us |
+| `smoke` | PASS, 15 passed | PASS, 15 passed, 8,543.4 us |
+
+```
+[tb] 8511.0 us trace: 4 records of code 14
+[tb] 8511.0 us trace: 4 records of code 15
+[tb] 8511.0 us trace: 4 records of code 16
+[tb] 8511.0 us trace: 12 records of code 24
+[tb] 10595.3 us SDRAM words: map 2115 (8.7 MB/s), trace capture 38640 (159.6 MB/s), trace readout 9625 (39.8 MB/s)
+[tb] 10595.3 us check passed: trace capture saturated: a capture word waited in 96816 of 96816 cycles
+```
+
+`dr03_trace_share` gives the same SDRAM words as before, with the record FIFO full for most of its window. `make ci`, the four-state run, the whole-design synthesis and place and route were not run. The path from a channel's valid and ready through the AND into the clock enables of its boundary register has therefore not been timed in a placement of the whole design. No case has a channel that takes a second command or reports a second event before trace capture has taken its first, so the replacement of a waiting one is not exercised.
+
+## Taps that another unit could give
+
+The scheduler already takes at most one channel event a cycle (`evt_ready` is one-hot) and registers it with its channel, and it loads at most one channel command register a cycle. If the buffer sent that one event and the command it loads, with their channel numbers, trace capture could take 62 bits instead of 8 x 62, drop the per-channel holds and copies (992 flip-flops) and the ORs of the copies. This needs a change of the buffer, which was not made here. The register bus unit testbench sends events on four channels in one cycle, so it would change as well.
