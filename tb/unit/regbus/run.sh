@@ -94,10 +94,10 @@ case "${1:-}" in
         count break_tb owed_step rtl/core/trace_capture.v "owed_seen[4*w +: 4] <= owed_seen[4*w +: 4] + 4'd1;" \
             "owed_seen[4*w +: 4] <= owed_seen[4*w +: 4] + 4'd2;"
         # events of several channels in one cycle: only the lowest is kept
-        count break_tb event_wait rtl/core/trace_capture.v "if (evt_valid_q[ct] && evt_ready_q[ct]) begin" \
-            "if (evt_valid_q[ct] && evt_ready_q[ct] && (evt_valid_q & ((1 << ct) - 1)) == 0) begin"
+        count break_tb event_wait rtl/core/trace_capture.v "evt_pending <= (evt_pending & ~lookup_grant) | evt_take;" \
+            "evt_pending <= (evt_pending & ~lookup_grant) | (evt_take & ~(evt_take - 1'b1));"
         # a transfer record that is never held for its grant
-        count break_tb xfer_hold rtl/core/trace_capture.v "xfer_wait <= pick_xfer;" "xfer_wait <= 1'b0;"
+        count break_tb xfer_hold rtl/core/trace_capture.v "xfer_armed <= class_on[1];" "xfer_armed <= 1'b0;"
         # the stripes sealed in one cycle counted as one
         count break_tb seal_count rtl/core/trace_capture.v "6'd0, sealed_count_q," "8'd0, |sealed_count_q,"
         # a reset sequence that ends at its time-out without setting CORE_RESET_TIMEOUT
