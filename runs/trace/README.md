@@ -135,7 +135,7 @@ The script now also fails when nextpnr's LUT sites exceed the budget of a block 
 
 ## Cases
 
-`tb/unit/regbus/run.sh` (Icarus) on commits ee32d29 and 7215ea4: `7029 passed, 0 failed`, as before. Its phase with four channels taking commands and reporting program status in one cycle gives the same `0x14` and `0x16` records. `--break` was not run.
+`tb/unit/regbus/run.sh` (Icarus) on commits ee32d29 and 7215ea4: `7029 passed, 0 failed`, as before. Its phase with four channels taking commands and reporting program status in one cycle gives the same `0x14` and `0x16` records. Two planted faults of `--break` named lines that the copy stages replaced, so they were rewritten for the new lines with the same faults (events of several channels in one cycle keep only the lowest, and a transfer record is never held for its grant) and run alone: `event_wait` was caught (`36 records read out, 39 expected`), `xfer_hold` was caught (`33 records read out, 39 expected`, record 5 a `0x15` where the `0x14` was expected). The other twelve still match their lines exactly once and were not run.
 
 `tb/run_cases.sh verilator` (Verilator 5.046) on commit 7215ea4, whose RTL later commits change in comments only:
 
