@@ -25,14 +25,17 @@ fi
 rm -f "$out"/{pocono_top.config,report.json,routed.json,routed.sdf,inputs.sha256} "$out"/heat_congestion_by_*.csv
 sha256sum "$json" constraints/pins.lpf constraints/clocks.lpf constraints/floorplan.py > "$out/inputs.sha256"
 
-# place with the static placer, route with timing-driven rip-up, write the configuration
+# place with the static placer, route (with timing-driven rip-up unless TMG_RIPUP=0), write the configuration
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 status=0
 # Router2 with rip-up can go on ripping up for one failing arc, so a run is
-# stopped after PNR_TIMEOUT seconds and counts as failed.
+# stopped after PNR_TIMEOUT seconds and counts as failed. TMG_RIPUP=0 routes
+# for wires alone and leaves the timing to the report.
+ripup=(--tmg-ripup)
+[ "${TMG_RIPUP:-1}" = 1 ] || ripup=()
 PLACEMENT_CSV=$out/placement.csv timeout "${PNR_TIMEOUT:-7200}" nextpnr-ecp5 "${common[@]}" --seed "$seed" --placer static \
-    --router "${ROUTER:-router2}" --tmg-ripup --detailed-timing-report --pre-place constraints/floorplan.py \
+    --router "${ROUTER:-router2}" "${ripup[@]}" --detailed-timing-report --pre-place constraints/floorplan.py \
     --pre-route scripts/placement_dump.py --router2-heatmap "$out/heat" \
     --placed-svg "$out/placed.svg" --textcfg "$out/pocono_top.config" \
     --sdf "$out/routed.sdf" --write "$out/routed.json" ${PNR_OPTS:-} -q || status=$?
