@@ -33,7 +33,9 @@ stage ci make ci &
 stage model make model &
 stage ooc make ooc &
 stage coverage env JOBS="${COVERAGE_JOBS:-4}" make coverage &
-stage rate env JOBS="${RATE_JOBS:-3}" make rate &
+# the rate cases build their testbench in a folder of their own, because CI's
+# cases build the same parameter set at the same time
+stage rate env JOBS="${RATE_JOBS:-3}" TB_BUILD="$build/tb-rate" make rate &
 stage fourstate make fourstate &
 
 # stages on the synthesized netlist, once CI's synthesis has finished
