@@ -92,18 +92,18 @@ module onfi_channel #(
     // bridges
     // ------------------------------------------------------------------
 
-    wire              cmdq_valid, cmdq_pop;
+    wire              cmdq_valid, cmdq_next_valid, cmdq_skip, cmdq_pop;
     wire [4:0]        cmdq_level;
     wire [CMD_W-1:0]  cmdq_word;
     reg               cmd_ready_here, wdata_ready_here;
     wire              cmd_accept = cmd_valid && cmd_ready_here;
 
-    pc_async_fifo #(.ADDR_W(4), .DATA_W(CMD_W), .BLOCK(0)) cmd_fifo (
+    onfi_cmd_queue #(.DATA_W(CMD_W)) cmd_fifo (
         .wclk(core_clk), .wrst(core_bridge_rst), .wr_en(cmd_accept),
         .wr_data({cmd_op[1:0], cmd_ce, cmd_block, cmd_page, cmd_sector, cmd_cache, cmd_pad, cmd_spare, cmd_id}),
         .wr_full(), .wr_level(cmdq_level),
-        .rclk(flash_clk), .rrst(flash_side_rst), .rd_en(cmdq_pop), .rd_data(cmdq_word),
-        .rd_valid(cmdq_valid), .rd_level()
+        .rclk(flash_clk), .rrst(flash_side_rst), .rd_skip(cmdq_skip), .rd_pop(cmdq_pop), .rd_data(cmdq_word),
+        .rd_valid(cmdq_valid), .rd_next_valid(cmdq_next_valid)
     );
 
     wire        wdq_full, wdq_push, wdq_valid, wdq_pop;
@@ -174,7 +174,7 @@ module onfi_channel #(
 
     onfi_sequencer #(.CAPTURE_DELAY(CAPTURE_DELAY), .POR_WAIT(POR_WAIT)) sequencer (
         .clk(flash_clk), .rst(flash_side_rst),
-        .cmd_valid(cmdq_valid), .cmd_op(fq_op), .cmd_ce(fq_ce), .cmd_block(fq_block), .cmd_page(fq_page),
+        .cmd_valid(cmdq_valid), .cmd_next_valid(cmdq_next_valid), .cmd_skip(cmdq_skip), .cmd_op(fq_op), .cmd_ce(fq_ce), .cmd_block(fq_block), .cmd_page(fq_page),
         .cmd_sector(fq_sector), .cmd_cache(fq_cache), .cmd_pad(fq_pad), .cmd_spare(fq_spare), .cmd_id(fq_id),
         .cmd_pop(cmdq_pop),
         .wd_valid(wdq_valid), .wd_word(wdq_word), .wd_pop(wdq_pop),

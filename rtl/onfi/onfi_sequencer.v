@@ -8,8 +8,10 @@ module onfi_sequencer #(
     input             clk,
     input             rst,
 
-    // command queue head, first word falls through
+    // command queue head, or the entry behind it while cmd_skip is set
     input             cmd_valid,
+    input             cmd_next_valid,
+    output reg        cmd_skip,
     input      [1:0]  cmd_op,
     input             cmd_ce,
     input      [9:0]  cmd_block,
@@ -72,7 +74,8 @@ module onfi_sequencer #(
     localparam [6:0] T_RR  = 7'd2;
 
     localparam [1:0] OP_PROGRAM = 2'd0,
-                     OP_READ    = 2'd1;
+                     OP_READ    = 2'd1,
+                     OP_ERASE   = 2'd2;
 
     localparam [4:0] S_INIT     = 5'd0,
                      S_IDLE     = 5'd1,
@@ -95,7 +98,8 @@ module onfi_sequencer #(
                      S_WDATA    = 5'd18,
                      S_DEC      = 5'd19,
                      S_RDATA    = 5'd20,
-                     S_END      = 5'd21;
+                     S_END      = 5'd21,
+                     S_PEEK     = 5'd22;
 
     localparam [2:0] U_CMD   = 3'd0,
                      U_ADDR  = 3'd1,
@@ -125,6 +129,11 @@ module onfi_sequencer #(
     reg         ready_seen;
     reg         re_data;
     reg  [3:0]  status;
+    reg         peek_due;
+    reg         blocked;
+    reg         mid_poll;
+    reg         head_ce;
+    reg  [1:0]  head_op;
 
     // dies' unreported programs and erases
     reg  [1:0]  prev_v, last_v;
@@ -267,6 +276,19 @@ module onfi_sequencer #(
     wire pend1     = prev_v[1] || last_v[1];
     wire cand0     = pend0 && rb_ready[0];
     wire cand1     = pend1 && rb_ready[1];
+    wire cand_other = die ? cand0 : cand1;
+
+    // An erase for the other die goes ahead of the head, because it holds
+    // the bus for a microsecond and its die for tBERS. Any other command for
+    // the other die goes ahead only of a head whose die is busy, and never
+    // ahead of a head of its own kind, so programs keep the order of their
+    // write data and reads the order of their ids.
+    wire next_first = (cmd_ce != head_ce) &&
+                      ((cmd_op == OP_ERASE) || (blocked && (cmd_op != head_op || head_op == OP_ERASE)));
+
+    // the command polled for is not ready: try the entry behind it, or give
+    // the entry tried back to the head
+    wire give_way  = cmd_skip || (!blocked && cmd_next_valid);
 
     always @(*) begin
         seq_push = 1'b0;
@@ -319,6 +341,12 @@ module onfi_sequencer #(
             poll_other   <= 1'b0;
             ready_seen   <= 1'b0;
             status       <= 4'd0;
+            cmd_skip     <= 1'b0;
+            peek_due     <= 1'b1;
+            blocked      <= 1'b0;
+            mid_poll     <= 1'b0;
+            head_ce      <= 1'b0;
+            head_op      <= 2'd0;
             prev_v       <= 2'b00;
             last_v       <= 2'b00;
             prev_id0     <= 6'd0;
@@ -368,11 +396,19 @@ module onfi_sequencer #(
 
                 S_IDLE: begin
                     io_ce_n <= 2'b11;
-                    if (cmd_valid) begin
+                    if (cmd_valid && !cmd_skip && cmd_next_valid && peek_due) begin
+                        cmd_skip <= 1'b1;
+                        head_ce  <= cmd_ce;
+                        head_op  <= cmd_op;
+                        peek_due <= 1'b0;
+                        state    <= S_PEEK;
+                    end else if (cmd_valid) begin
+                        // read a report the other die owes first, so that the
+                        // end of its erase is not seen only after this command
                         die          <= cmd_ce;
-                        poll_die     <= cmd_ce;
+                        poll_die     <= cmd_ce ? !cand0 : cand1;
                         poll_for_cmd <= 1'b1;
-                        poll_other   <= 1'b0;
+                        poll_other   <= cmd_ce ? cand0 : cand1;
                         timer        <= 7'd0;
                         pc           <= 4'd0;
                         plane        <= 1'b0;
@@ -382,6 +418,12 @@ module onfi_sequencer #(
                         poll_for_cmd <= 1'b0;
                         state        <= S_P_SEL;
                     end
+                end
+
+                // run the entry behind the head first, or the head
+                S_PEEK: begin
+                    cmd_skip <= next_first;
+                    state    <= S_IDLE;
                 end
 
                 // status poll of poll_die
@@ -402,9 +444,14 @@ module onfi_sequencer #(
                     end
 
                     if (timer == 7'd0 && (!poll_reset || por_done)) begin
-                        if (rb_ready[poll_die])
+                        if (rb_ready[poll_die]) begin
                             state <= S_P_CMD1;
-                        else if (poll_for_cmd && (poll_die ? cand0 : cand1))
+                        end else if (poll_for_cmd && poll_die == die && give_way) begin
+                            cmd_skip <= 1'b0;
+                            blocked  <= 1'b1;
+                            peek_due <= !cmd_skip;
+                            state    <= S_IDLE;
+                        end else if (poll_for_cmd && (poll_die ? cand0 : cand1))
                             poll_die <= !poll_die;
                         else if (poll_for_cmd && poll_die != die)
                             poll_die <= die;
@@ -465,14 +512,21 @@ module onfi_sequencer #(
                     end else if (!poll_for_cmd) begin
                         timer <= POLL_GAP[6:0];
                         state <= S_IDLE;
-                    end else if (poll_die == die && ready_seen) begin
-                        io_ce_n <= die ? 2'b01 : 2'b10;
-                        state   <= S_DISPATCH;
+                    end else if (mid_poll || (poll_die == die && ready_seen)) begin
+                        mid_poll <= 1'b0;
+                        io_ce_n  <= die ? 2'b01 : 2'b10;
+                        state    <= S_DISPATCH;
+                    end else if (poll_die == die && give_way) begin
+                        cmd_skip <= 1'b0;
+                        blocked  <= 1'b1;
+                        peek_due <= !cmd_skip;
+                        state    <= S_IDLE;
                     end else begin
-                        // poll the other die in between when it owes a report
+                        // poll the other die in between when it owes a
+                        // report, and the command's die right after it
                         poll_other <= !poll_other;
-                        poll_die   <= (!poll_other && (die ? cand0 : cand1)) ? !die : die;
-                        timer      <= POLL_GAP[6:0];
+                        poll_die   <= (!poll_other && cand_other) ? !die : die;
+                        timer      <= (poll_die == die) ? POLL_GAP[6:0] : 7'd0;
                         state      <= S_P_SEL;
                     end
                 end
@@ -592,10 +646,19 @@ module onfi_sequencer #(
                 // second plane, or the operation is with the die
                 S_END: begin
                     if (!plane && cmd_op != OP_READ) begin
-                        plane <= 1'b1;
-                        pc    <= 4'd0;
-                        state <= S_DISPATCH;
+                        // between the planes of a program, read a report the
+                        // other die owes, which would wait a whole line else
+                        plane    <= 1'b1;
+                        pc       <= 4'd0;
+                        mid_poll <= (cmd_op == OP_PROGRAM) && cand_other;
+                        poll_die <= !die;
+                        state    <= ((cmd_op == OP_PROGRAM) && cand_other) ? S_P_SEL : S_DISPATCH;
                     end else if (end_done) begin
+                        cmd_skip <= 1'b0;
+                        if (!cmd_skip) begin
+                            peek_due <= 1'b1;
+                            blocked  <= 1'b0;
+                        end
                         if (cmd_op != OP_READ) begin
                             prev_v[die] <= last_v[die];
                             last_v[die] <= 1'b1;

@@ -555,6 +555,25 @@ module tb_onfi_channel #(
     endtask
 
     // ------------------------------------------------------------------
+    // R/B# of die 1, in core cycles
+    // ------------------------------------------------------------------
+
+    integer rb1_first_fall = 0, rb1_last_rise = 0;
+    always @(negedge pin_rb_n[1]) if (rb1_first_fall == 0) rb1_first_fall = cycle;
+    always @(posedge pin_rb_n[1]) rb1_last_rise = cycle;
+
+    // programs of ids FIRST to LAST whose kind 0 lies between two cycles
+    function integer kind0_between(input integer first, input integer last, input integer from, input integer to);
+        integer n;
+        begin
+            kind0_between = 0;
+            for (n = first; n <= last; n = n + 1)
+                if (id_kind0[n] > from && id_kind0[n] < to)
+                    kind0_between = kind0_between + 1;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
     // sequence
     // ------------------------------------------------------------------
 
@@ -660,7 +679,7 @@ module tb_onfi_channel #(
         expect_pass(6'd30, 8'h01);
         expect_pass(6'd31, 8'h00);
         // a failed cache program followed by one that passes, both reported
-        // by one poll after a long transfer on the other die, so that FAILC
+        // by one poll during a long transfer on the other die, so that FAILC
         // and FAIL differ when they are read
         die0.fail_program(1, 6);
         issue(3'd0, 1'b0, 10'd1, 6'd6, 3'd0, 1'b1, 1'b0, 6'd34, 8'h34);
@@ -672,7 +691,9 @@ module tb_onfi_channel #(
         expect_pass(6'd34, 8'h01);
         expect_pass(6'd35, 8'h00);
         expect_pass(6'd36, 8'h00);
-        check(id_kind1[34] > id_kind0[36] && id_kind1[35] > id_kind0[36], "both reports after the other die's transfer");
+        $display("  reports of ids 34 and 35 in core cycles %0d and %0d, transfer of id 36 ended in %0d",
+                 id_kind1[34], id_kind1[35], id_kind0[36]);
+        check(id_kind1[35] > id_kind1[34] && id_kind1[35] - id_kind1[34] < 20, "both reports from one status read");
 
         // a read right behind a cache program on the same die waits for ARDY
         issue(3'd0, 1'b0, 10'd1, 6'd8, 3'd0, 1'b1, 1'b0, 6'd37, 8'h37);
@@ -691,6 +712,55 @@ module tb_onfi_channel #(
         wait_done(6'd33, 3000);
         expect_pass(6'd33, 8'h00);
         check_page(1, 1, 0, 8'h5A, 1'b0, 6'd33);
+        check_dies;
+
+        // an erase for die 1 queued behind two programs for die 0 starts
+        // before the second of them
+        $display("%0t erase behind programs for the other die", $time);
+        rb1_first_fall = 0;
+        issue(3'd0, 1'b0, 10'd5, 6'd0, 3'd0, 1'b1, 1'b0, 6'd50, 8'h50);
+        issue(3'd0, 1'b0, 10'd5, 6'd1, 3'd0, 1'b1, 1'b0, 6'd51, 8'h51);
+        issue(3'd2, 1'b1, 10'd2, 6'd0, 3'd0, 1'b0, 1'b0, 6'd52, 8'h00);
+        for (i = 50; i <= 52; i = i + 1) begin
+            wait_done(i[5:0], 5000);
+            expect_pass(i[5:0], 8'h00);
+        end
+        $display("  erase started %0d cycles before the second program's transfer ended",
+                 id_kind0[51] - rb1_first_fall);
+        check(rb1_first_fall != 0 && rb1_first_fall < id_kind0[51], "erase went ahead of a program for the other die");
+
+        // an erase that ends early in a transfer for the other die is
+        // reported before that transfer ends
+        $display("%0t erase end during programs for the other die", $time);
+        rb1_first_fall = 0;
+        issue(3'd2, 1'b1, 10'd2, 6'd0, 3'd0, 1'b0, 1'b0, 6'd53, 8'h00);
+        while (rb1_first_fall == 0) tick;
+        repeat (4950) tick;
+        issue(3'd0, 1'b0, 10'd5, 6'd2, 3'd0, 1'b1, 1'b0, 6'd54, 8'h54);
+        issue(3'd0, 1'b0, 10'd5, 6'd3, 3'd0, 1'b1, 1'b0, 6'd55, 8'h55);
+        issue(3'd0, 1'b0, 10'd5, 6'd4, 3'd0, 1'b0, 1'b0, 6'd56, 8'h56);
+        for (i = 53; i <= 56; i = i + 1) begin
+            wait_done(i[5:0], 5000);
+            expect_pass(i[5:0], 8'h00);
+        end
+        $display("  erase reported %0d cycles after R/B# rose, after %0d transfers of the other die",
+                 id_kind1[53] - rb1_last_rise, kind0_between(54, 56, rb1_last_rise, id_kind1[53]));
+        check(id_kind1[53] > rb1_last_rise && kind0_between(54, 56, rb1_last_rise, id_kind1[53]) == 0,
+              "erase end seen inside the other die's transfer");
+
+        // a read for die 0 goes ahead of a program that waits for its die's erase
+        $display("%0t read ahead of a program for a busy die", $time);
+        issue(3'd2, 1'b1, 10'd6, 6'd0, 3'd0, 1'b0, 1'b0, 6'd57, 8'h00);
+        issue(3'd0, 1'b1, 10'd6, 6'd0, 3'd0, 1'b0, 1'b0, 6'd58, 8'h58);
+        issue(3'd1, 1'b0, 10'd5, 6'd1, 3'd2, 1'b0, 1'b0, 6'd59, 8'h51);
+        for (i = 57; i <= 59; i = i + 1) begin
+            wait_done(i[5:0], 5000);
+            expect_pass(i[5:0], 8'h00);
+        end
+        check(id_kind1[59] < id_kind0[58], "read went ahead of a program whose die was erasing");
+        check_page(1, 6, 0, 8'h58, 1'b0, 6'd58);
+        check_page(0, 5, 1, 8'h51, 1'b0, 6'd51);
+        check_page(0, 5, 4, 8'h56, 1'b0, 6'd56);
         check_dies;
 
         // flash reset while a cache program is in the array: failed by the
