@@ -206,3 +206,14 @@ Release 1.0 (commit af2f2d7) gave 2,900 LUTs before packing and 3,046 packed TRE
 `make ooc-onfi` passed on the change (`ooc_onfi: 2726 LUTs within the budget of 3000`, `ooc_onfi: 2848 packed LUT sites within the budget of 3000`), with every pin-layer margin as in the run above (tWC and tRC still -0.10 ns). The 152 packed sites left cover the cut flag that the read beats and erase events will gain.
 
 The channel's function is unchanged. `yosys equiv_make` of the old and new `onfi_channel` (submodules as black boxes, `equiv_simple` and `equiv_induct`) proved all 857 equivalence points. The same check on a copy whose room check ignored `level[1]` stopped with an error and exit 1, so it does not pass a changed channel, although it stops on the black-box synchronizer rather than naming the point. `tb/unit/onfi/run.sh` passed 7 of 7 (channel corners 76 passed each, Icarus 38, codec 282 at one and two lanes), and the top-level `smoke` case passed under Verilator (`TB_BUILD=build/tb bash tb/run_cases.sh verilator smoke`, 15 passed, 0 failed, 8,543.4 us simulated). Lint failed once on the new room check (`UNUSEDSIGNAL`, level bit 0 does not decide a limit of 13) and passes with a waiver around it.
+
+## Command queue with a second read position
+
+The sequencer can now run the command behind the queue head first (see the reclaim record, section Erases in the channel's command queue). The command bridge became `onfi_cmd_queue.v`, the Gray-pointer FIFO of `pc_async_fifo` with a read address of the head or the entry behind it, a flag for an entry already run, and a pointer that then steps twice, one entry a cycle, so its Gray code never changes two bits at once. The sequencer gained the Peek state, the head's die and kind, and the status reads of the other die before each command and between a program's planes.
+
+| Commit | LUTs before packing | Packed COMB | CCU2C | DPR16X4 | FF | `flash_clk` Fmax | `core_clk` Fmax |
+|---|---|---|---|---|---|---|---|
+| `b51a9d5` (before) | 2,726 | 2,848 | 103 | 51 | | 85.31 MHz | 112.40 MHz |
+| `dd6a478` | 2,752 | 2,874 | 103 | 51 | 1,706 | 76.77 MHz | 106.42 MHz |
+
+`make ooc-onfi` passed on `dd6a478` (`ooc_onfi: 2752 LUTs within the budget of 3000`, `ooc_onfi: 2874 packed LUT sites within the budget of 3000`, seed 1), with the pin-layer margins as before (tWC and tRC -0.10 ns). Of the 26 LUTs, the second read address and the entry-run flag take a few in the queue and the rest sit in the sequencer. `flash_clk` fell from 85.3 to 76.8 MHz on a different placement and still passes the 66.7 MHz target. 126 packed sites of the 3,000 are left. `bash scripts/lint.sh` passes.

@@ -81,3 +81,27 @@ The traced run went on to 57.5 ms. From the last store to then, 10 more reclaims
 The default-geometry cases never reclaim, because their 1,024 rows a group start Unknown and count as empty, and their simulated times equal those of `d3eccb6`. The unit testbench made no reverse-word read in any run, so it does not exercise reclaim. `dr09_core_reset_register_rows` (8 blocks of 4 pages) also ended at the same simulated time as before reclaim, which suggests that it did not reclaim either.
 
 Not run: the rate of stores under reclaim with its live fraction, which the testbench does not report; the other cases of `tests/cases/`; Icarus runs of the top-level cases (the top level was compiled under Icarus without error); synthesis.
+
+## Erases in the channel's command queue
+
+A row erase of `rate_log_wrap` kept its group's erase slot Erasing far longer than tBERS (125 us), partly in the ONFI channel. To see which commands an erase waits behind, the channel of commit `b51a9d5` (the release 1.0 channel with its area reduction, whose function is unchanged) was traced in a private copy that prints every command the channel accepts, every command the sequencer takes and starts, every report, every status read and every R/B# edge of all eight channels. The prints change no logic and are not committed. The run (`SRC=<copy> TB_BUILD=<folder> tb/run_cases.sh verilator rate_log_wrap`, Verilator 5.046, load average 23 to 32 on 15 cores) was stopped at 12.1 ms. From 6.0 ms it saw 48 die erases.
+
+Each erase is given to a die right after the die's last owed program, so it reaches the queue behind that program and often behind a program for the other die as well. Once at the head it waited for ARDY while the die's program was in the array, 202.4 us on average (all 48 erases, at most 228.4 us). In that time the channel was held, and the program for the other die queued behind the erase waited too. On channel 0 the erase of die 1 (id 12) was accepted at 8,298.7 us, reached the head at 8,472.8 us after a program of each die, and started at 8,673.4 us. The program of die 0 accepted at 8,470.7 us was taken only after it, at 8,674.7 us, and the erase of die 0 behind that program waited until 9,056 us. The status of an ending erase was read only while the sequencer waited for the other die (26 erases) or had nothing queued (22), on average 64.5 us and at most 90.5 us after R/B# rose.
+
+Commit `dd6a478` changes the sequencer and the command queue (`onfi_cmd_queue.v`), as the ONFI channel chapter of the specification describes. The sequencer can run the command behind the queue head first: an erase for the other die always, any other command for the other die while the head's die is busy, but no program ahead of a program and no read ahead of a read. It also reads an owed report of the other die before each command and between the two planes of a program. The order of the commands to one die is kept. The same trace on the new channel (stopped at 15.2 ms, 91 die erases from 6.0 ms) shows the program of die 0 (id 3) taken ahead of the blocked erase of die 1 at 7,933.9 us and the erase started at 8,133.8 us, when the program's transfer was over. The acknowledgement counts of this traced run equal those of the run of the committed RTL at every stimulus line printed, up to 15.2 ms.
+
+| Erases accepted after 6.0 ms | `b51a9d5` (to 12.1 ms) | `dd6a478` (to 15.2 ms) |
+|---|---|---|
+| die erases | 48 | 91 |
+| wait at the queue head for ARDY, mean (max) | 202.4 us (228.4) | 14.5 us (201.5) |
+| accepted to started, mean (max) | 461.6 us (598.7) | 407.5 us (544.8) |
+| R/B# high to report, mean (max) | 64.5 us (90.5) | 51.6 us (97.7) |
+| accepted to reported, mean (range) | 652 us (545 to 798) | 585 us (504 to 725) |
+| group erase on the dies, testbench line, mean (range) | 657 us (208 to 1,080), 6 | 663 us (304 to 955), 10 |
+| group erase at the channels, first accepted to last reported, mean (range) | 1,147 us (635 to 1,575), 6 | 1,121 us (755 to 1,405), 10 |
+| erase slot Erasing, mean (range) | not traced | 1,189 us (930 to 1,553), 10 |
+| stores acknowledged from 6.0 to 12.0 ms | 246.0 MB/s | 285.6 MB/s |
+
+The erase spans barely changed. An erase still waits for the program in front of it on its own die, its transfer and tPROG, about 370 us, and both groups were still erasing in 51 percent of the time from 6.0 to 15.2 ms. What changed is that the other die of a channel keeps taking programs while an erase waits for its die, so a group's erase no longer stalls half of the other group's dies. The rate check of the case is given below. A status of 97.7 us after R/B# came from an erase that ended just after the program's plane boundary, so its report waited for the second plane.
+
+Not run on the new channel: `rate_block_boundary`, `dr10_log_wrap`, `dr04_loads_during_erase` and the other cases of `tests/cases/` not listed in the table below.
