@@ -213,7 +213,7 @@ The sequencer can now run the command behind the queue head first (see the recla
 
 | Commit | LUTs before packing | Packed COMB | CCU2C | DPR16X4 | FF | `flash_clk` Fmax | `core_clk` Fmax |
 |---|---|---|---|---|---|---|---|
-| `b51a9d5` (before) | 2,726 | 2,848 | 103 | 51 | | 85.31 MHz | 112.40 MHz |
+| `b51a9d5` (before, record above) | 2,726 | 2,848 | 103 | 51 | | 85.31 MHz | 112.40 MHz |
 | `dd6a478` | 2,752 | 2,874 | 103 | 51 | 1,706 | 76.77 MHz | 106.42 MHz |
 
-`make ooc-onfi` passed on `dd6a478` (`ooc_onfi: 2752 LUTs within the budget of 3000`, `ooc_onfi: 2874 packed LUT sites within the budget of 3000`, seed 1), with the pin-layer margins as before (tWC and tRC -0.10 ns). Of the 26 LUTs, the second read address and the entry-run flag take a few in the queue and the rest sit in the sequencer. `flash_clk` fell from 85.3 to 76.8 MHz on a different placement and still passes the 66.7 MHz target. 126 packed sites of the 3,000 are left. `bash scripts/lint.sh` passes.
+`make ooc-onfi` passed on `dd6a478` (`ooc_onfi: 2752 LUTs within the budget of 3000`, `ooc_onfi: 2874 packed LUT sites within the budget of 3000`, seed 1), with the pin-layer margins as before (tWC and tRC -0.10 ns). The script's Yosys commands on the channel of `b51a9d5` gave 2,211 LUT4 (2,723 LUTs) and 1,696 flip-flops, so the change adds 29 LUT4 and 10 flip-flops. Their split between the queue and the sequencer was not measured. `flash_clk` fell from 85.3 to 76.8 MHz on a different placement and still passes the 66.7 MHz target. 126 packed sites of the 3,000 are left. `bash scripts/lint.sh` passes.
