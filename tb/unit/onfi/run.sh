@@ -18,7 +18,9 @@ failed=0
 # Count one run by its exit status and its closing count line. Each test was
 # seen to fail on a planted fault: one expected status changed in the case
 # file, FAILC read as FAIL for the earlier cache program, and reads waiting
-# for RDY rather than ARDY.
+# for RDY rather than ARDY. The checks of commands run ahead of the queue head
+# and of reports read during the other die's transfer fail on a channel that
+# starts every command in order.
 check() {
     local name=$1 log=$2 status=$3 line
     line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)

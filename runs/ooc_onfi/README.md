@@ -217,3 +217,9 @@ The sequencer can now run the command behind the queue head first (see the recla
 | `dd6a478` | 2,752 | 2,874 | 103 | 51 | 1,706 | 76.77 MHz | 106.42 MHz |
 
 `make ooc-onfi` passed on `dd6a478` (`ooc_onfi: 2752 LUTs within the budget of 3000`, `ooc_onfi: 2874 packed LUT sites within the budget of 3000`, seed 1), with the pin-layer margins as before (tWC and tRC -0.10 ns). The script's Yosys commands on the channel of `b51a9d5` gave 2,211 LUT4 (2,723 LUTs) and 1,696 flip-flops, so the change adds 29 LUT4 and 10 flip-flops. Their split between the queue and the sequencer was not measured. `flash_clk` fell from 85.3 to 76.8 MHz on a different placement and still passes the 66.7 MHz target. 126 packed sites of the 3,000 are left. `bash scripts/lint.sh` passes.
+
+### Checks
+
+`bash tb/unit/onfi/run.sh` passed 7 of 7 on `dd6a478` (channel corners 1 and 2 94 passed each, Icarus 38, codec 282 at one and two lanes, codec under Icarus 18). The channel testbench has three new parts: an erase for die 1 queued behind two programs for die 0, which must start before the second program's transfer ends, an erase that ends early in a transfer for die 0, whose report must come before that transfer ends, and a read for die 0 queued behind a program for die 1 while die 1 erases, which must finish before that program's transfer. The same testbench on the channel of `b51a9d5` (corner 1) failed exactly these three checks, 91 passed and 3 failed (`erase started -41 cycles before the second program's transfer ended`, `erase reported 8856 cycles after R/B# rose, after 1 transfers of the other die`). On the new channel the figures were 9,446 cycles ahead and 4,169 cycles with no transfer in between.
+
+The check that a failed cache program and the next one are reported after the transfer of the other die failed on the new channel, because the report now comes from the status read between that transfer's planes. Its point is that FAILC and FAIL are read in the same status byte, so it now checks that both reports come from one status read (2 core cycles apart, against 2 before). With the earlier report reading FAIL instead of FAILC planted in the sequencer, the testbench fails on that program's status (93 passed, 1 failed), as before.
