@@ -222,4 +222,4 @@ The sequencer can now run the command behind the queue head first (see the recla
 
 `bash tb/unit/onfi/run.sh` passed 7 of 7 on `dd6a478` (channel corners 1 and 2 94 passed each, Icarus 38, codec 282 at one and two lanes, codec under Icarus 18). The channel testbench has three new parts: an erase for die 1 queued behind two programs for die 0, which must start before the second program's transfer ends, an erase that ends early in a transfer for die 0, whose report must come before that transfer ends, and a read for die 0 queued behind a program for die 1 while die 1 erases, which must finish before that program's transfer. The same testbench on the channel of `b51a9d5` (corner 1) failed exactly these three checks, 91 passed and 3 failed (`erase started -41 cycles before the second program's transfer ended`, `erase reported 8856 cycles after R/B# rose, after 1 transfers of the other die`). On the new channel the figures were 9,446 cycles ahead and 4,169 cycles with no transfer in between.
 
-The check that a failed cache program and the next one are reported after the transfer of the other die failed on the new channel, because the report now comes from the status read between that transfer's planes. Its point is that FAILC and FAIL are read in the same status byte, so it now checks that both reports come from one status read (2 core cycles apart, against 2 before). With the earlier report reading FAIL instead of FAILC planted in the sequencer, the testbench fails on that program's status (93 passed, 1 failed), as before.
+The check that a failed cache program and the next one are reported after the transfer of the other die failed on the new channel, because the report now comes from the status read between that transfer's planes. Its point is that FAILC and FAIL are read in the same status byte, so it now checks that both reports come from one status read (2 core cycles apart, against 2 before). With the earlier report reading FAIL instead of FAILC planted in the sequencer, the testbench fails on that program's status (93 passed, 1 failed), as before. With the sequencer planted to report *last* only in a status read that reports no *previous*, the new check failed (reports 4,784 core cycles apart, 93 passed, 1 failed).
