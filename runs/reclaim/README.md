@@ -102,6 +102,11 @@ Commit `dd6a478` changes the sequencer and the command queue (`onfi_cmd_queue.v`
 | erase slot Erasing, mean (range) | not traced | 1,189 us (930 to 1,553), 10 |
 | stores acknowledged from 6.0 to 12.0 ms | 246.0 MB/s | 285.6 MB/s |
 
-The erase spans barely changed. An erase still waits for the program in front of it on its own die, its transfer and tPROG, about 370 us, and both groups were still erasing in 51 percent of the time from 6.0 to 15.2 ms. What changed is that the other die of a channel keeps taking programs while an erase waits for its die, so a group's erase no longer stalls half of the other group's dies. The rate check of the case is given below. A status of 97.7 us after R/B# came from an erase that ended just after the program's plane boundary, so its report waited for the second plane.
+The erase spans barely changed. An erase still waits for the program in front of it on its own die, its transfer and tPROG, about 370 us, and both groups were still erasing in 51 percent of the time from 6.0 to 15.2 ms. What changed is that the other die of a channel keeps taking programs while an erase waits for its die, so a group's erase no longer stalls half of the other group's dies. The case then passed its rate check on the committed RTL (`tb/run_cases.sh verilator rate_log_wrap` on `dd6a478`, 16 passed, 0 failed, 45,282.4 us simulated in 2,321 s):
+
+    [tb] 45282.4 us rate window 6362.2 to 41223.6 us: 1213 data lines, 173 parity and pad lines, 154894 stores acknowledged
+    [tb] 45282.4 us check passed: sustained host data to flash 285.0 MB/s over 1213 host data lines in 34861.3 us with the buffer full, target 280 MB/s
+
+Release 1.0 gave 246.0 MB/s over 1,213 data lines (sign-off record). The 16 group erases the testbench printed from 6.0 ms (up to 19.8 ms) lasted 788 us on the dies on average, 304 to 2,177 us. A status of 97.7 us after R/B# came from an erase that ended just after the program's plane boundary, so its report waited for the second plane.
 
 Not run on the new channel: `rate_block_boundary`, `dr10_log_wrap`, `dr04_loads_during_erase` and the other cases of `tests/cases/` not listed in the table below.
