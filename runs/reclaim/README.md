@@ -120,6 +120,6 @@ Each case below was run with `tb/run_cases.sh verilator CASE` on `dd6a478` (the 
 | `dr06_flash_reset_during_erase` | pass, 16 checks, 45 cut erases, 0 not issued again, 48,514.2 us | pass, 34 cut erases, 31,613.0 us on `f9a9f6a` |
 | `cr04_flash_reset_cut_read_erase` | 17 of 18 checks pass, 16 of 16 queued erases counted as not issued again, 42,832.4 us | 17 of 18, 8 of 16 on `f9a9f6a`, listed miss |
 
-`rate_sustained` lost 8.7 MB/s and still passes. The cause was not traced. Each status read of the other die costs about 0.4 us, which explains at most 1 percent. `dr06_flash_reset_during_erase` reached its second flash reset at 14,131.8 us instead of 9,957.9 us and ended 16.9 ms later, which was not traced either. In `cr04_flash_reset_cut_read_erase` the testbench noted an erase of block 3 queued on every die at the flash reset of 11,810.3 us, although its own lines show block 3 erased on all eight dies of group 1 by 10,522.0 us and of group 0 by 11,378.2 us. Its count of erase starts therefore still misses erases with the die model that sets the erase kind before ARDY falls, so the check, not the re-issue, is the likely cause. The case was not run on the old channel with this die model.
+`rate_sustained` lost 8.7 MB/s and still passes. The cause was not traced. Each status read of the other die costs about 0.4 us, which explains at most 1 percent. `dr06_flash_reset_during_erase` reached its second flash reset at 14,131.8 us instead of 9,957.9 us and ended 16.9 ms later than before, which was not traced either. In `cr04_flash_reset_cut_read_erase` the testbench noted an erase of block 3 queued on every die at the flash reset of 11,810.3 us, although its own lines show block 3 erased on all eight dies of group 1 by 10,522.0 us and of group 0 by 11,378.2 us. Its count of erase starts therefore still misses erases with the die model that sets the erase kind before ARDY falls, so the check, not the re-issue, is the likely cause. The case was not run on the old channel with this die model.
 
 Not run on the new channel: `rate_block_boundary`, `dr10_log_wrap`, `dr04_loads_during_erase` and the other cases of `tests/cases/`.
