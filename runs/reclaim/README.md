@@ -180,3 +180,44 @@ The owed lines were most likely in those Filling slots, whose flash reads wait w
 ## What was run on the committed state
 
 The RTL of this record is that of release 1.0, and only the testbench gained the probe, which is off unless `+sched_probe` is given. `smoke` passes on commit `308aae3` (15 checks, 8,543.4 us simulated in 320 s). The `dr10_log_wrap` run above used the probe before its seal reasons were corrected (the reason of each seal was read a cycle late and printed empty), which changed no other print. Not run on the committed state: `short_mixed` (stopped at the start to free a core), `rate_sustained`, `rate_block_boundary`, a clean run of `rate_log_wrap` to its rate check, the unit testbenches and any Icarus run.
+## Erases in the channel's command queue
+
+A row erase of `rate_log_wrap` kept its group's erase slot Erasing far longer than tBERS (125 us), partly in the ONFI channel. To see which commands an erase waits behind, the channel of commit `b51a9d5` (the release 1.0 channel with its area reduction, whose function is unchanged) was traced in a private copy that prints every command the channel accepts, every command the sequencer takes and starts, every report, every status read and every R/B# edge of all eight channels. The prints change no logic and are not committed. The run (`SRC=<copy> TB_BUILD=<folder> tb/run_cases.sh verilator rate_log_wrap`, Verilator 5.046, load average 23 to 32 on 15 cores) was stopped at 12.1 ms. From 6.0 ms it saw 48 die erases.
+
+Each erase is given to a die right after the die's last owed program, so it reaches the queue behind that program and often behind a program for the other die as well. Once at the head it waited for ARDY while the die's program was in the array, 202.4 us on average (all 48 erases, at most 228.4 us). In that time the channel was held, and the program for the other die queued behind the erase waited too. On channel 0 the erase of die 1 (id 12) was accepted at 8,298.7 us, reached the head at 8,472.8 us after a program of each die, and started at 8,673.4 us. The program of die 0 accepted at 8,470.7 us was taken only after it, at 8,674.7 us, and the erase of die 0 behind that program waited until 9,056 us. The status of an ending erase was read only while the sequencer waited for the other die (26 erases) or had nothing queued (22), on average 64.5 us and at most 90.5 us after R/B# rose.
+
+Commit `dd6a478` changes the sequencer and the command queue (`onfi_cmd_queue.v`), as the ONFI channel chapter of the specification describes. The sequencer can run the command behind the queue head first: an erase for the other die always, any other command for the other die while the head's die is busy, but no program ahead of a program and no read ahead of a read. It also reads an owed report of the other die before each command and between the two planes of a program. The order of the commands to one die is kept. The same trace on the new channel (stopped at 15.2 ms, 91 die erases from 6.0 ms) shows the program of die 0 (id 3) taken ahead of the blocked erase of die 1 at 7,933.9 us and the erase started at 8,133.8 us, when the program's transfer was over. The acknowledgement counts of this traced run equal those of the run of the committed RTL at every stimulus line printed, up to 15.2 ms.
+
+| Erases accepted after 6.0 ms | `b51a9d5` (to 12.1 ms) | `dd6a478` (to 15.2 ms) |
+|---|---|---|
+| die erases | 48 | 91 |
+| wait at the queue head for ARDY, mean (max) | 202.4 us (228.4) | 14.5 us (201.5) |
+| accepted to started, mean (max) | 461.6 us (598.7) | 407.5 us (544.8) |
+| R/B# high to report, mean (max) | 64.5 us (90.5) | 51.6 us (97.7) |
+| accepted to reported, mean (range) | 652 us (545 to 798) | 585 us (504 to 725) |
+| group erase on the dies, testbench line, mean (range) | 657 us (208 to 1,080), 6 | 663 us (304 to 955), 10 |
+| group erase at the channels, first accepted to last reported, mean (range) | 1,147 us (635 to 1,575), 6 | 1,121 us (755 to 1,405), 10 |
+| erase slot Erasing, mean (range) | not traced | 1,189 us (930 to 1,553), 10 |
+| stores acknowledged from 6.0 to 12.0 ms | 246.0 MB/s | 285.6 MB/s |
+
+The erase spans barely changed. An erase still waits for the program in front of it on its own die, its transfer and tPROG, about 370 us, and both groups were still erasing in 51 percent of the time from 6.0 to 15.2 ms. What changed is that the other die of a channel keeps taking programs while an erase waits for its die, so a group's erase no longer stalls half of the other group's dies. The case then passed its rate check on the committed RTL (`tb/run_cases.sh verilator rate_log_wrap` on `dd6a478`, 16 passed, 0 failed, 45,282.4 us simulated in 2,321 s):
+
+    [tb] 45282.4 us rate window 6362.2 to 41223.6 us: 1213 data lines, 173 parity and pad lines, 154894 stores acknowledged
+    [tb] 45282.4 us check passed: sustained host data to flash 285.0 MB/s over 1213 host data lines in 34861.3 us with the buffer full, target 280 MB/s
+
+Release 1.0 gave 246.0 MB/s over 1,213 data lines (sign-off record). The 16 group erases the testbench printed from 6.0 ms (up to 19.8 ms) lasted 788 us on the dies on average, 304 to 2,177 us. A status of 97.7 us after R/B# came from an erase that ended just after the program's plane boundary, so its report waited for the second plane.
+
+Each case below was run with `tb/run_cases.sh verilator CASE` on `dd6a478` (the later commits of the branch change no RTL), beside other runs on a loaded machine:
+
+| Case | Result on `dd6a478` | Before |
+|---|---|---|
+| `smoke` | pass, 15 checks, 8,341.5 us simulated | pass, 8,543.4 us (ONFI record, smaller channel) |
+| `short_mixed` | pass, 15 checks, 14,868.0 us | pass, 14,413.0 us on `b2b2d98` |
+| `rate_sustained` | pass, 290.3 MB/s over 89 data lines in 2,511.6 us | pass, 299.0 MB/s over 93 data lines in 2,548.2 us on `b51a9d5` (same command, run beside it) |
+| `rate_log_wrap` | pass, 16 checks, 285.0 MB/s | 246.0 MB/s on release 1.0, listed miss |
+| `dr06_flash_reset_during_erase` | pass, 16 checks, 45 cut erases, 0 not issued again, 48,514.2 us | pass, 34 cut erases, 31,613.0 us on `f9a9f6a` |
+| `cr04_flash_reset_cut_read_erase` | 17 of 18 checks pass, 16 of 16 queued erases counted as not issued again, 42,832.4 us | 17 of 18, 8 of 16 on `f9a9f6a`, listed miss |
+
+`rate_sustained` lost 8.7 MB/s and still passes. The cause was not traced. Each status read of the other die costs about 0.4 us, which explains at most 1 percent. `dr06_flash_reset_during_erase` reached its second flash reset at 14,131.8 us instead of 9,957.9 us and ended 16.9 ms later than before, which was not traced either. In `cr04_flash_reset_cut_read_erase` the testbench noted an erase of block 3 queued on every die at the flash reset of 11,810.3 us, although its own lines show block 3 erased on all eight dies of group 1 by 10,522.0 us and of group 0 by 11,378.2 us. Its count of erase starts therefore still misses erases with the die model that sets the erase kind before ARDY falls, so the check, not the re-issue, is the likely cause. The case was not run on the old channel with this die model.
+
+Not run on the new channel: `rate_block_boundary`, `dr10_log_wrap`, `dr04_loads_during_erase` and the other cases of `tests/cases/`.
