@@ -180,6 +180,7 @@ The owed lines were most likely in those Filling slots, whose flash reads wait w
 ## What was run on the committed state
 
 The RTL of this record is that of release 1.0, and only the testbench gained the probe, which is off unless `+sched_probe` is given. `smoke` passes on commit `308aae3` (15 checks, 8,543.4 us simulated in 320 s). The `dr10_log_wrap` run above used the probe before its seal reasons were corrected (the reason of each seal was read a cycle late and printed empty), which changed no other print. Not run on the committed state: `short_mixed` (stopped at the start to free a core), `rate_sustained`, `rate_block_boundary`, a clean run of `rate_log_wrap` to its rate check, the unit testbenches and any Icarus run.
+
 ## Erases in the channel's command queue
 
 A row erase of `rate_log_wrap` kept its group's erase slot Erasing far longer than tBERS (125 us), partly in the ONFI channel. To see which commands an erase waits behind, the channel of commit `b51a9d5` (the release 1.0 channel with its area reduction, whose function is unchanged) was traced in a private copy that prints every command the channel accepts, every command the sequencer takes and starts, every report, every status read and every R/B# edge of all eight channels. The prints change no logic and are not committed. The run (`SRC=<copy> TB_BUILD=<folder> tb/run_cases.sh verilator rate_log_wrap`, Verilator 5.046, load average 23 to 32 on 15 cores) was stopped at 12.1 ms. From 6.0 ms it saw 48 die erases.
