@@ -123,7 +123,9 @@ for case in "$@"; do
     case_dir[$case]=$generated
 done
 
-# build every parameter set the cases need
+# Build every parameter set the cases need, side by side, so that the cases of
+# the first set do not wait for the builds of the others one after another.
+declare -A build_pid
 for case in "$@"; do
     [ -n "${case_dir[$case]:-}" ] || continue
     stim=${case_dir[$case]}/$case.stim
@@ -137,8 +139,15 @@ for case in "$@"; do
         if [ "${REUSE:-0}" = 1 ] && { [ -x "$root/$key/obj/tb_top" ] || [ -f "$root/$key/tb_top.vvp" ]; }; then
             echo "run_cases: reusing the build in $root/$key"
             built[$key]=ok
-        elif build_for "$key" "${pairs[@]}"; then built[$key]=ok; else built[$key]=failed; fi
+        else
+            build_for "$key" "${pairs[@]}" &
+            build_pid[$key]=$!
+            built[$key]=building
+        fi
     fi
+done
+for key in "${!build_pid[@]}"; do
+    if wait "${build_pid[$key]}"; then built[$key]=ok; else built[$key]=failed; fi
 done
 
 # run one case and write its result line to its own file
