@@ -459,7 +459,7 @@ No seed routed. Router2's overuse fell and then rose again on every seed, and se
 | 3 | 53.16 MHz | 374,184 | iteration 54, 5,645 overused wires, rising |
 | 4 | 60.19 MHz | 364,293 | iteration 50, 5,001 overused wires, rising |
 
-Runs 18 and 19 placed with 333,988 to 339,027 of wire length, and run 21 with 339,561 to 352,342, so the wire length has grown by about 8 percent since run 19 while the LUT count grew by about 3 percent. Three changes since run 20 can add wire: the channels' ready stage in a box of its own (run 21 found only 16 to 19 of its 24 flip-flops placed inside it, away from their 184 loads), the eight unmerged reset synchronizers, and the new buffer logic. No run separates them, and none of them was changed after this run. The placement estimate of core_clk is below 55 MHz on three seeds, so the paths that run 21 moved off the channel boundary are back at the limit. `placement_release1.png` is seed 1's placement (`scripts/placement_png.py`).
+Runs 18 and 19 placed with 333,988 to 339,027 of wire length, and run 21 with 339,561 to 352,342, so the wire length has grown by about 8 percent since run 19 while the LUT count grew by about 3 percent. Three changes since run 20 can add wire: the channels' ready stage in a box of its own (run 21 found only 16 to 19 of its 24 flip-flops placed inside it, away from their 184 loads), the eight unmerged reset synchronizers, and the new buffer logic. No run separates them, and none of them was changed after this run. The placement estimate of core_clk is below 55 MHz on three seeds, so the paths that run 21 moved off the channel boundary are back at the limit. Its placement picture was replaced by that of run 24 (`placement_trace_region.png`), the floorplan of release 1.1.
 
 Not run on this commit for want of a routed seed: the crossing check, the bitstream, and the routed timing of every clock.
 
@@ -535,3 +535,21 @@ The region moves the congestion but does not yet remove it, so the aim of three 
 | the five seeds of this run | `seed N not usable, routing did not finish` for each, exit 2 (`make bitstream` and `make cdc`) |
 
 `placement_trace_region.png` is seed 2's placement (`scripts/placement_png.py`).
+
+## Run 25: release 1.1 (commit d9a9cdb), and routing without the timing-driven rip-up
+
+Input: the release run's netlist of commit d9a9cdb (45,476 LUT equivalents, 33,110 flip-flops, 52,528 TRELLIS_COMB after packing), with trace capture in the SDRAM region and its narrowed channel taps, placed and routed by `make pnr-seeds` in the release run at a machine load of 25 to 45. Seed 1 was placed and routed once more beside it from the same netlist with `TMG_RIPUP=0`, which leaves out `--tmg-ripup`.
+
+| Seed | core_clk after placement | Overused wires at router2 iteration 10, 20, 30, 40, 50, 60 | Stopped |
+|---|---|---|---|
+| 1 | 52.74 MHz | 2,173, 822, 1,130, 1,548, 2,261, 2,856 at 55 | at iteration 57, rising |
+| 2 | 48.14 MHz | not routed | after placement, to free a core |
+| 3 | 50.43 MHz | not routed | after placement, to free a core |
+| 4 | 51.07 MHz | 2,467, 655, 538, 751, 1,321, 2,438 | at iteration 61, rising |
+| 1 without `--tmg-ripup` | 52.74 MHz | 2,173, 822, 1,130 (the same as seed 1) | at iteration 31, rising |
+
+The overuse turned upward at iterations 20 to 30 on both routed seeds while router2 still counted no failing arc (`tmgfail=0` up to iteration 50), and the run without the rip-up repeated seed 1's overuse wire for wire. The divergence is therefore congestion alone; the rip-up of failing arcs is not its cause, and `--tmg-ripup` stays in the flow.
+
+The placement estimate of core_clk fell by about 2 MHz against release 1.0 on every seed. The buffer's out-of-context run of the same commit gives the likely reason: 66.54 MHz against 73 (78.2 MHz on release 1.0), its worst path 15.03 ns of which 12.29 ns routing, 29 steps from the restage queue's read pointer (`sched.restage_queue.rptr`) through the restage offer (`stage_valid`) into the tag stage's request choice (`front.t1_tag`). Registering the restage offer should take that path off the tag stage and was not made.
+
+Not run: the crossing check and the bitstream (no routed seed), any other floorplan.
