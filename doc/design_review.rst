@@ -32,13 +32,13 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - medium
      - Capture is held to 160 MB/s while readout runs, and the map keeps 80 MB/s.
      - ``tb/unit/txnmap/run.sh`` (``tb_map_sdram``): map traffic with both trace clients saturated, the share of each client measured. ``dr03_trace_share`` (in ``make rate``): trace capture and readout together at most 200 MB/s at the top level.
-     - ``tb/unit/txnmap/run.sh``: run, passed, 160.3 MB/s capture, 39.8 MB/s readout, 12.2 MB/s map (``runs/ooc_txnmap``). ``dr03_trace_share``: run, passed on commit b16ca87, capture and readout together 199.8 MB/s (``runs/tb_cases``, run of that commit). Release 1.0 (commit af2f2d7): ``dr03_trace_share`` fails its saturation check, capture 62.3 MB/s and readout 39.8 MB/s, 102.2 MB/s together, so the cap under a saturated capture client is not shown (``runs/signoff``).
+     - ``tb/unit/txnmap/run.sh``: run, passed, 160.3 MB/s capture, 39.8 MB/s readout, 12.2 MB/s map (``runs/ooc_txnmap``). ``dr03_trace_share``: run, passed on commit b16ca87, capture and readout together 199.8 MB/s (``runs/tb_cases``, run of that commit). Release 1.0 (commit af2f2d7): ``dr03_trace_share`` fails its saturation check, capture 62.3 MB/s and readout 39.8 MB/s, 102.2 MB/s together, so the cap under a saturated capture client is not shown (``runs/signoff``). Release 1.1 (commit d9a9cdb): ``dr03_trace_share`` passes with its stream started after the power-up erases, capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, 199.4 MB/s together (``runs/trace``, ``runs/signoff``).
    * - DR-4
      - Both groups reach a block boundary on consecutive stripes, all 16 dies erase together, and every bus idles 2 ms per 128 stripes (307.1 MB/s, a 9.7 percent margin).
      - medium
      - A new stripe takes the group with fewer stripes whose parity is not yet transferred, and group 1 starts half a block in, so the groups erase 32 stripes apart (326.3 MB/s).
      - ``rate_block_boundary``: 8 MB of full stores, both groups cross a block boundary with tBERS at 2 ms, and their erases must not overlap.
-     - Built in commit bbab2e4: a new stripe goes to the group none of whose dies erases, and the groups' block boundaries are offset by half a block. Since commit b538329 a group with an erase slot Erasing takes no new stripe, and since commit 5d11904 every store restarts the idle count of every stripe, so the oldest stripe is no longer padded while its dies are busy. ``rate_block_boundary``: run, passed on commit 5d11904, 283.8 MB/s, erases 9.5 ms apart (runs/tb_cases). Commit 2b21931 lets an erasing group take stripes while the other group erases too, because with the strict rule ``dr11_burst_no_replay`` had no acknowledgement for 6 ms after a pin reset; on commit b16ca87, which also carries the counters, the ONFI pin change, the registered channel readies and reclaim, ``rate_block_boundary`` fails with 266.6 MB/s against 280 (``runs/tb_cases``), a listed miss whose cause was not traced. ``tb/unit/buffer/run.sh``: run, passed. Release 1.0 (commit af2f2d7): a die erases only once no active stripe of its group owes it a line, and stripe idle counts stop while a store waits (``runs/erase``). ``rate_block_boundary``: 294.6 MB/s with the buffer full, 0 host time-outs, the groups' erases never overlap, but group 0's first erase lies before the rate window, so its erase check fails (269.6 MB/s from the first erase start to the last erase end), a listed miss (``runs/signoff``).
+     - Built in commit bbab2e4: a new stripe goes to the group none of whose dies erases, and the groups' block boundaries are offset by half a block. Since commit b538329 a group with an erase slot Erasing takes no new stripe, and since commit 5d11904 every store restarts the idle count of every stripe, so the oldest stripe is no longer padded while its dies are busy. ``rate_block_boundary``: run, passed on commit 5d11904, 283.8 MB/s, erases 9.5 ms apart (runs/tb_cases). Commit 2b21931 lets an erasing group take stripes while the other group erases too, because with the strict rule ``dr11_burst_no_replay`` had no acknowledgement for 6 ms after a pin reset; on commit b16ca87, which also carries the counters, the ONFI pin change, the registered channel readies and reclaim, ``rate_block_boundary`` fails with 266.6 MB/s against 280 (``runs/tb_cases``), a listed miss whose cause was not traced. ``tb/unit/buffer/run.sh``: run, passed. Release 1.0 (commit af2f2d7): a die erases only once no active stripe of its group owes it a line, and stripe idle counts stop while a store waits (``runs/erase``). ``rate_block_boundary``: 294.6 MB/s with the buffer full, 0 host time-outs, the groups' erases never overlap, but group 0's first erase lies before the rate window, so its erase check fails (269.6 MB/s from the first erase start to the last erase end), a listed miss (``runs/signoff``). Release 1.1 (commit d9a9cdb, loads no longer hold erases off): ``rate_block_boundary`` passes, 299.9 MB/s, 288.0 MB/s from the first erase start to the last erase end, every erase inside the rate window, 0 time-outs (``runs/erase``, ``runs/signoff``).
    * - DR-5
      - A 72-bit ingress FIFO needs nine beats a store and peaks at 391 MB/s, below the link's 400 MB/s.
      - low
@@ -74,7 +74,7 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - high
      - Rows are erased as a unit once no line in them is mapped, and the row with the fewest mapped lines is copied forward through the fill path when erased rows run low.
      - ``dr10_log_wrap``: dies of 8 blocks of 2 pages, the log wrapped with rewrites (3.2 times in the reference model), full read-back. ``make pytest``: ``test_every_store_reads_back_after_eviction``, ``test_readback_on_full_geometry``.
-     - Erase is built (commit bbab2e4), reclaim is not. ``dr10_log_wrap`` builds and fails: it stalls at stimulus line 663 with 346 requests acknowledged, because the log fills with live lines and no row is copied forward; the run was stopped at 65.5 ms simulated (``runs/tb_cases``). On commit d3eccb6 it stalls at the ``wait_idle`` of stimulus line 709 with 426 requests acknowledged and 6 of 107 read-back responses checked; that run was stopped at 65 ms simulated, 30 ms after its last progress. Reclaim is built since commit 08db05e: on commit 0dec4e0 every store is acknowledged (483 requests), but reclaim loops at the ``wait_idle`` of stimulus line 709 and the buffer never drains. On commit b16ca87 the case stalls with 355 stores and 5 loads acknowledged and ends at 60.5 ms simulated on the testbench's 25 ms progress watch (``runs/tb_cases``); it stays a listed miss. ``tb/unit/buffer/run.sh``: run, passed, 168 erases on dies of 16 blocks of 4 pages without a wrap of live lines. ``make pytest``: run, passed. Release 1.0 (commit af2f2d7): ``dr10_log_wrap`` passes, 78,300.8 us, 0.276 reclaim copies per host line (the stall of commit b16ca87 lay in the outstanding-program counts, ``runs/reclaim``). ``rate_log_wrap`` (tBERS cut to 125 us on dies of 8 blocks of 4 pages) gives 246.0 MB/s against 280, a listed miss.
+     - Erase is built (commit bbab2e4), reclaim is not. ``dr10_log_wrap`` builds and fails: it stalls at stimulus line 663 with 346 requests acknowledged, because the log fills with live lines and no row is copied forward; the run was stopped at 65.5 ms simulated (``runs/tb_cases``). On commit d3eccb6 it stalls at the ``wait_idle`` of stimulus line 709 with 426 requests acknowledged and 6 of 107 read-back responses checked; that run was stopped at 65 ms simulated, 30 ms after its last progress. Reclaim is built since commit 08db05e: on commit 0dec4e0 every store is acknowledged (483 requests), but reclaim loops at the ``wait_idle`` of stimulus line 709 and the buffer never drains. On commit b16ca87 the case stalls with 355 stores and 5 loads acknowledged and ends at 60.5 ms simulated on the testbench's 25 ms progress watch (``runs/tb_cases``); it stays a listed miss. ``tb/unit/buffer/run.sh``: run, passed, 168 erases on dies of 16 blocks of 4 pages without a wrap of live lines. ``make pytest``: run, passed. Release 1.0 (commit af2f2d7): ``dr10_log_wrap`` passes, 78,300.8 us, 0.276 reclaim copies per host line (the stall of commit b16ca87 lay in the outstanding-program counts, ``runs/reclaim``). ``rate_log_wrap`` (tBERS cut to 125 us on dies of 8 blocks of 4 pages) gives 246.0 MB/s against 280, a listed miss. ``rate_log_wrap``: 285.0 MB/s on commit dd6a478, whose ONFI channel lets a command for the other die run ahead of a blocked queue head (``runs/reclaim``); on release 1.1 ``dr10_log_wrap`` was stopped before its end for want of time (``runs/signoff``).
    * - DR-11
      - The link checked numbers against the core's count, which lags by up to the ingress FIFO's depth. A full-rate burst then drew replay requests, and a link reset with frames in the FIFO could take them twice and answer loads twice.
      - medium
