@@ -41,66 +41,71 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 | doc/floorplan.rst | floorplan: the side of each interface, placement regions, placed units |
 | runs/ | records of the runs that decided something |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit af2f2d7. Its release run (`make release`, `scripts/release.sh`, from a clean clone with an empty build folder, started at 01:22 UTC) gives every figure of the status table below, with the run record in runs/signoff. The commits after it change the buffer core testbench's fault injection (below), documents and run records only, so the RTL of main is that of release 1.0.
+Release 1.1 is commit d9a9cdb. Its release run (`make release`, `scripts/release.sh`, on a clean clone with an empty build folder, started at 07:27 UTC) gives the figures of the status table below unless a row names another commit, and its record is in runs/signoff. The machine ran at a load of 20 to 45 throughout, so several stages were stopped or run again by hand, as the record says.
 
-What release 1.0 meets: the sustained rate of 280 MB/s to flash with the buffer full (`rate_sustained` 299.0 MB/s, `rate_block_boundary` 294.6 MB/s across both groups' block boundaries with 0 host time-outs, against 266.6 MB/s on commit b16ca87), the burst rate of 400 MB/s into the buffer, the log wrap with reclaim (`dr10_log_wrap`, 0.276 copies per host line), the copy forward after a parity program failure, the rebuild of a fill that meets an uncorrectable sector, the host's received-number time-out rule, the buffer trace records, line coverage of 96.9 percent, the smoke case on the synthesized netlist, the four-state run, synthesis and pack within the device.
+Main carries one RTL change after it: the ONFI channel's command queue, in which a command for the other die runs ahead of a blocked queue head and the other die's status is read before each command (commit dd6a478, merged in 7a69652). It raises `rate_log_wrap` from 246.0 to 285.0 MB/s. The rows marked "main" come from runs of that RTL (commit 65cfcbe). The other commits after d9a9cdb change run scripts (side-by-side testbench builds, a separate build folder for the release's rate stage, `TMG_RIPUP=0` in `scripts/pnr.sh`), documents and run records.
 
-What it does not meet, each with its cause in the known issues: place and route (no seed routed with every clock met, known issue 1), the block-boundary erase-span check of `rate_block_boundary` and the rate after the log wraps (`rate_log_wrap`, known issue 3), the erase issued again after every flash reset (`dr06_flash_reset_during_erase`, known issue 7), the trace share case (known issue 5), loads that hold erases off (known issue 4), the findings CR-1 to CR-6 of the review of the release 1.0 changes (doc/design_review.rst), and several unit budgets (known issue 9).
+What release 1.1 meets: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.9 MB/s, 288.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 325.3 MB/s) and, on main, after the log wraps (`rate_log_wrap` 285.0 MB/s on dd6a478); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); erases that loads no longer hold off (review finding CR-1); lost lines recorded and answered with an error; the failed-parity stripe held for its loads (CR-3); cut flash reports marked (CR-4, shown by the ONFI channel testbench, not yet by a top-level case); the core reset time-out on progress (CR-5); the host time-out bound (CR-6); synthesis, pack, the four-state run, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
+
+What it does not meet, each with its cause in the known issues: place and route (known issue 1), the long cases not run to their end on this commit and no coverage figure (known issues 4 and 19), `cr04_flash_reset_cut_read_erase` (known issue 5), and the unit budgets of known issue 10.
 
 ## Status
 
 | Item | State | Figure and run |
 |---|---|---|
-| Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (with the review of the release 1.0 changes), doc/floorplan.rst |
-| CI stages in the release run | 7 of 8 passed | `make ci` in the release run of af2f2d7, 1,323 s beside the other release stages: lint, constraints, 94 pytest tests, `smoke` and `short_mixed`, synthesis, pack and the planted bugs pass; the unit stage failed in the buffer core testbench at `LINES_PER_DIE` 2, whose failure phase injected no parity program failure (a check of the stimulus, not of the design). The next commit makes the first parity line of that phase fail, and `tb/unit/buffer/run.sh` then passes all seven testbenches |
-| Planted bugs | 5 active rows caught | M01 (exit 1, 10 s), M02 (211 s), M03, M04 (pack) and M08 (`short_mixed` with a 12 ms progress watch, 948 s) caught in the release run; M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed |
-| Reference model | met | `make pytest` 94 passed (release run); `gen_cases.py --check` 26 passed and `gen_register_cases.py --check` 6 passed on af2f2d7 |
-| Protocol models | met, one run only when run alone | `make model` in the release run: the six pipeline runs pass (176,763 to 1,567,239 states, 6 to 67 s), 17 broken variants caught (link 1 to 7, pipeline 1 to 9 and 11); `link_messages` stopped at its 300 s limit beside the release runs, and passed when run alone afterwards on the same clone of af2f2d7 (`model/murphi/run.sh '^link_messages$'`, 7,606,928 states, 130 s) |
-| Top-level cases | 37 of 42 pass | release run of af2f2d7 (`make coverage` and `make rate`, runs/signoff); the five failures are the listed misses `rate_block_boundary`, `rate_log_wrap`, `dr03_trace_share`, `dr04_loads_during_erase` and `dr06_flash_reset_during_erase` (tests/cases/known_misses.txt) |
-| Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` and `rv02_interleaved_streams` pass (release run) |
-| Sustained 280 MB/s to flash (DR-4, DR-8) | met with the buffer full, missed across the erase span | `rate_sustained` 299.0 MB/s over 93 host lines; `rate_block_boundary` 294.6 MB/s over 991 host lines with 0 time-outs and 0 replays, but group 0's first erase lies before the rate window and the span from the first erase to the last gives 269.6 MB/s, so its erase check fails (release run) |
-| Rate after the log wraps (DR-10) | not met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 246.0 MB/s of host data to flash over 1,213 host lines against 280, 0 reclaim copies in the rate window, 0 time-outs (release run); 141.8 MB/s on commit 39fab18 |
-| Log wrap (DR-10) | met | `dr10_log_wrap` passes, 78,300.8 us simulated, 208 block erases, 29 lines copied by reclaim for 105 host data lines (0.276 copies per host line), 0 host time-outs (release coverage run); the drain at the last `wait_idle` took from 63 to 78 ms simulated |
-| Trace share of the SDRAM (DR-3) | not shown | `dr03_trace_share`: capture and readout together 102.2 MB/s, within 200, but capture was not saturated (a capture word waited in 38.6 percent of the cycles), so the case fails its saturation check (release run) |
-| Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release coverage run); the host link chapter derives 128.4 us worst case |
-| Synthesis | fits | 46,172 LUT equivalents (41,386 LUT4 and 2,393 CCU2C), 32,816 flip-flops, 138 block RAMs, 803 DPR16X4, 3 PLLs, no multiplier (release run) |
-| Pack | met | 53,352 TRELLIS_COMB of 83,640 (64 percent), 32,521 TRELLIS_FF, 803 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
-| Place and route | not met | run 22 (release run, runs/pnr): no seed of four routed; router2 overuse rose again after 50 to 88 iterations on every seed, and the seeds were stopped by hand; core_clk after placement 53.87, 54.95, 53.16 and 60.19 MHz against 55 |
-| Units out of context | partly met | release run: host link 3,444 LUT4 of 3,500, tx_sclk 184.7 and rx_sclk 185.5 MHz against 167; buffer at 78.2 MHz against 73; transaction layer 2,242 of 2,500 and map cache with the SDRAM controller 1,764 of 3,000 TRELLIS_COMB; trace capture with the USB bridge 2,489 LUT sites of 2,500; ONFI channel 2,900 LUTs before packing and 3,046 LUT sites after, over its 3,000 (known issue 9) |
-| Coverage | met | 96.9 percent of RTL lines (5,854 of 6,039) from the 37 passing cases of the release coverage run, merged with `verilator_coverage` over the run's three sets of job folders (runs/signoff) |
+| Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone with an empty HOME: every stage passed on commit 4ba5d71 (the RTL of main) in 37.3 minutes at a machine load of 20 to 45 (CI section below). In the release run the CI stage failed because its cases' testbench build crashed the compiler while the rate stage built the same folder (cc1plus bus errors); `make ci` run again on the release clone passed every stage |
+| Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (CI of 4ba5d71); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
+| Reference model | met | `make pytest` 99 passed (CI of 4ba5d71); `gen_cases.py --check` 31 passed and `gen_register_cases.py --check` 6 passed |
+| Protocol models | met, one run only when run alone | `make model` in the release run: the six pipeline runs pass (176,763 to 1,567,239 states, 5 to 53 s), 17 broken variants caught; `link_messages` stopped at its 300 s limit beside the release runs (known issue 14); on release 1.0 it passed alone in 130 s |
+| Top-level cases | 31 of 47 pass, 1 fails, 4 stopped, 11 not reached | release run of d9a9cdb (`make rate` and the directed cases run without coverage, runs/signoff): `cr04_flash_reset_cut_read_erase` fails (a listed miss, known issue 5); `cr05_core_reset_long_drain`, `dr10_log_wrap` and `dr04_loads_during_erase` were stopped unfinished for want of time and `rate_log_wrap` because main changes its channel (known issue 4); not reached before the commit landed: `model_load_bypass`, `model_rebuild_behind_open_version`, `model_rebuild_fold`, `registers_access`, `registers_counters`, `registers_intervals`, `rv04_word_slip_retrain`, `rv05_parity_prog_fail`, `smoke`, `trace_buffer_events`, `trace_readout`; on main (65cfcbe) `rate_sustained` passes at 327.9 MB/s |
+| Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run) |
+| Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.9 MB/s over 991 host data lines with the buffer full, 288.0 MB/s from the first erase start to the last erase end (18,225.7 to 30,514.8 us), every erase inside the rate window, the two groups never erasing together, 0 time-outs and 0 replays; `rate_sustained` 325.3 MB/s over 95 host data lines (release run). On main (commit 65cfcbe) `rate_sustained` gives 327.9 MB/s with 0 time-outs. |
+| Rate after the log wraps (DR-10) | met on commit dd6a478, running on main | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 285.0 MB/s of host data to flash over 1,213 host data lines on commit dd6a478 (the channel command queue), 0 reclaim copies and 0 time-outs; on main (65cfcbe) the run had not ended when this commit landed. On release 1.0 it gave 246.0 MB/s; on release 1.1 it was stopped unfinished, as its channel is that of release 1.0 |
+| Log wrap (DR-10) | met on release 1.0, not run to its end on release 1.1 | `dr10_log_wrap` passed on a6187a1 (the RTL of release 1.0): 78,300.8 us, 0.276 lines copied by reclaim per host data line, 0 time-outs, a drain of about 16 ms after the last acknowledgement (runs/reclaim); on release 1.1 it was stopped at 8.5 ms simulated (known issue 4) |
+| Trace share of the SDRAM (DR-3) | met | `dr03_trace_share`: capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, together 199.4 MB/s against 200, map 8.7 MB/s (release run) |
+| Erases and loads (CR-1), lost lines, rebuild release (CR-3) | met where run | release run: `dr06_two_members_lost` (17 checks, status 2 and LOST_LINES counted), `dr06_two_fills_rebuild`, `rv05_parity_fail_rebuild`, `rv01_late_prog_fail`, `cr02_first_store_after_pin_reset` (first store 1.2 us after the credits on commit 4b4df88) pass; `dr04_loads_during_erase` passed on commit 0693ba9 (runs/erase) and was not run to its end on release 1.1 |
+| Flash reset and core reset (CR-4, CR-5) | partly met | `dr06_flash_reset_during_erase` passes on release 1.1 (16 checks, 45 erases found in the arrays by flash resets, 0 of them not issued again, 50,836.9 us); `cr05_core_reset_long_drain` passed on commit f9a9f6a (128,974.5 us, no CORE_RESET_TIMEOUT) and was not run to its end on release 1.1; `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
+| Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release run); the host link chapter derives 128.4 us worst case |
+| Synthesis | fits | 45,476 LUT equivalents (40,956 LUT4 and 2,260 CCU2C), 33,110 flip-flops, 138 block RAMs, 809 DPR16X4, 3 PLLs, no multiplier (release run) |
+| Pack | met | 52,528 TRELLIS_COMB of 83,640 (63 percent), 32,815 TRELLIS_FF, 809 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
+| Place and route | not met | run 25 (release run, runs/pnr): no seed routed; core_clk after placement 52.74, 48.14, 50.43 and 51.07 MHz against 55; on seeds 1 and 4 router2's overuse fell to 822 and 538 wires and rose again from iteration 20 to 30 with no failing arc counted, and a run without the timing-driven rip-up repeated seed 1 (known issue 1) |
+| Units out of context | partly met | release run: ONFI channel 2,723 LUTs and 2,845 packed LUT sites of 3,000, flash_clk 83.28 MHz against 66.7 (2,874 sites and 76.77 MHz with the command queue, commit dd6a478); host link 3,444 LUT4 of 3,500, tx_sclk 184.7 and rx_sclk 185.5 MHz against 167, 37 hold violations from general-routed clocks; trace capture with the USB bridge 2,394 LUT sites of 2,500; transaction layer 2,242 of 2,500 and map cache with the SDRAM controller 1,764 of 3,000 TRELLIS_COMB; buffer 66.54 MHz against 73, selector and scheduler 14,399 LUTs against 5,000, stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
+| Coverage | not measured on release 1.1 | the coverage stage was stopped (known issue 19); release 1.0: 96.9 percent of RTL lines from 37 passing cases |
 | Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (release run) |
-| Netlist smoke test | met | the smoke case passes on the synthesized netlist of af2f2d7 under Verilator, 8,543.4 us simulated (release run) |
-| Clock crossings | not run on a routed seed | `check_cdc.py` needs a routed seed (known issue 1); on run 21 (commit 6432c66, seed 2) it passed with all 35 reset synchronizers measured, the worst stage 1.19 ns of 2.00 (runs/pnr) |
-| Bitstream | not packed | no routed seed in the release run |
+| Netlist smoke test | not shown on release 1.1 | the netlist stage took the release's list of every case and spent 70 minutes building; its `smoke` case, run again alone on that build, had not ended when this commit landed. Release 1.0: passed, 8,543.4 us |
+| Clock crossings | not run on a routed seed | `make cdc` failed for want of a routed seed (release run); on run 21 (commit 6432c66, seed 2) `check_cdc.py` passed with all 35 reset synchronizers measured (runs/pnr) |
+| Bitstream | not packed | `make bitstream` failed plainly for want of a routed seed of the current netlist (release run) |
 
 ### CI
 
-The release run's `make ci` is the CI's test command run beside the other release stages. Its result is in the table above. `bash .ci/run` on a clean clone of the final commit with an empty HOME: every stage passed in 18.4 minutes on commit bc51387 (02:35 to 02:54 UTC, beside the release's coverage runs), with 94 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, pack and the planted bugs M01 to M04 and M08 caught; later commits change documents and run records only.
+`bash .ci/run` on a clean clone of commit 4ba5d71 with an empty HOME passed every stage from 08:23 to 09:00 UTC: constraints, lint, 99 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, pack, and the planted bugs M01 to M04, M08 and M09 to M11 caught. CI on a clean clone of commit 2069440 (the run scripts' last change) was still running when this commit landed.
 
 ## Known issues
 
 Each entry is a missed target, a failing test, a part not built or a weakness found, with its reason.
 
-1. Place and route: on release 1.0 no seed of four routed (run 22): router2's overuse fell and then rose again on every seed (5,001 to 5,645 overused wires when stopped after 50 to 88 iterations), and the placement estimate of core_clk is 53.16 to 54.95 MHz on three seeds against 55. The wire length after placement rose to 364,293 to 374,184 from 333,988 to 339,027 in runs 18 and 19, as the design grew to 46,172 LUT equivalents, the channel readies gained a buffer-side stage in a placement box of its own, and the per-channel reset synchronizers stopped being merged; no run separates these. In run 21 (commit 6432c66) one seed of four routed with every clock met (core_clk 56.61 MHz, slack 0.52 ns, worst path from `cap_pseudo_q` with one net of 7.06 ns and 154 loads, which release 1.0 splits), and the static placer stayed in strict legalisation for over an hour on another seed.
-2. The crossing check, the bitstream and the routed timing were not run on release 1.0, because no seed routed, and `make bitstream` starts place and route of seed 1 again when it finds no routed result, so the release run's bitstream stage was stopped by hand. The crossing check now measures the stage of every reset synchronizer and keeps one synchronizer a channel (8 copies each of `reset_flash_side`, `sync_down` and `flash_down`).
-3. Rates across erases and after the log wraps: `rate_block_boundary` fails its check that every erase lies inside the rate window, because group 0 erased block 2 from 5,936 to 8,039 us, before the window began, and from the first erase start to the last erase end it gives 269.6 MB/s. `rate_log_wrap` gives 246.0 MB/s against 280 on release 1.0 with 0 host time-outs and 0 reclaim copies in its window (a sequential stream leaves whole rows dead), so the loss is in the stripes and erases of the small dies, not in copies; it was not traced. On commit 39fab18 it gave 141.8 MB/s, because most row positions went to pad lines (951 parity and pad lines for 1,273 data lines), whose seals were not traced. `dr10_log_wrap` passes, but its final drain takes about 15 ms of reclaims after the last store.
-4. Erases held by loads: the load hold gives up after 8,192 cycles, shorter than the answer time of 32 loads already past their map read, so a steady stream of loads that miss the buffer still delays erases; `dr04_loads_during_erase` is a listed miss (on release 1.0 it stalls at stimulus line 884 and ends on the 25 ms progress watch at 63.5 ms with 393 of 841 load responses in). Review finding CR-1 shows that such a stream can stop stores for good, and gives a fix that takes a row only when no load names it.
-5. `dr03_trace_share` fails: with the trace records added to the buffer and the row manager, capture reached 62.3 MB/s and did not saturate, so the SDRAM share under a saturated capture client (DR-3) was not measured on release 1.0.
-6. Findings of the review of the release 1.0 changes, of which only CR-4 and CR-5 are fixed since: CR-1 (loads hold erases off for good, high), CR-2 (two texts disagree on whether a group takes stripes while both groups erase), CR-3 (a failed parity stripe released while a load still reads it), CR-4 (cut reads and erases told from failures only by `chan_ready`, which can return first; fixed in commit 4a22eaf by a cut bit, runs/core_reset_rows), CR-5 (the 19.1 ms core reset time-out ends a drain that still progresses; fixed in commit b430c6d by restarting the time-out on progress), CR-6 (the host time-out bound leaves out the response frame). Each is written out with its failing case in doc/design_review.rst.
-7. Rebuild weaknesses: two failed members of one stripe are not recorded as lost; two fills waiting for rebuilds at once can still deadlock when both fill contexts are busy; a load's rebuild seals its stripe and closes its Open lines, and its rate cost has not been measured. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, and these map reads are not bounded; a second failed parity stripe waits for the first, and a reclaim waits for both. The buffer core testbench's channel stand-in ties `rdata_bad` low, so only the top-level cases exercise a fill that drops an uncorrectable sector. `dr06_flash_reset_during_erase` failed on release 1.0 with 6 of 34 cut erases counted as not issued again. A trace showed every one issued again, 1.7 to 2.8 ms after its cut because an erase waits for the lines that its group's stripes owe the die, and the next flash reset cut those six in turn. The testbench now counts such an erase as issued, and the case passes on commit f9a9f6a (runs/core_reset_rows). Under repeated flash resets less than about 5 ms apart a cut erase can thus be cut again and again, and no bound on the wait is stated. `cr04_flash_reset_cut_read_erase` is a listed miss: the testbench's count of erase starts missed erases under Verilator, and the die model change that fixes it was not run again.
-8. Reclaim: the reference model and the RTL reclaim at different points of the same stimulus (the model first at stimulus line 204, the RTL at line 516 on commit 39fab18), so their decisions were not compared event by event; the testbench writes FLUSH after the stores are sent, not acknowledged, which is a likely cause. Each reclaim waits for its copies to be programmed, 1 to 5 ms. Erased rows go to the row pointer in erase-slot order, not block order. A parity or pad reverse word is dropped when its queue of 32 is full.
-9. Over budget: the ONFI channel 3,046 LUT sites after packing against 3,000 (2,900 before packing); the selector and scheduler with the buffer's loads and fills 13,586 LUTs against 5,000; the register bus 607 LUT equivalents where the transaction layer leaves 176; the stripe builder 32 block RAMs against 24 and the buffer 106 against 100 (release run). The whole design fits the device (46,172 LUT equivalents, 53,352 of 83,640 TRELLIS_COMB), no multiplier is used, and the host link keeps only 56 LUT4 of its budget.
-10. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate, because the byte-rate registers take 339 to 648 LUT4 that the channel does not have. Worst-case decode is 11,713 flash cycles (234 us).
-11. Interface timing with assumed figures: ONFI tWC and tRC have -0.10 ns of margin with the assumed PLL jitter; the ONFI read capture uses an assumed tap delay and input cell setup and hold; the SDRAM read capture hold margin is 0.7 ns (doc/timing_budgets.rst). The replay buffer's OUTREG mode assumes that port B's clock, enable and reset drive both output register halves, as the PDPW16KD primitive implies.
-12. The host link's out-of-context run exits non-zero on 37 hold violations that its general-routed clocks cause (0.67 to 1.60 ns of skew); each shown violation is positive without the skew, but nextpnr shows only 10. The rule that the received number is never behind the acknowledged number rests on the received path having fewer stages, checked by testbench assertions, not proved. The message model stands for the device's 200-word control frame with a repeat after a lost frame, and its stuck-state counterexample (a lost control frame with the host's timer held) is not a testbench case, because the host partner cannot drop a device control frame.
-13. `make model`: `link_messages` needs 130 s alone and ran past its 300 s limit beside the release runs, so its pass is shown only by a run on its own.
-14. Register core reset: the row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The stripe-number assertion has not been seen to fail, and the sequence's time-out fired only in the register bus unit testbench (the runs at top level that would show both were not made). The time-out now restarts on every channel event, so a drain that keeps reading or programming without ending, such as a reclaim that loops, never times out. `cr05_core_reset_long_drain` was not run to its end: 106 ms after CORE_RESET it still drained without a time-out, all its stores acknowledged.
-15. Trace capture: codes 0x10 to 0x13, 0x20 to 0x23 and 0x30 to 0x33 are not captured, the outcome-unknown bit of 0x16 and some link record fields are zero; load records are stamped when the buffer reports the load, 10 or more cycles after its beat; one counter scan of 28 entries serves every counter, so counters lag their events by up to 33 cycles; reclaim records were checked only in the unit testbench.
-16. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles; channel read beats enter a two-entry queue at most 2 in 3 cycles; stores are acknowledged and loads answered two cycles later; the channel readies are set two cycles ahead and need room for three entries in the command, write-data and read identifier FIFOs. The slot idle and flush counts in the tag stage still run while a store waits, which the host interface chapter forbids (the stripe idle counts stop).
-17. Checks: the CI cases exercise the selector little (`short_mixed` programs 8 data lines and `smoke` 3), and three of four planted selector faults (M05 to M07) changed nothing in `short_mixed`. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks). Removing `!acc_busy[j]` from `parity_ok` passes the buffer testbench's short form. `dr04_loads_during_erase`'s count of erases run while loads were pending also passes on the old RTL.
-18. Testbench: the die model starts with every block erased; a second `bit_errors` line replaces an injection not yet read; the SDRAM share probes name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms with no progress (`+stall_ms`); `link_lost_last_request` fails only through the completion and time-limit checks.
-19. Coverage counts only passing cases, so a file's figure can depend on one case. `make coverage` builds the testbench in each job folder one build at a time, so at four jobs it ran 18 of 42 cases in two hours; the release figure was completed by a second run and by cases run by hand in the first run's folders, and the three sets were merged by hand (runs/signoff).
+1. Place and route: no seed routed on release 1.1 (run 25 of runs/pnr). Router2's overuse fell to about 550 to 820 wires after 20 to 30 iterations and then rose again with no timing failure counted, so the divergence comes from congestion, not from the timing-driven rip-up. Runs 23 and 24 placed the overuse around block RAM row 46 on the channel command, event and read-beat buses and on trace capture's taps of them; trace capture now sits in the SDRAM region and takes each channel's command and event with the handshake as clock enable, which removed its per-cycle copies and multiplexers, but the hot spot remains. The placement estimate of core_clk fell to 48.14 to 52.74 MHz on release 1.1 (53.16 to 60.19 on release 1.0). The buffer alone out of context now reaches 66.54 MHz against 73 (78.2 on release 1.0), on a 29-step path from the restage queue's read pointer through the restage offer (`stage_valid`) into the tag stage's request choice. Registering the restage offer is the likely fix and was not made.
+2. The crossing check, the bitstream and the routed timing were not run on release 1.1 for want of a routed seed. `make bitstream` and `make cdc` now fail plainly when no seed was routed from the current netlist and constraints, instead of starting place and route again.
+3. Rates with the ONFI command queue of main: a group's erase still spans 0.8 to 1.2 ms on the small dies of `rate_log_wrap` against tBERS of 125 us, because the scheduler issues a die's erase right after its last owed program, which it then waits behind (transfer and tPROG, about 370 us); the rate rose because the other die keeps taking programs meanwhile, and both groups still erased at once in 51 percent of the time. Only one command can pass a queue head, an erase's end can be seen up to about 98 us late, and the events of a channel's two dies can now arrive in another order than their commands. On commit dd6a478 `rate_sustained` gave 290.3 MB/s against 299.0 on the same base without the queue, and `dr06_flash_reset_during_erase` took 48.5 ms against 31.6, neither traced. `rate_log_wrap` passed at 285.0 MB/s on commit dd6a478 and had not ended on the merged RTL of main when this commit landed, so it stays a listed miss until a run of main shows it.
+4. Long cases not run to their end on release 1.1: `cr05_core_reset_long_drain` (129 ms simulated), `dr10_log_wrap` (78 ms) and `dr04_loads_during_erase` (69 ms) were stopped at 10 to 17 ms, because the release ran at a machine load of 30 to 45 and would not have ended before the commit had to land. Each passed on the commit of its own change: `cr05_core_reset_long_drain` on f9a9f6a (16 checks, 128,974.5 us, no time-out), `dr04_loads_during_erase` on 0693ba9 (17 checks, 16 rows taken while a load held its map entry), `dr10_log_wrap` on a6187a1 (the RTL of release 1.0, 0.276 copies per host line), none of them on the merged RTL. Line coverage was not measured on release 1.1 (known issue 19).
+5. `cr04_flash_reset_cut_read_erase` fails (listed miss): on release 1.1 the held flash reset met no read in data output beside a queued erase, and REBUILDS read 2 after it, against 0. The cut marks of review finding CR-4 are built and checked by the ONFI channel testbench, but no top-level stimulus has reached the moment that the finding needs, and the source of the two rebuilds was not traced.
+6. Review findings CR-1 to CR-6 of the release 1.0 changes are fixed in the RTL or the text (doc/design_review.rst). The host interface's minimum time-out of 530 words was never approached by a run (the host partner's timer ran at most 309 words), the load response term of that bound was not exercised, and the host partner decides a time-out only between its own frames. CR-2 was a disagreement between two texts, which no run can show.
+7. Rebuilds: from the end of a lost line's fill to its swap its slot holds zeros, and a load then gets them with status 0; a lost line is still programmed and takes a row position; the deadlock of two fills waiting for rebuilds was not reproduced (`dr06_two_fills_rebuild` passes on release 1.0 too); a load whose map read is never answered by a flash read would hold a failed parity stripe for good, because its drain count only stops at zero. A load's rebuild costs 19 percent of the time of 70 lines with ten rebuilt loads in the buffer core testbench (76,985 against 64,872 cycles), with no full-rate figure. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, with no bound on those map reads, and a second failed parity stripe waits for the first.
+8. Flash resets and the core reset: a cut erase waits 1.7 to 2.8 ms for the lines its group still owes the die, so flash resets less than about 5 ms apart can cut it again and again, and no bound is stated. The core reset time-out restarts on every channel event, so a drain that keeps reading or programming without ending never times out. PROGRAM_FAILS counts cut programs. The row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The sequence's stripe-number assertion has not been seen to fail, and its time-out has fired only in the register bus unit testbench.
+9. Reclaim: writing FLUSH only after every store is acknowledged brings the first reclaims of the reference model and the RTL to stimulus lines 235 and 196 (204 and 496 otherwise), but their rows still differ, because the model's rows start erased and are taken in block order and the RTL's start unknown and go to the row pointer in erase-slot order, so the decisions were not compared event by event. The RTL programs more lines per round than the model (not traced). `dr10_log_wrap` drains for about 16 ms after its last acknowledgement, because its row erases take 7.3 to 45.9 ms each for a tBERS of 2 ms, for the same erase waits as entry 3. A parity or pad reverse word is dropped when its queue of 32 is full.
+10. Over budget (release run of d9a9cdb): the selector and scheduler with the buffer's loads and fills 14,399 LUTs against 5,000, the stripe builder 32 block RAMs against 24, the buffer 106 against 100 and 66.54 MHz against 73 (entry 1), the register bus 621 LUT equivalents and 663 LUT sites against 176. The ONFI channel is within its 3,000 LUT sites (2,845 on release 1.1, 2,874 with the command queue of commit dd6a478), and trace capture with the USB bridge within 2,500 (2,394; the release 1.0 figure of 2,489 left the buffer's record inputs undriven, so Yosys removed the logic behind them, and the out-of-context script now fails on an undriven input). The whole design fits the device (45,476 LUT equivalents, 52,528 of 83,640 TRELLIS_COMB).
+11. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate, because the byte-rate registers take 339 to 648 LUT4 that the channel does not have. Worst-case decode is 11,713 flash cycles (234 us).
+12. Interface timing with assumed figures: ONFI tWC and tRC have -0.10 ns of margin with the assumed PLL jitter; the ONFI read capture uses an assumed tap delay and input cell setup and hold; the SDRAM read capture hold margin is 0.7 ns (doc/timing_budgets.rst). The replay buffer's OUTREG mode assumes that port B's clock, enable and reset drive both output register halves, as the PDPW16KD primitive implies. With the command queue the channel's flash_clk reaches 76.77 MHz out of context (85.31 before), against 66.7.
+13. The host link's out-of-context run exits non-zero on 37 hold violations that its general-routed clocks cause (0.67 to 1.60 ns of skew), so `make ooc` stops there; each shown violation is positive without the skew, but nextpnr shows only 10. The rule that the received number is never behind the acknowledged number rests on the received path having fewer stages, checked by testbench assertions, not proved. The message model's stuck-state counterexample (a lost control frame with the host's timer held) is not a testbench case, because the host partner cannot drop a device control frame.
+14. `make model`: `link_messages` needs 130 s alone and ran past its 300 s limit beside the release runs of release 1.0 and 1.1, so its pass is shown only by a run on its own.
+15. Trace capture: codes 0x10 to 0x13, 0x20 to 0x23 and 0x30 to 0x33 are not captured, because the buffer's event port carries none of their fields; the outcome-unknown bit of 0x16 needs a status bit of the ONFI channel, and the zero fields of the link records need the link's expected and received numbers. The path from a channel's valid and ready into trace capture's boundary clock enables has not been timed in a routed design, and no case gives a channel a second command before trace capture has taken the first. Load records are stamped 10 or more cycles after their beat, and counters lag their events by up to 33 cycles. `dr03_trace_share` starts its stream 3.6 ms after its first load, after the power-up erases, and its map takes only 8.7 MB/s, so the share under a contended map is not shown.
+16. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles; channel read beats enter a two-entry queue at most 2 in 3 cycles; stores are acknowledged and loads answered two cycles later; the channel readies are set two cycles ahead and need room for three entries in the command, write-data and read identifier FIFOs.
+17. Checks: the CI cases exercise the selector little, and planted faults M05 to M07 changed nothing in `short_mixed`; the same faults as M09 to M11 are caught by the victim selector testbench. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks), and removing `!acc_busy[j]` from `parity_ok` passes its short form.
+18. Testbench: the die model starts with every block erased; queued `bit_errors` lines arm a die by a 200 ns poll; the SDRAM share probes name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms with no progress (`+stall_ms`); `link_lost_last_request` fails only through the completion and time-limit checks; the host partner's wire delay (`+wire_ns`) sits inside the partner, because a delay on the link wires never linked under Verilator (cause not found).
+19. Coverage: the release 1.1 coverage stage built its five parameter sets one after another for 38 minutes before its first case, and was stopped when the long cases could not end in time, so release 1.1 has no coverage figure (release 1.0: 96.9 percent). The case runner now builds the sets side by side (commit 65cfcbe, seen building two sets at once under Icarus, not run on the full set). Coverage counts only passing cases, so a file's figure can depend on one case.
 20. Names: the largest units (`buffer_sched.v`, `buffer_reads.v`, `buffer_front.v`, `trace_capture.v`) still use short names (`xf_want`, `xr`, `rbx_rest`), and the scheduler has not been split by function.
-21. CI takes about 22 minutes beside other runs, above its 20-minute aim, because planted bug M08 builds the top-level testbench twice and runs `short_mixed` twice.
+21. CI took 37.3 minutes on a clean clone at a machine load of 20 to 45, above its 20-minute aim; planted bug M08 and M01 to M03 now take their clean runs from the CI stages' records, saving one top-level build and four testbench runs, but CI time alone on an idle machine was not measured.
+22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.
