@@ -28,4 +28,4 @@ The case from the case branch programs one chunk of each of 102 lines, then send
 
 At 122 ms the sequence had drained for 106 ms, more than three times the 19.1 ms of release 1.0, without CORE_RESET_TIMEOUT, at about one store a millisecond, as the review finding estimated. The end of the sequence, the RESTART exchange and the read-back were not reached. The case was not run on release 1.0, where the time-out would have ended the sequence about 19.1 ms after Quiet began.
 
-The two bad-input runs that known issue 14 asks for, the stripe-number assertion of `buffer_sched` and the time-out at top level, were prepared as a copy of the release RTL with a drain wait that can be skipped by a plusarg, but not built or run for lack of time.
+The two bad-input runs that the known issue on the register core reset asks for, the stripe-number assertion of `buffer_sched` and the time-out at top level, were prepared as a copy of the release RTL with a drain wait that can be skipped by a plusarg, but not built or run for lack of time.

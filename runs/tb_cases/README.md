@@ -447,7 +447,7 @@ The core reset time-out did not fire in any of these runs, and the simulation-on
 
 ## Cases from the review findings, run on release 1.0
 
-Five directed cases were written from the specification for the findings of the review of the release 1.0 changes and for known issue 7 of the README: `dr06_two_members_lost`, `dr06_two_fills_rebuild`, `cr04_flash_reset_cut_read_erase`, `cr05_core_reset_long_drain` and `cr02_first_store_after_pin_reset` (tests/cases/README.rst). Each was run alone with `tb/run_cases.sh verilator NAME` on the RTL of release 1.0 (af2f2d7, unchanged on this branch), with `REUSE=1` and the build folder named below, on a shared machine with a load average of 23 to 28, so the wall times are long.
+Five directed cases were written from the specification for the findings of the review of the release 1.0 changes and for the rebuild weaknesses listed in the README: `dr06_two_members_lost`, `dr06_two_fills_rebuild`, `cr04_flash_reset_cut_read_erase`, `cr05_core_reset_long_drain` and `cr02_first_store_after_pin_reset` (tests/cases/README.rst). Each was run alone with `tb/run_cases.sh verilator NAME` on the RTL of release 1.0 (af2f2d7, unchanged on this branch), with `REUSE=1` and the build folder named below, on a shared machine with a load average of 23 to 28, so the wall times are long.
 
 | Case | Testbench (commit, build) | Result on release 1.0 | Simulated | Wall |
 |---|---|---|---|---|
@@ -462,7 +462,7 @@ Five directed cases were written from the specification for the findings of the 
 
 ### Lost members of one stripe
 
-`dr06_two_members_lost` reaches the fault of known issue 7. Each load read its sector twice with 17 bit errors, and its rebuild read 17 in the other member twice, eight injected reads in all. Release 1.0 answers both loads with status 1, as the host interface asks, but with the rebuild's data instead of zero where the buffer holds nothing, and it counts nothing:
+`dr06_two_members_lost` reaches the fault of the rebuild weaknesses listed in the README (two failed members of one stripe). Each load read its sector twice with 17 bit errors, and its rebuild read 17 in the other member twice, eight injected reads in all. Release 1.0 answers both loads with status 1, as the host interface asks, but with the rebuild's data instead of zero where the buffer holds nothing, and it counts nothing:
 
 ```
 [tb] 13330.9 us response tag 1 (expected line 2) differs: address 02c00000 status 1, expected 02c00000 status 1
@@ -473,7 +473,7 @@ Five directed cases were written from the specification for the findings of the 
 
 The data returned is the stored chunk with a few bits flipped. In `buffer_reads.v` the loss event `line_lost` is set only when a failed rebuild is handed to a fill, so a load's loss reaches neither LOST_LINES nor LINES_LOST. This was read in the RTL, not traced in a run.
 
-`dr06_two_fills_rebuild` does not reach the deadlock of known issue 7. The first version put six lines alone in padded stripes, so their fills read dies 0, 1, 8 and 9 only, and the rebuild of the first line took the bit errors meant for the third line's fill (its parity read of die 0), which left three fills waiting for rebuilds (REBUILDS 3). The second version rewrites two full stripes, 14 fills with four uncorrectable sectors (dies 1, 2, 9 and 10), and all four met them. Two fills of each stripe waited for the rebuild engine while the clean fills held the fill contexts, and the buffer drained in about 4.5 ms (REBUILDS 4, UNCORRECTABLE 4, LOST_LINES 0). No probe shows the fill contexts' states, so it is not shown that both were busy at the moment a rebuild was handed over, which is the condition the known issue names. A sharper case needs that condition stated as a rule that the pins can reach.
+`dr06_two_fills_rebuild` does not reach the deadlock of two fills waiting for rebuilds, listed in the README. The first version put six lines alone in padded stripes, so their fills read dies 0, 1, 8 and 9 only, and the rebuild of the first line took the bit errors meant for the third line's fill (its parity read of die 0), which left three fills waiting for rebuilds (REBUILDS 3). The second version rewrites two full stripes, 14 fills with four uncorrectable sectors (dies 1, 2, 9 and 10), and all four met them. Two fills of each stripe waited for the rebuild engine while the clean fills held the fill contexts, and the buffer drained in about 4.5 ms (REBUILDS 4, UNCORRECTABLE 4, LOST_LINES 0). No probe shows the fill contexts' states, so it is not shown that both were busy at the moment a rebuild was handed over, which is the condition the known issue names. A sharper case needs that condition stated as a rule that the pins can reach.
 
 ### Flash reset with a cut read and queued erases
 
