@@ -74,7 +74,7 @@ Tests are named as they exist in the repository: testbench cases by their file i
      - high
      - Rows are erased as a unit once no line in them is mapped, and the row with the fewest mapped lines is copied forward through the fill path when erased rows run low.
      - ``dr10_log_wrap``: dies of 8 blocks of 2 pages, the log wrapped with rewrites (3.2 times in the reference model), full read-back. ``make pytest``: ``test_every_store_reads_back_after_eviction``, ``test_readback_on_full_geometry``.
-     - Erase is built (commit bbab2e4), reclaim is not. ``dr10_log_wrap`` builds and fails: it stalls at stimulus line 663 with 346 requests acknowledged, because the log fills with live lines and no row is copied forward; the run was stopped at 65.5 ms simulated (``runs/tb_cases``). On commit d3eccb6 it stalls at the ``wait_idle`` of stimulus line 709 with 426 requests acknowledged and 6 of 107 read-back responses checked; that run was stopped at 65 ms simulated, 30 ms after its last progress. Reclaim is built since commit 08db05e: on commit 0dec4e0 every store is acknowledged (483 requests), but reclaim loops at the ``wait_idle`` of stimulus line 709 and the buffer never drains. On commit b16ca87 the case stalls with 355 stores and 5 loads acknowledged and ends at 60.5 ms simulated on the testbench's 25 ms progress watch (``runs/tb_cases``); it stays a listed miss. ``tb/unit/buffer/run.sh``: run, passed, 168 erases on dies of 16 blocks of 4 pages without a wrap of live lines. ``make pytest``: run, passed. Release 1.0 (commit af2f2d7): ``dr10_log_wrap`` passes, 78,300.8 us, 0.276 reclaim copies per host line (the stall of commit b16ca87 lay in the outstanding-program counts, ``runs/reclaim``). ``rate_log_wrap`` (tBERS cut to 125 us on dies of 8 blocks of 4 pages) gives 246.0 MB/s against 280, a listed miss. ``rate_log_wrap``: 285.0 MB/s on commit dd6a478, whose ONFI channel lets a command for the other die run ahead of a blocked queue head (``runs/reclaim``); on release 1.1 ``dr10_log_wrap`` was stopped before its end for want of time (``runs/signoff``).
+     - Erase is built (commit bbab2e4), reclaim is not. ``dr10_log_wrap`` builds and fails: it stalls at stimulus line 663 with 346 requests acknowledged, because the log fills with live lines and no row is copied forward; the run was stopped at 65.5 ms simulated (``runs/tb_cases``). On commit d3eccb6 it stalls at the ``wait_idle`` of stimulus line 709 with 426 requests acknowledged and 6 of 107 read-back responses checked; that run was stopped at 65 ms simulated, 30 ms after its last progress. Reclaim is built since commit 08db05e: on commit 0dec4e0 every store is acknowledged (483 requests), but reclaim loops at the ``wait_idle`` of stimulus line 709 and the buffer never drains. On commit b16ca87 the case stalls with 355 stores and 5 loads acknowledged and ends at 60.5 ms simulated on the testbench's 25 ms progress watch (``runs/tb_cases``); it stays a listed miss. ``tb/unit/buffer/run.sh``: run, passed, 168 erases on dies of 16 blocks of 4 pages without a wrap of live lines. ``make pytest``: run, passed. Release 1.0 (commit af2f2d7): ``dr10_log_wrap`` passes, 78,300.8 us, 0.276 reclaim copies per host line (the stall of commit b16ca87 lay in the outstanding-program counts, ``runs/reclaim``). ``rate_log_wrap`` (tBERS cut to 125 us on dies of 8 blocks of 4 pages) gives 246.0 MB/s against 280, a listed miss. ``rate_log_wrap``: 285.0 MB/s on commit dd6a478, whose ONFI channel lets a command for the other die run ahead of a blocked queue head (``runs/reclaim``), and 287.7 MB/s with 0 time-outs on commit 65cfcbe of main (``runs/signoff``); on release 1.1 ``dr10_log_wrap`` was stopped before its end for want of time (``runs/signoff``).
    * - DR-11
      - The link checked numbers against the core's count, which lags by up to the ingress FIFO's depth. A full-rate burst then drew replay requests, and a link reset with frames in the FIFO could take them twice and answer loads twice.
      - medium

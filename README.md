@@ -45,9 +45,9 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 
 Release 1.1 is commit d9a9cdb. Its release run (`make release`, `scripts/release.sh`, on a clean clone with an empty build folder, started at 07:27 UTC) gives the figures of the status table below unless a row names another commit, and its record is in runs/signoff. The machine ran at a load of 20 to 45 throughout, so several stages were stopped or run again by hand, as the record says.
 
-Main carries one RTL change after it: the ONFI channel's command queue, in which a command for the other die runs ahead of a blocked queue head and the other die's status is read before each command (commit dd6a478, merged in 7a69652). It raises `rate_log_wrap` from 246.0 to 285.0 MB/s. The rows marked "main" come from runs of that RTL (commit 65cfcbe). The other commits after d9a9cdb change run scripts (side-by-side testbench builds, a separate build folder for the release's rate stage, `TMG_RIPUP=0` in `scripts/pnr.sh`), documents and run records.
+Main carries one RTL change after it: the ONFI channel's command queue, in which a command for the other die runs ahead of a blocked queue head and the other die's status is read before each command (commit dd6a478, merged in 7a69652). It raises `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s on main. The rows marked "main" come from runs of that RTL (commit 65cfcbe). The other commits after d9a9cdb change run scripts (side-by-side testbench builds, a separate build folder for the release's rate stage, `TMG_RIPUP=0` in `scripts/pnr.sh`), documents and run records.
 
-What release 1.1 meets: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.9 MB/s, 288.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 325.3 MB/s) and, on main, after the log wraps (`rate_log_wrap` 285.0 MB/s on dd6a478); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); erases that loads no longer hold off (review finding CR-1); lost lines recorded and answered with an error; the failed-parity stripe held for its loads (CR-3); cut flash reports marked (CR-4, shown by the ONFI channel testbench, not yet by a top-level case); the core reset time-out on progress (CR-5); the host time-out bound (CR-6); synthesis, pack, the four-state run, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
+What release 1.1 meets: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.9 MB/s, 288.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 325.3 MB/s) and, on main, after the log wraps (`rate_log_wrap` 287.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); erases that loads no longer hold off (review finding CR-1); lost lines recorded and answered with an error; the failed-parity stripe held for its loads (CR-3); cut flash reports marked (CR-4, shown by the ONFI channel testbench, not yet by a top-level case); the core reset time-out on progress (CR-5); the host time-out bound (CR-6); synthesis, pack, the four-state run, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
 What it does not meet, each with its cause in the known issues: place and route (known issue 1), the long cases not run to their end on this commit and no coverage figure (known issues 4 and 19), `cr04_flash_reset_cut_read_erase` (known issue 5), and the unit budgets of known issue 10.
 
@@ -56,18 +56,18 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone with an empty HOME: every stage passed on commit 4ba5d71 (the RTL of main) in 37.3 minutes at a machine load of 20 to 45 (CI section below). In the release run the CI stage failed because its cases' testbench build crashed the compiler while the rate stage built the same folder (cc1plus bus errors); `make ci` run again on the release clone passed every stage |
+| CI (`make ci`) | met | `bash .ci/run` on clean clones with an empty HOME: every stage passed on commit 4ba5d71 (the RTL of main) in 37.3 minutes and on commit 2069440 in 20.6 minutes, at machine loads of 20 to 45 and 16 to 33 (CI section below). In the release run the CI stage failed because its cases' testbench build crashed the compiler while the rate stage built the same folder (cc1plus bus errors); `make ci` run again on the release clone passed every stage |
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (CI of 4ba5d71); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 99 passed (CI of 4ba5d71); `gen_cases.py --check` 31 passed and `gen_register_cases.py --check` 6 passed |
 | Protocol models | met, one run only when run alone | `make model` in the release run: the six pipeline runs pass (176,763 to 1,567,239 states, 5 to 53 s), 17 broken variants caught; `link_messages` stopped at its 300 s limit beside the release runs (known issue 14); on release 1.0 it passed alone in 130 s |
-| Top-level cases | 31 of 47 pass, 1 fails, 4 stopped, 11 not reached | release run of d9a9cdb (`make rate` and the directed cases run without coverage, runs/signoff): `cr04_flash_reset_cut_read_erase` fails (a listed miss, known issue 5); `cr05_core_reset_long_drain`, `dr10_log_wrap` and `dr04_loads_during_erase` were stopped unfinished for want of time and `rate_log_wrap` because main changes its channel (known issue 4); not reached before the commit landed: `model_load_bypass`, `model_rebuild_behind_open_version`, `model_rebuild_fold`, `registers_access`, `registers_counters`, `registers_intervals`, `rv04_word_slip_retrain`, `rv05_parity_prog_fail`, `smoke`, `trace_buffer_events`, `trace_readout`; on main (65cfcbe) `rate_sustained` passes at 327.9 MB/s |
+| Top-level cases | 41 of 47 pass, 1 fails, 4 stopped, 1 not reached | release run of d9a9cdb (`make rate` and the directed cases run without coverage, runs/signoff): `cr04_flash_reset_cut_read_erase` fails (a listed miss, known issue 5); `cr05_core_reset_long_drain`, `dr10_log_wrap` and `dr04_loads_during_erase` were stopped unfinished for want of time and `rate_log_wrap` because main changes its channel (known issue 4); not reached before the commit landed: `registers_counters`; on main (65cfcbe) `rate_sustained` passes at 327.9 MB/s |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run) |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.9 MB/s over 991 host data lines with the buffer full, 288.0 MB/s from the first erase start to the last erase end (18,225.7 to 30,514.8 us), every erase inside the rate window, the two groups never erasing together, 0 time-outs and 0 replays; `rate_sustained` 325.3 MB/s over 95 host data lines (release run). On main (commit 65cfcbe) `rate_sustained` gives 327.9 MB/s with 0 time-outs. |
-| Rate after the log wraps (DR-10) | met on commit dd6a478, running on main | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 285.0 MB/s of host data to flash over 1,213 host data lines on commit dd6a478 (the channel command queue), 0 reclaim copies and 0 time-outs; on main (65cfcbe) the run had not ended when this commit landed. On release 1.0 it gave 246.0 MB/s; on release 1.1 it was stopped unfinished, as its channel is that of release 1.0 |
+| Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 285.0 MB/s of host data to flash over 1,213 host data lines on commit dd6a478 (the channel command queue), 0 reclaim copies and 0 time-outs; on main (commit 65cfcbe) 287.7 MB/s over the same 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 16 checks. On release 1.0 it gave 246.0 MB/s; on release 1.1 it was stopped unfinished, as its channel is that of release 1.0 |
 | Log wrap (DR-10) | met on release 1.0, not run to its end on release 1.1 | `dr10_log_wrap` passed on a6187a1 (the RTL of release 1.0): 78,300.8 us, 0.276 lines copied by reclaim per host data line, 0 time-outs, a drain of about 16 ms after the last acknowledgement (runs/reclaim); on release 1.1 it was stopped at 8.5 ms simulated (known issue 4) |
 | Trace share of the SDRAM (DR-3) | met | `dr03_trace_share`: capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, together 199.4 MB/s against 200, map 8.7 MB/s (release run) |
 | Erases and loads (CR-1), lost lines, rebuild release (CR-3) | met where run | release run: `dr06_two_members_lost` (17 checks, status 2 and LOST_LINES counted), `dr06_two_fills_rebuild`, `rv05_parity_fail_rebuild`, `rv01_late_prog_fail`, `cr02_first_store_after_pin_reset` (first store 1.2 us after the credits on commit 4b4df88) pass; `dr04_loads_during_erase` passed on commit 0693ba9 (runs/erase) and was not run to its end on release 1.1 |
-| Flash reset and core reset (CR-4, CR-5) | partly met | `dr06_flash_reset_during_erase` passes on release 1.1 (16 checks, 45 erases found in the arrays by flash resets, 0 of them not issued again, 50,836.9 us); `cr05_core_reset_long_drain` passed on commit f9a9f6a (128,974.5 us, no CORE_RESET_TIMEOUT) and was not run to its end on release 1.1; `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
+| Flash reset and core reset (CR-4, CR-5) | partly met | `dr06_flash_reset_during_erase` passes on release 1.1 (16 checks, 45 erases found in the arrays by flash resets, 0 of them not issued again, 50,836.9 us) and on main (50,516.4 us); `cr05_core_reset_long_drain` passed on commit f9a9f6a (128,974.5 us, no CORE_RESET_TIMEOUT) and was not run to its end on release 1.1; `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
 | Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release run); the host link chapter derives 128.4 us worst case |
 | Synthesis | fits | 45,476 LUT equivalents (40,956 LUT4 and 2,260 CCU2C), 33,110 flip-flops, 138 block RAMs, 809 DPR16X4, 3 PLLs, no multiplier (release run) |
 | Pack | met | 52,528 TRELLIS_COMB of 83,640 (63 percent), 32,815 TRELLIS_FF, 809 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
@@ -75,13 +75,13 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Units out of context | partly met | release run: ONFI channel 2,723 LUTs and 2,845 packed LUT sites of 3,000, flash_clk 83.28 MHz against 66.7 (2,874 sites and 76.77 MHz with the command queue, commit dd6a478); host link 3,444 LUT4 of 3,500, tx_sclk 184.7 and rx_sclk 185.5 MHz against 167, 37 hold violations from general-routed clocks; trace capture with the USB bridge 2,394 LUT sites of 2,500; transaction layer 2,242 of 2,500 and map cache with the SDRAM controller 1,764 of 3,000 TRELLIS_COMB; buffer 66.54 MHz against 73, selector and scheduler 14,399 LUTs against 5,000, stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
 | Coverage | not measured on release 1.1 | the coverage stage was stopped (known issue 19); release 1.0: 96.9 percent of RTL lines from 37 passing cases |
 | Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (release run) |
-| Netlist smoke test | not shown on release 1.1 | the netlist stage took the release's list of every case and spent 70 minutes building; its `smoke` case, run again alone on that build, had not ended when this commit landed. Release 1.0: passed, 8,543.4 us |
+| Netlist smoke test | met | the smoke case passes on the synthesized netlist of d9a9cdb under Verilator, 15 checks, 8,543.4 us simulated, run alone on the release stage's build because the stage had taken the release's list of every case (runs/signoff) |
 | Clock crossings | not run on a routed seed | `make cdc` failed for want of a routed seed (release run); on run 21 (commit 6432c66, seed 2) `check_cdc.py` passed with all 35 reset synchronizers measured (runs/pnr) |
 | Bitstream | not packed | `make bitstream` failed plainly for want of a routed seed of the current netlist (release run) |
 
 ### CI
 
-`bash .ci/run` on a clean clone of commit 4ba5d71 with an empty HOME passed every stage from 08:23 to 09:00 UTC: constraints, lint, 99 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, pack, and the planted bugs M01 to M04, M08 and M09 to M11 caught. CI on a clean clone of commit 2069440 (the run scripts' last change) was still running when this commit landed.
+`bash .ci/run` on a clean clone of commit 4ba5d71 with an empty HOME passed every stage from 08:23 to 09:00 UTC: constraints, lint, 99 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, pack, and the planted bugs M01 to M04, M08 and M09 to M11 caught. `bash .ci/run` on a clean clone of commit 2069440, the last commit that changes a run script, passed every stage from 09:01 to 09:21 UTC (20.6 minutes at a load of 16 to 33); the commits after it change documents, run records and the list of known misses.
 
 ## Known issues
 
@@ -89,9 +89,9 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 
 1. Place and route: no seed routed on release 1.1 (run 25 of runs/pnr). Router2's overuse fell to about 550 to 820 wires after 20 to 30 iterations and then rose again with no timing failure counted, so the divergence comes from congestion, not from the timing-driven rip-up. Runs 23 and 24 placed the overuse around block RAM row 46 on the channel command, event and read-beat buses and on trace capture's taps of them; trace capture now sits in the SDRAM region and takes each channel's command and event with the handshake as clock enable, which removed its per-cycle copies and multiplexers, but the hot spot remains. The placement estimate of core_clk fell to 48.14 to 52.74 MHz on release 1.1 (53.16 to 60.19 on release 1.0). The buffer alone out of context now reaches 66.54 MHz against 73 (78.2 on release 1.0), on a 29-step path from the restage queue's read pointer through the restage offer (`stage_valid`) into the tag stage's request choice. Registering the restage offer is the likely fix and was not made.
 2. The crossing check, the bitstream and the routed timing were not run on release 1.1 for want of a routed seed. `make bitstream` and `make cdc` now fail plainly when no seed was routed from the current netlist and constraints, instead of starting place and route again.
-3. Rates with the ONFI command queue of main: a group's erase still spans 0.8 to 1.2 ms on the small dies of `rate_log_wrap` against tBERS of 125 us, because the scheduler issues a die's erase right after its last owed program, which it then waits behind (transfer and tPROG, about 370 us); the rate rose because the other die keeps taking programs meanwhile, and both groups still erased at once in 51 percent of the time. Only one command can pass a queue head, an erase's end can be seen up to about 98 us late, and the events of a channel's two dies can now arrive in another order than their commands. On commit dd6a478 `rate_sustained` gave 290.3 MB/s against 299.0 on the same base without the queue, and `dr06_flash_reset_during_erase` took 48.5 ms against 31.6, neither traced. `rate_log_wrap` passed at 285.0 MB/s on commit dd6a478 and had not ended on the merged RTL of main when this commit landed, so it stays a listed miss until a run of main shows it.
+3. Rates with the ONFI command queue of main: a group's erase still spans 0.8 to 1.2 ms on the small dies of `rate_log_wrap` against tBERS of 125 us, because the scheduler issues a die's erase right after its last owed program, which it then waits behind (transfer and tPROG, about 370 us); the rate rose because the other die keeps taking programs meanwhile, and both groups still erased at once in 51 percent of the time. Only one command can pass a queue head, an erase's end can be seen up to about 98 us late, and the events of a channel's two dies can now arrive in another order than their commands. On commit dd6a478 `rate_sustained` gave 290.3 MB/s against 299.0 on the same base without the queue, and `dr06_flash_reset_during_erase` took 48.5 ms against 31.6, neither traced. `rate_log_wrap` passes on main at 287.7 MB/s, a margin of 2.8 percent.
 4. Long cases not run to their end on release 1.1: `cr05_core_reset_long_drain` (129 ms simulated), `dr10_log_wrap` (78 ms) and `dr04_loads_during_erase` (69 ms) were stopped at 10 to 17 ms, because the release ran at a machine load of 30 to 45 and would not have ended before the commit had to land. Each passed on the commit of its own change: `cr05_core_reset_long_drain` on f9a9f6a (16 checks, 128,974.5 us, no time-out), `dr04_loads_during_erase` on 0693ba9 (17 checks, 16 rows taken while a load held its map entry), `dr10_log_wrap` on a6187a1 (the RTL of release 1.0, 0.276 copies per host line), none of them on the merged RTL. Line coverage was not measured on release 1.1 (known issue 19).
-5. `cr04_flash_reset_cut_read_erase` fails (listed miss): on release 1.1 the held flash reset met no read in data output beside a queued erase, and REBUILDS read 2 after it, against 0. The cut marks of review finding CR-4 are built and checked by the ONFI channel testbench, but no top-level stimulus has reached the moment that the finding needs, and the source of the two rebuilds was not traced.
+5. `cr04_flash_reset_cut_read_erase` fails (listed miss): the held flash reset met no read in data output beside a queued erase, on release 1.1 (16 of 18 checks, REBUILDS 2 after the reset against 0) and on main (17 of 18, REBUILDS 0). The cut marks of review finding CR-4 are built and checked by the ONFI channel testbench, but no top-level stimulus has reached the moment that the finding needs, and the source of the two rebuilds on release 1.1 was not traced.
 6. Review findings CR-1 to CR-6 of the release 1.0 changes are fixed in the RTL or the text (doc/design_review.rst). The host interface's minimum time-out of 530 words was never approached by a run (the host partner's timer ran at most 309 words), the load response term of that bound was not exercised, and the host partner decides a time-out only between its own frames. CR-2 was a disagreement between two texts, which no run can show.
 7. Rebuilds: from the end of a lost line's fill to its swap its slot holds zeros, and a load then gets them with status 0; a lost line is still programmed and takes a row position; the deadlock of two fills waiting for rebuilds was not reproduced (`dr06_two_fills_rebuild` passes on release 1.0 too); a load whose map read is never answered by a flash read would hold a failed parity stripe for good, because its drain count only stops at zero. A load's rebuild costs 19 percent of the time of 70 lines with ten rebuilt loads in the buffer core testbench (76,985 against 64,872 cycles), with no full-rate figure. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, with no bound on those map reads, and a second failed parity stripe waits for the first.
 8. Flash resets and the core reset: a cut erase waits 1.7 to 2.8 ms for the lines its group still owes the die, so flash resets less than about 5 ms apart can cut it again and again, and no bound is stated. The core reset time-out restarts on every channel event, so a drain that keeps reading or programming without ending never times out. PROGRAM_FAILS counts cut programs. The row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The sequence's stripe-number assertion has not been seen to fail, and its time-out has fired only in the register bus unit testbench.
@@ -107,5 +107,5 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 18. Testbench: the die model starts with every block erased; queued `bit_errors` lines arm a die by a 200 ns poll; the SDRAM share probes name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms with no progress (`+stall_ms`); `link_lost_last_request` fails only through the completion and time-limit checks; the host partner's wire delay (`+wire_ns`) sits inside the partner, because a delay on the link wires never linked under Verilator (cause not found).
 19. Coverage: the release 1.1 coverage stage built its five parameter sets one after another for 38 minutes before its first case, and was stopped when the long cases could not end in time, so release 1.1 has no coverage figure (release 1.0: 96.9 percent). The case runner now builds the sets side by side (commit 65cfcbe, seen building two sets at once under Icarus, not run on the full set). Coverage counts only passing cases, so a file's figure can depend on one case.
 20. Names: the largest units (`buffer_sched.v`, `buffer_reads.v`, `buffer_front.v`, `trace_capture.v`) still use short names (`xf_want`, `xr`, `rbx_rest`), and the scheduler has not been split by function.
-21. CI took 37.3 minutes on a clean clone at a machine load of 20 to 45, above its 20-minute aim; planted bug M08 and M01 to M03 now take their clean runs from the CI stages' records, saving one top-level build and four testbench runs, but CI time alone on an idle machine was not measured.
+21. CI took 37.3 and 20.6 minutes on two clean clones at machine loads of 20 to 45 and 16 to 33, against its 20-minute aim; planted bug M08 and M01 to M03 now take their clean runs from the CI stages' records, saving one top-level build and four testbench runs, but CI time on an idle machine was not measured.
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.

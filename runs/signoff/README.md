@@ -14,19 +14,19 @@ The release checks outside CI. Each section names the commit its run was made on
 | `make model` | six pipeline runs pass, 17 broken variants caught, `link_messages` stopped at its 300 s limit (failed) |
 | `make ooc` | stopped at the host link (37 hold violations from general-routed clocks) after the ONFI channel passed (2,845 LUT sites of 3,000, flash_clk 83.28 MHz, core_clk 98.13 MHz). `make -k ooc-buffer ooc-txnmap ooc-regbus` afterwards: buffer 66.54 MHz against 73 and over its budgets (selector and scheduler 14,399 LUTs against 5,000, stripe builder 32 block RAMs against 24); transaction layer 2,242 and map with the SDRAM controller 1,764 TRELLIS_COMB, passed; trace capture with the USB bridge 2,394 LUT sites of 2,500; register bus 621 LUT equivalents and 663 LUT sites against 176, failed |
 | `make fourstate` | pass, 26 outputs with no X or Z after reset, 383 s |
-| `make rate` | `dr05_burst_rate` 400.0 MB/s, `dr11_burst_no_replay`, `rv02_interleaved_streams`, `dr03_trace_share` (199.4 MB/s together, capture saturated), `rate_sustained` 325.3 MB/s and `rate_block_boundary` (299.9 MB/s, 288.0 MB/s over the erase span, 0 time-outs, 49,753.2 us in 4,578 s) pass. `rate_log_wrap` was stopped at 18.5 ms simulated, because its channel is that of release 1.0 and main runs it with the command queue |
+| `make rate` | `dr05_burst_rate` 400.0 MB/s, `dr11_burst_no_replay`, `rv02_interleaved_streams`, `dr03_trace_share` (199.4 MB/s together, capture saturated), `rate_sustained` 325.3 MB/s and `rate_block_boundary` (299.9 MB/s, 288.0 MB/s over the erase span, 0 time-outs, 49,753.2 us in 4,578 s) pass. `rate_log_wrap` was stopped at 18.5 ms simulated, because its channel is that of release 1.0 and main runs it with the command queue. The stage's summary counted `dr05_burst_rate` as failed with no result written, because the directed-case runner below ran it again in the same folder and removed its result file; both runs passed |
 | `make coverage` | stopped by hand: it built its five parameter sets one after another (38 minutes) before its first case, and its longest cases (`cr05_core_reset_long_drain` 129 ms, `dr10_log_wrap` 78 ms, `dr04_loads_during_erase` 69 ms simulated) would not have ended before the commit had to land. No coverage figure |
 | `make pnr-seeds` | no seed routed (run 25 of runs/pnr); seeds 2 and 3 were stopped after placement to free cores, seeds 1 and 4 at iterations 57 and 61 with the overuse rising |
 | `make cdc`, `make bitstream` | failed plainly for want of a routed seed of the current netlist, as intended |
-| `make netlist-sim` | the stage inherited the `CASES` list meant for coverage, built the netlist testbench (4,204 s) and started the longest case; it was stopped, and its `smoke` case was run alone on the same build (`REUSE=1`), which had not ended when this commit landed |
+| `make netlist-sim` | the stage inherited the `CASES` list meant for the coverage stage, built the netlist testbench (4,204 s) and started the longest case; it was stopped, and its `smoke` case run alone on the same build (`REUSE=1`) passed, 15 checks, 8,543.4 us simulated in 1,934 s |
 
-The directed cases were run without coverage in place of the coverage stage, with `tb/run_cases.sh verilator` on the same clone, one runner for each parameter set side by side. Passed: `bch_error_counts`, `cr02_first_store_after_pin_reset`, `dr01_clock_loss`, `dr03_trace_share`, `dr05_burst_rate`, `dr06_fill_uncorrectable`, `dr06_flash_reset_during_erase`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `dr06_two_fills_rebuild`, `dr06_two_members_lost`, `dr06_uncorrectable_open_stripe`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, `dr09_core_reset_pin`, `dr09_core_reset_register`, `dr09_core_reset_register_rows`, `dr11_burst_no_replay`, `dr11_link_reset_ingress`, `link_lost_last_request`, `model_link_exchange_while_up`, `model_link_lost_tail`, `model_link_request_in_exchange`, `model_link_stale_exchange_answer`, `rate_block_boundary`, `rate_sustained`, `rv01_late_prog_fail`, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `rv05_parity_fail_rebuild`, `short_mixed`. Failed: `cr04_flash_reset_cut_read_erase`. Stopped unfinished: `cr05_core_reset_long_drain` at 13 ms, `dr10_log_wrap` at 8.5 ms and `dr04_loads_during_erase` at 5 ms simulated (with their coverage copies), so that the rest could end before the commit landed. Not reached before the commit landed: `model_load_bypass`, `model_rebuild_behind_open_version`, `model_rebuild_fold`, `registers_access`, `registers_counters`, `registers_intervals`, `rv04_word_slip_retrain`, `rv05_parity_prog_fail`, `smoke`, `trace_buffer_events`, `trace_readout`.
+The directed cases were run without coverage in place of the coverage stage, with `tb/run_cases.sh verilator` on the same clone, one runner for each parameter set side by side. Passed: `bch_error_counts`, `cr02_first_store_after_pin_reset`, `dr01_clock_loss`, `dr03_trace_share`, `dr05_burst_rate`, `dr06_fill_uncorrectable`, `dr06_flash_reset_during_erase`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `dr06_two_fills_rebuild`, `dr06_two_members_lost`, `dr06_uncorrectable_open_stripe`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, `dr09_core_reset_pin`, `dr09_core_reset_register`, `dr09_core_reset_register_rows`, `dr11_burst_no_replay`, `dr11_link_reset_ingress`, `link_lost_last_request`, `model_link_exchange_while_up`, `model_link_lost_tail`, `model_link_request_in_exchange`, `model_link_stale_exchange_answer`, `model_load_bypass`, `model_rebuild_behind_open_version`, `model_rebuild_fold`, `rate_block_boundary`, `rate_sustained`, `registers_access`, `registers_intervals`, `rv01_late_prog_fail`, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `rv04_word_slip_retrain`, `rv05_parity_fail_rebuild`, `rv05_parity_prog_fail`, `short_mixed`, `smoke`, `trace_buffer_events`, `trace_readout`. Failed: `cr04_flash_reset_cut_read_erase`. Stopped unfinished: `cr05_core_reset_long_drain` at 13 ms, `dr10_log_wrap` at 8.5 ms and `dr04_loads_during_erase` at 5 ms simulated (with their coverage copies), so that the rest could end before the commit landed. Not reached before the commit landed: `registers_counters`.
 
 Not run on release 1.1: line coverage, the routed timing, the crossing check and the bitstream, and `cr05_core_reset_long_drain`, `dr10_log_wrap` and `dr04_loads_during_erase` to their end.
 
 ### Runs of main (commit 65cfcbe, the RTL of 4ba5d71)
 
-`tb/run_cases.sh verilator` on a clean clone of commit 65cfcbe, with the three parameter sets built side by side in 229 to 232 s: `rate_sustained` passes at 327.9 MB/s (14,425.0 us simulated, 0 time-outs). `rate_log_wrap`, `dr06_flash_reset_during_erase` and `cr04_flash_reset_cut_read_erase` had not ended when this commit landed. An earlier start of the same runs on the integration tree stopped at once, because `tb/run_cases.sh` was edited while they read it.
+`tb/run_cases.sh verilator` on a clean clone of commit 65cfcbe, with the three parameter sets built side by side in 229 to 232 s: `rate_log_wrap` passes at 287.7 MB/s over 1,213 host data lines (44,932.4 us simulated in 2,597 s, 0 reclaim copies in the rate window, 0 time-outs, group erase spans of 213 to 849 us on the dies), `rate_sustained` passes at 327.9 MB/s (14,425.0 us, 0 time-outs), and `cr04_flash_reset_cut_read_erase` fails its precondition only (17 of 18 checks, REBUILDS 0). `dr06_flash_reset_during_erase` passes (16 checks, 45 erases found in the arrays by flash resets, 0 of them not issued again, 50,516.4 us). An earlier start of the same runs on the integration tree stopped at once, because `tb/run_cases.sh` was edited while they read it.
 
 ## Release 1.0, commit af2f2d7
 
