@@ -20,7 +20,7 @@ The front end has six clocks that logic runs on (``core_clk``, ``flash_clk``, ``
      - PLL A CLKOS
    * - ``flash_capture_clk``
      - ``flash_clk_capture``
-     - 20.0 ns, 2.5 ns after ``flash_clk``
+     - 20.0 ns, 1.59 ns after ``flash_clk`` (CPHASE 5, FPHASE 7)
      - PLL A CLKOS2
    * - ``rx_sclk``
      - ``rx_sclk``
@@ -426,7 +426,7 @@ Rules the synchronizers rely on
 Asynchronous inputs
 -------------------
 
-These are pins, not clock crossings, and the timing budgets cover them. R/B# of every die is synchronized by a two-flop ``pc_sync`` in each channel's sequencer (``core.g_channel[*].chan.seq.sync_rb``). ``rst_n`` and the PLL lock outputs reach the logic only through the reset synchronizers and the two asynchronous set flags above. The USB flags, the ONFI read data and the SDRAM read data are sampled on the clocks that their interfaces define.
+These are pins, not clock crossings, and the timing budgets cover them. R/B# of every die is synchronized by a two-flop ``pc_sync`` in each channel's sequencer (``core.g_channel[*].chan.sequencer.sync_rb``). ``rst_n`` and the PLL lock outputs reach the logic only through the reset synchronizers and the two asynchronous set flags above. The USB flags, the ONFI read data and the SDRAM read data are sampled on the clocks that their interfaces define.
 
 Delay bounds
 ------------

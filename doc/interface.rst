@@ -402,7 +402,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. RO registe
      - STATUS
      - RO
      - ``0x0000_0000``
-     - bit 0 LINK_UP, 1 CORE_READY (initialized, credits granted), 2 CORE_RESET_BUSY, 3 FLUSH_BUSY, 4 FLASH_READY (every channel has read its dies' status), 5 SDRAM_READY, 6 TRACE_WRAPPED, 7 LINES_LOST (sticky until COUNTERS_CLEAR), 8 LINK_TRAINING, 9 CORE_RESET_TIMEOUT (the last CORE_RESET ended without a reset, see below)
+     - bit 0 LINK_UP, 1 CORE_READY (buffer and SDRAM initialized), 2 CORE_RESET_BUSY, 3 FLUSH_BUSY, 4 FLASH_READY (every channel has read its dies' status), 5 SDRAM_READY, 6 TRACE_WRAPPED, 7 LINES_LOST (sticky until COUNTERS_CLEAR), 8 LINK_TRAINING, 9 CORE_RESET_TIMEOUT (the last CORE_RESET ended without a reset, see below)
    * - ``0x00C``
      - CONTROL
      - WO
@@ -462,7 +462,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. RO registe
      - REPLAY_REQUESTS
      - RO
      - 0
-     - control frames sent with NAK
+     - replay requests made. One made while an earlier one still waits for its control frame goes out in that frame instead, so you can receive fewer frames with NAK.
    * - ``0x054``
      - OLD_FRAMES
      - RO
@@ -482,7 +482,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. RO registe
      - RESPONSE_REPLAYS
      - RO
      - 0
-     - times the device resent load responses
+     - resends started by a NAK or an exchange answer, also with no response to resend, or by the 2048-word time-out
    * - ``0x064``
      - DATA_LINES
      - RO
@@ -527,7 +527,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. RO registe
      - UNCORRECTABLE
      - RO
      - 0
-     - sectors BCH could not correct
+     - sectors BCH could not correct, and reads cut by a flash reset
    * - ``0x088``
      - REBUILDS
      - RO
@@ -903,11 +903,11 @@ Resets
    * - core by register
      - The credit limit stops. Outstanding loads are answered. The link then retrains and the exchange carries RESTART, acknowledged number 0, credit limit 102 and response number 0. Every store acknowledged before it reads back.
    * - core by pin
-     - Every domain restarts. The link retrains, the exchange carries RESTART, and the credit limit stays at the acknowledged number until CORE_READY (about 5.6 ms after the release). Every address then reads as zero until written again. A store whose acknowledgement you had not received at the reset is resent by you after the exchange and reads back. One whose acknowledgement had arrived reads zero.
+     - Every domain restarts. The link retrains, the exchange carries RESTART, and the credit limit stays at the acknowledged number until a row of either group has been erased on all eight of its dies, about 0.36 ms after the release when the dies erase in 100 us. Loads that miss the buffer are answered once the forward map is cleared, about 5.6 ms after the release. Every address then reads as zero until written again. A store whose acknowledgement you had not received at the reset is resent by you after the exchange and reads back. One whose acknowledgement had arrived reads zero.
    * - link RX or TX
      - The device sends the training pattern, then the exchange with the acknowledged number to resume from. Nothing acknowledged is lost. Unacknowledged requests and unacknowledged responses are resent.
    * - flash
-     - Loads that need flash are delayed until FLASH_READY. Nothing is lost. PROGRAM_FAILS and REBUILDS may rise, because operations with an unknown outcome are reported failed and redone.
+     - Loads that need flash are delayed until FLASH_READY. Nothing is lost. PROGRAM_FAILS, REBUILDS and UNCORRECTABLE may rise, because operations with an unknown outcome are reported failed and redone.
    * - SDRAM
      - Stores are still acknowledged. Loads that miss the map cache, and evictions, wait. Trace records may be dropped and counted.
    * - USB

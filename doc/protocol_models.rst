@@ -242,7 +242,7 @@ Host link
 6. The host resends from the device's received number when a request it sent stays beyond that number and nothing comes back within its timeout. The device asks for a replay only when a later frame shows a gap, so without this timeout a lost final request is never resent. The received number counts only requests committed to the ingress FIFO (variant 7 counts a request dropped for a gap, and a lost replay request then leaves the host waiting). Because the host's timer is held while every request it sent has been received, the device must repeat its control frame at an interval, or a lost acknowledgement or credit limit is never repeated. The first run with the received number stopped on such a stuck state: the host had sent up to its credit limit, the device had taken both requests, and the control frame carrying the new limit was lost.
 7. The device resends a held load response when it is not acknowledged within its timeout, at the exchange from the host's number, and the host acknowledges every response it receives, a duplicate as well.
 8. A training pattern seen while the link is up resets the link. Without it a host that retrains on its own waits forever.
-9. A link reset discards the frames still queued in the transmitter. Frames already on the wire arrive before the training pattern.
+9. A link reset discards the frames still queued in the transmitter. The frame being sent is cut, and the host receives it with a bad CRC before the training pattern.
 
 Combining buffer
 ~~~~~~~~~~~~~~~~

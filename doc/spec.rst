@@ -108,7 +108,7 @@ The link domains are reset, and the link retrains, on any of these causes:
 
 The training pattern test is independent of the word boundary, so a word slip is caught both by the bad-frame count and by the host's own retrain. Store data alone can hold the pattern for at most 18 consecutive words (the two mask words and 16 data words of a masked store), so a match of 24 words needs the header, address and CRC words to fit it as well, which ordinary traffic does not do. A host that builds the pattern on purpose can only force a retrain, which loses no acknowledged store.
 
-The device signals every retrain to the host on the return link: its transmitter goes back to Training, so the host sees the training pattern and then the exchange. A link reset discards the frames still queued in the transmitter. Frames already on the wire arrive before the training pattern. A reset of the transmit domain alone has the same effect as a link reset, because the host answers the training pattern with its own, which the receiver then detects.
+The device signals every retrain to the host on the return link: its transmitter goes back to Training, so the host sees the training pattern and then the exchange. A link reset discards the frames still queued in the transmitter. A link reset cuts the frame being sent, which the host receives with a bad CRC before the training pattern. A reset of the transmit domain alone has the same effect as a link reset, because the host answers the training pattern with its own, which the receiver then detects.
 
 The link retrains within 1 ms of the clock's return. The chapter Host link derives 128.4 us at worst from the clock's return to Up, of which 18.6 us detect the clock, and 109.8 us for a retrain after bad frames, the pattern or a reset request.
 
@@ -757,7 +757,7 @@ PLL B serves ``usb_clk`` because the USB input hold budget needs the clock tree 
      - every bridge partner
      - reset state
      - ``pc_reset_sync``, asserted asynchronously
-     - 8.0 ns
+     - one period of the destination clock
 
 The delay bound of a crossing is the shorter period of its two clocks. It applies to the Gray pointer bits and to the data held stable under a handshake, and it is checked in the routed design. Each unit chapter lists its own crossings in full.
 
@@ -835,7 +835,7 @@ Fill reads and loads take bus time out of the margin. A fill of a whole line rea
 Slots and accumulators
 ----------------------
 
-At 280 MB/s a line fills in 8192 B / 280 MB/s = 29.3 us and a stripe's seven data lines in 204.8 us, so each group starts a stripe every 409.6 us and each die gets a new line that often. A slot is held for its fill, at most one other transfer on its channel and its own transfer, 29.3 + 171.1 + 171.1 = 371.5 us. That is below 409.6 us, so one slot per die sustains the rate with 38 us to spare.
+At 280 MB/s a line fills in 8192 B / 280 MB/s = 29.3 us and a stripe's seven data lines in 204.8 us, so each group starts a stripe every 409.6 us and each die gets a new line that often. A slot is held for its fill, at most one other transfer on its channel and its own transfer, 29.3 + 171.1 + 171.1 = 371.5 us. That is below 409.6 us, so one slot per die sustains the rate with 38 us to spare. Only the prototype build (``LINES_PER_DIE`` = 1) is held to the 280 MB/s.
 
 An accumulator is held from its stripe's first store until its parity passes program. After the last data line closes, the parity line waits at most 200 us (the other die's transfer, or its own die's cache register), transfers in 171.1 us, waits at most 30 us for the die's array and programs in 200 us, and the status read takes 1 us. That tail is 602.1 us. By Little's law the number in use is the stripe rate times the lifetime:
 
