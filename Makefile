@@ -18,10 +18,11 @@ CI_JOBS     ?= 8
 CI_NICENESS ?= 5
 
 .PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants mutants-source mutants-netlist model pins \
-        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate cdc bitstream release clean
+        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate cdc \
+        cdc-netlist bitstream release clean
 
 help:
-	@echo "make ci          lint, model tests, unit tests, smoke testbench, synthesis, pack, planted bugs"
+	@echo "make ci          lint, model tests, unit tests, smoke testbench, synthesis, pack, crossing list, planted bugs"
 	@echo "make model       Murphi protocol models"
 	@echo "make pnr         place and route on seed \$$SEED"
 	@echo "make release     every full-size run from a clean checkout"
@@ -47,7 +48,7 @@ ci:
 	    MUTANT_RECORDS="$(CI_RECORDS)"
 	@echo "ci: all stages passed"
 
-ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
+ci-stages: constraints lint pytest unit sim-smoke synth pack cdc-netlist mutants
 
 constraints:
 	python3 scripts/check_lpf.py constraints/pins.lpf constraints/clocks.lpf
@@ -141,6 +142,10 @@ PICK_SEED  = python3 scripts/timing_summary.py --best $(BUILD)/synth/$(TOP).json
 cdc:
 	seed=$$($(PICK_SEED)) && echo "cdc: seed $$seed" && \
 	python3 scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --routed $(BUILD)/pnr/seed$$seed --out $(BUILD)/cdc.txt
+
+# crossings of the netlist against doc/clock_crossings.rst alone, in CI
+cdc-netlist: synth
+	python3 scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --netlist-only --out $(BUILD)/cdc-netlist.txt
 
 bitstream:
 	seed=$$($(PICK_SEED)) && echo "bitstream: seed $$seed" && \

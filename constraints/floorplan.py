@@ -13,6 +13,7 @@ REGIONS = {
     # with the synchronizers into it, whose stages the placer otherwise pulls toward their sources
     "link_tx": ((84, 4, 125, 40), ("core.link.tx.", "core.link.cross_ack.sync.",
                                    "core.link.cross_limit.sync.", "core.link.cross_written.sync.",
+                                   "core.link.cross_received.sync.",
                                    "core.link.cross_rewind.sync_request.", "core.link.cross_nak.sync_request.")),
 
     # the link state into tx_sclk, kept in a small box beside the transmit logic because in the

@@ -156,6 +156,12 @@ Crossing list
      - tx_sclk
      - Gray counter
      - acknowledged number, credit limit, responses written
+   * - ``core.link.cross_received``
+     - 1
+     - rx_sclk
+     - tx_sclk
+     - Gray counter
+     - received number (the receiver's expected number). It steps by one in Up and can jump only outside Up, when the transmitter sends the acknowledged number in its place.
    * - ``core.trace.written_to_core``
      - 1
      - sdram_clk
@@ -418,7 +424,8 @@ Crossing list
 Rules the synchronizers rely on
 -------------------------------
 
-* A Gray-crossed count changes by at most one per source cycle, and its register bits are routed with less skew than one destination period, so the destination sees the old or the new count and nothing else. The ingress bridge's pointers, the link counts and the trace counts all step by one.
+* A Gray-crossed count changes by at most one per source cycle, and its register bits are routed with less skew than one destination period, so the destination sees the old or the new count and nothing else. The ingress bridge's pointers, the trace counts and every link count but the received number step by one.
+* Outside Up the receiver loads the received number from the core's number every cycle, so the count jumps when the link leaves Up or its receive domain is reset, and a value in flight can be torn. The transmitter uses it only while its own copy of the link state says Up. That state reaches the transmitter through ``sync_tx_status`` and one more register, three ``tx_sclk`` edges after the change, while the jumped count needs its Gray register and four ``tx_sclk`` edges (two stages and two conversion steps), so the transmitter leaves Up before the jump arrives. On the way back the count has been still through the whole training and exchange before the state says Up.
 * The link state crosses on two bits of ``sync_rx_status`` and ``sync_tx_status``. It is Gray coded in the receive domain, so it changes one bit at a time. The other bits of these synchronizers are independent levels, and the destination does not combine them with the state in one cycle.
 * The source holds handshake data from the toggle until the answer has crossed back. The destination takes the data two or three of its cycles after the toggle changed, so the data has been still for longer than its routed delay, which the delay bounds below limit to one period.
 * ``sync_to_core`` in each channel carries two independent levels. ``ctrl_to_sd`` carries two TRACE_CONTROL bits that the register bus writes together. A write that changes both may reach the SDRAM domain one cycle apart, which at worst starts capture one cycle before stop-when-full applies.
@@ -460,8 +467,10 @@ Running the check
 .. code-block:: sh
 
    make synth
+   make cdc-netlist              # the netlist against this list, no routed run
    make cdc                      # uses build/pnr/seed$SEED when it exists
    python3 scripts/check_cdc.py build/synth/pocono_top.json --routed build/pnr/seed1
    python3 scripts/check_cdc.py build/synth/pocono_top.json --routed build/pnr/seed1 --self-test
+   python3 scripts/check_cdc.py build/synth/pocono_top.json --netlist-only --self-test
 
-The check fails on a crossing that the table does not list, on a listed instance that is missing or present a different number of times, on a routed delay over its bound, on a stage to stage delay over its limit, and on a missing routed run or report section. The self-test runs the check on copies of the inputs with one planted fault each (a row removed, a count changed, a delay raised over its bound, the delays removed, the routing removed, the stage limit of data and of reset synchronizers cut to a tenth) and fails unless every fault adds a problem of its kind.
+``make ci`` runs ``make cdc-netlist`` after synthesis, so the list is kept equal to the RTL at every change. That half bounds no delay, and only ``make cdc`` on a routed seed checks the delays. The check fails on a crossing that the table does not list, on a listed instance that is missing or present a different number of times, on a routed delay over its bound, on a stage to stage delay over its limit, and on a missing routed run or report section. The self-test runs the check on copies of the inputs with one planted fault each (a row removed, a count changed, a delay raised over its bound, the delays removed, the routing removed, the stage limit of data and of reset synchronizers cut to a tenth) and fails unless every fault adds a problem of its kind. With ``--netlist-only`` it plants only the first two.

@@ -52,7 +52,7 @@ nextpnr places the design with its static placer and runs ``constraints/floorpla
    * - ``link_tx``
      - 84 to 125
      - 4 to 40
-     - ``core.link.tx.``, and the synchronizers into tx_sclk of ``cross_ack``, ``cross_limit``, ``cross_written``, ``cross_rewind`` and ``cross_nak``
+     - ``core.link.tx.``, and the synchronizers into tx_sclk of ``cross_ack``, ``cross_limit``, ``cross_written``, ``cross_received``, ``cross_rewind`` and ``cross_nak``
    * - ``tx_status_sync``
      - 110 to 113
      - 20 to 23

@@ -710,6 +710,11 @@ PLL B serves ``usb_clk`` because the USB input hold budget needs the clock tree 
      - 8.0 ns
    * - ``rx_sclk``
      - ``tx_sclk``
+     - received number
+     - Gray counter, two-flop synchronizer. It steps by one in Up and can jump only outside Up, when the transmitter sends the acknowledged number in its place.
+     - 8.0 ns
+   * - ``rx_sclk``
+     - ``tx_sclk``
      - replay request and its number, re-acknowledge toggle, link state, aligned
      - toggle handshake, two-flop synchronizers
      - 8.0 ns

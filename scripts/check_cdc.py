@@ -4,7 +4,9 @@
 # --self-test plants one fault at a time in copies of the crossing list and
 # of the routed log (a missing row, a wrong count, a delay over its bound, no
 # delays, no routing, a tight stage limit for data and reset synchronizers)
-# and fails unless the check reports each.
+# and fails unless the check reports each. --netlist-only checks the netlist
+# against the list without a routed run, and its self-test plants the two
+# faults of the list.
 
 import argparse
 import json
@@ -457,7 +459,7 @@ def pll_phase_ns(netlist, pll_suffix, output):
 
 # ---------------------------------------------------------------------------
 
-def run_check(netlist_path, doc_path, routed, stage_share, say, loaded=None):
+def run_check(netlist_path, doc_path, routed, stage_share, say, loaded=None, netlist_only=False):
     """Check one netlist against the crossing list and a routed run; return the problems."""
     if not os.path.exists(netlist_path):
         return [f"{netlist_path} missing"]
@@ -545,6 +547,8 @@ def run_check(netlist_path, doc_path, routed, stage_share, say, loaded=None):
                 problems.append(f"{register_of[cell_name]} samples combinational logic of {len(sources)} registers "
                                 f"({', '.join(sorted(sources)[:3])}, ...), which can glitch")
 
+    if netlist_only:
+        return problems
     if not routed:
         problems.append("no routed run given (--routed), so no crossing delay is bounded")
         return problems
@@ -677,18 +681,21 @@ def run_check(netlist_path, doc_path, routed, stage_share, say, loaded=None):
 
 def self_test(args):
     """Plant one fault at a time in copies of the inputs; each must add a problem of its kind."""
-    if not args.routed:
-        print("check_cdc: FAIL, the self-test needs --routed")
+    if not args.routed and not args.netlist_only:
+        print("check_cdc: FAIL, the self-test needs --routed or --netlist-only")
         return 1
     print(f"check_cdc: self-test, loading {args.netlist}")
     netlist = Netlist(args.netlist)
     loaded = (netlist, Cones(netlist))
-    base = set(run_check(args.netlist, args.doc, args.routed, args.stage_share, lambda text: None, loaded))
+    base = set(run_check(args.netlist, args.doc, args.routed, args.stage_share, lambda text: None, loaded,
+                         args.netlist_only))
     print(f"check_cdc: self-test, the inputs as given give {len(base)} problems")
     with open(args.doc) as handle:
         doc = handle.read()
-    with open(os.path.join(args.routed, "nextpnr.log")) as handle:
-        log = handle.read()
+    log = ""
+    if not args.netlist_only:
+        with open(os.path.join(args.routed, "nextpnr.log")) as handle:
+            log = handle.read()
     row = re.compile(r"   \* - ``" + re.escape(args.self_test_row) + r"``\n(     - .*\n)+")
     count = re.compile(r"(   \* - ``" + re.escape(args.self_test_row) + r"``\n     - )(\d+)")
     worst = re.compile(r"(Max delay posedge \S+flash_clk\s*-> negedge \S+flash_clk_capture\s*: )([0-9.]+)")
@@ -705,9 +712,12 @@ def self_test(args):
         ("first to second stage limit a tenth of its share", doc, log, "first to second stage delay"),
         ("reset synchronizer stage limit a tenth of its share", doc, log, "reset synchronizer stage delay"),
     ]
+    if args.netlist_only:
+        faults = faults[:2]
     failed = 0
     with tempfile.TemporaryDirectory() as work:
-        os.symlink(os.path.abspath(os.path.join(args.routed, "report.json")), os.path.join(work, "report.json"))
+        if not args.netlist_only:
+            os.symlink(os.path.abspath(os.path.join(args.routed, "report.json")), os.path.join(work, "report.json"))
         for name, planted_doc, planted_log, expected in faults:
             share = args.stage_share / 10 if "stage limit" in name else args.stage_share
             if planted_doc == doc and planted_log == log and share == args.stage_share:
@@ -718,8 +728,8 @@ def self_test(args):
                 handle.write(planted_doc)
             with open(os.path.join(work, "nextpnr.log"), "w") as handle:
                 handle.write(planted_log)
-            found = set(run_check(args.netlist, os.path.join(work, "doc.rst"), work, share,
-                                  lambda text: None, loaded)) - base
+            found = set(run_check(args.netlist, os.path.join(work, "doc.rst"), None if args.netlist_only else work,
+                                  share, lambda text: None, loaded, args.netlist_only)) - base
             caught = [problem for problem in found if expected in problem]
             print(f"check_cdc: self-test {'caught' if caught else 'FAIL, missed'}: {name}"
                   + (f" ({caught[0]})" if caught else f", {len(found)} new problems"))
@@ -733,6 +743,8 @@ def main():
     parser.add_argument("netlist", help="yosys JSON of the synthesized design")
     parser.add_argument("--doc", default="doc/clock_crossings.rst")
     parser.add_argument("--routed", help="nextpnr run folder (report.json, nextpnr.log)")
+    parser.add_argument("--netlist-only", action="store_true",
+                        help="check the netlist against the crossing list and bound no routed delay")
     parser.add_argument("--out", help="report file")
     parser.add_argument("--stage-share", type=float, default=0.25,
                         help="largest first to second stage delay, as a share of the destination period")
@@ -741,6 +753,8 @@ def main():
     parser.add_argument("--self-test-row", default="g_onfi_io[*].io.capture_hold",
                         help="crossing list row that the self-test removes")
     args = parser.parse_args()
+    if args.netlist_only and args.routed:
+        parser.error("--netlist-only takes no --routed run")
     if args.self_test:
         sys.exit(self_test(args))
 
@@ -750,11 +764,12 @@ def main():
         print(text)
         lines.append(text)
 
-    problems = run_check(args.netlist, args.doc, args.routed, args.stage_share, say)
+    problems = run_check(args.netlist, args.doc, args.routed, args.stage_share, say, netlist_only=args.netlist_only)
     say("")
     for problem in problems:
         say(f"FAIL: {problem}")
-    say(f"check_cdc: {'pass' if not problems else 'FAIL'}, {len(problems)} problems")
+    scope = ", netlist against the list only, no routed delay bounded" if args.netlist_only else ""
+    say(f"check_cdc: {'pass' if not problems else 'FAIL'}, {len(problems)} problems{scope}")
     if args.out:
         with open(args.out, "w") as handle:
             handle.write("Generated by scripts/check_cdc.py, do not edit.\n" + "\n".join(lines) + "\n")
