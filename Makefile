@@ -18,7 +18,7 @@ CI_JOBS     ?= 8
 CI_NICENESS ?= 5
 
 .PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants mutants-source mutants-netlist model pins \
-        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate cdc \
+        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate select-long coverage netlist-sim fourstate cdc \
         cdc-netlist bitstream release clean
 
 help:
@@ -120,6 +120,12 @@ ooc-regbus:
 
 rate:
 	bash tb/run_cases.sh verilator dr05_burst_rate dr11_burst_no_replay rv02_interleaved_streams rate_sustained dr03_trace_share rate_block_boundary rate_log_wrap
+
+# victim selector testbench, 20,000 random cycles a run
+SELECT_SEEDS ?= 1 2 3 4
+
+select-long:
+	BUFFER_BUILD=$(BUILD)/buffer bash tb/unit/buffer/select_long.sh $(SELECT_SEEDS)
 
 coverage:
 	BUILD=$(BUILD) bash scripts/coverage.sh

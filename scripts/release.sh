@@ -37,6 +37,7 @@ stage coverage env JOBS="${COVERAGE_JOBS:-4}" make coverage &
 # cases build the same parameter set at the same time
 stage rate env JOBS="${RATE_JOBS:-3}" TB_BUILD="$build/tb-rate" make rate &
 stage fourstate make fourstate &
+stage select-long make select-long &
 
 # stages on the synthesized netlist, once CI's synthesis has finished
 (
@@ -62,7 +63,7 @@ for status_file in "$logs"/*.status; do
         failed=$((failed + 1))
     fi
 done
-for name in ci model ooc coverage rate fourstate synth netlist-sim pnr-seeds cdc bitstream; do
+for name in ci model ooc coverage rate fourstate select-long synth netlist-sim pnr-seeds cdc bitstream; do
     [ -f "$logs/$name.status" ] || { echo "release: $name did not run"; failed=$((failed + 1)); }
 done
 echo "release: $failed stages failed"

@@ -554,7 +554,7 @@ There are no multicycle or false paths: every path in ``buffer_core`` is timed a
 Verification
 ------------
 
-``tb/unit/buffer/run.sh`` runs three testbenches. The stripe builder testbench folds random changes from both sources, including back-to-back folds of the same beat, reads every accumulator out and clears one while another folds, against a model. The selector testbench sets up one case for each priority and for sealing. The core testbench drives the request port like the transaction layer and stands in for the map cache (in-order answers, random latency) and for the eight channels (a page store, program and sector read timing, events in due order, a check that every die programs ascending pages exactly once). It keeps a byte model of host memory and checks:
+``tb/unit/buffer/run.sh`` runs three testbenches. The stripe builder testbench folds random changes from both sources, including back-to-back folds of the same beat, reads every accumulator out and clears one while another folds, against a model. The selector testbench sets up one case for each priority and for sealing, and then compares the selector cycle by cycle with a model of its decision over random inputs, at ``LINES_PER_DIE`` 1 and 2. Its short form, in ``run.sh`` and CI, runs 3,000 random cycles on seed 1 and needs more than 500 closes. ``make select-long`` (``select_long.sh``, in ``make release``) runs the long form, 20,000 cycles with more than 1,000 closes, on seeds 1 to 4 side by side (``SELECT_SEEDS``). Planted faults M05 to M07 of the selector change nothing in the top-level CI cases, and only this testbench catches them (M09 to M11). The core testbench drives the request port like the transaction layer and stands in for the map cache (in-order answers, random latency) and for the eight channels (a page store, program and sector read timing, events in due order, a check that every die programs ascending pages exactly once). It keeps a byte model of host memory and checks:
 
 * every load against the model at its place in the request order, from its snapshot alone or merged over the flash read;
 * that every map swap points at a line programmed for its LLA, and that chunks never stored reach flash as zero;

@@ -4,7 +4,7 @@
 # usage: tb/unit/buffer/run.sh [SEED]
 # The core testbench runs in full under Verilator for LINES_PER_DIE 1 and 2 and on
 # small dies, and in its short form under Icarus; the stripe builder and selector
-# run under Icarus.
+# run under Icarus, the selector in its short form (select_long.sh runs the long one).
 
 set -uo pipefail
 seed=${1:-1}
@@ -64,7 +64,7 @@ echo "buffer: building and running seven testbenches side by side"
 job stripe icarus stripe tb/unit/buffer/tb_buffer_stripe.sv "" "" rtl/core/buffer/buffer_stripe.v \
     rtl/fpga/cells/pc_ram_2p.v
 for lpd in 1 2; do
-    job "select_lpd$lpd" icarus "select_lpd$lpd" tb/unit/buffer/tb_buffer_select.sv "-DLPD=$lpd" "" \
+    job "select_lpd$lpd" icarus "select_lpd$lpd" tb/unit/buffer/tb_buffer_select.sv "-DLPD=$lpd" "+seed=$seed" \
         rtl/core/buffer/buffer_select.v
 done
 job core_icarus_short icarus core_icarus_short tb/unit/buffer/tb_buffer_core.sv "-DLPD=1 ${inc[*]}" "+seed=$seed +short" \

@@ -265,7 +265,18 @@ module tb_buffer_select;
         end
     endtask
 
+    // seed the inputs and choose the random phase's length
+    integer seed, seed_state, cycles, min_closes, discard;
+
     initial begin
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        seed_state = seed;
+        discard = $urandom(seed_state);
+        cycles = $test$plusargs("long") ? 20000 : 3000;
+        min_closes = $test$plusargs("long") ? 1000 : 500;
+        $display("tb_buffer_select: seed %0d, %0d random cycles", seed, cycles);
+
         quiet;
         repeat (3) @(posedge clk);
         rst <= 1'b0;
@@ -354,7 +365,7 @@ module tb_buffer_select;
             bad_close = 0;
             bad_seal  = 0;
             closes    = 0;
-            for (t = 0; t < 3000; t = t + 1) begin
+            for (t = 0; t < cycles; t = t + 1) begin
                 @(negedge clk);
                 if (t % 50 == 0)
                     random_odds;
@@ -386,7 +397,7 @@ module tb_buffer_select;
             $display("  %0d cycles, %0d closes, %0d close and %0d seal mismatches", t, closes, bad_close, bad_seal);
             check(bad_close == 0, "random closes match the model");
             check(bad_seal == 0, "random seals match the model");
-            check(closes > 500, "random inputs close lines");
+            check(closes > min_closes, "random inputs close lines");
         end
 
         $display("%0d passed, %0d failed", passed, failed);
