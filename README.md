@@ -10,7 +10,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the active planted bugs of `tests/cases/mutants.tsv` are caught (M01 to M04, M08 and M09 to M11; M05 to M07 were drawn in the victim selector, not caught by `short_mixed`, and stay listed as missed, and M09 to M11 plant the same faults for the victim selector testbench). The stages run side by side, and only the planted bug whose check packs the synthesized netlist waits for synthesis. The CI cases run with a 12 ms progress watch, and a planted bug whose check is a CI stage of the same tree takes its clean run from that stage's record instead of running it again.
+It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, checks the synthesized netlist's clock crossings against the crossing list of doc/clock_crossings.rst (`make cdc-netlist`), packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the active planted bugs of `tests/cases/mutants.tsv` are caught (M01 to M04, M08 and M09 to M11; M05 to M07 were drawn in the victim selector, not caught by `short_mixed`, and stay listed as missed, and M09 to M11 plant the same faults for the victim selector testbench). The stages run side by side, and only the crossing list check and the planted bug whose check packs the synthesized netlist wait for synthesis. The unit testbenches include the victim selector testbench's short form, 3,000 random cycles on seed 1. The CI cases run with a 12 ms progress watch, and a planted bug whose check is a CI stage of the same tree takes its clean run from that stage's record instead of running it again.
 
 Full-size runs are make targets outside CI:
 
@@ -20,7 +20,8 @@ Full-size runs are make targets outside CI:
 | `make pnr`, `make pnr-seeds` | place and route on seed `SEED`, or on four seeds side by side, each with its timing summary and every failing endpoint (`slack.txt`) |
 | `make ooc` (`ooc-onfi`, `ooc-link`, `ooc-buffer`, `ooc-txnmap`, `ooc-regbus`) | each unit alone, out of context, a third above its clock |
 | `make sim-cases CASES="..."`, `make rate` | top-level cases, the rate cases (the three largest cases are written into `build/cases` by `tb/run_cases.sh` at run time, see tests/cases/README.rst) |
-| `make coverage`, `make netlist-sim`, `make fourstate`, `make cdc` | line coverage, smoke case on the netlist, four-state run under Icarus, clock-crossing check |
+| `make coverage`, `make netlist-sim`, `make fourstate`, `make cdc` | line coverage, smoke case on the netlist, four-state run under Icarus, clock-crossing check with the routed delays |
+| `make select-long` | victim selector testbench, 20,000 random cycles against its model at `LINES_PER_DIE` 1 and 2 on each seed of `SELECT_SEEDS` (1 to 4) side by side |
 | `make bitstream` | ecppack of the best seed routed from the current netlist and constraints, or of seed `SEED=N`; it fails when no such seed exists and never starts place and route |
 | `make release` | all of the above side by side from a clean checkout (`scripts/release.sh`, logs in `build/release`) |
 
@@ -56,7 +57,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on clean clones with an empty HOME: every stage passed on commit 4ba5d71 (the RTL of main) in 37.3 minutes and on commit 2069440 in 20.6 minutes, at machine loads of 20 to 45 and 16 to 33 (CI section below). In the release run the CI stage failed because its cases' testbench build crashed the compiler while the rate stage built the same folder (cc1plus bus errors); `make ci` run again on the release clone passed every stage |
+| CI (`make ci`) | met | `bash .ci/run` on clean clones with an empty HOME: every stage passed on commit 4ba5d71 (the RTL of main) in 37.3 minutes and on commit 2069440 in 20.6 minutes, at machine loads of 20 to 45 and 16 to 33 (CI section below). In the release run the CI stage failed because its cases' testbench build crashed the compiler while the rate stage built the same folder (cc1plus bus errors); `make ci` run again on the release clone passed every stage. `make ci` with the crossing list check (`BUILD_JOBS=2`, in a worktree of commit ba7dea6) passed every stage in 31.0 minutes at a load of 8 to 20, bounded by the buffer unit testbenches (1,862 s) |
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (CI of 4ba5d71); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 99 passed (CI of 4ba5d71); `gen_cases.py --check` 31 passed and `gen_register_cases.py --check` 6 passed |
 | Protocol models | met, one run only when run alone | `make model` in the release run: the six pipeline runs pass (176,763 to 1,567,239 states, 5 to 53 s), 17 broken variants caught; `link_messages` stopped at its 300 s limit beside the release runs (known issue 14); on release 1.0 it passed alone in 130 s |
@@ -76,7 +77,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Coverage | not measured on release 1.1 | the coverage stage was stopped (known issue 19); release 1.0: 96.9 percent of RTL lines from 37 passing cases |
 | Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (release run) |
 | Netlist smoke test | met | the smoke case passes on the synthesized netlist of d9a9cdb under Verilator, 15 checks, 8,543.4 us simulated, run alone on the release stage's build because the stage had taken the release's list of every case (runs/signoff) |
-| Clock crossings | not run on a routed seed | `make cdc` failed for want of a routed seed (release run); on run 21 (commit 6432c66, seed 2) `check_cdc.py` passed with all 35 reset synchronizers measured (runs/pnr) |
+| Clock crossings | netlist met, routed delays not checked | `make cdc-netlist` passes on the netlist of commit 9b6f86e with 56 listed crossings and runs in CI; the crossing list before commit 90dc163 failed it with the received number (`cross_received`, rx_sclk to tx_sclk) unlisted (runs/cdc). `make cdc` failed for want of a routed seed (release run); run 21 (commit 6432c66, seed 2, a netlist without the received number's crossing) passed `check_cdc.py` with all 35 reset synchronizers measured (runs/pnr) |
 | Bitstream | not packed | `make bitstream` failed plainly for want of a routed seed of the current netlist (release run) |
 
 ### CI
@@ -88,7 +89,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 Each entry is a missed target, a failing test, a part not built or a weakness found, with its reason.
 
 1. Place and route: no seed routed on release 1.1 (run 25 of runs/pnr). Router2's overuse fell to about 550 to 820 wires after 20 to 30 iterations and then rose again with no timing failure counted, so the divergence comes from congestion, not from the timing-driven rip-up. Runs 23 and 24 placed the overuse around block RAM row 46 on the channel command, event and read-beat buses and on trace capture's taps of them; trace capture now sits in the SDRAM region and takes each channel's command and event with the handshake as clock enable, which removed its per-cycle copies and multiplexers, but the hot spot remains. The placement estimate of core_clk fell to 48.14 to 52.74 MHz on release 1.1 (53.16 to 60.19 on release 1.0). The buffer alone out of context now reaches 66.54 MHz against 73 (78.2 on release 1.0), on a 29-step path from the restage queue's read pointer through the restage offer (`stage_valid`) into the tag stage's request choice. Registering the restage offer is the likely fix and was not made.
-2. The crossing check, the bitstream and the routed timing were not run on release 1.1 for want of a routed seed. `make bitstream` and `make cdc` now fail plainly when no seed was routed from the current netlist and constraints, instead of starting place and route again.
+2. The crossing check's routed half, the bitstream and the routed timing were not run on release 1.1 for want of a routed seed. `make bitstream` and `make cdc` now fail plainly when no seed was routed from the current netlist and constraints, instead of starting place and route again. No routed run has bounded the received number's crossing, and its `link_tx` placement region was not run through nextpnr. That count jumps outside Up, and that the transmitter leaves Up before a jump reaches it rests on the register counts of the two paths (Clock crossings, section Rules the synchronizers rely on), not on a proof or a simulation of a torn value.
 3. Rates with the ONFI command queue of main: a group's erase still spans 0.8 to 1.2 ms on the small dies of `rate_log_wrap` against tBERS of 125 us, because the scheduler issues a die's erase right after its last owed program, which it then waits behind (transfer and tPROG, about 370 us); the rate rose because the other die keeps taking programs meanwhile, and both groups still erased at once in 51 percent of the time. Only one command can pass a queue head, an erase's end can be seen up to about 98 us late, and the events of a channel's two dies can now arrive in another order than their commands. On commit dd6a478 `rate_sustained` gave 290.3 MB/s against 299.0 on the same base without the queue, and `dr06_flash_reset_during_erase` took 48.5 ms against 31.6, neither traced. `rate_log_wrap` passes on main at 287.7 MB/s, a margin of 2.8 percent.
 4. Long cases not run to their end on release 1.1: `cr05_core_reset_long_drain` (129 ms simulated), `dr10_log_wrap` (78 ms) and `dr04_loads_during_erase` (69 ms) were stopped at 10 to 17 ms, because the release ran at a machine load of 30 to 45 and would not have ended before the commit had to land. Each passed on the commit of its own change: `cr05_core_reset_long_drain` on f9a9f6a (16 checks, 128,974.5 us, no time-out), `dr04_loads_during_erase` on 0693ba9 (17 checks, 16 rows taken while a load held its map entry), `dr10_log_wrap` on a6187a1 (the RTL of release 1.0, 0.276 copies per host line), none of them on the merged RTL. Line coverage was not measured on release 1.1 (known issue 19).
 5. `cr04_flash_reset_cut_read_erase` fails (listed miss): the held flash reset met no read in data output beside a queued erase, on release 1.1 (16 of 18 checks, REBUILDS 2 after the reset against 0) and on main (17 of 18, REBUILDS 0). The cut marks of review finding CR-4 are built and checked by the ONFI channel testbench, but no top-level stimulus has reached the moment that the finding needs, and the source of the two rebuilds on release 1.1 was not traced.
@@ -103,9 +104,9 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 14. `make model`: `link_messages` needs 130 s alone and ran past its 300 s limit beside the release runs of release 1.0 and 1.1, so its pass is shown only by a run on its own.
 15. Trace capture: codes 0x10 to 0x13, 0x20 to 0x23 and 0x30 to 0x33 are not captured, because the buffer's event port carries none of their fields; the outcome-unknown bit of 0x16 needs a status bit of the ONFI channel, and the zero fields of the link records need the link's expected and received numbers. The path from a channel's valid and ready into trace capture's boundary clock enables has not been timed in a routed design, and no case gives a channel a second command before trace capture has taken the first. Load records are stamped 10 or more cycles after their beat, and counters lag their events by up to 33 cycles. `dr03_trace_share` starts its stream 3.6 ms after its first load, after the power-up erases, and its map takes only 8.7 MB/s, so the share under a contended map is not shown.
 16. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles; channel read beats enter a two-entry queue at most 2 in 3 cycles; stores are acknowledged and loads answered two cycles later; the channel readies are set two cycles ahead and need room for three entries in the command, write-data and read identifier FIFOs.
-17. Checks: the CI cases exercise the selector little, and planted faults M05 to M07 changed nothing in `short_mixed`; the same faults as M09 to M11 are caught by the victim selector testbench. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks), and removing `!acc_busy[j]` from `parity_ok` passes its short form.
+17. Checks: the CI cases exercise the selector little, and planted faults M05 to M07 changed nothing in `short_mixed`; the same faults as M09 to M11 are caught by the victim selector testbench. That testbench runs 3,000 random cycles on seed 1 in CI, and its 20,000-cycle form on seeds 1 to 4 only in `make select-long`, which no release run has yet included. Of 33 faults tried on the selector's lines (runs/selector), an `or_to_and` on the line after M09's escapes the short form at `LINES_PER_DIE` 2 on 9 of 20 seeds (CI catches it at `LINES_PER_DIE` 1), and two escape the short form on seed 1: a wrong `close_cause`, which neither form compares, and a change of the tree split `SPLIT`, which looks equivalent but was not proved so. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks), and removing `!acc_busy[j]` from `parity_ok` passes its short form.
 18. Testbench: the die model starts with every block erased; queued `bit_errors` lines arm a die by a 200 ns poll; the SDRAM share probes name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms with no progress (`+stall_ms`); `link_lost_last_request` fails only through the completion and time-limit checks; the host partner's wire delay (`+wire_ns`) sits inside the partner, because a delay on the link wires never linked under Verilator (cause not found).
 19. Coverage: the release 1.1 coverage stage built its five parameter sets one after another for 38 minutes before its first case, and was stopped when the long cases could not end in time, so release 1.1 has no coverage figure (release 1.0: 96.9 percent). The case runner now builds the sets side by side (commit 65cfcbe, seen building two sets at once under Icarus, not run on the full set). Coverage counts only passing cases, so a file's figure can depend on one case.
 20. Names: the largest units (`buffer_sched.v`, `buffer_reads.v`, `buffer_front.v`, `trace_capture.v`) still use short names (`xf_want`, `xr`, `rbx_rest`), and the scheduler has not been split by function.
-21. CI took 37.3 and 20.6 minutes on two clean clones at machine loads of 20 to 45 and 16 to 33, against its 20-minute aim; planted bug M08 and M01 to M03 now take their clean runs from the CI stages' records, saving one top-level build and four testbench runs, but CI time on an idle machine was not measured.
+21. CI took 37.3 and 20.6 minutes on two clean clones at machine loads of 20 to 45 and 16 to 33, and 31.0 minutes in a worktree of commit ba7dea6 at a load of 8 to 20 with `BUILD_JOBS=2`, against its 20-minute aim; planted bug M08 and M01 to M03 now take their clean runs from the CI stages' records, saving one top-level build and four testbench runs, but CI time on an idle machine was not measured.
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.

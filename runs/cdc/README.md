@@ -30,6 +30,8 @@ check_cdc: self-test caught: crossing list with one instance more in that row (c
 2 passed, 0 failed
 ```
 
+`make ci` on commit ba7dea6 ran the check as the stage `cdc-netlist` on its own synthesis (same counts) and passed (`check_cdc: pass, 0 problems`), 23 s after the netlist was written, at a load of about 12.
+
 | Crossing table | Listed crossings | Result | Time |
 |---|---|---|---|
 | commit 9b6f86e | 55 | FAIL, 1 problem (the received number unlisted) | 6.8 s |

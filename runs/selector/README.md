@@ -6,7 +6,7 @@ The testbench now seeds `$urandom` from `+seed` (default 1) and runs 20,000 cycl
 
 ## Clean runs
 
-`SELECT_JOBS=2 nice -n 5 make select-long` on this branch (commit 90dc163 with the testbench change), 244 s:
+`SELECT_JOBS=2 nice -n 5 make select-long` on the tree of commit ba7dea6, 244 s:
 
 ```
 select-long: lpd1_seed1 20000 cycles, 10475 closes, 0 close and 0 seal mismatches, 14 passed, 0 failed
@@ -16,7 +16,7 @@ select-long: lpd2_seed4 20000 cycles, 13384 closes, 0 close and 0 seal mismatche
 select-long: 8 passed, 0 failed
 ```
 
-The short form on seed 1 gives 1,547 closes at `LINES_PER_DIE` 1 and 2,048 at 2, with no mismatch. A long run took 40 to 60 s on the shared machine.
+The short form on seed 1 gives 1,547 closes at `LINES_PER_DIE` 1 and 2,048 at 2, with no mismatch (`make ci` on commit ba7dea6, `buffer: select_lpd1 14 passed, 0 failed`). A long run took 40 to 60 s on the shared machine. In that CI run the short form caught M09 to M11 on seed 1 (`mutants: M09 caught ... (exit 1, 6 s)`).
 
 ## Planted faults
 
