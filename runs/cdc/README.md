@@ -39,4 +39,4 @@ check_cdc: self-test caught: crossing list with one instance more in that row (c
 
 ## Not checked
 
-The routed half (delays, first to second stage nets) was not run, because no seed routes (README, known issue 1). The new placement region was not run through nextpnr. The synthesized netlist holds 20 cells whose names begin with `core.link.cross_received.sync.`, as many as `core.link.cross_ack.sync.`, which the region already held. The ordering argument for the received number rests on register counts in the RTL. No simulation models a torn value, and the host partner's check of the received number in every control frame in Up sees only whole values.
+The routed half (delays, first to second stage nets) was not run, because no seed routes (the README's known issue on place and route). The new placement region was not run through nextpnr. The synthesized netlist holds 20 cells whose names begin with `core.link.cross_received.sync.`, as many as `core.link.cross_ack.sync.`, which the region already held. The ordering argument for the received number rests on register counts in the RTL. No simulation models a torn value, and the host partner's check of the received number in every control frame in Up sees only whole values.
