@@ -18,10 +18,11 @@ CI_JOBS     ?= 8
 CI_NICENESS ?= 5
 
 .PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants mutants-source mutants-netlist model pins \
-        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate coverage netlist-sim fourstate cdc bitstream release clean
+        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate select-long coverage netlist-sim fourstate cdc \
+        cdc-netlist bitstream release clean
 
 help:
-	@echo "make ci          lint, model tests, unit tests, smoke testbench, synthesis, pack, planted bugs"
+	@echo "make ci          lint, model tests, unit tests, smoke testbench, synthesis, pack, crossing list, planted bugs"
 	@echo "make model       Murphi protocol models"
 	@echo "make pnr         place and route on seed \$$SEED"
 	@echo "make release     every full-size run from a clean checkout"
@@ -47,7 +48,7 @@ ci:
 	    MUTANT_RECORDS="$(CI_RECORDS)"
 	@echo "ci: all stages passed"
 
-ci-stages: constraints lint pytest unit sim-smoke synth pack mutants
+ci-stages: constraints lint pytest unit sim-smoke synth pack cdc-netlist mutants
 
 constraints:
 	python3 scripts/check_lpf.py constraints/pins.lpf constraints/clocks.lpf
@@ -120,6 +121,12 @@ ooc-regbus:
 rate:
 	bash tb/run_cases.sh verilator dr05_burst_rate dr11_burst_no_replay rv02_interleaved_streams rate_sustained dr03_trace_share rate_block_boundary rate_log_wrap
 
+# victim selector testbench, 20,000 random cycles a run
+SELECT_SEEDS ?= 1 2 3 4
+
+select-long:
+	BUFFER_BUILD=$(BUILD)/buffer bash tb/unit/buffer/select_long.sh $(SELECT_SEEDS)
+
 coverage:
 	BUILD=$(BUILD) bash scripts/coverage.sh
 
@@ -141,6 +148,10 @@ PICK_SEED  = python3 scripts/timing_summary.py --best $(BUILD)/synth/$(TOP).json
 cdc:
 	seed=$$($(PICK_SEED)) && echo "cdc: seed $$seed" && \
 	python3 scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --routed $(BUILD)/pnr/seed$$seed --out $(BUILD)/cdc.txt
+
+# crossings of the netlist against doc/clock_crossings.rst alone, in CI
+cdc-netlist: synth
+	python3 scripts/check_cdc.py $(BUILD)/synth/$(TOP).json --netlist-only --out $(BUILD)/cdc-netlist.txt
 
 bitstream:
 	seed=$$($(PICK_SEED)) && echo "bitstream: seed $$seed" && \
