@@ -89,7 +89,9 @@ module link_tx #(
     // Register the frame choice inputs, the crossed counts' compares a cycle
     // ahead of the rest. A frame snapshot moves ack_sent, credit_sent and
     // send_seq, and every frame lasts long enough for all of them to be
-    // current again at its end.
+    // current again at its end. The interval compare runs four words early,
+    // because interval_due, control_due, the pick and the boundary each add a
+    // cycle before the control frame starts.
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
             rsp_waiting    <= 7'd0;
@@ -103,7 +105,7 @@ module link_tx #(
             rsp_avail      <= is_up && rsp_ready && !rewind_pending && !rewound && !resume_wait;
             ack_changed    <= (ack_seq != ack_sent);
             credit_changed <= (credit_limit != credit_sent);
-            interval_due   <= (since_control >= CONTROL_INTERVAL);
+            interval_due   <= (since_control >= CONTROL_INTERVAL - 4);
             control_due    <= exchanging ? (drained && (announce || interval_due)) :
                               (nak_flag || reack_flag || announce || ack_changed || credit_changed || interval_due);
         end
