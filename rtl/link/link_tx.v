@@ -56,7 +56,7 @@ module link_tx #(
     reg         reack_flag;
     reg         announce;
     reg  [1:0]  mode;
-    reg         last_control;
+    reg         sending_control;
     reg  [7:0]  since_control;
     reg  [15:0] ack_sent;
     reg  [15:0] credit_sent;
@@ -137,7 +137,7 @@ module link_tx #(
     always @(*) begin
         if (training)
             next_frame = S_TRAIN;
-        else if (control_due && !(last_control && rsp_avail))
+        else if (control_due && !(sending_control && rsp_avail))
             next_frame = S_CONTROL;
         else if (rsp_avail && !rewind_pending)
             next_frame = head_ready ? S_RESPONSE : S_PREFETCH;
@@ -213,7 +213,7 @@ module link_tx #(
             reack_flag     <= 1'b0;
             announce       <= 1'b0;
             mode           <= TRAINING;
-            last_control   <= 1'b0;
+            sending_control <= 1'b0;
             since_control  <= 8'd0;
             ack_sent       <= 16'd0;
             credit_sent    <= 16'd0;
@@ -337,11 +337,13 @@ module link_tx #(
             end else if (boundary) begin
                 index <= 5'd0;
                 state <= pick_held ? S_IDLE : pick;
-                if (control_end)
-                    last_control <= 1'b1;
-                if (response_end)
-                    last_control <= 1'b0;
             end
+
+            // a registered copy of (state == S_CONTROL) for the frame choice
+            if (enter_control)
+                sending_control <= 1'b1;
+            else if (boundary || prefetch_end)
+                sending_control <= 1'b0;
         end
     end
 
