@@ -268,7 +268,7 @@ Once its receiver is aligned and it has seen your control frame with RX_ALIGNED 
 
 While you train, take any good device control frame without TRAINING as the exchange and resume from its acknowledged number. The training pattern ahead of an exchange can be lost, so you can also receive an exchange frame while you are up. Take it then as an ordinary control frame.
 
-While up, the device sends a device control frame whenever its acknowledged number or credit limit changes and at least every 200 words (the control interval). The interval is counted from the start of the last control frame, and a load response that has already been chosen goes out first. The device needs no host control frame at any interval. You send one when your next expected response number changes or to ask for a response replay.
+While up, the device sends a device control frame whenever its acknowledged number or credit limit changes and at least every 200 words (the control interval). The interval is counted from the start of the last control frame. A load response that has already been chosen goes out first, and no second response follows it ahead of the due control frame, so control frames start at most 235 words apart. The device needs no host control frame at any interval. You send one when your next expected response number changes or to ask for a response replay.
 
 A store is acknowledged only once it is written into the buffer, which can take milliseconds while the buffer is full across an erase. The received number tells you meanwhile that your requests have arrived, so you can tell a request that the device holds from one that was lost. It reaches you in the next device control frame that starts after the request is committed. While the device holds your stores, its acknowledged number and credit limit stand still, so only the control interval sends that frame, and a load response can go ahead of it. Counted from the first word of your request, the received number reaches you within the words below, a word being 8 ns.
 
@@ -283,8 +283,6 @@ A store is acknowledged only once it is written into the buffer, which can take 
      - 8
    * - the control interval, counted from the start of the control frame that just missed the request
      - 200
-   * - the choice of the next frame, registered
-     - 3
    * - a load response chosen before the control frame, with the fetch of its header
      - 35
    * - the control frame
@@ -294,7 +292,7 @@ A store is acknowledged only once it is written into the buffer, which can take 
    * - the wire both ways, assumed at most 1 us each way
      - 250
    * - total
-     - 530
+     - 527
 
 With a longer wire, add twice the extra delay in words.
 
@@ -332,7 +330,7 @@ Your obligations
 
 * Send requests in number order and only below the credit limit.
 * On NAK, resend every request from the replay-from number. Repeated frames are harmless.
-* Keep a timer that runs only while a request you sent is numbered at or beyond the received number, and restart it whenever the received number or the acknowledged number moves. When it expires, resend from the received number. It must be longer than the 530 words of the table above, and 1,024 words is a good choice. The device asks for a replay only when a later frame shows a gap, so a lost last request is resent only by this timer. A request that has been received never times out, however long the device holds it.
+* Keep a timer that runs only while a request you sent is numbered at or beyond the received number, and restart it whenever the received number or the acknowledged number moves. When it expires, resend from the received number. It must be longer than the 527 words of the table above, and 1,024 words is a good choice. The device asks for a replay only when a later frame shows a gap, so a lost last request is resent only by this timer. A request that has been received never times out, however long the device holds it.
 * Keep every request until it is acknowledged.
 * Accept only the response numbered as you expect next. Drop any other, and send NAK for a gap.
 * Acknowledge every response you receive, a duplicate too, with a host control frame carrying your next expected number. Otherwise a lost acknowledgement makes the device resend the same responses every 2048 words.

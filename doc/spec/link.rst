@@ -256,9 +256,11 @@ The acknowledged number in ``core_clk`` counts ``req_done`` pulses. The credit l
 
 Every device control frame also carries the received number, the count of requests committed to the ingress bridge. In Up it is the receive domain's expected number, crossed to ``tx_sclk`` as a Gray count. Outside Up the transmitter sends the acknowledged number in its place, because the expected number then follows the core's count and can jump. The received number lets the host hold its time-out while the device holds its requests, for example while the buffer is full across an erase (Host interface, section Your obligations). A committed request stays in the bridge until the core takes it, and only a link reset, which retrains the host, can flush it. The received number passes through fewer stages than the acknowledged number (the commit, two registers of the Gray count and the two conversion steps, against the bridge, the transaction layer and the buffer), so it is never behind it in a frame. The host partner of the top-level testbench and the link unit testbench check this in every control frame.
 
-The host's timer must therefore outlast the time from a request's last word to the first control frame that counts it. The commit takes three ``rx_sclk`` cycles after the CRC word, the crossing about six ``tx_sclk`` cycles, and the next control frame follows within 200 words, or after the response frame on the wire, 20 words more. The frame itself is four words. With the receive and transmit pipelines of both sides, the bound is about 240 words, which the Host interface rounds up to 300. The host partner of the testbench uses 1,024 words.
+The host's timer must therefore outlast the time from a request's last word to the first control frame that counts it. The commit takes three ``rx_sclk`` cycles after the CRC word, the crossing about six ``tx_sclk`` cycles, and the next control frame starts at most 235 words after the last one. The frame itself is four words. The Host interface, section Linking, adds the pipelines of both sides and the wire and sets the host's minimum time-out at 527 words. The host partner of the testbench uses 1,024 words.
 
 Load responses are written into the replay buffer in ``core_clk``, 64 bits a cycle. A response takes one slot of eight 72-bit words. Bits 63:0 of word ``k`` hold data words ``2k`` and ``2k+1``, and bits 71:64 hold header byte ``k``: the status, the tag, then the chunk address in four bytes. The transmitter reads the buffer three cycles ahead of use, the last cycle being the block RAM's own output register (``OUTPUT_REG`` of ``pc_ram_2p``, DP16KD ``REGMODE`` OUTREG), so no logic follows the 4.3 ns clock-to-out of the array. A response reads its eight words in every second cycle. In the cycles between, it reads the six header bytes of the next response if that response is already written, so the next response can start right after the CRC word. A response whose header has not been fetched, the first after an idle link or a resend, waits 16 cycles while its header is read in the same cycles. The next frame is chosen a cycle before the current one ends, and frames follow each other without idle words. The response number is the slot number's count, and a slot is reused only after the host's number has passed it, so at most 64 responses are outstanding.
+
+The count of words since the start of the last control frame is compared with ``CONTROL_INTERVAL`` less 4, because the compare, the due flag, the registered choice and the frame boundary each take a cycle before the frame starts. On an idle link a control frame therefore starts exactly 200 words after the last one. A response chosen in the cycle before the due flag reaches the choice starts at word 199. If its header has not been fetched, the 16 cycles of the fetch and the 20 words of the response follow, and the control frame starts at word 235. A response goes ahead of a due control frame only when the choice is made while a control frame is being sent, which keeps a stream of control frames from holding back the responses. The interval cannot end while a control frame is being sent, so at most one response goes ahead of a due control frame.
 
 .. list-table:: Response resend
    :header-rows: 1
