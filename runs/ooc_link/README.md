@@ -288,6 +288,44 @@ The received-number crossing costs 51 LUT4 and 96 flip-flops out of context (def
 
 Seed 4 missed `rx_sclk` on a path inside the alignment from its tap counter into the delay-line step controls, five LUT levels behind 1.25 ns of out-of-context clock skew. The change does not touch that logic, and seed 3 of commit `ab93d83` missed on the alignment in the same way. The worst `tx_sclk` path of seeds 2 and the default is the frame choice into the transmit word, not the block RAM. Every hold violation shown on seeds 2 to 4 has at least 0.40 ns of slack without its clock skew.
 
+## Control interval and response order
+
+On an idle link the device's control frames started 204 words apart, against the control interval of 200 words (Host interface, Linking). `link_tx` compared `since_control` with `CONTROL_INTERVAL`, and the result then passed `interval_due`, `control_due`, the registered pick and the frame boundary, one cycle each. The compare now runs at `CONTROL_INTERVAL` less 4 (commit `82ae183`).
+
+With loads answered at random spacing, control frames came up to 256 words apart with two load responses between them. `next_frame` let a response go ahead of a due control frame while `last_control` was set, but `last_control` changed only at the boundary that the pick was made for, so inside a response it still described the frame before. After a control frame and an idle stretch, a response chosen near the end of the interval was followed by a second one. The pick now reads `sending_control`, a registered copy of `state == S_CONTROL`, so a response goes ahead only when the pick is made inside a control frame (commit `2d40be9`). The host link chapter of the specification derives the new bounds: 200 words on an idle link and 235 with one response and its header fetch ahead of the control frame.
+
+The spacing was measured start to start at the host receiver of the link unit testbench, in exported trees, with a check that is not part of these commits and a phase of 60 pairs of loads whose responses the core model held for 0.8 to 2.4 us:
+
+| RTL | Gaps measured | Longest, no response between | Longest, responses between | Result |
+|---|---|---|---|---|
+| `9b6f86e` | 2,471 | 204 | 256 (two responses) | 37 passed, 2 failed |
+| `82ae183`, interval only | 2,481 | 200 | 256 (two responses) | 38 passed, 1 failed |
+| `2d40be9`, both | 2,555 | 200 | 232 | 39 passed |
+
+On `82ae183` ten gaps of 236 to 256 words carried two responses, all in the phase of late loads. The 235-word case (a response that needs a prefetch, chosen in the last cycle before the due flag) was not met by this stimulus, so the bound rests on the derivation.
+
+`bash tb/unit/link/run.sh` on commit `2d40be9` passes (36 passed, the CRC testbench 11 passed). `tb/run_cases.sh verilator` with `JOBS=2` on the same commit passes `smoke` (15 checks), `short_mixed` (15), `dr01_clock_loss` (16), `dr11_burst_no_replay` (16) and `model_link_lost_tail` (16):
+
+| Case | Frames sent | Replays | NAKs | Time-outs | Resend timer, words |
+|---|---|---|---|---|---|
+| `smoke` | 22 | 0 | 0 | 0 | 50 |
+| `short_mixed` | 261 | 40 | 2 | 0 | 111 |
+| `dr01_clock_loss` | 133 | 25 | 2 | 0 | 107 |
+| `dr11_burst_no_replay` | 344 | 0 | 0 | 0 | 84 |
+| `model_link_lost_tail` | 16 | 2 | 0 | 1 | 1,025 |
+
+`bash scripts/ooc_link.sh` on commit `2d40be9`, default seed:
+
+```
+ooc_link: LUT4 3301 of 3500, FF 2756, block RAM 6 of 6
+ooc_link: Max frequency for clock  'tx_sclk': 187.62 MHz (PASS at 167.00 MHz)
+ooc_link: Max frequency for clock  'rx_sclk': 169.15 MHz (PASS at 167.00 MHz)
+ooc_link: Max frequency for clock 'core_clk': 123.62 MHz (PASS at 73.00 MHz)
+ooc_link: 30 hold violations, 10 of them shown by nextpnr
+```
+
+Against commit `42ac3fa` (3,444 LUT4, `tx_sclk` 184.7, `rx_sclk` 185.5 MHz, 37 hold violations), the pick stays registered and `tx_sclk` keeps its margin. Its worst path runs from the link status synchronizer through the frame choice into the transmit word register, four LUT levels in 5.33 ns, 4.03 ns of it routing. The LUT4 count fell by 143, a little more than the largest move of about 125 that the mapper has made on its own in this series, and `link_tx` was not counted alone. `rx_sclk`, whose logic did not change, fell by 16 MHz with the placement, to 2 MHz above its target. The script exits with status 1 on the hold violations, and each of the ten shown is positive without its clock skew (0.41 to 0.98 ns). Other seeds were not run.
+
 ## Not met
 
-`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,444 of 3,500 on commit `42ac3fa`, with 56 to spare). `tx_sclk` met 167 MHz on seed 4 once the replay buffer's output register was on. `rx_sclk` misses on seed 4 of commit `42ac3fa` by 1 MHz on the alignment's step controls (above). The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,301 of 3,500 on commit `2d40be9`). `tx_sclk` met 167 MHz on seed 4 once the replay buffer's output register was on. `rx_sclk` misses on seed 4 of commit `42ac3fa` by 1 MHz on the alignment's step controls (above). The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
