@@ -304,6 +304,19 @@ The spacing was measured start to start at the host receiver of the link unit te
 
 On `82ae183` ten gaps of 236 to 256 words carried two responses, all in the phase of late loads. The 235-word case (a response that needs a prefetch, chosen in the last cycle before the due flag) was not met by this stimulus, so the bound rests on the derivation.
 
+The spacing check of the host partner and the link unit testbench (limits of 203 words with no response between and 238 with one) and the case `link_response_interval` (commits `832f0c7`, `68e6562` and `aa18edb`) were run on top of this RTL in exported trees:
+
+| RTL | Run | Result | Longest gap, no response and with responses |
+|---|---|---|---|
+| `2d40be9` | `smoke` | pass, 16 checks | 200, 232 |
+| `2d40be9` | `short_mixed` | pass, 16 checks | 200, 232 |
+| `2d40be9` | `dr11_burst_no_replay` | pass, 17 checks | 200, 204 |
+| `2d40be9` | `link_response_interval` | pass, 17 checks, 10,900.9 us | 200, 230 |
+| `2d40be9` | `tb/unit/link/run.sh` | pass, 37 checks | 200, 204 |
+| `82ae183` | `link_response_interval` | pass, 17 checks, 10,900.9 us | 200, 230 |
+
+`link_response_interval` failed on `9b6f86e` with 204 and 239 words. It passes on `82ae183`, where the second fault is still present, so neither it nor the host partner's check shows that fault. Only the late load pairs of the unit testbench above did (256 words on `82ae183`).
+
 `bash tb/unit/link/run.sh` on commit `2d40be9` passes (36 passed, the CRC testbench 11 passed). `tb/run_cases.sh verilator` with `JOBS=2` on the same commit passes `smoke` (15 checks), `short_mixed` (15), `dr01_clock_loss` (16), `dr11_burst_no_replay` (16) and `model_link_lost_tail` (16):
 
 | Case | Frames sent | Replays | NAKs | Time-outs | Resend timer, words |
