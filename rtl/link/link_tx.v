@@ -56,7 +56,7 @@ module link_tx #(
     reg         reack_flag;
     reg         announce;
     reg  [1:0]  mode;
-    reg         last_control;
+    reg         sending_control;
     reg  [7:0]  since_control;
     reg  [15:0] ack_sent;
     reg  [15:0] credit_sent;
@@ -89,7 +89,9 @@ module link_tx #(
     // Register the frame choice inputs, the crossed counts' compares a cycle
     // ahead of the rest. A frame snapshot moves ack_sent, credit_sent and
     // send_seq, and every frame lasts long enough for all of them to be
-    // current again at its end.
+    // current again at its end. The interval compare runs four words early,
+    // because interval_due, control_due, the pick and the boundary each add a
+    // cycle before the control frame starts.
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
             rsp_waiting    <= 7'd0;
@@ -103,7 +105,7 @@ module link_tx #(
             rsp_avail      <= is_up && rsp_ready && !rewind_pending && !rewound && !resume_wait;
             ack_changed    <= (ack_seq != ack_sent);
             credit_changed <= (credit_limit != credit_sent);
-            interval_due   <= (since_control >= CONTROL_INTERVAL);
+            interval_due   <= (since_control >= CONTROL_INTERVAL - 4);
             control_due    <= exchanging ? (drained && (announce || interval_due)) :
                               (nak_flag || reack_flag || announce || ack_changed || credit_changed || interval_due);
         end
@@ -135,7 +137,7 @@ module link_tx #(
     always @(*) begin
         if (training)
             next_frame = S_TRAIN;
-        else if (control_due && !(last_control && rsp_avail))
+        else if (control_due && !(sending_control && rsp_avail))
             next_frame = S_CONTROL;
         else if (rsp_avail && !rewind_pending)
             next_frame = head_ready ? S_RESPONSE : S_PREFETCH;
@@ -211,7 +213,7 @@ module link_tx #(
             reack_flag     <= 1'b0;
             announce       <= 1'b0;
             mode           <= TRAINING;
-            last_control   <= 1'b0;
+            sending_control <= 1'b0;
             since_control  <= 8'd0;
             ack_sent       <= 16'd0;
             credit_sent    <= 16'd0;
@@ -335,11 +337,13 @@ module link_tx #(
             end else if (boundary) begin
                 index <= 5'd0;
                 state <= pick_held ? S_IDLE : pick;
-                if (control_end)
-                    last_control <= 1'b1;
-                if (response_end)
-                    last_control <= 1'b0;
             end
+
+            // a registered copy of (state == S_CONTROL) for the frame choice
+            if (enter_control)
+                sending_control <= 1'b1;
+            else if (boundary || prefetch_end)
+                sending_control <= 1'b0;
         end
     end
 
