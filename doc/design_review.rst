@@ -233,4 +233,4 @@ The rules changed for release 1.0 were reviewed against the requirements and the
      - low
      - State one interval (200 words) and derive the bound with the response frame and an assumed wire delay.
      - The host partner with its timer at the stated minimum, a wire delay and a response stream during a buffer hold, with no time-out.
-     - Fixed in the host interface: one interval of 200 words, and a minimum time-out of 530 words with the request, a load response and 1 us of wire each way. ``rate_sustained`` with ``+wire_ns=1000`` had no time-out with the host's timer at 530 words and 132 at 250 words, but its timer ran at most 309 words and it has no response stream during its hold, so the response term is not covered.
+     - Fixed in the host interface: one interval of 200 words, at most one load response ahead of a due control frame, and a minimum time-out of 527 words with the request, that response and 1 us of wire each way. ``rate_sustained`` with ``+wire_ns=1000`` had no time-out with the host's timer at 530 words and 132 at 250 words, but its timer ran at most 309 words and it has no response stream during its hold, so the response term is not covered.
