@@ -122,7 +122,7 @@ module buffer_core #(
     wire [SLOTS-1:0]     slot_epoch, slot_open, slot_full, slot_older;
     wire [SLOTS-1:0]     slot_idle, slot_stale, slot_flush, slot_turn;
     wire [8*SLOTS-1:0]   slot_count;
-    wire [SLOTS-1:0]     slot_program, slot_release, fill_done;
+    wire [SLOTS-1:0]     slot_program, slot_release, slot_keep, fill_done;
 
     // allocation and versions
     wire          offer_valid, alloc_need, alloc_take, alloc_stage;
@@ -176,7 +176,7 @@ module buffer_core #(
     wire [ACCS:0]   acc_busy;
 
     // staging of failed lines and the rebuild engine
-    wire          stage_valid, stage_done, sw_degrade;
+    wire          stage_valid, stage_done, sw_degrade, sw_cut;
     wire          stage_reclaim, stage_skip;
     wire          rc_req_valid, rc_req_ready, rcr_valid;
     wire [1:0]    rc_req_op;
@@ -194,7 +194,9 @@ module buffer_core #(
     wire          lost_dec, drain_start, drain_busy;
     wire [10:0]   lost_row;
     wire [16:0]   rb_loc;
-    wire          rb_held, rb_freeze, rbx_start, rbx_par, rbx_busy, rbo_valid, rbo_ready;
+    wire          rb_held, rb_freeze, rbx_start, rbx_par, rbx_busy, rbo_valid, rbo_ready, rebuild_busy;
+    wire [7:0]    rb_kept_at;
+    wire [8*SW-1:0] rb_kept_slot;
     wire          rb_clear, rb_cleared, line_lost;
     wire [AW-1:0] rb_acc, rb_freeze_acc;
     wire [7:0]    rb_taken, rbx_sectors;
@@ -237,7 +239,7 @@ module buffer_core #(
         .slot_open(slot_open), .slot_full(slot_full), .slot_count(slot_count),
         .slot_older(slot_older), .slot_idle(slot_idle), .slot_stale(slot_stale),
         .slot_flush(slot_flush),
-        .slot_program(slot_program), .slot_release(slot_release), .fill_done(fill_done),
+        .slot_program(slot_program), .slot_release(slot_release), .slot_keep(slot_keep), .fill_done(fill_done),
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
         .alloc_need(alloc_need), .alloc_take(alloc_take), .alloc_stage(alloc_stage),
         .floor_valid(floor_valid), .floor_acc(floor_acc),
@@ -298,7 +300,7 @@ module buffer_core #(
                    .ACCS(ACCS), .AW(AW), .BLOCKS(BLOCKS), .PAGES(PAGES)) sched (
         .clk(clk), .rst(rst), .pin_rst(pin_rst), .init_done(core_ready),
         .slot_state(slot_state), .slot_acc(slot_acc), .slot_lla(slot_lla),
-        .slot_program(slot_program), .slot_release(slot_release),
+        .slot_program(slot_program), .slot_release(slot_release), .slot_keep(slot_keep),
         .alloc_need(alloc_need), .alloc_take(alloc_take), .alloc_stage(alloc_stage),
         .floor_valid(floor_valid), .floor_acc(floor_acc),
         .touch_valid(touch_valid), .touch_acc(touch_acc),
@@ -329,10 +331,11 @@ module buffer_core #(
         .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
         .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
-        .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
+        .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade), .sw_cut(sw_cut),
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_line(rw_line), .rw_parity(rw_parity),
         .swr_valid(swr_valid), .swr_index(swr_index),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
+        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot), .rebuild_busy(rebuild_busy),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),
@@ -366,7 +369,7 @@ module buffer_core #(
         .map_req_key(map_req_key), .map_req_data(map_req_data),
         .map_rsp_valid(map_rsp_valid), .map_rsp_data(map_rsp_data),
         .sw_valid(sw_valid), .sw_ready(sw_ready), .sw_index(sw_index), .sw_lla(sw_lla),
-        .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade),
+        .sw_entry(sw_entry), .sw_line(sw_line), .sw_degrade(sw_degrade), .sw_cut(sw_cut),
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_line(rw_line), .rw_parity(rw_parity),
         .swr_valid(swr_valid), .swr_index(swr_index), .swr_old(swr_old), .probe_valid(probe_valid),
         .probe_block(probe_block), .probe_clear(probe_clear), .lost_dec(lost_dec), .lost_row(lost_row),
@@ -374,6 +377,7 @@ module buffer_core #(
         .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready), .rc_req_op(rc_req_op),
         .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
+        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot), .rebuild_busy(rebuild_busy),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),

@@ -9,6 +9,7 @@
 `define SLOT_FILLING     3'd3
 `define SLOT_READY       3'd4
 `define SLOT_PROGRAMMING 3'd5
+`define SLOT_KEPT        3'd6
 
 // command identifier, top bits
 `define ID_DATA          2'b00

@@ -51,6 +51,7 @@ module buffer_front #(
     output     [SLOTS-1:0]     slot_flush,
     input      [SLOTS-1:0]     slot_program,
     input      [SLOTS-1:0]     slot_release,
+    input      [SLOTS-1:0]     slot_keep,
     input      [SLOTS-1:0]     fill_done,
 
     // allocation
@@ -675,6 +676,8 @@ module buffer_front #(
                     default:
                         if (slot_release[q])
                             st[3*q +: 3] <= `SLOT_FREE;
+                        else if (slot_keep[q])
+                            st[3*q +: 3] <= `SLOT_KEPT;
                 endcase
             end
         end

@@ -80,6 +80,7 @@ module buffer_reads #(
     input      [31:0]              sw_entry,
     input      [19:0]              sw_line,
     input                          sw_degrade,
+    input                          sw_cut,
     input                          rw_valid,
     output                         rw_ready,
     input      [19:0]              rw_line,
@@ -107,6 +108,8 @@ module buffer_reads #(
     output     [16:0]              rb_loc,
     input                          rb_held,
     input      [AW-1:0]            rb_acc,
+    input      [7:0]               rb_kept_at,
+    input      [8*SW-1:0]          rb_kept_slot,
     input      [7:0]               rb_taken,
     output                         rb_freeze,
     output     [AW-1:0]            rb_freeze_acc,
@@ -123,6 +126,7 @@ module buffer_reads #(
     input                          rb_cleared,
     output reg                     line_lost,
     output reg                     rebuild_done,
+    output                         rebuild_busy,
     output reg                     fill_read,
 
     // read commands and their events
@@ -492,6 +496,18 @@ module buffer_reads #(
         end
     endfunction
 
+    // line of a slot on its die
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [PW-1:0] kept_line;
+        input [SW-1:0] slot;
+        reg   [SW-1:0] line;
+        begin
+            line      = slot / DIES[SW-1:0];
+            kept_line = line[PW-1:0];
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // the byte-valid read port of a slot pair belongs to the front when it reads it
     function pair_free;
         input [SW-2:0] pair;
@@ -801,7 +817,7 @@ module buffer_reads #(
         // the answer of a lost-entry write is the degrade kind with index 1
         mo_data = map_lost ? {1'b0, M_DEGRADE, 5'd1}
                 : map_load ? {1'b0, M_LOAD, lmq_head[23:19]}
-                : map_swap ? {1'b0, sw_degrade ? M_DEGRADE : M_SWAP, sw_degrade ? 5'd0 : sw_index}
+                : map_swap ? {1'b0, sw_degrade && !sw_cut ? M_DEGRADE : M_SWAP, sw_degrade && !sw_cut ? 5'd0 : sw_index}
                 : map_fill ? {1'b0, M_FILL, {5-FW{1'b0}}, fmap_ctx}
                            : {1'b1, M_DEGRADE, 5'd0};
     end
@@ -900,13 +916,14 @@ module buffer_reads #(
                      !(f2_valid && f2_acc == rb_a) && !(f1_valid && slot_acc[AW*f1_slot +: AW] == rb_a);
         for (e2 = 0; e2 < SLOTS; e2 = e2 + 1) begin
             st_now = slot_state[3*e2 +: 3];
-            if (slot_acc[AW*e2 +: AW] == rb_a && st_now != `SLOT_FREE && st_now != `SLOT_READY &&
+            if (slot_acc[AW*e2 +: AW] == rb_a && st_now != `SLOT_FREE && st_now != `SLOT_READY && st_now != `SLOT_KEPT &&
                 !rb_waiting[e2] && !(rb_has_target && rb_target == e2[SW-1:0]))
                 frozen_now = 1'b0;
         end
     end
 
-    // sources by channel: a Ready slot of the stripe, or the flash copy
+    // sources by channel: a Ready slot of the stripe, the kept slot of a line
+    // cut at that position, or the flash copy
     reg [7:0]      src_slot, src_flash;
     reg [8*PW-1:0] src_line;
     reg            on_die;
@@ -933,11 +950,23 @@ module buffer_reads #(
                 src_slot[e3]  = 1'b0;
                 src_flash[e3] = 1'b0;
             end else begin
-                src_slot[e3]  = src_slot[e3] && rb_in_acc;
+                src_slot[e3]  = (src_slot[e3] && rb_in_acc) || rb_kept_at[e3];
                 src_flash[e3] = !src_slot[e3];
+                if (rb_kept_at[e3])
+                    src_line[PW*e3 +: PW] = kept_line(rb_kept_slot[SW*e3 +: SW]);
             end
         end
     end
+
+    // the line of the kept slot at each position, for the rebuild of a released stripe
+    reg [8*PW-1:0] kept_lines;
+    integer        kc;
+    always @(*) begin
+        for (kc = 0; kc < 8; kc = kc + 1)
+            kept_lines[PW*kc +: PW] = kept_line(rb_kept_slot[SW*kc +: SW]);
+    end
+    wire [7:0] rb_target_at = 8'd1 << rb_line[2:0];
+    assign rebuild_busy = rb_state != R_IDLE || rq_fill_any || rq_load_any;
 
     wire rb_go   = rb_state == R_RUN && &rb_settle;
     wire rb_redo = rb_go && rb_bad && (!rb_retry || rb_cut);
@@ -1371,7 +1400,17 @@ module buffer_reads #(
                     rb_frozen_q <= 1'b0;
                     if (rb_wait != 2'd0)
                         rb_wait <= rb_wait - 1'b1;
-                    else if (rb_held) begin
+                    else if (|(rb_kept_at & rb_target_at)) begin
+                        // the line's own program was cut, and its slot still holds it
+                        rb_state       <= R_RUN;
+                        rb_in_acc      <= 1'b0;
+                        rb_acc_src     <= 1'b0;
+                        rb_slots       <= rb_target_at;
+                        rb_slot_line   <= kept_lines;
+                        rb_flash       <= 8'd0;
+                        rb_iss_left    <= 8'd0;
+                        rb_iss_sectors <= 8'd0;
+                    end else if (rb_held) begin
                         rb_state  <= R_FREEZE;
                         rb_in_acc <= 1'b1;
                         rb_a      <= rb_acc;
@@ -1379,9 +1418,10 @@ module buffer_reads #(
                         rb_state       <= R_RUN;
                         rb_in_acc      <= 1'b0;
                         rb_acc_src     <= 1'b0;
-                        rb_slots       <= 8'd0;
-                        rb_flash       <= ~(8'd1 << rb_line[2:0]);
-                        rb_iss_left    <= ~(8'd1 << rb_line[2:0]);
+                        rb_slots       <= rb_kept_at & ~rb_target_at;
+                        rb_slot_line   <= kept_lines;
+                        rb_flash       <= ~(rb_kept_at | rb_target_at);
+                        rb_iss_left    <= ~(rb_kept_at | rb_target_at);
                         rb_iss_sectors <= rb_mask;
                         rb_iss_sector  <= first_pending(rb_mask);
                     end
@@ -1576,10 +1616,10 @@ module buffer_reads #(
                 map_req_op    <= `PC_MOP_SWAP;
                 map_req_key   <= {1'b0, sw_lla};
                 map_req_data  <= sw_entry;
-                rev_pend      <= !sw_degrade;
+                rev_pend      <= !sw_degrade || sw_cut;
                 rev_line      <= sw_line;
                 rev_lla       <= sw_lla;
-                lost_pend     <= swap_lost && !sw_degrade;
+                lost_pend     <= swap_lost && (!sw_degrade || sw_cut);
                 lost_lla      <= sw_lla;
             end else if (map_rw) begin
                 map_req_valid <= 1'b1;

@@ -24,6 +24,7 @@ module buffer_sched #(
     input      [19*SLOTS-1:0]   slot_lla,
     output reg [SLOTS-1:0]      slot_program,
     output reg [SLOTS-1:0]      slot_release,
+    output reg [SLOTS-1:0]      slot_keep,
 
     // allocation offer to the tag stage
     input                       alloc_need,
@@ -136,6 +137,7 @@ module buffer_sched #(
     output     [31:0]           sw_entry,
     output     [19:0]           sw_line,
     output                      sw_degrade,
+    output                      sw_cut,
     input                       swr_valid,
     input      [4:0]            swr_index,
 
@@ -149,6 +151,9 @@ module buffer_sched #(
     input      [16:0]           rb_loc,
     output reg                  rb_held,
     output reg [AW-1:0]         rb_acc,
+    output reg [7:0]            rb_kept_at,
+    output reg [8*SW-1:0]       rb_kept_slot,
+    input                       rebuild_busy,
     output     [7:0]            rb_taken,
     input                       rb_freeze,
     input      [AW-1:0]         rb_freeze_acc,
@@ -208,7 +213,7 @@ module buffer_sched #(
     // stripe table
 
     reg [ACCS-1:0]        st_active, st_building, st_par_sent, st_par_passed, st_clean;
-    reg [ACCS-1:0]        st_par_failed, st_copied;
+    reg [ACCS-1:0]        st_par_failed, st_copied, st_cut;
     reg [ACCS-1:0]        st_group;
     reg [3*ACCS-1:0]      st_out;
     reg [10*ACCS-1:0]     st_block;
@@ -265,10 +270,11 @@ module buffer_sched #(
     assign offer_valid = offer_q;
 
     // slot state decode
-    reg [SLOTS-1:0] is_free, is_open, is_closed, is_filling, is_ready, is_prog;
+    reg [SLOTS-1:0] is_free, is_open, is_closed, is_filling, is_ready, is_prog, is_kept;
     always @(*) begin
         for (i = 0; i < SLOTS; i = i + 1) begin
             is_free[i]    = slot_state[3*i +: 3] == `SLOT_FREE;
+            is_kept[i]    = slot_state[3*i +: 3] == `SLOT_KEPT;
             is_open[i]    = slot_state[3*i +: 3] == `SLOT_OPEN;
             is_closed[i]  = slot_state[3*i +: 3] == `SLOT_CLOSED;
             is_filling[i] = slot_state[3*i +: 3] == `SLOT_FILLING;
@@ -377,6 +383,8 @@ module buffer_sched #(
     // flight table, data lines from program issue to program pass
 
     reg [FLIGHTS-1:0]    fl_passed, fl_released;
+    // cut before its data reached the die, and ended with a status of any kind
+    reg [FLIGHTS-1:0]    fl_cut, fl_ended;
 
     always @(*) begin
         for (c = 0; c < CHANNELS; c = c + 1)
@@ -522,6 +530,11 @@ module buffer_sched #(
         .wclk(clk), .we(issue && issue_data), .waddr({issue_ch, issue_fl}), .wdata(issue_slot),
         .raddr(swr_index), .rdata(swr_slot)
     );
+    wire [15:0] swr_row;
+    pc_ram_lut #(.ADDR_W(5), .DATA_W(16)) flight_row (
+        .wclk(clk), .we(issue && issue_data), .waddr({issue_ch, issue_fl}), .wdata({issue_block, issue_page}),
+        .raddr(swr_index), .rdata(swr_row)
+    );
     wire [3:0] ev_die    = ev_data ? {ev_info[19], ev_ch} : {st_group[ev_acc], ev_ch};
 
     // Queue the reverse word of a parity or pad line when the line is issued.
@@ -543,19 +556,25 @@ module buffer_sched #(
 
     wire       ev_done   = (ev_data || ev_stripe) && ev_kind;
 
-    // swap queue of flight entries whose data reached the die
+    // Swap queue of flight entries whose data reached the die. A line whose
+    // program was cut before that has no swap until its failure, which then
+    // moves the map to the cut page with the degraded bit and is answered like
+    // a swap, so the old entry leaves its row count; the slot keeps the line.
     wire        swq_empty;
     wire        swq_full;
-    wire [44:0] swq_head;
+    wire [45:0] swq_head;
     wire [5:0]  swq_level;
     wire        ev_failed = ev_data && ev_kind && ev_status[0];
-    pc_sync_fifo #(.ADDR_W(5), .DATA_W(45)) swap_queue (
+    wire        ev_sent   = ev_data && !ev_kind && !ev_cut;
+    pc_sync_fifo #(.ADDR_W(5), .DATA_W(46)) swap_queue (
         .clk(clk), .rst(rst),
-        .wr_en((ev_data && !ev_kind) || ev_failed), .wr_data({ev_failed, ev_fl, ev_info}), .full(swq_full),
+        .wr_en(ev_sent || ev_failed), .wr_data({ev_failed && fl_cut[ev_fl], ev_failed, ev_fl, ev_info}),
+        .full(swq_full),
         .rd_en(sw_valid && sw_ready), .rd_data(swq_head), .empty(swq_empty),
         .level(swq_level)
     );
     assign sw_valid = !swq_empty;
+    assign sw_cut   = swq_head[45];
     assign sw_index = swq_head[43:39];
     assign sw_lla   = swq_head[38:20];
     assign sw_line  = swq_head[19:0];
@@ -948,15 +967,22 @@ module buffer_sched #(
     // ------------------------------------------------------------------
     // stripe release and accumulator clear
 
-    reg [ACCS-1:0] st_done;
+    // A stripe is held until every program of it has ended, so the cut reports
+    // of a flash reset always find it. One with a cut program is held until no
+    // failed line waits for its rebuild, which may need the stripe's
+    // accumulator, its kept slots and the knowledge of its pad positions.
+    reg [ACCS-1:0] st_done, status_due;
     reg [1:0]      clr_phase;
+    wire           repair_busy = !rsq_empty || |(is_closed | is_filling) || rebuild_busy;
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1)
             st_done[j] = st_active[j] && !st_building[j] && st_par_passed[j] &&
-                         &st_issued[8*j +: 8] && !frozen[j] && (!st_par_failed[j] || (st_copied[j] && !drain_busy));
+                         &st_issued[8*j +: 8] && !frozen[j] && (!st_par_failed[j] || (st_copied[j] && !drain_busy)) &&
+                         !status_due[j] && st_out[3*j +: 3] == 3'd0 && !(st_cut[j] && repair_busy);
     end
 
-    // stripes with a data line whose map swap is not yet answered
+    // stripes with a data line whose map swap is not yet answered, or whose
+    // program has not yet ended
     // Each block has its own loop variables, because Yosys sees a variable
     // shared with another process as a second driver.
     reg [AW*FLIGHTS-1:0] fl_acc;
@@ -967,12 +993,16 @@ module buffer_sched #(
             if (issue && issue_data && {issue_ch, issue_fl} == flight_w[4:0])
                 fl_acc[AW*flight_w +: AW] <= issue_acc;
     always @(*) begin
-        swap_due = {ACCS{1'b0}};
+        swap_due   = {ACCS{1'b0}};
+        status_due = {ACCS{1'b0}};
         for (flight_r = 0; flight_r < FLIGHTS; flight_r = flight_r + 1)
             for (acc_r = 0; acc_r < ACCS; acc_r = acc_r + 1)
-                if (fl_valid[flight_r] && !fl_released[flight_r] &&
-                    fl_acc[AW*flight_r +: AW] == acc_r[AW-1:0])
-                    swap_due[acc_r] = 1'b1;
+                if (fl_valid[flight_r] && fl_acc[AW*flight_r +: AW] == acc_r[AW-1:0]) begin
+                    if (!fl_released[flight_r])
+                        swap_due[acc_r] = 1'b1;
+                    if (!fl_ended[flight_r])
+                        status_due[acc_r] = 1'b1;
+                end
     end
 
     // a failed parity line's stripe is walked once every member has its map entry
@@ -987,6 +1017,37 @@ module buffer_sched #(
                 copy_due = 1'b1;
                 copy_acc = j[AW-1:0];
             end
+    end
+
+    // ------------------------------------------------------------------
+    // kept slots of cut lines, and the ones at a rebuilt line's row position
+
+    reg [16*SLOTS-1:0] kept_row;
+    reg [SLOTS-1:0]    kept_passed, kept_done;
+    always @(*) begin
+        for (i = 0; i < SLOTS; i = i + 1)
+            kept_done[i] = is_kept[i] && kept_passed[i] && !st_active[slot_acc[AW*i +: AW]];
+    end
+
+    reg [7:0]      kept_at;
+    reg [8*SW-1:0] kept_slot;
+    integer kc, kl, kg, ks;
+    always @(*) begin
+        kept_at   = 8'd0;
+        kept_slot = {8*SW{1'b0}};
+        for (kc = 0; kc < 8; kc = kc + 1)
+            for (kl = 0; kl < PER_DIE; kl = kl + 1)
+                for (kg = 0; kg < GROUPS; kg = kg + 1) begin
+                    ks = kl * DIES + kg * 8 + kc;
+                    if (rb_loc[16] == kg[0] && is_kept[ks] && kept_row[16*ks +: 16] == rb_loc[15:0]) begin
+                        kept_at[kc]            = 1'b1;
+                        kept_slot[SW*kc +: SW] = ks[SW-1:0];
+                    end
+                end
+    end
+    always @(posedge clk) begin
+        rb_kept_at   <= kept_at;
+        rb_kept_slot <= kept_slot;
     end
 
     // ------------------------------------------------------------------
@@ -1026,6 +1087,7 @@ module buffer_sched #(
             st_clean      <= {ACCS{1'b0}};
             st_par_failed <= {ACCS{1'b0}};
             st_copied     <= {ACCS{1'b0}};
+            st_cut        <= {ACCS{1'b0}};
             st_group      <= {ACCS{1'b0}};
             st_block      <= {10*ACCS{1'b0}};
             st_page       <= {6*ACCS{1'b0}};
@@ -1059,9 +1121,13 @@ module buffer_sched #(
             draining      <= 1'b0;
             slot_program  <= {SLOTS{1'b0}};
             slot_release  <= {SLOTS{1'b0}};
+            slot_keep     <= {SLOTS{1'b0}};
+            kept_passed   <= {SLOTS{1'b0}};
             fl_valid      <= {FLIGHTS{1'b0}};
             fl_passed     <= {FLIGHTS{1'b0}};
             fl_released   <= {FLIGHTS{1'b0}};
+            fl_cut        <= {FLIGHTS{1'b0}};
+            fl_ended      <= {FLIGHTS{1'b0}};
             walk          <= 1'b0;
             walk_at       <= 4'd0;
             lookup_done   <= 1'b0;
@@ -1115,6 +1181,7 @@ module buffer_sched #(
         end else begin
             slot_program <= {SLOTS{1'b0}};
             slot_release <= {SLOTS{1'b0}};
+            slot_keep    <= {SLOTS{1'b0}};
             pass_valid   <= 1'b0;
             rev_valid    <= 1'b0;
             clr_start    <= 1'b0;
@@ -1182,6 +1249,7 @@ module buffer_sched #(
                     st_par_passed[rj] <= 1'b0;
                     st_par_failed[rj] <= 1'b0;
                     st_copied[rj]     <= 1'b0;
+                    st_cut[rj]        <= 1'b0;
                     st_clean[rj]      <= 1'b0;
                     st_group[rj]      <= create_group_q;
                     st_block[10*rj +: 10] <= create_group_q ? grp_block[19:10] : grp_block[9:0];
@@ -1209,6 +1277,11 @@ module buffer_sched #(
                 end
                 if (copy_end && wk_acc == rj[AW-1:0])
                     st_copied[rj] <= 1'b1;
+
+                // a program of the stripe cut by a flash reset
+                if ((ev_stripe && ev_cut && ev_acc == rj[AW-1:0]) ||
+                    (ev_data && ev_kind && ev_cut && fl_acc[AW*ev_fl +: AW] == rj[AW-1:0]))
+                    st_cut[rj] <= 1'b1;
 
                 // accumulator zeroed
                 if (clr_phase == 2'd2 && !clr_busy && clr_acc == rj[AW-1:0])
@@ -1388,7 +1461,13 @@ module buffer_sched #(
                     fl_valid[ri]    <= 1'b1;
                     fl_passed[ri]   <= 1'b0;
                     fl_released[ri] <= 1'b0;
+                    fl_cut[ri]      <= 1'b0;
+                    fl_ended[ri]    <= 1'b0;
                 end
+                if (ev_data && !ev_kind && ev_cut && ev_fl == ri[4:0])
+                    fl_cut[ri] <= 1'b1;
+                if (ev_data && ev_kind && ev_fl == ri[4:0])
+                    fl_ended[ri] <= 1'b1;
                 if ((ev_data && ev_kind && !ev_status[0] && ev_fl == ri[4:0]) ||
                     (stage_done && !stage_rc && stage_fl == ri[4:0])) begin
                     fl_passed[ri] <= 1'b1;
@@ -1401,11 +1480,26 @@ module buffer_sched #(
                         fl_valid[ri] <= 1'b0;
                 end
             end
+            // A line cut before its data reached the die keeps its slot, which
+            // serves its copy and the rebuilds of its stripe, until the copy has
+            // passed and the stripe is released.
             for (ri = 0; ri < SLOTS; ri = ri + 1) begin
                 if (issue && issue_data && issue_slot == ri[SW-1:0])
                     slot_program[ri] <= 1'b1;
-                if (swr_valid && swr_slot == ri[SW-1:0])
+                if (swr_valid && swr_slot == ri[SW-1:0]) begin
+                    if (fl_cut[swr_index]) begin
+                        slot_keep[ri]         <= 1'b1;
+                        kept_passed[ri]       <= 1'b0;
+                        kept_row[16*ri +: 16] <= swr_row;
+                    end else
+                        slot_release[ri] <= 1'b1;
+                end
+                if (pass_valid && is_kept[ri] && slot_lla[19*ri +: 19] == pass_lla)
+                    kept_passed[ri] <= 1'b1;
+                if (kept_done[ri]) begin
                     slot_release[ri] <= 1'b1;
+                    kept_passed[ri]  <= 1'b0;
+                end
             end
 
             // events

@@ -160,6 +160,7 @@ module tb_buffer_core;
     reg         pool_pad [0:POOL-1];
     reg [18:0]  pool_lla [0:POOL-1];
     reg         pool_failed [0:POOL-1];
+    reg         pool_cut [0:POOL-1];
     reg [7:0]   pool_bad [0:POOL-1];
     integer     pool_used = 0;
     integer     fail_percent = 0;
@@ -466,6 +467,14 @@ module tb_buffer_core;
     integer die_busy_until [0:DIES-1];
     integer block_next [0:DIES*1024-1];
     integer programs = 0, pads = 0, parities = 0, reads = 0, erases = 0, erase_live = 0;
+    reg     flash_cut = 1'b0;
+    integer cuts_in_data = 0, kept_lines = 0, kept_copies = 0;
+    always @(posedge clk) begin
+        kept_lines = kept_lines + $countones(dut.sched.slot_keep);
+        if (dut.reads.rb_state == 3'd1 && dut.reads.rb_wait == 2'd0 &&
+            |(dut.reads.rb_kept_at & dut.reads.rb_target_at))
+            kept_copies = kept_copies + 1;
+    end
 
     // events per channel, due times
     localparam EQ = 16;
@@ -545,6 +554,7 @@ module tb_buffer_core;
                         pool_parity[p] = cmd_spare[64*c + 30];
                         pool_lla[p]    = cmd_spare[64*c +: 19];
                         pool_failed[p] = 1'b0;
+                        pool_cut[p]    = 1'b0;
                         pool_bad[p]    = 8'd0;
                         check(cmd_spare[64*c + 31] == cmd_pad[c], "pad flag in the spare word");
                         ch_pool[c] = p;
@@ -662,12 +672,62 @@ module tb_buffer_core;
                     end
                     rdata_valid[c] <= rd_on;
                 end
+                // beats still owed for a program that a flash reset cut are dropped
+                4: if (wdata_valid[c] && wdata_ready[c]) begin
+                    ch_beat[c] = ch_beat[c] + 1;
+                    if (ch_beat[c] == 512)
+                        ch_state[c] = 0;
+                end
                 default: ;
             endcase
+
+            // A flash reset reports every program and erase without its status
+            // cut, and a program still in its data input is never programmed:
+            // its page stays erased and reads back as ones.
+            if (flash_cut) begin
+                for (e = 0; e < ev_n[c]; e = e + 1)
+                    if (ev_id[c*EQ + e][5] == 1'b0) begin
+                        ev_st[c*EQ + e]  = ev_kind[c*EQ + e] ? 8'h41 : 8'h40;
+                        ev_due[c*EQ + e] = cycle + 40 + e;
+                    end
+                if (ch_state[c] == 1) begin
+                    pool_cut[ch_pool[c]] = 1'b1;
+                    for (e = 0; e < 512; e = e + 1)
+                        pool_line[ch_pool[c]*512 + e] = {128{1'b1}};
+                    add_event(c, 1'b0, ch_id[c], 8'h40, cycle + 40 + ev_n[c]);
+                    add_event(c, 1'b1, ch_id[c], 8'h41, cycle + 40 + ev_n[c]);
+                    cuts_in_data = cuts_in_data + 1;
+                    ch_state[c] = 4;
+                end
+            end
             cmd_ready[c]   <= ch_state[c] == 0 && ($urandom % 4) != 0 && chan_ready[c] && !hold_commands;
-            wdata_ready[c] <= ch_state[c] == 1 && ($urandom % 4) != 0;
+            wdata_ready[c] <= (ch_state[c] == 1 || ch_state[c] == 4) && ($urandom % 4) != 0;
         end
     end
+
+    // a moment for the flash reset: two members of one stripe in their data
+    // input, a program that waits for its status, and no read on a channel
+    function cut_moment(input dummy);
+        integer c2, c3, e2;
+        reg     pair, waiting, reading;
+        begin
+            pair = 1'b0;
+            waiting = 1'b0;
+            reading = 1'b0;
+            for (c2 = 0; c2 < CH; c2 = c2 + 1) begin
+                if (ch_state[c2] == 3 || rdata_valid[c2])
+                    reading = 1'b1;
+                for (c3 = c2 + 1; c3 < CH; c3 = c3 + 1)
+                    if (ch_state[c2] == 1 && ch_state[c3] == 1 && ch_key[c2][19] == ch_key[c3][19] &&
+                        ch_key[c2][15:0] == ch_key[c3][15:0])
+                        pair = 1'b1;
+                for (e2 = 0; e2 < ev_n[c2]; e2 = e2 + 1)
+                    if (ev_id[c2*EQ + e2][5:3] == 3'b000 && ev_kind[c2*EQ + e2])
+                        waiting = 1'b1;
+            end
+            cut_moment = pair && waiting && !reading;
+        end
+    endfunction
 
     // ------------------------------------------------------------------
     // checks of programmed stripes: members XOR to zero
@@ -679,7 +739,7 @@ module tb_buffer_core;
             stripe_sound = 1'b1;
             for (m2 = 0; m2 < pool_used; m2 = m2 + 1)
                 if (pool_key[m2][19] == pool_key[n][19] && pool_key[m2][15:0] == pool_key[n][15:0] &&
-                    (pool_failed[m2] || pool_bad[m2] != 8'd0))
+                    (pool_failed[m2] || pool_bad[m2] != 8'd0 || pool_cut[m2]))
                     stripe_sound = 1'b0;
         end
     endfunction
@@ -688,10 +748,15 @@ module tb_buffer_core;
         integer n, m, b, members, stripes;
         reg [127:0] x;
         reg [19:0]  base;
+        reg         cut;
         begin
             stripes = 0;
             for (n = 0; n < pool_used; n = n + 1) begin
-                if (pool_parity[n]) begin
+                cut = 1'b0;
+                for (m = 0; m < pool_used; m = m + 1)
+                    if (pool_key[m][19] == pool_key[n][19] && pool_key[m][15:0] == pool_key[n][15:0] && pool_cut[m])
+                        cut = 1'b1;
+                if (pool_parity[n] && !cut) begin
                     members = 0;
                     for (m = 0; m < pool_used; m = m + 1)
                         if (pool_key[m][19] == pool_key[n][19] && pool_key[m][15:0] == pool_key[n][15:0])
@@ -823,6 +888,39 @@ module tb_buffer_core;
                 for (m = 0; m < 128; m = m + 1)
                     push_load({n[18:0], m[6:0]});
             wait_loads;
+        end
+    endtask
+
+    // A flash reset while two members of one stripe are in their data input and
+    // another line waits for its status, in a stream of full lines, after which
+    // every line reads back.
+    task flash_reset_phase;
+        integer t2;
+        begin
+            $display("tb: flash reset during programs");
+            cuts_in_data = 0;
+            fork
+                for (n = 0; n < 24; n = n + 1)
+                    for (m = 0; m < 128; m = m + 1)
+                        push_store({n[18:0] + 19'd230, m[6:0]}, {64{1'b1}}, pattern({n[18:0] + 19'd230, m[6:0]}, 900));
+                begin
+                    t2 = cycle;
+                    while (!cut_moment(1'b0) && cycle - t2 < 400000) @(posedge clk);
+                    check(cut_moment(1'b0), "two members of a stripe in their data input, a program awaiting status");
+                    $display("tb: flash reset at cycle %0d", cycle);
+                    chan_ready <= {CH{1'b0}};
+                    flash_cut  <= 1'b1;
+                    @(posedge clk) flash_cut <= 1'b0;
+                    repeat (200) @(posedge clk);
+                    chan_ready <= {CH{1'b1}};
+                end
+            join
+            wait_acks;
+            flush_and_wait;
+            check(cuts_in_data >= 2, "the flash reset cut two programs in their data input");
+            $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot",
+                     cuts_in_data, kept_lines, kept_copies);
+            read_back(230, 24);
         end
     endtask
 
@@ -971,6 +1069,15 @@ module tb_buffer_core;
                 $display("tb: rebuild probe %0d: 70 lines in %0d cycles, %0d programs, %0d pads, %0d load rebuilds that froze a stripe",
                          probe_pass, cycle - t0, programs - probe_programs, pads - probe_pads, freezes - probe_freezes);
             end
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0) $fatal(1, "buffer testbench failed");
+            $finish;
+        end
+
+        // +flash_reset runs only the flash reset phase
+        if ($test$plusargs("flash_reset")) begin
+            flash_reset_phase;
+            check_parity;
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0) $fatal(1, "buffer testbench failed");
             $finish;
@@ -1212,6 +1319,8 @@ module tb_buffer_core;
         end
         flush_and_wait;
         read_back(200, 7);
+
+        flash_reset_phase;
         check(prog_failures > 0, "program failures were injected");
         check(parity_failures > 0, "parity program failures were injected");
 
