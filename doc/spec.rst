@@ -198,6 +198,10 @@ Slot states
      - transferring to its die
      - as Closed
      - as Closed
+   * - Kept
+     - a line whose program a flash reset cut before its data reached the die, kept until its copy passes program
+     - allocates another slot, as for Free
+     - misses, and a flash read of the degraded entry copies the line from this slot
 
 .. list-table:: Slot transitions
    :header-rows: 1
@@ -226,6 +230,12 @@ Slot states
    * - Programming
      - Free
      - the channel reports that data and confirm are with the die, and the map entry points to the new location
+   * - Programming
+     - Kept
+     - a flash reset cut the program before its data reached the die, and the map entry points to the cut page with the degraded bit
+   * - Kept
+     - Free
+     - a program of its LLA has passed, and its stripe is released
 
 The map entry of a line moves to its new location no earlier than the start of its transfer and no later than the release of its slot. A store writes only its masked bytes. The old bytes are read only when the store overlaps bytes that are already valid, because the parity fold needs them.
 
@@ -301,7 +311,7 @@ A stripe is sealed, and takes no more members, when a flush asks for it, when pr
 Accumulators
 ''''''''''''
 
-There are six 8 KB accumulators. Stripes opened for host stores use at most five. The sixth is kept for stripes opened for staged lines: rebuilt lines, copies forward after a parity failure, and reclaim copies. An accumulator is taken when its stripe opens and held until the stripe's parity line passes program. It is then zeroed, which takes 512 ``core_clk`` cycles (9.3 us), and counts as free after that.
+There are six 8 KB accumulators. Stripes opened for host stores use at most five. The sixth is kept for stripes opened for staged lines: rebuilt lines, copies forward after a parity failure, and reclaim copies. An accumulator is taken when its stripe opens and held until the stripe's parity line passes program and every other program of the stripe has ended. A stripe with a program that a flash reset cut holds it further, until no failed line waits for its rebuild (see Program failures and rebuild). It is then zeroed, which takes 512 ``core_clk`` cycles (9.3 us), and counts as free after that.
 
 Victim selector and eviction scheduler
 --------------------------------------
@@ -349,7 +359,7 @@ A parity line that fails program has its stripe's live data lines copied forward
 
 After the rebuilt copy of a failed member has been programmed, the old stripe no longer protects its other members against a second fault, because the failed page is not rewritten in place. A later uncorrectable sector in that stripe is reported lost.
 
-A flash-domain reset ends, for the buffer, every operation that a channel took without a known outcome. The channel reports each of them cut: a program without its kind 0 event with kind 0 and then kind 1 with fail set, a program or erase without its status with kind 1 and fail set, and a read with zero beats and the uncorrectable status. Every such report carries the cut bit (status bit 6, and ``rdata_cut`` on the zero beats), which no die or decoder report carries. The buffer treats a cut program as a failure: a data line is rebuilt and programmed elsewhere and a parity line copied forward, and a page whose program was cut is not used again. A cut erase is issued again, because the die may have stopped it, and never retires its row. A cut read is issued again. It is neither rebuilt nor answered as lost, so loads are only delayed. The buffer decides by the cut bit alone, never by ``chan_ready``, because ``chan_ready`` can return before the last cut report is taken.
+A flash-domain reset ends, for the buffer, every operation that a channel took without a known outcome. The channel reports each of them cut: a program without its kind 0 event with kind 0 and then kind 1 with fail set, a program or erase without its status with kind 1 and fail set, and a read with zero beats and the uncorrectable status. Every such report carries the cut bit (status bit 6, and ``rdata_cut`` on the zero beats), which no die or decoder report carries. The buffer treats a cut program as a failure, and a page whose program was cut is not used again. A data line whose data had not reached the die never left the buffer. Its slot keeps it, and the line is copied from that slot to a new position. A data line whose data had reached the die is rebuilt and programmed elsewhere, with the kept slots of the stripe's cut members as their sources, and a parity line is copied forward. The stripe keeps its accumulator until no failed line waits for its rebuild, so a flash reset never needs more than the data that the buffer still holds. A cut erase is issued again, because the die may have stopped it, and never retires its row. A cut read is issued again. It is neither rebuilt nor answered as lost, so loads are only delayed. The buffer decides by the cut bit alone, never by ``chan_ready``, because ``chan_ready`` can return before the last cut report is taken.
 
 Erase and reclaim
 -----------------
@@ -837,7 +847,7 @@ Slots and accumulators
 
 At 280 MB/s a line fills in 8192 B / 280 MB/s = 29.3 us and a stripe's seven data lines in 204.8 us, so each group starts a stripe every 409.6 us and each die gets a new line that often. A slot is held for its fill, at most one other transfer on its channel and its own transfer, 29.3 + 171.1 + 171.1 = 371.5 us. That is below 409.6 us, so one slot per die sustains the rate with 38 us to spare.
 
-An accumulator is held from its stripe's first store until its parity passes program. After the last data line closes, the parity line waits at most 200 us (the other die's transfer, or its own die's cache register), transfers in 171.1 us, waits at most 30 us for the die's array and programs in 200 us, and the status read takes 1 us. That tail is 602.1 us. By Little's law the number in use is the stripe rate times the lifetime:
+An accumulator is held from its stripe's first store until its parity passes program. After the last data line closes, the parity line waits at most 200 us (the other die's transfer, or its own die's cache register), transfers in 171.1 us, waits at most 30 us for the die's array and programs in 200 us, and the status read takes 1 us. That tail is 602.1 us. The accumulator is also held until every data and pad program of its stripe has ended. That hold is not in the tail, and no rate case has been run with it. By Little's law the number in use is the stripe rate times the lifetime:
 
     N = (R / 57,344 B) x (57,344 B / R + 602.1 us) = 1 + R x 602.1 us / 57,344 B.
 

@@ -250,6 +250,9 @@ Slot states
      - Programming
    * - Programming
      - the map swap of its line has been answered
+     - Free, or Kept if a flash reset cut its program before its data reached the die
+   * - Kept
+     - its copy has passed program and its stripe has been released
      - Free
 
 Ready is the specification's Closed state once the fill is done. A line whose LLA was never written also goes through Filling: the fill engine writes zeros into its missing bytes, so every byte is valid when the transfer starts and goes out as written.
@@ -306,7 +309,7 @@ Stripe builder
 
 A fold is a 128-bit read-modify-write of one accumulator beat in four cycles: the registered read request, the read, the registered read bus, and the write of old XOR change. Every address and enable of the accumulator RAM comes from a flip-flop, so the write's address and byte enables are chosen a cycle ahead, while the read bus is loaded. A fold of the same beat in either of the two cycles after another takes the value that one wrote from a forwarding register instead of the RAM, because its own read came no later than that write. Front folds (from S7) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler, whose data comes three cycles after the grant. A fold writes only the bytes its change touches.
 
-After the stripe's parity passes and every position is issued, the scheduler releases the stripe and the accumulator is zeroed in cycles in which no fold write is chosen, which takes at least 512 cycles. A zeroing counts a beat when its write is chosen. A fold into the accumulator being zeroed, or one whose write is not yet chosen when the zeroing starts, is dropped. A fold whose write is chosen in the cycle the zeroing starts lands before the first zero write and is cleared with the rest, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
+After the stripe's parity passes, every position is issued and every program of the stripe has ended (see Programs cut by a flash reset), the scheduler releases the stripe and the accumulator is zeroed in cycles in which no fold write is chosen, which takes at least 512 cycles. A zeroing counts a beat when its write is chosen. A fold into the accumulator being zeroed, or one whose write is not yet chosen when the zeroing starts, is dropped. A fold whose write is chosen in the cycle the zeroing starts lands before the first zero write and is cleared with the rest, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
 
 A released accumulator takes no new stripe until every parity and pad program of its last stripe has its status. The status event of such a program names only the channel and the accumulator, and the scheduler finds its die by the accumulator's group, which a new stripe of the other group would change. A pad can finish after the parity has passed, so without the wait its status would count against the other group's die, and that die would keep two programs without status and never issue again.
 
@@ -373,7 +376,7 @@ Each channel with a program in progress has a read pointer and a beat counter. O
 Events and the pending-program table
 ''''''''''''''''''''''''''''''''''''
 
-One event is taken a cycle into a register and acted on in the next. For a data line, kind 0 queues a map swap of its LLA to the new location, followed by a reverse-map write, and the swap's answer frees the slot. Kind 1 counts down the die's programs, broadcasts the LLA for the version rule and frees the table entry once the swap has also been answered. For a parity line, kind 0 marks the parity sent and kind 1 ends it. Read events go to the read engines.
+One event is taken a cycle into a register and acted on in the next. For a data line, kind 0 queues a map swap of its LLA to the new location, followed by a reverse-map write, and the swap's answer frees the slot. A kind 0 event with the cut bit queues nothing (see Programs cut by a flash reset). Kind 1 counts down the die's programs, broadcasts the LLA for the version rule and frees the table entry once the swap has also been answered. For a parity line, kind 0 marks the parity sent and kind 1 ends it. Read events go to the read engines.
 
 A parity or pad line's reverse word is queued when the line is issued to its channel: bit 30 set for a parity line, zero for a pad line. The queue (``reverse_words``, 32 entries of the physical line and the parity bit) is served by the map port after the swaps and before the fill map reads, as a reverse write with no answer. A word that finds the queue full is dropped, because reclaim never reads these words, and the scheduler counts as idle only with the queue empty.
 
@@ -386,6 +389,13 @@ A data line whose kind 1 event has fail set keeps its pending-program entry, so 
 * Otherwise the line is staged: it takes the allocation offer like a store, and may open a stripe with the reserve accumulator, but its slot goes straight to Closed with no valid byte. Its fill reads the degraded entry and rebuilds the whole line, and the staged line is the older version of its LLA until it passes.
 
 Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order.
+
+Programs cut by a flash reset
+'''''''''''''''''''''''''''''
+
+A flash reset reports a program whose data had not reached the die with a kind 0 event that carries the cut bit, followed by a failed kind 1. Such a line never left the buffer, and its slot holds the only sure copy, because the page may be erased, still in data input, or programmed. The kind 0 event therefore queues no swap. The failure queues one swap that moves the map to the cut page with the degraded bit and is answered like an ordinary swap, with a reverse-map write, so the old entry leaves its row count. Its answer puts the slot in the Kept state instead of freeing it and records the row position of the cut page beside the slot. A Kept slot is no version of its LLA, so the tag stage stages the line as for any failure. The fill of the staged line, or of the Open version that takes its place, reads the degraded entry, and the rebuild engine finds the Kept slot at that position and copies the missing sectors from it alone. The copy does not count in REBUILDS.
+
+A line whose data reached the die before the reset is rebuilt from its stripe as usual. Its cut members are taken from their Kept slots, never from their pages. To make this hold, every stripe keeps its accumulator until every program of it has ended, data, parity and pad lines alike, so that the cut reports find the stripe held. A stripe with a cut program is then held further, until the restage queue is empty, no slot is Closed or Filling and the rebuild engine has no work, so every rebuild that the reset caused uses the accumulator and knows the stripe's pad positions. A Kept slot is freed when a program of its LLA has passed (the copy, or a newer line that replaced it) and the stripe of its accumulator is not active.
 
 A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. The start of each such walk is counted in ``COPY_FORWARDS``.
 
@@ -400,13 +410,13 @@ One rebuild engine serves the fills whose map entry is degraded or whose sector 
    * - Step
      - Action
    * - look up
-     - find the stripe by group, block and page among the active stripes
+     - find the stripe by group, block and page among the active stripes, unless a Kept slot holds the target's own position, which is then copied from that slot alone with no freeze
    * - freeze, stripe held
-     - seal the stripe, mark its Open lines for a flush close and hold every issue of its positions, then wait until every other member is Ready, waiting for a rebuild, or Free, and no fold into its accumulator is in flight (two cycles in a row)
+     - seal the stripe, mark its Open lines for a flush close and hold every issue of its positions, then wait until every other member is Ready, waiting for a rebuild, Kept or Free, and no fold into its accumulator is in flight (two cycles in a row)
    * - sources, stripe held
-     - the accumulator, every member slot with its valid bytes, and the flash copy of every member whose slot is gone; the parity, pads, untaken positions and the target itself are left out
+     - the accumulator, every member slot with its valid bytes, the Kept slot of every cut member, and the flash copy of every member whose slot is gone; the parity, pads, untaken positions and the target itself are left out
    * - sources, stripe released
-     - the flash copies of the other seven positions, parity and pads included
+     - the Kept slots at the other seven positions, and the flash copies of the rest, parity and pads included
    * - fold
      - accumulator and slot beats come through the transfer read path when no channel wants a beat; slot beats pass the fill merge stage for their valid bits and write nothing; flash sectors arrive as sector reads with ``cmd_id`` ``11_1sss``
    * - deliver

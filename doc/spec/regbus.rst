@@ -162,7 +162,7 @@ Every counter collects its increments in a pending count sized for the most that
 Buffer events
 '''''''''''''
 
-The buffer reports its events as one-cycle pulses on ``buffer_events`` and a count of sealed stripes on ``sealed_count``, both from flip-flops, with the bits and sources given in the Unit interfaces, section Buffer events to trace capture. A close is seen in ``buffer_core`` the cycle after the front stage takes it, when its slot leaves Open, and the pulse leaves the buffer a cycle later. Trace capture registers the port where it enters, like every other event input. A line that is closed for a rebuild of its stripe, or merged with a staged rebuilt line, carries the flush mark and counts in CLOSE_FLUSH. REBUILDS counts each rebuild handed to its client, a line for a fill or a sector for a load, and a rebuild that starts over counts once.
+The buffer reports its events as one-cycle pulses on ``buffer_events`` and a count of sealed stripes on ``sealed_count``, both from flip-flops, with the bits and sources given in the Unit interfaces, section Buffer events to trace capture. A close is seen in ``buffer_core`` the cycle after the front stage takes it, when its slot leaves Open, and the pulse leaves the buffer a cycle later. Trace capture registers the port where it enters, like every other event input. A line that is closed for a rebuild of its stripe, or merged with a staged rebuilt line, carries the flush mark and counts in CLOSE_FLUSH. REBUILDS counts each rebuild handed to its client, a line for a fill or a sector for a load, and a rebuild that starts over counts once. A copy from the kept slot of a line whose program a flash reset cut is not counted.
 
 Trace capture
 -------------

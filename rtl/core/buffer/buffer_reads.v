@@ -284,7 +284,7 @@ module buffer_reads #(
 
     reg [2:0]    rb_state;
     reg          rb_load, rb_has_target, rb_in_acc, rb_acc_src, rb_deliver;
-    reg          rb_bad, rb_cut, rb_retry, rb_restart, rb_frozen_q;
+    reg          rb_bad, rb_cut, rb_retry, rb_restart, rb_frozen_q, rb_copy;
     reg [2:0]    rb_client;
     reg [SW-1:0] rb_target;
     reg [19:0]   rb_line;
@@ -1019,6 +1019,7 @@ module buffer_reads #(
             rb_retry     <= 1'b0;
             rb_restart   <= 1'b0;
             rb_frozen_q  <= 1'b0;
+            rb_copy      <= 1'b0;
             rb_client    <= 3'd0;
             rb_target    <= {SW{1'b0}};
             rb_line      <= 20'd0;
@@ -1109,8 +1110,9 @@ module buffer_reads #(
             rb_clear  <= 1'b0;
             line_lost <= 1'b0;
 
-            // flag rebuilds handed to their client and fills of a mapped line
-            rebuild_done <= rb_hand;
+            // flag rebuilds handed to their client and fills of a mapped line;
+            // a copy from a kept slot is no rebuild
+            rebuild_done <= rb_hand && !rb_copy;
             fill_read    <= map_rsp_valid && rsp_kind == M_FILL && map_rsp_data[31];
             cap_we    <= 1'b0;
             frd_valid <= 1'b0;
@@ -1376,6 +1378,7 @@ module buffer_reads #(
                     rb_cut     <= 1'b0;
                     rb_retry   <= 1'b0;
                     rb_deliver <= 1'b0;
+                    rb_copy    <= 1'b0;
                     if (rq_fill_any) begin
                         rb_state      <= R_LOOK;
                         rb_load       <= 1'b0;
@@ -1403,6 +1406,7 @@ module buffer_reads #(
                     else if (|(rb_kept_at & rb_target_at)) begin
                         // the line's own program was cut, and its slot still holds it
                         rb_state       <= R_RUN;
+                        rb_copy        <= 1'b1;
                         rb_in_acc      <= 1'b0;
                         rb_acc_src     <= 1'b0;
                         rb_slots       <= rb_target_at;
