@@ -395,7 +395,7 @@ Programs cut by a flash reset
 
 A flash reset reports a program whose data had not reached the die with a kind 0 event that carries the cut bit, followed by a failed kind 1. Such a line never left the buffer, and its slot holds the only sure copy, because the page may be erased, still in data input, or programmed. The kind 0 event therefore queues no swap. The failure queues one swap that moves the map to the cut page with the degraded bit and is answered like an ordinary swap, with a reverse-map write, so the old entry leaves its row count. Its answer puts the slot in the Kept state instead of freeing it and records the row position of the cut page beside the slot. A Kept slot is no version of its LLA, so the tag stage stages the line as for any failure. The fill of the staged line, or of the Open version that takes its place, reads the degraded entry, and the rebuild engine finds the Kept slot at that position and copies the missing sectors from it alone. The copy does not count in REBUILDS.
 
-A line whose data reached the die before the reset is rebuilt from its stripe as usual. Its cut members are taken from their Kept slots, never from their pages. To make this hold, every stripe keeps its accumulator until every program of it has ended, data, parity and pad lines alike, so that the cut reports find the stripe held. A stripe with a cut program is then held further, until the restage queue is empty, no slot is Closed or Filling and the rebuild engine has no work, so every rebuild that the reset caused uses the accumulator and knows the stripe's pad positions. A Kept slot is freed when a program of its LLA has passed (the copy, or a newer line that replaced it) and the stripe of its accumulator is not active.
+A line whose data reached the die before the reset is rebuilt from its stripe as usual. Its cut members are taken from their Kept slots, never from their pages. To make this hold, every stripe keeps its accumulator until every program of it has ended, data, parity and pad lines alike, so that the cut reports find the stripe held. A stripe with a cut program is then held further, until the restage queue is empty, no slot is Closed or Filling and the rebuild engine has no work, so every rebuild that the reset caused uses the accumulator and knows the stripe's pad positions. This further hold lapses while all six accumulators are in use, because a staged line may be waiting for one. A Kept slot is freed when a program of its LLA has passed (the copy, or a newer line that replaced it) and the stripe of its accumulator is not active.
 
 A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. The start of each such walk is counted in ``COPY_FORWARDS``.
 

@@ -970,10 +970,13 @@ module buffer_sched #(
     // A stripe is held until every program of it has ended, so the cut reports
     // of a flash reset always find it. One with a cut program is held until no
     // failed line waits for its rebuild, which may need the stripe's
-    // accumulator, its kept slots and the knowledge of its pad positions.
+    // accumulator, its kept slots and the knowledge of its pad positions, but
+    // not while all six accumulators are in use, because a staged line may be
+    // waiting for one.
     reg [ACCS-1:0] st_done, status_due;
     reg [1:0]      clr_phase;
-    wire           repair_busy = !rsq_empty || |(is_closed | is_filling) || rebuild_busy;
+    wire           repair_busy = (!rsq_empty || |(is_closed | is_filling) || rebuild_busy) &&
+                                 active_count < ACCS;
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1)
             st_done[j] = st_active[j] && !st_building[j] && st_par_passed[j] &&
