@@ -468,9 +468,11 @@ module tb_buffer_core;
     integer block_next [0:DIES*1024-1];
     integer programs = 0, pads = 0, parities = 0, reads = 0, erases = 0, erase_live = 0;
     reg     flash_cut = 1'b0;
-    integer cuts_in_data = 0, kept_lines = 0, kept_copies = 0;
+    integer cuts_in_data = 0, kept_lines = 0, kept_copies = 0, rebuilt = 0;
     always @(posedge clk) begin
         kept_lines = kept_lines + $countones(dut.sched.slot_keep);
+        if (dut.reads.rebuild_done)
+            rebuilt = rebuilt + 1;
         if (dut.reads.rb_state == 3'd1 && dut.reads.rb_wait == 2'd0 &&
             |(dut.reads.rb_kept_at & dut.reads.rb_target_at))
             kept_copies = kept_copies + 1;
@@ -482,6 +484,7 @@ module tb_buffer_core;
     reg [5:0] ev_id [0:CH*EQ-1];
     reg [7:0] ev_st [0:CH*EQ-1];
     integer ev_due [0:CH*EQ-1];
+    reg [19:0] ev_key [0:CH*EQ-1];
     integer ev_n [0:CH-1];
 
     task add_event(input integer c, input kind, input [5:0] id, input [7:0] st, input integer due);
@@ -490,6 +493,7 @@ module tb_buffer_core;
             ev_id[c*EQ + ev_n[c]]   = id;
             ev_st[c*EQ + ev_n[c]]   = st;
             ev_due[c*EQ + ev_n[c]]  = due;
+            ev_key[c*EQ + ev_n[c]]  = ch_key[c];
             ev_n[c] = ev_n[c] + 1;
             if (ev_n[c] > EQ) begin
                 check(1'b0, "event queue overflow");
@@ -528,6 +532,7 @@ module tb_buffer_core;
                         ev_id[c*EQ + e]   = ev_id[c*EQ + e + 1];
                         ev_st[c*EQ + e]   = ev_st[c*EQ + e + 1];
                         ev_due[c*EQ + e]  = ev_due[c*EQ + e + 1];
+                        ev_key[c*EQ + e]  = ev_key[c*EQ + e + 1];
                     end
                     ev_n[c] = ev_n[c] - 1;
                 end
@@ -706,13 +711,13 @@ module tb_buffer_core;
     end
 
     // a moment for the flash reset: two members of one stripe in their data
-    // input, a program that waits for its status, and no read on a channel
+    // input, a third whose data reached its die and whose status is due, and
+    // no read on a channel
     function cut_moment(input dummy);
-        integer c2, c3, e2;
-        reg     pair, waiting, reading;
+        integer c2, c3, c4, e2, e3;
+        reg     found, sent, reading;
         begin
-            pair = 1'b0;
-            waiting = 1'b0;
+            found = 1'b0;
             reading = 1'b0;
             for (c2 = 0; c2 < CH; c2 = c2 + 1) begin
                 if (ch_state[c2] == 3 || rdata_valid[c2])
@@ -720,12 +725,20 @@ module tb_buffer_core;
                 for (c3 = c2 + 1; c3 < CH; c3 = c3 + 1)
                     if (ch_state[c2] == 1 && ch_state[c3] == 1 && ch_key[c2][19] == ch_key[c3][19] &&
                         ch_key[c2][15:0] == ch_key[c3][15:0])
-                        pair = 1'b1;
-                for (e2 = 0; e2 < ev_n[c2]; e2 = e2 + 1)
-                    if (ev_id[c2*EQ + e2][5:3] == 3'b000 && ev_kind[c2*EQ + e2])
-                        waiting = 1'b1;
+                        for (c4 = 0; c4 < CH; c4 = c4 + 1)
+                            for (e2 = 0; e2 < ev_n[c4]; e2 = e2 + 1)
+                                if (ev_id[c4*EQ + e2][5:3] == 3'b000 && ev_kind[c4*EQ + e2] &&
+                                    ev_key[c4*EQ + e2][19] == ch_key[c2][19] &&
+                                    ev_key[c4*EQ + e2][15:0] == ch_key[c2][15:0]) begin
+                                    sent = 1'b1;
+                                    for (e3 = 0; e3 < ev_n[c4]; e3 = e3 + 1)
+                                        if (!ev_kind[c4*EQ + e3] && ev_id[c4*EQ + e3] == ev_id[c4*EQ + e2])
+                                            sent = 1'b0;
+                                    if (sent)
+                                        found = 1'b1;
+                                end
             end
-            cut_moment = pair && waiting && !reading;
+            cut_moment = found && !reading;
         end
     endfunction
 
@@ -893,33 +906,41 @@ module tb_buffer_core;
 
     // A flash reset while two members of one stripe are in their data input and
     // another line waits for its status, in a stream of full lines, after which
-    // every line reads back.
+    // every line reads back. The reset comes from a process of its own.
+    reg cut_arm = 1'b0;
+    integer cut_start;
+    initial forever begin
+        wait (cut_arm);
+        cut_start = cycle;
+        while (!cut_moment(1'b0) && cycle - cut_start < 400000) @(posedge clk);
+        check(cut_moment(1'b0), "two members of a stripe in their data input, a third awaiting status");
+        $display("tb: flash reset at cycle %0d", cycle);
+        chan_ready <= {CH{1'b0}};
+        flash_cut  <= 1'b1;
+        @(posedge clk) flash_cut <= 1'b0;
+        repeat (200) @(posedge clk);
+        chan_ready <= {CH{1'b1}};
+        cut_arm = 1'b0;
+    end
+
     task flash_reset_phase;
-        integer t2;
         begin
             $display("tb: flash reset during programs");
             cuts_in_data = 0;
-            fork
-                for (n = 0; n < 24; n = n + 1)
-                    for (m = 0; m < 128; m = m + 1)
-                        push_store({n[18:0] + 19'd230, m[6:0]}, {64{1'b1}}, pattern({n[18:0] + 19'd230, m[6:0]}, 900));
-                begin
-                    t2 = cycle;
-                    while (!cut_moment(1'b0) && cycle - t2 < 400000) @(posedge clk);
-                    check(cut_moment(1'b0), "two members of a stripe in their data input, a program awaiting status");
-                    $display("tb: flash reset at cycle %0d", cycle);
-                    chan_ready <= {CH{1'b0}};
-                    flash_cut  <= 1'b1;
-                    @(posedge clk) flash_cut <= 1'b0;
-                    repeat (200) @(posedge clk);
-                    chan_ready <= {CH{1'b1}};
-                end
-            join
+            kept_lines   = 0;
+            kept_copies  = 0;
+            rebuilt      = 0;
+            cut_arm      = 1'b1;
+            for (n = 0; n < 24; n = n + 1)
+                for (m = 0; m < 128; m = m + 1)
+                    push_store({n[18:0] + 19'd230, m[6:0]}, {64{1'b1}}, pattern({n[18:0] + 19'd230, m[6:0]}, 900));
+            wait (!cut_arm);
             wait_acks;
             flush_and_wait;
             check(cuts_in_data >= 2, "the flash reset cut two programs in their data input");
-            $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot",
-                     cuts_in_data, kept_lines, kept_copies);
+            check(rebuilt > 0, "a line whose data had reached its die was rebuilt");
+            $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
+                     cuts_in_data, kept_lines, kept_copies, rebuilt);
             read_back(230, 24);
         end
     endtask
