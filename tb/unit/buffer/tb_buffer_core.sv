@@ -924,6 +924,7 @@ module tb_buffer_core;
     end
 
     task flash_reset_phase;
+        integer line, chunk;
         begin
             $display("tb: flash reset during programs");
             cuts_in_data = 0;
@@ -931,9 +932,9 @@ module tb_buffer_core;
             kept_copies  = 0;
             rebuilt      = 0;
             cut_arm      = 1'b1;
-            for (n = 0; n < 24; n = n + 1)
-                for (m = 0; m < 128; m = m + 1)
-                    push_store({n[18:0] + 19'd230, m[6:0]}, {64{1'b1}}, pattern({n[18:0] + 19'd230, m[6:0]}, 900));
+            for (line = 230; line < 254; line = line + 1)
+                for (chunk = 0; chunk < 128; chunk = chunk + 1)
+                    push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 900));
             wait (!cut_arm);
             wait_acks;
             flush_and_wait;
