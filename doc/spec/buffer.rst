@@ -614,6 +614,8 @@ The core alone is reset twice, with the channel stand-in dropping its pending ev
    * - core with two core resets, short (Icarus)
      - 19,436 passed, 0 failed
 
+With the Kept slots (RTL of commit ``7127347``), ``tb/unit/buffer/run.sh`` passes all seven testbenches with the flash reset phase in each full run: the core run 411,297 checks for ``LINES_PER_DIE`` 1, 337,842 for ``LINES_PER_DIE`` 2, 409,424 on small dies and 20,463 under Icarus. In each full run the reset cut 4 programs in their data input, kept 4 slots, copied 4 lines from them and rebuilt 1. The phase alone (``+flash_reset``, seed 1) fails 640 load checks on the RTL before the Kept slots, where the cut lines' slots were freed and the lines rebuilt from their stripe (run record cut_programs).
+
 The rows with two core resets were taken on the RTL of commit ``e809ec2`` (run record core_reset_rows). The rows for seeds 1 to 8 and 1 to 3 of the full core run were taken before the rebuild engine was added and have not been repeated on it. The Icarus short run was repeated on it. The ``LINES_PER_DIE`` 1 failure runs were taken before the last two changes to the engine (a fill that waits for a rebuild is recorded from one context a cycle, and a slot beat still in the merge stage holds off the delivery); the ``LINES_PER_DIE`` 2 runs include them.
 
 The failure phases were first seen to fail on the design as it was then: with 20 percent of programs failing and no limit per stripe, two fills waiting for rebuilds held both fill contexts while the stripe they rebuilt from waited for a fill, and the buffer never drained (seed 1). That led to fills giving their context back while they wait.

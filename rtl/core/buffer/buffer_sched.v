@@ -559,7 +559,7 @@ module buffer_sched #(
     // Swap queue of flight entries whose data reached the die. A line whose
     // program was cut before that has no swap until its failure, which then
     // moves the map to the cut page with the degraded bit and is answered like
-    // a swap, so the old entry leaves its row count; the slot keeps the line.
+    // a swap, so the old entry leaves its row count. The slot keeps the line.
     wire        swq_empty;
     wire        swq_full;
     wire [45:0] swq_head;

@@ -10,7 +10,7 @@ A kind 0 event with the cut bit now queues nothing. The failure that follows que
 
 ## Runs
 
-Every run is on a machine shared with six other engineers, under Verilator 5.046. "Before" is the RTL of main (commit `9b6f86e`), "after" the RTL of commit `7127347`, which the later commits of the branch do not change.
+Every run is on a machine shared with six other engineers, under Verilator 5.046. "Before" is the RTL of main (commit `9b6f86e`), "after" the RTL of commit `7127347`, which the later commits of the branch change only in one comment.
 
 The buffer core testbench gained a flash reset phase (`+flash_reset` runs it alone after the start-up erases). It streams 24 full lines and resets the channels when two members of one stripe are in their data input, a third member has its kind 0 event out and its status due, and no channel reads. The channel stand-in reports every program and erase without its status cut and leaves the pages in data input erased.
 
@@ -52,4 +52,17 @@ The cases below ran with `BUILD_JOBS=2 JOBS=2 tb/run_cases.sh verilator` on the 
 | DPR16X4 | 809 | 817 |
 | block RAMs | 138 | 138 |
 
-Not run: the rate cases, whose accumulators are now held until every program of a stripe has ended, `cr04_flash_reset_cut_read_erase`, `dr06_flash_reset_during_erase`, the out-of-context buffer run and place and route.
+`BUILD_JOBS=2 bash tb/unit/buffer/run.sh` on commit `f7666ac` (the after RTL) passes all seven testbenches, each full core run with the flash reset phase:
+
+```
+buffer: stripe 74 passed, 0 failed
+buffer: select_lpd1 14 passed, 0 failed
+buffer: select_lpd2 14 passed, 0 failed
+buffer: core_icarus_short 20463 passed, 0 failed
+buffer: core_lpd1 411297 passed, 0 failed
+buffer: core_lpd2 337842 passed, 0 failed
+buffer: core_wrap 409424 passed, 0 failed
+buffer: all passed
+```
+
+`scripts/lint.sh` passes on the after RTL. Not run: the rate cases, whose accumulators are now held until every program of a stripe has ended, `cr04_flash_reset_cut_read_erase`, `dr06_flash_reset_during_erase`, the out-of-context buffer run and place and route.
