@@ -2,7 +2,7 @@
 
 ## Cause
 
-A flash reset cuts every program that a channel has taken and not finished. The channel reports a program whose data had not reached the die with a kind 0 event with status 0x40 and then a kind 1 event with status 0x41. The scheduler wrote its swap queue on every kind 0 data event, cut or not, so the cut line's map entry moved to a page that was never programmed and the swap's answer freed the slot, which held the only copy of the line. The kind 1 failure then staged the line again and rebuilt it from its stripe. A flash reset cuts the programs of all eight channels at once, and these are usually members of one stripe, so the rebuild read other cut members from their erased pages and delivered wrong data. In the reported run the buffer read block 0, page 0 of dies 2 to 5 again and again and later programmed LLA 0x0C14C with zeros.
+A flash reset cuts every program that a channel has taken and not finished. The channel reports a program whose data had not reached the die with a kind 0 event with status 0x40 and then a kind 1 event with status 0x41. The scheduler wrote its swap queue on every kind 0 data event, cut or not, so the cut line's map entry moved to a page that was never programmed and the swap's answer freed the slot, which held the only copy of the line. The kind 1 failure then staged the line again and rebuilt it from its stripe. A flash reset cuts the programs of all eight channels at once, and these are usually members of one stripe, so the rebuild read other cut members from their erased pages and delivered wrong data. On main, the case `flash_reset_stripe_in_flight` shows it: after the reset the buffer read block 0, page 0 of dies 2 to 6, members of the cut stripe that were never programmed, and the loads after the reset were never answered.
 
 ## Fix
 
