@@ -160,6 +160,7 @@ module tb_buffer_core;
     reg         pool_pad [0:POOL-1];
     reg [18:0]  pool_lla [0:POOL-1];
     reg         pool_failed [0:POOL-1];
+    reg         pool_cut [0:POOL-1];
     reg [7:0]   pool_bad [0:POOL-1];
     integer     pool_used = 0;
     integer     fail_percent = 0;
@@ -466,6 +467,16 @@ module tb_buffer_core;
     integer die_busy_until [0:DIES-1];
     integer block_next [0:DIES*1024-1];
     integer programs = 0, pads = 0, parities = 0, reads = 0, erases = 0, erase_live = 0;
+    reg     flash_cut = 1'b0;
+    integer cuts_in_data = 0, kept_lines = 0, kept_copies = 0, rebuilt = 0;
+    always @(posedge clk) begin
+        kept_lines = kept_lines + $countones(dut.sched.slot_keep);
+        if (dut.reads.rebuild_done)
+            rebuilt = rebuilt + 1;
+        if (dut.reads.rb_state == 3'd1 && dut.reads.rb_wait == 2'd0 &&
+            |(dut.reads.rb_kept_at & dut.reads.rb_target_at))
+            kept_copies = kept_copies + 1;
+    end
 
     // events per channel, due times
     localparam EQ = 16;
@@ -473,6 +484,7 @@ module tb_buffer_core;
     reg [5:0] ev_id [0:CH*EQ-1];
     reg [7:0] ev_st [0:CH*EQ-1];
     integer ev_due [0:CH*EQ-1];
+    reg [19:0] ev_key [0:CH*EQ-1];
     integer ev_n [0:CH-1];
 
     task add_event(input integer c, input kind, input [5:0] id, input [7:0] st, input integer due);
@@ -481,6 +493,7 @@ module tb_buffer_core;
             ev_id[c*EQ + ev_n[c]]   = id;
             ev_st[c*EQ + ev_n[c]]   = st;
             ev_due[c*EQ + ev_n[c]]  = due;
+            ev_key[c*EQ + ev_n[c]]  = ch_key[c];
             ev_n[c] = ev_n[c] + 1;
             if (ev_n[c] > EQ) begin
                 check(1'b0, "event queue overflow");
@@ -519,6 +532,7 @@ module tb_buffer_core;
                         ev_id[c*EQ + e]   = ev_id[c*EQ + e + 1];
                         ev_st[c*EQ + e]   = ev_st[c*EQ + e + 1];
                         ev_due[c*EQ + e]  = ev_due[c*EQ + e + 1];
+                        ev_key[c*EQ + e]  = ev_key[c*EQ + e + 1];
                     end
                     ev_n[c] = ev_n[c] - 1;
                 end
@@ -545,6 +559,7 @@ module tb_buffer_core;
                         pool_parity[p] = cmd_spare[64*c + 30];
                         pool_lla[p]    = cmd_spare[64*c +: 19];
                         pool_failed[p] = 1'b0;
+                        pool_cut[p]    = 1'b0;
                         pool_bad[p]    = 8'd0;
                         check(cmd_spare[64*c + 31] == cmd_pad[c], "pad flag in the spare word");
                         ch_pool[c] = p;
@@ -662,12 +677,70 @@ module tb_buffer_core;
                     end
                     rdata_valid[c] <= rd_on;
                 end
+                // beats still owed for a program that a flash reset cut are dropped
+                4: if (wdata_valid[c] && wdata_ready[c]) begin
+                    ch_beat[c] = ch_beat[c] + 1;
+                    if (ch_beat[c] == 512)
+                        ch_state[c] = 0;
+                end
                 default: ;
             endcase
+
+            // A flash reset reports every program and erase without its status
+            // cut, and a program still in its data input is never programmed:
+            // its page stays erased and reads back as ones.
+            if (flash_cut) begin
+                for (e = 0; e < ev_n[c]; e = e + 1)
+                    if (ev_id[c*EQ + e][5] == 1'b0) begin
+                        ev_st[c*EQ + e]  = ev_kind[c*EQ + e] ? 8'h41 : 8'h40;
+                        ev_due[c*EQ + e] = cycle + 40 + e;
+                    end
+                if (ch_state[c] == 1) begin
+                    pool_cut[ch_pool[c]] = 1'b1;
+                    for (e = 0; e < 512; e = e + 1)
+                        pool_line[ch_pool[c]*512 + e] = {128{1'b1}};
+                    add_event(c, 1'b0, ch_id[c], 8'h40, cycle + 40 + ev_n[c]);
+                    add_event(c, 1'b1, ch_id[c], 8'h41, cycle + 40 + ev_n[c]);
+                    cuts_in_data = cuts_in_data + 1;
+                    ch_state[c] = 4;
+                end
+            end
             cmd_ready[c]   <= ch_state[c] == 0 && ($urandom % 4) != 0 && chan_ready[c] && !hold_commands;
-            wdata_ready[c] <= ch_state[c] == 1 && ($urandom % 4) != 0;
+            wdata_ready[c] <= (ch_state[c] == 1 || ch_state[c] == 4) && ($urandom % 4) != 0;
         end
     end
+
+    // a moment for the flash reset: two members of one stripe in their data
+    // input, a third whose data reached its die and whose status is due, and
+    // no read on a channel
+    function cut_moment(input dummy);
+        integer c2, c3, c4, e2, e3;
+        reg     found, sent, reading;
+        begin
+            found = 1'b0;
+            reading = 1'b0;
+            for (c2 = 0; c2 < CH; c2 = c2 + 1) begin
+                if (ch_state[c2] == 3 || rdata_valid[c2])
+                    reading = 1'b1;
+                for (c3 = c2 + 1; c3 < CH; c3 = c3 + 1)
+                    if (ch_state[c2] == 1 && ch_state[c3] == 1 && ch_key[c2][19] == ch_key[c3][19] &&
+                        ch_key[c2][15:0] == ch_key[c3][15:0])
+                        for (c4 = 0; c4 < CH; c4 = c4 + 1)
+                            for (e2 = 0; e2 < ev_n[c4]; e2 = e2 + 1)
+                                if (ev_id[c4*EQ + e2][5:3] == 3'b000 && ev_kind[c4*EQ + e2] &&
+                                    ev_key[c4*EQ + e2][19] == ch_key[c2][19] &&
+                                    ev_key[c4*EQ + e2][15:0] == ch_key[c2][15:0]) begin
+                                    sent = 1'b1;
+                                    for (e3 = 0; e3 < ev_n[c4]; e3 = e3 + 1)
+                                        if (!ev_kind[c4*EQ + e3] && ev_id[c4*EQ + e3] == ev_id[c4*EQ + e2])
+                                            sent = 1'b0;
+                                    if (sent)
+                                        found = 1'b1;
+                                end
+            end
+            cut_moment = found && !reading;
+        end
+    endfunction
 
     // ------------------------------------------------------------------
     // checks of programmed stripes: members XOR to zero
@@ -679,7 +752,7 @@ module tb_buffer_core;
             stripe_sound = 1'b1;
             for (m2 = 0; m2 < pool_used; m2 = m2 + 1)
                 if (pool_key[m2][19] == pool_key[n][19] && pool_key[m2][15:0] == pool_key[n][15:0] &&
-                    (pool_failed[m2] || pool_bad[m2] != 8'd0))
+                    (pool_failed[m2] || pool_bad[m2] != 8'd0 || pool_cut[m2]))
                     stripe_sound = 1'b0;
         end
     endfunction
@@ -688,10 +761,15 @@ module tb_buffer_core;
         integer n, m, b, members, stripes;
         reg [127:0] x;
         reg [19:0]  base;
+        reg         cut;
         begin
             stripes = 0;
             for (n = 0; n < pool_used; n = n + 1) begin
-                if (pool_parity[n]) begin
+                cut = 1'b0;
+                for (m = 0; m < pool_used; m = m + 1)
+                    if (pool_key[m][19] == pool_key[n][19] && pool_key[m][15:0] == pool_key[n][15:0] && pool_cut[m])
+                        cut = 1'b1;
+                if (pool_parity[n] && !cut) begin
                     members = 0;
                     for (m = 0; m < pool_used; m = m + 1)
                         if (pool_key[m][19] == pool_key[n][19] && pool_key[m][15:0] == pool_key[n][15:0])
@@ -823,6 +901,48 @@ module tb_buffer_core;
                 for (m = 0; m < 128; m = m + 1)
                     push_load({n[18:0], m[6:0]});
             wait_loads;
+        end
+    endtask
+
+    // A flash reset while two members of one stripe are in their data input and
+    // another line waits for its status, in a stream of full lines, after which
+    // every line reads back. The reset comes from a process of its own.
+    reg cut_arm = 1'b0;
+    integer cut_start;
+    initial forever begin
+        wait (cut_arm);
+        cut_start = cycle;
+        while (!cut_moment(1'b0) && cycle - cut_start < 400000) @(posedge clk);
+        check(cut_moment(1'b0), "two members of a stripe in their data input, a third awaiting status");
+        $display("tb: flash reset at cycle %0d", cycle);
+        chan_ready <= {CH{1'b0}};
+        flash_cut  <= 1'b1;
+        @(posedge clk) flash_cut <= 1'b0;
+        repeat (200) @(posedge clk);
+        chan_ready <= {CH{1'b1}};
+        cut_arm = 1'b0;
+    end
+
+    task flash_reset_phase;
+        integer line, chunk;
+        begin
+            $display("tb: flash reset during programs");
+            cuts_in_data = 0;
+            kept_lines   = 0;
+            kept_copies  = 0;
+            rebuilt      = 0;
+            cut_arm      = 1'b1;
+            for (line = 230; line < 254; line = line + 1)
+                for (chunk = 0; chunk < 128; chunk = chunk + 1)
+                    push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 900));
+            wait (!cut_arm);
+            wait_acks;
+            flush_and_wait;
+            check(cuts_in_data >= 2, "the flash reset cut two programs in their data input");
+            check(rebuilt > 0, "a line whose data had reached its die was rebuilt");
+            $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
+                     cuts_in_data, kept_lines, kept_copies, rebuilt);
+            read_back(230, 24);
         end
     endtask
 
@@ -971,6 +1091,15 @@ module tb_buffer_core;
                 $display("tb: rebuild probe %0d: 70 lines in %0d cycles, %0d programs, %0d pads, %0d load rebuilds that froze a stripe",
                          probe_pass, cycle - t0, programs - probe_programs, pads - probe_pads, freezes - probe_freezes);
             end
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0) $fatal(1, "buffer testbench failed");
+            $finish;
+        end
+
+        // +flash_reset runs only the flash reset phase
+        if ($test$plusargs("flash_reset")) begin
+            flash_reset_phase;
+            check_parity;
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0) $fatal(1, "buffer testbench failed");
             $finish;
@@ -1212,6 +1341,8 @@ module tb_buffer_core;
         end
         flush_and_wait;
         read_back(200, 7);
+
+        flash_reset_phase;
         check(prog_failures > 0, "program failures were injected");
         check(parity_failures > 0, "parity program failures were injected");
 
