@@ -15,6 +15,9 @@ from pocono_ref.stimulus import Case, syntax_errors  # noqa: E402
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests",
                          "cases")
 LINE = 1 << 13
+STRIPE_IN_FLIGHT_SEED = 51
+CLOSE_BARRIER_SEED = 1
+CLOSE_BARRIER_LINES = 160
 PIN_RULE = ("After a pin reset every address reads zero, and the host resends every request "
             "not acknowledged before it. Bytes stored since the last wait_acks or wait_idle "
             "before the reset are therefore left open until stored again, and are not loaded.")
@@ -853,6 +856,64 @@ def cr02_first_store_after_pin_reset(case):
         case.load(chunk << 6)
 
 
+def own_line(case, rng, lla, chunks=range(128)):
+    """Whole-chunk stores whose data comes from the case's own generator, not from its place."""
+    for chunk in chunks:
+        case.store(line_address(lla, chunk), rng.randbytes(64))
+
+
+def flash_reset_stripe_in_flight(case):
+    rng = random.Random(STRIPE_IN_FLIGHT_SEED)
+    members = [0x0C000 + index * 0x53 for index in range(6)]
+    wait_until_ready(case)
+    case.comment("six complete lines back to back. Each closes as its last chunk arrives, so "
+                 "the members of the first stripe enter data input about 20 us apart, and the "
+                 "first programs while the later ones still take their data.")
+    for lla in members:
+        own_line(case, rng, lla)
+    case.comment("the testbench holds the flash reset, for at most 5 ms, until a die awaits the "
+                 "status of its program while two dies of the same stripe are in data input")
+    case.reset("flash")
+    case.comment("rewrites and loads of the stripe's lines after the reset")
+    for lla in members[:3]:
+        own_line(case, rng, lla, sorted(rng.sample(range(128), 4)))
+    for lla in members:
+        case.load(line_address(lla, rng.randrange(128)))
+    case.flush()
+    case.wait_idle()
+    case.readback()
+
+
+def log_wrap_close_barrier(case):
+    rng = random.Random(CLOSE_BARRIER_SEED)
+    working_set = [0x03400 + index * 0x13 for index in range(149)]
+    wait_until_ready(case)
+    case.comment("dies of 8 blocks of 4 pages: 448 data lines in the two groups, a third of "
+                 "them in the working set of 149 LLAs")
+    case.comment("each LLA written whole once, in order")
+    for lla in working_set:
+        own_line(case, rng, lla)
+    case.comment(f"{CLOSE_BARRIER_LINES} whole lines of LLAs picked at random from the set, a "
+                 "masked store after 30 percent of them and a load after 20 percent, so that "
+                 "the log wraps and reclaim copies lines while stores keep landing")
+    masked = set()
+    for _ in range(CLOSE_BARRIER_LINES):
+        own_line(case, rng, rng.choice(working_set))
+        if rng.random() < 0.3:
+            address = line_address(rng.choice(working_set), rng.randrange(128))
+            case.store(address, rng.randbytes(64), mask=rng.getrandbits(64))
+            masked.add(address)
+        if rng.random() < 0.2:
+            case.load(line_address(rng.choice(working_set), rng.randrange(128)))
+    case.wait_acks()
+    case.flush()
+    case.wait_idle()
+    case.comment("the first and the last chunk of every line, and every chunk of a masked store")
+    for address in sorted({line_address(lla, chunk) for lla in working_set for chunk in (0, 127)}
+                          | masked):
+        case.load(address)
+
+
 # a case's seed follows its place in this list, so new cases are added at the end
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
@@ -926,19 +987,30 @@ CASES = [
      "credit window of partial stores to lines on flash, read with bit errors", (), ()),
     ("cr02_first_store_after_pin_reset", cr02_first_store_after_pin_reset, "stores queued at a "
      "pin reset, acknowledged within 100 us of the credits' return", (), ()),
+    ("flash_reset_stripe_in_flight", flash_reset_stripe_in_flight, "flash reset while members "
+     "of one stripe are in data input and another awaits its program status",
+     (("T_R_NS", 5_000), ("T_PROG_NS", 40_000), ("T_BERS_NS", 100_000)), ()),
+    ("log_wrap_close_barrier", log_wrap_close_barrier, "whole-line rewrites of a working set of "
+     "a third of the small dies' data lines, so that reclaim copies while stores land",
+     (("BLOCKS", 8), ("PAGES", 4), ("T_R_NS", 5_000), ("T_PROG_NS", 40_000),
+      ("T_BERS_NS", 100_000)), Geometry(blocks=8, pages=4)),
 ]
 
 
 # Cases too large to commit. tb/run_cases.sh writes them into the build folder
 # before it runs them, so they always follow the model of the checkout.
-BUILT_CASES = ("rate_sustained", "rate_block_boundary", "rate_log_wrap")
+BUILT_CASES = ("rate_sustained", "rate_block_boundary", "rate_log_wrap",
+               "log_wrap_close_barrier")
+
+# die timing parameters and the model's fields for them
+DIE_TIMINGS = {"T_R_NS": "read_ns", "T_PROG_NS": "program_ns", "T_BERS_NS": "erase_ns"}
 
 
 def build(name):
     for index, (case_name, function, description, params, geometry) in enumerate(CASES):
         if case_name == name:
-            timing = Timing(erase_ns=dict(params)["T_BERS_NS"]) if "T_BERS_NS" in dict(params) \
-                else Timing()
+            timing = Timing(**{DIE_TIMINGS[key]: value for key, value in params
+                               if key in DIE_TIMINGS})
             case = Case(name, description, random.Random(1000 + index),
                         geometry or Geometry(), params, timing)
             function(case)

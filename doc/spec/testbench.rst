@@ -190,6 +190,10 @@ Checks
      - Every sector read has 16 bit errors from the start of the stimulus until the register core reset is over. After the CORE_RESET write the testbench polls STATUS every 50 us until CORE_RESET_BUSY is clear. The sequence must end with a reset (an exchange with RESTART after the write) and without CORE_RESET_TIMEOUT.
    * - ``cr02_first_store_after_pin_reset``
      - After the pin reset, the credits count as returned once the host is up after an exchange with RESTART and its credit limit is beyond its oldest request. The first store acknowledgement must follow within 100 us. The longest wait for a store acknowledgement is printed.
+   * - ``flash_reset_stripe_in_flight``
+     - The flash reset waits, for at most 5 ms, until one die has started a program whose status no status byte with ARDY set has yet reported, while at least two other dies of its group are in the data input of the same block and page. The case fails if that never happens. The testbench prints the dies and the row it found. A die that the reset leaves in data input reports the status read and the next command of its channel as command errors (see the ONFI channel chapter, section Resets). Those errors, up to the die's first command that leaves that sequence, are printed per die and not counted by the die check. PROGRAM_FAILS and REBUILDS are printed at the end.
+   * - ``log_wrap_close_barrier``
+     - None beyond the checks of every case. STATUS, SLOTS, ACCUMULATORS, ERASED_ROWS, ROW_ERASES and RECLAIM_COPIES are printed at the end, also when the progress watch ends the case.
 
 The erases taken by a channel and the programs it has taken are counted at the channel's command port (``cmd_accept``), so these two counts are absent from netlist and stand-in builds.
 
@@ -285,6 +289,12 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``cr02_first_store_after_pin_reset``
      - the first store acknowledged within 100 us of the credits' return after a pin reset
      - 40 ms
+   * - ``flash_reset_stripe_in_flight``
+     - a flash reset held until a stripe is in flight, with a die awaiting its program status and two in data input
+     - 30 ms
+   * - ``log_wrap_close_barrier``
+     - none. The progress watch ends the case as failed if the store path stops.
+     - 100 ms
 
 The register and trace cases are written by ``model/gen_register_cases.py``, which extends the reference model's case generator with the register lines above. It holds the register map of the Host interface (address, access, reset value and the bits a write keeps) and takes the counter values, SLOTS and ACCUMULATORS from the reference model's device at the point of the read. ``python3 model/gen_register_cases.py --check`` compares the committed files with its output. The generator gives the model's selector the interval registers as they are written, in steps of 64 cycles.
 
@@ -336,7 +346,7 @@ The protocol models' counterexample scenarios (``tests/cases/model_*.txt``) are 
      - a complete line fails program while a store folds into another line of its stripe and a load of the failed line follows
      - the failure meets a program
 
-A case's ``# param NAME VALUE`` lines are given to ``tb_top`` as parameters and to ``pocono_top`` through the macro ``TB_DUT_PARAMS``, so the design must have parameters of the same names (``BLOCKS``, ``PAGES``, ``LINES_PER_DIE``). A name that begins with ``T_`` is a die timing (``T_BERS_NS``), which ``tb_top`` passes to the 16 die models and the design never sees. The runner builds once per distinct set of parameters.
+A case's ``# param NAME VALUE`` lines are given to ``tb_top`` as parameters and to ``pocono_top`` through the macro ``TB_DUT_PARAMS``, so the design must have parameters of the same names (``BLOCKS``, ``PAGES``, ``LINES_PER_DIE``). A name that begins with ``T_`` is a die timing (``T_R_NS``, ``T_PROG_NS`` or ``T_BERS_NS``), which ``tb_top`` passes to the 16 die models and the design never sees. The runner builds once per distinct set of parameters.
 
 Results
 -------

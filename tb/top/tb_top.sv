@@ -7,6 +7,8 @@ module tb_top;
     parameter integer PAGES         = 64;
     parameter integer LINES_PER_DIE = 1;
     parameter integer POOL_PAGES    = 512;
+    parameter integer T_R_NS        = 25000;
+    parameter integer T_PROG_NS     = 200000;
     parameter integer T_BERS_NS     = 2000000;
     parameter integer MAX_EXPECT = 65536;
     parameter integer MAX_CHUNKS = 262144;
@@ -126,7 +128,8 @@ module tb_top;
     genvar d;
     generate
         for (d = 0; d < 16; d = d + 1) begin : g_die
-            onfi_die #(.DIE_ID(d), .BLOCKS(BLOCKS), .PAGES(PAGES), .POOL_PAGES(POOL_PAGES), .T_BERS_NS(T_BERS_NS)) die (
+            onfi_die #(.DIE_ID(d), .BLOCKS(BLOCKS), .PAGES(PAGES), .POOL_PAGES(POOL_PAGES),
+                       .T_R_NS(T_R_NS), .T_PROG_NS(T_PROG_NS), .T_BERS_NS(T_BERS_NS)) die (
                 .ce_n(onfi_ce_n[2*(d%8) + d/8]), .cle(onfi_cle[d%8]), .ale(onfi_ale[d%8]),
                 .we_n(onfi_we_n[d%8]), .re_n(onfi_re_n[d%8]), .wp_n(onfi_wp_n[d%8]),
                 .dq(onfi_dq[8*(d%8) +: 8]), .rb_n(onfi_rb_n[2*(d%8) + d/8])
@@ -1018,6 +1021,8 @@ module tb_top;
                         #(20);
                     note($sformatf("flash reset after a wait of %0.1f us for a read beside a queued erase", tries * 0.02));
                 end
+                if (case_name == "flash_reset_stripe_in_flight")
+                    wait_stripe_in_flight;
                 write_register(REG_CONTROL, 32'h8);
                 flash_resets = flash_resets + 1;
                 note_cut_operations;
@@ -1658,6 +1663,26 @@ module tb_top;
     localparam [15:0] REG_UNCORRECTABLE = 16'h084;
     localparam [15:0] REG_REBUILDS      = 16'h088;
     localparam [15:0] REG_LOST_LINES    = 16'h08C;
+    localparam [15:0] REG_PROGRAM_FAILS = 16'h074;
+    localparam [15:0] REG_ROW_ERASES    = 16'h078;
+    localparam [15:0] REG_RECLAIM_COPIES = 16'h090;
+    localparam [15:0] REG_ACCUMULATORS  = 16'h0C4;
+    localparam [15:0] REG_ERASED_ROWS   = 16'h0C8;
+
+    // print the buffer's occupancy and its erase and reclaim counts
+    task note_buffer_registers;
+        reg [31:0] status, slots, accumulators, erased, erases, copies;
+        begin
+            read_register(REG_STATUS, status);
+            read_register(REG_SLOTS, slots);
+            read_register(REG_ACCUMULATORS, accumulators);
+            read_register(REG_ERASED_ROWS, erased);
+            read_register(REG_ROW_ERASES, erases);
+            read_register(REG_RECLAIM_COPIES, copies);
+            note($sformatf("STATUS %h, SLOTS %h, ACCUMULATORS %h, ERASED_ROWS %h, ROW_ERASES %0d, RECLAIM_COPIES %0d",
+                           status, slots, accumulators, erased, erases, copies));
+        end
+    endtask
 
     task case_checks;
         integer e;
@@ -1711,6 +1736,18 @@ module tb_top;
                       $sformatf("UNCORRECTABLE %0d for the %0d reads beyond correction, LOST_LINES %0d",
                                 counter, uncorrectable_reads, lost));
             end
+            if (case_name == "flash_reset_stripe_in_flight") begin
+                check(stripe_cut_seen, "the flash reset met a die awaiting its program status and two dies in the data input of its stripe");
+                for (e = 0; e < 16; e = e + 1)
+                    if (cut_errors[e] != 0)
+                        note($sformatf("die %0d: %0d command errors while the flash reset left it in data input, counted apart",
+                                       e, cut_errors[e]));
+                read_register(REG_PROGRAM_FAILS, counter);
+                read_register(REG_REBUILDS, lost);
+                note($sformatf("PROGRAM_FAILS %0d, REBUILDS %0d", counter, lost));
+            end
+            if (case_name == "log_wrap_close_barrier")
+                note_buffer_registers;
             if (case_name == "cr04_flash_reset_cut_read_erase") begin
                 for (e = 0; e < 16; e = e + 1) begin
                     if (cut_block[e] >= 0 && cut_block_erases[e] < 2)
@@ -1768,6 +1805,124 @@ module tb_top;
                                 host.ack_timeout, wire_ns, host.longest_timer));
             if (case_name == "model_link_stale_exchange_answer")
                 check(host.retrains >= 2, $sformatf("both clock stops retrained the link (%0d retrains)", host.retrains));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Flash reset with a stripe in flight
+    // ------------------------------------------------------------------
+
+    // Programs whose outcome the channel has not read: set when a program starts in the
+    // array, cleared by a status byte with ARDY set
+    reg     [15:0] outcome_pending = 16'h0;
+    reg     [15:0] left_in_input = 16'h0;
+    integer        input_cut_errors = 0;
+    integer        errors_at_cut [0:15];
+    integer        cut_errors [0:15];
+    integer        seq_at_cut [0:15];
+    integer        address_at_cut [0:15];
+    integer        pending_row [0:15];
+    integer        input_row [0:15];
+    reg     [15:0] array_ready = 16'hFFFF;
+    integer        input_cuts = 0;
+    reg            stripe_cut_seen = 1'b0;
+
+    initial
+        for (k = 0; k < 16; k = k + 1) begin
+            errors_at_cut[k] = 0;
+            cut_errors[k] = 0;
+            pending_row[k] = -1;
+            input_row[k] = -1;
+        end
+
+    genvar w;
+    generate
+        for (w = 0; w < 16; w = w + 1) begin : g_stripe_watch
+            always @(g_die[w].die.programs)
+                if (g_die[w].die.programs != 0) begin
+                    outcome_pending[w] = 1'b1;
+                    pending_row[w] = g_die[w].die.array_block[0] * PAGES + g_die[w].die.array_page[0];
+                end
+
+            always @(negedge onfi_re_n[w%8])
+                if (onfi_ce_n[2*(w%8) + w/8] === 1'b0 && g_die[w].die.status_mode && g_die[w].die.ardy)
+                    outcome_pending[w] = 1'b0;
+
+            // Sample every 20 ns the row of a program in data input once its address is latched
+            initial begin : input_watch
+                forever begin
+                    #(20);
+                    if (g_die[w].die.seq == 4'd3 || g_die[w].die.seq == 4'd4 ||
+                        (g_die[w].die.seq == 4'd2 && (g_die[w].die.second_plane || g_die[w].die.addr_count == 5)))
+                        input_row[w] = g_die[w].die.row_block[0] * PAGES + g_die[w].die.row_page[0];
+                    else
+                        input_row[w] = -1;
+                    array_ready[w] = g_die[w].die.ardy;
+                end
+            end
+
+            always @(input_cuts)
+                if (input_cuts != 0 && input_row[w] >= 0) begin
+                    left_in_input[w] = 1'b1;
+                    errors_at_cut[w] = g_die[w].die.command_errors;
+                    seq_at_cut[w] = g_die[w].die.seq;
+                    address_at_cut[w] = g_die[w].die.addr_count;
+                end
+
+            // A die that the flash reset leaves in data input reports the status read and
+            // the next command of its channel as command errors, which the Specification
+            // expects of the die model. They are counted apart until the die leaves that
+            // command sequence.
+            always @(g_die[w].die.seq or g_die[w].die.addr_count or g_die[w].die.command_errors)
+                if (left_in_input[w]) begin
+                    input_cut_errors = input_cut_errors - cut_errors[w] + g_die[w].die.command_errors - errors_at_cut[w];
+                    cut_errors[w] = g_die[w].die.command_errors - errors_at_cut[w];
+                    if (g_die[w].die.seq != seq_at_cut[w] || g_die[w].die.addr_count < address_at_cut[w])
+                        left_in_input[w] = 1'b0;
+                end
+        end
+    endgenerate
+
+    // A die whose program outcome is not yet read, with at least two other dies of its
+    // group in the data input of the same row
+    function integer stripe_in_flight(input dummy);
+        integer waiting, other, members;
+        begin
+            stripe_in_flight = -1;
+            for (waiting = 0; waiting < 16; waiting = waiting + 1)
+                if (outcome_pending[waiting] && stripe_in_flight < 0) begin
+                    members = 0;
+                    for (other = 8 * (waiting / 8); other < 8 * (waiting / 8) + 8; other = other + 1)
+                        if (other != waiting && input_row[other] == pending_row[waiting])
+                            members = members + 1;
+                    if (members >= 2)
+                        stripe_in_flight = waiting;
+                end
+        end
+    endfunction
+
+    // Hold the flash reset, for at most 5 ms, until a stripe is in flight, then note the
+    // dies left in data input
+    task wait_stripe_in_flight;
+        integer tries, waiting, die_index;
+        string  inputs;
+        begin
+            for (tries = 0; tries < 250000 && stripe_in_flight(1'b0) < 0 && !timed_out; tries = tries + 1)
+                #(20);
+            waiting = stripe_in_flight(1'b0);
+            if (waiting < 0) begin
+                note($sformatf("no stripe in flight after a wait of %0.1f us, flash reset written anyway", tries * 0.02));
+            end else begin
+                stripe_cut_seen = 1'b1;
+                inputs = "";
+                for (die_index = 8 * (waiting / 8); die_index < 8 * (waiting / 8) + 8; die_index = die_index + 1)
+                    if (input_row[die_index] == pending_row[waiting])
+                        inputs = {inputs, $sformatf(" %0d", die_index)};
+                note($sformatf("flash reset after a wait of %0.1f us: die %0d %0s its program of block %0d page %0d, dies%0s in the data input of the same row",
+                               tries * 0.02, waiting, array_ready[waiting] ? "has ended" : "runs",
+                               pending_row[waiting] / PAGES, pending_row[waiting] % PAGES, inputs));
+            end
+            input_cuts = input_cuts + 1;
         end
     endtask
 
@@ -1936,7 +2091,8 @@ module tb_top;
             check(loads_sent == exp_count, $sformatf("%0d loads sent for %0d expected responses", loads_sent, exp_count));
             check(mismatches == 0, $sformatf("%0d responses differ from the expected file", mismatches));
             check(unexpected == 0, $sformatf("%0d responses without an expected line", unexpected));
-            check(total_die_errors == 0, $sformatf("%0d die timing, page-order or command errors", total_die_errors));
+            check(total_die_errors - input_cut_errors == 0,
+                  $sformatf("%0d die timing, page-order or command errors", total_die_errors - input_cut_errors));
             check(total_unused == 0, $sformatf("%0d injected program failures or bit errors never met a program or read",
                                                 total_unused));
             check(total_aborts == 0 || pin_resets > 0,

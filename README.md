@@ -19,7 +19,7 @@ Full-size runs are make targets outside CI:
 | `make model` | Murphi protocol models (rumur from Debian's packages) |
 | `make pnr`, `make pnr-seeds` | place and route on seed `SEED`, or on four seeds side by side, each with its timing summary and every failing endpoint (`slack.txt`) |
 | `make ooc` (`ooc-onfi`, `ooc-link`, `ooc-buffer`, `ooc-txnmap`, `ooc-regbus`) | each unit alone, out of context, a third above its clock |
-| `make sim-cases CASES="..."`, `make rate` | top-level cases, the rate cases (the three largest cases are written into `build/cases` by `tb/run_cases.sh` at run time, see tests/cases/README.rst) |
+| `make sim-cases CASES="..."`, `make rate` | top-level cases, the rate cases (the four largest cases are written into `build/cases` by `tb/run_cases.sh` at run time, see tests/cases/README.rst) |
 | `make coverage`, `make netlist-sim`, `make fourstate`, `make cdc` | line coverage, smoke case on the netlist, four-state run under Icarus, clock-crossing check |
 | `make bitstream` | ecppack of the best seed routed from the current netlist and constraints, or of seed `SEED=N`; it fails when no such seed exists and never starts place and route |
 | `make release` | all of the above side by side from a clean checkout (`scripts/release.sh`, logs in `build/release`) |
