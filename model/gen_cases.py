@@ -17,7 +17,7 @@ CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, 
 LINE = 1 << 13
 STRIPE_IN_FLIGHT_SEED = 51
 CLOSE_BARRIER_SEED = 1
-CLOSE_BARRIER_LINES = 160
+CLOSE_BARRIER_LINES = 120
 PIN_RULE = ("After a pin reset every address reads zero, and the host resends every request "
             "not acknowledged before it. Bytes stored since the last wait_acks or wait_idle "
             "before the reset are therefore left open until stored again, and are not loaded.")

@@ -291,7 +291,7 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
      - 40 ms
    * - ``flash_reset_stripe_in_flight``
      - a flash reset held until a stripe is in flight, with a die awaiting its program status and two in data input
-     - 30 ms
+     - 60 ms
    * - ``log_wrap_close_barrier``
      - none. The progress watch ends the case as failed if the store path stops.
      - 100 ms

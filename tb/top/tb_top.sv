@@ -1812,8 +1812,8 @@ module tb_top;
     // Flash reset with a stripe in flight
     // ------------------------------------------------------------------
 
-    // Programs whose outcome the channel has not read: set when a program starts in the
-    // array, cleared by a status byte with ARDY set
+    // A program's outcome counts as pending from its start in the array until a status
+    // byte with ARDY set is read from its die
     reg     [15:0] outcome_pending = 16'h0;
     reg     [15:0] left_in_input = 16'h0;
     integer        input_cut_errors = 0;
@@ -1838,6 +1838,7 @@ module tb_top;
     genvar w;
     generate
         for (w = 0; w < 16; w = w + 1) begin : g_stripe_watch
+            // track program outcomes not yet read
             always @(g_die[w].die.programs)
                 if (g_die[w].die.programs != 0) begin
                     outcome_pending[w] = 1'b1;
@@ -1861,6 +1862,7 @@ module tb_top;
                 end
             end
 
+            // note the sequence state at the flash reset
             always @(input_cuts)
                 if (input_cuts != 0 && input_row[w] >= 0) begin
                     left_in_input[w] = 1'b1;
@@ -1869,10 +1871,9 @@ module tb_top;
                     address_at_cut[w] = g_die[w].die.addr_count;
                 end
 
-            // A die that the flash reset leaves in data input reports the status read and
-            // the next command of its channel as command errors, which the Specification
-            // expects of the die model. They are counted apart until the die leaves that
-            // command sequence.
+            // Count apart the command errors of a die that the flash reset left in data
+            // input, until it leaves that command sequence, because the die model reports
+            // the status read and the next command there by design.
             always @(g_die[w].die.seq or g_die[w].die.addr_count or g_die[w].die.command_errors)
                 if (left_in_input[w]) begin
                     input_cut_errors = input_cut_errors - cut_errors[w] + g_die[w].die.command_errors - errors_at_cut[w];
