@@ -836,9 +836,9 @@ Buffer events to trace capture
      - a slot leaves Open, closed by the flush interval or by its flush mark (priority 4)
    * - 10
      - COPY_FORWARDS
-     - ``copy_forward``, tied low until the copy forward after a parity failure is built
+     - ``copy_forward``, the first walk of a stripe whose parity line failed starts (once per stripe)
 
-A slot leaves Open only through the close that the selector asks for in the cycle before, so ``buffer_core`` takes the cause from the selector's ``close_cause`` of that cycle (0 complete, 1 pressure, 2 idle, 3 flush). A line closed for a rebuild, or merged with a staged line, carries the flush mark, so it counts in CLOSE_FLUSH. ``copy_forward`` is a wire in ``buffer_core`` tied low, for the copy-forward logic to drive. The port carries the slot and new version of store records, the completeness of load records and the row records (codes ``0x40`` to ``0x43``), but no fields of the line, stripe and rebuild records (codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33``), because trace capture has no LUTs left for them (see the specification, chapter Register bus and trace capture, section Resources).
+A slot leaves Open only through the close that the selector asks for in the cycle before, so ``buffer_core`` takes the cause from the selector's ``close_cause`` of that cycle (0 complete, 1 pressure, 2 idle, 3 flush). A line closed for a rebuild, or merged with a staged line, carries the flush mark, so it counts in CLOSE_FLUSH. ``copy_forward`` is the scheduler's ``copy_start``. The port carries the slot and new version of store records, the completeness of load records and the row records (codes ``0x40`` to ``0x43``), but no fields of the line, stripe and rebuild records (codes ``0x10`` to ``0x13``, ``0x20`` to ``0x23`` and ``0x30`` to ``0x33``), because trace capture has no LUTs left for them (see the specification, chapter Register bus and trace capture, section Resources).
 
 ``ack_slot`` and ``ack_new`` leave ``buffer_front`` from flip-flops in the cycle of ``store_ack``. The new-version bit of each store waits in a four-entry queue from its first beat at the tag stage to its acknowledgement. ``load_seen`` and ``load_complete`` also come from flip-flops of ``buffer_front``. The row records come from ``buffer_rows``, which keeps one waiting record of each kind (one erase start per group) and sends one a cycle, and ``buffer_core`` registers them once more. Erases and reclaims are milliseconds apart, so a record is never replaced while it waits.
 

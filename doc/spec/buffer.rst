@@ -387,7 +387,7 @@ A data line whose kind 1 event has fail set keeps its pending-program entry, so 
 
 Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order.
 
-A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. The start of each such walk is counted in ``COPY_FORWARDS``.
+A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
 
 Rebuilds
 ''''''''

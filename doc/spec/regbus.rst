@@ -157,7 +157,7 @@ Every counter collects its increments in a pending count sized for the most that
    * - STRIPES_SEALED
      - the buffer's ``sealed_count``
    * - COPY_FORWARDS
-     - bit 10 of ``buffer_events``, the start of the walk of a stripe whose parity line failed
+     - bit 10 of ``buffer_events``, the start of the first walk of a stripe whose parity line failed
 
 Buffer events
 '''''''''''''

@@ -1610,10 +1610,12 @@ module buffer_sched #(
             end
 
             case (wk_state)
-                // a failed parity line's stripe goes ahead of a reclaim, whose
-                // request waits meanwhile
+                // A failed parity line's stripe goes ahead of a reclaim, whose
+                // request waits meanwhile. Nothing starts in the cycle of
+                // copy_end, because st_copied of the stripe just walked is set
+                // only at its end and copy_due still names that stripe.
                 W_IDLE:
-                    if (copy_due) begin
+                    if (copy_due && !copy_end) begin
                         wk_state   <= W_REV;
                         wk_stripe  <= 1'b1;
                         wk_acc     <= copy_acc;
@@ -1622,7 +1624,7 @@ module buffer_sched #(
                         wk_page    <= st_page[6*copy_acc +: 6];
                         wk_ch      <= 3'd0;
                         copy_start <= 1'b1;
-                    end else if (rc_walk || rc_pend) begin
+                    end else if ((rc_walk || rc_pend) && !copy_end) begin
                         wk_state  <= W_REV;
                         wk_stripe <= 1'b0;
                         wk_row    <= rc_row;

@@ -194,6 +194,27 @@ module tb_buffer_core;
                 hold_until = cycle + 20000;
         end
 
+    // A stripe's walk starts once. A start for the stripe whose walk has just
+    // ended is a second count in COPY_FORWARDS; its row is not erased meanwhile.
+    integer     copy_starts = 0, copy_repeats = 0, copy_end_cycle = -1;
+    reg  [16:0] copy_end_key = 17'd0;
+    wire [16:0] copy_key = {dut.sched.wk_row, dut.sched.st_page[6*dut.sched.wk_acc +: 6]};
+    always @(posedge clk) begin
+        if (dut.sched.copy_end) begin
+            copy_end_key   <= copy_key;
+            copy_end_cycle <= cycle;
+        end
+        if (dut.copy_forward) begin
+            copy_starts = copy_starts + 1;
+            if (copy_end_cycle >= 0 && copy_key == copy_end_key && cycle - copy_end_cycle < 100000) begin
+                copy_repeats = copy_repeats + 1;
+                if (copy_repeats < 5)
+                    $display("tb: cycle %0d: stripe of row %0d page %0d walked again %0d cycles after its end",
+                             cycle, copy_key[16:6], copy_key[5:0], cycle - copy_end_cycle);
+            end
+        end
+    end
+
     // ------------------------------------------------------------------
     // host memory model and request queue
 
@@ -1214,6 +1235,8 @@ module tb_buffer_core;
         read_back(200, 7);
         check(prog_failures > 0, "program failures were injected");
         check(parity_failures > 0, "parity program failures were injected");
+        check(copy_starts > 0 && copy_repeats == 0, "one walk start per failed parity stripe");
+        $display("tb: %0d walk starts of failed parity stripes, %0d of them again", copy_starts, copy_repeats);
 
         check_parity;
         $display("tb: %0d program failures, %0d of them parity lines", prog_failures, parity_failures);
