@@ -777,7 +777,7 @@ Every domain has its own active-high reset, asserted asynchronously and released
      - Sequenced. Credits are held, the core takes every frame left in the ingress bridge, every load in the load table is answered, every line is closed and programmed, open stripes are sealed and padded, failures are rebuilt, the map cache is written back, and the sequence waits until no erase is in flight. Then the core and both link domains are reset together for 16 ``core_clk`` cycles. The row state is kept, because the map in the SDRAM still points into the programmed rows: the row table with its mapped-line counts, the erase slots with their erased rows, the row pointers of both groups and the write sequence number are reset only by a pin reset. The ONFI channels are reset with the core. Each waits until both its dies have been ready for 250 us and sends them ``FFh``, which cuts nothing because every program and erase has ended. The link retrains and exchanges with RESTART set, acknowledged number 0, response number 0 and credit limit 102. Credits return as soon as the core is initialized, because the erased rows are kept. No acknowledged store is lost. The SDRAM and USB domains are not reset, and the trace ring is kept.
    * - core by pin
      - ``rst_n`` low, loss of PLL A lock
-     - Hard reset of every domain. The buffer, the map cache, the load table and the replay buffer are lost by definition. The PLLs keep running. After release the SDRAM is initialized (200 us) and the forward map cleared (1024 SDRAM rows x 520 cycles x 10 ns = 5.4 ms), every die gets ``FFh`` as at power-up, every row is erased before its first use, and every LLA reads as zero until written again. Credits stay at zero until the core is ready and one row of either group has been erased on all eight of its dies, so that the first stores can be placed at once instead of waiting in the ingress bridge for an erase. The link retrains and exchanges with RESTART set. The host then resends every request whose acknowledgement it had not received, so such a store is applied after the reset and reads back, while a store whose acknowledgement had arrived reads zero.
+     - Hard reset of every domain. The buffer, the map cache, the load table and the replay buffer are lost by definition. The PLLs keep running. After release the SDRAM is initialized (200 us) and the forward map cleared (1024 SDRAM rows x 520 cycles x 10 ns = 5.4 ms, and up to about 12.5 ms while trace capture and readout take their SDRAM shares), every die gets ``FFh`` as at power-up, every row is erased before its first use, and every LLA reads as zero until written again. Credits stay at zero until the core is ready and one row of either group has been erased on all eight of its dies, so that the first stores can be placed at once instead of waiting in the ingress bridge for an erase. The link retrains and exchanges with RESTART set. The host then resends every request whose acknowledgement it had not received, so such a store is applied after the reset and reads back, while a store whose acknowledgement had arrived reads zero.
    * - link RX
      - clock loss, 8 bad frames, training pattern seen, exchange not answered, CONTROL bit LINK_RESET
      - Both link domains are reset and the ingress bridge is flushed (see Link reset and the ingress flush). Only unacknowledged frames are dropped, and the host replays them after the exchange. Load responses are resent from the host's number.

@@ -166,7 +166,7 @@ CKE stays high throughout, in reset too, and the command outputs rest at COMMAND
 Clients and shares
 ''''''''''''''''''
 
-Three clients share the SDRAM: the map (client 0, from ``core_clk`` through the map bridge), trace capture (client 1, writes) and trace readout (client 2, reads), both on ``sdram_clk``. The map bridge's head is held in a register, and each trace client enters through two registers used in turn, so the arbiter sees only registered requests. ``tw_ready`` and ``tr_ready`` are flip-flop outputs. A trace client's ready is high while fewer than two of its words wait and the controller has been running for a cycle, whatever its valid, and a word is taken in every cycle in which valid and ready are both high. The free register of a client, the free waiting place and the map bridge's head register are loaded in every cycle in which they are free, and a load counts only when a transfer takes place. Their wide enables therefore come from registers, and a valid that arrives from far away drives only a few flip-flops. A client's share counts the words the arbiter takes from its two registers. The arbiter grants round robin and keeps a grant for up to ``BURST_MAX`` (32) requests while the same client keeps asking, so a stream stays in its row. Each trace client has a share of ``TW_SHARE`` and ``TR_SHARE`` words in every window of ``WINDOW`` (1024) cycles. A client that has used its share waits for the next window. The map has no share and takes whatever is left.
+Three clients share the SDRAM: the map (client 0, from ``core_clk`` through the map bridge), trace capture (client 1, writes) and trace readout (client 2, reads), both on ``sdram_clk``. The map bridge's head is held in a register, and each trace client enters through two registers used in turn, so the arbiter sees only registered requests. ``tw_ready`` and ``tr_ready`` are flip-flop outputs. A trace client's ready is high while fewer than two of its words wait and the controller has been running for a cycle, whatever its valid, and a word is taken in every cycle in which valid and ready are both high. The free register of a client, the free waiting place and the map bridge's head register are loaded in every cycle in which they are free, and a load counts only when a transfer takes place. Their wide enables therefore come from registers, and a valid that arrives from far away drives only a few flip-flops. A client's share counts the words the arbiter takes from its two registers. The arbiter grants round robin and keeps a grant for up to ``BURST_MAX`` (32) requests while the same client keeps asking, so a stream stays in its row. The count of a grant goes on while its client's ask drops for a cycle, as the map's does while the bridge head register refills after each request, and starts again only when another client is granted. A zero-row command of the map is taken as 16 pieces of 32 columns, each a request of its own that ends the grant as a full burst does, and it is answered once, at the last column of its last piece. Each trace client has a share of ``TW_SHARE`` and ``TR_SHARE`` words in every window of ``WINDOW`` (1024) cycles. A client that has used its share waits for the next window. The map has no share and takes whatever is left.
 
 The SDRAM moves 32 bits x 100 MHz = 400 MB/s, and the requirements count on 70 percent of it, 280 MB/s. Trace capture and readout together may take at most 200 MB/s (design review, DR-3). The default shares hold capture to 409 / 1024 x 400 = 159.8 MB/s and readout to 102 / 1024 x 400 = 39.8 MB/s, 199.6 MB/s together. The map needs about 25 MB/s at most (the specification's SDRAM shares), well within the 80 MB/s left at 70 percent.
 
@@ -275,7 +275,7 @@ The layer needs ``sdram_pin_clk`` at 100 MHz with a phase of 180 degrees (5.0 ns
 Resets
 ------
 
-The core reset clears the cache and its command queue. With ``clear_maps`` high it is a hard reset, and the forward map is cleared (1024 rows of 520 cycles, about 5.4 ms at 100 MHz). With ``clear_maps`` low, as after a register-requested core reset that flushed the cache first, the SDRAM keeps the map and the cache refills on demand.
+The core reset clears the cache and its command queue. With ``clear_maps`` high it is a hard reset, and the forward map is cleared (1024 rows of 520 cycles, about 5.4 ms at 100 MHz while no trace client asks). Trace capture and readout keep their shares during the clear. With both at their shares the clear gets about 42 percent of the SDRAM's words, and it then takes about 12.5 ms. With ``clear_maps`` low, as after a register-requested core reset that flushed the cache first, the SDRAM keeps the map and the cache refills on demand.
 
 A reset of the SDRAM domain alone stops the controller and resets both sides of the map bridge. ``map_ready`` falls at once, the cache holds its send pointer at the oldest unanswered command, and map requests that miss wait. The controller runs the short initialization (16 cycles of NOP, precharge all, eight refreshes, mode register, about 1 us), which does not touch the SDRAM contents, and the eight refreshes make up for those missed during a reset of up to 100 us. When ``map_ready`` returns, the cache sends every unanswered command again, in order. Trace requests in flight are lost, and trace capture must count them as dropped. No map update is lost.
 

@@ -226,6 +226,13 @@ module sdram_ctrl #(
     reg [56:0] map_word;
     wire       push;
 
+    // Serve a zero-row command as 16 pieces of 32 columns, each granted on its
+    // own and ending its grant like a full burst, so the trace clients get
+    // their turns while the forward map is cleared
+    reg  [3:0] zero_piece;
+    wire       map_zero = (map_word[56:55] == OP_ZERO);
+    wire       map_last = !map_zero || (zero_piece == 4'hF);
+
     assign map_pop = map_head_valid && !map_held && !map_kill;
 
     // Take each trace client into two registers used in turn, so the arbiter
@@ -293,11 +300,6 @@ module sdram_ctrl #(
         end
     end
 
-    wire [2:0] want;
-    assign want[C_MAP] = map_held && !map_kill;
-    assign want[C_TW]  = (tw_count != 2'd0) && tw_has;
-    assign want[C_TR]  = (tr_count != 2'd0) && tr_has;
-
     // the client chosen in the cycle before and whether it asked, see below
     reg [1:0] grant_q;
     reg       grant_valid;
@@ -320,11 +322,13 @@ module sdram_ctrl #(
 
     wire        in_zero   = (in_op == OP_ZERO);
     // Keep the arithmetic of the burst and share counts off the grant: each
-    // next value is computed from registers and only selected by the grant
+    // next value is computed from registers and only selected by the grant.
+    // A burst counts on while its client's ask drops for a cycle, as the map's
+    // does while its bridge head refills, and ends only with another grant.
     wire        same      = (grant_q == last_client);
     wire [5:0]  burst_inc = burst + 6'd1;
     wire        inc_ok    = (burst_inc < BURST_MAX);
-    wire [5:0]  burst_new = !push ? (want[last_client] ? burst : 6'd0) : same ? burst_inc : 6'd1;
+    wire [5:0]  burst_new = !push ? burst : !same ? 6'd1 : inc_ok ? burst_inc : burst;
     wire        reload    = (window_count == WINDOW - 1);
     wire [10:0] tw_less   = tw_tokens - 11'd1;
     wire [10:0] tr_less   = tr_tokens - 11'd1;
@@ -348,12 +352,12 @@ module sdram_ctrl #(
 
     // The map's ask is taken without a change of map_kill, which the push
     // checks itself, so the map may only lose a cycle when its bridge resets.
-    wire       burst_ok_next = !push ? (!want[last_client] || burst_ok) : same ? inc_ok : (BURST_MAX > 1);
+    wire       burst_ok_next = !push ? burst_ok : in_zero ? 1'b0 : same ? inc_ok : (BURST_MAX > 1);
     wire       tw_has_next   = reload ? (TW_SHARE != 0) : tw_has && !(tw_pop && tw_last);
     wire       tr_has_next   = reload ? (TR_SHARE != 0) : tr_has && !(tr_pop && tr_last);
     wire       tw_more       = tw_take || tw_count[1] || (tw_count[0] && !tw_pop);
     wire       tr_more       = tr_take || tr_count[1] || (tr_count[0] && !tr_pop);
-    wire       map_next      = map_pop || (map_held && !map_kill && !(push && grant_q == C_MAP));
+    wire       map_next      = map_pop || (map_held && !map_kill && !(push && grant_q == C_MAP && map_last));
     wire [2:0] want_next     = {tr_more && tr_has_next, tw_more && tw_has_next, map_next && !map_kill};
 
     always @(posedge clk or posedge block_rst) begin
@@ -368,12 +372,18 @@ module sdram_ctrl #(
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
-            map_held <= 1'b0;
+            map_held   <= 1'b0;
+            zero_piece <= 4'd0;
         end else begin
             if (map_pop)
                 map_held <= 1'b1;
-            else if (map_kill || (push && grant_q == C_MAP))
+            else if (map_kill || (push && grant_q == C_MAP && map_last))
                 map_held <= 1'b0;
+
+            if (map_pop || map_kill)
+                zero_piece <= 4'd0;
+            else if (push && grant_q == C_MAP && map_zero)
+                zero_piece <= zero_piece + 4'd1;
         end
     end
 
@@ -417,7 +427,7 @@ module sdram_ctrl #(
     // Move the waiting head into service as the current request finishes, and
     // queue granted requests behind it
     wire        load_cur = (queued != 2'd0) && (!cur_valid || pop);
-    wire [8:0]  in_col   = in_zero ? 9'd0 : in_addr[8:0];
+    wire [8:0]  in_col   = in_zero ? {zero_piece, 5'd0} : in_addr[8:0];
     wire [26:0] in_req   = {grant_q, in_op, in_addr[10:9], in_addr[22:11], in_col};
     wire        ring_free = !(queued[1] && cur_valid);
 
@@ -475,10 +485,10 @@ module sdram_ctrl #(
                 hit_q     <= head_hit && !do_pall;
                 cur_more  <= (wait_head[12:11] == OP_ZERO);
             end else begin
-                // a zero fill starts at column 0 and ends at its last column
+                // a zero piece ends at its 32nd column
                 if (do_col) begin
                     cur_col  <= cur_col + 9'd1;
-                    cur_more <= cur_more && (cur_col != 9'h1FE);
+                    cur_more <= cur_more && (cur_col[4:0] != 5'h1E);
                 end
                 if (do_act)
                     hit_q <= 1'b1;
@@ -710,7 +720,9 @@ module sdram_ctrl #(
     reg [READ_LATENCY-1:0] pipe_map;
     reg [READ_LATENCY-1:0] pipe_read;
 
-    wire issue_rsp = do_col && (cur_rd || (cur_client == C_MAP && cur_done));
+    // a zero-row command is answered at the last column of its last piece
+    wire map_answer = cur_client == C_MAP && cur_done && (cur_op != OP_ZERO || cur_col[8:5] == 4'hF);
+    wire issue_rsp  = do_col && (cur_rd || map_answer);
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin

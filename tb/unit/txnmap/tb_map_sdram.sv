@@ -126,7 +126,7 @@ module tb_map_sdram;
     );
 
     // Trace traffic and its checks
-    integer tw_words, tr_words, map_words;
+    integer tw_words, tr_words, map_words, zero_words;
     assign tr_want = tr_on && tr_count + 23'd64 < tw_count;
 
     always @(posedge sdram_clk) begin
@@ -144,6 +144,8 @@ module tb_map_sdram;
         end
         if (ctrl.map_pop)
             map_words = map_words + (ctrl.map_head[56:55] == 2'd2 ? 512 : 1);
+        if (ctrl.do_col && ctrl.cur_op == 2'd2)
+            zero_words = zero_words + 1;
     end
 
     // Reference map contents
@@ -287,7 +289,7 @@ module tb_map_sdram;
         if ($value$plusargs("seed=%d", seed))
             $display("seed %0d", seed);
         exp_head = 0; exp_tail = 0;
-        tw_words = 0; tr_words = 0; map_words = 0;
+        tw_words = 0; tr_words = 0; map_words = 0; zero_words = 0;
         tw_count = 0; tr_count = 0; tr_checked = 0;
         for (i = 0; i < KEYS; i = i + 1)
             fwd[i] = 32'd0;
@@ -403,6 +405,39 @@ module tb_map_sdram;
         for (i = 0; i < KEYS; i = i + 1)
             map_request(2'd0, i, 32'd0);
         random_requests(500);
+        wait_answers(50000);
+
+        // hard core reset with both trace clients saturated: the clear takes
+        // what the trace shares leave, and trace words are written meanwhile
+        $display("phase 8: clear with trace capture and readout");
+        begin_phase(8);
+        wait_answers(50000);
+        core_rst <= 1'b1;
+        tw_on = 1'b1;
+        tr_on = 1'b1;
+        repeat (4) @(posedge core_clk);
+        exp_head = 0; exp_tail = 0;
+        for (i = 0; i < KEYS; i = i + 1)
+            fwd[i] = 32'd0;
+        core_rst <= 1'b0;
+        wait (cache.state == 3'd1);
+        tw_words = 0; tr_words = 0; zero_words = 0;
+        t0 = $time;
+        wait (cache.state != 3'd1);
+        cycles = ($time - t0) / 10;
+        mbs_tw  = 400.0 * tw_words / cycles;
+        mbs_tr  = 400.0 * tr_words / cycles;
+        mbs_map = 400.0 * zero_words / cycles;
+        $display("  %0d cycles of clear: trace capture %0.1f MB/s, readout %0.1f MB/s, map zeroes %0.1f MB/s",
+                 cycles, mbs_tw, mbs_tr, mbs_map);
+        $display("  words: capture %0d, readout %0d, zeroes %0d", tw_words, tr_words, zero_words);
+        check(tw_words <= (cycles / 1024 + 2) * TW_SHARE && mbs_tw >= 100.0, "capture written during the clear");
+        check(tr_words <= (cycles / 1024 + 2) * TR_SHARE && mbs_tr >= 30.0, "readout served during the clear");
+        check(mbs_map >= 100.0, "clear keeps a third of the SDRAM");
+        tw_on = 1'b0;
+        tr_on = 1'b0;
+        for (i = 0; i < KEYS; i = i + 1)
+            map_request(2'd0, i, 32'd0);
         wait_answers(50000);
 
         $display("  SDRAM model: %0d timing errors, %0d command errors, %0d refreshes",
