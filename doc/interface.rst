@@ -631,7 +631,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. RO registe
 
 Both intervals are counted in steps of 64 cycles, and a value above 262,080 never fires. Time in which a store waits for a slot or an accumulator does not count toward either interval. A store to any line of a stripe restarts the stripe's idle time, as a new line does.
 
-Counters are 32 bits, wrap, and are cleared by CONTROL bit COUNTERS_CLEAR. A counter of host link and request events lags them by at most 29 ``core_clk`` cycles. The counters of buffer events (FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, the four closes, STRIPES_SEALED and COPY_FORWARDS) lag by at most 31 cycles. The channel counters (DATA_LINES, PARITY_LINES, PAD_LINES, PROGRAM_FAILS, CORRECTED_BITS and UNCORRECTABLE) lag by at most 32 cycles and TRACE_DROPS by at most 33, and longer while earlier channel events wait to be looked up. A counter read is answered within 28 cycles, or 56 just after COUNTERS_CLEAR or a core reset.
+Counters are 32 bits, wrap, and are cleared by CONTROL bit COUNTERS_CLEAR. A counter of host link and request events lags them by at most 29 ``core_clk`` cycles. The counters of buffer events (FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, the four closes, STRIPES_SEALED and COPY_FORWARDS) lag by at most 31 cycles. The channel counters (DATA_LINES, PARITY_LINES, PAD_LINES, PROGRAM_FAILS, CORRECTED_BITS and UNCORRECTABLE) lag by at most 32 cycles and TRACE_DROPS by at most 33. A counter read is answered within 28 cycles, or 56 just after COUNTERS_CLEAR or a core reset.
 
 CONTROL bit FLUSH closes every line that is Open when the write takes effect and seals every open stripe. FLUSH_BUSY stays set until each of those lines and its stripe's parity has passed program. A FLUSH while FLUSH_BUSY is set extends the flush to the lines Open at that time. CONTROL bit CORE_RESET starts the sequenced core reset, and CORE_RESET_BUSY is set until it begins. Accesses during the reset itself are answered BUSY. The drain can take longer than 19.1 ms when many stores need data from flash, and it is allowed to, as long as it progresses. Progress is a step of the sequence, a store acknowledged, a load answered or a flash operation of the buffer ended. If nothing progresses for 19.1 ms (1,048,575 ``core_clk`` cycles), the sequence ends without a reset: CORE_RESET_BUSY clears, CORE_RESET_TIMEOUT is set, credits return and every register keeps its value. CORE_RESET_TIMEOUT clears at the next CORE_RESET write. You should then write CORE_RESET again. A pin reset loses the buffer and clears the map, so use it only when a second CORE_RESET also times out.
 

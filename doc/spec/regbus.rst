@@ -105,7 +105,7 @@ The core reset clears the stripe numbers of the groups and of the dies together 
 Event counters
 --------------
 
-The 28 counters live in a 32 x 32 block RAM at the place of their register (STORES at entry 0, COPY_FORWARDS at entry 27). Each entry is read a cycle ahead of its visit and written by a scan that visits one counter each ``core_clk`` cycle and adds the increments collected for it since its last visit, so a counter is visited every 28 cycles. The six counts of the host link are followed by value instead: a visit adds how far the link's count has moved since the previous visit, which is less than 256 in 28 cycles. A counter of host events therefore lags them by at most 29 cycles after the event at the core's ports. A channel counter lags by at most 32 cycles, because a channel event is registered, looked up in the command table and decoded first, and TRACE_DROPS by at most 33, because a replaced channel record is counted a cycle after its decode. Both also wait while earlier channel events are looked up (see Channel events). A buffer counter lags by at most 31 cycles after the event inside the buffer, because the buffer registers the event twice before its port (see Buffer events). A register read is answered from the scan when it reaches the counter. The RAM is not reset, so a core reset and COUNTERS_CLEAR clear it with one pass of the scan, and a read waits until that pass is over.
+The 28 counters live in a 32 x 32 block RAM at the place of their register (STORES at entry 0, COPY_FORWARDS at entry 27). Each entry is read a cycle ahead of its visit and written by a scan that visits one counter each ``core_clk`` cycle and adds the increments collected for it since its last visit, so a counter is visited every 28 cycles. The six counts of the host link are followed by value instead: a visit adds how far the link's count has moved since the previous visit, which is less than 256 in 28 cycles. A counter of host events therefore lags them by at most 29 cycles after the event at the core's ports. A channel counter lags by at most 32 cycles, because a channel event is registered, looked up in the command table and decoded first, and TRACE_DROPS by at most 33, because a replaced channel record is counted a cycle after its decode. A buffer counter lags by at most 31 cycles after the event inside the buffer, because the buffer registers the event twice before its port (see Buffer events). A register read is answered from the scan when it reaches the counter. The RAM is not reset, so a core reset and COUNTERS_CLEAR clear it with one pass of the scan, and a read waits until that pass is over.
 
 Every counter collects its increments in a pending count sized for the most that can arrive in 28 cycles.
 
@@ -119,11 +119,11 @@ Every counter collects its increments in a pending count sized for the most that
      - one a cycle, and at most one close a cycle
      - 5
    * - DATA_LINES, PARITY_LINES, PAD_LINES, PROGRAM_FAILS, UNCORRECTABLE
-     - 14, since channel events are looked up at least two cycles apart while the record FIFO has room
-     - 4
+     - 28, one channel event a cycle (see Channel events)
+     - 5
    * - CORRECTED_BITS
-     - 14 events of at most 31 bits
-     - 9
+     - 28 events of at most 31 bits
+     - 10
    * - TRACE_DROPS
      - 7 a cycle
      - 8
@@ -169,7 +169,7 @@ Trace capture
 
 Every event input of trace capture, TRACE_CTRL, TRACE_MASK, COUNTERS_CLEAR and the timestamp is registered once where it enters, with no logic in front of the flip-flop. The channel command and event fields are the exception, because they take their channel's handshake as clock enable (see Channel events). Store, load and response records pass one more register before their holds. Each source of records has a hold of one record, loaded when CAPTURE is set and TRACE_MASK enables its class. Each ``core_clk`` cycle at most one record is granted, in this order: a records-lost record, the rare events, stores, loads, responses, row records, channel events, transfer starts. The granted record is copied into a register of its source, the other sources' registers are cleared by their synchronous reset, and the OR of these registers is written into the record FIFO in the next cycle together with the registered timestamp of that cycle, so records leave in timestamp order. The FIFO counts a record as held from its grant.
 
-A store, load, response or row record whose hold is still full is dropped and counted. A load's record waits in an eight-entry queue from its beat until the buffer reports it with ``load_seen``, at least nine cycles later. A load takes at least four cycles in the tag stage, so the two tag stages and the seven pipeline stages hold at most four loads, and with the registers on both sides the queue never fills. Channel event and transfer records wait instead, and are dropped only when a newer one replaces them while the record FIFO is full (see Channel events). No record is granted in the cycle after a drop, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
+A store, load, response or row record whose hold is still full is dropped and counted. A load's record waits in an eight-entry queue from its beat until the buffer reports it with ``load_seen``, at least nine cycles later. A load takes at least four cycles in the tag stage, so the two tag stages and the seven pipeline stages hold at most four loads, and with the registers on both sides the queue never fills. A channel event or transfer record waits in its hold until it is granted or a newer record of its kind replaces it, which drops and counts it (see Channel events). No record is granted in the cycle after a drop, and the next record into the FIFO after drops is a records-lost record (``0x7E``) with the count, whatever TRACE_MASK says.
 
 .. list-table:: Events captured and their source
    :header-rows: 1
@@ -216,9 +216,9 @@ The rare events share one hold. Link down and up, the domain reset, the flush st
 Channel events
 ''''''''''''''
 
-Every command a channel takes is written into a command table, one 43-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, the LLA and the sector. A channel's command and event fields are registered where they enter, with the channel's ``cmd_valid`` and ``cmd_ready`` (``evt_valid`` and ``evt_ready``) as clock enable, so that register keeps the channel's last command and last event until the table takes them, one command and one event a cycle, lowest channel first. The granted command is copied into a second register of its channel while the copies of the other channels are cleared, and the table stage is the OR of the eight copies. It writes the command in the next cycle and, for a program that is not a pad, holds its transfer-started record until it is granted. The next command waits for that grant. A granted event passes a copy stage of the same kind, which addresses the table. An event is granted only while no event is read or decoded and no decoded record waits, so grants are at least three cycles apart while the record FIFO has room. While it is full, an event can be granted in every cycle. The record and the counter increments are decoded in the next cycle and registered, and that decode register is the hold of the channel event records.
+Every command a channel takes is written into a command table, one 43-bit word per channel and command identifier (two block RAMs): operation, pad, parity, chip enable, block, page, the LLA and the sector. A channel's command and event fields are registered where they enter, with the channel's ``cmd_valid`` and ``cmd_ready`` (``evt_valid`` and ``evt_ready``) as clock enable, so that register keeps the channel's last command and last event until the table takes them, one command and one event a cycle, lowest channel first. The granted command is copied into a second register of its channel while the copies of the other channels are cleared, and the table stage is the OR of the eight copies. It writes the command in the next cycle and, for a program that is not a pad, loads its transfer-started record into a hold of its own. A granted event passes a copy stage of the same kind, which addresses the table. The record and the counter increments are decoded in the next cycle and registered, and that decode register is the hold of the channel event records. Neither the table nor the lookup waits for a hold or for the record FIFO, so a waiting command and a waiting event are each granted in every cycle.
 
-While the record FIFO is full, the table stage and the lookup do not wait. A new command replaces a waiting transfer-started record, and a new event that decodes to a record replaces a waiting channel record. The replaced record is dropped and counted a cycle later, so the command table and the channel counters never wait for the SDRAM.
+A new transfer-started record replaces a waiting one, and a new event that decodes to a record replaces a waiting channel record. The replaced record is dropped and counted a cycle later, so the command table and the channel counters never wait for a grant or for the SDRAM. Because channel records come after the host and row records in the grant order, a channel record is replaced only when channel events decode in consecutive cycles while a record ahead of it waits, or while the record FIFO is full.
 
 .. list-table:: Channel event records
    :header-rows: 1
@@ -236,7 +236,12 @@ While the record FIFO is full, the table stage and the lookup do not wait. A new
    * - any other
      - none
 
-The table assumes that a channel's identifiers in flight are distinct, which the buffer's command identifiers provide. A channel that takes a second command, or reports a second event, before the table has taken its first loses the first.
+The table assumes that a channel's identifiers in flight are distinct, which the buffer's command identifiers provide. A channel that takes a second command, or reports a second event, before the table has taken its first loses the first. The lookup is sized so that this never happens to events:
+
+* The scheduler takes at most one event a cycle from all channels together, and a channel hands over an event at most every second cycle, because its event register is loaded again only in the cycle after a take.
+* The lookup grants one event a cycle, so at most one event waits at any time, and it is granted in the cycle after its handshake. Its channel's register is copied at the end of that cycle, before the channel's next event can be taken.
+
+No queue is therefore needed behind the event registers, and the pending counts of the channel counters take one event a cycle. The scheduler also loads at most one channel command register a cycle, so a command is normally granted in the cycle after its handshake too. Commands that several channels take in the same cycle, because their command registers waited for ``cmd_ready`` together, are granted one a cycle, lowest channel first, and the last of up to eight waits seven cycles. A channel among them that takes its next command within that time loses the first from the table, and events of that identifier are then decoded against the older command.
 
 The ring
 --------
@@ -453,7 +458,7 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 6
      - every counter: the buffer's event bits pulsed 1 to 15 times in consecutive cycles and 6 and 3 stripes sealed in two cycles, the host, link and channel counters from the earlier phases, COUNTERS_CLEAR
    * - 7
-     - an SDRAM reset in mid-traffic (30 records, at most one replaced by a records-lost record), then the SDRAM held in reset: 513 records in the FIFO, one held, 186 dropped, the records-lost record with 186 and TRACE_DROPS. Three commands and events of one channel while the record FIFO is full, all counted in DATA_LINES.
+     - an SDRAM reset in mid-traffic (30 records, at most one replaced by a records-lost record), then the SDRAM held in reset: 513 records in the FIFO, one held, 186 dropped, the records-lost record with 186 and TRACE_DROPS. Three commands and events of one channel while the record FIFO is full, all counted in DATA_LINES. Events handed over one a cycle on four channels, with channel 3's next event two cycles after its first, all counted in DATA_LINES.
    * - 8
      - 201 records into the 64-record ring with READOUT clear: a records-lost record whose count and the records after it add up to 201, the newest records in order, TRACE_WRAPPED
    * - 9

@@ -413,7 +413,7 @@ module trace_capture #(
     // ------------------------------------------------------------------
     // core_clk: command table, written at each channel command and read
     // at each channel event. Both wait per channel and are taken one a
-    // cycle, lowest channel first.
+    // cycle, lowest channel first, without waiting for the record holds.
 
     localparam CI = 49;   // id 6, then the 43 bits the table keeps
     localparam EI = 13;   // kind, id 6, status 6
@@ -421,7 +421,9 @@ module trace_capture #(
     // The channel handshake is the clock enable of each channel's boundary
     // register, so that register also holds the command or event until it
     // is taken, and a channel field has no other load in trace capture.
-    // A command that finds its channel's command still waiting replaces it.
+    // The scheduler takes one event a cycle and a channel hands over one
+    // every second cycle at most, so an event is taken into the table stage
+    // in the cycle after its handshake, before its channel's next one.
     wire [CHANNELS-1:0]    cmd_take = cmd_valid & cmd_ready;
     wire [CHANNELS-1:0]    evt_take = evt_valid & evt_ready;
     reg  [CI*CHANNELS-1:0] cmd_info;
@@ -443,17 +445,7 @@ module trace_capture #(
 
     reg  [CHANNELS-1:0]    cmd_pending, evt_pending;
     reg                    xfer_armed, table_write, lookup_read, e_valid, chan_valid;
-    wire                   xfer_wait;
     integer                c, ct;
-
-    // A transfer record waits in the table stage, so the next command waits
-    // for it, and a channel event is read only when its record has a free
-    // hold. While the record FIFO is full they go on and replace the waiting
-    // record, which is counted as dropped, so the table and the counters
-    // never wait for the SDRAM.
-    wire fifo_full;
-    wire table_free  = !xfer_wait || fifo_full;
-    wire lookup_free = (!lookup_read && !e_valid && !chan_valid) || fifo_full;
 
     reg  [CHANNELS-1:0] table_grant, lookup_grant;
     reg  [2:0]          pick_ch, lookup_pick_ch;
@@ -467,8 +459,8 @@ module trace_capture #(
         pick_ch        = 3'd0;
         lookup_pick_ch = 3'd0;
         for (c = 0; c < CHANNELS; c = c + 1) begin
-            table_grant[c]  = cmd_pending[c] && !cmd_seen && table_free;
-            lookup_grant[c] = evt_pending[c] && !evt_seen && lookup_free;
+            table_grant[c]  = cmd_pending[c] && !cmd_seen;
+            lookup_grant[c] = evt_pending[c] && !evt_seen;
             cmd_seen        = cmd_seen || cmd_pending[c];
             evt_seen        = evt_seen || evt_pending[c];
             pick_ch         = pick_ch | (c[2:0] & {3{table_grant[c]}});
@@ -476,8 +468,8 @@ module trace_capture #(
         end
     end
 
-    wire table_load  = table_free && cmd_seen;
-    wire lookup_load = lookup_free && evt_seen;
+    wire table_load  = cmd_seen;
+    wire lookup_load = evt_seen;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -523,8 +515,8 @@ module trace_capture #(
         end
     end
 
-    // Table stage: the command being written, which is also the source of
-    // its transfer-started record
+    // Table stage: the command being written, and the source of its
+    // transfer-started record
     reg  [2:0]   table_ch, lookup_ch;
     wire         grant_xfer;
 
@@ -548,21 +540,31 @@ module trace_capture #(
         end
     end
 
-    wire xfer_drop = table_load && xfer_wait && !grant_xfer;
-
     // The class is sampled with the grant, the operation is decoded from
-    // the table stage. TRACE_CLEAR drops a waiting record but not the table
-    // write.
-    assign xfer_wait = xfer_armed && table_entry[42:41] == OP_PROGRAM && !table_entry[40];
+    // the table stage, and the record waits in a hold of its own. A newer
+    // one replaces it and is counted as a drop. TRACE_CLEAR drops a waiting
+    // record but not the table write.
+    reg         xfer_wait;
+    reg  [39:0] xfer_fields;
+    wire        xfer_new  = xfer_armed && table_entry[42:41] == OP_PROGRAM && !table_entry[40];
+    wire        xfer_drop = xfer_new && xfer_wait && !grant_xfer;
 
     always @(posedge clk or posedge trace_rst) begin
-        if (trace_rst)
+        if (trace_rst) begin
             xfer_armed <= 1'b0;
-        else if (table_load)
-            xfer_armed <= class_on[1];
-        else if (grant_xfer)
-            xfer_armed <= 1'b0;
+            xfer_wait  <= 1'b0;
+        end else begin
+            xfer_armed <= table_load && class_on[1];
+            if (xfer_new)
+                xfer_wait <= 1'b1;
+            else if (grant_xfer)
+                xfer_wait <= 1'b0;
+        end
     end
+
+    always @(posedge clk)
+        if (xfer_new)
+            xfer_fields <= {table_place, table_ch, table_parity, table_lla};
 
     wire [42:0] table_q;
 
@@ -634,7 +636,9 @@ module trace_capture #(
     end
 
     // Register the decoded event, because the table's read data arrives late
-    // in the cycle. The register is the hold of the channel event records.
+    // in the cycle. The register is the hold of the channel event records,
+    // and a newer record replaces a waiting one, which is counted as a drop.
+    wire        fifo_full;
     wire        grant_chan;
     wire        chan_new  = (prog_xfer || prog_status || read_fixed) && decode_on;
     wire        chan_drop = chan_new && chan_valid && !grant_chan;
@@ -860,9 +864,9 @@ module trace_capture #(
     reg  [80*NQ-1:0] hold_record;
     wire [NH-1:0]    waiting = {xfer_wait, chan_valid, hold_valid};
     wire [80*NH-1:0] waiting_record = {
-        {12'd0, table_place, table_ch},
-        {!table_parity, table_parity, 11'd0, table_lla},
-        {4'd0, table_place[16], table_ch}, 8'h14,
+        {12'd0, xfer_fields[39:20]},
+        {!xfer_fields[19], xfer_fields[19], 11'd0, xfer_fields[18:0]},
+        {4'd0, xfer_fields[39], xfer_fields[22:20]}, 8'h14,
         chan_b, chan_a, chan_unit, chan_code,
         hold_record};
 
@@ -986,7 +990,7 @@ module trace_capture #(
     };
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [9*NC-1:0] pending_count;
+    wire [10*NC-1:0] pending_count;
     reg  [4:0]      scan;
     reg  [NC-1:0]   visit;
     reg  [4:0]      clear_left;
@@ -1022,16 +1026,16 @@ module trace_capture #(
                     link_visited[8*lw +: 8] <= link_counts_q[8*lw +: 8];
     end
 
-    reg  [8:0]  pending_now;
+    reg  [9:0]  pending_now;
     integer     pv;
     always @(*) begin
-        pending_now = 9'd0;
+        pending_now = 10'd0;
         for (pv = 0; pv < NC; pv = pv + 1)
-            pending_now = pending_now | (pending_count[9*pv +: 9] & {9{visit[pv]}});
+            pending_now = pending_now | (pending_count[10*pv +: 10] & {10{visit[pv]}});
     end
 
-    wire [8:0]  scan_add = link_entry ? {1'b0, link_add} : pending_now;
-    wire [31:0] scan_sum = (clearing ? 32'd0 : scan_value) + {23'd0, scan_add};
+    wire [9:0]  scan_add = link_entry ? {2'b0, link_add} : pending_now;
+    wire [31:0] scan_sum = (clearing ? 32'd0 : scan_value) + {22'd0, scan_add};
 
     // Read each counter a cycle ahead of its visit from the spare block RAM
     pc_ram_2p #(.ADDR_W(5), .DATA_W(32), .BE_W(1)) counters_scan (
@@ -1067,15 +1071,15 @@ module trace_capture #(
     end
 
     // Size each pending count for the most increments between two visits,
-    // 28 cycles apart: host events and closes one a cycle (5 bits), channel
-    // events looked up at most every second cycle (4), corrected bits at most
-    // 31 an event (9), drops at most 8 a cycle (8), seals of at most six
-    // stripes with new stripes four cycles apart (4), erase ends of four slots
-    // (3), fills of two contexts and rebuilds of one engine (2)
+    // 28 cycles apart: host events, closes and channel events one a cycle
+    // (5 bits), corrected bits at most 31 an event (10), drops at most 8 a
+    // cycle (8), seals of at most six stripes with new stripes four cycles
+    // apart (4), erase ends of four slots (3), fills of two contexts and
+    // rebuilds of one engine (2)
     function integer pending_width(input integer entry);
         case (entry)
-            9, 10, 11, 13, 17, 26: pending_width = 4;
-            16:                    pending_width = 9;
+            26:                    pending_width = 4;
+            16:                    pending_width = 10;
             21:                    pending_width = 8;
             14, 15:                pending_width = 3;
             12, 18, 19, 27:        pending_width = 2;
@@ -1087,13 +1091,13 @@ module trace_capture #(
     generate
         for (gk = 0; gk < NC; gk = gk + 1) begin : g_pending
             if (gk >= 3 && gk <= 8) begin : g_link
-                assign pending_count[9*gk +: 9] = 9'd0;
+                assign pending_count[10*gk +: 10] = 10'd0;
             end else begin : g_events
                 localparam PW = pending_width(gk);
                 reg  [PW-1:0] count;
                 /* verilator lint_off UNUSEDSIGNAL */
-                wire [8:0]    step = increment[9*gk +: 9];
-                wire [9:0]    wide = {{(10-PW){1'b0}}, count};
+                wire [9:0]    step = {1'b0, increment[9*gk +: 9]};
+                wire [10:0]   wide = {{(11-PW){1'b0}}, count};
                 /* verilator lint_on UNUSEDSIGNAL */
 
                 reg  [PW-1:0] next;
@@ -1122,7 +1126,7 @@ module trace_capture #(
                         count <= next;
                 end
 
-                assign pending_count[9*gk +: 9] = wide[8:0];
+                assign pending_count[10*gk +: 10] = wide[9:0];
             end
         end
     endgenerate

@@ -97,7 +97,7 @@ case "${1:-}" in
         count break_tb event_wait rtl/core/trace_capture.v "evt_pending <= (evt_pending & ~lookup_grant) | evt_take;" \
             "evt_pending <= (evt_pending & ~lookup_grant) | (evt_take & ~(evt_take - 1'b1));"
         # a transfer record that is never held for its grant
-        count break_tb xfer_hold rtl/core/trace_capture.v "xfer_armed <= class_on[1];" "xfer_armed <= 1'b0;"
+        count break_tb xfer_hold rtl/core/trace_capture.v "xfer_armed <= table_load && class_on[1];" "xfer_armed <= 1'b0;"
         # the stripes sealed in one cycle counted as one
         count break_tb seal_count rtl/core/trace_capture.v "6'd0, sealed_count_q," "8'd0, |sealed_count_q,"
         # a reset sequence that ends at its time-out without setting CORE_RESET_TIMEOUT

@@ -1021,6 +1021,29 @@ module tb_regbus;
         read_reg(16'h0094, value);
         drops = value;
 
+        // events handed over one a cycle on four channels, as the scheduler
+        // takes them, and channel 3's next event two cycles after its first
+        read_reg(16'h0064, value);
+        count_before = value;
+        for (k = 0; k < 4; k = k + 1)
+            do_cmd(k, 3'd0, 1'b0, 10'h180 + k, 6'd3, 3'd0, 1'b0, 64'h3000 + k, 6'd40 + k);
+        do_cmd(3, 3'd0, 1'b1, 10'h184, 6'd3, 3'd0, 1'b0, 64'h3004, 6'd44);
+        pulse_wait(4);
+        for (k = 0; k < 6; k = k + 1) begin
+            @(negedge core_clk);
+            evt_valid = 8'd0;
+            if (k != 4) begin
+                evt_valid[k == 5 ? 3 : k]             = 1'b1;
+                evt_kind[k == 5 ? 3 : k]              = 1'b1;
+                evt_id[6*(k == 5 ? 3 : k) +: 6]       = k == 5 ? 6'd44 : 6'd40 + k;
+                evt_status[8*(k == 5 ? 3 : k) +: 8]   = 8'h00;
+            end
+        end
+        @(negedge core_clk);
+        evt_valid = 8'd0;
+        pulse_wait(40);
+        expect_read(16'h0064, count_before + 5, "DATA_LINES counts events handed over one a cycle");
+
         // ---------------------------------------------------------------
         $display("phase 8: ring wraps, readout skips to the oldest record present (%0.1f us)", $realtime / 1000.0);
         write_reg(16'h0100, 32'h0000_0000);
