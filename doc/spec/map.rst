@@ -344,4 +344,4 @@ The figures come from the out-of-context run of ``scripts/ooc_txnmap.sh`` (run r
 Verification
 ------------
 
-The testbench ``tb/unit/txnmap/tb_map_sdram.sv`` runs the cache, the controller and the pin layer against the project's SDRAM model, which checks every timing rule, the initialization order, bus contention and refresh debt. It keeps a reference copy of 96 forward entries that share cache lines and 64 reverse words, and checks every answer. Its phases are a cold start with the clear and a request waiting from the first cycle, map traffic alone, map traffic with both trace clients saturated (checking the trace data and measuring each client's share), a reset of the SDRAM domain alone in mid-traffic, a read-back of every entry, a flush followed by a core reset without clear and a read-back, and a core reset in mid-traffic with clear. A second build with both trace shares at the full window measures the efficiency of mixed traffic. With the default shares it measured 160.3 MB/s of capture, 39.8 MB/s of readout and 12.2 MB/s of map traffic over 60,917 cycles (a share counts per window, so an interval may exceed it slightly). With full shares the three clients together moved 356.2 MB/s, 89 percent of the 400 MB/s. Both testbenches pass under Icarus and, run by hand, under Verilator.
+The testbench ``tb/unit/txnmap/tb_map_sdram.sv`` runs the cache, the controller and the pin layer against the project's SDRAM model, which checks every timing rule, the initialization order, bus contention and refresh debt. It keeps a reference copy of 96 forward entries that share cache lines and 64 reverse words, and checks every answer. Its phases are a cold start with the clear and a request waiting from the first cycle, map traffic alone, map traffic with both trace clients saturated (checking the trace data and measuring each client's share), a reset of the SDRAM domain alone in mid-traffic, a read-back of every entry, a flush followed by a core reset without clear and a read-back, a core reset in mid-traffic with clear, and a core reset with clear while both trace clients are saturated. A second build with both trace shares at the full window measures the efficiency of mixed traffic. With the default shares it measured 160.3 MB/s of capture, 39.8 MB/s of readout and 12.2 MB/s of map traffic over 60,917 cycles (a share counts per window, so an interval may exceed it slightly). With full shares the three clients together moved 356.2 MB/s, 89 percent of the 400 MB/s. During the clear with both trace clients saturated it measured 154.8 MB/s of capture, 39.8 MB/s of readout and 168.1 MB/s of zero words (commit f93b8b9). Both testbenches pass under Icarus and, run by hand, under Verilator.

@@ -395,7 +395,7 @@ Ports
 Resources
 ---------
 
-The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_regbus): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. The register bus figures are of commit 16405bd, and the trace figures are of commit 7215ea4 with every input of the wrapper connected. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
+The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run records ooc_regbus and counters_and_clear): ``yosys synth_ecp5 -nowidelut`` of ``reg_bus`` alone, of ``trace_capture`` joined to ``usb_fifo``, and of the two joined to ``sdram_ctrl`` for timing only, then ``nextpnr-ecp5 --out-of-context`` with ``core_clk`` at 73 MHz, ``sdram_clk`` at 133 MHz and ``usb_clk`` at 80 MHz. The register bus figures are of commit 16405bd, and the trace figures are of commit e4e9cbb with every input of the wrapper connected. LUT equivalents count a carry cell as two LUTs and a 16x4 distributed RAM as six.
 
 .. list-table::
    :header-rows: 1
@@ -418,24 +418,24 @@ The figures come from ``scripts/ooc_regbus.sh`` with ``PNR=1`` (run record ooc_r
      - 73 MHz
    * - trace capture and USB bridge
      - LUT equivalents (yosys), LUT sites (nextpnr)
-     - 2,284, 2,394
+     - 2,287, 2,397
      - 2,500
    * - trace capture and USB bridge
      - flip-flops, block RAMs
-     - 3,092, 8
+     - 3,139, 8
      - 8 block RAMs
    * - trace capture and USB bridge
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 114.2, 158.7, 104.8 MHz
+     - 113.5, 157.8, 114.6 MHz
      - 73, 133, 80 MHz
    * - trace capture, USB bridge and SDRAM controller
      - Fmax of ``core_clk``, ``sdram_clk``, ``usb_clk``, routed
-     - 106.2, 136.1, 107.6 MHz
+     - 105.4, 139.2, 102.4 MHz
      - 73, 133, 80 MHz
 
-The register bus is over its LUT budget, at 560 LUT equivalents against 176. Trace capture with the USB bridge takes 2,394 LUT sites of its 2,500 after packing, with all 8 block RAMs in use, and every clock meets its out-of-context target. The script fails when a wrapper leaves an input unconnected, because yosys then removes the logic behind it and the count comes out low, and when a block's LUT sites exceed its budget. The twelve buffer counters cost 85 LUT equivalents and 77 LUT sites over commit e426ef1, after their pending counts were selected by a one-hot copy of the scan and stepped by a LUT ripple instead of a carry chain. The read multiplexer of the register bus is about 280 of its LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. Trace capture avoids that cost at its command table and at its record FIFO. The granted source is copied into a register of its own while the other sources' registers are cleared by their synchronous reset, so an OR of the copies, about a third of a LUT per source bit, replaces the multiplexer. This saved 249 LUT4 for 202 more flip-flops. The USB bridge alone is 205 LUT equivalents. The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
+The register bus is over its LUT budget, at 560 LUT equivalents against 176. Trace capture with the USB bridge takes 2,397 LUT sites of its 2,500 after packing, with all 8 block RAMs in use, and every clock meets its out-of-context target. The script fails when a wrapper leaves an input unconnected, because yosys then removes the logic behind it and the count comes out low, and when a block's LUT sites exceed its budget. The twelve buffer counters cost 85 LUT equivalents and 77 LUT sites over commit e426ef1, after their pending counts were selected by a one-hot copy of the scan and stepped by a LUT ripple instead of a carry chain. The read multiplexer of the register bus is about 280 of its LUT equivalents for about 390 source bits. A 4-input LUT reduces at most three signals to one, so a multiplexer with one select line per source needs about two thirds of a LUT per source bit (260 here), and the register bus cannot reach its share while it holds these registers. Trace capture avoids that cost at its command table and at its record FIFO. The granted source is copied into a register of its own while the other sources' registers are cleared by their synchronous reset, so an OR of the copies, about a third of a LUT per source bit, replaces the multiplexer. This saved 249 LUT4 for 202 more flip-flops. The USB bridge alone is 205 LUT equivalents. The third block joins trace capture to the SDRAM controller, so that the trace clients' paths through the arbiter are timed as well.
 
-On commit 16405bd the worst ``core_clk`` path of trace capture alone ran from the record FIFO's write pointer through the full flag and the grant into the drop count of a replaced channel record (9.1 ns). Paths behind the boundary registers still have up to about seven LUT levels inside trace capture, and they stay short only while the placer keeps the boundary registers next to their loads, as it does out of context. No whole-design placement of commit 16405bd has been run, so the routed ``core_clk`` figure of trace capture in the full design is not known. On commit 7215ea4 the worst path runs from the command table's read data through the decode into the drop of a replaced channel record (8.8 ns). The clock enables of the channel boundary registers are the AND of a channel's valid and ready, which come from the scheduler and the channel's ready stage, and that path is not timed out of context.
+On commit 16405bd the worst ``core_clk`` path of trace capture alone ran from the record FIFO's write pointer through the full flag and the grant into the drop count of a replaced channel record (9.1 ns). Paths behind the boundary registers still have up to about seven LUT levels inside trace capture, and they stay short only while the placer keeps the boundary registers next to their loads, as it does out of context. No whole-design placement of commit 16405bd has been run, so the routed ``core_clk`` figure of trace capture in the full design is not known. On commit e4e9cbb the worst path runs from a pending count through the scan's adder into the counter RAM (8.8 ns). The clock enables of the channel boundary registers are the AND of a channel's valid and ready, which come from the scheduler and the channel's ready stage, and that path is not timed out of context.
 
 Verification
 ------------
@@ -470,4 +470,4 @@ The testbench ``tb/unit/regbus/tb_regbus.sv`` joins the USB chip model, the USB 
    * - 12
      - a read in the first cycle after the reset of a second register bus, answered in the second cycle, a pin reset clearing the ring, no SDRAM model or USB protocol error
 
-The last run gave ``6994 passed, 0 failed`` on commit 16405bd (run record ooc_regbus). ``run.sh --break`` plants fourteen faults in copies of the RTL. Two of them, a reset sequence that ends at its time-out without setting CORE_RESET_TIMEOUT and a load record that never carries the complete bit, were each caught by one failed check when run alone (run record trace). The other twelve are a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, the stripes sealed in one cycle counted as one, an owed link record stepping its copy by two, only the lowest channel's event kept when several arrive in one cycle, and a transfer record never held. On commit 16405bd the counter read from the wrong entry (2 checks failed) and the stripes sealed in one cycle counted as one (1 failed) were caught. The other ten were last run on commit e426ef1, where nine were caught through failed checks (between 2 and 549) and the record FIFO output that never empties had not finished after 18 minutes and is not counted as caught. The testbench was not built under Verilator. Of the top-level cases under Verilator, ``registers_counters`` (14 passed), ``registers_access`` (14 passed), ``trace_readout`` (19 passed), ``smoke`` (14 passed) and ``short_mixed`` (14 passed) pass on commit 16405bd. ``registers_counters`` failed on commit 35eb7f7 on ROW_ERASES and REBUILDS only. The design follows the specification in both, so the reference model was changed: a load now reads an uncorrectable sector twice before its rebuild there too, and the case starts its counters after the erases that follow power-up.
+The last run gave ``7024 passed, 0 failed`` on commit f8ae610 (run record counters_and_clear). ``run.sh --break`` plants fourteen faults in copies of the RTL. Two of them, a reset sequence that ends at its time-out without setting CORE_RESET_TIMEOUT and a load record that never carries the complete bit, were each caught by one failed check when run alone (run record trace). The other twelve are a USB reset resuming after the records handed to the bridge, a ring count that never drops a record read out, a record FIFO output that never empties, a reset sequence that does not wait for outstanding loads, a counter read from the wrong entry, an unaligned address answered as a register, a reader that keeps passing records below 32 behind the writer, a link count visit that forgets the value it added, the stripes sealed in one cycle counted as one, an owed link record stepping its copy by two, only the lowest channel's event kept when several arrive in one cycle, and a transfer record never held. On commit 16405bd the counter read from the wrong entry (2 checks failed) and the stripes sealed in one cycle counted as one (1 failed) were caught. The other ten were last run on commit e426ef1, where nine were caught through failed checks (between 2 and 549) and the record FIFO output that never empties had not finished after 18 minutes and is not counted as caught. The testbench was not built under Verilator. Of the top-level cases under Verilator, ``registers_counters`` (14 passed), ``registers_access`` (14 passed), ``trace_readout`` (19 passed), ``smoke`` (14 passed) and ``short_mixed`` (14 passed) pass on commit 16405bd. ``registers_counters`` failed on commit 35eb7f7 on ROW_ERASES and REBUILDS only. The design follows the specification in both, so the reference model was changed: a load now reads an uncorrectable sector twice before its rebuild there too, and the case starts its counters after the erases that follow power-up.

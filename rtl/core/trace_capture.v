@@ -421,9 +421,10 @@ module trace_capture #(
     // The channel handshake is the clock enable of each channel's boundary
     // register, so that register also holds the command or event until it
     // is taken, and a channel field has no other load in trace capture.
-    // The scheduler takes one event a cycle and a channel hands over one
-    // every second cycle at most, so an event is taken into the table stage
-    // in the cycle after its handshake, before its channel's next one.
+    // The scheduler takes one event a cycle, so an event is copied in the
+    // cycle after its handshake, before its channel can hand over the next.
+    // Commands that several channels take in one cycle wait their turn, and
+    // one whose channel takes its next command meanwhile is replaced.
     wire [CHANNELS-1:0]    cmd_take = cmd_valid & cmd_ready;
     wire [CHANNELS-1:0]    evt_take = evt_valid & evt_ready;
     reg  [CI*CHANNELS-1:0] cmd_info;
