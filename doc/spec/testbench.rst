@@ -501,7 +501,7 @@ The testbench follows every erase that starts after the first data line. The die
 SDRAM share
 -----------
 
-The SDRAM controller's grants are counted through hierarchical references into ``pocono_core`` (``sdram.push`` and ``sdram.grant_q``, sampled at the controller's clock edge), one 32-bit word per grant for the map, trace capture and trace readout. The SDRAM model counts the READ, WRITE and AUTO REFRESH commands at the pins, and the USB monitor counts the trace records that arrive. ``tb/run_cases.sh`` defines ``TB_SDRAM_GRANTS`` only for builds on the RTL, because the link-level stand-in and a netlist have no such hierarchy. Without it the share checks fail.
+The SDRAM controller's grants are counted through hierarchical references into ``pocono_core`` (``sdram.push`` and ``sdram.grant_q``, sampled at the controller's clock edge), one 32-bit word per grant for the map, trace capture and trace readout. A piece of a zero-row command writes 32 words on one grant, so the counts hold only for windows after the map clear, as that of ``dr03_trace_share`` is. The SDRAM model counts the READ, WRITE and AUTO REFRESH commands at the pins, and the USB monitor counts the trace records that arrive. ``tb/run_cases.sh`` defines ``TB_SDRAM_GRANTS`` only for builds on the RTL, because the link-level stand-in and a netlist have no such hierarchy. Without it the share checks fail.
 
 In ``dr03_trace_share`` the window runs from the 512th to the 4,608th store acknowledgement. The testbench prints the bytes per second of each client, the refresh commands, the column commands against the granted words, the records read out at the USB monitor, the share of cycles in which a capture word waited in the controller, and the longest wait between two store acknowledgements with the die erases that ended in the window. Capture saturates only while the stores run, so a stall of the stream shows in the last two figures. The controller's shares are 409 and 102 of every 1,024 cycles, so at 100 MHz capture can take at most 160 MB/s and readout 40 MB/s.
 
