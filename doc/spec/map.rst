@@ -317,7 +317,7 @@ The map answers never overflow their FIFO because the cache has at most 16 comma
 Resources and timing
 --------------------
 
-The figures come from the out-of-context run of ``scripts/ooc_txnmap.sh`` (run record ooc_txnmap), with ``core_clk`` constrained to 73 MHz and ``sdram_clk`` to 133 MHz.
+The figures come from the out-of-context run of ``scripts/ooc_txnmap.sh`` on commit e4e9cbb (run records ooc_txnmap and counters_and_clear), with ``core_clk`` constrained to 73 MHz and ``sdram_clk`` to 133 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -326,19 +326,19 @@ The figures come from the out-of-context run of ``scripts/ooc_txnmap.sh`` (run r
      - Result
      - Budget
    * - LUTs (nextpnr TRELLIS_COMB)
-     - 1,814
+     - 1,751
      - 3,000
-   * - flip-flops
-     - 938
+   * - flip-flops (yosys)
+     - 1,067
      -
    * - block RAMs
      - 8
      - 8
    * - ``core_clk`` Fmax
-     - 97.6 MHz (routed)
+     - 106.0 MHz (routed)
      - 73 MHz
    * - ``sdram_clk`` Fmax
-     - 138.0 MHz (routed)
+     - 160.1 MHz (routed)
      - 133 MHz
 
 Verification
