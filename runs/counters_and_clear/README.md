@@ -88,14 +88,18 @@ The cases that show the faults at top level are written on another branch. Its c
 |---|---|---|
 | `trace_during_map_clear` | 21 passed, 1 failed, 5,533.9 us | the host partner's control interval check only |
 | `copy_forward_count` | 15 passed, 1 failed, 19,561.8 us | the host partner's control interval check only |
+| `data_lines_count` (commits up to 74510a6, on a copy of commit e2baf27) | 18 passed, 1 failed, 18,002.1 us | the host partner's control interval check only |
 
 ```
 [tb] 5533.9 us check passed: trace records checked by 2714.9 us, before the load of a never-written chunk sent ahead of them was answered at 5531.4 us, so while the map was cleared
 [tb] 19561.8 us check passed: register accesses against the expected file: 0 differ, 3 of 3 expected lines used
+[tb] 18001.0 us check passed: DATA_LINES 102 for 102 data lines programmed by the dies
+[tb] 18001.6 us check passed: PARITY_LINES 20 for 20 parity lines programmed by the dies
+[tb] 18002.1 us check passed: PAD_LINES 38 for 38 pad lines programmed by the dies
 ```
 
 The control interval check belongs to another fix and does not involve the units changed here. The cases were not run on main for this record. `copy_forward_count` reads COPY_FORWARDS 1 and PROGRAM_FAILS 3 as expected; the dies saw 32 data programs against the model's 30, as on main.
 
 ## Not run or not shown
 
-The case for DATA_LINES had not been committed when these runs were made. Of the planted faults, M03 (`scripts/mutants.py run M03`) was caught by the map testbenches in 62 s after a clean run of 100 s, and the two faults of `tb/unit/regbus/run.sh --break` that touch the changed lines, run alone on commit 653e541, were caught: a transfer record never held (6944 passed, 32 failed) and only the lowest channel's event kept when several arrive in one cycle (6987 passed, 17 failed). The other twelve faults of that list were not run. Commands that several channels take in one cycle are still written one a cycle, so one of them can be replaced when its channel takes the next command within the wait; no testbench exercises that. Channel and transfer records can now be dropped while the record FIFO has room, when channel events decode in consecutive cycles behind another record; the drops are counted, and no case measures how often.
+`data_lines_count` does not reproduce the lost event on main either, according to its commit, so the change to trace capture is shown only by the register bus testbench. Of the planted faults, M03 (`scripts/mutants.py run M03`) was caught by the map testbenches in 62 s after a clean run of 100 s, and the two faults of `tb/unit/regbus/run.sh --break` that touch the changed lines, run alone on commit 653e541, were caught: a transfer record never held (6944 passed, 32 failed) and only the lowest channel's event kept when several arrive in one cycle (6987 passed, 17 failed). The other twelve faults of that list were not run. Commands that several channels take in one cycle are still written one a cycle, so one of them can be replaced when its channel takes the next command within the wait; no testbench exercises that. Channel and transfer records can now be dropped while the record FIFO has room, when channel events decode in consecutive cycles behind another record; the drops are counted, and no case measures how often.
