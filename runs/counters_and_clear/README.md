@@ -98,7 +98,7 @@ The cases that show the faults at top level are written on another branch. Its c
 [tb] 18002.1 us check passed: PAD_LINES 38 for 38 pad lines programmed by the dies
 ```
 
-The control interval check belongs to another fix and does not involve the units changed here. The cases were not run on main for this record. `copy_forward_count` reads COPY_FORWARDS 1 and PROGRAM_FAILS 3 as expected; the dies saw 32 data programs against the model's 30, as on main.
+The control interval check belongs to another fix and does not involve the units changed here. The cases were not run on main for this record. `copy_forward_count` reads COPY_FORWARDS 1 and PROGRAM_FAILS 3 as expected; the dies saw 32 data programs against the model's 30, which the case's commit also reports for main.
 
 ## Not run or not shown
 
