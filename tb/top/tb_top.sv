@@ -1825,6 +1825,7 @@ module tb_top;
     integer        input_row [0:15];
     reg     [15:0] array_ready = 16'hFFFF;
     integer        input_cuts = 0;
+    reg            stripe_watch = 1'b0;
     reg            stripe_cut_seen = 1'b0;
 
     initial
@@ -1849,8 +1850,10 @@ module tb_top;
                 if (onfi_ce_n[2*(w%8) + w/8] === 1'b0 && g_die[w].die.status_mode && g_die[w].die.ardy)
                     outcome_pending[w] = 1'b0;
 
-            // Sample every 20 ns the row of a program in data input once its address is latched
+            // Sample every 20 ns, while a flash reset waits for a stripe, the row of a program
+            // in data input once its address is latched
             initial begin : input_watch
+                wait (stripe_watch);
                 forever begin
                     #(20);
                     if (g_die[w].die.seq == 4'd3 || g_die[w].die.seq == 4'd4 ||
@@ -1908,6 +1911,8 @@ module tb_top;
         integer tries, waiting, die_index;
         string  inputs;
         begin
+            stripe_watch = 1'b1;
+            #(40);
             for (tries = 0; tries < 250000 && stripe_in_flight(1'b0) < 0 && !timed_out; tries = tries + 1)
                 #(20);
             waiting = stripe_in_flight(1'b0);
