@@ -78,6 +78,9 @@ module host_partner #(
     integer stores_acked;
     integer loads_acked;
     integer link_ups;
+    integer ctrl_gap_errors;
+    integer longest_ctrl_gap;
+    integer longest_ctrl_gap_response;
     real    relink_time;
     real    max_relink_time;
     real    t_clock_return;
@@ -114,6 +117,9 @@ module host_partner #(
     reg     nak_armed;
     reg     up_after_ctrl;
     integer words_since_ctrl;
+    integer last_ctrl_start;
+    reg     response_since_ctrl;
+    integer ctrl_gap_prints;
     integer train_count;
     integer train_bursts;
 
@@ -217,6 +223,9 @@ module host_partner #(
         stores_acked = 0;
         loads_acked = 0;
         link_ups = 0;
+        ctrl_gap_errors = 0;
+        longest_ctrl_gap = 0;
+        longest_ctrl_gap_response = 0;
         relink_time = 0.0;
         max_relink_time = 0.0;
         t_clock_return = -1.0;
@@ -241,6 +250,9 @@ module host_partner #(
         nak_armed = 1'b1;
         up_after_ctrl = 1'b0;
         words_since_ctrl = 0;
+        last_ctrl_start = -1;
+        response_since_ctrl = 1'b0;
+        ctrl_gap_prints = 0;
         train_count = 0;
         train_bursts = 0;
 
@@ -548,6 +560,7 @@ module host_partner #(
             train_bursts = 0;
             up_after_ctrl = 1'b0;
             tx_answer = 1'b0;
+            last_ctrl_start = -1;
             ctrl_due = 1'b0;
             nak_due = 1'b0;
             nak_armed = 1'b1;
@@ -618,7 +631,9 @@ module host_partner #(
                 ctrl_due = 1'b0;
                 nak_due = 1'b0;
             end else if (DEVICE_MODE) begin
-                if (state == S_UP && drsp_send < drsp_tail) begin
+                if (words_since_ctrl >= CTRL_INTERVAL)
+                    start_ctrl(1'b0, 1'b0);
+                else if (state == S_UP && drsp_send < drsp_tail) begin
                     tx_kind = K_RESPONSE;
                     tx_entry = drsp_send;
                     tx_len = 20;
@@ -626,8 +641,7 @@ module host_partner #(
                     tx_crc = 32'hFFFF_FFFF;
                     tx_corrupt = 1'b0;
                     drsp_send = drsp_send + 1;
-                end else if (words_since_ctrl >= CTRL_INTERVAL)
-                    start_ctrl(1'b0, 1'b0);
+                end
             end else if (state == S_UP) begin
                 // Resend from the device's received number on a time-out of our
                 // own. The timer runs only while a request sent is beyond that
@@ -955,6 +969,8 @@ module host_partner #(
     // ------------------------------------------------------------------
     integer    rx_len;
     integer    rx_idx;
+    integer    rx_words;
+    integer    rx_frame_start;
     reg [31:0] rx_crc;
     reg [31:0] rx_buf [0:21];
     reg        rx_skipping;
@@ -963,6 +979,8 @@ module host_partner #(
     initial begin
         rx_len = 0;
         rx_idx = 0;
+        rx_words = 0;
+        rx_frame_start = 0;
         rx_crc = 32'hFFFF_FFFF;
         rx_skipping = 1'b0;
         skip_count = 0;
@@ -991,6 +1009,7 @@ module host_partner #(
 
     task receive_word(input [31:0] w);
         begin
+            rx_words = rx_words + 1;
             if (rx_len == 0) begin
                 rx_len = header_length(w);
                 if (w == 32'h0) begin
@@ -1011,6 +1030,7 @@ module host_partner #(
                     end
                 end else begin
                     rx_skipping = 1'b0;
+                    rx_frame_start = rx_words;
                     rx_idx = 0;
                     rx_crc = 32'hFFFF_FFFF;
                 end
@@ -1034,6 +1054,7 @@ module host_partner #(
 
     task bad_frame;
         begin
+            last_ctrl_start = -1;
             if (state == S_UP) begin
                 rx_bad_frames = rx_bad_frames + 1;
                 consecutive_bad = consecutive_bad + 1;
@@ -1058,10 +1079,46 @@ module host_partner #(
             rx_good_frames = rx_good_frames + 1;
             if (DEVICE_MODE)
                 device_frame;
-            else if (rx_buf[0][7:0] == FT_DEV_CTRL)
+            else if (rx_buf[0][7:0] == FT_DEV_CTRL) begin
+                control_interval(rx_buf[0][11:8]);
                 host_sees_control(rx_buf[0][11:8], rx_buf[1][15:0], rx_buf[1][31:16], rx_buf[2][15:0], rx_buf[2][31:16]);
-            else
+            end else begin
+                if (state == S_UP)
+                    response_since_ctrl = 1'b1;
                 host_sees_response;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Control interval of the device
+    // ------------------------------------------------------------------
+    // Limits from the Host interface, Linking: the control interval of 200 words and the
+    // registered choice of 3 words, plus 35 words for a load response chosen first
+    localparam integer CTRL_GAP = 203;
+    localparam integer CTRL_GAP_RESPONSE = 238;
+    // Measure start to start between good device control frames while up. A bad frame or
+    // a retrain between two of them leaves that gap unmeasured.
+    task control_interval(input [3:0] flags);
+        integer gap, limit;
+        begin
+            if (!DEVICE_MODE && state == S_UP && !flags[F_TRAINING] && last_ctrl_start >= 0) begin
+                gap = rx_frame_start - last_ctrl_start;
+                limit = response_since_ctrl ? CTRL_GAP_RESPONSE : CTRL_GAP;
+                if (response_since_ctrl && gap > longest_ctrl_gap_response)
+                    longest_ctrl_gap_response = gap;
+                if (!response_since_ctrl && gap > longest_ctrl_gap)
+                    longest_ctrl_gap = gap;
+                if (gap > limit) begin
+                    ctrl_gap_errors = ctrl_gap_errors + 1;
+                    if (ctrl_gap_prints < PRINT_LIMIT)
+                        $display("%0.1f ns host_partner: ERROR device control frames started %0d words apart, %0s load response between them, limit %0d",
+                                 $realtime, gap, response_since_ctrl ? "a" : "no", limit);
+                    ctrl_gap_prints = ctrl_gap_prints + 1;
+                end
+            end
+            last_ctrl_start = (state == S_UP && !flags[F_TRAINING]) ? rx_frame_start : -1;
+            response_since_ctrl = 1'b0;
         end
     endtask
 

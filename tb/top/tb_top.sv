@@ -717,6 +717,11 @@ module tb_top;
     localparam [15:0] REG_TRACE_WRITTEN = 16'h108;
     localparam [15:0] REG_TRACE_SENT    = 16'h10C;
 
+    // end of the last trace check, and arrival of the last load response
+    real trace_check_end = -1.0;
+    real last_response_time = -1.0;
+    always @(host.responses_received) last_response_time = $realtime;
+
     // Wait until every record written has been read out, then compare them with the expected file
     task trace_check;
         reg [31:0] written, sent, previous, status;
@@ -816,6 +821,7 @@ module tb_top;
                   $sformatf("trace records against the expected file: %0d unmatched, %0d expected lines missing", extra, missing));
             check(order_errors == 0, $sformatf("%0d trace records out of timestamp or response-number order", order_errors));
             check(absent == 0, $sformatf("%0d trace records of codes the case does not allow", absent));
+            trace_check_end = $realtime;
         end
     endtask
 
@@ -1768,6 +1774,14 @@ module tb_top;
                                 host.ack_timeout, wire_ns, host.longest_timer));
             if (case_name == "model_link_stale_exchange_answer")
                 check(host.retrains >= 2, $sformatf("both clock stops retrained the link (%0d retrains)", host.retrains));
+            if (case_name == "trace_during_map_clear")
+                check(trace_check_end > 0.0 && trace_check_end < last_response_time,
+                      $sformatf("trace records checked at %0.1f us, before the load of a never-written chunk was answered at %0.1f us, so while the map was cleared",
+                                trace_check_end / 1000.0, last_response_time / 1000.0));
+            if (case_name == "link_response_interval")
+                check(host.longest_ctrl_gap_response > 203,
+                      $sformatf("a load response went ahead of a due control frame (longest gap with a response %0d words, more than 203)",
+                                host.longest_ctrl_gap_response));
         end
     endtask
 
@@ -1943,6 +1957,9 @@ module tb_top;
                   $sformatf("%0d die operations aborted by FFh without a pin reset", total_aborts));
             check(sdram.errors(1'b0) == 0, $sformatf("%0d SDRAM timing or command errors", sdram.errors(1'b0)));
             check(host.protocol_errors == 0, $sformatf("%0d link protocol errors seen by the host", host.protocol_errors));
+            check(host.ctrl_gap_errors == 0,
+                  $sformatf("device control frames at most 203 words apart start to start, 238 with a load response between (longest %0d and %0d, %0d over)",
+                            host.longest_ctrl_gap, host.longest_ctrl_gap_response, host.ctrl_gap_errors));
             check(usb.protocol_errors == 0 && register_errors == 0,
                   $sformatf("%0d USB protocol errors, %0d failed register accesses", usb.protocol_errors, register_errors));
             check(reg_mismatches == 0 && rexp_next == rexp_count,

@@ -408,6 +408,16 @@ module tb_host_link;
     integer     responses_dropped = 0;
     time        link_time = 0;
 
+    // control interval: 200 words and the registered choice of 3, and 35 more for a
+    // load response chosen first (Host interface, Linking)
+    integer     rx_words = 0;
+    integer     rx_frame_start = 0;
+    integer     last_control_start = -1;
+    reg         response_since_control = 1'b0;
+    integer     control_gap_errors = 0;
+    integer     longest_control_gap = 0;
+    integer     longest_control_gap_response = 0;
+
     always @(tx_clk_pin) begin
         #1000;
         host_rx_byte(tx_data_pin);
@@ -443,6 +453,7 @@ module tb_host_link;
 
     task host_rx_word(input [31:0] word);
         begin
+            rx_words = rx_words + 1;
             if (rx_length == 0) begin
                 if (word == 32'hFFFF_FFFF) begin
                     rx_train_words = rx_train_words + 1;
@@ -456,6 +467,7 @@ module tb_host_link;
                     rx_train_words = 0;
                     if ((word[7:0] == 8'hD1 && word[31:16] == 16'd0) || word[7:0] == 8'hB1) begin
                         rx_frame[0] = word;
+                        rx_frame_start = rx_words;
                         rx_index = 1;
                         rx_length = (word[7:0] == 8'hD1) ? 4 : 20;
                     end
@@ -471,6 +483,38 @@ module tb_host_link;
         end
     endtask
 
+    // Measure start to start between good device control frames while linked. A bad
+    // frame or a retrain between two of them leaves that gap unmeasured.
+    task control_interval(input good);
+        integer gap, limit;
+        begin
+            if (!good || !host_linked) begin
+                last_control_start = -1;
+            end else if (rx_frame[0][7:0] == 8'hB1) begin
+                response_since_control = 1'b1;
+            end else if (rx_frame[0][11]) begin
+                last_control_start = -1;
+            end else begin
+                if (last_control_start >= 0) begin
+                    gap = rx_frame_start - last_control_start;
+                    limit = response_since_control ? 238 : 203;
+                    if (response_since_control && gap > longest_control_gap_response)
+                        longest_control_gap_response = gap;
+                    if (!response_since_control && gap > longest_control_gap)
+                        longest_control_gap = gap;
+                    if (gap > limit) begin
+                        control_gap_errors = control_gap_errors + 1;
+                        if (control_gap_errors <= 5)
+                            $display("[%0t ns] ERROR device control frames %0d words apart, limit %0d",
+                                     $time / 1000, gap, limit);
+                    end
+                end
+                last_control_start = rx_frame_start;
+                response_since_control = 1'b0;
+            end
+        end
+    endtask
+
     task host_rx_frame;
         integer i, r;
         reg [31:0] c;
@@ -481,6 +525,7 @@ module tb_host_link;
             for (i = 0; i < rx_length - 1; i = i + 1)
                 c = crc_word(c, rx_frame[i]);
             good = (rx_frame[rx_length - 1] == ~c);
+            control_interval(good);
 
             if (rx_frame[0][7:0] == 8'hD1) begin
                 if (good) begin
@@ -904,6 +949,9 @@ module tb_host_link;
               "received number within the acknowledged and made requests");
         $display("    received number up to %0d ahead of the acknowledged number", received_ahead);
         check(restart_exchanges == 1, "no exchange after requests were taken carries RESTART");
+        check(control_gap_errors == 0, "control frames 203 words apart, 238 after a response");
+        $display("    longest control frame gap %0d words, %0d with a load response between",
+                 longest_control_gap, longest_control_gap_response);
         $display("    %0d exchanges, %0d with RESTART", exchanges, restart_exchanges);
         $display("    bad frames %0d, NAKs %0d, response replays %0d, retrains %0d, host resends %0d, duplicate responses %0d",
                  stat_bad_frames, stat_naks, stat_replays, stat_retrains, resends, rsp_duplicates);
