@@ -10,7 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import CASES_DIR, line_address, main as write_cases, write_line  # noqa: E402
+from gen_cases import (CASES_DIR, line_address, main as write_cases, next_stripe_position,  # noqa: E402
+                       write_line)
 from pocono_ref.device import FREE  # noqa: E402
 from pocono_ref.flash import Geometry  # noqa: E402
 from pocono_ref.stimulus import Case, syntax_errors  # noqa: E402
@@ -644,6 +645,96 @@ def trace_buffer_events(case):
     case.readback()
 
 
+def copy_forward_count(case):
+    # own seed, so that the case stays the same wherever it stands in the list
+    rng = case.rng = random.Random(0x1900)
+    device = case.device
+    wait_core_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups, then count from zero")
+    case.idle(750_000)
+    case.control("COUNTERS_CLEAR")
+    case.idle(2_000)
+
+    lla = 0x1900
+    on_flash = []
+    for kind in ("data", "parity", "data"):
+        group, block, page = next_stripe_position(case)
+        parity_channel = page % 8
+        if kind == "parity":
+            die = 8 * group + parity_channel
+        else:
+            die = 8 * group + (1 if parity_channel == 0 else 0)
+        llas = list(range(lla, lla + 7))
+        lla += 8
+        case.comment(f"seven partial lines and a flush give a stripe at group {group}, block "
+                     f"{block}, page {page}, whose {kind} line on die {die} "
+                     f"{'(LLA %#x) ' % llas[0] if kind == 'data' else ''}fails program. "
+                     "Masked rewrites and loads of lines on flash run among the stores.")
+        case.prog_fail(die, block, page)
+        for line in llas:
+            write_line(case, line, range(3))
+            case.store(line_address(line, rng.randrange(3)), mask=rng.getrandbits(64))
+            if on_flash:
+                case.load(line_address(rng.choice(on_flash), rng.randrange(3)))
+            case.load(line_address(line, rng.randrange(3)))
+        case.wait_acks()
+        case.flush()
+        case.wait_idle()
+        on_flash += llas
+
+    stats = device.stats
+    copies = stats["parity_failures"]
+    fails = stats["program_failures"] + stats["parity_failures"]
+    if (copies, fails) != (1, 3):
+        raise ValueError(f"{case.name}: the model gives {copies} copy-forwards and {fails} "
+                         "program failures, not 1 and 3")
+    case.comment("one stripe copied forward for its parity failure, three failed programs")
+    case.reg_read("COPY_FORWARDS", copies)
+    case.reg_read("PROGRAM_FAILS", fails)
+    case.readback()
+
+
+def trace_during_map_clear(case):
+    # own seed, so that the case stays the same wherever it stands in the list
+    rng = case.rng = random.Random(0x1A00)
+    case.comment("capture of every class with readout from power-up, while the forward map is "
+                 "cleared, which takes 1,024 row commands of 520 cycles each in the SDRAM")
+    case.reg_write("TRACE_MASK", 0xFF)
+    case.reg_write("TRACE_CTRL", 0x5)
+    case.trace(0x7F, 0, 0x5, 0xFF)
+    case.trace_absent(0x7E)
+
+    case.comment("50 stores of one line, a third of them masked rewrites, each followed by a "
+                 "load of a chunk stored in full, so that the buffer answers it without the map")
+    stored = []
+    for index in range(50):
+        masked = index % 3 == 2
+        if masked:
+            addr = line_address(0x1A00, rng.choice(stored))
+            case.store(addr, mask=rng.getrandbits(64))
+        else:
+            stored.append(len(stored))
+            addr = line_address(0x1A00, stored[-1])
+            case.store(addr)
+        case.trace(0x01, 0, addr >> 6, (case.requests - 1) | (masked << 16),
+                   b_mask=0x0001_FFFF, unit_any=True)
+        target = line_address(0x1A00, rng.choice(stored))
+        number = case.requests
+        case.load(target)
+        case.trace_load(number, target)
+    case.comment("every request acknowledged and answered, then 400 us, more than the trace "
+                 "writer waits for its share of the SDRAM")
+    case.wait_acks()
+    case.idle(50_000)
+    case.comment("a load of a never-written chunk, answered only once the map is clear, then "
+                 "the records read out. Its response record comes after the check.")
+    number = case.requests
+    case.load(line_address(0x7FFF0, 1))
+    case.trace(0x02, (case.tag - 1) % 32, line_address(0x7FFF0, 1) >> 6, number,
+               b_mask=0x0000_FFFF)
+    case.trace_check()
+
+
 CASES = [
     ("registers_access", registers_access, "every register read after power-up, written "
      "and read back, unknown addresses, and the registers that follow traffic"),
@@ -657,6 +748,13 @@ CASES = [
      "while the ring is read out, for the SDRAM share of each client"),
     ("trace_buffer_events", trace_buffer_events, "store, load and row records of the buffer "
      "against the model: new versions, loads complete from the buffer, erases"),
+]
+
+CASES += [
+    ("copy_forward_count", copy_forward_count, "a parity and two data program failures in "
+     "three stripes during mixed traffic, counted in COPY_FORWARDS and PROGRAM_FAILS"),
+    ("trace_during_map_clear", trace_during_map_clear, "trace records of stores and loads "
+     "written and read out while the forward map is cleared after power-up"),
 ]
 
 # cases on dies of another size, with the testbench parameters that give it

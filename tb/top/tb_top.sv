@@ -282,6 +282,10 @@ module tb_top;
     integer     mismatches = 0;
     integer     unexpected = 0;
 
+    // time of the last response checked, and the end of the last trace check
+    real        last_response_time = -1.0;
+    real        trace_check_end = -1.0;
+
     // DATA is written byte 0 first
     function [511:0] byte_order(input [511:0] text);
         integer b;
@@ -450,6 +454,7 @@ module tb_top;
                 exp_done[e] = 1'b1;
                 tag_cursor[tag] = e + 1;
                 exp_matched = exp_matched + 1;
+                last_response_time = $realtime;
                 if (host.rq_addr[slot] !== exp_addr[e] || host.rq_status[slot] !== exp_status[e] ||
                     host.rq_data[slot] !== exp_data[e]) begin
                     mismatches = mismatches + 1;
@@ -716,11 +721,6 @@ module tb_top;
 
     localparam [15:0] REG_TRACE_WRITTEN = 16'h108;
     localparam [15:0] REG_TRACE_SENT    = 16'h10C;
-
-    // end of the last trace check, and arrival of the last load response
-    real trace_check_end = -1.0;
-    real last_response_time = -1.0;
-    always @(host.responses_received) last_response_time = $realtime;
 
     // Wait until every record written has been read out, then compare them with the expected file
     task trace_check;
@@ -1776,7 +1776,7 @@ module tb_top;
                 check(host.retrains >= 2, $sformatf("both clock stops retrained the link (%0d retrains)", host.retrains));
             if (case_name == "trace_during_map_clear")
                 check(trace_check_end > 0.0 && trace_check_end < last_response_time,
-                      $sformatf("trace records checked at %0.1f us, before the load of a never-written chunk was answered at %0.1f us, so while the map was cleared",
+                      $sformatf("trace records checked by %0.1f us, before the load of a never-written chunk sent ahead of them was answered at %0.1f us, so while the map was cleared",
                                 trace_check_end / 1000.0, last_response_time / 1000.0));
             if (case_name == "link_response_interval")
                 check(host.longest_ctrl_gap_response > 203,
