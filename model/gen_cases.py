@@ -595,6 +595,51 @@ def link_lost_last_request(case):
     case.readback()
 
 
+def link_response_interval(case):
+    # own seed, so that the case stays the same wherever it stands in the list
+    rng = case.rng = random.Random(0xC40)
+    lines = (0xC40, 0xC41, 0xC42, 0xC43)
+    whole = [line_address(lla, chunk) for lla in lines for chunk in range(0, 128, 8)]
+    case.comment("full stores of every eighth chunk of four lines, so that the loads below are "
+                 "answered from the buffer, which keeps the lines until the map is clear")
+    for addr in whole:
+        case.store(addr)
+    case.wait_acks()
+    case.comment("rounds of a few stores and masked stores, a burst of 1 to 12 loads of those "
+                 "chunks and an idle gap of up to 800 words, so that the load responses fall "
+                 "at every point of the control interval")
+    for _ in range(120):
+        for _ in range(rng.randint(0, 4)):
+            addr = line_address(rng.choice(lines), rng.randrange(128))
+            if rng.random() < 0.5:
+                case.store(addr)
+            else:
+                case.store(addr, mask=rng.getrandbits(64))
+        for _ in range(rng.randint(1, 12)):
+            case.load(rng.choice(whole))
+        case.idle(rng.randrange(800))
+
+    # A response that becomes ready on an idle link, just as the control interval runs out,
+    # meets the choice of the next frame with a second response close behind it. Two loads
+    # on two dies are answered about a page read after they are sent, and a store at a
+    # random time in between restarts the interval, so that the responses fall at a random
+    # point of it.
+    case.comment("the four lines programmed to four dies, then rounds of two loads of two of "
+                 "them, a store after 0 to 4,999 idle words and 6,000 idle words for the "
+                 "responses")
+    case.wait_idle()
+    for _ in range(48):
+        first, second = rng.sample(lines, 2)
+        case.load(line_address(first, 8 * rng.randrange(16)))
+        case.load(line_address(second, 8 * rng.randrange(16)))
+        case.idle(rng.randrange(5_000))
+        case.store(line_address(0xC44, rng.randrange(128)))
+        case.idle(6_000)
+    case.wait_acks()
+    case.comment("an idle link, on which only the control interval sends frames")
+    case.idle(2_000)
+
+
 def next_stripe_position(case):
     """Group, block and page of the model's next stripe, which the design also takes.
 
@@ -932,6 +977,11 @@ CASES = [
 # Cases too large to commit. tb/run_cases.sh writes them into the build folder
 # before it runs them, so they always follow the model of the checkout.
 BUILT_CASES = ("rate_sustained", "rate_block_boundary", "rate_log_wrap")
+
+CASES += [
+    ("link_response_interval", link_response_interval, "load responses from the buffer at "
+     "random spacing, which meet the device's control interval", (), ()),
+]
 
 
 def build(name):
