@@ -640,6 +640,33 @@ def link_response_interval(case):
     case.idle(2_000)
 
 
+def data_lines_count(case):
+    # own seed, so that the case stays the same wherever it stands in the list
+    rng = case.rng = random.Random(0x1B00)
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups")
+    case.idle(750_000)
+
+    # Loads are few, so that a load waiting for a page read seldom holds up the stream
+    # behind it until its tag is free again
+    case.comment("96 lines back to back, faster than the dies program, each stored in full in "
+                 "random chunk order with masked rewrites and loads of it and of earlier lines "
+                 "among the stores, so that both dies of every channel keep programming")
+    lines = list(range(0x1B00, 0x1B60))
+    for index, lla in enumerate(lines):
+        order = rng.sample(range(128), 128)
+        for count, chunk in enumerate(order):
+            case.store(line_address(lla, chunk))
+            roll = rng.random()
+            if roll < 0.05:
+                case.store(line_address(lla, rng.choice(order[:count + 1])),
+                           mask=rng.getrandbits(64))
+            elif roll < 0.08:
+                case.load(line_address(lla, rng.choice(order[:count + 1])))
+            elif roll < 0.09 and index > 0:
+                case.load(line_address(rng.choice(lines[:index]), rng.randrange(128)))
+    case.wait_idle()
+
 def next_stripe_position(case):
     """Group, block and page of the model's next stripe, which the design also takes.
 
@@ -981,6 +1008,8 @@ BUILT_CASES = ("rate_sustained", "rate_block_boundary", "rate_log_wrap")
 CASES += [
     ("link_response_interval", link_response_interval, "load responses from the buffer at "
      "random spacing, which meet the device's control interval", (), ()),
+    ("data_lines_count", data_lines_count, "96 lines stored back to back among masked stores and "
+     "loads, then the line counters against the programs of the dies", (), ()),
 ]
 
 

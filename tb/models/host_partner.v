@@ -119,7 +119,7 @@ module host_partner #(
     integer words_since_ctrl;
     integer last_ctrl_start;
     reg     response_since_ctrl;
-    integer ctrl_gap_prints;
+    integer ctrl_gap_prints [0:1];
     integer train_count;
     integer train_bursts;
 
@@ -252,7 +252,8 @@ module host_partner #(
         words_since_ctrl = 0;
         last_ctrl_start = -1;
         response_since_ctrl = 1'b0;
-        ctrl_gap_prints = 0;
+        ctrl_gap_prints[0] = 0;
+        ctrl_gap_prints[1] = 0;
         train_count = 0;
         train_bursts = 0;
 
@@ -1109,12 +1110,13 @@ module host_partner #(
                     longest_ctrl_gap_response = gap;
                 if (!response_since_ctrl && gap > longest_ctrl_gap)
                     longest_ctrl_gap = gap;
+                // print the first few gaps of each kind
                 if (gap > limit) begin
                     ctrl_gap_errors = ctrl_gap_errors + 1;
-                    if (ctrl_gap_prints < PRINT_LIMIT)
+                    if (ctrl_gap_prints[response_since_ctrl] < PRINT_LIMIT / 2)
                         $display("%0.1f ns host_partner: ERROR device control frames started %0d words apart, %0s load response between them, limit %0d",
                                  $realtime, gap, response_since_ctrl ? "a" : "no", limit);
-                    ctrl_gap_prints = ctrl_gap_prints + 1;
+                    ctrl_gap_prints[response_since_ctrl] = ctrl_gap_prints[response_since_ctrl] + 1;
                 end
             end
             last_ctrl_start = (state == S_UP && !flags[F_TRAINING]) ? rx_frame_start : -1;

@@ -1660,6 +1660,9 @@ module tb_top;
     // longest load span and store wait, sampled by request_watch
     real    load_span_max = 0.0, store_wait_max = 0.0;
 
+    localparam [15:0] REG_DATA_LINES    = 16'h064;
+    localparam [15:0] REG_PARITY_LINES  = 16'h068;
+    localparam [15:0] REG_PAD_LINES     = 16'h06C;
     localparam [15:0] REG_ERASE_FAILS   = 16'h07C;
     localparam [15:0] REG_UNCORRECTABLE = 16'h084;
     localparam [15:0] REG_REBUILDS      = 16'h088;
@@ -1778,6 +1781,22 @@ module tb_top;
                 check(trace_check_end > 0.0 && trace_check_end < last_response_time,
                       $sformatf("trace records checked by %0.1f us, before the load of a never-written chunk sent ahead of them was answered at %0.1f us, so while the map was cleared",
                                 trace_check_end / 1000.0, last_response_time / 1000.0));
+            if (case_name == "data_lines_count") begin : lines_counted
+                integer die, programmed [0:2];
+                for (e = 0; e < 3; e = e + 1)
+                    programmed[e] = 0;
+                for (die = 0; die < 16; die = die + 1) begin
+                    programmed[0] = programmed[0] + die_data_lines[die];
+                    programmed[1] = programmed[1] + die_parity_lines[die];
+                    programmed[2] = programmed[2] + die_pad_lines[die];
+                end
+                read_register(REG_DATA_LINES, counter);
+                check(counter == programmed[0], $sformatf("DATA_LINES %0d for %0d data lines programmed by the dies", counter, programmed[0]));
+                read_register(REG_PARITY_LINES, counter);
+                check(counter == programmed[1], $sformatf("PARITY_LINES %0d for %0d parity lines programmed by the dies", counter, programmed[1]));
+                read_register(REG_PAD_LINES, counter);
+                check(counter == programmed[2], $sformatf("PAD_LINES %0d for %0d pad lines programmed by the dies", counter, programmed[2]));
+            end
             if (case_name == "link_response_interval")
                 check(host.longest_ctrl_gap_response > 203,
                       $sformatf("a load response went ahead of a due control frame (longest gap with a response %0d words, more than 203)",
