@@ -150,6 +150,8 @@ Checks
      - the SDRAM model reported a timing, command, initialization or refresh error
    * - link protocol
      - the host partner saw an acknowledgement beyond the last request sent, a replay request outside its window, a response for a tag with no load, or a response whose address is not the load's
+   * - control interval
+     - two good device control frames received while the host partner is up start more than 203 words apart with no load response between them, or more than 238 words apart with one. These are the control interval, the registered choice of the next frame and the load response chosen first, from the table of the time until the received number covers a request (Host interface, Linking). A gap with a bad frame or a retrain in it is not measured.
    * - registers
      - a register access was not answered, or answered with a status other than done after the BUSY retries
    * - register lines
@@ -188,6 +190,12 @@ Checks
      - The flash reset does not wait for the requests before it to be sent. It is held, for at most 5 ms, until a die is in the data output of a read (a falling RE# within the last 200 ns), its channel holds an erase that it has taken and that has not started in a die's array, and no program taken by a channel has ended in its die's array. The case needs the reset to meet such a read and such an erase. Each erase cut in the array must be followed by two erases of its block on its die, each erase cut in a channel by one, and ERASE_FAILS and REBUILDS must read 0 at the end.
    * - ``cr05_core_reset_long_drain``
      - Every sector read has 16 bit errors from the start of the stimulus until the register core reset is over. After the CORE_RESET write the testbench polls STATUS every 50 us until CORE_RESET_BUSY is clear. The sequence must end with a reset (an exchange with RESTART after the write) and without CORE_RESET_TIMEOUT.
+   * - ``link_response_interval``
+     - at least one gap between device control frames with a load response in it is longer than 203 words, so a response went out ahead of a due control frame
+   * - ``trace_during_map_clear``
+     - the ``trace_check`` ends before the load of a never-written chunk sent just ahead of it is answered, so the trace records were written and read out while the forward map was cleared
+   * - ``data_lines_count``
+     - once the case is idle, DATA_LINES, PARITY_LINES and PAD_LINES equal the data, parity and pad lines that the dies programmed, told apart by the kind bits of each page's spare word. No program fails in the case, so every line programmed has passed.
    * - ``cr02_first_store_after_pin_reset``
      - After the pin reset, the credits count as returned once the host is up after an exchange with RESTART and its credit limit is beyond its oldest request. The first store acknowledgement must follow within 100 us. The longest wait for a store acknowledgement is printed.
 
@@ -285,6 +293,18 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``cr02_first_store_after_pin_reset``
      - the first store acknowledged within 100 us of the credits' return after a pin reset
      - 40 ms
+   * - ``link_response_interval``
+     - a load response ahead of a due control frame, within the control interval check of every case
+     - 30 ms
+   * - ``copy_forward_count``
+     - the register lines
+     - 30 ms
+   * - ``data_lines_count``
+     - the line counters against the programs of the dies
+     - 30 ms
+   * - ``trace_during_map_clear``
+     - the trace records, read out before the forward map is clear
+     - 30 ms
 
 The register and trace cases are written by ``model/gen_register_cases.py``, which extends the reference model's case generator with the register lines above. It holds the register map of the Host interface (address, access, reset value and the bits a write keeps) and takes the counter values, SLOTS and ACCUMULATORS from the reference model's device at the point of the read. ``python3 model/gen_register_cases.py --check`` compares the committed files with its output. The generator gives the model's selector the interval registers as they are written, in steps of 64 cycles.
 
@@ -305,6 +325,10 @@ The register and trace cases are written by ``model/gen_register_cases.py``, whi
      - an idle of 3.6 ms after the first load, in which both groups end the third erase after power-up, then capture of every event class into a cleared ring with readout on, while 6,144 full stores run at the link's rate, each followed by a load, alternately of the chunk stored 64 stores before (a buffer hit) and of a never-written chunk of a new line (a map read from the SDRAM). Capture and readout are then turned off and the ring cleared.
    * - ``trace_readout``
      - capture of every event class with readout from a cleared ring, stores (a third of them masked) and loads with a USB reset in the readout, then every store, load and response record, the capture-started, domain-reset, flush-started and flush-done records, no link or records-lost record, and TRACE_CLEAR
+   * - ``copy_forward_count``
+     - COUNTERS_CLEAR 6 ms after the first load, then three rounds of seven partial lines, each with masked rewrites and loads of lines on flash among its stores and a flush. The first data line of the first and third stripe and the parity line of the second fail program, at the places the model's next stripe gives. COPY_FORWARDS must read 1 and PROGRAM_FAILS 3, and every chunk reads back.
+   * - ``trace_during_map_clear``
+     - capture of every event class with readout from power-up, 50 stores of one line (a third of them masked rewrites), each followed by a load that the buffer answers, 400 us of idle link, a load of a never-written chunk, which waits for the map, and ``trace_check`` while the forward map is still cleared. Every store, load and response record of the first 50 loads must arrive, the acknowledgement record of the last load too, and no records-lost record.
 
 The protocol models' counterexample scenarios (``tests/cases/model_*.txt``) are written as cases by ``tb/top/gen_model_cases.py``, whose expected data is that of a flat memory, as in the reference model's cases. ``python3 tb/top/gen_model_cases.py --check`` compares the committed files with its output. The pins give no cycle-exact control of the device, so each case sets up its scenario as closely as the link allows, and the responses and checks hold however the timing falls. Four of them use testbench lines beyond the stimulus format, given in the Unit interfaces under Additions for the top-level testbench.
 

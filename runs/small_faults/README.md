@@ -1,0 +1,29 @@
+# Tests for five small faults on main
+
+Five faults against the Host interface and the map chapter were reported for the RTL of commit 9b6f86e. The testbench gained a check of the device's control interval, in the host partner on every top-level case and in the link unit testbench, and four cases. Each was run on the RTL of 9b6f86e, with the testbench of the commit named in the table, under Verilator 5.046 (the unit and model tests under Icarus 13), on the shared machine at load averages of 7 to 21. Runs marked 832f0c7 used a build made just before that commit, which lacked only the hook of `trace_during_map_clear`. No run was made on RTL with the fixes.
+
+The control interval check measures, in received words, the start of every good device control frame from the start of the one before, while the host partner is up. The Host interface, Linking, allows 200 words for the interval and 3 for the registered choice of the next frame, and 35 more for a load response chosen before the control frame, so the limits are 203 and 238 words. Every case run here fails it on main, because the device sends its control frames 204 words apart on an idle link, which every case has:
+
+```
+118951.0 ns host_partner: ERROR device control frames started 204 words apart, no load response between them, limit 203
+[tb] 8341.5 us CHECK FAILED: device control frames at most 203 words apart start to start, 238 with a load response between (longest 204 and 223, 5023 over)
+```
+
+| Run | Testbench | Result on main | Figures |
+|---|---|---|---|
+| `smoke` | 832f0c7 | fail, 15 passed, 1 failed | control frames 204 words apart from 119.0 us on, 223 words with a response, 8,341.5 us |
+| `tb/unit/link/run.sh` | 832f0c7 | fail, 36 passed, 1 failed | longest gap 204 words, 204 with a response |
+| `link_response_interval` | 68e6562 | fail, the control interval check | longest gap 204, and 239 with a response (limit 238), 6,282 gaps over, 10,900.9 us |
+| `copy_forward_count` | 832f0c7 | fail, 14 passed, 2 failed | COPY_FORWARDS 2 against 1, PROGRAM_FAILS 3, 32 data programs at the dies against the model's 30, every response right, 19,561.8 us |
+| `trace_during_map_clear` | 68e6562 | fail, 3 checks | the load of a never-written chunk answered at 5,509.1 us, the trace check ended at 5,593.4 us with all 171 records, and the response record of that load came in unmatched |
+| `data_lines_count` | 000b3a2 | fail, the control interval check only | DATA_LINES 102, PARITY_LINES 20, PAD_LINES 38, each equal to the dies, 18,002.1 us |
+| stand-in self-test, Icarus | 000b3a2 | pass, 2 of 2 | longest gap 200, and 204 with a response |
+| model self-tests, Icarus | 000b3a2 | pass, 4 of 4 | |
+
+The first form of `link_response_interval`, with only bursts of loads answered from the buffer, reached 220 words with a response. Two responses go out ahead of a due control frame only when the first becomes ready on an idle link just before the interval runs out, so the final form adds loads that the dies answer a page read later, with a store at a random time in between to restart the interval. Its margin on main is one word.
+
+In `trace_during_map_clear` a first form sent the never-written load after the trace check. The trace check then waited out the clear and passed its timing check, so the load now goes first. The trace check polled from 2,672.2 us, and its counts agreed only after the clear.
+
+The lost channel event of DATA_LINES was not reproduced. Four forms were run, and in each every line counter equalled the lines the dies programmed: 96 lines as committed (102, 20, 38), the same with more loads of earlier lines (114, 27, 75), the same with capture of every class and readout on (102, 20, 38), and 34 lines written once, whose expected DATA_LINES of 34 from the model failed because the design closed lines early during the power-up erases and programmed 45 data lines (DATA_LINES 45). A random form over 34 lines as in the defect report took the model 28 ms of simulated time for 150 requests and was not run.
+
+Not seen to fail: the line counter comparison of `data_lines_count` and the check of `link_response_interval` that a response went out ahead of a due control frame (239 words on main, against more than 203).
