@@ -25,6 +25,6 @@ The first form of `link_response_interval`, with only bursts of loads answered f
 
 In `trace_during_map_clear` a first form sent the never-written load after the trace check. The trace check then waited out the clear and passed its timing check, so the load now goes first. The trace check polled from 2,672.2 us, and its counts agreed only after the clear.
 
-The lost channel event of DATA_LINES was not reproduced. Five forms were run, and in each every line counter equalled the lines the dies programmed: 96 lines as committed (102, 20, 38), the same with more loads of earlier lines (114, 27, 75), the same with capture of every class and readout on (102, 20, 38), the same with a burst of 12 loads of earlier lines in every line (112, 37, 153 when it stopped at its limit of 40 ms with 946 of 1,166 responses), and 34 lines written once, whose expected DATA_LINES of 34 from the model failed because the design closed lines early during the power-up erases and programmed 45 data lines (DATA_LINES 45). A random form over 34 lines, whose lines are stored again after they close, took the model 28 ms of simulated time for 150 requests and was not run.
+The lost channel event of DATA_LINES was not reproduced. Six forms were run, and in each every line counter equalled the lines the dies programmed: 96 lines as committed (102, 20, 38), the same with more loads of earlier lines (114, 27, 75), the same with capture of every class and readout on (102, 20, 38), the same with a burst of 12 loads of earlier lines in every line (112, 37, 153 when it stopped at its limit of 40 ms with 946 of 1,166 responses), 34 lines with 16 chunks each, programmed and then stored again in six chunks each, so that 34 fills read them back (68, 10, 2, 28,633.5 us), and 34 lines written once, whose expected DATA_LINES of 34 from the model failed because the design closed lines early during the power-up erases and programmed 45 data lines (DATA_LINES 45). A random form over 34 lines, whose lines are stored again after they close, took the model 28 ms of simulated time for 150 requests and was not run.
 
 Not seen to fail: the line counter comparison of `data_lines_count` and the check of `link_response_interval` that a response went out ahead of a due control frame (239 words on main, against more than 203).
