@@ -285,6 +285,10 @@ module tb_top;
     integer     mismatches = 0;
     integer     unexpected = 0;
 
+    // time of the last response checked, and the end of the last trace check
+    real        last_response_time = -1.0;
+    real        trace_check_end = -1.0;
+
     // DATA is written byte 0 first
     function [511:0] byte_order(input [511:0] text);
         integer b;
@@ -453,6 +457,7 @@ module tb_top;
                 exp_done[e] = 1'b1;
                 tag_cursor[tag] = e + 1;
                 exp_matched = exp_matched + 1;
+                last_response_time = $realtime;
                 if (host.rq_addr[slot] !== exp_addr[e] || host.rq_status[slot] !== exp_status[e] ||
                     host.rq_data[slot] !== exp_data[e]) begin
                     mismatches = mismatches + 1;
@@ -819,6 +824,7 @@ module tb_top;
                   $sformatf("trace records against the expected file: %0d unmatched, %0d expected lines missing", extra, missing));
             check(order_errors == 0, $sformatf("%0d trace records out of timestamp or response-number order", order_errors));
             check(absent == 0, $sformatf("%0d trace records of codes the case does not allow", absent));
+            trace_check_end = $realtime;
         end
     endtask
 
@@ -1659,6 +1665,9 @@ module tb_top;
     // longest load span and store wait, sampled by request_watch
     real    load_span_max = 0.0, store_wait_max = 0.0;
 
+    localparam [15:0] REG_DATA_LINES    = 16'h064;
+    localparam [15:0] REG_PARITY_LINES  = 16'h068;
+    localparam [15:0] REG_PAD_LINES     = 16'h06C;
     localparam [15:0] REG_ERASE_FAILS   = 16'h07C;
     localparam [15:0] REG_UNCORRECTABLE = 16'h084;
     localparam [15:0] REG_REBUILDS      = 16'h088;
@@ -1805,6 +1814,30 @@ module tb_top;
                                 host.ack_timeout, wire_ns, host.longest_timer));
             if (case_name == "model_link_stale_exchange_answer")
                 check(host.retrains >= 2, $sformatf("both clock stops retrained the link (%0d retrains)", host.retrains));
+            if (case_name == "trace_during_map_clear")
+                check(trace_check_end > 0.0 && trace_check_end < last_response_time,
+                      $sformatf("trace records checked by %0.1f us, before the load of a never-written chunk sent ahead of them was answered at %0.1f us, so while the map was cleared",
+                                trace_check_end / 1000.0, last_response_time / 1000.0));
+            if (case_name == "data_lines_count") begin : lines_counted
+                integer die, programmed [0:2];
+                for (e = 0; e < 3; e = e + 1)
+                    programmed[e] = 0;
+                for (die = 0; die < 16; die = die + 1) begin
+                    programmed[0] = programmed[0] + die_data_lines[die];
+                    programmed[1] = programmed[1] + die_parity_lines[die];
+                    programmed[2] = programmed[2] + die_pad_lines[die];
+                end
+                read_register(REG_DATA_LINES, counter);
+                check(counter == programmed[0], $sformatf("DATA_LINES %0d for %0d data lines programmed by the dies", counter, programmed[0]));
+                read_register(REG_PARITY_LINES, counter);
+                check(counter == programmed[1], $sformatf("PARITY_LINES %0d for %0d parity lines programmed by the dies", counter, programmed[1]));
+                read_register(REG_PAD_LINES, counter);
+                check(counter == programmed[2], $sformatf("PAD_LINES %0d for %0d pad lines programmed by the dies", counter, programmed[2]));
+            end
+            if (case_name == "link_response_interval")
+                check(host.longest_ctrl_gap_response > 203,
+                      $sformatf("a load response went ahead of a due control frame (longest gap with a response %0d words, more than 203)",
+                                host.longest_ctrl_gap_response));
         end
     endtask
 
@@ -2105,6 +2138,9 @@ module tb_top;
                   $sformatf("%0d die operations aborted by FFh without a pin reset", total_aborts));
             check(sdram.errors(1'b0) == 0, $sformatf("%0d SDRAM timing or command errors", sdram.errors(1'b0)));
             check(host.protocol_errors == 0, $sformatf("%0d link protocol errors seen by the host", host.protocol_errors));
+            check(host.ctrl_gap_errors == 0,
+                  $sformatf("device control frames at most 203 words apart start to start, 238 with a load response between (longest %0d and %0d, %0d over)",
+                            host.longest_ctrl_gap, host.longest_ctrl_gap_response, host.ctrl_gap_errors));
             check(usb.protocol_errors == 0 && register_errors == 0,
                   $sformatf("%0d USB protocol errors, %0d failed register accesses", usb.protocol_errors, register_errors));
             check(reg_mismatches == 0 && rexp_next == rexp_count,
