@@ -3,8 +3,8 @@
 #
 # usage: tb/unit/buffer/run.sh [SEED]
 # The core testbench runs in full under Verilator for LINES_PER_DIE 1 and 2 and on
-# small dies, and in its short form under Icarus; the stripe builder and selector
-# run under Icarus.
+# small dies, its reclaim stream on smaller dies, and its short form under Icarus;
+# the stripe builder and selector run under Icarus.
 
 set -uo pipefail
 seed=${1:-1}
@@ -50,17 +50,17 @@ icarus() {
 
 # Verilator leaves out -j under a calling make, whose job server CI's stages hold
 verilated() {
-    local name=$1; shift
+    local name=$1 plusargs=$2; shift 2
     rm -f "$out/$name/Vtb_buffer_core"
     env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j "$build_jobs" "${inc[@]}" "$@" \
         --top-module tb_buffer_core -Mdir "$out/$name" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" \
         > "$out/$name.build.log" 2>&1 || echo "buffer: verilator build of $name failed"
-    "$out/$name/Vtb_buffer_core" +seed=$seed > "$out/core_${name#vl_}.log" 2>&1
+    "$out/$name/Vtb_buffer_core" +seed=$seed $plusargs > "$out/core_${name#vl_}.log" 2>&1
 }
 
 rm -f "$out"/*.vvp
 build_jobs=${BUILD_JOBS:-3}
-echo "buffer: building and running seven testbenches side by side"
+echo "buffer: building and running eight testbenches side by side"
 job stripe icarus stripe tb/unit/buffer/tb_buffer_stripe.sv "" "" rtl/core/buffer/buffer_stripe.v \
     rtl/fpga/cells/pc_ram_2p.v
 for lpd in 1 2; do
@@ -70,11 +70,15 @@ done
 job core_icarus_short icarus core_icarus_short tb/unit/buffer/tb_buffer_core.sv "-DLPD=1 ${inc[*]}" "+seed=$seed +short" \
     "${rtl[@]}"
 for lpd in 1 2; do
-    job "core_lpd$lpd" verilated "vl_lpd$lpd" -DLPD=$lpd
+    job "core_lpd$lpd" verilated "vl_lpd$lpd" "" -DLPD=$lpd
 done
 
 # small dies: 16 blocks of 4 pages wrap the log, so rows are erased throughout
-job core_wrap verilated vl_wrap -DLPD=1 -DTB_BLOCKS=16 -DTB_PAGES=4
+job core_wrap verilated vl_wrap "" -DLPD=1 -DTB_BLOCKS=16 -DTB_PAGES=4
+
+# 8 blocks of 4 pages: whole lines of a third of the dies' lines, so reclaim copies
+# meet the stream
+job core_reclaim verilated vl_reclaim +reclaim_stream -DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=4
 
 for name in "${names[@]}"; do
     wait "${pid[$name]}"

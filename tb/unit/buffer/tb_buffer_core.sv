@@ -538,6 +538,7 @@ module tb_buffer_core;
                               cmd_page[6*c +: 6] < PAGES, "pages programmed in ascending order");
                         block_next[row] = cmd_page[6*c +: 6] + 1;
                         check(pool_find(key) < 0, "page programmed once");
+                        check(pool_used < POOL, "page store has room");
                         p = pool_used;
                         pool_used = pool_used + 1;
                         pool_key[p]    = key;
@@ -831,6 +832,18 @@ module tb_buffer_core;
     always @(posedge clk)
         store_wait_run <= dut.front.need_alloc ? store_wait_run + 1 : 0;
 
+    // A staged line waits at T2 for a slot while the selector closes the Open
+    // line of the store whose first beat waits at T1
+    integer stream_line, meet_cycles = 0, copies_staged = 0;
+    always @(posedge clk) begin
+        if (dut.front.need_alloc && dut.front.t2_stage && dut.close_valid &&
+            dut.front.is_open[dut.close_slot] && dut.front.t1_valid && !dut.front.t1_op &&
+            dut.front.t1_beat == 2'd0 && dut.front.t1_match[dut.close_slot])
+            meet_cycles = meet_cycles + 1;
+        if (dut.front.stage_take && dut.front.stage_reclaim)
+            copies_staged = copies_staged + 1;
+    end
+
     // an Open line of the LLA in some slot
     function open_lla(input [18:0] l);
         integer n2;
@@ -971,6 +984,49 @@ module tb_buffer_core;
                 $display("tb: rebuild probe %0d: 70 lines in %0d cycles, %0d programs, %0d pads, %0d load rebuilds that froze a stripe",
                          probe_pass, cycle - t0, programs - probe_programs, pads - probe_pads, freezes - probe_freezes);
             end
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0) $fatal(1, "buffer testbench failed");
+            $finish;
+        end
+
+        // +reclaim_stream writes whole lines of a third as many LLAs as the dies
+        // hold, each once in order and then picked at random, with masked stores
+        // and loads among them, and stops. Once the log wraps, reclaim copies are
+        // staged between two stores of the line being written, which is the
+        // fullest Open line that priority 3a closes.
+        if ($test$plusargs("reclaim_stream")) begin
+            $display("tb: whole lines while reclaim copies");
+            lines = BLOCKS * PAGES * 14 / 3 < NLLA ? BLOCKS * PAGES * 14 / 3 : NLLA;
+            for (n = 0; n < lines; n = n + 1)
+                for (m = 0; m < 128; m = m + 1)
+                    push_store({n[18:0], m[6:0]}, {64{1'b1}}, pattern({n[18:0], m[6:0]}, 900));
+            for (stream_line = 0; stream_line < 400; stream_line = stream_line + 1) begin
+                n = $urandom % lines;
+                for (m = 0; m < 128; m = m + 1)
+                    push_store({n[18:0], m[6:0]}, {64{1'b1}}, pattern({n[18:0], m[6:0]}, 901 + stream_line));
+                if (($urandom % 100) < 30) begin
+                    n = $urandom % lines;
+                    s0 = $urandom % 128;
+                    push_store({n[18:0], s0[6:0]}, {$urandom, $urandom}, pattern({n[18:0], s0[6:0]}, 500 + stream_line));
+                end
+                if (($urandom % 100) < 20) begin
+                    n = $urandom % lines;
+                    s0 = $urandom % 128;
+                    push_load({n[18:0], s0[6:0]});
+                end
+                if (stream_line % 100 == 99)
+                    $display("tb: %0d random lines, %0d stores acknowledged, %0d reclaim copies staged",
+                             stream_line + 1, acks, copies_staged);
+            end
+            wait_acks;
+            wait_loads;
+            flush_and_wait;
+            $display("tb: %0d reclaim copies staged, %0d cycles of a close meeting a store behind a waiting copy",
+                     copies_staged, meet_cycles);
+            check(copies_staged > 0, "reclaim copies staged while whole lines are written");
+            read_back(0, lines);
+            check_parity;
+            $display("tb: longest time without progress %0d us, watch at %0d us", longest_quiet / 1000, stall_us);
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0) $fatal(1, "buffer testbench failed");
             $finish;
