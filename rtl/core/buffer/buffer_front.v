@@ -295,8 +295,20 @@ module buffer_front #(
     wire [1:0]    load_kind = !lphase[0] ? K_OLD : v_has_open ? K_OPEN : K_NONE;
     wire [SW-1:0] load_slot = !lphase[0] ? v_old_slot : v_open_slot;
 
+    // close takes effect here, after a store of this cycle has taken its line
+    // A store's Open version is found at T1 and used at T2, so a close waits while
+    // a matching first beat is at T2 or about to move into it. While T2 waits for
+    // a slot or an accumulator, the close goes first and holds T1 for the cycle
+    // instead, because that wait may end only through this close.
+    wire t1_store_first = t1_valid && !t1_op && t1_beat == 2'd0;
+    wire close_t1  = t1_store_first && t1_match[close_slot];
+    wire close_now = close_valid && is_open[close_slot] && !older[close_slot] &&
+                     (!close_t1 || need_alloc) &&
+                     !(t2_store_first && t2_match[close_slot]);
+    wire t1_hold   = close_now && close_t1;
+
     wire t2_done = store_go || (t2_load && load_last_phase);
-    assign t1_move = t1_valid && (!t2_valid || t2_done);
+    assign t1_move = t1_valid && (!t2_valid || t2_done) && !t1_hold;
 
     // micro-op into the pipeline
     wire          u_valid = (store_go && !t2_stage) || t2_load;
@@ -306,14 +318,6 @@ module buffer_front #(
     wire          u_epoch = t2_op ? epoch[load_slot] : store_epoch;
     wire [AW-1:0] u_acc   = store_acc;
     wire          u_last  = t2_op ? load_last_phase : t2_last;
-
-    // close takes effect here, after a store of this cycle has taken its line
-    // A store's Open version is found at T1 and used at T2, so a close waits while
-    // a store's first beat that matches the slot is in either stage.
-    wire t1_store_first = t1_valid && !t1_op && t1_beat == 2'd0;
-    wire close_now = close_valid && is_open[close_slot] && !older[close_slot] &&
-                     !(t1_store_first && t1_match[close_slot]) &&
-                     !(t2_store_first && t2_match[close_slot]);
 
     // ------------------------------------------------------------------
     // pipeline: S1 byte-valid read request, S2 byte-valid read, S3 valid bytes
