@@ -264,6 +264,8 @@ The message model leaves out the receiver's alignment steps and the RX_ALIGNED f
 
 The pipeline model leaves out a parity line that fails program, with its copy-forward and the reserve accumulator (the specification, section Program failures and rebuild). Parity and pad programs always pass. It also leaves out bytes within a chunk and masked stores, the map cache latency (map reads and swaps are immediate), the beats of a transfer and of a fold, accumulator zeroing, reclaim, erase and the second group, a second program failure, and the load table beyond one load. A staged rebuild reads a whole line in one step.
 
+The model's tag stage stands for the RTL's input register (T1) and tag stage (T2) together, so no request waits behind a store that waits for a slot. The close barrier between the two stages, where a close for a waiting staged line meets the first beat of a store at T1, is exercised by the core testbench's reclaim stream instead.
+
 Priority 3a (a close for a waiting store) is reached only with one line per die. With two lines per die no store waits at these sizes while nothing drains.
 
 Three stores, one load and one program failure together did not finish in 5 minutes (more than 14 million states), so the pipeline model runs three smaller workloads at each line count, and a load together with a failure is checked with two stores only. The timers are not timed: the idle and flush intervals may end at any cycle, except that the flush interval never ends while a store waits.

@@ -257,7 +257,7 @@ Ready is the specification's Closed state once the fill is done. A line whose LL
 Close barrier
 '''''''''''''
 
-The selector's close takes effect at T2. A store's Open version is found at T1, so a close of a slot waits while the first beat of a store to that LLA is in T1 or T2, and the store then lands in the line; since a store has four beats, the close waits at most two cycles. Stores already past T2, including the three later beats of a store whose first beat passed, finish into the closed line. The slot stays Closed, and no fill, scan or transfer starts, until none of them is left in the pipeline or in the fold register. The core testbench checks this on every slot. The stripe builder's own fold stages are covered by its busy flags, which mark an accumulator from the cycle a fold is taken until its write, and which the scheduler checks before it reads out a parity line.
+The selector's close takes effect at T2. A store's Open version is found at T1, so a close of a slot waits while the first beat of a store to that LLA is at T2 or about to move there from T1, and the store then lands in the line. While T2 holds a request that waits for a slot or an accumulator, the close takes effect instead and the first beat stays at T1 for that cycle, so it finds the line Closed and allocates a new version. The waiting request may need exactly this close (priority 3a), and a close held for the beat behind it would never take effect. A close therefore waits only for requests that leave T2 by themselves. Stores already past T2, including the three later beats of a store whose first beat passed, finish into the closed line. The slot stays Closed, and no fill, scan or transfer starts, until none of them is left in the pipeline or in the fold register. The core testbench checks this on every slot. The stripe builder's own fold stages are covered by its busy flags, which mark an accumulator from the cycle a fold is taken until its write, and which the scheduler checks before it reads out a parity line.
 
 Versions
 ''''''''
@@ -612,7 +612,9 @@ Each check was seen to fail on a planted fault in a copy of the RTL: the stripe 
 
 The same-cycle read check was seen to fail with the front's line read requested at S5 instead of S4, so that a store reads its beat in the cycle it writes it: 636 checks failed, 220 of them line reads of a beat being written (run 13 of the buffer's out-of-context record). The check of parity reads against accumulator writes has not been seen to fail.
 
-With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but its rewrites keep enough rows empty that no run reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is therefore exercised by the top-level cases ``dr10_log_wrap`` and ``rate_log_wrap``. ``dr10_log_wrap`` passes on commit 39fab18 with 15 reclaims and 39 lines copied for 88 host data lines (run record reclaim). Its earlier stall was not in reclaim: the status of a pad counted against the other group's die after the pad's accumulator had been reused (see Stripe builder).
+With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but the rewrites of its phases keep enough rows empty that none of them reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is exercised by the reclaim stream below and by the top-level cases ``dr10_log_wrap`` and ``rate_log_wrap``. ``dr10_log_wrap`` passes on commit 39fab18 with 15 reclaims and 39 lines copied for 88 host data lines (run record reclaim). Its earlier stall was not in reclaim: the status of a pad counted against the other group's die after the pad's accumulator had been reused (see Stripe builder).
+
+The reclaim stream (``+reclaim_stream``, dies of 8 blocks of 4 pages, ``LINES_PER_DIE`` 1) writes whole lines of 149 LLAs, a third of the dies' data lines, each once in order and then 400 picked at random, with a masked store after 30 percent and a load after 20 percent of them. It then reads every line back and checks the stripes. Reclaim copies are staged between two stores of the line being written, which is the fullest Open line and the one that priority 3a closes. With the close barrier above it passes 977,900 checks for seed 1 with 392 reclaim copies staged and 3 cycles in which a close met the first beat of a store at T1 behind a waiting copy (commit 9209e90). With a barrier that held the close for that beat it stopped on the progress watch at 11.55 ms, after 25,252 stores.
 
 With the lost lines and the release drain, ``tb/unit/buffer/run.sh`` passes all seven testbenches: the core run 357,288 checks for ``LINES_PER_DIE`` 1, 295,531 for ``LINES_PER_DIE`` 2, 351,452 on small dies and 20,564 under Icarus, with the held load in each full run (run record rebuild). On release 1.0 the held-load phase fails four load checks.
 
