@@ -151,7 +151,7 @@ Checks
    * - link protocol
      - the host partner saw an acknowledgement beyond the last request sent, a replay request outside its window, a response for a tag with no load, or a response whose address is not the load's
    * - control interval
-     - two good device control frames received while the host partner is up start more than 203 words apart with no load response between them, or more than 238 words apart with one. These are the control interval, the registered choice of the next frame and the load response chosen first, from the table of the time until the received number covers a request (Host interface, Linking). A gap with a bad frame or a retrain in it is not measured.
+     - two good device control frames received while the host partner is up start more than 200 words apart with no load response ahead of the due frame, more than 235 words apart with one, or have two or more load responses ahead of it (Host interface, Linking). On an idle link the next control frame starts at word 200 of the gap, so the frame is due there. A response counts as ahead of it when its last word is at word 200 or later. A control frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, so only the interval is checked. A gap with a bad frame or a retrain in it is not measured.
    * - registers
      - a register access was not answered, or answered with a status other than done after the BUSY retries
    * - register lines
@@ -191,7 +191,7 @@ Checks
    * - ``cr05_core_reset_long_drain``
      - Every sector read has 16 bit errors from the start of the stimulus until the register core reset is over. After the CORE_RESET write the testbench polls STATUS every 50 us until CORE_RESET_BUSY is clear. The sequence must end with a reset (an exchange with RESTART after the write) and without CORE_RESET_TIMEOUT.
    * - ``link_response_interval``
-     - at least one gap between device control frames with a load response in it is longer than 203 words, so a response went out ahead of a due control frame
+     - a load response went out ahead of a due control frame in at least one gap
    * - ``trace_during_map_clear``
      - the ``trace_check`` ends before the load of a never-written chunk sent just ahead of it is answered, so the trace records were written and read out while the forward map was cleared
    * - ``data_lines_count``

@@ -81,6 +81,7 @@ module host_partner #(
     integer ctrl_gap_errors;
     integer longest_ctrl_gap;
     integer longest_ctrl_gap_response;
+    integer ctrl_gaps_response_ahead;
     real    relink_time;
     real    max_relink_time;
     real    t_clock_return;
@@ -118,8 +119,8 @@ module host_partner #(
     reg     up_after_ctrl;
     integer words_since_ctrl;
     integer last_ctrl_start;
-    reg     response_since_ctrl;
-    integer ctrl_gap_prints [0:1];
+    integer responses_ahead;
+    integer ctrl_gap_prints [0:2];
     integer train_count;
     integer train_bursts;
 
@@ -226,6 +227,7 @@ module host_partner #(
         ctrl_gap_errors = 0;
         longest_ctrl_gap = 0;
         longest_ctrl_gap_response = 0;
+        ctrl_gaps_response_ahead = 0;
         relink_time = 0.0;
         max_relink_time = 0.0;
         t_clock_return = -1.0;
@@ -251,9 +253,10 @@ module host_partner #(
         up_after_ctrl = 1'b0;
         words_since_ctrl = 0;
         last_ctrl_start = -1;
-        response_since_ctrl = 1'b0;
+        responses_ahead = 0;
         ctrl_gap_prints[0] = 0;
         ctrl_gap_prints[1] = 0;
+        ctrl_gap_prints[2] = 0;
         train_count = 0;
         train_bursts = 0;
 
@@ -1084,8 +1087,7 @@ module host_partner #(
                 control_interval(rx_buf[0][11:8]);
                 host_sees_control(rx_buf[0][11:8], rx_buf[1][15:0], rx_buf[1][31:16], rx_buf[2][15:0], rx_buf[2][31:16]);
             end else begin
-                if (state == S_UP)
-                    response_since_ctrl = 1'b1;
+                response_interval;
                 host_sees_response;
             end
         end
@@ -1094,33 +1096,47 @@ module host_partner #(
     // ------------------------------------------------------------------
     // Control interval of the device
     // ------------------------------------------------------------------
-    // Limits from the Host interface, Linking: the control interval of 200 words and the
-    // registered choice of 3 words, plus 35 words for a load response chosen first
-    localparam integer CTRL_GAP = 203;
-    localparam integer CTRL_GAP_RESPONSE = 238;
+    // Limits from the Host interface, Linking. On an idle link a control frame starts at
+    // word CTRL_INTERVAL of the gap, so it was due there whatever delays it. A response
+    // still on the wire at that word, or started after it, went ahead of the due frame.
+    // One may, and the frame then starts by word 235; a second one fails.
+    localparam integer CTRL_GAP_RESPONSE = 235;
+
+    // count the responses that end at or after the due word
+    task response_interval;
+        begin
+            if (state == S_UP && last_ctrl_start >= 0 && rx_words - last_ctrl_start >= CTRL_INTERVAL)
+                responses_ahead = responses_ahead + 1;
+        end
+    endtask
+
     // Measure start to start between good device control frames while up. A bad frame or
     // a retrain between two of them leaves that gap unmeasured.
     task control_interval(input [3:0] flags);
-        integer gap, limit;
+        integer gap, limit, kind;
         begin
             if (!DEVICE_MODE && state == S_UP && !flags[F_TRAINING] && last_ctrl_start >= 0) begin
                 gap = rx_frame_start - last_ctrl_start;
-                limit = response_since_ctrl ? CTRL_GAP_RESPONSE : CTRL_GAP;
-                if (response_since_ctrl && gap > longest_ctrl_gap_response)
-                    longest_ctrl_gap_response = gap;
-                if (!response_since_ctrl && gap > longest_ctrl_gap)
+                kind = (responses_ahead > 1) ? 2 : responses_ahead;
+                limit = (kind == 0) ? CTRL_INTERVAL : CTRL_GAP_RESPONSE;
+                if (kind == 0 && gap > longest_ctrl_gap)
                     longest_ctrl_gap = gap;
-                // print the first few gaps of each kind
-                if (gap > limit) begin
+                if (kind != 0 && gap > longest_ctrl_gap_response)
+                    longest_ctrl_gap_response = gap;
+                if (kind != 0)
+                    ctrl_gaps_response_ahead = ctrl_gaps_response_ahead + 1;
+
+                // print the first few faults of each kind
+                if (gap > limit || kind == 2) begin
                     ctrl_gap_errors = ctrl_gap_errors + 1;
-                    if (ctrl_gap_prints[response_since_ctrl] < PRINT_LIMIT / 2)
-                        $display("%0.1f ns host_partner: ERROR device control frames started %0d words apart, %0s load response between them, limit %0d",
-                                 $realtime, gap, response_since_ctrl ? "a" : "no", limit);
-                    ctrl_gap_prints[response_since_ctrl] = ctrl_gap_prints[response_since_ctrl] + 1;
+                    if (ctrl_gap_prints[kind] < PRINT_LIMIT / 2)
+                        $display("%0.1f ns host_partner: ERROR device control frames started %0d words apart with %0d load responses ahead of the due frame (limits %0d words with none, %0d with one)",
+                                 $realtime, gap, responses_ahead, CTRL_INTERVAL, CTRL_GAP_RESPONSE);
+                    ctrl_gap_prints[kind] = ctrl_gap_prints[kind] + 1;
                 end
             end
             last_ctrl_start = (state == S_UP && !flags[F_TRAINING]) ? rx_frame_start : -1;
-            response_since_ctrl = 1'b0;
+            responses_ahead = 0;
         end
     endtask
 

@@ -1835,9 +1835,9 @@ module tb_top;
                 check(counter == programmed[2], $sformatf("PAD_LINES %0d for %0d pad lines programmed by the dies", counter, programmed[2]));
             end
             if (case_name == "link_response_interval")
-                check(host.longest_ctrl_gap_response > 203,
-                      $sformatf("a load response went ahead of a due control frame (longest gap with a response %0d words, more than 203)",
-                                host.longest_ctrl_gap_response));
+                check(host.ctrl_gaps_response_ahead > 0,
+                      $sformatf("a load response went ahead of a due control frame in %0d gaps (longest %0d words)",
+                                host.ctrl_gaps_response_ahead, host.longest_ctrl_gap_response));
         end
     endtask
 
@@ -2139,7 +2139,7 @@ module tb_top;
             check(sdram.errors(1'b0) == 0, $sformatf("%0d SDRAM timing or command errors", sdram.errors(1'b0)));
             check(host.protocol_errors == 0, $sformatf("%0d link protocol errors seen by the host", host.protocol_errors));
             check(host.ctrl_gap_errors == 0,
-                  $sformatf("device control frames at most 203 words apart start to start, 238 with a load response between (longest %0d and %0d, %0d over)",
+                  $sformatf("device control frames at most 200 words apart start to start, 235 with a load response ahead of the due frame, never two (longest %0d and %0d, %0d gaps failed)",
                             host.longest_ctrl_gap, host.longest_ctrl_gap_response, host.ctrl_gap_errors));
             check(usb.protocol_errors == 0 && register_errors == 0,
                   $sformatf("%0d USB protocol errors, %0d failed register accesses", usb.protocol_errors, register_errors));

@@ -153,6 +153,8 @@ module tb_host_link;
     integer loads_acked      = 0;
     integer received_bad     = 0;
     integer received_ahead   = 0;
+    reg     late_answers     = 1'b0;
+    integer rsp_release      = 0;
 
     task generate_requests(input integer count, input integer load_percent);
         integer n, r, w;
@@ -408,15 +410,20 @@ module tb_host_link;
     integer     responses_dropped = 0;
     time        link_time = 0;
 
-    // control interval: 200 words and the registered choice of 3, and 35 more for a
-    // load response chosen first (Host interface, Linking)
+    // Control interval (Host interface, Linking). On an idle link a control frame starts
+    // at word 200 of the gap. A response on the wire at that word or later went ahead of
+    // the due frame. One may, and the frame then starts by word 235; a second one fails.
+    localparam  CONTROL_INTERVAL = 200;
+    localparam  CONTROL_GAP_RESPONSE = 235;
     integer     rx_words = 0;
     integer     rx_frame_start = 0;
     integer     last_control_start = -1;
-    reg         response_since_control = 1'b0;
+    integer     responses_ahead = 0;
     integer     control_gap_errors = 0;
     integer     longest_control_gap = 0;
     integer     longest_control_gap_response = 0;
+    integer     control_gaps_ahead = 0;
+    integer     late_meetings = 0;
 
     always @(tx_clk_pin) begin
         #1000;
@@ -491,26 +498,35 @@ module tb_host_link;
             if (!good || !host_linked) begin
                 last_control_start = -1;
             end else if (rx_frame[0][7:0] == 8'hB1) begin
-                response_since_control = 1'b1;
+                if (last_control_start >= 0 && rx_words - last_control_start >= CONTROL_INTERVAL)
+                    responses_ahead = responses_ahead + 1;
             end else if (rx_frame[0][11]) begin
                 last_control_start = -1;
             end else begin
                 if (last_control_start >= 0) begin
                     gap = rx_frame_start - last_control_start;
-                    limit = response_since_control ? 238 : 203;
-                    if (response_since_control && gap > longest_control_gap_response)
-                        longest_control_gap_response = gap;
-                    if (!response_since_control && gap > longest_control_gap)
+                    limit = (responses_ahead == 0) ? CONTROL_INTERVAL : CONTROL_GAP_RESPONSE;
+                    if (responses_ahead == 0 && gap > longest_control_gap)
                         longest_control_gap = gap;
-                    if (gap > limit) begin
+                    if (responses_ahead != 0 && gap > longest_control_gap_response)
+                        longest_control_gap_response = gap;
+
+                    // count the gaps where a released response waited behind the due frame
+                    if (responses_ahead != 0) begin
+                        control_gaps_ahead = control_gaps_ahead + 1;
+                        if (late_answers && rsp_release > rsp_expected)
+                            late_meetings = late_meetings + 1;
+                    end
+
+                    if (gap > limit || responses_ahead > 1) begin
                         control_gap_errors = control_gap_errors + 1;
                         if (control_gap_errors <= 5)
-                            $display("[%0t ns] ERROR device control frames %0d words apart, limit %0d",
-                                     $time / 1000, gap, limit);
+                            $display("[%0t ns] ERROR device control frames %0d words apart with %0d load responses ahead of the due frame, limits %0d words with none and %0d with one",
+                                     $time / 1000, gap, responses_ahead, CONTROL_INTERVAL, CONTROL_GAP_RESPONSE);
                     end
                 end
                 last_control_start = rx_frame_start;
-                response_since_control = 1'b0;
+                responses_ahead = 0;
             end
         end
     endtask
@@ -689,7 +705,7 @@ module tb_host_link;
                     rsp_queue_head = rsp_queue_head + 1;
                 end
             end
-            if (rsp_queue_head != rsp_queue_tail) begin
+            if (rsp_queue_head != rsp_queue_tail && (!late_answers || rsp_queue_head < rsp_release)) begin
                 rsp_valid  <= 1'b1;
                 rsp_chunk  <= rsp_queue_addr[rsp_queue_head % 64][31:6];
                 rsp_tag    <= rsp_queue_tag[rsp_queue_head % 64];
@@ -741,7 +757,7 @@ module tb_host_link;
 
     // ------------------------------------------------------------------
     // scenario
-    integer taken_ns, base_retrains, base_bad, base_naks, base_replays, base_loads, i;
+    integer taken_ns, base_retrains, base_bad, base_naks, base_replays, base_loads, base_ahead, i;
     real    response_rate, net_rate, burst_ps;
     integer burst_controls;
     reg     done;
@@ -788,6 +804,23 @@ module tb_host_link;
         $display("    load responses 32 to 95 of the burst: %0.1f MB/s, %0d control frames between them, %0.1f MB/s without them",
                  response_rate, burst_controls, net_rate);
         check(done && errors == 0 && net_rate >= 398.0, "load responses back to back at the link's payload rate");
+
+        // Answer pairs of loads 0.8 to 2.4 us late on an otherwise idle link, so that
+        // two written responses can meet a control frame that falls due
+        base_ahead   = control_gaps_ahead;
+        rsp_release  = rsp_queue_tail;
+        late_answers = 1'b1;
+        for (i = 0; i < 60; i = i + 1) begin
+            generate_requests(2, 100);
+            wait (rsp_queue_tail == rsp_release + 2);
+            #(800000 + $urandom % 1600001);
+            rsp_release = rsp_release + 2;
+            wait_quiet(100, done);
+        end
+        late_answers = 1'b0;
+        $display("    late pairs: %0d gaps with a response ahead of the due control frame, %0d with the second response released",
+                 control_gaps_ahead - base_ahead, late_meetings);
+        check(done && errors == 0 && late_meetings > 0, "late response pairs meet due control frames");
 
         // CRC error on a request, replay from the expected number
         base_bad  = stat_bad_frames;
@@ -949,9 +982,9 @@ module tb_host_link;
               "received number within the acknowledged and made requests");
         $display("    received number up to %0d ahead of the acknowledged number", received_ahead);
         check(restart_exchanges == 1, "no exchange after requests were taken carries RESTART");
-        check(control_gap_errors == 0, "control frames 203 words apart, 238 after a response");
-        $display("    longest control frame gap %0d words, %0d with a load response between",
-                 longest_control_gap, longest_control_gap_response);
+        check(control_gap_errors == 0, "control frames 200 words apart, 235 with one response ahead");
+        $display("    longest control frame gap %0d words, %0d with a load response ahead of the due frame (%0d such gaps)",
+                 longest_control_gap, longest_control_gap_response, control_gaps_ahead);
         $display("    %0d exchanges, %0d with RESTART", exchanges, restart_exchanges);
         $display("    bad frames %0d, NAKs %0d, response replays %0d, retrains %0d, host resends %0d, duplicate responses %0d",
                  stat_bad_frames, stat_naks, stat_replays, stat_retrains, resends, rsp_duplicates);
