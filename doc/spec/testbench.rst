@@ -116,7 +116,7 @@ The register and trace cases use three stimulus lines and three expected lines t
      - expected
      - no record of that code may arrive
 
-The counts can stand still while records wait in the record FIFO. In a run on commit ``a42b5f3``, records of stores made 120 us after the power-up reset had not reached the ring 285 us after it, with SDRAM_READY set, and a case with the same stores read them all out after the map clear. A case must therefore not reach ``trace_check`` before CORE_READY. The generated cases first wait for it with a load of a never-written address and ``wait_idle``.
+The counts can stand still for a while as records wait in the record FIFO. Trace capture and readout keep their SDRAM shares while the forward map is cleared (Map cache and SDRAM controller, Clients and shares), so a case can reach ``trace_check`` before CORE_READY, as ``trace_during_map_clear`` does.
 
 Register lines are matched to the expected register lines in order, so a missing or extra access fails. A USB monitor in the testbench parses every byte the bridge sends, as a host would, and keeps each complete trace record. In ``trace_check`` each record whose code has ``trace`` lines takes the first unmatched line that it fits. A record that fits none and a line that no record takes both fail, so the order among the records of one code is free, while their fields (the sequence number of a store, for example) are exact. The timestamps must not fall, except on a records-lost record, and the load response records must carry consecutive response numbers.
 
