@@ -110,4 +110,4 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 20. Names: the largest units (`buffer_sched.v`, `buffer_reads.v`, `buffer_front.v`, `trace_capture.v`) still use short names (`xf_want`, `xr`, `rbx_rest`), and the scheduler has not been split by function.
 21. CI took 37.3 and 20.6 minutes on two clean clones at machine loads of 20 to 45 and 16 to 33, and 31.0 minutes in a worktree of commit ba7dea6 at a load of 8 to 20 with `BUILD_JOBS=2`, against its 20-minute aim; planted bug M08 and M01 to M03 now take their clean runs from the CI stages' records, saving one top-level build and four testbench runs, but CI time on an idle machine was not measured.
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.
-23. The tests of five faults against the Host interface and the map chapter, found on the RTL of commit 9b6f86e, pass on main (commit 2a3d3e1): the control interval check of the host partner and the link unit testbench, `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`. The lost channel event that `data_lines_count` looks for was never reproduced, so its comparison of DATA_LINES, PARITY_LINES and PAD_LINES with the lines the dies programmed has not been seen to fail. The control interval check takes a control frame as due at word 200 of its gap, because a frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, and it does not measure a gap with a bad frame or a retrain in it. No stimulus has met the 235-word bound of a response that waits for its header and is chosen in the last cycle before the due flag (longest 232 words in `smoke` and `short_mixed`, 229 in the link unit testbench), so that bound rests on the host link chapter's derivation. STATUS bit LINES_LOST is set by every program failure, also when no line is lost (seen in `copy_forward_count`).
+23. The tests of five faults against the Host interface and the map chapter, found on the RTL of commit 9b6f86e, pass on main (commit 2a3d3e1): the control interval check of the host partner and the link unit testbench, `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`. The lost channel event that `data_lines_count` looks for was never reproduced, so its comparison of DATA_LINES, PARITY_LINES and PAD_LINES with the lines the dies programmed has not been seen to fail. The control interval check takes a control frame as due at word 200 of its gap, because a frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, and it does not measure a gap with a bad frame or a retrain in it. A single response chosen after the frame fell due passes it whenever its gap stays within 235 words. Its rule against two responses ahead of a due frame has failed only in the link unit testbench, on the transmitter of commit 82ae183, because `link_response_interval` passes on that transmitter (17 gaps with one response ahead, never two). No stimulus has met the 235-word bound of a response that waits for its header and is chosen in the last cycle before the due flag (longest 232 words in `smoke` and `short_mixed`, 229 in the link unit testbench), so that bound rests on the host link chapter's derivation. STATUS bit LINES_LOST is set by every program failure, also when no line is lost (seen in `copy_forward_count`).

@@ -47,6 +47,7 @@ Runs of commit f9c9f67's testbench, Verilator 5.046 and Icarus 13, at load avera
 | `link_response_interval` | main | pass, 17 checks | 200, 230 | a response ahead in 22 gaps, 10,900.9 us |
 | `dr11_burst_no_replay` | main | pass, 17 checks | 200, 204 | 0 NAKs, replays and time-outs, 2,322.9 us |
 | `smoke`, `TIMEOUT_MS=1` | `link_tx.v` of 9b6f86e | fail, the control interval check | 204, none | 542 gaps failed in 1,002.5 us |
+| `link_response_interval` | `link_tx.v` of 82ae183 | pass, 17 checks | 200, 230 | a response ahead in 17 gaps, never two, 10,900.9 us |
 
 ```
 [191413 ns] ERROR device control frames 226 words apart with 2 load responses ahead of the due frame, limits 200 words with none and 235 with one
@@ -60,5 +61,7 @@ With the testbench of commit 2a3d3e1 (the old check), the three map and counter 
 | `trace_during_map_clear` | pass, 22 checks | trace check ended at 2,714.9 us with every record matched, the never-written load answered at 5,531.6 us, 5,533.9 us |
 | `copy_forward_count` | pass, 16 checks | COPY_FORWARDS 1, PROGRAM_FAILS 3, 19,561.8 us |
 | `data_lines_count` | pass, 19 checks | DATA_LINES 106, PARITY_LINES 22, PAD_LINES 48, each equal to the dies, 19,581.8 us |
+
+The case's stimulus does not reach the second response of 82ae183, so the host partner's rule against two responses ahead of a due frame has not been seen to fail. Only the late pairs of the link unit testbench show that fault.
 
 Not seen: the 235-word gap itself, a response that needs its header fetch chosen in the last cycle before the due flag. The lost channel event of `data_lines_count` was again not reproduced. These three cases were not run again with the new check.
