@@ -190,6 +190,19 @@ module tb_onfi_channel #(
         re_low = 1'b0;
     end
 
+    // A die deselected while a strobe is low loses that cycle with no hold
+    // time for its checks to see, so count every CE# rise with WE# or RE# low.
+    reg [1:0] ce_before = 2'b11;
+    integer   deselect_cuts = 0;
+
+    always @(pin_ce_n) begin
+        if ($time > 100 && (pin_ce_n & ~ce_before) != 2'b00 && (pin_we_n !== 1'b1 || pin_re_n !== 1'b1)) begin
+            deselect_cuts = deselect_cuts + 1;
+            $display("%0t FAIL: CE# rose at the pins with a strobe low", $time);
+        end
+        ce_before = pin_ce_n;
+    end
+
     // board between the pins and the dies, transport delays of the corner
     reg       die_we_n = 1'b1, die_re_n = 1'b1, die_cle = 1'b0, die_ale = 1'b0, die_wp_n = 1'b1;
     reg [1:0] die_ce_n = 2'b11;
@@ -578,6 +591,7 @@ module tb_onfi_channel #(
     // ------------------------------------------------------------------
 
     integer id;
+    integer reset_point, timing_before;
 
     initial begin
         for (i = 0; i < MAX_IDS; i = i + 1) begin
@@ -801,6 +815,31 @@ module tb_onfi_channel #(
         check_page(1, 3, 0, 8'h44, 1'b0, 6'd44);
         $display("  die command errors after the cut transfer: %0d, %0d",
                  die0.command_errors, die1.command_errors);
+
+        // Flash resets at ten points of a WE# cycle in data input, 1 to 19 ns
+        // after its falling edge at the pins, on both dies. The die models
+        // check every hold time against the last latching edge.
+        $display("%0t flash resets across a data input cycle", $time);
+        timing_before = die0.timing_errors + die1.timing_errors;
+        for (reset_point = 0; reset_point < 10; reset_point = reset_point + 1) begin
+            id = 60 + reset_point % 4;
+            issue(3'd0, reset_point[0], 10'd9, reset_point[5:0], 3'd0, 1'b0, 1'b0, id[5:0], 8'h60 + reset_point[7:0]);
+            while ((reset_point[0] ? die1.seq : die0.seq) != 4'd2) tick;
+            while ((reset_point[0] ? die1.seq : die0.seq) != 4'd3) tick;
+            repeat (20 + 37 * reset_point) @(negedge pin_we_n);
+            #(1.0 + 2.0 * reset_point);
+            flash_rst <= 1'b1;
+            repeat (3) @(posedge flash_clk);
+            flash_rst <= 1'b0;
+            wait_done(id[5:0], 3000);
+            expect_pass(id[5:0], 8'h41);
+            wait_ready;
+        end
+        $display("  die timing errors at the ten flash resets: %0d, CE# rises with a strobe low: %0d",
+                 die0.timing_errors + die1.timing_errors - timing_before, deselect_cuts);
+        check(die0.timing_errors + die1.timing_errors == timing_before,
+              "no die timing error at flash resets in data input");
+        check(deselect_cuts == 0, "no die deselected with a strobe low");
 
         // A read issued with the reset pulse may be taken before the core
         // side sees the reset, and then ends uncorrectable. A read issued
