@@ -7,10 +7,7 @@ module onfi_io #(
 ) (
     input        clk,
     input        capture_clk,
-    // rst also holds the strobe leading registers as data
-    /* verilator lint_off SYNCASYNCNET */
     input        rst,
-    /* verilator lint_on SYNCASYNCNET */
 
     // channel side, flash_clk
     input  [7:0] dq_out,
@@ -36,6 +33,28 @@ module onfi_io #(
     input  [1:0] pad_rb_n
 );
 
+    // The reset reaches the pins only through registers on clk, so that it
+    // acts at a pin cycle boundary. Its second stage holds the strobe
+    // leading registers, and its fourth presets CE#, WP# and DQS and resets
+    // the capture_clk registers. A strobe that started before the hold has
+    // then ended two cycles earlier, and CE#, CLE, ALE and DQ keep their
+    // hold times after it. The stages start set from configuration. The keep
+    // stops Yosys from merging the eight channels' copies, whose inputs are
+    // the same, into one that is far from most of the pins.
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true", keep *)
+    reg [1:0] reset_sync = 2'b11;
+    (* keep *)
+    reg [1:0] reset_delay = 2'b11;
+    /* verilator lint_on PROCASSINIT */
+    wire      strobe_hold = reset_sync[1];
+    wire      pin_rst     = reset_delay[1];
+
+    always @(posedge clk) begin
+        reset_sync  <= {reset_sync[0], rst};
+        reset_delay <= {reset_delay[0], reset_sync[1]};
+    end
+
     // A strobe pulse toggles the leading register on clk, and the trailing
     // register follows on the falling edge of capture_clk. The pin is their
     // XNOR, low for 10 ns plus the capture_clk phase, which no output cell
@@ -44,10 +63,10 @@ module onfi_io #(
     // counts in the timing budget.
     //
     // Neither register is cleared by reset, because two clears that reach
-    // them at different times dip the pin low for the skew while CE# rises.
-    // Reset holds the leading register instead, so a pulse in progress ends
-    // at its full width and the pair then stays equal. Both start at zero
-    // from configuration.
+    // them at different times dip the pin low for the skew. The reset holds
+    // the leading register instead, so a pulse in progress ends at its full
+    // width and the pair then stays equal. Both start at zero from
+    // configuration.
     /* verilator lint_off PROCASSINIT */
     reg we_lead = 1'b0, re_lead = 1'b0;
 
@@ -57,16 +76,14 @@ module onfi_io #(
     /* verilator lint_on PROCASSINIT */
 
     // The capture_clk registers leave reset from a synchronizer of their own
-    // clock beside them, so flash_rst reaches only its asynchronous input.
-    // The keep stops Yosys from merging the eight channels' copies, whose
-    // inputs are the same, into one that is far from most of the pins.
+    // clock beside them, so pin_rst reaches only its asynchronous input.
     (* async_reg = "true" *)
     reg [1:0] capture_hold;
     wire      capture_rst = capture_hold[1];
 
     (* keep *)
-    always @(posedge capture_clk or posedge rst) begin
-        if (rst)
+    always @(posedge capture_clk or posedge pin_rst) begin
+        if (pin_rst)
             capture_hold <= 2'b11;
         else
             capture_hold <= {capture_hold[0], 1'b0};
@@ -74,7 +91,7 @@ module onfi_io #(
 
     // hold the leading registers in reset
     always @(posedge clk) begin
-        if (!rst) begin
+        if (!strobe_hold) begin
             we_lead <= we_lead ^ we_pulse;
             re_lead <= re_lead ^ re_pulse;
         end
@@ -98,8 +115,8 @@ module onfi_io #(
     // registers launch them on the next rising edge, the capture_clk phase
     // after the strobe's leading edge and half a cycle before its trailing
     // edge. The channel must hold its strobe requests, drive enable, CLE and
-    // ALE low until capture_rst has been released, which takes up to three
-    // capture_clk cycles after rst.
+    // ALE low until capture_rst has been released, which takes up to seven
+    // clk cycles after rst.
     (* keep *)
     reg [7:0] dq_stage;
     (* keep *)
@@ -152,18 +169,28 @@ module onfi_io #(
 
     assign dq_in = data_in;
 
-    // CE# is preset by reset, which keeps the dies deselected until the
-    // channel runs
+    // Pass CE# through one fabric register ahead of its output register. The
+    // channel's reset does not clear its CE# request, and any change of that
+    // request then reaches the pin two clk edges after it was made, when a
+    // strobe of the same cycle has long ended. The extra register also
+    // retimes a request that changed close to an edge.
+    /* verilator lint_off PROCASSINIT */
+    reg [1:0] ce_stage = 2'b11;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk)
+        ce_stage <= ce_n;
+
     generate
         for (i = 0; i < 2; i = i + 1) begin : g_ce
-            OFS1P3BX ce_out (.PD(rst), .D(ce_n[i]), .SP(1'b1), .SCLK(clk), .Q(pad_ce_n[i]));
+            OFS1P3BX ce_out (.PD(pin_rst), .D(ce_stage[i]), .SP(1'b1), .SCLK(clk), .Q(pad_ce_n[i]));
         end
     endgenerate
 
     // Hold WP# and DQS high through output registers, so that each pin has
     // a driver of its own rather than one shared constant net.
-    OFS1P3BX wp_out  (.PD(rst), .D(wp_n), .SP(1'b1), .SCLK(clk), .Q(pad_wp_n));
-    OFS1P3BX dqs_out (.PD(rst), .D(1'b1), .SP(1'b1), .SCLK(clk), .Q(pad_dqs));
+    OFS1P3BX wp_out  (.PD(pin_rst), .D(wp_n), .SP(1'b1), .SCLK(clk), .Q(pad_wp_n));
+    OFS1P3BX dqs_out (.PD(pin_rst), .D(1'b1), .SP(1'b1), .SCLK(clk), .Q(pad_dqs));
 
     // R/B# is synchronized by the channel
     assign rb_n = pad_rb_n;

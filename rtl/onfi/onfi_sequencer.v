@@ -55,7 +55,9 @@ module onfi_sequencer #(
     output reg        chan_ready,
 
     // pin layer, one flash_clk cycle per strobe
-    output reg [1:0]  io_ce_n,
+    /* verilator lint_off PROCASSINIT */
+    output reg [1:0]  io_ce_n = 2'b11,
+    /* verilator lint_on PROCASSINIT */
     output reg        io_cle,
     output reg        io_ale,
     output reg        io_we,
@@ -320,6 +322,10 @@ module onfi_sequencer #(
 
     assign cmd_pop = end_done;
 
+    // CE# keeps its value through a reset and is raised in the first cycle
+    // after it. The pin layer deselects the dies two cycles after it holds
+    // the strobes, so a reset that clears CE# at once could raise it inside
+    // the hold time of the last strobe.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state        <= S_INIT;
@@ -356,7 +362,6 @@ module onfi_sequencer #(
             chan_ready   <= 1'b0;
             re_data      <= 1'b0;
             rd_start     <= 1'b0;
-            io_ce_n      <= 2'b11;
             io_cle       <= 1'b0;
             io_ale       <= 1'b0;
             io_we        <= 1'b0;
@@ -382,6 +387,8 @@ module onfi_sequencer #(
                 // after a core reset each die gets FFh once its array is idle,
                 // then both dies' status is read
                 S_INIT: begin
+                    if (init_step == 2'd0)
+                        io_ce_n <= 2'b11;
                     if (timer == 7'd0) begin
                         if (init_step == 2'd0 && !need_ffh) begin
                             init_step <= 2'd2;
