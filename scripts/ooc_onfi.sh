@@ -277,11 +277,15 @@ tds_placed = 10 + phase + trail_min + OUT_BUFFER - (phase + IO_REGISTER) - SKEW
 tds_fast = 10 + phase + FAST * (trail_min + OUT_BUFFER) - (phase + FAST * IO_REGISTER) - SKEW
 tdh_placed = 20 + phase + IO_REGISTER - (10 + phase + trail_max + OUT_BUFFER) - SKEW
 tdh_fast = 20 + phase + FAST * IO_REGISTER - (10 + phase + FAST * (trail_max + OUT_BUFFER)) - SKEW
+# at a reset CE# rises from its flash_clk register two edges after the last strobe's cycle at the earliest
+tch_placed = 40 + IO_REGISTER - (10 + phase + trail_max + OUT_BUFFER) - SKEW
+tch_fast = 40 + FAST * IO_REGISTER - (10 + phase + FAST * (trail_max + OUT_BUFFER)) - SKEW
 margins = [
     ("tWP, tRP", 10 + phase + width_low - DISTORTION - PHASE_ERROR - 10),
     ("tWH, tREH", 10 - phase - width_high - DISTORTION - PHASE_ERROR - 7),
     ("tDS", min(tds_placed, tds_fast) - 7),
     ("tDH, tCLH, tALH", min(tdh_placed, tdh_fast) - 5),
+    ("tCH at a flash reset", min(tch_placed, tch_fast) - 5),
     ("read setup", capture - JITTER - PHASE_ERROR - (TREA + round_max) - SETUP),
     ("read hold, placed", 20 + TRLOH + round_min - capture - JITTER - PHASE_ERROR - HOLD),
     ("read hold, fast corner", 20 + TRLOH + round_fast - capture - JITTER - PHASE_ERROR - HOLD),
