@@ -841,6 +841,14 @@ module tb_onfi_channel #(
               "no die timing error at flash resets in data input");
         check(deselect_cuts == 0, "no die deselected with a strobe low");
 
+        // take both dies out of the data input that the last resets left
+        issue(3'd0, 1'b0, 10'd10, 6'd0, 3'd0, 1'b0, 1'b0, 6'd60, 8'h70);
+        issue(3'd0, 1'b1, 10'd10, 6'd0, 3'd0, 1'b0, 1'b0, 6'd61, 8'h71);
+        wait_done(6'd60, 3000);
+        wait_done(6'd61, 3000);
+        expect_pass(6'd60, 8'h00);
+        expect_pass(6'd61, 8'h00);
+
         // A read issued with the reset pulse may be taken before the core
         // side sees the reset, and then ends uncorrectable. A read issued
         // in the first cycle of chan_ready after the reset completes.
