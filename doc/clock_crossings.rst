@@ -389,7 +389,7 @@ Crossing list
      - any
      - flash_capture_clk
      - reset synchronizer
-     - capture side of each channel's pin layer, from ``flash_rst``
+     - capture side of each channel's pin layer, from the last of its four reset registers on ``flash_clk``
    * - ``core.link.reset_rx`` ``core.link.reset_monitor`` ``core.link.reset_fifo_w``
      - 3
      - any

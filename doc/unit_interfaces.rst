@@ -651,9 +651,9 @@ These ports come on top of the ``onfi_channel`` list above. The behaviour behind
 Additions for the ONFI pin layer
 --------------------------------
 
-``onfi_io`` resets its ``capture_clk`` registers from a synchronizer of its own on ``capture_clk``, which leaves reset up to three ``capture_clk`` cycles after ``rst`` falls. Until then the channel must hold ``we_pulse``, ``re_pulse``, ``dq_oe``, ``cle`` and ``ale`` low. ``onfi_sequencer`` does so for at least 12 ``flash_clk`` cycles after that release in the channel testbench, which asserts the rule.
+``onfi_io`` takes ``rst`` through four registers on ``clk``. The second holds the strobe leading registers, and the fourth presets CE#, WP# and DQS and resets the ``capture_clk`` registers through a synchronizer of their own on ``capture_clk``, which leaves reset up to seven ``clk`` cycles after ``rst`` falls. Until then the channel must hold ``we_pulse``, ``re_pulse``, ``dq_oe``, ``cle`` and ``ale`` low. ``onfi_sequencer`` does so for at least 9 ``flash_clk`` cycles after that release in the channel testbench, which asserts the rule.
 
-``rst`` holds the strobe leading registers of ``onfi_io`` and clears none of the strobe registers, so a pulse requested in the cycle before a reset ends at its full width with CE# already high.
+No strobe register is cleared, so a pulse requested in the cycle before a reset ends at its full width. ``ce_n`` reaches the pins through one more register than the other signals, and the channel must not change it at once at a reset. ``onfi_sequencer`` keeps it through its reset and raises it in its first cycle after.
 
 Additions for the buffer
 ------------------------

@@ -34,13 +34,13 @@ module onfi_io #(
 );
 
     // The reset reaches the pins only through registers on clk, so that it
-    // acts at a pin cycle boundary. Its second stage holds the strobe
-    // leading registers, and its fourth presets CE#, WP# and DQS and resets
-    // the capture_clk registers. A strobe that started before the hold has
-    // then ended two cycles earlier, and CE#, CLE, ALE and DQ keep their
-    // hold times after it. The stages start set from configuration. The keep
-    // stops Yosys from merging the eight channels' copies, whose inputs are
-    // the same, into one that is far from most of the pins.
+    // acts at pin cycle boundaries. The second stage holds the strobe
+    // leading registers. The fourth, two edges after the last strobe could
+    // start, presets CE#, WP# and DQS and resets the capture_clk registers,
+    // so CE#, CLE, ALE and DQ keep their hold times after that strobe. The
+    // stages start set from configuration. The keep stops Yosys from
+    // merging the eight channels' copies, whose inputs are the same, into
+    // one that is far from most of the pins.
     /* verilator lint_off PROCASSINIT */
     (* async_reg = "true", keep *)
     reg [1:0] reset_sync = 2'b11;
@@ -169,11 +169,10 @@ module onfi_io #(
 
     assign dq_in = data_in;
 
-    // Pass CE# through one fabric register ahead of its output register. The
-    // channel's reset does not clear its CE# request, and any change of that
-    // request then reaches the pin two clk edges after it was made, when a
-    // strobe of the same cycle has long ended. The extra register also
-    // retimes a request that changed close to an edge.
+    // Pass CE# through a fabric register ahead of its output register, so a
+    // change of the request reaches the pin two clk edges after it is made,
+    // when a strobe started in the same cycle has long ended. The register
+    // also retimes a request that changed close to an edge.
     /* verilator lint_off PROCASSINIT */
     reg [1:0] ce_stage = 2'b11;
     /* verilator lint_on PROCASSINIT */

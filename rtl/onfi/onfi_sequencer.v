@@ -322,10 +322,9 @@ module onfi_sequencer #(
 
     assign cmd_pop = end_done;
 
-    // CE# keeps its value through a reset and is raised in the first cycle
-    // after it. The pin layer deselects the dies two cycles after it holds
-    // the strobes, so a reset that clears CE# at once could raise it inside
-    // the hold time of the last strobe.
+    // CE# is kept through a reset and raised in the first cycle after it,
+    // because a request cleared by the reset itself, at any moment, could
+    // reach the pins one cycle after the last strobe.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state        <= S_INIT;
