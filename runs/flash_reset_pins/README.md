@@ -41,6 +41,8 @@ The pin stage of the out-of-context run places the pin layer again, and the adde
 | read setup | 1.43 ns | 1.26 ns |
 | read hold, fast corner | 0.82 ns | 1.30 ns |
 
+With `ONFI_PIN_MARGIN=20` the same run fails, and its list of short margins includes "tCH at a flash reset" (19.76 ns).
+
 The top-level cases ran as `BUILD_JOBS=2 tb/run_cases.sh verilator flash_reset_stripe_in_flight dr06_flash_reset_during_program smoke short_mixed` and `BUILD_JOBS=2 tb/run_cases.sh verilator dr06_flash_reset_during_erase` side by side, `short_mixed` from a copy of the same build (`TB_BUILD=build/tb2 REUSE=1`) once the first run reached it, which was then stopped. The before column gives the runs named there.
 
 | Case | Before | After |
