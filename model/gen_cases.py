@@ -1072,7 +1072,7 @@ CASES = [
 # Cases too large to commit. tb/run_cases.sh writes them into the build folder
 # before it runs them, so they always follow the model of the checkout.
 BUILT_CASES = ("rate_sustained", "rate_block_boundary", "rate_log_wrap",
-               "log_wrap_close_barrier")
+               "log_wrap_close_barrier", "data_lines_count")
 
 # die timing parameters and the model's fields for them
 DIE_TIMINGS = {"T_R_NS": "read_ns", "T_PROG_NS": "program_ns", "T_BERS_NS": "erase_ns"}
