@@ -779,6 +779,15 @@ module tb_buffer_core;
         end
     endfunction
 
+    // print the counts and stop, failing on any failed check
+    task end_run;
+        begin
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0) $fatal(1, "buffer testbench failed");
+            $finish;
+        end
+    endtask
+
     task check_parity;
         integer n, m, b, members, stripes;
         reg [127:0] x;
@@ -1125,18 +1134,14 @@ module tb_buffer_core;
                 $display("tb: rebuild probe %0d: 70 lines in %0d cycles, %0d programs, %0d pads, %0d load rebuilds that froze a stripe",
                          probe_pass, cycle - t0, programs - probe_programs, pads - probe_pads, freezes - probe_freezes);
             end
-            $display("%0d passed, %0d failed", passed, failed);
-            if (failed != 0) $fatal(1, "buffer testbench failed");
-            $finish;
+            end_run;
         end
 
         // +flash_reset runs only the flash reset phase
         if ($test$plusargs("flash_reset")) begin
             flash_reset_phase;
             check_parity;
-            $display("%0d passed, %0d failed", passed, failed);
-            if (failed != 0) $fatal(1, "buffer testbench failed");
-            $finish;
+            end_run;
         end
 
         // +reclaim_stream writes whole lines of a third as many LLAs as the dies
@@ -1177,9 +1182,7 @@ module tb_buffer_core;
             read_back(0, lines);
             check_parity;
             $display("tb: longest time without progress %0d us, watch at %0d us", longest_quiet / 1000, stall_us);
-            $display("%0d passed, %0d failed", passed, failed);
-            if (failed != 0) $fatal(1, "buffer testbench failed");
-            $finish;
+            end_run;
         end
 
         // +failures runs only the failure phases
@@ -1238,9 +1241,7 @@ module tb_buffer_core;
         if (short_run) begin
             check_parity;
             $display("tb: longest time without progress %0d us, watch at %0d us", longest_quiet / 1000, stall_us);
-            $display("%0d passed, %0d failed", passed, failed);
-            if (failed != 0) $fatal(1, "buffer testbench failed");
-            $finish;
+            end_run;
         end
 
         // rewrite lines that are already on flash: fill reads
@@ -1432,9 +1433,7 @@ module tb_buffer_core;
         $display("tb: %0d programs, %0d parity, %0d pads, %0d sector reads, %0d swaps, %0d flash loads",
                  programs, parities, pads, reads, swaps, loads_flash);
         $display("tb: longest time without progress %0d us, watch at %0d us", longest_quiet / 1000, stall_us);
-        $display("%0d passed, %0d failed", passed, failed);
-        if (failed != 0) $fatal(1, "buffer testbench failed");
-        $finish;
+        end_run;
     end
 
     // trace of one slot, for debugging
