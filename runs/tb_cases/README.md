@@ -527,3 +527,30 @@ The first `cr04_flash_reset_cut_read_erase` (commit 063a91b) counted the erases 
 ### Not run
 
 `cr01_loads_at_half`, the full-geometry rate case with loads at half the requests, was not written. `make pytest` was run only for the device tests that cover rebuilds, bit errors and flash resets (7 passed), and `gen_cases.py --check` (31 passed) and `gen_register_cases.py --check` (6 passed) on the generator. `smoke` passes with the testbench of commit c7ed689 (`build/tb5`, 15 checks, 8,543.4 us simulated in 299 s). `short_mixed` and the other earlier cases were not run with the new testbench, whose queue of `bit_errors` lines changes what a second line for one die does, and `cr05_core_reset_long_drain` was not run again with the check of commit 439440a. No run shows the RTL passing `dr06_two_members_lost`, `cr04_flash_reset_cut_read_erase` or `cr05_core_reset_long_drain`, because none of the fixes is on this branch.
+
+## Case runs on main after release 1.1
+
+Three clean clones of main ran the top-level cases under Verilator 5.046 (`JOBS=4` to `6`, `BUILD_JOBS=3`, at a machine load of 7 to 25). Commit `2a3d3e1` holds every change after release 1.1 but the close barrier and the flash reset's pin timing, `5c4bfad` adds the close barrier, and `43c510f` adds the pin timing.
+
+| Commit | Cases | Result |
+|---|---|---|
+| 2a3d3e1 | 45 directed cases | 43 pass; `flash_reset_stripe_in_flight` fails on die timing errors at its flash reset, with 775 of 775 responses right; `cr04_flash_reset_cut_read_erase` fails, 17 of 19 (listed miss) |
+| 5c4bfad | `log_wrap_close_barrier` | pass, 16 checks, 50,777.9 us, 180 lines copied for 288 host data lines, 25 row erases |
+| 5c4bfad | `rate_sustained` | pass, 327.9 MB/s over 95 host data lines, 0 time-outs |
+| 5c4bfad | `dr10_log_wrap` | pass, 81,695.8 us, 0.327 lines copied per host data line, 0 time-outs |
+| 5c4bfad | `dr04_loads_during_erase` | pass, 18 checks, 72,308.6 us, 18 rows taken for erase while a load held its map entry |
+| 5c4bfad | `cr05_core_reset_long_drain` | stopped at 108.5 ms simulated of about 129 ms when the machine was shut down |
+| 43c510f | `flash_reset_stripe_in_flight` | pass, 17 checks, 31,960.1 us, 0 die errors |
+| 43c510f | `dr06_flash_reset_during_erase`, `dr07_rewrite_closed_incomplete` | pass |
+| 43c510f | `cr04_flash_reset_cut_read_erase` | fails, 17 of 19 |
+
+`cr04_flash_reset_cut_read_erase` waited its full 5 ms for a read in data output beside a queued erase and then reset the flash with die 15 in data input:
+
+```
+[tb] 15528.7 us flash reset after a wait of 5000.0 us for a read beside a queued erase
+15530231.6 ns onfi_die 15: ERROR command: 70h in state 3
+[tb] 24804.5 us CHECK FAILED: 3 die timing, page-order or command errors
+[tb] 24805.8 us CHECK FAILED: a flash reset met a read in data output (0) and erases queued in the channels (0)
+```
+
+The case's testbench counts those command errors, which `flash_reset_stripe_in_flight` counts apart, and the case stays a listed miss. Not run on these commits: `rate_block_boundary`, `rate_log_wrap`, `dr03_trace_share` (passed on commit e4e9cbb), coverage, the netlist smoke test and the four-state run.
