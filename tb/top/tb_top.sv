@@ -1693,6 +1693,22 @@ module tb_top;
         end
     endtask
 
+    // Flash reset with a stripe in flight (watchers further below). A program's outcome counts
+    // as pending from its start in the array until a status byte with ARDY set is read from its die
+    reg     [15:0] outcome_pending = 16'h0;
+    reg     [15:0] left_in_input = 16'h0;
+    integer        input_cut_errors = 0;
+    integer        errors_at_cut [0:15];
+    integer        cut_errors [0:15];
+    integer        seq_at_cut [0:15];
+    integer        address_at_cut [0:15];
+    integer        pending_row [0:15];
+    integer        input_row [0:15];
+    reg     [15:0] array_ready = 16'hFFFF;
+    integer        input_cuts = 0;
+    reg            stripe_watch = 1'b0;
+    reg            stripe_cut_seen = 1'b0;
+
     task case_checks;
         integer e;
         reg [31:0] counter, lost, status;
@@ -1844,22 +1860,6 @@ module tb_top;
     // ------------------------------------------------------------------
     // Flash reset with a stripe in flight
     // ------------------------------------------------------------------
-
-    // A program's outcome counts as pending from its start in the array until a status
-    // byte with ARDY set is read from its die
-    reg     [15:0] outcome_pending = 16'h0;
-    reg     [15:0] left_in_input = 16'h0;
-    integer        input_cut_errors = 0;
-    integer        errors_at_cut [0:15];
-    integer        cut_errors [0:15];
-    integer        seq_at_cut [0:15];
-    integer        address_at_cut [0:15];
-    integer        pending_row [0:15];
-    integer        input_row [0:15];
-    reg     [15:0] array_ready = 16'hFFFF;
-    integer        input_cuts = 0;
-    reg            stripe_watch = 1'b0;
-    reg            stripe_cut_seen = 1'b0;
 
     initial
         for (k = 0; k < 16; k = k + 1) begin
