@@ -137,7 +137,7 @@ All 16 differing responses have status 1. The case was not run again on the unch
 
 ## Final planted-bug run
 
-`python3 scripts/mutants.py run --group source` (all checks at once, at nice 5) on commit e58f97d, beside `make unit` and other engineers' runs at load 25 to 30:
+`python3 scripts/mutants.py run --group source` (all checks at once, at nice 5) on commit e58f97d, beside `make unit` and other runs at load 25 to 30:
 
 ```
 mutants: M05 is listed as missed and not run

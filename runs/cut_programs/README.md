@@ -10,7 +10,7 @@ A kind 0 event with the cut bit now queues nothing. The failure that follows que
 
 ## Runs
 
-Every run is on a machine shared with six other engineers, under Verilator 5.046. "Before" is the RTL of main (commit `9b6f86e`), "after" the RTL of commit `7127347`, which the later commits of the branch change only in one comment.
+Every run is on a machine shared with other runs, under Verilator 5.046. "Before" is the RTL of main (commit `9b6f86e`), "after" the RTL of commit `7127347`, which the later commits of the branch change only in one comment.
 
 The buffer core testbench gained a flash reset phase (`+flash_reset` runs it alone after the start-up erases). It streams 24 full lines and resets the channels when two members of one stripe are in their data input, a third member has its kind 0 event out and its status due, and no channel reads. The channel stand-in reports every program and erase without its status cut and leaves the pages in data input erased.
 

@@ -2,7 +2,7 @@
 
 A parity line that failed program used to count as passed, so its stripe and accumulator were released at once and the stripe's data lines stayed on flash with no valid parity. The scheduler now keeps such a stripe active with its accumulator, and once every position is issued and every data line of it has its map swap answered, the reclaim walk reads that one row position (reverse word, then forward entry) and hands each live LLA to the tag stage as a copy. The walk repeats every 1,024 cycles until it finds no live line, and only then is the stripe released. A rebuild of a member in the meantime finds the stripe held and takes the parity from the accumulator. The restage queue is now 32 entries deep, one for each pending-program entry, and a failed line keeps its entry until the tag stage takes it, so the queue cannot overflow. The buffer testbench checks that no failed line meets a full queue.
 
-Every run below is `tb/run_cases.sh verilator CASE` under Verilator 5.046, on a machine shared with seven other engineers (load average 20 to 26 on 15 cores, 10 to 24 simulated us per wall second). "Before" is the RTL of commit `080f43e`, built into its own folder (`TB_BUILD=build/tb-base`). "After" is the RTL of commit `ae20f46`, which later commits of this branch do not change.
+Every run below is `tb/run_cases.sh verilator CASE` under Verilator 5.046, on a machine shared with other runs (load average 20 to 26 on 15 cores, 10 to 24 simulated us per wall second). "Before" is the RTL of commit `080f43e`, built into its own folder (`TB_BUILD=build/tb-base`). "After" is the RTL of commit `ae20f46`, which later commits of this branch do not change.
 
 ## New cases
 
