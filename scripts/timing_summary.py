@@ -102,7 +102,8 @@ def main():
         target = None
         cells = []
         for seed in seeds:
-            value = "none"
+            # a seed without a report shows so, never as a figure or as 'none'
+            value = "none" if results[seed] else "no report"
             for name, constraint, achieved, passed in (results[seed] or {"rows": []})["rows"]:
                 if name == clock:
                     target = constraint
@@ -110,7 +111,7 @@ def main():
             cells.append(f"{value:>10s}")
         print(f"{clock:40s} {target or 0:7.2f} " + " ".join(cells))
     print(f"{'hold violations':48s} " + " ".join(
-        f"{(str(results[seed]['hold']) if results[seed] else 'none'):>10s}" for seed in seeds))
+        f"{(str(results[seed]['hold']) if results[seed] else 'no report'):>10s}" for seed in seeds))
 
     met = [seed for seed in seeds if results[seed] and not problems[seed]]
     for seed in seeds:
