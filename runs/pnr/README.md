@@ -534,7 +534,7 @@ The region moves the congestion but does not yet remove it, so the aim of three 
 | the same, `SEED=3` | `FAIL, no routed seed of the current netlist in build/picktest/pnr (seeds 3)`, exit 2 |
 | the five seeds of this run | `seed N not usable, routing did not finish` for each, exit 2 (`make bitstream` and `make cdc`) |
 
-`placement_trace_region.png` is seed 2's placement (`scripts/placement_png.py`).
+Run 24's placement picture was replaced by that of run 26.
 
 ## Run 25: release 1.1 (commit d9a9cdb), and routing without the timing-driven rip-up
 
@@ -553,3 +553,35 @@ The overuse turned upward at iterations 20 to 30 on both routed seeds while rout
 The placement estimate of core_clk fell by about 2 MHz against release 1.0 on every seed. The buffer's out-of-context run of the same commit gives the likely reason: 66.54 MHz against 73 (78.2 MHz on release 1.0), its worst path 15.03 ns of which 12.29 ns routing, 29 steps from the restage queue's read pointer (`sched.restage_queue.rptr`) through the restage offer (`stage_valid`) into the tag stage's request choice (`front.t1_tag`). Registering the restage offer should take that path off the tag stage and was not made.
 
 Not run: the crossing check and the bitstream (no routed seed), any other floorplan.
+
+## Run 26: main after release 1.1 (commit 2a0bba7)
+
+Input: the netlist of the release run of commit 2a0bba7 (`make release` on a clean clone, runs/signoff), the RTL of main with the cut-program, close-barrier, pin-reset, link and counter changes: 47,205 LUT equivalents (42,681 LUT4, 2,262 CCU2C), 33,625 flip-flops, 54,305 TRELLIS_COMB after packing, the floorplan of release 1.1. `make pnr-seeds` placed and routed four seeds side by side with `PNR_TIMEOUT=5400`, at a machine load of 10 to 18 on 15 cores.
+
+| Seed | core_clk after placement | Overused wires at router2 iteration 10, 20, 30, 40, 50, 60, 70, 80, 90 | Fewest | End |
+|---|---|---|---|---|
+| 1 | 47.59 MHz | 2,302, 657, 497, 792, 1,250, 2,162, 3,158, 5,227, 6,462 | 457 at 29 | time limit at iteration 98, 7,772 overused, 6,082 failing arcs |
+| 2 | 45.45 MHz | 2,291, 665, 397, 662, 1,383, 2,745, 4,647, 5,910, 7,757 | 374 at 32 | time limit at iteration 93, 8,088 overused |
+| 3 | 45.45 MHz | 2,740, 1,200, 1,318, 2,078, 3,946, 6,018, 7,588 | 1,144 at 23 | time limit at iteration 75, 8,285 overused |
+| 4 | 44.70 MHz | 2,287, 553, 410, 579, 1,211, 2,169, 4,242, 5,812, 7,706 | 383 at 28 | time limit at iteration 96, 8,435 overused |
+
+Every other clock met its target after placement (flash_clk 67.59 to 72.62 MHz against 50, sdram_clk 122.47 to 140.33 against 100, tx_sclk and rx_sclk 150.49 to 181.46 against 125). No seed routed, so `make cdc` and `make bitstream` failed plainly for want of a routed seed, as intended. The placement estimate of core_clk fell by 5 to 6 MHz against release 1.1 (48.14 to 52.74 MHz), and the overuse again turned upward at iterations 23 to 32, before any failing arc was counted.
+
+The router's congestion maps by net (`heat_congestion_by_net_N.csv`, summed by instance path with `[n]` and the LUT suffixes removed) place the overuse on the channel read beats and the buffer's read capture, no longer on trace capture:
+
+```
+seed 1, iteration 30, 1,002 overuse on nets      seed 4, iteration 30, 820
+  26.8 %  core.buffer.reads                        22.8 %
+  23.5 %  core.g_channel                           27.9 %
+   8.8 %  core.rdata                                8.3 %
+   7.3 %  core.buffer.sched                         7.7 %
+   6.8 %  core.buffer.front                         6.7 %
+largest nets: core.buffer.reads.cap_data (165 and 106), core.g_channel[*].chan.rdq_word[*] (62 and 57),
+chan.discard_next, chan.rdq_word_in, chan.rdata_fifo pointers
+90 percent of the overuse by coordinate: x 24 to 56 (seed 1) and 24 to 80 (seed 4), y 39 to 95
+```
+
+The buffer's read path (`buffer_reads`) has grown to 5,886 LUTs in the out-of-context synthesis of the same commit, with the kept-slot reads of the cut-program change, and the buffer alone reaches 71.41 MHz against 73 on the restage-queue path of run 25. The likely next steps are a register stage on each channel's read beat before the capture choice, so that the eight 32-bit read buses and their discard and FIFO pointer signals do not meet in one multiplexer, and the registered restage offer of run 25. Neither was made.
+
+`placement_trace_region.png` is seed 2's placement in this run (`scripts/placement_png.py`).
+
