@@ -42,52 +42,53 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 | doc/floorplan.rst | floorplan: the side of each interface, placement regions, placed units |
 | runs/ | records of the runs that decided something |
 
-## Release 1.1
+## Release 1.1 and main
 
-Release 1.1 is commit d9a9cdb. Its release run (`make release`, `scripts/release.sh`, on a clean clone with an empty build folder, started at 07:27 UTC) gives the figures of the status table below unless a row names another commit, and its record is in runs/signoff. The machine ran at a load of 20 to 45 throughout, so several stages were stopped or run again by hand, as the record says.
+Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL changes after it, each with a case or testbench phase that failed before it and passes after it (run records under runs/ name the commits):
 
-Main carries these RTL changes after it, each with a case or testbench phase that failed before it and passes after it (run records under runs/ name the commits):
-
-* The ONFI channel's command queue: a command for the other die runs ahead of a blocked queue head, and the other die's status is read before each command (commit dd6a478, runs/ooc_onfi). It raises `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s (commit 65cfcbe).
+* The ONFI channel's command queue: a command for the other die runs ahead of a blocked queue head, and the other die's status is read before each command (commit dd6a478, runs/ooc_onfi). It raised `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s (commit 65cfcbe).
 * Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, and a rebuild takes cut members from their kept slots (runs/cut_programs, case `flash_reset_stripe_in_flight`).
 * Flash reset at the pins: the reset reaches the ONFI pins through four `flash_clk` registers, and CE# stays asserted until the last strobe has ended, so tCH holds at a reset in mid-cycle (runs/flash_reset_pins).
 * Close barrier: a close that priority 3a needs goes ahead of a store beat at T1 while T2 waits for a slot, so the store path no longer stops once reclaim stages copies (runs/close_barrier, case `log_wrap_close_barrier`).
 * Host link: control frames start at most 200 words apart on an idle link, and at most one load response goes ahead of a due control frame (at most 235 words), which sets the host's minimum time-out at 527 words (runs/ooc_link, runs/small_faults).
 * COPY_FORWARDS counts a failed parity stripe once; the trace clients keep their SDRAM shares while the forward map is cleared; trace capture looks a channel event up every cycle, so none is replaced unread (runs/counters_and_clear).
 
-Besides these, the received number's crossing is listed and the netlist half of the crossing check runs in CI (runs/cdc), the victim selector testbench has a seeded 20,000-cycle form in `make select-long` (runs/selector), and the documents were corrected where they disagreed with the design. Rows that name a commit after d9a9cdb come from runs of main's RTL. Not run on main's final RTL: place and route, the buffer out of context, coverage, the netlist smoke test, the four-state run, `make model`, `make select-long` inside a release run, `rate_block_boundary`, `rate_log_wrap` and `dr03_trace_share` (which passed on commit e4e9cbb); their rows give the commit they were run on (runs/tb_cases, section Case runs on main after release 1.1).
+Besides these, the received number's crossing is listed and the netlist half of the crossing check runs in CI (runs/cdc), the victim selector testbench has a seeded 20,000-cycle form in `make select-long` (runs/selector), and the documents were corrected where they disagreed with the design.
 
-What release 1.1 meets: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.9 MB/s, 288.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 325.3 MB/s) and, on main, after the log wraps (`rate_log_wrap` 287.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); erases that loads no longer hold off (review finding CR-1); lost lines recorded and answered with an error; the failed-parity stripe held for its loads (CR-3); cut flash reports marked (CR-4, shown by the ONFI channel testbench, not yet by a top-level case); the core reset time-out on progress (CR-5); the host time-out bound (CR-6); synthesis, pack, the four-state run, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
+The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 (the RTL of main) with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. The commits after 2a0bba7 change no RTL: the testbench declares its flash-reset watch state before the case checks that read it, so that it elaborates under Icarus (the release run's four-state stage failed on that), `scripts/timing_summary.py` shows a seed without a report as such, and run records and this README.
 
-What it does not meet, each with its cause in the known issues: place and route (known issue 1), the long cases not run to their end on this commit and no coverage figure (known issues 4 and 19), `cr04_flash_reset_cut_read_erase` (known issue 5), and the unit budgets of known issue 10.
+What main meets in that run: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
+
+What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13).
 
 ## Status
 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 43c510f with an empty HOME passed every stage in 23.1 minutes at a load of about 15 to 25 (CI section below). Earlier clean clones: every stage passed on commit 4ba5d71 (the RTL of main) in 37.3 minutes and on commit 2069440 in 20.6 minutes, at machine loads of 20 to 45 and 16 to 33 (CI section below). In the release run the CI stage failed because its cases' testbench build crashed the compiler while the rate stage built the same folder (cc1plus bus errors); `make ci` run again on the release clone passed every stage. `make ci` with the crossing list check (`BUILD_JOBS=2`, in a worktree of commit ba7dea6) passed every stage in 31.0 minutes at a load of 8 to 20, bounded by the buffer unit testbenches (1,862 s) |
-| Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (CI of 43c510f); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
-| Reference model | met | `make pytest` 105 passed (CI of 43c510f); `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
-| Protocol models | met, one run only when run alone | `make model` in the release run: the six pipeline runs pass (176,763 to 1,567,239 states, 5 to 53 s), 17 broken variants caught; `link_messages` stopped at its 300 s limit beside the release runs (known issue 14); on release 1.0 it passed alone in 130 s |
-| Top-level cases | every case run on main passes but `cr04_flash_reset_cut_read_erase` | On commit 2a3d3e1 (all fixes but the close barrier and the flash reset's pin timing; `tb/run_cases.sh verilator`, 6 side by side) 42 of the 45 directed cases run passed, among them the four new cases `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`, and `flash_reset_stripe_in_flight` failed on die timing errors at the reset; `dr06_flash_reset_during_erase` passed (17 checks, 50,516.4 us) and `cr04_flash_reset_cut_read_erase` failed as below. On commit 43c510f (every change): `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us) and `dr07_rewrite_closed_incomplete` pass, `cr04_flash_reset_cut_read_erase` fails (a listed miss, known issue 5), and `dr06_flash_reset_during_erase` passes (17 checks, 50,516.4 us). On commit 5c4bfad (every change but the pin timing): `log_wrap_close_barrier` passes (16 checks, 50,777.9 us, 180 lines copied by reclaim for 288 host data lines, 25 row erases) `rate_sustained` passes at 327.9 MB/s, `dr10_log_wrap` passes (81,695.8 us, 0.327 lines copied per host data line, 0 time-outs), `dr04_loads_during_erase` passes (18 checks, 18 rows taken for erase while a load held its map entry, loads pending for 52.2 ms without a break), and `cr05_core_reset_long_drain` was stopped at 108.5 ms simulated of about 129 ms when its machine was shut down. The release run of d9a9cdb passed 41 of 47 (runs/signoff). |
+| CI (`make ci`) | met | the release run's CI stage passed every stage in 1,082 s (18.0 minutes). `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
+| Reference model | met | `make pytest` 105 passed (release run); `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
+| Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
+| Top-level cases | 52 of 53 pass | the release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run) |
-| Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.9 MB/s over 991 host data lines with the buffer full, 288.0 MB/s from the first erase start to the last erase end (18,225.7 to 30,514.8 us), every erase inside the rate window, the two groups never erasing together, 0 time-outs and 0 replays; `rate_sustained` 325.3 MB/s over 95 host data lines (release run). On main (commit 65cfcbe) `rate_sustained` gives 327.9 MB/s with 0 time-outs. |
-| Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 285.0 MB/s of host data to flash over 1,213 host data lines on commit dd6a478 (the channel command queue), 0 reclaim copies and 0 time-outs; on main (commit 65cfcbe) 287.7 MB/s over the same 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 16 checks. On release 1.0 it gave 246.0 MB/s; on release 1.1 it was stopped unfinished, as its channel is that of release 1.0 |
-| Log wrap (DR-10) | met on main | `dr10_log_wrap` passes on commit 5c4bfad: 81,695.8 us, 0.327 lines copied by reclaim per host data line, 0 time-outs; `log_wrap_close_barrier`, whose store path stopped at 31 ms on 9b6f86e, passes on 5c4bfad (50,777.9 us, 0.625 copies per host data line). On release 1.1 `dr10_log_wrap` was stopped at 8.5 ms simulated; it passed on a6187a1 (the RTL of release 1.0): 78,300.8 us, 0.276 lines copied by reclaim per host data line, 0 time-outs, a drain of about 16 ms after the last acknowledgement (runs/reclaim); on release 1.1 it was stopped at 8.5 ms simulated (known issue 4) |
+| Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s |
+| Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s |
+| Log wrap (DR-10) | met | `dr10_log_wrap` passes (release run): 81,695.8 us, 0.327 lines copied by reclaim per host data line, 0 time-outs. `log_wrap_close_barrier`, whose store path stopped at 31 ms on commit 9b6f86e, passes (release run): 50,777.9 us, 180 lines copied for 288 host data lines, 25 row erases |
 | Trace share of the SDRAM (DR-3) | met | `dr03_trace_share`: capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, together 199.4 MB/s against 200, map 8.7 MB/s (release run) |
-| Erases and loads (CR-1), lost lines, rebuild release (CR-3) | met where run | release run: `dr06_two_members_lost` (17 checks, status 2 and LOST_LINES counted), `dr06_two_fills_rebuild`, `rv05_parity_fail_rebuild`, `rv01_late_prog_fail`, `cr02_first_store_after_pin_reset` (first store 1.2 us after the credits on commit 4b4df88) pass; `dr04_loads_during_erase` passed on commit 0693ba9 (runs/erase) and was not run to its end on release 1.1 |
-| Flash reset and core reset (CR-4, CR-5) | partly met | `flash_reset_stripe_in_flight` passes on commit 43c510f: a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses). `dr06_flash_reset_during_erase` passes on release 1.1 (16 checks, 45 erases found in the arrays by flash resets, 0 of them not issued again, 50,836.9 us) and on commit c45a52a (50,516.4 us); `cr05_core_reset_long_drain` passed on commit f9a9f6a (128,974.5 us, no CORE_RESET_TIMEOUT) and was not run to its end since; `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
+| Erases and loads (CR-1), lost lines, rebuild release (CR-3) | met | release run: `dr04_loads_during_erase` (18 checks), `dr06_two_members_lost` (18 checks), `dr06_two_fills_rebuild`, `rv05_parity_fail_rebuild`, `rv01_late_prog_fail` and `cr02_first_store_after_pin_reset` pass |
+| Flash reset and core reset (CR-4, CR-5) | partly met | release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
 | Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release run); the host link chapter derives 128.4 us worst case |
-| Synthesis | fits | 47,205 LUT equivalents (42,681 LUT4 and 2,262 CCU2C), 33,625 flip-flops, 138 block RAMs, 817 DPR16X4, 3 PLLs, no multiplier (CI of 43c510f); release run of d9a9cdb: 45,476 LUT equivalents, 33,110 flip-flops |
-| Pack | met | 54,305 TRELLIS_COMB of 83,640 (64 percent), 33,330 TRELLIS_FF, 817 TRELLIS_RAMW, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (CI of 43c510f); release run of d9a9cdb: 52,528 TRELLIS_COMB |
-| Place and route | not met | run 25 (release run, runs/pnr): no seed routed; core_clk after placement 52.74, 48.14, 50.43 and 51.07 MHz against 55; on seeds 1 and 4 router2's overuse fell to 822 and 538 wires and rose again from iteration 20 to 30 with no failing arc counted, and a run without the timing-driven rip-up repeated seed 1 (known issue 1) |
-| Units out of context | partly met | ONFI channel 2,793 LUTs and 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz against 66.7, tCH at a flash reset +19.76 ns (commit c45a52a; release run 2,845 sites and 83.28 MHz); host link 3,301 LUT4 of 3,500, tx_sclk 187.62 and rx_sclk 169.15 MHz against 167, 30 hold violations from general-routed clocks (commit 2d40be9); trace capture with the USB bridge 2,397 LUT sites of 2,500 and map cache with the SDRAM controller 1,751 of 3,000 (commit e4e9cbb); release run of d9a9cdb: transaction layer 2,242 of 2,500 TRELLIS_COMB; buffer 66.54 MHz against 73, selector and scheduler 14,399 LUTs against 5,000, stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10). The buffer was not run out of context after the cut-program and close-barrier changes, which add about 1,360 LUT4 to the scheduler and rebuild engine (synthesis of commit 7127347) |
-| Coverage | not measured on release 1.1 | the coverage stage was stopped (known issue 19); release 1.0: 96.9 percent of RTL lines from 37 passing cases |
-| Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (release run) |
-| Netlist smoke test | met | the smoke case passes on the synthesized netlist of d9a9cdb under Verilator, 15 checks, 8,543.4 us simulated, run alone on the release stage's build because the stage had taken the release's list of every case (runs/signoff) |
-| Clock crossings | netlist met, routed delays not checked | `make cdc-netlist` passes with 56 listed crossings in CI (CI of 43c510f); the crossing list before commit 90dc163 failed it with the received number (`cross_received`, rx_sclk to tx_sclk) unlisted (runs/cdc). `make cdc` failed for want of a routed seed (release run); run 21 (commit 6432c66, seed 2, a netlist without the received number's crossing) passed `check_cdc.py` with all 35 reset synchronizers measured (runs/pnr) |
+| Synthesis | fits | 47,205 LUT equivalents (42,681 LUT4 and 2,262 CCU2C), 33,625 flip-flops, 138 block RAMs, 817 DPR16X4, 3 PLLs, no multiplier (release run) |
+| Pack | met | 54,305 TRELLIS_COMB of 83,640 (64 percent), 33,330 TRELLIS_FF, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
+| Place and route | not met | run 26 (release run, runs/pnr): no seed routed in 90 minutes; core_clk after placement 47.59, 45.45, 45.45 and 44.70 MHz against 55; router2's overuse fell to 374 to 1,144 wires at iterations 23 to 32 and then rose to about 8,000 (known issue 1) |
+| Units out of context | partly met | release run and `make -k ooc-buffer ooc-txnmap ooc-regbus` on its clone: ONFI channel 2,793 LUTs and 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz against 66.7, tCH at a flash reset +19.76 ns; host link 3,301 LUT4 of 3,500, tx_sclk 187.62 and rx_sclk 169.15 MHz against 167, 30 hold violations from general-routed clocks (the stage stops there); transaction layer 2,242 of 2,500 TRELLIS_COMB, 116.25 MHz; map cache with the SDRAM controller 1,751 of 3,000, sdram_clk 160.13 MHz; trace capture with the USB bridge 2,397 LUT sites of 2,500; buffer 71.41 MHz against 73, selector and scheduler 15,962 LUTs against 5,000, stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
+| Coverage | met | 97.5 percent of RTL lines (6,114 of 6,273) from the 52 passing cases, against 90 (release run); the stage is counted failed because `cr04_flash_reset_cut_read_erase` fails and gives no data |
+| Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (`make fourstate` on commit 7742e22); in the release run of 2a0bba7 the testbench did not elaborate under Icarus (a name used before its declaration), fixed in 7742e22 |
+| Netlist smoke test | met | `smoke` passes on the synthesized netlist under Verilator, 16 checks, 8,341.5 us simulated (release run) |
+| Clock crossings | netlist met, routed delays not checked | `make cdc-netlist` passes with 56 listed crossings (release run's CI stage); the crossing list before commit 90dc163 failed it with the received number (`cross_received`, rx_sclk to tx_sclk) unlisted (runs/cdc). `make cdc` failed plainly for want of a routed seed (release run); run 21 (commit 6432c66, seed 2, a netlist without the received number's crossing) passed `check_cdc.py` with all 35 reset synchronizers measured (runs/pnr) |
 | Bitstream | not packed | `make bitstream` failed plainly for want of a routed seed of the current netlist (release run) |
+| Victim selector, long form | met | `make select-long` 8 of 8 (`LINES_PER_DIE` 1 and 2, seeds 1 to 4, 20,000 cycles each, 0 mismatches; release run) |
 
 ### CI
 
@@ -99,29 +100,29 @@ What it does not meet, each with its cause in the known issues: place and route 
 
 Each entry is a missed target, a failing test, a part not built or a weakness found, with its reason.
 
-1. Place and route: no seed routed on release 1.1 (run 25 of runs/pnr). Router2's overuse fell to about 550 to 820 wires after 20 to 30 iterations and then rose again with no timing failure counted, so the divergence comes from congestion, not from the timing-driven rip-up. Runs 23 and 24 placed the overuse around block RAM row 46 on the channel command, event and read-beat buses and on trace capture's taps of them; trace capture now sits in the SDRAM region and takes each channel's command and event with the handshake as clock enable, which removed its per-cycle copies and multiplexers, but the hot spot remains. The placement estimate of core_clk fell to 48.14 to 52.74 MHz on release 1.1 (53.16 to 60.19 on release 1.0). The buffer alone out of context now reaches 66.54 MHz against 73 (78.2 on release 1.0), on a 29-step path from the restage queue's read pointer through the restage offer (`stage_valid`) into the tag stage's request choice. Registering the restage offer is the likely fix and was not made.
-2. The crossing check's routed half, the bitstream and the routed timing were not run on release 1.1 for want of a routed seed. `make bitstream` and `make cdc` now fail plainly when no seed was routed from the current netlist and constraints, instead of starting place and route again. No routed run has bounded the received number's crossing, and its `link_tx` placement region was not run through nextpnr. That count jumps outside Up, and that the transmitter leaves Up before a jump reaches it rests on the register counts of the two paths (Clock crossings, section Rules the synchronizers rely on), not on a proof or a simulation of a torn value.
-3. Rates with the ONFI command queue of main: a group's erase still spans 0.8 to 1.2 ms on the small dies of `rate_log_wrap` against tBERS of 125 us, because the scheduler issues a die's erase right after its last owed program, which it then waits behind (transfer and tPROG, about 370 us); the rate rose because the other die keeps taking programs meanwhile, and both groups still erased at once in 51 percent of the time. Only one command can pass a queue head, an erase's end can be seen up to about 98 us late, and the events of a channel's two dies can now arrive in another order than their commands. On commit dd6a478 `rate_sustained` gave 290.3 MB/s against 299.0 on the same base without the queue, and `dr06_flash_reset_during_erase` took 48.5 ms against 31.6, neither traced. `rate_log_wrap` passes on main at 287.7 MB/s, a margin of 2.8 percent.
-4. Long cases not run to their end on release 1.1 (on main, `dr10_log_wrap` and `dr04_loads_during_erase` pass on commit 5c4bfad, see Status): `cr05_core_reset_long_drain` (129 ms simulated), `dr10_log_wrap` (78 ms) and `dr04_loads_during_erase` (69 ms) were stopped at 10 to 17 ms, because the release ran at a machine load of 30 to 45 and would not have ended before the commit had to land. Each passed on the commit of its own change: `cr05_core_reset_long_drain` on f9a9f6a (16 checks, 128,974.5 us, no time-out), `dr04_loads_during_erase` on 0693ba9 (17 checks, 16 rows taken while a load held its map entry), `dr10_log_wrap` on a6187a1 (the RTL of release 1.0, 0.276 copies per host line), none of them on the merged RTL. Line coverage was not measured on release 1.1 (known issue 19).
-5. `cr04_flash_reset_cut_read_erase` fails (listed miss): the held flash reset met no read in data output beside a queued erase, on release 1.1 (16 of 18 checks, REBUILDS 2 after the reset against 0) and on main (17 of 18, REBUILDS 0). The cut marks of review finding CR-4 are built and checked by the ONFI channel testbench, but no top-level stimulus has reached the moment that the finding needs, and the source of the two rebuilds on release 1.1 was not traced. On commit 43c510f it fails 2 of 19 checks: the precondition again, and three command errors of die 15 (70h, 70h and 80h in state 3), which the held reset left in data input; this case's testbench does not count those errors apart as `flash_reset_stripe_in_flight` does.
+1. Place and route: no seed routed on main (run 26 of runs/pnr, release run of commit 2a0bba7) nor on release 1.1 (run 25). Router2's overuse fell to 374 to 1,144 wires at iterations 23 to 32 and then rose to about 8,000 by the 90-minute limit; on release 1.1 it turned upward before any failing arc was counted, and a run without the timing-driven rip-up repeated it, so the divergence comes from congestion. On release 1.1 the overuse lay on the channel buses and trace capture's taps of them; on main the router's congestion maps put it on the channel read beats and the buffer's read capture (`buffer_reads.cap_data`, the channels' `rdq_word`, `discard_next` and read FIFO pointers), in columns 18 to 56. The placement estimate of core_clk fell to 44.70 to 47.59 MHz (48.14 to 52.74 on release 1.1, 53.16 to 60.19 on release 1.0), as the read path grew to 5,886 LUTs with the kept-slot reads of programs cut by a flash reset. The buffer alone out of context reaches 71.41 MHz against 73, on a path from the restage queue's read pointer through the restage offer (`stage_valid`) into the tag stage's request choice. A register stage on each channel's read beat before the capture choice, and a registered restage offer, are the likely fixes; neither was made.
+2. The crossing check's routed half, the bitstream and the routed timing were not run on main or on release 1.1 for want of a routed seed. `make bitstream` and `make cdc` now fail plainly when no seed was routed from the current netlist and constraints, instead of starting place and route again. No routed run has bounded the received number's crossing, and its `link_tx` placement region was not run through nextpnr. That count jumps outside Up, and that the transmitter leaves Up before a jump reaches it rests on the register counts of the two paths (Clock crossings, section Rules the synchronizers rely on), not on a proof or a simulation of a torn value.
+3. Rates with the ONFI command queue of main: a group's erase still spans 0.8 to 1.2 ms on the small dies of `rate_log_wrap` against tBERS of 125 us, because the scheduler issues a die's erase right after its last owed program, which it then waits behind (transfer and tPROG, about 370 us); the rate rose because the other die keeps taking programs meanwhile, and both groups still erased at once in 51 percent of the time. Only one command can pass a queue head, an erase's end can be seen up to about 98 us late, and the events of a channel's two dies can now arrive in another order than their commands. On commit dd6a478 `rate_sustained` gave 290.3 MB/s against 299.0 on the same base without the queue, and `dr06_flash_reset_during_erase` took 48.5 ms against 31.6, neither traced. `rate_log_wrap` passes on main at 283.7 MB/s (release run of 2a0bba7), a margin of 1.3 percent; it gave 287.7 MB/s on commit 65cfcbe, and which later change took the 4 MB/s (the cut-program hold or the close barrier) was not separated.
+4. Long cases: every case ran to its end in the release run of 2a0bba7, whose coverage stage took 2.2 hours with six jobs at a load of 10 to 27; on release 1.1, at a load of 30 to 45, `cr05_core_reset_long_drain`, `dr10_log_wrap` and `dr04_loads_during_erase` were stopped at 10 to 17 ms. `cr05_core_reset_long_drain` now takes 139.9 ms simulated against 129.0 ms on commit f9a9f6a, inside its 150 ms limit; the cause of the longer drain was not traced.
+5. `cr04_flash_reset_cut_read_erase` fails (listed miss): the held flash reset met no read in data output beside a queued erase, on release 1.1 (16 of 18 checks, REBUILDS 2 after the reset against 0) and on main (17 of 18, REBUILDS 0). The cut marks of review finding CR-4 are built and checked by the ONFI channel testbench, but no top-level stimulus has reached the moment that the finding needs, and the source of the two rebuilds on release 1.1 was not traced. On commit 43c510f and in the release run of 2a0bba7 it fails 2 of 19 checks: the precondition again, and three command errors of die 15 (70h, 70h and 80h in state 3), which the held reset left in data input; this case's testbench does not count those errors apart as `flash_reset_stripe_in_flight` does.
 6. Review findings CR-1 to CR-6 of the release 1.0 changes are fixed in the RTL or the text (doc/design_review.rst). The host interface's minimum time-out of 530 words was never approached by a run (the host partner's timer ran at most 309 words), the load response term of that bound was not exercised, and the host partner decides a time-out only between its own frames. CR-2 was a disagreement between two texts, which no run can show.
 7. Rebuilds: from the end of a lost line's fill to its swap its slot holds zeros, and a load then gets them with status 0; a lost line is still programmed and takes a row position; the deadlock of two fills waiting for rebuilds was not reproduced (`dr06_two_fills_rebuild` passes on release 1.0 too); a load whose map read is never answered by a flash read would hold a failed parity stripe for good, because its drain count only stops at zero. A load's rebuild costs 19 percent of the time of 70 lines with ten rebuilt loads in the buffer core testbench (76,985 against 64,872 cycles), with no full-rate figure. A failed parity line's stripe is walked again every 1,024 cycles while one of its lines stays mapped behind an Open or older version, with no bound on those map reads, and a second failed parity stripe waits for the first.
 8. Flash resets and the core reset: a cut erase waits 1.7 to 2.8 ms for the lines its group still owes the die, so flash resets less than about 5 ms apart can cut it again and again, and no bound is stated. The core reset time-out restarts on every channel event, so a drain that keeps reading or programming without ending never times out. PROGRAM_FAILS counts cut programs. The row state stays in registers that only a pin reset clears, instead of a save area in the SDRAM. The sequence's stripe-number assertion has not been seen to fail, and its time-out has fired only in the register bus unit testbench.
 9. Reclaim: writing FLUSH only after every store is acknowledged brings the first reclaims of the reference model and the RTL to stimulus lines 235 and 196 (204 and 496 otherwise), but their rows still differ, because the model's rows start erased and are taken in block order and the RTL's start unknown and go to the row pointer in erase-slot order, so the decisions were not compared event by event. The RTL programs more lines per round than the model (not traced). `dr10_log_wrap` drains for about 16 ms after its last acknowledgement, because its row erases take 7.3 to 45.9 ms each for a tBERS of 2 ms, for the same erase waits as entry 3. A parity or pad reverse word is dropped when its queue of 32 is full.
-10. Over budget (release run of d9a9cdb): the selector and scheduler with the buffer's loads and fills 14,399 LUTs against 5,000 (and about 1,360 LUT4 more since, for programs cut by a flash reset, not run out of context), the stripe builder 32 block RAMs against 24, the buffer 106 against 100 and 66.54 MHz against 73 (entry 1), the register bus 621 LUT equivalents and 663 LUT sites against 176. The ONFI channel is within its 3,000 LUT sites (2,845 on release 1.1, 2,874 with the command queue of commit dd6a478), and trace capture with the USB bridge within 2,500 (2,394; the release 1.0 figure of 2,489 left the buffer's record inputs undriven, so Yosys removed the logic behind them, and the out-of-context script now fails on an undriven input). The whole design fits the device (45,476 LUT equivalents, 52,528 of 83,640 TRELLIS_COMB).
+10. Over budget (release run of 2a0bba7): the selector and scheduler with the buffer's loads and fills 15,962 LUTs against 5,000 (14,399 on release 1.1), the stripe builder 32 block RAMs against 24, the buffer 106 against 100 and 71.41 MHz against 73 (entry 1), the register bus 621 LUT equivalents and 663 LUT sites against 176. The ONFI channel is within its 3,000 LUT sites (2,915), and trace capture with the USB bridge within 2,500 (2,397; the release 1.0 figure of 2,489 left the buffer's record inputs undriven, so Yosys removed the logic behind them, and the out-of-context script now fails on an undriven input). The whole design fits the device (47,205 LUT equivalents, 54,305 of 83,640 TRELLIS_COMB).
 11. The BCH decoder computes its syndromes from the remainder after the sector, not at the byte rate, because the byte-rate registers take 339 to 648 LUT4 that the channel does not have. Worst-case decode is 11,713 flash cycles (234 us).
 12. Interface timing with assumed figures: ONFI tWC and tRC have -0.10 ns of margin with the assumed PLL jitter; the ONFI read capture uses an assumed tap delay and input cell setup and hold; the SDRAM read capture hold margin is 0.7 ns (doc/timing_budgets.rst). The replay buffer's OUTREG mode assumes that port B's clock, enable and reset drive both output register halves, as the PDPW16KD primitive implies. With the command queue and the flash reset's pin registers the channel's flash_clk reaches 81.48 MHz out of context (commit c45a52a), against 66.7. The ONFI budget's placed figures still come from commit 5d72f32. With the pin layer's added reset registers the channel testbench's margins shrink (tWP and tRP from 0.75 to 0.63 ns, tDH, tCLH and tALH from 1.82 to 1.35 ns, read setup from 1.43 to 1.26 ns) but stay positive, and the table was not redone. CE# now reaches the pins a cycle later, so the smallest tCS falls from 52.6 to 32.6 ns against 15.
-13. The host link's out-of-context run exits non-zero on 30 hold violations that its general-routed clocks cause (commit 2d40be9; 37 on release 1.1, 0.67 to 1.60 ns of skew), so `make ooc` stops there; each shown violation is positive without the skew, but nextpnr shows only 10. The rule that the received number is never behind the acknowledged number rests on the received path having fewer stages, checked by testbench assertions, not proved. The message model's stuck-state counterexample (a lost control frame with the host's timer held) is not a testbench case, because the host partner cannot drop a device control frame.
-14. `make model`: `link_messages` needs 130 s alone and ran past its 300 s limit beside the release runs of release 1.0 and 1.1, so its pass is shown only by a run on its own.
+13. The host link's out-of-context run exits non-zero on 30 hold violations that its general-routed clocks cause (commit 2d40be9 and the release run of 2a0bba7; 37 on release 1.1, 0.67 to 1.60 ns of skew), so `make ooc` stops there; each shown violation is positive without the skew, but nextpnr shows only 10. The rule that the received number is never behind the acknowledged number rests on the received path having fewer stages, checked by testbench assertions, not proved. The message model's stuck-state counterexample (a lost control frame with the host's timer held) is not a testbench case, because the host partner cannot drop a device control frame.
+14. `make model`: `link_messages` needs 130 s alone; beside the other release stages it passed in 281 s on 2a0bba7, 19 s inside its 300 s limit, and ran past the limit on release 1.0 and 1.1.
 15. Trace capture: codes 0x10 to 0x13, 0x20 to 0x23 and 0x30 to 0x33 are not captured, because the buffer's event port carries none of their fields; the outcome-unknown bit of 0x16 needs a status bit of the ONFI channel, and the zero fields of the link records need the link's expected and received numbers. The path from a channel's valid and ready into trace capture's boundary clock enables has not been timed in a routed design, and no case gives a channel a second command before trace capture has taken the first. Load records are stamped 10 or more cycles after their beat, and counters lag their events by up to 33 cycles. `dr03_trace_share` starts its stream 3.6 ms after its first load, after the power-up erases, and its map takes only 8.7 MB/s, so the share under a contended map is not shown. Commands that several channels take in the same cycle are written to trace capture's command table one a cycle, the last after up to 7 cycles, and a channel that takes its next command meanwhile loses the first from the table (not exercised). Channel and transfer records are dropped and counted in TRACE_DROPS when channel events come in consecutive cycles behind another waiting record, also while the record FIFO has room; no case measures how often. The lost channel event that made DATA_LINES miss a line is shown only by the register bus unit testbench (events one a cycle), and `data_lines_count` never reproduced it at top level. The SDRAM share probes count a 32-word zero-row piece as one word, so they hold only for windows after the map clear, which takes about 12.5 ms when both trace clients use their full shares (5.4 ms otherwise).
 16. Buffer timing changes cost throughput and latency: the fill merge takes a beat every four cycles; channel read beats enter a two-entry queue at most 2 in 3 cycles; stores are acknowledged and loads answered two cycles later; the channel readies are set two cycles ahead and need room for three entries in the command, write-data and read identifier FIFOs.
-17. Checks: the CI cases exercise the selector little, and planted faults M05 to M07 changed nothing in `short_mixed`; the same faults as M09 to M11 are caught by the victim selector testbench. That testbench runs 3,000 random cycles on seed 1 in CI, and its 20,000-cycle form on seeds 1 to 4 only in `make select-long`, which no release run has yet included. Of 33 faults tried on the selector's lines (runs/selector), an `or_to_and` on the line after M09's escapes the short form at `LINES_PER_DIE` 2 on 9 of 20 seeds (CI catches it at `LINES_PER_DIE` 1), and two escape the short form on seed 1: a wrong `close_cause`, which neither form compares, and a change of the tree split `SPLIT`, which looks equivalent but was not proved so. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks), and removing `!acc_busy[j]` from `parity_ok` passes its short form.
+17. Checks: the CI cases exercise the selector little, and planted faults M05 to M07 changed nothing in `short_mixed`; the same faults as M09 to M11 are caught by the victim selector testbench. That testbench runs 3,000 random cycles on seed 1 in CI, and its 20,000-cycle form on seeds 1 to 4 in `make select-long`, a stage of `make release` (8 of 8 in the release run of 2a0bba7). Of 33 faults tried on the selector's lines (runs/selector), an `or_to_and` on the line after M09's escapes the short form at `LINES_PER_DIE` 2 on 9 of 20 seeds (CI catches it at `LINES_PER_DIE` 1), and two escape the short form on seed 1: a wrong `close_cause`, which neither form compares, and a change of the tree split `SPLIT`, which looks equivalent but was not proved so. The buffer core testbench's check of parity reads against accumulator writes failed only on a scheduler that zeroes every accumulator again and again (runs/checks), and removing `!acc_busy[j]` from `parity_ok` passes its short form.
 18. Testbench: the die model starts with every block erased; queued `bit_errors` lines arm a die by a 200 ns poll; the SDRAM share probes name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms with no progress (`+stall_ms`); `link_lost_last_request` fails only through the completion and time-limit checks; the host partner's wire delay (`+wire_ns`) sits inside the partner, because a delay on the link wires never linked under Verilator (cause not found).
-19. Coverage: the release 1.1 coverage stage built its five parameter sets one after another for 38 minutes before its first case, and was stopped when the long cases could not end in time, so release 1.1 has no coverage figure (release 1.0: 96.9 percent). The case runner now builds the sets side by side (commit 65cfcbe, seen building two sets at once under Icarus, not run on the full set). Coverage counts only passing cases, so a file's figure can depend on one case.
+19. Coverage: 97.5 percent of RTL lines in the release run of 2a0bba7 counts only the 52 passing cases, so `cr04_flash_reset_cut_read_erase` adds none, and a file's figure can depend on one case; `link_crc32.v` shows 0 of 16 lines (its lines are functions that build a constant parity matrix at elaboration, so no simulation executes them, as read from the source). The stage takes about 2.2 hours with six jobs; release 1.1 has no coverage figure, because its stage was stopped.
 20. Names: the largest units (`buffer_sched.v`, `buffer_reads.v`, `buffer_front.v`, `trace_capture.v`) still use short names (`xf_want`, `xr`, `rbx_rest`), and the scheduler has not been split by function.
-21. CI took 37.3 and 20.6 minutes on two clean clones at machine loads of 20 to 45 and 16 to 33, and 31.0 minutes in a worktree of commit ba7dea6 at a load of 8 to 20 with `BUILD_JOBS=2`, against its 20-minute aim; planted bug M08 and M01 to M03 now take their clean runs from the CI stages' records, saving one top-level build and four testbench runs, but CI time on an idle machine was not measured.
+21. CI time: `bash .ci/run` took 16.7 minutes on a clean clone of commit 4994077 at a load of 10 to 20 and 23.1 minutes on 43c510f, and the CI stage of the release run of 2a0bba7 18.0 minutes beside the other stages; earlier clean clones took 37.3 and 20.6 minutes at loads of 20 to 45 and 16 to 33, against the 20-minute aim. The buffer unit testbenches bound it (1,082 s in the release run). CI time on an idle machine was not measured.
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.
 23. The tests of five faults against the Host interface and the map chapter, found on the RTL of commit 9b6f86e, pass on main (commit 2a3d3e1): the control interval check of the host partner and the link unit testbench, `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`. The lost channel event that `data_lines_count` looks for was never reproduced, so its comparison of DATA_LINES, PARITY_LINES and PAD_LINES with the lines the dies programmed has not been seen to fail. The control interval check takes a control frame as due at word 200 of its gap, because a frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, and it does not measure a gap with a bad frame or a retrain in it. A single response chosen after the frame fell due passes it whenever its gap stays within 235 words. Its rule against two responses ahead of a due frame has failed only in the link unit testbench, on the transmitter of commit 82ae183, because `link_response_interval` passes on that transmitter (17 gaps with one response ahead, never two). No stimulus has met the 235-word bound of a response that waits for its header and is chosen in the last cycle before the due flag (longest 232 words in `smoke` and `short_mixed`, 229 in the link unit testbench), so that bound rests on the host link chapter's derivation. STATUS bit LINES_LOST is set by every program failure, also when no line is lost (seen in `copy_forward_count`).
-24. Programs cut by a flash reset: once a stripe with a cut member is released and its kept slots are freed, a later rebuild of another member reads the cut page or a cut pad page, which holds erased data, and can return wrong data without reporting the line lost. The same holds when the further hold of such a stripe lapses because all six accumulators are in use, a path that no test has exercised. The further hold waits for a quiet buffer (restage queue empty, no Closed or Filling slot, rebuild engine idle), so continuous partial-line traffic can keep an accumulator and kept slots for a long time, and a kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation, and of the rate cases only `rate_sustained` was run with it (327.9 MB/s, commit 5c4bfad). A load that has read the degraded map entry but not yet reached its rebuild state is not counted as pending rebuild work. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear, and does not have the store made before the map clear ends of the second form of the original input. Its testbench counts apart the command errors of dies that the reset leaves in data input, but not of a die that enters data input during the roughly 1 us register write of the reset, which would give a false failure, never a false pass.
-25. Close barrier: by reasoning, a host store waiting at T2 holds its own second beat in T1, so only single-beat staged lines (reclaim copies, rebuilt lines, copies forward) can meet the stall that the close barrier caused; the mend covers every waiting request. At the end of `log_wrap_close_barrier` SLOTS read 0x00010005 (five slots held, none Open, one program pending), which was not followed, and a run of the original input once ended with seven slots held that nothing moved. After the log wraps, row erases take up to 15.9 ms against tBERS of 100 us, and acknowledgements stalled for about 1 ms at 31 to 32 ms. The pipeline Murphi model has one tag stage for T1 and T2, so it cannot reach the stall, and it was not run after the change. The buffer core testbench reaches the stall only on dies of 8 blocks and does not check that it met it, and its global loop variable `k` is overwritten by the snapshot block, so the `k < 3` loops of the rewrite-during-eviction and program-failure phases can end after one round. `log_wrap_close_barrier` reads back the first and last chunk of every line and every masked chunk, not every chunk, and its host is bounded by the device's 102 credits, not by the 100 requests of the original input.
+24. Programs cut by a flash reset: once a stripe with a cut member is released and its kept slots are freed, a later rebuild of another member reads the cut page or a cut pad page, which holds erased data, and can return wrong data without reporting the line lost. The same holds when the further hold of such a stripe lapses because all six accumulators are in use, a path that no test has exercised. The further hold waits for a quiet buffer (restage queue empty, no Closed or Filling slot, rebuild engine idle), so continuous partial-line traffic can keep an accumulator and kept slots for a long time, and a kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation, and the rate cases pass with it in the release run of 2a0bba7, `rate_log_wrap` at 283.7 MB/s against 287.7 before (entry 3). A load that has read the degraded map entry but not yet reached its rebuild state is not counted as pending rebuild work. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear, and does not have the store made before the map clear ends of the second form of the original input. Its testbench counts apart the command errors of dies that the reset leaves in data input, but not of a die that enters data input during the roughly 1 us register write of the reset, which would give a false failure, never a false pass.
+25. Close barrier: by reasoning, a host store waiting at T2 holds its own second beat in T1, so only single-beat staged lines (reclaim copies, rebuilt lines, copies forward) can meet the stall that the close barrier caused; the mend covers every waiting request. At the end of `log_wrap_close_barrier` SLOTS read 0x00010005 on commit 5c4bfad and 0x00020004 in the release run of 2a0bba7 (slots held, none Open, programs pending), which was not followed, and a run of the original input once ended with seven slots held that nothing moved. After the log wraps, row erases take up to 15.9 ms against tBERS of 100 us, and acknowledgements stalled for about 1 ms at 31 to 32 ms. The pipeline Murphi model has one tag stage for T1 and T2, so it cannot reach the stall; it passes on main. The buffer core testbench reaches the stall only on dies of 8 blocks and does not check that it met it, and its global loop variable `k` is overwritten by the snapshot block, so the `k < 3` loops of the rewrite-during-eviction and program-failure phases can end after one round. `log_wrap_close_barrier` reads back the first and last chunk of every line and every masked chunk, not every chunk, and its host is bounded by the device's 102 credits, not by the 100 requests of the original input.
 26. Flash reset at the ONFI pins: a core reset alone leaves a die selected, with no strobe, until the flash side restarts. A flash reset that lands inside a leading register's setup window could still shorten the last strobe, which simulation cannot show. The channel testbench's resets all fall in data input, and none hits a command or address cycle or a read's data output; at top level only `flash_reset_stripe_in_flight` resets during data input.

@@ -2,6 +2,29 @@
 
 The release checks outside CI. Each section names the commit its run was made on. The four-state run, the block RAM model check and the crossing check were run on a copy of the tree at commit 15d0900 (the RTL, testbench and cases of that commit with the sign-off scripts added), whose synthesis gave 48,132 LUT equivalents, 32,997 flip-flops and 127 block RAMs (`make synth`, 568 s).
 
+## Main, commit 2a0bba7
+
+`make release` ran `scripts/release.sh` on a clean clone of commit 2a0bba7 (the RTL of main after release 1.1) with an empty build folder and an empty HOME, from 10:10 to 12:23 UTC, with `COVERAGE_JOBS=6`, `RATE_JOBS=2` and `PNR_TIMEOUT=5400`, beside `make fourstate` in another checkout and one command started by hand on the same clone (below). The load stayed between 10 and 27 on 15 cores.
+
+| Stage | Result |
+|---|---|
+| `make ci` | passed every stage in 1,082 s: 105 pytest tests, 5 of 5 unit testbenches (the buffer's in 1,082 s), `smoke` and `short_mixed` (16 checks each), synthesis, pack, the crossing list check on the netlist, and the planted bugs (M01 to M03 and M08 to M11 in the source group, `mutants: 7 passed`, and M04 in the netlist group, all caught; M05 to M07 listed as missed and not run) |
+| synthesis | 47,205 LUT equivalents (42,681 LUT4, 2,262 CCU2C), 33,625 flip-flops, 138 block RAMs, 817 DPR16X4, 3 PLLs |
+| pack | 54,305 TRELLIS_COMB of 83,640, 33,330 TRELLIS_FF, 138 of 208 DP16KD, 237 I/O |
+| `make model` | pass in 856 s: the six pipeline runs (176,763 to 1,567,239 states) and `link_messages` (7,606,928 states in 281 s, limit 300 s) pass, 17 broken variants caught |
+| `make select-long` | 8 of 8 in 107 s, 20,000 cycles each at `LINES_PER_DIE` 1 and 2 on seeds 1 to 4, 0 close and 0 seal mismatches |
+| `make ooc` | stopped at the host link after the ONFI channel passed: ONFI channel 2,793 LUTs, 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz, core_clk 111.01 MHz, every pin margin positive (tCH at a flash reset +19.76 ns); host link 3,301 LUT4 of 3,500, tx_sclk 187.62 and rx_sclk 169.15 MHz against 167, 30 hold violations from general-routed clocks (every one shown is positive without the skew). `make -k ooc-buffer ooc-txnmap ooc-regbus` on the same clone afterwards: buffer 71.41 MHz against 73 on the restage-queue path, selector and scheduler 15,962 LUTs against 5,000 (`buffer_sched` 9,169, `buffer_reads` 5,886, `buffer_select` 907), stripe builder 32 block RAMs against 24, failed; transaction layer 2,242 TRELLIS_COMB (116.25 MHz) and map with the SDRAM controller 1,751 (sdram_clk 160.13, core_clk 106.01 MHz), passed; register bus 621 LUT equivalents and 663 LUT sites against 176, failed; trace capture with the USB bridge 2,397 LUT sites of 2,500 |
+| `make fourstate` | failed at once: Icarus could not elaborate the top-level testbench, whose case checks read `stripe_cut_seen` and `cut_errors` before their declaration (`Unable to bind wire/reg/memory`). Verilator accepts the order, so CI did not see it. Commit 7742e22 moves the declarations; `make fourstate` on the working tree of that commit passed, 26 outputs with no X or Z after reset, run in 69 s |
+| `make rate` | 7 of 7 pass: `dr05_burst_rate` 400.0 MB/s, `dr11_burst_no_replay`, `rv02_interleaved_streams`, `dr03_trace_share` (capture 159.6 MB/s, readout 39.8 MB/s, together 199.4 MB/s, a capture word waiting in 100.0 percent of the cycles), `rate_sustained` 327.9 MB/s over 95 host data lines, `rate_block_boundary` 299.5 MB/s over 990 host data lines and 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), `rate_log_wrap` 283.7 MB/s over 1,213 host data lines with 0 reclaim copies in its window; 0 time-outs in each |
+| `make coverage` | 52 of 53 cases pass, `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks (listed miss), so the stage exits 1; line coverage 97.5 percent (6,114 of 6,273 lines) from the 52 passing cases, against 90; simulations 7,925 s on six jobs. The longest: `cr05_core_reset_long_drain` 139,926.0 us in 4,438 s (17 checks, no CORE_RESET_TIMEOUT), `dr10_log_wrap` 81,695.8 us (0.327 copies per host line, 0 time-outs), `dr04_loads_during_erase` 72,308.6 us, `log_wrap_close_barrier` 50,777.9 us (180 copies for 288 host data lines, 25 row erases), `dr06_flash_reset_during_erase` 50,516.4 us, `flash_reset_stripe_in_flight` 31,960.1 us |
+| `make netlist-sim` | pass: `smoke` on the synthesized netlist under Verilator, 16 checks, 8,341.5 us simulated in 710 s after a 1,463 s build |
+| `make pnr-seeds` | no seed routed, each stopped at its 5,400 s limit with the overuse rising (run 26 of runs/pnr) |
+| `make cdc`, `make bitstream` | failed plainly for want of a routed seed of the current netlist, as intended |
+
+The pnr stage's timing summary showed `none` in the hold row of the four seeds, which had no report. Commit 630e48a makes `scripts/timing_summary.py` print `no report` there and in the clock rows; the summary still ends in `timing: FAIL, met on 0 of 4 seeds`.
+
+Not run on this commit: the routed timing, the crossing check with routed delays, and the bitstream.
+
 ## Release 1.1, commit d9a9cdb
 
 `make release` ran `scripts/release.sh` on a clean clone of commit d9a9cdb with an empty build folder from 07:27 UTC, with `COVERAGE_JOBS=8`, `RATE_JOBS=3`, `PNR_TIMEOUT=5400` and `CASES` set to every directed case, longest first. Other work shared the machine, and the load stayed between 20 and 45 on 15 cores, so the stages ran two to three times slower than alone.
