@@ -553,4 +553,4 @@ Three clean clones of main ran the top-level cases under Verilator 5.046 (`JOBS=
 [tb] 24805.8 us CHECK FAILED: a flash reset met a read in data output (0) and erases queued in the channels (0)
 ```
 
-The case's testbench counts those command errors, which `flash_reset_stripe_in_flight` counts apart, and the case stays a listed miss. Not run on these commits: `rate_block_boundary`, `rate_log_wrap`, `dr03_trace_share` (passed on commit e4e9cbb), coverage, the netlist smoke test and the four-state run.
+The case's testbench counts those command errors, which `flash_reset_stripe_in_flight` counts apart, and the case stays a listed miss. The release run of commit 2a0bba7 (runs/signoff, section Main) then ran all 53 cases to their end, `cr05_core_reset_long_drain` among them (pass, 139,926.0 us), with the same result for `cr04_flash_reset_cut_read_erase`. Not run on these commits: `rate_block_boundary`, `rate_log_wrap`, `dr03_trace_share` (passed on commit e4e9cbb), coverage, the netlist smoke test and the four-state run.
