@@ -66,7 +66,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | the release run's CI stage passed every stage in 1,082 s (18.0 minutes). `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 105 passed (release run); `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
@@ -92,9 +92,11 @@ What it does not meet, each with its cause in the known issues: place and route 
 
 ### CI
 
-`bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage from 08:48 to 09:05 UTC (16.7 minutes, at a load of about 10 to 20): constraints, lint, 105 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, the crossing list check on the netlist (56 crossings), pack, and the planted bugs M01 to M04, M08 and M09 to M11 caught. On a clean clone of commit 43c510f it passed every stage from 08:01 to 08:25 UTC (23.1 minutes). The commits after 4994077 change only the README.
+`bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage from 12:36:55 to 12:46:47 UTC (9.9 minutes) on an otherwise idle machine: constraints, lint, 105 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, the crossing list check on the netlist (56 crossings), pack, and the planted bugs M01 to M04, M08 and M09 to M11 caught. The commits after 3127a30 change only the README.
 
-`bash .ci/run` on a clean clone of commit 4ba5d71 with an empty HOME passed every stage from 08:23 to 09:00 UTC: constraints, lint, 99 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, pack, and the planted bugs M01 to M04, M08 and M09 to M11 caught. `bash .ci/run` on a clean clone of commit 2069440, the last commit that changes a run script, passed every stage from 09:01 to 09:21 UTC (20.6 minutes at a load of 16 to 33); the commits after it change documents, run records and the list of known misses.
+`bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage from 08:48 to 09:05 UTC (16.7 minutes, at a load of about 10 to 20): constraints, lint, 105 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, the crossing list check on the netlist (56 crossings), pack, and the planted bugs M01 to M04, M08 and M09 to M11 caught. On a clean clone of commit 43c510f it passed every stage from 08:01 to 08:25 UTC (23.1 minutes).
+
+`bash .ci/run` on a clean clone of commit 4ba5d71 with an empty HOME passed every stage from 08:23 to 09:00 UTC: constraints, lint, 99 pytest tests, 5 of 5 unit testbenches, `smoke` and `short_mixed`, synthesis, pack, and the planted bugs M01 to M04, M08 and M09 to M11 caught. `bash .ci/run` on a clean clone of commit 2069440 passed every stage from 09:01 to 09:21 UTC (20.6 minutes at a load of 16 to 33).
 
 ## Known issues
 
@@ -120,7 +122,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 18. Testbench: the die model starts with every block erased; queued `bit_errors` lines arm a die by a 200 ns poll; the SDRAM share probes name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms with no progress (`+stall_ms`); `link_lost_last_request` fails only through the completion and time-limit checks; the host partner's wire delay (`+wire_ns`) sits inside the partner, because a delay on the link wires never linked under Verilator (cause not found).
 19. Coverage: 97.5 percent of RTL lines in the release run of 2a0bba7 counts only the 52 passing cases, so `cr04_flash_reset_cut_read_erase` adds none, and a file's figure can depend on one case; `link_crc32.v` shows 0 of 16 lines (its lines are functions that build a constant parity matrix at elaboration, so no simulation executes them, as read from the source). The stage takes about 2.2 hours with six jobs; release 1.1 has no coverage figure, because its stage was stopped.
 20. Names: the largest units (`buffer_sched.v`, `buffer_reads.v`, `buffer_front.v`, `trace_capture.v`) still use short names (`xf_want`, `xr`, `rbx_rest`), and the scheduler has not been split by function.
-21. CI time: `bash .ci/run` took 16.7 minutes on a clean clone of commit 4994077 at a load of 10 to 20 and 23.1 minutes on 43c510f, and the CI stage of the release run of 2a0bba7 18.0 minutes beside the other stages; earlier clean clones took 37.3 and 20.6 minutes at loads of 20 to 45 and 16 to 33, against the 20-minute aim. The buffer unit testbenches bound it (1,082 s in the release run). CI time on an idle machine was not measured.
+21. CI time: `bash .ci/run` took 9.9 minutes on a clean clone of commit 3127a30 on an otherwise idle machine, 16.7 minutes on a clean clone of commit 4994077 at a load of 10 to 20 and 23.1 minutes on 43c510f, and the CI stage of the release run of 2a0bba7 18.0 minutes beside the other stages; earlier clean clones took 37.3 and 20.6 minutes at loads of 20 to 45 and 16 to 33, against the 20-minute aim. The buffer unit testbenches bound it (1,082 s in the release run).
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.
 23. The tests of five faults against the Host interface and the map chapter, found on the RTL of commit 9b6f86e, pass on main (commit 2a3d3e1): the control interval check of the host partner and the link unit testbench, `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`. The lost channel event that `data_lines_count` looks for was never reproduced, so its comparison of DATA_LINES, PARITY_LINES and PAD_LINES with the lines the dies programmed has not been seen to fail. The control interval check takes a control frame as due at word 200 of its gap, because a frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, and it does not measure a gap with a bad frame or a retrain in it. A single response chosen after the frame fell due passes it whenever its gap stays within 235 words. Its rule against two responses ahead of a due frame has failed only in the link unit testbench, on the transmitter of commit 82ae183, because `link_response_interval` passes on that transmitter (17 gaps with one response ahead, never two). No stimulus has met the 235-word bound of a response that waits for its header and is chosen in the last cycle before the due flag (longest 232 words in `smoke` and `short_mixed`, 229 in the link unit testbench), so that bound rests on the host link chapter's derivation. STATUS bit LINES_LOST is set by every program failure, also when no line is lost (seen in `copy_forward_count`).
 24. Programs cut by a flash reset: once a stripe with a cut member is released and its kept slots are freed, a later rebuild of another member reads the cut page or a cut pad page, which holds erased data, and can return wrong data without reporting the line lost. The same holds when the further hold of such a stripe lapses because all six accumulators are in use, a path that no test has exercised. The further hold waits for a quiet buffer (restage queue empty, no Closed or Filling slot, rebuild engine idle), so continuous partial-line traffic can keep an accumulator and kept slots for a long time, and a kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation, and the rate cases pass with it in the release run of 2a0bba7, `rate_log_wrap` at 283.7 MB/s against 287.7 before (entry 3). A load that has read the degraded map entry but not yet reached its rebuild state is not counted as pending rebuild work. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear, and does not have the store made before the map clear ends of the second form of the original input. Its testbench counts apart the command errors of dies that the reset leaves in data input, but not of a die that enters data input during the roughly 1 us register write of the reset, which would give a false failure, never a false pass.
