@@ -631,7 +631,7 @@ Both intervals are counted in steps of 64 cycles, and a value above 262,080 neve
 
 Counters are 32 bits, wrap, and are cleared by CONTROL bit COUNTERS_CLEAR. A counter of host link and request events lags them by at most 29 ``core_clk`` cycles. The counters of buffer events (FILL_READS, ROW_ERASES, ERASE_FAILS, REBUILDS, LOST_LINES, RECLAIM_COPIES, the four closes, STRIPES_SEALED and COPY_FORWARDS) lag by at most 31 cycles. The channel counters (DATA_LINES, PARITY_LINES, PAD_LINES, PROGRAM_FAILS, CORRECTED_BITS and UNCORRECTABLE) lag by at most 32 cycles and TRACE_DROPS by at most 33. A counter read is answered within 28 cycles, or 56 just after COUNTERS_CLEAR or a core reset.
 
-CONTROL bit FLUSH closes every line that is Open when the write takes effect and seals every open stripe. FLUSH_BUSY stays set until each of those lines and its stripe's parity has passed program. A FLUSH while FLUSH_BUSY is set extends the flush to the lines Open at that time. CONTROL bit CORE_RESET starts the sequenced core reset, and CORE_RESET_BUSY is set until it begins. Accesses during the reset itself are answered BUSY. The drain can take longer than 19.1 ms when many stores need data from flash, and it is allowed to, as long as it progresses. Progress is a step of the sequence, a store acknowledged, a load answered or a flash operation of the buffer ended. If nothing progresses for 19.1 ms (1,048,575 ``core_clk`` cycles), the sequence ends without a reset: CORE_RESET_BUSY clears, CORE_RESET_TIMEOUT is set, credits return and every register keeps its value. CORE_RESET_TIMEOUT clears at the next CORE_RESET write. You should then write CORE_RESET again. A pin reset loses the buffer and clears the map, so use it only when a second CORE_RESET also times out.
+CONTROL bit FLUSH closes every line that is Open when the write takes effect and seals every open stripe. FLUSH_BUSY stays set until each of those lines and its stripe's parity has passed program. Reclaim is not part of a flush, so SLOTS can stay above zero after FLUSH_BUSY clears, until reclaim ends. A FLUSH while FLUSH_BUSY is set extends the flush to the lines Open at that time. CONTROL bit CORE_RESET starts the sequenced core reset, and CORE_RESET_BUSY is set until it begins. Accesses during the reset itself are answered BUSY. The drain can take longer than 19.1 ms when many stores need data from flash, and it is allowed to, as long as it progresses. Progress is a step of the sequence, a store acknowledged, a load answered or a flash operation of the buffer ended. If nothing progresses for 19.1 ms (1,048,575 ``core_clk`` cycles), the sequence ends without a reset: CORE_RESET_BUSY clears, CORE_RESET_TIMEOUT is set, credits return and every register keeps its value. CORE_RESET_TIMEOUT clears at the next CORE_RESET write. You should then write CORE_RESET again. A pin reset loses the buffer and clears the map, so use it only when a second CORE_RESET also times out.
 
 Trace records
 -------------
@@ -901,7 +901,7 @@ Resets
    * - core by register
      - The credit limit stops. Outstanding loads are answered. The link then retrains and the exchange carries RESTART, acknowledged number 0, credit limit 102 and response number 0. Every store acknowledged before it reads back.
    * - core by pin
-     - Every domain restarts. The link retrains, the exchange carries RESTART, and the credit limit stays at the acknowledged number until a row of either group has been erased on all eight of its dies, about 0.36 ms after the release when the dies erase in 100 us. Loads that miss the buffer are answered once the forward map is cleared, about 5.6 ms after the release. Every address then reads as zero until written again. A store whose acknowledgement you had not received at the reset is resent by you after the exchange and reads back. One whose acknowledgement had arrived reads zero.
+     - Every domain restarts. The link retrains, the exchange carries RESTART, and the credit limit stays at the acknowledged number until a row of either group has been erased on all eight of its dies, about 0.36 ms after the release when the dies erase in 100 us. Loads that miss the buffer are answered once the forward map is cleared, about 5.6 ms after the release, or up to about 12.7 ms while trace capture and readout run. Every address then reads as zero until written again. A store whose acknowledgement you had not received at the reset is resent by you after the exchange and reads back. One whose acknowledgement had arrived reads zero.
    * - link RX or TX
      - The device sends the training pattern, then the exchange with the acknowledged number to resume from. Nothing acknowledged is lost. Unacknowledged requests and unacknowledged responses are resent.
    * - flash
