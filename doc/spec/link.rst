@@ -469,6 +469,8 @@ Verification
      - retrain after eight bad frames
    * - host trains while Up
      - retrain on the 24-word pattern
+   * - six retrains aligned at chosen words of the host's training period
+     - The host sends the bare pattern for about 4 us and then trains. The number of pattern words after the receiver's reset sets the last word before the alignment, in four of the retrains the training control frame's header, flags word, zero word and CRC. BAD_FRAMES must rise by exactly the bad frames that a deframer finds when it starts between frames on the first aligned word, which reads the rest of that control frame as unparsable headers (2, 1, 1 and 0 bad frames). Nothing is lost or doubled, and no NAK is sent.
    * - ``link_reset_req`` in traffic
      - link down, retrain, nothing lost or doubled
    * - host ignores the exchange
@@ -480,7 +482,7 @@ Verification
    * - ``credit_stop``
      - the host stays within the held limit, traffic completes after release
    * - end of the run
-     - no exchange after the first request carries RESTART (8 exchanges, 1 with RESTART), and the received number of every control frame in Up lies between the acknowledged number and the requests made (up to 123 ahead of the acknowledged number)
+     - no exchange after the first request carries RESTART (14 exchanges, 1 with RESTART), and the received number of every control frame in Up lies between the acknowledged number and the requests made (up to 123 ahead of the acknowledged number)
 
 The out-of-context flow is ``scripts/ooc_link.sh``. Its results are recorded in ``runs/ooc_link/README.md``.
 
@@ -488,5 +490,7 @@ Limits
 ------
 
 A core reset in traffic is not exercised by the unit testbench. Its host checks where RESTART appears but does not restart its numbering on it, and the top-level cases ``dr09_core_reset_register``, ``dr09_core_reset_pin`` and ``short_mixed`` cover the renumbering. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
+
+The retrains at chosen words read the receiver's deskewed word, its aligned flag and its reset inside ``host_link`` (``rx.aligned_word``, ``rx_aligned``, ``rx_rst``), so they follow those names.
 
 The testbench was seen to fail on faulty RTL during the work: a staging-ring address error made 8 of its checks fail, an undersized ring made the clean-traffic check report replay requests, and a first back-to-back transmitter that let a control frame's last word overwrite the next response's first word failed the burst check (157 MB/s) and two replay checks.

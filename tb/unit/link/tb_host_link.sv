@@ -8,6 +8,7 @@ module tb_host_link;
     localparam MAX_RSP      = 2048;
     localparam BIT_PS       = 2000;
     localparam RETRAIN_PS   = 1000000000;
+    localparam ALIGN_RETRAINS = 6;
 
     // ------------------------------------------------------------------
     // clocks and reset
@@ -205,6 +206,7 @@ module tb_host_link;
     reg         mute_answer        = 1'b0;
     integer     exchanges_ignored  = 0;
     integer     host_train_count   = 0;
+    integer     host_pattern_words = 0;
     integer     words_since_ctrl   = 0;
     integer     ack_stall_words    = 0;
     integer     rsp_stall_words    = 0;
@@ -319,6 +321,11 @@ module tb_host_link;
             if (frame_position < frame_length) begin
                 word = frame[frame_position];
                 frame_position = frame_position + 1;
+            end else if (host_pattern_words > 0) begin
+                // end the bare pattern on a zero word, so training goes on in step
+                word = host_pattern_words[0] ? 32'h0000_0000 : 32'hFFFF_FFFF;
+                host_pattern_words = host_pattern_words - 1;
+                host_train_count   = 0;
             end else if (!host_linked) begin
                 if (host_train_count < 30) begin
                     word = host_train_count[0] ? 32'h0000_0000 : 32'hFFFF_FFFF;
@@ -619,6 +626,93 @@ module tb_host_link;
     endtask
 
     // ------------------------------------------------------------------
+    // Reference deframer on the device's deskewed words. It starts between
+    // frames on the first word after the receiver aligns and counts bad frames
+    // by the rules of the Host interface, so its count is what BAD_FRAMES must
+    // add over a retrain in which the host sends no bad frame.
+    reg  [31:0] deskewed_last     = 32'd0;
+    reg         deskewed_aligned  = 1'b0;
+    integer     since_host_header = 0;
+    integer     alignments        = 0;
+    integer     aligned_position  = 0;
+    reg  [31:0] aligned_before    = 32'd0;
+    reg  [31:0] aligned_first     = 32'd0;
+    integer     reference_bad     = 0;
+    integer     reference_left    = 0;
+    reg  [31:0] reference_crc     = 32'd0;
+    reg         reference_hunting = 1'b0;
+    integer     reference_skipped = 0;
+
+    function integer header_length(input [31:0] word);
+        begin
+            header_length = 0;
+            if (word[15:8] == 8'd0)
+                case (word[7:0])
+                    8'hA1: header_length = 20;
+                    8'hA2: header_length = 22;
+                    8'hA3: header_length = 4;
+                    8'hC1: header_length = (word[31:16] == 16'd0) ? 4 : 0;
+                    default: header_length = 0;
+                endcase
+        end
+    endfunction
+
+    task reference_word(input [31:0] word);
+        begin
+            if (reference_left > 0) begin
+                // check the CRC on the last word
+                reference_left = reference_left - 1;
+                if (reference_left > 0) begin
+                    reference_crc = crc_word(reference_crc, word);
+                end else if (word != ~reference_crc) begin
+                    reference_bad     = reference_bad + 1;
+                    reference_hunting = 1'b1;
+                    reference_skipped = 0;
+                end
+            end else if (header_length(word) != 0) begin
+                reference_left    = header_length(word) - 1;
+                reference_crc     = crc_word(32'hFFFF_FFFF, word);
+                reference_hunting = 1'b0;
+            end else if (word == 32'd0) begin
+                reference_hunting = 1'b0;
+            end else if (!reference_hunting) begin
+                // an unparsable header, then skip to an idle word or a header
+                if (word != 32'hFFFF_FFFF) begin
+                    reference_bad     = reference_bad + 1;
+                    reference_hunting = 1'b1;
+                    reference_skipped = 0;
+                end
+            end else begin
+                reference_skipped = reference_skipped + 1;
+                if (reference_skipped == 20) begin
+                    reference_bad     = reference_bad + 1;
+                    reference_skipped = 0;
+                end
+            end
+        end
+    endtask
+
+    // Sample the receiver's word and aligned flag between its clock edges. The
+    // position counts words from the last host control header, which is valid
+    // by the end of the alignment, since the check step sees several.
+    always @(negedge rx_sclk) begin
+        since_host_header = (dut.rx.aligned_word == 32'h0000_00C1) ? 0 : since_host_header + 1;
+        if (dut.rx_aligned && !deskewed_aligned) begin
+            alignments        = alignments + 1;
+            aligned_position  = since_host_header;
+            aligned_before    = deskewed_last;
+            aligned_first     = dut.rx.aligned_word;
+            reference_left    = 0;
+            reference_hunting = 1'b0;
+            reference_skipped = 0;
+        end
+        if (dut.rx_aligned)
+            reference_word(dut.rx.aligned_word);
+        deskewed_aligned = dut.rx_aligned;
+        deskewed_last    = dut.rx.aligned_word;
+    end
+
+    // ------------------------------------------------------------------
     // transaction layer model on core_clk
     integer core_seq       = 0;
     integer core_beat      = 0;
@@ -747,6 +841,16 @@ module tb_host_link;
         end
     endtask
 
+    // word after the host control header on which retrain n aligns
+    function integer align_target(input integer n);
+        case (n % 4)
+            0:       align_target = 4;
+            1:       align_target = 1;
+            2:       align_target = 2;
+            default: align_target = 3;
+        endcase
+    endfunction
+
     task clock_stop(input integer stop_ns, input integer phase_bits);
         begin
             host_stop_ps    = stop_ns * 1000;
@@ -758,6 +862,9 @@ module tb_host_link;
     // ------------------------------------------------------------------
     // scenario
     integer taken_ns, base_retrains, base_bad, base_naks, base_replays, base_loads, base_ahead, i;
+    integer base_reference, base_alignments, pattern_length, align_mismatches;
+    integer align_offset [0:1];
+    integer align_after_header, align_after_flags, align_after_crc, align_unfinished;
     real    response_rate, net_rate, burst_ps;
     integer burst_controls;
     reg     done;
@@ -909,6 +1016,70 @@ module tb_host_link;
         wait_linked(1000, taken_ns);
         wait_quiet(600, done);
         check(done && errors == 0, "no store lost or doubled across a host retrain");
+
+        // Retrains that align at chosen words of the host's training period. The
+        // alignment ends a fixed number of words after the receiver's reset, so
+        // the pattern words sent after that reset pick the word. The deskew takes
+        // longer when the count is odd, so the first two retrains measure the
+        // offset for each parity, and the rest aim with it.
+        base_naks          = stat_naks;
+        align_offset[0]    = 0;
+        align_offset[1]    = 0;
+        align_mismatches   = 0;
+        align_after_header = 0;
+        align_after_flags  = 0;
+        align_after_crc    = 0;
+        align_unfinished   = 0;
+        for (i = 0; i < ALIGN_RETRAINS; i = i + 1) begin
+            generate_requests(20, 20);
+            #1000000;
+            base_bad        = stat_bad_frames;
+            base_reference  = reference_bad;
+            base_alignments = alignments;
+            if (i < 2) begin
+                pattern_length = 408 + i;
+            end else begin
+                pattern_length = 408 + (align_offset[0] - align_target(i - 2) + 34) % 34;
+                if (pattern_length % 2 != 0)
+                    pattern_length = 408 + (align_offset[1] - align_target(i - 2) + 34) % 34;
+            end
+            host_linked        = 1'b0;
+            host_rx_aligned    = 1'b0;
+            rx_hunt_hits       = 0;
+            host_pattern_words = 1000000;
+
+            // Count the pattern from the end of the receiver's reset, as the link
+            // reset ends a varying number of core clocks after the pattern starts.
+            // Setting the count can repeat one pattern word, which costs the
+            // sweep's first tap a few matches.
+            wait (dut.rx_rst);
+            wait (!dut.rx_rst);
+            host_pattern_words = pattern_length;
+            wait (alignments > base_alignments);
+            wait_linked(1000, taken_ns);
+            wait_quiet(600, done);
+            if (!done)
+                align_unfinished = align_unfinished + 1;
+
+            // tally the word the alignment ended on
+            align_offset[pattern_length % 2] = (aligned_position + pattern_length) % 34;
+            if (aligned_position == 1)
+                align_after_header = align_after_header + 1;
+            if (aligned_position == 2)
+                align_after_flags = align_after_flags + 1;
+            if (aligned_position == 4)
+                align_after_crc = align_after_crc + 1;
+            if (stat_bad_frames - base_bad != reference_bad - base_reference)
+                align_mismatches = align_mismatches + 1;
+            $display("    retrain %0d: %0d pattern words after the reset, first aligned word %0d after the host control header (%08h, before it %08h), BAD_FRAMES +%0d, expected +%0d",
+                     i, pattern_length, aligned_position, aligned_first, aligned_before,
+                     stat_bad_frames - base_bad, reference_bad - base_reference);
+        end
+        check(align_unfinished == 0 && errors == 0, "no store lost or doubled across retrains at chosen words");
+        check(align_mismatches == 0 && stat_naks == base_naks,
+              "BAD_FRAMES counts only words from the alignment on, no NAK");
+        check(align_after_header > 0 && align_after_flags > 0 && align_after_crc > 0,
+              "alignments end after a control header, flags and CRC");
 
         // link domain reset requested from the core in mid-traffic
         base_retrains = stat_retrains;
