@@ -1019,9 +1019,9 @@ module tb_host_link;
 
         // Retrains that align at chosen words of the host's training period. The
         // alignment ends a fixed number of words after the receiver's reset, so
-        // the pattern words sent after that reset pick the word. The deskew takes
-        // longer when the count is odd, so the first two retrains measure the
-        // offset for each parity, and the rest aim with it.
+        // the pattern words sent after that reset pick the word. The deskew's
+        // length depends on the parity of the count, so the first two retrains
+        // measure the offset for each parity, and the rest aim with it.
         base_naks          = stat_naks;
         align_offset[0]    = 0;
         align_offset[1]    = 0;
