@@ -189,7 +189,7 @@ The receiver aligns while the host sends its training sequence (30 training word
 3. Deskew. The lanes are observed once more to read their phases at the centred taps. Lane-to-lane skew makes the phases differ, and a lane whose bits arrive earlier needs more delay. The receiver looks for a start phase ``a`` such that every lane's phase lies in ``a`` to ``a+3`` modulo 8, with at least one lane at ``a``. Lane ``L`` is then delayed by ``(phase_L - a) mod 8 + (a mod 4)`` bit times, which is 0 to 6, taken from the last 11 bits it received. This lines all lanes up and puts the word boundary between the ones and the zeros of the pattern. Up to three bit times of skew are absorbed, against the two required.
 4. Check. For 129 words the deskewed words are checked: at least 32 must be training words (``0xFFFFFFFF`` or zero) and none may have four equal bytes other than ``0x00`` and ``0xFF``, which is what a lane a word off would produce.
 
-A failure in any step restarts the sweep. After the check the receiver is aligned and the deframer starts. The deframer is one stage behind the deskewed word, and the header decode one stage before it.
+A failure in any step restarts the sweep. After the check the receiver is aligned, and the deframer starts with the first deskewed word presented while ``aligned`` is high. The deframer is one stage behind the deskewed word, and the header decode one stage before it. The decode carries ``aligned`` along with its word, so the deframer takes that first word in the cycle after ``aligned`` rises, and no word from before the alignment starts a frame, enters the CRC or counts as a bad frame.
 
 The training pattern detector uses the same per-lane matches: when every lane matches in some phase for 21 consecutive cycles, the pattern has been on the link for 24 words. It is independent of the word boundary.
 

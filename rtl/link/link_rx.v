@@ -72,6 +72,7 @@ module link_rx #(
     // alignment flags idle and training words in the same stage
     reg [31:0] word_data;
     reg        type_store, type_masked, type_load, header_ok;
+    reg        header_aligned;
 
     always @(posedge clk or posedge block_rst) begin
         if (block_rst) begin
@@ -79,6 +80,7 @@ module link_rx #(
             type_masked  <= 1'b0;
             type_load    <= 1'b0;
             header_ok    <= 1'b0;
+            header_aligned <= 1'b0;
         end else begin
             type_store   <= (aligned_word[7:0] == `PC_FT_STORE);
             type_masked  <= (aligned_word[7:0] == `PC_FT_STORE_MASK);
@@ -87,6 +89,10 @@ module link_rx #(
                             (aligned_word[7:0] == `PC_FT_STORE || aligned_word[7:0] == `PC_FT_STORE_MASK ||
                              aligned_word[7:0] == `PC_FT_LOAD ||
                              (aligned_word[7:0] == `PC_FT_HOST_CTRL && aligned_word[31:16] == 16'h0000));
+
+            // Carry aligned down with the word it belongs to. In the first aligned
+            // cycle this stage still holds the word from before the alignment.
+            header_aligned <= aligned;
         end
     end
 
@@ -217,14 +223,14 @@ module link_rx #(
                 entry_data[71:64] <= data_count[1] ? data_side[15:8] : data_side[7:0];
             else
                 entry_data[71:64] <= side_high;
-            mixed      <= (((in_frame && !at_last) || (!in_frame && header_ok && aligned)) ? crc_next : 32'hFFFF_FFFF) ^
+            mixed      <= (((in_frame && !at_last) || (!in_frame && header_ok && header_aligned)) ? crc_next : 32'hFFFF_FFFF) ^
                           aligned_word;
 
             // the CRC verdict is formed on the last word and registered, so the
             // frame outcome starts from registers only
             crc_good <= at_last && aligned && (&mixed);
 
-            if (!aligned) begin
+            if (!header_aligned) begin
                 in_frame <= 1'b0;
                 hunting  <= 1'b0;
             end else if (!in_frame) begin
@@ -312,8 +318,8 @@ module link_rx #(
     wire        gap          = take && !accept && !duplicate;
     wire [3:0]  frame_entries = (kind == KIND_STORE) ? 4'd8 : (kind == KIND_MASKED) ? 4'd10 : 4'd2;
 
-    wire        header_bad   = aligned && !in_frame && !hunting && !header_ok && !word_idle && !word_train;
-    wire        hunt_bad     = aligned && !in_frame && hunting && !header_ok && !word_idle &&
+    wire        header_bad   = header_aligned && !in_frame && !hunting && !header_ok && !word_idle && !word_train;
+    wire        hunt_bad     = header_aligned && !in_frame && hunting && !header_ok && !word_idle &&
                                (hunt_count == HUNT_WORDS - 1);
 
     // register the outcome as events and apply them a cycle later; only the
