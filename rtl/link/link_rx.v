@@ -80,7 +80,6 @@ module link_rx #(
             type_masked  <= 1'b0;
             type_load    <= 1'b0;
             header_ok    <= 1'b0;
-            header_aligned <= 1'b0;
         end else begin
             type_store   <= (aligned_word[7:0] == `PC_FT_STORE);
             type_masked  <= (aligned_word[7:0] == `PC_FT_STORE_MASK);
@@ -89,11 +88,16 @@ module link_rx #(
                             (aligned_word[7:0] == `PC_FT_STORE || aligned_word[7:0] == `PC_FT_STORE_MASK ||
                              aligned_word[7:0] == `PC_FT_LOAD ||
                              (aligned_word[7:0] == `PC_FT_HOST_CTRL && aligned_word[31:16] == 16'h0000));
-
-            // Carry aligned down with the word it belongs to. In the first aligned
-            // cycle this stage still holds the word from before the alignment.
-            header_aligned <= aligned;
         end
+    end
+
+    // Carry aligned down with the word it belongs to. In the first aligned
+    // cycle this stage still holds the word from before the alignment.
+    always @(posedge clk or posedge block_rst) begin
+        if (block_rst)
+            header_aligned <= 1'b0;
+        else
+            header_aligned <= aligned;
     end
 
     // register the word for the staging data and the header fields
