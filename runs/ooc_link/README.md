@@ -339,6 +339,41 @@ ooc_link: 30 hold violations, 10 of them shown by nextpnr
 
 Against commit `42ac3fa` (3,444 LUT4, `tx_sclk` 184.7, `rx_sclk` 185.5 MHz, 37 hold violations), the pick stays registered and `tx_sclk` keeps its margin. Its worst path runs from the link status synchronizer through the frame choice into the transmit word register, four LUT levels in 5.33 ns, 4.03 ns of it routing. The LUT4 count fell by 143, a little more than the largest move of about 125 that the mapper has made on its own in this series, and `link_tx` was not counted alone. `rx_sclk`, whose logic did not change, fell by 16 MHz with the placement, to 2 MHz above its target. The script exits with status 1 on the hold violations, and each of the ten shown is positive without its clock skew (0.41 to 0.98 ns). Other seeds were not run.
 
+## Deframer start at alignment
+
+BAD_FRAMES could rise by one when the receiver aligned. In the first cycle with `aligned` high, the header decode stage still held the word deskewed in the cycle before, but `header_bad`, `hunt_bad`, the CRC start in `mixed` and the deframer's frame start and hunt took `aligned` of the current cycle. A word from before the alignment that was no header counted a bad frame, and one that looked like a header started a frame that then failed its CRC. The decode stage now registers `aligned` beside its word (`header_aligned`), and those places read it (commit `300cba2`). `aligned` falls only with the domain reset, so only the first aligned cycle changes. The deframer starts with the first word presented while `aligned` is high.
+
+The link unit testbench does not meet the fault, because each of its 9 alignments has a training word in the header stage. A probe outside the repository forced the header stage of the first aligned cycle of every alignment, with a word that is no header (`0x60045765`) or with a store header, on `a86c8a5` (before) and `300cba2` (after). The count is of `bad_frame` pulses within 40 cycles of an alignment, and BAD_FRAMES is the testbench's final figure:
+
+| Word in the header stage | Pulses before | Pulses after | BAD_FRAMES before | BAD_FRAMES after | Checks before, after |
+|---|---|---|---|---|---|
+| `0x60045765` | 9 | 0 | 26 | 17 | 38 passed, 38 passed |
+| store header | 10 | 0 | 27 | 17 | 38 passed, 38 passed |
+| none | not counted | not counted | 17 | 17 | 38 passed, 38 passed |
+
+The injected store header before the change also caused 2 more response replays and 2 duplicate responses at the host, which no check of the testbench flagged. Without injection the unit testbench (38 passed, CRC 11 passed) and the cases `smoke` (16 checks, 8,341.5 us), `short_mixed` (16, 14,868.0 us, 261 frames, 40 replays, 2 NAKs) and `dr01_clock_loss` (17, 2,766.3 us, relink 98.8 us) give the same figures before and after. `make lint` passes.
+
+`make ooc-link` (about 40 s a run) with the default seed and seeds 2 to 4. Frequencies are in MHz:
+
+| Seed | rx_sclk before | `300cba2` | `740e073` | tx_sclk before | `300cba2` | `740e073` | core_clk `740e073` | Hold violations before, `740e073` |
+|---|---|---|---|---|---|---|---|---|
+| default | 169.2 | 188.3 | 184.7 | 187.6 | 184.8 | 171.2 | 128.9 | 30, 21 |
+| 2 | 167.1 | 180.1 | 178.0 | 171.1 | 184.5 | 207.1 | 133.1 | 71, 17 |
+| 3 | 173.2 | 165.0 (miss) | 171.0 | 177.7 | 165.5 (miss) | 193.1 | 125.9 | 19, 23 |
+| 4 | 175.2 | 181.4 | 168.8 | 188.3 | 180.1 | 185.4 | 136.2 | 22, 45 |
+
+LUT4 was 3,301 before, 3,439 on `300cba2` and 3,290 on `740e073`, with 2,756, 2,757 and 2,757 flip-flops. Commit `740e073` only moves `header_aligned` into an always block of its own, the same logic. In the hierarchical netlist (`synth_ecp5 -noflatten`) `link_rx` went from 282 to 278 LUT4 with the first form, so the 138 of the flat count were the mapper's, as in the earlier rows of this record. The seed-3 misses of `300cba2` were on the staging ring pointers and in `link_tx`, neither of which the change touches.
+
+```
+ooc_link: LUT4 3290 of 3500, FF 2757, block RAM 6 of 6
+ooc_link: Max frequency for clock  'tx_sclk': 171.17 MHz (PASS at 167.00 MHz)
+ooc_link: Max frequency for clock  'rx_sclk': 184.71 MHz (PASS at 167.00 MHz)
+ooc_link: Max frequency for clock 'core_clk': 128.90 MHz (PASS at 73.00 MHz)
+ooc_link: 21 hold violations, 10 of them shown by nextpnr
+```
+
+The worst `rx_sclk` path of `740e073` is now the staging ring's pointers (`entry_ptr` and `copy_ptr` through the ring-full carry into `entry_ptr` or `commit_ptr`) on the default seed and seed 4, 5.4 and 5.9 ns with 0.3 and 0.7 ns of clock skew. `header_aligned` is on neither. Seed 4 keeps 1.8 MHz. Every hold violation shown is positive without its clock skew (at least 0.41 ns). The script exits with status 1 on them, as before. The probe is not a test of the project, and no case of the top-level testbench retrains with a frame on the wire at the alignment, so the fault is not covered in CI by this work.
+
 ## Not met
 
-`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,301 of 3,500 on commit `2d40be9`). `tx_sclk` met 167 MHz on seed 4 once the replay buffer's output register was on. `rx_sclk` misses on seed 4 of commit `42ac3fa` by 1 MHz on the alignment's step controls (above). The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
+`scripts/ooc_link.sh` still exits with status 1 on every seed, because nextpnr fails on the hold violations that the out-of-context clock skew causes (see above). The LUT count is under the budget (3,290 of 3,500 on commit `740e073`). `tx_sclk` met 167 MHz on seed 4 once the replay buffer's output register was on. `rx_sclk` misses on seed 4 of commit `42ac3fa` by 1 MHz on the alignment's step controls (above). The worst `rx_sclk` path of every run is inside the alignment (its sequencing into the read of a lane's run state, into the delay-line step controls, or the centre computed from the run state), all local to the block. The script was also seen to fail when its pin file was missing, and it failed on every clock miss of this series.
