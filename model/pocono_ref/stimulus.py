@@ -32,6 +32,8 @@ STIM_SYNTAX = {
     "prog_fail": r"([0-9]|1[0-5]) [0-9a-f]+ [0-9a-f]+",
     "bit_errors": r"([0-9]|1[0-5]) [0-9]+",
     "readback": r"",
+    "wait_flash_ready": r"",
+    "wait_flush": r"[0-9]+",
 }
 EXP_SYNTAX = r"resp ([0-9]|[12][0-9]|3[01]) [0-9a-f]{8} [01] [0-9a-f]{128}"
 
@@ -137,6 +139,13 @@ class Case:
     def flush(self):
         self.stim.append("flush")
         self.device.flush()
+
+    def wait_flush(self, microseconds):
+        self.stim.append(f"wait_flush {microseconds}")
+        self.device.run_until_idle()
+
+    def wait_flash_ready(self):
+        self.stim.append("wait_flash_ready")
 
     def crc_error(self):
         self.stim.append("crc_error")

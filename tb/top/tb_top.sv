@@ -873,6 +873,45 @@ module tb_top;
         end
     endtask
 
+    // cases of random traffic with flash resets, and the dies those resets left in data input
+    reg     traffic_resets = 1'b0;
+    integer inputs_cut = 0;
+
+    // Poll STATUS until FLASH_READY is set
+    task wait_flash_ready;
+        reg [31:0] status;
+        real       since;
+        begin
+            since = $realtime;
+            status = 32'h0;
+            while (!status[4] && !timed_out && register_errors == 0) begin
+                read_register(REG_STATUS, status);
+                if (!status[4])
+                    #(5000);
+            end
+            note($sformatf("FLASH_READY set after a wait of %0.1f us", ($realtime - since) / 1000.0));
+        end
+    endtask
+
+    // Write FLUSH and poll STATUS until FLUSH_BUSY clears, for at most limit_us
+    task bounded_flush(input integer limit_us);
+        reg [31:0] status;
+        real       since;
+        begin
+            write_register(REG_CONTROL, 32'h1);
+            since = $realtime;
+            status = 32'h8;
+            while (status[3] && $realtime - since < limit_us * 1000.0 && !timed_out && register_errors == 0) begin
+                #(20000);
+                read_register(REG_STATUS, status);
+            end
+            check(!status[3], $sformatf("FLUSH_BUSY clear %0.1f us after the FLUSH, within %0d us",
+                                        ($realtime - since) / 1000.0, limit_us));
+            if (status[3])
+                note_buffer_registers;
+        end
+    endtask
+
     // Programs taken by the channels and not yet ended in their dies' arrays
     function integer programs_open(input dummy);
         integer die_index;
@@ -1029,6 +1068,10 @@ module tb_top;
                 end
                 if (case_name == "flash_reset_stripe_in_flight")
                     wait_stripe_in_flight;
+`ifndef TB_RTL_PROBES
+                if (traffic_resets)
+                    note_reset_dies;
+`endif
                 write_register(REG_CONTROL, 32'h8);
                 flash_resets = flash_resets + 1;
                 note_cut_operations;
@@ -1116,6 +1159,15 @@ module tb_top;
                             wait_sent;
                             note($sformatf("line %0d: flush", stim_line));
                             write_register(REG_CONTROL, 32'h1);
+                        end else if (word == "wait_flush") begin
+                            r = $sscanf(line, "wait_flush %d", number);
+                            wait_sent;
+                            note($sformatf("line %0d: flush, FLUSH_BUSY clear within %0d us", stim_line, number));
+                            bounded_flush(number);
+                        end else if (word == "wait_flash_ready") begin
+                            wait_sent;
+                            note($sformatf("line %0d: wait_flash_ready", stim_line));
+                            wait_flash_ready;
                         end else if (word == "crc_error") begin
                             host.mark_crc_error;
                         end else if (word == "drop") begin
@@ -1700,6 +1752,7 @@ module tb_top;
     integer        input_cut_errors = 0;
     integer        errors_at_cut [0:15];
     integer        cut_errors [0:15];
+    integer        earlier_cut_errors [0:15];
     integer        seq_at_cut [0:15];
     integer        address_at_cut [0:15];
     integer        pending_row [0:15];
@@ -1764,15 +1817,28 @@ module tb_top;
             if (case_name == "flash_reset_stripe_in_flight") begin
                 check(stripe_cut_seen, "the flash reset met a die awaiting its program status and two dies in the data input of its stripe");
                 for (e = 0; e < 16; e = e + 1)
-                    if (cut_errors[e] != 0)
+                    if (earlier_cut_errors[e] + cut_errors[e] != 0)
                         note($sformatf("die %0d: %0d command errors while the flash reset left it in data input, counted apart",
-                                       e, cut_errors[e]));
+                                       e, earlier_cut_errors[e] + cut_errors[e]));
                 read_register(REG_PROGRAM_FAILS, counter);
                 read_register(REG_REBUILDS, lost);
                 note($sformatf("PROGRAM_FAILS %0d, REBUILDS %0d", counter, lost));
             end
             if (case_name == "log_wrap_close_barrier")
                 note_buffer_registers;
+            if (traffic_resets) begin
+                check(inputs_cut >= 1, $sformatf("the flash resets cut %0d programs in their data input, at least 1", inputs_cut));
+                for (e = 0; e < 16; e = e + 1)
+                    if (earlier_cut_errors[e] + cut_errors[e] != 0)
+                        note($sformatf("die %0d: %0d command errors while a flash reset left it in data input, counted apart",
+                                       e, earlier_cut_errors[e] + cut_errors[e]));
+                read_register(REG_LOST_LINES, lost);
+                check(lost == 0, $sformatf("LOST_LINES %0d, 0 after flash resets", lost));
+                read_register(REG_PROGRAM_FAILS, counter);
+                read_register(REG_REBUILDS, status);
+                note($sformatf("PROGRAM_FAILS %0d, REBUILDS %0d", counter, status));
+                note_buffer_registers;
+            end
             if (case_name == "cr04_flash_reset_cut_read_erase") begin
                 for (e = 0; e < 16; e = e + 1) begin
                     if (cut_block[e] >= 0 && cut_block_erases[e] < 2)
@@ -1865,6 +1931,7 @@ module tb_top;
         for (k = 0; k < 16; k = k + 1) begin
             errors_at_cut[k] = 0;
             cut_errors[k] = 0;
+            earlier_cut_errors[k] = 0;
             pending_row[k] = -1;
             input_row[k] = -1;
         end
@@ -1898,10 +1965,13 @@ module tb_top;
                 end
             end
 
-            // note the sequence state at the flash reset
+            // Note the sequence state at the flash reset. A die still in the data input that an
+            // earlier reset left keeps its count, and the count of an earlier stay is kept apart.
             always @(input_cuts)
-                if (input_cuts != 0 && input_row[w] >= 0) begin
+                if (input_cuts != 0 && input_row[w] >= 0 && !left_in_input[w]) begin
                     left_in_input[w] = 1'b1;
+                    earlier_cut_errors[w] = earlier_cut_errors[w] + cut_errors[w];
+                    cut_errors[w] = 0;
                     errors_at_cut[w] = g_die[w].die.command_errors;
                     seq_at_cut[w] = g_die[w].die.seq;
                     address_at_cut[w] = g_die[w].die.addr_count;
@@ -1964,6 +2034,52 @@ module tb_top;
             input_cuts = input_cuts + 1;
         end
     endtask
+
+    // Note the dies that a flash reset leaves in the data input of a program, and those
+    // whose program status is still unread, then count apart the former's command errors
+    task note_reset_dies;
+        integer die_index;
+        string  inputs, waiting;
+        begin
+            inputs = "";
+            waiting = "";
+            for (die_index = 0; die_index < 16; die_index = die_index + 1) begin
+                if (input_row[die_index] >= 0 && left_in_input[die_index]) begin
+                    inputs = {inputs, $sformatf(" %0d (block %0d page %0d, since an earlier reset)", die_index,
+                                                input_row[die_index] / PAGES, input_row[die_index] % PAGES)};
+                end else if (input_row[die_index] >= 0) begin
+                    inputs = {inputs, $sformatf(" %0d (block %0d page %0d)", die_index,
+                                                input_row[die_index] / PAGES, input_row[die_index] % PAGES)};
+                    inputs_cut = inputs_cut + 1;
+                end
+                if (outcome_pending[die_index])
+                    waiting = {waiting, $sformatf(" %0d (block %0d page %0d)", die_index,
+                                                  pending_row[die_index] / PAGES, pending_row[die_index] % PAGES)};
+            end
+            if (inputs.len() == 0)
+                inputs = " none";
+            if (waiting.len() == 0)
+                waiting = " none";
+            note($sformatf("flash reset: dies in data input:%0s; awaiting program status:%0s", inputs, waiting));
+            input_cuts = input_cuts + 1;
+        end
+    endtask
+
+    // Take the dies at the end of the reset pulse itself, because the register write that
+    // starts it takes about 1 us, in which another die may enter data input
+`ifdef TB_RTL_PROBES
+    reg flash_reset_seen = 1'b0;
+
+    always @(posedge dut.flash_rst)
+        if (traffic_resets && t_start > 0.0)
+            flash_reset_seen = 1'b1;
+
+    always @(negedge dut.flash_rst)
+        if (flash_reset_seen) begin
+            flash_reset_seen = 1'b0;
+            note_reset_dies;
+        end
+`endif
 
     // ------------------------------------------------------------------
     // Case
@@ -2073,6 +2189,8 @@ module tb_top;
         note($sformatf("link up, host relinked %0d times", host.link_ups));
 
         t_start = $realtime;
+        traffic_resets = starts_with(case_name, "flash_reset_traffic");
+        stripe_watch = traffic_resets;
         if (case_name == "cr05_core_reset_long_drain") begin
             note("16 bit errors in every sector read until the core reset is over");
             read_errors_everywhere = 16;
