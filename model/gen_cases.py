@@ -18,6 +18,7 @@ LINE = 1 << 13
 STRIPE_IN_FLIGHT_SEED = 51
 CLOSE_BARRIER_SEED = 1
 CLOSE_BARRIER_LINES = 120
+TRAFFIC_RESET_SEEDS = (1, 2, 3, 4, 5, 6)
 PIN_RULE = ("After a pin reset every address reads zero, and the host resends every request "
             "not acknowledged before it. Bytes stored since the last wait_acks or wait_idle "
             "before the reset are therefore left open until stored again, and are not loaded.")
@@ -986,6 +987,45 @@ def log_wrap_close_barrier(case):
         case.load(address)
 
 
+def flash_reset_traffic(case, seed):
+    rng = case.rng = random.Random(seed)
+    lines = [0x09000 + k * 0x53 for k in range(10)]
+    weights = [5, 5] + [1] * 8
+    wait_until_ready(case)
+
+    def traffic(count):
+        for _ in range(count):
+            address = line_address(rng.choices(lines, weights)[0], rng.randrange(128))
+            roll = rng.random()
+            if roll < 0.4:
+                case.load(address)
+            elif roll < 0.7:
+                case.store(address)
+            else:
+                case.store(address, mask=rng.getrandbits(64))
+
+    case.comment("random full stores, masked stores and loads (40 percent) over ten LLAs, the "
+                 "first two five times as likely as the others")
+    for _ in range(3):
+        count = rng.randint(60, 160)
+        before = rng.randrange(count + 1)
+        traffic(before)
+        case.comment("a flush among the requests starts the programs of the Open lines, and the "
+                     "requests after it open newer versions of lines in flight")
+        case.flush()
+        traffic(count - before)
+        case.comment("a pause of up to 150 us, then a flash reset once FLASH_READY is set, which "
+                     "meets the programs in data input or awaiting their status")
+        case.idle(rng.randrange(18_751))
+        case.wait_flash_ready()
+        case.reset("flash")
+    traffic(100)
+    case.comment("every store in the buffer, then a flush that must end within 10 ms")
+    case.wait_acks()
+    case.wait_flush(10_000)
+    case.readback()
+
+
 # a case's seed follows its place in this list, so new cases are added at the end
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
@@ -1082,6 +1122,15 @@ CASES += [
      "random spacing, which meet the device's control interval", (), ()),
     ("data_lines_count", data_lines_count, "96 lines stored back to back among masked stores and "
      "loads, then the line counters against the programs of the dies", (), ()),
+]
+
+CASES += [
+    (f"flash_reset_traffic_seed{seed}",
+     lambda case, seed=seed: flash_reset_traffic(case, seed),
+     f"random stores and loads over ten lines with three flash resets in mid-traffic, a "
+     f"bounded flush and a full read-back, seed {seed}",
+     (("T_R_NS", 5_000), ("T_PROG_NS", 40_000), ("T_BERS_NS", 100_000)), ())
+    for seed in TRAFFIC_RESET_SEEDS
 ]
 
 
