@@ -66,3 +66,48 @@ buffer: all passed
 ```
 
 `scripts/lint.sh` passes on the after RTL. Not run: the rate cases, whose accumulators are now held until every program of a stripe has ended, `cr04_flash_reset_cut_read_erase`, `dr06_flash_reset_during_erase`, the out-of-context buffer run and place and route.
+
+## Test case: three flash resets in random traffic
+
+The cases `flash_reset_traffic_seed1` to `flash_reset_traffic_seed6` send random full stores, masked stores and loads over ten LLAs (0x09000 + k x 0x53), the first two five times as likely, on dies with tR 5 us, tPROG 40 us and tBERS 100 us. Three rounds of 60 to 160 requests, a pause of up to 150 us and a flash reset follow, each reset only once FLASH_READY is set, then 100 requests, a flush that must end within 10 ms (`wait_flush 10000`) and a read-back of every stored chunk. The number in the name is the seed. The testbench notes the dies in data input and awaiting status at the end of each reset pulse, and checks that at least one program was cut in data input and that LOST_LINES reads 0.
+
+The first stimulus had no flush in the rounds. No line closed before a reset, because the idle interval closes only the last Open line of a stripe and the flush interval is 1 ms, so all 18 resets met no program and every seed failed its precondition check ("the flash resets left 0 dies in the data input of a program"). Each round now has a flush at a random point among its requests, so that the resets meet programs in data input or awaiting status, and the requests after it open newer versions of lines in flight.
+
+With the flush, every seed failed the die check on the testbench of the first version (2 to 13 errors, all `70h`, `80h` or `00h in state 3` of dies left in data input). The testbench restarted a die's count of errors kept apart when a later reset found it still in data input, so its earlier errors were counted. That was fixed in the testbench (commit `756ee49`), which left seeds 1 and 5.
+
+## Runs of the test case
+
+All runs are on the RTL of commit `a86c8a5` under Verilator 5.046, on a machine shared with other runs. The recorded run is of commit `903a630`:
+
+```
+BUILD_JOBS=3 JOBS=3 bash tb/run_cases.sh verilator flash_reset_traffic_seed1 flash_reset_traffic_seed5 \
+    flash_reset_traffic_seed2 flash_reset_traffic_seed3 flash_reset_traffic_seed4 flash_reset_traffic_seed6
+```
+
+It took 29.2 minutes with the build (151 s). The same commands on the earlier testbench gave the same simulated times.
+
+| Case | Result | Checks | Simulated | Wall | Programs cut in data input, PROGRAM_FAILS, REBUILDS |
+|---|---|---|---|---|---|
+| `flash_reset_traffic_seed1` | fail, store path stops | 14 passed, 4 failed | 32,525.2 us (progress watch) | 952 s | 8, 11, 0 |
+| `flash_reset_traffic_seed2` | pass, flush ended after 2,248.5 us | 19 passed | 16,403.7 us | 473 s | 9, 12, 3 |
+| `flash_reset_traffic_seed3` | pass, flush ended after 2,330.3 us | 19 passed | 17,027.8 us | 563 s | 7, 9, 2 |
+| `flash_reset_traffic_seed4` | pass, flush ended after 2,350.7 us | 19 passed | 16,571.7 us | 528 s | 4, 6, 1 |
+| `flash_reset_traffic_seed5` | fail, a load answered with status 1 | 17 passed, 2 failed | 20,075.3 us | 618 s | 9, 14, 2 |
+| `flash_reset_traffic_seed6` | pass, flush ended after 2,044.1 us | 19 passed | 19,500.5 us | 623 s | 7, 7, 0 |
+
+Seed 5 shows the first form of the fault. The second reset (7,378.6 us) finds die 0 in the data input of block 0, page 1 and die 3 awaiting the status of block 0, page 1. A load of LLA 0x0914C, chunk 103, sent between the second and third reset, is answered with status 1, and LOST_LINES reads 1:
+
+```
+[tb] 7378.6 us flash reset: dies in data input: 0 (block 0 page 1) 1 (block 0 page 0, since an earlier reset) 13 (block 0 page 32, since an earlier reset) ...; awaiting program status: 3 (block 0 page 1)
+[tb] 9886.8 us response tag 31 (expected line 96) differs: address 122999c0 status 1, expected 122999c0 status 0
+[tb] 20070.7 us CHECK FAILED: LOST_LINES 1, 0 after flash resets
+```
+
+Seed 1 stops acknowledging requests at 6.77 ms, between the second and the third reset, and its stimulus stops at line 333 on a load tag whose answer never comes. A run with `+erase_trace +sched_probe=250 +stall_ms=8` shows a store waiting in every cycle from 6.9 ms with no stripe to join or open. From 8.9 ms on, 13 slots are Free, none is Open, Closed, Filling or programming, five stripes are active and nothing is issued. The flush of the third round never ends (STATUS has FLUSH_BUSY set at the end), so this seed never reaches its `wait_flush` line. The report's second form (a copy-forward walk that skips a kept line while the flush stays busy) was not seen as such, and the cause of the stop was not traced further:
+
+```
+[trace] 8900.0 us: 21 data lines, 131 acks; ... store waits 5500, no stripe 5500 cycles; ... slots free 13 open 0 closed 0 filling 0 ready 0 programming 0; stripes 2 and 3; ...
+[tb] 32525.2 us STATUS 000000bb, SLOTS 00020003, ACCUMULATORS 00000005, ERASED_ROWS 00020002, ROW_ERASES 6, RECLAIM_COPIES 0
+```
+
+The checks were seen to fail: the precondition on the first stimulus, LOST_LINES on seed 5, and the flush bound on a scratch case of one store and `wait_flush 1` (`CHECK FAILED: FLUSH_BUSY clear 20.4 us after the FLUSH, within 1 us`). STATUS is polled every 20 us, so the bound is met to within one poll. `python3 model/gen_cases.py --check` (39 passed) and `make pytest` (111 passed) pass. Not run: the cases under Icarus (the testbench elaborates under Icarus with and without `TB_RTL_PROBES`), the coverage stage, and any RTL with a fix.
