@@ -788,19 +788,99 @@ module tb_buffer_core;
         end
     endtask
 
+    // Reclaim is not part of a flush, so its copies, their programs and row
+    // erases can still run when the stripes are checked. A stripe is left out
+    // while its row's erase has started and not ended on every die, or while a
+    // program of it has not ended: its stripe is active in the scheduler or a
+    // member is in its data input at a channel.
+    function erase_under_way(input [19:0] member);
+        integer k2;
+        begin
+            erase_under_way = 1'b0;
+            for (k2 = 0; k2 < 4; k2 = k2 + 1)
+                if (dut.sched.rows.es_state[2*k2 +: 2] == 2'd1 && k2 / 2 == member[19] &&
+                    dut.sched.er_block[10*k2 +: 10] == member[15:6])
+                    erase_under_way = 1'b1;
+        end
+    endfunction
+
+    function stripe_programming(input [19:0] member);
+        integer k2;
+        begin
+            stripe_programming = 1'b0;
+            for (k2 = 0; k2 < 6; k2 = k2 + 1)
+                if (dut.sched.st_active[k2] && dut.sched.st_group[k2] == member[19] &&
+                    dut.sched.st_block[10*k2 +: 10] == member[15:6] && dut.sched.st_page[6*k2 +: 6] == member[5:0])
+                    stripe_programming = 1'b1;
+            for (k2 = 0; k2 < CH; k2 = k2 + 1)
+                if ((ch_state[k2] == 1 || ch_state[k2] == 2) && ch_key[k2][19] == member[19] &&
+                    ch_key[k2][15:0] == member[15:0])
+                    stripe_programming = 1'b1;
+        end
+    endfunction
+
+    // count the reclaims done
+    integer reclaims_done = 0;
+    always @(posedge clk)
+        if (dut.reclaim_done)
+            reclaims_done = reclaims_done + 1;
+
+    // +settle also waits for a quiet device before the stripe check
+    localparam integer SWEEP_PACE = 6 * BLOCKS > 2048 ? 6 * BLOCKS : 2048;
+    localparam integer QUIET_CYCLES = 2 * SWEEP_PACE + 2048;
+
+    function device_quiet(input dummy);
+        integer c2;
+        begin
+            device_quiet = buffer_idle && dut.sched.er_busy == 0 && dut.sched.er_todo == 0 &&
+                           dut.sched.row_erasing == 2'b00 && !dut.sched.rows.rc_active &&
+                           dut.sched.wk_state == 3'd0 && !dut.sched.rc_pend && !dut.sched.cp_valid &&
+                           cmd_valid == 0 && evt_valid == 0 && mq_head == mq_tail && loads_done == loads_sent;
+            for (c2 = 0; c2 < CH; c2 = c2 + 1)
+                if (ch_state[c2] != 0 || ev_n[c2] != 0)
+                    device_quiet = 1'b0;
+        end
+    endfunction
+
+    // Quiet must last two sweep intervals and the longest probe, so that a
+    // sweep in that time found no row to erase or reclaim.
+    task wait_settled;
+        integer t1, quiet_run;
+        begin
+            t1 = cycle;
+            quiet_run = 0;
+            while (quiet_run < QUIET_CYCLES && cycle - t1 < 500000) begin
+                @(posedge clk);
+                quiet_run = device_quiet(1'b0) ? quiet_run + 1 : 0;
+            end
+            check(quiet_run >= QUIET_CYCLES, "device quiet before the stripe check");
+            $display("tb: device quiet for %0d cycles at cycle %0d, %0d cycles after the wait began, %0d reclaims done",
+                     quiet_run, cycle, cycle - t1, reclaims_done);
+        end
+    endtask
+
     task check_parity;
-        integer n, m, b, members, stripes;
+        integer n, m, b, members, stripes, left_erasing, left_programming;
         reg [127:0] x;
-        reg [19:0]  base;
         reg         cut;
         begin
+            if ($test$plusargs("settle"))
+                wait_settled;
             stripes = 0;
+            left_erasing = 0;
+            left_programming = 0;
             for (n = 0; n < pool_used; n = n + 1) begin
                 cut = 1'b0;
                 for (m = 0; m < pool_used; m = m + 1)
                     if (pool_key[m][19] == pool_key[n][19] && pool_key[m][15:0] == pool_key[n][15:0] && pool_cut[m])
                         cut = 1'b1;
-                if (pool_parity[n] && !cut) begin
+                if (pool_parity[n] && !cut && erase_under_way(pool_key[n])) begin
+                    left_erasing = left_erasing + 1;
+                    $display("tb: stripe of key %h left out, its row's erase under way", pool_key[n]);
+                end else if (pool_parity[n] && !cut && stripe_programming(pool_key[n])) begin
+                    left_programming = left_programming + 1;
+                    $display("tb: stripe of key %h left out, a program of it not ended", pool_key[n]);
+                end else if (pool_parity[n] && !cut) begin
                     members = 0;
                     for (m = 0; m < pool_used; m = m + 1)
                         if (pool_key[m][19] == pool_key[n][19] && pool_key[m][15:0] == pool_key[n][15:0])
@@ -819,7 +899,10 @@ module tb_buffer_core;
                     stripes = stripes + 1;
                 end
             end
-            $display("tb: %0d stripes checked", stripes);
+            $display("tb: %0d stripes checked at cycle %0d, %0d left out with their row's erase under way, %0d with a program not ended",
+                     stripes, cycle, left_erasing, left_programming);
+            $display("tb: reclaim of row %0d %0s, %0d reclaims done", dut.sched.rows.rc_at,
+                     dut.sched.rows.rc_active ? "under way" : "not active", reclaims_done);
         end
     endtask
 
