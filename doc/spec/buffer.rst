@@ -568,7 +568,7 @@ Verification
 
 * every load against the model at its place in the request order, from its snapshot alone or merged over the flash read;
 * that every map swap points at a line programmed for its LLA, and that chunks never stored reach flash as zero;
-* that the members of every programmed stripe, pads included, XOR to zero;
+* that the members of every programmed stripe, pads included, XOR to zero. Reclaim goes on after a flush, so a stripe is left out while its row's erase has started and not ended on every die, or while one of its programs has not ended (its stripe is active, or a member is in its data input at the channel stand-in). Each stripe left out is printed with its key and counted;
 * that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it becomes Ready, and that a slot leaves Closed only with no store of it in the pipeline.
 * that no mapped line lies in a block when it is erased, that every erase has its fields clear, that the pages of a block are programmed in ascending order after the block's erase, and that no page is read after its block was erased (an erased block's pages leave the page store).
 * that no bank RAM reads an address in the cycle it is written, and that no parity read meets a write of its accumulator beat.
@@ -627,6 +627,8 @@ The same-cycle read check was seen to fail with the front's line read requested 
 With reclaim built (commit 5391bc5), ``tb/unit/buffer/run.sh`` passes with the same counts as the rows with two core resets above (350,816, 280,240 and 330,673 checks, 19,436 under Icarus). The core testbench sets RECLAIM_LOW to 4 and its map stand-in answers reverse-word reads, but the rewrites of its phases keep enough rows empty that none of them reclaims (0 reverse-word reads, 192 erase commands on 16 blocks of 4 pages). Reclaim is exercised by the reclaim stream below and by the top-level cases ``dr10_log_wrap`` and ``rate_log_wrap``. ``dr10_log_wrap`` passes on commit 39fab18 with 15 reclaims and 39 lines copied for 88 host data lines (run record reclaim). Its earlier stall was not in reclaim: the status of a pad counted against the other group's die after the pad's accumulator had been reused (see Stripe builder).
 
 The reclaim stream (``+reclaim_stream``, dies of 8 blocks of 4 pages, ``LINES_PER_DIE`` 1) writes whole lines of 149 LLAs, a third of the dies' data lines, each once in order and then 400 picked at random, with a masked store after 30 percent and a load after 20 percent of them. It then reads every line back and checks the stripes. Reclaim copies are staged between two stores of the line being written, which is the fullest Open line and the one that priority 3a closes. With the close barrier above it passes 977,900 checks for seed 1 with 392 reclaim copies staged and 3 cycles in which a close met the first beat of a store at T1 behind a waiting copy (commit 9209e90). With a barrier that held the close for that beat it stopped on the progress watch at 11.55 ms, after 25,252 stores.
+
+The stream's stripe check comes while reclaim is still under way. With every stripe checked, the RTL of commit 54f446f passed seed 1 and failed seeds 2 to 7 with 3 to 13 stripe failures, each a stripe whose row was being erased or whose parity had been programmed before its last data members. With unsettled stripes left out it passes seeds 1 to 7 (948,742 to 1,014,723 checks), with 0 to 7 stripes left out. ``+settle`` makes the check first wait up to 500,000 cycles for the device to stay quiet for two sweep intervals and the longest probe: the buffer idle, no erase slot Erasing, no reclaim, walk or copy, and the channel and map stand-ins idle. On that RTL the wait fails on seeds 1 and 2, because reclaims follow one another without end after the stream (README, Known issues).
 
 With the lost lines and the release drain, ``tb/unit/buffer/run.sh`` passes all seven testbenches: the core run 357,288 checks for ``LINES_PER_DIE`` 1, 295,531 for ``LINES_PER_DIE`` 2, 351,452 on small dies and 20,564 under Icarus, with the held load in each full run (run record rebuild). On release 1.0 the held-load phase fails four load checks.
 

@@ -128,3 +128,4 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 24. Programs cut by a flash reset: once a stripe with a cut member is released and its kept slots are freed, a later rebuild of another member reads the cut page or a cut pad page, which holds erased data, and can return wrong data without reporting the line lost. The same holds when the further hold of such a stripe lapses because all six accumulators are in use, a path that no test has exercised. The further hold waits for a quiet buffer (restage queue empty, no Closed or Filling slot, rebuild engine idle), so continuous partial-line traffic can keep an accumulator and kept slots for a long time, and a kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation, and the rate cases pass with it in the release run of 2a0bba7, `rate_log_wrap` at 283.7 MB/s against 287.7 before (entry 3). A load that has read the degraded map entry but not yet reached its rebuild state is not counted as pending rebuild work. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear, and does not have the store made before the map clear ends of the second form of the original input. Its testbench counts apart the command errors of dies that the reset leaves in data input, but not of a die that enters data input during the roughly 1 us register write of the reset, which would give a false failure, never a false pass.
 25. Close barrier: by reasoning, a host store waiting at T2 holds its own second beat in T1, so only single-beat staged lines (reclaim copies, rebuilt lines, copies forward) can meet the stall that the close barrier caused; the mend covers every waiting request. After the log wraps, row erases take up to 15.9 ms against tBERS of 100 us, and acknowledgements stalled for about 1 ms at 31 to 32 ms. The pipeline Murphi model has one tag stage for T1 and T2, so it cannot reach the stall; it passes on main. The buffer core testbench reaches the stall only on dies of 8 blocks and does not check that it met it, and its global loop variable `k` is overwritten by the snapshot block, so the `k < 3` loops of the rewrite-during-eviction and program-failure phases can end after one round. `log_wrap_close_barrier` reads back the first and last chunk of every line and every masked chunk, not every chunk, and its host is bounded by the device's 102 credits, not by the 100 requests of the original input.
 26. Flash reset at the ONFI pins: a core reset alone leaves a die selected, with no strobe, until the flash side restarts. A flash reset that lands inside a leading register's setup window could still shorten the last strobe, which simulation cannot show. The channel testbench's resets all fall in data input, and none hits a command or address cycle or a read's data output; at top level only `flash_reset_stripe_in_flight` resets during data input.
+27. Reclaim without end: in the buffer core testbench's reclaim stream (dies of 8 blocks of 4 pages, `LINES_PER_DIE` 1, RECLAIM_LOW 4, 149 live LLAs in 448 data positions), reclaims follow one another after the host stops. On seed 1, between the read-back at cycle 6,258,390 and cycle 8,200,193, 42 reclaims started, 16,392 to 73,764 cycles apart, and the dies took 1,272 programs, 658 of them pads and 159 parity lines. The idle rule sealed 131 stripes, 88 of them with a single line taken and 71 while the walk waited with seven copy slots held, so the copies of a walk were spread over several stripes and a reclaim cost about as many positions as it freed. COPY_LIMIT and the stopped idle clock of the specification (Erase and reclaim) are meant to prevent exactly this. With one slot per die, the copies may find no free slot on the open stripe's dies, but the cause was not traced and the RTL was not changed. The stream's stripe check leaves out the stripes whose row erase or programs are under way, and it passes seeds 1 to 7. With `+settle` the check first waits for a quiet device, and it fails on seeds 1 and 2. CI runs the stream without `+settle` (runs/checks).

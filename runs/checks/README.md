@@ -241,3 +241,42 @@ rate_sustained: FAIL (16 passed, 1 failed, 16035.5 us simulated in 845 s, 19.0 u
 ```
 
 In `rate_sustained` the acknowledgements move often enough that each control frame came within 309 words of the request, so the case does not reach the derived bound. The host partner decides a time-out only between its own frames, which is why 309 words of timer did not fire at 300 words. The case also has no loads during its stream, so no response went ahead of a control frame. `dr04_loads_during_erase` has such a response stream while erases hold the stores, but it was not run: its dies of 8 blocks of 4 pages need a top-level build of their own, which did not fit the 2 cores and the time left, and the case is a listed miss that stalls at 63.5 ms. No run reached the 530 words of the table, so the bound rests on the derivation, and the response term of it was not exercised.
+
+## Stripe check at the end of the reclaim stream
+
+The buffer core testbench's reclaim stream (`core_reclaim` of `tb/unit/buffer/run.sh`) passed seed 1 and failed seeds 2 to 7 in its stripe check, with "stripe has eight programmed members" and "stripe parity". Reclaim is not part of a flush, so after the read-back the row manager still reclaims rows, their copies are programmed and rows are erased. The channel stand-in drops a die's pages from its page store when that die takes its erase, so a row erased on some dies only leaves stripes with fewer than eight members. On seed 2 the two stripes now left out, key a0002 (group 1, block 0, page 2), whose row's erase was under way, and key b0103, with a program not ended, account for its 3 failures.
+
+The check now leaves out a stripe while an erase slot is Erasing its row, or while a program of it has not ended: its stripe is active in the scheduler, or a member is in its data input at a channel. Each stripe left out is printed with its key, and the check prints how many it left out for each reason. Every other stripe is checked as before.
+
+A wait for a quiet device was tried first: the buffer idle, no erase slot Erasing, no reclaim, walk or copy, and the channel and map stand-ins idle, for two sweep intervals and the longest probe (6,144 cycles on these dies). On seed 1 the device never became quiet: reclaims followed one another through a wait of 2,000,000 cycles after the read-back, and the stand-in's page store of 2,048 pages overflowed within it ("page store has room"). That wait stays in the testbench as `+settle` with a bound of 500,000 cycles, and it fails, see known issue 27 of the README.
+
+```
+tb: stripe of key a0002 left out, its row's erase under way
+tb: stripe of key b0103 left out, a program of it not ended
+tb: 41 stripes checked at cycle 6009234, 1 left out with their row's erase under way, 1 with a program not ended
+tb: reclaim of row 0 under way, 35 reclaims done
+969390 passed, 0 failed
+
+FAIL 6758390 device quiet before the stripe check
+tb: device quiet for 0 cycles at cycle 6758390, 500000 cycles after the wait began, 47 reclaims done
+```
+
+The RTL is that of commit 54f446f, with the testbench before (54f446f) and after (ca6020f) the change, built once each with the Verilator command of `run.sh` for `core_reclaim` (`-DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=4`) and run as `Vtb_buffer_core +seed=N +reclaim_stream`:
+
+| Seed | Before | After | Left out (erase, program) |
+|---|---|---|---|
+| 1 | 999,720 passed, 0 failed | 999,720 passed, 0 failed | 0, 0 |
+| 2 | 969,390 passed, 3 failed | 969,390 passed, 0 failed | 1, 1 |
+| 3 | 965,636 passed, 4 failed | 965,632 passed, 0 failed | 6, 0 |
+| 4 | 981,768 passed, 13 failed | 981,768 passed, 0 failed | 6, 1 |
+| 5 | 948,742 passed, 3 failed | 948,742 passed, 0 failed | 2, 0 |
+| 6 | 1,014,724 passed, 7 failed | 1,014,723 passed, 0 failed | 2, 3 |
+| 7 | 960,642 passed, 5 failed | 960,642 passed, 0 failed | 2, 1 |
+| 1, `+settle` | | 1,086,480 passed, 1 failed | 0, 0 |
+| 2, `+settle` | | 1,065,467 passed, 1 failed | 4, 1 |
+
+A run takes 52 to 61 s of wall time. With a skid register at the request input (the RTL of commit ae0e89a, not on main), which made seed 1 fail in the same way, seed 1 passes 948,139 checks with 2 stripes left out for their row's erase.
+
+The check was seen to fail on a planted fault in a scratch copy of the RTL: `buffer_stripe` inverting bit 0 of the read bus when a delayed read address names beat 17 (`ro_data = acc_q ^ {127'd0, ro_addr_q[8:0] == 9'd17}`). Seed 1 failed 30 checks, and seed 2 failed 27 with the same two stripes left out, every one of them "stripe parity". A second fault, without the two-cycle fold forward (`w2_hit`), passed seed 1 with 999,720 checks, so the stream does not exercise that forward. The stripe builder testbench folds back-to-back changes of one beat for it, and this fault was not run there.
+
+`BUILD_JOBS=2 bash tb/unit/buffer/run.sh` on commit ca6020f passed all eight testbenches in 7.4 minutes: stripe 74, selector 14 and 14, core under Icarus 20,479, `LINES_PER_DIE` 1 408,018, `LINES_PER_DIE` 2 338,205, small dies 407,551 and the reclaim stream 999,720 checks. The other forms left out no stripe, so their checks are those of before. Their counts before the change were not taken on this run. The runs were made beside other jobs at load averages of 3 to 9 on 15 cores. Seeds other than 1 were not run for the other forms, and the reclaim stream was not run under Icarus.
