@@ -213,7 +213,7 @@ Stores and loads share one request port, so a load sees every store that precede
      - Meaning
    * - ``req_valid``, ``req_ready``
      - in, out
-     - request beat handshake
+     - request beat handshake; ``req_ready`` is a register output
    * - ``req_op``
      - in
      - 0 store, 1 load

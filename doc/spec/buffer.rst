@@ -67,7 +67,7 @@ A read of an address written in the same cycle is undefined in the wrapper cell.
 Store and load pipeline
 -----------------------
 
-A request beat goes through an input register (T1), the tag stage (T2) and seven stages, S1 to S7. A store is four beats and a load becomes four or eight micro-ops, one for each beat of the older version and of the Open version. Every RAM request is made from stage registers a cycle before the RAM acts on it, so each access takes a request stage and an access stage.
+A request beat goes through an input register (T1), the tag stage (T2) and seven stages, S1 to S7. When T1 cannot take a beat, the beat waits in a skid register ahead of T1, so ``req_ready`` comes from that register alone and the tag stage's decisions do not reach the transaction layer in the same cycle. A beat enters T1 straight from the port when T1 is free, so the skid register adds no latency. A store is four beats and a load becomes four or eight micro-ops, one for each beat of the older version and of the Open version. Every RAM request is made from stage registers a cycle before the RAM acts on it, so each access takes a request stage and an access stage.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
@@ -260,7 +260,7 @@ Ready is the specification's Closed state once the fill is done. A line whose LL
 Close barrier
 '''''''''''''
 
-The selector's close takes effect at T2. A store's Open version is found at T1, so a close of a slot waits while the first beat of a store to that LLA is at T2 or about to move there from T1, and the store then lands in the line. While T2 holds a request that waits for a slot or an accumulator, the close takes effect instead and the first beat stays at T1 for that cycle, so it finds the line Closed and allocates a new version. The waiting request may need exactly this close (priority 3a), and a close held for the beat behind it would never take effect. A close therefore waits only for requests that leave T2 by themselves. Stores already past T2, including the three later beats of a store whose first beat passed, finish into the closed line. The slot stays Closed, and no fill, scan or transfer starts, until none of them is left in the pipeline or in the fold register. The core testbench checks this on every slot. The stripe builder's own fold stages are covered by its busy flags, which mark an accumulator from the cycle a fold is taken until its write, and which the scheduler checks before it reads out a parity line.
+The selector's close takes effect at T2. A store's Open version is found at T1, so a close of a slot waits while the first beat of a store to that LLA is at T2 or about to move there from T1, and the store then lands in the line. While T2 holds a request that waits for a slot or an accumulator, the close takes effect instead and any first beat of a store at T1 stays there for that cycle, whatever its LLA, so a matching one finds the line Closed and allocates a new version. Holding every first beat keeps the LLA compare off the move from T1. The waiting request may need exactly this close (priority 3a), and a close held for the beat behind it would never take effect. A close therefore waits only for requests that leave T2 by themselves. Stores already past T2, including the three later beats of a store whose first beat passed, finish into the closed line. The slot stays Closed, and no fill, scan or transfer starts, until none of them is left in the pipeline or in the fold register. The core testbench checks this on every slot. The stripe builder's own fold stages are covered by its busy flags, which mark an accumulator from the cycle a fold is taken until its write, and which the scheduler checks before it reads out a parity line.
 
 Versions
 ''''''''

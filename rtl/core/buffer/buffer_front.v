@@ -180,8 +180,25 @@ module buffer_front #(
 
     // A failed line is staged as a request of its own, between two requests, so
     // its lookup and allocation are ordered with the stores to its LLA.
-    wire stage_take = stage_valid && !stage_busy && !mid_store && init_done && (!t1_valid || t1_move);
-    assign req_ready = init_done && (!t1_valid || t1_move) && !stage_take;
+    wire t1_free    = !t1_valid || t1_move;
+    wire stage_take = stage_valid && !stage_busy && !mid_store && init_done && t1_free;
+
+    // Take requests into a skid register when T1 cannot, so that the request
+    // ready is a register and the tag stage's move and the staged offer do not
+    // reach back into the transaction layer and the link in the same cycle.
+    reg          t0_valid;
+    reg          t0_op;
+    reg  [25:0]  t0_chunk;
+    reg  [4:0]   t0_tag;
+    reg  [1:0]   t0_beat;
+    reg  [127:0] t0_data;
+    reg  [15:0]  t0_mask;
+    reg          t0_last;
+    assign req_ready = init_done && !t0_valid;
+    wire   req_take  = req_valid && req_ready;
+    wire   in_take   = (t0_valid || req_take) && t1_free && !stage_take;
+    wire   in_op     = t0_valid ? t0_op    : req_op;
+    wire   in_last   = t0_valid ? t0_last  : req_last;
 
     reg [SLOTS-1:0] t1_match;
     always @(*) begin
@@ -302,11 +319,13 @@ module buffer_front #(
     // a slot or an accumulator, the close goes first and holds T1 for the cycle
     // instead, because that wait may end only through this close.
     wire t1_store_first = t1_valid && !t1_op && t1_beat == 2'd0;
+    // T1 is held for any first beat, matching or not, to keep the LLA compare
+    // off the move.
     wire close_t1  = t1_store_first && t1_match[close_slot];
-    wire close_now = close_valid && is_open[close_slot] && !older[close_slot] &&
-                     (!close_t1 || need_alloc) &&
+    wire close_ok  = close_valid && is_open[close_slot] && !older[close_slot] &&
                      !(t2_store_first && t2_match[close_slot]);
-    wire t1_hold   = close_now && close_t1;
+    wire close_now = close_ok && (!close_t1 || need_alloc);
+    wire t1_hold   = close_ok && need_alloc && t1_store_first;
 
     wire t2_done = store_go || (t2_load && load_last_phase);
     assign t1_move = t1_valid && (!t2_valid || t2_done) && !t1_hold;
@@ -449,6 +468,7 @@ module buffer_front #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             t1_valid   <= 1'b0;
+            t0_valid   <= 1'b0;
             t1_stage   <= 1'b0;
             t2_stage   <= 1'b0;
             stage_busy <= 1'b0;
@@ -499,8 +519,21 @@ module buffer_front #(
         end else begin
             // input register
             stage_done <= 1'b0;
-            if (req_valid && req_ready && !req_op)
-                mid_store <= !req_last;
+            if (in_take && !in_op)
+                mid_store <= !in_last;
+
+            // skid register
+            if (req_take && !in_take) begin
+                t0_valid <= 1'b1;
+                t0_op    <= req_op;
+                t0_chunk <= req_chunk;
+                t0_tag   <= req_tag;
+                t0_beat  <= req_beat;
+                t0_data  <= req_data;
+                t0_mask  <= req_mask;
+                t0_last  <= req_last;
+            end else if (in_take)
+                t0_valid <= 1'b0;
             if (stage_take) begin
                 t1_valid   <= 1'b1;
                 t1_stage   <= 1'b1;
@@ -511,16 +544,16 @@ module buffer_front #(
                 t1_mask    <= 16'd0;
                 t1_last    <= 1'b1;
                 stage_busy <= 1'b1;
-            end else if (req_valid && req_ready) begin
+            end else if (in_take) begin
                 t1_valid <= 1'b1;
                 t1_stage <= 1'b0;
-                t1_op    <= req_op;
-                t1_chunk <= req_chunk;
-                t1_tag   <= req_tag;
-                t1_beat  <= req_beat;
-                t1_data  <= req_data;
-                t1_mask  <= req_mask;
-                t1_last  <= req_last;
+                t1_op    <= in_op;
+                t1_chunk <= t0_valid ? t0_chunk : req_chunk;
+                t1_tag   <= t0_valid ? t0_tag   : req_tag;
+                t1_beat  <= t0_valid ? t0_beat  : req_beat;
+                t1_data  <= t0_valid ? t0_data  : req_data;
+                t1_mask  <= t0_valid ? t0_mask  : req_mask;
+                t1_last  <= in_last;
             end else if (t1_move)
                 t1_valid <= 1'b0;
 
