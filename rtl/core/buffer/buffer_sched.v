@@ -1342,12 +1342,16 @@ module buffer_sched #(
             sc_page  <= st_page[6*sa_acc_g +: 6];
             sc_lla   <= slot_lla[19*sa_slot_g +: 19];
 
-            // channel command registers load the one command of the cycle
+            // Channel command registers load the one command of the cycle. A free
+            // register follows the next command in every cycle, so its fields are
+            // enabled by its own valid bit and not by the command choice. Commands
+            // go only to free registers, and nothing reads the fields of one.
             for (rc = 0; rc < CHANNELS; rc = rc + 1) begin
                 if (cmd_valid[rc] && cmd_ready[rc])
                     cmd_valid[rc] <= 1'b0;
-                if (cmd_go && cmd_ch == rc[2:0]) begin
-                    cmd_valid[rc]          <= 1'b1;
+                if (cmd_go && cmd_ch == rc[2:0])
+                    cmd_valid[rc] <= 1'b1;
+                if (!cmd_valid[rc]) begin
                     cmd_op[3*rc +: 3]      <= rq_taken ? `PC_OP_READ : issue ? `PC_OP_PROGRAM : `PC_OP_ERASE;
                     cmd_ce[rc]             <= next_ce;
                     cmd_block[10*rc +: 10] <= next_block;
