@@ -497,8 +497,15 @@ module buffer_front #(
             flush      <= {SLOTS{1'b0}};
             idle_count <= {12*SLOTS{1'b0}};
         end else begin
-            // input register
             stage_done <= 1'b0;
+
+            // Free the stage input with stage_done, a cycle after the tag stage is
+            // done with the line. The offer still shows that line until then, and
+            // taking it again would stage it twice and drop the line behind it.
+            if (stage_done)
+                stage_busy <= 1'b0;
+
+            // input register
             if (req_valid && req_ready && !req_op)
                 mid_store <= !req_last;
             if (stage_take) begin
@@ -563,7 +570,6 @@ module buffer_front #(
             if (t2_valid && t2_stage && (t2_has_open || alloc_take || rc_skip)) begin
                 stage_done <= 1'b1;
                 stage_skip <= rc_skip;
-                stage_busy <= 1'b0;
             end
 
             // a store owns its line from its first beat to its last

@@ -216,6 +216,27 @@ module tb_buffer_core;
         end
     end
 
+    // Every failed data line is staged once, in the order of its failure, as
+    // the restage queue holds it. The queue is lost with a core reset.
+    reg [18:0] restage_lla [0:63];
+    integer    restage_head = 0, restage_tail = 0;
+    always @(posedge clk)
+        if (rst) begin
+            restage_head = 0;
+            restage_tail = 0;
+        end else begin
+            if (dut.front.stage_take && !dut.stage_reclaim) begin
+                check(restage_head != restage_tail && restage_lla[restage_head % 64] == dut.stage_lla,
+                      "a failed line is staged once, in its turn");
+                if (restage_head != restage_tail)
+                    restage_head = restage_head + 1;
+            end
+            if (dut.sched.ev_failed) begin
+                restage_lla[restage_tail % 64] = dut.sched.ev_info[38:20];
+                restage_tail = restage_tail + 1;
+            end
+        end
+
     // ------------------------------------------------------------------
     // host memory model and request queue
 
@@ -889,6 +910,7 @@ module tb_buffer_core;
             t0 = cycle;
             while (!buffer_idle && cycle - t0 < 2000000) @(posedge clk);
             check(buffer_idle, "buffer drains after a flush");
+            check(restage_head == restage_tail, "every failed line staged");
             if (!buffer_idle)
                 dump_state;
         end
@@ -971,6 +993,25 @@ module tb_buffer_core;
             flush_and_wait;
             check(cuts_in_data >= 2, "the flash reset cut two programs in their data input");
             check(rebuilt > 0, "a line whose data had reached its die was rebuilt");
+            $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
+                     cuts_in_data, kept_lines, kept_copies, rebuilt);
+            read_back(230, 24);
+
+            // Write two thirds of the lines twice, the second time while the
+            // first is in flight, then reset with the host idle. The failed lines
+            // then reach a free tag stage one behind another and find newer Open
+            // versions that wait for them.
+            $display("tb: flash reset with the host idle");
+            for (line = 230; line < 246; line = line + 1)
+                for (chunk = 0; chunk < 128; chunk = chunk + 1)
+                    push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 901));
+            for (line = 230; line < 246; line = line + 1)
+                for (chunk = 0; chunk < 128; chunk = chunk + 1)
+                    push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 902));
+            wait_acks;
+            cut_arm = 1'b1;
+            wait (!cut_arm);
+            flush_and_wait;
             $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
                      cuts_in_data, kept_lines, kept_copies, rebuilt);
             read_back(230, 24);
