@@ -277,7 +277,7 @@ A stripe has seven data lines and one parity line on the eight dies of one chip-
      - every member is closed and folded
    * - Parity
      - the accumulator holds the parity line, which waits, transfers or programs
-     - the parity line passes program (Released) or fails (Copy-forward)
+     - the parity line passes program (Released), or it fails or a flash reset cut a page of the stripe (Copy-forward)
    * - Copy-forward
      - the live data lines are being copied into a new stripe
      - no map entry points into the stripe any more
@@ -311,7 +311,7 @@ A stripe is sealed, and takes no more members, when a flush asks for it, when pr
 Accumulators
 ''''''''''''
 
-There are six 8 KB accumulators. Stripes opened for host stores use at most five. The sixth is kept for stripes opened for staged lines: rebuilt lines, copies forward after a parity failure, and reclaim copies. An accumulator is taken when its stripe opens and held until the stripe's parity line passes program and every other program of the stripe has ended. A stripe with a program that a flash reset cut holds it further, until no failed line waits for its rebuild (see Program failures and rebuild). It is then zeroed, which takes 512 ``core_clk`` cycles (9.3 us), and counts as free after that.
+There are six 8 KB accumulators. Stripes opened for host stores use at most five, not counting stripes held for a copy forward. The sixth is kept for stripes opened for staged lines: rebuilt lines, copies forward, and reclaim copies. An accumulator is taken when its stripe opens and held until the stripe's parity line passes program and every other program of the stripe has ended. A stripe whose parity line failed, or in which a flash reset may have left a page unprogrammed, holds it further, until its live lines are copied forward (see Program failures and rebuild). It is then zeroed, which takes 512 ``core_clk`` cycles (9.3 us), and counts as free after that.
 
 Victim selector and eviction scheduler
 --------------------------------------
@@ -359,7 +359,7 @@ A parity line that fails program has its stripe's live data lines copied forward
 
 After the rebuilt copy of a failed member has been programmed, the old stripe no longer protects its other members against a second fault, because the failed page is not rewritten in place. A later uncorrectable sector in that stripe is reported lost.
 
-A flash-domain reset ends, for the buffer, every operation that a channel took without a known outcome. The channel reports each of them cut: a program without its kind 0 event with kind 0 and then kind 1 with fail set, a program or erase without its status with kind 1 and fail set, and a read with zero beats and the uncorrectable status. Every such report carries the cut bit (status bit 6, and ``rdata_cut`` on the zero beats), which no die or decoder report carries. The buffer treats a cut program as a failure, and a page whose program was cut is not used again. A data line whose data had not reached the die never left the buffer. Its slot keeps it, and the line is copied from that slot to a new position. A data line whose data had reached the die is rebuilt and programmed elsewhere, with the kept slots of the stripe's cut members as their sources, and a parity line is copied forward. The stripe keeps its accumulator until no failed line waits for its rebuild, so a flash reset never needs more than the data that the buffer still holds. A cut erase is issued again, because the die may have stopped it, and never retires its row. A cut read is issued again. It is neither rebuilt nor answered as lost, so loads are only delayed. The buffer decides by the cut bit alone, never by ``chan_ready``, because ``chan_ready`` can return before the last cut report is taken.
+A flash-domain reset ends, for the buffer, every operation that a channel took without a known outcome. The channel reports each of them cut: a program without its kind 0 event with kind 0 and then kind 1 with fail set, a program or erase without its status with kind 1 and fail set, and a read with zero beats and the uncorrectable status. Every such report carries the cut bit (status bit 6, and ``rdata_cut`` on the zero beats), which no die or decoder report carries. The buffer treats a cut program as a failure, and a page whose program was cut is not used again. A data line whose data had not reached the die never left the buffer. Its slot keeps it, and the line is copied from that slot to a new position. A data line whose data had reached the die was programmed by the die, which a flash reset never stops, and is rebuilt and programmed elsewhere like any failed line. A stripe in which a page may be left unprogrammed, because a data line was cut in its data input or a parity or pad line was cut, is copied forward like a stripe whose parity line failed. It keeps its accumulator and its kept slots until no map entry names it and every load that may hold an older entry of it has answered. A rebuild therefore never reads a page whose program was cut. While the stripe is held, the parity comes from the accumulator, pads count as zero and cut data lines come from their kept slots, and after its release no map entry or load names the stripe. A cut erase is issued again, because the die may have stopped it, and never retires its row. A cut read is issued again. It is neither rebuilt nor answered as lost, so loads are only delayed. The buffer decides by the cut bit alone, never by ``chan_ready``, because ``chan_ready`` can return before the last cut report is taken.
 
 Erase and reclaim
 -----------------

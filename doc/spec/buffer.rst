@@ -296,7 +296,7 @@ The scheduler keeps up to six stripes, one per accumulator. A stripe holds its g
    * - floor
      - a store whose LLA has an older version still waiting for its die skips the stripes of that group older than the older version's stripe
    * - new stripe
-     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. At most five stripes, so the sixth accumulator stays in reserve. The choice is registered, and a new stripe is followed by three cycles without another.
+     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. A store opens one only while fewer than five stripes are active that are not held for a copy forward, so the sixth accumulator stays in reserve for staged lines. The choice is registered, and a new stripe is followed by three cycles without another.
    * - row pointer
      - each new stripe takes its group's next page. After the last page of a row the pointer moves to a row that the row manager has erased, and the group takes no stripe until there is one. Group 1 starts at page ``PAGES``/2 of its first row. The parity position is channel ``page mod 8``.
    * - sealing
@@ -309,7 +309,7 @@ Stripe builder
 
 A fold is a 128-bit read-modify-write of one accumulator beat in four cycles: the registered read request, the read, the registered read bus, and the write of old XOR change. Every address and enable of the accumulator RAM comes from a flip-flop, so the write's address and byte enables are chosen a cycle ahead, while the read bus is loaded. A fold of the same beat in either of the two cycles after another takes the value that one wrote from a forwarding register instead of the RAM, because its own read came no later than that write. Front folds (from S7) are always taken. Fill folds wait for a cycle without one. The accumulators share one read bus: folds first, then the parity read-out of the scheduler, whose data comes three cycles after the grant. A fold writes only the bytes its change touches.
 
-After the stripe's parity passes, every position is issued and every program of the stripe has ended (see Programs cut by a flash reset), the scheduler releases the stripe and the accumulator is zeroed in cycles in which no fold write is chosen, which takes at least 512 cycles. A zeroing counts a beat when its write is chosen. A fold into the accumulator being zeroed, or one whose write is not yet chosen when the zeroing starts, is dropped. A fold whose write is chosen in the cycle the zeroing starts lands before the first zero write and is cleared with the rest, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
+After the stripe's parity passes, every position is issued, every program of the stripe has ended and a copy forward that it needs has ended (see Program failures and Programs cut by a flash reset), the scheduler releases the stripe and the accumulator is zeroed in cycles in which no fold write is chosen, which takes at least 512 cycles. A zeroing counts a beat when its write is chosen. A fold into the accumulator being zeroed, or one whose write is not yet chosen when the zeroing starts, is dropped. A fold whose write is chosen in the cycle the zeroing starts lands before the first zero write and is cleared with the rest, so the accumulator reads zero when the zeroing ends. After reset all seven are zeroed one after the other before ``core_ready`` rises.
 
 A released accumulator takes no new stripe until every parity and pad program of its last stripe has its status. The status event of such a program names only the channel and the accumulator, and the scheduler finds its die by the accumulator's group, which a new stripe of the other group would change. A pad can finish after the parity has passed, so without the wait its status would count against the other group's die, and that die would keep two programs without status and never issue again.
 
@@ -388,16 +388,22 @@ A data line whose kind 1 event has fail set keeps its pending-program entry, so 
 * If the LLA has an Open version, that version loses its version flag and is marked for a flush close. Its fill then reads the degraded entry and rebuilds the missing bytes.
 * Otherwise the line is staged: it takes the allocation offer like a store, and may open a stripe with the reserve accumulator, but its slot goes straight to Closed with no valid byte. Its fill reads the degraded entry and rebuilds the whole line, and the staged line is the older version of its LLA until it passes.
 
-Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order.
+Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order. The tag stage's answer (``stage_done``) pops the queue, and the tag stage takes the next staged line only from the cycle after it, when the offer shows the new head. A line taken again in the cycle of the answer would be staged twice, and the line behind it would be popped unstaged and never rebuilt, so the newer Open version of its LLA would keep its version flag.
+
+A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
 
 Programs cut by a flash reset
 '''''''''''''''''''''''''''''
 
 A flash reset reports a program whose data had not reached the die with a kind 0 event that carries the cut bit, followed by a failed kind 1. Such a line never left the buffer, and its slot holds the only sure copy, because the page may be erased, still in data input, or programmed. The kind 0 event therefore queues no swap. The failure queues one swap that moves the map to the cut page with the degraded bit and is answered like an ordinary swap, with a reverse-map write, so the old entry leaves its row count. Its answer puts the slot in the Kept state instead of freeing it and records the row position of the cut page beside the slot. A Kept slot is no version of its LLA, so the tag stage stages the line as for any failure. The fill of the staged line, or of the Open version that takes its place, reads the degraded entry, and the rebuild engine finds the Kept slot at that position and copies the missing sectors from it alone. The copy does not count in REBUILDS.
 
-A line whose data reached the die before the reset is rebuilt from its stripe as usual. Its cut members are taken from their Kept slots, never from their pages. To make this hold, every stripe keeps its accumulator until every program of it has ended, data, parity and pad lines alike, so that the cut reports find the stripe held. A stripe with a cut program is then held further, until the restage queue is empty, no slot is Closed or Filling and the rebuild engine has no work, so every rebuild that the reset caused uses the accumulator and knows the stripe's pad positions. This further hold lapses while all six accumulators are in use, because a staged line may be waiting for one. A Kept slot is freed when a program of its LLA has passed (the copy, or a newer line that replaced it) and the stripe of its accumulator is not active.
+A program whose data reached the die before the reset was programmed by the die, because a flash reset never resets a die, and its page holds the line. It is reported failed all the same, and the line is rebuilt and staged as for any failure.
 
-A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
+A data line cut in its data input, or a parity or pad line cut anywhere, may leave its page unprogrammed, and a rebuild that read that page would get erased data. The stripe is then marked cut and copied forward like a stripe whose parity line failed (see above). Once every position is issued and every swap answered, the walk hands every live line to the tag stage as a copy, the Kept lines among them, whose entries point to their cut pages. A Kept line's copy is dropped while its restage is pending or its staged copy is in flight, as for any older version in flight. The stripe is released only when a walk finds no live line and every load that asked for a map read before the walk's end has answered. While the stripe is held, a rebuild of a member takes the parity from the accumulator, leaves out pads and takes each cut data member from its Kept slot. After the release no map entry and no load names the stripe, so no rebuild reads it, and a rebuild of a released stripe reads the other seven positions from flash. A stripe whose cut programs all had their data on their dies needs no walk, because all its pages are programmed. ``COPY_FORWARDS`` counts only the stripes whose parity line failed.
+
+Every stripe keeps its accumulator until every program of it has ended, data, parity and pad lines alike, so that the cut reports find the stripe held. A Kept slot is freed when a program of its LLA has passed (the copy, or a newer line that replaced it) and the stripe of its accumulator is not active, which for a cut stripe is after its walk. A Kept slot takes one of its die's slots until it is freed.
+
+A stripe held for a copy forward waits for its copies, which are staged lines and must pass the tag stage and take a position. A store that waits at the tag stage for a slot or an accumulator holds every staged line behind it. A store therefore opens a new stripe while fewer than five stripes are active that are not held for a copy forward, so it never waits for a walk. It waits only for a stripe that is not held, and such a stripe is released once priority 3a has closed its Open lines and sealed it and its programs have ended. The staged lines then reach the tag stage and take positions in building stripes, or open a stripe with a free accumulator, the sixth included, and every walk ends. Two cases are outside this argument, and no test sets either up. A flash reset that cuts a page in each of six active stripes leaves no accumulator that a walk does not hold. An Open line whose version flag waits for the restage of a failed older version cannot be closed by priority 3a, so if every stripe that is not held has such a line while a store waits at the tag stage, the restages stay behind the store.
 
 Rebuilds
 ''''''''
@@ -416,7 +422,7 @@ One rebuild engine serves the fills whose map entry is degraded or whose sector 
    * - sources, stripe held
      - the accumulator, every member slot with its valid bytes, the Kept slot of every cut member, and the flash copy of every member whose slot is gone; the parity, pads, untaken positions and the target itself are left out
    * - sources, stripe released
-     - the Kept slots at the other seven positions, and the flash copies of the rest, parity and pads included
+     - the flash copies of the other seven positions, parity and pads included. A released stripe has no cut page (see Programs cut by a flash reset).
    * - fold
      - accumulator and slot beats come through the transfer read path when no channel wants a beat; slot beats pass the fill merge stage for their valid bits and write nothing; flash sectors arrive as sector reads with ``cmd_id`` ``11_1sss``
    * - deliver
@@ -572,9 +578,10 @@ Verification
 * that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it becomes Ready, and that a slot leaves Closed only with no store of it in the pipeline.
 * that no mapped line lies in a block when it is erased, that every erase has its fields clear, that the pages of a block are programmed in ascending order after the block's erase, and that no page is read after its block was erased (an erased block's pages leave the page store).
 * that no bank RAM reads an address in the cycle it is written, and that no parity read meets a write of its accumulator beat.
+* that every failed data line reaches the tag stage once, in the order of its failure, and that no page that a flash reset cut in its data input is read.
 * that a core reset with ``pin_rst`` held low keeps the row pointers, the write sequence number, the erase slots and the row table, and that every erase slot that a core reset cut leaves Erasing afterwards.
 
-The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures, uncorrectable sectors and a flash reset during programs. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The next phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The last phase fails the parity line of a stripe of seven new lines, makes a sector of one of its data members uncorrectable and loads four chunks of it, holding their flash reads until 20,000 cycles after the stripe's walk has ended, so each load must still be rebuilt from the held accumulator. The channel stand-in sets ``rdata_bad`` on every beat of an unreadable sector, so the fill of the walk's copy drops that sector and has it rebuilt. The flash reset phase streams 24 full lines and resets the channels in the first cycle in which two members of one stripe are in their data input, a third member has its data on its die and waits for its status, and no channel reads. The stand-in then reports every program and erase without its status cut, as the channel does, drops the beats still owed, and leaves every page that was in its data input erased, reading back as ones. Every line must read back, and the stripes with a cut member are left out of the parity check. ``+rebuild_probe`` runs only a probe of the rate cost of load rebuilds (see Rebuilds). The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the failure phases and the flash reset, ``+flash_reset`` only the flash reset.
+The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures, uncorrectable sectors and a flash reset during programs. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The next phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The last phase fails the parity line of a stripe of seven new lines, makes a sector of one of its data members uncorrectable and loads four chunks of it, holding their flash reads until 20,000 cycles after the stripe's walk has ended, so each load must still be rebuilt from the held accumulator. The channel stand-in sets ``rdata_bad`` on every beat of an unreadable sector, so the fill of the walk's copy drops that sector and has it rebuilt. The flash reset phase streams 24 full lines and resets the channels in the first cycle in which two members of one stripe are in their data input, a third member has its data on its die and waits for its status, and no channel reads. The stand-in then reports every program and erase without its status cut, as the channel does, drops the beats still owed, and leaves every page that was in its data input erased, reading back as ones. After the drain every line must read back, a line still mapped in a stripe with a cut page loses a sector and is loaded from it, and no map entry may name such a stripe. The phase then writes 16 of the lines twice, the second time while the first is in flight, and resets again in the same way with the host idle, so that the failed lines reach a free tag stage one behind another and find newer Open versions waiting for them, and checks the same again. The stripes with a cut member are left out of the parity check. ``+rebuild_probe`` runs only a probe of the rate cost of load rebuilds (see Rebuilds). The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the failure phases and the flash reset, ``+flash_reset`` only the flash reset.
 
 .. list-table:: Results
    :header-rows: 1

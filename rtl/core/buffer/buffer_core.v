@@ -194,7 +194,7 @@ module buffer_core #(
     wire          lost_dec, drain_start, drain_busy;
     wire [10:0]   lost_row;
     wire [16:0]   rb_loc;
-    wire          rb_held, rb_freeze, rbx_start, rbx_par, rbx_busy, rbo_valid, rbo_ready, rebuild_busy;
+    wire          rb_held, rb_freeze, rbx_start, rbx_par, rbx_busy, rbo_valid, rbo_ready;
     wire [7:0]    rb_kept_at;
     wire [8*SW-1:0] rb_kept_slot;
     wire          rb_clear, rb_cleared, line_lost;
@@ -335,7 +335,7 @@ module buffer_core #(
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_line(rw_line), .rw_parity(rw_parity),
         .swr_valid(swr_valid), .swr_index(swr_index),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
-        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot), .rebuild_busy(rebuild_busy),
+        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),
@@ -377,7 +377,7 @@ module buffer_core #(
         .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready), .rc_req_op(rc_req_op),
         .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
-        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot), .rebuild_busy(rebuild_busy),
+        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),

@@ -126,7 +126,6 @@ module buffer_reads #(
     input                          rb_cleared,
     output reg                     line_lost,
     output reg                     rebuild_done,
-    output                         rebuild_busy,
     output reg                     fill_read,
 
     // read commands and their events
@@ -958,7 +957,7 @@ module buffer_reads #(
         end
     end
 
-    // the line of the kept slot at each position, for the rebuild of a released stripe
+    // the line of the kept slot at each position
     reg [8*PW-1:0] kept_lines;
     integer        kc;
     always @(*) begin
@@ -966,7 +965,6 @@ module buffer_reads #(
             kept_lines[PW*kc +: PW] = kept_line(rb_kept_slot[SW*kc +: SW]);
     end
     wire [7:0] rb_target_at = 8'd1 << rb_line[2:0];
-    assign rebuild_busy = rb_state != R_IDLE || rq_fill_any || rq_load_any;
 
     wire rb_go   = rb_state == R_RUN && &rb_settle;
     wire rb_redo = rb_go && rb_bad && (!rb_retry || rb_cut);
@@ -1419,13 +1417,13 @@ module buffer_reads #(
                         rb_in_acc <= 1'b1;
                         rb_a      <= rb_acc;
                     end else begin
+                        // a released stripe has no cut page, so every other member is read from flash
                         rb_state       <= R_RUN;
                         rb_in_acc      <= 1'b0;
                         rb_acc_src     <= 1'b0;
-                        rb_slots       <= rb_kept_at & ~rb_target_at;
-                        rb_slot_line   <= kept_lines;
-                        rb_flash       <= ~(rb_kept_at | rb_target_at);
-                        rb_iss_left    <= ~(rb_kept_at | rb_target_at);
+                        rb_slots       <= 8'd0;
+                        rb_flash       <= ~rb_target_at;
+                        rb_iss_left    <= ~rb_target_at;
                         rb_iss_sectors <= rb_mask;
                         rb_iss_sector  <= first_pending(rb_mask);
                     end

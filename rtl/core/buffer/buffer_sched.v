@@ -153,7 +153,6 @@ module buffer_sched #(
     output reg [AW-1:0]         rb_acc,
     output reg [7:0]            rb_kept_at,
     output reg [8*SW-1:0]       rb_kept_slot,
-    input                       rebuild_busy,
     output     [7:0]            rb_taken,
     input                       rb_freeze,
     input      [AW-1:0]         rb_freeze_acc,
@@ -690,7 +689,7 @@ module buffer_sched #(
 
     // new stripe on the group with fewer stripes whose parity is not yet sent
     reg [2:0]        grp_pending0, grp_pending1;
-    reg [2:0]        active_count;
+    reg [2:0]        active_count, held_count;
     reg              free_acc_valid;
     reg [AW-1:0]     free_acc;
     reg              grp_room0, grp_room1;
@@ -698,6 +697,7 @@ module buffer_sched #(
         grp_pending0   = 3'd0;
         grp_pending1   = 3'd0;
         active_count   = 3'd0;
+        held_count     = 3'd0;
         free_acc_valid = 1'b0;
         free_acc       = {AW{1'b0}};
         for (j = ACCS - 1; j >= 0; j = j - 1) begin
@@ -709,6 +709,8 @@ module buffer_sched #(
             end
             if (st_active[j])
                 active_count = active_count + 1'b1;
+            if (st_active[j] && (st_par_failed[j] || st_cut[j]))
+                held_count = held_count + 1'b1;
             if (!st_active[j] && st_clean[j] && st_out[3*j +: 3] == 3'd0) begin
                 free_acc_valid = 1'b1;
                 free_acc = j[AW-1:0];
@@ -735,9 +737,11 @@ module buffer_sched #(
     wire prefer1 = row_erasing[1] != row_erasing[0] ? row_erasing[0] :
                    grp_pending1 < grp_pending0 || (grp_pending1 == grp_pending0 && !last_group);
     wire create_group = grp_room1 && (!grp_room0 || prefer1);
-    // a staged line may take the reserve accumulator
+    // A staged line may take the reserve accumulator. Stripes held for a walk
+    // do not count against the host's five: the walk's copies reach the tag
+    // stage only after a store waiting there has its stripe.
     wire can_create = init_done && started && free_acc_valid &&
-                      (active_count < ACCS - 1 || (alloc_stage && active_count < ACCS)) &&
+                      (active_count - held_count < ACCS - 1 || (alloc_stage && active_count < ACCS)) &&
                       (grp_room0 || grp_room1);
     // the choice of a new stripe is registered; a create is followed by three quiet
     // cycles, so a stale choice is never used twice
@@ -968,20 +972,18 @@ module buffer_sched #(
     // stripe release and accumulator clear
 
     // A stripe is held until every program of it has ended, so the cut reports
-    // of a flash reset always find it. One with a cut program is held until no
-    // failed line waits for its rebuild, which may need the stripe's
-    // accumulator, its kept slots and the knowledge of its pad positions, but
-    // not while all six accumulators are in use, because a staged line may be
-    // waiting for one.
+    // of a flash reset always find it. A stripe whose parity failed, or that
+    // has a page a flash reset left unprogrammed, is held until its walk has
+    // moved every live line out of it and the loads that may hold an older
+    // entry of it have answered. No rebuild then reads it after its release.
     reg [ACCS-1:0] st_done, status_due;
     reg [1:0]      clr_phase;
-    wire           repair_busy = (!rsq_empty || |(is_closed | is_filling) || rebuild_busy) &&
-                                 active_count < ACCS;
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1)
             st_done[j] = st_active[j] && !st_building[j] && st_par_passed[j] &&
-                         &st_issued[8*j +: 8] && !frozen[j] && (!st_par_failed[j] || (st_copied[j] && !drain_busy)) &&
-                         !status_due[j] && st_out[3*j +: 3] == 3'd0 && !(st_cut[j] && repair_busy);
+                         &st_issued[8*j +: 8] && !frozen[j] &&
+                         (!(st_par_failed[j] || st_cut[j]) || (st_copied[j] && !drain_busy)) &&
+                         !status_due[j] && st_out[3*j +: 3] == 3'd0;
     end
 
     // stripes with a data line whose map swap is not yet answered, or whose
@@ -1008,14 +1010,15 @@ module buffer_sched #(
                 end
     end
 
-    // a failed parity line's stripe is walked once every member has its map entry
+    // a failed parity line's stripe, or a cut one, is walked once every member
+    // has its map entry
     reg          copy_due;
     reg [AW-1:0] copy_acc;
     always @(*) begin
         copy_due = 1'b0;
         copy_acc = {AW{1'b0}};
         for (j = ACCS - 1; j >= 0; j = j - 1)
-            if (st_active[j] && st_par_failed[j] && !st_copied[j] && &st_issued[8*j +: 8] &&
+            if (st_active[j] && (st_par_failed[j] || st_cut[j]) && !st_copied[j] && &st_issued[8*j +: 8] &&
                 !swap_due[j]) begin
                 copy_due = 1'b1;
                 copy_acc = j[AW-1:0];
@@ -1281,9 +1284,12 @@ module buffer_sched #(
                 if (copy_end && wk_acc == rj[AW-1:0])
                     st_copied[rj] <= 1'b1;
 
-                // a program of the stripe cut by a flash reset
+                // A data line cut in its data input, or a parity or pad line cut
+                // anywhere, may leave its page unprogrammed. A data line cut
+                // later was programmed by its die, which a flash reset never
+                // stops, and is only rebuilt as a failure.
                 if ((ev_stripe && ev_cut && ev_acc == rj[AW-1:0]) ||
-                    (ev_data && ev_kind && ev_cut && fl_acc[AW*ev_fl +: AW] == rj[AW-1:0]))
+                    (ev_data && !ev_kind && ev_cut && fl_acc[AW*ev_fl +: AW] == rj[AW-1:0]))
                     st_cut[rj] <= 1'b1;
 
                 // accumulator zeroed
@@ -1707,10 +1713,11 @@ module buffer_sched #(
             end
 
             case (wk_state)
-                // A failed parity line's stripe goes ahead of a reclaim, whose
-                // request waits meanwhile. Nothing starts in the cycle of
-                // copy_end, because st_copied of the stripe just walked is set
-                // only at its end and copy_due still names that stripe.
+                // A failed parity line's stripe, or a cut one, goes ahead of a
+                // reclaim, whose request waits meanwhile. Nothing starts in the
+                // cycle of copy_end, because st_copied of the stripe just walked
+                // is set only at its end and copy_due still names that stripe.
+                // COPY_FORWARDS counts parity failures only.
                 W_IDLE:
                     if (copy_due && !copy_end) begin
                         wk_state   <= W_REV;
@@ -1720,7 +1727,7 @@ module buffer_sched #(
                         wk_row     <= {st_group[copy_acc], st_block[10*copy_acc +: 10]};
                         wk_page    <= st_page[6*copy_acc +: 6];
                         wk_ch      <= 3'd0;
-                        copy_start <= 1'b1;
+                        copy_start <= st_par_failed[copy_acc];
                     end else if ((rc_walk || rc_pend) && !copy_end) begin
                         wk_state  <= W_REV;
                         wk_stripe <= 1'b0;

@@ -621,6 +621,7 @@ module tb_buffer_core;
                         ch_sector[c] = cmd_sector[3*c +: 3];
                         ch_pool[c]   = pool_find(key);
                         check(ch_pool[c] >= 0, "read of a programmed page");
+                        check(ch_pool[c] < 0 || !pool_cut[ch_pool[c]], "no read of a page cut in its data input");
                         ch_wait[c]   = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + READ_TIME;
                         ch_beat[c]   = 0;
                         reads = reads + 1;
@@ -800,6 +801,22 @@ module tb_buffer_core;
         end
     endfunction
 
+    // a stripe with a page cut in its data input and no failed or unreadable member
+    function stripe_cut_only(input integer n);
+        integer m2;
+        reg     cut, fault;
+        begin
+            cut   = 1'b0;
+            fault = 1'b0;
+            for (m2 = 0; m2 < pool_used; m2 = m2 + 1)
+                if (pool_key[m2][19] == pool_key[n][19] && pool_key[m2][15:0] == pool_key[n][15:0]) begin
+                    cut   = cut | pool_cut[m2];
+                    fault = fault | pool_failed[m2] | (pool_bad[m2] != 8'd0);
+                end
+            stripe_cut_only = cut && !fault;
+        end
+    endfunction
+
     // print the counts and stop, failing on any failed check
     task end_run;
         begin
@@ -976,6 +993,36 @@ module tb_buffer_core;
         cut_arm = 1'b0;
     end
 
+    // After a flash reset and a drain: every line reads back, and no line is
+    // left in a stripe with a page that the reset cut in its data input. Such a
+    // line could be rebuilt only from that page, so each one found loses a
+    // sector and is loaded from it.
+    task cut_read_back;
+        integer line, chunk, page, cut_lines, named;
+        begin
+            read_back(230, 24);
+            cut_lines = 0;
+            for (line = 230; line < 254; line = line + 1) begin
+                page = pool_find({fwd[line][29], fwd[line][12:10], fwd[line][28:19], fwd[line][18:13]});
+                if (fwd[line][31] && !fwd[line][30] && page >= 0 && stripe_cut_only(page)) begin
+                    pool_bad[page] = 8'b0010_0000;
+                    for (chunk = 0; chunk < 4; chunk = chunk + 1)
+                        push_load({line[18:0], 3'd5, chunk[3:0]});
+                    cut_lines = cut_lines + 1;
+                end
+            end
+            wait_loads;
+            $display("tb: %0d lines left in a stripe with a cut page, loaded from an uncorrectable sector", cut_lines);
+            named = 0;
+            for (line = 0; line < NLLA; line = line + 1)
+                for (page = 0; page < pool_used; page = page + 1)
+                    if (fwd[line][31] && pool_cut[page] && pool_key[page][19] == fwd[line][29] &&
+                        pool_key[page][15:0] == fwd[line][28:13])
+                        named = named + 1;
+            check(named == 0, "no map entry names a stripe with a page cut in its data input");
+        end
+    endtask
+
     task flash_reset_phase;
         integer line, chunk;
         begin
@@ -995,7 +1042,7 @@ module tb_buffer_core;
             check(rebuilt > 0, "a line whose data had reached its die was rebuilt");
             $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
                      cuts_in_data, kept_lines, kept_copies, rebuilt);
-            read_back(230, 24);
+            cut_read_back;
 
             // Write two thirds of the lines twice, the second time while the
             // first is in flight, then reset with the host idle. The failed lines
@@ -1014,7 +1061,7 @@ module tb_buffer_core;
             flush_and_wait;
             $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
                      cuts_in_data, kept_lines, kept_copies, rebuilt);
-            read_back(230, 24);
+            cut_read_back;
         end
     endtask
 

@@ -47,7 +47,7 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL changes after it, each with a case or testbench phase that failed before it and passes after it (run records under runs/ name the commits):
 
 * The ONFI channel's command queue: a command for the other die runs ahead of a blocked queue head, and the other die's status is read before each command (commit dd6a478, runs/ooc_onfi). It raised `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s (commit 65cfcbe).
-* Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, and a rebuild takes cut members from their kept slots (runs/cut_programs, case `flash_reset_stripe_in_flight`).
+* Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, and a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release (runs/cut_programs, case `flash_reset_stripe_in_flight`).
 * Flash reset at the pins: the reset reaches the ONFI pins through four `flash_clk` registers, and CE# stays asserted until the last strobe has ended, so tCH holds at a reset in mid-cycle (runs/flash_reset_pins).
 * Close barrier: a close that priority 3a needs goes ahead of a store beat at T1 while T2 waits for a slot, so the store path no longer stops once reclaim stages copies (runs/close_barrier, case `log_wrap_close_barrier`).
 * Host link: control frames start at most 200 words apart on an idle link, and at most one load response goes ahead of a due control frame (at most 235 words), which sets the host's minimum time-out at 527 words (runs/ooc_link, runs/small_faults).
@@ -125,6 +125,6 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 21. CI time: `bash .ci/run` took 9.9 minutes on a clean clone of commit 3127a30 on an otherwise idle machine, 16.7 minutes on a clean clone of commit 4994077 at a load of 10 to 20 and 23.1 minutes on 43c510f, and the CI stage of the release run of 2a0bba7 18.0 minutes beside the other stages; earlier clean clones took 37.3 and 20.6 minutes at loads of 20 to 45 and 16 to 33, against the 20-minute aim. The buffer unit testbenches bound it (1,082 s in the release run).
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.
 23. The tests of five faults against the Host interface and the map chapter, found on the RTL of commit 9b6f86e, pass on main (commit 2a3d3e1): the control interval check of the host partner and the link unit testbench, `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`. The lost channel event that `data_lines_count` looks for was never reproduced, so its comparison of DATA_LINES, PARITY_LINES and PAD_LINES with the lines the dies programmed has not been seen to fail. The control interval check takes a control frame as due at word 200 of its gap, because a frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, and it does not measure a gap with a bad frame or a retrain in it. A single response chosen after the frame fell due passes it whenever its gap stays within 235 words. Its rule against two responses ahead of a due frame has failed only in the link unit testbench, on the transmitter of commit 82ae183, because `link_response_interval` passes on that transmitter (17 gaps with one response ahead, never two). No stimulus has met the 235-word bound of a response that waits for its header and is chosen in the last cycle before the due flag (longest 232 words in `smoke` and `short_mixed`, 229 in the link unit testbench), so that bound rests on the host link chapter's derivation. STATUS bit LINES_LOST is set by every program failure, also when no line is lost (seen in `copy_forward_count`).
-24. Programs cut by a flash reset: once a stripe with a cut member is released and its kept slots are freed, a later rebuild of another member reads the cut page or a cut pad page, which holds erased data, and can return wrong data without reporting the line lost. The same holds when the further hold of such a stripe lapses because all six accumulators are in use, a path that no test has exercised. The further hold waits for a quiet buffer (restage queue empty, no Closed or Filling slot, rebuild engine idle), so continuous partial-line traffic can keep an accumulator and kept slots for a long time, and a kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation, and the rate cases pass with it in the release run of 2a0bba7, `rate_log_wrap` at 283.7 MB/s against 287.7 before (entry 3). A load that has read the degraded map entry but not yet reached its rebuild state is not counted as pending rebuild work. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear, and does not have the store made before the map clear ends of the second form of the original input. Its testbench counts apart the command errors of dies that the reset leaves in data input, but not of a die that enters data input during the roughly 1 us register write of the reset, which would give a false failure, never a false pass.
+24. Programs cut by a flash reset: a stripe in which a flash reset may have left a page unprogrammed (a data line cut in its data input, or a cut parity or pad line) is copied forward before its release, like a stripe whose parity line failed, so every live line of it is programmed once more after the reset, and its accumulator and kept slots are held until the walk has moved them all. The walk's progress rests on one accumulator that no walk holds, and a flash reset that cuts a page in each of six active stripes would leave none and stop every walk. An Open line whose version flag waits for the restage of a failed older version cannot be closed by priority 3a, so if every stripe that is not held for a walk has such a line while a store waits at the tag stage for an accumulator, the restages stay behind the store. No test sets up either case. A kept slot whose stripe is released before its copy has passed also waits for any new stripe that takes the same accumulator, and a kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation, and the rate cases pass with it in the release run of 2a0bba7, `rate_log_wrap` at 283.7 MB/s against 287.7 before (entry 3). PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear, and does not have the store made before the map clear ends of the second form of the original input. Its testbench counts apart the command errors of dies that the reset leaves in data input, but not of a die that enters data input during the roughly 1 us register write of the reset, which would give a false failure, never a false pass.
 25. Close barrier: by reasoning, a host store waiting at T2 holds its own second beat in T1, so only single-beat staged lines (reclaim copies, rebuilt lines, copies forward) can meet the stall that the close barrier caused; the mend covers every waiting request. At the end of `log_wrap_close_barrier` SLOTS read 0x00010005 on commit 5c4bfad and 0x00020004 in the release run of 2a0bba7 (slots held, none Open, programs pending), which was not followed, and a run of the original input once ended with seven slots held that nothing moved. After the log wraps, row erases take up to 15.9 ms against tBERS of 100 us, and acknowledgements stalled for about 1 ms at 31 to 32 ms. The pipeline Murphi model has one tag stage for T1 and T2, so it cannot reach the stall; it passes on main. The buffer core testbench reaches the stall only on dies of 8 blocks and does not check that it met it, and its global loop variable `k` is overwritten by the snapshot block, so the `k < 3` loops of the rewrite-during-eviction and program-failure phases can end after one round. `log_wrap_close_barrier` reads back the first and last chunk of every line and every masked chunk, not every chunk, and its host is bounded by the device's 102 credits, not by the 100 requests of the original input.
 26. Flash reset at the ONFI pins: a core reset alone leaves a die selected, with no strobe, until the flash side restarts. A flash reset that lands inside a leading register's setup window could still shorten the last strobe, which simulation cannot show. The channel testbench's resets all fall in data input, and none hits a command or address cycle or a read's data output; at top level only `flash_reset_stripe_in_flight` resets during data input.
