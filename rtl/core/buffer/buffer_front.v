@@ -529,9 +529,9 @@ module buffer_front #(
             if (in_take && !in_op)
                 mid_store <= !in_last;
 
-            // skid register
-            if (req_take && !in_take) begin
-                t0_valid <= 1'b1;
+            // Fill the skid register with every beat taken, and mark it valid only
+            // for a beat that T1 does not take, so the staged offer stays off its enables.
+            if (req_take) begin
                 t0_op    <= req_op;
                 t0_chunk <= req_chunk;
                 t0_tag   <= req_tag;
@@ -539,7 +539,10 @@ module buffer_front #(
                 t0_data  <= req_data;
                 t0_mask  <= req_mask;
                 t0_last  <= req_last;
-            end else if (in_take)
+            end
+            if (req_take && !in_take)
+                t0_valid <= 1'b1;
+            else if (in_take)
                 t0_valid <= 1'b0;
             if (stage_take) begin
                 t1_valid   <= 1'b1;
