@@ -18,7 +18,7 @@ CI_JOBS     ?= 8
 CI_NICENESS ?= 5
 
 .PHONY: help ci ci-stages constraints lint pytest unit sim-smoke sim-cases synth pack mutants mutants-source mutants-netlist model pins \
-        pnr pnr-seeds ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate select-long coverage netlist-sim fourstate cdc \
+        pnr pnr-seeds placed-paths ooc ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus rate select-long coverage netlist-sim fourstate cdc \
         cdc-netlist bitstream release clean
 
 help:
@@ -100,6 +100,14 @@ pnr-seeds: synth
 	    $(STAGE) pnr-seed$$seed $(BUILD)/stamps -- $(BUILD)/synth/$(TOP).json $(LPF_FILES) $(FLOORPLAN) scripts/pnr.sh -- \
 	        bash scripts/pnr.sh route $(BUILD)/pnr/seed$$seed $$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
 	done; wait; python3 scripts/timing_summary.py $(BUILD)/pnr $(SEEDS)
+
+# path estimate after placement on seed SEED, as routing is not needed for it
+placed-paths: synth
+	mkdir -p $(BUILD)/paths
+	PLACED_DUMP=$(BUILD)/paths/seed$(SEED).pkl nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json \
+	    --lpf constraints/pins.lpf --lpf constraints/clocks.lpf --seed $(SEED) --placer static \
+	    --pre-place $(FLOORPLAN) --pre-route scripts/placed_netlist_dump.py -q -l $(BUILD)/paths/seed$(SEED).log
+	python3 scripts/placed_paths.py $(BUILD)/paths/seed$(SEED).pkl | tee $(BUILD)/paths/seed$(SEED).txt
 
 ooc: ooc-onfi ooc-link ooc-buffer ooc-txnmap ooc-regbus
 

@@ -18,6 +18,7 @@ Full-size runs are make targets outside CI:
 |---|---|
 | `make model` | Murphi protocol models (rumur from Debian's packages) |
 | `make pnr`, `make pnr-seeds` | place and route on seed `SEED`, or on four seeds side by side, each with its timing summary and every failing endpoint (`slack.txt`) |
+| `make placed-paths` | placement on seed `SEED` and an estimate of the worst core_clk path of each pair of units from the predicted net delays (`scripts/placed_paths.py`), for a netlist that does not route |
 | `make ooc` (`ooc-onfi`, `ooc-link`, `ooc-buffer`, `ooc-txnmap`, `ooc-regbus`) | each unit alone, out of context, a third above its clock |
 | `make sim-cases CASES="..."`, `make rate` | top-level cases, the rate cases (the five largest cases are written into `build/cases` by `tb/run_cases.sh` at run time, see tests/cases/README.rst) |
 | `make coverage`, `make netlist-sim`, `make fourstate`, `make cdc` | line coverage, smoke case on the netlist, four-state run under Icarus, clock-crossing check with the routed delays |
@@ -47,17 +48,19 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL changes after it, each with a case or testbench phase that failed before it and passes after it (run records under runs/ name the commits):
 
 * The ONFI channel's command queue: a command for the other die runs ahead of a blocked queue head, and the other die's status is read before each command (commit dd6a478, runs/ooc_onfi). It raised `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s (commit 65cfcbe).
-* Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, and a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release (runs/cut_programs, case `flash_reset_stripe_in_flight`).
+* Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, and a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release (runs/cut_programs, cases `flash_reset_stripe_in_flight` and `flash_reset_traffic_seed1` to `seed6`). The tag stage takes a staged line only a cycle after its answer to the one before, so no failed line is staged twice and none is dropped (commit 18ca62b).
 * Flash reset at the pins: the reset reaches the ONFI pins through four `flash_clk` registers, and CE# stays asserted until the last strobe has ended, so tCH holds at a reset in mid-cycle (runs/flash_reset_pins).
 * Close barrier: a close that priority 3a needs goes ahead of a store beat at T1 while T2 waits for a slot, so the store path no longer stops once reclaim stages copies (runs/close_barrier, case `log_wrap_close_barrier`).
 * Host link: control frames start at most 200 words apart on an idle link, and at most one load response goes ahead of a due control frame (at most 235 words), which sets the host's minimum time-out at 527 words (runs/ooc_link, runs/small_faults).
+* Host link receiver: the deframer judges a word only if `aligned` was set when that word was received, so BAD_FRAMES no longer counts a word from before the alignment (runs/link_align, runs/ooc_link).
+* core_clk: a skid register ahead of the front's input register makes `req_ready` a register output, a close that goes ahead of a waiting T2 holds any first beat at T1, and a free channel command register loads the next command in every cycle, so its fields are enabled by its valid bit (runs/pnr, run 27). The placement estimate of core_clk is back above release 1.1 on seeds 1 to 3, and seed 4 was not placed to its end.
 * COPY_FORWARDS counts a failed parity stripe once; the trace clients keep their SDRAM shares while the forward map is cleared; trace capture looks a channel event up every cycle, so none is replaced unread (runs/counters_and_clear).
 
 Besides these, the received number's crossing is listed and the netlist half of the crossing check runs in CI (runs/cdc), the victim selector testbench has a seeded 20,000-cycle form in `make select-long` (runs/selector), and the documents were corrected where they disagreed with the design.
 
-The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 (the RTL of main) with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. The commits after 2a0bba7 change no RTL: the testbench declares its flash-reset watch state before the case checks that read it, so that it elaborates under Icarus (the release run's four-state stage failed on that), `scripts/timing_summary.py` shows a seed without a report as such, and run records and this README.
+The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes and the staged-line take, commits 54f446f to 92dcb7e), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
 
-What main meets in that run: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
+What main meets in that run, and on its new RTL where the status table names commit 92dcb7e or a329f64: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
 What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13).
 
@@ -66,23 +69,23 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
-| Reference model | met | `make pytest` 105 passed (release run); `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
+| Reference model | met | `make pytest` 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
-| Top-level cases | 52 of 53 pass | the release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
-| Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run) |
-| Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s |
-| Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s |
+| Top-level cases | 52 of 53 pass in the release run; the 12 run on the new RTL pass | on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. the release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
+| Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). |
+| Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. |
+| Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. |
 | Log wrap (DR-10) | met | `dr10_log_wrap` passes (release run): 81,695.8 us, 0.327 lines copied by reclaim per host data line, 0 time-outs. `log_wrap_close_barrier`, whose store path stopped at 31 ms on commit 9b6f86e, passes (release run): 50,777.9 us, 180 lines copied for 288 host data lines, 25 row erases |
-| Trace share of the SDRAM (DR-3) | met | `dr03_trace_share`: capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, together 199.4 MB/s against 200, map 8.7 MB/s (release run) |
+| Trace share of the SDRAM (DR-3) | met | `dr03_trace_share`: capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, together 199.4 MB/s against 200, map 8.7 MB/s (release run). Commit 92dcb7e: 199.4 MB/s together, 21 checks. |
 | Erases and loads (CR-1), lost lines, rebuild release (CR-3) | met | release run: `dr04_loads_during_erase` (18 checks), `dr06_two_members_lost` (18 checks), `dr06_two_fills_rebuild`, `rv05_parity_fail_rebuild`, `rv01_late_prog_fail` and `cr02_first_store_after_pin_reset` pass |
-| Flash reset and core reset (CR-4, CR-5) | partly met | release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
+| Flash reset and core reset (CR-4, CR-5) | partly met | commit a329f64: `flash_reset_traffic_seed1` to `seed6` pass, three flash resets each in random traffic over ten LLAs with programs cut in data input, a flush that ends within 10 ms, LOST_LINES 0 and a full read-back (on a86c8a5 seed 1 stopped its store path and seed 5 answered a load as lost); release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
 | Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release run); the host link chapter derives 128.4 us worst case |
 | Synthesis | fits | 47,205 LUT equivalents (42,681 LUT4 and 2,262 CCU2C), 33,625 flip-flops, 138 block RAMs, 817 DPR16X4, 3 PLLs, no multiplier (release run) |
 | Pack | met | 54,305 TRELLIS_COMB of 83,640 (64 percent), 33,330 TRELLIS_FF, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
-| Place and route | not met | run 26 (release run, runs/pnr): no seed routed in 90 minutes; core_clk after placement 47.59, 45.45, 45.45 and 44.70 MHz against 55; router2's overuse fell to 374 to 1,144 wires at iterations 23 to 32 and then rose to about 8,000 (known issue 1) |
-| Units out of context | partly met | release run and `make -k ooc-buffer ooc-txnmap ooc-regbus` on its clone: ONFI channel 2,793 LUTs and 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz against 66.7, tCH at a flash reset +19.76 ns; host link 3,301 LUT4 of 3,500, tx_sclk 187.62 and rx_sclk 169.15 MHz against 167, 30 hold violations from general-routed clocks (the stage stops there); transaction layer 2,242 of 2,500 TRELLIS_COMB, 116.25 MHz; map cache with the SDRAM controller 1,751 of 3,000, sdram_clk 160.13 MHz; trace capture with the USB bridge 2,397 LUT sites of 2,500; buffer 71.41 MHz against 73, selector and scheduler 15,962 LUTs against 5,000, stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
+| Place and route | not met | run 27 (runs/pnr): core_clk after placement on main (commit 92dcb7e) 55.37, 50.37 and 51.64 MHz on seeds 1 to 3 against 55 (seed 4's legalisation did not end in 45 minutes and was stopped), against 52.74, 48.14, 50.43 and 51.07 on release 1.1; the netlist of commit ae0e89a did not route on seeds 1 and 2 in 90 minutes (overuse fell to 1,324 and 330 wires, then rose to about 9,000 to 10,000). Run 26 (release run of 2a0bba7): no seed routed in 90 minutes; core_clk after placement 47.59, 45.45, 45.45 and 44.70 MHz; router2's overuse fell to 374 to 1,144 wires at iterations 23 to 32 and then rose to about 8,000 (known issue 1) |
+| Units out of context | partly met | release run and `make -k ooc-buffer ooc-txnmap ooc-regbus` on its clone: ONFI channel 2,793 LUTs and 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz against 66.7, tCH at a flash reset +19.76 ns; host link (`make ooc-link` on commit 740e073, runs/ooc_link) 3,290 LUT4 of 3,500, rx_sclk 168.8 to 184.7 and tx_sclk 171.2 to 207.1 MHz on four seeds against 167, 14 to 71 hold violations from general-routed clocks (the stage stops there); transaction layer 2,242 of 2,500 TRELLIS_COMB, 116.25 MHz; map cache with the SDRAM controller 1,751 of 3,000, sdram_clk 160.13 MHz; trace capture with the USB bridge 2,397 LUT sites of 2,500; buffer 71.41 MHz against 73, selector and scheduler 15,962 LUTs against 5,000, stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
 | Coverage | met | 97.5 percent of RTL lines (6,114 of 6,273) from the 52 passing cases, against 90 (release run); the stage is counted failed because `cr04_flash_reset_cut_read_erase` fails and gives no data |
 | Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (`make fourstate` on commit 7742e22); in the release run of 2a0bba7 the testbench did not elaborate under Icarus (a name used before its declaration), fixed in 7742e22 |
 | Netlist smoke test | met | `smoke` passes on the synthesized netlist under Verilator, 16 checks, 8,341.5 us simulated (release run) |
@@ -102,7 +105,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 
 Each entry is a missed target, a failing test, a part not built or a weakness found, with its reason.
 
-1. Place and route: no seed routed on main (run 26 of runs/pnr, release run of commit 2a0bba7) nor on release 1.1 (run 25). Router2's overuse fell to 374 to 1,144 wires at iterations 23 to 32 and then rose to about 8,000 by the 90-minute limit; on release 1.1 it turned upward before any failing arc was counted, and a run without the timing-driven rip-up repeated it, so the divergence comes from congestion. On release 1.1 the overuse lay on the channel buses and trace capture's taps of them; on main the router's congestion maps put it on the channel read beats and the buffer's read capture (`buffer_reads.cap_data`, the channels' `rdq_word`, `discard_next` and read FIFO pointers), in columns 18 to 56. The placement estimate of core_clk fell to 44.70 to 47.59 MHz (48.14 to 52.74 on release 1.1, 53.16 to 60.19 on release 1.0), as the read path grew to 5,886 LUTs with the kept-slot reads of programs cut by a flash reset. The buffer alone out of context reaches 71.41 MHz against 73, on a path from the restage queue's read pointer through the restage offer (`stage_valid`) into the tag stage's request choice. A register stage on each channel's read beat before the capture choice, and a registered restage offer, are the likely fixes; neither was made.
+1. Place and route: no seed routed on main, on release 1.1 (run 25) or on the netlist of commit ae0e89a (run 27, seeds 1 and 2). Router2's overuse falls to a few hundred to about 1,300 wires at iterations 19 to 32 and then rises to 8,000 to 10,000 by the 90-minute limit, before any failing arc is counted, so the divergence comes from congestion. The congestion maps put it on the channel read beats and the buffer's read capture (`buffer_reads.cap_data`, `buffer_sched.rd_data`, the channels' `rdq_word`, `discard_next` and read FIFO pointers) in columns 24 to 72. A register stage on each channel's read beat before the capture choice is the likely fix and was not made. The placement estimate of core_clk on main is 55.37, 50.37 and 51.64 MHz on seeds 1 to 3, with seed 4 not placed to its end, (52.74, 48.14, 50.43 and 51.07 on release 1.1, 44.70 to 47.59 on commit 2a0bba7), after the request handshake and the command registers were cut (run 27); its worst path on seed 1 is now within the scheduler's event handling (18.66 ns by `make placed-paths`). On some seeds of some netlists the static placer's strict legalisation ran 30 to 60 minutes without ending and was stopped (cause not traced), so those seeds have no figure. `make placed-paths` ranks paths with typical cell delays and sits about 1 ns above nextpnr's own estimate. The buffer alone out of context was last run on 2a0bba7 (71.41 MHz against 73, on the restage offer), not on main.
 2. The crossing check's routed half, the bitstream and the routed timing were not run on main or on release 1.1 for want of a routed seed. `make bitstream` and `make cdc` now fail plainly when no seed was routed from the current netlist and constraints, instead of starting place and route again. No routed run has bounded the received number's crossing, and its `link_tx` placement region was not run through nextpnr. That count jumps outside Up, and that the transmitter leaves Up before a jump reaches it rests on the register counts of the two paths (Clock crossings, section Rules the synchronizers rely on), not on a proof or a simulation of a torn value.
 3. Rates with the ONFI command queue of main: a group's erase still spans 0.8 to 1.2 ms on the small dies of `rate_log_wrap` against tBERS of 125 us, because the scheduler issues a die's erase right after its last owed program, which it then waits behind (transfer and tPROG, about 370 us); the rate rose because the other die keeps taking programs meanwhile, and both groups still erased at once in 51 percent of the time. Only one command can pass a queue head, an erase's end can be seen up to about 98 us late, and the events of a channel's two dies can now arrive in another order than their commands. On commit dd6a478 `rate_sustained` gave 290.3 MB/s against 299.0 on the same base without the queue, and `dr06_flash_reset_during_erase` took 48.5 ms against 31.6, neither traced. `rate_log_wrap` passes on main at 283.7 MB/s (release run of 2a0bba7), a margin of 1.3 percent; it gave 287.7 MB/s on commit 65cfcbe, and which later change took the 4 MB/s (the cut-program hold or the close barrier) was not separated.
 4. Long cases: every case ran to its end in the release run of 2a0bba7, whose coverage stage took 2.2 hours with six jobs at a load of 10 to 27; on release 1.1, at a load of 30 to 45, `cr05_core_reset_long_drain`, `dr10_log_wrap` and `dr04_loads_during_erase` were stopped at 10 to 17 ms. `cr05_core_reset_long_drain` now takes 139.9 ms simulated against 129.0 ms on commit f9a9f6a, inside its 150 ms limit; the cause of the longer drain was not traced.
@@ -129,3 +132,6 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 25. Close barrier: by reasoning, a host store waiting at T2 holds its own second beat in T1, so only single-beat staged lines (reclaim copies, rebuilt lines, copies forward) can meet the stall that the close barrier caused; the mend covers every waiting request. After the log wraps, row erases take up to 15.9 ms against tBERS of 100 us, and acknowledgements stalled for about 1 ms at 31 to 32 ms. The pipeline Murphi model has one tag stage for T1 and T2, so it cannot reach the stall; it passes on main. The buffer core testbench reaches the stall only on dies of 8 blocks and does not check that it met it, and its global loop variable `k` is overwritten by the snapshot block, so the `k < 3` loops of the rewrite-during-eviction and program-failure phases can end after one round. `log_wrap_close_barrier` reads back the first and last chunk of every line and every masked chunk, not every chunk, and its host is bounded by the device's 102 credits, not by the 100 requests of the original input.
 26. Flash reset at the ONFI pins: a core reset alone leaves a die selected, with no strobe, until the flash side restarts. A flash reset that lands inside a leading register's setup window could still shorten the last strobe, which simulation cannot show. The channel testbench's resets all fall in data input, and none hits a command or address cycle or a read's data output; at top level only `flash_reset_stripe_in_flight` resets during data input.
 27. Reclaim without end: in the buffer core testbench's reclaim stream (dies of 8 blocks of 4 pages, `LINES_PER_DIE` 1, RECLAIM_LOW 4, 149 live LLAs in 448 data positions), reclaims follow one another after the host stops. On seed 1, between the read-back at cycle 6,258,390 and cycle 8,200,193, 42 reclaims started, 16,392 to 73,764 cycles apart, and the dies took 1,272 programs, 658 of them pads and 159 parity lines. The idle rule sealed 131 stripes, 88 of them with a single line taken and 71 while the walk waited with seven copy slots held, so the copies of a walk were spread over several stripes and a reclaim cost about as many positions as it freed. COPY_LIMIT and the stopped idle clock of the specification (Erase and reclaim) are meant to prevent exactly this. With one slot per die, the copies may find no free slot on the open stripe's dies, but the cause was not traced and the RTL was not changed. The stream's stripe check leaves out the stripes whose row erase or programs are under way, and it passes seeds 1 to 7. With `+settle` the check first waits for a quiet device, and it fails on seeds 1 and 2. CI runs the stream without `+settle` (runs/checks).
+28. Host link receiver: the Host interface has the device skip words after any bad frame, while `link_rx` skips only after a bad header and not after a bad CRC; no test sends a bad CRC at an alignment, and the difference is not tested. The link unit testbench's retrain-at-alignment phase (six retrains aimed at the training pattern, the header, flags, zero word and CRC of the host's control frame, BAD_FRAMES against a reference deframer) reads `rx.aligned_word`, `rx_aligned` and `rx_rst` inside `host_link`, and its expected counts take the rest of a control frame cut by the alignment as unparsable headers, as the Host link chapter reads. No top-level case retrains with a host frame on the wire at the alignment. A control frame whose header lands in the last word before the alignment is now skipped, so the exchange can wait one word (8 ns) longer than the retrain table's count, which was not changed. rx_sclk keeps 1.8 MHz of margin on one seed out of context, and the host link's LUT count moves by about 140 between netlists of the same logic, against 210 of margin.
+29. Flash reset cases: `flash_reset_traffic_seed1` to `seed6` need a FLUSH in each round to start programs before the reset, because random traffic alone closes no line within 150 us; the flush bound is checked to the 20 us of the STATUS poll; without RTL probes (netlist and stand-in builds) the dies are recorded just before the reset's register write, so a die entering data input in that microsecond would give a false failure, never a false pass. The second form of the original fault (a copy-forward walk that skips a kept line while FLUSH_BUSY stays set) was not seen on any seed; seed 1 stopped its store path instead, mended by the staged-line take of commit 18ca62b, and the buffer core testbench's flash reset phase checks that every failed line is staged once. The top-level cases ran on commit a329f64, before the skid register's field enables of 92dcb7e, whose buffer unit testbench counts are unchanged.
+30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.

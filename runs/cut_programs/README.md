@@ -111,3 +111,21 @@ Seed 1 stops acknowledging requests at 6.77 ms, between the second and the third
 ```
 
 The checks were seen to fail: the precondition on the first stimulus, LOST_LINES on seed 5, and the flush bound on a scratch case of one store and `wait_flush 1` (`CHECK FAILED: FLUSH_BUSY clear 20.4 us after the FLUSH, within 1 us`). STATUS is polled every 20 us, so the bound is met to within one poll. `python3 model/gen_cases.py --check` (39 passed) and `make pytest` (111 passed) pass. Not run: the cases under Icarus (the testbench elaborates under Icarus with and without `TB_RTL_PROBES`), the coverage stage, and any RTL with a fix.
+
+## The traffic cases after the mend (commit a329f64)
+
+Commit a329f64 merges the copy-forward of stripes with a cut page (056c919) and the staged-line take (18ca62b) into main with the front's skid register (ae0e89a) and the scheduler's command registers (7fefe50). Run with `JOBS=6 BUILD_JOBS=3 bash tb/run_cases.sh verilator ...` at a machine load of 12 to 40:
+
+| Case | a86c8a5 | a329f64 |
+|---|---|---|
+| `flash_reset_traffic_seed1` | fail, store path stops, 14 of 18 | pass, 19 checks, 17,273.7 us |
+| `flash_reset_traffic_seed2` | pass, 16,403.7 us | pass, 19 checks, 16,252.0 us |
+| `flash_reset_traffic_seed3` | pass, 17,027.8 us | pass, 19 checks, 17,147.0 us |
+| `flash_reset_traffic_seed4` | pass, 16,571.7 us | pass, 19 checks, 18,324.0 us |
+| `flash_reset_traffic_seed5` | fail, load answered with status 1, 17 of 19 | pass, 19 checks, 19,349.3 us |
+| `flash_reset_traffic_seed6` | pass, 19,500.5 us | pass, 19 checks, 20,141.0 us |
+| `flash_reset_stripe_in_flight` | pass | pass, 17 checks, 31,960.1 us |
+| `smoke`, `short_mixed` | pass | pass, 8,341.5 and 14,868.0 us |
+| `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program`, `rv05_parity_fail_rebuild` | pass | pass, 15,065.3, 15,730.8 and 33,751.1 us |
+
+Seeds 1 and 5 left the list of known misses. The buffer unit testbenches pass on a329f64 (`core_reclaim` 980,430 checks) and on 92dcb7e with the same counts. Not run on the new RTL: the other top-level cases, coverage, the protocol models.

@@ -585,3 +585,45 @@ The buffer's read path (`buffer_reads`) has grown to 5,886 LUTs in the out-of-co
 
 `placement_trace_region.png` is seed 2's placement in this run (`scripts/placement_png.py`).
 
+
+## Run 27: the request handshake and the command registers (commits ae0e89a to 92dcb7e)
+
+nextpnr gives a critical path only after routing, and no netlist of main routes, so the cause of the 5 to 6 MHz that run 26 lost at placement was found with `scripts/placed_paths.py` (`make placed-paths`). A `--pre-route` hook writes the placed netlist with nextpnr's predicted delay of every net, and the script adds typical speed-8 cell delays and lists the worst path of each pair of units. On seed 1 its totals sit about 1 ns above nextpnr's own estimate (21.83 ns against 21.01 ns on commit 2a0bba7, 19.64 ns against 18.96 ns on release 1.1), and the order of the paths is what it is used for.
+
+```
+2a0bba7 seed 1  21.83 ns  front.t1_chunk -> LLA compare -> close_t1 -> t1_hold -> t1_move -> req_ready
+                          -> transaction layer FIFOs -> T1 load enable
+d9a9cdb seed 1  19.64 ns  sched.restage_queue.rptr -> stage_valid -> stage_take -> req_ready
+                          -> transaction layer -> T1 load enable
+```
+
+Both netlists have their worst path on the request handshake between the buffer's front and the transaction layer. The close barrier mend of commit 5c4bfad made T1's hold depend on T1's LLA compare against the 16 tags, and that hold fed `t1_move` and with it `req_ready`. Hybrid netlists did not separate the cause: main with the buffer, the ONFI channels or trace capture of release 1.1 gave 45.38, 43.56 and 44.88 MHz on seed 1, which is within the seed-to-seed spread of 4 to 7 MHz that the same netlists show.
+
+Fixes, each with the buffer unit testbenches and `smoke` and `short_mixed` passing:
+
+* a skid register ahead of T1, so `req_ready` is a register output, while a beat still enters T1 straight from the port when T1 is free (commit ae0e89a);
+* a close that goes ahead of a waiting T2 holds any first beat at T1, whatever its LLA, which keeps the compare off `t1_move` (commit ae0e89a);
+* a free channel command register loads the next command in every cycle, so its fields are enabled by their valid bit and not by the program, read and erase choice (19.8 ns estimated on seed 1 after the skid register, commit 7fefe50);
+* the skid register's fields load with every beat taken, which takes the staged offer off their enables (19.8 ns estimated, commit 92dcb7e).
+
+Placement was run with `--no-route` on each netlist (`nextpnr-ecp5` with the flow's options, machine load 8 to 40):
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| release 1.1, d9a9cdb (run 25) | 52.74 | 48.14 | 50.43 | 51.07 |
+| 2a0bba7 (run 26) | 47.59 | 45.45 | 45.45 | 44.70 |
+| skid register and T1 hold, ae0e89a | 54.75 | 52.49 | legaliser did not finish in 60 min | legaliser did not finish in 60 min |
+| with the receiver change, f3c47d2 | 51.64 | legaliser did not finish in 30 min | 52.28 | 55.75 |
+| with the command registers, 7fefe50 | 52.13 | 51.32 | 54.27 | 53.18 |
+| with the cut-stripe copy-forward, a329f64 | legaliser did not finish in 40 min | 50.41 | 52.30 | 51.98 |
+| main, 92dcb7e | 55.37 | 50.37 | 51.64 | legaliser did not finish in 45 min |
+
+On main's seed 1 (`make placed-paths` with the flow's options on 92dcb7e, 55.37 MHz from nextpnr) the estimate's worst path is 18.66 ns within the scheduler's event handling (`sched.ev_failed`), followed by 17.34 ns inside an ONFI channel and 17.23 ns from the scheduler into the register bus's FLUSH_BUSY; the request handshake now comes fifth at 16.85 ns.
+
+The other clocks met their targets after placement on every seed of 92dcb7e that was placed (flash_clk 65.18 to 83.92 MHz against 50, sdram_clk 125.02 to 139.02 against 100, rx_sclk 143.78 to 171.26 and tx_sclk 184.16 to 202.63 against 125).
+
+On some seeds of some netlists the static placer's strict legalisation of about 62,000 cells ran for 30 to 60 minutes without ending, at full use of its core, where it takes a few minutes on the other seeds; those runs were stopped. The cause was not traced.
+
+The netlist of ae0e89a was also placed and routed on seeds 1 and 2 with `PNR_TIMEOUT=5400`. Neither routed: router2's overuse fell to 1,324 wires at iteration 19 (seed 1) and 330 at iteration 31 (seed 2), then rose to 10,089 and 8,817 by the time limit. The congestion report of seed 1 still puts the overuse on the read beats (`buffer.reads.cap_data` 7.8 percent, `buffer.sched.rd_data` 5.4, `core.rdata` 4.9, the channels' read FIFO, `rdq_word` and `discard_next` 3.4 to 3.7 each) in columns 24 to 72, as in run 26. The register stage on each channel's read beat before the capture choice was not made.
+
+Not run: routing of main's netlist, the crossing check and the bitstream (no routed seed), the buffer's out-of-context run on main.
