@@ -69,11 +69,11 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC), and the commit after it changes only this README; on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
-| Top-level cases | 52 of 53 pass in the release run; the 12 run on the new RTL pass | on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. the release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
+| Top-level cases | 52 of 53 pass in the release run; the 12 run on the new RTL pass | on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. |
 | Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. |
