@@ -335,7 +335,7 @@ Something drains, for priority 3a, when any of these holds:
 * a row is being erased,
 * a Closed or Ready line, or the parity line of a sealed stripe whose data lines are all closed, can reach its die without another close. That is the case when every page reserved before it on its die belongs to a Closed or Ready line, a pad, or the parity line of a sealed stripe without Open lines.
 
-A Closed line that waits on its die behind the parity page of a stripe with Open lines does not count. It can't move until one of those lines closes, and counting it would hold the store for ever.
+A Closed line that waits on its die behind the parity page of a stripe with Open lines does not count. It can't move until one of those lines closes, and counting it would hold the store for ever. For the same reason a line that waits for a rebuild, and a line or parity line of a stripe frozen for a rebuild, do not count, because the rebuild can wait for an Open line of that stripe that only this close moves.
 
 The idle and flush intervals count only time in which no store waits for a slot or an accumulator. While one store is held off, the stores of another stream queue behind it, and a clock that kept running would close that stream's half-filled line as idle. Both intervals are counted in steps of 64 cycles, and 0 turns the close off.
 

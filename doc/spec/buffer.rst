@@ -350,7 +350,7 @@ The selector registers all its inputs and decides from them in the next cycles, 
 
 Priority 2, the parity line of a stripe whose data lines are all final, is the scheduler's.
 
-Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, a sealed stripe with no unfinished member has its parity issued or next on its die, or an erase is on a die or free to be given to one. An erase that waits for a line that an active stripe still owes its die does not count, because that line may be Open and need this close. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception.
+Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, a sealed stripe with no unfinished member has its parity issued or next on its die, or an erase is on a die or free to be given to one. An erase that waits for a line that an active stripe still owes its die does not count, because that line may be Open and need this close. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception. A Filling line that waits for a rebuild, and the lines and parity line of a stripe frozen for a rebuild, do not count either, because the freeze waits for the stripe's Open lines to close. After a flash reset such an Open line can wait for the restage of its failed older version, the restage can wait at the tag stage behind a line that needs a position, and only a close or seal by priority 3a frees one.
 
 The selector works in five registered stages: its inputs; the per-slot wishes and the per-stripe facts (Open, closable, one Open line); the stripes each priority works on and their slots; and the two halves of a comparison tree that finds the fullest line. Slots ``s`` and ``s + SLOTS/2`` share one leaf of the comparison tree, the lower slot first, because they sit on one channel (or one die with two lines per die) and so are never in one stripe. A close therefore comes five cycles after the state it was decided from, and T2 ignores a close of a slot that is no longer Open or has an older version.
 

@@ -198,6 +198,7 @@ module buffer_core #(
     wire [7:0]    rb_kept_at;
     wire [8*SW-1:0] rb_kept_slot;
     wire          rb_clear, rb_cleared, line_lost;
+    wire [SLOTS-1:0] rebuild_wait;
     wire [AW-1:0] rb_acc, rb_freeze_acc;
     wire [7:0]    rb_taken, rbx_sectors;
     wire [SW-1:0] rbx_src;
@@ -335,7 +336,7 @@ module buffer_core #(
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_line(rw_line), .rw_parity(rw_parity),
         .swr_valid(swr_valid), .swr_index(swr_index),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
-        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot),
+        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot), .rebuild_wait(rebuild_wait),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),
@@ -377,7 +378,7 @@ module buffer_core #(
         .rc_req_valid(rc_req_valid), .rc_req_ready(rc_req_ready), .rc_req_op(rc_req_op),
         .rc_req_key(rc_req_key), .rcr_valid(rcr_valid), .rcr_data(rcr_data),
         .rb_loc(rb_loc), .rb_held(rb_held), .rb_acc(rb_acc), .rb_taken(rb_taken),
-        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot),
+        .rb_kept_at(rb_kept_at), .rb_kept_slot(rb_kept_slot), .rebuild_wait(rebuild_wait),
         .rb_freeze(rb_freeze), .rb_freeze_acc(rb_freeze_acc),
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),

@@ -126,6 +126,7 @@ module buffer_reads #(
     input                          rb_cleared,
     output reg                     line_lost,
     output reg                     rebuild_done,
+    output     [SLOTS-1:0]         rebuild_wait,
     output reg                     fill_read,
 
     // read commands and their events
@@ -848,6 +849,7 @@ module buffer_reads #(
     // with its sectors and line in a small table, so waiting rebuilds never hold
     // the contexts that the members of a frozen stripe need.
     reg  [SLOTS-1:0] rb_need;
+    assign rebuild_wait = rb_need;
     wire [27:0]      need_rdata;
     reg              need_we;
     reg  [SW-1:0]    need_waddr;

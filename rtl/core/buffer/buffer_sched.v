@@ -153,6 +153,7 @@ module buffer_sched #(
     output reg [AW-1:0]         rb_acc,
     output reg [7:0]            rb_kept_at,
     output reg [8*SW-1:0]       rb_kept_slot,
+    input      [SLOTS-1:0]      rebuild_wait,
     output     [7:0]            rb_taken,
     input                       rb_freeze,
     input      [AW-1:0]         rb_freeze_acc,
@@ -324,6 +325,15 @@ module buffer_sched #(
 
     reg [FLIGHTS-1:0]  fl_valid;
     reg [CHANNELS-1:0] fl_room;
+
+    // Lines that wait for a rebuild, or whose stripe is frozen for one, do not
+    // count as draining, because the rebuild may wait for a line that only
+    // priority 3a can close.
+    reg [SLOTS-1:0] in_frozen;
+    always @(*) begin
+        for (i = 0; i < SLOTS; i = i + 1)
+            in_frozen[i] = rb_freeze && slot_acc[AW*i +: AW] == rb_freeze_acc;
+    end
 
     // a stripe whose member is rebuilt issues nothing until its sources are read
     reg [ACCS-1:0] frozen;
@@ -1210,8 +1220,8 @@ module buffer_sched #(
             seal_d     <= seal;
             create_wait <= create ? 2'd3 : create_wait - {1'b0, create_wait != 2'd0};
             starve     <= alloc_need && !cand_valid && !can_create && !offer_q && create_wait == 2'd0;
-            draining   <= |(turn & (is_closed | is_filling | is_ready)) | (|is_prog) | erase_moving |
-                          |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving);
+            draining   <= |(turn & ~in_frozen & (is_closed | (is_filling & ~rebuild_wait) | is_ready)) | (|is_prog) |
+                          erase_moving | |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving & ~frozen);
 
             // stripe table
             for (rj = 0; rj < ACCS; rj = rj + 1) begin
