@@ -1714,9 +1714,11 @@ module buffer_sched #(
                 stage_rc   <= pick_rc;
             end
 
-            // slots taken by copies, until their swap frees them
+            // Mark the slots taken by copies until their swap frees them. A copy
+            // cut in its data input is kept and staged again as a failed line,
+            // so its mark ends there too, or the walk would wait for it for ever.
             for (cm = 0; cm < SLOTS; cm = cm + 1) begin
-                if (slot_release[cm])
+                if (slot_release[cm] || slot_keep[cm])
                     cp_mark[cm] <= 1'b0;
                 if (alloc_take && alloc_stage && stage_rc && offer_slot == cm[SW-1:0])
                     cp_mark[cm] <= 1'b1;
