@@ -390,7 +390,7 @@ A data line whose kind 1 event has fail set keeps its pending-program entry, so 
 
 Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order. The tag stage's answer (``stage_done``) pops the queue, and the tag stage takes the next staged line only from the cycle after it, when the offer shows the new head. A line taken again in the cycle of the answer would be staged twice, and the line behind it would be popped unstaged and never rebuilt, so the newer Open version of its LLA would keep its version flag.
 
-A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
+A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, or kept because a flash reset cut their programs, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
 
 Programs cut by a flash reset
 '''''''''''''''''''''''''''''
@@ -622,6 +622,8 @@ The core alone is reset twice, with the channel stand-in dropping its pending ev
      - 19,436 passed, 0 failed
 
 With the Kept slots (RTL of commit ``7127347``), ``tb/unit/buffer/run.sh`` passes all seven testbenches with the flash reset phase in each full run: the core run 411,297 checks for ``LINES_PER_DIE`` 1, 337,842 for ``LINES_PER_DIE`` 2, 409,424 on small dies and 20,463 under Icarus. In each full run the reset cut 4 programs in their data input, kept 4 slots, copied 4 lines from them and rebuilt 1. The phase alone (``+flash_reset``, seed 1) fails 640 load checks on the RTL before the Kept slots, where the cut lines' slots were freed and the lines rebuilt from their stripe (run record cut_programs).
+
+With the copy forward of cut stripes (RTL of commit ``1f18a09``), ``tb/unit/buffer/run.sh`` passes all eight testbenches, run one at a time: the core run 497,117 checks for ``LINES_PER_DIE`` 1, 414,798 for ``LINES_PER_DIE`` 2, 496,719 on small dies, 1,025,148 in the reclaim stream and 22,273 under Icarus. In each full run the two resets of the flash reset phase cut 12 programs in their data input between them and kept 11 or 12 slots, and no line was left in a stripe with a cut page. The phase alone (``+flash_reset``, seed 1) fails 40 checks on the RTL of commit ``a86c8a5`` and 38 on commit ``18ca62b``, among them reads of cut pages, loads with wrong data and the map entry check, and the check that failed lines are staged in turn fails twice on ``a86c8a5`` (run record cut_programs).
 
 The rows with two core resets were taken on the RTL of commit ``e809ec2`` (run record core_reset_rows). The rows for seeds 1 to 8 and 1 to 3 of the full core run were taken before the rebuild engine was added and have not been repeated on it. The Icarus short run was repeated on it. The ``LINES_PER_DIE`` 1 failure runs were taken before the last two changes to the engine (a fill that waits for a rebuild is recorded from one context a cycle, and a slot beat still in the merge stage holds off the delivery); the ``LINES_PER_DIE`` 2 runs include them.
 

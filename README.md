@@ -47,7 +47,7 @@ Results go to `build/`, which you can make a link to a folder outside the checko
 Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL changes after it, each with a case or testbench phase that failed before it and passes after it (run records under runs/ name the commits):
 
 * The ONFI channel's command queue: a command for the other die runs ahead of a blocked queue head, and the other die's status is read before each command (commit dd6a478, runs/ooc_onfi). It raised `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s (commit 65cfcbe).
-* Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release, the tag stage stages each failed line once, and a line that waits for a rebuild no longer counts as draining for priority 3a (runs/cut_programs, case `flash_reset_stripe_in_flight`).
+* Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release, the tag stage stages each failed line once, a walk no longer waits for a copy that a flash reset cut, and a line that waits for a rebuild no longer counts as draining for priority 3a (runs/cut_programs, case `flash_reset_stripe_in_flight`).
 * Flash reset at the pins: the reset reaches the ONFI pins through four `flash_clk` registers, and CE# stays asserted until the last strobe has ended, so tCH holds at a reset in mid-cycle (runs/flash_reset_pins).
 * Close barrier: a close that priority 3a needs goes ahead of a store beat at T1 while T2 waits for a slot, so the store path no longer stops once reclaim stages copies (runs/close_barrier, case `log_wrap_close_barrier`).
 * Host link: control frames start at most 200 words apart on an idle link, and at most one load response goes ahead of a due control frame (at most 235 words), which sets the host's minimum time-out at 527 words (runs/ooc_link, runs/small_faults).

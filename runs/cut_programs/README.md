@@ -66,3 +66,109 @@ buffer: all passed
 ```
 
 `scripts/lint.sh` passes on the after RTL. Not run: the rate cases, whose accumulators are now held until every program of a stripe has ended, `cr04_flash_reset_cut_read_erase`, `dr06_flash_reset_during_erase`, the out-of-context buffer run and place and route.
+
+## Stripes released with a cut page, failed lines staged twice, and a frozen rebuild
+
+### Cause
+
+Random traffic over ten lines with three flash resets stopped or lost data on commit `a86c8a5`. The cases `flash_reset_traffic_seed1` to `seed6` (written beside this work, and run here from a scratch copy of their testbench at commit `903a630` with this branch's RTL) show a stall (seed 1) and a lost line (seed 5). A scratch input of the same traffic, in which the testbench holds each reset until a stripe is in flight, stops on its seeds 1 to 3.
+
+A stripe with a cut program was held only until no failed line waited for its rebuild, and not at all while all six accumulators were in use. After its release a rebuild of another member read every other position from flash, the page that the reset had left unprogrammed among them. In `flash_reset_traffic_seed5` a load of LLA 0x0914C that had read a degraded entry of such a stripe before the rebuilt copy's swap was served by a rebuild of the released stripe and answered with status 1 at 9.89 ms.
+
+The tag stage freed its stage input in the cycle in which it answered a staged line, while the restage queue moved on only with that answer. In the next cycle the offer still showed the same line, and the tag stage took it again whenever T1 was free. The line was staged twice, and the second answer popped the line behind it unstaged. In a trace of a scratch build with displays (scratch input, seed 2) the tag stage took LLA 0x0919F twice, three cycles apart, and never took the next failed line, LLA 0x090F9. Its newer Open version, allocated while the older one was in its program, kept its version flag for good, and its Kept slot was never copied. On seed 1 the same loss kept the flush from ending. A walk of a failed parity stripe drops the copy of such an LLA every 1,024 cycles, because of that flag.
+
+On seed 3 a restaged line joined the stripe it was rebuilt from, and its rebuild froze that stripe and waited for its Open lines to close. These waited for the restages of their failed older versions, which waited in the queue behind a failed line that waited at the tag stage for a position. Priority 3a would have closed or sealed the stripes that owed the dies their positions, but the Filling line of the rebuild and the Ready lines of the frozen stripe counted as draining, and the waiting line stopped the idle and flush intervals.
+
+With these mended, seed 1 stopped once more after its final flush: a walk's copy was cut in its data input and kept, but the walk waited for the copy's slot to be freed by its swap, which never came, so the cut stripes and their two kept slots of LLA 0x09245 were never released.
+
+`flash_reset_traffic_seed1` stopped after its third reset with the tag stage mend alone, and runs to its end with the copy forward. That stop was not traced.
+
+### Fix
+
+* The tag stage frees its stage input with `stage_done`, a cycle later, when the offer shows the new head (commit `18ca62b`).
+* A stripe is marked cut when a data line of it is cut in its data input or a parity or pad line of it is cut. A data line cut after its data input was programmed by its die and stays a plain failure. A cut stripe is copied forward like a stripe whose parity line failed, and is released only when a walk finds no live line and the loads that asked for a map read before the walk's end have answered. The hold on a quiet buffer and its lapse are removed, a rebuild of a released stripe reads no kept slot, and stripes held for a walk do not count against the five that host stores may open (commit `056c919`).
+* A Filling line that waits for a rebuild, and the lines and parity line of a stripe frozen for a rebuild, no longer count as draining for priority 3a (commit `0f2fb50`).
+* A walk's copy that is kept after a cut ends its mark, so the walk no longer waits for its swap (commit `1f18a09`).
+
+### Runs
+
+Every run is under Verilator 5.046 on the shared machine. The top-level cases `flash_reset_traffic_seed1` to `seed6` were run from a scratch copy of their testbench at commit `903a630`, with the RTL of each commit named. The scratch input is this traffic written by a script outside the repository under the name `flash_reset_stripe_in_flight`, so that the testbench holds each of its three resets until a stripe is in flight (six full lines written before each reset, a reduced read-back of 16 chunks a line). On commit `a86c8a5` it ran on the testbench of that commit, and later on the copy above, which counts apart more of the command errors of dies that a reset leaves in data input.
+
+| `flash_reset_traffic_*` | `a86c8a5` | `18ca62b` | `1f18a09` |
+|---|---|---|---|
+| seed 1 | FAIL: no request acknowledged after the third reset, 105 of 361 responses, progress watch at 32,525.2 us | FAIL, the same | PASS, 19 checks, 17,273.7 us, FLUSH_BUSY clear 2,228.1 us after the FLUSH |
+| seed 5 | FAIL: load of 0x122999c0 answered with status 1 at 9,886.8 us, LOST_LINES 1 | FAIL, the same | PASS, 19 checks, 19,349.3 us, LOST_LINES 0 |
+| seeds 2, 3, 4, 6 | not run | not run | PASS, 16,252.0, 17,147.0, 17,588.9 and 19,766.3 us |
+
+The six seeds also pass on `056c919` and `0f2fb50` (seed 4 at 18,324.0 and 17,588.9 us, seed 6 at 20,141.0 and 19,766.3 us, the others as above).
+
+| Scratch input | `a86c8a5` | `056c919` | `0f2fb50` | `1f18a09` |
+|---|---|---|---|---|
+| seed 1 | flush never ends, 196 of 356 responses at 38,516.3 us | 356 of 356, 21,222.8 us | flush never ends (two kept slots), 196 of 356 at 40,509.4 us | 356 of 356, 19,769.3 us |
+| seed 2 | store path stops, 109 of 325 at 36,521.1 us | 325 of 325, 21,879.5 us | not run | 325 of 325, 19,152.3 us |
+| seed 3 | store path stops at the first reset, 48 of 352 at 31,021.3 us | the same | 352 of 352, 21,527.2 us | 352 of 352, 21,527.2 us |
+| seed 4 | 364 of 364, 18,124.9 us | 364 of 364, 20,376.6 us | not run | not run |
+
+Where every response is right, the runs fail only the die check: 3 command errors of dies left in data input that the testbench does not count apart under this case name (13 to 20 on the testbench of `a86c8a5`).
+
+The buffer core testbench with `+flash_reset`, seed 1, on the testbench of commit `056c919`:
+
+| RTL | Result |
+|---|---|
+| `a86c8a5` | 106,613 passed, 40 failed: 21 reads of a page cut in its data input, 5 loads with wrong data, 2 failed lines staged out of turn, the map entry check (first 29 printed) |
+| `18ca62b` | 106,999 passed, 38 failed: 22 reads of a page cut in its data input, 6 loads with wrong data, the map entry check (first 29 printed) |
+| `056c919` | 111,651 passed, 0 failed |
+
+The testbench of commit `18ca62b` (without the cut-page checks) fails on `a86c8a5` with 100,461 passed and 2 failed, both failed lines staged out of turn, and passes on `18ca62b` with 100,842.
+
+```
+FAIL 706153 no read of a page cut in its data input
+FAIL 707633 load data
+tb: 1 lines left in a stripe with a cut page, loaded from an uncorrectable sector
+FAIL 713455 no map entry names a stripe with a page cut in its data input
+```
+
+`tb/unit/buffer/run.sh`, its eight testbenches one at a time (a copy of the script that starts the next only when the last has ended), on commit `1f18a09`:
+
+```
+buffer: stripe 74 passed, 0 failed
+buffer: select_lpd1 14 passed, 0 failed
+buffer: select_lpd2 14 passed, 0 failed
+buffer: core_icarus_short 22273 passed, 0 failed
+buffer: core_lpd1 497117 passed, 0 failed
+buffer: core_lpd2 414798 passed, 0 failed
+buffer: core_wrap 496719 passed, 0 failed
+buffer: core_reclaim 1025148 passed, 0 failed
+buffer: all passed
+```
+
+Top-level cases with `BUILD_JOBS=1 JOBS=1 tb/run_cases.sh verilator`. The four without a flash reset ran on commit `0f2fb50`, and commit `1f18a09` changes nothing that they reach, because no slot is kept without a flash reset.
+
+| Case | RTL | Result |
+|---|---|---|
+| `smoke` | `0f2fb50` | PASS, 16 checks, 8,341.5 us |
+| `short_mixed` | `0f2fb50` | PASS, 16 checks, 14,868.0 us |
+| `dr06_prog_fail_open_stripe` | `0f2fb50` | PASS, 16 checks, 15,065.3 us |
+| `dr06_two_members_lost` | `0f2fb50` | PASS, 18 checks, 15,319.7 us |
+| `dr06_flash_reset_during_program` | `1f18a09` | PASS, 16 checks, 15,730.8 us |
+| `rv05_parity_fail_rebuild` | `1f18a09` | PASS, 16 checks, 33,751.1 us |
+| `flash_reset_stripe_in_flight` | `1f18a09` | PASS, 17 checks, 31,960.1 us, PROGRAM_FAILS 8, REBUILDS 2 |
+| `dr06_flash_reset_during_erase` | `1f18a09` | PASS, 17 checks, 50,516.4 us |
+| `log_wrap_close_barrier` | `1f18a09` | PASS, 16 checks, 53,535.1 us (50,777.9 us in the release run of `2a0bba7`) |
+| `rate_log_wrap` | `1f18a09` | PASS, 283.7 MB/s over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 45,401.2 us |
+| `rate_block_boundary` | `1f18a09` | PASS, 299.5 MB/s over 990 host data lines, 20 checks, 49,622.8 us |
+
+`scripts/ooc_buffer.sh` (the run of `make ooc-buffer`) on two seeds. The worst path is the restage offer path of run 25 in runs/pnr on commits `a86c8a5` (seed 1) and `1f18a09` (both seeds), with about 12.5 of its 15.3 ns in routing, so the spread between seeds is placement. The count of `buffer_reads` fell with the kept-slot reads of released stripes and rose again with the rebuild need table's port.
+
+| Out of context | `a86c8a5` | `056c919` | `1f18a09` |
+|---|---|---|---|
+| core_clk, seed 1 | 71.41 MHz | 70.61 MHz | 65.57 MHz |
+| core_clk, seed 2 | 63.28 MHz | 67.62 MHz | 64.53 MHz |
+| `buffer_reads` LUTs | 5,886 | 5,845 | 5,878 |
+| `buffer_sched` LUTs | 9,169 | 9,171 | 9,245 |
+| `buffer_front` LUTs | 3,568 | 3,581 | 3,581 |
+| buffer total | 21,141 | 21,115 | 21,222 |
+
+`scripts/lint.sh` passes on each commit of the branch. Not run: `make model` (neither model has flash resets, walks or the accumulator reserve, and no rule they cover changed), whole-design synthesis and pack, place and route, coverage, and `cr04_flash_reset_cut_read_erase`.
+
+Not checked: the two cases that the progress argument of the Combining buffer chapter leaves out, a flash reset that cuts a page in each of six stripes, and every stripe not held for a walk having an Open line that waits for a restage while a store waits at the tag stage. No input here reaches either. The restage queue still serves its head first, so a failed line that needs a position holds back the failed lines behind it that only merge, until priority 3a frees a position. The scratch input is not in the repository.
