@@ -58,7 +58,7 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 
 Besides these, the received number's crossing is listed and the netlist half of the crossing check runs in CI (runs/cdc), the victim selector testbench has a seeded 20,000-cycle form in `make select-long` (runs/selector), and the documents were corrected where they disagreed with the design.
 
-The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes and the staged-line take, commits 54f446f to 92dcb7e), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
+The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
 
 What main meets in that run, and on its new RTL where the status table names commit 92dcb7e or a329f64: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
@@ -69,11 +69,11 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC), and the commit after it changes only this README; on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
-| Top-level cases | 52 of 53 pass in the release run; the 12 run on the new RTL pass | on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
+| Top-level cases | 52 of 53 pass in the release run; the 12 run on the new RTL pass | on commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. |
 | Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. |
@@ -135,3 +135,4 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 28. Host link receiver: the Host interface has the device skip words after any bad frame, while `link_rx` skips only after a bad header and not after a bad CRC; no test sends a bad CRC at an alignment, and the difference is not tested. The link unit testbench's retrain-at-alignment phase (six retrains aimed at the training pattern, the header, flags, zero word and CRC of the host's control frame, BAD_FRAMES against a reference deframer) reads `rx.aligned_word`, `rx_aligned` and `rx_rst` inside `host_link`, and its expected counts take the rest of a control frame cut by the alignment as unparsable headers, as the Host link chapter reads. No top-level case retrains with a host frame on the wire at the alignment. A control frame whose header lands in the last word before the alignment is now skipped, so the exchange can wait one word (8 ns) longer than the retrain table's count, which was not changed. rx_sclk keeps 1.8 MHz of margin on one seed out of context, and the host link's LUT count moves by about 140 between netlists of the same logic, against 210 of margin.
 29. Flash reset cases: `flash_reset_traffic_seed1` to `seed6` need a FLUSH in each round to start programs before the reset, because random traffic alone closes no line within 150 us; the flush bound is checked to the 20 us of the STATUS poll; without RTL probes (netlist and stand-in builds) the dies are recorded just before the reset's register write, so a die entering data input in that microsecond would give a false failure, never a false pass. The second form of the original fault (a copy-forward walk that skips a kept line while FLUSH_BUSY stays set) was not seen on any seed; seed 1 stopped its store path instead, mended by the staged-line take of commit 18ca62b, and the buffer core testbench's flash reset phase checks that every failed line is staged once. The top-level cases ran on commit a329f64, before the skid register's field enables of 92dcb7e, whose buffer unit testbench counts are unchanged.
 30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.
+31. Mends after the placement and rate runs: commit 46d7525 adds to 92dcb7e that a line waiting for a rebuild, or in a stripe frozen for one, no longer counts as draining for priority 3a, and that a walk's copy cut in its data input no longer holds the walk. Both stalls were found with a variant of the traffic cases whose resets are held until a stripe is in flight, which is not committed as a case, so no committed case fails without them. Its runs also left three command errors of dies in data input that the testbench counts as die errors under that name. The placement estimates, the rate cases and `rv05_parity_fail_rebuild`, `flash_reset_stripe_in_flight` and `log_wrap_close_barrier` on the merged commit were not run; the branch before the merge (commit 1f18a09) passed `flash_reset_stripe_in_flight`, `log_wrap_close_barrier`, `rv05_parity_fail_rebuild`, `rate_log_wrap` (283.7 MB/s) and `rate_block_boundary` (299.5 MB/s). `make ooc-buffer` on 1f18a09 gave 65.57 and 64.53 MHz on seeds 1 and 2 against 71.41 and 63.28 on a86c8a5, worst path on the restage offer both times (runs/cut_programs), so the buffer's clock out of context is not shown to be unchanged.
