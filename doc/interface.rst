@@ -455,7 +455,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. RO registe
      - BAD_FRAMES
      - RO
      - 0
-     - frames with a bad CRC or an unparsable header, and each 20 words skipped without a header
+     - frames with a bad CRC or an unparsable header, and each 20 words skipped without a header. A training can add up to two, when the receiver aligns inside one of your training control frames.
    * - ``0x050``
      - REPLAY_REQUESTS
      - RO
