@@ -176,7 +176,6 @@ module buffer_front #(
     reg          t1_last;
     wire         t1_move;
     reg          t1_stage, t2_stage, stage_busy, mid_store;
-    reg          t1_reclaim, t2_reclaim;
 
     // A failed line is staged as a request of its own, between two requests, so
     // its lookup and allocation are ordered with the stores to its LLA.
@@ -281,9 +280,10 @@ module buffer_front #(
     // store first beat: merge into the Open version or allocate a new one
     wire t2_store_first = t2_valid && !t2_op && t2_first;
     wire t2_load        = t2_valid && t2_op;
-    // A reclaim copy is dropped when an older version of its LLA is in flight,
-    // because that version's map swap moves the LLA out of the row anyway.
-    wire rc_skip        = t2_valid && t2_stage && t2_reclaim && walk_state != 2'd1 &&
+    // A staged line is dropped when an older version of its LLA is in flight,
+    // because that version's map swap moves the LLA anyway. A failed line's newer
+    // version has already taken its bytes through the degraded entry.
+    wire rc_skip        = t2_valid && t2_stage && walk_state != 2'd1 &&
                           (|older_hit || (t2_has_open && older[t2_open_slot]) ||
                            (walk_state == 2'd2 && lookup_older));
     wire need_alloc     = t2_store_first && !t2_has_open && !rc_skip;
@@ -474,8 +474,6 @@ module buffer_front #(
             stage_busy <= 1'b0;
             stage_done <= 1'b0;
             stage_skip <= 1'b0;
-            t1_reclaim <= 1'b0;
-            t2_reclaim <= 1'b0;
             mid_store  <= 1'b0;
             t2_valid   <= 1'b0;
             t2_first   <= 1'b0;
@@ -547,7 +545,6 @@ module buffer_front #(
             if (stage_take) begin
                 t1_valid   <= 1'b1;
                 t1_stage   <= 1'b1;
-                t1_reclaim <= stage_reclaim;
                 t1_op      <= 1'b0;
                 t1_chunk   <= {stage_lla, 7'd0};
                 t1_beat    <= 2'd0;
@@ -571,7 +568,6 @@ module buffer_front #(
             if (t1_move) begin
                 t2_valid <= 1'b1;
                 t2_stage <= t1_stage;
-                t2_reclaim <= t1_reclaim;
                 t2_op    <= t1_op;
                 t2_first <= t1_op || t1_beat == 2'd0;
                 t2_chunk <= t1_chunk;
@@ -679,10 +675,8 @@ module buffer_front #(
                     flush[q] <= 1'b1;
                 if (close_acc_valid && is_open[q] && acc[AW*q +: AW] == close_acc)
                     flush[q] <= 1'b1;
-                if (t2_valid && t2_stage && !rc_skip && t2_has_open && t2_open_slot == q[SW-1:0]) begin
+                if (t2_valid && t2_stage && !rc_skip && t2_has_open && t2_open_slot == q[SW-1:0])
                     flush[q] <= 1'b1;
-                    older[q] <= 1'b0;
-                end
 
                 // a pass clears the version wait of newer lines and marks a line in transfer
                 if (pass_valid && lla[19*q +: 19] == pass_lla) begin
@@ -848,5 +842,8 @@ module buffer_front #(
         s7_have  <= s6_have;
         s7_read  <= s6_read;
     end
+
+    // staged lines are dropped alike, reclaim copies or failed lines
+    wire unused = stage_reclaim;
 
 endmodule

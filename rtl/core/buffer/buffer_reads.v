@@ -848,7 +848,8 @@ module buffer_reads #(
     // A fill whose old copy is degraded gives its context back and waits by slot,
     // with its sectors and line in a small table, so waiting rebuilds never hold
     // the contexts that the members of a frozen stripe need.
-    reg  [SLOTS-1:0] rb_need;
+    reg  [SLOTS-1:0] rb_need, rb_skip;
+    reg  [13:0]      rb_hold;
     assign rebuild_wait = rb_need;
     wire [27:0]      need_rdata;
     reg              need_we;
@@ -857,6 +858,7 @@ module buffer_reads #(
     reg  [FW-1:0]    need_ctx;
     reg              need_scan, need_bad;
     reg              rq_fill_any, rq_load_any;
+    reg  [SLOTS-1:0] rq_fill_pool;
     reg  [SW-1:0]    rq_fill_slot;
     reg  [LW-1:0]    rq_load_ctx;
 
@@ -891,10 +893,12 @@ module buffer_reads #(
                 need_wdata = {need_scan ? fc_missing[8*e1 +: 8] : fc_bad[8*e1 +: 8], fc_entry[32*e1 + 10 +: 20]};
             end
         end
+        // a fill that gave way waits until every other fill has had its turn
         rq_fill_any  = |rb_need;
+        rq_fill_pool = |(rb_need & ~rb_skip) ? rb_need & ~rb_skip : rb_need;
         rq_fill_slot = {SW{1'b0}};
         for (e1 = SLOTS - 1; e1 >= 0; e1 = e1 - 1)
-            if (rb_need[e1])
+            if (rq_fill_pool[e1])
                 rq_fill_slot = e1[SW-1:0];
         rq_load_any = 1'b0;
         rq_load_ctx = {LW{1'b0}};
@@ -1009,6 +1013,8 @@ module buffer_reads #(
             f1_src       <= 1'b0;
             rb_state     <= R_IDLE;
             rb_need      <= {SLOTS{1'b0}};
+            rb_skip      <= {SLOTS{1'b0}};
+            rb_hold      <= 14'd0;
             rb_load      <= 1'b0;
             rb_has_target <= 1'b0;
             rb_in_acc    <= 1'b0;
@@ -1380,6 +1386,8 @@ module buffer_reads #(
                     rb_deliver <= 1'b0;
                     rb_copy    <= 1'b0;
                     if (rq_fill_any) begin
+                        if (!(|(rb_need & ~rb_skip)))
+                            rb_skip <= {SLOTS{1'b0}};
                         rb_state      <= R_LOOK;
                         rb_load       <= 1'b0;
                         rb_line       <= need_rdata[19:0];
@@ -1418,6 +1426,7 @@ module buffer_reads #(
                         rb_state  <= R_FREEZE;
                         rb_in_acc <= 1'b1;
                         rb_a      <= rb_acc;
+                        rb_hold   <= 14'd0;
                     end else begin
                         // a released stripe has no cut page, so every other member is read from flash
                         rb_state       <= R_RUN;
@@ -1432,10 +1441,18 @@ module buffer_reads #(
                 end
 
                 // seal the stripe, close its Open lines and hold its programs
+                // A fill's freeze that has not settled in about 300 us gives way to
+                // the other fills, because its stripe may wait for a line whose
+                // own fill waits for this engine.
                 R_FREEZE: begin
                     rb_frozen_q <= frozen_now;
+                    rb_hold     <= rb_hold + {13'd0, !(&rb_hold)};
                     if (rb_load && rq_fill_any) begin
                         rb_state <= R_IDLE;
+                    end else if (!rb_load && &rb_hold && |(rb_need & ~({{SLOTS-1{1'b0}}, 1'b1} << rb_target))) begin
+                        rb_state          <= R_IDLE;
+                        rb_in_acc         <= 1'b0;
+                        rb_skip[rb_target] <= 1'b1;
                     end else if (!rb_held || rb_acc != rb_a) begin
                         rb_state <= R_LOOK;
                         rb_wait  <= 2'd2;
@@ -1525,6 +1542,7 @@ module buffer_reads #(
             if (rb_hand && !rb_load) begin
                 rb_client           <= {{3-FW{1'b0}}, new_ctx};
                 rb_need[rb_target]  <= 1'b0;
+                rb_skip[rb_target]  <= 1'b0;
             end
             // a rebuild that fails twice loses its line, for a load as for a fill
             if (rb_hand) begin

@@ -601,28 +601,49 @@ module buffer_sched #(
     localparam [4:0] COPY_LIMIT = 5'd7;
 
     // A failed data line keeps its pending-program entry, and so the version rule,
-    // until the tag stage has staged it again or merged it into the Open version.
+    // until its own swap is answered and its slot freed or kept. The entry is then
+    // released with a pass broadcast marked failed, which clears the version flag
+    // of a newer Open version: that version's fill reads the degraded entry and so
+    // takes the failed line's bytes. No flag and no entry waits for the tag stage.
     // Every queued line holds its own entry, so a queue as deep as the table
     // cannot overflow.
-    wire        rsq_empty, rsq_full;
-    wire [23:0] rsq_head;
-    wire [5:0]  rsq_level;
-    pc_sync_fifo #(.ADDR_W(5), .DATA_W(24)) restage_queue (
+    wire        fq_empty, fq_full;
+    wire [23:0] fq_head;
+    wire [5:0]  fq_level;
+    wire [4:0]  fq_fl  = fq_head[23:19];
+    reg         pass_fail;
+    wire        pass_now = ev_data && ev_kind && !ev_status[0];
+    wire        fail_clear = !fq_empty && fl_released[fq_fl] && !pass_now;
+    pc_sync_fifo #(.ADDR_W(5), .DATA_W(24)) failure_queue (
         .clk(clk), .rst(rst),
-        .wr_en(ev_failed), .wr_data({ev_fl, ev_info[38:20]}), .full(rsq_full),
+        .wr_en(ev_failed), .wr_data({ev_fl, ev_info[38:20]}), .full(fq_full),
+        .rd_en(fail_clear), .rd_data(fq_head), .empty(fq_empty), .level(fq_level)
+    );
+
+    // Failed lines then wait for the tag stage, which stages each one again unless
+    // a version of its LLA is in a slot. A line dropped for a full queue stays
+    // degraded in its stripe until a newer version, a walk or a reclaim moves it.
+    wire        rsq_empty, rsq_full;
+    wire [18:0] rsq_head;
+    wire [6:0]  rsq_level;
+    pc_sync_fifo #(.ADDR_W(6), .DATA_W(19)) restage_queue (
+        .clk(clk), .rst(rst),
+        .wr_en(fail_clear), .wr_data(fq_head[18:0]), .full(rsq_full),
         .rd_en(stage_done && !stage_rc), .rd_data(rsq_head), .empty(rsq_empty), .level(rsq_level)
     );
-    // The line is staged only once its own swap is answered and its slot freed, so
-    // a load never finds two older versions of the LLA.
-    wire [4:0] stage_fl = rsq_head[23:19];
-    wire       restage_ready = !rsq_empty && fl_released[stage_fl];
+    wire       restage_ready = !rsq_empty;
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && fail_clear && rsq_full)
+            $error("buffer_sched: restage queue full, failed line of LLA %h not staged again", fq_head[18:0]);
+`endif
 
     // Failed lines go to the tag stage ahead of reclaim copies. The source shown
     // is held from its first cycle until the tag stage is done with it.
     wire       cp_ready = cp_valid && cp_count < COPY_LIMIT;
     wire       pick_rc = stage_lock ? stage_rc : !restage_ready && cp_ready;
     assign stage_valid   = pick_rc ? cp_valid : restage_ready;
-    assign stage_lla     = pick_rc ? cp_lla : rsq_head[18:0];
+    assign stage_lla     = pick_rc ? cp_lla : rsq_head;
     assign stage_reclaim = pick_rc;
     assign reclaim_copy  = stage_done && stage_rc && !stage_skip && !wk_stripe;
 
@@ -1150,6 +1171,7 @@ module buffer_sched #(
             lookup_older  <= 1'b0;
             pass_valid    <= 1'b0;
             pass_lla      <= 19'd0;
+            pass_fail     <= 1'b0;
             prog_fail     <= 1'b0;
             pending       <= 6'd0;
             cmd_valid     <= {CHANNELS{1'b0}};
@@ -1491,8 +1513,7 @@ module buffer_sched #(
                     fl_cut[ri] <= 1'b1;
                 if (ev_data && ev_kind && ev_fl == ri[4:0])
                     fl_ended[ri] <= 1'b1;
-                if ((ev_data && ev_kind && !ev_status[0] && ev_fl == ri[4:0]) ||
-                    (stage_done && !stage_rc && stage_fl == ri[4:0])) begin
+                if ((pass_now && ev_fl == ri[4:0]) || (fail_clear && fq_fl == ri[4:0])) begin
                     fl_passed[ri] <= 1'b1;
                     if (fl_released[ri] || (swr_valid && swr_index == ri[4:0]))
                         fl_valid[ri] <= 1'b0;
@@ -1517,7 +1538,7 @@ module buffer_sched #(
                     end else
                         slot_release[ri] <= 1'b1;
                 end
-                if (pass_valid && is_kept[ri] && slot_lla[19*ri +: 19] == pass_lla)
+                if (pass_valid && !pass_fail && is_kept[ri] && slot_lla[19*ri +: 19] == pass_lla)
                     kept_passed[ri] <= 1'b1;
                 if (kept_done[ri]) begin
                     slot_release[ri] <= 1'b1;
@@ -1526,10 +1547,15 @@ module buffer_sched #(
             end
 
             // events
-            // a pass releases the version rule; a failed line hands it to its staged copy
-            if (ev_data && ev_kind && !ev_status[0]) begin
+            // a pass releases the version rule, and so does a failed line once its slot is done
+            if (pass_now) begin
                 pass_valid <= 1'b1;
+                pass_fail  <= 1'b0;
                 pass_lla   <= ev_info[38:20];
+            end else if (fail_clear) begin
+                pass_valid <= 1'b1;
+                pass_fail  <= 1'b1;
+                pass_lla   <= fq_head[18:0];
             end
             if (ev_data && ev_kind)
                 prog_fail <= ev_status[0];
@@ -1572,7 +1598,7 @@ module buffer_sched #(
         end
     end
 
-    assign idle = !(|st_active) && !(|fl_valid) && &is_free && rw_empty;
+    assign idle = !(|st_active) && !(|fl_valid) && &is_free && rw_empty && rsq_empty;
 
     // The row pointers and the write sequence number survive a core reset,
     // because the rows they point into are programmed and mapped.
@@ -1848,7 +1874,7 @@ module buffer_sched #(
     end
 `endif
 
-    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], rsq_full, rsq_level, swr_old[30], swr_old[18:0], touch_acc};
+    wire unused = &{1'b0, swq_full, swq_level, ev_status[7:1], fq_full, fq_level, rsq_level, swr_old[30], swr_old[18:0], touch_acc};
 
 endmodule
 
