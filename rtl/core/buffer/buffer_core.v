@@ -178,6 +178,10 @@ module buffer_core #(
     // staging of failed lines and the rebuild engine
     wire          stage_valid, stage_done, sw_degrade, sw_cut;
     wire          stage_reclaim, stage_skip;
+    wire          cf_valid, cf_done, cf_alloc, cf_t2_wait;
+    wire [18:0]   cf_lla;
+    wire [SW-1:0] cf_slot;
+    wire [AW-1:0] cf_acc;
     wire          rc_req_valid, rc_req_ready, rcr_valid;
     wire [1:0]    rc_req_op;
     wire [19:0]   rc_req_key;
@@ -250,6 +254,8 @@ module buffer_core #(
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
         .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
         .close_acc_valid(rb_freeze), .close_acc(rb_freeze_acc),
+        .cf_valid(cf_valid), .cf_lla(cf_lla), .cf_slot(cf_slot), .cf_acc(cf_acc),
+        .cf_done(cf_done), .cf_alloc(cf_alloc), .cf_t2_wait(cf_t2_wait),
         .close_valid(close_valid), .close_slot(close_slot),
         .flush_req(flush_req), .idle_interval(idle_interval), .flush_interval(flush_interval),
         .tick(tick),
@@ -308,6 +314,8 @@ module buffer_core #(
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
         .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
+        .cf_valid(cf_valid), .cf_lla(cf_lla), .cf_slot(cf_slot), .cf_acc(cf_acc),
+        .cf_done(cf_done), .cf_alloc(cf_alloc), .cf_t2_wait(cf_t2_wait),
         .swr_old(swr_old), .probe_valid(probe_valid), .probe_block(probe_block), .probe_clear(probe_clear),
         .erase_count(erase_count), .lost_dec(lost_dec), .lost_row(lost_row),
         .drain_start(drain_start), .drain_busy(drain_busy),

@@ -81,6 +81,15 @@ module buffer_front #(
     input                      close_acc_valid,
     input      [AW-1:0]        close_acc,
 
+    // copies of a copy-forward walk, placed beside the tag stage
+    input                      cf_valid,
+    input      [18:0]          cf_lla,
+    input      [SW-1:0]        cf_slot,
+    input      [AW-1:0]        cf_acc,
+    output                     cf_done,
+    output                     cf_alloc,
+    output                     cf_t2_wait,
+
     // selector
     input                      close_valid,
     input      [SW-1:0]        close_slot,
@@ -227,14 +236,18 @@ module buffer_front #(
     // and state, so the request moving up takes the slot as it will be. A stale
     // match would hold that request's Open version behind a version that never
     // passes.
-    reg [SLOTS-1:0] new_slot;
+    reg [SLOTS-1:0] new_slot, cf_new;
     reg [SLOTS-1:0] next_match, next_open, next_old;
     always @(*) begin
-        for (s = 0; s < SLOTS; s = s + 1)
+        for (s = 0; s < SLOTS; s = s + 1) begin
             new_slot[s] = alloc_take && offer_slot == s[SW-1:0];
-        next_match = (t1_match & ~new_slot) | (t2_chunk[25:7] == t1_chunk[25:7] ? new_slot : {SLOTS{1'b0}});
+            cf_new[s]   = cf_alloc && cf_slot == s[SW-1:0];
+        end
+        next_match = (t1_match & ~new_slot & ~cf_new) |
+                     (t2_chunk[25:7] == t1_chunk[25:7] ? new_slot : {SLOTS{1'b0}}) |
+                     (cf_lla == t1_chunk[25:7] ? cf_new : {SLOTS{1'b0}});
         next_open  = is_open | (t2_stage ? {SLOTS{1'b0}} : new_slot);
-        next_old   = is_closed | is_filling | is_ready | is_prog | (t2_stage ? new_slot : {SLOTS{1'b0}});
+        next_old   = is_closed | is_filling | is_ready | is_prog | (t2_stage ? new_slot : {SLOTS{1'b0}}) | cf_new;
     end
 
     reg          cur_active;
@@ -328,6 +341,29 @@ module buffer_front #(
     wire t1_hold   = close_ok && need_alloc && t1_store_first;
 
     wire t2_done = store_go || (t2_load && load_last_phase);
+
+    // A walk's copy is placed in a cycle when the tag stage allocates nothing and
+    // T2 holds no first beat that will allocate its LLA; a request moving up from
+    // T1 takes the new slot as it will be. A version of the LLA in a slot takes
+    // the copy's place: an Open one is closed by a flush mark, any other moves the
+    // LLA. A first beat of the LLA that waits at T2 is offered the copy's position.
+    reg [SLOTS-1:0] cf_match;
+    reg             cf_free;
+    always @(*) begin
+        cf_free = 1'b0;
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            cf_match[s] = lla[19*s +: 19] == cf_lla;
+            if (cf_slot == s[SW-1:0])
+                cf_free = st[3*s +: 3] == `SLOT_FREE;
+        end
+    end
+    wire cf_version = |(cf_match & (is_open | is_closed | is_filling | is_ready | is_prog));
+    wire cf_t2     = t2_store_first && !t2_has_open && t2_chunk[25:7] == cf_lla;
+    assign cf_t2_wait = cf_t2 && need_alloc;
+    wire cf_block   = cf_t2 || alloc_take || !init_done;
+    wire cf_go      = cf_valid && !cf_block;
+    assign cf_done  = cf_go && (cf_version || cf_free);
+    assign cf_alloc = cf_go && !cf_version && cf_free;
     assign t1_move = t1_valid && (!t2_valid || t2_done) && !t1_hold;
 
     // micro-op into the pipeline
@@ -677,6 +713,8 @@ module buffer_front #(
                     flush[q] <= 1'b1;
                 if (t2_valid && t2_stage && !rc_skip && t2_has_open && t2_open_slot == q[SW-1:0])
                     flush[q] <= 1'b1;
+                if (cf_go && cf_version && cf_match[q] && is_open[q] && !older[q])
+                    flush[q] <= 1'b1;
 
                 // a pass clears the version wait of newer lines and marks a line in transfer
                 if (pass_valid && lla[19*q +: 19] == pass_lla) begin
@@ -694,6 +732,15 @@ module buffer_front #(
                             count[8*q +: 8] <= 8'd0;
                             older[q]      <= (|older_hit || lookup_older) && !t2_stage &&
                                              !(pass_valid && pass_lla == t2_chunk[25:7]);
+                            flush[q]      <= 1'b0;
+                            idle_count[12*q +: 12] <= 12'd0;
+                        end else if (cf_alloc && cf_slot == q[SW-1:0]) begin
+                            st[3*q +: 3]  <= `SLOT_CLOSED;
+                            lla[19*q +: 19] <= cf_lla;
+                            acc[AW*q +: AW] <= cf_acc;
+                            epoch[q]      <= !epoch[q];
+                            count[8*q +: 8] <= 8'd0;
+                            older[q]      <= 1'b0;
                             flush[q]      <= 1'b0;
                             idle_count[12*q +: 12] <= 12'd0;
                         end

@@ -45,6 +45,15 @@ module buffer_sched #(
     input                       stage_done,
     input                       stage_skip,
 
+    // copies of a copy-forward walk, placed beside the tag stage
+    output                      cf_valid,
+    output     [18:0]           cf_lla,
+    output     [SW-1:0]         cf_slot,
+    output     [AW-1:0]         cf_acc,
+    input                       cf_done,
+    input                       cf_alloc,
+    input                       cf_t2_wait,
+
     // rows: the old entry of an answered swap, rows probed against the loads
     input      [31:0]           swr_old,
     output     [1:0]            probe_valid,
@@ -213,7 +222,7 @@ module buffer_sched #(
     // stripe table
 
     reg [ACCS-1:0]        st_active, st_building, st_par_sent, st_par_passed, st_clean;
-    reg [ACCS-1:0]        st_par_failed, st_copied, st_cut;
+    reg [ACCS-1:0]        st_par_failed, st_copied, st_cut, st_walk;
     reg [ACCS-1:0]        st_group;
     reg [3*ACCS-1:0]      st_out;
     reg [10*ACCS-1:0]     st_block;
@@ -245,7 +254,8 @@ module buffer_sched #(
     reg  [DIES-1:0]       er_busy;
 
     assign stripe_active   = st_active;
-    assign stripe_building = st_building;
+    // a walk's own stripe takes only its copies, and no seal or freeze ends it early
+    assign stripe_building = st_building & ~st_walk;
     assign flush_busy      = |flush_mask;
     assign stripe_older    = st_older;
     // idle interval in ticks of 64 cycles
@@ -478,6 +488,21 @@ module buffer_sched #(
     wire walk_hit = (fl_live[{1'b0, walk_at}] && walk_lla_a == lookup_lla) ||
                     (fl_live[{1'b1, walk_at}] && walk_lla_b == lookup_lla);
 
+    // the same walk for a copy of a copy-forward walk, with read ports of its own
+    reg  [3:0]  cf_walk_at;
+    reg  [18:0] cfp_lla;
+    wire [18:0] cf_lla_a, cf_lla_b;
+    pc_ram_lut #(.ADDR_W(4), .DATA_W(19)) flight_lla_c (
+        .wclk(clk), .we(walk_write && !issue_ch[2]), .waddr({issue_ch[1:0], issue_fl}),
+        .wdata(issue_lla), .raddr(cf_walk_at), .rdata(cf_lla_a)
+    );
+    pc_ram_lut #(.ADDR_W(4), .DATA_W(19)) flight_lla_d (
+        .wclk(clk), .we(walk_write && issue_ch[2]), .waddr({issue_ch[1:0], issue_fl}),
+        .wdata(issue_lla), .raddr(cf_walk_at), .rdata(cf_lla_b)
+    );
+    wire cf_walk_hit = (fl_live[{1'b0, cf_walk_at}] && cf_lla_a == cfp_lla) ||
+                       (fl_live[{1'b1, cf_walk_at}] && cf_lla_b == cfp_lla);
+
     reg [31:0] write_seq;
 
     // ------------------------------------------------------------------
@@ -597,6 +622,11 @@ module buffer_sched #(
     reg        cp_valid;
     reg [18:0] cp_lla;
     reg [SLOTS-1:0] cp_mark;
+    localparam CF_IDLE = 2'd0, CF_WALK = 2'd1, CF_PLACE = 2'd2;
+    reg        cfp_valid, cf_older;
+    reg [1:0]  cf_state;
+    reg [SLOTS-1:0] cf_mark;
+    wire       cf_need_stripe;
     reg [4:0]  cp_count;
     localparam [4:0] COPY_LIMIT = 5'd7;
 
@@ -665,7 +695,7 @@ module buffer_sched #(
         end
     end
 
-    reg [ACCS-1:0]    st_can;
+    reg [ACCS-1:0]    st_can, st_room;
     reg [3*ACCS-1:0]  st_pos;
     reg [7:0]         avail;
     always @(*) begin
@@ -677,7 +707,8 @@ module buffer_sched #(
             // an LLA whose older version still waits for its die joins no older
             // stripe of that group: the older line would wait on its die for that
             // stripe's parity, which would wait for this line
-            st_can[j] = st_building[j] && |avail &&
+            st_room[j] = |avail;
+            st_can[j] = st_building[j] && !st_walk[j] && |avail &&
                         !(floor_valid && st_group[j] == st_group[floor_acc] &&
                           st_older[ACCS*j + {29'd0, floor_acc}]);
             st_pos[3*j +: 3] = 3'd0;
@@ -714,21 +745,71 @@ module buffer_sched #(
     end
     wire [3:0]    cand_die  = {st_group[cand_acc], pos_q[3*cand_acc +: 3]};
     wire [SW-1:0] cand_slot = die_free_slot[SW*cand_die +: SW];
-    reg           take_d;
+    reg           take_d, cf_take_d, offer_walk;
     reg [ACCS-1:0] seal_d;
     reg [1:0]     create_wait;
 
+    // position of the walk's own stripe for the next copy, registered like the offer
+    reg          cf_have;
+    reg [AW-1:0] cf_w;
+    always @(*) begin
+        cf_have = 1'b0;
+        cf_w    = {AW{1'b0}};
+        for (j = ACCS - 1; j >= 0; j = j - 1)
+            if (st_walk[j] && st_building[j]) begin
+                cf_have = 1'b1;
+                cf_w    = j[AW-1:0];
+            end
+    end
+    // A walk whose stripe has had no position on a die with a free slot for 256
+    // cycles opens another, because kept slots of other cut stripes can hold
+    // those dies until their own walks.
+    reg [7:0] cf_starve;
+    assign cf_need_stripe = cf_state == CF_PLACE && (!cf_have || &cf_starve);
+    wire [2:0]    cf_pos_now  = st_pos[3*cf_w +: 3];
+    wire [SW-1:0] cf_slot_now = die_free_slot[SW*{st_group[cf_w], cf_pos_now} +: SW];
+    reg           cf_ok_q;
+    reg  [AW-1:0] cf_acc_q;
+    reg  [2:0]    cf_pos_q;
+    reg  [SW-1:0] cf_slot_q;
+    always @(posedge clk) begin
+        cf_starve <= cf_state != CF_PLACE || cf_ok_q ? 8'd0 : cf_starve + {7'd0, !(&cf_starve)};
+        cf_ok_q   <= cf_have && st_room[cf_w] && !frozen[cf_w];
+        cf_acc_q  <= cf_w;
+        cf_pos_q  <= cf_pos_now;
+        cf_slot_q <= cf_slot_now;
+    end
+    wire          cf_take = cf_done && cf_alloc;
+    wire          walk_offer = cf_state == CF_PLACE && cf_ok_q && cf_t2_wait;
+    assign cf_valid = cf_state == CF_PLACE && cf_ok_q && !cf_take_d;
+    assign cf_lla   = cfp_lla;
+    assign cf_slot  = cf_slot_q;
+    assign cf_acc   = cf_acc_q;
+    reg  [3:0]    cf_taken_count;
+    always @(*) begin
+        cf_taken_count = 4'd1;
+        for (c = 0; c < 8; c = c + 1)
+            if (st_taken[8*cf_acc_q + c])
+                cf_taken_count = cf_taken_count + 1'b1;
+    end
+
     // new stripe on the group with fewer stripes whose parity is not yet sent
     reg [2:0]        grp_pending0, grp_pending1;
-    reg [2:0]        active_count, held_count;
+    reg [2:0]        active_count;
     reg              free_acc_valid;
     reg [AW-1:0]     free_acc;
-    reg              grp_room0, grp_room1;
+    reg              grp_room0, grp_room1, grp_use0, grp_use1;
+    reg [1:0]        walk_group;
+    always @(*) begin
+        walk_group = 2'b00;
+        for (j = 0; j < ACCS; j = j + 1)
+            if (st_walk[j] && st_building[j])
+                walk_group[st_group[j]] = 1'b1;
+    end
     always @(*) begin
         grp_pending0   = 3'd0;
         grp_pending1   = 3'd0;
         active_count   = 3'd0;
-        held_count     = 3'd0;
         free_acc_valid = 1'b0;
         free_acc       = {AW{1'b0}};
         for (j = ACCS - 1; j >= 0; j = j - 1) begin
@@ -738,10 +819,8 @@ module buffer_sched #(
                 else
                     grp_pending0 = grp_pending0 + 1'b1;
             end
-            if (st_active[j])
+            if (st_active[j] && !st_walk[j])
                 active_count = active_count + 1'b1;
-            if (st_active[j] && (st_par_failed[j] || st_cut[j]))
-                held_count = held_count + 1'b1;
             if (!st_active[j] && st_clean[j] && st_out[3*j +: 3] == 3'd0) begin
                 free_acc_valid = 1'b1;
                 free_acc = j[AW-1:0];
@@ -762,28 +841,40 @@ module buffer_sched #(
         // and stripes then open as usual, so stores are not held for 6 ms.
         grp_room0 = grp_room0 && grp_ok[0] && !(row_erasing[0] && !row_erasing[1]);
         grp_room1 = grp_room1 && grp_ok[1] && !(row_erasing[1] && !row_erasing[0]);
+        // While a walk's stripe takes copies, other stripes open only in the other
+        // group: a newer stripe's lines would wait on a die for the walk stripe's
+        // position there, and could hold the slots that position needs.
+        grp_use0 = grp_room0 && !walk_group[0];
+        grp_use1 = grp_room1 && !walk_group[1];
     end
     reg  last_group;
     // a group none of whose dies erases is ready first
     wire prefer1 = row_erasing[1] != row_erasing[0] ? row_erasing[0] :
                    grp_pending1 < grp_pending0 || (grp_pending1 == grp_pending0 && !last_group);
-    wire create_group = grp_room1 && (!grp_room0 || prefer1);
-    // A staged line may take the reserve accumulator. Stripes held for a walk
-    // do not count against the host's five: the walk's copies reach the tag
-    // stage only after a store waiting there has its stripe.
-    wire can_create = init_done && started && free_acc_valid &&
-                      (active_count - held_count < ACCS - 1 || (alloc_stage && active_count < ACCS)) &&
-                      (grp_room0 || grp_room1);
+    // Stores, failed lines and reclaim copies open a stripe only while fewer than
+    // five are active beside a walk's own, held stripes included, so an
+    // accumulator is always left for the copies of a copy-forward walk.
+    wire create_group = grp_use1 && (!grp_use0 || prefer1);
+    wire can_create = init_done && started && free_acc_valid && active_count < ACCS - 1 &&
+                      (grp_use0 || grp_use1);
+    wire walk_create_group = grp_room1 && (!grp_room0 || prefer1);
+    wire can_walk_create = init_done && started && free_acc_valid && (grp_room0 || grp_room1);
     // the choice of a new stripe is registered; a create is followed by three quiet
     // cycles, so a stale choice is never used twice
-    reg          can_create_q, create_group_q;
+    reg          can_create_q, create_group_q, can_walk_create_q, walk_group_q;
     reg [AW-1:0] free_acc_q;
     always @(posedge clk) begin
-        can_create_q   <= can_create;
-        create_group_q <= create_group;
-        free_acc_q     <= free_acc;
+        can_create_q        <= can_create;
+        create_group_q      <= create_group;
+        can_walk_create_q   <= can_walk_create;
+        walk_group_q        <= walk_create_group;
+        free_acc_q          <= free_acc;
     end
-    wire create = alloc_need && !cand_valid && !alloc_take && !offer_q && can_create_q && create_wait == 2'd0;
+    wire cf_create    = cf_need_stripe && can_walk_create_q && create_wait == 2'd0;
+    wire create_store = alloc_need && !cand_valid && !alloc_take && !offer_q && can_create_q && create_wait == 2'd0 &&
+                        !cf_create;
+    wire create       = create_store || cf_create;
+    wire new_group    = cf_create ? walk_group_q : create_group_q;
 
     // ------------------------------------------------------------------
     // transfers from slot banks and accumulators
@@ -1112,7 +1203,7 @@ module buffer_sched #(
         if (rst)
             stripe_sealed <= {ACCS{1'b0}};
         else
-            stripe_sealed <= (seal | frozen) & st_building &
+            stripe_sealed <= (seal | (frozen & ~st_walk)) & st_building &
                              ~({{ACCS-1{1'b0}}, alloc_take && taken_count == 4'd7} << take_acc);
 
     always @(posedge clk or posedge rst) begin
@@ -1125,6 +1216,7 @@ module buffer_sched #(
             st_par_failed <= {ACCS{1'b0}};
             st_copied     <= {ACCS{1'b0}};
             st_cut        <= {ACCS{1'b0}};
+            st_walk       <= {ACCS{1'b0}};
             st_group      <= {ACCS{1'b0}};
             st_block      <= {10*ACCS{1'b0}};
             st_page       <= {6*ACCS{1'b0}};
@@ -1150,6 +1242,8 @@ module buffer_sched #(
             sa_valid      <= 1'b0;
             offer_q       <= 1'b0;
             take_d        <= 1'b0;
+            cf_take_d     <= 1'b0;
+            offer_walk    <= 1'b0;
             seal_d        <= {ACCS{1'b0}};
             create_wait   <= 2'd0;
             offer_slot    <= {SW{1'b0}};
@@ -1235,9 +1329,13 @@ module buffer_sched #(
             flush_mask <= (flush_mask & st_active) | (flush_req ? st_active : {ACCS{1'b0}});
 
             // register the offer, dropping it for a cycle after a take
-            offer_q    <= cand_valid && !alloc_take && !take_d && !seal[cand_acc] && !seal_d[cand_acc];
-            offer_slot <= cand_slot;
-            offer_acc  <= cand_acc;
+            // a first beat of the walk's LLA waiting at T2 takes the copy's position
+            offer_q    <= !alloc_take && !take_d && !cf_take && !cf_take_d &&
+                          (cand_valid ? !seal[cand_acc] && !seal_d[cand_acc] : walk_offer);
+            offer_walk <= !cand_valid && walk_offer;
+            cf_take_d  <= cf_take;
+            offer_slot <= cand_valid ? cand_slot : cf_slot_q;
+            offer_acc  <= cand_valid ? cand_acc : cf_acc_q;
             take_d     <= alloc_take;
             seal_d     <= seal;
             create_wait <= create ? 2'd3 : create_wait - {1'b0, create_wait != 2'd0};
@@ -1256,7 +1354,7 @@ module buffer_sched #(
                     st_idle[12*rj +: 12] <= 12'd0;
                 else if (tick && !walk_busy && !store_waits && st_idle[12*rj +: 12] != 12'hFFF)
                     st_idle[12*rj +: 12] <= st_idle[12*rj +: 12] + 1'b1;
-                if (seal[rj] || frozen[rj])
+                if (seal[rj] || (frozen[rj] && !st_walk[rj]))
                     st_building[rj] <= 1'b0;
                 if (st_done[rj])
                     st_active[rj] <= 1'b0;
@@ -1279,6 +1377,23 @@ module buffer_sched #(
                         st_building[rj] <= 1'b0;
                 end
 
+                // a copy of the walk takes its position
+                if (cf_take && cf_acc_q == rj[AW-1:0]) begin
+                    st_idle[12*rj +: 12] <= 12'd0;
+                    for (rc = 0; rc < 8; rc = rc + 1)
+                        if (cf_pos_q == rc[2:0])
+                            st_taken[8*rj + rc] <= 1'b1;
+                    if (cf_taken_count == 4'd7)
+                        st_building[rj] <= 1'b0;
+                end
+
+                // a walk's stripe is like any other once its walk has ended, and
+                // takes no more copies once another opens for them
+                if (copy_end)
+                    st_walk[rj] <= 1'b0;
+                if (cf_create && st_walk[rj])
+                    st_building[rj] <= 1'b0;
+
                 // open a stripe at the group's next row position
                 if (create && free_acc_q == rj[AW-1:0]) begin
                     st_active[rj]     <= 1'b1;
@@ -1288,11 +1403,12 @@ module buffer_sched #(
                     st_par_failed[rj] <= 1'b0;
                     st_copied[rj]     <= 1'b0;
                     st_cut[rj]        <= 1'b0;
+                    st_walk[rj]       <= cf_create;
                     st_clean[rj]      <= 1'b0;
-                    st_group[rj]      <= create_group_q;
-                    st_block[10*rj +: 10] <= create_group_q ? grp_block[19:10] : grp_block[9:0];
-                    st_page[6*rj +: 6]    <= create_group_q ? grp_page[11:6] : grp_page[5:0];
-                    st_seq[4*rj +: 4]     <= create_group_q ? grp_seq[7:4] : grp_seq[3:0];
+                    st_group[rj]      <= new_group;
+                    st_block[10*rj +: 10] <= new_group ? grp_block[19:10] : grp_block[9:0];
+                    st_page[6*rj +: 6]    <= new_group ? grp_page[11:6] : grp_page[5:0];
+                    st_seq[4*rj +: 4]     <= new_group ? grp_seq[7:4] : grp_seq[3:0];
                     st_taken[8*rj +: 8]   <= 8'd0;
                     st_issued[8*rj +: 8]  <= 8'd0;
                     st_idle[12*rj +: 12]  <= 12'd0;
@@ -1335,11 +1451,11 @@ module buffer_sched #(
                             st_issued[8*rj + rc] <= 1'b1;
             end
             if (create)
-                last_group <= create_group_q;
+                last_group <= new_group;
 
             // stripe numbers of the groups
             for (rg = 0; rg < GROUPS; rg = rg + 1)
-                if (create && create_group_q == rg[0])
+                if (create && new_group == rg[0])
                     grp_seq[4*rg +: 4] <= grp_seq[4*rg +: 4] + 1'b1;
 
             // erases: pick, issue, and hold the die's programs until its event
@@ -1613,7 +1729,7 @@ module buffer_sched #(
         end else begin
             // move the row pointers of the groups to the next erased row
             for (pg = 0; pg < GROUPS; pg = pg + 1) begin
-                if (create && create_group_q == pg[0]) begin
+                if (create && new_group == pg[0]) begin
                     grp_page[6*pg +: 6] <= grp_page[6*pg +: 6] + 1'b1;
                     if (grp_page[6*pg +: 6] == LAST_PAGE) begin
                         grp_page[6*pg +: 6]    <= 6'd0;
@@ -1640,10 +1756,10 @@ module buffer_sched #(
     reg         row_full;
     reg  [10:0] row_full_at;
     always @(*) begin
-        row_full    = create && grp_page[6*create_group_q +: 6] == LAST_PAGE;
-        row_full_at = {create_group_q, grp_block[10*create_group_q +: 10]};
+        row_full    = create && grp_page[6*new_group +: 6] == LAST_PAGE;
+        row_full_at = {new_group, grp_block[10*new_group +: 10]};
         for (g = 0; g < GROUPS; g = g + 1)
-            row_next_take[g] = row_next_ok[g] && (create && create_group_q == g[0] ?
+            row_next_take[g] = row_next_ok[g] && (create && new_group == g[0] ?
                                           grp_page[6*g +: 6] == LAST_PAGE : !grp_ok[g]);
     end
 
@@ -1697,7 +1813,8 @@ module buffer_sched #(
     // the idle seal gives each copy a stripe of its own and the pad lines cost
     // more positions than the reclaim frees. They run while copies wait for slots.
     assign walk_busy = wk_state == W_REV || wk_state == W_REV_WAIT || wk_state == W_FWD ||
-                       wk_state == W_FWD_WAIT || (wk_state == W_COPY && !(cp_valid && cp_count >= COPY_LIMIT));
+                       wk_state == W_FWD_WAIT ||
+                       (wk_state == W_COPY && !(wk_stripe ? cfp_valid : cp_valid && cp_count >= COPY_LIMIT));
 
     // count the slots that copies hold
     integer ci, cm;
@@ -1725,6 +1842,12 @@ module buffer_sched #(
             cp_valid      <= 1'b0;
             cp_lla        <= 19'd0;
             cp_mark       <= {SLOTS{1'b0}};
+            cfp_valid     <= 1'b0;
+            cfp_lla       <= 19'd0;
+            cf_state      <= CF_IDLE;
+            cf_walk_at    <= 4'd0;
+            cf_older      <= 1'b0;
+            cf_mark       <= {SLOTS{1'b0}};
             stage_lock    <= 1'b0;
             stage_rc      <= 1'b0;
         end else begin
@@ -1748,12 +1871,58 @@ module buffer_sched #(
             // cut in its data input is kept and staged again as a failed line,
             // so its mark ends there too, or the walk would wait for it for ever.
             for (cm = 0; cm < SLOTS; cm = cm + 1) begin
-                if (slot_release[cm] || slot_keep[cm])
+                if (slot_release[cm] || slot_keep[cm]) begin
                     cp_mark[cm] <= 1'b0;
+                    cf_mark[cm] <= 1'b0;
+                end
                 if (alloc_take && alloc_stage && stage_rc && offer_slot == cm[SW-1:0])
                     cp_mark[cm] <= 1'b1;
+                if ((cf_take && cf_slot_q == cm[SW-1:0]) || (alloc_take && offer_walk && offer_slot == cm[SW-1:0]))
+                    cf_mark[cm] <= 1'b1;
             end
 
+            // A copy of a copy-forward walk skips the tag stage, so no store that
+            // waits there for an accumulator holds the walk. The pending-program
+            // table is walked for its LLA first, and the front then places it in
+            // the walk's own stripe, closes an Open version or drops it, in a
+            // cycle when no request of that LLA is at the tag stage.
+            case (cf_state)
+                CF_IDLE:
+                    if (cfp_valid) begin
+                        cf_state   <= CF_WALK;
+                        cf_walk_at <= 4'd0;
+                        cf_older   <= 1'b0;
+                    end
+                CF_WALK: begin
+                    cf_walk_at <= cf_walk_at + 1'b1;
+                    if (cf_walk_hit)
+                        cf_older <= 1'b1;
+                    if (&cf_walk_at) begin
+                        if (cf_older || cf_walk_hit) begin
+                            cf_state  <= CF_IDLE;
+                            cfp_valid <= 1'b0;
+                        end else
+                            cf_state <= CF_PLACE;
+                    end
+                end
+                default:
+                    if (cf_done) begin
+                        cf_state  <= CF_IDLE;
+                        cfp_valid <= 1'b0;
+                    end
+            endcase
+            if (pass_valid && pass_lla == cfp_lla)
+                cf_older <= 1'b0;
+
+            // A copy-forward walk cuts in on a reclaim walk that waits for its
+            // copies, which may wait for an accumulator only that walk frees. The
+            // row manager walks its row again until it is empty.
+            if (copy_due && !copy_end && !wk_stripe && (wk_state == W_COPY || wk_state == W_DRAIN)) begin
+                wk_state <= W_IDLE;
+                rc_pend  <= 1'b1;
+                if (cp_valid && !stage_lock && !stage_valid)
+                    cp_valid <= 1'b0;
+            end else
             case (wk_state)
                 // A failed parity line's stripe, or a cut one, goes ahead of a
                 // reclaim, whose request waits meanwhile. Nothing starts in the
@@ -1807,10 +1976,15 @@ module buffer_sched #(
                         end
                     end
                 W_COPY:
-                    if (!cp_valid) begin
+                    if (wk_stripe ? !cfp_valid : !cp_valid) begin
                         wk_found <= 1'b1;
-                        cp_valid <= 1'b1;
-                        cp_lla   <= wk_lla;
+                        if (wk_stripe) begin
+                            cfp_valid <= 1'b1;
+                            cfp_lla   <= wk_lla;
+                        end else begin
+                            cp_valid <= 1'b1;
+                            cp_lla   <= wk_lla;
+                        end
                         wk_state <= wk_last ? W_DRAIN : W_REV;
                         if (!wk_last)
                             {wk_page, wk_ch} <= {wk_page, wk_ch} + 9'd1;
@@ -1820,7 +1994,8 @@ module buffer_sched #(
                 // version's swap. The stripe is walked again until no line is live,
                 // and only then is its accumulator released.
                 W_DRAIN:
-                    if (!cp_valid && cp_mark == {SLOTS{1'b0}} && !(stage_lock && stage_rc)) begin
+                    if (wk_stripe ? !cfp_valid && cf_mark == {SLOTS{1'b0}} :
+                                    !cp_valid && cp_mark == {SLOTS{1'b0}} && !(stage_lock && stage_rc)) begin
                         if (!wk_stripe) begin
                             wk_state      <= W_IDLE;
                             rc_walk_end_q <= 1'b1;
