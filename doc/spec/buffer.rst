@@ -296,7 +296,7 @@ The scheduler keeps up to six stripes, one per accumulator. A stripe holds its g
    * - floor
      - a store whose LLA has an older version still waiting for its die skips the stripes of that group older than the older version's stripe
    * - new stripe
-     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. A store opens one only while fewer than five stripes are active that are not held for a copy forward, so the sixth accumulator stays in reserve for staged lines. The choice is registered, and a new stripe is followed by three cycles without another.
+     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. A store, a staged line or a reclaim copy opens one only while fewer than five stripes are active besides the walk stripes of a copy forward, held ones included, so one accumulator always stays free for a walk (see Programs cut by a flash reset). While a walk stripe takes copies, these stripes open only in the other group. The choice is registered, and a new stripe is followed by three cycles without another.
    * - row pointer
      - each new stripe takes its group's next page. After the last page of a row the pointer moves to a row that the row manager has erased, and the group takes no stripe until there is one. Group 1 starts at page ``PAGES``/2 of its first row. The parity position is channel ``page mod 8``.
    * - sealing
@@ -350,7 +350,7 @@ The selector registers all its inputs and decides from them in the next cycles, 
 
 Priority 2, the parity line of a stripe whose data lines are all final, is the scheduler's.
 
-Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, a sealed stripe with no unfinished member has its parity issued or next on its die, or an erase is on a die or free to be given to one. An erase that waits for a line that an active stripe still owes its die does not count, because that line may be Open and need this close. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception. A Filling line that waits for a rebuild, and the lines and parity line of a stripe frozen for a rebuild, do not count either, because the freeze waits for the stripe's Open lines to close. After a flash reset such an Open line can wait for the restage of its failed older version, the restage can wait at the tag stage behind a line that needs a position, and only a close or seal by priority 3a frees one.
+Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, a sealed stripe with no unfinished member has its parity issued or next on its die, or an erase is on a die or free to be given to one. An erase that waits for a line that an active stripe still owes its die does not count, because that line may be Open and need this close. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception. A Filling line that waits for a rebuild, and the lines and parity line of a stripe frozen for a rebuild, do not count either, because the freeze waits for the stripe's Open lines to close, and such a line can wait for an older version that only a close or seal by priority 3a lets through.
 
 The selector works in five registered stages: its inputs; the per-slot wishes and the per-stripe facts (Open, closable, one Open line); the stripes each priority works on and their slots; and the two halves of a comparison tree that finds the fullest line. Slots ``s`` and ``s + SLOTS/2`` share one leaf of the comparison tree, the lower slot first, because they sit on one channel (or one die with two lines per die) and so are never in one stripe. A close therefore comes five cycles after the state it was decided from, and T2 ignores a close of a slot that is no longer Open or has an older version.
 
@@ -383,14 +383,17 @@ A parity or pad line's reverse word is queued when the line is issued to its cha
 Program failures
 ''''''''''''''''
 
-A data line whose kind 1 event has fail set keeps its pending-program entry, so a store to its LLA still finds an older version. The scheduler queues a swap that writes the same map entry with the degraded bit (its answer frees nothing and no reverse word follows it) and puts the line's LLA and entry in the restage queue. The queue has 32 entries, one for each entry of the pending-program table, and every queued line keeps its table entry until the tag stage takes it, so the queue can't overflow. The buffer testbench checks that no failed line meets a full queue. The tag stage takes the head of the queue as a request of its own, between two requests, and looks the LLA up like a store:
+A data line whose kind 1 event has fail set keeps its pending-program entry, so a store to its LLA still finds an older version. The scheduler queues a swap that writes the same map entry with the degraded bit (its answer frees nothing and no reverse word follows it) and puts the line's entry in the failure queue, which has one place for each entry of the pending-program table. Once the line's own swap is answered and its slot freed (or kept, see Programs cut by a flash reset), the head of that queue releases its table entry with a pass broadcast marked failed, in a cycle without an ordinary pass. The broadcast clears the version flag of a newer Open version and the answer of a table walk under way, as a pass does, but marks no Kept slot passed. The newer version then closes as usual, and its fill reads the degraded entry and rebuilds the bytes of the failed line that it lacks. No version flag and no table entry therefore waits for the failed line to be staged again.
 
-* If the LLA has an Open version, that version loses its version flag and is marked for a flush close. Its fill then reads the degraded entry and rebuilds the missing bytes.
-* Otherwise the line is staged: it takes the allocation offer like a store, and may open a stripe with the reserve accumulator, but its slot goes straight to Closed with no valid byte. Its fill reads the degraded entry and rebuilds the whole line, and the staged line is the older version of its LLA until it passes.
+The failed line's LLA then goes to the restage queue, which has 64 entries. A line that finds it full is not staged again and stays degraded in its stripe until a newer version, a copy forward or a reclaim moves it. A simulation reports an error when that happens. The tag stage takes the head of the queue as a request of its own, between two requests, and looks the LLA up like a store:
 
-Either way the pending-program entry is then released without a pass broadcast, because the version rule now rests on the slot. Programs of one LLA therefore still reach flash in order. The tag stage's answer (``stage_done``) pops the queue, and the tag stage takes the next staged line only from the cycle after it, when the offer shows the new head. A line taken again in the cycle of the answer would be staged twice, and the line behind it would be popped unstaged and never rebuilt, so the newer Open version of its LLA would keep its version flag.
+* If the LLA has an Open version without its version flag, that version is marked for a flush close.
+* If it has any other version in a slot, or an entry in the pending-program table, the line is dropped, because that version takes its bytes from the degraded entry or from a newer map entry.
+* Otherwise the line is staged: it takes the allocation offer like a store, but its slot goes straight to Closed with no valid byte. Its fill reads the map entry, degraded or newer, and rebuilds or reads the whole line, and the staged line is the older version of its LLA until it passes.
 
-A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA to the tag stage as a copy, exactly as for a reclaim. A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, or kept because a flash reset cut their programs, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, whose walk starts when it ends. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
+The tag stage's answer (``stage_done``) pops the queue, and the tag stage takes the next staged line only from the cycle after it, when the offer shows the new head. A line taken again in the cycle of the answer would be staged twice, and the line behind it would be popped unstaged.
+
+A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA on as a copy, placed beside the tag stage (see Programs cut by a flash reset). A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, or kept because a flash reset cut their programs, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, and cuts in on a reclaim walk that waits for a copy or for its copies' slots. The row manager walks that row again afterwards. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
 
 Programs cut by a flash reset
 '''''''''''''''''''''''''''''
@@ -399,11 +402,15 @@ A flash reset reports a program whose data had not reached the die with a kind 0
 
 A program whose data reached the die before the reset was programmed by the die, because a flash reset never resets a die, and its page holds the line. It is reported failed all the same, and the line is rebuilt and staged as for any failure.
 
-A data line cut in its data input, or a parity or pad line cut anywhere, may leave its page unprogrammed, and a rebuild that read that page would get erased data. The stripe is then marked cut and copied forward like a stripe whose parity line failed (see above). Once every position is issued and every swap answered, the walk hands every live line to the tag stage as a copy, the Kept lines among them, whose entries point to their cut pages. A Kept line's copy is dropped while its restage is pending or its staged copy is in flight, as for any older version in flight. The stripe is released only when a walk finds no live line and every load that asked for a map read before the walk's end has answered. While the stripe is held, a rebuild of a member takes the parity from the accumulator, leaves out pads and takes each cut data member from its Kept slot. After the release no map entry and no load names the stripe, so no rebuild reads it, and a rebuild of a released stripe reads the other seven positions from flash. A stripe whose cut programs all had their data on their dies needs no walk, because all its pages are programmed. ``COPY_FORWARDS`` counts only the stripes whose parity line failed.
+A data line cut in its data input, or a parity or pad line cut anywhere, may leave its page unprogrammed, and a rebuild that read that page would get erased data. The stripe is then marked cut and copied forward like a stripe whose parity line failed (see above). Once every position is issued and every swap answered, the walk hands every live line on as a copy, the Kept lines among them, whose entries point to their cut pages. A Kept line's copy is dropped while its staged line is in flight, as for any older version in flight, and a restage that finds the walk's copy in a slot is dropped in turn. The stripe is released only when a walk finds no live line and every load that asked for a map read before the walk's end has answered. While the stripe is held, a rebuild of a member takes the parity from the accumulator, leaves out pads and takes each cut data member from its Kept slot. After the release no map entry and no load names the stripe, so no rebuild reads it, and a rebuild of a released stripe reads the other seven positions from flash. A stripe whose cut programs all had their data on their dies needs no walk, because all its pages are programmed. ``COPY_FORWARDS`` counts only the stripes whose parity line failed.
 
 Every stripe keeps its accumulator until every program of it has ended, data, parity and pad lines alike, so that the cut reports find the stripe held. A Kept slot is freed when a program of its LLA has passed (the copy, or a newer line that replaced it) and the stripe of its accumulator is not active, which for a cut stripe is after its walk. A Kept slot takes one of its die's slots until it is freed.
 
-A stripe held for a copy forward waits for its copies, which are staged lines and must pass the tag stage and take a position. A store that waits at the tag stage for a slot or an accumulator holds every staged line behind it. A store therefore opens a new stripe while fewer than five stripes are active that are not held for a copy forward, so it never waits for a walk. It waits only for a stripe that is not held, and such a stripe is released once priority 3a has closed its Open lines and sealed it and its programs have ended. The staged lines then reach the tag stage and take positions in building stripes, or open a stripe with a free accumulator, the sixth included, and every walk ends. Two cases are outside this argument, and no test sets either up. A flash reset that cuts a page in each of six active stripes leaves no accumulator that a walk does not hold. An Open line whose version flag waits for the restage of a failed older version cannot be closed by priority 3a, so if every stripe that is not held has such a line while a store waits at the tag stage, the restages stay behind the store.
+A stripe held for a copy forward waits for its walk, whose copies need slots and positions. The copies do not pass the tag stage, where a store can wait for an accumulator that only a walk frees. The scheduler walks the pending-program table for a copy's LLA (16 cycles, read ports of its own) and drops the copy on a hit. It then offers the copy with a Free slot at a position of the walk stripe, and the front takes it in a cycle when the tag stage allocates nothing and T2 holds no first beat that will allocate that LLA. The front drops the copy when a version of the LLA is in a slot, and marks an Open version without its version flag for a flush close. Otherwise the slot goes to Closed with the LLA and no valid byte, and a request moving from T1 to T2 in that cycle takes the slot as it will be. A first beat of the LLA that waits at T2 for a position takes the copy's position instead, through the allocation offer.
+
+Copies go only into the walk stripe, which the walk opens with the accumulator that stores, staged lines and reclaim copies leave free. The walk stripe is offered to no store, and neither the selector nor a rebuild's freeze seals it while the walk runs. Its data lines issue as usual, so the copies' swaps move their lines out of the held stripe. While it takes copies, other stripes open only in the other group, so no newer line waits on a die for the walk stripe's position there. A stripe has at most seven live lines, so one walk stripe takes them all when its dies have Free slots. A walk stripe that has had no position on a die with a Free slot for 256 cycles is sealed, and another opens when an accumulator is free. When the walk ends, its stripes become ordinary ones, and the held stripe is released, which frees an accumulator for the next walk. Every walk therefore ends, also when a flash reset has cut a page in every active stripe and again in the walk stripe.
+
+No other wait of a cut program depends on the tag stage. The version flag of an Open line whose older version failed is cleared when that line's swap is answered (see Program failures), and a rebuild's freeze that waits for a line whose own fill waits for the rebuild engine gives way (see Rebuilds). One case is left outside this argument: a walk whose stripe finds no Free slot on the dies of its open positions while no accumulator is free. With one line per die, the Kept slots of other cut stripes can hold such dies until their own walks.
 
 Rebuilds
 ''''''''
@@ -430,7 +437,7 @@ One rebuild engine serves the fills whose map entry is degraded or whose sector 
    * - clear
      - the scratch is zeroed (at least 512 cycles)
 
-A rebuild whose flash read was uncorrectable is done once more. If that fails too, two members of the stripe are bad and the line is lost. The engine pulses ``line_lost`` (LOST_LINES, and ``status_counts`` bit 31, which sets LINES_LOST). A load then gets status 2 with zero data. A fill is not delivered the scratch. Its context zero-fills the missing bytes of the rebuilt sectors instead, and the slot is marked lost. When the lost slot's line is swapped, a second map write follows it at once, ahead of every other map request, and writes the lost entry (valid clear, degraded set). Its answer takes the new line out of its row count. A load that reads a lost entry is answered with status 2 and zero data without a flash read, and a fill that reads one zero-fills its missing bytes and marks its slot lost again, so a line stays lost until it is stored whole. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for.
+A rebuild whose flash read was uncorrectable is done once more. If that fails too, two members of the stripe are bad and the line is lost. The engine pulses ``line_lost`` (LOST_LINES, and ``status_counts`` bit 31, which sets LINES_LOST). A load then gets status 2 with zero data. A fill is not delivered the scratch. Its context zero-fills the missing bytes of the rebuilt sectors instead, and the slot is marked lost. When the lost slot's line is swapped, a second map write follows it at once, ahead of every other map request, and writes the lost entry (valid clear, degraded set). Its answer takes the new line out of its row count. A load that reads a lost entry is answered with status 2 and zero data without a flash read, and a fill that reads one zero-fills its missing bytes and marks its slot lost again, so a line stays lost until it is stored whole. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for. A fill's freeze that has not settled after 16,384 cycles (about 300 us) gives way when another fill waits, and the engine serves every other waiting fill before it again, because its stripe may wait for a line whose own fill waits for the engine.
 
 A load's rebuild of a member of a held stripe seals the stripe and closes its Open lines, which can cost pad lines and so program rate. The core testbench's probe (``+rebuild_probe``) streams 70 full lines with a load of the newest line on flash every seventh line. With clean reads the stream takes 64,872 cycles. With each of the ten loads rebuilt from an uncorrectable sector it takes 76,985 cycles, with the same 88 programs and 7 pads. Only one of the ten rebuilds found its stripe held, and its seal added no pad, so the 19 percent is the time of the rebuilds' own reads, not of the seal, and the seal is kept.
 
@@ -520,7 +527,7 @@ A live LLA is held in a one-entry copy register and goes to the tag stage like a
    * - an Open version without its version flag
      - the Open version is marked for a flush close, and its fill reads the old copy
    * - no version in the buffer
-     - a slot is taken from the allocation offer (the reserve accumulator allowed) and goes straight to Closed with no valid byte, so the fill engine copies the whole line from flash
+     - a slot is taken from the allocation offer and goes straight to Closed with no valid byte, so the fill engine copies the whole line from flash
 
 The copy slot then moves like any other line, and its map swap takes the LLA's count out of the reclaimed row. A walk ends when its last position is done, the copy register is empty and every slot taken by a copy has been freed. At the next sweep that reads the row after that, the reclaim is done if the row's count is zero or the row is no longer Used, and otherwise the row is walked again. A core reset clears the walk, and the next sweep starts it again.
 
