@@ -342,9 +342,9 @@ module buffer_front #(
 
     wire t2_done = store_go || (t2_load && load_last_phase);
 
-    // A walk's copy is placed in a cycle when the tag stage allocates nothing and
-    // T2 holds no first beat that will allocate its LLA; a request moving up from
-    // T1 takes the new slot as it will be. A version of the LLA in a slot takes
+    // A walk's copy is placed in a cycle when the tag stage allocates nothing, T2
+    // holds no load and no first beat that will allocate its LLA; a request moving
+    // up from T1, and one waiting at T2, take the new slot as it will be. A version of the LLA in a slot takes
     // the copy's place: an Open one is closed by a flush mark, any other moves the
     // LLA. A first beat of the LLA that waits at T2 is offered the copy's position.
     reg [SLOTS-1:0] cf_match;
@@ -360,7 +360,7 @@ module buffer_front #(
     wire cf_version = |(cf_match & (is_open | is_closed | is_filling | is_ready | is_prog));
     wire cf_t2     = t2_store_first && !t2_has_open && t2_chunk[25:7] == cf_lla;
     assign cf_t2_wait = cf_t2 && need_alloc;
-    wire cf_block   = cf_t2 || alloc_take || !init_done;
+    wire cf_block   = cf_t2 || t2_load || alloc_take || !init_done;
     wire cf_go      = cf_valid && !cf_block;
     assign cf_done  = cf_go && (cf_version || cf_free);
     assign cf_alloc = cf_go && !cf_version && cf_free;
@@ -619,8 +619,11 @@ module buffer_front #(
                 l_open_slot  <= encode(next_match & next_open);
                 l_has_old    <= |(next_match & next_old);
                 l_old_slot   <= encode(next_match & next_old);
-            end else if (t2_done)
-                t2_valid <= 1'b0;
+            end else begin
+                if (t2_done)
+                    t2_valid <= 1'b0;
+                t2_match <= t2_match & ~cf_new;
+            end
 
             floor_q     <= |waiting && t2_store_first;
             floor_acc_q <= acc_of(acc, encode(waiting));

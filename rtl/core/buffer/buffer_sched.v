@@ -1613,6 +1613,10 @@ module buffer_sched #(
                     lookup_done <= 1'b1;
                 end
             end
+            // A version issued after the walk started is in the table from then on,
+            // and its slot can be freed by its swap before the store is allocated.
+            if (issue && issue_data && issue_lla == lookup_lla)
+                lookup_older <= 1'b1;
             if (pass_valid && pass_lla == lookup_lla)
                 lookup_older <= 1'b0;
 
@@ -1906,11 +1910,13 @@ module buffer_sched #(
                     end
                 end
                 default:
-                    if (cf_done) begin
+                    if (cf_done || cf_older) begin
                         cf_state  <= CF_IDLE;
                         cfp_valid <= 1'b0;
                     end
             endcase
+            if (issue && issue_data && issue_lla == cfp_lla && cf_state != CF_IDLE)
+                cf_older <= 1'b1;
             if (pass_valid && pass_lla == cfp_lla)
                 cf_older <= 1'b0;
 
