@@ -3,8 +3,9 @@
 #
 # usage: tb/unit/buffer/run.sh [SEED]
 # The core testbench runs in full under Verilator for LINES_PER_DIE 1 and 2 and on
-# small dies, its reclaim stream on smaller dies, and its short form under Icarus;
-# the stripe builder and selector run under Icarus, the selector in its short form
+# small dies, its reclaim stream on smaller dies, its six-stripe flash reset at
+# LINES_PER_DIE 1 on SEED to SEED+3, and its short form under Icarus; the stripe
+# builder and selector run under Icarus, the selector in its short form
 # (select_long.sh runs the long one).
 
 set -uo pipefail
@@ -50,18 +51,34 @@ icarus() {
 }
 
 # Verilator leaves out -j under a calling make, whose job server CI's stages hold
-verilated() {
-    local name=$1 plusargs=$2; shift 2
+verilate() {
+    local name=$1; shift
     rm -f "$out/$name/Vtb_buffer_core"
     env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j "$build_jobs" "${inc[@]}" "$@" \
         --top-module tb_buffer_core -Mdir "$out/$name" tb/unit/buffer/tb_buffer_core.sv "${rtl[@]}" \
         > "$out/$name.build.log" 2>&1 || echo "buffer: verilator build of $name failed"
+}
+
+verilated() {
+    local name=$1 plusargs=$2; shift 2
+    verilate "$name" "$@"
     "$out/$name/Vtb_buffer_core" +seed=$seed $plusargs > "$out/core_${name#vl_}.log" 2>&1
+}
+
+# one build, then each seed in turn with its own log and exit code
+six_seeds=($seed $((seed + 1)) $((seed + 2)) $((seed + 3)))
+six_cut() {
+    local s
+    verilate vl_six_cut -DLPD=1
+    for s in "${six_seeds[@]}"; do
+        "$out/vl_six_cut/Vtb_buffer_core" +seed=$s +six_cut > "$out/core_six_cut_seed$s.log" 2>&1
+        echo $? > "$out/core_six_cut_seed$s.rc"
+    done
 }
 
 rm -f "$out"/*.vvp
 build_jobs=${BUILD_JOBS:-3}
-echo "buffer: building and running eight testbenches side by side"
+echo "buffer: building and running nine testbenches side by side"
 job stripe icarus stripe tb/unit/buffer/tb_buffer_stripe.sv "" "" rtl/core/buffer/buffer_stripe.v \
     rtl/fpga/cells/pc_ram_2p.v
 for lpd in 1 2; do
@@ -81,9 +98,20 @@ job core_wrap verilated vl_wrap "" -DLPD=1 -DTB_BLOCKS=16 -DTB_PAGES=4
 # meet the stream
 job core_reclaim verilated vl_reclaim +reclaim_stream -DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=4
 
+# a flash reset that cuts a page in six active stripes
+rm -f "$out"/core_six_cut_seed*.log "$out"/core_six_cut_seed*.rc
+job core_six_cut six_cut
+
 for name in "${names[@]}"; do
     wait "${pid[$name]}"
-    check "$name" $?
+    rc=$?
+    if [ "$name" = core_six_cut ]; then
+        for s in "${six_seeds[@]}"; do
+            check "core_six_cut_seed$s" "$(cat "$out/core_six_cut_seed$s.rc" 2>/dev/null || echo 1)"
+        done
+    else
+        check "$name" $rc
+    fi
 done
 
 [ "$status" -eq 0 ] && echo "buffer: all passed" || echo "buffer: FAILED"

@@ -544,10 +544,79 @@ module tb_buffer_core;
         end
     endtask
 
+    // A flash reset reports every program and erase without its status
+    // cut, and a program still in its data input is never programmed:
+    // its page stays erased and reads back as ones.
+    task cut_channel(input integer cc);
+        integer e2;
+        begin
+            for (e2 = 0; e2 < ev_n[cc]; e2 = e2 + 1)
+                if (ev_id[cc*EQ + e2][5] == 1'b0) begin
+                    ev_st[cc*EQ + e2]  = ev_kind[cc*EQ + e2] ? 8'h41 : 8'h40;
+                    ev_due[cc*EQ + e2] = cycle + 40 + e2;
+                end
+            if (ch_state[cc] == 1) begin
+                pool_cut[ch_pool[cc]] = 1'b1;
+                for (e2 = 0; e2 < 512; e2 = e2 + 1)
+                    pool_line[ch_pool[cc]*512 + e2] = {128{1'b1}};
+                add_event(cc, 1'b0, ch_id[cc], 8'h40, cycle + 40 + ev_n[cc]);
+                add_event(cc, 1'b1, ch_id[cc], 8'h41, cycle + 40 + ev_n[cc]);
+                cuts_in_data = cuts_in_data + 1;
+                ch_state[cc] = 4;
+            end
+        end
+    endtask
+
+    // Stripes with a page that a flash reset would leave unprogrammed, as the
+    // stand-in reports the reset: a line in its data input, a parity or pad
+    // line without its status, or a data line whose data report is still
+    // owed. Keys are {group, block, page}.
+    reg [16:0] risk_key [0:31];
+    integer    risk_count;
+    task find_risk;
+        integer c2, e2, r2;
+        reg [19:0] at;
+        reg        risky, seen;
+        begin
+            risk_count = 0;
+            for (c2 = 0; c2 < CH; c2 = c2 + 1)
+                for (e2 = -1; e2 < ev_n[c2]; e2 = e2 + 1) begin
+                    if (e2 < 0) begin
+                        risky = ch_state[c2] == 1;
+                        at    = ch_key[c2];
+                    end else begin
+                        risky = ev_id[c2*EQ + e2][5:4] == 2'b01 && ev_kind[c2*EQ + e2] ||
+                                ev_id[c2*EQ + e2][5:3] == 3'b000 && !ev_kind[c2*EQ + e2];
+                        at    = ev_key[c2*EQ + e2];
+                    end
+                    seen = 1'b0;
+                    for (r2 = 0; r2 < risk_count; r2 = r2 + 1)
+                        if (risk_key[r2] == {at[19], at[15:0]})
+                            seen = 1'b1;
+                    if (risky && !seen && risk_count < 32) begin
+                        risk_key[risk_count] = {at[19], at[15:0]};
+                        risk_count = risk_count + 1;
+                    end
+                end
+        end
+    endtask
+
+    // resets of the six-stripe phase, and the channels held between them
+    reg          first_arm = 1'b0, six_arm = 1'b0;
+    integer      first_cycle = -1, six_cycle = -1, reset_end = -1;
+    integer      six_count = 0, six_most = 0, six_most_cycle = -1, six_most_reading = 0;
+    reg [16:0]   six_key [0:31];
+    reg [CH-1:0] held_channels = 0;
+
+    // a bound for each step after the six-stripe reset
+    localparam     SIX_BOUND = 2000000;
+    integer        six_deadline = -1;
+    reg [8*40-1:0] six_step;
+
     integer c, e, best, d, row, p;
     reg     hold_commands = 1'b0;
     reg [19:0] key;
-    reg        ev_on, rd_on;
+    reg        ev_on, rd_on, reading;
     integer    bad_chunks;
     always @(posedge clk) begin
         // a core reset resets the channels, which lose their events
@@ -730,28 +799,57 @@ module tb_buffer_core;
                 default: ;
             endcase
 
-            // A flash reset reports every program and erase without its status
-            // cut, and a program still in its data input is never programmed:
-            // its page stays erased and reads back as ones.
-            if (flash_cut) begin
-                for (e = 0; e < ev_n[c]; e = e + 1)
-                    if (ev_id[c*EQ + e][5] == 1'b0) begin
-                        ev_st[c*EQ + e]  = ev_kind[c*EQ + e] ? 8'h41 : 8'h40;
-                        ev_due[c*EQ + e] = cycle + 40 + e;
-                    end
-                if (ch_state[c] == 1) begin
-                    pool_cut[ch_pool[c]] = 1'b1;
-                    for (e = 0; e < 512; e = e + 1)
-                        pool_line[ch_pool[c]*512 + e] = {128{1'b1}};
-                    add_event(c, 1'b0, ch_id[c], 8'h40, cycle + 40 + ev_n[c]);
-                    add_event(c, 1'b1, ch_id[c], 8'h41, cycle + 40 + ev_n[c]);
-                    cuts_in_data = cuts_in_data + 1;
-                    ch_state[c] = 4;
-                end
-            end
-            cmd_ready[c]   <= ch_state[c] == 0 && ($urandom % 4) != 0 && chan_ready[c] && !hold_commands;
+            // flash reset of the two-member phase
+            if (flash_cut)
+                cut_channel(c);
+            cmd_ready[c]   <= ch_state[c] == 0 && ($urandom % 4) != 0 && chan_ready[c] && !hold_commands &&
+                              !held_channels[c];
             wdata_ready[c] <= (ch_state[c] == 1 || ch_state[c] == 4) && ($urandom % 4) != 0;
         end
+
+        // Reset the channels for the six-stripe phase after they have moved in
+        // this cycle, so the stripes counted at risk are the ones the reset cuts.
+        if (first_arm || six_arm) begin
+            find_risk;
+            reading = 1'b0;
+            for (c = 0; c < CH; c = c + 1)
+                if (ch_state[c] == 3 || rdata_valid[c])
+                    reading = 1'b1;
+            if (six_arm && !reading && risk_count > six_most) begin
+                six_most       = risk_count;
+                six_most_cycle = cycle;
+            end
+            if (six_arm && risk_count > six_most_reading)
+                six_most_reading = risk_count;
+            if (!reading && (first_arm ? risk_count >= 1 : risk_count >= 6 && cycle > first_cycle + 400)) begin
+                if (first_arm) begin
+                    first_arm     = 1'b0;
+                    first_cycle   = cycle;
+                    held_channels = 8'h55;
+                    $display("tb: first flash reset at cycle %0d, stripe g%0d b%0d p%0d at risk", cycle,
+                             risk_key[0][16], risk_key[0][15:6], risk_key[0][5:0]);
+                end else begin
+                    six_arm   = 1'b0;
+                    six_cycle = cycle;
+                    six_count = risk_count;
+                    for (e = 0; e < risk_count; e = e + 1)
+                        six_key[e] = risk_key[e];
+                    $display("tb: flash reset at cycle %0d with %0d stripes at risk, %0d stores acknowledged:",
+                             cycle, risk_count, acks);
+                    for (e = 0; e < risk_count; e = e + 1)
+                        $display("tb:   g%0d b%0d p%0d", risk_key[e][16], risk_key[e][15:6], risk_key[e][5:0]);
+                    six_deadline = cycle + SIX_BOUND;
+                    six_step     = "traffic after the reset";
+                end
+                for (c = 0; c < CH; c = c + 1)
+                    cut_channel(c);
+                cmd_ready  <= {CH{1'b0}};
+                chan_ready <= {CH{1'b0}};
+                reset_end  = cycle + 200;
+            end
+        end
+        if (cycle == reset_end)
+            chan_ready <= {CH{1'b1}};
     end
 
     // a moment for the flash reset: two members of one stripe in their data
@@ -1080,12 +1178,12 @@ module tb_buffer_core;
     // left in a stripe with a page that the reset cut in its data input. Such a
     // line could be rebuilt only from that page, so each one found loses a
     // sector and is loaded from it.
-    task cut_read_back;
+    task cut_read_back(input integer first, input integer count);
         integer line, chunk, page, cut_lines, named;
         begin
-            read_back(230, 24);
+            read_back(first, count);
             cut_lines = 0;
-            for (line = 230; line < 254; line = line + 1) begin
+            for (line = first; line < first + count; line = line + 1) begin
                 page = pool_find({fwd[line][29], fwd[line][12:10], fwd[line][28:19], fwd[line][18:13]});
                 if (fwd[line][31] && !fwd[line][30] && page >= 0 && stripe_cut_only(page)) begin
                     pool_bad[page] = 8'b0010_0000;
@@ -1125,7 +1223,7 @@ module tb_buffer_core;
             check(rebuilt > 0, "a line whose data had reached its die was rebuilt");
             $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
                      cuts_in_data, kept_lines, kept_copies, rebuilt);
-            cut_read_back;
+            cut_read_back(230, 24);
 
             // Write two thirds of the lines twice, the second time while the
             // first is in flight, then reset with the host idle. The failed lines
@@ -1144,7 +1242,232 @@ module tb_buffer_core;
             flush_and_wait;
             $display("tb: %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
                      cuts_in_data, kept_lines, kept_copies, rebuilt);
-            cut_read_back;
+            cut_read_back(230, 24);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Flash reset that cuts a page in six active stripes. The host keeps at
+    // most five stripes that are not held for a walk, so a first reset cuts
+    // one stripe and holds it, and the host then opens the other five. Four
+    // channels take no command from that reset until six stripes are active
+    // and sealed, so that every stripe still has programs to issue when they
+    // return, and flushes seal the stripes meanwhile. The second reset comes
+    // in the first cycle in which six stripes have a page at risk and no
+    // channel reads, because the stand-in does not cut reads.
+
+    localparam SIX_STREAM  = 162;
+    localparam SIX_LINES   = 38;
+    localparam SIX_PARTIAL = 88;
+    localparam SIX_SPREAD  = 12;
+    localparam SIX_AFTER   = 41;
+    localparam SIX_ROUNDS  = 40;
+
+    integer six_marked = 0, six_active = 0, six_lines = 0, six_flushes = 0, six_flush_cycle = 0, six_index;
+    reg     six_walked [0:31];
+
+    // active stripes, the ones marked cut after the reset, and walks of the cut ones
+    always @(posedge clk) begin
+        if (six_arm && $countones(dut.sched.st_active) > six_active)
+            six_active = $countones(dut.sched.st_active);
+        if (six_cycle >= 0 && cycle < six_cycle + 3000 &&
+            $countones(dut.sched.st_active & dut.sched.st_cut) > six_marked)
+            six_marked = $countones(dut.sched.st_active & dut.sched.st_cut);
+        if (six_cycle >= 0 && dut.sched.copy_end)
+            for (six_index = 0; six_index < six_count; six_index = six_index + 1)
+                if (six_key[six_index] == copy_key)
+                    six_walked[six_index] = 1'b1;
+    end
+
+    // release the held channels once six stripes are active and none takes members
+    initial forever begin : release_channels
+        integer t1;
+        wait (held_channels != 0);
+        t1 = cycle;
+        while (!($countones(dut.sched.st_active) == 6 && dut.sched.st_building == 0) && cycle - t1 < 100000)
+            @(posedge clk);
+        $display("tb: channels released at cycle %0d, %0d stripes active, %0d still taking members", cycle,
+                 $countones(dut.sched.st_active), $countones(dut.sched.st_building));
+        held_channels = 0;
+    end
+
+    // Seal every stripe while six are active and one still takes members, at
+    // most every 300 cycles, so that each has its pads and parity to issue.
+    always @(posedge clk)
+        if (six_arm && !first_arm && $countones(dut.sched.st_active) == 6 && dut.sched.st_building != 0 &&
+            cycle - six_flush_cycle > 300) begin
+            six_flush_cycle = cycle;
+            six_flushes = six_flushes + 1;
+            flush_req <= 1'b1;
+        end else if (cycle == six_flush_cycle + 1)
+            flush_req <= 1'b0;
+
+    // a stripe still active in the scheduler, by {group, block, page}
+    function stripe_active(input [16:0] at);
+        integer a2;
+        begin
+            stripe_active = 1'b0;
+            for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                if (dut.sched.st_active[a2] && {dut.sched.st_group[a2], dut.sched.st_block[10*a2 +: 10],
+                                                 dut.sched.st_page[6*a2 +: 6]} == at)
+                    stripe_active = 1'b1;
+        end
+    endfunction
+
+    // what the buffer still holds, for a wait that runs out
+    task show_pending;
+        integer n2, a2;
+        integer by_state [0:7];
+        reg [5:0] free_acc;
+        begin
+            for (n2 = 0; n2 < 8; n2 = n2 + 1)
+                by_state[n2] = 0;
+            for (n2 = 0; n2 < 16 * LPD; n2 = n2 + 1)
+                by_state[dut.front.st[3*n2 +: 3]] = by_state[dut.front.st[3*n2 +: 3]] + 1;
+            for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                free_acc[a2] = !dut.sched.st_active[a2] && dut.sched.st_clean[a2] && dut.sched.st_out[3*a2 +: 3] == 3'd0;
+            for (n2 = 0; n2 < 16 * LPD; n2 = n2 + 1)
+                if (dut.front.st[3*n2 +: 3] != 3'd0)
+                    $display("tb: pending:   slot %0d state %0d LLA %0d accumulator %0d count %0d older %0d", n2,
+                             dut.front.st[3*n2 +: 3], dut.front.lla[19*n2 +: 19], dut.front.acc[3*n2 +: 3],
+                             dut.front.count[8*n2 +: 8], dut.front.older[n2]);
+            for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                if (dut.sched.st_active[a2])
+                    $display("tb: pending:   accumulator %0d g%0d b%0d p%0d held %0d taking members %0d taken %b issued %b",
+                             a2, dut.sched.st_group[a2], dut.sched.st_block[10*a2 +: 10], dut.sched.st_page[6*a2 +: 6],
+                             dut.sched.st_cut[a2] || dut.sched.st_par_failed[a2], dut.sched.st_building[a2],
+                             dut.sched.st_taken[8*a2 +: 8], dut.sched.st_issued[8*a2 +: 8]);
+            $display("tb: pending: slots Free %0d Open %0d Closed %0d Filling %0d Ready %0d Programming %0d Kept %0d",
+                     by_state[0], by_state[1], by_state[2], by_state[3], by_state[4], by_state[5], by_state[6]);
+            $display("tb: pending: %0d of %0d stores acknowledged, %0d requests queued, %0d of %0d loads answered",
+                     acks, stores_sent, q_tail - q_head, loads_done, loads_sent);
+            $display("tb: pending: stripes active %b, cut %b, parity failed %b, copied %b, accumulators free %b",
+                     dut.sched.st_active, dut.sched.st_cut, dut.sched.st_par_failed, dut.sched.st_copied, free_acc);
+            $display("tb: pending: restage queue %0d lines, head LLA %0d; walk state %0d on accumulator %0d, copy waiting %0d LLA %0d, %0d copy slots",
+                     dut.sched.rsq_level, dut.sched.rsq_head[18:0], dut.sched.wk_state, dut.sched.wk_acc,
+                     dut.sched.cp_valid, dut.sched.cp_lla, dut.sched.cp_count);
+            $display("tb: pending: tag stage valid %0d staged %0d LLA %0d waits for a slot %0d, starve %0d, rebuild state %0d",
+                     dut.front.t2_valid, dut.front.t2_stage, dut.front.t2_chunk[25:7], dut.front.need_alloc,
+                     dut.sched.starve, dut.reads.rb_state);
+        end
+    endtask
+
+    // fail a step after the reset that is not done within the bound
+    always @(posedge clk)
+        if (six_deadline >= 0 && cycle > six_deadline) begin
+            $display("FAIL %0d %0s not done %0d cycles after the six-stripe flash reset", cycle, six_step,
+                     cycle - six_cycle);
+            show_pending;
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $fatal(1, "six-stripe flash reset phase timed out");
+        end
+
+    task six_cut_phase;
+        integer round, line, chunk, stream, n2, t1;
+        reg     named;
+        begin
+            $display("tb: flash reset that cuts six stripes");
+            cuts_in_data = 0;
+            kept_lines   = 0;
+            kept_copies  = 0;
+            rebuilt      = 0;
+            six_cycle    = -1;
+            six_marked   = 0;
+            six_active   = 0;
+            six_most     = 0;
+            six_most_reading = 0;
+            for (n2 = 0; n2 < 32; n2 = n2 + 1)
+                six_walked[n2] = 1'b0;
+
+            // start once the erases after power-up have ended
+            t1 = cycle;
+            while ((dut.sched.row_erasing != 0 || dut.sched.er_busy != 0) && cycle - t1 < 400000) @(posedge clk);
+            check(dut.sched.row_erasing == 0 && dut.sched.er_busy == 0, "erases end before the six-stripe phase");
+
+            // Two full lines at a time, a chunk of each in turn, a single-chunk
+            // store to another line now and then, and from the first reset on a
+            // flush as each pair is queued, which often closes the lines before
+            // their last chunks and leaves those to newer versions.
+            first_arm = 1'b1;
+            six_arm   = 1'b1;
+            round = 0;
+            while (six_arm && round < SIX_ROUNDS) begin
+                for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
+                    for (stream = 0; stream < 2; stream = stream + 1) begin
+                        line = SIX_STREAM + (2 * round + stream) % SIX_LINES;
+                        push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1000 + round));
+                    end
+                    if (chunk % 64 == 7) begin
+                        line = SIX_PARTIAL + $urandom % SIX_SPREAD;
+                        n2 = $urandom % 128;
+                        push_store({line[18:0], n2[6:0]}, {$urandom, $urandom}, pattern({line[18:0], n2[6:0]}, 1100 + round));
+                    end
+                end
+                if (!first_arm) begin
+                    @(posedge clk) flush_req <= 1'b1;
+                    @(posedge clk) flush_req <= 1'b0;
+                end
+                round = round + 1;
+            end
+            six_lines = 2 * round < SIX_LINES ? 2 * round : SIX_LINES;
+
+            // the lines still in the buffer may reach six
+            t1 = cycle;
+            while (six_arm && !(buffer_idle && q_head == q_tail && cycle - t1 > 20000) && cycle - t1 < SIX_BOUND)
+                @(posedge clk);
+            first_arm = 1'b0;
+            six_arm   = 1'b0;
+            check(six_cycle >= 0, "six stripes with a page at risk at once");
+            if (six_cycle < 0) begin
+                $display("FAIL %0d at most %0d stripes had a page at risk in a cycle with no channel reading (cycle %0d), %0d while one read, %0d stripes were active, no reset made",
+                         cycle, six_most, six_most_cycle, six_most_reading, six_active);
+                flush_and_wait;
+            end else begin
+                $display("tb: %0d flushes while six stripes were active", six_flushes);
+
+                // rewrite the last pair while it is in flight, and open new lines
+                for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
+                    for (stream = 0; stream < 2; stream = stream + 1) begin
+                        line = SIX_STREAM + (2 * round - 2 + stream) % SIX_LINES;
+                        push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1200));
+                        line = SIX_AFTER + stream;
+                        push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1201));
+                    end
+                    if (chunk % 16 == 5) begin
+                        line = SIX_STREAM + (2 * round + SIX_LINES - 4 + chunk / 64) % SIX_LINES;
+                        push_store({line[18:0], chunk[6:0]}, 64'h00FF_FF00_0000_FFFF, pattern({line[18:0], chunk[6:0]}, 1202));
+                        push_load({line[18:0], chunk[6:0] ^ 7'd9});
+                    end
+                end
+                six_step = "acknowledgement of every store";
+                wait_acks;
+
+                // drain after a flush
+                six_step = "drain after a flush";
+                @(posedge clk) flush_req <= 1'b1;
+                @(posedge clk) flush_req <= 1'b0;
+                repeat (4) @(posedge clk);
+                while (!buffer_idle) @(posedge clk);
+                six_deadline = -1;
+                $display("tb: buffer drained %0d cycles after the reset", cycle - six_cycle);
+
+                check(six_marked >= 6, "six active stripes marked cut after the reset");
+                check(restage_head == restage_tail, "every failed line staged");
+                for (n2 = 0; n2 < six_count; n2 = n2 + 1) begin
+                    check(six_walked[n2], "every cut stripe walked");
+                    check(!stripe_active(six_key[n2]), "every cut stripe released");
+                    named = 1'b0;
+                    for (line = 0; line < NLLA; line = line + 1)
+                        if (fwd[line][31] && {fwd[line][29], fwd[line][28:13]} == six_key[n2])
+                            named = 1'b1;
+                    check(!named, "no map entry names a cut stripe");
+                end
+                $display("tb: %0d stripes marked cut, %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
+                         six_marked, cuts_in_data, kept_lines, kept_copies, rebuilt);
+                read_back(SIX_AFTER, 2);
+            end
+            cut_read_back(SIX_STREAM, six_lines);
+            read_back(SIX_PARTIAL, SIX_SPREAD);
         end
     endtask
 
@@ -1208,9 +1531,13 @@ module tb_buffer_core;
             if ($time - last_progress > stall_us * 1000) begin
                 $display("FAIL %0d no store acknowledged, no load answered, no program or erase for %0d us", cycle,
                          stall_us);
+                if (six_deadline >= 0)
+                    $display("tb: stopped in the %0s, %0d cycles after the six-stripe flash reset", six_step,
+                             cycle - six_cycle);
                 $display("tb: %0d stores acknowledged of %0d, %0d loads answered of %0d", acks, stores_sent,
                          loads_done, loads_sent);
                 dump_state;
+                show_pending;
                 $display("%0d passed, %0d failed", passed, failed + 1);
                 $fatal(1, "buffer made no progress");
             end
@@ -1305,6 +1632,13 @@ module tb_buffer_core;
                 $display("tb: rebuild probe %0d: 70 lines in %0d cycles, %0d programs, %0d pads, %0d load rebuilds that froze a stripe",
                          probe_pass, cycle - t0, programs - probe_programs, pads - probe_pads, freezes - probe_freezes);
             end
+            end_run;
+        end
+
+        // +six_cut runs only the six-stripe flash reset
+        if ($test$plusargs("six_cut")) begin
+            six_cut_phase;
+            check_parity;
             end_run;
         end
 
