@@ -364,6 +364,13 @@ module buffer_front #(
     wire cf_go      = cf_valid && !cf_block;
     assign cf_done  = cf_go && (cf_version || cf_free);
     assign cf_alloc = cf_go && !cf_version && cf_free;
+
+    // one allocation a cycle, by the tag stage or for a walk's copy
+    wire [18:0]   new_lla      = alloc_take ? t2_chunk[25:7] : cf_lla;
+    wire [AW-1:0] new_acc      = alloc_take ? offer_acc : cf_acc;
+    wire          new_lla_open = alloc_take && !t2_stage;
+    wire          new_older    = alloc_take && (|older_hit || lookup_older) && !t2_stage &&
+                                 !(pass_valid && pass_lla == t2_chunk[25:7]);
     assign t1_move = t1_valid && (!t2_valid || t2_done) && !t1_hold;
 
     // micro-op into the pipeline
@@ -727,23 +734,13 @@ module buffer_front #(
 
                 case (st[3*q +: 3])
                     `SLOT_FREE:
-                        if (alloc_take && offer_slot == q[SW-1:0]) begin
-                            st[3*q +: 3]  <= t2_stage ? `SLOT_CLOSED : `SLOT_OPEN;
-                            lla[19*q +: 19] <= t2_chunk[25:7];
-                            acc[AW*q +: AW] <= offer_acc;
+                        if (new_slot[q] || cf_new[q]) begin
+                            st[3*q +: 3]  <= new_lla_open ? `SLOT_OPEN : `SLOT_CLOSED;
+                            lla[19*q +: 19] <= new_lla;
+                            acc[AW*q +: AW] <= new_acc;
                             epoch[q]      <= !epoch[q];
                             count[8*q +: 8] <= 8'd0;
-                            older[q]      <= (|older_hit || lookup_older) && !t2_stage &&
-                                             !(pass_valid && pass_lla == t2_chunk[25:7]);
-                            flush[q]      <= 1'b0;
-                            idle_count[12*q +: 12] <= 12'd0;
-                        end else if (cf_alloc && cf_slot == q[SW-1:0]) begin
-                            st[3*q +: 3]  <= `SLOT_CLOSED;
-                            lla[19*q +: 19] <= cf_lla;
-                            acc[AW*q +: AW] <= cf_acc;
-                            epoch[q]      <= !epoch[q];
-                            count[8*q +: 8] <= 8'd0;
-                            older[q]      <= 1'b0;
+                            older[q]      <= new_older;
                             flush[q]      <= 1'b0;
                             idle_count[12*q +: 12] <= 12'd0;
                         end
