@@ -531,7 +531,7 @@ A live LLA is held in a one-entry copy register and goes to the tag stage like a
 
 The copy slot then moves like any other line, and its map swap takes the LLA's count out of the reclaimed row. A walk ends when its last position is done, the copy register is empty and every slot taken by a copy has been freed. At the next sweep that reads the row after that, the reclaim is done if the row's count is zero or the row is no longer Used, and otherwise the row is walked again. A core reset clears the walk, and the next sweep starts it again.
 
-The copy register is offered to the tag stage only while fewer than seven slots hold copies (``COPY_LIMIT``), counted from the allocation of a copy slot to its release. The stripe idle counters stop (``walk_busy``) while the walk reads or hands a copy on, and run while the copy register waits for that limit. A staged line goes into the tag stage ahead of a waiting request, but a store that waits for a slot holds the tag stage, so copies never take the slots that free up under it.
+The copy register is offered to the tag stage only while fewer than seven slots held copies in the cycle before (``COPY_LIMIT``), counted from the allocation of a copy slot to its release, so an eighth can follow a take at once. The stripe idle counters stop (``walk_busy``) while the walk reads or hands a copy on, and run while the copy register waits for that limit. A staged line goes into the tag stage ahead of a waiting request, but a store that waits for a slot holds the tag stage, so copies never take the slots that free up under it.
 
 .. list-table:: Reclaim events (ports of ``buffer_core``, not yet connected)
    :header-rows: 1

@@ -670,7 +670,11 @@ module buffer_sched #(
 
     // Failed lines go to the tag stage ahead of reclaim copies. The source shown
     // is held from its first cycle until the tag stage is done with it.
-    wire       cp_ready = cp_valid && cp_count < COPY_LIMIT;
+    // the copy count is registered, so one more copy can slip in right after a take
+    reg        cp_room;
+    always @(posedge clk)
+        cp_room <= cp_count < COPY_LIMIT;
+    wire       cp_ready = cp_valid && cp_room;
     wire       pick_rc = stage_lock ? stage_rc : !restage_ready && cp_ready;
     assign stage_valid   = pick_rc ? cp_valid : restage_ready;
     assign stage_lla     = pick_rc ? cp_lla : rsq_head;
