@@ -3,10 +3,11 @@
 #
 # usage: tb/unit/buffer/run.sh [SEED]
 # The core testbench runs in full under Verilator for LINES_PER_DIE 1 and 2 and on
-# small dies, its reclaim stream on smaller dies, its six-stripe flash reset at
-# LINES_PER_DIE 1 on SEED to SEED+3, and its short form under Icarus; the stripe
-# builder and selector run under Icarus, the selector in its short form
-# (select_long.sh runs the long one).
+# small dies, its reclaim stream and its resets during reclaim on smaller dies,
+# its six-stripe flash reset, version race and failure streams at LINES_PER_DIE 1
+# on SEED to SEED+3, and its short form under Icarus; the stripe builder and
+# selector run under Icarus, the selector in its short form (select_long.sh runs
+# the long one). BUFFER_JOBS (4) testbenches run at a time.
 
 set -uo pipefail
 seed=${1:-1}
@@ -20,12 +21,14 @@ rtl=(rtl/core/buffer/*.v rtl/lib/pc_sync_fifo.v rtl/fpga/cells/pc_ram_2p.v rtl/f
 inc=(-Irtl/include -Irtl/core/buffer)
 status=0
 
-# Build and run every testbench side by side. A job writes its build and run
-# logs, and its result is counted in the order started.
+# Build and run the testbenches side by side, BUFFER_JOBS at a time. A job
+# writes its build and run logs, and its result is counted in the order started.
 declare -A pid
 names=()
+jobs_max=${BUFFER_JOBS:-4}
 job() {
     local name=$1; shift
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do sleep 1; done
     "$@" &
     pid[$name]=$!
     names+=("$name")
@@ -65,28 +68,52 @@ verilated() {
     "$out/$name/Vtb_buffer_core" +seed=$seed $plusargs > "$out/core_${name#vl_}.log" 2>&1
 }
 
-# one build, then each seed in turn with its own log and exit code
-six_seeds=($seed $((seed + 1)) $((seed + 2)) $((seed + 3)))
-six_cut() {
-    local s
-    verilate vl_six_cut -DLPD=1
-    for s in "${six_seeds[@]}"; do
-        "$out/vl_six_cut/Vtb_buffer_core" +seed=$s +six_cut > "$out/core_six_cut_seed$s.log" 2>&1
-        echo $? > "$out/core_six_cut_seed$s.rc"
+# One build, then each phase on its seeds in turn, each run with its own log and
+# exit code (core_PHASE_seedN). The runs are given as PHASE:SEED,SEED,...
+runs_of() {
+    local run seeds s
+    for run in $1; do
+        seeds=${run#*:}
+        for s in ${seeds//,/ }; do
+            echo "${run%%:*} $s"
+        done
     done
 }
 
-rm -f "$out"/*.vvp
+phase_runs() {
+    local name=$1 defines=$2 runs=$3 phase s
+    verilate "$name" $defines
+    while read -r phase s; do
+        "$out/$name/Vtb_buffer_core" +seed=$s +$phase > "$out/core_${phase}_seed$s.log" 2>&1
+        echo $? > "$out/core_${phase}_seed$s.rc"
+    done < <(runs_of "$runs")
+}
+
+rm -f "$out"/*.vvp "$out"/core_*_seed*.log "$out"/core_*_seed*.rc
 build_jobs=${BUILD_JOBS:-3}
-echo "buffer: building and running nine testbenches side by side"
+echo "buffer: building and running the testbenches, $jobs_max at a time"
 job stripe icarus stripe tb/unit/buffer/tb_buffer_stripe.sv "" "" rtl/core/buffer/buffer_stripe.v \
     rtl/fpga/cells/pc_ram_2p.v
+job core_icarus_short icarus core_icarus_short tb/unit/buffer/tb_buffer_core.sv "-DLPD=1 ${inc[*]}" "+seed=$seed +short" \
+    "${rtl[@]}"
 for lpd in 1 2; do
     job "select_lpd$lpd" icarus "select_lpd$lpd" tb/unit/buffer/tb_buffer_select.sv "-DLPD=$lpd" "+seed=$seed" \
         rtl/core/buffer/buffer_select.v
 done
-job core_icarus_short icarus core_icarus_short tb/unit/buffer/tb_buffer_core.sv "-DLPD=1 ${inc[*]}" "+seed=$seed +short" \
-    "${rtl[@]}"
+
+# 8 blocks of 4 pages: whole lines of a third of the dies' lines, so reclaim
+# copies meet the stream, then flash resets and parity failures while reclaim
+# copies
+declare -A phases
+phases[core_reclaim]="reclaim_stream:$seed reclaim_cut:$seed,$((seed + 1))"
+job core_reclaim phase_runs vl_reclaim "-DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=4" "${phases[core_reclaim]}"
+
+# a flash reset that leaves every accumulator held, two streams whose stores
+# wait long at T2, and four streams with data program failures
+seeds="$seed,$((seed + 1)),$((seed + 2)),$((seed + 3))"
+phases[core_phases]="six_cut:$seeds version_race:$seeds failure_streams:$seeds"
+job core_phases phase_runs vl_phases "-DLPD=1" "${phases[core_phases]}"
+
 for lpd in 1 2; do
     job "core_lpd$lpd" verilated "vl_lpd$lpd" "" -DLPD=$lpd
 done
@@ -94,21 +121,13 @@ done
 # small dies: 16 blocks of 4 pages wrap the log, so rows are erased throughout
 job core_wrap verilated vl_wrap "" -DLPD=1 -DTB_BLOCKS=16 -DTB_PAGES=4
 
-# 8 blocks of 4 pages: whole lines of a third of the dies' lines, so reclaim copies
-# meet the stream
-job core_reclaim verilated vl_reclaim +reclaim_stream -DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=4
-
-# a flash reset that cuts a page in six active stripes
-rm -f "$out"/core_six_cut_seed*.log "$out"/core_six_cut_seed*.rc
-job core_six_cut six_cut
-
 for name in "${names[@]}"; do
     wait "${pid[$name]}"
     rc=$?
-    if [ "$name" = core_six_cut ]; then
-        for s in "${six_seeds[@]}"; do
-            check "core_six_cut_seed$s" "$(cat "$out/core_six_cut_seed$s.rc" 2>/dev/null || echo 1)"
-        done
+    if [ -n "${phases[$name]:-}" ]; then
+        while read -r phase s; do
+            check "core_${phase}_seed$s" "$(cat "$out/core_${phase}_seed$s.rc" 2>/dev/null || echo 1)"
+        done < <(runs_of "${phases[$name]}")
     else
         check "$name" $rc
     fi

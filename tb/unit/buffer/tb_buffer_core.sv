@@ -22,9 +22,10 @@ module tb_buffer_core;
     localparam PAGES     = `TB_PAGES;
     localparam POOL      = 2048;
 `endif
-    localparam PROG_TIME = 1500;
     localparam ERASE_TIME = 6000;
     localparam READ_TIME = 60;
+    localparam PROG_TIME = 1500;
+    integer    prog_time = PROG_TIME;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -179,13 +180,17 @@ module tb_buffer_core;
     integer     hold_until = 0;
     integer     held_reads = 0;
 
-    // load rebuilds that freeze a stripe still held
+    // load and fill rebuilds that freeze a stripe still held
     integer     freezes = 0, probe_pads, probe_programs, probe_freezes, probe_pass, probe_n;
-    reg         freeze_q = 1'b0;
+    integer     fill_freezes = 0;
+    reg         freeze_q = 1'b0, fill_freeze_q = 1'b0;
     always @(posedge clk) begin
         if (dut.reads.rb_state == 3'd2 && dut.reads.rb_load && !freeze_q)
             freezes = freezes + 1;
-        freeze_q <= dut.reads.rb_state == 3'd2 && dut.reads.rb_load;
+        if (dut.reads.rb_state == 3'd2 && !dut.reads.rb_load && !fill_freeze_q)
+            fill_freezes = fill_freezes + 1;
+        freeze_q      <= dut.reads.rb_state == 3'd2 && dut.reads.rb_load;
+        fill_freeze_q <= dut.reads.rb_state == 3'd2 && !dut.reads.rb_load;
     end
     integer     copy_ends = 0;
     always @(posedge clk)
@@ -236,6 +241,36 @@ module tb_buffer_core;
                 restage_tail = restage_tail + 1;
             end
         end
+
+    // Programs of each LLA's data lines on a die without their status. A new
+    // Open version must carry its version flag while one of these or a slot
+    // of the LLA (Closed, Filling, Ready or Programming without a pass) holds
+    // an older version.
+    integer lla_flight [0:NLLA-1];
+    initial for (int n = 0; n < NLLA; n++) lla_flight[n] = 0;
+    genvar gv;
+    generate
+        for (gv = 0; gv < 16 * LPD; gv = gv + 1) begin : version_check
+            reg [2:0] was = 3'd0;
+            integer   o;
+            reg       older_seen;
+            always @(posedge clk) begin
+                if (was == 3'd0 && dut.front.st[3*gv +: 3] == 3'd1) begin
+                    older_seen = lla_flight[dut.front.lla[19*gv +: 19] % NLLA] > 0;
+                    for (o = 0; o < 16 * LPD; o = o + 1)
+                        if (o != gv && dut.front.lla[19*o +: 19] == dut.front.lla[19*gv +: 19] &&
+                            (dut.front.st[3*o +: 3] >= 3'd2 && dut.front.st[3*o +: 3] <= 3'd4 ||
+                             dut.front.st[3*o +: 3] == 3'd5 && !dut.front.passed[o]))
+                            older_seen = 1'b1;
+                    check(!older_seen || dut.front.older[gv], "a new version waits for its older version");
+                    if (older_seen && !dut.front.older[gv] && failed < 30)
+                        $display("  slot %0d Open for LLA %0d without its version flag, %0d programs of it without status",
+                                 gv, dut.front.lla[19*gv +: 19], lla_flight[dut.front.lla[19*gv +: 19] % NLLA]);
+                end
+                was <= dut.front.st[3*gv +: 3];
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // host memory model and request queue
@@ -527,6 +562,7 @@ module tb_buffer_core;
     reg [7:0] ev_st [0:CH*EQ-1];
     integer ev_due [0:CH*EQ-1];
     reg [19:0] ev_key [0:CH*EQ-1];
+    reg [18:0] ev_lla [0:CH*EQ-1];
     integer ev_n [0:CH-1];
 
     task add_event(input integer c, input kind, input [5:0] id, input [7:0] st, input integer due);
@@ -536,6 +572,7 @@ module tb_buffer_core;
             ev_st[c*EQ + ev_n[c]]   = st;
             ev_due[c*EQ + ev_n[c]]  = due;
             ev_key[c*EQ + ev_n[c]]  = ch_key[c];
+            ev_lla[c*EQ + ev_n[c]]  = pool_lla[ch_pool[c]];
             ev_n[c] = ev_n[c] + 1;
             if (ev_n[c] > EQ) begin
                 check(1'b0, "event queue overflow");
@@ -607,6 +644,36 @@ module tb_buffer_core;
     integer      six_count = 0, six_most = 0, six_most_cycle = -1, six_most_reading = 0;
     reg [16:0]   six_key [0:31];
     reg [CH-1:0] held_channels = 0;
+    reg [5:0]    six_live = 6'd0, six_held = 6'd0;
+    localparam   SIX_TRIES = 6;
+    integer      six_tries = 0;
+
+    // Count the active stripes that are held for a walk (cut or parity failed)
+    // or have a page at risk. Six of six is the moment for the reset.
+    integer six_score;
+    task score_stripes;
+        integer a2, r2;
+        reg [16:0] at;
+        reg        hit;
+        begin
+            six_score = 0;
+            for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                if (dut.sched.st_active[a2]) begin
+                    at  = {dut.sched.st_group[a2], dut.sched.st_block[10*a2 +: 10], dut.sched.st_page[6*a2 +: 6]};
+                    hit = dut.sched.st_cut[a2] || dut.sched.st_par_failed[a2];
+                    for (r2 = 0; r2 < risk_count; r2 = r2 + 1)
+                        if (risk_key[r2] == at)
+                            hit = 1'b1;
+                    if (hit)
+                        six_score = six_score + 1;
+                end
+        end
+    endtask
+
+    // flash resets and parity failures of the reclaim phase, each while a
+    // reclaim walk copies
+    reg     reclaim_arm = 1'b0, reclaim_fail_arm = 1'b0;
+    integer reclaim_resets = 0, reclaim_parity_fails = 0;
 
     // a bound for each step after the six-stripe reset
     localparam     SIX_BOUND = 2000000;
@@ -622,6 +689,11 @@ module tb_buffer_core;
         // a core reset resets the channels, which lose their events
         if (rst)
             for (c = 0; c < CH; c = c + 1) begin
+                for (e = 0; e < ev_n[c]; e = e + 1)
+                    if (ev_kind[c*EQ + e] && ev_id[c*EQ + e][5:2] == 4'b0000)
+                        lla_flight[ev_lla[c*EQ + e] % NLLA] = lla_flight[ev_lla[c*EQ + e] % NLLA] - 1;
+                if (ch_state[c] == 1 && !pool_parity[ch_pool[c]])
+                    lla_flight[pool_lla[ch_pool[c]] % NLLA] = lla_flight[pool_lla[ch_pool[c]] % NLLA] - 1;
                 ev_n[c] = 0;
                 ch_state[c] = 0;
             end
@@ -638,12 +710,15 @@ module tb_buffer_core;
                     evt_kind[c]          <= ev_kind[c*EQ + best];
                     evt_id[6*c +: 6]     <= ev_id[c*EQ + best];
                     evt_status[8*c +: 8] <= ev_st[c*EQ + best];
+                    if (ev_kind[c*EQ + best] && ev_id[c*EQ + best][5:2] == 4'b0000)
+                        lla_flight[ev_lla[c*EQ + best] % NLLA] = lla_flight[ev_lla[c*EQ + best] % NLLA] - 1;
                     for (e = best; e < ev_n[c] - 1; e = e + 1) begin
                         ev_kind[c*EQ + e] = ev_kind[c*EQ + e + 1];
                         ev_id[c*EQ + e]   = ev_id[c*EQ + e + 1];
                         ev_st[c*EQ + e]   = ev_st[c*EQ + e + 1];
                         ev_due[c*EQ + e]  = ev_due[c*EQ + e + 1];
                         ev_key[c*EQ + e]  = ev_key[c*EQ + e + 1];
+                        ev_lla[c*EQ + e]  = ev_lla[c*EQ + e + 1];
                     end
                     ev_n[c] = ev_n[c] - 1;
                 end
@@ -677,6 +752,8 @@ module tb_buffer_core;
                         ch_pool[c] = p;
                         ch_beat[c] = 0;
                         programs = programs + 1;
+                        if (!cmd_pad[c] && !cmd_spare[64*c + 30])
+                            lla_flight[cmd_spare[64*c +: 19] % NLLA] = lla_flight[cmd_spare[64*c +: 19] % NLLA] + 1;
                         if (cmd_pad[c]) begin
                             pads = pads + 1;
                             for (e = 0; e < 512; e = e + 1)
@@ -743,7 +820,7 @@ module tb_buffer_core;
                     end
                     d = ch_key[c][19:16];
                     add_event(c, 1'b0, ch_id[c], 8'd0, cycle + 2);
-                    die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + PROG_TIME;
+                    die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + prog_time;
                     // a failed page reads back uncorrectable from then on
                     // at most one failure a stripe, which single parity can rebuild
                     // In the failure phase the first parity line fails for sure and data
@@ -754,6 +831,16 @@ module tb_buffer_core;
                                                  : !(fail_parity && parity_failures == 0) && ($urandom % 100) < fail_percent)) begin
                         ch_fail_next[d] = 1'b1;
                         fail_row[{ch_key[c][19], ch_key[c][15:0]}] = 1'b1;
+                    end
+                    // the parity line of a stripe fails while a reclaim walk copies
+                    if (reclaim_fail_arm && pool_parity[ch_pool[c]] && !fail_row[{ch_key[c][19], ch_key[c][15:0]}] &&
+                        (dut.sched.wk_state == 3'd5 || dut.sched.wk_state == 3'd6) && !dut.sched.wk_stripe) begin
+                        ch_fail_next[d] = 1'b1;
+                        fail_row[{ch_key[c][19], ch_key[c][15:0]}] = 1'b1;
+                        reclaim_fail_arm = 1'b0;
+                        reclaim_parity_fails = reclaim_parity_fails + 1;
+                        $display("tb: parity line of g%0d b%0d p%0d fails at cycle %0d while reclaim walks row %0d",
+                                 ch_key[c][19], ch_key[c][15:6], ch_key[c][5:0], cycle, dut.sched.wk_row);
                     end
                     if (hold_arm && pool_parity[ch_pool[c]] && !fail_row[{ch_key[c][19], ch_key[c][15:0]}]) begin
                         ch_fail_next[d] = 1'b1;
@@ -807,39 +894,53 @@ module tb_buffer_core;
             wdata_ready[c] <= (ch_state[c] == 1 || ch_state[c] == 4) && ($urandom % 4) != 0;
         end
 
-        // Reset the channels for the six-stripe phase after they have moved in
-        // this cycle, so the stripes counted at risk are the ones the reset cuts.
-        if (first_arm || six_arm) begin
+        // Reset the channels for the six-stripe and reclaim phases after they
+        // have moved in this cycle, so the stripes counted at risk are the ones
+        // the reset cuts.
+        if (first_arm || six_arm || reclaim_arm) begin
             find_risk;
+            score_stripes;
             reading = 1'b0;
             for (c = 0; c < CH; c = c + 1)
                 if (ch_state[c] == 3 || rdata_valid[c])
                     reading = 1'b1;
-            if (six_arm && !reading && risk_count > six_most) begin
-                six_most       = risk_count;
+            if (six_arm && !first_arm && !reading && six_score > six_most) begin
+                six_most       = six_score;
                 six_most_cycle = cycle;
             end
-            if (six_arm && risk_count > six_most_reading)
-                six_most_reading = risk_count;
-            if (!reading && (first_arm ? risk_count >= 1 : risk_count >= 6 && cycle > first_cycle + 400)) begin
+            if (six_arm && !first_arm && six_score > six_most_reading)
+                six_most_reading = six_score;
+            if (!reading && (first_arm ? risk_count == 1 :
+                             six_arm ? $countones(dut.sched.st_active) == 6 && six_score == 6 && cycle > first_cycle + 400 :
+                                       risk_count >= 1 && !dut.sched.wk_stripe &&
+                                       (dut.sched.wk_state == 3'd5 || dut.sched.wk_state == 3'd6))) begin
                 if (first_arm) begin
                     first_arm     = 1'b0;
                     first_cycle   = cycle;
                     held_channels = 8'h55;
-                    $display("tb: first flash reset at cycle %0d, stripe g%0d b%0d p%0d at risk", cycle,
+                    $display("tb: flash reset %0d at cycle %0d, stripe g%0d b%0d p%0d at risk", six_tries, cycle,
                              risk_key[0][16], risk_key[0][15:6], risk_key[0][5:0]);
-                end else begin
+                end else if (six_arm) begin
                     six_arm   = 1'b0;
                     six_cycle = cycle;
-                    six_count = risk_count;
-                    for (e = 0; e < risk_count; e = e + 1)
-                        six_key[e] = risk_key[e];
-                    $display("tb: flash reset at cycle %0d with %0d stripes at risk, %0d stores acknowledged:",
-                             cycle, risk_count, acks);
-                    for (e = 0; e < risk_count; e = e + 1)
-                        $display("tb:   g%0d b%0d p%0d", risk_key[e][16], risk_key[e][15:6], risk_key[e][5:0]);
+                    six_live  = dut.sched.st_active;
+                    six_count = 6;
+                    for (e = 0; e < 6; e = e + 1)
+                        six_key[e] = {dut.sched.st_group[e], dut.sched.st_block[10*e +: 10], dut.sched.st_page[6*e +: 6]};
+                    $display("tb: flash reset at cycle %0d with six stripes active, %0d stores acknowledged:",
+                             cycle, acks);
+                    for (e = 0; e < 6; e = e + 1)
+                        $display("tb:   accumulator %0d g%0d b%0d p%0d, cut %0d parity failed %0d walked %0d", e,
+                                 six_key[e][16], six_key[e][15:6], six_key[e][5:0], dut.sched.st_cut[e],
+                                 dut.sched.st_par_failed[e], dut.sched.wk_state != 3'd0 && dut.sched.wk_stripe &&
+                                 dut.sched.wk_acc == e);
                     six_deadline = cycle + SIX_BOUND;
                     six_step     = "traffic after the reset";
+                end else begin
+                    reclaim_arm    = 1'b0;
+                    reclaim_resets = reclaim_resets + 1;
+                    $display("tb: flash reset at cycle %0d while reclaim walks row %0d, %0d stripes at risk", cycle,
+                             dut.sched.wk_row, risk_count);
                 end
                 for (c = 0; c < CH; c = c + 1)
                     cut_channel(c);
@@ -1247,14 +1348,16 @@ module tb_buffer_core;
     endtask
 
     // ------------------------------------------------------------------
-    // Flash reset that cuts a page in six active stripes. The host keeps at
-    // most five stripes that are not held for a walk, so a first reset cuts
-    // one stripe and holds it, and the host then opens the other five. Four
-    // channels take no command from that reset until six stripes are active
-    // and sealed, so that every stripe still has programs to issue when they
-    // return, and flushes seal the stripes meanwhile. The second reset comes
-    // in the first cycle in which six stripes have a page at risk and no
-    // channel reads, because the stand-in does not cut reads.
+    // Flash reset that leaves every accumulator held. A first reset cuts one
+    // stripe, which is then held for its walk. Four channels take no command
+    // from that reset until the host has opened and sealed every stripe it
+    // may, so that each still has programs to issue when they return, and
+    // flushes seal the stripes meanwhile. The walk's copies then take the
+    // sixth accumulator. The second reset comes in the first cycle in which
+    // six stripes are active, every one of them held for a walk or with a
+    // page at risk, and no channel reads, because the stand-in does not cut
+    // reads. A first reset whose stripe is released before that moment is
+    // tried again on another stripe.
 
     localparam SIX_STREAM  = 162;
     localparam SIX_LINES   = 38;
@@ -1262,39 +1365,60 @@ module tb_buffer_core;
     localparam SIX_SPREAD  = 12;
     localparam SIX_AFTER   = 41;
     localparam SIX_ROUNDS  = 40;
+    localparam SIX_PROG_TIME = 6000;
 
-    integer six_marked = 0, six_active = 0, six_lines = 0, six_flushes = 0, six_flush_cycle = 0, six_index;
+    integer six_active = 0, six_lines = 0, six_flushes = 0, six_flush_cycle = 0, six_index;
     reg     six_walked [0:31];
 
-    // active stripes, the ones marked cut after the reset, and walks of the cut ones
+    // Active stripes, and the accumulators held after the reset: marked cut,
+    // parity failed or walked before their release. Walks of the six follow.
     always @(posedge clk) begin
         if (six_arm && $countones(dut.sched.st_active) > six_active)
             six_active = $countones(dut.sched.st_active);
-        if (six_cycle >= 0 && cycle < six_cycle + 3000 &&
-            $countones(dut.sched.st_active & dut.sched.st_cut) > six_marked)
-            six_marked = $countones(dut.sched.st_active & dut.sched.st_cut);
+        if (six_cycle >= 0 && cycle < six_cycle + 3000) begin
+            six_live = six_live & dut.sched.st_active;
+            six_held = six_held | six_live & (dut.sched.st_cut | dut.sched.st_par_failed |
+                       (dut.sched.wk_state != 3'd0 && dut.sched.wk_stripe ? 6'd1 << dut.sched.wk_acc : 6'd0));
+        end
         if (six_cycle >= 0 && dut.sched.copy_end)
             for (six_index = 0; six_index < six_count; six_index = six_index + 1)
                 if (six_key[six_index] == copy_key)
                     six_walked[six_index] = 1'b1;
     end
 
-    // release the held channels once six stripes are active and none takes members
+    // The host has all the stripes it may open: six active, or five and no
+    // other allowed. A walk's own stripe takes no host lines and does not count
+    // as taking members.
+    wire host_stripes_full = $countones(dut.sched.st_active) == 6 ||
+                             $countones(dut.sched.st_active) == 5 && !dut.sched.can_create;
+
+    // Cut one stripe again once no stripe is held and no walk runs, so that
+    // each try has a held stripe for the others to gather around.
+    always @(posedge clk)
+        if (six_arm && !first_arm && first_cycle >= 0 && cycle > first_cycle + 400 && six_tries < SIX_TRIES &&
+            (dut.sched.st_active & (dut.sched.st_cut | dut.sched.st_par_failed)) == 6'd0 &&
+            dut.sched.wk_state == 3'd0) begin
+            first_arm = 1'b1;
+            six_tries = six_tries + 1;
+        end
+
+    // release the held channels once the host's stripes are all open and sealed
     initial forever begin : release_channels
         integer t1;
         wait (held_channels != 0);
         t1 = cycle;
-        while (!($countones(dut.sched.st_active) == 6 && dut.sched.st_building == 0) && cycle - t1 < 100000)
+        while (!(host_stripes_full && dut.stripe_building == 0) && cycle - t1 < 100000)
             @(posedge clk);
         $display("tb: channels released at cycle %0d, %0d stripes active, %0d still taking members", cycle,
-                 $countones(dut.sched.st_active), $countones(dut.sched.st_building));
+                 $countones(dut.sched.st_active), $countones(dut.stripe_building));
         held_channels = 0;
     end
 
-    // Seal every stripe while six are active and one still takes members, at
-    // most every 300 cycles, so that each has its pads and parity to issue.
+    // Seal every stripe while the host's stripes are all open and one still
+    // takes members, at most every 300 cycles, so that each has its pads and
+    // parity to issue.
     always @(posedge clk)
-        if (six_arm && !first_arm && $countones(dut.sched.st_active) == 6 && dut.sched.st_building != 0 &&
+        if (six_arm && !first_arm && host_stripes_full && dut.stripe_building != 0 &&
             cycle - six_flush_cycle > 300) begin
             six_flush_cycle = cycle;
             six_flushes = six_flushes + 1;
@@ -1366,18 +1490,23 @@ module tb_buffer_core;
         integer round, line, chunk, stream, n2, t1;
         reg     named;
         begin
-            $display("tb: flash reset that cuts six stripes");
+            $display("tb: flash reset that leaves every accumulator held");
             cuts_in_data = 0;
             kept_lines   = 0;
             kept_copies  = 0;
             rebuilt      = 0;
             six_cycle    = -1;
-            six_marked   = 0;
+            six_live     = 6'd0;
+            six_held     = 6'd0;
             six_active   = 0;
             six_most     = 0;
             six_most_reading = 0;
             for (n2 = 0; n2 < 32; n2 = n2 + 1)
                 six_walked[n2] = 1'b0;
+
+            // Long programs keep parity and pad lines without status for longer,
+            // so that the stripes' times at risk overlap.
+            prog_time = SIX_PROG_TIME;
 
             // start once the erases after power-up have ended
             t1 = cycle;
@@ -1390,8 +1519,10 @@ module tb_buffer_core;
             // their last chunks and leaves those to newer versions.
             first_arm = 1'b1;
             six_arm   = 1'b1;
+            six_tries = 1;
+            first_cycle = -1;
             round = 0;
-            while (six_arm && round < SIX_ROUNDS) begin
+            while (six_arm && round < SIX_ROUNDS && pool_used < POOL - 160) begin
                 for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
                     for (stream = 0; stream < 2; stream = stream + 1) begin
                         line = SIX_STREAM + (2 * round + stream) % SIX_LINES;
@@ -1417,13 +1548,13 @@ module tb_buffer_core;
                 @(posedge clk);
             first_arm = 1'b0;
             six_arm   = 1'b0;
-            check(six_cycle >= 0, "six stripes with a page at risk at once");
+            check(six_cycle >= 0, "six active stripes, each held for a walk or with a page at risk");
             if (six_cycle < 0) begin
-                $display("FAIL %0d at most %0d stripes had a page at risk in a cycle with no channel reading (cycle %0d), %0d while one read, %0d stripes were active, no reset made",
-                         cycle, six_most, six_most_cycle, six_most_reading, six_active);
+                $display("FAIL %0d at most %0d active stripes were held or had a page at risk in a cycle with no channel reading (cycle %0d), %0d while one read, at most %0d stripes were active, %0d held stripes tried, no reset made",
+                         cycle, six_most, six_most_cycle, six_most_reading, six_active, six_tries);
                 flush_and_wait;
             end else begin
-                $display("tb: %0d flushes while six stripes were active", six_flushes);
+                $display("tb: %0d flushes while the host's stripes were all open", six_flushes);
 
                 // rewrite the last pair while it is in flight, and open new lines
                 for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
@@ -1451,7 +1582,7 @@ module tb_buffer_core;
                 six_deadline = -1;
                 $display("tb: buffer drained %0d cycles after the reset", cycle - six_cycle);
 
-                check(six_marked >= 6, "six active stripes marked cut after the reset");
+                check(six_held == 6'b111111, "all six accumulators held after the reset");
                 check(restage_head == restage_tail, "every failed line staged");
                 for (n2 = 0; n2 < six_count; n2 = n2 + 1) begin
                     check(six_walked[n2], "every cut stripe walked");
@@ -1462,8 +1593,8 @@ module tb_buffer_core;
                             named = 1'b1;
                     check(!named, "no map entry names a cut stripe");
                 end
-                $display("tb: %0d stripes marked cut, %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
-                         six_marked, cuts_in_data, kept_lines, kept_copies, rebuilt);
+                $display("tb: accumulators held after the reset %b, %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
+                         six_held, cuts_in_data, kept_lines, kept_copies, rebuilt);
                 read_back(SIX_AFTER, 2);
             end
             cut_read_back(SIX_STREAM, six_lines);
@@ -1476,6 +1607,122 @@ module tb_buffer_core;
     always @(posedge clk)
         store_wait_run <= dut.front.need_alloc ? store_wait_run + 1 : 0;
 
+    // ------------------------------------------------------------------
+    // Streams of full chunks, each over lines of its own in turn, one chunk of
+    // every stream in turn, with a flush every flush_every chunks of a stream
+    // and a load of a random chunk every load_every.
+
+    task line_streams(input integer first, input integer streams, input integer lines, input integer rounds,
+                      input integer flush_every, input integer load_every, input integer salt);
+        integer round, index, chunk, stream, line, sent, pick;
+        begin
+            sent = 0;
+            for (round = 0; round < rounds; round = round + 1) begin
+                for (index = 0; index < lines; index = index + 1)
+                    for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
+                        for (stream = 0; stream < streams; stream = stream + 1) begin
+                            line = first + stream * lines + index;
+                            push_store({line[18:0], chunk[6:0]}, {64{1'b1}},
+                                       pattern({line[18:0], chunk[6:0]}, salt + round));
+                        end
+                        sent = sent + 1;
+                        if (flush_every > 0 && sent % flush_every == 0) begin
+                            @(posedge clk) flush_req <= 1'b1;
+                            @(posedge clk) flush_req <= 1'b0;
+                        end
+                        if (load_every > 0 && sent % load_every == 0) begin
+                            line = first + $urandom % (streams * lines);
+                            pick = $urandom % 128;
+                            push_load({line[18:0], pick[6:0]});
+                        end
+                    end
+                $display("tb: round %0d queued, %0d stores acknowledged, %0d loads answered, %0d program failures",
+                         round + 1, acks, loads_done, prog_failures);
+            end
+        end
+    endtask
+
+    // longest wait of a store at T2, in cycles
+    integer longest_store_wait = 0;
+    always @(posedge clk)
+        if (store_wait_run > longest_store_wait)
+            longest_store_wait = store_wait_run;
+
+    // Count the waits at T2 in which a store saw an older version of its LLA
+    // issued and its slot freed by the swap.
+    integer race_shapes = 0;
+    reg [16*LPD-1:0] race_issued = 0;
+    reg [3*16*LPD-1:0] race_state_q = 0;
+    reg [18:0] race_lla = 0;
+    integer rq;
+    always @(posedge clk) begin
+        if (!dut.front.need_alloc || dut.front.t2_chunk[25:7] != race_lla)
+            race_issued = 0;
+        race_lla = dut.front.t2_chunk[25:7];
+        if (dut.front.need_alloc)
+            for (rq = 0; rq < 16 * LPD; rq = rq + 1) begin
+                if (race_state_q[3*rq +: 3] == 3'd4 && dut.front.st[3*rq +: 3] == 3'd5 &&
+                    dut.front.lla[19*rq +: 19] == race_lla)
+                    race_issued[rq] = 1'b1;
+                if (race_issued[rq] && dut.front.st[3*rq +: 3] == 3'd0) begin
+                    race_shapes = race_shapes + 1;
+                    race_issued[rq] = 1'b0;
+                end
+            end
+        race_state_q = dut.front.st;
+    end
+
+    // Two streams with a flush every 16 chunks and long programs. Stores wait
+    // long at T2 while older versions of their lines are issued and freed, and
+    // each new version must still wait for its older one.
+    localparam RACE_FIRST     = 60;
+    localparam RACE_LINES     = 4;
+    localparam RACE_ROUNDS    = 6;
+    localparam RACE_PROG_TIME = 6000;
+
+    task version_race_phase;
+        begin
+            $display("tb: two streams with a flush every 16 chunks and long programs");
+            prog_time = RACE_PROG_TIME;
+            line_streams(RACE_FIRST, 2, RACE_LINES, RACE_ROUNDS, 16, 8, 1300);
+            wait_loads;
+            wait_acks;
+            flush_and_wait;
+            $display("tb: longest wait of a store at T2 %0d cycles, %0d waits saw an older version issued and freed",
+                     longest_store_wait, race_shapes);
+            check(race_shapes > 0, "a store waits at T2 while its older version is issued and freed");
+            read_back(RACE_FIRST, 2 * RACE_LINES);
+            prog_time = PROG_TIME;
+        end
+    endtask
+
+    // Four streams rewrite 24 lines with loads among them while 10 percent of
+    // data programs fail, so failed lines are staged again beside newer
+    // versions of their LLAs and fills wait for the rebuild engine.
+    localparam FAILS_FIRST   = 0;
+    localparam FAILS_LINES   = 6;
+    localparam FAILS_ROUNDS  = 8;
+    localparam FAILS_PROG_TIME = 6000;
+
+    task failure_streams_phase;
+        begin
+            $display("tb: four streams with data program failures");
+            fail_percent = 10;
+            prog_time    = FAILS_PROG_TIME;
+            line_streams(FAILS_FIRST, 4, FAILS_LINES, FAILS_ROUNDS, 0, 40, 1400);
+            wait_acks;
+            wait_loads;
+            flush_and_wait;
+            fail_percent = 0;
+            prog_time    = PROG_TIME;
+            $display("tb: %0d program failures, %0d rebuilt, %0d stripes frozen for a fill's rebuild",
+                     prog_failures, rebuilt, fill_freezes);
+            check(prog_failures > 0, "program failures were injected");
+            check(fill_freezes > 0, "a fill's rebuild froze its stripe");
+            read_back(FAILS_FIRST, 4 * FAILS_LINES);
+        end
+    endtask
+
     // A staged line waits at T2 for a slot while the selector closes the Open
     // line of the store whose first beat waits at T1
     integer stream_line, meet_cycles = 0, copies_staged = 0;
@@ -1487,6 +1734,90 @@ module tb_buffer_core;
         if (dut.front.stage_take && dut.front.stage_reclaim)
             copies_staged = copies_staged + 1;
     end
+
+    // ------------------------------------------------------------------
+    // Flash resets and parity failures while a reclaim walk copies, on small
+    // dies. A stripe that either one hits becomes due for its copy-forward
+    // walk while the reclaim walk still copies or waits for its copies, and
+    // the count of such meetings shows that the case was set up.
+    localparam RECLAIM_FAULTS = 8;
+    localparam RECLAIM_GAP    = 20000;
+    localparam RECLAIM_LINES  = 300;
+
+    integer reclaim_meets = 0;
+    reg     reclaim_meet_q = 1'b0;
+    wire    reclaim_meet = dut.sched.copy_due && !dut.sched.wk_stripe &&
+                           (dut.sched.wk_state == 3'd5 || dut.sched.wk_state == 3'd6);
+    always @(posedge clk) begin
+        if (reclaim_meet && !reclaim_meet_q) begin
+            reclaim_meets = reclaim_meets + 1;
+            $display("tb: cycle %0d: a copy-forward walk due while reclaim walks row %0d in state %0d", cycle,
+                     dut.sched.wk_row, dut.sched.wk_state);
+        end
+        reclaim_meet_q <= reclaim_meet;
+    end
+
+    // Arm a reset and a parity failure in turn, each a while after the last
+    // one took effect and the channels are back.
+    reg reclaim_run = 1'b0;
+    initial forever begin : reclaim_faults
+        integer last, turn;
+        wait (reclaim_run);
+        last = cycle;
+        for (turn = 0; reclaim_run && turn < RECLAIM_FAULTS; turn = turn + 1) begin
+            while (reclaim_run && (cycle - last < RECLAIM_GAP || chan_ready != {CH{1'b1}})) @(posedge clk);
+            if (turn % 2 == 0)
+                reclaim_arm = 1'b1;
+            else
+                reclaim_fail_arm = 1'b1;
+            while (reclaim_run && (reclaim_arm || reclaim_fail_arm)) @(posedge clk);
+            last = cycle;
+        end
+        reclaim_arm      = 1'b0;
+        reclaim_fail_arm = 1'b0;
+        wait (!reclaim_run);
+    end
+
+    task reclaim_cut_phase;
+        integer lines, line, chunk, pick, round;
+        begin
+            $display("tb: flash resets and parity failures while reclaim copies");
+            lines = BLOCKS * PAGES * 14 / 3 < NLLA ? BLOCKS * PAGES * 14 / 3 : NLLA;
+            cuts_in_data = 0;
+            reclaim_run  = 1'b1;
+            for (line = 0; line < lines; line = line + 1)
+                for (chunk = 0; chunk < 128; chunk = chunk + 1)
+                    push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1500));
+            for (round = 0; round < RECLAIM_LINES; round = round + 1) begin
+                line = $urandom % lines;
+                for (chunk = 0; chunk < 128; chunk = chunk + 1)
+                    push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1501 + round));
+                if (($urandom % 100) < 30) begin
+                    line = $urandom % lines;
+                    pick = $urandom % 128;
+                    push_store({line[18:0], pick[6:0]}, {$urandom, $urandom}, pattern({line[18:0], pick[6:0]}, 1700 + round));
+                end
+                if (($urandom % 100) < 20) begin
+                    line = $urandom % lines;
+                    pick = $urandom % 128;
+                    push_load({line[18:0], pick[6:0]});
+                end
+                if (round % 100 == 99)
+                    $display("tb: %0d random lines, %0d stores acknowledged, %0d flash resets, %0d parity failures, %0d copy-forward walks due during a reclaim copy",
+                             round + 1, acks, reclaim_resets, reclaim_parity_fails, reclaim_meets);
+            end
+            wait_acks;
+            reclaim_run = 1'b0;
+            wait_loads;
+            flush_and_wait;
+            $display("tb: %0d flash resets and %0d parity failures while reclaim copied, %0d programs cut in their data input",
+                     reclaim_resets, reclaim_parity_fails, cuts_in_data);
+            $display("tb: %0d copy-forward walks became due while a reclaim walk copied or drained, %0d walk starts, %0d reclaims done",
+                     reclaim_meets, copy_starts, reclaims_done);
+            check(reclaim_meets > 0, "a copy-forward walk due while a reclaim walk copies");
+            cut_read_back(0, lines);
+        end
+    endtask
 
     // an Open line of the LLA in some slot
     function open_lla(input [18:0] l);
@@ -1635,6 +1966,18 @@ module tb_buffer_core;
             end_run;
         end
 
+        // +version_race and +failure_streams run only their streams
+        if ($test$plusargs("version_race")) begin
+            version_race_phase;
+            check_parity;
+            end_run;
+        end
+        if ($test$plusargs("failure_streams")) begin
+            failure_streams_phase;
+            check_parity;
+            end_run;
+        end
+
         // +six_cut runs only the six-stripe flash reset
         if ($test$plusargs("six_cut")) begin
             six_cut_phase;
@@ -1646,6 +1989,14 @@ module tb_buffer_core;
         if ($test$plusargs("flash_reset")) begin
             flash_reset_phase;
             check_parity;
+            end_run;
+        end
+
+        // +reclaim_cut runs only the resets and parity failures during reclaim
+        if ($test$plusargs("reclaim_cut")) begin
+            reclaim_cut_phase;
+            check_parity;
+            $display("tb: longest time without progress %0d us, watch at %0d us", longest_quiet / 1000, stall_us);
             end_run;
         end
 
