@@ -586,9 +586,19 @@ Verification
 * that no mapped line lies in a block when it is erased, that every erase has its fields clear, that the pages of a block are programmed in ascending order after the block's erase, and that no page is read after its block was erased (an erased block's pages leave the page store).
 * that no bank RAM reads an address in the cycle it is written, and that no parity read meets a write of its accumulator beat.
 * that every failed data line reaches the tag stage once, in the order of its failure, and that no page that a flash reset cut in its data input is read.
+* that a store opening a new version sets its version flag whenever the channel stand-in still holds a program of that LLA without its status, or a slot holds an older version.
 * that a core reset with ``pin_rst`` held low keeps the row pointers, the write sequence number, the erase slots and the row table, and that every erase slot that a core reset cut leaves Erasing afterwards.
 
 The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures, uncorrectable sectors and a flash reset during programs. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The next phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The last phase fails the parity line of a stripe of seven new lines, makes a sector of one of its data members uncorrectable and loads four chunks of it, holding their flash reads until 20,000 cycles after the stripe's walk has ended, so each load must still be rebuilt from the held accumulator. The channel stand-in sets ``rdata_bad`` on every beat of an unreadable sector, so the fill of the walk's copy drops that sector and has it rebuilt. The flash reset phase streams 24 full lines and resets the channels in the first cycle in which two members of one stripe are in their data input, a third member has its data on its die and waits for its status, and no channel reads. The stand-in then reports every program and erase without its status cut, as the channel does, drops the beats still owed, and leaves every page that was in its data input erased, reading back as ones. After the drain every line must read back, a line still mapped in a stripe with a cut page loses a sector and is loaded from it, and no map entry may name such a stripe. The phase then writes 16 of the lines twice, the second time while the first is in flight, and resets again in the same way with the host idle, so that the failed lines reach a free tag stage one behind another and find newer Open versions waiting for them, and checks the same again. The stripes with a cut member are left out of the parity check. ``+rebuild_probe`` runs only a probe of the rate cost of load rebuilds (see Rebuilds). The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the failure phases and the flash reset, ``+flash_reset`` only the flash reset.
+
+Four phases run alone, each under its plusarg, with programs of 6,000 cycles:
+
+* ``+six_cut`` (``LINES_PER_DIE`` 1) resets the channels at the first program in data input, holds channels 0, 2, 4 and 6 until the host can open no more stripes, and resets them again in the first cycle with no read in which six stripes are active and every one not held for a walk has a page at risk. All six accumulators must be held right after that reset, and the drain, walk, map and read-back checks follow. It fails at set-up, with the most stripes reached, if that cycle never comes.
+* ``+version_race`` writes two streams of four lines with a flush every 16 chunks and loads among the stores, and needs at least one wait at T2 during which an older version of the same LLA was issued and its slot freed.
+* ``+failure_streams`` writes four streams of six lines with 10 percent of data programs failing and no flash reset, and needs at least one stripe frozen for a fill's rebuild.
+* ``+reclaim_cut`` (dies of 8 blocks of 4 pages) rewrites 300 lines once the log is written, with four flash resets and four parity failures, each while a reclaim walk copies or drains. It counts the copy-forward walks that became due during a reclaim walk, and fails if there were none.
+
+``run.sh`` runs the first three on seeds ``SEED`` to ``SEED`` + 3 and ``+reclaim_cut`` on ``SEED`` and ``SEED`` + 1, four testbenches at a time (``BUFFER_JOBS``).
 
 .. list-table:: Results
    :header-rows: 1
@@ -631,6 +641,8 @@ The core alone is reset twice, with the channel stand-in dropping its pending ev
 With the Kept slots (RTL of commit ``7127347``), ``tb/unit/buffer/run.sh`` passes all seven testbenches with the flash reset phase in each full run: the core run 411,297 checks for ``LINES_PER_DIE`` 1, 337,842 for ``LINES_PER_DIE`` 2, 409,424 on small dies and 20,463 under Icarus. In each full run the reset cut 4 programs in their data input, kept 4 slots, copied 4 lines from them and rebuilt 1. The phase alone (``+flash_reset``, seed 1) fails 640 load checks on the RTL before the Kept slots, where the cut lines' slots were freed and the lines rebuilt from their stripe (run record cut_programs).
 
 With the copy forward of cut stripes (RTL of commit ``1f18a09``), ``tb/unit/buffer/run.sh`` passes all eight testbenches, run one at a time: the core run 497,117 checks for ``LINES_PER_DIE`` 1, 414,798 for ``LINES_PER_DIE`` 2, 496,719 on small dies, 1,025,148 in the reclaim stream and 22,273 under Icarus. In each full run the two resets of the flash reset phase cut 12 programs in their data input between them and kept 11 or 12 slots, and no line was left in a stripe with a cut page. The phase alone (``+flash_reset``, seed 1) fails 40 checks on the RTL of commit ``a86c8a5`` and 38 on commit ``18ca62b``, among them reads of cut pages, loads with wrong data and the map entry check, and the check that failed lines are staged in turn fails twice on ``a86c8a5`` (run record cut_programs).
+
+On commit db69931, before the failed lines released their table entries at their swaps and before the walk's copies were placed beside the tag stage, every one of these phases fails on seeds 1 to 8 except ``+reclaim_cut`` on seeds 6 and 7. ``+six_cut`` stops with every accumulator held, a copy waiting in the walk and a store waiting at T2 for a slot; ``+version_race`` fails the version flag check on every seed and load data on seeds 2, 3, 4, 5 and 7; ``+failure_streams`` stops in a rebuild's freeze on seeds 1, 2, 3, 4, 6 and 8, with the Open line of the frozen stripe waiting for its staged older version and that version's fill waiting for the rebuild engine, and fails the flag check on seeds 1, 5 and 7; ``+reclaim_cut`` stops on seeds 1, 2, 3, 5 and 8. On the repaired RTL all of them pass on seeds 1 to 8, ``+reclaim_cut`` with 5 to 8 walks due during a reclaim walk (run record heavy_resets). ``run.sh`` on commit 54b946c passes all 22 runs in 10.0 minutes at a machine load of about 15: the core run 497,525 checks for ``LINES_PER_DIE`` 1, 425,467 for ``LINES_PER_DIE`` 2, 490,874 on small dies, 969,953 in the reclaim stream, 22,388 under Icarus, and 46,041 to 830,223 in the new phases. The full core run with the flag check also passes on seeds 2 to 5 at ``LINES_PER_DIE`` 1 and 2. Each new check was seen to fail on a bad input: the accumulators-held check on an RTL copy in which a cut parity or pad line does not mark its stripe cut, the flag check on commit db69931, the walk count on dies of 64 blocks (no reclaim), and the set-up checks of ``+version_race`` and ``+failure_streams`` with 300-cycle programs and with no program failures.
 
 The rows with two core resets were taken on the RTL of commit ``e809ec2`` (run record core_reset_rows). The rows for seeds 1 to 8 and 1 to 3 of the full core run were taken before the rebuild engine was added and have not been repeated on it. The Icarus short run was repeated on it. The ``LINES_PER_DIE`` 1 failure runs were taken before the last two changes to the engine (a fill that waits for a rebuild is recorded from one context a cycle, and a slot beat still in the merge stage holds off the delivery); the ``LINES_PER_DIE`` 2 runs include them.
 
