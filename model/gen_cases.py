@@ -19,6 +19,10 @@ STRIPE_IN_FLIGHT_SEED = 51
 CLOSE_BARRIER_SEED = 1
 CLOSE_BARRIER_LINES = 120
 TRAFFIC_RESET_SEEDS = (1, 2, 3, 4, 5, 6)
+HEAVY_RESET_SEEDS = (1, 2, 3, 4, 5, 9, 10, 12)
+HEAVY_POOL_BASE = 0x0E980
+HEAVY_FIRST_RESET_NS = 1_500_000
+HEAVY_STREAM_NS = 3_500_000
 PIN_RULE = ("After a pin reset every address reads zero, and the host resends every request "
             "not acknowledged before it. Bytes stored since the last wait_acks or wait_idle "
             "before the reset are therefore left open until stored again, and are not loaded.")
@@ -1026,6 +1030,81 @@ def flash_reset_traffic(case, seed):
     case.readback()
 
 
+def flash_reset_heavy(case, seed):
+    rng = case.rng = random.Random(seed)
+    size = rng.randint(50, 120)
+    spacing = rng.randint(1, 7)
+    single_share = rng.randint(5, 25) / 100
+    pool = [HEAVY_POOL_BASE + spacing * index for index in range(size)]
+    singles = set()
+    wait_until_ready(case)
+
+    # Stream time is what the requests take on the link at its full rate, the words of a
+    # frame times 8 ns. It stands for simulated time while the link is the bottleneck.
+    def requests():
+        while True:
+            for lla in pool:
+                for chunk in range(128):
+                    case.store(line_address(lla, chunk))
+                    yield 20
+                while True:
+                    address = line_address(rng.choice(pool), rng.randrange(128))
+                    if rng.random() < 0.1:
+                        case.load(address)
+                        yield 4
+                    elif rng.random() >= single_share:
+                        break
+                    elif rng.random() < 0.5:
+                        case.store(address, mask=rng.getrandbits(64))
+                        singles.add(address)
+                        yield 22
+                    else:
+                        case.store(address)
+                        singles.add(address)
+                        yield 20
+
+    stream = requests()
+    sent = 0
+
+    def run(nanoseconds):
+        nonlocal sent
+        end = sent + nanoseconds
+        while sent < end:
+            sent += 8 * next(stream)
+
+    case.comment(f"whole lines in turn over {size} LLAs, {HEAVY_POOL_BASE:#x} + {spacing}k, and "
+                 f"between two lines random picks: a load (one in ten), a single-chunk store "
+                 f"({single_share:.0%} of the other picks, half of them masked) or the next line")
+    run(HEAVY_FIRST_RESET_NS)
+    case.comment("a flash reset in mid-stream once FLASH_READY is set, with lines of several "
+                 "stripes in data input or awaiting their status")
+    case.wait_flash_ready()
+    case.reset("flash")
+
+    # Place the next two resets by time, because a reset line waits until the requests before
+    # it are sent and the design can take milliseconds to acknowledge again after a reset. The
+    # few requests that the credits left can take go first, then an idle of 80 to 400 us.
+    for _ in range(2):
+        for _ in range(rng.randint(0, 40)):
+            sent += 8 * next(stream)
+        case.comment("a flash reset 80 to 400 us after the last, while the device still holds "
+                     "the requests before it and programs the lines the last reset failed")
+        case.idle(rng.randint(80, 400) * 125)
+        case.wait_flash_ready()
+        case.reset("flash")
+    run(HEAVY_STREAM_NS - sent)
+    case.comment("every store in the buffer, then a flush that must end within 10 ms")
+    case.wait_acks()
+    case.wait_flush(10_000)
+
+    # Load two chunks a line, because a load from flash takes about 30 us
+    case.comment("the first and the last chunk of every line, and every chunk of a single-chunk "
+                 "store")
+    for address in sorted({line_address(lla, chunk) for lla in pool for chunk in (0, 127)}
+                          | singles):
+        case.load(address)
+
+
 # a case's seed follows its place in this list, so new cases are added at the end
 CASES = [
     ("smoke", smoke, "stores, masked stores and loads, a never-written address and "
@@ -1132,6 +1211,18 @@ CASES += [
      (("T_R_NS", 5_000), ("T_PROG_NS", 40_000), ("T_BERS_NS", 100_000)), ())
     for seed in TRAFFIC_RESET_SEEDS
 ]
+
+
+CASES += [
+    (f"flash_reset_heavy_seed{seed}",
+     lambda case, seed=seed: flash_reset_heavy(case, seed),
+     f"whole lines in turn over a pool of 50 to 120 LLAs with single-chunk stores and loads "
+     f"between them, three flash resets in mid-stream, a bounded flush and loads of every line, "
+     f"seed {seed}",
+     (("T_R_NS", 5_000), ("T_PROG_NS", 40_000), ("T_BERS_NS", 100_000)), ())
+    for seed in HEAVY_RESET_SEEDS
+]
+BUILT_CASES += tuple(f"flash_reset_heavy_seed{seed}" for seed in HEAVY_RESET_SEEDS)
 
 
 def build(name):

@@ -14,7 +14,9 @@ command -v "$([ "$sim" = verilator ] && echo verilator || echo iverilog)" >/dev/
 # simulated-time limits: about three times the reference model's estimate, with the power-up and link training
 declare -A limit_ms=([dr09_core_reset_pin]=40 [rv05_parity_fail_rebuild]=45 [dr09_core_reset_register_rows]=40 [dr10_log_wrap]=300 [bch_error_counts]=40 [rate_block_boundary]=120 [rate_log_wrap]=100 [dr04_loads_during_erase]=80 [dr06_flash_reset_during_erase]=60 [cr04_flash_reset_cut_read_erase]=60 [cr05_core_reset_long_drain]=150 [cr02_first_store_after_pin_reset]=40 [flash_reset_stripe_in_flight]=60 [log_wrap_close_barrier]=100
           [flash_reset_traffic_seed1]=40 [flash_reset_traffic_seed2]=40 [flash_reset_traffic_seed3]=40 [flash_reset_traffic_seed4]=40
-          [flash_reset_traffic_seed5]=40 [flash_reset_traffic_seed6]=40)
+          [flash_reset_traffic_seed5]=40 [flash_reset_traffic_seed6]=40
+          [flash_reset_heavy_seed1]=60 [flash_reset_heavy_seed2]=60 [flash_reset_heavy_seed3]=60 [flash_reset_heavy_seed4]=60
+          [flash_reset_heavy_seed5]=60 [flash_reset_heavy_seed9]=60 [flash_reset_heavy_seed10]=60 [flash_reset_heavy_seed12]=60)
 coverage=${COVERAGE:-0}
 root=${TB_BUILD:-build/tb}/$sim
 [ "$coverage" = 1 ] && { [ "$sim" = verilator ] || { echo "run_cases: coverage needs verilator" >&2; exit 2; }; root=$root-coverage; }

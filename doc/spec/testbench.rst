@@ -202,8 +202,8 @@ Checks
      - The flash reset waits, for at most 5 ms, until one die has started a program whose status no status byte with ARDY set has yet reported, while at least two other dies of its group are in the data input of the same block and page. The case fails if that never happens. The testbench prints the dies and the row it found. A die that the reset leaves in data input reports the status read and the next command of its channel as command errors (see the ONFI channel chapter, section Resets). Those errors, up to the die's first command that leaves that sequence, are printed per die and not counted by the die check. PROGRAM_FAILS and REBUILDS are printed at the end.
    * - ``log_wrap_close_barrier``
      - None beyond the checks of every case. STATUS, SLOTS, ACCUMULATORS, ERASED_ROWS, ROW_ERASES and RECLAIM_COPIES are printed at the end, also when the progress watch ends the case.
-   * - ``flash_reset_traffic_seed*``
-     - At the end of each flash reset pulse the testbench prints the dies left in the data input of a program and the dies whose program status is still unread (in netlist and stand-in builds, just before the register write). The resets together must leave at least one die in data input, and the command errors of such a die are counted apart, as in ``flash_reset_stripe_in_flight``. The ``wait_flush`` line fails the case if FLUSH_BUSY is still set 10 ms after its FLUSH. LOST_LINES must read 0 at the end. PROGRAM_FAILS, REBUILDS and the buffer registers are printed.
+   * - ``flash_reset_traffic_seed*``, ``flash_reset_heavy_seed*``
+     - At the end of each flash reset pulse the testbench prints the dies left in the data input of a program and the dies whose program status is still unread (in netlist and stand-in builds, just before the register write). The resets together must leave at least one die in data input, and the command errors of such a die are counted apart, as in ``flash_reset_stripe_in_flight``. The ``wait_flush`` line fails the case if FLUSH_BUSY is still set 10 ms after its FLUSH. LOST_LINES must read 0 at the end. The time of the last acknowledgement, the requests acknowledged and the longest wait for a store acknowledgement are printed, and so are PROGRAM_FAILS, REBUILDS and the buffer registers.
 
 The erases taken by a channel and the programs it has taken are counted at the channel's command port (``cmd_accept``), so these two counts are absent from netlist and stand-in builds.
 
@@ -308,6 +308,9 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``flash_reset_traffic_seed1`` to ``flash_reset_traffic_seed6``
      - three flash resets in random traffic that leave at least one die in data input, a final flush that ends within 10 ms, and LOST_LINES 0
      - 40 ms
+   * - ``flash_reset_heavy_seed*``
+     - the same checks, with the resets in a stream of whole lines over a pool of 50 to 120 LLAs. The progress watch ends the case as failed if the store path stops.
+     - 60 ms
    * - ``link_response_interval``
      - a load response ahead of a due control frame, within the control interval check of every case
      - 30 ms

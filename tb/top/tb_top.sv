@@ -1832,6 +1832,9 @@ module tb_top;
                     if (earlier_cut_errors[e] + cut_errors[e] != 0)
                         note($sformatf("die %0d: %0d command errors while a flash reset left it in data input, counted apart",
                                        e, earlier_cut_errors[e] + cut_errors[e]));
+                note($sformatf("last acknowledgement at %0.1f us, %0d stores and %0d loads acknowledged of %0d and %0d sent, longest wait for a store acknowledgement %0.1f us",
+                               last_ack_time / 1000.0, host.stores_acked, host.loads_acked, stores_pushed, loads_sent,
+                               store_wait_max / 1000.0));
                 read_register(REG_LOST_LINES, lost);
                 check(lost == 0, $sformatf("LOST_LINES %0d, 0 after flash resets", lost));
                 read_register(REG_PROGRAM_FAILS, counter);
@@ -2098,17 +2101,24 @@ module tb_top;
         end
     end
 
-    // Sample every microsecond the longest span with a load pending at the host
-    // and the longest wait for a store acknowledgement while a store is pushed.
+    // Sample every microsecond the longest span with a load pending at the host,
+    // the longest wait for a store acknowledgement while a store is pushed, and
+    // the time of the last acknowledgement.
+    real last_ack_time = 0.0;
 
     initial begin : request_watch
         real    store_since;
-        integer acked_before;
+        integer acked_before, requests_before;
         load_since = -1.0;
         store_since = -1.0;
         acked_before = 0;
+        requests_before = 0;
         forever begin
             #(1000);
+            if (host.stores_acked + host.loads_acked != requests_before) begin
+                requests_before = host.stores_acked + host.loads_acked;
+                last_ack_time = $realtime;
+            end
             if (host.loads_pending(1'b0) != 0) begin
                 if (load_since < 0.0)
                     load_since = $realtime;
@@ -2189,7 +2199,7 @@ module tb_top;
         note($sformatf("link up, host relinked %0d times", host.link_ups));
 
         t_start = $realtime;
-        traffic_resets = starts_with(case_name, "flash_reset_traffic");
+        traffic_resets = starts_with(case_name, "flash_reset_traffic") || starts_with(case_name, "flash_reset_heavy");
         stripe_watch = traffic_resets;
         if (case_name == "cr05_core_reset_long_drain") begin
             note("16 bit errors in every sector read until the core reset is over");
