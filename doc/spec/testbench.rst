@@ -199,11 +199,11 @@ Checks
    * - ``cr02_first_store_after_pin_reset``
      - After the pin reset, the credits count as returned once the host is up after an exchange with RESTART and its credit limit is beyond its oldest request. The first store acknowledgement must follow within 100 us. The longest wait for a store acknowledgement is printed.
    * - ``flash_reset_stripe_in_flight``
-     - The flash reset waits, for at most 5 ms, until one die has started a program whose status no status byte with ARDY set has yet reported, while at least two other dies of its group are in the data input of the same block and page. The case fails if that never happens. The testbench prints the dies and the row it found. A die that the reset leaves in data input reports the status read and the next command of its channel as command errors (see the ONFI channel chapter, section Resets). Those errors, up to the die's first command that leaves that sequence, are printed per die and not counted by the die check. PROGRAM_FAILS and REBUILDS are printed at the end.
+     - The flash reset waits, for at most 5 ms, until one die has started a program whose status no status byte with ARDY set has yet reported, while at least two other dies of its group are in the data input of the same block and page. The case fails if that never happens. The testbench prints the dies and the row it found. A flash reset never resets a die, so a die that the reset leaves inside an unfinished command sequence reports the status read and the next command of its channel as command errors (see the ONFI channel chapter, section Resets). Such a sequence is the address cycles of a read, program or erase, a two-plane erase between its planes, or the data input of a program. The errors of such a die, up to and including the command that takes it out of that sequence (its first command other than 70h), are printed per die with the sequence named and are not counted by the die check. PROGRAM_FAILS and REBUILDS are printed at the end.
    * - ``log_wrap_close_barrier``
      - None beyond the checks of every case. STATUS, SLOTS, ACCUMULATORS, ERASED_ROWS, ROW_ERASES and RECLAIM_COPIES are printed at the end, also when the progress watch ends the case.
    * - ``flash_reset_traffic_seed*``, ``flash_reset_heavy_seed*``
-     - At the end of each flash reset pulse the testbench prints the dies left in the data input of a program and the dies whose program status is still unread (in netlist and stand-in builds, just before the register write). The resets together must leave at least one die in data input, and the command errors of such a die are counted apart, as in ``flash_reset_stripe_in_flight``. The ``wait_flush`` line fails the case if FLUSH_BUSY is still set 10 ms after its FLUSH. LOST_LINES must read 0 at the end. The time of the last acknowledgement, the requests acknowledged and the longest wait for a store acknowledgement are printed, and so are PROGRAM_FAILS, REBUILDS and the buffer registers.
+     - At the end of each flash reset pulse the testbench prints the dies left in the data input of a program, those left in address cycles and those whose program status is still unread (in netlist and stand-in builds, just before the register write). The resets together must leave at least one die in data input. The command errors of every die left inside a command sequence are counted apart, as in ``flash_reset_stripe_in_flight``. The ``wait_flush`` line fails the case if FLUSH_BUSY is still set 10 ms after its FLUSH. LOST_LINES must read 0 at the end. The time of the last acknowledgement, the requests acknowledged and the longest wait for a store acknowledgement are printed, and so are PROGRAM_FAILS, REBUILDS and the buffer registers.
 
 The erases taken by a channel and the programs it has taken are counted at the channel's command port (``cmd_accept``), so these two counts are absent from netlist and stand-in builds.
 

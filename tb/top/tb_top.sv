@@ -1745,15 +1745,37 @@ module tb_top;
         end
     endtask
 
+    // Command sequences a flash reset can leave unfinished in a die
+    localparam integer CUT_NONE            = 0;
+    localparam integer CUT_READ_ADDRESS    = 1;
+    localparam integer CUT_PROGRAM_ADDRESS = 2;
+    localparam integer CUT_DATA_INPUT      = 3;
+    localparam integer CUT_ERASE_ADDRESS   = 4;
+    localparam integer CUT_ERASE_PLANES    = 5;
+    localparam integer CUT_KINDS           = 6;
+
+    function string cut_sequence(input integer kind);
+        case (kind)
+            CUT_READ_ADDRESS:    cut_sequence = "the address cycles of a read";
+            CUT_PROGRAM_ADDRESS: cut_sequence = "the address cycles of a program";
+            CUT_DATA_INPUT:      cut_sequence = "the data input of a program";
+            CUT_ERASE_ADDRESS:   cut_sequence = "the address cycles of an erase";
+            CUT_ERASE_PLANES:    cut_sequence = "a two-plane erase between its planes";
+            default:             cut_sequence = "no command sequence";
+        endcase
+    endfunction
+
     // Flash reset with a stripe in flight (watchers further below). A program's outcome counts
     // as pending from its start in the array until a status byte with ARDY set is read from its die
     reg     [15:0] outcome_pending = 16'h0;
-    reg     [15:0] left_in_input = 16'h0;
-    integer        input_cut_errors = 0;
+    reg     [15:0] left_in_sequence = 16'h0;
+    integer        sequence_cut_errors = 0;
     integer        errors_at_cut [0:15];
     integer        cut_errors [0:15];
-    integer        earlier_cut_errors [0:15];
+    integer        kind_at_cut [0:15];
+    integer        kind_errors [0:16*CUT_KINDS-1];
     integer        seq_at_cut [0:15];
+    integer        die_seq [0:15];
     integer        address_at_cut [0:15];
     integer        pending_row [0:15];
     integer        input_row [0:15];
@@ -1816,10 +1838,7 @@ module tb_top;
             end
             if (case_name == "flash_reset_stripe_in_flight") begin
                 check(stripe_cut_seen, "the flash reset met a die awaiting its program status and two dies in the data input of its stripe");
-                for (e = 0; e < 16; e = e + 1)
-                    if (earlier_cut_errors[e] + cut_errors[e] != 0)
-                        note($sformatf("die %0d: %0d command errors while the flash reset left it in data input, counted apart",
-                                       e, earlier_cut_errors[e] + cut_errors[e]));
+                note_cut_errors("the flash reset");
                 read_register(REG_PROGRAM_FAILS, counter);
                 read_register(REG_REBUILDS, lost);
                 note($sformatf("PROGRAM_FAILS %0d, REBUILDS %0d", counter, lost));
@@ -1828,10 +1847,7 @@ module tb_top;
                 note_buffer_registers;
             if (traffic_resets) begin
                 check(inputs_cut >= 1, $sformatf("the flash resets cut %0d programs in their data input, at least 1", inputs_cut));
-                for (e = 0; e < 16; e = e + 1)
-                    if (earlier_cut_errors[e] + cut_errors[e] != 0)
-                        note($sformatf("die %0d: %0d command errors while a flash reset left it in data input, counted apart",
-                                       e, earlier_cut_errors[e] + cut_errors[e]));
+                note_cut_errors("a flash reset");
                 note($sformatf("last acknowledgement at %0.1f us, %0d stores and %0d loads acknowledged of %0d and %0d sent, longest wait for a store acknowledgement %0.1f us",
                                last_ack_time / 1000.0, host.stores_acked, host.loads_acked, stores_pushed, loads_sent,
                                store_wait_max / 1000.0));
@@ -1934,10 +1950,36 @@ module tb_top;
         for (k = 0; k < 16; k = k + 1) begin
             errors_at_cut[k] = 0;
             cut_errors[k] = 0;
-            earlier_cut_errors[k] = 0;
+            kind_at_cut[k] = CUT_NONE;
+            die_seq[k] = 0;
             pending_row[k] = -1;
             input_row[k] = -1;
         end
+
+    initial
+        for (k = 0; k < 16*CUT_KINDS; k = k + 1)
+            kind_errors[k] = 0;
+
+    // Bring a die's count apart up to its present command error count
+    task automatic count_cut_errors(input integer die_index, input integer errors);
+        integer added;
+        begin
+            added = errors - errors_at_cut[die_index] - cut_errors[die_index];
+            cut_errors[die_index] = cut_errors[die_index] + added;
+            kind_errors[CUT_KINDS*die_index + kind_at_cut[die_index]] =
+                kind_errors[CUT_KINDS*die_index + kind_at_cut[die_index]] + added;
+            sequence_cut_errors = sequence_cut_errors + added;
+        end
+    endtask
+
+    task note_cut_errors(input string reset);
+        integer die_index, kind;
+        for (die_index = 0; die_index < 16; die_index = die_index + 1)
+            for (kind = 1; kind < CUT_KINDS; kind = kind + 1)
+                if (kind_errors[CUT_KINDS*die_index + kind] != 0)
+                    note($sformatf("die %0d: %0d command errors while %0s left it in %0s, counted apart",
+                                   die_index, kind_errors[CUT_KINDS*die_index + kind], reset, cut_sequence(kind)));
+    endtask
 
     genvar w;
     generate
@@ -1968,28 +2010,59 @@ module tb_top;
                 end
             end
 
-            // Note the sequence state at the flash reset. A die still in the data input that an
-            // earlier reset left keeps its count, and the count of an earlier stay is kept apart.
+            always @(g_die[w].die.seq)
+                die_seq[w] = g_die[w].die.seq;
+
+            // Note the sequence a flash reset leaves unfinished: the data input as sampled
+            // above, or the address cycles of a read, program or erase, or a two-plane erase
+            // between its planes. A die still in the sequence that an earlier reset left keeps
+            // that stay and its count.
             always @(input_cuts)
-                if (input_cuts != 0 && input_row[w] >= 0 && !left_in_input[w]) begin
-                    left_in_input[w] = 1'b1;
-                    earlier_cut_errors[w] = earlier_cut_errors[w] + cut_errors[w];
-                    cut_errors[w] = 0;
-                    errors_at_cut[w] = g_die[w].die.command_errors;
-                    seq_at_cut[w] = g_die[w].die.seq;
-                    address_at_cut[w] = g_die[w].die.addr_count;
+                if (input_cuts != 0 && !left_in_sequence[w]) begin
+                    if (input_row[w] >= 0)
+                        kind_at_cut[w] = CUT_DATA_INPUT;
+                    else
+                        case (die_seq[w])
+                            4'd1:    kind_at_cut[w] = CUT_READ_ADDRESS;
+                            4'd2:    kind_at_cut[w] = CUT_PROGRAM_ADDRESS;
+                            4'd5:    kind_at_cut[w] = CUT_ERASE_ADDRESS;
+                            4'd6:    kind_at_cut[w] = CUT_ERASE_PLANES;
+                            default: kind_at_cut[w] = CUT_NONE;
+                        endcase
+                    if (kind_at_cut[w] != CUT_NONE) begin
+                        left_in_sequence[w] = 1'b1;
+                        cut_errors[w] = 0;
+                        errors_at_cut[w] = g_die[w].die.command_errors;
+                        seq_at_cut[w] = g_die[w].die.seq;
+                        address_at_cut[w] = g_die[w].die.addr_count;
+                    end
                 end
 
-            // Count apart the command errors of a die that the flash reset left in data
-            // input, until it leaves that command sequence, because the die model reports
-            // the status read and the next command there by design.
+            // Count apart the command errors of a die that a flash reset left inside a command
+            // sequence, until it leaves that sequence, because the die model reports the status
+            // read and the next command there by design. The die leaves at a new state, at
+            // address cycles started again, or at its first command other than 70h.
             always @(g_die[w].die.seq or g_die[w].die.addr_count or g_die[w].die.command_errors)
-                if (left_in_input[w]) begin
-                    input_cut_errors = input_cut_errors - cut_errors[w] + g_die[w].die.command_errors - errors_at_cut[w];
-                    cut_errors[w] = g_die[w].die.command_errors - errors_at_cut[w];
+                if (left_in_sequence[w]) begin
+                    count_cut_errors(w, g_die[w].die.command_errors);
                     if (g_die[w].die.seq != seq_at_cut[w] || g_die[w].die.addr_count < address_at_cut[w])
-                        left_in_input[w] = 1'b0;
+                        left_in_sequence[w] = 1'b0;
                 end
+
+            // A command that opens the same sequence again changes neither the state nor an
+            // empty address count, so take the command latch itself, once the die has taken it
+            always @(posedge onfi_we_n[w%8]) begin : command_watch
+                real latched_at;
+                latched_at = $realtime;
+                if (left_in_sequence[w] && onfi_ce_n[2*(w%8) + w/8] === 1'b0 && onfi_cle[w%8] === 1'b1 &&
+                    onfi_ale[w%8] === 1'b0 && onfi_dq[8*(w%8) +: 8] !== 8'h70) begin
+                    #(0.1);
+                    if (left_in_sequence[w] && g_die[w].die.t_we_latch == latched_at) begin
+                        count_cut_errors(w, g_die[w].die.command_errors);
+                        left_in_sequence[w] = 1'b0;
+                    end
+                end
+            end
         end
     endgenerate
 
@@ -2038,16 +2111,18 @@ module tb_top;
         end
     endtask
 
-    // Note the dies that a flash reset leaves in the data input of a program, and those
-    // whose program status is still unread, then count apart the former's command errors
+    // Note the dies that a flash reset leaves in the data input of a program or in address
+    // cycles, and those whose program status is still unread, then count apart the command
+    // errors of the former
     task note_reset_dies;
         integer die_index;
-        string  inputs, waiting;
+        string  inputs, addresses, waiting, kind;
         begin
             inputs = "";
+            addresses = "";
             waiting = "";
             for (die_index = 0; die_index < 16; die_index = die_index + 1) begin
-                if (input_row[die_index] >= 0 && left_in_input[die_index]) begin
+                if (input_row[die_index] >= 0 && left_in_sequence[die_index] && kind_at_cut[die_index] == CUT_DATA_INPUT) begin
                     inputs = {inputs, $sformatf(" %0d (block %0d page %0d, since an earlier reset)", die_index,
                                                 input_row[die_index] / PAGES, input_row[die_index] % PAGES)};
                 end else if (input_row[die_index] >= 0) begin
@@ -2055,15 +2130,32 @@ module tb_top;
                                                 input_row[die_index] / PAGES, input_row[die_index] % PAGES)};
                     inputs_cut = inputs_cut + 1;
                 end
+
+                // name the address cycles by their command
+                case (die_seq[die_index])
+                    1:       kind = "read";
+                    2:       kind = "program";
+                    5:       kind = "erase";
+                    6:       kind = "between erase planes";
+                    default: kind = "";
+                endcase
+                if (input_row[die_index] < 0 && kind.len() != 0 && left_in_sequence[die_index])
+                    addresses = {addresses, $sformatf(" %0d (%0s, since an earlier reset)", die_index, kind)};
+                else if (input_row[die_index] < 0 && kind.len() != 0)
+                    addresses = {addresses, $sformatf(" %0d (%0s)", die_index, kind)};
+
                 if (outcome_pending[die_index])
                     waiting = {waiting, $sformatf(" %0d (block %0d page %0d)", die_index,
                                                   pending_row[die_index] / PAGES, pending_row[die_index] % PAGES)};
             end
             if (inputs.len() == 0)
                 inputs = " none";
+            if (addresses.len() == 0)
+                addresses = " none";
             if (waiting.len() == 0)
                 waiting = " none";
-            note($sformatf("flash reset: dies in data input:%0s; awaiting program status:%0s", inputs, waiting));
+            note($sformatf("flash reset: dies in data input:%0s; in address cycles:%0s; awaiting program status:%0s",
+                           inputs, addresses, waiting));
             input_cuts = input_cuts + 1;
         end
     endtask
@@ -2258,8 +2350,8 @@ module tb_top;
             check(loads_sent == exp_count, $sformatf("%0d loads sent for %0d expected responses", loads_sent, exp_count));
             check(mismatches == 0, $sformatf("%0d responses differ from the expected file", mismatches));
             check(unexpected == 0, $sformatf("%0d responses without an expected line", unexpected));
-            check(total_die_errors - input_cut_errors == 0,
-                  $sformatf("%0d die timing, page-order or command errors", total_die_errors - input_cut_errors));
+            check(total_die_errors - sequence_cut_errors == 0,
+                  $sformatf("%0d die timing, page-order or command errors", total_die_errors - sequence_cut_errors));
             check(total_unused == 0, $sformatf("%0d injected program failures or bit errors never met a program or read",
                                                 total_unused));
             check(total_aborts == 0 || pin_resets > 0,
