@@ -410,7 +410,7 @@ A stripe held for a copy forward waits for its walk, whose copies need slots and
 
 Copies go only into the walk stripe, which the walk opens with the accumulator that stores, staged lines and reclaim copies leave free. The walk stripe is offered to no store, and neither the selector nor a rebuild's freeze seals it while the walk runs. Its data lines issue as usual, so the copies' swaps move their lines out of the held stripe. While it takes copies, other stripes open only in the other group, so no newer line waits on a die for the walk stripe's position there. A stripe has at most seven live lines, so one walk stripe takes them all when its dies have Free slots. A walk stripe that has had no position on a die with a Free slot for 256 cycles is sealed, and another opens when an accumulator is free. When the walk ends, its stripes become ordinary ones, and the held stripe is released, which frees an accumulator for the next walk. Every walk therefore ends, also when a flash reset has cut a page in every active stripe and again in the walk stripe.
 
-No other wait of a cut program depends on the tag stage. The version flag of an Open line whose older version failed is cleared when that line's swap is answered (see Program failures), and a rebuild's freeze that waits for a line whose own fill waits for the rebuild engine gives way (see Rebuilds). One case is left outside this argument: a walk whose stripe finds no Free slot on the dies of its open positions while no accumulator is free. With one line per die, the Kept slots of other cut stripes can hold such dies until their own walks.
+No other wait of a cut program depends on the tag stage. The version flag of an Open line whose older version failed is cleared when that line's swap is answered (see Program failures), and a rebuild's freeze that waits for a line whose own fill waits for the rebuild engine gives way (see Rebuilds). One case is left outside this argument: a walk whose stripe finds no Free slot on the dies of its open positions while no accumulator is free. With one line per die, the Kept slots of other cut stripes can hold such dies until their own walks. If a flash reset has also cut the walk stripe, that stripe cannot be released without a walk of its own, and every walk stops. The top-level case ``flash_reset_heavy_seed4`` ends that way.
 
 Rebuilds
 ''''''''

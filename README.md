@@ -49,6 +49,7 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 
 * The ONFI channel's command queue: a command for the other die runs ahead of a blocked queue head, and the other die's status is read before each command (commit dd6a478, runs/ooc_onfi). It raised `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s (commit 65cfcbe).
 * Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, and a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release (runs/cut_programs, cases `flash_reset_stripe_in_flight` and `flash_reset_traffic_seed1` to `seed6`). The tag stage takes a staged line only a cycle after its answer to the one before, so no failed line is staged twice and none is dropped (commit 18ca62b). A walk no longer waits for a copy that a flash reset cut in its data input, and a line that waits for a rebuild no longer counts as draining for priority 3a (commits 1f18a09 and 0f2fb50).
+* Flash resets in heavy traffic: a failed line releases its pending-program entry as soon as its swap is answered, so no version flag waits for a restage; the copies of a copy-forward walk are placed beside the tag stage in a walk stripe of their own, with one accumulator always kept for it; a fill's rebuild freeze gives way to other fills; a store's table answer takes a version issued while it waits at T2 (runs/heavy_resets, cases `flash_reset_heavy_seed*`, buffer core testbench phases `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut`).
 * Flash reset at the pins: the reset reaches the ONFI pins through four `flash_clk` registers, and CE# stays asserted until the last strobe has ended, so tCH holds at a reset in mid-cycle (runs/flash_reset_pins).
 * Close barrier: a close that priority 3a needs goes ahead of a store beat at T1 while T2 waits for a slot, so the store path no longer stops once reclaim stages copies (runs/close_barrier, case `log_wrap_close_barrier`).
 * Host link: control frames start at most 200 words apart on an idle link, and at most one load response goes ahead of a due control frame (at most 235 words), which sets the host's minimum time-out at 527 words (runs/ooc_link, runs/small_faults).
@@ -58,34 +59,34 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 
 Besides these, the received number's crossing is listed and the netlist half of the crossing check runs in CI (runs/cdc), the victim selector testbench has a seeded 20,000-cycle form in `make select-long` (runs/selector), and the documents were corrected where they disagreed with the design.
 
-The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
+The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525, and the flash reset repairs of commits 6e51dda to f5d172c), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
 
-What main meets in that run, and on its new RTL where the status table names commit 92dcb7e or a329f64: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
+What main meets in that run, and on its new RTL where the status table names commit 92dcb7e or a329f64: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; three flash resets in heavy full-line traffic on seven of eight seeds; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
-What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13).
+What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); `flash_reset_heavy_seed4`, whose store path still stops after three flash resets (known issue 24).
 
 ## Status
 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 1509b99 with an empty HOME passed every stage in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases; the commits after it change only documents and the list of known misses. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
-| Top-level cases | 52 of 53 pass in the release run; the 12 run on the new RTL pass | on commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
+| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed misses `flash_reset_heavy_seed4` and `cr04_flash_reset_cut_read_erase` | On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. |
 | Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. |
 | Log wrap (DR-10) | met | `dr10_log_wrap` passes (release run): 81,695.8 us, 0.327 lines copied by reclaim per host data line, 0 time-outs. `log_wrap_close_barrier`, whose store path stopped at 31 ms on commit 9b6f86e, passes (release run): 50,777.9 us, 180 lines copied for 288 host data lines, 25 row erases |
 | Trace share of the SDRAM (DR-3) | met | `dr03_trace_share`: capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, together 199.4 MB/s against 200, map 8.7 MB/s (release run). Commit 92dcb7e: 199.4 MB/s together, 21 checks. |
 | Erases and loads (CR-1), lost lines, rebuild release (CR-3) | met | release run: `dr04_loads_during_erase` (18 checks), `dr06_two_members_lost` (18 checks), `dr06_two_fills_rebuild`, `rv05_parity_fail_rebuild`, `rv01_late_prog_fail` and `cr02_first_store_after_pin_reset` pass |
-| Flash reset and core reset (CR-4, CR-5) | partly met | commit a329f64: `flash_reset_traffic_seed1` to `seed6` pass, three flash resets each in random traffic over ten LLAs with programs cut in data input, a flush that ends within 10 ms, LOST_LINES 0 and a full read-back (on a86c8a5 seed 1 stopped its store path and seed 5 answered a load as lost); release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
+| Flash reset and core reset (CR-4, CR-5) | partly met | Commit f5d172c (runs/heavy_resets): `flash_reset_heavy` seeds 1, 2, 3, 5, 9, 10 and 12 pass, three flash resets in heavy full-line traffic over pools of 54 to 110 LLAs with single-chunk stores and loads between lines, a flush bounded at 10 ms, LOST_LINES 0 and a read-back of the first and last chunk of every line and of every single-chunk store (seeds 1 and 4 stopped on db69931); seed 4 still stops (known issue 24); the buffer core testbench's `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut` pass on seeds 1 to 8 and fail or stop on db69931.Commit a329f64: `flash_reset_traffic_seed1` to `seed6` pass, three flash resets each in random traffic over ten LLAs with programs cut in data input, a flush that ends within 10 ms, LOST_LINES 0 and a full read-back (on a86c8a5 seed 1 stopped its store path and seed 5 answered a load as lost); release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
 | Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release run); the host link chapter derives 128.4 us worst case |
 | Synthesis | fits | 47,205 LUT equivalents (42,681 LUT4 and 2,262 CCU2C), 33,625 flip-flops, 138 block RAMs, 817 DPR16X4, 3 PLLs, no multiplier (release run) |
 | Pack | met | 54,305 TRELLIS_COMB of 83,640 (64 percent), 33,330 TRELLIS_FF, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
 | Place and route | not met | run 27 (runs/pnr): core_clk after placement on main (commit 92dcb7e) 55.37, 50.37 and 51.64 MHz on seeds 1 to 3 against 55 (seed 4's legalisation did not end in 45 minutes and was stopped), against 52.74, 48.14, 50.43 and 51.07 on release 1.1; the netlist of commit ae0e89a did not route on seeds 1 and 2 in 90 minutes (overuse fell to 1,324 and 330 wires, then rose to about 9,000 to 10,000). Run 26 (release run of 2a0bba7): no seed routed in 90 minutes; core_clk after placement 47.59, 45.45, 45.45 and 44.70 MHz; router2's overuse fell to 374 to 1,144 wires at iterations 23 to 32 and then rose to about 8,000 (known issue 1) |
-| Units out of context | partly met | release run and `make -k ooc-buffer ooc-txnmap ooc-regbus` on its clone: ONFI channel 2,793 LUTs and 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz against 66.7, tCH at a flash reset +19.76 ns; host link (`make ooc-link` on commit 740e073, runs/ooc_link) 3,290 LUT4 of 3,500, rx_sclk 168.8 to 184.7 and tx_sclk 171.2 to 207.1 MHz on four seeds against 167, 14 to 71 hold violations from general-routed clocks (the stage stops there); transaction layer 2,242 of 2,500 TRELLIS_COMB, 116.25 MHz; map cache with the SDRAM controller 1,751 of 3,000, sdram_clk 160.13 MHz; trace capture with the USB bridge 2,397 LUT sites of 2,500; buffer 71.41 MHz against 73, selector and scheduler 15,962 LUTs against 5,000, stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
+| Units out of context | partly met | release run and `make -k ooc-buffer ooc-txnmap ooc-regbus` on its clone: ONFI channel 2,793 LUTs and 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz against 66.7, tCH at a flash reset +19.76 ns; host link (`make ooc-link` on commit 740e073, runs/ooc_link) 3,290 LUT4 of 3,500, rx_sclk 168.8 to 184.7 and tx_sclk 171.2 to 207.1 MHz on four seeds against 167, 14 to 71 hold violations from general-routed clocks (the stage stops there); transaction layer 2,242 of 2,500 TRELLIS_COMB, 116.25 MHz; map cache with the SDRAM controller 1,751 of 3,000, sdram_clk 160.13 MHz; trace capture with the USB bridge 2,397 LUT sites of 2,500; buffer 71.41 MHz against 73 (71.93 and 63.81 MHz on seeds 1 and 2 of commit f5d172c, runs/heavy_resets), selector and scheduler 15,962 LUTs against 5,000 (16,769 on f5d172c, its buffer 22,596 LUTs), stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
 | Coverage | met | 97.5 percent of RTL lines (6,114 of 6,273) from the 52 passing cases, against 90 (release run); the stage is counted failed because `cr04_flash_reset_cut_read_erase` fails and gives no data |
 | Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (`make fourstate` on commit 7742e22); in the release run of 2a0bba7 the testbench did not elaborate under Icarus (a name used before its declaration), fixed in 7742e22 |
 | Netlist smoke test | met | `smoke` passes on the synthesized netlist under Verilator, 16 checks, 8,341.5 us simulated (release run) |
@@ -128,11 +129,11 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 21. CI time: `bash .ci/run` took 9.9 minutes on a clean clone of commit 3127a30 on an otherwise idle machine, 16.7 minutes on a clean clone of commit 4994077 at a load of 10 to 20 and 23.1 minutes on 43c510f, and the CI stage of the release run of 2a0bba7 18.0 minutes beside the other stages; earlier clean clones took 37.3 and 20.6 minutes at loads of 20 to 45 and 16 to 33, against the 20-minute aim. The buffer unit testbenches bound it (1,082 s in the release run).
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.
 23. The tests of five faults against the Host interface and the map chapter, found on the RTL of commit 9b6f86e, pass on main (commit 2a3d3e1): the control interval check of the host partner and the link unit testbench, `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`. The lost channel event that `data_lines_count` looks for was never reproduced, so its comparison of DATA_LINES, PARITY_LINES and PAD_LINES with the lines the dies programmed has not been seen to fail. The control interval check takes a control frame as due at word 200 of its gap, because a frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, and it does not measure a gap with a bad frame or a retrain in it. A single response chosen after the frame fell due passes it whenever its gap stays within 235 words. Its rule against two responses ahead of a due frame has failed only in the link unit testbench, on the transmitter of commit 82ae183, because `link_response_interval` passes on that transmitter (17 gaps with one response ahead, never two). No stimulus has met the 235-word bound of a response that waits for its header and is chosen in the last cycle before the due flag (longest 232 words in `smoke` and `short_mixed`, 229 in the link unit testbench), so that bound rests on the host link chapter's derivation. STATUS bit LINES_LOST is set by every program failure, also when no line is lost (seen in `copy_forward_count`).
-24. Programs cut by a flash reset: a stripe in which a flash reset may have left a page unprogrammed (a data line cut in its data input, or a cut parity or pad line) is copied forward before its release, like a stripe whose parity line failed, so every live line of it is programmed once more after the reset, and its accumulator and kept slots are held until the walk has moved them all. The walk's progress rests on one accumulator that no walk holds, and a flash reset that cuts a page in each of six active stripes would leave none and stop every walk. An Open line whose version flag waits for the restage of a failed older version cannot be closed by priority 3a, so if every stripe that is not held for a walk has such a line while a store waits at the tag stage for an accumulator, the restages stay behind the store. No test sets up either case. A kept slot whose stripe is released before its copy has passed also waits for any new stripe that takes the same accumulator, and a kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation, and the rate cases pass with it in the release run of 2a0bba7, `rate_log_wrap` at 283.7 MB/s against 287.7 before (entry 3). PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear, and does not have the store made before the map clear ends of the second form of the original input. Its testbench counts apart the command errors of dies that the reset leaves in data input, but not of a die that enters data input during the roughly 1 us register write of the reset, which would give a false failure, never a false pass.
+24. Programs cut by a flash reset: a stripe in which a flash reset may have left a page unprogrammed (a data line cut in its data input, or a cut parity or pad line) is copied forward before its release, like a stripe whose parity line failed, so every live line of it is programmed once more after the reset, and its accumulator and kept slots are held until the walk has moved them all. Stores, failed lines and reclaim copies keep one accumulator free for the walk, so after flash resets that cut most active stripes the host waits for the walks: the longest wait for a store acknowledgement in the passing heavy cases is 0.8 to 2.5 ms, and in an earlier form of one of them the first walk after the resets took 3.3 ms while its copies waited for eight rebuilds of about 400 us each (runs/heavy_resets). The progress argument leaves out one case, a walk stripe with no Free slot on the dies of its open positions while no accumulator is free; with one line per die the kept slots of other cut stripes can take such dies (below). A copy-forward walk that cuts in on a reclaim walk makes the row manager walk that row again. A kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear. The top-level testbench counts apart the command errors of a die that a flash reset leaves in an unfinished command sequence (the address cycles of a read, program or erase, or a program's data input) until the die leaves it; before commit 1509b99 it did so only for data input, and `flash_reset_traffic_seed3` failed on the repaired RTL with three such errors of die 0 (known issue 26 for the channel side). `flash_reset_heavy_seed4` still stops: the walk of a cut stripe needs one more position, the walk stripe, cut by the third reset, has its two open positions on dies whose only slots are kept slots of another cut stripe, and all six accumulators are held, which is the case the Combining buffer chapter leaves outside its progress argument. The heavy cases are written into `build/cases` at run time (3.5 MB each), their second and third resets follow an idle of 80 to 400 us, and their read-back loads only the first and last chunk of each line and every single-chunk store, because a full read-back takes about 0.3 s of simulated time.
 25. Close barrier: by reasoning, a host store waiting at T2 holds its own second beat in T1, so only single-beat staged lines (reclaim copies, rebuilt lines, copies forward) can meet the stall that the close barrier caused; the mend covers every waiting request. After the log wraps, row erases take up to 15.9 ms against tBERS of 100 us, and acknowledgements stalled for about 1 ms at 31 to 32 ms. The pipeline Murphi model has one tag stage for T1 and T2, so it cannot reach the stall; it passes on main. The buffer core testbench reaches the stall only on dies of 8 blocks and does not check that it met it, and its global loop variable `k` is overwritten by the snapshot block, so the `k < 3` loops of the rewrite-during-eviction and program-failure phases can end after one round. `log_wrap_close_barrier` reads back the first and last chunk of every line and every masked chunk, not every chunk, and its host is bounded by the device's 102 credits, not by the 100 requests of the original input.
 26. Flash reset at the ONFI pins: a core reset alone leaves a die selected, with no strobe, until the flash side restarts. A flash reset that lands inside a leading register's setup window could still shorten the last strobe, which simulation cannot show. The channel testbench's resets all fall in data input, and none hits a command or address cycle or a read's data output; at top level only `flash_reset_stripe_in_flight` resets during data input.
 27. Reclaim without end: in the buffer core testbench's reclaim stream (dies of 8 blocks of 4 pages, `LINES_PER_DIE` 1, RECLAIM_LOW 4, 149 live LLAs in 448 data positions), reclaims follow one another after the host stops. On seed 1, between the read-back at cycle 6,258,390 and cycle 8,200,193, 42 reclaims started, 16,392 to 73,764 cycles apart, and the dies took 1,272 programs, 658 of them pads and 159 parity lines. The idle rule sealed 131 stripes, 88 of them with a single line taken and 71 while the walk waited with seven copy slots held, so the copies of a walk were spread over several stripes and a reclaim cost about as many positions as it freed. COPY_LIMIT and the stopped idle clock of the specification (Erase and reclaim) are meant to prevent exactly this. With one slot per die, the copies may find no free slot on the open stripe's dies, but the cause was not traced and the RTL was not changed. The stream's stripe check leaves out the stripes whose row erase or programs are under way, and it passes seeds 1 to 7. With `+settle` the check first waits for a quiet device, and it fails on seeds 1 and 2. CI runs the stream without `+settle` (runs/checks).
 28. Host link receiver: the Host interface has the device skip words after any bad frame, while `link_rx` skips only after a bad header and not after a bad CRC; no test sends a bad CRC at an alignment, and the difference is not tested. The link unit testbench's retrain-at-alignment phase (six retrains aimed at the training pattern, the header, flags, zero word and CRC of the host's control frame, BAD_FRAMES against a reference deframer) reads `rx.aligned_word`, `rx_aligned` and `rx_rst` inside `host_link`, and its expected counts take the rest of a control frame cut by the alignment as unparsable headers, as the Host link chapter reads. No top-level case retrains with a host frame on the wire at the alignment. A control frame whose header lands in the last word before the alignment is now skipped, so the exchange can wait one word (8 ns) longer than the retrain table's count, which was not changed. rx_sclk keeps 1.8 MHz of margin on one seed out of context, and the host link's LUT count moves by about 140 between netlists of the same logic, against 210 of margin.
 29. Flash reset cases: `flash_reset_traffic_seed1` to `seed6` need a FLUSH in each round to start programs before the reset, because random traffic alone closes no line within 150 us; the flush bound is checked to the 20 us of the STATUS poll; without RTL probes (netlist and stand-in builds) the dies are recorded just before the reset's register write, so a die entering data input in that microsecond would give a false failure, never a false pass. The second form of the original fault (a copy-forward walk that skips a kept line while FLUSH_BUSY stays set) was not seen on any seed; seed 1 stopped its store path instead, mended by the staged-line take of commit 18ca62b, and the buffer core testbench's flash reset phase checks that every failed line is staged once. The top-level cases ran on commit a329f64, before the skid register's field enables of 92dcb7e, whose buffer unit testbench counts are unchanged.
 30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.
-31. Mends after the placement and rate runs: commit 46d7525 adds to 92dcb7e that a line waiting for a rebuild, or in a stripe frozen for one, no longer counts as draining for priority 3a, and that a walk's copy cut in its data input no longer holds the walk. Both stalls were found with a variant of the traffic cases whose resets are held until a stripe is in flight, which is not committed as a case, so no committed case fails without them. Its runs also left three command errors of dies in data input that the testbench counts as die errors under that name. The placement estimates, the rate cases and `rv05_parity_fail_rebuild`, `flash_reset_stripe_in_flight` and `log_wrap_close_barrier` on the merged commit were not run; the branch before the merge (commit 1f18a09) passed `flash_reset_stripe_in_flight`, `log_wrap_close_barrier`, `rv05_parity_fail_rebuild`, `rate_log_wrap` (283.7 MB/s) and `rate_block_boundary` (299.5 MB/s). `make ooc-buffer` on 1f18a09 gave 65.57 and 64.53 MHz on seeds 1 and 2 against 71.41 and 63.28 on a86c8a5, worst path on the restage offer both times (runs/cut_programs), so the buffer's clock out of context is not shown to be unchanged.
+31. Repairs after the placement and rate runs: the placement estimates of core_clk were not run on the RTL after commit 92dcb7e. `make ooc-buffer` on commit f5d172c gives 71.93 and 63.81 MHz on seeds 1 and 2 against 73 (70.14 on seed 1 of main before it, 65.57 and 64.53 on commit 1f18a09); the worst paths are the close barrier's and the restage offer's, both older than these repairs, and the buffer has 22,596 LUTs out of context against 21,367 on main, 481 more in the front (the copy's LLA compare), 639 in the scheduler and 109 in the reads (runs/heavy_resets).
