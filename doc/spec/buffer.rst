@@ -408,7 +408,7 @@ Every stripe keeps its accumulator until every program of it has ended, data, pa
 
 A stripe held for a copy forward waits for its walk, whose copies need slots and positions. The copies do not pass the tag stage, where a store can wait for an accumulator that only a walk frees. The scheduler walks the pending-program table for a copy's LLA (16 cycles, read ports of its own) and drops the copy on a hit. It then offers the copy with a Free slot at a position of the walk stripe, and the front takes it in a cycle when the tag stage allocates nothing and T2 holds no first beat that will allocate that LLA. The front drops the copy when a version of the LLA is in a slot, and marks an Open version without its version flag for a flush close. Otherwise the slot goes to Closed with the LLA and no valid byte, and a request moving from T1 to T2 in that cycle takes the slot as it will be. A first beat of the LLA that waits at T2 for a position takes the copy's position instead, through the allocation offer.
 
-Copies go only into the walk stripe, which the walk opens with the accumulator that stores, staged lines and reclaim copies leave free. The walk stripe is offered to no store, and neither the selector nor a rebuild's freeze seals it while the walk runs. Its data lines issue as usual, so the copies' swaps move their lines out of the held stripe. While it takes copies, other stripes open only in the other group, so no newer line waits on a die for the walk stripe's position there. A stripe has at most seven live lines, so one walk stripe takes them all when its dies have Free slots. A walk stripe that has had no position on a die with a Free slot for 256 cycles is sealed, and another opens when an accumulator is free. When the walk ends, its stripes become ordinary ones, and the held stripe is released, which frees an accumulator for the next walk. Every walk therefore ends, also when a flash reset has cut a page in every active stripe and again in the walk stripe.
+Copies go only into the walk stripe, which the walk opens with the accumulator that stores, staged lines and reclaim copies leave free. The walk stripe is offered to no store, and neither the selector nor a rebuild's freeze seals it while the walk runs. Its data lines issue as usual, so the copies' swaps move their lines out of the held stripe. While it takes copies, other stripes open only in the other group, so no newer line waits on a die for the walk stripe's position there. A stripe has at most seven live lines, so one walk stripe takes them all when its dies have Free slots. A walk stripe that has had no position on a die with a Free slot for 256 cycles is sealed, and another opens when an accumulator is free. When the walk ends, its stripes become ordinary ones, and the held stripe is released, which frees an accumulator for the next walk. A walk therefore ends whenever its walk stripe keeps room, also when a flash reset has cut a page in every active stripe.
 
 No other wait of a cut program depends on the tag stage. The version flag of an Open line whose older version failed is cleared when that line's swap is answered (see Program failures), and a rebuild's freeze that waits for a line whose own fill waits for the rebuild engine gives way (see Rebuilds). One case is left outside this argument: a walk whose stripe finds no Free slot on the dies of its open positions while no accumulator is free. With one line per die, the Kept slots of other cut stripes can hold such dies until their own walks. If a flash reset has also cut the walk stripe, that stripe cannot be released without a walk of its own, and every walk stops. The top-level case ``flash_reset_heavy_seed4`` ends that way.
 
