@@ -178,7 +178,7 @@ module buffer_core #(
     // staging of failed lines and the rebuild engine
     wire          stage_valid, stage_done, sw_degrade, sw_cut;
     wire          stage_reclaim, stage_skip;
-    wire          cf_valid, cf_done, cf_alloc, cf_t2_wait;
+    wire          cf_valid, cf_done, cf_alloc;
     wire [18:0]   cf_lla;
     wire [SW-1:0] cf_slot;
     wire [AW-1:0] cf_acc;
@@ -208,6 +208,9 @@ module buffer_core #(
     wire [SW-1:0] rbx_src;
     wire [8:0]    rbo_beat;
     wire [127:0]  rbo_data;
+    wire          rf_req, rf_two, rf_done, cf_inplace, cf_noslot;
+    wire [SW-1:0] rf_slot;
+    wire [AW-1:0] rf_acc0, rf_acc1;
 
     // scheduler and read engines
     wire                  lm_valid;
@@ -255,7 +258,7 @@ module buffer_core #(
         .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
         .close_acc_valid(rb_freeze), .close_acc(rb_freeze_acc),
         .cf_valid(cf_valid), .cf_lla(cf_lla), .cf_slot(cf_slot), .cf_acc(cf_acc),
-        .cf_done(cf_done), .cf_alloc(cf_alloc), .cf_t2_wait(cf_t2_wait),
+        .cf_done(cf_done), .cf_alloc(cf_alloc), .cf_inplace(cf_inplace), .cf_noslot(cf_noslot),
         .close_valid(close_valid), .close_slot(close_slot),
         .flush_req(flush_req), .idle_interval(idle_interval), .flush_interval(flush_interval),
         .tick(tick),
@@ -315,7 +318,7 @@ module buffer_core #(
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
         .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
         .cf_valid(cf_valid), .cf_lla(cf_lla), .cf_slot(cf_slot), .cf_acc(cf_acc),
-        .cf_done(cf_done), .cf_alloc(cf_alloc), .cf_t2_wait(cf_t2_wait),
+        .cf_done(cf_done), .cf_alloc(cf_alloc),
         .swr_old(swr_old), .probe_valid(probe_valid), .probe_block(probe_block), .probe_clear(probe_clear),
         .erase_count(erase_count), .lost_dec(lost_dec), .lost_row(lost_row),
         .drain_start(drain_start), .drain_busy(drain_busy),
@@ -349,6 +352,8 @@ module buffer_core #(
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),
         .rbo_ready(rbo_ready), .rb_clear(rb_clear), .rb_cleared(rb_cleared),
+        .rf_req(rf_req), .rf_slot(rf_slot), .rf_acc0(rf_acc0), .rf_two(rf_two), .rf_acc1(rf_acc1),
+        .rf_done(rf_done), .cf_inplace(cf_inplace), .cf_noslot(cf_noslot),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op), .cmd_ce(cmd_ce),
         .cmd_block(cmd_block), .cmd_page(cmd_page), .cmd_sector(cmd_sector),
         .cmd_cache(cmd_cache), .cmd_pad(cmd_pad), .cmd_spare(cmd_spare), .cmd_id(cmd_id),
@@ -391,6 +396,8 @@ module buffer_core #(
         .rbx_start(rbx_start), .rbx_par(rbx_par), .rbx_src(rbx_src), .rbx_sectors(rbx_sectors),
         .rbx_busy(rbx_busy), .rbo_valid(rbo_valid), .rbo_beat(rbo_beat), .rbo_data(rbo_data),
         .rbo_ready(rbo_ready), .rb_clear(rb_clear), .rb_cleared(rb_cleared), .line_lost(line_lost),
+        .rf_req(rf_req), .rf_slot(rf_slot), .rf_acc0(rf_acc0), .rf_two(rf_two), .rf_acc1(rf_acc1),
+        .rf_done(rf_done),
         .rebuild_done(rebuild_done), .fill_read(fill_read),
         .rq_valid(rq_valid), .rq_ch(rq_ch), .rq_fields(rq_fields), .rq_taken(rq_taken),
         .rev_valid(rev_valid), .rev_id(rev_id), .rev_status(rev_status),

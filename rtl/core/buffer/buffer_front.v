@@ -86,9 +86,10 @@ module buffer_front #(
     input      [18:0]          cf_lla,
     input      [SW-1:0]        cf_slot,
     input      [AW-1:0]        cf_acc,
+    input                      cf_inplace,
+    input                      cf_noslot,
     output                     cf_done,
     output                     cf_alloc,
-    output                     cf_t2_wait,
 
     // selector
     input                      close_valid,
@@ -282,6 +283,10 @@ module buffer_front #(
     // versions of the LLA in the slots
     wire [SLOTS-1:0] waiting    = t2_match & (is_closed | is_filling | is_ready);
     wire [SLOTS-1:0] older_hit  = waiting | (t2_match & is_prog & ~passed);
+    // A walk stripe's line passes only once its whole stripe has, whose positions
+    // can wait on their dies behind older stripes, so a line that has not passed
+    // bounds the stripes a newer version may join as a waiting one does.
+    wire [SLOTS-1:0] floor_of   = older_hit;
 
     // an older version that still waits for its die bounds the stripes the new one
     // may join; registered, as the allocation waits for its walk anyway
@@ -342,28 +347,32 @@ module buffer_front #(
 
     wire t2_done = store_go || (t2_load && load_last_phase);
 
-    // A walk's copy is placed in a cycle when the tag stage allocates nothing, T2
-    // holds no load and no first beat that will allocate its LLA; a request moving
-    // up from T1, and one waiting at T2, take the new slot as it will be. A version of the LLA in a slot takes
-    // the copy's place: an Open one is closed by a flush mark, any other moves the
-    // LLA. A first beat of the LLA that waits at T2 is offered the copy's position.
+    // A walk's copy is placed in a cycle when the tag stage allocates nothing and
+    // T2 holds no load; a request moving up from T1, and one waiting at T2, take
+    // the new slot as it will be. A version of the LLA in a slot takes the copy's
+    // place: an Open one is closed by a flush mark, any other moves the LLA.
+    // A copy of a line held in a Kept slot can take that slot itself, which then
+    // joins the walk's stripe with its bytes still valid. A first beat of the LLA
+    // waiting at T2 then sees the slot as an older version, like one moving up.
     reg [SLOTS-1:0] cf_match;
-    reg             cf_free;
+    reg             cf_free, cf_kept;
     always @(*) begin
         cf_free = 1'b0;
+        cf_kept = 1'b0;
         for (s = 0; s < SLOTS; s = s + 1) begin
             cf_match[s] = lla[19*s +: 19] == cf_lla;
-            if (cf_slot == s[SW-1:0])
+            if (cf_slot == s[SW-1:0]) begin
                 cf_free = st[3*s +: 3] == `SLOT_FREE;
+                cf_kept = st[3*s +: 3] == `SLOT_KEPT && cf_match[s];
+            end
         end
     end
     wire cf_version = |(cf_match & (is_open | is_closed | is_filling | is_ready | is_prog));
-    wire cf_t2     = t2_store_first && !t2_has_open && t2_chunk[25:7] == cf_lla;
-    assign cf_t2_wait = cf_t2 && need_alloc;
-    wire cf_block   = cf_t2 || t2_load || alloc_take || !init_done;
+    wire cf_room    = !cf_noslot && (cf_inplace ? cf_kept : cf_free);
+    wire cf_block   = t2_load || alloc_take || !init_done;
     wire cf_go      = cf_valid && !cf_block;
-    assign cf_done  = cf_go && (cf_version || cf_free);
-    assign cf_alloc = cf_go && !cf_version && cf_free;
+    assign cf_done  = cf_go && (cf_version || cf_room);
+    assign cf_alloc = cf_go && !cf_version && cf_room;
 
     // one allocation a cycle, by the tag stage or for a walk's copy
     wire [18:0]   new_lla      = alloc_take ? t2_chunk[25:7] : cf_lla;
@@ -629,11 +638,11 @@ module buffer_front #(
             end else begin
                 if (t2_done)
                     t2_valid <= 1'b0;
-                t2_match <= t2_match & ~cf_new;
+                t2_match <= (t2_match & ~cf_new) | (cf_lla == t2_chunk[25:7] ? cf_new : {SLOTS{1'b0}});
             end
 
-            floor_q     <= |waiting && t2_store_first;
-            floor_acc_q <= acc_of(acc, encode(waiting));
+            floor_q     <= |floor_of && t2_store_first;
+            floor_acc_q <= acc_of(acc, encode(floor_of));
 
             // allocation: walk the pending-program table, then take the offer
             case (walk_state)
@@ -765,6 +774,14 @@ module buffer_front #(
                             st[3*q +: 3] <= `SLOT_FREE;
                         else if (slot_keep[q])
                             st[3*q +: 3] <= `SLOT_KEPT;
+                        else if (cf_new[q]) begin
+                            st[3*q +: 3]  <= `SLOT_CLOSED;
+                            acc[AW*q +: AW] <= cf_acc;
+                            count[8*q +: 8] <= 8'd128;
+                            older[q]      <= 1'b0;
+                            flush[q]      <= 1'b0;
+                            idle_count[12*q +: 12] <= 12'd0;
+                        end
                 endcase
             end
         end

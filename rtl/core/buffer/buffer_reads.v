@@ -124,6 +124,14 @@ module buffer_reads #(
     output                         rbo_ready,
     output reg                     rb_clear,
     input                          rb_cleared,
+
+    // fold jobs: a slot's beats into one or two accumulators
+    input                          rf_req,
+    input      [SW-1:0]            rf_slot,
+    input      [AW-1:0]            rf_acc0,
+    input                          rf_two,
+    input      [AW-1:0]            rf_acc1,
+    output reg                     rf_done,
     output reg                     line_lost,
     output reg                     rebuild_done,
     output     [SLOTS-1:0]         rebuild_wait,
@@ -279,7 +287,7 @@ module buffer_reads #(
     // rebuild engine state
 
     localparam R_IDLE = 3'd0, R_LOOK = 3'd1, R_FREEZE = 3'd2, R_RUN = 3'd3, R_DELIVER = 3'd4,
-               R_CLEAR = 3'd5;
+               R_CLEAR = 3'd5, R_FOLD = 3'd6;
     localparam PW = (PER_DIE > 1) ? $clog2(PER_DIE) : 1;
 
     reg [2:0]    rb_state;
@@ -296,6 +304,8 @@ module buffer_reads #(
     reg [6:0]    rb_out;
     reg [1:0]    rb_wait, rb_gap;
     reg [1:0]    rb_settle;
+    reg [AW-1:0] rb_fold_acc;
+    reg          rf_started, rf_second;
 
     assign rb_loc        = rb_line[19:3];
     assign rb_freeze     = rb_state == R_FREEZE || (rb_state == R_RUN && rb_in_acc);
@@ -667,7 +677,7 @@ module buffer_reads #(
                                                            : in_data[32*dq +: 32];
         end
         if (f2_open[0]) begin
-            f2_acc  <= (f1_go && !f1_zero && !f1_src) ? slot_acc[AW*f1_slot +: AW] : SCRATCH[AW-1:0];
+            f2_acc  <= (f1_go && !f1_zero && !f1_src) ? slot_acc[AW*f1_slot +: AW] : rb_fold_acc;
             f2_beat <= (f1_go && !f1_zero) ? f1_beat : {in_id[2:0], in_index};
         end
         cap_wdata <= in_data;
@@ -850,6 +860,7 @@ module buffer_reads #(
     // the contexts that the members of a frozen stripe need.
     reg  [SLOTS-1:0] rb_need, rb_skip;
     reg  [13:0]      rb_hold;
+    reg  [11:0]      rb_rest;
     assign rebuild_wait = rb_need;
     wire [27:0]      need_rdata;
     reg              need_we;
@@ -976,8 +987,8 @@ module buffer_reads #(
     wire rb_redo = rb_go && rb_bad && (!rb_retry || rb_cut);
     wire rb_hand = rb_go && !rb_redo && (rb_load || ctx_free);
     wire fill_go = new_fill && ctx_free && !(rb_hand && !rb_load);
-    wire rb_quiet = !q_rb && !(f1_valid && f1_src) && !(f2_valid && f2_acc == SCRATCH[AW-1:0]) &&
-                    !acc_busy[SCRATCH] && !rbx_busy && rb_gap == 2'd0;
+    wire rb_quiet = !q_rb && !(f1_valid && f1_src) && !(f2_valid && f2_acc == rb_fold_acc) &&
+                    !acc_busy[rb_fold_acc] && !rbx_busy && rb_gap == 2'd0;
 
     // ------------------------------------------------------------------
     // state
@@ -1015,6 +1026,7 @@ module buffer_reads #(
             rb_need      <= {SLOTS{1'b0}};
             rb_skip      <= {SLOTS{1'b0}};
             rb_hold      <= 14'd0;
+            rb_rest      <= 12'd0;
             rb_load      <= 1'b0;
             rb_has_target <= 1'b0;
             rb_in_acc    <= 1'b0;
@@ -1041,6 +1053,10 @@ module buffer_reads #(
             rb_wait      <= 2'd0;
             rb_gap       <= 2'd0;
             rb_settle    <= 2'd0;
+            rb_fold_acc  <= SCRATCH[AW-1:0];
+            rf_started   <= 1'b0;
+            rf_second    <= 1'b0;
+            rf_done      <= 1'b0;
             rbx_start    <= 1'b0;
             rbx_par      <= 1'b0;
             rbx_src      <= {SW{1'b0}};
@@ -1114,6 +1130,7 @@ module buffer_reads #(
             swr_valid <= 1'b0;
             rbx_start <= 1'b0;
             rb_clear  <= 1'b0;
+            rf_done   <= 1'b0;
             line_lost <= 1'b0;
 
             // flag rebuilds handed to their client and fills of a mapped line;
@@ -1359,6 +1376,8 @@ module buffer_reads #(
             // rebuild engine
             if (rb_gap != 2'd0)
                 rb_gap <= rb_gap - 1'b1;
+            if (rb_rest != 12'd0)
+                rb_rest <= rb_rest - 1'b1;
             if (rq_taken && rq_fields[25:23] == {`ID_LOAD, 1'b1}) begin
                 rb_iss_left[rq_ch] <= 1'b0;
                 if ((rb_iss_left & ~(8'd1 << rq_ch)) == 8'd0) begin
@@ -1378,14 +1397,21 @@ module buffer_reads #(
                 rb_cut <= 1'b1;
 
             case (rb_state)
-                // take a fill first, then a load
+                // A fold job goes first: it waits for nothing, and a frozen stripe
+                // can wait for the line it moves. Then a fill, then a load.
                 R_IDLE: begin
                     rb_bad     <= 1'b0;
                     rb_cut     <= 1'b0;
                     rb_retry   <= 1'b0;
                     rb_deliver <= 1'b0;
                     rb_copy    <= 1'b0;
-                    if (rq_fill_any) begin
+                    if (rf_req && !rf_done) begin
+                        rb_state    <= R_FOLD;
+                        rb_fold_acc <= rf_acc0;
+                        rf_second   <= rf_two;
+                        rf_started  <= 1'b0;
+                        rb_settle   <= 2'd0;
+                    end else if (rq_fill_any && (|(rb_need & ~rb_skip) || rb_rest == 12'd0)) begin
                         if (!(|(rb_need & ~rb_skip)))
                             rb_skip <= {SLOTS{1'b0}};
                         rb_state      <= R_LOOK;
@@ -1395,7 +1421,7 @@ module buffer_reads #(
                         rb_target     <= rq_fill_slot;
                         rb_has_target <= 1'b1;
                         rb_wait       <= 2'd2;
-                    end else if (rq_load_any) begin
+                    end else if (rq_load_any && rb_rest == 12'd0) begin
                         rb_state      <= R_LOOK;
                         rb_load       <= 1'b1;
                         rb_client     <= {{3-LW{1'b0}}, rq_load_ctx};
@@ -1443,16 +1469,22 @@ module buffer_reads #(
                 // seal the stripe, close its Open lines and hold its programs
                 // A fill's freeze that has not settled in about 300 us gives way to
                 // the other fills, because its stripe may wait for a line whose
-                // own fill waits for this engine.
+                // own fill waits for this engine. A load's freeze gives way too, and
+                // with no other fill the engine rests for 4,096 cycles, in which the
+                // stripe's lines issue, because an Open line there may wait for an
+                // older version held by the freeze.
                 R_FREEZE: begin
                     rb_frozen_q <= frozen_now;
                     rb_hold     <= rb_hold + {13'd0, !(&rb_hold)};
-                    if (rb_load && rq_fill_any) begin
-                        rb_state <= R_IDLE;
-                    end else if (!rb_load && &rb_hold && |(rb_need & ~({{SLOTS-1{1'b0}}, 1'b1} << rb_target))) begin
-                        rb_state          <= R_IDLE;
-                        rb_in_acc         <= 1'b0;
-                        rb_skip[rb_target] <= 1'b1;
+                    if ((rb_load && rq_fill_any) || (rf_req && !rf_done)) begin
+                        rb_state  <= R_IDLE;
+                        rb_in_acc <= 1'b0;
+                    end else if (&rb_hold) begin
+                        rb_state  <= R_IDLE;
+                        rb_in_acc <= 1'b0;
+                        if (!rb_load)
+                            rb_skip[rb_target] <= 1'b1;
+                        rb_rest   <= 12'hFFF;
                     end else if (!rb_held || rb_acc != rb_a) begin
                         rb_state <= R_LOOK;
                         rb_wait  <= 2'd2;
@@ -1527,6 +1559,36 @@ module buffer_reads #(
                         rb_clear   <= 1'b1;
                         rb_state   <= R_CLEAR;
                     end
+                end
+
+                // Stream the slot through the merge stage into each accumulator of
+                // the job, its valid bytes only, and end once the last fold is written.
+                R_FOLD: begin
+                    if (!rf_started) begin
+                        if (!rbx_busy && rb_gap == 2'd0 && !rbx_start) begin
+                            rbx_start   <= 1'b1;
+                            rbx_par     <= 1'b0;
+                            rbx_src     <= rf_slot;
+                            rbx_sectors <= 8'hFF;
+                            rb_gap      <= 2'd3;
+                            rf_started  <= 1'b1;
+                        end
+                    end else if (rb_quiet && !rbx_start) begin
+                        rb_settle <= rb_settle + {1'b0, !(&rb_settle)};
+                        if (&rb_settle) begin
+                            rb_settle  <= 2'd0;
+                            rf_started <= 1'b0;
+                            if (rf_second) begin
+                                rf_second   <= 1'b0;
+                                rb_fold_acc <= rf_acc1;
+                            end else begin
+                                rf_done     <= 1'b1;
+                                rb_fold_acc <= SCRATCH[AW-1:0];
+                                rb_state    <= R_IDLE;
+                            end
+                        end
+                    end else
+                        rb_settle <= 2'd0;
                 end
 
                 default: begin

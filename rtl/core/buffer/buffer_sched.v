@@ -52,7 +52,6 @@ module buffer_sched #(
     output     [AW-1:0]         cf_acc,
     input                       cf_done,
     input                       cf_alloc,
-    input                       cf_t2_wait,
 
     // rows: the old entry of an answered swap, rows probed against the loads
     input      [31:0]           swr_old,
@@ -178,6 +177,17 @@ module buffer_sched #(
     input                       rb_clear,
     output reg                  rb_cleared,
 
+    // fold jobs of the rebuild engine: a Kept line into the walk's stripe and
+    // out of its own, or out of its own alone
+    output reg                  rf_req,
+    output reg [SW-1:0]         rf_slot,
+    output reg [AW-1:0]         rf_acc0,
+    output reg                  rf_two,
+    output reg [AW-1:0]         rf_acc1,
+    input                       rf_done,
+    output                      cf_inplace,
+    output                      cf_noslot,
+
     // channels
     output reg [CHANNELS-1:0]     cmd_valid,
     input      [CHANNELS-1:0]     cmd_ready,
@@ -223,12 +233,14 @@ module buffer_sched #(
 
     reg [ACCS-1:0]        st_active, st_building, st_par_sent, st_par_passed, st_clean;
     reg [ACCS-1:0]        st_par_failed, st_copied, st_cut, st_walk;
+    // stripes opened for a walk's copies, and those given up after a failed program
+    reg [ACCS-1:0]        st_wstripe, st_abandon;
     reg [ACCS-1:0]        st_group;
     reg [3*ACCS-1:0]      st_out;
     reg [10*ACCS-1:0]     st_block;
     reg [6*ACCS-1:0]      st_page;
     reg [4*ACCS-1:0]      st_seq;
-    reg [8*ACCS-1:0]      st_taken, st_issued;
+    reg [8*ACCS-1:0]      st_taken, st_issued, st_left;
     reg [ACCS*ACCS-1:0]   st_older;
     reg                   started;
     reg [12*ACCS-1:0]     st_idle;
@@ -255,7 +267,7 @@ module buffer_sched #(
 
     assign stripe_active   = st_active;
     // a walk's own stripe takes only its copies, and no seal or freeze ends it early
-    assign stripe_building = st_building & ~st_walk;
+    assign stripe_building = st_building & ~st_wstripe;
     assign flush_busy      = |flush_mask;
     assign stripe_older    = st_older;
     // idle interval in ticks of 64 cycles
@@ -281,6 +293,14 @@ module buffer_sched #(
 
     // slot state decode
     reg [SLOTS-1:0] is_free, is_open, is_closed, is_filling, is_ready, is_prog, is_kept;
+    // slots of a fold job, held from program until its folds are written
+    reg [SLOTS-1:0] rf_block, kept_passed, kept_stale, moved, release_due, md_batch, slot_inplace, kept_out;
+    // the stripe a Kept line was cut from, whose accumulator holds it until it is folded out
+    reg [AW*SLOTS-1:0] kept_acc_r;
+    reg [1:0]       md_state;
+    reg [4:0]       md_count;
+    wire            md_drain = md_state == 2'd1 && &md_count;
+    reg             rf_untake, rf_free;
     always @(*) begin
         for (i = 0; i < SLOTS; i = i + 1) begin
             is_free[i]    = slot_state[3*i +: 3] == `SLOT_FREE;
@@ -293,8 +313,9 @@ module buffer_sched #(
         end
     end
 
-    // the stripe whose row is next on every die, at most one
-    // registered: a die's next stripe changes only by its own issue or a new stripe
+    // The stripe whose row is next on every die, at most one. A stripe held long
+    // for a walk can share its number with a newer one, but has issued there.
+    // Registered: a die's next stripe changes only by its own issue or a new stripe.
     reg [ACCS*DIES-1:0] die_hit, die_hit_now;
     always @(posedge clk or posedge rst)
         if (rst)
@@ -305,7 +326,7 @@ module buffer_sched #(
         for (i = 0; i < DIES; i = i + 1)
             for (j = 0; j < ACCS; j = j + 1)
                 die_hit_now[ACCS*i + j] = st_active[j] && st_group[j] == i[3] &&
-                                      st_seq[4*j +: 4] == die_seq[4*i +: 4];
+                                      st_seq[4*j +: 4] == die_seq[4*i +: 4] && !st_issued[8*j + i % 8];
     end
 
     // die turn of each slot: its stripe is the die's next row
@@ -324,16 +345,18 @@ module buffer_sched #(
 
     // stripe facts by position
     reg [8*ACCS-1:0] par_at;
-    reg [ACCS-1:0]   parity_ok;
+    reg [ACCS-1:0]   parity_ok, rf_into;
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1) begin
             for (c = 0; c < 8; c = c + 1)
                 par_at[8*j + c] = st_page[6*j +: 3] == c[2:0];
-            parity_ok[j] = !st_building[j] && !unfinished[j] && !acc_busy[j];
+            rf_into[j]   = rf_req && (rf_acc0 == j[AW-1:0] || (rf_two && rf_acc1 == j[AW-1:0]));
+            parity_ok[j] = !st_building[j] && !unfinished[j] && !acc_busy[j] && !rf_into[j];
         end
     end
 
     reg [FLIGHTS-1:0]  fl_valid;
+    reg [AW*FLIGHTS-1:0] fl_acc;
     reg [CHANNELS-1:0] fl_room;
 
     // Lines that wait for a rebuild, or whose stripe is frozen for one, do not
@@ -343,6 +366,14 @@ module buffer_sched #(
     always @(*) begin
         for (i = 0; i < SLOTS; i = i + 1)
             in_frozen[i] = rb_freeze && slot_acc[AW*i +: AW] == rb_freeze_acc;
+    end
+
+    // A walk stripe's lines stay Programming until the whole stripe has passed,
+    // which can wait for a close, so they do not count as draining.
+    reg [SLOTS-1:0] in_wstripe;
+    always @(*) begin
+        for (i = 0; i < SLOTS; i = i + 1)
+            in_wstripe[i] = st_wstripe[slot_acc[AW*i +: AW]];
     end
 
     // a stripe whose member is rebuilt issues nothing until its sources are read
@@ -387,7 +418,7 @@ module buffer_sched #(
             die_slot[SW*g +: SW] = {{SW-4{1'b0}}, die_at};
             for (l = PER_DIE - 1; l >= 0; l = l - 1) begin
                 slot_at = l[SW-1:0] * DIES[SW-1:0] + {{SW-4{1'b0}}, die_at};
-                if (turn[slot_at] && is_ready[slot_at]) begin
+                if (turn[slot_at] && is_ready[slot_at] && !rf_block[slot_at]) begin
                     data_ready = 1'b1;
                     die_slot[SW*g +: SW] = slot_at;
                 end
@@ -404,6 +435,9 @@ module buffer_sched #(
     reg [FLIGHTS-1:0]    fl_passed, fl_released;
     // cut before its data reached the die, and ended with a status of any kind
     reg [FLIGHTS-1:0]    fl_cut, fl_ended;
+    // a walk stripe's line that has passed, its swap held until the stripe has passed
+    reg [FLIGHTS-1:0]    fl_wpass;
+    reg [SW*FLIGHTS-1:0] fl_slotr;
 
     always @(*) begin
         for (c = 0; c < CHANNELS; c = c + 1)
@@ -598,11 +632,18 @@ module buffer_sched #(
     wire        swq_full;
     wire [45:0] swq_head;
     wire [5:0]  swq_level;
-    wire        ev_failed = ev_data && ev_kind && ev_status[0];
-    wire        ev_sent   = ev_data && !ev_kind && !ev_cut;
+    // A walk stripe's data lines move the map only once the whole stripe has
+    // passed, so a failed or cut program there leaves nothing to walk.
+    wire        ev_walk   = ev_data && st_wstripe[fl_acc[AW*ev_fl +: AW]];
+    wire        ev_failed = ev_data && ev_kind && ev_status[0] && !ev_walk;
+    wire        ev_sent   = ev_data && !ev_kind && !ev_cut && !ev_walk;
+    wire        dp_go;
+    wire [4:0]  dp_fl;
+    wire [38:0] dp_info;
     pc_sync_fifo #(.ADDR_W(5), .DATA_W(46)) swap_queue (
         .clk(clk), .rst(rst),
-        .wr_en(ev_sent || ev_failed), .wr_data({ev_failed && fl_cut[ev_fl], ev_failed, ev_fl, ev_info}),
+        .wr_en(ev_sent || ev_failed || dp_go),
+        .wr_data(dp_go ? {2'b00, dp_fl, dp_info} : {ev_failed && fl_cut[ev_fl], ev_failed, ev_fl, ev_info}),
         .full(swq_full),
         .rd_en(sw_valid && sw_ready), .rd_data(swq_head), .empty(swq_empty),
         .level(swq_level)
@@ -616,8 +657,8 @@ module buffer_sched #(
     assign sw_entry = {1'b1, sw_degrade, sw_line[19], sw_line[18:9], sw_line[8:3], sw_line[2:0], 10'd0};
 
     // reclaim copies beside the failed lines at the tag stage
-    reg        stage_lock, stage_rc;
-    reg        wk_stripe, copy_end;
+    reg        stage_lock, stage_rc, rc_pend;
+    reg        wk_stripe, copy_end, walk_seal, wk_placed;
     reg [AW-1:0] wk_acc;
     reg        cp_valid;
     reg [18:0] cp_lla;
@@ -642,7 +683,8 @@ module buffer_sched #(
     wire [5:0]  fq_level;
     wire [4:0]  fq_fl  = fq_head[23:19];
     reg         pass_fail;
-    wire        pass_now = ev_data && ev_kind && !ev_status[0];
+    wire        pass_now = ev_data && ev_kind && !ev_status[0] && !ev_walk;
+    wire        wpass_now = ev_walk && ev_kind && !ev_status[0];
     wire        fail_clear = !fq_empty && fl_released[fq_fl] && !pass_now;
     pc_sync_fifo #(.ADDR_W(5), .DATA_W(24)) failure_queue (
         .clk(clk), .rst(rst),
@@ -700,6 +742,7 @@ module buffer_sched #(
     end
 
     reg [ACCS-1:0]    st_can, st_room;
+    wire              rc_stage = alloc_stage && stage_lock && stage_rc;
     reg [3*ACCS-1:0]  st_pos;
     reg [7:0]         avail;
     always @(*) begin
@@ -712,7 +755,9 @@ module buffer_sched #(
             // stripe of that group: the older line would wait on its die for that
             // stripe's parity, which would wait for this line
             st_room[j] = |avail;
-            st_can[j] = st_building[j] && !st_walk[j] && |avail &&
+            // a walk stripe takes reclaim copies too, whose lines stay mapped where
+            // they are until it has passed
+            st_can[j] = st_building[j] && (!st_wstripe[j] || rc_stage) && |avail &&
                         !(floor_valid && st_group[j] == st_group[floor_acc] &&
                           st_older[ACCS*j + {29'd0, floor_acc}]);
             st_pos[3*j +: 3] = 3'd0;
@@ -749,43 +794,108 @@ module buffer_sched #(
     end
     wire [3:0]    cand_die  = {st_group[cand_acc], pos_q[3*cand_acc +: 3]};
     wire [SW-1:0] cand_slot = die_free_slot[SW*cand_die +: SW];
-    reg           take_d, cf_take_d, offer_walk;
+    reg           take_d, cf_take_d, cf_take_d2, cf_take_d3, offer_walk;
     reg [ACCS-1:0] seal_d;
     reg [1:0]     create_wait;
 
     // position of the walk's own stripe for the next copy, registered like the offer
     reg          cf_have;
     reg [AW-1:0] cf_w;
+    // A copy goes first to a stripe that stores fill, not cut, with a position on a
+    // die with a Free slot, and only then to a walk stripe, which opens when there
+    // is no such stripe and takes no other lines.
+    reg          cf_ord;
+    reg [AW-1:0] cf_o;
     always @(*) begin
         cf_have = 1'b0;
         cf_w    = {AW{1'b0}};
-        for (j = ACCS - 1; j >= 0; j = j - 1)
+        cf_ord  = 1'b0;
+        cf_o    = {AW{1'b0}};
+        for (j = ACCS - 1; j >= 0; j = j - 1) begin
             if (st_walk[j] && st_building[j]) begin
                 cf_have = 1'b1;
                 cf_w    = j[AW-1:0];
             end
+            if (st_building[j] && !st_wstripe[j] && !st_cut[j] && !st_par_failed[j] && st_room[j] &&
+                !frozen[j] && !seal[j] && !seal_d[j]) begin
+                cf_ord = 1'b1;
+                cf_o   = j[AW-1:0];
+            end
+        end
     end
     // A walk whose stripe has had no position on a die with a free slot for 256
     // cycles opens another, because kept slots of other cut stripes can hold
     // those dies until their own walks.
     reg [7:0] cf_starve;
-    assign cf_need_stripe = cf_state == CF_PLACE && (!cf_have || &cf_starve);
-    wire [2:0]    cf_pos_now  = st_pos[3*cf_w +: 3];
-    wire [SW-1:0] cf_slot_now = die_free_slot[SW*{st_group[cf_w], cf_pos_now} +: SW];
-    reg           cf_ok_q;
+    wire [AW-1:0] cf_to       = cf_ord ? cf_o : cf_w;
+    wire [2:0]    cf_pos_now  = st_pos[3*cf_to +: 3];
+    wire [SW-1:0] cf_slot_now = die_free_slot[SW*{st_group[cf_to], cf_pos_now} +: SW];
+
+    // A line held in a Kept slot goes into the walk's stripe with that slot, at
+    // the position on the slot's own die, so it needs no free slot. Kept slots
+    // on the dies of the stripe's open positions are found for any held stripe.
+    reg [SLOTS-1:0] ip_open, kept_live, kept_hit_q, ip_now, kept_cand;
+    integer ks2;
+    always @(*) begin
+        for (ks2 = 0; ks2 < SLOTS; ks2 = ks2 + 1) begin
+            ip_open[ks2]   = cf_have && !frozen[cf_w] && st_group[cf_w] == ks2[3] &&
+                             !st_taken[8*cf_w + ks2 % 8] && st_page[6*cf_w +: 3] != ks2[2:0] &&
+                             (PER_DIE > 1 || die_hit[ACCS*(ks2 % DIES) + {29'd0, cf_w}]);
+            kept_live[ks2] = is_kept[ks2] && !kept_passed[ks2] && !kept_stale[ks2] && !rf_block[ks2] &&
+                             !release_due[ks2] && !slot_release[ks2];
+            ip_now[ks2]    = kept_hit_q[ks2] && kept_live[ks2] && ip_open[ks2] && !rf_req;
+            kept_cand[ks2] = kept_live[ks2] && ip_open[ks2];
+        end
+    end
+    reg          ip_ok, cand_any;
+    reg [SW-1:0] ip_slot, cand_kept;
+    always @(*) begin
+        ip_ok     = 1'b0;
+        ip_slot   = {SW{1'b0}};
+        cand_any  = 1'b0;
+        cand_kept = {SW{1'b0}};
+        for (ks2 = SLOTS - 1; ks2 >= 0; ks2 = ks2 - 1) begin
+            if (ip_now[ks2]) begin
+                ip_ok   = 1'b1;
+                ip_slot = ks2[SW-1:0];
+            end
+            if (kept_cand[ks2]) begin
+                cand_any  = 1'b1;
+                cand_kept = ks2[SW-1:0];
+            end
+        end
+    end
+    reg           cand_any_q, cf_ver_q;
+    reg  [18:0]   cand_lla_q;
+    reg           cf_ok_q, cf_ip_q;
     reg  [AW-1:0] cf_acc_q;
     reg  [2:0]    cf_pos_q;
     reg  [SW-1:0] cf_slot_q;
     always @(posedge clk) begin
+        for (ks2 = 0; ks2 < SLOTS; ks2 = ks2 + 1)
+            kept_hit_q[ks2] <= slot_lla[19*ks2 +: 19] == cfp_lla;
+        cand_any_q <= cand_any && !rf_req;
+        cf_ver_q   <= |(kept_hit_q & ~is_free & ~is_kept);
+        cand_lla_q <= slot_lla[19*cand_kept +: 19];
         cf_starve <= cf_state != CF_PLACE || cf_ok_q ? 8'd0 : cf_starve + {7'd0, !(&cf_starve)};
-        cf_ok_q   <= cf_have && st_room[cf_w] && !frozen[cf_w];
-        cf_acc_q  <= cf_w;
-        cf_pos_q  <= cf_pos_now;
-        cf_slot_q <= cf_slot_now;
+        cf_ok_q   <= ip_ok || cf_ord || (cf_have && !frozen[cf_w] && st_room[cf_w]);
+        cf_ip_q   <= ip_ok;
+        cf_acc_q  <= ip_ok ? cf_w : cf_to;
+        cf_pos_q  <= ip_ok ? ip_slot[2:0] : cf_pos_now;
+        cf_slot_q <= ip_ok ? ip_slot : cf_slot_now;
     end
+    // A copy that has found no position for 256 cycles gives way to a Kept line
+    // that can go in place, and another stripe opens only when there is none.
+    wire          cf_swap = cf_state == CF_PLACE && &cf_starve && cand_any_q && !rf_req;
+    // A copy that a version of its LLA in a slot will drop opens no stripe: it is
+    // shown to the front without a slot, which drops it or closes that version.
+    assign cf_need_stripe = cf_state == CF_PLACE && !cf_ver_q && !cf_ok_q && (!cf_have || (&cf_starve && !cand_any_q));
     wire          cf_take = cf_done && cf_alloc;
-    wire          walk_offer = cf_state == CF_PLACE && cf_ok_q && cf_t2_wait;
-    assign cf_valid = cf_state == CF_PLACE && cf_ok_q && !cf_take_d;
+    // a store's take moves the positions, so a copy waits for the next choice
+    wire          cf_place = cf_ok_q && !(cf_ip_q && rf_req) && !take_d && !seal[cf_acc_q] && !seal_d[cf_acc_q];
+    assign cf_valid   = cf_state == CF_PLACE && !cf_take_d && (cf_place || cf_ver_q);
+    assign cf_inplace = cf_ip_q;
+    assign cf_noslot  = !cf_place;
     assign cf_lla   = cfp_lla;
     assign cf_slot  = cf_slot_q;
     assign cf_acc   = cf_acc_q;
@@ -823,7 +933,7 @@ module buffer_sched #(
                 else
                     grp_pending0 = grp_pending0 + 1'b1;
             end
-            if (st_active[j] && !st_walk[j])
+            if (st_active[j] && !st_wstripe[j])
                 active_count = active_count + 1'b1;
             if (!st_active[j] && st_clean[j] && st_out[3*j +: 3] == 3'd0) begin
                 free_acc_valid = 1'b1;
@@ -848,8 +958,14 @@ module buffer_sched #(
         // While a walk's stripe takes copies, other stripes open only in the other
         // group: a newer stripe's lines would wait on a die for the walk stripe's
         // position there, and could hold the slots that position needs.
-        grp_use0 = grp_room0 && !walk_group[0];
-        grp_use1 = grp_room1 && !walk_group[1];
+        // The last page of a group's row is left to staged lines, reclaim copies
+        // and walk stripes while no erased row follows it, so that a reclaim or a
+        // walk always finds a position when stores have taken the rest. A store
+        // that holds the tag stage from a waiting staged line may open it.
+        grp_use0 = grp_room0 && !walk_group[0] &&
+                   (grp_page[5:0] != LAST_PAGE || row_next_ok[0] || alloc_stage || stage_valid);
+        grp_use1 = grp_room1 && !walk_group[1] &&
+                   (grp_page[11:6] != LAST_PAGE || row_next_ok[1] || alloc_stage || stage_valid);
     end
     reg  last_group;
     // a group none of whose dies erases is ready first
@@ -874,10 +990,13 @@ module buffer_sched #(
         walk_group_q        <= walk_create_group;
         free_acc_q          <= free_acc;
     end
-    wire cf_create    = cf_need_stripe && can_walk_create_q && create_wait == 2'd0;
+    // A copy with no position opens a stripe that stores fill, while the
+    // five-stripe limit allows one, and a walk stripe only otherwise.
+    wire cf_open      = cf_need_stripe && can_create_q && create_wait == 2'd0;
+    wire cf_create    = cf_need_stripe && !can_create_q && can_walk_create_q && create_wait == 2'd0;
     wire create_store = alloc_need && !cand_valid && !alloc_take && !offer_q && can_create_q && create_wait == 2'd0 &&
-                        !cf_create;
-    wire create       = create_store || cf_create;
+                        !cf_create && !cf_open;
+    wire create       = create_store || cf_create || cf_open;
     wire new_group    = cf_create ? walk_group_q : create_group_q;
 
     // ------------------------------------------------------------------
@@ -1092,7 +1211,7 @@ module buffer_sched #(
                 rb_acc  <= rh[AW-1:0];
             end
     end
-    assign rb_taken = st_taken[8*rb_freeze_acc +: 8];
+    assign rb_taken = st_taken[8*rb_freeze_acc +: 8] & ~st_left[8*rb_freeze_acc +: 8];
 
     // ------------------------------------------------------------------
     // stripe release and accumulator clear
@@ -1102,30 +1221,38 @@ module buffer_sched #(
     // has a page a flash reset left unprogrammed, is held until its walk has
     // moved every live line out of it and the loads that may hold an older
     // entry of it have answered. No rebuild then reads it after its release.
-    reg [ACCS-1:0] st_done, status_due;
+    reg [ACCS-1:0] st_done, status_due, w_flights;
     reg [1:0]      clr_phase;
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1)
-            st_done[j] = st_active[j] && !st_building[j] && st_par_passed[j] &&
+            st_done[j] = st_active[j] && !st_building[j] && (st_par_passed[j] || st_abandon[j]) &&
                          &st_issued[8*j +: 8] && !frozen[j] &&
                          (!(st_par_failed[j] || st_cut[j]) || (st_copied[j] && !drain_busy)) &&
-                         !status_due[j] && st_out[3*j +: 3] == 3'd0;
+                         !status_due[j] && st_out[3*j +: 3] == 3'd0 && !rf_into[j] && !w_flights[j];
     end
 
     // stripes with a data line whose map swap is not yet answered, or whose
     // program has not yet ended
     // Each block has its own loop variables, because Yosys sees a variable
     // shared with another process as a second driver.
-    reg [AW*FLIGHTS-1:0] fl_acc;
     reg [ACCS-1:0]       swap_due;
     integer flight_w, flight_r, acc_r;
     always @(posedge clk)
         for (flight_w = 0; flight_w < FLIGHTS; flight_w = flight_w + 1)
             if (issue && issue_data && {issue_ch, issue_fl} == flight_w[4:0])
                 fl_acc[AW*flight_w +: AW] <= issue_acc;
+
+    // a cut report marks its stripe cut and seals it
+    reg [ACCS-1:0] cut_seal;
+    integer cj;
+    always @(*)
+        for (cj = 0; cj < ACCS; cj = cj + 1)
+            cut_seal[cj] = (ev_stripe && ev_cut && ev_acc == cj[AW-1:0]) ||
+                           (ev_data && !ev_kind && ev_cut && fl_acc[AW*ev_fl +: AW] == cj[AW-1:0]);
     always @(*) begin
         swap_due   = {ACCS{1'b0}};
         status_due = {ACCS{1'b0}};
+        w_flights  = {ACCS{1'b0}};
         for (flight_r = 0; flight_r < FLIGHTS; flight_r = flight_r + 1)
             for (acc_r = 0; acc_r < ACCS; acc_r = acc_r + 1)
                 if (fl_valid[flight_r] && fl_acc[AW*flight_r +: AW] == acc_r[AW-1:0]) begin
@@ -1133,8 +1260,53 @@ module buffer_sched #(
                         swap_due[acc_r] = 1'b1;
                     if (!fl_ended[flight_r])
                         status_due[acc_r] = 1'b1;
+                    // a walk stripe is released only once its lines' swaps are answered
+                    if (st_wstripe[acc_r])
+                        w_flights[acc_r] = 1'b1;
                 end
     end
+
+    // A walk stripe that has passed whole queues the swaps of its lines, one a
+    // cycle, with their pass broadcasts. One given up after a failed or cut
+    // program frees its copies' slots and keeps its in-place lines again, with a
+    // failed pass broadcast each, and takes them out of its row's count.
+    reg [ACCS-1:0] w_complete, w_given_up;
+    reg            dp_any, ab_any;
+    reg [4:0]      dp_e, ab_e;
+    integer        fe, fa;
+    always @(*) begin
+        for (fa = 0; fa < ACCS; fa = fa + 1) begin
+            w_complete[fa] = st_active[fa] && st_wstripe[fa] && !st_abandon[fa] && !st_building[fa] &&
+                             st_par_passed[fa] && &st_issued[8*fa +: 8] && !status_due[fa];
+            w_given_up[fa] = st_active[fa] && st_abandon[fa] && !st_building[fa] && &st_issued[8*fa +: 8] &&
+                             !status_due[fa];
+        end
+        dp_any = 1'b0;
+        ab_any = 1'b0;
+        dp_e   = 5'd0;
+        ab_e   = 5'd0;
+        for (fe = FLIGHTS - 1; fe >= 0; fe = fe - 1)
+            for (fa = 0; fa < ACCS; fa = fa + 1)
+                if (fl_valid[fe] && fl_acc[AW*fe +: AW] == fa[AW-1:0]) begin
+                    if (fl_wpass[fe] && w_complete[fa]) begin
+                        dp_any = 1'b1;
+                        dp_e   = fe[4:0];
+                    end
+                    if (w_given_up[fa]) begin
+                        ab_any = 1'b1;
+                        ab_e   = fe[4:0];
+                    end
+                end
+    end
+    wire [AW-1:0] dp_acc  = fl_acc[AW*dp_e +: AW];
+    wire [SW-1:0] dp_slot = fl_slotr[SW*dp_e +: SW];
+    wire [AW-1:0] ab_acc  = fl_acc[AW*ab_e +: AW];
+    wire [SW-1:0] ab_slot = fl_slotr[SW*ab_e +: SW];
+    assign dp_go   = dp_any && !ev_sent && !ev_failed && !pass_now && !fail_clear && !swq_full;
+    assign dp_fl   = dp_e;
+    assign dp_info = {slot_lla[19*dp_slot +: 19], st_group[dp_acc], st_block[10*dp_acc +: 10],
+                      st_page[6*dp_acc +: 6], dp_e[4:2]};
+    wire   ab_go   = ab_any && !dp_go && !pass_now && !fail_clear && !(swr_valid && swr_old[31]) && !lost_dec;
 
     // a failed parity line's stripe, or a cut one, is walked once every member
     // has its map entry
@@ -1155,10 +1327,33 @@ module buffer_sched #(
     // kept slots of cut lines, and the ones at a rebuilt line's row position
 
     reg [16*SLOTS-1:0] kept_row;
-    reg [SLOTS-1:0]    kept_passed, kept_done;
+    reg [SLOTS-1:0]    kept_done, kept_home;
+    reg [AW-1:0]       kept_acc;
     always @(*) begin
-        for (i = 0; i < SLOTS; i = i + 1)
-            kept_done[i] = is_kept[i] && kept_passed[i] && !st_active[slot_acc[AW*i +: AW]];
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            // the stripe whose accumulator holds the line is still the one it was cut from
+            kept_acc     = kept_acc_r[AW*i +: AW];
+            kept_home[i] = !kept_out[i] && st_active[kept_acc] && st_group[kept_acc] == i[3] &&
+                           {st_block[10*kept_acc +: 10], st_page[6*kept_acc +: 6]} == kept_row[16*i +: 16];
+            kept_done[i] = is_kept[i] && kept_passed[i] && !kept_home[i] && !rf_block[i] && !moved[i] &&
+                           !release_due[i];
+        end
+    end
+
+    // A Kept slot whose LLA has passed a newer program is folded out of its
+    // stripe's accumulator and freed, so it never waits for that stripe's walk.
+    reg          unfold_any;
+    reg [SW-1:0] unfold_slot;
+    integer      us;
+    always @(*) begin
+        unfold_any  = 1'b0;
+        unfold_slot = {SW{1'b0}};
+        for (us = SLOTS - 1; us >= 0; us = us - 1)
+            if (is_kept[us] && kept_passed[us] && !rf_block[us] && !release_due[us] && !slot_release[us] &&
+                kept_home[us]) begin
+                unfold_any  = 1'b1;
+                unfold_slot = us[SW-1:0];
+            end
     end
 
     reg [7:0]      kept_at;
@@ -1171,7 +1366,8 @@ module buffer_sched #(
             for (kl = 0; kl < PER_DIE; kl = kl + 1)
                 for (kg = 0; kg < GROUPS; kg = kg + 1) begin
                     ks = kl * DIES + kg * 8 + kc;
-                    if (rb_loc[16] == kg[0] && is_kept[ks] && kept_row[16*ks +: 16] == rb_loc[15:0]) begin
+                    if (rb_loc[16] == kg[0] && (is_kept[ks] || rf_block[ks] || moved[ks]) &&
+                        kept_row[16*ks +: 16] == rb_loc[15:0]) begin
                         kept_at[kc]            = 1'b1;
                         kept_slot[SW*kc +: SW] = ks[SW-1:0];
                     end
@@ -1221,12 +1417,15 @@ module buffer_sched #(
             st_copied     <= {ACCS{1'b0}};
             st_cut        <= {ACCS{1'b0}};
             st_walk       <= {ACCS{1'b0}};
+            st_wstripe    <= {ACCS{1'b0}};
+            st_abandon    <= {ACCS{1'b0}};
             st_group      <= {ACCS{1'b0}};
             st_block      <= {10*ACCS{1'b0}};
             st_page       <= {6*ACCS{1'b0}};
             st_seq        <= {4*ACCS{1'b0}};
             st_taken      <= {8*ACCS{1'b0}};
             st_issued     <= {8*ACCS{1'b0}};
+            st_left       <= {8*ACCS{1'b0}};
             st_older      <= {ACCS*ACCS{1'b0}};
             st_idle       <= {12*ACCS{1'b0}};
             flush_mask    <= {ACCS{1'b0}};
@@ -1247,6 +1446,8 @@ module buffer_sched #(
             offer_q       <= 1'b0;
             take_d        <= 1'b0;
             cf_take_d     <= 1'b0;
+            cf_take_d2    <= 1'b0;
+            cf_take_d3    <= 1'b0;
             offer_walk    <= 1'b0;
             seal_d        <= {ACCS{1'b0}};
             create_wait   <= 2'd0;
@@ -1258,11 +1459,29 @@ module buffer_sched #(
             slot_release  <= {SLOTS{1'b0}};
             slot_keep     <= {SLOTS{1'b0}};
             kept_passed   <= {SLOTS{1'b0}};
+            rf_req        <= 1'b0;
+            rf_slot       <= {SW{1'b0}};
+            rf_acc0       <= {AW{1'b0}};
+            rf_acc1       <= {AW{1'b0}};
+            rf_two        <= 1'b0;
+            rf_untake     <= 1'b0;
+            rf_free       <= 1'b0;
+            rf_block      <= {SLOTS{1'b0}};
+            kept_stale    <= {SLOTS{1'b0}};
+            kept_out      <= {SLOTS{1'b0}};
+            kept_acc_r    <= {AW*SLOTS{1'b0}};
+            moved         <= {SLOTS{1'b0}};
+            release_due   <= {SLOTS{1'b0}};
+            md_batch      <= {SLOTS{1'b0}};
+            md_state      <= 2'd0;
+            md_count      <= 5'd0;
             fl_valid      <= {FLIGHTS{1'b0}};
             fl_passed     <= {FLIGHTS{1'b0}};
             fl_released   <= {FLIGHTS{1'b0}};
             fl_cut        <= {FLIGHTS{1'b0}};
             fl_ended      <= {FLIGHTS{1'b0}};
+            fl_wpass      <= {FLIGHTS{1'b0}};
+            slot_inplace  <= {SLOTS{1'b0}};
             walk          <= 1'b0;
             walk_at       <= 4'd0;
             lookup_done   <= 1'b0;
@@ -1334,17 +1553,21 @@ module buffer_sched #(
 
             // register the offer, dropping it for a cycle after a take
             // a first beat of the walk's LLA waiting at T2 takes the copy's position
-            offer_q    <= !alloc_take && !take_d && !cf_take && !cf_take_d &&
-                          (cand_valid ? !seal[cand_acc] && !seal_d[cand_acc] : walk_offer);
-            offer_walk <= !cand_valid && walk_offer;
+            // a copy's slot reaches a waiting store's floor three cycles after the take
+            offer_q    <= !alloc_take && !take_d && !cf_take && !cf_take_d && !cf_take_d2 && !cf_take_d3 && cand_valid &&
+                          !seal[cand_acc] && !seal_d[cand_acc] && (!st_wstripe[cand_acc] || rc_stage);
+            offer_walk <= 1'b0;
             cf_take_d  <= cf_take;
+            cf_take_d2 <= cf_take_d;
+            cf_take_d3 <= cf_take_d2;
             offer_slot <= cand_valid ? cand_slot : cf_slot_q;
             offer_acc  <= cand_valid ? cand_acc : cf_acc_q;
             take_d     <= alloc_take;
             seal_d     <= seal;
             create_wait <= create ? 2'd3 : create_wait - {1'b0, create_wait != 2'd0};
             starve     <= alloc_need && !cand_valid && !can_create && !offer_q && create_wait == 2'd0;
-            draining   <= |(turn & ~in_frozen & (is_closed | (is_filling & ~rebuild_wait) | is_ready)) | (|is_prog) |
+            draining   <= |(turn & ~in_frozen & (is_closed | (is_filling & ~rebuild_wait) | is_ready)) |
+                          |(is_prog & ~in_wstripe) |
                           erase_moving | |(st_active & ~st_building & ~st_par_passed & ~unfinished & par_moving & ~frozen);
 
             // stripe table
@@ -1360,8 +1583,11 @@ module buffer_sched #(
                     st_idle[12*rj +: 12] <= st_idle[12*rj +: 12] + 1'b1;
                 if (seal[rj] || (frozen[rj] && !st_walk[rj]))
                     st_building[rj] <= 1'b0;
-                if (st_done[rj])
-                    st_active[rj] <= 1'b0;
+                if (st_done[rj]) begin
+                    st_active[rj]  <= 1'b0;
+                    st_wstripe[rj] <= 1'b0;
+                    st_abandon[rj] <= 1'b0;
+                end
 
                 // A stripe event finds its die by the group of its accumulator, so an
                 // accumulator is not reused while a parity or pad program of its last
@@ -1391,11 +1617,23 @@ module buffer_sched #(
                         st_building[rj] <= 1'b0;
                 end
 
-                // a walk's stripe is like any other once its walk has ended, and
-                // takes no more copies once another opens for them
+                // a line folded out of a stripe is left out of its rebuilds, like a pad
+                if (rf_done && rf_untake && (rf_two ? rf_acc1 : rf_acc0) == rj[AW-1:0])
+                    for (rc = 0; rc < 8; rc = rc + 1)
+                        if (rf_slot[2:0] == rc[2:0])
+                            st_left[8*rj + rc] <= 1'b1;
+
+                // A walk stripe takes no stores. It is sealed once its walk has handed
+                // every copy of a pass, and when another opens for the copies.
                 if (copy_end)
                     st_walk[rj] <= 1'b0;
-                if (cf_create && st_walk[rj])
+                if ((cf_create || walk_seal || copy_end) && st_walk[rj])
+                    st_building[rj] <= 1'b0;
+                // An older stripe of the walk stripe's group that stays open would keep
+                // its positions ahead of the walk's on every die, so it is sealed once
+                // the walk's copy has found no position for 256 cycles.
+                if (&cf_starve && cf_state == CF_PLACE && cf_have && st_group[rj] == st_group[cf_w] &&
+                    !st_wstripe[rj])
                     st_building[rj] <= 1'b0;
 
                 // open a stripe at the group's next row position
@@ -1408,6 +1646,8 @@ module buffer_sched #(
                     st_copied[rj]     <= 1'b0;
                     st_cut[rj]        <= 1'b0;
                     st_walk[rj]       <= cf_create;
+                    st_wstripe[rj]    <= cf_create;
+                    st_abandon[rj]    <= 1'b0;
                     st_clean[rj]      <= 1'b0;
                     st_group[rj]      <= new_group;
                     st_block[10*rj +: 10] <= new_group ? grp_block[19:10] : grp_block[9:0];
@@ -1415,6 +1655,7 @@ module buffer_sched #(
                     st_seq[4*rj +: 4]     <= new_group ? grp_seq[7:4] : grp_seq[3:0];
                     st_taken[8*rj +: 8]   <= 8'd0;
                     st_issued[8*rj +: 8]  <= 8'd0;
+                    st_left[8*rj +: 8]    <= 8'd0;
                     st_idle[12*rj +: 12]  <= 12'd0;
                     for (ri = 0; ri < ACCS; ri = ri + 1) begin
                         st_older[ACCS*ri + rj] <= st_active[ri];
@@ -1429,7 +1670,10 @@ module buffer_sched #(
                         st_par_sent[rj] <= 1'b1;
                     else begin
                         st_par_passed[rj] <= 1'b1;
-                        if (ev_status[0])
+                        if (ev_status[0] && st_wstripe[rj]) begin
+                            st_abandon[rj]  <= 1'b1;
+                            st_building[rj] <= 1'b0;
+                        end else if (ev_status[0])
                             st_par_failed[rj] <= 1'b1;
                     end
                 end
@@ -1440,9 +1684,15 @@ module buffer_sched #(
                 // anywhere, may leave its page unprogrammed. A data line cut
                 // later was programmed by its die, which a flash reset never
                 // stops, and is only rebuilt as a failure.
-                if ((ev_stripe && ev_cut && ev_acc == rj[AW-1:0]) ||
-                    (ev_data && !ev_kind && ev_cut && fl_acc[AW*ev_fl +: AW] == rj[AW-1:0]))
-                    st_cut[rj] <= 1'b1;
+                // A walk stripe with a failed or cut program is given up and sealed.
+                if (cut_seal[rj] ||
+                    (ev_walk && ev_kind && ev_status[0] && fl_acc[AW*ev_fl +: AW] == rj[AW-1:0])) begin
+                    if (st_wstripe[rj]) begin
+                        st_abandon[rj]  <= 1'b1;
+                        st_building[rj] <= 1'b0;
+                    end else
+                        st_cut[rj] <= 1'b1;
+                end
 
                 // accumulator zeroed
                 if (clr_phase == 2'd2 && !clr_busy && clr_acc == rj[AW-1:0])
@@ -1632,7 +1882,17 @@ module buffer_sched #(
                     fl_released[ri] <= 1'b0;
                     fl_cut[ri]      <= 1'b0;
                     fl_ended[ri]    <= 1'b0;
+                    fl_wpass[ri]    <= 1'b0;
+                    fl_slotr[SW*ri +: SW] <= issue_slot;
                 end
+                if (wpass_now && ev_fl == ri[4:0])
+                    fl_wpass[ri] <= 1'b1;
+                if (dp_go && dp_e == ri[4:0]) begin
+                    fl_wpass[ri]  <= 1'b0;
+                    fl_passed[ri] <= 1'b1;
+                end
+                if (ab_go && ab_e == ri[4:0])
+                    fl_valid[ri] <= 1'b0;
                 if (ev_data && !ev_kind && ev_cut && ev_fl == ri[4:0])
                     fl_cut[ri] <= 1'b1;
                 if (ev_data && ev_kind && ev_fl == ri[4:0])
@@ -1658,9 +1918,25 @@ module buffer_sched #(
                     if (fl_cut[swr_index]) begin
                         slot_keep[ri]         <= 1'b1;
                         kept_passed[ri]       <= 1'b0;
+                        kept_stale[ri]        <= 1'b0;
+                        kept_out[ri]          <= 1'b0;
+                        kept_acc_r[AW*ri +: AW] <= fl_acc[AW*swr_index +: AW];
                         kept_row[16*ri +: 16] <= swr_row;
-                    end else
+                    end else if (moved[ri])
+                        release_due[ri] <= 1'b1;
+                    else
                         slot_release[ri] <= 1'b1;
+                end
+                // A newer program of the LLA makes a Kept line an old copy. A walk
+                // stripe's line does not, as it moves the map only if it all passes.
+                if (issue && issue_data && !st_wstripe[issue_acc] && issue_slot != ri[SW-1:0] && is_kept[ri] &&
+                    issue_lla == slot_lla[19*ri +: 19])
+                    kept_stale[ri] <= 1'b1;
+                // A slot moved out of its stripe serves the rebuilds of loads that read
+                // its old entry until they have drained.
+                if (release_due[ri] && !moved[ri]) begin
+                    slot_release[ri] <= 1'b1;
+                    release_due[ri]  <= 1'b0;
                 end
                 if (pass_valid && !pass_fail && is_kept[ri] && slot_lla[19*ri +: 19] == pass_lla)
                     kept_passed[ri] <= 1'b1;
@@ -1668,7 +1944,79 @@ module buffer_sched #(
                     slot_release[ri] <= 1'b1;
                     kept_passed[ri]  <= 1'b0;
                 end
+                if (rf_done && rf_free && rf_slot == ri[SW-1:0])
+                    release_due[ri] <= 1'b1;
+                if (rf_done && rf_untake && rf_slot == ri[SW-1:0])
+                    kept_out[ri] <= 1'b1;
+                if (ab_go && ab_slot == ri[SW-1:0]) begin
+                    if (slot_inplace[ri]) begin
+                        slot_keep[ri]   <= 1'b1;
+                        kept_passed[ri] <= 1'b0;
+                    end else
+                        slot_release[ri] <= 1'b1;
+                end
+                if (slot_release[ri] || (slot_keep[ri] && !slot_inplace[ri]))
+                    slot_inplace[ri] <= 1'b0;
             end
+
+            // Loads that read the map before a move are drained once the move is
+            // past every load in the pipeline, and the moved slots then leave the
+            // rebuild lookup.
+            case (md_state)
+                2'd0:
+                    if (|moved) begin
+                        md_batch <= moved;
+                        md_count <= 5'd0;
+                        md_state <= 2'd1;
+                    end
+                2'd1: begin
+                    md_count <= md_count + 1'b1;
+                    if (&md_count)
+                        md_state <= 2'd2;
+                end
+                2'd2:
+                    md_state <= 2'd3;
+                default:
+                    if (!drain_busy) begin
+                        for (ri = 0; ri < SLOTS; ri = ri + 1)
+                            if (md_batch[ri])
+                                moved[ri] <= 1'b0;
+                        md_state <= 2'd0;
+                    end
+            endcase
+
+            // Fold jobs, one at a time. A Kept line taken in place is folded into
+            // the walk's stripe and out of its own; the slot's program and the
+            // parity of both stripes wait for it.
+            if (rf_done) begin
+                rf_req   <= 1'b0;
+                rf_block <= {SLOTS{1'b0}};
+            end else if (cf_take && cf_ip_q) begin
+                rf_req    <= 1'b1;
+                rf_slot   <= cf_slot_q;
+                rf_acc0   <= cf_acc_q;
+                rf_acc1   <= kept_acc_r[AW*cf_slot_q +: AW];
+                rf_two    <= kept_home[cf_slot_q] && kept_acc_r[AW*cf_slot_q +: AW] != cf_acc_q &&
+                             !st_done[kept_acc_r[AW*cf_slot_q +: AW]];
+                rf_untake <= kept_home[cf_slot_q] && kept_acc_r[AW*cf_slot_q +: AW] != cf_acc_q &&
+                             !st_done[kept_acc_r[AW*cf_slot_q +: AW]];
+                rf_free   <= 1'b0;
+                rf_block  <= {{SLOTS-1{1'b0}}, 1'b1} << cf_slot_q;
+                kept_passed[cf_slot_q]  <= 1'b0;
+                moved[cf_slot_q]        <= 1'b1;
+                slot_inplace[cf_slot_q] <= 1'b1;
+            end else if (!rf_req && unfold_any && !(cf_valid && cf_ip_q) && !ip_ok &&
+                         !st_done[kept_acc_r[AW*unfold_slot +: AW]]) begin
+                rf_req    <= 1'b1;
+                rf_slot   <= unfold_slot;
+                rf_acc0   <= kept_acc_r[AW*unfold_slot +: AW];
+                rf_two    <= 1'b0;
+                rf_untake <= 1'b1;
+                rf_free   <= 1'b1;
+                rf_block  <= {{SLOTS-1{1'b0}}, 1'b1} << unfold_slot;
+                moved[unfold_slot] <= 1'b1;
+            end
+
 
             // events
             // a pass releases the version rule, and so does a failed line once its slot is done
@@ -1680,6 +2028,14 @@ module buffer_sched #(
                 pass_valid <= 1'b1;
                 pass_fail  <= 1'b1;
                 pass_lla   <= fq_head[18:0];
+            end else if (dp_go) begin
+                pass_valid <= 1'b1;
+                pass_fail  <= 1'b0;
+                pass_lla   <= dp_info[38:20];
+            end else if (ab_go) begin
+                pass_valid <= 1'b1;
+                pass_fail  <= 1'b1;
+                pass_lla   <= slot_lla[19*ab_slot +: 19];
             end
             if (ev_data && ev_kind)
                 prog_fail <= ev_status[0];
@@ -1778,7 +2134,8 @@ module buffer_sched #(
         .clk(clk), .rst(rst), .pin_rst(pin_rst), .probe_valid(probe_valid), .probe_block(probe_block),
         .probe_clear(probe_clear),
         .inc_valid(issue && issue_data), .inc_row({issue_die[3], issue_block}),
-        .dec_valid((swr_valid && swr_old[31]) || lost_dec), .dec_row(lost_dec ? lost_row : swr_old[29:19]),
+        .dec_valid((swr_valid && swr_old[31]) || lost_dec || ab_go),
+        .dec_row(lost_dec ? lost_row : swr_valid && swr_old[31] ? swr_old[29:19] : {st_group[ab_acc], st_block[10*ab_acc +: 10]}),
         .st_active(st_active), .st_group(st_group), .st_block(st_block),
         .full_valid(row_full), .full_row(row_full_at),
         .er_todo(er_todo), .er_block(er_block),
@@ -1805,7 +2162,7 @@ module buffer_sched #(
     reg  [5:0]  wk_page;
     reg  [2:0]  wk_ch;
     reg  [18:0] wk_lla;
-    reg         wk_found, rc_pend;
+    reg         wk_found;
     reg  [9:0]  wk_pause;
     reg         rc_walk_end_q;
     wire [19:0] wk_line = {wk_row, wk_page, wk_ch};
@@ -1814,7 +2171,7 @@ module buffer_sched #(
     assign rc_req_op    = wk_state == W_FWD ? `PC_MOP_READ : `PC_MOP_RREAD;
     assign rc_req_key   = wk_state == W_FWD ? {1'b0, wk_lla} : wk_line;
     assign rc_walk_end  = rc_walk_end_q;
-    assign drain_start  = copy_end;
+    assign drain_start  = copy_end || md_drain;
 
     // A reclaim walk finds live lines a few map reads apart, often further apart
     // than the idle interval. The stripes' idle clocks stop while it reads, or
@@ -1847,6 +2204,8 @@ module buffer_sched #(
             rc_pend       <= 1'b0;
             copy_start    <= 1'b0;
             copy_end      <= 1'b0;
+            walk_seal     <= 1'b0;
+            wk_placed     <= 1'b0;
             cp_valid      <= 1'b0;
             cp_lla        <= 19'd0;
             cp_mark       <= {SLOTS{1'b0}};
@@ -1862,6 +2221,10 @@ module buffer_sched #(
             rc_walk_end_q <= 1'b0;
             copy_start    <= 1'b0;
             copy_end      <= 1'b0;
+            // a pass of the walk has handed every copy: its stripe is sealed
+            walk_seal     <= wk_state == W_DRAIN && (wk_stripe ? !cfp_valid && !wk_placed : !cp_valid);
+            if (cf_take)
+                wk_placed <= 1'b1;
             if (rc_walk)
                 rc_pend <= 1'b1;
 
@@ -1917,6 +2280,11 @@ module buffer_sched #(
                     if (cf_done || cf_older) begin
                         cf_state  <= CF_IDLE;
                         cfp_valid <= 1'b0;
+                    end else if (cf_swap) begin
+                        cfp_lla    <= cand_lla_q;
+                        cf_state   <= CF_WALK;
+                        cf_walk_at <= 4'd0;
+                        cf_older   <= 1'b0;
                     end
             endcase
             if (issue && issue_data && issue_lla == cfp_lla && cf_state != CF_IDLE)
@@ -2003,8 +2371,15 @@ module buffer_sched #(
                 // version in flight, leaves its line mapped in the stripe until that
                 // version's swap. The stripe is walked again until no line is live,
                 // and only then is its accumulator released.
+                // A pass that placed a copy reads the stripe again with the walk
+                // stripe still open, and a pass that placed none seals it and waits
+                // for its lines' swaps, so one walk stripe serves the whole walk.
                 W_DRAIN:
-                    if (wk_stripe ? !cfp_valid && cf_mark == {SLOTS{1'b0}} :
+                    if (wk_stripe && !cfp_valid && wk_placed) begin
+                        wk_state  <= W_PAUSE;
+                        wk_pause  <= 10'd0;
+                        wk_placed <= 1'b0;
+                    end else if (wk_stripe ? !cfp_valid && cf_mark == {SLOTS{1'b0}} :
                                     !cp_valid && cp_mark == {SLOTS{1'b0}} && !(stage_lock && stage_rc)) begin
                         if (!wk_stripe) begin
                             wk_state      <= W_IDLE;

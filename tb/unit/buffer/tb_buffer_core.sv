@@ -15,7 +15,7 @@ module tb_buffer_core;
 `ifndef TB_BLOCKS
     localparam BLOCKS    = 1024;
     localparam PAGES     = 64;
-    localparam POOL      = 768;
+    localparam POOL      = 1024;
 `else
     // small dies wrap the log, so erases and reclaims run in every phase
     localparam BLOCKS    = `TB_BLOCKS;
@@ -644,9 +644,14 @@ module tb_buffer_core;
     integer      six_count = 0, six_most = 0, six_most_cycle = -1, six_most_reading = 0;
     reg [16:0]   six_key [0:31];
     reg [CH-1:0] held_channels = 0;
-    reg [5:0]    six_live = 6'd0, six_held = 6'd0;
+    reg [5:0]    six_live = 6'd0, six_held = 6'd0, six_wst = 6'd0, six_given = 6'd0;
     localparam   SIX_TRIES = 6;
     integer      six_tries = 0;
+
+    // resets of the kept-block phase
+    reg          kept_arm = 1'b0, kept_watch = 1'b0;
+    integer      kept_cycle = -1, kept_resets = 0, kept_reset_cycle = -1;
+    integer      kept_walk, kept_held, kept_open, kept_blocked, kept_count;
 
     // Count the active stripes that are held for a walk (cut or parity failed)
     // or have a page at risk. Six of six is the moment for the reset.
@@ -897,7 +902,7 @@ module tb_buffer_core;
         // Reset the channels for the six-stripe and reclaim phases after they
         // have moved in this cycle, so the stripes counted at risk are the ones
         // the reset cuts.
-        if (first_arm || six_arm || reclaim_arm) begin
+        if (first_arm || six_arm || kept_arm || reclaim_arm) begin
             find_risk;
             score_stripes;
             reading = 1'b0;
@@ -912,6 +917,7 @@ module tb_buffer_core;
                 six_most_reading = six_score;
             if (!reading && (first_arm ? risk_count == 1 :
                              six_arm ? $countones(dut.sched.st_active) == 6 && six_score == 6 && cycle > first_cycle + 400 :
+                             kept_arm ? cycle > first_cycle + 400 && kept_moment(1'b0) :
                                        risk_count >= 1 && !dut.sched.wk_stripe &&
                                        (dut.sched.wk_state == 3'd5 || dut.sched.wk_state == 3'd6))) begin
                 if (first_arm) begin
@@ -924,6 +930,7 @@ module tb_buffer_core;
                     six_arm   = 1'b0;
                     six_cycle = cycle;
                     six_live  = dut.sched.st_active;
+                    six_wst   = dut.sched.st_wstripe;
                     six_count = 6;
                     for (e = 0; e < 6; e = e + 1)
                         six_key[e] = {dut.sched.st_group[e], dut.sched.st_block[10*e +: 10], dut.sched.st_page[6*e +: 6]};
@@ -936,6 +943,12 @@ module tb_buffer_core;
                                  dut.sched.wk_acc == e);
                     six_deadline = cycle + SIX_BOUND;
                     six_step     = "traffic after the reset";
+                end else if (kept_arm) begin
+                    kept_arm         = 1'b0;
+                    kept_resets      = kept_resets + 1;
+                    kept_reset_cycle = cycle;
+                    $display("tb: flash reset at cycle %0d while the walk stripe on accumulator %0d takes copies, %0d of its %0d open positions on Kept dies, %0d stripes at risk",
+                             cycle, kept_walk, kept_blocked, kept_open, risk_count);
                 end else begin
                     reclaim_arm    = 1'b0;
                     reclaim_resets = reclaim_resets + 1;
@@ -1379,6 +1392,7 @@ module tb_buffer_core;
             six_live = six_live & dut.sched.st_active;
             six_held = six_held | six_live & (dut.sched.st_cut | dut.sched.st_par_failed |
                        (dut.sched.wk_state != 3'd0 && dut.sched.wk_stripe ? 6'd1 << dut.sched.wk_acc : 6'd0));
+            six_given = six_given | six_live & dut.sched.st_abandon;
         end
         if (six_cycle >= 0 && dut.sched.copy_end)
             for (six_index = 0; six_index < six_count; six_index = six_index + 1)
@@ -1395,7 +1409,8 @@ module tb_buffer_core;
     // Cut one stripe again once no stripe is held and no walk runs, so that
     // each try has a held stripe for the others to gather around.
     always @(posedge clk)
-        if (six_arm && !first_arm && first_cycle >= 0 && cycle > first_cycle + 400 && six_tries < SIX_TRIES &&
+        if ((six_arm || kept_watch && kept_cycle < 0) && !first_arm && first_cycle >= 0 && cycle > first_cycle + 400 &&
+            six_tries < SIX_TRIES &&
             (dut.sched.st_active & (dut.sched.st_cut | dut.sched.st_par_failed)) == 6'd0 &&
             dut.sched.wk_state == 3'd0) begin
             first_arm = 1'b1;
@@ -1418,7 +1433,7 @@ module tb_buffer_core;
     // takes members, at most every 300 cycles, so that each has its pads and
     // parity to issue.
     always @(posedge clk)
-        if (six_arm && !first_arm && host_stripes_full && dut.stripe_building != 0 &&
+        if ((six_arm || kept_watch && kept_cycle < 0) && !first_arm && host_stripes_full && dut.stripe_building != 0 &&
             cycle - six_flush_cycle > 300) begin
             six_flush_cycle = cycle;
             six_flushes = six_flushes + 1;
@@ -1490,7 +1505,7 @@ module tb_buffer_core;
         integer round, line, chunk, stream, n2, t1;
         reg     named;
         begin
-            $display("tb: flash reset that leaves every accumulator held");
+            $display("tb: flash reset when six stripes are each held or at risk");
             cuts_in_data = 0;
             kept_lines   = 0;
             kept_copies  = 0;
@@ -1498,6 +1513,8 @@ module tb_buffer_core;
             six_cycle    = -1;
             six_live     = 6'd0;
             six_held     = 6'd0;
+            six_wst      = 6'd0;
+            six_given    = 6'd0;
             six_active   = 0;
             six_most     = 0;
             six_most_reading = 0;
@@ -1582,10 +1599,14 @@ module tb_buffer_core;
                 six_deadline = -1;
                 $display("tb: buffer drained %0d cycles after the reset", cycle - six_cycle);
 
-                check(six_held == 6'b111111, "all six accumulators held after the reset");
+                // A walk's own stripe that the reset cuts is given up, not held, so
+                // at most five accumulators wait for walks.
+                check(six_held == ~six_wst, "every accumulator but a walk's own stripe held after the reset");
+                check(six_given == six_wst, "a walk's own stripe cut by the reset given up");
+                check(six_held != 6'b111111, "at most five accumulators held after the reset");
                 check(restage_head == restage_tail, "every failed line staged");
                 for (n2 = 0; n2 < six_count; n2 = n2 + 1) begin
-                    check(six_walked[n2], "every cut stripe walked");
+                    check(six_walked[n2] || six_wst[n2], "every cut stripe walked");
                     check(!stripe_active(six_key[n2]), "every cut stripe released");
                     named = 1'b0;
                     for (line = 0; line < NLLA; line = line + 1)
@@ -1593,10 +1614,279 @@ module tb_buffer_core;
                             named = 1'b1;
                     check(!named, "no map entry names a cut stripe");
                 end
-                $display("tb: accumulators held after the reset %b, %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
-                         six_held, cuts_in_data, kept_lines, kept_copies, rebuilt);
+                $display("tb: accumulators held after the reset %b, walk stripes given up %b, %0d programs cut in their data input, %0d slots kept, %0d lines copied from a kept slot, %0d rebuilt",
+                         six_held, six_given, cuts_in_data, kept_lines, kept_copies, rebuilt);
                 read_back(SIX_AFTER, 2);
             end
+            cut_read_back(SIX_STREAM, six_lines);
+            read_back(SIX_PARTIAL, SIX_SPREAD);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // A walk stripe whose open positions all lie on dies with a Kept slot,
+    // while every other accumulator is held by a cut stripe. A first reset
+    // cuts one stripe as in the six-stripe phase, and a second one comes in
+    // the first cycle with no read in which six stripes are active, one of
+    // them a walk stripe, and every other one is held or has a page at risk.
+    // Once all five others are held, later resets come only while the walk
+    // runs and either every open position of the walk stripe is on a die
+    // whose slot is Kept or whose data line is in its data input or owes its
+    // data report, or two copies of the walk stripe are in their data input.
+    // The first kind keeps those slots at once. The second cuts the walk
+    // stripe, whose copies then need positions in the next walk stripe, and
+    // their Kept slots block that stripe on their dies.
+
+    localparam KEPT_TRIES = 12;
+    localparam KEPT_GAP   = 3000;
+    localparam KEPT_OWN   = 2;
+    localparam KEPT_BOUND = 1500000;
+
+    integer      kept_most_held = -1, kept_most_blocked = 0, kept_most_open = 0, kept_most_cycle = -1;
+    integer      kept_walks = 0, kept_deadline = -1, kept_at_state = 0;
+    reg          kept_copy_waiting = 1'b0;
+    reg [16:0]   kept_key [0:5];
+    reg [5:0]    kept_live = 6'd0, kept_cut = 6'd0;
+    reg [8*40-1:0] kept_step;
+
+    // Find the walk stripe that takes copies, count the other stripes held
+    // for a walk, and count its open data positions and those on a die whose
+    // slot is Kept. With one line per die the die's slot is slot die.
+    function kept_probe(input dummy);
+        integer a2, c2;
+        begin
+            kept_probe   = 1'b0;
+            kept_walk    = -1;
+            kept_held    = 0;
+            kept_open    = 0;
+            kept_blocked = 0;
+            kept_count   = 0;
+            for (c2 = 0; c2 < 16 * LPD; c2 = c2 + 1)
+                if (dut.front.st[3*c2 +: 3] == 3'd6)
+                    kept_count = kept_count + 1;
+            for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                if (dut.sched.st_active[a2] && dut.sched.st_walk[a2] && dut.sched.st_building[a2])
+                    kept_walk = a2;
+            if (kept_walk >= 0) begin
+                for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                    if (a2 != kept_walk && dut.sched.st_active[a2] && (dut.sched.st_cut[a2] || dut.sched.st_par_failed[a2]))
+                        kept_held = kept_held + 1;
+                for (c2 = 0; c2 < 8; c2 = c2 + 1)
+                    if (c2 != dut.sched.st_page[6*kept_walk +: 3] && !dut.sched.st_taken[8*kept_walk + c2]) begin
+                        kept_open = kept_open + 1;
+                        if (dut.front.st[3*(8*dut.sched.st_group[kept_walk] + c2) +: 3] == 3'd6)
+                            kept_blocked = kept_blocked + 1;
+                    end
+            end
+        end
+    endfunction
+
+    // a data line of the die in its data input, or owing its data report
+    function die_loading(input integer die);
+        integer c2, e2;
+        begin
+            c2 = die % 8;
+            die_loading = ch_state[c2] == 1 && ch_key[c2][19:16] == die[3:0] && !pool_parity[ch_pool[c2]];
+            for (e2 = 0; e2 < ev_n[c2]; e2 = e2 + 1)
+                if (!ev_kind[c2*EQ + e2] && ev_id[c2*EQ + e2][5:3] == 3'b000 && ev_key[c2*EQ + e2][19:16] == die[3:0])
+                    die_loading = 1'b1;
+        end
+    endfunction
+
+    // The reset moment, after find_risk: six stripes active, the walk stripe
+    // taking copies and the others held or at risk. With all five held, also
+    // each open position on a die that is Kept or will be, or two own copies
+    // in their data input while the walk stripe is not yet cut.
+    function kept_moment(input dummy);
+        integer a2, c2, r2, die, own;
+        reg     hit, blocked;
+        begin
+            void'(kept_probe(1'b0));
+            kept_moment = kept_walk >= 0 && $countones(dut.sched.st_active) == 6 && dut.sched.wk_stripe &&
+                          dut.sched.wk_state != 3'd0 && kept_open > 0;
+            for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                if (kept_moment && a2 != kept_walk) begin
+                    hit = dut.sched.st_cut[a2] || dut.sched.st_par_failed[a2];
+                    for (r2 = 0; r2 < risk_count; r2 = r2 + 1)
+                        if (risk_key[r2] == {dut.sched.st_group[a2], dut.sched.st_block[10*a2 +: 10],
+                                             dut.sched.st_page[6*a2 +: 6]})
+                            hit = 1'b1;
+                    if (!hit)
+                        kept_moment = 1'b0;
+                end
+            if (kept_moment && kept_held == 5) begin
+                blocked = 1'b1;
+                own     = 0;
+                for (c2 = 0; c2 < 8; c2 = c2 + 1) begin
+                    die = 8 * dut.sched.st_group[kept_walk] + c2;
+                    if (c2 != dut.sched.st_page[6*kept_walk +: 3] && !dut.sched.st_taken[8*kept_walk + c2] &&
+                        dut.front.st[3*die +: 3] != 3'd6 && !die_loading(die))
+                        blocked = 1'b0;
+                    if (dut.sched.st_taken[8*kept_walk + c2] && die_loading(die))
+                        own = own + 1;
+                end
+                kept_moment = blocked || !dut.sched.st_cut[kept_walk] && own >= KEPT_OWN;
+            end
+        end
+    endfunction
+
+    // Watch for the state, keep the most that was reached, and count the walks
+    integer kept_index;
+    always @(posedge clk) begin
+        if (kept_watch && kept_cycle < 0) begin
+            void'(kept_probe(1'b0));
+            if (kept_walk >= 0 && (kept_held > kept_most_held || kept_held == kept_most_held &&
+                                   kept_blocked * kept_most_open > kept_most_blocked * kept_open)) begin
+                kept_most_held    = kept_held;
+                kept_most_blocked = kept_blocked;
+                kept_most_open    = kept_open;
+                kept_most_cycle   = cycle;
+            end
+            if (kept_walk >= 0 && kept_held == 5 && kept_open > 0 && kept_blocked == kept_open) begin
+                kept_cycle        = cycle;
+                kept_live         = dut.sched.st_active;
+                kept_copy_waiting = dut.sched.cf_state == 2'd2;
+                kept_at_state     = kept_count;
+                for (kept_index = 0; kept_index < 6; kept_index = kept_index + 1)
+                    kept_key[kept_index] = {dut.sched.st_group[kept_index], dut.sched.st_block[10*kept_index +: 10], dut.sched.st_page[6*kept_index +: 6]};
+                $display("tb: cycle %0d: walk stripe on accumulator %0d has %0d open positions, all on Kept dies, five others held, %0d slots Kept, copy waiting %0d",
+                         cycle, kept_walk, kept_open, kept_count, kept_copy_waiting);
+                for (kept_index = 0; kept_index < 6; kept_index = kept_index + 1)
+                    $display("tb:   accumulator %0d g%0d b%0d p%0d, cut %0d walk stripe %0d taken %b", kept_index,
+                             kept_key[kept_index][16], kept_key[kept_index][15:6], kept_key[kept_index][5:0], dut.sched.st_cut[kept_index],
+                             kept_index == kept_walk, dut.sched.st_taken[8*kept_index +: 8]);
+                for (kept_index = 0; kept_index < 16; kept_index = kept_index + 1)
+                    if (dut.front.st[3*kept_index +: 3] == 3'd6)
+                        $display("tb:   slot %0d Kept, LLA %0d accumulator %0d", kept_index, dut.front.lla[19*kept_index +: 19],
+                                 dut.front.acc[3*kept_index +: 3]);
+            end
+        end
+        if (kept_watch && dut.sched.copy_end)
+            kept_walks = kept_walks + 1;
+        if (kept_cycle >= 0) begin
+            kept_live = kept_live & dut.sched.st_active;
+            kept_cut  = kept_cut | kept_live & (dut.sched.st_cut | dut.sched.st_par_failed);
+        end
+    end
+
+    // Arm another reset while the walk places copies and the state has not
+    // come a while after the last reset
+    always @(posedge clk)
+        if (kept_watch && kept_cycle < 0 && !kept_arm && !first_arm && first_cycle >= 0 &&
+            kept_resets < KEPT_TRIES && cycle > kept_reset_cycle + KEPT_GAP && chan_ready == {CH{1'b1}} &&
+            dut.sched.wk_stripe && dut.sched.wk_state != 3'd0)
+            kept_arm = 1'b1;
+
+    // fail a step after the state that is not done within the bound
+    always @(posedge clk)
+        if (kept_deadline >= 0 && cycle > kept_deadline) begin
+            $display("FAIL %0d %0s not done %0d cycles after the walk stripe was blocked", cycle, kept_step,
+                     cycle - kept_cycle);
+            show_pending;
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $fatal(1, "kept-block phase timed out");
+        end
+
+    task kept_block_phase;
+        integer round, line, chunk, stream, n2, t1;
+        reg     named;
+        begin
+            $display("tb: walk stripe whose open positions lie on dies with Kept slots");
+            cuts_in_data = 0;
+            kept_lines   = 0;
+            kept_copies  = 0;
+            rebuilt      = 0;
+            prog_time    = SIX_PROG_TIME;
+
+            // start once the erases after power-up have ended
+            t1 = cycle;
+            while ((dut.sched.row_erasing != 0 || dut.sched.er_busy != 0) && cycle - t1 < 400000) @(posedge clk);
+            check(dut.sched.row_erasing == 0 && dut.sched.er_busy == 0, "erases end before the kept-block phase");
+
+            // the stream of the six-stripe phase
+            first_arm   = 1'b1;
+            kept_watch  = 1'b1;
+            six_tries   = 1;
+            first_cycle = -1;
+            round = 0;
+            while (kept_cycle < 0 && round < SIX_ROUNDS && pool_used < POOL - 160) begin
+                for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
+                    for (stream = 0; stream < 2; stream = stream + 1) begin
+                        line = SIX_STREAM + (2 * round + stream) % SIX_LINES;
+                        push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1000 + round));
+                    end
+                    if (chunk % 64 == 7) begin
+                        line = SIX_PARTIAL + $urandom % SIX_SPREAD;
+                        n2 = $urandom % 128;
+                        push_store({line[18:0], n2[6:0]}, {$urandom, $urandom}, pattern({line[18:0], n2[6:0]}, 1100 + round));
+                    end
+                end
+                if (!first_arm) begin
+                    @(posedge clk) flush_req <= 1'b1;
+                    @(posedge clk) flush_req <= 1'b0;
+                end
+                round = round + 1;
+            end
+            six_lines = 2 * round < SIX_LINES ? 2 * round : SIX_LINES;
+
+            // the lines still in the buffer may reach the state
+            t1 = cycle;
+            while (kept_cycle < 0 && !(buffer_idle && q_head == q_tail && cycle - t1 > 20000) && cycle - t1 < SIX_BOUND)
+                @(posedge clk);
+            first_arm = 1'b0;
+            kept_arm  = 1'b0;
+            check(kept_cycle >= 0, "a walk stripe with every open position on a Kept die, five others held");
+            if (kept_cycle < 0) begin
+                $display("FAIL %0d at most %0d other stripes held beside a walk stripe, with %0d of its %0d open positions on Kept dies (cycle %0d), %0d resets while walks copied",
+                         cycle, kept_most_held, kept_most_blocked, kept_most_open, kept_most_cycle, kept_resets);
+                flush_and_wait;
+            end else begin
+                // rewrite the last pair while it is in flight, and open new lines
+                kept_deadline = kept_cycle + KEPT_BOUND;
+                kept_step     = "acknowledgement of every store";
+                for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
+                    for (stream = 0; stream < 2; stream = stream + 1) begin
+                        line = SIX_STREAM + (2 * round - 2 + stream) % SIX_LINES;
+                        push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1200));
+                        line = SIX_AFTER + stream;
+                        push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1201));
+                    end
+                    if (chunk % 16 == 5) begin
+                        line = SIX_STREAM + (2 * round + SIX_LINES - 4 + chunk / 64) % SIX_LINES;
+                        push_store({line[18:0], chunk[6:0]}, 64'h00FF_FF00_0000_FFFF, pattern({line[18:0], chunk[6:0]}, 1202));
+                        push_load({line[18:0], chunk[6:0] ^ 7'd9});
+                    end
+                end
+                wait_acks;
+                $display("tb: every store acknowledged %0d cycles after the state", cycle - kept_cycle);
+
+                // every walk ends and every accumulator is released after a flush
+                kept_step = "end of every walk";
+                @(posedge clk) flush_req <= 1'b1;
+                @(posedge clk) flush_req <= 1'b0;
+                repeat (4) @(posedge clk);
+                while (dut.sched.wk_state != 3'd0 || dut.sched.copy_due || dut.sched.cf_state != 2'd0) @(posedge clk);
+                $display("tb: walks ended %0d cycles after the state", cycle - kept_cycle);
+                kept_step = "release of every accumulator";
+                while (dut.sched.st_active != 6'd0) @(posedge clk);
+                $display("tb: every accumulator released %0d cycles after the state", cycle - kept_cycle);
+                kept_step = "drain after a flush";
+                while (!buffer_idle) @(posedge clk);
+                kept_deadline = -1;
+                $display("tb: buffer drained %0d cycles after the state", cycle - kept_cycle);
+
+                check(restage_head == restage_tail, "every failed line staged");
+                for (n2 = 0; n2 < 6; n2 = n2 + 1) begin
+                    named = 1'b0;
+                    for (line = 0; line < NLLA; line = line + 1)
+                        if (fwd[line][31] && {fwd[line][29], fwd[line][28:13]} == kept_key[n2])
+                            named = 1'b1;
+                    check(!named || !kept_cut[n2], "no map entry names a cut stripe");
+                end
+                read_back(SIX_AFTER, 2);
+            end
+            $display("tb: kept-block seed %0d: state at cycle %0d with %0d slots Kept and a copy waiting %0d, %0d resets after the first, %0d walks ended, %0d programs cut in their data input, %0d slots kept in all",
+                     seed, kept_cycle, kept_at_state, kept_copy_waiting, kept_resets, kept_walks, cuts_in_data, kept_lines);
             cut_read_back(SIX_STREAM, six_lines);
             read_back(SIX_PARTIAL, SIX_SPREAD);
         end
@@ -1865,6 +2155,9 @@ module tb_buffer_core;
                 if (six_deadline >= 0)
                     $display("tb: stopped in the %0s, %0d cycles after the six-stripe flash reset", six_step,
                              cycle - six_cycle);
+                if (kept_deadline >= 0)
+                    $display("tb: stopped in the %0s, %0d cycles after the walk stripe was blocked", kept_step,
+                             cycle - kept_cycle);
                 $display("tb: %0d stores acknowledged of %0d, %0d loads answered of %0d", acks, stores_sent,
                          loads_done, loads_sent);
                 dump_state;
@@ -1978,6 +2271,13 @@ module tb_buffer_core;
             end_run;
         end
 
+        // +kept_block runs only the walk stripe blocked by Kept slots
+        if ($test$plusargs("kept_block")) begin
+            kept_block_phase;
+            check_parity;
+            end_run;
+        end
+
         // +six_cut runs only the six-stripe flash reset
         if ($test$plusargs("six_cut")) begin
             six_cut_phase;
@@ -2067,12 +2367,12 @@ module tb_buffer_core;
         kept_page   = dut.sched.grp_page;
         kept_ok     = dut.sched.grp_ok;
         kept_seq    = dut.sched.write_seq;
-        kept_slots  = dut.sched.rows.es_state;
+        kept_count  = dut.sched.rows.es_state;
         core_reset;
         check(dut.sched.grp_block == kept_block && dut.sched.grp_page == kept_page &&
               dut.sched.grp_ok == kept_ok, "row pointers kept through a core reset");
         check(dut.sched.write_seq == kept_seq, "write sequence number kept through a core reset");
-        check(dut.sched.rows.es_state == kept_slots, "erase slots kept through a core reset");
+        check(dut.sched.rows.es_state == kept_count, "erase slots kept through a core reset");
         check(!dut.sched.rows.init_busy, "row table not swept again after a core reset");
         wait_core_ready;
         read_back(0, lines);
