@@ -849,31 +849,33 @@ module buffer_sched #(
     end
     reg          ip_ok, cand_any;
     reg [SW-1:0] ip_slot, cand_kept;
+    integer      ks3;
     always @(*) begin
         ip_ok     = 1'b0;
         ip_slot   = {SW{1'b0}};
         cand_any  = 1'b0;
         cand_kept = {SW{1'b0}};
-        for (ks2 = SLOTS - 1; ks2 >= 0; ks2 = ks2 - 1) begin
-            if (ip_now[ks2]) begin
+        for (ks3 = SLOTS - 1; ks3 >= 0; ks3 = ks3 - 1) begin
+            if (ip_now[ks3]) begin
                 ip_ok   = 1'b1;
-                ip_slot = ks2[SW-1:0];
+                ip_slot = ks3[SW-1:0];
             end
-            if (kept_cand[ks2]) begin
+            if (kept_cand[ks3]) begin
                 cand_any  = 1'b1;
-                cand_kept = ks2[SW-1:0];
+                cand_kept = ks3[SW-1:0];
             end
         end
     end
     reg           cand_any_q, cf_ver_q;
+    integer       ks4;
     reg  [18:0]   cand_lla_q;
     reg           cf_ok_q, cf_ip_q;
     reg  [AW-1:0] cf_acc_q;
     reg  [2:0]    cf_pos_q;
     reg  [SW-1:0] cf_slot_q;
     always @(posedge clk) begin
-        for (ks2 = 0; ks2 < SLOTS; ks2 = ks2 + 1)
-            kept_hit_q[ks2] <= slot_lla[19*ks2 +: 19] == cfp_lla;
+        for (ks4 = 0; ks4 < SLOTS; ks4 = ks4 + 1)
+            kept_hit_q[ks4] <= slot_lla[19*ks4 +: 19] == cfp_lla;
         cand_any_q <= cand_any && !rf_req;
         cf_ver_q   <= |(kept_hit_q & ~is_free & ~is_kept);
         cand_lla_q <= slot_lla[19*cand_kept +: 19];
