@@ -294,7 +294,7 @@ module buffer_sched #(
     // slot state decode
     reg [SLOTS-1:0] is_free, is_open, is_closed, is_filling, is_ready, is_prog, is_kept;
     // slots of a fold job, held from program until its folds are written
-    reg [SLOTS-1:0] rf_block, kept_passed, kept_stale, moved, release_due, md_batch, slot_inplace, kept_out;
+    reg [SLOTS-1:0] rf_block, kept_passed, kept_stale, moved, release_due, md_batch, slot_inplace;
     // the stripe a Kept line was cut from, whose accumulator holds it until it is folded out
     reg [AW*SLOTS-1:0] kept_acc_r;
     reg [1:0]       md_state;
@@ -355,7 +355,7 @@ module buffer_sched #(
         end
     end
 
-    reg [FLIGHTS-1:0]  fl_valid;
+    reg [FLIGHTS-1:0]  fl_valid, fl_walk;
     reg [AW*FLIGHTS-1:0] fl_acc;
     reg [CHANNELS-1:0] fl_room;
 
@@ -634,7 +634,7 @@ module buffer_sched #(
     wire [5:0]  swq_level;
     // A walk stripe's data lines move the map only once the whole stripe has
     // passed, so a failed or cut program there leaves nothing to walk.
-    wire        ev_walk   = ev_data && st_wstripe[fl_acc[AW*ev_fl +: AW]];
+    wire        ev_walk   = ev_data && fl_walk[ev_fl];
     wire        ev_failed = ev_data && ev_kind && ev_status[0] && !ev_walk;
     wire        ev_sent   = ev_data && !ev_kind && !ev_cut && !ev_walk;
     wire        dp_go;
@@ -682,7 +682,7 @@ module buffer_sched #(
     wire [23:0] fq_head;
     wire [5:0]  fq_level;
     wire [4:0]  fq_fl  = fq_head[23:19];
-    reg         pass_fail;
+    reg         pass_fail, pass_swapped;
     wire        pass_now = ev_data && ev_kind && !ev_status[0] && !ev_walk;
     wire        wpass_now = ev_walk && ev_kind && !ev_status[0];
     wire        fail_clear = !fq_empty && fl_released[fq_fl] && !pass_now;
@@ -835,12 +835,18 @@ module buffer_sched #(
     // the position on the slot's own die, so it needs no free slot. Kept slots
     // on the dies of the stripe's open positions are found for any held stripe.
     reg [SLOTS-1:0] ip_open, kept_live, kept_hit_q, ip_now, kept_cand;
-    integer ks2;
+    wire [7:0]      w_taken = st_taken[8*cf_w +: 8];
+    wire [2:0]      w_par   = st_page[6*cf_w +: 3];
+    wire            w_ok    = cf_have && !frozen[cf_w];
+    reg  [DIES-1:0] w_next;
+    integer ks2, kd;
+    always @(*)
+        for (kd = 0; kd < DIES; kd = kd + 1)
+            w_next[kd] = die_hit[ACCS*kd + {29'd0, cf_w}];
     always @(*) begin
         for (ks2 = 0; ks2 < SLOTS; ks2 = ks2 + 1) begin
-            ip_open[ks2]   = cf_have && !frozen[cf_w] && st_group[cf_w] == ks2[3] &&
-                             !st_taken[8*cf_w + ks2 % 8] && st_page[6*cf_w +: 3] != ks2[2:0] &&
-                             (PER_DIE > 1 || die_hit[ACCS*(ks2 % DIES) + {29'd0, cf_w}]);
+            ip_open[ks2]   = w_ok && st_group[cf_w] == ks2[3] && !w_taken[ks2 % 8] && w_par != ks2[2:0] &&
+                             (PER_DIE > 1 || w_next[ks2 % DIES]);
             kept_live[ks2] = is_kept[ks2] && !kept_passed[ks2] && !kept_stale[ks2] && !rf_block[ks2] &&
                              !release_due[ks2] && !slot_release[ks2];
             ip_now[ks2]    = kept_hit_q[ks2] && kept_live[ks2] && ip_open[ks2] && !rf_req;
@@ -1223,14 +1229,16 @@ module buffer_sched #(
     // has a page a flash reset left unprogrammed, is held until its walk has
     // moved every live line out of it and the loads that may hold an older
     // entry of it have answered. No rebuild then reads it after its release.
-    reg [ACCS-1:0] st_done, status_due, w_flights;
+    reg [ACCS-1:0] st_done, status_due, w_flights, w_flights_q;
+    always @(posedge clk)
+        w_flights_q <= w_flights;
     reg [1:0]      clr_phase;
     always @(*) begin
         for (j = 0; j < ACCS; j = j + 1)
             st_done[j] = st_active[j] && !st_building[j] && (st_par_passed[j] || st_abandon[j]) &&
                          &st_issued[8*j +: 8] && !frozen[j] &&
                          (!(st_par_failed[j] || st_cut[j]) || (st_copied[j] && !drain_busy)) &&
-                         !status_due[j] && st_out[3*j +: 3] == 3'd0 && !rf_into[j] && !w_flights[j];
+                         !status_due[j] && st_out[3*j +: 3] == 3'd0 && !rf_into[j] && !w_flights_q[j];
     end
 
     // stripes with a data line whose map swap is not yet answered, or whose
@@ -1273,42 +1281,84 @@ module buffer_sched #(
     // program frees its copies' slots and keeps its in-place lines again, with a
     // failed pass broadcast each, and takes them out of its row's count.
     reg [ACCS-1:0] w_complete, w_given_up;
-    reg            dp_any, ab_any;
-    reg [4:0]      dp_e, ab_e;
     integer        fe, fa;
-    always @(*) begin
+    always @(*)
         for (fa = 0; fa < ACCS; fa = fa + 1) begin
             w_complete[fa] = st_active[fa] && st_wstripe[fa] && !st_abandon[fa] && !st_building[fa] &&
                              st_par_passed[fa] && &st_issued[8*fa +: 8] && !status_due[fa];
             w_given_up[fa] = st_active[fa] && st_abandon[fa] && !st_building[fa] && &st_issued[8*fa +: 8] &&
                              !status_due[fa];
         end
+
+    // The flights to act on are found in three registered steps: the candidates,
+    // the first of them, and its swap fields. A flight acted on in the cycle
+    // before is seen as done by its own bits.
+    reg [FLIGHTS-1:0] dp_cand_q, ab_cand_q;
+    always @(posedge clk)
+        for (fe = 0; fe < FLIGHTS; fe = fe + 1) begin
+            dp_cand_q[fe] <= fl_valid[fe] && fl_wpass[fe] && w_complete[fl_acc[AW*fe +: AW]];
+            ab_cand_q[fe] <= fl_valid[fe] && w_given_up[fl_acc[AW*fe +: AW]];
+        end
+    reg       dp_any, ab_any;
+    reg [4:0] dp_e, ab_e;
+    integer   fp;
+    always @(*) begin
         dp_any = 1'b0;
         ab_any = 1'b0;
         dp_e   = 5'd0;
         ab_e   = 5'd0;
-        for (fe = FLIGHTS - 1; fe >= 0; fe = fe - 1)
-            for (fa = 0; fa < ACCS; fa = fa + 1)
-                if (fl_valid[fe] && fl_acc[AW*fe +: AW] == fa[AW-1:0]) begin
-                    if (fl_wpass[fe] && w_complete[fa]) begin
-                        dp_any = 1'b1;
-                        dp_e   = fe[4:0];
-                    end
-                    if (w_given_up[fa]) begin
-                        ab_any = 1'b1;
-                        ab_e   = fe[4:0];
-                    end
-                end
+        for (fp = FLIGHTS - 1; fp >= 0; fp = fp - 1) begin
+            if (dp_cand_q[fp]) begin
+                dp_any = 1'b1;
+                dp_e   = fp[4:0];
+            end
+            if (ab_cand_q[fp]) begin
+                ab_any = 1'b1;
+                ab_e   = fp[4:0];
+            end
+        end
     end
-    wire [AW-1:0] dp_acc  = fl_acc[AW*dp_e +: AW];
-    wire [SW-1:0] dp_slot = fl_slotr[SW*dp_e +: SW];
-    wire [AW-1:0] ab_acc  = fl_acc[AW*ab_e +: AW];
-    wire [SW-1:0] ab_slot = fl_slotr[SW*ab_e +: SW];
-    assign dp_go   = dp_any && !ev_sent && !ev_failed && !pass_now && !fail_clear && !swq_full;
-    assign dp_fl   = dp_e;
-    assign dp_info = {slot_lla[19*dp_slot +: 19], st_group[dp_acc], st_block[10*dp_acc +: 10],
-                      st_page[6*dp_acc +: 6], dp_e[4:2]};
-    wire   ab_go   = ab_any && !dp_go && !pass_now && !fail_clear && !(swr_valid && swr_old[31]) && !lost_dec;
+    reg            dp_any_q, ab_any_q, dp_any_q2, ab_any_q2;
+    reg [4:0]      dp_e_q, ab_e_q, dp_e_q2, ab_e_q2;
+    reg [AW-1:0]   ab_acc_q;
+    reg [SW-1:0]   ab_slot_q;
+    reg [38:0]     dp_info_q;
+    reg [18:0]     ab_lla_q;
+    wire [AW-1:0] dp_acc  = fl_acc[AW*dp_e_q +: AW];
+    wire [SW-1:0] dp_slot = fl_slotr[SW*dp_e_q +: SW];
+    wire [AW-1:0] ab_acc  = fl_acc[AW*ab_e_q +: AW];
+    wire [SW-1:0] ab_slot = fl_slotr[SW*ab_e_q +: SW];
+    always @(posedge clk) begin
+        dp_e_q    <= dp_e;
+        ab_e_q    <= ab_e;
+        dp_e_q2   <= dp_e_q;
+        ab_e_q2   <= ab_e_q;
+        ab_acc_q  <= ab_acc;
+        ab_slot_q <= ab_slot;
+        dp_info_q <= {slot_lla[19*dp_slot +: 19], st_group[dp_acc], st_block[10*dp_acc +: 10],
+                      st_page[6*dp_acc +: 6], dp_e_q[4:2]};
+        ab_lla_q  <= slot_lla[19*ab_slot +: 19];
+    end
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            dp_any_q  <= 1'b0;
+            ab_any_q  <= 1'b0;
+            dp_any_q2 <= 1'b0;
+            ab_any_q2 <= 1'b0;
+        end else begin
+            dp_any_q  <= dp_any;
+            ab_any_q  <= ab_any;
+            dp_any_q2 <= dp_any_q;
+            ab_any_q2 <= ab_any_q;
+        end
+    assign dp_go   = dp_any_q2 && fl_wpass[dp_e_q2] && fl_valid[dp_e_q2] &&
+                     !ev_sent && !ev_failed && !pass_now && !fail_clear && !swq_full;
+    assign dp_fl   = dp_e_q2;
+    assign dp_info = dp_info_q;
+    wire   ab_go   = ab_any_q2 && fl_valid[ab_e_q2] && !dp_go && !pass_now && !fail_clear &&
+                     !(swr_valid && swr_old[31]) && !lost_dec;
+    wire [18:0]   wl_lla  = dp_go ? dp_info_q[38:20] : ab_lla_q;
+    wire [SW-1:0] ab_slot_g = ab_slot_q;
 
     // a failed parity line's stripe, or a cut one, is walked once every member
     // has its map entry
@@ -1330,13 +1380,12 @@ module buffer_sched #(
 
     reg [16*SLOTS-1:0] kept_row;
     reg [SLOTS-1:0]    kept_done, kept_home;
-    reg [AW-1:0]       kept_acc;
+    // kept_home: the line is still in the accumulator of the stripe it was cut
+    // from, which is still active; cleared by that stripe's release or a fold-out
+    reg [SLOTS-1:0]    kept_home_r;
     always @(*) begin
         for (i = 0; i < SLOTS; i = i + 1) begin
-            // the stripe whose accumulator holds the line is still the one it was cut from
-            kept_acc     = kept_acc_r[AW*i +: AW];
-            kept_home[i] = !kept_out[i] && st_active[kept_acc] && st_group[kept_acc] == i[3] &&
-                           {st_block[10*kept_acc +: 10], st_page[6*kept_acc +: 6]} == kept_row[16*i +: 16];
+            kept_home[i] = kept_home_r[i];
             kept_done[i] = is_kept[i] && kept_passed[i] && !kept_home[i] && !rf_block[i] && !moved[i] &&
                            !release_due[i];
         end
@@ -1470,7 +1519,7 @@ module buffer_sched #(
             rf_free       <= 1'b0;
             rf_block      <= {SLOTS{1'b0}};
             kept_stale    <= {SLOTS{1'b0}};
-            kept_out      <= {SLOTS{1'b0}};
+            kept_home_r   <= {SLOTS{1'b0}};
             kept_acc_r    <= {AW*SLOTS{1'b0}};
             moved         <= {SLOTS{1'b0}};
             release_due   <= {SLOTS{1'b0}};
@@ -1483,6 +1532,7 @@ module buffer_sched #(
             fl_cut        <= {FLIGHTS{1'b0}};
             fl_ended      <= {FLIGHTS{1'b0}};
             fl_wpass      <= {FLIGHTS{1'b0}};
+            fl_walk       <= {FLIGHTS{1'b0}};
             slot_inplace  <= {SLOTS{1'b0}};
             walk          <= 1'b0;
             walk_at       <= 4'd0;
@@ -1491,6 +1541,7 @@ module buffer_sched #(
             pass_valid    <= 1'b0;
             pass_lla      <= 19'd0;
             pass_fail     <= 1'b0;
+            pass_swapped  <= 1'b0;
             prog_fail     <= 1'b0;
             pending       <= 6'd0;
             cmd_valid     <= {CHANNELS{1'b0}};
@@ -1885,15 +1936,16 @@ module buffer_sched #(
                     fl_cut[ri]      <= 1'b0;
                     fl_ended[ri]    <= 1'b0;
                     fl_wpass[ri]    <= 1'b0;
+                    fl_walk[ri]     <= st_wstripe[issue_acc];
                     fl_slotr[SW*ri +: SW] <= issue_slot;
                 end
                 if (wpass_now && ev_fl == ri[4:0])
                     fl_wpass[ri] <= 1'b1;
-                if (dp_go && dp_e == ri[4:0]) begin
+                if (dp_go && dp_e_q2 == ri[4:0]) begin
                     fl_wpass[ri]  <= 1'b0;
                     fl_passed[ri] <= 1'b1;
                 end
-                if (ab_go && ab_e == ri[4:0])
+                if (ab_go && ab_e_q2 == ri[4:0])
                     fl_valid[ri] <= 1'b0;
                 if (ev_data && !ev_kind && ev_cut && ev_fl == ri[4:0])
                     fl_cut[ri] <= 1'b1;
@@ -1921,7 +1973,7 @@ module buffer_sched #(
                         slot_keep[ri]         <= 1'b1;
                         kept_passed[ri]       <= 1'b0;
                         kept_stale[ri]        <= 1'b0;
-                        kept_out[ri]          <= 1'b0;
+                        kept_home_r[ri]       <= 1'b1;
                         kept_acc_r[AW*ri +: AW] <= fl_acc[AW*swr_index +: AW];
                         kept_row[16*ri +: 16] <= swr_row;
                     end else if (moved[ri])
@@ -1940,7 +1992,10 @@ module buffer_sched #(
                     slot_release[ri] <= 1'b1;
                     release_due[ri]  <= 1'b0;
                 end
-                if (pass_valid && !pass_fail && is_kept[ri] && slot_lla[19*ri +: 19] == pass_lla)
+                // A newer program of the LLA that failed has moved the map to its own
+                // page once its swap is answered, so an old Kept copy is done with too.
+                if (pass_valid && (!pass_fail || (pass_swapped && kept_stale[ri])) && is_kept[ri] &&
+                    slot_lla[19*ri +: 19] == pass_lla)
                     kept_passed[ri] <= 1'b1;
                 if (kept_done[ri]) begin
                     slot_release[ri] <= 1'b1;
@@ -1948,9 +2003,12 @@ module buffer_sched #(
                 end
                 if (rf_done && rf_free && rf_slot == ri[SW-1:0])
                     release_due[ri] <= 1'b1;
-                if (rf_done && rf_untake && rf_slot == ri[SW-1:0])
-                    kept_out[ri] <= 1'b1;
-                if (ab_go && ab_slot == ri[SW-1:0]) begin
+                if (rf_done && rf_untake && rf_slot == ri[SW-1:0]) begin
+                    kept_home_r[ri] <= 1'b0;
+                end
+                if (st_done[kept_acc_r[AW*ri +: AW]])
+                    kept_home_r[ri] <= 1'b0;
+                if (ab_go && ab_slot_g == ri[SW-1:0]) begin
                     if (slot_inplace[ri]) begin
                         slot_keep[ri]   <= 1'b1;
                         kept_passed[ri] <= 1'b0;
@@ -2022,6 +2080,7 @@ module buffer_sched #(
 
             // events
             // a pass releases the version rule, and so does a failed line once its slot is done
+            pass_swapped <= fail_clear;
             if (pass_now) begin
                 pass_valid <= 1'b1;
                 pass_fail  <= 1'b0;
@@ -2037,7 +2096,7 @@ module buffer_sched #(
             end else if (ab_go) begin
                 pass_valid <= 1'b1;
                 pass_fail  <= 1'b1;
-                pass_lla   <= slot_lla[19*ab_slot +: 19];
+                pass_lla   <= wl_lla;
             end
             if (ev_data && ev_kind)
                 prog_fail <= ev_status[0];
@@ -2137,7 +2196,7 @@ module buffer_sched #(
         .probe_clear(probe_clear),
         .inc_valid(issue && issue_data), .inc_row({issue_die[3], issue_block}),
         .dec_valid((swr_valid && swr_old[31]) || lost_dec || ab_go),
-        .dec_row(lost_dec ? lost_row : swr_valid && swr_old[31] ? swr_old[29:19] : {st_group[ab_acc], st_block[10*ab_acc +: 10]}),
+        .dec_row(lost_dec ? lost_row : swr_valid && swr_old[31] ? swr_old[29:19] : {st_group[ab_acc_q], st_block[10*ab_acc_q +: 10]}),
         .st_active(st_active), .st_group(st_group), .st_block(st_block),
         .full_valid(row_full), .full_row(row_full_at),
         .er_todo(er_todo), .er_block(er_block),
