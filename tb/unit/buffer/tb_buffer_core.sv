@@ -15,7 +15,7 @@ module tb_buffer_core;
 `ifndef TB_BLOCKS
     localparam BLOCKS    = 1024;
     localparam PAGES     = 64;
-    localparam POOL      = 1024;
+    localparam POOL      = 1536;
 `else
     // small dies wrap the log, so erases and reclaims run in every phase
     localparam BLOCKS    = `TB_BLOCKS;
@@ -915,7 +915,7 @@ module tb_buffer_core;
             end
             if (six_arm && !first_arm && six_score > six_most_reading)
                 six_most_reading = six_score;
-            if (!reading && (first_arm ? risk_count == 1 :
+            if (!reading && (first_arm ? (kept_watch ? kept_loading_count(1'b0) >= KEPT_LOADING : risk_count == 1) :
                              six_arm ? $countones(dut.sched.st_active) == 6 && six_score == 6 && cycle > first_cycle + 400 :
                              kept_arm ? cycle > first_cycle + 400 && kept_moment(1'b0) :
                                        risk_count >= 1 && !dut.sched.wk_stripe &&
@@ -1625,25 +1625,31 @@ module tb_buffer_core;
 
     // ------------------------------------------------------------------
     // A walk stripe whose open positions all lie on dies with a Kept slot,
-    // while every other accumulator is held by a cut stripe. A first reset
-    // cuts one stripe as in the six-stripe phase, and a second one comes in
-    // the first cycle with no read in which six stripes are active, one of
-    // them a walk stripe, and every other one is held or has a page at risk.
-    // Once all five others are held, later resets come only while the walk
-    // runs and either every open position of the walk stripe is on a die
-    // whose slot is Kept or whose data line is in its data input or owes its
-    // data report, or two copies of the walk stripe are in their data input.
-    // The first kind keeps those slots at once. The second cuts the walk
-    // stripe, whose copies then need positions in the next walk stripe, and
-    // their Kept slots block that stripe on their dies.
+    // while every other accumulator is held by a cut stripe. A walk stripe
+    // cut by a reset is given up and frees its copies' slots, so the Kept
+    // slots must come from the data lines of the other stripes. The first
+    // reset therefore waits for at least three data lines in their data
+    // input, which are kept and whose stripes are held for their walks. Four
+    // channels are then held as in the six-stripe phase until the host has
+    // opened and sealed every stripe it may, so that a walk's copies open a
+    // walk stripe. A second reset comes in the first cycle with no read in
+    // which six stripes are active, one of them that walk stripe, and every
+    // other one is held or has a page at risk. Once all five others are
+    // held, later resets come only while the walk runs, when a data line of
+    // another stripe is in its data input, or owes its data report, on the
+    // die of an open position of the walk stripe, and no line of the walk
+    // stripe is. Each keeps that slot on the walk stripe's die without
+    // giving the walk stripe up, while the copies take its positions on the
+    // dies with a Free slot.
 
     localparam KEPT_TRIES = 12;
     localparam KEPT_GAP   = 3000;
-    localparam KEPT_OWN   = 2;
+    localparam KEPT_LOADING = 3;
     localparam KEPT_BOUND = 1500000;
 
     integer      kept_most_held = -1, kept_most_blocked = 0, kept_most_open = 0, kept_most_cycle = -1;
-    integer      kept_walks = 0, kept_deadline = -1, kept_at_state = 0;
+    integer      kept_walks = 0, kept_deadline = -1, kept_at_state = 0, kept_inplace = 0;
+    reg [2:0]    kept_was [0:15];
     reg          kept_copy_waiting = 1'b0;
     reg [16:0]   kept_key [0:5];
     reg [5:0]    kept_live = 6'd0, kept_cut = 6'd0;
@@ -1665,7 +1671,7 @@ module tb_buffer_core;
                 if (dut.front.st[3*c2 +: 3] == 3'd6)
                     kept_count = kept_count + 1;
             for (a2 = 0; a2 < 6; a2 = a2 + 1)
-                if (dut.sched.st_active[a2] && dut.sched.st_walk[a2] && dut.sched.st_building[a2])
+                if (dut.sched.st_active[a2] && dut.sched.st_wstripe[a2] && dut.sched.st_walk[a2] && dut.sched.st_building[a2])
                     kept_walk = a2;
             if (kept_walk >= 0) begin
                 for (a2 = 0; a2 < 6; a2 = a2 + 1)
@@ -1678,6 +1684,17 @@ module tb_buffer_core;
                             kept_blocked = kept_blocked + 1;
                     end
             end
+        end
+    endfunction
+
+    // data lines in their data input, for the first reset
+    function integer kept_loading_count(input dummy);
+        integer c2;
+        begin
+            kept_loading_count = 0;
+            for (c2 = 0; c2 < CH; c2 = c2 + 1)
+                if (ch_state[c2] == 1 && !pool_parity[ch_pool[c2]])
+                    kept_loading_count = kept_loading_count + 1;
         end
     endfunction
 
@@ -1695,11 +1712,11 @@ module tb_buffer_core;
 
     // The reset moment, after find_risk: six stripes active, the walk stripe
     // taking copies and the others held or at risk. With all five held, also
-    // each open position on a die that is Kept or will be, or two own copies
-    // in their data input while the walk stripe is not yet cut.
+    // a data line loading on the die of an open position that is not Kept
+    // yet, and none on the dies of the walk stripe's own lines.
     function kept_moment(input dummy);
         integer a2, c2, r2, die, own;
-        reg     hit, blocked;
+        reg     hit, gain;
         begin
             void'(kept_probe(1'b0));
             kept_moment = kept_walk >= 0 && $countones(dut.sched.st_active) == 6 && dut.sched.wk_stripe &&
@@ -1715,17 +1732,17 @@ module tb_buffer_core;
                         kept_moment = 1'b0;
                 end
             if (kept_moment && kept_held == 5) begin
-                blocked = 1'b1;
+                gain    = 1'b0;
                 own     = 0;
                 for (c2 = 0; c2 < 8; c2 = c2 + 1) begin
                     die = 8 * dut.sched.st_group[kept_walk] + c2;
                     if (c2 != dut.sched.st_page[6*kept_walk +: 3] && !dut.sched.st_taken[8*kept_walk + c2] &&
-                        dut.front.st[3*die +: 3] != 3'd6 && !die_loading(die))
-                        blocked = 1'b0;
+                        dut.front.st[3*die +: 3] != 3'd6 && die_loading(die))
+                        gain = 1'b1;
                     if (dut.sched.st_taken[8*kept_walk + c2] && die_loading(die))
                         own = own + 1;
                 end
-                kept_moment = blocked || !dut.sched.st_cut[kept_walk] && own >= KEPT_OWN;
+                kept_moment = gain && own == 0;
             end
         end
     endfunction
@@ -1744,6 +1761,8 @@ module tb_buffer_core;
             end
             if (kept_walk >= 0 && kept_held == 5 && kept_open > 0 && kept_blocked == kept_open) begin
                 kept_cycle        = cycle;
+                kept_deadline     = cycle + KEPT_BOUND;
+                kept_step         = "acknowledgement of every store";
                 kept_live         = dut.sched.st_active;
                 kept_copy_waiting = dut.sched.cf_state == 2'd2;
                 kept_at_state     = kept_count;
@@ -1764,9 +1783,15 @@ module tb_buffer_core;
         if (kept_watch && dut.sched.copy_end)
             kept_walks = kept_walks + 1;
         if (kept_cycle >= 0) begin
+            // count the Kept lines that a walk stripe takes in place
+            for (kept_index = 0; kept_index < 16; kept_index = kept_index + 1)
+                if (kept_was[kept_index] == 3'd6 && dut.front.st[3*kept_index +: 3] != 3'd6 && dut.front.st[3*kept_index +: 3] != 3'd0)
+                    kept_inplace = kept_inplace + 1;
             kept_live = kept_live & dut.sched.st_active;
             kept_cut  = kept_cut | kept_live & (dut.sched.st_cut | dut.sched.st_par_failed);
         end
+        for (kept_index = 0; kept_index < 16; kept_index = kept_index + 1)
+            kept_was[kept_index] = dut.front.st[3*kept_index +: 3];
     end
 
     // Arm another reset while the walk places copies and the state has not
@@ -1842,8 +1867,6 @@ module tb_buffer_core;
                 flush_and_wait;
             end else begin
                 // rewrite the last pair while it is in flight, and open new lines
-                kept_deadline = kept_cycle + KEPT_BOUND;
-                kept_step     = "acknowledgement of every store";
                 for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
                     for (stream = 0; stream < 2; stream = stream + 1) begin
                         line = SIX_STREAM + (2 * round - 2 + stream) % SIX_LINES;
@@ -1885,8 +1908,8 @@ module tb_buffer_core;
                 end
                 read_back(SIX_AFTER, 2);
             end
-            $display("tb: kept-block seed %0d: state at cycle %0d with %0d slots Kept and a copy waiting %0d, %0d resets after the first, %0d walks ended, %0d programs cut in their data input, %0d slots kept in all",
-                     seed, kept_cycle, kept_at_state, kept_copy_waiting, kept_resets, kept_walks, cuts_in_data, kept_lines);
+            $display("tb: kept-block seed %0d: state at cycle %0d with %0d slots Kept and a copy waiting %0d, %0d resets after the first, %0d walks ended, %0d programs cut in their data input, %0d slots kept in all, %0d Kept lines placed in place after the state",
+                     seed, kept_cycle, kept_at_state, kept_copy_waiting, kept_resets, kept_walks, cuts_in_data, kept_lines, kept_inplace);
             cut_read_back(SIX_STREAM, six_lines);
             read_back(SIX_PARTIAL, SIX_SPREAD);
         end
