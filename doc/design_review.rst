@@ -234,3 +234,78 @@ The rules changed for release 1.0 were reviewed against the requirements and the
      - State one interval (200 words) and derive the bound with the response frame and an assumed wire delay.
      - The host partner with its timer at the stated minimum, a wire delay and a response stream during a buffer hold, with no time-out.
      - Fixed in the host interface: one interval of 200 words, at most one load response ahead of a due control frame, and a minimum time-out of 527 words with the request, that response and 1 us of wire each way. ``rate_sustained`` with ``+wire_ns=1000`` had no time-out with the host's timer at 530 words and 132 at 250 words, but its timer ran at most 309 words and it has no response stream during its hold, so the response term is not covered.
+
+The change that makes every copy-forward walk finish (Combining buffer chapter, section Programs cut by a flash reset) was reviewed as a plan against the requirements and the chapter before it was built. The plan kept the budgets (six accumulators, 16 or 32 slots, one rebuild engine, one walk at a time) and changed the rules of Kept slots and walk stripes: a Kept line goes into a walk stripe in its own slot, a fold job of the rebuild engine moves its bytes out of its old stripe's accumulator and into the new one, a Kept slot whose LLA has passed again is folded out and freed, a starved walk takes any Kept line that can go in place, and a walk stripe moves the map only once it has passed whole. The review found the ten cases below. Each fix was built before the first run of the change.
+
+.. list-table:: Findings of the review of the walk changes
+   :header-rows: 1
+   :widths: 5 24 6 22 23 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - WR-1
+     - A restaged line of a Kept line waits at T2 with no position. The front refused a walk's copy of the same LLA while such a first beat waited and offered it the copy's position, so with no Free slot the walk never ended, and an offer that named the Kept slot would have overwritten the only copy.
+     - high
+     - A copy is taken despite a waiting first beat of its LLA, which then sees the copy's slot as an older version. The walk stripe is offered to no store.
+     - ``flash_reset_heavy`` seeds, buffer core testbench ``+six_cut`` and ``+kept_block``.
+     - STATUS_WR1
+   * - WR-2
+     - Between the in-place take and its fold job, a rebuild of another member of the cut stripe finds no Kept slot at the moved line's position and reads its cut page.
+     - high
+     - The rebuild lookup finds a slot with a pending fold job, and a moved slot until its loads have drained, at its recorded position.
+     - Buffer core testbench, full run and ``+failures``, with the uncorrectable sectors of its failure phases.
+     - STATUS_WR2
+   * - WR-3
+     - A load that read the moved line's degraded entry is rebuilt after the fold-out and gets zeros with status 0.
+     - high
+     - A moved slot stays in the lookup and is not freed until the loads that read the map before the move have drained (the two-generation drain, started 32 cycles after the move).
+     - Buffer core testbench, flash reset phases with loads of cut lines.
+     - STATUS_WR3
+   * - WR-4
+     - A rebuild of a member of the walk stripe uses the in-place slot as a source before its fold into the walk stripe's accumulator.
+     - high
+     - A freeze gives way to a waiting fold job, so no rebuild takes its sources while one is pending, and a job never starts while a rebuild runs.
+     - Buffer core testbench phases.
+     - STATUS_WR4
+   * - WR-5
+     - A fill's freeze waits for an Open line that waits for an in-place line's pass, which waits for a fold job that never gets the engine, because fills went first.
+     - high
+     - Fold jobs go first and wait for nothing.
+     - ``+kept_block``, ``+six_cut``.
+     - STATUS_WR5
+   * - WR-6
+     - The starved walk's pick of any Kept line, or a match by LLA alone, moves an old Kept copy over a newer map entry whose program has not yet passed.
+     - high
+     - A Kept line is taken in place only while no program of its LLA has been issued since it was kept (a walk stripe's own lines excepted, as they move nothing until they pass).
+     - ``+kept_block``, ``+six_cut``, the version-flag check of the core testbench.
+     - STATUS_WR6
+   * - WR-7
+     - With two lines per die, clearing a folded-out position's taken mark reopens an issued position of a stripe still being built, and a store that joins it is never programmed.
+     - high
+     - A separate left-out mask for rebuilds. The taken mark is never cleared.
+     - Buffer core testbench at ``LINES_PER_DIE`` 2.
+     - STATUS_WR7
+   * - WR-8
+     - Giving up a walk stripe after some of its lines have swapped leaves them mapped behind a wrong parity, a fold job queued at the give-up writes into a released accumulator, and a second in-place take folds a line back into its old stripe.
+     - high
+     - A walk stripe's lines swap only once every program of the stripe has passed. A stripe is not released while a fold job into it is queued. A slot remembers that its line is out of its old stripe.
+     - ``+six_cut`` (a walk stripe cut by the reset is given up), ``+kept_block``.
+     - STATUS_WR8
+   * - WR-9
+     - With one line per die a Kept line can go only to its die's next page. An older stripe of the walk stripe's group that stays open keeps that page, and stores into the other group keep it from being sealed.
+     - medium
+     - A walk whose copy has found no position for 256 cycles seals every other stripe of the walk stripe's group that still takes members.
+     - ``flash_reset_heavy`` seeds, ``+kept_block``.
+     - STATUS_WR9
+   * - WR-10
+     - A Kept slot whose LLA passed again is folded out of "its stripe" after that stripe was released and its accumulator reused.
+     - medium
+     - A fold-out only while the stripe at the slot's recorded group and row position is still active.
+     - Buffer core testbench flash reset phases.
+     - STATUS_WR10
+
+The review recomputed the fold job's cost: 2 x 512 beats at one beat every four cycles, 4,096 cycles (74.5 us) when no channel takes the read path, 0.52 ms for a walk of seven in-place lines and 2.38 ms for 32 Kept slots, during which load rebuilds and fill merges wait. It gave no failing case for the zeroing after a reset, a moved slot's own version flag, its generation bit and fill count, or reclaim.

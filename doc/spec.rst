@@ -359,7 +359,7 @@ A parity line that fails program has its stripe's live data lines copied forward
 
 After the rebuilt copy of a failed member has been programmed, the old stripe no longer protects its other members against a second fault, because the failed page is not rewritten in place. A later uncorrectable sector in that stripe is reported lost.
 
-A flash-domain reset ends, for the buffer, every operation that a channel took without a known outcome. The channel reports each of them cut: a program without its kind 0 event with kind 0 and then kind 1 with fail set, a program or erase without its status with kind 1 and fail set, and a read with zero beats and the uncorrectable status. Every such report carries the cut bit (status bit 6, and ``rdata_cut`` on the zero beats), which no die or decoder report carries. The buffer treats a cut program as a failure, and a page whose program was cut is not used again. A data line whose data had not reached the die never left the buffer. Its slot keeps it, and the line is copied from that slot to a new position. A data line whose data had reached the die was programmed by the die, which a flash reset never stops, and is rebuilt and programmed elsewhere like any failed line. A stripe in which a page may be left unprogrammed, because a data line was cut in its data input or a parity or pad line was cut, is copied forward like a stripe whose parity line failed. It keeps its accumulator and its kept slots until no map entry names it and every load that may hold an older entry of it has answered. A rebuild therefore never reads a page whose program was cut. While the stripe is held, the parity comes from the accumulator, pads count as zero and cut data lines come from their kept slots, and after its release no map entry or load names the stripe. A cut erase is issued again, because the die may have stopped it, and never retires its row. A cut read is issued again. It is neither rebuilt nor answered as lost, so loads are only delayed. The buffer decides by the cut bit alone, never by ``chan_ready``, because ``chan_ready`` can return before the last cut report is taken.
+A flash-domain reset ends, for the buffer, every operation that a channel took without a known outcome. The channel reports each of them cut: a program without its kind 0 event with kind 0 and then kind 1 with fail set, a program or erase without its status with kind 1 and fail set, and a read with zero beats and the uncorrectable status. Every such report carries the cut bit (status bit 6, and ``rdata_cut`` on the zero beats), which no die or decoder report carries. The buffer treats a cut program as a failure, and a page whose program was cut is not used again. A data line whose data had not reached the die never left the buffer. Its slot keeps it, and the line is copied from that slot to a new position. A data line whose data had reached the die was programmed by the die, which a flash reset never stops, and is rebuilt and programmed elsewhere like any failed line. A stripe in which a page may be left unprogrammed, because a data line was cut in its data input or a parity or pad line was cut, is copied forward like a stripe whose parity line failed. It keeps its accumulator until no map entry names it and every load that may hold an older entry of it has answered. A kept line is copied forward in its own slot, and its bytes are then taken out of the stripe's accumulator, so the stripe needs neither the slot nor the cut page, and the stripes that take the copies move the map only once they have passed whole, so a flash reset never leaves every accumulator held. A rebuild therefore never reads a page whose program was cut. While the stripe is held, the parity comes from the accumulator, pads count as zero and cut data lines come from their kept slots, and after its release no map entry or load names the stripe. A cut erase is issued again, because the die may have stopped it, and never retires its row. A cut read is issued again. It is neither rebuilt nor answered as lost, so loads are only delayed. The buffer decides by the cut bit alone, never by ``chan_ready``, because ``chan_ready`` can return before the last cut report is taken.
 
 Erase and reclaim
 -----------------

@@ -234,8 +234,8 @@ Slot states
      - Leaves when
      - Next
    * - Free
-     - a store takes the allocation offer at T2
-     - Open
+     - a store takes the allocation offer at T2, or a copy takes it beside the tag stage
+     - Open, or Closed for a copy
    * - Open
      - a close takes effect at T2
      - Closed
@@ -249,10 +249,16 @@ Slot states
      - the scheduler issues its program
      - Programming
    * - Programming
-     - the map swap of its line has been answered
+     - the map swap of its line has been answered (for a walk stripe's line, once the whole stripe has passed), and the loads that read the map before a move of the line have answered
      - Free, or Kept if a flash reset cut its program before its data reached the die
+   * - Programming, in a walk stripe given up
+     - every program of the stripe has ended
+     - Free for a copy, Kept for a line placed in place
    * - Kept
-     - its copy has passed program and its stripe has been released
+     - a walk stripe takes the line in place
+     - Closed
+   * - Kept
+     - a newer program of its LLA has passed, and the line has been folded out of its stripe or the stripe has been released
      - Free
 
 Ready is the specification's Closed state once the fill is done. A line whose LLA was never written also goes through Filling: the fill engine writes zeros into its missing bytes, so every byte is valid when the transfer starts and goes out as written.
@@ -269,7 +275,7 @@ When a store allocates a new Open version, its version flag is set if an older v
 
 The T1 compare sees the slot table as it was before the clock edge, so a slot that T2 allocates in the cycle a request moves from T1 to T2 still shows its former LLA and state. The request therefore takes that slot as T2 leaves it: matched only if the LLA is its own, and Open or Closed as allocated. Without this, a store that follows a staged line can take the slot of its own older version, freed and reused by the staged line for another LLA, as an older version that still waits, and set a version flag that no pass clears. Its Open version then never closes.
 
-An older version that still waits for its die (Closed, Filling or Ready) also bounds the new one: it may not join a stripe of the same group that is older than the older version's stripe. Otherwise the older line would wait on its die for that stripe's parity, which would wait for the new line, which waits for the older one to pass.
+An older version that still waits for its die (Closed, Filling or Ready), or is Programming without a pass, also bounds the new one: it may not join a stripe of the same group that is older than the older version's stripe. Otherwise the older line would wait on its die for that stripe's parity, which would wait for the new line, which waits for the older one to pass. A line of a walk stripe passes only when its whole stripe has, whose positions on other dies can wait behind an older stripe, so a Programming line bounds the new one too.
 
 Load snapshot
 '''''''''''''
@@ -292,17 +298,17 @@ The scheduler keeps up to six stripes, one per accumulator. A stripe holds its g
    * - Step
      - Rule
    * - offer
-     - the oldest open stripe with an unreserved data position on a die that has a Free slot, lowest channel first; with ``LINES_PER_DIE`` = 1 the position must also be the die's next page. The stripes that can take a member are registered, and the choice is registered again as the offer, which is withheld for two cycles after a take or a seal of its stripe. A store takes it only after its walk of the pending-program table (16 cycles), so the offer always reflects the store's floor.
+     - the oldest open stripe with an unreserved data position on a die that has a Free slot, lowest channel first; with ``LINES_PER_DIE`` = 1 the position must also be the die's next page. A walk stripe is offered only to a reclaim copy. The stripes that can take a member are registered, and the choice is registered again as the offer, which is withheld for two cycles after a take or a seal of its stripe. A store takes it only after its walk of the pending-program table (16 cycles), so the offer always reflects the store's floor.
    * - floor
-     - a store whose LLA has an older version still waiting for its die skips the stripes of that group older than the older version's stripe
+     - a store whose LLA has an older version still waiting for its die, or Programming without a pass, skips the stripes of that group older than the older version's stripe
    * - new stripe
-     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. A store, a staged line or a reclaim copy opens one only while fewer than five stripes are active besides the walk stripes of a copy forward, held ones included, so one accumulator always stays free for a walk (see Programs cut by a flash reset). While a walk stripe takes copies, these stripes open only in the other group. The choice is registered, and a new stripe is followed by three cycles without another.
+     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. A store, a staged line or a reclaim copy opens one only while fewer than five stripes are active besides the walk stripes of a copy forward, held ones included, so one accumulator always stays free for a walk (see Programs cut by a flash reset). While a walk stripe takes copies, these stripes open only in the other group. A store opens none at the last page of its group's row while no erased row follows it, which leaves that page to staged lines, reclaim copies and walk stripes. The choice is registered, and a new stripe is followed by three cycles without another.
    * - row pointer
      - each new stripe takes its group's next page. After the last page of a row the pointer moves to a row that the row manager has erased, and the group takes no stripe until there is one. Group 1 starts at page ``PAGES``/2 of its first row. The parity position is channel ``page mod 8``.
    * - sealing
-     - seven data lines taken, a seal from the selector, or a flush
+     - seven data lines taken, a seal from the selector, or a flush; a walk stripe as in Programs cut by a flash reset
 
-Each die issues the positions of its group's stripes in sequence order (data, parity or pad), so a Closed line waits only for its own die (the next-page test at transfer).
+Each die issues the positions of its group's stripes in sequence order (data, parity or pad), so a Closed line waits only for its own die (the next-page test at transfer). A die's next stripe is the one whose sequence number matches the die's and which has not issued its position there, because a stripe held long for a walk can share its four-bit number with a stripe sixteen newer.
 
 Stripe builder
 --------------
@@ -350,7 +356,7 @@ The selector registers all its inputs and decides from them in the next cycles, 
 
 Priority 2, the parity line of a stripe whose data lines are all final, is the scheduler's.
 
-Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming, a sealed stripe with no unfinished member has its parity issued or next on its die, or an erase is on a die or free to be given to one. An erase that waits for a line that an active stripe still owes its die does not count, because that line may be Open and need this close. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception. A Filling line that waits for a rebuild, and the lines and parity line of a stripe frozen for a rebuild, do not count either, because the freeze waits for the stripe's Open lines to close, and such a line can wait for an older version that only a close or seal by priority 3a lets through.
+Something drains when a slot is Closed, Filling or Ready at its die's turn, a slot is Programming (not in a walk stripe), a sealed stripe with no unfinished member has its parity issued or next on its die, or an erase is on a die or free to be given to one. An erase that waits for a line that an active stripe still owes its die does not count, because that line may be Open and need this close. A Closed line that waits behind an earlier parity page of a stripe with Open lines does not count, because it cannot move until a close, and counting it would hold the store forever. The reference model makes the same exception. A Filling line that waits for a rebuild, and the lines and parity line of a stripe frozen for a rebuild, do not count either, because the freeze waits for the stripe's Open lines to close, and such a line can wait for an older version that only a close or seal by priority 3a lets through. A walk stripe's Programming lines wait for the whole stripe to pass, which can wait for a close, so they do not count.
 
 The selector works in five registered stages: its inputs; the per-slot wishes and the per-stripe facts (Open, closable, one Open line); the stripes each priority works on and their slots; and the two halves of a comparison tree that finds the fullest line. Slots ``s`` and ``s + SLOTS/2`` share one leaf of the comparison tree, the lower slot first, because they sit on one channel (or one die with two lines per die) and so are never in one stripe. A close therefore comes five cycles after the state it was decided from, and T2 ignores a close of a slot that is no longer Open or has an older version.
 
@@ -393,7 +399,7 @@ The failed line's LLA then goes to the restage queue, which has 64 entries. A li
 
 The tag stage's answer (``stage_done``) pops the queue, and the tag stage takes the next staged line only from the cycle after it, when the offer shows the new head. A line taken again in the cycle of the answer would be staged twice, and the line behind it would be popped unstaged.
 
-A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA on as a copy, placed beside the tag stage (see Programs cut by a flash reset). A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, or kept because a flash reset cut their programs, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, and cuts in on a reclaim walk that waits for a copy or for its copies' slots. The row manager walks that row again afterwards. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
+A parity line whose kind 1 event has fail set keeps its stripe, with the accumulator, active. Once every position of the stripe is issued and every data line of it has its map swap answered, the reclaim walk (see Reclaim) reads the reverse word and the forward entry of each data position of that one row position, and hands every live LLA on as a copy, placed beside the tag stage (see Programs cut by a flash reset). A copy takes an empty slot that goes straight to Closed and is filled from flash, closes the LLA's Open version, or is dropped when an older version of the LLA is in flight. When the copies' slots have been freed by their swaps, or kept because a flash reset cut their programs, the walk reads the row position again after 1,024 cycles, and repeats this until it finds no live line. Only then is the stripe released and its accumulator zeroed. Until then a rebuild of a member finds the stripe held and takes the parity from the accumulator, not from the failed page. A load that read its map entry before the copies' swaps may still hold an entry in the stripe, and its reads can be uncorrectable after the walk's end. The walk's end therefore starts a drain, and the stripe is released only when every load that asked for a map read before it has answered. Each such load is counted in one of two generations by the generation current when it asks. A drain flips the generation and waits until the old one has no load left, so loads that arrive later do not delay the release. A drain asked while another runs flips again when the first ends. A failed stripe goes ahead of a waiting reclaim, and cuts in on a reclaim walk that waits for a copy or for its copies' slots, because a reclaim copy can wait for an accumulator that only the walk frees. The row manager walks that row again afterwards. As in a reclaim, the stripes' idle clocks stop while the walk reads, and run while it waits. ``COPY_FORWARDS`` counts each such stripe once, when its first walk starts. The stripe is marked copied in the cycle after its walk ends, and no walk starts in that cycle.
 
 Programs cut by a flash reset
 '''''''''''''''''''''''''''''
@@ -402,20 +408,28 @@ A flash reset reports a program whose data had not reached the die with a kind 0
 
 A program whose data reached the die before the reset was programmed by the die, because a flash reset never resets a die, and its page holds the line. It is reported failed all the same, and the line is rebuilt and staged as for any failure.
 
-A data line cut in its data input, or a parity or pad line cut anywhere, may leave its page unprogrammed, and a rebuild that read that page would get erased data. The stripe is then marked cut and copied forward like a stripe whose parity line failed (see above). Once every position is issued and every swap answered, the walk hands every live line on as a copy, the Kept lines among them, whose entries point to their cut pages. A Kept line's copy is dropped while its staged line is in flight, as for any older version in flight, and a restage that finds the walk's copy in a slot is dropped in turn. The stripe is released only when a walk finds no live line and every load that asked for a map read before the walk's end has answered. While the stripe is held, a rebuild of a member takes the parity from the accumulator, leaves out pads and takes each cut data member from its Kept slot. After the release no map entry and no load names the stripe, so no rebuild reads it, and a rebuild of a released stripe reads the other seven positions from flash. A stripe whose cut programs all had their data on their dies needs no walk, because all its pages are programmed. ``COPY_FORWARDS`` counts only the stripes whose parity line failed.
+A data line cut in its data input, or a parity or pad line cut anywhere, may leave its page unprogrammed, and a rebuild that read that page would get erased data. The stripe is then marked cut and copied forward like a stripe whose parity line failed (see above). Once every position is issued and every swap answered, the walk hands every live line on as a copy, the Kept lines among them, whose entries point to their cut pages. A Kept line's copy is dropped while its staged line is in flight, as for any older version in flight, and a restage that finds the walk's copy in a slot is dropped in turn. The stripe is released only when a walk finds no live line and every load that asked for a map read before the walk's end has answered. While the stripe is held, a rebuild of a member takes the parity from the accumulator, leaves out pads and the positions folded out of it, and takes each other cut data member from its Kept slot. After the release no map entry and no load names the stripe, so no rebuild reads it, and a rebuild of a released stripe reads the other seven positions from flash. A stripe whose cut programs all had their data on their dies needs no walk, because all its pages are programmed. ``COPY_FORWARDS`` counts only the stripes whose parity line failed.
 
-Every stripe keeps its accumulator until every program of it has ended, data, parity and pad lines alike, so that the cut reports find the stripe held. A Kept slot is freed when a program of its LLA has passed (the copy, or a newer line that replaced it) and the stripe of its accumulator is not active, which for a cut stripe is after its walk. A Kept slot takes one of its die's slots until it is freed.
+Every stripe keeps its accumulator until every program of it has ended, data, parity and pad lines alike, so that the cut reports find the stripe held. A Kept slot takes one of its die's slots, and the slot holds the line's bytes at the cut page's row position, which is recorded beside it with the stripe it was cut from.
 
-A stripe held for a copy forward waits for its walk, whose copies need slots and positions. The copies do not pass the tag stage, where a store can wait for an accumulator that only a walk frees. The scheduler walks the pending-program table for a copy's LLA (16 cycles, read ports of its own) and drops the copy on a hit. It then offers the copy with a Free slot at a position of the walk stripe, and the front takes it in a cycle when the tag stage allocates nothing and T2 holds no first beat that will allocate that LLA. The front drops the copy when a version of the LLA is in a slot, and marks an Open version without its version flag for a flush close. Otherwise the slot goes to Closed with the LLA and no valid byte, and a request moving from T1 to T2 in that cycle takes the slot as it will be. A first beat of the LLA that waits at T2 for a position takes the copy's position instead, through the allocation offer.
+A stripe held for a copy forward waits for its walk, whose copies need slots and positions. The copies do not pass the tag stage, where a store can wait for an accumulator that only a walk frees. The scheduler walks the pending-program table for a copy's LLA (16 cycles, read ports of its own) and drops the copy on a hit. It then shows the copy to the front with a position, which the front takes in a cycle when the tag stage allocates nothing and T2 holds no load. The front drops the copy when a version of the LLA is in a slot, and marks an Open version without its version flag for a flush close. Otherwise the slot goes to Closed with the LLA and no valid byte, and a request that waits at T2, or moves from T1 to T2 in that cycle, with the same LLA takes the slot as an older version. A copy that a version in a slot will drop is shown without a position. The position is, in this order:
 
-Copies go only into the walk stripe, which the walk opens with the accumulator that stores, staged lines and reclaim copies leave free. The walk stripe is offered to no store, and neither the selector nor a rebuild's freeze seals it while the walk runs. Its data lines issue as usual, so the copies' swaps move their lines out of the held stripe. While it takes copies, other stripes open only in the other group, so no newer line waits on a die for the walk stripe's position there. A stripe has at most seven live lines, so one walk stripe takes them all when its dies have Free slots. A walk stripe that has had no position on a die with a Free slot for 256 cycles is sealed, and another opens when an accumulator is free. When the walk ends, its stripes become ordinary ones, and the held stripe is released, which frees an accumulator for the next walk. A walk therefore ends whenever its walk stripe keeps room, also when a flash reset has cut a page in every active stripe.
+* the position of a walk stripe on the die of a Kept slot that holds the line itself (in place, see below);
+* a position on a die with a Free slot in a stripe that stores fill, one not cut and without a failed parity line;
+* a position on a die with a Free slot in the walk stripe.
 
-No other wait of a cut program depends on the tag stage. The version flag of an Open line whose older version failed is cleared when that line's swap is answered (see Program failures), and a rebuild's freeze that waits for a line whose own fill waits for the rebuild engine gives way (see Rebuilds). One case is left outside this argument: a walk whose stripe finds no Free slot on the dies of its open positions while no accumulator is free. With one line per die, the Kept slots of other cut stripes can hold such dies until their own walks. If a flash reset has also cut the walk stripe, that stripe cannot be released without a walk of its own, and every walk stops. The top-level case ``flash_reset_heavy_seed4`` ends that way.
+A copy that has no position opens a stripe that stores fill, while fewer than five stripes besides walk stripes are active, and otherwise a walk stripe, with the accumulator that stores, staged lines and reclaim copies leave free. It takes only copies of walks and of reclaim, never a store or a staged line, and while it is open other stripes open only in the other group, so no newer line waits on a die for its position there. Its data lines move the map only once the whole stripe has passed: a line's kind 0 event queues no swap and its kind 1 pass broadcasts nothing, and when the parity has passed and every program of the stripe has ended, the swaps and pass broadcasts of its lines are queued one a cycle. A newer version of such a line therefore waits for the whole stripe, and bounds the stripes it may join as a waiting one does (see Versions). If any program of the walk stripe fails or is cut, the stripe is given up and sealed. Once every position is issued and every program has ended, its copies' slots are freed and its in-place lines go back to Kept, each with a pass broadcast marked failed, and its lines leave its row's count. No map entry then names the stripe, and it needs no walk, because every line it held is still mapped where it was copied from. A walk stripe is therefore never held, and a flash reset can leave at most five accumulators held.
+
+A walk stripe is sealed when its seventh data line is taken, when a pass of its walk has placed no copy (the walk then waits for the stripe's swaps before it reads its stripe again), when another walk stripe opens, and when a reclaim walk that put copies into it reaches its end. A walk whose copy has had no position for 256 cycles seals every other stripe of the walk stripe's group that still takes members, because with one line per die their positions on a die come before the walk stripe's.
+
+A copy of a line held in a Kept slot is placed in that slot when a walk stripe of its group has an open position on the slot's die (the die's next page with one line per die), and no program of the LLA has been issued since the slot was kept. The front checks that the slot is still Kept with the copy's LLA, and the slot goes to Closed with its bytes still valid (no generation flip, fill count full) and joins the walk stripe, so it becomes Ready at once. Its program, and the parity of the walk stripe, wait until the rebuild engine has folded the slot's 512 beats into the walk stripe's accumulator and, while the stripe it was cut from is still held at the recorded row position, out of that stripe's accumulator. The position is then left out of that stripe's rebuilds like a pad, so the stripe no longer needs the slot or the cut page. A Kept slot whose LLA has passed a newer program is folded out of its stripe in the same way and then freed, instead of waiting for that stripe's walk. Until the loads that read the map before a move have answered (a drain started 32 cycles after it, when no load of the LLA that missed the slot is left in the pipeline), the rebuild lookup still finds the slot at the cut position, and the slot is not freed. A walk whose copy has found no position for 256 cycles gives it up, and the walk reads its stripe again later, and takes instead the line of any Kept slot, of any held stripe, on a die where the walk stripe has an open position.
+
+A walk therefore always ends. An accumulator is always left for a walk stripe, because at most five stripes besides walk stripes are active and a walk stripe is never held. A walk stripe's open position on a die whose slot is Kept takes that slot's line in place, and a Kept slot is freed once a newer program of its LLA has passed, so Kept slots cannot keep the walk stripe's dies for ever. Stripes older than the walk stripe in its group are sealed, so their positions issue, and a walk stripe that is given up releases its accumulator once its programs have ended. The last position of a group's row is left to staged lines, reclaim copies and walk stripes while no erased row follows it.
 
 Rebuilds
 ''''''''
 
-One rebuild engine serves the fills whose map entry is degraded or whose sector cannot be read, and the loads whose sector cannot be read. A fill that finds a degraded entry gives its context back and waits by slot, with its missing sectors and the entry in a 16-entry distributed RAM. A fill whose read met an uncorrectable sector waits the same way with the bad sectors only. A rebuild XORs the failed line's sectors from the other members of its stripe into a seventh accumulator, the scratch, which starts and ends zero.
+One rebuild engine serves the fills whose map entry is degraded or whose sector cannot be read, the loads whose sector cannot be read, and the fold jobs of Kept lines (see Programs cut by a flash reset). A fold job goes first, then a fill, then a load. A fold job waits for nothing: it streams the slot's eight sectors through the rebuild read path and the fill merge stage into the first accumulator, then again into the second if it has one, and ends once the last fold is written, in 4,096 cycles (74.5 us) for two accumulators when no channel takes the read path. A freeze gives way to a waiting fold job, because the frozen stripe can wait for the line that the job moves. A fill that finds a degraded entry gives its context back and waits by slot, with its missing sectors and the entry in a 16-entry distributed RAM. A fill whose read met an uncorrectable sector waits the same way with the bad sectors only. A rebuild XORs the failed line's sectors from the other members of its stripe into a seventh accumulator, the scratch, which starts and ends zero.
 
 .. list-table:: Rebuild steps
    :header-rows: 1
@@ -423,11 +437,11 @@ One rebuild engine serves the fills whose map entry is degraded or whose sector 
    * - Step
      - Action
    * - look up
-     - find the stripe by group, block and page among the active stripes, unless a Kept slot holds the target's own position, which is then copied from that slot alone with no freeze
+     - find the stripe by group, block and page among the active stripes, unless a Kept slot, or a slot moved out of it whose loads have not yet drained, holds the target's own position, which is then copied from that slot alone with no freeze
    * - freeze, stripe held
      - seal the stripe, mark its Open lines for a flush close and hold every issue of its positions, then wait until every other member is Ready, waiting for a rebuild, Kept or Free, and no fold into its accumulator is in flight (two cycles in a row)
    * - sources, stripe held
-     - the accumulator, every member slot with its valid bytes, the Kept slot of every cut member, and the flash copy of every member whose slot is gone; the parity, pads, untaken positions and the target itself are left out
+     - the accumulator, every member slot with its valid bytes, the Kept slot of every cut member, and the flash copy of every member whose slot is gone; the parity, pads, untaken positions, positions folded out of the stripe and the target itself are left out
    * - sources, stripe released
      - the flash copies of the other seven positions, parity and pads included. A released stripe has no cut page (see Programs cut by a flash reset).
    * - fold
@@ -437,7 +451,7 @@ One rebuild engine serves the fills whose map entry is degraded or whose sector 
    * - clear
      - the scratch is zeroed (at least 512 cycles)
 
-A rebuild whose flash read was uncorrectable is done once more. If that fails too, two members of the stripe are bad and the line is lost. The engine pulses ``line_lost`` (LOST_LINES, and ``status_counts`` bit 31, which sets LINES_LOST). A load then gets status 2 with zero data. A fill is not delivered the scratch. Its context zero-fills the missing bytes of the rebuilt sectors instead, and the slot is marked lost. When the lost slot's line is swapped, a second map write follows it at once, ahead of every other map request, and writes the lost entry (valid clear, degraded set). Its answer takes the new line out of its row count. A load that reads a lost entry is answered with status 2 and zero data without a flash read, and a fill that reads one zero-fills its missing bytes and marks its slot lost again, so a line stays lost until it is stored whole. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for. A fill's freeze that has not settled after 16,384 cycles (about 300 us) gives way when another fill waits, and the engine serves every other waiting fill before it again, because its stripe may wait for a line whose own fill waits for the engine.
+A rebuild whose flash read was uncorrectable is done once more. If that fails too, two members of the stripe are bad and the line is lost. The engine pulses ``line_lost`` (LOST_LINES, and ``status_counts`` bit 31, which sets LINES_LOST). A load then gets status 2 with zero data. A fill is not delivered the scratch. Its context zero-fills the missing bytes of the rebuilt sectors instead, and the slot is marked lost. When the lost slot's line is swapped, a second map write follows it at once, ahead of every other map request, and writes the lost entry (valid clear, degraded set). Its answer takes the new line out of its row count. A load that reads a lost entry is answered with status 2 and zero data without a flash read, and a fill that reads one zero-fills its missing bytes and marks its slot lost again, so a line stays lost until it is stored whole. A load's rebuild gives way to a fill's while it waits for its freeze, because the fill may be the member it waits for. A freeze that has not settled after 16,384 cycles (about 300 us) gives way, because its stripe may wait for a line whose own fill waits for the engine, or for an Open line whose older version in the same stripe the freeze holds from issue. The engine serves every other waiting fill first, and takes the same fill or any load only after 4,096 cycles, in which the stripe's lines issue.
 
 A load's rebuild of a member of a held stripe seals the stripe and closes its Open lines, which can cost pad lines and so program rate. The core testbench's probe (``+rebuild_probe``) streams 70 full lines with a load of the newest line on flash every seventh line. With clean reads the stream takes 64,872 cycles. With each of the ten loads rebuilt from an uncorrectable sector it takes 76,985 cycles, with the same 88 programs and 7 pads. Only one of the ten rebuilds found its stripe held, and its seal added no pad, so the 19 percent is the time of the rebuilds' own reads, not of the seal, and the seal is kept.
 
@@ -529,7 +543,7 @@ A live LLA is held in a one-entry copy register and goes to the tag stage like a
    * - no version in the buffer
      - a slot is taken from the allocation offer and goes straight to Closed with no valid byte, so the fill engine copies the whole line from flash
 
-The copy slot then moves like any other line, and its map swap takes the LLA's count out of the reclaimed row. A walk ends when its last position is done, the copy register is empty and every slot taken by a copy has been freed. At the next sweep that reads the row after that, the reclaim is done if the row's count is zero or the row is no longer Used, and otherwise the row is walked again. A core reset clears the walk, and the next sweep starts it again.
+The copy slot then moves like any other line, and its map swap takes the LLA's count out of the reclaimed row. A walk ends when its last position is done, the copy register is empty and every slot taken by a copy has been freed. At the next sweep that reads the row after that, the reclaim is done if the row's count is zero or the row is no longer Used, and otherwise the row is walked again. A core reset clears the walk, and the next sweep starts it again. A copy slot may take a position of an open walk stripe. Its line then stays mapped in the reclaimed row until the walk stripe has passed, and a walk stripe that is given up frees the slot, so the row is walked again. A reclaim walk that reaches its end with a walk stripe open seals it.
 
 The copy register is offered to the tag stage only while fewer than seven slots held copies in the cycle before (``COPY_LIMIT``), counted from the allocation of a copy slot to its release, so an eighth can follow a take at once. The stripe idle counters stop (``walk_busy``) while the walk reads or hands a copy on, and run while the copy register waits for that limit. A staged line goes into the tag stage ahead of a waiting request, but a store that waits for a slot holds the tag stage, so copies never take the slots that free up under it.
 
@@ -591,14 +605,15 @@ Verification
 
 The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures, uncorrectable sectors and a flash reset during programs. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The next phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The last phase fails the parity line of a stripe of seven new lines, makes a sector of one of its data members uncorrectable and loads four chunks of it, holding their flash reads until 20,000 cycles after the stripe's walk has ended, so each load must still be rebuilt from the held accumulator. The channel stand-in sets ``rdata_bad`` on every beat of an unreadable sector, so the fill of the walk's copy drops that sector and has it rebuilt. The flash reset phase streams 24 full lines and resets the channels in the first cycle in which two members of one stripe are in their data input, a third member has its data on its die and waits for its status, and no channel reads. The stand-in then reports every program and erase without its status cut, as the channel does, drops the beats still owed, and leaves every page that was in its data input erased, reading back as ones. After the drain every line must read back, a line still mapped in a stripe with a cut page loses a sector and is loaded from it, and no map entry may name such a stripe. The phase then writes 16 of the lines twice, the second time while the first is in flight, and resets again in the same way with the host idle, so that the failed lines reach a free tag stage one behind another and find newer Open versions waiting for them, and checks the same again. The stripes with a cut member are left out of the parity check. ``+rebuild_probe`` runs only a probe of the rate cost of load rebuilds (see Rebuilds). The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the failure phases and the flash reset, ``+flash_reset`` only the flash reset.
 
-Four phases run alone, each under its plusarg, with programs of 6,000 cycles:
+Five phases run alone, each under its plusarg, with programs of 6,000 cycles:
 
-* ``+six_cut`` (``LINES_PER_DIE`` 1) resets the channels at the first program in data input, holds channels 0, 2, 4 and 6 until the host can open no more stripes, and resets them again in the first cycle with no read in which six stripes are active and every one not held for a walk has a page at risk. All six accumulators must be held right after that reset, and the drain, walk, map and read-back checks follow. It fails at set-up, with the most stripes reached, if that cycle never comes.
+* ``+six_cut`` (``LINES_PER_DIE`` 1) resets the channels at the first program in data input, holds channels 0, 2, 4 and 6 until the host can open no more stripes, and resets them again in the first cycle with no read in which six stripes are active and every one not held for a walk has a page at risk. Right after that reset every accumulator but the walk stripes' must be held, at most five in all, and a walk stripe that the reset cut must be given up. The drain, walk, map and read-back checks follow. It fails at set-up, with the most stripes reached, if that cycle never comes.
 * ``+version_race`` writes two streams of four lines with a flush every 16 chunks and loads among the stores, and needs at least one wait at T2 during which an older version of the same LLA was issued and its slot freed.
 * ``+failure_streams`` writes four streams of six lines with 10 percent of data programs failing and no flash reset, and needs at least one stripe frozen for a fill's rebuild.
+* ``+kept_block`` (``LINES_PER_DIE`` 1) streams like ``+six_cut``, but its first reset waits for three data lines in their data input, so their slots are kept. It then resets the channels until a walk stripe that still takes copies has every open data position on a die whose slot is Kept while the five other accumulators are held by cut stripes or failed parity lines: the second reset as in ``+six_cut``, later ones while the walk runs and a data line of another stripe is in its data input, or owes its data report, on the die of an open position of the walk stripe. It fails at set-up, with the most it reached, if that state never comes (seeds 2 and 3), and otherwise needs every store acknowledged, every walk ended and every accumulator released within 1,500,000 cycles of it, then the drain, map and read-back checks.
 * ``+reclaim_cut`` (dies of 8 blocks of 4 pages) rewrites 300 lines once the log is written, with four flash resets and four parity failures, each while a reclaim walk copies or drains. It counts the copy-forward walks that became due during a reclaim walk, and fails if there were none.
 
-``run.sh`` runs the first three on seeds ``SEED`` to ``SEED`` + 3 and ``+reclaim_cut`` on ``SEED`` and ``SEED`` + 1, four testbenches at a time (``BUFFER_JOBS``).
+``run.sh`` runs ``+six_cut``, ``+version_race`` and ``+failure_streams`` on seeds ``SEED`` to ``SEED`` + 3, ``+kept_block`` on ``SEED``, ``SEED`` + 3, ``SEED`` + 4 and ``SEED`` + 5, and ``+reclaim_cut`` on ``SEED`` and ``SEED`` + 1, four testbenches at a time (``BUFFER_JOBS``).
 
 .. list-table:: Results
    :header-rows: 1
