@@ -650,6 +650,8 @@ module tb_buffer_core;
 
     // resets of the kept-block phase
     reg          kept_arm = 1'b0, kept_watch = 1'b0;
+    // data lines in their data input at the first reset of +kept_block
+    localparam   KEPT_LOADING = 3;
     integer      kept_cycle = -1, kept_resets = 0, kept_reset_cycle = -1;
     integer      kept_walk, kept_held, kept_open, kept_blocked, kept_count;
 
@@ -1644,7 +1646,6 @@ module tb_buffer_core;
 
     localparam KEPT_TRIES = 12;
     localparam KEPT_GAP   = 3000;
-    localparam KEPT_LOADING = 3;
     localparam KEPT_BOUND = 1500000;
 
     integer      kept_most_held = -1, kept_most_blocked = 0, kept_most_open = 0, kept_most_cycle = -1;
