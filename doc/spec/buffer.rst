@@ -610,10 +610,10 @@ Five phases run alone, each under its plusarg, with programs of 6,000 cycles:
 * ``+six_cut`` (``LINES_PER_DIE`` 1) resets the channels at the first program in data input, holds channels 0, 2, 4 and 6 until the host can open no more stripes, and resets them again in the first cycle with no read in which six stripes are active and every one not held for a walk has a page at risk. Right after that reset every accumulator but the walk stripes' must be held, at most five in all, and a walk stripe that the reset cut must be given up. The drain, walk, map and read-back checks follow. It fails at set-up, with the most stripes reached, if that cycle never comes.
 * ``+version_race`` writes two streams of four lines with a flush every 16 chunks and loads among the stores, and needs at least one wait at T2 during which an older version of the same LLA was issued and its slot freed.
 * ``+failure_streams`` writes four streams of six lines with 10 percent of data programs failing and no flash reset, and needs at least one stripe frozen for a fill's rebuild.
-* ``+kept_block`` (``LINES_PER_DIE`` 1) streams like ``+six_cut``, but its first reset waits for three data lines in their data input, so their slots are kept. It then resets the channels until a walk stripe that still takes copies has every open data position on a die whose slot is Kept while the five other accumulators are held by cut stripes or failed parity lines: the second reset as in ``+six_cut``, later ones while the walk runs and a data line of another stripe is in its data input, or owes its data report, on the die of an open position of the walk stripe. It fails at set-up, with the most it reached, if that state never comes (seeds 2 and 3), and otherwise needs every store acknowledged, every walk ended and every accumulator released within 1,500,000 cycles of it, then the drain, map and read-back checks.
+* ``+kept_block`` (``LINES_PER_DIE`` 1) streams like ``+six_cut``, but its first reset waits for three data lines in their data input, so their slots are kept. It then resets the channels until a walk stripe that still takes copies has every open data position on a die whose slot is Kept while the five other accumulators are held by cut stripes or failed parity lines: the second reset as in ``+six_cut``, later ones while the walk runs and a data line of another stripe is in its data input, or owes its data report, on the die of an open position of the walk stripe. It fails at set-up, with the most it reached, if that state never comes (seeds 1, 5, 6, 9, 10 and 12 of 1 to 16), and otherwise needs every store acknowledged, every walk ended and every accumulator released within 1,500,000 cycles of it, then the drain, map and read-back checks.
 * ``+reclaim_cut`` (dies of 8 blocks of 4 pages) rewrites 300 lines once the log is written, with four flash resets and four parity failures, each while a reclaim walk copies or drains. It counts the copy-forward walks that became due during a reclaim walk, and fails if there were none.
 
-``run.sh`` runs ``+six_cut``, ``+version_race`` and ``+failure_streams`` on seeds ``SEED`` to ``SEED`` + 3, ``+kept_block`` on ``SEED``, ``SEED`` + 3, ``SEED`` + 4 and ``SEED`` + 5, and ``+reclaim_cut`` on ``SEED`` and ``SEED`` + 1, four testbenches at a time (``BUFFER_JOBS``).
+``run.sh`` runs ``+six_cut``, ``+version_race`` and ``+failure_streams`` on seeds ``SEED`` to ``SEED`` + 3, ``+kept_block`` on ``SEED`` + 1 to ``SEED`` + 3 and ``SEED`` + 6, and ``+reclaim_cut`` on ``SEED`` and ``SEED`` + 1, four testbenches at a time (``BUFFER_JOBS``).
 
 .. list-table:: Results
    :header-rows: 1

@@ -5,7 +5,7 @@
 # The core testbench runs in full under Verilator for LINES_PER_DIE 1 and 2 and on
 # small dies, its reclaim stream and its resets during reclaim on smaller dies,
 # its six-stripe flash reset, version race and failure streams at LINES_PER_DIE 1
-# on SEED to SEED+3, its walk stripe blocked by Kept slots on four seeds from SEED,
+# on SEED to SEED+3, its walk stripe blocked by Kept slots on SEED+1 to SEED+3 and SEED+6,
 # and its short form under Icarus; the stripe builder and selector run under
 # Icarus, the selector in its short form (select_long.sh runs the long one).
 # BUFFER_JOBS (4) testbenches run at a time.
@@ -113,8 +113,8 @@ job core_reclaim phase_runs vl_reclaim "-DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=4" "${p
 # walk stripe only positions on dies with Kept slots, two streams whose stores
 # wait long at T2, and four streams with data program failures
 seeds="$seed,$((seed + 1)),$((seed + 2)),$((seed + 3))"
-# +kept_block reaches its state on seeds 1 and 4 to 8 and fails at set-up on 2 and 3
-kept="$seed,$((seed + 3)),$((seed + 4)),$((seed + 5))"
+# +kept_block reaches its state on seeds 2 to 4, 7, 8, 11 and 13 to 16 of 1 to 16
+kept="$((seed + 1)),$((seed + 2)),$((seed + 3)),$((seed + 6))"
 phases[core_phases]="six_cut:$seeds kept_block:$kept version_race:$seeds failure_streams:$seeds"
 job core_phases phase_runs vl_phases "-DLPD=1" "${phases[core_phases]}"
 
