@@ -252,60 +252,97 @@ The change that makes every copy-forward walk finish (Combining buffer chapter, 
      - high
      - A copy is taken despite a waiting first beat of its LLA, which then sees the copy's slot as an older version. The walk stripe is offered to no store.
      - ``flash_reset_heavy`` seeds, buffer core testbench ``+six_cut`` and ``+kept_block``.
-     - STATUS_WR1
+     - Fixed in commit 1927222. On commit c420767 ``flash_reset_heavy`` seeds 1 to 5, 7, 9 to 12, 17 and 24 pass, ``+six_cut`` passes on seeds 1 to 4 and ``+kept_block`` on the ten of seeds 1 to 16 that reach its state (runs/walk_inplace).
    * - WR-2
      - Between the in-place take and its fold job, a rebuild of another member of the cut stripe finds no Kept slot at the moved line's position and reads its cut page.
      - high
      - The rebuild lookup finds a slot with a pending fold job, and a moved slot until its loads have drained, at its recorded position.
      - Buffer core testbench, full run and ``+failures``, with the uncorrectable sectors of its failure phases.
-     - STATUS_WR2
+     - Fixed in commit 1927222. The full core run and ``+failures`` pass on commit c420767 (runs/walk_inplace). No run was aimed at a rebuild between a take and its fold job.
    * - WR-3
      - A load that read the moved line's degraded entry is rebuilt after the fold-out and gets zeros with status 0.
      - high
      - A moved slot stays in the lookup and is not freed until the loads that read the map before the move have drained (the two-generation drain, started 32 cycles after the move).
      - Buffer core testbench, flash reset phases with loads of cut lines.
-     - STATUS_WR3
+     - Fixed in commit 1927222. The flash reset phases pass on commit c420767. No run loads a moved line across its move on purpose.
    * - WR-4
      - A rebuild of a member of the walk stripe uses the in-place slot as a source before its fold into the walk stripe's accumulator.
      - high
      - A freeze gives way to a waiting fold job, so no rebuild takes its sources while one is pending, and a job never starts while a rebuild runs.
      - Buffer core testbench phases.
-     - STATUS_WR4
+     - Fixed in commit 1927222. The phases pass on commit c420767; no run was aimed at this window.
    * - WR-5
      - A fill's freeze waits for an Open line that waits for an in-place line's pass, which waits for a fold job that never gets the engine, because fills went first.
      - high
      - Fold jobs go first and wait for nothing.
      - ``+kept_block``, ``+six_cut``.
-     - STATUS_WR5
+     - Fixed in commit 1927222. ``+six_cut`` and ``+kept_block`` pass on commit c420767.
    * - WR-6
      - The starved walk's pick of any Kept line, or a match by LLA alone, moves an old Kept copy over a newer map entry whose program has not yet passed.
      - high
      - A Kept line is taken in place only while no program of its LLA has been issued since it was kept (a walk stripe's own lines excepted, as they move nothing until they pass).
      - ``+kept_block``, ``+six_cut``, the version-flag check of the core testbench.
-     - STATUS_WR6
+     - Fixed in commit 1927222 with a stale mark. A stale copy whose newer program failed then kept a walk stripe's only die for good in a variant of ``+kept_block`` (four data lines at the first reset, seed 6), fixed in commit c420767, where the version flag check passes in every phase.
    * - WR-7
      - With two lines per die, clearing a folded-out position's taken mark reopens an issued position of a stripe still being built, and a store that joins it is never programmed.
      - high
      - A separate left-out mask for rebuilds. The taken mark is never cleared.
      - Buffer core testbench at ``LINES_PER_DIE`` 2.
-     - STATUS_WR7
+     - Fixed in commit 1927222. The full core run at ``LINES_PER_DIE`` 2 passes on commit c420767 (426,091 checks).
    * - WR-8
      - Giving up a walk stripe after some of its lines have swapped leaves them mapped behind a wrong parity, a fold job queued at the give-up writes into a released accumulator, and a second in-place take folds a line back into its old stripe.
      - high
      - A walk stripe's lines swap only once every program of the stripe has passed. A stripe is not released while a fold job into it is queued. A slot remembers that its line is out of its old stripe.
      - ``+six_cut`` (a walk stripe cut by the reset is given up), ``+kept_block``.
-     - STATUS_WR8
+     - Fixed in commits 1927222 and c420767 (the home stripe kept in a register). ``+six_cut`` requires a walk stripe that the reset cut to be given up and at most five accumulators held, and passes on seeds 1 to 4 of commit c420767.
    * - WR-9
      - With one line per die a Kept line can go only to its die's next page. An older stripe of the walk stripe's group that stays open keeps that page, and stores into the other group keep it from being sealed.
      - medium
      - A walk whose copy has found no position for 256 cycles seals every other stripe of the walk stripe's group that still takes members.
      - ``flash_reset_heavy`` seeds, ``+kept_block``.
-     - STATUS_WR9
+     - Fixed in commit 1927222 by the seal after 256 cycles. The heavy cases pass; no run isolates it.
    * - WR-10
      - A Kept slot whose LLA passed again is folded out of "its stripe" after that stripe was released and its accumulator reused.
      - medium
      - A fold-out only while the stripe at the slot's recorded group and row position is still active.
      - Buffer core testbench flash reset phases.
-     - STATUS_WR10
+     - Fixed in commits 1927222 and c420767. The flash reset phases pass.
 
 The review recomputed the fold job's cost: 2 x 512 beats at one beat every four cycles, 4,096 cycles (74.5 us) when no channel takes the read path, 0.52 ms for a walk of seven in-place lines and 2.38 ms for 32 Kept slots, during which load rebuilds and fill merges wait. It gave no failing case for the zeroing after a reset, a moved slot's own version flag, its generation bit and fill count, or reclaim.
+
+The rules added while the change was built (copies placed first in stripes that stores fill, reclaim copies in walk stripes, the last page of a row left to staged lines and copies, the freeze that rests, the die order that skips an issued stripe, the floor with Programming lines, and a walk stripe's lines not counting as draining) were reviewed in the same way on the chapter and the RTL of commit 1927222. That review found the four cases below, traced by hand, not simulated.
+
+.. list-table:: Findings of the review of the built walk changes
+   :header-rows: 1
+   :widths: 5 24 6 22 23 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - WR-11
+     - A store of an LLA waits at T2 while a copy of that LLA is placed. The copy's slot reaches the store's floor four cycles later, but the offer was withheld only for two, so the store could take a stripe older than the copy's and wait for it for good.
+     - high
+     - The offer is withheld for four cycles after a copy's take.
+     - ``+version_race`` and the heavy cases.
+     - Fixed in commit c420767; ``+version_race`` passes on seeds 1 to 4 (runs/walk_inplace). No run was aimed at it.
+   * - WR-12
+     - A load's rebuild freezes a stripe in which a Ready older version holds back its newer Open version. Only a fill's freeze gave way, so the load was never answered.
+     - high
+     - A load's freeze gives way and rests like a fill's.
+     - The buffer core testbench's failure phases.
+     - Fixed in commit c420767. No run was aimed at it.
+   * - WR-13
+     - A store that waits at T2 with a staged line behind it may open the last page of a row, and other stores then fill that stripe, so a reclaim can still find no position.
+     - medium
+     - Let such a stripe take only that store and staged lines and copies, or bound a reclaim by RECLAIM_LOW in the text.
+     - ``+reclaim_cut`` on dies of 8 blocks of 4 pages.
+     - Not fixed. ``+reclaim_cut`` stops on seed 5 of seeds 1 to 12 of commit c420767 with no erased row left (README known issue 32).
+   * - WR-14
+     - The chapter said a walk stripe stays open after its walk for the next walk or a reclaim, that a copy goes to the oldest stripe that stores fill, and that a walk cuts in on a reclaim after 16,384 cycles; the RTL does none of these. A comment still named the removed walk offer.
+     - low
+     - Correct the text and the comment.
+     - The chapter and the RTL, read.
+     - Fixed in commit c420767 and the chapter of the same change.

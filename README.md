@@ -50,6 +50,7 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 * The ONFI channel's command queue: a command for the other die runs ahead of a blocked queue head, and the other die's status is read before each command (commit dd6a478, runs/ooc_onfi). It raised `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s (commit 65cfcbe).
 * Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, and a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release (runs/cut_programs, cases `flash_reset_stripe_in_flight` and `flash_reset_traffic_seed1` to `seed6`). The tag stage takes a staged line only a cycle after its answer to the one before, so no failed line is staged twice and none is dropped (commit 18ca62b). A walk no longer waits for a copy that a flash reset cut in its data input, and a line that waits for a rebuild no longer counts as draining for priority 3a (commits 1f18a09 and 0f2fb50).
 * Flash resets in heavy traffic: a failed line releases its pending-program entry as soon as its swap is answered, so no version flag waits for a restage; the copies of a copy-forward walk are placed beside the tag stage in a walk stripe of their own, with one accumulator always kept for it; a fill's rebuild freeze gives way to other fills; a store's table answer takes a version issued while it waits at T2 (runs/heavy_resets, cases `flash_reset_heavy_seed*`, buffer core testbench phases `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut`).
+* Walks that always finish: a Kept line goes into a walk stripe in its own slot, and a fold job of the rebuild engine moves its bytes out of its old stripe's accumulator and into the walk stripe's; a Kept slot whose LLA has passed again is folded out and freed; a walk stripe moves the map only once it has passed whole and is given up, never held, after a failed or cut program, so at most five accumulators can be held; copies go first to stripes that stores fill (runs/walk_inplace, cases `flash_reset_heavy_seed*` with seeds 4, 7, 11, 17 and 24, which stop on commit 9c45668, buffer core testbench phase `+kept_block`, design review findings WR-1 to WR-14).
 * Flash reset at the pins: the reset reaches the ONFI pins through four `flash_clk` registers, and CE# stays asserted until the last strobe has ended, so tCH holds at a reset in mid-cycle (runs/flash_reset_pins).
 * Close barrier: a close that priority 3a needs goes ahead of a store beat at T1 while T2 waits for a slot, so the store path no longer stops once reclaim stages copies (runs/close_barrier, case `log_wrap_close_barrier`).
 * Host link: control frames start at most 200 words apart on an idle link, and at most one load response goes ahead of a due control frame (at most 235 words), which sets the host's minimum time-out at 527 words (runs/ooc_link, runs/small_faults).
@@ -59,11 +60,11 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 
 Besides these, the received number's crossing is listed and the netlist half of the crossing check runs in CI (runs/cdc), the victim selector testbench has a seeded 20,000-cycle form in `make select-long` (runs/selector), and the documents were corrected where they disagreed with the design.
 
-The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525, and the flash reset repairs of commits 6e51dda to f5d172c), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
+The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525, the flash reset repairs of commits 6e51dda to f5d172c, and the walk changes of commits 1927222 to c420767), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
 
-What main meets in that run, and on its new RTL where the status table names commit 92dcb7e or a329f64: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; three flash resets in heavy full-line traffic on seven of eight seeds; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
+What main meets in that run, and on its new RTL where the status table names commit 92dcb7e or a329f64: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; three flash resets in heavy full-line traffic on the twelve seeds of the cases, five of which stop on commit 9c45668; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
-What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); `flash_reset_heavy_seed4`, whose store path still stops after three flash resets (known issue 24).
+What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the buffer core testbench's `+reclaim_cut` on seed 5 of seeds 1 to 12, where dies of 8 blocks of 4 pages run out of erased rows (known issue 32).
 
 ## Status
 
@@ -129,11 +130,12 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 21. CI time: `bash .ci/run` took 9.9 minutes on a clean clone of commit 3127a30 on an otherwise idle machine, 16.7 minutes on a clean clone of commit 4994077 at a load of 10 to 20 and 23.1 minutes on 43c510f, and the CI stage of the release run of 2a0bba7 18.0 minutes beside the other stages; earlier clean clones took 37.3 and 20.6 minutes at loads of 20 to 45 and 16 to 33, against the 20-minute aim. The buffer unit testbenches bound it (1,082 s in the release run).
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.
 23. The tests of five faults against the Host interface and the map chapter, found on the RTL of commit 9b6f86e, pass on main (commit 2a3d3e1): the control interval check of the host partner and the link unit testbench, `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`. The lost channel event that `data_lines_count` looks for was never reproduced, so its comparison of DATA_LINES, PARITY_LINES and PAD_LINES with the lines the dies programmed has not been seen to fail. The control interval check takes a control frame as due at word 200 of its gap, because a frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, and it does not measure a gap with a bad frame or a retrain in it. A single response chosen after the frame fell due passes it whenever its gap stays within 235 words. Its rule against two responses ahead of a due frame has failed only in the link unit testbench, on the transmitter of commit 82ae183, because `link_response_interval` passes on that transmitter (17 gaps with one response ahead, never two). No stimulus has met the 235-word bound of a response that waits for its header and is chosen in the last cycle before the due flag (longest 232 words in `smoke` and `short_mixed`, 229 in the link unit testbench), so that bound rests on the host link chapter's derivation. STATUS bit LINES_LOST is set by every program failure, also when no line is lost (seen in `copy_forward_count`).
-24. Programs cut by a flash reset: a stripe in which a flash reset may have left a page unprogrammed (a data line cut in its data input, or a cut parity or pad line) is copied forward before its release, like a stripe whose parity line failed, so every live line of it is programmed once more after the reset, and its accumulator and kept slots are held until the walk has moved them all. Stores, failed lines and reclaim copies keep one accumulator free for the walk, so after flash resets that cut most active stripes the host waits for the walks: the longest wait for a store acknowledgement in the passing heavy cases is 0.8 to 2.5 ms, and in an earlier form of one of them the first walk after the resets took 3.3 ms while its copies waited for eight rebuilds of about 400 us each (runs/heavy_resets). The progress argument leaves out one case, a walk stripe with no Free slot on the dies of its open positions while no accumulator is free; with one line per die the kept slots of other cut stripes can take such dies (below). A copy-forward walk that cuts in on a reclaim walk makes the row manager walk that row again. A kept slot keeps its die from new stripe members, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear. The top-level testbench counts apart the command errors of a die that a flash reset leaves in an unfinished command sequence (the address cycles of a read, program or erase, or a program's data input) until the die leaves it; before commit 1509b99 it did so only for data input, and `flash_reset_traffic_seed3` failed on the repaired RTL with three such errors of die 0 (known issue 26 for the channel side). `flash_reset_heavy_seed4` still stops: the walk of a cut stripe needs one more position, the walk stripe, cut by the third reset, has its two open positions on dies whose only slots are kept slots of another cut stripe, and all six accumulators are held, which is the case the Combining buffer chapter leaves outside its progress argument. The heavy cases are written into `build/cases` at run time (3.5 MB each), their second and third resets follow an idle of 80 to 400 us, and their read-back loads only the first and last chunk of each line and every single-chunk store, because a full read-back takes about 0.3 s of simulated time.
+24. Programs cut by a flash reset: a stripe in which a flash reset may have left a page unprogrammed (a data line cut in its data input, or a cut parity or pad line) is copied forward before its release, like a stripe whose parity line failed, so every live line of it is programmed once more after the reset, and its accumulator is held until the walk has moved them all. A walk stripe takes no stores, so the positions that its walk leaves empty become pad lines, and after flash resets that cut most active stripes the host waits for the walks (0.8 to 2.5 ms for a store acknowledgement in the heavy cases on commit f5d172c; not measured on the walk changes). A fold job of a Kept line holds the rebuild engine for 4,096 cycles, up to 2.4 ms for 32 Kept slots, and load rebuilds and fills wait meanwhile. The buffer core testbench's `+kept_block` reaches its state on 10 of seeds 1 to 16 and fails at set-up on the others, and on none of them was a copy waiting when the state came, so the starved walk's pick of a Kept line is exercised only by the heavy cases, and no run was aimed at the windows of review findings WR-2 to WR-4, WR-11 and WR-12. A copy-forward walk that cuts in on a reclaim walk makes the row manager walk that row again. A kept slot keeps its die from new stripe members until it is moved or folded out, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear. The top-level testbench counts apart the command errors of a die that a flash reset leaves in an unfinished command sequence until the die leaves it (known issue 26 for the channel side). The heavy cases are written into `build/cases` at run time (3.5 MB each), their second and third resets follow an idle of 80 to 400 us, and their read-back loads only the first and last chunk of each line and every single-chunk store, because a full read-back takes about 0.3 s of simulated time. Of seeds 6 to 24 of the heavy case, 7, 11, 17 and 24 stop on commit 9c45668 and the others pass there; only the twelve seeds of the cases were run on the walk changes.
 25. Close barrier: by reasoning, a host store waiting at T2 holds its own second beat in T1, so only single-beat staged lines (reclaim copies, rebuilt lines, copies forward) can meet the stall that the close barrier caused; the mend covers every waiting request. After the log wraps, row erases take up to 15.9 ms against tBERS of 100 us, and acknowledgements stalled for about 1 ms at 31 to 32 ms. The pipeline Murphi model has one tag stage for T1 and T2, so it cannot reach the stall; it passes on main. The buffer core testbench reaches the stall only on dies of 8 blocks and does not check that it met it, and its global loop variable `k` is overwritten by the snapshot block, so the `k < 3` loops of the rewrite-during-eviction and program-failure phases can end after one round. `log_wrap_close_barrier` reads back the first and last chunk of every line and every masked chunk, not every chunk, and its host is bounded by the device's 102 credits, not by the 100 requests of the original input.
 26. Flash reset at the ONFI pins: a core reset alone leaves a die selected, with no strobe, until the flash side restarts. A flash reset that lands inside a leading register's setup window could still shorten the last strobe, which simulation cannot show. The channel testbench's resets all fall in data input, and none hits a command or address cycle or a read's data output; at top level only `flash_reset_stripe_in_flight` resets during data input.
 27. Reclaim without end: in the buffer core testbench's reclaim stream (dies of 8 blocks of 4 pages, `LINES_PER_DIE` 1, RECLAIM_LOW 4, 149 live LLAs in 448 data positions), reclaims follow one another after the host stops. On seed 1, between the read-back at cycle 6,258,390 and cycle 8,200,193, 42 reclaims started, 16,392 to 73,764 cycles apart, and the dies took 1,272 programs, 658 of them pads and 159 parity lines. The idle rule sealed 131 stripes, 88 of them with a single line taken and 71 while the walk waited with seven copy slots held, so the copies of a walk were spread over several stripes and a reclaim cost about as many positions as it freed. COPY_LIMIT and the stopped idle clock of the specification (Erase and reclaim) are meant to prevent exactly this. With one slot per die, the copies may find no free slot on the open stripe's dies, but the cause was not traced and the RTL was not changed. The stream's stripe check leaves out the stripes whose row erase or programs are under way, and it passes seeds 1 to 7. With `+settle` the check first waits for a quiet device, and it fails on seeds 1 and 2. CI runs the stream without `+settle` (runs/checks).
 28. Host link receiver: the Host interface has the device skip words after any bad frame, while `link_rx` skips only after a bad header and not after a bad CRC; no test sends a bad CRC at an alignment, and the difference is not tested. The link unit testbench's retrain-at-alignment phase (six retrains aimed at the training pattern, the header, flags, zero word and CRC of the host's control frame, BAD_FRAMES against a reference deframer) reads `rx.aligned_word`, `rx_aligned` and `rx_rst` inside `host_link`, and its expected counts take the rest of a control frame cut by the alignment as unparsable headers, as the Host link chapter reads. No top-level case retrains with a host frame on the wire at the alignment. A control frame whose header lands in the last word before the alignment is now skipped, so the exchange can wait one word (8 ns) longer than the retrain table's count, which was not changed. rx_sclk keeps 1.8 MHz of margin on one seed out of context, and the host link's LUT count moves by about 140 between netlists of the same logic, against 210 of margin.
 29. Flash reset cases: `flash_reset_traffic_seed1` to `seed6` need a FLUSH in each round to start programs before the reset, because random traffic alone closes no line within 150 us; the flush bound is checked to the 20 us of the STATUS poll; without RTL probes (netlist and stand-in builds) the dies are recorded just before the reset's register write, so a die entering data input in that microsecond would give a false failure, never a false pass. The second form of the original fault (a copy-forward walk that skips a kept line while FLUSH_BUSY stays set) was not seen on any seed; seed 1 stopped its store path instead, mended by the staged-line take of commit 18ca62b, and the buffer core testbench's flash reset phase checks that every failed line is staged once. The top-level cases ran on commit a329f64, before the skid register's field enables of 92dcb7e, whose buffer unit testbench counts are unchanged.
 30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.
-31. Repairs after the placement and rate runs: the placement estimates of core_clk were not run on the RTL after commit 92dcb7e. `make ooc-buffer` on commit f5d172c gives 71.93 and 63.81 MHz on seeds 1 and 2 against 73 (70.14 on seed 1 of main before it, 65.57 and 64.53 on commit 1f18a09); the worst paths are the close barrier's and the restage offer's, both older than these repairs, and the buffer has 22,596 LUTs out of context against 21,367 on main, 481 more in the front (the copy's LLA compare), 639 in the scheduler and 109 in the reads (runs/heavy_resets).
+31. Out of context, the walk changes cost the buffer 4,268 LUTs: `scripts/ooc_buffer.sh` on commit c420767 gives 26,864 LUTs (scheduler 13,865, reads 6,032, front 4,449) against 22,596 on commit f5d172c (9,875, 5,987 and 4,216), and 61.90 and 66.88 MHz routed on seeds 1 and 2 against 73 (71.93 and 63.81 on f5d172c). The worst path is the front's again (slot state to the T1 enables through the tag stage's table answer and the staged-line take), as on f5d172c; the scheduler's scans of the pending-program table for a walk stripe were the worst path (38.51 MHz on seed 1 of commit 1927222) until commit c420767 registered them. The whole design synthesizes to 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500 (runs/walk_inplace).
+32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 5 of seeds 1 to 12 of commit c420767, with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows; the last page of a row is left to staged lines and copies, but a store that holds the tag stage from a waiting staged line may still open it and others then fill it (review finding WR-13, not fixed). CI runs seeds 1 and 2, which pass. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace).
