@@ -1503,6 +1503,30 @@ module tb_buffer_core;
             $fatal(1, "six-stripe flash reset phase timed out");
         end
 
+    // One round of the six-stripe stream: two full lines, a chunk of each in
+    // turn, a single-chunk store to another line now and then, and a flush
+    // after the round once the first reset has come.
+    task six_stream_round(input integer round);
+        integer chunk, stream, line, n2;
+        begin
+            for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
+                for (stream = 0; stream < 2; stream = stream + 1) begin
+                    line = SIX_STREAM + (2 * round + stream) % SIX_LINES;
+                    push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1000 + round));
+                end
+                if (chunk % 64 == 7) begin
+                    line = SIX_PARTIAL + $urandom % SIX_SPREAD;
+                    n2 = $urandom % 128;
+                    push_store({line[18:0], n2[6:0]}, {$urandom, $urandom}, pattern({line[18:0], n2[6:0]}, 1100 + round));
+                end
+            end
+            if (!first_arm) begin
+                @(posedge clk) flush_req <= 1'b1;
+                @(posedge clk) flush_req <= 1'b0;
+            end
+        end
+    endtask
+
     task six_cut_phase;
         integer round, line, chunk, stream, n2, t1;
         reg     named;
@@ -1542,21 +1566,7 @@ module tb_buffer_core;
             first_cycle = -1;
             round = 0;
             while (six_arm && round < SIX_ROUNDS && pool_used < POOL - 160) begin
-                for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
-                    for (stream = 0; stream < 2; stream = stream + 1) begin
-                        line = SIX_STREAM + (2 * round + stream) % SIX_LINES;
-                        push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1000 + round));
-                    end
-                    if (chunk % 64 == 7) begin
-                        line = SIX_PARTIAL + $urandom % SIX_SPREAD;
-                        n2 = $urandom % 128;
-                        push_store({line[18:0], n2[6:0]}, {$urandom, $urandom}, pattern({line[18:0], n2[6:0]}, 1100 + round));
-                    end
-                end
-                if (!first_arm) begin
-                    @(posedge clk) flush_req <= 1'b1;
-                    @(posedge clk) flush_req <= 1'b0;
-                end
+                six_stream_round(round);
                 round = round + 1;
             end
             six_lines = 2 * round < SIX_LINES ? 2 * round : SIX_LINES;
@@ -1836,21 +1846,7 @@ module tb_buffer_core;
             first_cycle = -1;
             round = 0;
             while (kept_cycle < 0 && round < SIX_ROUNDS && pool_used < POOL - 160) begin
-                for (chunk = 0; chunk < 128; chunk = chunk + 1) begin
-                    for (stream = 0; stream < 2; stream = stream + 1) begin
-                        line = SIX_STREAM + (2 * round + stream) % SIX_LINES;
-                        push_store({line[18:0], chunk[6:0]}, {64{1'b1}}, pattern({line[18:0], chunk[6:0]}, 1000 + round));
-                    end
-                    if (chunk % 64 == 7) begin
-                        line = SIX_PARTIAL + $urandom % SIX_SPREAD;
-                        n2 = $urandom % 128;
-                        push_store({line[18:0], n2[6:0]}, {$urandom, $urandom}, pattern({line[18:0], n2[6:0]}, 1100 + round));
-                    end
-                end
-                if (!first_arm) begin
-                    @(posedge clk) flush_req <= 1'b1;
-                    @(posedge clk) flush_req <= 1'b0;
-                end
+                six_stream_round(round);
                 round = round + 1;
             end
             six_lines = 2 * round < SIX_LINES ? 2 * round : SIX_LINES;
