@@ -85,6 +85,8 @@ module tb_top;
     integer        error_queue [0:16*ERROR_QUEUE-1];
     integer        error_taken [0:15];
     integer        read_errors_everywhere = 0;
+    // time of the last acknowledgement, which the case's closing line reports
+    real           last_ack_time = 0.0;
     real           read_output_time [0:15];
     integer        erases_started [0:15];
     integer        erases_taken [0:15];
@@ -2195,8 +2197,7 @@ module tb_top;
 
     // Sample every microsecond the longest span with a load pending at the host,
     // the longest wait for a store acknowledgement while a store is pushed, and
-    // the time of the last acknowledgement.
-    real last_ack_time = 0.0;
+    // the time of the last acknowledgement (last_ack_time, declared above).
 
     initial begin : request_watch
         real    store_since;
