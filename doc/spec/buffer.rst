@@ -422,7 +422,7 @@ A copy that has no position opens a stripe that stores fill, while fewer than fi
 
 A walk stripe is sealed when its seventh data line is taken, when a pass of its walk has placed no copy (the walk then waits for the stripe's swaps before it reads its stripe again), when another walk stripe opens, and when a reclaim walk that put copies into it reaches its end. A walk whose copy has had no position for 256 cycles seals every other stripe of the walk stripe's group that still takes members, because with one line per die their positions on a die come before the walk stripe's.
 
-A copy of a line held in a Kept slot is placed in that slot when a walk stripe of its group has an open position on the slot's die (the die's next page with one line per die), and no program of the LLA has been issued since the slot was kept. The front checks that the slot is still Kept with the copy's LLA, and the slot goes to Closed with its bytes still valid (no generation flip, fill count full) and joins the walk stripe, so it becomes Ready at once. Its program, and the parity of the walk stripe, wait until the rebuild engine has folded the slot's 512 beats into the walk stripe's accumulator and, while the stripe it was cut from is still held at the recorded row position, out of that stripe's accumulator. The position is then left out of that stripe's rebuilds like a pad, so the stripe no longer needs the slot or the cut page. A Kept slot whose LLA has passed a newer program is folded out of its stripe in the same way and then freed, instead of waiting for that stripe's walk. Until the loads that read the map before a move have answered (a drain started 32 cycles after it, when no load of the LLA that missed the slot is left in the pipeline), the rebuild lookup still finds the slot at the cut position, and the slot is not freed. A walk whose copy has found no position for 256 cycles gives it up, and the walk reads its stripe again later, and takes instead the line of any Kept slot, of any held stripe, on a die where the walk stripe has an open position.
+A copy of a line held in a Kept slot is placed in that slot when a walk stripe of its group has an open position on the slot's die (the die's next page with one line per die), and no program of the LLA has been issued outside walk stripes since the slot was kept. The front checks that the slot is still Kept with the copy's LLA, and the slot goes to Closed with its bytes still valid (no generation flip, fill count full) and joins the walk stripe, so it becomes Ready at once. Its program, and the parity of the walk stripe, wait until the rebuild engine has folded the slot's 512 beats into the walk stripe's accumulator and, while the stripe it was cut from is still held at the recorded row position, out of that stripe's accumulator. The position is then left out of that stripe's rebuilds like a pad, so the stripe no longer needs the slot or the cut page. A Kept slot whose LLA has passed a newer program, or whose newer program failed after its swap had moved the map, is folded out of its stripe in the same way and then freed, instead of waiting for that stripe's walk. Until the loads that read the map before a move have answered (a drain started 32 cycles after it, when no load of the LLA that missed the slot is left in the pipeline), the rebuild lookup still finds the slot at the cut position, and the slot is not freed. A walk whose copy has found no position for 256 cycles gives it up, and the walk reads its stripe again later, and takes instead the line of any Kept slot, of any held stripe, on a die where the walk stripe has an open position.
 
 A walk therefore always ends. An accumulator is always left for a walk stripe, because at most five stripes besides walk stripes are active and a walk stripe is never held. A walk stripe's open position on a die whose slot is Kept takes that slot's line in place, and a Kept slot is freed once a newer program of its LLA has passed, so Kept slots cannot keep the walk stripe's dies for ever. Stripes older than the walk stripe in its group are sealed, so their positions issue, and a walk stripe that is given up releases its accumulator once its programs have ended. The last position of a group's row is left to staged lines, reclaim copies and walk stripes while no erased row follows it.
 

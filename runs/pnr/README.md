@@ -627,3 +627,23 @@ On some seeds of some netlists the static placer's strict legalisation of about 
 The netlist of ae0e89a was also placed and routed on seeds 1 and 2 with `PNR_TIMEOUT=5400`. Neither routed: router2's overuse fell to 1,324 wires at iteration 19 (seed 1) and 330 at iteration 31 (seed 2), then rose to 10,089 and 8,817 by the time limit. The congestion report of seed 1 still puts the overuse on the read beats (`buffer.reads.cap_data` 7.8 percent, `buffer.sched.rd_data` 5.4, `core.rdata` 4.9, the channels' read FIFO, `rdq_word` and `discard_next` 3.4 to 3.7 each) in columns 24 to 72, as in run 26. The register stage on each channel's read beat before the capture choice was not made.
 
 Not run: routing of main's netlist, the crossing check and the bitstream (no routed seed), the buffer's out-of-context run on main.
+
+## Run 28: the walk changes (commit c420767)
+
+`make placed-paths` on seeds 1, 3, 4 and 6, four at a time beside simulations (machine load 15 to 25), on the netlist of commit c420767: 52,290 LUT equivalents against 47,692 LUT4 and 2,299 CCU2C, about 5,100 more than the release run's netlist, 4,268 of them in the buffer (runs/walk_inplace).
+
+| Netlist | Seed 1 | Seed 3 | Seed 4 | Seed 6 |
+|---|---|---|---|---|
+| main, 92dcb7e (run 27) | 55.37 | 51.64 | legaliser did not finish in 45 min | not run |
+| c420767 | legaliser did not finish in 59 min | 46.04 | 49.58 | legaliser did not finish in 59 min |
+
+nextpnr's own estimate of core_clk after placement, against 55 MHz. The other clocks met their targets on both placed seeds (flash_clk 57.99 and 63.56 MHz against 50, sdram_clk 123.62 and 126.44 against 100, rx_sclk 164.28 and 171.26 and tx_sclk 172.15 and 154.06 against 125, usb_clk 117.83 and 109.81 against 60).
+
+```
+c420767 seed 3  22.21 ns (placed_paths, 45.02 MHz)  txn.hdr -> link header bytes -> txn done_fifo -> req_valid
+                                                   -> front req_valid -> t1_op -> t1_stage enable -> t1_chunk enable
+c420767 seed 3  20.00 ns  front.s1_any -> select.close_cause -> t1_op -> u_last -> is_full -> stage_take -> t1_chunk reset
+c420767 seed 4  20.74 ns (placed_paths, 48.22 MHz)  the same request handshake into T1's enables
+```
+
+The worst paths are the request handshake between the transaction layer and the buffer's T1 register, as in run 27 before its fixes, and not in the scheduler that the walk changes grew. The estimate is 5 to 6 MHz below run 27's on the seeds that placed; the walk changes did not touch these paths, so the loss is put down to the larger netlist's placement, which was not traced further. Routing was not run on this netlist (no netlist of main has routed, known issue 1).

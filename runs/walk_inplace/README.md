@@ -77,3 +77,19 @@ Each row is a run on an uncommitted form of the RTL that decided the next step.
 c420767 seed 1  worst path  front.slot_state -> lookup_older -> rc_skip -> alloc_take -> lookup_done -> t1_move -> stage_take -> t1_tag
 1927222 seed 1  worst path  sched die_hit -> ... -> dp_any -> dp_e (priority over 32 flights) -> swap_queue write data
 ```
+
+## Rates, synthesis, placement and sign-off runs on commit c420767
+
+| Run | Result |
+|---|---|
+| `dr05_burst_rate` | 400.0 MB/s, 17 checks (as before) |
+| `rate_sustained` | 327.9 MB/s over 95 host data lines, 17 checks (as before) |
+| `rate_block_boundary` | 299.5 MB/s over 990 host data lines, 290.0 MB/s from the first erase start to the last erase end, 20 checks, 0 time-outs and 0 replays (as before) |
+| `rate_log_wrap` | 283.7 MB/s over 1,213 host data lines, 0 reclaim copies in the rate window, 17 checks (as before) |
+| `make synth` | 52,290 LUT equivalents (47,692 LUT4, 2,299 CCU2C), 34,574 flip-flops, 138 block RAMs, 847 DPR16X4; `check_util` passes against 52,500 |
+| `make placed-paths`, seeds 1, 3, 4 and 6 | core_clk 46.04 and 49.58 MHz on seeds 3 and 4; seeds 1 and 6 did not finish legalisation in 59 minutes (runs/pnr, run 28) |
+| `make fourstate` | on commit c420767 the testbench did not elaborate under Icarus (`last_ack_time` used before its declaration, from commit 1509b99); on commit eeb589b 26 outputs checked, no X or Z, pass |
+| `bash .ci/run`, clean clone of ca04e3b, empty HOME | every stage passed, 02:43:18 to 02:59:48 UTC (16.5 minutes at a load of about 25) |
+
+Not run on the walk changes: routing, the crossing check's routed half and the bitstream (no netlist of main routes), coverage, `make select-long`, the protocol models, the netlist smoke test to its end, and the top-level cases other than those named above.
+
