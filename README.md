@@ -64,7 +64,7 @@ The status table gives the figures of `make release` on a clean clone of commit 
 
 What main meets in that run, and on its new RTL where the status table names commit 92dcb7e, a329f64 or c420767: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; three flash resets in heavy full-line traffic on the twelve seeds of the cases, five of which stop on commit 9c45668; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
-What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the buffer core testbench's `+reclaim_cut` on seed 5 of seeds 1 to 12, where dies of 8 blocks of 4 pages run out of erased rows (known issue 32).
+What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the buffer core testbench's `+reclaim_cut` on seed 5 of seeds 1 to 12, where dies of 8 blocks of 4 pages run out of erased rows, and `dr06_flash_reset_during_erase`, which runs past its time limit on the same small dies (known issue 32).
 
 ## Status
 
@@ -75,7 +75,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
-| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed miss `cr04_flash_reset_cut_read_erase` | On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed` and the four rate cases pass; the other cases were not run on it. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
+| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed misses `cr04_flash_reset_cut_read_erase` and `dr06_flash_reset_during_erase` | On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed` and the four rate cases pass, and `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) reaches its 60 ms limit with 268 of 312 responses checked, still progressing (a listed miss, known issue 32); the other cases were not run on it. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). Commit c420767: 400.0 MB/s, 17 checks (runs/walk_inplace). |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. Commit c420767: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks, 0 time-outs), `rate_sustained` 327.9 MB/s (17 checks, runs/walk_inplace). |
 | Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. Commit c420767: 283.7 MB/s, 0 reclaim copies in the rate window, 17 checks (runs/walk_inplace). |
@@ -138,4 +138,4 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 29. Flash reset cases: `flash_reset_traffic_seed1` to `seed6` need a FLUSH in each round to start programs before the reset, because random traffic alone closes no line within 150 us; the flush bound is checked to the 20 us of the STATUS poll; without RTL probes (netlist and stand-in builds) the dies are recorded just before the reset's register write, so a die entering data input in that microsecond would give a false failure, never a false pass. The second form of the original fault (a copy-forward walk that skips a kept line while FLUSH_BUSY stays set) was not seen on any seed; seed 1 stopped its store path instead, mended by the staged-line take of commit 18ca62b, and the buffer core testbench's flash reset phase checks that every failed line is staged once. The top-level cases ran on commit a329f64, before the skid register's field enables of 92dcb7e, whose buffer unit testbench counts are unchanged.
 30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.
 31. Out of context, the walk changes cost the buffer 4,268 LUTs: `scripts/ooc_buffer.sh` on commit c420767 gives 26,864 LUTs (scheduler 13,865, reads 6,032, front 4,449) against 22,596 on commit f5d172c (9,875, 5,987 and 4,216), and 61.90 and 66.88 MHz routed on seeds 1 and 2 against 73 (71.93 and 63.81 on f5d172c). The worst path is the front's again (slot state to the T1 enables through the tag stage's table answer and the staged-line take), as on f5d172c; the scheduler's scans of the pending-program table for a walk stripe were the worst path (38.51 MHz on seed 1 of commit 1927222) until commit c420767 registered them. The whole design synthesizes to 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500 (runs/walk_inplace).
-32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 5 of seeds 1 to 12 of commit c420767, with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows; the last page of a row is left to staged lines and copies, but a store that holds the tag stage from a waiting staged line may still open it and others then fill it (review finding WR-13, not fixed). CI runs seeds 1 and 2, which pass. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace).
+32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 5 of seeds 1 to 12 of commit c420767, with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows; the last page of a row is left to staged lines and copies, but a store that holds the tag stage from a waiting staged line may still open it and others then fill it (review finding WR-13, not fixed). CI runs seeds 1 and 2, which pass. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace). The top-level case `dr06_flash_reset_during_erase`, which runs on the same small dies with two flash resets that cut every die's erase, reaches its 60 ms limit on commit c420767 with 268 of 312 responses checked and still progressing, where it ended at 50.5 ms in the release run (listed miss); the cause was not traced beyond this.
