@@ -90,6 +90,8 @@ c420767 seed 1  worst path  front.slot_state -> lookup_older -> rc_skip -> alloc
 | `make placed-paths`, seeds 1, 3, 4 and 6 | core_clk 46.04 and 49.58 MHz on seeds 3 and 4; seeds 1 and 6 did not finish legalisation in 59 minutes (runs/pnr, run 28) |
 | `make fourstate` | on commit c420767 the testbench did not elaborate under Icarus (`last_ack_time` used before its declaration, from commit 1509b99); on commit eeb589b 26 outputs checked, no X or Z, pass |
 | `bash .ci/run`, clean clone of ca04e3b, empty HOME | every stage passed, 02:43:18 to 02:59:48 UTC (16.5 minutes at a load of about 25) |
+| `bash .ci/run`, clean clone of eeb589b, empty HOME | every stage passed, 03:12:37 to 03:24:41 UTC (12.1 minutes) |
+| `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages, two flash resets that cut every die's erase) | reaches its 60 ms limit with 622 requests acknowledged and 268 of 312 responses checked, still progressing; 50.5 ms to its end in the release run of 2a0bba7 (listed miss, README known issue 32) |
 
 Not run on the walk changes: routing, the crossing check's routed half and the bitstream (no netlist of main routes), coverage, `make select-long`, the protocol models, the netlist smoke test to its end, and the top-level cases other than those named above.
 
