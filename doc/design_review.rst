@@ -337,9 +337,9 @@ The rules added while the change was built (copies placed first in stripes that 
    * - WR-13
      - A store that waits at T2 with a staged line behind it may open the last page of a row, and other stores then fill that stripe, so a reclaim can still find no position.
      - medium
-     - Let such a stripe take only that store and staged lines and copies, or bound a reclaim by RECLAIM_LOW in the text.
+     - Let such a stripe take only that store and staged lines and copies, or drop the reserve.
      - ``+reclaim_cut`` on dies of 8 blocks of 4 pages.
-     - Not fixed. ``+reclaim_cut`` stops on seed 5 of seeds 1 to 12 of commit c420767 with no erased row left (README known issue 32).
+     - The reserve was dropped in commit RESERVE_COMMIT: with it ``+reclaim_cut`` stopped on seed 5 of seeds 1 to 12 of commit c420767 with no erased row left, and without it seeds 1, 3 and 5 pass (runs/walk_inplace).
    * - WR-14
      - The chapter said a walk stripe stays open after its walk for the next walk or a reclaim, that a copy goes to the oldest stripe that stores fill, and that a walk cuts in on a reclaim after 16,384 cycles; the RTL does none of these. A comment still named the removed walk offer.
      - low

@@ -302,7 +302,7 @@ The scheduler keeps up to six stripes, one per accumulator. A stripe holds its g
    * - floor
      - a store whose LLA has an older version still waiting for its die, or Programming without a pass, skips the stripes of that group older than the older version's stripe
    * - new stripe
-     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. A store, a staged line or a reclaim copy opens one only while fewer than five stripes are active besides the walk stripes of a copy forward, held ones included, so one accumulator always stays free for a walk (see Programs cut by a flash reset). While a walk stripe takes copies, these stripes open only in the other group. A store opens none at the last page of its group's row while no erased row follows it, which leaves that page to staged lines, reclaim copies and walk stripes. The choice is registered, and a new stripe is followed by three cycles without another.
+     - when a store waits and no stripe offers a position: only a group whose current row is erased, which has a Free slot at a data position of its next row, and which has no erase slot Erasing unless the other group has one too, then the group with fewer stripes whose parity has not yet been sent, ties to the group not used last. A store, a staged line or a reclaim copy opens one only while fewer than five stripes are active besides the walk stripes of a copy forward, held ones included, so one accumulator always stays free for a walk (see Programs cut by a flash reset). While a walk stripe takes copies, these stripes open only in the other group. The choice is registered, and a new stripe is followed by three cycles without another.
    * - row pointer
      - each new stripe takes its group's next page. After the last page of a row the pointer moves to a row that the row manager has erased, and the group takes no stripe until there is one. Group 1 starts at page ``PAGES``/2 of its first row. The parity position is channel ``page mod 8``.
    * - sealing
@@ -424,7 +424,7 @@ A walk stripe is sealed when its seventh data line is taken, when a pass of its 
 
 A copy of a line held in a Kept slot is placed in that slot when a walk stripe of its group has an open position on the slot's die (the die's next page with one line per die), and no program of the LLA has been issued outside walk stripes since the slot was kept. The front checks that the slot is still Kept with the copy's LLA, and the slot goes to Closed with its bytes still valid (no generation flip, fill count full) and joins the walk stripe, so it becomes Ready at once. Its program, and the parity of the walk stripe, wait until the rebuild engine has folded the slot's 512 beats into the walk stripe's accumulator and, while the stripe it was cut from is still held at the recorded row position, out of that stripe's accumulator. The position is then left out of that stripe's rebuilds like a pad, so the stripe no longer needs the slot or the cut page. A Kept slot whose LLA has passed a newer program, or whose newer program failed after its swap had moved the map, is folded out of its stripe in the same way and then freed, instead of waiting for that stripe's walk. Until the loads that read the map before a move have answered (a drain started 32 cycles after it, when no load of the LLA that missed the slot is left in the pipeline), the rebuild lookup still finds the slot at the cut position, and the slot is not freed. A walk whose copy has found no position for 256 cycles gives it up, and the walk reads its stripe again later, and takes instead the line of any Kept slot, of any held stripe, on a die where the walk stripe has an open position.
 
-A walk therefore always ends. An accumulator is always left for a walk stripe, because at most five stripes besides walk stripes are active and a walk stripe is never held. A walk stripe's open position on a die whose slot is Kept takes that slot's line in place, and a Kept slot is freed once a newer program of its LLA has passed, so Kept slots cannot keep the walk stripe's dies for ever. Stripes older than the walk stripe in its group are sealed, so their positions issue, and a walk stripe that is given up releases its accumulator once its programs have ended. The last position of a group's row is left to staged lines, reclaim copies and walk stripes while no erased row follows it.
+A walk therefore always ends. An accumulator is always left for a walk stripe, because at most five stripes besides walk stripes are active and a walk stripe is never held. A walk stripe's open position on a die whose slot is Kept takes that slot's line in place, and a Kept slot is freed once a newer program of its LLA has passed, so Kept slots cannot keep the walk stripe's dies for ever. Stripes older than the walk stripe in its group are sealed, so their positions issue, and a walk stripe that is given up releases its accumulator once its programs have ended.
 
 Rebuilds
 ''''''''

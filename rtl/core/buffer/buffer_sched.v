@@ -966,14 +966,8 @@ module buffer_sched #(
         // While a walk's stripe takes copies, other stripes open only in the other
         // group: a newer stripe's lines would wait on a die for the walk stripe's
         // position there, and could hold the slots that position needs.
-        // The last page of a group's row is left to staged lines, reclaim copies
-        // and walk stripes while no erased row follows it, so that a reclaim or a
-        // walk always finds a position when stores have taken the rest. A store
-        // that holds the tag stage from a waiting staged line may open it.
-        grp_use0 = grp_room0 && !walk_group[0] &&
-                   (grp_page[5:0] != LAST_PAGE || row_next_ok[0] || alloc_stage || stage_valid);
-        grp_use1 = grp_room1 && !walk_group[1] &&
-                   (grp_page[11:6] != LAST_PAGE || row_next_ok[1] || alloc_stage || stage_valid);
+        grp_use0 = grp_room0 && !walk_group[0];
+        grp_use1 = grp_room1 && !walk_group[1];
     end
     reg  last_group;
     // a group none of whose dies erases is ready first
