@@ -339,7 +339,7 @@ The rules added while the change was built (copies placed first in stripes that 
      - medium
      - Let such a stripe take only that store and staged lines and copies, or drop the reserve.
      - ``+reclaim_cut`` on dies of 8 blocks of 4 pages.
-     - The reserve was dropped in commit 9472916: with it ``+reclaim_cut`` stopped on seed 5 of seeds 1 to 12 of commit c420767 with no erased row left, and without it seeds 1, 3 and 5 pass (runs/walk_inplace).
+     - The reserve was dropped in commit 9472916: with it ``+reclaim_cut`` stopped on seed 5 of seeds 1 to 12 of commit c420767 with no erased row left, and without it seed 10 stops in the same way and the other eleven pass (runs/walk_inplace, README known issue 32).
    * - WR-14
      - The chapter said a walk stripe stays open after its walk for the next walk or a reclaim, that a copy goes to the oldest stripe that stores fill, and that a walk cuts in on a reclaim after 16,384 cycles; the RTL does none of these. A comment still named the removed walk offer.
      - low

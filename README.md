@@ -50,7 +50,7 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 * The ONFI channel's command queue: a command for the other die runs ahead of a blocked queue head, and the other die's status is read before each command (commit dd6a478, runs/ooc_onfi). It raised `rate_log_wrap` from 246.0 MB/s (release 1.0) to 287.7 MB/s (commit 65cfcbe).
 * Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, and a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release (runs/cut_programs, cases `flash_reset_stripe_in_flight` and `flash_reset_traffic_seed1` to `seed6`). The tag stage takes a staged line only a cycle after its answer to the one before, so no failed line is staged twice and none is dropped (commit 18ca62b). A walk no longer waits for a copy that a flash reset cut in its data input, and a line that waits for a rebuild no longer counts as draining for priority 3a (commits 1f18a09 and 0f2fb50).
 * Flash resets in heavy traffic: a failed line releases its pending-program entry as soon as its swap is answered, so no version flag waits for a restage; the copies of a copy-forward walk are placed beside the tag stage, with one accumulator always kept for a walk stripe; a fill's rebuild freeze gives way to other fills; a store's table answer takes a version issued while it waits at T2 (runs/heavy_resets, cases `flash_reset_heavy_seed*`, buffer core testbench phases `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut`).
-* Walks that always finish: a Kept line goes into a walk stripe in its own slot, and a fold job of the rebuild engine moves its bytes out of its old stripe's accumulator and into the walk stripe's; a Kept slot whose LLA has passed again is folded out and freed; a walk stripe moves the map only once it has passed whole and is given up, never held, after a failed or cut program, so at most five accumulators can be held; copies go first to stripes that stores fill (runs/walk_inplace, cases `flash_reset_heavy_seed*` with seeds 4, 7, 11, 17 and 24, which stop on commit 9c45668, buffer core testbench phase `+kept_block`, design review findings WR-1 to WR-14).
+* Walks that always finish (commits 1927222 to 9472916): a Kept line goes into a walk stripe in its own slot, and a fold job of the rebuild engine moves its bytes out of its old stripe's accumulator and into the walk stripe's; a Kept slot whose LLA has passed again is folded out and freed; a walk stripe moves the map only once it has passed whole and is given up, never held, after a failed or cut program, so at most five accumulators can be held; copies go first to stripes that stores fill (runs/walk_inplace, cases `flash_reset_heavy_seed*` with seeds 4, 7, 11, 17 and 24, which stop on commit 9c45668, buffer core testbench phase `+kept_block`, design review findings WR-1 to WR-14).
 * Flash reset at the pins: the reset reaches the ONFI pins through four `flash_clk` registers, and CE# stays asserted until the last strobe has ended, so tCH holds at a reset in mid-cycle (runs/flash_reset_pins).
 * Close barrier: a close that priority 3a needs goes ahead of a store beat at T1 while T2 waits for a slot, so the store path no longer stops once reclaim stages copies (runs/close_barrier, case `log_wrap_close_barrier`).
 * Host link: control frames start at most 200 words apart on an idle link, and at most one load response goes ahead of a due control frame (at most 235 words), which sets the host's minimum time-out at 527 words (runs/ooc_link, runs/small_faults).
@@ -60,29 +60,29 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 
 Besides these, the received number's crossing is listed and the netlist half of the crossing check runs in CI (runs/cdc), the victim selector testbench has a seeded 20,000-cycle form in `make select-long` (runs/selector), and the documents were corrected where they disagreed with the design.
 
-The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525, the flash reset repairs of commits 6e51dda to f5d172c, and the walk changes of commits 1927222 to c420767), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
+The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525, the flash reset repairs of commits 6e51dda to f5d172c, and the walk changes of commits 1927222 to 9472916), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
 
 What main meets in that run, and on its new RTL where the status table names commit 92dcb7e, a329f64 or c420767: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; three flash resets in heavy full-line traffic on the twelve seeds of the cases, five of which stop on commit 9c45668; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
-What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the buffer core testbench's `+reclaim_cut` on seed 5 of seeds 1 to 12, where dies of 8 blocks of 4 pages run out of erased rows, and `dr06_flash_reset_during_erase`, which runs past its time limit on the same small dies (known issue 32).
+What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the buffer core testbench's `+reclaim_cut` on seed 10 of seeds 1 to 12, where dies of 8 blocks of 4 pages run out of erased rows (known issue 32).
 
 ## Status
 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit ca04e3b with an empty HOME passed every stage in 16.5 minutes (02:43:18 to 02:59:48 UTC) at a machine load of about 25, with the walk changes and the buffer testbench's `+kept_block`; on a clean clone of commit eeb589b (with the top-level testbench's declaration fix) in 12.1 minutes (03:12:37 to 03:24:41 UTC), and the commits after it change only documents, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 8b8045a with an empty HOME passed every stage in 11.3 minutes (11:24:15 to 11:35:34 UTC), and the commit after it changes only this README; on a clean clone of commit 1509b99 in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 7b9d4bf with an empty HOME passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), and the commits after it change only documents and run records; on a clean clone of commit ca04e3b with an empty HOME passed every stage in 16.5 minutes (02:43:18 to 02:59:48 UTC) at a machine load of about 25, with the walk changes and the buffer testbench's `+kept_block`; on a clean clone of commit eeb589b (with the top-level testbench's declaration fix) in 12.1 minutes (03:12:37 to 03:24:41 UTC), and the commits after it change only documents, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 8b8045a with an empty HOME passed every stage in 11.3 minutes (11:24:15 to 11:35:34 UTC), and the commit after it changes only this README; on a clean clone of commit 1509b99 in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
 | Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
-| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed misses `cr04_flash_reset_cut_read_erase` and `dr06_flash_reset_during_erase` | On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed` and the four rate cases pass, and `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) reaches its 60 ms limit with 268 of 312 responses checked, still progressing (a listed miss, known issue 32); the other cases were not run on it. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
+| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed miss `cr04_flash_reset_cut_read_erase` | On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed` and the four rate cases pass, and `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) reached its 60 ms limit with 268 of 312 responses checked, still progressing, because stores could not open the last page of a row; on commit 9472916, which drops that reserve, it passes in 50,516.4 us as in the release run, and `flash_reset_heavy` seeds 4, 7, 11, 17 and 24 pass again; the other cases were not run on these commits. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). Commit c420767: 400.0 MB/s, 17 checks (runs/walk_inplace). |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. Commit c420767: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks, 0 time-outs), `rate_sustained` 327.9 MB/s (17 checks, runs/walk_inplace). |
 | Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. Commit c420767: 283.7 MB/s, 0 reclaim copies in the rate window, 17 checks (runs/walk_inplace). |
 | Log wrap (DR-10) | met | `dr10_log_wrap` passes (release run): 81,695.8 us, 0.327 lines copied by reclaim per host data line, 0 time-outs. `log_wrap_close_barrier`, whose store path stopped at 31 ms on commit 9b6f86e, passes (release run): 50,777.9 us, 180 lines copied for 288 host data lines, 25 row erases |
 | Trace share of the SDRAM (DR-3) | met | `dr03_trace_share`: capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, together 199.4 MB/s against 200, map 8.7 MB/s (release run). Commit 92dcb7e: 199.4 MB/s together, 21 checks. |
 | Erases and loads (CR-1), lost lines, rebuild release (CR-3) | met | release run: `dr04_loads_during_erase` (18 checks), `dr06_two_members_lost` (18 checks), `dr06_two_fills_rebuild`, `rv05_parity_fail_rebuild`, `rv01_late_prog_fail` and `cr02_first_store_after_pin_reset` pass |
-| Flash reset and core reset (CR-4, CR-5) | partly met | Commit c420767 (runs/walk_inplace): `flash_reset_heavy` seeds 1 to 5, 7, 9 to 12, 17 and 24 pass, the five that stop on commit 9c45668 among them; the buffer core testbench's `+kept_block` (a walk stripe whose open positions all lie on dies with Kept slots, the five other accumulators held by cut stripes) passes on the ten of seeds 1 to 16 that reach its state, and `+six_cut`, `+version_race` and `+failure_streams` on seeds 1 to 4; `+reclaim_cut` stops on seed 5 of 1 to 12 (known issue 32). Commit f5d172c (runs/heavy_resets): `flash_reset_heavy` seeds 1, 2, 3, 5, 9, 10 and 12 pass, three flash resets in heavy full-line traffic over pools of 54 to 110 LLAs with single-chunk stores and loads between lines, a flush bounded at 10 ms, LOST_LINES 0 and a read-back of the first and last chunk of every line and of every single-chunk store (seeds 1 and 4 stopped on db69931); seed 4 still stops (known issue 24); the buffer core testbench's `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut` pass on seeds 1 to 8 and fail or stop on db69931.Commit a329f64: `flash_reset_traffic_seed1` to `seed6` pass, three flash resets each in random traffic over ten LLAs with programs cut in data input, a flush that ends within 10 ms, LOST_LINES 0 and a full read-back (on a86c8a5 seed 1 stopped its store path and seed 5 answered a load as lost); release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
+| Flash reset and core reset (CR-4, CR-5) | partly met | Commit c420767 (runs/walk_inplace): `flash_reset_heavy` seeds 1 to 5, 7, 9 to 12, 17 and 24 pass, the five that stop on commit 9c45668 among them; the buffer core testbench's `+kept_block` (a walk stripe whose open positions all lie on dies with Kept slots, the five other accumulators held by cut stripes) passes on the ten of seeds 1 to 16 that reach its state, and `+six_cut`, `+version_race` and `+failure_streams` on seeds 1 to 4; `+reclaim_cut` stops on seed 10 of 1 to 12 on commit 9472916 (known issue 32). Commit f5d172c (runs/heavy_resets): `flash_reset_heavy` seeds 1, 2, 3, 5, 9, 10 and 12 pass, three flash resets in heavy full-line traffic over pools of 54 to 110 LLAs with single-chunk stores and loads between lines, a flush bounded at 10 ms, LOST_LINES 0 and a read-back of the first and last chunk of every line and of every single-chunk store (seeds 1 and 4 stopped on db69931); seed 4 still stops (known issue 24); the buffer core testbench's `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut` pass on seeds 1 to 8 and fail or stop on db69931.Commit a329f64: `flash_reset_traffic_seed1` to `seed6` pass, three flash resets each in random traffic over ten LLAs with programs cut in data input, a flush that ends within 10 ms, LOST_LINES 0 and a full read-back (on a86c8a5 seed 1 stopped its store path and seed 5 answered a load as lost); release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
 | Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release run); the host link chapter derives 128.4 us worst case |
 | Synthesis | fits | 47,205 LUT equivalents (42,681 LUT4 and 2,262 CCU2C), 33,625 flip-flops, 138 block RAMs, 817 DPR16X4, 3 PLLs, no multiplier (release run); commit c420767: 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500, 34,574 flip-flops, 138 block RAMs, 847 DPR16X4 (`make synth`, runs/walk_inplace) |
 | Pack | met | 54,305 TRELLIS_COMB of 83,640 (64 percent), 33,330 TRELLIS_FF, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
@@ -138,4 +138,4 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 29. Flash reset cases: `flash_reset_traffic_seed1` to `seed6` need a FLUSH in each round to start programs before the reset, because random traffic alone closes no line within 150 us; the flush bound is checked to the 20 us of the STATUS poll; without RTL probes (netlist and stand-in builds) the dies are recorded just before the reset's register write, so a die entering data input in that microsecond would give a false failure, never a false pass. The second form of the original fault (a copy-forward walk that skips a kept line while FLUSH_BUSY stays set) was not seen on any seed; seed 1 stopped its store path instead, mended by the staged-line take of commit 18ca62b, and the buffer core testbench's flash reset phase checks that every failed line is staged once. The top-level cases ran on commit a329f64, before the skid register's field enables of 92dcb7e, whose buffer unit testbench counts are unchanged.
 30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.
 31. Out of context, the walk changes cost the buffer 4,268 LUTs: `scripts/ooc_buffer.sh` on commit c420767 gives 26,864 LUTs (scheduler 13,865, reads 6,032, front 4,449) against 22,596 on commit f5d172c (9,875, 5,987 and 4,216), and 61.90 and 66.88 MHz routed on seeds 1 and 2 against 73 (71.93 and 63.81 on f5d172c). The worst path is the front's again (slot state to the T1 enables through the tag stage's table answer and the staged-line take), as on f5d172c; the scheduler's scans of the pending-program table for a walk stripe were the worst path (38.51 MHz on seed 1 of commit 1927222) until commit c420767 registered them. The whole design synthesizes to 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500 (runs/walk_inplace).
-32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 5 of seeds 1 to 12 of commit c420767, with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows; the last page of a row is left to staged lines and copies, but a store that holds the tag stage from a waiting staged line may still open it and others then fill it (review finding WR-13, not fixed). CI runs seeds 1 and 2, which pass. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace). The top-level case `dr06_flash_reset_during_erase`, which runs on the same small dies with two flash resets that cut every die's erase, reaches its 60 ms limit on commit c420767 with 268 of 312 responses checked and still progressing, where it ended at 50.5 ms in the release run (listed miss); the cause was not traced beyond this.
+32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 10 of seeds 1 to 12 of commit 9472916 (on seed 5 of commit c420767, which left the last page of a row to staged lines and copies), with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows (review finding WR-13). CI runs seeds 1 and 2, which pass. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace). The top-level case `dr06_flash_reset_during_erase` on the same small dies reached its 60 ms limit on commit c420767, whose reserve of a row's last page held stores back, and passes on commit 9472916 without it.

@@ -38,7 +38,7 @@ Buffer core testbench, seeds as given, each phase alone (`+phase +seed=N`):
 | `+kept_block` (the form that cuts the walk stripe's own copies) | reaches its state on seeds 1 to 8 and passes on all 8, so this phase does not fail before the change | that form fails at set-up on every seed, because a cut walk stripe is given up and leaves no Kept slot |
 | `+kept_block` (kept data lines of other stripes, committed form) | not run | reaches its state and passes on seeds 2 to 4, 7, 8, 11 and 13 to 16 (56,263 to 162,908 checks), fails at set-up on 1, 5, 6, 9, 10 and 12 |
 | `+six_cut` | seeds 1 to 8 pass with all six accumulators held after the reset | seeds 1 to 4 pass with every accumulator but the walk stripe's held and a cut walk stripe given up |
-| `+reclaim_cut` (8 blocks of 4 pages) | seeds 1 to 16 pass | seeds 1 to 4 and 6 to 12 pass, seed 5 stops (README known issue 32) |
+| `+reclaim_cut` (8 blocks of 4 pages) | seeds 1 to 16 pass | seeds 1 to 4 and 6 to 12 pass, seed 5 stops with no erased row left; on commit 9472916, which drops the reserve of a row's last page, seeds 1 to 9, 11 and 12 pass and seed 10 stops in the same way (README known issue 32) |
 | `+version_race`, `+failure_streams` | seeds 1 to 8 pass | seeds 1 to 4 pass |
 | full run, `LINES_PER_DIE` 1 and 2, small dies, reclaim stream, Icarus short | pass | pass: 498,064, 426,091, 492,993, 939,955 and 22,388 checks |
 
@@ -91,7 +91,11 @@ c420767 seed 1  worst path  front.slot_state -> lookup_older -> rc_skip -> alloc
 | `make fourstate` | on commit c420767 the testbench did not elaborate under Icarus (`last_ack_time` used before its declaration, from commit 1509b99); on commit eeb589b 26 outputs checked, no X or Z, pass |
 | `bash .ci/run`, clean clone of ca04e3b, empty HOME | every stage passed, 02:43:18 to 02:59:48 UTC (16.5 minutes at a load of about 25) |
 | `bash .ci/run`, clean clone of eeb589b, empty HOME | every stage passed, 03:12:37 to 03:24:41 UTC (12.1 minutes) |
-| `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages, two flash resets that cut every die's erase) | reaches its 60 ms limit with 622 requests acknowledged and 268 of 312 responses checked, still progressing; 50.5 ms to its end in the release run of 2a0bba7 (listed miss, README known issue 32) |
+| `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages, two flash resets that cut every die's erase) | reaches its 60 ms limit with 622 requests acknowledged and 268 of 312 responses checked, still progressing; 50.5 ms to its end in the release run of 2a0bba7 |
 
 Not run on the walk changes: routing, the crossing check's routed half and the bitstream (no netlist of main routes), coverage, `make select-long`, the protocol models, the netlist smoke test to its end, and the top-level cases other than those named above.
+
+## Commit 9472916: the reserve of a row's last page dropped
+
+The reserve (a store opens no stripe at the last page of a row while no erased row follows it) had been added for `+reclaim_cut` on an intermediate form. It held stores back on small dies: `dr06_flash_reset_during_erase` has the same heartbeats with and without it up to 32.5 ms, but without it passes in 50,516.4 us (17 checks, as in the release run) where with it it reached its 60 ms limit; and without it `+reclaim_cut` passes seeds 1 to 9, 11 and 12 and stops on seed 10 (on c420767 it stopped on seed 5), so it was dropped. On commit 9472916: `bash .ci/run` on a clean clone of commit 7b9d4bf (CI3_NOTE); TOP3_NOTE.
 
