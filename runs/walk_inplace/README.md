@@ -99,5 +99,5 @@ Not run on the walk changes: routing, the crossing check's routed half and the b
 
 ## Commit 9472916: the reserve of a row's last page dropped
 
-The reserve (a store opens no stripe at the last page of a row while no erased row follows it) had been added for `+reclaim_cut` on an intermediate form. It held stores back on small dies: `dr06_flash_reset_during_erase` has the same heartbeats with and without it up to 32.5 ms, but without it passes in 50,516.4 us (17 checks, as in the release run) where with it it reached its 60 ms limit; and without it `+reclaim_cut` passes seeds 1 to 9, 11 and 12 and stops on seed 10 (on c420767 it stopped on seed 5), so it was dropped. These runs were made on a copy of commit c420767 with the reserve's condition set true, the same logic as commit 9472916. On commit 9472916 itself: `bash .ci/run` on a clean clone of commit 7b9d4bf passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), with `+reclaim_cut` seeds 1 and 2, `+six_cut` seeds 1 to 4 and `+kept_block` seeds 2, 3, 4 and 7; `flash_reset_heavy` seeds 4, 7, 11, 17 and 24 pass with the same figures as on c420767 (20,514.6 to 30,266.9 us). `rate_log_wrap` gives 283.7 MB/s over 1,213 host data lines with 0 reclaim copies in the rate window, 17 checks, as before. `dr10_log_wrap` was started on it and had not ended when this record was written.
+The reserve (a store opens no stripe at the last page of a row while no erased row follows it) had been added for `+reclaim_cut` on an intermediate form. It held stores back on small dies: `dr06_flash_reset_during_erase` has the same heartbeats with and without it up to 32.5 ms, but without it passes in 50,516.4 us (17 checks, as in the release run) where with it it reached its 60 ms limit; and without it `+reclaim_cut` passes seeds 1 to 9, 11 and 12 and stops on seed 10 (on c420767 it stopped on seed 5), so it was dropped. These runs were made on a copy of commit c420767 with the reserve's condition set true, the same logic as commit 9472916. On commit 9472916 itself: `bash .ci/run` on a clean clone of commit 7b9d4bf passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), with `+reclaim_cut` seeds 1 and 2, `+six_cut` seeds 1 to 4 and `+kept_block` seeds 2, 3, 4 and 7; `flash_reset_heavy` seeds 4, 7, 11, 17 and 24 pass with the same figures as on c420767 (20,514.6 to 30,266.9 us). `rate_log_wrap` gives 283.7 MB/s over 1,213 host data lines with 0 reclaim copies in the rate window, 17 checks, as before. `dr10_log_wrap` passes on it, 16 checks, 71,663.5 us, 29 lines copied by reclaim for 102 host data lines (as on commit f5d172c).
 
