@@ -35,11 +35,12 @@ help:
 #
 # A planted bug's check must pass on the clean tree. Where a CI stage runs
 # that same check on the same tree, the bug takes its clean result from the
-# stage's record instead of running the check again: M01 to M03 from the unit
-# runners, and M08 from the CI cases, which run with M08's 12 ms progress watch.
+# stage's record instead of running the check again: M01 to M03 and M12 from the
+# unit runners, and M08 from the CI cases, which run with M08's 12 ms progress watch.
 RECORDS = $(BUILD)/records
 CI_RECORDS = --clean-record M01=$(RECORDS)/link --clean-record M02=$(RECORDS)/onfi \
-             --clean-record M03=$(RECORDS)/txnmap --clean-record M08=$(RECORDS)/ci_cases
+             --clean-record M03=$(RECORDS)/txnmap --clean-record M08=$(RECORDS)/ci_cases \
+             --clean-record M12=$(RECORDS)/link
 
 ci:
 	rm -rf $(RECORDS)

@@ -735,6 +735,74 @@ def trace_during_map_clear(case):
     case.trace_check()
 
 
+def link_counters_clean(case):
+    # own seed, so that the case stays the same wherever it stands in the list
+    rng = case.rng = random.Random(0x1B00)
+    compared = ["BAD_FRAMES", "REPLAY_REQUESTS", "OLD_FRAMES", "CREDIT_OVERRUNS", "LINK_RESETS"]
+    case.comment("BAD_FRAMES, REPLAY_REQUESTS, CREDIT_OVERRUNS and LINK_RESETS must stay 0, "
+                 "because no error is injected and the host stays within its credit. OLD_FRAMES "
+                 "must stay 0 as well. Without a NAK the host resends only on its own time-out, "
+                 "which is longer than the 527 words in which the received number covers a "
+                 "request (Host interface, Linking), so no request reaches the device twice. RESPONSE_REPLAYS is not "
+                 "compared. The device also resends responses after 2,048 words without "
+                 "progress, and the Host interface sets no time within which the host must "
+                 "acknowledge a response.")
+
+    case.comment("wait 16 us after the link is up, so that the host's answer to the exchange, "
+                 "which counts in RESPONSE_REPLAYS, is in before the clear")
+    case.idle(2_000)
+    case.control("COUNTERS_CLEAR")
+    case.idle(2_000)
+    for name in compared:
+        case.reg_read(name, 0)
+
+    case.comment("turn both intervals off, so that every line stays Open and the buffer "
+                 "answers every load while the forward map is still being cleared")
+    case.reg_write("IDLE_INTERVAL", 0)
+    case.reg_write("FLUSH_INTERVAL", 0)
+
+    full = []
+
+    def store_new(line, chunk):
+        case.store(line_address(line, chunk))
+        full.append(line_address(line, chunk))
+
+    case.comment("24 rounds over four lines, each of 4 to 16 stores, a third of them masked "
+                 "rewrites of chunks stored in full, 1 to 6 loads of such chunks and an idle gap "
+                 "of 500 to 2,999 words")
+    lines = [0x1B00 + index for index in range(4)]
+    fresh = {line: rng.sample(range(128), 100) for line in lines}
+    for round_index in range(24):
+        line = lines[round_index % 4]
+        for _ in range(rng.randint(4, 16)):
+            if full and rng.randrange(3) == 0:
+                case.store(rng.choice(full), mask=rng.getrandbits(64) | 1)
+            else:
+                store_new(line, fresh[line].pop())
+        for _ in range(rng.randint(1, 6)):
+            case.load(rng.choice(full))
+        case.idle(rng.randrange(500, 3_000))
+
+    case.comment("150 full stores back to back over two more lines at the link's full rate, "
+                 "with a load of a chunk stored in full after every tenth")
+    for index in range(150):
+        store_new(0x1B04 + index % 2, index // 2)
+        if index % 10 == 9:
+            case.load(rng.choice(full))
+
+    case.comment("every request acknowledged, then 16 us for the last responses and their "
+                 "acknowledgements")
+    case.wait_acks()
+    case.idle(2_000)
+    for name in compared:
+        case.reg_read(name, 0)
+
+    case.comment("the same after 200 us of idle link")
+    case.idle(25_000)
+    for name in compared:
+        case.reg_read(name, 0)
+
+
 CASES = [
     ("registers_access", registers_access, "every register read after power-up, written "
      "and read back, unknown addresses, and the registers that follow traffic"),
@@ -755,6 +823,8 @@ CASES += [
      "three stripes during mixed traffic, counted in COPY_FORWARDS and PROGRAM_FAILS"),
     ("trace_during_map_clear", trace_during_map_clear, "trace records of stores and loads "
      "written and read out while the forward map is cleared after power-up"),
+    ("link_counters_clean", link_counters_clean, "the link's error counters after "
+     "COUNTERS_CLEAR, stores and loads on a clean link and an idle span"),
 ]
 
 # cases on dies of another size, with the testbench parameters that give it

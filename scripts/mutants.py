@@ -2,10 +2,12 @@
 # Planted-bug check
 #
 # usage: scripts/mutants.py draw N [--seed S] [--population P]
+#        scripts/mutants.py add FILE ANCHOR OPERATOR --check CHECK
 #        scripts/mutants.py again ID... --check CHECK
 #        scripts/mutants.py run [--group all|source|netlist] [--jobs N] [ID...]
 #
-# The table tests/cases/mutants.tsv lists every planted bug that has been drawn.
+# The table tests/cases/mutants.tsv lists every planted bug that has been drawn,
+# or added by hand for a fault that a test was written to catch.
 # A row is located again by its anchor text, so the fault follows a line that
 # moves. Each run copies the tree, plants one bug and runs the row's check,
 # which must fail; the same check must pass on the unmodified tree. A row whose
@@ -37,13 +39,14 @@ OPERATORS = {
     "add_to_sub": (r"(\w) \+ (\w)", r"\1 - \2"),
     "invert_bit": (r"<= 1'b1;", "<= 1'b0;"),
     "clear_bit": (r"<= 1'b0;", "<= 1'b1;"),
+    "drop_assignment": (r"^(\s*)\w+(\[[^\]]*\])?\s*<=\s*[^;]+;\s*$", r"\1;"),
     "swap_site": (r'SITE "([A-Z]+)(\d+)"', None),
     "change_io_type": (r"IO_TYPE=LVCMOS18", "IO_TYPE=LVCMOS33"),
     "slow_clock": (r"FREQUENCY (PORT|NET) \"(\w+)\" (\d+) MHZ", None),
 }
 
 RTL_OPERATORS = ["negate_condition", "and_to_or", "or_to_and", "eq_to_ne", "ne_to_eq", "add_to_sub",
-                 "invert_bit", "clear_bit"]
+                 "invert_bit", "clear_bit", "drop_assignment"]
 LPF_OPERATORS = ["swap_site", "change_io_type"]
 
 
@@ -66,7 +69,7 @@ def read_table():
 
 def write_table(rows):
     with open(TABLE, "w") as handle:
-        handle.write("# Planted bugs, drawn by scripts/mutants.py. Rows are only ever added.\n")
+        handle.write("# Planted bugs, drawn or added by scripts/mutants.py. Rows are only ever added.\n")
         handle.write("\t".join(HEADER) + "\n")
         for row in rows:
             handle.write("\t".join(row[key] for key in HEADER) + "\n")
@@ -121,6 +124,25 @@ def draw(count, seed, population):
                      "check": check, "status": "active"})
         print(f"mutants: drew M{start + index + 1:02d} {operator} in {path}: {anchor}")
     write_table(rows)
+
+
+def add(path, anchor, operator, check):
+    if operator not in OPERATORS:
+        sys.exit(f"mutants: unknown operator {operator}")
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    matches = [line for line in lines if line.strip() == anchor]
+    if len(matches) != 1:
+        sys.exit(f"mutants: anchor found {len(matches)} times in {path}")
+    new = mutate_line(operator, matches[0], lines)
+    if new is None or new == matches[0]:
+        sys.exit(f"mutants: operator {operator} does not change its line")
+    rows = read_table()
+    row = {"id": f"M{len(rows) + 1:02d}", "file": path, "anchor": anchor, "operator": operator,
+           "check": check, "status": "active"}
+    rows.append(row)
+    write_table(rows)
+    print(f"mutants: added {row['id']} {operator} in {path}: {new.strip()}")
 
 
 def again(ids, check):
@@ -376,6 +398,11 @@ def main():
     draw_parser.add_argument("--seed", type=int, default=1)
     draw_parser.add_argument("--population", action="append", required=True,
                              help="FILE=CHECK, a file to draw from and the check that must catch its bugs")
+    add_parser = sub.add_parser("add", help="add a row for one given fault")
+    add_parser.add_argument("file")
+    add_parser.add_argument("anchor", help="the whole line to change, without its indent")
+    add_parser.add_argument("operator", choices=sorted(OPERATORS))
+    add_parser.add_argument("--check", required=True)
     again_parser = sub.add_parser("again", help="add rows that plant the bugs of earlier rows for another check")
     again_parser.add_argument("ids", nargs="+")
     again_parser.add_argument("--check", required=True)
@@ -392,6 +419,8 @@ def main():
     if args.command == "draw":
         population = [tuple(item.split("=", 1)) for item in args.population]
         draw(args.count, args.seed, population)
+    elif args.command == "add":
+        add(args.file, args.anchor, args.operator, args.check)
     elif args.command == "again":
         again(args.ids, args.check)
     else:

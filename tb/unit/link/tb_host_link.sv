@@ -154,6 +154,7 @@ module tb_host_link;
     integer loads_acked      = 0;
     integer received_bad     = 0;
     integer received_ahead   = 0;
+    integer host_received    = 0;
     reg     late_answers     = 1'b0;
     integer rsp_release      = 0;
 
@@ -581,6 +582,8 @@ module tb_host_link;
                             received_bad = received_bad + 1;
                         else if (r - host_acked > received_ahead)
                             received_ahead = r - host_acked;
+                        if (r >= host_acked && r <= host_next_seq)
+                            host_received = r;
                         if (flags[0]) begin
                             host_naks_seen = host_naks_seen + 1;
                             r = unwrap(rx_frame[2][15:0], host_acked);
@@ -713,6 +716,33 @@ module tb_host_link;
     end
 
     // ------------------------------------------------------------------
+    // Link-domain events behind the four crossed counts. They are counted on
+    // rx_sclk as the link counts them and cleared only by the core reset, so
+    // each stat output must equal its count modulo 2^16 once the crossing settles.
+    integer bad_frame_events = 0;
+    integer nak_events       = 0;
+    integer old_frame_events = 0;
+    integer overrun_events   = 0;
+
+    always @(posedge rx_sclk or posedge core_rst) begin
+        if (core_rst) begin
+            bad_frame_events = 0;
+            nak_events       = 0;
+            old_frame_events = 0;
+            overrun_events   = 0;
+        end else begin
+            if (dut.rx_bad_frame)
+                bad_frame_events = bad_frame_events + 1;
+            if (dut.rx_nak_sent)
+                nak_events = nak_events + 1;
+            if (dut.rx_old_frame)
+                old_frame_events = old_frame_events + 1;
+            if (dut.rx_overrun)
+                overrun_events = overrun_events + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // transaction layer model on core_clk
     integer core_seq       = 0;
     integer core_beat      = 0;
@@ -841,6 +871,26 @@ module tb_host_link;
         end
     endtask
 
+    // Compare the crossed counts with the events once no event has come for
+    // 16 core cycles, three times what the Gray crossing and the wrap count take.
+    task check_event_counts(input [8*64-1:0] name);
+        integer total;
+        reg     equal;
+        begin
+            total = -1;
+            while (total != bad_frame_events + nak_events + old_frame_events + overrun_events) begin
+                total = bad_frame_events + nak_events + old_frame_events + overrun_events;
+                repeat (16) @(posedge core_clk);
+            end
+            equal = (stat_bad_frames == bad_frame_events[15:0]) && (stat_naks == nak_events[15:0]) &&
+                    (stat_old_frames == old_frame_events[15:0]) && (stat_overruns == overrun_events[15:0]);
+            $display("    crossed counts against events: bad frames %0d of %0d, NAKs %0d of %0d, old frames %0d of %0d, overruns %0d of %0d",
+                     stat_bad_frames, bad_frame_events, stat_naks, nak_events,
+                     stat_old_frames, old_frame_events, stat_overruns, overrun_events);
+            check(equal, name);
+        end
+    endtask
+
     // word after the host control header on which retrain n aligns
     function integer align_target(input integer n);
         case (n % 4)
@@ -867,6 +917,7 @@ module tb_host_link;
     integer align_after_header, align_after_flags, align_after_crc, align_unfinished;
     real    response_rate, net_rate, burst_ps;
     integer burst_controls;
+    integer clean_bad, clean_naks, clean_old, clean_overruns, base_overruns, base_old;
     reg     done;
     time    restart_time;
 
@@ -892,6 +943,11 @@ module tb_host_link;
         check(link_up && host_linked, "initial training links with two bit times of skew");
         check(restart_exchanges == 1, "the exchange after the core reset carries RESTART");
         $display("    initial training took %0d ns", taken_ns);
+        check_event_counts("crossed counts match the events after training");
+        clean_bad      = stat_bad_frames;
+        clean_naks     = stat_naks;
+        clean_old      = stat_old_frames;
+        clean_overruns = stat_overruns;
 
         // plain traffic
         generate_requests(300, 20);
@@ -928,6 +984,10 @@ module tb_host_link;
         $display("    late pairs: %0d gaps with a response ahead of the due control frame, %0d with the second response released",
                  control_gaps_ahead - base_ahead, late_meetings);
         check(done && errors == 0 && late_meetings > 0, "late response pairs meet due control frames");
+        check_event_counts("crossed counts match the events after clean traffic");
+        check(stat_bad_frames == clean_bad && stat_naks == clean_naks &&
+              stat_old_frames == clean_old && stat_overruns == clean_overruns,
+              "clean traffic leaves every crossed count unchanged");
 
         // CRC error on a request, replay from the expected number
         base_bad  = stat_bad_frames;
@@ -940,6 +1000,7 @@ module tb_host_link;
         check(done && errors == 0, "CRC error replayed, nothing lost or doubled");
         check(stat_bad_frames == base_bad + 1 && stat_naks >= base_naks + 1 && host_naks_seen >= 1,
               "CRC error counted and NAK returned");
+        check_event_counts("crossed counts match the events after a CRC error");
 
         // CRC error on a load response, host asks for a replay
         base_replays = stat_replays;
@@ -1002,6 +1063,7 @@ module tb_host_link;
         check(link_up && host_linked, "link back after the word slip");
         wait_quiet(600, done);
         check(done && errors == 0, "no store lost or doubled across the word slip");
+        check_event_counts("crossed counts match the events after the word slip");
 
         // the host trains while linked
         base_retrains = stat_retrains;
@@ -1080,6 +1142,7 @@ module tb_host_link;
               "BAD_FRAMES counts only words from the alignment on, no NAK");
         check(align_after_header > 0 && align_after_flags > 0 && align_after_crc > 0,
               "alignments end after a control header, flags and CRC");
+        check_event_counts("crossed counts match the events after the retrains");
 
         // link domain reset requested from the core in mid-traffic
         base_retrains = stat_retrains;
@@ -1125,17 +1188,35 @@ module tb_host_link;
 
         // a host that ignores the credit limit overruns the bridge
         base_naks   = stat_naks;
+        base_overruns = overrun_events;
+        base_old    = old_frame_events;
         pop_percent = 0;
         credit_stop = 1'b1;
         ignore_credit = 1'b1;
         generate_requests(250, 0);
         #30000000;
         check(stat_overruns != 0 && stat_naks > base_naks, "credit overrun dropped, counted and answered with a NAK");
+
+        // Resend from the received number every 2 us while the bridge stays full, as
+        // a short host time-out would. Each resend is one more overrun without a NAK.
+        for (i = 0; i < 20; i = i + 1) begin
+            host_send_ptr = (host_received > host_acked) ? host_received : host_acked;
+            #2000000;
+        end
+        check_event_counts("crossed counts match the events during an overrun");
+
+        // resend once from the acknowledged number, so the requests in the bridge come again as old
+        host_send_ptr = host_acked;
         ignore_credit = 1'b0;
         credit_stop   = 1'b0;
         pop_percent   = 80;
         wait_quiet(600, done);
         check(done && errors == 0, "no store lost or doubled after a credit overrun");
+        check_event_counts("crossed counts match the events after an overrun");
+        $display("    overrun phase: %0d overruns, %0d old frames",
+                 overrun_events - base_overruns, old_frame_events - base_old);
+        check(overrun_events - base_overruns >= 16 && old_frame_events - base_old >= 16,
+              "16 or more overruns and old frames wrap their crossed counts");
 
         // credit stop holds the limit
         credit_stop = 1'b1;
@@ -1148,6 +1229,7 @@ module tb_host_link;
         wait_quiet(600, done);
         check(done && errors == 0, "traffic completes after credits resume");
 
+        check_event_counts("crossed counts match the events at the end");
         check(errors == 0, "no data or order error");
         check(received_bad == 0 && received_ahead > 0,
               "received number within the acknowledged and made requests");
