@@ -36,11 +36,12 @@ help:
 # A planted bug's check must pass on the clean tree. Where a CI stage runs
 # that same check on the same tree, the bug takes its clean result from the
 # stage's record instead of running the check again: M01 to M03 and M12 from the
-# unit runners, and M08 from the CI cases, which run with M08's 12 ms progress watch.
+# unit runners, and M08 and M13 from the CI cases, which run with their 12 ms
+# progress watch.
 RECORDS = $(BUILD)/records
 CI_RECORDS = --clean-record M01=$(RECORDS)/link --clean-record M02=$(RECORDS)/onfi \
              --clean-record M03=$(RECORDS)/txnmap --clean-record M08=$(RECORDS)/ci_cases \
-             --clean-record M12=$(RECORDS)/link
+             --clean-record M12=$(RECORDS)/link --clean-record M13=$(RECORDS)/ci_cases
 
 ci:
 	rm -rf $(RECORDS)
@@ -68,7 +69,8 @@ unit:
 	$(UNIT_RECORD) $(CI_NICE) bash scripts/run_units.sh
 
 sim-smoke:
-	$(SMOKE_RECORD) PLUSARGS=+stall_ms=12 bash scripts/run_ci_cases.sh smoke short_mixed
+	$(SMOKE_RECORD) JOBS=4 PLUSARGS=+stall_ms=12 bash scripts/run_ci_cases.sh smoke short_mixed \
+	    link_counters_clean row_records_power_up
 
 sim-cases:
 	bash tb/run_cases.sh verilator $(CASES)

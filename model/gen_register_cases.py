@@ -645,6 +645,33 @@ def trace_buffer_events(case):
     case.readback()
 
 
+def row_records_power_up(case):
+    # own seed, so that the case stays the same wherever it stands in the list
+    rng = case.rng = random.Random(0x1C00)
+    case.comment("capture of the row and link classes and the capture record, with readout, "
+                 "from power-up, so that the erases of the first rows of both groups are "
+                 "recorded from their start")
+    case.reg_write("TRACE_MASK", 0xB0)
+    case.reg_write("TRACE_CTRL", 0x5)
+    case.trace(0x7F, 0, 0x5, 0xB0)
+    case.trace_absent(0x7E)
+
+    case.comment("24 stores of one line, a quarter of them masked rewrites, each followed by a "
+                 "load of a chunk stored in full, which the buffer answers. The stores are "
+                 "acknowledged once a row of either group is erased on all its dies.")
+    stored = []
+    for index in range(24):
+        if index % 4 == 3:
+            case.store(line_address(0x1C00, rng.choice(stored)), mask=rng.getrandbits(64))
+        else:
+            stored.append(len(stored))
+            case.store(line_address(0x1C00, stored[-1]))
+        case.load(line_address(0x1C00, rng.choice(stored)))
+    case.wait_acks()
+    case.comment("the records read out while rows of both groups are erased")
+    case.trace_check()
+
+
 def copy_forward_count(case):
     # own seed, so that the case stays the same wherever it stands in the list
     rng = case.rng = random.Random(0x1900)
@@ -825,6 +852,8 @@ CASES += [
      "written and read out while the forward map is cleared after power-up"),
     ("link_counters_clean", link_counters_clean, "the link's error counters after "
      "COUNTERS_CLEAR, stores and loads on a clean link and an idle span"),
+    ("row_records_power_up", row_records_power_up, "row and link records captured from "
+     "power-up while the first rows erase, with a few stores and loads, and no record lost"),
 ]
 
 # cases on dies of another size, with the testbench parameters that give it

@@ -601,6 +601,7 @@ Verification
 * that no bank RAM reads an address in the cycle it is written, and that no parity read meets a write of its accumulator beat.
 * that every failed data line reaches the tag stage once, in the order of its failure, and that no page that a flash reset cut in its data input is read.
 * that a store opening a new version sets its version flag whenever the channel stand-in still holds a program of that LLA without its status, or a slot holds an older version.
+* that every row record lasts one cycle and pairs by group and block: an erase started (value 0) no later than 8 cycles after the first erase command of its row, and its erase done once every channel had an erase command of that row since, with the failing channels that the stand-in returned, and no second start before the done; a reclaim started with 1 to 7 x (pages - 1) mapped lines and its done with the count of ``reclaim_copy`` pulses between them, one reclaim at a time; each done and reclaim record with its ROW_ERASES, ERASE_FAILS or reclaim pulse. A pin reset clears the pairs, a core reset keeps them, and an erase status cut by a flash reset leaves its pair open for the erase issued again. At the end every open pair must still be held by an erasing slot or the active reclaim, and a run whose channels erased must have seen starts and dones (more than two on small dies).
 * that a core reset with ``pin_rst`` held low keeps the row pointers, the write sequence number, the erase slots and the row table, and that every erase slot that a core reset cut leaves Erasing afterwards.
 
 The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures, uncorrectable sectors and a flash reset during programs. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The next phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The last phase fails the parity line of a stripe of seven new lines, makes a sector of one of its data members uncorrectable and loads four chunks of it, holding their flash reads until 20,000 cycles after the stripe's walk has ended, so each load must still be rebuilt from the held accumulator. The channel stand-in sets ``rdata_bad`` on every beat of an unreadable sector, so the fill of the walk's copy drops that sector and has it rebuilt. The flash reset phase streams 24 full lines and resets the channels in the first cycle in which two members of one stripe are in their data input, a third member has its data on its die and waits for its status, and no channel reads. The stand-in then reports every program and erase without its status cut, as the channel does, drops the beats still owed, and leaves every page that was in its data input erased, reading back as ones. After the drain every line must read back, a line still mapped in a stripe with a cut page loses a sector and is loaded from it, and no map entry may name such a stripe. The phase then writes 16 of the lines twice, the second time while the first is in flight, and resets again in the same way with the host idle, so that the failed lines reach a free tag stage one behind another and find newer Open versions waiting for them, and checks the same again. The stripes with a cut member are left out of the parity check. ``+rebuild_probe`` runs only a probe of the rate cost of load rebuilds (see Rebuilds). The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the failure phases and the flash reset, ``+flash_reset`` only the flash reset.

@@ -460,7 +460,7 @@ Verification
    * - response CRC error
      - host NAK, response resend counted, every response once
    * - last response lost
-     - resent after 2048 words without a NAK
+     - resent once and counted in ``stat_replays``. The resend comes from the host's NAK after about 20,000 words, not from the device's 2048-word time-out, because this host sends a control frame every 150 words and each one restarts the device's timer (see Limits)
    * - clock stop of 20 us in traffic, restart one bit later
      - loss detected, link reset, Up 118.7 us after the clock's return, nothing lost or doubled
    * - clock gap of 150 ns, restart three bits later
@@ -478,7 +478,9 @@ Verification
    * - ``tx_rst`` pulse in traffic
      - link reset, retrain, nothing lost or doubled
    * - host ignores the credit limit while the core stops taking beats
-     - frames dropped and counted in CREDIT_OVERRUNS, NAK, nothing lost or doubled after recovery
+     - frames dropped and counted in CREDIT_OVERRUNS, NAK, nothing lost or doubled after recovery. The host then resends from the received number every 2 us, 20 times, and once from the acknowledged number, for at least 16 overruns and 16 old frames (21 and 145), so both 4-bit crossed counts wrap.
+   * - crossed counts, at eight quiet points from training to the end
+     - ``stat_bad_frames``, ``stat_naks``, ``stat_old_frames`` and ``stat_overruns`` each equal the testbench's count of the link-domain pulses behind them (``rx_bad_frame``, ``rx_nak_sent``, ``rx_old_frame``, ``rx_overrun``), taken once no pulse has come for 16 core cycles, and clean traffic leaves all four unchanged
    * - ``credit_stop``
      - the host stays within the held limit, traffic completes after release
    * - end of the run
@@ -491,6 +493,10 @@ Limits
 
 A core reset in traffic is not exercised by the unit testbench. Its host checks where RESTART appears but does not restart its numbering on it, and the top-level cases ``dr09_core_reset_register``, ``dr09_core_reset_pin`` and ``short_mixed`` cover the renumbering. The PHY models are behavioural: the tap delay is a fixed 25 ps, and the data edges carry no jitter.
 
+The device's response time-out restarts on every host control frame, also one that acknowledges nothing new, whereas the Host interface and the table of resends above count 2048 words without progress. A host that sends control frames more often than that without acknowledging a lost response therefore gets no resend from the device. No test shows the time-out firing in this testbench, and the top-level host partner, which sends a control frame in Up only when it has a response to acknowledge or a NAK to send, does not meet the difference.
+
 The retrains at chosen words read the receiver's deskewed word, its aligned flag and its reset inside ``host_link`` (``rx.aligned_word``, ``rx_aligned``, ``rx_rst``), so they follow those names.
+
+The crossed-count checks fail 9 of 51 checks on planted bug M12 (``tests/cases/mutants.tsv``), which negates the wrap test of the overrun count in ``link_core`` so that ``stat_overruns`` grows by 16 every core cycle. The check that CREDIT_OVERRUNS is not zero after the overrun passes on it.
 
 The testbench was seen to fail on faulty RTL during the work: a staging-ring address error made 8 of its checks fail, an undersized ring made the clean-traffic check report replay requests, and a first back-to-back transmitter that let a control frame's last word overwrite the next response's first word failed the burst check (157 MB/s) and two replay checks.

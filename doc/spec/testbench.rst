@@ -118,9 +118,9 @@ The register and trace cases use three stimulus lines and three expected lines t
 
 The counts can stand still for a while as records wait in the record FIFO. Trace capture and readout keep their SDRAM shares while the forward map is cleared (Map cache and SDRAM controller, Clients and shares), so a case can reach ``trace_check`` before CORE_READY, as ``trace_during_map_clear`` does.
 
-Register lines are matched to the expected register lines in order, so a missing or extra access fails. A USB monitor in the testbench parses every byte the bridge sends, as a host would, and keeps each complete trace record. In ``trace_check`` each record whose code has ``trace`` lines takes the first unmatched line that it fits. A record that fits none and a line that no record takes both fail, so the order among the records of one code is free, while their fields (the sequence number of a store, for example) are exact. The timestamps must not fall, except on a records-lost record, and the load response records must carry consecutive response numbers.
+Register lines are matched to the expected register lines in order, so a missing or extra access fails. A USB monitor in the testbench parses every byte the bridge sends, as a host would, and keeps each complete trace record. In ``trace_check`` each record whose code has ``trace`` lines takes the first unmatched line that it fits. A record that fits none and a line that no record takes both fail, so the order among the records of one code is free, while their fields (the sequence number of a store, for example) are exact. The timestamps must not fall, except on a records-lost record, and the load response records must carry consecutive response numbers. Row records pair by group and block: an erase started (``0x40``) may not come again before its erase done (``0x41``), and a done must follow its start, except the first record of a row, whose erase may have started before the capture. Reclaim started and done (``0x42``, ``0x43``) pair the same way, and a capture-started record (``0x7F``) starts the pairs afresh. When records were lost, a case that forbids records-lost records has only the records ahead of the first one judged, and a case that allows them is not judged, which the log says.
 
-The hand-written inputs in ``tb/top/tests/bad/`` show each of these checks failing. Copy them into a case folder and run them as cases: ``bad_registers`` (a wrong value, a read out of step and a left-over expected line), ``bad_trace`` (a wrong sequence number and a forbidden code), and ``good_trace``, which passes as it is and fails with ``+trace_break=1`` (the first record dropped) or ``+trace_break=2`` (two load response records swapped).
+The hand-written inputs in ``tb/top/tests/bad/`` show each of these checks failing. Copy them into a case folder and run them as cases: ``bad_registers`` (a wrong value, a read out of step and a left-over expected line), ``bad_trace`` (a wrong sequence number and a forbidden code), and ``good_trace``, which passes as it is and fails with ``+trace_break=1`` (the first record dropped) or ``+trace_break=2`` (two load response records swapped). ``row_records_power_up`` fails its row-record check with ``+trace_break=3``, which receives the first row record twice.
 
 A ``reset usb`` line writes USB_RESET, then holds TXE# of the USB model high for 20 us, which covers the reset 4.7 us after the answer. Both the monitor and the USB model then drop a partly received packet and start again at the next command byte, because the bridge drops the packet it was sending and starts again at the first record not completely sent.
 

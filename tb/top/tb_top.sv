@@ -690,7 +690,8 @@ module tb_top;
     endtask
 
     // +trace_break=1 drops the first record received, 2 swaps the first two load
-    // response records, so that the trace checks can be seen to fail
+    // response records, 3 repeats the first row record, so that the trace checks
+    // can be seen to fail
     integer trace_break = 0;
     initial
         if (!$value$plusargs("trace_break=%d", trace_break))
@@ -705,6 +706,16 @@ module tb_top;
                 for (i = 0; i + 1 < trace_records && i + 1 < MAX_RECORDS; i = i + 1)
                     trace_record[i] = trace_record[i + 1];
                 trace_records = trace_records - 1;
+            end else if (trace_break == 3) begin
+                first = -1;
+                for (i = 0; i < trace_records && i < MAX_RECORDS; i = i + 1)
+                    if (first < 0 && trace_record[i][55:48] >= 8'h40 && trace_record[i][55:48] <= 8'h43)
+                        first = i;
+                if (first >= 0 && trace_records < MAX_RECORDS) begin
+                    for (i = trace_records; i > first; i = i - 1)
+                        trace_record[i] = trace_record[i - 1];
+                    trace_records = trace_records + 1;
+                end
             end else begin
                 first = -1;
                 second = -1;
@@ -726,6 +737,86 @@ module tb_top;
 
     localparam [15:0] REG_TRACE_WRITTEN = 16'h108;
     localparam [15:0] REG_TRACE_SENT    = 16'h10C;
+
+    // Row records pair by group and block. An erase started (0x40) is not
+    // received again before its erase done (0x41), and a done follows its
+    // start, but the first record of a row may be a done whose erase started
+    // before the capture. A capture-started record (0x7F) opens a new capture,
+    // so the pairs start over there. Reclaim started and done (0x42, 0x43) pair
+    // the same way. Index {reclaim, group, block}: 0 not seen, 1 open, 2 closed.
+    reg [1:0] row_pair [0:4095];
+
+    task row_record_check;
+        integer    i, k, lost, first_lost, judged, errors, started, done, still_open;
+        reg [7:0]  code;
+        reg [11:0] key;
+        string     kind;
+        begin
+            lost = 0;
+            first_lost = -1;
+            for (i = 0; i < trace_records && i < MAX_RECORDS; i = i + 1)
+                if (trace_record[i][55:48] == 8'h7E) begin
+                    lost = lost + 1;
+                    if (first_lost < 0)
+                        first_lost = i;
+                end
+
+            // Where the case forbids lost records, the records ahead of the first
+            // records-lost record are still judged, so a row record sent again and
+            // again shows here too. A record dropped at capture is reported after
+            // later ones, so a case that allows losses is not judged at all.
+            judged = trace_records;
+            if (lost != 0 && trace_absent_code[8'h7E]) begin
+                judged = first_lost;
+                note($sformatf("row-record check judges the %0d records ahead of the first of %0d records-lost records (0x7E)",
+                               judged, lost));
+            end
+            if (trace_records > MAX_RECORDS) begin
+                note($sformatf("row-record check not judged: %0d records received, and only the first %0d are kept",
+                               trace_records, MAX_RECORDS));
+            end else if (lost != 0 && !trace_absent_code[8'h7E]) begin
+                note($sformatf("row-record check not judged: %0d records-lost records (0x7E) among the %0d received, so row records may be missing",
+                               lost, trace_records));
+            end else begin
+                for (k = 0; k < 4096; k = k + 1)
+                    row_pair[k] = 2'd0;
+                errors = 0;
+                started = 0;
+                done = 0;
+                for (i = 0; i < judged; i = i + 1) begin
+                    code = trace_record[i][55:48];
+                    key  = {code[1], trace_record[i][56], trace_record[i][73:64]};
+                    if (code[1])
+                        kind = "reclaim";
+                    else
+                        kind = "erase";
+                    if (code == 8'h7F) begin
+                        for (k = 0; k < 4096; k = k + 1)
+                            row_pair[k] = 2'd0;
+                    end else if (code >= 8'h40 && code <= 8'h43) begin
+                        if (row_pair[key] == (code[0] ? 2'd2 : 2'd1)) begin
+                            errors = errors + 1;
+                            if (errors <= 5)
+                                note($sformatf("trace record %0d: %s %s of group %0d block %0d %s", i, kind,
+                                               code[0] ? "done" : "started", key[10], key[9:0],
+                                               code[0] ? "without its start" : "again before its done"));
+                        end
+                        row_pair[key] = code[0] ? 2'd2 : 2'd1;
+                        if (code[0])
+                            done = done + 1;
+                        else
+                            started = started + 1;
+                    end
+                end
+                still_open = 0;
+                for (k = 0; k < 4096; k = k + 1)
+                    if (row_pair[k] == 2'd1)
+                        still_open = still_open + 1;
+                check(errors == 0, $sformatf("row records pair up: %0d started, %0d done, %0d still open, %0d out of turn",
+                                             started, done, still_open, errors));
+            end
+        end
+    endtask
 
     // Wait until every record written has been read out, then compare them with the expected file
     task trace_check;
@@ -826,6 +917,7 @@ module tb_top;
                   $sformatf("trace records against the expected file: %0d unmatched, %0d expected lines missing", extra, missing));
             check(order_errors == 0, $sformatf("%0d trace records out of timestamp or response-number order", order_errors));
             check(absent == 0, $sformatf("%0d trace records of codes the case does not allow", absent));
+            row_record_check;
             trace_check_end = $realtime;
         end
     endtask

@@ -120,6 +120,12 @@ module tb_buffer_core;
     reg  [31:0]  idle_interval  = 32'd1100;
     reg  [31:0]  flush_interval = 32'd55000;
     wire [31:0]  status_counts;
+    wire [10:0]  buffer_events;
+    wire         row_event;
+    wire [1:0]   row_code;
+    wire         row_group;
+    wire [9:0]   row_block;
+    wire [9:0]   row_value;
 
     buffer_core #(.LINES_PER_DIE(LPD), .BLOCKS(BLOCKS), .PAGES(PAGES)) dut (
         .clk(clk), .rst(rst), .pin_rst(pin_rst),
@@ -144,7 +150,9 @@ module tb_buffer_core;
         .evt_status(evt_status), .chan_ready(chan_ready),
         .flush_req(flush_req), .flush_busy(flush_busy), .idle_interval(idle_interval),
         .flush_interval(flush_interval), .reclaim_low(4'd4), .core_ready(core_ready), .buffer_idle(buffer_idle),
-        .status_counts(status_counts)
+        .status_counts(status_counts), .buffer_events(buffer_events),
+        .row_event(row_event), .row_code(row_code), .row_group(row_group), .row_block(row_block),
+        .row_value(row_value)
     );
 
     // ------------------------------------------------------------------
@@ -1034,11 +1042,24 @@ module tb_buffer_core;
     // print the counts and stop, failing on any failed check
     task end_run;
         begin
+            check_row_records;
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0) $fatal(1, "buffer testbench failed");
             $finish;
         end
     endtask
+
+    // an erase slot still erasing the row
+    function erasing_row(input [10:0] key);
+        integer k2;
+        begin
+            erasing_row = 1'b0;
+            for (k2 = 0; k2 < 4; k2 = k2 + 1)
+                if (dut.sched.rows.es_state[2*k2 +: 2] == 2'd1 && k2 / 2 == key[10] &&
+                    dut.sched.er_block[10*k2 +: 10] == key[9:0])
+                    erasing_row = 1'b1;
+        end
+    endfunction
 
     // Reclaim is not part of a flush, so its copies, their programs and row
     // erases can still run when the stripes are checked. A stripe is left out
@@ -1046,14 +1067,7 @@ module tb_buffer_core;
     // program of it has not ended: its stripe is active in the scheduler or a
     // member is in its data input at a channel.
     function erase_under_way(input [19:0] member);
-        integer k2;
-        begin
-            erase_under_way = 1'b0;
-            for (k2 = 0; k2 < 4; k2 = k2 + 1)
-                if (dut.sched.rows.es_state[2*k2 +: 2] == 2'd1 && k2 / 2 == member[19] &&
-                    dut.sched.er_block[10*k2 +: 10] == member[15:6])
-                    erase_under_way = 1'b1;
-        end
+        erase_under_way = erasing_row({member[19], member[15:6]});
     endfunction
 
     function stripe_programming(input [19:0] member);
@@ -2139,6 +2153,191 @@ module tb_buffer_core;
                     open_lla = 1'b1;
         end
     endfunction
+
+    // ------------------------------------------------------------------
+    // row records against the erase commands and statuses at the channels
+
+    // The scheduler issues a row's first erase command two cycles after the
+    // row manager takes the row, at the earliest in the cycle in which the
+    // erase started record leaves the buffer. A command to a row with no open
+    // erase waits up to ROW_LEAD cycles for its record.
+    localparam ROW_LEAD = 8;
+
+    // by row {group, block}: the open pairs, the channels given the erase,
+    // and the channels that reported a failure without the cut bit
+    reg        erase_open [0:2047];
+    reg [7:0]  erase_sent [0:2047];
+    reg [7:0]  erase_failed [0:2047];
+    integer    erase_early [0:2047];
+    reg        reclaim_open [0:2047];
+    reg [9:0]  slot_block [0:3];
+    integer    erase_starts = 0, erase_dones = 0, reclaim_starts = 0, reclaim_dones = 0;
+    integer    reclaims_open = 0, reclaim_copies = 0, row_lead = 0;
+    integer    passes_due = 0, fails_due = 0, rc_starts_due = 0, rc_dones_due = 0;
+    reg        copy_q1 = 1'b0, copy_q2 = 1'b0;
+    reg        last_event = 1'b0;
+    reg [22:0] last_record = 23'd0;
+    reg [10:0] row_key, cmd_key;
+    integer    rk, rc;
+
+    always @(posedge clk) begin
+        if (pin_rst) begin
+            // a pin reset starts the row table and the erase slots over
+            for (rk = 0; rk < 2048; rk = rk + 1) begin
+                erase_open[rk]   = 1'b0;
+                erase_sent[rk]   = 8'd0;
+                erase_failed[rk] = 8'd0;
+                erase_early[rk]  = -1;
+                reclaim_open[rk] = 1'b0;
+            end
+            reclaims_open = 0;
+            passes_due    = 0;
+            fails_due     = 0;
+            rc_starts_due = 0;
+            rc_dones_due  = 0;
+        end else begin
+            // count the events that each owe a record
+            if (buffer_events[1]) passes_due = passes_due + 1;
+            if (buffer_events[2]) fails_due = fails_due + 1;
+            if (dut.reclaim_start) rc_starts_due = rc_starts_due + 1;
+            if (dut.reclaim_done) rc_dones_due = rc_dones_due + 1;
+
+            if (row_event) begin
+                row_key = {row_group, row_block};
+                check(!(last_event && last_record == {row_code, row_group, row_block, row_value}),
+                      "a row record lasts one cycle");
+                case (row_code)
+                    2'd0: begin
+                        check(!erase_open[row_key], "no erase started again before its erase done");
+                        check(row_value == 10'd0, "erase started carries zero");
+                        if (erase_early[row_key] >= 0) begin
+                            check(cycle - erase_early[row_key] <= ROW_LEAD,
+                                  "erase command at most 8 cycles ahead of its erase started");
+                            if (cycle - erase_early[row_key] > row_lead)
+                                row_lead = cycle - erase_early[row_key];
+                        end
+                        erase_open[row_key]  = 1'b1;
+                        erase_early[row_key] = -1;
+                        erase_starts = erase_starts + 1;
+                    end
+                    2'd1: begin
+                        check(erase_open[row_key], "erase done follows its erase started");
+                        check(erase_sent[row_key] == 8'hFF, "every die of the row given the erase before erase done");
+                        check(row_value == {2'd0, erase_failed[row_key]}, "erase done names the dies that failed");
+                        if (row_value == 10'd0) begin
+                            check(passes_due > 0, "erase done with no failure counted in ROW_ERASES");
+                            passes_due = passes_due - 1;
+                        end else begin
+                            check(fails_due > 0, "erase done with a failure counted in ERASE_FAILS");
+                            fails_due = fails_due - 1;
+                        end
+                        if (erase_dones < 4)
+                            $display("tb: row g%0d b%0d erased, %0d dies failed, at cycle %0d", row_group,
+                                     row_block, $countones(row_value), cycle);
+                        erase_open[row_key]   = 1'b0;
+                        erase_sent[row_key]   = 8'd0;
+                        erase_failed[row_key] = 8'd0;
+                        erase_dones = erase_dones + 1;
+                    end
+                    2'd2: begin
+                        check(!reclaim_open[row_key], "no reclaim started again before its reclaim done");
+                        check(reclaims_open == 0, "one reclaim at a time");
+                        check(row_value != 10'd0 && row_value <= 7 * (PAGES - 1),
+                              "reclaim started names from 1 to GAIN_MAX mapped lines");
+                        check(rc_starts_due > 0, "reclaim started record follows reclaim_start");
+                        rc_starts_due = rc_starts_due - 1;
+                        reclaim_open[row_key] = 1'b1;
+                        reclaims_open  = reclaims_open + 1;
+                        reclaim_copies = 0;
+                        reclaim_starts = reclaim_starts + 1;
+                    end
+                    default: begin
+                        check(reclaim_open[row_key], "reclaim done follows its reclaim started");
+                        check(row_value == reclaim_copies[9:0], "reclaim done counts the lines copied");
+                        check(rc_dones_due > 0, "reclaim done record follows reclaim_done");
+                        rc_dones_due = rc_dones_due - 1;
+                        if (reclaim_dones < 4)
+                            $display("tb: reclaim of row g%0d b%0d done, %0d lines copied, at cycle %0d", row_group,
+                                     row_block, row_value, cycle);
+                        if (reclaim_open[row_key])
+                            reclaims_open = reclaims_open - 1;
+                        reclaim_open[row_key] = 1'b0;
+                        reclaim_dones = reclaim_dones + 1;
+                    end
+                endcase
+            end
+            last_event  = row_event;
+            last_record = {row_code, row_group, row_block, row_value};
+
+            // The row manager counts a copy two cycles before its records
+            // leave the buffer, so the copies are counted as late.
+            if (copy_q2 && reclaims_open != 0)
+                reclaim_copies = reclaim_copies + 1;
+            copy_q2 = copy_q1;
+            copy_q1 = dut.reclaim_copy;
+
+            // erase commands, and the erase statuses the channels return
+            for (rc = 0; rc < CH; rc = rc + 1) begin
+                if (cmd_valid[rc] && cmd_ready[rc] && cmd_op[3*rc +: 3] == 3'd2) begin
+                    cmd_key = {cmd_ce[rc], cmd_block[10*rc +: 10]};
+                    check(cmd_id[6*rc + 2] == cmd_ce[rc], "erase command id names its group");
+                    slot_block[cmd_id[6*rc + 1 +: 2]] = cmd_block[10*rc +: 10];
+                    if (!erase_open[cmd_key] && erase_early[cmd_key] < 0)
+                        erase_early[cmd_key] = cycle;
+                    erase_sent[cmd_key] = erase_sent[cmd_key] | (8'd1 << rc);
+                end
+                if (evt_valid[rc] && evt_ready[rc] && evt_kind[rc] && evt_id[6*rc + 3 +: 3] == 3'b001) begin
+                    cmd_key = {evt_id[6*rc + 2], slot_block[evt_id[6*rc + 1 +: 2]]};
+                    if (evt_status[8*rc] && !evt_status[8*rc + 6])
+                        erase_failed[cmd_key] = erase_failed[cmd_key] | (8'd1 << rc);
+                end
+            end
+        end
+    end
+
+
+    // Close the run's row records. Neither a core reset nor a flash reset ends
+    // an erase or a reclaim in the row manager, so a pair may be left open only
+    // while its erase slot still erases the row or its reclaim is still active.
+    task check_row_records;
+        integer k2, open_erases, open_reclaims, stray;
+        begin
+            // let the records in flight leave the buffer
+            repeat (4) @(posedge clk);
+            open_erases   = 0;
+            open_reclaims = 0;
+            stray         = 0;
+            for (k2 = 0; k2 < 2048; k2 = k2 + 1) begin
+                if (erase_open[k2]) begin
+                    open_erases = open_erases + 1;
+                    check(erasing_row(k2[10:0]), "an erase left open is still in its erase slot");
+                end else if (erase_early[k2] >= 0)
+                    stray = stray + 1;
+                if (reclaim_open[k2]) begin
+                    open_reclaims = open_reclaims + 1;
+                    check(dut.sched.rows.rc_active && dut.sched.rows.rc_row == k2[10:0],
+                          "a reclaim left open is still active");
+                end
+            end
+            check(stray == 0, "every erase command has its erase started record");
+            for (k2 = 0; k2 < 4; k2 = k2 + 1)
+                if (dut.sched.rows.es_state[2*k2 +: 2] == 2'd1)
+                    check(erase_open[{k2[1], dut.sched.er_block[10*k2 +: 10]}],
+                          "every erasing slot has its erase started record");
+            if (dut.sched.rows.rc_active)
+                check(reclaim_open[dut.sched.rows.rc_row], "the active reclaim has its reclaim started record");
+            check(passes_due == 0 && fails_due == 0, "every row erased or retired has its erase done record");
+            check(rc_starts_due == 0 && rc_dones_due == 0, "every reclaim started and done has its record");
+            check(erases == 0 || (erase_starts > 0 && erase_dones > 0), "row records seen where the channels erased");
+`ifdef TB_BLOCKS
+            check(erase_dones > 2, "rows erased again after the first row of each group");
+`endif
+            $display("tb: row records: %0d erases started and %0d done, %0d reclaims started and %0d done, %0d erases and %0d reclaims still under way",
+                     erase_starts, erase_dones, reclaim_starts, reclaim_dones, open_erases, open_reclaims);
+            $display("tb: %0d erase commands, the first of a row up to %0d cycles ahead of its erase started record",
+                     erases, row_lead);
+        end
+    endtask
 
     // ------------------------------------------------------------------
     // tests

@@ -10,7 +10,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke` and `short_mixed` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, checks the synthesized netlist's clock crossings against the crossing list of doc/clock_crossings.rst (`make cdc-netlist`), packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the active planted bugs of `tests/cases/mutants.tsv` are caught (M01 to M04, M08 and M09 to M11; M05 to M07 were drawn in the victim selector, not caught by `short_mixed`, and stay listed as missed, and M09 to M11 plant the same faults for the victim selector testbench). The stages run side by side, and only the crossing list check and the planted bug whose check packs the synthesized netlist wait for synthesis. The unit testbenches include the victim selector testbench's short form, 3,000 random cycles on seed 1. The CI cases run with a 12 ms progress watch, and a planted bug whose check is a CI stage of the same tree takes its clean run from that stage's record instead of running it again.
+It checks the constraints against the package and the bank plan, lints the whole top level with Verilator, runs the reference model's pytest suite and the unit testbenches, runs the top-level testbench's `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up` cases side by side under Verilator on the real top level, synthesizes the whole design with Yosys, checks the synthesized netlist's clock crossings against the crossing list of doc/clock_crossings.rst (`make cdc-netlist`), packs it with nextpnr-ecp5 for the LFE5U-85F in the CABGA756 package, and checks that the active planted bugs of `tests/cases/mutants.tsv` are caught (M01 to M04, M08 and M09 to M13; M05 to M07 were drawn in the victim selector, not caught by `short_mixed`, and stay listed as missed, M09 to M11 plant the same faults for the victim selector testbench, and M12 and M13 are a wrong wrap count of the link's crossed overrun count and a row record that never ends, caught by the link unit testbench and by `row_records_power_up`). The stages run side by side, and only the crossing list check and the planted bug whose check packs the synthesized netlist wait for synthesis. The unit testbenches include the victim selector testbench's short form, 3,000 random cycles on seed 1. The CI cases run with a 12 ms progress watch, and a planted bug whose check is a CI stage of the same tree takes its clean run from that stage's record instead of running it again.
 
 Full-size runs are make targets outside CI:
 
@@ -72,10 +72,10 @@ What it does not meet, each with its cause in the known issues: place and route 
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
 | CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 7b9d4bf with an empty HOME passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), and the commits after it change only documents and run records; on a clean clone of commit ca04e3b with an empty HOME passed every stage in 16.5 minutes (02:43:18 to 02:59:48 UTC) at a machine load of about 25, with the walk changes and the buffer testbench's `+kept_block`; on a clean clone of commit eeb589b (with the top-level testbench's declaration fix) in 12.1 minutes (03:12:37 to 03:24:41 UTC), and the commits after it change only documents, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 8b8045a with an empty HOME passed every stage in 11.3 minutes (11:24:15 to 11:35:34 UTC), and the commit after it changes only this README; on a clean clone of commit 1509b99 in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
-| Planted bugs | 8 active rows caught | M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
+| Planted bugs | 10 active rows | M12 caught by `tb/unit/link/run.sh` and M13 by `row_records_power_up`, each run alone with `scripts/mutants.py run` (runs/checks); M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
-| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed miss `cr04_flash_reset_cut_read_erase` | On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (50,717.8 us) and the four rate cases pass, the netlist smoke test passes, and `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) reached its 60 ms limit with 268 of 312 responses checked, still progressing, because stores could not open the last page of a row; on commit 9472916, which drops that reserve, it passes in 50,516.4 us as in the release run, and `flash_reset_heavy` seeds 4, 7, 11, 17 and 24 and `dr10_log_wrap` (71,663.5 us) pass; the other cases were not run on these commits. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
+| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed miss `cr04_flash_reset_cut_read_erase` | The cases `link_counters_clean` and `row_records_power_up` (55 cases in all) and the top-level testbench's row-record check were added on the RTL of commit cdbf838, where they pass with `smoke`, `short_mixed`, `trace_readout`, `trace_during_map_clear`, `trace_buffer_events`, `dr03_trace_share` and `registers_counters` (runs/checks). On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (50,717.8 us) and the four rate cases pass, the netlist smoke test passes, and `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) reached its 60 ms limit with 268 of 312 responses checked, still progressing, because stores could not open the last page of a row; on commit 9472916, which drops that reserve, it passes in 50,516.4 us as in the release run, and `flash_reset_heavy` seeds 4, 7, 11, 17 and 24 and `dr10_log_wrap` (71,663.5 us) pass; the other cases were not run on these commits. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
 | Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). Commit c420767: 400.0 MB/s, 17 checks (runs/walk_inplace). |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. Commit c420767: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks, 0 time-outs), `rate_sustained` 327.9 MB/s (17 checks, runs/walk_inplace). |
 | Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. Commit c420767: 283.7 MB/s, 0 reclaim copies in the rate window, 17 checks, and 283.7 MB/s again on commit 9472916 (runs/walk_inplace). |
@@ -139,3 +139,5 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.
 31. Out of context, the walk changes cost the buffer 4,268 LUTs: `scripts/ooc_buffer.sh` on commit c420767 gives 26,864 LUTs (scheduler 13,865, reads 6,032, front 4,449) against 22,596 on commit f5d172c (9,875, 5,987 and 4,216), and 61.90 and 66.88 MHz routed on seeds 1 and 2 against 73 (71.93 and 63.81 on f5d172c). The worst path is the front's again (slot state to the T1 enables through the tag stage's table answer and the staged-line take), as on f5d172c; the scheduler's scans of the pending-program table for a walk stripe were the worst path (38.51 MHz on seed 1 of commit 1927222) until commit c420767 registered them. The whole design synthesizes to 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500 (runs/walk_inplace).
 32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 10 of seeds 1 to 12 of commit 9472916 (on seed 5 of commit c420767, which left the last page of a row to staged lines and copies), with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows (review finding WR-13). CI runs seeds 1 and 2, which pass. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace). The top-level case `dr06_flash_reset_during_erase` on the same small dies reached its 60 ms limit on commit c420767, whose reserve of a row's last page held stores back, and passes on commit 9472916 without it.
+33. Faults that CI missed until M12 and M13 (runs/checks): the top-level cases that caught them, `registers_counters`, `trace_readout` and `trace_buffer_events`, are not CI cases, so CI now runs `link_counters_clean` and `row_records_power_up` for them. The top-level row-record check judges only the records ahead of the first records-lost record, and not at all in a case that allows lost records. The buffer core testbench's channel stand-in never fails an erase, so its check of the failing channels of an erase done has compared only zeros on clean RTL, and its one-reclaim-at-a-time check, the checks that each reclaim pulse has its record and the 8-cycle bound between an erase command and its record were not seen to fail. By reasoning, not by a run: the buffer clears its row-record output register on a core reset while the row manager keeps its waiting records, so a record sent in the cycles of a core reset is lost; and the row manager holds one waiting erase-done record for its four erase slots, so with erase times short enough for two erases to end close together a done could be replaced before it is sent (all pairs closed in every run).
+34. Response time-out of the host link: `link_core` restarts its 2048-word response timer on every host control frame, also one that acknowledges nothing new, while the Host interface (section Linking) and the Host link chapter count 2048 words without progress. A host that sends control frames more often than that without acknowledging a lost response gets no resend from the device. The link unit testbench's check "lost last response resent without a NAK" passes through its host's NAK after about 20,000 words, because that host sends a control frame every 150 words, so no test shows the device's time-out firing. That host also sends a NAK for every response that arrives out of order after a bad one (four replays after one response CRC error), where the top-level host partner sends one per gap. The RTL was not changed.

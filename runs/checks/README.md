@@ -280,3 +280,30 @@ A run takes 52 to 61 s of wall time. With a skid register at the request input (
 The check was seen to fail on a planted fault in a scratch copy of the RTL: `buffer_stripe` inverting bit 0 of the read bus when a delayed read address names beat 17 (`ro_data = acc_q ^ {127'd0, ro_addr_q[8:0] == 9'd17}`). Seed 1 failed 30 checks, and seed 2 failed 27 with the same two stripes left out, every one of them "stripe parity". A second fault, without the two-cycle fold forward (`w2_hit`), passed seed 1 with 999,720 checks, so the stream does not exercise that forward. The stripe builder testbench folds back-to-back changes of one beat for it, and this fault was not run there.
 
 `BUILD_JOBS=2 bash tb/unit/buffer/run.sh` on commit ca6020f passed all eight testbenches in 7.4 minutes: stripe 74, selector 14 and 14, core under Icarus 20,479, `LINES_PER_DIE` 1 408,018, `LINES_PER_DIE` 2 338,205, small dies 407,551 and the reclaim stream 999,720 checks. The other forms left out no stripe, so their checks are those of before. Their counts before the change were not taken on this run. The runs were made beside other jobs at load averages of 3 to 9 on 15 cores. Seeds other than 1 were not run for the other forms, and the reclaim stream was not run under Icarus.
+
+## M12 and M13: the link's crossed overrun count and the row records
+
+Two one-line faults passed every CI stage of commit cdbf838. Both were run first against the top-level cases that read what they change, on a copy of that commit with the fault planted (`JOBS=4 BUILD_JOBS=4 bash tb/run_cases.sh verilator ...`):
+
+| Fault | Case | Result |
+|---|---|---|
+| `link_core`: `if (!(overrun_count < overrun_seen))`, so the overrun wrap count rises in every core cycle in which the crossed count does not fall | `registers_counters` | fails: `register read 0058 at line 18: status 00 value 00001e00, expected ... 00000000` |
+| | `registers_access`, `trace_readout` | pass (the power-up reads leave the link counters uncompared) |
+| `buffer_rows`: `row_event <= 1'b0;` removed, so the last row record is sent again in every cycle | `trace_readout` | fails 4 checks: 61,043 records written, 15,223 sent, 15,221 records-lost records |
+| | `trace_buffer_events` | fails 4 checks, 27 expected records missing |
+| | `dr03_trace_share` | fails: capture and readout 200.1 MB/s against 200 |
+
+None of these cases is in CI. The link unit testbench asked only for a non-zero `stat_overruns` after its credit overrun, and the buffer core testbench left the row outputs open.
+
+The tests added for them, each run on the clean tree and with the fault planted:
+
+| Test | Clean | Fault |
+|---|---|---|
+| `tb/unit/link/run.sh`, crossed counts against the link-domain events at eight quiet points | 51 passed, 0 failed (140 s) | 42 passed, 9 failed (M12, 149 s): `crossed counts against events: ... overruns 39168 of 0` |
+| `link_counters_clean` (CI case) | PASS, 16 checks, 2,882.3 us | FAIL: `register read 0058 at line 11: status 00 value 00001b00` |
+| `tb/unit/buffer/run.sh`, row records against the channels' erase commands and statuses | all 27 runs pass (`core_wrap`: 25 erases started and 25 done) | every core run fails (23 of 23), first `a row record lasts one cycle` and `no erase started again before its erase done` |
+| `row_records_power_up` (CI case) | PASS, 22 checks, 2,310.8 us, `row records pair up: 4 started, 2 done, 2 still open, 0 out of turn` | FAIL (M13, 330 s): `row-record check judges the 513 records ahead of the first of 7662 records-lost records (0x7E)`, `row records pair up: 512 started, 0 done, 2 still open, 510 out of turn` |
+
+The M12 and M13 lines are `python3 scripts/mutants.py run M12` and `run M13`, the other lines runs of the runner or case named. The RTL is that of commit cdbf838 throughout, since the tests change no RTL. The buffer unit runs were made with `BUFFER_JOBS=4` (11.2 minutes clean) and `BUFFER_JOBS=2` (18.7 minutes with the fault). Four more faults in a scratch copy of `buffer_rows.v` failed the buffer core testbench's new checks: no erase done record, a failing-channel value with bit 0 set, an erase started for the next block, and reclaim counts off by two. Not seen to fail: the one-reclaim-at-a-time check, the checks that each reclaim pulse has its record, the bound of 8 cycles between an erase command and its record, and the check that an erase command's identifier names its group.
+
+With the new row-record check, the top-level cases that capture row records pass: `trace_readout` (0 started, 2 done), `trace_during_map_clear` (6 started, 2 done, 4 still open), `trace_buffer_events` (2 started, 2 done), and `smoke`, `short_mixed`, `dr03_trace_share` and `registers_counters` pass as before. The buffer core testbench's stand-in never fails an erase, so on clean RTL its failing-channel check compares only zeros.
