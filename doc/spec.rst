@@ -451,7 +451,7 @@ The map has one 32-bit entry per LLA at SDRAM byte address ``4 x LLA``, 2 MB for
      - zero
      -
 
-The reverse map holds one word per physical line (``{group, block, page, channel}``) at ``0x0020_0000 + 4 x physical line``. It is written for every data, parity and pad line programmed. Its bits 18:0 hold the LLA, bit 31 is set for host data and bit 30 for a parity line.
+The reverse map holds one word per physical line (``{group, block, page, channel}``) at ``0x0020_0000 + 4 x physical line``. It is written for every parity and pad line programmed, and for a data line when the map is moved to it, so the data lines of a walk stripe that is given up have none. Its bits 18:0 hold the LLA, bit 31 is set for host data and bit 30 for a parity line.
 
 .. list-table:: SDRAM memory map
    :header-rows: 1
