@@ -792,7 +792,7 @@ Buffer events to trace capture
      - one pulse per event, bits as below
    * - ``sealed_count[2:0]``
      - out
-     - stripes sealed in the cycle while at least one of their data positions was not taken, 0 to 6
+     - stripes that stopped taking lines in the cycle before with at least one data position not taken, 0 to 6
    * - ``erased_rows[3:0]``
      - out
      - level, bits 1:0 the Erased rows of group 0 and 3:2 those of group 1, 0 to 2 each
@@ -863,7 +863,7 @@ The pulses come from these one-cycle outputs of the buffer's units, which ``buff
      - cause of the close asked for with ``close_slot``
    * - ``buffer_sched``
      - ``stripe_sealed[ACCS-1:0]``
-     - a stripe still taking data lines is sealed or frozen for a rebuild, and its last data line is not taken in that cycle
+     - a stripe stops taking lines, by any seal, freeze, give-up or walk rule, with a data position left for a pad; combinational from flip-flops, in the cycle after the rule acts
    * - ``buffer_rows`` (through ``buffer_sched``)
      - ``row_erased``, ``row_retired``, ``erased_rows[3:0]``
      - an erase slot ends passed or failed, and the Erased slots of each group

@@ -920,8 +920,18 @@ module buffer_sched #(
     reg [2:0]        active_count;
     reg              free_acc_valid;
     reg [AW-1:0]     free_acc;
-    reg              grp_room0, grp_room1, grp_use0, grp_use1;
+    reg              grp_room0, grp_room1, grp_use0, grp_use1, grp_walk0, grp_walk1;
     reg [1:0]        walk_group;
+    // dies whose slot holds a Kept line that a walk stripe can take in place
+    reg [DIES-1:0]   die_kept;
+    integer          kd2, kl2;
+    always @(*)
+        for (kd2 = 0; kd2 < DIES; kd2 = kd2 + 1) begin
+            die_kept[kd2] = 1'b0;
+            for (kl2 = 0; kl2 < PER_DIE; kl2 = kl2 + 1)
+                if (kept_live[kl2*DIES + kd2])
+                    die_kept[kd2] = 1'b1;
+        end
     always @(*) begin
         walk_group = 2'b00;
         for (j = 0; j < ACCS; j = j + 1)
@@ -950,19 +960,28 @@ module buffer_sched #(
         end
         grp_room0 = 1'b0;
         grp_room1 = 1'b0;
+        grp_walk0 = 1'b0;
+        grp_walk1 = 1'b0;
         for (c = 0; c < 8; c = c + 1) begin
-            if (die_free[c] && grp_page[2:0] != c[2:0] &&
-                (PER_DIE > 1 || die_seq[4*c +: 4] == grp_seq[3:0]))
-                grp_room0 = 1'b1;
-            if (die_free[8 + c] && grp_page[8 +: 3] != c[2:0] &&
-                (PER_DIE > 1 || die_seq[4*(8 + c) +: 4] == grp_seq[7:4]))
-                grp_room1 = 1'b1;
+            if (grp_page[2:0] != c[2:0] && (PER_DIE > 1 || die_seq[4*c +: 4] == grp_seq[3:0])) begin
+                grp_room0 = grp_room0 | die_free[c];
+                grp_walk0 = grp_walk0 | die_free[c] | die_kept[c];
+            end
+            if (grp_page[8 +: 3] != c[2:0] && (PER_DIE > 1 || die_seq[4*(8 + c) +: 4] == grp_seq[7:4])) begin
+                grp_room1 = grp_room1 | die_free[8 + c];
+                grp_walk1 = grp_walk1 | die_free[8 + c] | die_kept[8 + c];
+            end
         end
         // An erasing group takes no new stripe while the other group does not
         // erase. After a pin reset both groups erase their first rows at once,
         // and stripes then open as usual, so stores are not held for 6 ms.
         grp_room0 = grp_room0 && grp_ok[0] && !(row_erasing[0] && !row_erasing[1]);
         grp_room1 = grp_room1 && grp_ok[1] && !(row_erasing[1] && !row_erasing[0]);
+        // A walk stripe also opens where a data position's die holds a Kept line,
+        // which it can take in place, because Kept slots can fill every die that
+        // has no Free slot at a data position, and only walks free them.
+        grp_walk0 = grp_walk0 && grp_ok[0] && !(row_erasing[0] && !row_erasing[1]);
+        grp_walk1 = grp_walk1 && grp_ok[1] && !(row_erasing[1] && !row_erasing[0]);
         // While a walk's stripe takes copies, other stripes open only in the other
         // group: a newer stripe's lines would wait on a die for the walk stripe's
         // position there, and could hold the slots that position needs.
@@ -979,8 +998,8 @@ module buffer_sched #(
     wire create_group = grp_use1 && (!grp_use0 || prefer1);
     wire can_create = init_done && started && free_acc_valid && active_count < ACCS - 1 &&
                       (grp_use0 || grp_use1);
-    wire walk_create_group = grp_room1 && (!grp_room0 || prefer1);
-    wire can_walk_create = init_done && started && free_acc_valid && (grp_room0 || grp_room1);
+    wire walk_create_group = grp_walk1 && (!grp_walk0 || prefer1);
+    wire can_walk_create = init_done && started && free_acc_valid && (grp_walk0 || grp_walk1);
     // the choice of a new stripe is registered; a create is followed by three quiet
     // cycles, so a stale choice is never used twice
     reg          can_create_q, create_group_q, can_walk_create_q, walk_group_q;
@@ -1443,13 +1462,20 @@ module buffer_sched #(
                 taken_count = taken_count + 1'b1;
     end
 
-    // flag stripes sealed before their last data line, for the event counters
+    // Flag stripes that stop taking lines with a data position left for a pad,
+    // whichever rule ends them. The flag follows the change of st_building, so it
+    // is combinational from flip-flops and buffer_core registers the count.
+    reg [ACCS-1:0] building_q;
     always @(posedge clk or posedge rst)
         if (rst)
-            stripe_sealed <= {ACCS{1'b0}};
+            building_q <= {ACCS{1'b0}};
         else
-            stripe_sealed <= (seal | (frozen & ~st_walk)) & st_building &
-                             ~({{ACCS-1{1'b0}}, alloc_take && taken_count == 4'd7} << take_acc);
+            building_q <= st_building;
+    integer sj;
+    always @(*)
+        for (sj = 0; sj < ACCS; sj = sj + 1)
+            stripe_sealed[sj] = building_q[sj] && !st_building[sj] &&
+                                !(&(st_taken[8*sj +: 8] | par_at[8*sj +: 8]));
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
