@@ -114,14 +114,31 @@ module buffer_rows #(
     wire [RW-1:0] incq_head, decq_head;
     wire [4:0]    incq_level, decq_level;
     reg           incq_pop, decq_pop;
+    // Register the changes before their queues, so the scheduler's issue and
+    // swap logic does not reach the queue pointers. A row's count then moves a
+    // cycle later, which never lets a row with an active stripe look empty.
+    reg           inc_q, dec_q;
+    reg  [RW-1:0] inc_row_q, dec_row_q;
+    always @(posedge clk or posedge pin_rst)
+        if (pin_rst) begin
+            inc_q <= 1'b0;
+            dec_q <= 1'b0;
+        end else begin
+            inc_q <= inc_valid;
+            dec_q <= dec_valid;
+        end
+    always @(posedge clk) begin
+        inc_row_q <= {inc_row[10], inc_row[BW-1:0]};
+        dec_row_q <= {dec_row[10], dec_row[BW-1:0]};
+    end
     pc_sync_fifo #(.ADDR_W(4), .DATA_W(RW)) inc_queue (
         .clk(clk), .rst(pin_rst),
-        .wr_en(inc_valid), .wr_data({inc_row[10], inc_row[BW-1:0]}), .full(incq_full),
+        .wr_en(inc_q), .wr_data(inc_row_q), .full(incq_full),
         .rd_en(incq_pop), .rd_data(incq_head), .empty(incq_empty), .level(incq_level)
     );
     pc_sync_fifo #(.ADDR_W(4), .DATA_W(RW)) dec_queue (
         .clk(clk), .rst(pin_rst),
-        .wr_en(dec_valid), .wr_data({dec_row[10], dec_row[BW-1:0]}), .full(decq_full),
+        .wr_en(dec_q), .wr_data(dec_row_q), .full(decq_full),
         .rd_en(decq_pop), .rd_data(decq_head), .empty(decq_empty), .level(decq_level)
     );
 
