@@ -346,3 +346,52 @@ The rules added while the change was built (copies placed first in stripes that 
      - Correct the text and the comment.
      - The chapter and the RTL, read.
      - Fixed in commit c420767 and the chapter of the same change.
+
+The row reserve for copies (Combining buffer chapter, section Reclaim) was reviewed as a plan before it was built, against the requirements, the architecture and the chapter, with the RTL of commit 8b3cc7d read beside it. The plan held new requests at T1 while fewer than two rows' pages were left and a reclaim or a copy-forward walk was under way. The review traced the six cases below by hand; nothing was simulated for it. It found no case where the hold never ends through a flush, a close, a load's probe, the rebuild engine or the fill engine, and none at power-up, a core reset or a pin reset. It did not trace two lines per die beyond the page arithmetic, the other stop forms of the log-wrap input, or the reference and protocol models. The reserve was resized from its findings before the first run.
+
+.. list-table:: Findings of the review of the row reserve
+   :header-rows: 1
+   :widths: 5 24 6 22 23 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RR-1
+     - With 2 pages a block, one flash reset cuts four stripes while a reclaim walk reads. Each walk ends with a pass that places nothing, which seals its walk stripe, so the four walks take four pages and the two-row reserve is gone before the reclaim's seven copies are placed. No row holding a cut stripe can be erased, and the copies wait at the tag stage with no erased row.
+     - high
+     - The pages owed are counted from the known work: one for each stripe held for a walk, counted from the cut, the reclaimed row's lines over seven, a quarter of the staged lines, and three for the tag stage and the count's lag. A walk stripe is not yet kept for the next walk, and pages taken before a cut are not given back.
+     - Buffer core testbench ``+reclaim_cut`` on 8 blocks of 2 and 4 pages, the log-wrap reset cases at the top level.
+     - Built (pages owed). See runs/row_reserve for the seeds run; the sharing of a walk stripe between walks is not built (README known issues).
+   * - RR-2
+     - While stores are held, nothing restarts the stripe idle counts, so a reclaim copy that waits for the copy limit finds its stripe sealed by the idle rule 20 us later and opens another, with six pad lines. A reclaim of 21 lines on 4 pages a block then takes about 16 pages to free 4.
+     - high
+     - While the hold is set, the idle counts also stop while a reclaim copy waits for the copy limit.
+     - ``+reclaim_cut``, ``rate_log_wrap``, ``dr10_log_wrap``.
+     - Built. See runs/row_reserve.
+   * - RR-3
+     - The hold stops the host between two chunks of a line, and the partly written line stays Open for up to the flush interval, holds its die's slot, and is written again in a new version once the hold ends.
+     - medium
+     - Hold only requests that need a new position.
+     - Not covered.
+     - Not built: every new request is held (README known issues).
+   * - RR-4
+     - The plan gave no effect on the stated rates. ``rate_log_wrap`` has a margin of a few percent, and a reclaim stays active until the next sweep.
+     - medium
+     - Measure the rates with the hold.
+     - ``rate_log_wrap``, ``rate_block_boundary``, ``rate_sustained``, ``dr05_burst_rate``.
+     - See the README status table for the figures on the commit that holds the reserve.
+   * - RR-5
+     - An erasing row counts as pages left although its erase may fail and retire it, and a group's current pages count while that group cannot open a stripe.
+     - low
+     - Count an erasing row only while no die has failed, and a group's pages only while it can open a stripe.
+     - Not covered.
+     - Not built; traced as a delay, not a stop.
+   * - RR-6
+     - The draft also registered the row manager's count changes ahead of their queues, which the plan did not list.
+     - low
+     - Commit it apart with its reason (the placement estimate of core_clk).
+     - ``tb/unit/buffer/run.sh``, ``make placed-paths``.
+     - Done: commit 0a31e8d.

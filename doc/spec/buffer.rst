@@ -418,13 +418,13 @@ A stripe held for a copy forward waits for its walk, whose copies need slots and
 * a position on a die with a Free slot in a stripe that stores fill, one not cut and without a failed parity line;
 * a position on a die with a Free slot in the walk stripe.
 
-A copy that has no position opens a stripe that stores fill, while fewer than five stripes besides walk stripes are active, and otherwise a walk stripe, with the accumulator that stores, staged lines and reclaim copies leave free. It takes only copies of walks and of reclaim, never a store or a staged line, and while it is open other stripes open only in the other group, so no newer line waits on a die for its position there. Its data lines move the map only once the whole stripe has passed: a line's kind 0 event queues no swap and its kind 1 pass broadcasts nothing, and when the parity has passed and every program of the stripe has ended, the swaps and pass broadcasts of its lines are queued one a cycle. A newer version of such a line therefore waits for the whole stripe, and bounds the stripes it may join as a waiting one does (see Versions). If any program of the walk stripe fails or is cut, the stripe is given up and sealed. Once every position is issued and every program has ended, its copies' slots are freed and its in-place lines go back to Kept, each with a pass broadcast marked failed, and its lines leave its row's count. No map entry then names the stripe, and it needs no walk, because every line it held is still mapped where it was copied from. A walk stripe is therefore never held, and a flash reset can leave at most five accumulators held.
+A copy that has no position opens a stripe that stores fill, while fewer than five stripes besides walk stripes are active, and otherwise a walk stripe, with the accumulator that stores, staged lines and reclaim copies leave free. Any other stripe opens only in a group whose next page has a data position on a die with a Free slot, but a walk stripe opens also where that die's slot holds a live Kept line, because it can take that line in place. A walk stripe takes only copies of walks and of reclaim, never a store or a staged line, and while it is open other stripes open only in the other group, so no newer line waits on a die for its position there. Its data lines move the map only once the whole stripe has passed: a line's kind 0 event queues no swap and its kind 1 pass broadcasts nothing, and when the parity has passed and every program of the stripe has ended, the swaps and pass broadcasts of its lines are queued one a cycle. A newer version of such a line therefore waits for the whole stripe, and bounds the stripes it may join as a waiting one does (see Versions). If any program of the walk stripe fails or is cut, the stripe is given up and sealed. Once every position is issued and every program has ended, its copies' slots are freed and its in-place lines go back to Kept, each with a pass broadcast marked failed, and its lines leave its row's count. No map entry then names the stripe, and it needs no walk, because every line it held is still mapped where it was copied from. A walk stripe is therefore never held, and a flash reset can leave at most five accumulators held.
 
 A walk stripe is sealed when its seventh data line is taken, when a pass of its walk has placed no copy (the walk then waits for the stripe's swaps before it reads its stripe again), when another walk stripe opens, and when a reclaim walk that put copies into it reaches its end. A walk whose copy has had no position for 256 cycles seals every other stripe of the walk stripe's group that still takes members, because with one line per die their positions on a die come before the walk stripe's.
 
 A copy of a line held in a Kept slot is placed in that slot when a walk stripe of its group has an open position on the slot's die (the die's next page with one line per die), and no program of the LLA has been issued outside walk stripes since the slot was kept. The front checks that the slot is still Kept with the copy's LLA, and the slot goes to Closed with its bytes still valid (no generation flip, fill count full) and joins the walk stripe, so it becomes Ready at once. Its program, and the parity of the walk stripe, wait until the rebuild engine has folded the slot's 512 beats into the walk stripe's accumulator and, while the stripe it was cut from is still held at the recorded row position, out of that stripe's accumulator. The position is then left out of that stripe's rebuilds like a pad, so the stripe no longer needs the slot or the cut page. A Kept slot whose LLA has passed a newer program, or whose newer program failed after its swap had moved the map, is folded out of its stripe in the same way and then freed, instead of waiting for that stripe's walk. Until the loads that read the map before a move have answered (a drain started 32 cycles after it, when no load of the LLA that missed the slot is left in the pipeline), the rebuild lookup still finds the slot at the cut position, and the slot is not freed. A walk whose copy has found no position for 256 cycles gives it up, and the walk reads its stripe again later, and takes instead the line of any Kept slot, of any held stripe, on a die where the walk stripe has an open position.
 
-A walk therefore always ends. An accumulator is always left for a walk stripe, because at most five stripes besides walk stripes are active and a walk stripe is never held. A walk stripe's open position on a die whose slot is Kept takes that slot's line in place, and a Kept slot is freed once a newer program of its LLA has passed, so Kept slots cannot keep the walk stripe's dies for ever. Stripes older than the walk stripe in its group are sealed, so their positions issue, and a walk stripe that is given up releases its accumulator once its programs have ended.
+A walk therefore always ends. An accumulator is always left for a walk stripe, because at most five stripes besides walk stripes are active and a walk stripe is never held. A walk stripe can open while Kept slots fill every die that has no Free slot at a data position, its open position on a die whose slot is Kept takes that slot's line in place, and a Kept slot is freed once a newer program of its LLA has passed, so Kept slots cannot keep a walk stripe from opening or its dies for ever. Stripes older than the walk stripe in its group are sealed, so their positions issue, and a walk stripe that is given up releases its accumulator once its programs have ended.
 
 Rebuilds
 ''''''''
@@ -546,6 +546,10 @@ A live LLA is held in a one-entry copy register and goes to the tag stage like a
 The copy slot then moves like any other line, and its map swap takes the LLA's count out of the reclaimed row. A walk ends when its last position is done, the copy register is empty and every slot taken by a copy has been freed. At the next sweep that reads the row after that, the reclaim is done if the row's count is zero or the row is no longer Used, and otherwise the row is walked again. A core reset clears the walk, and the next sweep starts it again. A copy slot may take a position of an open walk stripe. Its line then stays mapped in the reclaimed row until the walk stripe has passed, and a walk stripe that is given up frees the slot, so the row is walked again. A reclaim walk that reaches its end with a walk stripe open seals it.
 
 The copy register is offered to the tag stage only while fewer than seven slots held copies in the cycle before (``COPY_LIMIT``), counted from the allocation of a copy slot to its release, so an eighth can follow a take at once. The stripe idle counters stop (``walk_busy``) while the walk reads or hands a copy on, and run while the copy register waits for that limit. A staged line goes into the tag stage ahead of a waiting request, but a store that waits for a slot holds the tag stage, so copies never take the slots that free up under it.
+
+Reclaim copies and staged lines pass the tag stage, where a store that waits for a row holds them, and a copy-forward walk needs a walk stripe in an erased row. The scheduler therefore keeps row pages for this work. It counts the pages left to open without a new erase (the rest of each group's current row while that row is erased, and ``PAGES`` for each erase slot in use) and the pages owed: one for each stripe held for a walk that has not ended, the reclaimed row's live lines at its start divided by seven and rounded up, a quarter of the restage queue's lines rounded up, and three for the requests in the tag stage and the count's two cycles of lag. While a reclaim is under way or a walk is owed and fewer pages are left than owed, ``store_hold`` is set, and the front takes no new request into T1. A store's later beats still go in, requests already in T1 and T2 finish, and staged lines, reclaim copies and walk copies go on, so the hold ends when the reclaimed row is erased or the walks end. While it is set, the stripe idle counts also stop while a reclaim copy waits for the copy limit, because no store restarts them and each later copy would otherwise find its stripe sealed by the idle rule and open another.
+
+The pages owed are counted from the work known at the time. A flash reset that cuts stripes when fewer pages are left than their walks need cannot get back the pages stores took before it, and a walk stripe that a later reset cuts is given up and its walk takes a new page, so on small dies the reserve covers the walks and a reclaim only while the resets leave enough pages (design review, findings RR-1 to RR-6). The hold stops loads and stores that need no new position as well.
 
 .. list-table:: Reclaim events (ports of ``buffer_core``, not yet connected)
    :header-rows: 1

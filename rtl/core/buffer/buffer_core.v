@@ -194,6 +194,7 @@ module buffer_core #(
     wire          erase_count, row_erased, row_retired, rebuild_done, fill_read;
     wire [3:0]    erased_now;
     wire [ACCS-1:0] stripe_sealed;
+    wire            store_hold;
     wire [31:0]   swr_old;
     wire          lost_dec, drain_start, drain_busy;
     wire [10:0]   lost_row;
@@ -255,7 +256,7 @@ module buffer_core #(
         .lookup_older(lookup_older), .pass_valid(pass_valid), .pass_lla(pass_lla),
         .touch_valid(touch_valid), .touch_acc(touch_acc),
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
-        .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
+        .stage_reclaim(stage_reclaim), .stage_skip(stage_skip), .store_hold(store_hold),
         .close_acc_valid(rb_freeze), .close_acc(rb_freeze_acc),
         .cf_valid(cf_valid), .cf_lla(cf_lla), .cf_slot(cf_slot), .cf_acc(cf_acc),
         .cf_done(cf_done), .cf_alloc(cf_alloc), .cf_inplace(cf_inplace), .cf_noslot(cf_noslot),
@@ -316,7 +317,7 @@ module buffer_core #(
         .touch_valid(touch_valid), .touch_acc(touch_acc),
         .offer_valid(offer_valid), .offer_slot(offer_slot), .offer_acc(offer_acc),
         .stage_valid(stage_valid), .stage_lla(stage_lla), .stage_done(stage_done),
-        .stage_reclaim(stage_reclaim), .stage_skip(stage_skip),
+        .stage_reclaim(stage_reclaim), .stage_skip(stage_skip), .store_hold(store_hold),
         .cf_valid(cf_valid), .cf_lla(cf_lla), .cf_slot(cf_slot), .cf_acc(cf_acc),
         .cf_done(cf_done), .cf_alloc(cf_alloc),
         .swr_old(swr_old), .probe_valid(probe_valid), .probe_block(probe_block), .probe_clear(probe_clear),

@@ -76,6 +76,7 @@ module buffer_front #(
     input                      stage_valid,
     input      [18:0]          stage_lla,
     input                      stage_reclaim,
+    input                      store_hold,
     output reg                 stage_done,
     output reg                 stage_skip,
     input                      close_acc_valid,
@@ -205,7 +206,8 @@ module buffer_front #(
     reg          t0_last;
     assign req_ready = init_done && !t0_valid;
     wire   req_take  = req_valid && req_ready;
-    wire   in_take   = (t0_valid || req_take) && t1_free && !stage_take;
+    // a request waits here while rows are kept for copies; a store's later beats go on
+    wire   in_take   = (t0_valid || req_take) && t1_free && !stage_take && !(store_hold && !mid_store);
     wire   in_op     = t0_valid ? t0_op    : req_op;
     wire   in_last   = t0_valid ? t0_last  : req_last;
 

@@ -54,6 +54,9 @@ module buffer_rows #(
     output reg                reclaim_start,
     output reg                reclaim_done,
     input                     reclaim_copy,
+    output                    reclaiming,
+    output     [9:0]          reclaim_lines,
+    output     [3:0]          rows_ahead,
 
     // row records for the trace: erase started and done, reclaim started and done
     output reg                row_event,
@@ -261,6 +264,9 @@ module buffer_rows #(
     wire [4:0] low0   = {3'd0, ahead0} + {1'b0, low_rows[3:0]};
     wire [4:0] low1   = {3'd0, ahead1} + {1'b0, low_rows[7:4]};
     wire [4:0] low_limit = reclaim_low < 4'd2 ? 5'd2 : {1'b0, reclaim_low};
+    assign rows_ahead = {ahead1, ahead0};
+    assign reclaiming = rc_active;
+    assign reclaim_lines = rcs_lines;
 
     // A group with fewer than two erase slots in use erases its candidate row
     // once no load past its map read names it. Group 1 waits a cycle when both

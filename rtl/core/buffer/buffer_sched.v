@@ -99,6 +99,7 @@ module buffer_sched #(
     input      [31:0]           idle_interval,
     input                       flush_req,
     output                      flush_busy,
+    output reg                  store_hold,
 
     // older versions in flight
     input                       lookup_start,
@@ -261,7 +262,9 @@ module buffer_sched #(
     wire [1:0]            row_erasing, row_next_ok;
     wire [19:0]           row_next_block;
     reg  [1:0]            row_next_take;
-    wire                  rc_walk, rc_walk_end;
+    wire                  rc_walk, rc_walk_end, reclaiming;
+    wire [9:0]            reclaim_lines;
+    wire [3:0]            rows_ahead;
     wire [10:0]           rc_row;
     reg  [DIES-1:0]       er_busy;
 
@@ -2194,6 +2197,40 @@ module buffer_sched #(
         end
     end
 
+    // Keep row pages for the work that only copies can finish. While fewer pages
+    // are left in the groups' current rows and erase slots than the walks still
+    // owed, the reclaimed row's lines, the staged lines and a margin of three
+    // need, and a reclaim or a walk is under way, the front takes no new request.
+    // A store that waits at T2 for a row holds the tag stage from reclaim copies,
+    // and the walks and reclaim would then wait for a row that only they empty.
+    localparam [8:0] ROW_PAGES = PAGES;
+    reg [8:0] pages_left, pages_owed;
+    reg [2:0] walks_owed;
+    integer   wo;
+    always @(*) begin
+        walks_owed = 3'd0;
+        for (wo = 0; wo < ACCS; wo = wo + 1)
+            if (st_active[wo] && (st_cut[wo] || st_par_failed[wo]) && !st_copied[wo])
+                walks_owed = walks_owed + 1'b1;
+    end
+    // reclaim pages: lines x 37 / 256 + 1 is at least lines / 7 rounded up
+    wire [15:0] rc_scaled = {6'd0, reclaim_lines} * 16'd37;
+    wire        unused_scaled = &{1'b0, rc_scaled[7:0]};
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pages_left <= 9'd0;
+            pages_owed <= 9'd0;
+            store_hold <= 1'b0;
+        end else begin
+            pages_left <= (grp_ok[0] ? ROW_PAGES - {3'd0, grp_page[5:0]} : 9'd0) +
+                          (grp_ok[1] ? ROW_PAGES - {3'd0, grp_page[11:6]} : 9'd0) +
+                          ROW_PAGES * {7'd0, rows_ahead[1:0]} + ROW_PAGES * {7'd0, rows_ahead[3:2]};
+            pages_owed <= {6'd0, walks_owed} + 9'd3 +
+                          (reclaiming ? {1'd0, rc_scaled[15:8]} + 9'd1 : 9'd0) +
+                          {4'd0, rsq_level[6:2]} + {8'd0, |rsq_level[1:0]};
+            store_hold <= pages_left < pages_owed && (reclaiming || walks_owed != 3'd0);
+        end
+
     // ------------------------------------------------------------------
     // rows: mapped-line counts, erases, reclaim
 
@@ -2226,6 +2263,7 @@ module buffer_sched #(
         .erasing(row_erasing), .next_ok(row_next_ok), .next_block(row_next_block), .next_take(row_next_take),
         .reclaim_low(reclaim_low), .rc_walk(rc_walk), .rc_row(rc_row), .rc_walk_end(rc_walk_end),
         .reclaim_start(reclaim_start), .reclaim_done(reclaim_done), .reclaim_copy(reclaim_copy),
+        .reclaiming(reclaiming), .reclaim_lines(reclaim_lines), .rows_ahead(rows_ahead),
         .row_event(row_event), .row_code(row_code), .row_group(row_group), .row_block(row_block),
         .row_value(row_value),
         .erase_count(erase_count), .row_erased(row_erased), .row_retired(row_retired),
@@ -2258,9 +2296,13 @@ module buffer_sched #(
     // than the idle interval. The stripes' idle clocks stop while it reads, or
     // the idle seal gives each copy a stripe of its own and the pad lines cost
     // more positions than the reclaim frees. They run while copies wait for slots.
+    // While stores are held no store restarts them, so they also stop while a
+    // reclaim copy waits for the copy limit: each later copy would otherwise find
+    // its stripe sealed and take a new one.
     assign walk_busy = wk_state == W_REV || wk_state == W_REV_WAIT || wk_state == W_FWD ||
                        wk_state == W_FWD_WAIT ||
-                       (wk_state == W_COPY && !(wk_stripe ? cfp_valid : cp_valid && cp_count >= COPY_LIMIT));
+                       (wk_state == W_COPY && !(wk_stripe ? cfp_valid : cp_valid && cp_count >= COPY_LIMIT &&
+                                                                         !store_hold));
 
     // count the slots that copies hold
     integer ci, cm;
