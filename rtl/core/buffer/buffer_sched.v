@@ -640,7 +640,7 @@ module buffer_sched #(
     wire        ev_walk   = ev_data && fl_walk[ev_fl];
     wire        ev_failed = ev_data && ev_kind && ev_status[0] && !ev_walk;
     wire        ev_sent   = ev_data && !ev_kind && !ev_cut && !ev_walk;
-    wire        dp_go;
+    wire        dp_go, ab_go;
     wire [4:0]  dp_fl;
     wire [38:0] dp_info;
     pc_sync_fifo #(.ADDR_W(5), .DATA_W(46)) swap_queue (
@@ -688,7 +688,7 @@ module buffer_sched #(
     reg         pass_fail, pass_swapped;
     wire        pass_now = ev_data && ev_kind && !ev_status[0] && !ev_walk;
     wire        wpass_now = ev_walk && ev_kind && !ev_status[0];
-    wire        fail_clear = !fq_empty && fl_released[fq_fl] && !pass_now;
+    wire        fail_clear = !fq_empty && fl_released[fq_fl] && !pass_now && !dp_go && !ab_go;
     pc_sync_fifo #(.ADDR_W(5), .DATA_W(24)) failure_queue (
         .clk(clk), .rst(rst),
         .wr_en(ev_failed), .wr_data({ev_fl, ev_info[38:20]}), .full(fq_full),
@@ -1367,12 +1367,20 @@ module buffer_sched #(
             dp_any_q2 <= dp_any_q;
             ab_any_q2 <= ab_any_q;
         end
-    assign dp_go   = dp_any_q2 && fl_wpass[dp_e_q2] && fl_valid[dp_e_q2] &&
-                     !ev_sent && !ev_failed && !pass_now && !fail_clear && !swq_full;
+    // The chosen flight's bits are registered too. A flight acted on in this
+    // cycle is not taken again in the next, and a flight index is reused only
+    // once its bits are clear, so the registered bits are never stale.
+    // Swaps and give-ups wait for a cycle with no channel event, and a failed
+    // line's release waits for them, so neither depends on the event decode.
+    reg dp_ok_q, ab_ok_q;
+    always @(posedge clk) begin
+        dp_ok_q <= fl_wpass[dp_e_q] && fl_valid[dp_e_q] && !(dp_go && dp_e_q2 == dp_e_q);
+        ab_ok_q <= fl_valid[ab_e_q] && !(ab_go && ab_e_q2 == ab_e_q);
+    end
+    assign dp_go   = dp_any_q2 && dp_ok_q && !ev && !swq_full;
     assign dp_fl   = dp_e_q2;
     assign dp_info = dp_info_q;
-    wire   ab_go   = ab_any_q2 && fl_valid[ab_e_q2] && !dp_go && !pass_now && !fail_clear &&
-                     !(swr_valid && swr_old[31]) && !lost_dec;
+    assign ab_go   = ab_any_q2 && ab_ok_q && !dp_any_q2 && !ev && !(swr_valid && swr_old[31]) && !lost_dec;
     wire [18:0]   wl_lla  = dp_go ? dp_info_q[38:20] : ab_lla_q;
     wire [SW-1:0] ab_slot_g = ab_slot_q;
 
