@@ -204,10 +204,13 @@ module buffer_front #(
     reg  [127:0] t0_data;
     reg  [15:0]  t0_mask;
     reg          t0_last;
-    assign req_ready = init_done && !t0_valid;
+    // A request waits in the transaction layer while rows are kept for copies.
+    // Only a first beat waits, so a store's later beats never hold the staged
+    // lines that the hold is for.
+    reg    req_mid;
+    assign req_ready = init_done && !t0_valid && !(store_hold && !req_mid);
     wire   req_take  = req_valid && req_ready;
-    // a request waits here while rows are kept for copies; a store's later beats go on
-    wire   in_take   = (t0_valid || req_take) && t1_free && !stage_take && !(store_hold && !mid_store);
+    wire   in_take   = (t0_valid || req_take) && t1_free && !stage_take;
     wire   in_op     = t0_valid ? t0_op    : req_op;
     wire   in_last   = t0_valid ? t0_last  : req_last;
 
@@ -529,6 +532,7 @@ module buffer_front #(
             stage_done <= 1'b0;
             stage_skip <= 1'b0;
             mid_store  <= 1'b0;
+            req_mid    <= 1'b0;
             t2_valid   <= 1'b0;
             t2_first   <= 1'b0;
             cur_active <= 1'b0;
@@ -580,6 +584,8 @@ module buffer_front #(
             // input register
             if (in_take && !in_op)
                 mid_store <= !in_last;
+            if (req_take)
+                req_mid <= !req_op && !req_last;
 
             // Fill the skid register with every beat taken, and mark it valid only
             // for a beat that T1 does not take, so the staged offer stays off its enables.
