@@ -271,14 +271,28 @@ module buffer_sched #(
     assign stripe_active   = st_active;
     // a walk's own stripe takes only its copies, and no seal or freeze ends it early
     assign stripe_building = st_building & ~st_wstripe;
-    assign flush_busy      = |flush_mask;
+    // registered, as the register bus sits across the device; FLUSH_BUSY covers
+    // its first cycles with flush_recent, and the core reset's flush waits eight
+    reg flush_busy_q;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            flush_busy_q <= 1'b0;
+        else
+            flush_busy_q <= |flush_mask;
+    assign flush_busy      = flush_busy_q;
     assign stripe_older    = st_older;
     // idle interval in ticks of 64 cycles
     wire [11:0] idle_ticks = |idle_interval[31:18] ? 12'hFFF : idle_interval[17:6];
     genvar ga;
     generate
         for (ga = 0; ga < ACCS; ga = ga + 1) begin : sidle
-            assign stripe_idle[ga] = idle_interval != 32'd0 && st_idle[12*ga +: 12] >= idle_ticks;
+            reg idle_flag;
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    idle_flag <= 1'b0;
+                else
+                    idle_flag <= idle_interval != 32'd0 && st_idle[12*ga +: 12] >= idle_ticks;
+            assign stripe_idle[ga] = idle_flag;
         end
     endgenerate
 
@@ -859,6 +873,11 @@ module buffer_sched #(
     reg          ip_ok, cand_any;
     reg [SW-1:0] ip_slot, cand_kept;
     integer      ks3;
+    // The Kept lines that could go in place are registered before the first of
+    // them is picked, because a copy gives way to one only after 256 cycles.
+    reg [SLOTS-1:0] kept_cand_q;
+    always @(posedge clk)
+        kept_cand_q <= kept_cand;
     always @(*) begin
         ip_ok     = 1'b0;
         ip_slot   = {SW{1'b0}};
@@ -869,7 +888,7 @@ module buffer_sched #(
                 ip_ok   = 1'b1;
                 ip_slot = ks3[SW-1:0];
             end
-            if (kept_cand[ks3]) begin
+            if (kept_cand_q[ks3]) begin
                 cand_any  = 1'b1;
                 cand_kept = ks3[SW-1:0];
             end
