@@ -164,23 +164,12 @@ module buffer_front #(
     // intervals in ticks of 64 cycles
     wire [11:0] idle_ticks  = |idle_interval[31:18]  ? 12'hFFF : idle_interval[17:6];
     wire [11:0] flush_ticks = |flush_interval[31:18] ? 12'hFFF : flush_interval[17:6];
-    // The interval flags are registered here and again in the selector, so the
-    // compares do not cross the buffer; a close comes a cycle later.
-    reg [SLOTS-1:0] idle_flag, stale_flag;
-    assign slot_idle  = idle_flag;
-    assign slot_stale = stale_flag;
     genvar gs;
     generate
         for (gs = 0; gs < SLOTS; gs = gs + 1) begin : flags
             assign slot_full[gs]  = count[8*gs + 7];
-            always @(posedge clk or posedge rst)
-                if (rst) begin
-                    idle_flag[gs]  <= 1'b0;
-                    stale_flag[gs] <= 1'b0;
-                end else begin
-                    idle_flag[gs]  <= idle_interval != 32'd0 && idle_count[12*gs +: 12] >= idle_ticks;
-                    stale_flag[gs] <= flush_interval != 32'd0 && idle_count[12*gs +: 12] >= flush_ticks;
-                end
+            assign slot_idle[gs]  = idle_interval != 32'd0 && idle_count[12*gs +: 12] >= idle_ticks;
+            assign slot_stale[gs] = flush_interval != 32'd0 && idle_count[12*gs +: 12] >= flush_ticks;
         end
     endgenerate
 

@@ -286,13 +286,7 @@ module buffer_sched #(
     genvar ga;
     generate
         for (ga = 0; ga < ACCS; ga = ga + 1) begin : sidle
-            reg idle_flag;
-            always @(posedge clk or posedge rst)
-                if (rst)
-                    idle_flag <= 1'b0;
-                else
-                    idle_flag <= idle_interval != 32'd0 && st_idle[12*ga +: 12] >= idle_ticks;
-            assign stripe_idle[ga] = idle_flag;
+            assign stripe_idle[ga] = idle_interval != 32'd0 && st_idle[12*ga +: 12] >= idle_ticks;
         end
     endgenerate
 
@@ -1287,6 +1281,26 @@ module buffer_sched #(
             if (issue && issue_data && {issue_ch, issue_fl} == flight_w[4:0])
                 fl_acc[AW*flight_w +: AW] <= issue_acc;
 
+    // A flight's slot is read only for a walk stripe's swaps and give-ups, long
+    // after the issue, so it is written a cycle later from registers, which keeps
+    // the read engines' command choice off its enables.
+    reg          slot_write;
+    reg [4:0]    slot_write_at;
+    reg [SW-1:0] slot_write_slot;
+    integer      flight_s;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            slot_write <= 1'b0;
+        else
+            slot_write <= issue && issue_data;
+    always @(posedge clk) begin
+        slot_write_at   <= {issue_ch, issue_fl};
+        slot_write_slot <= issue_slot;
+        for (flight_s = 0; flight_s < FLIGHTS; flight_s = flight_s + 1)
+            if (slot_write && slot_write_at == flight_s[4:0])
+                fl_slotr[SW*flight_s +: SW] <= slot_write_slot;
+    end
+
     // a cut report marks its stripe cut and seals it
     reg [ACCS-1:0] cut_seal;
     integer cj;
@@ -1987,7 +2001,6 @@ module buffer_sched #(
                     fl_ended[ri]    <= 1'b0;
                     fl_wpass[ri]    <= 1'b0;
                     fl_walk[ri]     <= st_wstripe[issue_acc];
-                    fl_slotr[SW*ri +: SW] <= issue_slot;
                 end
                 if (wpass_now && ev_fl == ri[4:0])
                     fl_wpass[ri] <= 1'b1;
