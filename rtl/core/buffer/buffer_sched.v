@@ -983,7 +983,7 @@ module buffer_sched #(
                 grp_room0 = grp_room0 | die_free[c];
                 grp_walk0 = grp_walk0 | die_free[c] | die_kept[c];
             end
-            if (grp_page[8 +: 3] != c[2:0] && (PER_DIE > 1 || die_seq[4*(8 + c) +: 4] == grp_seq[7:4])) begin
+            if (grp_page[6 +: 3] != c[2:0] && (PER_DIE > 1 || die_seq[4*(8 + c) +: 4] == grp_seq[7:4])) begin
                 grp_room1 = grp_room1 | die_free[8 + c];
                 grp_walk1 = grp_walk1 | die_free[8 + c] | die_kept[8 + c];
             end
