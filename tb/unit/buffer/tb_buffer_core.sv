@@ -552,6 +552,64 @@ module tb_buffer_core;
     integer die_busy_until [0:DIES-1];
     integer block_next [0:DIES*1024-1];
     integer programs = 0, pads = 0, parities = 0, reads = 0, erases = 0, erase_live = 0;
+
+    // Stripes sealed with pad lines, by {group, block, page}: those that the
+    // dies were given a pad program of, against those that stripe_sealed
+    // counted. An erase of the row starts its stripes over.
+    reg     stripe_padded [0:131071];
+    reg     stripe_counted [0:131071];
+    reg     stripe_walked [0:131071];
+    integer padded_stripes = 0, sealed_total = 0, sealed_pulses = 0;
+    integer padded_only = 0, counted_only = 0, counted_twice = 0;
+    initial for (int n = 0; n < 131072; n++) begin
+        stripe_padded[n]  = 1'b0;
+        stripe_counted[n] = 1'b0;
+        stripe_walked[n]  = 1'b0;
+    end
+
+    // compare a stripe's two marks and clear them
+    task settle_stripe(input [16:0] at);
+        begin
+            if (stripe_padded[at] && !stripe_counted[at]) begin
+                padded_only = padded_only + 1;
+                if (padded_only + counted_only < 9)
+                    $display("tb: %0s g%0d b%0d p%0d has pad lines on the dies and was not counted sealed",
+                             stripe_walked[at] ? "walk stripe" : "stripe", at[16], at[15:6], at[5:0]);
+            end
+            if (stripe_counted[at] && !stripe_padded[at]) begin
+                counted_only = counted_only + 1;
+                if (padded_only + counted_only < 9)
+                    $display("tb: %0s g%0d b%0d p%0d was counted sealed and has no pad line on the dies",
+                             stripe_walked[at] ? "walk stripe" : "stripe", at[16], at[15:6], at[5:0]);
+            end
+            stripe_padded[at]  = 1'b0;
+            stripe_counted[at] = 1'b0;
+            stripe_walked[at]  = 1'b0;
+        end
+    endtask
+
+    // count the seals as STRIPES_SEALED does, and mark each stripe counted
+    integer sa;
+    reg [16:0] sealed_at;
+    always @(posedge clk)
+        if (!rst) begin
+            sealed_total = sealed_total + dut.sealed_count;
+            for (sa = 0; sa < 6; sa = sa + 1)
+                if (dut.sched.st_active[sa] && dut.sched.st_wstripe[sa])
+                    stripe_walked[{dut.sched.st_group[sa], dut.sched.st_block[10*sa +: 10], dut.sched.st_page[6*sa +: 6]}] = 1'b1;
+            for (sa = 0; sa < 6; sa = sa + 1)
+                if (dut.sched.stripe_sealed[sa]) begin
+                    sealed_at = {dut.sched.st_group[sa], dut.sched.st_block[10*sa +: 10], dut.sched.st_page[6*sa +: 6]};
+                    if (stripe_counted[sealed_at]) begin
+                        counted_twice = counted_twice + 1;
+                        $display("tb: cycle %0d: stripe g%0d b%0d p%0d counted sealed again", cycle,
+                                 sealed_at[16], sealed_at[15:6], sealed_at[5:0]);
+                    end
+                    stripe_counted[sealed_at] = 1'b1;
+                    sealed_pulses = sealed_pulses + 1;
+                end
+        end
+
     reg     flash_cut = 1'b0;
     integer cuts_in_data = 0, kept_lines = 0, kept_copies = 0, rebuilt = 0;
     always @(posedge clk) begin
@@ -771,6 +829,9 @@ module tb_buffer_core;
                             lla_flight[cmd_spare[64*c +: 19] % NLLA] = lla_flight[cmd_spare[64*c +: 19] % NLLA] + 1;
                         if (cmd_pad[c]) begin
                             pads = pads + 1;
+                            if (!stripe_padded[{key[19], key[15:0]}])
+                                padded_stripes = padded_stripes + 1;
+                            stripe_padded[{key[19], key[15:0]}] = 1'b1;
                             for (e = 0; e < 512; e = e + 1)
                                 pool_line[p*512 + e] = 128'd0;
                             ch_state[c] = 2;
@@ -803,6 +864,8 @@ module tb_buffer_core;
                             end
                         check(cmd_spare[64*c +: 64] == 64'd0 && !cmd_pad[c] && !cmd_cache[c], "erase fields");
                         block_next[d * 1024 + cmd_block[10*c +: 10]] = 0;
+                        for (e = 0; e < PAGES; e = e + 1)
+                            settle_stripe({d[3], cmd_block[10*c +: 10], e[5:0]});
                         erases = erases + 1;
                         die_busy_until[d] = (die_busy_until[d] > cycle ? die_busy_until[d] : cycle) + ERASE_TIME;
                         add_event(c, 1'b1, ch_id[c], 8'd0, die_busy_until[d]);
@@ -1039,9 +1102,37 @@ module tb_buffer_core;
         end
     endfunction
 
+    // STRIPES_SEALED against the stripes with a pad line on the dies, once
+    // every sealed stripe has issued its positions to the channels
+    task check_sealed_stripes;
+        integer t1, a2, n2;
+        reg     settled;
+        begin
+            t1 = cycle;
+            settled = 1'b0;
+            while (!settled && cycle - t1 < 200000) begin
+                @(posedge clk);
+                settled = cmd_valid == 0;
+                for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                    if (dut.sched.st_active[a2] && !dut.sched.st_building[a2] && !(&dut.sched.st_issued[8*a2 +: 8]))
+                        settled = 1'b0;
+            end
+            repeat (3) @(posedge clk);
+            check(settled, "every sealed stripe issues its positions before the seal count");
+            for (n2 = 0; n2 < 131072; n2 = n2 + 1)
+                settle_stripe(n2[16:0]);
+            check(sealed_total == padded_stripes, "STRIPES_SEALED counts every stripe with a pad line");
+            check(padded_only == 0 && counted_only == 0 && counted_twice == 0,
+                  "each stripe with a pad line counted sealed once, and no other");
+            $display("tb: STRIPES_SEALED %0d (%0d stripe_sealed pulses), %0d stripes with a pad line on the dies, %0d pad lines; %0d stripes padded and not counted, %0d counted and not padded, %0d counted twice",
+                     sealed_total, sealed_pulses, padded_stripes, pads, padded_only, counted_only, counted_twice);
+        end
+    endtask
+
     // print the counts and stop, failing on any failed check
     task end_run;
         begin
+            check_sealed_stripes;
             check_row_records;
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0) $fatal(1, "buffer testbench failed");
