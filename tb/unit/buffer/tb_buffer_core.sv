@@ -811,9 +811,15 @@ module tb_buffer_core;
                               cmd_page[6*c +: 6] < PAGES, "pages programmed in ascending order");
                         block_next[row] = cmd_page[6*c +: 6] + 1;
                         check(pool_find(key) < 0, "page programmed once");
-                        check(pool_used < POOL, "page store has room");
+                        // reuse a page of an erased block once the store is full
                         p = pool_used;
-                        pool_used = pool_used + 1;
+                        if (pool_used < POOL)
+                            pool_used = pool_used + 1;
+                        else
+                            for (e = POOL - 1; e >= 0; e = e - 1)
+                                if (pool_key[e] == 20'hFFFFF)
+                                    p = e;
+                        check(p < POOL, "page store has room");
                         pool_key[p]    = key;
                         pool_pad[p]    = cmd_pad[c];
                         pool_parity[p] = cmd_spare[64*c + 30];
@@ -1595,6 +1601,10 @@ module tb_buffer_core;
             $display("tb: pending: tag stage valid %0d staged %0d LLA %0d waits for a slot %0d, starve %0d, rebuild state %0d",
                      dut.front.t2_valid, dut.front.t2_stage, dut.front.t2_chunk[25:7], dut.front.need_alloc,
                      dut.sched.starve, dut.reads.rb_state);
+            $display("tb: pending: rows: current row erased %b, next row erased %b, erase slots %b, dies to erase %h, reclaim %0d of row %0d, walk of %0s row %0d page %0d, copy %0d of LLA %0d, walk stripe open %0d",
+                     dut.sched.grp_ok, dut.sched.row_next_ok, dut.sched.rows.es_state, dut.sched.er_todo,
+                     dut.sched.rows.rc_active, dut.sched.rows.rc_row, dut.sched.wk_stripe ? "stripe" : "reclaim",
+                     dut.sched.wk_row, dut.sched.wk_page, dut.sched.cf_state, dut.sched.cfp_lla, dut.sched.cf_have);
         end
     endtask
 
