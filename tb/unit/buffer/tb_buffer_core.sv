@@ -611,6 +611,24 @@ module tb_buffer_core;
         end
 
     reg     flash_cut = 1'b0;
+
+    // A parked program stays in its data input until a flash reset cuts it, as
+    // on a slow channel, so that its slot is kept (+kept_walk_room).
+    reg          room_park = 1'b0;
+    reg [CH-1:0] parked = 0;
+    integer      room_accept = 0;
+
+    // Free slots of group 0
+    function integer room_free0(input dummy);
+        integer s2;
+        begin
+            room_free0 = 0;
+            for (s2 = 0; s2 < 16 * LPD; s2 = s2 + 1)
+                if (s2 % 16 < 8 && dut.front.st[3*s2 +: 3] == 3'd0)
+                    room_free0 = room_free0 + 1;
+        end
+    endfunction
+
     integer cuts_in_data = 0, kept_lines = 0, kept_copies = 0, rebuilt = 0;
     always @(posedge clk) begin
         kept_lines = kept_lines + $countones(dut.sched.slot_keep);
@@ -667,6 +685,7 @@ module tb_buffer_core;
                 cuts_in_data = cuts_in_data + 1;
                 ch_state[cc] = 4;
             end
+            parked[cc] = 1'b0;
         end
     endtask
 
@@ -829,6 +848,16 @@ module tb_buffer_core;
                         pool_bad[p]    = 8'd0;
                         check(cmd_spare[64*c + 31] == cmd_pad[c], "pad flag in the spare word");
                         ch_pool[c] = p;
+                        // Park the data programs of +kept_walk_room. A group-0 line on the
+                        // parity die of the page after its own goes through while no other
+                        // slot of group 0 is Free, so that exactly one slot there can be left
+                        // Free. The first stripe of group 1 lets its line two dies on go
+                        // through, so that the group has a Free data position for its next
+                        // stripe besides the parity die of the first.
+                        if (room_park && !cmd_pad[c] && !cmd_spare[64*c + 30] &&
+                            (d[3] ? cmd_page[6*c +: 6] != PAGES / 2 || d[2:0] != cmd_page[6*c +: 3] + 3'd2 :
+                                    d[2:0] != cmd_page[6*c +: 3] + 3'd1 || room_free0(1'b0) != 0))
+                            parked[c] = 1'b1;
                         ch_beat[c] = 0;
                         programs = programs + 1;
                         if (!cmd_pad[c] && !cmd_spare[64*c + 30])
@@ -975,7 +1004,11 @@ module tb_buffer_core;
                 cut_channel(c);
             cmd_ready[c]   <= ch_state[c] == 0 && ($urandom % 4) != 0 && chan_ready[c] && !hold_commands &&
                               !held_channels[c];
-            wdata_ready[c] <= (ch_state[c] == 1 || ch_state[c] == 4) && ($urandom % 4) != 0;
+            if (cmd_valid[c] && cmd_ready[c])
+                room_accept = cycle;
+            if (!room_park)
+                parked[c] = 1'b0;
+            wdata_ready[c] <= (ch_state[c] == 1 || ch_state[c] == 4) && ($urandom % 4) != 0 && !parked[c];
         end
 
         // Reset the channels for the six-stripe and reclaim phases after they
@@ -2027,6 +2060,280 @@ module tb_buffer_core;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // A copy-forward walk waits for a walk stripe while Kept slots fill one
+    // group and every die of the other but the parity die of its next page,
+    // whose slot is Free. Data programs are parked in their data input, and a
+    // flash reset cuts them once every channel holds one, once no channel has
+    // taken a command for a while, or when the reset leaves that state. Each
+    // reset waits for every other operation to end, so it keeps exactly the
+    // parked slots. The host writes every line once, so no newer program of a
+    // Kept line's LLA passes and frees its slot.
+
+    localparam ROOM_FIRST  = 16;
+    localparam ROOM_LINES  = 160;
+    localparam ROOM_QUIET  = 2 * ERASE_TIME;
+    localparam ROOM_RESETS = 40;
+    localparam ROOM_BOUND  = 1500000;
+
+    reg            room_watch = 1'b0;
+    integer        room_cycle = -1, room_resets = 0, room_deadline = -1, room_most = 0, room_most_cycle = -1;
+    integer        room_kept, room_full, room_free;
+    reg [8*40-1:0] room_step;
+
+    // Find the state: one group all Kept, the other all Kept but one Free
+    // slot on the parity die of its next page, and a walk's copy waiting for
+    // a position with no walk stripe taking copies.
+    function room_state(input dummy);
+        integer s2, g2, kept0, kept1, free0, free1, at0, at1;
+        begin
+            kept0 = 0;
+            kept1 = 0;
+            free0 = 0;
+            free1 = 0;
+            at0   = -1;
+            at1   = -1;
+            for (s2 = 0; s2 < 16 * LPD; s2 = s2 + 1) begin
+                g2 = (s2 % 16) / 8;
+                if (dut.front.st[3*s2 +: 3] == 3'd6) begin
+                    if (g2 == 0) kept0 = kept0 + 1; else kept1 = kept1 + 1;
+                end else if (dut.front.st[3*s2 +: 3] == 3'd0) begin
+                    if (g2 == 0) begin free0 = free0 + 1; at0 = s2; end
+                    else begin free1 = free1 + 1; at1 = s2; end
+                end
+            end
+            room_kept = kept0 + kept1;
+            room_full = -1;
+            room_free = -1;
+            if (kept0 == 8 * LPD && kept1 == 8 * LPD - 1 && free1 == 1 && at1 % 8 == dut.sched.grp_page[8:6]) begin
+                room_full = 0;
+                room_free = at1;
+            end
+            if (kept1 == 8 * LPD && kept0 == 8 * LPD - 1 && free0 == 1 && at0 % 8 == dut.sched.grp_page[2:0]) begin
+                room_full = 1;
+                room_free = at0;
+            end
+            room_state = room_full >= 0 && dut.sched.cf_state == 2'd2 && !dut.sched.cf_have;
+        end
+    endfunction
+
+    // one letter a slot, by die: Kept, Free, Parked or another state
+    function [8*40-1:0] room_map(input dummy);
+        integer s2;
+        reg [7:0] letter;
+        begin
+            room_map = "";
+            for (s2 = 0; s2 < 16 * LPD; s2 = s2 + 1) begin
+                case (dut.front.st[3*s2 +: 3])
+                    3'd0: letter = "F";
+                    3'd1: letter = "O";
+                    3'd2: letter = "C";
+                    3'd3: letter = "L";
+                    3'd4: letter = "R";
+                    3'd5: letter = parked[s2 % 8] && ch_key[s2 % 8][19:16] == s2 % 16 &&
+                                   pool_lla[ch_pool[s2 % 8]] == dut.front.lla[19*s2 +: 19] ? "P" : "G";
+                    default: letter = "K";
+                endcase
+                // lines of a walk stripe: placed in place, or copies in lower case
+                if (dut.front.st[3*s2 +: 3] != 3'd0 && dut.front.st[3*s2 +: 3] != 3'd6 && dut.sched.in_wstripe[s2])
+                    letter = dut.sched.slot_inplace[s2] ? "i" : letter + 8'd32;
+                room_map = {room_map[8*39-1:0], letter};
+                if (s2 % 8 == 7)
+                    room_map = {room_map[8*39-1:0], " "};
+            end
+        end
+    endfunction
+
+    // the slots, stripes and walk at the state
+    task show_room;
+        integer n2;
+        begin
+            for (n2 = 0; n2 < 16 * LPD; n2 = n2 + 1)
+                $display("tb:   slot %0d die %0d %0s LLA %0d accumulator %0d", n2, n2 % 16,
+                         dut.front.st[3*n2 +: 3] == 3'd6 ? "Kept" : dut.front.st[3*n2 +: 3] == 3'd0 ? "Free" : "other",
+                         dut.front.lla[19*n2 +: 19], dut.front.acc[3*n2 +: 3]);
+            for (n2 = 0; n2 < 6; n2 = n2 + 1)
+                if (dut.sched.st_active[n2])
+                    $display("tb:   accumulator %0d g%0d b%0d p%0d cut %0d parity failed %0d taking members %0d walk stripe %0d taken %b issued %b",
+                             n2, dut.sched.st_group[n2], dut.sched.st_block[10*n2 +: 10], dut.sched.st_page[6*n2 +: 6],
+                             dut.sched.st_cut[n2], dut.sched.st_par_failed[n2], dut.sched.st_building[n2],
+                             dut.sched.st_wstripe[n2], dut.sched.st_taken[8*n2 +: 8], dut.sched.st_issued[8*n2 +: 8]);
+                else
+                    $display("tb:   accumulator %0d free", n2);
+            $display("tb:   walk of accumulator %0d in state %0d, copy of LLA %0d waiting %0d cycles, walk stripe open %0d, Kept line in place %0d, next pages g0 p%0d g1 p%0d",
+                     dut.sched.wk_acc, dut.sched.wk_state, dut.sched.cfp_lla, dut.sched.cf_starve, dut.sched.cf_have,
+                     dut.sched.cand_any_q, dut.sched.grp_page[5:0], dut.sched.grp_page[11:6]);
+        end
+    endtask
+
+    // Watch for the state, and stop parking when it comes
+    always @(posedge clk)
+        if (room_watch && room_cycle < 0) begin
+            if (room_state(1'b0)) begin
+                room_cycle    = cycle;
+                room_deadline = cycle + ROOM_BOUND;
+                room_step     = "acknowledgement of every store";
+                room_park     = 1'b0;
+                $display("tb: cycle %0d: group %0d has every slot Kept, group %0d every slot but Free slot %0d on the parity die of its next page, and a copy waits with no walk stripe",
+                         cycle, room_full, 1 - room_full, room_free);
+                show_room;
+            end else if (room_kept > room_most) begin
+                room_most       = room_kept;
+                room_most_cycle = cycle;
+            end
+        end
+
+    // no operation in flight but the parked programs
+    function room_others_done(input dummy);
+        integer c2;
+        begin
+            room_others_done = 1'b1;
+            for (c2 = 0; c2 < CH; c2 = c2 + 1)
+                if (ev_n[c2] != 0 || ch_state[c2] != 0 && !parked[c2])
+                    room_others_done = 1'b0;
+        end
+    endfunction
+
+    // The slots as a reset now would leave them: parked lines and the lines
+    // placed in place in a walk stripe that the reset gives up are Kept, and
+    // that stripe's copies are freed. The state follows a reset that leaves
+    // group 1 all Kept and group 0 all Kept but a Free slot on the parity die
+    // of its next page, with no stripe of group 0 taking members.
+    function room_cut_now(input dummy);
+        integer s2, c2, a2, kept0, kept1, free0, at0;
+        reg [5:0] given;
+        reg       walk_line, kept_after, free_after;
+        begin
+            given = dut.sched.st_abandon;
+            for (c2 = 0; c2 < CH; c2 = c2 + 1)
+                if (parked[c2])
+                    for (s2 = 0; s2 < 16 * LPD; s2 = s2 + 1)
+                        if (s2 % 16 == ch_key[c2][19:16] && dut.front.st[3*s2 +: 3] == 3'd5 &&
+                            dut.front.lla[19*s2 +: 19] == pool_lla[ch_pool[c2]] && dut.sched.in_wstripe[s2])
+                            given[dut.front.acc[3*s2 +: 3]] = 1'b1;
+            kept0 = 0;
+            kept1 = 0;
+            free0 = 0;
+            at0   = -1;
+            for (s2 = 0; s2 < 16 * LPD; s2 = s2 + 1) begin
+                walk_line  = dut.front.st[3*s2 +: 3] != 3'd0 && dut.front.st[3*s2 +: 3] != 3'd6 &&
+                             dut.sched.in_wstripe[s2] && given[dut.front.acc[3*s2 +: 3]];
+                kept_after = dut.front.st[3*s2 +: 3] == 3'd6 || walk_line && dut.sched.slot_inplace[s2] ||
+                             dut.front.st[3*s2 +: 3] == 3'd5 && parked[s2 % 8] && ch_key[s2 % 8][19:16] == s2 % 16 &&
+                             pool_lla[ch_pool[s2 % 8]] == dut.front.lla[19*s2 +: 19];
+                free_after = dut.front.st[3*s2 +: 3] == 3'd0 || walk_line && !dut.sched.slot_inplace[s2];
+                if (kept_after && s2 % 16 < 8)
+                    kept0 = kept0 + 1;
+                else if (kept_after)
+                    kept1 = kept1 + 1;
+                else if (free_after && s2 % 16 < 8) begin
+                    free0 = free0 + 1;
+                    at0   = s2;
+                end
+            end
+            room_cut_now = kept1 == 8 * LPD && kept0 == 8 * LPD - 1 && free0 == 1 &&
+                           at0 % 8 == dut.sched.grp_page[2:0];
+            for (a2 = 0; a2 < 6; a2 = a2 + 1)
+                if (dut.sched.st_active[a2] && dut.sched.st_building[a2] && !dut.sched.st_group[a2] && !given[a2])
+                    room_cut_now = 1'b0;
+        end
+    endfunction
+
+    // cut the parked programs
+    initial forever begin : room_cuts
+        integer t2;
+        wait (room_watch);
+        @(posedge clk);
+        if (room_watch && room_cycle < 0 && room_resets < ROOM_RESETS && chan_ready == {CH{1'b1}} && parked != 0 &&
+            (room_cut_now(1'b0) || &parked || cycle - room_accept > ROOM_QUIET)) begin
+            // let every other operation end first, so the reset cuts only the parked programs
+            hold_commands = 1'b1;
+            t2 = cycle;
+            while (!room_others_done(1'b0) && cycle - t2 < 40000) @(posedge clk);
+            room_resets = room_resets + 1;
+            $display("tb: flash reset %0d at cycle %0d (%0s), slots %0s, next pages g0 p%0d g1 p%0d, stripes active %b taking members %b walk stripes %b, walk %0d copy %0d",
+                     room_resets, cycle, room_cut_now(1'b0) ? "to the state" : &parked ? "every channel parked" : "quiet",
+                     room_map(1'b0), dut.sched.grp_page[5:0], dut.sched.grp_page[11:6],
+                     dut.sched.st_active, dut.sched.st_building, dut.sched.st_wstripe, dut.sched.wk_state, dut.sched.cf_state);
+            chan_ready <= {CH{1'b0}};
+            flash_cut  <= 1'b1;
+            @(posedge clk) flash_cut <= 1'b0;
+            repeat (200) @(posedge clk);
+            chan_ready <= {CH{1'b1}};
+            hold_commands = 1'b0;
+            if (room_resets == ROOM_RESETS)
+                room_park = 1'b0;
+        end
+    end
+
+    // fail a step after the state that is not done within the bound
+    always @(posedge clk)
+        if (room_deadline >= 0 && cycle > room_deadline) begin
+            $display("FAIL %0d %0s not done %0d cycles after the walk waited with Kept slots on every die", cycle,
+                     room_step, cycle - room_cycle);
+            show_room;
+            show_pending;
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $fatal(1, "kept-walk-room phase timed out");
+        end
+
+    task kept_walk_room_phase;
+        integer line, chunk, t1;
+        begin
+            $display("tb: copy-forward walk with a Kept slot on every die but one parity die");
+            cuts_in_data = 0;
+            kept_lines   = 0;
+            kept_copies  = 0;
+            rebuilt      = 0;
+
+            // start once the erases after power-up have ended
+            t1 = cycle;
+            while ((dut.sched.row_erasing != 0 || dut.sched.er_busy != 0) && cycle - t1 < 400000) @(posedge clk);
+            check(dut.sched.row_erasing == 0 && dut.sched.er_busy == 0, "erases end before the kept-walk-room phase");
+
+            // park data programs and write new lines until the state comes
+            room_park  = 1'b1;
+            room_watch = 1'b1;
+            line = 0;
+            while (room_cycle < 0 && line < ROOM_LINES && room_resets < ROOM_RESETS) begin
+                for (chunk = 0; chunk < 128; chunk = chunk + 1)
+                    push_store({ROOM_FIRST[18:0] + line[18:0], chunk[6:0]}, {64{1'b1}},
+                               pattern({ROOM_FIRST[18:0] + line[18:0], chunk[6:0]}, 1600));
+                line = line + 1;
+            end
+            t1 = cycle;
+            while (room_cycle < 0 && cycle - t1 < 200000) @(posedge clk);
+            room_watch = 1'b0;
+            room_park  = 1'b0;
+            check(room_cycle >= 0, "walk waits with Kept slots on every die but one parity die");
+            if (room_cycle < 0) begin
+                $display("FAIL %0d at set-up: at most %0d slots Kept (cycle %0d), %0d flash resets, %0d lines written",
+                         cycle, room_most, room_most_cycle, room_resets, line);
+                show_room;
+                flush_and_wait;
+            end else begin
+                wait_acks;
+                $display("tb: every store acknowledged %0d cycles after the state", cycle - room_cycle);
+                room_step = "end of every walk";
+                @(posedge clk) flush_req <= 1'b1;
+                @(posedge clk) flush_req <= 1'b0;
+                repeat (4) @(posedge clk);
+                while (dut.sched.wk_state != 3'd0 || dut.sched.copy_due || dut.sched.cf_state != 2'd0) @(posedge clk);
+                $display("tb: walks ended %0d cycles after the state", cycle - room_cycle);
+                room_step = "release of every accumulator";
+                while (dut.sched.st_active != 6'd0) @(posedge clk);
+                room_step = "drain after a flush";
+                while (!buffer_idle) @(posedge clk);
+                room_deadline = -1;
+                $display("tb: buffer drained %0d cycles after the state", cycle - room_cycle);
+                check(restage_head == restage_tail, "every failed line staged");
+            end
+            $display("tb: kept-walk-room seed %0d: state at cycle %0d, %0d flash resets, %0d lines written, %0d programs cut in their data input, %0d slots kept in all, %0d rebuilt",
+                     seed, room_cycle, room_resets, line, cuts_in_data, kept_lines, rebuilt);
+            cut_read_back(ROOM_FIRST, line);
+        end
+    endtask
+
     // cycles in a row in which a store has waited at T2 for a slot or an accumulator
     integer store_wait_run = 0;
     always @(posedge clk)
@@ -2478,6 +2785,13 @@ module tb_buffer_core;
                 if (kept_deadline >= 0)
                     $display("tb: stopped in the %0s, %0d cycles after the walk stripe was blocked", kept_step,
                              cycle - kept_cycle);
+                if (room_deadline >= 0) begin
+                    $display("tb: stopped in the %0s, %0d cycles after the walk waited with Kept slots on every die",
+                             room_step, cycle - room_cycle);
+                    show_room;
+                end else if (room_watch)
+                    $display("tb: stopped while the walk with Kept slots on every die was set up, slots %0s",
+                             room_map(1'b0));
                 $display("tb: %0d stores acknowledged of %0d, %0d loads answered of %0d", acks, stores_sent,
                          loads_done, loads_sent);
                 dump_state;
@@ -2594,6 +2908,13 @@ module tb_buffer_core;
         // +kept_block runs only the walk stripe blocked by Kept slots
         if ($test$plusargs("kept_block")) begin
             kept_block_phase;
+            check_parity;
+            end_run;
+        end
+
+        // +kept_walk_room runs only the walk that waits with Kept slots on every die
+        if ($test$plusargs("kept_walk_room")) begin
+            kept_walk_room_phase;
             check_parity;
             end_run;
         end
