@@ -4,11 +4,13 @@
 # usage: tb/unit/buffer/run.sh [SEED]
 # The core testbench runs in full under Verilator for LINES_PER_DIE 1 and 2 and on
 # small dies, its reclaim stream and its resets during reclaim on smaller dies,
-# its six-stripe flash reset, version race and failure streams at LINES_PER_DIE 1
-# on SEED to SEED+3, its walk stripe blocked by Kept slots on SEED+1 to SEED+3 and SEED+6,
-# and its short form under Icarus; the stripe builder and selector run under
-# Icarus, the selector in its short form (select_long.sh runs the long one).
-# BUFFER_JOBS (4) testbenches run at a time.
+# its resets during reclaim on the log-wrap dies of 8 blocks of 2 pages on SEED
+# and SEED+2, its six-stripe flash reset, version race and failure streams at
+# LINES_PER_DIE 1 on SEED to SEED+3, its walk stripe blocked by Kept slots on
+# SEED+1 to SEED+3 and SEED+6, its walk that waits with Kept slots on every die
+# on SEED and SEED+1, and its short form under Icarus; the stripe builder and
+# selector run under Icarus, the selector in its short form (select_long.sh runs
+# the long one). BUFFER_JOBS (4) testbenches run at a time.
 
 set -uo pipefail
 seed=${1:-1}
@@ -70,7 +72,8 @@ verilated() {
 }
 
 # One build, then each phase on its seeds in turn, each run with its own log and
-# exit code (core_PHASE_seedN). The runs are given as PHASE:SEED,SEED,...
+# exit code (core_PHASE_seedN, or core_PHASE_LABEL_seedN for a build with a
+# label). The runs are given as PHASE:SEED,SEED,...
 runs_of() {
     local run seeds s
     for run in $1; do
@@ -82,11 +85,11 @@ runs_of() {
 }
 
 phase_runs() {
-    local name=$1 defines=$2 runs=$3 phase s
+    local name=$1 defines=$2 runs=$3 label=${4:-} phase s
     verilate "$name" $defines
     while read -r phase s; do
-        "$out/$name/Vtb_buffer_core" +seed=$s +$phase > "$out/core_${phase}_seed$s.log" 2>&1
-        echo $? > "$out/core_${phase}_seed$s.rc"
+        "$out/$name/Vtb_buffer_core" +seed=$s +$phase > "$out/core_${phase}${label}_seed$s.log" 2>&1
+        echo $? > "$out/core_${phase}${label}_seed$s.rc"
     done < <(runs_of "$runs")
 }
 
@@ -105,17 +108,24 @@ done
 # 8 blocks of 4 pages: whole lines of a third of the dies' lines, so reclaim
 # copies meet the stream, then flash resets and parity failures while reclaim
 # copies
-declare -A phases
+declare -A phases labels
 phases[core_reclaim]="reclaim_stream:$seed reclaim_cut:$seed,$((seed + 1))"
 job core_reclaim phase_runs vl_reclaim "-DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=4" "${phases[core_reclaim]}"
 
+# the same resets on the log-wrap dies of 8 blocks of 2 pages, where seeds 1
+# and 3 stop with no erased row in either group
+phases[core_logwrap]="reclaim_cut:$seed,$((seed + 2))"
+labels[core_logwrap]=_pages2
+job core_logwrap phase_runs vl_logwrap "-DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=2" "${phases[core_logwrap]}" _pages2
+
 # a flash reset when six stripes are each held or at risk, resets that leave a
-# walk stripe only positions on dies with Kept slots, two streams whose stores
-# wait long at T2, and four streams with data program failures
+# walk stripe only positions on dies with Kept slots, resets that leave a walk
+# waiting with Kept slots on every die but one parity die, two streams whose
+# stores wait long at T2, and four streams with data program failures
 seeds="$seed,$((seed + 1)),$((seed + 2)),$((seed + 3))"
 # +kept_block reaches its state on seeds 2 to 4, 7, 8, 11 and 13 to 16 of 1 to 16
 kept="$((seed + 1)),$((seed + 2)),$((seed + 3)),$((seed + 6))"
-phases[core_phases]="six_cut:$seeds kept_block:$kept version_race:$seeds failure_streams:$seeds"
+phases[core_phases]="six_cut:$seeds kept_block:$kept kept_walk_room:$seed,$((seed + 1)) version_race:$seeds failure_streams:$seeds"
 job core_phases phase_runs vl_phases "-DLPD=1" "${phases[core_phases]}"
 
 for lpd in 1 2; do
@@ -130,7 +140,8 @@ for name in "${names[@]}"; do
     rc=$?
     if [ -n "${phases[$name]:-}" ]; then
         while read -r phase s; do
-            check "core_${phase}_seed$s" "$(cat "$out/core_${phase}_seed$s.rc" 2>/dev/null || echo 1)"
+            check "core_${phase}${labels[$name]:-}_seed$s" \
+                "$(cat "$out/core_${phase}${labels[$name]:-}_seed$s.rc" 2>/dev/null || echo 1)"
         done < <(runs_of "${phases[$name]}")
     else
         check "$name" $rc
