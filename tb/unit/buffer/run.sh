@@ -7,8 +7,8 @@
 # its resets during reclaim on the log-wrap dies of 8 blocks of 2 pages on SEED
 # and SEED+2, its six-stripe flash reset, version race and failure streams at
 # LINES_PER_DIE 1 on SEED to SEED+3, its walk stripe blocked by Kept slots on
-# SEED+1 to SEED+3 and SEED+6, its walk that waits with Kept slots on every die
-# on SEED and SEED+1, and its short form under Icarus; the stripe builder and
+# SEED+1, SEED+2, SEED+7 and SEED+9, its walk that waits with Kept slots on every
+# die on SEED and SEED+1, and its short form under Icarus; the stripe builder and
 # selector run under Icarus, the selector in its short form (select_long.sh runs
 # the long one). BUFFER_JOBS (4) testbenches run at a time.
 
@@ -123,8 +123,8 @@ job core_logwrap phase_runs vl_logwrap "-DLPD=1 -DTB_BLOCKS=8 -DTB_PAGES=2" "${p
 # waiting with Kept slots on every die but one parity die, two streams whose
 # stores wait long at T2, and four streams with data program failures
 seeds="$seed,$((seed + 1)),$((seed + 2)),$((seed + 3))"
-# +kept_block reaches its state on seeds 2 to 4, 7, 8, 11 and 13 to 16 of 1 to 16
-kept="$((seed + 1)),$((seed + 2)),$((seed + 3)),$((seed + 6))"
+# +kept_block reaches its state on seeds 2, 3, 8, 10, 11 and 13 to 15 of 1 to 16
+kept="$((seed + 1)),$((seed + 2)),$((seed + 7)),$((seed + 9))"
 phases[core_phases]="six_cut:$seeds kept_block:$kept kept_walk_room:$seed,$((seed + 1)) version_race:$seeds failure_streams:$seeds"
 job core_phases phase_runs vl_phases "-DLPD=1" "${phases[core_phases]}"
 
