@@ -597,24 +597,26 @@ Verification
 * that every map swap points at a line programmed for its LLA, and that chunks never stored reach flash as zero;
 * that the members of every programmed stripe, pads included, XOR to zero. Reclaim goes on after a flush, so a stripe is left out while its row's erase has started and not ended on every die, or while one of its programs has not ended (its stripe is active, or a member is in its data input at the channel stand-in). Each stripe left out is printed with its key and counted;
 * that fill bytes land only in a Filling slot, that every byte-valid entry of a slot has been rewritten when it becomes Ready, and that a slot leaves Closed only with no store of it in the pipeline.
-* that no mapped line lies in a block when it is erased, that every erase has its fields clear, that the pages of a block are programmed in ascending order after the block's erase, and that no page is read after its block was erased (an erased block's pages leave the page store).
+* that no mapped line lies in a block when it is erased, that every erase has its fields clear, that the pages of a block are programmed in ascending order after the block's erase, and that no page is read after its block was erased (an erased block's pages leave the page store, whose entries are reused once it is full).
 * that no bank RAM reads an address in the cycle it is written, and that no parity read meets a write of its accumulator beat.
 * that every failed data line reaches the tag stage once, in the order of its failure, and that no page that a flash reset cut in its data input is read.
 * that a store opening a new version sets its version flag whenever the channel stand-in still holds a program of that LLA without its status, or a slot holds an older version.
 * that every row record lasts one cycle and pairs by group and block: an erase started (value 0) no later than 8 cycles after the first erase command of its row, and its erase done once every channel had an erase command of that row since, with the failing channels that the stand-in returned, and no second start before the done; a reclaim started with 1 to 7 x (pages - 1) mapped lines and its done with the count of ``reclaim_copy`` pulses between them, one reclaim at a time; each done and reclaim record with its ROW_ERASES, ERASE_FAILS or reclaim pulse. A pin reset clears the pairs, a core reset keeps them, and an erase status cut by a flash reset leaves its pair open for the erase issued again. At the end every open pair must still be held by an erasing slot or the active reclaim, and a run whose channels erased must have seen starts and dones (more than two on small dies).
 * that a core reset with ``pin_rst`` held low keeps the row pointers, the write sequence number, the erase slots and the row table, and that every erase slot that a core reset cut leaves Erasing afterwards.
+* that STRIPES_SEALED counts exactly the stripes sealed with a pad line. At the end of every run, once no sealed stripe has a position left to issue, the sum of ``sealed_count`` must equal the number of stripes (group, block and page) that the channel stand-in was given at least one pad program of, each of these stripes must have had one ``stripe_sealed`` pulse, and no other stripe may have had one. An erase of a row starts the count of its stripes over. The run prints both numbers and names up to eight stripes that differ, marking the walk stripes among them.
 
 The core alone is reset twice, with the channel stand-in dropping its pending events as a reset channel would: once while the first erases are on their dies, before any store, and once with the buffer drained after the first phase, whose lines are then read back again. Its phases are sequential full lines, masked overlapping stores, rewrites of lines already in flash (fills), rewrites while the older version is evicted, two interleaved streams with flushes during the traffic, slot pressure from stores to 40 lines, program failures, uncorrectable sectors and a flash reset during programs. In the failure phase 30 percent of data and parity programs fail, at most one per stripe, while 12 lines are written three times with loads in between, and a failed page reads back uncorrectable. The next phase makes one sector of each line on flash uncorrectable, in stripes without a failed member, and loads 16 chunks of it. The last phase fails the parity line of a stripe of seven new lines, makes a sector of one of its data members uncorrectable and loads four chunks of it, holding their flash reads until 20,000 cycles after the stripe's walk has ended, so each load must still be rebuilt from the held accumulator. The channel stand-in sets ``rdata_bad`` on every beat of an unreadable sector, so the fill of the walk's copy drops that sector and has it rebuilt. The flash reset phase streams 24 full lines and resets the channels in the first cycle in which two members of one stripe are in their data input, a third member has its data on its die and waits for its status, and no channel reads. The stand-in then reports every program and erase without its status cut, as the channel does, drops the beats still owed, and leaves every page that was in its data input erased, reading back as ones. After the drain every line must read back, a line still mapped in a stripe with a cut page loses a sector and is loaded from it, and no map entry may name such a stripe. The phase then writes 16 of the lines twice, the second time while the first is in flight, and resets again in the same way with the host idle, so that the failed lines reach a free tag stage one behind another and find newer Open versions waiting for them, and checks the same again. The stripes with a cut member are left out of the parity check. ``+rebuild_probe`` runs only a probe of the rate cost of load rebuilds (see Rebuilds). The channel stand-in erases a block in 6,000 cycles. The full run goes under Verilator for ``LINES_PER_DIE`` 1 and 2, and once more on dies of 16 blocks of 4 pages (``TB_BLOCKS`` and ``TB_PAGES``), where the log wraps and rows are erased again and again, and a short run (first two phases) under Icarus. ``+failures`` runs only the failure phases and the flash reset, ``+flash_reset`` only the flash reset.
 
-Five phases run alone, each under its plusarg, with programs of 6,000 cycles:
+Six phases run alone, each under its plusarg. ``+six_cut``, ``+version_race``, ``+failure_streams`` and ``+kept_block`` program in 6,000 cycles, the other two in 1,500:
 
 * ``+six_cut`` (``LINES_PER_DIE`` 1) resets the channels at the first program in data input, holds channels 0, 2, 4 and 6 until the host can open no more stripes, and resets them again in the first cycle with no read in which six stripes are active and every one not held for a walk has a page at risk. Right after that reset every accumulator but the walk stripes' must be held, at most five in all, and a walk stripe that the reset cut must be given up. The drain, walk, map and read-back checks follow. It fails at set-up, with the most stripes reached, if that cycle never comes.
 * ``+version_race`` writes two streams of four lines with a flush every 16 chunks and loads among the stores, and needs at least one wait at T2 during which an older version of the same LLA was issued and its slot freed.
 * ``+failure_streams`` writes four streams of six lines with 10 percent of data programs failing and no flash reset, and needs at least one stripe frozen for a fill's rebuild.
-* ``+kept_block`` (``LINES_PER_DIE`` 1) streams like ``+six_cut``, but its first reset waits for three data lines in their data input, so their slots are kept. It then resets the channels until a walk stripe that still takes copies has every open data position on a die whose slot is Kept while the five other accumulators are held by cut stripes or failed parity lines: the second reset as in ``+six_cut``, later ones while the walk runs and a data line of another stripe is in its data input, or owes its data report, on the die of an open position of the walk stripe. It fails at set-up, with the most it reached, if that state never comes (seeds 1, 5, 6, 9, 10 and 12 of 1 to 16), and otherwise needs every store acknowledged, every walk ended and every accumulator released within 1,500,000 cycles of it, then the drain, map and read-back checks.
-* ``+reclaim_cut`` (dies of 8 blocks of 4 pages) rewrites 300 lines once the log is written, with four flash resets and four parity failures, each while a reclaim walk copies or drains. It counts the copy-forward walks that became due during a reclaim walk, and fails if there were none.
+* ``+kept_block`` (``LINES_PER_DIE`` 1) streams like ``+six_cut``, but its first reset waits for three data lines in their data input, so their slots are kept. It then resets the channels until a walk stripe that still takes copies has every open data position on a die whose slot is Kept while the five other accumulators are held by cut stripes or failed parity lines: the second reset as in ``+six_cut``, later ones while the walk runs and a data line of another stripe is in its data input, or owes its data report, on the die of an open position of the walk stripe. It fails at set-up, with the most it reached, if that state never comes (seeds 1, 4 to 7, 9, 12 and 16 of 1 to 16), and otherwise needs every store acknowledged, every walk ended and every accumulator released within 1,500,000 cycles of it, then the drain, map and read-back checks.
+* ``+kept_walk_room`` (``LINES_PER_DIE`` 1) builds the state in which a copy-forward walk waits for a walk stripe while one group has every slot Kept and the other every slot Kept but one Free slot on the parity die of its next page. The channel stand-in parks each data program in its data input, as a slow channel may, and a flash reset cuts the parked programs once every channel holds one, once no channel has taken a command for 12,000 cycles, or when the reset would leave that state. Before each reset the stand-in takes no command until every other program and erase has ended, so the reset keeps exactly the parked slots. A group-0 line on the parity die of the page after its own is not parked while group 0 has no Free slot, and neither is the line of group 1's first stripe two dies after its parity die, so that group 1 has a Free data position for a second stripe. The host writes each line once, so no newer program of a Kept line's LLA passes. The phase prints the slots, the accumulators and the walk when the state comes, with a copy of the walk in ``CF_PLACE`` and no walk stripe open, and fails at set-up, with the most slots Kept, if the state does not come within 40 resets. It then needs every store acknowledged, every walk ended and every accumulator released within 1,500,000 cycles, then the drain, map and read-back checks.
+* ``+reclaim_cut`` (dies of 8 blocks of 4 pages) rewrites 300 lines once the log is written, with four flash resets and four parity failures, each while a reclaim walk copies or drains. It counts the copy-forward walks that became due during a reclaim walk, and fails if there were none. On dies of 8 blocks of 2 pages, the log-wrap case of the Geometry parameters, the same phase writes 74 LLAs.
 
-``run.sh`` runs ``+six_cut``, ``+version_race`` and ``+failure_streams`` on seeds ``SEED`` to ``SEED`` + 3, ``+kept_block`` on ``SEED`` + 1 to ``SEED`` + 3 and ``SEED`` + 6, and ``+reclaim_cut`` on ``SEED`` and ``SEED`` + 1, four testbenches at a time (``BUFFER_JOBS``).
+``run.sh`` runs ``+six_cut``, ``+version_race`` and ``+failure_streams`` on seeds ``SEED`` to ``SEED`` + 3, ``+kept_block`` on ``SEED`` + 1, ``SEED`` + 2, ``SEED`` + 7 and ``SEED`` + 9, ``+kept_walk_room`` on ``SEED`` and ``SEED`` + 1, and ``+reclaim_cut`` on ``SEED`` and ``SEED`` + 1 on dies of 8 blocks of 4 pages and on ``SEED`` and ``SEED`` + 2 on dies of 8 blocks of 2 pages, four testbenches at a time (``BUFFER_JOBS``).
 
 .. list-table:: Results
    :header-rows: 1
@@ -682,6 +684,38 @@ The erase checks were seen to fail on a planted fault: with a Used row taken for
 
 The core-reset checks were seen to fail in the short run on two planted faults. With ``rst`` in place of ``pin_rst`` for the scheduler, as before the row state was kept, 8 checks failed: the four kept-state checks and four erases of blocks that held mapped lines. Without the second erase after a core reset, the check that every cut erase slot completes failed.
 
+The seal count check and ``+kept_walk_room`` were run on the RTL of commit a60e2df, before ``stripe_sealed`` followed every end of a stripe's building and before a walk stripe could open where a die holds a Kept line, and on commit 8b3cc7d, which has both. On a60e2df the check fails in every run in which a walk rule seals a stripe with pad lines and names those stripes, most of them walk stripes, and ``+kept_walk_room`` reaches its state and then stops.
+
+.. list-table:: Seal count and walk room runs
+   :header-rows: 1
+
+   * - Run
+     - Commit a60e2df
+     - Commit 8b3cc7d
+   * - full core run, ``LINES_PER_DIE`` 1, seed 1
+     - STRIPES_SEALED 33 against 34 padded stripes
+     - 35 of 35, 497,801 checks pass
+   * - ``+failures``, seeds 1 and 2
+     - 17 against 19, 18 against 20
+     - 19 of 19 and 20 of 20, pass
+   * - ``+flash_reset`` and ``+six_cut``, seed 1; ``+kept_block``, seed 2
+     - 9 against 10, 9 against 11, 21 against 26
+     - 12, 11 and 26, all counted, pass
+   * - ``+version_race``, ``+failure_streams`` and ``+reclaim_stream``, seed 1
+     - pass
+     - pass
+   * - ``+reclaim_cut``, 8 blocks of 4 pages, seeds 1 to 24
+     - seeds 10, 19 and 22 stop, the others fail the seal count only (29 against 42 on seed 1)
+     - seeds 2, 8 and 19 stop, seed 7 is not idle 2,000,000 cycles after its flush, the others pass
+   * - ``+reclaim_cut``, 8 blocks of 2 pages, seeds 1 to 24
+     - 19 stop, seeds 2, 10, 16 and 24 fail the seal count only
+     - 21 stop, seeds 12, 16 and 24 pass
+   * - ``+kept_walk_room``, seeds 1 to 8
+     - state after 11 resets (group 1 Kept, Free slot 2 on the parity die of group 0's page 10), then no progress for 5 ms
+     - state after 19 resets (group 0 Kept, Free slot 10 on the parity die of group 1's page 42), 40,827 to 40,913 checks pass
+
+Every stop of ``+reclaim_cut`` has no erased row in either group, no erase slot in use and a reclaim under way. In most of them a stripe held for its walk, cut or with a failed parity line, has a copy in ``CF_PLACE`` with no position and no walk stripe open. In the others (seeds 19 and 22 of 4 pages on a60e2df, seeds 2, 8 and 19 of 4 pages and seeds 2 and 6 of 2 pages on 8b3cc7d) no stripe is active and a reclaim copy waits at the tag stage for a position. Of the runs that ``run.sh`` makes, seed 2 of 4 pages and seeds 1 and 3 of 2 pages therefore fail on 8b3cc7d (README, Known issues).
+
 Not built
 ---------
 
@@ -689,4 +723,5 @@ Not built
 * A lost line is programmed although its lost entry never points at it, so it takes a row position and a program.
 * A failed parity stripe's walk reads the row position again every 1,024 cycles while a line stays mapped behind an Open or older version, with no bound on these map reads, a second failed parity stripe waits for the first, and a reclaim waits for both.
 * A reverse-map word of a parity or pad line that finds its queue of 32 full is dropped. Reclaim does not need these words (see Reclaim).
+* ``+kept_walk_room`` has no form for ``LINES_PER_DIE`` 2. Built with two lines per die it keeps at most 28 of the 32 slots in 40 resets (seed 1, on both commits above) and fails at set-up.
 * No trace events are produced for lines, stripes and rebuilds. Their counters have sources (the Unit interfaces, section Buffer events to trace capture).

@@ -64,7 +64,7 @@ The status table gives the figures of `make release` on a clean clone of commit 
 
 What main meets in that run, and on its new RTL where the status table names commit 92dcb7e, a329f64 or c420767: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; three flash resets in heavy full-line traffic on the twelve seeds of the cases, five of which stop on commit 9c45668; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
-What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the buffer core testbench's `+reclaim_cut` on seed 10 of seeds 1 to 12, where dies of 8 blocks of 4 pages run out of erased rows (known issue 32).
+What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the buffer core testbench's `+reclaim_cut`, which stops on 3 of seeds 1 to 24 on dies of 8 blocks of 4 pages and on 21 of them on the log-wrap dies of 8 blocks of 2 pages, where the dies run out of erased rows (known issue 32).
 
 ## Status
 
@@ -138,6 +138,6 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 29. Flash reset cases: `flash_reset_traffic_seed1` to `seed6` need a FLUSH in each round to start programs before the reset, because random traffic alone closes no line within 150 us; the flush bound is checked to the 20 us of the STATUS poll; without RTL probes (netlist and stand-in builds) the dies are recorded just before the reset's register write, so a die entering data input in that microsecond would give a false failure, never a false pass. The second form of the original fault (a copy-forward walk that skips a kept line while FLUSH_BUSY stays set) was not seen on any seed; seed 1 stopped its store path instead, mended by the staged-line take of commit 18ca62b, and the buffer core testbench's flash reset phase checks that every failed line is staged once. The top-level cases ran on commit a329f64, before the skid register's field enables of 92dcb7e, whose buffer unit testbench counts are unchanged.
 30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.
 31. Out of context, the walk changes cost the buffer 4,268 LUTs: `scripts/ooc_buffer.sh` on commit c420767 gives 26,864 LUTs (scheduler 13,865, reads 6,032, front 4,449) against 22,596 on commit f5d172c (9,875, 5,987 and 4,216), and 61.90 and 66.88 MHz routed on seeds 1 and 2 against 73 (71.93 and 63.81 on f5d172c). The worst path is the front's again (slot state to the T1 enables through the tag stage's table answer and the staged-line take), as on f5d172c; the scheduler's scans of the pending-program table for a walk stripe were the worst path (38.51 MHz on seed 1 of commit 1927222) until commit c420767 registered them. The whole design synthesizes to 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500 (runs/walk_inplace).
-32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 10 of seeds 1 to 12 of commit 9472916 (on seed 5 of commit c420767, which left the last page of a row to staged lines and copies), with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows (review finding WR-13). CI runs seeds 1 and 2, which pass. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace). The top-level case `dr06_flash_reset_during_erase` on the same small dies reached its 60 ms limit on commit c420767, whose reserve of a row's last page held stores back, and passes on commit 9472916 without it.
+32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 10 of seeds 1 to 12 of commit 9472916 (on seed 5 of commit c420767, which left the last page of a row to staged lines and copies), with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows (review finding WR-13). On commit 8b3cc7d it stops on seeds 2, 8 and 19 of seeds 1 to 24 (seeds 10, 19 and 22 on a60e2df), seed 7 is not idle 2,000,000 cycles after its last flush while reclaims go on, and on dies of 8 blocks of 2 pages, the log-wrap case of the specification, on 21 of them (19 on a60e2df), each time with no erased row in either group and either a held stripe's walk or a reclaim copy waiting for a position. `tb/unit/buffer/run.sh` runs seeds 1 and 2 of 4 pages and seeds 1 and 3 of 2 pages, and all but seed 1 of 4 pages stop. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace). The top-level case `dr06_flash_reset_during_erase` on the same small dies reached its 60 ms limit on commit c420767, whose reserve of a row's last page held stores back, and passes on commit 9472916 without it.
 33. Faults that CI missed until M12 and M13 (runs/checks): the top-level cases that caught them, `registers_counters`, `trace_readout` and `trace_buffer_events`, are not CI cases, so CI now runs `link_counters_clean` and `row_records_power_up` for them. The top-level row-record check judges only the records ahead of the first records-lost record, and not at all in a case that allows lost records. The buffer core testbench's channel stand-in never fails an erase, so its check of the failing channels of an erase done has compared only zeros on clean RTL, and its one-reclaim-at-a-time check, the checks that each reclaim pulse has its record and the 8-cycle bound between an erase command and its record were not seen to fail. By reasoning, not by a run: the buffer clears its row-record output register on a core reset while the row manager keeps its waiting records, so a record sent in the cycles of a core reset is lost; and the row manager holds one waiting erase-done record for its four erase slots, so with erase times short enough for two erases to end close together a done could be replaced before it is sent (all pairs closed in every run).
 34. Response time-out of the host link: `link_core` restarts its 2048-word response timer on every host control frame, also one that acknowledges nothing new, while the Host interface (section Linking) and the Host link chapter count 2048 words without progress. A host that sends control frames more often than that without acknowledging a lost response gets no resend from the device. The link unit testbench's check "lost last response resent without a NAK" passes through its host's NAK after about 20,000 words, because that host sends a control frame every 150 words, so no test shows the device's time-out firing. That host also sends a NAK for every response that arrives out of order after a bad one (four replays after one response CRC error), where the top-level host partner sends one per gap. The RTL was not changed.
