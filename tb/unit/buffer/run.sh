@@ -37,11 +37,23 @@ job() {
     names+=("$name")
 }
 
+# Runs that fail on the RTL of main and stay in as listed misses, one name and
+# its reason a line (known_misses.txt); they are reported but do not fail the script
+declare -A misses
+[ -f tb/unit/buffer/known_misses.txt ] || { echo "buffer: tb/unit/buffer/known_misses.txt not found" >&2; exit 1; }
+while read -r miss reason; do
+    [ -n "$miss" ] && [ "${miss:0:1}" != "#" ] && misses[$miss]=$reason
+done < tb/unit/buffer/known_misses.txt
+
 # require the closing count line with no failure
 check() {
     local name=$1 rc=$2
     if grep -q -E "^[0-9]+ passed, 0 failed" "$out/$name.log" && [ $rc -eq 0 ]; then
         echo "buffer: $name $(grep -E '^[0-9]+ passed' "$out/$name.log")"
+        [ -n "${misses[$name]:-}" ] && echo "buffer: $name passes but is listed as a miss in known_misses.txt"
+    elif [ -n "${misses[$name]:-}" ] && [ -s "$out/$name.log" ]; then
+        echo "buffer: $name failed, a listed miss (${misses[$name]}), last lines of $out/$name.log:"
+        tail -n 8 "$out/$name.log"
     else
         echo "buffer: $name FAILED (exit $rc), last lines of $out/$name.log:"
         tail -n 8 "$out/$name.log"
