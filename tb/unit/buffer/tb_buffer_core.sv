@@ -1807,12 +1807,30 @@ module tb_buffer_core;
     localparam KEPT_BOUND = 1500000;
 
     integer      kept_most_held = -1, kept_most_blocked = 0, kept_most_open = 0, kept_most_cycle = -1;
+    // Flush, then wait for every walk to end, every accumulator to be released
+    // and the buffer to drain, naming each step for the phase's watch.
+    reg [8*40-1:0] state_step;
+    task settle_after_state(input integer since);
+        begin
+            state_step = "end of every walk";
+            @(posedge clk) flush_req <= 1'b1;
+            @(posedge clk) flush_req <= 1'b0;
+            repeat (4) @(posedge clk);
+            while (dut.sched.wk_state != 3'd0 || dut.sched.copy_due || dut.sched.cf_state != 2'd0) @(posedge clk);
+            $display("tb: walks ended %0d cycles after the state", cycle - since);
+            state_step = "release of every accumulator";
+            while (dut.sched.st_active != 6'd0) @(posedge clk);
+            $display("tb: every accumulator released %0d cycles after the state", cycle - since);
+            state_step = "drain after a flush";
+            while (!buffer_idle) @(posedge clk);
+        end
+    endtask
+
     integer      kept_walks = 0, kept_deadline = -1, kept_at_state = 0, kept_inplace = 0;
     reg [2:0]    kept_was [0:15];
     reg          kept_copy_waiting = 1'b0;
     reg [16:0]   kept_key [0:5];
     reg [5:0]    kept_live = 6'd0, kept_cut = 6'd0;
-    reg [8*40-1:0] kept_step;
 
     // Find the walk stripe that takes copies, count the other stripes held
     // for a walk, and count its open data positions and those on a die whose
@@ -1921,7 +1939,7 @@ module tb_buffer_core;
             if (kept_walk >= 0 && kept_held == 5 && kept_open > 0 && kept_blocked == kept_open) begin
                 kept_cycle        = cycle;
                 kept_deadline     = cycle + KEPT_BOUND;
-                kept_step         = "acknowledgement of every store";
+                state_step         = "acknowledgement of every store";
                 kept_live         = dut.sched.st_active;
                 kept_copy_waiting = dut.sched.cf_state == 2'd2;
                 kept_at_state     = kept_count;
@@ -1964,7 +1982,7 @@ module tb_buffer_core;
     // fail a step after the state that is not done within the bound
     always @(posedge clk)
         if (kept_deadline >= 0 && cycle > kept_deadline) begin
-            $display("FAIL %0d %0s not done %0d cycles after the walk stripe was blocked", cycle, kept_step,
+            $display("FAIL %0d %0s not done %0d cycles after the walk stripe was blocked", cycle, state_step,
                      cycle - kept_cycle);
             show_pending;
             $display("%0d passed, %0d failed", passed, failed + 1);
@@ -2029,17 +2047,7 @@ module tb_buffer_core;
                 $display("tb: every store acknowledged %0d cycles after the state", cycle - kept_cycle);
 
                 // every walk ends and every accumulator is released after a flush
-                kept_step = "end of every walk";
-                @(posedge clk) flush_req <= 1'b1;
-                @(posedge clk) flush_req <= 1'b0;
-                repeat (4) @(posedge clk);
-                while (dut.sched.wk_state != 3'd0 || dut.sched.copy_due || dut.sched.cf_state != 2'd0) @(posedge clk);
-                $display("tb: walks ended %0d cycles after the state", cycle - kept_cycle);
-                kept_step = "release of every accumulator";
-                while (dut.sched.st_active != 6'd0) @(posedge clk);
-                $display("tb: every accumulator released %0d cycles after the state", cycle - kept_cycle);
-                kept_step = "drain after a flush";
-                while (!buffer_idle) @(posedge clk);
+                settle_after_state(kept_cycle);
                 kept_deadline = -1;
                 $display("tb: buffer drained %0d cycles after the state", cycle - kept_cycle);
 
@@ -2079,7 +2087,6 @@ module tb_buffer_core;
     reg            room_watch = 1'b0;
     integer        room_cycle = -1, room_resets = 0, room_deadline = -1, room_most = 0, room_most_cycle = -1;
     integer        room_kept, room_full, room_free;
-    reg [8*40-1:0] room_step;
 
     // Find the state: one group all Kept, the other all Kept but one Free
     // slot on the parity die of its next page, and a walk's copy waiting for
@@ -2172,7 +2179,7 @@ module tb_buffer_core;
             if (room_state(1'b0)) begin
                 room_cycle    = cycle;
                 room_deadline = cycle + ROOM_BOUND;
-                room_step     = "acknowledgement of every store";
+                state_step     = "acknowledgement of every store";
                 room_park     = 1'b0;
                 $display("tb: cycle %0d: group %0d has every slot Kept, group %0d every slot but Free slot %0d on the parity die of its next page, and a copy waits with no walk stripe",
                          cycle, room_full, 1 - room_full, room_free);
@@ -2270,7 +2277,7 @@ module tb_buffer_core;
     always @(posedge clk)
         if (room_deadline >= 0 && cycle > room_deadline) begin
             $display("FAIL %0d %0s not done %0d cycles after the walk waited with Kept slots on every die", cycle,
-                     room_step, cycle - room_cycle);
+                     state_step, cycle - room_cycle);
             show_room;
             show_pending;
             $display("%0d passed, %0d failed", passed, failed + 1);
@@ -2314,16 +2321,7 @@ module tb_buffer_core;
             end else begin
                 wait_acks;
                 $display("tb: every store acknowledged %0d cycles after the state", cycle - room_cycle);
-                room_step = "end of every walk";
-                @(posedge clk) flush_req <= 1'b1;
-                @(posedge clk) flush_req <= 1'b0;
-                repeat (4) @(posedge clk);
-                while (dut.sched.wk_state != 3'd0 || dut.sched.copy_due || dut.sched.cf_state != 2'd0) @(posedge clk);
-                $display("tb: walks ended %0d cycles after the state", cycle - room_cycle);
-                room_step = "release of every accumulator";
-                while (dut.sched.st_active != 6'd0) @(posedge clk);
-                room_step = "drain after a flush";
-                while (!buffer_idle) @(posedge clk);
+                settle_after_state(room_cycle);
                 room_deadline = -1;
                 $display("tb: buffer drained %0d cycles after the state", cycle - room_cycle);
                 check(restage_head == restage_tail, "every failed line staged");
@@ -2783,11 +2781,11 @@ module tb_buffer_core;
                     $display("tb: stopped in the %0s, %0d cycles after the six-stripe flash reset", six_step,
                              cycle - six_cycle);
                 if (kept_deadline >= 0)
-                    $display("tb: stopped in the %0s, %0d cycles after the walk stripe was blocked", kept_step,
+                    $display("tb: stopped in the %0s, %0d cycles after the walk stripe was blocked", state_step,
                              cycle - kept_cycle);
                 if (room_deadline >= 0) begin
                     $display("tb: stopped in the %0s, %0d cycles after the walk waited with Kept slots on every die",
-                             room_step, cycle - room_cycle);
+                             state_step, cycle - room_cycle);
                     show_room;
                 end else if (room_watch)
                     $display("tb: stopped while the walk with Kept slots on every die was set up, slots %0s",

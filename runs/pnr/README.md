@@ -647,3 +647,39 @@ c420767 seed 4  20.74 ns (placed_paths, 48.22 MHz)  the same request handshake i
 ```
 
 The worst paths are the request handshake between the transaction layer and the buffer's T1 register, as in run 27 before its fixes, and not in the scheduler that the walk changes grew. The estimate is 5 to 6 MHz below run 27's on the seeds that placed; the walk changes did not touch these paths, so the loss is put down to the larger netlist's placement, which was not traced further. Routing was not run on this netlist (no netlist of main has routed, known issue 1).
+
+## Run 29: core_clk back after the walk changes (commits 0a31e8d to 7d8991c)
+
+`make placed-paths` on commit a60e2df (main's RTL of commit 9472916, 52,394 LUT equivalents) gave nextpnr's estimate of core_clk of 40.70, 39.79 and 42.31 MHz on seeds 1, 3 and 6, and flash_clk 45.55 MHz on seed 6 against 50, the figures that the walk changes had cost. On all three seeds the worst path (`scripts/placed_paths.py`, 25.17 ns on seed 1 and 25.96 ns on seed 3) ended at the push of the row manager's count-decrement queue, and ran from the failure queue's and the event decode's terms through `fail_clear`, the walk stripe's swap choice `dp_go` and its give-up choice `ab_go` into the swap queue's write data and the flight table's enables. The buffer out of context (`scripts/ooc_buffer.sh`, seed 1, routed) had its worst path on the same chain, from `failure_queue.rptr` through `fail_clear` and `dp_go` into the flight table (64.37 MHz against 73).
+
+Fixes, each placed on seeds 1, 3 and 6 beside simulations (machine load 15 to 28):
+
+| Commit | Change | Seed 1 | Seed 3 | Seed 6 | LUT equivalents |
+|---|---|---|---|---|---|
+| a60e2df | before | 40.70 | 39.79 | 42.31 | 52,394 |
+| 0a31e8d with the first hold | the row manager's count changes registered ahead of their queues | 47.72 | 43.58 | 43.54 | 52,384 |
+| 724f989 | a walk stripe's swaps and give-ups decided from registered flight bits, in cycles without a channel event, and a failed line's release after them | 46.44 | 48.75 | 47.52 | 52,465 |
+| 9c73cb1 | the hold on `req_ready`; the Kept candidates, FLUSH_BUSY and the idle flags registered | 41.97 | 44.76 | 44.40 | 52,740 |
+| 0fe2af2 | the idle flags compared again (they broke the buffer's data checks); a flight's slot field written a cycle after the issue | 51.88 | 48.52 | 53.69 | 52,542 |
+
+On 9c73cb1 the worst path ran from the read engines' command through `rq_taken` and the program issue into the flight table's slot field (22.64 to 24.08 ns); commit 0fe2af2 writes that field a cycle later, as it is read only for a walk stripe's swaps and give-ups.
+
+Main's RTL (commit 17ea34f, the same RTL as 7d8991c), seeds 1, 3, 4, 6 and 7 side by side, 52,656 LUT equivalents (48,004 LUT4 and 2,326 CCU2C), 34,643 flip-flops, 138 block RAMs, above the specification's estimate of 52,500 (`check_util` passes and says so):
+
+| Netlist | Seed 1 | Seed 3 | Seed 4 | Seed 6 | Seed 7 |
+|---|---|---|---|---|---|
+| 9c45668, before the walk changes | 50.05 | 51.10 | 51.29 | 54.31 | 50.66 |
+| cdbf838 (main before these fixes) | 40.70 | 39.79 | legaliser did not end in 90 min | 42.31 | legaliser did not end in 90 min |
+| 17ea34f | 49.86 | 51.25 | 52.11 | 50.99 | 51.66 |
+
+The figures of 9c45668, and those of cdbf838 on seeds 4 and 7, come from an earlier run of the same flow on clean clones of those commits and were not repeated here; a60e2df, whose RTL is cdbf838's, gave the same figures on seeds 1, 3 and 6. On 17ea34f every seed placed (each in 25 to 40 minutes). Seeds 3, 4 and 7 are above the figures before the walk changes and seeds 1 and 6 below them, by 0.19 and 3.32 MHz; over the five seeds the mean is 51.17 MHz against 51.48. The other clocks met their targets on every seed: flash_clk 53.38 to 77.57 MHz against 50, sdram_clk 107.52 to 121.26 against 100, usb_clk 120.83 to 128.92 against 60, rx_sclk 139.04 to 158.13 and tx_sclk 176.09 to 186.25 against 125.
+
+```
+17ea34f seed 1  20.75 ns  txn.hdr -> front t1_data enable (the request handshake into T1, as in runs 27 and 28)
+17ea34f seed 6  20.11 ns  sched: flight table -> swap_due -> copy_due -> walker state (wk_state)
+17ea34f seed 3  20.52 ns  txn.hdr -> front t1_tag enable; 20.21 ns the walker state path as on seed 6
+```
+
+Out of context the buffer of 17ea34f routes at 66.53 MHz on seed 1 against 73 (64.37 on a60e2df), scheduler 14,099 LUTs.
+
+Not run: routing of the whole design (known issue 1), the crossing check's routed half and the bitstream.
