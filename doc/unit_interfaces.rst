@@ -482,6 +482,8 @@ The reference model writes the stimulus and expected results that the top-level 
      - ask the device to close and program every line, and wait until it has, for at most N microseconds (decimal)
    * - ``wait_flash_ready``
      - wait until every channel has read its dies' status, as after a flash reset
+   * - ``wait_exposed N``
+     - wait, for at most N microseconds (decimal), until a die is in the data input of a program or programs its array, so that a flash reset next meets a page not yet programmed
    * - ``crc_error``
      - corrupt the CRC of the next request frame
    * - ``drop``
@@ -529,7 +531,7 @@ Where the stimulus table leaves a choice, the top-level testbench reads the line
      - One load per chunk ever stored, in ascending address order, with tags 0, 1, ... 31, 0, ... counted from 0 at each ``readback``. The expected file holds one ``resp`` line for each of them, in the same order.
    * - ``idle N``
      - Waits until every request given so far has started on the wire, then for N words (N x 8 ns).
-   * - ``clock_stop``, ``clock_slip``, ``skew``, ``drift``, ``reset``, ``flush``, ``wait_flush``, ``wait_flash_ready``
+   * - ``clock_stop``, ``clock_slip``, ``skew``, ``drift``, ``reset``, ``flush``, ``wait_flush``, ``wait_flash_ready``, ``wait_exposed``
      - Act once every request given before them has started on the wire, so a clock stop falls in the last of those frames. ``crc_error`` and ``drop`` mark the next request, and ``prog_fail`` and ``bit_errors`` arm the die, at once.
    * - ``wait_idle``
      - Waits until every request is acknowledged and every load answered, writes CONTROL bit FLUSH, then polls STATUS and SLOTS every 20 us until FLUSH_BUSY is clear and SLOTS shows no slot in use and no pending program.
@@ -539,6 +541,8 @@ Where the stimulus table leaves a choice, the top-level testbench reads the line
      - Writes CONTROL bit FLUSH, then polls STATUS every 20 us until FLUSH_BUSY is clear. The case fails if FLUSH_BUSY is still set N us after the write, and the stimulus goes on.
    * - ``wait_flash_ready``
      - Polls STATUS every 5 us until FLASH_READY is set.
+   * - ``wait_exposed N``
+     - Samples the 16 die models every 20 ns, as the specification's testbench chapter describes under Exposed pages, and fails the case at its end if the bound passed with no page exposed.
    * - ``reset pin``
      - Holds ``rst_n`` low for 2 us. The other domains are reset by writing their CONTROL bit over the USB bridge, again while the bridge answers BUSY.
    * - ``prog_fail DIE BLOCK PAGE``

@@ -81,6 +81,11 @@ How a case runs
 
 The testbench holds ``rst_n`` low for 1 us, waits for the link to come up, and then executes the stimulus line by line. Stores and loads are queued to the host partner, which sends them as fast as the link and the device's credits allow. A link fault, a reset or a flush waits until the requests before it have started on the wire, so that it meets them in mid-traffic as the case intends, and a clock stop cuts the last of those frames. The other lines act as described in the Unit interfaces, sections Testbench stimulus files and Additions for the top-level testbench. Register accesses (flush, domain resets and the polling of ``wait_idle``) go through the USB FIFO model with the register protocol of the Host interface.
 
+Exposed pages
+'''''''''''''
+
+A flash reset cuts only what is in flight, so a case that must meet a page of a stripe before it is programmed puts ``wait_exposed N`` ahead of its ``reset flash``. The line waits, as a reset does, until the requests before it have started on the wire. It then holds the stimulus, for at most N microseconds (decimal), until one of the 16 die models is in the data input of a program with its row latched (from its last address cycle to the confirm, including the wait between the two planes) or runs a program in its array. Both are sampled every 20 ns from the die models, so the line needs no probe of the design and works on the netlist and the stand-in too. The testbench prints each such die with its block and page and what it is doing. A page in data input is still in its slot, and one in the array is not yet known to have passed, so either is exposed to the reset that follows. The register write of the reset takes about 1 us, so the cases that print the dies at the reset pulse (see Checks of particular cases) show what it actually met. If no page is exposed within N us, the testbench says so and goes on, and the case fails at its end, because its resets did not test what they were meant to.
+
 After the last line the testbench waits until every request is acknowledged and every expected response has arrived, then runs its final checks and prints ``N passed, N failed``. A failed check ends the simulation with ``$fatal``, so the simulator exits non-zero.
 
 Register and trace lines
@@ -156,6 +161,8 @@ Checks
      - a register access was not answered, or answered with a status other than done after the BUSY retries
    * - register lines
      - a ``reg_read`` or ``reg_write`` differs from its expected line in status or masked data, has no expected line in step, or an expected register line is left over
+   * - exposed pages
+     - a ``wait_exposed`` line ended at its bound with no page exposed
 
 .. list-table:: Checks of particular cases
    :header-rows: 1

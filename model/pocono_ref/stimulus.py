@@ -33,6 +33,7 @@ STIM_SYNTAX = {
     "bit_errors": r"([0-9]|1[0-5]) [0-9]+",
     "readback": r"",
     "wait_flash_ready": r"",
+    "wait_exposed": r"[0-9]+",
     "wait_flush": r"[0-9]+",
 }
 EXP_SYNTAX = r"resp ([0-9]|[12][0-9]|3[01]) [0-9a-f]{8} [01] [0-9a-f]{128}"
@@ -146,6 +147,9 @@ class Case:
 
     def wait_flash_ready(self):
         self.stim.append("wait_flash_ready")
+
+    def wait_exposed(self, microseconds):
+        self.stim.append(f"wait_exposed {microseconds}")
 
     def crc_error(self):
         self.stim.append("crc_error")

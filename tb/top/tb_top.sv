@@ -92,6 +92,7 @@ module tb_top;
     integer        erases_taken [0:15];
     integer        erase_taken_block [0:15];
     reg     [15:0] program_input = 16'h0;
+    reg     [15:0] program_busy = 16'h0;
     integer        programs_taken [0:15];
     integer        programs_ended [0:15];
     integer        queued_cut_block [0:15];
@@ -172,6 +173,7 @@ module tb_top;
                     erases_started[d] = die.erases + (die.array_erase && !die.ardy);
                     programs_ended[d] = die.programs - (!die.array_erase && !die.ardy);
                     program_input[d] = (die.seq == 4'd2 || die.seq == 4'd3 || die.seq == 4'd4);
+                    program_busy[d] = !die.array_erase && !die.ardy;
                 end
             end
 
@@ -1262,6 +1264,11 @@ module tb_top;
                             wait_sent;
                             note($sformatf("line %0d: wait_flash_ready", stim_line));
                             wait_flash_ready;
+                        end else if (word == "wait_exposed") begin
+                            r = $sscanf(line, "wait_exposed %d", number);
+                            wait_sent;
+                            note($sformatf("line %0d: wait_exposed %0d", stim_line, number));
+                            wait_exposed(number);
                         end else if (word == "crc_error") begin
                             host.mark_crc_error;
                         end else if (word == "drop") begin
@@ -2205,6 +2212,51 @@ module tb_top;
         end
     endtask
 
+    // Hold the next stimulus line, for at most limit_us, until a die is in the data input of a
+    // program with its row latched or programs its array, so that a flash reset written next
+    // meets a page that is not yet programmed
+    integer exposed_waits = 0;
+    integer exposed_misses = 0;
+
+    function reg page_exposed(input dummy);
+        integer die_index;
+        begin
+            page_exposed = (program_busy != 16'h0);
+            for (die_index = 0; die_index < 16; die_index = die_index + 1)
+                if (input_row[die_index] >= 0)
+                    page_exposed = 1'b1;
+        end
+    endfunction
+
+    task wait_exposed(input integer limit_us);
+        integer die_index;
+        real    since;
+        string  dies;
+        begin
+            stripe_watch = 1'b1;
+            since = $realtime;
+            #(40);
+            while (!page_exposed(1'b0) && $realtime - since < limit_us * 1000.0 && !timed_out)
+                #(20);
+            exposed_waits = exposed_waits + 1;
+            if (!page_exposed(1'b0)) begin
+                exposed_misses = exposed_misses + 1;
+                note($sformatf("no page exposed within %0d us", limit_us));
+            end else begin
+                dies = "";
+                for (die_index = 0; die_index < 16; die_index = die_index + 1) begin
+                    if (input_row[die_index] >= 0)
+                        dies = {dies, $sformatf(" %0d (data input, block %0d page %0d)", die_index,
+                                                input_row[die_index] / PAGES, input_row[die_index] % PAGES)};
+                    if (program_busy[die_index])
+                        dies = {dies, $sformatf(" %0d (programming block %0d page %0d)", die_index,
+                                                pending_row[die_index] / PAGES, pending_row[die_index] % PAGES)};
+                end
+                note($sformatf("pages exposed after %0.1f us:%0s", ($realtime - since) / 1000.0, dies));
+            end
+        end
+    endtask
+
     // Note the dies that a flash reset leaves in the data input of a program or in address
     // cycles, and those whose program status is still unread, then count apart the command
     // errors of the former
@@ -2456,6 +2508,9 @@ module tb_top;
                             host.longest_ctrl_gap, host.longest_ctrl_gap_response, host.ctrl_gap_errors));
             check(usb.protocol_errors == 0 && register_errors == 0,
                   $sformatf("%0d USB protocol errors, %0d failed register accesses", usb.protocol_errors, register_errors));
+            if (exposed_waits > 0)
+                check(exposed_misses == 0, $sformatf("%0d of %0d wait_exposed lines found an exposed page",
+                                                     exposed_waits - exposed_misses, exposed_waits));
             check(reg_mismatches == 0 && rexp_next == rexp_count,
                   $sformatf("register accesses against the expected file: %0d differ, %0d of %0d expected lines used",
                             reg_mismatches, rexp_next, rexp_count));
