@@ -721,6 +721,28 @@ def rv05_parity_fail_rebuild(case):
     case.readback()
 
 
+def stripes_sealed_walk(case):
+    wait_until_ready(case)
+    case.comment("wait 6 ms more for the first erases of both groups")
+    case.idle(750_000)
+    for round_index in range(2):
+        group, block, page = next_stripe_position(case)
+        parity_die = 8 * group + page % 8
+        case.comment(f"five stripes of one partial line each, each sealed with six pad lines by "
+                     f"its own flush. The parity line of the first, at group {group}, block "
+                     f"{block}, page {page} on die {parity_die}, fails program while the other "
+                     f"four still hold their accumulators, so no stripe that stores fill can "
+                     f"open and the walk places its copy in a walk stripe, which it seals with "
+                     f"six pad lines.")
+        case.prog_fail(parity_die, block, page)
+        for lla in range(0x1700 + 8 * round_index, 0x1700 + 8 * round_index + 5):
+            write_line(case, lla, range(2))
+            case.wait_acks()
+            case.flush()
+        case.wait_idle()
+    case.readback()
+
+
 def dr06_fill_uncorrectable(case):
     wait_until_ready(case)
     case.comment("wait 6 ms more for the first erases of both groups")
@@ -1223,6 +1245,11 @@ CASES += [
     for seed in HEAVY_RESET_SEEDS
 ]
 BUILT_CASES += tuple(f"flash_reset_heavy_seed{seed}" for seed in HEAVY_RESET_SEEDS)
+
+CASES += [
+    ("stripes_sealed_walk", stripes_sealed_walk, "a parity program failure while five stripes "
+     "hold their accumulators, twice, so that a walk stripe is sealed with pad lines", (), ()),
+]
 
 
 def build(name):

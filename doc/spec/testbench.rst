@@ -203,6 +203,8 @@ Checks
      - the ``trace_check`` ends before the load of a never-written chunk sent just ahead of it is answered, so the trace records were written and read out while the forward map was cleared
    * - ``data_lines_count``
      - once the case is idle, DATA_LINES, PARITY_LINES and PAD_LINES equal the data, parity and pad lines that the dies programmed, told apart by the kind bits of each page's spare word. No program fails in the case, so every line programmed has passed.
+   * - ``data_lines_count``, ``rv05_*``, ``stripes_sealed_*``
+     - STRIPES_SEALED equals the stripes that received a pad line at the dies. The testbench counts a stripe (group, block and page) at the first pad program that one of its eight dies starts after that die last erased the block, so a row used again after an erase counts again. The count does not depend on which rule of the scheduler sealed the stripe, or on whether its programs passed. None of these cases resets the flash or clears the counters.
    * - ``cr02_first_store_after_pin_reset``
      - After the pin reset, the credits count as returned once the host is up after an exchange with RESTART and its credit limit is beyond its oldest request. The first store acknowledgement must follow within 100 us. The longest wait for a store acknowledgement is printed.
    * - ``flash_reset_stripe_in_flight``
@@ -234,8 +236,11 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``dr05_burst_rate``
      - store payload into the buffer of at least 396 MB/s
      - 30 ms
-   * - ``dr06_prog_fail_open_stripe``, ``rv01_late_prog_fail``, ``rv05_parity_prog_fail``
+   * - ``dr06_prog_fail_open_stripe``, ``rv01_late_prog_fail``
      - none beyond the check of every case that each injected failure met a program and each injected bit error a read
+     - 30 ms
+   * - ``rv05_parity_prog_fail``
+     - STRIPES_SEALED against the stripes with a pad line at the dies
      - 30 ms
    * - ``dr06_uncorrectable_open_stripe``
      - a sector beyond correction read before its stripe's parity page was programmed
@@ -318,6 +323,9 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``flash_reset_heavy_seed*``
      - the same checks, with the resets in a stream of whole lines over a pool of 50 to 120 LLAs. The progress watch ends the case as failed if the store path stops.
      - 60 ms
+   * - ``stripes_sealed_walk``
+     - STRIPES_SEALED against the stripes with a pad line at the dies, walk stripes among them
+     - 30 ms
    * - ``link_response_interval``
      - a load response ahead of a due control frame, within the control interval check of every case
      - 30 ms
@@ -325,7 +333,7 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
      - the register lines
      - 30 ms
    * - ``data_lines_count``
-     - the line counters against the programs of the dies
+     - the line counters and STRIPES_SEALED against the programs of the dies
      - 30 ms
    * - ``trace_during_map_clear``
      - the trace records, read out before the forward map is clear

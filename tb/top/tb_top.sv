@@ -109,6 +109,10 @@ module tb_top;
     integer        die_pad_lines [0:15];
     reg            page_programmed [0:16*BLOCKS*PAGES-1];
 
+    // pad lines by die and row position since the block's last erase, and the stripes they seal
+    reg            pad_programmed [0:16*BLOCKS*PAGES-1];
+    integer        padded_stripes = 0;
+
     // erases per group, and those since the last register core reset
     integer        group_erases [0:1];
     integer        erases_at_core_reset [0:1];
@@ -220,6 +224,10 @@ module tb_top;
             always @(die.parity_programs or die.pad_programs)
                 if (die.parity_programs != 0 || die.pad_programs != 0)
                     line_started(1'b0);
+
+            always @(die.pad_programs)
+                if (die.pad_programs != 0)
+                    pad_started(d, die.array_block[0], die.array_page[0]);
 
             always @(die.error_reads)
                 if (die.error_reads != 0)
@@ -1379,10 +1387,27 @@ module tb_top;
     task block_erased(input integer die_index, input integer block, input integer erase_ns);
         integer page;
         begin
-            for (page = 0; page < PAGES; page = page + 1)
+            for (page = 0; page < PAGES; page = page + 1) begin
                 page_programmed[(die_index*BLOCKS + block)*PAGES + page] = 1'b0;
+                pad_programmed[(die_index*BLOCKS + block)*PAGES + page] = 1'b0;
+            end
             group_erases[die_index / 8] = group_erases[die_index / 8] + 1;
             erase_ended(die_index, block, erase_ns);
+        end
+    endtask
+
+    // Count a stripe at the first pad line that one of its dies starts since the row's erase
+    task pad_started(input integer die_index, input integer block, input integer page);
+        integer other;
+        reg     seen;
+        begin
+            seen = 1'b0;
+            for (other = 8 * (die_index / 8); other < 8 * (die_index / 8) + 8; other = other + 1)
+                if (pad_programmed[(other*BLOCKS + block)*PAGES + page] === 1'b1)
+                    seen = 1'b1;
+            if (!seen)
+                padded_stripes = padded_stripes + 1;
+            pad_programmed[(die_index*BLOCKS + block)*PAGES + page] = 1'b1;
         end
     endtask
 
@@ -1828,6 +1853,7 @@ module tb_top;
     localparam [15:0] REG_PROGRAM_FAILS = 16'h074;
     localparam [15:0] REG_ROW_ERASES    = 16'h078;
     localparam [15:0] REG_RECLAIM_COPIES = 16'h090;
+    localparam [15:0] REG_STRIPES_SEALED = 16'h0A8;
     localparam [15:0] REG_ACCUMULATORS  = 16'h0C4;
     localparam [15:0] REG_ERASED_ROWS   = 16'h0C8;
 
@@ -2035,6 +2061,12 @@ module tb_top;
                 check(counter == programmed[1], $sformatf("PARITY_LINES %0d for %0d parity lines programmed by the dies", counter, programmed[1]));
                 read_register(REG_PAD_LINES, counter);
                 check(counter == programmed[2], $sformatf("PAD_LINES %0d for %0d pad lines programmed by the dies", counter, programmed[2]));
+            end
+            if (case_name == "data_lines_count" || starts_with(case_name, "rv05") ||
+                starts_with(case_name, "stripes_sealed")) begin
+                read_register(REG_STRIPES_SEALED, counter);
+                check(counter == padded_stripes, $sformatf("STRIPES_SEALED %0d for %0d stripes with a pad line programmed by the dies",
+                                                           counter, padded_stripes));
             end
             if (case_name == "link_response_interval")
                 check(host.ctrl_gaps_response_ahead > 0,
