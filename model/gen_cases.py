@@ -23,6 +23,16 @@ HEAVY_RESET_SEEDS = (1, 2, 3, 4, 5, 7, 9, 10, 11, 12, 17, 24)
 HEAVY_POOL_BASE = 0x0E980
 HEAVY_FIRST_RESET_NS = 1_500_000
 HEAVY_STREAM_NS = 3_500_000
+EXPOSED_RESET_SEEDS = (1, 2, 3)
+EXPOSED_POOL_BASE = 0x105C0
+EXPOSED_POOL_SIZE = 113
+EXPOSED_SINGLE_SHARE = 0.09
+EXPOSED_STREAM_NS = 2_900_000
+EXPOSE_LIMIT_US = 2_000
+LOG_WRAP_RESET_SEEDS = (1, 2, 3, 4, 5, 6)
+LOG_WRAP_POOL_BASE = 0x3C600
+LOG_WRAP_POOL_SIZE = 74
+LOG_WRAP_LINES = 154
 PIN_RULE = ("After a pin reset every address reads zero, and the host resends every request "
             "not acknowledged before it. Bytes stored since the last wait_acks or wait_idle "
             "before the reset are therefore left open until stored again, and are not loaded.")
@@ -1052,18 +1062,19 @@ def flash_reset_traffic(case, seed):
     case.readback()
 
 
-def flash_reset_heavy(case, seed):
-    rng = case.rng = random.Random(seed)
-    size = rng.randint(50, 120)
-    spacing = rng.randint(1, 7)
-    single_share = rng.randint(5, 25) / 100
-    pool = [HEAVY_POOL_BASE + spacing * index for index in range(size)]
-    singles = set()
-    wait_until_ready(case)
+class LineStream:
+    """Whole lines in turn over a pool, with random picks between two lines.
 
-    # Stream time is what the requests take on the link at its full rate, the words of a
-    # frame times 8 ns. It stands for simulated time while the link is the bottleneck.
-    def requests():
+    Stream time is what the requests take on the link at its full rate, the words of a
+    frame times 8 ns. It stands for simulated time while the link is the bottleneck.
+    """
+
+    def __init__(self, case, rng, pool, single_share):
+        self.singles = set()
+        self.sent = 0
+        self._requests = self._generate(case, rng, pool, single_share)
+
+    def _generate(self, case, rng, pool, single_share):
         while True:
             for lla in pool:
                 for chunk in range(128):
@@ -1078,26 +1089,35 @@ def flash_reset_heavy(case, seed):
                         break
                     elif rng.random() < 0.5:
                         case.store(address, mask=rng.getrandbits(64))
-                        singles.add(address)
+                        self.singles.add(address)
                         yield 22
                     else:
                         case.store(address)
-                        singles.add(address)
+                        self.singles.add(address)
                         yield 20
 
-    stream = requests()
-    sent = 0
+    def step(self):
+        self.sent += 8 * next(self._requests)
 
-    def run(nanoseconds):
-        nonlocal sent
-        end = sent + nanoseconds
-        while sent < end:
-            sent += 8 * next(stream)
+    def run(self, nanoseconds):
+        end = self.sent + nanoseconds
+        while self.sent < end:
+            self.step()
+
+
+def flash_reset_heavy(case, seed):
+    rng = case.rng = random.Random(seed)
+    size = rng.randint(50, 120)
+    spacing = rng.randint(1, 7)
+    single_share = rng.randint(5, 25) / 100
+    pool = [HEAVY_POOL_BASE + spacing * index for index in range(size)]
+    stream = LineStream(case, rng, pool, single_share)
+    wait_until_ready(case)
 
     case.comment(f"whole lines in turn over {size} LLAs, {HEAVY_POOL_BASE:#x} + {spacing}k, and "
                  f"between two lines random picks: a load (one in ten), a single-chunk store "
                  f"({single_share:.0%} of the other picks, half of them masked) or the next line")
-    run(HEAVY_FIRST_RESET_NS)
+    stream.run(HEAVY_FIRST_RESET_NS)
     case.comment("a flash reset in mid-stream once FLASH_READY is set, with lines of several "
                  "stripes in data input or awaiting their status")
     case.wait_flash_ready()
@@ -1108,13 +1128,13 @@ def flash_reset_heavy(case, seed):
     # few requests that the credits left can take go first, then an idle of 80 to 400 us.
     for _ in range(2):
         for _ in range(rng.randint(0, 40)):
-            sent += 8 * next(stream)
+            stream.step()
         case.comment("a flash reset 80 to 400 us after the last, while the device still holds "
                      "the requests before it and programs the lines the last reset failed")
         case.idle(rng.randint(80, 400) * 125)
         case.wait_flash_ready()
         case.reset("flash")
-    run(HEAVY_STREAM_NS - sent)
+    stream.run(HEAVY_STREAM_NS - stream.sent)
     case.comment("every store in the buffer, then a flush that must end within 10 ms")
     case.wait_acks()
     case.wait_flush(10_000)
@@ -1123,7 +1143,98 @@ def flash_reset_heavy(case, seed):
     case.comment("the first and the last chunk of every line, and every chunk of a single-chunk "
                  "store")
     for address in sorted({line_address(lla, chunk) for lla in pool for chunk in (0, 127)}
-                          | singles):
+                          | stream.singles):
+        case.load(address)
+
+
+def exposed_reset(case):
+    case.wait_flash_ready()
+    case.wait_exposed(EXPOSE_LIMIT_US)
+    case.reset("flash")
+
+
+def flash_reset_exposed(case, seed):
+    rng = case.rng = random.Random(seed)
+    pool = [EXPOSED_POOL_BASE + 3 * index for index in range(EXPOSED_POOL_SIZE)]
+    stream = LineStream(case, rng, pool, EXPOSED_SINGLE_SHARE)
+    case.comment("a load of a never-written chunk, answered once the forward map is clear, and "
+                 "six lines of warm-up while it is cleared")
+    case.load(0xFFFF_0000)
+    for lla in pool[:6]:
+        write_line(case, lla)
+    case.wait_idle()
+
+    case.comment(f"whole lines in turn over {len(pool)} LLAs, {EXPOSED_POOL_BASE:#x} + 3k, and "
+                 f"between two lines random picks: a load (one in ten), a single-chunk store "
+                 f"({EXPOSED_SINGLE_SHARE:.0%} of the other picks, half of them masked) or the "
+                 f"next line")
+    stream.run(rng.randint(1_300, 1_450) * 1_000)
+    case.comment("a flash reset once FLASH_READY is set and a page is exposed, a die in the data "
+                 "input of a program or programming")
+    exposed_reset(case)
+    for _ in range(rng.randint(0, 40)):
+        stream.step()
+    case.comment("a second one 60 to 120 us later, while the device still holds the requests "
+                 "before it and programs again the lines the first one cut")
+    case.idle(rng.randint(60, 120) * 125)
+    exposed_reset(case)
+    for _ in range(rng.randint(0, 40)):
+        stream.step()
+    case.comment("a third one 0.7 to 1 ms later, placed by time as well, so that it can meet the "
+                 "device while it still works off the first two")
+    case.idle(rng.randint(700, 1_000) * 125)
+    exposed_reset(case)
+    stream.run(EXPOSED_STREAM_NS - stream.sent)
+    case.comment("every store in the buffer, then a flush that must end within 10 ms")
+    case.wait_acks()
+    case.wait_flush(10_000)
+    case.comment("the first and the last chunk of every line, and every chunk of a single-chunk "
+                 "store")
+    for address in sorted({line_address(lla, chunk) for lla in pool for chunk in (0, 127)}
+                          | stream.singles):
+        case.load(address)
+
+
+def flash_reset_log_wrap(case, seed):
+    rng = case.rng = random.Random(seed)
+    working_set = [LOG_WRAP_POOL_BASE + 3 * index for index in range(LOG_WRAP_POOL_SIZE)]
+    masked = set()
+    wait_until_ready(case)
+
+    def line(lla):
+        write_line(case, lla)
+        if rng.random() < 0.3:
+            address = line_address(rng.choice(working_set), rng.randrange(128))
+            case.store(address, mask=rng.getrandbits(64))
+            masked.add(address)
+        if rng.random() < 0.2:
+            case.load(line_address(rng.choice(working_set), rng.randrange(128)))
+
+    def random_lines(count):
+        for _ in range(count):
+            line(rng.choice(working_set))
+
+    case.comment(f"dies of 8 blocks of 2 pages: 224 data lines in the two groups, a third of them "
+                 f"in the set of {len(working_set)} LLAs, {LOG_WRAP_POOL_BASE:#x} + 3k, each "
+                 f"written whole once in order. After every line a masked single-chunk store "
+                 f"(30 percent) and a load (20 percent) of random LLAs of the set.")
+    for lla in working_set:
+        line(lla)
+    case.comment(f"{LOG_WRAP_LINES} whole lines of random LLAs of the set, so that the log wraps "
+                 f"and reclaim copies lines")
+    random_lines(LOG_WRAP_LINES)
+    for _ in range(3):
+        random_lines(rng.randint(6, 40))
+        case.comment("a flash reset once FLASH_READY is set and a page is exposed, a die in the "
+                     "data input of a program or programming")
+        exposed_reset(case)
+    random_lines(rng.randint(20, 40))
+    case.comment("every store in the buffer, then a flush that must end within 10 ms")
+    case.wait_acks()
+    case.wait_flush(10_000)
+    case.comment("the first and the last chunk of every LLA, and every chunk of a masked store")
+    for address in sorted({line_address(lla, chunk) for lla in working_set for chunk in (0, 127)}
+                          | masked):
         case.load(address)
 
 
@@ -1250,6 +1361,28 @@ CASES += [
     ("stripes_sealed_walk", stripes_sealed_walk, "a parity program failure while five stripes "
      "hold their accumulators, twice, so that a walk stripe is sealed with pad lines", (), ()),
 ]
+
+CASES += [
+    (f"flash_reset_exposed_seed{seed}",
+     lambda case, seed=seed: flash_reset_exposed(case, seed),
+     f"whole lines in turn over 113 LLAs with single-chunk stores and loads between them, three "
+     f"flash resets each at an exposed page, a bounded flush and loads of every line, seed {seed}",
+     (("T_R_NS", 5_000), ("T_PROG_NS", 40_000), ("T_BERS_NS", 100_000)), ())
+    for seed in EXPOSED_RESET_SEEDS
+]
+BUILT_CASES += tuple(f"flash_reset_exposed_seed{seed}" for seed in EXPOSED_RESET_SEEDS)
+
+CASES += [
+    (f"flash_reset_log_wrap_seed{seed}",
+     lambda case, seed=seed: flash_reset_log_wrap(case, seed),
+     f"whole lines over a third of the data lines of dies of 8 blocks of 2 pages until the log "
+     f"wraps and reclaim copies, three flash resets each at an exposed page, a bounded flush and "
+     f"loads of every LLA, seed {seed}",
+     (("BLOCKS", 8), ("PAGES", 2), ("T_R_NS", 5_000), ("T_PROG_NS", 40_000),
+      ("T_BERS_NS", 100_000)), Geometry(blocks=8, pages=2))
+    for seed in LOG_WRAP_RESET_SEEDS
+]
+BUILT_CASES += tuple(f"flash_reset_log_wrap_seed{seed}" for seed in LOG_WRAP_RESET_SEEDS)
 
 
 def build(name):

@@ -17,7 +17,10 @@ declare -A limit_ms=([dr09_core_reset_pin]=40 [rv05_parity_fail_rebuild]=45 [dr0
           [flash_reset_traffic_seed5]=40 [flash_reset_traffic_seed6]=40
           [flash_reset_heavy_seed1]=60 [flash_reset_heavy_seed2]=60 [flash_reset_heavy_seed3]=60 [flash_reset_heavy_seed4]=60
           [flash_reset_heavy_seed5]=60 [flash_reset_heavy_seed7]=60 [flash_reset_heavy_seed9]=60 [flash_reset_heavy_seed10]=60
-          [flash_reset_heavy_seed11]=60 [flash_reset_heavy_seed12]=60 [flash_reset_heavy_seed17]=60 [flash_reset_heavy_seed24]=60)
+          [flash_reset_heavy_seed11]=60 [flash_reset_heavy_seed12]=60 [flash_reset_heavy_seed17]=60 [flash_reset_heavy_seed24]=60
+          [flash_reset_exposed_seed1]=60 [flash_reset_exposed_seed2]=60 [flash_reset_exposed_seed3]=60
+          [flash_reset_log_wrap_seed1]=150 [flash_reset_log_wrap_seed2]=150 [flash_reset_log_wrap_seed3]=150
+          [flash_reset_log_wrap_seed4]=150 [flash_reset_log_wrap_seed5]=150 [flash_reset_log_wrap_seed6]=150)
 coverage=${COVERAGE:-0}
 root=${TB_BUILD:-build/tb}/$sim
 [ "$coverage" = 1 ] && { [ "$sim" = verilator ] || { echo "run_cases: coverage needs verilator" >&2; exit 2; }; root=$root-coverage; }

@@ -211,7 +211,7 @@ Checks
      - The flash reset waits, for at most 5 ms, until one die has started a program whose status no status byte with ARDY set has yet reported, while at least two other dies of its group are in the data input of the same block and page. The case fails if that never happens. The testbench prints the dies and the row it found. A flash reset never resets a die, so a die that the reset leaves inside an unfinished command sequence reports the status read and the next command of its channel as command errors (see the ONFI channel chapter, section Resets). Such a sequence is the address cycles of a read, program or erase, a two-plane erase between its planes, or the data input of a program. The errors of such a die, up to and including the command that takes it out of that sequence (its first command other than 70h), are printed per die with the sequence named and are not counted by the die check. PROGRAM_FAILS and REBUILDS are printed at the end.
    * - ``log_wrap_close_barrier``
      - None beyond the checks of every case. STATUS, SLOTS, ACCUMULATORS, ERASED_ROWS, ROW_ERASES and RECLAIM_COPIES are printed at the end, also when the progress watch ends the case.
-   * - ``flash_reset_traffic_seed*``, ``flash_reset_heavy_seed*``
+   * - ``flash_reset_traffic_seed*``, ``flash_reset_heavy_seed*``, ``flash_reset_exposed_seed*``, ``flash_reset_log_wrap_seed*``
      - At the end of each flash reset pulse the testbench prints the dies left in the data input of a program, those left in address cycles and those whose program status is still unread (in netlist and stand-in builds, just before the register write). The resets together must leave at least one die in data input. The command errors of every die left inside a command sequence are counted apart, as in ``flash_reset_stripe_in_flight``. The ``wait_flush`` line fails the case if FLUSH_BUSY is still set 10 ms after its FLUSH. LOST_LINES must read 0 at the end. The time of the last acknowledgement, the requests acknowledged and the longest wait for a store acknowledgement are printed, and so are PROGRAM_FAILS, REBUILDS and the buffer registers.
 
 The erases taken by a channel and the programs it has taken are counted at the channel's command port (``cmd_accept``), so these two counts are absent from netlist and stand-in builds.
@@ -323,6 +323,12 @@ The cases in ``tests/cases/`` are written by the reference model's case generato
    * - ``flash_reset_heavy_seed*``
      - the same checks, with the resets in a stream of whole lines over a pool of 50 to 120 LLAs. The progress watch ends the case as failed if the store path stops.
      - 60 ms
+   * - ``flash_reset_exposed_seed*``
+     - the checks of ``flash_reset_heavy_seed*``, with each reset held by ``wait_exposed`` until a page is exposed
+     - 60 ms
+   * - ``flash_reset_log_wrap_seed*``
+     - the same checks on dies of 8 blocks of 2 pages while the log wraps and reclaim copies
+     - 150 ms
    * - ``stripes_sealed_walk``
      - STRIPES_SEALED against the stripes with a pad line at the dies, walk stripes among them
      - 30 ms

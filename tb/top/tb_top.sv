@@ -2468,7 +2468,8 @@ module tb_top;
         note($sformatf("link up, host relinked %0d times", host.link_ups));
 
         t_start = $realtime;
-        traffic_resets = starts_with(case_name, "flash_reset_traffic") || starts_with(case_name, "flash_reset_heavy");
+        traffic_resets = starts_with(case_name, "flash_reset_traffic") || starts_with(case_name, "flash_reset_heavy") ||
+                         starts_with(case_name, "flash_reset_exposed") || starts_with(case_name, "flash_reset_log_wrap");
         stripe_watch = traffic_resets;
         if (case_name == "cr05_core_reset_long_drain") begin
             note("16 bit errors in every sector read until the core reset is over");

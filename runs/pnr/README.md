@@ -680,6 +680,8 @@ The figures of 9c45668, and those of cdbf838 on seeds 4 and 7, come from an earl
 17ea34f seed 3  20.52 ns  txn.hdr -> front t1_tag enable; 20.21 ns the walker state path as on seed 6
 ```
 
+A further form that registered the choice of the next copy-forward walk and the reclaim copy count once more (the walker-state path of seeds 3 and 6) placed at 50.48, 49.70, 48.51 and 52.65 MHz on seeds 1, 3, 4 and 7, below 17ea34f on three of the four, and was not kept.
+
 Out of context the buffer of 17ea34f routes at 66.53 MHz on seed 1 against 73 (64.37 on a60e2df), scheduler 14,099 LUTs.
 
 Not run: routing of the whole design (known issue 1), the crossing check's routed half and the bitstream.
