@@ -51,6 +51,7 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 * Programs cut by a flash reset: a line whose program was cut before its data reached the die keeps its slot (state Kept) until a program of it has passed, every stripe keeps its accumulator until all its programs have ended, a rebuild takes cut members from their kept slots, and a stripe with a page that a flash reset may have left unprogrammed is copied forward before its release (runs/cut_programs, cases `flash_reset_stripe_in_flight` and `flash_reset_traffic_seed1` to `seed6`). The tag stage takes a staged line only a cycle after its answer to the one before, so no failed line is staged twice and none is dropped (commit 18ca62b). A walk no longer waits for a copy that a flash reset cut in its data input, and a line that waits for a rebuild no longer counts as draining for priority 3a (commits 1f18a09 and 0f2fb50).
 * Flash resets in heavy traffic: a failed line releases its pending-program entry as soon as its swap is answered, so no version flag waits for a restage; the copies of a copy-forward walk are placed beside the tag stage, with one accumulator always kept for a walk stripe; a fill's rebuild freeze gives way to other fills; a store's table answer takes a version issued while it waits at T2 (runs/heavy_resets, cases `flash_reset_heavy_seed*`, buffer core testbench phases `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut`).
 * Walks that always finish (commits 1927222 to 9472916): a Kept line goes into a walk stripe in its own slot, and a fold job of the rebuild engine moves its bytes out of its old stripe's accumulator and into the walk stripe's; a Kept slot whose LLA has passed again is folded out and freed; a walk stripe moves the map only once it has passed whole and is given up, never held, after a failed or cut program, so at most five accumulators can be held; copies go first to stripes that stores fill (runs/walk_inplace, cases `flash_reset_heavy_seed*` with seeds 4, 7, 11, 17 and 24, which stop on commit 9c45668, buffer core testbench phase `+kept_block`, design review findings WR-1 to WR-14).
+* Flash resets with reclaim and Kept slots, and core_clk after the walk changes (commits 8b3cc7d to 7d8991c): a walk stripe also opens where a die's Kept line can go in place, and group 1's room test takes its parity die from its own page bits (runs/walk_room, buffer core phase `+kept_walk_room`); while a reclaim or a copy-forward walk is under way and fewer row pages are left than that work owes, new requests wait at `req_ready` (runs/row_reserve, `+reclaim_cut` on dies of 8 blocks of 2 and 4 pages, design review findings RR-1 to RR-6); STRIPES_SEALED counts every stripe sealed with a pad line, walk stripes included (runs/stripes_sealed); and the row counts, the walk stripe's swaps and give-ups and a flight's slot field are registered off the scheduler's long paths, which brings the placement estimate of core_clk from 39.79 to 42.31 MHz back to 49.86 to 52.11 MHz (runs/pnr, run 29).
 * Flash reset at the pins: the reset reaches the ONFI pins through four `flash_clk` registers, and CE# stays asserted until the last strobe has ended, so tCH holds at a reset in mid-cycle (runs/flash_reset_pins).
 * Close barrier: a close that priority 3a needs goes ahead of a store beat at T1 while T2 waits for a slot, so the store path no longer stops once reclaim stages copies (runs/close_barrier, case `log_wrap_close_barrier`).
 * Host link: control frames start at most 200 words apart on an idle link, and at most one load response goes ahead of a due control frame (at most 235 words), which sets the host's minimum time-out at 527 words (runs/ooc_link, runs/small_faults).
@@ -60,34 +61,34 @@ Release 1.1 is commit d9a9cdb (record in runs/signoff). Main carries these RTL c
 
 Besides these, the received number's crossing is listed and the netlist half of the crossing check runs in CI (runs/cdc), the victim selector testbench has a seeded 20,000-cycle form in `make select-long` (runs/selector), and the documents were corrected where they disagreed with the design.
 
-The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525, the flash reset repairs of commits 6e51dda to f5d172c, and the walk changes of commits 1927222 to 9472916), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
+The status table gives the figures of `make release` on a clean clone of commit 2a0bba7 with an empty build folder and an empty HOME, run from 10:10 to 12:23 UTC at a machine load of 10 to 27 (runs/signoff), unless a row names another run. Main has RTL changes after 2a0bba7 (the receiver's alignment, the front's skid register, the scheduler's command registers, the copy-forward of cut stripes, the staged-line take and the scheduler's draining and walk-copy mends, commits 54f446f to 46d7525, the flash reset repairs of commits 6e51dda to f5d172c, the walk changes of commits 1927222 to 9472916, and the reclaim, Kept-slot, seal count and timing mends of commits 8b3cc7d to 7d8991c), and no full release run was made on them. Rows that name a commit after 2a0bba7 were run on it. The five rate cases ran again on 92dcb7e and gave the release run's figures. Coverage, the other top-level cases, the netlist and four-state runs, the protocol models, `make select-long` and the out-of-context runs other than the host link's were not run again on the new RTL.
 
-What main meets in that run, and on its new RTL where the status table names commit 92dcb7e, a329f64 or c420767: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 299.5 MB/s, 290.0 MB/s over the span of its erases, 0 host time-outs), with the buffer full (`rate_sustained` 327.9 MB/s) and after the log wraps (`rate_log_wrap` 283.7 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; three flash resets in heavy full-line traffic on the twelve seeds of the cases, five of which stop on commit 9c45668; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
+What main meets in that run, and on its new RTL where the status table names commit 92dcb7e, a329f64, c420767 or 17ea34f: the sustained rate of 280 MB/s to flash across both groups' block boundaries (`rate_block_boundary` 301.8 MB/s, 286.1 MB/s over the span of its erases, 0 host time-outs, commit 17ea34f), with the buffer full (`rate_sustained` 328.2 MB/s) and after the log wraps (`rate_log_wrap` 282.8 MB/s); the burst rate of 400 MB/s; the SDRAM share under a saturated trace capture (199.4 MB/s against 200); review findings CR-1, CR-3, CR-5 and CR-6 in their cases; a flash reset with a stripe in flight, and three flash resets in random traffic on six seeds with a bounded flush and a full read-back; three flash resets in heavy full-line traffic on the twelve seeds of the cases, five of which stop on commit 9c45668; the store path after the log wraps with reclaim copies staged; 52 of 53 top-level cases; line coverage of 97.5 percent; the protocol models; the netlist smoke test; synthesis, pack, and the LUT budgets of the ONFI channel, the host link, trace capture, the transaction layer and the map.
 
-What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the buffer core testbench's `+reclaim_cut`, which stops on 3 of seeds 1 to 24 on dies of 8 blocks of 4 pages and on 21 of them on the log-wrap dies of 8 blocks of 2 pages, where the dies run out of erased rows (known issue 32).
+What it does not meet, each with its cause in the known issues: place and route on any seed, and with it the routed crossing check and the bitstream (known issues 1 and 2); `cr04_flash_reset_cut_read_erase`, so review finding CR-4 is shown by the ONFI channel testbench and not by a top-level case (known issue 5); the buffer's clock and the unit budgets of known issue 10; the host link's out-of-context hold check (known issue 13); the placement estimate of core_clk on seeds 1 and 6, which is below its figure before the walk changes (known issue 1); the buffer core testbench's `+reclaim_cut` on the log-wrap dies of 8 blocks of 2 pages, which stops on seeds 3, 8 and 22 of 1 to 24 with no erased row left (known issue 32).
 
 ## Status
 
 | Item | State | Figure and run |
 |---|---|---|
-| Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6 with their fixes), doc/floorplan.rst |
+| Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6, WR-1 to WR-14 and RR-1 to RR-6 with their fixes), doc/floorplan.rst |
 | CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 5c5b190 with an empty HOME passed every stage in 16.5 minutes (23:04:54 to 23:21:26 UTC): 125 pytest tests, 5 of 5 unit testbenches (buffer 990 s), `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up`, synthesis, 56 crossings, pack, and the planted bugs M01 to M04, M08 and M09 to M13 caught (M12 in 163 s, M13 in 390 s), and the commit after it changes only this README; `bash .ci/run` on a clean clone of commit 7b9d4bf with an empty HOME passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), and the commits after it change only documents and run records; on a clean clone of commit ca04e3b with an empty HOME passed every stage in 16.5 minutes (02:43:18 to 02:59:48 UTC) at a machine load of about 25, with the walk changes and the buffer testbench's `+kept_block`; on a clean clone of commit eeb589b (with the top-level testbench's declaration fix) in 12.1 minutes (03:12:37 to 03:24:41 UTC), and the commits after it change only documents, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 8b8045a with an empty HOME passed every stage in 11.3 minutes (11:24:15 to 11:35:34 UTC), and the commit after it changes only this README; on a clean clone of commit 1509b99 in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
 | Planted bugs | 10 active rows caught | all ten caught in the CI run of commit 5c5b190, M12 by `tb/unit/link/run.sh` and M13 by `row_records_power_up` (runs/checks); M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
-| Reference model | met | `make pytest` 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
+| Reference model | met | `make pytest` 135 passed in 221 s (commit e578345, with the two new case families); 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
 | Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed miss `cr04_flash_reset_cut_read_erase` | The cases `link_counters_clean` and `row_records_power_up` (55 cases in all) and the top-level testbench's row-record check were added on the RTL of commit cdbf838, where they pass with `smoke`, `short_mixed`, `trace_readout`, `trace_during_map_clear`, `trace_buffer_events`, `dr03_trace_share` and `registers_counters` (runs/checks). On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (50,717.8 us) and the four rate cases pass, the netlist smoke test passes, and `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) reached its 60 ms limit with 268 of 312 responses checked, still progressing, because stores could not open the last page of a row; on commit 9472916, which drops that reserve, it passes in 50,516.4 us as in the release run, and `flash_reset_heavy` seeds 4, 7, 11, 17 and 24 and `dr10_log_wrap` (71,663.5 us) pass; the other cases were not run on these commits. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
-| Burst rate (DR-5, DR-11) | met | `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). Commit c420767: 400.0 MB/s, 17 checks (runs/walk_inplace). |
-| Sustained 280 MB/s to flash (DR-4, DR-8) | met | `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. Commit c420767: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks, 0 time-outs), `rate_sustained` 327.9 MB/s (17 checks, runs/walk_inplace). |
-| Rate after the log wraps (DR-10) | met | `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. Commit c420767: 283.7 MB/s, 0 reclaim copies in the rate window, 17 checks, and 283.7 MB/s again on commit 9472916 (runs/walk_inplace). |
-| Log wrap (DR-10) | met | `dr10_log_wrap` passes (release run): 81,695.8 us, 0.327 lines copied by reclaim per host data line, 0 time-outs. `log_wrap_close_barrier`, whose store path stopped at 31 ms on commit 9b6f86e, passes (release run): 50,777.9 us, 180 lines copied for 288 host data lines, 25 row erases |
+| Burst rate (DR-5, DR-11) | met | commit 17ea34f: `dr05_burst_rate` 400.0 MB/s, 17 checks; `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). Commit c420767: 400.0 MB/s, 17 checks (runs/walk_inplace). |
+| Sustained 280 MB/s to flash (DR-4, DR-8) | met | commit 17ea34f: `rate_block_boundary` 301.8 MB/s over 991 host data lines, 286.1 MB/s from the first erase start to the last erase end (20 checks), `rate_sustained` 328.2 MB/s over 95 host data lines (17 checks); `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. Commit c420767: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks, 0 time-outs), `rate_sustained` 327.9 MB/s (17 checks, runs/walk_inplace). |
+| Rate after the log wraps (DR-10) | met | commit 17ea34f, with the row reserve: `rate_log_wrap` 282.8 MB/s over 1,213 host data lines, 0 reclaim copies in the rate window, 17 checks (281.0 MB/s with the reserve's first form, commit 3e68c6f); `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. Commit c420767: 283.7 MB/s, 0 reclaim copies in the rate window, 17 checks, and 283.7 MB/s again on commit 9472916 (runs/walk_inplace). |
+| Log wrap (DR-10) | met | commit 17ea34f: `dr10_log_wrap` passes, 16 checks, 71,663.5 us, 29 lines copied by reclaim for 102 host data lines; `log_wrap_close_barrier` passes, 16 checks, 47,782.3 us, 157 lines copied for 295 host data lines (runs/row_reserve); `dr10_log_wrap` passes (release run): 81,695.8 us, 0.327 lines copied by reclaim per host data line, 0 time-outs. `log_wrap_close_barrier`, whose store path stopped at 31 ms on commit 9b6f86e, passes (release run): 50,777.9 us, 180 lines copied for 288 host data lines, 25 row erases |
 | Trace share of the SDRAM (DR-3) | met | `dr03_trace_share`: capture 159.6 MB/s with a capture word waiting in 100.0 percent of the cycles, readout 39.8 MB/s, together 199.4 MB/s against 200, map 8.7 MB/s (release run). Commit 92dcb7e: 199.4 MB/s together, 21 checks. |
 | Erases and loads (CR-1), lost lines, rebuild release (CR-3) | met | release run: `dr04_loads_during_erase` (18 checks), `dr06_two_members_lost` (18 checks), `dr06_two_fills_rebuild`, `rv05_parity_fail_rebuild`, `rv01_late_prog_fail` and `cr02_first_store_after_pin_reset` pass |
-| Flash reset and core reset (CR-4, CR-5) | partly met | Commit c420767 (runs/walk_inplace): `flash_reset_heavy` seeds 1 to 5, 7, 9 to 12, 17 and 24 pass, the five that stop on commit 9c45668 among them; the buffer core testbench's `+kept_block` (a walk stripe whose open positions all lie on dies with Kept slots, the five other accumulators held by cut stripes) passes on the ten of seeds 1 to 16 that reach its state, and `+six_cut`, `+version_race` and `+failure_streams` on seeds 1 to 4; `+reclaim_cut` stops on seed 10 of 1 to 12 on commit 9472916 (known issue 32). Commit f5d172c (runs/heavy_resets): `flash_reset_heavy` seeds 1, 2, 3, 5, 9, 10 and 12 pass, three flash resets in heavy full-line traffic over pools of 54 to 110 LLAs with single-chunk stores and loads between lines, a flush bounded at 10 ms, LOST_LINES 0 and a read-back of the first and last chunk of every line and of every single-chunk store (seeds 1 and 4 stopped on db69931); seed 4 still stops (known issue 24); the buffer core testbench's `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut` pass on seeds 1 to 8 and fail or stop on db69931.Commit a329f64: `flash_reset_traffic_seed1` to `seed6` pass, three flash resets each in random traffic over ten LLAs with programs cut in data input, a flush that ends within 10 ms, LOST_LINES 0 and a full read-back (on a86c8a5 seed 1 stopped its store path and seed 5 answered a load as lost); release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
+| Flash reset and core reset (CR-4, CR-5) | partly met | Commit 17ea34f (runs/walk_room, runs/row_reserve): the buffer core testbench's `+kept_walk_room` (one group every slot Kept, the other every slot but one Free slot on the parity die of its next page, a walk waiting for a walk stripe) passes on seeds 1 to 8 and stops on all 8 of a60e2df; `+reclaim_cut` passes on seeds 1 to 24 on dies of 8 blocks of 4 pages (3 stop on a60e2df) and on 21 of them on the log-wrap dies of 8 blocks of 2 pages (19 stop on a60e2df), seeds 3, 8 and 22 stop (known issue 32); `+six_cut` seeds 1 to 4 and `+kept_block` on the seven of seeds 1 to 16 that reach its state pass; `flash_reset_heavy_seed4`, `flash_reset_traffic_seed1`, `dr06_flash_reset_during_erase` (50,516.4 us), `rv05_parity_prog_fail` and `copy_forward_count` pass. Commit c420767 (runs/walk_inplace): `flash_reset_heavy` seeds 1 to 5, 7, 9 to 12, 17 and 24 pass, the five that stop on commit 9c45668 among them; the buffer core testbench's `+kept_block` (a walk stripe whose open positions all lie on dies with Kept slots, the five other accumulators held by cut stripes) passes on the ten of seeds 1 to 16 that reach its state, and `+six_cut`, `+version_race` and `+failure_streams` on seeds 1 to 4; `+reclaim_cut` stops on seed 10 of 1 to 12 on commit 9472916 (known issue 32). Commit f5d172c (runs/heavy_resets): `flash_reset_heavy` seeds 1, 2, 3, 5, 9, 10 and 12 pass, three flash resets in heavy full-line traffic over pools of 54 to 110 LLAs with single-chunk stores and loads between lines, a flush bounded at 10 ms, LOST_LINES 0 and a read-back of the first and last chunk of every line and of every single-chunk store (seeds 1 and 4 stopped on db69931); seed 4 still stops (known issue 24); the buffer core testbench's `+six_cut`, `+version_race`, `+failure_streams` and `+reclaim_cut` pass on seeds 1 to 8 and fail or stop on db69931.Commit a329f64: `flash_reset_traffic_seed1` to `seed6` pass, three flash resets each in random traffic over ten LLAs with programs cut in data input, a flush that ends within 10 ms, LOST_LINES 0 and a full read-back (on a86c8a5 seed 1 stopped its store path and seed 5 answered a load as lost); release run: `flash_reset_stripe_in_flight` passes, a flash reset while die 1 awaits the status of its program and dies 0 and 2 to 7 are in the data input of the same stripe, then 775 responses right and 0 die errors (it failed on 9b6f86e with 1 of 775 responses); `dr06_flash_reset_during_erase` (50,516.4 us) and `dr06_flash_reset_during_program` pass; `cr05_core_reset_long_drain` passes with no CORE_RESET_TIMEOUT (139,926.0 us); `cr04_flash_reset_cut_read_erase` fails (known issue 5) |
 | Retrain (DR-1) | met in the case | `dr01_clock_loss` passes (release run); the host link chapter derives 128.4 us worst case |
-| Synthesis | fits | 47,205 LUT equivalents (42,681 LUT4 and 2,262 CCU2C), 33,625 flip-flops, 138 block RAMs, 817 DPR16X4, 3 PLLs, no multiplier (release run); commit c420767: 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500, 34,574 flip-flops, 138 block RAMs, 847 DPR16X4 (`make synth`, runs/walk_inplace) |
+| Synthesis | fits, above the LUT estimate | commit 17ea34f: 52,656 LUT equivalents (48,004 LUT4 and 2,326 CCU2C), 156 above the specification's estimate of 52,500 (`check_util` passes and reports it), 34,643 flip-flops, 138 block RAMs, 847 DPR16X4 (`make synth`, runs/pnr run 29); 47,205 LUT equivalents (42,681 LUT4 and 2,262 CCU2C), 33,625 flip-flops, 138 block RAMs, 817 DPR16X4, 3 PLLs, no multiplier (release run); commit c420767: 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500, 34,574 flip-flops, 138 block RAMs, 847 DPR16X4 (`make synth`, runs/walk_inplace) |
 | Pack | met | 54,305 TRELLIS_COMB of 83,640 (64 percent), 33,330 TRELLIS_FF, 138 of 208 block RAMs, 237 I/O, 3 PLLs, every port constrained (release run) |
-| Place and route | not met | run 28 (runs/pnr, commit c420767): core_clk after placement 46.04 and 49.58 MHz on seeds 3 and 4 against 55, 5 to 6 MHz below run 27, and the legaliser did not finish on seeds 1 and 6 in 59 minutes; the worst placed path is the request handshake into T1, which the walk changes did not touch (known issue 1). Run 27 (runs/pnr): core_clk after placement on main (commit 92dcb7e) 55.37, 50.37 and 51.64 MHz on seeds 1 to 3 against 55 (seed 4's legalisation did not end in 45 minutes and was stopped), against 52.74, 48.14, 50.43 and 51.07 on release 1.1; the netlist of commit ae0e89a did not route on seeds 1 and 2 in 90 minutes (overuse fell to 1,324 and 330 wires, then rose to about 9,000 to 10,000). Run 26 (release run of 2a0bba7): no seed routed in 90 minutes; core_clk after placement 47.59, 45.45, 45.45 and 44.70 MHz; router2's overuse fell to 374 to 1,144 wires at iterations 23 to 32 and then rose to about 8,000 (known issue 1) |
-| Units out of context | partly met | release run and `make -k ooc-buffer ooc-txnmap ooc-regbus` on its clone: ONFI channel 2,793 LUTs and 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz against 66.7, tCH at a flash reset +19.76 ns; host link (`make ooc-link` on commit 740e073, runs/ooc_link) 3,290 LUT4 of 3,500, rx_sclk 168.8 to 184.7 and tx_sclk 171.2 to 207.1 MHz on four seeds against 167, 14 to 71 hold violations from general-routed clocks (the stage stops there); transaction layer 2,242 of 2,500 TRELLIS_COMB, 116.25 MHz; map cache with the SDRAM controller 1,751 of 3,000, sdram_clk 160.13 MHz; trace capture with the USB bridge 2,397 LUT sites of 2,500; buffer 71.41 MHz against 73 (71.93 and 63.81 MHz on seeds 1 and 2 of commit f5d172c, runs/heavy_resets), selector and scheduler 15,962 LUTs against 5,000 (16,769 on f5d172c, its buffer 22,596 LUTs), stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
+| Place and route | not met | run 29 (runs/pnr, commit 17ea34f): core_clk after placement 49.86, 51.25, 52.11, 50.99 and 51.66 MHz on seeds 1, 3, 4, 6 and 7 against 55, where commit 9c45668, before the walk changes, gave 50.05, 51.10, 51.29, 54.31 and 50.66 and main before these fixes (a60e2df) 40.70, 39.79 and 42.31 on seeds 1, 3 and 6; flash_clk 53.38 to 77.57 MHz against 50 on every seed; the worst placed paths are the request handshake into T1 (seed 1, 20.75 ns) and the walker's choice of a copy-forward walk (seed 6, 20.11 ns) (known issue 1). Run 28 (commit c420767): core_clk after placement 46.04 and 49.58 MHz on seeds 3 and 4 against 55, 5 to 6 MHz below run 27, and the legaliser did not finish on seeds 1 and 6 in 59 minutes; the worst placed path is the request handshake into T1, which the walk changes did not touch (known issue 1). Run 27 (runs/pnr): core_clk after placement on main (commit 92dcb7e) 55.37, 50.37 and 51.64 MHz on seeds 1 to 3 against 55 (seed 4's legalisation did not end in 45 minutes and was stopped), against 52.74, 48.14, 50.43 and 51.07 on release 1.1; the netlist of commit ae0e89a did not route on seeds 1 and 2 in 90 minutes (overuse fell to 1,324 and 330 wires, then rose to about 9,000 to 10,000). Run 26 (release run of 2a0bba7): no seed routed in 90 minutes; core_clk after placement 47.59, 45.45, 45.45 and 44.70 MHz; router2's overuse fell to 374 to 1,144 wires at iterations 23 to 32 and then rose to about 8,000 (known issue 1) |
+| Units out of context | partly met | buffer on commit 17ea34f: 66.53 MHz routed on seed 1 against 73 (64.37 on a60e2df), 27,135 LUTs (scheduler 14,099, reads 6,032, front 4,492) against 17,000 (runs/pnr run 29); release run and `make -k ooc-buffer ooc-txnmap ooc-regbus` on its clone: ONFI channel 2,793 LUTs and 2,915 packed LUT sites of 3,000, flash_clk 81.48 MHz against 66.7, tCH at a flash reset +19.76 ns; host link (`make ooc-link` on commit 740e073, runs/ooc_link) 3,290 LUT4 of 3,500, rx_sclk 168.8 to 184.7 and tx_sclk 171.2 to 207.1 MHz on four seeds against 167, 14 to 71 hold violations from general-routed clocks (the stage stops there); transaction layer 2,242 of 2,500 TRELLIS_COMB, 116.25 MHz; map cache with the SDRAM controller 1,751 of 3,000, sdram_clk 160.13 MHz; trace capture with the USB bridge 2,397 LUT sites of 2,500; buffer 71.41 MHz against 73 (71.93 and 63.81 MHz on seeds 1 and 2 of commit f5d172c, runs/heavy_resets), selector and scheduler 15,962 LUTs against 5,000 (16,769 on f5d172c, its buffer 22,596 LUTs), stripe builder 32 block RAMs against 24; register bus 621 LUT equivalents against 176 (known issue 10) |
 | Coverage | met | 97.5 percent of RTL lines (6,114 of 6,273) from the 52 passing cases, against 90 (release run); the stage is counted failed because `cr04_flash_reset_cut_read_erase` fails and gives no data |
 | Four-state run | met | no X or Z on 26 outputs after reset, 300 us of `smoke` under Icarus (`make fourstate` on commit eeb589b; on commit c420767 the top-level testbench did not elaborate under Icarus, a name used before its declaration since commit 1509b99; earlier on commit 7742e22); in the release run of 2a0bba7 the testbench did not elaborate under Icarus (a name used before its declaration), fixed in 7742e22 |
 | Netlist smoke test | met | `smoke` passes on the synthesized netlist under Verilator, 16 checks, 8,341.5 us simulated (release run) |
@@ -107,7 +108,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 
 Each entry is a missed target, a failing test, a part not built or a weakness found, with its reason.
 
-1. Place and route: no seed routed on main, on release 1.1 (run 25) or on the netlist of commit ae0e89a (run 27, seeds 1 and 2). Router2's overuse falls to a few hundred to about 1,300 wires at iterations 19 to 32 and then rises to 8,000 to 10,000 by the 90-minute limit, before any failing arc is counted, so the divergence comes from congestion. The congestion maps put it on the channel read beats and the buffer's read capture (`buffer_reads.cap_data`, `buffer_sched.rd_data`, the channels' `rdq_word`, `discard_next` and read FIFO pointers) in columns 24 to 72. A register stage on each channel's read beat before the capture choice is the likely fix and was not made. On commit c420767, with the walk changes, the placement estimate of core_clk is 46.04 and 49.58 MHz on seeds 3 and 4, and seeds 1 and 6 did not finish legalisation in 59 minutes (run 28); its worst paths are again the request handshake into T1. Before them, on commit 92dcb7e, it was 55.37, 50.37 and 51.64 MHz on seeds 1 to 3, with seed 4 not placed to its end, (52.74, 48.14, 50.43 and 51.07 on release 1.1, 44.70 to 47.59 on commit 2a0bba7), after the request handshake and the command registers were cut (run 27); its worst path on seed 1 is now within the scheduler's event handling (18.66 ns by `make placed-paths`). On some seeds of some netlists the static placer's strict legalisation ran 30 to 60 minutes without ending and was stopped (cause not traced), so those seeds have no figure. `make placed-paths` ranks paths with typical cell delays and sits about 1 ns above nextpnr's own estimate. The buffer alone out of context was last run on 2a0bba7 (71.41 MHz against 73, on the restage offer), not on main.
+1. Place and route: no seed routed on main, on release 1.1 (run 25) or on the netlist of commit ae0e89a (run 27, seeds 1 and 2). Router2's overuse falls to a few hundred to about 1,300 wires at iterations 19 to 32 and then rises to 8,000 to 10,000 by the 90-minute limit, before any failing arc is counted, so the divergence comes from congestion. The congestion maps put it on the channel read beats and the buffer's read capture (`buffer_reads.cap_data`, `buffer_sched.rd_data`, the channels' `rdq_word`, `discard_next` and read FIFO pointers) in columns 24 to 72. A register stage on each channel's read beat before the capture choice is the likely fix and was not made. On main's RTL (commit 17ea34f, run 29) the placement estimate of core_clk is 49.86, 51.25, 52.11, 50.99 and 51.66 MHz on seeds 1, 3, 4, 6 and 7 against 55. The walk changes had taken it to 40.70, 39.79 and 42.31 MHz on seeds 1, 3 and 6 (commit a60e2df), and registering the row counts, the walk stripe's swap and give-up choice and a flight's slot field brought it back. Before the walk changes (commit 9c45668, from an earlier run not repeated here) it was 50.05, 51.10, 51.29, 54.31 and 50.66 MHz, so seeds 3, 4 and 7 are now above it and seeds 1 and 6 below it, by 0.19 and 3.32 MHz (mean 51.17 against 51.48). The worst placed paths are the request handshake into T1, as in runs 27 and 28, and the walker's choice of the next copy-forward walk from the flight table; a form that registered that choice was placed lower on three of four seeds and not kept. Runs 27 and 28 gave 55.37, 50.37 and 51.64 MHz on seeds 1 to 3 of commit 92dcb7e and 46.04 and 49.58 on seeds 3 and 4 of commit c420767 (52.74, 48.14, 50.43 and 51.07 on release 1.1, 44.70 to 47.59 on commit 2a0bba7). The estimate varies by 3 to 7 MHz from seed to seed on one netlist. On some seeds of some netlists the static placer's strict legalisation ran 30 to 60 minutes without ending and was stopped (cause not traced), so those seeds have no figure. `make placed-paths` ranks paths with typical cell delays and sits about 1 ns above nextpnr's own estimate. The buffer alone out of context routes at 66.53 MHz against 73 on seed 1 of commit 17ea34f (64.37 on a60e2df).
 2. The crossing check's routed half, the bitstream and the routed timing were not run on main or on release 1.1 for want of a routed seed. `make bitstream` and `make cdc` now fail plainly when no seed was routed from the current netlist and constraints, instead of starting place and route again. No routed run has bounded the received number's crossing, and its `link_tx` placement region was not run through nextpnr. That count jumps outside Up, and that the transmitter leaves Up before a jump reaches it rests on the register counts of the two paths (Clock crossings, section Rules the synchronizers rely on), not on a proof or a simulation of a torn value.
 3. Rates with the ONFI command queue of main: a group's erase still spans 0.8 to 1.2 ms on the small dies of `rate_log_wrap` against tBERS of 125 us, because the scheduler issues a die's erase right after its last owed program, which it then waits behind (transfer and tPROG, about 370 us); the rate rose because the other die keeps taking programs meanwhile, and both groups still erased at once in 51 percent of the time. Only one command can pass a queue head, an erase's end can be seen up to about 98 us late, and the events of a channel's two dies can now arrive in another order than their commands. On commit dd6a478 `rate_sustained` gave 290.3 MB/s against 299.0 on the same base without the queue, and `dr06_flash_reset_during_erase` took 48.5 ms against 31.6, neither traced. `rate_log_wrap` passes on main at 283.7 MB/s (release run of 2a0bba7), a margin of 1.3 percent; it gave 287.7 MB/s on commit 65cfcbe, and which later change took the 4 MB/s (the cut-program hold or the close barrier) was not separated.
 4. Long cases: every case ran to its end in the release run of 2a0bba7, whose coverage stage took 2.2 hours with six jobs at a load of 10 to 27; on release 1.1, at a load of 30 to 45, `cr05_core_reset_long_drain`, `dr10_log_wrap` and `dr04_loads_during_erase` were stopped at 10 to 17 ms. `cr05_core_reset_long_drain` now takes 139.9 ms simulated against 129.0 ms on commit f9a9f6a, inside its 150 ms limit; the cause of the longer drain was not traced.
@@ -137,7 +138,10 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 28. Host link receiver: the Host interface has the device skip words after any bad frame, while `link_rx` skips only after a bad header and not after a bad CRC; no test sends a bad CRC at an alignment, and the difference is not tested. The link unit testbench's retrain-at-alignment phase (six retrains aimed at the training pattern, the header, flags, zero word and CRC of the host's control frame, BAD_FRAMES against a reference deframer) reads `rx.aligned_word`, `rx_aligned` and `rx_rst` inside `host_link`, and its expected counts take the rest of a control frame cut by the alignment as unparsable headers, as the Host link chapter reads. No top-level case retrains with a host frame on the wire at the alignment. A control frame whose header lands in the last word before the alignment is now skipped, so the exchange can wait one word (8 ns) longer than the retrain table's count, which was not changed. rx_sclk keeps 1.8 MHz of margin on one seed out of context, and the host link's LUT count moves by about 140 between netlists of the same logic, against 210 of margin.
 29. Flash reset cases: `flash_reset_traffic_seed1` to `seed6` need a FLUSH in each round to start programs before the reset, because random traffic alone closes no line within 150 us; the flush bound is checked to the 20 us of the STATUS poll; without RTL probes (netlist and stand-in builds) the dies are recorded just before the reset's register write, so a die entering data input in that microsecond would give a false failure, never a false pass. The second form of the original fault (a copy-forward walk that skips a kept line while FLUSH_BUSY stays set) was not seen on any seed; seed 1 stopped its store path instead, mended by the staged-line take of commit 18ca62b, and the buffer core testbench's flash reset phase checks that every failed line is staged once. The top-level cases ran on commit a329f64, before the skid register's field enables of 92dcb7e, whose buffer unit testbench counts are unchanged.
 30. Skid register: a request taken into the skid register while T1 waits is acknowledged to the transaction layer as taken, so up to one beat more is in the front than before; no figure of the Host interface depends on it, and a beat goes straight to T1 when T1 is free. A close that goes ahead of a waiting T2 now holds T1 for a cycle also when its first beat is for another LLA. A free channel command register's fields change in every cycle; every reader qualifies them with `cmd_valid`, as read from the RTL of the scheduler, the channels, trace capture and the core's erase tracking.
-31. Out of context, the walk changes cost the buffer 4,268 LUTs: `scripts/ooc_buffer.sh` on commit c420767 gives 26,864 LUTs (scheduler 13,865, reads 6,032, front 4,449) against 22,596 on commit f5d172c (9,875, 5,987 and 4,216), and 61.90 and 66.88 MHz routed on seeds 1 and 2 against 73 (71.93 and 63.81 on f5d172c). The worst path is the front's again (slot state to the T1 enables through the tag stage's table answer and the staged-line take), as on f5d172c; the scheduler's scans of the pending-program table for a walk stripe were the worst path (38.51 MHz on seed 1 of commit 1927222) until commit c420767 registered them. The whole design synthesizes to 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500 (runs/walk_inplace).
-32. Reclaim on small dies with walks: the buffer core testbench's `+reclaim_cut` (dies of 8 blocks of 4 pages, flash resets and parity failures while a reclaim walk copies) stops on seed 10 of seeds 1 to 12 of commit 9472916 (on seed 5 of commit c420767, which left the last page of a row to staged lines and copies), with no stripe active, no erased row in either group and a reclaim copy waiting at T2 for a position; commit 9c45668 passes seeds 1 to 16. Walk stripes take no stores, so their empty positions become pad lines, and on a log of 64 pages this leaves reclaim too few erased rows (review finding WR-13). On commit 8b3cc7d it stops on seeds 2, 8 and 19 of seeds 1 to 24 (seeds 10, 19 and 22 on a60e2df), seed 7 is not idle 2,000,000 cycles after its last flush while reclaims go on, and on dies of 8 blocks of 2 pages, the log-wrap case of the specification, on 21 of them (19 on a60e2df), each time with no erased row in either group and either a held stripe's walk or a reclaim copy waiting for a position. `tb/unit/buffer/run.sh` runs seeds 1 and 2 of 4 pages and seeds 1 and 3 of 2 pages, and all but seed 1 of 4 pages stop. Intermediate forms of the change stopped on up to 6 of 8 seeds (runs/walk_inplace). The top-level case `dr06_flash_reset_during_erase` on the same small dies reached its 60 ms limit on commit c420767, whose reserve of a row's last page held stores back, and passes on commit 9472916 without it.
+31. Out of context, the walk changes cost the buffer 4,268 LUTs (on commit 17ea34f the buffer has 27,135 LUTs, scheduler 14,099, and routes at 66.53 MHz on seed 1, runs/pnr run 29): `scripts/ooc_buffer.sh` on commit c420767 gives 26,864 LUTs (scheduler 13,865, reads 6,032, front 4,449) against 22,596 on commit f5d172c (9,875, 5,987 and 4,216), and 61.90 and 66.88 MHz routed on seeds 1 and 2 against 73 (71.93 and 63.81 on f5d172c). The worst path is the front's again (slot state to the T1 enables through the tag stage's table answer and the staged-line take), as on f5d172c; the scheduler's scans of the pending-program table for a walk stripe were the worst path (38.51 MHz on seed 1 of commit 1927222) until commit c420767 registered them. The whole design synthesizes to 52,290 LUT equivalents (47,692 LUT4 and 2,299 CCU2C) against the specification's estimate of 52,500 (runs/walk_inplace).
+32. Reclaim on small dies with walks: on commit 17ea34f the buffer core testbench's `+reclaim_cut` (flash resets and parity program failures while a reclaim walk copies) passes on seeds 1 to 24 on dies of 8 blocks of 4 pages, and on 21 of them on the log-wrap dies of 8 blocks of 2 pages, where seeds 3, 8 and 22 stop with no erased row in either group, no stripe active and a reclaim copy waiting at T2 for a position, after 8 to 10 flash resets and copy-forward walks (runs/row_reserve). Before the row reserve (commit a60e2df) 3 and 19 of the 24 seeds stopped. The reserve counts one page per walk owed, while a walk or a reclaim can also leave a stripe sealed with pad lines, and pages that stores took before a reset cut stripes are not given back; a reserve of two pages per walk stopped seed 1 and passed seed 3 and was not kept. `tb/unit/buffer/run.sh` runs seeds 1 and 3 of the 2-page dies, and seed 3 is a listed miss in `tb/unit/buffer/known_misses.txt`, reported without failing CI. Walk stripes take no stores, so their empty positions become pad lines, which costs the small logs most (review finding WR-13).
 33. Faults that CI missed until M12 and M13 (runs/checks): the top-level cases that caught them, `registers_counters`, `trace_readout` and `trace_buffer_events`, are not CI cases, so CI now runs `link_counters_clean` and `row_records_power_up` for them. The top-level row-record check judges only the records ahead of the first records-lost record, and not at all in a case that allows lost records. The buffer core testbench's channel stand-in never fails an erase, so its check of the failing channels of an erase done has compared only zeros on clean RTL, and its one-reclaim-at-a-time check, the checks that each reclaim pulse has its record and the 8-cycle bound between an erase command and its record were not seen to fail. By reasoning, not by a run: the buffer clears its row-record output register on a core reset while the row manager keeps its waiting records, so a record sent in the cycles of a core reset is lost; and the row manager holds one waiting erase-done record for its four erase slots, so with erase times short enough for two erases to end close together a done could be replaced before it is sent (all pairs closed in every run).
 34. Response time-out of the host link: `link_core` restarts its 2048-word response timer on every host control frame, also one that acknowledges nothing new, while the Host interface (section Linking) and the Host link chapter count 2048 words without progress. A host that sends control frames more often than that without acknowledging a lost response gets no resend from the device. The link unit testbench's check "lost last response resent without a NAK" passes through its host's NAK after about 20,000 words, because that host sends a control frame every 150 words, so no test shows the device's time-out firing. That host also sends a NAK for every response that arrives out of order after a bad one (four replays after one response CRC error), where the top-level host partner sends one per gap. The RTL was not changed.
+35. Row reserve for walks and reclaim (design review RR-1 to RR-6): while a reclaim or a copy-forward walk is under way and fewer row pages are left than that work owes, every new request waits at `req_ready`, also a load and a store that merges into an Open line and needs no position (RR-3 not built), so a partly written line can stay Open until the flush interval and be written again in a new version afterwards. An erasing row counts as pages left although its erase may fail (RR-5 not built). The pages owed are counted from the work known at the time and were not shown to suffice for every sequence of resets (entry 32). `rate_log_wrap` gives 282.8 MB/s with the reserve against 283.7 MB/s before it, above its 280 MB/s target; how long the hold was set in its rate window was not measured.
+36. Walk stripes and Kept slots: a walk stripe opens where a die's Kept line can go in place, shown by `+kept_walk_room` with one line per die only; with two lines per die the phase keeps at most 28 of 32 slots Kept in 40 resets and fails at set-up, so that form was not run. `+kept_block` reaches its state on 7 of seeds 1 to 16 on commit 17ea34f (CI runs seeds 2, 3, 8 and 10) and fails at set-up on the others. The room test of group 1 read the wrong page bits until commit 7d8991c; no top-level case was seen to stop on it. Of the new top-level inputs, `flash_reset_exposed` passed on seeds 1 to 20 of a60e2df (the RTL before the walk stripe room change), so no top-level case shows that stop.
+37. Timing mends and their cost: a row's count moves a cycle after its issue or swap answer; a walk stripe's swaps and give-ups wait for a cycle with no channel event, and a failed line's release waits for them; FLUSH_BUSY leaves the scheduler a cycle later (the register bus covers a flush's first three cycles); the Kept candidates are picked a cycle later; a flight's slot field is written a cycle after its issue. Registering the idle and flush flags at their counters broke the buffer's data checks and was undone (runs/row_reserve). The design synthesizes to 52,656 LUT equivalents on commit 17ea34f, 156 above the specification's estimate of 52,500; `check_util` reports it and passes.
