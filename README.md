@@ -72,11 +72,11 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6, WR-1 to WR-14 and RR-1 to RR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit 5c5b190 with an empty HOME passed every stage in 16.5 minutes (23:04:54 to 23:21:26 UTC): 125 pytest tests, 5 of 5 unit testbenches (buffer 990 s), `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up`, synthesis, 56 crossings, pack, and the planted bugs M01 to M04, M08 and M09 to M13 caught (M12 in 163 s, M13 in 390 s), and the commit after it changes only this README; `bash .ci/run` on a clean clone of commit 7b9d4bf with an empty HOME passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), and the commits after it change only documents and run records; on a clean clone of commit ca04e3b with an empty HOME passed every stage in 16.5 minutes (02:43:18 to 02:59:48 UTC) at a machine load of about 25, with the walk changes and the buffer testbench's `+kept_block`; on a clean clone of commit eeb589b (with the top-level testbench's declaration fix) in 12.1 minutes (03:12:37 to 03:24:41 UTC), and the commits after it change only documents, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 8b8045a with an empty HOME passed every stage in 11.3 minutes (11:24:15 to 11:35:34 UTC), and the commit after it changes only this README; on a clean clone of commit 1509b99 in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
-| Planted bugs | 10 active rows caught | all ten caught in the CI run of commit 5c5b190, M12 by `tb/unit/link/run.sh` and M13 by `row_records_power_up` (runs/checks); M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit dcc014a with an empty HOME passed every stage in 28.5 minutes (10:44:20 to 11:12:52 UTC) at a machine load of about 25: 135 pytest tests (647 s), 5 of 5 unit testbenches (buffer 1,708 s, with `+kept_walk_room`, `+reclaim_cut` on the log-wrap dies and the listed miss `core_reclaim_cut_pages2_seed3` reported), `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up`, synthesis, 56 crossings, pack, and the planted bugs M01 to M04, M08 and M09 to M13 caught (M12 in 167 s, M13 in 386 s); the commits after it change only this README and run records; `bash .ci/run` on a clean clone of commit 5c5b190 with an empty HOME passed every stage in 16.5 minutes (23:04:54 to 23:21:26 UTC): 125 pytest tests, 5 of 5 unit testbenches (buffer 990 s), `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up`, synthesis, 56 crossings, pack, and the planted bugs M01 to M04, M08 and M09 to M13 caught (M12 in 163 s, M13 in 390 s), and the commit after it changes only this README; `bash .ci/run` on a clean clone of commit 7b9d4bf with an empty HOME passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), and the commits after it change only documents and run records; on a clean clone of commit ca04e3b with an empty HOME passed every stage in 16.5 minutes (02:43:18 to 02:59:48 UTC) at a machine load of about 25, with the walk changes and the buffer testbench's `+kept_block`; on a clean clone of commit eeb589b (with the top-level testbench's declaration fix) in 12.1 minutes (03:12:37 to 03:24:41 UTC), and the commits after it change only documents, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 8b8045a with an empty HOME passed every stage in 11.3 minutes (11:24:15 to 11:35:34 UTC), and the commit after it changes only this README; on a clean clone of commit 1509b99 in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| Planted bugs | 10 active rows caught | all ten caught in the CI run of commit dcc014a and of commit 5c5b190, M12 by `tb/unit/link/run.sh` and M13 by `row_records_power_up` (runs/checks); M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 135 passed in 221 s (commit e578345, with the two new case families); 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
-| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed miss `cr04_flash_reset_cut_read_erase` | The cases `link_counters_clean` and `row_records_power_up` (55 cases in all) and the top-level testbench's row-record check were added on the RTL of commit cdbf838, where they pass with `smoke`, `short_mixed`, `trace_readout`, `trace_during_map_clear`, `trace_buffer_events`, `dr03_trace_share` and `registers_counters` (runs/checks). On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (50,717.8 us) and the four rate cases pass, the netlist smoke test passes, and `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) reached its 60 ms limit with 268 of 312 responses checked, still progressing, because stores could not open the last page of a row; on commit 9472916, which drops that reserve, it passes in 50,516.4 us as in the release run, and `flash_reset_heavy` seeds 4, 7, 11, 17 and 24 and `dr10_log_wrap` (71,663.5 us) pass; the other cases were not run on these commits. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
+| Top-level cases | 52 of 53 pass in the release run; on the new RTL every case run passes but the listed miss `cr04_flash_reset_cut_read_erase` and `flash_reset_log_wrap_seed1` (known issue 35) | On commit 17ea34f (main's RTL): `short_mixed`, `registers_counters`, `trace_buffer_events`, `dr05_burst_rate`, `rate_sustained`, `rate_block_boundary`, `rate_log_wrap`, `dr10_log_wrap`, `log_wrap_close_barrier`, `dr06_flash_reset_during_erase`, `flash_reset_heavy_seed4`, `flash_reset_traffic_seed1`, `rv05_parity_prog_fail`, `copy_forward_count` and the new cases `stripes_sealed_walk` (STRIPES_SEALED against the stripes with a pad line at the dies; fails on a60e2df, 10 for 12) and `flash_reset_exposed_seed1` pass; `smoke` and `registers_intervals` pass on commit 0fe2af2, whose RTL differs only in group 1's room test. Of the new log-wrap reset cases, `flash_reset_log_wrap_seed3`, which stops on a60e2df with no erased row, passes (76,509.6 us, 160 reclaim copies), and `flash_reset_log_wrap_seed1`, which passes on a60e2df, stopped acknowledging at 51.0 ms (runs/row_reserve); the other new seeds (`flash_reset_exposed_seed2` and `seed3`, `flash_reset_log_wrap_seed2` and `seed4` to `seed6`) were not run to their end on main's RTL, and the 65 cases were not run together. The cases `link_counters_clean` and `row_records_power_up` (55 cases in all) and the top-level testbench's row-record check were added on the RTL of commit cdbf838, where they pass with `smoke`, `short_mixed`, `trace_readout`, `trace_during_map_clear`, `trace_buffer_events`, `dr03_trace_share` and `registers_counters` (runs/checks). On commit c420767 (runs/walk_inplace): `flash_reset_heavy_seed1` to `seed5`, `seed7`, `seed9` to `seed12`, `seed17` and `seed24` pass (19 checks each; seeds 4, 7, 11, 17 and 24 stop on commit 9c45668), and the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `rv05_parity_fail_rebuild`, `dr06_flash_reset_during_program`, `dr06_prog_fail_open_stripe`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (50,717.8 us) and the four rate cases pass, the netlist smoke test passes, and `dr06_flash_reset_during_erase` (dies of 8 blocks of 4 pages) reached its 60 ms limit with 268 of 312 responses checked, still progressing, because stores could not open the last page of a row; on commit 9472916, which drops that reserve, it passes in 50,516.4 us as in the release run, and `flash_reset_heavy` seeds 4, 7, 11, 17 and 24 and `dr10_log_wrap` (71,663.5 us) pass; the other cases were not run on these commits. On commit f5d172c with the testbench of 1509b99 (runs/heavy_resets): `flash_reset_heavy_seed1`, `seed2`, `seed3`, `seed5`, `seed9`, `seed10` and `seed12` pass (19 checks each) and `seed4` stops (listed miss, known issue 24); the six `flash_reset_traffic` cases, `flash_reset_stripe_in_flight`, `copy_forward_count`, `smoke`, `short_mixed`, `log_wrap_close_barrier` (55,002.8 us), `cr05_core_reset_long_drain` (139,926.0 us), `dr10_log_wrap` (71,663.5 us), `dr04_loads_during_erase`, `cr02_first_store_after_pin_reset`, `dr07_rewrite_closed_incomplete`, `dr08_stream_mid_line`, the three `dr09` cases, `rv02_interleaved_streams`, `rv03_lines_per_die_2`, `model_load_bypass`, `trace_buffer_events`, `bch_error_counts`, `dr03_trace_share` and the four rate cases pass; on commit df8fac9 the `rv05`, `dr06`, `rv01_late_prog_fail` and two `model_rebuild` cases pass and `cr04_flash_reset_cut_read_erase` fails 2 of 19 checks as before. The link, register and trace readout cases were not run on the new RTL.On commit 46d7525, which adds the scheduler's draining and walk-copy mends: the six `flash_reset_traffic` cases, `smoke`, `short_mixed` and `dr06_prog_fail_open_stripe` pass; on commit a329f64 (runs/cut_programs): `flash_reset_traffic_seed1` to `seed6` pass (19 checks each, 16,252.0 to 20,141.0 us; seeds 1 and 5 failed on a86c8a5), and `flash_reset_stripe_in_flight` (31,960.1 us), `smoke`, `short_mixed`, `dr06_prog_fail_open_stripe`, `dr06_flash_reset_during_program` and `rv05_parity_fail_rebuild` pass; the other 47 cases were not run on the new RTL. The release run's coverage stage ran every case (53, six side by side under Verilator with coverage): all pass but `cr04_flash_reset_cut_read_erase`, which fails 2 of 19 checks (a listed miss, known issue 5). Among them `flash_reset_stripe_in_flight` (17 checks, 775 of 775 responses, 31,960.1 us), `log_wrap_close_barrier` (16 checks, 50,777.9 us), `cr05_core_reset_long_drain` (17 checks, 139,926.0 us), `dr10_log_wrap` (81,695.8 us) and `dr04_loads_during_erase` (18 checks, 72,308.6 us). The rate stage ran the seven rate cases again without coverage, all pass |
 | Burst rate (DR-5, DR-11) | met | commit 17ea34f: `dr05_burst_rate` 400.0 MB/s, 17 checks; `dr05_burst_rate` 400.0 MB/s of store payload into the buffer, `dr11_burst_no_replay` (0 replays) and `rv02_interleaved_streams` pass (release run). Commit 92dcb7e: `dr05_burst_rate` 400.0 MB/s, 17 checks (`tb/run_cases.sh`, not in a release run). Commit c420767: 400.0 MB/s, 17 checks (runs/walk_inplace). |
 | Sustained 280 MB/s to flash (DR-4, DR-8) | met | commit 17ea34f: `rate_block_boundary` 301.8 MB/s over 991 host data lines, 286.1 MB/s from the first erase start to the last erase end (20 checks), `rate_sustained` 328.2 MB/s over 95 host data lines (17 checks); `rate_block_boundary` 299.5 MB/s over 990 host data lines with the buffer full, 290.0 MB/s from the first erase start to the last erase end (18,262.5 to 30,633.5 us), 20 checks, 0 time-outs and 0 replays; `rate_sustained` 327.9 MB/s over 95 host data lines (release run). Release 1.1: 299.9 and 325.3 MB/s. Commit 92dcb7e: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks), `rate_sustained` 327.9 MB/s. Commit c420767: `rate_block_boundary` 299.5 MB/s and 290.0 MB/s over its erase span (20 checks, 0 time-outs), `rate_sustained` 327.9 MB/s (17 checks, runs/walk_inplace). |
 | Rate after the log wraps (DR-10) | met | commit 17ea34f, with the row reserve: `rate_log_wrap` 282.8 MB/s over 1,213 host data lines, 0 reclaim copies in the rate window, 17 checks (281.0 MB/s with the reserve's first form, commit 3e68c6f); `rate_log_wrap` on dies of 8 blocks of 4 pages with tBERS 125 us: 283.7 MB/s of host data to flash over 1,213 host data lines, 0 reclaim copies in the rate window, 0 time-outs, 17 checks (release run). Commit 65cfcbe, before the cut-program and close-barrier changes, gave 287.7 MB/s; release 1.0 246.0 MB/s. Commit 92dcb7e: 283.7 MB/s, 17 checks. Commit c420767: 283.7 MB/s, 0 reclaim copies in the rate window, 17 checks, and 283.7 MB/s again on commit 9472916 (runs/walk_inplace). |
@@ -128,7 +128,7 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 18. Testbench: the die model starts with every block erased; queued `bit_errors` lines arm a die by a 200 ns poll; the SDRAM share probes name internal RTL signals and are left out of netlist builds; a case ends as failed after 25 ms with no progress (`+stall_ms`); `link_lost_last_request` fails only through the completion and time-limit checks; the host partner's wire delay (`+wire_ns`) sits inside the partner, because a delay on the link wires never linked under Verilator (cause not found).
 19. Coverage: 97.5 percent of RTL lines in the release run of 2a0bba7 counts only the 52 passing cases, so `cr04_flash_reset_cut_read_erase` adds none, and a file's figure can depend on one case; `link_crc32.v` shows 0 of 16 lines (its lines are functions that build a constant parity matrix at elaboration, so no simulation executes them, as read from the source). The stage takes about 2.2 hours with six jobs; release 1.1 has no coverage figure, because its stage was stopped.
 20. Names: the largest units (`buffer_sched.v`, `buffer_reads.v`, `buffer_front.v`, `trace_capture.v`) still use short names (`xf_want`, `xr`, `rbx_rest`), and the scheduler has not been split by function.
-21. CI time: `bash .ci/run` took 16.5 minutes on a clean clone of commit 5c5b190, with the two new CI cases and planted bugs M12 and M13; it took 9.9 minutes on a clean clone of commit 3127a30 on an otherwise idle machine, 16.7 minutes on a clean clone of commit 4994077 at a load of 10 to 20 and 23.1 minutes on 43c510f, and the CI stage of the release run of 2a0bba7 18.0 minutes beside the other stages; earlier clean clones took 37.3 and 20.6 minutes at loads of 20 to 45 and 16 to 33, against the 20-minute aim. The buffer unit testbenches bound it (1,082 s in the release run).
+21. CI time: `bash .ci/run` took 28.5 minutes on a clean clone of commit dcc014a at a machine load of about 25 beside other simulations, with the new buffer phases and two new built case families that `make pytest` generates (647 s for it); it took 16.5 minutes on a clean clone of commit 5c5b190, with the two new CI cases and planted bugs M12 and M13; it took 9.9 minutes on a clean clone of commit 3127a30 on an otherwise idle machine, 16.7 minutes on a clean clone of commit 4994077 at a load of 10 to 20 and 23.1 minutes on 43c510f, and the CI stage of the release run of 2a0bba7 18.0 minutes beside the other stages; earlier clean clones took 37.3 and 20.6 minutes at loads of 20 to 45 and 16 to 33, against the 20-minute aim. The buffer unit testbenches bound it (1,082 s in the release run).
 22. Power-up and erase choice: a group that is erasing takes no stripe while the other group is not erasing, even when the other group cannot take one; while one group erases the rate is about 235 MB/s against about 313 outside erases, because only the other group's eight slots take lines; a stream that starts about 5.5 ms after a pin reset waits until about 6.3 ms for the third-row erases. `dr04_loads_during_erase` takes 68.8 ms against the model's 5.2 ms, because loads wait out tBERS on erasing dies.
 23. The tests of five faults against the Host interface and the map chapter, found on the RTL of commit 9b6f86e, pass on main (commit 2a3d3e1): the control interval check of the host partner and the link unit testbench, `link_response_interval`, `copy_forward_count`, `trace_during_map_clear` and `data_lines_count`. The lost channel event that `data_lines_count` looks for was never reproduced, so its comparison of DATA_LINES, PARITY_LINES and PAD_LINES with the lines the dies programmed has not been seen to fail. The control interval check takes a control frame as due at word 200 of its gap, because a frame made due earlier by a new acknowledged number or credit limit cannot be told apart at the host, and it does not measure a gap with a bad frame or a retrain in it. A single response chosen after the frame fell due passes it whenever its gap stays within 235 words. Its rule against two responses ahead of a due frame has failed only in the link unit testbench, on the transmitter of commit 82ae183, because `link_response_interval` passes on that transmitter (17 gaps with one response ahead, never two). No stimulus has met the 235-word bound of a response that waits for its header and is chosen in the last cycle before the due flag (longest 232 words in `smoke` and `short_mixed`, 229 in the link unit testbench), so that bound rests on the host link chapter's derivation. STATUS bit LINES_LOST is set by every program failure, also when no line is lost (seen in `copy_forward_count`).
 24. Programs cut by a flash reset: a stripe in which a flash reset may have left a page unprogrammed (a data line cut in its data input, or a cut parity or pad line) is copied forward before its release, like a stripe whose parity line failed, so every live line of it is programmed once more after the reset, and its accumulator is held until the walk has moved them all. A walk stripe takes no stores, so the positions that its walk leaves empty become pad lines, and after flash resets that cut most active stripes the host waits for the walks (0.8 to 2.5 ms for a store acknowledgement in the heavy cases on commit f5d172c; not measured on the walk changes). A fold job of a Kept line holds the rebuild engine for 4,096 cycles, up to 2.4 ms for 32 Kept slots, and load rebuilds and fills wait meanwhile. The buffer core testbench's `+kept_block` reaches its state on 10 of seeds 1 to 16 and fails at set-up on the others, and on none of them was a copy waiting when the state came, so the starved walk's pick of a Kept line is exercised only by the heavy cases, and no run was aimed at the windows of review findings WR-2 to WR-4, WR-11 and WR-12. A copy-forward walk that cuts in on a reclaim walk makes the row manager walk that row again. A kept slot keeps its die from new stripe members until it is moved or folded out, so stripes are padded around it. Holding every stripe until all its programs have ended is not in the specification's accumulator derivation. PROGRAM_FAILS still counts cut programs. The buffer core testbench's channel stand-in does not cut reads. `flash_reset_stripe_in_flight` builds its stripe from six complete lines after the map clear. The top-level testbench counts apart the command errors of a die that a flash reset leaves in an unfinished command sequence until the die leaves it (known issue 26 for the channel side). The heavy cases are written into `build/cases` at run time (3.5 MB each), their second and third resets follow an idle of 80 to 400 us, and their read-back loads only the first and last chunk of each line and every single-chunk store, because a full read-back takes about 0.3 s of simulated time. Of seeds 6 to 24 of the heavy case, 7, 11, 17 and 24 stop on commit 9c45668 and the others pass there; only the twelve seeds of the cases were run on the walk changes.
@@ -142,6 +142,6 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 32. Reclaim on small dies with walks: on commit 17ea34f the buffer core testbench's `+reclaim_cut` (flash resets and parity program failures while a reclaim walk copies) passes on seeds 1 to 24 on dies of 8 blocks of 4 pages, and on 21 of them on the log-wrap dies of 8 blocks of 2 pages, where seeds 3, 8 and 22 stop with no erased row in either group, no stripe active and a reclaim copy waiting at T2 for a position, after 8 to 10 flash resets and copy-forward walks (runs/row_reserve). Before the row reserve (commit a60e2df) 3 and 19 of the 24 seeds stopped. The reserve counts one page per walk owed, while a walk or a reclaim can also leave a stripe sealed with pad lines, and pages that stores took before a reset cut stripes are not given back; a reserve of two pages per walk stopped seed 1 and passed seed 3 and was not kept. `tb/unit/buffer/run.sh` runs seeds 1 and 3 of the 2-page dies, and seed 3 is a listed miss in `tb/unit/buffer/known_misses.txt`, reported without failing CI. Walk stripes take no stores, so their empty positions become pad lines, which costs the small logs most (review finding WR-13).
 33. Faults that CI missed until M12 and M13 (runs/checks): the top-level cases that caught them, `registers_counters`, `trace_readout` and `trace_buffer_events`, are not CI cases, so CI now runs `link_counters_clean` and `row_records_power_up` for them. The top-level row-record check judges only the records ahead of the first records-lost record, and not at all in a case that allows lost records. The buffer core testbench's channel stand-in never fails an erase, so its check of the failing channels of an erase done has compared only zeros on clean RTL, and its one-reclaim-at-a-time check, the checks that each reclaim pulse has its record and the 8-cycle bound between an erase command and its record were not seen to fail. By reasoning, not by a run: the buffer clears its row-record output register on a core reset while the row manager keeps its waiting records, so a record sent in the cycles of a core reset is lost; and the row manager holds one waiting erase-done record for its four erase slots, so with erase times short enough for two erases to end close together a done could be replaced before it is sent (all pairs closed in every run).
 34. Response time-out of the host link: `link_core` restarts its 2048-word response timer on every host control frame, also one that acknowledges nothing new, while the Host interface (section Linking) and the Host link chapter count 2048 words without progress. A host that sends control frames more often than that without acknowledging a lost response gets no resend from the device. The link unit testbench's check "lost last response resent without a NAK" passes through its host's NAK after about 20,000 words, because that host sends a control frame every 150 words, so no test shows the device's time-out firing. That host also sends a NAK for every response that arrives out of order after a bad one (four replays after one response CRC error), where the top-level host partner sends one per gap. The RTL was not changed.
-35. Row reserve for walks and reclaim (design review RR-1 to RR-6): while a reclaim or a copy-forward walk is under way and fewer row pages are left than that work owes, every new request waits at `req_ready`, also a load and a store that merges into an Open line and needs no position (RR-3 not built), so a partly written line can stay Open until the flush interval and be written again in a new version afterwards. An erasing row counts as pages left although its erase may fail (RR-5 not built). The pages owed are counted from the work known at the time and were not shown to suffice for every sequence of resets (entry 32). `rate_log_wrap` gives 282.8 MB/s with the reserve against 283.7 MB/s before it, above its 280 MB/s target; how long the hold was set in its rate window was not measured.
+35. Row reserve for walks and reclaim (design review RR-1 to RR-6): `flash_reset_log_wrap_seed1` passes on commit a60e2df and on main's RTL stops acknowledging at 51.0 ms, with flash work going on, before its third reset (runs/row_reserve). By reasoning, not by a probe, the hold stays set while reclaims follow one another on these dies (entry 27) and keeps out the host rewrites that empty rows on this input; the hold has no bound on its length. Besides, while a reclaim or a copy-forward walk is under way and fewer row pages are left than that work owes, every new request waits at `req_ready`, also a load and a store that merges into an Open line and needs no position (RR-3 not built), so a partly written line can stay Open until the flush interval and be written again in a new version afterwards. An erasing row counts as pages left although its erase may fail (RR-5 not built). The pages owed are counted from the work known at the time and were not shown to suffice for every sequence of resets (entry 32). `rate_log_wrap` gives 282.8 MB/s with the reserve against 283.7 MB/s before it, above its 280 MB/s target; how long the hold was set in its rate window was not measured.
 36. Walk stripes and Kept slots: a walk stripe opens where a die's Kept line can go in place, shown by `+kept_walk_room` with one line per die only; with two lines per die the phase keeps at most 28 of 32 slots Kept in 40 resets and fails at set-up, so that form was not run. `+kept_block` reaches its state on 7 of seeds 1 to 16 on commit 17ea34f (CI runs seeds 2, 3, 8 and 10) and fails at set-up on the others. The room test of group 1 read the wrong page bits until commit 7d8991c; no top-level case was seen to stop on it. Of the new top-level inputs, `flash_reset_exposed` passed on seeds 1 to 20 of a60e2df (the RTL before the walk stripe room change), so no top-level case shows that stop.
 37. Timing mends and their cost: a row's count moves a cycle after its issue or swap answer; a walk stripe's swaps and give-ups wait for a cycle with no channel event, and a failed line's release waits for them; FLUSH_BUSY leaves the scheduler a cycle later (the register bus covers a flush's first three cycles); the Kept candidates are picked a cycle later; a flight's slot field is written a cycle after its issue. Registering the idle and flush flags at their counters broke the buffer's data checks and was undone (runs/row_reserve). The design synthesizes to 52,656 LUT equivalents on commit 17ea34f, 156 above the specification's estimate of 52,500; `check_util` reports it and passes.

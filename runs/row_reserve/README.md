@@ -23,6 +23,19 @@ A reserve that counts two pages per walk owed (a walk may leave a stripe sealed 
 
 The other phases on 17ea34f: `+kept_walk_room` seeds 1 to 8 pass, `+six_cut` seeds 1 to 4 pass, `+kept_block` reaches its state and passes on seeds 1, 2, 3, 8, 10, 13 and 14 of 1 to 16 and fails at set-up on the others (CI runs 2, 3, 8 and 10). The full `tb/unit/buffer/run.sh` passes every run but the listed miss.
 
+## Top-level cases
+
+`flash_reset_log_wrap_seed1` to `seed6` write 74 LLAs (0x3C600 + 3k) on dies of 8 blocks of 2 pages, 154 more whole lines so that the log wraps and reclaim copies, then three flash resets, each held by `wait_exposed` until a die is in a program's data input or programming, with whole lines between and after them, a flush bounded at 10 ms and loads of every LLA (dies with tR 5 us, tPROG 40 us, tBERS 100 us).
+
+| Case | a60e2df | 17ea34f |
+|---|---|---|
+| `flash_reset_log_wrap_seed1` | passes, 20 checks, 66,244.2 us | no acknowledgement after 51.0 ms (37,276 requests acknowledged, stimulus at line 37,424, before its third reset) up to 68 ms, with flash work going on, so the progress watch did not end it; still running when this record was written |
+| `flash_reset_log_wrap_seed3` | stops: last acknowledgement at 50,409.0 us (37,458 stores), SLOTS 0, ACCUMULATORS 0, ERASED_ROWS 0, ROW_ERASES 35, RECLAIM_COPIES 86, 15 of 19 checks | passes, 20 checks, 76,509.6 us, RECLAIM_COPIES 160, ROW_ERASES 57, longest wait for a store acknowledgement 5,583.0 us |
+| `flash_reset_log_wrap_seed2`, `seed4` to `seed6` | pass | not run to their end |
+| `flash_reset_exposed_seed1` | passes | passes, 20 checks, 22,184.0 us |
+
+Seed 1 on 17ea34f holds its requests at a point where it passed before. By reasoning, not by a probe: on these dies reclaims follow one another (README known issue 27), so a reclaim is nearly always under way, and while the pages left stay below those owed the hold keeps out the host's rewrites, which are what empties rows on this input, while reclaim with its pad lines frees little more than it uses. No run with RTL probes was made to confirm it.
+
 ## Forms that failed on the way
 
 | Form | Run | Result | What followed |
