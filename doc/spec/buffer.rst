@@ -549,7 +549,7 @@ The copy register is offered to the tag stage only while fewer than seven slots 
 
 Reclaim copies and staged lines pass the tag stage, where a store that waits for a row holds them, and a copy-forward walk needs a walk stripe in an erased row. The scheduler therefore keeps row pages for this work. It counts the pages left to open without a new erase (the rest of each group's current row while that row is erased, and ``PAGES`` for each erase slot in use) and the pages owed: one for each stripe held for a walk that has not ended, the reclaimed row's live lines at its start divided by seven and rounded up, a quarter of the restage queue's lines rounded up, and three for the requests in the tag stage and the count's two cycles of lag. While a reclaim is under way or a walk is owed and fewer pages are left than owed, ``store_hold`` is set, and the front takes no first beat of a new request from the transaction layer (``req_ready`` low). A store's later beats still go in, requests already in the skid register, T1 and T2 finish, and staged lines, reclaim copies and walk copies go on, so the hold ends when the reclaimed row is erased or the walks end. While it is set, the stripe idle counts also stop while a reclaim copy waits for the copy limit, because no store restarts them and each later copy would otherwise find its stripe sealed by the idle rule and open another.
 
-The pages owed are counted from the work known at the time. A flash reset that cuts stripes when fewer pages are left than their walks need cannot get back the pages stores took before it, and a walk stripe that a later reset cuts is given up and its walk takes a new page, so on small dies the reserve covers the walks and a reclaim only while the resets leave enough pages (design review, findings RR-1 to RR-6). The hold stops loads and stores that need no new position as well.
+The pages owed are counted from the work known at the time. A flash reset that cuts stripes when fewer pages are left than their walks need cannot get back the pages stores took before it, and a walk stripe that a later reset cuts is given up and its walk takes a new page, so on small dies the reserve covers the walks and a reclaim only while the resets leave enough pages (design review, findings RR-1 to RR-6). The hold stops loads and stores that need no new position as well, and has no bound on its length: on dies of 8 blocks of 2 pages, where reclaims follow one another, it can keep out the host rewrites that would empty rows, and ``flash_reset_log_wrap_seed1`` stops acknowledging that way (a listed miss).
 
 .. list-table:: Reclaim events (ports of ``buffer_core``, not yet connected)
    :header-rows: 1
