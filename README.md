@@ -72,7 +72,7 @@ What it does not meet, each with its cause in the known issues: place and route 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, host interface, review table, floorplan | written | doc/spec.rst with unit chapters, doc/interface.rst, doc/design_review.rst (findings CR-1 to CR-6, WR-1 to WR-14 and RR-1 to RR-6 with their fixes), doc/floorplan.rst |
-| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit dcc014a with an empty HOME passed every stage in 28.5 minutes (10:44:20 to 11:12:52 UTC) at a machine load of about 25: 135 pytest tests (647 s), 5 of 5 unit testbenches (buffer 1,708 s, with `+kept_walk_room`, `+reclaim_cut` on the log-wrap dies and the listed miss `core_reclaim_cut_pages2_seed3` reported), `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up`, synthesis, 56 crossings, pack, and the planted bugs M01 to M04, M08 and M09 to M13 caught (M12 in 167 s, M13 in 386 s); the commits after it change only this README, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 5c5b190 with an empty HOME passed every stage in 16.5 minutes (23:04:54 to 23:21:26 UTC): 125 pytest tests, 5 of 5 unit testbenches (buffer 990 s), `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up`, synthesis, 56 crossings, pack, and the planted bugs M01 to M04, M08 and M09 to M13 caught (M12 in 163 s, M13 in 390 s), and the commit after it changes only this README; `bash .ci/run` on a clean clone of commit 7b9d4bf with an empty HOME passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), and the commits after it change only documents and run records; on a clean clone of commit ca04e3b with an empty HOME passed every stage in 16.5 minutes (02:43:18 to 02:59:48 UTC) at a machine load of about 25, with the walk changes and the buffer testbench's `+kept_block`; on a clean clone of commit eeb589b (with the top-level testbench's declaration fix) in 12.1 minutes (03:12:37 to 03:24:41 UTC), and the commits after it change only documents, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 8b8045a with an empty HOME passed every stage in 11.3 minutes (11:24:15 to 11:35:34 UTC), and the commit after it changes only this README; on a clean clone of commit 1509b99 in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
+| CI (`make ci`) | met | `bash .ci/run` on a clean clone of commit bdeee31 with an empty HOME passed every stage in 19.5 minutes (11:46:34 to 12:06:03 UTC): 135 pytest tests (349 s), 5 of 5 unit testbenches (buffer 1,167 s, the listed miss `core_reclaim_cut_pages2_seed3` reported), the four CI cases, synthesis, crossings, pack and the ten active planted bugs caught (M12 in 150 s, M13 in 374 s); the commit after it changes only the Combining buffer chapter and this README; `bash .ci/run` on a clean clone of commit dcc014a with an empty HOME passed every stage in 28.5 minutes (10:44:20 to 11:12:52 UTC) at a machine load of about 25: 135 pytest tests (647 s), 5 of 5 unit testbenches (buffer 1,708 s, with `+kept_walk_room`, `+reclaim_cut` on the log-wrap dies and the listed miss `core_reclaim_cut_pages2_seed3` reported), `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up`, synthesis, 56 crossings, pack, and the planted bugs M01 to M04, M08 and M09 to M13 caught (M12 in 167 s, M13 in 386 s); the commits after it change only this README, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 5c5b190 with an empty HOME passed every stage in 16.5 minutes (23:04:54 to 23:21:26 UTC): 125 pytest tests, 5 of 5 unit testbenches (buffer 990 s), `smoke`, `short_mixed`, `link_counters_clean` and `row_records_power_up`, synthesis, 56 crossings, pack, and the planted bugs M01 to M04, M08 and M09 to M13 caught (M12 in 163 s, M13 in 390 s), and the commit after it changes only this README; `bash .ci/run` on a clean clone of commit 7b9d4bf with an empty HOME passed every stage in 16.7 minutes (03:37:00 to 03:53:43 UTC), and the commits after it change only documents and run records; on a clean clone of commit ca04e3b with an empty HOME passed every stage in 16.5 minutes (02:43:18 to 02:59:48 UTC) at a machine load of about 25, with the walk changes and the buffer testbench's `+kept_block`; on a clean clone of commit eeb589b (with the top-level testbench's declaration fix) in 12.1 minutes (03:12:37 to 03:24:41 UTC), and the commits after it change only documents, run records and the list of known misses; `bash .ci/run` on a clean clone of commit 8b8045a with an empty HOME passed every stage in 11.3 minutes (11:24:15 to 11:35:34 UTC), and the commit after it changes only this README; on a clean clone of commit 1509b99 in 14.3 minutes (11:02:05 to 11:16:20 UTC), with the buffer testbenches' new phases. `bash .ci/run` on a clean clone of commit 46d7525 with an empty HOME passed every stage in 11.6 minutes (02:44:41 to 02:56:15 UTC), and the commit after it changes only this README; on a clean clone of commit b10f884 with an empty HOME passed every stage in 10.4 minutes (23:40:06 to 23:50:28 UTC); on a clean clone of commit 92dcb7e with an empty HOME passed every stage in 11.7 minutes (22:57:38 to 23:09:21 UTC) at a machine load of 14 to 40, with 111 pytest tests and the unit testbenches with their new phases; `bash .ci/run` on a clean clone of commit 3127a30 with an empty HOME passed every stage in 9.9 minutes on an otherwise idle machine; the release run's CI stage passed every stage in 1,082 s (18.0 minutes) beside the other stages. `bash .ci/run` on a clean clone of commit 4994077 with an empty HOME passed every stage in 16.7 minutes, and on commit 43c510f in 23.1 minutes (CI section below) |
 | Planted bugs | 10 active rows caught | all ten caught in the CI run of commit dcc014a and of commit 5c5b190, M12 by `tb/unit/link/run.sh` and M13 by `row_records_power_up` (runs/checks); M01 to M04, M08 and M09 to M11 caught (release run); M05 to M07 drawn in the victim selector and missed by `short_mixed`, listed as missed; M09 to M11 plant the same faults for the victim selector testbench |
 | Reference model | met | `make pytest` 135 passed in 221 s (commit e578345, with the two new case families); 111 passed (CI run of 92dcb7e), 105 in the release run of 2a0bba7; `gen_cases.py --check` 34 passed and `gen_register_cases.py --check` 8 passed (commit 2a3d3e1) |
 | Protocol models | met | `make model` (release run): the six pipeline runs pass (176,763 to 1,567,239 states, 7 to 70 s), `link_messages` passes (7,606,928 states in 281 s against its limit of 300 s, beside the other stages), 17 broken variants caught |
