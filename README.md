@@ -145,3 +145,4 @@ Each entry is a missed target, a failing test, a part not built or a weakness fo
 35. Row reserve for walks and reclaim (design review RR-1 to RR-6): `flash_reset_log_wrap_seed1` passes on commit a60e2df and on main's RTL stops acknowledging at 51.0 ms, with flash work going on, before its third reset (runs/row_reserve). By reasoning, not by a probe, the hold stays set while reclaims follow one another on these dies (entry 27) and keeps out the host rewrites that empty rows on this input; the hold has no bound on its length. Besides, while a reclaim or a copy-forward walk is under way and fewer row pages are left than that work owes, every new request waits at `req_ready`, also a load and a store that merges into an Open line and needs no position (RR-3 not built), so a partly written line can stay Open until the flush interval and be written again in a new version afterwards. An erasing row counts as pages left although its erase may fail (RR-5 not built). The pages owed are counted from the work known at the time and were not shown to suffice for every sequence of resets (entry 32). `rate_log_wrap` gives 282.8 MB/s with the reserve against 283.7 MB/s before it, above its 280 MB/s target; how long the hold was set in its rate window was not measured.
 36. Walk stripes and Kept slots: a walk stripe opens where a die's Kept line can go in place, shown by `+kept_walk_room` with one line per die only; with two lines per die the phase keeps at most 28 of 32 slots Kept in 40 resets and fails at set-up, so that form was not run. `+kept_block` reaches its state on 7 of seeds 1 to 16 on commit 17ea34f (CI runs seeds 2, 3, 8 and 10) and fails at set-up on the others. The room test of group 1 read the wrong page bits until commit 7d8991c; no top-level case was seen to stop on it. Of the new top-level inputs, `flash_reset_exposed` passed on seeds 1 to 20 of a60e2df (the RTL before the walk stripe room change), so no top-level case shows that stop.
 37. Timing mends and their cost: a row's count moves a cycle after its issue or swap answer; a walk stripe's swaps and give-ups wait for a cycle with no channel event, and a failed line's release waits for them; FLUSH_BUSY leaves the scheduler a cycle later (the register bus covers a flush's first three cycles); the Kept candidates are picked a cycle later; a flight's slot field is written a cycle after its issue. Registering the idle and flush flags at their counters broke the buffer's data checks and was undone (runs/row_reserve). The design synthesizes to 52,656 LUT equivalents on commit 17ea34f, 156 above the specification's estimate of 52,500; `check_util` reports it and passes.
+38. Further results of the new top-level inputs, on commits a60e2df and 8b3cc7d only, not on main's RTL: `flash_reset_log_wrap` seeds 7 and 10 (not among the committed seeds) stop on both, seed 7 identically, after the third reset with no erased row (last acknowledgements at 65.2 and 53.2 to 56.0 ms), and seeds 1, 2, 4, 5, 6, 8 and 9 pass on both; the reference model finds no quiescence on seed 14 (no erased row in either group, group 0 reclaiming), so that seed cannot be generated. A form of `flash_reset_exposed` whose third reset follows an idle of 0.7 to 1 ms, on seed 41, passes on 8b3cc7d, but on a60e2df one read-back load (0x20CDDFC0, chunk 127 of LLA 0x1066E) returns status 0 with bytes 48 to 63 wrong; a temporary probe placed the third reset inside a fill of a copy forward of that LLA, so a fill cut by a flash reset may leave bytes of a line wrong. It was not traced, and whether the later RTL mends it or only moves it is not known. That form and seed are not committed (the committed form places the third reset by the same idle, seeds 1 to 3).
